@@ -71,6 +71,19 @@ package tm_pkg;
 
   localparam logic [FLOW_BITS-1:0] NO_FLOW = '1;
 
+  // Ingress to buffer manager
+  typedef enum logic [1:0] {
+    BEAT_START = 2'd0,
+    BEAT_DATA  = 2'd1,
+    BEAT_END   = 2'd2
+  } beat_kind_t;
+
+  typedef struct packed {
+    beat_kind_t  kind;
+    logic [1:0]  bytes;
+    logic [31:0] data;
+  } ingress_beat_t;
+
   // Core to shell dispatch
   typedef struct packed {
     logic [FLOW_BITS-1:0]    flow;
@@ -92,6 +105,29 @@ package tm_pkg;
     logic [1:0]  bytes;
     logic [31:0] data;
   } read_word_t;
+
+  // Scheduler operation trace
+  typedef struct packed {
+    logic [2:0]              kind;
+    logic [CHANNEL_BITS-1:0] channel;
+    logic [FLOW_BITS-1:0]    flow;
+    logic [LEN_BITS-1:0]     len;
+    logic [COUNT_BITS-1:0]   aux;
+    logic [IW_BITS-1:0]      iw;
+    logic                    found;
+    logic [FLOW_BITS-1:0]    res_flow;
+    logic [LEN_BITS-1:0]     res_len;
+    logic [TAG_BITS-1:0]     tag_s;
+    logic [TAG_BITS-1:0]     tag_f;
+    logic [TAG_BITS-1:0]     vclock;
+  } sched_trace_t;
+
+  localparam logic [2:0] OP_ARRIVAL  = 3'd0;
+  localparam logic [2:0] OP_REPLY    = 3'd1;
+  localparam logic [2:0] OP_ANNOUNCE = 3'd2;
+  localparam logic [2:0] OP_CLEAR    = 3'd3;
+  localparam logic [2:0] OP_CONFIG   = 3'd4;
+  localparam logic [2:0] OP_PICK     = 3'd5;
 
   // Egress link framing
   localparam logic [23:0] LINK_ALIGN      = 24'h5AC3B5;
