@@ -1,0 +1,206 @@
+// Per-flow statistics. Arrival and drop events are snooped from the shell's event stream into
+// a small queue, and one sequencer does every read-modify-write of the counter RAMs, so a
+// register access and a counter update never touch a counter in the same cycle. When both
+// are waiting, the register access goes first, so an update that meets a clear counts after it.
+module tm_stats
+  import tm_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         ev_seen,
+  input  shell_event_t ev_data,
+
+  input  logic         sreg_req,
+  input  logic         sreg_write,
+  input  logic [15:0]  sreg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  sreg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         sreg_ack,
+  output logic [31:0]  sreg_rdata
+);
+  localparam int FLOW_INDEX_BITS = $clog2(CORE_FLOWS);
+  localparam int NUM_REASONS = 8;
+
+  // Event queue
+  logic         queue_valid, queue_ready;
+  shell_event_t queue_data;
+  logic [15:0]  overflow_count;
+  logic         queue_in_ready;
+  logic [4:0]   queue_level_unused;
+
+  tm_sync_fifo #(.WIDTH($bits(shell_event_t)), .ADDR_BITS(4)) u_queue (
+    .clk      (clk),
+    .rst      (rst),
+    .wr_valid (ev_seen && (ev_data.kind == EV_ARRIVAL || ev_data.kind == EV_DROP)),
+    .wr_ready (queue_in_ready),
+    .wr_data  (ev_data),
+    .rd_valid (queue_valid),
+    .rd_ready (queue_ready),
+    .rd_data  (queue_data),
+    .level    (queue_level_unused)
+  );
+
+  // Register access latch
+  logic        access_pending, access_write;
+  logic [15:0] access_addr;
+
+  // Counter RAMs
+  logic [FLOW_INDEX_BITS-1:0] ram_addr;
+  logic [31:0] packets_q, bytes_q, drops_q;
+  logic [31:0] packets_d, bytes_d, drops_d;
+  logic        packets_we, bytes_we, drops_we;
+
+  tm_sdpram #(.WIDTH(32), .DEPTH(CORE_FLOWS)) u_packets (
+    .clk(clk), .wr_en(packets_we), .wr_addr(ram_addr), .wr_data(packets_d),
+    .rd_en(1'b1), .rd_addr(ram_addr), .rd_data(packets_q));
+  tm_sdpram #(.WIDTH(32), .DEPTH(CORE_FLOWS)) u_bytes (
+    .clk(clk), .wr_en(bytes_we), .wr_addr(ram_addr), .wr_data(bytes_d),
+    .rd_en(1'b1), .rd_addr(ram_addr), .rd_data(bytes_q));
+  tm_sdpram #(.WIDTH(32), .DEPTH(CORE_FLOWS)) u_drops (
+    .clk(clk), .wr_en(drops_we), .wr_addr(ram_addr), .wr_data(drops_d),
+    .rd_en(1'b1), .rd_addr(ram_addr), .rd_data(drops_q));
+
+  // Global drop counters by reason
+  logic [31:0] reason_drops [NUM_REASONS];
+
+  // Sequencer
+  typedef enum logic [2:0] {IDLE, EVENT_READ, EVENT_WRITE, ACCESS_READ, ACCESS_DONE, CLEAR} state_t;
+  state_t       state;
+  /* verilator lint_off UNUSEDSIGNAL */
+  shell_event_t current;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [FLOW_INDEX_BITS:0] clear_index;
+
+  logic access_is_flow;
+  logic [1:0] access_table;
+  assign access_is_flow = access_addr >= 16'h9000 && access_addr < 16'hC000
+                          && (32'(access_addr[11:0]) < CORE_FLOWS);
+  assign access_table   = access_addr[13:12] - 2'd1;
+
+  assign queue_ready = (state == IDLE) && !access_pending && !clear_index[FLOW_INDEX_BITS];
+
+  always_comb begin
+    packets_we = 1'b0;
+    bytes_we   = 1'b0;
+    drops_we   = 1'b0;
+    packets_d  = packets_q + 1'b1;
+    bytes_d    = bytes_q + 32'(current.len);
+    drops_d    = drops_q + 1'b1;
+    ram_addr   = current.flow[FLOW_INDEX_BITS-1:0];
+
+    case (state)
+      IDLE: begin
+        if (access_pending) ram_addr = access_addr[FLOW_INDEX_BITS-1:0];
+        else                ram_addr = queue_data.flow[FLOW_INDEX_BITS-1:0];
+      end
+      EVENT_WRITE: begin
+        packets_we = current.kind == EV_ARRIVAL;
+        bytes_we   = current.kind == EV_ARRIVAL;
+        drops_we   = current.kind == EV_DROP;
+      end
+      ACCESS_READ: begin
+        ram_addr = access_addr[FLOW_INDEX_BITS-1:0];
+      end
+      ACCESS_DONE: begin
+        ram_addr  = access_addr[FLOW_INDEX_BITS-1:0];
+        packets_d = '0;
+        bytes_d   = '0;
+        drops_d   = '0;
+        if (access_write && access_is_flow) begin
+          packets_we = access_table == 2'd0;
+          bytes_we   = access_table == 2'd1;
+          drops_we   = access_table == 2'd2;
+        end
+      end
+      CLEAR: begin
+        ram_addr  = clear_index[FLOW_INDEX_BITS-1:0];
+        packets_d = '0;
+        bytes_d   = '0;
+        drops_d   = '0;
+        packets_we = 1'b1;
+        bytes_we   = 1'b1;
+        drops_we   = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  logic flow_in_range;
+  assign flow_in_range = 32'(queue_data.flow) < CORE_FLOWS;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state          <= CLEAR;
+      clear_index    <= '0;
+      access_pending <= 1'b0;
+      sreg_ack       <= 1'b0;
+      sreg_rdata     <= '0;
+      overflow_count <= '0;
+      for (int r = 0; r < NUM_REASONS; r++) reason_drops[r] <= '0;
+    end else begin
+      sreg_ack   <= 1'b0;
+      sreg_rdata <= '0;
+
+      if (ev_seen && (ev_data.kind == EV_ARRIVAL || ev_data.kind == EV_DROP) && !queue_in_ready)
+        overflow_count <= overflow_count + 1'b1;
+
+      if (sreg_req && (sreg_addr[15:8] == 8'h02 || (sreg_addr >= 16'h9000 && sreg_addr < 16'hC000))) begin
+        access_pending <= 1'b1;
+        access_write   <= sreg_write;
+        access_addr    <= sreg_addr;
+      end
+
+      case (state)
+        CLEAR: begin
+          clear_index <= clear_index + 1'b1;
+          if (clear_index == (FLOW_INDEX_BITS+1)'(CORE_FLOWS - 1)) begin
+            state       <= IDLE;
+            clear_index <= '0;
+          end
+        end
+
+        IDLE: begin
+          if (access_pending) begin
+            state <= ACCESS_READ;
+          end else if (queue_valid) begin
+            current <= queue_data;
+            if (queue_data.kind == EV_DROP)
+              reason_drops[queue_data.aux[2:0]] <= reason_drops[queue_data.aux[2:0]] + 1'b1;
+            state <= flow_in_range ? EVENT_READ : IDLE;
+          end
+        end
+
+        EVENT_READ:  state <= EVENT_WRITE;
+        EVENT_WRITE: state <= IDLE;
+
+        ACCESS_READ: state <= ACCESS_DONE;
+
+        ACCESS_DONE: begin
+          state          <= IDLE;
+          access_pending <= 1'b0;
+          sreg_ack       <= 1'b1;
+          if (access_addr[15:8] == 8'h02) begin
+            if (access_addr[7:0] == 8'h00)
+              sreg_rdata <= 32'(NUM_CHANNELS) | (32'(NUM_GROUPS) << 8) | (32'(FLOWS_PER_GROUP) << 16);
+            else if (access_addr[7:0] == 8'h01)
+              sreg_rdata <= 32'(overflow_count);
+            else if (access_addr[7:4] == 4'h1 && access_addr[3] == 1'b0) begin
+              sreg_rdata <= reason_drops[access_addr[2:0]];
+              if (access_write) reason_drops[access_addr[2:0]] <= '0;
+            end
+          end else if (access_is_flow) begin
+            case (access_table)
+              2'd0:    sreg_rdata <= packets_q;
+              2'd1:    sreg_rdata <= bytes_q;
+              default: sreg_rdata <= drops_q;
+            endcase
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+endmodule
