@@ -1,0 +1,1 @@
+"""Reference models of the marostica-tm scheduler and packet path."""

@@ -1,0 +1,427 @@
+"""Bit-exact model of the scheduler's tag engine and member sorters."""
+
+from dataclasses import dataclass
+
+TAG_MASK = 0xFFFF_FFFF
+MAX_INCREMENT = 1 << 27
+LAG_LIMIT = 1 << 29
+MAX_PACKET = 1518
+MIN_PACKET = 60
+COUNT_MASK = (1 << 14) - 1
+SEQ_MASK = 0xFFFF
+CHANNELS_PER_GROUP = 4
+SETS_PER_GROUP = 5
+WIDE_SET = 4
+
+
+@dataclass(frozen=True)
+class Variant:
+    name: str
+    channels: int
+    groups: int
+    flows_per_group: int
+
+    @property
+    def flows(self):
+        return self.groups * self.flows_per_group
+
+
+VARIANTS = {
+    "A": Variant("A", 32, 8, 256),
+    "B": Variant("B", 16, 4, 1024),
+}
+
+
+def signed(value):
+    value &= TAG_MASK
+    return value - (1 << 32) if value & 0x8000_0000 else value
+
+
+def before(a, b):
+    return signed(a - b) < 0
+
+
+def tag_max(a, b):
+    return b if before(a, b) else a
+
+
+class TraceError(Exception):
+    """An operation that the engine must never see in this state."""
+
+
+@dataclass
+class Pick:
+    channel: int
+    flow: int
+    length: int
+    start: int
+    finish: int
+    vclock: int
+    seq: int
+
+
+class FlowState:
+    __slots__ = ("tag", "head", "count", "pending", "saved", "saved_valid",
+                 "seq", "iw", "bonded", "slot", "picked_length", "in_tree")
+
+    def __init__(self):
+        self.iw = 0
+        self.bonded = 0
+        self.slot = 0
+        self.clear()
+
+    def clear(self):
+        self.tag = 0
+        self.head = 0
+        self.count = 0
+        self.pending = False
+        self.saved = 0
+        self.saved_valid = False
+        self.seq = 0
+        self.picked_length = 0
+        self.in_tree = False
+
+    @property
+    def set_index(self):
+        return WIDE_SET if self.bonded else self.slot
+
+
+class GroupState:
+    __slots__ = ("vclock", "set_clock", "offset", "members", "pending", "set_pending")
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.vclock = 0
+        self.set_clock = [0] * SETS_PER_GROUP
+        self.offset = [0] * SETS_PER_GROUP
+        self.members = [set() for _ in range(SETS_PER_GROUP)]
+        self.pending = 0
+        self.set_pending = [0] * SETS_PER_GROUP
+
+
+class Scheduler:
+    """Sequential engine: one call per operation, in engine order.
+
+    `unfair` exists so that the fairness checks can be seen to fail. With
+    "wide" a pick always prefers the wide root, and with "flow-order" a set
+    is ordered by flow number alone. `lift_idle` is a proposed change that
+    is not in the RTL: a flow that activates an idle set first lifts that
+    set's clock to V.
+    """
+
+    def __init__(self, variant="A", unfair="", lift_idle=False):
+        self.variant = VARIANTS[variant] if isinstance(variant, str) else variant
+        self.unfair = unfair
+        self.lift_idle = lift_idle
+        self.flows = [FlowState() for _ in range(self.variant.flows)]
+        self.groups = [GroupState() for _ in range(self.variant.groups)]
+        self.wraps = [0] * self.variant.groups
+
+    # Addressing
+
+    def flow(self, number):
+        if not 0 <= number < self.variant.flows:
+            raise TraceError(f"flow {number} is outside the {self.variant.flows} flows of variant {self.variant.name}")
+        return self.flows[number]
+
+    def group_of_flow(self, number):
+        return number // self.variant.flows_per_group
+
+    def check_channel(self, channel):
+        if not 0 <= channel < self.variant.channels:
+            raise TraceError(f"channel {channel} is outside the {self.variant.channels} channels of variant {self.variant.name}")
+
+    @staticmethod
+    def check_length(length, what):
+        if not MIN_PACKET <= length <= MAX_PACKET:
+            raise TraceError(f"{what} {length} is outside {MIN_PACKET}..{MAX_PACKET}")
+
+    def group_busy(self, group):
+        return self.groups[group].pending > 0
+
+    # Sorted sets
+
+    def root(self, group, set_index):
+        members = self.groups[group].members[set_index]
+        best = None
+        best_tag = 0
+        for number in members:
+            tag = self.flows[number].tag
+            if self.unfair == "flow-order":
+                if best is None or number < best:
+                    best, best_tag = number, tag
+            elif best is None or before(tag, best_tag) or (tag == best_tag and number < best):
+                best, best_tag = number, tag
+        if best is not None and len(members) > 2 and not self.unfair:
+            # The order is total only while a set spans less than half the
+            # tag range, so a wider spread is reported rather than resolved.
+            for number in members:
+                if before(self.flows[number].tag, best_tag):
+                    raise TraceError(f"tags of set {set_index} in group {group} span more than half the tag range")
+        return best
+
+    def insert(self, number, state):
+        if state.in_tree:
+            raise TraceError(f"flow {number} is already in its tree")
+        self.groups[self.group_of_flow(number)].members[state.set_index].add(number)
+        state.in_tree = True
+
+    def remove(self, number, state):
+        self.groups[self.group_of_flow(number)].members[state.set_index].discard(number)
+        state.in_tree = False
+
+    def release(self, number, state):
+        group = self.groups[self.group_of_flow(number)]
+        group.pending -= 1
+        group.set_pending[state.set_index] -= 1
+        state.pending = False
+
+    # Operations
+
+    def activate(self, number, state, length):
+        group = self.groups[self.group_of_flow(number)]
+        set_index = state.set_index
+        if self.lift_idle and not group.members[set_index] and not group.set_pending[set_index]:
+            if signed(group.set_clock[set_index] + group.offset[set_index] - group.vclock) < 0:
+                group.offset[set_index] = (group.vclock - group.set_clock[set_index]) & TAG_MASK
+        clock = group.set_clock[set_index]
+        ahead = signed(state.tag - clock)
+        if not 0 <= ahead <= MAX_INCREMENT:
+            state.tag = clock
+        state.head = length
+        self.insert(number, state)
+
+    def arrival(self, number, length):
+        state = self.flow(number)
+        self.check_length(length, "arrival length")
+        if state.count == COUNT_MASK:
+            raise TraceError(f"packet count of flow {number} overflows")
+
+        if state.pending:
+            if state.count == 0:
+                state.saved = length
+                state.saved_valid = True
+        elif state.count == 0:
+            self.activate(number, state, length)
+        state.count += 1
+
+    def reply(self, number, head_length, dispatched_length):
+        state = self.flow(number)
+        if not state.pending:
+            raise TraceError(f"reply for flow {number}, which has no pick outstanding")
+        if head_length:
+            self.check_length(head_length, "head length")
+        if dispatched_length not in (0, state.picked_length):
+            raise TraceError(f"reply for flow {number} dispatched {dispatched_length} bytes, the pick took {state.picked_length}")
+
+        self.release(number, state)
+        saved_valid = state.saved_valid
+        state.saved_valid = False
+
+        # A void dispatch means the shell had already lost the queue
+        if dispatched_length == 0:
+            state.count = 0
+            return
+        if state.count == 0:
+            return
+
+        if head_length:
+            length = head_length
+        elif saved_valid:
+            length = state.saved
+        else:
+            raise TraceError(f"reply for flow {number} reports an empty queue, but {state.count} packets are counted")
+        state.head = length
+        self.insert(number, state)
+
+    def announce(self, number, length, count):
+        state = self.flow(number)
+        self.check_length(length, "announced head length")
+        if not 1 <= count <= COUNT_MASK:
+            raise TraceError(f"announced count {count} of flow {number} is out of range")
+        if state.in_tree:
+            raise TraceError(f"announce for flow {number}, which is already in its tree")
+        if state.pending:
+            self.release(number, state)
+        state.count = count
+        state.pending = False
+        state.saved_valid = False
+        self.activate(number, state, length)
+
+    def clear(self):
+        for state in self.flows:
+            state.clear()
+        for group in self.groups:
+            group.clear()
+
+    def config(self, number, iw, bonded, slot):
+        state = self.flow(number)
+        if state.count or state.pending:
+            raise TraceError(f"config of flow {number} while it is backlogged or picked")
+        if not 1 <= iw <= 0xFFFF:
+            raise TraceError(f"inverse weight {iw} of flow {number} is out of range")
+        if bonded not in (0, 1) or not 0 <= slot < CHANNELS_PER_GROUP:
+            raise TraceError(f"channel set {bonded} {slot} of flow {number} is out of range")
+        state.iw = iw
+        state.bonded = bonded
+        state.slot = slot
+
+    def pick(self, channel):
+        self.check_channel(channel)
+        group_index = channel // CHANNELS_PER_GROUP
+        slot = channel % CHANNELS_PER_GROUP
+        group = self.groups[group_index]
+        if group.pending:
+            raise TraceError(f"pick on channel {channel} while group {group_index} has a pick outstanding")
+
+        # Choose between the narrow and the wide root
+        narrow = self.root(group_index, slot)
+        wide = self.root(group_index, WIDE_SET)
+        if narrow is None and wide is None:
+            return None
+        if narrow is None:
+            number = wide
+        elif wide is None:
+            number = narrow
+        else:
+            narrow_key = self.flows[narrow].tag + group.offset[slot]
+            wide_key = self.flows[wide].tag + group.offset[WIDE_SET]
+            if self.unfair == "wide":
+                number = wide
+            elif before(narrow_key, wide_key):
+                number = narrow
+            elif before(wide_key, narrow_key):
+                number = wide
+            else:
+                number = min(narrow, wide)
+
+        state = self.flows[number]
+        set_index = state.set_index
+        start = state.tag
+        length = state.head
+
+        # Clocks
+        group.set_clock[set_index] = tag_max(group.set_clock[set_index], start)
+        old_vclock = group.vclock
+        group.vclock = tag_max(group.vclock, (start + group.offset[set_index]) & TAG_MASK)
+        if group.vclock < old_vclock:
+            self.wraps[group_index] += 1
+        for index in range(SETS_PER_GROUP):
+            lag = signed(group.set_clock[index] + group.offset[index] - group.vclock)
+            if lag < -LAG_LIMIT:
+                group.offset[index] = (group.vclock - LAG_LIMIT - group.set_clock[index]) & TAG_MASK
+
+        # Flow
+        state.tag = (start + length * state.iw) & TAG_MASK
+        state.count -= 1
+        state.pending = True
+        state.picked_length = length
+        group.pending += 1
+        group.set_pending[set_index] += 1
+        self.remove(number, state)
+        seq = state.seq
+        state.seq = (seq + 1) & SEQ_MASK
+        return Pick(channel, number, length, start, state.tag, group.vclock, seq)
+
+
+# Trace text
+
+OP_FIELDS = {"A": 2, "R": 3, "N": 3, "X": 0, "W": 4, "P": 6}
+
+
+def parse_op(line):
+    """Return (kind, fields) or None for a blank or comment line."""
+    text = line.split("#", 1)[0].strip()
+    if not text:
+        return None
+    words = text.split()
+    kind = words[0]
+    if kind not in OP_FIELDS or len(words) != OP_FIELDS[kind] + 1:
+        raise ValueError(f"unparsed line: {line.rstrip()}")
+    try:
+        fields = [int(word, 10) for word in words[1:]]
+    except ValueError:
+        raise ValueError(f"unparsed line: {line.rstrip()}") from None
+    return kind, fields
+
+
+def format_pick(channel, pick):
+    if pick is None:
+        return f"P {channel} -1 0 0 0 0"
+    return f"P {channel} {pick.flow} {pick.length} {pick.start} {pick.finish} {pick.vclock}"
+
+
+def apply_op(scheduler, kind, fields):
+    """Apply one non-pick operation."""
+    if kind == "A":
+        scheduler.arrival(*fields)
+    elif kind == "R":
+        scheduler.reply(*fields)
+    elif kind == "N":
+        scheduler.announce(*fields)
+    elif kind == "X":
+        scheduler.clear()
+    elif kind == "W":
+        scheduler.config(*fields)
+    else:
+        raise ValueError(f"not an operation: {kind}")
+
+
+@dataclass
+class CheckResult:
+    ok: bool
+    message: str
+    lines: int = 0
+    ops: int = 0
+    picks: int = 0
+    found: int = 0
+    wraps: int = 0
+
+
+def check_trace(lines, variant, unfair=""):
+    """Replay a recorded trace and compare every pick with the model."""
+    scheduler = Scheduler(variant, unfair=unfair)
+    result = CheckResult(False, "", 0)
+    for number, line in enumerate(lines, 1):
+        result.lines = number
+        try:
+            op = parse_op(line)
+        except ValueError as error:
+            result.message = f"line {number}: {error}"
+            return result
+        if op is None:
+            continue
+        kind, fields = op
+        result.ops += 1
+
+        try:
+            if kind != "P":
+                apply_op(scheduler, kind, fields)
+                continue
+            channel = fields[0]
+            pick = scheduler.pick(channel)
+        except TraceError as error:
+            result.message = f"line {number}: {error}"
+            return result
+
+        result.picks += 1
+        expected = format_pick(channel, pick)
+        recorded = "P " + " ".join(str(field) for field in fields)
+        if expected != recorded:
+            result.message = (f"line {number}: pick differs\n"
+                              f"  trace: {recorded}\n"
+                              f"  model: {expected}  (P channel flow length S F V)")
+            return result
+        if pick is not None:
+            result.found += 1
+
+    result.wraps = sum(scheduler.wraps)
+    if result.ops == 0:
+        result.message = "no operations in the trace"
+        return result
+    result.ok = True
+    result.message = (f"{result.ops} operations, {result.picks} picks "
+                      f"({result.found} found) match the model")
+    return result
