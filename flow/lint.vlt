@@ -1,0 +1,9 @@
+`verilator_config
+// Behavioural models of vendor primitives are simulation only and keep the vendor port lists
+lint_off -file "*sim/ecp5/*"
+
+// Unused primitive and unit outputs are left open by name, so the list stays complete
+lint_off -rule PINCONNECTEMPTY
+
+// Package constants serve many units, and each lint top uses only some
+lint_off -rule UNUSEDPARAM -file "*rtl/common/tm_pkg.sv"
