@@ -1,0 +1,385 @@
+Budgets
+=======
+
+The figures on this page are derived by arithmetic from the formats and the rules of the
+specification unless a run is named. SDRAM timing comes from the part we model, a 256 Mbit
+x32 SDR SDRAM with four banks of 4,096 rows of 512 columns at CAS latency 3 and 125 MHz.
+Its figures are assumed until the board's part is confirmed.
+
+.. list-table:: Assumed SDRAM timing, in 8 ns cycles
+   :header-rows: 1
+
+   * - tRCD
+     - tRP
+     - tRAS
+     - tRC
+     - tWR
+     - tMRD
+     - tRFC
+     - Refresh
+   * - 3
+     - 3
+     - 6
+     - 9
+     - 2
+     - 2
+     - 9
+     - 4,096 rows per 64 ms, one command every 15.6 us
+
+Arrivals and scheduler operations
+---------------------------------
+
+A 64-byte frame takes 84 bytes on the wire with preamble and gap, so two ports at 1 Gb/s
+bring at most 2 x 10^9 / (84 x 8) = 2.98 M frames per second.
+
+Channels are paced in ``L`` bytes, so all 32 channels at 60 Mb/s take at most 1.92 x 10^9 /
+(8 x 60) = 4.0 M picks per second at ``L`` = 60 while the buffer drains. Each pick has one
+reply. The tag engine takes one operation per cycle, so it needs 2.98 + 4.0 + 4.0 = 11.0 M
+operations per second against 90 M offered, a margin of 8 times.
+
+A group of four channels at 60 Mb/s needs a pick every 2 us at ``L`` = 60, which is 180
+``sched_clk`` cycles. Because of the pick hold a group is busy from the start of a pick
+until its reply has been taken, so that round trip must stay below 180 cycles. We budget it
+at 45 cycles (500 ns), which is four times margin.
+
+.. list-table:: Pick round trip budget
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+   * - tag engine and tree removal
+     - 12 ``sched_clk`` cycles
+   * - channel pipeline and dispatch boundary registers
+     - 4 ``sched_clk`` cycles
+   * - dispatch FIFO into ``sys_clk``
+     - 4 ``sys_clk`` cycles
+   * - head unlink and reply
+     - 8 ``sys_clk`` cycles
+   * - event FIFO into ``sched_clk`` and boundary registers
+     - 6 ``sched_clk`` cycles
+   * - total
+     - 22 ``sched_clk`` plus 12 ``sys_clk`` cycles, 340 ns
+
+SDRAM load
+----------
+
+Packets alternate between the two chips, so each chip takes half of them. A packet is
+written once and read once, each time ``2 + ceil(L / 4)`` words. We charge every access as
+if the controller opened and closed its row around it, with no overlap between banks. A
+write burst then costs ``tRCD + n + tWR + tRP``, or ``n + 8`` cycles, and a read burst
+costs ``tRCD + CL + n + tRP``, or ``n + 9`` cycles, with bursts of at most 64 words in both
+directions. Refresh costs tRFC plus a precharge, 12 cycles in every 1,953, or 0.6 %.
+
+.. list-table:: SDRAM load per chip at full ingress (2 x 1 Gb/s), derived
+   :header-rows: 1
+
+   * - ``L``
+     - Frame
+     - Words
+     - Write cycles
+     - Read cycles
+     - Packets per chip
+     - Busy with refresh
+   * - 60
+     - 64
+     - 17
+     - 25
+     - 26
+     - 1.488 M/s
+     - 61.3 %
+   * - 61
+     - 65
+     - 18
+     - 26
+     - 27
+     - 1.471 M/s
+     - 63.0 %
+   * - 64
+     - 68
+     - 18
+     - 26
+     - 27
+     - 1.420 M/s
+     - 60.8 %
+   * - 65
+     - 69
+     - 19
+     - 27
+     - 28
+     - 1.404 M/s
+     - 62.4 %
+   * - 1,518
+     - 1,522
+     - 382
+     - 430
+     - 436
+     - 81.1 k/s
+     - 56.8 %
+
+The worst case is the 65-byte frame (``L`` = 61), where the FCS-free length needs a partly
+filled last word. At 63 % busy each chip keeps 37 % of its cycles free. The
+requirements' planning figure of 70 % efficiency (5.6 Gb/s for both banks) covers the
+3.9 Gb/s of traffic, and our own count shows where the 30 % goes at small frames.
+
+Buffer depth
+------------
+
+The 16,384 descriptors bound the buffer. At the full egress rate of 1.92 Gb/s they hold
+16,384 x 1,518 x 8 / 1.92 x 10^9 = 104 ms of maximum-size packets and 16,384 x 60 x 8 /
+1.92 x 10^9 = 4.1 ms of minimum-size ones. The requirements quote about 6 ms for minimum
+size, which counts the 84 wire bytes of each frame (5.7 ms). We keep their figure as the
+external one and record that in ``L`` bytes the depth is 4.1 ms.
+
+Egress link
+-----------
+
+Six lanes at 500 Mb/s carry 3 bytes per ``egress_clk`` cycle, 375 MB/s. One word in 256 is
+an ALIGN word, which leaves 373.5 MB/s (2.99 Gb/s) for the byte stream. A link packet is
+``L + 12`` bytes.
+
+.. list-table:: Egress link load with every channel at 60 Mb/s, derived
+   :header-rows: 1
+
+   * - ``L``
+     - Packets
+     - Link bytes per second
+     - Load
+   * - 60
+     - 4.00 M/s
+     - 288 M
+     - 77.1 %
+   * - 64
+     - 3.75 M/s
+     - 285 M
+     - 76.3 %
+   * - 1,518
+     - 158 k/s
+     - 242 M
+     - 64.8 %
+
+Arrival to eligible
+-------------------
+
+A packet that arrives at an idle flow must be eligible within 2 us of its last byte at the
+pin. The path never waits for the SDRAM, because the frame is linked and announced as soon
+as its ``END`` beat is accepted.
+
+.. list-table:: Arrival to eligible, estimated per stage
+   :header-rows: 1
+
+   * - Stage
+     - Estimate
+   * - RGMII capture, FCS check and ``END`` beat
+     - 4 ``rgmii*_rx_clk`` cycles, 32 ns
+   * - receive FIFO into ``sys_clk``
+     - 4 ``sys_clk`` cycles, 32 ns
+   * - link to the flow queue and ``EV_ARRIVAL``
+     - 6 ``sys_clk`` cycles, 48 ns
+   * - event FIFO into ``sched_clk`` and boundary registers
+     - 6 ``sched_clk`` cycles, 67 ns
+   * - tag engine
+     - 8 ``sched_clk`` cycles, 89 ns
+   * - tree update to the root, 10 levels in variant B
+     - 12 ``sched_clk`` cycles, 133 ns
+   * - total
+     - 0.40 us
+
+The estimate leaves room for the event FIFO to hold about 100 events ahead of the arrival
+before the limit is reached. The testbench measures the worst case at every arrival.
+
+Out of sequence
+---------------
+
+A pick commits the packet within the channel's window, so it leaves the RF at most
+``window / R`` after its pick plus its transit through the read path and the link
+multiplexer. A later packet of the same flow on another channel leaves no earlier than its
+own pick plus the shortest transit. Two packets of one bonded flow therefore leave at most
+``window / R`` plus the spread of the transit apart. We budget that spread at 250 us, which
+covers one full round of the link multiplexer with every channel sending a maximum-size
+packet (32 x 1,530 bytes at 373.5 MB/s, 131 us) and the read queue. With a 4,096-byte
+window at 60 Mb/s, ``window / R`` is 546 us, and the worst case is 0.80 ms of the 1 ms
+limit. The same bound gives the largest window at a rate ``R``, ``R x 750 us / 8``.
+
+To keep a channel busy the window must also cover a maximum-size packet plus the bytes
+sent during the credit loop. The loop is one round of credit messages (18.4 us), one
+message time (0.6 us) and the transit to the modulator in steady load, for which we allow
+50 us, about 70 us in all, or 525 bytes at 60 Mb/s.
+
+Register read latency
+---------------------
+
+A core read costs 4 ``sys_clk`` cycles in the SPI port and the request toggle, 3
+``sched_clk`` cycles to synchronize and broadcast the request, at most 32 cycles until the
+acknowledge or the time-out, and 4 ``sys_clk`` cycles to bring the answer back. That is
+64 ns plus 389 ns, 453 ns, against the 600 ns between the last address bit and the first
+data bit at 12.5 MHz.
+
+Pins and banks
+--------------
+
+On the CABGA554 package the top side has banks 0 and 1 (32 and 40 user pins), the right
+side banks 2 and 3 (32 and 48), the left side banks 7 and 6 (32 and 48), and the bottom
+side only bank 4 (14 user pins) beside bank 8 (13 configuration pins, wired to the shared
+flash). The board puts the SDRAM at 3.3 V on the top and bottom, Ethernet at 2.5 V on the
+right and LVDS at 2.5 V on the left. True LVDS outputs exist only on the left and right
+sides, which suits the board's choice.
+
+A 32-bit SDR SDRAM needs 56 pins (clock, CKE, CS, RAS, CAS, WE, two bank address pins, 12
+address pins, 4 DQM pins and 32 DQ pins). SDRAM A and the 9 other 3.3 V pins fit the 72 pins
+of banks 0 and 1. The bottom bank holds only 14 of the 56 pins of SDRAM B, so the other 42
+go to bank 3, the lower bank of the right side, which must then run at 3.3 V. Ethernet keeps
+bank 2, whose 32 pins cover the 27 it needs.
+
+.. list-table:: Bank plan
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - User pins
+     - VCCIO
+     - Use
+     - Pins used
+   * - 0, 1
+     - top
+     - 72
+     - 3.3 V
+     - SDRAM A, ``clk_125`` on the PLL input of the upper left corner, SPI, ``irq_n``,
+       ``rst_n``, ``led``
+     - 65
+   * - 2
+     - right, upper
+     - 32
+     - 2.5 V
+     - both RGMII ports, ``mdc``, ``mdio``, ``phy_rst_n``
+     - 27
+   * - 3, 4
+     - right lower, bottom
+     - 48 + 14
+     - 3.3 V
+     - SDRAM B
+     - 56
+   * - 6
+     - left, lower
+     - 48
+     - 2.5 V
+     - egress link, six data pairs and a clock pair on true LVDS pairs
+     - 14
+   * - 7
+     - left, upper
+     - 32
+     - 2.5 V
+     - credit link, clock pair on a PCLK pair, two data pairs
+     - 6
+   * - 8
+     - bottom
+     - 13
+     - flash
+     - configuration only
+     - 0
+
+That is 168 pins of 259. The PHYs add the RGMII delays in both directions, and the SDRAM
+read data is captured on ``sdram_capture_clk``, whose phase comes from the SDRAM interface
+timing budget.
+
+Logic and block RAM
+-------------------
+
+Variant A is capped at 52,900 LUTs as nextpnr reports them after routing. The requirements'
+unit estimates for variant A add up to 52,940 LUTs, 40 over the cap, so the cap governs and
+the core must come in below its estimate. The saving is planned in the channel selectors
+and pacers, which are one time-shared pipeline instead of 32 copies, and in the sorters,
+whose five trees per group share one update pipeline.
+
+.. list-table:: LUT budget, variant A
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Budget
+   * - ingress MAC, parser and classifier, two
+     - 6,000
+     - 6,000
+   * - SDRAM controllers, two
+     - 3,000
+     - 3,000
+   * - buffer manager
+     - 4,000
+     - 4,000
+   * - group tag stores and member sorters, eight
+     - 16,000
+     - 16,000
+   * - tag engine and group clocks
+     - 4,000
+     - 4,000
+   * - channel selector and pacer
+     - 9,600
+     - 4,800
+   * - framers and link multiplexer
+     - 7,840
+     - 7,840
+   * - statistics and register port
+     - 2,500
+     - 2,500
+   * - total
+     - 52,940
+     - 48,140
+
+The budget for the shared channel pipeline is half the estimate for 32 copies, because its
+arithmetic exists once and only the state is kept per channel. The budget leaves 4,760 LUTs
+(9 %) below the cap for the later queue-delay statistic and for routing. No synthesis of
+the full design has been run yet, so every figure in this table is an estimate or a budget.
+
+Block RAMs are DP16KD blocks of 18 Kbit, used as 512 x 36, 1,024 x 18, 2,048 x 9 or
+4,096 x 4. The count below is derived from the table sizes. A node of a sorter tree holds
+the member number and the 32-bit tag of its winner and a valid bit, 41 bits in variant A
+and 43 in variant B. The levels of at least 64 nodes per tree are in block RAM, with the
+five trees of a group sharing the RAM of each level.
+
+.. list-table:: Block RAM count, derived from the planned structure
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Unit
+     - Contents
+     - A
+     - B
+   * - ingress
+     - two 1,024 x 36 receive FIFOs, two 4,096 x 16 flow tables
+     - 12
+     - 12
+   * - SDRAM controllers
+     - write and read data queues
+     - 8
+     - 8
+   * - buffer manager
+     - 16,384 x 36 descriptors, 4,096 heads, tails and counts of 14 bits
+     - 44
+     - 44
+   * - tag engine
+     - 104 bits of state per flow
+     - 12
+     - 24
+   * - member sorters
+     - A: 640 and 320 nodes of 41 bits per group. B: 2,560, 1,280, 640 and 320 nodes of
+       43 bits per group
+     - 40
+     - 76
+   * - framers
+     - one 512 x 36 FIFO per channel
+     - 32
+     - 16
+   * - statistics
+     - three 32-bit counters per flow
+     - 12
+     - 24
+   * - low-latency class and shaper
+     - not built yet, planned bucket state, profiles and calendar
+     - 0
+     - 24
+   * - total
+     -
+     - 160
+     - 228
+
+Variant A fits with 48 block RAMs to spare. Variant B as planned needs 228 of 208 and
+misses by 20. Without the shaper, which is not built yet, it needs 204 and fits by 4.

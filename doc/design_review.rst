@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. The
+first table holds the faults found in the plan, the second those found when the fixes were
+worked through. Model cases are trace files of the tag model in ``tests/cases/model/``,
+checked by ``model/tests/test_tags.py``. Top-level tests are scenario files in
+``tests/cases/tb/``.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A modem hears only channel 6 of group 1. Its flow is either picked on channels 4, 5
+       and 7 as well, or channel 6 must leave the group.
+     - high
+     - Every flow has a channel set, either one slot or the whole group, and each set has
+       its own tree. A pick for channel ``c`` compares the roots of its slot's tree and of
+       the group's tree.
+     - model case ``offset``, ``test_wrapping_tags_match_unbounded_reference``. The top-level
+       test of bonded and single-channel flows on shared channels is not written yet.
+   * - 2
+     - After a resume, 31 channels hold the link multiplexer for 126 us while channel 31
+       with 800 bytes queued picks 1,518 bytes, which needs 2,318 bytes of a 2,048-byte
+       framer FIFO. The stalled read blocks every channel and ingress.
+     - high
+     - A channel asks only while its words in flight plus 383 fit in 512. The multiplexer
+       uses deficit round robin by bytes.
+     - not written yet (credit-clock return with mixed 64- and 1,518-byte flows, and an
+       assertion that no framer FIFO overflows)
+   * - 3
+     - An activation enters the engine in cycle 100 and a pick of the same group in cycle
+       101. The root does not yet show the flow, so the RTL picks another flow than the
+       model.
+     - high
+     - A pick waits until no earlier operation on its group is in the engine or the trees.
+     - model cases ``hold`` and ``hold_other_group``, and the trace comparison of every
+       top-level test (not written yet). The Murphi model of the tag engine is not written
+       yet.
+   * - 4
+     - A 1,518-byte packet on chip 0 is picked on channel 0 before a 64-byte packet of the
+       same flow on chip 1 on channel 1. The short read ends first, so the multiplexer
+       numbered it first.
+     - high
+     - The core assigns the sequence number at the pick. It goes out with the dispatch and
+       comes back as word 0 of the read stream.
+     - ``test_per_flow_order_follows_arrival`` of the traffic check. The top-level test that
+       forces the case is not written yet.
+   * - 5
+     - A flow's last packet is picked just before the credit clock stops and the next one
+       arrives. The reply is held by the frozen engine, or the arrival comes while the flow
+       is still picked and the empty reply strands it.
+     - high
+     - The core counts packets from the events, activates on a count from 0 to 1, and uses
+       the reply's head length only while the count is above 0. During a loss only picks
+       stop.
+     - model case ``overtake`` and the Murphi model ``descriptors.m``. The top-level test
+       with a credit-clock loss is not written yet.
+   * - 6
+     - ``sched_clk`` resets alone while the modulator's count for channel 7 is 45,000. The
+       available credit wraps negative and the channel never asks again, or at 20,000 it
+       sends 13 maximum-size packets into a few KB.
+     - high
+     - The modulator reports cumulative ``A`` and queued ``Q``. After every reset on the
+       credit path and on clock return the channel waits in ``RESYNC`` and reloads ``T``
+       from ``A``. A jump beyond the window is rejected.
+     - not written yet (reset of each domain in mid-traffic, modulator restart, Murphi
+       model of the credit accounting)
+   * - 7
+     - ``sched_clk`` resets while flow 300 is at its queue limit. The core forgets the flow,
+       the shell keeps 64 descriptors, and every new frame of the flow is dropped. A
+       crossing FIFO whose writer resets alone replays 27 stale events.
+     - high
+     - After a core reset the shell announces every non-empty queue. A ``sys_clk`` reset
+       drops the buffer and sends ``EV_CLEAR``. A crossing FIFO resets on both sides when
+       either side resets.
+     - Murphi model ``descriptors.m`` (one reset of each of ``sys_clk`` and ``sched_clk``),
+       model case ``clear``, ``test_reset_allows_a_sequence_restart``. The top-level reset
+       tests are not written yet.
+   * - 8
+     - An 11-bit arrival stamp in 64 us units wraps at 131 ms. A packet held 200 ms during
+       a loss of the credit clock reads 69 ms.
+     - medium
+     - Word 0 of every slot holds a 32-bit arrival time in microseconds.
+     - not written yet (a packet held longer than 131 ms, checked once the delay statistic
+       exists)
+   * - 9
+     - The unit estimates of variant A sum to 52,940 LUTs against the cap of 52,900.
+     - high
+     - One time-shared channel pipeline and one update pipeline per sorter group. The
+       budget per unit is in *Budgets*.
+     - full-size routed run of variant A, not run yet
+   * - 10
+     - A 64-byte frame's write waits 390 cycles behind a 1,518-byte read and is eligible
+       after 3.4 us. After a credit-clock return 32 picks queue 50 us of reads and a
+       receive FIFO overflows in 33 us.
+     - high
+     - Separate write and read queues per chip with writes first, reads in bursts of at
+       most 64 words, reads in flight capped, and enqueue never waits for the SDRAM.
+     - not written yet (latency from the last byte to eligible under full read load, and
+       no receive FIFO overflow across a credit-clock return)
+   * - 11
+     - With a 16 KB modulator window at 60 Mb/s, packets of one flow leave 2.2 ms apart,
+       and the pacer lost tokens while a pick was pending.
+     - high
+     - A window register per channel bounds the committed bytes, about 4 KB at 60 Mb/s.
+       The bucket cap includes the worst pick delay.
+     - not written yet (long run of a bonded flow over unequal channel loads, worst
+       out-of-sequence time against 1 ms)
+   * - 12
+     - A single-channel flow beside a bonded flow of equal weight lags the group clock by
+       about 2.5e11 tag units a second, so its signed comparison wraps within 10 ms.
+     - high
+     - Tags are kept within ``D`` of the group clock, now by per-set offsets (second
+       review, case 1).
+     - ``test_wrapping_tags_match_unbounded_reference`` and model case ``offset``
+   * - 13
+     - Per-channel trees over 1,024 flows, the shell sized for 4,096 flows, the shaper and
+       the statistics bring variant B to about 202 of 208 block RAMs.
+     - medium
+     - An exact count is kept in *Budgets*. The sorter uses five trees per group, one for
+       bonded flows and one per channel for single-channel flows.
+     - synthesis of variant B in CI with its block RAM count, and the routed run of variant
+       B, neither run yet
+
+Review of the fixes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two single-channel flows of different weights share a channel beside a bonded
+       flow. Both fall behind ``V - D`` and are clamped to the same tag, so their weights
+       no longer count.
+     - high
+     - Each set has its own clock and offset. The clamp moves the offset of the whole set
+       and leaves the differences inside it.
+     - model case ``offset``
+   * - 2
+     - Packets lost on the link were counted in ``T`` and never in ``A``, so the channel's
+       window shrank for good.
+     - high
+     - Idle reload sets ``T`` to ``A`` while the channel has had nothing in flight for
+       ``resync_wait`` cycles.
+     - not written yet
+   * - 3
+     - After a ``sched_clk`` reset the header FIFO of a channel was empty while reads of
+       earlier dispatches were still arriving, so headers were paired with the wrong
+       packets.
+     - high
+     - The sequence number goes out with the dispatch and comes back as word 0 of the read
+       stream, and the flush waits for ``reads_idle`` before it clears the framer FIFOs.
+     - ``test_reset_allows_a_sequence_restart`` of the traffic check. The top-level reset
+       test is not written yet.
+   * - 4
+     - ``T`` was reloaded from ``A`` while packets of the channel were still in flight, and
+       the channel blocked.
+     - high
+     - ``RESYNC`` waits until the words in flight are 0 and then for a message received
+       ``resync_wait`` cycles later.
+     - not written yet
+   * - 5
+     - Two channels of a group picked close together. The second pick ran while the first
+       winner was out of its tree and skipped a flow that was due.
+     - high
+     - The group's next pick waits until the reply of its previous pick has returned.
+     - model case ``hold``
+   * - 6
+     - An arrival overtook an empty reply of the same flow, and the packet was never
+       scheduled.
+     - high
+     - The pending bit keeps the flow out of its tree until the reply, and the saved length
+       gives the reply a head length.
+     - model case ``overtake``

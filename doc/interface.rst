@@ -1,0 +1,206 @@
+Interface behaviour
+===================
+
+This page says what can be seen at every port of ``tm_top`` and at every register, and what
+happens wherever two requests can meet on one address or resource. The formats are given
+in *Formats*, the register fields in *Register port* and the scheduling rules in
+*Scheduler*.
+
+Top-level ports
+---------------
+
+The balls of every port are in the pin and bank plan (see Pins and banks in *Budgets*). A
+differential port is named by its positive ball.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 12 14 38
+
+   * - Port
+     - Dir
+     - Standard
+     - Clock
+     - Function
+   * - ``clk_125``
+     - in
+     - LVCMOS33
+     - itself
+     - board oscillator, reference of both PLLs
+   * - ``rst_n``
+     - in
+     - LVCMOS33
+     - async
+     - board reset, active low, resets every domain
+   * - ``rgmii{0,1}_rxc``, ``_rxd[3:0]``, ``_rx_ctl``
+     - in
+     - LVCMOS25
+     - ``rgmii*_rx_clk``
+     - RGMII receive, delay added by the PHY
+   * - ``rgmii{0,1}_txc``, ``_txd[3:0]``, ``_tx_ctl``
+     - out
+     - LVCMOS25
+     - ``sys_clk``
+     - RGMII transmit, kept idle
+   * - ``mdc``, ``mdio``, ``phy_rst_n``
+     - out, inout, out
+     - LVCMOS25
+     - ``sys_clk``
+     - PHY management and reset
+   * - ``sdram_{a,b}_clk``, ``_cke``, ``_cs_n``, ``_ras_n``, ``_cas_n``, ``_we_n``,
+       ``_ba[1:0]``, ``_addr[11:0]``, ``_dqm[3:0]``
+     - out
+     - LVCMOS33
+     - ``sys_clk``
+     - SDRAM clock and command
+   * - ``sdram_{a,b}_dq[31:0]``
+     - inout
+     - LVCMOS33
+     - ``sys_clk``, ``sdram_capture_clk``
+     - SDRAM data
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - LVCMOS33
+     - sampled in ``sys_clk``
+     - register port
+   * - ``spi_miso``
+     - out
+     - LVCMOS33
+     - ``sys_clk``
+     - register port, driven low while ``spi_cs_n`` is high
+   * - ``irq_n``, ``led[1:0]``
+     - out
+     - LVCMOS33
+     - ``sys_clk``
+     - interrupt and status
+   * - ``egress_data[5:0]``, ``egress_clk``
+     - out
+     - LVDS
+     - ``edge_clk``
+     - egress link lanes and forwarded clock
+   * - ``credit_clk``, ``credit_data[1:0]``
+     - in
+     - LVDS
+     - ``credit_clk``
+     - credit link
+
+Ethernet receive
+----------------
+
+A frame is accepted when it carries 64 to 1,522 bytes including its FCS. A frame with an
+802.1Q tag is looked up with its VLAN ID, and an untagged frame with VLAN ID 0, in the flow
+table of its port. A frame without a valid entry, a runt, an oversize frame, a frame with a
+bad FCS and a frame lost to a receive FIFO overflow are dropped. Every drop is counted by
+reason in the statistics (``0x0210 + r``) and, when its flow is known, in the flow's drop
+counter.
+
+Frames of one port enter their flow queue in the order they were received. Frames of the
+two ports that belong to one flow enter the queue in the order in which the buffer manager
+accepts their ``END`` beats. How frames of the two ports interleave is otherwise free.
+
+Egress link
+-----------
+
+The link carries the packets of every channel. Per channel, packets appear in the order in
+which they were picked, and per flow their sequence numbers rise by one with every packet,
+wrapping at 16 bits. A flow bonded over several channels can appear out of order across
+channels by at most the specification's 1 ms at the RF. The link multiplexer visits the
+channels in deficit round robin, so the order of packets of different channels is free.
+After a reset of ``egress_clk`` and during the flush that follows any reset, the link
+carries IDLE bytes and ALIGN words only.
+
+A packet whose data was lost to a reset never appears, and the sequence numbers of its flow
+then show a gap. After ``EV_CLEAR`` every flow starts again at sequence number 0.
+
+Credit link
+-----------
+
+A message is used only if its CRC is good and its channel is below ``NUM_CHANNELS``.
+Messages with a bad CRC are counted in the shell (``0x001D``), good ones in ``0x001C``.
+A message in flight across a reset of ``credit_clk`` or ``sched_clk`` is discarded with the
+contents of the crossing FIFO. The channel it was for is in ``RESYNC`` after either reset
+and waits for a later message, so the lost message is never needed.
+
+Register port
+-------------
+
+Accesses are handled one at a time and in the order of their SPI frames. A write takes
+effect before the response of the next access is formed. A read of a register that no unit
+owns returns ``0xDEADBEEF``, and a write to it has no effect. A shell address that holds no
+register reads 0. A read whose answer is not back by the first data bit returns
+``0xDEADBEEF``, and so does any read issued while an earlier access is still outstanding.
+A frame that started while ``sys_clk`` was in reset is ignored up to the rise of
+``spi_cs_n``.
+
+Channel registers (rate, cap and window) can be written at any time and take effect at the
+channel's next visit. Clearing a channel's enable bit stops new requests. A pick already
+outstanding on that channel completes and is dispatched.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - frames of two ports for one flow
+     - Queued in the order in which the buffer manager accepts their ``END`` beats. The
+       interleaving between the ports is free.
+   * - an activation and a pick of the same group
+     - The pick sees the activation if the activation entered the engine first. A pick that
+       entered first does not see it, and the activated flow waits for the next pick.
+   * - two channels of one group asking close together
+     - The second pick starts only after the reply of the first has been taken, so it sees
+       the first winner back in its tree with its new tag. Which channel goes first follows
+       the pipeline's visiting order.
+   * - picks of different groups
+     - Independent. They can start in adjacent cycles and their order is free.
+   * - a head reply and an arrival for the same flow
+     - Either order leaves the flow in its tree once, with the right head length (see
+       Packet count and pending rules in *Scheduler*). An arrival that comes while the flow
+       is pending and has no packet counted keeps its length in ``saved``, which the reply
+       uses if it reports an empty queue.
+   * - a dispatch for an empty flow
+     - The shell issues no read and answers ``EV_REPLY`` with ``aux`` 0. The core treats the
+       pick as void and sets the flow's count to 0. This happens only when a ``sys_clk``
+       reset has dropped the queues, and the ``EV_CLEAR`` that follows starts a flush, which
+       clears the channel's words in flight and resynchronizes its credit.
+   * - a flow configuration write while the flow is busy
+     - Not allowed. Software must write a flow's configuration only while it has no packet
+       queued and no pick outstanding, for example before it is entered in the flow table.
+   * - a register write and a counter update of the same counter
+     - The write clears the counter. An increment in the same cycle is counted after the
+       clear, so the counter reads 1 afterwards and no event is lost.
+   * - a register read and a counter update of the same counter
+     - The read returns the value before an increment of the same cycle.
+   * - a credit message and a reset
+     - A message in flight across the reset is discarded by the reset of the crossing FIFO.
+       The channel resynchronizes on a later message.
+   * - a credit message and a pick on the same channel
+     - The pick adds its length to ``T`` first. The message is compared with the new ``T``.
+   * - a flow table write and a frame of that port and VLAN
+     - The frame uses the entry as it was when the frame's header was looked up. Which one
+       that is, for a write close to the frame, is free.
+   * - a write and a read of one SDRAM slot
+     - The read is never issued before every write of the slot has been issued.
+   * - a read of a slot and the reuse of its descriptor
+     - The descriptor returns to the free list only after the read of its slot has
+       completed.
+   * - reads of different channels
+     - They may interleave word by word on the read stream. Each channel receives its own
+       packets whole and in dispatch order.
+
+Resets at the ports
+-------------------
+
+While the logic behind a port is in reset the port accepts no transfer. A stream output
+holds ``valid`` low, a stream input holds ``ready`` low, and a valid-only input is ignored.
+In the first cycle after a reset ends a port can be presented with a transfer. The
+valid/ready boundary registers raise ``ready`` one cycle after their reset ends, so a word
+presented in that first cycle is held by its sender and taken in the next one. A valid-only
+input (``credit_valid``) is sampled from the first cycle after the reset.
+
+While ``sched_clk`` is in reset every core register access is answered with ``0xDEADBEEF``
+and has no effect. The shell registers are unavailable only during a ``sys_clk`` reset,
+when the SPI port ignores frames.

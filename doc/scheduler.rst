@@ -1,0 +1,341 @@
+Scheduler
+=========
+
+The scheduler runs in ``sched_clk``. The tag engine keeps the state of every flow and the
+clocks of every group, the member sorters keep the flows of each group in order of their
+tags, and the channel pipeline decides when a channel may ask its group for a packet. The
+arithmetic is start-time fair queueing over each group, with one extra clock and offset per
+channel set. A Python model of exactly this arithmetic reads the operation trace of the RTL
+and must agree with every pick and every tag.
+
+.. _tag-arithmetic:
+
+Tag arithmetic
+--------------
+
+Tags, set clocks, offsets and group clocks are 32-bit unsigned values that wrap. We compare
+them by signed difference, so ``a < b`` means that ``a - b``, taken as a signed 32-bit
+number, is negative, and ``max`` and ``min`` follow the same rule.
+
+.. list-table:: Scheduler state
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Name
+     - Bits
+     - Meaning
+   * - ``V[g]``
+     - 32
+     - group clock, in effective units
+   * - ``C[g][s]``
+     - 32
+     - clock of set ``s`` (0 to 3 for ``N0`` to ``N3``, 4 for ``W``), in raw units
+   * - ``O[g][s]``
+     - 32
+     - offset of set ``s``. An effective value is the raw value plus ``O``.
+   * - ``T[f]``
+     - 32
+     - raw tag. The start tag while the flow is in its tree, the last finish tag while it is
+       idle or picked.
+   * - ``head[f]``
+     - 11
+     - length of the head packet
+   * - ``count[f]``
+     - 14
+     - packets queued, as the core knows it
+   * - ``pending[f]``
+     - 1
+     - a pick was made and its reply has not yet returned
+   * - ``saved[f]``
+     - 11
+     - length of an arrival that came while the flow was pending with no packets counted
+   * - ``seq[f]``
+     - 16
+     - sequence number of the next packet picked
+   * - ``iw[f]``
+     - 16
+     - inverse weight, configuration
+   * - ``bonded[f]``, ``slot[f]``
+     - 1, 2
+     - channel set, configuration. ``set(f)`` is 4 for a bonded flow and ``slot[f]``
+       otherwise.
+
+The inverse weight gives the tag units a flow is charged per byte, so a flow's share is
+proportional to ``1 / iw``. For example, flows with ``iw`` of 1,000 and 3,000 that share a
+set are served at a ratio of 3 to 1 in bytes. ``iw`` must not be 0. The maximum increment
+``MAXINC`` is ``2^27`` and the lag limit ``D`` is ``2^29``, four maximum increments. With an
+11-bit length and a 16-bit inverse weight ``L * iw`` is at most 2,047 times 65,535, which
+is 134,150,145 and below ``MAXINC``. The product takes one 18 by 18 multiplier.
+
+Every operation reaches the engine in one ordered stream and is processed as follows.
+
+Activation of flow ``f`` with length ``L`` (with ``s = set(f)``)
+   If ``0 <= T[f] - C[s] <= MAXINC`` (signed) the start tag is ``T[f]``, otherwise it is
+   ``C[s]``. ``T[f]`` takes the start tag, ``head[f]`` takes ``L``, and ``f`` is inserted
+   in tree ``s`` with key ``T[f]``. A flow that went idle only briefly thus keeps its place,
+   and one that was idle for long starts at its set clock.
+
+``EV_ARRIVAL`` (``f``, ``L``)
+   If ``pending[f]`` is set and ``count[f]`` is 0, ``saved[f]`` takes ``L``. If
+   ``pending[f]`` is clear and ``count[f]`` is 0, ``f`` is activated with ``L``. In every
+   case ``count[f]`` is then incremented.
+
+``EV_REPLY`` (``f``, ``Lh``, ``Ld``)
+   ``pending[f]`` is cleared. If ``Ld`` is 0 the shell found the queue empty, the pick was
+   void, and ``count[f]`` is set to 0. Otherwise, if ``count[f]`` is above 0, ``head[f]``
+   takes ``Lh``, or ``saved[f]`` when ``Lh`` is 0, and ``f`` is inserted in its tree with
+   key ``T[f]``, which is its last finish tag and so its next start tag.
+
+``EV_ANNOUNCE`` (``f``, ``L``, ``n``)
+   ``count[f]`` takes ``n``, ``pending[f]`` is cleared, and ``f`` is activated with ``L``.
+
+``EV_CLEAR``
+   Every tree is emptied and ``V``, ``C``, ``O``, ``T``, ``head``, ``count``, ``pending``,
+   ``saved`` and ``seq`` are cleared for every group and flow. Flow configuration is kept.
+
+Configuration write (``f``, ``iw``, ``bonded``, ``slot``)
+   The configuration of ``f`` is replaced. It is allowed only while ``count[f]`` is 0 and
+   ``pending[f]`` is clear (see Flow configuration in *Interface behaviour*).
+
+Pick for channel ``c`` (group ``g = c / 4``, slot ``k = c % 4``)
+   The candidates are the roots of tree ``N_k`` and tree ``W`` of group ``g``, with keys
+   ``root.T + O[k]`` and ``root.T + O[4]``. An empty tree offers no candidate, and with no
+   candidate the pick returns none. Otherwise the smaller key wins and equal keys go to the
+   lower flow number. For the winner ``f`` with ``s = set(f)``, ``S = T[f]`` and
+   ``L = head[f]``, in this order:
+
+   1. ``C[s] = max(C[s], S)``,
+   2. ``V = max(V, S + O[s])``,
+   3. for every set ``s'`` of the group, if ``C[s'] + O[s'] - V < -D`` then
+      ``O[s'] = V - D - C[s']``,
+   4. ``T[f] = S + L * iw[f]``,
+   5. ``count[f]`` is decremented, ``pending[f]`` is set, ``f`` leaves its tree, the pick
+      returns ``{f, L, seq[f]}``, and ``seq[f]`` is incremented.
+
+Within one tree a smaller ``T`` wins and equal tags go to the lower flow number. All flows
+of a tree carry the same offset, so raw tags order them as effective tags would.
+
+Step 3 keeps every set clock within ``D`` of the group clock. A set whose channel carries
+less than its share of the group falls behind ``V`` without bound, and without the clamp
+its tags would wrap within milliseconds and invert the order. Because the offset moves the
+whole set, the differences between the raw tags of one set are never changed, and flows
+that share a single channel keep the ratio of their weights. The clamp changes no order
+against a flow of ``W``. Every set clock is then within ``D`` of ``V``, a start tag is at
+most ``MAXINC`` ahead of its set clock, and one pick adds less than ``MAXINC``, so every
+live tag of a group lies well inside half the tag range, where the signed comparison is a
+total order.
+
+Pick hold
+~~~~~~~~~
+
+A pick for group ``g`` does not start while an earlier operation on ``g`` is still in the
+engine or in the trees of ``g``, nor while any flow of ``g`` has ``pending`` set. Each
+group therefore has at most one pick outstanding, every pick sees the result of every
+operation before it, and the RTL computes exactly what the sequential model computes.
+Picks of different groups can start in adjacent cycles. Holding until the reply returns
+keeps a second channel of the group from picking while the first winner is out of its tree
+with a finish tag that the trees do not yet reflect, which would let the second pick skip a
+flow that is due.
+
+Packet count and pending rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core counts each flow's packets from the events. A flow is in its tree exactly when
+``count`` is above 0 and ``pending`` is clear. A flow whose count rises from 0 while it is
+not pending is activated with the length from the arrival, and a flow that is pending
+re-enters its tree only with its reply. So an arrival that overtakes the reply of the
+flow's last pick is never lost, and a picked flow is never picked again on a stale tag.
+
+Two orders of one arrival and one reply can reach the engine, and both end with the flow in
+its tree with the right head length. Take flow 17 with one packet, picked, so ``count`` is
+0 and ``pending`` is set.
+
+* The reply comes first with ``Lh`` 0. The flow stays out of its tree. The arrival then
+  finds the flow not pending with ``count`` 0 and activates it with its own length.
+* The arrival comes first. It finds the flow pending with ``count`` 0, saves its length and
+  counts it. The reply then finds ``count`` 1 and inserts the flow with ``Lh``, or with the
+  saved length if ``Lh`` is 0.
+
+Member sorters
+--------------
+
+Each group has five member sorters, one tournament tree for each set (``N0`` to ``N3`` and
+``W``). Each tree spans every member of the group and holds a valid leaf for the flows of
+that set that are in their tree. A flow is in at most one tree at a time, because it has
+exactly one set. A node holds the winner of its subtree as its member number and raw tag.
+The wide levels of the trees are kept in block RAM and the narrow ones near the root in
+flip-flops. The five trees of a group share one update pipeline, which walks a changed leaf
+from the bottom to the root one level per cycle.
+
+This is one tree per group for the bonded flows plus one tree per channel for the
+single-channel flows.
+
+Tag engine
+----------
+
+The tag engine is one pipeline shared by every group. It takes one operation per cycle,
+chosen from the event stream, the configuration writes and the pick requests of the channel
+pipeline. When two operations in adjacent cycles touch the same group or the same flow, the
+engine forwards the group's clocks and offsets and the flow's state from the later stage
+instead of reading the tables. This forwarding loop is the critical path at 90 MHz.
+
+The engine writes one trace record for every operation in engine order
+(``sched_trace_t``), which the testbench turns into the operation trace read by the model.
+
+.. list-table:: Operation trace, one line per operation
+   :header-rows: 1
+
+   * - Line
+     - Operation
+   * - ``A f L``
+     - arrival
+   * - ``R f Lh Ld``
+     - reply
+   * - ``N f L n``
+     - announce
+   * - ``X``
+     - clear
+   * - ``W f iw bonded slot``
+     - configuration write
+   * - ``P c f L S F V``
+     - pick on channel ``c`` with its winner, length, start tag, finish tag and group clock
+       after steps 2 and 3. A pick that found nothing has ``f`` of -1 and zeros elsewhere.
+
+Fields are decimal.
+
+Channel pipeline
+----------------
+
+The channel selectors and pacers are one pipeline that visits channels 0 to
+``NUM_CHANNELS - 1`` in turn, one channel per cycle, so each channel is visited every 32
+cycles in variant A and every 16 in variant B. A channel asks its group for a pick when all
+of these hold:
+
+* it is enabled,
+* its credit state is ``READY``,
+* it has no pick request outstanding,
+* its bucket holds at least ``MAX_PACKET`` tokens,
+* ``((T - A) mod 2^16) + Q + MAX_PACKET`` is at most its window,
+* its framer words in flight plus 383 is at most 512,
+* ``credit_clock_ok`` is high,
+* no flush is in progress.
+
+When a pick returns a packet of length ``L``, the channel takes ``L`` tokens from its
+bucket, adds ``L`` to ``T`` and ``3 + ceil(L / 4)`` to its words in flight, and sends the
+dispatch to the shell. A pick that finds nothing changes nothing, and the channel can ask
+again on a later visit. The egress side reports every packet that leaves the link, or that
+a flush discards, as ``{channel, words}``, and the words are taken off the channel's words
+in flight. The words in flight therefore count everything dispatched to the channel that
+has not left the link, whether it is still being read or already in the framer FIFO, so a
+read never finds its framer FIFO full.
+
+Pacer
+~~~~~
+
+On every visit the bucket gains ``rate`` tokens, up to the bucket cap. ``rate`` is given in
+bytes per visit as an unsigned 16.16 fixed-point number, so a channel rate of ``R`` bits
+per second needs ``rate = R / 8 * NUM_CHANNELS / 90e6 * 65536``. At 60 Mb/s that is
+174,763 (``0x0002AAAB``) in variant A and 87,381 (``0x00015555``) in variant B.
+
+The cap must leave room for the tokens earned while a request waits for its pick, so that
+no tokens are lost, and it must stay below one maximum-size packet plus one minimum-size
+packet, so that a full bucket releases at most one packet. We budget the worst pick delay
+at 4 us, from the visit that asks to the pick result, and set the cap to
+``MAX_PACKET + rate_bytes_per_us * 4``, which is 1,548 bytes at 60 Mb/s.
+
+Window
+~~~~~~
+
+The window bounds the bytes committed beyond the RF, which are the bytes we have dispatched
+that the modulator has not yet accepted plus the bytes it holds queued. A packet picked on a
+channel therefore leaves the RF at most ``window / R`` after its pick plus the transit
+through the shell and the link. The window of a channel of rate ``R`` must obey
+
+* ``window <= R * 750 us / 8``, to keep packets of one bonded flow within 1 ms of each
+  other (see Out of sequence in *Budgets*),
+* ``window >= MAX_PACKET + R * 70 us / 8``, to keep the channel busy over the credit loop,
+* ``window`` at most the modulator's buffer for the channel.
+
+At 60 Mb/s the window is 4,096 bytes, and the first two bounds are 5,625 and 2,043 bytes.
+
+.. _credit-accounting:
+
+Credit accounting
+~~~~~~~~~~~~~~~~~
+
+Each channel keeps ``T``, the 16-bit count of bytes it has dispatched, wrapping, and takes
+``A`` and ``Q`` from the latest good message for it. The bytes committed beyond the RF are
+``((T - A) mod 2^16) + Q``. A channel is in one of two credit states.
+
+``RESYNC``
+   The channel takes no pick. It becomes ``READY`` when its words in flight are 0 and a
+   good message for it arrives that was received more than ``resync_wait`` cycles after
+   the words in flight reached 0. ``T`` then takes ``A`` from that message.
+
+``READY``
+   The channel may ask. A message whose ``(T - A) mod 2^16`` is above the window is
+   rejected as a jump and puts the channel into ``RESYNC``.
+
+A channel enters ``RESYNC`` after a ``sched_clk`` reset, on loss of the credit clock, at
+every flush and on a jump. The wait after the last word has left makes sure that the
+message used for the reload was formed after the modulator received that word. Its default
+of 3,400 cycles (37.8 us) covers two rounds of 32 messages.
+
+A ``READY`` channel also reloads without blocking. While its words in flight have been 0
+for at least ``resync_wait`` cycles, every good message for it sets ``T`` to ``A``. Bytes
+that were counted in ``T`` but never reached the modulator, because they were lost on the
+link, are given back this way and cannot use up the window.
+
+Admission
+---------
+
+The buffer manager decides on admission when it accepts a frame's ``START`` beat. The frame
+takes a free descriptor unless its flow table entry is not valid, the free pool is at or
+below the admission reserve, or the flow already holds its queue limit of packets. A frame
+refused for any of these reasons is dropped and reported as ``EV_DROP`` with its reason.
+A frame whose ``END`` beat shows a bad FCS, a runt, an oversize frame or a receive FIFO
+overflow is dropped after the fact, its descriptor goes back to the free list and
+``EV_DROP`` reports it. Only a frame whose ``END`` beat is good is linked to its queue and
+reported as ``EV_ARRIVAL``, and it is eligible from then on, even while its data is still
+on the way to the SDRAM. A read of a slot is never issued before every write of that slot
+has been issued, and a descriptor returns to the free list only when the read of its slot
+has completed.
+
+.. _credit-loss:
+
+Loss and return of the credit clock
+-----------------------------------
+
+The credit receiver toggles a flop on every ``credit_clk`` cycle, and a watchdog in
+``sched_clk`` watches its synchronized copy. The credit clock is declared lost when no edge
+has been seen for 90 ``sched_clk`` cycles (1 us), and it counts as back after it has toggled
+without a gap for 1,024 cycles (11.4 us). ``credit_clock_ok`` is low in between.
+
+While the clock is lost no channel asks for a pick, so the group clocks and the tags of
+backlogged flows stay where they are. Arrivals, replies, announces and configuration writes
+are still taken, because none of them moves a clock, and a flow that becomes backlogged
+during the loss starts from the frozen clock. Admission and buffering continue, and the
+packets already in the framer FIFOs drain onto the link. Every channel enters ``RESYNC`` at
+the loss.
+
+When the clock is back, each channel waits as ``RESYNC`` requires, reloads ``T`` and asks
+again. Its bucket holds at most the cap, so its first burst is one packet. Service resumes
+without a reset.
+
+Variant B functions
+-------------------
+
+Variant B adds a low-latency class and a per-flow shaper. Both are specified here and are
+not built yet.
+
+Each group has a FIFO of backlogged low-latency flows, served in strict priority ahead of
+the fair queuer, so a pick for a channel first takes the oldest low-latency flow whose set
+holds the channel. The class of a frame is in its flow table entry (``class``, 2 bits), but
+no event carries it to the core, so the core will have to hold the class of each flow in
+its own flow configuration. This is an open item of the design.
+
+Every flow has a sustained-rate and a peak-rate token bucket. Their rates and depths come
+from a table of shaping profiles. A flow
+whose buckets do not cover its head packet leaves its tree or the low-latency FIFO. A
+calendar in block RAM puts it back when its tokens will suffice, and it keeps its tag while
+it is out, so shaping never costs it its fair-queueing position.

@@ -1,0 +1,453 @@
+Specification
+=============
+
+The design
+----------
+
+marostica-tm is the downstream traffic manager of a cable access node card. Ethernet
+frames come in on two 1 Gb/s RGMII ports. We sort every frame into a service flow, keep it
+in one of two 32-bit SDR SDRAM chips of 256 Mbit, and send it over an LVDS link to the
+modulator on one of up to 32 downstream channels of at most 60 Mb/s each. The modulator
+returns a departure credit for each channel on a second LVDS link, which has its own
+forwarded clock.
+
+The channels are grouped four to a bonding group. Each group is scheduled as one system
+with several servers. It has one virtual clock, a pick on any of its channels advances that
+clock, and a flow bonded over the whole group therefore receives one share of the group
+instead of one share per channel. A flow that its modem can only hear on one channel of the
+group receives that channel fairly against the bonded flows.
+
+Both products come from one SystemVerilog source and run on the LFE5U-85F, speed grade 8,
+in the CABGA554 package (83,640 LUTs, 208 block RAMs, 156 multipliers, 259 user pins).
+
+.. list-table:: Variants
+   :header-rows: 1
+
+   * - Variant
+     - Channels
+     - Groups
+     - Flows per group
+     - Flows served by the core
+     - Additional function
+   * - A
+     - 32
+     - 8
+     - 256
+     - 2,048
+     - none
+   * - B
+     - 16
+     - 4
+     - 1,024
+     - 4,096
+     - low-latency class and per-flow shaper (not built yet)
+
+A third image, the golden image, is the shell with a core that keeps both links idle. The
+variant is chosen at build time by the Verilog define ``TM_VARIANT_B`` (variant A when it
+is absent). The define sets ``NUM_CHANNELS``, ``NUM_GROUPS``, ``FLOWS_PER_GROUP``,
+``MEMBER_BITS`` and ``CORE_FLOWS`` in the package ``tm_pkg``. Shell RTL never reads the
+define.
+
+Numbering and units
+-------------------
+
+Flow numbers are 12 bits wide. Flow ``f`` belongs to group ``f / FLOWS_PER_GROUP`` and is
+member ``f % FLOWS_PER_GROUP`` of it. Channel numbers are 5 bits wide, and channel ``c``
+belongs to group ``c / 4`` as slot ``c % 4``. The map from channels to groups is fixed by
+these formulas and cannot be configured. Every flow has a channel set, which is either the
+whole group (a bonded flow) or exactly one slot of its group (a single-channel flow). A
+group therefore has five possible sets, ``N0`` to ``N3`` for single slots and ``W`` for the
+whole group, numbered 0 to 4.
+
+We keep sets this coarse on purpose. With one set per slot plus the whole group, every
+flow sits in exactly one sorting tree, so an update of a flow walks one tree only, and a
+pick for channel ``c`` compares exactly two roots (``N`` of its slot and ``W``). Arbitrary
+subsets would put a flow into several trees and make every tag update a multi-tree
+operation.
+
+A packet length ``L`` counts the bytes from the destination MAC address to the end of the
+payload, without the FCS. Accepted frames carry 64 to 1,522 bytes with the FCS, so ``L``
+runs from 60 to 1,518 (``MAX_PACKET``). Length fields are 11 bits wide. Times are in
+microseconds unless stated, tags and virtual clocks are in tag units (see
+:ref:`tag-arithmetic`), and channel rates and windows count ``L`` bytes, so the framing
+added on the link is not charged to the channel.
+
+Units
+-----
+
+.. list-table:: Units of the design
+   :header-rows: 1
+
+   * - Unit
+     - Part
+     - Clock
+     - Function
+   * - clocking and reset synchronizers
+     - shell
+     - all
+     - two PLLs, the edge clock tree, one reset synchronizer per domain, domain reset register
+   * - RGMII MAC, parser and flow classifier (two)
+     - shell
+     - ``rgmii*_rx_clk``, ``sys_clk``
+     - receive, FCS check, VLAN parse, flow table lookup
+   * - buffer manager
+     - shell
+     - ``sys_clk``
+     - 16,384 descriptors, per-flow queues for 4,096 flows, admission, events, dispatch
+   * - SDRAM controllers (two)
+     - shell
+     - ``sys_clk``, ``sdram_capture_clk``
+     - write and read queues per chip, refresh
+   * - LVDS egress serializer
+     - shell
+     - ``edge_clk``, ``egress_clk``
+     - six data pairs and a forwarded clock pair
+   * - credit receiver
+     - shell
+     - ``credit_clk``, ``sched_clk``
+     - message deframing, CRC check, clock watchdog
+   * - SPI register port
+     - shell
+     - ``sys_clk``
+     - SPI slave, shell registers, forwarding of core addresses
+   * - tag engine and group clocks
+     - core
+     - ``sched_clk``
+     - per-flow state, virtual clocks, arithmetic of every operation
+   * - member sorters
+     - core
+     - ``sched_clk``
+     - five tournament trees per group
+   * - channel selector and pacer
+     - core
+     - ``sched_clk``
+     - one pipeline shared by all channels, credit accounting, flush
+   * - framers and link multiplexer
+     - core
+     - ``sys_clk``, ``egress_clk``
+     - one framer FIFO per channel, packet headers, CRC, striping
+   * - statistics and core registers
+     - core
+     - ``sys_clk``, ``sched_clk``
+     - per-flow counters, register bridge into ``sched_clk``
+   * - low-latency class and shaper
+     - core
+     - ``sched_clk``
+     - variant B only, not built yet
+
+Shell and core
+--------------
+
+The design is split into a shell and a core. The shell contains everything that touches a
+pin except the link multiplexer, and it is synthesized alone, so its netlist is one file for
+variant A, variant B and the golden image. Its placement is taken from one closure run of
+variant A and locked for every later build. The core is synthesized per variant. The top
+level ``tm_top`` joins ``tm_shell`` and ``tm_core`` without optimization across the
+boundary, and every boundary signal is registered on both sides.
+
+Because the shell netlist cannot differ between images, it is sized for the larger figure
+of each variant. It handles 4,096 flows (variant B has four groups of 1,024) and 32
+channels (variant A). Variant A uses flows 0 to 2,047 and variant B uses channels 0 to 15.
+The flow table must map frames only to flows below ``CORE_FLOWS``, and the core dispatches
+only to channels below ``NUM_CHANNELS``.
+
+Boundary signals
+~~~~~~~~~~~~~~~~
+
+Directions are seen from the shell. A stream with ``valid`` and ``ready`` transfers a word
+in every cycle in which both are high. A port whose logic is in reset holds ``ready`` and
+``valid`` low.
+
+.. list-table:: Shell boundary
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - Signal
+     - Dir
+     - Width
+     - Clock
+     - Handshake and meaning
+   * - ``ev_valid``, ``ev_ready``, ``ev_data``
+     - out
+     - 40
+     - ``sched_clk``
+     - valid/ready. Event stream to the core (``shell_event_t``), in the order in which the
+       buffer manager did the work.
+   * - ``disp_valid``, ``disp_ready``, ``disp_data``
+     - in
+     - 33
+     - ``sched_clk``
+     - valid/ready. Dispatch of the head packet of a flow to a channel (``dispatch_t``).
+   * - ``credit_valid``, ``credit_data``
+     - out
+     - 37
+     - ``sched_clk``
+     - valid only. One credit message with a good CRC (``credit_msg_t``). The core takes
+       every message in the cycle it is presented.
+   * - ``credit_clock_ok``
+     - out
+     - 1
+     - ``sched_clk``
+     - level. Low while the credit clock is declared lost.
+   * - ``sched_rst``
+     - out
+     - 1
+     - ``sched_clk``
+     - level, active high. Reset of the core's ``sched_clk`` logic.
+   * - ``rd_valid``, ``rd_channel``, ``rd_word``
+     - out
+     - 1, 5, 36
+     - ``sys_clk``
+     - valid only. Read stream toward the framer FIFOs (``read_word_t``). The core's pick
+       rule guarantees space, so there is no ready.
+   * - ``reads_idle``
+     - out
+     - 1
+     - ``sys_clk``
+     - level. High when the shell holds no queued dispatch and no read that is pending or in
+       flight.
+   * - ``reg_req_valid``, ``reg_req_write``, ``reg_req_addr``, ``reg_req_wdata``
+     - out
+     - 1, 1, 16, 32
+     - ``sys_clk``
+     - one-cycle pulse per request. Register access to an address that the shell does not own.
+   * - ``reg_resp_valid``, ``reg_resp_rdata``
+     - in
+     - 1, 32
+     - ``sys_clk``
+     - one-cycle pulse. Exactly one response per request, writes included.
+   * - ``sys_rst``
+     - out
+     - 1
+     - ``sys_clk``
+     - level, active high. Reset of the core's ``sys_clk`` logic.
+   * - ``link_word``
+     - in
+     - 24
+     - ``egress_clk``
+     - one link word in every cycle, no handshake.
+   * - ``egress_rst``
+     - out
+     - 1
+     - ``egress_clk``
+     - level, active high. Reset of the core's ``egress_clk`` logic.
+
+The shell keeps the resets of the receive and credit domains to itself. The core brings a
+reset into another of its domains through ``tm_reset_sync`` and a level through
+``tm_sync_bit``.
+
+.. _clocks:
+
+Clocks
+------
+
+.. list-table:: Clock domains
+   :header-rows: 1
+   :widths: 20 10 30 40
+
+   * - Clock
+     - Frequency
+     - Source
+     - Logic
+   * - ``rgmii0_rx_clk``, ``rgmii1_rx_clk``
+     - 125 MHz
+     - PHY, on PCLK pins of bank 2
+     - RGMII capture and MAC receive
+   * - ``sys_clk``
+     - 125 MHz
+     - PLL A, ``CLKOS``
+     - classifier, buffer manager, SDRAM controllers, register port, framer write side
+   * - ``sdram_capture_clk``
+     - 125 MHz
+     - PLL A, ``CLKOS2``, 5.5 ns after ``sys_clk``
+     - SDRAM read data input registers
+   * - ``edge_clk``
+     - 250 MHz
+     - PLL A, ``CLKOP`` through ``ECLKSYNCB``
+     - ``ODDRX2F`` gearing of the egress pairs
+   * - ``egress_clk``
+     - 125 MHz
+     - ``CLKDIVF`` divide by 2 from ``edge_clk``
+     - link multiplexer, framer read side
+   * - ``credit_clk``
+     - 62.5 MHz
+     - modulator, forwarded with the credit pairs
+     - credit deframer
+   * - ``sched_clk``
+     - 90 MHz
+     - PLL B, ``CLKOP``
+     - tag engine, sorters, channel pipeline, statistics
+
+Both PLLs take the 125 MHz board oscillator on ``clk_125``. PLL A is placed in the lower
+left corner, next to the edge clock of bank 6. Its feedback is ``CLKOP`` at 250 MHz,
+because only ``CLKOP`` and ``CLKOS`` reach the edge clock mux. The VCO of an ``EHXPLLL``
+must stay between 400 and 800 MHz.
+
+.. list-table:: PLL settings (``tm_clocking``)
+   :header-rows: 1
+
+   * - PLL
+     - ``CLKI_DIV``
+     - ``CLKFB_DIV``
+     - Feedback
+     - PFD
+     - VCO
+     - Outputs
+   * - A
+     - 1
+     - 2
+     - ``CLKOP``
+     - 125 MHz
+     - 500 MHz
+     - ``CLKOP_DIV`` 2 (250 MHz, ``edge_clk``), ``CLKOS_DIV`` 4 (125 MHz, ``sys_clk``),
+       ``CLKOS2_DIV`` 4 (125 MHz, ``sdram_capture_clk``)
+   * - B
+     - 25
+     - 18
+     - ``CLKOP``
+     - 5 MHz
+     - 630 MHz
+     - ``CLKOP_DIV`` 7 (90 MHz, ``sched_clk``)
+
+The capture clock is set two coarse phase steps of 2 ns and six fine steps of 0.25 ns after
+``sys_clk`` (``CLKOS_CPHASE`` 3, ``CLKOS2_CPHASE`` 5 and ``CLKOS2_FPHASE`` 6), 5.5 ns or
+247.5 degrees. That places the sampling edge in the middle of the read data eye of the
+SDRAM interface timing budget. When PLL A locks, the edge clock is stopped for 16
+``sys_clk`` cycles around the release of the ``CLKDIVF`` reset and then restarted, so that
+``egress_clk`` and the ``ODDRX2F`` word boundary start aligned. ``egress_clk`` stays in
+reset until that sequence has finished.
+
+Every pair of domains is asynchronous except ``sys_clk`` with ``sdram_capture_clk``, which
+come from one VCO at a fixed phase, and ``edge_clk`` with ``egress_clk``, which is divided
+from it. The egress serializer works on ``egress_clk`` and its phase at the ``ODDRX2F``
+boundary. The SPI clock is sampled in ``sys_clk`` and is not a clock domain.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Packet data crosses in dual-clock block RAM FIFOs, events and messages in small
+gray-pointer FIFOs (``tm_async_fifo``), register accesses by a toggle handshake, and single
+levels through two-flop synchronizers (``tm_sync_bit``). Every crossing FIFO is reset on
+both sides when either side is reset and refuses writes until both sides are out of reset.
+For the gray-pointer crossings the skew between the pointer bits must stay below one period
+of the faster clock, and the routed delays are checked for it.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+   :widths: 22 22 26 30
+
+   * - From
+     - To
+     - What
+     - Synchronizer
+   * - ``rgmii*_rx_clk``
+     - ``sys_clk``
+     - received words, one FIFO per port
+     - dual-clock FIFO, gray pointers
+   * - ``sys_clk``
+     - ``sched_clk``
+     - events
+     - ``tm_async_fifo``
+   * - ``sched_clk``
+     - ``sys_clk``
+     - dispatches
+     - ``tm_async_fifo``
+   * - ``credit_clk``
+     - ``sched_clk``
+     - credit messages
+     - ``tm_async_fifo``
+   * - ``credit_clk``
+     - ``sched_clk``
+     - watchdog toggle flop
+     - ``tm_sync_bit``
+   * - ``sys_clk``
+     - ``egress_clk``
+     - packet data, one framer FIFO per channel
+     - dual-clock block RAM, gray pointers
+   * - ``egress_clk``
+     - ``sched_clk``
+     - departures ``{channel, words}``
+     - ``tm_async_fifo``
+   * - ``sys_clk``
+     - ``sched_clk``
+     - core register request and answer
+     - toggle handshake, ``tm_sync_bit`` on each toggle, data held steady
+   * - ``sys_clk``
+     - ``sched_clk``
+     - ``reads_idle``
+     - ``tm_sync_bit``
+   * - any
+     - any
+     - domain resets
+     - ``tm_reset_sync``
+   * - ``sys_clk``
+     - ``sdram_capture_clk``
+     - SDRAM read data
+     - none, fixed phase, timed
+   * - ``edge_clk``
+     - ``egress_clk``
+     - link words into the serializer
+     - none, divided clock, timed
+
+.. _resets:
+
+Resets
+------
+
+Every domain has its own reset, asserted at once and released synchronously in its own
+clock. The board reset ``rst_n`` resets every domain. Loss of lock of PLL A resets
+``sys_clk``, ``sdram_capture_clk`` and ``egress_clk``, and loss of lock of PLL B resets
+``sched_clk``. The domain reset register of the shell resets one domain alone for 16 of
+its own cycles (see :ref:`shell-registers`). Its requests cross as toggles that only the
+board reset clears, so a write can reset ``sys_clk`` itself, and the release of a reset is
+never taken for a new request. While the logic behind
+a port is in reset, the port accepts no transfer. Its stream outputs hold ``valid`` low and
+its inputs hold ``ready`` low, and a crossing FIFO with either side in reset refuses writes
+on both sides. A message that was inside a crossing FIFO when one of its sides was reset is
+discarded with the FIFO contents.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Domain
+     - Effect
+   * - ``rgmii0_rx_clk`` or ``rgmii1_rx_clk``
+     - The frame in progress on that port is dropped and counted. The other port and all
+       queued packets are unaffected.
+   * - ``sys_clk``
+     - Every buffered packet is dropped and both free lists are rebuilt. After the reset the
+       shell sends ``EV_CLEAR`` first, so the core clears its queue state, and the core runs
+       the flush. Flow configuration and channel registers in the core are kept. Shell
+       registers return to their reset values.
+   * - ``sched_clk``
+     - The core forgets every queue, tag, clock and flow configuration, and every core
+       register in ``sched_clk`` returns to its reset value. When the reset ends the shell
+       sends ``EV_CLEAR`` followed by one ``EV_ANNOUNCE`` for every non-empty flow queue, so
+       the packets stay buffered and are served again once the flows are configured. The
+       core runs the flush and every channel resynchronizes its credit.
+   * - ``egress_clk``
+     - The link multiplexer stops and the packets in the framer FIFOs are discarded by the
+       flush. Every channel resynchronizes its credit before its next pick.
+   * - ``credit_clk``
+     - Treated as a loss of the credit clock (see :ref:`credit-loss`).
+
+.. _flush:
+
+Flush
+~~~~~
+
+A reset of ``sys_clk``, ``sched_clk`` or ``egress_clk``, and every ``EV_CLEAR``, start a
+flush in the channel pipeline. The flush runs in this order:
+
+1. every channel stops asking for picks,
+2. the pipeline waits until ``reads_idle`` is high at ``sched_clk`` and no pick is
+   outstanding,
+3. every framer FIFO is cleared on both sides and every count of words in flight is set to
+   zero,
+4. every channel enters ``RESYNC`` (see :ref:`credit-accounting`).
+
+Waiting for ``reads_idle`` keeps a read that the shell issued before the reset from landing
+in a framer FIFO after it was cleared, where it would be framed with the wrong header. A
+packet whose data was in the SDRAM or a framer FIFO at the time of a ``sys_clk`` reset is
+lost, and the credit resynchronization recovers the bytes that were counted for it.
