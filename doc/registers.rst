@@ -21,15 +21,22 @@ field is sent most significant bit first while ``spi_cs_n`` is low.
      - MISO
    * - write
      - command ``0x02``, 16-bit word address, 32 data bits
-     - not driven with data
+     - low
    * - read
      - command ``0x03``, 16-bit word address, 8 dummy bits, 32 bits ignored
      - 32 data bits after the dummy byte
 
-Addresses are word addresses, so each address holds one 32-bit register. The read request
-leaves the port when the last address bit has been sampled, and the data must be back before
-the first data bit is shifted out, 8 SPI clocks later. At 12.5 MHz that leaves 640 ns, which
-the core path meets with margin (see Register read latency in *Budgets*).
+Addresses are word addresses, so each address holds one 32-bit register. Any other command
+byte makes the port ignore the rest of the frame. The read request leaves the port when the
+last address bit has been sampled, and its answer must be back by the falling edge of
+``spi_sck`` that ends the dummy byte, 8.5 SPI clock periods later (680 ns at 12.5 MHz). An
+answer that comes later makes the read return ``0xDEADBEEF``. The core path meets this with
+margin (see Register read latency in *Budgets*). A write is carried out after its last data
+bit.
+
+The shell register block handles one access at a time. An access it forwards, to the core
+or to an ingress port, that gets no answer within 256 ``sys_clk`` cycles is answered
+``0xDEADBEEF``.
 
 Core register bridge
 --------------------
@@ -88,9 +95,12 @@ Register map
 Shell registers
 ~~~~~~~~~~~~~~~
 
+Shell registers are in ``sys_clk`` and return to their reset values with it. An address of
+the shell range that holds no register reads 0 and ignores writes.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 14 66
+   :widths: 14 8 12 66
 
    * - Address
      - Access
@@ -100,32 +110,89 @@ Shell registers
      - R
      - ``0x544D0001``
      - identification, ``TM`` and version 1
+   * - ``0x0001``
+     - R/W
+     - 0
+     - scratch
+   * - ``0x0002``
+     - R
+     -
+     - shell status
    * - ``0x0008``
      - W
-     - 0
+     -
      - domain reset. Writing 1 to bit ``k`` holds one domain in reset for 16 of its own
        cycles: bit 0 ``rgmii0_rx_clk``, 1 ``rgmii1_rx_clk``, 2 ``sys_clk``, 3
-       ``sched_clk``, 4 ``egress_clk``, 5 ``credit_clk``.
+       ``sched_clk``, 4 ``egress_clk``, 5 ``credit_clk``. Reads 0.
    * - ``0x0010``
      - R/W
-     -
-     - admission reserve, in descriptors
+     - 256
+     - admission reserve, in descriptors, 14 bits
    * - ``0x0011``
      - R/W
-     -
-     - flow queue limit, in packets
-   * - ``0x4000 + 0x1000 p + v``
+     - 1,024
+     - flow queue limit, in packets, 14 bits
+   * - ``0x0018``
      - R/W
      - 0
+     - MDIO. A write with bit 31 set starts a management frame: bit 26 read, bits 25 to
+       21 PHY address, bits 20 to 16 register, bits 15 to 0 write data. A read returns
+       the busy flag in bit 31 and the last read data in bits 15 to 0.
+   * - ``0x0019``
+     - R/W
+     - 0
+     - bit 0 holds ``phy_rst_n`` low. ``phy_rst_n`` is also low during a ``sys_clk`` reset.
+   * - ``0x001C``
+     - R
+     - 0
+     - credit messages received with a good CRC
+   * - ``0x001D``
+     - R
+     - 0
+     - credit messages discarded for a bad CRC
+   * - ``0x0020 + 0x10 p + i``
+     - R
+     - 0
+     - receive counter ``i`` of port ``p`` (table below)
+   * - ``0x4000 + 0x1000 p + v``
+     - R/W
+     - 
      - flow table entry of port ``p`` for VLAN ID ``v`` (0 for untagged frames):
-       ``valid`` bit 15, ``class`` bits 13 to 12, ``flow`` bits 11 to 0
+       ``valid`` bit 15, ``class`` bits 13 to 12, ``flow`` bits 11 to 0. The table is not
+       cleared by a reset.
+
+Every frame seen by a port is counted in exactly one of its receive counters.
+
+.. list-table:: Receive counters of one port
+   :header-rows: 1
+
+   * - ``i``
+     - Counts
+   * - 0
+     - good frames
+   * - 1
+     - bytes (``L``) of good frames
+   * - 2
+     - frames with a bad FCS
+   * - 3
+     - runts, shorter than 64 bytes with the FCS
+   * - 4
+     - oversize frames, longer than 1,522 bytes with the FCS
+   * - 5
+     - frames cut short by a full receive FIFO, and frames that found no room at all
+   * - 6
+     - frames with a receive error signalled by the PHY
+   * - 7
+     - frames cut short by a reset of the receive domain
 
 Core registers
 ~~~~~~~~~~~~~~
 
+Core registers are in ``sched_clk`` and return to their reset values with it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 12 64
+   :widths: 16 8 14 62
 
    * - Address
      - Access
@@ -138,13 +205,18 @@ Core registers
    * - ``0x0101``
      - R/W
      - 3,400
-     - ``resync_wait``, in ``sched_clk`` cycles
-   * - ``0x0200``
+     - ``resync_wait``, in ``sched_clk`` cycles, 16 bits
+   * - ``0x0102``, ``0x0200``
      - R
      - 
      - variant: ``NUM_CHANNELS`` in bits 7 to 0, ``NUM_GROUPS`` in bits 15 to 8,
        ``FLOWS_PER_GROUP`` in bits 31 to 16 (``0x01000820`` in variant A, ``0x04000410``
        in variant B)
+   * - ``0x0103``
+     - R
+     - 
+     - channel pipeline status: pick requests outstanding in bits 21 to 16, flush and
+       link status in bits 15 to 0
    * - ``0x0201``
      - R
      - 0
@@ -155,20 +227,21 @@ Core registers
      - frames dropped for reason ``r`` (0 to 7), over all flows
    * - ``0x1000 + 4c``
      - R/W
-     - 0
-     - ``rate`` of channel ``c``, bytes per visit, unsigned 16.16
+     - 60 Mb/s
+     - ``rate`` of channel ``c``, bytes per visit, unsigned 8.16 in bits 23 to 0
    * - ``0x1000 + 4c + 1``
      - R/W
-     -
-     - bucket cap of channel ``c``, bytes
+     - 1,646
+     - bucket cap of channel ``c``, bytes, 16 bits
    * - ``0x1000 + 4c + 2``
      - R/W
-     -
-     - window of channel ``c``, bytes
+     - 4,096
+     - window of channel ``c``, bytes, 16 bits
    * - ``0x1000 + 4c + 3``
      - R
      -
-     - status of channel ``c``
+     - status of channel ``c``: bit 28 first pick after a resync still to come, bit 27 pick
+       outstanding, bit 26 ``READY``, bits 25 to 16 words in flight, bits 15 to 0 ``T``
    * - ``0x8000 + f``
      - R/W
      - 0
@@ -187,7 +260,13 @@ Core registers
      - 0
      - frames of flow ``f`` that were dropped
 
+The reset value of ``rate`` is 174,763 in variant A and 87,381 in variant B, which is
+60 Mb/s in both. A read of a channel register takes the channel pipeline's read port for
+one cycle, which delays the visiting order by one cycle.
+
 A write to a counter clears it whatever the data. Flow addresses at or above
-``CORE_FLOWS`` read as 0 in the statistics range. The per-flow counters and the flow
-configuration are cleared by a ``sched_clk`` reset, and the statistics unit needs
-``CORE_FLOWS`` cycles after the reset to clear its counters, during which accesses wait.
+``CORE_FLOWS`` read as 0 in the statistics range. After a ``sched_clk`` reset the
+statistics unit spends ``CORE_FLOWS`` cycles clearing its counters. An access to a counter
+in that time is answered ``0xDEADBEEF`` by the bridge's time-out and carried out later,
+which is an open item of the design because the late acknowledge can answer the next core
+access.

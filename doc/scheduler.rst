@@ -206,9 +206,12 @@ Fields are decimal.
 Channel pipeline
 ----------------
 
-The channel selectors and pacers are one pipeline that visits channels 0 to
-``NUM_CHANNELS - 1`` in turn, one channel per cycle, so each channel is visited every 32
-cycles in variant A and every 16 in variant B. A channel asks its group for a pick when all
+The channel selectors and pacers are one pipeline (``tm_channel_pipe``) that visits
+channels 0 to ``NUM_CHANNELS - 1`` in turn, one channel per cycle, so each channel is
+visited every 32 cycles in variant A and every 16 in variant B. The state of every channel
+is kept in LUT RAM. A visit reads it, folds in whatever arrived since the last visit (a pick
+result, a credit message, departures), adds the pacer rate, checks credit and framer space,
+and writes the state back three cycles later. A channel asks its group for a pick when all
 of these hold:
 
 * it is enabled,
@@ -218,30 +221,37 @@ of these hold:
 * ``((T - A) mod 2^16) + Q + MAX_PACKET`` is at most its window,
 * its framer words in flight plus 383 is at most 512,
 * ``credit_clock_ok`` is high,
-* no flush is in progress.
+* no flush is in progress,
+* the dispatch queue has room for every result that could still come back.
 
-When a pick returns a packet of length ``L``, the channel takes ``L`` tokens from its
-bucket, adds ``L`` to ``T`` and ``3 + ceil(L / 4)`` to its words in flight, and sends the
-dispatch to the shell. A pick that finds nothing changes nothing, and the channel can ask
-again on a later visit. The egress side reports every packet that leaves the link, or that
-a flush discards, as ``{channel, words}``, and the words are taken off the channel's words
-in flight. The words in flight therefore count everything dispatched to the channel that
-has not left the link, whether it is still being read or already in the framer FIFO, so a
-read never finds its framer FIFO full.
+A pick result is applied at the channel's next visit. A result with a packet of length
+``L`` takes ``L`` tokens from the bucket and adds ``L`` to ``T`` and ``3 + ceil(L / 4)`` to
+the words in flight, and its dispatch goes to the shell in the order the results came
+back. A pick that finds nothing only clears the outstanding request, and the channel can
+ask again on a later visit. The egress side reports every packet that leaves the link, or
+that a flush discards, as ``{channel, words}``, and the words are taken off the channel's
+words in flight. The words in flight therefore count everything dispatched to the channel
+that has not left the link, whether it is still being read or already in the framer FIFO,
+so a read never finds its framer FIFO full.
 
 Pacer
 ~~~~~
 
-On every visit the bucket gains ``rate`` tokens, up to the bucket cap. ``rate`` is given in
-bytes per visit as an unsigned 16.16 fixed-point number, so a channel rate of ``R`` bits
-per second needs ``rate = R / 8 * NUM_CHANNELS / 90e6 * 65536``. At 60 Mb/s that is
-174,763 (``0x0002AAAB``) in variant A and 87,381 (``0x00015555``) in variant B.
+The bucket holds tokens in bytes as an unsigned 16.16 number. On every visit it gains
+``rate`` tokens, and it is limited to the bucket cap. ``rate`` is given in bytes per visit
+as an unsigned 8.16 number, so a channel rate of ``R`` bits per second needs
+``rate = R / 8 * NUM_CHANNELS / 90e6 * 65536``. At 60 Mb/s that is 174,763
+(``0x02AAAB``) in variant A and 87,381 (``0x015555``) in variant B, which are the reset
+values.
 
-The cap must leave room for the tokens earned while a request waits for its pick, so that
-no tokens are lost, and it must stay below one maximum-size packet plus one minimum-size
-packet, so that a full bucket releases at most one packet. We budget the worst pick delay
-at 4 us, from the visit that asks to the pick result, and set the cap to
-``MAX_PACKET + rate_bytes_per_us * 4``, which is 1,548 bytes at 60 Mb/s.
+The cap must be at least ``MAX_PACKET``, or the channel never asks. Above that it must
+leave room for the tokens earned while a request waits for its pick, so that no tokens are
+lost. The reset value of 1,646 bytes is ``MAX_PACKET`` plus 128 bytes, which covers 17 us of
+pick delay at 60 Mb/s against the 4 us we budget for it.
+
+The first pick after a channel becomes ``READY`` empties the bucket, so a channel that
+comes back from a resynchronization, for example after a loss of the credit clock, sends
+exactly one packet before it has earned the next one.
 
 Window
 ~~~~~~
@@ -256,7 +266,8 @@ through the shell and the link. The window of a channel of rate ``R`` must obey
 * ``window >= MAX_PACKET + R * 70 us / 8``, to keep the channel busy over the credit loop,
 * ``window`` at most the modulator's buffer for the channel.
 
-At 60 Mb/s the window is 4,096 bytes, and the first two bounds are 5,625 and 2,043 bytes.
+At 60 Mb/s the window is 4,096 bytes, its reset value, and the first two bounds are 5,625
+and 2,043 bytes.
 
 .. _credit-accounting:
 
@@ -264,27 +275,28 @@ Credit accounting
 ~~~~~~~~~~~~~~~~~
 
 Each channel keeps ``T``, the 16-bit count of bytes it has dispatched, wrapping, and takes
-``A`` and ``Q`` from the latest good message for it. The bytes committed beyond the RF are
+``A`` and ``Q`` from the latest good message for it. Messages for a channel at or above
+``NUM_CHANNELS`` are ignored. The bytes committed beyond the RF are
 ``((T - A) mod 2^16) + Q``. A channel is in one of two credit states.
 
 ``RESYNC``
-   The channel takes no pick. It becomes ``READY`` when its words in flight are 0 and a
-   good message for it arrives that was received more than ``resync_wait`` cycles after
-   the words in flight reached 0. ``T`` then takes ``A`` from that message.
+   The channel takes no pick. It becomes ``READY`` at a visit that finds a message for it
+   that arrived since the last visit, while its words in flight are 0 and have been 0 for
+   at least ``resync_wait`` cycles. ``T`` then takes ``A`` from that message.
 
 ``READY``
-   The channel may ask. A message whose ``(T - A) mod 2^16`` is above the window is
+   The channel may ask. A new message whose ``(T - A) mod 2^16`` is above the window is
    rejected as a jump and puts the channel into ``RESYNC``.
 
-A channel enters ``RESYNC`` after a ``sched_clk`` reset, on loss of the credit clock, at
-every flush and on a jump. The wait after the last word has left makes sure that the
-message used for the reload was formed after the modulator received that word. Its default
-of 3,400 cycles (37.8 us) covers two rounds of 32 messages.
+A channel enters ``RESYNC`` after a ``sched_clk`` reset, whenever ``credit_clock_ok`` is
+low, at every flush and on a jump. The wait after the last word has left makes sure that
+the message used for the reload was formed after the modulator received that word. Its
+default of 3,400 cycles (37.8 us) covers two rounds of 32 messages.
 
-A ``READY`` channel also reloads without blocking. While its words in flight have been 0
-for at least ``resync_wait`` cycles, every good message for it sets ``T`` to ``A``. Bytes
-that were counted in ``T`` but never reached the modulator, because they were lost on the
-link, are given back this way and cannot use up the window.
+A ``READY`` channel reloads by the same rule without blocking. At every visit that finds a
+new message while its words in flight have been 0 for at least ``resync_wait`` cycles,
+``T`` takes ``A``. Bytes that were counted in ``T`` but never reached the modulator,
+because they were lost on the link, are given back this way and cannot use up the window.
 
 Admission
 ---------

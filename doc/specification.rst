@@ -438,16 +438,24 @@ Flush
 ~~~~~
 
 A reset of ``sys_clk``, ``sched_clk`` or ``egress_clk``, and every ``EV_CLEAR``, start a
-flush in the channel pipeline. The flush runs in this order:
+flush in the channel pipeline (``tm_flush_ctrl``). The flush runs in this order:
 
 1. every channel stops asking for picks,
-2. the pipeline waits until ``reads_idle`` is high at ``sched_clk`` and no pick is
-   outstanding,
-3. every framer FIFO is cleared on both sides and every count of words in flight is set to
-   zero,
-4. every channel enters ``RESYNC`` (see :ref:`credit-accounting`).
+2. the flush waits until, for 64 cycles in a row, neither ``sys_clk`` nor ``egress_clk`` is
+   in reset, ``reads_idle`` is high at ``sched_clk``, no pick request or dispatch is inside
+   the channel pipeline and no pick is outstanding in the scheduler,
+3. every framer FIFO is cleared on both sides, by a request and acknowledge handshake with
+   the ``sys_clk`` and ``egress_clk`` sides,
+4. one sweep of the channel pipeline sets ``T`` and the words in flight of every channel to
+   0 and puts every channel into ``RESYNC`` (see :ref:`credit-accounting`).
+
+A trigger that comes during a flush runs a second flush after the first. The first flush
+after a ``sched_clk`` reset also empties every bucket.
 
 Waiting for ``reads_idle`` keeps a read that the shell issued before the reset from landing
-in a framer FIFO after it was cleared, where it would be framed with the wrong header. A
-packet whose data was in the SDRAM or a framer FIFO at the time of a ``sys_clk`` reset is
-lost, and the credit resynchronization recovers the bytes that were counted for it.
+in a framer FIFO after it was cleared. The two quiet signals travel by different paths, so
+they must agree for 64 cycles. As a second guard the write side of a framer FIFO drops words
+after a clear up to the next first word of a packet, so a packet that was cut short is never
+framed. A packet whose data was in the SDRAM or a framer FIFO at the time of a ``sys_clk``
+reset is lost, and the credit resynchronization recovers the bytes that were counted for
+it.
