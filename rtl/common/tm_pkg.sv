@@ -93,6 +93,7 @@ package tm_pkg;
 
   // Credit message as received
   typedef struct packed {
+    logic [2:0]              restarts;
     logic [CHANNEL_BITS-1:0] channel;
     logic [15:0]             accepted;
     logic [15:0]             queued;
