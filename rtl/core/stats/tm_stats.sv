@@ -128,7 +128,7 @@ module tm_stats
   end
 
   logic flow_in_range;
-  assign flow_in_range = 32'(queue_data.flow) < CORE_FLOWS;
+  assign flow_in_range = queue_data.flow != NO_FLOW && 32'(queue_data.flow) < CORE_FLOWS;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -146,10 +146,17 @@ module tm_stats
       if (ev_seen && (ev_data.kind == EV_ARRIVAL || ev_data.kind == EV_DROP) && !queue_in_ready)
         overflow_count <= overflow_count + 1'b1;
 
+      // while the RAMs are cleared an access is refused at once, so a late answer can never
+      // be taken for the next access
       if (sreg_req && (sreg_addr[15:8] == 8'h02 || (sreg_addr >= 16'h9000 && sreg_addr < 16'hC000))) begin
-        access_pending <= 1'b1;
-        access_write   <= sreg_write;
-        access_addr    <= sreg_addr;
+        if (state == CLEAR) begin
+          sreg_ack   <= 1'b1;
+          sreg_rdata <= 32'hDEAD_BEEF;
+        end else begin
+          access_pending <= 1'b1;
+          access_write   <= sreg_write;
+          access_addr    <= sreg_addr;
+        end
       end
 
       case (state)
