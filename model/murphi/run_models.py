@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Build and run the Murphi protocol models with rumur, and their planted faults."""
+import argparse
+import pathlib
+import subprocess
+import sys
+import time
+
+HERE = pathlib.Path(__file__).resolve().parent
+LIMIT_SECONDS = 300
+
+# Each planted fault must make its model fail; (model, name, original text, faulty text)
+FAULTS = [
+    ("descriptors", "read before the slot's writes",
+     "    & writes_issued[d] = writes_queued[d]\n  ==>",
+     "    & true\n  ==>"),
+    ("descriptors", "arrival sent during the announce walk",
+     "  if !walk_pending then",
+     "  if true then"),
+    ("descriptors", "no clear acknowledge after a sys_clk reset",
+     "  clear_dispatch();\n  awaiting_ack := true;\n  push_event(CLEAR_ALL",
+     "  clear_dispatch();\n  awaiting_ack := false;\n  push_event(CLEAR_ALL"),
+    ("credit", "reload of T with packets in flight",
+     "  reload := message.quiet & message.epoch = epoch & framer_count = 0;",
+     "  reload := framer_count = 0;"),
+    ("credit", "no idle reload",
+     "      if reload then\n        dispatched := message.accepted;\n      end;",
+     "      if false then\n        dispatched := message.accepted;\n      end;"),
+    ("credit", "no modulator restart count",
+     "    if message.restarts != seen_restarts\n       | (",
+     "    if ("),
+]
+
+
+def run_model(source: pathlib.Path, work: pathlib.Path, name: str) -> tuple[str, str, float]:
+    work.mkdir(parents=True, exist_ok=True)
+    c_file = work / f"{name}.c"
+    binary = work / name
+    subprocess.run(["rumur", "--deadlock-detection", "off", str(source), "-o", str(c_file)],
+                   check=True, capture_output=True, text=True)
+    subprocess.run(["cc", "-O2", "-mcx16", "-o", str(binary), str(c_file), "-lpthread"],
+                   check=True, capture_output=True, text=True)
+    start = time.monotonic()
+    try:
+        result = subprocess.run([str(binary)], capture_output=True, text=True, timeout=LIMIT_SECONDS)
+    except subprocess.TimeoutExpired:
+        return "timeout", "", LIMIT_SECONDS
+    elapsed = time.monotonic() - start
+    output = result.stdout + result.stderr
+    (work / f"{name}.out").write_text(output)
+    states = next((line.strip() for line in output.splitlines() if "states," in line), "")
+    if "No error found." in output and result.returncode == 0:
+        return "pass", states, elapsed
+    return "fail", states, elapsed
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", default="build/murphi")
+    args = parser.parse_args()
+    work = pathlib.Path(args.work).resolve()
+    problems = 0
+
+    for model in ("descriptors", "credit"):
+        verdict, states, elapsed = run_model(HERE / f"{model}.m", work, model)
+        print(f"{model}: {verdict} ({states}; {elapsed:.0f} s)")
+        problems += verdict != "pass"
+
+    for model, name, original, faulty in FAULTS:
+        text = (HERE / f"{model}.m").read_text()
+        if original not in text:
+            print(f"{model} fault '{name}': text not found in the model")
+            problems += 1
+            continue
+        faulty_source = work / f"{model}_fault.m"
+        faulty_source.write_text(text.replace(original, faulty, 1))
+        verdict, _, elapsed = run_model(faulty_source, work, f"{model}_fault")
+        caught = verdict == "fail"
+        print(f"{model} fault '{name}': {'caught' if caught else 'NOT caught'} ({elapsed:.0f} s)")
+        problems += not caught
+
+    print(f"{problems} problem(s)")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
