@@ -1,0 +1,59 @@
+# Protocol models, first runs
+
+Command: `python3 model/murphi/run_models.py` (rumur 2025.02.02, verifier built with
+`cc -O2 -mcx16`, deadlock detection off, liveness on). Both models run in under 20 s.
+
+| model | size | states | result |
+|---|---|---|---|
+| descriptors.m | 1 flow, 2 slots (one per chip), 2 words per slot, 4 frames, one reset of sys_clk and of sched_clk | 1,096,012 | no error |
+| credit.m | 1 channel, counters modulo 16, window 4, buffer 4, packets of 1 or 2, two link losses, one modulator restart, one scheduler reset, one clock outage | 4,620,194 | no error |
+
+## Stale dispatch across a sys_clk reset
+
+The first version of the descriptor model failed with "reply without a pick". A frame was
+linked and seen by the core, sys_clk reset, and the core picked the flow before the clear
+event reached it. The shell served that dispatch from its empty queue, and the core then met
+a reply it had never asked for. With a new frame linked in between, the same dispatch unlinks
+a packet that the core does not know about, so the next pick carries the wrong length.
+
+We fixed it in the protocol. After a sys_clk reset, and whenever the core side is reset, the
+shell drops every dispatch until the core sends a clear acknowledge (a dispatch of flow 0xFFF),
+which the core queues behind every dispatch it issued before it saw the clear.
+
+## Modulator restart inside the window
+
+The first version of the credit model failed with "more than the window committed beyond the
+RF". After a modulator restart A is 0, and when our count T is within one window of 0 the jump
+check passes, so the channel picks with packets still queued and on the wire. With 16-bit
+counters and a 4 KB window this happens one time in 16. The credit message now carries a
+3-bit restart count, and a change of it sends the channel into resync.
+
+| check | before | after |
+|---|---|---|
+| descriptors.m | failed after 4,987 states | no error, 1,096,012 states |
+| credit.m | failed after 1,440,324 states | no error, 4,620,194 states |
+
+## Planted faults
+
+Each fault below is put into a copy of a model by the runner, which fails unless the model
+then reports an error.
+
+| model | fault | caught by |
+|---|---|---|
+| descriptors.m | read issued before the slot's writes | assertion |
+| descriptors.m | arrival sent for a flow the announce walk has not reached | assertion (wrong length) |
+| descriptors.m | no clear acknowledge after a sys_clk reset | assertion (reply without a pick) |
+| credit.m | T reloaded while packets are in flight | invariant (window) |
+| credit.m | no idle reload after link losses | liveness |
+| credit.m | no restart count | invariant (window) |
+
+## What the models leave out
+
+Both models have one flow or one channel, so interleaving between flows and the multi-flow
+announce walk are only covered by the rule that the walk sends no arrival for a flow it has not
+reached. The pending bit and the saved length are never needed in the descriptor model,
+because every event goes through one ordered FIFO; they stay in the design against a future
+change of that ordering, and the mutation that removes them is equivalent here. The credit
+model assumes that the resync wait covers the wire delay and the age of a message, which it
+expresses as "no pick since the message was made". The tag engine pipeline model is not
+written yet.
