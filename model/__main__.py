@@ -48,6 +48,9 @@ def main(argv=None):
     long.add_argument("--scenario", action="append", help="run only this scenario (repeatable)")
     long.add_argument("--write-ops", metavar="FOLDER", help="write each scenario's trace as an ops.log")
     long.add_argument("--unfair", choices=["wide", "flow-order"], default="", help="use a broken pick rule")
+    long.add_argument("--lift-idle", action="store_true", help="lift an idle set to the group clock on activation")
+    long.add_argument("--lag-limit", type=lambda text: int(text, 0), default=tags.LAG_LIMIT,
+                      help="replace D (default 2^29)")
     long.set_defaults(run=long_run)
 
     arguments = parser.parse_args(argv)

@@ -108,13 +108,14 @@ class Scheduler:
     "wide" a pick always prefers the wide root, and with "flow-order" a set
     is ordered by flow number alone. `lift_idle` is a proposed change that
     is not in the RTL: a flow that activates an idle set first lifts that
-    set's clock to V.
+    set's clock to V. `lag_limit` replaces D for the same kind of study.
     """
 
-    def __init__(self, variant="A", unfair="", lift_idle=False):
+    def __init__(self, variant="A", unfair="", lift_idle=False, lag_limit=LAG_LIMIT):
         self.variant = VARIANTS[variant] if isinstance(variant, str) else variant
         self.unfair = unfair
         self.lift_idle = lift_idle
+        self.lag_limit = lag_limit
         self.flows = [FlowState() for _ in range(self.variant.flows)]
         self.groups = [GroupState() for _ in range(self.variant.groups)]
         self.wraps = [0] * self.variant.groups
@@ -310,8 +311,8 @@ class Scheduler:
             self.wraps[group_index] += 1
         for index in range(SETS_PER_GROUP):
             lag = signed(group.set_clock[index] + group.offset[index] - group.vclock)
-            if lag < -LAG_LIMIT:
-                group.offset[index] = (group.vclock - LAG_LIMIT - group.set_clock[index]) & TAG_MASK
+            if lag < -self.lag_limit:
+                group.offset[index] = (group.vclock - self.lag_limit - group.set_clock[index]) & TAG_MASK
 
         # Flow
         state.tag = (start + length * state.iw) & TAG_MASK

@@ -1,0 +1,471 @@
+"""Long generated scheduler traces with fairness checks."""
+
+import heapq
+import random
+import sys
+import time as wallclock
+from collections import deque
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from .tags import CHANNELS_PER_GROUP, LAG_LIMIT, MAX_PACKET, WIDE_SET, Scheduler, VARIANTS, format_pick
+
+BYTES_PER_NS = 60e6 / 8 / 1e9
+BUCKET_CAP = MAX_PACKET + 4000 * BYTES_PER_NS
+ENGINE_GAP_NS = 100
+US = 1000.0
+MS = 1e6
+
+MIXED_LENGTHS = (64, 128, 576, 1024, 1518, 1518)
+FULL = (MAX_PACKET,)
+
+
+@dataclass
+class FlowSpec:
+    name: str
+    member: int
+    iw: int
+    bonded: bool
+    slot: int = 0
+    lengths: tuple = MIXED_LENGTHS
+    pattern: str = "greedy"
+    on_ns: float = 0.0
+    off_ns: float = 0.0
+    packets_per_s: float = 0.0
+    depth: int = 6
+
+
+@dataclass
+class Scenario:
+    name: str
+    groups: list
+    lockstep: bool = False
+    expect_saved: bool = False
+    shares: tuple = ()
+
+
+def weight(value):
+    return 60000 // value
+
+
+def scenarios():
+    def mixed(offset):
+        return [
+            FlowSpec("B1", offset + 1, weight(1), True),
+            FlowSpec("B2", offset + 2, weight(2), True, lengths=FULL),
+            FlowSpec("B3", offset + 3, weight(1), True, pattern="onoff", on_ns=20 * MS, off_ns=30 * MS),
+            FlowSpec("B4", offset + 4, weight(3), True, pattern="poisson", packets_per_s=4000),
+            FlowSpec("S0a", offset + 10, weight(1), False, 0),
+            FlowSpec("S0b", offset + 11, weight(3), False, 0, pattern="onoff", on_ns=15 * MS, off_ns=10 * MS),
+            FlowSpec("S1", offset + 12, weight(1), False, 1, lengths=FULL),
+            FlowSpec("S2", offset + 13, 40000, False, 2, pattern="poisson", packets_per_s=3000),
+            FlowSpec("S3a", offset + 14, 65535, False, 3, pattern="onoff", on_ns=5 * MS, off_ns=40 * MS),
+            FlowSpec("S3b", offset + 15, weight(2), False, 3),
+        ]
+
+    return [
+        Scenario("mixed", [("first", mixed(0)), ("last", mixed(200))], expect_saved=True),
+        Scenario("case1", [("first", [
+            FlowSpec("B", 7, weight(1), True),
+            FlowSpec("X", 20, weight(4), False, 0),
+            FlowSpec("Y", 21, weight(1), False, 0),
+        ])], shares=("X", "Y", 4.0)),
+        Scenario("case5", [("first", [
+            FlowSpec("P", 30, weight(10), True, lengths=FULL),
+            FlowSpec("Q", 31, weight(1), True, lengths=FULL),
+        ])], lockstep=True, shares=("P", "Q", 10.0)),
+        Scenario("case6", [("last", [
+            FlowSpec("R", 40, weight(1), True, pattern="chase", depth=1),
+            FlowSpec("T", 41, weight(2), False, 1, pattern="poisson", packets_per_s=3000),
+            FlowSpec("U", 42, weight(1), True, lengths=FULL, pattern="onoff", on_ns=2 * MS, off_ns=3 * MS),
+        ])], expect_saved=True),
+        Scenario("idle", [("first", [
+            FlowSpec("W1", 50, weight(1), True, lengths=FULL, pattern="onoff", on_ns=10 * MS, off_ns=40 * MS),
+            FlowSpec("N0", 51, weight(1), False, 0, lengths=FULL),
+            FlowSpec("N1", 52, weight(1), False, 1, lengths=FULL),
+            FlowSpec("N2", 53, weight(1), False, 2, lengths=FULL),
+            FlowSpec("N3", 54, weight(1), False, 3, lengths=FULL),
+        ])]),
+    ]
+
+
+class Flow:
+    def __init__(self, number, spec, group):
+        self.number = number
+        self.spec = spec
+        self.group = group
+        self.set_index = WIDE_SET if spec.bonded else spec.slot
+        base = group * CHANNELS_PER_GROUP
+        self.channels = tuple(range(base, base + 4)) if spec.bonded else (base + spec.slot,)
+        self.queue = deque()
+        self.on = spec.pattern != "onoff"
+        self.service = 0
+        self.bytes = 0
+
+
+class Channel:
+    def __init__(self, number, tokens):
+        self.number = number
+        self.tokens = tokens
+        self.updated = 0.0
+        self.idle = False
+        self.asking = False
+
+    def refill(self, now):
+        self.tokens = min(BUCKET_CAP, self.tokens + (now - self.updated) * BYTES_PER_NS)
+        self.updated = now
+
+
+@dataclass
+class Figures:
+    same_ratio: float = 0.0
+    same_value: int = 0
+    same_pair: str = ""
+    cross_ratio: float = 0.0
+    cross_value: int = 0
+    cross_pair: str = ""
+    cross_violations: int = 0
+    same_violations: int = 0
+
+
+@dataclass
+class Result:
+    scenario: str
+    variant: str
+    seconds: float
+    picks: int = 0
+    wraps: int = 0
+    saved_replies: int = 0
+    cross_checks: int = 0
+    figures: Figures = field(default_factory=Figures)
+    shares: str = ""
+    share_ok: bool = True
+    errors: list = field(default_factory=list)
+    wall: float = 0.0
+
+    @property
+    def ok(self):
+        figures = self.figures
+        return (not self.errors and figures.same_violations == 0 and figures.cross_violations == 0
+                and self.share_ok)
+
+
+class LongRun:
+    def __init__(self, variant, scenario, seed, seconds, unfair="", lift_idle=False,
+                 lag_limit=LAG_LIMIT, trace=None):
+        self.variant = VARIANTS[variant]
+        self.scenario = scenario
+        self.rng = random.Random(seed)
+        self.end = seconds * 1e9
+        self.scheduler = Scheduler(variant, unfair=unfair, lift_idle=lift_idle, lag_limit=lag_limit)
+        self.trace = trace
+        self.events = []
+        self.order = 0
+        self.result = Result(scenario.name, variant, seconds)
+
+        self.flows = {}
+        self.group_flows = {}
+        for position, specs in scenario.groups:
+            group = 0 if position == "first" else self.variant.groups - 1
+            members = []
+            for spec in specs:
+                member = spec.member if variant == "A" else spec.member * 389 % self.variant.flows_per_group
+                number = group * self.variant.flows_per_group + member
+                flow = Flow(number, spec, group)
+                self.flows[number] = flow
+                members.append(flow)
+                self.scheduler.config(number, spec.iw, int(spec.bonded), spec.slot)
+                self.log(f"W {number} {spec.iw} {int(spec.bonded)} {spec.slot}")
+            self.group_flows[group] = members
+
+        self.channels = {}
+        self.waiting = {group: [] for group in self.group_flows}
+        self.outstanding = {group: None for group in self.group_flows}
+        self.granting = {group: False for group in self.group_flows}
+        self.last_slot = {group: CHANNELS_PER_GROUP - 1 for group in self.group_flows}
+        self.pairs = {group: {} for group in self.group_flows}
+        self.steady = {group: {} for group in self.group_flows}
+        for group in self.group_flows:
+            for slot in range(CHANNELS_PER_GROUP):
+                number = group * CHANNELS_PER_GROUP + slot
+                tokens = BUCKET_CAP if scenario.lockstep else self.rng.uniform(0, BUCKET_CAP)
+                self.channels[number] = Channel(number, tokens)
+                self.at(0.0 if scenario.lockstep else self.rng.uniform(0, 20 * US), self.ask, number)
+
+        for flow in self.flows.values():
+            self.start_source(flow)
+
+    # Event queue
+
+    def at(self, when, action, *arguments):
+        self.order += 1
+        heapq.heappush(self.events, (when, self.order, action, arguments))
+
+    def log(self, line):
+        if self.trace is not None:
+            self.trace.append(line)
+
+    def run(self):
+        started = wallclock.perf_counter()
+        while self.events:
+            when, _, action, arguments = heapq.heappop(self.events)
+            if when > self.end:
+                break
+            action(when, *arguments)
+        self.finish()
+        self.result.wall = wallclock.perf_counter() - started
+        return self.result
+
+    # Sources
+
+    def start_source(self, flow):
+        spec = flow.spec
+        if spec.pattern in ("greedy", "chase"):
+            for index in range(spec.depth):
+                self.at(self.rng.uniform(0, 10 * US), self.arrive, flow)
+        elif spec.pattern == "onoff":
+            self.at(self.rng.expovariate(1 / spec.off_ns), self.toggle, flow)
+        else:
+            self.at(self.rng.expovariate(spec.packets_per_s / 1e9), self.poisson, flow)
+
+    def toggle(self, now, flow):
+        flow.on = not flow.on
+        spec = flow.spec
+        if flow.on:
+            for index in range(spec.depth - len(flow.queue)):
+                self.at(now + self.rng.uniform(0, 5 * US), self.arrive, flow)
+        self.at(now + self.rng.expovariate(1 / (spec.on_ns if flow.on else spec.off_ns)), self.toggle, flow)
+
+    def poisson(self, now, flow):
+        if len(flow.queue) < 256:
+            self.arrive(now, flow)
+        self.at(now + self.rng.expovariate(flow.spec.packets_per_s / 1e9), self.poisson, flow)
+
+    def refill_greedy(self, now, flow):
+        if flow.spec.pattern == "chase":
+            # Aim the next arrival between the dispatch and its reply
+            self.at(now + self.rng.uniform(0.9 * US, 2.2 * US), self.arrive, flow)
+        elif flow.spec.pattern != "poisson" and flow.on:
+            self.at(now + self.rng.uniform(0.2 * US, 3 * US), self.arrive, flow)
+
+    # Scheduler side
+
+    def arrive(self, now, flow):
+        if flow.spec.pattern != "poisson" and (not flow.on or len(flow.queue) >= flow.spec.depth):
+            return
+        length = self.rng.choice(flow.spec.lengths)
+        flow.queue.append(length)
+        state = self.scheduler.flows[flow.number]
+        idle = state.count == 0
+        activates = idle and not state.pending
+        self.scheduler.arrival(flow.number, length)
+        self.log(f"A {flow.number} {length}")
+        if idle:
+            self.became_backlogged(flow)
+        if activates:
+            self.wake(now, flow.group)
+
+    def ask(self, now, number):
+        channel = self.channels[number]
+        channel.refill(now)
+        if channel.tokens < MAX_PACKET:
+            self.at(now + (MAX_PACKET - channel.tokens) / BYTES_PER_NS + 1, self.ask, number)
+            return
+        group = number // CHANNELS_PER_GROUP
+        if not channel.asking:
+            channel.asking = True
+            self.waiting[group].append(number)
+        self.schedule_grant(now, group)
+
+    def wake(self, now, group):
+        for slot in range(CHANNELS_PER_GROUP):
+            channel = self.channels[group * CHANNELS_PER_GROUP + slot]
+            if channel.idle:
+                channel.idle = False
+                self.ask(now, channel.number)
+
+    def schedule_grant(self, now, group):
+        if self.outstanding[group] is None and not self.granting[group] and self.waiting[group]:
+            self.granting[group] = True
+            self.at(now + ENGINE_GAP_NS, self.grant, group)
+
+    def grant(self, now, group):
+        self.granting[group] = False
+        if self.outstanding[group] is not None or not self.waiting[group]:
+            return
+
+        # Next waiting channel after the last one served
+        waiting = self.waiting[group]
+        last = self.last_slot[group]
+        number = min(waiting, key=lambda number: (number % CHANNELS_PER_GROUP - last - 1) % CHANNELS_PER_GROUP)
+        waiting.remove(number)
+        self.last_slot[group] = number % CHANNELS_PER_GROUP
+        channel = self.channels[number]
+        channel.asking = False
+        channel.refill(now)
+
+        pick = self.scheduler.pick(number)
+        self.log(format_pick(number, pick))
+        if pick is None:
+            channel.idle = True
+            self.schedule_grant(now, group)
+            return
+
+        flow = self.flows[pick.flow]
+        self.result.picks += 1
+        if not flow.queue or flow.queue[0] != pick.length:
+            self.result.errors.append(f"{now / 1e6:.3f} ms: pick of {flow.spec.name} took {pick.length} bytes, "
+                                      f"the queue head is {flow.queue[0] if flow.queue else 'empty'}")
+        self.account(number, flow, pick.length)
+        flow.queue.popleft()
+        channel.tokens -= pick.length
+        self.outstanding[group] = (flow, pick.length)
+        self.at(now + self.rng.uniform(0.3 * US, 1.0 * US), self.dispatch, flow, pick.length)
+        self.at(now + 1, self.ask, number)
+        self.refill_greedy(now, flow)
+
+    def dispatch(self, now, flow, length):
+        # The shell reads the next head now, and later arrivals may pass the reply
+        head = flow.queue[0] if flow.queue else 0
+        self.at(now + self.rng.uniform(0.3 * US, 1.5 * US), self.reply, flow, head, length)
+
+    def reply(self, now, flow, head, length):
+        state = self.scheduler.flows[flow.number]
+        if head == 0 and state.count > 0:
+            self.result.saved_replies += 1
+        self.scheduler.reply(flow.number, head, length)
+        self.log(f"R {flow.number} {head} {length}")
+        self.outstanding[flow.group] = None
+        if state.in_tree:
+            self.wake(now, flow.group)
+        self.schedule_grant(now, flow.group)
+
+    # Fairness
+
+    def competition_changed(self, group):
+        # Service across sets is compared only while no flow of the group
+        # starts or stops, because fair shares move when the competition does
+        self.steady[group] = {other.number: other.service for other in self.group_flows[group]
+                              if self.scheduler.flows[other.number].count}
+
+    def became_backlogged(self, flow):
+        self.competition_changed(flow.group)
+        pairs = self.pairs[flow.group]
+        for other in self.group_flows[flow.group]:
+            if other is flow or self.scheduler.flows[other.number].count == 0:
+                continue
+            first, second = sorted((flow, other), key=lambda item: item.number)
+            pairs[(first.number, second.number)] = [first.service, second.service, 0, 0]
+
+    def account(self, channel, flow, length):
+        figures = self.result.figures
+        pairs = self.pairs[flow.group]
+        tolerance_packet = MAX_PACKET
+
+        # Less-served flow denied its own channel
+        for other in self.group_flows[flow.group]:
+            if other is flow or other.set_index == flow.set_index or channel not in other.channels:
+                continue
+            if not self.scheduler.flows[other.number].in_tree:
+                continue
+            steady = self.steady[flow.group]
+            mine = flow.service - steady[flow.number]
+            theirs = other.service - steady[other.number]
+            self.result.cross_checks += 1
+            tolerance = tolerance_packet * max(flow.spec.iw, other.spec.iw)
+            excess = mine - theirs
+            if excess / tolerance > figures.cross_ratio:
+                figures.cross_ratio = excess / tolerance
+                figures.cross_value = excess
+                figures.cross_pair = f"{flow.spec.name} over {other.spec.name} on channel {channel}"
+            if excess > tolerance:
+                figures.cross_violations += 1
+
+        flow.service += length * flow.spec.iw
+        flow.bytes += length
+
+        # Same-set pairs
+        for other in self.group_flows[flow.group]:
+            if other is flow or other.set_index != flow.set_index:
+                continue
+            key = (min(flow.number, other.number), max(flow.number, other.number))
+            base = pairs.get(key)
+            if base is None:
+                continue
+            first, second = (flow, other) if key[0] == flow.number else (other, flow)
+            difference = (first.service - base[0]) - (second.service - base[1])
+            base[2] = max(base[2], difference)
+            base[3] = min(base[3], difference)
+            spread = base[2] - base[3]
+            bound = CHANNELS_PER_GROUP * MAX_PACKET * max(flow.spec.iw, other.spec.iw)
+            if spread / bound > figures.same_ratio:
+                figures.same_ratio = spread / bound
+                figures.same_value = spread
+                figures.same_pair = f"{first.spec.name} and {second.spec.name}"
+            if spread > bound:
+                figures.same_violations += 1
+
+        if self.scheduler.flows[flow.number].count == 0:
+            for key in [key for key in pairs if flow.number in key]:
+                del pairs[key]
+            self.competition_changed(flow.group)
+
+    def finish(self):
+        result = self.result
+        result.wraps = sum(self.scheduler.wraps)
+        if self.scenario.expect_saved and result.saved_replies == 0:
+            result.errors.append("no reply was overtaken by an arrival")
+        if self.scenario.shares:
+            first, second, target = self.scenario.shares
+            named = {flow.spec.name: flow for flow in self.flows.values()}
+            ratio = named[first].bytes / max(1, named[second].bytes)
+            result.shares = f"{first}:{second} = {ratio:.3f} (weights {target:g}:1)"
+            # Both flows stay backlogged, so the byte ratio must follow the weights
+            result.share_ok = abs(ratio - target) / target < 0.02
+
+
+def format_result(result):
+    figures = result.figures
+    status = "PASS" if result.ok else "FAIL"
+    lines = [
+        f"{status} variant {result.variant} {result.scenario}: {result.picks} picks in {result.seconds:g} s, "
+        f"{result.wraps} group clock wraps, {result.saved_replies} replies overtaken by an arrival",
+        f"  same set: worst spread {figures.same_ratio:.3f} of the bound ({figures.same_pair or 'no pair'}), "
+        f"{figures.same_violations} over",
+        f"  other set: worst excess {figures.cross_ratio:.3f} packets ({figures.cross_pair or 'no pair'}), "
+        f"{figures.cross_violations} over one packet in {result.cross_checks} comparisons",
+    ]
+    if result.shares:
+        lines.append(f"  shares {result.shares}")
+    for error in result.errors[:10]:
+        lines.append(f"  ERROR {error}")
+    lines.append(f"  {result.wall:.1f} s of wall time")
+    return "\n".join(lines)
+
+
+def main(arguments):
+    chosen = scenarios()
+    if arguments.scenario:
+        names = {scenario.name for scenario in chosen}
+        unknown = [name for name in arguments.scenario if name not in names]
+        if unknown:
+            print(f"unknown scenario {', '.join(unknown)}; choose from {', '.join(sorted(names))}")
+            return 1
+        chosen = [scenario for scenario in chosen if scenario.name in arguments.scenario]
+
+    passed = True
+    for index, scenario in enumerate(chosen):
+        trace = [] if arguments.write_ops else None
+        seed = arguments.seed + index + (1000 if arguments.variant == "B" else 0)
+        run = LongRun(arguments.variant, scenario, seed, arguments.seconds, unfair=arguments.unfair,
+                      lift_idle=arguments.lift_idle, lag_limit=arguments.lag_limit, trace=trace)
+        result = run.run()
+        print(format_result(result))
+        sys.stdout.flush()
+        passed = passed and result.ok and result.picks > 0
+        if trace is not None:
+            folder = Path(arguments.write_ops)
+            folder.mkdir(parents=True, exist_ok=True)
+            (folder / f"{arguments.variant}-{scenario.name}.ops.log").write_text("\n".join(trace) + "\n")
+    print("PASS" if passed else "FAIL")
+    return 0 if passed else 1

@@ -1,0 +1,92 @@
+import pytest
+
+from model import longrun, tags
+
+
+def scenario(name):
+    return next(item for item in longrun.scenarios() if item.name == name)
+
+
+def run(name, seconds=0.1, variant="A", seed=1, **options):
+    return longrun.LongRun(variant, scenario(name), seed, seconds, **options).run()
+
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+@pytest.mark.parametrize("name", ["case1", "case5", "case6"])
+def test_second_review_cases(name, variant):
+    result = run(name, variant=variant, seconds=0.15)
+    assert result.ok, longrun.format_result(result)
+    assert result.wraps > 0
+
+
+def test_same_set_pairs_stay_within_the_bound():
+    result = run("mixed", seconds=0.1)
+    assert result.figures.same_violations == 0, longrun.format_result(result)
+    assert result.figures.same_ratio > 0.1
+    assert result.saved_replies > 0
+    assert not result.errors
+
+
+def test_flow_order_rule_breaks_the_same_set_bound():
+    result = run("case1", unfair="flow-order")
+    assert result.figures.same_violations > 0
+    assert not result.share_ok
+    assert not result.ok
+
+
+def test_wide_first_rule_breaks_the_other_set_check():
+    result = run("case1", unfair="wide")
+    assert result.figures.cross_violations > 0
+    assert not result.ok
+
+
+def test_idle_set_credit_and_the_lift():
+    plain = run("idle", seconds=0.2)
+    assert plain.figures.cross_ratio > 4
+    lifted = run("idle", seconds=0.2, lift_idle=True)
+    assert lifted.figures.cross_ratio <= 1.0, longrun.format_result(lifted)
+
+
+class ForgetsSavedLength(tags.Scheduler):
+    """The old reply rule, which keeps the stale head when the reply says empty."""
+
+    def reply(self, number, head_length, dispatched_length):
+        state = self.flows[number]
+        if head_length == 0 and state.count > 0:
+            head_length = state.head
+        super().reply(number, head_length, dispatched_length)
+
+
+def test_stale_head_length_is_caught():
+    environment = longrun.LongRun("A", scenario("case6"), 1, 0.3)
+    broken = ForgetsSavedLength("A")
+    for number, flow in environment.flows.items():
+        spec = flow.spec
+        broken.config(number, spec.iw, int(spec.bonded), spec.slot)
+    environment.scheduler = broken
+    result = environment.run()
+    assert result.saved_replies > 0
+    assert any("the queue head is" in error for error in result.errors)
+
+
+def test_generated_trace_passes_check_ops():
+    trace = []
+    result = longrun.LongRun("B", scenario("mixed"), 3, 0.03, trace=trace).run()
+    assert result.picks > 1000
+    check = tags.check_trace(trace, "B")
+    assert check.ok, check.message
+    assert check.wraps > 0
+
+    index = next(index for index, line in enumerate(trace) if line.startswith("R "))
+    words = trace[index].split()
+    words[3] = str(int(words[3]) + 1)
+    assert not tags.check_trace(trace[:index] + [" ".join(words)] + trace[index + 1:], "B").ok
+
+
+def test_cli_long_exit_code(tmp_path):
+    from model.__main__ import main
+    assert main(["long", "--variant", "A", "--seconds", "0.05", "--scenario", "case5",
+                 "--write-ops", str(tmp_path)]) == 0
+    assert (tmp_path / "A-case5.ops.log").exists()
+    assert main(["long", "--variant", "A", "--seconds", "0.05", "--scenario", "case1", "--unfair", "wide"]) == 1
+    assert main(["long", "--variant", "A", "--scenario", "nothing"]) == 1
