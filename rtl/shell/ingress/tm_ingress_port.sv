@@ -1,0 +1,274 @@
+// One Ethernet receive port. The MAC runs on the PHY's receive clock and hands words to
+// sys_clk through a block RAM FIFO. On the sys_clk side we collect the first four words,
+// which hold the 802.1Q tag if there is one, look the VLAN up in the port's flow table,
+// and then stream START, the frame words and END to the buffer manager without waiting
+// for the end of the frame. The port also answers register reads of its flow table and
+// counters on the shell bus.
+module tm_ingress_port
+  import tm_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic          rx_clk,
+  input  logic          rx_rst,
+  input  logic [3:0]    rgmii_rxd,
+  input  logic          rgmii_rx_ctl,
+
+  input  logic          sys_clk,
+  input  logic          sys_rst,
+  output logic          beat_valid,
+  input  logic          beat_ready,
+  output ingress_beat_t beat_data,
+
+  input  logic          bus_req_valid,
+  input  logic          bus_req_write,
+  input  logic [15:0]   bus_req_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]   bus_req_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic          bus_resp_valid,
+  output logic [31:0]   bus_resp_rdata
+);
+  localparam logic [1:0] ENTRY_DATA = 2'd0;
+  localparam logic [1:0] ENTRY_END  = 2'd1;
+  localparam logic [1:0] ENTRY_LOST = 2'd2;
+
+  localparam logic [3:0]  TABLE_PAGE   = 4'(4 + PORT);
+  localparam logic [11:0] COUNTER_PAGE = 12'(12'h002 + PORT);
+
+  // Receive MAC and crossing
+  logic        fifo_reset, fifo_wr_en;
+  logic [35:0] fifo_wr_data;
+  logic [9:0]  fifo_level;
+  logic        entry_valid, entry_ready;
+  logic [35:0] entry;
+
+  tm_ingress_rx u_rx (
+    .rx_clk       (rx_clk),
+    .rx_rst       (rx_rst),
+    .rgmii_rxd    (rgmii_rxd),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .fifo_reset   (fifo_reset),
+    .fifo_wr_en   (fifo_wr_en),
+    .fifo_wr_data (fifo_wr_data),
+    .fifo_level   (fifo_level)
+  );
+
+  tm_ingress_fifo #(.WIDTH(36), .ADDR_BITS(9)) u_fifo (
+    .wr_clk   (rx_clk),
+    .wr_reset (fifo_reset),
+    .wr_en    (fifo_wr_en),
+    .wr_data  (fifo_wr_data),
+    .wr_level (fifo_level),
+    .rd_clk   (sys_clk),
+    .rd_rst   (sys_rst),
+    .rd_valid (entry_valid),
+    .rd_ready (entry_ready),
+    .rd_data  (entry)
+  );
+
+  logic [1:0]  entry_kind;
+  logic [1:0]  entry_bytes;
+  logic [31:0] entry_data;
+
+  assign entry_kind  = entry[35:34];
+  assign entry_bytes = entry[33:32];
+  assign entry_data  = entry[31:0];
+
+  // Flow table
+  logic        table_wr_en, table_rd_en;
+  logic [11:0] table_wr_addr, table_rd_addr;
+  logic [15:0] table_wr_data, table_rd_data;
+
+  tm_sdpram #(.WIDTH(16), .DEPTH(4096)) u_flow_table (
+    .clk     (sys_clk),
+    .wr_en   (table_wr_en),
+    .wr_addr (table_wr_addr),
+    .wr_data (table_wr_data),
+    .rd_en   (table_rd_en),
+    .rd_addr (table_rd_addr),
+    .rd_data (table_rd_data)
+  );
+
+  // Output slice toward the buffer manager
+  logic          out_valid, out_ready;
+  ingress_beat_t out_beat;
+
+  tm_reg_slice #(.WIDTH($bits(ingress_beat_t))) u_out (
+    .clk       (sys_clk),
+    .rst       (sys_rst),
+    .in_valid  (out_valid),
+    .in_ready  (out_ready),
+    .in_data   (out_beat),
+    .out_valid (beat_valid),
+    .out_ready (beat_ready),
+    .out_data  (beat_data)
+  );
+
+  // Frame sequencing
+  typedef enum logic [2:0] {
+    STEP_HEAD, STEP_LOOKUP, STEP_START, STEP_HELD, STEP_BODY
+  } step_t;
+
+  step_t       step;
+  logic [31:0] held_data [4];
+  logic [1:0]  held_bytes [4];
+  logic [1:0]  held_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] flow_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        lookup;
+  logic [11:0] lookup_vlan;
+  logic        frame_closed;
+
+  assign lookup      = step == STEP_HEAD && entry_valid && entry_kind == ENTRY_DATA && held_count == 2'd3;
+  assign lookup_vlan = (entry_data[15:0] == 16'h0081) ? {entry_data[19:16], entry_data[31:24]} : 12'd0;
+
+  always_comb begin
+    entry_ready = 1'b0;
+    out_valid   = 1'b0;
+    out_beat    = '0;
+    case (step)
+      STEP_HEAD: entry_ready = 1'b1;
+      STEP_START: begin
+        out_valid           = 1'b1;
+        out_beat.kind       = BEAT_START;
+        out_beat.data[31]   = flow_entry[15];
+        out_beat.data[27:26] = flow_entry[13:12];
+        out_beat.data[12]   = 1'(PORT);
+        out_beat.data[11:0] = flow_entry[11:0];
+      end
+      STEP_HELD: begin
+        out_valid      = 1'b1;
+        out_beat.kind  = BEAT_DATA;
+        out_beat.bytes = held_bytes[held_count];
+        out_beat.data  = held_data[held_count];
+      end
+      STEP_BODY: begin
+        entry_ready    = out_ready || entry_kind == ENTRY_LOST;
+        out_valid      = entry_valid && entry_kind != ENTRY_LOST;
+        out_beat.kind  = BEAT_DATA;
+        out_beat.bytes = entry_bytes;
+        out_beat.data  = entry_data;
+        if (entry_kind == ENTRY_END) begin
+          out_beat.kind  = BEAT_END;
+          out_beat.bytes = 2'd0;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) begin
+      step       <= STEP_HEAD;
+      held_count <= '0;
+    end else begin
+      case (step)
+        STEP_HEAD: begin
+          if (entry_valid && entry_kind == ENTRY_DATA) begin
+            held_data[held_count]  <= entry_data;
+            held_bytes[held_count] <= entry_bytes;
+            held_count             <= held_count + 1'b1;
+            if (held_count == 2'd3) step <= STEP_LOOKUP;
+          end else if (entry_valid && entry_kind == ENTRY_END) begin
+            held_count <= '0;
+          end
+        end
+        STEP_LOOKUP: begin
+          flow_entry <= table_rd_data;
+          step       <= STEP_START;
+        end
+        STEP_START: if (out_ready) step <= STEP_HELD;
+        STEP_HELD: begin
+          if (out_ready) begin
+            held_count <= held_count + 1'b1;
+            if (held_count == 2'd3) step <= STEP_BODY;
+          end
+        end
+        default: if (entry_valid && entry_ready && entry_kind == ENTRY_END) step <= STEP_HEAD;
+      endcase
+    end
+  end
+
+  // Counters, each frame lands in exactly one of them
+  logic [31:0] counter [8];
+  logic [2:0]  frame_class;
+  logic        frame_good;
+
+  assign frame_closed = entry_valid && entry_ready && entry_kind == ENTRY_END;
+
+  always_comb begin
+    frame_good  = 1'b0;
+    frame_class = 3'd0;
+    if (entry_data[26])      frame_class = 3'd7;
+    else if (entry_data[28]) frame_class = 3'd5;
+    else if (entry_data[27]) frame_class = 3'd6;
+    else if (entry_data[30]) frame_class = 3'd3;
+    else if (entry_data[29]) frame_class = 3'd4;
+    else if (!entry_data[31]) frame_class = 3'd2;
+    else                     frame_good  = 1'b1;
+  end
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) begin
+      for (int i = 0; i < 8; i++) counter[i] <= '0;
+    end else if (entry_valid && entry_ready && entry_kind == ENTRY_LOST) begin
+      counter[5] <= counter[5] + {24'd0, entry_data[7:0]};
+    end else if (frame_closed) begin
+      if (frame_good) begin
+        counter[0] <= counter[0] + 1'b1;
+        counter[1] <= counter[1] + {21'd0, entry_data[10:0]};
+      end else begin
+        counter[frame_class] <= counter[frame_class] + 1'b1;
+      end
+    end
+  end
+
+  // Shell bus
+  logic        table_hit, counter_hit, read_waiting, read_issued;
+  logic [11:0] bus_req_addr_held;
+
+  assign table_hit   = bus_req_addr[15:12] == TABLE_PAGE;
+  assign counter_hit = bus_req_addr[15:4] == COUNTER_PAGE;
+
+  assign table_wr_en   = bus_req_valid && bus_req_write && table_hit;
+  assign table_wr_addr = bus_req_addr[11:0];
+  assign table_wr_data = bus_req_wdata[15:0];
+  assign table_rd_en   = lookup || read_waiting;
+  assign table_rd_addr = lookup ? lookup_vlan : bus_req_addr_held;
+
+  always_ff @(posedge sys_clk) begin
+    bus_resp_valid <= 1'b0;
+    bus_resp_rdata <= '0;
+    read_issued    <= 1'b0;
+
+    if (sys_rst) begin
+      read_waiting <= 1'b0;
+    end else begin
+      if (bus_req_valid && table_hit) begin
+        if (bus_req_write) begin
+          bus_resp_valid <= 1'b1;
+        end else begin
+          read_waiting      <= 1'b1;
+          bus_req_addr_held <= bus_req_addr[11:0];
+        end
+      end
+
+      if (read_waiting && !lookup) begin
+        read_waiting <= 1'b0;
+        read_issued  <= 1'b1;
+      end
+
+      if (read_issued) begin
+        bus_resp_valid <= 1'b1;
+        bus_resp_rdata <= {16'd0, table_rd_data};
+      end
+
+      if (bus_req_valid && counter_hit) begin
+        bus_resp_valid <= 1'b1;
+        if (!bus_req_write && !bus_req_addr[3]) bus_resp_rdata <= counter[bus_req_addr[2:0]];
+      end
+    end
+  end
+endmodule

@@ -1,0 +1,253 @@
+// RGMII receive MAC in the port's own rx clock domain. It finds the SFD, checks the FCS
+// as the bytes pass, holds back the last four bytes so the FCS never reaches the FIFO, and
+// packs the rest into little-endian words. Each frame closes with one END entry carrying
+// its length and status, and frames that find no room at all are tallied in LOST entries.
+module tm_ingress_rx (
+  input  logic        rx_clk,
+  input  logic        rx_rst,
+  input  logic [3:0]  rgmii_rxd,
+  input  logic        rgmii_rx_ctl,
+
+  input  logic        fifo_reset,
+  output logic        fifo_wr_en,
+  output logic [35:0] fifo_wr_data,
+  input  logic [9:0]  fifo_level
+);
+  localparam int          FIFO_DEPTH  = 512;
+  localparam int          MAX_WORDS   = 380;
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+
+  localparam logic [1:0] ENTRY_DATA = 2'd0;
+  localparam logic [1:0] ENTRY_END  = 2'd1;
+  localparam logic [1:0] ENTRY_LOST = 2'd2;
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] value);
+    logic [31:0] next;
+    next = crc ^ {24'd0, value};
+    for (int i = 0; i < 8; i++) next = (next >> 1) ^ (next[0] ? 32'hEDB88320 : 32'd0);
+    return next;
+  endfunction
+
+  // DDR capture, rising edge carries the low nibble and RX_DV
+  logic [4:0] pin_bits, rise_bits, fall_bits;
+
+  assign pin_bits = {rgmii_rx_ctl, rgmii_rxd};
+
+  genvar i;
+  for (i = 0; i < 5; i++) begin : g_iddr
+    IDDRX1F u_iddr (
+      .D    (pin_bits[i]),
+      .SCLK (rx_clk),
+      .RST  (1'b0),
+      .Q0   (rise_bits[i]),
+      .Q1   (fall_bits[i])
+    );
+  end
+
+  logic       pin_dv, pin_er;
+  logic [7:0] pin_byte;
+
+  always_ff @(posedge rx_clk) begin
+    pin_dv   <= rise_bits[4];
+    pin_er   <= rise_bits[4] ^ fall_bits[4];
+    pin_byte <= {fall_bits[3:0], rise_bits[3:0]};
+  end
+
+  // Preamble and SFD
+  typedef enum logic [1:0] {LINE_WAIT_IDLE, LINE_IDLE, LINE_PREAMBLE, LINE_FRAME} line_state_t;
+
+  line_state_t line_state;
+  logic        mac_rst;
+  logic        byte_valid, byte_error, frame_done;
+  logic [7:0]  byte_data;
+
+  assign mac_rst = rx_rst | fifo_reset;
+
+  always_ff @(posedge rx_clk) begin
+    byte_valid <= 1'b0;
+    frame_done <= 1'b0;
+    byte_data  <= pin_byte;
+    byte_error <= pin_er;
+
+    // A reset can end inside a frame, so we wait for RX_DV to drop before looking for a preamble.
+    if (mac_rst) begin
+      line_state <= LINE_WAIT_IDLE;
+    end else begin
+      case (line_state)
+        LINE_WAIT_IDLE: if (!pin_dv) line_state <= LINE_IDLE;
+        LINE_IDLE: begin
+          if (pin_dv) begin
+            if (pin_byte == 8'h55)      line_state <= LINE_PREAMBLE;
+            else if (pin_byte == 8'hD5) line_state <= LINE_FRAME;
+            else                        line_state <= LINE_WAIT_IDLE;
+          end
+        end
+        LINE_PREAMBLE: begin
+          if (!pin_dv)                line_state <= LINE_IDLE;
+          else if (pin_byte == 8'hD5) line_state <= LINE_FRAME;
+          else if (pin_byte != 8'h55) line_state <= LINE_WAIT_IDLE;
+        end
+        default: begin
+          if (pin_dv) begin
+            byte_valid <= 1'b1;
+          end else begin
+            frame_done <= 1'b1;
+            line_state <= LINE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Frame bytes, FCS check and word packing
+  logic [31:0] crc;
+  logic [11:0] frame_bytes;
+  logic [31:0] tail;
+  logic [23:0] packed_bytes;
+  logic [8:0]  words;
+  logic        frame_error, frame_overflow;
+  logic        word_ready;
+  logic [31:0] word_data;
+  logic        end_pending, partial_pending;
+  logic [31:0] end_status;
+  logic [1:0]  partial_bytes;
+  logic [31:0] partial_data;
+
+  logic        data_room, end_room;
+  logic        write_word, write_partial, write_end;
+  logic [10:0] payload_length;
+  logic [1:0]  lane;
+
+  // The write registered last cycle is not yet in the level.
+  logic [10:0] level_ahead;
+
+  assign level_ahead    = {1'b0, fifo_level} + {10'd0, fifo_wr_en};
+  assign data_room      = level_ahead <= 11'(FIFO_DEPTH - 2);
+  assign end_room       = level_ahead <= 11'(FIFO_DEPTH - 1);
+  assign payload_length = (frame_bytes < 12'd4) ? 11'd0 :
+                          (frame_bytes > 12'd2051) ? 11'd2047 : 11'(frame_bytes - 12'd4);
+  assign lane           = frame_bytes[1:0];
+
+  always_ff @(posedge rx_clk) begin
+    word_ready <= 1'b0;
+
+    if (mac_rst) begin
+      crc             <= '1;
+      frame_bytes     <= '0;
+      words           <= '0;
+      frame_error     <= 1'b0;
+      frame_overflow  <= 1'b0;
+      end_pending     <= 1'b0;
+      partial_pending <= 1'b0;
+    end else begin
+      if (byte_valid) begin
+        crc         <= crc_byte(crc, byte_data);
+        tail        <= {byte_data, tail[31:8]};
+        frame_error <= frame_error | byte_error;
+        if (frame_bytes != 12'hFFF) frame_bytes <= frame_bytes + 1'b1;
+
+        // The byte leaving the four-byte tail is payload byte frame_bytes - 4.
+        if (frame_bytes >= 12'd4 && frame_bytes < 12'hFFF) begin
+          case (lane)
+            2'd0: packed_bytes[7:0]   <= tail[7:0];
+            2'd1: packed_bytes[15:8]  <= tail[7:0];
+            2'd2: packed_bytes[23:16] <= tail[7:0];
+            default: begin
+              word_data  <= {tail[7:0], packed_bytes};
+              word_ready <= 1'b1;
+            end
+          endcase
+        end
+      end
+
+      if (write_word) words <= words + 1'b1;
+      if (word_ready && !data_room && words < 9'(MAX_WORDS)) frame_overflow <= 1'b1;
+
+      // Frame end, close with a short word if any and then the END entry
+      if (frame_done) begin
+        partial_pending <= payload_length[1:0] != 2'd0 && words < 9'(MAX_WORDS);
+        partial_bytes   <= payload_length[1:0];
+        case (payload_length[1:0])
+          2'd1:    partial_data <= {24'd0, packed_bytes[7:0]};
+          2'd2:    partial_data <= {16'd0, packed_bytes[15:0]};
+          default: partial_data <= {8'd0, packed_bytes[23:0]};
+        endcase
+        end_pending <= 1'b1;
+        end_status  <= {crc == CRC_RESIDUE && !frame_error, frame_bytes < 12'd64,
+                        frame_bytes > 12'd1522, frame_overflow, frame_error, 1'b0,
+                        15'd0, payload_length};
+        crc         <= '1;
+        frame_bytes <= '0;
+        words       <= '0;
+        frame_error <= 1'b0;
+      end
+
+      if (partial_pending) begin
+        partial_pending <= 1'b0;
+        if (!write_partial) end_status[28] <= 1'b1;
+      end
+
+      if (end_pending && !partial_pending) begin
+        end_pending    <= 1'b0;
+        frame_overflow <= 1'b0;
+      end
+    end
+  end
+
+  // FIFO writes, one per cycle
+  // This part is reset only with the FIFO, because it must close a frame that an rx reset
+  // cut short with an aborted END entry.
+  logic       frame_open;
+  logic [7:0] lost;
+  logic       abort_end, write_lost, start_of_frame;
+
+  assign write_word     = word_ready && data_room && !frame_overflow && words < 9'(MAX_WORDS) && !mac_rst;
+  assign write_partial  = partial_pending && data_room && !frame_overflow && !mac_rst;
+  assign write_end      = end_pending && !partial_pending && end_room && !mac_rst;
+  assign abort_end      = rx_rst && frame_open && end_room && !fifo_reset;
+  assign write_lost     = lost != 8'd0 && data_room && !frame_open && !rx_rst && !fifo_reset &&
+                          !word_ready && !partial_pending && !end_pending;
+  assign start_of_frame = byte_valid && frame_bytes == 12'd0 && !mac_rst;
+
+  always_ff @(posedge rx_clk) begin
+    fifo_wr_en <= 1'b0;
+
+    if (fifo_reset) begin
+      frame_open <= 1'b0;
+      lost       <= '0;
+    end else begin
+      if (start_of_frame) frame_open <= 1'b1;
+
+      if (write_word) begin
+        fifo_wr_en   <= 1'b1;
+        fifo_wr_data <= {ENTRY_DATA, 2'd0, word_data};
+      end else if (write_partial) begin
+        fifo_wr_en   <= 1'b1;
+        fifo_wr_data <= {ENTRY_DATA, partial_bytes, partial_data};
+      end else if (write_end) begin
+        fifo_wr_en   <= 1'b1;
+        fifo_wr_data <= {ENTRY_END, 2'd0, end_status[31:29], end_status[28] | frame_overflow,
+                         end_status[27:0]};
+        frame_open   <= 1'b0;
+      end else if (abort_end) begin
+        fifo_wr_en   <= 1'b1;
+        fifo_wr_data <= {ENTRY_END, 2'd0, 32'h0400_0000};
+        frame_open   <= 1'b0;
+      end else if (write_lost) begin
+        fifo_wr_en   <= 1'b1;
+        fifo_wr_data <= {ENTRY_LOST, 2'd0, 24'd0, lost};
+        lost         <= '0;
+      end
+
+      // Frames that cannot close get no entry of their own and are tallied instead.
+      if (end_pending && !partial_pending && !end_room && !mac_rst) begin
+        frame_open <= 1'b0;
+        if (lost != 8'hFF) lost <= lost + 1'b1;
+      end
+      if (rx_rst && frame_open && !end_room) begin
+        frame_open <= 1'b0;
+        if (lost != 8'hFF) lost <= lost + 1'b1;
+      end
+    end
+  end
+endmodule

@@ -1,0 +1,167 @@
+// Shell register block. It answers the shell's own registers, passes flow table and
+// counter accesses to the ingress ports, and forwards every other address to the core.
+// One access is in progress at a time, and an access that gets no answer in 256 cycles
+// reads 0xDEADBEEF, so the SPI master never waits on a core that is in reset.
+module tm_shell_regs (
+  input  logic        sys_clk,
+  input  logic        sys_rst,
+
+  input  logic        req_valid,
+  input  logic        req_write,
+  input  logic [15:0] req_addr,
+  input  logic [31:0] req_wdata,
+  output logic        resp_valid,
+  output logic [31:0] resp_rdata,
+
+  output logic        bus_req_valid,
+  output logic        bus_req_write,
+  output logic [15:0] bus_req_addr,
+  output logic [31:0] bus_req_wdata,
+  input  logic        port0_resp_valid,
+  input  logic [31:0] port0_resp_rdata,
+  input  logic        port1_resp_valid,
+  input  logic [31:0] port1_resp_rdata,
+
+  output logic        reg_req_valid,
+  output logic        reg_req_write,
+  output logic [15:0] reg_req_addr,
+  output logic [31:0] reg_req_wdata,
+  input  logic        reg_resp_valid,
+  input  logic [31:0] reg_resp_rdata,
+
+  output logic [5:0]  domain_reset_request,
+  output logic [13:0] admission_reserve,
+  output logic [13:0] flow_queue_limit,
+  input  logic [31:0] status_in,
+  input  logic [31:0] credit_message_count,
+  input  logic [31:0] credit_error_count,
+
+  output logic        mdc,
+  output logic        mdio_o,
+  output logic        mdio_oe,
+  input  logic        mdio_i,
+  output logic        phy_rst_n
+);
+  localparam logic [31:0] SHELL_ID  = 32'h544D_0001;
+  localparam logic [31:0] NO_ANSWER = 32'hDEAD_BEEF;
+  localparam int          TIMEOUT   = 256;
+
+  localparam logic [13:0] RESERVE_DEFAULT     = 14'd256;
+  localparam logic [13:0] QUEUE_LIMIT_DEFAULT = 14'd1024;
+
+  // MDIO master
+  logic        mdio_start, mdio_busy;
+  logic [15:0] mdio_rdata;
+  logic        phy_hold;
+
+  tm_mdio u_mdio (
+    .clk      (sys_clk),
+    .rst      (sys_rst),
+    .start    (mdio_start),
+    .read     (req_wdata[26]),
+    .phy      (req_wdata[25:21]),
+    .register (req_wdata[20:16]),
+    .wdata    (req_wdata[15:0]),
+    .busy     (mdio_busy),
+    .rdata    (mdio_rdata),
+    .mdc      (mdc),
+    .mdio_o   (mdio_o),
+    .mdio_oe  (mdio_oe),
+    .mdio_i   (mdio_i)
+  );
+
+  always_ff @(posedge sys_clk) phy_rst_n <= !(sys_rst || phy_hold);
+
+  // Address decode
+  logic        local_hit, port_hit;
+  logic        busy, to_core;
+  logic [8:0]  wait_count;
+  logic [31:0] scratch;
+
+  assign local_hit = req_addr[15:8] == 8'h00 && !(req_addr[7:5] == 3'b001);
+  assign port_hit  = (req_addr[15:8] == 8'h00 && req_addr[7:5] == 3'b001) ||
+                     req_addr[15:13] == 3'b010;
+
+  assign mdio_start = req_valid && !busy && req_write && local_hit &&
+                      req_addr[7:0] == 8'h18 && req_wdata[31];
+
+  // Access sequencing
+  always_ff @(posedge sys_clk) begin
+    resp_valid           <= 1'b0;
+    bus_req_valid        <= 1'b0;
+    reg_req_valid        <= 1'b0;
+    domain_reset_request <= '0;
+
+    if (sys_rst) begin
+      busy              <= 1'b0;
+      to_core           <= 1'b0;
+      wait_count        <= '0;
+      resp_rdata        <= '0;
+      scratch           <= '0;
+      phy_hold          <= 1'b0;
+      admission_reserve <= RESERVE_DEFAULT;
+      flow_queue_limit  <= QUEUE_LIMIT_DEFAULT;
+      bus_req_write     <= 1'b0;
+      bus_req_addr      <= '0;
+      bus_req_wdata     <= '0;
+      reg_req_write     <= 1'b0;
+      reg_req_addr      <= '0;
+      reg_req_wdata     <= '0;
+    end else if (!busy) begin
+      if (req_valid && local_hit) begin
+        resp_valid <= 1'b1;
+        resp_rdata <= '0;
+        if (req_write) begin
+          case (req_addr[7:0])
+            8'h01: scratch              <= req_wdata;
+            8'h08: domain_reset_request <= req_wdata[5:0];
+            8'h10: admission_reserve    <= req_wdata[13:0];
+            8'h11: flow_queue_limit     <= req_wdata[13:0];
+            8'h19: phy_hold             <= req_wdata[0];
+            default: ;
+          endcase
+        end else begin
+          case (req_addr[7:0])
+            8'h00: resp_rdata <= SHELL_ID;
+            8'h01: resp_rdata <= scratch;
+            8'h02: resp_rdata <= status_in;
+            8'h10: resp_rdata <= {18'd0, admission_reserve};
+            8'h11: resp_rdata <= {18'd0, flow_queue_limit};
+            8'h18: resp_rdata <= {mdio_busy, 15'd0, mdio_rdata};
+            8'h19: resp_rdata <= {31'd0, phy_hold};
+            8'h1C: resp_rdata <= credit_message_count;
+            8'h1D: resp_rdata <= credit_error_count;
+            default: ;
+          endcase
+        end
+      end else if (req_valid && port_hit) begin
+        busy          <= 1'b1;
+        to_core       <= 1'b0;
+        wait_count    <= '0;
+        bus_req_valid <= 1'b1;
+        bus_req_write <= req_write;
+        bus_req_addr  <= req_addr;
+        bus_req_wdata <= req_wdata;
+      end else if (req_valid) begin
+        busy          <= 1'b1;
+        to_core       <= 1'b1;
+        wait_count    <= '0;
+        reg_req_valid <= 1'b1;
+        reg_req_write <= req_write;
+        reg_req_addr  <= req_addr;
+        reg_req_wdata <= req_wdata;
+      end
+    end else begin
+      wait_count <= wait_count + 1'b1;
+      if (to_core ? reg_resp_valid : (port0_resp_valid || port1_resp_valid)) begin
+        busy       <= 1'b0;
+        resp_valid <= 1'b1;
+        resp_rdata <= to_core ? reg_resp_rdata : (port0_resp_valid ? port0_resp_rdata : port1_resp_rdata);
+      end else if (wait_count == 9'(TIMEOUT - 1)) begin
+        busy       <= 1'b0;
+        resp_valid <= 1'b1;
+        resp_rdata <= NO_ANSWER;
+      end
+    end
+  end
+endmodule

@@ -1,0 +1,797 @@
+// Ingress and register port testbench
+`timescale 1ps/100fs
+
+module tb_ingress;
+  import tm_pkg::*;
+
+  localparam int MAX_FRAMES = 1024;
+
+  localparam int KIND_GOOD     = 0;
+  localparam int KIND_BAD_FCS  = 1;
+  localparam int KIND_RX_ERROR = 2;
+  localparam int KIND_ABORT    = 3;
+  localparam int KIND_AFTER_RESET = 4;
+
+  int fault;
+  int errors;
+
+  task automatic fail(input string what);
+    errors++;
+    $display("ERROR %t: %s", $realtime, what);
+  endtask
+
+  // Clocks, rx0 is 100 ppm fast and rx1 100 ppm slow against sys_clk
+  logic sys_clk = 1'b0;
+  logic rx0_clk = 1'b0;
+  logic rx1_clk = 1'b0;
+
+  always #4000    sys_clk = !sys_clk;
+  always #3999.6  rx0_clk = !rx0_clk;
+  always #4000.4  rx1_clk = !rx1_clk;
+
+  logic sys_rst = 1'b1;
+  logic rx0_rst = 1'b1;
+  logic rx1_rst = 1'b1;
+
+  // Pins
+  logic [3:0] rxd [2];
+  logic       rx_ctl [2];
+  logic       spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
+  logic       spi_miso;
+  logic [3:0] txd [2];
+  logic       txc [2], tx_ctl [2];
+  logic       mdc, mdio_o, mdio_oe, mdio_i, phy_rst_n;
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      rxd[p]    = 4'd0;
+      rx_ctl[p] = 1'b0;
+    end
+  end
+
+  // Design under test
+  logic          beat_valid [2];
+  logic          beat_ready [2];
+  ingress_beat_t beat_data0, beat_data1;
+
+  logic        bus_req_valid, bus_req_write;
+  logic [15:0] bus_req_addr;
+  logic [31:0] bus_req_wdata;
+  logic        port_resp_valid [2];
+  logic [31:0] port_resp_rdata [2];
+
+  logic        req_valid, req_write, resp_valid;
+  logic [15:0] req_addr;
+  logic [31:0] req_wdata, resp_rdata;
+
+  logic        reg_req_valid, reg_req_write;
+  logic [15:0] reg_req_addr;
+  logic [31:0] reg_req_wdata;
+  logic        reg_resp_valid = 1'b0;
+  logic [31:0] reg_resp_rdata = '0;
+
+  logic [5:0]  domain_reset_request;
+  logic [13:0] admission_reserve, flow_queue_limit;
+
+  tm_ingress_port #(.PORT(0)) u_port0 (
+    .rx_clk (rx0_clk), .rx_rst (rx0_rst), .rgmii_rxd (rxd[0]), .rgmii_rx_ctl (rx_ctl[0]),
+    .sys_clk (sys_clk), .sys_rst (sys_rst),
+    .beat_valid (beat_valid[0]), .beat_ready (beat_ready[0]), .beat_data (beat_data0),
+    .bus_req_valid (bus_req_valid), .bus_req_write (bus_req_write), .bus_req_addr (bus_req_addr),
+    .bus_req_wdata (bus_req_wdata), .bus_resp_valid (port_resp_valid[0]),
+    .bus_resp_rdata (port_resp_rdata[0])
+  );
+
+  tm_ingress_port #(.PORT(1)) u_port1 (
+    .rx_clk (rx1_clk), .rx_rst (rx1_rst), .rgmii_rxd (rxd[1]), .rgmii_rx_ctl (rx_ctl[1]),
+    .sys_clk (sys_clk), .sys_rst (sys_rst),
+    .beat_valid (beat_valid[1]), .beat_ready (beat_ready[1]), .beat_data (beat_data1),
+    .bus_req_valid (bus_req_valid), .bus_req_write (bus_req_write), .bus_req_addr (bus_req_addr),
+    .bus_req_wdata (bus_req_wdata), .bus_resp_valid (port_resp_valid[1]),
+    .bus_resp_rdata (port_resp_rdata[1])
+  );
+
+  tm_spi_port u_spi (
+    .sys_clk (sys_clk), .sys_rst (sys_rst),
+    .spi_sck (spi_sck), .spi_cs_n (spi_cs_n), .spi_mosi (spi_mosi), .spi_miso (spi_miso),
+    .req_valid (req_valid), .req_write (req_write), .req_addr (req_addr), .req_wdata (req_wdata),
+    .resp_valid (resp_valid), .resp_rdata (resp_rdata)
+  );
+
+  tm_shell_regs u_regs (
+    .sys_clk (sys_clk), .sys_rst (sys_rst),
+    .req_valid (req_valid), .req_write (req_write), .req_addr (req_addr), .req_wdata (req_wdata),
+    .resp_valid (resp_valid), .resp_rdata (resp_rdata),
+    .bus_req_valid (bus_req_valid), .bus_req_write (bus_req_write), .bus_req_addr (bus_req_addr),
+    .bus_req_wdata (bus_req_wdata),
+    .port0_resp_valid (port_resp_valid[0]), .port0_resp_rdata (port_resp_rdata[0]),
+    .port1_resp_valid (port_resp_valid[1]), .port1_resp_rdata (port_resp_rdata[1]),
+    .reg_req_valid (reg_req_valid), .reg_req_write (reg_req_write), .reg_req_addr (reg_req_addr),
+    .reg_req_wdata (reg_req_wdata), .reg_resp_valid (reg_resp_valid), .reg_resp_rdata (reg_resp_rdata),
+    .domain_reset_request (domain_reset_request),
+    .admission_reserve (admission_reserve), .flow_queue_limit (flow_queue_limit),
+    .status_in (32'h0000_00A5), .credit_message_count (32'h1234_5678), .credit_error_count (32'h0000_0042),
+    .mdc (mdc), .mdio_o (mdio_o), .mdio_oe (mdio_oe), .mdio_i (mdio_i), .phy_rst_n (phy_rst_n)
+  );
+
+  tm_rgmii_tx_idle u_tx0 (.sys_clk (sys_clk), .sys_rst (sys_rst), .rgmii_txc (txc[0]),
+                          .rgmii_txd (txd[0]), .rgmii_tx_ctl (tx_ctl[0]));
+  tm_rgmii_tx_idle u_tx1 (.sys_clk (sys_clk), .sys_rst (sys_rst), .rgmii_txc (txc[1]),
+                          .rgmii_txd (txd[1]), .rgmii_tx_ctl (tx_ctl[1]));
+
+  // Block RAM powers up as zero, so the flow tables start invalid.
+  initial begin
+    for (int v = 0; v < 4096; v++) begin
+      u_port0.u_flow_table.mem[v] = 16'd0;
+      u_port1.u_flow_table.mem[v] = 16'd0;
+    end
+  end
+
+  // Random numbers, the same sequence in every simulator
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // Frame list per port
+  int      frame_length [2][MAX_FRAMES];
+  int      frame_kind   [2][MAX_FRAMES];
+  int      frame_gap    [2][MAX_FRAMES];
+  int      frame_vlan   [2][MAX_FRAMES];
+  bit      frame_tagged [2][MAX_FRAMES];
+  bit      frame_lenient [2][MAX_FRAMES];
+  bit      frame_seen   [2][MAX_FRAMES];
+  realtime frame_end_time [2][MAX_FRAMES];
+  int      queued [2];
+  int      sent [2];
+
+  logic [15:0] flow_table_model [2][4096];
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      queued[p] = 0;
+      sent[p]   = 0;
+      for (int v = 0; v < 4096; v++) flow_table_model[p][v] = 16'd0;
+    end
+  end
+
+  function automatic logic [7:0] frame_byte(input int p, input int index, input int position);
+    logic [31:0] id;
+    id = (p << 24) | index;
+    case (position)
+      0: return 8'h02;
+      1: return 8'(p);
+      2, 3, 4: return 8'(8'h10 * position);
+      5: return 8'h55;
+      6: return 8'h02;
+      7: return 8'hD5;
+      8, 9, 10, 11: return 8'(8'h21 * position);
+      12: return frame_tagged[p][index] ? 8'h81 : 8'h08;
+      13: return 8'h00;
+      14: return frame_tagged[p][index] ? {frame_vlan[p][index][2:0], 1'b0, frame_vlan[p][index][11:8]} : 8'h45;
+      15: return frame_tagged[p][index] ? frame_vlan[p][index][7:0] : 8'h00;
+      16: return id[7:0];
+      17: return id[15:8];
+      18: return id[23:16];
+      19: return id[31:24];
+      default: return 8'((position * 13) ^ (index * 7) ^ (p * 101) ^ (position >> 3));
+    endcase
+  endfunction
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] value);
+    logic [31:0] next;
+    next = crc ^ {24'd0, value};
+    for (int i = 0; i < 8; i++) next = (next >> 1) ^ (next[0] ? 32'hEDB88320 : 32'd0);
+    return next;
+  endfunction
+
+  function automatic int add_frame(input int p, input int length, input int kind, input int gap,
+                                   input bit with_tag, input int vlan, input bit lenient);
+    int index;
+    index = queued[p];
+    frame_length[p][index]  = length;
+    frame_kind[p][index]    = kind;
+    frame_gap[p][index]     = gap;
+    frame_tagged[p][index]  = with_tag;
+    frame_vlan[p][index]    = vlan;
+    frame_lenient[p][index] = lenient;
+    frame_seen[p][index]    = 1'b0;
+    queued[p] = index + 1;
+    return index;
+  endfunction
+
+  // RGMII PHY drivers. The PHY adds the receive delay, so each nibble changes 2 ns after
+  // a clock edge and is taken on the next edge.
+  task automatic put_byte(input int p, input bit dv, input bit er, input logic [7:0] value);
+    if (p == 0) @(negedge rx0_clk); else @(negedge rx1_clk);
+    #2000;
+    rxd[p]    = value[3:0];
+    rx_ctl[p] = dv;
+    if (p == 0) @(posedge rx0_clk); else @(posedge rx1_clk);
+    #2000;
+    rxd[p]    = value[7:4];
+    rx_ctl[p] = dv ^ er;
+  endtask
+
+  task automatic set_rx_reset(input int p, input logic value);
+    if (p == 0) rx0_rst = value; else rx1_rst = value;
+  endtask
+
+  task automatic drive_frame(input int p, input int index);
+    logic [31:0] crc;
+    logic [7:0]  value;
+    int          length, kind;
+    length = frame_length[p][index];
+    kind   = frame_kind[p][index];
+
+    for (int i = 0; i < frame_gap[p][index]; i++) begin
+      if (kind == KIND_AFTER_RESET && i == frame_gap[p][index] - 16) set_rx_reset(p, 1'b1);
+      put_byte(p, 1'b0, 1'b0, 8'h00);
+    end
+    if (kind == KIND_AFTER_RESET) set_rx_reset(p, 1'b0);
+
+    for (int i = 0; i < 7; i++) put_byte(p, 1'b1, 1'b0, 8'h55);
+    put_byte(p, 1'b1, 1'b0, 8'hD5);
+
+    crc = '1;
+    for (int i = 0; i < length; i++) begin
+      value = frame_byte(p, index, i);
+      if (fault == 2 && p == 0 && index == 3 && i == 30) value = value ^ 8'h01;
+      crc = crc_byte(crc, value);
+      if (kind == KIND_ABORT && i == length / 2)      set_rx_reset(p, 1'b1);
+      if (kind == KIND_ABORT && i == length / 2 + 16) set_rx_reset(p, 1'b0);
+      put_byte(p, 1'b1, kind == KIND_RX_ERROR && i == length / 2, value);
+    end
+
+    crc = ~crc;
+    if (kind == KIND_BAD_FCS || (fault == 3 && p == 1 && index == 2)) crc = crc ^ 32'h0000_0100;
+    for (int i = 0; i < 4; i++) put_byte(p, 1'b1, 1'b0, crc[8*i +: 8]);
+    frame_end_time[p][index] = $realtime;
+  endtask
+
+  task automatic phy_process(input int p);
+    forever begin
+      if (sent[p] < queued[p]) begin
+        drive_frame(p, sent[p]);
+        sent[p]++;
+      end else begin
+        put_byte(p, 1'b0, 1'b0, 8'h00);
+      end
+    end
+  endtask
+
+  initial begin
+    fork
+      phy_process(0);
+      phy_process(1);
+    join_none
+  end
+
+  // Buffer manager model, with random stalls
+  int stall_percent [2];
+  bit stall_hold [2];
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      stall_percent[p] = 0;
+      stall_hold[p]    = 1'b0;
+      beat_ready[p]    = 1'b0;
+    end
+  end
+
+  always @(posedge sys_clk) begin
+    for (int p = 0; p < 2; p++)
+      beat_ready[p] <= !stall_hold[p] && ((next_random() % 100) >= stall_percent[p]);
+  end
+
+  // Checker: rebuilds every frame from its index and compares it beat by beat
+  int          expect_index [2];
+  bit          in_frame [2];
+  int          word_index [2];
+  int          current [2];
+  logic [31:0] start_word [2];
+  logic [31:0] head_words [2][4];
+  logic [1:0]  head_bytes [2][4];
+  bit          data_mismatch [2];
+  int          good_seen [2];
+  int          lenient_lost [2];
+  realtime     worst_latency;
+  realtime     latency_limit;
+
+  initial begin
+    worst_latency = 0.0;
+    for (int p = 0; p < 2; p++) begin
+      expect_index[p] = 0;
+      in_frame[p]     = 1'b0;
+      good_seen[p]    = 0;
+      lenient_lost[p] = 0;
+    end
+  end
+
+  function automatic bit makes_start(input int p, input int index);
+    return frame_length[p][index] > 12;
+  endfunction
+
+  function automatic logic [31:0] expected_word(input int p, input int index, input int word);
+    logic [31:0] value;
+    for (int b = 0; b < 4; b++) begin
+      if (4 * word + b < frame_length[p][index]) value[8*b +: 8] = frame_byte(p, index, 4 * word + b);
+      else value[8*b +: 8] = 8'h00;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [1:0] expected_bytes(input int p, input int index, input int word);
+    if (4 * word + 4 <= frame_length[p][index]) return 2'd0;
+    return 2'(frame_length[p][index] % 4);
+  endfunction
+
+  task automatic skip_silent(input int p);
+    while (expect_index[p] < queued[p] && !makes_start(p, expect_index[p])) begin
+      frame_seen[p][expect_index[p]] = 1'b1;
+      expect_index[p]++;
+    end
+  endtask
+
+  task automatic check_word(input int p, input int word, input logic [31:0] data, input logic [1:0] bytes);
+    int index;
+    index = current[p];
+    if (word < 380 && 4 * word < frame_length[p][index]) begin
+      if (data !== expected_word(p, index, word) || bytes !== expected_bytes(p, index, word))
+        data_mismatch[p] = 1'b1;
+    end else begin
+      data_mismatch[p] = 1'b1;
+    end
+  endtask
+
+  task automatic check_end(input int p, input logic [31:0] status);
+    int          index, length, kind;
+    bit          runt, oversize, want_ok, overflow;
+    logic [15:0] entry;
+    logic [11:0] vlan;
+    index  = current[p];
+    length = frame_length[p][index];
+    kind   = frame_kind[p][index];
+    runt     = length < 60;
+    oversize = length > 1518;
+    overflow = status[28];
+    vlan     = frame_tagged[p][index] ? 12'(frame_vlan[p][index]) : 12'd0;
+    entry    = flow_table_model[p][vlan];
+    if (fault == 1 && p == 0 && index == 1) entry[11:0] = entry[11:0] ^ 12'h001;
+
+    // START fields
+    if (start_word[p][31] !== entry[15] || start_word[p][27:26] !== entry[13:12] ||
+        start_word[p][12] !== 1'(p) || (entry[15] && start_word[p][11:0] !== entry[11:0]) ||
+        start_word[p][30:28] !== 3'd0)
+      fail($sformatf("port %0d frame %0d: START %08h, table entry %04h", p, index, start_word[p], entry));
+
+    if (overflow) begin
+      if (!frame_lenient[p][index]) fail($sformatf("port %0d frame %0d: unexpected overflow", p, index));
+      lenient_lost[p]++;
+    end else if (kind == KIND_ABORT) begin
+      if (status[26] !== 1'b1 || status[31] !== 1'b0)
+        fail($sformatf("port %0d frame %0d: END %08h, want aborted", p, index, status));
+    end else begin
+      want_ok = kind == KIND_GOOD || kind == KIND_AFTER_RESET;
+      if (status[31] !== want_ok || status[30] !== runt || status[29] !== oversize ||
+          status[27] !== (kind == KIND_RX_ERROR) || status[26] !== 1'b0 ||
+          status[10:0] !== 11'(length))
+        fail($sformatf("port %0d frame %0d: END %08h, length %0d kind %0d", p, index, status, length, kind));
+      if (data_mismatch[p] || word_index[p] != (oversize ? 380 : (length + 3) / 4))
+        fail($sformatf("port %0d frame %0d: data differs (%0d words)", p, index, word_index[p]));
+      if (want_ok && !runt && !oversize) good_seen[p]++;
+      if ($realtime - frame_end_time[p][index] > worst_latency && !frame_lenient[p][index])
+        worst_latency = $realtime - frame_end_time[p][index];
+      if ($realtime - frame_end_time[p][index] > latency_limit && !frame_lenient[p][index])
+        fail($sformatf("port %0d frame %0d: END %0.1f ns after the last byte", p, index,
+                       ($realtime - frame_end_time[p][index]) / 1000.0));
+    end
+    frame_seen[p][index] = 1'b1;
+  endtask
+
+  ingress_beat_t beat;
+
+  always @(posedge sys_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      beat = (p == 0) ? beat_data0 : beat_data1;
+      if (!sys_rst && beat_valid[p] && beat_ready[p]) begin
+        case (beat.kind)
+          BEAT_START: begin
+            skip_silent(p);
+            if (in_frame[p]) fail($sformatf("port %0d: START inside a frame", p));
+            if (expect_index[p] >= queued[p]) fail($sformatf("port %0d: START with no frame sent", p));
+            in_frame[p]      = 1'b1;
+            word_index[p]    = 0;
+            current[p]       = expect_index[p];
+            start_word[p]    = beat.data;
+            data_mismatch[p] = 1'b0;
+          end
+          BEAT_DATA: begin
+            if (!in_frame[p]) fail($sformatf("port %0d: DATA outside a frame", p));
+            if (word_index[p] < 4) begin
+              head_words[p][word_index[p]] = beat.data;
+              head_bytes[p][word_index[p]] = beat.bytes;
+            end
+            if (word_index[p] == 4) begin
+              // Frames lost whole in an overflow leave a gap in the indices.
+              while (current[p] < queued[p] && beat.data != ((p << 24) | current[p]) &&
+                     frame_lenient[p][current[p]]) begin
+                frame_seen[p][current[p]] = 1'b1;
+                lenient_lost[p]++;
+                current[p]++;
+              end
+              for (int w = 0; w < 4; w++) check_word(p, w, head_words[p][w], head_bytes[p][w]);
+            end
+            if (word_index[p] >= 4) check_word(p, word_index[p], beat.data, beat.bytes);
+            word_index[p]++;
+          end
+          BEAT_END: begin
+            if (!in_frame[p]) fail($sformatf("port %0d: END outside a frame", p));
+            if (word_index[p] < 4)
+              for (int w = 0; w < word_index[p]; w++) check_word(p, w, head_words[p][w], head_bytes[p][w]);
+            check_end(p, beat.data);
+            in_frame[p]     = 1'b0;
+            expect_index[p] = current[p] + 1;
+          end
+          default: fail($sformatf("port %0d: beat kind %0d", p, beat.kind));
+        endcase
+      end
+    end
+  end
+
+  // Core register model
+  int          core_delay;
+  int          core_writes;
+  logic [15:0] core_write_addr;
+  logic [31:0] core_write_data;
+
+  initial begin
+    core_delay  = 20;
+    core_writes = 0;
+  end
+
+  initial begin
+    logic        write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    forever begin
+      @(posedge sys_clk);
+      if (reg_req_valid) begin
+        write = reg_req_write;
+        addr  = reg_req_addr;
+        data  = reg_req_wdata;
+        if (core_delay >= 0) begin
+          repeat (core_delay) @(posedge sys_clk);
+          #1000;
+          reg_resp_valid = 1'b1;
+          reg_resp_rdata = write ? 32'd0 : {~addr, addr};
+          if (write) begin
+            core_writes++;
+            core_write_addr = addr;
+            core_write_data = data;
+          end
+          @(posedge sys_clk);
+          #1000;
+          reg_resp_valid = 1'b0;
+        end
+      end
+    end
+  end
+
+  // MDIO PHY model, answers reads with {phy, register} and keeps the last write
+  logic [63:0] mdio_frame;
+  logic        phy_drive, phy_bit;
+  logic [15:0] phy_last_write;
+  logic [9:0]  phy_last_target;
+  logic [15:0] phy_answer;
+
+  assign mdio_i = mdio_oe ? mdio_o : (phy_drive ? phy_bit : 1'b1);
+
+  initial begin
+    phy_drive  = 1'b0;
+    phy_bit    = 1'b1;
+    mdio_frame = '0;
+    forever begin
+      @(posedge mdc);
+      mdio_frame = {mdio_frame[62:0], mdio_i};
+      if (mdio_frame[1:0] == 2'b01 && &mdio_frame[33:2]) begin
+        // OP, PHY and register follow the start bits
+        repeat (12) begin
+          @(posedge mdc);
+          mdio_frame = {mdio_frame[62:0], mdio_i};
+        end
+        if (mdio_frame[11:10] == 2'b10) begin
+          phy_answer = {6'd0, mdio_frame[9:0]};
+          @(posedge mdc);
+          #100000;
+          phy_drive = 1'b1;
+          phy_bit   = 1'b0;
+          for (int i = 15; i >= 0; i--) begin
+            @(posedge mdc);
+            #100000;
+            phy_bit = phy_answer[i];
+          end
+          @(posedge mdc);
+          #100000;
+          phy_drive  = 1'b0;
+          mdio_frame = '0;
+        end else begin
+          phy_last_target = mdio_frame[9:0];
+          repeat (18) begin
+            @(posedge mdc);
+            mdio_frame = {mdio_frame[62:0], mdio_i};
+          end
+          phy_last_write = mdio_frame[15:0];
+          mdio_frame     = '0;
+        end
+      end
+    end
+  end
+
+  // SPI master, SCK at 12.5 MHz
+  task automatic spi_transfer(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata);
+    logic [63:0] out_bits;
+    int          count;
+    out_bits = write ? {8'h02, addr, wdata, 8'h00} : {8'h03, addr, 8'h00, 32'h0};
+    count    = write ? 56 : 64;
+    rdata    = '0;
+    spi_cs_n = 1'b0;
+    #40000;
+    for (int i = 0; i < count; i++) begin
+      spi_mosi = out_bits[63 - i];
+      #40000;
+      spi_sck = 1'b1;
+      if (i >= 32) rdata = {rdata[30:0], spi_miso};
+      #40000;
+      spi_sck = 1'b0;
+    end
+    #40000;
+    spi_cs_n = 1'b1;
+    #80000;
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    spi_transfer(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    spi_transfer(1'b0, addr, 32'd0, data);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] got;
+    reg_read(addr, got);
+    if (got !== want) fail($sformatf("%s: register %04h reads %08h, want %08h", what, addr, got, want));
+  endtask
+
+  task automatic set_flow(input int p, input int vlan, input logic [15:0] entry);
+    flow_table_model[p][vlan] = entry;
+    reg_write(16'h4000 + 16'(p) * 16'h1000 + 16'(vlan), {16'd0, entry});
+  endtask
+
+  task automatic wait_drained();
+    realtime limit;
+    limit = $realtime + 2_000_000_000.0;
+    while ((sent[0] < queued[0] || sent[1] < queued[1] || in_frame[0] || in_frame[1]) && $realtime < limit)
+      @(posedge sys_clk);
+    repeat (400) @(posedge sys_clk);
+  endtask
+
+  // Reset pulses requested through the domain reset register
+  int reset_pulses [6];
+
+  initial for (int k = 0; k < 6; k++) reset_pulses[k] = 0;
+
+  always @(posedge sys_clk)
+    for (int k = 0; k < 6; k++) if (domain_reset_request[k]) reset_pulses[k]++;
+
+  // Transmit clock toggles
+  int txc_edges;
+  initial txc_edges = 0;
+  always @(posedge txc[0]) txc_edges++;
+
+  // Expected counters
+  function automatic int tally(input int p, input int counter);
+    int total, length, kind;
+    bit legal, clean;
+    total = 0;
+    for (int i = 0; i < queued[p]; i++) begin
+      length = frame_length[p][i];
+      kind   = frame_kind[p][i];
+      legal  = length >= 60 && length <= 1518;
+      clean  = kind == KIND_GOOD || kind == KIND_AFTER_RESET;
+      if (frame_lenient[p][i]) continue;
+      case (counter)
+        0: if (clean && legal) total++;
+        1: if (clean && legal) total += length;
+        2: if (kind == KIND_BAD_FCS && legal) total++;
+        3: if ((clean || kind == KIND_BAD_FCS) && length < 60) total++;
+        4: if ((clean || kind == KIND_BAD_FCS) && length > 1518) total++;
+        6: if (kind == KIND_RX_ERROR) total++;
+        7: if (kind == KIND_ABORT) total++;
+        default: ;
+      endcase
+    end
+    return total;
+  endfunction
+
+  // Test sequence
+  logic [31:0] value;
+  int          index;
+  int          lenient_sent [2];
+  int          lenient_good [2];
+  int          want;
+
+  initial begin
+    if (!$value$plusargs("fault=%d", fault)) fault = 0;
+    errors = 0;
+    latency_limit = (fault == 7) ? 50_000.0 : 1_000_000.0;
+    $timeformat(-9, 1, " ns", 10);
+    lenient_sent[0] = 0; lenient_sent[1] = 0;
+
+    #100000;
+    @(posedge sys_clk) sys_rst = 1'b0;
+    @(posedge rx0_clk) rx0_rst = 1'b0;
+    @(posedge rx1_clk) rx1_rst = 1'b0;
+    #200000;
+
+    // Shell registers
+    reg_expect(16'h0000, 32'h544D_0001, "ID");
+    reg_write(16'h0001, 32'hCAFE_F00D);
+    reg_expect(16'h0001, 32'hCAFE_F00D, "scratch");
+    reg_expect(16'h0002, 32'h0000_00A5, "status");
+    reg_expect(16'h0010, 32'd256, "admission reserve default");
+    reg_write(16'h0010, 32'd300);
+    reg_write(16'h0011, 32'd2000);
+    reg_expect(16'h0010, 32'd300, "admission reserve");
+    reg_expect(16'h0011, 32'd2000, "flow queue limit");
+    if (admission_reserve !== 14'd300 || flow_queue_limit !== 14'd2000) fail("reserve or limit outputs");
+    reg_expect(16'h001C, 32'h1234_5678, "credit message count");
+    reg_expect(16'h001D, 32'h0000_0042, "credit error count");
+    reg_write(16'h0008, 32'h0000_0014);
+    if (reset_pulses[2] != 1 || reset_pulses[4] != 1 || reset_pulses[0] != 0)
+      fail("domain reset request pulses");
+    reg_expect(16'h0008, 32'd0, "domain reset reads 0");
+    reg_write(16'h0019, 32'd1);
+    #1000;
+    if (phy_rst_n !== 1'b0) fail("PHY reset not asserted");
+    reg_write(16'h0019, 32'd0);
+    #1000;
+    if (phy_rst_n !== 1'b1) fail("PHY reset not released");
+
+    // Flow tables
+    set_flow(0, 0,   16'h8000 | 16'h1000 | 16'd17);
+    set_flow(0, 100, 16'h8000 | 16'h2000 | 16'd1234);
+    set_flow(0, 4095, 16'h8000 | 16'd4000);
+    set_flow(1, 0,   16'h8000 | 16'd2048);
+    set_flow(1, 100, 16'h8000 | 16'h3000 | 16'd99);
+    set_flow(1, 7,   16'h0000 | 16'd5);
+    reg_expect(16'h4064, (fault == 5) ? 32'h0000_9234 : 32'h0000_A4D2, "flow table 0/100");
+    reg_expect(16'h5064, 32'h0000_B063, "flow table 1/100");
+    reg_expect(16'h4FFF, 32'h0000_8FA0, "flow table 0/4095");
+    reg_expect(16'h5000, 32'h0000_8800, "flow table 1/0");
+    reg_expect(16'h4001, 32'h0000_0000, "flow table 0/1 unwritten");
+
+    // Tagged, untagged and errored frames on both ports
+    for (int p = 0; p < 2; p++) begin
+      index = add_frame(p, 60,   KIND_GOOD,     12, 1'b0, 0,   1'b0);
+      index = add_frame(p, 100,  KIND_GOOD,     12, 1'b1, 100, 1'b0);
+      index = add_frame(p, 1518, KIND_GOOD,     12, 1'b1, 100, 1'b0);
+      index = add_frame(p, 200,  KIND_GOOD,     12, 1'b1, 7,   1'b0);
+      index = add_frame(p, 61,   KIND_GOOD,     12, 1'b0, 0,   1'b0);
+      index = add_frame(p, 62,   KIND_GOOD,     12, 1'b1, 4095, 1'b0);
+      index = add_frame(p, 63,   KIND_GOOD,     12, 1'b1, 55,  1'b0);
+      index = add_frame(p, 300,  KIND_BAD_FCS,  12, 1'b0, 0,   1'b0);
+      index = add_frame(p, 40,   KIND_GOOD,     12, 1'b0, 0,   1'b0);
+      index = add_frame(p, 8,    KIND_GOOD,     12, 1'b0, 0,   1'b0);
+      index = add_frame(p, 13,   KIND_GOOD,     12, 1'b0, 0,   1'b0);
+      index = add_frame(p, 1519, KIND_GOOD,     12, 1'b1, 100, 1'b0);
+      index = add_frame(p, 1600, KIND_BAD_FCS,  12, 1'b0, 0,   1'b0);
+      index = add_frame(p, 500,  KIND_RX_ERROR, 12, 1'b1, 100, 1'b0);
+      index = add_frame(p, 64,   KIND_GOOD,     12, 1'b0, 0,   1'b0);
+    end
+    stall_percent[0] = 20;
+    stall_percent[1] = 20;
+    wait_drained();
+
+    // Back-to-back minimum-size frames at line rate on both ports
+    for (int i = 0; i < 200; i++) begin
+      for (int p = 0; p < 2; p++) index = add_frame(p, 60, KIND_GOOD, 12, i[0], i[0] ? 100 : 0, 1'b0);
+    end
+    if (fault == 8) begin
+      #20_000_000;
+      stall_hold[0] = 1'b1;
+      #30_000_000;
+      stall_hold[0] = 1'b0;
+    end
+    wait_drained();
+
+    // An rx reset in mid-frame, and a frame that starts as a reset ends
+    index = add_frame(0, 1000, KIND_ABORT,       12, 1'b1, 100, 1'b0);
+    index = add_frame(0, 64,   KIND_GOOD,        12, 1'b0, 0,   1'b0);
+    index = add_frame(0, 64,   KIND_AFTER_RESET, 40, 1'b1, 100, 1'b0);
+    index = add_frame(0, 64,   KIND_GOOD,        12, 1'b0, 0,   1'b0);
+    index = add_frame(1, 64,   KIND_GOOD,        12, 1'b0, 0,   1'b0);
+    wait_drained();
+
+    // Buffer manager held off long enough to overflow port 1
+    stall_hold[1] = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      index = add_frame(1, 1000, KIND_GOOD, 12, 1'b1, 100, 1'b1);
+      lenient_sent[1]++;
+    end
+    lenient_good[1] = good_seen[1];
+    #60_000_000;
+    stall_hold[1] = 1'b0;
+    wait_drained();
+    lenient_good[1] = good_seen[1] - lenient_good[1];
+    if (lenient_lost[1] == 0) fail("overflow test did not overflow");
+
+    // Counters
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        want = (k == 5) ? lenient_sent[p] - lenient_good[p] : tally(p, k);
+        if (k == 0) want += lenient_good[p];
+        if (k == 1) want += lenient_good[p] * 1000;
+        if (fault == 4 && p == 1 && k == 2) want++;
+        reg_expect(16'h0020 + 16'(p) * 16'h10 + 16'(k), want, $sformatf("port %0d counter %0d", p, k));
+      end
+    end
+
+    // Every frame accounted for
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < queued[p]; i++)
+        if (!frame_seen[p][i]) fail($sformatf("port %0d frame %0d never delivered", p, i));
+
+    // Core forwarding, a slow answer, a late answer and no answer
+    reg_expect(16'h0100, 32'hFEFF_0100, "core read");
+    reg_write(16'h8005, 32'h0001_0003);
+    #1_000_000;
+    if (core_writes != 1 || core_write_addr !== 16'h8005 || core_write_data !== 32'h0001_0003)
+      fail("core write not seen");
+    core_delay = 60;
+    reg_expect(16'h1003, 32'hEFFC_1003, "core read, 60 cycles");
+    core_delay = 150;
+    reg_expect(16'h1004, 32'hDEAD_BEEF, "core read, late for SPI");
+    core_delay = 20;
+    reg_expect(16'h1005, 32'hEFFA_1005, "core read after a late one");
+    core_delay = (fault == 6) ? 20 : -1;
+    reg_expect(16'h9000, 32'hDEAD_BEEF, "core read with no answer");
+    core_delay = 20;
+    #2_500_000;
+    reg_expect(16'h0101, 32'hFEFE_0101, "core read after a time-out");
+    reg_expect(16'h0000, 32'h544D_0001, "ID after a time-out");
+
+    // MDIO read and write
+    reg_write(16'h0018, 32'h8000_0000 | (32'd1 << 26) | (32'd3 << 21) | (32'd2 << 16));
+    do reg_read(16'h0018, value); while (value[31]);
+    if (value[15:0] !== ((fault == 9) ? 16'h0000 : 16'h0062))
+      fail($sformatf("MDIO read gives %04h", value[15:0]));
+    reg_write(16'h0018, 32'h8000_0000 | (32'd5 << 21) | (32'd9 << 16) | 32'hBEEF);
+    do reg_read(16'h0018, value); while (value[31]);
+    if (phy_last_write !== 16'hBEEF || phy_last_target !== {5'd5, 5'd9})
+      fail($sformatf("MDIO write gives %04h to %03h", phy_last_write, phy_last_target));
+
+    // Idle transmit side
+    if (tx_ctl[0] !== 1'b0 || txd[1] !== 4'd0) fail("transmit side not idle");
+    if (txc_edges < 1000) fail("transmit clock not running");
+
+    $display("worst END latency %0.1f ns", worst_latency / 1000.0);
+    $display("overflow test: %0d frames sent, %0d delivered good", lenient_sent[1], lenient_good[1]);
+    if (errors == 0) $display("TEST PASSED");
+    else $display("TEST FAILED, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #20_000_000_000.0;
+    $display("TEST FAILED, time-out");
+    $finish;
+  end
+endmodule
