@@ -1,0 +1,222 @@
+"""Checks on the logs of one testbench run."""
+
+import json
+from pathlib import Path
+
+SERIAL_MASK = 0xFFFFF
+
+
+class LogError(Exception):
+    pass
+
+
+def read_lines(path, fields, name):
+    rows = []
+    if not path.exists():
+        raise LogError(f"{name} is missing")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        parts = line.split()
+        if not parts:
+            continue
+        if len(parts) != fields:
+            raise LogError(f"{name} line {number} has {len(parts)} fields: {line!r}")
+        rows.append(parts)
+    return rows
+
+
+def load_run(folder):
+    folder = Path(folder)
+    frames_in = []
+    for t, port, vlan, length, status, ident in read_lines(folder / "frames_in.log", 6, "frames_in.log"):
+        frames_in.append({"t": int(t), "port": int(port), "vlan": int(vlan), "len": int(length),
+                          "status": status, "id": int(ident, 16)})
+    frames_out = []
+    for t, channel, flow, seq, length, ident, ok in read_lines(folder / "frames_out.log", 7, "frames_out.log"):
+        frames_out.append({"t": int(t), "channel": int(channel), "flow": int(flow), "seq": int(seq),
+                           "len": int(length), "id": int(ident, 16), "ok": ok == "1"})
+    events = []
+    for line in (folder / "events.log").read_text().splitlines():
+        parts = line.split()
+        if parts:
+            events.append({"t": int(parts[0]), "kind": parts[1],
+                           "arg": int(parts[2]) if len(parts) > 2 else None})
+    config = json.loads((folder / "config.json").read_text())
+    summary = json.loads((folder / "summary.json").read_text())
+    return frames_in, frames_out, events, config, summary
+
+
+def loss_windows(events):
+    """Spans of arrival time in which a good frame may be lost, by port (None for both)."""
+    windows = []
+    written = {}
+    configured_after = []
+    for event in events:
+        if event["kind"] == "reset_write":
+            written[event["arg"]] = event["t"]
+        elif event["kind"] == "reset_end":
+            domain = event["arg"]
+            start = written.get(domain, event["t"])
+            if domain in (0, 1):
+                windows.append((domain, start, event["t"] + 14000))
+            elif domain == 2:
+                configured_after.append(len(windows))
+                windows.append((None, 0, event["t"] + 14000))
+            elif domain in (3, 4):
+                windows.append((None, 0, start))
+        elif event["kind"] == "configured" and configured_after:
+            index = configured_after.pop(0)
+            port, begin, _ = windows[index]
+            windows[index] = (port, begin, event["t"] + 2000)
+    return windows
+
+
+def traffic_checks(folder, checks):
+    """Return a list of failure strings and a dict of figures."""
+    failures = []
+    figures = {}
+    frames_in, frames_out, events, config, summary = load_run(folder)
+    table = {key: flow for key, flow in config["flow_table"].items()}
+    sent = {}
+    for frame in frames_in:
+        if frame["id"] in sent and frame["status"] == "good":
+            failures.append(f"frame id {frame['id']:08x} sent twice")
+        sent[frame["id"]] = frame
+
+    # Every packet out is a good frame that went in, once, on its own flow
+    seen = set()
+    for packet in frames_out:
+        ident = packet["id"]
+        if not packet["ok"]:
+            failures.append(f"packet {ident:08x} on channel {packet['channel']} failed its CRC or contents")
+            continue
+        frame = sent.get(ident)
+        if frame is None:
+            failures.append(f"packet {ident:08x} was never sent")
+            continue
+        if frame["status"] != "good":
+            failures.append(f"{frame['status']} frame {ident:08x} was forwarded")
+        flow = table.get(f"{frame['port']}:{frame['vlan']}")
+        if flow != packet["flow"]:
+            failures.append(f"frame {ident:08x} of port {frame['port']} VLAN {frame['vlan']} left as flow {packet['flow']}")
+        if frame["len"] != packet["len"]:
+            failures.append(f"frame {ident:08x} changed length {frame['len']} -> {packet['len']}")
+        if ident in seen:
+            failures.append(f"frame {ident:08x} left twice")
+        seen.add(ident)
+
+    # Every good frame of a mapped flow comes out unless a reset may have dropped it
+    windows = loss_windows(events)
+    missing = 0
+    excused = 0
+    examples = []
+    for frame in frames_in:
+        if frame["status"] != "good" or f"{frame['port']}:{frame['vlan']}" not in table:
+            continue
+        if frame["id"] in seen:
+            continue
+        if any((port is None or port == frame["port"]) and begin <= frame["t"] <= end
+               for port, begin, end in windows):
+            excused += 1
+            continue
+        missing += 1
+        if len(examples) < 5:
+            examples.append(f"{frame['id']:08x}@{frame['t']}")
+    figures["frames_lost_in_resets"] = excused
+    figures["frames_missing"] = missing
+    if missing and not checks.get("expect_drops", False):
+        failures.append(f"{missing} good frames never left, for example {' '.join(examples)}")
+
+    # Sequence numbers follow arrival order within a flow
+    epochs = sorted(e["t"] for e in events if e["kind"] == "epoch")
+    by_flow = {}
+    for packet in frames_out:
+        if not packet["ok"] or packet["id"] not in sent:
+            continue
+        epoch = sum(1 for t in epochs if t <= packet["t"])
+        by_flow.setdefault((packet["flow"], epoch), []).append(packet)
+    disorder = 0
+    for (flow, epoch), packets in by_flow.items():
+        packets.sort(key=lambda p: p["id"] & SERIAL_MASK)
+        for before, after in zip(packets, packets[1:]):
+            step = (after["seq"] - before["seq"]) & 0xFFFF
+            if step == 0 or step >= 0x8000:
+                disorder += 1
+                if disorder <= 5:
+                    failures.append(f"flow {flow}: frame {after['id']:08x} got sequence {after['seq']} "
+                                    f"after {before['id']:08x} with {before['seq']}")
+    figures["sequence_faults"] = disorder
+
+    # Limits
+    figures["latency_worst_ns"] = summary["latency_worst_ns"]
+    figures["order_worst_ns"] = summary["order_worst_ns"]
+    figures["packets_out"] = len(frames_out)
+    latency_limit = checks.get("latency_ns", 2000)
+    if summary["latency_samples"] == 0 and checks.get("latency_required", True):
+        failures.append("no arrival reached the scheduler trace")
+    if summary["latency_worst_ns"] > latency_limit:
+        failures.append(f"arrival to eligible {summary['latency_worst_ns']} ns, limit {latency_limit} ns "
+                        f"(flow {summary['latency_flow']})")
+    order_limit = checks.get("order_ns", 1_000_000)
+    if summary["order_worst_ns"] > order_limit:
+        failures.append(f"out of sequence {summary['order_worst_ns']} ns, limit {order_limit} ns "
+                        f"(flow {summary['order_flow']})")
+    if len(frames_out) < checks.get("min_packets", 1):
+        failures.append(f"only {len(frames_out)} packets left, at least {checks.get('min_packets', 1)} expected")
+    return failures, figures
+
+
+def read_ops(folder):
+    folder = Path(folder)
+    ops = [line.split() for line in (folder / "ops.log").read_text().splitlines() if line.strip()]
+    cycles = [int(line) for line in (folder / "ops_cycles.log").read_text().splitlines() if line.strip()]
+    if len(ops) != len(cycles):
+        raise LogError("ops.log and ops_cycles.log differ in length")
+    return ops, cycles
+
+
+def op_checks(folder, checks, flows_per_group=256):
+    """Directed properties of the operation trace."""
+    failures = []
+    figures = {}
+    if not (checks.get("activation_then_pick") or checks.get("overtake")):
+        return failures, figures
+    ops, cycles = read_ops(folder)
+    count = {}
+    pending = {}
+    adjacent = 0
+    closest = None
+    overtakes = 0
+    for index, op in enumerate(ops):
+        kind = op[0]
+        if kind == "X":
+            count.clear()
+            pending.clear()
+        elif kind == "A":
+            flow = int(op[1])
+            activation = count.get(flow, 0) == 0 and not pending.get(flow)
+            if count.get(flow, 0) == 0 and pending.get(flow):
+                overtakes += 1
+            count[flow] = count.get(flow, 0) + 1
+            if activation and index + 1 < len(ops) and ops[index + 1][0] == "P":
+                channel = int(ops[index + 1][1])
+                if channel // 4 == flow // flows_per_group:
+                    adjacent += 1
+                    gap = cycles[index + 1] - cycles[index]
+                    closest = gap if closest is None else min(closest, gap)
+        elif kind == "N":
+            count[int(op[1])] = int(op[3])
+            pending[int(op[1])] = False
+        elif kind == "P" and op[2] != "-1":
+            flow = int(op[2])
+            count[flow] = count.get(flow, 0) - 1
+            pending[flow] = True
+        elif kind == "R":
+            pending[int(op[1])] = False
+    figures["activation_then_pick"] = adjacent
+    figures["activation_pick_cycles"] = closest
+    figures["overtakes"] = overtakes
+    if checks.get("activation_then_pick") and adjacent == 0:
+        failures.append("no activation was followed directly by a pick of its group")
+    if checks.get("overtake") and overtakes == 0:
+        failures.append("no arrival overtook its flow's head reply")
+    return failures, figures

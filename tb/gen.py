@@ -1,0 +1,332 @@
+"""Turn a test scenario into the testbench's stimulus files."""
+
+import json
+import math
+import random
+import tomllib
+from pathlib import Path
+
+SCHED_MHZ = 90.0
+MAX_PACKET = 1518
+SPI_WRITE_NS = 4700.0
+SPI_READ_NS = 5400.0
+STATUS_CODES = {"good": 0, "badfcs": 1, "runt": 2, "oversize": 3, "rxerr": 4}
+RESET_DOMAINS = {"rgmii0": 0, "rgmii1": 1, "sys": 2, "sched": 3, "egress": 4, "credit": 5}
+
+# Register map
+REG_ID = 0x0000
+REG_DOMAIN_RESET = 0x0008
+REG_RESERVE = 0x0010
+REG_QUEUE_LIMIT = 0x0011
+REG_FREE_DESCRIPTORS = 0x0012
+REG_CHANNEL_ENABLE = 0x0100
+REG_RESYNC_WAIT = 0x0101
+REG_VARIANT = 0x0102
+REG_CHANNEL_BASE = 0x1000
+REG_FLOW_TABLE = 0x4000
+REG_FLOW_CONFIG = 0x8000
+REG_FLOW_STATS = 0x9000
+
+VARIANTS = {
+    "A": {"channels": 32, "groups": 8, "flows_per_group": 256},
+    "B": {"channels": 16, "groups": 4, "flows_per_group": 1024},
+}
+
+
+def rate_register(mbps, channels):
+    """Pacer tokens per visit, unsigned Q16.16 bytes; every channel is visited once per round."""
+    visits_per_second = SCHED_MHZ * 1e6 / channels
+    return int(round(mbps * 1e6 / 8 / visits_per_second * 65536))
+
+
+def default_cap(mbps, channels):
+    return MAX_PACKET + 512
+
+
+def load(path):
+    with open(path, "rb") as handle:
+        scenario = tomllib.load(handle)
+    scenario.setdefault("test", {})
+    scenario["test"].setdefault("name", Path(path).stem)
+    return scenario
+
+
+def frame_sizes(spec, rng):
+    if isinstance(spec, str):
+        if spec == "imix":
+            return rng.choices([60, 590, 1514], weights=[7, 4, 1])[0]
+        raise ValueError(f"unknown size mix {spec}")
+    if isinstance(spec, dict):
+        return rng.randint(spec["min"], spec["max"])
+    return rng.choice(spec)
+
+
+class Generator:
+    def __init__(self, scenario, variant="A"):
+        self.scenario = scenario
+        self.variant = VARIANTS[variant]
+        self.variant_name = variant
+        self.test = scenario["test"]
+        self.rng = random.Random(self.test.get("seed", 1))
+        self.frames = {0: [], 1: []}
+        self.commands = []
+        self.serial = {}
+        self.flows = {}
+        self.table = {}
+        self.channels = {}
+
+    def wire_ns(self, length):
+        return (length + 4 + 8 + 12) * 8.0
+
+    def next_id(self, flow):
+        serial = self.serial.get(flow, 0)
+        self.serial[flow] = serial + 1
+        return (flow << 20) | serial
+
+    # Configuration
+    def build_config(self):
+        scenario = self.scenario
+        channels_total = self.variant["channels"]
+        chan = scenario.get("channels", {})
+        enabled = chan.get("enabled", "all")
+        if enabled == "all":
+            enabled = list(range(channels_total))
+        rate = chan.get("rate_mbps", 60.0)
+        for c in enabled:
+            settings = {
+                "enable": 1,
+                "rate_mbps": rate,
+                "window": chan.get("window", 4096),
+                "cap": chan.get("cap", 0) or default_cap(rate, channels_total),
+                "rf_mbps": chan.get("rf_mbps", rate),
+            }
+            settings.update(chan.get("override", {}).get(str(c), {}))
+            settings["rate"] = rate_register(settings["rate_mbps"], channels_total)
+            self.channels[c] = settings
+        for flow in scenario.get("flow", []):
+            number = flow["id"]
+            group = number // self.variant["flows_per_group"]
+            if group >= self.variant["groups"]:
+                raise ValueError(f"flow {number} is outside the variant")
+            self.flows[number] = {
+                "iw": flow.get("iw", 1024),
+                "bonded": int(flow.get("bonded", True)),
+                "slot": flow.get("slot", 0),
+                "port": flow.get("port", 0),
+                "vlan": flow.get("vlan", 100 + number),
+            }
+            key = (self.flows[number]["port"], self.flows[number]["vlan"])
+            if key in self.table:
+                raise ValueError(f"port:vlan {key} is mapped twice")
+            self.table[key] = number
+
+    def shell_writes(self):
+        shell = self.scenario.get("shell", {})
+        writes = []
+        if "reserve" in shell:
+            writes.append((REG_RESERVE, shell["reserve"]))
+        if "queue_limit" in shell:
+            writes.append((REG_QUEUE_LIMIT, shell["queue_limit"]))
+        for (port, vlan), flow in sorted(self.table.items()):
+            writes.append((REG_FLOW_TABLE + 0x1000 * port + vlan, 0x8000 | flow))
+        return writes
+
+    def core_writes(self):
+        writes = []
+        for number, flow in sorted(self.flows.items()):
+            writes.append((REG_FLOW_CONFIG + number,
+                           (flow["bonded"] << 18) | (flow["slot"] << 16) | flow["iw"]))
+        for c, settings in sorted(self.channels.items()):
+            base = REG_CHANNEL_BASE + 4 * c
+            writes += [(base, settings["rate"]), (base + 1, settings["cap"]),
+                       (base + 2, settings["window"])]
+        if "resync_wait" in self.scenario.get("channels", {}):
+            writes.append((REG_RESYNC_WAIT, self.scenario["channels"]["resync_wait"]))
+        mask = 0
+        for c, settings in self.channels.items():
+            if settings["enable"]:
+                mask |= 1 << c
+        writes.append((REG_CHANNEL_ENABLE, mask))
+        return writes
+
+    def emit_writes(self, writes):
+        for address, value in writes:
+            self.commands.append(f"wr {address:04x} {value:08x}")
+
+    def config_json(self):
+        return {
+            "variant": self.variant_name,
+            "flow_table": {f"{port}:{vlan}": flow for (port, vlan), flow in sorted(self.table.items())},
+            "flows": {str(n): {"iw": f["iw"], "bonded": f["bonded"], "slot": f["slot"]}
+                      for n, f in sorted(self.flows.items())},
+            "channels": {str(c): {"enable": s["enable"], "rate": s["rate"], "cap": s["cap"],
+                                  "window": s["window"], "rate_mbps": s["rate_mbps"],
+                                  "rf_mbps": s["rf_mbps"]}
+                         for c, s in sorted(self.channels.items())},
+            "reserve": self.scenario.get("shell", {}).get("reserve"),
+            "queue_limit": self.scenario.get("shell", {}).get("queue_limit"),
+        }
+
+    # Traffic
+    def add_frame(self, port, start_ns, vlan, length, status, flow, gap=12):
+        self.frames[port].append((start_ns, vlan, length, STATUS_CODES[status],
+                                  self.next_id(flow), gap))
+
+    def build_traffic(self, origin_ns):
+        errors = self.scenario.get("errors", {})
+        for number, flow_spec in ((f["id"], f) for f in self.scenario.get("flow", [])):
+            flow = self.flows[number]
+            if "rate_mbps" not in flow_spec and "count" not in flow_spec:
+                continue
+            sizes = flow_spec.get("sizes", [60, 1518])
+            start = origin_ns + flow_spec.get("start_us", 0.0) * 1000.0
+            stop = origin_ns + flow_spec.get("stop_us", self.test.get("traffic_us", 100.0)) * 1000.0
+            rate = flow_spec.get("rate_mbps", 0.0)
+            count = flow_spec.get("count", 10 ** 9)
+            poisson = flow_spec.get("poisson", True)
+            when = start
+            sent = 0
+            while when < stop and sent < count:
+                length = frame_sizes(sizes, self.rng)
+                self.add_frame(flow["port"], when, flow["vlan"], length, "good", number)
+                sent += 1
+                if rate > 0:
+                    spacing = length * 8.0 / (rate * 1e6) * 1e9
+                    when += self.rng.expovariate(1.0 / spacing) if poisson else spacing
+                else:
+                    when += flow_spec.get("spacing_us", 0.0) * 1000.0
+
+        for burst in self.scenario.get("burst", []):
+            number = burst["flow"]
+            flow = self.flows[number]
+            when = origin_ns + burst["at_us"] * 1000.0
+            for _ in range(burst.get("count", 1)):
+                length = frame_sizes(burst.get("sizes", [60]), self.rng)
+                self.add_frame(flow["port"], when, flow["vlan"], length, "good", number)
+
+        # Errored and unmapped frames on each port
+        for port in (0, 1):
+            spec = errors.get(f"port{port}", {})
+            if not spec:
+                continue
+            good = len(self.frames[port])
+            span = self.test.get("traffic_us", 100.0) * 1000.0
+            for status, fraction in spec.items():
+                for _ in range(int(math.ceil(good * fraction))):
+                    when = origin_ns + self.rng.uniform(0.0, span)
+                    if status == "noflow":
+                        self.add_frame(port, when, 4000 + port, self.rng.choice([60, 800, 1518]),
+                                       "good", 0xFFF)
+                    elif status == "runt":
+                        self.add_frame(port, when, 0, self.rng.randint(22, 59), "runt", 0xFFF)
+                    elif status == "oversize":
+                        self.add_frame(port, when, 0, self.rng.randint(1519, 1600), "oversize", 0xFFF)
+                    else:
+                        vlans = [v for (p, v) in self.table if p == port]
+                        vlan = self.rng.choice(vlans) if vlans else 0
+                        flow = self.table.get((port, vlan), 0xFFF)
+                        self.add_frame(port, when, vlan, self.rng.choice([60, 400, 1518]),
+                                       status, flow)
+
+        # Stalls: idle gaps after some frames
+        stall = self.scenario.get("stalls", {})
+        for port in (0, 1):
+            self.frames[port].sort(key=lambda frame: frame[0])
+            if stall:
+                frames = []
+                for frame in self.frames[port]:
+                    gap = frame[5]
+                    if self.rng.random() < stall.get("fraction", 0.0):
+                        gap = self.rng.randint(12, stall.get("max_bytes", 2000))
+                    frames.append(frame[:5] + (gap,))
+                self.frames[port] = frames
+
+    # Script
+    def build(self, out_dir):
+        out_dir = Path(out_dir)
+        out_dir.mkdir(parents=True, exist_ok=True)
+        self.build_config()
+        checks = self.scenario.get("checks", {})
+
+        shell_writes = self.shell_writes()
+        core_writes = self.core_writes()
+        setup_ns = 20000.0 + (len(shell_writes) + len(core_writes)) * SPI_WRITE_NS
+        origin_ns = max(self.test.get("start_us", 150.0) * 1000.0, setup_ns + 60000.0)
+
+        self.commands.append("at 20000")
+        self.commands.append(f"poll {REG_ID:04x} 544d0001 ffffffff 200000")
+        if self.test.get("xcheck", False):
+            self.commands.append("xcheck 1")
+        self.commands.append(f"rd {REG_VARIANT:04x} {self.variant_word():08x} ffffffff")
+        for c, settings in sorted(self.channels.items()):
+            rf_bps = settings["rf_mbps"] * 1e6
+            self.commands.append(f"channel {c} {settings['enable']} {settings['window']} {rf_bps:.1f}")
+        for number, flow in sorted(self.flows.items()):
+            self.commands.append(f"flow {number} {flow['bonded']} {flow['slot']}")
+        self.emit_writes(shell_writes)
+        self.emit_writes(core_writes)
+        self.commands.append(f"anchor {origin_ns:.0f}")
+
+        self.build_traffic(origin_ns)
+
+        for event in sorted(self.scenario.get("event", []), key=lambda e: e["at_us"]):
+            self.commands.append(f"at {origin_ns + event['at_us'] * 1000.0:.0f}")
+            action = event["do"]
+            if action == "reset":
+                domain = RESET_DOMAINS[event["domain"]]
+                self.commands.append(f"reset {domain}")
+                if domain in (2, 3):
+                    self.commands.append("after 15000")
+                    self.commands.append("epoch")
+                if domain == 2:
+                    self.emit_writes(shell_writes)
+                if domain == 3:
+                    self.emit_writes(core_writes)
+                self.commands.append("mark configured")
+            elif action == "credit_corrupt":
+                self.commands.append(f"credit_corrupt {event.get('count', 1)}")
+            elif action in ("credit_stop", "credit_start", "modulator_restart"):
+                self.commands.append(action)
+            elif action == "hold":
+                self.commands.append(f"hold {event['port']} {int(event['on'])}")
+            elif action == "read":
+                self.commands.append(f"rd {event['address']:04x} 0 0")
+            else:
+                raise ValueError(f"unknown event {action}")
+
+        self.commands.append(f"drain {checks.get('quiet_us', 100.0) * 1000.0:.0f} "
+                             f"{checks.get('drain_limit_us', 2000.0) * 1000.0:.0f}")
+        if checks.get("free_descriptors", True):
+            self.commands.append(f"poll {REG_FREE_DESCRIPTORS:04x} 00004000 0000ffff 50000")
+        for read in checks.get("registers", []):
+            self.commands.append(f"rd {read['address']:04x} {read.get('expect', 0):08x} "
+                                 f"{read.get('mask', 0):08x}")
+        self.commands.append("end")
+
+        (out_dir / "commands.txt").write_text("\n".join(self.commands) + "\n")
+        for port in (0, 1):
+            lines = [f"{start:.1f} {vlan} {length} {status} {ident:08x} {gap}"
+                     for start, vlan, length, status, ident, gap in self.frames[port]]
+            (out_dir / f"port{port}.txt").write_text("\n".join(lines) + ("\n" if lines else ""))
+        (out_dir / "config.json").write_text(json.dumps(self.config_json(), indent=2) + "\n")
+        last = max([f[0] for p in (0, 1) for f in self.frames[p]] + [origin_ns])
+        return {"origin_ns": origin_ns, "last_frame_ns": last}
+
+    def variant_word(self):
+        v = self.variant
+        return v["channels"] | (v["groups"] << 8) | (v["flows_per_group"] << 16)
+
+    def plusargs(self, out_dir):
+        clocks = self.scenario.get("clocks", {})
+        test = self.test
+        args = [f"+dir={out_dir}", f"+commands={out_dir}/commands.txt",
+                f"+rgmii0_frames={out_dir}/port0.txt", f"+rgmii1_frames={out_dir}/port1.txt",
+                f"+osc_ppm={clocks.get('osc', 0.0)}",
+                f"+rgmii0_ppm={clocks.get('rgmii0', 100.0)}",
+                f"+rgmii1_ppm={clocks.get('rgmii1', -100.0)}",
+                f"+rgmii0_wander={clocks.get('wander', 0.0)}",
+                f"+rgmii1_wander={clocks.get('wander', 0.0)}",
+                f"+rgmii1_phase={clocks.get('rgmii1_phase', 1.7)}",
+                f"+credit_ppm={clocks.get('credit', 50.0)}",
+                f"+timeout_ns={test.get('sim_limit_us', 5000.0) * 1000.0:.0f}"]
+        return args

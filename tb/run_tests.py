@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+"""Build the top-level testbench once and run its test scenarios."""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import subprocess
+import sys
+import time
+import tomllib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import checks  # noqa: E402
+import gen  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "tb"
+BUILD = ROOT / "build" / "tb"
+TB_FILES = ["tb/tb_pkg.sv", "tb/rgmii_source.sv", "tb/sdram_model.sv", "tb/modulator_model.sv",
+            "tb/spi_master.sv", "tb/tb_top.sv"]
+
+
+def rtl_files():
+    files = [ROOT / "rtl" / "common" / "tm_pkg.sv"]
+    for folder in ("rtl/common", "rtl/shell", "rtl/core", "rtl/top"):
+        files += sorted(p for p in (ROOT / folder).rglob("*.sv") if p not in files)
+    files += sorted((ROOT / "sim" / "ecp5").glob("*.v"))
+    return files
+
+
+def build(stub, jobs):
+    name = "stub" if stub else "verilator"
+    out = BUILD / name
+    out.mkdir(parents=True, exist_ok=True)
+    if stub:
+        design = [ROOT / "rtl" / "common" / "tm_pkg.sv", ROOT / "tb" / "selftest" / "stub_tm_top.sv"]
+    else:
+        design = rtl_files()
+        if not (ROOT / "rtl" / "top" / "tm_top.sv").exists():
+            print("rtl/top/tm_top.sv does not exist")
+            return None
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "tb_top", "-Itb", "-Irtl/common", "--Mdir", str(out / "obj"),
+               "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",
+               "--x-assign", "unique", "--x-initial", "unique"]
+    command += [str(f) for f in design] + [str(ROOT / f) for f in TB_FILES]
+    started = time.time()
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    (out / "build.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        print(result.stdout[-4000:] + result.stderr[-4000:])
+        print(f"build failed, see {out / 'build.log'}")
+        return None
+    print(f"built {out / 'obj' / 'tb_top'} in {time.time() - started:.0f} s")
+    return out / "obj" / "tb_top"
+
+
+def model_check(arguments, folder, name):
+    """Run one model command; a missing model or an error is a failure."""
+    if not (ROOT / "model" / "__main__.py").exists():
+        return [f"{name}: model/ has no command line"]
+    result = subprocess.run([sys.executable, "-m", "model"] + arguments, cwd=ROOT,
+                            capture_output=True, text=True, timeout=1200)
+    (folder / f"{name}.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
+        return [f"{name} failed: {' / '.join(tail)}"]
+    return []
+
+
+def run_one(binary, path, stub, variant):
+    scenario = gen.load(path)
+    test = scenario["test"]
+    name = test["name"]
+    folder = BUILD / name
+    folder.mkdir(parents=True, exist_ok=True)
+    for old in folder.glob("*.log"):
+        old.unlink()
+    generator = gen.Generator(scenario, variant)
+    generator.build(folder)
+    extra = [f"+{arg}" for arg in test.get("plusargs", [])]
+    command = [str(binary)] + generator.plusargs(folder) + extra
+    started = time.time()
+    failures = []
+    try:
+        result = subprocess.run(command, cwd=folder, capture_output=True, text=True,
+                                timeout=test.get("time_limit_s", 300))
+        output = result.stdout + result.stderr
+        if result.returncode != 0:
+            failures.append(f"simulator exit code {result.returncode}")
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        failures.append(f"time limit of {test.get('time_limit_s', 300)} s reached")
+    wall = time.time() - started
+    (folder / "sim.log").write_text(output)
+    if "TB PASS" not in output:
+        errors = [line for line in output.splitlines() if line.startswith("ERROR")][:5]
+        failures.append("testbench did not pass" + (": " + " / ".join(errors) if errors else ""))
+
+    figures = {}
+    check_spec = scenario.get("checks", {})
+    if (folder / "summary.json").exists():
+        try:
+            found, figures = checks.traffic_checks(folder, check_spec)
+            failures += found
+            found, more = checks.op_checks(folder, check_spec,
+                                           gen.VARIANTS[variant]["flows_per_group"])
+            failures += found
+            figures.update(more)
+        except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
+            failures.append(f"log check could not run: {error}")
+        if not stub:
+            failures += model_check(["check-ops", str(folder / "ops.log"), "--variant", variant],
+                                    folder, "check-ops")
+            failures += model_check(["check-traffic", str(folder)], folder, "check-traffic")
+    else:
+        failures.append("summary.json is missing")
+
+    expected_fail = test.get("expect_fail", False)
+    passed = (not failures) != expected_fail
+    return name, passed, failures, figures, wall
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--set", default="ci", help="test set: ci, long or self")
+    parser.add_argument("--only", nargs="*", help="run only these tests")
+    parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
+    parser.add_argument("--variant", default="A")
+    parser.add_argument("--no-build", action="store_true")
+    options = parser.parse_args()
+
+    stub = options.set == "self"
+    folder = CASES / "self" if stub else CASES
+    paths = []
+    for path in sorted(folder.glob("*.toml")):
+        with open(path, "rb") as handle:
+            sets = tomllib.load(handle).get("test", {}).get("sets", ["ci"])
+        if options.only:
+            if path.stem in options.only:
+                paths.append(path)
+        elif options.set in sets or stub:
+            paths.append(path)
+    if not paths:
+        print("no tests selected")
+        print("0 passed, 1 failed")
+        return 1
+
+    binary = BUILD / ("stub" if stub else "verilator") / "obj" / "tb_top"
+    if not options.no_build:
+        binary = build(stub, options.jobs)
+    if binary is None or not Path(binary).exists():
+        print(f"0 passed, {len(paths)} failed")
+        return 1
+
+    results = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        futures = [pool.submit(run_one, binary, path, stub, options.variant) for path in paths]
+        for future in concurrent.futures.as_completed(futures):
+            name, passed, failures, figures, wall = future.result()
+            results.append((name, passed))
+            shown = ", ".join(f"{k} {v}" for k, v in figures.items() if v is not None)
+            print(f"{'PASS' if passed else 'FAIL'} {name} ({wall:.0f} s) {shown}")
+            for failure in failures[:8]:
+                print(f"    {failure}")
+            sys.stdout.flush()
+
+    passed = sum(1 for _, ok in results if ok)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,25 @@
+// Hierarchical references into the DUT
+//
+// These are the only places where the testbench looks inside tm_top. Update them here when
+// the hierarchy changes.
+
+// Scheduler trace and the event stream at the tag engine input (sched_clk)
+`define TB_SCHED         tb_top.u_dut.u_core.u_sched
+`define TB_SCHED_CLK     `TB_SCHED.clk
+`define TB_TRACE_VALID   `TB_SCHED.trace_valid
+`define TB_TRACE_DATA    `TB_SCHED.trace_data
+`define TB_EVENT_VALID   `TB_SCHED.ev_valid
+`define TB_EVENT_READY   `TB_SCHED.ev_ready
+`define TB_EVENT_DATA    `TB_SCHED.ev_data
+
+// Bonded flag and slot of a flow configuration record in the trace aux field
+`define TB_TRACE_W_BONDED(aux) aux[2]
+`define TB_TRACE_W_SLOT(aux)   aux[1:0]
+
+// Synchronized domain resets, in the bit order of the domain reset register
+`define TB_RESET_RGMII0  tb_top.u_dut.u_shell.rx0_rst
+`define TB_RESET_RGMII1  tb_top.u_dut.u_shell.rx1_rst
+`define TB_RESET_SYS     tb_top.u_dut.u_shell.sys_rst
+`define TB_RESET_SCHED   tb_top.u_dut.u_shell.sched_rst
+`define TB_RESET_EGRESS  tb_top.u_dut.u_shell.egress_rst
+`define TB_RESET_CREDIT  tb_top.u_dut.u_shell.credit_rst

@@ -1,0 +1,580 @@
+// Top-level testbench of tm_top
+`timescale 1ns/1ps
+`include "tb_probes.svh"
+
+module tb_top;
+  import tb_pkg::*;
+  import tm_pkg::sched_trace_t;
+  import tm_pkg::shell_event_t;
+
+  // Board pins
+  logic       clk_125;
+  logic       rst_n;
+  wire        rgmii0_rxc, rgmii1_rxc;
+  wire  [3:0] rgmii0_rxd, rgmii1_rxd;
+  wire        rgmii0_rx_ctl, rgmii1_rx_ctl;
+  wire        rgmii0_txc, rgmii1_txc;
+  wire  [3:0] rgmii0_txd, rgmii1_txd;
+  wire        rgmii0_tx_ctl, rgmii1_tx_ctl;
+  wire        mdc, phy_rst_n;
+  tri1        mdio;
+  wire        sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n;
+  wire  [1:0] sdram_a_ba;
+  wire [11:0] sdram_a_addr;
+  wire  [3:0] sdram_a_dqm;
+  wire [31:0] sdram_a_dq;
+  wire        sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n, sdram_b_we_n;
+  wire  [1:0] sdram_b_ba;
+  wire [11:0] sdram_b_addr;
+  wire  [3:0] sdram_b_dqm;
+  wire [31:0] sdram_b_dq;
+  wire        spi_sck, spi_cs_n, spi_mosi, spi_miso;
+  wire        irq_n;
+  wire  [1:0] led;
+  wire  [5:0] egress_data;
+  wire        egress_clk;
+  wire        credit_clk;
+  wire  [1:0] credit_data;
+
+  tm_top u_dut (
+    .clk_125       (clk_125),
+    .rst_n         (rst_n),
+    .rgmii0_rxc    (rgmii0_rxc),
+    .rgmii0_rxd    (rgmii0_rxd),
+    .rgmii0_rx_ctl (rgmii0_rx_ctl),
+    .rgmii0_txc    (rgmii0_txc),
+    .rgmii0_txd    (rgmii0_txd),
+    .rgmii0_tx_ctl (rgmii0_tx_ctl),
+    .rgmii1_rxc    (rgmii1_rxc),
+    .rgmii1_rxd    (rgmii1_rxd),
+    .rgmii1_rx_ctl (rgmii1_rx_ctl),
+    .rgmii1_txc    (rgmii1_txc),
+    .rgmii1_txd    (rgmii1_txd),
+    .rgmii1_tx_ctl (rgmii1_tx_ctl),
+    .mdc           (mdc),
+    .mdio          (mdio),
+    .phy_rst_n     (phy_rst_n),
+    .sdram_a_clk   (sdram_a_clk),
+    .sdram_a_cke   (sdram_a_cke),
+    .sdram_a_cs_n  (sdram_a_cs_n),
+    .sdram_a_ras_n (sdram_a_ras_n),
+    .sdram_a_cas_n (sdram_a_cas_n),
+    .sdram_a_we_n  (sdram_a_we_n),
+    .sdram_a_ba    (sdram_a_ba),
+    .sdram_a_addr  (sdram_a_addr),
+    .sdram_a_dqm   (sdram_a_dqm),
+    .sdram_a_dq    (sdram_a_dq),
+    .sdram_b_clk   (sdram_b_clk),
+    .sdram_b_cke   (sdram_b_cke),
+    .sdram_b_cs_n  (sdram_b_cs_n),
+    .sdram_b_ras_n (sdram_b_ras_n),
+    .sdram_b_cas_n (sdram_b_cas_n),
+    .sdram_b_we_n  (sdram_b_we_n),
+    .sdram_b_ba    (sdram_b_ba),
+    .sdram_b_addr  (sdram_b_addr),
+    .sdram_b_dqm   (sdram_b_dqm),
+    .sdram_b_dq    (sdram_b_dq),
+    .spi_sck       (spi_sck),
+    .spi_cs_n      (spi_cs_n),
+    .spi_mosi      (spi_mosi),
+    .spi_miso      (spi_miso),
+    .irq_n         (irq_n),
+    .led           (led),
+    .egress_data   (egress_data),
+    .egress_clk    (egress_clk),
+    .credit_clk    (credit_clk),
+    .credit_data   (credit_data)
+  );
+
+  // Models around the chip
+  rgmii_source #(.PORT(0)) u_rgmii0 (.rxc(rgmii0_rxc), .rxd(rgmii0_rxd), .rx_ctl(rgmii0_rx_ctl));
+  rgmii_source #(.PORT(1)) u_rgmii1 (.rxc(rgmii1_rxc), .rxd(rgmii1_rxd), .rx_ctl(rgmii1_rx_ctl));
+
+`ifdef TB_SMALL_MEMORY
+  localparam int STORED_ROW_BITS = 5;
+`else
+  localparam int STORED_ROW_BITS = 11;
+`endif
+
+  sdram_model #(.NAME("sdram_a"), .STORED_ROW_BITS(STORED_ROW_BITS)) u_sdram_a (
+    .clk(sdram_a_clk), .cke(sdram_a_cke), .cs_n(sdram_a_cs_n), .ras_n(sdram_a_ras_n),
+    .cas_n(sdram_a_cas_n), .we_n(sdram_a_we_n), .ba(sdram_a_ba), .addr(sdram_a_addr),
+    .dqm(sdram_a_dqm), .dq(sdram_a_dq));
+
+  sdram_model #(.NAME("sdram_b"), .STORED_ROW_BITS(STORED_ROW_BITS)) u_sdram_b (
+    .clk(sdram_b_clk), .cke(sdram_b_cke), .cs_n(sdram_b_cs_n), .ras_n(sdram_b_ras_n),
+    .cas_n(sdram_b_cas_n), .we_n(sdram_b_we_n), .ba(sdram_b_ba), .addr(sdram_b_addr),
+    .dqm(sdram_b_dqm), .dq(sdram_b_dq));
+
+  modulator_model #(.CHANNELS(tm_pkg::NUM_CHANNELS)) u_mod (
+    .link_clk(egress_clk), .link_data(egress_data),
+    .credit_clk(credit_clk), .credit_data(credit_data));
+
+  spi_master u_spi (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+
+  // Board oscillator and reset
+  real osc_ppm = 0.0;
+
+  initial begin
+    real edge_ns, half;
+    void'($value$plusargs("osc_ppm=%f", osc_ppm));
+    clk_125 = 1'b0;
+    edge_ns = 2.0;
+    half = 4.0 / (1.0 + osc_ppm * 1.0e-6);
+    forever begin
+      #(edge_ns - $realtime);
+      clk_125 = ~clk_125;
+      edge_ns += half;
+    end
+  end
+
+  initial begin
+    rst_n = 1'b0;
+    #1000;
+    rst_n = 1'b1;
+  end
+
+  // Output files
+  string out_dir = ".";
+  int    frames_in_fd, frames_out_fd, ops_fd, ops_cycle_fd, events_fd, registers_fd;
+  int    errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 30) $display("ERROR: tb: %0t: %s", $realtime, message);
+  endtask
+
+  task automatic note_event(input string text);
+    $fdisplay(events_fd, "%0d %s", longint'($realtime), text);
+  endtask
+
+  initial begin
+    void'($value$plusargs("dir=%s", out_dir));
+    frames_in_fd  = $fopen({out_dir, "/frames_in.log"}, "w");
+    frames_out_fd = $fopen({out_dir, "/frames_out.log"}, "w");
+    ops_fd        = $fopen({out_dir, "/ops.log"}, "w");
+    ops_cycle_fd  = $fopen({out_dir, "/ops_cycles.log"}, "w");
+    events_fd     = $fopen({out_dir, "/events.log"}, "w");
+    registers_fd  = $fopen({out_dir, "/registers.log"}, "w");
+    if (frames_in_fd == 0 || ops_fd == 0) $fatal(1, "cannot write to %s", out_dir);
+    u_rgmii0.log_fd = frames_in_fd;
+    u_rgmii1.log_fd = frames_in_fd;
+    u_mod.log_fd = frames_out_fd;
+  end
+
+  // Arrival to eligible, per flow in arrival order
+  localparam int PENDING = 64;
+  real    pending_time [0:4096*PENDING-1];
+  int     pending_len  [0:4096*PENDING-1];
+  int     pending_head [0:4095];
+  int     pending_tail [0:4095];
+  real    worst_latency_ns = 0.0;
+  int     worst_latency_flow = -1;
+  int     latency_samples = 0;
+  int     latency_unmatched = 0;
+  bit     reset_window = 0;
+  int     frames_by_status [0:4];
+
+  initial begin
+    for (int f = 0; f < 4096; f++) begin
+      pending_head[f] = 0;
+      pending_tail[f] = 0;
+    end
+    for (int s = 0; s < 5; s++) frames_by_status[s] = 0;
+  end
+
+  task automatic clear_pending();
+    for (int f = 0; f < 4096; f++) pending_head[f] = pending_tail[f];
+  endtask
+
+  task automatic frame_sent(input logic [31:0] id, input int length, input int status,
+                            input real when);
+    int flow;
+    frames_by_status[status]++;
+    flow = int'(id[31:20]);
+    if (status != ST_GOOD || flow == 4095 || reset_window) return;
+    if (pending_tail[flow] - pending_head[flow] >= PENDING) begin
+      pending_head[flow]++;
+      latency_unmatched++;
+    end
+    pending_time[flow * PENDING + pending_tail[flow] % PENDING] = when;
+    pending_len[flow * PENDING + pending_tail[flow] % PENDING] = length;
+    pending_tail[flow]++;
+  endtask
+
+  always @(u_rgmii0.done_count)
+    frame_sent(u_rgmii0.done_id, u_rgmii0.done_len, u_rgmii0.done_status, u_rgmii0.done_time);
+  always @(u_rgmii1.done_count)
+    frame_sent(u_rgmii1.done_id, u_rgmii1.done_len, u_rgmii1.done_status, u_rgmii1.done_time);
+
+  task automatic arrival_seen(input int flow, input int length, input bit dropped);
+    while (pending_head[flow] != pending_tail[flow]) begin
+      int slot;
+      slot = flow * PENDING + pending_head[flow] % PENDING;
+      pending_head[flow]++;
+      if (pending_len[slot] == length) begin
+        if (!dropped) begin
+          latency_samples++;
+          if ($realtime - pending_time[slot] > worst_latency_ns) begin
+            worst_latency_ns = $realtime - pending_time[slot];
+            worst_latency_flow = flow;
+          end
+        end
+        return;
+      end
+      latency_unmatched++;
+    end
+  endtask
+
+  // Scheduler trace to ops.log
+  longint sched_cycle = 0;
+  int     ops_count = 0;
+
+  always @(posedge `TB_SCHED_CLK) begin
+    sched_trace_t trace;
+    shell_event_t event_word;
+    sched_cycle++;
+
+    event_word = `TB_EVENT_DATA;
+    if (`TB_EVENT_VALID && `TB_EVENT_READY && event_word.kind == tm_pkg::EV_DROP &&
+        event_word.flow != tm_pkg::NO_FLOW)
+      arrival_seen(int'(event_word.flow), int'(event_word.len), 1);
+
+    if (`TB_TRACE_VALID) begin
+      trace = `TB_TRACE_DATA;
+      ops_count++;
+      $fdisplay(ops_cycle_fd, "%0d", sched_cycle);
+      case (trace.kind)
+        tm_pkg::OP_ARRIVAL: begin
+          $fdisplay(ops_fd, "A %0d %0d", trace.flow, trace.len);
+          arrival_seen(int'(trace.flow), int'(trace.len), 0);
+        end
+        tm_pkg::OP_REPLY:
+          $fdisplay(ops_fd, "R %0d %0d %0d", trace.flow, trace.len, trace.aux);
+        tm_pkg::OP_ANNOUNCE:
+          $fdisplay(ops_fd, "N %0d %0d %0d", trace.flow, trace.len, trace.aux);
+        tm_pkg::OP_CLEAR: begin
+          $fdisplay(ops_fd, "X");
+          clear_pending();
+        end
+        tm_pkg::OP_CONFIG:
+          $fdisplay(ops_fd, "W %0d %0d %0d %0d", trace.flow, trace.iw,
+                    `TB_TRACE_W_BONDED(trace.aux), `TB_TRACE_W_SLOT(trace.aux));
+        tm_pkg::OP_PICK:
+          if (trace.found)
+            $fdisplay(ops_fd, "P %0d %0d %0d %0d %0d %0d", trace.channel, trace.res_flow,
+                      trace.res_len, trace.tag_s, trace.tag_f, trace.vclock);
+          else
+            $fdisplay(ops_fd, "P %0d -1 0 0 0 0", trace.channel);
+        default: fail($sformatf("trace record of unknown kind %0d", trace.kind));
+      endcase
+    end
+  end
+
+  // Domain resets
+  function automatic logic reset_probe(input int domain);
+    case (domain)
+      0: return `TB_RESET_RGMII0;
+      1: return `TB_RESET_RGMII1;
+      2: return `TB_RESET_SYS;
+      3: return `TB_RESET_SCHED;
+      4: return `TB_RESET_EGRESS;
+      default: return `TB_RESET_CREDIT;
+    endcase
+  endfunction
+
+  task automatic wait_probe(input int domain, input logic level, input real limit_ns,
+                            output bit seen);
+    real start;
+    start = $realtime;
+    seen = 0;
+    while ($realtime - start < limit_ns) begin
+      if (reset_probe(domain) === level) begin
+        seen = 1;
+        return;
+      end
+      #1;
+    end
+  endtask
+
+  // Reset one domain through its register bit, then use its port in the first cycle after
+  task automatic domain_reset(input int domain);
+    bit seen;
+    logic [31:0] value;
+    reset_window = 1;
+    note_event($sformatf("reset_write %0d", domain));
+    if (domain == 4 || domain == 2) u_mod.expect_realign();
+    u_spi.write(16'h0008, 32'(1) << domain);
+    wait_probe(domain, 1'b1, 2000.0, seen);
+    if (!seen) fail($sformatf("reset of domain %0d not seen", domain));
+    note_event($sformatf("reset_start %0d", domain));
+    if (domain <= 1) begin
+      #100;
+      if (domain == 0) u_rgmii0.cut_frame();
+      else u_rgmii1.cut_frame();
+    end
+    wait_probe(domain, 1'b0, 20000.0, seen);
+    if (!seen) fail($sformatf("domain %0d stays in reset", domain));
+    note_event($sformatf("reset_end %0d", domain));
+    case (domain)
+      0: u_rgmii0.start_now();
+      1: u_rgmii1.start_now();
+      2: begin
+        u_spi.read(16'h0000, value);
+        if (value != 32'h544D0001) fail($sformatf("ID read right after sys reset gave %08x", value));
+      end
+      3: begin
+        u_spi.read(16'h0102, value);
+        if (value != variant_word())
+          fail($sformatf("variant read right after sched reset gave %08x", value));
+      end
+      5: u_mod.restart_message();
+      default: ;
+    endcase
+    if (domain == 2 || domain == 3) clear_pending();
+    #2000;
+    reset_window = 0;
+  endtask
+
+  function automatic logic [31:0] variant_word();
+    return 32'(tm_pkg::NUM_CHANNELS) | (32'(tm_pkg::NUM_GROUPS) << 8) |
+           (32'(tm_pkg::FLOWS_PER_GROUP) << 16);
+  endfunction
+
+  // Unknown values on control outputs
+  bit xcheck_on = 0;
+  int xcheck_failures = 0;
+
+  always @(posedge clk_125) begin
+    if (xcheck_on) begin
+      if ($isunknown({rgmii0_txc, rgmii0_txd, rgmii0_tx_ctl, rgmii1_txc, rgmii1_txd,
+                      rgmii1_tx_ctl, mdc, phy_rst_n, irq_n, led}) ||
+          $isunknown({sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n,
+                      sdram_a_we_n, sdram_a_ba, sdram_a_addr, sdram_a_dqm}) ||
+          $isunknown({sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n,
+                      sdram_b_we_n, sdram_b_ba, sdram_b_addr, sdram_b_dqm}) ||
+          $isunknown({egress_clk, egress_data}) ||
+          (!spi_cs_n && $isunknown(spi_miso))) begin
+        xcheck_failures++;
+        if (xcheck_failures <= 10) fail("unknown value on a control output");
+      end
+    end
+  end
+
+  // Command script
+  int command_fd;
+  bit finished = 0;
+
+  task automatic register_read(input logic [15:0] address, input logic [31:0] expected,
+                               input logic [31:0] mask);
+    logic [31:0] value;
+    u_spi.read(address, value);
+    $fdisplay(registers_fd, "%0d %04x %08x", longint'($realtime), address, value);
+    if (mask != 0 && (value & mask) != (expected & mask))
+      fail($sformatf("register %04x reads %08x, expected %08x under mask %08x", address, value,
+                     expected, mask));
+  endtask
+
+  task automatic register_poll(input logic [15:0] address, input logic [31:0] expected,
+                               input logic [31:0] mask, input real limit_ns);
+    logic [31:0] value;
+    real start;
+    start = $realtime;
+    forever begin
+      u_spi.read(address, value);
+      if ((value & mask) == (expected & mask)) begin
+        $fdisplay(registers_fd, "%0d %04x %08x", longint'($realtime), address, value);
+        return;
+      end
+      if ($realtime - start > limit_ns) begin
+        $fdisplay(registers_fd, "%0d %04x %08x", longint'($realtime), address, value);
+        fail($sformatf("register %04x stays at %08x, expected %08x under mask %08x", address,
+                       value, expected, mask));
+        return;
+      end
+      #1000;
+    end
+  endtask
+
+  task automatic drain(input real quiet_ns, input real limit_ns);
+    real start;
+    start = $realtime;
+    while (!(u_rgmii0.exhausted && u_rgmii1.exhausted && !u_rgmii0.busy && !u_rgmii1.busy &&
+             $realtime - u_mod.last_packet_ns >= quiet_ns &&
+             $realtime - u_rgmii0.done_time >= quiet_ns && $realtime - u_rgmii1.done_time >= quiet_ns)) begin
+      if ($realtime - start > limit_ns) begin
+        fail("traffic did not drain");
+        return;
+      end
+      #1000;
+    end
+  endtask
+
+  task automatic run_commands();
+    string path, op;
+    int    count;
+    logic [31:0] a, b, c;
+    real   x, y;
+    int    i, j, k;
+
+    if (!$value$plusargs("commands=%s", path)) begin
+      fail("no +commands file");
+      return;
+    end
+    command_fd = $fopen(path, "r");
+    if (command_fd == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    while ($fscanf(command_fd, "%s", op) == 1) begin
+      count = 0;
+      if (op == "at") begin
+        count = $fscanf(command_fd, "%f", x) - 1;
+        if (x > $realtime) #(x - $realtime);
+      end else if (op == "anchor") begin
+        count = $fscanf(command_fd, "%f", x) - 1;
+        if ($realtime > x) fail($sformatf("script runs %0d ns behind its anchor", longint'($realtime - x)));
+        else #(x - $realtime);
+      end else if (op == "after") begin
+        count = $fscanf(command_fd, "%f", x) - 1;
+        #(x);
+      end else if (op == "wr") begin
+        count = $fscanf(command_fd, "%h %h", a, b) - 2;
+        u_spi.write(a[15:0], b);
+      end else if (op == "rd") begin
+        count = $fscanf(command_fd, "%h %h %h", a, b, c) - 3;
+        register_read(a[15:0], b, c);
+      end else if (op == "poll") begin
+        count = $fscanf(command_fd, "%h %h %h %f", a, b, c, x) - 4;
+        register_poll(a[15:0], b, c, x);
+      end else if (op == "channel") begin
+        count = $fscanf(command_fd, "%d %d %d %f", i, j, k, x) - 4;
+        u_mod.set_channel(i, j[0], k, x);
+      end else if (op == "flow") begin
+        count = $fscanf(command_fd, "%d %d %d", i, j, k) - 3;
+        u_mod.set_flow(i, j[0], k);
+      end else if (op == "reset") begin
+        count = $fscanf(command_fd, "%d", i) - 1;
+        domain_reset(i);
+      end else if (op == "credit_stop") begin
+        note_event("credit_stop");
+        u_mod.credit_stop();
+      end else if (op == "credit_start") begin
+        note_event("credit_start");
+        u_mod.credit_start();
+      end else if (op == "credit_corrupt") begin
+        count = $fscanf(command_fd, "%d", i) - 1;
+        u_mod.corrupt_messages(i);
+      end else if (op == "modulator_restart") begin
+        note_event("modulator_restart");
+        u_mod.restart_counts();
+      end else if (op == "epoch") begin
+        note_event("epoch");
+        u_mod.clear_flows();
+      end else if (op == "hold") begin
+        count = $fscanf(command_fd, "%d %d", i, j) - 2;
+        if (i == 0) u_rgmii0.hold = j[0];
+        else u_rgmii1.hold = j[0];
+      end else if (op == "xcheck") begin
+        count = $fscanf(command_fd, "%d", i) - 1;
+        xcheck_on = i[0];
+      end else if (op == "drain") begin
+        count = $fscanf(command_fd, "%f %f", x, y) - 2;
+        drain(x, y);
+      end else if (op == "mark") begin
+        count = $fscanf(command_fd, "%s", op) - 1;
+        note_event(op);
+      end else if (op == "end") begin
+        return;
+      end else begin
+        fail({"unknown command ", op});
+        return;
+      end
+      if (count != 0) begin
+        fail({"bad arguments to ", op});
+        return;
+      end
+    end
+    fail("command script ends without end");
+  endtask
+
+  // Summary
+  function automatic int total_errors();
+    return errors + u_rgmii0.errors + u_rgmii1.errors + u_sdram_a.errors + u_sdram_b.errors +
+           u_mod.errors + u_spi.errors;
+  endfunction
+
+  task automatic write_sdram_summary(input int fd, input string name, input int errors_seen,
+                                     input int activates, input int reads, input int writes,
+                                     input int refreshes, input real refresh_gap, input bit last);
+    $fdisplay(fd, "  \"%s\": {\"errors\": %0d, \"activates\": %0d, \"reads\": %0d, \"writes\": %0d, \"refreshes\": %0d, \"worst_refresh_gap_ns\": %0d}%s",
+              name, errors_seen, activates, reads, writes, refreshes, longint'(refresh_gap),
+              last ? "" : ",");
+  endtask
+
+  task automatic write_summary();
+    int fd;
+    fd = $fopen({out_dir, "/summary.json"}, "w");
+    $fdisplay(fd, "{");
+    $fdisplay(fd, "  \"result\": \"%s\",", total_errors() == 0 ? "pass" : "fail");
+    $fdisplay(fd, "  \"errors\": %0d,", total_errors());
+    $fdisplay(fd, "  \"sim_time_ns\": %0d,", longint'($realtime));
+    $fdisplay(fd, "  \"latency_worst_ns\": %0d,", longint'(worst_latency_ns));
+    $fdisplay(fd, "  \"latency_flow\": %0d,", worst_latency_flow);
+    $fdisplay(fd, "  \"latency_samples\": %0d,", latency_samples);
+    $fdisplay(fd, "  \"latency_unmatched\": %0d,", latency_unmatched);
+    $fdisplay(fd, "  \"order_worst_ns\": %0d,", longint'(u_mod.worst_order_ns));
+    $fdisplay(fd, "  \"order_flow\": %0d,", u_mod.worst_order_flow);
+    $fdisplay(fd, "  \"frames_in\": {\"good\": %0d, \"badfcs\": %0d, \"runt\": %0d, \"oversize\": %0d, \"rxerr\": %0d},",
+              frames_by_status[ST_GOOD], frames_by_status[ST_BADFCS], frames_by_status[ST_RUNT],
+              frames_by_status[ST_OVERSIZE], frames_by_status[ST_RXERR]);
+    $fdisplay(fd, "  \"packets_out\": %0d,", u_mod.packets);
+    $fdisplay(fd, "  \"bad_packets\": %0d,", u_mod.bad_packets);
+    $fdisplay(fd, "  \"link_words\": %0d,", u_mod.link_words);
+    $fdisplay(fd, "  \"link_realigns\": %0d,", u_mod.realigns);
+    $fdisplay(fd, "  \"credit_messages\": %0d,", u_mod.credit_messages);
+    $fdisplay(fd, "  \"ops\": %0d,", ops_count);
+    $fdisplay(fd, "  \"spi_transfers\": %0d,", u_spi.transfers);
+    $fdisplay(fd, "  \"xcheck_failures\": %0d,", xcheck_failures);
+    $fdisplay(fd, "  \"queue_worst\": [");
+    for (int c = 0; c < tm_pkg::NUM_CHANNELS; c++)
+      $fdisplay(fd, "    %0d%s", int'(u_mod.worst_queue[c]), c == tm_pkg::NUM_CHANNELS - 1 ? "" : ",");
+    $fdisplay(fd, "  ],");
+    write_sdram_summary(fd, "sdram_a", u_sdram_a.errors, u_sdram_a.count_activate,
+                        u_sdram_a.count_read, u_sdram_a.count_write, u_sdram_a.count_refresh,
+                        u_sdram_a.worst_refresh_gap_ns, 0);
+    write_sdram_summary(fd, "sdram_b", u_sdram_b.errors, u_sdram_b.count_activate,
+                        u_sdram_b.count_read, u_sdram_b.count_write, u_sdram_b.count_refresh,
+                        u_sdram_b.worst_refresh_gap_ns, 1);
+    $fdisplay(fd, "}");
+    $fclose(fd);
+  endtask
+
+  task automatic finish_test();
+    if (finished) return;
+    finished = 1;
+    write_summary();
+    $fflush();
+    $display("worst arrival to eligible %0d ns, worst out of sequence %0d ns",
+             longint'(worst_latency_ns), longint'(u_mod.worst_order_ns));
+    if (total_errors() == 0) $display("TB PASS");
+    else $display("TB FAIL with %0d errors", total_errors());
+    $finish;
+  endtask
+
+  initial begin
+    real limit_ns;
+    limit_ns = 1.0e9;
+    void'($value$plusargs("timeout_ns=%f", limit_ns));
+    #(limit_ns);
+    fail("simulation time limit reached");
+    finish_test();
+  end
+
+  initial begin
+    #1;
+    run_commands();
+    finish_test();
+  end
+
+endmodule
