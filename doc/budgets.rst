@@ -64,11 +64,14 @@ SDRAM load
 ----------
 
 Packets alternate between the two chips, so each chip takes half of them. A packet is
-written once and read once, each time ``2 + ceil(L / 4)`` words. We charge every access as
-if the controller opened and closed its row around it, with no overlap between banks. A
-write burst then costs ``tRCD + n + tWR + tRP``, or ``n + 8`` cycles, and a read burst
-costs ``tRCD + CL + n + tRP``, or ``n + 9`` cycles, with bursts of at most 64 words in both
-directions. Refresh costs tRFC plus a precharge, 12 cycles in every 1,953, or 0.6 %.
+written once and read once, each time ``2 + ceil(L / 4)`` words. The controller
+(``tm_sdram_ctrl``) runs the SDRAM at burst length 1 and streams one column per cycle after
+an ACTIVE, in pieces of at most 64 words. It closes the row after each piece unless the
+next command continues on the same row in the same direction. We charge every piece as if
+the row were opened and closed around it, with no overlap between banks. A write piece
+then costs ``tRCD + n + tWR + tRP``, or ``n + 8`` cycles, and a read piece costs
+``tRCD + CL + n + tRP``, or ``n + 9`` cycles. The controller refreshes every 1,850 cycles
+(14.8 us), and we charge 12 cycles for each refresh, 0.65 %.
 
 .. list-table:: SDRAM load per chip at full ingress (2 x 1 Gb/s), derived
    :header-rows: 1
@@ -86,7 +89,7 @@ directions. Refresh costs tRFC plus a precharge, 12 cycles in every 1,953, or 0.
      - 25
      - 26
      - 1.488 M/s
-     - 61.3 %
+     - 61.4 %
    * - 61
      - 65
      - 18
@@ -100,7 +103,7 @@ directions. Refresh costs tRFC plus a precharge, 12 cycles in every 1,953, or 0.
      - 26
      - 27
      - 1.420 M/s
-     - 60.8 %
+     - 60.9 %
    * - 65
      - 69
      - 19
@@ -116,10 +119,10 @@ directions. Refresh costs tRFC plus a precharge, 12 cycles in every 1,953, or 0.
      - 81.1 k/s
      - 56.8 %
 
-The worst case is the 65-byte frame (``L`` = 61), where the FCS-free length needs a partly
-filled last word. At 63 % busy each chip keeps 37 % of its cycles free. The
-requirements' planning figure of 70 % efficiency (5.6 Gb/s for both banks) covers the
-3.9 Gb/s of traffic, and our own count shows where the 30 % goes at small frames.
+The worst case is the 65-byte frame (``L`` = 61), whose last word holds a single byte. At
+63 % busy each chip keeps 37 % of its cycles free. The requirements plan both banks at 70 %
+of their raw 4.0 Gb/s, 5.6 Gb/s against 3.92 Gb/s of traffic. Our count charges the row
+overhead explicitly and stays below 70 % busy in every case.
 
 Buffer depth
 ------------
@@ -291,96 +294,106 @@ the core must come in below its estimate. The saving is planned in the channel s
 and pacers, which are one time-shared pipeline instead of 32 copies, and in the sorters,
 whose five trees per group share one update pipeline.
 
-.. list-table:: LUT budget, variant A
+The synthesized figures below come from Yosys (``synth_ecp5``) run on each unit alone
+before placement, with the RTL as it stands. We count LUTs as LUT4 cells plus two for each
+carry cell (``CCU2C``) and four for each distributed RAM cell (``TRELLIS_DPR16X4``). The
+credit receiver, the LVDS serializer, the clocking and the top level were not part of the
+run, and no placement or routing of the whole design has been run yet, so the cap is not
+yet checked.
+
+.. list-table:: LUT budget per unit
    :header-rows: 1
 
    * - Unit
-     - Estimate
-     - Budget
-   * - ingress MAC, parser and classifier, two
+     - Estimate (A)
+     - Synthesized (A)
+     - Synthesized (B)
+   * - ingress MAC, parser and classifier, two (``tm_ingress_port``)
      - 6,000
-     - 6,000
-   * - SDRAM controllers, two
-     - 3,000
-     - 3,000
-   * - buffer manager
-     - 4,000
-     - 4,000
-   * - group tag stores and member sorters, eight
-     - 16,000
-     - 16,000
-   * - tag engine and group clocks
-     - 4,000
-     - 4,000
-   * - channel selector and pacer
+     - 2,774
+     - 2,774
+   * - buffer manager and SDRAM controllers (``tm_buffer``)
+     - 7,000
+     - 4,053
+     - 4,053
+   * - tag engine, tag stores and member sorters (``tm_sched``)
+     - 20,000
+     - 10,190
+     - 8,704
+   * - channel selector and pacer (``tm_channel_pipe``)
      - 9,600
-     - 4,800
-   * - framers and link multiplexer
+     - 2,387
+     - 1,505
+   * - framers and link multiplexer (rest of ``tm_egress``)
      - 7,840
-     - 7,840
-   * - statistics and register port
+     - 10,371
+     - 6,061
+   * - statistics, core and shell registers, SPI port
      - 2,500
-     - 2,500
+     - 2,141
+     - 2,146
+   * - credit receiver, LVDS serializer, clocking
+     - in the above
+     - not run
+     - not run
    * - total
      - 52,940
-     - 48,140
+     - 31,916
+     - 25,243
 
-The budget for the shared channel pipeline is half the estimate for 32 copies, because its
-arithmetic exists once and only the state is kept per channel. The budget leaves 4,760 LUTs
-(9 %) below the cap for the later queue-delay statistic and for routing. No synthesis of
-the full design has been run yet, so every figure in this table is an estimate or a budget.
+The time-shared channel pipeline comes in at a quarter of the estimate for 32 copies,
+while the framers and the link multiplexer, whose per-channel FIFO pointers and 32-way
+selection are not shared, exceed theirs by 2,531. The synthesized total of variant A
+leaves 20,984 LUTs (40 %) under the cap for the units not yet run, the later queue-delay
+statistic and the growth that placement brings.
 
-Block RAMs are DP16KD blocks of 18 Kbit, used as 512 x 36, 1,024 x 18, 2,048 x 9 or
-4,096 x 4. The count below is derived from the table sizes. A node of a sorter tree holds
-the member number and the 32-bit tag of its winner and a valid bit, 41 bits in variant A
-and 43 in variant B. The levels of at least 64 nodes per tree are in block RAM, with the
-five trees of a group sharing the RAM of each level.
+Block RAMs are DP16KD blocks of 18 Kbit. The count per unit is taken from the same runs,
+and the table sizes below show where it comes from. A sorter node holds a valid bit, the
+member number and the 32-bit tag of its winner, 41 bits in variant A and 43 in variant B.
+The sorter keeps its leaves in eight RAMs of one leaf position each and levels 3 and up in
+one RAM per level shared by the five trees of every group. Its level RAMs are addressed by
+group, set and node, and the set takes three address bits for five sets.
 
-.. list-table:: Block RAM count, derived from the planned structure
+.. list-table:: Block RAM count per unit
    :header-rows: 1
-   :widths: 40 30 15 15
+   :widths: 30 40 15 15
 
    * - Unit
      - Contents
      - A
      - B
    * - ingress
-     - two 1,024 x 36 receive FIFOs, two 4,096 x 16 flow tables
-     - 12
-     - 12
-   * - SDRAM controllers
-     - write and read data queues
-     - 8
-     - 8
-   * - buffer manager
-     - 16,384 x 36 descriptors, 4,096 heads, tails and counts of 14 bits
-     - 44
-     - 44
-   * - tag engine
-     - 104 bits of state per flow
-     - 12
-     - 24
-   * - member sorters
-     - A: 640 and 320 nodes of 41 bits per group. B: 2,560, 1,280, 640 and 320 nodes of
-       43 bits per group
-     - 40
-     - 76
+     - per port a 512 x 36 receive FIFO and a 4,096 x 16 flow table
+     - 10
+     - 10
+   * - buffer manager and SDRAM controllers
+     - 4,096 x 42 queue table (head, tail, count), 16,384 x 14 next pointers, 16,384 x 11
+       lengths, per chip two 512 x 32 write lanes and one 512 x 32 read data FIFO
+     - 41
+     - 41
+   * - tag engine and sorters
+     - ``CORE_FLOWS`` x 85 queue state, ``CORE_FLOWS`` x 19 configuration, leaves, tree
+       levels
+     - 35
+     - 57
    * - framers
      - one 512 x 36 FIFO per channel
      - 32
      - 16
    * - statistics
-     - three 32-bit counters per flow
+     - three ``CORE_FLOWS`` x 32 counters
      - 12
      - 24
    * - low-latency class and shaper
-     - not built yet, planned bucket state, profiles and calendar
+     - not built yet
      - 0
-     - 24
-   * - total
+     - not built
+   * - total built
      -
-     - 160
-     - 228
+     - 130
+     - 148
 
-Variant A fits with 48 block RAMs to spare. Variant B as planned needs 228 of 208 and
-misses by 20. Without the shaper, which is not built yet, it needs 204 and fits by 4.
+Variant A uses 130 of 208 block RAMs. Variant B as built uses 148 and fits with the
+five-trees-per-group sorter, with 60 block RAMs left for the low-latency class and the
+shaper that are not built yet. The plan gave them about 24, which would bring variant B to
+about 172 of 208. The shell takes 51 block RAMs in every image.

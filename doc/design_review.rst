@@ -98,7 +98,9 @@ Review of the plan
      - high
      - One time-shared channel pipeline and one update pipeline per sorter group. The
        budget per unit is in *Budgets*.
-     - full-size routed run of variant A, not run yet
+     - per-unit synthesis of variant A, 31,916 LUTs without the credit receiver, serializer
+       and clocking (see *Budgets*). The full-size routed run of variant A has not been run
+       yet.
    * - 10
      - A 64-byte frame's write waits 390 cycles behind a 1,518-byte read and is eligible
        after 3.4 us. After a credit-clock return 32 picks queue 50 us of reads and a
@@ -129,8 +131,8 @@ Review of the plan
      - medium
      - An exact count is kept in *Budgets*. The sorter uses five trees per group, one for
        bonded flows and one per channel for single-channel flows.
-     - synthesis of variant B in CI with its block RAM count, and the routed run of variant
-       B, neither run yet
+     - per-unit synthesis of variant B, 148 of 208 block RAMs built (see *Budgets*). The
+       synthesis of variant B in CI and the routed run of variant B have not been run yet.
 
 Review of the fixes
 -------------------

@@ -29,17 +29,13 @@ lists in turn, alternate chips and walk the internal banks.
 Only half of the rows of each chip are used, because the descriptors and not the 64 MB of
 SDRAM bound the buffer.
 
-.. list-table:: Descriptor word (36 bits, one DP16KD in 512 x 36 mode per 512 descriptors)
-   :header-rows: 1
-
-   * - Bits
-     - Field
-   * - 35 to 25
-     - zero
-   * - 24 to 14
-     - ``length``, the frame length ``L``
-   * - 13 to 0
-     - ``next``, the following descriptor of the flow queue or of the free list
+Each descriptor has two fields, ``next`` (14 bits), the following descriptor of its flow
+queue or free list, and ``length`` (11 bits), the frame length ``L``. The buffer manager
+keeps them in two tables of 16,384 entries, one per field, instead of one 36-bit descriptor
+word, so that both can be read in the same cycle. A flow queue is a 42-bit entry of head,
+tail and count (14 bits each) in a table of 4,096. Allocation alternates between the chips
+while both have a free descriptor. Each chip first hands out the descriptors that have
+never been used and then takes from its free list.
 
 .. list-table:: SDRAM slot
    :header-rows: 1
@@ -77,10 +73,15 @@ Inside the shell each port hands frames to the buffer manager as a valid/ready s
      - frame bytes without FCS, little-endian. In the final data word ``bytes`` gives the
        number of valid bytes, ``L mod 4`` with 0 meaning 4.
    * - 2 ``END``
-     - bit 31 ``fcs_ok``, bit 30 runt, bit 29 oversize, bit 28 receive FIFO overflow, bits 10
-       to 0 ``L`` clipped at 2,047
+     - bit 31 ``fcs_ok``, bit 30 runt, bit 29 oversize, bit 28 receive FIFO overflow, bit
+       27 receive error signalled by the PHY, bit 26 frame cut short by a reset of the
+       receive domain, bits 10 to 0 ``L`` clipped at 2,047
 
-A runt can be dropped and counted inside ingress before its ``START``.
+The port looks up the flow after the first four data words, which hold the 802.1Q tag if
+there is one, so a frame that ends within its first 16 bytes is dropped and counted inside
+ingress and never reaches the buffer manager. Any other frame, runts included, is passed
+on with its status in ``END``. The receive MAC holds back the last four bytes, so the FCS
+never enters the receive FIFO. It writes at most 380 data words of a frame.
 
 .. _events:
 

@@ -332,6 +332,12 @@ both sides when either side is reset and refuses writes until both sides are out
 For the gray-pointer crossings the skew between the pointer bits must stay below one period
 of the faster clock, and the routed delays are checked for it.
 
+The receive FIFOs are the one exception to the two-sided reset. Their write side follows a
+``sys_clk`` reset through a synchronizer, and the read side waits until the write side has
+seen it, but a reset of the receive domain alone leaves the pointers alone. The frames
+already queued then survive, and the MAC closes the frame it was receiving with an ``END``
+entry that marks it as cut short.
+
 .. list-table:: Clock crossings
    :header-rows: 1
    :widths: 22 22 26 30
@@ -342,8 +348,8 @@ of the faster clock, and the routed delays are checked for it.
      - Synchronizer
    * - ``rgmii*_rx_clk``
      - ``sys_clk``
-     - received words, one FIFO per port
-     - dual-clock FIFO, gray pointers
+     - received words, one 512 x 36 block RAM FIFO per port
+     - gray pointers, reset from the ``sys_clk`` side only (see below)
    * - ``sys_clk``
      - ``sched_clk``
      - events
@@ -413,8 +419,9 @@ discarded with the FIFO contents.
    * - Domain
      - Effect
    * - ``rgmii0_rx_clk`` or ``rgmii1_rx_clk``
-     - The frame in progress on that port is dropped and counted. The other port and all
-       queued packets are unaffected.
+     - The frame in progress on that port is dropped and counted (receive counter 7). The
+       frames already in the receive FIFO, the other port and all queued packets are
+       unaffected.
    * - ``sys_clk``
      - Every buffered packet is dropped and both free lists are rebuilt. After the reset the
        shell sends ``EV_CLEAR`` first, so the core clears its queue state, and the core runs
