@@ -39,26 +39,29 @@ operations per second against 90 M offered, a margin of 8 times.
 
 A group of four channels at 60 Mb/s needs a pick every 2 us at ``L`` = 60, which is 180
 ``sched_clk`` cycles. Because of the pick hold a group is busy from the start of a pick
-until its reply has been taken, so that round trip must stay below 180 cycles. We budget it
-at 45 cycles (500 ns), which is four times margin.
+until its reply has been taken and has cleared the hold, so one such cycle must stay below
+180 cycles.
 
-.. list-table:: Pick round trip budget
+.. list-table:: Pick cycle of one group, estimated from the RTL pipelines
    :header-rows: 1
 
    * - Stage
-     - Budget
-   * - tag engine and tree removal
-     - 12 ``sched_clk`` cycles
-   * - channel pipeline and dispatch boundary registers
-     - 4 ``sched_clk`` cycles
-   * - dispatch FIFO into ``sys_clk``
-     - 4 ``sys_clk`` cycles
-   * - head unlink and reply
-     - 8 ``sys_clk`` cycles
-   * - event FIFO into ``sched_clk`` and boundary registers
-     - 6 ``sched_clk`` cycles
+     - Cycles
+   * - pick through the engine to its result
+     - 7 ``sched_clk``
+   * - dispatch queue, boundary registers and dispatch FIFO into ``sys_clk``
+     - 3 ``sched_clk`` and 4 ``sys_clk``
+   * - unlink in the buffer manager and ``EV_REPLY``
+     - 4 ``sys_clk``
+   * - event FIFO into ``sched_clk``, boundary registers and event buffer
+     - 6 ``sched_clk``
+   * - hold after the reply is issued
+     - 17 ``sched_clk`` in variant B
    * - total
-     - 22 ``sched_clk`` plus 12 ``sys_clk`` cycles, 340 ns
+     - 33 ``sched_clk`` and 8 ``sys_clk``, 431 ns
+
+That is 39 cycles of ``sched_clk`` against 180, more than four times margin. The figures are
+read from the pipeline depths and are not yet measured.
 
 SDRAM load
 ----------
@@ -180,14 +183,12 @@ as its ``END`` beat is accepted.
      - 6 ``sys_clk`` cycles, 48 ns
    * - event FIFO into ``sched_clk`` and boundary registers
      - 6 ``sched_clk`` cycles, 67 ns
-   * - tag engine
-     - 8 ``sched_clk`` cycles, 89 ns
-   * - tree update to the root, 10 levels in variant B
-     - 12 ``sched_clk`` cycles, 133 ns
+   * - tag engine and tree update to the root, ``7 + MEMBER_BITS``
+     - 17 ``sched_clk`` cycles in variant B, 189 ns
    * - total
-     - 0.40 us
+     - 0.37 us
 
-The estimate leaves room for the event FIFO to hold about 100 events ahead of the arrival
+The estimate leaves room for about 140 events ahead of the arrival in the event FIFO
 before the limit is reached. The testbench measures the worst case at every arrival.
 
 Out of sequence

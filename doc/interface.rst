@@ -149,7 +149,9 @@ Where requests meet
        interleaving between the ports is free.
    * - an activation and a pick of the same group
      - The pick sees the activation if the activation entered the engine first. A pick that
-       entered first does not see it, and the activated flow waits for the next pick.
+       entered first does not see it, and the activated flow waits for the next pick. In the
+       same cycle the engine issues a waiting pick ahead of a waiting event, and a pick of a
+       group waits 15 cycles (17 in variant B) after any operation of that group.
    * - two channels of one group asking close together
      - The second pick starts only after the reply of the first has been taken, so it sees
        the first winner back in its tree with its new tag. Which channel goes first follows
@@ -169,6 +171,9 @@ Where requests meet
    * - a flow configuration write while the flow is busy
      - Not allowed. Software must write a flow's configuration only while it has no packet
        queued and no pick outstanding, for example before it is entered in the flow table.
+       The RTL applies the write at once. The flow keeps its tree and tag until its next
+       pick, and its order is then no longer the model's (see Tag engine in
+       *Scheduler*).
    * - a register write and a counter update of the same counter
      - The write clears the counter. An increment in the same cycle is counted after the
        clear, so the counter reads 1 afterwards and no event is lost.

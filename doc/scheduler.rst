@@ -173,11 +173,34 @@ single-channel flows.
 Tag engine
 ----------
 
-The tag engine is one pipeline shared by every group. It takes one operation per cycle,
-chosen from the event stream, the configuration writes and the pick requests of the channel
-pipeline. When two operations in adjacent cycles touch the same group or the same flow, the
-engine forwards the group's clocks and offsets and the flow's state from the later stage
-instead of reading the tables. This forwarding loop is the critical path at 90 MHz.
+The tag engine (``tm_sched``) is one in-order pipeline shared by every group. It issues one
+operation per cycle, a register access first, then a pick, then the next event. Picks are
+granted round robin among the channels that may pick, starting after the channel served
+last. A pick first reads the narrow and the wide root of its group with their offsets and
+chooses the winner. Every operation then reads the flow tables, computes in one execute
+stage, and writes back. When an operation still in flight has changed the same flow, the
+flow state is taken from the later stage instead of the table, and a pick of the same group
+in the stage ahead passes on its new set clock. This forwarding loop is the critical path
+at 90 MHz. The product ``L * iw`` takes one 18 by 18 multiplier.
+
+The engine issues a pick for group ``g`` only when no operation of ``g`` has been issued in
+the last ``7 + MEMBER_BITS`` cycles (15 in variant A, 17 in variant B), which is the time an
+operation needs to reach the root of its tree, and when no reply is owed in ``g``. That is
+how the pick hold above is built.
+
+Events for a flow at or above ``CORE_FLOWS`` and every ``EV_DROP`` are taken and ignored.
+An ``EV_CLEAR`` waits until the pipeline is empty and then sweeps the tables for
+``CORE_FLOWS`` cycles, and a ``sched_clk`` reset runs the same sweep with the flow
+configuration included. During a sweep the engine takes no event and no pick request.
+
+A configuration access goes through the pipeline like an operation and is answered within
+16 cycles. During the sweep after a reset, and for a flow at or above ``CORE_FLOWS``, the
+access is answered at once with 0 and a write is lost, so that a late answer can never be
+taken for the next access. A configuration write is applied whatever the state of the
+flow. If the flow is busy, it stays in the tree of its old set until its next pick, re-enters
+the tree of its new set with its old tag at its reply, and is charged with the new inverse
+weight from its next pick. Because the tag then belongs to another set clock, the order no
+longer follows the model, and the model rejects such a trace.
 
 The engine writes one trace record for every operation in engine order
 (``sched_trace_t``), which the testbench turns into the operation trace read by the model.
