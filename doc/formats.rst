@@ -178,6 +178,13 @@ For each dispatch the buffer manager unlinks the head descriptor of the flow, qu
 read of its slot for the channel, and answers with ``EV_REPLY``. A dispatch of an empty
 flow produces an ``EV_REPLY`` with ``aux`` 0 and no read data.
 
+A dispatch with flow ``0xFFF`` is a clear acknowledge and carries no packet. The core sends
+one after it has taken each ``EV_CLEAR``, behind every dispatch it issued before. After a
+``sys_clk`` reset and after a reset of the core, the shell drops every dispatch until it
+sees the clear acknowledge, so a pick that the core made before it knew of the clear can
+never unlink a packet that arrived after it. The protocol model of the descriptors found
+this case, and the rule is not yet in the RTL, which is an open item of the design.
+
 .. _read-stream:
 
 Read stream
@@ -280,6 +287,9 @@ may rest at 0, and the receiver finds the next message by its sync word.
 
 The modulator sends the channels in turn. With 32 channels a round takes 1,152
 ``credit_clk`` cycles (18.4 us). The receiver passes every message with a good CRC to the
-core as ``credit_msg_t`` (37 bits: ``channel[36:32]``, ``accepted[31:16]``,
-``queued[15:0]``) and discards the others. How the core uses ``A`` and ``Q`` is given in
+core as ``credit_msg_t`` (40 bits: ``restarts[39:37]``, ``channel[36:32]``,
+``accepted[31:16]``, ``queued[15:0]``) and discards the others. ``restarts`` counts the
+modulator's restarts, so that a restart that leaves ``A`` within a window of ``T`` is still
+seen and forces a resynchronization. Where these three bits travel in the message is an
+open item of the design, and the channel pipeline does not use them yet. How the core uses ``A`` and ``Q`` is given in
 :ref:`credit-accounting`.

@@ -71,7 +71,9 @@ differential port is named by its positive ball.
      - out
      - LVCMOS33
      - ``sys_clk``
-     - interrupt and status
+     - ``irq_n`` stays high, because no interrupt source is defined. ``led[0]`` is lit when
+       both PLLs are locked and the buffer manager is ready, ``led[1]`` while the credit
+       clock is present.
    * - ``egress_data[5:0]``, ``egress_clk``
      - out
      - LVDS
@@ -164,10 +166,16 @@ Where requests meet
        is pending and has no packet counted keeps its length in ``saved``, which the reply
        uses if it reports an empty queue.
    * - a dispatch for an empty flow
-     - The shell issues no read and answers ``EV_REPLY`` with ``aux`` 0. The core treats the
-       pick as void and sets the flow's count to 0. This happens only when a ``sys_clk``
-       reset has dropped the queues, and the ``EV_CLEAR`` that follows starts a flush, which
-       clears the channel's words in flight and resynchronizes its credit.
+     - The shell issues no read and answers ``EV_REPLY`` with ``len`` and ``aux`` 0. The
+       core treats the pick as void, clears ``pending`` and sets the flow's count to 0.
+       This happens only when a ``sys_clk`` reset has dropped the queues. The
+       ``EV_CLEAR`` that follows the reset starts a flush, which clears the channel's words
+       in flight and resynchronizes its credit. A dispatch that the core sent before it
+       took the ``EV_CLEAR`` can reach the shell after it, and its void reply then meets a
+       flow that is no longer pending and may have been activated again by a new arrival.
+       The RTL sets the count of that flow to 0 while it is in its tree. The clear
+       acknowledge (see Dispatch in *Formats*) keeps such a dispatch from reaching the
+       buffer manager, and it is not built yet, which is an open item of the design.
    * - a flow configuration write while the flow is busy
      - Not allowed. Software must write a flow's configuration only while it has no packet
        queued and no pick outstanding, for example before it is entered in the flow table.

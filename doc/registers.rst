@@ -117,7 +117,8 @@ the shell range that holds no register reads 0 and ignores writes.
    * - ``0x0002``
      - R
      -
-     - shell status
+     - shell status: bits 30 to 16 free descriptors, bit 4 ``reads_idle``, bit 3 buffer
+       manager ready, bit 2 credit clock present, bit 1 PLL B locked, bit 0 PLL A locked
    * - ``0x0008``
      - W
      -
@@ -145,11 +146,11 @@ the shell range that holds no register reads 0 and ignores writes.
    * - ``0x001C``
      - R
      - 0
-     - credit messages received with a good CRC
+     - credit messages received with a good CRC, 16 bits, wrapping
    * - ``0x001D``
      - R
      - 0
-     - credit messages discarded for a bad CRC
+     - credit messages discarded for a bad CRC, 16 bits, wrapping
    * - ``0x0020 + 0x10 p + i``
      - R
      - 0

@@ -156,6 +156,11 @@ its tree with the right head length. Take flow 17 with one packet, picked, so ``
   counts it. The reply then finds ``count`` 1 and inserts the flow with ``Lh``, or with the
   saved length if ``Lh`` is 0.
 
+The buffer manager as built does all its table work in one engine and sends the events in
+that order, so a reply that follows an arrival of the same flow always names that arrival
+as the new head, and the saved length is not used. It stays in the design against a change
+of that order.
+
 Member sorters
 --------------
 
@@ -309,7 +314,9 @@ Each channel keeps ``T``, the 16-bit count of bytes it has dispatched, wrapping,
 
 ``READY``
    The channel may ask. A new message whose ``(T - A) mod 2^16`` is above the window is
-   rejected as a jump and puts the channel into ``RESYNC``.
+   rejected as a jump and puts the channel into ``RESYNC``. So does a message whose
+   restart count differs from the one last taken, because a modulator restart can leave
+   ``A`` within a window of ``T``. The restart check is not yet in the RTL.
 
 A channel enters ``RESYNC`` after a ``sched_clk`` reset, whenever ``credit_clock_ok`` is
 low, at every flush and on a jump. The wait after the last word has left makes sure that

@@ -180,7 +180,7 @@ in every cycle in which both are high. A port whose logic is in reset holds ``re
      - valid/ready. Dispatch of the head packet of a flow to a channel (``dispatch_t``).
    * - ``credit_valid``, ``credit_data``
      - out
-     - 37
+     - 40
      - ``sched_clk``
      - valid only. One credit message with a good CRC (``credit_msg_t``). The core takes
        every message in the cycle it is presented.
@@ -380,7 +380,19 @@ entry that marks it as cut short.
      - toggle handshake, ``tm_sync_bit`` on each toggle, data held steady
    * - ``sys_clk``
      - ``sched_clk``
-     - ``reads_idle``
+     - ``reads_idle``, ``sys_rst`` and the framer clear acknowledge
+     - ``tm_sync_bit``
+   * - ``sched_clk``
+     - ``sys_clk``, ``egress_clk``
+     - framer clear request
+     - ``tm_sync_bit``
+   * - ``credit_clk``
+     - ``sys_clk``
+     - message counters
+     - gray-coded counts, one ``tm_sync_bit`` stage pair per bit
+   * - ``credit_clk``
+     - ``sys_clk``
+     - credit clock present
      - ``tm_sync_bit``
    * - any
      - any
