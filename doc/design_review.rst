@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. The
 first table holds the faults found in the plan, the second those found when the fixes were
 worked through. Model cases are trace files of the tag model in ``tests/cases/model/``,
-checked by ``model/tests/test_tags.py``. Top-level tests are scenario files in
-``tests/cases/tb/``.
+checked by ``model/tests/test_tags.py``, and long model runs are in
+``model/tests/test_longrun.py``. Top-level tests are scenario files in ``tests/cases/tb/``,
+which so far have been run only against a behavioural stand-in of ``tm_top`` (see
+*Verification plan*).
 
 Review of the plan
 ------------------
@@ -26,8 +28,9 @@ Review of the plan
      - Every flow has a channel set, either one slot or the whole group, and each set has
        its own tree. A pick for channel ``c`` compares the roots of its slot's tree and of
        the group's tree.
-     - model case ``offset``, ``test_wrapping_tags_match_unbounded_reference``. The top-level
-       test of bonded and single-channel flows on shared channels is not written yet.
+     - top-level tests ``mixed_bonded`` and ``narrow_wide``, model case ``offset``, and the
+       long model runs ``test_same_set_pairs_stay_within_the_bound`` and
+       ``test_wide_first_rule_breaks_the_other_set_check``
    * - 2
      - After a resume, 31 channels hold the link multiplexer for 126 us while channel 31
        with 800 bytes queued picks 1,518 bytes, which needs 2,318 bytes of a 2,048-byte
@@ -35,17 +38,17 @@ Review of the plan
      - high
      - A channel asks only while its words in flight plus 383 fit in 512. The multiplexer
        uses deficit round robin by bytes.
-     - not written yet (credit-clock return with mixed 64- and 1,518-byte flows, and an
-       assertion that no framer FIFO overflows)
+     - top-level test ``resume_lineup``. The testbench does not yet check the framer
+       overflow flag.
    * - 3
      - An activation enters the engine in cycle 100 and a pick of the same group in cycle
        101. The root does not yet show the flow, so the RTL picks another flow than the
        model.
      - high
      - A pick waits until no earlier operation on its group is in the engine or the trees.
-     - model cases ``hold`` and ``hold_other_group``, and the trace comparison of every
-       top-level test (not written yet). The Murphi model of the tag engine is not written
-       yet.
+     - top-level test ``activation_pick``, model cases ``hold`` and ``hold_other_group``,
+       and the trace comparison of every top-level test. The Murphi model of the tag engine
+       pipeline is not written yet.
    * - 4
      - A 1,518-byte packet on chip 0 is picked on channel 0 before a 64-byte packet of the
        same flow on chip 1 on channel 1. The short read ends first, so the multiplexer
@@ -53,8 +56,8 @@ Review of the plan
      - high
      - The core assigns the sequence number at the pick. It goes out with the dispatch and
        comes back as word 0 of the read stream.
-     - ``test_per_flow_order_follows_arrival`` of the traffic check. The top-level test that
-       forces the case is not written yet.
+     - top-level test ``sequence_order``, and the sequence check of the modulator model on
+       every test
    * - 5
      - A flow's last packet is picked just before the credit clock stops and the next one
        arrives. The reply is held by the frozen engine, or the arrival comes while the flow
@@ -63,8 +66,8 @@ Review of the plan
      - The core counts packets from the events, activates on a count from 0 to 1, and uses
        the reply's head length only while the count is above 0. During a loss only picks
        stop.
-     - model case ``overtake`` and the Murphi model ``descriptors.m``. The top-level test
-       with a credit-clock loss is not written yet.
+     - top-level tests ``overtake_plain`` and ``overtake_credit_loss``, model case
+       ``overtake`` and the Murphi model ``descriptors.m``
    * - 6
      - ``sched_clk`` resets alone while the modulator's count for channel 7 is 45,000. The
        available credit wraps negative and the channel never asks again, or at 20,000 it
@@ -73,8 +76,8 @@ Review of the plan
      - The modulator reports cumulative ``A`` and queued ``Q``. After every reset on the
        credit path and on clock return the channel waits in ``RESYNC`` and reloads ``T``
        from ``A``. A jump beyond the window is rejected.
-     - not written yet (reset of each domain in mid-traffic, modulator restart, Murphi
-       model of the credit accounting)
+     - top-level tests ``reset_sched``, ``reset_sys``, ``reset_egress``, ``reset_credit`` and
+       ``modulator_restart``, and the Murphi model ``credit.m``
    * - 7
      - ``sched_clk`` resets while flow 300 is at its queue limit. The core forgets the flow,
        the shell keeps 64 descriptors, and every new frame of the flow is dropped. A
@@ -83,9 +86,8 @@ Review of the plan
      - After a core reset the shell announces every non-empty queue. A ``sys_clk`` reset
        drops the buffer and sends ``EV_CLEAR``. A crossing FIFO resets on both sides when
        either side resets.
-     - Murphi model ``descriptors.m`` (one reset of each of ``sys_clk`` and ``sched_clk``),
-       model case ``clear``, ``test_reset_allows_a_sequence_restart``. The top-level reset
-       tests are not written yet.
+     - top-level tests ``reset_sched``, ``reset_sys``, ``reset_rgmii0`` and ``reset_rgmii1``,
+       the Murphi model ``descriptors.m`` and model case ``clear``
    * - 8
      - An 11-bit arrival stamp in 64 us units wraps at 131 ms. A packet held 200 ms during
        a loss of the credit clock reads 69 ms.
@@ -108,23 +110,25 @@ Review of the plan
      - high
      - Separate write and read queues per chip with writes first, reads in bursts of at
        most 64 words, reads in flight capped, and enqueue never waits for the SDRAM.
-     - not written yet (latency from the last byte to eligible under full read load, and
-       no receive FIFO overflow across a credit-clock return)
+     - top-level test ``latency_load`` (worst arrival to eligible against 2 us on every
+       test) and ``resume_lineup``. No check of the receive FIFO overflow counters is
+       written yet.
    * - 11
      - With a 16 KB modulator window at 60 Mb/s, packets of one flow leave 2.2 ms apart,
        and the pacer lost tokens while a pick was pending.
      - high
      - A window register per channel bounds the committed bytes, about 4 KB at 60 Mb/s.
        The bucket cap includes the worst pick delay.
-     - not written yet (long run of a bonded flow over unequal channel loads, worst
-       out-of-sequence time against 1 ms)
+     - top-level tests ``order_bonded_short`` and ``order_bonded_long`` (worst
+       out-of-sequence time against 1 ms, the long one outside CI)
    * - 12
      - A single-channel flow beside a bonded flow of equal weight lags the group clock by
        about 2.5e11 tag units a second, so its signed comparison wraps within 10 ms.
      - high
      - Tags are kept within ``D`` of the group clock, now by per-set offsets (second
        review, case 1).
-     - ``test_wrapping_tags_match_unbounded_reference`` and model case ``offset``
+     - top-level test ``narrow_wide``, ``test_wrapping_tags_match_unbounded_reference`` and
+       model case ``offset``
    * - 13
      - Per-channel trees over 1,024 flows, the shell sized for 4,096 flows, the shaper and
        the statistics bring variant B to about 202 of 208 block RAMs.
@@ -153,14 +157,15 @@ Review of the fixes
      - high
      - Each set has its own clock and offset. The clamp moves the offset of the whole set
        and leaves the differences inside it.
-     - model case ``offset``
+     - long model run ``case1`` of ``test_second_review_cases``, model case ``offset``
    * - 2
      - Packets lost on the link were counted in ``T`` and never in ``A``, so the channel's
        window shrank for good.
      - high
      - Idle reload sets ``T`` to ``A`` while the channel has had nothing in flight for
        ``resync_wait`` cycles.
-     - not written yet
+     - Murphi model ``credit.m`` (two link losses). No top-level test drops a packet on the
+       link yet.
    * - 3
      - After a ``sched_clk`` reset the header FIFO of a channel was empty while reads of
        earlier dispatches were still arriving, so headers were paired with the wrong
@@ -168,25 +173,27 @@ Review of the fixes
      - high
      - The sequence number goes out with the dispatch and comes back as word 0 of the read
        stream, and the flush waits for ``reads_idle`` before it clears the framer FIFOs.
-     - ``test_reset_allows_a_sequence_restart`` of the traffic check. The top-level reset
-       test is not written yet.
+     - top-level test ``reset_sched`` and ``test_reset_allows_a_sequence_restart`` of the
+       traffic check
    * - 4
      - ``T`` was reloaded from ``A`` while packets of the channel were still in flight, and
        the channel blocked.
      - high
      - ``RESYNC`` waits until the words in flight are 0 and then for a message received
        ``resync_wait`` cycles later.
-     - not written yet
+     - Murphi model ``credit.m``, whose planted reload with packets in flight breaks the
+       window invariant, and top-level test ``reset_credit``
    * - 5
      - Two channels of a group picked close together. The second pick ran while the first
        winner was out of its tree and skipped a flow that was due.
      - high
      - The group's next pick waits until the reply of its previous pick has returned.
-     - model case ``hold``
+     - model case ``hold``, long model run ``case5``, top-level test ``activation_pick``
    * - 6
      - An arrival overtook an empty reply of the same flow, and the packet was never
        scheduled.
      - high
      - The pending bit keeps the flow out of its tree until the reply, and the saved length
        gives the reply a head length.
-     - model case ``overtake``
+     - model case ``overtake``, long model run ``case6``, top-level test
+       ``overtake_plain``
