@@ -183,7 +183,9 @@ one after it has taken each ``EV_CLEAR``, behind every dispatch it issued before
 ``sys_clk`` reset and after a reset of the core, the shell drops every dispatch until it
 sees the clear acknowledge, so a pick that the core made before it knew of the clear can
 never unlink a packet that arrived after it. The protocol model of the descriptors found
-this case, and the rule is not yet in the RTL, which is an open item of the design.
+this case. The channel pipeline sends the clear acknowledge, but the buffer manager does
+not yet drop dispatches until it arrives, nor recognize flow ``0xFFF``, which is an open
+item of the design.
 
 .. _read-stream:
 
@@ -276,7 +278,7 @@ may rest at 0, and the receiver finds the next message by its sync word.
    * - 0 to 15
      - sync word ``16'hF628``
    * - 16 to 23
-     - channel
+     - restart count of the modulator in bits 7 to 5, channel in bits 4 to 0
    * - 24 to 39
      - ``A``, cumulative bytes the modulator has accepted from us on the channel, wrapping
        at 16 bits
@@ -286,10 +288,14 @@ may rest at 0, and the receiver finds the next message by its sync word.
      - CRC-16/CCITT-FALSE over the channel, ``A`` and ``Q`` (five bytes)
 
 The modulator sends the channels in turn. With 32 channels a round takes 1,152
-``credit_clk`` cycles (18.4 us). The receiver passes every message with a good CRC to the
-core as ``credit_msg_t`` (40 bits: ``restarts[39:37]``, ``channel[36:32]``,
-``accepted[31:16]``, ``queued[15:0]``) and discards the others. ``restarts`` counts the
-modulator's restarts, so that a restart that leaves ``A`` within a window of ``T`` is still
-seen and forces a resynchronization. Where these three bits travel in the message is an
-open item of the design, and the channel pipeline does not use them yet. How the core uses ``A`` and ``Q`` is given in
+``credit_clk`` cycles (18.4 us).
+
+The receiver (``tm_credit_rx``) shifts both lanes into a 72-bit window and takes a message
+wherever the window starts with the sync word and the CRC matches, then ignores the rest of
+that message. It passes every message with a good CRC to the core as ``credit_msg_t``
+(40 bits: ``restarts[39:37]``, ``channel[36:32]``, ``accepted[31:16]``, ``queued[15:0]``)
+and counts good and bad messages. A window that starts with the sync word and fails the CRC
+counts as bad. The modulator increments its restart count every time it restarts its
+counts, so that a restart that leaves ``A`` within a window of ``T`` is still seen.
+How the core uses ``A`` and ``Q`` is given in
 :ref:`credit-accounting`.

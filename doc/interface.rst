@@ -175,7 +175,8 @@ Where requests meet
        flow that is no longer pending and may have been activated again by a new arrival.
        The RTL sets the count of that flow to 0 while it is in its tree. The clear
        acknowledge (see Dispatch in *Formats*) keeps such a dispatch from reaching the
-       buffer manager, and it is not built yet, which is an open item of the design.
+       buffer manager's tables. Its shell side is not built yet, which is an open item of
+       the design.
    * - a flow configuration write while the flow is busy
      - Not allowed. Software must write a flow's configuration only while it has no packet
        queued and no pick outstanding, for example before it is entered in the flow table.

@@ -316,7 +316,7 @@ Each channel keeps ``T``, the 16-bit count of bytes it has dispatched, wrapping,
    The channel may ask. A new message whose ``(T - A) mod 2^16`` is above the window is
    rejected as a jump and puts the channel into ``RESYNC``. So does a message whose
    restart count differs from the one last taken, because a modulator restart can leave
-   ``A`` within a window of ``T``. The restart check is not yet in the RTL.
+   ``A`` within a window of ``T``.
 
 A channel enters ``RESYNC`` after a ``sched_clk`` reset, whenever ``credit_clock_ok`` is
 low, at every flush and on a jump. The wait after the last word has left makes sure that
@@ -349,9 +349,11 @@ Loss and return of the credit clock
 -----------------------------------
 
 The credit receiver toggles a flop on every ``credit_clk`` cycle, and a watchdog in
-``sched_clk`` watches its synchronized copy. The credit clock is declared lost when no edge
-has been seen for 90 ``sched_clk`` cycles (1 us), and it counts as back after it has toggled
-without a gap for 1,024 cycles (11.4 us). ``credit_clock_ok`` is low in between.
+``sched_clk`` watches its copy through a three-flop synchronizer. The credit clock is
+declared lost when no edge has been seen for 90 ``sched_clk`` cycles (1 us). It counts as
+back after 1,024 cycles (11.4 us) in which no two edges were more than three cycles apart,
+which a 62.5 MHz toggle seen at 90 MHz always meets. ``credit_clock_ok`` is low in between,
+and it also starts low after a ``sched_clk`` reset.
 
 While the clock is lost no channel asks for a pick, so the group clocks and the tags of
 backlogged flows stay where they are. Arrivals, replies, announces and configuration writes

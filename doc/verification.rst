@@ -86,4 +86,5 @@ of a message. The ``make model`` target that runs them is not in the Makefile ye
 
 The protocol models decided two rules of the specification: the clear acknowledge in the
 dispatch stream (see Dispatch in *Formats*) and the restart count in the credit message
-(see Credit accounting in *Scheduler*). Neither is in the RTL yet.
+(see Credit accounting in *Scheduler*). The restart count is built. The clear acknowledge is
+sent by the core, but the buffer manager does not act on it yet.
