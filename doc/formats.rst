@@ -195,8 +195,10 @@ Read stream
 The shell delivers read data for the framer FIFOs as ``read_word_t`` words (36 bits:
 ``first[35]``, ``last[34]``, ``bytes[33:32]``, ``data[31:0]``) together with
 ``rd_channel``. The words of one packet are never interleaved with another packet of the
-same channel, but packets of different channels may interleave. Per channel, packets come
-in the order of their dispatches, whichever chip each one sits on.
+same channel, and per channel packets come in the order of their dispatches, whichever chip
+each one sits on. Packets of different channels may interleave. The buffer manager as built
+merges the reads of both chips back into the global dispatch order and sends one whole
+packet at a time.
 
 .. list-table:: Packet in the read stream
    :header-rows: 1

@@ -203,7 +203,8 @@ Where requests meet
        completed.
    * - reads of different channels
      - They may interleave word by word on the read stream. Each channel receives its own
-       packets whole and in dispatch order.
+       packets whole and in dispatch order. As built they come one whole packet at a time
+       in the global dispatch order.
 
 Resets at the ports
 -------------------

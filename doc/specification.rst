@@ -42,7 +42,9 @@ in the CABGA554 package (83,640 LUTs, 208 block RAMs, 156 multipliers, 259 user 
      - 4,096
      - low-latency class and per-flow shaper (not built yet)
 
-A third image, the golden image, is the shell with a core that keeps both links idle. The
+A third image, the golden image, is the shell with a minimal core (``tm_core_golden``).
+It takes and drops every event, never dispatches, sends IDLE bytes and ALIGN words on the
+egress link, and answers every core register access with 0. The
 variant is chosen at build time by the Verilog define ``TM_VARIANT_B`` (variant A when it
 is absent). The define sets ``NUM_CHANNELS``, ``NUM_GROUPS``, ``FLOWS_PER_GROUP``,
 ``MEMBER_BITS`` and ``CORE_FLOWS`` in the package ``tm_pkg``. Shell RTL never reads the
