@@ -7,3 +7,9 @@ lint_off -rule PINCONNECTEMPTY
 
 // Package constants serve many units, and each lint top uses only some
 lint_off -rule UNUSEDPARAM -file "*rtl/common/tm_pkg.sv"
+
+// Domain resets leave a reset synchronizer, so units may use them as synchronous or
+// asynchronous resets alike
+lint_off -rule SYNCASYNCNET -file "*rtl/shell/tm_shell.sv"
+lint_off -rule SYNCASYNCNET -file "*rtl/shell/clocking/tm_clocking.sv"
+lint_off -rule SYNCASYNCNET -file "*rtl/top/tm_top.sv"

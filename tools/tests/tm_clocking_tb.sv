@@ -9,8 +9,8 @@ module tm_clocking_tb;
   logic [5:0] domain_reset = '0;
 
   logic sys_clk, sdram_capture_clk, edge_clk, egress_clk, sched_clk;
-  logic rgmii0_rx_rst, rgmii1_rx_rst, sys_rst, sys_board_rst, sdram_capture_rst;
-  logic sched_rst, egress_rst, credit_rst, gearing_rst;
+  logic rgmii0_rx_rst, rgmii1_rx_rst, sys_rst, sys_board_rst;
+  logic sched_rst, egress_rst, credit_rst;
   logic pll_a_locked, pll_b_locked;
 
   always #4.0   clk_125 = !clk_125;
@@ -91,15 +91,14 @@ module tm_clocking_tb;
     // Every domain leaves reset after lock
     fork
       begin
-        wait (!sys_rst && !sched_rst && !egress_rst && !rgmii0_rx_rst && !rgmii1_rx_rst &&
-              !credit_rst && !sdram_capture_rst);
+        wait (!sys_rst && !sched_rst && !egress_rst && !rgmii0_rx_rst && !rgmii1_rx_rst && !credit_rst);
       end
       begin
         #20000 fail("resets still asserted");
       end
     join_any
     disable fork;
-    if (all_resets() !== 6'b0 || sdram_capture_rst !== 1'b0 || gearing_rst !== 1'b0)
+    if (all_resets() !== 6'b0 || sys_board_rst !== 1'b0)
       fail("reset unknown after release");
     if (pll_a_locked !== 1'b1 || pll_b_locked !== 1'b1) fail("lock status");
 
@@ -115,7 +114,7 @@ module tm_clocking_tb;
     @(posedge sdram_capture_clk);
     capture_edge = $realtime;
     $display("capture clock %0.3f ns after sys_clk", capture_edge - sys_edge);
-    if (capture_edge - sys_edge < 5.45 || capture_edge - sys_edge > 5.55) fail("capture phase");
+    if (capture_edge - sys_edge < 0.70 || capture_edge - sys_edge > 0.80) fail("capture phase");
 
     // Divided clock rises with the edge clock
     @(posedge egress_clk);

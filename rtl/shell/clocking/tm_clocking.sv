@@ -23,11 +23,9 @@ module tm_clocking (
   output logic       rgmii1_rx_rst,
   output logic       sys_rst,
   output logic       sys_board_rst,
-  output logic       sdram_capture_rst,
   output logic       sched_rst,
   output logic       egress_rst,
   output logic       credit_rst,
-  output logic       gearing_rst,
 
   output logic       pll_a_locked,
   output logic       pll_b_locked
@@ -41,9 +39,10 @@ module tm_clocking (
 
   // PLL A
   // VCO 500 MHz from 125 MHz with CLKOP (250 MHz) as feedback, because only CLKOP and
-  // CLKOS reach the edge clock mux. CLKOS2 is the SDRAM capture clock, 5.5 ns (247.5
-  // degrees) after sys_clk: two coarse steps of 2 ns and six fine steps of 0.25 ns. That
-  // centres the sampling edge in the read data eye of the SDRAM interface timing budget.
+  // CLKOS reach the edge clock mux. CLKOS2 is the SDRAM capture clock, three fine steps
+  // (0.75 ns) after sys_clk. With the SDRAM clock forwarded inverted, the read data eye at
+  // the pins spans 15.5 to 18.0 ns after the launching sys_clk edge (assumed figures of
+  // the SDRAM interface budget), and this edge sits in its middle.
   logic pll_a_clkop, pll_a_lock;
 
   (* BEL = "X2/Y94/EHXPLL_LL", ICP_CURRENT = "12", LPF_RESISTOR = "8",
@@ -70,8 +69,8 @@ module tm_clocking (
     .CLKOS_FPHASE     (0),
     .CLKOS2_ENABLE    ("ENABLED"),
     .CLKOS2_DIV       (4),
-    .CLKOS2_CPHASE    (5),
-    .CLKOS2_FPHASE    (6)
+    .CLKOS2_CPHASE    (3),
+    .CLKOS2_FPHASE    (3)
   ) u_pll_a (
     .CLKI         (clk_125),
     .CLKFB        (pll_a_clkop),
@@ -146,7 +145,7 @@ module tm_clocking (
   );
 
   // Edge clock and its divided clock
-  logic eclk_stop;
+  logic eclk_stop, gearing_rst;
 
   ECLKSYNCB u_eclk_sync (
     .ECLKI (pll_a_clkop),
@@ -233,9 +232,6 @@ module tm_clocking (
   tm_domain_reset u_credit_rst (
     .clk(credit_clk), .hard_rst(board_rst),
     .request_toggle(request_toggle[RESET_CREDIT]), .rst(credit_rst));
-
-  // The capture registers follow sys_clk, one fixed phase later
-  tm_reset_sync #(.STAGES(2)) u_capture_rst (.clk(sdram_capture_clk), .rst_in(sys_rst), .rst_out(sdram_capture_rst));
 
   // Lock status, sys_clk
   tm_sync_bit u_lock_a_sync (.clk(sys_clk), .rst(sys_board_sync), .in(pll_a_lock), .out(pll_a_locked));

@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+"""Resource counts and clock results of one routed image.
+
+Reads the nextpnr JSON report and log, prints a table and fails when a section is
+missing, a clock misses its target or a constraint did not apply.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+# Report clock names are the tm_top nets after global promotion
+CLOCK_NAMES = {
+    "sys_clk": "sys_clk",
+    "sched_clk": "sched_clk",
+    "core_egress_clk": "egress_clk",
+    "rgmii0_rxc": "rgmii0_rxc",
+    "rgmii1_rxc": "rgmii1_rxc",
+    "credit_clk": "credit_clk",
+}
+
+# Clocks that clock registers in their own domain and so must have an Fmax
+REQUIRED_CLOCKS = ["sys_clk", "sched_clk", "egress_clk", "rgmii0_rxc", "rgmii1_rxc", "credit_clk"]
+
+RESOURCES = [("LUT", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("block RAM", "DP16KD"),
+             ("multiplier", "MULT18X18D"), ("PLL", "EHXPLLL"), ("I/O", "TRELLIS_IO")]
+
+# The capture registers hand read data to sys_clk one capture edge later, 7.25 ns
+CAPTURE_BUDGET_NS = 7.25
+
+LOG_FAILURES = [
+    r"does not exist in design, ignoring",
+    r"ERROR:",
+    r"Warning: .*unconstrained",
+]
+
+
+class ReportError(Exception):
+    pass
+
+
+def clock_name(raw):
+    name = raw.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+    name = name.replace("posedge ", "").replace("negedge ", "")
+    name = re.sub(r"^u_shell\.(u_clocking\.)?", "", name)
+    return CLOCK_NAMES.get(name, name)
+
+
+def targets(lpf_paths):
+    found = {}
+    for path in lpf_paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r'\s*FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s*MHz', line)
+                if match:
+                    found[clock_name(match.group(2))] = float(match.group(3))
+    return found
+
+
+def analyse(report, log_text, lpf_targets, lut_cap=None):
+    problems = []
+    rows = []
+
+    for section in ("utilization", "fmax", "critical_paths"):
+        if section not in report:
+            raise ReportError("report has no %s section" % section)
+
+    usage = report["utilization"]
+    resources = {}
+    for label, cell in RESOURCES:
+        if cell not in usage:
+            raise ReportError("utilization has no %s" % cell)
+        resources[label] = (usage[cell]["used"], usage[cell]["available"])
+    if lut_cap is not None and resources["LUT"][0] > lut_cap:
+        problems.append("LUT count %d is over the cap of %d" % (resources["LUT"][0], lut_cap))
+
+    fmax = {}
+    for raw, entry in report["fmax"].items():
+        fmax[clock_name(raw)] = (entry["achieved"], entry["constraint"])
+    for clock in REQUIRED_CLOCKS:
+        if clock not in fmax:
+            raise ReportError("no Fmax for %s" % clock)
+        if clock not in lpf_targets:
+            raise ReportError("no FREQUENCY constraint for %s" % clock)
+        achieved, constraint = fmax[clock]
+        if abs(constraint - lpf_targets[clock]) > 0.01:
+            problems.append("%s was timed at %.2f MHz, target %.2f MHz" % (clock, constraint, lpf_targets[clock]))
+        verdict = "met" if achieved >= lpf_targets[clock] else "FAILED"
+        if verdict != "met":
+            problems.append("%s reaches %.2f MHz of %.2f MHz" % (clock, achieved, lpf_targets[clock]))
+        rows.append((clock, lpf_targets[clock], achieved, verdict))
+    for clock in sorted(set(fmax) - set(REQUIRED_CLOCKS)):
+        achieved, constraint = fmax[clock]
+        rows.append((clock, constraint, achieved, "met" if achieved >= constraint else "FAILED"))
+        if achieved < constraint:
+            problems.append("%s reaches %.2f MHz of %.2f MHz" % (clock, achieved, constraint))
+
+    # Capture clock, seen only on its hop into sys_clk
+    capture = [p for p in report["critical_paths"]
+               if clock_name(p["from"]) == "sdram_capture_clk" and clock_name(p["to"]) == "sys_clk"]
+    if not capture:
+        raise ReportError("no sdram_capture_clk to sys_clk path")
+    delay = max(sum(step["delay"] for step in path["path"]) for path in capture)
+    verdict = "met" if delay <= CAPTURE_BUDGET_NS else "FAILED"
+    if verdict != "met":
+        problems.append("capture to sys_clk path %.2f ns over %.2f ns" % (delay, CAPTURE_BUDGET_NS))
+
+    for pattern in LOG_FAILURES:
+        for line in log_text.splitlines():
+            if re.search(pattern, line):
+                problems.append("log: %s" % line.strip())
+
+    worst = []
+    for path in report["critical_paths"]:
+        total = sum(step["delay"] for step in path["path"])
+        start = path["path"][0]["from"]["cell"] if path["path"] else ""
+        end = path["path"][-1]["to"]["cell"] if path["path"] else ""
+        worst.append((clock_name(path["from"]), clock_name(path["to"]), total, start, end))
+
+    return resources, rows, (delay, CAPTURE_BUDGET_NS, verdict), worst, problems
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("report")
+    parser.add_argument("log")
+    parser.add_argument("--lpf", action="append", default=[])
+    parser.add_argument("--lut-cap", type=int)
+    parser.add_argument("--out", help="also write the table here")
+    args = parser.parse_args(argv)
+
+    try:
+        with open(args.report) as handle:
+            report = json.load(handle)
+        with open(args.log) as handle:
+            log_text = handle.read()
+        resources, rows, capture, worst, problems = analyse(report, log_text, targets(args.lpf), args.lut_cap)
+    except (ReportError, OSError, ValueError, KeyError) as error:
+        print("pnr_report: %s" % error, file=sys.stderr)
+        return 1
+
+    lines = ["| Resource | Used | Available |", "|---|---|---|"]
+    for label, (used, available) in resources.items():
+        lines.append("| %s | %d | %d |" % (label, used, available))
+    lines += ["", "| Clock | Target (MHz) | Fmax (MHz) | Result |", "|---|---|---|---|"]
+    for clock, target, achieved, verdict in rows:
+        lines.append("| %s | %.2f | %.2f | %s |" % (clock, target, achieved, verdict))
+    lines += ["", "sdram_capture_clk to sys_clk: %.2f ns of %.2f ns, %s" % capture, ""]
+    lines += ["| From | To | Delay (ns) | Start | End |", "|---|---|---|---|---|"]
+    for source, sink, total, start, end in sorted(worst, key=lambda w: -w[2])[:8]:
+        lines.append("| %s | %s | %.2f | %s | %s |" % (source, sink, total, start[:60], end[:60]))
+    text = "\n".join(lines) + "\n"
+    print(text)
+    if args.out:
+        with open(args.out, "w") as handle:
+            handle.write(text)
+
+    for problem in problems:
+        print("pnr_report: %s" % problem, file=sys.stderr)
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
