@@ -139,9 +139,6 @@ class Scheduler:
         if not MIN_PACKET <= length <= MAX_PACKET:
             raise TraceError(f"{what} {length} is outside {MIN_PACKET}..{MAX_PACKET}")
 
-    def group_busy(self, group):
-        return self.groups[group].pending > 0
-
     # Sorted sets
 
     def root(self, group, set_index):

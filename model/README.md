@@ -1,0 +1,81 @@
+# Reference models
+
+The `model` package holds the Python reference models of the scheduler and of the packet path.
+It needs only Python 3.11 and, for its tests, pytest. Every command runs from the repository root
+and exits with 0 only on a pass. A missing file, an empty input or a line that does not parse is
+a failure.
+
+| Command | Checks |
+|---|---|
+| `python3 -m model check-ops <ops.log> --variant A` | every pick of a recorded operation trace against the tag model |
+| `python3 -m model check-traffic build/tb/<test>` | a testbench folder against the traffic model |
+| `python3 -m model long --variant A --seconds 20` | generated long runs with the fairness checks |
+| `python3 -m pytest -q model` | unit tests and the hand-written cases in `tests/cases/model/` |
+
+## Tag model
+
+`tags.py` is the sequential form of the tag engine and the member sorters, written from the tag
+arithmetic in the Scheduler chapter of the specification. It keeps the group clock `V`, the clock
+`C` and offset `O` of each of the five sets of a group, and the state of every flow. A set is
+kept as a plain set of flows whose root is found by a scan, using the same order as the trees
+(smaller tag by signed 32-bit difference, then lower flow number). Across the narrow and the wide
+root the key is the tag plus its set offset. The scan also reports a set whose live tags span
+half the tag range, because the order is not defined there and a tree could pick differently.
+
+`check-ops` replays the trace line by line. Every `P` line must match the model in flow, length,
+`S`, `F` and `V` (raw tags, `V` after the offsets are updated), and the first mismatch is
+reported with its line number. Operations that the engine must never see are errors too, for
+example a pick of a group that still has a pick outstanding, a reply for a flow that has no pick
+outstanding, a configuration write to a backlogged flow, or a reply whose dispatched length is
+neither 0 nor the picked length.
+
+## Traffic model
+
+`traffic.py` reads `config.json`, `frames_in.log`, `frames_out.log` and `summary.json` of one
+test. A frame is admissible when it has a flow table entry, a good FCS and a length of 60 to
+1,518 bytes. Each admissible frame may leave only on the channels of its flow's set. Every output
+packet must match an admissible input by id, flow and length, with a good CRC, on an enabled
+channel of its set, and no id may leave twice. Per flow, sequence numbers start at 0 and rise by
+one per packet in arrival order.
+
+Drops for the pool reserve, the queue limit and receive FIFO overflow depend on timing the model
+does not have. Admissible frames that never left are therefore accepted when their number is at
+most the sum of those three counters in `summary.json`, or when the test allows drops. The
+static drop counters, where present, must match the model.
+
+| `summary.json` key | Default | Meaning |
+|---|---|---|
+| `drained` | true | traffic stopped and the design drained, so missing frames are judged |
+| `resets` | 0 | domain resets in the test. Frames may be missing, and a sequence may restart near 0 with gaps. |
+| `drops_allowed` | false | missing frames are not an error (also read from `config.json`) |
+| `drops` | none | DUT counter totals: `no_flow`, `bad_fcs`, `runt`, `oversize`, `reserve`, `queue_limit`, `rx_overflow` |
+
+## Long runs
+
+`longrun.py` drives the tag model at the level of operations. Each channel has a 60 Mb/s token
+bucket capped at 1,548 bytes and asks when it holds a maximum-size packet. A group takes one pick
+at a time, and the reply returns 0.6 to 2.5 us after the pick with the head length the shell saw
+at its dispatch, so later arrivals can overtake it. Each pick's length is compared with the head
+of the flow's queue. Inverse weights are between 6,000 and 65,535, so group clocks wrap every few
+milliseconds.
+
+Two checks run on every pick. For two flows of one group with the same set, both backlogged, the
+spread of their normalized service difference (bytes times `iw`) over the interval must stay
+within one maximum-size packet per channel of the group, 4 x 1,518 x the larger `iw`. For a flow
+picked on channel c while a flow of another set is eligible on c, the picked flow's normalized
+service must not exceed the other's by more than one maximum-size packet (1,518 x the larger
+`iw`). Service for this second check is counted from the last time any flow of the group started
+or stopped being backlogged, because fair shares change with the competition.
+
+| Scenario | Flows |
+|---|---|
+| `mixed` | two groups of four bonded and six single-channel flows, greedy, on/off and Poisson sources |
+| `case1` | bonded B (weight 1) with X (weight 4) and Y (weight 1) on channel 0, X and Y must share 4:1 |
+| `case5` | bonded P (weight 10) and Q (weight 1), all four channels in step, 10:1 |
+| `case6` | a flow whose next packet arrives between the dispatch and its reply |
+| `idle` | a bonded on/off flow over one greedy flow per channel |
+
+`--unfair wide` and `--unfair flow-order` replace the pick rule with a broken one so that the
+checks can be seen to fail. `--lift-idle` and `--lag-limit` are proposed changes to the
+arithmetic that the RTL does not have. `--write-ops` writes each scenario's operation trace in
+the `check-ops` format.
