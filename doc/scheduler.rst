@@ -95,7 +95,8 @@ Activation of flow ``f`` with length ``L`` (with ``s = set(f)``)
 
 Configuration write (``f``, ``iw``, ``bonded``, ``slot``)
    The configuration of ``f`` is replaced. It is allowed only while ``count[f]`` is 0 and
-   ``pending[f]`` is clear (see Flow configuration in *Interface behaviour*).
+   ``pending[f]`` is clear. What the RTL does with any other write is given under Tag
+   engine below.
 
 Pick for channel ``c`` (group ``g = c / 4``, slot ``k = c % 4``)
    The candidates are the roots of tree ``N_k`` and tree ``W`` of group ``g``, with keys
@@ -165,15 +166,20 @@ Member sorters
 --------------
 
 Each group has five member sorters, one tournament tree for each set (``N0`` to ``N3`` and
-``W``). Each tree spans every member of the group and holds a valid leaf for the flows of
-that set that are in their tree. A flow is in at most one tree at a time, because it has
-exactly one set. A node holds the winner of its subtree as its member number and raw tag.
-The wide levels of the trees are kept in block RAM and the narrow ones near the root in
-flip-flops. The five trees of a group share one update pipeline, which walks a changed leaf
-from the bottom to the root one level per cycle.
+``W``). This is one tree per group for the bonded flows plus one tree per channel for the
+single-channel flows. Each tree spans every member of the group and holds a valid leaf for
+the flows of its set that are in their tree. A flow is in at most one tree at a time,
+because it has exactly one set. A node holds the winner of its subtree as a valid bit, its
+member number and its raw tag.
 
-This is one tree per group for the bonded flows plus one tree per channel for the
-single-channel flows.
+The sorter (``tm_sched_sorter``) keeps the leaves of every group in eight RAMs, one for
+each position of a leaf within an octet of members. A changed leaf is written into its
+octet, the octet is reduced to its winner in three compare stages, and that winner then
+climbs one level per cycle through one RAM per level until it lands in the root register
+of its tree. The RAM of a level is shared by every tree of every group. One update can
+enter every cycle, and an update that reads its sibling in the cycle in which the update
+ahead of it writes that node gets the new value through a bypass. The roots of all trees
+are registers, so a pick reads the two roots it needs at once.
 
 Tag engine
 ----------

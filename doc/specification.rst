@@ -44,8 +44,9 @@ in the CABGA554 package (83,640 LUTs, 208 block RAMs, 156 multipliers, 259 user 
 
 A third image, the golden image, is the shell with a minimal core (``tm_core_golden``).
 It takes and drops every event, never dispatches, sends IDLE bytes and ALIGN words on the
-egress link, and answers every core register access with 0. The
-variant is chosen at build time by the Verilog define ``TM_VARIANT_B`` (variant A when it
+egress link, and answers every core register access with 0.
+
+The variant is chosen at build time by the Verilog define ``TM_VARIANT_B`` (variant A when it
 is absent). The define sets ``NUM_CHANNELS``, ``NUM_GROUPS``, ``FLOWS_PER_GROUP``,
 ``MEMBER_BITS`` and ``CORE_FLOWS`` in the package ``tm_pkg``. Shell RTL never reads the
 define.
@@ -150,8 +151,10 @@ boundary, and every boundary signal is registered on both sides.
 Because the shell netlist cannot differ between images, it is sized for the larger figure
 of each variant. It handles 4,096 flows (variant B has four groups of 1,024) and 32
 channels (variant A). Variant A uses flows 0 to 2,047 and variant B uses channels 0 to 15.
-The flow table must map frames only to flows below ``CORE_FLOWS``, and the core dispatches
-only to channels below ``NUM_CHANNELS``.
+The flow table must map frames only to flows below ``CORE_FLOWS``. A frame mapped to a
+higher flow is queued by the shell but never served, because the core ignores the events of
+such flows, and its queue then holds descriptors up to the flow queue limit. The core
+dispatches only to channels below ``NUM_CHANNELS``.
 
 Boundary signals
 ~~~~~~~~~~~~~~~~
