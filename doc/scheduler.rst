@@ -126,6 +126,19 @@ most ``MAXINC`` ahead of its set clock, and one pick adds less than ``MAXINC``, 
 live tag of a group lies well inside half the tag range, where the signed comparison is a
 total order.
 
+Lag credit
+~~~~~~~~~~
+
+The clamp lets a set trail the group clock by up to ``D``, and a flow that activates starts
+at its set clock, so a set that was idle, or held back on a shared channel, keeps its lag
+as credit. Its flows then win every channel of their set until the credit is used up.
+Because ``D`` does not depend on the weights, the credit grows as ``iw`` falls. It is
+about six maximum-size packets at an ``iw`` of 60,000 and about 353 at an ``iw`` of 1,000.
+The same-set bound of the requirements is not affected, but the model's check across sets
+fails on it (see Fairness of the tag arithmetic over long model runs). This is an open item
+of the design. Two changes were measured in the model and are not in the RTL: lifting an
+idle set to the group clock when one of its flows activates, and a smaller ``D``.
+
 Pick hold
 ~~~~~~~~~
 

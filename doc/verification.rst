@@ -25,7 +25,8 @@ seen to fail once on a bad input, and a check that cannot run counts as failed.
        channel of its set by a flow of another set. Each check is shown to fail with a
        deliberately unfair rule, and the second review's cases 1, 5 and 6 run past tag
        wraps.
-     - built
+     - built. The 20 s runs keep the same-set spread within 0.500 of its bound in both
+       variants, and the check across sets fails (see Lag credit in *Scheduler*).
    * - traffic check, ``model/tests/test_traffic.py``
      - Reads a testbench folder and checks per-flow order, counted drops, sequence restarts
        after a reset, the latency and order limits, and malformed input.
