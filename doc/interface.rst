@@ -99,6 +99,22 @@ Frames of one port enter their flow queue in the order they were received. Frame
 two ports that belong to one flow enter the queue in the order in which the buffer manager
 accepts their ``END`` beats. How frames of the two ports interleave is otherwise free.
 
+The transmit side of both RGMII ports sends no frames. ``rgmii*_txc`` runs at 125 MHz in
+phase with ``sys_clk``, because the PHY adds the transmit delay, and ``_txd`` and
+``_tx_ctl`` stay low. ``mdc`` and ``mdio`` run management frames on request of register
+``0x0018``.
+
+SDRAM
+-----
+
+Each controller waits 12,500 cycles (100 us) after its ``sys_clk`` reset, precharges all
+banks, issues eight AUTO REFRESH commands and loads the mode register with ``0x030`` (CAS
+latency 3, burst length 1, sequential). From then on it refreshes every 1,850 cycles. The
+buffer manager accepts no frame before both controllers have finished this sequence and its
+queue table has been cleared, so frames that arrive in the first 100 us after a ``sys_clk``
+reset are lost to receive FIFO overflow and counted there. ``sdram_*_clk`` is ``sys_clk``
+forwarded by an output DDR register, and read data is captured on ``sdram_capture_clk``.
+
 Egress link
 -----------
 

@@ -335,7 +335,8 @@ gray-pointer FIFOs (``tm_async_fifo``), register accesses by a toggle handshake,
 levels through two-flop synchronizers (``tm_sync_bit``). Every crossing FIFO is reset on
 both sides when either side is reset and refuses writes until both sides are out of reset.
 For the gray-pointer crossings the skew between the pointer bits must stay below one period
-of the faster clock, and the routed delays are checked for it.
+of the faster clock. That bound must be checked in the routed delays, which has not been
+done yet.
 
 The receive FIFOs are the one exception to the two-sided reset. Their write side follows a
 ``sys_clk`` reset through a synchronizer, and the read side waits until the write side has

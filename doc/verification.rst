@@ -76,6 +76,14 @@ seen to fail once on a bad input, and a check that cannot run counts as failed.
        catches each.
      - not built yet
 
+The requirements ask that any two backlogged flows of one group stay within one
+maximum-size packet per channel of the group in normalized service. Two flows of different
+sets cannot meet that in general. A single-channel flow beside a bonded flow of equal weight,
+alone in a group of four channels at 60 Mb/s, gets 60 Mb/s against 180 Mb/s, because it can
+use no other channel. The bound is therefore checked for flows of the same set, and for
+flows of different sets the model checks that the less-served flow is never denied a channel
+of its own set.
+
 The Murphi models are run by ``model/murphi/run_models.py``, which also plants one fault
 per check in a copy of each model and fails unless the model reports it. Both models finish
 in under 20 s, well inside the five-minute limit. They leave out several flows and channels,
