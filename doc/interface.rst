@@ -111,8 +111,9 @@ Each controller waits 12,500 cycles (100 us) after its ``sys_clk`` reset, precha
 banks, issues eight AUTO REFRESH commands and loads the mode register with ``0x030`` (CAS
 latency 3, burst length 1, sequential). From then on it refreshes every 1,850 cycles. The
 buffer manager accepts no frame before both controllers have finished this sequence and its
-queue table has been cleared, so frames that arrive in the first 100 us after a ``sys_clk``
-reset are lost to receive FIFO overflow and counted there. ``sdram_*_clk`` is ``sys_clk``
+queue table has been cleared. Frames that arrive in the first 100 us after a ``sys_clk``
+reset wait in the receive FIFOs, and those that do not fit are lost and counted in receive
+counter 5. ``sdram_*_clk`` is ``sys_clk``
 forwarded by an output DDR register, and read data is captured on ``sdram_capture_clk``.
 
 Egress link
