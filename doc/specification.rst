@@ -386,8 +386,16 @@ entry that marks it as cut short.
      - toggle handshake, ``tm_sync_bit`` on each toggle, data held steady
    * - ``sys_clk``
      - ``sched_clk``
-     - ``reads_idle``, ``sys_rst`` and the framer clear acknowledge
+     - ``reads_idle``, ``sys_rst``, framer overflow flag, framer clear acknowledge
      - ``tm_sync_bit``
+   * - ``egress_clk``
+     - ``sched_clk``
+     - ``egress_rst``, framer clear acknowledge
+     - ``tm_sync_bit``
+   * - ``sys_clk``, ``egress_clk``
+     - ``egress_clk``, ``sys_clk``
+     - reset of the other side of the framer FIFOs
+     - ``tm_sync_bit``, then ``tm_reset_sync`` for the fence
    * - ``sched_clk``
      - ``sys_clk``, ``egress_clk``
      - framer clear request
@@ -400,10 +408,18 @@ entry that marks it as cut short.
      - ``sys_clk``
      - credit clock present
      - ``tm_sync_bit``
-   * - any
-     - any
-     - domain resets
+   * - ``sys_clk``
+     - every domain
+     - domain reset requests from register ``0x0008``
+     - toggle per domain, two-flop chain without reset in ``tm_domain_reset``
+   * - async
+     - every domain
+     - board reset, loss of PLL lock
      - ``tm_reset_sync``
+   * - PLL lock, SPI pins, ``mdio``
+     - ``sys_clk``
+     - levels
+     - ``tm_sync_bit`` or two flops
    * - ``sys_clk``
      - ``sdram_capture_clk``
      - SDRAM read data
