@@ -234,5 +234,8 @@ presented in that first cycle is held by its sender and taken in the next one. A
 input (``credit_valid``) is sampled from the first cycle after the reset.
 
 While ``sched_clk`` is in reset every core register access is answered with ``0xDEADBEEF``
-and has no effect. The shell registers are unavailable only during a ``sys_clk`` reset,
+and has no effect. For ``CORE_FLOWS`` cycles after the reset ends (23 us in variant A, 46 us
+in variant B) the statistics answer ``0xDEADBEEF`` and the flow configuration answers 0, and
+neither carries out a write. Channel registers are available from the first cycle after the
+reset. The shell registers are unavailable only during a ``sys_clk`` reset,
 when the SPI port ignores frames.

@@ -267,7 +267,7 @@ one cycle, which delays the visiting order by one cycle.
 
 A write to a counter clears it whatever the data. Flow addresses at or above
 ``CORE_FLOWS`` read as 0 in the statistics range. After a ``sched_clk`` reset the
-statistics unit spends ``CORE_FLOWS`` cycles clearing its counters. An access to a counter
-in that time is answered ``0xDEADBEEF`` by the bridge's time-out and carried out later,
-which is an open item of the design because the late acknowledge can answer the next core
-access.
+statistics unit spends ``CORE_FLOWS`` cycles clearing its counters and answers every access
+in that time at once with ``0xDEADBEEF`` without carrying it out. The tag engine spends the
+same time clearing its tables and answers flow configuration accesses with 0, dropping
+writes.
