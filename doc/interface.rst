@@ -113,8 +113,8 @@ latency 3, burst length 1, sequential). From then on it refreshes every 1,850 cy
 buffer manager accepts no frame before both controllers have finished this sequence and its
 queue table has been cleared. Frames that arrive in the first 100 us after a ``sys_clk``
 reset wait in the receive FIFOs, and those that do not fit are lost and counted in receive
-counter 5. ``sdram_*_clk`` is ``sys_clk``
-forwarded by an output DDR register, and read data is captured on ``sdram_capture_clk``.
+counter 5. ``sdram_*_clk`` is ``sys_clk`` forwarded by an output DDR register, and read data
+is captured on ``sdram_capture_clk``.
 
 Egress link
 -----------
@@ -124,8 +124,10 @@ which they were picked, and per flow their sequence numbers rise by one with eve
 wrapping at 16 bits. A flow bonded over several channels can appear out of order across
 channels by at most the specification's 1 ms at the RF. The link multiplexer visits the
 channels in deficit round robin, so the order of packets of different channels is free.
-After a reset of ``egress_clk`` and during the flush that follows any reset, the link
-carries IDLE bytes and ALIGN words only.
+From a reset of ``egress_clk`` or ``sys_clk`` until the flush that follows it has cleared
+the framer FIFOs, the link carries IDLE bytes and ALIGN words only. After a ``sched_clk``
+reset or an ``EV_CLEAR``, packets already in the framer FIFOs keep leaving until the flush
+clears them.
 
 A packet whose data was lost to a reset never appears, and the sequence numbers of its flow
 then show a gap. After ``EV_CLEAR`` every flow starts again at sequence number 0.
