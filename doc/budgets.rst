@@ -309,8 +309,10 @@ the core must come in below its estimate. The saving is planned in the channel s
 and pacers, which are one time-shared pipeline instead of 32 copies, and in the sorters,
 whose five trees per group share one update pipeline.
 
-The synthesized figures below come from Yosys (``synth_ecp5``) run on each unit alone
-before placement, with the RTL as it stands. We count LUTs as LUT4 cells plus two for each
+The synthesized figures below come from Yosys 0.69 run on each unit alone before
+placement, with the RTL as it stands, by ``read_slang --allow-use-before-declare --top
+UNIT`` on the RTL files (with ``-DTM_VARIANT_B`` for variant B), ``synth_ecp5 -top UNIT``
+and ``stat``. We count LUTs as LUT4 cells plus two for each
 carry cell (``CCU2C``) and four for each distributed RAM cell (``TRELLIS_DPR16X4``). The
 credit receiver, the LVDS serializer, the clocking and the top level were not part of the
 run, and no placement or routing of the whole design has been run yet, so the cap is not
