@@ -12,6 +12,10 @@ COUNTED_DROPS = ("reserve", "queue_limit", "rx_overflow")
 STATIC_DROPS = ("no_flow", "bad_fcs", "runt", "oversize")
 SEQ_RANGE = 1 << 16
 
+# Frames that start this long after a reset ends, or after the design is configured again,
+# must not be lost to it
+RESET_LOSS_NS = 20_000
+
 # Frames of one flow from two ports are ordered only when they start this far apart
 PORT_ORDER_GAP_NS = 20_000
 
@@ -101,8 +105,8 @@ def load_config(path):
         for key, entry in data["flows"].items():
             flows[int(key)] = (int(entry["iw"]), int(entry["bonded"]), int(entry["slot"]))
         enabled = {int(key) for key, entry in data["channels"].items() if entry["enable"]}
-        return Config(variant, table, flows, enabled, int(data.get("reserve", 0)),
-                      int(data.get("queue_limit", 0)), bool(data.get("drops_allowed", False)))
+        return Config(variant, table, flows, enabled, int(data.get("reserve") or 0),
+                      int(data.get("queue_limit") or 0), bool(data.get("drops_allowed", False)))
     except (KeyError, TypeError, ValueError, AttributeError) as error:
         raise InputError(f"{path.name}: missing or malformed field {error}") from None
 
@@ -135,6 +139,25 @@ def load_frames_out(path):
         frames.append(FrameOut(number, time, channel, flow, seq, length, ident,
                                words[6].lower() in ("1", "true")))
     return frames
+
+
+def load_events(path):
+    """Resets, sequence epochs and the end of possible losses from the optional events.log."""
+    resets, epochs, cutoff = 0, [], None
+    if not path.exists():
+        return resets, epochs, cutoff
+    for number, words in read_lines(path):
+        if len(words) not in (2, 3) or not words[0].isdigit():
+            raise InputError(f"{path.name} line {number}: unparsed line")
+        when = int(words[0])
+        if words[1] == "reset_end":
+            resets += 1
+            cutoff = max(cutoff or 0, when + RESET_LOSS_NS)
+        elif words[1] == "configured" and resets:
+            cutoff = max(cutoff, when + RESET_LOSS_NS // 10)
+        elif words[1] == "epoch":
+            epochs.append(when)
+    return resets, sorted(epochs), cutoff
 
 
 def load_summary(path):
@@ -191,7 +214,7 @@ def unwrap(previous, raw):
     return previous + step
 
 
-def check_sequences(report, config, frames_out, by_ident, resets):
+def check_sequences(report, config, frames_out, by_ident, resets, epoch_times):
     per_flow = defaultdict(list)
     for frame in sorted(frames_out, key=lambda frame: (frame.time, frame.line)):
         per_flow[frame.flow].append(frame)
@@ -199,15 +222,21 @@ def check_sequences(report, config, frames_out, by_ident, resets):
     for flow, frames in sorted(per_flow.items()):
         epochs = [[]]
         previous = None
+        current = 0
         for frame in frames:
+            known = sum(1 for when in epoch_times if when <= frame.time)
             if previous is None:
+                value = frame.seq
+            elif known > current:
+                epochs.append([])
                 value = frame.seq
             else:
                 value = unwrap(previous, frame.seq)
-                # A reset clears the flow's sequence number
-                if resets and value <= previous and frame.seq < 16:
+                # Without an events log a reset shows only as a restart near 0
+                if resets and not epoch_times and value <= previous and frame.seq < 16:
                     epochs.append([])
                     value = frame.seq
+            current = known
             epochs[-1].append((value, frame))
             previous = value
 
@@ -240,6 +269,7 @@ def check(folder):
         frames_in = load_frames_in(folder / "frames_in.log")
         frames_out = load_frames_out(folder / "frames_out.log")
         summary = load_summary(folder / "summary.json")
+        logged_resets, epoch_times, loss_cutoff = load_events(folder / "events.log")
         if not frames_in:
             raise InputError("frames_in.log holds no frame")
         for index, frame in enumerate(sorted(frames_in, key=lambda frame: (frame.time, frame.line))):
@@ -256,7 +286,7 @@ def check(folder):
         by_ident[frame.ident] = frame
 
     drained = bool(summary.get("drained", True))
-    resets = int(summary.get("resets", 0))
+    resets = max(int(summary.get("resets") or 0), logged_resets)
     drops_allowed = config.drops_allowed or bool(summary.get("drops_allowed", False))
     reported = summary.get("drops", {})
 
@@ -285,7 +315,7 @@ def check(folder):
         elif frame.channel not in config.enabled:
             report.error(f"{where}: channel {frame.channel} is not enabled")
 
-    check_sequences(report, config, frames_out, by_ident, resets)
+    check_sequences(report, config, frames_out, by_ident, resets, epoch_times)
 
     # Drop counters, where a frame with two faults may be counted under either
     least = defaultdict(int)
@@ -312,6 +342,12 @@ def check(folder):
     admitted = sum(1 for frame in frames_in if not frame.drop)
     report.notes.append(f"{len(frames_in)} frames in, {admitted} admissible, {len(seen)} out, "
                         f"{len(missing)} missing, {counted} counted as reserve, queue limit or FIFO drops")
+    if resets and loss_cutoff is not None and not drops_allowed:
+        late = [frame for frame in missing if frame.time > loss_cutoff]
+        if late:
+            report.error(f"{len(late)} admissible frames sent after the last reset never left "
+                         f"(first: frames_in.log line {late[0].line}, id {late[0].ident:08x})")
+        missing = [frame for frame in missing if frame.time <= loss_cutoff]
     if missing and drained:
         if drops_allowed or resets:
             report.notes.append(f"{len(missing)} frames missing, allowed by the test")

@@ -108,3 +108,17 @@ def test_bad_input_fails(folder, name, text, message):
 def test_missing_file_fails(folder):
     (folder / "summary.json").unlink()
     assert "summary.json" in errors(folder)
+
+
+def test_events_log_sets_epochs_and_the_loss_window(folder):
+    (folder / "events.log").write_text("100 reset_write 3\n200 reset_end 3\n9000 epoch\n")
+    edit(folder / "frames_out.log", "9500 4 300 1", "9500 4 300 0")
+    edit(folder / "frames_out.log", "3000 1 0 0 100 00000001 1\n", "")
+    assert traffic.check(folder).ok, errors(folder)
+
+    edit(folder / "frames_in.log", "9000 0 11 60 good 00000009\n",
+         "9000 0 11 60 good 00000009\n30000 0 11 60 good 0000000b\n")
+    assert "sent after the last reset never left" in errors(folder)
+
+    (folder / "events.log").write_text("100 reset\n200\n")
+    assert "events.log line 2: unparsed" in errors(folder)

@@ -50,6 +50,11 @@ static drop counters, where present, must match the model.
 | `drops_allowed` | false | missing frames are not an error (also read from `config.json`) |
 | `drops` | none | DUT counter totals: `no_flow`, `bad_fcs`, `runt`, `oversize`, `reserve`, `queue_limit`, `rx_overflow` |
 
+An `events.log` in the folder (`t_ns kind [argument]`) is read when present. Each `reset_end`
+counts as a reset, each `epoch` starts a new run of sequence numbers for every flow, and frames
+that start more than 20 us after the last reset ends (2 us after the following `configured`)
+must leave even in a test with resets.
+
 ## Long runs
 
 `longrun.py` drives the tag model at the level of operations. Each channel has a 60 Mb/s token
