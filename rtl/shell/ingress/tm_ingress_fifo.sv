@@ -53,10 +53,10 @@ module tm_ingress_fifo #(
     .rd_data (rd_data)
   );
 
-  // Write side
+  // Write side. The level is registered and lags the write pointer by one cycle, so the
+  // writer must add its own writes of the last two cycles.
   (* async_reg = "true" *) logic [ADDR_BITS:0] rd_gray_meta, rd_gray_sync;
-
-  assign wr_level = wr_ptr - from_gray(rd_gray_sync);
+  logic [ADDR_BITS:0] rd_ptr_at_wr;
 
   always_ff @(posedge wr_clk or posedge wr_reset) begin
     if (wr_reset) begin
@@ -64,9 +64,13 @@ module tm_ingress_fifo #(
       wr_gray      <= '0;
       rd_gray_meta <= '0;
       rd_gray_sync <= '0;
+      rd_ptr_at_wr <= '0;
+      wr_level     <= '0;
     end else begin
       rd_gray_meta <= rd_gray;
       rd_gray_sync <= rd_gray_meta;
+      rd_ptr_at_wr <= from_gray(rd_gray_sync);
+      wr_level     <= wr_ptr - rd_ptr_at_wr;
       if (wr_en) begin
         wr_ptr  <= wr_ptr + 1'b1;
         wr_gray <= to_gray(wr_ptr + 1'b1);
@@ -76,8 +80,9 @@ module tm_ingress_fifo #(
 
   // Read side, first word falls through the RAM output register
   (* async_reg = "true" *) logic [ADDR_BITS:0] wr_gray_meta, wr_gray_sync;
+  logic [ADDR_BITS:0] wr_ptr_at_rd;
 
-  assign fetch = (rd_ptr != from_gray(wr_gray_sync)) && (!rd_valid || rd_ready) && !rd_reset;
+  assign fetch = (rd_ptr != wr_ptr_at_rd) && (!rd_valid || rd_ready) && !rd_reset;
 
   always_ff @(posedge rd_clk or posedge rd_reset) begin
     if (rd_reset) begin
@@ -85,10 +90,12 @@ module tm_ingress_fifo #(
       rd_gray      <= '0;
       wr_gray_meta <= '0;
       wr_gray_sync <= '0;
+      wr_ptr_at_rd <= '0;
       rd_valid     <= 1'b0;
     end else begin
       wr_gray_meta <= wr_gray;
       wr_gray_sync <= wr_gray_meta;
+      wr_ptr_at_rd <= from_gray(wr_gray_sync);
       if (fetch) begin
         rd_ptr   <= rd_ptr + 1'b1;
         rd_gray  <= to_gray(rd_ptr + 1'b1);

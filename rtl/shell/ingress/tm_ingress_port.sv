@@ -40,6 +40,8 @@ module tm_ingress_port
   logic        fifo_reset, fifo_wr_en;
   logic [35:0] fifo_wr_data;
   logic [9:0]  fifo_level;
+  logic        fifo_rd_valid, fifo_rd_ready;
+  logic [35:0] fifo_rd_data;
   logic        entry_valid, entry_ready;
   logic [35:0] entry;
 
@@ -62,9 +64,21 @@ module tm_ingress_port
     .wr_level (fifo_level),
     .rd_clk   (sys_clk),
     .rd_rst   (sys_rst),
-    .rd_valid (entry_valid),
-    .rd_ready (entry_ready),
-    .rd_data  (entry)
+    .rd_valid (fifo_rd_valid),
+    .rd_ready (fifo_rd_ready),
+    .rd_data  (fifo_rd_data)
+  );
+
+  // The block RAM output is slow, so it goes straight into flops.
+  tm_reg_slice #(.WIDTH(36)) u_entry (
+    .clk       (sys_clk),
+    .rst       (sys_rst),
+    .in_valid  (fifo_rd_valid),
+    .in_ready  (fifo_rd_ready),
+    .in_data   (fifo_rd_data),
+    .out_valid (entry_valid),
+    .out_ready (entry_ready),
+    .out_data  (entry)
   );
 
   logic [1:0]  entry_kind;
@@ -80,8 +94,12 @@ module tm_ingress_port
   logic [11:0] table_wr_addr, table_rd_addr;
   logic [15:0] table_wr_data, table_rd_data;
 
-  tm_sdpram #(.WIDTH(16), .DEPTH(4096)) u_flow_table (
-    .clk     (sys_clk),
+  // The table uses the dual-clock RAM on one clock, because yosys puts collision logic behind the
+  // output of the single-clock RAM and that path missed 165 MHz. Nothing here relies on the
+  // read data when a write hits the same entry in the same cycle.
+  tm_sdpram_dc #(.WIDTH(16), .DEPTH(4096)) u_flow_table (
+    .wr_clk  (sys_clk),
+    .rd_clk  (sys_clk),
     .wr_en   (table_wr_en),
     .wr_addr (table_wr_addr),
     .wr_data (table_wr_data),
@@ -107,7 +125,7 @@ module tm_ingress_port
 
   // Frame sequencing
   typedef enum logic [2:0] {
-    STEP_HEAD, STEP_LOOKUP, STEP_START, STEP_HELD, STEP_BODY
+    STEP_HEAD, STEP_LOOKUP, STEP_ENTRY, STEP_START, STEP_HELD, STEP_BODY
   } step_t;
 
   step_t       step;
@@ -117,8 +135,8 @@ module tm_ingress_port
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] flow_entry;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        lookup;
-  logic [11:0] lookup_vlan;
+  logic        lookup, lookup_issue;
+  logic [11:0] lookup_vlan, lookup_vlan_held;
   logic        frame_closed;
 
   assign lookup      = step == STEP_HEAD && entry_valid && entry_kind == ENTRY_DATA && held_count == 2'd3;
@@ -160,6 +178,8 @@ module tm_ingress_port
   end
 
   always_ff @(posedge sys_clk) begin
+    if (lookup) lookup_vlan_held <= lookup_vlan;
+
     if (sys_rst) begin
       step       <= STEP_HEAD;
       held_count <= '0;
@@ -175,7 +195,8 @@ module tm_ingress_port
             held_count <= '0;
           end
         end
-        STEP_LOOKUP: begin
+        STEP_LOOKUP: step <= STEP_ENTRY;
+        STEP_ENTRY: begin
           flow_entry <= table_rd_data;
           step       <= STEP_START;
         end
@@ -210,38 +231,55 @@ module tm_ingress_port
     else                     frame_good  = 1'b1;
   end
 
+  logic        close_event, close_good, lost_event;
+  logic [2:0]  close_class;
+  logic [10:0] close_length;
+  logic [7:0]  lost_count;
+
   always_ff @(posedge sys_clk) begin
+    close_event  <= frame_closed;
+    close_good   <= frame_good;
+    close_class  <= frame_class;
+    close_length <= entry_data[10:0];
+    lost_event   <= entry_valid && entry_ready && entry_kind == ENTRY_LOST;
+    lost_count   <= entry_data[7:0];
+
     if (sys_rst) begin
       for (int i = 0; i < 8; i++) counter[i] <= '0;
-    end else if (entry_valid && entry_ready && entry_kind == ENTRY_LOST) begin
-      counter[5] <= counter[5] + {24'd0, entry_data[7:0]};
-    end else if (frame_closed) begin
-      if (frame_good) begin
+      close_event <= 1'b0;
+      lost_event  <= 1'b0;
+    end else begin
+      if (close_event && close_good) begin
         counter[0] <= counter[0] + 1'b1;
-        counter[1] <= counter[1] + {21'd0, entry_data[10:0]};
-      end else begin
-        counter[frame_class] <= counter[frame_class] + 1'b1;
+        counter[1] <= counter[1] + {21'd0, close_length};
       end
+      for (int i = 2; i < 8; i++)
+        if (close_event && !close_good && close_class == 3'(i)) counter[i] <= counter[i] + 1'b1;
+      if (lost_event) counter[5] <= counter[5] + {24'd0, lost_count};
     end
   end
 
   // Shell bus
-  logic        table_hit, counter_hit, read_waiting, read_issued;
+  logic        table_hit, counter_hit, read_waiting, read_issued, read_captured;
   logic [11:0] bus_req_addr_held;
+  logic [15:0] table_capture;
 
   assign table_hit   = bus_req_addr[15:12] == TABLE_PAGE;
   assign counter_hit = bus_req_addr[15:4] == COUNTER_PAGE;
 
-  assign table_wr_en   = bus_req_valid && bus_req_write && table_hit;
-  assign table_wr_addr = bus_req_addr[11:0];
-  assign table_wr_data = bus_req_wdata[15:0];
-  assign table_rd_en   = lookup || read_waiting;
-  assign table_rd_addr = lookup ? lookup_vlan : bus_req_addr_held;
+  assign lookup_issue  = step == STEP_LOOKUP;
+  assign table_rd_en   = lookup_issue || read_waiting;
+  assign table_rd_addr = lookup_issue ? lookup_vlan_held : bus_req_addr_held;
 
   always_ff @(posedge sys_clk) begin
     bus_resp_valid <= 1'b0;
     bus_resp_rdata <= '0;
     read_issued    <= 1'b0;
+    read_captured  <= read_issued;
+    table_wr_en    <= bus_req_valid && bus_req_write && table_hit && !sys_rst;
+    table_wr_addr  <= bus_req_addr[11:0];
+    table_wr_data  <= bus_req_wdata[15:0];
+    if (read_issued) table_capture <= table_rd_data;
 
     if (sys_rst) begin
       read_waiting <= 1'b0;
@@ -255,14 +293,14 @@ module tm_ingress_port
         end
       end
 
-      if (read_waiting && !lookup) begin
+      if (read_waiting && !lookup_issue) begin
         read_waiting <= 1'b0;
         read_issued  <= 1'b1;
       end
 
-      if (read_issued) begin
+      if (read_captured) begin
         bus_resp_valid <= 1'b1;
-        bus_resp_rdata <= {16'd0, table_rd_data};
+        bus_resp_rdata <= {16'd0, table_capture};
       end
 
       if (bus_req_valid && counter_hit) begin

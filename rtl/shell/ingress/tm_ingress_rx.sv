@@ -105,6 +105,7 @@ module tm_ingress_rx (
   logic [31:0] tail;
   logic [23:0] packed_bytes;
   logic [8:0]  words;
+  logic        words_full;
   logic        frame_error, frame_overflow;
   logic        word_ready;
   logic [31:0] word_data;
@@ -118,12 +119,41 @@ module tm_ingress_rx (
   logic [10:0] payload_length;
   logic [1:0]  lane;
 
-  // The write registered last cycle is not yet in the level.
-  logic [10:0] level_ahead;
+  // The level misses the writes of the last two cycles, and the room flags are registered,
+  // so they miss one more. Each threshold is lowered by the writes it cannot see, which
+  // keeps one entry free for the END of a frame whose data was taken.
+  logic       fifo_wr_en_last;
+  logic [1:0] in_flight;
+  logic       data_room_now, data_room_next, end_room_now, end_room_next;
 
-  assign level_ahead    = {1'b0, fifo_level} + {10'd0, fifo_wr_en};
-  assign data_room      = level_ahead <= 11'(FIFO_DEPTH - 2);
-  assign end_room       = level_ahead <= 11'(FIFO_DEPTH - 1);
+  assign in_flight = {1'b0, fifo_wr_en} + {1'b0, fifo_wr_en_last};
+
+  always_ff @(posedge rx_clk) begin
+    case (in_flight)
+      2'd0: begin
+        data_room_now  <= fifo_level <= 10'(FIFO_DEPTH - 2);
+        data_room_next <= fifo_level <= 10'(FIFO_DEPTH - 3);
+        end_room_now   <= fifo_level <= 10'(FIFO_DEPTH - 1);
+        end_room_next  <= fifo_level <= 10'(FIFO_DEPTH - 2);
+      end
+      2'd1: begin
+        data_room_now  <= fifo_level <= 10'(FIFO_DEPTH - 3);
+        data_room_next <= fifo_level <= 10'(FIFO_DEPTH - 4);
+        end_room_now   <= fifo_level <= 10'(FIFO_DEPTH - 2);
+        end_room_next  <= fifo_level <= 10'(FIFO_DEPTH - 3);
+      end
+      default: begin
+        data_room_now  <= fifo_level <= 10'(FIFO_DEPTH - 4);
+        data_room_next <= fifo_level <= 10'(FIFO_DEPTH - 5);
+        end_room_now   <= fifo_level <= 10'(FIFO_DEPTH - 3);
+        end_room_next  <= fifo_level <= 10'(FIFO_DEPTH - 4);
+      end
+    endcase
+  end
+
+  assign data_room = fifo_wr_en ? data_room_next : data_room_now;
+  assign end_room  = fifo_wr_en ? end_room_next : end_room_now;
+
   assign payload_length = (frame_bytes < 12'd4) ? 11'd0 :
                           (frame_bytes > 12'd2051) ? 11'd2047 : 11'(frame_bytes - 12'd4);
   assign lane           = frame_bytes[1:0];
@@ -135,6 +165,7 @@ module tm_ingress_rx (
       crc             <= '1;
       frame_bytes     <= '0;
       words           <= '0;
+      words_full      <= 1'b0;
       frame_error     <= 1'b0;
       frame_overflow  <= 1'b0;
       end_pending     <= 1'b0;
@@ -160,12 +191,15 @@ module tm_ingress_rx (
         end
       end
 
-      if (write_word) words <= words + 1'b1;
-      if (word_ready && !data_room && words < 9'(MAX_WORDS)) frame_overflow <= 1'b1;
+      if (write_word) begin
+        words      <= words + 1'b1;
+        words_full <= words == 9'(MAX_WORDS - 1);
+      end
+      if (word_ready && !data_room && !words_full) frame_overflow <= 1'b1;
 
       // Frame end, close with a short word if any and then the END entry
       if (frame_done) begin
-        partial_pending <= payload_length[1:0] != 2'd0 && words < 9'(MAX_WORDS);
+        partial_pending <= payload_length[1:0] != 2'd0 && !words_full;
         partial_bytes   <= payload_length[1:0];
         case (payload_length[1:0])
           2'd1:    partial_data <= {24'd0, packed_bytes[7:0]};
@@ -179,6 +213,7 @@ module tm_ingress_rx (
         crc         <= '1;
         frame_bytes <= '0;
         words       <= '0;
+        words_full  <= 1'b0;
         frame_error <= 1'b0;
       end
 
@@ -201,7 +236,7 @@ module tm_ingress_rx (
   logic [7:0] lost;
   logic       abort_end, write_lost, start_of_frame;
 
-  assign write_word     = word_ready && data_room && !frame_overflow && words < 9'(MAX_WORDS) && !mac_rst;
+  assign write_word     = word_ready && data_room && !frame_overflow && !words_full && !mac_rst;
   assign write_partial  = partial_pending && data_room && !frame_overflow && !mac_rst;
   assign write_end      = end_pending && !partial_pending && end_room && !mac_rst;
   assign abort_end      = rx_rst && frame_open && end_room && !fifo_reset;
@@ -210,7 +245,8 @@ module tm_ingress_rx (
   assign start_of_frame = byte_valid && frame_bytes == 12'd0 && !mac_rst;
 
   always_ff @(posedge rx_clk) begin
-    fifo_wr_en <= 1'b0;
+    fifo_wr_en      <= 1'b0;
+    fifo_wr_en_last <= fifo_wr_en;
 
     if (fifo_reset) begin
       frame_open <= 1'b0;
