@@ -8,7 +8,8 @@ from collections import deque
 from dataclasses import dataclass, field
 from pathlib import Path
 
-from .tags import CHANNELS_PER_GROUP, LAG_LIMIT, MAX_PACKET, WIDE_SET, Scheduler, VARIANTS, format_pick
+from .tags import (CHANNELS_PER_GROUP, LAG_LIMIT, MAX_PACKET, WIDE_SET, Scheduler, TraceError,
+                   VARIANTS, format_pick)
 
 BYTES_PER_NS = 60e6 / 8 / 1e9
 BUCKET_CAP = MAX_PACKET + 4000 * BYTES_PER_NS
@@ -207,11 +208,14 @@ class LongRun:
 
     def run(self):
         started = wallclock.perf_counter()
-        while self.events:
-            when, _, action, arguments = heapq.heappop(self.events)
-            if when > self.end:
-                break
-            action(when, *arguments)
+        try:
+            while self.events:
+                when, _, action, arguments = heapq.heappop(self.events)
+                if when > self.end:
+                    break
+                action(when, *arguments)
+        except TraceError as error:
+            self.result.errors.append(f"{when / 1e6:.3f} ms: {error}")
         self.finish()
         self.result.wall = wallclock.perf_counter() - started
         return self.result
@@ -360,7 +364,6 @@ class LongRun:
     def account(self, channel, flow, length):
         figures = self.result.figures
         pairs = self.pairs[flow.group]
-        tolerance_packet = MAX_PACKET
 
         # Less-served flow denied its own channel
         for other in self.group_flows[flow.group]:
@@ -372,7 +375,7 @@ class LongRun:
             mine = flow.service - steady[flow.number]
             theirs = other.service - steady[other.number]
             self.result.cross_checks += 1
-            tolerance = tolerance_packet * max(flow.spec.iw, other.spec.iw)
+            tolerance = MAX_PACKET * max(flow.spec.iw, other.spec.iw)
             excess = mine - theirs
             if excess / tolerance > figures.cross_ratio:
                 figures.cross_ratio = excess / tolerance

@@ -57,8 +57,6 @@ class Config:
     flow_table: dict
     flows: dict
     enabled: set
-    reserve: int
-    queue_limit: int
     drops_allowed: bool
 
 
@@ -105,8 +103,7 @@ def load_config(path):
         for key, entry in data["flows"].items():
             flows[int(key)] = (int(entry["iw"]), int(entry["bonded"]), int(entry["slot"]))
         enabled = {int(key) for key, entry in data["channels"].items() if entry["enable"]}
-        return Config(variant, table, flows, enabled, int(data.get("reserve") or 0),
-                      int(data.get("queue_limit") or 0), bool(data.get("drops_allowed", False)))
+        return Config(variant, table, flows, enabled, bool(data.get("drops_allowed", False)))
     except (KeyError, TypeError, ValueError, AttributeError) as error:
         raise InputError(f"{path.name}: missing or malformed field {error}") from None
 
@@ -173,10 +170,10 @@ def load_summary(path):
 # Admission and channel sets
 
 def channel_set(config, flow):
-    iw, bonded, slot = config.flows[flow]
+    _, bonded, slot = config.flows[flow]
     base = flow // config.variant.flows_per_group * CHANNELS_PER_GROUP
     if bonded:
-        return tuple(base + slot for slot in range(CHANNELS_PER_GROUP))
+        return tuple(range(base, base + CHANNELS_PER_GROUP))
     return (base + slot,)
 
 
