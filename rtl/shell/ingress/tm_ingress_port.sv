@@ -94,19 +94,22 @@ module tm_ingress_port
   logic [11:0] table_wr_addr, table_rd_addr;
   logic [15:0] table_wr_data, table_rd_data;
 
-  // The table uses the dual-clock RAM on one clock, because yosys puts collision logic behind the
-  // output of the single-clock RAM and that path missed 165 MHz. Nothing here relies on the
-  // read data when a write hits the same entry in the same cycle.
-  tm_sdpram_dc #(.WIDTH(16), .DEPTH(4096)) u_flow_table (
-    .wr_clk  (sys_clk),
-    .rd_clk  (sys_clk),
-    .wr_en   (table_wr_en),
-    .wr_addr (table_wr_addr),
-    .wr_data (table_wr_data),
-    .rd_en   (table_rd_en),
-    .rd_addr (table_rd_addr),
-    .rd_data (table_rd_data)
-  );
+  // The table is four 4096 x 4 slices of the dual-clock RAM on one clock. Yosys then needs no
+  // output mux and no collision logic, both of which cost the path from the RAM output its
+  // margin at 165 MHz. Nothing here uses read data from a cycle that writes the same entry.
+  genvar slice;
+  for (slice = 0; slice < 4; slice++) begin : g_flow_table
+    tm_sdpram_dc #(.WIDTH(4), .DEPTH(4096)) u_flow_table (
+      .wr_clk  (sys_clk),
+      .rd_clk  (sys_clk),
+      .wr_en   (table_wr_en),
+      .wr_addr (table_wr_addr),
+      .wr_data (table_wr_data[4*slice +: 4]),
+      .rd_en   (table_rd_en),
+      .rd_addr (table_rd_addr),
+      .rd_data (table_rd_data[4*slice +: 4])
+    );
+  end
 
   // Output slice toward the buffer manager
   logic          out_valid, out_ready;

@@ -3,13 +3,14 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-out=build/ingress/ooc
-mkdir -p "$out"
 freq=${1:-165}
+seed=${2:-1}
+out=build/ingress/ooc/seed$seed
+mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "
   read_verilog -lib +/ecp5/cells_bb.v +/ecp5/cells_io.vh
-  read_slang rtl/common/tm_pkg.sv rtl/common/tm_reset_sync.sv rtl/common/tm_sdpram.sv \
+  read_slang rtl/common/tm_pkg.sv rtl/common/tm_reset_sync.sv \
     rtl/common/tm_sdpram_dc.sv rtl/common/tm_reg_slice.sv rtl/shell/ingress/tm_ingress_fifo.sv \
     rtl/shell/ingress/tm_ingress_rx.sv rtl/shell/ingress/tm_ingress_port.sv \
     tests/unit/ingress/ooc_top.sv --top ooc_ingress_port
@@ -17,7 +18,7 @@ yosys -q -l "$out/synth.log" -p "
   tee -o $out/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --out-of-context \
-  --freq "$freq" --seed 1 --json "$out/tm_ingress_port.json" \
+  --freq "$freq" --seed "$seed" --json "$out/tm_ingress_port.json" \
   --report "$out/report.json" --log "$out/pnr.log"
 
-grep -E "Max frequency for clock|TRELLIS_COMB|DP16KD|TRELLIS_FF" "$out/pnr.log" | tail -12
+grep -E "Max frequency for clock|TRELLIS_COMB|DP16KD|TRELLIS_FF" "$out/pnr.log" | tail -5

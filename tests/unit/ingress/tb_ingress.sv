@@ -122,8 +122,14 @@ module tb_ingress;
   // Block RAM powers up as zero, so the flow tables start invalid.
   initial begin
     for (int v = 0; v < 4096; v++) begin
-      u_port0.u_flow_table.mem[v] = 16'd0;
-      u_port1.u_flow_table.mem[v] = 16'd0;
+      u_port0.g_flow_table[0].u_flow_table.mem[v] = 4'd0;
+      u_port0.g_flow_table[1].u_flow_table.mem[v] = 4'd0;
+      u_port0.g_flow_table[2].u_flow_table.mem[v] = 4'd0;
+      u_port0.g_flow_table[3].u_flow_table.mem[v] = 4'd0;
+      u_port1.g_flow_table[0].u_flow_table.mem[v] = 4'd0;
+      u_port1.g_flow_table[1].u_flow_table.mem[v] = 4'd0;
+      u_port1.g_flow_table[2].u_flow_table.mem[v] = 4'd0;
+      u_port1.g_flow_table[3].u_flow_table.mem[v] = 4'd0;
     end
   end
 
