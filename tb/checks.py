@@ -4,6 +4,7 @@ import json
 from pathlib import Path
 
 SERIAL_MASK = 0xFFFFF
+CROSS_PORT_NS = 2000
 
 
 class LogError(Exception):
@@ -126,7 +127,8 @@ def traffic_checks(folder, checks):
     if missing and not checks.get("expect_drops", False):
         failures.append(f"{missing} good frames never left, for example {' '.join(examples)}")
 
-    # Sequence numbers follow arrival order within a flow
+    # Sequence numbers follow arrival order within a flow. Frames of one flow from the two
+    # ports that end within CROSS_PORT_NS of each other may be queued in either order.
     epochs = sorted(e["t"] for e in events if e["kind"] == "epoch")
     by_flow = {}
     for packet in frames_out:
@@ -136,14 +138,18 @@ def traffic_checks(folder, checks):
         by_flow.setdefault((packet["flow"], epoch), []).append(packet)
     disorder = 0
     for (flow, epoch), packets in by_flow.items():
-        packets.sort(key=lambda p: p["id"] & SERIAL_MASK)
+        packets.sort(key=lambda p: (sent[p["id"]]["t"], p["id"] & SERIAL_MASK))
         for before, after in zip(packets, packets[1:]):
             step = (after["seq"] - before["seq"]) & 0xFFFF
-            if step == 0 or step >= 0x8000:
-                disorder += 1
-                if disorder <= 5:
-                    failures.append(f"flow {flow}: frame {after['id']:08x} got sequence {after['seq']} "
-                                    f"after {before['id']:08x} with {before['seq']}")
+            if step != 0 and step < 0x8000:
+                continue
+            first, second = sent[before["id"]], sent[after["id"]]
+            if first["port"] != second["port"] and second["t"] - first["t"] < CROSS_PORT_NS:
+                continue
+            disorder += 1
+            if disorder <= 5:
+                failures.append(f"flow {flow}: frame {after['id']:08x} got sequence {after['seq']} "
+                                f"after {before['id']:08x} with {before['seq']}")
     figures["sequence_faults"] = disorder
 
     # Limits

@@ -18,7 +18,7 @@ REG_ID = 0x0000
 REG_DOMAIN_RESET = 0x0008
 REG_RESERVE = 0x0010
 REG_QUEUE_LIMIT = 0x0011
-REG_FREE_DESCRIPTORS = 0x0012
+REG_STATUS = 0x0002
 REG_CHANNEL_ENABLE = 0x0100
 REG_RESYNC_WAIT = 0x0101
 REG_VARIANT = 0x0102
@@ -115,10 +115,14 @@ class Generator:
                 "port": flow.get("port", 0),
                 "vlan": flow.get("vlan", 100 + number),
             }
-            key = (self.flows[number]["port"], self.flows[number]["vlan"])
-            if key in self.table:
-                raise ValueError(f"port:vlan {key} is mapped twice")
-            self.table[key] = number
+            ports = [self.flows[number]["port"]]
+            if flow.get("pair_ports", False):
+                ports = [0, 1]
+            for port in ports:
+                key = (port, self.flows[number]["vlan"])
+                if key in self.table:
+                    raise ValueError(f"port:vlan {key} is mapped twice")
+                self.table[key] = number
 
     def shell_writes(self):
         shell = self.scenario.get("shell", {})
@@ -163,8 +167,8 @@ class Generator:
                                   "window": s["window"], "rate_mbps": s["rate_mbps"],
                                   "rf_mbps": s["rf_mbps"]}
                          for c, s in sorted(self.channels.items())},
-            "reserve": self.scenario.get("shell", {}).get("reserve"),
-            "queue_limit": self.scenario.get("shell", {}).get("queue_limit"),
+            "reserve": self.scenario.get("shell", {}).get("reserve", 256),
+            "queue_limit": self.scenario.get("shell", {}).get("queue_limit", 1024),
         }
 
     # Traffic
@@ -184,12 +188,23 @@ class Generator:
             rate = flow_spec.get("rate_mbps", 0.0)
             count = flow_spec.get("count", 10 ** 9)
             poisson = flow_spec.get("poisson", True)
+            cycle = flow_spec.get("sizes_cycle", False)
+            pairs = flow_spec.get("pairs", False)
             when = start
             sent = 0
             while when < stop and sent < count:
-                length = frame_sizes(sizes, self.rng)
+                length = sizes[sent % len(sizes)] if cycle else frame_sizes(sizes, self.rng)
                 self.add_frame(flow["port"], when, flow["vlan"], length, "good", number)
                 sent += 1
+                if pairs:
+                    if flow_spec.get("pair_ports", False):
+                        port = 1 - flow["port"]
+                        second = when + self.rng.uniform(0.0, pairs * 8.0)
+                    else:
+                        port = flow["port"]
+                        second = when + self.wire_ns(length) + self.rng.uniform(0.0, pairs * 8.0)
+                    self.add_frame(port, second, flow["vlan"], length, "good", number)
+                    sent += 1
                 if rate > 0:
                     spacing = length * 8.0 / (rate * 1e6) * 1e9
                     when += self.rng.expovariate(1.0 / spacing) if poisson else spacing
@@ -294,10 +309,17 @@ class Generator:
             else:
                 raise ValueError(f"unknown event {action}")
 
-        self.commands.append(f"drain {checks.get('quiet_us', 100.0) * 1000.0:.0f} "
-                             f"{checks.get('drain_limit_us', 2000.0) * 1000.0:.0f}")
+        # Drain: sources done, every descriptor back, then a quiet link
+        limit = checks.get("drain_limit_us", 3000.0) * 1000.0
+        self.commands.append(f"drain 20000 {limit:.0f}")
         if checks.get("free_descriptors", True):
-            self.commands.append(f"poll {REG_FREE_DESCRIPTORS:04x} 00004000 0000ffff 50000")
+            self.commands.append(f"poll {REG_STATUS:04x} 40000000 7fff0000 {limit:.0f}")
+        self.commands.append(f"drain 30000 {limit:.0f}")
+        self.commands.append("mark counters")
+        for address in [0x0103, 0x001C, 0x001D] + [0x0020 + 0x10 * p + i for p in (0, 1) for i in range(8)]:
+            self.commands.append(f"rd {address:04x} 0 0")
+        for c in sorted(self.channels):
+            self.commands.append(f"rd {REG_CHANNEL_BASE + 4 * c + 3:04x} 0 0")
         for read in checks.get("registers", []):
             self.commands.append(f"rd {read['address']:04x} {read.get('expect', 0):08x} "
                                  f"{read.get('mask', 0):08x}")

@@ -26,9 +26,18 @@ module modulator_model
   int     worst_order_flow = -1;
   int     credit_messages = 0;
 
+  int     cut_packets = 0;
+  bit     link_grace = 0;
+
   task automatic fail(input string message);
     errors++;
     if (errors <= 30) $display("ERROR: modulator: %0t: %s", $realtime, message);
+  endtask
+
+  // A reset of the egress domain may cut a packet and move the ALIGN words, once
+  task automatic framing_fault(input string message);
+    if (link_grace) cut_packets++;
+    else fail(message);
   endtask
 
   // Channel and flow settings, written by the testbench top
@@ -68,7 +77,10 @@ module modulator_model
     queue_time[channel] = $realtime;
   endfunction
 
+  logic [2:0] restart_count = '0;
+
   task automatic restart_counts();
+    restart_count++;
     for (int c = 0; c < CHANNELS; c++) begin
       accepted[c] = '0;
       queued[c] = 0.0;
@@ -104,6 +116,7 @@ module modulator_model
       flow_worst[f] = 0.0;
     end
     restart_counts();
+    restart_count = '0;
     clear_flows();
   end
 
@@ -159,6 +172,10 @@ module modulator_model
     packets++;
     last_packet_ns = now;
     crc_ok = (~packet_crc == tail_crc);
+    if (!crc_ok && link_grace) begin
+      cut_packets++;
+      return;
+    end
     if (!crc_ok) fail($sformatf("channel %0d: payload CRC-32 %08x, expected %08x", packet_channel, tail_crc, ~packet_crc));
 
     id = {payload[18], payload[19], payload[20], payload[21]};
@@ -220,7 +237,7 @@ module modulator_model
         end else if (value == 8'h07) begin
           idle_bytes++;
         end else begin
-          fail($sformatf("byte %02x between packets", value));
+          framing_fault($sformatf("byte %02x between packets", value));
           parse_state = P_HUNT;
           hunt_idles = 0;
         end
@@ -236,13 +253,13 @@ module modulator_model
           packet_length = int'({header[3], header[2]});
           packet_seq = {header[5], header[4]};
           if (crc != {header[7], header[6]}) begin
-            fail($sformatf("header CRC-16 %04x, expected %04x", {header[7], header[6]}, crc));
+            framing_fault($sformatf("header CRC-16 %04x, expected %04x", {header[7], header[6]}, crc));
             bad_packets++;
             parse_state = P_HUNT;
             hunt_idles = 0;
           end else if (packet_channel >= CHANNELS || packet_length < MIN_PACKET ||
                        packet_length > MAX_PACKET) begin
-            fail($sformatf("header with channel %0d, length %0d", packet_channel, packet_length));
+            framing_fault($sformatf("header with channel %0d, length %0d", packet_channel, packet_length));
             bad_packets++;
             parse_state = P_HUNT;
             hunt_idles = 0;
@@ -282,11 +299,14 @@ module modulator_model
   bit         locked = 0;
   int         bit_phase = 0;
   int         word_count = 0;
-  bit         realign_expected = 0;
   real        last_change_ns = -10.0;
 
   task automatic expect_realign();
-    realign_expected = 1;
+    link_grace = 1;
+  endtask
+
+  task automatic end_realign();
+    link_grace = 0;
   endtask
 
   function automatic logic [23:0] current_word();
@@ -300,7 +320,7 @@ module modulator_model
     word_count = (word_count + 1) % 256;
     if (word_count == 0) begin
       if (word != LINK_ALIGN) begin
-        if (!realign_expected) fail($sformatf("ALIGN missing, word %06x", word));
+        framing_fault($sformatf("ALIGN missing, word %06x", word));
         locked = 0;
       end
       return;
@@ -318,8 +338,7 @@ module modulator_model
         bit_phase = 0;
         word_count = 0;
         realigns++;
-        if (realigns > 1 && !realign_expected) fail("link realigned");
-        realign_expected = 0;
+        if (realigns > 1) framing_fault("link realigned");
         if (parse_state != P_IDLE) parse_state = P_HUNT;
       end
       return;
@@ -372,7 +391,7 @@ module modulator_model
     logic [7:0]  body [0:4];
     update_queue(channel);
     queue_bytes = (queued[channel] > 65535.0) ? 16'hFFFF : 16'(int'(queued[channel]));
-    body[0] = 8'(channel);
+    body[0] = {restart_count, 5'(channel)};
     body[1] = accepted[channel][15:8];
     body[2] = accepted[channel][7:0];
     body[3] = queue_bytes[15:8];

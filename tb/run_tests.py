@@ -23,11 +23,13 @@ TB_FILES = ["tb/tb_pkg.sv", "tb/rgmii_source.sv", "tb/sdram_model.sv", "tb/modul
 
 
 def rtl_files():
-    files = [ROOT / "rtl" / "common" / "tm_pkg.sv"]
+    sources = []
     for folder in ("rtl/common", "rtl/shell", "rtl/core", "rtl/top"):
-        files += sorted(p for p in (ROOT / folder).rglob("*.sv") if p not in files)
-    files += sorted((ROOT / "sim" / "ecp5").glob("*.v"))
-    return files
+        sources += sorted((ROOT / folder).rglob("*.sv"))
+    packages = [p for p in sources if p.name.endswith("_pkg.sv")]
+    packages.sort(key=lambda p: p.name != "tm_pkg.sv")
+    modules = [p for p in sources if p not in packages and p.name != "tm_core_golden.sv"]
+    return packages + modules + sorted((ROOT / "sim" / "ecp5").glob("*.v"))
 
 
 def build(stub, jobs):
@@ -130,6 +132,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
     parser.add_argument("--variant", default="A")
     parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--binary", help="use this simulator binary and build nothing")
     options = parser.parse_args()
 
     stub = options.set == "self"
@@ -149,7 +152,9 @@ def main():
         return 1
 
     binary = BUILD / ("stub" if stub else "verilator") / "obj" / "tb_top"
-    if not options.no_build:
+    if options.binary:
+        binary = Path(options.binary).resolve()
+    elif not options.no_build:
         binary = build(stub, options.jobs)
     if binary is None or not Path(binary).exists():
         print(f"0 passed, {len(paths)} failed")

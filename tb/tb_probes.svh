@@ -13,12 +13,12 @@
 `define TB_EVENT_DATA    `TB_SCHED.ev_data
 
 // Bonded flag and slot of a flow configuration record in the trace aux field
-`define TB_TRACE_W_BONDED(aux) aux[2]
-`define TB_TRACE_W_SLOT(aux)   aux[1:0]
+`define TB_TRACE_W_BONDED(aux) aux[13]
+`define TB_TRACE_W_SLOT(aux)   aux[12:11]
 
 // Synchronized domain resets, in the bit order of the domain reset register
-`define TB_RESET_RGMII0  tb_top.u_dut.u_shell.rx0_rst
-`define TB_RESET_RGMII1  tb_top.u_dut.u_shell.rx1_rst
+`define TB_RESET_RGMII0  tb_top.u_dut.u_shell.rgmii0_rx_rst
+`define TB_RESET_RGMII1  tb_top.u_dut.u_shell.rgmii1_rx_rst
 `define TB_RESET_SYS     tb_top.u_dut.u_shell.sys_rst
 `define TB_RESET_SCHED   tb_top.u_dut.u_shell.sched_rst
 `define TB_RESET_EGRESS  tb_top.u_dut.u_shell.egress_rst

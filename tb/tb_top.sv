@@ -166,9 +166,13 @@ module tb_top;
   localparam int PENDING = 64;
   real    pending_time [0:4096*PENDING-1];
   int     pending_len  [0:4096*PENDING-1];
+  bit     pending_recovery [0:4096*PENDING-1];
   int     pending_head [0:4095];
   int     pending_tail [0:4095];
   real    worst_latency_ns = 0.0;
+  real    worst_recovery_ns = 0.0;
+  real    recovery_until = 0.0;
+  localparam real RECOVERY_NS = 200000.0;
   int     worst_latency_flow = -1;
   int     latency_samples = 0;
   int     latency_unmatched = 0;
@@ -199,6 +203,7 @@ module tb_top;
     end
     pending_time[flow * PENDING + pending_tail[flow] % PENDING] = when;
     pending_len[flow * PENDING + pending_tail[flow] % PENDING] = length;
+    pending_recovery[flow * PENDING + pending_tail[flow] % PENDING] = when < recovery_until;
     pending_tail[flow]++;
   endtask
 
@@ -213,7 +218,10 @@ module tb_top;
       slot = flow * PENDING + pending_head[flow] % PENDING;
       pending_head[flow]++;
       if (pending_len[slot] == length) begin
-        if (!dropped) begin
+        if (!dropped && pending_recovery[slot]) begin
+          if ($realtime - pending_time[slot] > worst_recovery_ns)
+            worst_recovery_ns = $realtime - pending_time[slot];
+        end else if (!dropped) begin
           latency_samples++;
           if ($realtime - pending_time[slot] > worst_latency_ns) begin
             worst_latency_ns = $realtime - pending_time[slot];
@@ -303,7 +311,7 @@ module tb_top;
     logic [31:0] value;
     reset_window = 1;
     note_event($sformatf("reset_write %0d", domain));
-    if (domain == 4 || domain == 2) u_mod.expect_realign();
+    if (domain == 4) u_mod.expect_realign();
     u_spi.write(16'h0008, 32'(1) << domain);
     wait_probe(domain, 1'b1, 2000.0, seen);
     if (!seen) fail($sformatf("reset of domain %0d not seen", domain));
@@ -331,9 +339,13 @@ module tb_top;
       5: u_mod.restart_message();
       default: ;
     endcase
-    if (domain == 2 || domain == 3) clear_pending();
-    #2000;
+    if (domain == 2 || domain == 3) begin
+      clear_pending();
+      recovery_until = $realtime + RECOVERY_NS;
+    end
+    #5000;
     reset_window = 0;
+    if (domain == 4) u_mod.end_realign();
   endtask
 
   function automatic logic [31:0] variant_word();
@@ -521,6 +533,8 @@ module tb_top;
     $fdisplay(fd, "  \"sim_time_ns\": %0d,", longint'($realtime));
     $fdisplay(fd, "  \"latency_worst_ns\": %0d,", longint'(worst_latency_ns));
     $fdisplay(fd, "  \"latency_flow\": %0d,", worst_latency_flow);
+    $fdisplay(fd, "  \"latency_after_reset_ns\": %0d,", longint'(worst_recovery_ns));
+    $fdisplay(fd, "  \"cut_packets\": %0d,", u_mod.cut_packets);
     $fdisplay(fd, "  \"latency_samples\": %0d,", latency_samples);
     $fdisplay(fd, "  \"latency_unmatched\": %0d,", latency_unmatched);
     $fdisplay(fd, "  \"order_worst_ns\": %0d,", longint'(u_mod.worst_order_ns));

@@ -59,20 +59,20 @@ module stub_shell
   initial void'($value$plusargs("stub_fault=%d", fault));
 
   // Domain resets
-  logic rx0_rst = 0, rx1_rst = 0, sys_rst = 0, sched_rst = 0, egress_rst = 0, credit_rst = 0;
+  logic rgmii0_rx_rst = 0, rgmii1_rx_rst = 0, sys_rst = 0, sched_rst = 0, egress_rst = 0, credit_rst = 0;
 
   task automatic pulse_reset(input int domain);
     #24;
     case (domain)
-      0: rx0_rst = 1;
-      1: rx1_rst = 1;
+      0: rgmii0_rx_rst = 1;
+      1: rgmii1_rx_rst = 1;
       2: sys_rst = 1;
       3: sched_rst = 1;
       4: egress_rst = 1;
       default: credit_rst = 1;
     endcase
     #128;
-    {rx0_rst, rx1_rst, sys_rst, sched_rst, egress_rst, credit_rst} = '0;
+    {rgmii0_rx_rst, rgmii1_rx_rst, sys_rst, sched_rst, egress_rst, credit_rst} = '0;
   endtask
 
   // Registers
@@ -145,6 +145,7 @@ module stub_shell
   int  frame_flow   [0:SLOTS-1];
   int  store_head = 0, store_tail = 0;
   int  frames_good = 0;
+  bit  trace_busy = 0;
 
   task automatic frame_received(input int port, input int length, input logic [7:0] bytes [0:2047],
                                 input bit good);
@@ -173,7 +174,6 @@ module stub_shell
     trace_busy = 0;
   endtask
 
-  bit trace_busy = 0;
   initial trace_valid = 0;
 
   // RGMII receive, both edges
@@ -201,7 +201,7 @@ module stub_shell
       logic error;
       value = {rxd, low};
       error = valid_low ^ ctl;
-      if (valid_low && (p ? !rx1_rst : !rx0_rst)) begin
+      if (valid_low && (p ? !rgmii1_rx_rst : !rgmii0_rx_rst)) begin
         if (!in_frame) begin
           in_frame = 1;
           preamble = 1;
