@@ -26,7 +26,7 @@ module tm_spi_port (
   // Pin synchronizers
   (* async_reg = "true" *) logic [1:0] sck_sync, cs_sync, mosi_sync;
   logic sck_last;
-  logic sck_rise, sck_fall, selected;
+  logic sck_rise, selected;
 
   always_ff @(posedge sys_clk) begin
     sck_sync  <= {sck_sync[0], spi_sck};
@@ -36,7 +36,6 @@ module tm_spi_port (
   end
 
   assign sck_rise = sck_sync[1] && !sck_last;
-  assign sck_fall = !sck_sync[1] && sck_last;
   assign selected = !cs_sync[1];
 
   // Frame decode
@@ -123,13 +122,14 @@ module tm_spi_port (
         end
       end
 
-      // MISO changes after each falling edge, read data from bit 32 on
-      if (selected && armed && !ignore && sck_fall && command == CMD_READ) begin
-        if (bit_count == 7'd32) begin
+      // MISO moves on just after the rising edge that took the previous bit, which leaves the
+      // master almost a whole SCK period of setup instead of half of one.
+      if (selected && armed && !ignore && sck_rise && command == CMD_READ) begin
+        if (bit_count == 7'd31) begin
           shift_out   <= answer_ready ? {answer[30:0], 1'b0} : {NO_ANSWER[30:0], 1'b0};
           spi_miso    <= answer_ready ? answer[31] : NO_ANSWER[31];
           answer_late <= !answer_ready;
-        end else if (bit_count > 7'd32) begin
+        end else if (bit_count > 7'd31) begin
           shift_out <= {shift_out[30:0], 1'b0};
           spi_miso  <= shift_out[31];
         end

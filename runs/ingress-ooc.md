@@ -1,0 +1,61 @@
+# Ingress port, out-of-context timing
+
+One `tm_ingress_port` (port 0) was synthesized and placed alone against 165 MHz on both of its
+clocks, which leaves about 30 % over the 125 MHz at which `rx_clk` and `sys_clk` run. The five
+IDDRX1F inputs are given their pads on the port 0 pins of the pin file, because nextpnr places DDR
+input cells only behind a constrained pad. Both clocks stay plain ports, so they are taken as
+global clocks as they are in the full design. The command was
+
+```
+tests/unit/ingress/ooc.sh 165 <seed>
+```
+
+which runs `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package CABGA554 --speed 8
+--placer static --out-of-context --freq 165`. Crossings between the two clocks are reported by
+nextpnr but are not constrained, because both go through gray pointers and reset synchronizers.
+
+## First run and fix
+
+The first version reached 78 MHz on `sys_clk` and 95 MHz on `rx_clk`.
+
+```
+Info: Max frequency for clock    'sys_clk': 77.88 MHz (FAIL at 165.00 MHz)
+Info: Max frequency for clock 'rx_clk_pad': 94.96 MHz (FAIL at 165.00 MHz)
+```
+
+On `sys_clk` the FIFO's block RAM output (4.26 ns clock to output) fed the frame classifier and
+the counter adders in the same cycle. We put a register slice behind the FIFO, registered the
+frame-close event before the counters, converted the gray pointers in a stage of their own, and
+registered the flow table address and write port. The table then still lost about 1 ns to the
+output mux and collision logic that yosys builds for a 4096 x 16 single-clock RAM, so it is now
+four 4096 x 4 slices of the dual-clock RAM on one clock.
+
+On `rx_clk` the FIFO room checks were carry chains in front of the write mux. The FIFO level is
+now registered, and the room flags are registered one cycle ahead with each threshold lowered by
+the writes that the level cannot see yet, so one entry stays free for the END of a frame whose
+data was taken. The first run also routed the receive clock through a pad buffer off the global
+network and showed five hold violations. Those went away with the clock as a plain port.
+
+## Result
+
+| | First run | Final, seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `sys_clk` Fmax (MHz) | 77.9 | 176.9 | 177.1 | 174.7 | 175.3 |
+| `rx_clk` Fmax (MHz) | 95.0 | 189.3 | 183.5 | 188.7 | 209.9 |
+| hold violations | 5 | 0 | 0 | 0 | 0 |
+
+| Resource | Count |
+|---|---|
+| LUT4 (after routing, TRELLIS_COMB) | 1,408 |
+| flip-flops | 985 |
+| DP16KD | 5 (one FIFO, four flow table) |
+| IOLOGIC | 5 |
+
+Two ports therefore take about 2,800 LUTs and 10 block RAMs of the 6,000 and 12 that the unit
+estimate allows. The worst path on `sys_clk` now starts at a flow table RAM output and ends in the
+register that holds a table read for the register bus (5.65 ns).
+
+Not covered here are the register port, the MDIO master and the idle transmit side, which are
+timed only as part of the shell. The SPI pin timing (MISO moves three to four `sys_clk` cycles
+after the SCK rising edge at the pin, which leaves about 50 ns of setup at 12.5 MHz) was not
+checked against a board budget.
