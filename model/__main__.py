@@ -11,7 +11,7 @@ def check_ops(arguments):
     except (OSError, UnicodeDecodeError) as error:
         print(f"FAIL {arguments.trace}: {error}")
         return 1
-    result = tags.check_trace(lines, arguments.variant)
+    result = tags.check_trace(lines, arguments.variant, lift_idle=not arguments.old_activation)
     print(("PASS " if result.ok else "FAIL ") + f"{arguments.trace}: {result.message}")
     if result.ok:
         print(f"tag wraps of the group clocks: {result.wraps}")
@@ -35,6 +35,8 @@ def main(argv=None):
     ops = commands.add_parser("check-ops", help="compare a recorded operation trace with the tag model")
     ops.add_argument("trace")
     ops.add_argument("--variant", choices=sorted(tags.VARIANTS), required=True)
+    ops.add_argument("--old-activation", action="store_true",
+                     help="let an idle set keep its lag when it wakes up (the rule before the lift)")
     ops.set_defaults(run=check_ops)
 
     traffic = commands.add_parser("check-traffic", help="score a testbench folder against the traffic model")
@@ -48,7 +50,8 @@ def main(argv=None):
     long.add_argument("--scenario", action="append", help="run only this scenario (repeatable)")
     long.add_argument("--write-ops", metavar="FOLDER", help="write each scenario's trace as an ops.log")
     long.add_argument("--unfair", choices=["wide", "flow-order"], default="", help="use a broken pick rule")
-    long.add_argument("--lift-idle", action="store_true", help="lift an idle set to the group clock on activation")
+    long.add_argument("--old-activation", action="store_true",
+                      help="let an idle set keep its lag when it wakes up (the rule before the lift)")
     long.add_argument("--lag-limit", type=lambda text: int(text, 0), default=tags.LAG_LIMIT,
                       help="replace D (default 2^29)")
     long.set_defaults(run=long_run)

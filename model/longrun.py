@@ -152,7 +152,7 @@ class Result:
 
 
 class LongRun:
-    def __init__(self, variant, scenario, seed, seconds, unfair="", lift_idle=False,
+    def __init__(self, variant, scenario, seed, seconds, unfair="", lift_idle=True,
                  lag_limit=LAG_LIMIT, trace=None):
         self.variant = VARIANTS[variant]
         self.scenario = scenario
@@ -461,7 +461,7 @@ def main(arguments):
         trace = [] if arguments.write_ops else None
         seed = arguments.seed + index + (1000 if arguments.variant == "B" else 0)
         run = LongRun(arguments.variant, scenario, seed, arguments.seconds, unfair=arguments.unfair,
-                      lift_idle=arguments.lift_idle, lag_limit=arguments.lag_limit, trace=trace)
+                      lift_idle=not arguments.old_activation, lag_limit=arguments.lag_limit, trace=trace)
         result = run.run()
         print(format_result(result))
         sys.stdout.flush()

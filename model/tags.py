@@ -106,12 +106,12 @@ class Scheduler:
 
     `unfair` exists so that the fairness checks can be seen to fail. With
     "wide" a pick always prefers the wide root, and with "flow-order" a set
-    is ordered by flow number alone. `lift_idle` is a proposed change that
-    is not in the RTL: a flow that activates an idle set first lifts that
-    set's clock to V. `lag_limit` replaces D for the same kind of study.
+    is ordered by flow number alone. `lift_idle=False` restores the earlier
+    activation, which gave an idle set credit for its idle time, and
+    `lag_limit` replaces D. Both are for studies only.
     """
 
-    def __init__(self, variant="A", unfair="", lift_idle=False, lag_limit=LAG_LIMIT):
+    def __init__(self, variant="A", unfair="", lift_idle=True, lag_limit=LAG_LIMIT):
         self.variant = VARIANTS[variant] if isinstance(variant, str) else variant
         self.unfair = unfair
         self.lift_idle = lift_idle
@@ -181,6 +181,8 @@ class Scheduler:
     def activate(self, number, state, length):
         group = self.groups[self.group_of_flow(number)]
         set_index = state.set_index
+
+        # A set that wakes up starts at the group clock
         if self.lift_idle and not group.members[set_index] and not group.set_pending[set_index]:
             if signed(group.set_clock[set_index] + group.offset[set_index] - group.vclock) < 0:
                 group.offset[set_index] = (group.vclock - group.set_clock[set_index]) & TAG_MASK
@@ -367,6 +369,31 @@ def apply_op(scheduler, kind, fields):
         raise ValueError(f"not an operation: {kind}")
 
 
+def flushed_answers(lines):
+    """Line numbers of empty picks that only precede a clear.
+
+    The engine answers every pick request it holds with nothing before it
+    takes EV_CLEAR, whatever the model would have picked.
+    """
+    flushed = set()
+    waiting = []
+    for number, line in enumerate(lines, 1):
+        try:
+            op = parse_op(line)
+        except ValueError:
+            return flushed
+        if op is None:
+            continue
+        kind, fields = op
+        if kind == "P" and fields[1] == -1:
+            waiting.append(number)
+            continue
+        if kind == "X":
+            flushed.update(waiting)
+        waiting = []
+    return flushed
+
+
 @dataclass
 class CheckResult:
     ok: bool
@@ -378,10 +405,11 @@ class CheckResult:
     wraps: int = 0
 
 
-def check_trace(lines, variant, unfair=""):
+def check_trace(lines, variant, unfair="", lift_idle=True):
     """Replay a recorded trace and compare every pick with the model."""
-    scheduler = Scheduler(variant, unfair=unfair)
+    scheduler = Scheduler(variant, unfair=unfair, lift_idle=lift_idle)
     result = CheckResult(False, "", 0)
+    flushed = flushed_answers(lines)
     for number, line in enumerate(lines, 1):
         result.lines = number
         try:
@@ -399,6 +427,9 @@ def check_trace(lines, variant, unfair=""):
                 apply_op(scheduler, kind, fields)
                 continue
             channel = fields[0]
+            if number in flushed:
+                result.picks += 1
+                continue
             pick = scheduler.pick(channel)
         except TraceError as error:
             result.message = f"line {number}: {error}"

@@ -41,9 +41,9 @@ def test_wide_first_rule_breaks_the_other_set_check():
 
 
 def test_idle_set_credit_and_the_lift():
-    plain = run("idle", seconds=0.2)
+    plain = run("idle", seconds=0.2, lift_idle=False)
     assert plain.figures.cross_ratio > 4
-    lifted = run("idle", seconds=0.2, lift_idle=True)
+    lifted = run("idle", seconds=0.2)
     assert lifted.figures.cross_ratio <= 1.0, longrun.format_result(lifted)
 
 

@@ -20,16 +20,17 @@ def manifest():
     return rows
 
 
-@pytest.mark.parametrize("row", manifest(), ids=lambda row: f"{row[0]}-{row[1]}")
+@pytest.mark.parametrize("row", manifest(), ids=lambda row: "-".join(row))
 def test_hand_written_case(row):
     name, variant, expect = row[:3]
+    options = dict(word.split("=", 1) for word in row[3:])
     lines = (CASES / name).read_text().splitlines()
-    result = tags.check_trace(lines, variant)
+    result = tags.check_trace(lines, variant, lift_idle=options.get("rule") != "old")
     if expect == "pass":
         assert result.ok, result.message
     else:
         assert not result.ok
-        assert result.message.startswith(f"line {row[3]}:"), result.message
+        assert result.message.startswith(f"line {options['line']}:"), result.message
 
 
 # Unbounded reference
@@ -50,6 +51,7 @@ class Unbounded:
         self.set_clock = [[0] * 5 for _ in range(groups)]
         self.offset = [[0] * 5 for _ in range(groups)]
         self.members = [[set() for _ in range(5)] for _ in range(groups)]
+        self.busy = [[0] * 5 for _ in range(groups)]
 
     def set_of(self, flow):
         iw, bonded, slot = self.config[flow]
@@ -60,6 +62,9 @@ class Unbounded:
 
     def activate(self, flow, length):
         group, index = self.group_of(flow), self.set_of(flow)
+        if self.busy[group][index] == 0:
+            self.offset[group][index] = max(self.offset[group][index], self.vclock[group] - self.set_clock[group][index])
+        self.busy[group][index] += 1
         clock = self.set_clock[group][index]
         tag = self.tag.get(flow, 0)
         if not 0 <= tag - clock <= tags.MAX_INCREMENT:
@@ -79,7 +84,11 @@ class Unbounded:
 
     def reply(self, flow, head_length, dispatched):
         self.pending[flow] = False
-        if self.count[flow] > 0:
+        if dispatched == 0:
+            self.count[flow] = 0
+        if self.count[flow] == 0:
+            self.busy[self.group_of(flow)][self.set_of(flow)] -= 1
+        else:
             self.head[flow] = head_length or self.saved[flow]
             self.members[self.group_of(flow)][self.set_of(flow)].add(flow)
 
@@ -213,7 +222,7 @@ def test_half_range_spread_is_reported():
 
 def test_lift_idle_starts_a_returning_set_at_the_group_clock():
     lines = (CASES / "offset.ops.log").read_text().splitlines()
-    model = tags.Scheduler("A", lift_idle=True)
+    model = tags.Scheduler("A")
     for line in lines:
         op = tags.parse_op(line)
         if op is None:
