@@ -1,0 +1,47 @@
+// First-word-fall-through FIFO in block RAM, one word per cycle each way
+module tm_bram_fifo #(
+  parameter int WIDTH     = 32,
+  parameter int DEPTH     = 512,
+  parameter int ADDR_BITS = $clog2(DEPTH)
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               push,
+  input  logic [WIDTH-1:0]   push_data,
+  output logic [ADDR_BITS:0] space,
+  input  logic               pop,
+  output logic [WIDTH-1:0]   head,
+  output logic               valid
+);
+  logic [ADDR_BITS:0] wr_ptr, wr_ptr_seen, rd_ptr, rd_next;
+  logic               write;
+
+  // The reader sees the write pointer one cycle late, so a word is only offered once the
+  // registered read has had a cycle to fetch it.
+  assign valid   = wr_ptr_seen != rd_ptr;
+  assign space   = (ADDR_BITS+1)'(DEPTH) - (wr_ptr - rd_ptr);
+  assign write   = push && (space != '0);
+  assign rd_next = rd_ptr + (ADDR_BITS+1)'(pop && valid);
+
+  tm_sdpram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_mem (
+    .clk     (clk),
+    .wr_en   (write),
+    .wr_addr (wr_ptr[ADDR_BITS-1:0]),
+    .wr_data (push_data),
+    .rd_en   (1'b1),
+    .rd_addr (rd_next[ADDR_BITS-1:0]),
+    .rd_data (head)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_ptr      <= '0;
+      wr_ptr_seen <= '0;
+      rd_ptr      <= '0;
+    end else begin
+      if (write) wr_ptr <= wr_ptr + 1'b1;
+      wr_ptr_seen <= wr_ptr;
+      rd_ptr      <= rd_next;
+    end
+  end
+endmodule

@@ -1,0 +1,812 @@
+// Buffer manager with 16,384 descriptors, 4,096 flow queues and the two SDRAM controllers.
+// One engine does every table operation in turn (admission, link, unlink, free, announce),
+// so the events leave in the order the work was done. Each descriptor owns one SDRAM row, and
+// its bit 0 picks the chip. Read data from both chips is merged back in dispatch order, and a
+// descriptor goes back to its chip's free list only after its read has been delivered.
+module tm_buffer
+  import tm_pkg::*;
+  import tm_buffer_pkg::*;
+#(
+  parameter int INIT_CYCLES = 12500,
+  parameter int READ_DELAY  = 6
+) (
+  input  logic          sys_clk,
+  input  logic          sys_rst,
+  input  logic          sdram_capture_clk,
+
+  input  logic          in0_valid,
+  output logic          in0_ready,
+  input  ingress_beat_t in0_beat,
+  input  logic          in1_valid,
+  output logic          in1_ready,
+  input  ingress_beat_t in1_beat,
+
+  input  logic [13:0]   cfg_reserve,
+  input  logic [13:0]   cfg_queue_limit,
+
+  output logic          rd_valid,
+  output logic [4:0]    rd_channel,
+  output read_word_t    rd_word,
+  output logic          reads_idle,
+
+  output logic [14:0]   desc_free,
+  output logic          ready,
+
+  input  logic          sched_clk,
+  input  logic          sched_rst,
+  output logic          ev_valid,
+  input  logic          ev_ready,
+  output shell_event_t  ev_data,
+  input  logic          disp_valid,
+  output logic          disp_ready,
+  input  dispatch_t     disp_data,
+
+  output logic          sdram_a_clk,
+  output logic          sdram_a_cke,
+  output logic          sdram_a_cs_n,
+  output logic          sdram_a_ras_n,
+  output logic          sdram_a_cas_n,
+  output logic          sdram_a_we_n,
+  output logic [1:0]    sdram_a_ba,
+  output logic [11:0]   sdram_a_addr,
+  output logic [3:0]    sdram_a_dqm,
+  inout  wire  [31:0]   sdram_a_dq,
+  output logic          sdram_b_clk,
+  output logic          sdram_b_cke,
+  output logic          sdram_b_cs_n,
+  output logic          sdram_b_ras_n,
+  output logic          sdram_b_cas_n,
+  output logic          sdram_b_we_n,
+  output logic [1:0]    sdram_b_ba,
+  output logic [11:0]   sdram_b_addr,
+  output logic [3:0]    sdram_b_dqm,
+  inout  wire  [31:0]   sdram_b_dq
+);
+  localparam int CHIP_DESC = NUM_DESC / 2;
+
+  // Microsecond time stamp
+  logic [6:0]  us_prescale;
+  logic [31:0] now_us;
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) begin
+      us_prescale <= '0;
+      now_us      <= '0;
+    end else if (us_prescale == 7'd124) begin
+      us_prescale <= '0;
+      now_us      <= now_us + 1'b1;
+    end else begin
+      us_prescale <= us_prescale + 1'b1;
+    end
+  end
+
+  // Core reset seen in sys_clk
+  logic core_down;
+
+  tm_reset_sync #(.STAGES(3)) u_core_down (.clk(sys_clk), .rst_in(sched_rst), .rst_out(core_down));
+
+  // Dispatch crossing
+  logic      disp_fifo_valid, disp_fifo_pop;
+  dispatch_t disp_fifo_data;
+
+  tm_async_fifo #(.WIDTH($bits(dispatch_t)), .ADDR_BITS(4)) u_disp_fifo (
+    .wr_clk   (sched_clk),
+    .wr_rst   (sched_rst),
+    .wr_clear (1'b0),
+    .wr_valid (disp_valid),
+    .wr_ready (disp_ready),
+    .wr_data  (disp_data),
+    .wr_level (),
+    .rd_clk   (sys_clk),
+    .rd_rst   (sys_rst),
+    .rd_clear (1'b0),
+    .rd_valid (disp_fifo_valid),
+    .rd_ready (disp_fifo_pop),
+    .rd_data  (disp_fifo_data),
+    .rd_level ()
+  );
+
+  // Event crossing, registered toward the core
+  logic         ev_push, ev_room;
+  shell_event_t ev_word;
+  logic         ev_fifo_valid, ev_fifo_pop;
+  shell_event_t ev_fifo_data;
+
+  tm_async_fifo #(.WIDTH($bits(shell_event_t)), .ADDR_BITS(4)) u_event_fifo (
+    .wr_clk   (sys_clk),
+    .wr_rst   (sys_rst),
+    .wr_clear (1'b0),
+    .wr_valid (ev_push),
+    .wr_ready (ev_room),
+    .wr_data  (ev_word),
+    .wr_level (),
+    .rd_clk   (sched_clk),
+    .rd_rst   (sched_rst),
+    .rd_clear (1'b0),
+    .rd_valid (ev_fifo_valid),
+    .rd_ready (ev_fifo_pop),
+    .rd_data  (ev_fifo_data),
+    .rd_level ()
+  );
+
+  // A sys reset also empties the output register, so EV_CLEAR is the next event the core sees
+  logic sys_down;
+
+  tm_reset_sync #(.STAGES(3)) u_sys_down (.clk(sched_clk), .rst_in(sys_rst), .rst_out(sys_down));
+
+  assign ev_fifo_pop = !ev_valid || ev_ready;
+
+  always_ff @(posedge sched_clk) begin
+    if (sched_rst || sys_down) begin
+      ev_valid <= 1'b0;
+      ev_data  <= '0;
+    end else if (ev_fifo_pop) begin
+      ev_valid <= ev_fifo_valid;
+      ev_data  <= ev_fifo_data;
+    end
+  end
+
+  // Ingress ports
+  logic [1:0]        port_start_req, port_start_flow_valid, port_start_done;
+  logic [1:0][11:0]  port_start_flow;
+  logic [1:0]        port_open_valid;
+  logic [1:0][11:0]  port_open_flow;
+  logic [1:0]        port_end_req, port_end_good, port_end_done;
+  logic [1:0][2:0]   port_end_reason;
+  logic [1:0][11:0]  port_end_flow;
+  logic [1:0][13:0]  port_end_desc;
+  logic [1:0][10:0]  port_end_len;
+  logic              grant_admitted;
+  logic [13:0]       grant_desc;
+  logic [2:0]        grant_reason;
+
+  // Lane wiring, index [chip][port]
+  logic [1:0][1:0]       lane_word_valid, lane_word_ready, lane_cmd_valid, lane_cmd_ready;
+  logic [1:0][1:0][31:0] lane_word;
+  write_cmd_t [1:0][1:0] lane_cmd;
+  logic [1:0][1:0]       port_word_valid, port_word_ready, port_cmd_valid, port_cmd_ready;
+  logic [1:0][31:0]      port_word;
+  write_cmd_t [1:0]      port_cmd;
+
+  logic          [1:0] beat_valid, beat_ready;
+  ingress_beat_t [1:0] beat;
+
+  assign beat_valid = {in1_valid, in0_valid};
+  assign beat       = {in1_beat, in0_beat};
+  assign in0_ready  = beat_ready[0] && !sys_rst;
+  assign in1_ready  = beat_ready[1] && !sys_rst;
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    tm_buffer_port u_port (
+      .clk              (sys_clk),
+      .rst              (sys_rst),
+      .enable           (ready),
+      .now_us           (now_us),
+      .beat_valid       (beat_valid[port]),
+      .beat_ready       (beat_ready[port]),
+      .beat             (beat[port]),
+      .start_req        (port_start_req[port]),
+      .start_flow_valid (port_start_flow_valid[port]),
+      .start_flow       (port_start_flow[port]),
+      .start_done       (port_start_done[port]),
+      .start_admitted   (grant_admitted),
+      .start_desc       (grant_desc),
+      .start_reason     (grant_reason),
+      .open_valid       (port_open_valid[port]),
+      .open_flow        (port_open_flow[port]),
+      .end_req          (port_end_req[port]),
+      .end_good         (port_end_good[port]),
+      .end_reason       (port_end_reason[port]),
+      .end_flow         (port_end_flow[port]),
+      .end_desc         (port_end_desc[port]),
+      .end_len          (port_end_len[port]),
+      .end_done         (port_end_done[port]),
+      .word_valid       (port_word_valid[port]),
+      .word_ready       (port_word_ready[port]),
+      .word             (port_word[port]),
+      .cmd_valid        (port_cmd_valid[port]),
+      .cmd_ready        (port_cmd_ready[port]),
+      .cmd              (port_cmd[port])
+    );
+
+    for (genvar chip = 0; chip < 2; chip++) begin : g_chip
+      assign lane_word_valid[chip][port] = port_word_valid[port][chip];
+      assign lane_word[chip][port]       = port_word[port];
+      assign lane_cmd_valid[chip][port]  = port_cmd_valid[port][chip];
+      assign lane_cmd[chip][port]        = port_cmd[port];
+      assign port_word_ready[port][chip] = lane_word_ready[chip][port];
+      assign port_cmd_ready[port][chip]  = lane_cmd_ready[chip][port];
+    end
+  end
+
+  // Tables
+  logic        queue_wr_en, queue_rd_en;
+  logic [11:0] queue_wr_addr, queue_rd_addr;
+  logic [41:0] queue_wr_data, queue_rd_data;
+  logic        next_wr_en, next_rd_en;
+  logic [13:0] next_wr_addr, next_rd_addr, next_wr_data, next_rd_data;
+  logic        len_wr_en, len_rd_en;
+  logic [13:0] len_wr_addr, len_rd_addr;
+  logic [10:0] len_wr_data, len_rd_data;
+
+  tm_sdpram #(.WIDTH(42), .DEPTH(SHELL_FLOWS)) u_queue_ram (
+    .clk(sys_clk), .wr_en(queue_wr_en), .wr_addr(queue_wr_addr), .wr_data(queue_wr_data),
+    .rd_en(queue_rd_en), .rd_addr(queue_rd_addr), .rd_data(queue_rd_data)
+  );
+
+  tm_sdpram #(.WIDTH(14), .DEPTH(NUM_DESC)) u_next_ram (
+    .clk(sys_clk), .wr_en(next_wr_en), .wr_addr(next_wr_addr), .wr_data(next_wr_data),
+    .rd_en(next_rd_en), .rd_addr(next_rd_addr), .rd_data(next_rd_data)
+  );
+
+  tm_sdpram #(.WIDTH(11), .DEPTH(NUM_DESC)) u_len_ram (
+    .clk(sys_clk), .wr_en(len_wr_en), .wr_addr(len_wr_addr), .wr_data(len_wr_data),
+    .rd_en(len_rd_en), .rd_addr(len_rd_addr), .rd_data(len_rd_data)
+  );
+
+  logic [13:0] q_head, q_tail, q_count;
+  assign {q_head, q_tail, q_count} = queue_rd_data;
+
+  // Read side queues
+  logic [1:0]      chip_rd_cmd_valid, chip_rd_cmd_ready;
+  read_cmd_t       engine_rd_cmd;
+  logic            order_push, order_full, order_empty, order_pop;
+  order_t          order_in, order_head;
+
+  tm_lut_fifo #(.WIDTH($bits(order_t)), .DEPTH(32)) u_order (
+    .clk       (sys_clk),
+    .rst       (sys_rst),
+    .push      (order_push),
+    .push_data (order_in),
+    .full      (order_full),
+    .pop       (order_pop),
+    .head      (order_head),
+    .empty     (order_empty)
+  );
+
+  // Release sources: read delivered, dropped frame written on chip 0 or chip 1
+  logic        merge_release_valid, merge_release_ready;
+  logic [13:0] merge_release_desc;
+  logic [1:0]  chip_release_valid, chip_release_ready;
+  logic [1:0][13:0] chip_release_desc;
+
+  // Engine
+  typedef enum logic [3:0] {
+    E_INIT,
+    E_IDLE,
+    E_START,
+    E_LINK,
+    E_UNLINK,
+    E_UNLINK_NEXT,
+    E_UNLINK_HEAD,
+    E_WALK,
+    E_WALK_HEAD
+  } engine_state_t;
+
+  typedef enum logic [2:0] {
+    PICK_NONE,
+    PICK_CLEAR,
+    PICK_RELEASE,
+    PICK_DISPATCH,
+    PICK_END,
+    PICK_START,
+    PICK_WALK
+  } pick_t;
+
+  engine_state_t state;
+  pick_t         pick;
+  logic [11:0]   init_flow;
+  logic          clear_pending, walk_wanted, walk_active;
+  logic [11:0]   walk_flow;
+  logic          port_turn, alloc_turn;
+  logic          op_port;
+  logic          op_chip;
+  logic [11:0]   op_flow;
+  logic [4:0]    op_channel;
+  logic [15:0]   op_tag;
+  logic [13:0]   op_desc;
+  logic [10:0]   op_len;
+
+  logic [1:0][13:0] fresh_next;
+  logic [1:0][13:0] linked_count;
+  logic [1:0][13:0] free_head, free_tail;
+  logic [14:0]      free_total;
+
+  logic [1:0]  chip_has_free;
+  logic        alloc_chip;
+  logic        end_pick, start_pick;
+  logic        release_any;
+  logic [13:0] freed;
+  logic        freed_chip;
+  logic        dispatch_ok;
+  logic        dispatch_busy;
+  logic        other_open;
+  logic [13:0] chip_fresh, chip_free_head;
+
+  assign chip_fresh     = fresh_next[op_chip];
+  assign chip_free_head = free_head[op_chip];
+
+  assign chip_has_free[0] = fresh_next[0] != 14'(CHIP_DESC) || linked_count[0] != '0;
+  assign chip_has_free[1] = fresh_next[1] != 14'(CHIP_DESC) || linked_count[1] != '0;
+  assign alloc_chip       = chip_has_free[alloc_turn] ? alloc_turn : !alloc_turn;
+
+  assign end_pick    = port_end_req[port_turn] ? port_turn : !port_turn;
+  assign start_pick  = port_start_req[port_turn] ? port_turn : !port_turn;
+  assign release_any = merge_release_valid || (|chip_release_valid);
+  assign freed       = merge_release_valid   ? merge_release_desc :
+                       chip_release_valid[0] ? chip_release_desc[0] : chip_release_desc[1];
+  assign freed_chip  = freed[0];
+  assign dispatch_ok = disp_fifo_valid && !order_full && (&chip_rd_cmd_ready) && !clear_pending;
+
+  function automatic shell_event_t make_event(input event_kind_t kind, input logic [11:0] flow,
+                                              input logic [10:0] len, input logic [13:0] aux);
+    shell_event_t word;
+    word.kind = kind;
+    word.flow = flow;
+    word.len  = len;
+    word.aux  = aux;
+    return word;
+  endfunction
+
+  // Events are dropped until EV_CLEAR has gone out. During a walk, arrivals at flows the walk
+  // has not reached yet are left out, because the walk's announce will count them. Replies are
+  // always sent so that no dispatch goes unanswered.
+  logic ev_discard, ev_can, ev_flow_hidden;
+
+  assign ev_discard     = clear_pending;
+  assign ev_can         = ev_discard || ev_room;
+  assign ev_flow_hidden = walk_active && op_flow >= walk_flow;
+
+  always_comb begin
+    pick = PICK_NONE;
+    if (state == E_IDLE) begin
+      if (clear_pending && !core_down && ev_room) pick = PICK_CLEAR;
+      else if (release_any)                       pick = PICK_RELEASE;
+      else if (dispatch_ok && ev_can)             pick = PICK_DISPATCH;
+      else if ((|port_end_req) && ev_can)         pick = PICK_END;
+      else if (|port_start_req)                   pick = PICK_START;
+      else if (walk_active && ev_can)             pick = PICK_WALK;
+    end
+  end
+
+  // Table ports, events and handshakes of the current step
+  always_comb begin
+    queue_rd_en   = state == E_IDLE;
+    queue_rd_addr = walk_flow;
+    queue_wr_en   = 1'b0;
+    queue_wr_addr = op_flow;
+    queue_wr_data = '0;
+    next_rd_en    = 1'b0;
+    next_rd_addr  = q_head;
+    next_wr_en    = 1'b0;
+    next_wr_addr  = q_tail;
+    next_wr_data  = op_desc;
+    len_rd_en     = 1'b0;
+    len_rd_addr   = q_head;
+    len_wr_en     = 1'b0;
+    len_wr_addr   = port_end_desc[end_pick];
+    len_wr_data   = port_end_len[end_pick];
+
+    ev_push = 1'b0;
+    ev_word = make_event(EV_CLEAR, 12'd0, 11'd0, 14'd0);
+
+    port_start_done     = '0;
+    port_end_done       = '0;
+    grant_admitted      = 1'b0;
+    grant_desc          = (chip_fresh != 14'(CHIP_DESC)) ? {chip_fresh[12:0], op_chip} : chip_free_head;
+    grant_reason        = DROP_NO_FLOW;
+    disp_fifo_pop       = 1'b0;
+    merge_release_ready = 1'b0;
+    chip_release_ready  = '0;
+    chip_rd_cmd_valid   = '0;
+    engine_rd_cmd.desc  = q_head;
+    engine_rd_cmd.words = 9'(HEAD_WORDS) + 9'((len_rd_data + 11'd3) >> 2);
+    order_push          = 1'b0;
+    order_in.chip       = q_head[0];
+    order_in.desc       = q_head;
+    order_in.channel    = op_channel;
+    order_in.tag        = op_tag;
+    order_in.len        = len_rd_data;
+
+    case (state)
+      E_INIT: begin
+        queue_wr_en   = 1'b1;
+        queue_wr_addr = init_flow;
+      end
+
+      E_IDLE: begin
+        next_rd_en   = 1'b1;
+        next_rd_addr = free_head[alloc_chip];
+        case (pick)
+          PICK_CLEAR: ev_push = 1'b1;
+          PICK_RELEASE: begin
+            merge_release_ready   = merge_release_valid;
+            chip_release_ready[0] = !merge_release_valid && chip_release_valid[0];
+            chip_release_ready[1] = !merge_release_valid && !chip_release_valid[0];
+            next_wr_en   = linked_count[freed_chip] != '0;
+            next_wr_addr = free_tail[freed_chip];
+            next_wr_data = freed;
+          end
+          PICK_DISPATCH: begin
+            queue_rd_addr = disp_fifo_data.flow;
+            disp_fifo_pop = 1'b1;
+          end
+          PICK_END: begin
+            queue_rd_addr = port_end_flow[end_pick];
+            if (port_end_good[end_pick]) begin
+              len_wr_en = 1'b1;
+            end else begin
+              ev_push = !ev_discard;
+              ev_word = make_event(EV_DROP, port_end_flow[end_pick], port_end_len[end_pick], 14'(port_end_reason[end_pick]));
+              port_end_done[end_pick] = 1'b1;
+            end
+          end
+          PICK_START: queue_rd_addr = port_start_flow[start_pick];
+          default: ;
+        endcase
+      end
+
+      E_START: begin
+        if (!port_start_flow_valid[op_port])                                    grant_reason = DROP_NO_FLOW;
+        else if (free_total <= {1'b0, cfg_reserve} || !chip_has_free[op_chip])  grant_reason = DROP_RESERVE;
+        else if (q_count + 14'(other_open) >= cfg_queue_limit)                  grant_reason = DROP_QUEUE_LIMIT;
+        else                                                                    grant_admitted = 1'b1;
+        port_start_done[op_port] = 1'b1;
+      end
+
+      E_LINK: begin
+        queue_wr_en = 1'b1;
+        if (q_count == '0) begin
+          queue_wr_data = {op_desc, op_desc, 14'd1};
+        end else begin
+          queue_wr_data = {q_head, op_desc, q_count + 1'b1};
+          next_wr_en    = 1'b1;
+        end
+        ev_push = !ev_discard && !ev_flow_hidden;
+        ev_word = make_event(EV_ARRIVAL, op_flow, op_len, 14'd0);
+        port_end_done[op_port] = 1'b1;
+      end
+
+      E_UNLINK: begin
+        if (q_count == '0) begin
+          ev_push = !ev_discard;
+          ev_word = make_event(EV_REPLY, op_flow, 11'd0, 14'd0);
+        end else begin
+          next_rd_en = 1'b1;
+          len_rd_en  = 1'b1;
+        end
+      end
+
+      E_UNLINK_NEXT: begin
+        len_rd_en     = 1'b1;
+        len_rd_addr   = next_rd_data;
+        queue_wr_en   = 1'b1;
+        queue_wr_data = (q_count == 14'd1) ? '0 : {next_rd_data, q_tail, q_count - 1'b1};
+        if (q_count == 14'd1) begin
+          ev_push = !ev_discard;
+          ev_word = make_event(EV_REPLY, op_flow, 11'd0, 14'(len_rd_data));
+        end
+        chip_rd_cmd_valid[q_head[0]] = 1'b1;
+        order_push = 1'b1;
+      end
+
+      E_UNLINK_HEAD: begin
+        ev_push = !ev_discard;
+        ev_word = make_event(EV_REPLY, op_flow, len_rd_data, 14'(op_len));
+      end
+
+      E_WALK: begin
+        len_rd_en = q_count != '0;
+      end
+
+      E_WALK_HEAD: begin
+        ev_push = !ev_discard;
+        ev_word = make_event(EV_ANNOUNCE, op_flow, len_rd_data, q_count);
+      end
+
+      default: ;
+    endcase
+  end
+
+  assign other_open = port_open_valid[!op_port] && port_open_flow[!op_port] == op_flow;
+
+  assign dispatch_busy = state == E_UNLINK || state == E_UNLINK_NEXT || state == E_UNLINK_HEAD;
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) begin
+      state         <= E_INIT;
+      init_flow     <= '0;
+      clear_pending <= 1'b1;
+      walk_wanted   <= 1'b0;
+      walk_active   <= 1'b0;
+      walk_flow     <= '0;
+      port_turn     <= 1'b0;
+      alloc_turn    <= 1'b0;
+      op_port       <= 1'b0;
+      op_chip       <= 1'b0;
+      op_flow       <= '0;
+      op_channel    <= '0;
+      op_tag        <= '0;
+      op_desc       <= '0;
+      op_len        <= '0;
+      fresh_next    <= '0;
+      linked_count  <= '0;
+      free_head     <= '0;
+      free_tail     <= '0;
+      free_total    <= 15'(NUM_DESC);
+    end else begin
+      case (state)
+        E_INIT: begin
+          init_flow <= init_flow + 1'b1;
+          if (init_flow == 12'(SHELL_FLOWS - 1)) state <= E_IDLE;
+        end
+
+        E_IDLE: begin
+          case (pick)
+            PICK_CLEAR: begin
+              clear_pending <= 1'b0;
+              walk_active   <= walk_wanted;
+              walk_wanted   <= 1'b0;
+              walk_flow     <= '0;
+            end
+
+            PICK_RELEASE: begin
+              if (linked_count[freed_chip] == '0) free_head[freed_chip] <= freed;
+              free_tail[freed_chip]    <= freed;
+              linked_count[freed_chip] <= linked_count[freed_chip] + 1'b1;
+              free_total               <= free_total + 1'b1;
+            end
+
+            PICK_DISPATCH: begin
+              op_flow    <= disp_fifo_data.flow;
+              op_channel <= disp_fifo_data.channel;
+              op_tag     <= disp_fifo_data.tag;
+              state      <= E_UNLINK;
+            end
+
+            PICK_END: begin
+              op_port   <= end_pick;
+              op_flow   <= port_end_flow[end_pick];
+              op_desc   <= port_end_desc[end_pick];
+              op_len    <= port_end_len[end_pick];
+              port_turn <= !end_pick;
+              if (port_end_good[end_pick]) state <= E_LINK;
+            end
+
+            PICK_START: begin
+              op_port   <= start_pick;
+              op_flow   <= port_start_flow[start_pick];
+              op_chip   <= alloc_chip;
+              port_turn <= !start_pick;
+              state     <= E_START;
+            end
+
+            PICK_WALK: begin
+              op_flow <= walk_flow;
+              state   <= E_WALK;
+            end
+
+            default: ;
+          endcase
+        end
+
+        E_START: begin
+          if (grant_admitted) begin
+            free_total <= free_total - 1'b1;
+            alloc_turn <= !op_chip;
+            if (fresh_next[op_chip] != 14'(CHIP_DESC)) begin
+              fresh_next[op_chip] <= fresh_next[op_chip] + 1'b1;
+            end else begin
+              free_head[op_chip]    <= next_rd_data;
+              linked_count[op_chip] <= linked_count[op_chip] - 1'b1;
+            end
+          end
+          state <= E_IDLE;
+        end
+
+        E_LINK: state <= E_IDLE;
+
+        E_UNLINK: begin
+          if (q_count == '0) state <= E_IDLE;
+          else               state <= E_UNLINK_NEXT;
+        end
+
+        E_UNLINK_NEXT: begin
+          op_len <= len_rd_data;
+          if (q_count == 14'd1) state <= E_IDLE;
+          else                  state <= E_UNLINK_HEAD;
+        end
+
+        E_UNLINK_HEAD: state <= E_IDLE;
+
+        E_WALK: begin
+          if (q_count == '0) begin
+            walk_flow <= walk_flow + 1'b1;
+            if (walk_flow == 12'(SHELL_FLOWS - 1)) walk_active <= 1'b0;
+            state <= E_IDLE;
+          end else begin
+            state <= E_WALK_HEAD;
+          end
+        end
+
+        E_WALK_HEAD: begin
+          walk_flow <= walk_flow + 1'b1;
+          if (walk_flow == 12'(SHELL_FLOWS - 1)) walk_active <= 1'b0;
+          state <= E_IDLE;
+        end
+
+        default: state <= E_IDLE;
+      endcase
+
+      // A core reset wipes its queue state, so it gets EV_CLEAR and a fresh walk
+      if (core_down) begin
+        clear_pending <= 1'b1;
+        walk_wanted   <= 1'b1;
+        walk_active   <= 1'b0;
+      end
+    end
+  end
+
+  assign desc_free = free_total;
+
+  // Read data merger
+  logic [1:0]       chip_rd_data_valid;
+  logic [1:0][31:0] chip_rd_data;
+  logic [1:0]       chip_rd_pop;
+  logic [1:0]       chip_fifo_valid;
+  logic [1:0][31:0] chip_fifo_head;
+  logic [1:0]       chip_reads_busy;
+  logic [1:0]       chip_ready;
+
+  for (genvar chip = 0; chip < 2; chip++) begin : g_read_fifo
+    tm_bram_fifo #(.WIDTH(32), .DEPTH(512)) u_read_data (
+      .clk       (sys_clk),
+      .rst       (sys_rst),
+      .push      (chip_rd_data_valid[chip]),
+      .push_data (chip_rd_data[chip]),
+      .space     (),
+      .pop       (chip_rd_pop[chip]),
+      .head      (chip_fifo_head[chip]),
+      .valid     (chip_fifo_valid[chip])
+    );
+  end
+
+  logic        merge_busy;
+  logic        merge_chip;
+  logic [13:0] merge_desc;
+  logic [1:0]  merge_bytes;
+  logic [4:0]  merge_channel;
+  logic [8:0]  merge_left;
+  logic        merge_take;
+
+  assign order_pop  = !merge_busy && !order_empty;
+  assign merge_take = merge_busy && chip_fifo_valid[merge_chip] &&
+                      !(merge_left == 9'd1 && merge_release_valid);
+  assign chip_rd_pop[0] = merge_take && !merge_chip;
+  assign chip_rd_pop[1] = merge_take && merge_chip;
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) begin
+      merge_busy          <= 1'b0;
+      merge_chip          <= 1'b0;
+      merge_desc          <= '0;
+      merge_bytes         <= '0;
+      merge_channel       <= '0;
+      merge_left          <= '0;
+      merge_release_valid <= 1'b0;
+      merge_release_desc  <= '0;
+      rd_valid            <= 1'b0;
+      rd_channel          <= '0;
+      rd_word             <= '0;
+    end else begin
+      rd_valid <= 1'b0;
+      if (merge_release_ready) merge_release_valid <= 1'b0;
+
+      if (order_pop) begin
+        merge_busy    <= 1'b1;
+        merge_chip    <= order_head.chip;
+        merge_desc    <= order_head.desc;
+        merge_bytes   <= order_head.len[1:0];
+        merge_channel <= order_head.channel;
+        merge_left    <= 9'(HEAD_WORDS) + 9'((order_head.len + 11'd3) >> 2);
+        rd_valid      <= 1'b1;
+        rd_channel    <= order_head.channel;
+        rd_word.first <= 1'b1;
+        rd_word.last  <= 1'b0;
+        rd_word.bytes <= 2'd0;
+        rd_word.data  <= {order_head.tag, 5'b0, order_head.len};
+      end
+
+      if (merge_take) begin
+        rd_valid   <= 1'b1;
+        rd_channel <= merge_channel;
+        rd_word.first <= 1'b0;
+        rd_word.last  <= merge_left == 9'd1;
+        rd_word.bytes <= (merge_left == 9'd1) ? merge_bytes : 2'd0;
+        rd_word.data  <= chip_fifo_head[merge_chip];
+        merge_left <= merge_left - 1'b1;
+        if (merge_left == 9'd1) begin
+          merge_busy          <= 1'b0;
+          merge_release_valid <= 1'b1;
+          merge_release_desc  <= merge_desc;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) reads_idle <= 1'b0;
+    else         reads_idle <= !disp_fifo_valid && !dispatch_busy && order_empty && !merge_busy &&
+                              !(|chip_reads_busy);
+  end
+
+  // SDRAM controllers
+
+  tm_sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .READ_DELAY(READ_DELAY)) u_sdram_a (
+    .clk           (sys_clk),
+    .rst           (sys_rst),
+    .capture_clk   (sdram_capture_clk),
+    .ready         (chip_ready[0]),
+    .wr_word_valid (lane_word_valid[0]),
+    .wr_word_ready (lane_word_ready[0]),
+    .wr_word       (lane_word[0]),
+    .wr_cmd_valid  (lane_cmd_valid[0]),
+    .wr_cmd_ready  (lane_cmd_ready[0]),
+    .wr_cmd        (lane_cmd[0]),
+    .rd_cmd_valid  (chip_rd_cmd_valid[0]),
+    .rd_cmd_ready  (chip_rd_cmd_ready[0]),
+    .rd_cmd        (engine_rd_cmd),
+    .rd_data_valid (chip_rd_data_valid[0]),
+    .rd_data       (chip_rd_data[0]),
+    .rd_data_pop   (chip_rd_pop[0]),
+    .reads_busy    (chip_reads_busy[0]),
+    .release_valid (chip_release_valid[0]),
+    .release_ready (chip_release_ready[0]),
+    .release_desc  (chip_release_desc[0]),
+    .sdram_clk     (sdram_a_clk),
+    .sdram_cke     (sdram_a_cke),
+    .sdram_cs_n    (sdram_a_cs_n),
+    .sdram_ras_n   (sdram_a_ras_n),
+    .sdram_cas_n   (sdram_a_cas_n),
+    .sdram_we_n    (sdram_a_we_n),
+    .sdram_ba      (sdram_a_ba),
+    .sdram_addr    (sdram_a_addr),
+    .sdram_dqm     (sdram_a_dqm),
+    .sdram_dq      (sdram_a_dq)
+  );
+
+  tm_sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .READ_DELAY(READ_DELAY)) u_sdram_b (
+    .clk           (sys_clk),
+    .rst           (sys_rst),
+    .capture_clk   (sdram_capture_clk),
+    .ready         (chip_ready[1]),
+    .wr_word_valid (lane_word_valid[1]),
+    .wr_word_ready (lane_word_ready[1]),
+    .wr_word       (lane_word[1]),
+    .wr_cmd_valid  (lane_cmd_valid[1]),
+    .wr_cmd_ready  (lane_cmd_ready[1]),
+    .wr_cmd        (lane_cmd[1]),
+    .rd_cmd_valid  (chip_rd_cmd_valid[1]),
+    .rd_cmd_ready  (chip_rd_cmd_ready[1]),
+    .rd_cmd        (engine_rd_cmd),
+    .rd_data_valid (chip_rd_data_valid[1]),
+    .rd_data       (chip_rd_data[1]),
+    .rd_data_pop   (chip_rd_pop[1]),
+    .reads_busy    (chip_reads_busy[1]),
+    .release_valid (chip_release_valid[1]),
+    .release_ready (chip_release_ready[1]),
+    .release_desc  (chip_release_desc[1]),
+    .sdram_clk     (sdram_b_clk),
+    .sdram_cke     (sdram_b_cke),
+    .sdram_cs_n    (sdram_b_cs_n),
+    .sdram_ras_n   (sdram_b_ras_n),
+    .sdram_cas_n   (sdram_b_cas_n),
+    .sdram_we_n    (sdram_b_we_n),
+    .sdram_ba      (sdram_b_ba),
+    .sdram_addr    (sdram_b_addr),
+    .sdram_dqm     (sdram_b_dqm),
+    .sdram_dq      (sdram_b_dq)
+  );
+
+  assign ready = state != E_INIT && (&chip_ready);
+endmodule

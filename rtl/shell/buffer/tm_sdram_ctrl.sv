@@ -1,0 +1,451 @@
+// Controller for one 256 Mbit x32 SDR SDRAM at 125 MHz, CAS latency 3, burst length 1.
+// Two write lanes (one per ingress port) and one read queue. Writes always go first, and a
+// read is started or continued only while no write command waits, so every write queued
+// before a read has been issued when that read goes out. Reads run in chunks of at most 64
+// beats. Each access opens one row, streams one column per cycle, and closes the row unless
+// the next command continues on the same row in the same direction.
+module tm_sdram_ctrl
+  import tm_buffer_pkg::*;
+#(
+  parameter int INIT_CYCLES    = 12500,
+  parameter int REFRESH_CYCLES = 1850,
+  parameter int READ_DELAY     = 6,
+  parameter int READ_FIFO      = 512
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              capture_clk,
+  output logic              ready,
+
+  input  logic [1:0]        wr_word_valid,
+  output logic [1:0]        wr_word_ready,
+  input  logic [1:0][31:0]  wr_word,
+  input  logic [1:0]        wr_cmd_valid,
+  output logic [1:0]        wr_cmd_ready,
+  input  write_cmd_t [1:0]  wr_cmd,
+
+  input  logic              rd_cmd_valid,
+  output logic              rd_cmd_ready,
+  input  read_cmd_t         rd_cmd,
+  output logic              rd_data_valid,
+  output logic [31:0]       rd_data,
+  input  logic              rd_data_pop,
+  output logic              reads_busy,
+
+  output logic              release_valid,
+  input  logic              release_ready,
+  output logic [13:0]       release_desc,
+
+  output logic              sdram_clk,
+  output logic              sdram_cke,
+  output logic              sdram_cs_n,
+  output logic              sdram_ras_n,
+  output logic              sdram_cas_n,
+  output logic              sdram_we_n,
+  output logic [1:0]        sdram_ba,
+  output logic [11:0]       sdram_addr,
+  output logic [3:0]        sdram_dqm,
+  inout  wire  [31:0]       sdram_dq
+);
+  // Assumed device timing in 8 ns cycles
+  localparam int T_RCD = 3;
+  localparam int T_RP  = 3;
+  localparam int T_RAS = 6;
+  localparam int T_RC  = 9;
+  localparam int T_WR  = 2;
+  localparam int T_MRD = 2;
+  localparam int T_RFC = 9;
+  localparam int INIT_REFRESHES = 8;
+
+  // Burst length 1, sequential, CAS latency 3, programmed write burst
+  localparam logic [11:0] MODE_WORD = 12'h030;
+
+  localparam logic [3:0] CMD_NOP       = 4'b0111;
+  localparam logic [3:0] CMD_ACTIVE    = 4'b0011;
+  localparam logic [3:0] CMD_READ      = 4'b0101;
+  localparam logic [3:0] CMD_WRITE     = 4'b0100;
+  localparam logic [3:0] CMD_PRECHARGE = 4'b0010;
+  localparam logic [3:0] CMD_REFRESH   = 4'b0001;
+  localparam logic [3:0] CMD_MODE      = 4'b0000;
+
+  typedef enum logic [2:0] {
+    S_INIT_WAIT,
+    S_INIT_PRECHARGE,
+    S_INIT_REFRESH,
+    S_INIT_MODE,
+    S_IDLE,
+    S_BURST,
+    S_CLOSE
+  } state_t;
+
+  // Write lanes
+  logic [1:0]        lane_data_valid;
+  logic [1:0][31:0]  lane_data;
+  logic [1:0]        lane_data_pop;
+  logic [1:0]        lane_cmd_empty;
+  logic [1:0]        lane_cmd_full;
+  logic [1:0]        lane_cmd_pop;
+  write_cmd_t [1:0]  lane_cmd;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [9:0] space;
+
+    tm_bram_fifo #(.WIDTH(32), .DEPTH(512)) u_data (
+      .clk       (clk),
+      .rst       (rst),
+      .push      (wr_word_valid[lane] && wr_word_ready[lane]),
+      .push_data (wr_word[lane]),
+      .space     (space),
+      .pop       (lane_data_pop[lane]),
+      .head      (lane_data[lane]),
+      .valid     (lane_data_valid[lane])
+    );
+
+    assign wr_word_ready[lane] = space != '0;
+
+    tm_lut_fifo #(.WIDTH($bits(write_cmd_t)), .DEPTH(16)) u_cmd (
+      .clk       (clk),
+      .rst       (rst),
+      .push      (wr_cmd_valid[lane]),
+      .push_data (wr_cmd[lane]),
+      .full      (lane_cmd_full[lane]),
+      .pop       (lane_cmd_pop[lane]),
+      .head      (lane_cmd[lane]),
+      .empty     (lane_cmd_empty[lane])
+    );
+
+    assign wr_cmd_ready[lane] = !lane_cmd_full[lane];
+  end
+
+  // Read queue
+  logic      read_cmd_empty, read_cmd_full, read_cmd_pop;
+  read_cmd_t read_head;
+
+  tm_lut_fifo #(.WIDTH($bits(read_cmd_t)), .DEPTH(16)) u_read_cmd (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (rd_cmd_valid),
+    .push_data (rd_cmd),
+    .full      (read_cmd_full),
+    .pop       (read_cmd_pop),
+    .head      (read_head),
+    .empty     (read_cmd_empty)
+  );
+
+  assign rd_cmd_ready = !read_cmd_full;
+
+  // Controller state
+  state_t      state;
+  logic [13:0] init_timer;
+  logic [3:0]  init_refreshes;
+  logic [3:0]  since_active, since_precharge, since_refresh, since_write, since_mode;
+  logic [10:0] refresh_timer;
+  logic        refresh_due;
+  logic        lane_turn;
+
+  logic        op_write;
+  logic        op_lane;
+  logic [13:0] op_desc;
+  logic [8:0]  op_col;
+  logic [6:0]  op_left;
+  logic        op_release;
+
+  logic        read_active;
+  logic [13:0] read_desc;
+  logic [8:0]  read_col;
+  logic [8:0]  read_left;
+  logic [9:0]  read_credit;
+
+  logic [3:0]  cmd_q;
+  logic [1:0]  ba_q;
+  logic [11:0] addr_q;
+  logic [31:0] dq_q;
+  logic        oe_q;
+  logic [READ_DELAY-1:0] read_pipe;
+
+  // Next access
+  logic       writes_waiting;
+  logic       pick_lane;
+  write_cmd_t pick_cmd;
+  logic       can_activate;
+  logic       can_refresh;
+  logic [8:0] next_read_words;
+  logic [8:0] next_read_col;
+  logic [6:0] next_chunk;
+  logic       read_possible;
+
+  assign writes_waiting = !(&lane_cmd_empty);
+  assign pick_lane      = lane_cmd_empty[lane_turn] ? !lane_turn : lane_turn;
+  assign pick_cmd       = lane_cmd[pick_lane];
+  // A counter reads 0 in the cycle after its command, so a spacing of T cycles needs T - 1
+  assign can_activate   = since_active >= 4'(T_RC - 1) && since_precharge >= 4'(T_RP - 1) &&
+                          since_refresh >= 4'(T_RFC - 1) && since_mode >= 4'(T_MRD - 1);
+  assign can_refresh    = since_precharge >= 4'(T_RP - 1) && since_refresh >= 4'(T_RFC - 1) &&
+                          since_mode >= 4'(T_MRD - 1);
+
+  assign next_read_words = read_active ? read_left : read_head.words;
+  assign next_read_col   = read_active ? read_col : 9'd0;
+  assign next_chunk      = (next_read_words >= 9'(CHUNK_WORDS)) ? 7'(CHUNK_WORDS) : next_read_words[6:0];
+  assign read_possible   = (read_active || !read_cmd_empty) && (read_credit >= 10'(next_chunk));
+
+  // Beats and continuation
+  logic beat, last_beat;
+  logic continue_write, continue_read;
+  logic [8:0] left_after_chunk;
+  logic [6:0] following_chunk;
+  write_cmd_t same_lane_cmd;
+
+  assign beat      = state == S_BURST && since_active >= 4'(T_RCD - 1) &&
+                     (!op_write || lane_data_valid[op_lane]);
+  assign last_beat = beat && op_left == 7'd1;
+
+  assign same_lane_cmd   = lane_cmd[op_lane];
+  assign continue_write  = op_write && !lane_cmd_empty[op_lane] && same_lane_cmd.desc == op_desc &&
+                           same_lane_cmd.count != '0 && !same_lane_cmd.release_slot && !refresh_due;
+  assign left_after_chunk = read_left;
+  assign following_chunk  = (left_after_chunk >= 9'(CHUNK_WORDS)) ? 7'(CHUNK_WORDS) : left_after_chunk[6:0];
+  assign continue_read   = !op_write && read_active && left_after_chunk != '0 && !writes_waiting &&
+                           !refresh_due && (read_credit > 10'(following_chunk));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state           <= S_INIT_WAIT;
+      init_timer      <= 14'(INIT_CYCLES);
+      init_refreshes  <= '0;
+      since_active    <= '1;
+      since_precharge <= '1;
+      since_refresh   <= '1;
+      since_write     <= '1;
+      since_mode      <= '1;
+      refresh_timer   <= 11'(REFRESH_CYCLES);
+      refresh_due     <= 1'b0;
+      lane_turn       <= 1'b0;
+      op_write        <= 1'b0;
+      op_lane         <= 1'b0;
+      op_desc         <= '0;
+      op_col          <= '0;
+      op_left         <= '0;
+      op_release      <= 1'b0;
+      read_active     <= 1'b0;
+      read_desc       <= '0;
+      read_col        <= '0;
+      read_left       <= '0;
+      read_credit     <= 10'(READ_FIFO);
+      release_valid   <= 1'b0;
+      release_desc    <= '0;
+      cmd_q           <= CMD_NOP;
+      ba_q            <= '0;
+      addr_q          <= '0;
+      dq_q            <= '0;
+      oe_q            <= 1'b0;
+      read_pipe       <= '0;
+    end else begin
+      cmd_q <= CMD_NOP;
+      oe_q  <= 1'b0;
+
+      if (since_active    != '1) since_active    <= since_active + 1'b1;
+      if (since_precharge != '1) since_precharge <= since_precharge + 1'b1;
+      if (since_refresh   != '1) since_refresh   <= since_refresh + 1'b1;
+      if (since_write     != '1) since_write     <= since_write + 1'b1;
+      if (since_mode      != '1) since_mode      <= since_mode + 1'b1;
+
+      if (release_valid && release_ready) release_valid <= 1'b0;
+
+      // Refresh interval
+      if (state != S_INIT_WAIT && state != S_INIT_PRECHARGE && state != S_INIT_REFRESH &&
+          state != S_INIT_MODE) begin
+        if (refresh_timer == '0) begin
+          refresh_timer <= 11'(REFRESH_CYCLES);
+          refresh_due   <= 1'b1;
+        end else begin
+          refresh_timer <= refresh_timer - 1'b1;
+        end
+      end
+
+      // Read credit toward the consumer FIFO
+      read_credit <= read_credit - 10'(beat && !op_write) + 10'(rd_data_pop);
+
+      read_pipe <= {read_pipe[READ_DELAY-2:0], beat && !op_write};
+
+      case (state)
+        S_INIT_WAIT: begin
+          if (init_timer == '0) state <= S_INIT_PRECHARGE;
+          else                  init_timer <= init_timer - 1'b1;
+        end
+
+        S_INIT_PRECHARGE: begin
+          cmd_q           <= CMD_PRECHARGE;
+          addr_q          <= 12'h400;
+          since_precharge <= '0;
+          init_refreshes  <= 4'(INIT_REFRESHES);
+          state           <= S_INIT_REFRESH;
+        end
+
+        S_INIT_REFRESH: begin
+          if (can_refresh) begin
+            cmd_q          <= CMD_REFRESH;
+            since_refresh  <= '0;
+            init_refreshes <= init_refreshes - 1'b1;
+            if (init_refreshes == 4'd1) state <= S_INIT_MODE;
+          end
+        end
+
+        S_INIT_MODE: begin
+          if (can_refresh) begin
+            cmd_q      <= CMD_MODE;
+            ba_q       <= 2'b00;
+            addr_q     <= MODE_WORD;
+            since_mode <= '0;
+            state      <= S_IDLE;
+          end
+        end
+
+        S_IDLE: begin
+          if (refresh_due) begin
+            if (can_refresh) begin
+              cmd_q         <= CMD_REFRESH;
+              since_refresh <= '0;
+              refresh_due   <= 1'b0;
+            end
+          end else if (writes_waiting) begin
+            if (pick_cmd.count == '0) begin
+              if (!release_valid) begin
+                release_valid <= 1'b1;
+                release_desc  <= pick_cmd.desc;
+                lane_turn     <= !pick_lane;
+              end
+            end else if (can_activate && !(pick_cmd.release_slot && release_valid)) begin
+              cmd_q        <= CMD_ACTIVE;
+              ba_q         <= pick_cmd.desc[2:1];
+              addr_q       <= {1'b0, pick_cmd.desc[13:3]};
+              since_active <= '0;
+              op_write     <= 1'b1;
+              op_lane      <= pick_lane;
+              op_desc      <= pick_cmd.desc;
+              op_col       <= pick_cmd.col;
+              op_left      <= pick_cmd.count;
+              op_release   <= pick_cmd.release_slot;
+              lane_turn    <= !pick_lane;
+              state        <= S_BURST;
+            end
+          end else if (read_possible && can_activate) begin
+            cmd_q        <= CMD_ACTIVE;
+            ba_q         <= (read_active ? read_desc[2:1] : read_head.desc[2:1]);
+            addr_q       <= {1'b0, (read_active ? read_desc[13:3] : read_head.desc[13:3])};
+            since_active <= '0;
+            op_write     <= 1'b0;
+            op_desc      <= read_active ? read_desc : read_head.desc;
+            op_col       <= next_read_col;
+            op_left      <= next_chunk;
+            op_release   <= 1'b0;
+            read_active  <= 1'b1;
+            read_desc    <= read_active ? read_desc : read_head.desc;
+            read_col     <= next_read_col + 9'(next_chunk);
+            read_left    <= next_read_words - 9'(next_chunk);
+            state        <= S_BURST;
+          end
+        end
+
+        S_BURST: begin
+          if (beat) begin
+            cmd_q   <= op_write ? CMD_WRITE : CMD_READ;
+            ba_q    <= op_desc[2:1];
+            addr_q  <= {3'b000, op_col};
+            dq_q    <= lane_data[op_lane];
+            oe_q    <= op_write;
+            op_col  <= op_col + 1'b1;
+            op_left <= op_left - 1'b1;
+            if (op_write) since_write <= '0;
+
+            if (last_beat) begin
+              if (op_write && op_release) begin
+                release_valid <= 1'b1;
+                release_desc  <= op_desc;
+              end
+
+              if (continue_write) begin
+                op_col     <= same_lane_cmd.col;
+                op_left    <= same_lane_cmd.count;
+                op_release <= same_lane_cmd.release_slot;
+              end else if (continue_read) begin
+                op_col    <= read_col;
+                op_left   <= following_chunk;
+                read_col  <= read_col + 9'(following_chunk);
+                read_left <= read_left - 9'(following_chunk);
+              end else begin
+                state <= S_CLOSE;
+              end
+
+              if (!op_write && read_left == '0) read_active <= 1'b0;
+            end
+          end
+        end
+
+        S_CLOSE: begin
+          if (since_active >= 4'(T_RAS - 1) && since_write >= 4'(T_WR - 1)) begin
+            cmd_q           <= CMD_PRECHARGE;
+            ba_q            <= op_desc[2:1];
+            addr_q          <= 12'h000;
+            since_precharge <= '0;
+            state           <= S_IDLE;
+          end
+        end
+
+        default: state <= S_IDLE;
+      endcase
+    end
+  end
+
+  // FIFO pops follow the decisions above
+  always_comb begin
+    lane_cmd_pop  = '0;
+    lane_data_pop = '0;
+    read_cmd_pop  = 1'b0;
+
+    if (state == S_IDLE && !refresh_due && writes_waiting) begin
+      if (pick_cmd.count == '0) begin
+        if (!release_valid) lane_cmd_pop[pick_lane] = 1'b1;
+      end else if (can_activate && !(pick_cmd.release_slot && release_valid)) begin
+        lane_cmd_pop[pick_lane] = 1'b1;
+      end
+    end
+
+    if (state == S_IDLE && !refresh_due && !writes_waiting && read_possible && can_activate &&
+        !read_active) begin
+      read_cmd_pop = 1'b1;
+    end
+
+    if (beat && op_write) begin
+      lane_data_pop[op_lane] = 1'b1;
+      if (last_beat && continue_write) lane_cmd_pop[op_lane] = 1'b1;
+    end
+  end
+
+  assign ready         = state == S_IDLE || state == S_BURST || state == S_CLOSE;
+  assign rd_data_valid = read_pipe[READ_DELAY-1];
+  assign reads_busy    = read_active || !read_cmd_empty || (state != S_IDLE && !op_write && ready) ||
+                         (|read_pipe);
+
+  tm_sdram_io u_io (
+    .clk         (clk),
+    .rst         (rst),
+    .capture_clk (capture_clk),
+    .cmd         (cmd_q),
+    .ba          (ba_q),
+    .addr        (addr_q),
+    .dqm         (4'b0000),
+    .dq_out      (dq_q),
+    .dq_oe       (oe_q),
+    .dq_in       (rd_data),
+    .sdram_clk   (sdram_clk),
+    .sdram_cke   (sdram_cke),
+    .sdram_cs_n  (sdram_cs_n),
+    .sdram_ras_n (sdram_ras_n),
+    .sdram_cas_n (sdram_cas_n),
+    .sdram_we_n  (sdram_we_n),
+    .sdram_ba    (sdram_ba),
+    .sdram_addr  (sdram_addr),
+    .sdram_dqm   (sdram_dqm),
+    .sdram_dq    (sdram_dq)
+  );
+endmodule

@@ -1,0 +1,9 @@
+`verilator_config
+// Package constants serve every unit, not only this one
+lint_off -rule UNUSEDPARAM -file "*rtl/common/tm_pkg.sv"
+// The common crossing primitives reset asynchronously, the buffer logic synchronously
+lint_off -rule SYNCASYNCNET -file "*rtl/shell/buffer/tm_buffer.sv"
+// Fill levels of the crossing and read FIFOs are not needed here
+lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/buffer/tm_buffer.sv"
+// The command pin flops need a power-up value as well as their clocked value
+lint_off -rule PROCASSINIT -file "*rtl/shell/buffer/tm_sdram_io.sv"

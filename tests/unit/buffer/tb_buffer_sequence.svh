@@ -1,0 +1,365 @@
+// Test scenarios of tb_buffer
+
+  task automatic wait_sys(input int cycles);
+    repeat (cycles) @(posedge sys_clk);
+  endtask
+
+  task automatic wait_us(input int us);
+    #(longint'(us) * 1000000);
+  endtask
+
+  function automatic bit drivers_idle();
+    return !g_driver[0].busy && !g_driver[1].busy;
+  endfunction
+
+  function automatic bit model_empty();
+    for (int f = 0; f < 4096; f++) if (model_count[f] != 0) return 0;
+    return 1;
+  endfunction
+
+  // Stop new frames and let every event come through
+  task automatic quiesce(input int timeout_us);
+    longint deadline;
+    traffic_on  = 0;
+    dispatch_on = 0;
+    deadline = $time + longint'(timeout_us) * 1000000;
+    while (!(drivers_idle() && end_rd == end_wr && outstanding == 0 && reads_idle) && $time < deadline)
+      wait_sys(16);
+    if ($time >= deadline) fail("traffic did not settle");
+  endtask
+
+  // Dispatch until every queue is empty and every descriptor is back
+  task automatic drain_all(input int timeout_us);
+    longint deadline;
+    traffic_on       = 0;
+    drain            = 1;
+    dispatch_on      = 1;
+    dispatch_percent = 100;
+    deadline = $time + longint'(timeout_us) * 1000000;
+    while (!(drivers_idle() && end_rd == end_wr && outstanding == 0 && model_empty() && reads_idle &&
+             desc_free == 15'(NUM_DESC)) && $time < deadline)
+      wait_sys(16);
+    if (desc_free != 15'(NUM_DESC)) begin
+      int queued;
+      queued = 0;
+      for (int f = 0; f < 4096; f++) queued += model_count[f];
+      fail($sformatf("%0d descriptors still in use after the drain (model %0d queued, %0d outstanding, %0d events due, drivers idle %0d)",
+                     NUM_DESC - desc_free, queued, outstanding, end_wr - end_rd, drivers_idle()));
+    end
+    if (!model_empty()) fail("queues not empty after the drain");
+    if (!reads_idle) repeat (4) begin
+      @(posedge sys_clk);
+      $display("take %0d pop %b a beat %0d op_left %0d op_write %0d lane empty %b",
+        dut.merge_take, dut.chip_rd_pop, dut.u_sdram_a.beat, dut.u_sdram_a.op_left, dut.u_sdram_a.op_write, dut.u_sdram_a.lane_cmd_empty);
+      $display("debug: merge busy %0d chip %0d left %0d fifo valid %b order empty %0d | a state %0d act %0d left %0d credit %0d cmd empty %0d | b state %0d act %0d left %0d credit %0d cmd empty %0d | engine %0d",
+        dut.merge_busy, dut.merge_chip, dut.merge_left, dut.chip_fifo_valid, dut.order_empty,
+        dut.u_sdram_a.state, dut.u_sdram_a.read_active, dut.u_sdram_a.read_left, dut.u_sdram_a.read_credit, dut.u_sdram_a.read_cmd_empty,
+        dut.u_sdram_b.state, dut.u_sdram_b.read_active, dut.u_sdram_b.read_left, dut.u_sdram_b.read_credit, dut.u_sdram_b.read_cmd_empty,
+        dut.state);
+    end
+    if (!reads_idle) fail("reads_idle low after the drain");
+    drain       = 0;
+    dispatch_on = 0;
+  endtask
+
+  task automatic void_dispatches();
+    for (int f = 0; f < 4096; f++) pending_rd[f] = pending_wr[f];
+    outstanding = 0;
+    for (int t = 0; t < tag_next && t < NUM_TAGS; t++) if (tag_state[t] == 0) tag_state[t] = 3;
+  endtask
+
+  task automatic pulse_sys_reset();
+    @(posedge sys_clk);
+    sys_rst <= 1;
+    #1;
+    void_dispatches();
+    for (int id = 0; id < MAX_FRAMES; id++)
+      if (frame_valid[id] && (frame_state[id] == 0 || frame_state[id] == 1 || frame_state[id] == 4) &&
+          frame_delivered[id] == 0)
+        frame_state[id] = 3;
+    for (int t = 0; t < tag_next && t < NUM_TAGS; t++) if (tag_state[t] == 1 && tag_received[t] == 0) tag_state[t] = 3;
+    model_clear();
+    end_rd = end_wr;
+    repeat (4) @(posedge sched_clk);
+    expect_clear = 1;
+    end_rd = end_wr;
+    wait_sys(15);
+    chip_a.restart();
+    chip_b.restart();
+    chip_a.forget();
+    chip_b.forget();
+    sys_rst <= 0;
+  endtask
+
+  task automatic pulse_sched_reset(input bit exact);
+    @(posedge sched_clk);
+    sched_rst <= 1;
+    #1;
+    void_dispatches();
+    expect_clear   = 1;
+    announce_phase = 1;
+    announce_exact = exact;
+    announce_last  = -1;
+    for (int f = 0; f < 4096; f++) announced[f] = 0;
+    repeat (15) @(posedge sched_clk);
+    sched_rst <= 0;
+
+    // Access in the first cycle after the reset
+    @(posedge sched_clk);
+    disp_valid        <= 1;
+    disp_data.flow    <= 12'(EMPTY_FLOW);
+    disp_data.channel <= 5'd3;
+    disp_data.tag     <= 16'(tag_next);
+    tag_flow[tag_next]     = EMPTY_FLOW;
+    tag_channel[tag_next]  = 3;
+    tag_state[tag_next]    = 0;
+    tag_received[tag_next] = 0;
+    tag_next++;
+
+    wait (!expect_clear);
+    if (!exact) begin
+      for (int f = 0; f < 4096; f++) begin
+        model_count[f]   = 0;
+        model_unknown[f] = 0;
+      end
+      resync_until_ps = $time + 64'd300_000_000;
+    end
+    wait_us(200);
+    if (exact)
+      for (int f = 0; f < 4096; f++)
+        if (model_count[f] != 0 && !announced[f]) fail($sformatf("flow %0d with %0d packets not announced", f, model_count[f]));
+    announce_phase = 0;
+  endtask
+
+  // Continuous checks on the ports, sampled mid-cycle
+  always @(negedge sys_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (sys_rst && in_ready[p]) fail("ingress ready during sys reset");
+      if (in_valid[p] && in_ready[p] && !dut_ready) fail("ingress beat taken before the buffer was ready");
+    end
+    if (!sys_rst && dut_ready && cfg_reserve != 0 && desc_free < 15'(cfg_reserve))
+      fail($sformatf("free descriptors %0d below the reserve %0d", desc_free, cfg_reserve));
+  end
+
+  longint write_bytes = 0;
+  always @(posedge sys_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      ingress_beat_t taken;
+      taken = in_beat[p];
+      if (in_valid[p] && in_ready[p] && taken.kind == BEAT_END) write_bytes += taken.data & 32'h7FF;
+    end
+  end
+
+  // Rate measurement
+  task automatic measure_rates(input int preload_us, input int window_us, input int len);
+    longint t0, t1, w0, w1, r0, r1;
+    real    write_gbps, read_gbps, write_line_gbps;
+    fixed_len    = len;
+    bad_percent  = 0;
+    novalid_percent = 0;
+    line_rate    = 1;
+    ready_percent = 100;
+    rate_percent = (fault == "rate") ? 90 : 100;
+    dispatch_on  = 0;
+    traffic_on   = 1;
+    wait_us(preload_us);
+
+    dispatch_limit       = 32;
+    dispatch_interval_ps = (len * 8 * 100000 / 192) * 96 / 100;
+    if (fault == "rate") dispatch_interval_ps = dispatch_interval_ps * 5 / 4;
+    dispatch_next_ps     = $time;
+    dispatch_on          = 1;
+    wait_us(20);
+
+    behind_ps_max  = 0;
+    latency_max_ps = 0;
+    t0 = $time;
+    w0 = write_bytes;
+    r0 = rd_bytes;
+    if (fault == "latency") begin
+      #(64'd50_000_000);
+      hold_ready_until_ps = $time + 64'd3_000_000;
+      #(longint'(window_us) * 1000000 - 64'd50_000_000);
+    end else begin
+      wait_us(window_us);
+    end
+    t1 = $time;
+    w1 = write_bytes;
+    r1 = rd_bytes;
+
+    write_gbps      = real'(w1 - w0) * 8.0 / real'(t1 - t0) * 1000.0;
+    read_gbps       = real'(r1 - r0) * 8.0 / real'(t1 - t0) * 1000.0;
+    write_line_gbps = write_gbps * real'(len + 24) / real'(len);
+    $display("RATE len %0d: writes %0.3f Gb/s of frames (%0.3f Gb/s on the wire), reads %0.3f Gb/s of frames",
+             len, write_gbps, write_line_gbps, read_gbps);
+    $display("RATE len %0d: ingress worst behind line rate %0.2f us, arrival event worst %0.3f us after END",
+             len, real'(behind_ps_max) / 1.0e6, real'(latency_max_ps) / 1.0e6);
+    if (write_line_gbps < 1.98) fail($sformatf("write rate %0.3f Gb/s on the wire, below 2.0", write_line_gbps));
+    if (read_gbps < 1.92) fail($sformatf("read rate %0.3f Gb/s, below 1.92", read_gbps));
+    if (behind_ps_max > 64'd16_000_000) fail($sformatf("ingress fell %0.2f us behind line rate", real'(behind_ps_max) / 1.0e6));
+    if (latency_max_ps > 64'd2_000_000) fail($sformatf("arrival event %0.3f us after END", real'(latency_max_ps) / 1.0e6));
+    line_rate            = 0;
+    dispatch_interval_ps = 0;
+    fixed_len            = 0;
+  endtask
+
+  task automatic final_checks();
+    for (int id = 0; id < MAX_FRAMES; id++) begin
+      if (frame_valid[id] && frame_state[id] == 1 && frame_delivered[id] != 1)
+        fail($sformatf("frame %0d arrived but was delivered %0d times", id, frame_delivered[id]));
+    end
+    for (int t = 1; t < tag_next && t < NUM_TAGS; t++) begin
+      if (tag_state[t] == 1 && tag_received[t] != 1)
+        fail($sformatf("dispatch tag %0d replied with data but delivered %0d times", t, tag_received[t]));
+    end
+    if (chip_a.errors != 0 || chip_b.errors != 0)
+      fail($sformatf("SDRAM model errors: %0d on chip a, %0d on chip b", chip_a.errors, chip_b.errors));
+  endtask
+
+  initial begin
+    longint deadline;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model_clear();
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      tag_state[t]    = 3;
+      tag_received[t] = 0;
+    end
+
+    if (fault == "data")    chip_a.flip_write_at = 2000;
+    if (fault == "rbw")     chip_b.drop_write_at = 3000;
+    if (fault == "timing")  chip_a.t_rcd = 4;
+    if (fault == "refresh") chip_b.refresh_limit_ps = 64'd10_000_000;
+
+    // Power-up reset of both domains
+    expect_clear = 1;
+    announce_phase = 1;
+    announce_exact = 1;
+    repeat (20) @(posedge sys_clk);
+    sched_rst <= 0;
+    repeat (5) @(posedge sys_clk);
+    sys_rst <= 0;
+    deadline = $time + 64'd200_000_000;
+    wait (dut_ready || $time > deadline);
+    if (!dut_ready) fail("buffer not ready 200 us after reset");
+    wait (!expect_clear);
+    announce_phase = 0;
+    dispatch_on = 1;
+
+    case (test_name)
+      "random": begin
+        // Empty flow
+        dispatch_on = 0;
+        if (fault == "empty") begin
+          force_flow = EMPTY_FLOW;
+          traffic_on = 1;
+          wait (frames_sent > 0);
+          traffic_on = 0;
+          quiesce(100);
+        end
+        @(posedge sched_clk);
+        disp_valid        <= 1;
+        disp_data.flow    <= 12'(EMPTY_FLOW);
+        disp_data.channel <= 5'd7;
+        disp_data.tag     <= 16'(tag_next);
+        tag_flow[tag_next]     = EMPTY_FLOW;
+        tag_channel[tag_next]  = 7;
+        tag_state[tag_next]    = 0;
+        tag_received[tag_next] = 0;
+        tag_next++;
+        wait_us(5);
+        if (empty_replies != 1) fail($sformatf("%0d empty replies to the empty-flow dispatch", empty_replies));
+
+        // Pool reserve
+        dispatch_on = 0;
+        allow_admission_drops = 1;
+        cfg_reserve = 14'd16370;
+        traffic_on = 1;
+        wait_us(60);
+        quiesce(200);
+        if (admission_drops == 0) fail("no reserve drops with the reserve set");
+        cfg_reserve = 0;
+        drain_all(500);
+
+        // Flow queue limit
+        cfg_queue_limit = 14'd5;
+        admission_drops = 0;
+        traffic_on = 1;
+        wait_us(200);
+        quiesce(200);
+        for (int f = 0; f < 4096; f++) if (model_count[f] > 5) fail($sformatf("flow %0d holds %0d packets over the limit", f, model_count[f]));
+        if (admission_drops == 0) fail("no queue limit drops");
+        cfg_queue_limit = 14'h3FFF;
+        allow_admission_drops = 0;
+        drain_all(500);
+
+        // Random traffic and dispatches
+        dispatch_on = 1;
+        dispatch_percent = 20;
+        traffic_on = 1;
+        wait_us(2000);
+        drain_all(8000);
+      end
+
+      "sysreset": begin
+        traffic_on = 1;
+        dispatch_on = 1;
+        dispatch_percent = 15;
+        wait_us(400 + $urandom_range(100));
+        pulse_sys_reset();
+        if (fault != "clear") wait (!expect_clear);
+        wait_us(300);
+        wait_us(300);
+        drain_all(8000);
+        if (clears != 2) fail($sformatf("%0d EV_CLEAR seen, expected 2", clears));
+      end
+
+      "schedreset": begin
+        traffic_on = 1;
+        dispatch_on = 1;
+        dispatch_percent = 10;
+        wait_us(300);
+        quiesce(300);
+        dispatch_on = 0;
+        if (fault == "announce") begin
+          for (int f = 0; f < 4096; f++) if (model_count[f] > 0 && fault_count == 0) begin
+            model_count[f]++;
+            fault_count++;
+          end
+        end
+        pulse_sched_reset(1);
+        dispatch_on = 1;
+        traffic_on = 1;
+        wait_us(200 + $urandom_range(100));
+        pulse_sched_reset(0);
+        wait_us(200);
+        drain_all(8000);
+        if (announces == 0) fail("no announce seen");
+      end
+
+      "rate64": measure_rates(700, 400, 60);
+      "rate1518": measure_rates(300, 1000, 1518);
+
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (test_name == "rate64" || test_name == "rate1518") drain_all(3000);
+    final_checks();
+    $display("STATS test %s fault %s: frames %0d, arrivals %0d, drops %0d, replies %0d (%0d empty), announces %0d, clears %0d, read packets %0d, worst arrival latency %0.3f us",
+             test_name, fault, frames_sent, arrivals, drops, replies, empty_replies, announces, clears,
+             rd_packets, real'(latency_max_ps) / 1.0e6);
+    $display("STATS sdram writes %0d/%0d reads %0d/%0d refreshes %0d/%0d",
+             chip_a.writes, chip_b.writes, chip_a.reads, chip_b.reads, chip_a.refreshes, chip_b.refreshes);
+    if (errors == 0) $display("PASS %s", test_name);
+    else             $display("FAIL %s with %0d errors", test_name, errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(64'd40_000_000_000);
+    $display("FAIL %s: time-out", test_name);
+    $finish;
+  end
