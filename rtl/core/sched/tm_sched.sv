@@ -1,0 +1,656 @@
+// Aggregate tag engine, group clocks, flow tables and member sorters.
+// Every operation (event, pick, configuration access) enters one in-order pipeline, one per
+// cycle. A pick first chooses between the narrow and the wide root of its group, then all
+// operations read the flow tables, compute in one stage and write back, and a flow that an
+// operation still in flight has changed is taken from the later stage instead of the table.
+// A pick waits until its group has nothing in the engine or the trees and no reply owed, so
+// it always sees the trees and clocks that the sequential model would see.
+module tm_sched
+  import tm_pkg::*;
+  import tm_sched_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  logic                    ev_valid,
+  output logic                    ev_ready,
+  input  shell_event_t            ev_data,
+
+  input  logic                    sreg_req,
+  input  logic                    sreg_write,
+  input  logic [15:0]             sreg_addr,
+  // Data bits above the flow configuration are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]             sreg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                    sreg_ack,
+  output logic [31:0]             sreg_rdata,
+
+  input  logic                    pick_req_valid,
+  output logic                    pick_req_ready,
+  input  logic [CHANNEL_BITS-1:0] pick_req_channel,
+
+  output logic                    pick_resp_valid,
+  output logic [CHANNEL_BITS-1:0] pick_resp_channel,
+  output logic                    pick_resp_found,
+  output logic [FLOW_BITS-1:0]    pick_resp_flow,
+  output logic [LEN_BITS-1:0]     pick_resp_len,
+  output logic [15:0]             pick_resp_seq,
+
+  output logic                    busy,
+  output logic                    picks_outstanding,
+
+  output logic                    trace_valid,
+  output sched_trace_t            trace_data
+);
+  // An operation issued in cycle t has written its root by the end of cycle t + 7 + MEMBER_BITS
+  localparam int HOLD_CYCLES = 7 + MEMBER_BITS;
+  localparam int HOLD_BITS   = $clog2(HOLD_CYCLES + 1);
+  localparam logic [2:0] OP_READ = 3'd6;
+
+  typedef struct packed {
+    logic                       valid;
+    logic [2:0]                 kind;
+    logic                       has_flow;
+    logic [FLOW_INDEX_BITS-1:0] flow;
+    logic [GROUP_BITS-1:0]      group;
+    logic [CHANNEL_BITS-1:0]    channel;
+    logic [LEN_BITS-1:0]        len;
+    logic [COUNT_BITS-1:0]      aux;
+    flow_config_t               settings;
+  } op_t;
+
+  typedef struct packed {
+    logic                found;
+    logic [2:0]          set;
+    logic [TAG_BITS-1:0] start;
+    logic [TAG_BITS-1:0] key;
+  } pick_t;
+
+  typedef logic [SETS_PER_GROUP-1:0][TAG_BITS-1:0] clock_row_t;
+
+  // Group clocks and offsets
+  logic [NUM_GROUPS-1:0][SETS_PER_GROUP-1:0][TAG_BITS-1:0] set_clock;
+  logic [NUM_GROUPS-1:0][SETS_PER_GROUP-1:0][TAG_BITS-1:0] set_offset;
+  logic [NUM_GROUPS-1:0][TAG_BITS-1:0]                     vclock;
+  logic [NUM_GROUPS-1:0]                                   outstanding;
+  logic [NUM_GROUPS-1:0][HOLD_BITS-1:0]                    hold;
+  logic [HOLD_BITS-1:0]                                    drain;
+
+  node_t [NUM_GROUPS-1:0][SETS_PER_GROUP-1:0] roots;
+
+  // Clearing
+  logic                       sweep_active;
+  logic                       sweep_config;
+  logic [FLOW_INDEX_BITS-1:0] sweep_addr;
+  logic                       settle;
+
+  assign busy = sweep_active || settle;
+
+  // Event buffer
+  shell_event_t event_buffer [2];
+  logic [1:0]   event_count;
+  logic         event_push;
+  logic         event_pop;
+  shell_event_t event_head;
+  logic         head_valid;
+  logic         head_clear;
+
+  assign ev_ready   = !busy && event_count != 2'd2;
+  assign event_push = ev_valid && ev_ready;
+  assign event_head = event_buffer[0];
+  assign head_valid = event_count != 2'd0;
+  assign head_clear = head_valid && event_head.kind == EV_CLEAR;
+
+  always_ff @(posedge clk) begin
+    if (event_pop) event_buffer[0] <= event_buffer[1];
+    if (event_push) begin
+      if (event_count == 2'd0 || (event_count == 2'd1 && event_pop)) event_buffer[0] <= ev_data;
+      else event_buffer[1] <= ev_data;
+    end
+
+    if (rst) event_count <= 2'd0;
+    else event_count <= event_count + 2'(event_push) - 2'(event_pop);
+  end
+
+  // Register requests
+  logic        sreg_pending;
+  logic        sreg_pending_write;
+  logic [FLOW_INDEX_BITS-1:0] sreg_pending_flow;
+  flow_config_t               sreg_pending_settings;
+  logic        sreg_quick_ack;
+  logic        sreg_issue;
+  logic        sreg_own;
+  logic        sreg_in_range;
+
+  assign sreg_own      = sreg_req && sreg_addr[15:12] == 4'h8;
+  assign sreg_in_range = {1'b0, sreg_addr[11:0]} < 13'(CORE_FLOWS);
+
+  // While a reset sweep clears the configuration table an access is answered at once with 0
+  // and a write is lost, because a late answer would be taken for the next access.
+  always_ff @(posedge clk) begin
+    if (sreg_own) begin
+      sreg_pending_write <= sreg_write;
+      sreg_pending_flow     <= sreg_addr[FLOW_INDEX_BITS-1:0];
+      sreg_pending_settings <= {sreg_wdata[15:0], sreg_wdata[18], sreg_wdata[17:16]};
+    end
+
+    if (rst) begin
+      sreg_pending   <= 1'b0;
+      sreg_quick_ack <= 1'b0;
+    end else begin
+      sreg_quick_ack <= sreg_own && (!sreg_in_range || (sweep_active && sweep_config));
+      if (sreg_own && sreg_in_range && !(sweep_active && sweep_config)) sreg_pending <= 1'b1;
+      else if (sreg_issue) sreg_pending <= 1'b0;
+    end
+  end
+
+  // Pick requests
+  logic [NUM_CHANNELS-1:0]               request;
+  logic [NUM_GROUPS-1:0]                 group_ready;
+  logic [NUM_GROUPS-1:0][1:0]            group_slot;
+  logic [NUM_GROUPS-1:0][1:0]            slot_rotate;
+  logic [GROUP_BITS-1:0]                 group_rotate;
+  logic                                  pick_any;
+  logic [GROUP_BITS-1:0]                 pick_group;
+  logic [CHANNEL_BITS-1:0]               pick_channel;
+
+  assign pick_req_ready = !busy;
+
+  // Round robin over the slots of each group, then over the groups
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      logic [3:0] wanted;
+      logic       upper_any;
+      logic [1:0] upper_slot;
+      logic [1:0] lower_slot;
+      wanted     = request[g*4 +: 4];
+      upper_any  = 1'b0;
+      upper_slot = '0;
+      lower_slot = '0;
+      for (int k = 3; k >= 0; k--) begin
+        if (wanted[k] && 2'(k) >= slot_rotate[g]) begin
+          upper_any  = 1'b1;
+          upper_slot = 2'(k);
+        end
+        if (wanted[k]) lower_slot = 2'(k);
+      end
+      group_slot[g]  = upper_any ? upper_slot : lower_slot;
+      group_ready[g] = wanted != '0 && hold[g] == '0 && !outstanding[g];
+    end
+  end
+
+  always_comb begin
+    logic                  upper_any;
+    logic [GROUP_BITS-1:0] upper_group;
+    logic [GROUP_BITS-1:0] lower_group;
+    upper_any   = 1'b0;
+    upper_group = '0;
+    lower_group = '0;
+    for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
+      if (group_ready[g] && GROUP_BITS'(g) >= group_rotate) begin
+        upper_any   = 1'b1;
+        upper_group = GROUP_BITS'(g);
+      end
+      if (group_ready[g]) lower_group = GROUP_BITS'(g);
+    end
+    pick_any     = |group_ready;
+    pick_group   = upper_any ? upper_group : lower_group;
+    pick_channel = CHANNEL_BITS'({pick_group, group_slot[pick_group]});
+  end
+
+  // Issue
+  logic normal;
+  logic pick_issue;
+  logic event_take;
+  logic event_issue;
+  logic clear_start;
+  op_t  issue_op;
+
+  assign normal      = !sweep_active && !settle;
+  assign sreg_issue  = sreg_pending && !(sweep_active && sweep_config);
+  assign pick_issue  = !sreg_issue && normal && !head_clear && pick_any;
+  assign event_take  = !sreg_issue && !pick_issue && normal && head_valid && !head_clear;
+  assign clear_start = !sreg_issue && normal && head_clear && drain == '0;
+  assign event_pop   = event_take || clear_start;
+  assign event_issue = event_take && {1'b0, event_head.flow} < 13'(CORE_FLOWS)
+                    && (event_head.kind == EV_ARRIVAL || event_head.kind == EV_REPLY
+                        || event_head.kind == EV_ANNOUNCE);
+
+  always_comb begin
+    issue_op = '0;
+    if (sreg_issue) begin
+      issue_op.valid    = 1'b1;
+      issue_op.kind     = sreg_pending_write ? OP_CONFIG : OP_READ;
+      issue_op.has_flow = 1'b1;
+      issue_op.flow     = sreg_pending_flow;
+      issue_op.group    = sreg_pending_flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
+      issue_op.settings = sreg_pending_settings;
+    end else if (pick_issue) begin
+      issue_op.valid   = 1'b1;
+      issue_op.kind    = OP_PICK;
+      issue_op.channel = pick_channel;
+      issue_op.group   = pick_channel[GROUP_BITS+1:2];
+    end else if (event_issue) begin
+      issue_op.valid    = 1'b1;
+      issue_op.kind     = event_head.kind;
+      issue_op.has_flow = 1'b1;
+      issue_op.flow     = event_head.flow[FLOW_INDEX_BITS-1:0];
+      issue_op.group    = event_head.flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
+      issue_op.len      = event_head.len;
+      issue_op.aux      = event_head.aux;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request      <= '0;
+      group_rotate <= '0;
+      slot_rotate  <= '0;
+      hold    <= '0;
+      drain   <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        if (pick_req_valid && pick_req_ready && pick_req_channel == CHANNEL_BITS'(c)) request[c] <= 1'b1;
+        else if (pick_issue && pick_channel == CHANNEL_BITS'(c)) request[c] <= 1'b0;
+      end
+      if (pick_issue) begin
+        group_rotate             <= pick_group + 1'b1;
+        slot_rotate[pick_group] <= group_slot[pick_group] + 1'b1;
+      end
+
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (issue_op.valid && issue_op.group == GROUP_BITS'(g)) hold[g] <= HOLD_BITS'(HOLD_CYCLES);
+        else if (hold[g] != '0) hold[g] <= hold[g] - 1'b1;
+      end
+      if (issue_op.valid) drain <= HOLD_BITS'(HOLD_CYCLES);
+      else if (drain != '0) drain <= drain - 1'b1;
+    end
+  end
+
+  // Sweep
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_active <= 1'b1;
+      sweep_config <= 1'b1;
+      sweep_addr   <= '0;
+      settle       <= 1'b0;
+    end else if (clear_start) begin
+      sweep_active <= 1'b1;
+      sweep_config <= 1'b0;
+      sweep_addr   <= '0;
+    end else if (sweep_active) begin
+      sweep_addr <= sweep_addr + 1'b1;
+      if (sweep_addr == FLOW_INDEX_BITS'(CORE_FLOWS - 1)) begin
+        sweep_active <= 1'b0;
+        settle       <= 1'b1;
+      end
+    end else if (settle && drain == '0) begin
+      settle <= 1'b0;
+    end
+  end
+
+  // Stage 1: roots and offsets of the pick's group
+  op_t   p1_op;
+  op_t   p2_op;
+  node_t p2_narrow;
+  node_t p2_wide;
+  logic [TAG_BITS-1:0] p2_narrow_offset;
+  logic [TAG_BITS-1:0] p2_wide_offset;
+
+  node_t [SETS_PER_GROUP-1:0] p1_roots;
+  clock_row_t                 p1_offsets;
+
+  assign p1_roots   = roots[p1_op.group];
+  assign p1_offsets = set_offset[p1_op.group];
+
+  always_ff @(posedge clk) begin
+    p2_op            <= p1_op;
+    p2_narrow        <= p1_roots[p1_op.channel[1:0]];
+    p2_wide          <= p1_roots[WIDE_SET];
+    p2_narrow_offset <= p1_offsets[p1_op.channel[1:0]];
+    p2_wide_offset   <= p1_offsets[WIDE_SET];
+    if (rst) p1_op <= '0;
+    else p1_op <= issue_op;
+    if (rst) p2_op.valid <= 1'b0;
+  end
+
+  // Stage 2: effective keys
+  op_t   p3_op;
+  node_t p3_narrow;
+  node_t p3_wide;
+
+  always_ff @(posedge clk) begin
+    p3_op          <= p2_op;
+    p3_narrow      <= p2_narrow;
+    p3_wide        <= p2_wide;
+    p3_narrow.key  <= p2_narrow.key + p2_narrow_offset;
+    p3_wide.key    <= p2_wide.key + p2_wide_offset;
+    if (rst) p3_op.valid <= 1'b0;
+  end
+
+  logic [TAG_BITS-1:0] p3_narrow_start;
+  logic [TAG_BITS-1:0] p3_wide_start;
+
+  always_ff @(posedge clk) begin
+    p3_narrow_start <= p2_narrow.key;
+    p3_wide_start   <= p2_wide.key;
+  end
+
+  // Stage 3: narrow or wide winner
+  op_t   rd_op;
+  pick_t rd_pick;
+
+  always_ff @(posedge clk) begin
+    logic narrow_wins;
+    narrow_wins = node_first(p3_narrow, p3_wide);
+    rd_op <= p3_op;
+    rd_pick.found <= p3_narrow.valid || p3_wide.valid;
+    if (p3_op.kind == OP_PICK) begin
+      rd_op.has_flow <= p3_narrow.valid || p3_wide.valid;
+      rd_op.flow     <= {p3_op.group, narrow_wins ? p3_narrow.member : p3_wide.member};
+    end
+    rd_pick.set   <= narrow_wins ? {1'b0, p3_op.channel[1:0]} : 3'(WIDE_SET);
+    rd_pick.start <= narrow_wins ? p3_narrow_start : p3_wide_start;
+    rd_pick.key   <= narrow_wins ? p3_narrow.key : p3_wide.key;
+    if (rst) rd_op.valid <= 1'b0;
+  end
+
+  // Flow tables
+  queue_state_t queue_read;
+  flow_config_t config_read;
+  logic         queue_write;
+  logic         config_write;
+  flow_state_t  wb_state;
+  // Write-back holds whole stage records, and not every field is needed there
+  /* verilator lint_off UNUSEDSIGNAL */
+  op_t          wb_op;
+  pick_t        wb_pick;
+  /* verilator lint_on UNUSEDSIGNAL */
+  op_t          ex_op;
+
+  tm_sched_ram #(
+    .WIDTH ($bits(queue_state_t)),
+    .DEPTH (CORE_FLOWS)
+  ) queue_table (
+    .clk     (clk),
+    .wr_en   (sweep_active || queue_write),
+    .wr_addr (sweep_active ? sweep_addr : wb_op.flow),
+    .wr_data (sweep_active ? '0 : wb_state.status),
+    .rd_addr (rd_op.flow),
+    .rd_data (queue_read)
+  );
+
+  tm_sched_ram #(
+    .WIDTH ($bits(flow_config_t)),
+    .DEPTH (CORE_FLOWS)
+  ) config_table (
+    .clk     (clk),
+    .wr_en   ((sweep_active && sweep_config) || config_write),
+    .wr_addr ((sweep_active && sweep_config) ? sweep_addr : wb_op.flow),
+    .wr_data ((sweep_active && sweep_config) ? '0 : wb_state.settings),
+    .rd_addr (rd_op.flow),
+    .rd_data (config_read)
+  );
+
+  // Read stage: note which later stage will hold the same flow
+  op_t   dt_op;
+  pick_t dt_pick;
+  logic  dt_patch;
+
+  always_ff @(posedge clk) begin
+    dt_op    <= rd_op;
+    dt_pick  <= rd_pick;
+    dt_patch <= rd_op.has_flow && ex_op.valid && ex_op.has_flow && rd_op.flow == ex_op.flow;
+    if (rst) dt_op.valid <= 1'b0;
+  end
+
+  // Data stage
+  pick_t                ex_pick;
+  flow_state_t          ex_state;
+  clock_row_t           ex_clocks;
+  clock_row_t           ex_offsets;
+  logic [TAG_BITS-1:0]  ex_vclock;
+  logic [LEN_BITS-1:0]  ex_multiply_len;
+  logic [IW_BITS-1:0]   ex_multiply_iw;
+  logic                 ex_forward;
+  logic                 ex_clock_forward;
+
+  always_ff @(posedge clk) begin
+    ex_op            <= dt_op;
+    ex_pick          <= dt_pick;
+    ex_state         <= dt_patch ? wb_state : {queue_read, config_read};
+    ex_clocks        <= set_clock[dt_op.group];
+    ex_offsets       <= set_offset[dt_op.group];
+    ex_vclock        <= vclock[dt_op.group];
+    ex_multiply_len  <= queue_read.head;
+    ex_multiply_iw   <= config_read.iw;
+    ex_forward       <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
+    ex_clock_forward <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group;
+    if (rst) ex_op.valid <= 1'b0;
+  end
+
+  // Execute stage
+  clock_row_t          wb_clocks;
+  clock_row_t          wb_offsets;
+  logic [TAG_BITS-1:0] wb_clock;
+  logic [TAG_BITS-1:0] wb_vclock;
+  logic [TAG_BITS-1:0] wb_finish;
+  logic [LEN_BITS-1:0] wb_len;
+  logic [15:0]         wb_seq;
+  logic                wb_insert;
+  logic                wb_remove;
+  logic [2:0]          wb_tree_set;
+  logic                wb_queue_write;
+
+  flow_state_t         state;
+  flow_state_t         next_state;
+  clock_row_t          clocks;
+  clock_row_t          picked_clocks;
+  logic [2:0]          flow_set;
+  logic [TAG_BITS-1:0] flow_clock;
+  logic [TAG_BITS-1:0] ahead;
+  logic [TAG_BITS-1:0] start_tag;
+  logic [TAG_BITS-1:0] pick_clock;
+  logic [TAG_BITS-1:0] pick_vclock;
+  logic [TAG_BITS-1:0] finish_tag;
+  logic [LEN_BITS+IW_BITS-1:0] product;
+  logic                insert;
+  logic                remove;
+  logic                write_queue;
+  logic                pick_found;
+
+  assign pick_found = ex_op.kind == OP_PICK && ex_pick.found;
+  assign product    = (LEN_BITS+IW_BITS)'(ex_multiply_len) * (LEN_BITS+IW_BITS)'(ex_multiply_iw);
+
+  always_comb begin
+    state  = ex_forward ? wb_state : ex_state;
+    clocks = ex_clocks;
+    if (ex_clock_forward) clocks[wb_pick.set] = wb_clock;
+
+    // Activation start tag
+    flow_set   = set_of(state.settings.bonded, state.settings.slot);
+    flow_clock = clocks[flow_set];
+    ahead      = state.status.tag - flow_clock;
+    start_tag  = (ahead <= MAX_INCREMENT) ? state.status.tag : flow_clock;
+
+    // Pick clocks and finish tag
+    pick_clock  = tag_max(clocks[ex_pick.set], ex_pick.start);
+    pick_vclock = tag_max(ex_vclock, ex_pick.key);
+    finish_tag  = ex_pick.start + TAG_BITS'(product);
+
+    next_state  = state;
+    insert      = 1'b0;
+    remove      = 1'b0;
+    write_queue = 1'b0;
+    case (ex_op.kind)
+      OP_ARRIVAL: begin
+        write_queue = 1'b1;
+        if (state.status.pending) begin
+          if (state.status.count == '0) next_state.status.saved = ex_op.len;
+        end else if (state.status.count == '0) begin
+          next_state.status.tag  = start_tag;
+          next_state.status.head = ex_op.len;
+          insert = 1'b1;
+        end
+        next_state.status.count = state.status.count + 1'b1;
+      end
+      OP_REPLY: begin
+        write_queue = 1'b1;
+        next_state.status.pending = 1'b0;
+        if (ex_op.aux == '0) begin
+          next_state.status.count = '0;
+        end else if (state.status.count != '0) begin
+          next_state.status.head = (ex_op.len != '0) ? ex_op.len : state.status.saved;
+          insert = 1'b1;
+        end
+      end
+      OP_ANNOUNCE: begin
+        write_queue = 1'b1;
+        next_state.status.count   = ex_op.aux;
+        next_state.status.pending = 1'b0;
+        next_state.status.tag     = start_tag;
+        next_state.status.head    = ex_op.len;
+        insert = 1'b1;
+      end
+      OP_CONFIG: begin
+        next_state.settings = ex_op.settings;
+      end
+      OP_PICK: begin
+        if (ex_pick.found) begin
+          write_queue = 1'b1;
+          next_state.status.tag     = finish_tag;
+          next_state.status.count   = state.status.count - 1'b1;
+          next_state.status.pending = 1'b1;
+          next_state.status.seq     = state.status.seq + 1'b1;
+          remove = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    wb_op          <= ex_op;
+    wb_pick        <= ex_pick;
+    wb_state       <= next_state;
+    wb_clock       <= pick_clock;
+    wb_vclock      <= pick_vclock;
+    wb_finish      <= finish_tag;
+    wb_len         <= state.status.head;
+    wb_seq         <= state.status.seq;
+    wb_insert      <= insert;
+    wb_remove      <= remove;
+    wb_tree_set    <= remove ? ex_pick.set : flow_set;
+    wb_queue_write <= write_queue;
+    wb_clocks      <= picked_clocks;
+    wb_offsets     <= ex_offsets;
+    if (rst) wb_op.valid <= 1'b0;
+  end
+
+  // Group state
+  clock_row_t clamped_offsets;
+
+  always_comb begin
+    picked_clocks = clocks;
+    picked_clocks[ex_pick.set] = pick_clock;
+  end
+
+  // Keep every set within the lag limit of the group clock
+  always_comb begin
+    for (int s = 0; s < SETS_PER_GROUP; s++) begin
+      logic [TAG_BITS-1:0] lag;
+      lag = wb_clocks[s] + wb_offsets[s] - wb_vclock;
+      clamped_offsets[s] = ($signed(lag) < LAG_FLOOR) ? wb_vclock - LAG_LIMIT - wb_clocks[s] : wb_offsets[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_start) begin
+      set_clock   <= '0;
+      set_offset  <= '0;
+      vclock      <= '0;
+      outstanding <= '0;
+    end else begin
+      if (ex_op.valid && pick_found) begin
+        set_clock[ex_op.group]              <= picked_clocks;
+        vclock[ex_op.group]                 <= pick_vclock;
+        outstanding[ex_op.group]            <= 1'b1;
+      end else if (ex_op.valid && (ex_op.kind == OP_REPLY || ex_op.kind == OP_ANNOUNCE)
+                   && state.status.pending) begin
+        outstanding[ex_op.group] <= 1'b0;
+      end
+
+      if (wb_op.valid && wb_op.kind == OP_PICK && wb_pick.found) begin
+        set_offset[wb_op.group] <= clamped_offsets;
+      end
+    end
+  end
+
+  assign picks_outstanding = |outstanding;
+
+  // Write-back
+  assign queue_write  = wb_op.valid && wb_queue_write;
+  assign config_write = wb_op.valid && wb_op.kind == OP_CONFIG;
+
+  tm_sched_sorter sorter (
+    .clk           (clk),
+    .rst           (rst),
+    .update_valid  (wb_op.valid && (wb_insert || wb_remove)),
+    .update_group  (wb_op.group),
+    .update_set    (wb_tree_set),
+    .update_member (wb_op.flow[MEMBER_BITS-1:0]),
+    .update_leaf   ({wb_insert, wb_tree_set, wb_state.status.tag}),
+    .sweep_valid   (sweep_active),
+    .sweep_addr    (sweep_addr),
+    .roots_clear   (clear_start),
+    .roots         (roots)
+  );
+
+  // Results, register answers and trace
+  always_ff @(posedge clk) begin
+    pick_resp_channel <= wb_op.channel;
+    pick_resp_found   <= wb_pick.found;
+    pick_resp_flow    <= FLOW_BITS'(wb_op.flow);
+    pick_resp_len     <= wb_len;
+    pick_resp_seq     <= wb_seq;
+
+    sreg_rdata <= '0;
+    if (wb_op.valid && wb_op.kind == OP_READ) begin
+      sreg_rdata <= {13'b0, wb_state.settings.bonded, wb_state.settings.slot, wb_state.settings.iw};
+    end
+
+    trace_data <= '0;
+    if (clear_start) begin
+      trace_data.kind <= OP_CLEAR;
+    end else begin
+      trace_data.kind    <= wb_op.kind;
+      trace_data.flow    <= (wb_op.kind == OP_PICK) ? '0 : FLOW_BITS'(wb_op.flow);
+      trace_data.len     <= wb_op.len;
+      trace_data.aux     <= (wb_op.kind == OP_CONFIG)
+                            ? {wb_op.settings.bonded, wb_op.settings.slot, 11'b0} : wb_op.aux;
+      trace_data.iw      <= wb_state.settings.iw;
+      if (wb_op.kind == OP_PICK) begin
+        trace_data.channel  <= wb_op.channel;
+        trace_data.found    <= wb_pick.found;
+        if (wb_pick.found) begin
+          trace_data.res_flow <= FLOW_BITS'(wb_op.flow);
+          trace_data.res_len  <= wb_len;
+          trace_data.tag_s    <= wb_pick.start;
+          trace_data.tag_f    <= wb_finish;
+          trace_data.vclock   <= wb_vclock;
+        end
+      end
+    end
+
+    if (rst) begin
+      pick_resp_valid <= 1'b0;
+      sreg_ack        <= 1'b0;
+      trace_valid     <= 1'b0;
+    end else begin
+      pick_resp_valid <= wb_op.valid && wb_op.kind == OP_PICK;
+      sreg_ack        <= sreg_quick_ack || (wb_op.valid && (wb_op.kind == OP_READ || wb_op.kind == OP_CONFIG));
+      trace_valid     <= clear_start || (wb_op.valid && wb_op.kind != OP_READ);
+    end
+  end
+endmodule

@@ -1,0 +1,68 @@
+// Scheduler records and tag ordering
+package tm_sched_pkg;
+  import tm_pkg::*;
+
+  localparam int FLOW_INDEX_BITS = $clog2(CORE_FLOWS);
+  localparam int OCTET_BITS      = FLOW_INDEX_BITS - 3;
+  localparam int WIDE_SET        = 4;
+  localparam logic signed [TAG_BITS-1:0] LAG_FLOOR = -$signed(LAG_LIMIT);
+
+  typedef struct packed {
+    logic                   valid;
+    logic [MEMBER_BITS-1:0] member;
+    logic [TAG_BITS-1:0]    key;
+  } node_t;
+
+  typedef struct packed {
+    logic                in_tree;
+    logic [2:0]          set;
+    logic [TAG_BITS-1:0] tag;
+  } leaf_t;
+
+  typedef struct packed {
+    logic [COUNT_BITS-1:0] count;
+    logic                  pending;
+    logic [LEN_BITS-1:0]   saved;
+    logic [LEN_BITS-1:0]   head;
+    logic [TAG_BITS-1:0]   tag;
+    logic [15:0]           seq;
+  } queue_state_t;
+
+  typedef struct packed {
+    logic [IW_BITS-1:0] iw;
+    logic               bonded;
+    logic [1:0]         slot;
+  } flow_config_t;
+
+  typedef struct packed {
+    queue_state_t status;
+    flow_config_t settings;
+  } flow_state_t;
+
+  // Signed-difference order of 32-bit tags
+  function automatic logic tag_before(input logic [TAG_BITS-1:0] a, input logic [TAG_BITS-1:0] b);
+    logic [TAG_BITS-1:0] difference;
+    difference = a - b;
+    return difference[TAG_BITS-1];
+  endfunction
+
+  function automatic logic [TAG_BITS-1:0] tag_max(input logic [TAG_BITS-1:0] a, input logic [TAG_BITS-1:0] b);
+    return tag_before(a, b) ? b : a;
+  endfunction
+
+  // True when a goes ahead of b: smaller key, equal keys to the lower member
+  function automatic logic node_first(input node_t a, input node_t b);
+    if (!a.valid) return 1'b0;
+    if (!b.valid) return 1'b1;
+    return tag_before(a.key, b.key) || (a.key == b.key && a.member < b.member);
+  endfunction
+
+  function automatic node_t node_min(input node_t a, input node_t b);
+    return node_first(a, b) ? a : b;
+  endfunction
+
+  function automatic logic [2:0] set_of(input logic bonded, input logic [1:0] slot);
+    return bonded ? 3'(WIDE_SET) : {1'b0, slot};
+  endfunction
+
+endpackage

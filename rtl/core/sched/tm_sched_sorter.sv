@@ -1,0 +1,199 @@
+// Member sorters: five tournament trees per group, one per channel set.
+// A changed leaf is written into its octet of leaves, the octet is reduced to its level 3
+// winner in three compare stages, and the winner then climbs one level per cycle through a
+// block RAM per level until it lands in the root register of its tree. One update can enter
+// every cycle. An update reads its sibling in the cycle in which the update ahead of it may
+// write that node, and the RAM bypass returns the new word.
+module tm_sched_sorter
+  import tm_pkg::*;
+  import tm_sched_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+
+  input  logic                       update_valid,
+  input  logic [GROUP_BITS-1:0]      update_group,
+  input  logic [2:0]                 update_set,
+  input  logic [MEMBER_BITS-1:0]     update_member,
+  input  leaf_t                      update_leaf,
+
+  input  logic                       sweep_valid,
+  input  logic [FLOW_INDEX_BITS-1:0] sweep_addr,
+  input  logic                       roots_clear,
+
+  output node_t [NUM_GROUPS-1:0][SETS_PER_GROUP-1:0] roots
+);
+  localparam int ROOT_LEVEL = MEMBER_BITS;
+
+  // Leaf octets, one RAM column per leaf position
+  leaf_t                  octet_leaf [8];
+  logic [OCTET_BITS-1:0]  octet_addr;
+
+  assign octet_addr = {update_group, update_member[MEMBER_BITS-1:3]};
+
+  for (genvar column = 0; column < 8; column++) begin : leaf_column
+    logic                  write;
+    logic [OCTET_BITS-1:0] write_addr;
+    leaf_t                 write_data;
+
+    assign write      = sweep_valid || (update_valid && update_member[2:0] == 3'(column));
+    assign write_addr = sweep_valid ? sweep_addr[OCTET_BITS-1:0] : octet_addr;
+    assign write_data = sweep_valid ? '0 : update_leaf;
+
+    tm_sched_ram #(
+      .WIDTH ($bits(leaf_t)),
+      .DEPTH (CORE_FLOWS / 8)
+    ) leaves (
+      .clk     (clk),
+      .wr_en   (write),
+      .wr_addr (write_addr),
+      .wr_data (write_data),
+      .rd_addr (octet_addr),
+      .rd_data (octet_leaf[column])
+    );
+  end
+
+  // Octet reduction
+  logic                   t1_valid, t2_valid, t3_valid, t4_valid;
+  logic [GROUP_BITS-1:0]  t1_group, t2_group, t3_group, t4_group;
+  logic [2:0]             t1_set, t2_set, t3_set, t4_set;
+  logic [MEMBER_BITS-1:0] t1_member, t2_member, t3_member, t4_member;
+  node_t                  t2_node [8];
+  node_t                  t3_node [4];
+  node_t                  t4_node [2];
+  node_t                  t4_best;
+
+  node_t                  octet_node [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      leaf_t leaf;
+      leaf = octet_leaf[i];
+      octet_node[i] = {leaf.in_tree && leaf.set == t1_set, t1_member[MEMBER_BITS-1:3], 3'(i), leaf.tag};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t1_group  <= update_group;
+    t1_set    <= update_set;
+    t1_member <= update_member;
+
+    t2_group  <= t1_group;
+    t2_set    <= t1_set;
+    t2_member <= t1_member;
+    for (int i = 0; i < 8; i++) t2_node[i] <= octet_node[i];
+
+    t3_group  <= t2_group;
+    t3_set    <= t2_set;
+    t3_member <= t2_member;
+    for (int i = 0; i < 4; i++) t3_node[i] <= node_min(t2_node[2*i], t2_node[2*i+1]);
+
+    t4_group  <= t3_group;
+    t4_set    <= t3_set;
+    t4_member <= t3_member;
+    for (int i = 0; i < 2; i++) t4_node[i] <= node_min(t3_node[2*i], t3_node[2*i+1]);
+
+    if (rst) begin
+      t1_valid <= 1'b0;
+      t2_valid <= 1'b0;
+      t3_valid <= 1'b0;
+      t4_valid <= 1'b0;
+    end else begin
+      t1_valid <= update_valid && !sweep_valid;
+      t2_valid <= t1_valid;
+      t3_valid <= t2_valid;
+      t4_valid <= t3_valid;
+    end
+  end
+
+  assign t4_best = node_min(t4_node[0], t4_node[1]);
+
+  // Levels 3 to ROOT_LEVEL-1 in block RAM
+  logic                   level_valid   [3:ROOT_LEVEL-1];
+  logic [GROUP_BITS-1:0]  level_group   [3:ROOT_LEVEL-1];
+  logic [2:0]             level_set     [3:ROOT_LEVEL-1];
+  logic [MEMBER_BITS-1:0] level_member  [3:ROOT_LEVEL-1];
+  node_t                  level_node    [3:ROOT_LEVEL-1];
+  node_t                  level_sibling [3:ROOT_LEVEL-1];
+  node_t                  level_best    [3:ROOT_LEVEL-1];
+
+  for (genvar level = 3; level < ROOT_LEVEL; level++) begin : tree_level
+    localparam int INDEX_BITS = MEMBER_BITS - level;
+    localparam int ADDR_BITS  = GROUP_BITS + 3 + INDEX_BITS;
+
+    logic [GROUP_BITS-1:0]  read_group;
+    logic [2:0]             read_set;
+    logic [INDEX_BITS-1:0]  read_index;
+    logic [ADDR_BITS-1:0]   read_addr;
+    logic                   write;
+    logic [ADDR_BITS-1:0]   write_addr;
+    node_t                  write_data;
+
+    // The stage below presents the sibling address one cycle ahead
+    if (level == 3) begin : from_octet
+      assign read_group  = t4_group;
+      assign read_set    = t4_set;
+      assign read_index  = t4_member[MEMBER_BITS-1:level];
+    end else begin : from_level
+      assign read_group  = level_group[level-1];
+      assign read_set    = level_set[level-1];
+      assign read_index  = level_member[level-1][MEMBER_BITS-1:level];
+    end
+
+    assign read_addr  = {read_group, read_set, read_index ^ INDEX_BITS'(1)};
+    assign write      = sweep_valid || level_valid[level];
+    assign write_addr = sweep_valid ? sweep_addr[ADDR_BITS-1:0]
+                                    : {level_group[level], level_set[level], level_member[level][MEMBER_BITS-1:level]};
+    assign write_data = sweep_valid ? '0 : level_node[level];
+
+    tm_sched_ram #(
+      .WIDTH ($bits(node_t)),
+      .DEPTH (1 << ADDR_BITS)
+    ) nodes (
+      .clk     (clk),
+      .wr_en   (write),
+      .wr_addr (write_addr),
+      .wr_data (write_data),
+      .rd_addr (read_addr),
+      .rd_data (level_sibling[level])
+    );
+
+    assign level_best[level] = node_min(level_node[level], level_sibling[level]);
+  end
+
+  always_ff @(posedge clk) begin
+    level_group[3]  <= t4_group;
+    level_set[3]    <= t4_set;
+    level_member[3] <= t4_member;
+    level_node[3]   <= t4_best;
+    for (int level = 4; level < ROOT_LEVEL; level++) begin
+      level_group[level]  <= level_group[level-1];
+      level_set[level]    <= level_set[level-1];
+      level_member[level] <= level_member[level-1];
+      level_node[level]   <= level_best[level-1];
+    end
+
+    if (rst) begin
+      for (int level = 3; level < ROOT_LEVEL; level++) level_valid[level] <= 1'b0;
+    end else begin
+      level_valid[3] <= t4_valid;
+      for (int level = 4; level < ROOT_LEVEL; level++) level_valid[level] <= level_valid[level-1];
+    end
+  end
+
+  // Roots
+  node_t [SETS_PER_GROUP-1:0] root_row;
+
+  always_comb begin
+    root_row = roots[level_group[ROOT_LEVEL-1]];
+    root_row[level_set[ROOT_LEVEL-1]] = level_best[ROOT_LEVEL-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || roots_clear) begin
+      roots <= '0;
+    end else if (level_valid[ROOT_LEVEL-1] && level_set[ROOT_LEVEL-1] < 3'(SETS_PER_GROUP)) begin
+      roots[level_group[ROOT_LEVEL-1]] <= root_row;
+    end
+  end
+endmodule

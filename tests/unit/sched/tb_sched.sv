@@ -1,0 +1,641 @@
+// Unit testbench of tm_sched: directed cases, then random traffic, written to ops.log
+`timescale 1ns / 1ps
+
+module tb_sched;
+  import tm_pkg::*;
+
+  localparam int QUEUE_DEPTH   = 64;
+  localparam int EVENT_SLOTS   = 4096;
+  localparam int REPLY_SLOTS   = 64;
+  localparam int ACTIVE_FLOWS  = NUM_GROUPS * 6;
+  localparam int TRACE_PICKS   = 4096;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = ~clk;
+
+  // Design under test
+  logic                    ev_valid;
+  logic                    ev_ready;
+  shell_event_t            ev_data;
+  logic                    sreg_req = 1'b0;
+  logic                    sreg_write = 1'b0;
+  logic [15:0]             sreg_addr = '0;
+  logic [31:0]             sreg_wdata = '0;
+  logic                    sreg_ack;
+  logic [31:0]             sreg_rdata;
+  logic                    pick_req_valid;
+  logic                    pick_req_ready;
+  logic [CHANNEL_BITS-1:0] pick_req_channel;
+  logic                    pick_resp_valid;
+  logic [CHANNEL_BITS-1:0] pick_resp_channel;
+  logic                    pick_resp_found;
+  logic [FLOW_BITS-1:0]    pick_resp_flow;
+  logic [LEN_BITS-1:0]     pick_resp_len;
+  logic [15:0]             pick_resp_seq;
+  logic                    busy;
+  logic                    picks_outstanding;
+  logic                    trace_valid;
+  sched_trace_t            trace_data;
+
+  tm_sched dut (.*);
+
+  // Random numbers, identical in every simulator
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function automatic int unsigned below(input int unsigned limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state % limit;
+  endfunction
+
+  int errors = 0;
+  int cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // Event stream
+  shell_event_t event_fifo [EVENT_SLOTS];
+  int event_write = 0;
+  int event_read = 0;
+  int last_event_cycle [CORE_FLOWS];
+
+  assign ev_valid = event_read != event_write;
+  assign ev_data  = event_fifo[event_read % EVENT_SLOTS];
+
+  always @(posedge clk) begin
+    logic taken;
+    taken = ev_valid && ev_ready;
+    #1;
+    if (taken) event_read++;
+  end
+
+  task automatic push_event(input logic [2:0] kind, input int flow, input int len, input int aux);
+    shell_event_t item;
+    item.kind = event_kind_t'(kind);
+    item.flow = FLOW_BITS'(flow);
+    item.len  = LEN_BITS'(len);
+    item.aux  = COUNT_BITS'(aux);
+    if (event_write - event_read >= EVENT_SLOTS) fail("event FIFO of the testbench overflows");
+    event_fifo[event_write % EVENT_SLOTS] = item;
+    event_write++;
+    if (flow < CORE_FLOWS) last_event_cycle[flow] = cycle;
+  endtask
+
+  // Shell model: per-flow packet lengths
+  int queue_len [CORE_FLOWS][QUEUE_DEPTH];
+  int queue_head [CORE_FLOWS];
+  int queue_count [CORE_FLOWS];
+  int expected_seq [CORE_FLOWS];
+  logic reply_owed [CORE_FLOWS];
+  int flow_iw [CORE_FLOWS];
+  int flow_bonded [CORE_FLOWS];
+  int flow_slot [CORE_FLOWS];
+
+  task automatic arrive(input int flow, input int len);
+    if (queue_count[flow] >= QUEUE_DEPTH) begin
+      fail("shell model queue overflows");
+      return;
+    end
+    queue_len[flow][(queue_head[flow] + queue_count[flow]) % QUEUE_DEPTH] = len;
+    queue_count[flow]++;
+    push_event(EV_ARRIVAL, flow, len, 0);
+  endtask
+
+  // Pick requests, at most one outstanding per channel
+  int request_fifo [64];
+  int request_write = 0;
+  int request_read = 0;
+  logic requested [NUM_CHANNELS];
+
+  assign pick_req_valid   = request_read != request_write;
+  assign pick_req_channel = CHANNEL_BITS'(request_fifo[request_read % 64]);
+
+  always @(posedge clk) begin
+    logic taken;
+    taken = pick_req_valid && pick_req_ready;
+    #1;
+    if (taken) request_read++;
+  end
+
+  task automatic request_pick(input int channel);
+    if (requested[channel]) return;
+    requested[channel] = 1'b1;
+    request_fifo[request_write % 64] = channel;
+    request_write++;
+  endtask
+
+  // Replies
+  logic auto_reply = 1'b1;
+  int   lie_percent = 0;
+  logic reply_used [REPLY_SLOTS];
+  int   reply_due [REPLY_SLOTS];
+  int   reply_flow [REPLY_SLOTS];
+  int   reply_dispatched [REPLY_SLOTS];
+  logic reply_was_empty [REPLY_SLOTS];
+  int   replies_waiting = 0;
+
+  task automatic send_reply(input int flow, input int dispatched, input logic was_empty);
+    int head;
+    head = (queue_count[flow] != 0) ? queue_len[flow][queue_head[flow]] : 0;
+    if (was_empty && head != 0 && below(100) < lie_percent) head = 0;
+    push_event(EV_REPLY, flow, head, dispatched);
+    reply_owed[flow] = 1'b0;
+  endtask
+
+  always @(posedge clk) begin
+    #2;
+    for (int i = 0; i < REPLY_SLOTS; i++) begin
+      if (reply_used[i] && reply_due[i] <= cycle) begin
+        send_reply(reply_flow[i], reply_dispatched[i], reply_was_empty[i]);
+        reply_used[i] = 1'b0;
+        replies_waiting--;
+      end
+    end
+  end
+
+  // Pick responses
+  int picks_seen = 0;
+  int picks_found = 0;
+  int last_pick_flow = -1;
+  int last_pick_len = 0;
+  int channel_zero_picks [CORE_FLOWS];
+
+  always @(posedge clk) begin
+    logic                 valid;
+    int                   channel;
+    logic                 found;
+    int                   flow;
+    int                   len;
+    int                   seq;
+    valid   = pick_resp_valid;
+    channel = int'(pick_resp_channel);
+    found   = pick_resp_found;
+    flow    = int'(pick_resp_flow);
+    len     = int'(pick_resp_len);
+    seq     = int'(pick_resp_seq);
+    #1;
+    if (valid) begin
+      picks_seen++;
+      if (!requested[channel]) fail($sformatf("response for channel %0d without a request", channel));
+      requested[channel] = 1'b0;
+      if (found) begin
+        picks_found++;
+        last_pick_flow = flow;
+        last_pick_len  = len;
+        if (channel == 0) channel_zero_picks[flow]++;
+        if (flow / FLOWS_PER_GROUP != channel / CHANNELS_PER_GROUP)
+          fail($sformatf("channel %0d picked flow %0d of another group", channel, flow));
+        if (queue_count[flow] == 0) begin
+          fail($sformatf("flow %0d picked with no packet queued", flow));
+        end else begin
+          if (len != queue_len[flow][queue_head[flow]])
+            fail($sformatf("flow %0d picked with length %0d, head is %0d", flow, len,
+                           queue_len[flow][queue_head[flow]]));
+          queue_head[flow] = (queue_head[flow] + 1) % QUEUE_DEPTH;
+          queue_count[flow]--;
+        end
+        if (seq != expected_seq[flow])
+          fail($sformatf("flow %0d sequence %0d, expected %0d", flow, seq, expected_seq[flow]));
+        expected_seq[flow] = (seq + 1) % 65536;
+        reply_owed[flow] = 1'b1;
+        if (auto_reply) begin
+          int slot;
+          slot = -1;
+          for (int i = 0; i < REPLY_SLOTS; i++) if (slot < 0 && !reply_used[i]) slot = i;
+          if (slot < 0) begin
+            fail("reply slots exhausted");
+          end else begin
+            reply_used[slot]       = 1'b1;
+            reply_due[slot]        = cycle + 1 + int'(below(48));
+            reply_flow[slot]       = flow;
+            reply_dispatched[slot] = len;
+            reply_was_empty[slot]  = queue_count[flow] == 0;
+            replies_waiting++;
+          end
+        end
+      end else begin
+        last_pick_flow = -1;
+      end
+    end
+  end
+
+  // Operation trace
+  int   trace_file;
+  int   ops_written = 0;
+  int   trace_pick_cycle [TRACE_PICKS];
+  int   trace_pick_channel [TRACE_PICKS];
+  int   trace_picks = 0;
+
+  // Forwarding coverage: operations on one flow or one group one and two cycles apart
+  int   previous_flow [2] = '{-1, -1};
+  int   previous_group [2] = '{-1, -1};
+  logic previous_pick [2] = '{1'b0, 1'b0};
+  int   same_flow_close [2] = '{0, 0};
+  int   pick_then_group [2] = '{0, 0};
+
+  always @(posedge clk) begin
+    int flow;
+    int group;
+    flow  = -1;
+    group = -1;
+    if (trace_valid && trace_data.kind != OP_CLEAR) begin
+      if (trace_data.kind == OP_PICK) begin
+        group = int'(trace_data.channel) / CHANNELS_PER_GROUP;
+        if (trace_data.found) flow = int'(trace_data.res_flow);
+      end else begin
+        flow  = int'(trace_data.flow);
+        group = flow / FLOWS_PER_GROUP;
+      end
+      for (int d = 0; d < 2; d++) begin
+        if (flow >= 0 && previous_flow[d] == flow) same_flow_close[d]++;
+        if (group >= 0 && previous_pick[d] && previous_group[d] == group && trace_data.kind != OP_PICK)
+          pick_then_group[d]++;
+      end
+    end
+    previous_flow[1]  = previous_flow[0];
+    previous_group[1] = previous_group[0];
+    previous_pick[1]  = previous_pick[0];
+    previous_flow[0]  = flow;
+    previous_group[0] = group;
+    previous_pick[0]  = trace_valid && trace_data.kind == OP_PICK;
+  end
+
+  always @(posedge clk) begin
+    if (trace_valid) begin
+      ops_written++;
+      case (trace_data.kind)
+        OP_ARRIVAL:  $fdisplay(trace_file, "A %0d %0d", trace_data.flow, trace_data.len);
+        OP_REPLY:    $fdisplay(trace_file, "R %0d %0d %0d", trace_data.flow, trace_data.len, trace_data.aux);
+        OP_ANNOUNCE: $fdisplay(trace_file, "N %0d %0d %0d", trace_data.flow, trace_data.len, trace_data.aux);
+        OP_CLEAR:    $fdisplay(trace_file, "X");
+        OP_CONFIG:   $fdisplay(trace_file, "W %0d %0d %0d %0d", trace_data.flow, trace_data.iw,
+                               trace_data.aux[13], trace_data.aux[12:11]);
+        OP_PICK: begin
+          if (trace_data.found)
+            $fdisplay(trace_file, "P %0d %0d %0d %0d %0d %0d", trace_data.channel, trace_data.res_flow,
+                      trace_data.res_len, trace_data.tag_s, trace_data.tag_f, trace_data.vclock);
+          else
+            $fdisplay(trace_file, "P %0d -1 0 0 0 0", trace_data.channel);
+          if (trace_picks < TRACE_PICKS) begin
+            trace_pick_cycle[trace_picks]   = cycle;
+            trace_pick_channel[trace_picks] = int'(trace_data.channel);
+          end
+          trace_picks++;
+        end
+        default: fail($sformatf("trace record of unknown kind %0d", trace_data.kind));
+      endcase
+    end
+  end
+
+  // Ports stay closed while the tables are cleared
+  always @(posedge clk) begin
+    if (!rst && busy && (ev_ready || pick_req_ready)) fail("ready while busy");
+  end
+
+  // Register access
+  task automatic sreg_access(input logic write, input int flow, input logic [31:0] wdata,
+                             output logic [31:0] rdata);
+    int waited;
+    @(posedge clk);
+    #1;
+    sreg_req   = 1'b1;
+    sreg_write = write;
+    sreg_addr  = 16'h8000 + 16'(flow);
+    sreg_wdata = wdata;
+    @(posedge clk);
+    #1;
+    sreg_req = 1'b0;
+    waited = 0;
+    rdata = '0;
+    forever begin
+      @(posedge clk);
+      waited++;
+      if (sreg_ack) begin
+        rdata = sreg_rdata;
+        break;
+      end
+      if (waited > 16) begin
+        fail($sformatf("no register answer for flow %0d", flow));
+        break;
+      end
+    end
+  endtask
+
+  task automatic configure(input int flow, input int iw, input int bonded, input int slot);
+    logic [31:0] rdata;
+    sreg_access(1'b1, flow, {13'b0, 1'(bonded), 2'(slot), 16'(iw)}, rdata);
+    flow_iw[flow]     = iw;
+    flow_bonded[flow] = bonded;
+    flow_slot[flow]   = slot;
+  endtask
+
+  task automatic check_settings(input int flow);
+    logic [31:0] rdata;
+    sreg_access(1'b0, flow, '0, rdata);
+    if (rdata != {13'b0, 1'(flow_bonded[flow]), 2'(flow_slot[flow]), 16'(flow_iw[flow])})
+      fail($sformatf("flow %0d reads back 0x%08x", flow, rdata));
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+    #1;
+  endtask
+
+  task automatic wait_pick(input int channel, output int flow, output int len);
+    int waited;
+    waited = 0;
+    while (requested[channel] && waited < 2000) begin
+      @(posedge clk);
+      #3;
+      waited++;
+    end
+    if (requested[channel]) fail($sformatf("no pick response on channel %0d", channel));
+    flow = last_pick_flow;
+    len  = last_pick_len;
+  endtask
+
+  task automatic wait_quiet();
+    int waited;
+    waited = 0;
+    forever begin
+      logic any;
+      any = replies_waiting != 0 || event_read != event_write || request_read != request_write
+            || picks_outstanding || busy;
+      for (int c = 0; c < NUM_CHANNELS; c++) any = any || requested[c];
+      if (!any) break;
+      if (waited > 20000) begin
+        fail("testbench does not drain");
+        break;
+      end
+      @(posedge clk);
+      #3;
+      waited++;
+    end
+    wait_cycles(40);
+  endtask
+
+  function automatic int member_flow(input int group, input int member);
+    return group * FLOWS_PER_GROUP + member;
+  endfunction
+
+  // Flows used by the random phase, six per group across octets and subtrees
+  int active [ACTIVE_FLOWS];
+
+  initial begin
+    int ops_path_ok;
+    string ops_path;
+    int seed;
+    int random_cycles;
+    int flow;
+    int len;
+    logic [31:0] rdata;
+
+    if (!$value$plusargs("ops=%s", ops_path)) ops_path = "ops.log";
+    if ($value$plusargs("seed=%d", seed)) random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
+    if (!$value$plusargs("cycles=%d", random_cycles)) random_cycles = 20000;
+    trace_file = $fopen(ops_path, "w");
+    ops_path_ok = trace_file != 0;
+    if (ops_path_ok == 0) $fatal(1, "cannot open %s", ops_path);
+
+    for (int f = 0; f < CORE_FLOWS; f++) begin
+      queue_head[f] = 0;
+      queue_count[f] = 0;
+      expected_seq[f] = 0;
+      reply_owed[f] = 1'b0;
+      flow_iw[f] = 0;
+      flow_bonded[f] = 0;
+      flow_slot[f] = 0;
+      channel_zero_picks[f] = 0;
+      last_event_cycle[f] = -1000;
+    end
+    for (int c = 0; c < NUM_CHANNELS; c++) requested[c] = 1'b0;
+    for (int i = 0; i < REPLY_SLOTS; i++) reply_used[i] = 1'b0;
+
+    // Reset, and an access while the tables are cleared
+    wait_cycles(5);
+    rst = 1'b0;
+    wait_cycles(3);
+    if (!busy) fail("busy not asserted after reset");
+    sreg_access(1'b0, 3, '0, rdata);
+    if (rdata != 0) fail("read during the reset sweep is not 0");
+    while (busy) wait_cycles(1);
+
+    // Directed: activation followed by a pick of its group in the next cycle
+    flow = member_flow(1, 5);
+    configure(flow, 100, 0, 2);
+    wait_cycles(30);
+    arrive(flow, 300);
+    wait_cycles(1);
+    request_pick(1 * 4 + 2);
+    wait_pick(1 * 4 + 2, flow, len);
+    if (flow != member_flow(1, 5) || len != 300) fail("pick did not see the activation before it");
+
+    // Directed: arrival overtakes an empty head reply
+    auto_reply = 1'b0;
+    flow = member_flow(2, 9);
+    configure(flow, 10, 0, 1);
+    wait_cycles(30);
+    arrive(flow, 100);
+    wait_cycles(2);
+    request_pick(2 * 4 + 1);
+    wait_pick(2 * 4 + 1, flow, len);
+    if (flow != member_flow(2, 9) || len != 100) fail("overtake: first pick");
+    arrive(member_flow(2, 9), 200);
+    push_event(EV_REPLY, member_flow(2, 9), 0, 100);
+    reply_owed[member_flow(2, 9)] = 1'b0;
+    wait_cycles(4);
+    request_pick(2 * 4 + 1);
+    wait_pick(2 * 4 + 1, flow, len);
+    if (flow != member_flow(2, 9) || len != 200) fail("overtake: saved length lost");
+    push_event(EV_REPLY, member_flow(2, 9), 0, 200);
+    reply_owed[member_flow(2, 9)] = 1'b0;
+    auto_reply = 1'b1;
+    wait_quiet();
+
+    // Directed: activation in the cycle after a pick that moves its set clock
+    begin
+      int early, late;
+      early = member_flow(3, 10);
+      late  = member_flow(3, 11);
+      configure(early, 1000, 0, 0);
+      configure(late, 1000, 0, 0);
+      wait_cycles(30);
+      arrive(early, 100);
+      arrive(early, 100);
+      wait_cycles(2);
+      request_pick(3 * 4);
+      wait_pick(3 * 4, flow, len);
+      wait_quiet();
+      arrive(late, 100);
+      request_pick(3 * 4);
+      wait_pick(3 * 4, flow, len);
+      if (flow != early) fail("set clock case: the pick did not go first");
+      wait_quiet();
+      request_pick(3 * 4);
+      wait_pick(3 * 4, flow, len);
+      if (flow != late) fail("set clock case: activation did not start at the new set clock");
+      wait_quiet();
+      request_pick(3 * 4);
+      wait_pick(3 * 4, flow, len);
+      wait_quiet();
+    end
+
+    // Directed: weights 4 and 1 on channel 0 beside a bonded flow
+    begin
+      int heavy, light, wide;
+      int heavy_picks, light_picks;
+      heavy = member_flow(0, 3);
+      light = member_flow(0, 9);
+      wide  = member_flow(0, 17);
+      configure(heavy, 250, 0, 0);
+      configure(light, 1000, 0, 0);
+      configure(wide, 250, 1, 0);
+      wait_cycles(30);
+      for (int i = 0; i < 60; i++) begin
+        arrive(heavy, 500);
+        if (i < 30) arrive(light, 500);
+        arrive(wide, 500);
+        wait_cycles(1);
+      end
+      for (int f = 0; f < CORE_FLOWS; f++) channel_zero_picks[f] = 0;
+      while (channel_zero_picks[heavy] + channel_zero_picks[light] < 50 && errors == 0) begin
+        for (int c = 0; c < 4; c++) request_pick(c);
+        wait_cycles(1);
+        if (cycle > 2000000) break;
+      end
+      heavy_picks = channel_zero_picks[heavy];
+      light_picks = channel_zero_picks[light];
+      $display("weights 4:1 on channel 0: %0d and %0d picks, bonded flow %0d", heavy_picks,
+               light_picks, channel_zero_picks[wide]);
+      if (heavy_picks - 4 * light_picks > 5 || 4 * light_picks - heavy_picks > 5)
+        fail("weights 4 and 1 on channel 0 not served 4:1");
+      while (queue_count[heavy] + queue_count[light] + queue_count[wide] != 0 && errors == 0) begin
+        for (int c = 0; c < 4; c++) request_pick(c);
+        wait_cycles(1);
+      end
+      wait_quiet();
+    end
+
+    // Directed: picks of four groups in adjacent cycles
+    begin
+      int first;
+      for (int g = 0; g < 4; g++) begin
+        configure(member_flow(g, 40 + g), 77, 1, 0);
+      end
+      wait_cycles(30);
+      for (int g = 0; g < 4; g++) arrive(member_flow(g, 40 + g), 64);
+      wait_cycles(40);
+      first = trace_picks;
+      for (int g = 0; g < 4; g++) request_pick(g * 4 + 1);
+      for (int g = 0; g < 4; g++) wait_pick(g * 4 + 1, flow, len);
+      for (int i = 1; i < 4; i++) begin
+        if (trace_pick_cycle[first + i] != trace_pick_cycle[first] + i)
+          fail("picks of four groups did not issue in adjacent cycles");
+      end
+      wait_quiet();
+    end
+
+    // Random flows
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      int members [6];
+      members[0] = 0;
+      members[1] = 1;
+      members[2] = 6;
+      members[3] = 8;
+      members[4] = FLOWS_PER_GROUP / 2 + 3;
+      members[5] = FLOWS_PER_GROUP - 1;
+      for (int m = 0; m < 6; m++) begin
+        int f;
+        f = member_flow(g, members[m]);
+        active[g * 6 + m] = f;
+        configure(f, 1 + int'(below(3000)), int'(below(3) == 0), int'(below(4)));
+      end
+    end
+    for (int i = 0; i < 8; i++) check_settings(active[below(ACTIVE_FLOWS)]);
+
+    // Random traffic
+    lie_percent = 30;
+    for (int step = 0; step < random_cycles && errors == 0; step++) begin
+      wait_cycles(1);
+      if (below(100) < 35) begin
+        flow = active[below(ACTIVE_FLOWS)];
+        if (queue_count[flow] < QUEUE_DEPTH - 8)
+          arrive(flow, (below(4) == 0) ? MAX_PACKET : MIN_PACKET + int'(below(MAX_PACKET - MIN_PACKET + 1)));
+      end
+      if (below(100) < 3) begin
+        flow = active[below(ACTIVE_FLOWS)];
+        for (int burst = 0; burst < 3; burst++) begin
+          if (queue_count[flow] < QUEUE_DEPTH - 8) arrive(flow, MIN_PACKET + int'(below(200)));
+        end
+      end
+      if (below(1000) < 4) push_event(EV_DROP, NO_FLOW, 64, 3);
+      if (!VARIANT_B && below(1000) < 2) push_event(EV_ARRIVAL, CORE_FLOWS + int'(below(CORE_FLOWS)), 64, 0);
+      if (below(100) < 30) request_pick(int'(below(NUM_CHANNELS)));
+      if (below(2000) < 3) check_settings(active[below(ACTIVE_FLOWS)]);
+
+      // Reconfigure a flow that has been idle for a while
+      if (below(1000) < 3) begin
+        flow = active[below(ACTIVE_FLOWS)];
+        if (queue_count[flow] == 0 && !reply_owed[flow] && cycle - last_event_cycle[flow] > 60)
+          configure(flow, 1 + int'(below(65535)), int'(below(2)), int'(below(4)));
+      end
+
+      // Clear, then announce a few flows
+      if (step % 7000 == 6999) begin
+        wait_quiet();
+        push_event(EV_CLEAR, 0, 0, 0);
+        wait_cycles(8);
+        if (!busy) fail("busy not asserted by EV_CLEAR");
+        check_settings(active[0]);
+        for (int f = 0; f < CORE_FLOWS; f++) begin
+          queue_count[f] = 0;
+          expected_seq[f] = 0;
+        end
+        while (busy) wait_cycles(1);
+        for (int i = 0; i < 6; i++) begin
+          int count;
+          flow = active[below(ACTIVE_FLOWS)];
+          if (queue_count[flow] == 0) begin
+            count = 1 + int'(below(5));
+            for (int p = 0; p < count; p++) begin
+              queue_len[flow][(queue_head[flow] + p) % QUEUE_DEPTH] = MIN_PACKET + int'(below(1000));
+            end
+            queue_count[flow] = count;
+            push_event(EV_ANNOUNCE, flow, queue_len[flow][queue_head[flow]], count);
+          end
+        end
+      end
+    end
+
+    // Drain every queue
+    lie_percent = 0;
+    begin
+      int left;
+      int rounds;
+      rounds = 0;
+      do begin
+        left = 0;
+        for (int f = 0; f < CORE_FLOWS; f++) left += queue_count[f];
+        for (int c = 0; c < NUM_CHANNELS; c++) request_pick(c);
+        wait_cycles(1);
+        rounds++;
+      end while (left != 0 && rounds < 400000 && errors == 0);
+      if (left != 0) fail($sformatf("%0d packets never picked", left));
+    end
+    wait_quiet();
+
+    $fclose(trace_file);
+    $display("tb_sched: same flow 1 and 2 cycles apart %0d and %0d, group after its pick %0d and %0d",
+             same_flow_close[0], same_flow_close[1], pick_then_group[0], pick_then_group[1]);
+    $display("tb_sched: %0d operations traced, %0d picks (%0d found), %0d errors",
+             ops_written, picks_seen, picks_found, errors);
+    if (errors != 0) $fatal(1, "tb_sched failed");
+    $finish;
+  end
+endmodule
