@@ -16,7 +16,10 @@ a failure.
 
 `tags.py` is the sequential form of the tag engine and the member sorters, written from the tag
 arithmetic in the Scheduler chapter of the specification. It keeps the group clock `V`, the clock
-`C` and offset `O` of each of the five sets of a group, and the state of every flow. A set is
+`C` and offset `O` of each of the five sets of a group, and the state of every flow. A flow that
+activates a set with no other active or picked member first lifts that set to `V`, so a set that
+wakes up gets no credit for its idle time. `--old-activation` gives the rule from before that
+lift, for comparing old traces. A set is
 kept as a plain set of flows whose root is found by a scan, using the same order as the trees
 (smaller tag by signed 32-bit difference, then lower flow number). Across the narrow and the wide
 root the key is the tag plus its set offset. The scan also reports a set whose live tags span
@@ -27,7 +30,8 @@ half the tag range, because the order is not defined there and a tree could pick
 reported with its line number. Operations that the engine must never see are errors too, for
 example a pick of a group that still has a pick outstanding, a reply for a flow that has no pick
 outstanding, a configuration write to a backlogged flow, or a reply whose dispatched length is
-neither 0 nor the picked length.
+neither 0 nor the picked length. Empty picks that come directly before a clear are not computed,
+because the engine answers every request it holds with nothing before it clears.
 
 ## Traffic model
 
@@ -81,6 +85,6 @@ or stopped being backlogged, because fair shares change with the competition.
 | `idle` | a bonded on/off flow over one greedy flow per channel |
 
 `--unfair wide` and `--unfair flow-order` replace the pick rule with a broken one so that the
-checks can be seen to fail. `--lift-idle` and `--lag-limit` are proposed changes to the
-arithmetic that the RTL does not have. `--write-ops` writes each scenario's operation trace in
+checks can be seen to fail. `--old-activation` drops the lift of an idle set, and `--lag-limit`
+replaces `D`, for studies of the arithmetic. `--write-ops` writes each scenario's operation trace in
 the `check-ops` format.
