@@ -30,6 +30,7 @@ module tb_ingress;
   always #4000.4  rx1_clk = !rx1_clk;
 
   logic sys_rst = 1'b1;
+  logic board_rst = 1'b1;
   logic rx0_rst = 1'b1;
   logic rx1_rst = 1'b1;
 
@@ -92,14 +93,14 @@ module tb_ingress;
   );
 
   tm_spi_port u_spi (
-    .sys_clk (sys_clk), .sys_rst (sys_rst),
+    .sys_clk (sys_clk), .sys_rst (board_rst),
     .spi_sck (spi_sck), .spi_cs_n (spi_cs_n), .spi_mosi (spi_mosi), .spi_miso (spi_miso),
     .req_valid (req_valid), .req_write (req_write), .req_addr (req_addr), .req_wdata (req_wdata),
     .resp_valid (resp_valid), .resp_rdata (resp_rdata)
   );
 
   tm_shell_regs u_regs (
-    .sys_clk (sys_clk), .sys_rst (sys_rst),
+    .sys_clk (sys_clk), .sys_rst (board_rst),
     .req_valid (req_valid), .req_write (req_write), .req_addr (req_addr), .req_wdata (req_wdata),
     .resp_valid (resp_valid), .resp_rdata (resp_rdata),
     .bus_req_valid (bus_req_valid), .bus_req_write (bus_req_write), .bus_req_addr (bus_req_addr),
@@ -154,13 +155,17 @@ module tb_ingress;
   realtime frame_end_time [2][MAX_FRAMES];
   int      queued [2];
   int      sent [2];
+  int      count_base [2];
+  int      fault_base [2];
 
   logic [15:0] flow_table_model [2][4096];
 
   initial begin
     for (int p = 0; p < 2; p++) begin
-      queued[p] = 0;
-      sent[p]   = 0;
+      queued[p]     = 0;
+      sent[p]       = 0;
+      count_base[p] = 0;
+      fault_base[p] = MAX_FRAMES;
       for (int v = 0; v < 4096; v++) flow_table_model[p][v] = 16'd0;
     end
   end
@@ -241,12 +246,12 @@ module tb_ingress;
     if (kind == KIND_AFTER_RESET) set_rx_reset(p, 1'b0);
 
     for (int i = 0; i < 7; i++) put_byte(p, 1'b1, 1'b0, 8'h55);
-    put_byte(p, 1'b1, 1'b0, 8'hD5);
+    put_byte(p, 1'b1, 1'b0, (fault == 13 && p == 1 && index == fault_base[1] + 4) ? 8'h55 : 8'hD5);
 
     crc = '1;
     for (int i = 0; i < length; i++) begin
       value = frame_byte(p, index, i);
-      if (fault == 2 && p == 0 && index == 3 && i == 30) value = value ^ 8'h01;
+      if (fault == 2 && p == 0 && index == fault_base[0] + 3 && i == 30) value = value ^ 8'h01;
       crc = crc_byte(crc, value);
       if (kind == KIND_ABORT && i == length / 2)      set_rx_reset(p, 1'b1);
       if (kind == KIND_ABORT && i == length / 2 + 16) set_rx_reset(p, 1'b0);
@@ -254,7 +259,7 @@ module tb_ingress;
     end
 
     crc = ~crc;
-    if (kind == KIND_BAD_FCS || (fault == 3 && p == 1 && index == 2)) crc = crc ^ 32'h0000_0100;
+    if (kind == KIND_BAD_FCS || (fault == 3 && p == 1 && index == fault_base[1] + 2)) crc = crc ^ 32'h0000_0100;
     for (int i = 0; i < 4; i++) put_byte(p, 1'b1, 1'b0, crc[8*i +: 8]);
     frame_end_time[p][index] = $realtime;
   endtask
@@ -367,7 +372,7 @@ module tb_ingress;
     overflow = status[28];
     vlan     = frame_tagged[p][index] ? 12'(frame_vlan[p][index]) : 12'd0;
     entry    = flow_table_model[p][vlan];
-    if (fault == 1 && p == 0 && index == 1) entry[11:0] = entry[11:0] ^ 12'h001;
+    if (fault == 1 && p == 0 && index == fault_base[0] + 1) entry[11:0] = entry[11:0] ^ 12'h001;
 
     // START fields
     if (start_word[p][31] !== entry[15] || start_word[p][27:26] !== entry[13:12] ||
@@ -404,6 +409,15 @@ module tb_ingress;
   always @(posedge sys_clk) begin
     for (int p = 0; p < 2; p++) begin
       beat = (p == 0) ? beat_data0 : beat_data1;
+
+      // A sys_clk reset cuts the frame on its way to the buffer manager.
+      if (sys_rst && in_frame[p]) begin
+        if (!frame_lenient[p][current[p]]) fail($sformatf("port %0d frame %0d cut by a reset", p, current[p]));
+        frame_seen[p][current[p]] = 1'b1;
+        in_frame[p]     = 1'b0;
+        expect_index[p] = current[p] + 1;
+      end
+
       if (!sys_rst && beat_valid[p] && beat_ready[p]) begin
         case (beat.kind)
           BEAT_START: begin
@@ -607,7 +621,7 @@ module tb_ingress;
     int total, length, kind;
     bit legal, clean;
     total = 0;
-    for (int i = 0; i < queued[p]; i++) begin
+    for (int i = count_base[p]; i < queued[p]; i++) begin
       length = frame_length[p][i];
       kind   = frame_kind[p][i];
       legal  = length >= 60 && length <= 1518;
@@ -642,7 +656,9 @@ module tb_ingress;
     lenient_sent[0] = 0; lenient_sent[1] = 0;
 
     #100000;
-    @(posedge sys_clk) sys_rst = 1'b0;
+    @(posedge sys_clk);
+    sys_rst   = 1'b0;
+    board_rst = 1'b0;
     @(posedge rx0_clk) rx0_rst = 1'b0;
     @(posedge rx1_clk) rx1_rst = 1'b0;
     #200000;
@@ -661,7 +677,8 @@ module tb_ingress;
     reg_expect(16'h001C, 32'h1234_5678, "credit message count");
     reg_expect(16'h001D, 32'h0000_0042, "credit error count");
     reg_write(16'h0008, 32'h0000_0014);
-    if (reset_pulses[2] != 1 || reset_pulses[4] != 1 || reset_pulses[0] != 0)
+    if (reset_pulses[2] != 1 || reset_pulses[4] != 1 || reset_pulses[(fault == 10) ? 1 : 0] != 0 ||
+        (fault == 10 && reset_pulses[1] != 1))
       fail("domain reset request pulses");
     reg_expect(16'h0008, 32'd0, "domain reset reads 0");
     reg_write(16'h0019, 32'd1);
@@ -683,6 +700,37 @@ module tb_ingress;
     reg_expect(16'h4FFF, 32'h0000_8FA0, "flow table 0/4095");
     reg_expect(16'h5000, 32'h0000_8800, "flow table 1/0");
     reg_expect(16'h4001, 32'h0000_0000, "flow table 0/1 unwritten");
+
+    // A sys_clk reset in mid-traffic, with the register port kept alive
+    for (int i = 0; i < 20; i++)
+      for (int p = 0; p < 2; p++) index = add_frame(p, 200, KIND_GOOD, 12, i[0], i[0] ? 100 : 0, 1'b1);
+    #3_000_000;
+    @(posedge sys_clk);
+    sys_rst = 1'b1;
+    repeat (16) @(posedge sys_clk);
+    sys_rst = 1'b0;
+    wait_drained();
+    for (int p = 0; p < 2; p++) begin
+      $display("sys reset test: port %0d delivered %0d of 20 frames", p, good_seen[p]);
+      if (good_seen[p] < 12 || good_seen[p] == 20)
+        fail($sformatf("port %0d: %0d frames through the reset", p, good_seen[p]));
+    end
+
+    // While the ports are in reset their registers get no answer and take no write.
+    @(posedge sys_clk);
+    sys_rst = 1'b1;
+    reg_expect(16'h0020, 32'hDEAD_BEEF, "counter read during reset");
+    reg_write(16'h4005, 32'h0000_8123);
+    reg_expect(16'h0000, 32'h544D_0001, "ID during reset");
+    #1_000_000;
+    @(posedge sys_clk);
+    sys_rst = 1'b0;
+    reg_expect(16'h0020, 32'd0, "counter read as the reset ends");
+    reg_expect(16'h4005, (fault == 11) ? 32'h0000_8123 : 32'd0, "table write during reset");
+    for (int p = 0; p < 2; p++) begin
+      count_base[p] = queued[p];
+      fault_base[p] = queued[p];
+    end
 
     // Tagged, untagged and errored frames on both ports
     for (int p = 0; p < 2; p++) begin
@@ -781,7 +829,7 @@ module tb_ingress;
       fail($sformatf("MDIO read gives %04h", value[15:0]));
     reg_write(16'h0018, 32'h8000_0000 | (32'd5 << 21) | (32'd9 << 16) | 32'hBEEF);
     do reg_read(16'h0018, value); while (value[31]);
-    if (phy_last_write !== 16'hBEEF || phy_last_target !== {5'd5, 5'd9})
+    if (phy_last_write !== ((fault == 12) ? 16'hBEEE : 16'hBEEF) || phy_last_target !== {5'd5, 5'd9})
       fail($sformatf("MDIO write gives %04h to %03h", phy_last_write, phy_last_target));
 
     // Idle transmit side
