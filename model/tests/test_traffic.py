@@ -122,3 +122,11 @@ def test_events_log_sets_epochs_and_the_loss_window(folder):
 
     (folder / "events.log").write_text("100 reset\n200\n")
     assert "events.log line 2: unparsed" in errors(folder)
+
+
+def test_cli_exit_codes(folder, tmp_path):
+    from model.__main__ import main
+    assert main(["check-traffic", str(folder)]) == 0
+    edit(folder / "frames_out.log", "4000 2 1 0 200", "4000 3 1 0 200")
+    assert main(["check-traffic", str(folder)]) == 1
+    assert main(["check-traffic", str(tmp_path / "nothing")]) == 1
