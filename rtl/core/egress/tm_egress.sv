@@ -52,13 +52,13 @@ module tm_egress
 
   // Domain signals seen in sched_clk
   logic sys_hold, egress_hold, reads_idle_seen, sys_ack, egress_ack, overflow_seen;
-  logic sys_clear, egress_clear, overflow_sticky;
+  logic sys_clear, egress_clear, egress_acked, overflow_sticky;
 
   tm_sync_bit u_sys_hold    (.clk(clk), .rst(rst), .in(sys_rst),         .out(sys_hold));
   tm_sync_bit u_egress_hold (.clk(clk), .rst(rst), .in(egress_rst),      .out(egress_hold));
   tm_sync_bit u_reads_idle  (.clk(clk), .rst(rst), .in(reads_idle),      .out(reads_idle_seen));
   tm_sync_bit u_sys_ack     (.clk(clk), .rst(rst), .in(sys_clear),       .out(sys_ack));
-  tm_sync_bit u_egress_ack  (.clk(clk), .rst(rst), .in(egress_clear),    .out(egress_ack));
+  tm_sync_bit u_egress_ack  (.clk(clk), .rst(rst), .in(egress_acked),    .out(egress_ack));
   tm_sync_bit u_overflow    (.clk(clk), .rst(rst), .in(overflow_sticky), .out(overflow_seen));
 
   // Flush and channel pipeline
@@ -147,8 +147,10 @@ module tm_egress
     .rst_out (sys_fence)
   );
 
-  // Read side fence in egress_clk
-  logic egress_wait, egress_clear_last, sys_rst_at_egress, egress_fence_level, egress_fence;
+  // Read side in egress_clk. The multiplexer is held while a clear or a sys_clk reset is
+  // pending and the FIFO read pointers are fenced only once it has finished its packet.
+  logic egress_wait, egress_clear_last, sys_rst_at_egress, egress_hold_level, egress_fence_level;
+  logic egress_fence, mux_fence, mux_idle;
 
   tm_sync_bit u_clear_at_egress (.clk(egress_clk), .rst(egress_rst), .in(clear_req), .out(egress_clear));
   tm_sync_bit u_sys_at_egress   (.clk(egress_clk), .rst(1'b0),       .in(sys_rst),   .out(sys_rst_at_egress));
@@ -157,14 +159,24 @@ module tm_egress
     if (egress_rst || sys_rst_at_egress) egress_wait <= 1'b1;
     else if (egress_clear_last && !egress_clear) egress_wait <= 1'b0;
     egress_clear_last  <= egress_clear;
-    egress_fence_level <= egress_rst || egress_clear || egress_wait;
+    egress_hold_level  <= egress_clear || egress_wait || sys_rst_at_egress;
+    egress_fence_level <= egress_rst || (egress_hold_level && mux_idle);
   end
 
   tm_reset_sync #(.STAGES(2)) u_egress_fence (
     .clk     (egress_clk),
-    .rst_in  (sys_rst || egress_fence_level),
+    .rst_in  (egress_fence_level),
     .rst_out (egress_fence)
   );
+
+  tm_reset_sync #(.STAGES(2)) u_mux_fence (
+    .clk     (egress_clk),
+    .rst_in  (egress_rst),
+    .rst_out (mux_fence)
+  );
+
+  // The ack tells the flush that the read side is fenced, not just that it saw the request
+  always_ff @(posedge egress_clk) egress_acked <= egress_clear && egress_fence;
 
   // Read data into the framer FIFOs
   logic                    rd_valid_q;
@@ -211,7 +223,9 @@ module tm_egress
 
   tm_link_mux u_mux (
     .clk            (egress_clk),
-    .fence          (egress_fence),
+    .fence          (mux_fence),
+    .hold           (egress_hold_level),
+    .idle           (mux_idle),
     .level          (level),
     .word           (word),
     .fetch          (fetch),

@@ -2,7 +2,8 @@
 // wire bytes (header, payload and CRC-32), frame them and spread the byte stream over 24-bit
 // link words with an ALIGN word every 256th word. Framed bytes pass through a 32-byte ring
 // that fills at up to four bytes a cycle and drains at three, so once a packet has started
-// the ring never runs dry before its CRC has gone out.
+// the ring never runs dry before its CRC has gone out. While hold is asserted we finish the
+// packet in progress and start no other, so a flush never cuts a packet on the link.
 module tm_link_mux
   import tm_pkg::*;
 #(
@@ -10,6 +11,8 @@ module tm_link_mux
 ) (
   input  logic                                clk,
   input  logic                                fence,
+  input  logic                                hold,
+  output logic                                idle,
 
   input  logic [NUM_CHANNELS-1:0][9:0]        level,
   input  read_word_t [NUM_CHANNELS-1:0]       word,
@@ -116,7 +119,7 @@ module tm_link_mux
     fetch   = '0;
     advance = '0;
     case (state)
-      PICK: if (next_found) fetch[next_channel] = 1'b1;
+      PICK: if (next_found && !hold) fetch[next_channel] = 1'b1;
       PEEK: fetch[current] = 1'b1;
       LOOK: if (!head_first) advance[current] = 1'b1;
             else if (level[current] >= head_words && head_size <= deficit[current])
@@ -140,7 +143,7 @@ module tm_link_mux
       report_valid <= 1'b0;
       case (state)
         PICK: begin
-          if (next_found) begin
+          if (next_found && !hold) begin
             current               <= next_channel;
             deficit[next_channel] <= deficit[next_channel] + 12'(QUANTUM);
             state                 <= LOOK;
@@ -176,7 +179,7 @@ module tm_link_mux
             remaining <= remaining - 1'b1;
             if (remaining == 10'd1) begin
               report_valid <= 1'b1;
-              if (level[current] > 10'd1) begin
+              if (level[current] > 10'd1 && !hold) begin
                 state <= PEEK;
               end else begin
                 deficit[current] <= '0;
@@ -189,6 +192,7 @@ module tm_link_mux
     end
   end
 
+  assign idle           = state == PICK;
   assign report_channel = CHANNEL_BITS'(frame_channel);
   assign report_words   = total_words;
 

@@ -34,7 +34,7 @@ module tb_link_mux;
   end
 
   tm_link_mux u_mux (
-    .clk (egress_clk), .fence (egress_fence), .level (level), .word (word), .fetch (fetch),
+    .clk (egress_clk), .fence (egress_fence), .hold (1'b0), .idle (), .level (level), .word (word), .fetch (fetch),
     .advance (advance), .report_valid (report_valid), .report_channel (report_channel),
     .report_words (report_words), .link_word (link_word)
   );
