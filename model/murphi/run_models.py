@@ -29,6 +29,15 @@ FAULTS = [
     ("credit", "no modulator restart count",
      "    if message.restarts != seen_restarts\n       | (",
      "    if ("),
+    ("tag_pipeline", "forwarding from two ops ahead only",
+     "  FORWARD_DEPTH : 3;",
+     "  FORWARD_DEPTH : 2;"),
+    ("tag_pipeline", "pick enters while earlier ops are in the engine",
+     "    request[c] & !awaiting_reply & !busy_engine()",
+     "    request[c] & !awaiting_reply & read_stage.op.kind = NONE"),
+    ("tag_pipeline", "pick enters while the group awaits a reply",
+     "    request[c] & !awaiting_reply & !busy_engine()",
+     "    request[c] & !busy_engine()"),
 ]
 
 
@@ -61,7 +70,7 @@ def main() -> int:
     work = pathlib.Path(args.work).resolve()
     problems = 0
 
-    for model in ("descriptors", "credit"):
+    for model in ("descriptors", "credit", "tag_pipeline"):
         verdict, states, elapsed = run_model(HERE / f"{model}.m", work, model)
         print(f"{model}: {verdict} ({states}; {elapsed:.0f} s)")
         problems += verdict != "pass"

@@ -55,12 +55,15 @@ module tm_async_fifo #(
   assign wr_side_rst = wr_rst | wr_hold | rd_hold_at_wr;
   assign rd_side_rst = rd_rst | rd_hold | wr_hold_at_rd;
 
-  // Storage
+  // Storage and pointers
   logic [WIDTH-1:0] mem [DEPTH];
-
-  // Write side
   logic [ADDR_BITS:0] wr_bin, wr_gray, rd_gray_at_wr;
   (* async_reg = "true" *) logic [ADDR_BITS:0] rd_gray_meta, rd_gray_sync;
+  logic [ADDR_BITS:0] rd_bin, rd_gray;
+  (* async_reg = "true" *) logic [ADDR_BITS:0] wr_gray_meta, wr_gray_sync;
+  logic [ADDR_BITS:0] wr_bin_at_rd;
+
+  // Write side
 
   assign rd_gray_at_wr = rd_gray_sync;
   assign wr_level = wr_bin - from_gray(rd_gray_at_wr);
@@ -87,9 +90,6 @@ module tm_async_fifo #(
   end
 
   // Read side
-  logic [ADDR_BITS:0] rd_bin, rd_gray;
-  (* async_reg = "true" *) logic [ADDR_BITS:0] wr_gray_meta, wr_gray_sync;
-  logic [ADDR_BITS:0] wr_bin_at_rd;
 
   assign wr_bin_at_rd = from_gray(wr_gray_sync);
   assign rd_level = wr_bin_at_rd - rd_bin;

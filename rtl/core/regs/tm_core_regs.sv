@@ -31,6 +31,7 @@ module tm_core_regs (
   tm_reset_sync u_sys_rst_sync   (.clk(sched_clk), .rst_in(sys_rst),   .rst_out(sys_rst_at_sched));
 
   // Request side (sys_clk)
+  logic        ack_toggle;
   logic        req_toggle, busy;
   logic        held_write;
   logic [15:0] held_addr;
@@ -79,7 +80,6 @@ module tm_core_regs (
 
   // Broadcast side (sched_clk)
   logic       req_toggle_at_sched, req_seen;
-  logic       ack_toggle;
   logic       waiting;
   logic [5:0] wait_count;
 
