@@ -50,15 +50,18 @@ def loss_windows(events):
     """Spans of arrival time in which a good frame may be lost, by port (None for both)."""
     windows = []
     written = {}
+    reset_started = {}
     configured_after = []
     for event in events:
         if event["kind"] == "reset_write":
             written[event["arg"]] = event["t"]
+        elif event["kind"] == "reset_start":
+            reset_started[event["arg"]] = event["t"]
         elif event["kind"] == "reset_end":
             domain = event["arg"]
             start = written.get(domain, event["t"])
             if domain in (0, 1):
-                windows.append((domain, start, event["t"] + 14000))
+                windows.append((domain, reset_started.get(domain, start), event["t"]))
             elif domain == 2:
                 configured_after.append(len(windows))
                 windows.append((None, 0, event["t"] + 14000))

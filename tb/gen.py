@@ -199,7 +199,8 @@ class Generator:
                 if pairs:
                     if flow_spec.get("pair_ports", False):
                         port = 1 - flow["port"]
-                        second = when + self.rng.uniform(0.0, pairs * 8.0)
+                        low, high = flow_spec.get("pair_gap_ns", [0.0, pairs * 8.0])
+                        second = when + self.rng.uniform(low, high)
                     else:
                         port = flow["port"]
                         second = when + self.wire_ns(length) + self.rng.uniform(0.0, pairs * 8.0)
@@ -217,7 +218,8 @@ class Generator:
             when = origin_ns + burst["at_us"] * 1000.0
             for _ in range(burst.get("count", 1)):
                 length = frame_sizes(burst.get("sizes", [60]), self.rng)
-                self.add_frame(flow["port"], when, flow["vlan"], length, "good", number)
+                self.add_frame(burst.get("port", flow["port"]), when, flow["vlan"], length,
+                               "good", number)
 
         # Errored and unmapped frames on each port
         for port in (0, 1):

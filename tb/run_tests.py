@@ -43,7 +43,7 @@ def build(stub, jobs):
         if not (ROOT / "rtl" / "top" / "tm_top.sv").exists():
             print("rtl/top/tm_top.sv does not exist")
             return None
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "tb_top", "-Itb", "-Irtl/common", "--Mdir", str(out / "obj"),
                "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",
                "--x-assign", "unique", "--x-initial", "unique"]
@@ -57,6 +57,24 @@ def build(stub, jobs):
         return None
     print(f"built {out / 'obj' / 'tb_top'} in {time.time() - started:.0f} s")
     return out / "obj" / "tb_top"
+
+
+def build_icarus(jobs):
+    out = BUILD / "icarus"
+    out.mkdir(parents=True, exist_ok=True)
+    if not (ROOT / "rtl" / "top" / "tm_top.sv").exists():
+        print("rtl/top/tm_top.sv does not exist")
+        return None
+    command = ["iverilog", "-g2012", "-DTB_SMALL_MEMORY", "-Itb", "-Irtl/common", "-s", "tb_top",
+               "-o", str(out / "tb_top.vvp")]
+    command += [str(f) for f in rtl_files()] + [str(ROOT / f) for f in TB_FILES]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    (out / "build.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        print((result.stdout + result.stderr)[-4000:])
+        print(f"build failed, see {out / 'build.log'}")
+        return None
+    return out / "tb_top.vvp"
 
 
 def model_check(arguments, folder, name):
@@ -84,6 +102,8 @@ def run_one(binary, path, stub, variant):
     generator.build(folder)
     extra = [f"+{arg}" for arg in test.get("plusargs", [])]
     command = [str(binary)] + generator.plusargs(folder) + extra
+    if str(binary).endswith(".vvp"):
+        command = ["vvp", "-n"] + command
     started = time.time()
     failures = []
     try:
@@ -97,6 +117,9 @@ def run_one(binary, path, stub, variant):
         failures.append(f"time limit of {test.get('time_limit_s', 300)} s reached")
     wall = time.time() - started
     (folder / "sim.log").write_text(output)
+    design_errors = [line for line in output.splitlines() if "%Error" in line or "Assertion failed" in line]
+    if design_errors:
+        failures.append(f"{len(design_errors)} assertion messages: {design_errors[0].strip()}")
     if "TB PASS" not in output:
         errors = [line for line in output.splitlines() if line.startswith("ERROR")][:5]
         failures.append("testbench did not pass" + (": " + " / ".join(errors) if errors else ""))
@@ -122,6 +145,11 @@ def run_one(binary, path, stub, variant):
 
     expected_fail = test.get("expect_fail", False)
     passed = (not failures) != expected_fail
+    if expected_fail and passed and test.get("expect_error"):
+        text = output + "\n".join(failures)
+        if test["expect_error"] not in text:
+            passed = False
+            failures.append(f"failed without the expected error {test['expect_error']!r}")
     return name, passed, failures, figures, wall
 
 
@@ -133,6 +161,7 @@ def main():
     parser.add_argument("--variant", default="A")
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--binary", help="use this simulator binary and build nothing")
+    parser.add_argument("--simulator", default="verilator", choices=["verilator", "icarus"])
     options = parser.parse_args()
 
     stub = options.set == "self"
@@ -151,11 +180,14 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    icarus = options.simulator == "icarus"
     binary = BUILD / ("stub" if stub else "verilator") / "obj" / "tb_top"
+    if icarus:
+        binary = BUILD / "icarus" / "tb_top.vvp"
     if options.binary:
         binary = Path(options.binary).resolve()
     elif not options.no_build:
-        binary = build(stub, options.jobs)
+        binary = build_icarus(options.jobs) if icarus else build(stub, options.jobs)
     if binary is None or not Path(binary).exists():
         print(f"0 passed, {len(paths)} failed")
         return 1

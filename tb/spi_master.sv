@@ -11,6 +11,24 @@ module spi_master #(
   int  errors = 0;
   int  transfers = 0;
   bit  busy = 0;
+  real released = -1000.0;
+
+  // A transfer returns as soon as spi_cs_n rises, so the next one can follow a reset at once
+  task automatic select();
+    while (busy) #(HALF_PERIOD_NS);
+    busy = 1;
+    if ($realtime - released < 2 * HALF_PERIOD_NS) #(2 * HALF_PERIOD_NS - ($realtime - released));
+    cs_n = 1'b0;
+  endtask
+
+  task automatic release_bus();
+    mosi = 1'b0;
+    #(HALF_PERIOD_NS);
+    cs_n = 1'b1;
+    released = $realtime;
+    transfers++;
+    busy = 0;
+  endtask
 
   initial begin
     sck = 1'b0;
@@ -32,35 +50,21 @@ module spi_master #(
 
   task automatic write(input logic [15:0] address, input logic [31:0] data);
     logic [63:0] ignored;
-    while (busy) #(HALF_PERIOD_NS);
-    busy = 1;
-    cs_n = 1'b0;
+    select();
     shift(56, {8'h00, 8'h02, address, data}, ignored);
-    mosi = 1'b0;
-    #(HALF_PERIOD_NS);
-    cs_n = 1'b1;
-    #(2 * HALF_PERIOD_NS);
-    transfers++;
-    busy = 0;
+    release_bus();
   endtask
 
   task automatic read(input logic [15:0] address, output logic [31:0] data);
     logic [63:0] bits;
-    while (busy) #(HALF_PERIOD_NS);
-    busy = 1;
-    cs_n = 1'b0;
+    select();
     shift(64, {8'h03, address, 8'h00, 32'h0}, bits);
     data = bits[31:0];
     if ($isunknown(data)) begin
       errors++;
       $display("ERROR: spi: %0t: unknown read data from %04x", $realtime, address);
     end
-    mosi = 1'b0;
-    #(HALF_PERIOD_NS);
-    cs_n = 1'b1;
-    #(2 * HALF_PERIOD_NS);
-    transfers++;
-    busy = 0;
+    release_bus();
   endtask
 
 endmodule

@@ -91,7 +91,7 @@ module tb_top;
   rgmii_source #(.PORT(1)) u_rgmii1 (.rxc(rgmii1_rxc), .rxd(rgmii1_rxd), .rx_ctl(rgmii1_rx_ctl));
 
 `ifdef TB_SMALL_MEMORY
-  localparam int STORED_ROW_BITS = 5;
+  localparam int STORED_ROW_BITS = 6;
 `else
   localparam int STORED_ROW_BITS = 11;
 `endif
@@ -173,6 +173,9 @@ module tb_top;
   real    worst_recovery_ns = 0.0;
   real    recovery_until = 0.0;
   localparam real RECOVERY_NS = 200000.0;
+
+  // An entry this old when a matching arrival shows up belongs to a frame that was lost
+  localparam real STALE_NS = 100000.0;
   int     worst_latency_flow = -1;
   int     latency_samples = 0;
   int     latency_unmatched = 0;
@@ -217,7 +220,7 @@ module tb_top;
       int slot;
       slot = flow * PENDING + pending_head[flow] % PENDING;
       pending_head[flow]++;
-      if (pending_len[slot] == length) begin
+      if (pending_len[slot] == length && $realtime - pending_time[slot] < STALE_NS) begin
         if (!dropped && pending_recovery[slot]) begin
           if ($realtime - pending_time[slot] > worst_recovery_ns)
             worst_recovery_ns = $realtime - pending_time[slot];
@@ -279,25 +282,72 @@ module tb_top;
     end
   end
 
-  // Domain resets
-  function automatic logic reset_probe(input int domain);
-    case (domain)
-      0: return `TB_RESET_RGMII0;
-      1: return `TB_RESET_RGMII1;
-      2: return `TB_RESET_SYS;
-      3: return `TB_RESET_SCHED;
-      4: return `TB_RESET_EGRESS;
-      default: return `TB_RESET_CREDIT;
-    endcase
-  endfunction
+  // Domain resets, timed from the edges of the synchronized reset of each domain
+  real reset_rise [0:5];
+  real reset_fall [0:5];
+  bit  cut_armed [0:1];
+  bit  start_armed [0:1];
 
-  task automatic wait_probe(input int domain, input logic level, input real limit_ns,
+  initial for (int k = 0; k < 6; k++) begin
+    reset_rise[k] = -1.0;
+    reset_fall[k] = -1.0;
+    if (k < 2) begin
+      cut_armed[k] = 0;
+      start_armed[k] = 0;
+    end
+  end
+
+  always @(posedge `TB_RESET_RGMII0) reset_rise[0] = $realtime;
+  always @(posedge `TB_RESET_RGMII1) reset_rise[1] = $realtime;
+  always @(posedge `TB_RESET_SYS)    reset_rise[2] = $realtime;
+  always @(posedge `TB_RESET_SCHED)  reset_rise[3] = $realtime;
+  always @(posedge `TB_RESET_EGRESS) reset_rise[4] = $realtime;
+  always @(posedge `TB_RESET_CREDIT) reset_rise[5] = $realtime;
+  always @(negedge `TB_RESET_SYS)    reset_fall[2] = $realtime;
+  always @(negedge `TB_RESET_SCHED)  reset_fall[3] = $realtime;
+  always @(negedge `TB_RESET_EGRESS) reset_fall[4] = $realtime;
+
+  // A frame in progress is cut while its port is in reset, and the next one starts in the
+  // first cycle after the reset ends
+  always @(posedge `TB_RESET_RGMII0) if (cut_armed[0]) begin
+    #40;
+    u_rgmii0.cut_frame();
+    cut_armed[0] = 0;
+  end
+
+  always @(posedge `TB_RESET_RGMII1) if (cut_armed[1]) begin
+    #40;
+    u_rgmii1.cut_frame();
+    cut_armed[1] = 0;
+  end
+
+  always @(negedge `TB_RESET_RGMII0) begin
+    reset_fall[0] = $realtime;
+    if (start_armed[0]) u_rgmii0.start_now();
+    start_armed[0] = 0;
+  end
+
+  always @(negedge `TB_RESET_RGMII1) begin
+    reset_fall[1] = $realtime;
+    if (start_armed[1]) u_rgmii1.start_now();
+    start_armed[1] = 0;
+  end
+
+  always @(negedge `TB_RESET_CREDIT) begin
+    reset_fall[5] = $realtime;
+    if (credit_restart_armed) u_mod.restart_message();
+    credit_restart_armed = 0;
+  end
+
+  bit credit_restart_armed = 0;
+
+  task automatic wait_reset(input int domain, input real since, input real limit_ns,
                             output bit seen);
     real start;
     start = $realtime;
     seen = 0;
     while ($realtime - start < limit_ns) begin
-      if (reset_probe(domain) === level) begin
+      if (reset_rise[domain] > since && reset_fall[domain] > reset_rise[domain]) begin
         seen = 1;
         return;
       end
@@ -308,25 +358,30 @@ module tb_top;
   // Reset one domain through its register bit, then use its port in the first cycle after
   task automatic domain_reset(input int domain);
     bit seen;
+    real since;
     logic [31:0] value;
     reset_window = 1;
+    since = $realtime;
     note_event($sformatf("reset_write %0d", domain));
     if (domain == 4) u_mod.expect_realign();
-    u_spi.write(16'h0008, 32'(1) << domain);
-    wait_probe(domain, 1'b1, 2000.0, seen);
-    if (!seen) fail($sformatf("reset of domain %0d not seen", domain));
-    note_event($sformatf("reset_start %0d", domain));
     if (domain <= 1) begin
-      #100;
-      if (domain == 0) u_rgmii0.cut_frame();
-      else u_rgmii1.cut_frame();
+      cut_armed[domain] = 1;
+      start_armed[domain] = 1;
     end
-    wait_probe(domain, 1'b0, 20000.0, seen);
-    if (!seen) fail($sformatf("domain %0d stays in reset", domain));
-    note_event($sformatf("reset_end %0d", domain));
+    if (domain == 5) credit_restart_armed = 1;
+    u_spi.write(16'h0008, 32'(1) << domain);
+    wait_reset(domain, since, 20000.0, seen);
+    if (!seen) begin
+      fail($sformatf("no reset of domain %0d seen", domain));
+      reset_window = 0;
+      return;
+    end
+    $fdisplay(events_fd, "%0d reset_start %0d", longint'(reset_rise[domain]), domain);
+    $fdisplay(events_fd, "%0d reset_end %0d", longint'(reset_fall[domain]), domain);
+    if ($realtime - reset_fall[domain] > 1.0 && (domain == 2 || domain == 3))
+      fail($sformatf("register access came %0d ns after the reset of domain %0d ended",
+                     longint'($realtime - reset_fall[domain]), domain));
     case (domain)
-      0: u_rgmii0.start_now();
-      1: u_rgmii1.start_now();
       2: begin
         u_spi.read(16'h0000, value);
         if (value != 32'h544D0001) fail($sformatf("ID read right after sys reset gave %08x", value));
@@ -336,7 +391,6 @@ module tb_top;
         if (value != variant_word())
           fail($sformatf("variant read right after sched reset gave %08x", value));
       end
-      5: u_mod.restart_message();
       default: ;
     endcase
     if (domain == 2 || domain == 3) begin

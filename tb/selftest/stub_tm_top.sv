@@ -91,7 +91,7 @@ module stub_shell
     if (address == 16'h0000) return 32'h544D0001;
     if (address == 16'h0102) return 32'h01000820;
     if (address == 16'h0100) return enable_mask;
-    if (address == 16'h0012) return 32'd16384;
+    if (address == 16'h0002) return 32'h40000000;
     if (address >= 16'h1000 && address < 16'h1080) return channel_regs[address - 16'h1000];
     if (address >= 16'h4000 && address < 16'h6000) return 32'(flow_table[address - 16'h4000]);
     if (address >= 16'h8000 && address < 16'h9000) return flow_config[address - 16'h8000];
@@ -155,6 +155,10 @@ module stub_shell
     entry = int'(flow_table[port * 4096 + vlan]);
     if (!entry[15]) return;
     if (store_tail - store_head >= SLOTS) return;
+    if (fault == 11 && frames_good == 4) begin
+      frames_good++;
+      return;
+    end
     slot = store_tail % SLOTS;
     for (int i = 0; i < length; i++) frame_store[slot * 2048 + i] = bytes[i];
     frame_length[slot] = length;

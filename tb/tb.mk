@@ -1,0 +1,16 @@
+# Top-level testbench targets, included by the top Makefile
+TB_JOBS ?= 8
+
+.PHONY: sim sim-long sim-x sim-self
+
+sim:
+	python3 tb/run_tests.py --set ci --jobs $(TB_JOBS)
+
+sim-long:
+	python3 tb/run_tests.py --set long --jobs $(TB_JOBS)
+
+sim-x:
+	python3 tb/run_tests.py --set x --simulator icarus
+
+sim-self:
+	python3 tb/run_tests.py --set self --jobs $(TB_JOBS)
