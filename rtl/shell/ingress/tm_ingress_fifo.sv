@@ -29,11 +29,13 @@ module tm_ingress_fifo #(
     return value;
   endfunction
 
-  // Reset of each side
-  logic rd_reset, wr_reset_at_rd;
+  // Reset of each side. The writer gets its own synchronizer, one stage longer so that it
+  // leaves reset after the pointers, and uses it as a synchronous reset.
+  logic rd_reset, wr_side_reset, wr_reset_at_rd;
 
-  tm_reset_sync #(.STAGES(3)) u_wr_reset (.clk(wr_clk), .rst_in(rd_rst),   .rst_out(wr_reset));
-  tm_reset_sync #(.STAGES(3)) u_rd_reset (.clk(rd_clk), .rst_in(wr_reset), .rst_out(wr_reset_at_rd));
+  tm_reset_sync #(.STAGES(3)) u_wr_reset (.clk(wr_clk), .rst_in(rd_rst),        .rst_out(wr_side_reset));
+  tm_reset_sync #(.STAGES(4)) u_writer   (.clk(wr_clk), .rst_in(rd_rst),        .rst_out(wr_reset));
+  tm_reset_sync #(.STAGES(3)) u_rd_reset (.clk(rd_clk), .rst_in(wr_side_reset), .rst_out(wr_reset_at_rd));
 
   assign rd_reset = rd_rst | wr_reset_at_rd;
 
@@ -58,8 +60,8 @@ module tm_ingress_fifo #(
   (* async_reg = "true" *) logic [ADDR_BITS:0] rd_gray_meta, rd_gray_sync;
   logic [ADDR_BITS:0] rd_ptr_at_wr;
 
-  always_ff @(posedge wr_clk or posedge wr_reset) begin
-    if (wr_reset) begin
+  always_ff @(posedge wr_clk or posedge wr_side_reset) begin
+    if (wr_side_reset) begin
       wr_ptr       <= '0;
       wr_gray      <= '0;
       rd_gray_meta <= '0;
