@@ -40,20 +40,21 @@ network and showed five hold violations. Those went away with the clock as a pla
 
 | | First run | Final, seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `sys_clk` Fmax (MHz) | 77.9 | 176.9 | 177.1 | 174.7 | 175.3 |
-| `rx_clk` Fmax (MHz) | 95.0 | 189.3 | 183.5 | 188.7 | 209.9 |
+| `sys_clk` Fmax (MHz) | 77.9 | 175.9 | 176.2 | 176.0 | 167.4 |
+| `rx_clk` Fmax (MHz) | 95.0 | 189.3 | 202.0 | 192.9 | 185.3 |
 | hold violations | 5 | 0 | 0 | 0 | 0 |
 
 | Resource | Count |
 |---|---|
-| LUT4 (after routing, TRELLIS_COMB) | 1,408 |
-| flip-flops | 985 |
+| LUT4 (after routing, TRELLIS_COMB) | 1,407 |
+| flip-flops | 986 |
 | DP16KD | 5 (one FIFO, four flow table) |
 | IOLOGIC | 5 |
 
 Two ports therefore take about 2,800 LUTs and 10 block RAMs of the 6,000 and 12 that the unit
-estimate allows. The worst path on `sys_clk` now starts at a flow table RAM output and ends in the
-register that holds a table read for the register bus (5.65 ns).
+estimate allows. The worst path on `sys_clk` now runs from a flow table RAM output through one LUT into the
+register that holds the looked-up entry (5.68 ns, of which 4.26 ns is the RAM's clock to output).
+Seed 4 is the weakest at 167 MHz, so little margin is left on that path beyond the 30 %.
 
 Not covered here are the register port, the MDIO master and the idle transmit side, which are
 timed only as part of the shell. The SPI pin timing (MISO moves three to four `sys_clk` cycles
