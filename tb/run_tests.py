@@ -32,8 +32,8 @@ def rtl_files():
     return packages + modules + sorted((ROOT / "sim" / "ecp5").glob("*.v"))
 
 
-def build(stub, jobs):
-    name = "stub" if stub else "verilator"
+def build(stub, jobs, coverage=False):
+    name = "stub" if stub else ("coverage" if coverage else "verilator")
     out = BUILD / name
     out.mkdir(parents=True, exist_ok=True)
     if stub:
@@ -47,6 +47,8 @@ def build(stub, jobs):
                "--top-module", "tb_top", "-Itb", "-Irtl/common", "--Mdir", str(out / "obj"),
                "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",
                "--x-assign", "unique", "--x-initial", "unique"]
+    if coverage:
+        command += ["--coverage-line"]
     command += [str(f) for f in design] + [str(ROOT / f) for f in TB_FILES]
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
@@ -104,6 +106,8 @@ def run_one(binary, path, stub, variant):
     command = [str(binary)] + generator.plusargs(folder) + extra
     if str(binary).endswith(".vvp"):
         command = ["vvp", "-n"] + command
+    else:
+        command.append(f"+verilator+coverage+file+{folder / 'coverage.dat'}")
     started = time.time()
     failures = []
     try:
@@ -153,6 +157,36 @@ def run_one(binary, path, stub, variant):
     return name, passed, failures, figures, wall
 
 
+def coverage_report(folders):
+    """Merge the coverage of the runs and print line coverage per RTL file."""
+    data = [str(f / "coverage.dat") for f in folders if (f / "coverage.dat").exists()]
+    if not data:
+        print("no coverage data")
+        return False
+    info = BUILD / "coverage.info"
+    subprocess.run(["verilator_coverage", "--write-info", str(info)] + data, check=True,
+                   capture_output=True)
+    lines = {}
+    current = None
+    for line in info.read_text().splitlines():
+        if line.startswith("SF:"):
+            current = line[3:]
+        elif line.startswith("DA:") and current and "/rtl/" in current:
+            number, hits = line[3:].split(",")[:2]
+            key = (current, int(number))
+            lines[key] = max(lines.get(key, 0), int(hits))
+    per_file = {}
+    for (name, _), hits in lines.items():
+        hit, total = per_file.get(name, (0, 0))
+        per_file[name] = (hit + (hits > 0), total + 1)
+    for name, (hit, total) in sorted(per_file.items()):
+        print(f"{100.0 * hit / total:6.1f} %  {hit:5d} / {total:5d}  {Path(name).relative_to(ROOT)}")
+    hit = sum(h for h, _ in per_file.values())
+    total = sum(t for _, t in per_file.values())
+    print(f"line coverage of rtl/: {100.0 * hit / max(total, 1):.1f} % ({hit} of {total} lines)")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--set", default="ci", help="test set: ci, long or self")
@@ -162,6 +196,7 @@ def main():
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--binary", help="use this simulator binary and build nothing")
     parser.add_argument("--simulator", default="verilator", choices=["verilator", "icarus"])
+    parser.add_argument("--coverage", action="store_true", help="measure line coverage")
     options = parser.parse_args()
 
     stub = options.set == "self"
@@ -181,13 +216,13 @@ def main():
         return 1
 
     icarus = options.simulator == "icarus"
-    binary = BUILD / ("stub" if stub else "verilator") / "obj" / "tb_top"
+    binary = BUILD / ("stub" if stub else ("coverage" if options.coverage else "verilator")) / "obj" / "tb_top"
     if icarus:
         binary = BUILD / "icarus" / "tb_top.vvp"
     if options.binary:
         binary = Path(options.binary).resolve()
     elif not options.no_build:
-        binary = build_icarus(options.jobs) if icarus else build(stub, options.jobs)
+        binary = build_icarus(options.jobs) if icarus else build(stub, options.jobs, options.coverage)
     if binary is None or not Path(binary).exists():
         print(f"0 passed, {len(paths)} failed")
         return 1
@@ -206,6 +241,8 @@ def main():
 
     passed = sum(1 for _, ok in results if ok)
     failed = len(results) - passed
+    if options.coverage and not coverage_report([BUILD / name for name, _ in results]):
+        failed += 1
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 

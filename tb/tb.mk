@@ -1,7 +1,7 @@
 # Top-level testbench targets, included by the top Makefile
 TB_JOBS ?= 8
 
-.PHONY: sim sim-long sim-x sim-self
+.PHONY: sim sim-long sim-x sim-self sim-cov
 
 sim:
 	python3 tb/run_tests.py --set ci --jobs $(TB_JOBS)
@@ -14,3 +14,6 @@ sim-x:
 
 sim-self:
 	python3 tb/run_tests.py --set self --jobs $(TB_JOBS)
+
+sim-cov:
+	python3 tb/run_tests.py --set ci --coverage --jobs $(TB_JOBS)

@@ -1,0 +1,74 @@
+# Top-level testbench
+
+The testbench drives the pins of `tm_top` the way the board does and checks what comes out.
+Two RGMII sources send frames on clocks that drift against the board oscillator, two SDRAM
+models check every command against the part's timing, a modulator model decodes the egress
+link and returns credits, and an SPI master configures the chip through the register map.
+A monitor of the scheduler trace writes `ops.log`, which the tag model replays bit for bit.
+
+## Running
+
+| Target | Runs |
+|---|---|
+| `make sim` | the CI set of `tests/cases/tb/` under Verilator |
+| `make sim-long` | the long runs (out of sequence over several milliseconds) |
+| `make sim-x` | `sim_x.toml` under Icarus, four-state, failing on any unknown control output after reset |
+| `make sim-self` | the testbench against a behavioural stand-in of `tm_top`, with planted faults that must be caught |
+| `make sim-cov` | the CI set with line coverage, reported per RTL file |
+
+`tb/run_tests.py` builds once, runs every selected scenario with its own time limit and prints
+one line per test and `N passed, N failed` at the end. `--only NAME...` picks tests and
+`--jobs N` runs them in parallel. A test fails when the simulation reports an error, when it
+runs out of time, when a log check fails, or when `python3 -m model check-ops` or
+`check-traffic` fails or is missing. Each test leaves its files in `build/tb/<test>/`.
+
+## Scenarios
+
+A scenario is a TOML file with the clocks (ppm), the enabled channels, the flows with their
+port, VLAN, channel set, inverse weight and traffic, errored frames, idle gaps and timed events
+(domain resets, credit-clock loss and return, modulator restart, corrupted credit messages).
+`tb/gen.py` turns it into the SPI command script, one frame list per port and `config.json`.
+Traffic starts only when the configuration has been written, and a run whose script falls
+behind that point fails.
+
+Each frame carries a 32-bit id in bytes 18 to 21 (big-endian): the flow in bits 31 to 20 and a
+serial number within the flow below. Every other byte follows from the id, so the modulator
+model checks the whole frame and not only its CRC.
+
+## Checks
+
+| Where | Check |
+|---|---|
+| SDRAM model | power-up wait of 100 us, two refreshes before the first ACTIVE, mode register (CAS latency 3), tRCD, tRP, tRAS, tRC, tRRD, tWR, tMRD, tRFC, refresh debt of at most 8, bus turnaround on READ to WRITE |
+| modulator model | ALIGN every 256 words, IDLE between packets, header CRC-16, CRC-32, every frame byte, channel inside the flow's set, sequence rising per flow and channel, modulator queue within the window |
+| testbench top | register reads, reset edges seen, register access in the first cycle after a reset, unknown control outputs in the four-state run |
+| `tb/checks.py` | every packet out was sent once as a good frame of its flow, every good frame comes out unless a reset may drop it, sequence follows arrival order per flow, arrival to eligible within 2 us, out of sequence within 1 ms, directed properties of the trace |
+
+Frames that overlap a reset may be lost as the specification allows: for a receive reset the
+frames on that port while it is in reset, for a `sys_clk` reset everything that arrived before
+the reset ended and was not yet configured again, and for a `sched_clk` or `egress_clk` reset
+the packets already picked. Everything else must come out.
+
+## Measurements
+
+Arrival to eligible is the time from the last FCS nibble at the RGMII pins to the arrival
+record of the frame in the scheduler trace, matched per flow in arrival order by length. For
+200 us after a `sys_clk` or `sched_clk` reset it is reported apart (`latency_after_reset_ns`),
+because the buffer rebuilds its free lists and the shell announces its queues then.
+
+Out of sequence is measured per flow at the modulator. When a packet leaves after a packet of
+a later sequence number, its lateness is the time since the first such later departure.
+
+The hierarchical references into the design, the trace port and the synchronized domain
+resets are all in `tb/tb_probes.svh`.
+
+## Files written per test
+
+| File | Contents |
+|---|---|
+| `frames_in.log` | `t_ns port vlan len status id`, one line per frame at the pins. Frames with a receive error, or cut short by a receive reset, are logged as `badfcs`. |
+| `frames_out.log` | `t_ns channel flow seq len id crc_ok`, one line per packet decoded by the modulator |
+| `ops.log`, `ops_cycles.log` | scheduler operations and the `sched_clk` cycle of each |
+| `events.log` | resets, credit-clock loss and return, sequence epochs |
+| `registers.log` | every register read |
+| `config.json`, `summary.json` | configuration, and the figures and error counts of the run |
