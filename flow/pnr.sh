@@ -1,6 +1,7 @@
 #!/bin/sh
 # Place and route one joined image and pack its bitstream
 # usage: pnr.sh JOINED_JSON OUT_DIR SEED [extra nextpnr options]
+# With TM_SHELL_LOCK set to a lock file, the shell cells are bound to its BELs first.
 set -eu
 joined=$1
 out=$2
@@ -8,11 +9,16 @@ seed=$3
 shift 3
 
 mkdir -p "$out"
+rm -f "$out/report.json" "$out/routed.json" "$out/tm.config" "$out/tm.bit" "$out/shell.placement"
+
+TM_SHELL_PLACEMENT="$out/shell.placement"
+export TM_SHELL_PLACEMENT
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$joined" \
   --lpf constraints/tm_pins.lpf --lpf constraints/tm_timing.lpf \
   --placer static --seed "$seed" \
+  --pre-place flow/shell_lock.py --post-route flow/shell_lock.py \
   --report "$out/report.json" \
   --write "$out/routed.json" \
   --textcfg "$out/tm.config" \

@@ -1,0 +1,134 @@
+# Shell placement lock, run inside nextpnr-ecp5 as --pre-place and as --post-route.
+#
+# Before placement it binds every shell cell named in $TM_SHELL_LOCK to its BEL. After
+# routing it writes the BEL of every shell cell to $TM_SHELL_PLACEMENT, which is the form
+# the lock file takes and the form the placement check compares.
+#
+# Cells that the packer creates (carry halves, IO logic) get counter names that change with
+# the core, so such a cell is known by the named nets on its ports instead.
+import os
+import re
+
+SHELL = "u_shell."
+CORE = "u_core."
+PIN_MARKS = ("$tr_io", "$IOL", "$invert_T", "$gbuf$")
+
+
+def stable(net_name):
+    return not net_name.startswith("$nextpnr") and "$nextpnr_" not in net_name
+
+
+def ports_of(cell):
+    found = []
+    for entry in cell.ports:
+        port = entry.second
+        if port.net is not None:
+            found.append((entry.first, port.net.name, port.type == PortType.PORT_OUT))
+    return found
+
+
+def identify(name, cell):
+    if name.startswith(SHELL):
+        return "shell", name
+    if name.startswith(CORE):
+        return "core", None
+    ports = ports_of(cell)
+    if any(net.startswith(CORE) for _, net, _ in ports):
+        return "core", None
+    if any(mark in name for mark in PIN_MARKS) and "$nextpnr_" not in name:
+        return "shell", name
+    named = sorted("%s=%s" % (port, net) for port, net, _ in ports if stable(net))
+    if not named:
+        return "shell", None
+    return "shell", "@%s:%s" % (cell.type, ",".join(named))
+
+
+def family(name):
+    match = re.match(r"^(\$nextpnr_[A-Za-z0-9]+_\d+)\$(.+)$", name)
+    return match.groups() if match else (None, None)
+
+
+def shell_cells():
+    keyed = {}
+    names = {}
+    unkeyed = []
+    for name, cell in ctx.cells:
+        owner, key = identify(name, cell)
+        if owner != "shell":
+            continue
+        if key is None:
+            unkeyed.append((name, cell))
+        elif key in keyed:
+            keyed[key] = None
+        else:
+            keyed[key] = cell
+            names[name] = key
+
+    # A carry half with only carry nets is known by its sibling, which has named nets
+    siblings = {}
+    for name, key in names.items():
+        prefix, suffix = family(name)
+        if prefix is not None and keyed.get(key) is not None:
+            siblings.setdefault(prefix, key)
+    left = 0
+    for name, cell in unkeyed:
+        prefix, suffix = family(name)
+        if prefix in siblings:
+            keyed["%s#%s" % (siblings[prefix], suffix)] = cell
+        else:
+            left += 1
+
+    ambiguous = 0
+    for cell in keyed.values():
+        if cell is None:
+            ambiguous += 1
+    return {k: c for k, c in keyed.items() if c is not None}, left + ambiguous
+
+
+def apply_lock(path):
+    cells, unkeyed = shell_cells()
+    bound = 0
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            key, bel = line.rstrip("\n").rsplit(" ", 1)
+            if key not in cells:
+                raise SystemExit("shell lock: no cell %s in this image" % key)
+            cell = cells[key]
+            if cell.bel is not None and str(cell.bel) == bel:
+                continue
+            if cell.bel is not None:
+                raise SystemExit("shell lock: %s is already on %s, lock says %s" % (key, cell.bel, bel))
+            if not ctx.checkBelAvail(bel):
+                raise SystemExit("shell lock: BEL %s for %s is taken" % (bel, key))
+            ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+            bound += 1
+    print("shell lock: bound %d shell cells from %s (%d shell cells have no stable name)"
+          % (bound, path, unkeyed))
+
+
+def record_placement(path):
+    cells, unkeyed = shell_cells()
+    with open(path, "w") as handle:
+        handle.write("# shell cells %d, without a stable name %d\n" % (len(cells), unkeyed))
+        for key in sorted(cells):
+            handle.write("%s %s\n" % (key, cells[key].bel))
+    print("shell lock: wrote %d shell placements to %s" % (len(cells), path))
+
+
+# The wrapped iterators are not iterable themselves, so plain loops only
+placed = True
+for _, cell in ctx.cells:
+    if cell.bel is None:
+        placed = False
+        break
+
+if placed:
+    target = os.environ.get("TM_SHELL_PLACEMENT")
+    if target:
+        record_placement(target)
+else:
+    lock = os.environ.get("TM_SHELL_LOCK")
+    if lock:
+        apply_lock(lock)

@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Check that every routed image placed the shell cells on the same BELs."""
+
+import sys
+
+
+def read(path):
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if not line.startswith("#")]
+    if not lines:
+        raise ValueError("%s holds no placements" % path)
+    return dict(line.rsplit(" ", 1) for line in lines)
+
+
+def main(argv):
+    if len(argv) < 2:
+        print("usage: check_shell_placement.py PLACEMENT PLACEMENT...", file=sys.stderr)
+        return 1
+    try:
+        images = [(path, read(path)) for path in argv]
+    except (OSError, ValueError) as error:
+        print("check_shell_placement: %s" % error, file=sys.stderr)
+        return 1
+    reference_path, reference = images[0]
+    failed = False
+    for path, placement in images[1:]:
+        missing = sorted(set(reference) - set(placement))
+        extra = sorted(set(placement) - set(reference))
+        moved = sorted(key for key in set(reference) & set(placement) if reference[key] != placement[key])
+        if missing or extra or moved:
+            failed = True
+            print("check_shell_placement: %s against %s: %d missing, %d extra, %d moved"
+                  % (path, reference_path, len(missing), len(extra), len(moved)), file=sys.stderr)
+            for key in (moved + missing + extra)[:5]:
+                print("  %s: %s / %s" % (key, reference.get(key), placement.get(key)), file=sys.stderr)
+        else:
+            print("%s: %d shell cells on the same BELs as %s" % (path, len(placement), reference_path))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

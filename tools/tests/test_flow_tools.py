@@ -1,0 +1,223 @@
+# Flow helpers on small hand-made inputs, each check also seen to fail
+import copy
+import json
+import os
+import subprocess
+import sys
+import zlib
+
+import pytest
+
+TOOLS = os.path.join(os.path.dirname(__file__), "..")
+sys.path.insert(0, TOOLS)
+import check_shell_identity  # noqa: E402
+import placement_png  # noqa: E402
+import pnr_report  # noqa: E402
+import stage  # noqa: E402
+
+TIMING_LPF = os.path.join(TOOLS, "..", "constraints", "tm_timing.lpf")
+
+
+# Content-hash stages
+def run_stage(tmp_path, source, extra=()):
+    stamp = tmp_path / "stamp"
+    out = tmp_path / "out"
+    counter = tmp_path / "count"
+    command = [sys.executable, "-c",
+               "import sys; open(sys.argv[1], 'a').write('x'); open(sys.argv[2], 'w').write('y')",
+               str(counter), str(out)]
+    status = stage.main([str(stamp), "--in", str(source), "--out", str(out), *extra, "--", *command])
+    return status, counter.read_text() if counter.exists() else ""
+
+
+def test_stage_skips_unchanged_content(tmp_path):
+    source = tmp_path / "a.sv"
+    source.write_text("module a; endmodule\n")
+    assert run_stage(tmp_path, source) == (0, "x")
+    os.utime(source, (1, 1))
+    assert run_stage(tmp_path, source) == (0, "x")
+
+
+def test_stage_reruns_on_new_content(tmp_path):
+    source = tmp_path / "a.sv"
+    source.write_text("module a; endmodule\n")
+    run_stage(tmp_path, source)
+    source.write_text("module b; endmodule\n")
+    assert run_stage(tmp_path, source) == (0, "xx")
+
+
+def test_stage_reruns_when_output_missing(tmp_path):
+    source = tmp_path / "a.sv"
+    source.write_text("module a; endmodule\n")
+    run_stage(tmp_path, source)
+    (tmp_path / "out").unlink()
+    assert run_stage(tmp_path, source) == (0, "xx")
+
+
+def test_stage_missing_input_fails(tmp_path):
+    with pytest.raises(SystemExit):
+        run_stage(tmp_path, tmp_path / "none.sv")
+
+
+def test_stage_failed_command_leaves_no_stamp(tmp_path):
+    source = tmp_path / "a.sv"
+    source.write_text("x")
+    status = stage.main([str(tmp_path / "stamp"), "--in", str(source), "--",
+                         sys.executable, "-c", "raise SystemExit(3)"])
+    assert status == 3
+    assert not (tmp_path / "stamp").exists()
+
+
+# Routed report
+def good_report():
+    clocks = {"$glbnet$sys_clk": 125, "$glbnet$sched_clk": 90, "$glbnet$core_egress_clk": 125,
+              "$glbnet$rgmii0_rxc$TRELLIS_IO_IN": 125, "$glbnet$rgmii1_rxc$TRELLIS_IO_IN": 125,
+              "$glbnet$credit_clk$TRELLIS_IO_IN": 62.5}
+    usage = {cell: {"used": 10, "available": 100} for _, cell in pnr_report.RESOURCES}
+    step = {"delay": 1.0, "from": {"cell": "a"}, "to": {"cell": "b"}}
+    return {
+        "utilization": usage,
+        "fmax": {name: {"achieved": target + 5, "constraint": target} for name, target in clocks.items()},
+        "critical_paths": [{"from": "posedge $glbnet$u_shell.sdram_capture_clk",
+                            "to": "posedge $glbnet$sys_clk", "path": [step]}],
+    }
+
+
+def analyse(report, log=""):
+    return pnr_report.analyse(report, log, pnr_report.targets([TIMING_LPF]))
+
+
+def test_report_good():
+    resources, rows, capture, worst, problems = analyse(good_report())
+    assert problems == []
+    assert resources["LUT"] == (10, 100)
+    assert {row[0] for row in rows} >= set(pnr_report.REQUIRED_CLOCKS)
+
+
+@pytest.mark.parametrize("section", ["utilization", "fmax", "critical_paths"])
+def test_report_missing_section_fails(section):
+    report = good_report()
+    del report[section]
+    with pytest.raises(pnr_report.ReportError):
+        analyse(report)
+
+
+def test_report_missing_clock_fails():
+    report = good_report()
+    del report["fmax"]["$glbnet$sched_clk"]
+    with pytest.raises(pnr_report.ReportError, match="sched_clk"):
+        analyse(report)
+
+
+def test_report_slow_clock_fails():
+    report = good_report()
+    report["fmax"]["$glbnet$core_egress_clk"]["achieved"] = 120.0
+    assert any("egress_clk" in p for p in analyse(report)[4])
+
+
+def test_report_wrong_constraint_fails():
+    report = good_report()
+    report["fmax"]["$glbnet$sched_clk"]["constraint"] = 50.0
+    assert any("timed at 50.00" in p for p in analyse(report)[4])
+
+
+def test_report_missing_capture_path_fails():
+    report = good_report()
+    report["critical_paths"] = []
+    with pytest.raises(pnr_report.ReportError, match="capture"):
+        analyse(report)
+
+
+def test_report_ignored_constraint_fails():
+    log = "Warning: net 'u_shell.u_clocking.sys_clk' does not exist in design, ignoring clock constraint\n"
+    assert any("does not exist" in p for p in analyse(good_report(), log)[4])
+
+
+def test_report_lut_cap():
+    report = good_report()
+    report["utilization"]["TRELLIS_COMB"]["used"] = 52901
+    problems = pnr_report.analyse(report, "", pnr_report.targets([TIMING_LPF]), 52900)[4]
+    assert any("over the cap" in p for p in problems)
+
+
+# Placement picture
+def test_placement_png(tmp_path):
+    routed = {"modules": {"tm_top": {"attributes": {"top": "1"}, "cells": {
+        "u_shell.a": {"attributes": {"NEXTPNR_BEL": "X3/Y4/SLICEA"}},
+        "u_core.b": {"attributes": {"NEXTPNR_BEL": "X10/Y20/SLICEB"}},
+        "clk$tr_io": {"attributes": {"NEXTPNR_BEL": "X0/Y47/PIOA"}},
+    }}}}
+    source = tmp_path / "routed.json"
+    source.write_text(json.dumps(routed))
+    picture = tmp_path / "p.png"
+    assert placement_png.main([str(source), str(picture), "--scale", "2"]) == 0
+    data = picture.read_bytes()
+    assert data.startswith(b"\x89PNG\r\n\x1a\n")
+    start = data.index(b"IDAT") + 4
+    length = int.from_bytes(data[start - 8:start - 4], "big")
+    rows = zlib.decompress(data[start:start + length])
+    width = placement_png.COLUMNS * 2
+    assert len(rows) == placement_png.ROWS * 2 * (1 + 3 * width)
+    row = 4 * 2
+    pixel = rows[row * (1 + 3 * width) + 1 + 3 * 3 * 2: row * (1 + 3 * width) + 1 + 3 * 3 * 2 + 3]
+    assert tuple(pixel) != placement_png.BACKGROUND
+
+
+def test_placement_png_unplaced_fails(tmp_path):
+    source = tmp_path / "routed.json"
+    source.write_text(json.dumps({"modules": {"tm_top": {"attributes": {"top": "1"}, "cells": {}}}}))
+    assert placement_png.main([str(source), str(tmp_path / "p.png")]) == 1
+
+
+# Shell identity
+def tiny_joined(init="8000", core_cell="LUT4"):
+    return {"modules": {"tm_top": {"attributes": {"top": "1"}, "netnames": {
+        "u_shell.a": {"bits": [2]}, "u_shell.y": {"bits": [3]}, "ev": {"bits": [3]},
+        "u_core.ev": {"bits": [3]}, "u_core.z": {"bits": [4]},
+    }, "cells": {
+        "u_shell.lut": {"type": "LUT4", "parameters": {"INIT": init}, "attributes": {"hdlname": "u_shell lut"},
+                        "connections": {"A": [2], "B": ["0"], "C": ["0"], "D": ["0"], "Z": [3]}},
+        "u_core.cell": {"type": core_cell, "parameters": {}, "attributes": {},
+                        "connections": {"A": [3], "Z": [4]}},
+    }}}}
+
+
+def tiny_shell():
+    return {"modules": {"tm_shell": {"attributes": {"top": "1"}, "netnames": {
+        "a": {"bits": [2]}, "y": {"bits": [3]}}, "cells": {
+        "lut": {"type": "LUT4", "parameters": {"INIT": "8000"}, "attributes": {},
+                "connections": {"A": [2], "B": ["0"], "C": ["0"], "D": ["0"], "Z": [3]}}}}}}
+
+
+def write(tmp_path, name, netlist):
+    path = tmp_path / name
+    path.write_text(json.dumps(netlist))
+    return str(path)
+
+
+def test_identity_same_shell_other_core(tmp_path):
+    shell = write(tmp_path, "shell.json", tiny_shell())
+    first = write(tmp_path, "a.json", tiny_joined())
+    second = write(tmp_path, "b.json", tiny_joined(core_cell="TRELLIS_FF"))
+    assert check_shell_identity.main(["--shell", shell, first, second]) == 0
+
+
+def test_identity_different_shell_fails(tmp_path):
+    shell = write(tmp_path, "shell.json", tiny_shell())
+    first = write(tmp_path, "a.json", tiny_joined())
+    second = write(tmp_path, "b.json", tiny_joined(init="8001"))
+    assert check_shell_identity.main(["--shell", shell, first, second]) == 1
+
+
+def test_identity_rewired_shell_fails(tmp_path):
+    shell = write(tmp_path, "shell.json", tiny_shell())
+    rewired = tiny_joined()
+    rewired["modules"]["tm_top"]["cells"]["u_shell.lut"]["connections"]["B"] = [2]
+    first = write(tmp_path, "a.json", tiny_joined())
+    second = write(tmp_path, "b.json", rewired)
+    assert check_shell_identity.main(["--shell", shell, first, second]) == 1
+
+
+def test_identity_one_image_fails(tmp_path):
+    shell = write(tmp_path, "shell.json", tiny_shell())
+    assert check_shell_identity.main(["--shell", shell, write(tmp_path, "a.json", tiny_joined())]) == 1
