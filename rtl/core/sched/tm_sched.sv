@@ -39,6 +39,7 @@ module tm_sched
 
   output logic                    busy,
   output logic                    picks_outstanding,
+  output logic                    clear_done,
 
   output logic                    trace_valid,
   output sched_trace_t            trace_data
@@ -46,6 +47,7 @@ module tm_sched
   // An operation issued in cycle t has written its root by the end of cycle t + 7 + MEMBER_BITS
   localparam int HOLD_CYCLES = 7 + MEMBER_BITS;
   localparam int HOLD_BITS   = $clog2(HOLD_CYCLES + 1);
+  localparam int BUSY_BITS   = MEMBER_BITS + 1;
   localparam logic [2:0] OP_READ = 3'd6;
 
   typedef struct packed {
@@ -67,13 +69,20 @@ module tm_sched
     logic [TAG_BITS-1:0] key;
   } pick_t;
 
-  typedef logic [SETS_PER_GROUP-1:0][TAG_BITS-1:0] clock_row_t;
+  typedef logic [SETS_PER_GROUP-1:0][TAG_BITS-1:0]  clock_row_t;
+  typedef logic [SETS_PER_GROUP-1:0][BUSY_BITS-1:0] busy_row_t;
 
-  // Group clocks and offsets
-  logic [NUM_GROUPS-1:0][SETS_PER_GROUP-1:0][TAG_BITS-1:0] set_clock;
-  logic [NUM_GROUPS-1:0][SETS_PER_GROUP-1:0][TAG_BITS-1:0] set_offset;
-  logic [NUM_GROUPS-1:0][TAG_BITS-1:0]                     vclock;
-  logic [NUM_GROUPS-1:0]                                   outstanding;
+  // A set is busy while any of its flows is in its tree or has a pick pending
+  typedef struct packed {
+    clock_row_t          clocks;
+    clock_row_t          offsets;
+    logic [TAG_BITS-1:0] vclock;
+    busy_row_t           busy;
+  } group_state_t;
+
+  // Group clocks, offsets and busy counts
+  group_state_t [NUM_GROUPS-1:0]         groups;
+  logic [NUM_GROUPS-1:0]                 outstanding;
   logic [NUM_GROUPS-1:0][HOLD_BITS-1:0]                    hold;
   logic [HOLD_BITS-1:0]                                    drain;
 
@@ -155,7 +164,7 @@ module tm_sched
   logic [GROUP_BITS-1:0]                 pick_group;
   logic [CHANNEL_BITS-1:0]               pick_channel;
 
-  assign pick_req_ready = !busy;
+  assign pick_req_ready = !busy && !head_clear;
 
   // Round robin over the slots of each group, then over the groups
   always_comb begin
@@ -204,14 +213,25 @@ module tm_sched
   logic pick_issue;
   logic event_take;
   logic event_issue;
+  logic clear_ready;
   logic clear_start;
+  logic answer;
+  logic [CHANNEL_BITS-1:0] answer_channel;
   op_t  issue_op;
+
+  // Held requests are answered empty, lowest channel first, before a clear
+  always_comb begin
+    answer_channel = '0;
+    for (int c = NUM_CHANNELS - 1; c >= 0; c--) if (request[c]) answer_channel = CHANNEL_BITS'(c);
+  end
 
   assign normal      = !sweep_active && !settle;
   assign sreg_issue  = sreg_pending && !(sweep_active && sweep_config);
   assign pick_issue  = !sreg_issue && normal && !head_clear && pick_any;
   assign event_take  = !sreg_issue && !pick_issue && normal && head_valid && !head_clear;
-  assign clear_start = !sreg_issue && normal && head_clear && drain == '0;
+  assign clear_ready = !sreg_issue && normal && head_clear && drain == '0;
+  assign clear_start = clear_ready && request == '0;
+  assign answer      = clear_ready && request != '0;
   assign event_pop   = event_take || clear_start;
   assign event_issue = event_take && {1'b0, event_head.flow} < 13'(CORE_FLOWS)
                     && (event_head.kind == EV_ARRIVAL || event_head.kind == EV_REPLY
@@ -252,7 +272,8 @@ module tm_sched
     end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         if (pick_req_valid && pick_req_ready && pick_req_channel == CHANNEL_BITS'(c)) request[c] <= 1'b1;
-        else if (pick_issue && pick_channel == CHANNEL_BITS'(c)) request[c] <= 1'b0;
+        else if ((pick_issue && pick_channel == CHANNEL_BITS'(c))
+                 || (answer && answer_channel == CHANNEL_BITS'(c))) request[c] <= 1'b0;
       end
       if (pick_issue) begin
         group_rotate             <= pick_group + 1'b1;
@@ -302,7 +323,7 @@ module tm_sched
   clock_row_t                 p1_offsets;
 
   assign p1_roots   = roots[p1_op.group];
-  assign p1_offsets = set_offset[p1_op.group];
+  assign p1_offsets = groups[p1_op.group].offsets;
 
   always_ff @(posedge clk) begin
     p2_op            <= p1_op;
@@ -362,6 +383,7 @@ module tm_sched
   logic         queue_write;
   logic         config_write;
   flow_state_t  wb_state;
+  group_state_t wb_group;
   // Write-back holds whole stage records, and not every field is needed there
   /* verilator lint_off UNUSEDSIGNAL */
   op_t          wb_op;
@@ -408,53 +430,58 @@ module tm_sched
   // Data stage
   pick_t                ex_pick;
   flow_state_t          ex_state;
-  clock_row_t           ex_clocks;
-  clock_row_t           ex_offsets;
-  logic [TAG_BITS-1:0]  ex_vclock;
+  group_state_t         ex_group;
+  logic [TAG_BITS-1:0]  ex_pick_clock;
+  logic [TAG_BITS-1:0]  ex_pick_vclock;
   logic [LEN_BITS-1:0]  ex_multiply_len;
   logic [IW_BITS-1:0]   ex_multiply_iw;
   logic                 ex_forward;
-  logic                 ex_clock_forward;
+  logic                 ex_group_forward;
+  group_state_t         dt_group;
+
+  // A pick finds its group's registers current, because nothing of its group is in flight
+  clock_row_t           dt_clocks;
+
+  assign dt_group  = groups[dt_op.group];
+  assign dt_clocks = dt_group.clocks;
 
   always_ff @(posedge clk) begin
     ex_op            <= dt_op;
     ex_pick          <= dt_pick;
     ex_state         <= dt_patch ? wb_state : {queue_read, config_read};
-    ex_clocks        <= set_clock[dt_op.group];
-    ex_offsets       <= set_offset[dt_op.group];
-    ex_vclock        <= vclock[dt_op.group];
+    ex_group         <= dt_group;
+    ex_pick_clock    <= tag_max(dt_clocks[dt_pick.set], dt_pick.start);
+    ex_pick_vclock   <= tag_max(dt_group.vclock, dt_pick.key);
     ex_multiply_len  <= queue_read.head;
     ex_multiply_iw   <= config_read.iw;
     ex_forward       <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
-    ex_clock_forward <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group;
+    ex_group_forward <= ex_op.valid && ex_op.group == dt_op.group;
     if (rst) ex_op.valid <= 1'b0;
   end
 
   // Execute stage
-  clock_row_t          wb_clocks;
-  clock_row_t          wb_offsets;
-  logic [TAG_BITS-1:0] wb_clock;
-  logic [TAG_BITS-1:0] wb_vclock;
-  logic [TAG_BITS-1:0] wb_finish;
-  logic [LEN_BITS-1:0] wb_len;
-  logic [15:0]         wb_seq;
-  logic                wb_insert;
-  logic                wb_remove;
-  logic [2:0]          wb_tree_set;
-  logic                wb_queue_write;
-
   flow_state_t         state;
   flow_state_t         next_state;
+  group_state_t        group;
+  group_state_t        next_group;
   clock_row_t          clocks;
+  clock_row_t          offsets;
+  busy_row_t           set_busy;
+  busy_row_t           next_busy;
+  clock_row_t          next_offsets;
   clock_row_t          picked_clocks;
+  clock_row_t          clamped_offsets;
   logic [2:0]          flow_set;
   logic [TAG_BITS-1:0] flow_clock;
+  logic [TAG_BITS-1:0] flow_lag;
+  logic [BUSY_BITS-1:0] flow_busy;
   logic [TAG_BITS-1:0] ahead;
   logic [TAG_BITS-1:0] start_tag;
-  logic [TAG_BITS-1:0] pick_clock;
-  logic [TAG_BITS-1:0] pick_vclock;
   logic [TAG_BITS-1:0] finish_tag;
   logic [LEN_BITS+IW_BITS-1:0] product;
+  logic                activate;
+  logic                counted;
+  logic                counted_next;
   logic                insert;
   logic                remove;
   logic                write_queue;
@@ -464,22 +491,24 @@ module tm_sched
   assign product    = (LEN_BITS+IW_BITS)'(ex_multiply_len) * (LEN_BITS+IW_BITS)'(ex_multiply_iw);
 
   always_comb begin
-    state  = ex_forward ? wb_state : ex_state;
-    clocks = ex_clocks;
-    if (ex_clock_forward) clocks[wb_pick.set] = wb_clock;
+    state = ex_forward ? wb_state : ex_state;
+    group = ex_group_forward ? wb_group : ex_group;
+
+    clocks  = group.clocks;
+    offsets = group.offsets;
+    set_busy = group.busy;
 
     // Activation start tag
     flow_set   = set_of(state.settings.bonded, state.settings.slot);
     flow_clock = clocks[flow_set];
+    flow_lag   = flow_clock + offsets[flow_set] - group.vclock;
+    flow_busy  = set_busy[flow_set];
     ahead      = state.status.tag - flow_clock;
     start_tag  = (ahead <= MAX_INCREMENT) ? state.status.tag : flow_clock;
-
-    // Pick clocks and finish tag
-    pick_clock  = tag_max(clocks[ex_pick.set], ex_pick.start);
-    pick_vclock = tag_max(ex_vclock, ex_pick.key);
-    finish_tag  = ex_pick.start + TAG_BITS'(product);
+    finish_tag = ex_pick.start + TAG_BITS'(product);
 
     next_state  = state;
+    activate    = 1'b0;
     insert      = 1'b0;
     remove      = 1'b0;
     write_queue = 1'b0;
@@ -491,7 +520,8 @@ module tm_sched
         end else if (state.status.count == '0) begin
           next_state.status.tag  = start_tag;
           next_state.status.head = ex_op.len;
-          insert = 1'b1;
+          activate = 1'b1;
+          insert   = 1'b1;
         end
         next_state.status.count = state.status.count + 1'b1;
       end
@@ -511,7 +541,8 @@ module tm_sched
         next_state.status.pending = 1'b0;
         next_state.status.tag     = start_tag;
         next_state.status.head    = ex_op.len;
-        insert = 1'b1;
+        activate = 1'b1;
+        insert   = 1'b1;
       end
       OP_CONFIG: begin
         next_state.settings = ex_op.settings;
@@ -528,61 +559,44 @@ module tm_sched
       end
       default: ;
     endcase
-  end
 
-  always_ff @(posedge clk) begin
-    wb_op          <= ex_op;
-    wb_pick        <= ex_pick;
-    wb_state       <= next_state;
-    wb_clock       <= pick_clock;
-    wb_vclock      <= pick_vclock;
-    wb_finish      <= finish_tag;
-    wb_len         <= state.status.head;
-    wb_seq         <= state.status.seq;
-    wb_insert      <= insert;
-    wb_remove      <= remove;
-    wb_tree_set    <= remove ? ex_pick.set : flow_set;
-    wb_queue_write <= write_queue;
-    wb_clocks      <= picked_clocks;
-    wb_offsets     <= ex_offsets;
-    if (rst) wb_op.valid <= 1'b0;
+    // Busy count of the flow's set, and the lift of a set that wakes up
+    counted      = state.status.pending || state.status.count != '0;
+    counted_next = next_state.status.pending || next_state.status.count != '0;
+    next_busy    = set_busy;
+    next_offsets = offsets;
+    if (ex_op.kind != OP_PICK) begin
+      next_busy[flow_set] = flow_busy + BUSY_BITS'(counted_next) - BUSY_BITS'(counted);
+    end
+    if (activate && flow_busy == BUSY_BITS'(counted) && $signed(flow_lag) < 0) begin
+      next_offsets[flow_set] = group.vclock - flow_clock;
+    end
+
+    // Pick clocks, then keep every set within the lag limit of the group clock
+    picked_clocks = clocks;
+    picked_clocks[ex_pick.set] = ex_pick_clock;
+    for (int s = 0; s < SETS_PER_GROUP; s++) begin
+      logic [TAG_BITS-1:0] lag;
+      lag = picked_clocks[s] + offsets[s] - ex_pick_vclock;
+      clamped_offsets[s] = ($signed(lag) < LAG_FLOOR) ? ex_pick_vclock - LAG_LIMIT - picked_clocks[s]
+                                                      : offsets[s];
+    end
+
+    if (pick_found) next_group = {picked_clocks, clamped_offsets, ex_pick_vclock, set_busy};
+    else next_group = {clocks, next_offsets, group.vclock, next_busy};
   end
 
   // Group state
-  clock_row_t clamped_offsets;
-
-  always_comb begin
-    picked_clocks = clocks;
-    picked_clocks[ex_pick.set] = pick_clock;
-  end
-
-  // Keep every set within the lag limit of the group clock
-  always_comb begin
-    for (int s = 0; s < SETS_PER_GROUP; s++) begin
-      logic [TAG_BITS-1:0] lag;
-      lag = wb_clocks[s] + wb_offsets[s] - wb_vclock;
-      clamped_offsets[s] = ($signed(lag) < LAG_FLOOR) ? wb_vclock - LAG_LIMIT - wb_clocks[s] : wb_offsets[s];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst || clear_start) begin
-      set_clock   <= '0;
-      set_offset  <= '0;
-      vclock      <= '0;
+      groups      <= '0;
       outstanding <= '0;
-    end else begin
-      if (ex_op.valid && pick_found) begin
-        set_clock[ex_op.group]              <= picked_clocks;
-        vclock[ex_op.group]                 <= pick_vclock;
-        outstanding[ex_op.group]            <= 1'b1;
-      end else if (ex_op.valid && (ex_op.kind == OP_REPLY || ex_op.kind == OP_ANNOUNCE)
-                   && state.status.pending) begin
+    end else if (ex_op.valid) begin
+      groups[ex_op.group] <= next_group;
+      if (pick_found) begin
+        outstanding[ex_op.group] <= 1'b1;
+      end else if ((ex_op.kind == OP_REPLY || ex_op.kind == OP_ANNOUNCE) && state.status.pending) begin
         outstanding[ex_op.group] <= 1'b0;
-      end
-
-      if (wb_op.valid && wb_op.kind == OP_PICK && wb_pick.found) begin
-        set_offset[wb_op.group] <= clamped_offsets;
       end
     end
   end
@@ -590,6 +604,29 @@ module tm_sched
   assign picks_outstanding = |outstanding;
 
   // Write-back
+  logic [TAG_BITS-1:0] wb_finish;
+  logic [LEN_BITS-1:0] wb_len;
+  logic [15:0]         wb_seq;
+  logic                wb_insert;
+  logic                wb_remove;
+  logic [2:0]          wb_tree_set;
+  logic                wb_queue_write;
+
+  always_ff @(posedge clk) begin
+    wb_op          <= ex_op;
+    wb_pick        <= ex_pick;
+    wb_state       <= next_state;
+    wb_group       <= next_group;
+    wb_finish      <= finish_tag;
+    wb_len         <= state.status.head;
+    wb_seq         <= state.status.seq;
+    wb_insert      <= insert;
+    wb_remove      <= remove;
+    wb_tree_set    <= remove ? ex_pick.set : flow_set;
+    wb_queue_write <= write_queue;
+    if (rst) wb_op.valid <= 1'b0;
+  end
+
   assign queue_write  = wb_op.valid && wb_queue_write;
   assign config_write = wb_op.valid && wb_op.kind == OP_CONFIG;
 
@@ -609,8 +646,8 @@ module tm_sched
 
   // Results, register answers and trace
   always_ff @(posedge clk) begin
-    pick_resp_channel <= wb_op.channel;
-    pick_resp_found   <= wb_pick.found;
+    pick_resp_channel <= answer ? answer_channel : wb_op.channel;
+    pick_resp_found   <= !answer && wb_pick.found;
     pick_resp_flow    <= FLOW_BITS'(wb_op.flow);
     pick_resp_len     <= wb_len;
     pick_resp_seq     <= wb_seq;
@@ -624,21 +661,21 @@ module tm_sched
     if (clear_start) begin
       trace_data.kind <= OP_CLEAR;
     end else begin
-      trace_data.kind    <= wb_op.kind;
-      trace_data.flow    <= (wb_op.kind == OP_PICK) ? '0 : FLOW_BITS'(wb_op.flow);
-      trace_data.len     <= wb_op.len;
-      trace_data.aux     <= (wb_op.kind == OP_CONFIG)
-                            ? {wb_op.settings.bonded, wb_op.settings.slot, 11'b0} : wb_op.aux;
-      trace_data.iw      <= wb_state.settings.iw;
+      trace_data.kind <= wb_op.kind;
+      trace_data.flow <= (wb_op.kind == OP_PICK) ? '0 : FLOW_BITS'(wb_op.flow);
+      trace_data.len  <= wb_op.len;
+      trace_data.aux  <= (wb_op.kind == OP_CONFIG)
+                         ? {wb_op.settings.bonded, wb_op.settings.slot, 11'b0} : wb_op.aux;
+      trace_data.iw   <= wb_state.settings.iw;
       if (wb_op.kind == OP_PICK) begin
-        trace_data.channel  <= wb_op.channel;
-        trace_data.found    <= wb_pick.found;
+        trace_data.channel <= wb_op.channel;
+        trace_data.found   <= wb_pick.found;
         if (wb_pick.found) begin
           trace_data.res_flow <= FLOW_BITS'(wb_op.flow);
           trace_data.res_len  <= wb_len;
           trace_data.tag_s    <= wb_pick.start;
           trace_data.tag_f    <= wb_finish;
-          trace_data.vclock   <= wb_vclock;
+          trace_data.vclock   <= wb_group.vclock;
         end
       end
     end
@@ -647,10 +684,12 @@ module tm_sched
       pick_resp_valid <= 1'b0;
       sreg_ack        <= 1'b0;
       trace_valid     <= 1'b0;
+      clear_done      <= 1'b0;
     end else begin
-      pick_resp_valid <= wb_op.valid && wb_op.kind == OP_PICK;
+      pick_resp_valid <= answer || (wb_op.valid && wb_op.kind == OP_PICK);
       sreg_ack        <= sreg_quick_ack || (wb_op.valid && (wb_op.kind == OP_READ || wb_op.kind == OP_CONFIG));
       trace_valid     <= clear_start || (wb_op.valid && wb_op.kind != OP_READ);
+      clear_done      <= clear_start;
     end
   end
 endmodule

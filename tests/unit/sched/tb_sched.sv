@@ -35,6 +35,7 @@ module tb_sched;
   logic [15:0]             pick_resp_seq;
   logic                    busy;
   logic                    picks_outstanding;
+  logic                    clear_done;
   logic                    trace_valid;
   sched_trace_t            trace_data;
 
@@ -293,6 +294,18 @@ module tb_sched;
     end
   end
 
+  // Clear acknowledge after the last empty answer
+  int clear_pulses = 0;
+  int last_response_cycle = 0;
+
+  always @(posedge clk) begin
+    if (pick_resp_valid) last_response_cycle = cycle;
+    if (clear_done) begin
+      clear_pulses++;
+      if (pick_resp_valid) fail("clear_done together with a pick response");
+    end
+  end
+
   // Ports stay closed while the tables are cleared
   always @(posedge clk) begin
     if (!rst && busy && (ev_ready || pick_req_ready)) fail("ready while busy");
@@ -541,6 +554,38 @@ module tb_sched;
       wait_quiet();
     end
 
+    // Directed: requests held at a clear are answered empty, then clear_done
+    begin
+      int pulses;
+      auto_reply = 1'b0;
+      flow = member_flow(5 % NUM_GROUPS, 20);
+      configure(flow, 500, 1, 0);
+      wait_cycles(30);
+      arrive(flow, 700);
+      arrive(flow, 800);
+      wait_cycles(2);
+      request_pick((5 % NUM_GROUPS) * 4 + 3);
+      wait_pick((5 % NUM_GROUPS) * 4 + 3, flow, len);
+      request_pick((5 % NUM_GROUPS) * 4 + 1);
+      request_pick((6 % NUM_GROUPS) * 4 + 2);
+      wait_cycles(30);
+      if (!requested[(5 % NUM_GROUPS) * 4 + 1]) fail("pick of a group with a reply owed was not held");
+      pulses = clear_pulses;
+      push_event(EV_CLEAR, 0, 0, 0);
+      wait_cycles(30);
+      if (requested[(5 % NUM_GROUPS) * 4 + 1] || requested[(6 % NUM_GROUPS) * 4 + 2])
+        fail("held requests not answered before the clear");
+      if (clear_pulses != pulses + 1) fail("clear_done did not pulse once");
+      for (int f = 0; f < CORE_FLOWS; f++) begin
+        queue_count[f] = 0;
+        expected_seq[f] = 0;
+        reply_owed[f] = 1'b0;
+      end
+      while (busy) wait_cycles(1);
+      auto_reply = 1'b1;
+      wait_quiet();
+    end
+
     // Random flows
     for (int g = 0; g < NUM_GROUPS; g++) begin
       int members [6];
@@ -588,15 +633,31 @@ module tb_sched;
 
       // Clear, then announce a few flows
       if (step % 7000 == 6999) begin
+        int pulses;
+        int waited;
         wait_quiet();
+        auto_reply = 1'b0;
+        for (int round = 0; round < 2; round++) begin
+          for (int c = 0; c < NUM_CHANNELS; c++) if (below(3) == 0) request_pick(c);
+          wait_cycles(30);
+        end
+        pulses = clear_pulses;
         push_event(EV_CLEAR, 0, 0, 0);
-        wait_cycles(8);
+        waited = 0;
+        while (clear_pulses == pulses && waited < 200) begin
+          wait_cycles(1);
+          waited++;
+        end
+        wait_cycles(2);
         if (!busy) fail("busy not asserted by EV_CLEAR");
+        for (int c = 0; c < NUM_CHANNELS; c++) if (requested[c]) fail("request not answered at a clear");
         check_settings(active[0]);
         for (int f = 0; f < CORE_FLOWS; f++) begin
           queue_count[f] = 0;
           expected_seq[f] = 0;
+          reply_owed[f] = 1'b0;
         end
+        auto_reply = 1'b1;
         while (busy) wait_cycles(1);
         for (int i = 0; i < 6; i++) begin
           int count;
