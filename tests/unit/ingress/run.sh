@@ -14,8 +14,10 @@ done
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/100fs \
   --top-module tb_ingress -Mdir "$out/verilator" -o tb_ingress \
-  tests/unit/ingress/lint.vlt -f tests/unit/ingress/files.f > "$out/verilator.log" 2>&1
-iverilog -g2012 -o "$out/tb_ingress.vvp" -s tb_ingress -c tests/unit/ingress/files.f 2> "$out/iverilog.log"
+  tests/unit/ingress/lint.vlt -f tests/unit/ingress/files.f > "$out/verilator.log" 2>&1 ||
+  { tail -20 "$out/verilator.log"; echo "verilator build: FAIL"; exit 1; }
+iverilog -g2012 -o "$out/tb_ingress.vvp" -s tb_ingress -c tests/unit/ingress/files.f 2> "$out/iverilog.log" ||
+  { grep -v "sorry: constant selects" "$out/iverilog.log" | head -20; echo "icarus build: FAIL"; exit 1; }
 
 status=0
 
@@ -42,5 +44,13 @@ for fault in 1 2 3 4 5 6 7 8 9 10 11 12 13; do
     echo "fault $fault: NOT caught"; status=1
   fi
 done
+
+# The unknown-value check needs a four-state simulator
+vvp -n "$out/tb_ingress.vvp" +fault=14 > "$out/fault_14.log" 2>&1 || true
+if grep -q "TEST FAILED" "$out/fault_14.log"; then
+  echo "fault 14: caught ($(grep -m1 ERROR "$out/fault_14.log" | cut -c1-90))"
+else
+  echo "fault 14: NOT caught"; status=1
+fi
 
 exit $status

@@ -647,6 +647,7 @@ module tb_ingress;
   int          lenient_sent [2];
   int          lenient_good [2];
   int          want;
+  logic [38:0] control;
 
   initial begin
     if (!$value$plusargs("fault=%d", fault)) fault = 0;
@@ -662,6 +663,13 @@ module tb_ingress;
     @(posedge rx0_clk) rx0_rst = 1'b0;
     @(posedge rx1_clk) rx1_rst = 1'b0;
     #200000;
+
+    // No unknown control output after reset
+    control = {beat_valid[0], beat_valid[1], port_resp_valid[0], port_resp_valid[1], resp_valid,
+               req_valid, reg_req_valid, bus_req_valid, domain_reset_request, spi_miso, mdc,
+               mdio_oe, phy_rst_n, txc[0], txc[1], txd[0], tx_ctl[1], admission_reserve};
+    if (fault == 14) control[0] = 1'bx;
+    if ($isunknown(control)) fail($sformatf("unknown control output after reset: %b", control));
 
     // Shell registers
     reg_expect(16'h0000, 32'h544D_0001, "ID");
@@ -723,9 +731,17 @@ module tb_ingress;
     reg_write(16'h4005, 32'h0000_8123);
     reg_expect(16'h0000, 32'h544D_0001, "ID during reset");
     #1_000_000;
-    @(posedge sys_clk);
-    sys_rst = 1'b0;
-    reg_expect(16'h0020, 32'd0, "counter read as the reset ends");
+
+    // The reset ends in the cycle before the port sees the request.
+    fork
+      reg_expect(16'h0021, 32'd0, "counter read in the first cycle after the reset");
+      begin
+        do @(posedge sys_clk); while (!req_valid);
+        sys_rst = 1'b0;
+        @(posedge sys_clk);
+        if (!bus_req_valid) fail("bus request not in the first cycle after the reset");
+      end
+    join
     reg_expect(16'h4005, (fault == 11) ? 32'h0000_8123 : 32'd0, "table write during reset");
     for (int p = 0; p < 2; p++) begin
       count_base[p] = queued[p];
