@@ -13,7 +13,7 @@ module tm_bram_fifo #(
   output logic [WIDTH-1:0]   head,
   output logic               valid
 );
-  logic [ADDR_BITS:0] wr_ptr, wr_ptr_seen, rd_ptr, rd_next;
+  logic [ADDR_BITS:0] wr_ptr, wr_ptr_seen, rd_ptr, rd_ptr_plus, rd_next;
   logic               write;
 
   // The reader sees the write pointer one cycle late, so a word is only offered once the
@@ -21,7 +21,7 @@ module tm_bram_fifo #(
   assign valid   = wr_ptr_seen != rd_ptr;
   assign space   = (ADDR_BITS+1)'(DEPTH) - (wr_ptr - rd_ptr);
   assign write   = push && (space != '0);
-  assign rd_next = rd_ptr + (ADDR_BITS+1)'(pop && valid);
+  assign rd_next = (pop && valid) ? rd_ptr_plus : rd_ptr;
 
   tm_sdpram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_mem (
     .clk     (clk),
@@ -38,10 +38,12 @@ module tm_bram_fifo #(
       wr_ptr      <= '0;
       wr_ptr_seen <= '0;
       rd_ptr      <= '0;
+      rd_ptr_plus <= (ADDR_BITS+1)'(1);
     end else begin
       if (write) wr_ptr <= wr_ptr + 1'b1;
       wr_ptr_seen <= wr_ptr;
       rd_ptr      <= rd_next;
+      rd_ptr_plus <= rd_next + 1'b1;
     end
   end
 endmodule

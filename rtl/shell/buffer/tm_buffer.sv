@@ -108,6 +108,7 @@ module tm_buffer
 
   // Event crossing, registered toward the core
   logic         ev_push, ev_room;
+  logic [4:0]   ev_level;
   shell_event_t ev_word;
   logic         ev_fifo_valid, ev_fifo_pop;
   shell_event_t ev_fifo_data;
@@ -119,7 +120,7 @@ module tm_buffer
     .wr_valid (ev_push),
     .wr_ready (ev_room),
     .wr_data  (ev_word),
-    .wr_level (),
+    .wr_level (ev_level),
     .rd_clk   (sched_clk),
     .rd_rst   (sched_rst),
     .rd_clear (1'b0),
@@ -244,8 +245,20 @@ module tm_buffer
     .rd_en(len_rd_en), .rd_addr(len_rd_addr), .rd_data(len_rd_data)
   );
 
+  // Table outputs are registered once more before any logic, because the block RAM
+  // clock-to-output delay alone takes half of the cycle.
+  logic [41:0] queue_q;
+  logic [13:0] next_q;
+  logic [10:0] len_q;
   logic [13:0] q_head, q_tail, q_count;
-  assign {q_head, q_tail, q_count} = queue_rd_data;
+
+  always_ff @(posedge sys_clk) begin
+    queue_q <= queue_rd_data;
+    next_q  <= next_rd_data;
+    len_q   <= len_rd_data;
+  end
+
+  assign {q_head, q_tail, q_count} = queue_q;
 
   // Read side queues
   logic [1:0]      chip_rd_cmd_valid, chip_rd_cmd_ready;
@@ -258,7 +271,8 @@ module tm_buffer
     .rst       (sys_rst),
     .push      (order_push),
     .push_data (order_in),
-    .full      (order_full),
+    .full      (),
+    .almost_full (order_full),
     .pop       (order_pop),
     .head      (order_head),
     .empty     (order_empty)
@@ -274,6 +288,8 @@ module tm_buffer
   typedef enum logic [3:0] {
     E_INIT,
     E_IDLE,
+    E_READ,
+    E_WAIT,
     E_START,
     E_LINK,
     E_UNLINK,
@@ -293,7 +309,8 @@ module tm_buffer
     PICK_WALK
   } pick_t;
 
-  engine_state_t state;
+  engine_state_t state, resume;
+  logic          op_dispatch;
   pick_t         pick;
   logic [11:0]   init_flow;
   logic          clear_pending, walk_wanted, walk_active;
@@ -336,7 +353,21 @@ module tm_buffer
   assign freed       = merge_release_valid   ? merge_release_desc :
                        chip_release_valid[0] ? chip_release_desc[0] : chip_release_desc[1];
   assign freed_chip  = freed[0];
-  assign dispatch_ok = disp_fifo_valid && !order_full && (&chip_rd_cmd_ready) && !clear_pending;
+  // Room flags are registered to keep the choice of the next step short. They lag by one cycle,
+  // so the order and read command queues and the event crossing each keep one spare entry.
+  logic       room_q, ev_room_q;
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) begin
+      room_q    <= 1'b0;
+      ev_room_q <= 1'b0;
+    end else begin
+      room_q    <= !order_full && (&chip_rd_cmd_ready);
+      ev_room_q <= ev_room && ev_level <= 5'd14;
+    end
+  end
+
+  assign dispatch_ok = disp_fifo_valid && room_q && !clear_pending;
 
   function automatic shell_event_t make_event(input event_kind_t kind, input logic [11:0] flow,
                                               input logic [10:0] len, input logic [13:0] aux);
@@ -348,19 +379,33 @@ module tm_buffer
     return word;
   endfunction
 
+  assign other_open = port_open_valid[!op_port] && port_open_flow[!op_port] == op_flow;
+
+  // Admission limits, registered so the grant is one compare deep. The other port's open frame
+  // cannot change while this step runs, because opening or closing it needs the engine.
+  logic        other_open_q;
+  logic [13:0] reserve_q, limit_q, limit_less_q;
+
+  always_ff @(posedge sys_clk) begin
+    other_open_q <= other_open;
+    reserve_q    <= cfg_reserve;
+    limit_q      <= cfg_queue_limit;
+    limit_less_q <= (cfg_queue_limit == '0) ? '0 : cfg_queue_limit - 1'b1;
+  end
+
   // Events are dropped until EV_CLEAR has gone out. During a walk, arrivals at flows the walk
   // has not reached yet are left out, because the walk's announce will count them. Replies are
   // always sent so that no dispatch goes unanswered.
   logic ev_discard, ev_can, ev_flow_hidden;
 
   assign ev_discard     = clear_pending;
-  assign ev_can         = ev_discard || ev_room;
+  assign ev_can         = ev_discard || ev_room_q;
   assign ev_flow_hidden = walk_active && op_flow >= walk_flow;
 
   always_comb begin
     pick = PICK_NONE;
     if (state == E_IDLE) begin
-      if (clear_pending && !core_down && ev_room) pick = PICK_CLEAR;
+      if (clear_pending && !core_down && ev_room_q) pick = PICK_CLEAR;
       else if (release_any)                       pick = PICK_RELEASE;
       else if (dispatch_ok && ev_can)             pick = PICK_DISPATCH;
       else if ((|port_end_req) && ev_can)         pick = PICK_END;
@@ -371,8 +416,8 @@ module tm_buffer
 
   // Table ports, events and handshakes of the current step
   always_comb begin
-    queue_rd_en   = state == E_IDLE;
-    queue_rd_addr = walk_flow;
+    queue_rd_en   = state == E_READ;
+    queue_rd_addr = op_flow;
     queue_wr_en   = 1'b0;
     queue_wr_addr = op_flow;
     queue_wr_data = '0;
@@ -384,8 +429,8 @@ module tm_buffer
     len_rd_en     = 1'b0;
     len_rd_addr   = q_head;
     len_wr_en     = 1'b0;
-    len_wr_addr   = port_end_desc[end_pick];
-    len_wr_data   = port_end_len[end_pick];
+    len_wr_addr   = op_desc;
+    len_wr_data   = op_len;
 
     ev_push = 1'b0;
     ev_word = make_event(EV_CLEAR, 12'd0, 11'd0, 14'd0);
@@ -400,13 +445,13 @@ module tm_buffer
     chip_release_ready  = '0;
     chip_rd_cmd_valid   = '0;
     engine_rd_cmd.desc  = q_head;
-    engine_rd_cmd.words = 9'(HEAD_WORDS) + 9'((len_rd_data + 11'd3) >> 2);
+    engine_rd_cmd.words = 9'(HEAD_WORDS) + 9'((len_q + 11'd3) >> 2);
     order_push          = 1'b0;
     order_in.chip       = q_head[0];
     order_in.desc       = q_head;
     order_in.channel    = op_channel;
     order_in.tag        = op_tag;
-    order_in.len        = len_rd_data;
+    order_in.len        = len_q;
 
     case (state)
       E_INIT: begin
@@ -414,9 +459,13 @@ module tm_buffer
         queue_wr_addr = init_flow;
       end
 
-      E_IDLE: begin
+      E_READ: begin
         next_rd_en   = 1'b1;
-        next_rd_addr = free_head[alloc_chip];
+        next_rd_addr = chip_free_head;
+        len_wr_en    = resume == E_LINK;
+      end
+
+      E_IDLE: begin
         case (pick)
           PICK_CLEAR: ev_push = 1'b1;
           PICK_RELEASE: begin
@@ -427,29 +476,22 @@ module tm_buffer
             next_wr_addr = free_tail[freed_chip];
             next_wr_data = freed;
           end
-          PICK_DISPATCH: begin
-            queue_rd_addr = disp_fifo_data.flow;
-            disp_fifo_pop = 1'b1;
-          end
+          PICK_DISPATCH: disp_fifo_pop = 1'b1;
           PICK_END: begin
-            queue_rd_addr = port_end_flow[end_pick];
-            if (port_end_good[end_pick]) begin
-              len_wr_en = 1'b1;
-            end else begin
+            if (!port_end_good[end_pick]) begin
               ev_push = !ev_discard;
               ev_word = make_event(EV_DROP, port_end_flow[end_pick], port_end_len[end_pick], 14'(port_end_reason[end_pick]));
               port_end_done[end_pick] = 1'b1;
             end
           end
-          PICK_START: queue_rd_addr = port_start_flow[start_pick];
           default: ;
         endcase
       end
 
       E_START: begin
         if (!port_start_flow_valid[op_port])                                    grant_reason = DROP_NO_FLOW;
-        else if (free_total <= {1'b0, cfg_reserve} || !chip_has_free[op_chip])  grant_reason = DROP_RESERVE;
-        else if (q_count + 14'(other_open) >= cfg_queue_limit)                  grant_reason = DROP_QUEUE_LIMIT;
+        else if (free_total <= {1'b0, reserve_q} || !chip_has_free[op_chip])    grant_reason = DROP_RESERVE;
+        else if (q_count >= (other_open_q ? limit_less_q : limit_q))            grant_reason = DROP_QUEUE_LIMIT;
         else                                                                    grant_admitted = 1'b1;
         port_start_done[op_port] = 1'b1;
       end
@@ -479,12 +521,12 @@ module tm_buffer
 
       E_UNLINK_NEXT: begin
         len_rd_en     = 1'b1;
-        len_rd_addr   = next_rd_data;
+        len_rd_addr   = next_q;
         queue_wr_en   = 1'b1;
-        queue_wr_data = (q_count == 14'd1) ? '0 : {next_rd_data, q_tail, q_count - 1'b1};
+        queue_wr_data = (q_count == 14'd1) ? '0 : {next_q, q_tail, q_count - 1'b1};
         if (q_count == 14'd1) begin
           ev_push = !ev_discard;
-          ev_word = make_event(EV_REPLY, op_flow, 11'd0, 14'(len_rd_data));
+          ev_word = make_event(EV_REPLY, op_flow, 11'd0, 14'(len_q));
         end
         chip_rd_cmd_valid[q_head[0]] = 1'b1;
         order_push = 1'b1;
@@ -492,7 +534,7 @@ module tm_buffer
 
       E_UNLINK_HEAD: begin
         ev_push = !ev_discard;
-        ev_word = make_event(EV_REPLY, op_flow, len_rd_data, 14'(op_len));
+        ev_word = make_event(EV_REPLY, op_flow, len_q, 14'(op_len));
       end
 
       E_WALK: begin
@@ -501,20 +543,22 @@ module tm_buffer
 
       E_WALK_HEAD: begin
         ev_push = !ev_discard;
-        ev_word = make_event(EV_ANNOUNCE, op_flow, len_rd_data, q_count);
+        ev_word = make_event(EV_ANNOUNCE, op_flow, len_q, q_count);
       end
 
       default: ;
     endcase
   end
 
-  assign other_open = port_open_valid[!op_port] && port_open_flow[!op_port] == op_flow;
 
-  assign dispatch_busy = state == E_UNLINK || state == E_UNLINK_NEXT || state == E_UNLINK_HEAD;
+
+  assign dispatch_busy = op_dispatch && state != E_IDLE;
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
       state         <= E_INIT;
+      resume        <= E_IDLE;
+      op_dispatch   <= 1'b0;
       init_flow     <= '0;
       clear_pending <= 1'b1;
       walk_wanted   <= 1'b0;
@@ -542,6 +586,7 @@ module tm_buffer
         end
 
         E_IDLE: begin
+          if (pick != PICK_NONE) op_dispatch <= pick == PICK_DISPATCH;
           case (pick)
             PICK_CLEAR: begin
               clear_pending <= 1'b0;
@@ -561,7 +606,8 @@ module tm_buffer
               op_flow    <= disp_fifo_data.flow;
               op_channel <= disp_fifo_data.channel;
               op_tag     <= disp_fifo_data.tag;
-              state      <= E_UNLINK;
+              state      <= E_READ;
+              resume     <= E_UNLINK;
             end
 
             PICK_END: begin
@@ -570,7 +616,10 @@ module tm_buffer
               op_desc   <= port_end_desc[end_pick];
               op_len    <= port_end_len[end_pick];
               port_turn <= !end_pick;
-              if (port_end_good[end_pick]) state <= E_LINK;
+              if (port_end_good[end_pick]) begin
+                state  <= E_READ;
+                resume <= E_LINK;
+              end
             end
 
             PICK_START: begin
@@ -578,12 +627,14 @@ module tm_buffer
               op_flow   <= port_start_flow[start_pick];
               op_chip   <= alloc_chip;
               port_turn <= !start_pick;
-              state     <= E_START;
+              state     <= E_READ;
+              resume    <= E_START;
             end
 
             PICK_WALK: begin
               op_flow <= walk_flow;
-              state   <= E_WALK;
+              state   <= E_READ;
+              resume  <= E_WALK;
             end
 
             default: ;
@@ -597,7 +648,7 @@ module tm_buffer
             if (fresh_next[op_chip] != 14'(CHIP_DESC)) begin
               fresh_next[op_chip] <= fresh_next[op_chip] + 1'b1;
             end else begin
-              free_head[op_chip]    <= next_rd_data;
+              free_head[op_chip]    <= next_q;
               linked_count[op_chip] <= linked_count[op_chip] - 1'b1;
             end
           end
@@ -606,15 +657,27 @@ module tm_buffer
 
         E_LINK: state <= E_IDLE;
 
+        E_READ: state <= E_WAIT;
+
+        E_WAIT: state <= resume;
+
         E_UNLINK: begin
-          if (q_count == '0) state <= E_IDLE;
-          else               state <= E_UNLINK_NEXT;
+          if (q_count == '0) begin
+            state <= E_IDLE;
+          end else begin
+            state  <= E_WAIT;
+            resume <= E_UNLINK_NEXT;
+          end
         end
 
         E_UNLINK_NEXT: begin
-          op_len <= len_rd_data;
-          if (q_count == 14'd1) state <= E_IDLE;
-          else                  state <= E_UNLINK_HEAD;
+          op_len <= len_q;
+          if (q_count == 14'd1) begin
+            state <= E_IDLE;
+          end else begin
+            state  <= E_WAIT;
+            resume <= E_UNLINK_HEAD;
+          end
         end
 
         E_UNLINK_HEAD: state <= E_IDLE;
@@ -625,7 +688,8 @@ module tm_buffer
             if (walk_flow == 12'(SHELL_FLOWS - 1)) walk_active <= 1'b0;
             state <= E_IDLE;
           end else begin
-            state <= E_WALK_HEAD;
+            state  <= E_WAIT;
+            resume <= E_WALK_HEAD;
           end
         end
 

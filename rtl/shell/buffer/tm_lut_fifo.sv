@@ -9,6 +9,7 @@ module tm_lut_fifo #(
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             full,
+  output logic             almost_full,
   input  logic             pop,
   output logic [WIDTH-1:0] head,
   output logic             empty
@@ -18,6 +19,7 @@ module tm_lut_fifo #(
 
   assign level = wr_ptr - rd_ptr;
   assign full  = level == (ADDR_BITS+1)'(DEPTH);
+  assign almost_full = level >= (ADDR_BITS+1)'(DEPTH - 1);
   assign empty = level == '0;
   assign head  = mem[rd_ptr[ADDR_BITS-1:0]];
 

@@ -109,6 +109,7 @@ module tm_sdram_ctrl
       .push      (wr_cmd_valid[lane]),
       .push_data (wr_cmd[lane]),
       .full      (lane_cmd_full[lane]),
+      .almost_full (),
       .pop       (lane_cmd_pop[lane]),
       .head      (lane_cmd[lane]),
       .empty     (lane_cmd_empty[lane])
@@ -118,7 +119,7 @@ module tm_sdram_ctrl
   end
 
   // Read queue
-  logic      read_cmd_empty, read_cmd_full, read_cmd_pop;
+  logic      read_cmd_empty, read_cmd_almost_full, read_cmd_pop;
   read_cmd_t read_head;
 
   tm_lut_fifo #(.WIDTH($bits(read_cmd_t)), .DEPTH(16)) u_read_cmd (
@@ -126,13 +127,15 @@ module tm_sdram_ctrl
     .rst       (rst),
     .push      (rd_cmd_valid),
     .push_data (rd_cmd),
-    .full      (read_cmd_full),
+    .full      (),
+    .almost_full (read_cmd_almost_full),
     .pop       (read_cmd_pop),
     .head      (read_head),
     .empty     (read_cmd_empty)
   );
 
-  assign rd_cmd_ready = !read_cmd_full;
+  // Ready keeps one entry spare, so a writer may act on a ready that is a cycle old
+  assign rd_cmd_ready = !read_cmd_almost_full;
 
   // Controller state
   state_t      state;
@@ -199,13 +202,31 @@ module tm_sdram_ctrl
                      (!op_write || lane_data_valid[op_lane]);
   assign last_beat = beat && op_left == 7'd1;
 
-  assign same_lane_cmd   = lane_cmd[op_lane];
-  assign continue_write  = op_write && !lane_cmd_empty[op_lane] && same_lane_cmd.desc == op_desc &&
-                           same_lane_cmd.count != '0 && !same_lane_cmd.release_slot && !refresh_due;
+  // Whether the row stays open is decided from registered conditions, because the last beat
+  // is already a long path. They are a cycle old, so no continuation follows a fresh one, and
+  // the read credit keeps one word of margin.
+  logic write_may_continue, read_may_continue, continued;
+
+  assign same_lane_cmd    = lane_cmd[op_lane];
   assign left_after_chunk = read_left;
   assign following_chunk  = (left_after_chunk >= 9'(CHUNK_WORDS)) ? 7'(CHUNK_WORDS) : left_after_chunk[6:0];
-  assign continue_read   = !op_write && read_active && left_after_chunk != '0 && !writes_waiting &&
-                           !refresh_due && (read_credit > 10'(following_chunk));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_may_continue <= 1'b0;
+      read_may_continue  <= 1'b0;
+      continued          <= 1'b0;
+    end else begin
+      write_may_continue <= op_write && !lane_cmd_empty[op_lane] && same_lane_cmd.desc == op_desc &&
+                            same_lane_cmd.count != '0 && !same_lane_cmd.release_slot && !refresh_due;
+      read_may_continue  <= !op_write && read_active && left_after_chunk != '0 && !writes_waiting &&
+                            !refresh_due && (read_credit > 10'(following_chunk) + 10'd1);
+      continued          <= last_beat && (continue_write || continue_read);
+    end
+  end
+
+  assign continue_write = write_may_continue && !continued;
+  assign continue_read  = read_may_continue && !continued;
 
   always_ff @(posedge clk) begin
     if (rst) begin

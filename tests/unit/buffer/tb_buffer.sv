@@ -274,6 +274,7 @@ module tb_buffer;
   int  announce_last = -1;
   bit  announced [4096];
   bit  expect_clear = 0;
+  bit  sys_clear_due = 0;
   int  ready_percent = 80;
   int  dispatch_percent = 30;
   int  dispatch_limit = 8;
@@ -345,12 +346,12 @@ module tb_buffer;
     end
     if (ev.kind == EV_ARRIVAL) begin
       arrivals++;
-      frame_state[id] = 1;
+      if (frame_state[id] != 3) frame_state[id] = 1;
       if (!(fault == "empty" && ev.flow == EMPTY_FLOW)) model_push(ev.flow, id);
       if ($time - frame_end_ps[id] > latency_max_ps) latency_max_ps = $time - frame_end_ps[id];
     end else begin
       drops++;
-      frame_state[id] = 2;
+      if (frame_state[id] != 3) frame_state[id] = 2;
       if (ev.aux == DROP_RESERVE || ev.aux == DROP_QUEUE_LIMIT) begin
         admission_drops++;
         if (!allow_admission_drops) fail($sformatf("admission drop reason %0d of frame %0d", ev.aux, id));
@@ -421,6 +422,15 @@ module tb_buffer;
         clears++;
         if (!expect_clear) fail("EV_CLEAR without a reset");
         expect_clear = 0;
+        // Events of frames ended before a sys reset are lost with the buffer
+        if (sys_clear_due) begin
+          for (int f = 0; f < 4096; f++) begin
+            model_count[f]   = 0;
+            model_unknown[f] = 0;
+          end
+          end_rd        = end_wr;
+          sys_clear_due = 0;
+        end
       end
       EV_ANNOUNCE: begin
         announces++;

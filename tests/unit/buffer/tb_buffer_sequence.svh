@@ -78,11 +78,9 @@
           frame_delivered[id] == 0)
         frame_state[id] = 3;
     for (int t = 0; t < tag_next && t < NUM_TAGS; t++) if (tag_state[t] == 1 && tag_received[t] == 0) tag_state[t] = 3;
-    model_clear();
-    end_rd = end_wr;
     repeat (4) @(posedge sched_clk);
     expect_clear = 1;
-    end_rd = end_wr;
+    sys_clear_due = 1;
     wait_sys(15);
     chip_a.restart();
     chip_b.restart();
