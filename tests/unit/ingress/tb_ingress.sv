@@ -148,6 +148,7 @@ module tb_ingress;
   int      frame_length [2][MAX_FRAMES];
   int      frame_kind   [2][MAX_FRAMES];
   int      frame_gap    [2][MAX_FRAMES];
+  int      frame_preamble [2][MAX_FRAMES];
   int      frame_vlan   [2][MAX_FRAMES];
   bit      frame_tagged [2][MAX_FRAMES];
   bit      frame_lenient [2][MAX_FRAMES];
@@ -207,6 +208,7 @@ module tb_ingress;
     frame_length[p][index]  = length;
     frame_kind[p][index]    = kind;
     frame_gap[p][index]     = gap;
+    frame_preamble[p][index] = 7;
     frame_tagged[p][index]  = with_tag;
     frame_vlan[p][index]    = vlan;
     frame_lenient[p][index] = lenient;
@@ -241,11 +243,13 @@ module tb_ingress;
 
     for (int i = 0; i < frame_gap[p][index]; i++) begin
       if (kind == KIND_AFTER_RESET && i == frame_gap[p][index] - 16) set_rx_reset(p, 1'b1);
-      put_byte(p, 1'b0, 1'b0, 8'h00);
+      // Idle carries the PHY's in-band link status, and a gap of 13 has one false carrier.
+      if (frame_gap[p][index] == 13 && i == 5) put_byte(p, 1'b0, 1'b1, 8'h0E);
+      else put_byte(p, 1'b0, 1'b0, 8'hDD);
     end
     if (kind == KIND_AFTER_RESET) set_rx_reset(p, 1'b0);
 
-    for (int i = 0; i < 7; i++) put_byte(p, 1'b1, 1'b0, 8'h55);
+    for (int i = 0; i < frame_preamble[p][index]; i++) put_byte(p, 1'b1, 1'b0, 8'h55);
     put_byte(p, 1'b1, 1'b0, (fault == 13 && p == 1 && index == fault_base[1] + 4) ? 8'h55 : 8'hD5);
 
     crc = '1;
@@ -270,7 +274,7 @@ module tb_ingress;
         drive_frame(p, sent[p]);
         sent[p]++;
       end else begin
-        put_byte(p, 1'b0, 1'b0, 8'h00);
+        put_byte(p, 1'b0, 1'b0, 8'hDD);
       end
     end
   endtask
@@ -611,6 +615,17 @@ module tb_ingress;
   always @(posedge sys_clk)
     for (int k = 0; k < 6; k++) if (domain_reset_request[k]) reset_pulses[k]++;
 
+  // Overflow paths seen inside port 1
+  int lost_entries, overflow_ends;
+  initial begin
+    lost_entries  = 0;
+    overflow_ends = 0;
+  end
+  always @(posedge sys_clk) begin
+    if (u_port1.lost_event) lost_entries++;
+    if (u_port1.close_event && u_port1.close_class == 3'd5 && !u_port1.close_good) overflow_ends++;
+  end
+
   // Transmit clock toggles
   int txc_edges;
   initial txc_edges = 0;
@@ -765,6 +780,10 @@ module tb_ingress;
       index = add_frame(p, 1600, KIND_BAD_FCS,  12, 1'b0, 0,   1'b0);
       index = add_frame(p, 500,  KIND_RX_ERROR, 12, 1'b1, 100, 1'b0);
       index = add_frame(p, 64,   KIND_GOOD,     12, 1'b0, 0,   1'b0);
+      index = add_frame(p, 70,   KIND_GOOD,     13, 1'b1, 100, 1'b0);
+      frame_preamble[p][index] = 0;
+      index = add_frame(p, 71,   KIND_GOOD,     12, 1'b0, 0,   1'b0);
+      frame_preamble[p][index] = 2;
     end
     stall_percent[0] = 20;
     stall_percent[1] = 20;
@@ -801,7 +820,8 @@ module tb_ingress;
     stall_hold[1] = 1'b0;
     wait_drained();
     lenient_good[1] = good_seen[1] - lenient_good[1];
-    if (lenient_lost[1] == 0) fail("overflow test did not overflow");
+    if (lenient_lost[1] == 0 || lost_entries == 0 || overflow_ends == 0)
+      fail($sformatf("overflow test: %0d LOST entries, %0d overflow ENDs", lost_entries, overflow_ends));
 
     // Counters
     for (int p = 0; p < 2; p++) begin
@@ -853,7 +873,8 @@ module tb_ingress;
     if (txc_edges < 1000) fail("transmit clock not running");
 
     $display("worst END latency %0.1f ns", worst_latency / 1000.0);
-    $display("overflow test: %0d frames sent, %0d delivered good", lenient_sent[1], lenient_good[1]);
+    $display("overflow test: %0d frames sent, %0d delivered good, %0d closed with overflow, %0d LOST entries",
+             lenient_sent[1], lenient_good[1], overflow_ends, lost_entries);
     if (errors == 0) $display("TEST PASSED");
     else $display("TEST FAILED, %0d errors", errors);
     $finish;
