@@ -1,12 +1,13 @@
 # Protocol models, first runs
 
 Command: `python3 model/murphi/run_models.py` (rumur 2025.02.02, verifier built with
-`cc -O2 -mcx16`, deadlock detection off, liveness on). Both models run in under 20 s.
+`cc -O2 -mcx16`, deadlock detection off, liveness on). Each model runs in under 40 s.
 
 | model | size | states | result |
 |---|---|---|---|
 | descriptors.m | 1 flow, 2 slots (one per chip), 2 words per slot, 4 frames, one reset of sys_clk and of sched_clk | 1,096,012 | no error |
 | credit.m | 1 channel, counters modulo 16, window 4, buffer 4, packets of 1 or 2, two link losses, one modulator restart, one scheduler reset, one clock outage | 4,620,194 | no error |
+| tag_pipeline.m | 1 group, 3 flows (two on one channel, one bonded over two), tags modulo 32, 3 arrivals, engine of read, compute and write-back stages and a tree stage | 1,033,868 | no error |
 
 ## Stale dispatch across a sys_clk reset
 
@@ -46,6 +47,19 @@ then reports an error.
 | credit.m | T reloaded while packets are in flight | invariant (window) |
 | credit.m | no idle reload after link losses | liveness |
 | credit.m | no restart count | invariant (window) |
+| tag_pipeline.m | forwarding from the two ops ahead only | assertion (flow state) |
+| tag_pipeline.m | pick enters while earlier ops of the group are in the engine or trees | assertion (pick) |
+| tag_pipeline.m | pick enters while the group awaits its reply | assertion (pick while pending) |
+
+## Forwarding depth of the tag engine
+
+The plan forwards state between operations on the same group or flow in adjacent cycles. The
+pipeline model shows that this is not enough when the RAM reads are registered. An op presents
+its addresses on entry, has its data one edge later, registers its result one edge after that
+and writes it back on the next edge, so the three ops ahead of it can still change what it read
+(the oldest of them writes on the very edge of the read). With forwarding from only the two ops
+ahead the model fails after 6,034 states on two arrivals of one flow three cycles apart. The
+specification therefore asks for forwarding from every op between read and write-back.
 
 ## What the models leave out
 
@@ -55,5 +69,7 @@ reached. The pending bit and the saved length are never needed in the descriptor
 because every event goes through one ordered FIFO; they stay in the design against a future
 change of that ordering, and the mutation that removes them is equivalent here. The credit
 model assumes that the resync wait covers the wire delay and the age of a message, which it
-expresses as "no pick since the message was made". The tag engine pipeline model is not
-written yet.
+expresses as "no pick since the message was made". The pipeline model has one group, so the pick hold of one
+group against the ops of another is not exercised, and its engine has the stage count of the
+specification rather than that of the RTL, whose sorter adds its own levels (the hold waits for
+the tree stage as a whole).
