@@ -1,0 +1,210 @@
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[3]
+CASES = ROOT / "tests" / "cases" / "cdc"
+CHECK = ROOT / "tools" / "cdc" / "cdc_check.py"
+LIBRARY = [ROOT / "rtl" / "common" / name for name in
+           ("tm_sync_bit.sv", "tm_reset_sync.sv", "tm_async_fifo.sv")]
+
+
+@pytest.fixture(scope="session")
+def netlists(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("cdc_netlists")
+    made = {}
+
+    def synthesize(top, *sources):
+        if top in made:
+            return made[top]
+        assert shutil.which("yosys"), "yosys is not installed"
+        out = folder / f"{top}.json"
+        files = " ".join(str(path) for path in [*LIBRARY, *[CASES / s for s in sources]])
+        script = f"read_slang {files} --top {top}; synth_ecp5 -nowidelut -top {top}; write_json {out}"
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
+                                timeout=300)
+        assert result.returncode == 0, result.stdout + result.stderr
+        made[top] = out
+        return out
+
+    return synthesize
+
+
+def run(netlist, *extra, held=None, pins=None, clocks=None):
+    command = [sys.executable, str(CHECK), str(netlist),
+               "--clocks", str(clocks or CASES / "clocks.csv"),
+               "--pins", str(pins or CASES / "pins.csv"),
+               "--held", str(held or ROOT / "tools" / "cdc" / "held_data.csv"), *extra]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+    return result.returncode, result.stdout + result.stderr
+
+
+def design(netlists, name, *more):
+    return netlists(name, f"{name}.sv", *more)
+
+
+def test_two_flop_synchronizer_passes(netlists):
+    code, text = run(design(netlists, "sync_good"))
+    assert code == 0, text
+    assert "two-flop synchronizer" in text
+    assert "u_sync.chain" in text
+
+
+def test_missing_synchronizer_fails(netlists):
+    code, text = run(design(netlists, "sync_missing"))
+    assert code == 1, text
+    assert "unsynchronized crossing into level_b" in text
+
+
+def test_combinational_path_between_domains_fails(netlists):
+    code, text = run(design(netlists, "comb_path"))
+    assert code == 1, text
+    assert "unsynchronized crossing into mixed_b" in text
+
+
+def test_logic_ahead_of_synchronizer_fails(netlists):
+    code, text = run(design(netlists, "comb_before_sync"))
+    assert code == 1, text
+    assert "logic ahead of synchronizer u_sync.chain" in text
+
+
+def test_gray_fifo_passes(netlists, tmp_path):
+    inventory = tmp_path / "inventory.json"
+    code, text = run(design(netlists, "gray_fifo"), "--json", str(inventory))
+    assert code == 0, text
+    assert "gray bus" in text and "LUT RAM read" in text and "reset synchronizer" in text
+    records = json.loads(inventory.read_text())["crossings"]
+    buses = {r["bus"] for r in records if r["kind"] == "gray bus"}
+    assert buses == {"u_fifo.wr_gray_meta", "u_fifo.rd_gray_meta"}
+    assert all(r["from_cell"] and r["to_cell"] for r in records if r["kind"] == "gray bus")
+
+
+def test_binary_bus_through_bit_synchronizers_fails(netlists):
+    code, text = run(design(netlists, "binary_bus"))
+    assert code == 1, text
+    assert "not known to be gray coded" in text
+
+
+def test_held_data_under_synchronized_toggle_passes(netlists):
+    code, text = run(design(netlists, "held_data"))
+    assert code == 0, text
+    assert "held data" in text and "u_toggle.chain" in text
+
+
+def test_held_data_without_qualifier_fails(netlists):
+    netlist = netlists("held_unqualified", "held_data.sv", "held_unqualified.sv")
+    code, text = run(netlist)
+    assert code == 1, text
+    assert "unsynchronized crossing into word_b" in text
+
+
+def test_held_data_waiver_is_taken_with_its_reason(netlists):
+    netlist = netlists("held_unqualified", "held_data.sv", "held_unqualified.sv")
+    code, text = run(netlist, held=CASES / "held_waiver.csv")
+    assert code == 0, text
+    assert "held data, listed" in text and "receiver is stopped" in text
+
+
+def test_waiver_without_reason_fails(netlists):
+    code, text = run(design(netlists, "sync_good"), held=CASES / "bad_waiver.csv")
+    assert code == 2, text
+    assert "column 'reason' is empty" in text
+
+
+def test_reset_synchronizer_passes(netlists):
+    code, text = run(design(netlists, "reset_crossing"))
+    assert code == 0, text
+    assert "reset synchronizer" in text
+
+
+def test_reset_from_other_domain_fails(netlists):
+    code, text = run(design(netlists, "foreign_reset"))
+    assert code == 1, text
+    assert "unsynchronized crossing into data_b (LSR)" in text
+
+
+def test_asynchronous_pin_needs_synchronizer(netlists, tmp_path):
+    pins = tmp_path / "pins.csv"
+    pins.write_text((CASES / "pins.csv").read_text().replace("data,a,", "data,async,"))
+    code, text = run(design(netlists, "related_clocks"), pins=pins)
+    assert code == 1, text
+    assert "unsynchronized asynchronous input" in text
+
+
+def test_pin_missing_from_table_fails(netlists, tmp_path):
+    pins = tmp_path / "pins.csv"
+    pins.write_text("pin,domain,reason\n")
+    code, text = run(design(netlists, "sync_good"), pins=pins)
+    assert code == 2, text
+    assert "no entry in the pin table" in text
+
+
+def test_related_clocks_are_timed_not_synchronized(netlists):
+    code, text = run(design(netlists, "related_clocks"))
+    assert code == 0, text
+    assert "synchronous, timed" in text
+
+
+def test_clock_made_in_logic_fails(netlists):
+    code, text = run(design(netlists, "gated_clock"))
+    assert code == 2, text
+    assert "driven by logic" in text
+
+
+def test_clock_missing_from_table_fails(netlists, tmp_path):
+    clocks = tmp_path / "clocks.csv"
+    clocks.write_text("domain,net,mhz,group\na,clk_a,100,a\nb,clk_other,75,b\n")
+    code, text = run(design(netlists, "sync_good"), clocks=clocks)
+    assert code == 2, text
+    assert "clk_b is not in the clock table" in text
+
+
+def test_frequency_disagreeing_with_lpf_fails(netlists, tmp_path):
+    lpf = tmp_path / "clocks.lpf"
+    lpf.write_text('FREQUENCY PORT "clk_b" 80 MHz;\n')
+    code, text = run(design(netlists, "sync_good"), "--lpf", str(lpf))
+    assert code == 2, text
+    assert "80.0 MHz" in text
+
+
+@pytest.mark.parametrize("name, message", [
+    ("empty.json", "is empty"),
+    ("truncated.json", "is not JSON"),
+    ("no_flops.json", "no clocked cells"),
+    ("unknown_cell.json", "SOMETHING_NEW is not modelled"),
+])
+def test_bad_netlist_fails(name, message):
+    code, text = run(CASES / name)
+    assert code == 2, text
+    assert message in text
+
+
+def test_missing_netlist_fails(tmp_path):
+    code, text = run(tmp_path / "absent.json")
+    assert code == 2, text
+    assert "cannot read netlist" in text
+
+
+def test_generated_table_names_its_generator(netlists, tmp_path):
+    table = tmp_path / "clock_crossings.rst"
+    code, text = run(design(netlists, "gray_fifo"), "--rst", str(table), "--label", "gray_fifo")
+    assert code == 0, text
+    lines = table.read_text().splitlines()
+    assert lines[0].startswith(".. Generated by tools/cdc/cdc_check.py")
+    assert any("``u_fifo.wr_gray_meta``" in line for line in lines)
+
+
+def test_gray_fifo_without_async_reg_fails(netlists, tmp_path):
+    design_json = json.loads(design(netlists, "gray_fifo").read_text())
+    for module in design_json["modules"].values():
+        for net in module.get("netnames", {}).values():
+            net.get("attributes", {}).pop("async_reg", None)
+    stripped = tmp_path / "stripped.json"
+    stripped.write_text(json.dumps(design_json))
+    code, text = run(stripped)
+    assert code == 1, text
+    assert "unsynchronized crossing into u_fifo.wr_gray_meta" in text

@@ -1,0 +1,931 @@
+#!/usr/bin/env python3
+"""Clock-crossing inventory and check of a synthesized ECP5 netlist (yosys JSON)."""
+
+import argparse
+import csv
+import fnmatch
+import json
+import re
+import sys
+import textwrap
+from collections import defaultdict
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+
+QUALIFIER_DEPTH = 3
+GENERATED = re.compile(r"_(LUT4|TRELLIS_FF|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|DP16KD|MULT18X18D)(_|$)")
+
+
+class CheckError(Exception):
+    pass
+
+
+# Cell library
+
+COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "$_TBUF_", "BB", "IB", "OB", "OBZ",
+                 "INV", "$_NOT_"}
+IGNORED = {"$scopeinfo"}
+CLOCK_OUTPUTS = {
+    "EHXPLLL": {"CLKOP", "CLKOS", "CLKOS2", "CLKOS3"},
+    "CLKDIVF": {"CDIVX"},
+    "ECLKSYNCB": {"ECLKO"},
+    "OSCG": {"OSC"},
+}
+CLOCK_BUFFERS = {"DCCA": ("CLKI", "CLKO")}
+CLOCK_INPUTS = {
+    "EHXPLLL": {"CLKI", "CLKFB"},
+    "CLKDIVF": {"CLKI"},
+    "ECLKSYNCB": {"ECLKI"},
+}
+
+
+def ram_port_pins(port):
+    prefixes = ("DI", "AD", "CE", "OCE", "WE", "RST", "CS")
+    return tuple(prefix + port for prefix in prefixes)
+
+
+def sequential_groups(cell):
+    """(clock pin, data pin prefixes, output pin prefixes) for each clocked part of a cell."""
+    kind = cell["type"]
+    if kind == "TRELLIS_FF":
+        return [("CLK", ("DI", "CE", "LSR", "M"), ("Q",))]
+    if kind == "DP16KD":
+        if ram_width(cell, "A") == 36 or ram_width(cell, "B") == 36:
+            # x36 is pseudo dual port: both DI buses are written on CLKA, both DO buses read on CLKB
+            write = ("DIA", "DIB", "ADA", "CEA", "OCEA", "WEA", "RSTA", "CSA")
+            read = ("ADB", "CEB", "OCEB", "WEB", "RSTB", "CSB")
+            return [("CLKA", write, ()), ("CLKB", read, ("DOA", "DOB"))]
+        return [("CLKA", ram_port_pins("A"), ("DOA",)), ("CLKB", ram_port_pins("B"), ("DOB",))]
+    if kind == "TRELLIS_DPR16X4":
+        return [("WCK", ("DI", "WAD", "WRE"), ())]
+    if kind == "IDDRX1F":
+        return [("SCLK", ("D", "RST"), ("Q0", "Q1"))]
+    if kind == "IDDRX2F":
+        return [("SCLK", ("D", "RST", "ALIGNWD"), ("Q0", "Q1", "Q2", "Q3"))]
+    if kind == "ODDRX1F":
+        return [("SCLK", ("D0", "D1", "RST"), ("Q",))]
+    if kind == "ODDRX2F":
+        return [("SCLK", ("D0", "D1", "D2", "D3", "RST"), ("Q",))]
+    if kind == "MULT18X18D":
+        registered = [name for name, value in cell.get("parameters", {}).items()
+                      if name.startswith("REG_") and str(value).strip() not in ("NONE", "")]
+        if registered:
+            raise CheckError(f"registered MULT18X18D is not modelled: {registered[0]}")
+        return []
+    return None
+
+
+def ram_width(cell, port):
+    value = str(cell.get("parameters", {}).get(f"DATA_WIDTH_{port}", "18")).strip()
+    try:
+        return int(value, 2) if set(value) <= {"0", "1"} and len(value) > 8 else int(value)
+    except ValueError:
+        raise CheckError(f"DP16KD DATA_WIDTH_{port} '{value}' not understood")
+
+
+def ram_read_pins(cell, port):
+    if cell["type"] == "DP16KD" and (ram_width(cell, "A") == 36 or ram_width(cell, "B") == 36):
+        return ("ADB", "CEB", "OCEB", "RSTB", "CSB")
+    return tuple(p for p in ram_port_pins(port) if not p.startswith(("DI", "WE")))
+
+
+def pin_matches(pin, prefixes):
+    for prefix in prefixes:
+        if pin == prefix:
+            return True
+        if pin.startswith(prefix) and pin[len(prefix):].isdigit():
+            return True
+    return False
+
+
+def collapse(name):
+    return re.sub(r"\[\d+\]", "[*]", name)
+
+
+def strip_index(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+# Tables
+
+def read_csv(path, columns):
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.DictReader(handle))
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    for number, row in enumerate(rows, start=2):
+        for column in columns:
+            if not (row.get(column) or "").strip():
+                raise CheckError(f"{path}:{number}: column '{column}' is empty")
+    return rows
+
+
+def read_clocks(path):
+    clocks = {}
+    for row in read_csv(path, ("domain", "net", "mhz", "group")):
+        try:
+            mhz = float(row["mhz"])
+        except ValueError:
+            raise CheckError(f"{path}: bad frequency '{row['mhz']}' for {row['domain']}")
+        clocks[row["domain"].strip()] = {"net": row["net"].strip(), "mhz": mhz,
+                                         "group": row["group"].strip()}
+    if not clocks:
+        raise CheckError(f"{path}: no clocks")
+    return clocks
+
+
+def read_lpf_frequencies(path):
+    frequencies = {}
+    pattern = re.compile(r'^\s*FREQUENCY\s+(NET|PORT)\s+"([^"]+)"\s+([0-9.]+)\s*MHz\s*;', re.I)
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    for line in lines:
+        match = pattern.match(line)
+        if match:
+            frequencies[match.group(2)] = float(match.group(3))
+    return frequencies
+
+
+def read_waivers(path):
+    waivers = []
+    for row in read_csv(path, ("kind", "source", "destination", "instance", "reason")):
+        if row["kind"] not in ("held", "gray", "independent"):
+            raise CheckError(f"{path}: kind must be held, gray or independent, not '{row['kind']}'")
+        waivers.append({key: value.strip() for key, value in row.items()} | {"used": 0})
+    return waivers
+
+
+# Netlist
+
+class Netlist:
+    def __init__(self, path, top=None):
+        try:
+            text = Path(path).read_text()
+        except OSError as error:
+            raise CheckError(f"cannot read netlist {path}: {error}")
+        if not text.strip():
+            raise CheckError(f"netlist {path} is empty")
+        try:
+            design = json.loads(text)
+        except json.JSONDecodeError as error:
+            raise CheckError(f"netlist {path} is not JSON: {error}")
+        modules = design.get("modules") if isinstance(design, dict) else None
+        if not modules:
+            raise CheckError(f"netlist {path} has no modules")
+        if top is None:
+            tops = [name for name, module in modules.items()
+                    if str(module.get("attributes", {}).get("top", "0")).strip("0") != ""]
+            if len(tops) != 1:
+                raise CheckError(f"netlist {path}: cannot tell the top module, use --top")
+            top = tops[0]
+        if top not in modules:
+            raise CheckError(f"netlist {path} has no module {top}")
+        module = modules[top]
+        self.top = top
+        self.cells = module.get("cells", {})
+        self.ports = module.get("ports", {})
+
+        self.names = defaultdict(list)
+        self.async_reg = set()
+        for name, net in module.get("netnames", {}).items():
+            bits = net.get("bits", [])
+            public = not net.get("hide_name", 0) and "$" not in name
+            flagged = str(net.get("attributes", {}).get("async_reg", "")).lower() \
+                not in ("", "0", "false", "00000000000000000000000000000000")
+            for index, bit in enumerate(bits):
+                if not isinstance(bit, int):
+                    continue
+                label = f"{name}[{index}]" if len(bits) > 1 else name
+                generated = bool(GENERATED.search(name))
+                self.names[bit].append((not public, not flagged, generated, len(label), label))
+                if flagged:
+                    self.async_reg.add(bit)
+
+        self.port_bits = {}
+        for name, port in self.ports.items():
+            bits = port.get("bits", [])
+            for index, bit in enumerate(bits):
+                if isinstance(bit, int) and port.get("direction") in ("input", "inout"):
+                    self.port_bits[bit] = (name, index)
+
+        self.driver = {}
+        self.sinks = defaultdict(list)
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for pin, bits in cell.get("connections", {}).items():
+                direction = directions.get(pin)
+                for index, bit in enumerate(bits):
+                    if not isinstance(bit, int):
+                        continue
+                    label = pin if len(bits) == 1 else f"{pin}{index}"
+                    if direction == "output":
+                        if bit not in self.port_bits:
+                            self.driver[bit] = (name, label)
+                    else:
+                        self.sinks[bit].append((name, label))
+
+    def name(self, bit):
+        options = self.names.get(bit)
+        if not options:
+            return f"net {bit}"
+        return min(options)[-1]
+
+    def all_names(self, bit):
+        return {option[-1] for option in self.names.get(bit, [])}
+
+    def pins(self, cell_name, direction=None):
+        """(pin label, bit) for every connection of a cell, optionally of one direction."""
+        cell = self.cells[cell_name]
+        directions = cell.get("port_directions", {})
+        for pin, bits in cell.get("connections", {}).items():
+            if direction and (directions.get(pin) == "output") != (direction == "output"):
+                continue
+            for index, bit in enumerate(bits):
+                label = pin if len(bits) == 1 else f"{pin}{index}"
+                yield label, bit
+
+
+# Checker
+
+class Checker:
+    def __init__(self, netlist, clocks, pins, waivers):
+        self.net = netlist
+        self.clocks = clocks
+        self.pin_domains = pins
+        self.waivers = waivers
+        self.errors = []
+        self.warnings = []
+        self.support_memo = {}
+        self.origins = []
+        self.origin_index = {}
+        self.clock_of = {}
+        self.crossings = []
+        self.synchronous = defaultdict(int)
+        self.clock_control = []
+        self.chain_members = defaultdict(dict)
+        self.pin_support_memo = {}
+
+        self.clock_nets = {}
+        for domain, info in clocks.items():
+            self.clock_nets[info["net"]] = domain
+
+    # Clock domains
+
+    def trace_clock(self, bit, where):
+        seen = set()
+        while True:
+            if not isinstance(bit, int):
+                raise CheckError(f"{where}: clock pin is tied to '{bit}'")
+            if bit in seen:
+                raise CheckError(f"{where}: clock loop")
+            seen.add(bit)
+            if bit in self.net.port_bits or bit in self.net.driver:
+                names = self.net.all_names(bit)
+                if bit in self.net.port_bits:
+                    port, index = self.net.port_bits[bit]
+                    names |= {port, f"{port}[{index}]"}
+                for name in names:
+                    if name in self.clock_nets:
+                        return self.clock_nets[name]
+            if bit in self.net.port_bits:
+                raise CheckError(f"{where}: clock pin {self.net.port_bits[bit][0]} is not in the clock table")
+            if bit not in self.net.driver:
+                raise CheckError(f"{where}: clock net {self.net.name(bit)} has no driver")
+            cell_name, pin = self.net.driver[bit]
+            cell = self.net.cells[cell_name]
+            kind = cell["type"]
+            if kind in CLOCK_BUFFERS and pin == CLOCK_BUFFERS[kind][1]:
+                bit = cell["connections"][CLOCK_BUFFERS[kind][0]][0]
+                continue
+            if kind in CLOCK_OUTPUTS and pin in CLOCK_OUTPUTS[kind]:
+                raise CheckError(f"{where}: clock {cell_name}.{pin} (net {self.net.name(bit)}) "
+                                 f"is not in the clock table")
+            raise CheckError(f"{where}: clock net {self.net.name(bit)} is driven by logic "
+                             f"({kind} {cell_name}.{pin})")
+
+    def domain(self, cell_name, clock_pin):
+        key = (cell_name, clock_pin)
+        if key not in self.clock_of:
+            bits = self.net.cells[cell_name]["connections"].get(clock_pin)
+            if not bits:
+                raise CheckError(f"{cell_name}: no {clock_pin} connection")
+            self.clock_of[key] = self.trace_clock(bits[0], f"{cell_name}.{clock_pin}")
+        return self.clock_of[key]
+
+    def unclocked(self, cell_name, clock_pin):
+        bits = self.net.cells[cell_name]["connections"].get(clock_pin, ["0"])
+        return not isinstance(bits[0], int)
+
+    def related(self, first, second):
+        if first == second:
+            return True
+        if first not in self.clocks or second not in self.clocks:
+            return False
+        return self.clocks[first]["group"] == self.clocks[second]["group"]
+
+    # Origins of a net
+
+    def origin(self, kind, cell, pin, domain):
+        key = (kind, cell, pin)
+        if key not in self.origin_index:
+            self.origin_index[key] = len(self.origins)
+            self.origins.append({"kind": kind, "cell": cell, "pin": pin, "domain": domain})
+        return self.origin_index[key]
+
+    def pin_domain(self, port):
+        if port in self.pin_domains:
+            return self.pin_domains[port]
+        raise CheckError(f"input pin {port} reaches logic but has no entry in the pin table")
+
+    def output_origin(self, bit):
+        """Origin of a net driven by a state element or a pin, or the inputs it depends on."""
+        if bit in self.net.port_bits:
+            port, index = self.net.port_bits[bit]
+            return [self.origin("pin", port, index, self.pin_domain(port))], []
+        if bit not in self.net.driver:
+            return [], []
+        cell_name, pin = self.net.driver[bit]
+        cell = self.net.cells[cell_name]
+        kind = cell["type"]
+        if kind in IGNORED:
+            return [], []
+        if kind in CLOCK_OUTPUTS and pin in CLOCK_OUTPUTS[kind]:
+            return [self.origin("clock", cell_name, pin, "async")], []
+        if kind == "EHXPLLL" and pin == "LOCK":
+            return [self.origin("lock", cell_name, pin, "async")], []
+        if kind == "TRELLIS_DPR16X4":
+            origin = self.origin("lutram", cell_name, "", self.domain(cell_name, "WCK"))
+            reads = [b for label, b in self.net.pins(cell_name) if pin_matches(label, ("RAD",))]
+            return [origin], reads
+        groups = sequential_groups(cell)
+        if groups:
+            for clock_pin, _, outputs in groups:
+                if pin_matches(pin, outputs):
+                    return [self.origin("seq", cell_name, pin, self.domain(cell_name, clock_pin))], []
+            raise CheckError(f"{cell_name}: output {pin} of {kind} is not modelled")
+        if kind in COMBINATIONAL or kind == "MULT18X18D":
+            return [], [b for _, b in self.net.pins(cell_name, "input")]
+        raise CheckError(f"cell {cell_name} of type {kind} is not modelled")
+
+    def support(self, bit):
+        if not isinstance(bit, int):
+            return frozenset()
+        if bit in self.support_memo:
+            return self.support_memo[bit]
+        stack = [(bit, None)]
+        visiting = set()
+        while stack:
+            current, state = stack.pop()
+            if current in self.support_memo:
+                continue
+            if state is None:
+                origins, inputs = self.output_origin(current)
+                inputs = [b for b in inputs if isinstance(b, int)]
+                visiting.add(current)
+                stack.append((current, (origins, inputs)))
+                for b in inputs:
+                    if b in visiting:
+                        raise CheckError(f"combinational loop through net {self.net.name(b)}")
+                    if b not in self.support_memo:
+                        stack.append((b, None))
+            else:
+                origins, inputs = state
+                result = set(origins)
+                for b in inputs:
+                    result |= self.support_memo[b]
+                self.support_memo[current] = frozenset(result)
+                visiting.discard(current)
+        return self.support_memo[bit]
+
+    # Crossings
+
+    def pin_support(self, cell_name, prefixes):
+        key = (cell_name, prefixes)
+        if key not in self.pin_support_memo:
+            result = set()
+            for label, bit in self.net.pins(cell_name):
+                if pin_matches(label, prefixes):
+                    result |= self.support(bit)
+            self.pin_support_memo[key] = frozenset(result)
+        return self.pin_support_memo[key]
+
+    def register_name(self, cell_name):
+        cell = self.net.cells[cell_name]
+        if cell["type"] in ("DP16KD", "TRELLIS_DPR16X4"):
+            return re.sub(r"(\.\d+)+$", "", cell_name)
+        if cell["type"] != "TRELLIS_FF":
+            return cell_name
+        name = self.net.name(cell["connections"]["Q"][0])
+        if not GENERATED.search(name):
+            return name
+        # Yosys named the flop after the logic it feeds, so use its source line instead
+        source = str(cell.get("attributes", {}).get("src", "")).split("|")[0]
+        match = re.match(r"(?:.*/)?([^/:]+):(\d+)", source)
+        prefix = name[:GENERATED.search(name).start()].rsplit(".", 1)[0]
+        if match:
+            return f"{prefix}.<{match.group(1)}:{match.group(2)}>"
+        return name
+
+    def origin_name(self, index):
+        origin = self.origins[index]
+        if origin["kind"] == "pin":
+            return f"{origin['cell']}[{origin['pin']}]"
+        if origin["kind"] == "seq" and self.net.cells[origin["cell"]]["type"] == "TRELLIS_FF":
+            return self.register_name(origin["cell"])
+        return origin["cell"]
+
+    def collect(self):
+        sequential = []
+        for cell_name, cell in self.net.cells.items():
+            kind = cell["type"]
+            if kind in IGNORED or kind in COMBINATIONAL or kind in CLOCK_BUFFERS:
+                continue
+            if kind in CLOCK_OUTPUTS:
+                inputs = CLOCK_INPUTS.get(kind, set())
+                for label, bit in self.net.pins(cell_name, "input"):
+                    if label in inputs:
+                        continue
+                    for index in self.support(bit):
+                        self.clock_control.append((index, cell_name, label))
+                continue
+            groups = sequential_groups(cell)
+            if groups is None:
+                raise CheckError(f"cell {cell_name} of type {kind} is not modelled")
+            for clock_pin, data_pins, _ in groups:
+                if kind == "DP16KD" and self.unclocked(cell_name, clock_pin):
+                    continue
+                sequential.append((cell_name, clock_pin, data_pins))
+        if not sequential:
+            raise CheckError("the netlist has no clocked cells")
+
+        for cell_name, clock_pin, data_pins in sequential:
+            destination = self.domain(cell_name, clock_pin)
+            for label, bit in self.net.pins(cell_name):
+                if not pin_matches(label, data_pins):
+                    continue
+                for index in self.support(bit):
+                    source = self.origins[index]["domain"]
+                    if source == destination:
+                        continue
+                    if self.related(source, destination):
+                        self.synchronous[(source, destination)] += 1
+                        continue
+                    self.crossings.append({"origin": index, "cell": cell_name, "pin": label,
+                                           "source": source, "destination": destination})
+
+        for cell_name, cell in self.net.cells.items():
+            if cell["type"] != "DP16KD":
+                continue
+            if self.unclocked(cell_name, "CLKA") or self.unclocked(cell_name, "CLKB"):
+                continue
+            domains = {port: self.domain(cell_name, f"CLK{port}") for port in "AB"}
+            for writer, reader in (("A", "B"), ("B", "A")):
+                enable = cell["connections"].get(f"WE{writer}", ["0"])
+                if enable == ["0"] or self.related(domains[writer], domains[reader]):
+                    continue
+                index = self.origin("bram", cell_name, writer, domains[writer])
+                self.crossings.append({"origin": index, "cell": cell_name, "pin": f"port {reader}",
+                                       "source": domains[writer], "destination": domains[reader],
+                                       "read_port": reader})
+
+    def chain_next(self, cell_name):
+        """The second stage of a synchronizer, or None if the first stage does not feed one alone."""
+        cell = self.net.cells[cell_name]
+        q = cell["connections"]["Q"][0]
+        sinks = self.net.sinks.get(q, [])
+        if len(sinks) != 1 or q in self.net.port_bits:
+            return None
+        sink, pin = sinks[0]
+        if self.net.cells[sink]["type"] != "TRELLIS_FF" or pin != "DI":
+            return None
+        if self.domain(sink, "CLK") != self.domain(cell_name, "CLK"):
+            return None
+        return sink
+
+    def chain_length(self, cell_name):
+        length = 1
+        current = cell_name
+        seen = {cell_name}
+        while True:
+            following = self.chain_next(current)
+            if following is None or following in seen:
+                break
+            seen.add(following)
+            length += 1
+            current = following
+        previous = self.net.cells[cell_name]["connections"]["DI"][0]
+        driver = self.net.driver.get(previous)
+        if driver and self.net.cells[driver[0]]["type"] == "TRELLIS_FF" and driver[1] == "Q" \
+                and self.net.cells[driver[0]]["connections"]["Q"][0] in self.net.async_reg:
+            length += 1
+        return length
+
+    def later_stage(self, cell_name):
+        """A flop fed directly by a synchronizer stage of its own domain (yosys may rename it)."""
+        cell = self.net.cells[cell_name]
+        if cell["type"] != "TRELLIS_FF":
+            return False
+        driver = self.net.driver.get(cell["connections"]["DI"][0])
+        if not driver or driver[1] != "Q" or not self.is_async_reg(driver[0]):
+            return False
+        return self.domain(driver[0], "CLK") == self.domain(cell_name, "CLK")
+
+    def is_async_reg(self, cell_name):
+        cell = self.net.cells[cell_name]
+        return cell["type"] == "TRELLIS_FF" and cell["connections"]["Q"][0] in self.net.async_reg
+
+    def classify(self):
+        by_destination = defaultdict(list)
+        for crossing in self.crossings:
+            by_destination[(crossing["cell"], crossing["pin"])].append(crossing)
+
+        # Synchronizer stages first, so held data can name its qualifier
+        pending = []
+        for (cell_name, pin), crossings in sorted(by_destination.items()):
+            if self.is_async_reg(cell_name) or (pin == "LSR" and self.later_stage(cell_name)):
+                self.classify_synchronizer(cell_name, pin, crossings)
+            else:
+                pending.append((cell_name, pin, crossings))
+        self.check_buses()
+        for cell_name, pin, crossings in pending:
+            self.classify_held(cell_name, pin, crossings)
+
+    def classify_synchronizer(self, cell_name, pin, crossings):
+        register = self.register_name(cell_name)
+        sources = sorted({c["source"] for c in crossings})
+        destination = crossings[0]["destination"]
+        if pin == "LSR":
+            if self.chain_length(cell_name) < 2:
+                self.fail(crossings, f"reset synchronizer {register} has a single stage")
+                return
+            self.accept(crossings, "reset synchronizer", register)
+            return
+        if pin != "DI":
+            self.fail(crossings, f"synchronizer {register} is entered on {pin}")
+            return
+        full = self.support(self.net.cells[cell_name]["connections"]["DI"][0])
+        if len(full) != 1:
+            names = ", ".join(sorted(self.origin_name(i) for i in full))
+            self.fail(crossings, f"logic ahead of synchronizer {register} (inputs: {names})")
+            return
+        second = self.chain_next(cell_name)
+        if second is None:
+            self.fail(crossings, f"synchronizer {register} has no second stage of its own "
+                                 f"(its output fans out or leaves the domain)")
+            return
+        for source in sources:
+            member = second
+            seen = set()
+            while member is not None and member not in seen:
+                self.chain_members[(source, destination)].setdefault(member, False)
+                seen.add(member)
+                member = self.chain_next(member) if self.is_async_reg(member) else None
+        self.accept(crossings, "two-flop synchronizer", register)
+        for crossing in crossings:
+            crossing["second"] = second
+
+    def qualifier(self, cell_name, pin, source, destination):
+        cell = self.net.cells[cell_name]
+        if cell["type"] == "DP16KD" and pin.startswith("port "):
+            frontier = self.pin_support(cell_name, ram_read_pins(cell, pin[-1]))
+        elif cell["type"] == "TRELLIS_FF":
+            frontier = self.pin_support(cell_name, ("DI", "CE"))
+        elif cell["type"] == "TRELLIS_DPR16X4":
+            frontier = self.pin_support(cell_name, ("DI", "WAD", "WRE"))
+        else:
+            frontier = self.pin_support(cell_name, ("D", "D0", "D1", "D2", "D3"))
+        members = self.chain_members.get((source, destination), {})
+        seen = set()
+        for _ in range(QUALIFIER_DEPTH + 1):
+            following = set()
+            found = []
+            for index in frontier:
+                if index in seen:
+                    continue
+                seen.add(index)
+                origin = self.origins[index]
+                if origin["kind"] != "seq" or origin["domain"] != destination:
+                    continue
+                if origin["cell"] in members:
+                    found.append((not members[origin["cell"]], self.register_name(origin["cell"])))
+                elif self.net.cells[origin["cell"]]["type"] == "TRELLIS_FF":
+                    following |= self.pin_support(origin["cell"], ("DI", "CE"))
+            if found:
+                return min(found)[1]
+            frontier = following
+        return None
+
+    def waiver(self, kind, source, destination, names):
+        for row in self.waivers:
+            if row["kind"] != kind or row["source"] != source or row["destination"] != destination:
+                continue
+            if any(fnmatch.fnmatchcase(name, row["instance"]) for name in names):
+                row["used"] += 1
+                return row
+        return None
+
+    def classify_held(self, cell_name, pin, crossings):
+        register = self.register_name(cell_name)
+        by_source = defaultdict(list)
+        for crossing in crossings:
+            by_source[crossing["source"]].append(crossing)
+        for source, group in sorted(by_source.items()):
+            destination = group[0]["destination"]
+            kinds = {self.origins[c["origin"]]["kind"] for c in group}
+            label = "held data"
+            if "bram" in kinds:
+                label = "block RAM read"
+            elif "lutram" in kinds:
+                label = "LUT RAM read"
+            row = self.waiver("held", source, destination, {register, cell_name})
+            if row:
+                self.accept(group, f"{label}, listed", register, reason=row["reason"])
+                continue
+            if source == "async" or kinds & {"pin", "lock", "clock"}:
+                self.fail(group, f"unsynchronized asynchronous input into {register} ({pin})")
+                continue
+            qualifier = self.qualifier(cell_name, pin, source, destination)
+            if qualifier:
+                self.accept(group, label, register, qualifier=qualifier)
+                continue
+            names = ", ".join(sorted({self.origin_name(c["origin"]) for c in group})[:4])
+            self.fail(group, f"unsynchronized crossing into {register} ({pin}) from {names}")
+
+    def check_buses(self):
+        # Synchronizers that share a destination vector or a source vector form one bus
+        crossings = [c for c in self.crossings if c.get("kind") == "two-flop synchronizer"]
+        parent = list(range(len(crossings)))
+
+        def find(item):
+            while parent[item] != item:
+                parent[item] = parent[parent[item]]
+                item = parent[item]
+            return item
+
+        first_seen = {}
+        for number, crossing in enumerate(crossings):
+            pair = (crossing["source"], crossing["destination"])
+            for key in (("to", strip_index(crossing["synchronizer"])),
+                        ("from", strip_index(self.origin_name(crossing["origin"])))):
+                key = pair + key
+                if key in first_seen:
+                    parent[find(number)] = find(first_seen[key])
+                else:
+                    first_seen[key] = number
+        buses = defaultdict(list)
+        for number, crossing in enumerate(crossings):
+            buses[find(number)].append(crossing)
+
+        for group in buses.values():
+            registers = {c["synchronizer"] for c in group}
+            if len(registers) < 2:
+                continue
+            source, destination = group[0]["source"], group[0]["destination"]
+            bases = sorted({strip_index(c["synchronizer"]) for c in group})
+            base = bases[0] if len(bases) == 1 else collapse(bases[0])
+            origins = {strip_index(self.origin_name(c["origin"])) for c in group}
+            gray_row = self.waiver("gray", source, destination, set(bases))
+            bits_row = self.waiver("independent", source, destination, set(bases))
+            gray = all("gray" in name.lower() for name in bases) or \
+                all("gray" in name.lower() for name in origins)
+            if bits_row and not gray:
+                for crossing in group:
+                    crossing["reason"] = bits_row["reason"]
+                continue
+            for crossing in group:
+                member = crossing.get("second")
+                if member in self.chain_members[(source, destination)]:
+                    self.chain_members[(source, destination)][member] = True
+                crossing["bus"] = base
+                crossing["bus_width"] = len(registers)
+                if gray or gray_row:
+                    crossing["kind"] = "gray bus"
+                    if gray_row:
+                        crossing["reason"] = gray_row["reason"]
+                else:
+                    crossing["kind"] = "bus"
+                    crossing["failure"] = (f"{len(registers)}-bit bus {base} crosses through "
+                                           f"per-bit synchronizers and is not known to be gray coded")
+            if not (gray or gray_row):
+                self.errors.append(group[0]["failure"])
+
+    def accept(self, crossings, kind, register, qualifier=None, reason=None):
+        for crossing in crossings:
+            crossing["kind"] = kind
+            crossing["synchronizer"] = register
+            if qualifier:
+                crossing["qualifier"] = qualifier
+            if reason:
+                crossing["reason"] = reason
+
+    def fail(self, crossings, message):
+        for crossing in crossings:
+            crossing["kind"] = "unsynchronized"
+            crossing["synchronizer"] = self.register_name(crossing["cell"])
+            crossing["failure"] = message
+        self.errors.append(message)
+
+    def run(self):
+        self.collect()
+        self.classify()
+        for row in self.waivers:
+            if not row["used"]:
+                self.warnings.append(f"waiver for {row['instance']} ({row['source']} to "
+                                     f"{row['destination']}) matched nothing")
+
+
+# Reports
+
+def inventory(checker):
+    rows = defaultdict(lambda: {"registers": set(), "bits": 0, "qualifiers": set(), "reasons": set()})
+    for crossing in checker.crossings:
+        name = crossing.get("bus") or crossing["synchronizer"]
+        if crossing["kind"] in ("two-flop synchronizer", "reset synchronizer"):
+            name = strip_index(name)
+        key = (crossing["source"], crossing["destination"], crossing["kind"], collapse(name))
+        row = rows[key]
+        row["registers"].add(crossing["synchronizer"])
+        row["bits"] += 1
+        if crossing.get("qualifier"):
+            row["qualifiers"].add(collapse(strip_index(crossing["qualifier"])))
+        if crossing.get("reason"):
+            row["reasons"].add(crossing["reason"])
+    table = []
+    for (source, destination, kind, name), row in sorted(rows.items()):
+        instances = len({strip_index(r) for r in row["registers"]})
+        note = ", ".join(sorted(row["qualifiers"])) or "; ".join(sorted(row["reasons"]))
+        table.append({"source": source, "destination": destination, "kind": kind,
+                      "instance": name, "count": instances, "bits": len(row["registers"]),
+                      "note": note})
+    return table
+
+
+def print_inventory(checker, table, stream):
+    print(f"{'source':18} {'destination':18} {'kind':24} {'regs':>5}  instance", file=stream)
+    for row in table:
+        extra = f"  [{row['note']}]" if row["note"] else ""
+        print(f"{row['source']:18} {row['destination']:18} {row['kind']:24} {row['bits']:>5}  "
+              f"{row['instance']}{extra}", file=stream)
+    for (source, destination), count in sorted(checker.synchronous.items()):
+        print(f"{source:18} {destination:18} {'synchronous, timed':24} {count:>5}  (paths)", file=stream)
+    for index, cell, pin in sorted(set(checker.clock_control), key=lambda item: (item[1], item[2])):
+        print(f"{checker.origins[index]['domain']:18} {'clock control':18} {'clock control':24} "
+              f"{'':>5}  {cell}.{pin} from {checker.origin_name(index)}", file=stream)
+
+
+def rst_cell(text):
+    return text.replace("*", r"\*") if text else ""
+
+
+def write_rst(path, checker, table, netlist_label):
+    lines = [
+        ".. Generated by tools/cdc/cdc_check.py. Do not edit, run the script again.",
+        "",
+        "Clock crossings as synthesized",
+        "==============================",
+        "",
+        *textwrap.wrap(f"Every clock crossing found in the netlist {netlist_label} is listed "
+                       "below. A row groups the destination registers of one kind between one "
+                       "pair of domains, and ``[*]`` stands for every index of a generate loop. "
+                       "The register count is the number of destination flip-flops, or RAMs, "
+                       "that take data from the other domain.", 88),
+        "",
+        "The kinds are as follows.",
+        "",
+        "* A two-flop synchronizer is a first stage marked ``async_reg`` whose input comes",
+        "  straight from one flip-flop of the other domain and whose output feeds only its",
+        "  second stage.",
+        "* A gray bus is a group of such synchronizers fed from one gray-coded register. The",
+        "  skew across its bits must stay below one period of the faster of the two clocks.",
+        "* A reset synchronizer is a chain of at least two stages whose asynchronous reset",
+        "  comes from the other domain.",
+        "* Held data, LUT RAM read and block RAM read registers take multi-bit data that the",
+        "  other domain holds steady. They load it only under a condition derived from a",
+        "  synchronizer of the same crossing, named in the last column, which the check finds",
+        f"  at most {QUALIFIER_DEPTH} register stages back. Rows marked as listed come from the committed",
+        "  table of held-data paths instead, with their reason.",
+        "",
+        ".. list-table:: Asynchronous crossings",
+        "   :header-rows: 1",
+        "   :widths: 14 14 16 40 6 10",
+        "",
+        "   * - From",
+        "     - To",
+        "     - Kind",
+        "     - Destination register",
+        "     - Registers",
+        "     - Qualifier or reason",
+    ]
+    for row in table:
+        lines += [
+            f"   * - ``{row['source']}``",
+            f"     - ``{row['destination']}``",
+            f"     - {row['kind']}",
+            f"     - ``{row['instance']}``",
+            f"     - {row['bits']}",
+            f"     - {rst_cell(row['note'])}",
+        ]
+    lines += ["", "Crossings between related clocks are timed by nextpnr like any other path.", "",
+              ".. list-table:: Synchronous crossings",
+              "   :header-rows: 1", "", "   * - From", "     - To", "     - Paths"]
+    for (source, destination), count in sorted(checker.synchronous.items()):
+        lines += [f"   * - ``{source}``", f"     - ``{destination}``", f"     - {count}"]
+    controls = sorted({(cell, pin, checker.origins[index]["domain"], checker.origin_name(index))
+                       for index, cell, pin in checker.clock_control})
+    if controls:
+        lines += ["", "The clock primitives also take control inputs from the logic. They are",
+                  "asynchronous to the clocks that the primitives produce.", "",
+                  ".. list-table:: Clock control inputs", "   :header-rows: 1", "",
+                  "   * - Primitive input", "     - Driven from", "     - Domain"]
+        for cell, pin, domain, name in controls:
+            lines += [f"   * - ``{cell}.{pin}``", f"     - ``{name}``", f"     - ``{domain}``"]
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_json(path, checker):
+    records = []
+    for crossing in checker.crossings:
+        origin = checker.origins[crossing["origin"]]
+        source_cell = origin["cell"] if origin["kind"] in ("seq", "lutram", "bram", "lock") else None
+        records.append({
+            "source": crossing["source"], "destination": crossing["destination"],
+            "kind": crossing["kind"], "from_cell": source_cell, "from_pin": origin["pin"],
+            "from_kind": origin["kind"], "from_name": checker.origin_name(crossing["origin"]),
+            "to_cell": crossing["cell"], "to_pin": crossing["pin"],
+            "register": crossing["synchronizer"], "bus": crossing.get("bus"),
+            "qualifier": crossing.get("qualifier"), "failure": crossing.get("failure"),
+        })
+    clocks = {name: info for name, info in checker.clocks.items()}
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text(json.dumps({"clocks": clocks, "crossings": records}, indent=1) + "\n")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="yosys JSON of the whole chip")
+    parser.add_argument("--top", help="top module (default: the one marked top)")
+    parser.add_argument("--clocks", default=str(HERE / "clocks.csv"))
+    parser.add_argument("--pins", default=str(HERE / "pins.csv"))
+    parser.add_argument("--held", default=str(HERE / "held_data.csv"))
+    parser.add_argument("--lpf", action="append", default=[],
+                        help="check the clock table against FREQUENCY lines of this LPF")
+    parser.add_argument("--rst", help="write the generated crossing table here")
+    parser.add_argument("--json", help="write every crossing, bit by bit, for route_bounds.py")
+    parser.add_argument("--label", help="netlist description printed in the generated table")
+    args = parser.parse_args(argv)
+
+    try:
+        clocks = read_clocks(args.clocks)
+        pins = {row["pin"].strip(): row["domain"].strip()
+                for row in read_csv(args.pins, ("pin", "domain", "reason"))}
+        for pin, domain in pins.items():
+            if domain != "async" and domain not in clocks:
+                raise CheckError(f"{args.pins}: pin {pin} names unknown domain {domain}")
+        waivers = read_waivers(args.held)
+        for path in args.lpf:
+            frequencies = read_lpf_frequencies(path)
+            for domain, info in clocks.items():
+                if info["net"] in frequencies and abs(frequencies[info["net"]] - info["mhz"]) > 1e-6:
+                    raise CheckError(f"{domain}: clock table says {info['mhz']} MHz, "
+                                     f"{path} says {frequencies[info['net']]} MHz")
+        netlist = Netlist(args.netlist, args.top)
+        checker = Checker(netlist, clocks, pins, waivers)
+        checker.run()
+    except CheckError as error:
+        print(f"cdc_check: FAIL: {error}", file=sys.stderr)
+        return 2
+    except (KeyError, IndexError, TypeError, ValueError, AttributeError) as error:
+        print(f"cdc_check: FAIL: netlist not understood ({type(error).__name__}: {error})",
+              file=sys.stderr)
+        return 2
+
+    table = inventory(checker)
+    print_inventory(checker, table, sys.stdout)
+    if args.rst:
+        write_rst(args.rst, checker, table, args.label or f"``{Path(args.netlist).name}``")
+    if args.json:
+        write_json(args.json, checker)
+
+    counts = defaultdict(int)
+    for crossing in checker.crossings:
+        counts[crossing["kind"]] += 1
+    print("cdc_check: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items()))
+          + f", synchronous paths {sum(checker.synchronous.values())}")
+    for warning in checker.warnings:
+        print(f"cdc_check: warning: {warning}")
+    if checker.errors:
+        for message in sorted(set(checker.errors)):
+            print(f"cdc_check: FAIL: {message}")
+        print(f"cdc_check: FAIL: {len(set(checker.errors))} problems")
+        return 1
+    print("cdc_check: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
