@@ -152,12 +152,12 @@ module tm_ingress_port
     case (step)
       STEP_HEAD: entry_ready = 1'b1;
       STEP_START: begin
-        out_valid           = 1'b1;
-        out_beat.kind       = BEAT_START;
-        out_beat.data[31]   = flow_entry[15];
+        out_valid            = 1'b1;
+        out_beat.kind        = BEAT_START;
+        out_beat.data[31]    = flow_entry[15];
         out_beat.data[27:26] = flow_entry[13:12];
-        out_beat.data[12]   = 1'(PORT);
-        out_beat.data[11:0] = flow_entry[11:0];
+        out_beat.data[12]    = 1'(PORT);
+        out_beat.data[11:0]  = flow_entry[11:0];
       end
       STEP_HELD: begin
         out_valid      = 1'b1;

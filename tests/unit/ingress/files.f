@@ -1,7 +1,6 @@
 rtl/common/tm_pkg.sv
 rtl/common/tm_reset_sync.sv
 rtl/common/tm_sync_bit.sv
-rtl/common/tm_sdpram.sv
 rtl/common/tm_sdpram_dc.sv
 rtl/common/tm_reg_slice.sv
 sim/ecp5/IDDRX1F.v
