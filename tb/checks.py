@@ -155,6 +155,23 @@ def traffic_checks(folder, checks):
                                 f"after {before['id']:08x} with {before['seq']}")
     figures["sequence_faults"] = disorder
 
+    # Out of sequence at the RF, from the departure times of the modulator's RF queues
+    rf_worst, rf_flow = 0, -1
+    rf_path = Path(folder) / "rf_departures.log"
+    if rf_path.exists():
+        by_epoch = {}
+        for t, channel, flow, seq, length, ident in read_lines(rf_path, 6, "rf_departures.log"):
+            epoch = sum(1 for e in epochs if e <= int(t))
+            by_epoch.setdefault((int(flow), epoch), []).append((int(seq), int(t)))
+        for (flow, _), departures in by_epoch.items():
+            departures.sort()
+            earliest_later = None
+            for seq, t in reversed(departures):
+                if earliest_later is not None and t - earliest_later > rf_worst:
+                    rf_worst, rf_flow = t - earliest_later, flow
+                earliest_later = t if earliest_later is None else min(earliest_later, t)
+    figures["order_rf_worst_ns"] = rf_worst
+
     # Limits
     figures["latency_worst_ns"] = summary["latency_worst_ns"]
     figures["order_worst_ns"] = summary["order_worst_ns"]
@@ -167,8 +184,10 @@ def traffic_checks(folder, checks):
                         f"(flow {summary['latency_flow']})")
     order_limit = checks.get("order_ns", 1_000_000)
     if summary["order_worst_ns"] > order_limit:
-        failures.append(f"out of sequence {summary['order_worst_ns']} ns, limit {order_limit} ns "
+        failures.append(f"out of sequence at the link {summary['order_worst_ns']} ns, limit {order_limit} ns "
                         f"(flow {summary['order_flow']})")
+    if rf_worst > order_limit:
+        failures.append(f"out of sequence at the RF {rf_worst} ns, limit {order_limit} ns (flow {rf_flow})")
     if len(frames_out) < checks.get("min_packets", 1):
         failures.append(f"only {len(frames_out)} packets left, at least {checks.get('min_packets', 1)} expected")
     return failures, figures

@@ -98,9 +98,9 @@ class Generator:
                 "rate_mbps": rate,
                 "window": chan.get("window", 4096),
                 "cap": chan.get("cap", 0) or default_cap(rate, channels_total),
-                "rf_mbps": chan.get("rf_mbps", rate),
             }
             settings.update(chan.get("override", {}).get(str(c), {}))
+            settings.setdefault("rf_mbps", chan.get("rf_mbps", settings["rate_mbps"]))
             settings["rate"] = rate_register(settings["rate_mbps"], channels_total)
             self.channels[c] = settings
         for flow in scenario.get("flow", []):

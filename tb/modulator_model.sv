@@ -16,6 +16,7 @@ module modulator_model
   // Results read by the testbench top
   int     errors = 0;
   int     log_fd = 0;
+  int     rf_fd = 0;
   int     packets = 0;
   int     bad_packets = 0;
   int     realigns = 0;
@@ -68,6 +69,7 @@ module modulator_model
   real         queued   [0:CHANNELS-1];
   real         queue_time [0:CHANNELS-1];
   real         worst_queue [0:CHANNELS-1];
+  real         rf_free_at [0:CHANNELS-1];
   int          channel_packets [0:CHANNELS-1];
   longint      channel_bytes [0:CHANNELS-1];
 
@@ -85,6 +87,7 @@ module modulator_model
       accepted[c] = '0;
       queued[c] = 0.0;
       queue_time[c] = $realtime;
+      rf_free_at[c] = $realtime;
     end
   endtask
 
@@ -216,8 +219,16 @@ module modulator_model
     last_seq[slot] = packet_seq;
     track_order(flow, packet_seq);
 
-    // Credit and RF queue
+    // Credit and RF queue. The RF sends the queue in order at the channel rate, so the
+    // packet leaves the RF when the bytes ahead of it and its own have gone.
     update_queue(packet_channel);
+    if (drain_per_ns[packet_channel] > 0.0) begin
+      if (rf_free_at[packet_channel] < now) rf_free_at[packet_channel] = now;
+      rf_free_at[packet_channel] += packet_length / drain_per_ns[packet_channel];
+      if (rf_fd != 0)
+        $fdisplay(rf_fd, "%0d %0d %0d %0d %0d %08x", longint'(rf_free_at[packet_channel]),
+                  packet_channel, flow, packet_seq, packet_length, id);
+    end
     accepted[packet_channel] += 16'(packet_length);
     queued[packet_channel] += packet_length;
     channel_packets[packet_channel]++;

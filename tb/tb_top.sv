@@ -160,6 +160,7 @@ module tb_top;
     u_rgmii0.log_fd = frames_in_fd;
     u_rgmii1.log_fd = frames_in_fd;
     u_mod.log_fd = frames_out_fd;
+    u_mod.rf_fd = $fopen({out_dir, "/rf_departures.log"}, "w");
   end
 
   // Arrival to eligible, per flow in arrival order
@@ -287,6 +288,7 @@ module tb_top;
   real reset_fall [0:5];
   bit  cut_armed [0:1];
   bit  start_armed [0:1];
+  bit  credit_restart_armed = 0;
 
   initial for (int k = 0; k < 6; k++) begin
     reset_rise[k] = -1.0;
@@ -338,8 +340,6 @@ module tb_top;
     if (credit_restart_armed) u_mod.restart_message();
     credit_restart_armed = 0;
   end
-
-  bit credit_restart_armed = 0;
 
   task automatic wait_reset(input int domain, input real since, input real limit_ns,
                             output bit seen);
@@ -411,19 +411,28 @@ module tb_top;
   bit xcheck_on = 0;
   int xcheck_failures = 0;
 
+  task automatic xcheck(input string name, input logic unknown);
+    if (unknown) begin
+      xcheck_failures++;
+      if (xcheck_failures <= 10) fail({"unknown value on ", name});
+    end
+  endtask
+
   always @(posedge clk_125) begin
     if (xcheck_on) begin
-      if ($isunknown({rgmii0_txc, rgmii0_txd, rgmii0_tx_ctl, rgmii1_txc, rgmii1_txd,
-                      rgmii1_tx_ctl, mdc, phy_rst_n, irq_n, led}) ||
-          $isunknown({sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n,
-                      sdram_a_we_n, sdram_a_ba, sdram_a_addr, sdram_a_dqm}) ||
-          $isunknown({sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n,
-                      sdram_b_we_n, sdram_b_ba, sdram_b_addr, sdram_b_dqm}) ||
-          $isunknown({egress_clk, egress_data}) ||
-          (!spi_cs_n && $isunknown(spi_miso))) begin
-        xcheck_failures++;
-        if (xcheck_failures <= 10) fail("unknown value on a control output");
-      end
+      xcheck("rgmii0 transmit", $isunknown({rgmii0_txc, rgmii0_txd, rgmii0_tx_ctl}));
+      xcheck("rgmii1 transmit", $isunknown({rgmii1_txc, rgmii1_txd, rgmii1_tx_ctl}));
+      xcheck("mdc or phy_rst_n", $isunknown({mdc, phy_rst_n}));
+      xcheck("irq_n or led", $isunknown({irq_n, led}));
+      xcheck("sdram_a command", $isunknown({sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n,
+                                            sdram_a_cas_n, sdram_a_we_n}));
+      xcheck("sdram_a address", $isunknown({sdram_a_ba, sdram_a_addr, sdram_a_dqm}));
+      xcheck("sdram_b command", $isunknown({sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n,
+                                            sdram_b_cas_n, sdram_b_we_n}));
+      xcheck("sdram_b address", $isunknown({sdram_b_ba, sdram_b_addr, sdram_b_dqm}));
+      xcheck("egress_clk", $isunknown(egress_clk));
+      xcheck("egress_data", $isunknown(egress_data));
+      xcheck("spi_miso", $isunknown(spi_miso));
     end
   end
 
