@@ -501,29 +501,51 @@ module tm_channel_pipe
     end
   end
 
-  // Register reads, per-channel ones take the stage 0 read port for one cycle
+  // Register reads. A channel read takes the stage 0 read port for one cycle, and what it
+  // reads is registered before the field is chosen.
+  logic        read_valid, read_write, read_global, read_channel_hit;
+  logic [7:0]  read_addr;
+  logic [23:0] read_rate;
+  logic [15:0] read_cap, read_window, read_sent;
+  logic [9:0]  read_words, read_gone;
+  logic        read_first, read_pending, read_ready;
   logic [31:0] reg_read;
-  logic [9:0]  reg_inflight;
 
-  assign reg_inflight = s0_state.words - s0_gone;
+  always_ff @(posedge clk) begin
+    if (rst) read_valid <= 1'b0;
+    else     read_valid <= reg_valid;
+    read_write       <= reg_write;
+    read_global      <= reg_global;
+    read_channel_hit <= reg_channel_hit;
+    read_addr        <= reg_addr;
+    read_rate        <= s0_rate;
+    read_cap         <= s0_cap;
+    read_window      <= s0_window;
+    read_sent        <= s0_state.sent;
+    read_words       <= s0_state.words;
+    read_gone        <= s0_gone;
+    read_first       <= s0_state.first;
+    read_pending     <= s0_state.pending;
+    read_ready       <= s0_state.ready;
+  end
 
   always_comb begin
     reg_read = '0;
-    if (reg_global) begin
-      case (reg_addr[7:0])
+    if (read_global) begin
+      case (read_addr)
         8'h00: reg_read = 32'(enable);
         8'h01: reg_read = {16'd0, resync_wait};
         8'h02: reg_read = NUM_CHANNELS | (NUM_GROUPS << 8) | (FLOWS_PER_GROUP << 16);
         8'h03: reg_read = {10'd0, outstanding, global_status};
         default: ;
       endcase
-    end else if (reg_channel_hit) begin
-      case (reg_addr[1:0])
-        2'd0: reg_read = {8'd0, s0_rate};
-        2'd1: reg_read = {16'd0, s0_cap};
-        2'd2: reg_read = {16'd0, s0_window};
-        2'd3: reg_read = {3'd0, s0_state.first, s0_state.pending, s0_state.ready, reg_inflight,
-                          s0_state.sent};
+    end else if (read_channel_hit) begin
+      case (read_addr[1:0])
+        2'd0: reg_read = {8'd0, read_rate};
+        2'd1: reg_read = {16'd0, read_cap};
+        2'd2: reg_read = {16'd0, read_window};
+        2'd3: reg_read = {3'd0, read_first, read_pending, read_ready, read_words - read_gone,
+                          read_sent};
       endcase
     end
   end
@@ -533,8 +555,8 @@ module tm_channel_pipe
       sreg_ack   <= 1'b0;
       sreg_rdata <= '0;
     end else begin
-      sreg_ack   <= reg_valid;
-      sreg_rdata <= (reg_valid && !reg_write) ? reg_read : '0;
+      sreg_ack   <= read_valid;
+      sreg_rdata <= (read_valid && !read_write) ? reg_read : '0;
     end
   end
 

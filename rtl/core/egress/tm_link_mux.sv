@@ -26,7 +26,7 @@ module tm_link_mux
   output logic [23:0]                         link_word
 );
   localparam int CH_BITS = $clog2(NUM_CHANNELS);
-  localparam logic [5:0] FILL_LIMIT = 6'd12;
+  localparam logic [5:0] FILL_LIMIT = 6'd14;
 
   function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
     logic [15:0] c;
@@ -48,10 +48,11 @@ module tm_link_mux
     return c;
   endfunction
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PICK,
     PEEK,
     LOOK,
+    CHECK,
     SEND
   } mux_state_t;
 
@@ -62,39 +63,51 @@ module tm_link_mux
     KIND_LAST
   } word_kind_t;
 
-  mux_state_t         state;
-  logic [CH_BITS-1:0] current, next_channel;
-  logic               next_found;
-  logic [11:0]        deficit [NUM_CHANNELS];
+  mux_state_t              state;
+  logic [CH_BITS-1:0]      current, next_channel;
+  logic                    next_found;
+  logic [11:0]             deficit [NUM_CHANNELS];
   logic [NUM_CHANNELS-1:0] ready;
-  logic [5:0]         occupancy;
+  logic [5:0]              occupancy;
 
-  always_comb begin
-    for (int c = 0; c < NUM_CHANNELS; c++) ready[c] = level[c] != '0;
-  end
-
-  // Next ready channel after the current one
-  always_comb begin
-    next_found   = 1'b0;
-    next_channel = current;
-    for (int i = 1; i <= NUM_CHANNELS; i++) begin
-      if (!next_found && ready[CH_BITS'((32'(current) + i) % NUM_CHANNELS)]) begin
-        next_found   = 1'b1;
-        next_channel = CH_BITS'((32'(current) + i) % NUM_CHANNELS);
+  // Channel choice one cycle ahead, from registered FIFO levels. A level that is one cycle
+  // old can only make us look at an empty FIFO, which CHECK then skips.
+  always_ff @(posedge clk or posedge fence) begin
+    if (fence) begin
+      ready        <= '0;
+      next_found   <= 1'b0;
+      next_channel <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) ready[c] <= level[c] != '0;
+      next_found   <= 1'b0;
+      next_channel <= current;
+      for (int i = NUM_CHANNELS; i >= 1; i--) begin
+        if (ready[CH_BITS'((32'(current) + i) % NUM_CHANNELS)]) begin
+          next_found   <= 1'b1;
+          next_channel <= CH_BITS'((32'(current) + i) % NUM_CHANNELS);
+        end
       end
     end
   end
 
-  // Head word of the current channel
+  // Head word of the current channel, registered in LOOK
   logic                head_first;
   logic [15:0]         head_seq;
   logic [LEN_BITS-1:0] head_len;
-  logic [9:0]          head_words;
-  logic [11:0]         head_size;
+  logic [9:0]          head_words, head_level, current_level;
+  logic [11:0]         head_size, head_deficit;
 
-  assign head_first = word[current].first;
-  assign head_seq   = word[current].data[31:16];
-  assign head_len   = word[current].data[LEN_BITS-1:0];
+  always_ff @(posedge clk) begin
+    current_level <= level[current];
+    if (state == LOOK) begin
+      head_first   <= word[current].first;
+      head_seq     <= word[current].data[31:16];
+      head_len     <= word[current].data[LEN_BITS-1:0];
+      head_level   <= level[current];
+      head_deficit <= deficit[current];
+    end
+  end
+
   assign head_words = 10'((12'(head_len) + 12'd15) >> 2);
   assign head_size  = 12'(head_len) + 12'(LINK_HEAD_BYTES + LINK_TAIL_BYTES);
 
@@ -103,10 +116,11 @@ module tm_link_mux
   logic [LEN_BITS-1:0] frame_len;
   logic [15:0]         frame_seq;
   logic [CH_BITS-1:0]  frame_channel;
-  logic                fetch_now;
+  logic                fetch_now, accept;
   word_kind_t          fetch_kind;
 
   assign fetch_now = state == SEND && remaining != '0 && occupancy <= FILL_LIMIT;
+  assign accept    = head_first && head_level >= head_words && head_size <= head_deficit;
 
   always_comb begin
     if (remaining == total_words - 10'd1) fetch_kind = KIND_HEAD1;
@@ -119,15 +133,14 @@ module tm_link_mux
     fetch   = '0;
     advance = '0;
     case (state)
-      PICK: if (next_found && !hold) fetch[next_channel] = 1'b1;
-      PEEK: fetch[current] = 1'b1;
-      LOOK: if (!head_first) advance[current] = 1'b1;
-            else if (level[current] >= head_words && head_size <= deficit[current])
-              advance[current] = 1'b1;
-      SEND: if (fetch_now) begin
-              fetch[current]   = 1'b1;
-              advance[current] = 1'b1;
-            end
+      PICK:  if (next_found && !hold) fetch[next_channel] = 1'b1;
+      PEEK:  fetch[current] = 1'b1;
+      CHECK: if (head_level != '0 && (!head_first || accept)) advance[current] = 1'b1;
+      SEND:  if (fetch_now) begin
+               fetch[current]   = 1'b1;
+               advance[current] = 1'b1;
+             end
+      default: ;
     endcase
   end
 
@@ -152,19 +165,18 @@ module tm_link_mux
 
         PEEK: state <= LOOK;
 
-        // A head word without the first flag can only follow a fence, so we drop it
-        // and give up the channel's turn.
-        LOOK: begin
-          if (!head_first) begin
+        LOOK: state <= CHECK;
+
+        // A head word without the first flag can only follow a fence, so we drop it and
+        // give up the channel's turn, as for an empty FIFO or a packet still being written.
+        CHECK: begin
+          if (head_level == '0 || !head_first || head_level < head_words) begin
             deficit[current] <= '0;
             state            <= PICK;
-          end else if (level[current] < head_words) begin
-            deficit[current] <= '0;
-            state            <= PICK;
-          end else if (head_size > deficit[current]) begin
+          end else if (!accept) begin
             state <= PICK;
           end else begin
-            deficit[current] <= deficit[current] - head_size;
+            deficit[current] <= head_deficit - head_size;
             frame_len        <= head_len;
             frame_seq        <= head_seq;
             frame_channel    <= current;
@@ -174,12 +186,14 @@ module tm_link_mux
           end
         end
 
+        // The level seen here is a cycle old and still counts the word advanced last
+        // cycle, so more than two words means another packet has at least started.
         SEND: begin
           if (fetch_now) begin
             remaining <= remaining - 1'b1;
             if (remaining == 10'd1) begin
               report_valid <= 1'b1;
-              if (level[current] > 10'd1 && !hold) begin
+              if (current_level > 10'd2 && !hold) begin
                 state <= PEEK;
               end else begin
                 deficit[current] <= '0;
@@ -188,6 +202,8 @@ module tm_link_mux
             end
           end
         end
+
+        default: state <= PICK;
       endcase
     end
   end
@@ -196,29 +212,31 @@ module tm_link_mux
   assign report_channel = CHANNEL_BITS'(frame_channel);
   assign report_words   = total_words;
 
-  // Word arriving from the block RAM one cycle after its fetch
-  logic               arrive_valid;
-  word_kind_t         arrive_kind;
-  logic [CH_BITS-1:0] arrive_channel;
+  // Word arriving from the block RAM one cycle after its fetch, registered once more
+  logic               fetched, arrive_valid;
+  word_kind_t         fetched_kind, arrive_kind;
+  logic [CH_BITS-1:0] fetched_channel;
   logic [1:0]         arrive_bytes;
   logic [31:0]        arrive_data;
   logic [15:0]        head_crc;
 
   always_ff @(posedge clk or posedge fence) begin
     if (fence) begin
+      fetched      <= 1'b0;
       arrive_valid <= 1'b0;
     end else begin
-      arrive_valid <= fetch_now;
+      fetched      <= fetch_now;
+      arrive_valid <= fetched;
     end
   end
 
   always_ff @(posedge clk) begin
-    arrive_kind    <= fetch_kind;
-    arrive_channel <= current;
+    fetched_kind    <= fetch_kind;
+    fetched_channel <= current;
+    arrive_kind     <= fetched_kind;
+    arrive_bytes    <= word[fetched_channel].bytes;
+    arrive_data     <= word[fetched_channel].data;
   end
-
-  assign arrive_bytes = word[arrive_channel].bytes;
-  assign arrive_data  = word[arrive_channel].data;
 
   always_ff @(posedge clk) begin
     logic [15:0] c;
