@@ -1,9 +1,7 @@
 // Member sorters: five tournament trees per group, one per channel set.
 // A changed leaf is written into its octet of leaves, the octet is reduced to its level 3
-// winner in three compare stages, and the winner then climbs one level per cycle through a
-// block RAM per level until it lands in the root register of its tree. One update can enter
-// every cycle. An update reads its sibling in the cycle in which the update ahead of it may
-// write that node, and the RAM bypass returns the new word.
+// winner, and the winner then climbs one level per cycle through one block RAM per level
+// until it lands in the root register of its tree. One update can enter every cycle.
 module tm_sched_sorter
   import tm_pkg::*;
   import tm_sched_pkg::*;
@@ -58,18 +56,17 @@ module tm_sched_sorter
   logic [GROUP_BITS-1:0]  t1_group, t2_group, t3_group, t4_group;
   logic [2:0]             t1_set, t2_set, t3_set, t4_set;
   logic [MEMBER_BITS-1:0] t1_member, t2_member, t3_member, t4_member;
+  leaf_t                  t2_leaf [8];
   node_t                  t2_node [8];
   node_t                  t3_node [4];
   node_t                  t4_node [2];
   node_t                  t4_best;
 
-  node_t                  octet_node [8];
-
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       leaf_t leaf;
-      leaf = octet_leaf[i];
-      octet_node[i] = {leaf.in_tree && leaf.set == t1_set, t1_member[MEMBER_BITS-1:3], 3'(i), leaf.tag};
+      leaf = t2_leaf[i];
+      t2_node[i] = {leaf.in_tree && leaf.set == t2_set, t2_member[MEMBER_BITS-1:3], 3'(i), leaf.tag};
     end
   end
 
@@ -81,7 +78,7 @@ module tm_sched_sorter
     t2_group  <= t1_group;
     t2_set    <= t1_set;
     t2_member <= t1_member;
-    for (int i = 0; i < 8; i++) t2_node[i] <= octet_node[i];
+    for (int i = 0; i < 8; i++) t2_leaf[i] <= octet_leaf[i];
 
     t3_group  <= t2_group;
     t3_set    <= t2_set;
@@ -114,30 +111,47 @@ module tm_sched_sorter
   logic [2:0]             level_set     [3:ROOT_LEVEL-1];
   logic [MEMBER_BITS-1:0] level_member  [3:ROOT_LEVEL-1];
   node_t                  level_node    [3:ROOT_LEVEL-1];
-  node_t                  level_sibling [3:ROOT_LEVEL-1];
   node_t                  level_best    [3:ROOT_LEVEL-1];
 
   for (genvar level = 3; level < ROOT_LEVEL; level++) begin : tree_level
     localparam int INDEX_BITS = MEMBER_BITS - level;
     localparam int ADDR_BITS  = GROUP_BITS + 3 + INDEX_BITS;
 
-    logic [GROUP_BITS-1:0]  read_group;
-    logic [2:0]             read_set;
-    logic [INDEX_BITS-1:0]  read_index;
-    logic [ADDR_BITS-1:0]   read_addr;
-    logic                   write;
-    logic [ADDR_BITS-1:0]   write_addr;
-    node_t                  write_data;
+    logic [GROUP_BITS-1:0] read_group, next_group;
+    logic [2:0]            read_set, next_set;
+    logic [INDEX_BITS-1:0] read_index, next_index;
+    logic [ADDR_BITS-1:0]  read_addr;
+    logic                  write;
+    logic [ADDR_BITS-1:0]  write_addr;
+    node_t                 write_data;
+    node_t                 sibling_read;
+    node_t                 sibling_q;
+    node_t                 last_write_data;
+    logic                  last_write_hit;
+    node_t                 sibling;
 
-    // The stage below presents the sibling address one cycle ahead
+    // The sibling is read two stages ahead, so the RAM output can be registered
     if (level == 3) begin : from_octet
-      assign read_group  = t4_group;
-      assign read_set    = t4_set;
-      assign read_index  = t4_member[MEMBER_BITS-1:level];
+      assign read_group = t3_group;
+      assign read_set   = t3_set;
+      assign read_index = t3_member[MEMBER_BITS-1:level];
+      assign next_group = t4_group;
+      assign next_set   = t4_set;
+      assign next_index = t4_member[MEMBER_BITS-1:level];
+    end else if (level == 4) begin : from_octet_end
+      assign read_group = t4_group;
+      assign read_set   = t4_set;
+      assign read_index = t4_member[MEMBER_BITS-1:level];
+      assign next_group = level_group[level-1];
+      assign next_set   = level_set[level-1];
+      assign next_index = level_member[level-1][MEMBER_BITS-1:level];
     end else begin : from_level
-      assign read_group  = level_group[level-1];
-      assign read_set    = level_set[level-1];
-      assign read_index  = level_member[level-1][MEMBER_BITS-1:level];
+      assign read_group = level_group[level-2];
+      assign read_set   = level_set[level-2];
+      assign read_index = level_member[level-2][MEMBER_BITS-1:level];
+      assign next_group = level_group[level-1];
+      assign next_set   = level_set[level-1];
+      assign next_index = level_member[level-1][MEMBER_BITS-1:level];
     end
 
     assign read_addr  = {read_group, read_set, read_index ^ INDEX_BITS'(1)};
@@ -155,10 +169,18 @@ module tm_sched_sorter
       .wr_addr (write_addr),
       .wr_data (write_data),
       .rd_addr (read_addr),
-      .rd_data (level_sibling[level])
+      .rd_data (sibling_read)
     );
 
-    assign level_best[level] = node_min(level_node[level], level_sibling[level]);
+    // The update one cycle ahead writes after the read, so its node is taken from the write
+    always_ff @(posedge clk) begin
+      sibling_q       <= sibling_read;
+      last_write_data <= write_data;
+      last_write_hit  <= write && write_addr == {next_group, next_set, next_index ^ INDEX_BITS'(1)};
+    end
+
+    assign sibling           = last_write_hit ? last_write_data : sibling_q;
+    assign level_best[level] = node_min(level_node[level], sibling);
   end
 
   always_ff @(posedge clk) begin
