@@ -354,7 +354,7 @@ module tm_buffer
                        chip_release_valid[0] ? chip_release_desc[0] : chip_release_desc[1];
   assign freed_chip  = freed[0];
   // Room flags are registered to keep the choice of the next step short. They lag by one cycle,
-  // so the order and read command queues and the event crossing each keep one spare entry.
+  // so the order and read command queues keep one spare entry.
   logic       room_q, ev_room_q;
 
   always_ff @(posedge sys_clk) begin
@@ -363,7 +363,7 @@ module tm_buffer
       ev_room_q <= 1'b0;
     end else begin
       room_q    <= !order_full && (&chip_rd_cmd_ready);
-      ev_room_q <= ev_room && ev_level <= 5'd14;
+      ev_room_q <= ev_room && ev_level <= 5'd12;
     end
   end
 
@@ -414,26 +414,56 @@ module tm_buffer
     end
   end
 
+  // Table writes and events leave through one register stage. Every read of a written entry
+  // comes at least two cycles later, and the event room flag keeps four entries spare.
+  logic        queue_wr_en_d, next_wr_en_d, len_wr_en_d, ev_push_d;
+  logic [11:0] queue_wr_addr_d;
+  logic [41:0] queue_wr_data_d;
+  logic [13:0] next_wr_addr_d, next_wr_data_d, len_wr_addr_d;
+  logic [10:0] len_wr_data_d;
+  shell_event_t ev_word_d;
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) begin
+      queue_wr_en <= 1'b0;
+      next_wr_en  <= 1'b0;
+      len_wr_en   <= 1'b0;
+      ev_push     <= 1'b0;
+    end else begin
+      queue_wr_en <= queue_wr_en_d;
+      next_wr_en  <= next_wr_en_d;
+      len_wr_en   <= len_wr_en_d;
+      ev_push     <= ev_push_d;
+    end
+    queue_wr_addr <= queue_wr_addr_d;
+    queue_wr_data <= queue_wr_data_d;
+    next_wr_addr  <= next_wr_addr_d;
+    next_wr_data  <= next_wr_data_d;
+    len_wr_addr   <= len_wr_addr_d;
+    len_wr_data   <= len_wr_data_d;
+    ev_word       <= ev_word_d;
+  end
+
   // Table ports, events and handshakes of the current step
   always_comb begin
     queue_rd_en   = state == E_READ;
     queue_rd_addr = op_flow;
-    queue_wr_en   = 1'b0;
-    queue_wr_addr = op_flow;
-    queue_wr_data = '0;
+    queue_wr_en_d   = 1'b0;
+    queue_wr_addr_d = op_flow;
+    queue_wr_data_d = '0;
     next_rd_en    = 1'b0;
     next_rd_addr  = q_head;
-    next_wr_en    = 1'b0;
-    next_wr_addr  = q_tail;
-    next_wr_data  = op_desc;
+    next_wr_en_d    = 1'b0;
+    next_wr_addr_d  = q_tail;
+    next_wr_data_d  = op_desc;
     len_rd_en     = 1'b0;
     len_rd_addr   = q_head;
-    len_wr_en     = 1'b0;
-    len_wr_addr   = op_desc;
-    len_wr_data   = op_len;
+    len_wr_en_d     = 1'b0;
+    len_wr_addr_d   = op_desc;
+    len_wr_data_d   = op_len;
 
-    ev_push = 1'b0;
-    ev_word = make_event(EV_CLEAR, 12'd0, 11'd0, 14'd0);
+    ev_push_d = 1'b0;
+    ev_word_d = make_event(EV_CLEAR, 12'd0, 11'd0, 14'd0);
 
     port_start_done     = '0;
     port_end_done       = '0;
@@ -455,32 +485,32 @@ module tm_buffer
 
     case (state)
       E_INIT: begin
-        queue_wr_en   = 1'b1;
-        queue_wr_addr = init_flow;
+        queue_wr_en_d   = 1'b1;
+        queue_wr_addr_d = init_flow;
       end
 
       E_READ: begin
         next_rd_en   = 1'b1;
         next_rd_addr = chip_free_head;
-        len_wr_en    = resume == E_LINK;
+        len_wr_en_d    = resume == E_LINK;
       end
 
       E_IDLE: begin
         case (pick)
-          PICK_CLEAR: ev_push = 1'b1;
+          PICK_CLEAR: ev_push_d = 1'b1;
           PICK_RELEASE: begin
             merge_release_ready   = merge_release_valid;
             chip_release_ready[0] = !merge_release_valid && chip_release_valid[0];
             chip_release_ready[1] = !merge_release_valid && !chip_release_valid[0];
-            next_wr_en   = linked_count[freed_chip] != '0;
-            next_wr_addr = free_tail[freed_chip];
-            next_wr_data = freed;
+            next_wr_en_d   = linked_count[freed_chip] != '0;
+            next_wr_addr_d = free_tail[freed_chip];
+            next_wr_data_d = freed;
           end
           PICK_DISPATCH: disp_fifo_pop = 1'b1;
           PICK_END: begin
             if (!port_end_good[end_pick]) begin
-              ev_push = !ev_discard;
-              ev_word = make_event(EV_DROP, port_end_flow[end_pick], port_end_len[end_pick], 14'(port_end_reason[end_pick]));
+              ev_push_d = !ev_discard;
+              ev_word_d = make_event(EV_DROP, port_end_flow[end_pick], port_end_len[end_pick], 14'(port_end_reason[end_pick]));
               port_end_done[end_pick] = 1'b1;
             end
           end
@@ -497,22 +527,22 @@ module tm_buffer
       end
 
       E_LINK: begin
-        queue_wr_en = 1'b1;
+        queue_wr_en_d = 1'b1;
         if (q_count == '0) begin
-          queue_wr_data = {op_desc, op_desc, 14'd1};
+          queue_wr_data_d = {op_desc, op_desc, 14'd1};
         end else begin
-          queue_wr_data = {q_head, op_desc, q_count + 1'b1};
-          next_wr_en    = 1'b1;
+          queue_wr_data_d = {q_head, op_desc, q_count + 1'b1};
+          next_wr_en_d    = 1'b1;
         end
-        ev_push = !ev_discard && !ev_flow_hidden;
-        ev_word = make_event(EV_ARRIVAL, op_flow, op_len, 14'd0);
+        ev_push_d = !ev_discard && !ev_flow_hidden;
+        ev_word_d = make_event(EV_ARRIVAL, op_flow, op_len, 14'd0);
         port_end_done[op_port] = 1'b1;
       end
 
       E_UNLINK: begin
         if (q_count == '0) begin
-          ev_push = !ev_discard;
-          ev_word = make_event(EV_REPLY, op_flow, 11'd0, 14'd0);
+          ev_push_d = !ev_discard;
+          ev_word_d = make_event(EV_REPLY, op_flow, 11'd0, 14'd0);
         end else begin
           next_rd_en = 1'b1;
           len_rd_en  = 1'b1;
@@ -522,19 +552,19 @@ module tm_buffer
       E_UNLINK_NEXT: begin
         len_rd_en     = 1'b1;
         len_rd_addr   = next_q;
-        queue_wr_en   = 1'b1;
-        queue_wr_data = (q_count == 14'd1) ? '0 : {next_q, q_tail, q_count - 1'b1};
+        queue_wr_en_d   = 1'b1;
+        queue_wr_data_d = (q_count == 14'd1) ? '0 : {next_q, q_tail, q_count - 1'b1};
         if (q_count == 14'd1) begin
-          ev_push = !ev_discard;
-          ev_word = make_event(EV_REPLY, op_flow, 11'd0, 14'(len_q));
+          ev_push_d = !ev_discard;
+          ev_word_d = make_event(EV_REPLY, op_flow, 11'd0, 14'(len_q));
         end
         chip_rd_cmd_valid[q_head[0]] = 1'b1;
         order_push = 1'b1;
       end
 
       E_UNLINK_HEAD: begin
-        ev_push = !ev_discard;
-        ev_word = make_event(EV_REPLY, op_flow, len_q, 14'(op_len));
+        ev_push_d = !ev_discard;
+        ev_word_d = make_event(EV_REPLY, op_flow, len_q, 14'(op_len));
       end
 
       E_WALK: begin
@@ -542,8 +572,8 @@ module tm_buffer
       end
 
       E_WALK_HEAD: begin
-        ev_push = !ev_discard;
-        ev_word = make_event(EV_ANNOUNCE, op_flow, len_q, q_count);
+        ev_push_d = !ev_discard;
+        ev_word_d = make_event(EV_ANNOUNCE, op_flow, len_q, q_count);
       end
 
       default: ;

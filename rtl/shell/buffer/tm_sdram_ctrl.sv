@@ -79,7 +79,6 @@ module tm_sdram_ctrl
   } state_t;
 
   // Write lanes
-  logic [1:0]        lane_data_valid;
   logic [1:0][31:0]  lane_data;
   logic [1:0]        lane_data_pop;
   logic [1:0]        lane_cmd_empty;
@@ -98,7 +97,7 @@ module tm_sdram_ctrl
       .space     (space),
       .pop       (lane_data_pop[lane]),
       .head      (lane_data[lane]),
-      .valid     (lane_data_valid[lane])
+      .valid     ()
     );
 
     assign wr_word_ready[lane] = space != '0;
@@ -198,8 +197,9 @@ module tm_sdram_ctrl
   logic [6:0] following_chunk;
   write_cmd_t same_lane_cmd;
 
-  assign beat      = state == S_BURST && since_active >= 4'(T_RCD - 1) &&
-                     (!op_write || lane_data_valid[op_lane]);
+  // A write command is queued no earlier than its last data word and takes at least three
+  // cycles to reach its first beat, so the beat need not wait for write data.
+  assign beat      = state == S_BURST && since_active >= 4'(T_RCD - 1);
   assign last_beat = beat && op_left == 7'd1;
 
   // Whether the row stays open is decided from registered conditions, because the last beat

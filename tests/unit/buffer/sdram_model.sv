@@ -33,8 +33,8 @@ module sdram_model #(
 
   int     errors = 0;
   longint cycle = 0;
-  longint writes = 0, reads = 0, refreshes = 0;
-  int     drop_write_at = -1;
+  longint writes = 0, reads = 0, refreshes = 0, header_writes = 0;
+  int     drop_write_at = -1;   // counts slot header writes
   int     flip_write_at = -1;
 
   bit          open_bank [4];
@@ -129,8 +129,9 @@ module sdram_model #(
           if (addr[10])                            fail("auto precharge not expected");
           if (we_n == 1'b0) begin
             writes++;
+            if (col == 1) header_writes++;
             if (dqm != 4'b0000) fail("write with DQM set");
-            if (writes == drop_write_at) begin
+            if (col == 1 && header_writes == drop_write_at) begin
               // fault injection, the write is lost
             end else begin
               mem[word_index(bank, open_row[bank], col)]   = (writes == flip_write_at) ? dq ^ 32'h1 : dq;
