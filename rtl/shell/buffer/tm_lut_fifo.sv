@@ -18,9 +18,9 @@ module tm_lut_fifo #(
   logic [ADDR_BITS:0] wr_ptr, rd_ptr, level;
 
   assign level = wr_ptr - rd_ptr;
-  assign full  = level == (ADDR_BITS+1)'(DEPTH);
+  assign full  = wr_ptr == {~rd_ptr[ADDR_BITS], rd_ptr[ADDR_BITS-1:0]};
   assign almost_full = level >= (ADDR_BITS+1)'(DEPTH - 1);
-  assign empty = level == '0;
+  assign empty = wr_ptr == rd_ptr;
   assign head  = mem[rd_ptr[ADDR_BITS-1:0]];
 
   always_ff @(posedge clk) begin
