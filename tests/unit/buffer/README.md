@@ -1,0 +1,47 @@
+# Buffer unit test
+
+`tb_buffer` drives `tm_buffer` with two ingress streams, a core model in `sched_clk` and two
+SDRAM models of its own (`sdram_model.sv`). `run.sh` lints the RTL, elaborates the bench under
+Icarus, builds it with Verilator and runs every scenario and every planted fault. Logs go to
+`build/buffer/unit/`.
+
+The SDRAM model assumes the figures of a 256 Mbit x32 part at 125 MHz with CAS latency 3
+(tRCD 3, tRP 3, tRAS 6, tRC 9, tWR 2, tMRD 2 and tRFC 9 cycles). It checks every one of them,
+the initialization sequence, a gap of at most 15.625 us between refreshes, and that every word
+read has been written since its last read. The capture clock of the bench sits 5 ns after the
+`sys_clk` edge, which gives the default read delay of six cycles.
+
+## Scenarios
+
+| Test | What it does |
+|---|---|
+| random | an empty-flow dispatch, a phase with the pool reserve set, a phase with a flow limit of 5, then random frames (good, bad FCS, runt, oversize, overflow, unknown flow) on both ports with random dispatches on random channels, and a drain |
+| sysreset | random traffic with a sys reset in the middle, EV_CLEAR checked first, a frame offered in the first cycle after the reset, then a drain |
+| schedreset | a sched reset with the traffic stopped, announces checked exactly against the model, then one in mid-traffic, each followed by a dispatch in the first cycle after the reset |
+| rate64 | both ports at line rate with 64-byte frames after a backlog of about 2,000 packets, dispatches for 2.0 Gb/s of reads, 400 us measured |
+| rate1518 | the same with 1,518-byte frames, 1 ms measured |
+
+Every read packet is checked word by word against the frame it names (the frame id sits in its
+first four bytes), together with its tag, channel order, arrival stamp, slot header and zero
+padding. Events are checked in the order the ports handed over their END beats, replies against
+a model of every queue, and after every drain all 16,384 descriptors must be free.
+
+The rate tests pass when the wire rate of the accepted frames is at least 1.98 Gb/s, the read
+rate of frame bytes at least 1.92 Gb/s, no port falls more than 16 us behind line rate, and every
+arrival event reaches the core within 2 us of its END beat.
+
+## Planted faults
+
+| Fault | Test | Caught by |
+|---|---|---|
+| data | random | a flipped bit in one SDRAM write |
+| rbw | random | a lost slot header write, seen as a read before write |
+| timing | random | tRCD taken as 4 cycles in the model |
+| refresh | random | a refresh limit of 10 us |
+| order | random | one arrival event with the wrong flow |
+| empty | random | a packet in the flow that the bench takes as empty |
+| free | random | one flow never drained |
+| clear | sysreset | the EV_CLEAR after the reset hidden from the checker |
+| announce | schedreset | one queue count off by one in the model |
+| latency | rate64 | event intake held for 3 us |
+| rate | rate64 | line rate and dispatch rate lowered |
