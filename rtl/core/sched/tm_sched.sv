@@ -48,12 +48,15 @@ module tm_sched
   localparam int HOLD_CYCLES = 7 + MEMBER_BITS;
   localparam int HOLD_BITS   = $clog2(HOLD_CYCLES + 1);
   localparam int BUSY_BITS   = MEMBER_BITS + 1;
+  // Operations wait this long after a configuration write, so settings are never forwarded
+  localparam int CONFIG_GAP  = 6;
   localparam logic [2:0] OP_READ = 3'd6;
 
   typedef struct packed {
     logic                       valid;
     logic [2:0]                 kind;
     logic                       has_flow;
+    logic [2:0]                 set;
     logic [FLOW_INDEX_BITS-1:0] flow;
     logic [GROUP_BITS-1:0]      group;
     logic [CHANNEL_BITS-1:0]    channel;
@@ -72,16 +75,12 @@ module tm_sched
   typedef logic [SETS_PER_GROUP-1:0][TAG_BITS-1:0]  clock_row_t;
   typedef logic [SETS_PER_GROUP-1:0][BUSY_BITS-1:0] busy_row_t;
 
-  // A set is busy while any of its flows is in its tree or has a pick pending
-  typedef struct packed {
-    clock_row_t          clocks;
-    clock_row_t          offsets;
-    logic [TAG_BITS-1:0] vclock;
-    busy_row_t           busy;
-  } group_state_t;
-
-  // Group clocks, offsets and busy counts
-  group_state_t [NUM_GROUPS-1:0]         groups;
+  // Group clocks, offsets, effective set clocks (clock + offset) and busy counts
+  clock_row_t [NUM_GROUPS-1:0]           clock_rows;
+  clock_row_t [NUM_GROUPS-1:0]           offset_rows;
+  clock_row_t [NUM_GROUPS-1:0]           effective_rows;
+  busy_row_t  [NUM_GROUPS-1:0]           busy_rows;
+  logic [NUM_GROUPS-1:0][TAG_BITS-1:0]   vclocks;
   logic [NUM_GROUPS-1:0]                 outstanding;
   logic [NUM_GROUPS-1:0][HOLD_BITS-1:0]                    hold;
   logic [HOLD_BITS-1:0]                                    drain;
@@ -225,8 +224,10 @@ module tm_sched
     for (int c = NUM_CHANNELS - 1; c >= 0; c--) if (request[c]) answer_channel = CHANNEL_BITS'(c);
   end
 
-  assign normal      = !sweep_active && !settle;
-  assign sreg_issue  = sreg_pending && !(sweep_active && sweep_config);
+  logic [2:0] config_gap;
+
+  assign normal      = !sweep_active && !settle && config_gap == '0;
+  assign sreg_issue  = sreg_pending && !(sweep_active && sweep_config) && config_gap == '0;
   assign pick_issue  = !sreg_issue && normal && !head_clear && pick_any;
   assign event_take  = !sreg_issue && !pick_issue && normal && head_valid && !head_clear;
   assign clear_ready = !sreg_issue && normal && head_clear && drain == '0;
@@ -267,9 +268,13 @@ module tm_sched
       request      <= '0;
       group_rotate <= '0;
       slot_rotate  <= '0;
-      hold    <= '0;
-      drain   <= '0;
+      hold         <= '0;
+      drain        <= '0;
+      config_gap   <= '0;
     end else begin
+      if (issue_op.valid && issue_op.kind == OP_CONFIG) config_gap <= 3'(CONFIG_GAP);
+      else if (config_gap != '0) config_gap <= config_gap - 1'b1;
+
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         if (pick_req_valid && pick_req_ready && pick_req_channel == CHANNEL_BITS'(c)) request[c] <= 1'b1;
         else if ((pick_issue && pick_channel == CHANNEL_BITS'(c))
@@ -311,19 +316,46 @@ module tm_sched
     end
   end
 
-  // Stage 1: roots and offsets of the pick's group
-  op_t   p1_op;
-  op_t   p2_op;
-  node_t p2_narrow;
-  node_t p2_wide;
+  // Write-back keeps whole stage records, and not every field is needed there
+  /* verilator lint_off UNUSEDSIGNAL */
+  op_t          wb_op;
+  pick_t        wb_pick;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Stage 1: roots and offsets of the pick's group, channel set of any other flow
+  op_t        p1_op;
+  op_t        p2_op;
+  node_t      p2_narrow;
+  node_t      p2_wide;
   logic [TAG_BITS-1:0] p2_narrow_offset;
   logic [TAG_BITS-1:0] p2_wide_offset;
+  logic [2:0] p2_set_read;
+  logic       set_write;
+  logic [2:0] set_write_data;
+  flow_state_t wb_state;
 
   node_t [SETS_PER_GROUP-1:0] p1_roots;
   clock_row_t                 p1_offsets;
 
   assign p1_roots   = roots[p1_op.group];
-  assign p1_offsets = groups[p1_op.group].offsets;
+  assign p1_offsets = offset_rows[p1_op.group];
+
+  // Copy of each flow's channel set, read early so the clocks of its set can be picked out
+  // before the execute stage
+  tm_sched_ram #(
+    .WIDTH (3),
+    .DEPTH (CORE_FLOWS)
+  ) set_table (
+    .clk     (clk),
+    .wr_en   ((sweep_active && sweep_config) || set_write),
+    .wr_addr ((sweep_active && sweep_config) ? sweep_addr : wb_op.flow),
+    .wr_data ((sweep_active && sweep_config) ? '0 : set_write_data),
+    .rd_addr (p1_op.flow),
+    .rd_data (p2_set_read)
+  );
+
+  assign set_write      = wb_op.valid && wb_op.kind == OP_CONFIG;
+  assign set_write_data = set_of(wb_state.settings.bonded, wb_state.settings.slot);
 
   always_ff @(posedge clk) begin
     p2_op            <= p1_op;
@@ -340,22 +372,19 @@ module tm_sched
   op_t   p3_op;
   node_t p3_narrow;
   node_t p3_wide;
-
-  always_ff @(posedge clk) begin
-    p3_op          <= p2_op;
-    p3_narrow      <= p2_narrow;
-    p3_wide        <= p2_wide;
-    p3_narrow.key  <= p2_narrow.key + p2_narrow_offset;
-    p3_wide.key    <= p2_wide.key + p2_wide_offset;
-    if (rst) p3_op.valid <= 1'b0;
-  end
-
   logic [TAG_BITS-1:0] p3_narrow_start;
   logic [TAG_BITS-1:0] p3_wide_start;
 
   always_ff @(posedge clk) begin
+    p3_op           <= p2_op;
+    p3_op.set       <= p2_set_read;
+    p3_narrow       <= p2_narrow;
+    p3_wide         <= p2_wide;
+    p3_narrow.key   <= p2_narrow.key + p2_narrow_offset;
+    p3_wide.key     <= p2_wide.key + p2_wide_offset;
     p3_narrow_start <= p2_narrow.key;
     p3_wide_start   <= p2_wide.key;
+    if (rst) p3_op.valid <= 1'b0;
   end
 
   // Stage 3: narrow or wide winner
@@ -370,6 +399,7 @@ module tm_sched
     if (p3_op.kind == OP_PICK) begin
       rd_op.has_flow <= p3_narrow.valid || p3_wide.valid;
       rd_op.flow     <= {p3_op.group, narrow_wins ? p3_narrow.member : p3_wide.member};
+      rd_op.set      <= narrow_wins ? {1'b0, p3_op.channel[1:0]} : 3'(WIDE_SET);
     end
     rd_pick.set   <= narrow_wins ? {1'b0, p3_op.channel[1:0]} : 3'(WIDE_SET);
     rd_pick.start <= narrow_wins ? p3_narrow_start : p3_wide_start;
@@ -382,14 +412,8 @@ module tm_sched
   flow_config_t config_read;
   logic         queue_write;
   logic         config_write;
-  flow_state_t  wb_state;
-  group_state_t wb_group;
-  // Write-back holds whole stage records, and not every field is needed there
-  /* verilator lint_off UNUSEDSIGNAL */
-  op_t          wb_op;
-  pick_t        wb_pick;
-  /* verilator lint_on UNUSEDSIGNAL */
   op_t          ex_op;
+  pick_t        ex_pick;
 
   tm_sched_ram #(
     .WIDTH ($bits(queue_state_t)),
@@ -415,7 +439,7 @@ module tm_sched
     .rd_data (config_read)
   );
 
-  // Read stage: note which later stage will hold the same flow
+  // Read stage: note which operation ahead touches the same flow
   op_t   dt_op;
   pick_t dt_pick;
   logic  dt_patch;
@@ -428,52 +452,72 @@ module tm_sched
   end
 
   // Data stage
-  pick_t                ex_pick;
+  clock_row_t           dt_clocks;
+  clock_row_t           dt_offsets;
+  clock_row_t           dt_effective;
+  busy_row_t            dt_busy;
+  logic [TAG_BITS-1:0]  dt_vclock;
+
   flow_state_t          ex_state;
-  group_state_t         ex_group;
+  clock_row_t           ex_clocks;
+  clock_row_t           ex_offsets;
+  clock_row_t           ex_effective;
+  logic [TAG_BITS-1:0]  ex_vclock;
+  logic [TAG_BITS-1:0]  ex_flow_clock;
+  logic [TAG_BITS-1:0]  ex_flow_effective;
+  logic [BUSY_BITS-1:0] ex_flow_busy;
   logic [TAG_BITS-1:0]  ex_pick_clock;
+  logic [TAG_BITS-1:0]  ex_pick_effective;
   logic [TAG_BITS-1:0]  ex_pick_vclock;
+  logic                 ex_pick_last;
   logic [LEN_BITS-1:0]  ex_multiply_len;
   logic [IW_BITS-1:0]   ex_multiply_iw;
   logic                 ex_forward;
+  logic                 ex_clock_forward;
   logic                 ex_group_forward;
-  group_state_t         dt_group;
+  logic                 ex_busy_forward;
+
+  assign dt_clocks    = clock_rows[dt_op.group];
+  assign dt_offsets   = offset_rows[dt_op.group];
+  assign dt_effective = effective_rows[dt_op.group];
+  assign dt_busy      = busy_rows[dt_op.group];
+  assign dt_vclock    = vclocks[dt_op.group];
 
   // A pick finds its group's registers current, because nothing of its group is in flight
-  clock_row_t           dt_clocks;
-
-  assign dt_group  = groups[dt_op.group];
-  assign dt_clocks = dt_group.clocks;
-
   always_ff @(posedge clk) begin
-    ex_op            <= dt_op;
-    ex_pick          <= dt_pick;
-    ex_state         <= dt_patch ? wb_state : {queue_read, config_read};
-    ex_group         <= dt_group;
-    ex_pick_clock    <= tag_max(dt_clocks[dt_pick.set], dt_pick.start);
-    ex_pick_vclock   <= tag_max(dt_group.vclock, dt_pick.key);
-    ex_multiply_len  <= queue_read.head;
-    ex_multiply_iw   <= config_read.iw;
-    ex_forward       <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
-    ex_group_forward <= ex_op.valid && ex_op.group == dt_op.group;
+    ex_op             <= dt_op;
+    ex_pick           <= dt_pick;
+    ex_state          <= dt_patch ? wb_state : {queue_read, config_read};
+    ex_clocks         <= dt_clocks;
+    ex_offsets        <= dt_offsets;
+    ex_effective      <= dt_effective;
+    ex_vclock         <= dt_vclock;
+    ex_flow_clock     <= dt_clocks[dt_op.set];
+    ex_flow_effective <= dt_effective[dt_op.set];
+    ex_flow_busy      <= dt_busy[dt_op.set];
+    ex_pick_clock     <= tag_max(dt_clocks[dt_op.set], dt_pick.start);
+    ex_pick_effective <= tag_max(dt_effective[dt_op.set], dt_pick.key);
+    ex_pick_vclock    <= tag_max(dt_vclock, dt_pick.key);
+    ex_pick_last      <= queue_read.count == COUNT_BITS'(1);
+    ex_multiply_len   <= queue_read.head;
+    ex_multiply_iw    <= config_read.iw;
+    ex_forward        <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
+    ex_group_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group;
+    ex_clock_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group
+                         && ex_op.set == dt_op.set;
+    ex_busy_forward   <= ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == dt_op.group
+                         && ex_op.set == dt_op.set;
     if (rst) ex_op.valid <= 1'b0;
   end
 
   // Execute stage
-  flow_state_t         state;
-  flow_state_t         next_state;
-  group_state_t        group;
-  group_state_t        next_group;
-  clock_row_t          clocks;
-  clock_row_t          offsets;
-  busy_row_t           set_busy;
-  busy_row_t           next_busy;
-  clock_row_t          next_offsets;
-  clock_row_t          picked_clocks;
-  clock_row_t          clamped_offsets;
-  logic [2:0]          flow_set;
+  logic [BUSY_BITS-1:0] wb_busy;
+  logic [TAG_BITS-1:0]  wb_pick_clock;
+  clock_row_t           wb_pick_effective;
+  logic [TAG_BITS-1:0]  wb_pick_vclock;
+  queue_state_t        status;
+  queue_state_t        next_status;
   logic [TAG_BITS-1:0] flow_clock;
-  logic [TAG_BITS-1:0] flow_lag;
   logic [BUSY_BITS-1:0] flow_busy;
   logic [TAG_BITS-1:0] ahead;
   logic [TAG_BITS-1:0] start_tag;
@@ -486,28 +530,26 @@ module tm_sched
   logic                remove;
   logic                write_queue;
   logic                pick_found;
+  logic [BUSY_BITS-1:0] next_busy;
+  clock_row_t          pick_clocks;
+  clock_row_t          pick_offsets;
+  clock_row_t          pick_effective;
+  logic [TAG_BITS-1:0] floor_vclock;
 
   assign pick_found = ex_op.kind == OP_PICK && ex_pick.found;
   assign product    = (LEN_BITS+IW_BITS)'(ex_multiply_len) * (LEN_BITS+IW_BITS)'(ex_multiply_iw);
 
   always_comb begin
-    state = ex_forward ? wb_state : ex_state;
-    group = ex_group_forward ? wb_group : ex_group;
-
-    clocks  = group.clocks;
-    offsets = group.offsets;
-    set_busy = group.busy;
+    status     = ex_forward ? wb_state.status : ex_state.status;
+    flow_clock = ex_clock_forward ? wb_pick_clock : ex_flow_clock;
+    flow_busy  = ex_busy_forward ? wb_busy : ex_flow_busy;
 
     // Activation start tag
-    flow_set   = set_of(state.settings.bonded, state.settings.slot);
-    flow_clock = clocks[flow_set];
-    flow_lag   = flow_clock + offsets[flow_set] - group.vclock;
-    flow_busy  = set_busy[flow_set];
-    ahead      = state.status.tag - flow_clock;
-    start_tag  = (ahead <= MAX_INCREMENT) ? state.status.tag : flow_clock;
+    ahead      = status.tag - flow_clock;
+    start_tag  = (ahead <= MAX_INCREMENT) ? status.tag : flow_clock;
     finish_tag = ex_pick.start + TAG_BITS'(product);
 
-    next_state  = state;
+    next_status = status;
     activate    = 1'b0;
     insert      = 1'b0;
     remove      = 1'b0;
@@ -515,117 +557,171 @@ module tm_sched
     case (ex_op.kind)
       OP_ARRIVAL: begin
         write_queue = 1'b1;
-        if (state.status.pending) begin
-          if (state.status.count == '0) next_state.status.saved = ex_op.len;
-        end else if (state.status.count == '0) begin
-          next_state.status.tag  = start_tag;
-          next_state.status.head = ex_op.len;
+        if (status.pending) begin
+          if (!status.nonempty) next_status.saved = ex_op.len;
+        end else if (!status.nonempty) begin
+          next_status.tag  = start_tag;
+          next_status.head = ex_op.len;
           activate = 1'b1;
           insert   = 1'b1;
         end
-        next_state.status.count = state.status.count + 1'b1;
+        next_status.count    = status.count + 1'b1;
+        next_status.nonempty = 1'b1;
       end
       OP_REPLY: begin
         write_queue = 1'b1;
-        next_state.status.pending = 1'b0;
+        next_status.pending = 1'b0;
         if (ex_op.aux == '0) begin
-          next_state.status.count = '0;
-        end else if (state.status.count != '0) begin
-          next_state.status.head = (ex_op.len != '0) ? ex_op.len : state.status.saved;
+          next_status.count    = '0;
+          next_status.nonempty = 1'b0;
+        end else if (status.nonempty) begin
+          next_status.head = (ex_op.len != '0) ? ex_op.len : status.saved;
           insert = 1'b1;
         end
       end
       OP_ANNOUNCE: begin
         write_queue = 1'b1;
-        next_state.status.count   = ex_op.aux;
-        next_state.status.pending = 1'b0;
-        next_state.status.tag     = start_tag;
-        next_state.status.head    = ex_op.len;
+        next_status.count    = ex_op.aux;
+        next_status.nonempty = ex_op.aux != '0;
+        next_status.pending  = 1'b0;
+        next_status.tag      = start_tag;
+        next_status.head     = ex_op.len;
         activate = 1'b1;
         insert   = 1'b1;
-      end
-      OP_CONFIG: begin
-        next_state.settings = ex_op.settings;
       end
       OP_PICK: begin
         if (ex_pick.found) begin
           write_queue = 1'b1;
-          next_state.status.tag     = finish_tag;
-          next_state.status.count   = state.status.count - 1'b1;
-          next_state.status.pending = 1'b1;
-          next_state.status.seq     = state.status.seq + 1'b1;
+          next_status.tag      = finish_tag;
+          next_status.count    = status.count - 1'b1;
+          next_status.nonempty = !ex_pick_last;
+          next_status.pending  = 1'b1;
+          next_status.seq      = status.seq + 1'b1;
           remove = 1'b1;
         end
       end
       default: ;
     endcase
 
-    // Busy count of the flow's set, and the lift of a set that wakes up
-    counted      = state.status.pending || state.status.count != '0;
-    counted_next = next_state.status.pending || next_state.status.count != '0;
-    next_busy    = set_busy;
-    next_offsets = offsets;
-    if (ex_op.kind != OP_PICK) begin
-      next_busy[flow_set] = flow_busy + BUSY_BITS'(counted_next) - BUSY_BITS'(counted);
-    end
-    if (activate && flow_busy == BUSY_BITS'(counted) && $signed(flow_lag) < 0) begin
-      next_offsets[flow_set] = group.vclock - flow_clock;
-    end
+    // A set is busy while any of its flows is in its tree or has a pick pending
+    counted      = status.pending || status.nonempty;
+    counted_next = next_status.pending || next_status.nonempty;
+    next_busy    = flow_busy + BUSY_BITS'(counted_next) - BUSY_BITS'(counted);
 
     // Pick clocks, then keep every set within the lag limit of the group clock
-    picked_clocks = clocks;
-    picked_clocks[ex_pick.set] = ex_pick_clock;
+    floor_vclock = ex_pick_vclock - LAG_LIMIT;
     for (int s = 0; s < SETS_PER_GROUP; s++) begin
+      logic [TAG_BITS-1:0] set_clock;
+      logic [TAG_BITS-1:0] set_effective;
       logic [TAG_BITS-1:0] lag;
-      lag = picked_clocks[s] + offsets[s] - ex_pick_vclock;
-      clamped_offsets[s] = ($signed(lag) < LAG_FLOOR) ? ex_pick_vclock - LAG_LIMIT - picked_clocks[s]
-                                                      : offsets[s];
+      set_clock     = (3'(s) == ex_op.set) ? ex_pick_clock : ex_clocks[s];
+      set_effective = (3'(s) == ex_op.set) ? ex_pick_effective : ex_effective[s];
+      lag           = set_effective - ex_pick_vclock;
+      pick_clocks[s]    = set_clock;
+      pick_offsets[s]   = ($signed(lag) < LAG_FLOOR) ? floor_vclock - set_clock : ex_offsets[s];
+      pick_effective[s] = ($signed(lag) < LAG_FLOOR) ? floor_vclock : set_effective;
     end
-
-    if (pick_found) next_group = {picked_clocks, clamped_offsets, ex_pick_vclock, set_busy};
-    else next_group = {clocks, next_offsets, group.vclock, next_busy};
   end
 
-  // Group state
+  // Write-back
+  logic [TAG_BITS-1:0]  wb_finish;
+  logic [LEN_BITS-1:0]  wb_len;
+  logic [15:0]          wb_seq;
+  logic                 wb_insert;
+  logic                 wb_remove;
+  logic                 wb_queue_write;
+  logic                 wb_activate;
+  logic                 wb_quiet_set;
+  logic [TAG_BITS-1:0]  wb_flow_clock;
+  logic [TAG_BITS-1:0]  wb_flow_effective;
+  logic [TAG_BITS-1:0]  wb_flow_vclock;
+
+  always_ff @(posedge clk) begin
+    wb_op             <= ex_op;
+    wb_pick           <= ex_pick;
+    wb_state          <= {next_status, ex_op.kind == OP_CONFIG ? ex_op.settings : ex_state.settings};
+    wb_finish         <= finish_tag;
+    wb_len            <= status.head;
+    wb_seq            <= status.seq;
+    wb_insert         <= insert;
+    wb_remove         <= remove;
+    wb_queue_write    <= write_queue;
+    wb_busy           <= next_busy;
+    wb_pick_clock     <= ex_pick_clock;
+    wb_pick_effective <= pick_effective;
+    wb_pick_vclock    <= ex_pick_vclock;
+    wb_activate       <= activate;
+    wb_quiet_set      <= flow_busy == BUSY_BITS'(counted);
+    wb_flow_clock     <= flow_clock;
+    wb_flow_effective <= ex_group_forward ? wb_pick_effective[ex_op.set] : ex_flow_effective;
+    wb_flow_vclock    <= ex_group_forward ? wb_pick_vclock : ex_vclock;
+    if (rst) wb_op.valid <= 1'b0;
+  end
+
+  // A set that wakes up starts at the group clock. The lift is written one stage late: no
+  // operation in between can read this set's offset, because the activating flow keeps the
+  // set busy and picks of the group are held.
+  logic lift;
+  assign lift = wb_op.valid && wb_activate && wb_quiet_set && tag_before(wb_flow_effective, wb_flow_vclock);
+
+  // Group registers
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : group_state
+    logic [TAG_BITS-1:0] vclock;
+
+    for (genvar s = 0; s < SETS_PER_GROUP; s++) begin : set_state
+      logic [TAG_BITS-1:0]  clock;
+      logic [TAG_BITS-1:0]  offset;
+      logic [TAG_BITS-1:0]  effective;
+      logic [BUSY_BITS-1:0] busy_count;
+
+      always_ff @(posedge clk) begin
+        if (rst || clear_start) begin
+          clock      <= '0;
+          offset     <= '0;
+          effective  <= '0;
+          busy_count <= '0;
+        end else begin
+          if (ex_op.valid && pick_found && ex_op.group == GROUP_BITS'(g)) begin
+            clock     <= pick_clocks[s];
+            offset    <= pick_offsets[s];
+            effective <= pick_effective[s];
+          end else if (lift && wb_op.group == GROUP_BITS'(g) && wb_op.set == 3'(s)) begin
+            offset    <= wb_flow_vclock - wb_flow_clock;
+            effective <= wb_flow_vclock;
+          end
+          if (ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == GROUP_BITS'(g) && ex_op.set == 3'(s)) begin
+            busy_count <= next_busy;
+          end
+        end
+      end
+
+      assign clock_rows[g][s]     = clock;
+      assign offset_rows[g][s]    = offset;
+      assign effective_rows[g][s] = effective;
+      assign busy_rows[g][s]      = busy_count;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || clear_start) vclock <= '0;
+      else if (ex_op.valid && pick_found && ex_op.group == GROUP_BITS'(g)) vclock <= ex_pick_vclock;
+    end
+
+    assign vclocks[g] = vclock;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear_start) begin
-      groups      <= '0;
       outstanding <= '0;
     end else if (ex_op.valid) begin
-      groups[ex_op.group] <= next_group;
       if (pick_found) begin
         outstanding[ex_op.group] <= 1'b1;
-      end else if ((ex_op.kind == OP_REPLY || ex_op.kind == OP_ANNOUNCE) && state.status.pending) begin
+      end else if ((ex_op.kind == OP_REPLY || ex_op.kind == OP_ANNOUNCE) && status.pending) begin
         outstanding[ex_op.group] <= 1'b0;
       end
     end
   end
 
   assign picks_outstanding = |outstanding;
-
-  // Write-back
-  logic [TAG_BITS-1:0] wb_finish;
-  logic [LEN_BITS-1:0] wb_len;
-  logic [15:0]         wb_seq;
-  logic                wb_insert;
-  logic                wb_remove;
-  logic [2:0]          wb_tree_set;
-  logic                wb_queue_write;
-
-  always_ff @(posedge clk) begin
-    wb_op          <= ex_op;
-    wb_pick        <= ex_pick;
-    wb_state       <= next_state;
-    wb_group       <= next_group;
-    wb_finish      <= finish_tag;
-    wb_len         <= state.status.head;
-    wb_seq         <= state.status.seq;
-    wb_insert      <= insert;
-    wb_remove      <= remove;
-    wb_tree_set    <= remove ? ex_pick.set : flow_set;
-    wb_queue_write <= write_queue;
-    if (rst) wb_op.valid <= 1'b0;
-  end
 
   assign queue_write  = wb_op.valid && wb_queue_write;
   assign config_write = wb_op.valid && wb_op.kind == OP_CONFIG;
@@ -635,9 +731,9 @@ module tm_sched
     .rst           (rst),
     .update_valid  (wb_op.valid && (wb_insert || wb_remove)),
     .update_group  (wb_op.group),
-    .update_set    (wb_tree_set),
+    .update_set    (wb_op.set),
     .update_member (wb_op.flow[MEMBER_BITS-1:0]),
-    .update_leaf   ({wb_insert, wb_tree_set, wb_state.status.tag}),
+    .update_leaf   ({wb_insert, wb_op.set, wb_state.status.tag}),
     .sweep_valid   (sweep_active),
     .sweep_addr    (sweep_addr),
     .roots_clear   (clear_start),
@@ -675,7 +771,7 @@ module tm_sched
           trace_data.res_len  <= wb_len;
           trace_data.tag_s    <= wb_pick.start;
           trace_data.tag_f    <= wb_finish;
-          trace_data.vclock   <= wb_group.vclock;
+          trace_data.vclock   <= wb_pick_vclock;
         end
       end
     end

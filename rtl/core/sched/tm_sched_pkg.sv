@@ -19,7 +19,9 @@ package tm_sched_pkg;
     logic [TAG_BITS-1:0] tag;
   } leaf_t;
 
+  // nonempty mirrors count != 0, so the engine's loop needs no zero test
   typedef struct packed {
+    logic                  nonempty;
     logic [COUNT_BITS-1:0] count;
     logic                  pending;
     logic [LEN_BITS-1:0]   saved;
