@@ -172,6 +172,27 @@ def traffic_checks(folder, checks):
                 earliest_later = t if earliest_later is None else min(earliest_later, t)
     figures["order_rf_worst_ns"] = rf_worst
 
+    # Receive counters of each port, unless a reset of sys_clk cleared them
+    registers = {}
+    register_log = Path(folder) / "registers.log"
+    if register_log.exists():
+        for line in register_log.read_text().splitlines():
+            t, address, value = line.split()
+            registers[int(address, 16)] = int(value, 16)
+    sys_reset = any(e["kind"] == "reset_write" and e["arg"] == 2 for e in events)
+    if checks.get("receive_counters", True) and not sys_reset:
+        names = ["good frames", "good bytes", "bad FCS", "runts", "oversize", "FIFO overflow",
+                 "receive errors", "cut by reset"]
+        for port in (0, 1):
+            expected = summary[f"port{port}_counters"]
+            for index, name in enumerate(names):
+                address = 0x0020 + 0x10 * port + index
+                if address not in registers:
+                    failures.append(f"receive counter {address:04x} was not read")
+                elif registers[address] != expected[index]:
+                    failures.append(f"port {port} counts {registers[address]} {name}, "
+                                    f"the testbench sent {expected[index]}")
+
     # Limits
     figures["latency_worst_ns"] = summary["latency_worst_ns"]
     figures["order_worst_ns"] = summary["order_worst_ns"]

@@ -312,6 +312,8 @@ class Generator:
                 raise ValueError(f"unknown event {action}")
 
         # Drain: sources done, every descriptor back, then a quiet link
+        last = max([f[0] for p in (0, 1) for f in self.frames[p]] + [origin_ns])
+        self.commands.append(f"at {last:.0f}")
         limit = checks.get("drain_limit_us", 3000.0) * 1000.0
         self.commands.append(f"drain 20000 {limit:.0f}")
         if checks.get("free_descriptors", True):

@@ -15,6 +15,7 @@ module rgmii_source
   int          done_len;
   int          done_status;
   int          done_vlan;
+  bit          done_cut;
   real         done_time;
   int          sent_count = 0;
   bit          exhausted = 0;
@@ -100,7 +101,8 @@ module rgmii_source
     fetch_next();
   endtask
 
-  task automatic report(input int status, input int length);
+  task automatic report(input int status, input int length, input bit cut);
+    done_cut    = cut;
     done_id     = frame_id;
     done_len    = length;
     done_status = status;
@@ -125,7 +127,7 @@ module rgmii_source
       busy = 0;
       cut_request = 0;
       gap_left = 0;
-      if (position > 8) report(ST_BADFCS, position - 8);
+      if (position > 8) report(ST_BADFCS, position - 8, 1);
     end
     cut_request = 0;
 
@@ -205,7 +207,7 @@ module rgmii_source
       rxc = 1'b0;
       if (pending_last) begin
         busy = 0;
-        report(frame_kind, frame_len);
+        report(frame_kind, frame_len, 0);
       end
       wait_until(edge_ns + half / 2.0);
       next_symbol(data, valid, error);

@@ -182,6 +182,8 @@ module tb_top;
   int     latency_unmatched = 0;
   bit     reset_window = 0;
   int     frames_by_status [0:4];
+  int     port_frames [0:1][0:7];
+  longint port_good_bytes [0:1];
 
   initial begin
     for (int f = 0; f < 4096; f++) begin
@@ -189,16 +191,34 @@ module tb_top;
       pending_tail[f] = 0;
     end
     for (int s = 0; s < 5; s++) frames_by_status[s] = 0;
+    for (int p = 0; p < 2; p++) begin
+      port_good_bytes[p] = 0;
+      for (int i = 0; i < 8; i++) port_frames[p][i] = 0;
+    end
   end
 
   task automatic clear_pending();
     for (int f = 0; f < 4096; f++) pending_head[f] = pending_tail[f];
   endtask
 
-  task automatic frame_sent(input logic [31:0] id, input int length, input int status,
-                            input real when);
+  // Receive counter index of each frame status, as in the register map
+  function automatic int receive_counter(input int status, input bit cut);
+    if (cut) return 7;
+    case (status)
+      ST_GOOD:     return 0;
+      ST_BADFCS:   return 2;
+      ST_RUNT:     return 3;
+      ST_OVERSIZE: return 4;
+      default:     return 6;
+    endcase
+  endfunction
+
+  task automatic frame_sent(input int port, input logic [31:0] id, input int length,
+                            input int status, input bit cut, input real when);
     int flow;
     frames_by_status[status]++;
+    port_frames[port][receive_counter(status, cut)]++;
+    if (status == ST_GOOD && !cut) port_good_bytes[port] += length;
     flow = int'(id[31:20]);
     if (status != ST_GOOD || flow == 4095 || reset_window) return;
     if (pending_tail[flow] - pending_head[flow] >= PENDING) begin
@@ -212,9 +232,11 @@ module tb_top;
   endtask
 
   always @(u_rgmii0.done_count)
-    frame_sent(u_rgmii0.done_id, u_rgmii0.done_len, u_rgmii0.done_status, u_rgmii0.done_time);
+    if (u_rgmii0.done_count != 0) frame_sent(0, u_rgmii0.done_id, u_rgmii0.done_len, u_rgmii0.done_status, u_rgmii0.done_cut,
+               u_rgmii0.done_time);
   always @(u_rgmii1.done_count)
-    frame_sent(u_rgmii1.done_id, u_rgmii1.done_len, u_rgmii1.done_status, u_rgmii1.done_time);
+    if (u_rgmii1.done_count != 0) frame_sent(1, u_rgmii1.done_id, u_rgmii1.done_len, u_rgmii1.done_status, u_rgmii1.done_cut,
+               u_rgmii1.done_time);
 
   task automatic arrival_seen(input int flow, input int length, input bit dropped);
     while (pending_head[flow] != pending_tail[flow]) begin
@@ -605,6 +627,10 @@ module tb_top;
     $fdisplay(fd, "  \"frames_in\": {\"good\": %0d, \"badfcs\": %0d, \"runt\": %0d, \"oversize\": %0d, \"rxerr\": %0d},",
               frames_by_status[ST_GOOD], frames_by_status[ST_BADFCS], frames_by_status[ST_RUNT],
               frames_by_status[ST_OVERSIZE], frames_by_status[ST_RXERR]);
+    for (int p = 0; p < 2; p++)
+      $fdisplay(fd, "  \"port%0d_counters\": [%0d, %0d, %0d, %0d, %0d, %0d, %0d, %0d],", p,
+                port_frames[p][0], port_good_bytes[p], port_frames[p][2], port_frames[p][3],
+                port_frames[p][4], port_frames[p][5], port_frames[p][6], port_frames[p][7]);
     $fdisplay(fd, "  \"packets_out\": %0d,", u_mod.packets);
     $fdisplay(fd, "  \"bad_packets\": %0d,", u_mod.bad_packets);
     $fdisplay(fd, "  \"link_words\": %0d,", u_mod.link_words);

@@ -1,0 +1,338 @@
+#!/usr/bin/env python3
+"""Run the top-level smoke scenario on the synthesized netlist of variant A."""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from collections import Counter
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tb"))
+import checks  # noqa: E402
+import gen  # noqa: E402
+import run_tests  # noqa: E402
+
+HERE = ROOT / "tb" / "netlist"
+BUILD = ROOT / "build" / "netlist"
+JOINED = ROOT / "build" / "flow" / "a" / "joined.json"
+SCENARIO = ROOT / "tests" / "cases" / "tb" / "smoke.toml"
+
+# Cells that write_verilog turns into plain expressions or drops
+INLINE_CELLS = {"$_TBUF_", "$scopeinfo"}
+
+# Domain resets in the bit order of the domain reset register, by tm_clocking instance and
+# by the net name the RTL probes use
+DOMAIN_RESETS = [
+    ("RGMII0", "u_rgmii0_rst", "rgmii0_rx_rst"),
+    ("RGMII1", "u_rgmii1_rst", "rgmii1_rx_rst"),
+    ("SYS", "u_sys_rst", "sys_rst"),
+    ("SCHED", "u_sched_rst", "sched_rst"),
+    ("EGRESS", "u_egress_rst", "egress_rst"),
+    ("CREDIT", "u_credit_rst", "credit_rst"),
+]
+
+
+class Failure(Exception):
+    pass
+
+
+def run(command, log, **options):
+    started = time.time()
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, **options)
+    log.write_text(result.stdout + result.stderr)
+    return result, time.time() - started
+
+
+def require_tools():
+    missing = [tool for tool in ("yosys", "yosys-config", "verilator") if shutil.which(tool) is None]
+    if missing:
+        raise Failure(f"missing tool: {' '.join(missing)}")
+    for path in (JOINED, SCENARIO):
+        if not path.exists():
+            raise Failure(f"missing file: {path.relative_to(ROOT)} (make synth-a writes the netlist)")
+    datdir = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                 check=True).stdout.strip())
+    cells = datdir / "ecp5" / "cells_sim.v"
+    if not cells.exists():
+        raise Failure(f"missing file: {cells}")
+    return cells
+
+
+def write_netlist():
+    netlist = BUILD / "tm_top.v"
+    result, seconds = run(["yosys", "-q", "-p", f"read_json {JOINED}; write_verilog -noattr {netlist}"],
+                          BUILD / "write_verilog.log")
+    if result.returncode != 0 or not netlist.exists():
+        raise Failure(f"yosys could not write the netlist, see {BUILD / 'write_verilog.log'}")
+    print(f"wrote {netlist.relative_to(ROOT)} in {seconds:.0f} s")
+    return netlist
+
+
+# Cell models
+
+def declared_modules(path, seen=None):
+    """Module names declared in a file and its includes, with a flag for blackbox stubs."""
+    seen = seen if seen is not None else set()
+    if path in seen:
+        return []
+    seen.add(path)
+    text = path.read_text()
+    found = []
+    for match in re.finditer(r'`include\s+"([^"]+)"|(\(\*[^*]*\*\)\s*)?\bmodule\s+(\\?\S+?)\s*[(#;]', text):
+        if match.group(1):
+            found += declared_modules(path.parent / match.group(1), seen)
+        else:
+            blackbox = bool(match.group(2)) and "blackbox" in match.group(2)
+            found.append((match.group(3).lstrip("\\"), blackbox, path))
+    return found
+
+
+def model_sources(cells_sim, leave_out):
+    """Model files in compile order. Verilator keeps the first declaration of a module."""
+    project = sorted(HERE.glob("ecp5/*.v")) + sorted((ROOT / "sim" / "ecp5").glob("*.v"))
+    project = [p for p in project if p.stem not in leave_out]
+    return project + [cells_sim]
+
+
+def check_cells(sources):
+    design = json.loads(JOINED.read_text())
+    top = design["modules"].get("tm_top")
+    if top is None:
+        raise Failure(f"{JOINED.relative_to(ROOT)} has no module tm_top")
+    counts = Counter(cell["type"] for cell in top["cells"].values())
+
+    models = {}
+    stubs = {}
+    for path in sources:
+        for name, blackbox, where in declared_modules(path):
+            if blackbox:
+                stubs.setdefault(name, where)
+            else:
+                models.setdefault(name, where)
+
+    missing = []
+    print(f"{'cell':<18} {'count':>7}  model")
+    for kind, count in sorted(counts.items()):
+        if kind in INLINE_CELLS:
+            source = "written as Verilog by yosys"
+        elif kind in models:
+            source = str(models[kind]).replace(str(ROOT) + "/", "")
+            if kind in stubs and source != str(stubs[kind]):
+                source += f" (ahead of the blackbox in {stubs[kind].name})"
+        else:
+            source = "none" + (f", {stubs[kind].name} has only a blackbox" if kind in stubs else "")
+            missing.append(kind)
+        print(f"{kind:<18} {count:>7}  {source}")
+    return counts, missing
+
+
+# Probes
+
+def domain_reset_nets(design):
+    """Find the output flop of each tm_domain_reset in the flattened netlist.
+
+    The rgmii receive resets lose their RTL names in synthesis, so every reset is found by
+    structure (the one flop set by its own hard reset synchronizer) and checked against the
+    RTL name where that name survives.
+    """
+    top = design["modules"]["tm_top"]
+    names = {}
+    for name, net in top["netnames"].items():
+        for bit in net["bits"]:
+            names.setdefault(bit, []).append((name, net["bits"].index(bit), len(net["bits"])))
+    by_name = {name: net["bits"] for name, net in top["netnames"].items()}
+
+    nets = {}
+    for domain, instance, rtl_name in DOMAIN_RESETS:
+        hard = by_name.get(f"u_shell.u_clocking.{instance}.u_hard_sync.rst_out")
+        if hard is None:
+            raise Failure(f"no hard reset synchronizer found for {instance}")
+        flops = [cell for cell in top["cells"].values()
+                 if cell["type"] == "TRELLIS_FF" and cell["connections"].get("LSR") == hard
+                 and cell["parameters"].get("REGSET", "").strip() == "SET"]
+        if len(flops) != 1:
+            raise Failure(f"{instance}: {len(flops)} flops are set by its hard reset, expected 1")
+        bit = flops[0]["connections"]["Q"][0]
+        candidates = sorted(names.get(bit, []), key=lambda entry: (entry[2] != 1, entry[0]))
+        if not candidates:
+            raise Failure(f"{instance}: the reset flop drives no named net")
+        rtl = by_name.get(f"u_shell.{rtl_name}")
+        if rtl is not None and rtl != [bit]:
+            raise Failure(f"{instance}: u_shell.{rtl_name} is not the net of its reset flop")
+        name, index, width = (f"u_shell.{rtl_name}", 0, 1) if rtl is not None else candidates[0]
+        nets[domain] = (name, index if width > 1 else None)
+    return nets
+
+
+def write_probes(design):
+    nets = domain_reset_nets(design)
+    top = design["modules"]["tm_top"]["netnames"]
+    for name in ("sched_clk", "ev_valid", "ev_ready", "ev_data"):
+        if name not in top:
+            raise Failure(f"net {name} is missing from the netlist")
+
+    # Escaped names end at white space, so each one is closed inside parentheses
+    def hier(net):
+        name, index = net
+        select = "" if index is None else f"[{index}]"
+        if re.search(r"[^A-Za-z0-9_]", name):
+            return f"(tb_top.u_dut.\\{name} {select})"
+        return f"tb_top.u_dut.{name}{select}"
+
+    lines = [
+        "// Generated by tb/netlist/run_netlist.py from the joined netlist of variant A",
+        "`define TB_SCHED_CLK     tb_top.u_dut.sched_clk",
+        "`define TB_EVENT_VALID   tb_top.u_dut.ev_valid",
+        "`define TB_EVENT_READY   tb_top.u_dut.ev_ready",
+        "`define TB_EVENT_DATA    tb_top.u_dut.ev_data",
+        "`define TB_TRACE_VALID   tb_netlist_pkg::traced(tb_top.u_dut.ev_valid, tb_top.u_dut.ev_ready, tb_top.u_dut.ev_data)",
+        "`define TB_TRACE_DATA    tb_netlist_pkg::trace_of(tb_top.u_dut.ev_data)",
+        "`define TB_TRACE_W_BONDED(aux) aux[13]",
+        "`define TB_TRACE_W_SLOT(aux)   aux[12:11]",
+    ]
+    for domain, _, _ in DOMAIN_RESETS:
+        lines.append(f"`define TB_RESET_{domain:<7} {hier(nets[domain])}")
+    (BUILD / "tb_probes.svh").write_text("\n".join(lines) + "\n")
+    for domain, _, _ in DOMAIN_RESETS:
+        name, index = nets[domain]
+        print(f"reset probe {domain.lower():<7} {name}{'' if index is None else f' [{index}]'}")
+
+
+# Build and run
+
+def build(netlist, sources, cells_sim, jobs):
+    out = BUILD / "verilator"
+    out.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--timescale", "1ns/1ps", "--top-module", "tb_top",
+               f"-I{BUILD}", "-Itb", "-Irtl/common", f"-I{cells_sim.parent}",
+               "--Mdir", str(out / "obj"), "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",
+               "--x-assign", "unique", "--x-initial", "unique"]
+    command += [str(p) for p in sources] + [str(netlist)]
+    command += [str(ROOT / "rtl" / "common" / "tm_pkg.sv"), str(HERE / "tb_netlist_pkg.sv")]
+    command += [str(ROOT / f) for f in run_tests.TB_FILES]
+    result, seconds = run(command, out / "build.log")
+    log = result.stdout + result.stderr
+    if result.returncode != 0:
+        print("\n".join(log.splitlines()[-30:]))
+        raise Failure(f"Verilator build failed, see {out / 'build.log'}")
+
+    # A duplicate module is only expected where a project model replaces a yosys stub
+    project = {p.stem for p in sources if p != cells_sim}
+    for name in re.findall(r"Duplicate declaration of module: '([^']+)'", log):
+        if name not in project:
+            raise Failure(f"module {name} is declared twice and no project model replaces it")
+    print(f"built {(out / 'obj' / 'tb_top').relative_to(ROOT)} in {seconds:.0f} s")
+    return out / "obj" / "tb_top", seconds
+
+
+def run_smoke(binary, time_limit):
+    scenario = gen.load(SCENARIO)
+    test = scenario["test"]
+    folder = BUILD / test["name"]
+    folder.mkdir(parents=True, exist_ok=True)
+    for old in folder.glob("*.log"):
+        old.unlink()
+    generator = gen.Generator(scenario, "A")
+    generator.build(folder)
+    command = [str(binary)] + generator.plusargs(folder) + [f"+{arg}" for arg in test.get("plusargs", [])]
+
+    failures = []
+    started = time.time()
+    try:
+        result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=time_limit)
+        output = result.stdout + result.stderr
+        if result.returncode != 0:
+            failures.append(f"simulator exit code {result.returncode}")
+    except subprocess.TimeoutExpired as expired:
+        output = expired.stdout.decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        failures.append(f"time limit of {time_limit} s reached")
+    wall = time.time() - started
+    (folder / "sim.log").write_text(output)
+
+    design_errors = [line for line in output.splitlines() if "%Error" in line or "Assertion failed" in line]
+    if design_errors:
+        failures.append(f"{len(design_errors)} assertion messages: {design_errors[0].strip()}")
+    if "TB PASS" not in output:
+        errors = [line for line in output.splitlines() if line.startswith("ERROR")][:5]
+        failures.append("testbench did not pass" + (": " + " / ".join(errors) if errors else ""))
+
+    figures = {}
+    if (folder / "summary.json").exists():
+        try:
+            found, figures = checks.traffic_checks(folder, scenario.get("checks", {}))
+            failures += found
+            found, more = checks.op_checks(folder, scenario.get("checks", {}),
+                                           gen.VARIANTS["A"]["flows_per_group"])
+            failures += found
+            figures.update(more)
+        except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
+            failures.append(f"log check could not run: {error}")
+        failures += run_tests.model_check(["check-traffic", str(folder)], folder, "check-traffic")
+    else:
+        failures.append("summary.json is missing")
+    return test["name"], failures, figures, wall, folder
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
+    parser.add_argument("--time-limit", type=int, default=3600, help="wall-clock limit of the run, s")
+    parser.add_argument("--cells-only", action="store_true", help="check the cell models and stop")
+    parser.add_argument("--leave-out", nargs="*", default=[], metavar="MODEL",
+                        help="drop these project models from the search, to see the cell check fail")
+    options = parser.parse_args()
+
+    BUILD.mkdir(parents=True, exist_ok=True)
+    results = []
+    try:
+        cells_sim = require_tools()
+        sources = model_sources(cells_sim, set(options.leave_out))
+        _, missing = check_cells(sources)
+    except Failure as error:
+        print(f"FAIL cell models: {error}")
+        print("0 passed, 2 failed")
+        return 1
+    if missing:
+        print(f"FAIL cell models: no simulation model for {' '.join(missing)}")
+    else:
+        print("PASS cell models")
+    results.append(not missing)
+    if options.cells_only:
+        passed = sum(results)
+        print(f"{passed} passed, {len(results) - passed} failed")
+        return 0 if all(results) else 1
+
+    try:
+        if missing:
+            raise Failure("not run, because a cell has no model")
+        netlist = write_netlist()
+        write_probes(json.loads(JOINED.read_text()))
+        binary, _ = build(netlist, sources, cells_sim, options.jobs)
+        print("note: the scheduler trace port is not in the netlist, so the operation trace is not "
+              "compared with the tag model (check-ops skipped)")
+        print("note: arrival to eligible is measured to the event handshake at the core boundary")
+        name, failures, figures, wall, folder = run_smoke(binary, options.time_limit)
+        shown = ", ".join(f"{k} {v}" for k, v in figures.items() if v is not None)
+        print(f"{'PASS' if not failures else 'FAIL'} {name} netlist ({wall:.0f} s) {shown}")
+        for failure in failures[:8]:
+            print(f"    {failure}")
+        print(f"    logs in {folder.relative_to(ROOT)}")
+        results.append(not failures)
+    except Failure as error:
+        print(f"FAIL smoke netlist: {error}")
+        results.append(False)
+
+    passed = sum(results)
+    print(f"{passed} passed, {len(results) - passed} failed")
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
