@@ -96,12 +96,13 @@ def apply_lock(path):
             if key not in cells:
                 raise SystemExit("shell lock: no cell %s in this image" % key)
             cell = cells[key]
-            if cell.bel is not None and str(cell.bel) == bel:
+            holder = ctx.getBoundBelCell(bel)
+            if holder is not None and holder.name == cell.name:
                 continue
+            if holder is not None:
+                raise SystemExit("shell lock: BEL %s for %s holds %s" % (bel, key, holder.name))
             if cell.bel is not None:
                 raise SystemExit("shell lock: %s is already on %s, lock says %s" % (key, cell.bel, bel))
-            if not ctx.checkBelAvail(bel):
-                raise SystemExit("shell lock: BEL %s for %s is taken" % (bel, key))
             ctx.bindBel(bel, cell, STRENGTH_LOCKED)
             bound += 1
     print("shell lock: bound %d shell cells from %s (%d shell cells have no stable name)"
