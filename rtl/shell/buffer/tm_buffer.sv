@@ -367,7 +367,16 @@ module tm_buffer
     end
   end
 
-  assign dispatch_ok = disp_fifo_valid && room_q && !clear_pending;
+  // The dispatch crossing is also seen through a register. A pop always leads into a step of
+  // several cycles, so the stale copy is never acted on, and a core reset blocks it at once.
+  logic disp_ready_q;
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) disp_ready_q <= 1'b0;
+    else         disp_ready_q <= disp_fifo_valid && !disp_fifo_pop;
+  end
+
+  assign dispatch_ok = disp_ready_q && room_q && !clear_pending && !core_down;
 
   function automatic shell_event_t make_event(input event_kind_t kind, input logic [11:0] flow,
                                               input logic [10:0] len, input logic [13:0] aux);

@@ -1,7 +1,8 @@
 // Controller for one 256 Mbit x32 SDR SDRAM at 125 MHz, CAS latency 3, burst length 1.
 // Two write lanes (one per ingress port) and one read queue. Writes always go first, and a
-// read is started or continued only while no write command waits, so every write queued
-// before a read has been issued when that read goes out. Reads run in chunks of at most 64
+// read is started or continued only while no write command waits. The check sees a command two
+// cycles after it is queued, which is far sooner than a read of the same slot can arrive, so
+// every write of a slot has been issued when its read goes out. Reads run in chunks of at most 64
 // beats. Each access opens one row, streams one column per cycle, and closes the row unless
 // the next command continues on the same row in the same direction.
 module tm_sdram_ctrl
@@ -176,19 +177,38 @@ module tm_sdram_ctrl
   logic [6:0] next_chunk;
   logic       read_possible;
 
-  assign writes_waiting = !(&lane_cmd_empty);
-  assign pick_lane      = lane_cmd_empty[lane_turn] ? !lane_turn : lane_turn;
-  assign pick_cmd       = lane_cmd[pick_lane];
+  // The idle decision starts from registered queue heads. A head is marked empty for one cycle
+  // after its pop, until the next entry has been registered.
+  logic [1:0]       lane_ready_q;
+  write_cmd_t [1:0] lane_head_q;
+  logic             read_ready_q;
+  read_cmd_t        read_head_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_ready_q <= '0;
+      read_ready_q <= 1'b0;
+    end else begin
+      lane_ready_q <= ~lane_cmd_empty & ~lane_cmd_pop;
+      read_ready_q <= !read_cmd_empty && !read_cmd_pop;
+    end
+    lane_head_q <= lane_cmd;
+    read_head_q <= read_head;
+  end
+
+  assign writes_waiting = |lane_ready_q;
+  assign pick_lane      = lane_ready_q[lane_turn] ? lane_turn : !lane_turn;
+  assign pick_cmd       = lane_head_q[pick_lane];
   // A counter reads 0 in the cycle after its command, so a spacing of T cycles needs T - 1
   assign can_activate   = since_active >= 4'(T_RC - 1) && since_precharge >= 4'(T_RP - 1) &&
                           since_refresh >= 4'(T_RFC - 1) && since_mode >= 4'(T_MRD - 1);
   assign can_refresh    = since_precharge >= 4'(T_RP - 1) && since_refresh >= 4'(T_RFC - 1) &&
                           since_mode >= 4'(T_MRD - 1);
 
-  assign next_read_words = read_active ? read_left : read_head.words;
+  assign next_read_words = read_active ? read_left : read_head_q.words;
   assign next_read_col   = read_active ? read_col : 9'd0;
   assign next_chunk      = (next_read_words >= 9'(CHUNK_WORDS)) ? 7'(CHUNK_WORDS) : next_read_words[6:0];
-  assign read_possible   = (read_active || !read_cmd_empty) && (read_credit >= 10'(next_chunk));
+  assign read_possible   = (read_active || read_ready_q) && (read_credit >= 10'(next_chunk));
 
   // Beats and continuation
   logic beat, last_beat;
@@ -351,16 +371,16 @@ module tm_sdram_ctrl
             end
           end else if (read_possible && can_activate) begin
             cmd_q        <= CMD_ACTIVE;
-            ba_q         <= (read_active ? read_desc[2:1] : read_head.desc[2:1]);
-            addr_q       <= {1'b0, (read_active ? read_desc[13:3] : read_head.desc[13:3])};
+            ba_q         <= (read_active ? read_desc[2:1] : read_head_q.desc[2:1]);
+            addr_q       <= {1'b0, (read_active ? read_desc[13:3] : read_head_q.desc[13:3])};
             since_active <= '0;
             op_write     <= 1'b0;
-            op_desc      <= read_active ? read_desc : read_head.desc;
+            op_desc      <= read_active ? read_desc : read_head_q.desc;
             op_col       <= next_read_col;
             op_left      <= next_chunk;
             op_release   <= 1'b0;
             read_active  <= 1'b1;
-            read_desc    <= read_active ? read_desc : read_head.desc;
+            read_desc    <= read_active ? read_desc : read_head_q.desc;
             read_col     <= next_read_col + 9'(next_chunk);
             read_left    <= next_read_words - 9'(next_chunk);
             state        <= S_BURST;

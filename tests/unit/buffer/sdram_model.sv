@@ -33,9 +33,9 @@ module sdram_model #(
 
   int     errors = 0;
   longint cycle = 0;
-  longint writes = 0, reads = 0, refreshes = 0, header_writes = 0;
+  longint writes = 0, reads = 0, refreshes = 0, header_writes = 0, word5_reads = 0;
   int     drop_write_at = -1;   // counts slot header writes
-  int     flip_write_at = -1;
+  int     flip_read_at = -1;    // counts reads of slot word 5
 
   bit          open_bank [4];
   int          open_row  [4];
@@ -134,7 +134,7 @@ module sdram_model #(
             if (col == 1 && header_writes == drop_write_at) begin
               // fault injection, the write is lost
             end else begin
-              mem[word_index(bank, open_row[bank], col)]   = (writes == flip_write_at) ? dq ^ 32'h1 : dq;
+              mem[word_index(bank, open_row[bank], col)]   = dq;
               fresh[word_index(bank, open_row[bank], col)] = 1;
             end
             if ($isunknown(dq)) fail("write data unknown");
@@ -146,6 +146,10 @@ module sdram_model #(
             fresh[word_index(bank, open_row[bank], col)] = 0;
             pipe_valid[0] = 1;
             pipe_data[0]  = mem[word_index(bank, open_row[bank], col)];
+            if (col == 5) begin
+              word5_reads++;
+              if (word5_reads == flip_read_at) pipe_data[0] = pipe_data[0] ^ 32'h1;
+            end
           end
         end
 

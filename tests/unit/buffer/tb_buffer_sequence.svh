@@ -226,7 +226,7 @@
       tag_received[t] = 0;
     end
 
-    if (fault == "data")    chip_a.flip_write_at = 2000;
+    if (fault == "data")    chip_a.flip_read_at = 300;
     if (fault == "rbw")     chip_b.drop_write_at = 200;
     if (fault == "timing")  chip_a.t_rcd = 4;
     if (fault == "refresh") chip_b.refresh_limit_ps = 64'd10_000_000;

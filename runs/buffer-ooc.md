@@ -36,7 +36,9 @@ The admission limits and the other port's open frame are registered next to the 
 SDRAM controllers the decision to keep a row open at the last beat is made from conditions
 registered a cycle earlier, write beats no longer wait on a data check (a write command is
 queued with or after its last word and reaches its first beat three cycles later), and the small
-FIFOs compare pointers for empty and full instead of subtracting them.
+FIFOs compare pointers for empty and full instead of subtracting them. Last, each controller
+decides its next access from registered queue heads (a head reads empty for one cycle after its
+pop), and the engine sees the dispatch crossing through a register as well.
 
 | Step | `sys_clk` | `sched_clk` |
 |---|---|---|
@@ -45,13 +47,20 @@ FIFOs compare pointers for empty and full instead of subtracting them.
 | room flags and limits registered | 95.7 MHz | 145.9 MHz |
 | table writes and events registered | 99.4 MHz | 164.3 MHz |
 | pointer compares in the small FIFOs | 109.2 MHz | 127.3 MHz |
+| registered queue heads in the controllers | 111.3 MHz | 150.9 MHz |
+| registered dispatch crossing | 125.7 MHz | 177.3 MHz |
+
+```
+ERROR: Max frequency for clock   'sys_clk': 125.66 MHz (FAIL at 165.00 MHz)
+Info: Max frequency for clock 'sched_clk': 177.30 MHz (PASS at 165.00 MHz)
+```
 
 ## Resources
 
 | Resource | Used |
 |---|---|
-| LUT4 (TRELLIS_COMB) | 4,650 |
-| flip-flops | 2,419 |
+| LUT4 (TRELLIS_COMB) | 4,651 |
+| flip-flops | 2,588 |
 | distributed RAM (TRELLIS_RAMW) | 87 |
 | DP16KD | 41 |
 
@@ -62,15 +71,14 @@ each.
 
 ## Open
 
-`sys_clk` is still short of 125 MHz. The worst path now starts at the write command FIFO of a
-controller, picks the lane, reads its head from distributed RAM and decides between refresh,
-release, write and read in the same cycle:
+`sys_clk` now meets 125 MHz out of context but not the 165 MHz target, so the margin that the
+full design needs is not there yet. The worst path runs from the word counter of an ingress port
+through the end-of-frame checks to the write enable of a command queue:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source u_sdram_a.g_lane[1].u_cmd.wr_ptr_TRELLIS_FF_Q_1.Q
-Info:      logic  0.18  4.23 Source u_sdram_a.g_lane[1].u_cmd.mem.0.1_DO_1_LUT4_Z.F
-Info:      setup  0.00  9.16 Source u_sdram_a.since_active_TRELLIS_FF_Q_2.DI
+Info:   clk-to-q  0.40  0.40 Source g_port[1].u_port.col_TRELLIS_FF_Q_1.Q
+Info:      setup  0.27  7.96 Source u_sdram_b.g_lane[1].u_cmd.mem.0.0$DPRAM_COMB3.WRE
 ```
 
-The next fix is a registered head for each command queue, so the idle decision starts from
-flops. Only seed 1 was run, and no hold report was checked.
+The next fix is to register the chunk-complete flag and the end checks in the port. Only seed 1
+was run, and no hold report was checked.

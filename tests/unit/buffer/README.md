@@ -34,7 +34,7 @@ arrival event reaches the core within 2 us of its END beat.
 
 | Fault | Test | Caught by |
 |---|---|---|
-| data | random | a flipped bit in one SDRAM write |
+| data | random | a flipped bit in one word read from an SDRAM |
 | rbw | random | a lost slot header write, seen as a read before write |
 | timing | random | tRCD taken as 4 cycles in the model |
 | refresh | random | a refresh limit of 10 us |
