@@ -14,7 +14,6 @@ module rgmii_source
   logic [31:0] done_id;
   int          done_len;
   int          done_status;
-  int          done_vlan;
   bit          done_cut;
   real         done_time;
   int          sent_count = 0;
@@ -106,7 +105,6 @@ module rgmii_source
     done_id     = frame_id;
     done_len    = length;
     done_status = status;
-    done_vlan   = frame_vlan;
     done_time   = $realtime;
     sent_count++;
     if (log_fd != 0)

@@ -49,6 +49,7 @@ def build(stub, jobs, coverage=False):
                "--x-assign", "unique", "--x-initial", "unique"]
     if coverage:
         command += ["--coverage-line"]
+    command += [str(ROOT / "tb" / "tb.vlt")]
     command += [str(f) for f in design] + [str(ROOT / f) for f in TB_FILES]
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)

@@ -154,11 +154,11 @@ module sdram_model #(
     close_bank(b, now);
   endtask
 
-  task automatic stop_read(input longint now);
+  task automatic stop_read();
     reading = 0;
   endtask
 
-  task automatic stop_write(input longint now);
+  task automatic stop_write();
     if (writing && burst_auto) begin
       auto_close[burst_bank] = 1;
       close_edge[burst_bank] = write_edge[burst_bank] + T_WR;
@@ -178,8 +178,8 @@ module sdram_model #(
     end
     if (now - act_edge[b] < T_RCD) fail($sformatf("tRCD: %s bank %0d %0d cycles after ACTIVE", is_write ? "WRITE" : "READ", b, now - act_edge[b]));
     if (auto_close[b]) fail($sformatf("column command to bank %0d during auto precharge", b));
-    if (reading) stop_read(now);
-    if (writing) stop_write(now);
+    if (reading) stop_read();
+    if (writing) stop_write();
     burst_bank  = b;
     burst_row   = bank_row[b];
     burst_start = addr_d[8:0];
@@ -232,7 +232,7 @@ module sdram_model #(
     end
     write_edge[burst_bank] = now;
     burst_index++;
-    if (burst_index == burst_size) stop_write(now);
+    if (burst_index == burst_size) stop_write();
   endtask
 
   // A WRITE ends any read burst, whose next two beats DQM must already have masked
@@ -313,23 +313,23 @@ module sdram_model #(
         last_act_any = now;
       end
       4'b0101: begin
-        if (writing) stop_write(now);
+        if (writing) stop_write();
         column_command(0, now);
       end
       4'b0100: begin
         cut_reads(now);
-        stop_read(now);
+        stop_read();
         column_command(1, now);
         write_step(now);
       end
       4'b0110: begin
-        stop_read(now);
-        if (writing) stop_write(now);
+        stop_read();
+        if (writing) stop_write();
       end
       4'b0010: begin
         count_precharge++;
-        if (reading && (addr_d[10] || ba_d == burst_bank)) stop_read(now);
-        if (writing && (addr_d[10] || ba_d == burst_bank)) stop_write(now);
+        if (reading && (addr_d[10] || ba_d == burst_bank)) stop_read();
+        if (writing && (addr_d[10] || ba_d == burst_bank)) stop_write();
         if (addr_d[10]) for (int b = 0; b < 4; b++) precharge(b, now);
         else precharge(ba_d, now);
       end

@@ -5,7 +5,6 @@ package tb_pkg;
   localparam logic [15:0] CREDIT_SYNC = 16'hF628;
   localparam int          MAX_PACKET = 1518;
   localparam int          MIN_PACKET = 60;
-  localparam int          ID_OFFSET = 18;
   localparam logic [15:0] TEST_ETHERTYPE = 16'h88B5;
 
   // Frame status codes, as in the frame logs

@@ -440,7 +440,10 @@ module tb_top;
     end
   endtask
 
+  // Sample away from the board clock edge, because the PLL outputs drift across it and a
+  // primitive model can pass an unknown for zero time while its clock changes
   always @(posedge clk_125) begin
+    #(2.7);
     if (xcheck_on) begin
       xcheck("rgmii0 transmit", $isunknown({rgmii0_txc, rgmii0_txd, rgmii0_tx_ctl}));
       xcheck("rgmii1 transmit", $isunknown({rgmii1_txc, rgmii1_txd, rgmii1_tx_ctl}));

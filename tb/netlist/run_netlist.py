@@ -23,8 +23,8 @@ BUILD = ROOT / "build" / "netlist"
 JOINED = ROOT / "build" / "flow" / "a" / "joined.json"
 SCENARIO = ROOT / "tests" / "cases" / "tb" / "smoke.toml"
 
-# Cells that write_verilog turns into plain expressions or drops
-INLINE_CELLS = {"$_TBUF_", "$scopeinfo"}
+# Cells that write_verilog drops
+INLINE_CELLS = {"$scopeinfo"}
 
 # Domain resets in the bit order of the domain reset register, by tm_clocking instance and
 # by the net name the RTL probes use
@@ -58,10 +58,11 @@ def require_tools():
             raise Failure(f"missing file: {path.relative_to(ROOT)} (make synth-a writes the netlist)")
     datdir = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
                                  check=True).stdout.strip())
-    cells = datdir / "ecp5" / "cells_sim.v"
-    if not cells.exists():
-        raise Failure(f"missing file: {cells}")
-    return cells
+    models = [datdir / "ecp5" / "yosys_models.v", datdir / "simcells.v"]
+    for path in models:
+        if not path.exists():
+            raise Failure(f"missing file: {path}")
+    return models
 
 
 def write_netlist():
@@ -93,11 +94,11 @@ def declared_modules(path, seen=None):
     return found
 
 
-def model_sources(cells_sim, leave_out):
+def model_sources(yosys_models, leave_out):
     """Model files in compile order. Verilator keeps the first declaration of a module."""
     project = sorted(HERE.glob("ecp5/*.v")) + sorted((ROOT / "sim" / "ecp5").glob("*.v"))
     project = [p for p in project if p.stem not in leave_out]
-    return project + [cells_sim]
+    return project + yosys_models
 
 
 def check_cells(sources):
@@ -120,7 +121,7 @@ def check_cells(sources):
     print(f"{'cell':<18} {'count':>7}  model")
     for kind, count in sorted(counts.items()):
         if kind in INLINE_CELLS:
-            source = "written as Verilog by yosys"
+            source = "dropped by write_verilog"
         elif kind in models:
             source = str(models[kind]).replace(str(ROOT) + "/", "")
             if kind in stubs and source != str(stubs[kind]):
@@ -137,9 +138,9 @@ def check_cells(sources):
 def domain_reset_nets(design):
     """Find the output flop of each tm_domain_reset in the flattened netlist.
 
-    The rgmii receive resets lose their RTL names in synthesis, so every reset is found by
-    structure (the one flop set by its own hard reset synchronizer) and checked against the
-    RTL name where that name survives.
+    The rgmii receive resets lose their RTL names in synthesis. Those are found by structure,
+    as the one flop that the hard reset synchronizer of the domain sets. The other resets keep
+    their names, which are checked against the same structure.
     """
     top = design["modules"]["tm_top"]
     names = {}
@@ -156,16 +157,19 @@ def domain_reset_nets(design):
         flops = [cell for cell in top["cells"].values()
                  if cell["type"] == "TRELLIS_FF" and cell["connections"].get("LSR") == hard
                  and cell["parameters"].get("REGSET", "").strip() == "SET"]
-        if len(flops) != 1:
-            raise Failure(f"{instance}: {len(flops)} flops are set by its hard reset, expected 1")
-        bit = flops[0]["connections"]["Q"][0]
-        candidates = sorted(names.get(bit, []), key=lambda entry: (entry[2] != 1, entry[0]))
+        outputs = [cell["connections"]["Q"][0] for cell in flops]
+        rtl = by_name.get(f"u_shell.{rtl_name}")
+        if rtl is not None:
+            if len(rtl) != 1 or rtl[0] not in outputs:
+                raise Failure(f"{instance}: u_shell.{rtl_name} is not driven by a flop set by its hard reset")
+            nets[domain] = (f"u_shell.{rtl_name}", None)
+            continue
+        if len(outputs) != 1:
+            raise Failure(f"{instance}: {len(outputs)} flops are set by its hard reset, expected 1")
+        candidates = sorted(names.get(outputs[0], []), key=lambda entry: (entry[2] != 1, entry[0]))
         if not candidates:
             raise Failure(f"{instance}: the reset flop drives no named net")
-        rtl = by_name.get(f"u_shell.{rtl_name}")
-        if rtl is not None and rtl != [bit]:
-            raise Failure(f"{instance}: u_shell.{rtl_name} is not the net of its reset flop")
-        name, index, width = (f"u_shell.{rtl_name}", 0, 1) if rtl is not None else candidates[0]
+        name, index, width = candidates[0]
         nets[domain] = (name, index if width > 1 else None)
     return nets
 
@@ -206,12 +210,12 @@ def write_probes(design):
 
 # Build and run
 
-def build(netlist, sources, cells_sim, jobs):
+def build(netlist, sources, yosys_models, jobs):
     out = BUILD / "verilator"
     out.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "--top-module", "tb_top",
-               f"-I{BUILD}", "-Itb", "-Irtl/common", f"-I{cells_sim.parent}",
+               f"-I{BUILD}", "-Itb", "-Irtl/common", f"-I{yosys_models[0].parent}",
                "--Mdir", str(out / "obj"), "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",
                "--x-assign", "unique", "--x-initial", "unique"]
     command += [str(p) for p in sources] + [str(netlist)]
@@ -224,7 +228,7 @@ def build(netlist, sources, cells_sim, jobs):
         raise Failure(f"Verilator build failed, see {out / 'build.log'}")
 
     # A duplicate module is only expected where a project model replaces a yosys stub
-    project = {p.stem for p in sources if p != cells_sim}
+    project = {p.stem for p in sources if p not in yosys_models}
     for name in re.findall(r"Duplicate declaration of module: '([^']+)'", log):
         if name not in project:
             raise Failure(f"module {name} is declared twice and no project model replaces it")
@@ -292,8 +296,8 @@ def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     results = []
     try:
-        cells_sim = require_tools()
-        sources = model_sources(cells_sim, set(options.leave_out))
+        yosys_models = require_tools()
+        sources = model_sources(yosys_models, set(options.leave_out))
         _, missing = check_cells(sources)
     except Failure as error:
         print(f"FAIL cell models: {error}")
@@ -314,7 +318,7 @@ def main():
             raise Failure("not run, because a cell has no model")
         netlist = write_netlist()
         write_probes(json.loads(JOINED.read_text()))
-        binary, _ = build(netlist, sources, cells_sim, options.jobs)
+        binary, _ = build(netlist, sources, yosys_models, options.jobs)
         print("note: the scheduler trace port is not in the netlist, so the operation trace is not "
               "compared with the tag model (check-ops skipped)")
         print("note: arrival to eligible is measured to the event handshake at the core boundary")
