@@ -260,6 +260,7 @@ class Checker:
         self.errors = []
         self.warnings = []
         self.support_memo = {}
+        self.data_memo = {}
         self.origins = []
         self.origin_index = {}
         self.clock_of = {}
@@ -371,45 +372,49 @@ class Checker:
             return [], [b for _, b in self.net.pins(cell_name, "input")]
         raise CheckError(f"cell {cell_name} of type {kind} is not modelled")
 
-    def support(self, bit):
+    def support(self, bit, data_only=False):
+        """Origins in the cone of a net; data_only leaves out LUT RAM read addresses."""
         if not isinstance(bit, int):
             return frozenset()
-        if bit in self.support_memo:
-            return self.support_memo[bit]
+        memo = self.data_memo if data_only else self.support_memo
+        if bit in memo:
+            return memo[bit]
         stack = [(bit, None)]
         visiting = set()
         while stack:
             current, state = stack.pop()
-            if current in self.support_memo:
+            if current in memo:
                 continue
             if state is None:
                 origins, inputs = self.output_origin(current)
+                if data_only and origins and self.origins[origins[0]]["kind"] == "lutram":
+                    inputs = []
                 inputs = [b for b in inputs if isinstance(b, int)]
                 visiting.add(current)
                 stack.append((current, (origins, inputs)))
                 for b in inputs:
                     if b in visiting:
                         raise CheckError(f"combinational loop through net {self.net.name(b)}")
-                    if b not in self.support_memo:
+                    if b not in memo:
                         stack.append((b, None))
             else:
                 origins, inputs = state
                 result = set(origins)
                 for b in inputs:
-                    result |= self.support_memo[b]
-                self.support_memo[current] = frozenset(result)
+                    result |= memo[b]
+                memo[current] = frozenset(result)
                 visiting.discard(current)
-        return self.support_memo[bit]
+        return memo[bit]
 
     # Crossings
 
-    def pin_support(self, cell_name, prefixes):
-        key = (cell_name, prefixes)
+    def pin_support(self, cell_name, prefixes, data_only=False):
+        key = (cell_name, prefixes, data_only)
         if key not in self.pin_support_memo:
             result = set()
             for label, bit in self.net.pins(cell_name):
                 if pin_matches(label, prefixes):
-                    result |= self.support(bit)
+                    result |= self.support(bit, data_only)
             self.pin_support_memo[key] = frozenset(result)
         return self.pin_support_memo[key]
 
@@ -590,14 +595,24 @@ class Checker:
 
     def qualifier(self, cell_name, pin, source, destination):
         cell = self.net.cells[cell_name]
-        if cell["type"] == "DP16KD" and pin.startswith("port "):
-            frontier = self.pin_support(cell_name, ram_read_pins(cell, pin[-1]))
+        # The load must be gated by the qualifier. A path through a LUT RAM read address does
+        # not count, because the read pointer of a FIFO is itself advanced under the qualifier.
+        if cell["type"] == "DP16KD":
+            if pin.startswith("port "):
+                port = pin[-1]
+            else:
+                port = "A" if re.match(r"^(DI|AD|CE|OCE|WE|RST|CS)A", pin) else "B"
+            frontier = self.pin_support(cell_name, (f"CE{port}", f"OCE{port}"), data_only=True)
         elif cell["type"] == "TRELLIS_FF":
-            frontier = self.pin_support(cell_name, ("DI", "CE"))
+            enable = cell["connections"].get("CE", ["1"])
+            if isinstance(enable[0], int):
+                frontier = self.pin_support(cell_name, ("CE",), data_only=True)
+            else:
+                frontier = self.pin_support(cell_name, ("DI",), data_only=True)
         elif cell["type"] == "TRELLIS_DPR16X4":
-            frontier = self.pin_support(cell_name, ("DI", "WAD", "WRE"))
+            frontier = self.pin_support(cell_name, ("WRE",), data_only=True)
         else:
-            frontier = self.pin_support(cell_name, ("D", "D0", "D1", "D2", "D3"))
+            frontier = self.pin_support(cell_name, ("D", "D0", "D1", "D2", "D3"), data_only=True)
         members = self.chain_members.get((source, destination), {})
         seen = set()
         for _ in range(QUALIFIER_DEPTH + 1):
@@ -613,7 +628,7 @@ class Checker:
                 if origin["cell"] in members:
                     found.append((not members[origin["cell"]], self.register_name(origin["cell"])))
                 elif self.net.cells[origin["cell"]]["type"] == "TRELLIS_FF":
-                    following |= self.pin_support(origin["cell"], ("DI", "CE"))
+                    following |= self.pin_support(origin["cell"], ("DI", "CE"), data_only=True)
             if found:
                 return min(found)[1]
             frontier = following

@@ -139,6 +139,7 @@ def check_report(delays, report_path):
         raise BoundError(f"timing report {report_path} has no 'critical_paths' section")
     checked = 0
     problems = []
+    pessimistic = 0
     for path in report["critical_paths"]:
         for segment in path.get("path", []):
             source, target = segment["from"], segment["to"]
@@ -158,12 +159,14 @@ def check_report(delays, report_path):
                                 f"{target['cell']}.{target['port']} is missing from the SDF")
                 continue
             checked += 1
-            if abs(ours[1] - segment["delay"]) > REPORT_TOLERANCE:
+            if ours[1] - segment["delay"] > REPORT_TOLERANCE:
+                pessimistic += 1
+            elif segment["delay"] - ours[1] > REPORT_TOLERANCE:
                 problems.append(f"{segment['type']} {source['cell']}.{source['port']} -> {target['cell']}."
                                 f"{target['port']}: report {segment['delay']:.3f} ns, SDF {ours[1]:.3f} ns")
     if checked == 0:
         problems.append("the timing report has no path segments to compare with the SDF")
-    return checked, problems
+    return checked, pessimistic, problems
 
 
 # Paths
@@ -329,7 +332,7 @@ def number(value):
     return "" if value is None else f"{value:.3f}"
 
 
-def markdown(rows, checked, problems):
+def markdown(rows, checked, pessimistic, problems):
     lines = ["| From | To | Kind | Register | Paths | Latest (ns) | Skew (ns) | Bound (ns) | Result |",
              "|---|---|---|---|---|---|---|---|---|"]
     for row in sorted(rows, key=lambda r: (r["status"] != "FAIL", r["source"], r["destination"],
@@ -342,8 +345,8 @@ def markdown(rows, checked, problems):
     if checked is None:
         lines.append("The SDF was not compared with a nextpnr report.")
     else:
-        lines.append(f"The SDF agrees with {checked} segments of the nextpnr report, "
-                     f"{len(problems)} disagree.")
+        lines.append(f"Of {checked} segments of the nextpnr report, the SDF gives {pessimistic} a "
+                     f"larger delay and {len(problems)} a smaller one.")
     for problem in problems:
         lines.append(f"- {problem}")
     return "\n".join(lines) + "\n"
@@ -355,6 +358,7 @@ def main(argv=None):
     parser.add_argument("--sdf", help="SDF of the routed design, written by nextpnr --sdf")
     parser.add_argument("--routed", help="routed design (nextpnr --write), reloaded to write the SDF")
     parser.add_argument("--lpf", action="append", default=[], help="constraints for the reload")
+    parser.add_argument("--work", help="folder for the SDF and log of the reload")
     parser.add_argument("--report", help="nextpnr --report output, compared with the SDF")
     parser.add_argument("--timing", default=DEFAULT_TIMING, help="ECP5 timing database cells.json")
     parser.add_argument("--out", help="write the table here (Markdown)")
@@ -368,14 +372,15 @@ def main(argv=None):
             raise BoundError(f"{args.inventory} lists no crossings")
         sdf = args.sdf
         if sdf is None:
-            if not args.routed:
-                raise BoundError("give --sdf, or --routed to have nextpnr write one")
-            sdf = str(Path(args.routed).with_suffix(".sdf"))
+            if not args.routed or not args.work:
+                raise BoundError("give --sdf, or --routed and --work to have nextpnr write one")
+            sdf = str(Path(args.work) / "routed.sdf")
+            Path(args.work).mkdir(parents=True, exist_ok=True)
             write_sdf(args.routed, args.lpf, sdf)
         delays = Delays(sdf)
-        checked, problems = (None, [])
+        checked, pessimistic, problems = (None, 0, [])
         if args.report:
-            checked, problems = check_report(delays, args.report)
+            checked, pessimistic, problems = check_report(delays, args.report)
         rows = evaluate(inventory, PathFinder(delays, lutram_arc(args.timing)))
     except BoundError as error:
         print(f"route_bounds: FAIL: {error}", file=sys.stderr)
@@ -384,7 +389,7 @@ def main(argv=None):
         print(f"route_bounds: FAIL: input not understood ({type(error).__name__}: {error})", file=sys.stderr)
         return 2
 
-    table = markdown(rows, checked, problems)
+    table = markdown(rows, checked, pessimistic, problems)
     sys.stdout.write(table)
     if args.out:
         Path(args.out).parent.mkdir(parents=True, exist_ok=True)

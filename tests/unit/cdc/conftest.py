@@ -7,7 +7,7 @@ import pytest
 ROOT = Path(__file__).resolve().parents[3]
 CASES = ROOT / "tests" / "cases" / "cdc"
 LIBRARY = [ROOT / "rtl" / "common" / name for name in
-           ("tm_sync_bit.sv", "tm_reset_sync.sv", "tm_async_fifo.sv")]
+           ("tm_sync_bit.sv", "tm_reset_sync.sv", "tm_async_fifo.sv", "tm_sdpram.sv")]
 
 
 @pytest.fixture(scope="session")

@@ -78,6 +78,20 @@ def test_held_data_without_qualifier_fails(netlists):
     assert "unsynchronized crossing into word_b" in text
 
 
+def test_block_ram_address_from_fifo_passes(netlists):
+    netlist = netlists("fifo_to_bram", "fifo_to_bram.sv")
+    code, text = run(netlist)
+    assert code == 0, text
+    assert "LUT RAM read" in text and "u_table.mem" in text
+
+
+def test_block_ram_address_without_qualifier_fails(netlists):
+    netlist = netlists("fifo_to_bram_unqualified", "fifo_to_bram.sv", "fifo_to_bram_unqualified.sv")
+    code, text = run(netlist)
+    assert code == 1, text
+    assert "unsynchronized crossing into u_read.u_table.mem (ADB" in text
+
+
 def test_held_data_waiver_is_taken_with_its_reason(netlists):
     netlist = netlists("held_unqualified", "held_data.sv", "held_unqualified.sv")
     code, text = run(netlist, held=CASES / "held_waiver.csv")

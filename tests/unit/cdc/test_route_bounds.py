@@ -47,7 +47,7 @@ def test_gray_fifo_bounds_pass(routed_fifo):
     assert code == 0, text
     assert "| a | b | gray bus | u_fifo.wr_gray_meta | 4 |" in text
     assert "| b | a | gray bus | u_fifo.rd_gray_meta | 4 |" in text
-    assert ", 0 disagree." in text
+    assert "and 0 a smaller one." in text
     assert (folder / "bounds.md").read_text().startswith("| From |")
 
 
@@ -55,7 +55,8 @@ def test_reloaded_routed_design_gives_the_same_figures(routed_fifo, tmp_path):
     routed = tmp_path / "routed.json"
     shutil.copy(routed_fifo / "routed.json", routed)
     first = bounds(routed_fifo / "inventory.json", "--sdf", routed_fifo / "routed.sdf")
-    second = bounds(routed_fifo / "inventory.json", "--routed", routed, "--lpf", CASES / "gray_fifo.lpf")
+    second = bounds(routed_fifo / "inventory.json", "--routed", routed, "--lpf", CASES / "gray_fifo.lpf",
+                    "--work", tmp_path / "reload")
     assert first[0] == 0 and second[0] == 0, second[1]
     assert first[1] == second[1]
 
@@ -90,7 +91,7 @@ def test_sdf_disagreeing_with_report_fails(routed_fifo, tmp_path):
     changed.write_text(json.dumps(report))
     code, text = bounds(routed_fifo / "inventory.json", "--sdf", routed_fifo / "routed.sdf", "--report", changed)
     assert code == 1, text
-    assert ", 1 disagree." in text
+    assert "and 1 a smaller one." in text
 
 
 @pytest.mark.parametrize("content, message", [
@@ -125,5 +126,7 @@ def test_empty_inventory_fails(routed_fifo, tmp_path):
 def test_missing_inputs_fail(routed_fifo, tmp_path):
     code, text = bounds(routed_fifo / "inventory.json")
     assert code == 2 and "give --sdf" in text, text
+    code, text = bounds(routed_fifo / "inventory.json", "--routed", routed_fifo / "routed.json")
+    assert code == 2 and "--work" in text, text
     code, text = bounds(tmp_path / "absent.json", "--sdf", routed_fifo / "routed.sdf")
     assert code == 2 and "cannot read crossing inventory" in text, text
