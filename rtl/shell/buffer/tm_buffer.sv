@@ -304,6 +304,7 @@ module tm_buffer
     PICK_CLEAR,
     PICK_RELEASE,
     PICK_DISPATCH,
+    PICK_DISCARD,
     PICK_END,
     PICK_START,
     PICK_WALK
@@ -376,7 +377,13 @@ module tm_buffer
     else         disp_ready_q <= disp_fifo_valid && !disp_fifo_pop;
   end
 
-  assign dispatch_ok = disp_ready_q && room_q && !clear_pending && !core_down;
+  // After a reset of either side, every dispatch the core made before it saw EV_CLEAR is
+  // stale, so dispatches are dropped until the core's clear acknowledge (flow 0xFFF) arrives.
+  logic awaiting_ack, discard_ok, is_clear_ack;
+
+  assign is_clear_ack = disp_fifo_data.flow == NO_FLOW;
+  assign discard_ok   = disp_ready_q && !core_down && (awaiting_ack || is_clear_ack);
+  assign dispatch_ok  = disp_ready_q && room_q && !clear_pending && !core_down && !awaiting_ack && !is_clear_ack;
 
   function automatic shell_event_t make_event(input event_kind_t kind, input logic [11:0] flow,
                                               input logic [10:0] len, input logic [13:0] aux);
@@ -416,6 +423,7 @@ module tm_buffer
     if (state == E_IDLE) begin
       if (clear_pending && !core_down && ev_room_q) pick = PICK_CLEAR;
       else if (release_any)                       pick = PICK_RELEASE;
+      else if (discard_ok)                        pick = PICK_DISCARD;
       else if (dispatch_ok && ev_can)             pick = PICK_DISPATCH;
       else if ((|port_end_req) && ev_can)         pick = PICK_END;
       else if (|port_start_req)                   pick = PICK_START;
@@ -516,6 +524,7 @@ module tm_buffer
             next_wr_data_d = freed;
           end
           PICK_DISPATCH: disp_fifo_pop = 1'b1;
+          PICK_DISCARD:  disp_fifo_pop = 1'b1;
           PICK_END: begin
             if (!port_end_good[end_pick]) begin
               ev_push_d = !ev_discard;
@@ -600,6 +609,7 @@ module tm_buffer
       op_dispatch   <= 1'b0;
       init_flow     <= '0;
       clear_pending <= 1'b1;
+      awaiting_ack  <= 1'b1;
       walk_wanted   <= 1'b0;
       walk_active   <= 1'b0;
       walk_flow     <= '0;
@@ -639,6 +649,10 @@ module tm_buffer
               free_tail[freed_chip]    <= freed;
               linked_count[freed_chip] <= linked_count[freed_chip] + 1'b1;
               free_total               <= free_total + 1'b1;
+            end
+
+            PICK_DISCARD: begin
+              if (is_clear_ack) awaiting_ack <= 1'b0;
             end
 
             PICK_DISPATCH: begin
@@ -744,6 +758,7 @@ module tm_buffer
       // A core reset wipes its queue state, so it gets EV_CLEAR and a fresh walk
       if (core_down) begin
         clear_pending <= 1'b1;
+        awaiting_ack  <= 1'b1;
         walk_wanted   <= 1'b1;
         walk_active   <= 1'b0;
       end

@@ -274,6 +274,8 @@ module tb_buffer;
   int  announce_last = -1;
   bit  announced [4096];
   bit  expect_clear = 0;
+  bit  ack_due = 0;          // the core answers every EV_CLEAR with a clear acknowledge
+  bit  shell_awaits_ack = 1; // the shell drops dispatches from a reset until that acknowledge
   bit  sys_clear_due = 0;
   int  ready_percent = 80;
   int  dispatch_percent = 30;
@@ -420,6 +422,7 @@ module tb_buffer;
     case (ev.kind)
       EV_CLEAR: begin
         clears++;
+        ack_due = 1;
         if (!expect_clear) fail("EV_CLEAR without a reset");
         expect_clear = 0;
         // Events of frames ended before a sys reset are lost with the buffer
@@ -467,11 +470,25 @@ module tb_buffer;
       if (disp_valid && disp_ready) begin
         int f;
         f = disp_data.flow;
-        pending_tags[f][pending_wr[f] % 16] = disp_data.tag;
-        pending_wr[f]++;
-        outstanding++;
+        if (f == 12'hFFF) begin
+          shell_awaits_ack = 0;
+        end else if (shell_awaits_ack) begin
+          tag_state[disp_data.tag] = 3;
+        end else begin
+          pending_tags[f][pending_wr[f] % 16] = disp_data.tag;
+          pending_wr[f]++;
+          outstanding++;
+        end
         disp_valid <= 0;
       end
+
+      if (ack_due && (!disp_valid || disp_ready)) begin
+        disp_valid        <= 1;
+        disp_data.flow    <= 12'hFFF;
+        disp_data.channel <= '0;
+        disp_data.tag     <= '0;
+        ack_due = 0;
+      end else
 
       ev_ready <= ($time < hold_ready_until_ps) ? 1'b0 : ($urandom_range(99) < ready_percent);
 

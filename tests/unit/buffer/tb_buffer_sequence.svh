@@ -73,6 +73,7 @@
     sys_rst <= 1;
     #1;
     void_dispatches();
+    shell_awaits_ack = 1;
     for (int id = 0; id < MAX_FRAMES; id++)
       if (frame_valid[id] && (frame_state[id] == 0 || frame_state[id] == 1 || frame_state[id] == 4) &&
           frame_delivered[id] == 0)
@@ -94,6 +95,7 @@
     sched_rst <= 1;
     #1;
     void_dispatches();
+    shell_awaits_ack = 1;
     expect_clear   = 1;
     announce_phase = 1;
     announce_exact = exact;
