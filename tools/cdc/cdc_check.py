@@ -537,7 +537,9 @@ class Checker:
         driver = self.net.driver.get(cell["connections"]["DI"][0])
         if not driver or driver[1] != "Q" or not self.is_async_reg(driver[0]):
             return False
-        return self.domain(driver[0], "CLK") == self.domain(cell_name, "CLK")
+        previous = self.net.cells[driver[0]]["connections"]
+        return previous.get("LSR") == cell["connections"].get("LSR") and \
+            self.domain(driver[0], "CLK") == self.domain(cell_name, "CLK")
 
     def is_async_reg(self, cell_name):
         cell = self.net.cells[cell_name]
@@ -656,6 +658,10 @@ class Checker:
                 label = "block RAM read"
             elif "lutram" in kinds:
                 label = "LUT RAM read"
+            if pin in ("LSR", "RSTA", "RSTB"):
+                self.fail(group, f"unsynchronized crossing into {register} ({pin}), a reset "
+                                 f"that only a reset synchronizer may take from another domain")
+                continue
             row = self.waiver("held", source, destination, {register, cell_name})
             if row:
                 self.accept(group, f"{label}, listed", register, reason=row["reason"])

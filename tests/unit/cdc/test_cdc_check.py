@@ -117,6 +117,12 @@ def test_reset_from_other_domain_fails(netlists):
     assert "unsynchronized crossing into data_b (LSR)" in text
 
 
+def test_reset_from_other_domain_behind_synchronizer_fails(netlists):
+    code, text = run(design(netlists, "reset_after_sync"))
+    assert code == 1, text
+    assert "unsynchronized crossing into level_b (LSR)" in text
+
+
 def test_asynchronous_pin_needs_synchronizer(netlists, tmp_path):
     pins = tmp_path / "pins.csv"
     pins.write_text((CASES / "pins.csv").read_text().replace("data,a,", "data,async,"))
