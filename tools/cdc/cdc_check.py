@@ -464,6 +464,12 @@ class Checker:
                 if kind == "DP16KD" and self.unclocked(cell_name, clock_pin):
                     continue
                 sequential.append((cell_name, clock_pin, data_pins))
+            if kind in ("ODDRX2F", "IDDRX2F"):
+                fast, slow = self.domain(cell_name, "ECLK"), self.domain(cell_name, "SCLK")
+                if fast != slow and self.related(fast, slow):
+                    self.synchronous[(slow, fast)] += 1
+                elif fast != slow:
+                    raise CheckError(f"{cell_name}: gearing between unrelated clocks {slow} and {fast}")
         if not sequential:
             raise CheckError("the netlist has no clocked cells")
 
@@ -792,7 +798,8 @@ def print_inventory(checker, table, stream):
         print(f"{row['source']:18} {row['destination']:18} {row['kind']:24} {row['bits']:>5}  "
               f"{row['instance']}{extra}", file=stream)
     for (source, destination), count in sorted(checker.synchronous.items()):
-        print(f"{source:18} {destination:18} {'synchronous, timed':24} {count:>5}  (paths)", file=stream)
+        print(f"{source:18} {destination:18} {'synchronous, timed':24} {count:>5}  (paths or gearing cells)",
+              file=stream)
     for index, cell, pin in sorted(set(checker.clock_control), key=lambda item: (item[1], item[2])):
         print(f"{checker.origins[index]['domain']:18} {'clock control':18} {'clock control':24} "
               f"{'':>5}  {cell}.{pin} from {checker.origin_name(index)}", file=stream)
@@ -850,7 +857,8 @@ def write_rst(path, checker, table, netlist_label):
             f"     - {row['bits']}",
             f"     - {rst_cell(row['note'])}",
         ]
-    lines += ["", "Crossings between related clocks are timed by nextpnr like any other path.", "",
+    lines += ["", "Crossings between related clocks are timed by nextpnr like any other path. For",
+              "``edge_clk`` and ``egress_clk`` the count is the number of gearing primitives.", "",
               ".. list-table:: Synchronous crossings",
               "   :header-rows: 1", "", "   * - From", "     - To", "     - Paths"]
     for (source, destination), count in sorted(checker.synchronous.items()):

@@ -18,6 +18,15 @@ python3 tools/cdc/route_bounds.py build/signoff/a-run1/inventory.json \
 The netlist check takes about 7 s on variant A. The bound check reloads the routed design in
 nextpnr to have it write an SDF, which takes about 90 s, and then walks every crossing path.
 
+We take the figures from the SDF because the other outputs of nextpnr-ecp5 0.11 fall short. The
+`detailed_net_timings` section of `--report` (with `--detailed-timing-report`) gives the arrival
+time at every sink, but one net carries a single launch clock label for all its sinks, so an
+arrival cannot be tied to its source when a sink sees two domains. The Python API has
+`getNetinfoRouteDelay` for nets but no cell delays. The SDF has the routed delay of every sink
+pin and the arc of every cell, so the longest path from one source flop to one destination pin
+can be summed exactly. The check compares the SDF with every segment of the critical paths in
+the report.
+
 ## Crossings by domain pair
 
 The counts are for variant A. Two-flop and reset columns count first stages and chain stages,
