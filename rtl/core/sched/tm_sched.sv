@@ -161,6 +161,10 @@ module tm_sched
   logic [GROUP_BITS-1:0]                 group_rotate;
   logic                                  pick_any;
   logic [GROUP_BITS-1:0]                 pick_group;
+  logic [1:0]                            pick_slot;
+  logic                                  candidate_valid;
+  logic [GROUP_BITS-1:0]                 candidate_group;
+  logic [1:0]                            candidate_slot;
   logic [CHANNEL_BITS-1:0]               pick_channel;
 
   assign pick_req_ready = !busy && !head_clear;
@@ -184,7 +188,8 @@ module tm_sched
         if (wanted[k]) lower_slot = 2'(k);
       end
       group_slot[g]  = upper_any ? upper_slot : lower_slot;
-      group_ready[g] = wanted != '0 && hold[g] == '0 && !outstanding[g];
+      group_ready[g] = wanted != '0 && hold[g] == '0 && !outstanding[g]
+                       && !(candidate_valid && candidate_group == GROUP_BITS'(g));
     end
   end
 
@@ -202,10 +207,21 @@ module tm_sched
       end
       if (group_ready[g]) lower_group = GROUP_BITS'(g);
     end
-    pick_any     = |group_ready;
-    pick_group   = upper_any ? upper_group : lower_group;
-    pick_channel = CHANNEL_BITS'({pick_group, group_slot[pick_group]});
+    pick_any   = |group_ready;
+    pick_group = upper_any ? upper_group : lower_group;
+    pick_slot  = group_slot[pick_group];
   end
+
+  // The choice is registered and checked again when it issues. A group just chosen sits out
+  // the next choice, so picks of different groups can still issue in adjacent cycles.
+  always_ff @(posedge clk) begin
+    candidate_group <= pick_group;
+    candidate_slot  <= pick_slot;
+    if (rst) candidate_valid <= 1'b0;
+    else candidate_valid <= pick_any;
+  end
+
+  assign pick_channel = CHANNEL_BITS'({candidate_group, candidate_slot});
 
   // Issue
   logic normal;
@@ -228,7 +244,8 @@ module tm_sched
 
   assign normal      = !sweep_active && !settle && config_gap == '0;
   assign sreg_issue  = sreg_pending && !(sweep_active && sweep_config) && config_gap == '0;
-  assign pick_issue  = !sreg_issue && normal && !head_clear && pick_any;
+  assign pick_issue  = !sreg_issue && normal && !head_clear && candidate_valid && request[{candidate_group, candidate_slot}]
+                       && hold[candidate_group] == '0 && !outstanding[candidate_group];
   assign event_take  = !sreg_issue && !pick_issue && normal && head_valid && !head_clear;
   assign clear_ready = !sreg_issue && normal && head_clear && drain == '0;
   assign clear_start = clear_ready && request == '0;
@@ -251,7 +268,7 @@ module tm_sched
       issue_op.valid   = 1'b1;
       issue_op.kind    = OP_PICK;
       issue_op.channel = pick_channel;
-      issue_op.group   = pick_channel[GROUP_BITS+1:2];
+      issue_op.group   = candidate_group;
     end else if (event_issue) begin
       issue_op.valid    = 1'b1;
       issue_op.kind     = event_head.kind;
@@ -281,8 +298,8 @@ module tm_sched
                  || (answer && answer_channel == CHANNEL_BITS'(c))) request[c] <= 1'b0;
       end
       if (pick_issue) begin
-        group_rotate             <= pick_group + 1'b1;
-        slot_rotate[pick_group] <= group_slot[pick_group] + 1'b1;
+        group_rotate                 <= candidate_group + 1'b1;
+        slot_rotate[candidate_group] <= candidate_slot + 1'b1;
       end
 
       for (int g = 0; g < NUM_GROUPS; g++) begin
