@@ -178,7 +178,10 @@ def traffic_checks(folder, checks):
     if register_log.exists():
         for line in register_log.read_text().splitlines():
             t, address, value = line.split()
-            registers[int(address, 16)] = int(value, 16)
+            try:
+                registers[int(address, 16)] = int(value, 16)
+            except ValueError:
+                registers[int(address, 16)] = None
     sys_reset = any(e["kind"] == "reset_write" and e["arg"] == 2 for e in events)
     if checks.get("receive_counters", True) and not sys_reset:
         names = ["good frames", "good bytes", "bad FCS", "runts", "oversize", "FIFO overflow",
@@ -189,6 +192,8 @@ def traffic_checks(folder, checks):
                 address = 0x0020 + 0x10 * port + index
                 if address not in registers:
                     failures.append(f"receive counter {address:04x} was not read")
+                elif registers[address] is None:
+                    failures.append(f"receive counter {address:04x} reads an unknown value")
                 elif registers[address] != expected[index]:
                     failures.append(f"port {port} counts {registers[address]} {name}, "
                                     f"the testbench sent {expected[index]}")

@@ -122,7 +122,9 @@ def run_one(binary, path, stub, variant):
         failures.append(f"time limit of {test.get('time_limit_s', 300)} s reached")
     wall = time.time() - started
     (folder / "sim.log").write_text(output)
-    design_errors = [line for line in output.splitlines() if "%Error" in line or "Assertion failed" in line]
+    design_errors = [line for line in output.splitlines()
+                     if "%Error" in line or "Assertion failed" in line
+                     or (line.startswith("ERROR: ") and ".sv:" in line)]
     if design_errors:
         failures.append(f"{len(design_errors)} assertion messages: {design_errors[0].strip()}")
     if "TB PASS" not in output:

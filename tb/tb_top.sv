@@ -433,32 +433,55 @@ module tb_top;
   bit xcheck_on = 0;
   int xcheck_failures = 0;
 
-  task automatic xcheck(input string name, input logic unknown);
-    if (unknown) begin
-      xcheck_failures++;
-      if (xcheck_failures <= 10) fail({"unknown value on ", name});
-    end
-  endtask
+  localparam int OUTPUT_GROUPS = 11;
 
-  // Sample away from the board clock edge, because the PLL outputs drift across it and a
-  // primitive model can pass an unknown for zero time while its clock changes
+  function automatic logic [OUTPUT_GROUPS-1:0] unknown_outputs();
+    return {$isunknown({rgmii0_txc, rgmii0_txd, rgmii0_tx_ctl}),
+            $isunknown({rgmii1_txc, rgmii1_txd, rgmii1_tx_ctl}),
+            $isunknown({mdc, phy_rst_n}),
+            $isunknown({irq_n, led}),
+            $isunknown({sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n,
+                        sdram_a_we_n}),
+            $isunknown({sdram_a_ba, sdram_a_addr, sdram_a_dqm}),
+            $isunknown({sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n,
+                        sdram_b_we_n}),
+            $isunknown({sdram_b_ba, sdram_b_addr, sdram_b_dqm}),
+            $isunknown(egress_clk),
+            $isunknown(egress_data),
+            $isunknown(spi_miso)};
+  endfunction
+
+  function automatic string output_group(input int index);
+    case (index)
+      10: return "rgmii0 transmit";
+      9:  return "rgmii1 transmit";
+      8:  return "mdc or phy_rst_n";
+      7:  return "irq_n or led";
+      6:  return "sdram_a command";
+      5:  return "sdram_a address";
+      4:  return "sdram_b command";
+      3:  return "sdram_b address";
+      2:  return "egress_clk";
+      1:  return "egress_data";
+      default: return "spi_miso";
+    endcase
+  endfunction
+
+  // Each output is sampled twice, 0.5 ns apart, and fails when it is unknown both times,
+  // because the PLL outputs drift across any fixed sampling point and a primitive model can
+  // pass an unknown for zero time while its clock changes
   always @(posedge clk_125) begin
+    logic [OUTPUT_GROUPS-1:0] first, second;
     #(2.7);
-    if (xcheck_on) begin
-      xcheck("rgmii0 transmit", $isunknown({rgmii0_txc, rgmii0_txd, rgmii0_tx_ctl}));
-      xcheck("rgmii1 transmit", $isunknown({rgmii1_txc, rgmii1_txd, rgmii1_tx_ctl}));
-      xcheck("mdc or phy_rst_n", $isunknown({mdc, phy_rst_n}));
-      xcheck("irq_n or led", $isunknown({irq_n, led}));
-      xcheck("sdram_a command", $isunknown({sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n,
-                                            sdram_a_cas_n, sdram_a_we_n}));
-      xcheck("sdram_a address", $isunknown({sdram_a_ba, sdram_a_addr, sdram_a_dqm}));
-      xcheck("sdram_b command", $isunknown({sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n,
-                                            sdram_b_cas_n, sdram_b_we_n}));
-      xcheck("sdram_b address", $isunknown({sdram_b_ba, sdram_b_addr, sdram_b_dqm}));
-      xcheck("egress_clk", $isunknown(egress_clk));
-      xcheck("egress_data", $isunknown(egress_data));
-      xcheck("spi_miso", $isunknown(spi_miso));
-    end
+    first = unknown_outputs();
+    #(0.5);
+    second = unknown_outputs();
+    if (xcheck_on)
+      for (int i = 0; i < OUTPUT_GROUPS; i++)
+        if (first[i] && second[i]) begin
+          xcheck_failures++;
+          if (xcheck_failures <= 10) fail({"unknown value on ", output_group(i)});
+        end
   end
 
   // Command script

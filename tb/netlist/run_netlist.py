@@ -58,7 +58,7 @@ def require_tools():
             raise Failure(f"missing file: {path.relative_to(ROOT)} (make synth-a writes the netlist)")
     datdir = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
                                  check=True).stdout.strip())
-    models = [datdir / "ecp5" / "yosys_models.v", datdir / "simcells.v"]
+    models = [datdir / "ecp5" / "cells_sim.v", datdir / "simcells.v"]
     for path in models:
         if not path.exists():
             raise Failure(f"missing file: {path}")
@@ -67,11 +67,14 @@ def require_tools():
 
 def write_netlist():
     netlist = BUILD / "tm_top.v"
-    result, seconds = run(["yosys", "-q", "-p", f"read_json {JOINED}; write_verilog -noattr {netlist}"],
-                          BUILD / "write_verilog.log")
+
+    # sim/ecp5/ODDRX1F.v declares no GSR parameter, which synthesis sets on every ODDRX1F. We
+    # unset it in the simulation copy only, because the model has no global set/reset anyway.
+    script = f"read_json {JOINED}; setparam -unset GSR t:ODDRX1F; write_verilog -noattr {netlist}"
+    result, seconds = run(["yosys", "-q", "-p", script], BUILD / "write_verilog.log")
     if result.returncode != 0 or not netlist.exists():
         raise Failure(f"yosys could not write the netlist, see {BUILD / 'write_verilog.log'}")
-    print(f"wrote {netlist.relative_to(ROOT)} in {seconds:.0f} s")
+    print(f"wrote {netlist.relative_to(ROOT)} in {seconds:.0f} s (GSR unset on ODDRX1F for sim/ecp5/ODDRX1F.v)")
     return netlist
 
 
@@ -130,7 +133,23 @@ def check_cells(sources):
             source = "none" + (f", {stubs[kind].name} has only a blackbox" if kind in stubs else "")
             missing.append(kind)
         print(f"{kind:<18} {count:>7}  {source}")
-    return counts, missing
+    return {kind: models.get(kind) for kind in counts}, missing
+
+
+def test_models():
+    out = BUILD / "models"
+    out.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "models_test", "--Mdir", str(out / "obj")]
+    command += [str(p) for p in sorted(HERE.glob("ecp5/*.v"))] + [str(HERE / "models_test.sv")]
+    result, _ = run(command, out / "build.log")
+    if result.returncode != 0:
+        return [f"models_test does not build, see {out / 'build.log'}"]
+    result, _ = run([str(out / "obj" / "Vmodels_test")], out / "sim.log", timeout=60)
+    errors = [line for line in (result.stdout + result.stderr).splitlines() if line.startswith("ERROR")]
+    if result.returncode != 0 or "MODELS PASS" not in result.stdout:
+        return errors[:5] or [f"models_test did not pass, see {out / 'sim.log'}"]
+    return []
 
 
 # Probes
@@ -210,7 +229,7 @@ def write_probes(design):
 
 # Build and run
 
-def build(netlist, sources, yosys_models, jobs):
+def build(netlist, sources, models, yosys_models, jobs):
     out = BUILD / "verilator"
     out.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -227,11 +246,11 @@ def build(netlist, sources, yosys_models, jobs):
         print("\n".join(log.splitlines()[-30:]))
         raise Failure(f"Verilator build failed, see {out / 'build.log'}")
 
-    # A duplicate module is only expected where a project model replaces a yosys stub
-    project = {p.stem for p in sources if p not in yosys_models}
-    for name in re.findall(r"Duplicate declaration of module: '([^']+)'", log):
-        if name not in project:
-            raise Failure(f"module {name} is declared twice and no project model replaces it")
+    # Verilator keeps the first declaration of a module, which must be the model named above
+    duplicate = r"Duplicate declaration of module: '([^']+)'.*?\n\s*(\S+?):\d+:\d+: \.\.\. Location of original"
+    for name, original in re.findall(duplicate, log, re.S):
+        if name in models and models[name] is not None and Path(original) != models[name]:
+            raise Failure(f"Verilator took {name} from {original}, not from {models[name]}")
     print(f"built {(out / 'obj' / 'tb_top').relative_to(ROOT)} in {seconds:.0f} s")
     return out / "obj" / "tb_top", seconds
 
@@ -289,6 +308,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
     parser.add_argument("--time-limit", type=int, default=3600, help="wall-clock limit of the run, s")
     parser.add_argument("--cells-only", action="store_true", help="check the cell models and stop")
+    parser.add_argument("--no-build", action="store_true", help="run the simulator built last time")
     parser.add_argument("--leave-out", nargs="*", default=[], metavar="MODEL",
                         help="drop these project models from the search, to see the cell check fail")
     options = parser.parse_args()
@@ -298,16 +318,22 @@ def main():
     try:
         yosys_models = require_tools()
         sources = model_sources(yosys_models, set(options.leave_out))
-        _, missing = check_cells(sources)
+        models, missing = check_cells(sources)
     except Failure as error:
         print(f"FAIL cell models: {error}")
-        print("0 passed, 2 failed")
+        print("0 passed, 3 failed")
         return 1
     if missing:
         print(f"FAIL cell models: no simulation model for {' '.join(missing)}")
     else:
         print("PASS cell models")
     results.append(not missing)
+    failures = test_models()
+    print("PASS model checks" if not failures else "FAIL model checks")
+    for failure in failures:
+        print(f"    {failure}")
+    results.append(not failures)
+
     if options.cells_only:
         passed = sum(results)
         print(f"{passed} passed, {len(results) - passed} failed")
@@ -318,7 +344,11 @@ def main():
             raise Failure("not run, because a cell has no model")
         netlist = write_netlist()
         write_probes(json.loads(JOINED.read_text()))
-        binary, _ = build(netlist, sources, yosys_models, options.jobs)
+        binary = BUILD / "verilator" / "obj" / "tb_top"
+        if not options.no_build:
+            binary, _ = build(netlist, sources, models, yosys_models, options.jobs)
+        elif not binary.exists() or binary.stat().st_mtime < JOINED.stat().st_mtime:
+            raise Failure(f"{binary.relative_to(ROOT)} is missing or older than the netlist")
         print("note: the scheduler trace port is not in the netlist, so the operation trace is not "
               "compared with the tag model (check-ops skipped)")
         print("note: arrival to eligible is measured to the event handshake at the core boundary")
