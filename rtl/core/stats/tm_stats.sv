@@ -175,7 +175,7 @@ module tm_stats
             current <= queue_data;
             if (queue_data.kind == EV_DROP)
               reason_drops[queue_data.aux[2:0]] <= reason_drops[queue_data.aux[2:0]] + 1'b1;
-            state <= flow_in_range ? EVENT_READ : IDLE;
+            if (flow_in_range) state <= EVENT_READ;
           end
         end
 

@@ -25,19 +25,24 @@ module tm_sdram_io (
 );
   // Command and address flops in the IOLOGIC. The command flops power up as INHIBIT because
   // CKE is high from configuration on and the chip must see no command before its init.
-  (* syn_useioff *) logic [3:0]  cmd_pin = 4'b1111;
+  (* syn_useioff *) logic [2:0]  cmd_pin = 3'b111;
+  // Chip select is the same flop in both chips after yosys merges them, and one flop cannot
+  // sit in two IOLOGIC cells, so it leaves through the fabric. It only changes at reset.
+  logic          select_pin = 1'b1;
   (* syn_useioff *) logic [1:0]  ba_pin;
   (* syn_useioff *) logic [11:0] addr_pin;
   (* syn_useioff *) logic [3:0]  dqm_pin;
 
   always_ff @(posedge clk) begin
-    cmd_pin  <= rst ? 4'b1111 : cmd;
+    cmd_pin    <= rst ? 3'b111 : cmd[2:0];
+    select_pin <= rst ? 1'b1 : cmd[3];
     ba_pin   <= ba;
     addr_pin <= addr;
     dqm_pin  <= dqm;
   end
 
-  assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = cmd_pin;
+  assign sdram_cs_n = select_pin;
+  assign {sdram_ras_n, sdram_cas_n, sdram_we_n} = cmd_pin;
   assign sdram_ba   = ba_pin;
   assign sdram_addr = addr_pin;
   assign sdram_dqm  = dqm_pin;
