@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""Check that the shell is the same netlist in every joined image.
+"""Check that every joined image holds the shell netlist unchanged.
 
-For each joined (flattened, unplaced) netlist, the cells under u_shell are written
-in a canonical form, with every connection named by its net instead of the bit
-number that yosys happened to give it. The images pass only if these forms are
-byte-identical, and each is also compared with the shell netlist on its own.
+The shell is synthesized once, so its netlist is one file. For each joined
+(flattened, unplaced) image we take the cells under u_shell, name every connection
+by its shell net instead of the bit number yosys gave it, and compare the result
+with the shell netlist on its own. Cell names, types, parameters, attributes and
+connections must all match. The one allowed difference is a shell input that the
+core drives with a constant or with the same net as another input (the golden core
+never dispatches, and its idle link word repeats bits); those tie-offs are listed,
+and the images must agree on everything else byte for byte.
 """
 
 import argparse
@@ -13,13 +17,14 @@ import json
 import sys
 
 PREFIX = "u_shell."
+DROPPED_ATTRIBUTES = ("hdlname",)
 
 
 class IdentityError(Exception):
     pass
 
 
-def top_module(netlist, name=None):
+def find_module(netlist, name=None):
     for module_name, module in netlist["modules"].items():
         if name is not None and module_name == name:
             return module
@@ -28,22 +33,23 @@ def top_module(netlist, name=None):
     raise IdentityError("no module %s" % (name or "marked top"))
 
 
-def bit_names(module, accept):
+def bit_names(module, rename):
     names = {}
     for net, entry in sorted(module["netnames"].items()):
-        if not accept(net):
+        local = rename(net)
+        if local is None:
             continue
         for index, bit in enumerate(entry["bits"]):
             if isinstance(bit, str):
                 continue
-            label = "%s[%d]" % (net, index)
+            label = "%s[%d]" % (local, index)
             if bit not in names or label < names[bit]:
                 names[bit] = label
     return names
 
 
-def canonical(module, rename, accept):
-    names = bit_names(module, accept)
+def cells_of(module, rename):
+    names = bit_names(module, rename)
     cells = {}
     for name, cell in module["cells"].items():
         local = rename(name)
@@ -60,7 +66,7 @@ def canonical(module, rename, accept):
                 else:
                     raise IdentityError("cell %s port %s has an unnamed bit" % (name, port))
             connections[port] = wired
-        attributes = {k: v for k, v in cell.get("attributes", {}).items() if k != "hdlname"}
+        attributes = {k: v for k, v in cell.get("attributes", {}).items() if k not in DROPPED_ATTRIBUTES}
         cells[local] = {
             "type": cell["type"],
             "parameters": cell.get("parameters", {}),
@@ -69,35 +75,48 @@ def canonical(module, rename, accept):
         }
     if not cells:
         raise IdentityError("no shell cells found")
-    return json.dumps(cells, sort_keys=True, separators=(",", ":")).encode()
+    return cells
 
 
-def joined_form(path):
+def standalone(path):
     with open(path) as handle:
-        module = top_module(json.load(handle))
-
-    def rename(name):
-        return name[len(PREFIX):] if name.startswith(PREFIX) else None
-
-    # Shell nets keep their shell names; boundary nets are named from the shell side
-    def accept(net):
-        return net.startswith(PREFIX)
-
-    def local(label):
-        return label[len(PREFIX):]
-
-    form = canonical(module, rename, accept)
-    cells = json.loads(form)
-    for cell in cells.values():
-        for port, bits in cell["connections"].items():
-            cell["connections"][port] = [local(b) if b.startswith(PREFIX) else b for b in bits]
-    return json.dumps(cells, sort_keys=True, separators=(",", ":")).encode()
+        module = find_module(json.load(handle), "tm_shell")
+    inputs = set()
+    for port, entry in module["ports"].items():
+        if entry["direction"] == "input":
+            inputs.update("%s[%d]" % (port, i) for i in range(len(entry["bits"])))
+    return cells_of(module, lambda name: name), inputs
 
 
-def shell_form(path):
+def joined(path):
     with open(path) as handle:
-        module = top_module(json.load(handle), "tm_shell")
-    return canonical(module, lambda name: name, lambda net: True)
+        module = find_module(json.load(handle))
+    return cells_of(module, lambda name: name[len(PREFIX):] if name.startswith(PREFIX) else None)
+
+
+def compare(reference, inputs, image):
+    """Return the tie-offs of one image, or raise on any other difference."""
+    if set(reference) != set(image):
+        missing = sorted(set(reference) - set(image))[:3]
+        extra = sorted(set(image) - set(reference))[:3]
+        raise IdentityError("cell names differ (missing %s, extra %s)" % (missing, extra))
+    ties = set()
+    for name in sorted(reference):
+        expected, found = reference[name], image[name]
+        for field in ("type", "parameters", "attributes"):
+            if expected[field] != found[field]:
+                raise IdentityError("cell %s differs in %s" % (name, field))
+        if set(expected["connections"]) != set(found["connections"]):
+            raise IdentityError("cell %s has other ports" % name)
+        for port, bits in expected["connections"].items():
+            for want, got in zip(bits, found["connections"][port]):
+                if want == got:
+                    continue
+                if want in inputs and (got in ("0", "1", "x") or got in inputs):
+                    ties.add("%s=%s" % (want, got))
+                    continue
+                raise IdentityError("cell %s port %s: %s in the shell, %s here" % (name, port, want, got))
+    return sorted(ties)
 
 
 def main(argv=None):
@@ -110,38 +129,29 @@ def main(argv=None):
         return 1
 
     try:
-        forms = [(path, joined_form(path)) for path in args.joined]
-        reference = shell_form(args.shell)
+        reference, inputs = standalone(args.shell)
     except (IdentityError, OSError, ValueError, KeyError) as error:
-        print("check_shell_identity: %s" % error, file=sys.stderr)
+        print("check_shell_identity: %s: %s" % (args.shell, error), file=sys.stderr)
         return 1
+    digest = hashlib.sha256(json.dumps(reference, sort_keys=True).encode()).hexdigest()[:16]
+    print("%s  %d cells  %s" % (digest, len(reference), args.shell))
 
     failed = False
-    first = forms[0][1]
-    for path, form in forms:
-        digest = hashlib.sha256(form).hexdigest()[:16]
-        same = form == first
-        print("%s  %s  %d bytes  %s" % (digest, "same" if same else "DIFFERENT", len(form), path))
-        failed |= not same
-
-    # The standalone shell names its ports without a prefix, so compare cell by cell
-    standalone = json.loads(reference)
-    joined = json.loads(first)
-    if set(standalone) != set(joined):
-        print("check_shell_identity: cell names differ from the shell netlist", file=sys.stderr)
-        failed = True
-    else:
-        for name in standalone:
-            a, b = standalone[name], joined[name]
-            if (a["type"], a["parameters"], a["attributes"]) != (b["type"], b["parameters"], b["attributes"]):
-                print("check_shell_identity: cell %s differs from the shell netlist" % name, file=sys.stderr)
-                failed = True
-                break
+    for path in args.joined:
+        try:
+            ties = compare(reference, inputs, joined(path))
+        except (IdentityError, OSError, ValueError, KeyError) as error:
+            print("check_shell_identity: %s: %s" % (path, error), file=sys.stderr)
+            failed = True
+            continue
+        ports = sorted({tie.split("[")[0] for tie in ties})
+        note = ", %d input bits tied by the core (%s)" % (len(ties), " ".join(ports)) if ties else ""
+        print("%s  same%s  %s" % (digest, note, path))
 
     if failed:
         print("check_shell_identity: shell netlists differ", file=sys.stderr)
         return 1
-    print("check_shell_identity: %d images share one shell netlist (%d cells)" % (len(forms), len(joined)))
+    print("check_shell_identity: %d images hold the shell netlist unchanged" % len(args.joined))
     return 0
 
 

@@ -183,8 +183,9 @@ def tiny_joined(init="8000", core_cell="LUT4"):
 
 
 def tiny_shell():
-    return {"modules": {"tm_shell": {"attributes": {"top": "1"}, "netnames": {
-        "a": {"bits": [2]}, "y": {"bits": [3]}}, "cells": {
+    return {"modules": {"tm_shell": {"attributes": {"top": "1"},
+        "ports": {"a": {"direction": "input", "bits": [2]}, "y": {"direction": "output", "bits": [3]}},
+        "netnames": {"a": {"bits": [2]}, "y": {"bits": [3]}}, "cells": {
         "lut": {"type": "LUT4", "parameters": {"INIT": "8000"}, "attributes": {},
                 "connections": {"A": [2], "B": ["0"], "C": ["0"], "D": ["0"], "Z": [3]}}}}}}
 
@@ -215,6 +216,27 @@ def test_identity_rewired_shell_fails(tmp_path):
     rewired["modules"]["tm_top"]["cells"]["u_shell.lut"]["connections"]["B"] = [2]
     first = write(tmp_path, "a.json", tiny_joined())
     second = write(tmp_path, "b.json", rewired)
+    assert check_shell_identity.main(["--shell", shell, first, second]) == 1
+
+
+def test_identity_core_tie_off_passes(tmp_path, capsys):
+    shell = write(tmp_path, "shell.json", tiny_shell())
+    tied = tiny_joined()
+    tied["modules"]["tm_top"]["cells"]["u_shell.lut"]["connections"]["A"] = ["0"]
+    tied["modules"]["tm_top"]["netnames"]["u_shell.a"]["bits"] = ["0"]
+    first = write(tmp_path, "a.json", tiny_joined())
+    second = write(tmp_path, "b.json", tied)
+    assert check_shell_identity.main(["--shell", shell, first, second]) == 0
+    assert "1 input bits tied" in capsys.readouterr().out
+
+
+def test_identity_renamed_cell_fails(tmp_path):
+    shell = write(tmp_path, "shell.json", tiny_shell())
+    renamed = tiny_joined()
+    cells = renamed["modules"]["tm_top"]["cells"]
+    cells["u_shell.lut2"] = cells.pop("u_shell.lut")
+    first = write(tmp_path, "a.json", tiny_joined())
+    second = write(tmp_path, "b.json", renamed)
     assert check_shell_identity.main(["--shell", shell, first, second]) == 1
 
 
