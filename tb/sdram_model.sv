@@ -48,22 +48,32 @@ module sdram_model #(
     if (errors <= 20) $display("ERROR: %s: %0t: %s", NAME, $realtime, message);
   endtask
 
-  // Inputs seen through a transport delay, so an edge samples the values from just before it
-  wire        cke_d, cs_n_d, ras_n_d, cas_n_d, we_n_d;
-  wire [1:0]  ba_d;
-  wire [11:0] addr_d;
-  wire [3:0]  dqm_d;
-  wire [31:0] dq_d;
+  // Board delays, assumed figures: clock and commands reach the chip CLOCK_OUT_NS after the
+  // FPGA pins, and read data reaches the FPGA pins DATA_BACK_NS after the chip drives it
+  real clock_out_ns = 2.0;
+  real data_back_ns = 1.5;
+  bit  start = 0;
 
-  assign #(INPUT_DELAY_NS) cke_d   = cke;
-  assign #(INPUT_DELAY_NS) cs_n_d  = cs_n;
-  assign #(INPUT_DELAY_NS) ras_n_d = ras_n;
-  assign #(INPUT_DELAY_NS) cas_n_d = cas_n;
-  assign #(INPUT_DELAY_NS) we_n_d  = we_n;
-  assign #(INPUT_DELAY_NS) ba_d    = ba;
-  assign #(INPUT_DELAY_NS) addr_d  = addr;
-  assign #(INPUT_DELAY_NS) dqm_d   = dqm;
-  assign #(INPUT_DELAY_NS) dq_d    = dq;
+  initial begin
+    void'($value$plusargs("sdram_clock_out_ns=%f", clock_out_ns));
+    void'($value$plusargs("sdram_data_back_ns=%f", data_back_ns));
+    #0.001 start = 1;
+  end
+
+  // Inputs as the chip sees them. Commands and data are seen INPUT_DELAY_NS later than the
+  // clock, so an edge samples the values from just before it.
+  logic        clk_d;
+  logic        cke_d, cs_n_d, ras_n_d, cas_n_d, we_n_d;
+  logic [1:0]  ba_d;
+  logic [11:0] addr_d;
+  logic [3:0]  dqm_d;
+  logic [31:0] dq_d;
+
+  always @(clk or start) clk_d <= #(clock_out_ns) clk;
+  always @(cke or cs_n or ras_n or cas_n or we_n or ba or addr or dqm or start)
+    {cke_d, cs_n_d, ras_n_d, cas_n_d, we_n_d, ba_d, addr_d, dqm_d} <=
+      #(clock_out_ns + INPUT_DELAY_NS) {cke, cs_n, ras_n, cas_n, we_n, ba, addr, dqm};
+  always @(dq or start) dq_d <= #(clock_out_ns + INPUT_DELAY_NS) dq;
 
   // Output drivers
   logic [31:0] dq_out = '0;
@@ -258,7 +268,7 @@ module sdram_model #(
     end
   endtask
 
-  always @(posedge clk) begin
+  always @(posedge clk_d) begin
     longint now;
     logic [3:0] command;
     real since_start;
@@ -382,7 +392,7 @@ module sdram_model #(
       logic [3:0] mask;
       next_slot = int'((now + 1) % 8);
       mask = dqm_history[int'((now - 1) % 8)];
-      #(T_OH_NS);
+      #(T_OH_NS + data_back_ns);
       if (beat_edge[next_slot] == now + 1) begin
         dq_enable = ~mask;
 `ifdef VERILATOR

@@ -302,6 +302,7 @@ module stub_shell
       if (w < words) command(4'b0101, bank, 12'(w));
       else idle(1);
       if (w >= 3) begin
+        #3.5;
         word = sdram_dq;
         for (int b = 0; b < 4; b++) egress_store[out * 2048 + 4 * (w - 3) + b] = word[8*b +: 8];
       end

@@ -44,6 +44,11 @@ model checks the whole frame and not only its CRC.
 | testbench top | register reads, reset edges seen, register access in the first cycle after a reset, unknown control outputs in the four-state run |
 | `tb/checks.py` | every packet out was sent once as a good frame of its flow, every good frame comes out unless a reset may drop it, sequence follows arrival order per flow, arrival to eligible within 2 us, out of sequence within 1 ms, directed properties of the trace |
 
+The SDRAM models sit behind board delays, assumed until the board is laid out: clock and
+commands reach the chip 2.0 ns after the FPGA pins, and read data comes back 1.5 ns after the
+chip drives it. The plusargs `+sdram_clock_out_ns` and `+sdram_data_back_ns` change them, so
+the read capture can be checked over a range of boards.
+
 Frames that overlap a reset may be lost as the specification allows: for a receive reset the
 frames on that port while it is in reset, for a `sys_clk` reset everything that arrived before
 the reset ended and was not yet configured again, and for a `sched_clk` or `egress_clk` reset
