@@ -603,8 +603,8 @@ class Checker:
 
     def qualifier(self, cell_name, pin, source, destination):
         cell = self.net.cells[cell_name]
-        # The load must be gated by the qualifier. A path through a LUT RAM read address does
-        # not count, because the read pointer of a FIFO is itself advanced under the qualifier.
+        # The load or the data must be gated by the qualifier. A path through a LUT RAM read
+        # address does not count, because a FIFO read pointer itself moves under the qualifier.
         if cell["type"] == "DP16KD":
             if pin.startswith("port "):
                 port = pin[-1]
@@ -612,11 +612,7 @@ class Checker:
                 port = "A" if re.match(r"^(DI|AD|CE|OCE|WE|RST|CS)A", pin) else "B"
             frontier = self.pin_support(cell_name, (f"CE{port}", f"OCE{port}"), data_only=True)
         elif cell["type"] == "TRELLIS_FF":
-            enable = cell["connections"].get("CE", ["1"])
-            if isinstance(enable[0], int):
-                frontier = self.pin_support(cell_name, ("CE",), data_only=True)
-            else:
-                frontier = self.pin_support(cell_name, ("DI",), data_only=True)
+            frontier = self.pin_support(cell_name, ("CE", "DI"), data_only=True)
         elif cell["type"] == "TRELLIS_DPR16X4":
             frontier = self.pin_support(cell_name, ("WRE",), data_only=True)
         else:
@@ -828,7 +824,9 @@ def write_rst(path, checker, table, netlist_label):
         "  straight from one flip-flop of the other domain and whose output feeds only its",
         "  second stage.",
         "* A gray bus is a group of such synchronizers fed from one gray-coded register. The",
-        "  skew across its bits must stay below one period of the faster of the two clocks.",
+        "  skew across its bits must stay below one period of the faster of the two clocks, and",
+        "  ``tools/cdc/gray_proof.py`` proves on the netlist that the register changes at most",
+        "  one bit per clock.",
         "* A reset synchronizer is a chain of at least two stages whose asynchronous reset",
         "  comes from the other domain.",
         "* Held data, LUT RAM read and block RAM read registers take multi-bit data that the",

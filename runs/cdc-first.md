@@ -79,12 +79,14 @@ pointer synchronizer as every other FIFO read is. The fix is to load `credit_dat
 the FIFO has a word (`msg_valid`). It has gone to the owner of the credit receiver and is not in
 the RTL yet, so the check fails until then.
 
-The first version of the check passed this capture, because it accepted any qualifier in the
-input cone of the destination, and the read address of a LUT RAM comes from the read pointer,
-which only moves under the synchronized write pointer. The check now takes the qualifier from the
-load enable only (flip-flop `CE`, block RAM read enable, LUT RAM write enable, or the data input
-of a flop without an enable) and leaves LUT RAM read addresses out of that cone. A test design
-with the same fault (`fifo_to_bram_unqualified`) keeps it that way.
+The first version of the check passed this capture, because it accepted a qualifier anywhere in
+the input cone of the destination, and the read address of a LUT RAM comes from the read pointer,
+which only moves under the synchronized write pointer. The check now looks for the qualifier in
+the load enable and the data input of the destination (flip-flop `CE` and `DI`, block RAM read
+enable, LUT RAM write enable) and leaves LUT RAM read addresses out of that cone. A first try
+that looked at the load enable alone also failed the dispatch head in the buffer, where
+`disp_ready_q` gates the FIFO word in the data path and not in the enable. A test design with the
+credit receiver's fault (`fifo_to_bram_unqualified`) keeps the rule honest.
 
 The first run on variant A reported 799 problems, all of them faults of the check. Yosys writes
 a 512 x 36 block RAM with both data-in buses on the write clock and both data-out buses on the
@@ -95,7 +97,8 @@ without `async_reg`. The check models both now.
 |---|---|
 | first run | 799 problems, block RAM x36 ports and renamed reset stages |
 | any qualifier in the input cone | pass, credit capture accepted |
-| qualifier on the load enable | 40 flops unsynchronized (`u_shell.credit_rx_data`) |
+| qualifier on the load enable only | 112 problems, dispatch head of the buffer as well |
+| qualifier on the load enable or data, no read addresses | 40 flops unsynchronized (`u_shell.credit_rx_data`) |
 
 ## Routed bounds
 
@@ -133,6 +136,22 @@ The longest path is the departure FIFO read into the channel pipeline's LUT RAM
 (`u_core.u_egress.u_pipe.gone_mem`, 5.77 ns), and the largest skew is on the read pointer of
 framer FIFO 1 (0.961 ns against 8 ns).
 
+## Gray coding
+
+Each of the 78 gray buses was proved on the netlist to change at most one bit per clock of its
+source domain, outside resets.
+
+```
+python3 tools/cdc/gray_proof.py build/flow/a-run1/joined.json build/signoff/a-run1/inventory.json \
+  --work build/signoff/a-run1/gray --jobs 12
+gray_proof: 78 of 78 buses proved
+```
+
+For each bus the proof keeps the source registers and the flops one stage behind them, and
+leaves every clock enable, reset, other domain and deeper flop as a free input. All 78 passed
+with that smallest model (k-induction or PDR, 71 s in all). A binary counter declared gray in a
+test design is refuted.
+
 ## What was not checked
 
 - nextpnr models the global clock network with zero delay, so the skew figures leave out the
@@ -146,5 +165,5 @@ framer FIFO 1 (0.961 ns against 8 ns).
 - The routed design is an early one that fails timing in every domain, and its netlist is a
   different snapshot from the one behind the generated crossing list, although both give the
   same counts. The bounds must be run again on the closed design.
-- That a bus named as gray really changes one bit at a time is taken from its register name,
-  not proved.
+- The netlist check takes a bus as gray from its register name. The proof above covers the
+  buses of this netlist, and must be run again with each new one.
