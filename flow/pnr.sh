@@ -18,7 +18,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$joined" \
   --lpf constraints/tm_pins.lpf --lpf constraints/tm_timing.lpf \
   --placer static --seed "$seed" \
-  --pre-place flow/shell_lock.py --post-route flow/shell_lock.py \
+  --pre-place flow/shell_lock.py --pre-route flow/shell_lock.py \
   --report "$out/report.json" \
   --write "$out/routed.json" \
   --textcfg "$out/tm.config" \

@@ -1,8 +1,10 @@
-# Shell placement lock, run inside nextpnr-ecp5 as --pre-place and as --post-route.
+# Shell placement lock, run inside nextpnr-ecp5 as --pre-place and as --pre-route.
 #
 # Before placement it binds every shell cell named in $TM_SHELL_LOCK to its BEL. After
-# routing it writes the BEL of every shell cell to $TM_SHELL_PLACEMENT, which is the form
-# the lock file takes and the form the placement check compares.
+# placement it writes the BEL of every shell cell to $TM_SHELL_PLACEMENT, which is the form
+# the lock file takes and the form the placement check compares. The record is taken before
+# routing on purpose, because the router permutes LUT inputs and a cell known by its nets
+# would then carry another name.
 #
 # Cells that the packer creates (carry halves, IO logic) get counter names that change with
 # the core, so such a cell is known by the named nets on its ports instead.
@@ -85,6 +87,14 @@ def shell_cells():
     return {k: c for k, c in keyed.items() if c is not None}, left + ambiguous
 
 
+def has_attr(cell, name):
+    # Pins carry the LPF site as a BEL attribute and are bound by the placer itself
+    for entry in cell.attrs:
+        if entry.first == name:
+            return True
+    return False
+
+
 def apply_lock(path):
     cells, unkeyed = shell_cells()
     bound = 0
@@ -96,6 +106,8 @@ def apply_lock(path):
             if key not in cells:
                 raise SystemExit("shell lock: no cell %s in this image" % key)
             cell = cells[key]
+            if has_attr(cell, "BEL"):
+                continue
             holder = ctx.getBoundBelCell(bel)
             if holder is not None and holder.name == cell.name:
                 continue
