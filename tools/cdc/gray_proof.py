@@ -126,12 +126,13 @@ def write_cone(netlist, sources, work, depth, cut_enables):
         "attributes": {}, "ports": ports, "cells": cells, "netnames": {}}}}
     (work / "cone.json").write_text(json.dumps(cone))
 
+    # Only a reset of the bus register itself may move several of its bits at once.
     active = []
-    for reset in resets:
-        inverted = any(netlist.cells[f]["connections"].get("LSR") == [reset]
-                       and netlist.cells[f]["parameters"].get("LSRMUX", "LSR").strip() == "INV"
-                       for f in flops)
-        active.append("1'b0" if inverted else "1'b1")
+    for index, reset in enumerate(resets):
+        users = [f for f in sources if netlist.cells[f]["connections"].get("LSR") == [reset]]
+        if users:
+            inverted = netlist.cells[users[0]]["parameters"].get("LSRMUX", "LSR").strip() == "INV"
+            active.append((index, "1'b0" if inverted else "1'b1"))
     width = len(outputs)
     lines = [
         "module gray_check (",
@@ -146,8 +147,8 @@ def write_cone(netlist, sources, work, depth, cut_enables):
         "  reg started = 1'b0;",
         "  reg reset_seen = 1'b1;",
     ]
-    if resets:
-        terms = " || ".join(f"(resets[{i}] == {value})" for i, value in enumerate(active))
+    if active:
+        terms = " || ".join(f"(resets[{i}] == {value})" for i, value in active)
         lines.append(f"  wire reset_now = {terms};")
     else:
         lines.append("  wire reset_now = 1'b0;")
