@@ -149,8 +149,8 @@ gray_proof: 78 of 78 buses proved
 
 For each bus the proof keeps the source registers and the flops one stage behind them, and
 leaves every clock enable, reset, other domain and deeper flop as a free input. All 78 passed
-with that smallest model (k-induction or PDR, about two minutes with 12 jobs). A binary counter declared gray in a
-test design is refuted.
+with that smallest model (k-induction or PDR, about two minutes with 12 jobs). A binary counter
+declared gray in a test design is refuted.
 
 ## What was not checked
 
