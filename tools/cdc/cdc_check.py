@@ -84,12 +84,6 @@ def ram_width(cell, port):
         raise CheckError(f"DP16KD DATA_WIDTH_{port} '{value}' not understood")
 
 
-def ram_read_pins(cell, port):
-    if cell["type"] == "DP16KD" and (ram_width(cell, "A") == 36 or ram_width(cell, "B") == 36):
-        return ("ADB", "CEB", "OCEB", "RSTB", "CSB")
-    return tuple(p for p in ram_port_pins(port) if not p.startswith(("DI", "WE")))
-
-
 def pin_matches(pin, prefixes):
     for prefix in prefixes:
         if pin == prefix:
