@@ -27,6 +27,7 @@ module tm_framer_fifo
   endfunction
 
   logic [9:0] rd_ptr, rd_gray, wr_seen;
+  read_word_t ram_word;
 
   // Write side
   logic [9:0] wr_ptr, wr_gray, rd_seen;
@@ -69,8 +70,12 @@ module tm_framer_fifo
     .rd_clk  (rd_clk),
     .rd_en   (rd_fetch),
     .rd_addr (rd_ptr[8:0]),
-    .rd_data (rd_word)
+    .rd_data (ram_word)
   );
+
+  // The read word is registered next to its block RAM, so the multiplexer's 32-way select
+  // starts from a flop and not from the block RAM output.
+  always_ff @(posedge rd_clk) rd_word <= ram_word;
 
   // Read side
   (* async_reg = "true" *) logic [9:0] wr_gray_meta, wr_gray_sync;
