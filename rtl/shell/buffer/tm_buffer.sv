@@ -8,7 +8,7 @@ module tm_buffer
   import tm_buffer_pkg::*;
 #(
   parameter int INIT_CYCLES = 12500,
-  parameter int READ_DELAY  = 6
+  parameter int READ_DELAY  = 7
 ) (
   input  logic          sys_clk,
   input  logic          sys_rst,

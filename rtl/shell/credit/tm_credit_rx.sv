@@ -88,7 +88,7 @@ module tm_credit_rx
   always_ff @(posedge sched_clk) begin
     if (sched_rst) credit_valid <= 1'b0;
     else           credit_valid <= msg_valid;
-    credit_data <= msg_data;
+    if (msg_valid) credit_data <= msg_data;
   end
 
   // Watchdog
