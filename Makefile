@@ -114,7 +114,7 @@ pack-a: join-a
 	! grep -E 'does not exist in design|ERROR' $(BUILD)/a/pack/pack.log
 
 # Place and route, committed seed, with the shell lock once it exists
-LOCK     := $(wildcard flow/tm_shell.lock)
+LOCK     ?= $(wildcard flow/tm_shell.lock)
 LOCK_ENV := $(if $(LOCK),TM_SHELL_LOCK=$(LOCK),)
 
 define pnr_image

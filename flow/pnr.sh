@@ -14,10 +14,17 @@ rm -f "$out/report.json" "$out/routed.json" "$out/tm.config" "$out/tm.bit" "$out
 TM_SHELL_PLACEMENT="$out/shell.placement"
 export TM_SHELL_PLACEMENT
 
+# The static placer of nextpnr-ecp5 0.11 aborts when any cell is bound before it runs, so a
+# build against the shell lock uses the heap placer.
+placer=static
+if [ -n "${TM_SHELL_LOCK:-}" ]; then
+  placer=heap
+fi
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$joined" \
   --lpf constraints/tm_pins.lpf --lpf constraints/tm_timing.lpf \
-  --placer static --seed "$seed" \
+  --placer "$placer" --seed "$seed" \
   --pre-place flow/shell_lock.py --pre-route flow/shell_lock.py \
   --report "$out/report.json" \
   --write "$out/routed.json" \

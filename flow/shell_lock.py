@@ -95,9 +95,29 @@ def has_attr(cell, name):
     return False
 
 
+def in_chain(cell):
+    for entry in cell.ports:
+        if entry.first in ("FCI", "FCO") and entry.second.net is not None:
+            return True
+    return False
+
+
+def hold_in_tile(cell, bel, regions):
+    # The heap placer unbinds bound carry-chain cells and places the chain again, but it
+    # keeps every chain cell inside its region, so each one gets a region of its own tile.
+    loc = ctx.getBelLocation(bel)
+    region = "shell_tile_%d_%d" % (loc.x, loc.y)
+    if region not in regions:
+        ctx.createRectangularRegion(region, loc.x, loc.y, loc.x, loc.y)
+        regions.add(region)
+    ctx.constrainCellToRegion(cell.name, region)
+
+
 def apply_lock(path):
     cells, unkeyed = shell_cells()
     bound = 0
+    held = 0
+    regions = set()
     with open(path) as handle:
         for line in handle:
             if not line.strip() or line.startswith("#"):
@@ -108,6 +128,10 @@ def apply_lock(path):
             cell = cells[key]
             if has_attr(cell, "BEL"):
                 continue
+            if in_chain(cell):
+                hold_in_tile(cell, bel, regions)
+                held += 1
+                continue
             holder = ctx.getBoundBelCell(bel)
             if holder is not None and holder.name == cell.name:
                 continue
@@ -117,8 +141,8 @@ def apply_lock(path):
                 raise SystemExit("shell lock: %s is already on %s, lock says %s" % (key, cell.bel, bel))
             ctx.bindBel(bel, cell, STRENGTH_LOCKED)
             bound += 1
-    print("shell lock: bound %d shell cells from %s (%d shell cells have no stable name)"
-          % (bound, path, unkeyed))
+    print("shell lock: bound %d shell cells and held %d chain cells in their tiles from %s "
+          "(%d cells have no stable name)" % (bound, held, path, unkeyed))
 
 
 def record_placement(path):
