@@ -57,7 +57,9 @@ module tb_buffer;
   wire [3:0]  b_dqm;
   wire [31:0] b_dq;
 
-  tm_buffer dut (
+  // This bench's SDRAM models have no board flight time, so a read beat is in the capture
+  // eye one cycle earlier than on the board, where the chip default applies.
+  tm_buffer #(.READ_DELAY(6)) dut (
     .sys_clk(sys_clk), .sys_rst(sys_rst), .sdram_capture_clk(capture_clk),
     .in0_valid(in_valid[0]), .in0_ready(in_ready[0]), .in0_beat(in_beat[0]),
     .in1_valid(in_valid[1]), .in1_ready(in_ready[1]), .in1_beat(in_beat[1]),
