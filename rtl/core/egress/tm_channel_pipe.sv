@@ -31,7 +31,10 @@ module tm_channel_pipe
   input  logic                    credit_clock_ok,
 
   input  logic                    depart_valid,
+  // Variant B uses only the low channel bits
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [CHANNEL_BITS-1:0] depart_channel,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [9:0]              depart_words,
 
   output logic                    disp_valid,
@@ -97,7 +100,10 @@ module tm_channel_pipe
   // Register request
   logic        reg_valid, reg_write, reg_global, reg_channel_hit, reg_steal;
   logic [7:0]  reg_addr;
+  // The enable mask is as wide as the channel count, which leaves top bits unused in variant B
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] reg_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [CH_BITS-1:0] reg_channel;
 
   always_ff @(posedge clk) begin

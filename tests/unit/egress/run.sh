@@ -22,6 +22,12 @@ build() {
 
 build tb_link_mux $common rtl/core/egress/tm_framer_fifo.sv rtl/core/egress/tm_link_mux.sv $bench tests/unit/egress/tb_link_mux.sv
 build tb_egress $common rtl/common/tm_async_fifo.sv $egress $bench tests/unit/egress/tb_egress.sv
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -DTM_VARIANT_B \
+  --top-module tb_egress -Mdir "$out/tb_egress_b" $common rtl/common/tm_async_fifo.sv $egress $bench \
+  tests/unit/egress/tb_egress.sv > "$out/tb_egress_b.build.log" 2>&1 \
+  || { echo "FAIL build tb_egress variant B"; cat "$out/tb_egress_b.build.log"; failed=1; }
+ln -sf Vtb_egress "$out/tb_egress_b/Vtb_egress_b"
+verilator --lint-only -Wall -DTM_VARIANT_B flow/lint.vlt tests/unit/egress/lint.vlt $common rtl/common/tm_async_fifo.sv $egress --top-module tm_egress || failed=1
 build tb_credit_rx $common rtl/common/tm_async_fifo.sv rtl/shell/credit/tm_credit_rx.sv tests/unit/egress/tb_link_pkg.sv tests/unit/egress/tb_credit_rx.sv
 build tb_lvds_tx sim/ecp5/ODDRX2F.v sim/ecp5/CLKDIVF.v rtl/shell/lvds/tm_lvds_tx.sv tests/unit/egress/tb_lvds_tx.sv
 
@@ -45,6 +51,10 @@ cases=(
   "tb_egress|+test=loss +break=1|1|first burst"
   "tb_egress|+test=loss +break=2|2|while the credit clock was lost"
   "tb_egress|+test=loss +break=3|3|overflow"
+  "tb_egress_b|+test=pacer|0|"
+  "tb_egress_b|+test=window|0|"
+  "tb_egress_b|+test=credit|0|"
+  "tb_egress_b|+test=loss|0|"
   "tb_credit_rx|+break=0|0|"
   "tb_credit_rx|+break=1|1|messages delivered"
   "tb_credit_rx|+break=2|2|clock loss"
