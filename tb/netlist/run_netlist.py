@@ -255,8 +255,8 @@ def build(netlist, sources, models, yosys_models, jobs):
     return out / "obj" / "tb_top", seconds
 
 
-def run_smoke(binary, time_limit):
-    scenario = gen.load(SCENARIO)
+def run_smoke(binary, time_limit, path):
+    scenario = gen.load(path)
     test = scenario["test"]
     folder = BUILD / test["name"]
     folder.mkdir(parents=True, exist_ok=True)
@@ -308,6 +308,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
     parser.add_argument("--time-limit", type=int, default=3600, help="wall-clock limit of the run, s")
     parser.add_argument("--cells-only", action="store_true", help="check the cell models and stop")
+    parser.add_argument("--scenario", type=Path, default=SCENARIO, help="scenario file, smoke by default")
     parser.add_argument("--no-build", action="store_true", help="run the simulator built last time")
     parser.add_argument("--leave-out", nargs="*", default=[], metavar="MODEL",
                         help="drop these project models from the search, to see the cell check fail")
@@ -352,7 +353,7 @@ def main():
         print("note: the scheduler trace port is not in the netlist, so the operation trace is not "
               "compared with the tag model (check-ops skipped)")
         print("note: arrival to eligible is measured to the event handshake at the core boundary")
-        name, failures, figures, wall, folder = run_smoke(binary, options.time_limit)
+        name, failures, figures, wall, folder = run_smoke(binary, options.time_limit, options.scenario)
         shown = ", ".join(f"{k} {v}" for k, v in figures.items() if v is not None)
         print(f"{'PASS' if not failures else 'FAIL'} {name} netlist ({wall:.0f} s) {shown}")
         for failure in failures[:8]:

@@ -1,4 +1,9 @@
 // Behavioural DP16KD for netlist simulation, covering the modes that synth_ecp5 maps to
+// The primitive keeps every port and parameter so that the netlist binds, used or not, and
+// its string parameters are compared at their own widths
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off WIDTHEXPAND */
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
   input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
@@ -68,7 +73,10 @@ module DP16KD (
       INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08,
       INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00};
 
+  // Both ports write the array from their own clocks, as the true dual-port block does
+  /* verilator lint_off MULTIDRIVEN */
   logic [17:0] memory [0:1023];
+  /* verilator lint_on MULTIDRIVEN */
 
   initial for (int row = 0; row < 1024; row++) memory[row] = INIT_ALL[row * 20 +: 18];
 

@@ -1,4 +1,9 @@
 // Behavioural MULT18X18D for netlist simulation, unregistered multiply only
+// The primitive keeps every port and parameter so that the netlist binds, used or not, and
+// its string parameters are compared at their own widths
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off WIDTHEXPAND */
 module MULT18X18D (
   input  A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0,
   input  B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0,

@@ -1,0 +1,103 @@
+# Smoke test on the synthesized netlist, first runs
+
+The smoke scenario (`tests/cases/tb/smoke.toml`) was run on the joined netlist of variant A
+(`build/flow/a/joined.json` from `make synth-a`) with the same testbench, scoreboard and traffic
+model as the RTL run. The command is
+
+```
+make sim-netlist          # or: python3 tb/netlist/run_netlist.py
+```
+
+Yosys writes the netlist out with `write_verilog -noattr`, and Verilator compiles it with the
+yosys ECP5 cell models (`cells_sim.v`, and `simcells.v` for the tristate buffers), the primitive
+models in `sim/ecp5/` and two models of our own in `tb/netlist/ecp5/`. Every cell type of the
+netlist must have a model, or the run fails with the name of the cell.
+
+| Cell | Count | Model |
+|---|---|---|
+| LUT4, TRELLIS_FF, TRELLIS_DPR16X4, CCU2C | 29,800, 22,361, 265, 2,509 | yosys `cells_sim.v` |
+| DP16KD | 131 | `tb/netlist/ecp5/DP16KD.v` |
+| MULT18X18D | 1 | `tb/netlist/ecp5/MULT18X18D.v` |
+| EHXPLLL, ECLKSYNCB, CLKDIVF, IDDRX1F, ODDRX1F, ODDRX2F | 2, 1, 1, 10, 4, 7 | `sim/ecp5/` |
+| `$_TBUF_` | 65 | yosys `simcells.v` |
+
+## Getting it to build
+
+Without models of our own (`--leave-out DP16KD MULT18X18D`) the cell check stops:
+
+```
+DP16KD                 130  none, cells_sim.v has only a blackbox
+MULT18X18D               1  none
+FAIL cell models: no simulation model for DP16KD MULT18X18D
+```
+
+Yosys 0.69 ships DP16KD only as a blackbox and has no MULT18X18D model, so we wrote both. They
+cover the modes that synthesis uses here (widths 1, 4, 9, 18, 36 and 9 written with 18 read, no
+output register, asynchronous output reset, read before write, an unregistered multiply) and stop
+on any other setting. `tb/netlist/models_test.sv` checks them on every run, and it failed as it
+should when the two 9-bit halves of an 18-bit row were swapped in a copy of the model.
+
+Two more fixes were needed before Verilator took the netlist. `write_verilog` leaves the
+tristate buffers as `$_TBUF_` instances when it starts from JSON, so `simcells.v` is compiled in
+too. Synthesis sets `GSR` on every ODDRX1F, which `sim/ecp5/ODDRX1F.v` does not declare, so the
+runner unsets that parameter in its simulation copy of the netlist. The RGMII receive resets lose
+their names in synthesis, so the testbench probes for them are found by structure (the one flop
+set by the hard reset synchronizer of the domain). The other four resets keep their names.
+
+## Results
+
+The scheduler trace port is removed by synthesis, because the core only sinks it. The netlist run
+therefore rebuilds the arrival, reply, announce and clear records from the event handshake at the
+core boundary and does not compare them with the tag model. Arrival to eligible is measured to
+that boundary, which is about 110 ns earlier than the engine input (230 ns against 341 ns).
+
+A first run on an uncommitted working tree failed like the RTL of that tree. The runs below are
+from clean copies of commit 2321199.
+
+| Source | RTL smoke | Netlist smoke |
+|---|---|---|
+| commit 2321199 | fail, 10 corrupted packets | fail, the same first 5 errors at the same times, then stalls |
+| commit 2321199, capture clock moved to 5.5 ns (scratch copy) | pass, 10 packets | fail, 5 packets, then stalls |
+
+At commit 2321199 both simulations report the same corruption at the same time, for example
+
+```
+ERROR: modulator: 228044997: channel 2: frame c3a53c5a has 56 wrong bytes
+```
+
+This is the SDRAM capture phase (`CLKOS2` 0.75 ns after `sys_clk`), which samples between read
+beats. With the capture clock at 5.5 ns the RTL passes. The netlist still fails. Its first five
+packets leave on channels 2, 0, 7, 3 and 1 bit for bit as in the RTL, and then no channel asks for
+another pick. The channel status registers (in flight words and bytes sent) explain why.
+
+| Channel | RTL at 681 us | Netlist at 681 us |
+|---|---|---|
+| 0 | `0c00071a` (0 words) | `0683012c` (643 words) |
+| 1 | `0c0005ee` (0 words) | `05e805ee` (488 words) |
+| 2 | `0c0006a2` (0 words) | `068b003c` (651 words) |
+| 3 | `0400071a` (0 words) | `06d6012c` (726 words) |
+| 7 | `0c000577` (0 words) | `06610577` (609 words) |
+
+In the netlist every channel that sent one packet holds between 488 and 726 words in flight,
+which is more than a framer FIFO has, so the framer space test stops it for good. In flight is
+the difference of the words picked (`state_mem.words`) and the words departed (`gone_mem`) in
+`tm_channel_pipe`, and both memories are LUT RAM, simulated with the yosys model. The RTL passes
+with every initial value at zero too (`+verilator+rand+reset+0`), so a random start value is not
+the cause. The fault is not found yet.
+
+| Step | Time |
+|---|---|
+| `write_verilog` | 7 s |
+| Verilator build | 421 to 426 s |
+| smoke run (1.5 ms simulated, 11 to 12 us/s) | 126 to 138 s |
+| whole check | about 9.5 min |
+
+That is well over three minutes, so the check stays out of CI and runs at a release.
+
+## Not checked
+
+- The operation trace against the tag model, because the trace port is gone.
+- Timing. The netlist is simulated with zero delays and is the synthesized one, not the routed one.
+- The DP16KD layout of the narrow widths against the device. Only one width at a time is used
+  for 1 and 4 bits, so a different bit order inside a row would not show.
+- Variant B and every scenario other than smoke.
