@@ -153,12 +153,13 @@ class Result:
 
 class LongRun:
     def __init__(self, variant, scenario, seed, seconds, unfair="", lift_idle=True,
-                 lag_limit=LAG_LIMIT, trace=None):
+                 lag_limit=LAG_LIMIT, lag_rule="fixed", trace=None):
         self.variant = VARIANTS[variant]
         self.scenario = scenario
         self.rng = random.Random(seed)
         self.end = seconds * 1e9
-        self.scheduler = Scheduler(variant, unfair=unfair, lift_idle=lift_idle, lag_limit=lag_limit)
+        self.scheduler = Scheduler(variant, unfair=unfair, lift_idle=lift_idle, lag_limit=lag_limit,
+                                   lag_rule=lag_rule)
         self.trace = trace
         self.events = []
         self.order = 0
@@ -461,7 +462,8 @@ def main(arguments):
         trace = [] if arguments.write_ops else None
         seed = arguments.seed + index + (1000 if arguments.variant == "B" else 0)
         run = LongRun(arguments.variant, scenario, seed, arguments.seconds, unfair=arguments.unfair,
-                      lift_idle=not arguments.old_activation, lag_limit=arguments.lag_limit, trace=trace)
+                      lift_idle=not arguments.old_activation, lag_limit=arguments.lag_limit,
+                      lag_rule=arguments.lag_rule, trace=trace)
         result = run.run()
         print(format_result(result))
         sys.stdout.flush()

@@ -12,6 +12,7 @@ SEQ_MASK = 0xFFFF
 CHANNELS_PER_GROUP = 4
 SETS_PER_GROUP = 5
 WIDE_SET = 4
+LAG_RULES = ("fixed", "realign")
 
 
 @dataclass(frozen=True)
@@ -109,13 +110,23 @@ class Scheduler:
     is ordered by flow number alone. `lift_idle=False` restores the earlier
     activation, which gave an idle set credit for its idle time, and
     `lag_limit` replaces D. Both are for studies only.
+
+    `lag_rule="realign"` is the proposed rule for lagging sets. At every
+    activation, and at every pick that takes a flow's last packet, each
+    narrow set that trails V is lifted to V. Every pick raises the wide set's
+    clock to V, so a bonded flow never starts below V, and an activation keeps
+    a finish tag only within the increment of the flow's last packet. The
+    default "fixed" is the arithmetic the RTL implements.
     """
 
-    def __init__(self, variant="A", unfair="", lift_idle=True, lag_limit=LAG_LIMIT):
+    def __init__(self, variant="A", unfair="", lift_idle=True, lag_limit=LAG_LIMIT, lag_rule="fixed"):
+        if lag_rule not in LAG_RULES:
+            raise ValueError(f"unknown lag rule {lag_rule}; choose from {', '.join(LAG_RULES)}")
         self.variant = VARIANTS[variant] if isinstance(variant, str) else variant
         self.unfair = unfair
         self.lift_idle = lift_idle
         self.lag_limit = lag_limit
+        self.lag_rule = lag_rule
         self.flows = [FlowState() for _ in range(self.variant.flows)]
         self.groups = [GroupState() for _ in range(self.variant.groups)]
         self.wraps = [0] * self.variant.groups
@@ -187,11 +198,21 @@ class Scheduler:
             if signed(group.set_clock[set_index] + group.offset[set_index] - group.vclock) < 0:
                 group.offset[set_index] = (group.vclock - group.set_clock[set_index]) & TAG_MASK
         clock = group.set_clock[set_index]
+        window = MAX_INCREMENT
+        if self.lag_rule == "realign":
+            self.realign(group)
+            window = state.head * state.iw
         ahead = signed(state.tag - clock)
-        if not 0 <= ahead <= MAX_INCREMENT:
+        if not 0 <= ahead <= window:
             state.tag = clock
         state.head = length
         self.insert(number, state)
+
+    @staticmethod
+    def realign(group):
+        for index in range(WIDE_SET):
+            if signed(group.set_clock[index] + group.offset[index] - group.vclock) < 0:
+                group.offset[index] = (group.vclock - group.set_clock[index]) & TAG_MASK
 
     def arrival(self, number, length):
         state = self.flow(number)
@@ -313,6 +334,13 @@ class Scheduler:
             if lag < -self.lag_limit:
                 group.offset[index] = (group.vclock - self.lag_limit - group.set_clock[index]) & TAG_MASK
 
+        if self.lag_rule == "realign":
+            wide_clock = group.set_clock[WIDE_SET] + group.offset[WIDE_SET]
+            if before(wide_clock, group.vclock):
+                group.set_clock[WIDE_SET] = (group.vclock - group.offset[WIDE_SET]) & TAG_MASK
+            if state.count == 1:
+                self.realign(group)
+
         # Flow
         state.tag = (start + length * state.iw) & TAG_MASK
         state.count -= 1
@@ -405,9 +433,9 @@ class CheckResult:
     wraps: int = 0
 
 
-def check_trace(lines, variant, unfair="", lift_idle=True):
+def check_trace(lines, variant, unfair="", lift_idle=True, lag_rule="fixed"):
     """Replay a recorded trace and compare every pick with the model."""
-    scheduler = Scheduler(variant, unfair=unfair, lift_idle=lift_idle)
+    scheduler = Scheduler(variant, unfair=unfair, lift_idle=lift_idle, lag_rule=lag_rule)
     result = CheckResult(False, "", 0)
     flushed = flushed_answers(lines)
     for number, line in enumerate(lines, 1):

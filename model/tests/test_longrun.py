@@ -19,6 +19,30 @@ def test_second_review_cases(name, variant):
     assert result.wraps > 0
 
 
+@pytest.mark.parametrize("variant", ["A", "B"])
+@pytest.mark.parametrize("name", ["case1", "case5", "case6", "idle"])
+def test_realign_keeps_the_second_review_cases(name, variant):
+    result = run(name, variant=variant, seconds=0.15, lag_rule="realign")
+    assert result.ok, longrun.format_result(result)
+
+
+def test_realign_passes_the_check_across_sets():
+    fixed = run("mixed", seconds=0.2)
+    assert fixed.figures.cross_violations > 0
+    assert fixed.figures.same_violations == 0
+    realigned = run("mixed", seconds=0.2, lag_rule="realign")
+    assert realigned.ok, longrun.format_result(realigned)
+    assert realigned.figures.cross_ratio <= 1.0
+
+
+def test_realigned_trace_passes_check_ops():
+    trace = []
+    result = longrun.LongRun("B", scenario("mixed"), 3, 0.03, lag_rule="realign", trace=trace).run()
+    assert result.picks > 1000
+    assert tags.check_trace(trace, "B", lag_rule="realign").ok
+    assert not tags.check_trace(trace, "B").ok
+
+
 def test_same_set_pairs_stay_within_the_bound():
     result = run("mixed", seconds=0.1)
     assert result.figures.same_violations == 0, longrun.format_result(result)
@@ -90,3 +114,5 @@ def test_cli_long_exit_code(tmp_path):
     assert (tmp_path / "A-case5.ops.log").exists()
     assert main(["long", "--variant", "A", "--seconds", "0.05", "--scenario", "case1", "--unfair", "wide"]) == 1
     assert main(["long", "--variant", "A", "--scenario", "nothing"]) == 1
+    assert main(["long", "--variant", "A", "--seconds", "0.2", "--scenario", "mixed"]) == 1
+    assert main(["long", "--variant", "A", "--seconds", "0.2", "--scenario", "mixed", "--lag-rule", "realign"]) == 0

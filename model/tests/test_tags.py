@@ -25,7 +25,8 @@ def test_hand_written_case(row):
     name, variant, expect = row[:3]
     options = dict(word.split("=", 1) for word in row[3:])
     lines = (CASES / name).read_text().splitlines()
-    result = tags.check_trace(lines, variant, lift_idle=options.get("rule") != "old")
+    result = tags.check_trace(lines, variant, lift_idle=options.get("rule") != "old",
+                              lag_rule=options.get("lag", "fixed"))
     if expect == "pass":
         assert result.ok, result.message
     else:
@@ -38,8 +39,9 @@ def test_hand_written_case(row):
 class Unbounded:
     """Section arithmetic on Python integers, so no tag ever wraps."""
 
-    def __init__(self, variant):
+    def __init__(self, variant, lag_rule="fixed"):
         self.variant = tags.VARIANTS[variant]
+        self.lag_rule = lag_rule
         self.tag = {}
         self.head = {}
         self.count = {}
@@ -65,13 +67,22 @@ class Unbounded:
         if self.busy[group][index] == 0:
             self.offset[group][index] = max(self.offset[group][index], self.vclock[group] - self.set_clock[group][index])
         self.busy[group][index] += 1
+        window = tags.MAX_INCREMENT
+        if self.lag_rule == "realign":
+            self.realign(group)
+            window = self.head.get(flow, 0) * self.config[flow][0]
         clock = self.set_clock[group][index]
         tag = self.tag.get(flow, 0)
-        if not 0 <= tag - clock <= tags.MAX_INCREMENT:
+        if not 0 <= tag - clock <= window:
             tag = clock
         self.tag[flow] = tag
         self.head[flow] = length
         self.members[group][index].add(flow)
+
+    def realign(self, group):
+        for index in range(4):
+            self.offset[group][index] = max(self.offset[group][index],
+                                            self.vclock[group] - self.set_clock[group][index])
 
     def arrival(self, flow, length):
         count = self.count.get(flow, 0)
@@ -110,6 +121,10 @@ class Unbounded:
         for other in range(5):
             if self.set_clock[group][other] + self.offset[group][other] - vclock < -tags.LAG_LIMIT:
                 self.offset[group][other] = vclock - tags.LAG_LIMIT - self.set_clock[group][other]
+        if self.lag_rule == "realign":
+            self.set_clock[group][4] = max(self.set_clock[group][4], vclock - self.offset[group][4])
+            if self.count[flow] == 1:
+                self.realign(group)
         self.tag[flow] = start + length * self.config[flow][0]
         self.count[flow] -= 1
         self.pending[flow] = True
@@ -117,12 +132,12 @@ class Unbounded:
         return flow, length, start, self.tag[flow], vclock
 
 
-def random_trace(variant, seed, steps):
+def random_trace(variant, seed, steps, lag_rule="fixed"):
     """Drive model and reference with the same legal operations."""
     rng = random.Random(seed)
     info = tags.VARIANTS[variant]
-    model = tags.Scheduler(variant)
-    reference = Unbounded(variant)
+    model = tags.Scheduler(variant, lag_rule=lag_rule)
+    reference = Unbounded(variant, lag_rule)
     flows = []
     lines = []
     for group in range(2):
@@ -178,11 +193,47 @@ def random_trace(variant, seed, steps):
     return lines, wraps_seen
 
 
+@pytest.mark.parametrize("lag_rule", tags.LAG_RULES)
 @pytest.mark.parametrize("variant,seed", [("A", 1), ("A", 2), ("B", 3), ("B", 4)])
-def test_wrapping_tags_match_unbounded_reference(variant, seed):
-    lines, wraps = random_trace(variant, seed, 20000)
+def test_wrapping_tags_match_unbounded_reference(variant, seed, lag_rule):
+    lines, wraps = random_trace(variant, seed, 20000, lag_rule)
     assert wraps >= 2
-    assert tags.check_trace(lines, variant).ok
+    assert tags.check_trace(lines, variant, lag_rule=lag_rule).ok
+
+
+def test_lag_rules_give_different_traces():
+    lines, _ = random_trace("A", 5, 20000, "realign")
+    assert tags.check_trace(lines, "A", lag_rule="realign").ok
+    assert not tags.check_trace(lines, "A").ok
+    lines, _ = random_trace("A", 5, 20000)
+    assert not tags.check_trace(lines, "A", lag_rule="realign").ok
+
+
+def test_realign_keeps_a_finish_tag_only_within_the_last_increment():
+    for lag_rule, kept in (("fixed", True), ("realign", False)):
+        model = tags.Scheduler("A", lag_rule=lag_rule)
+        model.config(0, 1000, 0, 0)
+        model.arrival(0, 1518)
+        pick = model.pick(0)
+        model.reply(0, 0, 1518)
+        assert pick.finish == 1_518_000
+        # A stale tag ahead of its set clock by more than one packet, as after a wrap
+        model.flows[0].tag = 2_000_000
+        model.arrival(0, 60)
+        assert (model.flows[0].tag == 2_000_000) == kept
+
+    model = tags.Scheduler("A", lag_rule="realign")
+    model.config(0, 1000, 0, 0)
+    model.arrival(0, 1518)
+    model.pick(0)
+    model.reply(0, 0, 1518)
+    model.arrival(0, 60)
+    assert model.flows[0].tag == 1_518_000
+
+
+def test_unknown_lag_rule_is_refused():
+    with pytest.raises(ValueError, match="lag rule"):
+        tags.Scheduler("A", lag_rule="loose")
 
 
 def test_generated_trace_replays_and_corruption_is_caught():
@@ -252,3 +303,5 @@ def test_cli_exit_codes(tmp_path):
     empty.write_text("# nothing\n\n")
     assert run_cli("check-ops", str(empty), "--variant", "A").returncode == 1
     assert run_cli("check-ops", str(CASES / "basic.ops.log")).returncode != 0
+    assert run_cli("check-ops", str(CASES / "realign.ops.log"), "--variant", "A", "--lag-rule", "realign").returncode == 0
+    assert run_cli("check-ops", str(CASES / "realign.ops.log"), "--variant", "A").returncode == 1

@@ -25,6 +25,14 @@ kept as a plain set of flows whose root is found by a scan, using the same order
 root the key is the tag plus its set offset. The scan also reports a set whose live tags span
 half the tag range, because the order is not defined there and a tree could pick differently.
 
+`--lag-rule realign` (for `check-ops` and `long`) selects the proposed rule for sets that trail
+`V`, which the RTL does not implement yet. At every activation, and at every pick that takes a
+flow's last packet, each narrow set that trails `V` has its offset raised to `V`. Every pick
+raises the raw clock of the wide set to `V` if it trails, so a bonded flow never starts below
+`V`. An activation keeps the flow's finish tag only if it lies at most `head x iw` (the flow's
+last increment) ahead of its set clock, instead of `MAXINC`. The default, `fixed`, is the
+arithmetic of the RTL.
+
 `check-ops` replays the trace line by line. Every `P` line must match the model in flow, length,
 `S`, `F` and `V` (raw tags, `V` after the offsets are updated), and the first mismatch is
 reported with its line number. Operations that the engine must never see are errors too, for

@@ -10,9 +10,10 @@ python3 -m model long --variant A --seconds 20 --seed 1
 python3 -m model long --variant B --seconds 20 --seed 1
 ```
 
-and each took about three minutes. Both exit with 1, because the check across sets still fails
-in the mixed scenario (see below). The same-set bound, which is the customer's requirement,
-holds in every scenario.
+and each took about three minutes. With the arithmetic the RTL implements, both exit with 1,
+because the check across sets fails in the mixed scenario. The same-set bound, which is the
+customer's requirement, holds in every scenario. The proposed lag rule at the end of this record
+passes every check.
 
 ## Results
 
@@ -77,10 +78,87 @@ shrinks the excess, which points at the cause.
 | B | 182,160,000 | 3.32 |
 
 The second row of each pair came from `--lag-limit 182160000`. No setting moved a same-set figure
-past 0.61 of its bound. A `D` derived from the largest `iw` of each group is not decided, so this
-failure stands.
+past 0.61 of its bound.
+
+## The realign rule
+
+We first checked the check. For two backlogged flows F and G of different sets, counted from
+the last change of competition at t0, the excess of F over G at a pick of F is at most
+`E_G(t0) - E_F(t0)` plus any offset moves in between, where `E` is a flow's effective tag. If
+every flow at t0 lies between `V` and `V` plus its own last increment, as in plain start-time
+fair queueing, that is at most one packet of G, which is the tolerance. The tolerance and the
+restart at every change of competition are therefore sound, and we left the check alone. The
+failure comes from three ways in which tags drift away from `V` and carry credit into a new
+interval.
+
+1. A narrow set held back on a shared channel trails `V` by up to `D`. This is the main term,
+   and no single `D` can remove it, because the credit allowed is one packet at the `iw` of the
+   pair, which may be 20,000 where `D` was sized for 60,000.
+2. A bonded flow that activates starts at `C[W]`, which can trail `V` by one increment of `W`.
+   It then wins a narrow flow's channel although that flow already started at `V`.
+3. An activation keeps a finish tag up to `MAXINC` ahead of its set clock. After a wrap a stale
+   tag can land there and sit more than one packet of its own flow ahead.
+
+Clamping every narrow set at every pick to within its own last increment of the wide clock
+fixed item 1 but failed the other way (3 s of mixed, 3.70 packets in A and 4.50 in B), because
+it drags a held-back set along while a bonded flow with a small `iw` catches up inside `W`. The
+rule we kept acts only when the competition changes.
+
+- At every activation, and at every pick that takes a flow's last packet, every narrow set that
+  trails `V` has its offset raised to `V`.
+- Every pick raises the raw clock `C[W]` to `V - O[W]` if it trails, so a bonded flow never
+  starts below `V`.
+- An activation keeps `T[f]` only if it lies at most `head[f] x iw[f]` ahead of its set clock.
+  `head[f]` still holds the length of the flow's last picked packet at that point.
+
+Between changes a held-back set still trails as far as `D` allows, so it keeps winning its
+channel. The section 22 lift is kept and is now a special case, because a waking narrow set is
+raised with the others and a waking bonded flow starts at `V`. The rule is `--lag-rule realign`
+on `long` and `check-ops`, and the default is unchanged so that the RTL still matches. The
+RTL change is a constant and floor multiplexer in the step 3 loop, a raise of the wide clock,
+four comparators in write-back next to the lift, and a compare with the product of the existing
+multiplier in place of `MAXINC`. No register is added per group or set.
+
+```
+PASS variant A mixed: 1261057 picks in 20 s, 2465 group clock wraps, 551 replies overtaken by an arrival
+  same set: worst spread 0.500 of the bound (B1 and B3), 0 over
+  other set: worst excess 1.000 packets (B4 over S0b on channel 28), 0 over one packet in 2085645 comparisons
+PASS variant B mixed: 1262242 picks in 20 s, 2403 group clock wraps, 568 replies overtaken by an arrival
+  other set: worst excess 1.000 packets (B2 over S0a on channel 12), 0 over one packet in 2110921 comparisons
+```
+
+With items 1 and 2 alone, the mixed scenario of variant B still failed once in 20 s, at 1.33
+packets, where `S0b` had reactivated with a stale tag 112 million units above `V` (item 3).
+
+| Variant | Scenario | Same set, fixed | Same set, realign | Other set, fixed | Other set, realign |
+|---|---|---|---|---|---|
+| A | mixed | 0.500 | 0.500 | 5.21, fail | 1.00 |
+| A | case1 | 0.312 | 0.312 | 0.00 | 0.00, X:Y = 4.000 |
+| A | case5 | 0.250 | 0.250 | none | none, P:Q = 10.000 |
+| A | case6 | 0.250 | 0.250 | 0.38 | 0.42 |
+| A | idle | none | none | 1.00 | 1.00 |
+| B | mixed | 0.500 | 0.500 | 7.80, fail | 1.00 |
+| B | case1 | 0.312 | 0.312 | 0.00 | 0.00, X:Y = 4.000 |
+| B | case5 | 0.250 | 0.250 | none | none, P:Q = 10.000 |
+| B | case6 | 0.250 | 0.250 | 0.42 | 0.42 |
+| B | idle | none | none | 1.00 | 0.00 |
+
+The realign runs were
+
+```
+python3 -m model long --variant A --seconds 20 --seed 1 --lag-rule realign
+python3 -m model long --variant B --seconds 20 --seed 1 --lag-rule realign
+```
+
+and both exit with 0. The worst cross-set figure of exactly 1.00 is the bound of plain
+start-time fair queueing, so the check has no margin left. Every trace written with
+`--write-ops` by a 0.5 s run passes `check-ops --lag-rule realign`, and the mixed, case6 and
+idle traces fail `check-ops` with the default rule.
 
 ## Not checked
+
+The realign rule exists only in the model. No RTL trace has been checked against it, and the
+timing of the new compare in the activation path is not known. A void reply does not realign.
 
 The check across sets counts service only since the last time a flow of the group started or
 stopped being backlogged, so in the mixed scenario, where Poisson sources start and stop often,
