@@ -13,3 +13,10 @@ lint_off -rule UNUSEDPARAM -file "*rtl/common/tm_pkg.sv"
 lint_off -rule SYNCASYNCNET -file "*rtl/shell/tm_shell.sv"
 lint_off -rule SYNCASYNCNET -file "*rtl/shell/clocking/tm_clocking.sv"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/tm_top.sv"
+
+// The SDRAM command flops power up as INHIBIT before the first reset edge, because CKE is
+// high from configuration on
+lint_off -rule PROCASSINIT -file "*rtl/shell/buffer/tm_sdram_io.sv"
+
+// The framer read-side fence is an egress_clk flop that also resets the FIFO's read pointers
+lint_off -rule SYNCASYNCNET -file "*rtl/core/egress/tm_egress.sv"
