@@ -39,9 +39,11 @@ def identify(name, cell):
         return "core", None
     if any(mark in name for mark in PIN_MARKS) and "$nextpnr_" not in name:
         return "shell", name
+    # A packer-made cell on boundary nets only could belong to either side, so it must touch
+    # a shell net to count as shell
+    if not any(net.startswith(SHELL) for _, net, _ in ports):
+        return "other", None
     named = sorted("%s=%s" % (port, net) for port, net, _ in ports if stable(net))
-    if not named:
-        return "shell", None
     return "shell", "@%s:%s" % (cell.type, ",".join(named))
 
 
@@ -56,7 +58,7 @@ def shell_cells():
     unkeyed = []
     for name, cell in ctx.cells:
         owner, key = identify(name, cell)
-        if owner != "shell":
+        if owner == "core":
             continue
         if key is None:
             unkeyed.append((name, cell))
@@ -142,13 +144,13 @@ def apply_lock(path):
             ctx.bindBel(bel, cell, STRENGTH_LOCKED)
             bound += 1
     print("shell lock: bound %d shell cells and held %d chain cells in their tiles from %s "
-          "(%d cells have no stable name)" % (bound, held, path, unkeyed))
+          "(%d packer cells on boundary nets only are left free)" % (bound, held, path, unkeyed))
 
 
 def record_placement(path):
     cells, unkeyed = shell_cells()
     with open(path, "w") as handle:
-        handle.write("# shell cells %d, without a stable name %d\n" % (len(cells), unkeyed))
+        handle.write("# shell cells %d, packer cells on boundary nets only %d\n" % (len(cells), unkeyed))
         for key in sorted(cells):
             handle.write("%s %s\n" % (key, cells[key].bel))
     print("shell lock: wrote %d shell placements to %s" % (len(cells), path))
