@@ -457,23 +457,43 @@ module tm_sched
   );
 
   // Read stage: note which operation ahead touches the same flow
+  logic [BUSY_BITS-1:0] wb_busy;
+  logic [TAG_BITS-1:0]  wb_pick_clock;
+  clock_row_t           wb_pick_effective;
+  logic [TAG_BITS-1:0]  wb_pick_vclock;
   op_t   dt_op;
   pick_t dt_pick;
   logic  dt_patch;
 
-  always_ff @(posedge clk) begin
-    dt_op    <= rd_op;
-    dt_pick  <= rd_pick;
-    dt_patch <= rd_op.has_flow && ex_op.valid && ex_op.has_flow && rd_op.flow == ex_op.flow;
-    if (rst) dt_op.valid <= 1'b0;
-  end
-
-  // Data stage
+  // The group registers are read here too. A pick of the same group two operations ahead
+  // writes them in this cycle, and the data stage takes its values from write-back instead.
   clock_row_t           dt_clocks;
   clock_row_t           dt_offsets;
   clock_row_t           dt_effective;
   busy_row_t            dt_busy;
   logic [TAG_BITS-1:0]  dt_vclock;
+  logic                 dt_group_patch;
+  logic                 dt_clock_patch;
+  logic                 dt_busy_patch;
+
+  always_ff @(posedge clk) begin
+    dt_op          <= rd_op;
+    dt_pick        <= rd_pick;
+    dt_patch       <= rd_op.has_flow && ex_op.valid && ex_op.has_flow && rd_op.flow == ex_op.flow;
+    dt_clocks      <= clock_rows[rd_op.group];
+    dt_offsets     <= offset_rows[rd_op.group];
+    dt_effective   <= effective_rows[rd_op.group];
+    dt_busy        <= busy_rows[rd_op.group];
+    dt_vclock      <= vclocks[rd_op.group];
+    dt_group_patch <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == rd_op.group;
+    dt_clock_patch <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == rd_op.group
+                      && ex_op.set == rd_op.set;
+    dt_busy_patch  <= ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == rd_op.group
+                      && ex_op.set == rd_op.set;
+    if (rst) dt_op.valid <= 1'b0;
+  end
+
+  // Data stage
 
   flow_state_t          ex_state;
   clock_row_t           ex_clocks;
@@ -486,6 +506,8 @@ module tm_sched
   logic [TAG_BITS-1:0]  ex_pick_clock;
   logic [TAG_BITS-1:0]  ex_pick_effective;
   logic [TAG_BITS-1:0]  ex_pick_vclock;
+  logic [TAG_BITS-1:0]  ex_floor_vclock;
+  logic [SETS_PER_GROUP-1:0] ex_pick_onehot;
   logic                 ex_pick_last;
   logic [LEN_BITS-1:0]  ex_multiply_len;
   logic [IW_BITS-1:0]   ex_multiply_iw;
@@ -493,12 +515,6 @@ module tm_sched
   logic                 ex_clock_forward;
   logic                 ex_group_forward;
   logic                 ex_busy_forward;
-
-  assign dt_clocks    = clock_rows[dt_op.group];
-  assign dt_offsets   = offset_rows[dt_op.group];
-  assign dt_effective = effective_rows[dt_op.group];
-  assign dt_busy      = busy_rows[dt_op.group];
-  assign dt_vclock    = vclocks[dt_op.group];
 
   // A pick finds its group's registers current, because nothing of its group is in flight
   always_ff @(posedge clk) begin
@@ -508,13 +524,15 @@ module tm_sched
     ex_clocks         <= dt_clocks;
     ex_offsets        <= dt_offsets;
     ex_effective      <= dt_effective;
-    ex_vclock         <= dt_vclock;
-    ex_flow_clock     <= dt_clocks[dt_op.set];
-    ex_flow_effective <= dt_effective[dt_op.set];
-    ex_flow_busy      <= dt_busy[dt_op.set];
+    ex_flow_clock     <= dt_clock_patch ? wb_pick_clock : dt_clocks[dt_op.set];
+    ex_flow_effective <= dt_group_patch ? wb_pick_effective[dt_op.set] : dt_effective[dt_op.set];
+    ex_vclock         <= dt_group_patch ? wb_pick_vclock : dt_vclock;
+    ex_flow_busy      <= dt_busy_patch ? wb_busy : dt_busy[dt_op.set];
     ex_pick_clock     <= tag_max(dt_clocks[dt_op.set], dt_pick.start);
     ex_pick_effective <= tag_max(dt_effective[dt_op.set], dt_pick.key);
     ex_pick_vclock    <= tag_max(dt_vclock, dt_pick.key);
+    ex_floor_vclock   <= tag_max(dt_vclock, dt_pick.key) - LAG_LIMIT;
+    for (int s = 0; s < SETS_PER_GROUP; s++) ex_pick_onehot[s] <= dt_op.set == 3'(s);
     ex_pick_last      <= queue_read.count == COUNT_BITS'(1);
     ex_multiply_len   <= queue_read.head;
     ex_multiply_iw    <= config_read.iw;
@@ -528,10 +546,6 @@ module tm_sched
   end
 
   // Execute stage
-  logic [BUSY_BITS-1:0] wb_busy;
-  logic [TAG_BITS-1:0]  wb_pick_clock;
-  clock_row_t           wb_pick_effective;
-  logic [TAG_BITS-1:0]  wb_pick_vclock;
   queue_state_t        status;
   queue_state_t        next_status;
   logic [TAG_BITS-1:0] flow_clock;
@@ -551,7 +565,6 @@ module tm_sched
   clock_row_t          pick_clocks;
   clock_row_t          pick_offsets;
   clock_row_t          pick_effective;
-  logic [TAG_BITS-1:0] floor_vclock;
 
   assign pick_found = ex_op.kind == OP_PICK && ex_pick.found;
   assign product    = (LEN_BITS+IW_BITS)'(ex_multiply_len) * (LEN_BITS+IW_BITS)'(ex_multiply_iw);
@@ -626,17 +639,16 @@ module tm_sched
     next_busy    = flow_busy + BUSY_BITS'(counted_next) - BUSY_BITS'(counted);
 
     // Pick clocks, then keep every set within the lag limit of the group clock
-    floor_vclock = ex_pick_vclock - LAG_LIMIT;
     for (int s = 0; s < SETS_PER_GROUP; s++) begin
       logic [TAG_BITS-1:0] set_clock;
       logic [TAG_BITS-1:0] set_effective;
       logic [TAG_BITS-1:0] lag;
-      set_clock     = (3'(s) == ex_op.set) ? ex_pick_clock : ex_clocks[s];
-      set_effective = (3'(s) == ex_op.set) ? ex_pick_effective : ex_effective[s];
+      set_clock     = ex_pick_onehot[s] ? ex_pick_clock : ex_clocks[s];
+      set_effective = ex_pick_onehot[s] ? ex_pick_effective : ex_effective[s];
       lag           = set_effective - ex_pick_vclock;
       pick_clocks[s]    = set_clock;
-      pick_offsets[s]   = ($signed(lag) < LAG_FLOOR) ? floor_vclock - set_clock : ex_offsets[s];
-      pick_effective[s] = ($signed(lag) < LAG_FLOOR) ? floor_vclock : set_effective;
+      pick_offsets[s]   = ($signed(lag) < LAG_FLOOR) ? ex_floor_vclock - set_clock : ex_offsets[s];
+      pick_effective[s] = ($signed(lag) < LAG_FLOOR) ? ex_floor_vclock : set_effective;
     end
   end
 

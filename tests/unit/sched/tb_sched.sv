@@ -471,32 +471,33 @@ module tb_sched;
     auto_reply = 1'b1;
     wait_quiet();
 
-    // Directed: activation in the cycle after a pick that moves its set clock
-    begin
-      int early, late;
-      early = member_flow(3, 10);
-      late  = member_flow(3, 11);
+    // Directed: activation one and two cycles after a pick that moves its set clock
+    for (int gap = 1; gap <= 2; gap++) begin
+      int group, early, late;
+      group = (gap == 1) ? 3 : 2;
+      early = member_flow(group, 10);
+      late  = member_flow(group, 11);
       configure(early, 1000, 0, 0);
       configure(late, 1000, 0, 0);
       wait_cycles(30);
       arrive(early, 100);
       arrive(early, 100);
       wait_cycles(2);
-      request_pick(3 * 4);
-      wait_pick(3 * 4, flow, len);
+      request_pick(group * 4);
+      wait_pick(group * 4, flow, len);
       wait_quiet();
-      request_pick(3 * 4);
-      wait_cycles(1);
+      request_pick(group * 4);
+      wait_cycles(gap);
       arrive(late, 100);
-      wait_pick(3 * 4, flow, len);
+      wait_pick(group * 4, flow, len);
       if (flow != early) fail("set clock case: the pick did not go first");
       wait_quiet();
-      request_pick(3 * 4);
-      wait_pick(3 * 4, flow, len);
+      request_pick(group * 4);
+      wait_pick(group * 4, flow, len);
       if (flow != late) fail("set clock case: activation did not start at the new set clock");
       wait_quiet();
-      request_pick(3 * 4);
-      wait_pick(3 * 4, flow, len);
+      request_pick(group * 4);
+      wait_pick(group * 4, flow, len);
       wait_quiet();
     end
 
