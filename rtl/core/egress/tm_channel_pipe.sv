@@ -147,10 +147,12 @@ module tm_channel_pipe
   assign s0_msg    = msg_mem[s0_addr];
   assign s0_gone   = gone_mem[s0_addr];
 
+  // We also sweep from reset, because LUT RAM has no reset and the sweep at the end of the
+  // first flush can come much later.
   always_ff @(posedge clk) begin
     if (rst) begin
       visit      <= '0;
-      sweep_left <= '0;
+      sweep_left <= (CH_BITS + 1)'(NUM_CHANNELS);
     end else begin
       if (s0_valid) visit <= (visit == CH_BITS'(NUM_CHANNELS - 1)) ? '0 : visit + 1'b1;
       if (sweep_start)   sweep_left <= (CH_BITS + 1)'(NUM_CHANNELS);
@@ -311,6 +313,13 @@ module tm_channel_pipe
   logic [16:0] s3_age_sum;
   chan_state_t s3_state_next;
 
+  // Sweeps until the end of the first flush also zero the departed count, which nothing else
+  // initializes. A departure wins the write port, and its channel is then swept to a relative
+  // count as in later flushes.
+  logic gone_clear;
+
+  assign gone_clear = s3_valid && s3_sweep && sweep_init && !depart_valid;
+
   assign s3_zero      = s3_inflight == '0;
   assign s3_hit       = s3_fresh && s3_zero && s3_age_ok;
   assign s3_jump      = s3_fresh && !s3_hit && (s3_lag > s3_window || s3_restarted);
@@ -354,8 +363,9 @@ module tm_channel_pipe
     if (s3_sweep) begin
       if (sweep_init) s3_state_next.tokens = '0;
       s3_state_next.sent     = '0;
-      s3_state_next.words    = s3_gone;
+      s3_state_next.words    = gone_clear ? '0 : s3_gone;
       s3_state_next.idle_age = '0;
+      s3_state_next.restarts = '0;
       s3_state_next.ready    = 1'b0;
       s3_state_next.pending  = 1'b0;
       s3_state_next.first    = 1'b0;
@@ -402,7 +412,8 @@ module tm_channel_pipe
                               9'((12'(pick_resp_len) + 12'd15) >> 2)};
     end
     if (msg_take) msg_mem[msg_addr] <= {credit_data.restarts, credit_data.accepted, credit_data.queued};
-    if (depart_valid) gone_mem[gone_addr] <= gone_mem[gone_addr] + depart_words;
+    if (depart_valid)    gone_mem[gone_addr] <= gone_mem[gone_addr] + depart_words;
+    else if (gone_clear) gone_mem[s3_addr]   <= '0;
   end
 
   always_ff @(posedge clk) begin
