@@ -509,8 +509,6 @@ module tm_sched
   logic [TAG_BITS-1:0]  ex_floor_vclock;
   logic [SETS_PER_GROUP-1:0] ex_pick_onehot;
   logic                 ex_pick_last;
-  logic [LEN_BITS-1:0]  ex_multiply_len;
-  logic [IW_BITS-1:0]   ex_multiply_iw;
   logic                 ex_forward;
   logic                 ex_clock_forward;
   logic                 ex_group_forward;
@@ -534,8 +532,6 @@ module tm_sched
     ex_floor_vclock   <= tag_max(dt_vclock, dt_pick.key) - LAG_LIMIT;
     for (int s = 0; s < SETS_PER_GROUP; s++) ex_pick_onehot[s] <= dt_op.set == 3'(s);
     ex_pick_last      <= queue_read.count == COUNT_BITS'(1);
-    ex_multiply_len   <= queue_read.head;
-    ex_multiply_iw    <= config_read.iw;
     ex_forward        <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
     ex_group_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group;
     ex_clock_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group
@@ -554,6 +550,7 @@ module tm_sched
   logic [TAG_BITS-1:0] start_tag;
   logic [TAG_BITS-1:0] finish_tag;
   logic [LEN_BITS+IW_BITS-1:0] product;
+  logic [LEN_BITS-1:0] insert_len;
   logic                activate;
   logic                counted;
   logic                counted_next;
@@ -567,7 +564,7 @@ module tm_sched
   clock_row_t          pick_effective;
 
   assign pick_found = ex_op.kind == OP_PICK && ex_pick.found;
-  assign product    = (LEN_BITS+IW_BITS)'(ex_multiply_len) * (LEN_BITS+IW_BITS)'(ex_multiply_iw);
+  assign product    = (LEN_BITS+IW_BITS)'(insert_len) * (LEN_BITS+IW_BITS)'(ex_state.settings.iw);
 
   always_comb begin
     status     = ex_forward ? wb_state.status : ex_state.status;
@@ -577,7 +574,8 @@ module tm_sched
     // Activation start tag
     ahead      = status.tag - flow_clock;
     start_tag  = (ahead <= MAX_INCREMENT) ? status.tag : flow_clock;
-    finish_tag = ex_pick.start + TAG_BITS'(product);
+    finish_tag = ex_pick.start + TAG_BITS'(status.increment);
+    insert_len = (ex_op.kind == OP_REPLY && ex_op.len == '0) ? status.saved : ex_op.len;
 
     next_status = status;
     activate    = 1'b0;
@@ -632,6 +630,8 @@ module tm_sched
       end
       default: ;
     endcase
+
+    if (insert) next_status.increment = product;
 
     // A set is busy while any of its flows is in its tree or has a pick pending
     counted      = status.pending || status.nonempty;

@@ -19,13 +19,15 @@ package tm_sched_pkg;
     logic [TAG_BITS-1:0] tag;
   } leaf_t;
 
-  // nonempty mirrors count != 0, so the engine's loop needs no zero test
+  // nonempty mirrors count != 0, so the engine's loop needs no zero test. increment is
+  // head * iw, formed when the head is set, so a pick only adds.
   typedef struct packed {
     logic                  nonempty;
     logic [COUNT_BITS-1:0] count;
     logic                  pending;
     logic [LEN_BITS-1:0]   saved;
     logic [LEN_BITS-1:0]   head;
+    logic [LEN_BITS+IW_BITS-1:0] increment;
     logic [TAG_BITS-1:0]   tag;
     logic [15:0]           seq;
   } queue_state_t;
