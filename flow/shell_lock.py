@@ -13,6 +13,23 @@ import re
 
 SHELL = "u_shell."
 CORE = "u_core."
+
+# Nets between shell and core may carry the name of either side, so they decide nothing
+BOUNDARY = {
+    "sys_clk", "sched_clk", "egress_clk", "core_egress_clk", "sys_rst", "sched_rst",
+    "egress_rst", "ev_valid", "ev_ready", "ev_data", "disp_valid", "disp_ready", "disp_data",
+    "credit_valid", "credit_data", "credit_message", "credit_clock_ok", "rd_valid",
+    "rd_channel", "rd_word", "reads_idle", "reg_req_valid", "reg_req_write", "reg_req_addr",
+    "reg_req_wdata", "reg_resp_valid", "reg_resp_rdata", "link_word",
+}
+
+
+def side(net):
+    for prefix, owner in ((SHELL, "shell"), (CORE, "core")):
+        if net.startswith(prefix):
+            base = re.split(r"[\[.$]", net[len(prefix):])[0]
+            return None if base in BOUNDARY else owner
+    return None
 PIN_MARKS = ("$tr_io", "$IOL", "$invert_T", "$gbuf$")
 
 
@@ -35,13 +52,12 @@ def identify(name, cell):
     if name.startswith(CORE):
         return "core", None
     ports = ports_of(cell)
-    if any(net.startswith(CORE) for _, net, _ in ports):
+    sides = set(side(net) for _, net, _ in ports)
+    if "core" in sides:
         return "core", None
     if any(mark in name for mark in PIN_MARKS) and "$nextpnr_" not in name:
         return "shell", name
-    # A packer-made cell on boundary nets only could belong to either side, so it must touch
-    # a shell net to count as shell
-    if not any(net.startswith(SHELL) for _, net, _ in ports):
+    if "shell" not in sides:
         return "other", None
     named = sorted("%s=%s" % (port, net) for port, net, _ in ports if stable(net))
     return "shell", "@%s:%s" % (cell.type, ",".join(named))
@@ -105,8 +121,9 @@ def in_chain(cell):
 
 
 def hold_in_tile(cell, bel, regions):
-    # The heap placer unbinds bound carry-chain cells and places the chain again, but it
-    # keeps every chain cell inside its region, so each one gets a region of its own tile.
+    # The heap placer unbinds bound carry-chain cells, and the cells packed with them, and
+    # places the chain again, but it keeps every cell inside its region, so each one also
+    # gets a region of its own tile.
     loc = ctx.getBelLocation(bel)
     region = "shell_tile_%d_%d" % (loc.x, loc.y)
     if region not in regions:
@@ -142,6 +159,7 @@ def apply_lock(path):
             if cell.bel is not None:
                 raise SystemExit("shell lock: %s is already on %s, lock says %s" % (key, cell.bel, bel))
             ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+            hold_in_tile(cell, bel, regions)
             bound += 1
     print("shell lock: bound %d shell cells and held %d chain cells in their tiles from %s "
           "(%d packer cells on boundary nets only are left free)" % (bound, held, path, unkeyed))
