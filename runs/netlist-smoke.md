@@ -83,7 +83,15 @@ which is more than a framer FIFO has, so the framer space test stops it for good
 the difference of the words picked (`state_mem.words`) and the words departed (`gone_mem`) in
 `tm_channel_pipe`, and both memories are LUT RAM, simulated with the yosys model. The RTL passes
 with every initial value at zero too (`+verilator+rand+reset+0`), so a random start value is not
-the cause. The fault is not found yet.
+the cause.
+
+A monitor bound into a debug build narrowed it down. The link multiplexer writes the departure
+of channel 2 into the departure FIFO correctly (channel 2, 18 words, entry 0), but when the
+scheduler side takes it, the departed count of channel 2 (`gone_mem`) goes from 382 to 773, an
+increase of 391 instead of 18. The fault therefore sits between the read port of that FIFO's LUT
+RAM and the read-modify-write of `gone_mem`, which synthesis joins into one path through the
+CCU2C adder. It is not found yet. A race between the LUT RAM write clock and the FIFO read
+pointer in the zero-delay netlist is one suspect, a synthesis fault in that path the other.
 
 | Step | Time |
 |---|---|
