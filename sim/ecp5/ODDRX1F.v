@@ -1,5 +1,7 @@
 // Behavioural model of the ECP5 ODDRX1F, simulation only
-module ODDRX1F (
+module ODDRX1F #(
+  parameter GSR = "ENABLED"
+) (
   input  wire D0,
   input  wire D1,
   input  wire SCLK,
