@@ -13,15 +13,14 @@ module tm_bram_fifo #(
   output logic [WIDTH-1:0]   head,
   output logic               valid
 );
-  logic [ADDR_BITS:0] wr_ptr, wr_ptr_seen, rd_ptr, rd_ptr_plus, rd_next;
-  logic               write;
+  logic [ADDR_BITS:0] wr_ptr, rd_ptr, rd_ptr_plus, rd_next;
+  logic               full, write, take;
 
-  // The reader sees the write pointer one cycle late, so a word is only offered once the
-  // registered read has had a cycle to fetch it.
-  assign valid   = wr_ptr_seen != rd_ptr;
   assign space   = (ADDR_BITS+1)'(DEPTH) - (wr_ptr - rd_ptr);
-  assign write   = push && (space != '0);
-  assign rd_next = (pop && valid) ? rd_ptr_plus : rd_ptr;
+  assign full    = wr_ptr == {~rd_ptr[ADDR_BITS], rd_ptr[ADDR_BITS-1:0]};
+  assign write   = push && !full;
+  assign take    = pop && valid;
+  assign rd_next = take ? rd_ptr_plus : rd_ptr;
 
   tm_sdpram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_mem (
     .clk     (clk),
@@ -33,17 +32,19 @@ module tm_bram_fifo #(
     .rd_data (head)
   );
 
+  // A word is offered one cycle after its write, once the registered read has fetched it.
+  // Valid is a flop whose two candidates are compared from flops, so a pop only steers a mux.
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_ptr      <= '0;
-      wr_ptr_seen <= '0;
       rd_ptr      <= '0;
       rd_ptr_plus <= (ADDR_BITS+1)'(1);
+      valid       <= 1'b0;
     end else begin
       if (write) wr_ptr <= wr_ptr + 1'b1;
-      wr_ptr_seen <= wr_ptr;
       rd_ptr      <= rd_next;
       rd_ptr_plus <= rd_next + 1'b1;
+      valid       <= take ? wr_ptr != rd_ptr_plus : wr_ptr != rd_ptr;
     end
   end
 endmodule

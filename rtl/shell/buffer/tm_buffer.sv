@@ -370,18 +370,21 @@ module tm_buffer
 
   // The dispatch crossing is also seen through a register. A pop always leads into a step of
   // several cycles, so the stale copy is never acted on, and a core reset blocks it at once.
-  logic disp_ready_q;
+  // The head is registered with it, since it cannot change until the pop.
+  logic      disp_ready_q;
+  dispatch_t disp_head_q;
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) disp_ready_q <= 1'b0;
     else         disp_ready_q <= disp_fifo_valid && !disp_fifo_pop;
+    disp_head_q <= disp_fifo_data;
   end
 
   // After a reset of either side, every dispatch the core made before it saw EV_CLEAR is
   // stale, so dispatches are dropped until the core's clear acknowledge (flow 0xFFF) arrives.
   logic awaiting_ack, discard_ok, is_clear_ack;
 
-  assign is_clear_ack = disp_fifo_data.flow == NO_FLOW;
+  assign is_clear_ack = disp_head_q.flow == NO_FLOW;
   assign discard_ok   = disp_ready_q && !core_down && (awaiting_ack || is_clear_ack);
   assign dispatch_ok  = disp_ready_q && room_q && !clear_pending && !core_down && !awaiting_ack && !is_clear_ack;
 
@@ -656,9 +659,9 @@ module tm_buffer
             end
 
             PICK_DISPATCH: begin
-              op_flow    <= disp_fifo_data.flow;
-              op_channel <= disp_fifo_data.channel;
-              op_tag     <= disp_fifo_data.tag;
+              op_flow    <= disp_head_q.flow;
+              op_channel <= disp_head_q.channel;
+              op_tag     <= disp_head_q.tag;
               state      <= E_READ;
               resume     <= E_UNLINK;
             end
@@ -795,11 +798,11 @@ module tm_buffer
   logic [1:0]  merge_bytes;
   logic [4:0]  merge_channel;
   logic [8:0]  merge_left;
+  logic        merge_last;
   logic        merge_take;
 
   assign order_pop  = !merge_busy && !order_empty;
-  assign merge_take = merge_busy && chip_fifo_valid[merge_chip] &&
-                      !(merge_left == 9'd1 && merge_release_valid);
+  assign merge_take = merge_busy && chip_fifo_valid[merge_chip] && !(merge_last && merge_release_valid);
   assign chip_rd_pop[0] = merge_take && !merge_chip;
   assign chip_rd_pop[1] = merge_take && merge_chip;
 
@@ -811,6 +814,7 @@ module tm_buffer
       merge_bytes         <= '0;
       merge_channel       <= '0;
       merge_left          <= '0;
+      merge_last          <= 1'b0;
       merge_release_valid <= 1'b0;
       merge_release_desc  <= '0;
       rd_valid            <= 1'b0;
@@ -827,6 +831,7 @@ module tm_buffer
         merge_bytes   <= order_head.len[1:0];
         merge_channel <= order_head.channel;
         merge_left    <= 9'(HEAD_WORDS) + 9'((order_head.len + 11'd3) >> 2);
+        merge_last    <= 1'b0;
         rd_valid      <= 1'b1;
         rd_channel    <= order_head.channel;
         rd_word.first <= 1'b1;
@@ -839,11 +844,12 @@ module tm_buffer
         rd_valid   <= 1'b1;
         rd_channel <= merge_channel;
         rd_word.first <= 1'b0;
-        rd_word.last  <= merge_left == 9'd1;
-        rd_word.bytes <= (merge_left == 9'd1) ? merge_bytes : 2'd0;
+        rd_word.last  <= merge_last;
+        rd_word.bytes <= merge_last ? merge_bytes : 2'd0;
         rd_word.data  <= chip_fifo_head[merge_chip];
         merge_left <= merge_left - 1'b1;
-        if (merge_left == 9'd1) begin
+        merge_last <= merge_left == 9'd2;
+        if (merge_last) begin
           merge_busy          <= 1'b0;
           merge_release_valid <= 1'b1;
           merge_release_desc  <= merge_desc;

@@ -67,7 +67,7 @@ module tm_buffer_port
   logic [10:0] len;
 
   // Frame word handling
-  logic [8:0]  pending;
+  logic [6:0]  pending;
   logic        chunk_done;
   logic        chip;
   logic [31:0] masked;
@@ -76,8 +76,7 @@ module tm_buffer_port
   logic        lane_word_ready, lane_cmd_ready;
 
   assign chip            = desc[0];
-  assign pending         = col - chunk_start;
-  assign chunk_done      = pending == 9'(CHUNK_WORDS - 1);
+  assign chunk_done      = pending == 7'(CHUNK_WORDS - 1);
   assign is_start        = beat.kind == BEAT_START;
   assign is_data         = beat.kind == BEAT_DATA;
   assign is_end          = beat.kind == BEAT_END;
@@ -152,7 +151,7 @@ module tm_buffer_port
     word_valid = '0;
     cmd_valid  = '0;
     word       = masked;
-    cmd        = make_cmd(chunk_start, 7'(pending + 1'b1), 1'b0);
+    cmd        = make_cmd(chunk_start, pending + 1'b1, 1'b0);
 
     case (state)
       P_FRAME: begin
@@ -162,7 +161,7 @@ module tm_buffer_port
         end
       end
       P_END_CHUNK: begin
-        cmd = make_cmd(chunk_start, pending[6:0], !good);
+        cmd = make_cmd(chunk_start, pending, !good);
         cmd_valid[chip] = lane_cmd_ready && (pending != '0 || !good);
       end
       P_END_TIME: begin
@@ -190,6 +189,7 @@ module tm_buffer_port
       arrival     <= '0;
       col         <= '0;
       chunk_start <= '0;
+      pending     <= '0;
       slot_full   <= 1'b0;
       too_long    <= 1'b0;
       good        <= 1'b0;
@@ -212,6 +212,7 @@ module tm_buffer_port
             arrival     <= now_us;
             col         <= 9'(HEAD_WORDS);
             chunk_start <= 9'(HEAD_WORDS);
+            pending     <= '0;
             slot_full   <= 1'b0;
             too_long    <= 1'b0;
             state       <= P_FRAME;
@@ -224,7 +225,12 @@ module tm_buffer_port
           if (beat_ready && store_word) begin
             col <= col + 1'b1;
             if (col == 9'(SLOT_WORDS - 1)) slot_full <= 1'b1;
-            if (chunk_done) chunk_start <= col + 1'b1;
+            if (chunk_done) begin
+              chunk_start <= col + 1'b1;
+              pending     <= '0;
+            end else begin
+              pending     <= pending + 1'b1;
+            end
           end
 
           if (beat_valid && is_end) begin

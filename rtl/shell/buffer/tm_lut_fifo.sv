@@ -2,6 +2,7 @@
 module tm_lut_fifo #(
   parameter int WIDTH     = 32,
   parameter int DEPTH     = 16,
+  parameter int ROOM      = 2,
   parameter int ADDR_BITS = $clog2(DEPTH)
 ) (
   input  logic             clk,
@@ -19,7 +20,8 @@ module tm_lut_fifo #(
 
   assign level = wr_ptr - rd_ptr;
   assign full  = wr_ptr == {~rd_ptr[ADDR_BITS], rd_ptr[ADDR_BITS-1:0]};
-  assign almost_full = level >= (ADDR_BITS+1)'(DEPTH - 1);
+  // Low while at least ROOM entries are free
+  assign almost_full = level > (ADDR_BITS+1)'(DEPTH - ROOM);
   assign empty = wr_ptr == rd_ptr;
   assign head  = mem[rd_ptr[ADDR_BITS-1:0]];
 

@@ -1,7 +1,7 @@
 // Controller for one 256 Mbit x32 SDR SDRAM at 125 MHz, CAS latency 3, burst length 1.
 // Two write lanes (one per ingress port) and one read queue. Writes always go first, and a
-// read is started or continued only while no write command waits. The check sees a command two
-// cycles after it is queued, which is far sooner than a read of the same slot can arrive, so
+// read is started or continued only while no write command waits. The check sees a command three
+// cycles after it is handed over, which is far sooner than a read of the same slot can arrive, so
 // every write of a slot has been issued when its read goes out. Reads run in chunks of at most 64
 // beats. Each access opens one row, streams one column per cycle, and closes the row unless
 // the next command continues on the same row in the same direction.
@@ -79,43 +79,59 @@ module tm_sdram_ctrl
     S_CLOSE
   } state_t;
 
-  // Write lanes
+  // Write lanes. Words and commands from the ports pass one register before their queues, and
+  // each ready is a registered room flag. A flag is a cycle old and one transfer sits in the
+  // input register, so a flag promises room for three entries.
   logic [1:0][31:0]  lane_data;
   logic [1:0]        lane_data_pop;
   logic [1:0]        lane_cmd_empty;
-  logic [1:0]        lane_cmd_full;
   logic [1:0]        lane_cmd_pop;
   write_cmd_t [1:0]  lane_cmd;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic       word_push, cmd_push, cmd_tight;
+    logic [31:0] word_in;
+    write_cmd_t cmd_in;
     logic [9:0] space;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        word_push           <= 1'b0;
+        cmd_push            <= 1'b0;
+        wr_word_ready[lane] <= 1'b0;
+        wr_cmd_ready[lane]  <= 1'b0;
+      end else begin
+        word_push           <= wr_word_valid[lane] && wr_word_ready[lane];
+        cmd_push            <= wr_cmd_valid[lane] && wr_cmd_ready[lane];
+        wr_word_ready[lane] <= space >= 10'd3;
+        wr_cmd_ready[lane]  <= !cmd_tight;
+      end
+      word_in <= wr_word[lane];
+      cmd_in  <= wr_cmd[lane];
+    end
 
     tm_bram_fifo #(.WIDTH(32), .DEPTH(512)) u_data (
       .clk       (clk),
       .rst       (rst),
-      .push      (wr_word_valid[lane] && wr_word_ready[lane]),
-      .push_data (wr_word[lane]),
+      .push      (word_push),
+      .push_data (word_in),
       .space     (space),
       .pop       (lane_data_pop[lane]),
       .head      (lane_data[lane]),
       .valid     ()
     );
 
-    assign wr_word_ready[lane] = space != '0;
-
-    tm_lut_fifo #(.WIDTH($bits(write_cmd_t)), .DEPTH(16)) u_cmd (
-      .clk       (clk),
-      .rst       (rst),
-      .push      (wr_cmd_valid[lane]),
-      .push_data (wr_cmd[lane]),
-      .full      (lane_cmd_full[lane]),
-      .almost_full (),
-      .pop       (lane_cmd_pop[lane]),
-      .head      (lane_cmd[lane]),
-      .empty     (lane_cmd_empty[lane])
+    tm_lut_fifo #(.WIDTH($bits(write_cmd_t)), .DEPTH(16), .ROOM(3)) u_cmd (
+      .clk         (clk),
+      .rst         (rst),
+      .push        (cmd_push),
+      .push_data   (cmd_in),
+      .full        (),
+      .almost_full (cmd_tight),
+      .pop         (lane_cmd_pop[lane]),
+      .head        (lane_cmd[lane]),
+      .empty       (lane_cmd_empty[lane])
     );
-
-    assign wr_cmd_ready[lane] = !lane_cmd_full[lane];
   end
 
   // Read queue
@@ -176,11 +192,13 @@ module tm_sdram_ctrl
   logic [8:0] next_read_col;
   logic [6:0] next_chunk;
   logic       read_possible;
+  logic       beat, last_beat;
 
   // The idle decision starts from registered queue heads. A head is marked empty for one cycle
   // after its pop, until the next entry has been registered.
   logic [1:0]       lane_ready_q;
   write_cmd_t [1:0] lane_head_q;
+  logic [1:0]       lane_bare_q;
   logic             read_ready_q;
   read_cmd_t        read_head_q;
 
@@ -193,25 +211,46 @@ module tm_sdram_ctrl
       read_ready_q <= !read_cmd_empty && !read_cmd_pop;
     end
     lane_head_q <= lane_cmd;
+    lane_bare_q <= {lane_cmd[1].count == '0, lane_cmd[0].count == '0};
     read_head_q <= read_head;
   end
+
+  logic pick_bare;
 
   assign writes_waiting = |lane_ready_q;
   assign pick_lane      = lane_ready_q[lane_turn] ? lane_turn : !lane_turn;
   assign pick_cmd       = lane_head_q[pick_lane];
+  assign pick_bare      = lane_bare_q[pick_lane];
   // A counter reads 0 in the cycle after its command, so a spacing of T cycles needs T - 1
   assign can_activate   = since_active >= 4'(T_RC - 1) && since_precharge >= 4'(T_RP - 1) &&
                           since_refresh >= 4'(T_RFC - 1) && since_mode >= 4'(T_MRD - 1);
   assign can_refresh    = since_precharge >= 4'(T_RP - 1) && since_refresh >= 4'(T_RFC - 1) &&
                           since_mode >= 4'(T_MRD - 1);
 
+  // Read credit toward the consumer FIFO. Pops are counted a cycle late and a read needs room
+  // for a whole chunk and two words, so the issue decision sees only a registered flag. The
+  // two words cover the beats of the cycle the flag is old and of the last beat.
+  logic read_beat, pop_seen, read_room, read_room_q;
+
+  assign read_beat = beat && !op_write;
+  assign read_room = read_credit >= 10'(CHUNK_WORDS + 2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_seen    <= 1'b0;
+      read_room_q <= 1'b0;
+    end else begin
+      pop_seen    <= rd_data_pop;
+      read_room_q <= read_room;
+    end
+  end
+
   assign next_read_words = read_active ? read_left : read_head_q.words;
   assign next_read_col   = read_active ? read_col : 9'd0;
   assign next_chunk      = (next_read_words >= 9'(CHUNK_WORDS)) ? 7'(CHUNK_WORDS) : next_read_words[6:0];
-  assign read_possible   = (read_active || read_ready_q) && (read_credit >= 10'(next_chunk));
+  assign read_possible   = (read_active || read_ready_q) && read_room_q;
 
   // Beats and continuation
-  logic beat, last_beat;
   logic continue_write, continue_read;
   logic [8:0] left_after_chunk;
   logic [6:0] following_chunk;
@@ -223,8 +262,7 @@ module tm_sdram_ctrl
   assign last_beat = beat && op_left == 7'd1;
 
   // Whether the row stays open is decided from registered conditions, because the last beat
-  // is already a long path. They are a cycle old, so no continuation follows a fresh one, and
-  // the read credit keeps one word of margin.
+  // is already a long path. They are a cycle old, so no continuation follows a fresh one.
   logic write_may_continue, read_may_continue, continued;
 
   assign same_lane_cmd    = lane_cmd[op_lane];
@@ -240,7 +278,7 @@ module tm_sdram_ctrl
       write_may_continue <= op_write && !lane_cmd_empty[op_lane] && same_lane_cmd.desc == op_desc &&
                             same_lane_cmd.count != '0 && !same_lane_cmd.release_slot && !refresh_due;
       read_may_continue  <= !op_write && read_active && left_after_chunk != '0 && !writes_waiting &&
-                            !refresh_due && (read_credit > 10'(following_chunk) + 10'd1);
+                            !refresh_due && read_room;
       continued          <= last_beat && (continue_write || continue_read);
     end
   end
@@ -303,10 +341,10 @@ module tm_sdram_ctrl
         end
       end
 
-      // Read credit toward the consumer FIFO
-      read_credit <= read_credit - 10'(beat && !op_write) + 10'(rd_data_pop);
+      if (read_beat && !pop_seen)      read_credit <= read_credit - 1'b1;
+      else if (!read_beat && pop_seen) read_credit <= read_credit + 1'b1;
 
-      read_pipe <= {read_pipe[READ_DELAY-2:0], beat && !op_write};
+      read_pipe <= {read_pipe[READ_DELAY-2:0], read_beat};
 
       case (state)
         S_INIT_WAIT: begin
@@ -349,7 +387,7 @@ module tm_sdram_ctrl
               refresh_due   <= 1'b0;
             end
           end else if (writes_waiting) begin
-            if (pick_cmd.count == '0) begin
+            if (pick_bare) begin
               if (!release_valid) begin
                 release_valid <= 1'b1;
                 release_desc  <= pick_cmd.desc;
@@ -444,7 +482,7 @@ module tm_sdram_ctrl
     read_cmd_pop  = 1'b0;
 
     if (state == S_IDLE && !refresh_due && writes_waiting) begin
-      if (pick_cmd.count == '0) begin
+      if (pick_bare) begin
         if (!release_valid) lane_cmd_pop[pick_lane] = 1'b1;
       end else if (can_activate && !(pick_cmd.release_slot && release_valid)) begin
         lane_cmd_pop[pick_lane] = 1'b1;

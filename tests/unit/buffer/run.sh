@@ -1,7 +1,7 @@
 #!/bin/sh
 # Buffer unit tests: lint, Icarus elaboration, Verilator scenarios and planted faults
 cd "$(dirname "$0")/../../.."
-out=build/buffer/unit
+out=${BUFFER_UNIT_DIR:-build/buffer/unit}
 mkdir -p $out
 status=0
 
