@@ -693,7 +693,15 @@ module tm_sched
   logic lift;
   assign lift = wb_op.valid && wb_activate && wb_quiet_set && tag_before(wb_flow_effective, wb_flow_vclock);
 
-  // Group registers
+  // Group registers. The clear is taken from a flop a cycle after the sweep starts, to keep
+  // the issue logic off the reset of every group register; nothing is in flight then.
+  logic clear_groups;
+
+  always_ff @(posedge clk) begin
+    if (rst) clear_groups <= 1'b0;
+    else clear_groups <= clear_start;
+  end
+
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : group_state
     logic [TAG_BITS-1:0] vclock;
 
@@ -704,7 +712,7 @@ module tm_sched
       logic [BUSY_BITS-1:0] busy_count;
 
       always_ff @(posedge clk) begin
-        if (rst || clear_start) begin
+        if (rst || clear_groups) begin
           clock      <= '0;
           offset     <= '0;
           effective  <= '0;
@@ -731,7 +739,7 @@ module tm_sched
     end
 
     always_ff @(posedge clk) begin
-      if (rst || clear_start) vclock <= '0;
+      if (rst || clear_groups) vclock <= '0;
       else if (ex_op.valid && pick_found && ex_op.group == GROUP_BITS'(g)) vclock <= ex_pick_vclock;
     end
 
@@ -739,7 +747,7 @@ module tm_sched
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear_start) begin
+    if (rst || clear_groups) begin
       outstanding <= '0;
     end else if (ex_op.valid) begin
       if (pick_found) begin
@@ -765,7 +773,7 @@ module tm_sched
     .update_leaf   ({wb_insert, wb_op.set, wb_state.status.tag}),
     .sweep_valid   (sweep_active),
     .sweep_addr    (sweep_addr),
-    .roots_clear   (clear_start),
+    .roots_clear   (clear_groups),
     .roots         (roots)
   );
 
