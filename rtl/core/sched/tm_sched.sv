@@ -44,8 +44,8 @@ module tm_sched
   output logic                    trace_valid,
   output sched_trace_t            trace_data
 );
-  // An operation issued in cycle t has written its root by the end of cycle t + 7 + MEMBER_BITS
-  localparam int HOLD_CYCLES = 7 + MEMBER_BITS;
+  // An operation issued in cycle t has written its root by the end of cycle t + 8 + MEMBER_BITS
+  localparam int HOLD_CYCLES = 8 + MEMBER_BITS;
   localparam int HOLD_BITS   = $clog2(HOLD_CYCLES + 1);
   localparam int BUSY_BITS   = MEMBER_BITS + 1;
   // Operations wait this long after a configuration write, so settings are never forwarded
@@ -404,23 +404,39 @@ module tm_sched
     if (rst) p3_op.valid <= 1'b0;
   end
 
-  // Stage 3: narrow or wide winner
+  // Stage 3: compare the narrow and the wide key
+  op_t   p4_op;
+  node_t p4_narrow;
+  node_t p4_wide;
+  logic [TAG_BITS-1:0] p4_narrow_start;
+  logic [TAG_BITS-1:0] p4_wide_start;
+  logic  p4_narrow_wins;
+
+  always_ff @(posedge clk) begin
+    p4_op           <= p3_op;
+    p4_narrow       <= p3_narrow;
+    p4_wide         <= p3_wide;
+    p4_narrow_start <= p3_narrow_start;
+    p4_wide_start   <= p3_wide_start;
+    p4_narrow_wins  <= node_first(p3_narrow, p3_wide);
+    if (rst) p4_op.valid <= 1'b0;
+  end
+
+  // Stage 4: take the winner
   op_t   rd_op;
   pick_t rd_pick;
 
   always_ff @(posedge clk) begin
-    logic narrow_wins;
-    narrow_wins = node_first(p3_narrow, p3_wide);
-    rd_op <= p3_op;
-    rd_pick.found <= p3_narrow.valid || p3_wide.valid;
-    if (p3_op.kind == OP_PICK) begin
-      rd_op.has_flow <= p3_narrow.valid || p3_wide.valid;
-      rd_op.flow     <= {p3_op.group, narrow_wins ? p3_narrow.member : p3_wide.member};
-      rd_op.set      <= narrow_wins ? {1'b0, p3_op.channel[1:0]} : 3'(WIDE_SET);
+    rd_op <= p4_op;
+    rd_pick.found <= p4_narrow.valid || p4_wide.valid;
+    if (p4_op.kind == OP_PICK) begin
+      rd_op.has_flow <= p4_narrow.valid || p4_wide.valid;
+      rd_op.flow     <= {p4_op.group, p4_narrow_wins ? p4_narrow.member : p4_wide.member};
+      rd_op.set      <= p4_narrow_wins ? {1'b0, p4_op.channel[1:0]} : 3'(WIDE_SET);
     end
-    rd_pick.set   <= narrow_wins ? {1'b0, p3_op.channel[1:0]} : 3'(WIDE_SET);
-    rd_pick.start <= narrow_wins ? p3_narrow_start : p3_wide_start;
-    rd_pick.key   <= narrow_wins ? p3_narrow.key : p3_wide.key;
+    rd_pick.set   <= p4_narrow_wins ? {1'b0, p4_op.channel[1:0]} : 3'(WIDE_SET);
+    rd_pick.start <= p4_narrow_wins ? p4_narrow_start : p4_wide_start;
+    rd_pick.key   <= p4_narrow_wins ? p4_narrow.key : p4_wide.key;
     if (rst) rd_op.valid <= 1'b0;
   end
 
