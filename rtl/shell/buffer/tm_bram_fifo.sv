@@ -22,7 +22,7 @@ module tm_bram_fifo #(
   assign take    = pop && valid;
   assign rd_next = take ? rd_ptr_plus : rd_ptr;
 
-  tm_sdpram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_mem (
+  tm_buffer_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_mem (
     .clk     (clk),
     .wr_en   (write),
     .wr_addr (wr_ptr[ADDR_BITS-1:0]),

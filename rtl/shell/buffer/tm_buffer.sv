@@ -230,17 +230,17 @@ module tm_buffer
   logic [13:0] len_wr_addr, len_rd_addr;
   logic [10:0] len_wr_data, len_rd_data;
 
-  tm_sdpram #(.WIDTH(42), .DEPTH(SHELL_FLOWS)) u_queue_ram (
+  tm_buffer_ram #(.WIDTH(42), .DEPTH(SHELL_FLOWS)) u_queue_ram (
     .clk(sys_clk), .wr_en(queue_wr_en), .wr_addr(queue_wr_addr), .wr_data(queue_wr_data),
     .rd_en(queue_rd_en), .rd_addr(queue_rd_addr), .rd_data(queue_rd_data)
   );
 
-  tm_sdpram #(.WIDTH(14), .DEPTH(NUM_DESC)) u_next_ram (
+  tm_buffer_ram #(.WIDTH(14), .DEPTH(NUM_DESC)) u_next_ram (
     .clk(sys_clk), .wr_en(next_wr_en), .wr_addr(next_wr_addr), .wr_data(next_wr_data),
     .rd_en(next_rd_en), .rd_addr(next_rd_addr), .rd_data(next_rd_data)
   );
 
-  tm_sdpram #(.WIDTH(11), .DEPTH(NUM_DESC)) u_len_ram (
+  tm_buffer_ram #(.WIDTH(11), .DEPTH(NUM_DESC)) u_len_ram (
     .clk(sys_clk), .wr_en(len_wr_en), .wr_addr(len_wr_addr), .wr_data(len_wr_data),
     .rd_en(len_rd_en), .rd_addr(len_rd_addr), .rd_data(len_rd_data)
   );
@@ -261,8 +261,8 @@ module tm_buffer
   assign {q_head, q_tail, q_count} = queue_q;
 
   // Read side queues
-  logic [1:0]      chip_rd_cmd_valid, chip_rd_cmd_ready;
-  read_cmd_t       engine_rd_cmd;
+  logic [1:0]      chip_rd_cmd_valid, chip_rd_cmd_ready, chip_rd_cmd_push;
+  read_cmd_t       engine_rd_cmd, engine_rd_cmd_q;
   logic            order_push, order_full, order_empty, order_pop;
   order_t          order_in, order_head;
 
@@ -284,6 +284,30 @@ module tm_buffer
   logic [1:0]  chip_release_valid, chip_release_ready;
   logic [1:0][13:0] chip_release_desc;
 
+  // Each source hands its release to a register of its own, and is ready whenever that register
+  // is empty. No source then waits on the engine's choice, which for the controllers would be a
+  // path across the die.
+  logic [2:0]       release_offer, release_held, release_taken, release_used;
+  logic [2:0][13:0] release_offer_desc, release_held_desc;
+
+  assign release_offer      = {chip_release_valid, merge_release_valid};
+  assign release_offer_desc = {chip_release_desc[1], chip_release_desc[0], merge_release_desc};
+  assign release_taken      = release_offer & ~release_held;
+  assign merge_release_ready   = !release_held[0];
+  assign chip_release_ready[0] = !release_held[1];
+  assign chip_release_ready[1] = !release_held[2];
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) begin
+      release_held <= '0;
+    end else begin
+      release_held <= (release_held & ~release_used) | release_taken;
+    end
+    for (int source = 0; source < 3; source++) begin
+      if (release_taken[source]) release_held_desc[source] <= release_offer_desc[source];
+    end
+  end
+
   // Engine
   typedef enum logic [3:0] {
     E_INIT,
@@ -291,6 +315,8 @@ module tm_buffer
     E_READ,
     E_WAIT,
     E_START,
+    E_GRANT,
+    E_DROP,
     E_LINK,
     E_UNLINK,
     E_UNLINK_NEXT,
@@ -324,9 +350,13 @@ module tm_buffer
   logic [15:0]   op_tag;
   logic [13:0]   op_desc;
   logic [10:0]   op_len;
+  logic [2:0]    op_reason;
+  logic          verdict_admit, verdict_admit_q;
+  logic [2:0]    verdict_reason, verdict_reason_q;
 
   logic [1:0][13:0] fresh_next;
   logic [1:0][13:0] linked_count;
+  logic [1:0]       linked_any;
   logic [1:0][13:0] free_head, free_tail;
   logic [14:0]      free_total;
 
@@ -344,15 +374,15 @@ module tm_buffer
   assign chip_fresh     = fresh_next[op_chip];
   assign chip_free_head = free_head[op_chip];
 
-  assign chip_has_free[0] = fresh_next[0] != 14'(CHIP_DESC) || linked_count[0] != '0;
-  assign chip_has_free[1] = fresh_next[1] != 14'(CHIP_DESC) || linked_count[1] != '0;
+  assign chip_has_free[0] = fresh_next[0] != 14'(CHIP_DESC) || linked_any[0];
+  assign chip_has_free[1] = fresh_next[1] != 14'(CHIP_DESC) || linked_any[1];
   assign alloc_chip       = chip_has_free[alloc_turn] ? alloc_turn : !alloc_turn;
 
   assign end_pick    = port_end_req[port_turn] ? port_turn : !port_turn;
   assign start_pick  = port_start_req[port_turn] ? port_turn : !port_turn;
-  assign release_any = merge_release_valid || (|chip_release_valid);
-  assign freed       = merge_release_valid   ? merge_release_desc :
-                       chip_release_valid[0] ? chip_release_desc[0] : chip_release_desc[1];
+  assign release_any = |release_held;
+  assign freed       = release_held[0] ? release_held_desc[0] :
+                       release_held[1] ? release_held_desc[1] : release_held_desc[2];
   assign freed_chip  = freed[0];
   // Room flags are registered to keep the choice of the next step short. They lag by one cycle,
   // so the order and read command queues keep one spare entry.
@@ -400,8 +430,9 @@ module tm_buffer
 
   assign other_open = port_open_valid[!op_port] && port_open_flow[!op_port] == op_flow;
 
-  // Admission limits, registered so the grant is one compare deep. The other port's open frame
-  // cannot change while this step runs, because opening or closing it needs the engine.
+  // Admission limits are registered, and the verdict is registered once more before the grant
+  // step uses it. The other port's open frame cannot change while this runs, because opening or
+  // closing it needs the engine.
   logic        other_open_q;
   logic [13:0] reserve_q, limit_q, limit_less_q;
 
@@ -434,8 +465,9 @@ module tm_buffer
     end
   end
 
-  // Table writes and events leave through one register stage. Every read of a written entry
-  // comes at least two cycles later, and the event room flag keeps four entries spare.
+  // Table writes, events and read commands leave through one register stage. Every read of a
+  // written entry comes at least two cycles later, the event room flag keeps four entries spare
+  // and the read command room flag two.
   logic        queue_wr_en_d, next_wr_en_d, len_wr_en_d, ev_push_d;
   logic [11:0] queue_wr_addr_d;
   logic [41:0] queue_wr_data_d;
@@ -445,16 +477,19 @@ module tm_buffer
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
-      queue_wr_en <= 1'b0;
-      next_wr_en  <= 1'b0;
-      len_wr_en   <= 1'b0;
-      ev_push     <= 1'b0;
+      queue_wr_en      <= 1'b0;
+      next_wr_en       <= 1'b0;
+      len_wr_en        <= 1'b0;
+      ev_push          <= 1'b0;
+      chip_rd_cmd_push <= '0;
     end else begin
-      queue_wr_en <= queue_wr_en_d;
-      next_wr_en  <= next_wr_en_d;
-      len_wr_en   <= len_wr_en_d;
-      ev_push     <= ev_push_d;
+      queue_wr_en      <= queue_wr_en_d;
+      next_wr_en       <= next_wr_en_d;
+      len_wr_en        <= len_wr_en_d;
+      ev_push          <= ev_push_d;
+      chip_rd_cmd_push <= chip_rd_cmd_valid;
     end
+    engine_rd_cmd_q <= engine_rd_cmd;
     queue_wr_addr <= queue_wr_addr_d;
     queue_wr_data <= queue_wr_data_d;
     next_wr_addr  <= next_wr_addr_d;
@@ -490,9 +525,10 @@ module tm_buffer
     grant_admitted      = 1'b0;
     grant_desc          = (chip_fresh != 14'(CHIP_DESC)) ? {chip_fresh[12:0], op_chip} : chip_free_head;
     grant_reason        = DROP_NO_FLOW;
+    verdict_admit       = 1'b0;
+    verdict_reason      = DROP_NO_FLOW;
     disp_fifo_pop       = 1'b0;
-    merge_release_ready = 1'b0;
-    chip_release_ready  = '0;
+    release_used        = '0;
     chip_rd_cmd_valid   = '0;
     engine_rd_cmd.desc  = q_head;
     engine_rd_cmd.words = 9'(HEAD_WORDS) + 9'((len_q + 11'd3) >> 2);
@@ -519,31 +555,35 @@ module tm_buffer
         case (pick)
           PICK_CLEAR: ev_push_d = 1'b1;
           PICK_RELEASE: begin
-            merge_release_ready   = merge_release_valid;
-            chip_release_ready[0] = !merge_release_valid && chip_release_valid[0];
-            chip_release_ready[1] = !merge_release_valid && !chip_release_valid[0];
-            next_wr_en_d   = linked_count[freed_chip] != '0;
+            release_used[0] = release_held[0];
+            release_used[1] = !release_held[0] && release_held[1];
+            release_used[2] = !release_held[0] && !release_held[1];
+            next_wr_en_d   = linked_any[freed_chip];
             next_wr_addr_d = free_tail[freed_chip];
             next_wr_data_d = freed;
           end
           PICK_DISPATCH: disp_fifo_pop = 1'b1;
           PICK_DISCARD:  disp_fifo_pop = 1'b1;
-          PICK_END: begin
-            if (!port_end_good[end_pick]) begin
-              ev_push_d = !ev_discard;
-              ev_word_d = make_event(EV_DROP, port_end_flow[end_pick], port_end_len[end_pick], 14'(port_end_reason[end_pick]));
-              port_end_done[end_pick] = 1'b1;
-            end
-          end
           default: ;
         endcase
       end
 
+      E_DROP: begin
+        ev_push_d = !ev_discard;
+        ev_word_d = make_event(EV_DROP, op_flow, op_len, 14'(op_reason));
+        port_end_done[op_port] = 1'b1;
+      end
+
       E_START: begin
-        if (!port_start_flow_valid[op_port])                                    grant_reason = DROP_NO_FLOW;
-        else if (free_total <= {1'b0, reserve_q} || !chip_has_free[op_chip])    grant_reason = DROP_RESERVE;
-        else if (q_count >= (other_open_q ? limit_less_q : limit_q))            grant_reason = DROP_QUEUE_LIMIT;
-        else                                                                    grant_admitted = 1'b1;
+        if (!port_start_flow_valid[op_port])                                    verdict_reason = DROP_NO_FLOW;
+        else if (free_total <= {1'b0, reserve_q} || !chip_has_free[op_chip])    verdict_reason = DROP_RESERVE;
+        else if (q_count >= (other_open_q ? limit_less_q : limit_q))            verdict_reason = DROP_QUEUE_LIMIT;
+        else                                                                    verdict_admit  = 1'b1;
+      end
+
+      E_GRANT: begin
+        grant_admitted = verdict_admit_q;
+        grant_reason   = verdict_reason_q;
         port_start_done[op_port] = 1'b1;
       end
 
@@ -625,8 +665,12 @@ module tm_buffer
       op_tag        <= '0;
       op_desc       <= '0;
       op_len        <= '0;
+      op_reason     <= '0;
+      verdict_admit_q  <= 1'b0;
+      verdict_reason_q <= '0;
       fresh_next    <= '0;
       linked_count  <= '0;
+      linked_any    <= '0;
       free_head     <= '0;
       free_tail     <= '0;
       free_total    <= 15'(NUM_DESC);
@@ -648,9 +692,10 @@ module tm_buffer
             end
 
             PICK_RELEASE: begin
-              if (linked_count[freed_chip] == '0) free_head[freed_chip] <= freed;
+              if (!linked_any[freed_chip]) free_head[freed_chip] <= freed;
               free_tail[freed_chip]    <= freed;
               linked_count[freed_chip] <= linked_count[freed_chip] + 1'b1;
+              linked_any[freed_chip]   <= 1'b1;
               free_total               <= free_total + 1'b1;
             end
 
@@ -671,10 +716,13 @@ module tm_buffer
               op_flow   <= port_end_flow[end_pick];
               op_desc   <= port_end_desc[end_pick];
               op_len    <= port_end_len[end_pick];
+              op_reason <= port_end_reason[end_pick];
               port_turn <= !end_pick;
               if (port_end_good[end_pick]) begin
                 state  <= E_READ;
                 resume <= E_LINK;
+              end else begin
+                state  <= E_DROP;
               end
             end
 
@@ -698,6 +746,14 @@ module tm_buffer
         end
 
         E_START: begin
+          verdict_admit_q  <= verdict_admit;
+          verdict_reason_q <= verdict_reason;
+          state            <= E_GRANT;
+        end
+
+        E_DROP: state <= E_IDLE;
+
+        E_GRANT: begin
           if (grant_admitted) begin
             free_total <= free_total - 1'b1;
             alloc_turn <= !op_chip;
@@ -706,6 +762,7 @@ module tm_buffer
             end else begin
               free_head[op_chip]    <= next_q;
               linked_count[op_chip] <= linked_count[op_chip] - 1'b1;
+              linked_any[op_chip]   <= linked_count[op_chip] != 14'd1;
             end
           end
           state <= E_IDLE;
@@ -877,9 +934,9 @@ module tm_buffer
     .wr_cmd_valid  (lane_cmd_valid[0]),
     .wr_cmd_ready  (lane_cmd_ready[0]),
     .wr_cmd        (lane_cmd[0]),
-    .rd_cmd_valid  (chip_rd_cmd_valid[0]),
+    .rd_cmd_valid  (chip_rd_cmd_push[0]),
     .rd_cmd_ready  (chip_rd_cmd_ready[0]),
-    .rd_cmd        (engine_rd_cmd),
+    .rd_cmd        (engine_rd_cmd_q),
     .rd_data_valid (chip_rd_data_valid[0]),
     .rd_data       (chip_rd_data[0]),
     .rd_data_pop   (chip_rd_pop[0]),
@@ -910,9 +967,9 @@ module tm_buffer
     .wr_cmd_valid  (lane_cmd_valid[1]),
     .wr_cmd_ready  (lane_cmd_ready[1]),
     .wr_cmd        (lane_cmd[1]),
-    .rd_cmd_valid  (chip_rd_cmd_valid[1]),
+    .rd_cmd_valid  (chip_rd_cmd_push[1]),
     .rd_cmd_ready  (chip_rd_cmd_ready[1]),
-    .rd_cmd        (engine_rd_cmd),
+    .rd_cmd        (engine_rd_cmd_q),
     .rd_data_valid (chip_rd_data_valid[1]),
     .rd_data       (chip_rd_data[1]),
     .rd_data_pop   (chip_rd_pop[1]),

@@ -66,6 +66,19 @@ module tm_buffer_port
   logic        good;
   logic [10:0] len;
 
+  // Lane room flags come from the controllers across the die and are registered here again
+  logic [1:0] word_room, cmd_room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_room <= '0;
+      cmd_room  <= '0;
+    end else begin
+      word_room <= word_ready;
+      cmd_room  <= cmd_ready;
+    end
+  end
+
   // Frame word handling
   logic [6:0]  pending;
   logic        chunk_done;
@@ -81,8 +94,8 @@ module tm_buffer_port
   assign is_data         = beat.kind == BEAT_DATA;
   assign is_end          = beat.kind == BEAT_END;
   assign store_word      = state == P_FRAME && beat_valid && is_data && admitted && !slot_full;
-  assign lane_word_ready = word_ready[chip];
-  assign lane_cmd_ready  = cmd_ready[chip];
+  assign lane_word_ready = word_room[chip];
+  assign lane_cmd_ready  = cmd_room[chip];
 
   always_comb begin
     case (beat.bytes)
@@ -166,7 +179,7 @@ module tm_buffer_port
       end
       P_END_TIME: begin
         word             = arrival;
-        word_valid[chip] = 1'b1;
+        word_valid[chip] = lane_word_ready;
       end
       P_END_HEADER: begin
         word             = {4'b0, flow, 5'b0, len};

@@ -80,8 +80,9 @@ module tm_sdram_ctrl
   } state_t;
 
   // Write lanes. Words and commands from the ports pass one register before their queues, and
-  // each ready is a registered room flag. A flag is a cycle old and one transfer sits in the
-  // input register, so a flag promises room for three entries.
+  // each ready is a registered room flag that the port registers again. A flag is then two
+  // cycles old and one transfer sits in the input register, so a flag promises room for four
+  // entries. A port offers a word only on its own copy of the flag, so every offer is taken.
   logic [1:0][31:0]  lane_data;
   logic [1:0]        lane_data_pop;
   logic [1:0]        lane_cmd_empty;
@@ -101,9 +102,9 @@ module tm_sdram_ctrl
         wr_word_ready[lane] <= 1'b0;
         wr_cmd_ready[lane]  <= 1'b0;
       end else begin
-        word_push           <= wr_word_valid[lane] && wr_word_ready[lane];
-        cmd_push            <= wr_cmd_valid[lane] && wr_cmd_ready[lane];
-        wr_word_ready[lane] <= space >= 10'd3;
+        word_push           <= wr_word_valid[lane];
+        cmd_push            <= wr_cmd_valid[lane];
+        wr_word_ready[lane] <= space >= 10'd4;
         wr_cmd_ready[lane]  <= !cmd_tight;
       end
       word_in <= wr_word[lane];
@@ -121,7 +122,7 @@ module tm_sdram_ctrl
       .valid     ()
     );
 
-    tm_lut_fifo #(.WIDTH($bits(write_cmd_t)), .DEPTH(16), .ROOM(3)) u_cmd (
+    tm_lut_fifo #(.WIDTH($bits(write_cmd_t)), .DEPTH(16), .ROOM(4)) u_cmd (
       .clk         (clk),
       .rst         (rst),
       .push        (cmd_push),
@@ -500,10 +501,19 @@ module tm_sdram_ctrl
     end
   end
 
-  assign ready         = state == S_IDLE || state == S_BURST || state == S_CLOSE;
+  // Status toward the engine, registered because the engine sits across the die
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready      <= 1'b0;
+      reads_busy <= 1'b0;
+    end else begin
+      ready      <= state == S_IDLE || state == S_BURST || state == S_CLOSE;
+      reads_busy <= read_active || !read_cmd_empty || (state != S_IDLE && !op_write && ready) ||
+                    (|read_pipe);
+    end
+  end
+
   assign rd_data_valid = read_pipe[READ_DELAY-1];
-  assign reads_busy    = read_active || !read_cmd_empty || (state != S_IDLE && !op_write && ready) ||
-                         (|read_pipe);
 
   tm_sdram_io u_io (
     .clk         (clk),

@@ -8,3 +8,5 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/buffer/tm_buffer.sv"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/buffer/tm_sdram_ctrl.sv"
 // The command pin flops need a power-up value as well as their clocked value
 lint_off -rule PROCASSINIT -file "*rtl/shell/buffer/tm_sdram_io.sv"
+// The primitive model accepts the attributes that synthesis sets and models none of them
+lint_off -rule UNUSEDPARAM -file "*sim/ecp5/ODDRX1F.v"

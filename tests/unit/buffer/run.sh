@@ -6,7 +6,7 @@ mkdir -p $out
 status=0
 
 rtl="rtl/common/tm_pkg.sv rtl/common/tm_sdpram.sv rtl/common/tm_reset_sync.sv rtl/common/tm_sync_bit.sv
-rtl/common/tm_async_fifo.sv rtl/shell/buffer/tm_buffer_pkg.sv rtl/shell/buffer/tm_lut_fifo.sv
+rtl/common/tm_async_fifo.sv rtl/shell/buffer/tm_buffer_pkg.sv rtl/shell/buffer/tm_buffer_ram.sv rtl/shell/buffer/tm_lut_fifo.sv
 rtl/shell/buffer/tm_bram_fifo.sv rtl/shell/buffer/tm_sdram_io.sv rtl/shell/buffer/tm_sdram_ctrl.sv
 rtl/shell/buffer/tm_buffer_port.sv rtl/shell/buffer/tm_buffer.sv"
 bench="sim/ecp5/ODDRX1F.v tests/unit/buffer/sdram_model.sv tests/unit/buffer/tb_buffer.sv"
