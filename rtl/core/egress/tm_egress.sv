@@ -178,36 +178,34 @@ module tm_egress
   // The ack tells the flush that the read side is fenced, not just that it saw the request
   always_ff @(posedge egress_clk) egress_acked <= egress_clear && egress_fence;
 
-  // Read data into the framer FIFOs
-  logic                    rd_valid_q;
-  logic [CHANNEL_BITS-1:0] rd_channel_q;
+  // Read data into the framer FIFOs, with the channel decoded as it is registered
+  logic [NUM_CHANNELS-1:0] rd_select;
   read_word_t              rd_word_q;
 
   always_ff @(posedge sys_clk) begin
-    if (sys_rst) rd_valid_q <= 1'b0;
-    else         rd_valid_q <= rd_valid;
-    rd_channel_q <= rd_channel;
-    rd_word_q    <= rd_word;
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      rd_select[c] <= !sys_rst && rd_valid && rd_channel == CHANNEL_BITS'(c);
+    rd_word_q <= rd_word;
   end
 
-  logic [NUM_CHANNELS-1:0]        overflow;
-  logic [NUM_CHANNELS-1:0][9:0]   level;
-  read_word_t [NUM_CHANNELS-1:0]  word;
-  logic [NUM_CHANNELS-1:0]        fetch, advance;
+  logic [NUM_CHANNELS-1:0]       overflow, fetch, advance, done, packet_ready, packet_more;
+  read_word_t [NUM_CHANNELS-1:0] word;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_framer
     tm_framer_fifo u_fifo (
       .wr_clk      (sys_clk),
       .wr_fence    (sys_fence),
-      .wr_en       (rd_valid_q && rd_channel_q == CHANNEL_BITS'(c)),
+      .wr_en       (rd_select[c]),
       .wr_word     (rd_word_q),
       .wr_overflow (overflow[c]),
       .rd_clk      (egress_clk),
       .rd_fence    (egress_fence),
       .rd_fetch    (fetch[c]),
       .rd_advance  (advance[c]),
+      .rd_done     (done[c]),
       .rd_word     (word[c]),
-      .rd_level    (level[c])
+      .rd_ready    (packet_ready[c]),
+      .rd_more     (packet_more[c])
     );
   end
 
@@ -226,10 +224,12 @@ module tm_egress
     .fence          (mux_fence),
     .hold           (egress_hold_level),
     .idle           (mux_idle),
-    .level          (level),
+    .ready          (packet_ready),
+    .more           (packet_more),
     .word           (word),
     .fetch          (fetch),
     .advance        (advance),
+    .done           (done),
     .report_valid   (report_valid),
     .report_channel (report_channel),
     .report_words   (report_words),

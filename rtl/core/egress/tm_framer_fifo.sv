@@ -1,4 +1,9 @@
-// One channel's framer FIFO, 512 x 36 in one block RAM, written in sys_clk, read in egress_clk
+// One channel's framer FIFO, 512 x 36 in one block RAM, written in sys_clk, read in egress_clk.
+// Besides its word pointer the write side counts the packets it has completed and passes that
+// count to the read side in gray code. The read side turns it into two registered flags, a
+// whole packet at the head and a second one behind it, so the link multiplexer never looks at
+// a FIFO level. A fetched word shows on rd_word for one cycle and is zero otherwise, which lets
+// the multiplexer gather the 32 channels with an OR tree.
 module tm_framer_fifo
   import tm_pkg::*;
 (
@@ -12,9 +17,14 @@ module tm_framer_fifo
   input  logic        rd_fence,
   input  logic        rd_fetch,
   input  logic        rd_advance,
+  input  logic        rd_done,
   output read_word_t  rd_word,
-  output logic [9:0]  rd_level
+  output logic        rd_ready,
+  output logic        rd_more
 );
+  // At least 18 words per packet, so at most 28 packets are ever held
+  localparam int PACKET_BITS = 6;
+
   function automatic logic [9:0] to_gray(input logic [9:0] b);
     return b ^ (b >> 1);
   endfunction
@@ -26,38 +36,59 @@ module tm_framer_fifo
     return b;
   endfunction
 
-  logic [9:0] rd_ptr, rd_gray, wr_seen;
+  function automatic logic [PACKET_BITS-1:0] packet_gray(input logic [PACKET_BITS-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [PACKET_BITS-1:0] packet_binary(input logic [PACKET_BITS-1:0] g);
+    logic [PACKET_BITS-1:0] b;
+    b[PACKET_BITS-1] = g[PACKET_BITS-1];
+    for (int i = PACKET_BITS - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  logic [9:0] rd_ptr, rd_gray;
   read_word_t ram_word;
 
   // Write side
-  logic [9:0] wr_ptr, wr_gray, rd_seen;
+  logic [9:0]             wr_ptr, rd_seen, used;
+  logic [PACKET_BITS-1:0] wr_packets, wr_packets_gray;
   (* async_reg = "true" *) logic [9:0] rd_gray_meta, rd_gray_sync;
-  logic       waiting, accept, full, write;
+  logic                   waiting, accept, full, write;
 
   assign accept = wr_en && (wr_word.first || !waiting);
-  assign full   = (wr_ptr - rd_seen) == 10'd512;
   assign write  = accept && !full;
+  assign used   = wr_ptr - rd_seen;
 
-  // After a fence the write side drops words up to the next packet start, because the
-  // shell may still be in the middle of a packet that began before the clear.
+  // Full is registered, and rd_seen can only have moved on since, so it errs on the full
+  // side. Space freed by a read is only used after its departure has gone round the core.
   always_ff @(posedge wr_clk or posedge wr_fence) begin
     if (wr_fence) begin
-      wr_ptr       <= '0;
-      wr_gray      <= '0;
-      rd_gray_meta <= '0;
-      rd_gray_sync <= '0;
-      rd_seen      <= '0;
-      waiting      <= 1'b1;
-      wr_overflow  <= 1'b0;
+      wr_ptr          <= '0;
+      wr_packets      <= '0;
+      wr_packets_gray <= '0;
+      rd_gray_meta    <= '0;
+      rd_gray_sync    <= '0;
+      rd_seen         <= '0;
+      full            <= 1'b0;
+      waiting         <= 1'b1;
+      wr_overflow     <= 1'b0;
     end else begin
       rd_gray_meta <= rd_gray;
       rd_gray_sync <= rd_gray_meta;
       rd_seen      <= from_gray(rd_gray_sync);
       wr_overflow  <= accept && full;
+      full         <= write ? used >= 10'(FRAMER_WORDS - 1) : used >= 10'(FRAMER_WORDS);
+
+      // After a fence the write side drops words up to the next packet start, because the
+      // shell may still be in the middle of a packet that began before the clear.
       if (write) begin
         wr_ptr  <= wr_ptr + 1'b1;
-        wr_gray <= to_gray(wr_ptr + 1'b1);
         waiting <= 1'b0;
+      end
+      if (write && wr_word.last) begin
+        wr_packets      <= wr_packets + 1'b1;
+        wr_packets_gray <= packet_gray(wr_packets + 1'b1);
       end
     end
   end
@@ -73,32 +104,43 @@ module tm_framer_fifo
     .rd_data (ram_word)
   );
 
-  // The read word is registered next to its block RAM, so the multiplexer's 32-way select
-  // starts from a flop and not from the block RAM output.
-  always_ff @(posedge rd_clk) rd_word <= ram_word;
-
   // Read side
-  (* async_reg = "true" *) logic [9:0] wr_gray_meta, wr_gray_sync;
+  logic                   fetched;
+  logic [PACKET_BITS-1:0] packets_seen, rd_packets, waiting_packets;
+  (* async_reg = "true" *) logic [PACKET_BITS-1:0] wr_packets_meta, wr_packets_sync;
 
+  assign waiting_packets = packets_seen - rd_packets;
+
+  // The flags lag rd_done by one cycle. Packets only ever arrive, so an old flag can miss a
+  // packet but never shows one that is not there.
   always_ff @(posedge rd_clk or posedge rd_fence) begin
     if (rd_fence) begin
-      rd_ptr       <= '0;
-      rd_gray      <= '0;
-      wr_gray_meta <= '0;
-      wr_gray_sync <= '0;
-      wr_seen      <= '0;
+      rd_ptr          <= '0;
+      rd_gray         <= '0;
+      rd_packets      <= '0;
+      wr_packets_meta <= '0;
+      wr_packets_sync <= '0;
+      packets_seen    <= '0;
+      rd_ready        <= 1'b0;
+      rd_more         <= 1'b0;
+      fetched         <= 1'b0;
     end else begin
-      wr_gray_meta <= wr_gray;
-      wr_gray_sync <= wr_gray_meta;
-      wr_seen      <= from_gray(wr_gray_sync);
+      wr_packets_meta <= wr_packets_gray;
+      wr_packets_sync <= wr_packets_meta;
+      packets_seen    <= packet_binary(wr_packets_sync);
+      rd_ready        <= waiting_packets != '0;
+      rd_more         <= waiting_packets > PACKET_BITS'(1);
+      fetched         <= rd_fetch;
       if (rd_advance) begin
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= to_gray(rd_ptr + 1'b1);
       end
+      if (rd_done) rd_packets <= rd_packets + 1'b1;
     end
   end
 
-  assign rd_level = wr_seen - rd_ptr;
+  // Registered next to the block RAM, so the gathering tree starts from a flop
+  always_ff @(posedge rd_clk) rd_word <= fetched ? ram_word : '0;
 
 `ifndef SYNTHESIS
   always_ff @(posedge wr_clk) begin

@@ -1,35 +1,42 @@
 // Link multiplexer. We take whole packets from the framer FIFOs in deficit round robin over
-// wire bytes (header, payload and CRC-32), frame them and spread the byte stream over 24-bit
-// link words with an ALIGN word every 256th word. Framed bytes pass through a 32-byte ring
-// that fills at up to four bytes a cycle and drains at three, so once a packet has started
-// the ring never runs dry before its CRC has gone out. While hold is asserted we finish the
-// packet in progress and start no other, so a flush never cuts a packet on the link.
+// wire bytes (header, payload and CRC-32) and frame them. Each packet is padded with IDLE
+// bytes to a whole number of 32-bit words, so the framer pushes at most one word a cycle
+// into a 16-word ring, and a gearbox turns the four bytes of each word into three per link
+// word, with an ALIGN word every 256th word. While hold is asserted we finish the packet in
+// progress and start no other, so a flush never cuts a packet on the link.
 module tm_link_mux
   import tm_pkg::*;
 #(
   parameter int QUANTUM = 1536
 ) (
-  input  logic                                clk,
-  input  logic                                fence,
-  input  logic                                hold,
-  output logic                                idle,
+  input  logic                          clk,
+  input  logic                          fence,
+  input  logic                          hold,
+  output logic                          idle,
 
-  input  logic [NUM_CHANNELS-1:0][9:0]        level,
-  input  read_word_t [NUM_CHANNELS-1:0]       word,
-  output logic [NUM_CHANNELS-1:0]             fetch,
-  output logic [NUM_CHANNELS-1:0]             advance,
+  input  logic [NUM_CHANNELS-1:0]       ready,
+  input  logic [NUM_CHANNELS-1:0]       more,
+  input  read_word_t [NUM_CHANNELS-1:0] word,
+  output logic [NUM_CHANNELS-1:0]       fetch,
+  output logic [NUM_CHANNELS-1:0]       advance,
+  output logic [NUM_CHANNELS-1:0]       done,
 
-  output logic                                report_valid,
-  output logic [CHANNEL_BITS-1:0]             report_channel,
-  output logic [9:0]                          report_words,
+  output logic                          report_valid,
+  output logic [CHANNEL_BITS-1:0]       report_channel,
+  output logic [9:0]                    report_words,
 
-  output logic [23:0]                         link_word
+  output logic [23:0]                   link_word
 );
-  localparam int CH_BITS = $clog2(NUM_CHANNELS);
-  // We fetch while the ring holds at most 18 bytes. A word reaches the ring four cycles after
-  // the throttle has seen the occupancy, and a cycle model of this loop runs dry before a
-  // CRC at 14 and peaks at 26 bytes with 18.
-  localparam logic [5:0] FILL_LIMIT = 6'd18;
+  localparam int CH_BITS   = $clog2(NUM_CHANNELS);
+  localparam int QUADS     = NUM_CHANNELS / 4;
+  localparam int OCTETS    = NUM_CHANNELS / 8;
+
+  // A word reaches the ring five cycles after its fetch. The throttle lets at most 15 words
+  // be fetched and not yet taken by the gearbox, so the 16-word ring never overflows, and
+  // while it throttles the ring holds about nine words, which last twelve cycles.
+  localparam int          RING_WORDS = 16;
+  localparam logic [4:0]  FETCH_LIMIT = 5'(RING_WORDS - 2);
+  localparam logic [31:0] IDLE_WORD  = {4{LINK_IDLE}};
 
   function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
     logic [15:0] c;
@@ -39,16 +46,51 @@ module tm_link_mux
   endfunction
 
   function automatic logic [31:0] crc32_bytes(input logic [31:0] crc, input logic [31:0] data,
-                                              input logic [2:0] count);
+                                              input int count);
     logic [31:0] c;
     c = crc;
-    for (int k = 0; k < 4; k++) begin
-      if (3'(k) < count) begin
-        c = c ^ {24'd0, data[8*k +: 8]};
-        for (int i = 0; i < 8; i++) c = c[0] ? ((c >> 1) ^ 32'hEDB88320) : (c >> 1);
-      end
+    for (int k = 0; k < count; k++) begin
+      c = c ^ {24'd0, data[8*k +: 8]};
+      for (int i = 0; i < 8; i++) c = c[0] ? ((c >> 1) ^ 32'hEDB88320) : (c >> 1);
     end
     return c;
+  endfunction
+
+  // The CRC step is linear in {data, crc}, so each result bit is the parity of a fixed set of
+  // input bits. Written that way synthesis builds balanced XOR trees of three levels instead
+  // of the eight-level chain that the bytewise loop gives.
+  function automatic logic [63:0] crc32_taps(input logic [4:0] result_bit, input int count);
+    logic [63:0] taps;
+    logic [63:0] unit;
+    logic [31:0] c;
+    for (int j = 0; j < 64; j++) begin
+      unit    = 64'd1 << j;
+      c       = crc32_bytes(unit[31:0], unit[63:32], count);
+      taps[j] = c[result_bit];
+    end
+    return taps;
+  endfunction
+
+  function automatic logic [15:0] header_crc(input logic [39:0] fields);
+    logic [15:0] c;
+    c = crc16_byte(16'hFFFF, LINK_START);
+    for (int k = 0; k < 5; k++) c = crc16_byte(c, fields[8*k +: 8]);
+    return c;
+  endfunction
+
+  function automatic logic [39:0] header_taps(input logic [3:0] result_bit);
+    logic [39:0] taps;
+    logic [15:0] c;
+    for (int j = 0; j < 40; j++) begin
+      c       = header_crc(40'd1 << j) ^ header_crc(40'd0);
+      taps[j] = c[result_bit];
+    end
+    return taps;
+  endfunction
+
+  // Index of the first of four set bits, where the fourth needs no look
+  function automatic logic [1:0] first_of_four(input logic [2:0] v);
+    return v[0] ? 2'd0 : v[1] ? 2'd1 : v[2] ? 2'd2 : 2'd3;
   endfunction
 
   typedef enum logic [2:0] {
@@ -63,6 +105,7 @@ module tm_link_mux
   } mux_state_t;
 
   typedef enum logic [2:0] {
+    KIND_NONE,
     KIND_SKIP,
     KIND_HEAD1,
     KIND_HEAD2,
@@ -70,73 +113,95 @@ module tm_link_mux
     KIND_LAST
   } word_kind_t;
 
-  // The deficit of the channel being served is kept in credit and written back every
-  // cycle, so the array sees only registered write enables.
   mux_state_t              state;
-  logic [CH_BITS-1:0]      current, next_channel;
-  logic                    next_found;
+  logic [CH_BITS-1:0]      current;
+  logic [NUM_CHANNELS-1:0] select;
   logic [11:0]             deficit [NUM_CHANNELS];
   logic [11:0]             credit;
-  logic [NUM_CHANNELS-1:0] ready;
-  logic [5:0]              occupancy, occupancy_next;
-  logic                    room;
 
-  // Channel choice ahead of PICK, from registered FIFO levels. A stale level can only make
-  // us look at an empty FIFO, which CHECK then skips.
-  localparam int GROUPS = NUM_CHANNELS / 4;
+  // Channel choice. The next channel with a whole packet after the current one is found in
+  // five register stages. PICK comes at least seven cycles after current last changed, so
+  // the choice it sees always belongs to the current channel.
+  logic [NUM_CHANNELS-1:0] later, all_ready;
+  logic [QUADS-1:0]        later_any, all_any, later_first, all_first;
+  logic [1:0]              later_low [QUADS];
+  logic [1:0]              all_low [QUADS];
+  logic                    later_found, all_found;
+  logic [NUM_CHANNELS-1:0] next_onehot, pick_onehot;
+  logic [CH_BITS-1:0]      next_channel, pick_channel;
+  logic [11:0]             next_deficit;
+  logic                    next_found, pick_found, pick_same;
+  logic [11:0]             pick_deficit;
 
-  // First set bit, found in groups of four to keep the logic shallow
-  function automatic logic [CH_BITS-1:0] first_set(input logic [NUM_CHANNELS-1:0] v);
-    logic [GROUPS-1:0] any;
-    logic [1:0]        low [GROUPS];
-    logic [CH_BITS-3:0] group;
-    for (int g = 0; g < GROUPS; g++) begin
-      any[g] = |v[4*g +: 4];
-      low[g] = v[4*g] ? 2'd0 : v[4*g+1] ? 2'd1 : v[4*g+2] ? 2'd2 : 2'd3;
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) later[c] <= ready[c] && CH_BITS'(c) > current;
+    all_ready <= ready;
+
+    for (int q = 0; q < QUADS; q++) begin
+      later_any[q]   <= |later[4*q +: 4];
+      later_low[q]   <= first_of_four(later[4*q +: 3]);
+      all_any[q] <= |all_ready[4*q +: 4];
+      all_low[q] <= first_of_four(all_ready[4*q +: 3]);
     end
-    group = '0;
-    for (int g = GROUPS - 1; g >= 0; g--) if (any[g]) group = (CH_BITS-2)'(g);
-    return {group, low[group]};
-  endfunction
 
-  // The rotated vector is registered with the channel it was rotated for, so the choice
-  // is two cycles old. PICK comes at most every fifth cycle, so it always sees the
-  // current channel's successor.
-  logic [NUM_CHANNELS-1:0] ready_after;
-  logic [CH_BITS-1:0]      rotated_from;
-
-  always_ff @(posedge clk or posedge fence) begin
-    if (fence) begin
-      ready        <= '0;
-      ready_after  <= '0;
-      rotated_from <= '0;
-      next_found   <= 1'b0;
-      next_channel <= '0;
-    end else begin
-      for (int c = 0; c < NUM_CHANNELS; c++) ready[c] <= level[c] != '0;
-      ready_after  <= NUM_CHANNELS'({ready, ready} >> (current + 1'b1));
-      rotated_from <= current;
-      next_found   <= |ready_after;
-      next_channel <= rotated_from + 1'b1 + first_set(ready_after);
+    later_found   <= |later_any;
+    all_found <= |all_any;
+    for (int q = 0; q < QUADS; q++) begin
+      later_first[q]   <= later_any[q] && !(|(later_any & QUADS'((1 << q) - 1)));
+      all_first[q] <= all_any[q] && !(|(all_any & QUADS'((1 << q) - 1)));
     end
   end
 
-  // Head word of the current channel, registered in LOOK
-  logic                head_first;
-  logic [15:0]         head_seq;
-  logic [LEN_BITS-1:0] head_len, look_len;
-  logic [9:0]          head_words, head_level, current_level;
-  logic [11:0]         head_size;
+  // One-hot reads, an OR of gated terms rather than a priority chain
+  always_comb begin
+    next_channel = '0;
+    next_deficit = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      next_channel = next_channel | (next_onehot[c] ? CH_BITS'(c) : '0);
+      next_deficit = next_deficit | (next_onehot[c] ? deficit[c] : '0);
+    end
+  end
 
-  assign look_len = word[current].data[LEN_BITS-1:0];
+  always_ff @(posedge clk or posedge fence) begin
+    if (fence) begin
+      next_onehot  <= '0;
+      next_found   <= 1'b0;
+      pick_onehot  <= '0;
+      pick_channel <= '0;
+      pick_found   <= 1'b0;
+      pick_same    <= 1'b0;
+      pick_deficit <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        next_onehot[c] <= later_found ? later_first[c / 4] && later_low[c / 4] == 2'(c % 4)
+                                      : all_first[c / 4] && all_low[c / 4] == 2'(c % 4);
+      end
+      next_found <= later_found || all_found;
+
+      pick_onehot  <= next_onehot;
+      pick_found   <= next_found;
+      pick_same    <= |(next_onehot & select);
+      pick_channel <= next_channel;
+      pick_deficit <= next_deficit;
+    end
+  end
+
+  // Head word of the current channel, and its FIFO flags seen through the one-hot select
+  read_word_t          arrive;
+  logic                head_first, current_ready, current_more;
+  logic [15:0]         head_seq;
+  logic [LEN_BITS-1:0] head_len;
+  logic [9:0]          head_words;
+  logic [11:0]         head_size;
+  logic [12:0]         credit_left;
 
   always_ff @(posedge clk) begin
-    current_level <= level[current];
+    current_ready <= |(ready & select);
+    current_more  <= |(more & select);
     if (state == LOOK) begin
-      head_first <= word[current].first;
-      head_seq   <= word[current].data[31:16];
-      head_len   <= look_len;
-      head_level <= level[current];
+      head_first <= arrive.first;
+      head_seq   <= arrive.data[31:16];
+      head_len   <= arrive.data[LEN_BITS-1:0];
     end
     if (state == SIZE) begin
       head_words <= 10'((12'(head_len) + 12'd15) >> 2);
@@ -144,36 +209,40 @@ module tm_link_mux
     end
   end
 
+  assign credit_left = {1'b0, credit} - {1'b0, head_size};
+
   // Packet sequencer
   logic [9:0]          remaining, total_words;
+  logic [1:0]          word_number;
+  logic                final_word, fetch_now, sending, room;
+  logic [1:0]          wait_count;
   logic [LEN_BITS-1:0] frame_len;
   logic [15:0]         frame_seq;
   logic [CH_BITS-1:0]  frame_channel;
-  logic                fetch_now, accept, sending;
-  logic [NUM_CHANNELS-1:0] select;
   word_kind_t          fetch_kind;
 
   assign fetch_now = sending && room;
-  assign accept    = head_first && head_level >= head_words && head_size <= credit;
 
   always_comb begin
-    if (remaining == total_words) fetch_kind = KIND_SKIP;
-    else if (remaining == total_words - 10'd1) fetch_kind = KIND_HEAD1;
-    else if (remaining == total_words - 10'd2) fetch_kind = KIND_HEAD2;
-    else if (remaining == 10'd1) fetch_kind = KIND_LAST;
-    else fetch_kind = KIND_PAYLOAD;
+    if (final_word)               fetch_kind = KIND_LAST;
+    else if (word_number == 2'd0) fetch_kind = KIND_SKIP;
+    else if (word_number == 2'd1) fetch_kind = KIND_HEAD1;
+    else if (word_number == 2'd2) fetch_kind = KIND_HEAD2;
+    else                          fetch_kind = KIND_PAYLOAD;
   end
 
   always_comb begin
     fetch   = '0;
     advance = '0;
+    done    = '0;
     case (state)
-      PICK:  if (next_found && !hold) fetch[next_channel] = 1'b1;
+      PICK:  if (pick_found && !hold) fetch = pick_onehot;
       PEEK:  fetch = select;
       DROP:  advance = select;
       SEND:  if (fetch_now) begin
                fetch   = select;
                advance = select;
+               if (final_word) done = select;
              end
       default: ;
     endcase
@@ -183,70 +252,82 @@ module tm_link_mux
     if (fence) begin
       state        <= PICK;
       current      <= '0;
+      select       <= '0;
+      credit       <= '0;
+      wait_count   <= '0;
       remaining    <= '0;
       total_words  <= '0;
-      report_valid <= 1'b0;
-      credit       <= '0;
+      word_number  <= '0;
+      final_word   <= 1'b0;
       sending      <= 1'b0;
-      select       <= '0;
+      report_valid <= 1'b0;
       for (int c = 0; c < NUM_CHANNELS; c++) deficit[c] <= '0;
     end else begin
-      report_valid     <= 1'b0;
-      deficit[current] <= credit;
+      report_valid <= 1'b0;
+      for (int c = 0; c < NUM_CHANNELS; c++) if (select[c]) deficit[c] <= credit;
+
       case (state)
         PICK: begin
-          if (next_found && !hold) begin
-            current <= next_channel;
-            select  <= NUM_CHANNELS'(1) << next_channel;
-            credit  <= ((next_channel == current) ? credit : deficit[next_channel]) + 12'(QUANTUM);
-            state   <= WAIT;
+          if (pick_found && !hold) begin
+            current    <= pick_channel;
+            select     <= pick_onehot;
+            credit     <= (pick_same ? credit : pick_deficit) + 12'(QUANTUM);
+            wait_count <= '0;
+            state      <= WAIT;
           end
         end
 
-        PEEK: state <= WAIT;
+        PEEK: begin
+          wait_count <= '0;
+          state      <= WAIT;
+        end
 
-        WAIT: state <= LOOK;
+        // The head word takes four cycles through the FIFO register and the gathering tree
+        WAIT: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 2'd2) state <= LOOK;
+        end
 
         LOOK: state <= SIZE;
 
         SIZE: state <= CHECK;
 
-        // A head word without the first flag can only follow a fence, so we drop it and
-        // give up the channel's turn, as for an empty FIFO or a packet still being written.
-        // An accepted packet is fetched again from its head word, which keeps the compare
-        // results off the FIFO pointer enables.
+        // A head word without the first flag can only follow an overflow, so we drop it
+        // and give up the channel's turn, as for a FIFO without a whole packet.
         CHECK: begin
-          if (head_level != '0 && !head_first) begin
-            credit <= '0;
-            state  <= DROP;
-          end else if (head_level == '0 || head_level < head_words) begin
+          if (!current_ready) begin
             credit <= '0;
             state  <= PICK;
-          end else if (!accept) begin
+          end else if (!head_first) begin
+            credit <= '0;
+            state  <= DROP;
+          end else if (credit_left[12]) begin
             state <= PICK;
           end else begin
-            credit           <= credit - head_size;
-            frame_len        <= head_len;
-            frame_seq        <= head_seq;
-            frame_channel    <= current;
-            total_words      <= head_words;
-            remaining        <= head_words;
-            sending          <= 1'b1;
-            state            <= SEND;
+            credit        <= credit_left[11:0];
+            frame_len     <= head_len;
+            frame_seq     <= head_seq;
+            frame_channel <= current;
+            total_words   <= head_words;
+            remaining     <= head_words;
+            word_number   <= '0;
+            final_word    <= 1'b0;
+            sending       <= 1'b1;
+            state         <= SEND;
           end
         end
 
         DROP: state <= PICK;
 
-        // The level seen here is a cycle old and still counts the word advanced last
-        // cycle, so more than two words means another packet has at least started.
         SEND: begin
           if (fetch_now) begin
-            remaining <= remaining - 1'b1;
-            if (remaining == 10'd1) begin
+            remaining  <= remaining - 1'b1;
+            final_word <= remaining == 10'd2;
+            if (word_number != 2'd3) word_number <= word_number + 1'b1;
+            if (final_word) begin
               sending      <= 1'b0;
               report_valid <= 1'b1;
-              if (current_level > 10'd2 && !hold) begin
+              if (current_more && !hold) begin
                 state <= PEEK;
               end else begin
                 credit <= '0;
@@ -261,168 +342,219 @@ module tm_link_mux
     end
   end
 
-  assign idle           = state == PICK;
   assign report_channel = CHANNEL_BITS'(frame_channel);
   assign report_words   = total_words;
 
-  // Word arriving two cycles after its fetch, registered once more
-  logic               fetched, fetched_late, arrive_valid;
-  word_kind_t         fetched_kind, fetched_late_kind, arrive_kind;
-  logic [CH_BITS-1:0] fetched_channel, fetched_late_channel;
-  logic [1:0]         arrive_bytes;
-  logic [31:0]        arrive_data;
-  logic [15:0]        head_crc;
+  // Fetched words, gathered from the channels in two stages
+  word_kind_t                kind_fetched, kind_stored, kind_gathered, arrive_kind;
+  read_word_t                gathered [OCTETS];
 
   always_ff @(posedge clk or posedge fence) begin
     if (fence) begin
-      fetched      <= 1'b0;
-      fetched_late <= 1'b0;
-      arrive_valid <= 1'b0;
+      kind_fetched  <= KIND_NONE;
+      kind_stored   <= KIND_NONE;
+      kind_gathered <= KIND_NONE;
+      arrive_kind   <= KIND_NONE;
     end else begin
-      fetched      <= fetch_now;
-      fetched_late <= fetched;
-      arrive_valid <= fetched_late;
+      kind_fetched  <= KIND_NONE;
+      if (fetch_now) kind_fetched <= fetch_kind;
+      kind_stored   <= kind_fetched;
+      kind_gathered <= kind_stored;
+      arrive_kind   <= kind_gathered;
     end
   end
 
-  always_ff @(posedge clk) begin
-    fetched_kind         <= fetch_kind;
-    fetched_channel      <= current;
-    fetched_late_kind    <= fetched_kind;
-    fetched_late_channel <= fetched_channel;
-    arrive_kind          <= fetched_late_kind;
-    arrive_bytes         <= word[fetched_late_channel].bytes;
-    arrive_data          <= word[fetched_late_channel].data;
-  end
-
-  always_ff @(posedge clk) begin
-    logic [15:0] c;
-    c = crc16_byte(16'hFFFF, LINK_START);
-    c = crc16_byte(c, 8'(frame_channel));
-    c = crc16_byte(c, frame_len[7:0]);
-    c = crc16_byte(c, 8'(frame_len[LEN_BITS-1:8]));
-    c = crc16_byte(c, frame_seq[7:0]);
-    c = crc16_byte(c, frame_seq[15:8]);
-    head_crc <= c;
-  end
-
-  // Bytes into the ring
-  logic [31:0] payload_crc;
-  logic        crc_due;
-  logic [2:0]  push_count;
-  logic [31:0] push_bytes;
-
-  // One CRC network per word length, so the byte count only selects at the end
-  logic [31:0] crc_one, crc_two, crc_three, crc_four;
-
-  assign crc_one   = crc32_bytes(payload_crc, arrive_data, 3'd1);
-  assign crc_two   = crc32_bytes(payload_crc, arrive_data, 3'd2);
-  assign crc_three = crc32_bytes(payload_crc, arrive_data, 3'd3);
-  assign crc_four  = crc32_bytes(payload_crc, arrive_data, 3'd4);
-
-  // The byte count is registered alongside the word it belongs to, so the ring's write
-  // enables come straight from flops.
-  logic       crc_next;
-  logic [1:0] fetched_late_bytes;
-
-  assign crc_next           = arrive_valid && arrive_kind == KIND_LAST;
-  assign fetched_late_bytes = word[fetched_late_channel].bytes;
-
-  always_ff @(posedge clk or posedge fence) begin
-    if (fence) begin
-      push_count <= '0;
-    end else if (crc_next) begin
-      push_count <= 3'd4;
-    end else if (fetched_late) begin
-      case (fetched_late_kind)
-        KIND_SKIP: push_count <= 3'd0;
-        KIND_LAST: push_count <= (fetched_late_bytes == 2'd0) ? 3'd4 : {1'b0, fetched_late_bytes};
-        default:   push_count <= 3'd4;
-      endcase
-    end else begin
-      push_count <= '0;
-    end
-  end
+  read_word_t octet_any [OCTETS];
+  read_word_t all_any_word;
 
   always_comb begin
-    push_bytes = '0;
-    if (crc_due) begin
-      push_bytes = ~payload_crc;
+    all_any_word = '0;
+    for (int o = 0; o < OCTETS; o++) begin
+      octet_any[o] = '0;
+      for (int k = 0; k < 8; k++) octet_any[o] = octet_any[o] | word[8*o + k];
+      all_any_word = all_any_word | gathered[o];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < OCTETS; o++) gathered[o] <= octet_any[o];
+    arrive <= all_any_word;
+  end
+
+  // Header CRC-16 as parities of the 40 header bits that vary, like the payload CRC
+  localparam logic [15:0] HEAD_CRC_BASE = header_crc(40'd0);
+
+  logic [39:0] head_fields;
+  logic [15:0] head_crc;
+
+  assign head_fields = {frame_seq, 8'(frame_len[LEN_BITS-1:8]), frame_len[7:0], 8'(frame_channel)};
+
+  for (genvar i = 0; i < 16; i++) begin : g_head_crc
+    localparam logic [39:0] TAPS = header_taps(4'(i));
+
+    always_ff @(posedge clk) head_crc[i] <= HEAD_CRC_BASE[i] ^ (^(head_fields & TAPS));
+  end
+
+  // Words into the ring. The last payload word waits one cycle while the CRC candidates for
+  // each of its byte counts are registered, and then goes out merged with the CRC, followed
+  // by the rest of the CRC padded with IDLE bytes.
+  logic [31:0] payload_crc, last_data, push_word;
+  logic [31:0] crc_one, crc_two, crc_three, crc_four;
+  logic [1:0]  last_bytes;
+  logic        tail_one, tail_two, push_valid, push_last;
+
+  always_ff @(posedge clk or posedge fence) begin
+    if (fence) begin
+      tail_one   <= 1'b0;
+      tail_two   <= 1'b0;
+      push_valid <= 1'b0;
+      push_last  <= 1'b0;
+    end else begin
+      tail_one   <= arrive_kind == KIND_LAST;
+      tail_two   <= tail_one;
+      push_valid <= arrive_kind == KIND_HEAD1 || arrive_kind == KIND_HEAD2 ||
+                    arrive_kind == KIND_PAYLOAD || tail_one || tail_two;
+      push_last  <= tail_two;
+    end
+  end
+
+  logic [31:0] step_one, step_two, step_three, step_four;
+
+  for (genvar i = 0; i < 32; i++) begin : g_crc
+    localparam logic [63:0] TAPS_ONE   = crc32_taps(5'(i), 1);
+    localparam logic [63:0] TAPS_TWO   = crc32_taps(5'(i), 2);
+    localparam logic [63:0] TAPS_THREE = crc32_taps(5'(i), 3);
+    localparam logic [63:0] TAPS_FOUR  = crc32_taps(5'(i), 4);
+
+    assign step_one[i]   = ^({arrive.data, payload_crc} & TAPS_ONE);
+    assign step_two[i]   = ^({arrive.data, payload_crc} & TAPS_TWO);
+    assign step_three[i] = ^({arrive.data, payload_crc} & TAPS_THREE);
+    assign step_four[i]  = ^({arrive.data, payload_crc} & TAPS_FOUR);
+  end
+
+  always_ff @(posedge clk) begin
+    case (arrive_kind)
+      KIND_HEAD1:   payload_crc <= '1;
+      KIND_PAYLOAD: payload_crc <= step_four;
+      default: ;
+    endcase
+    if (arrive_kind == KIND_LAST) begin
+      last_data  <= arrive.data;
+      last_bytes <= arrive.bytes;
+      crc_one    <= ~step_one;
+      crc_two    <= ~step_two;
+      crc_three  <= ~step_three;
+      crc_four   <= ~step_four;
+    end
+
+    if (tail_one) begin
+      case (last_bytes)
+        2'd1:    push_word <= {crc_one[23:0], last_data[7:0]};
+        2'd2:    push_word <= {crc_two[15:0], last_data[15:0]};
+        2'd3:    push_word <= {crc_three[7:0], last_data[23:0]};
+        default: push_word <= last_data;
+      endcase
+    end else if (tail_two) begin
+      case (last_bytes)
+        2'd1:    push_word <= {{3{LINK_IDLE}}, crc_one[31:24]};
+        2'd2:    push_word <= {{2{LINK_IDLE}}, crc_two[31:16]};
+        2'd3:    push_word <= {LINK_IDLE, crc_three[31:8]};
+        default: push_word <= crc_four;
+      endcase
     end else begin
       case (arrive_kind)
-        KIND_HEAD1: push_bytes = {8'(frame_len[LEN_BITS-1:8]), frame_len[7:0], 8'(frame_channel), LINK_START};
-        KIND_HEAD2: push_bytes = {head_crc, frame_seq};
-        default:    push_bytes = arrive_data;
+        KIND_HEAD1: push_word <= {8'(frame_len[LEN_BITS-1:8]), frame_len[7:0], 8'(frame_channel),
+                                  LINK_START};
+        KIND_HEAD2: push_word <= {head_crc, frame_seq};
+        default:    push_word <= arrive.data;
       endcase
     end
   end
 
+  // Word ring and throttle. A fetch counts until the gearbox takes a word; a packet pushes
+  // exactly as many words as it fetches, the CRC word standing in for the skipped one.
+  logic [32:0] ring [RING_WORDS];
+  logic [32:0] ring_head;
+  logic [4:0]  ring_wr, ring_rd, fetched_words;
+  logic        ring_has, take, pop;
+
+  always_ff @(posedge clk) begin
+    if (push_valid) ring[ring_wr[3:0]] <= {push_last, push_word};
+  end
+
+  assign ring_head = ring[ring_rd[3:0]];
+  assign ring_has  = ring_wr != ring_rd;
+  assign pop       = take && ring_has;
+
   always_ff @(posedge clk or posedge fence) begin
     if (fence) begin
-      crc_due     <= 1'b0;
-      payload_crc <= '1;
+      ring_wr       <= '0;
+      ring_rd       <= '0;
+      fetched_words <= '0;
+      room          <= 1'b1;
     end else begin
-      crc_due <= crc_next;
-      if (crc_due) begin
-        payload_crc <= '1;
-      end else if (arrive_valid && arrive_kind == KIND_PAYLOAD) begin
-        payload_crc <= crc_four;
-      end else if (arrive_valid && arrive_kind == KIND_LAST) begin
-        case (arrive_bytes)
-          2'd1:    payload_crc <= crc_one;
-          2'd2:    payload_crc <= crc_two;
-          2'd3:    payload_crc <= crc_three;
-          default: payload_crc <= crc_four;
-        endcase
+      if (push_valid) ring_wr <= ring_wr + 1'b1;
+      if (pop)        ring_rd <= ring_rd + 1'b1;
+      fetched_words <= fetched_words + 5'(fetch_now) - 5'(pop);
+      room          <= fetched_words < FETCH_LIMIT;
+    end
+  end
+
+  // Gearbox. The window holds the word being sent and the one after it, and offset counts
+  // the bytes of the first already sent. An empty ring between packets reads as IDLE bytes.
+  logic [31:0] now_word, next_word;
+  logic        next_open;
+  logic [1:0]  offset;
+  logic [7:0]  word_index;
+  logic        align_now;
+  logic [23:0] out_bytes;
+  logic [47:0] window;
+  logic [1:0]  offset_next;
+
+  assign offset_next = align_now ? offset : offset - 1'b1;
+
+  assign window = {next_word[15:0], now_word};
+
+  always_comb begin
+    case (offset)
+      2'd0:    out_bytes = window[23:0];
+      2'd1:    out_bytes = window[31:8];
+      2'd2:    out_bytes = window[39:16];
+      default: out_bytes = window[47:24];
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge fence) begin
+    if (fence) begin
+      now_word   <= IDLE_WORD;
+      next_word  <= IDLE_WORD;
+      next_open  <= 1'b0;
+      offset     <= '0;
+      word_index <= '0;
+      align_now  <= 1'b1;
+      take       <= 1'b0;
+      link_word  <= {LINK_IDLE, LINK_IDLE, LINK_IDLE};
+    end else begin
+      word_index <= word_index + 1'b1;
+      align_now  <= word_index == 8'hFF;
+      take       <= word_index != 8'hFF && offset_next != 2'd0;
+      link_word  <= align_now ? LINK_ALIGN : out_bytes;
+      offset     <= offset_next;
+      if (take) begin
+        now_word  <= next_word;
+        next_word <= ring_has ? ring_head[31:0] : IDLE_WORD;
+        next_open <= ring_has && !ring_head[32];
       end
     end
   end
 
-  // Byte ring and link words
-  logic [7:0]  ring [32];
-  logic [4:0]  ring_wr, ring_rd;
-  logic [1:0]  pop_count;
-  logic [7:0]  word_index;
-  logic        align_now;
-  logic [23:0] out_bytes;
-
-  assign align_now      = word_index == '0;
-  assign occupancy_next = occupancy + 6'(push_count) - 6'(pop_count);
-  assign pop_count = align_now ? 2'd0 : (occupancy >= 6'd3 ? 2'd3 : occupancy[1:0]);
-
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      out_bytes[8*j +: 8] = (2'(j) < pop_count) ? ring[ring_rd + 5'(j)] : LINK_IDLE;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (3'(k) < push_count) ring[ring_wr + 5'(k)] <= push_bytes[8*k +: 8];
-    end
-  end
-
-  always_ff @(posedge clk or posedge fence) begin
-    if (fence) begin
-      ring_wr    <= '0;
-      ring_rd    <= '0;
-      occupancy  <= '0;
-      room       <= 1'b1;
-      word_index <= '0;
-      link_word  <= {LINK_IDLE, LINK_IDLE, LINK_IDLE};
-    end else begin
-      ring_wr    <= ring_wr + 5'(push_count);
-      ring_rd    <= ring_rd + 5'(pop_count);
-      occupancy  <= occupancy_next;
-      room       <= occupancy_next <= FILL_LIMIT;
-      word_index <= word_index + 1'b1;
-      link_word  <= align_now ? LINK_ALIGN : out_bytes;
-    end
-  end
+  assign idle = state == PICK;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (7'(occupancy) + 7'(push_count) > 7'd32) $error("tm_link_mux: byte ring overflow");
+    if (!fence && take && !ring_has && next_open) $error("tm_link_mux: word ring ran dry in a packet");
+    if (!fence && push_valid && ring_wr - ring_rd == 5'(RING_WORDS)) $error("tm_link_mux: word ring overflow");
+    if (!fence && arrive_kind == KIND_LAST && !arrive.last) $error("tm_link_mux: last word without its flag");
   end
 `endif
 endmodule

@@ -15,9 +15,8 @@ module tb_link_mux;
   initial if (!$value$plusargs("break=%d", breaking)) breaking = 0;
 
   // Device under test
-  logic [NUM_CHANNELS-1:0]       wr_en, overflow, fetch, advance;
+  logic [NUM_CHANNELS-1:0]       wr_en, overflow, fetch, advance, done, ready, more;
   read_word_t                    wr_word;
-  logic [NUM_CHANNELS-1:0][9:0]  level;
   read_word_t [NUM_CHANNELS-1:0] word;
   logic                          report_valid;
   logic [CHANNEL_BITS-1:0]       report_channel;
@@ -29,13 +28,14 @@ module tb_link_mux;
       .wr_clk (sys_clk), .wr_fence (sys_fence), .wr_en (wr_en[c]), .wr_word (wr_word),
       .wr_overflow (overflow[c]),
       .rd_clk (egress_clk), .rd_fence (egress_fence), .rd_fetch (fetch[c]),
-      .rd_advance (advance[c]), .rd_word (word[c]), .rd_level (level[c])
+      .rd_advance (advance[c]), .rd_done (done[c]), .rd_word (word[c]), .rd_ready (ready[c]),
+      .rd_more (more[c])
     );
   end
 
   tm_link_mux u_mux (
-    .clk (egress_clk), .fence (egress_fence), .hold (1'b0), .idle (), .level (level), .word (word), .fetch (fetch),
-    .advance (advance), .report_valid (report_valid), .report_channel (report_channel),
+    .clk (egress_clk), .fence (egress_fence), .hold (1'b0), .idle (), .ready (ready), .more (more), .word (word),
+    .fetch (fetch), .advance (advance), .done (done), .report_valid (report_valid), .report_channel (report_channel),
     .report_words (report_words), .link_word (link_word)
   );
 
