@@ -121,9 +121,8 @@ def in_chain(cell):
 
 
 def hold_in_tile(cell, bel, regions):
-    # The heap placer unbinds bound carry-chain cells, and the cells packed with them, and
-    # places the chain again, but it keeps every cell inside its region, so each one also
-    # gets a region of its own tile.
+    # The heap placer unbinds bound carry-chain cells and places the chain again, but it
+    # keeps every chain cell inside its region, so each one gets a region of its own tile.
     loc = ctx.getBelLocation(bel)
     region = "shell_tile_%d_%d" % (loc.x, loc.y)
     if region not in regions:
@@ -159,7 +158,6 @@ def apply_lock(path):
             if cell.bel is not None:
                 raise SystemExit("shell lock: %s is already on %s, lock says %s" % (key, cell.bel, bel))
             ctx.bindBel(bel, cell, STRENGTH_LOCKED)
-            hold_in_tile(cell, bel, regions)
             bound += 1
     print("shell lock: bound %d shell cells and held %d chain cells in their tiles from %s "
           "(%d packer cells on boundary nets only are left free)" % (bound, held, path, unkeyed))
