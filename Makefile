@@ -165,7 +165,7 @@ CI_SIM := $(if $(wildcard tb/tb.mk),sim,)
 ci: pins lint tools-test clocking-sim
 	$(PYTHON) -m pytest -q model
 	$(if $(CI_SIM),$(MAKE) $(CI_SIM),@echo "ci: tb/tb.mk missing, no top-level testbench" && false)
-	$(MAKE) synth-a pack-a identity-selftest
+	$(MAKE) -j4 synth-a pack-a identity-selftest
 
 clean:
 	rm -rf $(BUILD)
