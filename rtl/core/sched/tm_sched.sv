@@ -44,7 +44,9 @@ module tm_sched
   output logic                    trace_valid,
   output sched_trace_t            trace_data
 );
-  // An operation issued in cycle t has written its root by the end of cycle t + 8 + MEMBER_BITS
+  // An operation issued in cycle t has written its root by the end of cycle t + 9 + MEMBER_BITS.
+  // A pick issues at the earliest two cycles after its hold runs out and reads the roots one
+  // cycle later, so 7 + MEMBER_BITS would do; the count keeps one cycle in hand.
   localparam int HOLD_CYCLES = 8 + MEMBER_BITS;
   localparam int HOLD_BITS   = $clog2(HOLD_CYCLES + 1);
   localparam int BUSY_BITS   = MEMBER_BITS + 1;
@@ -525,6 +527,7 @@ module tm_sched
   logic [TAG_BITS-1:0]  ex_floor_vclock;
   logic [SETS_PER_GROUP-1:0] ex_pick_onehot;
   logic                 ex_pick_last;
+  logic                 ex_use_saved;
   logic                 ex_forward;
   logic                 ex_clock_forward;
   logic                 ex_group_forward;
@@ -548,6 +551,7 @@ module tm_sched
     ex_floor_vclock   <= tag_max(dt_vclock, dt_pick.key) - LAG_LIMIT;
     for (int s = 0; s < SETS_PER_GROUP; s++) ex_pick_onehot[s] <= dt_op.set == 3'(s);
     ex_pick_last      <= queue_read.count == COUNT_BITS'(1);
+    ex_use_saved      <= dt_op.kind == OP_REPLY && dt_op.len == '0;
     ex_forward        <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
     ex_group_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group;
     ex_clock_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group
@@ -591,7 +595,7 @@ module tm_sched
     ahead      = status.tag - flow_clock;
     start_tag  = (ahead <= MAX_INCREMENT) ? status.tag : flow_clock;
     finish_tag = ex_pick.start + TAG_BITS'(status.increment);
-    insert_len = (ex_op.kind == OP_REPLY && ex_op.len == '0) ? status.saved : ex_op.len;
+    insert_len = ex_use_saved ? status.saved : ex_op.len;
 
     next_status = status;
     activate    = 1'b0;
@@ -703,11 +707,23 @@ module tm_sched
     if (rst) wb_op.valid <= 1'b0;
   end
 
-  // A set that wakes up starts at the group clock. The lift is written one stage late: no
+  // A set that wakes up starts at the group clock. The lift is written two stages late: no
   // operation in between can read this set's offset, because the activating flow keeps the
   // set busy and picks of the group are held.
-  logic lift;
-  assign lift = wb_op.valid && wb_activate && wb_quiet_set && tag_before(wb_flow_effective, wb_flow_vclock);
+  logic                  lift;
+  logic [GROUP_BITS-1:0] lift_group;
+  logic [2:0]            lift_set;
+  logic [TAG_BITS-1:0]   lift_offset;
+  logic [TAG_BITS-1:0]   lift_effective;
+
+  always_ff @(posedge clk) begin
+    lift_group     <= wb_op.group;
+    lift_set       <= wb_op.set;
+    lift_offset    <= wb_flow_vclock - wb_flow_clock;
+    lift_effective <= wb_flow_vclock;
+    if (rst) lift <= 1'b0;
+    else lift <= wb_op.valid && wb_activate && wb_quiet_set && tag_before(wb_flow_effective, wb_flow_vclock);
+  end
 
   // Group registers. The clear is taken from a flop a cycle after the sweep starts, to keep
   // the issue logic off the reset of every group register; nothing is in flight then.
@@ -738,9 +754,9 @@ module tm_sched
             clock     <= pick_clocks[s];
             offset    <= pick_offsets[s];
             effective <= pick_effective[s];
-          end else if (lift && wb_op.group == GROUP_BITS'(g) && wb_op.set == 3'(s)) begin
-            offset    <= wb_flow_vclock - wb_flow_clock;
-            effective <= wb_flow_vclock;
+          end else if (lift && lift_group == GROUP_BITS'(g) && lift_set == 3'(s)) begin
+            offset    <= lift_offset;
+            effective <= lift_effective;
           end
           if (ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == GROUP_BITS'(g) && ex_op.set == 3'(s)) begin
             busy_count <= next_busy;
