@@ -1,4 +1,4 @@
-// Unit testbench of tm_sched: directed cases, then random traffic, written to ops.log
+// Unit testbench of tm_sched with directed cases and random traffic
 `timescale 1ns / 1ps
 
 module tb_sched;
@@ -291,6 +291,18 @@ module tb_sched;
         end
         default: fail($sformatf("trace record of unknown kind %0d", trace_data.kind));
       endcase
+    end
+  end
+
+  // Cycles of the arrivals of one watched flow, as the trace shows them
+  int watched_flow = -1;
+  int watched_cycle [2];
+  int watched_seen = 0;
+
+  always @(posedge clk) begin
+    if (trace_valid && trace_data.kind == OP_ARRIVAL && int'(trace_data.flow) == watched_flow) begin
+      if (watched_seen < 2) watched_cycle[watched_seen] = cycle;
+      watched_seen++;
     end
   end
 
@@ -692,6 +704,43 @@ module tb_sched;
       if (left != 0) fail($sformatf("%0d packets never picked", left));
     end
     wait_quiet();
+
+    // Directed: two arrivals of one flow one, two and three operations apart, with arrivals of
+    // other flows of its group in between. Three apart, the second arrival reads the flow
+    // table in the cycle the first one writes it back.
+    for (int gap = 1; gap <= 3; gap++) begin
+      int group, twice, wide, narrow, left;
+      group  = (gap + 3) % NUM_GROUPS;
+      twice  = member_flow(group, 60);
+      wide   = member_flow(group, 61);
+      narrow = member_flow(group, 62);
+      configure(twice, 700, 1, 0);
+      configure(wide, 300, 1, 0);
+      configure(narrow, 900, 0, 1);
+      wait_cycles(30);
+
+      watched_flow = twice;
+      watched_seen = 0;
+      arrive(twice, 300);
+      if (gap >= 2) arrive(wide, 200);
+      if (gap >= 3) arrive(narrow, 100);
+      arrive(twice, 400);
+      wait_cycles(40);
+      if (watched_seen != 2 || watched_cycle[1] - watched_cycle[0] != gap)
+        fail($sformatf("forwarding case %0d: arrivals of flow %0d did not enter %0d cycles apart",
+                       gap, twice, gap));
+
+      left = 0;
+      for (int round = 0; round < 20000 && errors == 0; round++) begin
+        left = queue_count[twice] + queue_count[wide] + queue_count[narrow];
+        if (left == 0) break;
+        for (int slot = 0; slot < 4; slot++) request_pick(group * 4 + slot);
+        wait_cycles(1);
+      end
+      if (left != 0) fail($sformatf("forwarding case %0d: %0d packets never picked", gap, left));
+      wait_quiet();
+    end
+    watched_flow = -1;
 
     $fclose(trace_file);
     $display("tb_sched: same flow 1 and 2 cycles apart %0d and %0d, group after its pick %0d and %0d",
