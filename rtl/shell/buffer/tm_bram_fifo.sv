@@ -43,7 +43,7 @@ module tm_bram_fifo #(
     end else begin
       if (write) wr_ptr <= wr_ptr + 1'b1;
       rd_ptr      <= rd_next;
-      rd_ptr_plus <= rd_next + 1'b1;
+      if (take) rd_ptr_plus <= rd_ptr_plus + 1'b1;
       valid       <= take ? wr_ptr != rd_ptr_plus : wr_ptr != rd_ptr;
     end
   end

@@ -355,6 +355,7 @@ module tm_buffer
   logic [2:0]    verdict_reason, verdict_reason_q;
 
   logic [1:0][13:0] fresh_next;
+  logic [1:0]       fresh_left;
   logic [1:0][13:0] linked_count;
   logic [1:0]       linked_any;
   logic [1:0][13:0] free_head, free_tail;
@@ -369,13 +370,14 @@ module tm_buffer
   logic        dispatch_ok;
   logic        dispatch_busy;
   logic        other_open;
-  logic [13:0] chip_fresh, chip_free_head;
+  logic [12:0] chip_fresh;
+  logic [13:0] chip_free_head;
 
-  assign chip_fresh     = fresh_next[op_chip];
+  assign chip_fresh     = op_chip ? fresh_next[1][12:0] : fresh_next[0][12:0];
   assign chip_free_head = free_head[op_chip];
 
-  assign chip_has_free[0] = fresh_next[0] != 14'(CHIP_DESC) || linked_any[0];
-  assign chip_has_free[1] = fresh_next[1] != 14'(CHIP_DESC) || linked_any[1];
+  assign chip_has_free[0] = fresh_left[0] || linked_any[0];
+  assign chip_has_free[1] = fresh_left[1] || linked_any[1];
   assign alloc_chip       = chip_has_free[alloc_turn] ? alloc_turn : !alloc_turn;
 
   assign end_pick    = port_end_req[port_turn] ? port_turn : !port_turn;
@@ -401,20 +403,21 @@ module tm_buffer
   // The dispatch crossing is also seen through a register. A pop always leads into a step of
   // several cycles, so the stale copy is never acted on, and a core reset blocks it at once.
   // The head is registered with it, since it cannot change until the pop.
-  logic      disp_ready_q;
+  logic      disp_ready_q, disp_ack_q;
   dispatch_t disp_head_q;
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) disp_ready_q <= 1'b0;
     else         disp_ready_q <= disp_fifo_valid && !disp_fifo_pop;
     disp_head_q <= disp_fifo_data;
+    disp_ack_q  <= disp_fifo_data.flow == NO_FLOW;
   end
 
   // After a reset of either side, every dispatch the core made before it saw EV_CLEAR is
   // stale, so dispatches are dropped until the core's clear acknowledge (flow 0xFFF) arrives.
   logic awaiting_ack, discard_ok, is_clear_ack;
 
-  assign is_clear_ack = disp_head_q.flow == NO_FLOW;
+  assign is_clear_ack = disp_ack_q;
   assign discard_ok   = disp_ready_q && !core_down && (awaiting_ack || is_clear_ack);
   assign dispatch_ok  = disp_ready_q && room_q && !clear_pending && !core_down && !awaiting_ack && !is_clear_ack;
 
@@ -523,7 +526,7 @@ module tm_buffer
     port_start_done     = '0;
     port_end_done       = '0;
     grant_admitted      = 1'b0;
-    grant_desc          = (chip_fresh != 14'(CHIP_DESC)) ? {chip_fresh[12:0], op_chip} : chip_free_head;
+    grant_desc          = fresh_left[op_chip] ? {chip_fresh, op_chip} : chip_free_head;
     grant_reason        = DROP_NO_FLOW;
     verdict_admit       = 1'b0;
     verdict_reason      = DROP_NO_FLOW;
@@ -600,13 +603,14 @@ module tm_buffer
         port_end_done[op_port] = 1'b1;
       end
 
+      // The head is read even for an empty queue, because the enable would otherwise wait on
+      // the count compare. Nothing uses that read.
       E_UNLINK: begin
+        next_rd_en = 1'b1;
+        len_rd_en  = 1'b1;
         if (q_count == '0) begin
           ev_push_d = !ev_discard;
           ev_word_d = make_event(EV_REPLY, op_flow, 11'd0, 14'd0);
-        end else begin
-          next_rd_en = 1'b1;
-          len_rd_en  = 1'b1;
         end
       end
 
@@ -629,7 +633,7 @@ module tm_buffer
       end
 
       E_WALK: begin
-        len_rd_en = q_count != '0;
+        len_rd_en = 1'b1;
       end
 
       E_WALK_HEAD: begin
@@ -669,6 +673,7 @@ module tm_buffer
       verdict_admit_q  <= 1'b0;
       verdict_reason_q <= '0;
       fresh_next    <= '0;
+      fresh_left    <= '1;
       linked_count  <= '0;
       linked_any    <= '0;
       free_head     <= '0;
@@ -757,8 +762,9 @@ module tm_buffer
           if (grant_admitted) begin
             free_total <= free_total - 1'b1;
             alloc_turn <= !op_chip;
-            if (fresh_next[op_chip] != 14'(CHIP_DESC)) begin
+            if (fresh_left[op_chip]) begin
               fresh_next[op_chip] <= fresh_next[op_chip] + 1'b1;
+              fresh_left[op_chip] <= fresh_next[op_chip] != 14'(CHIP_DESC - 1);
             end else begin
               free_head[op_chip]    <= next_q;
               linked_count[op_chip] <= linked_count[op_chip] - 1'b1;

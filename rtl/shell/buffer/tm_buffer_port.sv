@@ -207,6 +207,8 @@ module tm_buffer_port
       too_long    <= 1'b0;
       good        <= 1'b0;
       len         <= '0;
+      start_req   <= 1'b0;
+      end_req     <= 1'b0;
     end else begin
       case (state)
         P_IDLE: begin
@@ -214,11 +216,13 @@ module tm_buffer_port
             flow_valid <= beat.data[31];
             flow       <= beat.data[11:0];
             state      <= P_START;
+            start_req  <= 1'b1;
           end
         end
 
         P_START: begin
           if (start_done) begin
+            start_req   <= 1'b0;
             admitted    <= start_admitted;
             reason      <= start_reason;
             desc        <= start_desc;
@@ -250,10 +254,11 @@ module tm_buffer_port
             len   <= beat_len;
             good  <= !end_check_bad;
             if (admitted) begin
-              reason <= end_check;
-              state  <= P_END_CHUNK;
+              reason  <= end_check;
+              state   <= P_END_CHUNK;
             end else begin
-              state  <= P_END_ENGINE;
+              state   <= P_END_ENGINE;
+              end_req <= 1'b1;
             end
           end
 
@@ -261,16 +266,23 @@ module tm_buffer_port
           if (beat_valid && is_start) begin
             len    <= '0;
             good   <= 1'b0;
-            if (admitted) reason <= DROP_RX_OVERFLOW;
-            if (admitted) state <= P_END_CHUNK;
-            else          state <= P_END_ENGINE;
+            if (admitted) begin
+              reason  <= DROP_RX_OVERFLOW;
+              state   <= P_END_CHUNK;
+            end else begin
+              state   <= P_END_ENGINE;
+              end_req <= 1'b1;
+            end
           end
         end
 
         P_END_CHUNK: begin
           if (pending == '0 && good)         state <= P_END_TIME;
           else if (lane_cmd_ready && good)   state <= P_END_TIME;
-          else if (lane_cmd_ready)           state <= P_END_ENGINE;
+          else if (lane_cmd_ready) begin
+            state   <= P_END_ENGINE;
+            end_req <= 1'b1;
+          end
         end
 
         P_END_TIME: begin
@@ -278,11 +290,17 @@ module tm_buffer_port
         end
 
         P_END_HEADER: begin
-          if (lane_word_ready && lane_cmd_ready) state <= P_END_ENGINE;
+          if (lane_word_ready && lane_cmd_ready) begin
+            state   <= P_END_ENGINE;
+            end_req <= 1'b1;
+          end
         end
 
         P_END_ENGINE: begin
-          if (end_done) state <= P_IDLE;
+          if (end_done) begin
+            state   <= P_IDLE;
+            end_req <= 1'b0;
+          end
         end
 
         default: state <= P_IDLE;
@@ -290,7 +308,6 @@ module tm_buffer_port
     end
   end
 
-  assign start_req        = state == P_START;
   assign start_flow_valid = flow_valid;
   assign start_flow       = flow;
 
@@ -298,7 +315,6 @@ module tm_buffer_port
   assign open_valid = admitted && state != P_IDLE && state != P_START;
   assign open_flow  = flow;
 
-  assign end_req      = state == P_END_ENGINE;
   assign end_good     = admitted && good;
   assign end_reason   = reason;
   assign end_flow     = (admitted || flow_valid) ? flow : NO_FLOW;

@@ -258,8 +258,8 @@ module tm_sdram_ctrl
   write_cmd_t same_lane_cmd;
 
   // A write command is queued no earlier than its last data word and takes at least three
-  // cycles to reach its first beat, so the beat need not wait for write data.
-  assign beat      = state == S_BURST && since_active >= 4'(T_RCD - 1);
+  // cycles to reach its first beat, so the beat need not wait for write data. The beat is a
+  // flop, set a cycle ahead of the row's first column and cleared after the burst's last.
   assign last_beat = beat && op_left == 7'd1;
 
   // Whether the row stays open is decided from registered conditions, because the last beat
@@ -272,10 +272,13 @@ module tm_sdram_ctrl
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      beat               <= 1'b0;
       write_may_continue <= 1'b0;
       read_may_continue  <= 1'b0;
       continued          <= 1'b0;
     end else begin
+      beat               <= state == S_BURST && since_active >= 4'(T_RCD - 2) &&
+                            !(last_beat && !continue_write && !continue_read);
       write_may_continue <= op_write && !lane_cmd_empty[op_lane] && same_lane_cmd.desc == op_desc &&
                             same_lane_cmd.count != '0 && !same_lane_cmd.release_slot && !refresh_due;
       read_may_continue  <= !op_write && read_active && left_after_chunk != '0 && !writes_waiting &&
