@@ -526,7 +526,6 @@ module tm_sched
   logic [TAG_BITS-1:0]  ex_pick_vclock;
   logic [TAG_BITS-1:0]  ex_floor_vclock;
   logic [SETS_PER_GROUP-1:0] ex_pick_onehot;
-  logic                 ex_pick_last;
   logic                 ex_use_saved;
   logic                 ex_forward;
   logic                 ex_clock_forward;
@@ -550,7 +549,6 @@ module tm_sched
     ex_pick_vclock    <= tag_max(dt_vclock, dt_pick.key);
     ex_floor_vclock   <= tag_max(dt_vclock, dt_pick.key) - LAG_LIMIT;
     for (int s = 0; s < SETS_PER_GROUP; s++) ex_pick_onehot[s] <= dt_op.set == 3'(s);
-    ex_pick_last      <= queue_read.count == COUNT_BITS'(1);
     ex_use_saved      <= dt_op.kind == OP_REPLY && dt_op.len == '0;
     ex_forward        <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
     ex_group_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group;
@@ -642,7 +640,7 @@ module tm_sched
           write_queue = 1'b1;
           next_status.tag      = finish_tag;
           next_status.count    = status.count - 1'b1;
-          next_status.nonempty = !ex_pick_last;
+          next_status.nonempty = status.count != COUNT_BITS'(1);
           next_status.pending  = 1'b1;
           next_status.seq      = status.seq + 1'b1;
           remove = 1'b1;
