@@ -565,6 +565,7 @@ module tm_sched
   logic [TAG_BITS-1:0] flow_clock;
   logic [BUSY_BITS-1:0] flow_busy;
   logic [TAG_BITS-1:0] ahead;
+  logic [TAG_BITS-1:0] ahead_forward;
   logic [TAG_BITS-1:0] start_tag;
   logic [TAG_BITS-1:0] finish_tag;
   logic [LEN_BITS+IW_BITS-1:0] product;
@@ -589,9 +590,12 @@ module tm_sched
     flow_clock = ex_clock_forward ? wb_pick_clock : ex_flow_clock;
     flow_busy  = ex_busy_forward ? wb_busy : ex_flow_busy;
 
-    // Activation start tag
-    ahead      = status.tag - flow_clock;
-    start_tag  = (ahead <= MAX_INCREMENT) ? status.tag : flow_clock;
+    // Activation start tag, formed for the stored and the forwarded tag so that the forward
+    // select comes after the subtractor
+    ahead         = ex_state.status.tag - flow_clock;
+    ahead_forward = wb_state.status.tag - flow_clock;
+    start_tag     = (ahead <= MAX_INCREMENT) ? ex_state.status.tag : flow_clock;
+    if (ex_forward) start_tag = (ahead_forward <= MAX_INCREMENT) ? wb_state.status.tag : flow_clock;
     finish_tag = ex_pick.start + TAG_BITS'(status.increment);
     insert_len = ex_use_saved ? status.saved : ex_op.len;
 
