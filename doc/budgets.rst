@@ -2,11 +2,12 @@ Budgets
 =======
 
 The figures on this page are derived by arithmetic from the formats and the rules of the
-specification unless a run is named. SDRAM timing comes from the part we model, a 256 Mbit
-x32 SDR SDRAM with four banks of 4,096 rows of 512 columns at CAS latency 3 and 125 MHz.
-Its figures are assumed until the board's part is confirmed.
+specification unless a run or a commit is named. SDRAM timing comes from the part we model,
+a 256 Mbit x32 SDR SDRAM with four banks of 4,096 rows of 512 columns at CAS latency 3 and
+125 MHz. Every figure of the part and of the board is assumed until the board's part and
+layout are known, and such figures are marked as assumed.
 
-.. list-table:: Assumed SDRAM timing, in 8 ns cycles
+.. list-table:: SDRAM timing in 8 ns cycles (assumed)
    :header-rows: 1
 
    * - tRCD
@@ -38,30 +39,29 @@ reply. The tag engine takes one operation per cycle, so it needs 2.98 + 4.0 + 4.
 operations per second against 90 M offered, a margin of 8 times.
 
 A group of four channels at 60 Mb/s needs a pick every 2 us at ``L`` = 60, which is 180
-``sched_clk`` cycles. Because of the pick hold a group is busy from the start of a pick
-until its reply has been taken and has cleared the hold, so one such cycle must stay below
-180 cycles.
+``sched_clk`` cycles. Because of the pick hold a group is busy from the issue of a pick
+until its reply has been taken and the hold after the reply has run out, so this pick cycle
+must stay below 180 cycles. We measured it in the operation traces of the CI scenarios at
+commit 3dc24ad (variant A), as the cycles between the issue of successive picks of one
+group while a channel of the group was waiting.
 
-.. list-table:: Pick cycle of one group, estimated from the RTL pipelines
+.. list-table:: Pick cycle of one group, variant A, commit 3dc24ad
    :header-rows: 1
 
-   * - Stage
-     - Cycles
-   * - pick through the engine to its result
-     - 7 ``sched_clk``
-   * - dispatch queue, boundary registers and dispatch FIFO into ``sys_clk``
-     - 3 ``sched_clk`` and 4 ``sys_clk``
-   * - unlink in the buffer manager and ``EV_REPLY``
-     - 4 ``sys_clk``
-   * - event FIFO into ``sched_clk``, boundary registers and event buffer
-     - 6 ``sched_clk``
-   * - hold after the reply is issued
-     - 17 ``sched_clk`` in variant B
-   * - total
-     - 33 ``sched_clk`` and 8 ``sys_clk``, 431 ns
+   * - Step
+     - ``sched_clk`` cycles
+   * - pick issued to its reply issued (dispatch, unlink in the shell, ``EV_REPLY``), fewest
+     - 26
+   * - pick issued to its reply issued, median
+     - 27 to 28
+   * - reply issued to the next pick of the group (hold of 16 cycles and the registered
+       choice)
+     - 18
+   * - pick to next pick, fewest
+     - 44
 
-That is 39 cycles of ``sched_clk`` against 180, more than four times margin. The figures are
-read from the pipeline depths and are not yet measured.
+The cycle of 44 ``sched_clk`` cycles (489 ns) is a quarter of the 180 available. Variant B
+holds two cycles longer.
 
 SDRAM load
 ----------
@@ -127,6 +127,83 @@ The worst case is the 65-byte frame (``L`` = 61), whose last word holds a single
 of their raw 4.0 Gb/s, 5.6 Gb/s against 3.92 Gb/s of traffic. Our count charges the row
 overhead explicitly and stays below 70 % busy in every case.
 
+SDRAM interface timing
+----------------------
+
+The SDRAM clock is ``sys_clk`` inverted. An ``ODDRX1F`` forwards it, so the chip sees a
+rising edge half a cycle after the ``sys_clk`` edge that launches a command from its
+IOLOGIC flop. Commands, addresses and write data therefore have about 4 ns of setup and
+4 ns of hold at the chip, less the skew between the clock pin and the other pins. The chip
+select and the write data leave from fabric flops, so they carry more of that skew than the
+commands. nextpnr does not time the pins, so this skew has not been measured.
+
+Read data is captured in the IOLOGIC on ``sdram_capture_clk``, 0.75 ns after ``sys_clk``,
+and retimed into ``sys_clk`` on the next edge. We take ``t`` = 0 at the ``sys_clk`` edge at
+which the ``READ`` command leaves its flop, and ``d`` as the round trip, that is, the delay
+of the forwarded clock to the chip's clock ball plus the delay of the data from the chip's
+balls to the capture flop. With CAS latency 3 the chip drives the word from ``tAC`` after
+its second clock edge after the command until ``tOH`` after its third, so the word is
+valid at the capture flop from ``4 + 16 + tAC + d`` to ``4 + 24 + tOH + d`` ns. The capture
+edge at 32.75 ns (four cycles and 0.75 ns) must lie inside that window by the flop's setup
+and hold time.
+
+.. list-table:: Read capture budget
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - ``tAC`` at CAS latency 3, at most
+     - 5.5 ns
+     - assumed, part
+   * - ``tOH``, at least
+     - 2.0 ns
+     - assumed, part
+   * - FPGA clock to pin of the forwarded clock
+     - 4.0 ns
+     - assumed
+   * - board trace, each way
+     - 0.5 ns
+     - assumed
+   * - capture flop setup and hold (``tSU``, ``tH``)
+     - 1.0 ns each
+     - assumed
+   * - round trip ``d``
+     - 5.0 ns
+     - derived from the above
+   * - word valid at the capture flop
+     - 30.5 to 35.0 ns
+     - derived
+   * - capture edge allowed
+     - 31.5 to 34.0 ns
+     - derived
+   * - capture edge
+     - 32.75 ns
+     - ``CLKOS2`` phase
+   * - margin
+     - 1.25 ns each side
+     - derived
+   * - round trip ``d`` for which the capture holds
+     - 3.75 to 6.25 ns
+     - derived
+   * - retiming into ``sys_clk``
+     - 7.25 ns from the capture edge to the next ``sys_clk`` edge
+     - derived
+
+The controller takes the word seven cycles after the cycle of its read beat
+(``READ_DELAY`` 7 in ``tm_buffer``). The capture to ``sys_clk`` hop is timed by nextpnr
+because both clocks come from PLL A at a fixed phase, and it took 1.51 ns of its 7.25 ns
+on seed 1 of the first full-size run (see *First full-size place and route of variant A*).
+
+The testbench puts its SDRAM models behind a board of its own. Clock and commands reach
+the chip 2.0 ns after the FPGA pins, read data comes back 1.5 ns after the chip drives it,
+the FPGA pins have no delay, and its part has a ``tOH`` of 2.5 ns. That is ``d`` = 3.5 ns,
+and with no setup or hold time in the model the capture holds for ``d`` from 2.25 to
+7.25 ns. The CI scenarios run at those defaults only. The earlier pair of a capture edge
+0.75 ns after ``sys_clk`` and a read delay of six cycles sampled between read beats and
+corrupted every packet of the smoke scenario (see *Smoke test on the synthesized
+netlist, first runs*).
+
 Buffer depth
 ------------
 
@@ -183,13 +260,17 @@ as its ``END`` beat is accepted.
      - 6 ``sys_clk`` cycles, 48 ns
    * - event FIFO into ``sched_clk`` and boundary registers
      - 6 ``sched_clk`` cycles, 67 ns
-   * - tag engine and tree update to the root, ``7 + MEMBER_BITS``
-     - 17 ``sched_clk`` cycles in variant B, 189 ns
+   * - tag engine and tree update to the root, ``9 + MEMBER_BITS``
+     - 19 ``sched_clk`` cycles in variant B, 211 ns
    * - total
-     - 0.37 us
+     - 0.39 us
 
-The estimate leaves room for about 140 events ahead of the arrival in the event FIFO
-before the limit is reached. The testbench measures the worst case at every arrival.
+The testbench measures every arrival from the last FCS nibble at the pins to the arrival's
+record in the scheduler trace, which the engine writes nine cycles after the arrival
+issues. The root is reached ``MEMBER_BITS`` cycles later (89 ns in variant A). The worst
+figure of the CI scenarios at commit 3dc24ad is 418 ns (``latency_load``, variant A), so a
+packet is eligible about 0.51 us after its last byte, against the limit of 2 us. The
+estimate above leaves room for about 140 events ahead of the arrival in the event FIFO.
 
 Out of sequence
 ---------------
@@ -208,6 +289,12 @@ To keep a channel busy the window must also cover a maximum-size packet plus the
 sent during the credit loop. The loop is one round of credit messages (18.4 us), one
 message time (0.6 us) and the transit to the modulator in steady load, for which we allow
 50 us, about 70 us in all, or 525 bytes at 60 Mb/s.
+
+The testbench measures the time by which a packet leaves the modulator's RF queue after a
+later packet of its flow. In the CI scenarios at commit 3dc24ad the worst figure is 486 us
+(``reset_sched``), and 452 us in ``order_bonded_short``, whose bonded flow runs over
+channels of unequal load. The long scenario ``order_bonded_long`` was not run at that
+commit.
 
 Register read latency
 ---------------------
@@ -300,78 +387,63 @@ ports on 168 balls of 259, ten of them differential pairs. The PHYs add the RGMI
 both directions, and the SDRAM read data is captured on ``sdram_capture_clk``, whose phase
 comes from the SDRAM interface timing budget.
 
-Logic and block RAM
--------------------
+Logic, block RAM and multipliers
+--------------------------------
 
 Variant A is capped at 52,900 LUTs as nextpnr reports them after routing. The requirements'
-unit estimates for variant A add up to 52,940 LUTs, 40 over the cap, so the cap governs and
-the core must come in below its estimate. The saving is planned in the channel selectors
-and pacers, which are one time-shared pipeline instead of 32 copies, and in the sorters,
-whose five trees per group share one update pipeline.
+unit estimates for variant A add up to 52,940 LUTs (63 % of the device's 83,640), which is
+40 over the cap, so the cap governs and the core must come in below its estimate. The
+saving is planned in the channel selectors and pacers, which are one time-shared pipeline
+instead of 32 copies, and in the sorters, whose five trees per group share one update
+pipeline. Out of context the channel pipeline takes 2,291 LUTs against the 9,600 estimated
+for 32 selectors and pacers (see *Egress channel pipeline, out-of-context timing*).
 
-The synthesized figures below come from Yosys 0.69 run on each unit alone before
-placement, with the RTL as it stands, by ``read_slang --allow-use-before-declare --top
-UNIT`` on the RTL files (with ``-DTM_VARIANT_B`` for variant B), ``synth_ecp5 -top UNIT``
-and ``stat``. We count LUTs as LUT4 cells plus two for each
-carry cell (``CCU2C``) and four for each distributed RAM cell (``TRELLIS_DPR16X4``). The
-credit receiver, the LVDS serializer, the clocking and the top level were not part of the
-run, and no placement or routing of the whole design has been run yet, so the cap is not
-yet checked.
+The figures below are the latest routed runs of the three images (see *Second round:
+variant A, variant B and the golden image*), taken from commit b7cf768 with the units'
+working trees of that time, seed 1. No image met every clock in that round.
 
-.. list-table:: LUT budget per unit
+.. list-table:: Routed resources, second round, seed 1
    :header-rows: 1
 
-   * - Unit
-     - Estimate (A)
-     - Synthesized (A)
-     - Synthesized (B)
-   * - ingress MAC, parser and classifier, two (``tm_ingress_port``)
-     - 6,000
-     - 2,774
-     - 2,774
-   * - buffer manager and SDRAM controllers (``tm_buffer``)
-     - 7,000
-     - 4,053
-     - 4,053
-   * - tag engine, tag stores and member sorters (``tm_sched``)
-     - 20,000
-     - 10,190
-     - 8,704
-   * - channel selector and pacer (``tm_channel_pipe``)
-     - 9,600
-     - 2,387
-     - 1,505
-   * - framers and link multiplexer (rest of ``tm_egress``)
-     - 7,840
-     - 10,371
-     - 6,061
-   * - statistics, core and shell registers, SPI port
-     - 2,500
-     - 2,141
-     - 2,146
-   * - credit receiver, LVDS serializer, clocking
-     - in the above
-     - not run
-     - not run
-   * - total
+   * - Image
+     - LUTs
+     - Flip-flops
+     - Block RAMs
+     - Multipliers
+   * - A
+     - 37,120
+     - 23,474
+     - 131 of 208
+     - 1 of 156
+   * - B
+     - 29,301
+     - 18,354
+     - 149 of 208
+     - 1 of 156
+   * - golden (shell alone)
+     - 8,750
+     - 5,715
+     - 51 of 208
+     - 0 of 156
+   * - estimate of variant A
      - 52,940
-     - 31,916
-     - 25,243
+     -
+     - 148
+     - 80
 
-The time-shared channel pipeline comes in at a quarter of the estimate for 32 copies,
-while the framers and the link multiplexer, whose per-channel FIFO pointers and 32-way
-selection are not shared, exceed theirs by 2,531. The synthesized total of variant A
-leaves 20,984 LUTs (40 %) under the cap for the units not yet run, the later queue-delay
-statistic and the growth that placement brings.
+Variant A is 15,780 LUTs (30 % of the cap) below the cap. That margin must take the later
+queue-delay statistic and the growth from the timing work that followed the run. The link
+path of ``tm_egress`` shrank since then, from 7,382 to 4,671 LUT4 out of context (commit
+66369b8).
 
-Block RAMs are DP16KD blocks of 18 Kbit. The count per unit is taken from the same runs,
-and the table sizes below show where it comes from. A sorter node holds a valid bit, the
-member number and the 32-bit tag of its winner, 41 bits in variant A and 43 in variant B.
-The sorter keeps its leaves in eight RAMs of one leaf position each and levels 3 and up in
-one RAM per level shared by the five trees of every group. Its level RAMs are addressed by
-group, set and node, and the set takes three address bits for five sets.
+The only multiplier is the ``L x iw`` product of the tag engine. The estimate counted 80,
+for the sorters, the engine and the pacers. The sorters compare and never multiply, and
+the pacer adds a fixed rate per visit, so neither needs one.
 
-.. list-table:: Block RAM count per unit
+The block RAMs of the second round divide as follows. The shell count is that of the golden
+image, the other units are sized from their tables, and the tag engine is the rest.
+
+.. list-table:: Block RAMs per unit, second round
    :header-rows: 1
    :widths: 30 40 15 15
 
@@ -380,7 +452,7 @@ group, set and node, and the set takes three address bits for five sets.
      - A
      - B
    * - ingress
-     - per port a 512 x 36 receive FIFO and a 4,096 x 16 flow table
+     - per port a 512 x 36 receive FIFO and four 4,096 x 4 slices of the flow table
      - 10
      - 10
    * - buffer manager and SDRAM controllers
@@ -389,10 +461,10 @@ group, set and node, and the set takes three address bits for five sets.
      - 41
      - 41
    * - tag engine and sorters
-     - ``CORE_FLOWS`` x 85 queue state, ``CORE_FLOWS`` x 19 configuration, leaves, tree
+     - ``CORE_FLOWS`` x 86 queue state, ``CORE_FLOWS`` x 19 configuration, leaves, tree
        levels
-     - 35
-     - 57
+     - 36
+     - 58
    * - framers
      - one 512 x 36 FIFO per channel
      - 32
@@ -402,15 +474,74 @@ group, set and node, and the set takes three address bits for five sets.
      - 12
      - 24
    * - low-latency class and shaper
-     - not built yet
-     - 0
      - not built
-   * - total built
+     - 0
+     - 0
+   * - total
      -
-     - 130
-     - 148
+     - 131
+     - 149
 
-Variant A uses 130 of 208 block RAMs. Variant B as built uses 148 and fits with the
-five-trees-per-group sorter, with 60 block RAMs left for the low-latency class and the
-shaper that are not built yet. The plan gave them about 24, which would bring variant B to
-about 172 of 208. The shell takes 51 block RAMs in every image.
+Since that run the tag engine stores ``head x iw`` with every flow, 27 more bits per flow,
+so the queue state is 113 bits wide. In blocks of 2,048 x 9 (variant A) and 4,096 x 4
+(variant B) that is three more block RAMs in variant A and seven more in B, about 134 and
+156 in all (derived). The low-latency class and the shaper of variant B are not built. The
+plan gives them about 24 block RAMs, which would bring variant B to about 180 of 208.
+
+A sorter node holds a valid bit, the member number and the 32-bit tag of its winner, 41
+bits in variant A and 43 in variant B. The sorter keeps its leaves in eight RAMs of one
+leaf position each, and levels 3 and up in one RAM per level shared by the five trees of
+every group.
+
+Clock targets
+-------------
+
+Every clock must meet its target after routing, with no allowance for failing or
+unconstrained paths. The targets are the clock frequencies of the specification.
+
+.. list-table:: Best routed frequency, second round, seed 1, in MHz
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - A
+     - B
+     - Golden
+   * - ``sys_clk``
+     - 125
+     - 93.0
+     - 87.3
+     - 97.0
+   * - ``sched_clk``
+     - 90
+     - 94.9
+     - 103.2
+     - 138.5
+   * - ``egress_clk``
+     - 125
+     - 122.6
+     - 126.1
+     - 267.6
+   * - ``rgmii0_rx_clk``
+     - 125
+     - 153.3
+     - 165.9
+     - 152.0
+   * - ``rgmii1_rx_clk``
+     - 125
+     - 160.4
+     - 165.4
+     - 169.3
+   * - ``credit_clk``
+     - 62.5
+     - 103.7
+     - 98.1
+     - 108.1
+
+``sys_clk`` fails in the buffer manager in every image, and ``egress_clk`` misses by 2 % in
+variant A in the link multiplexer. Both units have been reworked since, out of context:
+the buffer manager reaches 144 to 146 MHz on ``sys_clk`` over seeds 1 to 3 (commit
+fc3e70c), and the link path of ``tm_egress`` 151 to 162 MHz on ``egress_clk`` (commit
+66369b8). No routed run of the whole chip has been made with them. Hold time is not
+analysed by nextpnr-ecp5 and has not been checked.
+

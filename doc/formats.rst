@@ -83,8 +83,6 @@ ingress and never reaches the buffer manager. Any other frame, runts included, i
 on with its status in ``END``. The receive MAC holds back the last four bytes, so the FCS
 never enters the receive FIFO. It writes at most 380 data words of a frame.
 
-.. _events:
-
 Events
 ------
 
@@ -178,16 +176,16 @@ For each dispatch the buffer manager unlinks the head descriptor of the flow, qu
 read of its slot for the channel, and answers with ``EV_REPLY``. A dispatch of an empty
 flow produces an ``EV_REPLY`` with ``aux`` 0 and no read data.
 
-A dispatch with flow ``0xFFF`` is a clear acknowledge and carries no packet. The core sends
-one after it has taken each ``EV_CLEAR``, behind every dispatch it issued before. After a
-``sys_clk`` reset and after a reset of the core, the shell drops every dispatch until it
-sees the clear acknowledge, so a pick that the core made before it knew of the clear can
-never unlink a packet that arrived after it. The protocol model of the descriptors found
-this case. The channel pipeline sends the clear acknowledge, but the buffer manager does
-not yet drop dispatches until it arrives, nor recognize flow ``0xFFF``, which is an open
-item of the design.
-
-.. _read-stream:
+A dispatch with flow ``0xFFF`` is a clear acknowledge and carries no packet. When the tag
+engine takes an ``EV_CLEAR`` it answers every pick request it holds with nothing found and
+pulses ``clear_done``, and the channel pipeline then queues one clear acknowledge
+(``{0xFFF, 0, 0}``) behind every dispatch it queued before. After a ``sys_clk`` reset and
+after a reset of the core, the buffer manager drops every dispatch, without a read and
+without a reply, until it takes the clear acknowledge. A clear acknowledge at any other
+time is dropped as well. A pick that the core made before it knew of the clear can
+therefore never unlink a packet that arrived after it, and the core never receives a reply
+it did not ask for. The protocol model of the descriptors found this case (see Stale
+dispatch across a sys_clk reset in *Protocol models, first runs*).
 
 Read stream
 -----------
@@ -298,6 +296,5 @@ that message. It passes every message with a good CRC to the core as ``credit_ms
 (40 bits: ``restarts[39:37]``, ``channel[36:32]``, ``accepted[31:16]``, ``queued[15:0]``)
 and counts good and bad messages. A window that starts with the sync word and fails the CRC
 counts as bad. The modulator increments its restart count every time it restarts its
-counts, so that a restart that leaves ``A`` within a window of ``T`` is still seen.
-How the core uses ``A`` and ``Q`` is given in
-:ref:`credit-accounting`.
+counts, so that a restart that leaves ``A`` within a window of ``T`` is still seen. How
+the core uses ``A`` and ``Q`` is given in Credit accounting in *Scheduler*.

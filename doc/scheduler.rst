@@ -8,8 +8,6 @@ arithmetic is start-time fair queueing over each group, with one extra clock and
 channel set. A Python model of exactly this arithmetic reads the operation trace of the RTL
 and must agree with every pick and every tag.
 
-.. _tag-arithmetic:
-
 Tag arithmetic
 --------------
 
@@ -33,6 +31,9 @@ number, is negative, and ``max`` and ``min`` follow the same rule.
    * - ``O[g][s]``
      - 32
      - offset of set ``s``. An effective value is the raw value plus ``O``.
+   * - ``busy[g][s]``
+     - ``MEMBER_BITS`` + 1
+     - flows of set ``s`` that have a packet counted or a pick pending
    * - ``T[f]``
      - 32
      - raw tag. The start tag while the flow is in its tree, the last finish tag while it is
@@ -70,10 +71,13 @@ is 134,150,145 and below ``MAXINC``. The product takes one 18 by 18 multiplier.
 Every operation reaches the engine in one ordered stream and is processed as follows.
 
 Activation of flow ``f`` with length ``L`` (with ``s = set(f)``)
-   If ``0 <= T[f] - C[s] <= MAXINC`` (signed) the start tag is ``T[f]``, otherwise it is
-   ``C[s]``. ``T[f]`` takes the start tag, ``head[f]`` takes ``L``, and ``f`` is inserted
-   in tree ``s`` with key ``T[f]``. A flow that went idle only briefly thus keeps its place,
-   and one that was idle for long starts at its set clock.
+   If ``f`` is the only flow counted in ``busy[s]``, the set has just woken up, and it is
+   first lifted to the group clock: if ``C[s] + O[s] - V < 0`` then ``O[s] = V - C[s]``.
+   Then, if ``0 <= T[f] - C[s] <= MAXINC`` (signed), the start tag is ``T[f]``, otherwise
+   it is ``C[s]``. ``T[f]`` takes the start tag, ``head[f]`` takes ``L``, and ``f`` is
+   inserted in tree ``s`` with key ``T[f]``. A flow that went idle only briefly thus keeps
+   its place, one that was idle for long starts at its set clock, and a set that was idle
+   gets no credit for its idle time.
 
 ``EV_ARRIVAL`` (``f``, ``L``)
    If ``pending[f]`` is set and ``count[f]`` is 0, ``saved[f]`` takes ``L``. If
@@ -90,8 +94,9 @@ Activation of flow ``f`` with length ``L`` (with ``s = set(f)``)
    ``count[f]`` takes ``n``, ``pending[f]`` is cleared, and ``f`` is activated with ``L``.
 
 ``EV_CLEAR``
-   Every tree is emptied and ``V``, ``C``, ``O``, ``T``, ``head``, ``count``, ``pending``,
-   ``saved`` and ``seq`` are cleared for every group and flow. Flow configuration is kept.
+   Every tree is emptied and ``V``, ``C``, ``O``, ``busy``, ``T``, ``head``, ``count``,
+   ``pending``, ``saved`` and ``seq`` are cleared for every group and flow. Flow
+   configuration is kept.
 
 Configuration write (``f``, ``iw``, ``bonded``, ``slot``)
    The configuration of ``f`` is replaced. It is allowed only while ``count[f]`` is 0 and
@@ -113,6 +118,10 @@ Pick for channel ``c`` (group ``g = c / 4``, slot ``k = c % 4``)
    5. ``count[f]`` is decremented, ``pending[f]`` is set, ``f`` leaves its tree, the pick
       returns ``{f, L, seq[f]}``, and ``seq[f]`` is incremented.
 
+The busy count of a set goes up when one of its flows becomes counted (an activation) and
+down when a reply finds the flow's count at 0 or the pick was void. A pick leaves it alone,
+because the picked flow stays counted through ``pending``.
+
 Within one tree a smaller ``T`` wins and equal tags go to the lower flow number. All flows
 of a tree carry the same offset, so raw tags order them as effective tags would.
 
@@ -130,14 +139,25 @@ Lag credit
 ~~~~~~~~~~
 
 The clamp lets a set trail the group clock by up to ``D``, and a flow that activates starts
-at its set clock, so a set that was idle, or held back on a shared channel, keeps its lag
-as credit. Its flows then win every channel of their set until the credit is used up.
-Because ``D`` does not depend on the weights, the credit grows as ``iw`` falls. It is
-about six maximum-size packets at an ``iw`` of 60,000 and about 353 at an ``iw`` of 1,000.
-The same-set bound of the requirements is not affected, but the model's check across sets
-fails on it (see Fairness of the tag arithmetic over long model runs). This is an open item
-of the design. Two changes were measured in the model and are not in the RTL: lifting an
-idle set to the group clock when one of its flows activates, and a smaller ``D``.
+at its set clock, so a set that trails ``V`` holds its lag as credit. Its flows then win
+every channel of their set until the credit is used up. Because ``D`` does not depend on
+the weights, the credit grows as ``iw`` falls, from about six maximum-size packets at an
+``iw`` of 60,000 to about 353 at an ``iw`` of 1,000.
+
+The lift of a set that wakes up removes the credit of an idle set. It is in the RTL and in
+the model. A set that was busy but held back on a shared channel still carries its lag into
+a change of competition, for example when the other flow on its channel stops. The
+same-set bound of the requirements is not affected, but the model's check across sets
+fails on it in the mixed long run (see Fairness of the tag arithmetic over long model
+runs). This is an open item of the design.
+
+The model has a proposed rule for it (``--lag-rule realign``), which is not in the RTL. At
+every activation, and at every pick that takes a flow's last packet, each narrow set that
+trails ``V`` has its offset raised to ``V``. Every pick raises ``C[W]`` to ``V - O[W]`` if
+it trails, so a bonded flow never starts below ``V``. An activation keeps ``T[f]`` only if
+it lies at most ``head[f] x iw[f]`` ahead of its set clock, in place of ``MAXINC``. With
+this rule the mixed long runs of both variants pass the check across sets at exactly one
+packet. The RTL traces follow the default rule, and the model checks them with it.
 
 Pick hold
 ~~~~~~~~~
@@ -198,33 +218,64 @@ Tag engine
 ----------
 
 The tag engine (``tm_sched``) is one in-order pipeline shared by every group. It issues one
-operation per cycle, a register access first, then a pick, then the next event. Picks are
-granted round robin among the channels that may pick, starting after the channel served
-last. A pick first reads the narrow and the wide root of its group with their offsets and
-chooses the winner. Every operation then reads the flow tables, computes in one execute
-stage, and writes back. When an operation still in flight has changed the same flow, the
-flow state is taken from the later stage instead of the table, and a pick of the same group
-in the stage ahead passes on its new set clock. This forwarding loop is the critical path
-at 90 MHz. The product ``L * iw`` takes one 18 by 18 multiplier.
+operation per cycle, a register access first, then a pick, then the next event. Pick
+requests are chosen round robin over the slots of each group and then over the groups. The
+choice is registered a cycle ahead and checked again when it issues, and a group just
+chosen sits out the next choice, so picks of different groups still issue in adjacent
+cycles.
 
-The engine issues a pick for group ``g`` only when no operation of ``g`` has been issued in
-the last ``7 + MEMBER_BITS`` cycles (15 in variant A, 17 in variant B), which is the time an
-operation needs to reach the root of its tree, and when no reply is owed in ``g``. That is
-how the pick hold above is built.
+A pick spends four stages on its group's roots. It reads the narrow and the wide root with
+their offsets, forms the two effective keys, compares them, and takes the winner. From
+there every operation goes through the same four stages: it presents the flow's address to
+the flow tables, receives the data a cycle later, computes in one execute stage and writes
+back. The answer to a pick leaves the engine nine cycles after the pick issued.
+
+Because the table reads are registered, the three operations ahead of an operation can
+still change the flow it reads. The oldest of them writes back on the very edge of the
+read, and the table RAM returns that write in place of the stored word. The other two are
+taken from the write-back register, one when the operation reaches its data stage and one
+in its execute stage. The clocks, offsets and busy counts of the group are read in the same
+stage and patched the same way from a pick of the group ahead. The protocol model of the
+engine pipeline shows that forwarding from fewer than three operations is wrong (see
+Forwarding depth of the tag engine in *Protocol models, first runs*). This forwarding loop is the critical path at 90 MHz.
+
+To keep the loop short, a flow's channel set is kept in a copy of its own that is read
+early, and the product ``head x iw`` is formed when the head is set and stored with the
+flow, so a pick only adds. Nothing issues for six cycles after a configuration write, so
+that settings never need forwarding. The product takes one 18 by 18 multiplier, and the
+engine uses no other.
+
+The engine issues a pick for group ``g`` only when no operation of ``g`` has issued in the
+last ``8 + MEMBER_BITS`` cycles (16 in variant A, 18 in variant B), and when no reply is
+owed in ``g``. An operation has written its root ``9 + MEMBER_BITS`` cycles after it
+issued, and a pick reads the roots in the cycle after it issues, so the hold keeps one
+cycle in hand. That is how the pick hold above is built.
 
 Events for a flow at or above ``CORE_FLOWS`` and every ``EV_DROP`` are taken and ignored.
-An ``EV_CLEAR`` waits until the pipeline is empty and then sweeps the tables for
-``CORE_FLOWS`` cycles, and a ``sched_clk`` reset runs the same sweep with the flow
-configuration included. During a sweep the engine takes no event and no pick request.
+When an ``EV_CLEAR`` reaches the head of the event buffer, the engine stops taking pick
+requests, lets every earlier operation leave the pipeline, answers every request it holds
+with nothing found, and pulses ``clear_done``. It then sweeps the tables for
+``CORE_FLOWS`` cycles. During a sweep the engine takes no event and no pick request.
+
+A ``sched_clk`` reset runs the same sweep, and that sweep clears the flow configuration as
+well. After the reset every flow reads ``iw`` 0 until software writes its configuration
+again, and the shell announces its queues as soon as the sweep ends. A flow that is
+announced before its configuration is written is scheduled with an inverse weight of 0,
+so its tag does not advance, and the write that follows is a write to a busy flow (see
+below). Software must therefore write the configuration of every flow again right after the
+sweep. The testbench does that, and in the ``reset_sched`` scenario the writes reach the
+engine ahead of the announces. Nothing in the design holds the announces back for it, and
+this is an open item.
 
 A configuration access goes through the pipeline like an operation and is answered within
 16 cycles. During the sweep after a reset, and for a flow at or above ``CORE_FLOWS``, the
 access is answered at once with 0 and a write is lost, so that a late answer can never be
 taken for the next access. A configuration write is applied whatever the state of the
-flow. If the flow is busy, it stays in the tree of its old set until its next pick, re-enters
-the tree of its new set with its old tag at its reply, and is charged with the new inverse
-weight from its next pick. Because the tag then belongs to another set clock, the order no
-longer follows the model, and the model rejects such a trace.
+flow. If the flow is busy, it stays in the tree of its old set until its next pick and
+re-enters the tree of its new set with its old tag at its reply. Its next pick still adds
+the product formed with the old inverse weight, and the new one counts from the pick after.
+Because the tag then belongs to another set clock, the order no longer follows the model,
+and the model rejects such a trace.
 
 The engine writes one trace record for every operation in engine order
 (``sched_trace_t``), which the testbench turns into the operation trace read by the model.
@@ -281,6 +332,12 @@ words in flight. The words in flight therefore count everything dispatched to th
 that has not left the link, whether it is still being read or already in the framer FIFO,
 so a read never finds its framer FIFO full.
 
+LUT RAM has no reset, so the pipeline sweeps every channel once when its reset ends, as it
+does at the end of every flush. The sweep sets ``T``, the words in flight, the idle age and
+the restart count to 0, clears the outstanding request, and puts the channel into
+``RESYNC``. Until the end of the first flush after the reset the sweep also empties the
+bucket and zeroes the count of departed words, which nothing else sets.
+
 Pacer
 ~~~~~
 
@@ -316,8 +373,6 @@ through the shell and the link. The window of a channel of rate ``R`` must obey
 At 60 Mb/s the window is 4,096 bytes, its reset value, and the first two bounds are 5,625
 and 2,043 bytes.
 
-.. _credit-accounting:
-
 Credit accounting
 ~~~~~~~~~~~~~~~~~
 
@@ -329,7 +384,8 @@ Each channel keeps ``T``, the 16-bit count of bytes it has dispatched, wrapping,
 ``RESYNC``
    The channel takes no pick. It becomes ``READY`` at a visit that finds a message for it
    that arrived since the last visit, while its words in flight are 0 and have been 0 for
-   at least ``resync_wait`` cycles. ``T`` then takes ``A`` from that message.
+   at least ``resync_wait`` cycles. ``T`` then takes ``A`` from that message, and the
+   channel keeps the message's restart count.
 
 ``READY``
    The channel may ask. A new message whose ``(T - A) mod 2^16`` is above the window is
@@ -361,8 +417,6 @@ reported as ``EV_ARRIVAL``, and it is eligible from then on, even while its data
 on the way to the SDRAM. A read of a slot is never issued before every write of that slot
 has been issued, and a descriptor returns to the free list only when the read of its slot
 has completed.
-
-.. _credit-loss:
 
 Loss and return of the credit clock
 -----------------------------------

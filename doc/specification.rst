@@ -71,9 +71,9 @@ operation.
 A packet length ``L`` counts the bytes from the destination MAC address to the end of the
 payload, without the FCS. Accepted frames carry 64 to 1,522 bytes with the FCS, so ``L``
 runs from 60 to 1,518 (``MAX_PACKET``). Length fields are 11 bits wide. Times are in
-microseconds unless stated, tags and virtual clocks are in tag units (see
-:ref:`tag-arithmetic`), and channel rates and windows count ``L`` bytes, so the framing
-added on the link is not charged to the channel.
+microseconds unless stated, tags and virtual clocks are in tag units (see Tag arithmetic
+in *Scheduler*), and channel rates and windows count ``L`` bytes, so the framing added on
+the link is not charged to the channel.
 
 Units
 -----
@@ -241,8 +241,6 @@ The shell keeps the resets of the receive and credit domains to itself. The core
 reset into another of its domains through ``tm_reset_sync`` and a level through
 ``tm_sync_bit``.
 
-.. _clocks:
-
 Clocks
 ------
 
@@ -264,7 +262,7 @@ Clocks
      - classifier, buffer manager, SDRAM controllers, register port, framer write side
    * - ``sdram_capture_clk``
      - 125 MHz
-     - PLL A, ``CLKOS2``, 5.5 ns after ``sys_clk``
+     - PLL A, ``CLKOS2``, 0.75 ns after ``sys_clk``
      - SDRAM read data input registers
    * - ``edge_clk``
      - 250 MHz
@@ -314,10 +312,10 @@ must stay between 400 and 800 MHz.
      - 630 MHz
      - ``CLKOP_DIV`` 7 (90 MHz, ``sched_clk``)
 
-The capture clock is set two coarse phase steps of 2 ns and six fine steps of 0.25 ns after
-``sys_clk`` (``CLKOS_CPHASE`` 3, ``CLKOS2_CPHASE`` 5 and ``CLKOS2_FPHASE`` 6), 5.5 ns or
-247.5 degrees. That places the sampling edge in the middle of the read data eye of the
-SDRAM interface timing budget. When PLL A locks, the edge clock is stopped for 16
+The capture clock has the coarse phase of ``sys_clk`` and three fine steps of 0.25 ns more
+(``CLKOS_CPHASE`` 3, ``CLKOS2_CPHASE`` 3 and ``CLKOS2_FPHASE`` 3), so it rises 0.75 ns
+after ``sys_clk``. That places the sampling edge in the middle of the read data eye of the
+SDRAM interface timing budget (see SDRAM interface timing in *Budgets*). When PLL A locks, the edge clock is stopped for 16
 ``sys_clk`` cycles around the release of the ``CLKDIVF`` reset and then restarted, so that
 ``egress_clk`` and the ``ODDRX2F`` word boundary start aligned. ``egress_clk`` stays in
 reset until that sequence has finished.
@@ -334,9 +332,20 @@ Packet data crosses in dual-clock block RAM FIFOs, events and messages in small
 gray-pointer FIFOs (``tm_async_fifo``), register accesses by a toggle handshake, and single
 levels through two-flop synchronizers (``tm_sync_bit``). Every crossing FIFO is reset on
 both sides when either side is reset and refuses writes until both sides are out of reset.
-For the gray-pointer crossings the skew between the pointer bits must stay below one period
-of the faster clock. That bound must be checked in the routed delays, which has not been
-done yet.
+A register that takes multi-bit data from another domain loads it only under a qualifier
+that comes from a synchronizer of the same crossing, such as the read side of a FIFO that
+has a word.
+
+Every crossing path must stay within one period of its destination clock in the routed
+delays. For a gray-pointer bus the skew between its bits must stay below one period of the
+faster clock, and its register must change at most one bit per clock. The crossings are
+found in the joined netlist by ``tools/cdc/cdc_check.py``, which writes the generated list
+*Clock crossings as synthesized* and fails on any crossing that is not synchronized by one
+of these rules. ``tools/cdc/route_bounds.py`` measures the routed bounds and
+``tools/cdc/gray_proof.py`` proves the gray coding on the netlist. The routed bounds have
+been measured only on an early routed image that did not meet timing (see
+*First clock-crossing check of the whole chip*), so they must be measured again on the
+closed design.
 
 The receive FIFOs are the one exception to the two-sided reset. Their write side follows a
 ``sys_clk`` reset through a synchronizer, and the read side waits until the write side has
@@ -429,8 +438,6 @@ entry that marks it as cut short.
      - link words into the serializer
      - none, divided clock, timed
 
-.. _resets:
-
 Resets
 ------
 
@@ -438,7 +445,7 @@ Every domain has its own reset, asserted at once and released synchronously in i
 clock. The board reset ``rst_n`` resets every domain. Loss of lock of PLL A resets
 ``sys_clk``, ``sdram_capture_clk`` and ``egress_clk``, and loss of lock of PLL B resets
 ``sched_clk``. The domain reset register of the shell resets one domain alone for 16 of
-its own cycles (see :ref:`shell-registers`). Its requests cross as toggles that only the
+its own cycles (see Shell registers in *Register port*). Its requests cross as toggles that only the
 board reset clears, so a write can reset ``sys_clk`` itself, and the release of a reset is
 never taken for a new request. While the logic behind
 a port is in reset, the port accepts no transfer. Its stream outputs hold ``valid`` low and
@@ -459,21 +466,22 @@ discarded with the FIFO contents.
    * - ``sys_clk``
      - Every buffered packet is dropped and both free lists are rebuilt. After the reset the
        shell sends ``EV_CLEAR`` first, so the core clears its queue state, and the core runs
-       the flush. Flow configuration and channel registers in the core are kept. Shell
-       registers return to their reset values.
+       the flush. Until the core's clear acknowledge arrives the shell drops every dispatch
+       (see Dispatch in *Formats*). Flow configuration and channel registers in the core
+       are kept. Shell registers return to their reset values.
    * - ``sched_clk``
      - The core forgets every queue, tag, clock and flow configuration, and every core
        register in ``sched_clk`` returns to its reset value. When the reset ends the shell
        sends ``EV_CLEAR`` followed by one ``EV_ANNOUNCE`` for every non-empty flow queue, so
-       the packets stay buffered and are served again once the flows are configured. The
-       core runs the flush and every channel resynchronizes its credit.
+       the packets stay buffered and are served again once the flows are configured (see
+       Tag engine in *Scheduler*). The shell drops every dispatch until the core's clear
+       acknowledge arrives. The core runs the flush and every channel resynchronizes its
+       credit.
    * - ``egress_clk``
      - The link multiplexer stops and the packets in the framer FIFOs are discarded by the
        flush. Every channel resynchronizes its credit before its next pick.
    * - ``credit_clk``
-     - Treated as a loss of the credit clock (see :ref:`credit-loss`).
-
-.. _flush:
+     - Treated as a loss of the credit clock (see Loss and return of the credit clock in *Scheduler*).
 
 Flush
 ~~~~~
@@ -488,7 +496,7 @@ flush in the channel pipeline (``tm_flush_ctrl``). The flush runs in this order:
 3. every framer FIFO is cleared on both sides, by a request and acknowledge handshake with
    the ``sys_clk`` and ``egress_clk`` sides,
 4. one sweep of the channel pipeline sets ``T`` and the words in flight of every channel to
-   0 and puts every channel into ``RESYNC`` (see :ref:`credit-accounting`).
+   0 and puts every channel into ``RESYNC`` (see Credit accounting in *Scheduler*).
 
 A trigger that comes during a flush runs a second flush after the first. The first flush
 after a ``sched_clk`` reset also empties every bucket.
