@@ -2,8 +2,8 @@
 // Besides its word pointer the write side counts the packets it has completed and passes that
 // count to the read side in gray code. The read side turns it into two registered flags, a
 // whole packet at the head and a second one behind it, so the link multiplexer never looks at
-// a FIFO level. A fetched word shows on rd_word for one cycle and is zero otherwise, which lets
-// the multiplexer gather the 32 channels with an OR tree.
+// a FIFO level. A fetch shows its word on rd_word three cycles later, for one cycle, and
+// rd_word is zero otherwise, which lets the multiplexer gather the 32 channels with an OR tree.
 module tm_framer_fifo
   import tm_pkg::*;
 (
@@ -48,6 +48,7 @@ module tm_framer_fifo
   endfunction
 
   logic [9:0] rd_ptr, rd_gray;
+  logic       fetch, advance, done, fetched;
   read_word_t ram_word;
 
   // Write side
@@ -99,19 +100,19 @@ module tm_framer_fifo
     .wr_addr (wr_ptr[8:0]),
     .wr_data (wr_word),
     .rd_clk  (rd_clk),
-    .rd_en   (rd_fetch),
+    .rd_en   (fetch),
     .rd_addr (rd_ptr[8:0]),
     .rd_data (ram_word)
   );
 
-  // Read side
-  logic                   fetched;
+  // Read side. The multiplexer's controls are registered here first, because they come
+  // from one place in the die to 32 block RAMs spread over it.
   logic [PACKET_BITS-1:0] packets_seen, rd_packets, waiting_packets;
   (* async_reg = "true" *) logic [PACKET_BITS-1:0] wr_packets_meta, wr_packets_sync;
 
   assign waiting_packets = packets_seen - rd_packets;
 
-  // The flags lag rd_done by one cycle. Packets only ever arrive, so an old flag can miss a
+  // The flags lag rd_done by two cycles. Packets only ever arrive, so an old flag can miss a
   // packet but never shows one that is not there.
   always_ff @(posedge rd_clk or posedge rd_fence) begin
     if (rd_fence) begin
@@ -123,19 +124,25 @@ module tm_framer_fifo
       packets_seen    <= '0;
       rd_ready        <= 1'b0;
       rd_more         <= 1'b0;
+      fetch           <= 1'b0;
+      advance         <= 1'b0;
+      done            <= 1'b0;
       fetched         <= 1'b0;
     end else begin
+      fetch           <= rd_fetch;
+      advance         <= rd_advance;
+      done            <= rd_done;
       wr_packets_meta <= wr_packets_gray;
       wr_packets_sync <= wr_packets_meta;
       packets_seen    <= packet_binary(wr_packets_sync);
       rd_ready        <= waiting_packets != '0;
       rd_more         <= waiting_packets > PACKET_BITS'(1);
-      fetched         <= rd_fetch;
-      if (rd_advance) begin
+      fetched         <= fetch;
+      if (advance) begin
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= to_gray(rd_ptr + 1'b1);
       end
-      if (rd_done) rd_packets <= rd_packets + 1'b1;
+      if (done) rd_packets <= rd_packets + 1'b1;
     end
   end
 

@@ -31,9 +31,9 @@ module tm_link_mux
   localparam int QUADS     = NUM_CHANNELS / 4;
   localparam int OCTETS    = NUM_CHANNELS / 8;
 
-  // A word reaches the ring five cycles after its fetch. The throttle lets at most 15 words
+  // A word reaches the ring seven cycles after its fetch. The throttle lets at most 15 words
   // be fetched and not yet taken by the gearbox, so the 16-word ring never overflows, and
-  // while it throttles the ring holds about nine words, which last twelve cycles.
+  // while it throttles the ring holds about eight words, which last ten cycles.
   localparam int          RING_WORDS = 16;
   localparam logic [4:0]  FETCH_LIMIT = 5'(RING_WORDS - 2);
   localparam logic [31:0] IDLE_WORD  = {4{LINK_IDLE}};
@@ -120,7 +120,7 @@ module tm_link_mux
   logic [11:0]             credit;
 
   // Channel choice. The next channel with a whole packet after the current one is found in
-  // five register stages. PICK comes at least seven cycles after current last changed, so
+  // five register stages. PICK comes at least eight cycles after current last changed, so
   // the choice it sees always belongs to the current channel.
   logic [NUM_CHANNELS-1:0] later, all_ready;
   logic [QUADS-1:0]        later_any, all_any, later_first, all_first;
@@ -282,10 +282,10 @@ module tm_link_mux
           state      <= WAIT;
         end
 
-        // The head word takes four cycles through the FIFO register and the gathering tree
+        // The head word takes five cycles through the FIFO registers and the gathering tree
         WAIT: begin
           wait_count <= wait_count + 1'b1;
-          if (wait_count == 2'd2) state <= LOOK;
+          if (wait_count == 2'd3) state <= LOOK;
         end
 
         LOOK: state <= SIZE;
@@ -346,21 +346,26 @@ module tm_link_mux
   assign report_words   = total_words;
 
   // Fetched words, gathered from the channels in two stages
-  word_kind_t                kind_fetched, kind_stored, kind_gathered, arrive_kind;
+  word_kind_t                kind_fetched, kind_read, kind_stored, kind_gathered, arrive_kind;
+  word_kind_t                staged_kind;
   read_word_t                gathered [OCTETS];
 
   always_ff @(posedge clk or posedge fence) begin
     if (fence) begin
       kind_fetched  <= KIND_NONE;
+      kind_read     <= KIND_NONE;
       kind_stored   <= KIND_NONE;
       kind_gathered <= KIND_NONE;
       arrive_kind   <= KIND_NONE;
+      staged_kind   <= KIND_NONE;
     end else begin
       kind_fetched  <= KIND_NONE;
       if (fetch_now) kind_fetched <= fetch_kind;
-      kind_stored   <= kind_fetched;
+      kind_read     <= kind_fetched;
+      kind_stored   <= kind_read;
       kind_gathered <= kind_stored;
       arrive_kind   <= kind_gathered;
+      staged_kind   <= arrive_kind;
     end
   end
 
@@ -395,13 +400,40 @@ module tm_link_mux
     always_ff @(posedge clk) head_crc[i] <= HEAD_CRC_BASE[i] ^ (^(head_fields & TAPS));
   end
 
-  // Words into the ring. The last payload word waits one cycle while the CRC candidates for
-  // each of its byte counts are registered, and then goes out merged with the CRC, followed
-  // by the rest of the CRC padded with IDLE bytes.
-  logic [31:0] payload_crc, last_data, push_word;
+  // Words into the ring. The data half of each CRC step is registered a cycle ahead, so the
+  // loop through payload_crc only folds in its own 32 bits. The last payload word waits one
+  // cycle while the CRC for each possible byte count is registered, and then goes out merged
+  // with the CRC, followed by the rest of the CRC padded with IDLE bytes.
+  logic [31:0] staged_data, payload_crc, last_data, push_word;
+  logic [31:0] data_one, data_two, data_three, data_four;
+  logic [31:0] step_one, step_two, step_three, step_four;
   logic [31:0] crc_one, crc_two, crc_three, crc_four;
-  logic [1:0]  last_bytes;
+  logic [1:0]  staged_bytes, last_bytes;
   logic        tail_one, tail_two, push_valid, push_last;
+
+  for (genvar i = 0; i < 32; i++) begin : g_crc
+    localparam logic [63:0] TAPS_ONE   = crc32_taps(5'(i), 1);
+    localparam logic [63:0] TAPS_TWO   = crc32_taps(5'(i), 2);
+    localparam logic [63:0] TAPS_THREE = crc32_taps(5'(i), 3);
+    localparam logic [63:0] TAPS_FOUR  = crc32_taps(5'(i), 4);
+
+    always_ff @(posedge clk) begin
+      data_one[i]   <= ^(arrive.data & TAPS_ONE[63:32]);
+      data_two[i]   <= ^(arrive.data & TAPS_TWO[63:32]);
+      data_three[i] <= ^(arrive.data & TAPS_THREE[63:32]);
+      data_four[i]  <= ^(arrive.data & TAPS_FOUR[63:32]);
+    end
+
+    assign step_one[i]   = data_one[i] ^ (^(payload_crc & TAPS_ONE[31:0]));
+    assign step_two[i]   = data_two[i] ^ (^(payload_crc & TAPS_TWO[31:0]));
+    assign step_three[i] = data_three[i] ^ (^(payload_crc & TAPS_THREE[31:0]));
+    assign step_four[i]  = data_four[i] ^ (^(payload_crc & TAPS_FOUR[31:0]));
+  end
+
+  always_ff @(posedge clk) begin
+    staged_data  <= arrive.data;
+    staged_bytes <= arrive.bytes;
+  end
 
   always_ff @(posedge clk or posedge fence) begin
     if (fence) begin
@@ -410,37 +442,23 @@ module tm_link_mux
       push_valid <= 1'b0;
       push_last  <= 1'b0;
     end else begin
-      tail_one   <= arrive_kind == KIND_LAST;
+      tail_one   <= staged_kind == KIND_LAST;
       tail_two   <= tail_one;
-      push_valid <= arrive_kind == KIND_HEAD1 || arrive_kind == KIND_HEAD2 ||
-                    arrive_kind == KIND_PAYLOAD || tail_one || tail_two;
+      push_valid <= staged_kind == KIND_HEAD1 || staged_kind == KIND_HEAD2 ||
+                    staged_kind == KIND_PAYLOAD || tail_one || tail_two;
       push_last  <= tail_two;
     end
   end
 
-  logic [31:0] step_one, step_two, step_three, step_four;
-
-  for (genvar i = 0; i < 32; i++) begin : g_crc
-    localparam logic [63:0] TAPS_ONE   = crc32_taps(5'(i), 1);
-    localparam logic [63:0] TAPS_TWO   = crc32_taps(5'(i), 2);
-    localparam logic [63:0] TAPS_THREE = crc32_taps(5'(i), 3);
-    localparam logic [63:0] TAPS_FOUR  = crc32_taps(5'(i), 4);
-
-    assign step_one[i]   = ^({arrive.data, payload_crc} & TAPS_ONE);
-    assign step_two[i]   = ^({arrive.data, payload_crc} & TAPS_TWO);
-    assign step_three[i] = ^({arrive.data, payload_crc} & TAPS_THREE);
-    assign step_four[i]  = ^({arrive.data, payload_crc} & TAPS_FOUR);
-  end
-
   always_ff @(posedge clk) begin
-    case (arrive_kind)
+    case (staged_kind)
       KIND_HEAD1:   payload_crc <= '1;
       KIND_PAYLOAD: payload_crc <= step_four;
       default: ;
     endcase
-    if (arrive_kind == KIND_LAST) begin
-      last_data  <= arrive.data;
-      last_bytes <= arrive.bytes;
+    if (staged_kind == KIND_LAST) begin
+      last_data  <= staged_data;
+      last_bytes <= staged_bytes;
       crc_one    <= ~step_one;
       crc_two    <= ~step_two;
       crc_three  <= ~step_three;
@@ -462,11 +480,11 @@ module tm_link_mux
         default: push_word <= crc_four;
       endcase
     end else begin
-      case (arrive_kind)
+      case (staged_kind)
         KIND_HEAD1: push_word <= {8'(frame_len[LEN_BITS-1:8]), frame_len[7:0], 8'(frame_channel),
                                   LINK_START};
         KIND_HEAD2: push_word <= {head_crc, frame_seq};
-        default:    push_word <= arrive.data;
+        default:    push_word <= staged_data;
       endcase
     end
   end
@@ -548,7 +566,20 @@ module tm_link_mux
     end
   end
 
-  assign idle = state == PICK;
+  // The FIFOs may be fenced once we are idle, so idle waits until the last fetch has left
+  // the FIFO's own registers.
+  logic       fetching;
+  logic [2:0] fetch_trail;
+
+  assign fetching = (state == PICK && pick_found && !hold) || state == PEEK || state == DROP ||
+                    (state == SEND && fetch_now);
+
+  always_ff @(posedge clk or posedge fence) begin
+    if (fence) fetch_trail <= '0;
+    else       fetch_trail <= {fetch_trail[1:0], fetching};
+  end
+
+  assign idle = state == PICK && fetch_trail == '0;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin

@@ -48,11 +48,14 @@ module tb_link_mux;
   int writing, word_number, words_total, cur_len, cur_seq;
   int seed;
 
+  // Random lengths stay below 761 bytes, so two whole packets fit in a framer FIFO and the
+  // channel can stay backlogged. With longer ones it often holds a single packet, its deficit
+  // is dropped as for an empty queue, and the share check would measure the writer.
   function automatic int packet_len(input int channel, input int seq);
     case (channel % 4)
       0:       return MAX_PACKET;
       1:       return MIN_PACKET + 4;
-      2:       return MIN_PACKET + ((seq * 389 + channel * 97) % (MAX_PACKET - MIN_PACKET + 1));
+      2:       return MIN_PACKET + ((seq * 389 + channel * 97) % 701);
       default: return 300 + (seq % 4);
     endcase
   endfunction
