@@ -541,7 +541,7 @@ unconstrained paths. The targets are the clock frequencies of the specification.
 ``sys_clk`` fails in the buffer manager in every image, and ``egress_clk`` misses by 2 % in
 variant A in the link multiplexer. Both units have been reworked since, out of context:
 the buffer manager reaches 144 to 146 MHz on ``sys_clk`` over seeds 1 to 3 (commit
-fc3e70c), and the link path of ``tm_egress`` 151 to 162 MHz on ``egress_clk`` (commit
-66369b8). No routed run of the whole chip has been made with them. Hold time is not
+fc3e70c), and the link path of ``tm_egress`` 160 to 172 MHz on ``egress_clk`` (commit
+ce1f831). No routed run of the whole chip has been made with them. Hold time is not
 analysed by nextpnr-ecp5 and has not been checked.
 

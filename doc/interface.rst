@@ -113,8 +113,10 @@ latency 3, burst length 1, sequential). From then on it refreshes every 1,850 cy
 buffer manager accepts no frame before both controllers have finished this sequence and its
 queue table has been cleared. Frames that arrive in the first 100 us after a ``sys_clk``
 reset wait in the receive FIFOs, and those that do not fit are lost and counted in receive
-counter 5. ``sdram_*_clk`` is ``sys_clk`` forwarded by an output DDR register, and read data
-is captured on ``sdram_capture_clk``.
+counter 5. ``sdram_*_clk`` is ``sys_clk`` inverted, forwarded by an output DDR register,
+and read data is captured on ``sdram_capture_clk`` 0.75 ns after ``sys_clk`` (see SDRAM
+interface timing in *Budgets*). ``sdram_*_cke`` is held high, and the command pins show
+INHIBIT from configuration until the controller starts its sequence.
 
 Egress link
 -----------
@@ -135,7 +137,9 @@ then show a gap. After ``EV_CLEAR`` every flow starts again at sequence number 0
 Credit link
 -----------
 
-A message is used only if its CRC is good and its channel is below ``NUM_CHANNELS``.
+A message is used only if its CRC is good and its channel is below ``NUM_CHANNELS``. A
+message whose restart count differs from the one its channel last took puts the channel
+into ``RESYNC``, whatever its ``A``.
 Messages with a bad CRC are counted in the shell (``0x001D``), good ones in ``0x001C``.
 A message in flight across a reset of ``credit_clk`` or ``sched_clk`` is discarded with the
 contents of the crossing FIFO. The channel it was for is in ``RESYNC`` after either reset
@@ -168,15 +172,17 @@ Where requests meet
    * - frames of two ports for one flow
      - Queued in the order in which the buffer manager accepts their ``END`` beats. The
        interleaving between the ports is free.
+   * - a register access, a pick and an event waiting in the same cycle
+     - The engine issues the register access first, then the pick, then the event.
    * - an activation and a pick of the same group
      - The pick sees the activation if the activation entered the engine first. A pick that
-       entered first does not see it, and the activated flow waits for the next pick. In the
-       same cycle the engine issues a waiting pick ahead of a waiting event, and a pick of a
-       group waits 15 cycles (17 in variant B) after any operation of that group.
+       entered first does not see it, and the activated flow waits for the next pick. A
+       pick of a group issues no earlier than 16 cycles (18 in variant B) after any
+       operation of that group.
    * - two channels of one group asking close together
      - The second pick starts only after the reply of the first has been taken, so it sees
-       the first winner back in its tree with its new tag. Which channel goes first follows
-       the pipeline's visiting order.
+       the first winner back in its tree with its new tag. Among the waiting channels of a
+       group the engine chooses round robin, starting after the slot it served last.
    * - picks of different groups
      - Independent. They can start in adjacent cycles and their order is free.
    * - a head reply and an arrival for the same flow
@@ -184,24 +190,32 @@ Where requests meet
        Packet count and pending rules in *Scheduler*). An arrival that comes while the flow
        is pending and has no packet counted keeps its length in ``saved``, which the reply
        uses if it reports an empty queue.
+   * - a dispatch and a reset of ``sys_clk`` or ``sched_clk``
+     - The shell drops every dispatch, without a read and without a reply, from the reset
+       until it takes the core's clear acknowledge (see Dispatch in *Formats*). A pick made
+       before the core took the ``EV_CLEAR`` therefore never unlinks a packet and never
+       produces a reply. The flush that the ``EV_CLEAR`` starts clears the channel's words
+       in flight and resynchronizes its credit.
+   * - pick requests held by the engine and an ``EV_CLEAR``
+     - The engine lets every earlier operation finish, answers every held request with
+       nothing found, and only then clears. The channel asks again after the flush.
    * - a dispatch for an empty flow
      - The shell issues no read and answers ``EV_REPLY`` with ``len`` and ``aux`` 0. The
        core treats the pick as void, clears ``pending`` and sets the flow's count to 0.
-       This happens only when a ``sys_clk`` reset has dropped the queues. The
-       ``EV_CLEAR`` that follows the reset starts a flush, which clears the channel's words
-       in flight and resynchronizes its credit. A dispatch that the core sent before it
-       took the ``EV_CLEAR`` can reach the shell after it, and its void reply then meets a
-       flow that is no longer pending and may have been activated again by a new arrival.
-       The RTL sets the count of that flow to 0 while it is in its tree. The clear
-       acknowledge (see Dispatch in *Formats*) keeps such a dispatch from reaching the
-       buffer manager's tables. Its shell side is not built yet, which is an open item of
-       the design.
+       With the clear acknowledge this cannot follow from a reset, and no other case is
+       known that produces it.
    * - a flow configuration write while the flow is busy
      - Not allowed. Software must write a flow's configuration only while it has no packet
        queued and no pick outstanding, for example before it is entered in the flow table.
        The RTL applies the write at once. The flow keeps its tree and tag until its next
        pick, and its order is then no longer the model's (see Tag engine in
        *Scheduler*).
+   * - a flow configuration write and the announce of that flow after a ``sched_clk`` reset
+     - The reset clears every flow configuration, and the shell announces its queues as
+       soon as the engine's sweep ends. If the announce enters the engine first, the flow
+       is scheduled with ``iw`` 0 and the write that follows is a write to a busy flow. If
+       the write enters first, the announce uses the new configuration. Nothing orders the
+       two, and software must write the configuration right after the sweep.
    * - a register write and a counter update of the same counter
      - The write clears the counter. An increment in the same cycle is counted after the
        clear, so the counter reads 1 afterwards and no event is lost.
@@ -212,6 +226,10 @@ Where requests meet
        The channel resynchronizes on a later message.
    * - a credit message and a pick on the same channel
      - The pick adds its length to ``T`` first. The message is compared with the new ``T``.
+   * - a modulator restart and packets in flight on the channel
+     - The restart count in the next message differs, so the channel goes to ``RESYNC`` and
+       takes no pick until its words in flight are 0 and a later message reloads ``T``,
+       even when the new ``A`` lies within a window of ``T``.
    * - a flow table write and a frame of that port and VLAN
      - The frame uses the entry as it was when the frame's header was looked up. Which one
        that is, for a write close to the frame, is free.
@@ -238,6 +256,6 @@ input (``credit_valid``) is sampled from the first cycle after the reset.
 While ``sched_clk`` is in reset every core register access is answered with ``0xDEADBEEF``
 and has no effect. For ``CORE_FLOWS`` cycles after the reset ends (23 us in variant A, 46 us
 in variant B) the statistics answer ``0xDEADBEEF`` and the flow configuration answers 0, and
-neither carries out a write. Channel registers are available from the first cycle after the
-reset. The shell registers are unavailable only during a ``sys_clk`` reset,
+neither carries out a write. From then on every flow configuration reads 0 until it is
+written. Channel registers are available from the first cycle after the reset. The shell registers are unavailable only during a ``sys_clk`` reset,
 when the SPI port ignores frames.

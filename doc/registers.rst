@@ -90,8 +90,6 @@ Register map
      - core statistics
      - per-flow counters
 
-.. _shell-registers:
-
 Shell registers
 ~~~~~~~~~~~~~~~
 
