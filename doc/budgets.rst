@@ -127,6 +127,30 @@ The worst case is the 65-byte frame (``L`` = 61), whose last word holds a single
 of their raw 4.0 Gb/s, 5.6 Gb/s against 3.92 Gb/s of traffic. Our count charges the row
 overhead explicitly and stays below 70 % busy in every case.
 
+The buffer unit test runs both ports at line rate against a backlog while it dispatches
+reads, and passes when the accepted frames reach 1.98 Gb/s on the wire and the reads
+1.92 Gb/s of frame bytes. Both rate runs passed at commit 3dc24ad.
+
+.. list-table:: Buffer rate runs, commit 3dc24ad
+   :header-rows: 1
+
+   * - Run
+     - Frames written
+     - On the wire
+     - Frames read
+   * - ``rate64`` (``L`` = 60, 400 us)
+     - 1.428 Gb/s
+     - 1.999 Gb/s
+     - 1.999 Gb/s
+   * - ``rate1518`` (``L`` = 1,518, 1 ms)
+     - 1.992 Gb/s
+     - 2.023 Gb/s
+     - 2.004 Gb/s
+
+The SDRAM models of that bench have no board delay and a capture clock 5 ns after
+``sys_clk``, with a read delay of six cycles. The rates of the whole chip at full length
+have not been run.
+
 SDRAM interface timing
 ----------------------
 
@@ -245,32 +269,32 @@ Arrival to eligible
 
 A packet that arrives at an idle flow must be eligible within 2 us of its last byte at the
 pin. The path never waits for the SDRAM, because the frame is linked and announced as soon
-as its ``END`` beat is accepted.
-
-.. list-table:: Arrival to eligible, estimated per stage
-   :header-rows: 1
-
-   * - Stage
-     - Estimate
-   * - RGMII capture, FCS check and ``END`` beat
-     - 4 ``rgmii*_rx_clk`` cycles, 32 ns
-   * - receive FIFO into ``sys_clk``
-     - 4 ``sys_clk`` cycles, 32 ns
-   * - link to the flow queue and ``EV_ARRIVAL``
-     - 6 ``sys_clk`` cycles, 48 ns
-   * - event FIFO into ``sched_clk`` and boundary registers
-     - 6 ``sched_clk`` cycles, 67 ns
-   * - tag engine and tree update to the root, ``9 + MEMBER_BITS``
-     - 19 ``sched_clk`` cycles in variant B, 211 ns
-   * - total
-     - 0.39 us
+as its ``END`` beat is accepted. It runs through RGMII capture and the FCS check, the
+receive FIFO into ``sys_clk``, the buffer manager's link and ``EV_ARRIVAL``, the event FIFO
+into ``sched_clk`` with the boundary registers, and the tag engine and the tree update to
+the root.
 
 The testbench measures every arrival from the last FCS nibble at the pins to the arrival's
 record in the scheduler trace, which the engine writes nine cycles after the arrival
-issues. The root is reached ``MEMBER_BITS`` cycles later (89 ns in variant A). The worst
-figure of the CI scenarios at commit 3dc24ad is 418 ns (``latency_load``, variant A), so a
-packet is eligible about 0.51 us after its last byte, against the limit of 2 us. The
-estimate above leaves room for about 140 events ahead of the arrival in the event FIFO.
+issues. The root is reached ``MEMBER_BITS`` cycles after that (89 ns in variant A, 111 ns
+in variant B).
+
+.. list-table:: Arrival to eligible, CI scenarios at commit 3dc24ad, variant A
+   :header-rows: 1
+
+   * - Figure
+     - Time
+   * - last byte to the trace record, worst (``latency_load``)
+     - 418 ns
+   * - last byte to the root, worst
+     - 507 ns
+   * - limit
+     - 2,000 ns
+
+The worst case leaves about 1.5 us, room for about 130 events ahead of the arrival in the
+event FIFO at one per ``sched_clk`` cycle. The arrival events of the buffer manager alone
+reach the core boundary at most 0.22 us after their ``END`` beat at full line rate with
+full read load (``rate64`` of the buffer unit test at commit 3dc24ad).
 
 Out of sequence
 ---------------
@@ -484,8 +508,9 @@ image, the other units are sized from their tables, and the tag engine is the re
 
 Since that run the tag engine stores ``head x iw`` with every flow, 27 more bits per flow,
 so the queue state is 113 bits wide. In blocks of 2,048 x 9 (variant A) and 4,096 x 4
-(variant B) that is three more block RAMs in variant A and seven more in B, about 134 and
-156 in all (derived). The low-latency class and the shaper of variant B are not built. The
+(variant B) that is three more block RAMs in variant A and seven more in B. The synthesis
+of variant A at commit 3dc24ad counts 134 block RAMs, and variant B comes to about 156
+(derived). The low-latency class and the shaper of variant B are not built. The
 plan gives them about 24 block RAMs, which would bring variant B to about 180 of 208.
 
 A sorter node holds a valid bit, the member number and the 32-bit tag of its winner, 41

@@ -53,7 +53,7 @@ Review of the plan
      - high
      - A pick waits until no earlier operation on its group is in the engine or the trees.
      - top-level test ``activation_pick`` (an activation followed by a pick of its group 18
-       cycles later, the earliest the hold allows), model cases ``hold`` and
+       cycles later), model cases ``hold`` and
        ``hold_other_group``, the activation case of the ``tm_sched`` unit test, the Murphi
        model ``tag_pipeline.m`` with its planted early pick, and the trace comparison of
        every top-level test

@@ -345,7 +345,8 @@ of these rules. ``tools/cdc/route_bounds.py`` measures the routed bounds and
 ``tools/cdc/gray_proof.py`` proves the gray coding on the netlist. The routed bounds have
 been measured only on an early routed image that did not meet timing (see
 *First clock-crossing check of the whole chip*), so they must be measured again on the
-closed design.
+closed design. The netlist check of variant A still fails on two groups of registers (see
+Implementation checks in *Verification plan*).
 
 The receive FIFOs are the one exception to the two-sided reset. Their write side follows a
 ``sys_clk`` reset through a synchronizer, and the read side waits until the write side has
