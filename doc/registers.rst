@@ -267,5 +267,6 @@ A write to a counter clears it whatever the data. Flow addresses at or above
 ``CORE_FLOWS`` read as 0 in the statistics range. After a ``sched_clk`` reset the
 statistics unit spends ``CORE_FLOWS`` cycles clearing its counters and answers every access
 in that time at once with ``0xDEADBEEF`` without carrying it out. The tag engine spends the
-same time clearing its tables and answers flow configuration accesses with 0, dropping
-writes.
+same time clearing its tables, the flow configuration included, and answers flow
+configuration accesses with 0, dropping writes. Software must then write the configuration
+of every flow again (see Tag engine in *Scheduler*).
