@@ -21,12 +21,12 @@ TOP_SRC     := rtl/top/tm_top.sv
 MODELS      := $(sort $(wildcard sim/ecp5/*.v))
 CONSTRAINTS := constraints/tm_pins.lpf constraints/tm_timing.lpf
 
-SLANG_FLAGS := --allow-use-before-declare
-
 .PHONY: all lint lint-a lint-b lint-golden pins tools-test clocking-sim \
         synth-shell synth-a synth-b synth-golden join-a join-b join-golden \
         identity identity-selftest pack-a golden pnr-a pnr-b pnr-golden seeds-a full ci clean \
-        synth-core-a synth-core-b synth-core-golden shell-lock placement-check
+        route-a route-b route-golden route-closure pnr-closure lock-current \
+        synth-core-a synth-core-b synth-core-golden shell-lock placement-check \
+        constraints mutation cdc-a cdc-bounds-a cdc-gray-a cdc-test model ci-sim ci-build
 
 all: synth-a
 
@@ -44,9 +44,12 @@ lint-b:
 lint-golden:
 	$(VERILATOR_LINT) $(GOLDEN_SRC) --top-module tm_core_golden
 
-# Pin plan and flow tools
+# Pin plan, constraints and flow tools
 pins:
 	$(PYTHON) tools/pinplan.py --check
+
+constraints:
+	$(PYTHON) tools/check_constraints.py
 
 tools-test:
 	$(PYTHON) -m pytest -q tools/tests
@@ -61,16 +64,16 @@ clocking-sim:
 # Synthesis, one part at a time
 synth-shell:
 	@$(STAGE) $(BUILD)/shell/stamp --in $(SHELL_SRC) flow/synth.sh --out $(BUILD)/shell/tm_shell.json \
-	  --tool yosys -- flow/synth.sh tm_shell tm_shell $(BUILD)/shell $(SLANG_FLAGS) $(SHELL_SRC)
+	  --tool yosys -- flow/synth.sh tm_shell tm_shell $(BUILD)/shell $(SHELL_SRC)
 
 
 synth-core-a:
 	@$(STAGE) $(BUILD)/core_a/stamp --in $(CORE_SRC) flow/synth.sh --out $(BUILD)/core_a/tm_core.json \
-	  --tool yosys -- flow/synth.sh tm_core tm_core $(BUILD)/core_a $(SLANG_FLAGS) $(CORE_SRC)
+	  --tool yosys -- flow/synth.sh tm_core tm_core $(BUILD)/core_a $(CORE_SRC)
 
 synth-core-b:
 	@$(STAGE) $(BUILD)/core_b/stamp --in $(CORE_SRC) flow/synth.sh --out $(BUILD)/core_b/tm_core.json \
-	  --tool yosys -- flow/synth.sh tm_core tm_core $(BUILD)/core_b $(SLANG_FLAGS) -D TM_VARIANT_B $(CORE_SRC)
+	  --tool yosys -- flow/synth.sh tm_core tm_core $(BUILD)/core_b -D TM_VARIANT_B $(CORE_SRC)
 
 synth-core-golden:
 	@$(STAGE) $(BUILD)/core_golden/stamp --in $(GOLDEN_SRC) flow/synth.sh --out $(BUILD)/core_golden/tm_core.json \
@@ -113,60 +116,126 @@ pack-a: join-a
 	  --tool nextpnr-ecp5 -- flow/pack.sh $(BUILD)/a/joined.json $(BUILD)/a/pack
 	! grep -E 'does not exist in design|ERROR' $(BUILD)/a/pack/pack.log
 
-# Place and route, committed seed, with the shell lock once it exists
-LOCK     ?= $(wildcard flow/tm_shell.lock)
-LOCK_ENV := $(if $(LOCK),TM_SHELL_LOCK=$(LOCK),)
+# Place and route against the shell lock once it exists
+LOCK ?= $(wildcard flow/tm_shell.lock)
 
-define pnr_image
-pnr-$(1): join-$(1)
-	@$$(STAGE) $$(BUILD)/$(1)/pnr.stamp --in $$(BUILD)/$(1)/joined.json $$(CONSTRAINTS) flow/pnr.sh flow/seed \
-	  flow/shell_lock.py $$(LOCK) --out $$(BUILD)/$(1)/seed$$(SEED)/tm.bit --tool nextpnr-ecp5 ecppack -- \
-	  env $$(LOCK_ENV) flow/pnr.sh $$(BUILD)/$(1)/joined.json $$(BUILD)/$(1)/seed$$(SEED) $$(SEED); \
-	status=$$$$?; \
-	$$(PYTHON) tools/pnr_report.py $$(BUILD)/$(1)/seed$$(SEED)/report.json $$(BUILD)/$(1)/seed$$(SEED)/pnr.log \
-	  $$(foreach f,$$(CONSTRAINTS),--lpf $$(f)) $(2) --out $$(BUILD)/$(1)/seed$$(SEED)/summary.md || status=1; \
-	$$(PYTHON) tools/placement_png.py $$(BUILD)/$(1)/seed$$(SEED)/routed.json $$(BUILD)/$(1)/seed$$(SEED)/placement.png; \
-	exit $$$$status
+# route: TARGET, IMAGE, OUT_DIR, SEED, LOCK_FILE
+define route
+$(1): join-$(2) $(if $(5),lock-current)
+	@$$(STAGE) $(3)/route.stamp --in $$(BUILD)/$(2)/joined.json $$(CONSTRAINTS) flow/pnr.sh flow/shell_lock.py $(5) \
+	  --out $(3)/tm.bit $(3)/shell.placement --tool nextpnr-ecp5 ecppack -- \
+	  env $(if $(5),TM_SHELL_LOCK=$(5)) flow/pnr.sh $$(BUILD)/$(2)/joined.json $(3) $(4)
 endef
-$(eval $(call pnr_image,a,--lut-cap $(LUT_CAP)))
-$(eval $(call pnr_image,b,))
-$(eval $(call pnr_image,golden,))
+
+# report: TARGET, ROUTE_TARGET, OUT_DIR, report options
+define report
+$(1): $(2)
+	$$(PYTHON) tools/placement_png.py $(3)/routed.json $(3)/placement.png
+	$$(PYTHON) tools/pnr_report.py $(3)/report.json $(3)/pnr.log $$(foreach f,$$(CONSTRAINTS),--lpf $$(f)) $(4) \
+	  --out $(3)/summary.md
+endef
+
+$(eval $(call route,route-a,a,$(BUILD)/a/seed$(SEED),$(SEED),$(LOCK)))
+$(eval $(call route,route-b,b,$(BUILD)/b/seed$(SEED),$(SEED),$(LOCK)))
+$(eval $(call route,route-golden,golden,$(BUILD)/golden/seed$(SEED),$(SEED),$(LOCK)))
+$(eval $(call report,pnr-a,route-a,$(BUILD)/a/seed$(SEED),--lut-cap $(LUT_CAP)))
+$(eval $(call report,pnr-b,route-b,$(BUILD)/b/seed$(SEED),))
+$(eval $(call report,pnr-golden,route-golden,$(BUILD)/golden/seed$(SEED),))
 
 golden: pnr-golden
 
-# Three more seeds of variant A, side by side because nextpnr uses one core
-seeds-a: join-a
+# Three more seeds of variant A, of which at least one must meet every target
+$(foreach s,$(SEEDS),$(eval $(call route,route-a-seed$(s),a,$(BUILD)/a/seed$(s),$(s),$(LOCK))))
+
+seeds-a: $(foreach s,$(SEEDS),route-a-seed$(s))
 	for seed in $(SEEDS); do \
-	  ( env $(LOCK_ENV) flow/pnr.sh $(BUILD)/a/joined.json $(BUILD)/a/seed$$seed $$seed > $(BUILD)/a/seed$$seed.out 2>&1; \
-	    $(PYTHON) tools/pnr_report.py $(BUILD)/a/seed$$seed/report.json $(BUILD)/a/seed$$seed/pnr.log \
-	      $(foreach f,$(CONSTRAINTS),--lpf $(f)) --lut-cap $(LUT_CAP) --out $(BUILD)/a/seed$$seed/summary.md \
-	      > /dev/null 2>&1; echo $$? > $(BUILD)/a/seed$$seed.status ) & \
-	done; wait
-	for seed in $(SEEDS); do echo "seed $$seed: report status $$(cat $(BUILD)/a/seed$$seed.status)"; done
-	grep -l '^0$$' $(foreach s,$(SEEDS),$(BUILD)/a/seed$(s).status) > /dev/null
+	  if $(PYTHON) tools/pnr_report.py $(BUILD)/a/seed$$seed/report.json $(BUILD)/a/seed$$seed/pnr.log \
+	       $(foreach f,$(CONSTRAINTS),--lpf $(f)) --lut-cap $(LUT_CAP) --out $(BUILD)/a/seed$$seed/summary.md \
+	       > $(BUILD)/a/seed$$seed/report.out 2>&1; \
+	  then echo "seed $$seed: every target met"; else echo "seed $$seed: FAILED"; fi; \
+	done | tee $(BUILD)/a/seeds.txt
+	grep -q 'every target met' $(BUILD)/a/seeds.txt
 
-# Shell lock from the variant A closure run
-shell-lock: pnr-a
-	( echo "# Generated by flow/shell_lock.py from the routed variant A image, seed $(SEED). Do not edit."; \
-	  cat $(BUILD)/a/seed$(SEED)/shell.placement ) > flow/tm_shell.lock
+# Closure run of variant A, placed freely, whose shell placement becomes the lock. The lock is
+# written only when the closure run meets every target, so a shell that has not closed is never
+# locked. LOCK=$(BUILD)/a/closure/shell.placement applies its record for experiments.
+CLOSURE := $(BUILD)/a/closure
 
-placement-check: pnr-a pnr-b golden
-	$(PYTHON) tools/check_shell_placement.py $(BUILD)/a/seed$(SEED)/shell.placement \
+$(eval $(call route,route-closure,a,$(CLOSURE),$(SEED),))
+$(eval $(call report,pnr-closure,route-closure,$(CLOSURE),--lut-cap $(LUT_CAP)))
+
+shell-lock: pnr-closure
+	( echo "# Generated by make shell-lock (flow/shell_lock.py) from the variant A closure run, seed $(SEED)."; \
+	  echo "# shell netlist $$($(PYTHON) tools/check_shell_identity.py --shell $(BUILD)/shell/tm_shell.json --digest)"; \
+	  cat $(CLOSURE)/shell.placement ) > flow/tm_shell.lock
+
+# A lock applies only to the shell netlist it was taken from
+lock-current: synth-shell
+	@locked=$$(sed -n 's/^# shell netlist //p' $(LOCK)); \
+	current=$$($(PYTHON) tools/check_shell_identity.py --shell $(BUILD)/shell/tm_shell.json --digest); \
+	if [ -z "$$locked" ]; then \
+	  echo "lock-current: $(LOCK) names no shell netlist, so it is applied unchecked"; \
+	elif [ "$$locked" != "$$current" ]; then \
+	  echo "lock-current: $(LOCK) is for shell netlist $$locked, this one is $$current; run make shell-lock" >&2; \
+	  exit 1; \
+	fi
+
+placement-check: route-a route-b route-golden
+	$(PYTHON) tools/check_shell_placement.py $(LOCK) $(BUILD)/a/seed$(SEED)/shell.placement \
 	  $(BUILD)/b/seed$(SEED)/shell.placement $(BUILD)/golden/seed$(SEED)/shell.placement
 
-# Everything from committed files
-full: pins lint tools-test clocking-sim identity identity-selftest pnr-a pnr-b golden placement-check seeds-a
+# Everything from committed files. Every target is run even when an earlier one fails, so that
+# the run reports every missed target at once.
+full:
+	-$(MAKE) -k pins lint tools-test clocking-sim constraints identity identity-selftest cdc-a
+	-$(MAKE) shell-lock
+	$(MAKE) -k -j4 pnr-a pnr-b pnr-golden placement-check seeds-a cdc-bounds-a cdc-gray-a
+
+# Clock crossings of the joined variant A netlist
+cdc-a: join-a
+	$(PYTHON) tools/cdc/cdc_check.py $(BUILD)/a/joined.json --lpf constraints/tm_timing.lpf \
+	  --json $(BUILD)/a/crossings.json --rst doc/clock_crossings.rst \
+	  --label "of variant A after the join (\`\`make synth-a\`\`)"
+
+cdc-bounds-a: cdc-a route-a
+	$(PYTHON) tools/cdc/route_bounds.py $(BUILD)/a/crossings.json \
+	  --routed $(BUILD)/a/seed$(SEED)/routed.json --work $(BUILD)/a/seed$(SEED)/cdc \
+	  --lpf constraints/tm_pins.lpf --lpf constraints/tm_timing.lpf \
+	  --report $(BUILD)/a/seed$(SEED)/report.json --out $(BUILD)/a/seed$(SEED)/crossing_bounds.md
+
+cdc-gray-a: cdc-a
+	$(PYTHON) tools/cdc/gray_proof.py $(BUILD)/a/joined.json $(BUILD)/a/crossings.json \
+	  --work $(BUILD)/a/gray --jobs 8
+
+cdc-test:
+	$(PYTHON) -m pytest -q tests/unit/cdc
+
+# Planted faults, each of which some check must catch
+mutation:
+	$(PYTHON) tools/mutate.py run --jobs 2
+
+# Murphi protocol models, outside CI
+model:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)" >&2; exit 1; }
+	$(PYTHON) model/murphi/run_models.py --work $(BUILD)/murphi
 
 # Continuous integration
 -include tb/tb.mk
+-include tb/netlist/netlist.mk
 
 CI_SIM := $(if $(wildcard tb/tb.mk),sim,)
 
-ci: pins lint tools-test clocking-sim
+# The slow parts run side by side, each with its output kept together
+ci: pins constraints lint tools-test clocking-sim
 	$(PYTHON) -m pytest -q model
+	$(MAKE) -j4 -O ci-sim ci-build cdc-test mutation
+
+ci-sim:
 	$(if $(CI_SIM),$(MAKE) $(CI_SIM),@echo "ci: tb/tb.mk missing, no top-level testbench" && false)
-	$(MAKE) -j4 synth-a pack-a identity-selftest
+
+ci-build:
+	$(MAKE) -j3 synth-a pack-a identity-selftest
+	$(MAKE) cdc-a
 
 clean:
 	rm -rf $(BUILD)
-

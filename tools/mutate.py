@@ -7,6 +7,7 @@ follows its line when the line moves), runs the row's check in the copy and fail
 check fails there.
 """
 import argparse
+import concurrent.futures
 import csv
 import random
 import re
@@ -116,46 +117,49 @@ def draw(pool: str, count: int, seed: int) -> None:
     print(f"drew {added} fault(s) from {pool}")
 
 
-def run(work: Path, only: list[str]) -> int:
+def try_fault(row: dict, work: Path, tracked: list[str]) -> tuple[str, bool]:
+    copy = work / f"fault{row['id']}"
+    if copy.exists():
+        shutil.rmtree(copy)
+    for name in tracked:
+        source = ROOT / name
+        if source.is_file():
+            (copy / name).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(source, copy / name)
+    target = copy / row["file"]
+    if not target.exists():
+        return f"fault {row['id']}: {row['file']} no longer exists", False
+    text = target.read_text().splitlines(keepends=True)
+    places = [index for index, line in enumerate(text) if line.strip() == row["original"]]
+    if len(places) != 1:
+        return f"fault {row['id']}: original line found {len(places)} times in {row['file']}", False
+    line = text[places[0]]
+    mutant = apply_operator(row["operator"], line)
+    if mutant is None or mutant.strip() != row["mutant"]:
+        return f"fault {row['id']}: operator no longer gives the recorded mutant", False
+    text[places[0]] = mutant
+    target.write_text("".join(text))
+    try:
+        result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True, text=True, timeout=1800)
+    except subprocess.TimeoutExpired:
+        return f"fault {row['id']}: check timed out", False
+    (work / f"fault{row['id']}.log").write_text(result.stdout + result.stderr)
+    caught = result.returncode != 0
+    return f"fault {row['id']} ({row['operator']} in {row['file']}): {'caught' if caught else 'MISSED'}", caught
+
+
+def run(work: Path, only: list[str], jobs: int) -> int:
     rows = [row for row in read_table() if row["status"] == "active" and (not only or row["id"] in only)]
     if not rows:
         print("no active faults in the table")
         return 1
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
+    work.mkdir(parents=True, exist_ok=True)
     missed = 0
-    for row in rows:
-        copy = work / f"fault{row['id']}"
-        if copy.exists():
-            shutil.rmtree(copy)
-        for name in tracked:
-            source = ROOT / name
-            if source.is_file():
-                (copy / name).parent.mkdir(parents=True, exist_ok=True)
-                shutil.copy2(source, copy / name)
-        target = copy / row["file"]
-        if not target.exists():
-            print(f"fault {row['id']}: {row['file']} no longer exists")
-            missed += 1
-            continue
-        text = target.read_text().splitlines(keepends=True)
-        places = [index for index, line in enumerate(text) if line.strip() == row["original"]]
-        if len(places) != 1:
-            print(f"fault {row['id']}: original line found {len(places)} times in {row['file']}")
-            missed += 1
-            continue
-        line = text[places[0]]
-        mutant = apply_operator(row["operator"], line)
-        if mutant is None or mutant.strip() != row["mutant"]:
-            print(f"fault {row['id']}: operator no longer gives the recorded mutant")
-            missed += 1
-            continue
-        text[places[0]] = mutant
-        target.write_text("".join(text))
-        result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True, text=True, timeout=1800)
-        (work / f"fault{row['id']}.log").write_text(result.stdout + result.stderr)
-        caught = result.returncode != 0
-        print(f"fault {row['id']} ({row['operator']} in {row['file']}): {'caught' if caught else 'MISSED'}")
-        missed += not caught
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        for message, caught in pool.map(lambda row: try_fault(row, work, tracked), rows):
+            print(message, flush=True)
+            missed += not caught
     print(f"{len(rows) - missed} caught, {missed} missed")
     return 1 if missed else 0
 
@@ -169,12 +173,13 @@ def main() -> int:
     drawing.add_argument("--seed", type=int, required=True)
     running = commands.add_parser("run")
     running.add_argument("--work", default="build/mutation")
+    running.add_argument("--jobs", type=int, default=4)
     running.add_argument("ids", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.pool, args.count, args.seed)
         return 0
-    return run((ROOT / args.work).resolve(), args.ids)
+    return run((ROOT / args.work).resolve(), args.ids, args.jobs)
 
 
 if __name__ == "__main__":
