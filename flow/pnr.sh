@@ -21,14 +21,23 @@ if [ -n "${TM_SHELL_LOCK:-}" ]; then
   placer=heap
 fi
 
+status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$joined" \
   --lpf constraints/tm_pins.lpf --lpf constraints/tm_timing.lpf \
   --placer "$placer" --seed "$seed" \
-  --pre-place flow/shell_lock.py --pre-route flow/shell_lock.py \
+  --pre-place flow/shell_lock.py --post-route flow/shell_lock.py \
   --report "$out/report.json" \
   --write "$out/routed.json" \
   --textcfg "$out/tm.config" \
-  -l "$out/pnr.log" -q "$@"
+  -l "$out/pnr.log" -q "$@" || status=$?
+
+# nextpnr also fails on a missed clock target after it has written the routed design. That
+# verdict belongs to the report, so only other errors stop the stage here.
+if [ ! -s "$out/routed.json" ] || [ ! -s "$out/shell.placement" ] ||
+   grep '^ERROR:' "$out/pnr.log" | grep -qv 'Max frequency for clock'; then
+  echo "pnr.sh: nextpnr failed with status $status, see $out/pnr.log" >&2
+  exit 1
+fi
 
 ecppack --compress "$out/tm.config" "$out/tm.bit"

@@ -1,13 +1,8 @@
-# Shell placement lock, run inside nextpnr-ecp5 as --pre-place and as --pre-route.
+# Shell placement lock, run inside nextpnr-ecp5 as --pre-place and as --post-route.
 #
-# Before placement it binds every shell cell named in $TM_SHELL_LOCK to its BEL. After
-# placement it writes the BEL of every shell cell to $TM_SHELL_PLACEMENT, which is the form
-# the lock file takes and the form the placement check compares. The record is taken before
-# routing on purpose, because the router permutes LUT inputs and a cell known by its nets
-# would then carry another name.
-#
-# Cells that the packer creates (carry halves, IO logic) get counter names that change with
-# the core, so such a cell is known by the named nets on its ports instead.
+# Before placement every shell cell named in $TM_SHELL_LOCK is bound to its BEL with
+# STRENGTH_LOCKED. After routing the BEL of every shell cell is written to $TM_SHELL_PLACEMENT,
+# which is both the form of the lock file and what the placement check compares.
 import os
 import re
 
@@ -22,6 +17,10 @@ BOUNDARY = {
     "rd_channel", "rd_word", "reads_idle", "reg_req_valid", "reg_req_write", "reg_req_addr",
     "reg_req_wdata", "reg_resp_valid", "reg_resp_rdata", "link_word",
 }
+PIN_MARKS = ("$tr_io", "$IOL", "$invert_T", "$gbuf$")
+
+# The router may permute LUT inputs, so a LUT is known by the set of its input nets
+LUT_INPUTS = ("A", "B", "C", "D")
 
 
 def side(net):
@@ -30,143 +29,155 @@ def side(net):
             base = re.split(r"[\[.$]", net[len(prefix):])[0]
             return None if base in BOUNDARY else owner
     return None
-PIN_MARKS = ("$tr_io", "$IOL", "$invert_T", "$gbuf$")
 
 
-def stable(net_name):
-    return not net_name.startswith("$nextpnr") and "$nextpnr_" not in net_name
+def stable(net):
+    return not net.startswith("$nextpnr") and "$nextpnr_" not in net
 
 
 def ports_of(cell):
     found = []
     for entry in cell.ports:
-        port = entry.second
-        if port.net is not None:
-            found.append((entry.first, port.net.name, port.type == PortType.PORT_OUT))
+        if entry.second.net is not None:
+            found.append((entry.first, entry.second.net))
     return found
 
 
-def identify(name, cell):
-    if name.startswith(SHELL):
-        return "shell", name
-    if name.startswith(CORE):
-        return "core", None
-    ports = ports_of(cell)
-    sides = set(side(net) for _, net, _ in ports)
-    if "core" in sides:
-        return "core", None
-    if any(mark in name for mark in PIN_MARKS) and "$nextpnr_" not in name:
-        return "shell", name
-    if "shell" not in sides:
-        return "other", None
-    named = sorted("%s=%s" % (port, net) for port, net, _ in ports if stable(net))
-    return "shell", "@%s:%s" % (cell.type, ",".join(named))
+def net_key(cell):
+    named = []
+    lut = []
+    for port, net in ports_of(cell):
+        if not stable(net.name):
+            continue
+        if cell.type == "TRELLIS_COMB" and port in LUT_INPUTS:
+            lut.append(net.name)
+        else:
+            named.append("%s=%s" % (port, net.name))
+    if lut:
+        named.append("LUT=" + "+".join(sorted(lut)))
+    if not named:
+        return None
+    return "@%s:%s" % (cell.type, ",".join(sorted(named)))
 
 
-def family(name):
-    match = re.match(r"^(\$nextpnr_[A-Za-z0-9]+_\d+)\$(.+)$", name)
-    return match.groups() if match else (None, None)
+def carry_chains():
+    # Carry cells that the packer adds at the ends of a chain get counter names, so every
+    # chain member is known by its place in the chain, counted from the first named member.
+    following = {}
+    has_previous = set()
+    members = {}
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_COMB":
+            continue
+        for port, net in ports_of(cell):
+            if port == "FCO":
+                members[name] = cell
+                for user in net.users:
+                    if user.port == "FCI":
+                        following[name] = user.cell.name
+                        has_previous.add(user.cell.name)
+            elif port == "FCI":
+                members[name] = cell
+    keys = {}
+    for start in members:
+        if start in has_previous:
+            continue
+        chain = [start]
+        while chain[-1] in following:
+            chain.append(following[chain[-1]])
+        anchors = [i for i, name in enumerate(chain) if name.startswith(SHELL) or name.startswith(CORE)]
+        if not anchors:
+            continue
+        anchor = anchors[0]
+        owner = "shell" if chain[anchor].startswith(SHELL) else "core"
+        for index, name in enumerate(chain):
+            if name.startswith(SHELL) or name.startswith(CORE):
+                keys[name] = (owner, name)
+            else:
+                keys[name] = (owner, "%s@%+d" % (chain[anchor], index - anchor))
+    return keys
 
 
 def shell_cells():
+    chained = carry_chains()
     keyed = {}
-    names = {}
-    unkeyed = []
+    loose = 0
     for name, cell in ctx.cells:
-        owner, key = identify(name, cell)
-        if owner == "core":
+        if name in chained:
+            owner, key = chained[name]
+        elif name.startswith(SHELL):
+            owner, key = "shell", name
+        elif name.startswith(CORE):
+            owner, key = "core", None
+        elif any(mark in name for mark in PIN_MARKS) and "$nextpnr_" not in name:
+            owner, key = "shell", name
+        else:
+            sides = set(side(net.name) for _, net in ports_of(cell))
+            if "core" in sides or "shell" not in sides:
+                owner, key = "other", None
+            else:
+                owner, key = "shell", net_key(cell)
+        if owner != "shell":
             continue
         if key is None:
-            unkeyed.append((name, cell))
+            loose += 1
         elif key in keyed:
             keyed[key] = None
         else:
             keyed[key] = cell
-            names[name] = key
-
-    # A carry half with only carry nets is known by its sibling, which has named nets
-    siblings = {}
-    for name, key in names.items():
-        prefix, suffix = family(name)
-        if prefix is not None and keyed.get(key) is not None:
-            siblings.setdefault(prefix, key)
-    left = 0
-    for name, cell in unkeyed:
-        prefix, suffix = family(name)
-        if prefix in siblings:
-            keyed["%s#%s" % (siblings[prefix], suffix)] = cell
-        else:
-            left += 1
-
-    ambiguous = 0
-    for cell in keyed.values():
-        if cell is None:
-            ambiguous += 1
-    return {k: c for k, c in keyed.items() if c is not None}, left + ambiguous
+    ambiguous = [key for key, cell in keyed.items() if cell is None]
+    return {key: cell for key, cell in keyed.items() if cell is not None}, loose + len(ambiguous)
 
 
-def has_attr(cell, name):
-    # Pins carry the LPF site as a BEL attribute and are bound by the placer itself
+def bel_attribute(cell):
+    # Pins carry their LPF site as a BEL attribute and the placer binds them itself
     for entry in cell.attrs:
-        if entry.first == name:
-            return True
-    return False
-
-
-def in_chain(cell):
-    for entry in cell.ports:
-        if entry.first in ("FCI", "FCO") and entry.second.net is not None:
-            return True
-    return False
-
-
-def hold_in_tile(cell, bel, regions):
-    # The heap placer unbinds bound carry-chain cells and places the chain again, but it
-    # keeps every chain cell inside its region, so each one gets a region of its own tile.
-    loc = ctx.getBelLocation(bel)
-    region = "shell_tile_%d_%d" % (loc.x, loc.y)
-    if region not in regions:
-        ctx.createRectangularRegion(region, loc.x, loc.y, loc.x, loc.y)
-        regions.add(region)
-    ctx.constrainCellToRegion(cell.name, region)
+        if entry.first == "BEL":
+            return str(entry.second)
+    return None
 
 
 def apply_lock(path):
-    cells, unkeyed = shell_cells()
-    bound = 0
-    held = 0
-    regions = set()
+    cells, loose = shell_cells()
+    locked = {}
     with open(path) as handle:
         for line in handle:
-            if not line.strip() or line.startswith("#"):
-                continue
-            key, bel = line.rstrip("\n").rsplit(" ", 1)
-            if key not in cells:
-                raise SystemExit("shell lock: no cell %s in this image" % key)
-            cell = cells[key]
-            if has_attr(cell, "BEL"):
-                continue
-            if in_chain(cell):
-                hold_in_tile(cell, bel, regions)
-                held += 1
-                continue
-            holder = ctx.getBoundBelCell(bel)
-            if holder is not None and holder.name == cell.name:
-                continue
-            if holder is not None:
-                raise SystemExit("shell lock: BEL %s for %s holds %s" % (bel, key, holder.name))
-            if cell.bel is not None:
+            if line.strip() and not line.startswith("#"):
+                key, bel = line.rstrip("\n").rsplit(" ", 1)
+                locked[key] = bel
+    missing = sorted(set(locked) - set(cells))
+    unlocked = sorted(set(cells) - set(locked))
+    if missing or unlocked:
+        for key in (missing + unlocked)[:10]:
+            print("shell lock: %s %s" % ("not in this image" if key in locked else "not in the lock", key))
+        raise SystemExit("shell lock: %d locked cells missing here, %d shell cells not in %s"
+                         % (len(missing), len(unlocked), path))
+
+    bound = 0
+    for key, bel in sorted(locked.items()):
+        cell = cells[key]
+        fixed = bel_attribute(cell)
+        if fixed is not None:
+            if fixed != bel:
+                raise SystemExit("shell lock: %s is constrained to %s, lock says %s" % (key, fixed, bel))
+            continue
+        if cell.bel is not None:
+            if cell.bel != bel:
                 raise SystemExit("shell lock: %s is already on %s, lock says %s" % (key, cell.bel, bel))
-            ctx.bindBel(bel, cell, STRENGTH_LOCKED)
-            bound += 1
-    print("shell lock: bound %d shell cells and held %d chain cells in their tiles from %s "
-          "(%d packer cells on boundary nets only are left free)" % (bound, held, path, unkeyed))
+            continue
+        holder = ctx.getBoundBelCell(bel)
+        if holder is not None:
+            raise SystemExit("shell lock: BEL %s for %s holds %s" % (bel, key, holder.name))
+        ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+        bound += 1
+    print("shell lock: bound %d of %d shell cells from %s, %d without a key left free"
+          % (bound, len(locked), path, loose))
 
 
 def record_placement(path):
-    cells, unkeyed = shell_cells()
+    cells, loose = shell_cells()
     with open(path, "w") as handle:
-        handle.write("# shell cells %d, packer cells on boundary nets only %d\n" % (len(cells), unkeyed))
+        handle.write("# shell cells %d, without a key %d\n" % (len(cells), loose))
         for key in sorted(cells):
             handle.write("%s %s\n" % (key, cells[key].bel))
     print("shell lock: wrote %d shell placements to %s" % (len(cells), path))

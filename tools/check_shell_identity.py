@@ -122,9 +122,10 @@ def compare(reference, inputs, image):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--shell", required=True, help="shell netlist on its own")
-    parser.add_argument("joined", nargs="+", help="joined image netlists")
+    parser.add_argument("--digest", action="store_true", help="print the digest of the shell netlist only")
+    parser.add_argument("joined", nargs="*", help="joined image netlists")
     args = parser.parse_args(argv)
-    if len(args.joined) < 2:
+    if not args.digest and len(args.joined) < 2:
         print("check_shell_identity: need at least two images", file=sys.stderr)
         return 1
 
@@ -134,6 +135,9 @@ def main(argv=None):
         print("check_shell_identity: %s: %s" % (args.shell, error), file=sys.stderr)
         return 1
     digest = hashlib.sha256(json.dumps(reference, sort_keys=True).encode()).hexdigest()[:16]
+    if args.digest:
+        print(digest)
+        return 0
     print("%s  %d cells  %s" % (digest, len(reference), args.shell))
 
     failed = False

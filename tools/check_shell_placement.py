@@ -1,15 +1,33 @@
 #!/usr/bin/env python3
 """Check that every routed image placed the shell cells on the same BELs."""
 
+import re
 import sys
 
 
 def read(path):
+    placement = {}
+    unkeyed = None
     with open(path) as handle:
-        lines = [line.rstrip("\n") for line in handle if not line.startswith("#")]
-    if not lines:
+        for line in handle:
+            line = line.rstrip("\n")
+            if line.startswith("#"):
+                match = re.search(r"without a key (\d+)", line)
+                if match:
+                    unkeyed = int(match.group(1))
+                continue
+            fields = line.rsplit(" ", 1)
+            if len(fields) != 2 or not fields[1]:
+                raise ValueError("%s: line not understood: %s" % (path, line))
+            placement[fields[0]] = fields[1]
+    if not placement:
         raise ValueError("%s holds no placements" % path)
-    return dict(line.rsplit(" ", 1) for line in lines)
+    if unkeyed is None:
+        raise ValueError("%s has no count of shell cells without a key" % path)
+    # A shell cell without a key cannot be compared, so it must not exist
+    if unkeyed:
+        raise ValueError("%s: %d shell cells have no key" % (path, unkeyed))
+    return placement
 
 
 def main(argv):

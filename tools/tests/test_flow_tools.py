@@ -11,6 +11,7 @@ import pytest
 TOOLS = os.path.join(os.path.dirname(__file__), "..")
 sys.path.insert(0, TOOLS)
 import check_shell_identity  # noqa: E402
+import check_shell_placement  # noqa: E402
 import placement_png  # noqa: E402
 import pnr_report  # noqa: E402
 import stage  # noqa: E402
@@ -243,3 +244,51 @@ def test_identity_renamed_cell_fails(tmp_path):
 def test_identity_one_image_fails(tmp_path):
     shell = write(tmp_path, "shell.json", tiny_shell())
     assert check_shell_identity.main(["--shell", shell, write(tmp_path, "a.json", tiny_joined())]) == 1
+
+
+def test_identity_digest_only(tmp_path, capsys):
+    shell = write(tmp_path, "shell.json", tiny_shell())
+    assert check_shell_identity.main(["--shell", shell, "--digest"]) == 0
+    assert len(capsys.readouterr().out.strip()) == 16
+
+
+# Shell placement records
+def placement(tmp_path, name, rows, unkeyed=0):
+    path = tmp_path / name
+    text = "# shell cells %d, without a key %d\n" % (len(rows), unkeyed)
+    path.write_text(text + "".join("%s %s\n" % row for row in rows))
+    return str(path)
+
+
+PLACED = [("u_shell.a", "X10/Y20/SLICEA.K0"), ("@TRELLIS_COMB:F=u_shell.b", "X11/Y20/SLICEB.K1")]
+
+
+def test_placement_same_passes(tmp_path):
+    first = placement(tmp_path, "a.txt", PLACED)
+    second = placement(tmp_path, "b.txt", PLACED)
+    assert check_shell_placement.main([first, second, second]) == 0
+
+
+def test_placement_moved_cell_fails(tmp_path):
+    first = placement(tmp_path, "a.txt", PLACED)
+    second = placement(tmp_path, "b.txt", [PLACED[0], (PLACED[1][0], "X12/Y20/SLICEB.K1")])
+    assert check_shell_placement.main([first, second]) == 1
+
+
+def test_placement_missing_cell_fails(tmp_path):
+    first = placement(tmp_path, "a.txt", PLACED)
+    second = placement(tmp_path, "b.txt", PLACED[:1])
+    assert check_shell_placement.main([first, second]) == 1
+
+
+def test_placement_unkeyed_cells_fail(tmp_path):
+    first = placement(tmp_path, "a.txt", PLACED)
+    second = placement(tmp_path, "b.txt", PLACED, unkeyed=3)
+    assert check_shell_placement.main([first, second]) == 1
+
+
+def test_placement_without_header_fails(tmp_path):
+    first = placement(tmp_path, "a.txt", PLACED)
+    second = tmp_path / "b.txt"
+    second.write_text("u_shell.a X10/Y20/SLICEA.K0\n")
+    assert check_shell_placement.main([first, str(second)]) == 1
