@@ -71,9 +71,9 @@ is 134,150,145 and below ``MAXINC``. The product takes one 18 by 18 multiplier.
 Every operation reaches the engine in one ordered stream and is processed as follows.
 
 Activation of flow ``f`` with length ``L`` (with ``s = set(f)``)
-   If ``f`` is the only flow counted in ``busy[s]``, the set has just woken up, and it is
-   first lifted to the group clock: if ``C[s] + O[s] - V < 0`` then ``O[s] = V - C[s]``.
-   Then, if ``0 <= T[f] - C[s] <= MAXINC`` (signed), the start tag is ``T[f]``, otherwise
+   If ``f`` is the only flow counted in ``busy[s]``, the set has just woken up. If it
+   trails the group clock (``C[s] + O[s] - V < 0``), it is first lifted to it with
+   ``O[s] = V - C[s]``. Then, if ``0 <= T[f] - C[s] <= MAXINC`` (signed), the start tag is ``T[f]``, otherwise
    it is ``C[s]``. ``T[f]`` takes the start tag, ``head[f]`` takes ``L``, and ``f`` is
    inserted in tree ``s`` with key ``T[f]``. A flow that went idle only briefly thus keeps
    its place, one that was idle for long starts at its set clock, and a set that was idle
