@@ -507,10 +507,10 @@ image, the other units are sized from their tables, and the tag engine is the re
      - 149
 
 Since that run the tag engine stores ``head x iw`` with every flow, 27 more bits per flow,
-so the queue state is 113 bits wide. In blocks of 2,048 x 9 (variant A) and 4,096 x 4
-(variant B) that is three more block RAMs in variant A and seven more in B. The synthesis
-of variant A at commit 3dc24ad counts 134 block RAMs, and variant B comes to about 156
-(derived). The low-latency class and the shaper of variant B are not built. The
+so the queue state is 113 bits wide. The scheduler alone now takes 39 block RAMs in
+variant A and 64 in variant B (run 10 of *Scheduler, out-of-context timing*). The synthesis
+of variant A at commit 3dc24ad counts 134 block RAMs in all, and variant B comes to about
+155 (derived from the table above with the scheduler's new count). The low-latency class and the shaper of variant B are not built. The
 plan gives them about 24 block RAMs, which would bring variant B to about 180 of 208.
 
 A sorter node holds a valid bit, the member number and the 32-bit tag of its winner, 41
@@ -566,7 +566,9 @@ unconstrained paths. The targets are the clock frequencies of the specification.
 ``sys_clk`` fails in the buffer manager in every image, and ``egress_clk`` misses by 2 % in
 variant A in the link multiplexer. Both units have been reworked since, out of context:
 the buffer manager reaches 144 to 146 MHz on ``sys_clk`` over seeds 1 to 3 (commit
-fc3e70c), and the link path of ``tm_egress`` 160 to 172 MHz on ``egress_clk`` (commit
-ce1f831). No routed run of the whole chip has been made with them. Hold time is not
+fc3e70c), the link path of ``tm_egress`` 160 to 172 MHz on ``egress_clk`` (commit
+ce1f831), and the scheduler 104.45 MHz in variant A and 112.01 MHz in variant B on
+``sched_clk`` (run 10 of *Scheduler, out-of-context timing*). No routed run of the whole
+chip has been made with them. Hold time is not
 analysed by nextpnr-ecp5 and has not been checked.
 
