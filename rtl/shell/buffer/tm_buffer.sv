@@ -402,15 +402,18 @@ module tm_buffer
 
   // The dispatch crossing is also seen through a register. A pop always leads into a step of
   // several cycles, so the stale copy is never acted on, and a core reset blocks it at once.
-  // The head is registered with it, since it cannot change until the pop.
+  // The head is registered with it, since it cannot change until the pop. It is loaded only
+  // while the crossing FIFO shows an entry, so an empty FIFO's slot is never sampled.
   logic      disp_ready_q, disp_ack_q;
   dispatch_t disp_head_q;
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) disp_ready_q <= 1'b0;
     else         disp_ready_q <= disp_fifo_valid && !disp_fifo_pop;
-    disp_head_q <= disp_fifo_data;
-    disp_ack_q  <= disp_fifo_data.flow == NO_FLOW;
+    if (disp_fifo_valid) begin
+      disp_head_q <= disp_fifo_data;
+      disp_ack_q  <= disp_fifo_data.flow == NO_FLOW;
+    end
   end
 
   // After a reset of either side, every dispatch the core made before it saw EV_CLEAR is
