@@ -108,7 +108,7 @@ module tm_framer_fifo
   // Read side. The multiplexer's controls are registered here first, because they come
   // from one place in the die to 32 block RAMs spread over it.
   logic [PACKET_BITS-1:0] packets_seen, rd_packets, waiting_packets;
-  (* async_reg = "true" *) logic [PACKET_BITS-1:0] wr_packets_meta, wr_packets_sync;
+  (* async_reg = "true" *) logic [PACKET_BITS-1:0] wr_packets_gray_meta, wr_packets_gray_sync;
 
   assign waiting_packets = packets_seen - rd_packets;
 
@@ -119,8 +119,8 @@ module tm_framer_fifo
       rd_ptr          <= '0;
       rd_gray         <= '0;
       rd_packets      <= '0;
-      wr_packets_meta <= '0;
-      wr_packets_sync <= '0;
+      wr_packets_gray_meta <= '0;
+      wr_packets_gray_sync <= '0;
       packets_seen    <= '0;
       rd_ready        <= 1'b0;
       rd_more         <= 1'b0;
@@ -132,9 +132,9 @@ module tm_framer_fifo
       fetch           <= rd_fetch;
       advance         <= rd_advance;
       done            <= rd_done;
-      wr_packets_meta <= wr_packets_gray;
-      wr_packets_sync <= wr_packets_meta;
-      packets_seen    <= packet_binary(wr_packets_sync);
+      wr_packets_gray_meta <= wr_packets_gray;
+      wr_packets_gray_sync <= wr_packets_gray_meta;
+      packets_seen    <= packet_binary(wr_packets_gray_sync);
       rd_ready        <= waiting_packets != '0;
       rd_more         <= waiting_packets > PACKET_BITS'(1);
       fetched         <= fetch;
