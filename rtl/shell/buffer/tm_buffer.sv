@@ -312,11 +312,10 @@ module tm_buffer
   typedef enum logic [3:0] {
     E_INIT,
     E_IDLE,
-    E_READ,
+    E_ISSUE,
     E_WAIT,
     E_START,
     E_GRANT,
-    E_DROP,
     E_LINK,
     E_UNLINK,
     E_UNLINK_NEXT,
@@ -327,10 +326,7 @@ module tm_buffer
 
   typedef enum logic [2:0] {
     PICK_NONE,
-    PICK_CLEAR,
-    PICK_RELEASE,
     PICK_DISPATCH,
-    PICK_DISCARD,
     PICK_END,
     PICK_START,
     PICK_WALK
@@ -338,7 +334,7 @@ module tm_buffer
 
   engine_state_t state, resume;
   logic          op_dispatch;
-  pick_t         pick;
+  pick_t         pick, pick_q;
   logic [11:0]   init_flow;
   logic          clear_pending, walk_wanted, walk_active;
   logic [11:0]   walk_flow;
@@ -350,7 +346,6 @@ module tm_buffer
   logic [15:0]   op_tag;
   logic [13:0]   op_desc;
   logic [10:0]   op_len;
-  logic [2:0]    op_reason;
   logic          verdict_admit, verdict_admit_q;
   logic [2:0]    verdict_reason, verdict_reason_q;
 
@@ -366,6 +361,7 @@ module tm_buffer
   logic        end_pick, start_pick;
   logic        release_any;
   logic [13:0] freed;
+  logic [2:0]  release_choice;
   logic        freed_chip;
   logic        dispatch_ok;
   logic        dispatch_busy;
@@ -382,9 +378,27 @@ module tm_buffer
 
   assign end_pick    = port_end_req[port_turn] ? port_turn : !port_turn;
   assign start_pick  = port_start_req[port_turn] ? port_turn : !port_turn;
+  // The release to serve next is chosen a cycle ahead from what the held registers will hold,
+  // so the engine's own choice and the free list update wait on no priority logic.
+  logic [2:0]       release_next;
+  logic [2:0][13:0] release_next_desc;
+  logic [13:0]      freed_next;
+
   assign release_any = |release_held;
-  assign freed       = release_held[0] ? release_held_desc[0] :
-                       release_held[1] ? release_held_desc[1] : release_held_desc[2];
+
+  always_comb begin
+    release_next = (release_held & ~release_used) | release_taken;
+    for (int source = 0; source < 3; source++) begin
+      release_next_desc[source] = release_taken[source] ? release_offer_desc[source] : release_held_desc[source];
+    end
+    freed_next = release_next[0] ? release_next_desc[0] :
+                 release_next[1] ? release_next_desc[1] : release_next_desc[2];
+  end
+
+  always_ff @(posedge sys_clk) begin
+    release_choice <= release_next & ~(release_next << 1) & ~(release_next << 2);
+    freed          <= freed_next;
+  end
   assign freed_chip  = freed[0];
   // Room flags are registered to keep the choice of the next step short. They lag by one cycle,
   // so the order and read command queues keep one spare entry.
@@ -458,16 +472,36 @@ module tm_buffer
   assign ev_can         = ev_discard || ev_room_q;
   assign ev_flow_hidden = walk_active && op_flow >= walk_flow;
 
+  // Operand sources of the issue step, selected by the registered choice
+  logic [11:0] issue_flow;
+
+  always_comb begin
+    case (pick_q)
+      PICK_DISPATCH: issue_flow = disp_head_q.flow;
+      PICK_END:      issue_flow = port_end_flow[end_pick];
+      PICK_START:    issue_flow = port_start_flow[start_pick];
+      default:       issue_flow = walk_flow;
+    endcase
+  end
+
+  // Choice of the next operation, in order of priority: clear, release, discard, dispatch, end
+  // of frame, start of frame, walk. The first three are single cycles and decoded apart, so that
+  // their updates do not wait on the rest.
+  logic idle, clear_wanted, take_clear, take_release, take_discard;
+
+  assign idle         = state == E_IDLE;
+  assign clear_wanted = clear_pending && !core_down && ev_room_q;
+  assign take_clear   = idle && clear_wanted;
+  assign take_release = idle && !clear_wanted && release_any;
+  assign take_discard = idle && !clear_wanted && !release_any && discard_ok;
+
   always_comb begin
     pick = PICK_NONE;
-    if (state == E_IDLE) begin
-      if (clear_pending && !core_down && ev_room_q) pick = PICK_CLEAR;
-      else if (release_any)                       pick = PICK_RELEASE;
-      else if (discard_ok)                        pick = PICK_DISCARD;
-      else if (dispatch_ok && ev_can)             pick = PICK_DISPATCH;
-      else if ((|port_end_req) && ev_can)         pick = PICK_END;
-      else if (|port_start_req)                   pick = PICK_START;
-      else if (walk_active && ev_can)             pick = PICK_WALK;
+    if (idle && !clear_wanted && !release_any && !discard_ok) begin
+      if (dispatch_ok && ev_can)          pick = PICK_DISPATCH;
+      else if ((|port_end_req) && ev_can) pick = PICK_END;
+      else if (|port_start_req)           pick = PICK_START;
+      else if (walk_active && ev_can)     pick = PICK_WALK;
     end
   end
 
@@ -507,8 +541,8 @@ module tm_buffer
 
   // Table ports, events and handshakes of the current step
   always_comb begin
-    queue_rd_en   = state == E_READ;
-    queue_rd_addr = op_flow;
+    queue_rd_en   = state == E_ISSUE;
+    queue_rd_addr = issue_flow;
     queue_wr_en_d   = 1'b0;
     queue_wr_addr_d = op_flow;
     queue_wr_data_d = '0;
@@ -544,6 +578,7 @@ module tm_buffer
     order_in.channel    = op_channel;
     order_in.tag        = op_tag;
     order_in.len        = len_q;
+    order_in.words      = engine_rd_cmd.words;
 
     case (state)
       E_INIT: begin
@@ -551,33 +586,38 @@ module tm_buffer
         queue_wr_addr_d = init_flow;
       end
 
-      E_READ: begin
-        next_rd_en   = 1'b1;
-        next_rd_addr = chip_free_head;
-        len_wr_en_d    = resume == E_LINK;
+      // Single-cycle operations are done at once, the others are issued from a register
+      E_IDLE: begin
+        if (take_clear) ev_push_d = 1'b1;
+        if (take_release) begin
+          release_used   = release_choice;
+          next_wr_en_d   = linked_any[freed_chip];
+          next_wr_addr_d = free_tail[freed_chip];
+          next_wr_data_d = freed;
+        end
+        if (take_discard) disp_fifo_pop = 1'b1;
       end
 
-      E_IDLE: begin
-        case (pick)
-          PICK_CLEAR: ev_push_d = 1'b1;
-          PICK_RELEASE: begin
-            release_used[0] = release_held[0];
-            release_used[1] = !release_held[0] && release_held[1];
-            release_used[2] = !release_held[0] && !release_held[1];
-            next_wr_en_d   = linked_any[freed_chip];
-            next_wr_addr_d = free_tail[freed_chip];
-            next_wr_data_d = freed;
-          end
+      // The issue step reads the queue entry, and for a frame start the free list head
+      E_ISSUE: begin
+        next_rd_en   = 1'b1;
+        next_rd_addr = free_head[alloc_chip];
+        case (pick_q)
           PICK_DISPATCH: disp_fifo_pop = 1'b1;
-          PICK_DISCARD:  disp_fifo_pop = 1'b1;
+          PICK_END: begin
+            if (!port_end_good[end_pick]) begin
+              ev_push_d = !ev_discard;
+              ev_word_d = make_event(EV_DROP, port_end_flow[end_pick], port_end_len[end_pick],
+                                     14'(port_end_reason[end_pick]));
+              port_end_done[end_pick] = 1'b1;
+            end
+          end
           default: ;
         endcase
       end
 
-      E_DROP: begin
-        ev_push_d = !ev_discard;
-        ev_word_d = make_event(EV_DROP, op_flow, op_len, 14'(op_reason));
-        port_end_done[op_port] = 1'b1;
+      E_WAIT: begin
+        len_wr_en_d = resume == E_LINK;
       end
 
       E_START: begin
@@ -606,15 +646,13 @@ module tm_buffer
         port_end_done[op_port] = 1'b1;
       end
 
-      // The head is read even for an empty queue, because the enable would otherwise wait on
-      // the count compare. Nothing uses that read.
+      // The head is read even for an empty queue, and a reply word is formed whether it is sent
+      // or not, so the count compare only steers the push. Nothing uses the spare read.
       E_UNLINK: begin
         next_rd_en = 1'b1;
         len_rd_en  = 1'b1;
-        if (q_count == '0) begin
-          ev_push_d = !ev_discard;
-          ev_word_d = make_event(EV_REPLY, op_flow, 11'd0, 14'd0);
-        end
+        ev_push_d  = !ev_discard && q_count == '0;
+        ev_word_d  = make_event(EV_REPLY, op_flow, 11'd0, 14'd0);
       end
 
       E_UNLINK_NEXT: begin
@@ -622,10 +660,8 @@ module tm_buffer
         len_rd_addr   = next_q;
         queue_wr_en_d   = 1'b1;
         queue_wr_data_d = (q_count == 14'd1) ? '0 : {next_q, q_tail, q_count - 1'b1};
-        if (q_count == 14'd1) begin
-          ev_push_d = !ev_discard;
-          ev_word_d = make_event(EV_REPLY, op_flow, 11'd0, 14'(len_q));
-        end
+        ev_push_d = !ev_discard && q_count == 14'd1;
+        ev_word_d = make_event(EV_REPLY, op_flow, 11'd0, 14'(len_q));
         chip_rd_cmd_valid[q_head[0]] = 1'b1;
         order_push = 1'b1;
       end
@@ -656,6 +692,7 @@ module tm_buffer
     if (sys_rst) begin
       state         <= E_INIT;
       resume        <= E_IDLE;
+      pick_q        <= PICK_NONE;
       op_dispatch   <= 1'b0;
       init_flow     <= '0;
       clear_pending <= 1'b1;
@@ -672,7 +709,6 @@ module tm_buffer
       op_tag        <= '0;
       op_desc       <= '0;
       op_len        <= '0;
-      op_reason     <= '0;
       verdict_admit_q  <= 1'b0;
       verdict_reason_q <= '0;
       fresh_next    <= '0;
@@ -689,67 +725,61 @@ module tm_buffer
           if (init_flow == 12'(SHELL_FLOWS - 1)) state <= E_IDLE;
         end
 
+        // Clears, releases and discards are done in the cycle they are chosen. Any other choice
+        // is registered and carried out in the next step, so that only the step register waits
+        // on the priority logic. Every condition it was made on still holds then, except that
+        // the core may have gone down, which is handled below as usual.
         E_IDLE: begin
-          if (pick != PICK_NONE) op_dispatch <= pick == PICK_DISPATCH;
-          case (pick)
-            PICK_CLEAR: begin
-              clear_pending <= 1'b0;
-              walk_active   <= walk_wanted;
-              walk_wanted   <= 1'b0;
-              walk_flow     <= '0;
-            end
+          pick_q      <= pick;
+          op_dispatch <= 1'b0;
+          if (pick != PICK_NONE) state <= E_ISSUE;
 
-            PICK_RELEASE: begin
-              if (!linked_any[freed_chip]) free_head[freed_chip] <= freed;
-              free_tail[freed_chip]    <= freed;
-              linked_count[freed_chip] <= linked_count[freed_chip] + 1'b1;
-              linked_any[freed_chip]   <= 1'b1;
-              free_total               <= free_total + 1'b1;
-            end
+          if (take_clear) begin
+            clear_pending <= 1'b0;
+            walk_active   <= walk_wanted;
+            walk_wanted   <= 1'b0;
+            walk_flow     <= '0;
+          end
 
-            PICK_DISCARD: begin
-              if (is_clear_ack) awaiting_ack <= 1'b0;
-            end
+          if (take_release) begin
+            if (!linked_any[freed_chip]) free_head[freed_chip] <= freed;
+            free_tail[freed_chip]    <= freed;
+            linked_count[freed_chip] <= linked_count[freed_chip] + 1'b1;
+            linked_any[freed_chip]   <= 1'b1;
+            free_total               <= free_total + 1'b1;
+          end
 
+          if (take_discard && is_clear_ack) awaiting_ack <= 1'b0;
+        end
+
+        E_ISSUE: begin
+          op_flow <= issue_flow;
+          state   <= E_WAIT;
+          case (pick_q)
             PICK_DISPATCH: begin
-              op_flow    <= disp_head_q.flow;
-              op_channel <= disp_head_q.channel;
-              op_tag     <= disp_head_q.tag;
-              state      <= E_READ;
-              resume     <= E_UNLINK;
+              op_dispatch <= 1'b1;
+              op_channel  <= disp_head_q.channel;
+              op_tag      <= disp_head_q.tag;
+              resume      <= E_UNLINK;
             end
 
             PICK_END: begin
               op_port   <= end_pick;
-              op_flow   <= port_end_flow[end_pick];
               op_desc   <= port_end_desc[end_pick];
               op_len    <= port_end_len[end_pick];
-              op_reason <= port_end_reason[end_pick];
               port_turn <= !end_pick;
-              if (port_end_good[end_pick]) begin
-                state  <= E_READ;
-                resume <= E_LINK;
-              end else begin
-                state  <= E_DROP;
-              end
+              resume    <= E_LINK;
+              if (!port_end_good[end_pick]) state <= E_IDLE;
             end
 
             PICK_START: begin
               op_port   <= start_pick;
-              op_flow   <= port_start_flow[start_pick];
               op_chip   <= alloc_chip;
               port_turn <= !start_pick;
-              state     <= E_READ;
               resume    <= E_START;
             end
 
-            PICK_WALK: begin
-              op_flow <= walk_flow;
-              state   <= E_READ;
-              resume  <= E_WALK;
-            end
-
-            default: ;
+            default: resume <= E_WALK;
           endcase
         end
 
@@ -758,8 +788,6 @@ module tm_buffer
           verdict_reason_q <= verdict_reason;
           state            <= E_GRANT;
         end
-
-        E_DROP: state <= E_IDLE;
 
         E_GRANT: begin
           if (grant_admitted) begin
@@ -778,8 +806,6 @@ module tm_buffer
         end
 
         E_LINK: state <= E_IDLE;
-
-        E_READ: state <= E_WAIT;
 
         E_WAIT: state <= resume;
 
@@ -896,7 +922,7 @@ module tm_buffer
         merge_desc    <= order_head.desc;
         merge_bytes   <= order_head.len[1:0];
         merge_channel <= order_head.channel;
-        merge_left    <= 9'(HEAD_WORDS) + 9'((order_head.len + 11'd3) >> 2);
+        merge_left    <= order_head.words;
         merge_last    <= 1'b0;
         rd_valid      <= 1'b1;
         rd_channel    <= order_head.channel;

@@ -26,6 +26,7 @@ package tm_buffer_pkg;
     logic [4:0]  channel;
     logic [15:0] tag;
     logic [10:0] len;
+    logic [8:0]  words;
   } order_t;
 
 endpackage

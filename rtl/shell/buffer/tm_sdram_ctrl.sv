@@ -54,7 +54,6 @@ module tm_sdram_ctrl
   localparam int T_RAS = 6;
   localparam int T_RC  = 9;
   localparam int T_WR  = 2;
-  localparam int T_MRD = 2;
   localparam int T_RFC = 9;
   localparam int INIT_REFRESHES = 8;
 
@@ -158,7 +157,7 @@ module tm_sdram_ctrl
   state_t      state;
   logic [13:0] init_timer;
   logic [3:0]  init_refreshes;
-  logic [3:0]  since_active, since_precharge, since_refresh, since_write, since_mode;
+  logic [3:0]  since_active, since_precharge, since_refresh, since_write;
   logic [10:0] refresh_timer;
   logic        refresh_due;
   logic        lane_turn;
@@ -222,11 +221,30 @@ module tm_sdram_ctrl
   assign pick_lane      = lane_ready_q[lane_turn] ? lane_turn : !lane_turn;
   assign pick_cmd       = lane_head_q[pick_lane];
   assign pick_bare      = lane_bare_q[pick_lane];
-  // A counter reads 0 in the cycle after its command, so a spacing of T cycles needs T - 1
-  assign can_activate   = since_active >= 4'(T_RC - 1) && since_precharge >= 4'(T_RP - 1) &&
-                          since_refresh >= 4'(T_RFC - 1) && since_mode >= 4'(T_MRD - 1);
-  assign can_refresh    = since_precharge >= 4'(T_RP - 1) && since_refresh >= 4'(T_RFC - 1) &&
-                          since_mode >= 4'(T_MRD - 1);
+  // A counter reads 0 in the cycle after its command, so a spacing of T cycles needs T - 1.
+  // Both flags are registered from the counters a cycle early, and cleared by any command that
+  // restarts one of their counters and leaves the state where the flag is used. An ACTIVE
+  // always leaves for a burst, so it need not clear them, and tMRD is two cycles, so clearing
+  // them on the MODE command covers it.
+  logic precharge_now, refresh_now, mode_now;
+
+  assign precharge_now = state == S_INIT_PRECHARGE ||
+                         (state == S_CLOSE && since_active >= 4'(T_RAS - 1) && since_write >= 4'(T_WR - 1));
+  assign refresh_now   = can_refresh && (state == S_INIT_REFRESH || (state == S_IDLE && refresh_due));
+  assign mode_now      = can_refresh && state == S_INIT_MODE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      can_activate <= 1'b0;
+      can_refresh  <= 1'b0;
+    end else begin
+      can_activate <= !precharge_now && !refresh_now && !mode_now &&
+                      since_active >= 4'(T_RC - 2) && since_precharge >= 4'(T_RP - 2) &&
+                      since_refresh >= 4'(T_RFC - 2);
+      can_refresh  <= !precharge_now && !refresh_now && !mode_now &&
+                      since_precharge >= 4'(T_RP - 2) && since_refresh >= 4'(T_RFC - 2);
+    end
+  end
 
   // Read credit toward the consumer FIFO. Pops are counted a cycle late and a read needs room
   // for a whole chunk and two words, so the issue decision sees only a registered flag. The
@@ -299,7 +317,6 @@ module tm_sdram_ctrl
       since_precharge <= '1;
       since_refresh   <= '1;
       since_write     <= '1;
-      since_mode      <= '1;
       refresh_timer   <= 11'(REFRESH_CYCLES);
       refresh_due     <= 1'b0;
       lane_turn       <= 1'b0;
@@ -330,7 +347,6 @@ module tm_sdram_ctrl
       if (since_precharge != '1) since_precharge <= since_precharge + 1'b1;
       if (since_refresh   != '1) since_refresh   <= since_refresh + 1'b1;
       if (since_write     != '1) since_write     <= since_write + 1'b1;
-      if (since_mode      != '1) since_mode      <= since_mode + 1'b1;
 
       if (release_valid && release_ready) release_valid <= 1'b0;
 
@@ -378,7 +394,6 @@ module tm_sdram_ctrl
             cmd_q      <= CMD_MODE;
             ba_q       <= 2'b00;
             addr_q     <= MODE_WORD;
-            since_mode <= '0;
             state      <= S_IDLE;
           end
         end
