@@ -33,7 +33,7 @@ module tm_link_mux
 
   // A word reaches the ring seven cycles after its fetch. The throttle lets at most 15 words
   // be fetched and not yet taken by the gearbox, so the 16-word ring never overflows, and
-  // while it throttles the ring holds about eight words, which last ten cycles.
+  // while it throttles the ring holds about seven words, which last nine cycles.
   localparam int          RING_WORDS = 16;
   localparam logic [4:0]  FETCH_LIMIT = 5'(RING_WORDS - 2);
   localparam logic [31:0] IDLE_WORD  = {4{LINK_IDLE}};
@@ -500,19 +500,31 @@ module tm_link_mux
     if (push_valid) ring[ring_wr[3:0]] <= {push_last, push_word};
   end
 
+  // The head word waits in a register, so the gearbox takes it on flags alone and the
+  // pointer compare only decides the refill.
+  logic [32:0] head_entry;
+  logic        head_valid, refill;
+
   assign ring_head = ring[ring_rd[3:0]];
   assign ring_has  = ring_wr != ring_rd;
-  assign pop       = take && ring_has;
+  assign pop       = take && head_valid;
+  assign refill    = ring_has && (!head_valid || pop);
+
+  always_ff @(posedge clk) begin
+    if (refill) head_entry <= ring_head;
+  end
 
   always_ff @(posedge clk or posedge fence) begin
     if (fence) begin
       ring_wr       <= '0;
       ring_rd       <= '0;
+      head_valid    <= 1'b0;
       fetched_words <= '0;
       room          <= 1'b1;
     end else begin
       if (push_valid) ring_wr <= ring_wr + 1'b1;
-      if (pop)        ring_rd <= ring_rd + 1'b1;
+      if (refill)     ring_rd <= ring_rd + 1'b1;
+      head_valid    <= refill || (head_valid && !pop);
       fetched_words <= fetched_words + 5'(fetch_now) - 5'(pop);
       room          <= fetched_words < FETCH_LIMIT;
     end
@@ -560,8 +572,8 @@ module tm_link_mux
       offset     <= offset_next;
       if (take) begin
         now_word  <= next_word;
-        next_word <= ring_has ? ring_head[31:0] : IDLE_WORD;
-        next_open <= ring_has && !ring_head[32];
+        next_word <= head_valid ? head_entry[31:0] : IDLE_WORD;
+        next_open <= head_valid && !head_entry[32];
       end
     end
   end
@@ -583,7 +595,7 @@ module tm_link_mux
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!fence && take && !ring_has && next_open) $error("tm_link_mux: word ring ran dry in a packet");
+    if (!fence && take && !head_valid && next_open) $error("tm_link_mux: word ring ran dry in a packet");
     if (!fence && push_valid && ring_wr - ring_rd == 5'(RING_WORDS)) $error("tm_link_mux: word ring overflow");
     if (!fence && arrive_kind == KIND_LAST && !arrive.last) $error("tm_link_mux: last word without its flag");
   end

@@ -34,9 +34,12 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --out-of-context
   --report "$out/report.json" -l "$out/pnr.log" > /dev/null 2>&1 || true
 
 grep -E "LUT4|CCU2C|TRELLIS_DPR16X4|TRELLIS_FF|DP16KD" "$out/stat.txt" || true
-if ! grep -q "Max frequency" "$out/pnr.log"; then
-  echo "ooc.sh: no timing report in $out/pnr.log" >&2
+
+# One figure per clock, and every one must be there and pass
+clocks=$(grep -c addClock "$out/clocks.py")
+grep "Max frequency" "$out/pnr.log" | tail -n "$clocks" > "$out/fmax.txt" || true
+cat "$out/fmax.txt"
+if [ "$(grep -c "PASS at" "$out/fmax.txt")" -ne "$clocks" ]; then
+  echo "ooc.sh: $top misses a clock target, see $out/pnr.log" >&2
   exit 1
 fi
-grep "Max frequency" "$out/pnr.log" | tail -n "$(grep -c "ctx.addClock" "$out/clocks.py")"
-! grep -q "FAIL at" <(grep "Max frequency" "$out/pnr.log" | tail -n "$(grep -c "ctx.addClock" "$out/clocks.py")")
