@@ -531,6 +531,8 @@ module tm_sched
   logic                 ex_clock_forward;
   logic                 ex_group_forward;
   logic                 ex_busy_forward;
+  logic [3:0]           ex_busy_up;
+  logic [3:0]           ex_busy_down;
 
   // A pick finds its group's registers current, because nothing of its group is in flight
   always_ff @(posedge clk) begin
@@ -556,6 +558,22 @@ module tm_sched
                          && ex_op.set == dt_op.set;
     ex_busy_forward   <= ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == dt_op.group
                          && ex_op.set == dt_op.set;
+
+    // Busy count step for each value of the pending and nonempty bits, so the execute stage
+    // only selects with the forwarded bits. Picks never write a busy count.
+    for (int bits = 0; bits < 4; bits++) begin
+      logic was_counted;
+      logic now_counted;
+      was_counted = bits != 0;
+      case (dt_op.kind)
+        OP_ARRIVAL:  now_counted = 1'b1;
+        OP_REPLY:    now_counted = dt_op.aux != '0 && bits[0];
+        OP_ANNOUNCE: now_counted = dt_op.aux != '0;
+        default:     now_counted = was_counted;
+      endcase
+      ex_busy_up[bits]   <= now_counted && !was_counted;
+      ex_busy_down[bits] <= !now_counted && was_counted;
+    end
     if (rst) ex_op.valid <= 1'b0;
   end
 
@@ -572,7 +590,7 @@ module tm_sched
   logic [LEN_BITS-1:0] insert_len;
   logic                activate;
   logic                counted;
-  logic                counted_next;
+  logic [1:0]          queue_bits;
   logic                insert;
   logic                remove;
   logic                write_queue;
@@ -656,9 +674,11 @@ module tm_sched
     if (insert) next_status.increment = product;
 
     // A set is busy while any of its flows is in its tree or has a pick pending
-    counted      = status.pending || status.nonempty;
-    counted_next = next_status.pending || next_status.nonempty;
-    next_busy    = flow_busy + BUSY_BITS'(counted_next) - BUSY_BITS'(counted);
+    counted    = status.pending || status.nonempty;
+    queue_bits = {status.pending, status.nonempty};
+    if (ex_busy_up[queue_bits]) next_busy = flow_busy + 1'b1;
+    else if (ex_busy_down[queue_bits]) next_busy = flow_busy - 1'b1;
+    else next_busy = flow_busy;
 
     // Pick clocks, then keep every set within the lag limit of the group clock
     for (int s = 0; s < SETS_PER_GROUP; s++) begin
