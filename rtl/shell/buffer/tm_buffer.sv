@@ -701,7 +701,6 @@ module tm_buffer
       walk_active   <= 1'b0;
       walk_flow     <= '0;
       port_turn     <= 1'b0;
-      alloc_turn    <= 1'b0;
       op_port       <= 1'b0;
       op_chip       <= 1'b0;
       op_flow       <= '0;
@@ -711,13 +710,6 @@ module tm_buffer
       op_len        <= '0;
       verdict_admit_q  <= 1'b0;
       verdict_reason_q <= '0;
-      fresh_next    <= '0;
-      fresh_left    <= '1;
-      linked_count  <= '0;
-      linked_any    <= '0;
-      free_head     <= '0;
-      free_tail     <= '0;
-      free_total    <= 15'(NUM_DESC);
     end else begin
       case (state)
         E_INIT: begin
@@ -739,14 +731,6 @@ module tm_buffer
             walk_active   <= walk_wanted;
             walk_wanted   <= 1'b0;
             walk_flow     <= '0;
-          end
-
-          if (take_release) begin
-            if (!linked_any[freed_chip]) free_head[freed_chip] <= freed;
-            free_tail[freed_chip]    <= freed;
-            linked_count[freed_chip] <= linked_count[freed_chip] + 1'b1;
-            linked_any[freed_chip]   <= 1'b1;
-            free_total               <= free_total + 1'b1;
           end
 
           if (take_discard && is_clear_ack) awaiting_ack <= 1'b0;
@@ -789,21 +773,7 @@ module tm_buffer
           state            <= E_GRANT;
         end
 
-        E_GRANT: begin
-          if (grant_admitted) begin
-            free_total <= free_total - 1'b1;
-            alloc_turn <= !op_chip;
-            if (fresh_left[op_chip]) begin
-              fresh_next[op_chip] <= fresh_next[op_chip] + 1'b1;
-              fresh_left[op_chip] <= fresh_next[op_chip] != 14'(CHIP_DESC - 1);
-            end else begin
-              free_head[op_chip]    <= next_q;
-              linked_count[op_chip] <= linked_count[op_chip] - 1'b1;
-              linked_any[op_chip]   <= linked_count[op_chip] != 14'd1;
-            end
-          end
-          state <= E_IDLE;
-        end
+        E_GRANT: state <= E_IDLE;
 
         E_LINK: state <= E_IDLE;
 
@@ -856,6 +826,49 @@ module tm_buffer
         awaiting_ack  <= 1'b1;
         walk_wanted   <= 1'b1;
         walk_active   <= 1'b0;
+      end
+    end
+  end
+
+  // Free lists. A descriptor of each chip is taken from the fresh range first and then from
+  // the chip's linked list, and a release links it at that list's tail.
+  logic grant_now;
+
+  assign grant_now = state == E_GRANT && verdict_admit_q;
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) begin
+      alloc_turn   <= 1'b0;
+      fresh_next   <= '0;
+      fresh_left   <= '1;
+      linked_count <= '0;
+      linked_any   <= '0;
+      free_head    <= '0;
+      free_tail    <= '0;
+      free_total   <= 15'(NUM_DESC);
+    end else begin
+      if (take_release) free_total <= free_total + 1'b1;
+      if (grant_now)    free_total <= free_total - 1'b1;
+      if (grant_now)    alloc_turn <= !op_chip;
+
+      for (int chip = 0; chip < 2; chip++) begin
+        if (take_release && freed_chip == 1'(chip)) begin
+          if (!linked_any[chip]) free_head[chip] <= freed;
+          free_tail[chip]    <= freed;
+          linked_count[chip] <= linked_count[chip] + 1'b1;
+          linked_any[chip]   <= 1'b1;
+        end
+
+        if (grant_now && op_chip == 1'(chip)) begin
+          if (fresh_left[chip]) begin
+            fresh_next[chip] <= fresh_next[chip] + 1'b1;
+            fresh_left[chip] <= fresh_next[chip] != 14'(CHIP_DESC - 1);
+          end else begin
+            free_head[chip]    <= next_q;
+            linked_count[chip] <= linked_count[chip] - 1'b1;
+            linked_any[chip]   <= linked_count[chip] != 14'd1;
+          end
+        end
       end
     end
   end

@@ -130,20 +130,17 @@ module tm_buffer_port
     end
   end
 
-  // Beat acceptance
+  // Beat acceptance. Ready goes back to the ingress stage across the die, so everything but
+  // the beat kind is settled from flops first.
+  logic data_room;
+
+  assign data_room = !admitted || slot_full || (lane_word_ready && (!chunk_done || lane_cmd_ready));
+
   always_comb begin
-    beat_ready = 1'b0;
     case (state)
-      P_IDLE:       beat_ready = enable && beat_valid && !is_start;
+      P_IDLE:       beat_ready = enable && !is_start;
       P_START:      beat_ready = start_done;
-      P_FRAME:      begin
-        if (is_data) begin
-          if (store_word) beat_ready = lane_word_ready && (!chunk_done || lane_cmd_ready);
-          else            beat_ready = 1'b1;
-        end else if (is_start) begin
-          beat_ready = 1'b0;
-        end
-      end
+      P_FRAME:      beat_ready = is_data && data_room;
       P_END_ENGINE: beat_ready = end_done && is_end;
       default:      beat_ready = 1'b0;
     endcase
