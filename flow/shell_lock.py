@@ -137,6 +137,57 @@ def bel_attribute(cell):
     return None
 
 
+def slot(bel):
+    # X49/Y21/SLICEC.K0 and X49/Y21/SLICEC.FF0 share a slot
+    tile, site = bel.rsplit("/", 1)
+    slice_name, element = site.split(".")
+    return tile, slice_name, element[-1]
+
+
+def hold_partner(flop):
+    # A flip-flop that the packer paired with a LUT outside the lock (a constant driver, or a
+    # core LUT in the golden image) moves with that LUT, so the LUT is bound into its slot.
+    for port, net in ports_of(flop):
+        if port != "DI":
+            continue
+        driver = net.driver.cell
+        if driver is None or driver.bel is not None or driver.type != "TRELLIS_COMB" or net.driver.port != "F":
+            return 0
+        tile, slice_name, index = slot(flop.bel)
+        bel = "%s/%s.K%s" % (tile, slice_name, index)
+        if ctx.getBoundBelCell(bel) is not None:
+            return 0
+        ctx.bindBel(bel, driver, STRENGTH_LOCKED)
+        return 1
+    return 0
+
+
+def match_data_pin(flop):
+    # The packer pairs a flip-flop with a LUT that drives its DI input directly, and which of
+    # several flip-flops on one LUT gets the pairing depends on the whole design. DI is only
+    # reachable from the LUT in the same slot, so a locked flip-flop takes DI exactly when its
+    # driver sits in its slot and M otherwise, or the router finds no path.
+    pins = [(port, net) for port, net in ports_of(flop) if port in ("DI", "M")]
+    if len(pins) != 1:
+        return 0
+    port, net = pins[0]
+    driver = net.driver.cell
+    local = (driver is not None and driver.type == "TRELLIS_COMB" and net.driver.port == "F"
+             and driver.bel is not None and slot(driver.bel) == slot(flop.bel))
+    wanted = "DI" if local else "M"
+    if wanted == port:
+        return 0
+    ctx.disconnectPort(flop.name, port)
+    present = False
+    for entry in flop.ports:
+        present = present or entry.first == wanted
+    if not present:
+        flop.addInput(wanted)
+    ctx.connectPort(net.name, flop.name, wanted)
+    flop.setParam("SD", "1" if local else "0")
+    return 1
+
+
 def apply_lock(path):
     cells, loose = shell_cells()
     locked = {}
@@ -170,8 +221,15 @@ def apply_lock(path):
             raise SystemExit("shell lock: BEL %s for %s holds %s" % (bel, key, holder.name))
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
         bound += 1
-    print("shell lock: bound %d of %d shell cells from %s, %d without a key left free"
-          % (bound, len(locked), path, loose))
+    partners = 0
+    rewired = 0
+    for key in locked:
+        if cells[key].type == "TRELLIS_FF":
+            partners += hold_partner(cells[key])
+            rewired += match_data_pin(cells[key])
+    print("shell lock: bound %d of %d shell cells from %s and %d LUTs paired with them, "
+          "%d without a key left free, %d flip-flop inputs rewired"
+          % (bound, len(locked), path, partners, loose, rewired))
 
 
 def record_placement(path):
