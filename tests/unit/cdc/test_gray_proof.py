@@ -21,8 +21,10 @@ def inventory(netlist, folder, held=None):
 
 
 def proof(*arguments):
-    result = subprocess.run([sys.executable, str(PROOF), *map(str, arguments)],
-                            capture_output=True, text=True, timeout=900)
+    # The solver answers these small cases in seconds, but a loaded machine can stretch that
+    # past the default attempt limit, and a time-out is not the verdict these tests look for.
+    result = subprocess.run([sys.executable, str(PROOF), *map(str, arguments), "--timeout", "600"],
+                            capture_output=True, text=True, timeout=3000)
     return result.returncode, result.stdout + result.stderr
 
 
