@@ -228,10 +228,45 @@ def read_ops(folder):
     return ops, cycles
 
 
+def reply_checks(folder, checks):
+    """Every reply answers a pick, and the race across a sys_clk reset really happened."""
+    failures = []
+    figures = {}
+    ops, _ = read_ops(folder)
+    pending = set()
+    orphans = 0
+    for index, op in enumerate(ops, 1):
+        kind = op[0]
+        if kind == "X":
+            pending.clear()
+        elif kind == "P" and op[2] != "-1":
+            pending.add(int(op[2]))
+        elif kind == "N":
+            pending.discard(int(op[1]))
+        elif kind == "R":
+            flow = int(op[1])
+            if flow not in pending:
+                orphans += 1
+                if orphans <= 3:
+                    failures.append(f"ops.log line {index}: reply for flow {flow} without a pick")
+            pending.discard(flow)
+    figures["replies_without_pick"] = orphans
+
+    summary = json.loads((Path(folder) / "summary.json").read_text())
+    picks = summary["picks_before_clear"]
+    figures["picks_before_clear"] = picks
+    wanted = checks.get("picks_before_clear", 0)
+    if picks < wanted:
+        failures.append(f"{picks} picks between a sys_clk reset and EV_CLEAR, at least {wanted} wanted")
+    return failures, figures
+
+
 def op_checks(folder, checks, flows_per_group=256):
     """Directed properties of the operation trace."""
     failures = []
     figures = {}
+    if checks.get("replies_need_picks") or "picks_before_clear" in checks:
+        failures, figures = reply_checks(folder, checks)
     if not (checks.get("activation_then_pick") or checks.get("overtake")):
         return failures, figures
     ops, cycles = read_ops(folder)

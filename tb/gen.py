@@ -280,6 +280,8 @@ class Generator:
             self.commands.append(f"channel {c} {settings['enable']} {settings['window']} {rf_bps:.1f}")
         for number, flow in sorted(self.flows.items()):
             self.commands.append(f"flow {number} {flow['bonded']} {flow['slot']}")
+        for c, value in sorted(self.scenario.get("modulator", {}).get("accepted", {}).items()):
+            self.commands.append(f"accepted {int(c)} {value}")
         self.emit_writes(shell_writes)
         self.emit_writes(core_writes)
         self.commands.append(f"anchor {origin_ns:.0f}")
@@ -302,6 +304,16 @@ class Generator:
                 self.commands.append("mark configured")
             elif action == "credit_corrupt":
                 self.commands.append(f"credit_corrupt {event.get('count', 1)}")
+            elif action == "modulator_restart" and "channel" in event:
+                channel = event["channel"]
+                if "delay_us" in event:
+                    self.commands.append(f"after {event['delay_us'] * 1000.0:.0f}")
+                self.commands.append(f"restart_at {channel} {event['accepted']}")
+                self.commands.append(f"await_restart {event.get('limit_us', 2000.0) * 1000.0:.0f}")
+                if event.get("check_resync", False):
+                    # Ready bit of the channel status, read while the resync wait still runs
+                    self.commands.append("after 2000")
+                    self.commands.append(f"rd {REG_CHANNEL_BASE + 4 * channel + 3:04x} 00000000 04000000")
             elif action in ("credit_stop", "credit_start", "modulator_restart"):
                 self.commands.append(action)
             elif action == "hold":

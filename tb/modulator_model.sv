@@ -278,6 +278,7 @@ module modulator_model
             byte_index = 0;
             packet_crc = 32'hFFFFFFFF;
             parse_state = P_PAYLOAD;
+            armed_restart(packet_channel, packet_length);
           end
         end
       end
@@ -459,5 +460,34 @@ module modulator_model
       else credit_data = 2'b00;
     end
   end
+
+  // Restart on a chosen packet
+  int  armed_channel = -1;
+  int  armed_level = 0;
+  int  armed_restarts = 0;
+  real armed_restart_ns = 0.0;
+
+  task automatic set_accepted(input int channel, input int value);
+    accepted[channel] = 16'(value);
+  endtask
+
+  task automatic arm_restart(input int channel, input int level);
+    armed_channel = channel;
+    armed_level = level;
+  endtask
+
+  // The restart takes the packet whose bytes carry the count of its channel up to the armed
+  // level (65,536 for the wrap), while its header is in and its payload is still on the link.
+  // That channel's message goes next, so it reports the restart before the packet lands.
+  task automatic armed_restart(input int channel, input int length);
+    if (channel != armed_channel) return;
+    if (!(int'(accepted[channel]) < armed_level && int'(accepted[channel]) + length >= armed_level))
+      return;
+    restart_counts();
+    next_channel = channel;
+    armed_channel = -1;
+    armed_restarts++;
+    armed_restart_ns = $realtime;
+  endtask
 
 endmodule

@@ -200,7 +200,12 @@ def main():
     parser.add_argument("--binary", help="use this simulator binary and build nothing")
     parser.add_argument("--simulator", default="verilator", choices=["verilator", "icarus"])
     parser.add_argument("--coverage", action="store_true", help="measure line coverage")
+    parser.add_argument("--build-dir", help="build and run here instead of build/tb")
     options = parser.parse_args()
+
+    global BUILD
+    if options.build_dir:
+        BUILD = Path(options.build_dir).resolve()
 
     stub = options.set == "self"
     folder = CASES / "self" if stub else CASES

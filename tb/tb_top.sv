@@ -264,6 +264,13 @@ module tb_top;
   longint sched_cycle = 0;
   int     ops_count = 0;
 
+  // Picks the engine makes after a sys_clk reset has started and before EV_CLEAR reaches it.
+  // Their dispatches reach the shell only after the reset, so the shell must drop them.
+  int     picks_before_clear = 0;
+  bit     clear_owed = 0;
+
+  always @(posedge `TB_RESET_SYS) clear_owed = 1;
+
   always @(posedge `TB_SCHED_CLK) begin
     sched_trace_t trace;
     shell_event_t event_word;
@@ -290,15 +297,17 @@ module tb_top;
         tm_pkg::OP_CLEAR: begin
           $fdisplay(ops_fd, "X");
           clear_pending();
+          clear_owed = 0;
         end
         tm_pkg::OP_CONFIG:
           $fdisplay(ops_fd, "W %0d %0d %0d %0d", trace.flow, trace.iw,
                     `TB_TRACE_W_BONDED(trace.aux), `TB_TRACE_W_SLOT(trace.aux));
         tm_pkg::OP_PICK:
-          if (trace.found)
+          if (trace.found) begin
             $fdisplay(ops_fd, "P %0d %0d %0d %0d %0d %0d", trace.channel, trace.res_flow,
                       trace.res_len, trace.tag_s, trace.tag_f, trace.vclock);
-          else
+            if (clear_owed) picks_before_clear++;
+          end else
             $fdisplay(ops_fd, "P %0d -1 0 0 0 0", trace.channel);
         default: fail($sformatf("trace record of unknown kind %0d", trace.kind));
       endcase
@@ -533,6 +542,22 @@ module tb_top;
     end
   endtask
 
+  // Armed modulator restart
+  int restarts_before = 0;
+
+  task automatic await_restart(input int restarts_seen, input real limit_ns);
+    real start;
+    start = $realtime;
+    while (u_mod.armed_restarts == restarts_seen) begin
+      if ($realtime - start > limit_ns) begin
+        fail("the armed modulator restart did not happen");
+        return;
+      end
+      #100;
+    end
+    $fdisplay(events_fd, "%0d modulator_restart", longint'(u_mod.armed_restart_ns));
+  endtask
+
   task automatic run_commands();
     string path, op;
     int    count;
@@ -591,6 +616,16 @@ module tb_top;
       end else if (op == "modulator_restart") begin
         note_event("modulator_restart");
         u_mod.restart_counts();
+      end else if (op == "accepted") begin
+        count = $fscanf(command_fd, "%d %d", i, j) - 2;
+        u_mod.set_accepted(i, j);
+      end else if (op == "restart_at") begin
+        count = $fscanf(command_fd, "%d %d", i, j) - 2;
+        restarts_before = u_mod.armed_restarts;
+        u_mod.arm_restart(i, j);
+      end else if (op == "await_restart") begin
+        count = $fscanf(command_fd, "%f", x) - 1;
+        await_restart(restarts_before, x);
       end else if (op == "epoch") begin
         note_event("epoch");
         u_mod.clear_flows();
@@ -663,6 +698,7 @@ module tb_top;
     $fdisplay(fd, "  \"link_realigns\": %0d,", u_mod.realigns);
     $fdisplay(fd, "  \"credit_messages\": %0d,", u_mod.credit_messages);
     $fdisplay(fd, "  \"ops\": %0d,", ops_count);
+    $fdisplay(fd, "  \"picks_before_clear\": %0d,", picks_before_clear);
     $fdisplay(fd, "  \"spi_transfers\": %0d,", u_spi.transfers);
     $fdisplay(fd, "  \"xcheck_failures\": %0d,", xcheck_failures);
     $fdisplay(fd, "  \"queue_worst\": [");

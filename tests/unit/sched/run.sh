@@ -35,5 +35,15 @@ for variant in A B; do
     fi
     (cd "$root" && python3 -m model check-ops "$log" --variant $variant) || status=1
   done
+
+  # Forwarding cases alone, so a stale flow table read fails here even if the full run hangs
+  log="$build/ops_${variant}_forwarding.log"
+  if "$build/obj_$variant/tb_sched" +forwarding +ops="$log" > "$build/run_${variant}_forwarding.txt" 2>&1; then
+    grep "tb_sched:" "$build/run_${variant}_forwarding.txt"
+  else
+    echo "FAIL forwarding cases of variant $variant"; grep "ERROR" "$build/run_${variant}_forwarding.txt" | head -5
+    status=1
+  fi
+  (cd "$root" && python3 -m model check-ops "$log" --variant $variant) || status=1
 done
 exit $status

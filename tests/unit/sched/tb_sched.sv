@@ -409,6 +409,45 @@ module tb_sched;
     return group * FLOWS_PER_GROUP + member;
   endfunction
 
+  // Directed: two arrivals of one flow one, two and three operations apart, with arrivals of
+  // other flows of its group in between. Three apart, the second arrival reads the flow
+  // table in the cycle the first one writes it back.
+  task automatic forwarding_cases();
+    for (int gap = 1; gap <= 3; gap++) begin
+      int group, twice, wide, narrow, left;
+      group  = (gap + 3) % NUM_GROUPS;
+      twice  = member_flow(group, 60);
+      wide   = member_flow(group, 61);
+      narrow = member_flow(group, 62);
+      configure(twice, 700, 1, 0);
+      configure(wide, 300, 1, 0);
+      configure(narrow, 900, 0, 1);
+      wait_cycles(30);
+
+      watched_flow = twice;
+      watched_seen = 0;
+      arrive(twice, 300);
+      if (gap >= 2) arrive(wide, 200);
+      if (gap >= 3) arrive(narrow, 100);
+      arrive(twice, 400);
+      wait_cycles(40);
+      if (watched_seen != 2 || watched_cycle[1] - watched_cycle[0] != gap)
+        fail($sformatf("forwarding case %0d: arrivals of flow %0d did not enter %0d cycles apart",
+                       gap, twice, gap));
+
+      left = 0;
+      for (int round = 0; round < 20000 && errors == 0; round++) begin
+        left = queue_count[twice] + queue_count[wide] + queue_count[narrow];
+        if (left == 0) break;
+        for (int slot = 0; slot < 4; slot++) request_pick(group * 4 + slot);
+        wait_cycles(1);
+      end
+      if (left != 0) fail($sformatf("forwarding case %0d: %0d packets never picked", gap, left));
+      wait_quiet();
+    end
+    watched_flow = -1;
+  endtask
+
   // Flows used by the random phase, six per group across octets and subtrees
   int active [ACTIVE_FLOWS];
 
@@ -450,6 +489,15 @@ module tb_sched;
     sreg_access(1'b0, 3, '0, rdata);
     if (rdata != 0) fail("read during the reset sweep is not 0");
     while (busy) wait_cycles(1);
+
+    // Forwarding cases alone, as a run of their own
+    if ($test$plusargs("forwarding")) begin
+      forwarding_cases();
+      $fclose(trace_file);
+      $display("tb_sched: forwarding cases, %0d operations traced, %0d errors", ops_written, errors);
+      if (errors != 0) $fatal(1, "tb_sched failed");
+      $finish;
+    end
 
     // Directed: activation followed by a pick of its group in the next cycle
     flow = member_flow(1, 5);
@@ -705,42 +753,7 @@ module tb_sched;
     end
     wait_quiet();
 
-    // Directed: two arrivals of one flow one, two and three operations apart, with arrivals of
-    // other flows of its group in between. Three apart, the second arrival reads the flow
-    // table in the cycle the first one writes it back.
-    for (int gap = 1; gap <= 3; gap++) begin
-      int group, twice, wide, narrow, left;
-      group  = (gap + 3) % NUM_GROUPS;
-      twice  = member_flow(group, 60);
-      wide   = member_flow(group, 61);
-      narrow = member_flow(group, 62);
-      configure(twice, 700, 1, 0);
-      configure(wide, 300, 1, 0);
-      configure(narrow, 900, 0, 1);
-      wait_cycles(30);
-
-      watched_flow = twice;
-      watched_seen = 0;
-      arrive(twice, 300);
-      if (gap >= 2) arrive(wide, 200);
-      if (gap >= 3) arrive(narrow, 100);
-      arrive(twice, 400);
-      wait_cycles(40);
-      if (watched_seen != 2 || watched_cycle[1] - watched_cycle[0] != gap)
-        fail($sformatf("forwarding case %0d: arrivals of flow %0d did not enter %0d cycles apart",
-                       gap, twice, gap));
-
-      left = 0;
-      for (int round = 0; round < 20000 && errors == 0; round++) begin
-        left = queue_count[twice] + queue_count[wide] + queue_count[narrow];
-        if (left == 0) break;
-        for (int slot = 0; slot < 4; slot++) request_pick(group * 4 + slot);
-        wait_cycles(1);
-      end
-      if (left != 0) fail($sformatf("forwarding case %0d: %0d packets never picked", gap, left));
-      wait_quiet();
-    end
-    watched_flow = -1;
+    forwarding_cases();
 
     $fclose(trace_file);
     $display("tb_sched: same flow 1 and 2 cycles apart %0d and %0d, group after its pick %0d and %0d",
