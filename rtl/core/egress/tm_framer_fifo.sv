@@ -2,7 +2,7 @@
 // Besides its word pointer the write side counts the packets it has completed and passes that
 // count to the read side in gray code. The read side turns it into two registered flags, a
 // whole packet at the head and a second one behind it, so the link multiplexer never looks at
-// a FIFO level. A fetch shows its word on rd_word three cycles later, for one cycle, and
+// a FIFO level. A fetch shows its word on rd_word four cycles later, for one cycle, and
 // rd_word is zero otherwise, which lets the multiplexer gather the 32 channels with an OR tree.
 module tm_framer_fifo
   import tm_pkg::*;
@@ -48,8 +48,8 @@ module tm_framer_fifo
   endfunction
 
   logic [9:0] rd_ptr, rd_gray;
-  logic       fetch, advance, done, fetched;
-  read_word_t ram_word;
+  logic       fetch, advance, done, fetched, held;
+  read_word_t ram_word, ram_held;
 
   // Write side
   logic [9:0]             wr_ptr, rd_seen, used;
@@ -128,6 +128,7 @@ module tm_framer_fifo
       advance         <= 1'b0;
       done            <= 1'b0;
       fetched         <= 1'b0;
+      held            <= 1'b0;
     end else begin
       fetch           <= rd_fetch;
       advance         <= rd_advance;
@@ -138,6 +139,7 @@ module tm_framer_fifo
       rd_ready        <= waiting_packets != '0;
       rd_more         <= waiting_packets > PACKET_BITS'(1);
       fetched         <= fetch;
+      held            <= fetched;
       if (advance) begin
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= to_gray(rd_ptr + 1'b1);
@@ -146,8 +148,12 @@ module tm_framer_fifo
     end
   end
 
-  // Registered next to the block RAM, so the gathering tree starts from a flop
-  always_ff @(posedge rd_clk) rd_word <= fetched ? ram_word : '0;
+  // The block RAM is slow to its output, so its word is taken by a register that has no
+  // other load and stays next to it, and only the register behind that feeds the gathering.
+  always_ff @(posedge rd_clk) begin
+    ram_held <= ram_word;
+    rd_word  <= held ? ram_held : '0;
+  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge wr_clk) begin

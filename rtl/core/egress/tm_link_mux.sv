@@ -31,9 +31,9 @@ module tm_link_mux
   localparam int QUADS     = NUM_CHANNELS / 4;
   localparam int OCTETS    = NUM_CHANNELS / 8;
 
-  // A word reaches the ring seven cycles after its fetch. The throttle lets at most 15 words
+  // A word reaches the ring eight cycles after its fetch. The throttle lets at most 15 words
   // be fetched and not yet taken by the gearbox, so the 16-word ring never overflows, and
-  // while it throttles the ring holds about seven words, which last nine cycles.
+  // while it throttles the ring holds about six words, which last eight cycles.
   localparam int          RING_WORDS = 16;
   localparam logic [4:0]  FETCH_LIMIT = 5'(RING_WORDS - 2);
   localparam logic [31:0] IDLE_WORD  = {4{LINK_IDLE}};
@@ -120,7 +120,7 @@ module tm_link_mux
   logic [11:0]             credit;
 
   // Channel choice. The next channel with a whole packet after the current one is found in
-  // five register stages. PICK comes at least eight cycles after current last changed, so
+  // five register stages. PICK comes at least nine cycles after current last changed, so
   // the choice it sees always belongs to the current channel.
   logic [NUM_CHANNELS-1:0] later, all_ready;
   logic [QUADS-1:0]        later_any, all_any, later_first, all_first;
@@ -215,7 +215,7 @@ module tm_link_mux
   logic [9:0]          remaining, total_words;
   logic [1:0]          word_number;
   logic                final_word, fetch_now, sending, room;
-  logic [1:0]          wait_count;
+  logic [2:0]          wait_count;
   logic [LEN_BITS-1:0] frame_len;
   logic [15:0]         frame_seq;
   logic [CH_BITS-1:0]  frame_channel;
@@ -282,10 +282,10 @@ module tm_link_mux
           state      <= WAIT;
         end
 
-        // The head word takes five cycles through the FIFO registers and the gathering tree
+        // The head word takes six cycles through the FIFO registers and the gathering tree
         WAIT: begin
           wait_count <= wait_count + 1'b1;
-          if (wait_count == 2'd3) state <= LOOK;
+          if (wait_count == 3'd4) state <= LOOK;
         end
 
         LOOK: state <= SIZE;
@@ -346,7 +346,8 @@ module tm_link_mux
   assign report_words   = total_words;
 
   // Fetched words, gathered from the channels in two stages
-  word_kind_t                kind_fetched, kind_read, kind_stored, kind_gathered, arrive_kind;
+  word_kind_t                kind_fetched, kind_read, kind_held, kind_stored, kind_gathered;
+  word_kind_t                arrive_kind;
   word_kind_t                staged_kind;
   read_word_t                gathered [OCTETS];
 
@@ -354,6 +355,7 @@ module tm_link_mux
     if (fence) begin
       kind_fetched  <= KIND_NONE;
       kind_read     <= KIND_NONE;
+      kind_held     <= KIND_NONE;
       kind_stored   <= KIND_NONE;
       kind_gathered <= KIND_NONE;
       arrive_kind   <= KIND_NONE;
@@ -362,7 +364,8 @@ module tm_link_mux
       kind_fetched  <= KIND_NONE;
       if (fetch_now) kind_fetched <= fetch_kind;
       kind_read     <= kind_fetched;
-      kind_stored   <= kind_read;
+      kind_held     <= kind_read;
+      kind_stored   <= kind_held;
       kind_gathered <= kind_stored;
       arrive_kind   <= kind_gathered;
       staged_kind   <= arrive_kind;
@@ -581,14 +584,14 @@ module tm_link_mux
   // The FIFOs may be fenced once we are idle, so idle waits until the last fetch has left
   // the FIFO's own registers.
   logic       fetching;
-  logic [2:0] fetch_trail;
+  logic [3:0] fetch_trail;
 
   assign fetching = (state == PICK && pick_found && !hold) || state == PEEK || state == DROP ||
                     (state == SEND && fetch_now);
 
   always_ff @(posedge clk or posedge fence) begin
     if (fence) fetch_trail <= '0;
-    else       fetch_trail <= {fetch_trail[1:0], fetching};
+    else       fetch_trail <= {fetch_trail[2:0], fetching};
   end
 
   assign idle = state == PICK && fetch_trail == '0;

@@ -99,9 +99,9 @@ framer then pushes whole words into a 16-word ring in LUT RAM, and a gearbox wit
 window and a byte offset sends three bytes a cycle. A fetch counts against the ring until
 the gearbox takes its word, and fetching stops at 15, so the ring cannot overflow. Its two
 simulation checks were seen to fire on the link mux bench with the fetch limit set to 2
-(ring ran dry in a packet) and to 28 (ring overflow). The last
-payload word waits a cycle while the CRC for each of its four possible byte counts is
-registered, and then goes out merged with the CRC.
+(ring ran dry in a packet) and to 28 (ring overflow). The last payload word waits a cycle
+while the CRC for each of its four possible byte counts is registered, and then goes out
+merged with the CRC.
 
 Each framer FIFO now counts the packets its write side has completed and passes the count
 to its read side in gray code, instead of the word pointer. The read side keeps two
@@ -111,11 +111,12 @@ fetch, advance and done next to its block RAM, and its read word is zero except 
 a fetched word shows, so the 32 words are gathered by an OR tree in two registered stages.
 The round-robin choice takes five register stages (channels after the current one and all
 channels, any and lowest index per group of four, first group, one-hot result, then the
-channel number and its deficit), which PICK can afford because it comes at least eight
-cycles after the current channel changed. Both CRCs are written as parity taps computed at elaboration,
-because the bytewise loop gave eight-level chains, and the data half of the CRC-32 step is
-registered a cycle ahead so the loop through `payload_crc` only folds its own 32 bits. The
-write side of each FIFO registers its full flag, which errs on the full side by one cycle.
+channel number and its deficit), which PICK can afford because it comes at least nine
+cycles after the current channel changed. Both CRCs are written as parity taps computed at
+elaboration, because the bytewise loop gave eight-level chains, and the data half of the
+CRC-32 step is registered a cycle ahead so the loop through `payload_crc` only folds its
+own 32 bits. The write side of each FIFO registers its full flag, which errs on the full
+side by one cycle.
 
 | Step | `egress_clk` seeds 1, 2, 3 (MHz) | `sys_clk` | `sched_clk` | LUT4 | FF |
 |---|---|---|---|---|---|
@@ -125,16 +126,19 @@ write side of each FIFO registers its full flag, which errs on the full side by 
 | header CRC-16 as parity taps | 162.4, 151.1, 162.0 | 189.1, 180.5, 183.8 | 134.7, 129.6, 142.9 | 4,671 | 6,805 |
 | FIFO controls registered at the block RAM, CRC data half a cycle ahead | 170.8, 171.5, 159.9 | 194.6, 190.7, 187.4 | 137.6, 131.0, 139.3 | 4,686 | 7,067 |
 | ring head word in a register | 177.9, 176.7, 174.3 (seed 4 162.6) | 174.5, 171.8, 197.6 (178.9) | 121.6, 130.6, 127.6 (136.2) | 4,689 | 7,100 |
+| second register beside each block RAM | 175.7, 166.7, 180.3 (176.4) | 181.8, 193.3, 191.8 (176.0) | 134.8, 141.7, 142.9 (136.7) | 4,701 | 8,257 |
 
-Every run has 32 DP16KD. The LUT4 column excludes the carry cells (912 before, 1,264 after)
+Seed 4 was run for the last two steps only and is shown in parentheses. Every run has
+32 DP16KD. The LUT4 column excludes the carry cells (912 before, 1,264 after)
 and the LUT RAM (144 and 152 `TRELLIS_DPR16X4`).
 
 ### Where it stands
 
-After the last step every seed's `egress_clk` path is the same one, from a framer block RAM
-to the register beside it. The DP16KD is used without its output register, and its clock to
-output alone takes 4.1 to 4.3 ns. On seeds 1 to 3 the path is 5.6 ns, and on seed 4 the
-placer put the register 35 columns away from its RAM:
+After the head register every seed's `egress_clk` path was the same one, from a framer block
+RAM to the register beside it. The DP16KD is used without its output register, and its clock
+to output alone takes 4.1 to 4.3 ns. On seeds 1 to 3 the path was 5.6 ns, and on seed 4 the
+placer put the register 35 columns away from its RAM, because the register also fed the
+gathering tree:
 
 ```
 Info:   clk-to-q  4.26  4.26 Source g_framer[9].u_fifo.u_ram.mem.0.0.DOB5
@@ -142,24 +146,28 @@ Info:    routing  1.89  6.15 Net g_framer[9].u_fifo.ram_word[23] (105,46) -> (70
 ERROR: Max frequency for clock 'egress_clk': 162.60 MHz (FAIL at 165.02 MHz)
 ```
 
-The next step would be the block RAM's own output register, which the common dual-clock RAM
-does not infer. Before the head register, the path of seeds 1 and 2 ran from the ring
-pointers through the compare that says the ring holds a word and the pop into the fetch
-counter (2.2 ns logic, 3.6 ns routing), and seed 3 ended in the write side of the departures
-FIFO, the common `tm_async_fifo`, from its read pointer synchronizer into the write enable
-of its LUT RAM (2.03 ns logic, 4.23 ns routing).
+The block RAM word now goes into a register with no other load, which stays within 1.5 ns of
+the RAM, and the gated register behind it feeds the tree. The head word takes six cycles
+and the multiplexer nine per packet on choice and head check. All four seeds meet 165 MHz.
+Seed 2 is now limited by the CHECK decision (credit compare into the state and the frame
+registers, 16 cells, 1.90 ns logic, 4.10 ns routing), seeds 1 and 3 by the block RAM to its
+register (5.5 to 5.7 ns), and seed 4 by the write side of the departures FIFO, the common
+`tm_async_fifo`, from its read pointer synchronizer into its LUT RAM write enable (2.03 ns
+logic, 3.64 ns routing). The next step on the RAM path would be the DP16KD output register,
+which the common dual-clock RAM does not infer.
 
 The static placer is not repeatable here. The same netlist on seed 3 gave 159.9 MHz in one
 run and 153.9 MHz in another, which differed from the first iterations of the placer on, so
 a single figure per seed is only a sample.
 
-`sys_clk` stays above 171 MHz and `sched_clk` above 121 MHz on all four seeds. The
+`sys_clk` stays above 175 MHz and `sched_clk` above 134 MHz on all four seeds. The
 `sched_clk` paths are in the channel pipeline (the dispatch queue count into its room flag,
-and the stage 0 read of the toggle bits), which alone reaches above 145 MHz.
+and the stage 0 read of the toggle bits), which alone reaches above 145 MHz. Across the
+last two steps `sched_clk` moved between 121.6 and 142.9 MHz with no change to its logic.
 
-The multiplexer spends eight cycles per packet on choice and head check, so a 60-byte frame
-takes 26 cycles in and 24 out, while the full egress rate of 1.92 Gb/s in 60-byte frames
-leaves 31 cycles per packet. The unit tests, the top-level CI set and the four-state run
-pass on the new link path. We have not checked hold time or run the full chip with the new
-multiplexer, and the crossing list is not regenerated. It will show a gray bus per framer
-for the packet count in place of the write pointer.
+With nine cycles per packet on choice and head check, a 60-byte frame takes 27 cycles in
+and 24 out, while the full egress rate of 1.92 Gb/s in 60-byte frames leaves 31 cycles per
+packet. The unit tests, the top-level CI set and the four-state run pass on the new link
+path. We have not checked hold time or run the full chip with the new multiplexer, and the
+generated crossing list still shows the framer write pointer, which the packet count has
+replaced.
