@@ -424,16 +424,21 @@ module tm_sched
     if (rst) p4_op.valid <= 1'b0;
   end
 
-  // Stage 4: take the winner
+  // Stage 4: take the winner. The flow tables are addressed from here, a cycle ahead of the
+  // read stage, because their output is registered.
   op_t   rd_op;
   pick_t rd_pick;
+  logic [FLOW_INDEX_BITS-1:0] p4_flow;
+
+  assign p4_flow = (p4_op.kind == OP_PICK)
+                   ? {p4_op.group, p4_narrow_wins ? p4_narrow.member : p4_wide.member} : p4_op.flow;
 
   always_ff @(posedge clk) begin
     rd_op <= p4_op;
     rd_pick.found <= p4_narrow.valid || p4_wide.valid;
     if (p4_op.kind == OP_PICK) begin
       rd_op.has_flow <= p4_narrow.valid || p4_wide.valid;
-      rd_op.flow     <= {p4_op.group, p4_narrow_wins ? p4_narrow.member : p4_wide.member};
+      rd_op.flow     <= p4_flow;
       rd_op.set      <= p4_narrow_wins ? {1'b0, p4_op.channel[1:0]} : 3'(WIDE_SET);
     end
     rd_pick.set   <= p4_narrow_wins ? {1'b0, p4_op.channel[1:0]} : 3'(WIDE_SET);
@@ -451,30 +456,33 @@ module tm_sched
   pick_t        ex_pick;
 
   tm_sched_ram #(
-    .WIDTH ($bits(queue_state_t)),
-    .DEPTH (CORE_FLOWS)
+    .WIDTH      ($bits(queue_state_t)),
+    .DEPTH      (CORE_FLOWS),
+    .OUTPUT_REG (1'b1)
   ) queue_table (
     .clk     (clk),
     .wr_en   (sweep_active || queue_write),
     .wr_addr (sweep_active ? sweep_addr : wb_op.flow),
     .wr_data (sweep_active ? '0 : wb_state.status),
-    .rd_addr (rd_op.flow),
+    .rd_addr (p4_flow),
     .rd_data (queue_read)
   );
 
   tm_sched_ram #(
-    .WIDTH ($bits(flow_config_t)),
-    .DEPTH (CORE_FLOWS)
+    .WIDTH      ($bits(flow_config_t)),
+    .DEPTH      (CORE_FLOWS),
+    .OUTPUT_REG (1'b1)
   ) config_table (
     .clk     (clk),
     .wr_en   ((sweep_active && sweep_config) || config_write),
     .wr_addr ((sweep_active && sweep_config) ? sweep_addr : wb_op.flow),
     .wr_data ((sweep_active && sweep_config) ? '0 : wb_state.settings),
-    .rd_addr (rd_op.flow),
+    .rd_addr (p4_flow),
     .rd_data (config_read)
   );
 
-  // Read stage: note which operation ahead touches the same flow
+  // Read stage: note which operation ahead touches the same flow. The one in write-back
+  // writes the tables after they were read, so its state is kept for the data stage.
   logic [BUSY_BITS-1:0] wb_busy;
   logic [TAG_BITS-1:0]  wb_pick_clock;
   clock_row_t           wb_pick_effective;
@@ -482,6 +490,8 @@ module tm_sched
   op_t   dt_op;
   pick_t dt_pick;
   logic  dt_patch;
+  logic  dt_late_patch;
+  flow_state_t dt_late_state;
 
   // The group registers are read here too. A pick of the same group two operations ahead
   // writes them in this cycle, and the data stage takes its values from write-back instead.
@@ -498,6 +508,8 @@ module tm_sched
     dt_op          <= rd_op;
     dt_pick        <= rd_pick;
     dt_patch       <= rd_op.has_flow && ex_op.valid && ex_op.has_flow && rd_op.flow == ex_op.flow;
+    dt_late_patch  <= rd_op.has_flow && wb_op.valid && wb_op.has_flow && rd_op.flow == wb_op.flow;
+    dt_late_state  <= wb_state;
     dt_clocks      <= clock_rows[rd_op.group];
     dt_offsets     <= offset_rows[rd_op.group];
     dt_effective   <= effective_rows[rd_op.group];
@@ -538,7 +550,9 @@ module tm_sched
   always_ff @(posedge clk) begin
     ex_op             <= dt_op;
     ex_pick           <= dt_pick;
-    ex_state          <= dt_patch ? wb_state : {queue_read, config_read};
+    if (dt_patch) ex_state <= wb_state;
+    else if (dt_late_patch) ex_state <= dt_late_state;
+    else ex_state <= {queue_read, config_read};
     ex_clocks         <= dt_clocks;
     ex_offsets        <= dt_offsets;
     ex_effective      <= dt_effective;

@@ -2,7 +2,8 @@
 module tm_sched_ram #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
-  parameter int ADDR_BITS = $clog2(DEPTH)
+  parameter int ADDR_BITS = $clog2(DEPTH),
+  parameter bit OUTPUT_REG = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 wr_en,
@@ -34,5 +35,21 @@ module tm_sched_ram #(
     bypass_data <= wr_data;
   end
 
-  assign rd_data = bypass ? bypass_data : stored;
+  // With OUTPUT_REG the data arrives a cycle later. A write in the cycle after the read is
+  // not returned, so the user must patch it.
+  if (OUTPUT_REG) begin : registered
+    logic [WIDTH-1:0] held;
+    logic             held_bypass;
+    logic [WIDTH-1:0] held_bypass_data;
+
+    always_ff @(posedge clk) begin
+      held             <= stored;
+      held_bypass      <= bypass;
+      held_bypass_data <= bypass_data;
+    end
+
+    assign rd_data = held_bypass ? held_bypass_data : held;
+  end else begin : direct
+    assign rd_data = bypass ? bypass_data : stored;
+  end
 endmodule
