@@ -5,12 +5,12 @@
 `sched_clk`. The command was
 
 ```
-rtl/core/sched/ooc/run.sh A|B tm_sched|tm_sched_sorter
+rtl/core/sched/ooc/run.sh A|B tm_sched|tm_sched_sorter "1 2 3"
 ```
 
-which runs `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package CABGA554 --speed 8
---out-of-context --placer static --freq 120 --seed 1`. Every run below is seed 1 and variant A
-unless it says otherwise. LUTs are the TRELLIS_COMB count that nextpnr reports.
+which runs `synth_ecp5 -nowidelut` once and then `nextpnr-ecp5 --85k --package CABGA554 --speed 8
+--out-of-context --placer static --freq 120 --seed N` for each seed side by side. Runs 1 to 10
+are seed 1 and variant A unless they say otherwise. From run 11 on, seeds 1 to 3 were run. LUTs are the TRELLIS_COMB count that nextpnr reports.
 
 ## Runs and fixes
 
@@ -56,12 +56,63 @@ run 8, and runs 2 to 7 each found another path.
 | 7 | A: lift of an idle set into the enables of the offset registers. B: choice of the saved length in front of the multiplier | register the lift a stage before it writes, choose the saved length in the data stage |
 | 8 | A: the forwarding loop, from the forwarded tag through the start tag subtractor. B: flow table output into the test for the last packet | B: make that test in the execute stage (run 9). A and B: form the start tag from the stored and from the forwarded tag, and select after the subtractor (run 10) |
 | 9 | B: the forwarding loop, as in run 8 of A | see run 8 |
-| 10 | A: forwarded pending and count bits into the busy count of the set. B: flow table output (4,096 entries over several block RAMs and an output mux) into the data stage register | not done |
+| 10 | A: forwarded pending and count bits into the busy count of the set. B: flow table output (4,096 entries over several block RAMs and an output mux) into the data stage register | decode the busy count step in the data stage (run 11), register the flow table output (runs 12 and 13) |
 
 Storing `head * iw` added 27 bits to every flow entry, which is three block RAMs in variant A
 and seven in variant B. The narrow and wide keys of a pick are also compared one stage before
 the winner is taken (from run 7 of B and run 8 of A), because that compare was the worst path
 of variant B in run 6.
+
+## Runs 11 to 13
+
+Run 11 took the busy count off the forwarded state. The execute stage used to build the whole
+next queue state, test its pending and nonempty bits and only then add to the busy count, which
+fans out to the busy registers of every set (run 10 of A, 2.4 ns logic and 7.2 ns routing).
+
+```
+Info:   clk-to-q  0.40  0.40 Source wb_state_TRELLIS_FF_Q_15.Q
+Info:      logic  0.33  8.17 Source next_busy_CCU2C_S1$CCU2_COMB0.F
+Info:    routing  1.40  9.57 Net next_busy[4] (23,37) -> (26,44)
+```
+
+The step of the count depends only on the kind of operation, its `aux` and the two state bits,
+so the data stage now decodes an up and a down bit for each of the four values of the pending
+and nonempty bits. The execute stage selects them with the forwarded bits and adds one, zero or
+minus one. In variant B the worst path of seed 1 then went back to the flow table output, and
+on seeds 2 and 3 it was the forwarding loop and a sorter root.
+
+```
+Info:   clk-to-q  4.26  4.26 Source queue_table.memory.mem.0.12.DOB2      (run 11, B, seed 1)
+Info:                          Sink ex_state_TRELLIS_FF_Q_22.DI
+Info: 4.98 ns logic, 4.22 ns routing
+```
+
+Run 12 registered the output of the flow tables (`OUTPUT_REG` of `tm_sched_ram`) and gave the
+data one more stage. The operation three ahead then writes back after the read, so its state is
+kept a cycle and the data stage takes it when no newer write matches (a second patch beside the
+one from write-back). The pick hold and the gap after a configuration write grew by one cycle
+each. Every unit trace matched the model, and removing the second patch made forwarding case 3
+of the unit testbench fail (`flow 1596 picked with length 400, head is 300`). The CI set did
+not pass, though. `overtake_credit_loss` saw no overtake (`overtakes 0`), because its frames
+are timed so that a pick lands just before a credit loss, and one more cycle of pick latency
+moves it out of that window. Run 12 was dropped and its place and route was stopped
+before it finished.
+
+Run 13 keeps the registered output and the second patch but addresses the tables a cycle
+earlier, from the winner select of stage 4 instead of the read stage register. The address is
+two LUT levels from flip-flops, the data reach the data stage in the same cycle as before, and
+no latency at the ports changes. The second patch now compares the read stage with the
+operation in write-back. The unit traces are cycle for cycle those of run 11, every trace
+matched the model and the CI set passed (19 passed, 0 failed). Without the second patch,
+forwarding case 3 fails here too.
+
+The maximum frequency in MHz for each seed is given below.
+
+| Seed | A before | A after 11 | A after 13 | B before | B after 11 | B after 13 |
+|---|---|---|---|---|---|---|
+| 1 | 104.45 | 103.10 | not finished | 112.01 | 108.62 | not finished |
+| 2 | 93.11 | not finished | not finished | 99.33 | 111.87 | not finished |
+| 3 | 95.30 | 95.33 | not finished | 109.81 | 115.81 | not finished |
 
 ## Results
 
@@ -84,6 +135,8 @@ of variant B in run 6.
 | 9 | `tm_sched` B | 118.65 | 12,583 | 8,981 | 64 | 1 |
 | 10 | `tm_sched` A | 104.45 | 16,579 | 11,551 | 39 | 1 |
 | 10 | `tm_sched` B | 112.01 | 12,713 | 8,981 | 64 | 1 |
+| 11 | `tm_sched` A, seed 1 | 103.10 | 16,619 | 11,554 | 39 | 1 |
+| 11 | `tm_sched` B, seed 1 | 108.62 | 12,718 | 8,984 | 64 | 1 |
 
 Runs 2 to 6 moved between 89 and 95 MHz because each fix exposed the next path of about the
 same length. Run 1 of `tm_sched` still contained the first sorter. Variant B went from 118.65 to
@@ -97,13 +150,23 @@ ERROR: Max frequency for clock 'clk': 112.01 MHz (FAIL at 120.00 MHz)   (run 10,
 
 ## Not met and not checked
 
-The member sorter meets 120 MHz in both variants. The whole unit does not. At the last commit
-it reaches 104.45 MHz in variant A and 112.01 MHz in variant B, above the 90 MHz of `sched_clk`
-but short of the 120 MHz target. The forwarding loop was the worst path in runs 1, 8 and 9 and
-was shortened each time (configuration out of the loop with single-entry forwarding, then the
-start tag formed for both tags). Two fixes are open. The busy count update can take a delta per
-operation kind that is decoded in the data stage, and the flow table output can be registered in
-the block RAM, which adds a stage and a second patch from write-back.
+The member sorter meets 120 MHz in both variants. The whole unit does not, and seeds 1 to 3
+show a wide spread for one netlist (93 to 104 MHz in A and 99 to 112 MHz in B before run 11), so
+a single seed says little about a fix. Every figure is above the 90 MHz of `sched_clk` but short
+of the 120 MHz target.
 
-Only seed 1 was run. The figures are for the unit alone, out of context, with every port
-unplaced, so the paths into the channel pipeline and the shell boundary are not timed here.
+After run 11 the worst paths are spread over several causes: the issue control into the pick
+hold counters (`sweep_active` into the reset of `hold`, 7.2 ns routing, A seed 1), the forwarding
+loop into `wb_state` (B seed 2), a sorter root taken from the last tree level (B seed 3) and the
+flow table output, which run 13 removes. The hold counters would be the next fix. They can be
+loaded from the registered operation a cycle after issue, provided the candidate check still
+keeps a pick of that group out in the cycle in between.
+
+Run 13 was committed on the unit testbench and the CI set. Its place and route ran on a
+heavily loaded machine and no seed had finished routing at the time of this record, so its gain is not measured. The sorter roots were the worst path of A seed 3
+after run 11 as well (`sorter.tree_level[7].last_write_hit` into `sorter.roots`, 8.5 ns of
+routing). A register stage on the roots between the sorter and stage 1 would take that path, at one more cycle of pick hold.
+
+The figures are for the unit alone, out of context, with every port unplaced, so the paths into
+the channel pipeline and the shell boundary are not timed here. The unit testbench has no case
+for the operation four ahead, which the write-through of `tm_sched_ram` returns.
