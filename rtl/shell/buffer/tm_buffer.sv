@@ -351,14 +351,13 @@ module tm_buffer
 
   logic [1:0][13:0] fresh_next;
   logic [1:0]       fresh_left;
-  logic [1:0][13:0] linked_count;
   logic [1:0]       linked_any;
   logic [1:0][13:0] free_head, free_tail;
   logic [14:0]      free_total;
 
   logic [1:0]  chip_has_free;
   logic        alloc_chip;
-  logic        end_pick, start_pick;
+  logic        end_pick, start_pick, issue_port;
   logic        release_any;
   logic [13:0] freed;
   logic [2:0]  release_choice;
@@ -378,26 +377,37 @@ module tm_buffer
 
   assign end_pick    = port_end_req[port_turn] ? port_turn : !port_turn;
   assign start_pick  = port_start_req[port_turn] ? port_turn : !port_turn;
+  logic idle, clear_wanted, take_clear, take_release, take_discard;
+
   // The release to serve next is chosen a cycle ahead from what the held registers will hold,
-  // so the engine's own choice and the free list update wait on no priority logic.
-  logic [2:0]       release_next;
+  // so the engine's own choice and the free list update wait on no priority logic. Both
+  // outcomes of this cycle's choice are prepared, and the choice only selects one.
+  logic [2:0]       kept_next, used_next;
   logic [2:0][13:0] release_next_desc;
-  logic [13:0]      freed_next;
+  logic [13:0]      kept_freed, used_freed;
 
   assign release_any = |release_held;
 
   always_comb begin
-    release_next = (release_held & ~release_used) | release_taken;
+    kept_next = release_held | release_taken;
+    used_next = (release_held & ~release_choice) | release_taken;
     for (int source = 0; source < 3; source++) begin
       release_next_desc[source] = release_taken[source] ? release_offer_desc[source] : release_held_desc[source];
     end
-    freed_next = release_next[0] ? release_next_desc[0] :
-                 release_next[1] ? release_next_desc[1] : release_next_desc[2];
+    kept_freed = kept_next[0] ? release_next_desc[0] :
+                 kept_next[1] ? release_next_desc[1] : release_next_desc[2];
+    used_freed = used_next[0] ? release_next_desc[0] :
+                 used_next[1] ? release_next_desc[1] : release_next_desc[2];
   end
 
   always_ff @(posedge sys_clk) begin
-    release_choice <= release_next & ~(release_next << 1) & ~(release_next << 2);
-    freed          <= freed_next;
+    if (take_release) begin
+      release_choice <= used_next & ~(used_next << 1) & ~(used_next << 2);
+      freed          <= used_freed;
+    end else begin
+      release_choice <= kept_next & ~(kept_next << 1) & ~(kept_next << 2);
+      freed          <= kept_freed;
+    end
   end
   assign freed_chip  = freed[0];
   // Room flags are registered to keep the choice of the next step short. They lag by one cycle,
@@ -478,8 +488,8 @@ module tm_buffer
   always_comb begin
     case (pick_q)
       PICK_DISPATCH: issue_flow = disp_head_q.flow;
-      PICK_END:      issue_flow = port_end_flow[end_pick];
-      PICK_START:    issue_flow = port_start_flow[start_pick];
+      PICK_END:      issue_flow = port_end_flow[issue_port];
+      PICK_START:    issue_flow = port_start_flow[issue_port];
       default:       issue_flow = walk_flow;
     endcase
   end
@@ -487,8 +497,6 @@ module tm_buffer
   // Choice of the next operation, in order of priority: clear, release, discard, dispatch, end
   // of frame, start of frame, walk. The first three are single cycles and decoded apart, so that
   // their updates do not wait on the rest.
-  logic idle, clear_wanted, take_clear, take_release, take_discard;
-
   assign idle         = state == E_IDLE;
   assign clear_wanted = clear_pending && !core_down && ev_room_q;
   assign take_clear   = idle && clear_wanted;
@@ -560,8 +568,6 @@ module tm_buffer
     ev_push_d = 1'b0;
     ev_word_d = make_event(EV_CLEAR, 12'd0, 11'd0, 14'd0);
 
-    port_start_done     = '0;
-    port_end_done       = '0;
     grant_admitted      = 1'b0;
     grant_desc          = fresh_left[op_chip] ? {chip_fresh, op_chip} : chip_free_head;
     grant_reason        = DROP_NO_FLOW;
@@ -605,11 +611,10 @@ module tm_buffer
         case (pick_q)
           PICK_DISPATCH: disp_fifo_pop = 1'b1;
           PICK_END: begin
-            if (!port_end_good[end_pick]) begin
+            if (!port_end_good[issue_port]) begin
               ev_push_d = !ev_discard;
-              ev_word_d = make_event(EV_DROP, port_end_flow[end_pick], port_end_len[end_pick],
-                                     14'(port_end_reason[end_pick]));
-              port_end_done[end_pick] = 1'b1;
+              ev_word_d = make_event(EV_DROP, port_end_flow[issue_port], port_end_len[issue_port],
+                                     14'(port_end_reason[issue_port]));
             end
           end
           default: ;
@@ -630,7 +635,6 @@ module tm_buffer
       E_GRANT: begin
         grant_admitted = verdict_admit_q;
         grant_reason   = verdict_reason_q;
-        port_start_done[op_port] = 1'b1;
       end
 
       E_LINK: begin
@@ -643,7 +647,6 @@ module tm_buffer
         end
         ev_push_d = !ev_discard && !ev_flow_hidden;
         ev_word_d = make_event(EV_ARRIVAL, op_flow, op_len, 14'd0);
-        port_end_done[op_port] = 1'b1;
       end
 
       // The head is read even for an empty queue, and a reply word is formed whether it is sent
@@ -693,6 +696,7 @@ module tm_buffer
       state         <= E_INIT;
       resume        <= E_IDLE;
       pick_q        <= PICK_NONE;
+      issue_port    <= 1'b0;
       op_dispatch   <= 1'b0;
       init_flow     <= '0;
       clear_pending <= 1'b1;
@@ -718,11 +722,12 @@ module tm_buffer
         end
 
         // Clears, releases and discards are done in the cycle they are chosen. Any other choice
-        // is registered and carried out in the next step, so that only the step register waits
-        // on the priority logic. Every condition it was made on still holds then, except that
-        // the core may have gone down, which is handled below as usual.
+        // is registered with its port and carried out in the next step, so that only the step
+        // register waits on the priority logic. Every condition it was made on still holds
+        // then, except that the core may have gone down, which is handled below as usual.
         E_IDLE: begin
           pick_q      <= pick;
+          issue_port  <= (pick == PICK_START) ? start_pick : end_pick;
           op_dispatch <= 1'b0;
           if (pick != PICK_NONE) state <= E_ISSUE;
 
@@ -748,18 +753,18 @@ module tm_buffer
             end
 
             PICK_END: begin
-              op_port   <= end_pick;
-              op_desc   <= port_end_desc[end_pick];
-              op_len    <= port_end_len[end_pick];
-              port_turn <= !end_pick;
+              op_port   <= issue_port;
+              op_desc   <= port_end_desc[issue_port];
+              op_len    <= port_end_len[issue_port];
+              port_turn <= !issue_port;
               resume    <= E_LINK;
-              if (!port_end_good[end_pick]) state <= E_IDLE;
+              if (!port_end_good[issue_port]) state <= E_IDLE;
             end
 
             PICK_START: begin
-              op_port   <= start_pick;
+              op_port   <= issue_port;
               op_chip   <= alloc_chip;
-              port_turn <= !start_pick;
+              port_turn <= !issue_port;
               resume    <= E_START;
             end
 
@@ -830,8 +835,21 @@ module tm_buffer
     end
   end
 
+  // The ports' done strobes are registered from the step before, which always leads to the
+  // step that answers the port.
+  always_ff @(posedge sys_clk) begin
+    port_start_done <= '0;
+    port_end_done   <= '0;
+    if (!sys_rst) begin
+      if (state == E_START) port_start_done[op_port] <= 1'b1;
+      if (state == E_WAIT && resume == E_LINK) port_end_done[op_port] <= 1'b1;
+      if (pick == PICK_END && !port_end_good[end_pick]) port_end_done[end_pick] <= 1'b1;
+    end
+  end
+
   // Free lists. A descriptor of each chip is taken from the fresh range first and then from
-  // the chip's linked list, and a release links it at that list's tail.
+  // the chip's linked list, and a release links it at that list's tail. A list holding one
+  // descriptor has its head equal to its tail, so no count is kept.
   logic grant_now;
 
   assign grant_now = state == E_GRANT && verdict_admit_q;
@@ -841,7 +859,6 @@ module tm_buffer
       alloc_turn   <= 1'b0;
       fresh_next   <= '0;
       fresh_left   <= '1;
-      linked_count <= '0;
       linked_any   <= '0;
       free_head    <= '0;
       free_tail    <= '0;
@@ -854,9 +871,8 @@ module tm_buffer
       for (int chip = 0; chip < 2; chip++) begin
         if (take_release && freed_chip == 1'(chip)) begin
           if (!linked_any[chip]) free_head[chip] <= freed;
-          free_tail[chip]    <= freed;
-          linked_count[chip] <= linked_count[chip] + 1'b1;
-          linked_any[chip]   <= 1'b1;
+          free_tail[chip]  <= freed;
+          linked_any[chip] <= 1'b1;
         end
 
         if (grant_now && op_chip == 1'(chip)) begin
@@ -864,9 +880,8 @@ module tm_buffer
             fresh_next[chip] <= fresh_next[chip] + 1'b1;
             fresh_left[chip] <= fresh_next[chip] != 14'(CHIP_DESC - 1);
           end else begin
-            free_head[chip]    <= next_q;
-            linked_count[chip] <= linked_count[chip] - 1'b1;
-            linked_any[chip]   <= linked_count[chip] != 14'd1;
+            free_head[chip]  <= next_q;
+            linked_any[chip] <= free_head[chip] != free_tail[chip];
           end
         end
       end
@@ -885,7 +900,7 @@ module tm_buffer
   logic [1:0]       chip_ready;
 
   for (genvar chip = 0; chip < 2; chip++) begin : g_read_fifo
-    tm_bram_fifo #(.WIDTH(32), .DEPTH(512)) u_read_data (
+    tm_bram_fifo #(.WIDTH(32), .DEPTH(512), .OUTPUT_REG(1'b1)) u_read_data (
       .clk       (sys_clk),
       .rst       (sys_rst),
       .push      (chip_rd_data_valid[chip]),

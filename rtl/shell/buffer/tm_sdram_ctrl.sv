@@ -284,7 +284,7 @@ module tm_sdram_ctrl
   // is already a long path. They are a cycle old, so no continuation follows a fresh one.
   logic write_may_continue, read_may_continue, continued;
 
-  assign same_lane_cmd    = lane_cmd[op_lane];
+  assign same_lane_cmd    = lane_head_q[op_lane];
   assign left_after_chunk = read_left;
   assign following_chunk  = (left_after_chunk >= 9'(CHUNK_WORDS)) ? 7'(CHUNK_WORDS) : left_after_chunk[6:0];
 
@@ -297,8 +297,8 @@ module tm_sdram_ctrl
     end else begin
       beat               <= state == S_BURST && since_active >= 4'(T_RCD - 2) &&
                             !(last_beat && !continue_write && !continue_read);
-      write_may_continue <= op_write && !lane_cmd_empty[op_lane] && same_lane_cmd.desc == op_desc &&
-                            same_lane_cmd.count != '0 && !same_lane_cmd.release_slot && !refresh_due;
+      write_may_continue <= op_write && lane_ready_q[op_lane] && same_lane_cmd.desc == op_desc &&
+                            !lane_bare_q[op_lane] && !same_lane_cmd.release_slot && !refresh_due;
       read_may_continue  <= !op_write && read_active && left_after_chunk != '0 && !writes_waiting &&
                             !refresh_due && read_room;
       continued          <= last_beat && (continue_write || continue_read);
