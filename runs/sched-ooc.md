@@ -10,7 +10,8 @@ rtl/core/sched/ooc/run.sh A|B tm_sched|tm_sched_sorter "1 2 3"
 
 which runs `synth_ecp5 -nowidelut` once and then `nextpnr-ecp5 --85k --package CABGA554 --speed 8
 --out-of-context --placer static --freq 120 --seed N` for each seed side by side. Runs 1 to 10
-are seed 1 and variant A unless they say otherwise. From run 11 on, seeds 1 to 3 were run. LUTs are the TRELLIS_COMB count that nextpnr reports.
+are seed 1 and variant A unless they say otherwise, and from run 11 on seeds 1 to 3 were run.
+LUTs are the TRELLIS_COMB count that nextpnr reports.
 
 ## Runs and fixes
 
@@ -109,10 +110,10 @@ forwarding case 3 fails here too.
 In variant B the flow table output left the worst path on every seed, and the slowest seed
 rose from 99.33 to 108.74 MHz. The worst paths of B are now the forwarding loop (from
 `ex_flow_clock` and `ex_clock_forward` into `wb_state`, seeds 1 and 2) and the issue control
-into the pick hold counters (seed 3). In variant A only seed 3 finished, at 88.20 MHz, with the
-lag clamp of a pick into the effective clocks of another group as its worst path (8.7 ns of
-routing). That path is the same cause as in seed 3 before run 11, so we read it as placement
-spread and not as a loss from run 13, but with one seed this is not shown.
+into the pick hold counters (seed 3). In variant A every seed now ends on the lag clamp of a
+pick into the offset or effective registers of the sets (7 to 8.7 ns of routing), which was
+also the worst path of seed 3 before run 11. The range of A moved from 93.11-104.45 to
+88.20-105.69 MHz, so run 13 gained nothing measurable in A and the spread is placement.
 
 ```
 Info:   clk-to-q  0.40  0.40 Source ex_flow_clock_TRELLIS_FF_Q_7.Q    (run 13, B, seed 1)
@@ -127,8 +128,8 @@ The maximum frequency in MHz for each seed is given below.
 
 | Seed | A before | A after 11 | A after 13 | B before | B after 11 | B after 13 |
 |---|---|---|---|---|---|---|
-| 1 | 104.45 | 103.10 | not finished | 112.01 | 108.62 | 112.02 |
-| 2 | 93.11 | not finished | not finished | 99.33 | 111.87 | 108.74 |
+| 1 | 104.45 | 103.10 | 95.84 | 112.01 | 108.62 | 112.02 |
+| 2 | 93.11 | 96.98 | 105.69 | 99.33 | 111.87 | 108.74 |
 | 3 | 95.30 | 95.33 | 88.20 | 109.81 | 115.81 | 114.08 |
 
 ## Results
@@ -154,7 +155,7 @@ The maximum frequency in MHz for each seed is given below.
 | 10 | `tm_sched` B | 112.01 | 12,713 | 8,981 | 64 | 1 |
 | 11 | `tm_sched` A, seed 1 | 103.10 | 16,619 | 11,554 | 39 | 1 |
 | 11 | `tm_sched` B, seed 1 | 108.62 | 12,718 | 8,984 | 64 | 1 |
-| 13 | `tm_sched` A, seed 3 | 88.20 | 16,760 | 11,822 | 39 | 1 |
+| 13 | `tm_sched` A, seed 2 | 105.69 | 16,760 | 11,822 | 39 | 1 |
 | 13 | `tm_sched` B, seed 1 | 112.02 | 12,896 | 9,253 | 64 | 1 |
 
 Runs 2 to 6 moved between 89 and 95 MHz because each fix exposed the next path of about the
@@ -170,30 +171,31 @@ ERROR: Max frequency for clock 'clk': 112.01 MHz (FAIL at 120.00 MHz)   (run 10,
 ## Not met and not checked
 
 The member sorter meets 120 MHz in both variants. The whole unit does not. At the last commit
-variant B reaches 108.74 to 114.08 MHz over seeds 1 to 3, and variant A 88.20 MHz on seed 3, the
-only seed of A that finished. That figure is below the 90 MHz of `sched_clk` even out of
-context. Seeds 1 to 3 of one netlist spread by about 10 MHz (93 to 104 MHz in A and 99 to
+variant B reaches 108.74 to 114.08 MHz over seeds 1 to 3 and variant A 88.20 to 105.69 MHz.
+Seed 3 of A is below the 90 MHz of `sched_clk` even out of context. Seeds 1 to 3 of one netlist spread by about 10 MHz (93 to 104 MHz in A and 99 to
 112 MHz in B before run 11), so a single seed says little about a fix.
 
 The worst paths now have several causes, each worth a few MHz:
 
 * the lag clamp of a pick into the offset and effective registers of every set (A seed 3
-  before run 11 and after run 13), whose routing to the group registers dominates,
+  before run 11 and every seed of A after run 13), whose routing to the group registers
+  dominates,
 * the issue control into the pick hold counters (`sweep_active` or `config_gap` into the reset
   of `hold`, A seed 1 after run 11 and B seed 3 after run 13),
 * the forwarding loop into `wb_state` (B seeds 1 and 2 after run 13),
 * a sorter root taken from the last tree level (B seed 2 before run 11, A and B seed 3 after
   run 11, up to 8.5 ns of routing).
 
-The hold counters would be the next fix. They can be loaded from the registered operation a
+The lag clamp is the next fix for A. Its compare can be made in the data stage for the sets
+that the pick does not change, leaving only the pick's own set in the execute stage. The hold
+counters come next. They can be loaded from the registered operation a
 cycle after issue, provided the candidate check still keeps a pick of that group out in the
 cycle in between. A register stage on the roots between the sorter and stage 1 would take the
 sorter path, at one more cycle of pick hold, which the CI timing case `overtake_credit_loss`
 does not tolerate as it stands (run 12).
 
-Run 13 was committed on the unit testbench and the CI set. Its place and route ran on a heavily
-loaded machine, and seeds 1 and 2 of variant A (and seed 2 of A after run 11) had not finished
-when this record was written, so they are not measured. The figures are for the unit alone, out
+Run 13 was committed on the unit testbench and the CI set, before its place and route had
+finished. The figures are for the unit alone, out
 of context, with every port unplaced, so the paths into the channel pipeline and the shell
 boundary are not timed here. The unit testbench has no case for the operation four ahead, which
 the write-through of `tm_sched_ram` returns.
