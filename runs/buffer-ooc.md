@@ -1,44 +1,26 @@
 # Buffer manager, out-of-context timing
 
-`tm_buffer` (engine, two ingress ports, merger and both SDRAM controllers) was synthesized and
-placed alone against 165 MHz, which leaves about 30 % over the 125 MHz of `sys_clk`. The command
-was
+`tm_buffer` (engine, two ingress ports, merger and both SDRAM controllers) is synthesized and
+placed alone against 165 MHz, which leaves about 30 % over the 125 MHz of `sys_clk` for what a
+full device takes back. The command is
 
 ```
-tests/unit/buffer/ooc.sh
+tests/unit/buffer/ooc.sh 1 2 3
 ```
 
-which runs `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package CABGA554 --speed 8
---placer static --out-of-context --freq 165 --seed 1`. The two ODDRX1F clock forwarders and the
-DQ tristate buffers are deleted after synthesis and the `syn_useioff` flops stay in the fabric,
-because all of them need a real pad. `sdram_capture_clk` then only clocks the 64 capture flops,
-whose path to the retiming flops is a crossing between related clocks that nextpnr does not time
-here. `sched_clk` runs at 90 MHz in the design.
+which runs `synth_ecp5 -nowidelut` once and then `nextpnr-ecp5 --85k --package CABGA554 --speed 8
+--placer static --out-of-context --freq 165` for each seed side by side. The two ODDRX1F clock
+forwarders and the DQ tristate buffers are deleted after synthesis and the `syn_useioff` flops
+stay in the fabric, because all of them need a real pad. `sdram_capture_clk` then only clocks the
+64 capture flops, whose path to the retiming flops is a crossing between related clocks that
+nextpnr does not time here. `sched_clk` runs at 90 MHz in the design.
 
-## Runs and fixes
+## First version
 
-The first version reached 74 MHz on `sys_clk`.
-
-```
-ERROR: Max frequency for clock   'sys_clk': 73.70 MHz (FAIL at 165.00 MHz)
-```
-
-The queue table output (4.26 ns clock to output) went through the flow limit adder into the
-admission grant and on into the port and its write lane. We registered all three table outputs
-before any logic, which adds a wait step to every engine operation, and read the tables from a
-registered address one step after the choice. The choice of the next step itself then set the
-table address through the gray pointer arithmetic of the dispatch crossing and the fill levels of
-the order queue, so those room flags are now registered and the queues keep one spare entry.
-Table writes and events also leave through a register, and the event crossing keeps four spare
-entries for that.
-
-The admission limits and the other port's open frame are registered next to the grant. In the
-SDRAM controllers the decision to keep a row open at the last beat is made from conditions
-registered a cycle earlier, write beats no longer wait on a data check (a write command is
-queued with or after its last word and reaches its first beat three cycles later), and the small
-FIFOs compare pointers for empty and full instead of subtracting them. Last, each controller
-decides its next access from registered queue heads (a head reads empty for one cycle after its
-pop), and the engine sees the dispatch crossing through a register as well.
+The first version reached 74 MHz on `sys_clk`. The queue table output went through the flow
+limit adder into the admission grant, so all three table outputs were registered before any
+logic, and the room flags, admission limits, table writes, events and queue heads followed. The
+FIFOs compared pointers instead of subtracting them. That brought seed 1 to 125.7 MHz.
 
 | Step | `sys_clk` | `sched_clk` |
 |---|---|---|
@@ -50,35 +32,79 @@ pop), and the engine sees the dispatch crossing through a register as well.
 | registered queue heads in the controllers | 111.3 MHz | 150.9 MHz |
 | registered dispatch crossing | 125.7 MHz | 177.3 MHz |
 
+## Second round, for the full chip
+
+In the routed variant A and B images `sys_clk` reached only 93 and 87 MHz. Both worst paths ran
+from a read data FIFO pointer through the merger's chip choice and busy logic, across the die to
+the read credit counter of the top SDRAM controller, whose adder carried it into the flop:
+
 ```
-ERROR: Max frequency for clock   'sys_clk': 125.66 MHz (FAIL at 165.00 MHz)
-Info: Max frequency for clock 'sched_clk': 177.30 MHz (PASS at 165.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_shell.u_buffer.g_read_fifo[1].u_read_data.rd_ptr_TRELLIS_FF_Q.Q
+Info:    routing  3.59  8.93 Net u_shell.u_buffer.merge_chip_LUT4_C_Z[1] (63,45) -> (114,18)
+Info:      setup  0.00 10.76 Source u_shell.u_buffer.u_sdram_a.read_credit_TRELLIS_FF_Q_9.DI
+Info: 2.71 ns logic, 8.05 ns routing
 ```
 
-## Resources
+The controllers sit at the pads on opposite edges, so we treated every signal between a
+controller and the rest of the buffer like the shell to core boundary. Each now leaves a flop
+and meets at most a gate or two before the next flop. Read FIFO pops are counted a cycle late,
+and a read is issued on a registered credit flag that keeps two words of margin. The port writes
+pass a register at each lane, and the lane room flags are registered at both ends with room
+for four entries. Read commands, releases, `ready` and `reads_busy` cross through registers as
+well, with a register of its own for each release source.
 
-| Resource | Used |
-|---|---|
-| LUT4 (TRELLIS_COMB) | 4,651 |
-| flip-flops | 2,588 |
-| distributed RAM (TRELLIS_RAMW) | 87 |
-| DP16KD | 41 |
+Inside each part we then took the remaining deep decisions off the flops that feed them. The
+read FIFO valid, the merger's last-word flag, the SDRAM beat and the activate and refresh
+permissions are flops computed a cycle ahead. The admission verdict and the ports' done strobes
+are registered. The engine registers its choice of a table operation and issues it in a step
+that also reads the queue entry, so every operation keeps its latency. Clears, releases and
+discards are decoded apart from the rest, the next release is chosen a cycle ahead, and the free
+lists find an empty list from head and tail instead of a count. The block RAMs drop the
+read-during-write bypass that synthesis adds by default, which removed about 500 flops from the
+address paths. Every user ignores a read of the entry being written in that cycle.
 
-The descriptor table is two RAMs (16,384 x 14 next pointers and 16,384 x 11 lengths, 25 block
-RAMs) instead of 32 blocks of 512 x 36, because a link or a free then writes one field without a
-read first. The queue table takes 10 block RAMs, the four write lanes and two read queues one
-each.
+| Step (commit subject, shortened) | seed 1 | seed 2 | seed 3 | LUT4 | FF |
+|---|---|---|---|---|---|
+| start of the round | 116.1 | 119.7 | 109.6 | 4,649 | 2,591 |
+| read credit, FIFO valid, merger flag, lane input registers | 126.7 | 131.0 | 122.2 | 4,808 | 2,735 |
+| no RAM bypass, verdict, release registers, boundary registers | 127.0 | 135.3 | 135.8 | 4,429 | 2,323 |
+| beat flop, port requests, fresh flags | 144.3 | 144.5 | 145.6 | 4,447 | 2,332 |
+| registered operation choice, one-hot decode | 149.5 | 151.2 | 151.5 | 4,459 | 2,345 |
+| ready from flops, free list block | 154.5 | 148.9 | 150.6 | 4,579 | 2,345 |
+| read FIFO output register, registered done strobes | 160.8 | 153.5 | 158.3 | 4,478 | 2,388 |
+
+Figures are `sys_clk` in MHz. `sched_clk` stayed between 171 and 198 MHz from the second step
+on, against 145 to 160 MHz at the start. DP16KD stays at 41 and distributed RAM went from 87 to
+91 cells for the word count now carried in the order queue.
+
+The full chip was routed for variant A alone, with the saved core netlist of the latest flow
+build and without the shell lock.
+
+| Shell | seed 1 | seed 2 | worst `sys_clk` path |
+|---|---|---|---|
+| before the round | 92.97 | | buffer, read FIFO to read credit |
+| after the beat flop step | 110.30 | 100.74 | ingress, `u_port0.u_entry` to `u_port0.u_fifo` and back |
+| after the free list step | 115.10 | | engine done strobe through the port ready into `u_port1.u_out` |
+
+The capture to retiming hop stays at 1.24 ns of 7.25 ns, since the pin registers did not move.
+
+## What failed on the way
+
+An extra engine step between the choice and the table read cost one cycle per operation. It
+passed the unit tests but moved the top-level `overtake_credit_loss` case out of its race
+window, so that step was replaced by the registered choice that also reads. That case hits its
+race once in ten tries and is sensitive to any cycle of shell latency. Two bugs were caught by
+the unit bench before commit. The arrival stamp word was offered on every cycle of its wait once
+the lane stopped checking ready, which filled a lane with orphan words (seen as a descriptor
+still in use after the drain). The registered done strobe first named the port of the cycle
+before the issue step, so a dropped frame was answered twice (seen as events out of order). An
+output register on the write lanes as well cost 5 to 10 MHz and was left out.
 
 ## Open
 
-`sys_clk` now meets 125 MHz out of context but not the 165 MHz target, so the margin that the
-full design needs is not there yet. The worst path runs from the word counter of an ingress port
-through the end-of-frame checks to the write enable of a command queue:
-
-```
-Info:   clk-to-q  0.40  0.40 Source g_port[1].u_port.col_TRELLIS_FF_Q_1.Q
-Info:      setup  0.27  7.96 Source u_sdram_b.g_lane[1].u_cmd.mem.0.0$DPRAM_COMB3.WRE
-```
-
-The next fix is to register the chunk-complete flag and the end checks in the port. Only seed 1
-was run, and no hold report was checked.
+The out-of-context target of 165 MHz is not met on any seed. The remaining paths are the block
+RAM output of the write lanes into the SDRAM data register (4.26 ns clock to output), the queue
+table's depth multiplexer after its block RAMs, and the free list head update after a release.
+Out of context they take 6.2 to 6.5 ns against the 8 ns of the device clock. The full chip after
+the last step was not routed before this record. Hold was not checked out of context, and only
+seeds 1 to 3 were run.

@@ -3,13 +3,14 @@
 `tb_buffer` drives `tm_buffer` with two ingress streams, a core model in `sched_clk` and two
 SDRAM models of its own (`sdram_model.sv`). `run.sh` lints the RTL, elaborates the bench under
 Icarus, builds it with Verilator and runs every scenario and every planted fault. Logs go to
-`build/buffer/unit/`.
+`build/buffer/unit/`, or to `$BUFFER_UNIT_DIR` when it is set.
 
 The SDRAM model assumes the figures of a 256 Mbit x32 part at 125 MHz with CAS latency 3
 (tRCD 3, tRP 3, tRAS 6, tRC 9, tWR 2, tMRD 2 and tRFC 9 cycles). It checks every one of them,
 the initialization sequence, a gap of at most 15.625 us between refreshes, and that every word
 read has been written since its last read. The capture clock of the bench sits 5 ns after the
-`sys_clk` edge, which gives the default read delay of six cycles.
+`sys_clk` edge and its models have no board flight time, so the bench sets a read delay of six
+cycles where the chip uses seven.
 
 ## Scenarios
 
