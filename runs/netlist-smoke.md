@@ -109,3 +109,26 @@ That is well over three minutes, so the check stays out of CI and runs at a rele
 - The DP16KD layout of the narrow widths against the device. Only one width at a time is used
   for 1 and 4 bits, so a different bit order inside a row would not show.
 - Variant B and every scenario other than smoke.
+
+## Rerun at commit 59fd5b7
+
+The channel pipeline and the link path were rebuilt for timing after the first runs. The
+channel state is now swept from reset, which also zeroes the departed-word counts, and the
+departures come from a new whole-packet handshake of each framer FIFO. The smoke test was run
+again on a clean clone of 59fd5b7 with `make sim-netlist`:
+
+```
+built build/netlist/verilator/obj/tb_top in 683 s
+note: the scheduler trace port is not in the netlist, so the operation trace is not compared with the tag model (check-ops skipped)
+PASS smoke netlist (74 s) frames_lost_in_resets 0, frames_missing 0, sequence_faults 0, order_rf_worst_ns 0, latency_worst_ns 230, order_worst_ns 0, packets_out 10
+3 passed, 0 failed
+```
+
+| Source | RTL smoke | Netlist smoke |
+|---|---|---|
+| 2321199 with the capture clock moved (scratch copy) | pass | fail, stalls after 5 packets |
+| 59fd5b7 | pass | pass, 10 packets, cell models and model checks pass |
+
+We did not find whether the earlier stall was a synthesis fault or a race of the zero-delay
+netlist simulation, because the code behind it was replaced before the cause was found. The
+netlist run still skips the trace comparison, and only the smoke scenario of variant A was run.
