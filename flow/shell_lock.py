@@ -144,9 +144,29 @@ def slot(bel):
     return tile, slice_name, element[-1]
 
 
+def free_lut_near(tile):
+    x, y = [int(part[1:]) for part in tile.split("/")]
+    for radius in range(1, 8):
+        for dx in range(-radius, radius + 1):
+            for dy in range(-radius, radius + 1):
+                if max(abs(dx), abs(dy)) != radius:
+                    continue
+                for site in ("SLICEA", "SLICEB", "SLICEC", "SLICED"):
+                    for index in ("0", "1"):
+                        bel = "X%d/Y%d/%s.K%s" % (x + dx, y + dy, site, index)
+                        try:
+                            if ctx.checkBelAvail(bel):
+                                return bel
+                        except (IndexError, KeyError, ValueError, AssertionError):
+                            pass
+    return None
+
+
 def hold_partner(flop):
-    # A flip-flop that the packer paired with a LUT outside the lock (a constant driver, or a
-    # core LUT in the golden image) moves with that LUT, so the LUT is bound into its slot.
+    # The packer pairs a flip-flop with the LUT on its DI input and places the two together.
+    # When that LUT is outside the lock (a constant driver, or a core LUT of the golden image),
+    # the placer would move the locked flip-flop along with it, so the LUT is bound as well,
+    # into the flip-flop's own slot if that is free and otherwise next to it.
     for port, net in ports_of(flop):
         if port != "DI":
             continue
@@ -156,7 +176,9 @@ def hold_partner(flop):
         tile, slice_name, index = slot(flop.bel)
         bel = "%s/%s.K%s" % (tile, slice_name, index)
         if ctx.getBoundBelCell(bel) is not None:
-            return 0
+            bel = free_lut_near(tile)
+        if bel is None:
+            raise SystemExit("shell lock: no free LUT near %s for %s" % (flop.bel, driver.name))
         ctx.bindBel(bel, driver, STRENGTH_LOCKED)
         return 1
     return 0
