@@ -80,28 +80,37 @@ module tm_ingress_fifo #(
     end
   end
 
-  // Read side, first word falls through the RAM output register
+  // Read side, first word falls through the RAM output register. The empty test is taken
+  // from flags registered in the cycle before, one for the current read pointer and one for
+  // the next, so the fetch decision is two LUT levels from flops.
   (* async_reg = "true" *) logic [ADDR_BITS:0] wr_gray_meta, wr_gray_sync;
-  logic [ADDR_BITS:0] wr_ptr_at_rd;
+  logic [ADDR_BITS:0] rd_gray_next;
+  logic               fetched, filled_here, filled_next;
 
-  assign fetch = (rd_ptr != wr_ptr_at_rd) && (!rd_valid || rd_ready) && !rd_reset;
+  assign fetch = (fetched ? filled_next : filled_here) && (!rd_valid || rd_ready) && !rd_reset;
 
   always_ff @(posedge rd_clk or posedge rd_reset) begin
     if (rd_reset) begin
       rd_ptr       <= '0;
       rd_gray      <= '0;
+      rd_gray_next <= to_gray((ADDR_BITS+1)'(1));
       wr_gray_meta <= '0;
       wr_gray_sync <= '0;
-      wr_ptr_at_rd <= '0;
+      fetched      <= 1'b0;
+      filled_here  <= 1'b0;
+      filled_next  <= 1'b0;
       rd_valid     <= 1'b0;
     end else begin
       wr_gray_meta <= wr_gray;
       wr_gray_sync <= wr_gray_meta;
-      wr_ptr_at_rd <= from_gray(wr_gray_sync);
+      fetched      <= fetch;
+      filled_here  <= wr_gray_sync != rd_gray;
+      filled_next  <= wr_gray_sync != rd_gray_next;
       if (fetch) begin
-        rd_ptr   <= rd_ptr + 1'b1;
-        rd_gray  <= to_gray(rd_ptr + 1'b1);
-        rd_valid <= 1'b1;
+        rd_ptr       <= rd_ptr + 1'b1;
+        rd_gray      <= rd_gray_next;
+        rd_gray_next <= to_gray(rd_ptr + (ADDR_BITS+1)'(2));
+        rd_valid     <= 1'b1;
       end else if (rd_ready) begin
         rd_valid <= 1'b0;
       end

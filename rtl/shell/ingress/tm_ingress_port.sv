@@ -69,17 +69,31 @@ module tm_ingress_port
     .rd_data  (fifo_rd_data)
   );
 
-  // The block RAM output is slow, so it goes straight into flops.
-  tm_reg_slice #(.WIDTH(36)) u_entry (
-    .clk       (sys_clk),
-    .rst       (sys_rst),
-    .in_valid  (fifo_rd_valid),
-    .in_ready  (fifo_rd_ready),
-    .in_data   (fifo_rd_data),
-    .out_valid (entry_valid),
-    .out_ready (entry_ready),
-    .out_data  (entry)
-  );
+  // Entry stage behind the FIFO. Its ready toward the FIFO comes from flops, and a stall
+  // downstream only gates the clock enable of the held word, so no path runs from the
+  // sequencer back into the RAM read enable.
+  logic        running;
+  logic        entry_load, entry_spare_valid;
+  logic [35:0] entry_spare;
+
+  assign fifo_rd_ready = running && !entry_spare_valid;
+  assign entry_load    = !entry_valid || entry_ready;
+
+  always_ff @(posedge sys_clk) begin
+    if (entry_load) entry <= entry_spare_valid ? entry_spare : fifo_rd_data;
+    if (!entry_spare_valid) entry_spare <= fifo_rd_data;
+
+    if (sys_rst) begin
+      running           <= 1'b0;
+      entry_valid       <= 1'b0;
+      entry_spare_valid <= 1'b0;
+    end else begin
+      running <= 1'b1;
+      if (entry_load) entry_valid <= entry_spare_valid || (fifo_rd_valid && fifo_rd_ready);
+      if (entry_spare_valid) entry_spare_valid <= !entry_load;
+      else entry_spare_valid <= fifo_rd_valid && fifo_rd_ready && !entry_load;
+    end
+  end
 
   logic [1:0]  entry_kind;
   logic [1:0]  entry_bytes;
@@ -94,37 +108,44 @@ module tm_ingress_port
   logic [11:0] table_wr_addr, table_rd_addr;
   logic [15:0] table_wr_data, table_rd_data;
 
-  // The table is four 4096 x 4 slices of the dual-clock RAM on one clock. Yosys then needs no
-  // output mux and no collision logic, both of which cost the path from the RAM output its
-  // margin at 165 MHz. Nothing here uses read data from a cycle that writes the same entry.
+  // The table is four 4096 x 4 slices, so yosys needs no output mux. A read of the entry
+  // being written returns undefined data, which nothing here uses, so synthesis is told to
+  // leave out the bypass that would model it.
   genvar slice;
   for (slice = 0; slice < 4; slice++) begin : g_flow_table
-    tm_sdpram_dc #(.WIDTH(4), .DEPTH(4096)) u_flow_table (
-      .wr_clk  (sys_clk),
-      .rd_clk  (sys_clk),
-      .wr_en   (table_wr_en),
-      .wr_addr (table_wr_addr),
-      .wr_data (table_wr_data[4*slice +: 4]),
-      .rd_en   (table_rd_en),
-      .rd_addr (table_rd_addr),
-      .rd_data (table_rd_data[4*slice +: 4])
-    );
+    (* no_rw_check *) logic [3:0] flow_table [4096];
+
+    always_ff @(posedge sys_clk) begin
+      if (table_wr_en) flow_table[table_wr_addr] <= table_wr_data[4*slice +: 4];
+    end
+
+    always_ff @(posedge sys_clk) begin
+      if (table_rd_en) table_rd_data[4*slice +: 4] <= flow_table[table_rd_addr];
+    end
   end
 
-  // Output slice toward the buffer manager
-  logic          out_valid, out_ready;
-  ingress_beat_t out_beat;
+  // Output stage toward the buffer manager. Built like the entry stage, so beat_ready
+  // drives only clock enables and the two valid flags.
+  logic          out_valid, out_ready, out_push, out_load, out_spare_valid;
+  ingress_beat_t out_beat, out_spare;
 
-  tm_reg_slice #(.WIDTH($bits(ingress_beat_t))) u_out (
-    .clk       (sys_clk),
-    .rst       (sys_rst),
-    .in_valid  (out_valid),
-    .in_ready  (out_ready),
-    .in_data   (out_beat),
-    .out_valid (beat_valid),
-    .out_ready (beat_ready),
-    .out_data  (beat_data)
-  );
+  assign out_ready = running && !out_spare_valid;
+  assign out_push  = out_valid && out_ready;
+  assign out_load  = !beat_valid || beat_ready;
+
+  always_ff @(posedge sys_clk) begin
+    if (out_load) beat_data <= out_spare_valid ? out_spare : out_beat;
+    if (!out_spare_valid) out_spare <= out_beat;
+
+    if (sys_rst) begin
+      beat_valid      <= 1'b0;
+      out_spare_valid <= 1'b0;
+    end else begin
+      if (out_load) beat_valid <= out_spare_valid || out_push;
+      if (out_spare_valid) out_spare_valid <= !out_load;
+      else out_spare_valid <= out_push && !out_load;
+    end
+  end
 
   // Frame sequencing
   typedef enum logic [2:0] {

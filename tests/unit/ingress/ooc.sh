@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 
 freq=${1:-165}
 seed=${2:-1}
-out=build/ingress/ooc/seed$seed
+out=${INGRESS_OOC_DIR:-build/ingress/ooc}/seed$seed
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-out=build/ingress/unit
+out=${INGRESS_UNIT_DIR:-build/ingress/unit}
 mkdir -p "$out"
 rtl_files=$(grep -v '^tests/' tests/unit/ingress/files.f)
 

@@ -123,14 +123,14 @@ module tb_ingress;
   // Block RAM powers up as zero, so the flow tables start invalid.
   initial begin
     for (int v = 0; v < 4096; v++) begin
-      u_port0.g_flow_table[0].u_flow_table.mem[v] = 4'd0;
-      u_port0.g_flow_table[1].u_flow_table.mem[v] = 4'd0;
-      u_port0.g_flow_table[2].u_flow_table.mem[v] = 4'd0;
-      u_port0.g_flow_table[3].u_flow_table.mem[v] = 4'd0;
-      u_port1.g_flow_table[0].u_flow_table.mem[v] = 4'd0;
-      u_port1.g_flow_table[1].u_flow_table.mem[v] = 4'd0;
-      u_port1.g_flow_table[2].u_flow_table.mem[v] = 4'd0;
-      u_port1.g_flow_table[3].u_flow_table.mem[v] = 4'd0;
+      u_port0.g_flow_table[0].flow_table[v] = 4'd0;
+      u_port0.g_flow_table[1].flow_table[v] = 4'd0;
+      u_port0.g_flow_table[2].flow_table[v] = 4'd0;
+      u_port0.g_flow_table[3].flow_table[v] = 4'd0;
+      u_port1.g_flow_table[0].flow_table[v] = 4'd0;
+      u_port1.g_flow_table[1].flow_table[v] = 4'd0;
+      u_port1.g_flow_table[2].flow_table[v] = 4'd0;
+      u_port1.g_flow_table[3].flow_table[v] = 4'd0;
     end
   end
 

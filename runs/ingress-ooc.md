@@ -56,6 +56,57 @@ estimate allows. The worst path on `sys_clk` now runs from a flow table RAM outp
 register that holds the looked-up entry (5.68 ns, of which 4.26 ns is the RAM's clock to output).
 Seed 4 is the weakest at 167 MHz, so little margin is left on that path beyond the 30 %.
 
+## Output stage and FIFO fetch
+
+In the routed variant A chip, `sys_clk` reached 117.7 MHz against 125 MHz, and the worst paths
+were in ingress although the port alone closes at 165 MHz. Placed among the other units, the
+port's stages are spread out, so every LUT level that follows a long net counts. Two kinds of
+path were reported by the chip runs.
+
+```
+u_shell.u_port0.u_entry.out_data -> u_port0.u_fifo.fetch (5 LUTs) -> u_entry.out_data   9.93 ns, 8.64 ns routing
+u_shell.u_buffer in1_ready -> u_shell.u_port1.u_out.skid_valid (4 LUTs) -> skid_data.CE  9.07 ns
+```
+
+In the first, the kind of the held FIFO word decided the sequencer's ready, which went through
+the slice's pop and data mux back into the same register, with the FIFO's 10-bit pointer compare
+beside it. In the second, the buffer manager's ready arrived after two LUT levels of its own and
+then met the sequencer's valid in the select of the output slice's data mux.
+
+Both slices are now written out in the port with the same structure. The ready toward the
+stage in front is a flop (`running` and the spare flag), the data input of the output register
+is a mux selected only by the spare flag, and the ready from behind drives only the clock enable
+of that register and the two valid flags. The FIFO no longer compares pointers in front of its
+read enable. Two flags are registered each cycle from the synchronized write pointer, one against
+the current read pointer and one against the next, and the fetch takes one of them by whether the
+previous cycle fetched. Both are compared in gray code, so the write pointer is no longer
+converted to binary on the read side. The flow table memory is now declared in the port with
+`no_rw_check`, which removes the read-during-write bypass that yosys added because both sides of
+the dual-clock RAM are on `sys_clk`. The stages behave cycle for cycle like the slices they
+replace, so no latency is added (the unit test still shows a worst END latency of 176.3 ns).
+
+| `tests/unit/ingress/ooc.sh 165 <seed>` | Before, seed 1 | Seed 2 | Seed 3 | After, seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| `sys_clk` Fmax (MHz) | 175.9 | 176.2 | 176.0 | 173.7 | 168.5 | 169.8 |
+| `rx_clk` Fmax (MHz) | 189.3 | 202.0 | 192.9 | 198.3 | 198.9 | 219.6 |
+| LUT4 (TRELLIS_COMB) | 1,407 | | | 1,341 | | |
+| flip-flops | 986 | | | 944 | | |
+
+The port alone does not gain on `sys_clk`, because its worst path before and after is a block
+RAM output (4.26 ns clock to output) through at most one LUT into a flop, and the seeds only move
+it around by placement.
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_port.u_fifo.u_ram.mem.0.0.DOB11
+Info:      logic  0.18  5.22 Source u_port.entry_spare_valid_LUT4_D_Z_LUT4_Z_9.F
+Info:      setup  0.00  5.76 Source u_port.entry_TRELLIS_FF_Q_22.M
+```
+
+Raising it further would need the block RAM output register, which yosys does not infer for
+the DP16KD, and one more cycle in the FIFO. The full chip was not routed again with this change,
+so its effect on the 117.7 MHz figure is still to be measured. The crossing list generated from
+the netlist still names the old `u_out.skid_*` registers and must be regenerated.
+
 Not covered here are the register port, the MDIO master and the idle transmit side, which are
 timed only as part of the shell. The SPI pin timing (MISO moves three to four `sys_clk` cycles
 after the SCK rising edge at the pin, which leaves about 50 ns of setup at 12.5 MHz) was not
