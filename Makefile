@@ -236,6 +236,8 @@ ci-sim:
 ci-build:
 	$(MAKE) -j3 synth-a pack-a identity-selftest
 	$(MAKE) cdc-a
+	@git diff --quiet -- doc/clock_crossings.rst || \
+	  { echo "ci: doc/clock_crossings.rst differs from the netlist; commit the one make cdc-a wrote" >&2; false; }
 
 clean:
 	rm -rf $(BUILD)
