@@ -32,10 +32,10 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --textcfg "$out/tm.config" \
   -l "$out/pnr.log" -q "$@" || status=$?
 
-# nextpnr also fails on a missed clock target after it has written the routed design. That
+# nextpnr also fails on a missed clock target or hold violation after it has written the routed design. That
 # verdict belongs to the report, so only other errors stop the stage here.
 if [ ! -s "$out/routed.json" ] || [ ! -s "$out/shell.placement" ] ||
-   grep '^ERROR:' "$out/pnr.log" | grep -qv 'Max frequency for clock'; then
+   grep '^ERROR:' "$out/pnr.log" | grep -v 'Max frequency for clock' | grep -qv 'Hold/min time violation'; then
   echo "pnr.sh: nextpnr failed with status $status, see $out/pnr.log" >&2
   exit 1
 fi

@@ -31,9 +31,14 @@ CAPTURE_BUDGET_NS = 7.25
 
 LOG_FAILURES = [
     r"does not exist in design, ignoring",
-    r"ERROR:",
+    r"ERROR: (?!Hold/min time violation)",
     r"Warning: .*unconstrained",
 ]
+
+# nextpnr prints its hold count only when some path fails, so its absence counts only in a
+# log that holds the timing report
+TIMING_REPORT = re.compile(r"Max frequency for clock")
+HOLD_VIOLATIONS = re.compile(r"(\d+) Hold/min time violations")
 
 
 class ReportError(Exception):
@@ -106,6 +111,12 @@ def analyse(report, log_text, lpf_targets, lut_cap=None):
     if verdict != "met":
         problems.append("capture to sys_clk path %.2f ns over %.2f ns" % (delay, CAPTURE_BUDGET_NS))
 
+    if not TIMING_REPORT.search(log_text):
+        raise ReportError("log has no timing report")
+    hold = sum(int(count) for count in HOLD_VIOLATIONS.findall(log_text))
+    if hold:
+        problems.append("%d hold violations" % hold)
+
     for pattern in LOG_FAILURES:
         for line in log_text.splitlines():
             if re.search(pattern, line):
@@ -118,7 +129,7 @@ def analyse(report, log_text, lpf_targets, lut_cap=None):
         end = path["path"][-1]["to"]["cell"] if path["path"] else ""
         worst.append((clock_name(path["from"]), clock_name(path["to"]), total, start, end))
 
-    return resources, rows, (delay, CAPTURE_BUDGET_NS, verdict), worst, problems
+    return resources, rows, (delay, CAPTURE_BUDGET_NS, verdict, hold), worst, problems
 
 
 def main(argv=None):
@@ -146,7 +157,8 @@ def main(argv=None):
     lines += ["", "| Clock | Target (MHz) | Fmax (MHz) | Result |", "|---|---|---|---|"]
     for clock, target, achieved, verdict in rows:
         lines.append("| %s | %.2f | %.2f | %s |" % (clock, target, achieved, verdict))
-    lines += ["", "sdram_capture_clk to sys_clk: %.2f ns of %.2f ns, %s" % capture, ""]
+    lines += ["", "sdram_capture_clk to sys_clk: %.2f ns of %.2f ns, %s" % capture[:3], ""]
+    lines += ["Hold violations: %d" % capture[3], ""]
     lines += ["| From | To | Delay (ns) | Start | End |", "|---|---|---|---|---|"]
     for source, sink, total, start, end in sorted(worst, key=lambda w: -w[2])[:8]:
         lines.append("| %s | %s | %.2f | %s | %s |" % (source, sink, total, start[:60], end[:60]))

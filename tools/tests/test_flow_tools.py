@@ -84,8 +84,11 @@ def good_report():
     }
 
 
+TIMING_LOG = "Info: Max frequency for clock '$glbnet$sys_clk': 130.00 MHz (PASS at 125.00 MHz)\n"
+
+
 def analyse(report, log=""):
-    return pnr_report.analyse(report, log, pnr_report.targets([TIMING_LPF]))
+    return pnr_report.analyse(report, TIMING_LOG + log, pnr_report.targets([TIMING_LPF]))
 
 
 def test_report_good():
@@ -134,10 +137,27 @@ def test_report_ignored_constraint_fails():
     assert any("does not exist" in p for p in analyse(good_report(), log)[4])
 
 
+def test_report_hold_violations_fail():
+    log = ("Info: 3 Hold/min time violations (showing 10 worst paths):\n"
+           "ERROR: Hold/min time violation for clock '$glbnet$sys_clk':\n")
+    problems = analyse(good_report(), log)[4]
+    assert problems == ["3 hold violations"]
+
+
+def test_report_log_without_timing_fails():
+    with pytest.raises(pnr_report.ReportError, match="timing report"):
+        pnr_report.analyse(good_report(), "Info: Program finished normally.\n",
+                           pnr_report.targets([TIMING_LPF]))
+
+
+def test_report_other_error_fails():
+    assert any("Failed to route" in p for p in analyse(good_report(), "ERROR: Failed to route arc\n")[4])
+
+
 def test_report_lut_cap():
     report = good_report()
     report["utilization"]["TRELLIS_COMB"]["used"] = 52901
-    problems = pnr_report.analyse(report, "", pnr_report.targets([TIMING_LPF]), 52900)[4]
+    problems = pnr_report.analyse(report, TIMING_LOG, pnr_report.targets([TIMING_LPF]), 52900)[4]
     assert any("over the cap" in p for p in problems)
 
 
