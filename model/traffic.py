@@ -49,6 +49,7 @@ class FrameOut:
     length: int
     ident: int
     crc_ok: bool
+    lost: bool = False
 
 
 @dataclass
@@ -138,6 +139,23 @@ def load_frames_out(path):
     return frames
 
 
+def load_lost(path):
+    """Packets the modulator rejected by CRC after a planted link error, from the optional link_lost.log."""
+    frames = []
+    if not path.exists():
+        return frames
+    for number, words in read_lines(path):
+        try:
+            time, channel, flow, seq, length = (int(word) for word in words[:5])
+            ident = int(words[5], 16)
+        except (ValueError, IndexError):
+            raise InputError(f"{path.name} line {number}: unparsed line") from None
+        if len(words) != 6:
+            raise InputError(f"{path.name} line {number}: unparsed line")
+        frames.append(FrameOut(number, time, channel, flow, seq, length, ident, False, True))
+    return frames
+
+
 def load_events(path):
     """Resets, sequence epochs and the end of possible losses from the optional events.log."""
     resets, epochs, cutoff = 0, [], None
@@ -211,6 +229,10 @@ def unwrap(previous, raw):
     return previous + step
 
 
+def where(frame):
+    return f"{'link_lost' if frame.lost else 'frames_out'}.log line {frame.line}"
+
+
 def check_sequences(report, config, frames_out, by_ident, resets, epoch_times):
     per_flow = defaultdict(list)
     for frame in sorted(frames_out, key=lambda frame: (frame.time, frame.line)):
@@ -241,14 +263,14 @@ def check_sequences(report, config, frames_out, by_ident, resets, epoch_times):
             epoch.sort(key=lambda item: item[0])
             if not resets and epoch[0][0] != 0:
                 report.error(f"flow {flow}: first sequence number is {epoch[0][1].seq}, not 0 "
-                             f"(frames_out.log line {epoch[0][1].line})")
+                             f"({where(epoch[0][1])})")
             for (value, frame), (next_value, next_frame) in zip(epoch, epoch[1:]):
                 if next_value == value:
                     report.error(f"flow {flow}: sequence number {frame.seq} repeats "
-                                 f"(frames_out.log lines {frame.line}, {next_frame.line})")
+                                 f"({where(frame)}, {where(next_frame)})")
                 elif next_value != value + 1 and not resets:
                     report.error(f"flow {flow}: sequence number {frame.seq} is followed by {next_frame.seq} "
-                                 f"(frames_out.log line {next_frame.line})")
+                                 f"({where(next_frame)})")
                 first, second = by_ident.get(frame.ident), by_ident.get(next_frame.ident)
                 if first is None or second is None:
                     continue
@@ -265,6 +287,7 @@ def check(folder):
         config = load_config(folder / "config.json")
         frames_in = load_frames_in(folder / "frames_in.log")
         frames_out = load_frames_out(folder / "frames_out.log")
+        lost = load_lost(folder / "link_lost.log")
         summary = load_summary(folder / "summary.json")
         logged_resets, epoch_times, loss_cutoff = load_events(folder / "events.log")
         if not frames_in:
@@ -287,32 +310,32 @@ def check(folder):
     drops_allowed = config.drops_allowed or bool(summary.get("drops_allowed", False))
     reported = summary.get("drops", {})
 
-    # Every output packet
+    # Every output packet, and every packet lost on the link after it left
     seen = {}
-    for frame in frames_out:
-        where = f"frames_out.log line {frame.line}"
+    for frame in frames_out + lost:
+        place = where(frame)
         source = by_ident.get(frame.ident)
         if frame.ident in seen:
-            report.error(f"{where}: id {frame.ident:08x} left twice (first on line {seen[frame.ident].line})")
+            report.error(f"{place}: id {frame.ident:08x} left twice (first on {where(seen[frame.ident])})")
             continue
         seen[frame.ident] = frame
-        if not frame.crc_ok:
-            report.error(f"{where}: bad CRC")
+        if not frame.crc_ok and not frame.lost:
+            report.error(f"{place}: bad CRC")
         if source is None:
-            report.error(f"{where}: id {frame.ident:08x} was never sent")
+            report.error(f"{place}: id {frame.ident:08x} was never sent")
             continue
         if source.drop:
-            report.error(f"{where}: id {frame.ident:08x} should have been dropped ({source.drop}, frames_in.log line {source.line})")
+            report.error(f"{place}: id {frame.ident:08x} should have been dropped ({source.drop}, frames_in.log line {source.line})")
             continue
         if frame.flow != source.flow or frame.length != source.length:
-            report.error(f"{where}: flow {frame.flow} length {frame.length}, but frames_in.log line "
+            report.error(f"{place}: flow {frame.flow} length {frame.length}, but frames_in.log line "
                          f"{source.line} gives flow {source.flow} length {source.length}")
         if frame.channel not in source.channels:
-            report.error(f"{where}: flow {frame.flow} left on channel {frame.channel}, its set is {list(source.channels)}")
+            report.error(f"{place}: flow {frame.flow} left on channel {frame.channel}, its set is {list(source.channels)}")
         elif frame.channel not in config.enabled:
-            report.error(f"{where}: channel {frame.channel} is not enabled")
+            report.error(f"{place}: channel {frame.channel} is not enabled")
 
-    check_sequences(report, config, frames_out, by_ident, resets, epoch_times)
+    check_sequences(report, config, frames_out + lost, by_ident, resets, epoch_times)
 
     # Drop counters, where a frame with two faults may be counted under either
     least = defaultdict(int)
@@ -337,8 +360,9 @@ def check(folder):
     missing = [frame for frame in frames_in if not frame.drop and frame.ident not in seen]
     counted = sum(int(reported.get(reason, 0)) for reason in COUNTED_DROPS)
     admitted = sum(1 for frame in frames_in if not frame.drop)
-    report.notes.append(f"{len(frames_in)} frames in, {admitted} admissible, {len(seen)} out, "
-                        f"{len(missing)} missing, {counted} counted as reserve, queue limit or FIFO drops")
+    report.notes.append(f"{len(frames_in)} frames in, {admitted} admissible, {len(seen) - len(lost)} out, "
+                        f"{len(lost)} lost on the link, {len(missing)} missing, "
+                        f"{counted} counted as reserve, queue limit or FIFO drops")
     if resets and loss_cutoff is not None and not drops_allowed:
         late = [frame for frame in missing if frame.time > loss_cutoff]
         if late:

@@ -35,6 +35,10 @@ def load_run(folder):
     for t, channel, flow, seq, length, ident, ok in read_lines(folder / "frames_out.log", 7, "frames_out.log"):
         frames_out.append({"t": int(t), "channel": int(channel), "flow": int(flow), "seq": int(seq),
                            "len": int(length), "id": int(ident, 16), "ok": ok == "1"})
+    lost = []
+    for t, channel, flow, seq, length, ident in read_lines(folder / "link_lost.log", 6, "link_lost.log"):
+        lost.append({"t": int(t), "channel": int(channel), "flow": int(flow), "seq": int(seq),
+                     "len": int(length), "id": int(ident, 16), "ok": True})
     events = []
     for line in (folder / "events.log").read_text().splitlines():
         parts = line.split()
@@ -43,7 +47,7 @@ def load_run(folder):
                            "arg": int(parts[2]) if len(parts) > 2 else None})
     config = json.loads((folder / "config.json").read_text())
     summary = json.loads((folder / "summary.json").read_text())
-    return frames_in, frames_out, events, config, summary
+    return frames_in, frames_out, lost, events, config, summary
 
 
 def loss_windows(events):
@@ -78,7 +82,7 @@ def traffic_checks(folder, checks):
     """Return a list of failure strings and a dict of figures."""
     failures = []
     figures = {}
-    frames_in, frames_out, events, config, summary = load_run(folder)
+    frames_in, frames_out, lost, events, config, summary = load_run(folder)
     table = {key: flow for key, flow in config["flow_table"].items()}
     sent = {}
     for frame in frames_in:
@@ -108,6 +112,25 @@ def traffic_checks(folder, checks):
             failures.append(f"frame {ident:08x} left twice")
         seen.add(ident)
 
+    # Packets the modulator model corrupted on the link and dropped by CRC. They were sent
+    # like any other, so they must be good frames of their flow that left once.
+    lost_ids = set()
+    for packet in lost:
+        ident = packet["id"]
+        frame = sent.get(ident)
+        if frame is None or frame["status"] != "good":
+            failures.append(f"packet {ident:08x} lost on the link was never sent as a good frame")
+            continue
+        if table.get(f"{frame['port']}:{frame['vlan']}") != packet["flow"] or frame["len"] != packet["len"]:
+            failures.append(f"packet {ident:08x} lost on the link does not match its frame")
+        if ident in seen or ident in lost_ids:
+            failures.append(f"frame {ident:08x} left twice")
+        lost_ids.add(ident)
+    figures["link_lost"] = len(lost)
+    if len(lost) != summary["link_corrupt_requested"]:
+        failures.append(f"{summary['link_corrupt_requested']} link losses were requested, "
+                        f"{len(lost)} happened")
+
     # Every good frame of a mapped flow comes out unless a reset may have dropped it
     windows = loss_windows(events)
     missing = 0
@@ -116,7 +139,7 @@ def traffic_checks(folder, checks):
     for frame in frames_in:
         if frame["status"] != "good" or f"{frame['port']}:{frame['vlan']}" not in table:
             continue
-        if frame["id"] in seen:
+        if frame["id"] in seen or frame["id"] in lost_ids:
             continue
         if any((port is None or port == frame["port"]) and begin <= frame["t"] <= end
                for port, begin, end in windows):
@@ -134,7 +157,7 @@ def traffic_checks(folder, checks):
     # ports that end within CROSS_PORT_NS of each other may be queued in either order.
     epochs = sorted(e["t"] for e in events if e["kind"] == "epoch")
     by_flow = {}
-    for packet in frames_out:
+    for packet in frames_out + lost:
         if not packet["ok"] or packet["id"] not in sent:
             continue
         epoch = sum(1 for t in epochs if t <= packet["t"])
@@ -154,6 +177,32 @@ def traffic_checks(folder, checks):
                 failures.append(f"flow {flow}: frame {after['id']:08x} got sequence {after['seq']} "
                                 f"after {before['id']:08x} with {before['seq']}")
     figures["sequence_faults"] = disorder
+
+    # After each loss the channel picks again and keeps carrying its flows
+    recovery = checks.get("link_loss")
+    if recovery is not None:
+        if not lost:
+            failures.append("the test checks recovery from link losses but none happened")
+        worst = 0
+        for packet in lost:
+            later = [p for p in frames_out + lost if p["channel"] == packet["channel"] and p["t"] > packet["t"]]
+            if not later:
+                failures.append(f"channel {packet['channel']} carried nothing after its loss at {packet['t']} ns")
+                continue
+            worst = max(worst, min(p["t"] for p in later) - packet["t"])
+        figures["link_loss_resume_ns"] = worst
+        if worst > recovery.get("resume_us", 1e9) * 1000:
+            failures.append(f"a channel resumed {worst} ns after a link loss, limit {recovery['resume_us']} us")
+        for channel in sorted({p["channel"] for p in lost}):
+            last = max(p["t"] for p in lost if p["channel"] == channel)
+            after = [p for p in frames_out if p["channel"] == channel and p["t"] > last]
+            figures[f"channel{channel}_after_loss"] = len(after)
+            if len(after) < recovery.get("packets_after", 1):
+                failures.append(f"channel {channel} carried {len(after)} packets after its last link loss, "
+                                f"at least {recovery['packets_after']} expected")
+            for flow in recovery.get("flows_after", []):
+                if not any(p["flow"] == flow for p in after):
+                    failures.append(f"channel {channel} carried no packet of flow {flow} after its last link loss")
 
     # Out of sequence at the RF, from the departure times of the modulator's RF queues
     rf_worst, rf_flow = 0, -1

@@ -302,6 +302,9 @@ class Generator:
                 if domain == 3:
                     self.emit_writes(core_writes)
                 self.commands.append("mark configured")
+            elif action == "link_corrupt":
+                self.commands.append(f"link_corrupt {event['channel']} {event.get('count', 1)} "
+                                     f"{event.get('min_len', 0)}")
             elif action == "credit_corrupt":
                 self.commands.append(f"credit_corrupt {event.get('count', 1)}")
             elif action == "modulator_restart" and "channel" in event:

@@ -30,6 +30,10 @@ module modulator_model
   int     cut_packets = 0;
   bit     link_grace = 0;
 
+  int     lost_fd = 0;
+  int     corrupt_requested = 0;
+  int     corrupt_done = 0;
+
   task automatic fail(input string message);
     errors++;
     if (errors <= 30) $display("ERROR: modulator: %0t: %s", $realtime, message);
@@ -91,6 +95,17 @@ module modulator_model
     end
   endtask
 
+  // Bit errors on the link. The next packets of a channel at or above a length get one payload
+  // bit flipped as they come in, so the decoder rejects them by CRC-32 as the modulator would.
+  int link_corrupt_left   [0:CHANNELS-1];
+  int link_corrupt_length [0:CHANNELS-1];
+
+  task automatic corrupt_link(input int channel, input int count, input int min_length);
+    link_corrupt_left[channel] += count;
+    link_corrupt_length[channel] = min_length;
+    corrupt_requested += count;
+  endtask
+
   // Sequence tracking per flow
   int          highest   [0:FLOWS-1];
   real         passed_at [0:FLOWS*ORDER_SPAN-1];
@@ -111,6 +126,8 @@ module modulator_model
       worst_queue[c] = 0.0;
       channel_packets[c] = 0;
       channel_bytes[c] = 0;
+      link_corrupt_left[c] = 0;
+      link_corrupt_length[c] = 0;
     end
     for (int f = 0; f < FLOWS; f++) begin
       flow_known[f] = 0;
@@ -164,14 +181,17 @@ module modulator_model
   logic [15:0] packet_seq;
   logic [31:0] packet_crc, tail_crc;
   int         hunt_idles;
+  bit         packet_corrupted = 0;
 
   task automatic finish_packet();
     logic [31:0] id;
     int flow, vlan, slot, mismatches;
-    bit crc_ok;
+    bit crc_ok, corrupted;
     real now;
 
     now = $realtime;
+    corrupted = packet_corrupted;
+    packet_corrupted = 0;
     packets++;
     last_packet_ns = now;
     crc_ok = (~packet_crc == tail_crc);
@@ -179,7 +199,6 @@ module modulator_model
       cut_packets++;
       return;
     end
-    if (!crc_ok) fail($sformatf("channel %0d: payload CRC-32 %08x, expected %08x", packet_channel, tail_crc, ~packet_crc));
 
     id = {payload[18], payload[19], payload[20], payload[21]};
     flow = int'(id[31:20]);
@@ -187,6 +206,20 @@ module modulator_model
     mismatches = 0;
     for (int i = 0; i < packet_length; i++)
       if (payload[i] !== frame_byte(id, vlan, i)) mismatches++;
+
+    // A packet we corrupted is dropped here and never counts toward the accepted bytes
+    if (corrupted) begin
+      if (crc_ok) fail($sformatf("channel %0d: corrupted frame %08x passed its CRC-32", packet_channel, id));
+      if (mismatches != 1)
+        fail($sformatf("channel %0d: corrupted frame %08x has %0d wrong bytes, not 1", packet_channel, id, mismatches));
+      corrupt_done++;
+      if (lost_fd != 0)
+        $fdisplay(lost_fd, "%0d %0d %0d %0d %0d %08x", longint'(now), packet_channel, flow,
+                  packet_seq, packet_length, id);
+      return;
+    end
+
+    if (!crc_ok) fail($sformatf("channel %0d: payload CRC-32 %08x, expected %08x", packet_channel, tail_crc, ~packet_crc));
     if (mismatches != 0) begin
       fail($sformatf("channel %0d: frame %08x has %0d wrong bytes", packet_channel, id, mismatches));
       crc_ok = 0;
@@ -278,13 +311,17 @@ module modulator_model
             byte_index = 0;
             packet_crc = 32'hFFFFFFFF;
             parse_state = P_PAYLOAD;
+            packet_corrupted = link_corrupt_left[packet_channel] > 0 &&
+                               packet_length >= link_corrupt_length[packet_channel];
+            if (packet_corrupted) link_corrupt_left[packet_channel]--;
             armed_restart(packet_channel, packet_length);
           end
         end
       end
       P_PAYLOAD: begin
         payload[byte_index] = value;
-        packet_crc = crc32_byte(packet_crc, value);
+        if (packet_corrupted && byte_index == packet_length / 2) payload[byte_index] ^= 8'h10;
+        packet_crc = crc32_byte(packet_crc, payload[byte_index]);
         byte_index++;
         if (byte_index == packet_length) begin
           byte_index = 0;

@@ -161,6 +161,7 @@ module tb_top;
     u_rgmii1.log_fd = frames_in_fd;
     u_mod.log_fd = frames_out_fd;
     u_mod.rf_fd = $fopen({out_dir, "/rf_departures.log"}, "w");
+    u_mod.lost_fd = $fopen({out_dir, "/link_lost.log"}, "w");
   end
 
   // Arrival to eligible, per flow in arrival order
@@ -613,6 +614,10 @@ module tb_top;
       end else if (op == "credit_corrupt") begin
         count = $fscanf(command_fd, "%d", i) - 1;
         u_mod.corrupt_messages(i);
+      end else if (op == "link_corrupt") begin
+        count = $fscanf(command_fd, "%d %d %d", i, j, k) - 3;
+        note_event($sformatf("link_corrupt %0d", i));
+        u_mod.corrupt_link(i, j, k);
       end else if (op == "modulator_restart") begin
         note_event("modulator_restart");
         u_mod.restart_counts();
@@ -694,6 +699,8 @@ module tb_top;
                 port_frames[p][4], port_frames[p][5], port_frames[p][6], port_frames[p][7]);
     $fdisplay(fd, "  \"packets_out\": %0d,", u_mod.packets);
     $fdisplay(fd, "  \"bad_packets\": %0d,", u_mod.bad_packets);
+    $fdisplay(fd, "  \"link_corrupt_requested\": %0d,", u_mod.corrupt_requested);
+    $fdisplay(fd, "  \"link_lost\": %0d,", u_mod.corrupt_done);
     $fdisplay(fd, "  \"link_words\": %0d,", u_mod.link_words);
     $fdisplay(fd, "  \"link_realigns\": %0d,", u_mod.realigns);
     $fdisplay(fd, "  \"credit_messages\": %0d,", u_mod.credit_messages);

@@ -130,3 +130,24 @@ def test_cli_exit_codes(folder, tmp_path):
     edit(folder / "frames_out.log", "4000 2 1 0 200", "4000 3 1 0 200")
     assert main(["check-traffic", str(folder)]) == 1
     assert main(["check-traffic", str(tmp_path / "nothing")]) == 1
+
+
+def test_packets_lost_on_the_link(folder):
+    edit(folder / "frames_out.log", "4000 2 1 0 200 00000002 1\n", "")
+    assert "first sequence number is 1" in errors(folder)
+    assert "never left" in errors(folder)
+
+    (folder / "link_lost.log").write_text("4000 2 1 0 200 00000002\n")
+    assert traffic.check(folder).ok, errors(folder)
+
+    (folder / "link_lost.log").write_text("4000 2 1 0 201 00000002\n")
+    assert "link_lost.log line 1: flow 1 length 201" in errors(folder)
+
+    (folder / "link_lost.log").write_text("4000 3 1 0 200 00000002\n")
+    assert "its set is [2]" in errors(folder)
+
+    (folder / "link_lost.log").write_text("4000 2 1 0 200 00000002\n5000 0 0 1 1518 00000003\n")
+    assert "link_lost.log line 2: id 00000003 left twice" in errors(folder)
+
+    (folder / "link_lost.log").write_text("4000 2 1 0 200\n")
+    assert "link_lost.log line 1: unparsed" in errors(folder)
