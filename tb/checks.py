@@ -178,31 +178,49 @@ def traffic_checks(folder, checks):
                                 f"after {before['id']:08x} with {before['seq']}")
     figures["sequence_faults"] = disorder
 
-    # After each loss the channel picks again and keeps carrying its flows
-    recovery = checks.get("link_loss")
-    if recovery is not None:
-        if not lost:
-            failures.append("the test checks recovery from link losses but none happened")
+    # After each loss the channel picks again and keeps carrying its flows at its rate
+    last_frame = max((f["t"] for f in frames_in), default=0)
+    for recovery in checks.get("link_loss", []):
+        channel = recovery["channel"]
+        losses = [p for p in lost if p["channel"] == channel]
+        if not losses:
+            failures.append(f"the test checks channel {channel} after link losses but it lost no packet")
+            continue
         worst = 0
-        for packet in lost:
-            later = [p for p in frames_out + lost if p["channel"] == packet["channel"] and p["t"] > packet["t"]]
+        for packet in losses:
+            later = [p["t"] for p in frames_out + lost if p["channel"] == channel and p["t"] > packet["t"]]
             if not later:
-                failures.append(f"channel {packet['channel']} carried nothing after its loss at {packet['t']} ns")
+                failures.append(f"channel {channel} carried nothing after its loss at {packet['t']} ns")
                 continue
-            worst = max(worst, min(p["t"] for p in later) - packet["t"])
-        figures["link_loss_resume_ns"] = worst
+            worst = max(worst, min(later) - packet["t"])
+        figures[f"channel{channel}_resume_ns"] = worst
         if worst > recovery.get("resume_us", 1e9) * 1000:
-            failures.append(f"a channel resumed {worst} ns after a link loss, limit {recovery['resume_us']} us")
-        for channel in sorted({p["channel"] for p in lost}):
-            last = max(p["t"] for p in lost if p["channel"] == channel)
-            after = [p for p in frames_out if p["channel"] == channel and p["t"] > last]
-            figures[f"channel{channel}_after_loss"] = len(after)
-            if len(after) < recovery.get("packets_after", 1):
-                failures.append(f"channel {channel} carried {len(after)} packets after its last link loss, "
-                                f"at least {recovery['packets_after']} expected")
-            for flow in recovery.get("flows_after", []):
-                if not any(p["flow"] == flow for p in after):
-                    failures.append(f"channel {channel} carried no packet of flow {flow} after its last link loss")
+            failures.append(f"channel {channel} resumed {worst} ns after a link loss, "
+                            f"limit {recovery['resume_us']} us")
+
+        last = max(p["t"] for p in losses)
+        after = [p for p in frames_out if p["channel"] == channel and p["t"] > last]
+        figures[f"channel{channel}_after_loss"] = len(after)
+        if len(after) < recovery.get("packets_after", 1):
+            failures.append(f"channel {channel} carried {len(after)} packets after its last link loss, "
+                            f"at least {recovery['packets_after']} expected")
+        for flow in recovery.get("flows_after", []):
+            if not any(p["flow"] == flow for p in after):
+                failures.append(f"channel {channel} carried no packet of flow {flow} after its last link loss")
+
+        # Bytes carried from the last loss until the sources stop, while the scenario keeps
+        # the channel backlogged
+        if "rate_after_mbps" in recovery:
+            span = last_frame - last
+            carried = sum(p["len"] for p in after if p["t"] <= last_frame)
+            rate = carried * 8e3 / span if span > 0 else 0.0
+            figures[f"channel{channel}_rate_after_mbps"] = round(rate, 1)
+            if span <= 0:
+                failures.append(f"channel {channel} lost its last packet after the sources stopped, "
+                                f"so its rate after the losses was not measured")
+            elif rate < recovery["rate_after_mbps"]:
+                failures.append(f"channel {channel} carried {rate:.1f} Mb/s after its last link loss, "
+                                f"at least {recovery['rate_after_mbps']} Mb/s expected")
 
     # Out of sequence at the RF, from the departure times of the modulator's RF queues
     rf_worst, rf_flow = 0, -1

@@ -62,6 +62,11 @@ static drop counters, where present, must match the model.
 | `drops_allowed` | false | missing frames are not an error (also read from `config.json`) |
 | `drops` | none | DUT counter totals: `no_flow`, `bad_fcs`, `runt`, `oversize`, `reserve`, `queue_limit`, `rx_overflow` |
 
+A `link_lost.log` in the folder (`t_ns channel flow seq len id`) is read when present. It lists
+packets that the testbench corrupted on the egress link, which left the chip but were rejected
+by the modulator. They are checked like output packets and keep their sequence numbers, so the
+flow shows no gap and the frame is not missing.
+
 An `events.log` in the folder (`t_ns kind [argument]`) is read when present. Each `reset_end`
 counts as a reset, each `epoch` starts a new run of sequence numbers for every flow, and frames
 that start more than 20 us after the last reset ends (2 us after the following `configured`)

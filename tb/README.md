@@ -26,7 +26,8 @@ runs out of time, when a log check fails, or when `python3 -m model check-ops` o
 
 A scenario is a TOML file with the clocks (ppm), the enabled channels, the flows with their
 port, VLAN, channel set, inverse weight and traffic, errored frames, idle gaps and timed events
-(domain resets, credit-clock loss and return, modulator restart, corrupted credit messages).
+(domain resets, credit-clock loss and return, modulator restart, corrupted credit messages,
+bit errors on the egress link).
 `tb/gen.py` turns it into the SPI command script, one frame list per port and `config.json`.
 Traffic starts only when the configuration has been written, and a run whose script falls
 behind that point fails.
@@ -35,6 +36,21 @@ Each frame carries a 32-bit id in bytes 18 to 21 (big-endian): the flow in bits 
 serial number within the flow below. Every other byte follows from the id, so the modulator
 model checks the whole frame and not only its CRC.
 
+A `link_corrupt` event with `channel`, `count` (default 1) and `min_len` (default 0) makes the
+modulator model flip one bit in the middle of the payload of the next `count` packets of that
+channel that are at least `min_len` bytes long. The model rejects each of them by its CRC-32 as
+the modulator would, so its bytes never reach the accepted count `A` or the RF queue, and logs it
+in `link_lost.log`. For example, this loses the next two maximum-size packets of channel 0:
+
+```toml
+[[event]]
+at_us = 1200
+do = "link_corrupt"
+channel = 0
+count = 2
+min_len = 1518
+```
+
 ## Checks
 
 | Where | Check |
@@ -42,12 +58,21 @@ model checks the whole frame and not only its CRC.
 | SDRAM model | power-up wait of 100 us, two refreshes before the first ACTIVE, mode register (CAS latency 3), tRCD, tRP, tRAS, tRC, tRRD, tWR, tMRD, tRFC, refresh debt of at most 8, bus turnaround on READ to WRITE |
 | modulator model | ALIGN every 256 words, IDLE between packets, header CRC-16, CRC-32, every frame byte, channel inside the flow's set, sequence rising per flow and channel, modulator queue within the window |
 | testbench top | register reads, reset edges seen, register access in the first cycle after a reset, unknown control outputs in the four-state run |
-| `tb/checks.py` | every packet out was sent once as a good frame of its flow, every good frame comes out unless a reset may drop it, sequence follows arrival order per flow, arrival to eligible within 2 us, out of sequence within 1 ms, directed properties of the trace |
+| `tb/checks.py` | every packet out was sent once as a good frame of its flow, every good frame comes out unless a reset may drop it or it was lost on the link, exactly as many link losses as were asked for, sequence follows arrival order per flow, arrival to eligible within 2 us, out of sequence within 1 ms, directed properties of the trace, recovery after link losses |
 
 The SDRAM models sit behind board delays, assumed until the board is laid out: clock and
 commands reach the chip 2.0 ns after the FPGA pins, and read data comes back 1.5 ns after the
 chip drives it. The plusargs `+sdram_clock_out_ns` and `+sdram_data_back_ns` change them, so
 the read capture can be checked over a range of boards.
+
+A packet lost on the link has been picked and sent, so it keeps its place in the order of its
+flow and its sequence number, and the number after it shows a gap at the modulator. Each
+`[[checks.link_loss]]` table of a scenario checks one `channel` that must have lost packets. The
+time from each of its losses to its next packet, delivered or lost, must stay within
+`resume_us`. After its last loss it must carry at least `packets_after` packets, with at least
+one of every flow in `flows_after`, and until the sources stop it must carry at least
+`rate_after_mbps` of packet bytes. The rate check assumes that the scenario keeps the channel
+backlogged.
 
 Frames that overlap a reset may be lost as the specification allows: for a receive reset the
 frames on that port while it is in reset, for a `sys_clk` reset everything that arrived before
@@ -73,6 +98,7 @@ resets are all in `tb/tb_probes.svh`.
 |---|---|
 | `frames_in.log` | `t_ns port vlan len status id`, one line per frame at the pins. Frames with a receive error, or cut short by a receive reset, are logged as `badfcs`. |
 | `frames_out.log` | `t_ns channel flow seq len id crc_ok`, one line per packet decoded by the modulator |
+| `link_lost.log` | `t_ns channel flow seq len id`, one line per packet corrupted by a `link_corrupt` event and rejected |
 | `ops.log`, `ops_cycles.log` | scheduler operations and the `sched_clk` cycle of each |
 | `events.log` | resets, credit-clock loss and return, sequence epochs |
 | `registers.log` | every register read |
