@@ -181,8 +181,10 @@ Review of the fixes
      - Idle reload sets ``T`` to ``A`` while the channel has had nothing in flight for
        ``resync_wait`` cycles.
      - Murphi model ``credit.m`` (two link losses, and its planted fault without the idle
-       reload), the idle reload case of the egress unit test. No top-level test drops a
-       packet on the link.
+       reload), the idle reload case of the egress unit test, top-level test ``link_loss``
+       (three maximum-size packets of one channel and one of a bonded flow lost at the
+       4,096-byte window, passed at 664edb6, and fails with the idle reload of a ``READY``
+       channel removed)
    * - 3
      - After a ``sched_clk`` reset the header FIFO of a channel was empty while reads of
        earlier dispatches were still arriving, so headers were paired with the wrong

@@ -150,6 +150,25 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        channel's count lies within one window of 0, the two counterexamples of the
        protocol models.
      - not written yet
+   * - ``link_loss``, in the CI set
+     - Three 1,518-byte packets of channel 0 (one, and later two in a row) and one of
+       channel 1 are corrupted on the egress link at the 4,096-byte window, while bonded
+       and single-channel flows keep every channel of the group backlogged. The modulator
+       model rejects them by CRC-32 and leaves them out of ``A``. The checks accept exactly
+       those packets as lost. Each channel must send its next packet within 300 us of a
+       loss and carry its flows afterwards, and channel 0 must keep at least 45 Mb/s of
+       its 60 Mb/s from its last loss until the sources stop.
+     - run at 664edb6, pass (59 s in a CI set run of 20 of 20 passing). The next packet
+       came at most 196 us after a loss on channel 0 and 199 us on channel 1, which is the
+       pacer's refill of a maximum-size packet at 60 Mb/s. Channel 0 carried 55.5 Mb/s and
+       22 packets after its last loss. The lost packets were three of the single-channel
+       flow and one of the bonded flow. With the reload visit of a ``READY`` channel
+       removed, channel 0 stopped after its second loss and 39 frames never left. With
+       only the reload of ``T`` removed, the channel still picked once per reload visit,
+       one 60-byte packet every 58 us. Its third loss then came only after the sources
+       had stopped, and it failed the packet and flow checks, and the rate check for want
+       of a measurement. Neither fault is a row of ``tests/mutation/faults.csv``, because
+       none of its operators produces them.
    * - long set (``make sim-long``)
      - ``lineup_long`` (every channel busy over three credit-clock losses) and
        ``order_bonded_long`` (out of sequence over several milliseconds).
@@ -179,8 +198,9 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        the trace port.
 
 The frames that overlap a reset may be lost as the specification allows, and the traffic
-check accepts exactly those. The testbench does not read the framer overflow flag, and no
-test drops a packet on the link.
+check accepts exactly those. Packets lost on the link are accepted only where a scenario
+asks for the loss, and their number must match. The testbench does not read the framer
+overflow flag.
 
 Implementation checks
 ---------------------
