@@ -251,11 +251,15 @@ module tm_buffer
   logic [13:0] next_q;
   logic [10:0] len_q;
   logic [13:0] q_head, q_tail, q_count;
+  logic        q_empty, q_single, q_at_limit, q_at_limit_less;
 
   always_ff @(posedge sys_clk) begin
     queue_q <= queue_rd_data;
     next_q  <= next_rd_data;
     len_q   <= len_rd_data;
+
+    q_empty         <= queue_rd_data[13:0] == '0;
+    q_single        <= queue_rd_data[13:0] == 14'd1;
   end
 
   assign {q_head, q_tail, q_count} = queue_q;
@@ -473,6 +477,17 @@ module tm_buffer
     limit_less_q <= (cfg_queue_limit == '0) ? '0 : cfg_queue_limit - 1'b1;
   end
 
+  // The start step's other conditions are registered in the wait step before it. No grant or
+  // release can happen in either step, and the port holds its start until the start step.
+  logic start_flow_valid, start_room;
+
+  always_ff @(posedge sys_clk) begin
+    start_flow_valid <= port_start_flow_valid[op_port];
+    start_room       <= free_total > {1'b0, reserve_q} && chip_has_free[op_chip];
+    q_at_limit       <= queue_rd_data[13:0] >= limit_q;
+    q_at_limit_less  <= queue_rd_data[13:0] >= limit_less_q;
+  end
+
   // Events are dropped until EV_CLEAR has gone out. During a walk, arrivals at flows the walk
   // has not reached yet are left out, because the walk's announce will count them. Replies are
   // always sent so that no dispatch goes unanswered.
@@ -497,7 +512,6 @@ module tm_buffer
   // Choice of the next operation, in order of priority: clear, release, discard, dispatch, end
   // of frame, start of frame, walk. The first three are single cycles and decoded apart, so that
   // their updates do not wait on the rest.
-  assign idle         = state == E_IDLE;
   assign clear_wanted = clear_pending && !core_down && ev_room_q;
   assign take_clear   = idle && clear_wanted;
   assign take_release = idle && !clear_wanted && release_any;
@@ -626,10 +640,10 @@ module tm_buffer
       end
 
       E_START: begin
-        if (!port_start_flow_valid[op_port])                                    verdict_reason = DROP_NO_FLOW;
-        else if (free_total <= {1'b0, reserve_q} || !chip_has_free[op_chip])    verdict_reason = DROP_RESERVE;
-        else if (q_count >= (other_open_q ? limit_less_q : limit_q))            verdict_reason = DROP_QUEUE_LIMIT;
-        else                                                                    verdict_admit  = 1'b1;
+        if (!start_flow_valid)                                     verdict_reason = DROP_NO_FLOW;
+        else if (!start_room)                                      verdict_reason = DROP_RESERVE;
+        else if (other_open_q ? q_at_limit_less : q_at_limit)      verdict_reason = DROP_QUEUE_LIMIT;
+        else                                                       verdict_admit  = 1'b1;
       end
 
       E_GRANT: begin
@@ -639,7 +653,7 @@ module tm_buffer
 
       E_LINK: begin
         queue_wr_en_d = 1'b1;
-        if (q_count == '0) begin
+        if (q_empty) begin
           queue_wr_data_d = {op_desc, op_desc, 14'd1};
         end else begin
           queue_wr_data_d = {q_head, op_desc, q_count + 1'b1};
@@ -654,7 +668,7 @@ module tm_buffer
       E_UNLINK: begin
         next_rd_en = 1'b1;
         len_rd_en  = 1'b1;
-        ev_push_d  = !ev_discard && q_count == '0;
+        ev_push_d  = !ev_discard && q_empty;
         ev_word_d  = make_event(EV_REPLY, op_flow, 11'd0, 14'd0);
       end
 
@@ -662,8 +676,8 @@ module tm_buffer
         len_rd_en     = 1'b1;
         len_rd_addr   = next_q;
         queue_wr_en_d   = 1'b1;
-        queue_wr_data_d = (q_count == 14'd1) ? '0 : {next_q, q_tail, q_count - 1'b1};
-        ev_push_d = !ev_discard && q_count == 14'd1;
+        queue_wr_data_d = q_single ? '0 : {next_q, q_tail, q_count - 1'b1};
+        ev_push_d = !ev_discard && q_single;
         ev_word_d = make_event(EV_REPLY, op_flow, 11'd0, 14'(len_q));
         chip_rd_cmd_valid[q_head[0]] = 1'b1;
         order_push = 1'b1;
@@ -689,11 +703,31 @@ module tm_buffer
 
 
 
-  assign dispatch_busy = op_dispatch && state != E_IDLE;
+  assign dispatch_busy = op_dispatch && !idle;
+
+  // Next step, with the idle flag registered beside it so the choice of the next operation
+  // starts from a flop
+  engine_state_t state_next;
+
+  always_comb begin
+    state_next = E_IDLE;
+    case (state)
+      E_INIT:        if (init_flow != 12'(SHELL_FLOWS - 1)) state_next = E_INIT;
+      E_IDLE:        if (pick != PICK_NONE) state_next = E_ISSUE;
+      E_ISSUE:       if (pick_q != PICK_END || port_end_good[issue_port]) state_next = E_WAIT;
+      E_START:       state_next = E_GRANT;
+      E_WAIT:        state_next = resume;
+      E_UNLINK:      if (!q_empty) state_next = E_WAIT;
+      E_UNLINK_NEXT: if (!q_single) state_next = E_WAIT;
+      E_WALK:        if (!q_empty) state_next = E_WAIT;
+      default: ;
+    endcase
+  end
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
       state         <= E_INIT;
+      idle          <= 1'b0;
       resume        <= E_IDLE;
       pick_q        <= PICK_NONE;
       issue_port    <= 1'b0;
@@ -715,10 +749,12 @@ module tm_buffer
       verdict_admit_q  <= 1'b0;
       verdict_reason_q <= '0;
     end else begin
+      state <= state_next;
+      idle  <= state_next == E_IDLE;
+
       case (state)
         E_INIT: begin
           init_flow <= init_flow + 1'b1;
-          if (init_flow == 12'(SHELL_FLOWS - 1)) state <= E_IDLE;
         end
 
         // Clears, releases and discards are done in the cycle they are chosen. Any other choice
@@ -729,7 +765,6 @@ module tm_buffer
           pick_q      <= pick;
           issue_port  <= (pick == PICK_START) ? start_pick : end_pick;
           op_dispatch <= 1'b0;
-          if (pick != PICK_NONE) state <= E_ISSUE;
 
           if (take_clear) begin
             clear_pending <= 1'b0;
@@ -743,7 +778,6 @@ module tm_buffer
 
         E_ISSUE: begin
           op_flow <= issue_flow;
-          state   <= E_WAIT;
           case (pick_q)
             PICK_DISPATCH: begin
               op_dispatch <= 1'b1;
@@ -758,7 +792,6 @@ module tm_buffer
               op_len    <= port_end_len[issue_port];
               port_turn <= !issue_port;
               resume    <= E_LINK;
-              if (!port_end_good[issue_port]) state <= E_IDLE;
             end
 
             PICK_START: begin
@@ -775,43 +808,20 @@ module tm_buffer
         E_START: begin
           verdict_admit_q  <= verdict_admit;
           verdict_reason_q <= verdict_reason;
-          state            <= E_GRANT;
         end
 
-        E_GRANT: state <= E_IDLE;
-
-        E_LINK: state <= E_IDLE;
-
-        E_WAIT: state <= resume;
-
-        E_UNLINK: begin
-          if (q_count == '0) begin
-            state <= E_IDLE;
-          end else begin
-            state  <= E_WAIT;
-            resume <= E_UNLINK_NEXT;
-          end
-        end
+        E_UNLINK: if (!q_empty) resume <= E_UNLINK_NEXT;
 
         E_UNLINK_NEXT: begin
           op_len <= len_q;
-          if (q_count == 14'd1) begin
-            state <= E_IDLE;
-          end else begin
-            state  <= E_WAIT;
-            resume <= E_UNLINK_HEAD;
-          end
+          if (!q_single) resume <= E_UNLINK_HEAD;
         end
 
-        E_UNLINK_HEAD: state <= E_IDLE;
-
         E_WALK: begin
-          if (q_count == '0) begin
+          if (q_empty) begin
             walk_flow <= walk_flow + 1'b1;
             if (walk_flow == 12'(SHELL_FLOWS - 1)) walk_active <= 1'b0;
-            state <= E_IDLE;
           end else begin
-            state  <= E_WAIT;
             resume <= E_WALK_HEAD;
           end
         end
@@ -819,10 +829,9 @@ module tm_buffer
         E_WALK_HEAD: begin
           walk_flow <= walk_flow + 1'b1;
           if (walk_flow == 12'(SHELL_FLOWS - 1)) walk_active <= 1'b0;
-          state <= E_IDLE;
         end
 
-        default: state <= E_IDLE;
+        default: ;
       endcase
 
       // A core reset wipes its queue state, so it gets EV_CLEAR and a fresh walk

@@ -1,7 +1,8 @@
 // Shell register block. It answers the shell's own registers, passes flow table and
 // counter accesses to the ingress ports, and forwards every other address to the core.
 // One access is in progress at a time, and an access that gets no answer in 256 cycles
-// reads 0xDEADBEEF, so the SPI master never waits on a core that is in reset.
+// reads 0xDEADBEEF, so the SPI master never waits on a core that is in reset. Requests are
+// registered and decoded on the way in, because the SPI port and the MDIO master sit far apart.
 module tm_shell_regs (
   input  logic        sys_clk,
   input  logic        sys_rst,
@@ -54,14 +55,32 @@ module tm_shell_regs (
   logic [15:0] mdio_rdata;
   logic        phy_hold;
 
+  // Request stage
+  logic        request_valid, request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+  logic        local_hit, port_hit, mdio_command;
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) request_valid <= 1'b0;
+    else         request_valid <= req_valid;
+    request_write <= req_write;
+    request_addr  <= req_addr;
+    request_wdata <= req_wdata;
+    local_hit     <= req_addr[15:8] == 8'h00 && !(req_addr[7:5] == 3'b001);
+    port_hit      <= (req_addr[15:8] == 8'h00 && req_addr[7:5] == 3'b001) ||
+                     req_addr[15:13] == 3'b010;
+    mdio_command  <= req_write && req_addr[7:0] == 8'h18 && req_wdata[31];
+  end
+
   tm_mdio u_mdio (
     .clk      (sys_clk),
     .rst      (sys_rst),
     .start    (mdio_start),
-    .read     (req_wdata[26]),
-    .phy      (req_wdata[25:21]),
-    .register (req_wdata[20:16]),
-    .wdata    (req_wdata[15:0]),
+    .read     (request_wdata[26]),
+    .phy      (request_wdata[25:21]),
+    .register (request_wdata[20:16]),
+    .wdata    (request_wdata[15:0]),
     .busy     (mdio_busy),
     .rdata    (mdio_rdata),
     .mdc      (mdc),
@@ -72,20 +91,13 @@ module tm_shell_regs (
 
   always_ff @(posedge sys_clk) phy_rst_n <= !(sys_rst || phy_hold);
 
-  // Address decode
-  logic        local_hit, port_hit;
+  // Access sequencing
   logic        busy, to_core;
   logic [8:0]  wait_count;
   logic [31:0] scratch;
 
-  assign local_hit = req_addr[15:8] == 8'h00 && !(req_addr[7:5] == 3'b001);
-  assign port_hit  = (req_addr[15:8] == 8'h00 && req_addr[7:5] == 3'b001) ||
-                     req_addr[15:13] == 3'b010;
+  assign mdio_start = request_valid && !busy && local_hit && mdio_command;
 
-  assign mdio_start = req_valid && !busy && req_write && local_hit &&
-                      req_addr[7:0] == 8'h18 && req_wdata[31];
-
-  // Access sequencing
   always_ff @(posedge sys_clk) begin
     resp_valid           <= 1'b0;
     bus_req_valid        <= 1'b0;
@@ -108,20 +120,20 @@ module tm_shell_regs (
       reg_req_addr      <= '0;
       reg_req_wdata     <= '0;
     end else if (!busy) begin
-      if (req_valid && local_hit) begin
+      if (request_valid && local_hit) begin
         resp_valid <= 1'b1;
         resp_rdata <= '0;
-        if (req_write) begin
-          case (req_addr[7:0])
-            8'h01: scratch              <= req_wdata;
-            8'h08: domain_reset_request <= req_wdata[5:0];
-            8'h10: admission_reserve    <= req_wdata[13:0];
-            8'h11: flow_queue_limit     <= req_wdata[13:0];
-            8'h19: phy_hold             <= req_wdata[0];
+        if (request_write) begin
+          case (request_addr[7:0])
+            8'h01: scratch              <= request_wdata;
+            8'h08: domain_reset_request <= request_wdata[5:0];
+            8'h10: admission_reserve    <= request_wdata[13:0];
+            8'h11: flow_queue_limit     <= request_wdata[13:0];
+            8'h19: phy_hold             <= request_wdata[0];
             default: ;
           endcase
         end else begin
-          case (req_addr[7:0])
+          case (request_addr[7:0])
             8'h00: resp_rdata <= SHELL_ID;
             8'h01: resp_rdata <= scratch;
             8'h02: resp_rdata <= status_in;
@@ -134,22 +146,22 @@ module tm_shell_regs (
             default: ;
           endcase
         end
-      end else if (req_valid && port_hit) begin
+      end else if (request_valid && port_hit) begin
         busy          <= 1'b1;
         to_core       <= 1'b0;
         wait_count    <= '0;
         bus_req_valid <= 1'b1;
-        bus_req_write <= req_write;
-        bus_req_addr  <= req_addr;
-        bus_req_wdata <= req_wdata;
-      end else if (req_valid) begin
+        bus_req_write <= request_write;
+        bus_req_addr  <= request_addr;
+        bus_req_wdata <= request_wdata;
+      end else if (request_valid) begin
         busy          <= 1'b1;
         to_core       <= 1'b1;
         wait_count    <= '0;
         reg_req_valid <= 1'b1;
-        reg_req_write <= req_write;
-        reg_req_addr  <= req_addr;
-        reg_req_wdata <= req_wdata;
+        reg_req_write <= request_write;
+        reg_req_addr  <= request_addr;
+        reg_req_wdata <= request_wdata;
       end
     end else begin
       wait_count <= wait_count + 1'b1;
