@@ -221,6 +221,17 @@ Where requests meet
        clear, so the counter reads 1 afterwards and no event is lost.
    * - a register read and a counter update of the same counter
      - The read returns the value before an increment of the same cycle.
+   * - a register write and a queue delay of the same flow
+     - The statistics unit does one update at a time. A delay it took before the write
+       arrived is cleared by the write. A delay that waits together with the write is
+       applied after it, so the mark then holds that delay. Which of the two happens for a
+       packet read close to the write is free, and no delay is lost either way.
+   * - a register read and a queue delay of the same flow
+     - The read returns the mark either before or after the delay. A delay that waits
+       together with the read is applied after it.
+   * - queue delays and arrival or drop events waiting together
+     - The events go first. Both reach the registers, because the unit has about three times
+       the update rate that both need together.
    * - a credit message and a reset
      - A message in flight across the reset is discarded by the reset of the crossing FIFO.
        The channel resynchronizes on a later message.
@@ -256,6 +267,7 @@ input (``credit_valid``) is sampled from the first cycle after the reset.
 While ``sched_clk`` is in reset every core register access is answered with ``0xDEADBEEF``
 and has no effect. For ``CORE_FLOWS`` cycles after the reset ends (23 us in variant A, 46 us
 in variant B) the statistics answer ``0xDEADBEEF`` and the flow configuration answers 0, and
-neither carries out a write. From then on every flow configuration reads 0 until it is
+neither carries out a write. Queue delays of packets read in that time are dropped and
+counted in ``0x0202``. From then on every flow configuration reads 0 until it is
 written. Channel registers are available from the first cycle after the reset. The shell registers are unavailable only during a ``sys_clk`` reset,
 when the SPI port ignores frames.

@@ -86,9 +86,9 @@ Register map
    * - ``0x8000`` to ``0x8FFF``
      - core tag engine
      - flow configuration
-   * - ``0x9000`` to ``0xBFFF``
+   * - ``0x9000`` to ``0xCFFF``
      - core statistics
-     - per-flow counters
+     - per-flow counters and queue-delay high-water marks
 
 Shell registers
 ~~~~~~~~~~~~~~~
@@ -220,6 +220,11 @@ Core registers are in ``sched_clk`` and return to their reset values with it.
      - R
      - 0
      - events the statistics unit could not queue
+   * - ``0x0202``
+     - R
+     - 0
+     - queue delays dropped because they came while the statistics were cleared after a
+       ``sched_clk`` reset, 16 bits, wrapping
    * - ``0x0210 + r``
      - R, W clears
      - 0
@@ -258,13 +263,18 @@ Core registers are in ``sched_clk`` and return to their reset values with it.
      - R, W clears
      - 0
      - frames of flow ``f`` that were dropped
+   * - ``0xC000 + f``
+     - R, W clears
+     - 0
+     - high-water mark of the queue delay of flow ``f``, in microseconds, 32 bits (see
+       Queue delay in *Specification*)
 
 The reset value of ``rate`` is 174,763 in variant A and 87,381 in variant B, which is
 60 Mb/s in both. A read of a channel register takes the channel pipeline's read port for
 one cycle, which delays the visiting order by one cycle.
 
-A write to a counter clears it whatever the data. Flow addresses at or above
-``CORE_FLOWS`` read as 0 in the statistics range. After a ``sched_clk`` reset the
+A write to a counter or a high-water mark clears it whatever the data. Flow addresses at or
+above ``CORE_FLOWS`` read as 0 in the statistics range. After a ``sched_clk`` reset the
 statistics unit spends ``CORE_FLOWS`` cycles clearing its counters and answers every access
 in that time at once with ``0xDEADBEEF`` without carrying it out. The tag engine spends the
 same time clearing its tables, the flow configuration included, and answers flow

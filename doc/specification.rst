@@ -132,7 +132,7 @@ Units
    * - statistics and core registers
      - core
      - ``sys_clk``, ``sched_clk``
-     - per-flow counters, register bridge into ``sched_clk``
+     - per-flow counters and queue-delay high-water marks, register bridge into ``sched_clk``
    * - low-latency class and shaper
      - core
      - ``sched_clk``
@@ -392,6 +392,10 @@ entry that marks it as cut short.
      - ``tm_async_fifo``
    * - ``sys_clk``
      - ``sched_clk``
+     - queue delays ``{flow, delay}``
+     - ``tm_async_fifo``
+   * - ``sys_clk``
+     - ``sched_clk``
      - core register request and answer
      - toggle handshake, ``tm_sync_bit`` on each toggle, data held steady
    * - ``sys_clk``
@@ -509,3 +513,74 @@ after a clear up to the next first word of a packet, so a packet that was cut sh
 framed. A packet whose data was in the SDRAM or a framer FIFO at the time of a ``sys_clk``
 reset is lost, and the credit resynchronization recovers the bytes that were counted for
 it.
+
+Queue delay
+-----------
+
+The statistics unit keeps a high-water mark of the queueing delay of every flow, the largest
+delay of any of its packets since the mark was last cleared, in microseconds. The delay of a
+packet runs from its arrival stamp, which the buffer manager takes when it accepts the
+frame's ``START`` beat, to the moment the packet leaves the buffer toward its channel. The
+core takes that moment from the read stream, when word 1 of the packet (the arrival time)
+reaches the register behind its boundary, four ``sys_clk`` cycles (32 ns) after the buffer
+manager sends it.
+
+We stop the clock at the read and not at the start of the packet on the link, because the
+operator reads this figure per flow. Up to the read, a packet waits in its own flow queue,
+and that wait is what the flow's weight, its channel set and the load of its group decide.
+After the read it waits only in its channel's framer FIFO, behind packets of every flow on
+that channel, usually for a few microseconds and at most for about one round of the link
+multiplexer (see Out of sequence in *Budgets*). That wait tells the operator nothing about
+the flow. The read is also in ``sys_clk``, the domain of the stamp, so the core can count
+time exactly as the shell does, whereas a measurement at the link would have to bring the
+time into ``egress_clk`` as well.
+
+Time base
+~~~~~~~~~
+
+The core counts microseconds itself (``tm_stats_delay``). Its prescaler runs from 0 to 124
+in ``sys_clk`` and advances a 32-bit count, exactly like the one in the buffer manager, and
+both are reset by the same ``sys_rst``. The two counts are therefore equal in every cycle,
+and no shell signal is needed. A delay is the difference of two counts taken at two
+``sys_clk`` edges, so it is the true interval between the stamp and the read rounded up or
+down to a whole microsecond, with an error below 1 us either way. A ``sys_clk`` reset
+restarts both counts together, and it also drops every buffered packet, so no stamp from
+before a reset is ever compared with a count after it.
+
+The delay is the difference modulo 2^32, so a stamp taken before the count wraps (every
+71.6 minutes) still gives the right delay. Only a packet that waits longer than 71.6 minutes
+reads short, by a whole number of wraps. At full egress rate the buffer holds about 104 ms of
+traffic, so such a wait means a queue that is not served at all, for example a flow whose
+channels are all disabled, and we accept the wrong figure there.
+
+Measurement and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Packets of different channels may interleave word by word on the read stream (see Read
+stream in *Formats*). The core therefore remembers for each channel which word of its packet
+comes next. On word 1 it computes the delay and holds it for the channel, and on word 2,
+which names the flow, it sends ``{flow, delay}`` (44 bits) into a 16-entry ``tm_async_fifo``
+toward ``sched_clk``. The read stream has no ready, so a sample that finds the FIFO full
+would be lost. That never happens while both sides run. A packet takes at least 18 words of
+the read stream, so samples come at most once every 18 ``sys_clk`` cycles (6.9 M/s), and an
+update of the statistics takes 3 ``sched_clk`` cycles (30 M/s), of which arrival and drop
+events use at most 3 M/s.
+
+In ``sched_clk`` the sequencer of the statistics unit takes a sample as one more kind of
+update. It reads the flow's mark from block RAM and writes the sample back if it is larger.
+A register access goes first, then an arrival or drop event, then a delay. Samples of flows
+at or above ``CORE_FLOWS`` are ignored.
+
+Resets
+~~~~~~
+
+A ``sched_clk`` reset clears every mark to 0 during the sweep that clears the counters. A
+sample that reaches the unit during the sweep is dropped and counted in register
+``0x0202``. The crossing FIFO is reset with either side and loses what it holds. After a
+``sched_clk`` reset that does not matter, because the sweep clears the marks anyway.
+
+A ``sys_clk`` reset keeps the marks, but the samples of the packets read in the last few
+cycles before it, which are still in the registers of ``tm_stats_delay`` or in the FIFO, are
+lost. The FIFO is drained within a few ``sched_clk`` cycles, so this covers well under
+100 ns of the read stream. The word position of every channel returns to idle, so a packet
+whose words were cut by the reset gives no sample.
