@@ -1,5 +1,5 @@
 // Scheduler core: tag engine and sorters, channel pipeline, framers and link multiplexer,
-// statistics and the core register bridge. Every signal that crosses the shell boundary
+// statistics with the queue delays and the core register bridge. Every signal that crosses the shell boundary
 // is registered here as well as in the shell.
 module tm_core
   import tm_pkg::*;
@@ -217,17 +217,39 @@ module tm_core
   );
 
   // Statistics
+  logic                 delay_valid, delay_ready;
+  logic [FLOW_BITS-1:0] delay_flow;
+  logic [31:0]          delay_us;
+
+  tm_stats_delay u_stats_delay (
+    .sys_clk     (sys_clk),
+    .sys_rst     (sys_rst),
+    .rd_valid    (read_valid_q),
+    .rd_channel  (read_channel_q),
+    .rd_word     (read_word_q),
+    .sched_clk   (sched_clk),
+    .sched_rst   (sched_rst),
+    .delay_valid (delay_valid),
+    .delay_ready (delay_ready),
+    .delay_flow  (delay_flow),
+    .delay_us    (delay_us)
+  );
+
   tm_stats u_stats (
-    .clk        (sched_clk),
-    .rst        (sched_rst),
-    .ev_seen    (event_taken),
-    .ev_data    (event_data),
-    .sreg_req   (sreg_req),
-    .sreg_write (sreg_write),
-    .sreg_addr  (sreg_addr),
-    .sreg_wdata (sreg_wdata),
-    .sreg_ack   (stats_ack),
-    .sreg_rdata (stats_rdata)
+    .clk         (sched_clk),
+    .rst         (sched_rst),
+    .ev_seen     (event_taken),
+    .ev_data     (event_data),
+    .delay_valid (delay_valid),
+    .delay_ready (delay_ready),
+    .delay_flow  (delay_flow),
+    .delay_us    (delay_us),
+    .sreg_req    (sreg_req),
+    .sreg_write  (sreg_write),
+    .sreg_addr   (sreg_addr),
+    .sreg_wdata  (sreg_wdata),
+    .sreg_ack    (stats_ack),
+    .sreg_rdata  (stats_rdata)
   );
 
   // trace_valid and trace_data are read by the testbench through the hierarchy

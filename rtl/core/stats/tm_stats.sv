@@ -1,7 +1,8 @@
 // Per-flow statistics. Arrival and drop events are snooped from the shell's event stream into
-// a small queue, and one sequencer does every read-modify-write of the counter RAMs, so a
-// register access and a counter update never touch a counter in the same cycle. When both
-// are waiting, the register access goes first, so an update that meets a clear counts after it.
+// a small queue, queue delays come from the sys_clk side in their own FIFO, and one sequencer
+// does every read-modify-write of the counter and high-water RAMs, so a register access and an
+// update never touch a flow in the same cycle. The register access goes first, then an event,
+// then a delay, so an update that meets a clear is applied after it.
 module tm_stats
   import tm_pkg::*;
 (
@@ -10,6 +11,11 @@ module tm_stats
 
   input  logic         ev_seen,
   input  shell_event_t ev_data,
+
+  input  logic         delay_valid,
+  output logic         delay_ready,
+  input  logic [FLOW_BITS-1:0] delay_flow,
+  input  logic [31:0]  delay_us,
 
   input  logic         sreg_req,
   input  logic         sreg_write,
@@ -48,9 +54,9 @@ module tm_stats
 
   // Counter RAMs
   logic [FLOW_INDEX_BITS-1:0] ram_addr;
-  logic [31:0] packets_q, bytes_q, drops_q;
-  logic [31:0] packets_d, bytes_d, drops_d;
-  logic        packets_we, bytes_we, drops_we;
+  logic [31:0] packets_q, bytes_q, drops_q, delays_q;
+  logic [31:0] packets_d, bytes_d, drops_d, delays_d;
+  logic        packets_we, bytes_we, drops_we, delays_we;
 
   tm_sdpram #(.WIDTH(32), .DEPTH(CORE_FLOWS)) u_packets (
     .clk(clk), .wr_en(packets_we), .wr_addr(ram_addr), .wr_data(packets_d),
@@ -61,44 +67,65 @@ module tm_stats
   tm_sdpram #(.WIDTH(32), .DEPTH(CORE_FLOWS)) u_drops (
     .clk(clk), .wr_en(drops_we), .wr_addr(ram_addr), .wr_data(drops_d),
     .rd_en(1'b1), .rd_addr(ram_addr), .rd_data(drops_q));
+  tm_sdpram #(.WIDTH(32), .DEPTH(CORE_FLOWS)) u_delays (
+    .clk(clk), .wr_en(delays_we), .wr_addr(ram_addr), .wr_data(delays_d),
+    .rd_en(1'b1), .rd_addr(ram_addr), .rd_data(delays_q));
 
   // Global drop counters by reason
   logic [31:0] reason_drops [NUM_REASONS];
 
   // Sequencer
-  typedef enum logic [2:0] {IDLE, EVENT_READ, EVENT_WRITE, ACCESS_READ, ACCESS_DONE, CLEAR} state_t;
+  typedef enum logic [2:0] {
+    IDLE, EVENT_READ, EVENT_WRITE, DELAY_READ, DELAY_WRITE, ACCESS_READ, ACCESS_DONE, CLEAR
+  } state_t;
   state_t       state;
   /* verilator lint_off UNUSEDSIGNAL */
   shell_event_t current;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [FLOW_INDEX_BITS:0] clear_index;
+  logic [FLOW_INDEX_BITS-1:0] sample_flow;
+  logic [31:0]  sample_us;
+  logic [15:0]  delays_discarded;
 
   logic access_is_flow;
   logic [1:0] access_table;
-  assign access_is_flow = access_addr >= 16'h9000 && access_addr < 16'hC000
+  assign access_is_flow = access_addr >= 16'h9000 && access_addr < 16'hD000
                           && (32'(access_addr[11:0]) < CORE_FLOWS);
   assign access_table   = access_addr[13:12] - 2'd1;
 
   assign queue_ready = (state == IDLE) && !access_pending && !clear_index[FLOW_INDEX_BITS];
 
+  // Delays that come while the RAMs are cleared after a reset are dropped and counted
+  assign delay_ready = (state == CLEAR) || (state == IDLE && !access_pending && !queue_valid);
+
   always_comb begin
     packets_we = 1'b0;
     bytes_we   = 1'b0;
     drops_we   = 1'b0;
+    delays_we  = 1'b0;
     packets_d  = packets_q + 1'b1;
     bytes_d    = bytes_q + 32'(current.len);
     drops_d    = drops_q + 1'b1;
+    delays_d   = sample_us;
     ram_addr   = current.flow[FLOW_INDEX_BITS-1:0];
 
     case (state)
       IDLE: begin
-        if (access_pending) ram_addr = access_addr[FLOW_INDEX_BITS-1:0];
-        else                ram_addr = queue_data.flow[FLOW_INDEX_BITS-1:0];
+        if (access_pending)  ram_addr = access_addr[FLOW_INDEX_BITS-1:0];
+        else if (queue_valid) ram_addr = queue_data.flow[FLOW_INDEX_BITS-1:0];
+        else                  ram_addr = delay_flow[FLOW_INDEX_BITS-1:0];
       end
       EVENT_WRITE: begin
         packets_we = current.kind == EV_ARRIVAL;
         bytes_we   = current.kind == EV_ARRIVAL;
         drops_we   = current.kind == EV_DROP;
+      end
+      DELAY_READ: begin
+        ram_addr = sample_flow;
+      end
+      DELAY_WRITE: begin
+        ram_addr  = sample_flow;
+        delays_we = sample_us > delays_q;
       end
       ACCESS_READ: begin
         ram_addr = access_addr[FLOW_INDEX_BITS-1:0];
@@ -108,10 +135,12 @@ module tm_stats
         packets_d = '0;
         bytes_d   = '0;
         drops_d   = '0;
+        delays_d  = '0;
         if (access_write && access_is_flow) begin
           packets_we = access_table == 2'd0;
           bytes_we   = access_table == 2'd1;
           drops_we   = access_table == 2'd2;
+          delays_we  = access_table == 2'd3;
         end
       end
       CLEAR: begin
@@ -119,16 +148,19 @@ module tm_stats
         packets_d = '0;
         bytes_d   = '0;
         drops_d   = '0;
+        delays_d  = '0;
         packets_we = 1'b1;
         bytes_we   = 1'b1;
         drops_we   = 1'b1;
+        delays_we  = 1'b1;
       end
       default: ;
     endcase
   end
 
-  logic flow_in_range;
-  assign flow_in_range = queue_data.flow != NO_FLOW && 32'(queue_data.flow) < CORE_FLOWS;
+  logic flow_in_range, delay_in_range;
+  assign flow_in_range  = queue_data.flow != NO_FLOW && 32'(queue_data.flow) < CORE_FLOWS;
+  assign delay_in_range = 32'(delay_flow) < CORE_FLOWS;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -138,6 +170,7 @@ module tm_stats
       sreg_ack       <= 1'b0;
       sreg_rdata     <= '0;
       overflow_count <= '0;
+      delays_discarded <= '0;
       for (int r = 0; r < NUM_REASONS; r++) reason_drops[r] <= '0;
     end else begin
       sreg_ack   <= 1'b0;
@@ -148,7 +181,7 @@ module tm_stats
 
       // while the RAMs are cleared an access is refused at once, so a late answer can never
       // be taken for the next access
-      if (sreg_req && (sreg_addr[15:8] == 8'h02 || (sreg_addr >= 16'h9000 && sreg_addr < 16'hC000))) begin
+      if (sreg_req && (sreg_addr[15:8] == 8'h02 || (sreg_addr >= 16'h9000 && sreg_addr < 16'hD000))) begin
         if (state == CLEAR) begin
           sreg_ack   <= 1'b1;
           sreg_rdata <= 32'hDEAD_BEEF;
@@ -161,6 +194,7 @@ module tm_stats
 
       case (state)
         CLEAR: begin
+          if (delay_valid) delays_discarded <= delays_discarded + 1'b1;
           clear_index <= clear_index + 1'b1;
           if (clear_index == (FLOW_INDEX_BITS+1)'(CORE_FLOWS - 1)) begin
             state       <= IDLE;
@@ -176,11 +210,17 @@ module tm_stats
             if (queue_data.kind == EV_DROP)
               reason_drops[queue_data.aux[2:0]] <= reason_drops[queue_data.aux[2:0]] + 1'b1;
             if (flow_in_range) state <= EVENT_READ;
+          end else if (delay_valid) begin
+            sample_flow <= delay_flow[FLOW_INDEX_BITS-1:0];
+            sample_us   <= delay_us;
+            if (delay_in_range) state <= DELAY_READ;
           end
         end
 
         EVENT_READ:  state <= EVENT_WRITE;
         EVENT_WRITE: state <= IDLE;
+        DELAY_READ:  state <= DELAY_WRITE;
+        DELAY_WRITE: state <= IDLE;
 
         ACCESS_READ: state <= ACCESS_DONE;
 
@@ -193,6 +233,8 @@ module tm_stats
               sreg_rdata <= 32'(NUM_CHANNELS) | (32'(NUM_GROUPS) << 8) | (32'(FLOWS_PER_GROUP) << 16);
             else if (access_addr[7:0] == 8'h01)
               sreg_rdata <= 32'(overflow_count);
+            else if (access_addr[7:0] == 8'h02)
+              sreg_rdata <= 32'(delays_discarded);
             else if (access_addr[7:4] == 4'h1 && access_addr[3] == 1'b0) begin
               sreg_rdata <= reason_drops[access_addr[2:0]];
               if (access_write) reason_drops[access_addr[2:0]] <= '0;
@@ -201,7 +243,8 @@ module tm_stats
             case (access_table)
               2'd0:    sreg_rdata <= packets_q;
               2'd1:    sreg_rdata <= bytes_q;
-              default: sreg_rdata <= drops_q;
+              2'd2:    sreg_rdata <= drops_q;
+              default: sreg_rdata <= delays_q;
             endcase
           end
         end
