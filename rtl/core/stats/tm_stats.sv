@@ -111,9 +111,8 @@ module tm_stats
 
     case (state)
       IDLE: begin
-        if (access_pending)  ram_addr = access_addr[FLOW_INDEX_BITS-1:0];
-        else if (queue_valid) ram_addr = queue_data.flow[FLOW_INDEX_BITS-1:0];
-        else                  ram_addr = delay_flow[FLOW_INDEX_BITS-1:0];
+        if (access_pending) ram_addr = access_addr[FLOW_INDEX_BITS-1:0];
+        else                ram_addr = queue_data.flow[FLOW_INDEX_BITS-1:0];
       end
       EVENT_WRITE: begin
         packets_we = current.kind == EV_ARRIVAL;
