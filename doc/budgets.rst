@@ -455,8 +455,9 @@ working trees of that time, seed 1. No image met every clock in that round.
      - 148
      - 80
 
-Variant A is 15,780 LUTs (30 % of the cap) below the cap. That margin must take the later
-queue-delay statistic and the growth from the timing work that followed the run. The link
+Variant A is 15,780 LUTs (30 % of the cap) below the cap. That margin must take the
+queue-delay statistic (see Queue-delay statistic below) and the growth from the timing work
+that followed the run. The link
 path of ``tm_egress`` shrank since then, from 7,382 to 4,671 LUT4 out of context (commit
 66369b8).
 
@@ -517,6 +518,60 @@ A sorter node holds a valid bit, the member number and the 32-bit tag of its win
 bits in variant A and 43 in variant B. The sorter keeps its leaves in eight RAMs of one
 leaf position each, and levels 3 and up in one RAM per level shared by the five trees of
 every group.
+
+Queue-delay statistic
+~~~~~~~~~~~~~~~~~~~~~
+
+The high-water marks take one more ``CORE_FLOWS`` x 32 RAM in the statistics unit, which is
+four block RAMs in variant A (2,048 x 9 each) and eight in variant B (4,096 x 4 each). The
+``sys_clk`` side holds one 32-bit delay per channel and the 16 x 44 crossing FIFO, both in
+LUT RAM. We synthesized both cores before and after the change. The before figures are from
+commit 479265e, the after figures from commit c7ac0ac, with ``make synth-core-a`` and
+``make synth-core-b``.
+
+.. list-table:: Core synthesis with the queue-delay statistic, yosys cell counts
+   :header-rows: 1
+
+   * - Core
+     - LUT4
+     - Carry cells
+     - LUT RAM cells
+     - Flip-flops
+     - Block RAMs
+   * - A, before
+     - 21,116
+     - 1,973
+     - 160
+     - 20,714
+     - 83
+   * - A, after
+     - 21,396
+     - 2,057
+     - 187
+     - 20,973
+     - 87
+   * - B, before
+     - 15,301
+     - 1,495
+     - 134
+     - 14,828
+     - 104
+   * - B, after
+     - 15,379
+     - 1,567
+     - 153
+     - 15,055
+     - 112
+
+Counting each carry cell as two LUTs, the statistic costs about 450 LUTs in variant A and
+220 in variant B, against the 15,780 LUTs of margin below the cap of variant A. The joined
+image of variant A at commit c7ac0ac has 26,431 LUT4, 3,004 carry cells, 304 LUT RAM cells,
+26,514 flip-flops and 138 block RAMs.
+
+Variant B now takes 112 block RAMs in the core and 51 in the shell, 163 of 208. With the
+24 that the plan gives the low-latency class and the shaper it would come to 187, which
+leaves 21. No routed run has been made with the statistic, so its LUT count after packing
+and its timing are not known yet.
 
 Clock targets
 -------------

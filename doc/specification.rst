@@ -521,9 +521,8 @@ The statistics unit keeps a high-water mark of the queueing delay of every flow,
 delay of any of its packets since the mark was last cleared, in microseconds. The delay of a
 packet runs from its arrival stamp, which the buffer manager takes when it accepts the
 frame's ``START`` beat, to the moment the packet leaves the buffer toward its channel. The
-core takes that moment from the read stream, when word 1 of the packet (the arrival time)
-reaches the register behind its boundary, four ``sys_clk`` cycles (32 ns) after the buffer
-manager sends it.
+core takes that moment from the read stream. It reads the time four ``sys_clk`` cycles
+(32 ns) after the buffer manager sends word 1 of the packet (the arrival time).
 
 We stop the clock at the read and not at the start of the packet on the link, because the
 operator reads this figure per flow. Up to the read, a packet waits in its own flow queue,

@@ -119,6 +119,19 @@ Unit tests
        and three operations apart) and random traffic, every trace checked by the model.
      - run at 3dc24ad, pass. Three seeds per variant, about 20,000 operations each in
        variant A and 12,000 in variant B, every trace matching the model.
+   * - ``tests/unit/stats/run.sh``
+     - ``tm_stats_delay`` and ``tm_stats`` in both variants. Packets of four channels
+       interleaved word by word on the read stream, delays up to the full 32 bits and
+       across the wrap, flows over the whole range and above ``CORE_FLOWS``, arrival
+       events and register reads alongside, clear on write, an access and a delay waiting
+       together at 16 offsets, a ``sys_clk`` reset that cuts a packet, and a ``sched_clk``
+       reset with delays in its sweep. Every mark is compared exactly with a reference
+       that counts time like the buffer manager. Five planted faults, each in a copy of
+       the RTL: the last delay kept instead of the largest, one delay holder for all
+       channels, no clear on write, a prescaler one cycle short, and a delay taken from the
+       FIFO while an access waits.
+     - run at c7ac0ac, pass in both variants, every planted fault caught, and the bench
+       builds under Icarus.
 
 Top-level tests
 ---------------
@@ -144,12 +157,31 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        ``reset_rgmii0``, ``reset_rgmii1``, ``reset_sys``, ``reset_sched``, ``reset_egress``
        and ``reset_credit``.
      - run at 3dc24ad, 17 of 17 pass. Worst arrival to eligible 418 ns, worst out of
-       sequence at the RF 486 us.
+       sequence at the RF 486 us. With the RTL of c7ac0ac the set has 20 scenarios
+       (``stale_dispatch``, ``restart_in_window`` and ``queue_delay`` added), and all 20
+       pass with the queue-delay marks of 16 of them bounded (see *Queue-delay statistic,
+       first runs*).
    * - ``stale_dispatch``, ``restart_in_window``
      - ``sys_clk`` resets while every group picks, and a modulator restart while a
        channel's count lies within one window of 0, the two counterexamples of the
        protocol models.
      - not written yet
+   * - queue-delay marks (every scenario, ``queue_delay`` in the CI set)
+     - At the end of every scenario the testbench reads the mark of every configured flow
+       (``0xC000 + f``). In a run without a reset of ``sys_clk``, ``sched_clk`` or
+       ``egress_clk`` each mark is bounded by the delays of the flow's packets from the end
+       of the frame at the RGMII pins to the end of the packet at the modulator model (see
+       the rule below). ``queue_delay`` builds a backlog of five 1,518-byte frames on one
+       channel that drains for about 0.8 ms, then sends a frame that waits little.
+     - run with the RTL of c7ac0ac, pass. With the last delay kept instead
+       of the largest (planted in the RTL for one run), ``queue_delay`` fails on every flow
+       (flow 1 reads 2 us against a lower bound of 691.8 us). Self-test fault 12 (marks
+       500 us high in the stand-in) is caught by the upper bound.
+   * - ``slow_oscillator`` (set ``open``)
+     - ``queue_delay`` with the board oscillator 20 ppm slow.
+     - fails, at 479265e as well. From about 600 us on every packet reaches the modulator
+       model with wrong bytes. It passes at -5 and +20 ppm. The cause is not found, and it
+       is kept out of the CI set until it is.
    * - long set (``make sim-long``)
      - ``lineup_long`` (every channel busy over three credit-clock losses) and
        ``order_bonded_long`` (out of sequence over several milliseconds).
@@ -163,7 +195,8 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
    * - testbench self-test (``make sim-self``)
      - The testbench against a behavioural stand-in of ``tm_top`` with planted faults that
        it must catch.
-     - built, not run at 3dc24ad
+     - built, not run at 3dc24ad. Run with the queue-delay check, 12 of 12 as expected
+       (the clean run passes, every fault is caught).
    * - line coverage (``make sim-cov``)
      - The CI set with line coverage of the RTL, measured by Verilator. The requirement is
        90 % of the lines.
@@ -177,6 +210,17 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        word count of a channel rises by 391 where the RTL adds 18, and no channel asks
        again. The cause is not found. The trace is not compared, because synthesis removes
        the trace port.
+
+The bounds of a queue-delay mark follow from where the delay is measured (see Queue delay
+in *Specification*). The stamp is taken after the first bytes of the frame at the pins and
+the read comes before the end of the packet on the link, so a mark may exceed a packet's
+delay at the pins by the frame's wire time, ``(L + 12) x 8`` ns, plus 1 us of rounding. It
+may fall short by 20 us for the stamp to lag the end of the frame (a 2 KB receive FIFO at
+1 Gb/s and the engine), 10 us for the rest of the read, 1 us of rounding, and the link time
+of ``1.2 x window + 1,530`` bytes for every enabled channel at 373.5 MB/s, which bounds what
+the link multiplexer can send ahead of the packet. Both bounds also allow 100 ppm of the
+delay for the oscillator. With four channels at a window of 4,096 bytes the lower tolerance
+is 100 us, and with all 32 channels 583 us.
 
 The frames that overlap a reset may be lost as the specification allows, and the traffic
 check accepts exactly those. The testbench does not read the framer overflow flag, and no

@@ -6,6 +6,15 @@ from pathlib import Path
 SERIAL_MASK = 0xFFFFF
 CROSS_PORT_NS = 2000
 
+# Queue-delay mark tolerances
+DELAY_ROUNDING_NS = 1000
+DELAY_INGRESS_NS = 20_000
+DELAY_READ_NS = 10_000
+LINK_BYTES_PER_NS = 0.3735
+DELAY_CLOCK_PPM = 100.0
+DOMAIN_RESETS_LOSING_READS = (2, 3, 4)
+MAX_LINK_PACKET = 1518 + 12
+
 
 class LogError(Exception):
     pass
@@ -198,6 +207,10 @@ def traffic_checks(folder, checks):
                     failures.append(f"port {port} counts {registers[address]} {name}, "
                                     f"the testbench sent {expected[index]}")
 
+    found, more = delay_mark_checks(frames_in, frames_out, events, config, registers)
+    failures += found
+    figures.update(more)
+
     # Limits
     figures["latency_worst_ns"] = summary["latency_worst_ns"]
     figures["order_worst_ns"] = summary["order_worst_ns"]
@@ -216,6 +229,61 @@ def traffic_checks(folder, checks):
         failures.append(f"out of sequence at the RF {rf_worst} ns, limit {order_limit} ns (flow {rf_flow})")
     if len(frames_out) < checks.get("min_packets", 1):
         failures.append(f"only {len(frames_out)} packets left, at least {checks.get('min_packets', 1)} expected")
+    return failures, figures
+
+
+def wire_ns(length):
+    return (8 + length + 4) * 8
+
+
+def delay_mark_checks(frames_in, frames_out, events, config, registers):
+    """Bound each flow's queue-delay mark by the delays of its packets seen at the pins."""
+    failures = []
+    figures = {}
+    flows = [int(f) for f in config["flows"]]
+    missing = [f for f in flows if 0xC000 + f not in registers]
+    if missing:
+        return [f"queue-delay mark of flow {missing[0]} was not read"], figures
+    unknown = [f for f in flows if registers[0xC000 + f] is None]
+    if unknown:
+        return [f"queue-delay mark of flow {unknown[0]} reads an unknown value"], figures
+    marks = {f: registers[0xC000 + f] for f in flows}
+    figures["delay_mark_worst_us"] = max(marks.values(), default=0)
+
+    # A domain reset can drop packets after their read, or clear the marks, so the bounds
+    # hold only in runs without one
+    if any(e["kind"] == "reset_write" and e["arg"] in DOMAIN_RESETS_LOSING_READS for e in events):
+        figures["delay_marks_bounded"] = 0
+        return failures, figures
+
+    sent = {frame["id"]: frame for frame in frames_in if frame["status"] == "good"}
+    seen = {f: [] for f in flows}
+    for packet in frames_out:
+        frame = sent.get(packet["id"])
+        if packet["ok"] and frame is not None and packet["flow"] in seen:
+            seen[packet["flow"]].append((packet["t"] - frame["t"], frame["len"]))
+
+    committed = sum(1.2 * c["window"] + MAX_LINK_PACKET for c in config["channels"].values()
+                    if c["enable"])
+    below_ns = DELAY_ROUNDING_NS + DELAY_INGRESS_NS + DELAY_READ_NS + committed / LINK_BYTES_PER_NS
+    figures["delay_tolerance_below_us"] = round(below_ns / 1000.0, 1)
+    for flow in flows:
+        mark_ns = marks[flow] * 1000.0
+        if not seen[flow]:
+            if marks[flow] != 0:
+                failures.append(f"flow {flow} sent no packet and its queue-delay mark reads {marks[flow]} us")
+            continue
+        worst = max(delay for delay, _ in seen[flow])
+        high = max(delay + wire_ns(length) for delay, length in seen[flow])
+        high += DELAY_ROUNDING_NS + high * DELAY_CLOCK_PPM * 1e-6
+        low = worst - below_ns - worst * DELAY_CLOCK_PPM * 1e-6
+        if mark_ns > high:
+            failures.append(f"flow {flow}: queue-delay mark {marks[flow]} us, above the {high / 1000.0:.1f} us "
+                            f"that its packets allow (worst at the pins {worst / 1000.0:.1f} us)")
+        if mark_ns < low:
+            failures.append(f"flow {flow}: queue-delay mark {marks[flow]} us, below the {low / 1000.0:.1f} us "
+                            f"that its packets need (worst at the pins {worst / 1000.0:.1f} us)")
+    figures["delay_marks_bounded"] = len(flows)
     return failures, figures
 
 

@@ -26,6 +26,7 @@ REG_CHANNEL_BASE = 0x1000
 REG_FLOW_TABLE = 0x4000
 REG_FLOW_CONFIG = 0x8000
 REG_FLOW_STATS = 0x9000
+REG_FLOW_DELAY = 0xC000
 
 VARIANTS = {
     "A": {"channels": 32, "groups": 8, "flows_per_group": 256},
@@ -336,6 +337,8 @@ class Generator:
             self.commands.append(f"rd {address:04x} 0 0")
         for c in sorted(self.channels):
             self.commands.append(f"rd {REG_CHANNEL_BASE + 4 * c + 3:04x} 0 0")
+        for number in sorted(self.flows):
+            self.commands.append(f"rd {REG_FLOW_DELAY + number:04x} 0 0")
         for read in checks.get("registers", []):
             self.commands.append(f"rd {read['address']:04x} {read.get('expect', 0):08x} "
                                  f"{read.get('mask', 0):08x}")

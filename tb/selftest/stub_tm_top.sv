@@ -95,6 +95,7 @@ module stub_shell
     if (address >= 16'h1000 && address < 16'h1080) return channel_regs[address - 16'h1000];
     if (address >= 16'h4000 && address < 16'h6000) return 32'(flow_table[address - 16'h4000]);
     if (address >= 16'h8000 && address < 16'h9000) return flow_config[address - 16'h8000];
+    if (address >= 16'hC000 && address < 16'hD000) return delay_mark[address - 16'hC000];
     return 32'h0;
   endfunction
 
@@ -143,6 +144,7 @@ module stub_shell
   logic [7:0] frame_store [0:SLOTS*2048-1];
   int  frame_length [0:SLOTS-1];
   int  frame_flow   [0:SLOTS-1];
+  real frame_time   [0:SLOTS-1];
   int  store_head = 0, store_tail = 0;
   int  frames_good = 0;
   bit  trace_busy = 0;
@@ -163,6 +165,7 @@ module stub_shell
     for (int i = 0; i < length; i++) frame_store[slot * 2048 + i] = bytes[i];
     frame_length[slot] = length;
     frame_flow[slot] = entry & 12'hFFF;
+    frame_time[slot] = $realtime;
     store_tail++;
     frames_good++;
     while (trace_busy) @(posedge clk_125);
@@ -240,6 +243,11 @@ module stub_shell
   int  egress_length [0:EGRESS_SLOTS-1];
   int  egress_channel [0:EGRESS_SLOTS-1];
   int  egress_seq [0:EGRESS_SLOTS-1];
+  int  egress_flow [0:EGRESS_SLOTS-1];
+  real egress_time [0:EGRESS_SLOTS-1];
+  logic [31:0] delay_mark [0:4095];
+
+  initial for (int i = 0; i < 4096; i++) delay_mark[i] = '0;
   int  egress_head = 0, egress_tail = 0;
   int  flow_seq [0:4095];
   int  group_next [0:7];
@@ -323,6 +331,8 @@ module stub_shell
     if (fault == 6 && frames_good == 3) channel = (channel + 4) % 32;
     egress_length[out] = length;
     egress_channel[out] = channel;
+    egress_flow[out] = flow;
+    egress_time[out] = frame_time[slot];
     egress_seq[out] = flow_seq[flow];
     if (fault == 3 && flow_seq[flow] == 2) egress_seq[out] = 4;
     if (fault == 3 && flow_seq[flow] == 4) egress_seq[out] = 2;
@@ -397,6 +407,7 @@ module stub_shell
 
   function automatic void start_packet();
     int slot, length, channel, seq;
+    logic [31:0] delay;
     logic [15:0] crc16;
     logic [31:0] crc32;
     slot = egress_head % EGRESS_SLOTS;
@@ -423,6 +434,9 @@ module stub_shell
     for (int i = 0; i < 4; i++) packet_bytes[8 + length + i] = crc32[8*i +: 8];
     packet_size = 12 + length;
     packet_position = 0;
+    delay = 32'(int'(($realtime - egress_time[slot]) / 1000.0));
+    if (fault == 12) delay += 32'd500;
+    if (delay > delay_mark[egress_flow[slot]]) delay_mark[egress_flow[slot]] = delay;
     sent[channel] += 16'(length);
     egress_head++;
   endfunction

@@ -52,7 +52,9 @@ Open:
 
 - Timing closure of variant A at full size has not been shown yet.
 - Variant B's low-latency class and per-flow shaper are not built.
-- The per-flow queue-delay high-water mark is not built.
+- The per-flow queue-delay high-water mark (registers `0xC000 + f`) is built in the core of both
+  variants and passes its unit test and the CI scenarios, but neither variant has been placed and
+  routed with it, so its timing is not known.
 
 ## Known issues
 
@@ -60,3 +62,4 @@ Open:
 |---|---|
 | The check across channel sets fails in the mixed long model scenario (5.2 packets in variant A, 7.8 in variant B, against a tolerance of 1) | a set held back on a shared channel carries up to the fixed lag limit D into a change of competition; a per-group limit is proposed and not built |
 | Variant B low-latency class and shaper | not built yet |
+| The `slow_oscillator` scenario fails: with the board oscillator 20 ppm slow, every packet leaves with wrong bytes from about 600 us on (also at commit 479265e) | cause not found; the scenario is in the set `open` (`python3 tb/run_tests.py --set open`), outside CI |
