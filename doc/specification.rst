@@ -528,9 +528,9 @@ We stop the clock at the read and not at the start of the packet on the link, be
 operator reads this figure per flow. Up to the read, a packet waits in its own flow queue,
 and that wait is what the flow's weight, its channel set and the load of its group decide.
 After the read it waits only in its channel's framer FIFO, behind packets of every flow on
-that channel, usually for a few microseconds and at most for about one round of the link
-multiplexer (see Out of sequence in *Budgets*). That wait tells the operator nothing about
-the flow. The read is also in ``sys_clk``, the domain of the stamp, so the core can count
+that channel, usually for a few microseconds. It is bounded by the link time of what the
+channels hold within their windows, a few rounds of the link multiplexer at most (see Out of
+sequence in *Budgets*), and it tells the operator nothing about the flow. The read is also in ``sys_clk``, the domain of the stamp, so the core can count
 time exactly as the shell does, whereas a measurement at the link would have to bring the
 time into ``egress_clk`` as well.
 
@@ -560,10 +560,12 @@ stream in *Formats*). The core therefore remembers for each channel which word o
 comes next. On word 1 it computes the delay and holds it for the channel, and on word 2,
 which names the flow, it sends ``{flow, delay}`` (44 bits) into a 16-entry ``tm_async_fifo``
 toward ``sched_clk``. The read stream has no ready, so a sample that finds the FIFO full
-would be lost. That never happens while both sides run. A packet takes at least 18 words of
-the read stream, so samples come at most once every 18 ``sys_clk`` cycles (6.9 M/s), and an
-update of the statistics takes 3 ``sched_clk`` cycles (30 M/s), of which arrival and drop
-events use at most 3 M/s.
+would be lost. That does not happen while both sides run. A packet takes at least 18 words
+of the read stream, and the shell as built sends one whole packet at a time, so samples come
+at most once every 18 ``sys_clk`` cycles (6.9 M/s). An update of the statistics takes 3
+``sched_clk`` cycles (30 M/s), of which arrival and drop events use at most 3 M/s. Word by
+word interleaving, which the read stream allows but the shell does not use, could bunch the
+samples of more than 16 channels, and a sample beyond the 16 entries would then be lost.
 
 In ``sched_clk`` the sequencer of the statistics unit takes a sample as one more kind of
 update. It reads the flow's mark from block RAM and writes the sample back if it is larger.
