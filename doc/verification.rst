@@ -191,7 +191,7 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        samples 0.5 ns apart after reset, and on unknown register read data.
      - run at 3dc24ad, pass (656 s under Icarus). The channel state sweep after reset
        made it pass (commit 8183d61). Before it, the channel status read unknown and no
-       packet left.
+       packet left. Run again with the RTL of c7ac0ac and the queue-delay reads, pass.
    * - testbench self-test (``make sim-self``)
      - The testbench against a behavioural stand-in of ``tm_top`` with planted faults that
        it must catch.

@@ -36,6 +36,7 @@ cdc_check: PASS
 | `make cdc-a` | fail, 44 problems | pass |
 | `make sim` (CI set) | not run | 20 of 20 pass |
 | `make sim-self` | not run | 12 of 12 as expected |
+| `make sim-x` (four-state, Icarus) | not run | pass in 424 s, the marks read without unknown bits |
 | `make pack-a`, `make identity-selftest` | not run | pass |
 | `make identity` | not run | the shell netlist (digest 6050752fcb350908) is unchanged in A, B and the golden image |
 
@@ -85,4 +86,4 @@ not find the cause. The scenario is kept as `slow_oscillator` in the set `open`,
 
 Neither variant was placed and routed with the statistic, so the timing of the new `sys_clk`
 logic (a 32-bit subtraction into a 32-entry LUT RAM) and of the compare in the statistics
-sequencer is not known. The line coverage and the four-state run were not repeated.
+sequencer is not known. The line coverage was not measured again.
