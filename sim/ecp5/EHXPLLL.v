@@ -74,7 +74,12 @@ module EHXPLLL #(
   assign CLKINTFB = CLKOP;
 
   // Reference period and lock
+  // The period is averaged over every edge since the lock count started, so the outputs keep
+  // the reference's frequency to well under a picosecond per cycle. A period taken from one
+  // edge pair carries the 1 ps rounding of the time base, and outputs that sample it at
+  // different times would walk apart.
   real    last_edge;
+  real    first_edge;
   real    reference_period;
   real    vco_period;
   integer edges;
@@ -93,6 +98,7 @@ module EHXPLLL #(
     CLKOS3 = 1'b0;
     edges = 0;
     last_edge = 0.0;
+    first_edge = 0.0;
     reference_period = 0.0;
     vco_period = 1.0;
   end
@@ -102,19 +108,22 @@ module EHXPLLL #(
       edges = 0;
       LOCK  = 1'b0;
     end else begin
-      if (edges > 0) begin
+      if (edges == 0) begin
+        first_edge = $realtime;
+      end else begin
         // A reference that moves by more than 1% restarts the lock count
         if (edges > 1 && (($realtime - last_edge) > 1.01 * reference_period ||
                           ($realtime - last_edge) < 0.99 * reference_period)) begin
           edges = 1;
+          first_edge = last_edge;
           LOCK  = 1'b0;
         end
-        reference_period = $realtime - last_edge;
+        reference_period = ($realtime - first_edge) / edges;
         vco_period = reference_period * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV);
       end
       last_edge = $realtime;
-      if (edges < LOCK_CYCLES) edges = edges + 1;
-      else LOCK = 1'b1;
+      edges = edges + 1;
+      if (edges > LOCK_CYCLES) LOCK = 1'b1;
     end
   end
 
@@ -132,51 +141,67 @@ module EHXPLLL #(
   // Outputs
   // A zero-phase output waits #0, which Verilator must schedule for
   /* verilator lint_off ZERODLY */
-  always begin
+  always begin : clkop_loop
+    real edge_at;
     CLKOP = 1'b0;
     @(posedge LOCK);
-    #(offset(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE));
+    edge_at = $realtime + offset(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE);
+    #(edge_at - $realtime);
     while (LOCK && CLKOP_ENABLE == "ENABLED") begin
       CLKOP = 1'b1;
-      #(vco_period * CLKOP_DIV / 2.0);
+      edge_at = edge_at + vco_period * CLKOP_DIV / 2.0;
+      #(edge_at - $realtime);
       CLKOP = 1'b0;
-      #(vco_period * CLKOP_DIV / 2.0);
+      edge_at = edge_at + vco_period * CLKOP_DIV / 2.0;
+      #(edge_at - $realtime);
     end
   end
 
-  always begin
+  always begin : clkos_loop
+    real edge_at;
     CLKOS = 1'b0;
     @(posedge LOCK);
-    #(offset(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE));
+    edge_at = $realtime + offset(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE);
+    #(edge_at - $realtime);
     while (LOCK && CLKOS_ENABLE == "ENABLED") begin
       CLKOS = 1'b1;
-      #(vco_period * CLKOS_DIV / 2.0);
+      edge_at = edge_at + vco_period * CLKOS_DIV / 2.0;
+      #(edge_at - $realtime);
       CLKOS = 1'b0;
-      #(vco_period * CLKOS_DIV / 2.0);
+      edge_at = edge_at + vco_period * CLKOS_DIV / 2.0;
+      #(edge_at - $realtime);
     end
   end
 
-  always begin
+  always begin : clkos2_loop
+    real edge_at;
     CLKOS2 = 1'b0;
     @(posedge LOCK);
-    #(offset(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
+    edge_at = $realtime + offset(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE);
+    #(edge_at - $realtime);
     while (LOCK && CLKOS2_ENABLE == "ENABLED") begin
       CLKOS2 = 1'b1;
-      #(vco_period * CLKOS2_DIV / 2.0);
+      edge_at = edge_at + vco_period * CLKOS2_DIV / 2.0;
+      #(edge_at - $realtime);
       CLKOS2 = 1'b0;
-      #(vco_period * CLKOS2_DIV / 2.0);
+      edge_at = edge_at + vco_period * CLKOS2_DIV / 2.0;
+      #(edge_at - $realtime);
     end
   end
 
-  always begin
+  always begin : clkos3_loop
+    real edge_at;
     CLKOS3 = 1'b0;
     @(posedge LOCK);
-    #(offset(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
+    edge_at = $realtime + offset(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE);
+    #(edge_at - $realtime);
     while (LOCK && CLKOS3_ENABLE == "ENABLED") begin
       CLKOS3 = 1'b1;
-      #(vco_period * CLKOS3_DIV / 2.0);
+      edge_at = edge_at + vco_period * CLKOS3_DIV / 2.0;
+      #(edge_at - $realtime);
       CLKOS3 = 1'b0;
-      #(vco_period * CLKOS3_DIV / 2.0);
+      edge_at = edge_at + vco_period * CLKOS3_DIV / 2.0;
+      #(edge_at - $realtime);
     end
   end
   /* verilator lint_on ZERODLY */
