@@ -71,12 +71,24 @@ module tm_stats
     .clk(clk), .wr_en(delays_we), .wr_addr(ram_addr), .wr_data(delays_d),
     .rd_en(1'b1), .rd_addr(ram_addr), .rd_data(delays_q));
 
+  // The RAM outputs are registered before the adders and the compare. An event or access step
+  // that uses them follows the step that read them with the address unchanged, so it costs no
+  // cycle. A delay sample is addressed only from its own register, so it waits one more.
+  logic [31:0] packets_r, bytes_r, drops_r, delays_r;
+
+  always_ff @(posedge clk) begin
+    packets_r <= packets_q;
+    bytes_r   <= bytes_q;
+    drops_r   <= drops_q;
+    delays_r  <= delays_q;
+  end
+
   // Global drop counters by reason
   logic [31:0] reason_drops [NUM_REASONS];
 
   // Sequencer
-  typedef enum logic [2:0] {
-    IDLE, EVENT_READ, EVENT_WRITE, DELAY_READ, DELAY_WRITE, ACCESS_READ, ACCESS_DONE, CLEAR
+  typedef enum logic [3:0] {
+    IDLE, EVENT_READ, EVENT_WRITE, DELAY_READ, DELAY_HOLD, DELAY_WRITE, ACCESS_READ, ACCESS_DONE, CLEAR
   } state_t;
   state_t       state;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -103,9 +115,9 @@ module tm_stats
     bytes_we   = 1'b0;
     drops_we   = 1'b0;
     delays_we  = 1'b0;
-    packets_d  = packets_q + 1'b1;
-    bytes_d    = bytes_q + 32'(current.len);
-    drops_d    = drops_q + 1'b1;
+    packets_d  = packets_r + 1'b1;
+    bytes_d    = bytes_r + 32'(current.len);
+    drops_d    = drops_r + 1'b1;
     delays_d   = sample_us;
     ram_addr   = current.flow[FLOW_INDEX_BITS-1:0];
 
@@ -119,12 +131,12 @@ module tm_stats
         bytes_we   = current.kind == EV_ARRIVAL;
         drops_we   = current.kind == EV_DROP;
       end
-      DELAY_READ: begin
+      DELAY_READ, DELAY_HOLD: begin
         ram_addr = sample_flow;
       end
       DELAY_WRITE: begin
         ram_addr  = sample_flow;
-        delays_we = sample_us > delays_q;
+        delays_we = sample_us > delays_r;
       end
       ACCESS_READ: begin
         ram_addr = access_addr[FLOW_INDEX_BITS-1:0];
@@ -218,7 +230,8 @@ module tm_stats
 
         EVENT_READ:  state <= EVENT_WRITE;
         EVENT_WRITE: state <= IDLE;
-        DELAY_READ:  state <= DELAY_WRITE;
+        DELAY_READ:  state <= DELAY_HOLD;
+        DELAY_HOLD:  state <= DELAY_WRITE;
         DELAY_WRITE: state <= IDLE;
 
         ACCESS_READ: state <= ACCESS_DONE;
@@ -240,10 +253,10 @@ module tm_stats
             end
           end else if (access_is_flow) begin
             case (access_table)
-              2'd0:    sreg_rdata <= packets_q;
-              2'd1:    sreg_rdata <= bytes_q;
-              2'd2:    sreg_rdata <= drops_q;
-              default: sreg_rdata <= delays_q;
+              2'd0:    sreg_rdata <= packets_r;
+              2'd1:    sreg_rdata <= bytes_r;
+              2'd2:    sreg_rdata <= drops_r;
+              default: sreg_rdata <= delays_r;
             endcase
           end
         end

@@ -35,7 +35,7 @@ plant() {
 
 build good_a "" $common $stats tests/unit/stats/tb_stats.sv
 build good_b "-DTM_VARIANT_B" $common $stats tests/unit/stats/tb_stats.sv
-plant last_not_max rtl/core/stats/tm_stats.sv 'delays_we = sample_us > delays_q;' 'delays_we = 1'"'"'b1;'
+plant last_not_max rtl/core/stats/tm_stats.sv 'delays_we = sample_us > delays_r;' 'delays_we = 1'"'"'b1;'
 plant one_holder rtl/core/stats/tm_stats_delay.sv 'sample_us   <= held\[word_channel\];' 'sample_us   <= held[0];'
 plant no_clear rtl/core/stats/tm_stats.sv 'delays_we  = access_table == 2'"'"'d3;' 'delays_we  = 1'"'"'b0;'
 plant slow_time rtl/core/stats/tm_stats_delay.sv "prescale == 7'd124" "prescale == 7'd123"
