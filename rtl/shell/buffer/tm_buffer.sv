@@ -251,18 +251,17 @@ module tm_buffer
   logic [13:0] next_q;
   logic [10:0] len_q;
   logic [13:0] q_head, q_tail, q_count;
-  logic        q_empty, q_single, q_at_limit, q_at_limit_less;
+  logic        q_empty, q_single;
 
   always_ff @(posedge sys_clk) begin
     queue_q <= queue_rd_data;
     next_q  <= next_rd_data;
     len_q   <= len_rd_data;
-
-    q_empty         <= queue_rd_data[13:0] == '0;
-    q_single        <= queue_rd_data[13:0] == 14'd1;
   end
 
   assign {q_head, q_tail, q_count} = queue_q;
+  assign q_empty  = q_count == '0;
+  assign q_single = q_count == 14'd1;
 
   // Read side queues
   logic [1:0]      chip_rd_cmd_valid, chip_rd_cmd_ready, chip_rd_cmd_push;
@@ -484,8 +483,6 @@ module tm_buffer
   always_ff @(posedge sys_clk) begin
     start_flow_valid <= port_start_flow_valid[op_port];
     start_room       <= free_total > {1'b0, reserve_q} && chip_has_free[op_chip];
-    q_at_limit       <= queue_rd_data[13:0] >= limit_q;
-    q_at_limit_less  <= queue_rd_data[13:0] >= limit_less_q;
   end
 
   // Events are dropped until EV_CLEAR has gone out. During a walk, arrivals at flows the walk
@@ -642,7 +639,7 @@ module tm_buffer
       E_START: begin
         if (!start_flow_valid)                                     verdict_reason = DROP_NO_FLOW;
         else if (!start_room)                                      verdict_reason = DROP_RESERVE;
-        else if (other_open_q ? q_at_limit_less : q_at_limit)      verdict_reason = DROP_QUEUE_LIMIT;
+        else if (q_count >= (other_open_q ? limit_less_q : limit_q))  verdict_reason = DROP_QUEUE_LIMIT;
         else                                                       verdict_admit  = 1'b1;
       end
 
