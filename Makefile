@@ -26,7 +26,7 @@ CONSTRAINTS := constraints/tm_pins.lpf constraints/tm_timing.lpf
         identity identity-selftest pack-a golden pnr-a pnr-b pnr-golden seeds-a full ci clean \
         route-a route-b route-golden route-closure pnr-closure lock-current \
         synth-core-a synth-core-b synth-core-golden shell-lock placement-check \
-        constraints mutation cdc-a cdc-bounds-a cdc-gray-a cdc-test model ci-sim ci-build
+        constraints mutation unit cdc-a cdc-bounds-a cdc-gray-a cdc-test model ci-sim ci-build
 
 all: synth-a
 
@@ -210,6 +210,14 @@ cdc-gray-a: cdc-a
 cdc-test:
 	$(PYTHON) -m pytest -q tests/unit/cdc
 
+# Unit tests of each block, each with its own planted faults
+UNITS := ingress buffer egress sched stats
+
+unit: $(addprefix unit-,$(UNITS))
+
+unit-%:
+	bash tests/unit/$*/run.sh
+
 # Planted faults, each of which some check must catch
 mutation:
 	$(PYTHON) tools/mutate.py run --jobs 2
@@ -228,7 +236,7 @@ CI_SIM := $(if $(wildcard tb/tb.mk),sim,)
 # The slow parts run side by side, each with its output kept together
 ci: pins constraints lint tools-test clocking-sim
 	$(PYTHON) -m pytest -q model
-	$(MAKE) -j4 -O ci-sim ci-build cdc-test mutation
+	$(MAKE) -j4 -O ci-sim ci-build cdc-test mutation unit
 
 ci-sim:
 	$(if $(CI_SIM),$(MAKE) $(CI_SIM),@echo "ci: tb/tb.mk missing, no top-level testbench" && false)
