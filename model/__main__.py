@@ -38,8 +38,8 @@ def main(argv=None):
     ops.add_argument("--variant", choices=sorted(tags.VARIANTS), required=True)
     ops.add_argument("--old-activation", action="store_true",
                      help="let an idle set keep its lag when it wakes up (the rule before the lift)")
-    ops.add_argument("--lag-rule", choices=tags.LAG_RULES, default="fixed",
-                     help="how far a set may trail (default fixed, the rule the RTL implements)")
+    ops.add_argument("--lag-rule", choices=tags.LAG_RULES, default="realign",
+                     help="how far a set may trail (default realign, the rule the RTL implements)")
     ops.set_defaults(run=check_ops)
 
     traffic = commands.add_parser("check-traffic", help="score a testbench folder against the traffic model")
@@ -57,8 +57,8 @@ def main(argv=None):
                       help="let an idle set keep its lag when it wakes up (the rule before the lift)")
     long.add_argument("--lag-limit", type=lambda text: int(text, 0), default=tags.LAG_LIMIT,
                       help="replace D (default 2^29)")
-    long.add_argument("--lag-rule", choices=tags.LAG_RULES, default="fixed",
-                      help="how far a set may trail (default fixed, the rule the RTL implements)")
+    long.add_argument("--lag-rule", choices=tags.LAG_RULES, default="realign",
+                      help="how far a set may trail (default realign, the rule the RTL implements)")
     long.set_defaults(run=long_run)
 
     arguments = parser.parse_args(argv)

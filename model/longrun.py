@@ -153,7 +153,7 @@ class Result:
 
 class LongRun:
     def __init__(self, variant, scenario, seed, seconds, unfair="", lift_idle=True,
-                 lag_limit=LAG_LIMIT, lag_rule="fixed", trace=None):
+                 lag_limit=LAG_LIMIT, lag_rule="realign", trace=None):
         self.variant = VARIANTS[variant]
         self.scenario = scenario
         self.rng = random.Random(seed)

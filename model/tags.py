@@ -62,7 +62,7 @@ class Pick:
 
 
 class FlowState:
-    __slots__ = ("tag", "head", "count", "pending", "saved", "saved_valid",
+    __slots__ = ("tag", "head", "increment", "count", "pending", "saved", "saved_valid",
                  "seq", "iw", "bonded", "slot", "picked_length", "in_tree")
 
     def __init__(self):
@@ -74,6 +74,7 @@ class FlowState:
     def clear(self):
         self.tag = 0
         self.head = 0
+        self.increment = 0
         self.count = 0
         self.pending = False
         self.saved = 0
@@ -111,15 +112,17 @@ class Scheduler:
     activation, which gave an idle set credit for its idle time, and
     `lag_limit` replaces D. Both are for studies only.
 
-    `lag_rule="realign"` is the proposed rule for lagging sets. At every
-    activation, and at every pick that takes a flow's last packet, each
-    narrow set that trails V is lifted to V. Every pick raises the wide set's
-    clock to V, so a bonded flow never starts below V, and an activation keeps
-    a finish tag only within the increment of the flow's last packet. The
-    default "fixed" is the arithmetic the RTL implements.
+    `lag_rule="realign"`, the default and the rule of the RTL, acts when the
+    competition changes. At every activation, and at every pick that takes a
+    flow's last packet, each narrow set that trails V is lifted to V. Every
+    pick raises the wide set's clock to V, so a bonded flow never starts below
+    V, and an activation keeps a finish tag only within the increment of the
+    flow's last packet. That increment is the product stored when the head
+    was set, so a new inverse weight written while the flow was idle does not
+    count. "fixed" keeps only the lag limit D and is for studies.
     """
 
-    def __init__(self, variant="A", unfair="", lift_idle=True, lag_limit=LAG_LIMIT, lag_rule="fixed"):
+    def __init__(self, variant="A", unfair="", lift_idle=True, lag_limit=LAG_LIMIT, lag_rule="realign"):
         if lag_rule not in LAG_RULES:
             raise ValueError(f"unknown lag rule {lag_rule}; choose from {', '.join(LAG_RULES)}")
         self.variant = VARIANTS[variant] if isinstance(variant, str) else variant
@@ -201,12 +204,17 @@ class Scheduler:
         window = MAX_INCREMENT
         if self.lag_rule == "realign":
             self.realign(group)
-            window = state.head * state.iw
+            window = state.increment
         ahead = signed(state.tag - clock)
         if not 0 <= ahead <= window:
             state.tag = clock
-        state.head = length
+        self.set_head(state, length)
         self.insert(number, state)
+
+    @staticmethod
+    def set_head(state, length):
+        state.head = length
+        state.increment = length * state.iw
 
     @staticmethod
     def realign(group):
@@ -254,7 +262,7 @@ class Scheduler:
             length = state.saved
         else:
             raise TraceError(f"reply for flow {number} reports an empty queue, but {state.count} packets are counted")
-        state.head = length
+        self.set_head(state, length)
         self.insert(number, state)
 
     def announce(self, number, length, count):
@@ -342,7 +350,7 @@ class Scheduler:
                 self.realign(group)
 
         # Flow
-        state.tag = (start + length * state.iw) & TAG_MASK
+        state.tag = (start + state.increment) & TAG_MASK
         state.count -= 1
         state.pending = True
         state.picked_length = length
@@ -433,7 +441,7 @@ class CheckResult:
     wraps: int = 0
 
 
-def check_trace(lines, variant, unfair="", lift_idle=True, lag_rule="fixed"):
+def check_trace(lines, variant, unfair="", lift_idle=True, lag_rule="realign"):
     """Replay a recorded trace and compare every pick with the model."""
     scheduler = Scheduler(variant, unfair=unfair, lift_idle=lift_idle, lag_rule=lag_rule)
     result = CheckResult(False, "", 0)

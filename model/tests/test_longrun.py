@@ -12,7 +12,7 @@ def run(name, seconds=0.1, variant="A", seed=1, **options):
 
 
 @pytest.mark.parametrize("variant", ["A", "B"])
-@pytest.mark.parametrize("name", ["case1", "case5", "case6"])
+@pytest.mark.parametrize("name", ["case1", "case5", "case6", "idle"])
 def test_second_review_cases(name, variant):
     result = run(name, variant=variant, seconds=0.15)
     assert result.ok, longrun.format_result(result)
@@ -20,27 +20,28 @@ def test_second_review_cases(name, variant):
 
 
 @pytest.mark.parametrize("variant", ["A", "B"])
-@pytest.mark.parametrize("name", ["case1", "case5", "case6", "idle"])
-def test_realign_keeps_the_second_review_cases(name, variant):
-    result = run(name, variant=variant, seconds=0.15, lag_rule="realign")
+@pytest.mark.parametrize("name", ["case1", "case5", "case6"])
+def test_fixed_rule_keeps_the_second_review_cases(name, variant):
+    result = run(name, variant=variant, seconds=0.15, lag_rule="fixed")
     assert result.ok, longrun.format_result(result)
 
 
-def test_realign_passes_the_check_across_sets():
-    fixed = run("mixed", seconds=0.2)
-    assert fixed.figures.cross_violations > 0
-    assert fixed.figures.same_violations == 0
-    realigned = run("mixed", seconds=0.2, lag_rule="realign")
+def test_check_across_sets_passes_and_fails_with_the_fixed_rule():
+    realigned = run("mixed", seconds=0.2)
     assert realigned.ok, longrun.format_result(realigned)
     assert realigned.figures.cross_ratio <= 1.0
+    fixed = run("mixed", seconds=0.2, lag_rule="fixed")
+    assert fixed.figures.cross_violations > 0
+    assert fixed.figures.same_violations == 0
+    assert not fixed.ok
 
 
-def test_realigned_trace_passes_check_ops():
+def test_realigned_trace_fails_the_fixed_rule():
     trace = []
-    result = longrun.LongRun("B", scenario("mixed"), 3, 0.03, lag_rule="realign", trace=trace).run()
+    result = longrun.LongRun("B", scenario("mixed"), 3, 0.03, trace=trace).run()
     assert result.picks > 1000
-    assert tags.check_trace(trace, "B", lag_rule="realign").ok
-    assert not tags.check_trace(trace, "B").ok
+    assert tags.check_trace(trace, "B").ok
+    assert not tags.check_trace(trace, "B", lag_rule="fixed").ok
 
 
 def test_same_set_pairs_stay_within_the_bound():
@@ -65,10 +66,13 @@ def test_wide_first_rule_breaks_the_other_set_check():
 
 
 def test_idle_set_credit_and_the_lift():
-    plain = run("idle", seconds=0.2, lift_idle=False)
+    plain = run("idle", seconds=0.2, lift_idle=False, lag_rule="fixed")
     assert plain.figures.cross_ratio > 4
-    lifted = run("idle", seconds=0.2)
+    lifted = run("idle", seconds=0.2, lag_rule="fixed")
     assert lifted.figures.cross_ratio <= 1.0, longrun.format_result(lifted)
+    # The realign rule lifts every narrow set, so it does not need the lift
+    realigned = run("idle", seconds=0.2, lift_idle=False)
+    assert realigned.figures.cross_ratio <= 1.0, longrun.format_result(realigned)
 
 
 class ForgetsSavedLength(tags.Scheduler):
@@ -114,5 +118,5 @@ def test_cli_long_exit_code(tmp_path):
     assert (tmp_path / "A-case5.ops.log").exists()
     assert main(["long", "--variant", "A", "--seconds", "0.05", "--scenario", "case1", "--unfair", "wide"]) == 1
     assert main(["long", "--variant", "A", "--scenario", "nothing"]) == 1
-    assert main(["long", "--variant", "A", "--seconds", "0.2", "--scenario", "mixed"]) == 1
-    assert main(["long", "--variant", "A", "--seconds", "0.2", "--scenario", "mixed", "--lag-rule", "realign"]) == 0
+    assert main(["long", "--variant", "A", "--seconds", "0.2", "--scenario", "mixed"]) == 0
+    assert main(["long", "--variant", "A", "--seconds", "0.2", "--scenario", "mixed", "--lag-rule", "fixed"]) == 1

@@ -26,7 +26,7 @@ def test_hand_written_case(row):
     options = dict(word.split("=", 1) for word in row[3:])
     lines = (CASES / name).read_text().splitlines()
     result = tags.check_trace(lines, variant, lift_idle=options.get("rule") != "old",
-                              lag_rule=options.get("lag", "fixed"))
+                              lag_rule=options.get("lag", "realign"))
     if expect == "pass":
         assert result.ok, result.message
     else:
@@ -39,11 +39,12 @@ def test_hand_written_case(row):
 class Unbounded:
     """Section arithmetic on Python integers, so no tag ever wraps."""
 
-    def __init__(self, variant, lag_rule="fixed"):
+    def __init__(self, variant, lag_rule="realign"):
         self.variant = tags.VARIANTS[variant]
         self.lag_rule = lag_rule
         self.tag = {}
         self.head = {}
+        self.increment = {}
         self.count = {}
         self.pending = {}
         self.saved = {}
@@ -70,13 +71,14 @@ class Unbounded:
         window = tags.MAX_INCREMENT
         if self.lag_rule == "realign":
             self.realign(group)
-            window = self.head.get(flow, 0) * self.config[flow][0]
+            window = self.increment.get(flow, 0)
         clock = self.set_clock[group][index]
         tag = self.tag.get(flow, 0)
         if not 0 <= tag - clock <= window:
             tag = clock
         self.tag[flow] = tag
         self.head[flow] = length
+        self.increment[flow] = length * self.config[flow][0]
         self.members[group][index].add(flow)
 
     def realign(self, group):
@@ -101,6 +103,7 @@ class Unbounded:
             self.busy[self.group_of(flow)][self.set_of(flow)] -= 1
         else:
             self.head[flow] = head_length or self.saved[flow]
+            self.increment[flow] = self.head[flow] * self.config[flow][0]
             self.members[self.group_of(flow)][self.set_of(flow)].add(flow)
 
     def pick(self, channel):
@@ -132,7 +135,7 @@ class Unbounded:
         return flow, length, start, self.tag[flow], vclock
 
 
-def random_trace(variant, seed, steps, lag_rule="fixed"):
+def random_trace(variant, seed, steps, lag_rule="realign"):
     """Drive model and reference with the same legal operations."""
     rng = random.Random(seed)
     info = tags.VARIANTS[variant]
@@ -202,11 +205,12 @@ def test_wrapping_tags_match_unbounded_reference(variant, seed, lag_rule):
 
 
 def test_lag_rules_give_different_traces():
-    lines, _ = random_trace("A", 5, 20000, "realign")
-    assert tags.check_trace(lines, "A", lag_rule="realign").ok
-    assert not tags.check_trace(lines, "A").ok
     lines, _ = random_trace("A", 5, 20000)
-    assert not tags.check_trace(lines, "A", lag_rule="realign").ok
+    assert tags.check_trace(lines, "A").ok
+    assert not tags.check_trace(lines, "A", lag_rule="fixed").ok
+    lines, _ = random_trace("A", 5, 20000, "fixed")
+    assert tags.check_trace(lines, "A", lag_rule="fixed").ok
+    assert not tags.check_trace(lines, "A").ok
 
 
 def test_realign_keeps_a_finish_tag_only_within_the_last_increment():
@@ -229,6 +233,20 @@ def test_realign_keeps_a_finish_tag_only_within_the_last_increment():
     model.reply(0, 0, 1518)
     model.arrival(0, 60)
     assert model.flows[0].tag == 1_518_000
+
+
+def test_realign_window_is_the_stored_increment():
+    # A smaller inverse weight written while the flow is idle must not shrink the window,
+    # because the finish tag was formed with the old one (1,518 x 999 is below 1,518,000)
+    model = tags.Scheduler("A")
+    model.config(0, 1000, 0, 0)
+    model.arrival(0, 1518)
+    model.pick(0)
+    model.reply(0, 0, 1518)
+    model.config(0, 999, 0, 0)
+    model.arrival(0, 60)
+    assert model.flows[0].tag == 1_518_000
+    assert model.flows[0].increment == 60 * 999
 
 
 def test_unknown_lag_rule_is_refused():
@@ -303,5 +321,5 @@ def test_cli_exit_codes(tmp_path):
     empty.write_text("# nothing\n\n")
     assert run_cli("check-ops", str(empty), "--variant", "A").returncode == 1
     assert run_cli("check-ops", str(CASES / "basic.ops.log")).returncode != 0
-    assert run_cli("check-ops", str(CASES / "realign.ops.log"), "--variant", "A", "--lag-rule", "realign").returncode == 0
-    assert run_cli("check-ops", str(CASES / "realign.ops.log"), "--variant", "A").returncode == 1
+    assert run_cli("check-ops", str(CASES / "realign.ops.log"), "--variant", "A").returncode == 0
+    assert run_cli("check-ops", str(CASES / "realign.ops.log"), "--variant", "A", "--lag-rule", "fixed").returncode == 1

@@ -485,7 +485,7 @@ module tm_sched
   // writes the tables after they were read, so its state is kept for the data stage.
   logic [BUSY_BITS-1:0] wb_busy;
   logic [TAG_BITS-1:0]  wb_pick_clock;
-  clock_row_t           wb_pick_effective;
+  clock_row_t           wb_pick_clocks;
   logic [TAG_BITS-1:0]  wb_pick_vclock;
   op_t   dt_op;
   pick_t dt_pick;
@@ -501,7 +501,6 @@ module tm_sched
   busy_row_t            dt_busy;
   logic [TAG_BITS-1:0]  dt_vclock;
   logic                 dt_group_patch;
-  logic                 dt_clock_patch;
   logic                 dt_busy_patch;
 
   always_ff @(posedge clk) begin
@@ -516,8 +515,6 @@ module tm_sched
     dt_busy        <= busy_rows[rd_op.group];
     dt_vclock      <= vclocks[rd_op.group];
     dt_group_patch <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == rd_op.group;
-    dt_clock_patch <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == rd_op.group
-                      && ex_op.set == rd_op.set;
     dt_busy_patch  <= ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == rd_op.group
                       && ex_op.set == rd_op.set;
     if (rst) dt_op.valid <= 1'b0;
@@ -531,7 +528,6 @@ module tm_sched
   clock_row_t           ex_effective;
   logic [TAG_BITS-1:0]  ex_vclock;
   logic [TAG_BITS-1:0]  ex_flow_clock;
-  logic [TAG_BITS-1:0]  ex_flow_effective;
   logic [BUSY_BITS-1:0] ex_flow_busy;
   logic [TAG_BITS-1:0]  ex_pick_clock;
   logic [TAG_BITS-1:0]  ex_pick_effective;
@@ -545,6 +541,26 @@ module tm_sched
   logic                 ex_busy_forward;
   logic [3:0]           ex_busy_up;
   logic [3:0]           ex_busy_down;
+  logic                 ex_keep;
+  logic                 ex_last;
+  logic [SETS_PER_GROUP-1:0] ex_clamp;
+  logic [TAG_BITS-1:0]  dt_flow_clock;
+  // Only the tag, the increment and the count are taken from it
+  /* verilator lint_off UNUSEDSIGNAL */
+  queue_state_t         dt_status;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Flow state and group clocks as the execute stage will see them, unless the operation
+  // just ahead forwards its own
+  clock_row_t dt_patched_clocks;
+
+  always_comb begin
+    if (dt_patch) dt_status = wb_state.status;
+    else if (dt_late_patch) dt_status = dt_late_state.status;
+    else dt_status = queue_read;
+    dt_patched_clocks = dt_group_patch ? wb_pick_clocks : dt_clocks;
+    dt_flow_clock     = dt_patched_clocks[dt_op.set];
+  end
 
   // A pick finds its group's registers current, because nothing of its group is in flight
   always_ff @(posedge clk) begin
@@ -553,11 +569,10 @@ module tm_sched
     if (dt_patch) ex_state <= wb_state;
     else if (dt_late_patch) ex_state <= dt_late_state;
     else ex_state <= {queue_read, config_read};
-    ex_clocks         <= dt_clocks;
+    ex_clocks         <= dt_patched_clocks;
     ex_offsets        <= dt_offsets;
     ex_effective      <= dt_effective;
-    ex_flow_clock     <= dt_clock_patch ? wb_pick_clock : dt_clocks[dt_op.set];
-    ex_flow_effective <= dt_group_patch ? wb_pick_effective[dt_op.set] : dt_effective[dt_op.set];
+    ex_flow_clock     <= dt_flow_clock;
     ex_vclock         <= dt_group_patch ? wb_pick_vclock : dt_vclock;
     ex_flow_busy      <= dt_busy_patch ? wb_busy : dt_busy[dt_op.set];
     ex_pick_clock     <= tag_max(dt_clocks[dt_op.set], dt_pick.start);
@@ -565,11 +580,31 @@ module tm_sched
     ex_pick_vclock    <= tag_max(dt_vclock, dt_pick.key);
     ex_floor_vclock   <= tag_max(dt_vclock, dt_pick.key) - LAG_LIMIT;
     for (int s = 0; s < SETS_PER_GROUP; s++) ex_pick_onehot[s] <= dt_op.set == 3'(s);
+    ex_last           <= dt_status.count == COUNT_BITS'(1);
+
+    // Start tag window of the stored tag, for the case that no pick just ahead moves the clock
+    ex_keep           <= tag_within(dt_status.tag, dt_flow_clock, dt_status.increment);
+
+    // Lag clamp of a pick. Every set lies within D behind V before the pick, so only a pick
+    // that moves V to its key can leave a set further behind, and the pick's own set can
+    // clamp only when its key lies D behind V.
+    begin
+      logic key_ahead;
+      logic key_behind;
+      key_ahead  = tag_before(dt_vclock, dt_pick.key);
+      key_behind = $signed(dt_pick.key - dt_vclock) < LAG_FLOOR;
+      for (int s = 0; s < SETS_PER_GROUP; s++) begin
+        logic [TAG_BITS-1:0] from_key;
+        from_key = dt_effective[s] - dt_pick.key;
+        if (dt_op.set == 3'(s)) ex_clamp[s] <= !key_ahead && from_key[TAG_BITS-1] && key_behind;
+        else ex_clamp[s] <= key_ahead && $signed(from_key) < LAG_FLOOR;
+      end
+    end
     ex_use_saved      <= dt_op.kind == OP_REPLY && dt_op.len == '0;
     ex_forward        <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
     ex_group_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group;
     ex_clock_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group
-                         && ex_op.set == dt_op.set;
+                         && (ex_op.set == dt_op.set || dt_op.set == 3'(WIDE_SET));
     ex_busy_forward   <= ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == dt_op.group
                          && ex_op.set == dt_op.set;
 
@@ -596,8 +631,8 @@ module tm_sched
   queue_state_t        next_status;
   logic [TAG_BITS-1:0] flow_clock;
   logic [BUSY_BITS-1:0] flow_busy;
-  logic [TAG_BITS-1:0] ahead;
-  logic [TAG_BITS-1:0] ahead_forward;
+  logic                keep_stored;
+  logic                keep_forward;
   logic [TAG_BITS-1:0] start_tag;
   logic [TAG_BITS-1:0] finish_tag;
   logic [LEN_BITS+IW_BITS-1:0] product;
@@ -615,21 +650,22 @@ module tm_sched
   clock_row_t          pick_effective;
 
   assign pick_found = ex_op.kind == OP_PICK && ex_pick.found;
-  assign product    = (LEN_BITS+IW_BITS)'(insert_len) * (LEN_BITS+IW_BITS)'(ex_state.settings.iw);
 
   always_comb begin
     status     = ex_forward ? wb_state.status : ex_state.status;
     flow_clock = ex_clock_forward ? wb_pick_clock : ex_flow_clock;
     flow_busy  = ex_busy_forward ? wb_busy : ex_flow_busy;
 
-    // Activation start tag, formed for the stored and the forwarded tag so that the forward
-    // select comes after the subtractor
-    ahead         = ex_state.status.tag - flow_clock;
-    ahead_forward = wb_state.status.tag - flow_clock;
-    start_tag     = (ahead <= MAX_INCREMENT) ? ex_state.status.tag : flow_clock;
-    if (ex_forward) start_tag = (ahead_forward <= MAX_INCREMENT) ? wb_state.status.tag : flow_clock;
+    // Activation start tag. The window test of the stored tag against a clock that no pick
+    // ahead has moved was made in the data stage.
+    keep_stored  = ex_clock_forward ? tag_within(ex_state.status.tag, wb_pick_clock, ex_state.status.increment)
+                                    : ex_keep;
+    keep_forward = tag_within(wb_state.status.tag, flow_clock, wb_state.status.increment);
+    start_tag    = keep_stored ? ex_state.status.tag : flow_clock;
+    if (ex_forward) start_tag = keep_forward ? wb_state.status.tag : flow_clock;
     finish_tag = ex_pick.start + TAG_BITS'(status.increment);
     insert_len = ex_use_saved ? status.saved : ex_op.len;
+    product    = (LEN_BITS+IW_BITS)'(insert_len) * (LEN_BITS+IW_BITS)'(ex_state.settings.iw);
 
     next_status = status;
     activate    = 1'b0;
@@ -694,17 +730,31 @@ module tm_sched
     else if (ex_busy_down[queue_bits]) next_busy = flow_busy - 1'b1;
     else next_busy = flow_busy;
 
-    // Pick clocks, then keep every set within the lag limit of the group clock
+    // Pick clocks and lag clamp. A pick of a flow's last packet lifts every narrow set to V,
+    // and the wide set always ends at V by its raw clock.
     for (int s = 0; s < SETS_PER_GROUP; s++) begin
       logic [TAG_BITS-1:0] set_clock;
       logic [TAG_BITS-1:0] set_effective;
-      logic [TAG_BITS-1:0] lag;
       set_clock     = ex_pick_onehot[s] ? ex_pick_clock : ex_clocks[s];
       set_effective = ex_pick_onehot[s] ? ex_pick_effective : ex_effective[s];
-      lag           = set_effective - ex_pick_vclock;
       pick_clocks[s]    = set_clock;
-      pick_offsets[s]   = ($signed(lag) < LAG_FLOOR) ? ex_floor_vclock - set_clock : ex_offsets[s];
-      pick_effective[s] = ($signed(lag) < LAG_FLOOR) ? ex_floor_vclock : set_effective;
+      pick_offsets[s]   = ex_offsets[s];
+      pick_effective[s] = set_effective;
+      if (s == WIDE_SET) begin
+        if (ex_clamp[s]) begin
+          pick_offsets[s] = ex_floor_vclock - set_clock;
+          pick_clocks[s]  = set_clock + LAG_LIMIT;
+        end else begin
+          pick_clocks[s]  = ex_pick_vclock - ex_offsets[s];
+        end
+        pick_effective[s] = ex_pick_vclock;
+      end else if (ex_last) begin
+        pick_offsets[s]   = ex_pick_vclock - set_clock;
+        pick_effective[s] = ex_pick_vclock;
+      end else if (ex_clamp[s]) begin
+        pick_offsets[s]   = ex_floor_vclock - set_clock;
+        pick_effective[s] = ex_floor_vclock;
+      end
     end
   end
 
@@ -717,8 +767,7 @@ module tm_sched
   logic                 wb_queue_write;
   logic                 wb_activate;
   logic                 wb_quiet_set;
-  logic [TAG_BITS-1:0]  wb_flow_clock;
-  logic [TAG_BITS-1:0]  wb_flow_effective;
+  clock_row_t           wb_clocks;
   logic [TAG_BITS-1:0]  wb_flow_vclock;
 
   always_ff @(posedge clk) begin
@@ -732,33 +781,35 @@ module tm_sched
     wb_remove         <= remove;
     wb_queue_write    <= write_queue;
     wb_busy           <= next_busy;
-    wb_pick_clock     <= ex_pick_clock;
-    wb_pick_effective <= pick_effective;
+    wb_pick_clocks    <= pick_clocks;
+    // Every pick moves the wide set's clock, so an operation on the wide set just behind
+    // takes that clock and any other takes the pick's own
+    wb_pick_clock     <= (dt_op.set == 3'(WIDE_SET)) ? pick_clocks[WIDE_SET] : ex_pick_clock;
     wb_pick_vclock    <= ex_pick_vclock;
     wb_activate       <= activate;
     wb_quiet_set      <= flow_busy == BUSY_BITS'(counted);
-    wb_flow_clock     <= flow_clock;
-    wb_flow_effective <= ex_group_forward ? wb_pick_effective[ex_op.set] : ex_flow_effective;
+    wb_clocks         <= ex_group_forward ? wb_pick_clocks : ex_clocks;
     wb_flow_vclock    <= ex_group_forward ? wb_pick_vclock : ex_vclock;
     if (rst) wb_op.valid <= 1'b0;
   end
 
-  // A set that wakes up starts at the group clock. The lift is written two stages late: no
-  // operation in between can read this set's offset, because the activating flow keeps the
-  // set busy and picks of the group are held.
-  logic                  lift;
-  logic [GROUP_BITS-1:0] lift_group;
-  logic [2:0]            lift_set;
-  logic [TAG_BITS-1:0]   lift_offset;
-  logic [TAG_BITS-1:0]   lift_effective;
+  // An activation lifts every narrow set to V, and the wide set too when the activation
+  // wakes it. A set that does not trail V keeps its offset, because V - C equals it, so no
+  // compare is needed. The lift is written two stages late. Nothing reads the offsets before
+  // then, because picks of the group are held and other operations read only V and C.
+  logic [SETS_PER_GROUP-1:0] lift;
+  logic [GROUP_BITS-1:0]     lift_group;
+  clock_row_t                lift_offsets;
+  logic [TAG_BITS-1:0]       lift_effective;
 
   always_ff @(posedge clk) begin
     lift_group     <= wb_op.group;
-    lift_set       <= wb_op.set;
-    lift_offset    <= wb_flow_vclock - wb_flow_clock;
     lift_effective <= wb_flow_vclock;
-    if (rst) lift <= 1'b0;
-    else lift <= wb_op.valid && wb_activate && wb_quiet_set && tag_before(wb_flow_effective, wb_flow_vclock);
+    for (int s = 0; s < SETS_PER_GROUP; s++) begin
+      lift_offsets[s] <= wb_flow_vclock - wb_clocks[s];
+      if (rst) lift[s] <= 1'b0;
+      else lift[s] <= wb_op.valid && wb_activate && (s != WIDE_SET || (wb_op.set == 3'(s) && wb_quiet_set));
+    end
   end
 
   // Group registers. The clear is taken from a flop a cycle after the sweep starts, to keep
@@ -790,8 +841,8 @@ module tm_sched
             clock     <= pick_clocks[s];
             offset    <= pick_offsets[s];
             effective <= pick_effective[s];
-          end else if (lift && lift_group == GROUP_BITS'(g) && lift_set == 3'(s)) begin
-            offset    <= lift_offset;
+          end else if (lift[s] && lift_group == GROUP_BITS'(g)) begin
+            offset    <= lift_offsets[s];
             effective <= lift_effective;
           end
           if (ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == GROUP_BITS'(g) && ex_op.set == 3'(s)) begin

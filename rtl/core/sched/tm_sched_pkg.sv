@@ -54,6 +54,28 @@ package tm_sched_pkg;
     return tag_before(a, b) ? b : a;
   endfunction
 
+  // True when 0 <= tag - clock <= window. Both tag - clock and clock + window - tag must
+  // then be below 2^27, and the second sum takes one carry-save level instead of a second
+  // carry chain after the subtractor.
+  function automatic logic tag_within(input logic [TAG_BITS-1:0] tag, input logic [TAG_BITS-1:0] clock,
+                                      input logic [LEN_BITS+IW_BITS-1:0] window);
+    // Only the bits above the window are tested
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [TAG_BITS-1:0] ahead;
+    logic [TAG_BITS-1:0] room;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [TAG_BITS-1:0] wide_window;
+    logic [TAG_BITS-1:0] sum;
+    logic [TAG_BITS-2:0] carry;
+    ahead       = tag - clock;
+    wide_window = TAG_BITS'(window);
+    sum         = clock ^ wide_window ^ ~tag;
+    carry       = (clock[TAG_BITS-2:0] & wide_window[TAG_BITS-2:0]) | (clock[TAG_BITS-2:0] & ~tag[TAG_BITS-2:0])
+                  | (wide_window[TAG_BITS-2:0] & ~tag[TAG_BITS-2:0]);
+    room        = sum + {carry, 1'b1};
+    return ahead[TAG_BITS-1:LEN_BITS+IW_BITS] == '0 && room[TAG_BITS-1:LEN_BITS+IW_BITS] == '0;
+  endfunction
+
   // True when a goes ahead of b: smaller key, equal keys to the lower member
   function automatic logic node_first(input node_t a, input node_t b);
     if (!a.valid) return 1'b0;

@@ -318,6 +318,42 @@ module tb_sched;
     end
   end
 
+  // Group registers: every effective set clock is C + O and lies at most D behind V. The lag
+  // clamp of a pick and the lift of an activation rely on it.
+  int group_state_faults = 0;
+  logic [NUM_GROUPS*5*32-1:0] group_clocks;
+  logic [NUM_GROUPS*5*32-1:0] group_offsets;
+  logic [NUM_GROUPS*5*32-1:0] group_effective;
+  logic [NUM_GROUPS*32-1:0]   group_vclocks;
+
+  assign group_clocks    = dut.clock_rows;
+  assign group_offsets   = dut.offset_rows;
+  assign group_effective = dut.effective_rows;
+  assign group_vclocks   = dut.vclocks;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        for (int s = 0; s < 5; s++) begin
+          logic [31:0] clock;
+          logic [31:0] offset;
+          logic [31:0] effective;
+          logic [31:0] vclock;
+          clock     = group_clocks[(g * 5 + s) * 32 +: 32];
+          offset    = group_offsets[(g * 5 + s) * 32 +: 32];
+          effective = group_effective[(g * 5 + s) * 32 +: 32];
+          vclock    = group_vclocks[g * 32 +: 32];
+          if (effective != clock + offset || vclock - effective > LAG_LIMIT) begin
+            if (group_state_faults < 5)
+              fail($sformatf("group %0d set %0d: C %0d O %0d effective %0d V %0d", g, s, clock,
+                             offset, effective, vclock));
+            group_state_faults++;
+          end
+        end
+      end
+    end
+  end
+
   // Ports stay closed while the tables are cleared
   always @(posedge clk) begin
     if (!rst && busy && (ev_ready || pick_req_ready)) fail("ready while busy");
@@ -645,6 +681,49 @@ module tb_sched;
       end
       while (busy) wait_cycles(1);
       auto_reply = 1'b1;
+      wait_quiet();
+    end
+
+    // Directed: a bonded flow activates one and two cycles after a pick of a narrow flow that
+    // raises the wide set's clock past the bonded flow's finish tag, so it must start at the
+    // new clock. With the clock before the pick it would keep its finish tag.
+    for (int gap = 1; gap <= 2; gap++) begin
+      int group, wide, narrow, first;
+      group  = (gap == 1) ? 1 : 3;
+      wide   = member_flow(group, 30);
+      narrow = member_flow(group, 31);
+      configure(wide, 1000, 1, 0);
+      configure(narrow, 1100, 0, 0);
+      wait_cycles(30);
+      arrive(wide, 1000);
+      wait_cycles(2);
+      request_pick(group * 4 + 1);
+      wait_pick(group * 4 + 1, flow, len);
+      wait_quiet();
+      arrive(narrow, 1000);
+      arrive(narrow, 1000);
+      wait_cycles(2);
+      request_pick(group * 4);
+      wait_pick(group * 4, flow, len);
+      wait_quiet();
+
+      watched_flow = wide;
+      watched_seen = 0;
+      first = trace_picks;
+      request_pick(group * 4);
+      wait_cycles(gap + 1);
+      arrive(wide, 1000);
+      wait_pick(group * 4, flow, len);
+      if (flow != narrow) fail("wide clock case: the pick did not go first");
+      wait_cycles(20);
+      if (watched_seen != 1 || watched_cycle[0] - trace_pick_cycle[first] != gap)
+        fail($sformatf("wide clock case: activation %0d cycles after the pick, not %0d",
+                       watched_cycle[0] - trace_pick_cycle[first], gap));
+      watched_flow = -1;
+      wait_quiet();
+      request_pick(group * 4 + 1);
+      wait_pick(group * 4 + 1, flow, len);
+      if (flow != wide) fail("wide clock case: bonded flow not picked");
       wait_quiet();
     end
 

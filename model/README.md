@@ -25,13 +25,14 @@ kept as a plain set of flows whose root is found by a scan, using the same order
 root the key is the tag plus its set offset. The scan also reports a set whose live tags span
 half the tag range, because the order is not defined there and a tree could pick differently.
 
-`--lag-rule realign` (for `check-ops` and `long`) selects the proposed rule for sets that trail
-`V`, which the RTL does not implement yet. At every activation, and at every pick that takes a
-flow's last packet, each narrow set that trails `V` has its offset raised to `V`. Every pick
-raises the raw clock of the wide set to `V` if it trails, so a bonded flow never starts below
-`V`. An activation keeps the flow's finish tag only if it lies at most `head x iw` (the flow's
-last increment) ahead of its set clock, instead of `MAXINC`. The default, `fixed`, is the
-arithmetic of the RTL.
+The default lag rule, `realign`, is the arithmetic of the RTL. At every activation, and at every
+pick that takes a flow's last packet, each narrow set that trails `V` has its offset raised to
+`V`. Every pick raises the raw clock of the wide set to `V` if it trails, so a bonded flow never
+starts below `V`. An activation keeps the flow's finish tag only if it lies at most the flow's
+last increment (`head x iw` as stored when the head was set) ahead of its set clock.
+`--lag-rule fixed` (for `check-ops` and `long`) gives the earlier rule, which only keeps every
+set within `D` of `V` and lets a finish tag stand up to `MAXINC` ahead. It is kept for studies,
+and it fails the check across sets in the `mixed` long run.
 
 `check-ops` replays the trace line by line. Every `P` line must match the model in flow, length,
 `S`, `F` and `V` (raw tags, `V` after the offsets are updated), and the first mismatch is
