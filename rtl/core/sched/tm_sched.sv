@@ -85,7 +85,9 @@ module tm_sched
   logic [NUM_GROUPS-1:0][TAG_BITS-1:0]   vclocks;
   logic [NUM_GROUPS-1:0]                 outstanding;
   logic [NUM_GROUPS-1:0][HOLD_BITS-1:0]                    hold;
+  logic [NUM_GROUPS-1:0]                                   hold_idle;
   logic [HOLD_BITS-1:0]                                    drain;
+  op_t                                                     p1_op;
 
   node_t [NUM_GROUPS-1:0][SETS_PER_GROUP-1:0] roots;
 
@@ -190,7 +192,8 @@ module tm_sched
         if (wanted[k]) lower_slot = 2'(k);
       end
       group_slot[g]  = upper_any ? upper_slot : lower_slot;
-      group_ready[g] = wanted != '0 && hold[g] == '0 && !outstanding[g]
+      group_ready[g] = wanted != '0 && hold_idle[g] && !(p1_op.valid && p1_op.group == GROUP_BITS'(g))
+                       && !outstanding[g]
                        && !(candidate_valid && candidate_group == GROUP_BITS'(g));
     end
   end
@@ -244,12 +247,21 @@ module tm_sched
 
   logic [2:0] config_gap;
 
-  assign normal      = !sweep_active && !settle && config_gap == '0;
-  assign sreg_issue  = sreg_pending && !(sweep_active && sweep_config) && config_gap == '0;
+  // The hold, drain and gap counters are loaded from the operation a cycle after its issue,
+  // to keep the issue choice out of their enables. The operation in stage 1 stands in for
+  // them in that cycle.
+  logic gap_open;
+  logic drained;
+
+  assign gap_open    = config_gap == '0 && !(p1_op.valid && p1_op.kind == OP_CONFIG);
+  assign drained     = drain == '0 && !p1_op.valid;
+  assign normal      = !sweep_active && !settle && gap_open;
+  assign sreg_issue  = sreg_pending && !(sweep_active && sweep_config) && gap_open;
   assign pick_issue  = !sreg_issue && normal && !head_clear && candidate_valid && request[{candidate_group, candidate_slot}]
-                       && hold[candidate_group] == '0 && !outstanding[candidate_group];
+                       && hold_idle[candidate_group] && !(p1_op.valid && p1_op.group == candidate_group)
+                       && !outstanding[candidate_group];
   assign event_take  = !sreg_issue && !pick_issue && normal && head_valid && !head_clear;
-  assign clear_ready = !sreg_issue && normal && head_clear && drain == '0;
+  assign clear_ready = !sreg_issue && normal && head_clear && drained;
   assign clear_start = clear_ready && request == '0;
   assign answer      = clear_ready && request != '0;
   assign event_pop   = event_take || clear_start;
@@ -288,10 +300,11 @@ module tm_sched
       group_rotate <= '0;
       slot_rotate  <= '0;
       hold         <= '0;
+      hold_idle    <= '1;
       drain        <= '0;
       config_gap   <= '0;
     end else begin
-      if (issue_op.valid && issue_op.kind == OP_CONFIG) config_gap <= 3'(CONFIG_GAP);
+      if (p1_op.valid && p1_op.kind == OP_CONFIG) config_gap <= 3'(CONFIG_GAP - 1);
       else if (config_gap != '0) config_gap <= config_gap - 1'b1;
 
       for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -305,10 +318,15 @@ module tm_sched
       end
 
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        if (issue_op.valid && issue_op.group == GROUP_BITS'(g)) hold[g] <= HOLD_BITS'(HOLD_CYCLES);
-        else if (hold[g] != '0) hold[g] <= hold[g] - 1'b1;
+        if (p1_op.valid && p1_op.group == GROUP_BITS'(g)) begin
+          hold[g]      <= HOLD_BITS'(HOLD_CYCLES - 1);
+          hold_idle[g] <= 1'b0;
+        end else begin
+          if (hold[g] != '0) hold[g] <= hold[g] - 1'b1;
+          hold_idle[g] <= hold[g] <= HOLD_BITS'(1);
+        end
       end
-      if (issue_op.valid) drain <= HOLD_BITS'(HOLD_CYCLES);
+      if (p1_op.valid) drain <= HOLD_BITS'(HOLD_CYCLES - 1);
       else if (drain != '0) drain <= drain - 1'b1;
     end
   end
@@ -330,7 +348,7 @@ module tm_sched
         sweep_active <= 1'b0;
         settle       <= 1'b1;
       end
-    end else if (settle && drain == '0) begin
+    end else if (settle && drained) begin
       settle <= 1'b0;
     end
   end
@@ -342,7 +360,6 @@ module tm_sched
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Stage 1: roots and offsets of the pick's group, channel set of any other flow
-  op_t        p1_op;
   op_t        p2_op;
   node_t      p2_narrow;
   node_t      p2_wide;
