@@ -37,7 +37,10 @@ Review of the plan
      - top-level tests ``mixed_bonded`` and ``narrow_wide``, model case ``offset``, long
        model runs ``test_same_set_pairs_stay_within_the_bound`` and
        ``test_wide_first_rule_breaks_the_other_set_check``. The check across sets of the
-       mixed long run fails with the RTL's rule (see Lag credit in *Scheduler*).
+       mixed long run passes with the RTL's rule, which realigns a lagging set when the
+       competition changes (see Lag credit in *Scheduler*), and
+       ``test_check_across_sets_passes_and_fails_with_the_fixed_rule`` shows it failing
+       with the earlier rule.
    * - 2
      - After a resume, 31 channels hold the link multiplexer for 126 us while channel 31
        with 800 bytes queued picks 1,518 bytes, which needs 2,318 bytes of a 2,048-byte

@@ -41,6 +41,9 @@ number, is negative, and ``max`` and ``min`` follow the same rule.
    * - ``head[f]``
      - 11
      - length of the head packet
+   * - ``inc[f]``
+     - 27
+     - ``head[f] x iw[f]``, formed whenever ``head[f]`` is set
    * - ``count[f]``
      - 14
      - packets queued, as the core knows it
@@ -71,13 +74,15 @@ is 134,150,145 and below ``MAXINC``. The product takes one 18 by 18 multiplier.
 Every operation reaches the engine in one ordered stream and is processed as follows.
 
 Activation of flow ``f`` with length ``L`` (with ``s = set(f)``)
-   If ``f`` is the only flow counted in ``busy[s]``, the set has just woken up. If it
-   trails the group clock (``C[s] + O[s] - V < 0``), it is first lifted to it with
-   ``O[s] = V - C[s]``. Then, if ``0 <= T[f] - C[s] <= MAXINC`` (signed), the start tag is ``T[f]``, otherwise
-   it is ``C[s]``. ``T[f]`` takes the start tag, ``head[f]`` takes ``L``, and ``f`` is
-   inserted in tree ``s`` with key ``T[f]``. A flow that went idle only briefly thus keeps
-   its place, one that was idle for long starts at its set clock, and a set that was idle
-   gets no credit for its idle time.
+   Every narrow set ``s'`` of the group that trails the group clock
+   (``C[s'] + O[s'] - V < 0``) is lifted to it with ``O[s'] = V - C[s']``. The wide set is
+   lifted the same way if ``f`` is the only flow counted in ``busy[4]``, which means that the
+   activation wakes it. Then, if ``0 <= T[f] - C[s] <= inc[f]`` (signed), the start tag is
+   ``T[f]``, otherwise it is ``C[s]``. At this point ``inc[f]`` is still the increment of the
+   flow's last packet. ``T[f]`` takes the start tag, ``head[f]`` takes ``L``, ``inc[f]`` takes
+   ``L x iw[f]``, and ``f`` is inserted in tree ``s`` with key ``T[f]``. A flow that went idle
+   only briefly thus keeps its place, one that was idle for long starts at its set clock, and
+   no set keeps credit from before the activation.
 
 ``EV_ARRIVAL`` (``f``, ``L``)
    If ``pending[f]`` is set and ``count[f]`` is 0, ``saved[f]`` takes ``L``. If
@@ -87,8 +92,9 @@ Activation of flow ``f`` with length ``L`` (with ``s = set(f)``)
 ``EV_REPLY`` (``f``, ``Lh``, ``Ld``)
    ``pending[f]`` is cleared. If ``Ld`` is 0 the shell found the queue empty, the pick was
    void, and ``count[f]`` is set to 0. Otherwise, if ``count[f]`` is above 0, ``head[f]``
-   takes ``Lh``, or ``saved[f]`` when ``Lh`` is 0, and ``f`` is inserted in its tree with
-   key ``T[f]``, which is its last finish tag and so its next start tag.
+   takes ``Lh``, or ``saved[f]`` when ``Lh`` is 0, ``inc[f]`` is formed again, and ``f`` is
+   inserted in its tree with key ``T[f]``, which is its last finish tag and so its next start
+   tag.
 
 ``EV_ANNOUNCE`` (``f``, ``L``, ``n``)
    ``count[f]`` takes ``n``, ``pending[f]`` is cleared, and ``f`` is activated with ``L``.
@@ -114,8 +120,11 @@ Pick for channel ``c`` (group ``g = c / 4``, slot ``k = c % 4``)
    2. ``V = max(V, S + O[s])``,
    3. for every set ``s'`` of the group, if ``C[s'] + O[s'] - V < -D`` then
       ``O[s'] = V - D - C[s']``,
-   4. ``T[f] = S + L * iw[f]``,
-   5. ``count[f]`` is decremented, ``pending[f]`` is set, ``f`` leaves its tree, the pick
+   4. if ``C[4] + O[4] - V < 0`` then ``C[4] = V - O[4]``,
+   5. if ``count[f]`` is 1, so that the pick takes the flow's last packet, every narrow set
+      ``s'`` with ``C[s'] + O[s'] - V < 0`` gets ``O[s'] = V - C[s']``,
+   6. ``T[f] = S + inc[f]``,
+   7. ``count[f]`` is decremented, ``pending[f]`` is set, ``f`` leaves its tree, the pick
       returns ``{f, L, seq[f]}``, and ``seq[f]`` is incremented.
 
 The busy count of a set goes up when one of its flows becomes counted (an activation) and
@@ -133,31 +142,36 @@ that share a single channel keep the ratio of their weights. The clamp changes n
 against a flow of ``W``. Every set clock is then within ``D`` of ``V``, a start tag is at
 most ``MAXINC`` ahead of its set clock, and one pick adds less than ``MAXINC``, so every
 live tag of a group lies well inside half the tag range, where the signed comparison is a
-total order.
+total order. No step moves an effective set clock past ``V``, so at every moment each set
+satisfies ``V - D <= C + O <= V``. The engine relies on this, and the unit testbench checks
+it in every cycle.
 
 Lag credit
 ~~~~~~~~~~
 
-The clamp lets a set trail the group clock by up to ``D``, and a flow that activates starts
-at its set clock, so a set that trails ``V`` holds its lag as credit. Its flows then win
-every channel of their set until the credit is used up. Because ``D`` does not depend on
+The clamp alone lets a set trail the group clock by up to ``D``, and a flow that activates
+starts at its set clock, so a set that trails ``V`` holds its lag as credit. Its flows then
+win every channel of their set until the credit is used up. Because ``D`` does not depend on
 the weights, the credit grows as ``iw`` falls, from about six maximum-size packets at an
-``iw`` of 60,000 to about 353 at an ``iw`` of 1,000.
+``iw`` of 60,000 to about 353 at an ``iw`` of 1,000. The usual case is a narrow set held back
+on a channel that it shares with a bonded flow. When the other flow of its channel stops,
+its flows would take the channel for that many packets.
 
-The lift of a set that wakes up removes the credit of an idle set. It is in the RTL and in
-the model. A set that was busy but held back on a shared channel still carries its lag into
-a change of competition, for example when the other flow on its channel stops. The
-same-set bound of the requirements is not affected, but the model's check across sets
-fails on it in the mixed long run (see Fairness of the tag arithmetic over long model
-runs). This is an open item of the design.
+The lift at an activation and step 5 of a pick remove that credit whenever the competition
+in the group changes, that is when a flow starts or stops being backlogged. Between such
+changes a held-back set still trails as far as ``D`` allows, so it keeps its share while the
+competition stands. Step 4 keeps the wide set at ``V`` by its raw clock, so a bonded flow
+never starts below ``V`` and cannot take a narrow flow's channel with credit that the narrow
+flow never had. The window of ``inc[f]`` keeps a stale finish tag, for example one left from
+before a wrap of the clock, from starting the flow more than one of its own packets ahead.
+Note that ``inc[f]`` is the product formed when the head was set, so a new inverse weight
+written while the flow was idle does not change the window.
 
-The model has a proposed rule for it (``--lag-rule realign``), which is not in the RTL. At
-every activation, and at every pick that takes a flow's last packet, each narrow set that
-trails ``V`` has its offset raised to ``V``. Every pick raises ``C[W]`` to ``V - O[W]`` if
-it trails, so a bonded flow never starts below ``V``. An activation keeps ``T[f]`` only if
-it lies at most ``head[f] x iw[f]`` ahead of its set clock, in place of ``MAXINC``. With
-this rule the mixed long runs of both variants pass the check across sets at exactly one
-packet. The RTL traces follow the default rule, and the model checks them with it.
+The model keeps the earlier rule as ``--lag-rule fixed`` for studies. There only a set that
+wakes up is lifted, steps 4 and 5 are left out, and a finish tag is kept up to ``MAXINC``
+ahead. With it the check across sets of the mixed long run fails at 5.21 packets in variant A
+and 7.80 in variant B, against a tolerance of one. With the rule above it passes at exactly
+one packet in both variants (see Fairness of the tag arithmetic over long model runs).
 
 Pick hold
 ~~~~~~~~~
@@ -235,13 +249,35 @@ still change the flow it reads. The oldest of them writes back on the very edge 
 read, and the table RAM returns that write in place of the stored word. The other two are
 taken from the write-back register, one when the operation reaches its data stage and one
 in its execute stage. The clocks, offsets and busy counts of the group are read in the same
-stage and patched the same way from a pick of the group ahead. The protocol model of the
+stage and patched the same way from a pick of the group ahead. A pick moves the raw clock
+of its own set and of the wide set, so an operation on the wide set just behind a pick of
+any set of its group takes the forwarded clock, and an operation on a narrow set only does
+so behind a pick of that set. The protocol model of the
 engine pipeline shows that forwarding from fewer than three operations is wrong (see
 Forwarding depth of the tag engine in *Protocol models, first runs*). This forwarding loop is the critical path at 90 MHz.
 
+The lift of an activation is written to the group registers two cycles after write-back,
+from ``V`` and the whole row of raw clocks, both patched from a pick one or two operations
+ahead like the flow's own clock. Nothing reads the offsets in between, because picks of the
+group are held and the other operations read only ``V``, the raw clocks and the busy
+counts. The lift makes no compare. Every set lies between ``V - D`` and ``V``, so a set that
+does not trail ``V`` already has ``O = V - C`` and is written with its own value. Step 5 of
+a pick takes the same shortcut.
+
+Two tests are made in the data stage and registered, so the execute stage only selects.
+The lag clamp flags of a pick are formed from ``V``, the key and the effective clocks, which
+are current because nothing of the group is in flight. Since no set lies more than ``D``
+behind ``V`` before the pick, only a pick that moves ``V`` to its key can push another set
+past ``D``, and its own set clamps only when its key is more than ``D`` behind ``V``. The
+start tag window ``0 <= T - C <= inc`` of the stored tag is tested against the clock patched
+from a pick two ahead. The execute stage tests the window only for a tag or a clock
+forwarded from the operation just ahead. The test takes ``T - C`` and ``C + inc - T``, both
+of which must lie below 2^27, and the second sum needs one carry-save level in front of its
+carry chain instead of a second chain after the subtractor.
+
 To keep the loop short, a flow's channel set is kept in a copy of its own that is read
-early, and the product ``head x iw`` is formed when the head is set and stored with the
-flow, so a pick only adds. Nothing issues for six cycles after a configuration write, so
+early, and the product ``inc = head x iw`` is formed when the head is set and stored with
+the flow, so a pick only adds. Nothing issues for six cycles after a configuration write, so
 that settings never need forwarding. The product takes one 18 by 18 multiplier, and the
 engine uses no other.
 

@@ -33,9 +33,9 @@ Models and protocol models
    * - tag model, ``model/tests/test_tags.py``
      - Replays the hand-written traces of ``tests/cases/model/`` for both variants with the
        expected result of each (``cases.txt``), compares generated traces with an unbounded
-       reference across tag wraps, checks the lift of an idle set and the proposed realign
-       rule, and shows that a corrupted trace is caught.
-     - run at 3dc24ad, pass
+       reference across tag wraps under both lag rules, checks the lift of an idle set, the
+       realign rule and its window, and shows that a corrupted trace is caught.
+     - run at 889dbe0, pass (84 tests with the long model runs)
    * - long model runs, ``model/tests/test_longrun.py``
      - Generated runs of both variants. Two backlogged flows of one group with the same
        channel set never differ in normalized service by more than one maximum-size packet
@@ -43,11 +43,12 @@ Models and protocol models
        channel of its set by a flow of another set. Each check is shown to fail with a
        deliberately unfair rule, and the second review's cases 1, 5 and 6 run past tag
        wraps.
-     - run at 3dc24ad, pass (short runs). The 20 s runs (see *Fairness of the tag
-       arithmetic over long model runs*) keep the same-set spread within 0.500 of its
-       bound in both variants, and fail the check across sets in the mixed scenario with
-       the RTL's rule (5.21 packets in variant A, 7.80 in variant B, against 1). With
-       ``--lag-rule realign`` they pass at 1.00.
+     - run at 889dbe0, pass (short runs). The 20 s runs with the RTL's rule, realign
+       (see *Fairness of the tag arithmetic over long model runs*), keep the same-set
+       spread within 0.500 of its bound and the check across sets within 1.00 packet in
+       both variants. With ``--lag-rule fixed`` the check across sets fails in the mixed
+       scenario (5.21 packets in variant A, 7.80 in variant B, against 1), which a short
+       run also shows in the tests.
    * - traffic check, ``model/tests/test_traffic.py``
      - Reads a testbench folder and checks per-flow order, counted drops, sequence restarts
        after a reset, the latency and order limits, and malformed input.
@@ -115,10 +116,13 @@ Unit tests
        builds under Icarus too.
    * - ``tests/unit/sched/run.sh``
      - ``tm_sched`` in both variants with directed cases (activation then pick, overtake,
-       set clock, weights, adjacent groups, clear with held requests, forwarding one, two
-       and three operations apart) and random traffic, every trace checked by the model.
-     - run at 3dc24ad, pass. Three seeds per variant, about 20,000 operations each in
-       variant A and 12,000 in variant B, every trace matching the model.
+       set clock, wide clock raised by a pick one and two cycles ahead, weights, adjacent
+       groups, clear with held requests, forwarding one, two and three operations apart)
+       and random traffic, every trace checked by the model. Every cycle it checks that
+       each set's effective clock is ``C + O`` and at most ``D`` behind ``V``.
+     - run at 889dbe0, pass. Three seeds per variant, about 20,000 operations each in
+       variant A and 12,000 in variant B, every trace matching the model. The traces fail
+       ``check-ops --lag-rule fixed``, and the planted faults of that commit are caught.
 
 Top-level tests
 ---------------

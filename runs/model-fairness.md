@@ -10,8 +10,9 @@ python3 -m model long --variant A --seconds 20 --seed 1
 python3 -m model long --variant B --seconds 20 --seed 1
 ```
 
-and each took about three minutes. With the arithmetic the RTL implements, both exit with 1,
-because the check across sets fails in the mixed scenario. The same-set bound, which is the
+and each took about three minutes. With the arithmetic the RTL implemented then (now
+`--lag-rule fixed`), both exit with 1, because the check across sets fails in the mixed
+scenario. The same-set bound, which is the
 customer's requirement, holds in every scenario. The proposed lag rule at the end of this record
 passes every check.
 
@@ -155,13 +156,58 @@ start-time fair queueing, so the check has no margin left. Every trace written w
 `--write-ops` by a 0.5 s run passes `check-ops --lag-rule realign`, and the mixed, case6 and
 idle traces fail `check-ops` with the default rule.
 
+## The realign rule in the RTL (commit 889dbe0)
+
+From commit 889dbe0 the tag engine implements the realign rule, and it is the model's
+default for `check-ops` and `long`. `--lag-rule fixed` keeps the earlier rule for studies. One
+detail of the model changed with it. The window of an activation is now the product
+`head x iw` stored when the head was set, as in the RTL, where it was formed with the
+current `iw` before. The two differ only when a new inverse weight is written while the flow
+is idle, which the long runs never do, so their figures did not move. We ran
+
+```
+python3 -m model long --variant A --seconds 20 --seed 1
+python3 -m model long --variant B --seconds 20 --seed 1
+```
+
+at that commit, and both exit with 0. Every scenario passes both checks.
+
+| Variant | Scenario | Picks | Clock wraps | Same set | Other set |
+|---|---|---|---|---|---|
+| A | mixed | 1,261,057 | 2,465 | 0.500 | 1.000 |
+| A | case1 | 745,310 | 6,286 | 0.312 | 0.000, X:Y = 4.000 |
+| A | case5 | 395,260 | 761 | 0.250 | none, P:Q = 10.000 |
+| A | case6 | 661,002 | 5,661 | 0.250 | 0.422 |
+| A | idle | 395,257 | 2,005 | none | 1.000 |
+| B | mixed | 1,262,242 | 2,403 | 0.500 | 1.000 |
+| B | case1 | 746,508 | 6,286 | 0.312 | 0.000, X:Y = 4.000 |
+| B | case5 | 395,260 | 761 | 0.250 | none, P:Q = 10.000 |
+| B | case6 | 659,974 | 5,675 | 0.250 | 0.422 |
+| B | idle | 395,256 | 1,996 | none | 0.000 |
+
+The worst figures are 0.500 of the same-set bound and 1.000 packet across sets in both
+variants.
+
+```
+PASS variant A mixed: 1261057 picks in 20 s, 2465 group clock wraps, 551 replies overtaken by an arrival
+  other set: worst excess 1.000 packets (B4 over S0b on channel 28), 0 over one packet in 2085645 comparisons
+PASS variant B mixed: 1262242 picks in 20 s, 2403 group clock wraps, 568 replies overtaken by an arrival
+  other set: worst excess 1.000 packets (B2 over S0a on channel 12), 0 over one packet in 2110921 comparisons
+```
+
+The check is still seen to fail. `test_check_across_sets_passes_and_fails_with_the_fixed_rule`
+runs 0.2 s of the mixed scenario in variant A with both rules, and the fixed rule gives
+cross-set violations there. Every trace of the `tm_sched` unit testbench (seeds 1 to 3 of
+both variants) matches the model with the realign rule and fails it with the fixed rule.
+
 ## Not checked
 
-The realign rule exists only in the model. No RTL trace has been checked against it, and the
-timing of the new compare in the activation path is not known. A void reply does not realign.
+The long runs were not repeated with other seeds. The worst cross-set figure of exactly 1.00
+is the bound of plain start-time fair queueing, so the check has no margin left. A void
+reply does not realign.
 
 The check across sets counts service only since the last time a flow of the group started or
 stopped being backlogged, so in the mixed scenario, where Poisson sources start and stop often,
 it sees only short intervals. The environment has no credit-clock loss, no clear or announce, no
-reset and no variant B low-latency class or shaper, and its reply delay is drawn at random rather
-than taken from the RTL.
+reset, no change of configuration and no variant B low-latency class or shaper, and its reply
+delay is drawn at random rather than taken from the RTL.
