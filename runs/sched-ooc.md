@@ -132,6 +132,62 @@ The maximum frequency in MHz for each seed is given below.
 | 2 | 93.11 | 96.98 | 105.69 | 99.33 | 111.87 | 108.74 |
 | 3 | 95.30 | 95.33 | 88.20 | 109.81 | 115.81 | 114.08 |
 
+## Runs 14 and 15
+
+Run 14 (commit 889dbe0) is the realign rule. Its lag clamp flags and the start tag window of
+the stored tag are formed in the data stage and registered, so the pick's clamp in the
+execute stage is a subtractor and a select, with no compare left in front of the group
+registers, and the stored tag's window test left the forwarding loop. The activation lift
+needs no compare. The window against a variable `head x iw` takes `T - C` and `C + inc - T`,
+the second with one carry-save level in front of its carry chain. Before the change we ran
+the unchanged sources of run 13 again for variant A, and the three seeds gave exactly the
+run 13 figures, so the run 13 figures of variant B stand as its "before".
+
+After run 14 no variant A seed ended on the lag clamp or the forwarding loop any more. Every
+seed ended on the issue control instead: the zero test of a pick hold counter, the pick
+issue and the issue of the operation, back into the resets and enables of the hold counters
+(seeds 2 and 3) or the event buffer (seed 1), with 7.2 to 9.1 ns of routing. Seeds 1 and 2
+were slower than before and seed 3 faster.
+
+```
+Info:   clk-to-q  0.40  0.40 Source hold_TRELLIS_FF_Q_12.Q                  (run 14, A, seed 1)
+Info:                          Sink event_buffer[0]_TRELLIS_FF_Q_52.CE
+Info: 2.19 ns logic, 9.12 ns routing
+```
+
+Run 15 (commit db6037e) loads the hold, drain and configuration gap counters from the
+operation in stage 1, a cycle after issue, with one count less, and keeps a registered idle
+flag per group. In the cycle in between, stage 1 itself holds off a pick of its group, a
+clear and the operation after a configuration write. The unit traces of both variants are
+byte for byte those of run 14. The worst seed of variant A rose from 88.20 to 90.57 MHz. Its
+worst paths are still issue control, now from `drain` into the trace register resets
+(seed 1) and from `p1_op` through the round robin into `candidate_slot` (seeds 2 and 3).
+
+Variant B lost 2.4 to 4.0 MHz on every seed. Seed 1 ends on the issue of the operation into
+`p1_op`, seed 3 on a sorter root, and seed 2 on the new window test of the data stage, where
+the patched clock row and the set select sit in front of the carry-save level and the
+chain.
+
+```
+Info:   clk-to-q  0.40  0.40 Source wb_pick_clocks_TRELLIS_FF_Q_143.Q       (run 15, B, seed 2)
+Info:                          Sink ex_keep_TRELLIS_FF_Q.DI
+Info: 2.64 ns logic, 6.89 ns routing
+```
+
+The maximum frequency in MHz for each seed, and the unit's size, are given below. Run 14 of
+variant B was not placed.
+
+| Seed | A run 13 | A run 14 | A run 15 | B run 13 | B run 15 |
+|---|---|---|---|---|---|
+| 1 | 95.84 | 88.38 | 90.57 | 112.02 | 108.00 |
+| 2 | 105.69 | 98.62 | 99.83 | 108.74 | 104.99 |
+| 3 | 88.20 | 101.07 | 105.66 | 114.08 | 111.71 |
+| LUTs | 16,760 | 17,557 | 17,706 | 12,896 | 13,736 |
+| FFs | 11,822 | 11,989 | 11,997 | 9,253 | 9,424 |
+
+The realign rule costs about 800 LUTs in each variant, mostly the clock rows carried to
+write-back for the lift, the five lift subtractors and the window tests.
+
 ## Results
 
 | Run | Unit | Fmax (MHz) | LUTs | FFs | Block RAMs | Multipliers |
@@ -157,6 +213,9 @@ The maximum frequency in MHz for each seed is given below.
 | 11 | `tm_sched` B, seed 1 | 108.62 | 12,718 | 8,984 | 64 | 1 |
 | 13 | `tm_sched` A, seed 2 | 105.69 | 16,760 | 11,822 | 39 | 1 |
 | 13 | `tm_sched` B, seed 1 | 112.02 | 12,896 | 9,253 | 64 | 1 |
+| 14 | `tm_sched` A, seed 3 | 101.07 | 17,557 | 11,989 | 39 | 1 |
+| 15 | `tm_sched` A, seed 3 | 105.66 | 17,706 | 11,997 | 39 | 1 |
+| 15 | `tm_sched` B, seed 3 | 111.71 | 13,736 | 9,424 | 64 | 1 |
 
 Runs 2 to 6 moved between 89 and 95 MHz because each fix exposed the next path of about the
 same length. Run 1 of `tm_sched` still contained the first sorter. Variant B went from 118.65 to
@@ -170,29 +229,29 @@ ERROR: Max frequency for clock 'clk': 112.01 MHz (FAIL at 120.00 MHz)   (run 10,
 
 ## Not met and not checked
 
-The member sorter meets 120 MHz in both variants. The whole unit does not. At the last commit
-variant B reaches 108.74 to 114.08 MHz over seeds 1 to 3 and variant A 88.20 to 105.69 MHz.
-Seed 3 of A is below the 90 MHz of `sched_clk` even out of context. Seeds 1 to 3 of one netlist spread by about 10 MHz (93 to 104 MHz in A and 99 to
-112 MHz in B before run 11), so a single seed says little about a fix.
+The member sorter meets 120 MHz in both variants. The whole unit does not. At commit
+db6037e variant B reaches 104.99 to 111.71 MHz over seeds 1 to 3 and variant A 90.57 to
+105.66 MHz, so every seed is above the 90 MHz of `sched_clk` out of context, with little
+margin on seed 1 of A. Variant B is 2.4 to 4.0 MHz slower than before the realign rule on
+every seed, which is not fixed. Seeds 1 to 3 of one netlist spread by about 10 MHz (93 to 104
+MHz in A and 99 to 112 MHz in B before run 11), so a single seed says little about a fix.
 
-The worst paths now have several causes, each worth a few MHz:
+The worst paths now have these causes, each worth a few MHz:
 
-* the lag clamp of a pick into the offset and effective registers of every set (A seed 3
-  before run 11 and every seed of A after run 13), whose routing to the group registers
-  dominates,
-* the issue control into the pick hold counters (`sweep_active` or `config_gap` into the reset
-  of `hold`, A seed 1 after run 11 and B seed 3 after run 13),
-* the forwarding loop into `wb_state` (B seeds 1 and 2 after run 13),
-* a sorter root taken from the last tree level (B seed 2 before run 11, A and B seed 3 after
-  run 11, up to 8.5 ns of routing).
+* the issue control, from the hold and drain counters or stage 1 through the pick issue into
+  `p1_op`, the trace register resets or the round robin choice (every seed of A and seed 1 of
+  B after run 15), whose routing dominates,
+* the window test of the stored tag in the data stage behind the patched clock row and the
+  set select (B seed 2 after run 15). Testing the window against the unpatched clock there,
+  and in the execute stage whenever a pick two ahead patches the clock, would take the row
+  select out of that path,
+* a sorter root taken from the last tree level (B seed 3 after run 15, and before run 11, up
+  to 8.5 ns of routing).
 
-The lag clamp is the next fix for A. Its compare can be made in the data stage for the sets
-that the pick does not change, leaving only the pick's own set in the execute stage. The hold
-counters come next. They can be loaded from the registered operation a
-cycle after issue, provided the candidate check still keeps a pick of that group out in the
-cycle in between. A register stage on the roots between the sorter and stage 1 would take the
-sorter path, at one more cycle of pick hold, which the CI timing case `overtake_credit_loss`
-does not tolerate as it stands (run 12).
+A register stage on the roots between the sorter and stage 1 would take the sorter path, at
+one more cycle of pick hold, which the CI timing case `overtake_credit_loss` does not
+tolerate as it stands (run 12). The issue control would need the choice between a pick, an
+event and a register access made a cycle ahead, as the pick candidate already is.
 
 Run 13 was committed on the unit testbench and the CI set, before its place and route had
 finished. The figures are for the unit alone, out
