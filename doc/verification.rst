@@ -148,7 +148,9 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        ``reset_rgmii0``, ``reset_rgmii1``, ``reset_sys``, ``reset_sched``, ``reset_egress``
        and ``reset_credit``.
      - run at 3dc24ad, 17 of 17 pass. Worst arrival to eligible 418 ns, worst out of
-       sequence at the RF 486 us.
+       sequence at the RF 486 us. Run again at db6037e with the realign rule, together
+       with the two scenarios below, 19 of 19 pass with every trace matching the model.
+       Worst arrival to eligible 432 ns, worst out of sequence at the RF 486 us.
    * - ``stale_dispatch``, ``restart_in_window``
      - ``sys_clk`` resets while every group picks, and a modulator restart while a
        channel's count lies within one window of 0, the two counterexamples of the
