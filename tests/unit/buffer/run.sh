@@ -29,19 +29,20 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-modu
 fi
 
 # Scenarios must pass
-for test in random sysreset schedreset rate64 rate1518; do
+for test in random sysreset schedreset limits reserve pool rate64 rate1518; do
   $out/obj/tb +test=$test +seed=1 > $out/$test.log 2>&1
   if grep -q "^PASS $test" $out/$test.log; then
     echo "$test: pass"
   else
     echo "$test: FAIL (see $out/$test.log)"; status=1
   fi
-  grep -E "^RATE" $out/$test.log
+  grep -E "^(RATE|POOL)" $out/$test.log
 done
 
 # Each check must catch its planted fault
 for pair in data:random rbw:random timing:random refresh:random order:random empty:random \
-            free:random clear:sysreset announce:schedreset latency:rate64 rate:rate64; do
+            free:random clear:sysreset announce:schedreset limit:limits open:limits \
+            reserve:reserve pool:pool latency:rate64 rate:rate64; do
   fault=${pair%%:*}
   test=${pair##*:}
   $out/obj/tb +test=$test +fault=$fault +seed=1 > $out/fault-$fault.log 2>&1

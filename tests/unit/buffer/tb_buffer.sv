@@ -37,6 +37,7 @@ module tb_buffer;
   logic          in_ready [2];
   ingress_beat_t in_beat  [2];
   logic [13:0]   cfg_reserve = 0, cfg_queue_limit = 14'h3FFF;
+  logic [13:0]   reserve_skew = 0, limit_skew = 0;
   logic          rd_valid, reads_idle, dut_ready;
   logic [4:0]    rd_channel;
   read_word_t    rd_word;
@@ -63,7 +64,7 @@ module tb_buffer;
     .sys_clk(sys_clk), .sys_rst(sys_rst), .sdram_capture_clk(capture_clk),
     .in0_valid(in_valid[0]), .in0_ready(in_ready[0]), .in0_beat(in_beat[0]),
     .in1_valid(in_valid[1]), .in1_ready(in_ready[1]), .in1_beat(in_beat[1]),
-    .cfg_reserve(cfg_reserve), .cfg_queue_limit(cfg_queue_limit),
+    .cfg_reserve(cfg_reserve + reserve_skew), .cfg_queue_limit(cfg_queue_limit + limit_skew),
     .rd_valid(rd_valid), .rd_channel(rd_channel), .rd_word(rd_word), .reads_idle(reads_idle),
     .desc_free(desc_free), .ready(dut_ready),
     .sched_clk(sched_clk), .sched_rst(sched_rst),
@@ -97,6 +98,8 @@ module tb_buffer;
   int     frame_state    [MAX_FRAMES];   // 0 sent, 1 arrived, 2 dropped, 3 lost by reset, 4 event skipped
   int     frame_delivered[MAX_FRAMES];
   int     frame_next     [MAX_FRAMES];
+  int     frame_outcome  [MAX_FRAMES];   // -2 no event yet, -1 arrived, else the drop reason
+  bit     frame_started  [MAX_FRAMES];
 
   function automatic logic [7:0] payload_byte(input int id, input int index);
     logic [31:0] id_bits;
@@ -123,6 +126,21 @@ module tb_buffer;
   int  force_flow     = -1;
   longint behind_ps_max = 0;
 
+  // Directed frames, queued per port and sent back to back
+  localparam int REQUESTS = 1024;
+  int request_flow   [2][REQUESTS];
+  int request_reason [2][REQUESTS];
+  int request_id     [2][REQUESTS];
+  int request_wr     [2];
+  int request_rd     [2];
+  bit hold_open      [2];
+  int directed_len = 64;
+  initial for (int p = 0; p < 2; p++) begin
+    request_wr[p] = 0;
+    request_rd[p] = 0;
+    hold_open[p]  = 0;
+  end
+
   // Microsecond time mirror of the device stamp
   int us_prescale = 0;
   longint now_us = 0;
@@ -146,7 +164,7 @@ module tb_buffer;
   // Ingress drivers
   for (genvar port = 0; port < 2; port++) begin : g_driver
     int     id, len, words, beat_index, reason, flow;
-    bit     flow_ok, busy;
+    bit     flow_ok, busy, directed;
     longint next_start_ps, word_due_ps;
 
     initial begin
@@ -180,6 +198,27 @@ module tb_buffer;
         endcase
       end
       if (!flow_ok) reason = DROP_NO_FLOW;
+      directed = 0;
+      start_frame();
+    endtask
+
+    // Directed frames are always good-flow, fixed length and sent without gaps
+    task automatic new_directed_frame();
+      int slot;
+      slot = request_rd[port] % REQUESTS;
+      frames_sent++;
+      id       = 2 * frames_sent + port;
+      flow     = request_flow[port][slot];
+      flow_ok  = 1;
+      len      = directed_len;
+      reason   = request_reason[port][slot];
+      directed = 1;
+      request_id[port][slot] = id;
+      request_rd[port]++;
+      start_frame();
+    endtask
+
+    task automatic start_frame();
       words = (len + 3) / 4;
       frame_flow[id]      = flow_ok ? flow : NO_FLOW;
       frame_len[id]       = len;
@@ -187,6 +226,8 @@ module tb_buffer;
       frame_valid[id]     = 1;
       frame_state[id]     = 0;
       frame_delivered[id] = 0;
+      frame_outcome[id]   = -2;
+      frame_started[id]   = 0;
       beat_index = 0;
       busy       = 1;
     endtask
@@ -227,7 +268,10 @@ module tb_buffer;
         busy            = 0;
       end else begin
         if (in_valid[port] && in_ready[port]) begin
-          if (beat_index == 0) frame_start_us[id] = now_us;
+          if (beat_index == 0) begin
+            frame_start_us[id] = now_us;
+            frame_started[id]  = 1;
+          end
           if (beat_index == words + 1) begin
             end_order[end_wr % MAX_FRAMES] = id;
             end_wr++;
@@ -236,6 +280,8 @@ module tb_buffer;
             beat_index++;
           end
         end
+
+        if (!busy && request_rd[port] != request_wr[port]) new_directed_frame();
 
         if (!busy && traffic_on && (!line_rate || $time >= next_start_ps)) begin
           new_frame();
@@ -254,7 +300,8 @@ module tb_buffer;
           bit present;
           present = 1;
           if (line_rate && beat_index > 0) present = $time >= word_due_ps + longint'(beat_index) * 32000;
-          if (!line_rate && $urandom_range(9) == 0) present = 0;
+          if (!line_rate && !directed && $urandom_range(9) == 0) present = 0;
+          if (directed && hold_open[port] && beat_index > 0) present = 0;
           if (in_valid[port] && !in_ready[port]) present = 1;
           in_beat[port]  <= make_beat();
           in_valid[port] <= present;
@@ -348,6 +395,7 @@ module tb_buffer;
                      ev.kind, ev.flow, ev.len, id, frame_flow[id], frame_len[id], frame_reason[id]));
       return;
     end
+    frame_outcome[id] = (ev.kind == EV_ARRIVAL) ? -1 : int'(ev.aux);
     if (ev.kind == EV_ARRIVAL) begin
       arrivals++;
       if (frame_state[id] != 3) frame_state[id] = 1;

@@ -131,14 +131,20 @@
     announce_phase = 0;
   endtask
 
-  // Continuous checks on the ports, sampled mid-cycle
+  // Continuous checks on the ports, sampled mid-cycle. A fall below the reserve is reported
+  // once, so that the frame checks of the same run stay in the log.
+  bit below_reserve = 0;
   always @(negedge sys_clk) begin
     for (int p = 0; p < 2; p++) begin
       if (sys_rst && in_ready[p]) fail("ingress ready during sys reset");
       if (in_valid[p] && in_ready[p] && !dut_ready) fail("ingress beat taken before the buffer was ready");
     end
-    if (!sys_rst && dut_ready && cfg_reserve != 0 && desc_free < 15'(cfg_reserve))
-      fail($sformatf("free descriptors %0d below the reserve %0d", desc_free, cfg_reserve));
+    if (!sys_rst && dut_ready && cfg_reserve != 0 && desc_free < 15'(cfg_reserve)) begin
+      if (!below_reserve) fail($sformatf("free descriptors %0d below the reserve %0d", desc_free, cfg_reserve));
+      below_reserve = 1;
+    end else begin
+      below_reserve = 0;
+    end
   end
 
   longint write_bytes = 0;
@@ -201,6 +207,107 @@
     line_rate            = 0;
     dispatch_interval_ps = 0;
     fixed_len            = 0;
+  endtask
+
+  // Directed admission checks
+  function automatic int outcome_code(input byte outcome);
+    case (outcome)
+      "A": return -1;
+      "Q": return DROP_QUEUE_LIMIT;
+      "R": return DROP_RESERVE;
+      "F": return DROP_BAD_FCS;
+      default: return -3;
+    endcase
+  endfunction
+
+  function automatic string outcome_name(input int code);
+    case (code)
+      -2: return "no event";
+      -1: return "an arrival";
+      DROP_RESERVE: return "DROP_RESERVE";
+      DROP_QUEUE_LIMIT: return "DROP_QUEUE_LIMIT";
+      DROP_BAD_FCS: return "DROP_BAD_FCS";
+      default: return $sformatf("drop reason %0d", code);
+    endcase
+  endfunction
+
+  // Outcome letters: A arrival, Q and R dropped at the queue limit or reserve, F bad FCS
+  task automatic queue_frame(input int port, input int flow, input byte outcome);
+    request_flow[port][request_wr[port] % REQUESTS]   = flow;
+    request_reason[port][request_wr[port] % REQUESTS] = (outcome == "F") ? DROP_BAD_FCS : -1;
+    request_wr[port]++;
+  endtask
+
+  task automatic check_frame(input string label, input int port, input int index, input byte outcome);
+    longint deadline;
+    int id;
+    deadline = $time + 64'd200_000_000;
+    while (request_rd[port] <= index && $time < deadline) wait_sys(4);
+    if (request_rd[port] <= index) begin
+      fail($sformatf("%s: frame on port %0d never sent", label, port));
+      return;
+    end
+    id = request_id[port][index % REQUESTS];
+    while (frame_outcome[id] == -2 && $time < deadline) wait_sys(4);
+    if (frame_outcome[id] != outcome_code(outcome))
+      fail($sformatf("%s: frame %0d of flow %0d on port %0d gave %s, expected %s", label, id,
+                     frame_flow[id], port, outcome_name(frame_outcome[id]), outcome_name(outcome_code(outcome))));
+  endtask
+
+  // Frames of one flow sent back to back on one port, each outcome checked in turn
+  task automatic send_frames(input string label, input int port, input int flow, input string outcomes);
+    int first;
+    first = request_wr[port];
+    for (int k = 0; k < outcomes.len(); k++) queue_frame(port, flow, outcomes[k]);
+    for (int k = 0; k < outcomes.len(); k++)
+      check_frame($sformatf("%s, frame %0d of %s", label, k + 1, outcomes), port, first + k, outcomes[k]);
+  endtask
+
+  // A frame held after its START beat stays open until close_frame
+  task automatic open_frame(input int port, input int flow, output int index);
+    longint deadline;
+    hold_open[port] = 1;
+    index = request_wr[port];
+    queue_frame(port, flow, "A");
+    deadline = $time + 64'd20_000_000;
+    while (!(request_rd[port] > index && frame_started[request_id[port][index % REQUESTS]]) && $time < deadline)
+      wait_sys(1);
+    if ($time >= deadline) fail($sformatf("START of the held frame on port %0d not taken", port));
+    wait_sys(32);
+    if (fault == "open") limit_skew = 1;
+  endtask
+
+  task automatic close_frame(input string label, input int port, input int index, input byte outcome);
+    if (fault == "open") limit_skew = 0;
+    hold_open[port] = 0;
+    check_frame($sformatf("%s, frame held open", label), port, index, outcome);
+  endtask
+
+  task automatic dispatch_flow(input int flow);
+    int replies_seen;
+    longint deadline;
+    replies_seen = replies;
+    @(posedge sched_clk);
+    disp_valid        <= 1;
+    disp_data.flow    <= 12'(flow);
+    disp_data.channel <= 5'(tag_next % 32);
+    disp_data.tag     <= 16'(tag_next);
+    tag_flow[tag_next]     = flow;
+    tag_channel[tag_next]  = tag_next % 32;
+    tag_state[tag_next]    = 0;
+    tag_received[tag_next] = 0;
+    tag_next++;
+    deadline = $time + 64'd50_000_000;
+    while (replies == replies_seen && $time < deadline) @(posedge sched_clk);
+    if (replies == replies_seen) fail($sformatf("no reply to a dispatch of flow %0d", flow));
+  endtask
+
+  task automatic check_free(input string label, input int want);
+    longint deadline;
+    deadline = $time + 64'd50_000_000;
+    while (!(drivers_idle() && end_rd == end_wr && reads_idle && desc_free == 15'(want)) && $time < deadline)
+      wait_sys(4);
+    if (desc_free != 15'(want)) fail($sformatf("%s: %0d free descriptors, expected %0d", label, desc_free, want));
   endtask
 
   task automatic final_checks();
@@ -337,6 +444,156 @@
         wait_us(200);
         drain_all(8000);
         if (announces == 0) fail("no announce seen");
+      end
+
+      "limits": begin
+        int index;
+        dispatch_on = 0;
+        allow_admission_drops = 1;
+        if (fault == "limit") limit_skew = 1;
+
+        // Limit of 5, one port, then one dispatch
+        cfg_queue_limit = 14'd5;
+        send_frames("limit 5", 0, flows[3], "AAAAAQQQ");
+        send_frames("limit 5, other port", 1, flows[3], "Q");
+        dispatch_flow(flows[3]);
+        send_frames("limit 5 after a dispatch", 0, flows[3], "AQ");
+        drain_all(500);
+
+        // Frame of the flow open on the other port
+        for (int holder = 0; holder < 2; holder++) begin
+          string label;
+          label = $sformatf("limit 5, frame open on port %0d", holder);
+          open_frame(holder, flows[4], index);
+          send_frames(label, 1 - holder, flows[4], "AAAAQQ");
+          close_frame(label, holder, index, "A");
+          send_frames($sformatf("limit 5 after the port %0d frame ended", holder), 1 - holder, flows[4], "Q");
+          dispatch_flow(flows[4]);
+          send_frames($sformatf("limit 5 after the port %0d frame and a dispatch", holder), 1 - holder, flows[4], "AQ");
+          drain_all(500);
+        end
+
+        // Frame opened with four packets queued
+        send_frames("limit 5, four queued", 0, flows[5], "AAAA");
+        open_frame(1, flows[5], index);
+        send_frames("limit 5, four queued and a frame open on port 1", 0, flows[5], "Q");
+        close_frame("limit 5, four queued and a frame open on port 1", 1, index, "A");
+        send_frames("limit 5, five queued", 0, flows[5], "Q");
+        drain_all(500);
+
+        // Open frame of another flow
+        open_frame(1, flows[6], index);
+        send_frames("limit 5, other flow open on port 1", 0, flows[7], "AAAAAQ");
+        close_frame("limit 5, other flow open on port 1", 1, index, "A");
+        drain_all(500);
+
+        // Limit of 1
+        cfg_queue_limit = 14'd1;
+        send_frames("limit 1", 0, flows[8], "AQQ");
+        dispatch_flow(flows[8]);
+        send_frames("limit 1 after a dispatch", 1, flows[8], "AQ");
+        drain_all(500);
+        open_frame(0, flows[8], index);
+        send_frames("limit 1, frame open on port 0", 1, flows[8], "QQ");
+        close_frame("limit 1, frame open on port 0", 0, index, "A");
+        send_frames("limit 1 after the port 0 frame ended", 1, flows[8], "Q");
+        drain_all(500);
+
+        // Limit of 0
+        cfg_queue_limit = 14'd0;
+        send_frames("limit 0", 0, flows[9], "QQQ");
+        open_frame(1, flows[9], index);
+        send_frames("limit 0, dropped frame open on port 1", 0, flows[9], "QQ");
+        close_frame("limit 0, dropped frame open on port 1", 1, index, "Q");
+        send_frames("limit 0, port 1", 1, flows[9], "Q");
+
+        cfg_queue_limit = 14'h3FFF;
+        limit_skew = 0;
+        allow_admission_drops = 0;
+        drain_all(500);
+      end
+
+      "reserve": begin
+        dispatch_on = 0;
+        allow_admission_drops = 1;
+        if (fault == "reserve") reserve_skew = 14'h3FFF;
+
+        // Six descriptors above the reserve, then one release
+        cfg_reserve = 14'(NUM_DESC - 6);
+        send_frames("reserve 16378", 0, flows[10], "AAAAAARRR");
+        check_free("reserve 16378", NUM_DESC - 6);
+        send_frames("reserve 16378, other port", 1, flows[11], "R");
+        dispatch_flow(flows[10]);
+        check_free("reserve 16378 after a release", NUM_DESC - 5);
+        send_frames("reserve 16378 after a release", 1, flows[11], "AR");
+        check_free("reserve 16378 after a release and a frame", NUM_DESC - 6);
+
+        // A bad frame at the reserve takes a descriptor until its END beat. Its descriptor
+        // returns once the slot's writes have been issued, which may be after the next START,
+        // so we wait for it before sending on.
+        dispatch_flow(flows[10]);
+        check_free("reserve 16378 after a second release", NUM_DESC - 5);
+        send_frames("reserve 16378, bad frame", 0, flows[11], "F");
+        check_free("reserve 16378 after a bad frame", NUM_DESC - 5);
+        send_frames("reserve 16378 after a bad frame", 0, flows[11], "AR");
+        check_free("reserve 16378 after a bad frame and a good one", NUM_DESC - 6);
+
+        cfg_reserve = 0;
+        reserve_skew = 0;
+        allow_admission_drops = 0;
+        drain_all(500);
+      end
+
+      "pool": begin
+        int left, count, last_chip, same_chip;
+        int first [2];
+        longint chip_a_reads;
+        dispatch_on = 0;
+        allow_admission_drops = 1;
+        directed_len = 60;
+
+        // Every descriptor but four, on both ports and 16 flows in turn
+        left = NUM_DESC - 4;
+        while (left > 0) begin
+          count = (left > 512) ? 256 : left / 2;
+          for (int p = 0; p < 2; p++) begin
+            first[p] = request_wr[p];
+            for (int k = 0; k < count; k++) queue_frame(p, flows[(first[p] + k) % 16], "A");
+          end
+          for (int k = 0; k < count; k++)
+            for (int p = 0; p < 2; p++)
+              check_frame($sformatf("pool fill, port %0d frame %0d", p, first[p] + k + 1), p, first[p] + k, "A");
+          left -= 2 * count;
+        end
+        check_free("pool fill", 4);
+        if (fault == "pool") dispatch_flow(flows[0]);
+
+        // Last four, then the empty pool and one release at a time
+        send_frames("pool of four", 0, flows[1], "AAAARR");
+        check_free("pool used up", 0);
+        send_frames("pool used up, port 1", 1, flows[2], "R");
+
+        // Two releases in a row from one chip make one of them land off the chip whose turn it
+        // is, so the allocation must fall back to the other chip at least once.
+        last_chip = -1;
+        same_chip = 0;
+        for (int round = 0; round < 8; round++) begin
+          int chip;
+          chip_a_reads = chip_a.reads;
+          dispatch_flow(flows[round]);
+          check_free($sformatf("pool release %0d", round + 1), 1);
+          chip = (chip_a.reads != chip_a_reads) ? 0 : 1;
+          if (chip == last_chip) same_chip++;
+          last_chip = chip;
+          send_frames($sformatf("pool release %0d on chip %0d", round + 1, chip), round % 2, flows[8 + round], "AR");
+          check_free($sformatf("pool release %0d and a frame", round + 1), 0);
+        end
+        $display("POOL %0d of 7 releases came from the chip of the release before", same_chip);
+        if (same_chip == 0) fail("no two pool releases in a row from one chip");
+
+        allow_admission_drops = 0;
+        directed_len = 64;
+        drain_all(10000);
       end
 
       "rate64": measure_rates(700, 400, 60);
