@@ -499,8 +499,16 @@
         send_frames("limit 1 after the port 0 frame ended", 1, flows[8], "Q");
         drain_all(500);
 
-        // Limit of 0
+        // Limit lowered to 0 while a frame of the flow is open
+        cfg_queue_limit = 14'd5;
+        open_frame(1, flows[9], index);
         cfg_queue_limit = 14'd0;
+        wait_sys(8);
+        send_frames("limit lowered to 0, frame open on port 1", 0, flows[9], "QQ");
+        close_frame("limit lowered to 0, frame open on port 1", 1, index, "A");
+        drain_all(500);
+
+        // Limit of 0
         send_frames("limit 0", 0, flows[9], "QQQ");
         open_frame(1, flows[9], index);
         send_frames("limit 0, dropped frame open on port 1", 0, flows[9], "QQ");

@@ -19,6 +19,9 @@ cycles where the chip uses seven.
 | random | an empty-flow dispatch, a phase with the pool reserve set, a phase with a flow limit of 5, then random frames (good, bad FCS, runt, oversize, overflow, unknown flow) on both ports with random dispatches on random channels, and a drain |
 | sysreset | random traffic with a sys reset in the middle, EV_CLEAR checked first, a frame offered in the first cycle after the reset, then a drain |
 | schedreset | a sched reset with the traffic stopped, announces checked exactly against the model, then one in mid-traffic, each followed by a dispatch in the first cycle after the reset |
+| limits | directed frames at flow queue limits of 5, 1 and 0 with dispatches held back: from one port, with the other port holding a frame of the same flow open after its START beat, with a frame of another flow open, and with the limit lowered to 0 while a frame is open, each followed by one dispatch where the limit allows |
+| reserve | a reserve of 16,378, so six frames are admitted and the rest dropped, then single releases followed by good and bad frames |
+| pool | 16,380 frames on both ports over 16 flows with reserve 0, the last four descriptors, the empty pool, and eight single releases, each followed by one admitted and one dropped frame |
 | rate64 | both ports at line rate with 64-byte frames after a backlog of about 2,000 packets, dispatches for 2.0 Gb/s of reads, 400 us measured |
 | rate1518 | the same with 1,518-byte frames, 1 ms measured |
 
@@ -26,6 +29,14 @@ Every read packet is checked word by word against the frame it names (the frame 
 first four bytes), together with its tag, channel order, arrival stamp, slot header and zero
 padding. Events are checked in the order the ports handed over their END beats, replies against
 a model of every queue, and after every drain all 16,384 descriptors must be free.
+
+In the directed scenarios every frame has a fixed length and is sent without gaps, right after
+the END beat of the frame before it on its port. Its event must be exactly the one expected, an
+arrival, `DROP_QUEUE_LIMIT`, `DROP_RESERVE` or `DROP_BAD_FCS`, and after each step the free
+descriptor count must match too. A frame is held open by stopping its port after the START beat
+has been taken. The descriptor of a frame dropped at its END beat comes back only once the
+writes of its slot have been issued, which can be after the next frame's START, so the reserve
+scenario waits for it before sending on.
 
 The rate tests pass when the wire rate of the accepted frames is at least 1.98 Gb/s, the read
 rate of frame bytes at least 1.92 Gb/s, no port falls more than 16 us behind line rate, and every
@@ -44,5 +55,9 @@ arrival event reaches the core within 2 us of its END beat.
 | free | random | one flow never drained |
 | clear | sysreset | the EV_CLEAR after the reset hidden from the checker |
 | announce | schedreset | one queue count off by one in the model |
+| limit | limits | the queue limit given to the buffer one above the one checked, as a `>` in place of `>=` would act |
+| open | limits | the same while a frame is held open, as if the open frame were not counted |
+| reserve | reserve | the reserve given to the buffer one below the one checked |
+| pool | pool | one packet released before the last four frames, so a fifth is admitted |
 | latency | rate64 | event intake held for 3 us |
 | rate | rate64 | line rate and dispatch rate lowered |
