@@ -102,9 +102,10 @@ Unit tests
        faults, one of them an unknown control output seen only by the Icarus run)
    * - ``tests/unit/buffer/run.sh``
      - Buffer manager and both SDRAM controllers against SDRAM models of the bench's own:
-       random traffic, resets of each side, rate runs at 64 and 1,518 bytes, eleven planted
-       faults.
-     - run at 3dc24ad, pass, every fault caught. 1.999 Gb/s on the wire and 1.999 Gb/s of
+       random traffic, resets of each side, admission at the queue limit and the reserve
+       frame by frame (``limits``, ``reserve``, ``pool``), rate runs at 64 and 1,518 bytes,
+       fifteen planted faults.
+     - run at 0fe77ac, pass, every fault caught. 1.999 Gb/s on the wire and 1.999 Gb/s of
        reads at ``L`` = 60, 2.023 and 2.004 Gb/s at ``L`` = 1,518, arrival events at most
        0.22 us after their ``END`` beat.
    * - ``tests/unit/egress/run.sh``
@@ -119,6 +120,104 @@ Unit tests
        and three operations apart) and random traffic, every trace checked by the model.
      - run at 3dc24ad, pass. Three seeds per variant, about 20,000 operations each in
        variant A and 12,000 in variant B, every trace matching the model.
+
+Admission at the reserve and queue limit
+----------------------------------------
+
+The buffer manager decides on admission when it takes a frame's ``START`` beat (see
+Admission in *Scheduler*). A frame is dropped with ``DROP_RESERVE`` when the free pool is at
+or below the admission reserve or the chip the allocation must use has no free descriptor,
+and with ``DROP_QUEUE_LIMIT`` when its flow already holds the queue limit of packets. While
+the other port holds an admitted frame of the same flow between its ``START`` and ``END``
+beats, the limit counts one less, because that frame will join the queue too. Neither
+Admission in *Scheduler* nor Where requests meet in *Interface* states this last rule yet.
+
+The three directed scenarios of the buffer unit test check these rules exactly. Dispatches
+are held back, every frame is sent right after the one before it on its port, and every
+frame's event must be the one expected. For example, at a limit of 5 one port sends eight
+frames of flow 3 and must see five arrivals and then three drops. A frame is held open by
+stopping its port after the ``START`` beat has been taken, and the other port starts only
+32 cycles later.
+
+.. list-table:: Directed admission scenarios, run at 0fe77ac
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Scenario
+     - Cases, with the outcome of each frame in turn (A arrival, Q and R dropped at the
+       limit and the reserve, F bad FCS)
+     - Result
+   * - ``limits``
+     - Limit 5 from one port AAAAAQQQ, then Q from the other port, one dispatch, AQ.
+       A frame open on either port in turn with AAAAQQ from the other, the open frame A,
+       then Q, one dispatch, AQ. Four queued, a frame opened (A) and Q beside it, Q after
+       it ended. A frame of another flow open beside AAAAAQ. Limit 1 with AQQ, a dispatch,
+       AQ, and QQ beside an open frame. The limit lowered from 5 to 0 while a frame is open
+       (QQ). Limit 0 with QQQ, a dropped frame held open (Q) beside QQ.
+     - pass, 64 frames, 33 arrivals
+   * - ``reserve``
+     - Reserve 16,378: AAAAAARRR and 16,378 free, R from the other port, a release and
+       AR, a second release, F, and AR once the bad frame's descriptor is back
+     - pass
+   * - ``pool``
+     - Reserve 0: 16,380 frames over 16 flows on both ports, all A, then AAAARR and R from
+       the other port with no descriptor free, then eight rounds of one release and AR
+     - pass, every release on the chip of the release before, so the allocation had to
+       use the chip whose turn it was not
+
+We also planted each fault below in a scratch copy of ``tm_buffer`` at 0fe77ac and ran the
+three scenarios on it. The unit test's own planted faults (``limit``, ``open``, ``reserve``
+and ``pool`` in its README) act through the configuration the bench gives the buffer and are
+run by ``run.sh`` every time. The scratch faults are not committed and no later run repeats
+them, and none of them is a row of ``tests/mutation/faults.csv``.
+
+.. list-table:: Faults planted in a scratch copy of ``tm_buffer``, at 0fe77ac
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Fault
+     - Caught by
+     - First failure
+   * - limit compare ``>=`` made ``>``
+     - ``limits``
+     - limit 5, frame 6 of AAAAAQQQ arrived
+   * - one-less limit compare ``>=`` made ``>``
+     - ``limits``
+     - frame 5 of AAAAQQ beside an open frame arrived
+   * - open frame of the other port ignored
+     - ``limits``
+     - the same frame
+   * - open frame of any flow counted
+     - ``limits``
+     - frame 5 of AAAAAQ beside another flow's open frame dropped
+   * - one-less limit wrapping to 16,383 at limit 0
+     - ``limits``
+     - limit lowered to 0, frame 1 of QQ arrived
+   * - reserve compare ``>`` made ``>=``
+     - ``reserve``
+     - frame 7 of AAAAAARRR arrived, free count below the reserve
+   * - reserve compare one higher
+     - ``reserve``, ``pool``
+     - frame 6 of AAAAAARRR dropped
+   * - allocation fixed to the chip whose turn it is
+     - ``pool``
+     - after release 2, frame 1 of AR dropped
+   * - chip check removed from the room condition
+     - none
+     - equivalent
+
+The last fault cannot be caught, because the allocation falls back to the other chip, so the
+chosen chip is empty only when both are, and the free pool is then at or below any reserve.
+
+Some cases are left open. The descriptor of a frame dropped at its ``END`` beat comes back
+only once the writes of its slot have been issued. In our first version of ``reserve`` a
+good frame sent right after a bad one at the reserve was dropped with ``DROP_RESERVE`` and
+the frame after it was admitted. The specification does not say when that descriptor
+returns, so the scenario now waits for it. Two ports starting frames of one flow within a
+few cycles of each other are not tested, because which start the engine takes first is
+free. Whether a frame dropped at its ``START`` beat and held open shortens the limit is
+checked only at limit 0, where it cannot matter. ``run.sh`` uses seed 1, and the three
+scenarios also passed with seeds 2 and 3 at 0fe77ac.
 
 Top-level tests
 ---------------
