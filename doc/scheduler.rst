@@ -446,9 +446,13 @@ The buffer manager decides on admission when it accepts a frame's ``START`` beat
 takes a free descriptor unless its flow table entry is not valid, the free pool is at or
 below the admission reserve, or the flow already holds its queue limit of packets. A frame
 refused for any of these reasons is dropped and reported as ``EV_DROP`` with its reason.
+While the other port has a frame of the same flow open, the queue limit counts one less,
+because that frame already holds a descriptor that is not linked yet.
 A frame whose ``END`` beat shows a bad FCS, a runt, an oversize frame or a receive FIFO
 overflow is dropped after the fact, its descriptor goes back to the free list and
-``EV_DROP`` reports it. Only a frame whose ``END`` beat is good is linked to its queue and
+``EV_DROP`` reports it. That descriptor returns only after the slot writes already queued
+for it have been issued, so a frame that follows closely can still find the pool at the
+reserve. Only a frame whose ``END`` beat is good is linked to its queue and
 reported as ``EV_ARRIVAL``, and it is eligible from then on, even while its data is still
 on the way to the SDRAM. A read of a slot is never issued before every write of that slot
 has been issued, and a descriptor returns to the free list only when the read of its slot
