@@ -323,10 +323,11 @@ commit.
 Register read latency
 ---------------------
 
-A core read costs 4 ``sys_clk`` cycles in the SPI port, the shell register block and the
-boundary registers, 3 ``sched_clk`` cycles to synchronize and broadcast the request, at most
-32 cycles until the acknowledge or the time-out, and 4 ``sys_clk`` cycles to bring the answer
-back. That is 64 ns plus 389 ns, 453 ns, against the 680 ns between the last address bit and
+A core read costs 5 ``sys_clk`` cycles in the SPI port, the request stage and sequencer of
+the shell register block and the boundary registers, 3 ``sched_clk`` cycles to synchronize
+and broadcast the request, at most 32 cycles until the acknowledge or the time-out, and 4
+``sys_clk`` cycles to bring the answer back. That is 72 ns plus 389 ns, 461 ns or 58
+``sys_clk`` cycles, against the 680 ns between the last address bit and
 the falling edge that ends the dummy byte at 12.5 MHz. The SPI synchronizers take up to
 3 ``sys_clk`` cycles (24 ns) of the rest.
 

@@ -1,6 +1,6 @@
 // Shell register block. It answers the shell's own registers, passes flow table and
 // counter accesses to the ingress ports, and forwards every other address to the core.
-// One access is in progress at a time, and an access that gets no answer in 256 cycles
+// One access is in progress at a time, and an access that gets no answer in 96 cycles
 // reads 0xDEADBEEF, so the SPI master never waits on a core that is in reset. Requests are
 // registered and decoded on the way in, because the SPI port and the MDIO master sit far apart.
 module tm_shell_regs (
@@ -45,7 +45,9 @@ module tm_shell_regs (
 );
   localparam logic [31:0] SHELL_ID  = 32'h544D_0001;
   localparam logic [31:0] NO_ANSWER = 32'hDEAD_BEEF;
-  localparam int          TIMEOUT   = 256;
+  // Longer than the 58 cycles of a core read, shorter than the 24 SCK periods before the SPI
+  // port can send its next request, so an unanswered write never holds up the next access
+  localparam int          TIMEOUT   = 96;
 
   localparam logic [13:0] RESERVE_DEFAULT     = 14'd256;
   localparam logic [13:0] QUEUE_LIMIT_DEFAULT = 14'd1024;
@@ -93,7 +95,7 @@ module tm_shell_regs (
 
   // Access sequencing
   logic        busy, to_core;
-  logic [8:0]  wait_count;
+  logic [6:0]  wait_count;
   logic [31:0] scratch;
 
   assign mdio_start = request_valid && !busy && local_hit && mdio_command;
@@ -169,7 +171,7 @@ module tm_shell_regs (
         busy       <= 1'b0;
         resp_valid <= 1'b1;
         resp_rdata <= to_core ? reg_resp_rdata : (port0_resp_valid ? port0_resp_rdata : port1_resp_rdata);
-      end else if (wait_count == 9'(TIMEOUT - 1)) begin
+      end else if (wait_count == 7'(TIMEOUT - 1)) begin
         busy       <= 1'b0;
         resp_valid <= 1'b1;
         resp_rdata <= NO_ANSWER;

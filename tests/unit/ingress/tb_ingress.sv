@@ -751,7 +751,7 @@ module tb_ingress;
     fork
       reg_expect(16'h0021, 32'd0, "counter read in the first cycle after the reset");
       begin
-        do @(posedge sys_clk); while (!req_valid);
+        do @(posedge sys_clk); while (!u_regs.request_valid);
         sys_rst = 1'b0;
         @(posedge sys_clk);
         if (!bus_req_valid) fail("bus request not in the first cycle after the reset");
