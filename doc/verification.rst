@@ -254,24 +254,21 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
      - What it covers
      - State
    * - CI set (``make sim``)
-     - 17 scenarios: ``smoke``, ``mixed_bonded``, ``narrow_wide``, ``activation_pick``,
+     - 22 scenarios: ``smoke``, ``mixed_bonded``, ``narrow_wide``, ``activation_pick``,
        ``overtake_plain``, ``overtake_credit_loss``, ``sequence_order``, ``latency_load``,
-       ``order_bonded_short``, ``resume_lineup``, ``modulator_restart``, and the resets
-       ``reset_rgmii0``, ``reset_rgmii1``, ``reset_sys``, ``reset_sched``, ``reset_egress``
-       and ``reset_credit``.
-     - run at 3dc24ad, 17 of 17 pass. Worst arrival to eligible 418 ns, worst out of
-       sequence at the RF 486 us. With the RTL of c7ac0ac the set has 20 scenarios
-       (``stale_dispatch``, ``restart_in_window`` and ``queue_delay`` added), and all 20
-       pass with the queue-delay marks of 16 of them bounded (see *Queue-delay statistic,
-       first runs*).
-       Run again at db6037e with the realign rule, together
-       with the two scenarios below, 19 of 19 pass with every trace matching the model.
-       Worst arrival to eligible 432 ns, worst out of sequence at the RF 486 us.
-   * - ``stale_dispatch``, ``restart_in_window``
+       ``order_bonded_short``, ``resume_lineup``, ``modulator_restart``, ``stale_dispatch``,
+       ``restart_in_window``, ``link_loss``, ``queue_delay``, ``slow_oscillator``, and the
+       resets ``reset_rgmii0``, ``reset_rgmii1``, ``reset_sys``, ``reset_sched``,
+       ``reset_egress`` and ``reset_credit``.
+     - run at d51f57f in a clean clone as CI runs it, 22 of 22 pass with every trace
+       matching the model under the realign rule. Worst arrival to eligible 437 ns, worst
+       out of sequence at the RF 486 us. Earlier runs: 17 of 17 at 3dc24ad, 20 of 20 with
+       the RTL of c7ac0ac, 19 of 19 at db6037e.
+   * - ``stale_dispatch``, ``restart_in_window``, in the CI set
      - ``sys_clk`` resets while every group picks, and a modulator restart while a
        channel's count lies within one window of 0, the two counterexamples of the
        protocol models.
-     - not written yet
+     - run at d51f57f, pass. Each failed on the design without its fix (commit 086d53c).
    * - ``link_loss``, in the CI set
      - Three 1,518-byte packets of channel 0 (one, and later two in a row) and one of
        channel 1 are corrupted on the egress link at the 4,096-byte window, while bonded
@@ -302,11 +299,14 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        of the largest (planted in the RTL for one run), ``queue_delay`` fails on every flow
        (flow 1 reads 2 us against a lower bound of 691.8 us). Self-test fault 12 (marks
        500 us high in the stand-in) is caught by the upper bound.
-   * - ``slow_oscillator`` (set ``open``)
+   * - ``slow_oscillator``, in the CI set
      - ``queue_delay`` with the board oscillator 20 ppm slow.
-     - fails, at 479265e as well. From about 600 us on every packet reaches the modulator
-       model with wrong bytes. It passes at -5 and +20 ppm. The cause is not found, and it
-       is kept out of the CI set until it is.
+     - run at d51f57f, pass. It failed at 479265e and c7ac0ac, where every packet reached
+       the modulator model with wrong bytes from about 600 us on. The cause was the PLL
+       model, whose outputs each took the period of the last reference edge pair, rounded to
+       1 ps, at their own times, so the SDRAM capture clock walked off ``sys_clk``. The model
+       now averages the period since lock and places every edge from an accumulated time
+       (commit f3eb074).
    * - long set (``make sim-long``)
      - ``lineup_long`` (every channel busy over three credit-clock losses) and
        ``order_bonded_long`` (out of sequence over several milliseconds).
@@ -330,11 +330,11 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
    * - netlist smoke test (``make sim-netlist``)
      - The ``smoke`` scenario on the synthesized netlist of variant A, with the yosys cell
        models and models of our own for ``DP16KD`` and ``MULT18X18D``.
-     - run at 2321199, fail (see *Smoke test on the synthesized netlist, first runs*).
-       The netlist sends its first five packets bit for bit as the RTL, then the departed
-       word count of a channel rises by 391 where the RTL adds 18, and no channel asks
-       again. The cause is not found. The trace is not compared, because synthesis removes
-       the trace port.
+     - run at 59fd5b7 from a clean clone, pass, 10 packets, with the cell models and their
+       checks passing (see *Smoke test on the synthesized netlist, first runs*). It failed at
+       2321199 by stalling after five packets, and the cause was not found before that code
+       was replaced. The trace is not compared, because synthesis removes the trace port. It
+       was not run again after 59fd5b7.
 
 The bounds of a queue-delay mark follow from where the delay is measured (see Queue delay
 in *Specification*). The stamp is taken after the first bytes of the frame at the pins and
