@@ -14,18 +14,13 @@ rm -f "$out/report.json" "$out/routed.json" "$out/tm.config" "$out/tm.bit" "$out
 TM_SHELL_PLACEMENT="$out/shell.placement"
 export TM_SHELL_PLACEMENT
 
-# The static placer of nextpnr-ecp5 0.11 aborts when any cell is bound before it runs, so a
-# build against the shell lock uses the heap placer.
-placer=static
-if [ -n "${TM_SHELL_LOCK:-}" ]; then
-  placer=heap
-fi
-
+# Builds against the lock use the static placer too. It copes with bound cells only when every
+# cluster is bound whole, which flow/shell_lock.py checks before placement.
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$joined" \
   --lpf constraints/tm_pins.lpf --lpf constraints/tm_timing.lpf \
-  --placer "$placer" --seed "$seed" \
+  --placer static --seed "$seed" \
   --pre-place flow/shell_lock.py --post-route flow/shell_lock.py \
   --report "$out/report.json" \
   --write "$out/routed.json" \

@@ -1,8 +1,9 @@
 # Shell placement lock, run inside nextpnr-ecp5 as --pre-place and as --post-route.
 #
 # Before placement every shell cell named in $TM_SHELL_LOCK is bound to its BEL with
-# STRENGTH_LOCKED. After routing the BEL of every shell cell is written to $TM_SHELL_PLACEMENT,
-# which is both the form of the lock file and what the placement check compares.
+# STRENGTH_LOCKED, and the lock stops if a cluster is left bound in part. After routing the BEL
+# of every shell cell is written to $TM_SHELL_PLACEMENT, which is both the form of the lock file
+# and what the placement check compares.
 import os
 import re
 
@@ -129,6 +130,50 @@ def shell_cells():
     return {key: cell for key, cell in keyed.items() if cell is not None}, loose + len(ambiguous)
 
 
+# Links that only exist inside a slice or along a carry chain. The packer builds a cluster over
+# each of them, and a flip-flop keeps DI only when it was paired, so they give the clusters.
+CLUSTER_LINKS = {("F", "DI"), ("F", "F1"), ("FCO", "FCI"), ("OFX", "FXA"), ("OFX", "FXB")}
+RAM_OUTPUTS = ("WDO", "WADO")
+
+
+def clusters():
+    parent = {}
+
+    def root(name):
+        parent.setdefault(name, name)
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    cells = {}
+    for name, cell in ctx.cells:
+        cells[name] = cell
+        root(name)
+        for port, net in ports_of(cell):
+            driver = net.driver
+            if driver.cell is None or driver.cell.name == name:
+                continue
+            if (driver.port, port) in CLUSTER_LINKS or driver.port.startswith(RAM_OUTPUTS):
+                parent[root(name)] = root(driver.cell.name)
+    members = {}
+    for name, cell in cells.items():
+        members.setdefault(root(name), []).append(cell)
+    return [group for group in members.values() if len(group) > 1]
+
+
+def partly_bound(groups):
+    # The static placer takes a cluster part as fixed when its first cell is bound and skips the
+    # whole cluster when its root is fixed, so a cluster bound in part is left half unplaced or
+    # bound twice, and nextpnr-ecp5 0.11 aborts. Every cluster must be bound whole or not at all.
+    found = []
+    for group in groups:
+        bound = sum(1 for cell in group if cell.bel is not None)
+        if 0 < bound < len(group):
+            found.append(group)
+    return found
+
+
 def bel_attribute(cell):
     # Pins carry their LPF site as a BEL attribute and the placer binds them itself
     for entry in cell.attrs:
@@ -211,6 +256,7 @@ def match_data_pin(flop):
 
 
 def apply_lock(path):
+    groups = clusters()
     cells, loose = shell_cells()
     locked = {}
     with open(path) as handle:
@@ -252,6 +298,15 @@ def apply_lock(path):
     print("shell lock: bound %d of %d shell cells from %s and %d LUTs paired with them, "
           "%d without a key left free, %d flip-flop inputs rewired"
           % (bound, len(locked), path, partners, loose, rewired))
+
+    partial = partly_bound(groups)
+    for group in partial[:5]:
+        print("shell lock: cluster bound in part: %s"
+              % ", ".join("%s (%s)" % (cell.name, cell.bel or "free") for cell in group[:6]))
+    if partial:
+        raise SystemExit("shell lock: %d clusters bound in part, which the placer cannot complete" % len(partial))
+    whole = sum(1 for group in groups if group[0].bel is not None)
+    print("shell lock: %d clusters bound whole" % whole)
 
 
 def record_placement(path):
