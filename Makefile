@@ -26,7 +26,8 @@ CONSTRAINTS := constraints/tm_pins.lpf constraints/tm_timing.lpf
         identity identity-selftest pack-a golden pnr-a pnr-b pnr-golden seeds-a full ci clean \
         route-a route-b route-golden route-closure pnr-closure lock-current \
         synth-core-a synth-core-b synth-core-golden shell-lock placement-check \
-        constraints mutation cdc-a cdc-bounds-a cdc-gray-a cdc-test model ci-sim ci-build
+        constraints mutation cdc-a cdc-bounds-a cdc-gray-a cdc-test model ci-sim ci-build \
+        static-placer-case
 
 all: synth-a
 
@@ -209,6 +210,10 @@ cdc-gray-a: cdc-a
 
 cdc-test:
 	$(PYTHON) -m pytest -q tests/unit/cdc
+
+# Static placer with cells bound beforehand, outside CI
+static-placer-case:
+	STATIC_LOCK_DIR=$(BUILD)/static_lock sh tests/cases/static_lock/run.sh
 
 # Planted faults, each of which some check must catch
 mutation:

@@ -206,10 +206,10 @@ Implementation checks
      - run in the second routed round, pass for A, B and the golden image
    * - shell placement (``make placement-check``)
      - Every shell cell on the same BEL in A, B and the golden image.
-     - built. It failed in the second round, because the shell lock was not yet usable
-       (see *Second round: variant A, variant B and the golden image*). The lock was
-       reworked at commit 23b63c8, and variant B and the golden image have not been
-       placed against the record of variant A since.
+     - run at f8a0fe4 against the record of a variant A closure run at 8867e0f, pass on
+       seed 1 with the static placer. A, B and the golden image held all 14,264 shell cells
+       on the BELs of that run (see *Shell placement lock*). The closure run misses
+       ``sys_clk``, so no lock is committed and ``make full`` still places the shell freely.
    * - place and route (``make pnr-a``, ``pnr-b``, ``golden``, ``seeds-a``)
      - Every clock met on the committed seed and on at least one of three others, with the
        LUT cap checked for variant A.

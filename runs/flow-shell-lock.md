@@ -4,9 +4,8 @@ The shell is placed once, in the closure run of variant A, and every other image
 the shell cells bound to the BELs of that run. `flow/shell_lock.py` runs inside nextpnr-ecp5.
 Before placement it binds every shell cell of the lock file with `STRENGTH_LOCKED`, and after
 routing it writes the BEL of every shell cell, which is both the form of the lock and what
-`tools/check_shell_placement.py` compares. The closure run uses the static placer, and a build
-against the lock uses the heap placer, because the static placer of nextpnr-ecp5 0.11 aborts
-(`Assertion failure: index < length`, relptr.h:56) as soon as any cell is bound before it runs.
+`tools/check_shell_placement.py` compares. The closure run and every build against the lock use
+the static placer (see *Static placer against the lock*).
 
 ## First attempts
 
@@ -87,6 +86,132 @@ pnr_report: sys_clk reaches 113.95 MHz of 125.00 MHz
 sys_clk  8.78 ns  u_shell.u_buffer.state_TRELLIS_FF_Q_2 -> u_shell.u_port1.u_out.out_data_TRELLIS_FF_Q_20
 ```
 
+## Static placer against the lock
+
+Builds against the lock first used the heap placer, because the static placer of nextpnr-ecp5 0.11
+aborted as soon as the lock was applied.
+
+```
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: index < length (/.in/nextpnr/common/kernel/relptr.h:56)
+```
+
+### Cause
+
+The static placer (`common/place/placer_static.cc` of nextpnr 0.11) takes a bound cell outside a
+cluster as fixed, which is how pins and global buffers pass. It splits a cluster into parts by
+offset and cell group, and `init_cells` marks a part fixed when the first cell of that part is
+bound. `legalise_step` then skips every cluster whose root part is fixed, so its free cells are
+never placed. A cluster whose root is free is placed whole from the root by `getClusterPlacement`,
+which binds its bound cells a second time. Either way the annealing refinement that follows, or the
+router, meets a cell without a BEL or a BEL with two cells. We take the `index < length` assertion
+to be an empty BEL indexing the chip database.
+
+We reproduced it on a small counter design (`make static-placer-case`, which runs
+`tests/cases/static_lock/run.sh` in about six minutes, outside CI), binding one kind of cell at a
+time to its BEL from a free run.
+
+| Bound before placement | Result |
+|---|---|
+| one LUT outside any cluster | routed on its BEL |
+| one flip-flop on M, outside any cluster | routed on its BEL |
+| one block RAM | routed on its BEL |
+| every sixth cluster, whole (22 clusters, 180 cells) | routed, all 180 on their BELs |
+| one flip-flop paired with its LUT | `slot == nullptr` (ecp5/arch.h:585) |
+| one LUT paired with a flip-flop | `bel != BelId()` (ecp5/arch.cc:282), in the router |
+| one carry cell inside a chain | `slot == nullptr` |
+| the same 22 clusters, each less one cell | `index < length` (relptr.h:56) |
+
+So the abort comes from clusters bound in part, not from bound cells as such. The first lock left
+the packer's feed-in and feed-out carry cells free (cause 1 above), which left every shell chain
+bound in part. On the golden image the abort comes back when the 668 cells keyed by their place in
+a chain are left free, which leaves 164 clusters bound in part.
+
+### Fix
+
+With every chain keyed and the constant drivers bound next to their flip-flops, the lock already
+binds every cluster that holds a shell cell whole. In A, B and the golden image, the only clusters
+that mix shell cells with other cells are a constant driver paired with a shell flip-flop (one or
+two per image), and those drivers are bound too. `flow/pnr.sh` now runs the static placer for every
+build.
+
+Before placement `flow/shell_lock.py` now finds the clusters from the links that exist only inside
+a slice or along a chain (F to DI, F to F1, FCO to FCI, OFX to FXA or FXB, and the LUT RAM write
+ports). It stops if any cluster is bound in part, so a later change in the packer or in the keys
+gives a message instead of the abort. With the chain cells left free on the golden image, against
+the record of a golden image placed freely by the heap placer, it stops like this.
+
+```
+shell lock: bound 13309 of 14264 shell cells from build/an/g_heap/shell.placement and 6 LUTs paired with them, 0 without a key left free, 0 flip-flop inputs rewired
+shell lock: cluster bound in part: $nextpnr_CCU2C_333$CCU2_COMB1 (free), $nextpnr_CCU2C_333$CCU2_COMB0 (free), u_shell.u_port0.u_fifo.rd_gray_next_TRELLIS_FF_Q_7_DI_CCU2C_S0$CCU2_COMB1 (X119/Y12/SLICEB.K1), ...
+shell lock: 164 clusters bound in part, which the placer cannot complete
+```
+
+`tools/tests/test_shell_lock.py` covers the cluster finder and the check on hand-made netlists, and
+it failed with the DI link left out and with the check disabled.
+
+Note that the strict legaliser of the static placer can still rip up a bound cell outside a
+cluster, whatever its strength, when it searches wider than its rip-up radius or on a 1 in 2,000
+tie-break, and then place that cell elsewhere. The refinement leaves locked cells alone. No shell
+cell moved in the runs below, and `make placement-check` fails if one does.
+
+### Results
+
+The closure run was variant A at 8867e0f (`make route-closure`, static placer, seed 1). A, B and
+the golden image were then placed against its record at f8a0fe4 with `make
+LOCK=build/flow/a/closure/shell.placement -j3 placement-check`, side by side on the shared machine.
+The shell netlist was the same in all of them (digest `6050752fcb350908`), and every locked build
+bound 13,977 shell cells and 2,409 or 2,410 whole clusters.
+
+| Image | Placer | Shell cells off the lock | sched_clk (MHz) | sys_clk (MHz) | Wall time |
+|---|---|---|---|---|---|
+| A, closure run | static | reference | 97.04 | 116.25 | 41 min |
+| A against the lock | static | 0 | 74.10 | 113.52 | 25 min |
+| B against the lock | heap | 0 | 72.74 | 114.19 | 15 min |
+| B against the lock | static | 0 | 75.97 | 112.55 | 11 min |
+| Golden against the lock | static | 0 | 145.16 | 112.84 | 2 min |
+| B against a record of the golden image placed by the heap placer | static | 0 | 89.13 | 126.95 | 16 min |
+
+The heap row was run by hand at f8a0fe4 with the options of `flow/pnr.sh` and `--placer heap`. The
+last row was run by hand with the options of `flow/pnr.sh` at 8867e0f and `--placer static`,
+against the record of a golden image placed freely by the heap placer, which we made to reproduce
+the abort.
+
+```
+build/flow/a/seed1/shell.placement: 14264 shell cells on the same BELs as build/flow/a/closure/shell.placement
+build/flow/b/seed1/shell.placement: 14264 shell cells on the same BELs as build/flow/a/closure/shell.placement
+build/flow/golden/seed1/shell.placement: 14264 shell cells on the same BELs as build/flow/a/closure/shell.placement
+```
+
+So the lock now holds with the static placer, and B placed in 11 minutes against 15 with the heap
+placer. The core does not get the quality of a free static run, though. Variant A placed against
+the record of its own closure run, with the same netlist and seed, reached 74.10 MHz on `sched_clk`
+against 97.04 MHz in the closure run. Its wirelength after legalisation was 350,705 against
+278,225, and its worst path is in the sorter, with 11.46 ns of routing in 13.50 ns. The closure run
+is itself an image of A on the lock, so for A at the closure seed it can stand as the locked build.
+
+```
+sched_clk  13.50 ns  u_core.u_sched.sorter.tree_level[7].last_write_hit_TRELLIS_FF_Q -> u_core.u_sched.sorter.roots_TRELLIS_FF_Q_1269
+```
+
+The static placer lifts `sched_clk` of B against the lock from 72.74 to 75.97 MHz, short of the
+103.2 MHz that B reached placed freely on an earlier tree. Its worst path is still the counter
+update of the statistics RAM, from one block RAM through the adder chain into another (13.16 ns, of
+which 7.2 ns is routing to and from the block RAMs).
+
+```
+sched_clk  13.16 ns  u_core.u_stats.u_packets.mem.0.0 -> u_core.u_stats.u_packets.mem.0.2
+```
+
+The eight block RAMs of `u_core.u_stats.u_packets` ended up spread from X13 to X73, on rows 22 and
+46, because the 51 shell block RAMs hold the sites the closure run gave them and the static placer
+legalises block RAMs before logic. The path has no register between the read port and the adder, so
+its length follows the block RAM spread. Against the record of a golden image placed by the heap
+placer, where the shell block RAMs sat elsewhere, the same B netlist reached 89.13 MHz. The heap
+placer against the closure record ended on the same kind of path in `u_core.u_stats.u_bytes` (13.75
+ns). A register on that path, or a region for these block RAMs, is the next step for B, and is a
+change to the core, not to the lock.
+
 ## Not checked
 
 The shell does not meet 125 MHz on `sys_clk` yet, so no lock is committed and builds still place
@@ -94,3 +219,8 @@ the shell freely. `make shell-lock` will write `flow/tm_shell.lock` once the clo
 every target. The figures above come from one seed, on a machine shared with other full-size
 runs. The record compares BELs, not the routing of shell nets, and the choice of DI or M for a
 locked flip-flop is not part of it.
+
+The static placer runs against the lock were made against a closure run that misses `sys_clk`
+(116.25 MHz), on seed 1 only, and B still misses `sched_clk` against it. The cluster check finds
+clusters from the links listed under *Fix*, and a cluster held together by anything else in a
+later nextpnr would pass it and abort the placer again. The static placer case runs outside CI.
