@@ -206,9 +206,9 @@ Implementation checks
      - run in the second routed round, pass for A, B and the golden image
    * - shell placement (``make placement-check``)
      - Every shell cell on the same BEL in A, B and the golden image.
-     - run at f8a0fe4 against the record of a variant A closure run at 8867e0f, pass on
-       seed 1 with the static placer. A, B and the golden image held all 14,264 shell cells
-       on the BELs of that run (see *Shell placement lock*). The closure run misses
+     - run at f8a0fe4 against the record of a variant A closure run at 8867e0f, pass with
+       the static placer on seed 1, and for A and B also on seed 2. A, B and the golden image
+       held all 14,264 shell cells on the BELs of that run (see *Shell placement lock*). The closure run misses
        ``sys_clk``, so no lock is committed and ``make full`` still places the shell freely.
    * - place and route (``make pnr-a``, ``pnr-b``, ``golden``, ``seeds-a``)
      - Every clock met on the committed seed and on at least one of three others, with the

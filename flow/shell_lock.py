@@ -304,7 +304,8 @@ def apply_lock(path):
         print("shell lock: cluster bound in part: %s"
               % ", ".join("%s (%s)" % (cell.name, cell.bel or "free") for cell in group[:6]))
     if partial:
-        raise SystemExit("shell lock: %d clusters bound in part, which the placer cannot complete" % len(partial))
+        raise SystemExit("shell lock: %d clusters bound in part, which the placer cannot complete"
+                         % len(partial))
     whole = sum(1 for group in groups if group[0].bel is not None)
     print("shell lock: %d clusters bound whole" % whole)
 

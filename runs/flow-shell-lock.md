@@ -170,34 +170,42 @@ bound 13,977 shell cells and 2,409 or 2,410 whole clusters.
 | B against the lock | heap | 0 | 72.74 | 114.19 | 15 min |
 | B against the lock | static | 0 | 75.97 | 112.55 | 11 min |
 | Golden against the lock | static | 0 | 145.16 | 112.84 | 2 min |
+| A against the lock, seed 2 | static | 0 | 92.65 | 115.11 | 21 min |
+| B against the lock, seed 2 | static | 0 | 80.65 | 118.64 | 12 min |
 | B against a record of the golden image placed by the heap placer | static | 0 | 89.13 | 126.95 | 16 min |
 
-The heap row was run by hand at f8a0fe4 with the options of `flow/pnr.sh` and `--placer heap`. The
-last row was run by hand with the options of `flow/pnr.sh` at 8867e0f and `--placer static`,
-against the record of a golden image placed freely by the heap placer, which we made to reproduce
-the abort.
+The seed 2 rows came from `make LOCK=build/flow/a/closure/shell.placement SEED=2 -j2 route-a
+route-b` at f8a0fe4. The heap row was run by hand at f8a0fe4 with the options of `flow/pnr.sh` and
+`--placer heap`. The last row was run by hand with the options of `flow/pnr.sh` at 8867e0f and
+`--placer static`, against the record of a golden image placed freely by the heap placer, which we
+made to reproduce the abort.
 
 ```
 build/flow/a/seed1/shell.placement: 14264 shell cells on the same BELs as build/flow/a/closure/shell.placement
 build/flow/b/seed1/shell.placement: 14264 shell cells on the same BELs as build/flow/a/closure/shell.placement
 build/flow/golden/seed1/shell.placement: 14264 shell cells on the same BELs as build/flow/a/closure/shell.placement
+build/flow/a/seed2/shell.placement: 14264 shell cells on the same BELs as build/flow/a/closure/shell.placement
+build/flow/b/seed2/shell.placement: 14264 shell cells on the same BELs as build/flow/a/closure/shell.placement
 ```
 
 So the lock now holds with the static placer, and B placed in 11 minutes against 15 with the heap
-placer. The core does not get the quality of a free static run, though. Variant A placed against
-the record of its own closure run, with the same netlist and seed, reached 74.10 MHz on `sched_clk`
-against 97.04 MHz in the closure run. Its wirelength after legalisation was 350,705 against
-278,225, and its worst path is in the sorter, with 11.46 ns of routing in 13.50 ns. The closure run
-is itself an image of A on the lock, so for A at the closure seed it can stand as the locked build.
+placer. The core does not reliably get the quality of a free static run, though. Variant A placed
+against the record of its own closure run, with the same netlist and seed, reached 74.10 MHz on
+`sched_clk` against 97.04 MHz in the closure run. Its wirelength after legalisation was 350,705
+against 278,225, and its worst path is in the sorter, with 11.46 ns of routing in 13.50 ns. On seed
+2 the same build reached 92.65 MHz (wirelength 329,636), so much of that loss is the spread between
+seeds. The closure run is itself an image of A on the lock, so for A at the closure seed it can
+stand as the locked build.
 
 ```
 sched_clk  13.50 ns  u_core.u_sched.sorter.tree_level[7].last_write_hit_TRELLIS_FF_Q -> u_core.u_sched.sorter.roots_TRELLIS_FF_Q_1269
 ```
 
-The static placer lifts `sched_clk` of B against the lock from 72.74 to 75.97 MHz, short of the
-103.2 MHz that B reached placed freely on an earlier tree. Its worst path is still the counter
-update of the statistics RAM, from one block RAM through the adder chain into another (13.16 ns, of
-which 7.2 ns is routing to and from the block RAMs).
+The static placer lifts `sched_clk` of B against the lock from 72.74 to 75.97 MHz on seed 1 and
+80.65 MHz on seed 2, short of the 103.2 MHz that B reached placed freely on an earlier tree. Its
+worst path is still the counter update of the statistics RAM, from one block RAM through the adder
+chain into another (13.16 ns, of which 7.2 ns is routing to and from the block RAMs, and 12.40 ns
+on seed 2). A on seed 2 ends on the same kind of path in `u_core.u_stats.u_bytes` (10.79 ns).
 
 ```
 sched_clk  13.16 ns  u_core.u_stats.u_packets.mem.0.0 -> u_core.u_stats.u_packets.mem.0.2
@@ -216,11 +224,12 @@ change to the core, not to the lock.
 
 The shell does not meet 125 MHz on `sys_clk` yet, so no lock is committed and builds still place
 the shell freely. `make shell-lock` will write `flow/tm_shell.lock` once the closure run meets
-every target. The figures above come from one seed, on a machine shared with other full-size
-runs. The record compares BELs, not the routing of shell nets, and the choice of DI or M for a
-locked flip-flop is not part of it.
+every target. The figures of the first runs come from one seed, and all figures from a machine
+shared with other full-size runs. The record compares BELs, not the routing of shell nets, and the
+choice of DI or M for a locked flip-flop is not part of it.
 
 The static placer runs against the lock were made against a closure run that misses `sys_clk`
-(116.25 MHz), on seed 1 only, and B still misses `sched_clk` against it. The cluster check finds
-clusters from the links listed under *Fix*, and a cluster held together by anything else in a
-later nextpnr would pass it and abort the placer again. The static placer case runs outside CI.
+(116.25 MHz), on seeds 1 and 2 for A and B and seed 1 for the golden image, and B still misses
+`sched_clk` against it. The cluster check finds clusters from the links listed under *Fix*, and a
+cluster held together by anything else in a later nextpnr would pass it and abort the placer again.
+The static placer case runs outside CI.
