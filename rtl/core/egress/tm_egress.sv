@@ -178,13 +178,16 @@ module tm_egress
   // The ack tells the flush that the read side is fenced, not just that it saw the request
   always_ff @(posedge egress_clk) egress_acked <= egress_clear && egress_fence;
 
-  // Read data into the framer FIFOs, with the channel decoded as it is registered
+  // Read data into the framer FIFOs, with the channel decoded as it is registered. A word
+  // that the shell still shows in the first cycle of its reset is not gated here, because the
+  // reset net spans the die. The write fence rises with the reset level a cycle later and
+  // holds every write side at its start, so that word is dropped there.
   logic [NUM_CHANNELS-1:0] rd_select;
   read_word_t              rd_word_q;
 
   always_ff @(posedge sys_clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++)
-      rd_select[c] <= !sys_rst && rd_valid && rd_channel == CHANNEL_BITS'(c);
+      rd_select[c] <= rd_valid && rd_channel == CHANNEL_BITS'(c);
     rd_word_q <= rd_word;
   end
 
