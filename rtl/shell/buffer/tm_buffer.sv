@@ -905,6 +905,13 @@ module tm_buffer
   logic [1:0]       chip_reads_busy;
   logic [1:0]       chip_ready;
 
+  // Each read data FIFO sits by its chip's pins and the merger between them, so a slice takes
+  // the merger's pop off the FIFO's read address. The chip's read credit counts FIFO pops.
+  logic [1:0]       chip_merge_pop;
+  logic [1:0]       chip_slice_ready;
+  logic [1:0]       chip_data_valid;
+  logic [1:0][31:0] chip_data_head;
+
   for (genvar chip = 0; chip < 2; chip++) begin : g_read_fifo
     tm_bram_fifo #(.WIDTH(32), .DEPTH(512), .OUTPUT_REG(1'b1)) u_read_data (
       .clk       (sys_clk),
@@ -913,8 +920,21 @@ module tm_buffer
       .push_data (chip_rd_data[chip]),
       .space     (),
       .pop       (chip_rd_pop[chip]),
-      .head      (chip_fifo_head[chip]),
-      .valid     (chip_fifo_valid[chip])
+      .head      (chip_data_head[chip]),
+      .valid     (chip_data_valid[chip])
+    );
+
+    assign chip_rd_pop[chip] = chip_data_valid[chip] && chip_slice_ready[chip];
+
+    tm_reg_slice #(.WIDTH(32)) u_read_slice (
+      .clk       (sys_clk),
+      .rst       (sys_rst),
+      .in_valid  (chip_data_valid[chip]),
+      .in_ready  (chip_slice_ready[chip]),
+      .in_data   (chip_data_head[chip]),
+      .out_valid (chip_fifo_valid[chip]),
+      .out_ready (chip_merge_pop[chip]),
+      .out_data  (chip_fifo_head[chip])
     );
   end
 
@@ -929,8 +949,8 @@ module tm_buffer
 
   assign order_pop  = !merge_busy && !order_empty;
   assign merge_take = merge_busy && chip_fifo_valid[merge_chip] && !(merge_last && merge_release_valid);
-  assign chip_rd_pop[0] = merge_take && !merge_chip;
-  assign chip_rd_pop[1] = merge_take && merge_chip;
+  assign chip_merge_pop[0] = merge_take && !merge_chip;
+  assign chip_merge_pop[1] = merge_take && merge_chip;
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin

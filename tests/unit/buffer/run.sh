@@ -5,7 +5,7 @@ out=${BUFFER_UNIT_DIR:-build/buffer/unit}
 mkdir -p $out
 status=0
 
-rtl="rtl/common/tm_pkg.sv rtl/common/tm_sdpram.sv rtl/common/tm_reset_sync.sv rtl/common/tm_sync_bit.sv
+rtl="rtl/common/tm_pkg.sv rtl/common/tm_sdpram.sv rtl/common/tm_reset_sync.sv rtl/common/tm_sync_bit.sv rtl/common/tm_reg_slice.sv
 rtl/common/tm_async_fifo.sv rtl/shell/buffer/tm_buffer_pkg.sv rtl/shell/buffer/tm_buffer_ram.sv rtl/shell/buffer/tm_lut_fifo.sv
 rtl/shell/buffer/tm_bram_fifo.sv rtl/shell/buffer/tm_sdram_io.sv rtl/shell/buffer/tm_sdram_ctrl.sv
 rtl/shell/buffer/tm_buffer_port.sv rtl/shell/buffer/tm_buffer.sv"
