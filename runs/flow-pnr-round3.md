@@ -88,3 +88,38 @@ broken that rule. Commit 0872299 takes the compares back behind the register and
 other fixes. The `sched_clk` paths of these runs were the statistics read-modify-write, now
 registered (fcb9473), and the pick hold counters after the realign rule
 (`u_core.u_sched.config_gap` to `hold`, 11.64 ns on seed 1).
+
+## Run at 7158092, with the realign rule and the queue-delay statistic
+
+This tree holds the realign rule in the scheduler, the queue-delay statistic, the registered
+statistics RAM outputs and the shell fixes above without the count compares. Variant A has
+37,376 LUTs and 138 block RAMs, variant B 29,610 LUTs and 163 block RAMs.
+
+| Clock (MHz) | A seed 1 | A seed 2 | A seed 3 | A seed 4 | B seed 1 |
+|---|---|---|---|---|---|
+| sys_clk (125) | **115.07** | **113.11** | **120.25** | **113.11** | 126.28 |
+| sched_clk (90) | 92.01 | 100.11 | 95.62 | 94.22 | 106.25 |
+| egress_clk (125) | 169.95 | 162.95 | 159.24 | 160.36 | 151.40 |
+| rgmii0_rxc (125) | 159.01 | 168.63 | 149.34 | 157.73 | 143.78 |
+| rgmii1_rxc (125) | 169.72 | 153.89 | 155.42 | 174.37 | 157.70 |
+| credit_clk (62.5) | 93.90 | 111.00 | 106.94 | 116.02 | 103.30 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+
+Variant B meets every clock again. In variant A every seed misses `sys_clk` on a different
+path between shell units, and most of each is routing.
+
+```
+seed 1  8.69 ns  u_shell.u_clocking.u_sys_rst.rst -> u_core.u_egress.g_framer[29] write select
+seed 2  8.84 ns  u_buffer.g_port[1].u_port.pending -> (port ready) -> u_port1.out_spare_valid    7.0 ns routing
+seed 3  8.32 ns  the same ready path as seed 2
+seed 4  8.84 ns  u_buffer.merge_last -> (read FIFO pop) -> chip 0 read FIFO block RAM address   4.1 ns on one net
+```
+
+The `sched_clk` worst paths are the pick hold counters into the event buffer
+(`config_gap` to `event_buffer`, 10.61 to 10.87 ns) and the issue stage (`p1_op` to
+`candidate_slot`, 9.99 to 10.46 ns), with 2 to 11 % of margin.
+
+The fixes went into three commits. A register slice between each ingress port and the
+buffer manager gives the ports a ready from flops (24bda1b). The framer write selects no
+longer take the reset term (99d8d01). A slice after each read data FIFO
+takes the merger's pop off the block RAM address (9badac9).
