@@ -177,7 +177,7 @@ Where requests meet
    * - an activation and a pick of the same group
      - The pick sees the activation if the activation entered the engine first. A pick that
        entered first does not see it, and the activated flow waits for the next pick. A
-       pick of a group issues no earlier than 16 cycles (18 in variant B) after any
+       pick of a group issues no earlier than 16 cycles (23 in variant B) after any
        operation of that group.
    * - two channels of one group asking close together
      - The second pick starts only after the reply of the first has been taken, so it sees
@@ -190,6 +190,22 @@ Where requests meet
        Packet count and pending rules in *Scheduler*). An arrival that comes while the flow
        is pending and has no packet counted keeps its length in ``saved``, which the reply
        uses if it reports an empty queue.
+   * - a low-latency flow and a fair flow waiting for one channel (variant B)
+     - The low-latency flow is picked, whatever the tags.
+   * - two low-latency flows waiting for one channel (variant B)
+     - The one that started waiting first is picked. A flow that is picked and still has
+       packets starts waiting again at its reply, behind the others.
+   * - the release of a flow held by the shaper and a pick of its group (variant B)
+     - The release is an operation of the group. A pick that enters the engine after it
+       sees the flow, one that entered before does not. Releases issue only in cycles in
+       which no register access, pick or event issues.
+   * - a shaped flow's next packet and its buckets (variant B)
+     - The flow is checked where it starts waiting. If its buckets do not cover the head
+       packet it is held, keeping its tag, and released at or after the time they will.
+       Arrivals while it is held only count its packets.
+   * - a profile write and a flow that uses the profile (variant B)
+     - Not allowed while the flow is waiting or picked. The RTL uses the new values from
+       the next check or pick, and the trace no longer follows the model.
    * - a dispatch and a reset of ``sys_clk`` or ``sched_clk``
      - The shell drops every dispatch, without a read and without a reply, from the reset
        until it takes the core's clear acknowledge (see Dispatch in *Formats*). A pick made
@@ -198,7 +214,9 @@ Where requests meet
        in flight and resynchronizes its credit.
    * - pick requests held by the engine and an ``EV_CLEAR``
      - The engine lets every earlier operation finish, answers every held request with
-       nothing found, and only then clears. The channel asks again after the flush.
+       nothing found, and only then clears. The channel asks again after the flush. In
+       variant B the clear also empties the low-latency orders and the calendar, and every
+       bucket starts full.
    * - a dispatch for an empty flow
      - The shell issues no read and answers ``EV_REPLY`` with ``len`` and ``aux`` 0. The
        core treats the pick as void, clears ``pending`` and sets the flow's count to 0.

@@ -77,6 +77,9 @@ Register map
    * - ``0x0200`` to ``0x02FF``
      - core statistics
      - variant, global drop counters
+   * - ``0x0300`` to ``0x033F``
+     - core tag engine, variant B
+     - shaping profiles
    * - ``0x1000`` to ``0x1FFF``
      - core channel pipeline
      - four registers per channel
@@ -241,11 +244,29 @@ Core registers are in ``sched_clk`` and return to their reset values with it.
      -
      - status of channel ``c``: bit 28 first pick after a resync still to come, bit 27 pick
        outstanding, bit 26 ``READY``, bits 25 to 16 words in flight, bits 15 to 0 ``T``
+   * - ``0x0300 + 4p``
+     - R/W
+     - 0
+     - variant B, sustained inverse rate ``Is`` of profile ``p`` (1 to 15), time units per
+       byte, bits 17 to 0
+   * - ``0x0300 + 4p + 1``
+     - R/W
+     - 0
+     - variant B, sustained depth ``taus`` of profile ``p``, time units, bits 29 to 0
+   * - ``0x0300 + 4p + 2``
+     - R/W
+     - 0
+     - variant B, peak inverse rate ``Ip`` of profile ``p``, bits 17 to 0
+   * - ``0x0300 + 4p + 3``
+     - R/W
+     - 0
+     - variant B, peak depth ``taup`` of profile ``p``, bits 29 to 0
    * - ``0x8000 + f``
      - R/W
      - 0
-     - configuration of flow ``f``: ``bonded`` bit 18, ``slot`` bits 17 to 16, ``iw`` bits
-       15 to 0
+     - configuration of flow ``f``: ``profile`` bits 23 to 20 and ``low`` bit 19 (variant
+       B only, 0 in variant A), ``bonded`` bit 18, ``slot`` bits 17 to 16, ``iw`` bits 15
+       to 0
    * - ``0x9000 + f``
      - R, W clears
      - 0
@@ -258,6 +279,11 @@ Core registers are in ``sched_clk`` and return to their reset values with it.
      - R, W clears
      - 0
      - frames of flow ``f`` that were dropped
+
+Profile 0 means no shaping. Its four addresses read 0 and ignore writes, and so do the
+bits above each field. A time unit is 1/16 of a ``sched_clk`` cycle, so a rate of ``R``
+bits per second has an inverse rate of ``1.152e10 / R`` (see Shaper in *Scheduler*). In
+variant A no unit owns the profile range, and it reads ``0xDEADBEEF``.
 
 The reset value of ``rate`` is 174,763 in variant A and 87,381 in variant B, which is
 60 Mb/s in both. A read of a channel register takes the channel pipeline's read port for

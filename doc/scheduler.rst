@@ -246,8 +246,8 @@ that settings never need forwarding. The product takes one 18 by 18 multiplier, 
 engine uses no other.
 
 The engine issues a pick for group ``g`` only when no operation of ``g`` has issued in the
-last ``8 + MEMBER_BITS`` cycles (16 in variant A, 18 in variant B), and when no reply is
-owed in ``g``. An operation has written its root ``9 + MEMBER_BITS`` cycles after it
+last ``8 + MEMBER_BITS`` cycles (16 in variant A), and when no reply is owed in ``g``. In
+variant B the shaper adds five cycles, 23 in all (see Shaper). An operation has written its root ``9 + MEMBER_BITS`` cycles after it
 issued, and a pick reads the roots in the cycle after it issues, so the hold keeps one
 cycle in hand. That is how the pick hold above is built.
 
@@ -442,17 +442,188 @@ without a reset.
 Variant B functions
 -------------------
 
-Variant B adds a low-latency class and a per-flow shaper. Both are specified here and are
-not built yet.
+Variant B adds a low-latency class, served in strict priority ahead of the fair queuer, and
+a shaper that holds every flow to a sustained and a peak rate. Both work on the flows of
+the tag engine and use its operations, so the model checks them with the same trace. The
+class and the shaping profile of a flow are part of its flow configuration in the core
+(``low`` and ``profile``, see *Register port*), because no event carries them. The
+``class`` field of the shell's flow table is not read by the core, and software must write
+both places to agree.
 
-Each group has a FIFO of backlogged low-latency flows, served in strict priority ahead of
-the fair queuer, so a pick for a channel first takes the oldest low-latency flow whose set
-holds the channel. The class of a frame is in its flow table entry (``class``, 2 bits), but
-no event carries it to the core, so the core will have to hold the class of each flow in
-its own flow configuration. This is an open item of the design.
+A flow is *waiting* when its ``count`` is above 0 and ``pending`` is clear. A waiting flow
+is in exactly one of three places: its tree, the low-latency order of its group, or the
+shaper's calendar. The activation, reply and announce rules above decide when a flow starts
+waiting, and the shaper and the class then decide where it goes. A flow with ``low`` clear
+and ``profile`` 0 behaves exactly as in variant A.
 
-Every flow has a sustained-rate and a peak-rate token bucket. Their rates and depths come
-from a table of shaping profiles. A flow
-whose buckets do not cover its head packet leaves its tree or the low-latency FIFO. A
-calendar in block RAM puts it back when its tokens will suffice, and it keeps its tag while
-it is out, so shaping never costs it its fair-queueing position.
+Low-latency class
+~~~~~~~~~~~~~~~~~
+
+A flow with ``low`` set is served in the order in which it started waiting, ahead of every
+flow of the fair queuer. Its activation runs the same tag arithmetic as any flow (the start
+tag, and the lift of a set that wakes up), and it counts in ``busy`` like any flow, but it
+is then placed at the end of its group's low-latency order and never enters a tree.
+
+Pick for channel ``c`` (group ``g``, slot ``k``)
+   If the low-latency order of ``g`` holds a flow whose set holds ``c`` (set ``N_k`` or
+   ``W``), the pick takes the oldest such flow. ``count[f]`` is decremented, ``pending[f]``
+   is set, ``seq[f]`` is incremented and the flow leaves the order, as in step 5 of a fair
+   pick. Steps 1 to 4 are skipped, so the pick moves no clock or offset and leaves
+   ``T[f]``. The trace shows ``S`` and ``F`` equal to ``T[f]`` and ``V`` as it stands.
+   Only when no such flow waits does the fair pick above run.
+
+A reply that leaves the flow waiting puts it at the end of the order again, so two
+backlogged low-latency flows of one channel alternate packet by packet. The pick hold
+applies unchanged, because a low-latency pick is a pick. Low-latency flows can starve the
+fair queuer of their channels, which is what strict priority means, so their rates should
+be limited by a profile. ``EV_CLEAR`` and a ``sched_clk`` reset empty every order.
+
+The order is kept as five lists per group, one per set, each in entry order. Every entry
+takes a 16-bit stamp from a counter of its group, and a pick compares the stamps of the
+heads of ``N_k`` and ``W`` by signed difference. The older head wins. Two heads that entered
+more than 32,767 entries of their group apart compare the wrong way round, which can only
+happen to a head whose channel has not asked for that long. The lists are linked through
+one RAM of ``CORE_FLOWS`` words (the member and the stamp of the next entry), and each list
+has a head, a tail and a flag in registers.
+
+Shaper
+~~~~~~
+
+Time for the shaper is counted in units of 1/16 of a ``sched_clk`` cycle (0.694 ns), as a
+32-bit number ``t`` that wraps after 2.98 s. Every operation has the time of the cycle in
+which it is written back, and the trace shows it. A profile ``p`` (1 to 15) holds two
+token buckets, each given as an inverse rate ``I`` in time units per byte (18 bits) and a
+depth ``tau`` in time units (30 bits).
+
+.. list-table:: Shaping profile
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Name
+     - Bits
+     - Meaning
+   * - ``Is[p]``, ``Ip[p]``
+     - 18
+     - sustained and peak inverse rate. A rate of ``R`` bits per second needs
+       ``I = 1.152e10 / R``.
+   * - ``taus[p]``, ``taup[p]``
+     - 30
+     - sustained and peak depth. A bucket of ``B`` bytes needs ``tau = B x I``.
+   * - ``Xs[f]``, ``Xp[f]``
+     - 32
+     - per flow, the time at which each bucket was last empty (its theoretical time)
+
+We keep the buckets in the theoretical-time form of the generic cell rate algorithm, which
+needs no division. A bucket is full when its ``X`` lies ``tau`` or more before ``t``, and it
+then holds ``tau / I`` bytes. Profile 0 is no shaping at all, and a profile left at its
+reset value of zeros lets every packet through. Both depths must be at least
+``MAX_PACKET x I``, or a maximum-size packet never fits.
+
+Check of flow ``f`` with head length ``L`` at time ``t``
+   For each bucket, ``E = max(X, t - tau) + L x I``. The flow is covered when both ``E``
+   are at or before ``t``. A covered flow goes on to its tree or its low-latency order. A
+   flow that is not covered is held by the shaper until the later ``E`` and keeps ``T[f]``,
+   ``head[f]`` and everything else. It is checked at every point where it starts waiting:
+   an activation, a reply that leaves it waiting, an announce and a release.
+
+Pick of a shaped flow with length ``L`` at time ``t`` (fair or low-latency)
+   For each bucket, ``X = max(X, t - tau) + L x I``.
+
+Release ``EV_RELEASE`` (``f``)
+   An operation that the shaper issues for a flow it holds, at or after its later ``E``.
+   The flow is checked again. It goes to its tree or order, or is held again if its time
+   has not come.
+
+A flow is picked only after it was covered, and tokens only grow while it waits, so at
+every pick ``E <= t`` holds for both buckets and ``X`` never runs ahead of ``t``. The number
+of bytes a flow sends in any interval of length ``d`` is then at most ``(d + tau) / I`` for
+each bucket. For example, a profile with ``Is`` 1,152 and ``taus`` 6,994,944 (10 Mb/s, four
+maximum-size packets) and ``Ip`` 209 and ``taup`` 317,262 (55 Mb/s, one packet) lets a
+greedy flow send one packet at 55 Mb/s after a pause, then settle to 10 Mb/s.
+
+Because the tag is kept, a shaped flow that is released rejoins its tree where the fair
+queuer left it. While it is held, its set's clock and the other flows move on, and a
+release that finds the flow's tag behind them makes it win the next picks of its channel
+until it catches up. The lag limit ``D`` bounds that catching up, exactly as for a set
+that trails ``V``.
+
+The calendar is a wheel of 256 slots of 256 cycles (2.84 us), which covers 728 us. A held
+flow is put in the first slot that starts at or after its later ``E``, and at least two
+slots after the slot being served. A flow whose time lies beyond the wheel is put in its
+last slot and is held again at its release, which costs a 64 kb/s flow about 260 releases
+per maximum-size packet. The wheel is served in slot order once ``t`` has passed the start
+of each slot, one release per two cycles, and a release issues only in a cycle in which no
+register access, pick or event issues. A held flow is released at most one slot and the
+queue of releases late. The slots are linked lists through a RAM of ``CORE_FLOWS`` words,
+with the head of each slot in two copies of a 256-word RAM, one for entering flows and one
+for the walk.
+
+``X`` is compared with ``t`` by signed difference, so an idle flow's ``X`` must never fall
+more than 2^31 units behind. A scrubber therefore raises each ``X`` to at least
+``t - 2^30`` in the cycles when the shaper has nothing else to do, and reaches every flow
+within a few thousand cycles. The raise changes no check or charge, because every depth is
+below ``2^30``. ``EV_CLEAR`` and a ``sched_clk`` reset empty the calendar and set every ``X``
+to ``t - 2^30`` in the sweep, so every bucket starts full. The profiles keep their values
+across ``EV_CLEAR`` and return to 0 with a ``sched_clk`` reset.
+
+The shaper works on the stream of tree updates behind write-back, in a pipeline of five
+stages (read ``X`` and the profile, form ``L x I`` in two multipliers, clamp, add, compare).
+Every insert and removal of a tree or a low-latency order therefore lands five cycles later
+than in variant A, and the pick hold of variant B is ``13 + MEMBER_BITS`` cycles, 23. The
+check of an activation, reply or release reads ``X`` at least twenty cycles after the pick
+that last wrote it, because a flow is not checked between its pick and its reply, so ``X``
+needs no forwarding.
+
+Rates and sizes
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - inverse rate ``I``
+     - 18 bits. 64 kb/s is 180,000 and 240 Mb/s (a whole group) is 48. One step of ``I``
+       is 0.9 % at 100 Mb/s and 2.1 % at 240 Mb/s. The slowest rate is 44 kb/s.
+   * - depth ``tau``
+     - below ``2^30``, 0.75 s at the bucket's rate, so 5.9 KB at 64 kb/s and 22 MB at
+       240 Mb/s
+   * - time range
+     - differences within 1.49 s are ordered. ``X`` lies within ``2^30`` units plus one
+       scrub round of ``t``.
+   * - release delay
+     - one slot (2.84 us) and the walk, against no limit, because a held packet is not
+       eligible. A covered packet is checked on its way to the tree and keeps the 2 us
+       arrival to eligible limit, with five more cycles.
+   * - pick cycle of one group
+     - 44 cycles of variant A plus five of the shaper and two of the longer tree, about
+       51 of the 180 available
+   * - block RAM
+     - ``Xs`` and ``Xp`` 4,096 x 64 (16), low-latency links 4,096 x 26 (6), calendar links
+       4,096 x 13 (4), slot heads 2 x 256 x 12 (2), 28 in all. The profiles are in LUT RAM.
+   * - multipliers
+     - two, for ``L x Is`` and ``L x Ip``
+
+Trace in variant B
+~~~~~~~~~~~~~~~~~~
+
+Every line of a variant B trace ends in ``@t``, the time of the operation. A configuration
+line carries the class and profile as well, and two kinds of line are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Operation
+   * - ``W f iw bonded slot low profile``
+     - configuration write
+   * - ``E f``
+     - release of a flow held by the shaper
+   * - ``Y p Is taus Ip taup``
+     - profile write, written by the testbench when the write is answered
+
+The profile registers are written directly and not through the engine, so a profile must
+be written only while no flow that uses it is waiting or picked, like a flow
+configuration. The model rejects a release of a flow it does not hold, and a pick of a
+shaped flow before its buckets cover the packet.

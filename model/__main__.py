@@ -16,6 +16,8 @@ def check_ops(arguments):
     print(("PASS " if result.ok else "FAIL ") + f"{arguments.trace}: {result.message}")
     if result.ok:
         print(f"tag wraps of the group clocks: {result.wraps}")
+        if arguments.variant == "B":
+            print(f"latest release after its due time: {result.late} time units")
     return 0 if result.ok else 1
 
 

@@ -14,6 +14,13 @@ SETS_PER_GROUP = 5
 WIDE_SET = 4
 LAG_RULES = ("fixed", "realign")
 
+# Variant B: low-latency order and shaper
+STAMP_MASK = 0xFFFF
+PROFILES = 16
+TIME_UNITS_PER_CYCLE = 16
+RATE_MASK = (1 << 18) - 1
+DEPTH_LIMIT = 1 << 30
+
 
 @dataclass(frozen=True)
 class Variant:
@@ -63,12 +70,15 @@ class Pick:
 
 class FlowState:
     __slots__ = ("tag", "head", "count", "pending", "saved", "saved_valid",
-                 "seq", "iw", "bonded", "slot", "picked_length", "in_tree")
+                 "seq", "iw", "bonded", "slot", "picked_length", "in_tree",
+                 "low", "profile", "parked", "due", "theoretical")
 
     def __init__(self):
         self.iw = 0
         self.bonded = 0
         self.slot = 0
+        self.low = 0
+        self.profile = 0
         self.clear()
 
     def clear(self):
@@ -81,6 +91,10 @@ class FlowState:
         self.seq = 0
         self.picked_length = 0
         self.in_tree = False
+        self.parked = False
+        self.due = 0
+        # Theoretical times of the sustained and the peak bucket. None is a full bucket.
+        self.theoretical = [None, None]
 
     @property
     def set_index(self):
@@ -88,7 +102,8 @@ class FlowState:
 
 
 class GroupState:
-    __slots__ = ("vclock", "set_clock", "offset", "members", "pending", "set_pending")
+    __slots__ = ("vclock", "set_clock", "offset", "members", "pending", "set_pending",
+                 "low_order", "stamp")
 
     def __init__(self):
         self.clear()
@@ -100,6 +115,8 @@ class GroupState:
         self.members = [set() for _ in range(SETS_PER_GROUP)]
         self.pending = 0
         self.set_pending = [0] * SETS_PER_GROUP
+        self.low_order = [[] for _ in range(SETS_PER_GROUP)]
+        self.stamp = 0
 
 
 class Scheduler:
@@ -110,6 +127,11 @@ class Scheduler:
     is ordered by flow number alone. `lift_idle=False` restores the earlier
     activation, which gave an idle set credit for its idle time, and
     `lag_limit` replaces D. Both are for studies only.
+
+    In variant B a flow may be low-latency and may have a shaping profile.
+    `unfair="low-last"` serves the fair queuer ahead of the low-latency
+    order and `unfair="unshaped"` inserts a flow whatever its buckets hold,
+    so that the checks on both can be seen to fail.
 
     `lag_rule="realign"` is the proposed rule for lagging sets. At every
     activation, and at every pick that takes a flow's last packet, each
@@ -130,6 +152,10 @@ class Scheduler:
         self.flows = [FlowState() for _ in range(self.variant.flows)]
         self.groups = [GroupState() for _ in range(self.variant.groups)]
         self.wraps = [0] * self.variant.groups
+        self.extended = self.variant.name == "B"
+        self.profiles = [(0, 0, 0, 0)] * PROFILES
+        self.now = 0
+        self.late = 0
 
     # Addressing
 
@@ -172,9 +198,21 @@ class Scheduler:
         return best
 
     def insert(self, number, state):
-        if state.in_tree:
+        if state.in_tree or state.parked:
             raise TraceError(f"flow {number} is already in its tree")
-        self.groups[self.group_of_flow(number)].members[state.set_index].add(number)
+        group = self.groups[self.group_of_flow(number)]
+        if self.extended:
+            due = self.due_time(state)
+            if due is not None and self.unfair != "unshaped":
+                state.parked = True
+                state.due = due
+                return
+            if state.low:
+                group.low_order[state.set_index].append((group.stamp, number))
+                group.stamp = (group.stamp + 1) & STAMP_MASK
+                state.in_tree = True
+                return
+        group.members[state.set_index].add(number)
         state.in_tree = True
 
     def remove(self, number, state):
@@ -186,6 +224,98 @@ class Scheduler:
         group.pending -= 1
         group.set_pending[state.set_index] -= 1
         state.pending = False
+
+    # Shaper
+
+    def effective_times(self, state):
+        """Bucket times after the clamp to the depth, or None for an unshaped flow."""
+        if not state.profile:
+            return None
+        if self.now is None:
+            raise TraceError("operation on a shaped flow without its time")
+        sustained, sustained_depth, peak, peak_depth = self.profiles[state.profile]
+        times = []
+        for index, depth in ((0, sustained_depth), (1, peak_depth)):
+            floor = (self.now - depth) & TAG_MASK
+            stored = state.theoretical[index]
+            times.append(floor if stored is None else tag_max(stored, floor))
+        return times, (sustained, peak)
+
+    def due_time(self, state):
+        """None when both buckets cover the head packet, else the time at which they will."""
+        found = self.effective_times(state)
+        if found is None:
+            return None
+        times, rates = found
+        due = None
+        for time, rate in zip(times, rates):
+            ready = (time + state.head * rate) & TAG_MASK
+            if signed(ready - self.now) > 0:
+                due = ready if due is None else tag_max(due, ready)
+        return due
+
+    def charge(self, number, state, length):
+        found = self.effective_times(state)
+        if found is None:
+            return
+        times, rates = found
+        for index, (time, rate) in enumerate(zip(times, rates)):
+            ready = (time + length * rate) & TAG_MASK
+            if signed(ready - self.now) > 0:
+                raise TraceError(f"flow {number} picked at {self.now} before its profile allows ({ready})")
+            state.theoretical[index] = ready
+
+    def unpark(self, number):
+        state = self.flow(number)
+        if not self.extended or not state.parked:
+            raise TraceError(f"release of flow {number}, which is not held by the shaper")
+        if signed(self.now - state.due) > 0:
+            self.late = max(self.late, (self.now - state.due) & TAG_MASK)
+        state.parked = False
+        self.insert(number, state)
+
+    def set_profile(self, profile, sustained, sustained_depth, peak, peak_depth):
+        if not self.extended:
+            raise TraceError(f"variant {self.variant.name} has no shaper")
+        if not 1 <= profile < PROFILES:
+            raise TraceError(f"profile {profile} is out of range")
+        for rate in (sustained, peak):
+            if not 0 <= rate <= RATE_MASK:
+                raise TraceError(f"rate {rate} of profile {profile} is out of range")
+        for depth in (sustained_depth, peak_depth):
+            if not 0 <= depth < DEPTH_LIMIT:
+                raise TraceError(f"depth {depth} of profile {profile} is out of range")
+        self.profiles[profile] = (sustained, sustained_depth, peak, peak_depth)
+
+    # Low-latency order
+
+    def pick_low(self, channel, group_index, slot):
+        """The oldest low-latency flow whose set holds the channel, or None."""
+        group = self.groups[group_index]
+        best = None
+        for index in (slot, WIDE_SET):
+            if group.low_order[index]:
+                stamp, number = group.low_order[index][0]
+                if best is None or (stamp - best[0]) & STAMP_MASK >= 0x8000:
+                    best = (stamp, number, index)
+        return best
+
+    def serve_low(self, channel, group_index, best):
+        group = self.groups[group_index]
+        _, number, index = best
+        group.low_order[index].pop(0)
+        state = self.flows[number]
+        state.in_tree = False
+        length = state.head
+        self.charge(number, state, length)
+        state.count -= 1
+        state.pending = True
+        state.picked_length = length
+        group.pending += 1
+        group.set_pending[index] += 1
+        seq = state.seq
+        state.seq = (seq + 1) & SEQ_MASK
+        return Pick(channel, number, length, state.tag, state.tag, group.vclock, seq)
 
     # Operations
 
@@ -277,7 +407,7 @@ class Scheduler:
         for group in self.groups:
             group.clear()
 
-    def config(self, number, iw, bonded, slot):
+    def config(self, number, iw, bonded, slot, low=0, profile=0):
         state = self.flow(number)
         if state.count or state.pending:
             raise TraceError(f"config of flow {number} while it is backlogged or picked")
@@ -285,9 +415,15 @@ class Scheduler:
             raise TraceError(f"inverse weight {iw} of flow {number} is out of range")
         if bonded not in (0, 1) or not 0 <= slot < CHANNELS_PER_GROUP:
             raise TraceError(f"channel set {bonded} {slot} of flow {number} is out of range")
+        if (low or profile) and not self.extended:
+            raise TraceError(f"variant {self.variant.name} has no low-latency class or shaper")
+        if low not in (0, 1) or not 0 <= profile < PROFILES:
+            raise TraceError(f"class {low} or profile {profile} of flow {number} is out of range")
         state.iw = iw
         state.bonded = bonded
         state.slot = slot
+        state.low = low
+        state.profile = profile
 
     def pick(self, channel):
         self.check_channel(channel)
@@ -297,11 +433,18 @@ class Scheduler:
         if group.pending:
             raise TraceError(f"pick on channel {channel} while group {group_index} has a pick outstanding")
 
+        # Low-latency flows go first
+        low = self.pick_low(channel, group_index, slot) if self.extended else None
+        if low is not None and self.unfair != "low-last":
+            return self.serve_low(channel, group_index, low)
+
         # Choose between the narrow and the wide root
         narrow = self.root(group_index, slot)
         wide = self.root(group_index, WIDE_SET)
         if narrow is None and wide is None:
-            return None
+            return self.serve_low(channel, group_index, low) if low is not None else None
+        if low is not None:
+            raise TraceError(f"low-latency flow {low[1]} waits while channel {channel} serves the fair queuer")
         if narrow is None:
             number = wide
         elif wide is None:
@@ -322,6 +465,8 @@ class Scheduler:
         set_index = state.set_index
         start = state.tag
         length = state.head
+        if self.extended:
+            self.charge(number, state, length)
 
         # Clocks
         group.set_clock[set_index] = tag_max(group.set_clock[set_index], start)
@@ -356,23 +501,44 @@ class Scheduler:
 
 # Trace text
 
-OP_FIELDS = {"A": 2, "R": 3, "N": 3, "X": 0, "W": 4, "P": 6}
+OP_FIELDS = {"A": 2, "R": 3, "N": 3, "X": 0, "W": 4, "P": 6, "E": 1, "Y": 5}
+# Variant B writes the class and profile with each configuration
+WIDE_CONFIG_FIELDS = 6
 
 
 def parse_op(line):
     """Return (kind, fields) or None for a blank or comment line."""
+    op = parse_timed_op(line)
+    return None if op is None else op[:2]
+
+
+def parse_timed_op(line):
+    """Return (kind, fields, time) or None for a blank or comment line.
+
+    A line may end in @t, the engine time of the operation in variant B, and
+    time is None without it.
+    """
     text = line.split("#", 1)[0].strip()
     if not text:
         return None
     words = text.split()
+    time = None
+    if words[-1].startswith("@"):
+        try:
+            time = int(words.pop()[1:], 10)
+        except ValueError:
+            raise ValueError(f"unparsed line: {line.rstrip()}") from None
+        if not words or not 0 <= time <= TAG_MASK:
+            raise ValueError(f"unparsed line: {line.rstrip()}")
     kind = words[0]
-    if kind not in OP_FIELDS or len(words) != OP_FIELDS[kind] + 1:
+    sizes = (OP_FIELDS.get(kind), WIDE_CONFIG_FIELDS if kind == "W" else None)
+    if len(words) - 1 not in sizes:
         raise ValueError(f"unparsed line: {line.rstrip()}")
     try:
         fields = [int(word, 10) for word in words[1:]]
     except ValueError:
         raise ValueError(f"unparsed line: {line.rstrip()}") from None
-    return kind, fields
+    return kind, fields, time
 
 
 def format_pick(channel, pick):
@@ -383,7 +549,11 @@ def format_pick(channel, pick):
 
 def apply_op(scheduler, kind, fields):
     """Apply one non-pick operation."""
-    if kind == "A":
+    if kind == "E":
+        scheduler.unpark(*fields)
+    elif kind == "Y":
+        scheduler.set_profile(*fields)
+    elif kind == "A":
         scheduler.arrival(*fields)
     elif kind == "R":
         scheduler.reply(*fields)
@@ -431,6 +601,7 @@ class CheckResult:
     picks: int = 0
     found: int = 0
     wraps: int = 0
+    late: int = 0
 
 
 def check_trace(lines, variant, unfair="", lift_idle=True, lag_rule="fixed"):
@@ -441,13 +612,13 @@ def check_trace(lines, variant, unfair="", lift_idle=True, lag_rule="fixed"):
     for number, line in enumerate(lines, 1):
         result.lines = number
         try:
-            op = parse_op(line)
+            op = parse_timed_op(line)
         except ValueError as error:
             result.message = f"line {number}: {error}"
             return result
         if op is None:
             continue
-        kind, fields = op
+        kind, fields, scheduler.now = op
         result.ops += 1
 
         try:
@@ -475,6 +646,7 @@ def check_trace(lines, variant, unfair="", lift_idle=True, lag_rule="fixed"):
             result.found += 1
 
     result.wraps = sum(scheduler.wraps)
+    result.late = scheduler.late
     if result.ops == 0:
         result.message = "no operations in the trace"
         return result

@@ -33,6 +33,18 @@ raises the raw clock of the wide set to `V` if it trails, so a bonded flow never
 last increment) ahead of its set clock, instead of `MAXINC`. The default, `fixed`, is the
 arithmetic of the RTL.
 
+In variant B a flow can be low-latency (`low`) and can have a shaping profile, as the Variant B
+functions section of the Scheduler chapter gives them. The model keeps each group's low-latency
+flows in entry order and serves the oldest one whose set holds the channel before the trees,
+without moving a clock or the flow's tag. Each shaped flow has the theoretical times of its two
+buckets, and a flow that starts waiting while they do not cover its head packet is held until an
+`E` line releases it. Variant B lines end in `@t`, the engine time, and the configuration line
+has two more fields. `Y` lines give the profiles. Two checks stand apart from the pick rule: a
+pick of the fair queuer while a low-latency flow waits for the channel, and a pick of a shaped
+flow before its buckets cover the packet, are both errors. `unfair="low-last"` and
+`unfair="unshaped"` (in the Python interface only) break the rules so that the tests can show
+each check failing.
+
 `check-ops` replays the trace line by line. Every `P` line must match the model in flow, length,
 `S`, `F` and `V` (raw tags, `V` after the offsets are updated), and the first mismatch is
 reported with its line number. Operations that the engine must never see are errors too, for
