@@ -121,6 +121,9 @@ package tm_pkg;
     logic [TAG_BITS-1:0]     tag_s;
     logic [TAG_BITS-1:0]     tag_f;
     logic [TAG_BITS-1:0]     vclock;
+`ifdef TM_VARIANT_B
+    logic [TAG_BITS-1:0]     engine_time;
+`endif
   } sched_trace_t;
 
   localparam logic [2:0] OP_ARRIVAL  = 3'd0;
@@ -129,6 +132,7 @@ package tm_pkg;
   localparam logic [2:0] OP_CLEAR    = 3'd3;
   localparam logic [2:0] OP_CONFIG   = 3'd4;
   localparam logic [2:0] OP_PICK     = 3'd5;
+  localparam logic [2:0] OP_RELEASE  = 3'd7;
 
   // Egress link framing
   localparam logic [23:0] LINK_ALIGN      = 24'h5AC3B5;

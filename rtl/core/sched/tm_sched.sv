@@ -65,6 +65,8 @@ module tm_sched
     logic [LEN_BITS-1:0]        len;
     logic [COUNT_BITS-1:0]      aux;
     flow_config_t               settings;
+    logic                       low;
+    logic                       low_wide;
   } op_t;
 
   typedef struct packed {
@@ -142,7 +144,7 @@ module tm_sched
     if (sreg_own) begin
       sreg_pending_write <= sreg_write;
       sreg_pending_flow     <= sreg_addr[FLOW_INDEX_BITS-1:0];
-      sreg_pending_settings <= {sreg_wdata[15:0], sreg_wdata[18], sreg_wdata[17:16]};
+      sreg_pending_settings <= config_from_word(sreg_wdata);
     end
 
     if (rst) begin
@@ -168,6 +170,9 @@ module tm_sched
   logic [GROUP_BITS-1:0]                 candidate_group;
   logic [1:0]                            candidate_slot;
   logic [CHANNEL_BITS-1:0]               pick_channel;
+  logic [NUM_CHANNELS-1:0]               low_offer_valid;
+  logic [NUM_CHANNELS-1:0]               low_offer_wide;
+  logic [NUM_CHANNELS-1:0][MEMBER_BITS-1:0] low_offer_member;
 
   assign pick_req_ready = !busy && !head_clear;
 
@@ -267,10 +272,13 @@ module tm_sched
       issue_op.group    = sreg_pending_flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
       issue_op.settings = sreg_pending_settings;
     end else if (pick_issue) begin
-      issue_op.valid   = 1'b1;
-      issue_op.kind    = OP_PICK;
-      issue_op.channel = pick_channel;
-      issue_op.group   = candidate_group;
+      issue_op.valid    = 1'b1;
+      issue_op.kind     = OP_PICK;
+      issue_op.channel  = pick_channel;
+      issue_op.group    = candidate_group;
+      issue_op.flow     = {candidate_group, low_offer_member[{candidate_group, candidate_slot}]};
+      issue_op.low      = low_offer_valid[{candidate_group, candidate_slot}];
+      issue_op.low_wide = low_offer_wide[{candidate_group, candidate_slot}];
     end else if (event_issue) begin
       issue_op.valid    = 1'b1;
       issue_op.kind     = event_head.kind;
@@ -403,6 +411,13 @@ module tm_sched
     p3_wide.key     <= p2_wide.key + p2_wide_offset;
     p3_narrow_start <= p2_narrow.key;
     p3_wide_start   <= p2_wide.key;
+    // A low-latency pick stands in for the root of its flow's set, so stage 4 takes it
+    if (p2_op.low) begin
+      p3_narrow.valid  <= !p2_op.low_wide;
+      p3_narrow.member <= p2_op.flow[MEMBER_BITS-1:0];
+      p3_wide.valid    <= p2_op.low_wide;
+      p3_wide.member   <= p2_op.flow[MEMBER_BITS-1:0];
+    end
     if (rst) p3_op.valid <= 1'b0;
   end
 
@@ -444,6 +459,7 @@ module tm_sched
     rd_pick.set   <= p4_narrow_wins ? {1'b0, p4_op.channel[1:0]} : 3'(WIDE_SET);
     rd_pick.start <= p4_narrow_wins ? p4_narrow_start : p4_wide_start;
     rd_pick.key   <= p4_narrow_wins ? p4_narrow.key : p4_wide.key;
+    if (p4_op.low) rd_pick.found <= 1'b0;
     if (rst) rd_op.valid <= 1'b0;
   end
 
@@ -672,9 +688,9 @@ module tm_sched
         insert   = 1'b1;
       end
       OP_PICK: begin
-        if (ex_pick.found) begin
+        if (ex_pick.found || ex_op.low) begin
           write_queue = 1'b1;
-          next_status.tag      = finish_tag;
+          if (!ex_op.low) next_status.tag = finish_tag;
           next_status.count    = status.count - 1'b1;
           next_status.nonempty = status.count != COUNT_BITS'(1);
           next_status.pending  = 1'b1;
@@ -818,7 +834,7 @@ module tm_sched
     if (rst || clear_groups) begin
       outstanding <= '0;
     end else if (ex_op.valid) begin
-      if (pick_found) begin
+      if (pick_found || (ex_op.kind == OP_PICK && ex_op.low)) begin
         outstanding[ex_op.group] <= 1'b1;
       end else if ((ex_op.kind == OP_REPLY || ex_op.kind == OP_ANNOUNCE) && status.pending) begin
         outstanding[ex_op.group] <= 1'b0;
@@ -831,10 +847,39 @@ module tm_sched
   assign queue_write  = wb_op.valid && wb_queue_write;
   assign config_write = wb_op.valid && wb_op.kind == OP_CONFIG;
 
+  // Variant B: low-latency flows wait in their group's order instead of a tree
+  logic                                  tree_update;
+
+  if (VARIANT_B) begin : low_latency
+    logic low_flow;
+
+    assign low_flow    = config_low(wb_state.settings);
+    assign tree_update = wb_op.valid && (wb_insert || wb_remove) && !low_flow;
+
+    tm_sched_low order (
+      .clk          (clk),
+      .rst          (rst),
+      .clear        (clear_groups),
+      .push         (wb_op.valid && wb_insert && low_flow),
+      .pop          (wb_op.valid && wb_remove && low_flow),
+      .group        (wb_op.group),
+      .set          (wb_op.set),
+      .member       (wb_op.flow[MEMBER_BITS-1:0]),
+      .offer_valid  (low_offer_valid),
+      .offer_wide   (low_offer_wide),
+      .offer_member (low_offer_member)
+    );
+  end else begin : no_low_latency
+    assign tree_update      = wb_op.valid && (wb_insert || wb_remove);
+    assign low_offer_valid  = '0;
+    assign low_offer_wide   = '0;
+    assign low_offer_member = '0;
+  end
+
   tm_sched_sorter sorter (
     .clk           (clk),
     .rst           (rst),
-    .update_valid  (wb_op.valid && (wb_insert || wb_remove)),
+    .update_valid  (tree_update),
     .update_group  (wb_op.group),
     .update_set    (wb_op.set),
     .update_member (wb_op.flow[MEMBER_BITS-1:0]),
@@ -848,14 +893,14 @@ module tm_sched
   // Results, register answers and trace
   always_ff @(posedge clk) begin
     pick_resp_channel <= answer ? answer_channel : wb_op.channel;
-    pick_resp_found   <= !answer && wb_pick.found;
+    pick_resp_found   <= !answer && (wb_pick.found || wb_op.low);
     pick_resp_flow    <= FLOW_BITS'(wb_op.flow);
     pick_resp_len     <= wb_len;
     pick_resp_seq     <= wb_seq;
 
     sreg_rdata <= '0;
     if (wb_op.valid && wb_op.kind == OP_READ) begin
-      sreg_rdata <= {13'b0, wb_state.settings.bonded, wb_state.settings.slot, wb_state.settings.iw};
+      sreg_rdata <= config_to_word(wb_state.settings);
     end
 
     trace_data <= '0;
@@ -865,18 +910,24 @@ module tm_sched
       trace_data.kind <= wb_op.kind;
       trace_data.flow <= (wb_op.kind == OP_PICK) ? '0 : FLOW_BITS'(wb_op.flow);
       trace_data.len  <= wb_op.len;
-      trace_data.aux  <= (wb_op.kind == OP_CONFIG)
-                         ? {wb_op.settings.bonded, wb_op.settings.slot, 11'b0} : wb_op.aux;
+      trace_data.aux  <= (wb_op.kind == OP_CONFIG) ? config_trace(wb_op.settings) : wb_op.aux;
       trace_data.iw   <= wb_state.settings.iw;
       if (wb_op.kind == OP_PICK) begin
         trace_data.channel <= wb_op.channel;
-        trace_data.found   <= wb_pick.found;
+        trace_data.found   <= wb_pick.found || wb_op.low;
         if (wb_pick.found) begin
           trace_data.res_flow <= FLOW_BITS'(wb_op.flow);
           trace_data.res_len  <= wb_len;
           trace_data.tag_s    <= wb_pick.start;
           trace_data.tag_f    <= wb_finish;
           trace_data.vclock   <= wb_pick_vclock;
+        end
+        if (wb_op.low) begin
+          trace_data.res_flow <= FLOW_BITS'(wb_op.flow);
+          trace_data.res_len  <= wb_len;
+          trace_data.tag_s    <= wb_state.status.tag;
+          trace_data.tag_f    <= wb_state.status.tag;
+          trace_data.vclock   <= vclocks[wb_op.group];
         end
       end
     end

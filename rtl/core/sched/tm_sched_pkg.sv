@@ -6,6 +6,9 @@ package tm_sched_pkg;
   localparam int OCTET_BITS      = FLOW_INDEX_BITS - 3;
   localparam int WIDE_SET        = 4;
   localparam logic signed [TAG_BITS-1:0] LAG_FLOOR = -$signed(LAG_LIMIT);
+`ifdef TM_VARIANT_B
+  localparam int PROFILE_BITS = 4;
+`endif
 
   typedef struct packed {
     logic                   valid;
@@ -33,10 +36,61 @@ package tm_sched_pkg;
   } queue_state_t;
 
   typedef struct packed {
+`ifdef TM_VARIANT_B
+    logic [PROFILE_BITS-1:0] profile;
+    logic                    low;
+`endif
     logic [IW_BITS-1:0] iw;
     logic               bonded;
     logic [1:0]         slot;
   } flow_config_t;
+
+  // Register and trace fields of the configuration; variant A leaves some bits unused
+  /* verilator lint_off UNUSEDSIGNAL */
+
+  // Flow configuration register: profile 23:20 and low 19 in variant B, bonded 18, slot
+  // 17:16, iw 15:0
+  function automatic flow_config_t config_from_word(input logic [31:0] word);
+    flow_config_t settings;
+    settings.iw     = word[15:0];
+    settings.bonded = word[18];
+    settings.slot   = word[17:16];
+`ifdef TM_VARIANT_B
+    settings.low     = word[19];
+    settings.profile = word[23:20];
+`endif
+    return settings;
+  endfunction
+
+  function automatic logic [31:0] config_to_word(input flow_config_t settings);
+    logic [31:0] word;
+    word = {13'b0, settings.bonded, settings.slot, settings.iw};
+`ifdef TM_VARIANT_B
+    word[19]    = settings.low;
+    word[23:20] = settings.profile;
+`endif
+    return word;
+  endfunction
+
+  // Trace aux of a configuration write: bonded 13, slot 12:11, low 10, profile 9:6
+  function automatic logic [COUNT_BITS-1:0] config_trace(input flow_config_t settings);
+    logic [COUNT_BITS-1:0] aux;
+    aux = {settings.bonded, settings.slot, 11'b0};
+`ifdef TM_VARIANT_B
+    aux[10]  = settings.low;
+    aux[9:6] = settings.profile;
+`endif
+    return aux;
+  endfunction
+
+  function automatic logic config_low(input flow_config_t settings);
+`ifdef TM_VARIANT_B
+    return settings.low;
+`else
+    return 1'b0;
+`endif
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   typedef struct packed {
     queue_state_t status;

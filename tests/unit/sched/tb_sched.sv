@@ -97,6 +97,8 @@ module tb_sched;
   int flow_iw [CORE_FLOWS];
   int flow_bonded [CORE_FLOWS];
   int flow_slot [CORE_FLOWS];
+  int flow_low [CORE_FLOWS];
+  int flow_profile [CORE_FLOWS];
 
   task automatic arrive(input int flow, input int len);
     if (queue_count[flow] >= QUEUE_DEPTH) begin
@@ -275,8 +277,14 @@ module tb_sched;
         OP_REPLY:    $fdisplay(trace_file, "R %0d %0d %0d", trace_data.flow, trace_data.len, trace_data.aux);
         OP_ANNOUNCE: $fdisplay(trace_file, "N %0d %0d %0d", trace_data.flow, trace_data.len, trace_data.aux);
         OP_CLEAR:    $fdisplay(trace_file, "X");
-        OP_CONFIG:   $fdisplay(trace_file, "W %0d %0d %0d %0d", trace_data.flow, trace_data.iw,
-                               trace_data.aux[13], trace_data.aux[12:11]);
+        OP_CONFIG: begin
+          if (VARIANT_B)
+            $fdisplay(trace_file, "W %0d %0d %0d %0d %0d %0d", trace_data.flow, trace_data.iw,
+                      trace_data.aux[13], trace_data.aux[12:11], trace_data.aux[10], trace_data.aux[9:6]);
+          else
+            $fdisplay(trace_file, "W %0d %0d %0d %0d", trace_data.flow, trace_data.iw,
+                      trace_data.aux[13], trace_data.aux[12:11]);
+        end
         OP_PICK: begin
           if (trace_data.found)
             $fdisplay(trace_file, "P %0d %0d %0d %0d %0d %0d", trace_data.channel, trace_data.res_flow,
@@ -352,18 +360,33 @@ module tb_sched;
     end
   endtask
 
-  task automatic configure(input int flow, input int iw, input int bonded, input int slot);
+  function automatic logic [31:0] settings_word(input int flow);
+    logic [31:0] word;
+    word = {13'b0, 1'(flow_bonded[flow]), 2'(flow_slot[flow]), 16'(flow_iw[flow])};
+    if (VARIANT_B) word[23:19] = {4'(flow_profile[flow]), 1'(flow_low[flow])};
+    return word;
+  endfunction
+
+  // Class and profile bits are written in variant A as well, where they must read back 0
+  task automatic configure_class(input int flow, input int iw, input int bonded, input int slot,
+                                 input int low, input int profile);
     logic [31:0] rdata;
-    sreg_access(1'b1, flow, {13'b0, 1'(bonded), 2'(slot), 16'(iw)}, rdata);
-    flow_iw[flow]     = iw;
-    flow_bonded[flow] = bonded;
-    flow_slot[flow]   = slot;
+    sreg_access(1'b1, flow, {8'b0, 4'(profile), 1'(low), 1'(bonded), 2'(slot), 16'(iw)}, rdata);
+    flow_iw[flow]      = iw;
+    flow_bonded[flow]  = bonded;
+    flow_slot[flow]    = slot;
+    flow_low[flow]     = low;
+    flow_profile[flow] = profile;
+  endtask
+
+  task automatic configure(input int flow, input int iw, input int bonded, input int slot);
+    configure_class(flow, iw, bonded, slot, 0, 0);
   endtask
 
   task automatic check_settings(input int flow);
     logic [31:0] rdata;
     sreg_access(1'b0, flow, '0, rdata);
-    if (rdata != {13'b0, 1'(flow_bonded[flow]), 2'(flow_slot[flow]), 16'(flow_iw[flow])})
+    if (rdata != settings_word(flow))
       fail($sformatf("flow %0d reads back 0x%08x", flow, rdata));
   endtask
 
@@ -475,6 +498,8 @@ module tb_sched;
       flow_iw[f] = 0;
       flow_bonded[f] = 0;
       flow_slot[f] = 0;
+      flow_low[f] = 0;
+      flow_profile[f] = 0;
       channel_zero_picks[f] = 0;
       last_event_cycle[f] = -1000;
     end
@@ -648,6 +673,33 @@ module tb_sched;
       wait_quiet();
     end
 
+    // Directed, variant B: a low-latency flow goes ahead of a fair flow with a smaller tag,
+    // and a bonded low-latency flow that entered first goes ahead of a narrow one
+    if (VARIANT_B) begin
+      int fair, low, wide;
+      fair = member_flow(3, 30);
+      low  = member_flow(3, 31);
+      wide = member_flow(3, 32);
+      configure_class(fair, 10, 0, 2, 0, 0);
+      configure_class(low, 60000, 0, 2, 1, 0);
+      configure_class(wide, 60000, 1, 0, 1, 0);
+      check_settings(low);
+      wait_cycles(30);
+      arrive(fair, 100);
+      arrive(wide, 100);
+      arrive(low, 100);
+      arrive(low, 100);
+      wait_cycles(40);
+      for (int i = 0; i < 4; i++) begin
+        int expected;
+        expected = (i == 0) ? wide : (i < 3) ? low : fair;
+        request_pick(3 * 4 + 2);
+        wait_pick(3 * 4 + 2, flow, len);
+        if (flow != expected) fail($sformatf("low-latency case: pick %0d took flow %0d, expected %0d", i, flow, expected));
+        wait_quiet();
+      end
+    end
+
     // Random flows
     for (int g = 0; g < NUM_GROUPS; g++) begin
       int members [6];
@@ -661,7 +713,8 @@ module tb_sched;
         int f;
         f = member_flow(g, members[m]);
         active[g * 6 + m] = f;
-        configure(f, 1 + int'(below(3000)), int'(below(3) == 0), int'(below(4)));
+        configure_class(f, 1 + int'(below(3000)), int'(below(3) == 0), int'(below(4)),
+                        int'(below(5) == 0), 0);
       end
     end
     for (int i = 0; i < 8; i++) check_settings(active[below(ACTIVE_FLOWS)]);
@@ -690,7 +743,8 @@ module tb_sched;
       if (below(1000) < 3) begin
         flow = active[below(ACTIVE_FLOWS)];
         if (queue_count[flow] == 0 && !reply_owed[flow] && cycle - last_event_cycle[flow] > 60)
-          configure(flow, 1 + int'(below(65535)), int'(below(2)), int'(below(4)));
+          configure_class(flow, 1 + int'(below(65535)), int'(below(2)), int'(below(4)),
+                          int'(below(4) == 0), 0);
       end
 
       // Clear, then announce a few flows

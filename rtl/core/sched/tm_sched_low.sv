@@ -1,0 +1,102 @@
+// Low-latency order of variant B.
+// Each group keeps its waiting low-latency flows in five lists, one per channel set, linked
+// through one RAM in entry order, and every entry takes a stamp from its group's counter.
+// For every channel the older of the heads of its narrow list and the wide list is offered
+// to the engine from registers. A pop reads the next entry and moves the head a cycle later,
+// which no push can disturb, because a pop never empties a list that it advances.
+module tm_sched_low
+  import tm_pkg::*;
+  import tm_sched_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   clear,
+
+  input  logic                   push,
+  input  logic                   pop,
+  input  logic [GROUP_BITS-1:0]  group,
+  input  logic [2:0]             set,
+  input  logic [MEMBER_BITS-1:0] member,
+
+  output logic [NUM_CHANNELS-1:0]                  offer_valid,
+  output logic [NUM_CHANNELS-1:0]                  offer_wide,
+  output logic [NUM_CHANNELS-1:0][MEMBER_BITS-1:0] offer_member
+);
+  localparam int STAMP_BITS = 16;
+  localparam int LISTS      = NUM_GROUPS * SETS_PER_GROUP;
+  localparam int LIST_BITS  = $clog2(LISTS);
+
+  typedef struct packed {
+    logic [MEMBER_BITS-1:0] member;
+    logic [STAMP_BITS-1:0]  stamp;
+  } entry_t;
+
+  logic [LISTS-1:0]                       filled;
+  entry_t [LISTS-1:0]                     head;
+  logic [LISTS-1:0][MEMBER_BITS-1:0]      tail;
+  logic [NUM_GROUPS-1:0][STAMP_BITS-1:0]  stamp;
+
+  logic [LIST_BITS-1:0] list;
+  entry_t               entry;
+  entry_t               next_entry;
+  logic                 advance;
+  logic [LIST_BITS-1:0] advance_list;
+
+  assign list  = LIST_BITS'(group) * LIST_BITS'(SETS_PER_GROUP) + LIST_BITS'(set);
+  assign entry = {member, stamp[group]};
+
+  // Links
+  tm_sched_ram #(
+    .WIDTH ($bits(entry_t)),
+    .DEPTH (CORE_FLOWS)
+  ) links (
+    .clk     (clk),
+    .wr_en   (push && filled[list]),
+    .wr_addr ({group, tail[list]}),
+    .wr_data (entry),
+    .rd_addr ({group, head[list].member}),
+    .rd_data (next_entry)
+  );
+
+  // Lists
+  always_ff @(posedge clk) begin
+    advance_list <= list;
+    if (rst || clear) begin
+      filled  <= '0;
+      stamp   <= '0;
+      advance <= 1'b0;
+    end else begin
+      advance <= pop && head[list].member != tail[list];
+
+      if (push) begin
+        stamp[group] <= stamp[group] + 1'b1;
+        tail[list]   <= member;
+        if (!filled[list]) begin
+          head[list]   <= entry;
+          filled[list] <= 1'b1;
+        end
+      end
+      if (pop && head[list].member == tail[list]) filled[list] <= 1'b0;
+
+      if (advance) head[advance_list] <= next_entry;
+    end
+  end
+
+  // Offers
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      int narrow;
+      int wide;
+      logic [STAMP_BITS-1:0] age;
+      logic narrow_first;
+      narrow = (c / CHANNELS_PER_GROUP) * SETS_PER_GROUP + c % CHANNELS_PER_GROUP;
+      wide   = (c / CHANNELS_PER_GROUP) * SETS_PER_GROUP + WIDE_SET;
+      age    = head[narrow].stamp - head[wide].stamp;
+      narrow_first = filled[narrow] && (!filled[wide] || age[STAMP_BITS-1]);
+      offer_valid[c]  <= filled[narrow] || filled[wide];
+      offer_wide[c]   <= !narrow_first;
+      offer_member[c] <= narrow_first ? head[narrow].member : head[wide].member;
+    end
+    if (rst || clear) offer_valid <= '0;
+  end
+endmodule
