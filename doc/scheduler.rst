@@ -548,15 +548,16 @@ until it catches up. The lag limit ``D`` bounds that catching up, exactly as for
 that trails ``V``.
 
 The calendar is a wheel of 256 slots of 256 cycles (2.84 us), which covers 728 us. A held
-flow is put in the first slot that starts at or after its later ``E``, and at least two
-slots after the slot being served. A flow whose time lies beyond the wheel is put in its
-last slot and is held again at its release, which costs a 64 kb/s flow about 260 releases
-per maximum-size packet. The wheel is served in slot order once ``t`` has passed the start
-of each slot, one release per two cycles, and a release issues only in a cycle in which no
-register access, pick or event issues. A held flow is released at most one slot and the
-queue of releases late. The slots are linked lists through a RAM of ``CORE_FLOWS`` words,
-with the head of each slot in two copies of a 256-word RAM, one for entering flows and one
-for the walk.
+flow is put in the first slot that starts at or after its later ``E``, and at least one
+slot after the next slot to be served. A flow whose time lies beyond the wheel is put in
+its last slot and is held again at its release, which costs a 64 kb/s flow about 260
+releases per maximum-size packet. The wheel is served in slot order once ``t`` has passed
+the start of each slot, one release per two cycles, and a release issues only in a cycle in
+which no register access, pick or event issues. A held flow is therefore released at most
+two slots (5.7 us) after its time, plus the wait for the releases ahead of it. The slots
+are linked lists through a RAM of ``CORE_FLOWS`` words, with the head of each slot in two
+copies of a 256-word RAM, one for entering flows and one for the walk. A flow takes two
+cycles to enter its slot, and the walk does not take a slot while a flow is entering it.
 
 ``X`` is compared with ``t`` by signed difference, so an idle flow's ``X`` must never fall
 more than 2^31 units behind. A scrubber therefore raises each ``X`` to at least
@@ -593,7 +594,7 @@ Rates and sizes
      - differences within 1.49 s are ordered. ``X`` lies within ``2^30`` units plus one
        scrub round of ``t``.
    * - release delay
-     - one slot (2.84 us) and the walk, against no limit, because a held packet is not
+     - two slots (5.7 us) and the walk, against no limit, because a held packet is not
        eligible. A covered packet is checked on its way to the tree and keeps the 2 us
        arrival to eligible limit, with five more cycles.
    * - pick cycle of one group

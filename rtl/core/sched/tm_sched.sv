@@ -47,7 +47,7 @@ module tm_sched
   // An operation issued in cycle t has written its root by the end of cycle t + 9 + MEMBER_BITS.
   // A pick issues at the earliest two cycles after its hold runs out and reads the roots one
   // cycle later, so 7 + MEMBER_BITS would do; the count keeps one cycle in hand.
-  localparam int HOLD_CYCLES = 8 + MEMBER_BITS;
+  localparam int HOLD_CYCLES = 8 + MEMBER_BITS + SHAPER_DELAY;
   localparam int HOLD_BITS   = $clog2(HOLD_CYCLES + 1);
   localparam int BUSY_BITS   = MEMBER_BITS + 1;
   // Operations wait this long after a configuration write, so settings are never forwarded
@@ -235,6 +235,9 @@ module tm_sched
   logic pick_issue;
   logic event_take;
   logic event_issue;
+  logic release_valid;
+  logic release_issue;
+  logic [FLOW_INDEX_BITS-1:0] release_flow;
   logic clear_ready;
   logic clear_start;
   logic answer;
@@ -258,6 +261,7 @@ module tm_sched
   assign clear_start = clear_ready && request == '0;
   assign answer      = clear_ready && request != '0;
   assign event_pop   = event_take || clear_start;
+  assign release_issue = !sreg_issue && !pick_issue && !event_take && normal && !head_clear && release_valid;
   assign event_issue = event_take && {1'b0, event_head.flow} < 13'(CORE_FLOWS)
                     && (event_head.kind == EV_ARRIVAL || event_head.kind == EV_REPLY
                         || event_head.kind == EV_ANNOUNCE);
@@ -287,6 +291,12 @@ module tm_sched
       issue_op.group    = event_head.flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
       issue_op.len      = event_head.len;
       issue_op.aux      = event_head.aux;
+    end else if (release_issue) begin
+      issue_op.valid    = 1'b1;
+      issue_op.kind     = OP_RELEASE;
+      issue_op.has_flow = 1'b1;
+      issue_op.flow     = release_flow;
+      issue_op.group    = release_flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
     end
   end
 
@@ -698,10 +708,11 @@ module tm_sched
           remove = 1'b1;
         end
       end
+      OP_RELEASE: insert = status.nonempty && !status.pending;
       default: ;
     endcase
 
-    if (insert) next_status.increment = product;
+    if (insert && ex_op.kind != OP_RELEASE) next_status.increment = product;
 
     // A set is busy while any of its flows is in its tree or has a pick pending
     counted    = status.pending || status.nonempty;
@@ -847,43 +858,98 @@ module tm_sched
   assign queue_write  = wb_op.valid && wb_queue_write;
   assign config_write = wb_op.valid && wb_op.kind == OP_CONFIG;
 
-  // Variant B: low-latency flows wait in their group's order instead of a tree
-  logic                                  tree_update;
+  // Variant B: every update passes the shaper, and low-latency flows wait in their group's
+  // order instead of a tree
+  logic                   tree_update;
+  logic [GROUP_BITS-1:0]  tree_group;
+  logic [2:0]             tree_set;
+  logic [MEMBER_BITS-1:0] tree_member;
+  leaf_t                  tree_leaf;
+  logic                   profile_ack;
+  logic [31:0]            profile_rdata;
+  // The trace of variant A carries no time
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TAG_BITS-1:0]    engine_time;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  if (VARIANT_B) begin : low_latency
-    logic low_flow;
+  if (VARIANT_B) begin : variant_b
+    logic shaped_valid;
+    logic shaped_insert;
+    logic shaped_low;
 
-    assign low_flow    = config_low(wb_state.settings);
-    assign tree_update = wb_op.valid && (wb_insert || wb_remove) && !low_flow;
+    tm_sched_shaper shaper (
+      .clk           (clk),
+      .rst           (rst),
+      .clear         (clear_groups),
+      .sweep_valid   (sweep_active),
+      .sweep_addr    (sweep_addr),
+      .in_valid      (wb_op.valid),
+      .in_insert     (wb_insert),
+      .in_remove     (wb_remove),
+      .in_low        (config_low(wb_state.settings)),
+      .in_profile    (config_profile(wb_state.settings)),
+      .in_len        (wb_state.status.head),
+      .in_flow       (wb_op.flow),
+      .in_set        (wb_op.set),
+      .in_tag        (wb_state.status.tag),
+      .out_valid     (shaped_valid),
+      .out_insert    (shaped_insert),
+      .out_low       (shaped_low),
+      .out_group     (tree_group),
+      .out_set       (tree_set),
+      .out_member    (tree_member),
+      .out_leaf      (tree_leaf),
+      .release_valid (release_valid),
+      .release_ready (release_issue),
+      .release_flow  (release_flow),
+      .sreg_req      (sreg_req),
+      .sreg_write    (sreg_write),
+      .sreg_addr     (sreg_addr),
+      .sreg_wdata    (sreg_wdata),
+      .sreg_ack      (profile_ack),
+      .sreg_rdata    (profile_rdata),
+      .now           (engine_time)
+    );
+
+    assign tree_update = shaped_valid && !shaped_low;
 
     tm_sched_low order (
       .clk          (clk),
       .rst          (rst),
       .clear        (clear_groups),
-      .push         (wb_op.valid && wb_insert && low_flow),
-      .pop          (wb_op.valid && wb_remove && low_flow),
-      .group        (wb_op.group),
-      .set          (wb_op.set),
-      .member       (wb_op.flow[MEMBER_BITS-1:0]),
+      .push         (shaped_valid && shaped_low && shaped_insert),
+      .pop          (shaped_valid && shaped_low && !shaped_insert),
+      .group        (tree_group),
+      .set          (tree_set),
+      .member       (tree_member),
       .offer_valid  (low_offer_valid),
       .offer_wide   (low_offer_wide),
       .offer_member (low_offer_member)
     );
-  end else begin : no_low_latency
+  end else begin : variant_a
     assign tree_update      = wb_op.valid && (wb_insert || wb_remove);
+    assign tree_group       = wb_op.group;
+    assign tree_set         = wb_op.set;
+    assign tree_member      = wb_op.flow[MEMBER_BITS-1:0];
+    assign tree_leaf        = {wb_insert, wb_op.set, wb_state.status.tag};
     assign low_offer_valid  = '0;
     assign low_offer_wide   = '0;
     assign low_offer_member = '0;
+    assign release_valid    = 1'b0;
+    assign release_flow     = '0;
+    assign profile_ack      = 1'b0;
+    assign profile_rdata    = '0;
+    assign engine_time      = '0;
   end
 
   tm_sched_sorter sorter (
     .clk           (clk),
     .rst           (rst),
     .update_valid  (tree_update),
-    .update_group  (wb_op.group),
-    .update_set    (wb_op.set),
-    .update_member (wb_op.flow[MEMBER_BITS-1:0]),
-    .update_leaf   ({wb_insert, wb_op.set, wb_state.status.tag}),
+    .update_group  (tree_group),
+    .update_set    (tree_set),
+    .update_member (tree_member),
+    .update_leaf   (tree_leaf),
     .sweep_valid   (sweep_active),
     .sweep_addr    (sweep_addr),
     .roots_clear   (clear_groups),
@@ -902,8 +968,12 @@ module tm_sched
     if (wb_op.valid && wb_op.kind == OP_READ) begin
       sreg_rdata <= config_to_word(wb_state.settings);
     end
+    if (profile_ack) sreg_rdata <= profile_rdata;
 
     trace_data <= '0;
+`ifdef TM_VARIANT_B
+    trace_data.engine_time <= engine_time;
+`endif
     if (clear_start) begin
       trace_data.kind <= OP_CLEAR;
     end else begin
@@ -939,7 +1009,8 @@ module tm_sched
       clear_done      <= 1'b0;
     end else begin
       pick_resp_valid <= answer || (wb_op.valid && wb_op.kind == OP_PICK);
-      sreg_ack        <= sreg_quick_ack || (wb_op.valid && (wb_op.kind == OP_READ || wb_op.kind == OP_CONFIG));
+      sreg_ack        <= sreg_quick_ack || (wb_op.valid && (wb_op.kind == OP_READ || wb_op.kind == OP_CONFIG))
+                         || profile_ack;
       trace_valid     <= clear_start || (wb_op.valid && wb_op.kind != OP_READ);
       clear_done      <= clear_start;
     end

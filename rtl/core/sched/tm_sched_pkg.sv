@@ -6,8 +6,11 @@ package tm_sched_pkg;
   localparam int OCTET_BITS      = FLOW_INDEX_BITS - 3;
   localparam int WIDE_SET        = 4;
   localparam logic signed [TAG_BITS-1:0] LAG_FLOOR = -$signed(LAG_LIMIT);
-`ifdef TM_VARIANT_B
   localparam int PROFILE_BITS = 4;
+`ifdef TM_VARIANT_B
+  localparam int SHAPER_DELAY = 5;
+`else
+  localparam int SHAPER_DELAY = 0;
 `endif
 
   typedef struct packed {
@@ -81,6 +84,14 @@ package tm_sched_pkg;
     aux[9:6] = settings.profile;
 `endif
     return aux;
+  endfunction
+
+  function automatic logic [PROFILE_BITS-1:0] config_profile(input flow_config_t settings);
+`ifdef TM_VARIANT_B
+    return settings.profile;
+`else
+    return '0;
+`endif
   endfunction
 
   function automatic logic config_low(input flow_config_t settings);

@@ -8,7 +8,7 @@ seeds=${SEEDS:-"1 2 3"}
 cycles=${CYCLES:-20000}
 sources="$root/rtl/common/tm_pkg.sv $root/rtl/common/tm_sdpram.sv
   $root/rtl/core/sched/tm_sched_pkg.sv $root/rtl/core/sched/tm_sched_ram.sv
-  $root/rtl/core/sched/tm_sched_sorter.sv $root/rtl/core/sched/tm_sched_low.sv
+  $root/rtl/core/sched/tm_sched_sorter.sv $root/rtl/core/sched/tm_sched_low.sv $root/rtl/core/sched/tm_sched_shaper.sv
   $root/rtl/core/sched/tm_sched.sv
   $root/tests/unit/sched/tb_sched.sv"
 

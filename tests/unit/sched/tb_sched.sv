@@ -234,6 +234,7 @@ module tb_sched;
   int   trace_pick_cycle [TRACE_PICKS];
   int   trace_pick_channel [TRACE_PICKS];
   int   trace_picks = 0;
+  int   releases = 0;
 
   // Forwarding coverage: operations on one flow or one group one and two cycles apart
   int   previous_flow [2] = '{-1, -1};
@@ -269,28 +270,44 @@ module tb_sched;
     previous_pick[0]  = trace_valid && trace_data.kind == OP_PICK;
   end
 
+  // Variant B lines end in the engine time of the operation
+  function automatic string time_suffix();
+`ifdef TM_VARIANT_B
+    return $sformatf(" @%0d", trace_data.engine_time);
+`else
+    return "";
+`endif
+  endfunction
+
   always @(posedge clk) begin
     if (trace_valid) begin
+      string suffix;
+      suffix = time_suffix();
       ops_written++;
       case (trace_data.kind)
-        OP_ARRIVAL:  $fdisplay(trace_file, "A %0d %0d", trace_data.flow, trace_data.len);
-        OP_REPLY:    $fdisplay(trace_file, "R %0d %0d %0d", trace_data.flow, trace_data.len, trace_data.aux);
-        OP_ANNOUNCE: $fdisplay(trace_file, "N %0d %0d %0d", trace_data.flow, trace_data.len, trace_data.aux);
-        OP_CLEAR:    $fdisplay(trace_file, "X");
+        OP_ARRIVAL:  $fdisplay(trace_file, "A %0d %0d%s", trace_data.flow, trace_data.len, suffix);
+        OP_REPLY:    $fdisplay(trace_file, "R %0d %0d %0d%s", trace_data.flow, trace_data.len, trace_data.aux, suffix);
+        OP_ANNOUNCE: $fdisplay(trace_file, "N %0d %0d %0d%s", trace_data.flow, trace_data.len, trace_data.aux, suffix);
+        OP_CLEAR:    $fdisplay(trace_file, "X%s", suffix);
+        OP_RELEASE: begin
+          $fdisplay(trace_file, "E %0d%s", trace_data.flow, suffix);
+          releases++;
+        end
         OP_CONFIG: begin
           if (VARIANT_B)
-            $fdisplay(trace_file, "W %0d %0d %0d %0d %0d %0d", trace_data.flow, trace_data.iw,
-                      trace_data.aux[13], trace_data.aux[12:11], trace_data.aux[10], trace_data.aux[9:6]);
+            $fdisplay(trace_file, "W %0d %0d %0d %0d %0d %0d%s", trace_data.flow, trace_data.iw,
+                      trace_data.aux[13], trace_data.aux[12:11], trace_data.aux[10], trace_data.aux[9:6],
+                      suffix);
           else
             $fdisplay(trace_file, "W %0d %0d %0d %0d", trace_data.flow, trace_data.iw,
                       trace_data.aux[13], trace_data.aux[12:11]);
         end
         OP_PICK: begin
           if (trace_data.found)
-            $fdisplay(trace_file, "P %0d %0d %0d %0d %0d %0d", trace_data.channel, trace_data.res_flow,
-                      trace_data.res_len, trace_data.tag_s, trace_data.tag_f, trace_data.vclock);
+            $fdisplay(trace_file, "P %0d %0d %0d %0d %0d %0d%s", trace_data.channel, trace_data.res_flow,
+                      trace_data.res_len, trace_data.tag_s, trace_data.tag_f, trace_data.vclock, suffix);
           else
-            $fdisplay(trace_file, "P %0d -1 0 0 0 0", trace_data.channel);
+            $fdisplay(trace_file, "P %0d -1 0 0 0 0%s", trace_data.channel, suffix);
           if (trace_picks < TRACE_PICKS) begin
             trace_pick_cycle[trace_picks]   = cycle;
             trace_pick_channel[trace_picks] = int'(trace_data.channel);
@@ -334,12 +351,17 @@ module tb_sched;
   // Register access
   task automatic sreg_access(input logic write, input int flow, input logic [31:0] wdata,
                              output logic [31:0] rdata);
+    register_access(write, 16'h8000 + 16'(flow), wdata, rdata);
+  endtask
+
+  task automatic register_access(input logic write, input logic [15:0] address,
+                                 input logic [31:0] wdata, output logic [31:0] rdata);
     int waited;
     @(posedge clk);
     #1;
     sreg_req   = 1'b1;
     sreg_write = write;
-    sreg_addr  = 16'h8000 + 16'(flow);
+    sreg_addr  = address;
     sreg_wdata = wdata;
     @(posedge clk);
     #1;
@@ -354,7 +376,7 @@ module tb_sched;
         break;
       end
       if (waited > 16) begin
-        fail($sformatf("no register answer for flow %0d", flow));
+        fail($sformatf("no register answer at 0x%04x", address));
         break;
       end
     end
@@ -388,6 +410,20 @@ module tb_sched;
     sreg_access(1'b0, flow, '0, rdata);
     if (rdata != settings_word(flow))
       fail($sformatf("flow %0d reads back 0x%08x", flow, rdata));
+  endtask
+
+  // Shaping profiles, variant B. The trace gets a Y line once the last write is answered.
+  task automatic write_profile(input int profile, input int sustained, input int sustained_depth,
+                               input int peak, input int peak_depth);
+    logic [31:0] rdata;
+    int values [4];
+    values = '{sustained, sustained_depth, peak, peak_depth};
+    for (int field = 0; field < 4; field++) begin
+      register_access(1'b1, 16'h0300 + 16'(4 * profile + field), 32'(values[field]), rdata);
+      register_access(1'b0, 16'h0300 + 16'(4 * profile + field), '0, rdata);
+      if (rdata != 32'(values[field])) fail($sformatf("profile %0d field %0d reads back %0d", profile, field, rdata));
+    end
+    $fdisplay(trace_file, "Y %0d %0d %0d %0d %0d", profile, sustained, sustained_depth, peak, peak_depth);
   endtask
 
   task automatic wait_cycles(input int count);
@@ -700,6 +736,47 @@ module tb_sched;
       end
     end
 
+    // Directed, variant B: a flow shaped to one maximum-size packet at about 96 Mb/s is held
+    // after its first packet and released by the calendar, while a fair flow of its
+    // channel is served in between
+    if (VARIANT_B) begin
+      int shaped, fair, first_cycle, second_cycle, fair_picks;
+      write_profile(1, 120, MAX_PACKET * 120, 40, MAX_PACKET * 40);
+      write_profile(2, 60, 3 * MAX_PACKET * 60, 30, 2 * MAX_PACKET * 30);
+      write_profile(3, 200, 2 * MAX_PACKET * 200, 90, MAX_PACKET * 90);
+      shaped = member_flow(2, 40);
+      fair   = member_flow(2, 41);
+      configure_class(shaped, 1000, 0, 1, 0, 1);
+      configure_class(fair, 1000, 0, 1, 0, 0);
+      wait_cycles(30);
+      arrive(shaped, MAX_PACKET);
+      arrive(shaped, MAX_PACKET);
+      for (int i = 0; i < 40; i++) arrive(fair, 100);
+      wait_cycles(40);
+      request_pick(2 * 4 + 1);
+      wait_pick(2 * 4 + 1, flow, len);
+      first_cycle = cycle;
+      if (flow != shaped) fail("shaper case: the first pick did not take the shaped flow");
+      second_cycle = 0;
+      fair_picks = 0;
+      while (second_cycle == 0 && cycle - first_cycle < 20000 && errors == 0) begin
+        request_pick(2 * 4 + 1);
+        wait_pick(2 * 4 + 1, flow, len);
+        if (flow == shaped) second_cycle = cycle;
+        else if (flow == fair) fair_picks++;
+      end
+      $display("shaper case: second packet %0d cycles after the first, %0d fair picks between",
+               second_cycle - first_cycle, fair_picks);
+      // 1,518 bytes at 120 units per byte is 11,385 cycles
+      if (second_cycle - first_cycle < 11385 || second_cycle - first_cycle > 11385 + 700)
+        fail("shaper case: second packet not released on time");
+      while (queue_count[fair] != 0 && errors == 0) begin
+        request_pick(2 * 4 + 1);
+        wait_pick(2 * 4 + 1, flow, len);
+      end
+      wait_quiet();
+    end
+
     // Random flows
     for (int g = 0; g < NUM_GROUPS; g++) begin
       int members [6];
@@ -714,7 +791,7 @@ module tb_sched;
         f = member_flow(g, members[m]);
         active[g * 6 + m] = f;
         configure_class(f, 1 + int'(below(3000)), int'(below(3) == 0), int'(below(4)),
-                        int'(below(5) == 0), 0);
+                        int'(below(5) == 0), VARIANT_B ? int'(below(5)) % 4 : 0);
       end
     end
     for (int i = 0; i < 8; i++) check_settings(active[below(ACTIVE_FLOWS)]);
@@ -725,13 +802,14 @@ module tb_sched;
       wait_cycles(1);
       if (below(100) < 35) begin
         flow = active[below(ACTIVE_FLOWS)];
-        if (queue_count[flow] < QUEUE_DEPTH - 8)
+        if (queue_count[flow] < ((flow_profile[flow] != 0) ? 6 : QUEUE_DEPTH - 8))
           arrive(flow, (below(4) == 0) ? MAX_PACKET : MIN_PACKET + int'(below(MAX_PACKET - MIN_PACKET + 1)));
       end
       if (below(100) < 3) begin
         flow = active[below(ACTIVE_FLOWS)];
         for (int burst = 0; burst < 3; burst++) begin
-          if (queue_count[flow] < QUEUE_DEPTH - 8) arrive(flow, MIN_PACKET + int'(below(200)));
+          if (queue_count[flow] < ((flow_profile[flow] != 0) ? 6 : QUEUE_DEPTH - 8))
+            arrive(flow, MIN_PACKET + int'(below(200)));
         end
       end
       if (below(1000) < 4) push_event(EV_DROP, NO_FLOW, 64, 3);
@@ -744,7 +822,7 @@ module tb_sched;
         flow = active[below(ACTIVE_FLOWS)];
         if (queue_count[flow] == 0 && !reply_owed[flow] && cycle - last_event_cycle[flow] > 60)
           configure_class(flow, 1 + int'(below(65535)), int'(below(2)), int'(below(4)),
-                          int'(below(4) == 0), 0);
+                          int'(below(4) == 0), VARIANT_B ? int'(below(4)) : 0);
       end
 
       // Clear, then announce a few flows
@@ -812,8 +890,8 @@ module tb_sched;
     $fclose(trace_file);
     $display("tb_sched: same flow 1 and 2 cycles apart %0d and %0d, group after its pick %0d and %0d",
              same_flow_close[0], same_flow_close[1], pick_then_group[0], pick_then_group[1]);
-    $display("tb_sched: %0d operations traced, %0d picks (%0d found), %0d errors",
-             ops_written, picks_seen, picks_found, errors);
+    $display("tb_sched: %0d operations traced, %0d picks (%0d found), %0d releases, %0d errors",
+             ops_written, picks_seen, picks_found, releases, errors);
     if (errors != 0) $fatal(1, "tb_sched failed");
     $finish;
   end
