@@ -40,7 +40,7 @@ in the CABGA554 package (83,640 LUTs, 208 block RAMs, 156 multipliers, 259 user 
      - 4
      - 1,024
      - 4,096
-     - low-latency class and per-flow shaper (not built yet)
+     - low-latency class and per-flow shaper
 
 A third image, the golden image, is the shell with a minimal core (``tm_core_golden``).
 It takes and drops every event, never dispatches, sends IDLE bytes and ALIGN words on the
@@ -136,7 +136,7 @@ Units
    * - low-latency class and shaper
      - core
      - ``sched_clk``
-     - variant B only, not built yet
+     - variant B only, per-group low-latency order, two token buckets per flow, calendar
 
 Shell and core
 --------------

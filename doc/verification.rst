@@ -36,6 +36,15 @@ Models and protocol models
        reference across tag wraps, checks the lift of an idle set and the proposed realign
        rule, and shows that a corrupted trace is caught.
      - run at 3dc24ad, pass
+   * - variant B functions, ``model/tests/test_variant_b.py``
+     - The low-latency order (ahead of the trees, oldest entry first across the narrow
+       and the wide list, no clock or tag moved), the shaper (sustained rate of a greedy
+       flow within its bucket over every window, the peak spacing after a pause, a held
+       flow keeping its tag, an early release held again, buckets across a time wrap) and
+       the variant B trace lines. The low-latency check fails on the low-last rule and the
+       bucket check on the unshaped rule.
+     - run at a3bf6b4, pass (16 tests). The long fairness runs do not include either
+       function.
    * - long model runs, ``model/tests/test_longrun.py``
      - Generated runs of both variants. Two backlogged flows of one group with the same
        channel set never differ in normalized service by more than one maximum-size packet
@@ -117,8 +126,16 @@ Unit tests
      - ``tm_sched`` in both variants with directed cases (activation then pick, overtake,
        set clock, weights, adjacent groups, clear with held requests, forwarding one, two
        and three operations apart) and random traffic, every trace checked by the model.
+       In variant B the random flows include low-latency and shaped flows, the profiles
+       are written and read back, and two directed cases check the low-latency order and
+       the release of a shaped flow on time.
      - run at 3dc24ad, pass. Three seeds per variant, about 20,000 operations each in
-       variant A and 12,000 in variant B, every trace matching the model.
+       variant A and 12,000 in variant B, every trace matching the model. With the
+       variant B functions (commit 327a378): pass, 17,000 to 19,700 operations per variant
+       B trace with 100 to 107 releases and about 500 low-latency picks. A stamp order
+       inverted in the low-latency order fails the directed case, and a low-latency pick
+       that advances its tag, or a hold decision that ignores the peak bucket, fails the
+       model comparison.
 
 Top-level tests
 ---------------

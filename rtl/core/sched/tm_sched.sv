@@ -280,9 +280,11 @@ module tm_sched
       issue_op.kind     = OP_PICK;
       issue_op.channel  = pick_channel;
       issue_op.group    = candidate_group;
-      issue_op.flow     = {candidate_group, low_offer_member[{candidate_group, candidate_slot}]};
-      issue_op.low      = low_offer_valid[{candidate_group, candidate_slot}];
-      issue_op.low_wide = low_offer_wide[{candidate_group, candidate_slot}];
+      if (VARIANT_B) begin
+        issue_op.flow     = {candidate_group, low_offer_member[{candidate_group, candidate_slot}]};
+        issue_op.low      = low_offer_valid[{candidate_group, candidate_slot}];
+        issue_op.low_wide = low_offer_wide[{candidate_group, candidate_slot}];
+      end
     end else if (event_issue) begin
       issue_op.valid    = 1'b1;
       issue_op.kind     = event_head.kind;
@@ -708,11 +710,11 @@ module tm_sched
           remove = 1'b1;
         end
       end
-      OP_RELEASE: insert = status.nonempty && !status.pending;
+      OP_RELEASE: insert = VARIANT_B && status.nonempty && !status.pending;
       default: ;
     endcase
 
-    if (insert && ex_op.kind != OP_RELEASE) next_status.increment = product;
+    if (insert && !(VARIANT_B && ex_op.kind == OP_RELEASE)) next_status.increment = product;
 
     // A set is busy while any of its flows is in its tree or has a pick pending
     counted    = status.pending || status.nonempty;

@@ -2,8 +2,9 @@
 // Each group keeps its waiting low-latency flows in five lists, one per channel set, linked
 // through one RAM in entry order, and every entry takes a stamp from its group's counter.
 // For every channel the older of the heads of its narrow list and the wide list is offered
-// to the engine from registers. A pop reads the next entry and moves the head a cycle later,
-// which no push can disturb, because a pop never empties a list that it advances.
+// to the engine from registers. Updates are registered on entry. A pop reads the next entry
+// and moves the head a cycle later, which no push can disturb, because a pop never empties a
+// list that it advances.
 module tm_sched_low
   import tm_pkg::*;
   import tm_sched_pkg::*;
@@ -36,25 +37,43 @@ module tm_sched_low
   logic [LISTS-1:0][MEMBER_BITS-1:0]      tail;
   logic [NUM_GROUPS-1:0][STAMP_BITS-1:0]  stamp;
 
-  logic [LIST_BITS-1:0] list;
-  entry_t               entry;
-  entry_t               next_entry;
-  logic                 advance;
-  logic [LIST_BITS-1:0] advance_list;
+  logic                   push_q;
+  logic                   pop_q;
+  logic [GROUP_BITS-1:0]  group_q;
+  logic [MEMBER_BITS-1:0] member_q;
+  logic [LIST_BITS-1:0]   list;
+  entry_t                 entry;
+  entry_t                 next_entry;
+  logic                   advance;
+  logic [LIST_BITS-1:0]   advance_list;
 
-  assign list  = LIST_BITS'(group) * LIST_BITS'(SETS_PER_GROUP) + LIST_BITS'(set);
-  assign entry = {member, stamp[group]};
+  // Five sets per group, as a shift and an add so that no multiplier is used
+  always_ff @(posedge clk) begin
+    group_q  <= group;
+    member_q <= member;
+    list     <= (LIST_BITS'(group) << 2) + LIST_BITS'(group) + LIST_BITS'(set);
+    if (rst || clear) begin
+      push_q <= 1'b0;
+      pop_q  <= 1'b0;
+    end else begin
+      push_q <= push;
+      pop_q  <= pop;
+    end
+  end
 
-  // Links
-  tm_sched_ram #(
+  assign entry = {member_q, stamp[group_q]};
+
+  // Links. A push and a pop never meet in one cycle, so the RAM needs no bypass.
+  tm_sdpram #(
     .WIDTH ($bits(entry_t)),
     .DEPTH (CORE_FLOWS)
   ) links (
     .clk     (clk),
-    .wr_en   (push && filled[list]),
-    .wr_addr ({group, tail[list]}),
+    .wr_en   (push_q && filled[list]),
+    .wr_addr ({group_q, tail[list]}),
     .wr_data (entry),
-    .rd_addr ({group, head[list].member}),
+    .rd_en   (1'b1),
+    .rd_addr ({group_q, head[list].member}),
     .rd_data (next_entry)
   );
 
@@ -66,17 +85,17 @@ module tm_sched_low
       stamp   <= '0;
       advance <= 1'b0;
     end else begin
-      advance <= pop && head[list].member != tail[list];
+      advance <= pop_q && head[list].member != tail[list];
 
-      if (push) begin
-        stamp[group] <= stamp[group] + 1'b1;
-        tail[list]   <= member;
+      if (push_q) begin
+        stamp[group_q] <= stamp[group_q] + 1'b1;
+        tail[list]     <= member_q;
         if (!filled[list]) begin
           head[list]   <= entry;
           filled[list] <= 1'b1;
         end
       end
-      if (pop && head[list].member == tail[list]) filled[list] <= 1'b0;
+      if (pop_q && head[list].member == tail[list]) filled[list] <= 1'b0;
 
       if (advance) head[advance_list] <= next_entry;
     end

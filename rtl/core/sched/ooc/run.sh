@@ -15,6 +15,7 @@ define=""
 
 sources="$root/rtl/common/tm_pkg.sv $root/rtl/common/tm_sdpram.sv $root/rtl/core/sched/tm_sched_pkg.sv"
 sources="$sources $root/rtl/core/sched/tm_sched_ram.sv $root/rtl/core/sched/tm_sched_sorter.sv"
+sources="$sources $root/rtl/core/sched/tm_sched_low.sv $root/rtl/core/sched/tm_sched_shaper.sv"
 sources="$sources $root/rtl/core/sched/tm_sched.sv"
 
 yosys -q -l "$out/synth.log" -p "read_slang $define $sources --top $top; \
