@@ -552,7 +552,7 @@ flow is put in the first slot that starts at or after its later ``E``, and at le
 slot after the next slot to be served. A flow whose time lies beyond the wheel is put in
 its last slot and is held again at its release, which costs a 64 kb/s flow about 260
 releases per maximum-size packet. The wheel is served in slot order once ``t`` has passed
-the start of each slot, one release per two cycles, and a release issues only in a cycle in
+the start of each slot, one release per three cycles, and a release issues only in a cycle in
 which no register access, pick or event issues. A held flow is therefore released at most
 two slots (5.7 us) after its time, plus the wait for the releases ahead of it. The slots
 are linked lists through a RAM of ``CORE_FLOWS`` words, with the head of each slot in two

@@ -237,15 +237,15 @@ module tm_sched_shaper
   assign bucket_write = s4.valid && (s4.scrub || (s4.shaped && s4.remove));
   assign bucket_data  = s4_ready;
 
-  // Stage 5: decision
-  logic                held;
-  logic [TAG_BITS-1:0] s5_due;
+  // Stage 5: decision, and the slot that starts at or after the later bucket time
+  logic                 held;
+  logic [SLOT_BITS-1:0] due_slot;
 
   always_ff @(posedge clk) begin
-    s5     <= s4;
-    held   <= s4.insert && s4.shaped
-              && (tag_before(s4.time_of, s4_ready.sustained) || tag_before(s4.time_of, s4_ready.peak));
-    s5_due <= tag_max(s4_ready.sustained, s4_ready.peak);
+    s5       <= s4;
+    held     <= s4.insert && s4.shaped
+                && (tag_before(s4.time_of, s4_ready.sustained) || tag_before(s4.time_of, s4_ready.peak));
+    due_slot <= SLOT_BITS'((tag_max(s4_ready.sustained, s4_ready.peak) + 32'hFFF) >> 12);
     if (rst || clear) s5.valid <= 1'b0;
   end
 
@@ -261,12 +261,15 @@ module tm_sched_shaper
   // at least one slot after the slot to be walked next. An entry takes two cycles to land,
   // and the walk does not take a slot while an entry for it is on its way.
   logic [SLOT_BITS-1:0]  walk_slot;
-  logic [SLOT_BITS-1:0]  due_slot;
-  logic [SLOT_BITS-1:0]  ahead;
+  logic [SLOT_BITS-1:0]  walk_near;
+  logic [SLOT_BITS-1:0]  walk_far;
+  logic [SLOT_BITS-1:0]  below_near;
+  logic [SLOT_BITS-1:0]  beyond_far;
   logic [WHEEL_SLOTS-1:0] slot_filled;
 
-  assign due_slot = SLOT_BITS'((s5_due + 32'hFFF) >> 12);
-  assign ahead    = due_slot - walk_slot;
+  // walk_near and walk_far move with walk_slot, one and 255 slots ahead of it
+  assign below_near = due_slot - walk_near;
+  assign beyond_far = walk_far - due_slot;
 
   logic                       enter;
   logic [WHEEL_BITS-1:0]      enter_slot;
@@ -278,8 +281,8 @@ module tm_sched_shaper
 
   always_ff @(posedge clk) begin
     enter_flow <= s5.flow;
-    if ($signed(ahead) < $signed(SLOT_BITS'(1))) enter_slot <= WHEEL_BITS'(walk_slot + 1);
-    else if ($signed(ahead) > $signed(SLOT_BITS'(WHEEL_SLOTS - 1))) enter_slot <= WHEEL_BITS'(walk_slot + SLOT_BITS'(WHEEL_SLOTS - 1));
+    if (below_near[SLOT_BITS-1]) enter_slot <= WHEEL_BITS'(walk_near);
+    else if (beyond_far[SLOT_BITS-1]) enter_slot <= WHEEL_BITS'(walk_far);
     else enter_slot <= WHEEL_BITS'(due_slot);
 
     link_slot <= enter_slot;
@@ -340,15 +343,18 @@ module tm_sched_shaper
   );
 
   // Walk
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     WALK_SCAN,
     WALK_TAKE,
     WALK_LOAD,
+    WALK_READ,
     WALK_OFFER
   } walk_t;
 
   walk_t walk;
   logic  slot_ready;
+  logic  following_valid;
+  logic [FLOW_INDEX_BITS-1:0] following;
 
   assign take_slot     = WHEEL_BITS'(walk_slot);
   assign slot_ready      = !tag_before(now, {walk_slot, 12'b0})
@@ -360,6 +366,8 @@ module tm_sched_shaper
     if (rst) begin
       walk        <= WALK_SCAN;
       walk_slot   <= '0;
+      walk_near   <= SLOT_BITS'(1);
+      walk_far    <= SLOT_BITS'(WHEEL_SLOTS - 1);
       slot_filled <= '0;
     end else if (clear) begin
       walk        <= WALK_SCAN;
@@ -371,6 +379,8 @@ module tm_sched_shaper
         WALK_SCAN: begin
           if (slot_ready) begin
             walk_slot <= walk_slot + 1'b1;
+            walk_near <= walk_near + 1'b1;
+            walk_far  <= walk_far + 1'b1;
             if (slot_filled[take_slot]) begin
               slot_filled[take_slot] <= 1'b0;
               walk <= WALK_TAKE;
@@ -381,11 +391,16 @@ module tm_sched_shaper
           current <= taken_head;
           walk    <= WALK_LOAD;
         end
-        WALK_LOAD: walk <= WALK_OFFER;
+        WALK_LOAD: walk <= WALK_READ;
+        WALK_READ: begin
+          following_valid <= next_valid;
+          following       <= next_flow;
+          walk            <= WALK_OFFER;
+        end
         default: begin
           if (release_ready) begin
-            current <= next_flow;
-            if (next_valid) walk <= WALK_LOAD;
+            current <= following;
+            if (following_valid) walk <= WALK_LOAD;
             else walk <= WALK_SCAN;
           end
         end

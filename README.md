@@ -14,7 +14,7 @@ the same for every image.
 | Variant | Channels | Groups | Flows per group | State |
 |---|---|---|---|---|
 | A | 32 | 8 of 4 channels | 256 | main path built at full size |
-| B | 16 | 4 of 4 channels | 1,024 | fair queuer builds; low-latency class and shaper not built |
+| B | 16 | 4 of 4 channels | 1,024 | fair queuer, low-latency class and shaper built; unit tests and core synthesis only |
 
 The design is described in doc/ (start with doc/specification.rst). The models are in model/,
 the testbench in tb/, the build flow in the Makefile and flow/, and run records in runs/.
@@ -51,7 +51,7 @@ Met:
 Open:
 
 - Timing closure of variant A at full size has not been shown yet.
-- Variant B's low-latency class and per-flow shaper are not built.
+- Variant B's low-latency class and per-flow shaper are built and match the model in the unit testbench, but no top-level scenario uses them and variant B has not been placed and routed with them.
 - The per-flow queue-delay high-water mark is not built.
 
 ## Known issues
@@ -59,4 +59,5 @@ Open:
 | Item | Reason |
 |---|---|
 | The check across channel sets fails in the mixed long model scenario (5.2 packets in variant A, 7.8 in variant B, against a tolerance of 1) | a set held back on a shared channel carries up to the fixed lag limit D into a change of competition; a per-group limit is proposed and not built |
-| Variant B low-latency class and shaper | not built yet |
+| Variant B low-latency class and shaper are not exercised by the top-level testbench | its scenario generator writes no class or profile, so they are covered by the `tm_sched` unit testbench and the model only |
+| Variant B scheduler out of context below the 120 MHz goal with the new functions | see runs/sched-ooc.md, runs 14 and 15; the 90 MHz target is met out of context |
