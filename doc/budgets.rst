@@ -460,9 +460,10 @@ queue-delay statistic and the growth from the timing work that followed the run.
 path of ``tm_egress`` shrank since then, from 7,382 to 4,671 LUT4 out of context (commit
 66369b8).
 
-The only multiplier is the ``L x iw`` product of the tag engine. The estimate counted 80,
-for the sorters, the engine and the pacers. The sorters compare and never multiply, and
-the pacer adds a fixed rate per visit, so neither needs one.
+The only multiplier of variant A is the ``L x iw`` product of the tag engine, and variant B
+adds two for the shaper's ``L x I``. The estimate counted 80, for the sorters, the engine
+and the pacers. The sorters compare and never multiply, and the pacer adds a fixed rate
+per visit, so neither needs one.
 
 The block RAMs of the second round divide as follows. The shell count is that of the golden
 image, the other units are sized from their tables, and the tag engine is the rest.
@@ -510,8 +511,58 @@ Since that run the tag engine stores ``head x iw`` with every flow, 27 more bits
 so the queue state is 113 bits wide. The scheduler alone now takes 39 block RAMs in
 variant A and 64 in variant B (run 10 of *Scheduler, out-of-context timing*). The synthesis
 of variant A at commit 3dc24ad counts 134 block RAMs in all, and variant B comes to about
-155 (derived from the table above with the scheduler's new count). The low-latency class and the shaper of variant B are not built. The
-plan gives them about 24 block RAMs, which would bring variant B to about 180 of 208.
+155 (derived from the table above with the scheduler's new count).
+
+The low-latency class and the shaper add 29 block RAMs to variant B, one more than the 28
+derived in Variant B functions of *Scheduler*, and bring it to 184 of 208. That is four
+above the 180 of the requirements' estimate and leaves 24 free. Their logic is about 7,000
+LUTs, mostly the profile registers with their two read ports, the heads and offers of the
+low-latency lists and the calendar's slot flags. The figures below are the synthesis of
+commit f46b81d (``make synth-core-b`` and ``make synth-b``) against its parent 479265e.
+The LUT estimate is LUT4 plus two per carry cell, which is how nextpnr counts them.
+
+.. list-table:: Synthesis of variant B with and without the low-latency class and shaper
+   :header-rows: 1
+
+   * - Netlist
+     - LUT4
+     - Carry cells
+     - LUT estimate
+     - Flip-flops
+     - Block RAMs
+     - Multipliers
+   * - core, 479265e
+     - 15,301
+     - 1,495
+     - 18,291
+     - 14,828
+     - 104
+     - 1
+   * - core, f46b81d
+     - 21,518
+     - 1,867
+     - 25,252
+     - 19,006
+     - 133
+     - 3
+   * - whole image, f46b81d
+     - 26,553
+     - 2,814
+     - 32,181
+     - 24,547
+     - 184 of 208
+     - 3 of 156
+   * - requirements' estimate of variant B
+     - 
+     - 
+     - 44,000
+     - 
+     - 180
+     - 
+
+Variant B has not been placed and routed with the new functions. Its second-round routed
+figure was 29,301 LUTs, and the synthesis estimate grew by 6,961, so about 36,000 can be
+expected, well below the 44,000 of the estimate.
 
 A sorter node holds a valid bit, the member number and the 32-bit tag of its winner, 41
 bits in variant A and 43 in variant B. The sorter keeps its leaves in eight RAMs of one

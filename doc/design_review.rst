@@ -151,7 +151,8 @@ Review of the plan
      - An exact count is kept in *Budgets*. The sorter uses five trees per group, one for
        bonded flows and one per channel for single-channel flows.
      - the second routed round of variant B, 149 of 208 block RAMs without the low-latency
-       class and the shaper, which are not built. CI synthesizes variant A only.
+       class and the shaper. With them, the synthesis of variant B at commit f46b81d counts
+       184 of 208. CI synthesizes variant A only.
 
 Review of the fixes
 -------------------

@@ -3,8 +3,8 @@
 // through one RAM in entry order, and every entry takes a stamp from its group's counter.
 // For every channel the older of the heads of its narrow list and the wide list is offered
 // to the engine from registers. Updates are registered on entry. A pop reads the next entry
-// and moves the head a cycle later, which no push can disturb, because a pop never empties a
-// list that it advances.
+// and moves the head two cycles later, which no push can disturb, because a pop never
+// empties a list that it advances.
 module tm_sched_low
   import tm_pkg::*;
   import tm_sched_pkg::*;
@@ -46,6 +46,9 @@ module tm_sched_low
   entry_t                 next_entry;
   logic                   advance;
   logic [LIST_BITS-1:0]   advance_list;
+  logic                   advance_q;
+  logic [LIST_BITS-1:0]   advance_list_q;
+  entry_t                 next_entry_q;
 
   // Five sets per group, as a shift and an add so that no multiplier is used
   always_ff @(posedge clk) begin
@@ -79,12 +82,16 @@ module tm_sched_low
 
   // Lists
   always_ff @(posedge clk) begin
-    advance_list <= list;
+    advance_list   <= list;
+    advance_list_q <= advance_list;
+    next_entry_q   <= next_entry;
     if (rst || clear) begin
-      filled  <= '0;
-      stamp   <= '0;
-      advance <= 1'b0;
+      filled    <= '0;
+      stamp     <= '0;
+      advance   <= 1'b0;
+      advance_q <= 1'b0;
     end else begin
+      advance_q <= advance;
       advance <= pop_q && head[list].member != tail[list];
 
       if (push_q) begin
@@ -97,7 +104,7 @@ module tm_sched_low
       end
       if (pop_q && head[list].member == tail[list]) filled[list] <= 1'b0;
 
-      if (advance) head[advance_list] <= next_entry;
+      if (advance_q) head[advance_list_q] <= next_entry_q;
     end
   end
 
