@@ -609,8 +609,11 @@ Rates and sizes
 Trace in variant B
 ~~~~~~~~~~~~~~~~~~
 
-Every line of a variant B trace ends in ``@t``, the time of the operation. A configuration
-line carries the class and profile as well, and two kinds of line are added.
+An operation line of a variant B trace can end in ``@t``, the time of the operation, which
+the engine records with every operation. The model needs it for every check and pick of a
+shaped flow and rejects a trace that lacks it there. The unit testbench writes it on every
+line. The top-level testbench writes none, because its scenarios set no profile. A
+configuration line carries the class and profile as well, and two kinds of line are added.
 
 .. list-table::
    :header-rows: 1

@@ -131,8 +131,9 @@ Unit tests
        the release of a shaped flow on time.
      - run at 3dc24ad, pass. Three seeds per variant, about 20,000 operations each in
        variant A and 12,000 in variant B, every trace matching the model. With the
-       variant B functions (commit 327a378): pass, 17,000 to 19,700 operations per variant
-       B trace with 100 to 107 releases and about 500 low-latency picks. A stamp order
+       variant B functions (commit f4d27a0): pass, 15,700 to 19,350 operations per variant
+       B trace with 407 to 611 low-latency picks, 178 to 221 picks of shaped flows and 90
+       to 112 releases, the latest 422 cycles after its due time. A stamp order
        inverted in the low-latency order fails the directed case, and a low-latency pick
        that advances its tag, or a hold decision that ignores the peak bucket, fails the
        model comparison.

@@ -38,8 +38,8 @@ functions section of the Scheduler chapter gives them. The model keeps each grou
 flows in entry order and serves the oldest one whose set holds the channel before the trees,
 without moving a clock or the flow's tag. Each shaped flow has the theoretical times of its two
 buckets, and a flow that starts waiting while they do not cover its head packet is held until an
-`E` line releases it. Variant B lines end in `@t`, the engine time, and the configuration line
-has two more fields. `Y` lines give the profiles. Two checks stand apart from the pick rule: a
+`E` line releases it. Variant B lines can end in `@t`, the engine time, which a shaped flow needs,
+and the configuration line has two more fields. `Y` lines give the profiles. Two checks stand apart from the pick rule: a
 pick of the fair queuer while a low-latency flow waits for the channel, and a pick of a shaped
 flow before its buckets cover the packet, are both errors. `unfair="low-last"` and
 `unfair="unshaped"` (in the Python interface only) break the rules so that the tests can show

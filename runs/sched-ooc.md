@@ -132,6 +132,64 @@ The maximum frequency in MHz for each seed is given below.
 | 2 | 93.11 | 96.98 | 105.69 | 99.33 | 111.87 | 108.74 |
 | 3 | 95.30 | 95.33 | 88.20 | 109.81 | 115.81 | 114.08 |
 
+## Runs 14 to 17: variant B with the low-latency class and the shaper
+
+Runs 14 to 17 are variant B only, on seeds 1 and 2, with `tm_sched_low` and `tm_sched_shaper`
+in the unit (the script now reads both). Run 13 of B was 112.02 and 108.74 MHz on these seeds.
+Each run moved the worst path into a part of the new logic, and the next run took it out.
+
+Run 14 is commit 327a378 with the list index of the low-latency order written as a shift and an
+add, because the synthesis of the core had put its `group * 5` on a multiplier. It ended on both
+seeds in the low-latency order. The list index of an update was formed from the shaper's output
+registers, through a 20-way select of the list's tail, into the link RAM's address and the
+bypass compare of `tm_sched_ram`. We registered the update and the index on entry and used a
+plain RAM for the links, because a push and a pop never meet.
+
+```
+Info:   clk-to-q  0.40  0.40 Source variant_b.shaper.s5_TRELLIS_FF_Q_7.Q    (run 14, seed 1)
+Info:                          Sink variant_b.order.filled_TRELLIS_FF_Q_14.DI
+Info: 2.48 ns logic, 7.18 ns routing
+```
+
+Run 15 ended in the calendar. On seed 1 the later bucket time went through the slot rounding,
+the distance to the walk and its compare into the entry slot, three carry chains in a row. On
+seed 2 the slot link RAM drove the walk's next state under the engine's release handshake. The
+due slot is now registered with the hold decision and clamped against walk+1 and walk+255 kept
+in registers, and the walk reads the next link into a register before it offers the release.
+
+```
+Info:   clk-to-q  0.40  0.40 Source variant_b.shaper.s5_due_TRELLIS_FF_Q.Q  (run 15, seed 1)
+Info:                          Sink variant_b.shaper.enter_slot_TRELLIS_FF_Q.DI
+Info: 4.20 ns logic, 4.94 ns routing
+Info:   clk-to-q  4.26  4.26 Source variant_b.shaper.slot_links.memory.mem.0.3.DOB0   (seed 2)
+Info:                          Sink variant_b.shaper.walk_TRELLIS_FF_Q.DI
+```
+
+Run 16 ended on seed 2 on the low-latency link RAM output into the head registers, and the next
+entry is now registered before the head moves. Its seed 1 was still placing after 22 minutes on
+a netlist that run 17 replaced, and it was stopped. In run 17 the worst path of seed 2 is the
+issue control of the engine (the hold counters through the pick issue into the enable of the
+event buffer), which is one of the causes listed below and not part of the new logic.
+
+```
+Info:   clk-to-q  0.40  0.40 Source hold_TRELLIS_FF_Q_6.Q                   (run 17, seed 2)
+Info:                          Sink event_buffer[0]_TRELLIS_FF_Q_50.CE
+Info: 2.19 ns logic, 6.95 ns routing
+```
+
+| Run | Commit | Seed 1 | Seed 2 | LUTs | Block RAMs | Multipliers |
+|---|---|---|---|---|---|---|
+| 13 | 62422d3 | 112.02 | 108.74 | 12,896 | 64 | 1 |
+| 14 | 327a378, index without multiplier | 103.51 | 95.62 | 20,436 | 93 | 3 |
+| 15 | f46b81d | 109.43 | 106.30 | 20,403 | 93 | 3 |
+| 16 | 4aba381 | stopped | 112.03 | 20,343 | 93 | 3 |
+| 17 | f4d27a0 | SEED1 | 109.34 | LUTS17 | 93 | 3 |
+
+The functions cost about 7,500 LUTs and 29 block RAMs of the unit. Variant B stays above the
+90 MHz of `sched_clk` on both seeds and below the 120 MHz goal, as it was before. Seed 3 was not
+run, and variant A was not placed again, because its logic is unchanged (its unit traces are
+byte-identical to the parent's on the parent's testbench and its core has the same flip-flops).
+
 ## Results
 
 | Run | Unit | Fmax (MHz) | LUTs | FFs | Block RAMs | Multipliers |
