@@ -183,7 +183,7 @@ Info: 2.19 ns logic, 6.95 ns routing
 | 14 | 327a378, index without multiplier | 103.51 | 95.62 | 20,436 | 93 | 3 |
 | 15 | f46b81d | 109.43 | 106.30 | 20,403 | 93 | 3 |
 | 16 | 4aba381 | stopped | 112.03 | 20,343 | 93 | 3 |
-| 17 | f4d27a0 | SEED1 | 109.34 | LUTS17 | 93 | 3 |
+| 17 | f4d27a0 | not finished | 109.34 | 20,288 | 93 | 3 |
 
 The functions cost about 7,500 LUTs and 29 block RAMs of the unit. Variant B stays above the
 90 MHz of `sched_clk` on both seeds and below the 120 MHz goal, as it was before. Seed 3 was not
