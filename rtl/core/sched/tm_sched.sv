@@ -44,9 +44,10 @@ module tm_sched
   output logic                    trace_valid,
   output sched_trace_t            trace_data
 );
-  // An operation issued in cycle t has written its root by the end of cycle t + 9 + MEMBER_BITS.
-  // A pick issues at the earliest two cycles after its hold runs out and reads the roots one
-  // cycle later, so 7 + MEMBER_BITS would do; the count keeps one cycle in hand.
+  // An operation issued in cycle t has written its root by the end of cycle t + 9 + MEMBER_BITS,
+  // plus the shaper's cycles in variant B. A pick issues at the earliest two cycles after its
+  // hold runs out and reads the roots one cycle later, so 7 + MEMBER_BITS would do; the count
+  // keeps one cycle in hand.
   localparam int HOLD_CYCLES = 8 + MEMBER_BITS + SHAPER_DELAY;
   localparam int HOLD_BITS   = $clog2(HOLD_CYCLES + 1);
   localparam int BUSY_BITS   = MEMBER_BITS + 1;
