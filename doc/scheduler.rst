@@ -443,9 +443,9 @@ Variant B functions
 -------------------
 
 Variant B adds a low-latency class, served in strict priority ahead of the fair queuer, and
-a shaper that holds every flow to a sustained and a peak rate. Both work on the flows of
-the tag engine and use its operations, so the model checks them with the same trace. The
-class and the shaping profile of a flow are part of its flow configuration in the core
+a shaper that holds each flow with a profile to a sustained and a peak rate. Both work on
+the flows of the tag engine and use its operations, so the model checks them with the same
+trace. The class and the shaping profile of a flow are part of its flow configuration in the core
 (``low`` and ``profile``, see *Register port*), because no event carries them. The
 ``class`` field of the shell's flow table is not read by the core, and software must write
 both places to agree.
