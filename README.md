@@ -60,4 +60,5 @@ Open:
 |---|---|
 | The check across channel sets fails in the mixed long model scenario (5.2 packets in variant A, 7.8 in variant B, against a tolerance of 1) | a set held back on a shared channel carries up to the fixed lag limit D into a change of competition; a per-group limit is proposed and not built |
 | Variant B low-latency class and shaper are not exercised by the top-level testbench | its scenario generator writes no class or profile, so they are covered by the `tm_sched` unit testbench and the model only |
-| Variant B scheduler out of context below the 120 MHz goal with the new functions | see runs/sched-ooc.md, runs 14 and 15; the 90 MHz target is met out of context |
+| Variant B scheduler out of context below the 120 MHz goal (105.67 and 109.34 MHz on seeds 3 and 2 with the new functions) | the worst paths are back in the engine's issue control and a sorter root; seed 1 did not finish placing (runs/sched-ooc.md, runs 14 to 17) |
+| `tb/run_tests.py --variant B` builds variant A's RTL | it passes no `TM_VARIANT_B` define, so the smoke scenario of variant B fails its model check (flow 300 picked on channel 7) at this commit and at its parent; no top-level run has checked variant B |

@@ -169,7 +169,10 @@ Run 16 ended on seed 2 on the low-latency link RAM output into the head register
 entry is now registered before the head moves. Its seed 1 was still placing after 22 minutes on
 a netlist that run 17 replaced, and it was stopped. In run 17 the worst path of seed 2 is the
 issue control of the engine (the hold counters through the pick issue into the enable of the
-event buffer), which is one of the causes listed below and not part of the new logic.
+event buffer), and on seed 3 a sorter root taken from the last tree level. Both are among the
+causes listed below and neither is part of the new logic. Seed 1 of run 17 was stopped after 40
+minutes in the placer, like seed 1 of run 16, so the static placer struggles with this netlist
+on that seed.
 
 ```
 Info:   clk-to-q  0.40  0.40 Source hold_TRELLIS_FF_Q_6.Q                   (run 17, seed 2)
@@ -177,17 +180,17 @@ Info:                          Sink event_buffer[0]_TRELLIS_FF_Q_50.CE
 Info: 2.19 ns logic, 6.95 ns routing
 ```
 
-| Run | Commit | Seed 1 | Seed 2 | LUTs | Block RAMs | Multipliers |
-|---|---|---|---|---|---|---|
-| 13 | 62422d3 | 112.02 | 108.74 | 12,896 | 64 | 1 |
-| 14 | 327a378, index without multiplier | 103.51 | 95.62 | 20,436 | 93 | 3 |
-| 15 | f46b81d | 109.43 | 106.30 | 20,403 | 93 | 3 |
-| 16 | 4aba381 | stopped | 112.03 | 20,343 | 93 | 3 |
-| 17 | f4d27a0 | not finished | 109.34 | 20,288 | 93 | 3 |
+| Run | Commit | Seed 1 | Seed 2 | Seed 3 | LUTs | Block RAMs | Multipliers |
+|---|---|---|---|---|---|---|---|
+| 13 | 62422d3 | 112.02 | 108.74 | 114.08 | 12,896 | 64 | 1 |
+| 14 | 327a378, index without multiplier | 103.51 | 95.62 | | 20,436 | 93 | 3 |
+| 15 | f46b81d | 109.43 | 106.30 | | 20,403 | 93 | 3 |
+| 16 | 4aba381 | stopped | 112.03 | | 20,343 | 93 | 3 |
+| 17 | f4d27a0 | stopped | 109.34 | 105.67 | 20,288 | 93 | 3 |
 
-The functions cost about 7,500 LUTs and 29 block RAMs of the unit. Variant B stays above the
-90 MHz of `sched_clk` on both seeds and below the 120 MHz goal, as it was before. Seed 3 was not
-run, and variant A was not placed again, because its logic is unchanged (its unit traces are
+The functions cost about 7,400 LUTs and 29 block RAMs of the unit. With them variant B reaches
+105.67 and 109.34 MHz on seeds 3 and 2, against 108.74 to 114.08 MHz at run 13, so it stays
+above the 90 MHz of `sched_clk` and below the 120 MHz goal, as it was before. Variant A was not placed again, because its logic is unchanged (its unit traces are
 byte-identical to the parent's on the parent's testbench and its core has the same flip-flops).
 
 ## Results
