@@ -36,6 +36,15 @@ Models and protocol models
        reference across tag wraps under both lag rules, checks the lift of an idle set, the
        realign rule and its window, and shows that a corrupted trace is caught.
      - run at 889dbe0, pass (84 tests with the long model runs)
+   * - variant B functions, ``model/tests/test_variant_b.py``
+     - The low-latency order (ahead of the trees, oldest entry first across the narrow
+       and the wide list, no clock or tag moved), the shaper (sustained rate of a greedy
+       flow within its bucket over every window, the peak spacing after a pause, a held
+       flow keeping its tag, an early release held again, buckets across a time wrap) and
+       the variant B trace lines. The low-latency check fails on the low-last rule and the
+       bucket check on the unshaped rule.
+     - run at a3bf6b4, pass (16 tests). The long fairness runs do not include either
+       function.
    * - long model runs, ``model/tests/test_longrun.py``
      - Generated runs of both variants. Two backlogged flows of one group with the same
        channel set never differ in normalized service by more than one maximum-size packet
@@ -120,10 +129,19 @@ Unit tests
        set clock, wide clock raised by a pick one and two cycles ahead, weights, adjacent
        groups, clear with held requests, forwarding one, two and three operations apart)
        and random traffic, every trace checked by the model. Every cycle it checks that
-       each set's effective clock is ``C + O`` and at most ``D`` behind ``V``.
+       each set's effective clock is ``C + O`` and at most ``D`` behind ``V``. In variant B
+       the random flows include low-latency and shaped flows, the profiles are written and
+       read back, and two directed cases check the low-latency order and the release of a
+       shaped flow on time.
      - run at 889dbe0, pass. Three seeds per variant, about 20,000 operations each in
        variant A and 12,000 in variant B, every trace matching the model. The traces fail
        ``check-ops --lag-rule fixed``, and the planted faults of that commit are caught.
+       With the variant B functions and without the realign rule (commit f4d27a0): pass,
+       15,700 to 19,350 operations per variant B trace with 407 to 611 low-latency picks,
+       178 to 221 picks of shaped flows and 90 to 112 releases, the latest 422 cycles after
+       its due time. A stamp order inverted in the low-latency order fails the directed
+       case, and a low-latency pick that advances its tag, or a hold decision that ignores
+       the peak bucket, fails the model comparison.
    * - ``tests/unit/stats/run.sh``
      - ``tm_stats_delay`` and ``tm_stats`` in both variants. Packets of four channels
        interleaved word by word on the read stream, delays up to the full 32 bits and
