@@ -4,6 +4,7 @@ module modulator_model
 #(
   parameter int  CHANNELS = 32,
   parameter int  FLOWS = 4096,
+  parameter int  FLOWS_PER_GROUP = 256,
   parameter real SAMPLE_DELAY_NS = 1.0,
   parameter int  ORDER_SPAN = 256
 ) (
@@ -52,7 +53,6 @@ module modulator_model
   bit  flow_known     [0:FLOWS-1];
   bit  flow_bonded    [0:FLOWS-1];
   int  flow_slot      [0:FLOWS-1];
-  int  flows_per_group = 256;
 
   task automatic set_channel(input int channel, input bit enable, input int window,
                              input real bits_per_second);
@@ -239,7 +239,7 @@ module modulator_model
       fail($sformatf("channel %0d: frame %08x of unconfigured flow %0d", packet_channel, id, flow));
       return;
     end
-    if (packet_channel / 4 != flow / flows_per_group)
+    if (packet_channel / 4 != flow / FLOWS_PER_GROUP)
       fail($sformatf("flow %0d left on channel %0d outside its group", flow, packet_channel));
     else if (!flow_bonded[flow] && packet_channel % 4 != flow_slot[flow])
       fail($sformatf("single-channel flow %0d left on channel %0d", flow, packet_channel));

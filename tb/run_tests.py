@@ -32,7 +32,11 @@ def rtl_files():
     return packages + modules + sorted((ROOT / "sim" / "ecp5").glob("*.v"))
 
 
-def build(stub, jobs, coverage=False):
+def variant_defines(variant):
+    return ["-DTM_VARIANT_B"] if variant == "B" else []
+
+
+def build(stub, jobs, coverage=False, variant="A"):
     name = "stub" if stub else ("coverage" if coverage else "verilator")
     out = BUILD / name
     out.mkdir(parents=True, exist_ok=True)
@@ -46,7 +50,7 @@ def build(stub, jobs, coverage=False):
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "tb_top", "-Itb", "-Irtl/common", "--Mdir", str(out / "obj"),
                "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",
-               "--x-assign", "unique", "--x-initial", "unique"]
+               "--x-assign", "unique", "--x-initial", "unique"] + variant_defines(variant)
     if coverage:
         command += ["--coverage-line"]
     command += [str(ROOT / "tb" / "tb.vlt")]
@@ -62,14 +66,14 @@ def build(stub, jobs, coverage=False):
     return out / "obj" / "tb_top"
 
 
-def build_icarus(jobs):
+def build_icarus(jobs, variant="A"):
     out = BUILD / "icarus"
     out.mkdir(parents=True, exist_ok=True)
     if not (ROOT / "rtl" / "top" / "tm_top.sv").exists():
         print("rtl/top/tm_top.sv does not exist")
         return None
     command = ["iverilog", "-g2012", "-DTB_SMALL_MEMORY", "-Itb", "-Irtl/common", "-s", "tb_top",
-               "-o", str(out / "tb_top.vvp")]
+               "-o", str(out / "tb_top.vvp")] + variant_defines(variant)
     command += [str(f) for f in rtl_files()] + [str(ROOT / f) for f in TB_FILES]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (out / "build.log").write_text(result.stdout + result.stderr)
@@ -195,7 +199,7 @@ def main():
     parser.add_argument("--set", default="ci", help="test set: ci, long or self")
     parser.add_argument("--only", nargs="*", help="run only these tests")
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
-    parser.add_argument("--variant", default="A")
+    parser.add_argument("--variant", default="A", choices=["A", "B"])
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--binary", help="use this simulator binary and build nothing")
     parser.add_argument("--simulator", default="verilator", choices=["verilator", "icarus"])
@@ -203,9 +207,13 @@ def main():
     parser.add_argument("--build-dir", help="build and run here instead of build/tb")
     options = parser.parse_args()
 
+    # Variant B builds and runs in a folder of its own, so neither variant's binary or logs
+    # can be taken for the other's
     global BUILD
     if options.build_dir:
         BUILD = Path(options.build_dir).resolve()
+    elif options.variant == "B":
+        BUILD = ROOT / "build" / "tb_b"
 
     stub = options.set == "self"
     folder = CASES / "self" if stub else CASES
@@ -230,7 +238,8 @@ def main():
     if options.binary:
         binary = Path(options.binary).resolve()
     elif not options.no_build:
-        binary = build_icarus(options.jobs) if icarus else build(stub, options.jobs, options.coverage)
+        binary = (build_icarus(options.jobs, options.variant) if icarus
+                  else build(stub, options.jobs, options.coverage, options.variant))
     if binary is None or not Path(binary).exists():
         print(f"0 passed, {len(paths)} failed")
         return 1

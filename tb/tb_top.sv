@@ -106,7 +106,7 @@ module tb_top;
     .cas_n(sdram_b_cas_n), .we_n(sdram_b_we_n), .ba(sdram_b_ba), .addr(sdram_b_addr),
     .dqm(sdram_b_dqm), .dq(sdram_b_dq));
 
-  modulator_model #(.CHANNELS(tm_pkg::NUM_CHANNELS)) u_mod (
+  modulator_model #(.CHANNELS(tm_pkg::NUM_CHANNELS), .FLOWS_PER_GROUP(tm_pkg::FLOWS_PER_GROUP)) u_mod (
     .link_clk(egress_clk), .link_data(egress_data),
     .credit_clk(credit_clk), .credit_data(credit_data));
 
