@@ -43,7 +43,9 @@ Models and protocol models
        flow keeping its tag, an early release held again, buckets across a time wrap) and
        the variant B trace lines. The low-latency check fails on the low-last rule and the
        bucket check on the unshaped rule.
-     - run at a3bf6b4, pass (16 tests). The long fairness runs do not include either
+     - run at a3bf6b4, pass (16 tests), and at 30cc6ba with the realign rule, pass (107
+       tests of the whole model, with the cases ``low_latency_lift`` and
+       ``low_latency_lift_missing``). The long fairness runs do not include either
        function.
    * - long model runs, ``model/tests/test_longrun.py``
      - Generated runs of both variants. Two backlogged flows of one group with the same
@@ -142,6 +144,12 @@ Unit tests
        its due time. A stamp order inverted in the low-latency order fails the directed
        case, and a low-latency pick that advances its tag, or a hold decision that ignores
        the peak bucket, fails the model comparison.
+       With both at 30cc6ba: pass, three seeds per variant. Variant A gives 20,744 to 22,154
+       operations per trace, and on the testbench of 9badac9 its traces are byte for byte
+       those of the RTL of 9badac9. Variant B gives 13,322 to 16,274 operations with 69 to
+       141 releases, the latest 7,952 time units after its due time. With the lift of a
+       low-latency pick of a flow's last packet taken out of the RTL, seed 1 of variant B
+       fails the model comparison.
    * - ``tests/unit/stats/run.sh``
      - ``tm_stats_delay`` and ``tm_stats`` in both variants. Packets of four channels
        interleaved word by word on the read stream, delays up to the full 32 bits and
@@ -282,6 +290,21 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        matching the model under the realign rule. Worst arrival to eligible 437 ns, worst
        out of sequence at the RF 486 us. Earlier runs: 17 of 17 at 3dc24ad, 20 of 20 with
        the RTL of c7ac0ac, 19 of 19 at db6037e.
+       At 30cc6ba, 22 of 22 pass, and the traces of ``smoke``, ``mixed_bonded``,
+       ``narrow_wide`` and ``reset_sched`` are byte for byte those of 9badac9.
+   * - CI set on variant B (``python3 tb/run_tests.py --variant B``)
+     - The same 22 scenarios built with ``TM_VARIANT_B``, outside CI. No scenario sets a
+       class or a profile.
+     - run at 237bd43, 14 of 22 pass, ``smoke`` among them with every pick matching the
+       model. ``mixed_bonded``, ``narrow_wide``, ``order_bonded_short`` and
+       ``sequence_order`` send every packet to flows whose group in variant B (1,024 flows
+       per group) lies on channels that the scenario does not enable, so nothing leaves.
+       These scenarios are written for variant A. ``reset_sched`` fails its model check
+       because the flow configuration written after the reset is lost in the longer sweep
+       of variant B (4,096 cycles) and flow 1 is announced with an inverse weight of 0 (the
+       open item under Tag engine in *Scheduler*). ``latency_load``, ``link_loss`` and
+       ``modulator_restart`` fail (time limit, 0 Mb/s on channel 0 after its last link
+       loss, 7 frames of flow 1 never leave), and their cause has not been found.
    * - ``stale_dispatch``, ``restart_in_window``, in the CI set
      - ``sys_clk`` resets while every group picks, and a modulator restart while a
        channel's count lies within one window of 0, the two counterexamples of the
@@ -385,6 +408,15 @@ Implementation checks
        boundary, and packed for the device.
      - run at 3dc24ad, pass. 26,023 LUT4, 2,899 carry cells, 273 LUT RAM cells, 24,532
        flip-flops, 134 block RAMs and 1 multiplier before placement.
+   * - synthesis of variant B (``make synth-b``)
+     - Variant B synthesized as shell and core and joined, with its block RAM count.
+     - run at 30cc6ba, pass. 27,757 LUT4, 3,086 carry cells, 270 LUT RAM cells, 25,485
+       flip-flops, 192 of 208 block RAMs and 3 multipliers before placement. Variant A at
+       the same commit has 27,106 LUT4, 3,197 carry cells, 304 LUT RAM cells, 27,154
+       flip-flops, 138 block RAMs and 1 multiplier. Its core has the flip-flops, block RAMs
+       and multiplier of the core of 9badac9 (21,277, 87 and 1), and 21,786 LUT4 and 2,256
+       carry cells against 21,826 and 2,242, because the mapping of the changed source of
+       ``tm_sched`` differs while its logic in variant A does not.
    * - constraint check (``tools/check_constraints.py``)
      - Every clock target and every port's pin and I/O standard against the pin plan and
        the clocks of the specification.

@@ -66,4 +66,5 @@ Open:
 | The `slow_oscillator` scenario fails: with the board oscillator 20 ppm slow, every packet leaves with wrong bytes from about 600 us on (also at commit 479265e) | cause not found; the scenario is in the set `open` (`python3 tb/run_tests.py --set open`), outside CI |
 | Variant B low-latency class and shaper are not exercised by the top-level testbench | its scenario generator writes no class or profile, so they are covered by the `tm_sched` unit testbench and the model only |
 | Variant B scheduler out of context below the 120 MHz goal (105.67 and 109.34 MHz on seeds 3 and 2 with the new functions, before the realign rule was merged with them) | the worst paths are back in the engine's issue control and a sorter root; seed 1 did not finish placing; the unit with both has not been placed (runs/sched-ooc.md, runs 16 to 19) |
-| `tb/run_tests.py --variant B` builds variant A's RTL | it passes no `TM_VARIANT_B` define, so the smoke scenario of variant B fails its model check (flow 300 picked on channel 7); no top-level run has checked variant B |
+| The top-level CI set fails 8 of 22 scenarios on variant B (`python3 tb/run_tests.py --variant B`, outside CI); `smoke` passes | four scenarios enable only channels that their flows' groups do not use in variant B; `reset_sched` loses the configuration writes in the longer sweep of variant B and schedules flow 1 with an inverse weight of 0; `latency_load`, `link_loss` and `modulator_restart` fail for causes not yet found (doc/verification.rst, Top-level tests) |
+| A shaped flow held long below its share can fall more than half the tag range behind its set clock, where the signed compare turns round | a release keeps the tag, and the lag limit D bounds set clocks only; starting a released flow at its set clock when its tag lies behind would remove it (doc/scheduler.rst, Shaper) |
