@@ -44,10 +44,11 @@ module tm_sched
   output logic                    trace_valid,
   output sched_trace_t            trace_data
 );
-  // An operation issued in cycle t has written its root by the end of cycle t + 9 + MEMBER_BITS.
-  // A pick issues at the earliest two cycles after its hold runs out and reads the roots one
-  // cycle later, so 7 + MEMBER_BITS would do; the count keeps one cycle in hand.
-  localparam int HOLD_CYCLES = 8 + MEMBER_BITS;
+  // An operation issued in cycle t has written its root by the end of cycle t + 9 + MEMBER_BITS,
+  // plus the shaper's cycles in variant B. A pick issues at the earliest two cycles after its
+  // hold runs out and reads the roots one cycle later, so 7 + MEMBER_BITS would do; the count
+  // keeps one cycle in hand.
+  localparam int HOLD_CYCLES = 8 + MEMBER_BITS + SHAPER_DELAY;
   localparam int HOLD_BITS   = $clog2(HOLD_CYCLES + 1);
   localparam int BUSY_BITS   = MEMBER_BITS + 1;
   // Operations wait this long after a configuration write, so settings are never forwarded
@@ -65,6 +66,8 @@ module tm_sched
     logic [LEN_BITS-1:0]        len;
     logic [COUNT_BITS-1:0]      aux;
     flow_config_t               settings;
+    logic                       low;
+    logic                       low_wide;
   } op_t;
 
   typedef struct packed {
@@ -144,7 +147,7 @@ module tm_sched
     if (sreg_own) begin
       sreg_pending_write <= sreg_write;
       sreg_pending_flow     <= sreg_addr[FLOW_INDEX_BITS-1:0];
-      sreg_pending_settings <= {sreg_wdata[15:0], sreg_wdata[18], sreg_wdata[17:16]};
+      sreg_pending_settings <= config_from_word(sreg_wdata);
     end
 
     if (rst) begin
@@ -170,6 +173,9 @@ module tm_sched
   logic [GROUP_BITS-1:0]                 candidate_group;
   logic [1:0]                            candidate_slot;
   logic [CHANNEL_BITS-1:0]               pick_channel;
+  logic [NUM_CHANNELS-1:0]               low_offer_valid;
+  logic [NUM_CHANNELS-1:0]               low_offer_wide;
+  logic [NUM_CHANNELS-1:0][MEMBER_BITS-1:0] low_offer_member;
 
   assign pick_req_ready = !busy && !head_clear;
 
@@ -233,6 +239,9 @@ module tm_sched
   logic pick_issue;
   logic event_take;
   logic event_issue;
+  logic release_valid;
+  logic release_issue;
+  logic [FLOW_INDEX_BITS-1:0] release_flow;
   logic clear_ready;
   logic clear_start;
   logic answer;
@@ -265,6 +274,7 @@ module tm_sched
   assign clear_start = clear_ready && request == '0;
   assign answer      = clear_ready && request != '0;
   assign event_pop   = event_take || clear_start;
+  assign release_issue = !sreg_issue && !pick_issue && !event_take && normal && !head_clear && release_valid;
   assign event_issue = event_take && {1'b0, event_head.flow} < 13'(CORE_FLOWS)
                     && (event_head.kind == EV_ARRIVAL || event_head.kind == EV_REPLY
                         || event_head.kind == EV_ANNOUNCE);
@@ -279,10 +289,15 @@ module tm_sched
       issue_op.group    = sreg_pending_flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
       issue_op.settings = sreg_pending_settings;
     end else if (pick_issue) begin
-      issue_op.valid   = 1'b1;
-      issue_op.kind    = OP_PICK;
-      issue_op.channel = pick_channel;
-      issue_op.group   = candidate_group;
+      issue_op.valid    = 1'b1;
+      issue_op.kind     = OP_PICK;
+      issue_op.channel  = pick_channel;
+      issue_op.group    = candidate_group;
+      if (VARIANT_B) begin
+        issue_op.flow     = {candidate_group, low_offer_member[{candidate_group, candidate_slot}]};
+        issue_op.low      = low_offer_valid[{candidate_group, candidate_slot}];
+        issue_op.low_wide = low_offer_wide[{candidate_group, candidate_slot}];
+      end
     end else if (event_issue) begin
       issue_op.valid    = 1'b1;
       issue_op.kind     = event_head.kind;
@@ -291,6 +306,12 @@ module tm_sched
       issue_op.group    = event_head.flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
       issue_op.len      = event_head.len;
       issue_op.aux      = event_head.aux;
+    end else if (release_issue) begin
+      issue_op.valid    = 1'b1;
+      issue_op.kind     = OP_RELEASE;
+      issue_op.has_flow = 1'b1;
+      issue_op.flow     = release_flow;
+      issue_op.group    = release_flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
     end
   end
 
@@ -420,6 +441,13 @@ module tm_sched
     p3_wide.key     <= p2_wide.key + p2_wide_offset;
     p3_narrow_start <= p2_narrow.key;
     p3_wide_start   <= p2_wide.key;
+    // A low-latency pick stands in for the root of its flow's set, so stage 4 takes it
+    if (p2_op.low) begin
+      p3_narrow.valid  <= !p2_op.low_wide;
+      p3_narrow.member <= p2_op.flow[MEMBER_BITS-1:0];
+      p3_wide.valid    <= p2_op.low_wide;
+      p3_wide.member   <= p2_op.flow[MEMBER_BITS-1:0];
+    end
     if (rst) p3_op.valid <= 1'b0;
   end
 
@@ -461,6 +489,7 @@ module tm_sched
     rd_pick.set   <= p4_narrow_wins ? {1'b0, p4_op.channel[1:0]} : 3'(WIDE_SET);
     rd_pick.start <= p4_narrow_wins ? p4_narrow_start : p4_wide_start;
     rd_pick.key   <= p4_narrow_wins ? p4_narrow.key : p4_wide.key;
+    if (p4_op.low) rd_pick.found <= 1'b0;
     if (rst) rd_op.valid <= 1'b0;
   end
 
@@ -725,9 +754,9 @@ module tm_sched
         insert   = 1'b1;
       end
       OP_PICK: begin
-        if (ex_pick.found) begin
+        if (ex_pick.found || ex_op.low) begin
           write_queue = 1'b1;
-          next_status.tag      = finish_tag;
+          if (!ex_op.low) next_status.tag = finish_tag;
           next_status.count    = status.count - 1'b1;
           next_status.nonempty = status.count != COUNT_BITS'(1);
           next_status.pending  = 1'b1;
@@ -735,10 +764,11 @@ module tm_sched
           remove = 1'b1;
         end
       end
+      OP_RELEASE: insert = VARIANT_B && status.nonempty && !status.pending;
       default: ;
     endcase
 
-    if (insert) next_status.increment = product;
+    if (insert && !(VARIANT_B && ex_op.kind == OP_RELEASE)) next_status.increment = product;
 
     // A set is busy while any of its flows is in its tree or has a pick pending
     counted    = status.pending || status.nonempty;
@@ -783,6 +813,7 @@ module tm_sched
   logic                 wb_remove;
   logic                 wb_queue_write;
   logic                 wb_activate;
+  logic                 wb_low_last;
   logic                 wb_quiet_set;
   clock_row_t           wb_clocks;
   logic [TAG_BITS-1:0]  wb_flow_vclock;
@@ -804,6 +835,7 @@ module tm_sched
     wb_pick_clock     <= (dt_op.set == 3'(WIDE_SET)) ? pick_clocks[WIDE_SET] : ex_pick_clock;
     wb_pick_vclock    <= ex_pick_vclock;
     wb_activate       <= activate;
+    wb_low_last       <= VARIANT_B && ex_op.kind == OP_PICK && ex_op.low && ex_last;
     wb_quiet_set      <= flow_busy == BUSY_BITS'(counted);
     wb_clocks         <= ex_group_forward ? wb_pick_clocks : ex_clocks;
     wb_flow_vclock    <= ex_group_forward ? wb_pick_vclock : ex_vclock;
@@ -811,9 +843,11 @@ module tm_sched
   end
 
   // An activation lifts every narrow set to V, and the wide set too when the activation
-  // wakes it. A set that does not trail V keeps its offset, because V - C equals it, so no
-  // compare is needed. The lift is written two stages late. Nothing reads the offsets before
-  // then, because picks of the group are held and other operations read only V and C.
+  // wakes it. A low-latency pick of a flow's last packet lifts the narrow sets the same way,
+  // because its fair pick counterpart does so in the execute stage. A set that does not trail
+  // V keeps its offset, because V - C equals it, so no compare is needed. The lift is written
+  // two stages late. Nothing reads the offsets before then, because picks of the group are
+  // held and other operations read only V and C.
   logic [SETS_PER_GROUP-1:0] lift;
   logic [GROUP_BITS-1:0]     lift_group;
   clock_row_t                lift_offsets;
@@ -825,7 +859,8 @@ module tm_sched
     for (int s = 0; s < SETS_PER_GROUP; s++) begin
       lift_offsets[s] <= wb_flow_vclock - wb_clocks[s];
       if (rst) lift[s] <= 1'b0;
-      else lift[s] <= wb_op.valid && wb_activate && (s != WIDE_SET || (wb_op.set == 3'(s) && wb_quiet_set));
+      else lift[s] <= wb_op.valid && (wb_activate && (s != WIDE_SET || (wb_op.set == 3'(s) && wb_quiet_set))
+                                      || wb_low_last && s != WIDE_SET);
     end
   end
 
@@ -886,7 +921,7 @@ module tm_sched
     if (rst || clear_groups) begin
       outstanding <= '0;
     end else if (ex_op.valid) begin
-      if (pick_found) begin
+      if (pick_found || (ex_op.kind == OP_PICK && ex_op.low)) begin
         outstanding[ex_op.group] <= 1'b1;
       end else if ((ex_op.kind == OP_REPLY || ex_op.kind == OP_ANNOUNCE) && status.pending) begin
         outstanding[ex_op.group] <= 1'b0;
@@ -899,14 +934,98 @@ module tm_sched
   assign queue_write  = wb_op.valid && wb_queue_write;
   assign config_write = wb_op.valid && wb_op.kind == OP_CONFIG;
 
+  // Variant B: every update passes the shaper, and low-latency flows wait in their group's
+  // order instead of a tree
+  logic                   tree_update;
+  logic [GROUP_BITS-1:0]  tree_group;
+  logic [2:0]             tree_set;
+  logic [MEMBER_BITS-1:0] tree_member;
+  leaf_t                  tree_leaf;
+  logic                   profile_ack;
+  logic [31:0]            profile_rdata;
+  // The trace of variant A carries no time
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TAG_BITS-1:0]    engine_time;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  if (VARIANT_B) begin : variant_b
+    logic shaped_valid;
+    logic shaped_insert;
+    logic shaped_low;
+
+    tm_sched_shaper shaper (
+      .clk           (clk),
+      .rst           (rst),
+      .clear         (clear_groups),
+      .sweep_valid   (sweep_active),
+      .sweep_addr    (sweep_addr),
+      .in_valid      (wb_op.valid),
+      .in_insert     (wb_insert),
+      .in_remove     (wb_remove),
+      .in_low        (config_low(wb_state.settings)),
+      .in_profile    (config_profile(wb_state.settings)),
+      .in_len        (wb_state.status.head),
+      .in_flow       (wb_op.flow),
+      .in_set        (wb_op.set),
+      .in_tag        (wb_state.status.tag),
+      .out_valid     (shaped_valid),
+      .out_insert    (shaped_insert),
+      .out_low       (shaped_low),
+      .out_group     (tree_group),
+      .out_set       (tree_set),
+      .out_member    (tree_member),
+      .out_leaf      (tree_leaf),
+      .release_valid (release_valid),
+      .release_ready (release_issue),
+      .release_flow  (release_flow),
+      .sreg_req      (sreg_req),
+      .sreg_write    (sreg_write),
+      .sreg_addr     (sreg_addr),
+      .sreg_wdata    (sreg_wdata),
+      .sreg_ack      (profile_ack),
+      .sreg_rdata    (profile_rdata),
+      .now           (engine_time)
+    );
+
+    assign tree_update = shaped_valid && !shaped_low;
+
+    tm_sched_low order (
+      .clk          (clk),
+      .rst          (rst),
+      .clear        (clear_groups),
+      .push         (shaped_valid && shaped_low && shaped_insert),
+      .pop          (shaped_valid && shaped_low && !shaped_insert),
+      .group        (tree_group),
+      .set          (tree_set),
+      .member       (tree_member),
+      .offer_valid  (low_offer_valid),
+      .offer_wide   (low_offer_wide),
+      .offer_member (low_offer_member)
+    );
+  end else begin : variant_a
+    assign tree_update      = wb_op.valid && (wb_insert || wb_remove);
+    assign tree_group       = wb_op.group;
+    assign tree_set         = wb_op.set;
+    assign tree_member      = wb_op.flow[MEMBER_BITS-1:0];
+    assign tree_leaf        = {wb_insert, wb_op.set, wb_state.status.tag};
+    assign low_offer_valid  = '0;
+    assign low_offer_wide   = '0;
+    assign low_offer_member = '0;
+    assign release_valid    = 1'b0;
+    assign release_flow     = '0;
+    assign profile_ack      = 1'b0;
+    assign profile_rdata    = '0;
+    assign engine_time      = '0;
+  end
+
   tm_sched_sorter sorter (
     .clk           (clk),
     .rst           (rst),
-    .update_valid  (wb_op.valid && (wb_insert || wb_remove)),
-    .update_group  (wb_op.group),
-    .update_set    (wb_op.set),
-    .update_member (wb_op.flow[MEMBER_BITS-1:0]),
-    .update_leaf   ({wb_insert, wb_op.set, wb_state.status.tag}),
+    .update_valid  (tree_update),
+    .update_group  (tree_group),
+    .update_set    (tree_set),
+    .update_member (tree_member),
+    .update_leaf   (tree_leaf),
     .sweep_valid   (sweep_active),
     .sweep_addr    (sweep_addr),
     .roots_clear   (clear_groups),
@@ -916,35 +1035,45 @@ module tm_sched
   // Results, register answers and trace
   always_ff @(posedge clk) begin
     pick_resp_channel <= answer ? answer_channel : wb_op.channel;
-    pick_resp_found   <= !answer && wb_pick.found;
+    pick_resp_found   <= !answer && (wb_pick.found || wb_op.low);
     pick_resp_flow    <= FLOW_BITS'(wb_op.flow);
     pick_resp_len     <= wb_len;
     pick_resp_seq     <= wb_seq;
 
     sreg_rdata <= '0;
     if (wb_op.valid && wb_op.kind == OP_READ) begin
-      sreg_rdata <= {13'b0, wb_state.settings.bonded, wb_state.settings.slot, wb_state.settings.iw};
+      sreg_rdata <= config_to_word(wb_state.settings);
     end
+    if (profile_ack) sreg_rdata <= profile_rdata;
 
     trace_data <= '0;
+`ifdef TM_VARIANT_B
+    trace_data.engine_time <= engine_time;
+`endif
     if (clear_start) begin
       trace_data.kind <= OP_CLEAR;
     end else begin
       trace_data.kind <= wb_op.kind;
       trace_data.flow <= (wb_op.kind == OP_PICK) ? '0 : FLOW_BITS'(wb_op.flow);
       trace_data.len  <= wb_op.len;
-      trace_data.aux  <= (wb_op.kind == OP_CONFIG)
-                         ? {wb_op.settings.bonded, wb_op.settings.slot, 11'b0} : wb_op.aux;
+      trace_data.aux  <= (wb_op.kind == OP_CONFIG) ? config_trace(wb_op.settings) : wb_op.aux;
       trace_data.iw   <= wb_state.settings.iw;
       if (wb_op.kind == OP_PICK) begin
         trace_data.channel <= wb_op.channel;
-        trace_data.found   <= wb_pick.found;
+        trace_data.found   <= wb_pick.found || wb_op.low;
         if (wb_pick.found) begin
           trace_data.res_flow <= FLOW_BITS'(wb_op.flow);
           trace_data.res_len  <= wb_len;
           trace_data.tag_s    <= wb_pick.start;
           trace_data.tag_f    <= wb_finish;
           trace_data.vclock   <= wb_pick_vclock;
+        end
+        if (wb_op.low) begin
+          trace_data.res_flow <= FLOW_BITS'(wb_op.flow);
+          trace_data.res_len  <= wb_len;
+          trace_data.tag_s    <= wb_state.status.tag;
+          trace_data.tag_f    <= wb_state.status.tag;
+          trace_data.vclock   <= vclocks[wb_op.group];
         end
       end
     end
@@ -956,7 +1085,8 @@ module tm_sched
       clear_done      <= 1'b0;
     end else begin
       pick_resp_valid <= answer || (wb_op.valid && wb_op.kind == OP_PICK);
-      sreg_ack        <= sreg_quick_ack || (wb_op.valid && (wb_op.kind == OP_READ || wb_op.kind == OP_CONFIG));
+      sreg_ack        <= sreg_quick_ack || (wb_op.valid && (wb_op.kind == OP_READ || wb_op.kind == OP_CONFIG))
+                         || profile_ack;
       trace_valid     <= clear_start || (wb_op.valid && wb_op.kind != OP_READ);
       clear_done      <= clear_start;
     end

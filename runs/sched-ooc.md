@@ -188,6 +188,71 @@ variant B was not placed.
 The realign rule costs about 800 LUTs in each variant, mostly the clock rows carried to
 write-back for the lift, the five lift subtractors and the window tests.
 
+## Runs 16 to 19: variant B with the low-latency class and the shaper
+
+Runs 16 to 19 were made on a line of work that branched from the sources of run 13, so they
+do not have the realign rule of runs 14 and 15. They are variant B only, on seeds 1 and 2,
+with `tm_sched_low` and `tm_sched_shaper` in the unit (the script now reads both). Run 13 of B
+was 112.02 and 108.74 MHz on these seeds. Each run moved the worst path into a part of the new
+logic, and the next run took it out.
+
+Run 16 is commit 327a378 with the list index of the low-latency order written as a shift and an
+add, because the synthesis of the core had put its `group * 5` on a multiplier. It ended on both
+seeds in the low-latency order. The list index of an update was formed from the shaper's output
+registers, through a 20-way select of the list's tail, into the link RAM's address and the
+bypass compare of `tm_sched_ram`. We registered the update and the index on entry and used a
+plain RAM for the links, because a push and a pop never meet.
+
+```
+Info:   clk-to-q  0.40  0.40 Source variant_b.shaper.s5_TRELLIS_FF_Q_7.Q    (run 16, seed 1)
+Info:                          Sink variant_b.order.filled_TRELLIS_FF_Q_14.DI
+Info: 2.48 ns logic, 7.18 ns routing
+```
+
+Run 17 ended in the calendar. On seed 1 the later bucket time went through the slot rounding,
+the distance to the walk and its compare into the entry slot, three carry chains in a row. On
+seed 2 the slot link RAM drove the walk's next state under the engine's release handshake. The
+due slot is now registered with the hold decision and clamped against walk+1 and walk+255 kept
+in registers, and the walk reads the next link into a register before it offers the release.
+
+```
+Info:   clk-to-q  0.40  0.40 Source variant_b.shaper.s5_due_TRELLIS_FF_Q.Q  (run 17, seed 1)
+Info:                          Sink variant_b.shaper.enter_slot_TRELLIS_FF_Q.DI
+Info: 4.20 ns logic, 4.94 ns routing
+Info:   clk-to-q  4.26  4.26 Source variant_b.shaper.slot_links.memory.mem.0.3.DOB0   (seed 2)
+Info:                          Sink variant_b.shaper.walk_TRELLIS_FF_Q.DI
+```
+
+Run 18 ended on seed 2 on the low-latency link RAM output into the head registers, and the next
+entry is now registered before the head moves. Its seed 1 was still placing after 22 minutes on
+a netlist that run 19 replaced, and it was stopped. In run 19 the worst path of seed 2 is the
+issue control of the engine (the hold counters through the pick issue into the enable of the
+event buffer), and on seed 3 a sorter root taken from the last tree level. Both are among the
+causes listed below and neither is part of the new logic. Seed 1 of run 19 was stopped after 40
+minutes in the placer, like seed 1 of run 18, so the static placer struggles with this netlist
+on that seed.
+
+```
+Info:   clk-to-q  0.40  0.40 Source hold_TRELLIS_FF_Q_6.Q                   (run 19, seed 2)
+Info:                          Sink event_buffer[0]_TRELLIS_FF_Q_50.CE
+Info: 2.19 ns logic, 6.95 ns routing
+```
+
+| Run | Commit | Seed 1 | Seed 2 | Seed 3 | LUTs | Block RAMs | Multipliers |
+|---|---|---|---|---|---|---|---|
+| 13 | 62422d3 | 112.02 | 108.74 | 114.08 | 12,896 | 64 | 1 |
+| 16 | 327a378, index without multiplier | 103.51 | 95.62 | | 20,436 | 93 | 3 |
+| 17 | f46b81d | 109.43 | 106.30 | | 20,403 | 93 | 3 |
+| 18 | 4aba381 | stopped | 112.03 | | 20,343 | 93 | 3 |
+| 19 | f4d27a0 | stopped | 109.34 | 105.67 | 20,288 | 93 | 3 |
+
+The functions cost about 7,400 LUTs and 29 block RAMs of the unit. With them variant B reaches
+105.67 and 109.34 MHz on seeds 3 and 2, against 108.74 to 114.08 MHz at run 13, so it stays
+above the 90 MHz of `sched_clk` and below the 120 MHz goal, as it was before. Variant A was not
+placed again, because its logic is unchanged (its unit traces are byte-identical to the
+parent's on the parent's testbench and its core has the same flip-flops). The unit with both
+the realign rule and the variant B functions has not been placed out of context.
+
 ## Results
 
 | Run | Unit | Fmax (MHz) | LUTs | FFs | Block RAMs | Multipliers |
@@ -216,6 +281,7 @@ write-back for the lift, the five lift subtractors and the window tests.
 | 14 | `tm_sched` A, seed 3 | 101.07 | 17,557 | 11,989 | 39 | 1 |
 | 15 | `tm_sched` A, seed 3 | 105.66 | 17,706 | 11,997 | 39 | 1 |
 | 15 | `tm_sched` B, seed 3 | 111.71 | 13,736 | 9,424 | 64 | 1 |
+| 19 | `tm_sched` B, seed 3, without the realign rule | 105.67 | 20,288 | not recorded | 93 | 3 |
 
 Runs 2 to 6 moved between 89 and 95 MHz because each fix exposed the next path of about the
 same length. Run 1 of `tm_sched` still contained the first sorter. Variant B went from 118.65 to
