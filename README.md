@@ -33,8 +33,8 @@ of the top-level testbench on variant A, the unit tests of ingress, buffer, egre
 (both variants) and statistics with their planted faults, the crossing tests and the crossing
 check of the joined netlist, which must match the committed doc/clock_crossings.rst, the planted
 faults of tests/mutation/faults.csv, and the synthesis of variant A with its pack for the device
-and the shell identity self-test. A fresh clone took CI_TIME on a machine shared with
-place-and-route runs (commit CI_COMMIT).
+and the shell identity self-test. A fresh clone took 9 min 13 s on a machine shared with
+place-and-route runs (commit e1ff6b0).
 
 Outside CI:
 
