@@ -14,7 +14,7 @@ the same file for every image.
 | Variant | Channels | Groups | Flows per group | State |
 |---|---|---|---|---|
 | A | 32 | 8 of 4 channels | 256 | built at full size with the queue-delay statistic, passes CI, routed; `sys_clk` not met at the final commit |
-| B | 16 | 4 of 4 channels | 1,024 | built with the low-latency class, the shaper and the queue-delay statistic; matches the model in the unit testbench; not routed with the new functions |
+| B | 16 | 4 of 4 channels | 1,024 | built with the low-latency class, the shaper and the queue-delay statistic; matches the model in the unit testbench; routed, `sys_clk` not met |
 
 The design is described in doc/ (start with doc/specification.rst). The models are in model/,
 the testbench in tb/, unit tests in tests/unit/, the build flow in the Makefile and flow/, and
@@ -82,20 +82,21 @@ Met:
 Open (see the known issues):
 
 - No image of the final commit meets every clock. Variant A misses `sys_clk` on all four seeds
-  (107 to 118 MHz against 125 at 9badac9), and so does variant B on its one seed (115 MHz).
+  (107 to 118 MHz against 125 at 9badac9, 113.38 MHz on seed 1 at 23cd288), and so does
+  variant B (106.94 MHz at 23cd288, with its new functions, which fit in 37,452 LUTs and 192 of
+  208 block RAMs and meet `sched_clk` at 98.85 MHz; runs/flow-pnr-round4.md).
 - No shell lock is committed, because the closure run must meet every clock first, so the
   identical shell placement of the two variants is shown only against an unclosed record.
-- Variant B has not been placed and routed with its low-latency class and shaper, and no
-  top-level scenario uses them.
+- No top-level scenario uses variant B's low-latency class or shaper.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
 | `sys_clk` misses 125 MHz in variant A on every seed of the final commit (107.17 to 117.50 MHz at 9badac9; best 126.69 MHz, met, on seed 2 at 479265e) | each seed ends on a different path between shell units with 5 to 7.5 ns of routing; three rounds cut the reported paths (ingress output stages, register requests, buffer step and verdict, framer selects, slices at the buffer's edges) without moving the spread. The next steps are a buffer port that decides acceptance a cycle ahead and placement regions for the shell units (runs/flow-pnr-round4.md) |
-| `sys_clk` in variant B fell to 115.14 MHz at 9badac9 (126.28 at 7158092) | an SDRAM controller output flop whose LUT is shared with a far consumer; same cause as above |
+| `sys_clk` in variant B fell to 115.14 MHz at 9badac9 and 106.94 MHz at 23cd288 (126.28 at 7158092) | an SDRAM controller output flop whose LUT is shared with a far consumer, then the buffer's registered idle flag, whose next step takes the queue count compares; same cause as above |
 | `sched_clk` margin is thin: 87.31 to 108.21 MHz over the four seeds of A at 9badac9, one miss | issue-stage paths of the tag engine (`sweep_active` to `p1_op`); out of context the scheduler reaches 90.6 to 105.7 MHz in A after the realign rule (runs/sched-ooc.md) |
-| Variant B scheduler out of context below the 120 MHz goal (105.67 and 109.34 MHz with the new functions, before the realign rule was merged with them) | worst paths in the issue control and a sorter root; the merged unit has not been placed |
+| Variant B scheduler out of context below the 120 MHz goal (105.67 and 109.34 MHz with the new functions, before the realign rule was merged with them) | worst paths in the issue control and a sorter root; the merged unit was not timed alone, and in the full chip it reaches 98.85 MHz on the shaper's calendar walk |
 | Locked builds of variant B missed `sched_clk` (75.97 and 80.65 MHz against an earlier record) | the statistics read-modify-write, registered since (fcb9473); not run again |
 | Hold is checked only by nextpnr's own analysis (0 violations in every routed image of rounds 3 and 4) | no separate fast-corner analysis exists in this flow |
 | The top-level CI set fails 8 of 22 scenarios on variant B (`python3 tb/run_tests.py --variant B`, outside CI); `smoke` passes | four scenarios enable only channels that their flows' groups do not use in variant B; `reset_sched` loses the configuration writes in the longer sweep of variant B and schedules flow 1 with an inverse weight of 0; `latency_load`, `link_loss` and `modulator_restart` fail for causes not yet found (doc/verification.rst, Top-level tests) |

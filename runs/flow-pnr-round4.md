@@ -61,3 +61,32 @@ realign rule's pick-hold counters are no longer on the worst paths.
 
 No image of this round meets every clock, so no shell lock was written and the locked builds
 were not run at this commit. Hold is nextpnr's own analysis with its speed-grade 8 figures.
+
+## Final commit, with variant B's new functions
+
+At 23cd288, after variant B's low-latency class and shaper were merged, variant A seed 1 and
+variant B seed 1 were placed and routed once more (`make -k -j2 BUILD=<build> pnr-a pnr-b`).
+
+| Figure | A seed 1 | B seed 1 |
+|---|---|---|
+| LUT | 37,645 | 37,452 |
+| FF | 27,058 | 25,389 |
+| Block RAM | 138 | 192 of 208 |
+| Multiplier | 1 | 3 |
+| sys_clk (125 MHz) | **113.38** | **106.94** |
+| sched_clk (90 MHz) | 98.48 | 98.85 |
+| egress_clk (125 MHz) | 163.43 | 153.52 |
+| rgmii0_rxc / rgmii1_rxc (125 MHz) | 157.38 / 141.66 | 165.73 / 168.52 |
+| credit_clk (62.5 MHz) | 105.17 | 109.82 |
+| hold violations | 0 | 0 |
+
+Variant B's new functions fit and meet `sched_clk` in the full chip, with the shaper's calendar
+walk as its worst path (`variant_b.shaper.walk_slot`, 10.12 ns). `sys_clk` fails in both.
+
+```
+A seed 1  8.82 ns  u_shell.u_buffer.g_port[0].u_port.pending -> u_shell.u_slice0.out_data
+B seed 1  9.35 ns  u_shell.u_buffer.queue_q -> (count == 0, next step) -> u_shell.u_buffer.idle
+```
+
+The second is the registered idle flag of 39c2946, whose next step now takes the count
+compares that the step register took before, so the flag moved that path rather than cut it.
