@@ -23,6 +23,14 @@ CLOCK_NAMES = {
 # Clocks that clock registers in their own domain and so must have an Fmax
 REQUIRED_CLOCKS = ["sys_clk", "sched_clk", "egress_clk", "rgmii0_rxc", "rgmii1_rxc", "credit_clk"]
 
+# Clocks that must have no register in the fabric, and why. One that shows an Fmax has gained a
+# fabric path that nothing else times, so it fails the report.
+NO_FABRIC_PATH = {
+    "clk_125": "feeds only the PLLs",
+    "edge_clk": "clocks only the output serializers of the egress link",
+    "sdram_capture_clk": "clocks only the SDRAM input registers, timed on its hop into sys_clk",
+}
+
 RESOURCES = [("LUT", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("block RAM", "DP16KD"),
              ("multiplier", "MULT18X18D"), ("PLL", "EHXPLLL"), ("I/O", "TRELLIS_IO")]
 
@@ -95,7 +103,17 @@ def analyse(report, log_text, lpf_targets, lut_cap=None):
         if verdict != "met":
             problems.append("%s reaches %.2f MHz of %.2f MHz" % (clock, achieved, lpf_targets[clock]))
         rows.append((clock, lpf_targets[clock], achieved, verdict))
-    for clock in sorted(set(fmax) - set(REQUIRED_CLOCKS)):
+    for clock in sorted(NO_FABRIC_PATH):
+        if clock not in lpf_targets:
+            raise ReportError("no FREQUENCY constraint for %s" % clock)
+        if clock in fmax:
+            problems.append("%s has a fabric path, which must be timed" % clock)
+            rows.append((clock, lpf_targets[clock], fmax[clock][0], "FAILED, fabric path"))
+        else:
+            rows.append((clock, lpf_targets[clock], None, "no fabric path, " + NO_FABRIC_PATH[clock]))
+    for clock in sorted(set(lpf_targets) - set(REQUIRED_CLOCKS) - set(NO_FABRIC_PATH)):
+        raise ReportError("%s has a target but is neither timed nor known to have no fabric path" % clock)
+    for clock in sorted(set(fmax) - set(REQUIRED_CLOCKS) - set(NO_FABRIC_PATH)):
         achieved, constraint = fmax[clock]
         rows.append((clock, constraint, achieved, "met" if achieved >= constraint else "FAILED"))
         if achieved < constraint:
@@ -156,7 +174,8 @@ def main(argv=None):
         lines.append("| %s | %d | %d |" % (label, used, available))
     lines += ["", "| Clock | Target (MHz) | Fmax (MHz) | Result |", "|---|---|---|---|"]
     for clock, target, achieved, verdict in rows:
-        lines.append("| %s | %.2f | %.2f | %s |" % (clock, target, achieved, verdict))
+        shown = "-" if achieved is None else "%.2f" % achieved
+        lines.append("| %s | %.2f | %s | %s |" % (clock, target, shown, verdict))
     lines += ["", "sdram_capture_clk to sys_clk: %.2f ns of %.2f ns, %s" % capture[:3], ""]
     lines += ["Hold violations: %d" % capture[3], ""]
     lines += ["| From | To | Delay (ns) | Start | End |", "|---|---|---|---|---|"]

@@ -312,3 +312,16 @@ def test_placement_without_header_fails(tmp_path):
     second = tmp_path / "b.txt"
     second.write_text("u_shell.a X10/Y20/SLICEA.K0\n")
     assert check_shell_placement.main([first, str(second)]) == 1
+
+
+def test_report_lists_clocks_without_fabric_paths():
+    rows = analyse(good_report())[1]
+    listed = {row[0]: row[3] for row in rows}
+    for clock in pnr_report.NO_FABRIC_PATH:
+        assert listed[clock].startswith("no fabric path")
+
+
+def test_report_fabric_path_on_edge_clock_fails():
+    report = good_report()
+    report["fmax"]["$glbnet$u_shell.u_clocking.edge_clk"] = {"achieved": 300.0, "constraint": 250.0}
+    assert any("edge_clk has a fabric path" in p for p in analyse(report)[4])
