@@ -14,14 +14,18 @@ rm -f "$out/report.json" "$out/routed.json" "$out/tm.config" "$out/tm.bit" "$out
 TM_SHELL_PLACEMENT="$out/shell.placement"
 export TM_SHELL_PLACEMENT
 
+# Placement regions apply when TM_FLOORPLAN names a region file
+floorplan=""
+[ -n "${TM_FLOORPLAN:-}" ] && floorplan="--pre-place flow/floorplan.py"
+
 # Builds against the lock use the static placer too. It copes with bound cells only when every
 # cluster is bound whole, which flow/shell_lock.py checks before placement.
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$joined" \
   --lpf constraints/tm_pins.lpf --lpf constraints/tm_timing.lpf \
-  --placer static --seed "$seed" \
-  --pre-place flow/shell_lock.py --post-route flow/shell_lock.py \
+  --placer "${TM_PLACER:-static}" --seed "$seed" \
+  $floorplan --pre-place flow/shell_lock.py --post-route flow/shell_lock.py \
   --report "$out/report.json" \
   --write "$out/routed.json" \
   --textcfg "$out/tm.config" \

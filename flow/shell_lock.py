@@ -6,6 +6,10 @@
 # and what the placement check compares.
 import os
 import re
+import sys
+
+sys.path.insert(0, "flow")
+from clusters import clusters  # noqa: E402
 
 SHELL = "u_shell."
 CORE = "u_core."
@@ -130,38 +134,6 @@ def shell_cells():
     return {key: cell for key, cell in keyed.items() if cell is not None}, loose + len(ambiguous)
 
 
-# Links that only exist inside a slice or along a carry chain. The packer builds a cluster over
-# each of them, and a flip-flop keeps DI only when it was paired, so they give the clusters.
-CLUSTER_LINKS = {("F", "DI"), ("F", "F1"), ("FCO", "FCI"), ("OFX", "FXA"), ("OFX", "FXB")}
-RAM_OUTPUTS = ("WDO", "WADO")
-
-
-def clusters():
-    parent = {}
-
-    def root(name):
-        parent.setdefault(name, name)
-        while parent[name] != name:
-            parent[name] = parent[parent[name]]
-            name = parent[name]
-        return name
-
-    cells = {}
-    for name, cell in ctx.cells:
-        cells[name] = cell
-        root(name)
-        for port, net in ports_of(cell):
-            driver = net.driver
-            if driver.cell is None or driver.cell.name == name:
-                continue
-            if (driver.port, port) in CLUSTER_LINKS or driver.port.startswith(RAM_OUTPUTS):
-                parent[root(name)] = root(driver.cell.name)
-    members = {}
-    for name, cell in cells.items():
-        members.setdefault(root(name), []).append(cell)
-    return [group for group in members.values() if len(group) > 1]
-
-
 def partly_bound(groups):
     # The static placer takes a cluster part as fixed when its first cell is bound and skips the
     # whole cluster when its root is fixed, so a cluster bound in part is left half unplaced or
@@ -256,7 +228,7 @@ def match_data_pin(flop):
 
 
 def apply_lock(path):
-    groups = clusters()
+    groups = clusters(ctx)
     cells, loose = shell_cells()
     locked = {}
     with open(path) as handle:

@@ -325,3 +325,43 @@ def test_report_fabric_path_on_edge_clock_fails():
     report = good_report()
     report["fmax"]["$glbnet$u_shell.u_clocking.edge_clk"] = {"achieved": 300.0, "constraint": 250.0}
     assert any("edge_clk has a fabric path" in p for p in analyse(report)[4])
+
+
+# Seed table
+import seed_table  # noqa: E402
+
+
+def write_seed(tmp_path, seed, report):
+    directory = tmp_path / ("seed%d" % seed)
+    directory.mkdir()
+    (directory / "report.json").write_text(json.dumps(report))
+    (directory / "pnr.log").write_text(TIMING_LOG)
+    return ["--seed", str(seed), str(directory)]
+
+
+def run_table(tmp_path, reports):
+    args = ["a", "--committed", "1", "--lpf", TIMING_LPF]
+    for seed, report in reports.items():
+        if report is None:
+            args += ["--seed", str(seed), str(tmp_path / ("none%d" % seed))]
+        else:
+            args += write_seed(tmp_path, seed, report)
+    return seed_table.main(args)
+
+
+def slow_report():
+    report = good_report()
+    report["fmax"]["$glbnet$sys_clk"]["achieved"] = 110.0
+    return report
+
+
+def test_seed_table_committed_and_one_other(tmp_path):
+    assert run_table(tmp_path, {1: good_report(), 2: slow_report(), 3: good_report(), 4: None}) == 0
+
+
+def test_seed_table_committed_seed_missed(tmp_path):
+    assert run_table(tmp_path, {1: slow_report(), 2: good_report(), 3: good_report(), 4: good_report()}) == 1
+
+
+def test_seed_table_no_other_seed(tmp_path):
+    assert run_table(tmp_path, {1: good_report(), 2: slow_report(), 3: None, 4: slow_report()}) == 1

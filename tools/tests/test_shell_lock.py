@@ -69,19 +69,19 @@ def chain(bels):
 
 def test_chain_bound_whole_passes(monkeypatch):
     lock = load(chain(["X4/Y9/SLICEA.K0", "X4/Y9/SLICEA.K1", "X4/Y9/SLICEB.K0"]), monkeypatch)
-    groups = lock["clusters"]()
+    groups = lock["clusters"](lock["ctx"])
     assert len(groups) == 1 and len(groups[0]) == 3
     assert lock["partly_bound"](groups) == []
 
 
 def test_chain_free_passes(monkeypatch):
     lock = load(chain([None, None, None]), monkeypatch)
-    assert lock["partly_bound"](lock["clusters"]()) == []
+    assert lock["partly_bound"](lock["clusters"](lock["ctx"])) == []
 
 
 def test_chain_with_free_feed_cell_fails(monkeypatch):
     lock = load(chain([None, "X4/Y9/SLICEA.K1", "X4/Y9/SLICEB.K0"]), monkeypatch)
-    assert len(lock["partly_bound"](lock["clusters"]())) == 1
+    assert len(lock["partly_bound"](lock["clusters"](lock["ctx"]))) == 1
 
 
 @pytest.mark.parametrize("bound", ["lut", "flop"])
@@ -90,7 +90,7 @@ def test_paired_flop_alone_fails(monkeypatch, bound):
     flop = Cell("u_shell.state", "TRELLIS_FF", "X5/Y9/SLICEA.FF0" if bound == "flop" else None)
     connect(lut, "F", flop, "DI")
     lock = load([lut, flop], monkeypatch)
-    assert len(lock["partly_bound"](lock["clusters"]())) == 1
+    assert len(lock["partly_bound"](lock["clusters"](lock["ctx"]))) == 1
 
 
 def test_flop_on_general_routing_is_its_own_cell(monkeypatch):
@@ -98,7 +98,7 @@ def test_flop_on_general_routing_is_its_own_cell(monkeypatch):
     flop = Cell("u_shell.state", "TRELLIS_FF", "X5/Y9/SLICEA.FF0")
     connect(lut, "F", flop, "M")
     lock = load([lut, flop], monkeypatch)
-    assert lock["clusters"]() == []
+    assert lock["clusters"](lock["ctx"]) == []
 
 
 def test_lut_ram_slice_is_one_cluster(monkeypatch):
@@ -108,4 +108,4 @@ def test_lut_ram_slice_is_one_cluster(monkeypatch):
     connect(ram, "WADO0", low, "WAD0")
     connect(ram, "WDO2", high, "WD")
     lock = load([ram, low, high], monkeypatch)
-    assert len(lock["partly_bound"](lock["clusters"]())) == 1
+    assert len(lock["partly_bound"](lock["clusters"](lock["ctx"]))) == 1
