@@ -444,3 +444,329 @@ def op_checks(folder, checks, flows_per_group=256):
     if checks.get("overtake") and overtakes == 0:
         failures.append("no arrival overtook its flow's head reply")
     return failures, figures
+
+
+
+# Variant B: low-latency class, fair shares beside it, and the shaper
+SCHED_HZ = 90e6
+TIME_UNIT_NS = 1e9 / (SCHED_HZ * 16)
+MAX_PACKET = 1518
+ELIGIBLE_NS = 2000
+CREDIT_MESSAGE_NS = 36 / 62.5e6 * 1e9
+PICK_CYCLE_NS = 51 / SCHED_HZ * 1e9
+CHANNELS_PER_GROUP = 4
+CALENDAR_SLOT_NS = 256 / SCHED_HZ * 1e9
+RELEASE_WALK_NS = 1000
+VARIANT_SIZES = {"A": (32, 256), "B": (16, 1024)}
+
+
+def transit_ns(config):
+    """Pick to the end of the packet at the modulator: the read, and what the link multiplexer
+    can send ahead of it from every enabled channel."""
+    committed = sum(1.2 * c["window"] + MAX_LINK_PACKET for c in config["channels"].values()
+                    if c["enable"])
+    return DELAY_READ_NS + committed / LINK_BYTES_PER_NS
+
+
+def pick_wait_ns(config, channel):
+    """Longest wait of a busy channel for its next pick: the pacer earns back one maximum-size
+    packet while the window drains as much, then the next credit message, and a pick cycle
+    for every channel of the group."""
+    channels, _ = VARIANT_SIZES[config["variant"]]
+    rate = config["channels"][str(channel)]["rate_mbps"] * 1e6
+    return (MAX_PACKET * 8 / rate * 1e9 + channels * CREDIT_MESSAGE_NS
+            + CHANNELS_PER_GROUP * PICK_CYCLE_NS)
+
+
+def flow_channels(config, flow):
+    _, flows_per_group = VARIANT_SIZES[config["variant"]]
+    settings = config["flows"][str(flow)]
+    first = CHANNELS_PER_GROUP * (flow // flows_per_group)
+    if settings["bonded"]:
+        return list(range(first, first + CHANNELS_PER_GROUP))
+    return [first + settings["slot"]]
+
+
+def flow_packets(frames_in, frames_out, flow):
+    """(arrival at the pins, departure at the modulator, length) of every packet of a flow,
+    in departure order."""
+    sent = {frame["id"]: frame for frame in frames_in if frame["status"] == "good"}
+    packets = []
+    for packet in frames_out:
+        frame = sent.get(packet["id"])
+        if packet["flow"] == flow and packet["ok"] and frame is not None:
+            packets.append((frame["t"], packet["t"], packet["len"]))
+    return packets
+
+
+def low_latency_checks(folder, checks):
+    """Arrival to departure of low-latency packets against the bound of their channels."""
+    failures = []
+    figures = {}
+    frames_in, frames_out, _, _, config, _ = load_run(folder)
+    flows = checks["low_latency"]
+    _, flows_per_group = VARIANT_SIZES[config["variant"]]
+    transit = transit_ns(config)
+    packets = {flow: flow_packets(frames_in, frames_out, flow) for flow in flows}
+    worst, worst_bound, worst_flow, count = 0, 0, -1, 0
+    for flow in flows:
+        if not config["flows"][str(flow)]["low"]:
+            failures.append(f"flow {flow} is checked as low-latency but is configured fair")
+        if not packets[flow]:
+            failures.append(f"low-latency flow {flow} sent no packet")
+        wait = max(pick_wait_ns(config, c) for c in flow_channels(config, flow))
+        group = flow // flows_per_group
+        rivals = [p for other in flows if other // flows_per_group == group for p in packets[other]]
+        for arrival, departure, _ in packets[flow]:
+            # Low-latency packets of the group that were still waiting took picks first
+            ahead = sum(1 for a, d, _ in rivals if a < arrival and d > arrival)
+            bound = ELIGIBLE_NS + (1 + ahead) * wait + transit
+            delay = departure - arrival
+            count += 1
+            if delay - bound > worst - worst_bound or worst_flow < 0:
+                worst, worst_bound, worst_flow = delay, bound, flow
+    figures["low_latency_packets"] = count
+    figures["low_latency_worst_us"] = round(worst / 1000.0, 1)
+    figures["low_latency_bound_us"] = round(worst_bound / 1000.0, 1)
+    if count and worst > worst_bound:
+        failures.append(f"low-latency flow {worst_flow}: arrival to departure {worst / 1000.0:.1f} us, "
+                        f"bound {worst_bound / 1000.0:.1f} us")
+
+    # For comparison, the fair flows of the same run
+    fair = [d - a for flow in config["flows"] if not config["flows"][flow]["low"]
+            for a, d, _ in flow_packets(frames_in, frames_out, int(flow))]
+    figures["fair_worst_us"] = round(max(fair, default=0) / 1000.0, 1)
+    return failures, figures
+
+
+def fair_pair_checks(folder, checks):
+    """Normalized service of two backlogged fair flows of one set, from the trace."""
+    failures = []
+    figures = {}
+    config = json.loads((Path(folder) / "config.json").read_text())
+    _, flows_per_group = VARIANT_SIZES[config["variant"]]
+    pairs = [tuple(sorted(pair)) for pair in checks["fair_pairs"]]
+    iw = {}
+    for first, second in pairs:
+        a, b = config["flows"][str(first)], config["flows"][str(second)]
+        if (first // flows_per_group != second // flows_per_group or a["bonded"] != b["bonded"]
+                or (not a["bonded"] and a["slot"] != b["slot"]) or a["low"] or b["low"]):
+            failures.append(f"flows {first} and {second} are not fair flows of one set")
+        iw[first], iw[second] = a["iw"], b["iw"]
+    ops, _ = read_ops(folder)
+    count = {}
+    service = {}
+    base = {}
+    spread = {pair: 0 for pair in pairs}
+    shared = {pair: 0 for pair in pairs}
+    for op in ops:
+        kind = op[0]
+        if kind == "X":
+            count.clear()
+            base.clear()
+        elif kind in ("A", "N"):
+            flow = int(op[1])
+            before = count.get(flow, 0)
+            count[flow] = before + 1 if kind == "A" else int(op[3])
+            if before == 0 and count[flow] > 0:
+                for pair in pairs:
+                    other = pair[1] if pair[0] == flow else pair[0] if pair[1] == flow else None
+                    if other is not None and count.get(other, 0) > 0:
+                        base[pair] = [service.get(pair[0], 0), service.get(pair[1], 0), 0, 0]
+        elif kind == "P" and op[2] != "-1":
+            flow = int(op[2])
+            count[flow] = count.get(flow, 0) - 1
+            if flow not in iw:
+                continue
+            service[flow] = service.get(flow, 0) + int(op[3]) * iw[flow]
+            for pair in pairs:
+                if flow in pair and pair in base:
+                    start = base[pair]
+                    difference = ((service.get(pair[0], 0) - start[0]) - (service.get(pair[1], 0) - start[1]))
+                    start[2] = max(start[2], difference)
+                    start[3] = min(start[3], difference)
+                    spread[pair] = max(spread[pair], start[2] - start[3])
+                    shared[pair] += 1
+            if count[flow] == 0:
+                for pair in [pair for pair in base if flow in pair]:
+                    del base[pair]
+    worst = 0.0
+    for pair in pairs:
+        bound = CHANNELS_PER_GROUP * MAX_PACKET * max(iw[pair[0]], iw[pair[1]])
+        worst = max(worst, spread[pair] / bound)
+        if shared[pair] < 20:
+            failures.append(f"flows {pair[0]} and {pair[1]} were backlogged together for only "
+                            f"{shared[pair]} picks")
+        elif spread[pair] > bound:
+            failures.append(f"flows {pair[0]} and {pair[1]}: normalized service apart by "
+                            f"{spread[pair] / bound:.2f} of the bound")
+    figures["fair_pair_worst"] = round(worst, 3)
+    return failures, figures
+
+
+def pacer_ns(config, channel, length):
+    """Shortest time after a pick of ``length`` bytes before the channel's pacer holds a
+    maximum-size packet again, and how much longer it can take."""
+    settings = config["channels"][str(channel)]
+    per_byte = 8e3 / settings["rate_mbps"]
+    return (max(0, length + MAX_PACKET - settings["cap"]) * per_byte,
+            (settings["cap"] - MAX_PACKET) * per_byte)
+
+
+def shaper_slack_ns(config, flow, competition):
+    """How late a shaped flow's pick may come after its buckets, its channel's pacer and its
+    arrival allow it: two calendar slots and the walk, the pick cycles of the group, the
+    tokens that the pacer may lack, and under competition the wait for another flow's pick."""
+    channel = flow_channels(config, flow)[0]
+    slack = (2 * CALENDAR_SLOT_NS + RELEASE_WALK_NS + CHANNELS_PER_GROUP * PICK_CYCLE_NS
+             + pacer_ns(config, channel, 0)[1])
+    if competition:
+        slack += max(pick_wait_ns(config, c) for c in flow_channels(config, flow))
+    return slack
+
+
+def profile_at(config, profile, when):
+    values = None
+    for write in config["profile_writes"]:
+        if write["profile"] == profile and write["at_ns"] <= when:
+            values = write["values"]
+    if values is None:
+        raise LogError(f"profile {profile} was never written")
+    sustained, sustained_depth, peak, peak_depth = values
+    return [(sustained * TIME_UNIT_NS, sustained_depth * TIME_UNIT_NS),
+            (peak * TIME_UNIT_NS, peak_depth * TIME_UNIT_NS)]
+
+
+def shaper_checks(folder, checks):
+    """Departures of each shaped flow against an ideal pair of buckets run over its arrivals."""
+    failures = []
+    figures = {}
+    frames_in, frames_out, _, _, config, _ = load_run(folder)
+    transit = transit_ns(config)
+    for spec in checks["shaped"]:
+        flow = spec["flow"]
+        name = f"flow{flow}"
+        profile = config["flows"][str(flow)]["profile"]
+        packets = flow_packets(frames_in, frames_out, flow)
+        if not profile:
+            failures.append(f"flow {flow} is checked as shaped but has no profile")
+            continue
+        if len(packets) < 2:
+            failures.append(f"shaped flow {flow} sent {len(packets)} packets")
+            continue
+        slack = shaper_slack_ns(config, flow, spec.get("competition", False))
+        tolerance = slack + transit + ELIGIBLE_NS
+
+        # The flow's buckets replayed over its own departures, full before the first packet.
+        # A bonded flow is paced by whichever channel takes it, so only a single-channel
+        # flow gets the pacer term.
+        channels = flow_channels(config, flow)
+        first_arrival, previous, length = packets[0]
+        buckets = profile_at(config, profile, first_arrival)
+        finish = [previous - depth + length * inverse for inverse, depth in buckets]
+        late, early = 0.0, 0.0
+        held = []
+        for arrival, departure, next_length in packets[1:]:
+            buckets = profile_at(config, profile, arrival)
+            covered = [x + next_length * inverse for x, (inverse, _) in zip(finish, buckets)]
+            paced = previous + (pacer_ns(config, channels[0], length)[0] if len(channels) == 1 else 0)
+            allowed = max([arrival, paced] + covered)
+            late = max(late, departure - allowed)
+            early = max(early, max(covered) - departure)
+            binding = None
+            if max(covered) > max(arrival, paced):
+                binding = 0 if covered[0] >= covered[1] else 1
+            held.append((binding, departure, next_length, buckets[binding or 0][0]))
+            finish = [max(x, departure - depth) + next_length * inverse
+                      for x, (inverse, depth) in zip(finish, buckets)]
+            previous, length = departure, next_length
+        figures[f"{name}_late_us"] = round(late / 1000.0, 1)
+        figures[f"{name}_early_us"] = round(early / 1000.0, 1)
+        figures[f"{name}_tolerance_us"] = round(tolerance / 1000.0, 1)
+        figures[f"{name}_early_limit_us"] = round(transit / 1000.0, 1)
+        if late > tolerance:
+            failures.append(f"shaped flow {flow}: a packet left {late / 1000.0:.1f} us after its "
+                            f"buckets allowed it, tolerance {tolerance / 1000.0:.1f} us")
+        if early > transit:
+            failures.append(f"shaped flow {flow}: a packet left {early / 1000.0:.1f} us before its "
+                            f"buckets allowed it, tolerance {transit / 1000.0:.1f} us")
+
+        # Rate over every run of three or more packets held by one bucket
+        runs = []
+        for entry in held:
+            if runs and entry[0] is not None and runs[-1][0][0] == entry[0]:
+                runs[-1].append(entry)
+            else:
+                runs.append([entry])
+        found = {"sustained": 0, "peak": 0}
+        for run in runs:
+            if run[0][0] is None or len(run) < 3:
+                continue
+            phase = ("sustained", "peak")[run[0][0]]
+            found[phase] += 1
+            span = run[-1][1] - run[0][1]
+            measured = sum(entry[2] for entry in run[1:]) * 8e3 / span
+            target = 8e3 / run[-1][3]
+            allowed = 2 * tolerance / span
+            key = f"{name}_{phase}{found[phase]}"
+            figures[f"{key}_mbps"] = f"{measured:.2f}/{target:.2f}"
+            if abs(measured / target - 1) > allowed:
+                failures.append(f"shaped flow {flow}: {phase} rate {measured:.2f} Mb/s against "
+                                f"{target:.2f} Mb/s over {len(run)} packets, tolerance "
+                                f"{100 * allowed:.1f} %")
+        for phase in ("sustained", "peak"):
+            wanted = spec.get("phases", []).count(phase)
+            if found[phase] < wanted:
+                failures.append(f"shaped flow {flow}: {found[phase]} runs of packets held by its "
+                                f"{phase} bucket, {wanted} wanted")
+    return failures, figures
+
+
+def profile_write_checks(folder):
+    """A profile may be written only while none of its flows is waiting or picked."""
+    failures = []
+    ops, _ = read_ops(folder)
+    profile_of = {}
+    count = {}
+    pending = {}
+    writes = 0
+    for number, op in enumerate(ops, 1):
+        kind = op[0]
+        if kind == "X":
+            count.clear()
+            pending.clear()
+        elif kind == "W" and len(op) >= 7:
+            profile_of[int(op[1])] = int(op[6])
+        elif kind == "A":
+            count[int(op[1])] = count.get(int(op[1]), 0) + 1
+        elif kind == "N":
+            count[int(op[1])] = int(op[3])
+            pending[int(op[1])] = False
+        elif kind == "P" and op[2] != "-1":
+            count[int(op[2])] -= 1
+            pending[int(op[2])] = True
+        elif kind == "R":
+            pending[int(op[1])] = False
+            if op[3] == "0":
+                count[int(op[1])] = 0
+        elif kind == "Y":
+            writes += 1
+            busy = [f for f, p in profile_of.items()
+                    if p == int(op[1]) and (count.get(f, 0) > 0 or pending.get(f, False))]
+            if busy:
+                failures.append(f"ops.log line {number}: profile {op[1]} written while flow "
+                                f"{busy[0]} uses it")
+    return failures, {"profile_writes": writes}
+
+
+def variant_b_checks(folder, checks):
+    """The low-latency, fair-share and shaper checks that a scenario asks for, and the profile
+    write rule on every variant B trace."""
+    failures, figures = profile_write_checks(folder)
+    for key, check in (("low_latency", low_latency_checks), ("fair_pairs", fair_pair_checks),
+                       ("shaped", shaper_checks)):
+        if key in checks:
+            found, more = check(folder, checks)
+            failures += found
+            figures.update(more)
+    return failures, figures

@@ -27,6 +27,7 @@ REG_FLOW_TABLE = 0x4000
 REG_FLOW_CONFIG = 0x8000
 REG_FLOW_STATS = 0x9000
 REG_FLOW_DELAY = 0xC000
+TIME_UNITS_PER_SECOND = SCHED_MHZ * 1e6 * 16
 
 VARIANTS = {
     "A": {"channels": 32, "groups": 8, "flows_per_group": 256},
@@ -42,6 +43,19 @@ def rate_register(mbps, channels):
 
 def default_cap(mbps, channels):
     return MAX_PACKET + 512
+
+
+def inverse_rate(mbps):
+    """Shaper time units per byte for a rate in Mb/s."""
+    return int(round(TIME_UNITS_PER_SECOND * 8 / (mbps * 1e6)))
+
+
+def profile_values(spec):
+    """Register values (Is, taus, Ip, taup) of a [[profile]] table or profile event, with the
+    depths given in bytes."""
+    sustained = inverse_rate(spec["sustained_mbps"])
+    peak = inverse_rate(spec["peak_mbps"])
+    return (sustained, spec["sustained_bytes"] * sustained, peak, spec["peak_bytes"] * peak)
 
 
 def load(path):
@@ -62,6 +76,10 @@ def frame_sizes(spec, rng):
     return rng.choice(spec)
 
 
+def variant_b_only(flow):
+    return flow["low"] or flow["profile"]
+
+
 class Generator:
     def __init__(self, scenario, variant="A"):
         self.scenario = scenario
@@ -75,6 +93,8 @@ class Generator:
         self.flows = {}
         self.table = {}
         self.channels = {}
+        self.profiles = {}
+        self.profile_writes = []
 
     def wire_ns(self, length):
         return (length + 4 + 8 + 12) * 8.0
@@ -115,7 +135,11 @@ class Generator:
                 "slot": flow.get("slot", 0),
                 "port": flow.get("port", 0),
                 "vlan": flow.get("vlan", 100 + number),
+                "low": int(flow.get("low", False)),
+                "profile": flow.get("profile", 0),
             }
+            if variant_b_only(self.flows[number]) and self.variant_name != "B":
+                raise ValueError(f"flow {number} has a class or profile, which only variant B has")
             ports = [self.flows[number]["port"]]
             if flow.get("pair_ports", False):
                 ports = [0, 1]
@@ -124,6 +148,15 @@ class Generator:
                 if key in self.table:
                     raise ValueError(f"port:vlan {key} is mapped twice")
                 self.table[key] = number
+
+        for profile in scenario.get("profile", []):
+            if self.variant_name != "B":
+                raise ValueError("shaping profiles exist only in variant B")
+            self.profiles[profile["id"]] = profile_values(profile)
+
+    def profile_commands(self):
+        return [f"profile {number} " + " ".join(str(v) for v in values)
+                for number, values in sorted(self.profiles.items())]
 
     def shell_writes(self):
         shell = self.scenario.get("shell", {})
@@ -140,6 +173,7 @@ class Generator:
         writes = []
         for number, flow in sorted(self.flows.items()):
             writes.append((REG_FLOW_CONFIG + number,
+                           (flow["profile"] << 20) | (flow["low"] << 19) |
                            (flow["bonded"] << 18) | (flow["slot"] << 16) | flow["iw"]))
         for c, settings in sorted(self.channels.items()):
             base = REG_CHANNEL_BASE + 4 * c
@@ -162,8 +196,10 @@ class Generator:
         return {
             "variant": self.variant_name,
             "flow_table": {f"{port}:{vlan}": flow for (port, vlan), flow in sorted(self.table.items())},
-            "flows": {str(n): {"iw": f["iw"], "bonded": f["bonded"], "slot": f["slot"]}
+            "flows": {str(n): {"iw": f["iw"], "bonded": f["bonded"], "slot": f["slot"],
+                               "low": f["low"], "profile": f["profile"]}
                       for n, f in sorted(self.flows.items())},
+            "profile_writes": self.profile_writes,
             "channels": {str(c): {"enable": s["enable"], "rate": s["rate"], "cap": s["cap"],
                                   "window": s["window"], "rate_mbps": s["rate_mbps"],
                                   "rf_mbps": s["rf_mbps"]}
@@ -269,6 +305,7 @@ class Generator:
         shell_writes = self.shell_writes()
         core_writes = self.core_writes()
         setup_ns = 20000.0 + (len(shell_writes) + len(core_writes)) * SPI_WRITE_NS
+        setup_ns += len(self.profiles) * 4 * (SPI_WRITE_NS + SPI_READ_NS)
         origin_ns = max(self.test.get("start_us", 150.0) * 1000.0, setup_ns + 60000.0)
 
         self.commands.append("at 20000")
@@ -284,6 +321,9 @@ class Generator:
         for c, value in sorted(self.scenario.get("modulator", {}).get("accepted", {}).items()):
             self.commands.append(f"accepted {int(c)} {value}")
         self.emit_writes(shell_writes)
+        self.commands += self.profile_commands()
+        for number, values in sorted(self.profiles.items()):
+            self.profile_writes.append({"at_ns": 0, "profile": number, "values": list(values)})
         self.emit_writes(core_writes)
         self.commands.append(f"anchor {origin_ns:.0f}")
 
@@ -301,6 +341,7 @@ class Generator:
                 if domain == 2:
                     self.emit_writes(shell_writes)
                 if domain == 3:
+                    self.commands += self.profile_commands()
                     self.emit_writes(core_writes)
                 self.commands.append("mark configured")
             elif action == "link_corrupt":
@@ -322,6 +363,14 @@ class Generator:
                 self.commands.append(action)
             elif action == "hold":
                 self.commands.append(f"hold {event['port']} {int(event['on'])}")
+            elif action == "profile":
+                if self.variant_name != "B":
+                    raise ValueError("shaping profiles exist only in variant B")
+                values = profile_values(event)
+                self.profiles[event["id"]] = values
+                self.commands.append(f"profile {event['id']} " + " ".join(str(v) for v in values))
+                self.profile_writes.append({"at_ns": origin_ns + event["at_us"] * 1000.0,
+                                            "profile": event["id"], "values": list(values)})
             elif action == "read":
                 self.commands.append(f"rd {event['address']:04x} 0 0")
             else:

@@ -145,6 +145,10 @@ def run_one(binary, path, stub, variant):
                                            gen.VARIANTS[variant]["flows_per_group"])
             failures += found
             figures.update(more)
+            if variant == "B" and not stub:
+                found, more = checks.variant_b_checks(folder, check_spec)
+                failures += found
+                figures.update(more)
         except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
             failures.append(f"log check could not run: {error}")
         if not stub:
@@ -218,14 +222,22 @@ def main():
     stub = options.set == "self"
     folder = CASES / "self" if stub else CASES
     paths = []
+    other_variant = []
     for path in sorted(folder.glob("*.toml")):
         with open(path, "rb") as handle:
-            sets = tomllib.load(handle).get("test", {}).get("sets", ["ci"])
+            test = tomllib.load(handle).get("test", {})
+        sets = test.get("sets", ["ci"])
+        if options.variant not in test.get("variants", ["A", "B"]):
+            other_variant.append(path.stem)
+            continue
         if options.only:
             if path.stem in options.only:
                 paths.append(path)
         elif options.set in sets or stub:
             paths.append(path)
+    # Scenarios of the other variant's functions are named, so that nothing is left out unseen
+    if other_variant:
+        print(f"not for variant {options.variant}: {' '.join(other_variant)}")
     if not paths:
         print("no tests selected")
         print("0 passed, 1 failed")

@@ -16,6 +16,10 @@
 `define TB_TRACE_W_BONDED(aux) aux[13]
 `define TB_TRACE_W_SLOT(aux)   aux[12:11]
 
+// Class and profile of a flow configuration record, variant B
+`define TB_TRACE_W_LOW(aux)     aux[10]
+`define TB_TRACE_W_PROFILE(aux) aux[9:6]
+
 // Synchronized domain resets, in the bit order of the domain reset register
 `define TB_RESET_RGMII0  tb_top.u_dut.u_shell.rgmii0_rx_rst
 `define TB_RESET_RGMII1  tb_top.u_dut.u_shell.rgmii1_rx_rst

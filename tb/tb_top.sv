@@ -272,6 +272,15 @@ module tb_top;
 
   always @(posedge `TB_RESET_SYS) clear_owed = 1;
 
+  // Variant B lines end in the engine time of the operation, which the shaper's checks need
+  function automatic string trace_time(input sched_trace_t trace);
+`ifdef TM_VARIANT_B
+    return $sformatf(" @%0d", trace.engine_time);
+`else
+    return "";
+`endif
+  endfunction
+
   always @(posedge `TB_SCHED_CLK) begin
     sched_trace_t trace;
     shell_event_t event_word;
@@ -288,28 +297,35 @@ module tb_top;
       $fdisplay(ops_cycle_fd, "%0d", sched_cycle);
       case (trace.kind)
         tm_pkg::OP_ARRIVAL: begin
-          $fdisplay(ops_fd, "A %0d %0d", trace.flow, trace.len);
+          $fdisplay(ops_fd, "A %0d %0d%s", trace.flow, trace.len, trace_time(trace));
           arrival_seen(int'(trace.flow), int'(trace.len), 0);
         end
         tm_pkg::OP_REPLY:
-          $fdisplay(ops_fd, "R %0d %0d %0d", trace.flow, trace.len, trace.aux);
+          $fdisplay(ops_fd, "R %0d %0d %0d%s", trace.flow, trace.len, trace.aux, trace_time(trace));
         tm_pkg::OP_ANNOUNCE:
-          $fdisplay(ops_fd, "N %0d %0d %0d", trace.flow, trace.len, trace.aux);
+          $fdisplay(ops_fd, "N %0d %0d %0d%s", trace.flow, trace.len, trace.aux, trace_time(trace));
         tm_pkg::OP_CLEAR: begin
-          $fdisplay(ops_fd, "X");
+          $fdisplay(ops_fd, "X%s", trace_time(trace));
           clear_pending();
           clear_owed = 0;
         end
         tm_pkg::OP_CONFIG:
-          $fdisplay(ops_fd, "W %0d %0d %0d %0d", trace.flow, trace.iw,
-                    `TB_TRACE_W_BONDED(trace.aux), `TB_TRACE_W_SLOT(trace.aux));
+          if (tm_pkg::VARIANT_B)
+            $fdisplay(ops_fd, "W %0d %0d %0d %0d %0d %0d%s", trace.flow, trace.iw,
+                      `TB_TRACE_W_BONDED(trace.aux), `TB_TRACE_W_SLOT(trace.aux),
+                      `TB_TRACE_W_LOW(trace.aux), `TB_TRACE_W_PROFILE(trace.aux), trace_time(trace));
+          else
+            $fdisplay(ops_fd, "W %0d %0d %0d %0d", trace.flow, trace.iw,
+                      `TB_TRACE_W_BONDED(trace.aux), `TB_TRACE_W_SLOT(trace.aux));
+        tm_pkg::OP_RELEASE:
+          $fdisplay(ops_fd, "E %0d%s", trace.flow, trace_time(trace));
         tm_pkg::OP_PICK:
           if (trace.found) begin
-            $fdisplay(ops_fd, "P %0d %0d %0d %0d %0d %0d", trace.channel, trace.res_flow,
-                      trace.res_len, trace.tag_s, trace.tag_f, trace.vclock);
+            $fdisplay(ops_fd, "P %0d %0d %0d %0d %0d %0d%s", trace.channel, trace.res_flow,
+                      trace.res_len, trace.tag_s, trace.tag_f, trace.vclock, trace_time(trace));
             if (clear_owed) picks_before_clear++;
           end else
-            $fdisplay(ops_fd, "P %0d -1 0 0 0 0", trace.channel);
+            $fdisplay(ops_fd, "P %0d -1 0 0 0 0%s", trace.channel, trace_time(trace));
         default: fail($sformatf("trace record of unknown kind %0d", trace.kind));
       endcase
     end
@@ -543,6 +559,21 @@ module tb_top;
     end
   endtask
 
+  // Shaping profile, variant B. Every field is read back, so the write has taken effect when
+  // the trace gets its Y line.
+  task automatic write_profile(input int profile, input int sustained, input int sustained_depth,
+                               input int peak, input int peak_depth);
+    int values [4];
+    values = '{sustained, sustained_depth, peak, peak_depth};
+    for (int field = 0; field < 4; field++)
+      u_spi.write(16'h0300 + 16'(4 * profile + field), 32'(values[field]));
+    for (int field = 0; field < 4; field++)
+      register_read(16'h0300 + 16'(4 * profile + field), 32'(values[field]), 32'hFFFFFFFF);
+    $fdisplay(ops_fd, "Y %0d %0d %0d %0d %0d", profile, sustained, sustained_depth, peak, peak_depth);
+    $fdisplay(ops_cycle_fd, "%0d", sched_cycle);
+    note_event($sformatf("profile %0d", profile));
+  endtask
+
   // Armed modulator restart
   int restarts_before = 0;
 
@@ -631,6 +662,9 @@ module tb_top;
       end else if (op == "await_restart") begin
         count = $fscanf(command_fd, "%f", x) - 1;
         await_restart(restarts_before, x);
+      end else if (op == "profile") begin
+        count = $fscanf(command_fd, "%d %d %d %d %d", i, a, b, c, k) - 5;
+        write_profile(i, int'(a), int'(b), int'(c), k);
       end else if (op == "epoch") begin
         note_event("epoch");
         u_mod.clear_flows();
