@@ -694,7 +694,7 @@ def shaper_checks(folder, checks):
         # Rate over every run of three or more packets held by one bucket
         runs = []
         for entry in held:
-            if runs and entry[0] is not None and runs[-1][0][0] == entry[0]:
+            if runs and entry[0] is not None and runs[-1][0][0] == entry[0] and runs[-1][0][3] == entry[3]:
                 runs[-1].append(entry)
             else:
                 runs.append([entry])
