@@ -508,7 +508,7 @@ def low_latency_checks(folder, checks):
     _, flows_per_group = VARIANT_SIZES[config["variant"]]
     transit = transit_ns(config)
     packets = {flow: flow_packets(frames_in, frames_out, flow) for flow in flows}
-    worst, worst_bound, worst_flow, count = 0, 0, -1, 0
+    worst, worst_bound, worst_flow, count, over = 0, 0, -1, 0, 0
     for flow in flows:
         if not config["flows"][str(flow)]["low"]:
             failures.append(f"flow {flow} is checked as low-latency but is configured fair")
@@ -523,14 +523,17 @@ def low_latency_checks(folder, checks):
             bound = ELIGIBLE_NS + (1 + ahead) * wait + transit
             delay = departure - arrival
             count += 1
-            if delay - bound > worst - worst_bound or worst_flow < 0:
+            if delay > worst:
                 worst, worst_bound, worst_flow = delay, bound, flow
+            if delay > bound:
+                over += 1
+                if over <= 3:
+                    failures.append(f"low-latency flow {flow}: arrival to departure "
+                                    f"{delay / 1000.0:.1f} us, bound {bound / 1000.0:.1f} us "
+                                    f"with {ahead} low-latency packets ahead")
     figures["low_latency_packets"] = count
     figures["low_latency_worst_us"] = round(worst / 1000.0, 1)
     figures["low_latency_bound_us"] = round(worst_bound / 1000.0, 1)
-    if count and worst > worst_bound:
-        failures.append(f"low-latency flow {worst_flow}: arrival to departure {worst / 1000.0:.1f} us, "
-                        f"bound {worst_bound / 1000.0:.1f} us")
 
     # For comparison, the fair flows of the same run
     fair = [d - a for flow in config["flows"] if not config["flows"][flow]["low"]
