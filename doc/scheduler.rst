@@ -678,9 +678,9 @@ Trace in variant B
 
 An operation line of a variant B trace can end in ``@t``, the time of the operation, which
 the engine records with every operation. The model needs it for every check and pick of a
-shaped flow and rejects a trace that lacks it there. The unit testbench writes it on every
-line. The top-level testbench writes none, because its scenarios set no profile. A
-configuration line carries the class and profile as well, and two kinds of line are added.
+shaped flow and rejects a trace that lacks it there. The unit testbench and the top-level
+testbench write it on every line. A configuration line carries the class and profile as
+well, and two kinds of line are added.
 
 .. list-table::
    :header-rows: 1

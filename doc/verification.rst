@@ -293,8 +293,8 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        At 30cc6ba, 22 of 22 pass, and the traces of ``smoke``, ``mixed_bonded``,
        ``narrow_wide`` and ``reset_sched`` are byte for byte those of 9badac9.
    * - CI set on variant B (``python3 tb/run_tests.py --variant B``)
-     - The same 22 scenarios built with ``TM_VARIANT_B``, outside CI. No scenario sets a
-       class or a profile.
+     - The same 22 scenarios built with ``TM_VARIANT_B``, outside CI. None of them sets a
+       class or a profile (see Variant B functions at the top level).
      - run at 237bd43, 14 of 22 pass, ``smoke`` among them with every pick matching the
        model. ``mixed_bonded``, ``narrow_wide``, ``order_bonded_short`` and
        ``sequence_order`` send every packet to flows whose group in variant B (1,024 flows
@@ -392,6 +392,186 @@ The frames that overlap a reset may be lost as the specification allows, and the
 check accepts exactly those. Packets lost on the link are accepted only where a scenario
 asks for the loss, and their number must match. The testbench does not read the framer
 overflow flag.
+
+Variant B functions at the top level
+------------------------------------
+
+Four scenarios drive the low-latency class and the shaper through the pins of variant B.
+They set ``variants = ["B"]``, so ``tb/run_tests.py`` runs them only with ``--variant B``
+and names them as not run in a variant A run, because variant A has no class and no
+profile. The testbench writes the profiles through the register port, reads every field
+back, and then puts a ``Y`` line in the trace, so the model checks every pick of these runs
+bit for bit as in the unit testbench. Each scenario also has checks of its own in
+``tb/checks.py``, with the bounds derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Scenario
+     - What it does and checks
+     - State
+   * - ``low_latency``
+     - Groups 0 and 1 with backlogs of two bonded fair flows each, and in group 0 two
+       single-channel fair flows on channel 0. A low-latency flow on channel 0 and a bonded
+       low-latency flow in group 1 send packets of 60 to 1,518 bytes every 170 and 90 us.
+       Every low-latency packet must leave within its bound, and each same-set pair of fair
+       flows must stay within the fairness bound while both are backlogged.
+     - run at 14c44ce, pass. Low-latency worst 196.4 us (bound 577.8 us for that packet,
+       which had one packet ahead of it, 363.9 us with none), fair flows up to 2,331 us.
+       Worst same-set spread 0.385 of the bound.
+   * - ``shaper_rates``
+     - Flow 40 shaped to 24 and 48 Mb/s beside a backlogged single-channel flow and a
+       bonded flow on channel 0, and flow 1050 shaped to 15 and 30 Mb/s alone on channel 4.
+       Both start with a backlog. Every departure is checked against the shaper rule, and
+       the rate of every run of three or more packets held by one bucket against its rate.
+     - run at 14c44ce, pass. Flow 40 at most 124.3 us late (tolerance 389.4 us) and
+       23.81 Mb/s sustained. Flow 1050 at most 65.5 us late (tolerance 175.5 us), 33.43
+       Mb/s while its peak bucket held it and 15.07 Mb/s sustained.
+   * - ``shaper_profile_write``
+     - Profile 4 is rewritten from 16 to 32 Mb/s sustained while its flow 70 is idle and
+       flow 72 (profile 5) still has packets queued and flow 71 sends on channel 2. The
+       profile write rule and the shaper rule are checked for both shaped flows.
+     - run at 14c44ce, pass. Flow 70 carries 15.97 Mb/s before the write and 32.05 Mb/s
+       after it, at most 67.4 us late (tolerance 158.2 us).
+   * - ``shaper_tag_wrap``
+     - A bonded flow with an inverse weight of 1, shaped to 10 Mb/s, beside a backlogged
+       bonded flow with an inverse weight of 65,535. Each pick of the second flow adds
+       1,518 x 65,535 to the wide set's clock, about 2e12 units a second over four
+       channels, so the held flow falls 2^31 behind its set clock within 1.1 ms. The
+       shaper rule must hold for the held flow.
+     - run at 14c44ce, fail, as the open item of the tag wrap under Shaper in *Scheduler*
+       predicts. The trace matches the model, and the held flow is starved for about 1 ms
+       once its tag turns round (a packet 933.9 us late against 372.1 us). The scenario
+       stays in the CI set and must pass once a released flow whose tag lies behind its
+       set clock starts at that clock.
+
+The four scenarios took 2 min 17 s of wall time together with ``--jobs 3`` at 14c44ce, and
+singly 64 s (``low_latency``), 108 s (``shaper_rates``), 93 s (``shaper_profile_write``) and
+70 s (``shaper_tag_wrap``). The CI set of variant A passed 22 of 22 at the same commit, with
+these four named as not run.
+
+Low-latency bound
+~~~~~~~~~~~~~~~~~
+
+We measure a low-latency packet from the end of its frame at the RGMII pins to the end of
+the packet at the modulator model, and bound it by
+
+``2 us + (1 + n) x W + J``
+
+where ``n`` is the number of low-latency packets of the group that arrived before it and
+had not yet left, ``W`` is the longest wait of a busy channel for its next pick, and ``J``
+is the transit from a pick to the modulator. The 2 us is the specification's limit from
+arrival to eligible. Once eligible, the packet is taken by the next pick of a channel of its
+set, because the class is served ahead of every fair flow. Only the low-latency packets
+ahead of it can take picks first, and a flow's own earlier packets count among them.
+
+``W`` has three parts. The last pick took at most ``MAX_PACKET`` tokens from the pacer, and
+its window grew by as much, so both allow a maximum-size packet again after
+``8 x MAX_PACKET / R`` (202.4 us at 60 Mb/s), because the RF drains the window at the
+channel rate. The credit message that shows the drained window comes within one round of
+messages (16 x 0.576 us, 9.2 us, in variant B). A pick cycle of each channel of the group
+may come first (4 x 51 cycles, 2.3 us). ``W`` is 213.9 us at 60 Mb/s.
+
+``J`` is the tolerance already used for the queue-delay marks: 10 us for the read and the
+link time of ``1.2 x window + 1,530`` bytes for every enabled channel at 373.5 MB/s, which
+bounds what the link multiplexer can send ahead of the packet. With eight channels at a
+window of 4,096 bytes it is 148.0 us, so a packet with no other low-latency packet ahead
+has a bound of 363.9 us. A fair flow of the same run waits milliseconds.
+
+Fairness beside the class
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The low-latency picks take channel time from every fair flow of the channel alike, so the
+fair flows of one set must still share what is left by their weights. From the trace we
+follow each listed pair of fair flows of one set over every interval in which both have
+packets counted, and sum ``L x iw`` of their picks as their normalized service. The spread
+of the difference over such an interval must stay within one maximum-size packet per
+channel of the group, ``4 x 1,518 x max(iw)``, the requirement's bound and the one the
+long model runs use. A pair that is backlogged together for fewer than 20 picks fails,
+because the check has then seen too little.
+
+Shaper tolerance
+~~~~~~~~~~~~~~~~
+
+A shaped flow is checked at the modulator model by one rule. We run the flow's two buckets
+over its own departures, full before the first packet, in the form of the specification
+(``X = max(X, d - tau) + L x I`` at departure ``d``, using the profile written before the
+packet arrived). Then every packet ``k`` after the first leaves
+
+* no earlier than ``J`` before both buckets cover it (``max(X + L x I)``), and
+* no later than ``Δ + J + 2 us`` after the latest of three times: the time both buckets
+  cover it, its arrival at the pins, and, for a single-channel flow, the departure of the
+  flow's previous packet plus the pacer's shortest gap ``max(0, L + MAX_PACKET - cap) x 8 / R``.
+
+``J`` is the transit above. ``Δ`` is how late a pick may come after all three allow it:
+two calendar slots (5.7 us) because a held flow is released at most two slots after its
+time, 1 us for the walk over the releases ahead of it, four pick cycles (2.3 us), and the
+tokens that the pacer may lack against its shortest gap, ``(cap - MAX_PACKET) x 8 / R``
+(68.3 us with the cap of 2,030 bytes that the testbench writes). Under competition, where
+another flow's packet may take the channel first, ``W`` is added. This gives a tolerance
+of 158.2 us alone and 372.1 us under competition with four channels enabled, and 175.5 us
+and 389.4 us with five.
+
+The rule holds as long as every depth exceeds the need of the largest packet by ``Δ``
+(``tau >= L x I + Δ``), so that a late pick loses no tokens, and the scenarios choose their
+depths that way. It follows that over a run of packets held by one bucket the measured rate
+lies within ``2 x (Δ + J + 2 us) / span`` of the bucket's rate, which is checked too. The
+first pick after a channel becomes ready empties its pacer, so the scenarios start each
+shaped flow's channel with a packet of another flow first.
+
+The early side bounds the shaper itself. The model already rejects a pick before the
+buckets cover it, and this side carries that property to the pins. The late side is what
+the tag wrap breaks, because a flow whose tag has turned round is not picked although its
+buckets cover it.
+
+Profile writes
+~~~~~~~~~~~~~~
+
+A profile may be written only while no flow that uses it is waiting or picked (see Where
+requests meet in *Interface behaviour*). Every variant B run checks this from its trace. At
+each ``Y`` line no flow configured with that profile may have a packet counted or a pick
+outstanding. ``shaper_profile_write`` writes only in that state, while another shaped flow
+of another profile is backlogged.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on a bad input made in a scratch copy, which is not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result
+   * - ``low_latency`` with ``low`` cleared on both low-latency flows
+     - fails, flow 30 took 3,835 us against a bound of 791.7 us, and both flows are
+       reported as configured fair
+   * - the log of ``low_latency`` with the inverse weight of flow 11 read as 1,024 instead
+       of 2,048 (of flow 1031 as 1,024 instead of 1,536)
+     - fails, flows 10 and 11 apart by 1.92 of the bound (1030 and 1031 by 1.24)
+   * - the log of ``shaper_rates`` with every sustained inverse rate 25 % too high
+     - fails, packets of flow 40 leave 1,241.9 us before their buckets allow (tolerance
+       96.3 us), and the sustained rates read 26.99 against 19.20 Mb/s and 20.18 against
+       12.00 Mb/s
+   * - ``shaper_profile_write`` with the write moved to 700 us, while flow 70 is waiting
+     - fails, ``profile 4 written while flow 70 uses it``, and flow 70 leaves 797.4 us
+       before its old buckets allow
+   * - ``shaper_tag_wrap`` on the current RTL
+     - fails, see above
+
+Not covered
+~~~~~~~~~~~
+
+The peak rate is measured only for a flow alone on its channel, because under competition
+another flow's picks delay it legitimately, and flow 40's burst is held by its channel's
+pacer rather than its peak bucket. ``J`` is a worst case for all enabled channels and the runs
+are short, so the rate tolerances are wide (17.6 to 81.5 % over the passing runs above,
+against measured errors of 0 to 11 %), and the per-packet bounds carry most of the check. A low-latency flow with a profile, two low-latency flows on one channel,
+the wrap of the low-latency stamps and a ``sched_clk`` reset with shaped flows are not run
+at the top level. ``make ci`` runs the top-level set on variant A only, so these scenarios
+run only when ``python3 tb/run_tests.py --variant B`` is called.
 
 Implementation checks
 ---------------------

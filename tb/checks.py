@@ -712,7 +712,7 @@ def shaper_checks(folder, checks):
             target = 8e3 / run[-1][3]
             allowed = 2 * tolerance / span
             key = f"{name}_{phase}{found[phase]}"
-            figures[f"{key}_mbps"] = f"{measured:.2f}/{target:.2f}"
+            figures[f"{key}_mbps"] = f"{measured:.2f}/{target:.2f}/{100 * allowed:.1f}%"
             if abs(measured / target - 1) > allowed:
                 failures.append(f"shaped flow {flow}: {phase} rate {measured:.2f} Mb/s against "
                                 f"{target:.2f} Mb/s over {len(run)} packets, tolerance "

@@ -51,6 +51,31 @@ count = 2
 min_len = 1518
 ```
 
+Variant B scenarios can give a flow `low = true` (the low-latency class) and `profile = p`, and
+define the profiles as `[[profile]]` tables with `id`, `sustained_mbps`, `sustained_bytes`,
+`peak_mbps` and `peak_bytes`, the depths in bytes. The testbench writes each profile before the
+flow configuration, reads it back and adds its `Y` line to `ops.log`. An event with
+`do = "profile"` and the same fields rewrites a profile in mid-traffic. A scenario with
+`variants = ["B"]` in its `[test]` table runs only in a variant B run, and a variant A run names
+it as not run. The bounds of its checks are derived under *Variant B functions at the top level*
+in the verification plan. For example, this shapes flow 40 to 24 Mb/s with a peak of 48 Mb/s:
+
+```toml
+[[profile]]
+id = 1
+sustained_mbps = 24
+sustained_bytes = 6072
+peak_mbps = 48
+peak_bytes = 3036
+
+[[flow]]
+id = 40
+bonded = false
+slot = 0
+iw = 256
+profile = 1
+```
+
 ## Checks
 
 | Where | Check |
@@ -58,6 +83,10 @@ min_len = 1518
 | SDRAM model | power-up wait of 100 us, two refreshes before the first ACTIVE, mode register (CAS latency 3), tRCD, tRP, tRAS, tRC, tRRD, tWR, tMRD, tRFC, refresh debt of at most 8, bus turnaround on READ to WRITE |
 | modulator model | ALIGN every 256 words, IDLE between packets, header CRC-16, CRC-32, every frame byte, channel inside the flow's set, sequence rising per flow and channel, modulator queue within the window |
 | testbench top | register reads, reset edges seen, register access in the first cycle after a reset, unknown control outputs in the four-state run |
+| `checks.low_latency` (variant B) | each listed low-latency flow's packets from the pins to the modulator within `2 us + (1 + n) x W + J` |
+| `checks.fair_pairs` (variant B) | each listed pair of fair flows of one set within one maximum-size packet per channel of normalized service while both are backlogged |
+| `checks.shaped` (variant B) | each listed shaped flow's departures against its buckets, and the rate of every run of packets held by one bucket. `phases` names the runs that must occur, and `competition = true` allows for another flow's pick on the channel. |
+| every variant B run | no profile written while one of its flows is waiting or picked |
 | `tb/checks.py` | every packet out was sent once as a good frame of its flow, every good frame comes out unless a reset may drop it or it was lost on the link, exactly as many link losses as were asked for, sequence follows arrival order per flow, arrival to eligible within 2 us, out of sequence within 1 ms, each flow's queue-delay mark against its packets' delays at the pins, directed properties of the trace, recovery after link losses |
 
 The SDRAM models sit behind board delays, assumed until the board is laid out: clock and
