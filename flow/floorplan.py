@@ -6,8 +6,6 @@ sys.path.insert(0, "flow")
 from clusters import clusters  # noqa: E402
 
 FLOORPLAN = os.environ["TM_FLOORPLAN"]
-CORE_REGION = os.environ.get("TM_CORE_REGION", "1") == "1"
-FREE_TYPES = ("DP16KD", "MULT18X18D")
 
 regions = []
 for line in open(FLOORPLAN):
@@ -23,10 +21,8 @@ for name, rect, prefixes in regions:
     ctx.createRectangularRegion(name, *rect)
 
 
-def region_of(name, cell):
+def region_of(name):
     for region, rect, prefixes in regions:
-        if region == "core" and (not CORE_REGION or cell.type in FREE_TYPES):
-            continue
         if name.startswith(prefixes):
             return region
     return None
@@ -35,19 +31,17 @@ def region_of(name, cell):
 chosen = {}
 for name, cell in ctx.cells:
     if cell.bel is None:
-        chosen[name] = region_of(name, cell)
+        chosen[name] = region_of(name)
 
-# A cluster is placed as one, so it takes one region. A shell region wins, because a pair
-# across the boundary (a shell LUT into a core flip-flop) belongs to the locked side.
+# A cluster is placed as one, so it takes one region. A pair across the boundary (a shell LUT
+# into a core flip-flop) goes with its shell cell.
 for group in clusters(ctx):
     names = [cell.name for cell in group if cell.name in chosen]
     found = [chosen[name] for name in names if chosen[name] is not None]
     if not found:
         continue
-    shell = [region for region in found if region != "core"]
-    region = shell[0] if shell else found[0]
     for name in names:
-        chosen[name] = region
+        chosen[name] = found[0]
 
 counts = {}
 for name, region in chosen.items():
