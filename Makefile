@@ -133,6 +133,7 @@ endef
 define report
 $(1): $(2)
 	$$(PYTHON) tools/placement_png.py $(3)/routed.json $(3)/placement.png
+	$$(PYTHON) tools/floorplan_report.py $(3)/routed.json --out $(3)/floorplan.md
 	$$(PYTHON) tools/pnr_report.py $(3)/report.json $(3)/pnr.log $$(foreach f,$$(CONSTRAINTS),--lpf $$(f)) $(4) \
 	  --out $(3)/summary.md
 endef

@@ -365,3 +365,29 @@ def test_seed_table_committed_seed_missed(tmp_path):
 
 def test_seed_table_no_other_seed(tmp_path):
     assert run_table(tmp_path, {1: good_report(), 2: slow_report(), 3: None, 4: slow_report()}) == 1
+
+
+# Floorplan report
+import floorplan_report  # noqa: E402
+
+
+def routed_with(cells, tmp_path):
+    routed = {"modules": {"tm_top": {"attributes": {"top": 1}, "cells": {
+        name: {"type": cell_type, "attributes": {"NEXTPNR_BEL": bel}} for name, cell_type, bel in cells}}}}
+    path = tmp_path / "routed.json"
+    path.write_text(json.dumps(routed))
+    plan = tmp_path / "plan.txt"
+    plan.write_text("ports 10 10 20 20 u_shell.u_port0.\nbuffer 30 10 40 20 u_shell.u_buffer.\n")
+    return [str(path), "--floorplan", str(plan)]
+
+
+def test_floorplan_report_inside(tmp_path):
+    cells = [("u_shell.u_port0.a", "TRELLIS_COMB", "X12/Y15/SLICEA.K0"),
+             ("u_shell.u_buffer.t", "DP16KD", "X31/Y12/DP16K0"),
+             ("u_shell.u_port0.b", "TRELLIS_FF", "X33/Y15/SLICEA.FF0")]
+    assert floorplan_report.main(routed_with(cells, tmp_path)) == 0
+
+
+def test_floorplan_report_outside_every_region_fails(tmp_path):
+    cells = [("u_shell.u_port0.a", "TRELLIS_COMB", "X50/Y50/SLICEA.K0")]
+    assert floorplan_report.main(routed_with(cells, tmp_path)) == 1
