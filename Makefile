@@ -26,7 +26,7 @@ CONSTRAINTS := constraints/tm_pins.lpf constraints/tm_timing.lpf
         identity identity-selftest pack-a golden pnr-a pnr-b pnr-golden seeds-a seeds-b seeds-golden full ci clean \
         route-a route-b route-golden route-closure pnr-closure lock-current \
         synth-core-a synth-core-b synth-core-golden shell-lock placement-check \
-        constraints mutation unit cdc-a cdc-bounds-a cdc-gray-a cdc-test model ci-sim ci-build \
+        constraints mutation unit cdc-a cdc-bounds-a cdc-gray-a cdc-b cdc-bounds-b cdc-gray-b cdc-test model ci-sim ci-build \
         static-placer-case
 
 all: synth-a
@@ -193,9 +193,13 @@ placement-check: route-a route-b route-golden
 # Everything from committed files. Every target is run even when an earlier one fails, so that
 # the run reports every missed target at once.
 full:
-	-$(MAKE) -k pins lint tools-test clocking-sim constraints identity identity-selftest cdc-a
-	-$(MAKE) shell-lock
-	$(MAKE) -k -j12 pnr-a pnr-b pnr-golden placement-check seeds-a seeds-b seeds-golden cdc-bounds-a cdc-gray-a
+	status=0; \
+	$(MAKE) -k pins lint tools-test clocking-sim constraints identity identity-selftest cdc-a cdc-b || status=1; \
+	$(MAKE) shell-lock || status=1; \
+	git diff --quiet -- flow/tm_shell.lock || { echo "full: the closure run gave another lock than the committed one"; status=1; }; \
+	$(MAKE) -k -j12 pnr-a pnr-b pnr-golden placement-check seeds-a seeds-b seeds-golden \
+	  cdc-bounds-a cdc-gray-a cdc-bounds-b cdc-gray-b || status=1; \
+	exit $$status
 
 # Clock crossings of the joined variant A netlist
 cdc-a: join-a
@@ -212,6 +216,21 @@ cdc-bounds-a: cdc-a route-a
 cdc-gray-a: cdc-a
 	$(PYTHON) tools/cdc/gray_proof.py $(BUILD)/a/joined.json $(BUILD)/a/crossings.json \
 	  --work $(BUILD)/a/gray --jobs 8
+
+# Variant B, checked against the same rules; its list is written only to the build folder
+cdc-b: join-b
+	$(PYTHON) tools/cdc/cdc_check.py $(BUILD)/b/joined.json --lpf constraints/tm_timing.lpf \
+	  --json $(BUILD)/b/crossings.json
+
+cdc-bounds-b: cdc-b route-b
+	$(PYTHON) tools/cdc/route_bounds.py $(BUILD)/b/crossings.json \
+	  --routed $(BUILD)/b/seed$(SEED)/routed.json --work $(BUILD)/b/seed$(SEED)/cdc \
+	  --lpf constraints/tm_pins.lpf --lpf constraints/tm_timing.lpf \
+	  --report $(BUILD)/b/seed$(SEED)/report.json --out $(BUILD)/b/seed$(SEED)/crossing_bounds.md
+
+cdc-gray-b: cdc-b
+	$(PYTHON) tools/cdc/gray_proof.py $(BUILD)/b/joined.json $(BUILD)/b/crossings.json \
+	  --work $(BUILD)/b/gray --jobs 8
 
 cdc-test:
 	$(PYTHON) -m pytest -q tests/unit/cdc
