@@ -15,6 +15,13 @@ DELAY_CLOCK_PPM = 100.0
 DOMAIN_RESETS_LOSING_READS = (2, 3, 4)
 MAX_LINK_PACKET = 1518 + 12
 
+# Channel pipeline status, with the sticky framer overflow flag of all channels
+REG_PIPE_STATUS = 0x0103
+FRAMER_OVERFLOW_BIT = 10
+
+# Latest arrival stamp after the end of a frame at the pins (receive FIFO and buffer engine)
+STAMP_LAG_NS = 20_000
+
 
 class LogError(Exception):
     pass
@@ -277,6 +284,16 @@ def traffic_checks(folder, checks):
     found, more = delay_mark_checks(frames_in, frames_out, events, config, registers)
     failures += found
     figures.update(more)
+    found, more = framer_overflow_checks(registers, summary)
+    failures += found
+    figures.update(more)
+    found, more = admission_checks(config, frames_out)
+    failures += found
+    figures.update(more)
+    if checks.get("stamps", False):
+        found, more = stamp_checks(folder, frames_in, events)
+        failures += found
+        figures.update(more)
 
     # Limits
     figures["latency_worst_ns"] = summary["latency_worst_ns"]
@@ -351,6 +368,102 @@ def delay_mark_checks(frames_in, frames_out, events, config, registers):
             failures.append(f"flow {flow}: queue-delay mark {marks[flow]} us, below the {low / 1000.0:.1f} us "
                             f"that its packets need (worst at the pins {worst / 1000.0:.1f} us)")
     figures["delay_marks_bounded"] = len(flows)
+    return failures, figures
+
+
+def framer_overflow_checks(registers, summary):
+    """No framer FIFO may overflow, by the flag in the channel pipeline status and per channel."""
+    failures = []
+    figures = {}
+    value = registers.get(REG_PIPE_STATUS, "missing")
+    if value == "missing":
+        failures.append(f"channel pipeline status {REG_PIPE_STATUS:04x} was not read")
+    elif value is None:
+        failures.append(f"channel pipeline status {REG_PIPE_STATUS:04x} reads an unknown value")
+    elif value >> FRAMER_OVERFLOW_BIT & 1:
+        failures.append(f"framer overflow flag set in {REG_PIPE_STATUS:04x} ({value:08x})")
+
+    # The netlist has no per-channel probe, and its runs rely on the register alone
+    counts = summary.get("framer_overflows", "missing")
+    if counts == "missing":
+        failures.append("summary.json has no framer overflow counts")
+    elif counts is None:
+        figures["framer_probe"] = "absent"
+    else:
+        figures["framer_overflows"] = sum(counts)
+        for channel, count in enumerate(counts):
+            if count:
+                failures.append(f"framer FIFO of channel {channel} overflowed {count} times")
+    return failures, figures
+
+
+def admission_checks(config, frames_out):
+    """Each round of frames at the queue limit admits exactly its count, from either port."""
+    failures = []
+    figures = {}
+    rounds = config.get("admission")
+    if not rounds:
+        return failures, figures
+    left = {packet["id"] for packet in frames_out if packet["ok"]}
+    won = [0, 0]
+    for number, entry in enumerate(rounds):
+        out = [ident for ident in entry["ids"] if ident in left]
+        if len(out) != entry["admitted"]:
+            failures.append(f"admission round {number} (offset {entry['offset_ns']} ns, margin "
+                            f"{entry['margin']}): {len(out)} of its frames left, {entry['admitted']} expected")
+        if entry["offset_ns"] is not None and entry["admitted"] == 1 and len(out) == 1:
+            won[entry["ids"].index(out[0])] += 1
+    flows = {ident >> 20 for entry in rounds for ident in entry["ids"]}
+    expected = sum(entry["admitted"] for entry in rounds)
+    packets = sum(1 for packet in frames_out if packet["flow"] in flows)
+    if packets != expected:
+        failures.append(f"{packets} packets of the admission flow left, {expected} were admitted")
+    figures["admission_rounds"] = len(rounds)
+    figures["single_admits_port0"] = won[0]
+    figures["single_admits_port1"] = won[1]
+    return failures, figures
+
+
+def stamp_checks(folder, frames_in, events):
+    """Arrival stamps on the read stream against the microsecond count at the pins."""
+    failures = []
+    figures = {}
+    starts = [e for e in events if e["kind"] == "time_start"]
+    if len(starts) != 1:
+        return [f"{len(starts)} time starts in events.log, one expected"], figures
+    origin_ns, origin_us = starts[0]["t"], starts[0]["arg"]
+    sent = {frame["id"]: frame for frame in frames_in if frame["status"] == "good"}
+    rows = read_lines(Path(folder) / "stamps.log", 4, "stamps.log")
+    if not rows:
+        return ["stamps.log holds no packet"], figures
+
+    # A stamp is taken after the first bytes at the pins and at most STAMP_LAG_NS after the
+    # frame's end, and the count rounds by up to 1 us either way
+    before = after = across = 0
+    for t, channel, stamp, ident in rows:
+        t, stamp, ident = int(t), int(stamp), int(ident, 16)
+        frame = sent.get(ident)
+        if frame is None:
+            failures.append(f"stamp of packet {ident:08x} on channel {channel}, which was never sent")
+            continue
+        elapsed = (stamp - origin_us) % 2 ** 32
+        low = (frame["t"] - wire_ns(frame["len"]) - origin_ns) / 1000.0 - 1
+        high = (frame["t"] + STAMP_LAG_NS - origin_ns) / 1000.0 + 1
+        read = (t - origin_ns) / 1000.0 + 1
+        if not low <= elapsed <= min(high, read):
+            failures.append(f"packet {ident:08x} stamped {stamp}, {elapsed} us after the start, "
+                            f"expected {low:.1f} to {min(high, read):.1f} us")
+        wrapped = origin_us + elapsed >= 2 ** 32
+        read_wrapped = origin_us + (t - origin_ns) / 1000.0 >= 2 ** 32
+        before += not wrapped
+        after += wrapped
+        across += read_wrapped and not wrapped
+    figures["stamps_before_wrap"] = before
+    figures["stamps_after_wrap"] = after
+    figures["read_across_wrap"] = across
+    if not (before and after and across):
+        failures.append(f"the run does not cross the wrap of the count ({before} stamps before it, "
+                        f"{after} after, {across} read across)")
     return failures, figures
 
 

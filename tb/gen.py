@@ -27,6 +27,9 @@ REG_FLOW_TABLE = 0x4000
 REG_FLOW_CONFIG = 0x8000
 REG_FLOW_STATS = 0x9000
 REG_FLOW_DELAY = 0xC000
+REG_FLOW_DROPS = 0xB000
+REG_DROP_REASON = 0x0210
+DROP_QUEUE_LIMIT = 2
 
 VARIANTS = {
     "A": {"channels": 32, "groups": 8, "flows_per_group": 256},
@@ -75,6 +78,7 @@ class Generator:
         self.flows = {}
         self.table = {}
         self.channels = {}
+        self.admission_rounds = []
 
     def wire_ns(self, length):
         return (length + 4 + 8 + 12) * 8.0
@@ -170,6 +174,7 @@ class Generator:
                          for c, s in sorted(self.channels.items())},
             "reserve": self.scenario.get("shell", {}).get("reserve", 256),
             "queue_limit": self.scenario.get("shell", {}).get("queue_limit", 1024),
+            **({"admission": self.admission_rounds, "drops_allowed": True} if self.admission_rounds else {}),
         }
 
     # Traffic
@@ -259,6 +264,79 @@ class Generator:
                     frames.append(frame[:5] + (gap,))
                 self.frames[port] = frames
 
+    # Two ports starting frames of one flow at its queue limit. The flow's channel is disabled
+    # while the rounds run, so the queue only grows, and every round sets the limit just above
+    # what is queued. Which port's frame the buffer manager takes first is free, so only the
+    # counts are checked.
+    def build_admission(self):
+        spec = self.scenario.get("admission")
+        if not spec:
+            return []
+        number = spec["flow"]
+        flow = self.flows[number]
+        channel = spec["channel"]
+        total = spec.get("descriptors", 16384)
+        lengths = spec.get("lengths", [64, 68])
+        mask = sum(1 << c for c, settings in self.channels.items() if settings["enable"])
+        held = mask & ~(1 << channel)
+        events = []
+        queued = arrived = dropped = 0
+
+        def expect_counts(at_us):
+            events.append({"at_us": at_us, "do": "expect", "address": REG_STATUS,
+                           "value": (total - queued) << 16, "mask": 0x7FFF0000})
+            events.append({"at_us": at_us + 6.0, "do": "expect", "address": REG_FLOW_STATS + number,
+                           "value": arrived, "mask": 0xFFFFFFFF})
+            events.append({"at_us": at_us + 12.0, "do": "expect", "address": REG_FLOW_DROPS + number,
+                           "value": dropped, "mask": 0xFFFFFFFF})
+
+        start = spec.get("start_us", 0.0)
+        events.append({"at_us": start, "do": "write", "address": REG_CHANNEL_ENABLE, "value": held})
+        rounds = [(margin, offset) for margin in (1,) for offset in spec["offsets_ns"]]
+        rounds += [(margin, offset) for margin in spec.get("other_margins", [0, 2])
+                   for offset in spec.get("other_offsets_ns", [0])]
+        when = start + 10.0
+        for margin, offset in rounds:
+            events.append({"at_us": when, "do": "write", "address": REG_QUEUE_LIMIT,
+                           "value": queued + margin})
+            first = self.origin_ns + (when + 8.0) * 1000.0
+            ids = []
+            for port, delay in ((0, max(0.0, -offset)), (1, max(0.0, offset))):
+                self.add_frame(port, first + delay, flow["vlan"], lengths[port], "good", number)
+                ids.append(self.frames[port][-1][4])
+            admitted = min(2, margin)
+            queued += admitted
+            arrived += admitted
+            dropped += 2 - admitted
+            self.admission_rounds.append({"offset_ns": offset, "margin": margin, "ids": ids,
+                                          "admitted": admitted})
+            expect_counts(when + 16.0)
+            when += spec.get("round_us", 40.0)
+
+        # Drain, then fill the empty queue to a limit from one port. A count that leaked in
+        # the rounds admits one frame more or less here.
+        events.append({"at_us": when, "do": "write", "address": REG_CHANNEL_ENABLE, "value": mask})
+        when += spec.get("drain_us", 400.0)
+        events.append({"at_us": when, "do": "write", "address": REG_CHANNEL_ENABLE, "value": held})
+        fill = spec.get("fill", 3)
+        events.append({"at_us": when + 6.0, "do": "write", "address": REG_QUEUE_LIMIT, "value": fill})
+        ids = []
+        for index in range(fill + 1):
+            self.add_frame(1, self.origin_ns + (when + 12.0) * 1000.0 + index, flow["vlan"], lengths[1],
+                           "good", number)
+            ids.append(self.frames[1][-1][4])
+        queued = fill
+        arrived += fill
+        dropped += 1
+        self.admission_rounds.append({"offset_ns": None, "margin": fill, "ids": ids, "admitted": fill})
+        expect_counts(when + 24.0)
+        events.append({"at_us": when + 44.0, "do": "expect", "address": REG_DROP_REASON + DROP_QUEUE_LIMIT,
+                       "value": dropped, "mask": 0xFFFFFFFF})
+        events.append({"at_us": when + 50.0, "do": "write", "address": REG_CHANNEL_ENABLE, "value": mask})
+        for port in (0, 1):
+            self.frames[port].sort(key=lambda frame: frame[0])
+        return events
+
     # Script
     def build(self, out_dir):
         out_dir = Path(out_dir)
@@ -288,8 +366,10 @@ class Generator:
         self.commands.append(f"anchor {origin_ns:.0f}")
 
         self.build_traffic(origin_ns)
+        self.origin_ns = origin_ns
+        extra_events = self.build_admission()
 
-        for event in sorted(self.scenario.get("event", []), key=lambda e: e["at_us"]):
+        for event in sorted(self.scenario.get("event", []) + extra_events, key=lambda e: e["at_us"]):
             self.commands.append(f"at {origin_ns + event['at_us'] * 1000.0:.0f}")
             action = event["do"]
             if action == "reset":
@@ -324,6 +404,10 @@ class Generator:
                 self.commands.append(f"hold {event['port']} {int(event['on'])}")
             elif action == "read":
                 self.commands.append(f"rd {event['address']:04x} 0 0")
+            elif action == "write":
+                self.commands.append(f"wr {event['address']:04x} {event['value']:08x}")
+            elif action == "expect":
+                self.commands.append(f"rd {event['address']:04x} {event['value']:08x} {event['mask']:08x}")
             else:
                 raise ValueError(f"unknown event {action}")
 

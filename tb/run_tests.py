@@ -51,6 +51,8 @@ def build(stub, jobs, coverage=False, variant="A"):
                "--top-module", "tb_top", "-Itb", "-Irtl/common", "--Mdir", str(out / "obj"),
                "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",
                "--x-assign", "unique", "--x-initial", "unique"] + variant_defines(variant)
+    if stub:
+        command += ["-DTB_STUB"]
     if coverage:
         command += ["--coverage-line"]
     command += [str(ROOT / "tb" / "tb.vlt")]

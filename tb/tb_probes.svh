@@ -23,3 +23,18 @@
 `define TB_RESET_SCHED   tb_top.u_dut.u_shell.sched_rst
 `define TB_RESET_EGRESS  tb_top.u_dut.u_shell.egress_rst
 `define TB_RESET_CREDIT  tb_top.u_dut.u_shell.credit_rst
+
+// Framer FIFO overflow of every channel, one bit per channel in sys_clk. The register port
+// holds only one flag for all channels, and a sys_clk reset clears it.
+`define TB_FRAMER_CLK       tb_top.u_dut.u_core.u_egress.sys_clk
+`define TB_FRAMER_OVERFLOW  tb_top.u_dut.u_core.u_egress.overflow
+
+`ifndef TB_STUB
+// Microsecond counts of the arrival stamp and of the queue delay, and the read stream (sys_clk)
+`define TB_SYS_CLK          tb_top.u_dut.sys_clk
+`define TB_STAMP_COUNT      tb_top.u_dut.u_shell.u_buffer.now_us
+`define TB_DELAY_COUNT      tb_top.u_dut.u_core.u_stats_delay.now_us
+`define TB_READ_VALID       tb_top.u_dut.rd_valid
+`define TB_READ_CHANNEL     tb_top.u_dut.rd_channel
+`define TB_READ_WORD        tb_top.u_dut.rd_word
+`endif

@@ -494,6 +494,71 @@ module tb_top;
         end
   end
 
+  // Framer FIFO overflows, per channel
+  int framer_overflows [0:tm_pkg::NUM_CHANNELS-1];
+
+  initial for (int c = 0; c < tm_pkg::NUM_CHANNELS; c++) framer_overflows[c] = 0;
+
+`ifdef TB_FRAMER_OVERFLOW
+  always @(posedge `TB_FRAMER_CLK)
+    for (int c = 0; c < tm_pkg::NUM_CHANNELS; c++)
+      if (`TB_FRAMER_OVERFLOW[c] === 1'b1) framer_overflows[c]++;
+`endif
+
+`ifdef TB_STAMP_COUNT
+  // Microsecond counts started near their wrap. There is no register for them, so both are
+  // deposited in the same sys_clk cycle, because a queue delay is the difference of the two.
+  initial begin
+    longint start_us;
+    real    at_ns;
+    if ($value$plusargs("time_start_us=%d", start_us)) begin
+      at_ns = 30000.0;
+      void'($value$plusargs("time_start_ns=%f", at_ns));
+      #(at_ns);
+      @(posedge `TB_SYS_CLK);
+      #1;
+      if (`TB_RESET_SYS !== 1'b0) fail("time start requested while sys_clk is in reset");
+      force `TB_STAMP_COUNT = 32'(start_us);
+      force `TB_DELAY_COUNT = 32'(start_us);
+      #0.1;
+      release `TB_STAMP_COUNT;
+      release `TB_DELAY_COUNT;
+      note_event($sformatf("time_start %0d", start_us));
+    end
+  end
+
+  // Arrival stamp and id of every packet on the read stream
+  int          stamps_fd;
+  int          read_position [0:tm_pkg::NUM_CHANNELS-1];
+  logic [31:0] read_stamp [0:tm_pkg::NUM_CHANNELS-1];
+  logic [31:0] read_bytes [0:tm_pkg::NUM_CHANNELS-1];
+
+  initial begin
+    #1;
+    stamps_fd = $fopen({out_dir, "/stamps.log"}, "w");
+    for (int c = 0; c < tm_pkg::NUM_CHANNELS; c++) read_position[c] = -1;
+  end
+
+  always @(posedge `TB_SYS_CLK) begin
+    tm_pkg::read_word_t word;
+    int channel;
+    word = `TB_READ_WORD;
+    channel = int'(`TB_READ_CHANNEL);
+    if (`TB_READ_VALID === 1'b1 && channel < tm_pkg::NUM_CHANNELS) begin
+      if (word.first) read_position[channel] = 0;
+      else if (read_position[channel] >= 0) read_position[channel]++;
+      case (read_position[channel])
+        1: read_stamp[channel] = word.data;
+        7: read_bytes[channel] = word.data;
+        8: $fdisplay(stamps_fd, "%0d %0d %0d %08x", longint'($realtime), channel, read_stamp[channel],
+                     {read_bytes[channel][23:16], read_bytes[channel][31:24], word.data[7:0],
+                      word.data[15:8]});
+        default: ;
+      endcase
+    end
+  end
+`endif
+
   // Command script
   int command_fd;
   bit finished = 0;
@@ -708,6 +773,14 @@ module tb_top;
     $fdisplay(fd, "  \"picks_before_clear\": %0d,", picks_before_clear);
     $fdisplay(fd, "  \"spi_transfers\": %0d,", u_spi.transfers);
     $fdisplay(fd, "  \"xcheck_failures\": %0d,", xcheck_failures);
+`ifdef TB_FRAMER_OVERFLOW
+    $fwrite(fd, "  \"framer_overflows\": [");
+    for (int c = 0; c < tm_pkg::NUM_CHANNELS; c++)
+      $fwrite(fd, "%0d%s", framer_overflows[c], c == tm_pkg::NUM_CHANNELS - 1 ? "" : ", ");
+    $fdisplay(fd, "],");
+`else
+    $fdisplay(fd, "  \"framer_overflows\": null,");
+`endif
     $fdisplay(fd, "  \"queue_worst\": [");
     for (int c = 0; c < tm_pkg::NUM_CHANNELS; c++)
       $fdisplay(fd, "    %0d%s", int'(u_mod.worst_queue[c]), c == tm_pkg::NUM_CHANNELS - 1 ? "" : ",");

@@ -11,6 +11,23 @@ module stub_sched (
 );
 endmodule
 
+module stub_egress (
+  input  logic sys_clk
+);
+  int fault = 0;
+  logic [tm_pkg::NUM_CHANNELS-1:0] overflow = '0;
+
+  // Fault 13: the framer FIFO of channel 5 overflows once
+  initial begin
+    void'($value$plusargs("stub_fault=%d", fault));
+    if (fault == 13) begin
+      #200000;
+      @(posedge sys_clk) overflow[5] <= 1'b1;
+      @(posedge sys_clk) overflow[5] <= 1'b0;
+    end
+  end
+endmodule
+
 module stub_core (
   input  logic                  clk,
   input  logic                  trace_valid,
@@ -20,6 +37,7 @@ module stub_core (
   assign no_event = '0;
   stub_sched u_sched (.clk(clk), .trace_valid(trace_valid), .trace_data(trace_data),
                       .ev_valid(1'b0), .ev_ready(1'b0), .ev_data(no_event));
+  stub_egress u_egress (.sys_clk(clk));
 endmodule
 
 module stub_shell
@@ -92,6 +110,7 @@ module stub_shell
     if (address == 16'h0102) return 32'h01000820;
     if (address == 16'h0100) return enable_mask;
     if (address == 16'h0002) return 32'h40000000;
+    if (address == 16'h0103) return fault == 14 ? 32'h00000400 : 32'h0;
     if (address >= 16'h1000 && address < 16'h1080) return channel_regs[address - 16'h1000];
     if (address >= 16'h4000 && address < 16'h6000) return 32'(flow_table[address - 16'h4000]);
     if (address >= 16'h8000 && address < 16'h9000) return flow_config[address - 16'h8000];
