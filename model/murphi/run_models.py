@@ -38,14 +38,22 @@ FAULTS = [
     ("tag_pipeline", "pick enters while the group awaits a reply",
      "    request[c] & !awaiting_reply & !busy_engine()",
      "    request[c] & !busy_engine()"),
+    ("tag_pipeline", "wide clock forwarded only from a pick of the wide set",
+     "      operand.group.set_clock[WIDE] := ahead.result.group.set_clock[WIDE];\n",
+     ""),
+    ("tag_pipeline", "narrow sets lifted at every pick, not only at a flow's last packet",
+     "  last := op.kind = PICK & op.found & st.flows[op.flow].count = 1;",
+     "  last := op.kind = PICK & op.found;"),
 ]
 
 
-def run_model(source: pathlib.Path, work: pathlib.Path, name: str) -> tuple[str, str, float]:
+def run_model(source: pathlib.Path, work: pathlib.Path, name: str,
+              threads: int) -> tuple[str, str, float]:
     work.mkdir(parents=True, exist_ok=True)
     c_file = work / f"{name}.c"
     binary = work / name
-    subprocess.run(["rumur", "--deadlock-detection", "off", str(source), "-o", str(c_file)],
+    subprocess.run(["rumur", "--deadlock-detection", "off", "--threads", str(threads), str(source),
+                    "-o", str(c_file)],
                    check=True, capture_output=True, text=True)
     subprocess.run(["cc", "-O2", "-mcx16", "-o", str(binary), str(c_file), "-lpthread"],
                    check=True, capture_output=True, text=True)
@@ -66,12 +74,13 @@ def run_model(source: pathlib.Path, work: pathlib.Path, name: str) -> tuple[str,
 def main() -> int:
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default="build/murphi")
+    parser.add_argument("--threads", type=int, default=3, help="verifier threads (0 for every core)")
     args = parser.parse_args()
     work = pathlib.Path(args.work).resolve()
     problems = 0
 
     for model in ("descriptors", "credit", "tag_pipeline"):
-        verdict, states, elapsed = run_model(HERE / f"{model}.m", work, model)
+        verdict, states, elapsed = run_model(HERE / f"{model}.m", work, model, args.threads)
         print(f"{model}: {verdict} ({states}; {elapsed:.0f} s)")
         problems += verdict != "pass"
 
@@ -83,7 +92,7 @@ def main() -> int:
             continue
         faulty_source = work / f"{model}_fault.m"
         faulty_source.write_text(text.replace(original, faulty, 1))
-        verdict, _, elapsed = run_model(faulty_source, work, f"{model}_fault")
+        verdict, _, elapsed = run_model(faulty_source, work, f"{model}_fault", args.threads)
         caught = verdict == "fail"
         print(f"{model} fault '{name}': {'caught' if caught else 'NOT caught'} ({elapsed:.0f} s)")
         problems += not caught

@@ -1,9 +1,10 @@
--- The tag engine pipeline, cycle by cycle, against the sequential rules.
+-- The tag engine pipeline, cycle by cycle, against the sequential rules with realignment.
 -- One group with three flows: flows 0 and 1 may use channel 0 only (set N0), flow 2 is bonded
 -- (set W) and may use channels 0 and 1. Tags wrap at 32 and are ordered by signed difference.
 -- An op presents its RAM addresses on entry, gets the data one cycle later, registers its
 -- result the cycle after and writes it back on the next edge, so the three ops ahead of it can
--- still change what it read. A tree update lands one cycle after the write-back.
+-- still change what it read. A tree update lands one cycle after the write-back, and the lift
+-- of an activation reaches the offsets two cycles after it.
 
 const
   MODULUS       : 32;
@@ -16,6 +17,7 @@ const
   QUEUE_DEPTH   : 2;
   EVENT_DEPTH   : 2;
   FORWARD_DEPTH : 3;
+  WIDE          : 1;
 
 type
   tag_t     : 0..MODULUS-1;
@@ -29,6 +31,7 @@ type
   flow_state_t : record
     tag     : tag_t;
     head    : length_t;
+    inc     : 0..4;              -- head times the inverse weight, formed with the head
     count   : count_t;
     pending : boolean;
     saved   : length_t;
@@ -55,10 +58,17 @@ type
     channel : channel_t;
   end;
 
+  lift_t : record
+    valid  : boolean;
+    lifted : array [set_t] of boolean;
+    offset : array [set_t] of tag_t;
+  end;
+
   stage_t : record
     op       : op_t;
     operand  : state_t;          -- what the op read
     result   : state_t;          -- what it computed (only its flow and the group are written)
+    lift     : lift_t;           -- offsets an activation writes two cycles after write-back
     expected : state_t;          -- the sequential rules after this op
   end;
 
@@ -75,6 +85,7 @@ var
   tree_stage_key   : tag_t;
   retired : stage_t;             -- the op written back in the last cycle
   retired_before : stage_t;      -- the op written back the cycle before
+  lift_wait, lift_land : lift_t; -- lift of an activation one and two cycles after write-back
 
   -- shell and channels
   queue : array [flow_t] of array [0..QUEUE_DEPTH-1] of length_t;
@@ -124,19 +135,27 @@ end;
 
 -- Sequential rules of one op on a state
 
+function trails(st : state_t; s : set_t) : boolean;
+begin
+  return signed_diff(add(st.group.set_clock[s], st.group.offset[s]), st.group.clock) < 0;
+end;
+
 procedure activate(var st : state_t; f : flow_t; length : length_t);
 var
   s : set_t;
 begin
   s := set_of(f);
-  if st.group.busy[s] = 0 & signed_diff(add(st.group.set_clock[s], st.group.offset[s]), st.group.clock) < 0 then
-    st.group.offset[s] := sub(st.group.clock, st.group.set_clock[s]);
+  for t : set_t do
+    if (t != WIDE | (s = WIDE & st.group.busy[WIDE] = 0)) & trails(st, t) then
+      st.group.offset[t] := sub(st.group.clock, st.group.set_clock[t]);
+    end;
   end;
   if !(signed_diff(st.flows[f].tag, st.group.set_clock[s]) >= 0
-       & signed_diff(st.flows[f].tag, st.group.set_clock[s]) <= MAX_INCREMENT) then
+       & signed_diff(st.flows[f].tag, st.group.set_clock[s]) <= st.flows[f].inc) then
     st.flows[f].tag := st.group.set_clock[s];
   end;
   st.flows[f].head := length;
+  st.flows[f].inc := length * inverse_weight(f);
   st.flows[f].in_tree := true;
   st.group.busy[s] := st.group.busy[s] + 1;
 end;
@@ -163,6 +182,7 @@ begin
       else
         st.flows[op.flow].head := st.flows[op.flow].saved;
       end;
+      st.flows[op.flow].inc := st.flows[op.flow].head * inverse_weight(op.flow);
       st.flows[op.flow].in_tree := true;
     else
       st.group.busy[set_of(op.flow)] := st.group.busy[set_of(op.flow)] - 1;
@@ -183,12 +203,56 @@ begin
           st.group.offset[t] := sub(sub(st.group.clock, LAG_LIMIT), st.group.set_clock[t]);
         end;
       end;
-      st.flows[op.flow].tag := add(start, st.flows[op.flow].head * inverse_weight(op.flow));
+      if trails(st, WIDE) then
+        st.group.set_clock[WIDE] := sub(st.group.clock, st.group.offset[WIDE]);
+      end;
+      if st.flows[op.flow].count = 1 then
+        for t : set_t do
+          if t != WIDE & trails(st, t) then
+            st.group.offset[t] := sub(st.group.clock, st.group.set_clock[t]);
+          end;
+        end;
+      end;
+      st.flows[op.flow].tag := add(start, st.flows[op.flow].inc);
       st.flows[op.flow].count := st.flows[op.flow].count - 1;
       st.flows[op.flow].pending := true;
       st.flows[op.flow].in_tree := false;
     end;
   else
+  end;
+end;
+
+-- The engine's form of the rules. A lift makes no compare, because every set already lies
+-- between V - D and V, and the lift of an activation is left for its own later write.
+
+procedure engine_op(var st : state_t; op : op_t; var lift : lift_t);
+var
+  kept : array [set_t] of tag_t;
+  activation : boolean;
+  last : boolean;
+begin
+  undefine lift;
+  lift.valid := false;
+  activation := op.kind = ARRIVAL & !st.flows[op.flow].pending & st.flows[op.flow].count = 0;
+  last := op.kind = PICK & op.found & st.flows[op.flow].count = 1;
+  if activation then
+    lift.valid := true;
+    for t : set_t do
+      lift.lifted[t] := t != WIDE | (set_of(op.flow) = WIDE & st.group.busy[WIDE] = 0);
+      lift.offset[t] := sub(st.group.clock, st.group.set_clock[t]);
+    end;
+  end;
+  kept := st.group.offset;
+  apply_op(st, op);
+  if activation then
+    st.group.offset := kept;
+  end;
+  if last then
+    for t : set_t do
+      if t != WIDE then
+        st.group.offset[t] := sub(st.group.clock, st.group.set_clock[t]);
+      end;
+    end;
   end;
 end;
 
@@ -227,19 +291,37 @@ begin
   st.op.kind := NONE;
 end;
 
+procedure clear_lift(var lift : lift_t);
+begin
+  undefine lift;
+  lift.valid := false;
+end;
+
 function busy_engine() : boolean;
 begin
   return read_stage.op.kind != NONE | compute_stage.op.kind != NONE
          | write_stage.op.kind != NONE | retired.op.kind != NONE
-         | retired_before.op.kind != NONE | tree_stage_valid;
+         | retired_before.op.kind != NONE | tree_stage_valid
+         | lift_wait.valid | lift_land.valid;
 end;
 
+-- Patch an operand from an op ahead. Busy counts come from every op, the clocks and offsets
+-- only from a pick, which moves the clock of its own set and the wide clock. The lift of an
+-- activation is not forwarded, because only a pick reads the offsets and picks are held.
 procedure forward(var operand : state_t; ahead : stage_t);
+var
+  s : set_t;
 begin
-  if ahead.op.kind != NONE then
-    operand.group := ahead.result.group;
-    if ahead.op.kind != PICK | ahead.op.found then
-      operand.flows[ahead.op.flow] := ahead.result.flows[ahead.op.flow];
+  if ahead.op.kind != NONE & (ahead.op.kind != PICK | ahead.op.found) then
+    operand.flows[ahead.op.flow] := ahead.result.flows[ahead.op.flow];
+    if ahead.op.kind = PICK then
+      s := set_of(ahead.op.flow);
+      operand.group.clock := ahead.result.group.clock;
+      operand.group.set_clock[s] := ahead.result.group.set_clock[s];
+      operand.group.set_clock[WIDE] := ahead.result.group.set_clock[WIDE];
+      operand.group.offset := ahead.result.group.offset;
+    else
+      operand.group.busy := ahead.result.group.busy;
     end;
   end;
 end;
@@ -260,6 +342,7 @@ begin
   for f : flow_t do
     tables.flows[f].tag := 0;
     tables.flows[f].head := 0;
+    tables.flows[f].inc := 0;
     tables.flows[f].count := 0;
     tables.flows[f].pending := false;
     tables.flows[f].saved := 0;
@@ -281,6 +364,8 @@ begin
   clear_stage(write_stage);
   clear_stage(retired);
   clear_stage(retired_before);
+  clear_lift(lift_wait);
+  clear_lift(lift_land);
   tree_stage_valid := false;
   undefine tree_stage_flow;
   undefine tree_stage_in;
@@ -354,19 +439,48 @@ begin
     if FORWARD_DEPTH >= 2 then forward(operand, old_retired); end;
     forward(operand, old_write);
     write_stage.result := operand;
-    apply_op(write_stage.result, old_compute.op);
+    engine_op(write_stage.result, old_compute.op, write_stage.lift);
     if old_compute.op.kind != PICK | old_compute.op.found then
       assert write_stage.result.flows[old_compute.op.flow] = old_compute.expected.flows[old_compute.op.flow]
         "engine flow state differs from the sequential rules";
     end;
-    assert write_stage.result.group = old_compute.expected.group "engine group state differs from the sequential rules";
+    if old_compute.op.kind = PICK then
+      assert write_stage.result.group = old_compute.expected.group "engine group state differs from the sequential rules";
+    else
+      assert write_stage.result.group.busy = old_compute.expected.group.busy "engine busy counts differ from the sequential rules";
+    end;
+    if write_stage.lift.valid then
+      for t : set_t do
+        if write_stage.lift.lifted[t] then
+          assert write_stage.lift.offset[t] = old_compute.expected.group.offset[t] "engine lift differs from the sequential rules";
+        end;
+      end;
+    end;
   end;
 
-  -- write back
+  -- lift of the activation written back two cycles ago
+  if lift_land.valid then
+    for t : set_t do
+      if lift_land.lifted[t] then tables.group.offset[t] := lift_land.offset[t]; end;
+    end;
+  end;
+  lift_land := lift_wait;
+  clear_lift(lift_wait);
+
+  -- write back: a pick writes the clocks and offsets, every other op the busy counts
   retired_before := old_retired;
   retired := old_write;
   if old_write.op.kind != NONE then
-    tables.group := old_write.result.group;
+    if old_write.op.kind = PICK then
+      if old_write.op.found then
+        tables.group.clock := old_write.result.group.clock;
+        tables.group.set_clock := old_write.result.group.set_clock;
+        tables.group.offset := old_write.result.group.offset;
+      end;
+    else
+      tables.group.busy := old_write.result.group.busy;
+      lift_wait := old_write.lift;
+    end;
     if old_write.op.kind != PICK | old_write.op.found then
       tables.flows[old_write.op.flow] := old_write.result.flows[old_write.op.flow];
       tree_stage_valid := true;
@@ -477,6 +591,12 @@ invariant "live keys within half the tag range"
        & signed_diff(add(reference.flows[g].tag, reference.group.offset[set_of(g)]),
                    add(reference.flows[f].tag, reference.group.offset[set_of(f)])) < HALF - 1)
   end end;
+
+invariant "every set between V - D and V"
+  forall t : set_t do
+    signed_diff(add(reference.group.set_clock[t], reference.group.offset[t]), reference.group.clock) <= 0
+    & signed_diff(add(reference.group.set_clock[t], reference.group.offset[t]), reference.group.clock) >= -LAG_LIMIT
+  end;
 
 liveness "the engine drains"
   !busy_engine() & event_count = 0;

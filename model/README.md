@@ -114,3 +114,34 @@ or stopped being backlogged, because fair shares change with the competition.
 checks can be seen to fail. `--old-activation` drops the lift of an idle set, and `--lag-limit`
 replaces `D`, for studies of the arithmetic. `--write-ops` writes each scenario's operation trace in
 the `check-ops` format.
+
+## Protocol models
+
+`murphi/` holds three Murphi models, run by `make model` (rumur, outside CI).
+`murphi/run_models.py` builds each verifier with `cc -O2 -mcx16`, runs it with three threads
+and a limit of five minutes, and then plants every fault in its list in a copy of its model,
+which must then report an error.
+
+| Model | Size | Checks |
+|---|---|---|
+| `descriptors.m` | one flow, one descriptor per chip, two words per slot, four frames, one reset each of `sys_clk` and `sched_clk` | slot ownership, write before read, the queue against the core's count, the clear acknowledge |
+| `credit.m` | one channel, counters modulo 16, a window of 4, two link losses, a modulator restart, a scheduler reset, a clock outage | committed bytes within the window, the channel can always pick again |
+| `tag_pipeline.m` | one group, flows 0 and 1 on channel 0 (set N0), flow 2 bonded over channels 0 and 1 (set W), tags modulo 32, three arrivals | the engine cycle by cycle against the sequential rules, with the realign rule |
+
+The pipeline model follows the Tag engine section of the Scheduler chapter. Flow state is
+forwarded from the three operations ahead. Busy counts are forwarded from every operation,
+and the group clock, the raw set clocks and the offsets only from a pick, which moves the clock
+of its own set and the wide clock. The lift of an activation makes no compare and reaches the
+offsets two cycles after write-back, without forwarding, and step 5 of a pick makes no compare
+either. The sequential rules keep the compares of the specification, so the model checks both
+shortcuts against them, as well as the bound `V - D <= C + O <= V` on every set.
+
+It leaves out a second narrow set, so the lift of a narrow set other than the activating
+flow's own set is exercised only for N0 behind an activation of W. There is one wide flow, so
+the wide set always wakes when it activates. There is one group, so the pick hold of one group
+against the operations of another is not exercised. Inverse weights are 1 and 2 and lengths 1
+and 2, so `inc` is at most 4 and the lag limit `D` is 8, two increments where the RTL has four.
+The engine has the stage count of the specification and not the deeper pipeline of the RTL, and
+the pick hold is modelled as waiting until the engine, the tree update and the lift are empty.
+Configuration writes, clears, announces, void replies and the variant B functions are not in
+the model.
