@@ -59,7 +59,11 @@ Models and protocol models
        spread within 0.500 of its bound and the check across sets within 1.00 packet in
        both variants. With ``--lag-rule fixed`` the check across sets fails in the mixed
        scenario (5.21 packets in variant A, 7.80 in variant B, against 1), which a short
-       run also shows in the tests.
+       run also shows in the tests. At 5dc63a2 the 20 s runs of seeds 1, 2 and 3 of both
+       variants pass, every seed within the requirement's bound of one maximum-size packet
+       per channel of the group (worst same-set spread 0.500 of it in every seed), and the
+       check across sets at exactly 1.000 packet in the mixed scenario of every seed (see
+       *Fairness of the tag arithmetic over long model runs*).
    * - traffic check, ``model/tests/test_traffic.py``
      - Reads a testbench folder and checks per-flow order, counted drops, sequence restarts
        after a reset, the latency and order limits, and malformed input.
@@ -78,19 +82,30 @@ Models and protocol models
      - One group, three flows (two on one channel, one bonded over two), tags modulo 32,
        three arrivals, the engine cycle by cycle with its read, compute and write-back
        stages and a tree stage, its forwarding and its pick hold, against the sequential
-       arithmetic.
+       arithmetic. Since 1610e93 the arithmetic is the realign rule, with the wide
+       clock forwarded from every pick, the lift of an activation written two cycles after
+       write-back, and both lifts without a compare.
      - run at 3dc24ad, no error in 1,033,868 states. Three planted faults, each caught.
+       With the realign rule at 1610e93, no error in 1,032,140 states in 72 s. Five
+       planted faults, each caught, two of them on the realign rule (the wide clock
+       forwarded only from a pick of the wide set, narrow sets lifted at every pick).
 
 The Murphi models are run by ``model/murphi/run_models.py``, which also plants each fault in
-a copy of its model and fails unless the model then reports an error. Every model finishes
-in under a minute, well inside the five-minute limit. The models leave out several flows and
+a copy of its model and fails unless the model then reports an error. At 1610e93, with three
+verifier threads, the descriptor model takes 13 s, the credit model 28 s and the pipeline
+model 72 s, inside the five-minute limit, and ``make model`` takes 11 minutes with its 11
+planted faults, all caught. The models leave out several flows and
 channels, so interleaving between flows and the announce walk over many queues are covered
 only by the rule that the walk sends no arrival for a flow it has not reached. In the
 descriptor model every event passes one ordered FIFO, so the pending bit and the saved
 length are never needed there. The credit model takes the resync wait as covering the wire
 delay and the age of a message. The pipeline model has one group, so the hold of one group
 against the operations of another is not exercised, and its engine has the stage count of
-the specification and not the deeper pipeline of the RTL.
+the specification and not the deeper pipeline of the RTL. It has one narrow set and one wide
+flow, so a narrow set other than the activating flow's own is lifted only behind an
+activation of the wide flow, and the wide set always wakes when it activates. Its lag limit
+is two increments where the RTL has four, and it has no configuration write, clear, announce,
+void reply or variant B function.
 
 The protocol models decided three rules of the specification: the clear acknowledge in the
 dispatch stream (see Dispatch in *Formats*), the restart count in the credit message (see
@@ -257,8 +272,9 @@ only once the writes of its slot have been issued. In our first version of ``res
 good frame sent right after a bad one at the reserve was dropped with ``DROP_RESERVE`` and
 the frame after it was admitted. The specification does not say when that descriptor
 returns, so the scenario now waits for it. Two ports starting frames of one flow within a
-few cycles of each other are not tested, because which start the engine takes first is
-free. Whether a frame dropped at its ``START`` beat and held open shortens the limit is
+few cycles of each other are not tested here, because which start the engine takes first is
+free. The top-level scenario ``two_port_limit`` tests them for consistency (see *Top-level
+tests*). Whether a frame dropped at its ``START`` beat and held open shortens the limit is
 checked only at limit 0, where it cannot matter. ``run.sh`` uses seed 1, and the three
 scenarios also passed with seeds 2 and 3 at 0fe77ac.
 
@@ -348,6 +364,47 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        1 ps, at their own times, so the SDRAM capture clock walked off ``sys_clk``. The model
        now averages the period since lock and places every edge from an accumulated time
        (commit f3eb074).
+   * - framer overflow (every scenario)
+     - At the end of every scenario the testbench reads the channel pipeline status
+       (``0x0103``), whose bit 10 is the framer overflow flag of all channels since the last
+       ``sys_clk`` reset, and counts the overflows of every channel's framer FIFO in
+       ``sys_clk`` through a probe. Either one fails the test. The probe is needed because
+       no register holds a flag per channel and a ``sys_clk`` reset clears the one flag. The
+       netlist smoke test has no probe and relies on the register alone.
+     - run at f9a9df3 over the CI set (24 scenarios with ``stamp_wrap`` and
+       ``two_port_limit``, 24 of 24 passing in 6 minutes with three jobs) and ``framer_push``,
+       with the flag clear and every count 0. Self-test faults 13 (one overflow of channel 5) and 14 (the
+       flag set) are caught. With the framer condition of the ask removed in a scratch copy
+       of the RTL, ``framer_push`` fails on both (see below).
+   * - ``stamp_wrap``, in the CI set
+     - The microsecond counts of the buffer manager and of the queue-delay unit are
+       deposited by the testbench in one ``sys_clk`` cycle, 400 us before their wrap. A
+       backlog of six 1,518-byte frames on channel 0 is stamped before the wrap and read
+       after it, beside two light flows. The arrival stamp of every packet on the read
+       stream must lie between the count at the frame's first byte at the pins and the count
+       20 us after its last, every queue-delay mark is bounded as below, and the run must
+       have stamps on both sides of the wrap and packets read across it.
+     - run at f9a9df3, pass in 37 s. 12 stamps before the wrap, 4 after, 5 packets read
+       across it, and flow 1 marks 1,039 us. Two faults in scratch copies of the RTL fail it
+       (see below).
+   * - ``two_port_limit``, in the CI set
+     - Flow 5 is mapped on both ports, and its channel is disabled so that its queue only
+       grows. In each round the queue limit is written one above the queued count, and
+       both ports start a frame of the flow (64 bytes on port 0, 68 on port 1) at an offset
+       of -1,000 to 1,000 ns, in steps of 8 ns between -48 and 48 ns. The free descriptors
+       (``0x0002``), the flow's arrival and drop counters must then show exactly one more
+       packet queued, and exactly one of the two frames must leave later, from either
+       port. Six more rounds at offsets -8, 0 and 8 ns set the limit at and two above the
+       count, with none and both admitted. After the queue has drained, a limit of 3 must
+       admit exactly three of four frames, which fails if any round left the count wrong.
+     - run at f9a9df3, pass in 38 s, 30 rounds. Port 0's frame was the one admitted in 12
+       rounds and port 1's in 11, so both orders occurred. With the other port's open
+       frame ignored in a scratch copy of ``tm_buffer``, it fails (see below).
+   * - ``framer_push``, in the long set
+     - Every channel is disabled while a backlog of 1,518-byte frames builds on 32 flows
+       for 800 us, and then released at 200 Mb/s per channel with a 16 KB window, so the
+       link is the bottleneck and the framer FIFOs fill as far as the ask lets them.
+     - run with the testbench of f9a9df3, pass in 54 s, 128 packets, no overflow
    * - long set (``make sim-long``)
      - ``lineup_long`` (every channel busy over three credit-clock losses) and
        ``order_bonded_long`` (out of sequence over several milliseconds).
@@ -377,6 +434,40 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        was replaced. The trace is not compared, because synthesis removes the trace port. It
        was not run again after 59fd5b7.
 
+Faults for the new checks were planted in scratch copies of the RTL at f9a9df3, each run
+once and then thrown away. None of them is committed or a row of
+``tests/mutation/faults.csv``.
+
+.. list-table:: Faults planted in scratch copies of the RTL, at f9a9df3
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Fault
+     - Run
+     - First failures
+   * - framer condition removed from the ask (``s3_framer_ok`` always true)
+     - ``framer_push``, ``resume_lineup``
+     - ``framer_push``: the FIFO of channel 13 overflows, the design's own assertion stops
+       the simulation. Run again with ``+verilator+error+limit+1000000``: ``0x0103`` reads
+       ``0x00170E02`` (flag set) and 13 channels count 186 to 254 overflows each.
+       ``resume_lineup`` still passes, because its pacers never let a channel ask far
+       enough ahead.
+   * - arrival stamp with its top bit cleared (``tm_buffer_port``)
+     - ``stamp_wrap``
+     - every stamp taken before the wrap lies 2^31 us off, and every mark is about 2^31 us
+       above its bound
+   * - queue delay set to 0 when the count is below the stamp (``tm_stats_delay``)
+     - ``stamp_wrap``
+     - flow 1 marks 203 us against a lower bound of 934.9 us
+   * - other port's open frame ignored at admission (``tm_buffer``)
+     - ``two_port_limit``
+     - round 2 (offset -400 ns) admits both frames, ``0x0002`` reads 16,380 free where
+       16,381 are expected
+
+The microsecond counts are started near their wrap by a testbench force, because no register
+can set them. The force is released in the same time step, so the counts then run on from
+the deposited value in step with each other, as they do after a ``sys_clk`` reset.
+
 The bounds of a queue-delay mark follow from where the delay is measured (see Queue delay
 in *Specification*). The stamp is taken after the first bytes of the frame at the pins and
 the read comes before the end of the packet on the link, so a mark may exceed a packet's
@@ -390,8 +481,7 @@ is 100 us, and with all 32 channels 583 us.
 
 The frames that overlap a reset may be lost as the specification allows, and the traffic
 check accepts exactly those. Packets lost on the link are accepted only where a scenario
-asks for the loss, and their number must match. The testbench does not read the framer
-overflow flag.
+asks for the loss, and their number must match.
 
 Implementation checks
 ---------------------

@@ -211,3 +211,54 @@ stopped being backlogged, so in the mixed scenario, where Poisson sources start 
 it sees only short intervals. The environment has no credit-clock loss, no clear or announce, no
 reset, no change of configuration and no variant B low-latency class or shaper, and its reply
 delay is drawn at random rather than taken from the RTL.
+
+## Three seeds per variant (commit 5dc63a2)
+
+The requirement is that any two backlogged flows of one group never differ in normalized
+service by more than one maximum-size packet per channel of that group. Every group has four
+channels in both variants, so the bound is 4 x 1,518 bytes at the larger `iw` of the pair. The
+same-set column below is measured against exactly that bound. The other-set column is the
+check across sets, whose tolerance is one packet, a quarter of the requirement's bound, but
+which counts service only from the last change of competition (see the end of *Verification
+plan*, where the reason is given).
+
+We ran seeds 1, 2 and 3 of both variants at 5dc63a2, two runs at a time:
+
+```
+python3 -m model long --variant A --seconds 20 --seed 1    # and --seed 2, --seed 3
+python3 -m model long --variant B --seconds 20 --seed 1    # and --seed 2, --seed 3
+```
+
+A scenario takes the seed plus its index (plus 1,000 in variant B), so seed 2 of `case1` uses
+the same generator seed as seed 1 of `case5`, but the traffic differs because the scenarios do.
+All six runs exit with 0, and all 30 scenario runs pass both checks. Each variant took about
+four minutes of wall time per seed.
+
+| Variant | Seed | mixed, same / other | case1 | case5 | case6 | idle, other |
+|---|---|---|---|---|---|---|
+| A | 1 | 0.500 / 1.000 | 0.312 / 0.000 | 0.250 / none | 0.250 / 0.422 | 1.000 |
+| A | 2 | 0.500 / 1.000 | 0.312 / 0.000 | 0.250 / none | 0.250 / 0.401 | 1.000 |
+| A | 3 | 0.500 / 1.000 | 0.312 / 0.000 | 0.275 / none | 0.250 / 0.422 | 1.000 |
+| B | 1 | 0.500 / 1.000 | 0.312 / 0.000 | 0.250 / none | 0.250 / 0.422 | 0.000 |
+| B | 2 | 0.500 / 1.000 | 0.312 / 0.000 | 0.250 / none | 0.250 / 0.464 | 0.000 |
+| B | 3 | 0.500 / 1.000 | 0.312 / 0.000 | 0.250 / none | 0.250 / 0.422 | 0.000 |
+
+Every seed meets the requirement's bound. The worst same-set spread is 0.500 of the bound
+(two maximum-size packets against four) in every seed of both variants, and 0.275 in `case5`
+of seed 3 of variant A is the only figure that moved from seed 1. The check across sets stays
+at exactly 1.000 packet in the mixed scenario of every seed and in `idle` of variant A, so it
+still has no margin. It was not changed.
+
+```
+PASS variant A mixed: 1261798 picks in 20 s, 2462 group clock wraps, 589 replies overtaken by an arrival
+  same set: worst spread 0.500 of the bound (B1 and B3), 0 over
+  other set: worst excess 1.000 packets (B4 over S0b on channel 28), 0 over one packet in 2088019 comparisons
+PASS variant B mixed: 1260969 picks in 20 s, 2404 group clock wraps, 568 replies overtaken by an arrival
+  same set: worst spread 0.500 of the bound (B3 and B1), 0 over
+  other set: worst excess 1.000 packets (B2 over S0a on channel 0), 0 over one packet in 2112548 comparisons
+```
+
+The first start of variant B seed 1 exited with 1 within seconds and wrote no line at all,
+while variant A seed 1 started from the same folder at the same moment. We did not find the
+cause. Run again alone, it passed with the figures in the table, which are those of the run at
+889dbe0. The runs still leave out everything listed under *Not checked* above.

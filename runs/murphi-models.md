@@ -73,3 +73,54 @@ expresses as "no pick since the message was made". The pipeline model has one gr
 group against the ops of another is not exercised, and its engine has the stage count of the
 specification rather than that of the RTL, whose sorter adds its own levels (the hold waits for
 the tree stage as a whole).
+
+## Tag pipeline with the realign rule (commit 1610e93)
+
+The pipeline model predated the realign rule. Its sequential rules lifted only a waking set,
+kept a finish tag up to `MAX_INCREMENT` ahead and had no steps 4 and 5 of a pick, and its
+engine forwarded the whole group state from every operation ahead. We brought both halves up
+to the Tag arithmetic and Tag engine sections of the Scheduler chapter.
+
+- The sequential rules lift every trailing narrow set at an activation, and the wide set when
+  the activation wakes it, keep a finish tag only within the flow's stored increment
+  (`inc = head x iw`), raise the wide clock at every pick (step 4) and lift every trailing
+  narrow set at a pick of a flow's last packet (step 5). They keep the compares of the text.
+- The engine forwards flow state from the three operations ahead as before, busy counts from
+  every operation, and the group clock, the raw clocks and the offsets only from a pick. A
+  pick moves its own set's clock and the wide clock, and both are forwarded.
+- The engine's lifts make no compare. An activation's lift reaches the offsets two cycles
+  after its write-back and is not forwarded, because only a pick reads offsets and picks are
+  held. The model compares each lift with the sequential rules and checks
+  `V - D <= C + O <= V` on every set as an invariant.
+
+Command: `make model` (rumur 2025.02.02, `cc -O2 -mcx16`, three verifier threads, deadlock
+detection off, liveness on).
+
+| check | before, 3dc24ad | after, 1610e93 |
+|---|---|---|
+| tag_pipeline.m | no error, 1,033,868 states, 47 s | no error, 1,032,140 states, 72 s |
+| descriptors.m | no error, 1,096,012 states | no error, 1,096,012 states, 13 s |
+| credit.m | no error, 4,620,194 states | no error, 4,620,194 states, 28 s |
+| planted faults | 9 of 9 caught | 11 of 11 caught |
+
+The whole target took 11 minutes, most of it compiling the five verifiers of the pipeline
+model. No counterexample came up, so the realign rule as the Scheduler chapter describes it,
+with its shortcuts, needed no change.
+
+| model | fault | caught by |
+|---|---|---|
+| tag_pipeline.m | wide clock forwarded only from a pick of the wide set | assertion (flow state), after 378,084 states |
+| tag_pipeline.m | narrow sets lifted at every pick, not only at a flow's last packet | assertion (group state), after 558,466 states |
+
+The trace of the first fault has two arrivals of flow 1 and two picks of it on channel 0.
+The arrival that activates the bonded flow 2 enters the engine right behind the second pick,
+which raised the wide clock, and takes the stale wide clock as its start tag. The unit test of
+`tm_sched` has the same case as a directed test (a wide clock raised by a pick one and two
+cycles ahead), so the counterexample needed no new test.
+
+The pipeline model still leaves out a second narrow set, so a narrow set other than the
+activating flow's own is lifted only behind an activation of the wide flow. With one wide
+flow the wide set always wakes when it activates. Its lag limit is two increments where the
+RTL has four, and configuration writes, clears, announces, void replies and the variant B
+functions are not modelled. The earlier limits (one group, the stage count of the
+specification) still hold.

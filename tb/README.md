@@ -51,6 +51,19 @@ count = 2
 min_len = 1518
 ```
 
+A `write` event writes `value` to `address`, and an `expect` event reads `address` and fails the
+test unless the value matches under `mask`. An `[admission]` table runs rounds in which both
+ports start a frame of one flow at its queue limit, `offsets_ns` apart, while the flow's
+`channel` is disabled. After each round the free descriptors and the flow's arrival and drop
+counters must show the expected counts, and `tb/checks.py` then checks that exactly the
+expected number of each round's frames left, from whichever port.
+
+The plusargs `+time_start_us=<count>` and `+time_start_ns=<when>` deposit one value in the
+microsecond counts of the buffer manager and the queue-delay unit in the same `sys_clk` cycle,
+so a scenario can run across the wrap of the arrival stamp. The read stream monitor writes
+`stamps.log` (`t_ns channel stamp id`), which `checks.stamps = true` compares with the frames at
+the pins.
+
 ## Checks
 
 | Where | Check |
@@ -58,6 +71,7 @@ min_len = 1518
 | SDRAM model | power-up wait of 100 us, two refreshes before the first ACTIVE, mode register (CAS latency 3), tRCD, tRP, tRAS, tRC, tRRD, tWR, tMRD, tRFC, refresh debt of at most 8, bus turnaround on READ to WRITE |
 | modulator model | ALIGN every 256 words, IDLE between packets, header CRC-16, CRC-32, every frame byte, channel inside the flow's set, sequence rising per flow and channel, modulator queue within the window |
 | testbench top | register reads, reset edges seen, register access in the first cycle after a reset, unknown control outputs in the four-state run |
+| `tb/checks.py`, every test | framer overflow flag in `0x0103` and the overflow count of every channel's framer FIFO, all zero |
 | `tb/checks.py` | every packet out was sent once as a good frame of its flow, every good frame comes out unless a reset may drop it or it was lost on the link, exactly as many link losses as were asked for, sequence follows arrival order per flow, arrival to eligible within 2 us, out of sequence within 1 ms, each flow's queue-delay mark against its packets' delays at the pins, directed properties of the trace, recovery after link losses |
 
 The SDRAM models sit behind board delays, assumed until the board is laid out: clock and
