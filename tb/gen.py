@@ -291,7 +291,10 @@ class Generator:
                            "value": dropped, "mask": 0xFFFFFFFF})
 
         start = spec.get("start_us", 0.0)
-        events.append({"at_us": start, "do": "write", "address": REG_CHANNEL_ENABLE, "value": held})
+        config = (flow["bonded"] << 18) | (flow["slot"] << 16) | flow["iw"]
+        events.append({"at_us": start, "do": "expect", "address": REG_FLOW_CONFIG + number,
+                       "value": config, "mask": 0xFFFFFFFF})
+        events.append({"at_us": start + 6.0, "do": "write", "address": REG_CHANNEL_ENABLE, "value": held})
         rounds = [(margin, offset) for margin in (1,) for offset in spec["offsets_ns"]]
         rounds += [(margin, offset) for margin in spec.get("other_margins", [0, 2])
                    for offset in spec.get("other_offsets_ns", [0])]
