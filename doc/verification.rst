@@ -187,8 +187,8 @@ Admission in *Scheduler*). A frame is dropped with ``DROP_RESERVE`` when the fre
 or below the admission reserve or the chip the allocation must use has no free descriptor,
 and with ``DROP_QUEUE_LIMIT`` when its flow already holds the queue limit of packets. While
 the other port holds an admitted frame of the same flow between its ``START`` and ``END``
-beats, the limit counts one less, because that frame will join the queue too. Neither
-Admission in *Scheduler* nor Where requests meet in *Interface* states this last rule yet.
+beats, the limit counts one less, because that frame will join the queue too. Admission in
+*Scheduler* states this rule, and Where requests meet in *Interface* does not yet.
 
 The three directed scenarios of the buffer unit test check these rules exactly. Dispatches
 are held back, every frame is sent right after the one before it on its port, and every
@@ -373,7 +373,8 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        netlist smoke test has no probe and relies on the register alone.
      - run at f9a9df3 over the CI set (24 scenarios with ``stamp_wrap`` and
        ``two_port_limit``, 24 of 24 passing in 6 minutes with three jobs) and ``framer_push``,
-       with the flag clear and every count 0. Self-test faults 13 (one overflow of channel 5) and 14 (the
+       with the flag clear and every count 0. ``sim_x`` under Icarus passes at e645dd0 (428
+       s), with the flag read as a known 0. Self-test faults 13 (one overflow of channel 5) and 14 (the
        flag set) are caught. With the framer condition of the ask removed in a scratch copy
        of the RTL, ``framer_push`` fails on both (see below).
    * - ``stamp_wrap``, in the CI set
@@ -400,6 +401,12 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
      - run at f9a9df3, pass in 38 s, 30 rounds. Port 0's frame was the one admitted in 12
        rounds and port 1's in 11, so both orders occurred. With the other port's open
        frame ignored in a scratch copy of ``tm_buffer``, it fails (see below).
+       At e645dd0 variant A passes again (44 s), and variant B (``--variant B``) fails at the
+       read-back of the flow configuration before the first round: ``0x8005`` reads 0. The
+       write is the scenario's third and goes out within the first 50 us after power-on,
+       inside the 46 us sweep that follows the ``sched_clk`` reset in variant B, which drops
+       it. Flow 5 then runs on channel 0 and the rounds fail too. ``stamp_wrap`` and
+       ``smoke`` pass on variant B at the same commit.
    * - ``framer_push``, in the long set
      - Every channel is disabled while a backlog of 1,518-byte frames builds on 32 flows
        for 800 us, and then released at 200 Mb/s per channel with a 16 KB window, so the
