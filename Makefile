@@ -126,7 +126,7 @@ define route
 $(1): join-$(2) $(if $(5),lock-current)
 	@$$(STAGE) $(3)/route.stamp --in $$(BUILD)/$(2)/joined.json $$(CONSTRAINTS) $$(ROUTE_FLOW) $(5) \
 	  --out $(3)/tm.bit $(3)/shell.placement --tool nextpnr-ecp5 ecppack -- \
-	  env TM_FLOORPLAN=constraints/tm_floorplan.txt $(if $(5),TM_SHELL_LOCK=$(5),-u TM_SHELL_LOCK) flow/pnr.sh $$(BUILD)/$(2)/joined.json $(3) $(4)
+	  env $(if $(5),TM_SHELL_LOCK=$(5),-u TM_SHELL_LOCK) TM_FLOORPLAN=constraints/tm_floorplan.txt flow/pnr.sh $$(BUILD)/$(2)/joined.json $(3) $(4)
 endef
 
 # report: TARGET, ROUTE_TARGET, OUT_DIR, report options
