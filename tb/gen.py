@@ -29,9 +29,12 @@ REG_FLOW_STATS = 0x9000
 REG_FLOW_DELAY = 0xC000
 
 VARIANTS = {
-    "A": {"channels": 32, "groups": 8, "flows_per_group": 256},
-    "B": {"channels": 16, "groups": 4, "flows_per_group": 1024},
+    "A": {"channels": 32, "groups": 8, "flows_per_group": 256, "channels_per_group": 4},
+    "B": {"channels": 16, "groups": 4, "flows_per_group": 1024, "channels_per_group": 4},
 }
+
+# Flow numbers below this lie in group 0 in every variant
+COMMON_FLOWS = min(v["flows_per_group"] for v in VARIANTS.values())
 
 
 def rate_register(mbps, channels):
@@ -75,6 +78,8 @@ class Generator:
         self.flows = {}
         self.table = {}
         self.channels = {}
+        self.all_channels = scenario.get("channels", {}).get("enabled", "all") == "all"
+        self.flow_specs = []
 
     def wire_ns(self, length):
         return (length + 4 + 8 + 12) * 8.0
@@ -83,6 +88,27 @@ class Generator:
         serial = self.serial.get(flow, 0)
         self.serial[flow] = serial + 1
         return (flow << 20) | serial
+
+    def flow_number(self, spec, key="id"):
+        # A scenario with every channel enabled covers every group, so there a flow of a group
+        # that the variant lacks is left out, and anywhere else it is an error.
+        per_group = self.variant["flows_per_group"]
+        if "member" in spec:
+            group = spec.get("group", 0)
+            member = spec["member"]
+            if member >= per_group:
+                raise ValueError(f"member {member} of group {group} is outside the variant")
+        else:
+            member = spec[key]
+            group = 0
+            if member >= COMMON_FLOWS:
+                raise ValueError(f"flow {member} lies in a different group in each variant; "
+                                 "name it by group and member")
+        if group >= self.variant["groups"]:
+            if self.all_channels:
+                return None
+            raise ValueError(f"group {group} is outside the variant")
+        return group * per_group + member
 
     # Configuration
     def build_config(self):
@@ -94,6 +120,8 @@ class Generator:
             enabled = list(range(channels_total))
         rate = chan.get("rate_mbps", 60.0)
         for c in enabled:
+            if c >= channels_total:
+                raise ValueError(f"channel {c} is outside the variant")
             settings = {
                 "enable": 1,
                 "rate_mbps": rate,
@@ -105,10 +133,10 @@ class Generator:
             settings["rate"] = rate_register(settings["rate_mbps"], channels_total)
             self.channels[c] = settings
         for flow in scenario.get("flow", []):
-            number = flow["id"]
-            group = number // self.variant["flows_per_group"]
-            if group >= self.variant["groups"]:
-                raise ValueError(f"flow {number} is outside the variant")
+            number = self.flow_number(flow)
+            if number is None:
+                continue
+            self.flow_specs.append((number, flow))
             self.flows[number] = {
                 "iw": flow.get("iw", 1024),
                 "bonded": int(flow.get("bonded", True)),
@@ -124,6 +152,16 @@ class Generator:
                 if key in self.table:
                     raise ValueError(f"port:vlan {key} is mapped twice")
                 self.table[key] = number
+
+        # A flow must have an enabled channel in its set, or nothing of it leaves
+        per_group = self.variant["channels_per_group"]
+        for number, flow in self.flows.items():
+            group = number // self.variant["flows_per_group"]
+            members = range(group * per_group, (group + 1) * per_group)
+            if not flow["bonded"]:
+                members = [group * per_group + flow["slot"]]
+            if not any(self.channels.get(c, {}).get("enable") for c in members):
+                raise ValueError(f"flow {number} has no enabled channel in its set")
 
     def shell_writes(self):
         shell = self.scenario.get("shell", {})
@@ -179,7 +217,7 @@ class Generator:
 
     def build_traffic(self, origin_ns):
         errors = self.scenario.get("errors", {})
-        for number, flow_spec in ((f["id"], f) for f in self.scenario.get("flow", [])):
+        for number, flow_spec in self.flow_specs:
             flow = self.flows[number]
             if "rate_mbps" not in flow_spec and "count" not in flow_spec:
                 continue
@@ -214,7 +252,9 @@ class Generator:
                     when += flow_spec.get("spacing_us", 0.0) * 1000.0
 
         for burst in self.scenario.get("burst", []):
-            number = burst["flow"]
+            number = self.flow_number(burst, "flow")
+            if number is None:
+                continue
             flow = self.flows[number]
             when = origin_ns + burst["at_us"] * 1000.0
             for _ in range(burst.get("count", 1)):

@@ -106,7 +106,10 @@ def run_one(binary, path, stub, variant):
     for old in folder.glob("*.log"):
         old.unlink()
     generator = gen.Generator(scenario, variant)
-    generator.build(folder)
+    try:
+        generator.build(folder)
+    except (KeyError, ValueError) as error:
+        return name, False, [f"scenario does not fit variant {variant}: {error}"], {}, 0.0
     extra = [f"+{arg}" for arg in test.get("plusargs", [])]
     command = [str(binary)] + generator.plusargs(folder) + extra
     if str(binary).endswith(".vvp"):

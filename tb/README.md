@@ -29,6 +29,14 @@ port, VLAN, channel set, inverse weight and traffic, errored frames, idle gaps a
 (domain resets, credit-clock loss and return, modulator restart, corrupted credit messages,
 bit errors on the egress link).
 `tb/gen.py` turns it into the SPI command script, one frame list per port and `config.json`.
+
+Every scenario runs on both variants, so it names a flow by its `group` and its `member` within
+the group, and `tb/gen.py` numbers it with the variant's flows per group (group 1, member 4 is
+flow 260 in variant A and flow 1028 in variant B). A plain `id` (or `flow` in a `[[burst]]`) is
+taken only below 256, where it means the same flow of group 0 in both variants. Channel `c`
+belongs to group `c / 4` in both. A scenario with `enabled = "all"` covers every group, and its
+flows of groups that the variant lacks are left out. Anywhere else a channel or group outside the
+variant, or a flow without an enabled channel in its set, stops the test as failed.
 Traffic starts only when the configuration has been written, and a run whose script falls
 behind that point fails.
 
