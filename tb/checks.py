@@ -396,6 +396,26 @@ def reply_checks(folder, checks):
     return failures, figures
 
 
+def config_checks(folder):
+    """Every flow's configuration reached the engine after power-up and after each sched_clk reset."""
+    ops, _ = read_ops(folder)
+    config = json.loads((Path(folder) / "config.json").read_text())
+    _, _, _, events, _, _ = load_run(folder)
+    rounds = 1 + sum(1 for e in events if e["kind"] == "reset_end" and e["arg"] == 3)
+    written = {}
+    for op in ops:
+        if op[0] == "W":
+            written.setdefault(int(op[1]), []).append(tuple(int(v) for v in op[2:5]))
+    failures = []
+    for flow, settings in sorted(config["flows"].items(), key=lambda item: int(item[0])):
+        wanted = (settings["iw"], settings["bonded"], settings["slot"])
+        seen = written.get(int(flow), [])
+        if len(seen) != rounds or any(entry != wanted for entry in seen):
+            failures.append(f"flow {flow}: {len(seen)} of {rounds} configuration writes reached the "
+                            f"engine as written ({seen[:3]}, wanted {wanted})")
+    return failures[:4]
+
+
 def op_checks(folder, checks, flows_per_group=256):
     """Directed properties of the operation trace."""
     failures = []

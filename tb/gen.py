@@ -324,6 +324,7 @@ class Generator:
         for c, value in sorted(self.scenario.get("modulator", {}).get("accepted", {}).items()):
             self.commands.append(f"accepted {int(c)} {value}")
         self.emit_writes(shell_writes)
+        self.commands.append(f"after_reset {RESET_DOMAINS['sched']} {self.sweep_ns():.0f}")
         self.emit_writes(core_writes)
         self.commands.append(f"anchor {origin_ns:.0f}")
 
@@ -395,6 +396,12 @@ class Generator:
         (out_dir / "config.json").write_text(json.dumps(self.config_json(), indent=2) + "\n")
         last = max([f[0] for p in (0, 1) for f in self.frames[p]] + [origin_ns])
         return {"origin_ns": origin_ns, "last_frame_ns": last}
+
+    def sweep_ns(self):
+        # The engine loses a configuration write while its reset sweep clears the flow table,
+        # one flow per sched_clk cycle. We wait for it and 1 us more.
+        flows = self.variant["groups"] * self.variant["flows_per_group"]
+        return flows * 1000.0 / SCHED_MHZ + 1000.0
 
     def variant_word(self):
         v = self.variant

@@ -151,6 +151,10 @@ def run_one(binary, path, stub, variant):
         except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
             failures.append(f"log check could not run: {error}")
         if not stub:
+            try:
+                failures += checks.config_checks(folder)
+            except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
+                failures.append(f"configuration check could not run: {error}")
             failures += model_check(["check-ops", str(folder / "ops.log"), "--variant", variant],
                                     folder, "check-ops")
             failures += model_check(["check-traffic", str(folder)], folder, "check-traffic")

@@ -587,6 +587,9 @@ module tb_top;
       end else if (op == "after") begin
         count = $fscanf(command_fd, "%f", x) - 1;
         #(x);
+      end else if (op == "after_reset") begin
+        count = $fscanf(command_fd, "%d %f", i, x) - 2;
+        if (reset_fall[i] + x > $realtime) #(reset_fall[i] + x - $realtime);
       end else if (op == "wr") begin
         count = $fscanf(command_fd, "%h %h", a, b) - 2;
         u_spi.write(a[15:0], b);
