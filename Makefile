@@ -236,15 +236,16 @@ model:
 -include tb/tb.mk
 -include tb/netlist/netlist.mk
 
-CI_SIM := $(if $(wildcard tb/tb.mk),sim,)
+CI_SIM := $(if $(wildcard tb/tb.mk),sim sim-b,)
 
 # The slow parts run side by side, each with its output kept together
 ci: pins constraints lint tools-test clocking-sim
 	$(PYTHON) -m pytest -q model
 	$(MAKE) -j4 -O ci-sim ci-build cdc-test mutation unit
 
+# Both variants' sets side by side, sharing the testbench's eight jobs
 ci-sim:
-	$(if $(CI_SIM),$(MAKE) $(CI_SIM),@echo "ci: tb/tb.mk missing, no top-level testbench" && false)
+	$(if $(CI_SIM),$(MAKE) -j2 -O $(CI_SIM) TB_JOBS=4,@echo "ci: tb/tb.mk missing, no top-level testbench" && false)
 
 ci-build:
 	$(MAKE) -j3 synth-a pack-a identity-selftest

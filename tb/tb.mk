@@ -6,6 +6,11 @@ TB_JOBS ?= 8
 sim:
 	python3 tb/run_tests.py --set ci --jobs $(TB_JOBS)
 
+.PHONY: sim-b
+
+sim-b:
+	python3 tb/run_tests.py --variant B --set ci --jobs $(TB_JOBS)
+
 sim-long:
 	python3 tb/run_tests.py --set long --jobs $(TB_JOBS)
 

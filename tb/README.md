@@ -11,6 +11,7 @@ A monitor of the scheduler trace writes `ops.log`, which the tag model replays b
 | Target | Runs |
 |---|---|
 | `make sim` | the CI set of `tests/cases/tb/` under Verilator |
+| `make sim-b` | the same set on variant B, in `build/tb_b/` |
 | `make sim-long` | the long runs (out of sequence over several milliseconds) |
 | `make sim-x` | `sim_x.toml` under Icarus, four-state, failing on any unknown control output after reset |
 | `make sim-self` | the testbench against a behavioural stand-in of `tm_top`, with planted faults that must be caught |
