@@ -9,7 +9,7 @@ run counts as failed.
 
 ``make ci`` runs the pin plan and constraint checks, lint of both variants and the golden
 image, the flow tool tests, the clocking simulation, the model tests, the CI set of
-top-level tests, the synthesis of variant A with its pack for the device, the self-test of
+top-level tests on variant A and on variant B, the synthesis of variant A with its pack for the device, the self-test of
 the shell identity check, the tests of the crossing tools, the crossing check of the joined
 variant A netlist and the planted faults. Runs at full size (place and route, seeds, the
 long scenarios, the netlist smoke test) and the protocol models (``make model``) are
@@ -292,19 +292,15 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        the RTL of c7ac0ac, 19 of 19 at db6037e.
        At 30cc6ba, 22 of 22 pass, and the traces of ``smoke``, ``mixed_bonded``,
        ``narrow_wide`` and ``reset_sched`` are byte for byte those of 9badac9.
-   * - CI set on variant B (``python3 tb/run_tests.py --variant B``)
-     - The same 22 scenarios built with ``TM_VARIANT_B``, outside CI. No scenario sets a
-       class or a profile.
-     - run at 237bd43, 14 of 22 pass, ``smoke`` among them with every pick matching the
-       model. ``mixed_bonded``, ``narrow_wide``, ``order_bonded_short`` and
-       ``sequence_order`` send every packet to flows whose group in variant B (1,024 flows
-       per group) lies on channels that the scenario does not enable, so nothing leaves.
-       These scenarios are written for variant A. ``reset_sched`` fails its model check
-       because the flow configuration written after the reset is lost in the longer sweep
-       of variant B (4,096 cycles) and flow 1 is announced with an inverse weight of 0 (the
-       open item under Tag engine in *Scheduler*). ``latency_load``, ``link_loss`` and
-       ``modulator_restart`` fail (time limit, 0 Mb/s on channel 0 after its last link
-       loss, 7 frames of flow 1 never leave), and their cause has not been found.
+       At 0d22ed9, beside the variant B set in CI, 22 of 22 pass.
+   * - CI set on variant B (``make sim-b``, in CI beside ``make sim``)
+     - The same 22 scenarios built with ``TM_VARIANT_B``. No scenario sets a class or a
+       profile. See *Scenarios on both variants* below.
+     - run at 0d22ed9 in a fresh clone as CI runs it, 21 of 22 pass with every trace
+       matching the model. ``reset_sched`` fails, because the configuration written after
+       the reset is lost in the sweep (see below), so ``make ci`` fails until that is fixed.
+       Worst arrival to eligible 478 ns, worst out of sequence at the RF 445 us among the
+       passing scenarios. The first run, at 237bd43, passed 14 of 22.
    * - ``stale_dispatch``, ``restart_in_window``, in the CI set
      - ``sys_clk`` resets while every group picks, and a modulator restart while a
        channel's count lies within one window of 0, the two counterexamples of the
@@ -358,11 +354,12 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
      - run at 3dc24ad, pass (656 s under Icarus). The channel state sweep after reset
        made it pass (commit 8183d61). Before it, the channel status read unknown and no
        packet left. Run again with the RTL of c7ac0ac and the queue-delay reads, pass.
+       Run at 0d22ed9 with the power-up wait and the configuration check, pass (340 s).
    * - testbench self-test (``make sim-self``)
      - The testbench against a behavioural stand-in of ``tm_top`` with planted faults that
        it must catch.
      - built, not run at 3dc24ad. Run with the queue-delay check, 12 of 12 as expected
-       (the clean run passes, every fault is caught).
+       (the clean run passes, every fault is caught). Run at 0d22ed9, 12 of 12.
    * - line coverage (``make sim-cov``)
      - The CI set with line coverage of the RTL, measured by Verilator. The requirement is
        90 % of the lines.
@@ -392,6 +389,96 @@ The frames that overlap a reset may be lost as the specification allows, and the
 check accepts exactly those. Packets lost on the link are accepted only where a scenario
 asks for the loss, and their number must match. The testbench does not read the framer
 overflow flag.
+
+Scenarios on both variants
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both variants have four channels per group, and channel ``c`` serves group ``c / 4`` in
+both, but a group holds 256 flows in variant A and 1,024 in variant B. A scenario therefore
+names each flow by its group and its member within the group, and ``tb/gen.py`` numbers it
+with the variant's flows per group. For example, group 1, member 4 is flow 260 in variant A
+and flow 1028 in variant B. A plain flow number is accepted only below 256, where it is the
+same flow of group 0 in both. A scenario that enables every channel covers every group, so
+in variant B its flows of groups 4 to 7 are left out. A channel or group outside the variant,
+or a flow without an enabled channel in its set, fails the test. On variant A every
+scenario's stimulus is byte for byte what it was before, and at 8ecb708 all 22 operation
+traces and packet logs were those of 5dc63a2.
+
+The power-up script also waits before it writes the core's configuration. The tag engine
+sweeps its flow table once after a ``sched_clk`` reset, one flow per cycle, and loses a
+configuration write that comes during the sweep (see Tag engine in *Scheduler*). The script
+now writes the first core register no earlier than the sweep of the variant's flows plus 1 us
+after that reset ends, which is 23.8 us in variant A and 46.5 us in variant B. Every test
+also checks that the trace holds one configuration record of each flow, as written, for power-up and for
+each ``sched_clk`` reset. This check failed ``modulator_restart`` on variant B before the wait
+(0 of 1 records), and it fails ``reset_sched`` on variant B (1 of 2 for every flow).
+
+The eight scenarios that failed on variant B at 237bd43 had the causes below.
+
+.. list-table:: Variant B failures of the CI set at 237bd43
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Scenario
+     - Cause
+     - Fix, result at 0d22ed9
+   * - ``mixed_bonded``, ``narrow_wide``, ``order_bonded_short``, ``sequence_order``
+     - The flows were numbered for variant A. In variant B they lie in group 0, whose
+       channels the scenario does not enable, so no packet left.
+     - flows named by group and member, pass
+   * - ``latency_load``
+     - The eight flows of groups 0 to 3 in variant A all lie in group 0 in variant B. Four
+       flows of 230 Mb/s then shared the 240 Mb/s of channels 0 to 3, and the backlog did not
+       drain within the simulation limit of 3 ms.
+     - as above, pass
+   * - ``link_loss``
+     - Flow 260 (group 1 in variant A) lies in group 0 in variant B and adds 60 Mb/s to
+       channels 0 to 3. Channel 0 lost the second packet of its double loss only at 2,145 us,
+       90 us before the sources stopped, which is less than one 1,518-byte packet at 60 Mb/s,
+       so the rate after its last loss read 0.0 Mb/s.
+     - as above, pass, 54.8 Mb/s on channel 0 after its last loss
+   * - ``modulator_restart``
+     - With one flow the script wrote its configuration 39.6 us after power-up. Variant B's
+       sweep of 4,096 flows ends at 46.6 us, so the write was lost. Flow 1 ran with ``iw`` 0
+       as a flow of slot 0 on channel 0 alone, and 7 frames had not left at the simulation
+       limit. Variant A's sweep ends at 23.8 us.
+     - the power-up wait, pass
+   * - ``reset_sched``
+     - The script writes the configuration 15 us after the reset, inside the sweep of 45.5 us,
+       so every write is lost. Flow 1 is announced with ``iw`` 0 and flow 1028 (slot 3) leaves
+       on channel 4. We did not lengthen this wait, because the shell announces its queues as
+       soon as the sweep ends and nothing orders those announces against the writes (the open
+       item under Tag engine in *Scheduler*).
+     - not fixed here, fails
+
+The CI runs both sets side by side as ``make -j2 sim sim-b``, each with four simulations at a
+time, where variant A's set alone used to run eight. The testbench therefore takes no more
+cores than before. We timed ``make ci`` from a fresh clone, pinned to three cores of a machine
+shared with other runs (load average 17 to 30 on 15 cores), so the figures are upper bounds.
+
+.. list-table:: ``make ci`` on three cores
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Commit
+     - Wall time
+     - CPU time
+     - Result
+   * - 5dc63a2, variant A's set only
+     - 20 min 58 s
+     - 46 min 22 s
+     - pass, crossing tests 12 min 49 s
+   * - 0d22ed9, both sets
+     - 20 min 23 s
+     - 55 min 38 s
+     - fails on ``reset_sched`` of variant B alone, crossing tests 17 min 18 s
+
+The second run used ``make -k ci``, so that every part ran after the failure of
+``reset_sched``. A first run without ``-k`` stopped starting parts at that failure and is not
+counted. In both runs the crossing tests were the longest part, and the testbench ended well
+before them. At 8ecb708 each set alone took 6 min 4 s (variant A) and 3 min 55 s (variant B)
+with three simulations at a time on the same loaded machine, so the two sets side by side
+should stay off the longest path on 15 cores too. We did not time CI on 15 cores.
 
 Implementation checks
 ---------------------

@@ -67,7 +67,7 @@ min_len = 1518
 | SDRAM model | power-up wait of 100 us, two refreshes before the first ACTIVE, mode register (CAS latency 3), tRCD, tRP, tRAS, tRC, tRRD, tWR, tMRD, tRFC, refresh debt of at most 8, bus turnaround on READ to WRITE |
 | modulator model | ALIGN every 256 words, IDLE between packets, header CRC-16, CRC-32, every frame byte, channel inside the flow's set, sequence rising per flow and channel, modulator queue within the window |
 | testbench top | register reads, reset edges seen, register access in the first cycle after a reset, unknown control outputs in the four-state run |
-| `tb/checks.py` | every packet out was sent once as a good frame of its flow, every good frame comes out unless a reset may drop it or it was lost on the link, exactly as many link losses as were asked for, sequence follows arrival order per flow, arrival to eligible within 2 us, out of sequence within 1 ms, each flow's queue-delay mark against its packets' delays at the pins, directed properties of the trace, recovery after link losses |
+| `tb/checks.py` | every packet out was sent once as a good frame of its flow, every good frame comes out unless a reset may drop it or it was lost on the link, exactly as many link losses as were asked for, sequence follows arrival order per flow, arrival to eligible within 2 us, out of sequence within 1 ms, each flow's queue-delay mark against its packets' delays at the pins, directed properties of the trace, one configuration record of every flow as written for power-up and for each `sched_clk` reset, recovery after link losses |
 
 The SDRAM models sit behind board delays, assumed until the board is laid out: clock and
 commands reach the chip 2.0 ns after the FPGA pins, and read data comes back 1.5 ns after the
