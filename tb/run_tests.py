@@ -108,7 +108,10 @@ def run_one(binary, path, stub, variant):
     for old in folder.glob("*.log"):
         old.unlink()
     generator = gen.Generator(scenario, variant)
-    generator.build(folder)
+    try:
+        generator.build(folder)
+    except (KeyError, ValueError) as error:
+        return name, False, [f"scenario does not fit variant {variant}: {error}"], {}, 0.0
     extra = [f"+{arg}" for arg in test.get("plusargs", [])]
     command = [str(binary)] + generator.plusargs(folder) + extra
     if str(binary).endswith(".vvp"):
@@ -154,6 +157,10 @@ def run_one(binary, path, stub, variant):
         except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
             failures.append(f"log check could not run: {error}")
         if not stub:
+            try:
+                failures += checks.config_checks(folder)
+            except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
+                failures.append(f"configuration check could not run: {error}")
             failures += model_check(["check-ops", str(folder / "ops.log"), "--variant", variant],
                                     folder, "check-ops")
             failures += model_check(["check-traffic", str(folder)], folder, "check-traffic")

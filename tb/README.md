@@ -11,6 +11,7 @@ A monitor of the scheduler trace writes `ops.log`, which the tag model replays b
 | Target | Runs |
 |---|---|
 | `make sim` | the CI set of `tests/cases/tb/` under Verilator |
+| `make sim-b` | the same set on variant B, in `build/tb_b/` |
 | `make sim-long` | the long runs (out of sequence over several milliseconds) |
 | `make sim-x` | `sim_x.toml` under Icarus, four-state, failing on any unknown control output after reset |
 | `make sim-self` | the testbench against a behavioural stand-in of `tm_top`, with planted faults that must be caught |
@@ -29,6 +30,14 @@ port, VLAN, channel set, inverse weight and traffic, errored frames, idle gaps a
 (domain resets, credit-clock loss and return, modulator restart, corrupted credit messages,
 bit errors on the egress link).
 `tb/gen.py` turns it into the SPI command script, one frame list per port and `config.json`.
+
+Every scenario runs on both variants, so it names a flow by its `group` and its `member` within
+the group, and `tb/gen.py` numbers it with the variant's flows per group (group 1, member 4 is
+flow 260 in variant A and flow 1028 in variant B). A plain `id` (or `flow` in a `[[burst]]`) is
+taken only below 256, where it means the same flow of group 0 in both variants. Channel `c`
+belongs to group `c / 4` in both. A scenario with `enabled = "all"` covers every group, and its
+flows of groups that the variant lacks are left out. Anywhere else a channel or group outside the
+variant, or a flow without an enabled channel in its set, stops the test as failed.
 Traffic starts only when the configuration has been written, and a run whose script falls
 behind that point fails.
 
@@ -100,7 +109,7 @@ the pins.
 | `checks.shaped` (variant B) | each listed shaped flow's departures against its buckets, and the rate of every run of packets held by one bucket. `phases` names the runs that must occur, and `competition = true` allows for another flow's pick on the channel. |
 | every variant B run | no profile written while one of its flows is waiting or picked |
 | `tb/checks.py`, every test | framer overflow flag in `0x0103` and the overflow count of every channel's framer FIFO, all zero |
-| `tb/checks.py` | every packet out was sent once as a good frame of its flow, every good frame comes out unless a reset may drop it or it was lost on the link, exactly as many link losses as were asked for, sequence follows arrival order per flow, arrival to eligible within 2 us, out of sequence within 1 ms, each flow's queue-delay mark against its packets' delays at the pins, directed properties of the trace, recovery after link losses |
+| `tb/checks.py` | every packet out was sent once as a good frame of its flow, every good frame comes out unless a reset may drop it or it was lost on the link, exactly as many link losses as were asked for, sequence follows arrival order per flow, arrival to eligible within 2 us, out of sequence within 1 ms, each flow's queue-delay mark against its packets' delays at the pins, directed properties of the trace, one configuration record of every flow as written for power-up and for each `sched_clk` reset, recovery after link losses |
 
 The SDRAM models sit behind board delays, assumed until the board is laid out: clock and
 commands reach the chip 2.0 ns after the FPGA pins, and read data comes back 1.5 ns after the
