@@ -1,6 +1,8 @@
 -- Descriptor lifecycle, SDRAM slot ordering and the shell-to-core event protocol.
 -- One flow, one channel, two descriptors (one per SDRAM chip), two words per slot,
--- at most four frames, one reset of each of sys_clk and sched_clk.
+-- at most four frames, one reset of each of sys_clk and sched_clk. After a sched_clk reset
+-- the core holds its clear acknowledge until software has configured the flow and set the
+-- start bit, and the shell walks its queues only after it has taken that acknowledge.
 
 const
   NUM_DESC   : 2;
@@ -61,6 +63,8 @@ var
   core_saved : packet_t;
   core_head : packet_t;
   core_active : boolean;
+  core_started : boolean;         -- flow configured and start bit set
+  ack_owed : boolean;             -- clear acknowledge held until the start bit
 
   -- departures and resets
   departed_any : boolean;
@@ -166,6 +170,8 @@ begin
   clear_dispatch();
   awaiting_ack := false;
   clear_core();
+  core_started := true;
+  ack_owed := false;
   departed_any := false;
   last_departed := MAX_FRAMES;
   sys_resets := 1;
@@ -324,7 +330,7 @@ begin
 end;
 
 rule "announce walk reaches the flow"
-  walk_pending & walk_cleared & event_count < EVENT_DEPTH
+  walk_pending & walk_cleared & !awaiting_ack & event_count < EVENT_DEPTH
 ==>
 begin
   if queue_length > 0 then
@@ -337,7 +343,7 @@ end;
 -- Core
 
 rule "core event"
-  event_count > 0 & (events[0].kind != CLEAR_ALL | dispatch_count < DISPATCH_DEPTH)
+  event_count > 0 & !(events[0].kind = CLEAR_ALL & ack_owed)
 ==>
 var
   e : event_t;
@@ -346,6 +352,7 @@ begin
   pop_event();
   switch e.kind
   case ARRIVAL:
+    assert core_started "arrival before the flow was configured";
     if core_pending then
       if core_count = 0 then
         core_saved := e.packet;
@@ -375,18 +382,34 @@ begin
     end;
     core_saved := MAX_FRAMES;
   case ANNOUNCE:
+    assert core_started "announce before the flow was configured";
     core_count := e.count;
     core_pending := false;
     core_head := e.packet;
     core_active := true;
   case CLEAR_ALL:
     clear_core();
-    push_dispatch(true, MAX_FRAMES);
+    ack_owed := true;
   end;
 end;
 
+rule "software configures the flow and sets the start bit"
+  !core_started
+==>
+begin
+  core_started := true;
+end;
+
+rule "core sends its clear acknowledge"
+  ack_owed & core_started & dispatch_count < DISPATCH_DEPTH
+==>
+begin
+  push_dispatch(true, MAX_FRAMES);
+  ack_owed := false;
+end;
+
 rule "core pick"
-  core_active & !core_pending & dispatch_count < DISPATCH_DEPTH
+  core_active & !core_pending & !ack_owed & dispatch_count < DISPATCH_DEPTH
 ==>
 begin
   assert core_count > 0 "active flow with no packets";
@@ -417,8 +440,8 @@ begin
   undefine frame_desc;
   frame_words := 0;
   queue_length := 0;
-  walk_pending := false;
-  walk_cleared := false;
+  walk_pending := true;
+  walk_cleared := true;
   clear_events();
   clear_dispatch();
   awaiting_ack := true;
@@ -431,6 +454,8 @@ rule "sched_clk reset"
 begin
   sched_resets := sched_resets - 1;
   clear_core();
+  core_started := false;
+  ack_owed := false;
   clear_events();
   clear_dispatch();
   awaiting_ack := true;
