@@ -2,7 +2,8 @@
 -- One flow, one channel, two descriptors (one per SDRAM chip), two words per slot,
 -- at most four frames, one reset of each of sys_clk and sched_clk. After a sched_clk reset
 -- the core holds its clear acknowledge until software has configured the flow and set the
--- start bit, and the shell walks its queues only after it has taken that acknowledge.
+-- start bit, and the shell walks its queues only after it has taken that acknowledge. Until
+-- the start bit the core takes no event but a clear.
 
 const
   NUM_DESC   : 2;
@@ -344,6 +345,7 @@ end;
 
 rule "core event"
   event_count > 0 & !(events[0].kind = CLEAR_ALL & ack_owed)
+  & (core_started | events[0].kind = CLEAR_ALL)
 ==>
 var
   e : event_t;
@@ -352,7 +354,6 @@ begin
   pop_event();
   switch e.kind
   case ARRIVAL:
-    assert core_started "arrival before the flow was configured";
     if core_pending then
       if core_count = 0 then
         core_saved := e.packet;
@@ -382,7 +383,6 @@ begin
     end;
     core_saved := MAX_FRAMES;
   case ANNOUNCE:
-    assert core_started "announce before the flow was configured";
     core_count := e.count;
     core_pending := false;
     core_head := e.packet;
@@ -440,8 +440,8 @@ begin
   undefine frame_desc;
   frame_words := 0;
   queue_length := 0;
-  walk_pending := true;
-  walk_cleared := true;
+  walk_pending := false;
+  walk_cleared := false;
   clear_events();
   clear_dispatch();
   awaiting_ack := true;
@@ -475,6 +475,10 @@ invariant "a slot is queued at most once"
   forall i : 0..NUM_DESC-1 do forall j : 0..NUM_DESC-1 do
     (i < queue_length & j < queue_length & i != j) -> queue[i] != queue[j]
   end end;
+
+-- Only an arrival after a sys_clk reset that came before the start bit may wait for it
+invariant "no announce waits for the start bit"
+  (event_count > 0 & !core_started) -> events[0].kind != ANNOUNCE;
 
 invariant "core count matches the shell when quiet"
   (event_count = 0 & dispatch_count = 0 & !core_pending & !walk_pending) ->

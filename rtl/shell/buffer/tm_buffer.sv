@@ -485,14 +485,15 @@ module tm_buffer
     start_room       <= free_total > {1'b0, reserve_q} && chip_has_free[op_chip];
   end
 
-  // Events are dropped until EV_CLEAR has gone out. During a walk, arrivals at flows the walk
-  // has not reached yet are left out, because the walk's announce will count them. Replies are
-  // always sent so that no dispatch goes unanswered.
+  // Events are dropped until EV_CLEAR has gone out. The walk starts only when the core's clear
+  // acknowledge is taken, which a core holds back until software has written its flow
+  // configuration. Until the walk passes a flow, its arrivals are left out, because the walk's
+  // announce will count them. Replies are always sent so that no dispatch goes unanswered.
   logic ev_discard, ev_can, ev_flow_hidden;
 
   assign ev_discard     = clear_pending;
   assign ev_can         = ev_discard || ev_room_q;
-  assign ev_flow_hidden = walk_active && op_flow >= walk_flow;
+  assign ev_flow_hidden = walk_wanted || (walk_active && op_flow >= walk_flow);
 
   // Operand sources of the issue step, selected by the registered choice
   logic [11:0] issue_flow;
@@ -763,14 +764,15 @@ module tm_buffer
           issue_port  <= (pick == PICK_START) ? start_pick : end_pick;
           op_dispatch <= 1'b0;
 
-          if (take_clear) begin
-            clear_pending <= 1'b0;
-            walk_active   <= walk_wanted;
-            walk_wanted   <= 1'b0;
-            walk_flow     <= '0;
-          end
+          if (take_clear) clear_pending <= 1'b0;
 
-          if (take_discard && is_clear_ack) awaiting_ack <= 1'b0;
+          // An acknowledge taken before EV_CLEAR has gone out is stale and is dropped
+          if (take_discard && is_clear_ack && awaiting_ack && !clear_pending) begin
+            awaiting_ack <= 1'b0;
+            walk_active  <= walk_wanted;
+            walk_wanted  <= 1'b0;
+            walk_flow    <= '0;
+          end
         end
 
         E_ISSUE: begin
