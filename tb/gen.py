@@ -22,6 +22,7 @@ REG_STATUS = 0x0002
 REG_CHANNEL_ENABLE = 0x0100
 REG_RESYNC_WAIT = 0x0101
 REG_VARIANT = 0x0102
+REG_CONTROL = 0x0104
 REG_CHANNEL_BASE = 0x1000
 REG_FLOW_TABLE = 0x4000
 REG_FLOW_CONFIG = 0x8000
@@ -158,6 +159,12 @@ class Generator:
         for address, value in writes:
             self.commands.append(f"wr {address:04x} {value:08x}")
 
+    def emit_core_writes(self, writes):
+        # Wait for the core's tables to be cleared, configure, then set the start bit
+        self.commands.append(f"poll {REG_CONTROL:04x} 00000000 fffffffe 200000")
+        self.emit_writes(writes)
+        self.commands.append(f"wr {REG_CONTROL:04x} 00000001")
+
     def config_json(self):
         return {
             "variant": self.variant_name,
@@ -268,7 +275,7 @@ class Generator:
 
         shell_writes = self.shell_writes()
         core_writes = self.core_writes()
-        setup_ns = 20000.0 + (len(shell_writes) + len(core_writes)) * SPI_WRITE_NS
+        setup_ns = 20000.0 + (len(shell_writes) + len(core_writes) + 2) * SPI_WRITE_NS
         origin_ns = max(self.test.get("start_us", 150.0) * 1000.0, setup_ns + 60000.0)
 
         self.commands.append("at 20000")
@@ -284,7 +291,7 @@ class Generator:
         for c, value in sorted(self.scenario.get("modulator", {}).get("accepted", {}).items()):
             self.commands.append(f"accepted {int(c)} {value}")
         self.emit_writes(shell_writes)
-        self.emit_writes(core_writes)
+        self.emit_core_writes(core_writes)
         self.commands.append(f"anchor {origin_ns:.0f}")
 
         self.build_traffic(origin_ns)
@@ -301,7 +308,7 @@ class Generator:
                 if domain == 2:
                     self.emit_writes(shell_writes)
                 if domain == 3:
-                    self.emit_writes(core_writes)
+                    self.emit_core_writes(core_writes)
                 self.commands.append("mark configured")
             elif action == "link_corrupt":
                 self.commands.append(f"link_corrupt {event['channel']} {event.get('count', 1)} "

@@ -239,6 +239,13 @@ module tb_top;
     if (u_rgmii1.done_count != 0) frame_sent(1, u_rgmii1.done_id, u_rgmii1.done_len, u_rgmii1.done_status, u_rgmii1.done_cut,
                u_rgmii1.done_time);
 
+  // Frames counted by an announce never show an arrival of their own, so their entries go.
+  // The announce also counts frames queued before the reset, so this can take newer entries,
+  // which then go unmatched rather than giving a false latency.
+  task automatic announce_seen(input int flow, input int count);
+    for (int k = 0; k < count && pending_head[flow] != pending_tail[flow]; k++) pending_head[flow]++;
+  endtask
+
   task automatic arrival_seen(input int flow, input int length, input bit dropped);
     while (pending_head[flow] != pending_tail[flow]) begin
       int slot;
@@ -286,6 +293,10 @@ module tb_top;
       trace = `TB_TRACE_DATA;
       ops_count++;
       $fdisplay(ops_cycle_fd, "%0d", sched_cycle);
+      // A flow that reaches the engine without its configuration would be served with iw 0
+      if ((trace.kind == tm_pkg::OP_ARRIVAL || trace.kind == tm_pkg::OP_ANNOUNCE ||
+           trace.kind == tm_pkg::OP_REPLY) && trace.iw == '0)
+        fail($sformatf("flow %0d reached the tag engine with iw 0", trace.flow));
       case (trace.kind)
         tm_pkg::OP_ARRIVAL: begin
           $fdisplay(ops_fd, "A %0d %0d", trace.flow, trace.len);
@@ -293,8 +304,10 @@ module tb_top;
         end
         tm_pkg::OP_REPLY:
           $fdisplay(ops_fd, "R %0d %0d %0d", trace.flow, trace.len, trace.aux);
-        tm_pkg::OP_ANNOUNCE:
+        tm_pkg::OP_ANNOUNCE: begin
           $fdisplay(ops_fd, "N %0d %0d %0d", trace.flow, trace.len, trace.aux);
+          announce_seen(int'(trace.flow), int'(trace.aux));
+        end
         tm_pkg::OP_CLEAR: begin
           $fdisplay(ops_fd, "X");
           clear_pending();

@@ -40,8 +40,9 @@ module tm_core
   // Boundary registers, sched_clk
   logic         event_valid, event_ready;
   shell_event_t event_data;
-  logic         dispatch_valid, dispatch_ready;
+  logic         dispatch_valid, dispatch_ready, dispatch_slice_ready;
   dispatch_t    dispatch_data;
+  logic         started;
   logic         credit_valid_q;
   credit_msg_t  credit_data_q;
   logic         credit_clock_ok_q;
@@ -53,7 +54,7 @@ module tm_core
 
   tm_reg_slice #(.WIDTH($bits(dispatch_t))) u_dispatch_slice (
     .clk(sched_clk), .rst(sched_rst),
-    .in_valid(dispatch_valid), .in_ready(dispatch_ready), .in_data(dispatch_data),
+    .in_valid(dispatch_valid && started), .in_ready(dispatch_slice_ready), .in_data(dispatch_data),
     .out_valid(disp_valid), .out_ready(disp_ready), .out_data(disp_data));
 
   always_ff @(posedge sched_clk) begin
@@ -106,12 +107,24 @@ module tm_core
     else            link_word <= link_word_d;
   end
 
+  // Until software sets the start bit after a sched_clk reset, the dispatch stream is held, so
+  // the clear acknowledge waits in the channel pipeline and the shell does not start its walk.
+  // Only EV_CLEAR and EV_DROP are taken meanwhile. Arrivals come that early only after a
+  // sys_clk reset in that time, and they wait rather than meet a flow with no configuration.
+  logic event_allowed, event_valid_gated, sched_event_ready;
+
+  assign dispatch_ready    = dispatch_slice_ready && started;
+  assign event_allowed     = started || event_data.kind == EV_CLEAR || event_data.kind == EV_DROP;
+  assign event_valid_gated = event_valid && event_allowed;
+  assign event_ready       = sched_event_ready && event_allowed;
+
   // Register bridge
   logic        sreg_req, sreg_write;
   logic [15:0] sreg_addr;
   logic [31:0] sreg_wdata;
   logic        sched_ack, egress_ack, stats_ack;
   logic [31:0] sched_rdata, egress_rdata, stats_rdata;
+  logic        sched_busy, stats_clearing;
 
   tm_core_regs u_regs (
     .sys_clk        (sys_clk),
@@ -129,13 +142,15 @@ module tm_core
     .sreg_addr      (sreg_addr),
     .sreg_wdata     (sreg_wdata),
     .sreg_ack       (sched_ack | egress_ack | stats_ack),
-    .sreg_rdata     (sched_rdata | egress_rdata | stats_rdata)
+    .sreg_rdata     (sched_rdata | egress_rdata | stats_rdata),
+    .tables_busy    (sched_busy || stats_clearing),
+    .started        (started)
   );
 
   // Event fan-out
   logic event_taken;
 
-  assign event_taken = event_valid && event_ready;
+  assign event_taken = event_valid_gated && event_ready;
 
   // Scheduler
   logic                    pick_req_valid, pick_req_ready;
@@ -145,15 +160,15 @@ module tm_core
   logic [FLOW_BITS-1:0]    pick_resp_flow;
   logic [LEN_BITS-1:0]     pick_resp_len;
   logic [15:0]             pick_resp_seq;
-  logic                    sched_busy, picks_outstanding, clear_done;
+  logic                    picks_outstanding, clear_done;
   logic                    trace_valid;
   sched_trace_t            trace_data;
 
   tm_sched u_sched (
     .clk               (sched_clk),
     .rst               (sched_rst),
-    .ev_valid          (event_valid),
-    .ev_ready          (event_ready),
+    .ev_valid          (event_valid_gated),
+    .ev_ready          (sched_event_ready),
     .ev_data           (event_data),
     .sreg_req          (sreg_req),
     .sreg_write        (sreg_write),
@@ -249,12 +264,13 @@ module tm_core
     .sreg_addr   (sreg_addr),
     .sreg_wdata  (sreg_wdata),
     .sreg_ack    (stats_ack),
-    .sreg_rdata  (stats_rdata)
+    .sreg_rdata  (stats_rdata),
+    .clearing    (stats_clearing)
   );
 
   // trace_valid and trace_data are read by the testbench through the hierarchy
   /* verilator lint_off UNUSEDSIGNAL */
   logic trace_unused;
-  assign trace_unused = trace_valid ^ (^trace_data) ^ sched_busy;
+  assign trace_unused = trace_valid ^ (^trace_data);
   /* verilator lint_on UNUSEDSIGNAL */
 endmodule

@@ -1,7 +1,9 @@
 // Core register bridge. Each register access from the shell (sys_clk) is carried into
 // sched_clk by a toggle handshake, broadcast on the sreg bus, and the first unit that
 // acknowledges supplies the read data. Address, data and read data are held steady while
-// their toggle crosses, so only the toggles need synchronizers.
+// their toggle crosses, so only the toggles need synchronizers. The bridge itself answers the
+// core control register, and it refuses flow configuration and statistics accesses while
+// those tables are still being cleared after a sched_clk reset.
 module tm_core_regs (
   input  logic        sys_clk,
   input  logic        sys_rst,
@@ -19,10 +21,14 @@ module tm_core_regs (
   output logic [15:0] sreg_addr,
   output logic [31:0] sreg_wdata,
   input  logic        sreg_ack,
-  input  logic [31:0] sreg_rdata
+  input  logic [31:0] sreg_rdata,
+
+  input  logic        tables_busy,
+  output logic        started
 );
   localparam logic [31:0] NO_ANSWER = 32'hDEAD_BEEF;
   localparam int          SCHED_TIMEOUT = 32;
+  localparam logic [15:0] CONTROL_ADDR = 16'h0104;
 
   // Reset of each side as seen by the other
   logic sched_rst_at_sys, sys_rst_at_sched;
@@ -78,10 +84,35 @@ module tm_core_regs (
     end
   end
 
+  // Table clearing and start bit. Both follow sched_rst alone, so a sys_clk reset leaves a
+  // started core running.
+  logic clearing;
+  logic control_hit, refused, start_write;
+
+  assign control_hit = held_addr == CONTROL_ADDR;
+  assign refused     = clearing && (held_addr[15:8] == 8'h02 || held_addr[15:12] == 4'h8
+                                    || (held_addr[15:12] >= 4'h9 && held_addr[15:12] <= 4'hC));
+
+  always_ff @(posedge sched_clk) begin
+    if (sched_rst) begin
+      clearing <= 1'b1;
+      started  <= 1'b0;
+    end else begin
+      if (!tables_busy) clearing <= 1'b0;
+      if (start_write) started <= held_wdata[0];
+    end
+  end
+
   // Broadcast side (sched_clk)
   logic       req_toggle_at_sched, req_seen;
   logic       waiting;
   logic [5:0] wait_count;
+  logic       request_new;
+
+  // A write of the start bit while the tables are cleared has no effect, like the writes
+  // refused with them, so a start set too early cannot let the shell announce
+  assign request_new = !waiting && req_toggle_at_sched != req_seen;
+  assign start_write = request_new && control_hit && held_write && !clearing && !sys_rst_at_sched;
 
   tm_sync_bit u_req_sync (.clk(sched_clk), .rst(sched_rst | sys_rst_at_sched), .in(req_toggle), .out(req_toggle_at_sched));
 
@@ -96,7 +127,11 @@ module tm_core_regs (
     end else begin
       sreg_req <= 1'b0;
 
-      if (!waiting && req_toggle_at_sched != req_seen) begin
+      if (request_new && (control_hit || refused)) begin
+        req_seen   <= req_toggle_at_sched;
+        answer     <= control_hit ? {30'd0, clearing, started} : NO_ANSWER;
+        ack_toggle <= !ack_toggle;
+      end else if (request_new) begin
         req_seen   <= req_toggle_at_sched;
         sreg_req   <= 1'b1;
         sreg_write <= held_write;

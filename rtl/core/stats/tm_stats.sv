@@ -24,7 +24,8 @@ module tm_stats
   input  logic [31:0]  sreg_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         sreg_ack,
-  output logic [31:0]  sreg_rdata
+  output logic [31:0]  sreg_rdata,
+  output logic         clearing
 );
   localparam int FLOW_INDEX_BITS = $clog2(CORE_FLOWS);
   localparam int NUM_REASONS = 8;
@@ -108,6 +109,7 @@ module tm_stats
   assign queue_ready = (state == IDLE) && !access_pending && !clear_index[FLOW_INDEX_BITS];
 
   // Delays that come while the RAMs are cleared after a reset are dropped and counted
+  assign clearing    = state == CLEAR;
   assign delay_ready = (state == CLEAR) || (state == IDLE && !access_pending && !queue_valid);
 
   always_comb begin
