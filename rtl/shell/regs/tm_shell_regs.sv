@@ -2,7 +2,9 @@
 // counter accesses to the ingress ports, and forwards every other address to the core.
 // One access is in progress at a time, and an access that gets no answer in 96 cycles
 // reads 0xDEADBEEF, so the SPI master never waits on a core that is in reset. Requests are
-// registered and decoded on the way in, because the SPI port and the MDIO master sit far apart.
+// registered and decoded on the way in, because the SPI port and the MDIO master sit far apart,
+// and every answer and MDIO signal is registered at its input, so that each route between
+// units runs from a flop into at most one LUT.
 module tm_shell_regs (
   input  logic        sys_clk,
   input  logic        sys_rst,
@@ -45,7 +47,7 @@ module tm_shell_regs (
 );
   localparam logic [31:0] SHELL_ID  = 32'h544D_0001;
   localparam logic [31:0] NO_ANSWER = 32'hDEAD_BEEF;
-  // Longer than the 58 cycles of a core read, shorter than the 24 SCK periods before the SPI
+  // Longer than the 59 cycles of a core read, shorter than the 24 SCK periods before the SPI
   // port can send its next request, so an unanswered write never holds up the next access
   localparam int          TIMEOUT   = 96;
 
@@ -56,6 +58,29 @@ module tm_shell_regs (
   logic        mdio_start, mdio_busy;
   logic [15:0] mdio_rdata;
   logic        phy_hold;
+  logic        mdio_busy_q;
+  logic [15:0] mdio_rdata_q;
+
+  // Answers of the units, registered
+  logic        port0_valid_q, port1_valid_q, core_valid_q;
+  logic [31:0] port0_rdata_q, port1_rdata_q, core_rdata_q;
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) begin
+      port0_valid_q <= 1'b0;
+      port1_valid_q <= 1'b0;
+      core_valid_q  <= 1'b0;
+    end else begin
+      port0_valid_q <= port0_resp_valid;
+      port1_valid_q <= port1_resp_valid;
+      core_valid_q  <= reg_resp_valid;
+    end
+    port0_rdata_q <= port0_resp_rdata;
+    port1_rdata_q <= port1_resp_rdata;
+    core_rdata_q  <= reg_resp_rdata;
+    mdio_busy_q   <= mdio_busy;
+    mdio_rdata_q  <= mdio_rdata;
+  end
 
   // Request stage
   logic        request_valid, request_write;
@@ -98,7 +123,12 @@ module tm_shell_regs (
   logic [6:0]  wait_count;
   logic [31:0] scratch;
 
-  assign mdio_start = request_valid && !busy && local_hit && mdio_command;
+  // The start leaves a flop a cycle after the command, while its operands still hold in the
+  // request stage
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) mdio_start <= 1'b0;
+    else         mdio_start <= request_valid && !busy && local_hit && mdio_command;
+  end
 
   always_ff @(posedge sys_clk) begin
     resp_valid           <= 1'b0;
@@ -141,7 +171,7 @@ module tm_shell_regs (
             8'h02: resp_rdata <= status_in;
             8'h10: resp_rdata <= {18'd0, admission_reserve};
             8'h11: resp_rdata <= {18'd0, flow_queue_limit};
-            8'h18: resp_rdata <= {mdio_busy, 15'd0, mdio_rdata};
+            8'h18: resp_rdata <= {mdio_busy_q, 15'd0, mdio_rdata_q};
             8'h19: resp_rdata <= {31'd0, phy_hold};
             8'h1C: resp_rdata <= credit_message_count;
             8'h1D: resp_rdata <= credit_error_count;
@@ -167,10 +197,10 @@ module tm_shell_regs (
       end
     end else begin
       wait_count <= wait_count + 1'b1;
-      if (to_core ? reg_resp_valid : (port0_resp_valid || port1_resp_valid)) begin
+      if (to_core ? core_valid_q : (port0_valid_q || port1_valid_q)) begin
         busy       <= 1'b0;
         resp_valid <= 1'b1;
-        resp_rdata <= to_core ? reg_resp_rdata : (port0_resp_valid ? port0_resp_rdata : port1_resp_rdata);
+        resp_rdata <= to_core ? core_rdata_q : (port0_valid_q ? port0_rdata_q : port1_rdata_q);
       end else if (wait_count == 7'(TIMEOUT - 1)) begin
         busy       <= 1'b0;
         resp_valid <= 1'b1;
