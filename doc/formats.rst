@@ -152,9 +152,11 @@ The shell reports its work to the core as ``shell_event_t`` (40 bits).
      - receive FIFO overflow
 
 A drop whose flow is unknown carries flow ``0xFFF``. ``EV_CLEAR`` follows every
-``sys_clk`` reset. When ``sched_rst`` falls the shell sends ``EV_CLEAR``, then walks its
-4,096 queues and sends one ``EV_ANNOUNCE`` for each non-empty one, and only then resumes
-normal events.
+``sys_clk`` reset. When ``sched_rst`` falls the shell sends ``EV_CLEAR`` and waits for the
+core's clear acknowledge (see Dispatch), admitting and linking frames but sending no
+``EV_ARRIVAL``. When it takes the acknowledge it walks its 4,096 queues, sends one
+``EV_ANNOUNCE`` for each non-empty one, and only then resumes normal events. ``EV_DROP`` is
+sent all along.
 
 Dispatch
 --------
@@ -182,9 +184,12 @@ pulses ``clear_done``, and the channel pipeline then queues one clear acknowledg
 (``{0xFFF, 0, 0}``) behind every dispatch it queued before. After a ``sys_clk`` reset and
 after a reset of the core, the buffer manager drops every dispatch, without a read and
 without a reply, until it takes the clear acknowledge. A clear acknowledge at any other
-time is dropped as well. A pick that the core made before it knew of the clear can
+time is dropped as well, and so is one taken before the shell has sent its ``EV_CLEAR``.
+A pick that the core made before it knew of the clear can
 therefore never unlink a packet that arrived after it, and the core never receives a reply
-it did not ask for. The protocol model of the descriptors found this case (see Stale
+it did not ask for. After a ``sched_clk`` reset the core holds its dispatch stream, the
+clear acknowledge included, until software sets the ``start`` bit, so the shell's walk
+waits for the flow configuration (see Configuration after a reset in *Register port*). The protocol model of the descriptors found this case (see Stale
 dispatch across a sys_clk reset in *Protocol models, first runs*).
 
 Read stream

@@ -208,7 +208,8 @@ Where requests meet
        the next check or pick, and the trace no longer follows the model.
    * - a dispatch and a reset of ``sys_clk`` or ``sched_clk``
      - The shell drops every dispatch, without a read and without a reply, from the reset
-       until it takes the core's clear acknowledge (see Dispatch in *Formats*). A pick made
+       until it takes the core's clear acknowledge (see Dispatch in *Formats*). After a
+       ``sched_clk`` reset the acknowledge leaves the core only once ``start`` is set. A pick made
        before the core took the ``EV_CLEAR`` therefore never unlinks a packet and never
        produces a reply. The flush that the ``EV_CLEAR`` starts clears the channel's words
        in flight and resynchronizes its credit.
@@ -229,11 +230,23 @@ Where requests meet
        pick, and its order is then no longer the model's (see Tag engine in
        *Scheduler*).
    * - a flow configuration write and the announce of that flow after a ``sched_clk`` reset
-     - The reset clears every flow configuration, and the shell announces its queues as
-       soon as the engine's sweep ends. If the announce enters the engine first, the flow
-       is scheduled with ``iw`` 0 and the write that follows is a write to a busy flow. If
-       the write enters first, the announce uses the new configuration. Nothing orders the
-       two, and software must write the configuration right after the sweep.
+     - The write enters first. The shell announces only after it has taken the core's
+       clear acknowledge, and the core holds that acknowledge until software sets
+       ``start`` (``0x0104`` bit 0), which it does after writing the configuration.
+   * - a flow configuration or statistics access and the clearing of the tables after a
+       ``sched_clk`` reset
+     - An access that reaches ``sched_clk`` while ``clearing`` (``0x0104`` bit 1) is set
+       reads ``0xDEADBEEF`` and has no effect. One that reaches it in the first cycle after
+       ``clearing`` falls, or later, is carried out (see Configuration after a reset in
+       *Register port*).
+   * - a write of ``start`` and the clearing of the tables
+     - A write while ``clearing`` is set has no effect, so ``start`` reads 0 afterwards.
+   * - an arrival and a ``sys_clk`` reset after a ``sched_clk`` reset, before ``start``
+     - The sys_clk reset empties the shell's queues, and the shell sends arrivals again
+       without a walk. Until ``start`` is set the core takes only ``EV_CLEAR`` and
+       ``EV_DROP``, so such an arrival waits in the event crossing and the shell's engine
+       stops linking frames behind it. Frames that find the receive FIFO full are then lost
+       and counted in receive counter 5. No flow is served with ``iw`` 0 this way.
    * - a register write and a counter update of the same counter
      - The write clears the counter. An increment in the same cycle is counted after the
        clear, so the counter reads 1 afterwards and no event is lost.
@@ -283,9 +296,26 @@ presented in that first cycle is held by its sender and taken in the next one. A
 input (``credit_valid``) is sampled from the first cycle after the reset.
 
 While ``sched_clk`` is in reset every core register access is answered with ``0xDEADBEEF``
-and has no effect. For ``CORE_FLOWS`` cycles after the reset ends (23 us in variant A, 46 us
-in variant B) the statistics answer ``0xDEADBEEF`` and the flow configuration answers 0, and
-neither carries out a write. Queue delays of packets read in that time are dropped and
-counted in ``0x0202``. From then on every flow configuration reads 0 until it is
-written. Channel registers are available from the first cycle after the reset. The shell registers are unavailable only during a ``sys_clk`` reset,
-when the SPI port ignores frames.
+and has no effect. After the reset the tag engine and the statistics unit clear their
+tables, and ``clearing`` (``0x0104`` bit 1) reads 1 until sched_clk cycle ``CORE_FLOWS +
+1`` (22.8 us in variant A, 45.5 us in variant B). In that time every access to the flow
+configuration (``0x8000`` to ``0x8FFF``) and to the statistics (``0x0200`` to ``0x02FF``,
+``0x9000`` to ``0xCFFF``) reads ``0xDEADBEEF`` and has no effect. Queue delays of packets
+read in that time are dropped and counted in ``0x0202``. From then on every flow
+configuration reads 0 until it is written. Channel registers and ``0x0104`` are available
+from the first cycle after the reset. The shell registers are unavailable only during a
+``sys_clk`` reset, when the SPI port ignores frames.
+
+Until software sets ``start`` after the reset, the core takes ``EV_CLEAR`` and ``EV_DROP``
+from the shell and holds its dispatches, and with them its clear acknowledge. The shell
+meanwhile admits and links frames as in a loss of the credit clock and sends no arrival,
+because the walk it starts on taking the acknowledge will announce every non-empty queue.
+Nothing is scheduled and no frame is lost for it. Once ``start`` is set, the walk's
+announces reach the engine with the configuration that software wrote.
+
+A flow that software never configured has ``iw`` 0. If it has a flow table entry, its
+frames are buffered and announced or reported like any other, the engine charges them
+nothing, and its finish tag stays at its start tag. The flow then wins every pick of its set
+against the flows with a later tag and keeps them waiting while it is backlogged. This is a
+software error, and the top-level testbench fails any run in which an arrival, announce or
+reply reaches the engine with ``iw`` 0.

@@ -36,7 +36,7 @@ bit.
 
 The shell register block handles one access at a time. An access it forwards, to the core
 or to an ingress port, that gets no answer within 96 ``sys_clk`` cycles is answered
-``0xDEADBEEF``. The time-out is longer than the 58 cycles a core read can take (see Register
+``0xDEADBEEF``. The time-out is longer than the 59 cycles a core read can take (see Register
 read latency in *Budgets*) and shorter than the 24 SPI clock periods (1.92 us at 12.5 MHz)
 before the port can send its next request, so a write that nobody answers never delays the
 next access.
@@ -52,6 +52,13 @@ included, and every other unit stays silent. An answer toggle carries the result
 ``sys_clk``, where it becomes ``reg_resp_valid`` and ``reg_resp_rdata``. The bridge takes
 one access at a time.
 
+The bridge answers the core control register (``0x0104``) itself, without a broadcast, so
+that register can be read and written from the first ``sched_clk`` cycle after a reset. It
+also keeps the flag that bit 1 of that register shows. The flag is set by a ``sched_clk``
+reset and falls once the tag engine and the statistics unit have cleared their tables. While
+it is set the bridge answers every access to the flow configuration and the statistics
+itself, as the table below says.
+
 .. list-table:: Core answers that are not register contents
    :header-rows: 1
 
@@ -61,6 +68,10 @@ one access at a time.
      - ``0xDEADBEEF``
    * - ``sched_clk`` logic is in reset
      - ``0xDEADBEEF`` in the cycle after the request, the access is not carried out
+   * - access to ``0x0200`` to ``0x02FF`` or ``0x8000`` to ``0xCFFF`` while bit 1 of
+       ``0x0104`` is set
+     - ``0xDEADBEEF`` in the cycle after the request reaches ``sched_clk``, the access is
+       not carried out
 
 Register map
 ------------
@@ -76,7 +87,7 @@ Register map
      - identification, domain resets, admission, shell counters
    * - ``0x0100`` to ``0x01FF``
      - core channel pipeline
-     - channel enables, resync wait
+     - channel enables, resync wait. ``0x0104`` is the core register bridge's.
    * - ``0x0200`` to ``0x02FF``
      - core statistics
      - variant, global drop counters
@@ -222,6 +233,13 @@ Core registers are in ``sched_clk`` and return to their reset values with it.
      - 
      - channel pipeline status: pick requests outstanding in bits 21 to 16, flush and
        link status in bits 15 to 0
+   * - ``0x0104``
+     - R/W
+     - 0
+     - core control. Bit 0 ``start``: the core holds back its dispatches, so the shell
+       announces no queue, until software sets it (see Configuration after a reset below).
+       Bit 1 ``clearing`` (read only): the tables are still being cleared after a
+       ``sched_clk`` reset. A write while ``clearing`` is set has no effect.
    * - ``0x0201``
      - R
      - 0
@@ -303,9 +321,35 @@ The reset value of ``rate`` is 174,763 in variant A and 87,381 in variant B, whi
 one cycle, which delays the visiting order by one cycle.
 
 A write to a counter or a high-water mark clears it whatever the data. Flow addresses at or
-above ``CORE_FLOWS`` read as 0 in the statistics range. After a ``sched_clk`` reset the
-statistics unit spends ``CORE_FLOWS`` cycles clearing its counters and answers every access
-in that time at once with ``0xDEADBEEF`` without carrying it out. The tag engine spends the
-same time clearing its tables, the flow configuration included, and answers flow
-configuration accesses with 0, dropping writes. Software must then write the configuration
-of every flow again (see Tag engine in *Scheduler*).
+above ``CORE_FLOWS`` read as 0 in the statistics range.
+
+Configuration after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``sched_clk`` reset, power-up included, clears the flow configuration, the statistics and
+the ``start`` bit. The tag engine and the statistics unit then spend ``CORE_FLOWS`` cycles
+clearing their tables, and ``clearing`` reads 1 until both are done. Counting the first
+``sched_clk`` cycle without reset as cycle 0, ``clearing`` reads 1 in cycles 0 to
+``CORE_FLOWS + 1`` and 0 from cycle ``CORE_FLOWS + 2`` on (2,050 in variant A, 4,098 in
+variant B, 22.8 us and 45.5 us). The bridge tests the flag in the cycle in which a request
+reaches ``sched_clk``. An access seen in cycle ``CORE_FLOWS + 2`` or later is carried out
+as usual, and a configuration write seen in exactly that cycle is applied and reads back
+like any other. From SPI the cycle cannot be aimed at, so software polls ``0x0104``. Every
+access issued after a read of ``0x0104`` that shows ``clearing`` at 0 is carried out. A read
+of ``0x0104`` while ``sched_clk`` is still in reset returns ``0xDEADBEEF``, in which bit 1 is
+set as well.
+
+Software configures the core in this order after every ``sched_clk`` reset:
+
+1. poll ``0x0104`` until it reads 0 or 1 (``clearing`` 0, and not ``0xDEADBEEF``),
+2. write the configuration of every flow that has a flow table entry, and the channel
+   registers,
+3. write 1 to ``0x0104``.
+
+Until step 3 the shell keeps admitting and buffering frames and the core schedules nothing,
+as in a loss of the credit clock. The core holds its clear acknowledge, and the shell
+announces its queues only after it has taken that acknowledge (see Dispatch in *Formats*),
+so every announce meets a written configuration. A flow that has a flow table entry and no
+written configuration has ``iw`` 0. Its packets are then served without any charge, which
+puts the flow ahead of every other flow of its set while it is backlogged (see Resets at
+the ports in *Interface behaviour*).

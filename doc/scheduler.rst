@@ -297,18 +297,17 @@ with nothing found, and pulses ``clear_done``. It then sweeps the tables for
 
 A ``sched_clk`` reset runs the same sweep, and that sweep clears the flow configuration as
 well. After the reset every flow reads ``iw`` 0 until software writes its configuration
-again, and the shell announces its queues as soon as the sweep ends. A flow that is
-announced before its configuration is written is scheduled with an inverse weight of 0,
-so its tag does not advance, and the write that follows is a write to a busy flow (see
-below). Software must therefore write the configuration of every flow again right after the
-sweep. The testbench does that, and in the ``reset_sched`` scenario the writes reach the
-engine ahead of the announces. Nothing in the design holds the announces back for it, and
-this is an open item.
+again. The core register bridge refuses every configuration access until the sweep is over,
+and the core takes no arrival or announce until software sets the ``start`` bit after
+writing the configuration, because the shell walks its queues only after the core's clear
+acknowledge, which waits for that bit (see Configuration after a reset in *Register port*).
+An announce therefore never meets a flow whose configuration is still to come.
 
 A configuration access goes through the pipeline like an operation and is answered within
-16 cycles. During the sweep after a reset, and for a flow at or above ``CORE_FLOWS``, the
-access is answered at once with 0 and a write is lost, so that a late answer can never be
-taken for the next access. A configuration write is applied whatever the state of the
+16 cycles. For a flow at or above ``CORE_FLOWS`` the access is answered at once with 0 and
+a write is lost, so that a late answer can never be taken for the next access. The same
+path would answer an access during the sweep after a reset, but the bridge answers those
+itself with ``0xDEADBEEF``. A configuration write is applied whatever the state of the
 flow. If the flow is busy, it stays in the tree of its old set until its next pick and
 re-enters the tree of its new set with its old tag at its reply. Its next pick still adds
 the product formed with the old inverse weight, and the new one counts from the pick after.

@@ -476,12 +476,13 @@ discarded with the FIFO contents.
        are kept. Shell registers return to their reset values.
    * - ``sched_clk``
      - The core forgets every queue, tag, clock and flow configuration, and every core
-       register in ``sched_clk`` returns to its reset value. When the reset ends the shell
-       sends ``EV_CLEAR`` followed by one ``EV_ANNOUNCE`` for every non-empty flow queue, so
-       the packets stay buffered and are served again once the flows are configured (see
-       Tag engine in *Scheduler*). The shell drops every dispatch until the core's clear
-       acknowledge arrives. The core runs the flush and every channel resynchronizes its
-       credit.
+       register in ``sched_clk`` returns to its reset value, ``start`` included. When the
+       reset ends the shell sends ``EV_CLEAR``, keeps buffering frames, and waits for the
+       core's clear acknowledge, which the core sends only after software has written the
+       flow configuration and set ``start``. The shell then sends one ``EV_ANNOUNCE`` for
+       every non-empty flow queue, so the packets stay buffered and are served again with
+       their new configuration (see Configuration after a reset in *Register port*). The
+       core runs the flush and every channel resynchronizes its credit.
    * - ``egress_clk``
      - The link multiplexer stops and the packets in the framer FIFOs are discarded by the
        flush. Every channel resynchronizes its credit before its next pick.
