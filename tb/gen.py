@@ -275,7 +275,7 @@ class Generator:
 
         shell_writes = self.shell_writes()
         core_writes = self.core_writes()
-        setup_ns = 20000.0 + (len(shell_writes) + len(core_writes) + 2) * SPI_WRITE_NS
+        setup_ns = 20000.0 + (len(shell_writes) + len(core_writes)) * SPI_WRITE_NS
         origin_ns = max(self.test.get("start_us", 150.0) * 1000.0, setup_ns + 60000.0)
 
         self.commands.append("at 20000")
