@@ -297,8 +297,8 @@ input (``credit_valid``) is sampled from the first cycle after the reset.
 
 While ``sched_clk`` is in reset every core register access is answered with ``0xDEADBEEF``
 and has no effect. After the reset the tag engine and the statistics unit clear their
-tables, and ``clearing`` (``0x0104`` bit 1) reads 1 until sched_clk cycle ``CORE_FLOWS +
-1`` (22.8 us in variant A, 45.5 us in variant B). In that time every access to the flow
+tables, and ``clearing`` (``0x0104`` bit 1) reads 1 for ``CORE_FLOWS + 2`` cycles (22.8 us
+in variant A, 45.5 us in variant B, see Configuration after a reset in *Register port*). In that time every access to the flow
 configuration (``0x8000`` to ``0x8FFF``) and to the statistics (``0x0200`` to ``0x02FF``,
 ``0x9000`` to ``0xCFFF``) reads ``0xDEADBEEF`` and has no effect. Queue delays of packets
 read in that time are dropped and counted in ``0x0202``. From then on every flow

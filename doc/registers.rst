@@ -328,13 +328,14 @@ Configuration after a reset
 
 A ``sched_clk`` reset, power-up included, clears the flow configuration, the statistics and
 the ``start`` bit. The tag engine and the statistics unit then spend ``CORE_FLOWS`` cycles
-clearing their tables, and ``clearing`` reads 1 until both are done. Counting the first
-``sched_clk`` cycle without reset as cycle 0, ``clearing`` reads 1 in cycles 0 to
-``CORE_FLOWS + 1`` and 0 from cycle ``CORE_FLOWS + 2`` on (2,050 in variant A, 4,098 in
-variant B, 22.8 us and 45.5 us). The bridge tests the flag in the cycle in which a request
-reaches ``sched_clk``. An access seen in cycle ``CORE_FLOWS + 2`` or later is carried out
-as usual, and a configuration write seen in exactly that cycle is applied and reads back
-like any other. From SPI the cycle cannot be aimed at, so software polls ``0x0104``. Every
+clearing their tables, and ``clearing`` reads 1 until both are done. The bridge takes each
+request on a rising edge of ``sched_clk`` and tests the flag there. Numbering the first
+rising edge at which ``sched_rst`` is low as edge 0, a request taken at edge ``CORE_FLOWS +
+1`` or earlier is refused and one taken at edge ``CORE_FLOWS + 2`` or later is carried out
+(edge 2,050 in variant A and 4,098 in variant B, 22.8 us and 45.5 us after the reset). A
+configuration write taken at exactly edge ``CORE_FLOWS + 2`` is applied and reads back like
+any other, and a read of ``0x0104`` taken there shows ``clearing`` at 0. The bridge takes a
+request at the third or fourth edge after its toggle changes in ``sys_clk``. From SPI the cycle cannot be aimed at, so software polls ``0x0104``. Every
 access issued after a read of ``0x0104`` that shows ``clearing`` at 0 is carried out. A read
 of ``0x0104`` while ``sched_clk`` is still in reset returns ``0xDEADBEEF``, in which bit 1 is
 set as well.
