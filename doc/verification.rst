@@ -67,8 +67,15 @@ Models and protocol models
    * - Murphi, ``model/murphi/descriptors.m``
      - One flow, one descriptor per chip, two words per slot, four frames, one reset each
        of ``sys_clk`` and ``sched_clk``. Checks slot ownership, write before read, the queue
-       against the core's count, and the clear acknowledge.
-     - run at 3dc24ad, no error in 1,096,012 states. Three planted faults, each caught.
+       against the core's count, and the clear acknowledge. After the ``sched_clk`` reset
+       software configures the flow and sets ``start`` in one step, the core holds its
+       acknowledge until then and takes no event but ``EV_CLEAR``, and no announce may
+       wait for ``start``.
+     - run at c96f5be, no error in 1,582,050 states (14 s with two threads). Four planted
+       faults, each caught. The fourth, a walk that starts before the acknowledge, breaks
+       the invariant that no announce waits for ``start``. Before the ``sys_clk`` reset
+       was allowed to leave the walk out, the model found that an arrival after a
+       ``sys_clk`` reset can reach a core that is not started, which the core now holds.
    * - Murphi, ``model/murphi/credit.m``
      - One channel with counters modulo 16, a window of 4, two link losses, a modulator
        restart, a scheduler reset and a clock outage. Checks that the committed bytes never
@@ -95,7 +102,9 @@ the specification and not the deeper pipeline of the RTL.
 The protocol models decided three rules of the specification: the clear acknowledge in the
 dispatch stream (see Dispatch in *Formats*), the restart count in the credit message (see
 Credit accounting in *Scheduler*) and the forwarding depth of the tag engine (see Tag engine
-in *Scheduler*). All three are built.
+in *Scheduler*). All three are built. The descriptor model later decided that the shell's
+walk after a core reset waits for the clear acknowledge and that a core that is not started
+takes no arrival (see Configuration after a reset in *Register port*).
 
 Unit tests
 ----------
@@ -301,15 +310,31 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        per group) lies on channels that the scenario does not enable, so nothing leaves.
        These scenarios are written for variant A. ``reset_sched`` fails its model check
        because the flow configuration written after the reset is lost in the longer sweep
-       of variant B (4,096 cycles) and flow 1 is announced with an inverse weight of 0 (the
-       open item under Tag engine in *Scheduler*). ``latency_load``, ``link_loss`` and
-       ``modulator_restart`` fail (time limit, 0 Mb/s on channel 0 after its last link
-       loss, 7 frames of flow 1 never leave), and their cause has not been found.
+       of variant B (4,096 cycles) and flow 1 is announced with an inverse weight of 0.
+       ``latency_load``, ``link_loss`` and ``modulator_restart`` fail (time limit, 0 Mb/s
+       on channel 0 after its last link loss, 7 frames of flow 1 never leave), and their
+       cause has not been found.
+       Run at 44776d8 with the start bit, 15 of 22 pass. ``reset_sched`` and
+       ``modulator_restart`` pass. ``latency_load``, ``link_loss`` and the four scenarios
+       written for variant A still fail. ``stale_dispatch`` failed there with 3 picks
+       between its ``sys_clk`` reset and ``EV_CLEAR`` where it needs 4, because the two
+       added register accesses had moved the scenario origin. The next commit keeps the
+       origin where it was, and the scenario then sees 4 picks and passes.
    * - ``stale_dispatch``, ``restart_in_window``, in the CI set
      - ``sys_clk`` resets while every group picks, and a modulator restart while a
        channel's count lies within one window of 0, the two counterexamples of the
        protocol models.
      - run at d51f57f, pass. Each failed on the design without its fix (commit 086d53c).
+   * - ``reset_sched`` with the start bit, in the CI set
+     - After the ``sched_clk`` reset the testbench polls ``clearing`` in ``0x0104``, writes
+       the flow configuration and channel registers, and sets ``start``. The frames that
+       arrive meanwhile must all leave, and every arrival, announce and reply that reaches
+       the tag engine must carry a nonzero ``iw``.
+     - run at eb9b201, pass on A and B. With ``start`` written before the configuration
+       the ``iw`` check fails on flows 257 and 260. A temporary probe in the variant B
+       testbench saw ``clearing`` first low at edge 4,098 after ``sched_rst`` fell, at
+       power-up and after the reset, which is ``CORE_FLOWS + 2``. Variant A was not
+       probed. No test writes a configuration in exactly that cycle yet.
    * - ``link_loss``, in the CI set
      - Three 1,518-byte packets of channel 0 (one, and later two in a row) and one of
        channel 1 are corrupted on the egress link at the 4,096-byte window, while bonded
