@@ -324,14 +324,14 @@ Register read latency
 ---------------------
 
 A core read costs 5 ``sys_clk`` cycles in the SPI port, the request stage and sequencer of
-the shell register block and the boundary registers, 3 ``sched_clk`` cycles to synchronize
-and broadcast the request, at most 32 cycles until the acknowledge or the time-out, and 5
+the shell register block and the boundary registers, 4 ``sched_clk`` cycles to synchronize,
+capture and broadcast the request, at most 32 cycles until the acknowledge or the time-out, and 5
 ``sys_clk`` cycles to bring the answer back. The fifth is the input register of the shell
 register block, which every answer passes so that the routes between the register block
-and the units it reaches run from flop to flop. That is 80 ns plus 389 ns, 469 ns or 59
+and the units it reaches run from flop to flop. That is 80 ns plus 400 ns, 480 ns or 60
 ``sys_clk`` cycles, against the 680 ns between the last address bit and the falling edge
 that ends the dummy byte at 12.5 MHz. The SPI synchronizers take up to 3 ``sys_clk`` cycles
-(24 ns) of the rest, which leaves 187 ns. The 59 cycles are also below the shell's time-out
+(24 ns) of the rest, which leaves 176 ns. The 60 cycles are also below the shell's time-out
 of 96, which in turn ends before the 24 SPI clock periods (1.92 us) after which the next
 request can come. A read that the core bridge answers itself (``0x0104``, or a refused
 access while the tables are cleared) skips the broadcast and the 32-cycle wait.

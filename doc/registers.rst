@@ -36,7 +36,7 @@ bit.
 
 The shell register block handles one access at a time. An access it forwards, to the core
 or to an ingress port, that gets no answer within 96 ``sys_clk`` cycles is answered
-``0xDEADBEEF``. The time-out is longer than the 59 cycles a core read can take (see Register
+``0xDEADBEEF``. The time-out is longer than the 60 cycles a core read can take (see Register
 read latency in *Budgets*) and shorter than the 24 SPI clock periods (1.92 us at 12.5 MHz)
 before the port can send its next request, so a write that nobody answers never delays the
 next access.

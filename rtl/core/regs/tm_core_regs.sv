@@ -86,12 +86,18 @@ module tm_core_regs (
 
   // Table clearing and start bit. Both follow sched_rst alone, so a sys_clk reset leaves a
   // started core running.
-  logic clearing;
-  logic control_hit, refused, start_write;
+  logic       clearing;
+  logic       control_hit, refused, start_write;
+  logic       request_taken, request_control, request_refused;
+  logic [1:0] request_status;
 
   assign control_hit = held_addr == CONTROL_ADDR;
   assign refused     = clearing && (held_addr[15:8] == 8'h02 || held_addr[15:12] == 4'h8
                                     || (held_addr[15:12] >= 4'h9 && held_addr[15:12] <= 4'hC));
+
+  // A write of the start bit while the tables are cleared has no effect, like the writes
+  // refused with them, so a start set too early cannot let the shell announce
+  assign start_write = request_taken && request_control && sreg_write && !request_status[1];
 
   always_ff @(posedge sched_clk) begin
     if (sched_rst) begin
@@ -99,7 +105,7 @@ module tm_core_regs (
       started  <= 1'b0;
     end else begin
       if (!tables_busy) clearing <= 1'b0;
-      if (start_write) started <= held_wdata[0];
+      if (start_write) started <= sreg_wdata[0];
     end
   end
 
@@ -109,36 +115,48 @@ module tm_core_regs (
   logic [5:0] wait_count;
   logic       request_new;
 
-  // A write of the start bit while the tables are cleared has no effect, like the writes
-  // refused with them, so a start set too early cannot let the shell announce
   assign request_new = !waiting && req_toggle_at_sched != req_seen;
-  assign start_write = request_new && control_hit && held_write && !clearing && !sys_rst_at_sched;
 
   tm_sync_bit u_req_sync (.clk(sched_clk), .rst(sched_rst | sys_rst_at_sched), .in(req_toggle), .out(req_toggle_at_sched));
 
+  // The held request and its decode are captured first and acted on a cycle later. Deciding
+  // in the first cycle let synthesis turn the decode of the held address into the sync reset
+  // of sreg_req, a crossing that only a reset synchronizer may make.
   always_ff @(posedge sched_clk) begin
-    if (sched_rst || sys_rst_at_sched) begin
-      req_seen   <= 1'b0;
-      ack_toggle <= 1'b0;
-      waiting    <= 1'b0;
-      sreg_req   <= 1'b0;
-      wait_count <= '0;
-      answer     <= '0;
-    end else begin
-      sreg_req <= 1'b0;
+    if (request_new) begin
+      sreg_write      <= held_write;
+      sreg_addr       <= held_addr;
+      sreg_wdata      <= held_wdata;
+      request_control <= control_hit;
+      request_refused <= refused;
+      request_status  <= {clearing, started};
+    end
 
-      if (request_new && (control_hit || refused)) begin
-        req_seen   <= req_toggle_at_sched;
-        answer     <= control_hit ? {30'd0, clearing, started} : NO_ANSWER;
-        ack_toggle <= !ack_toggle;
-      end else if (request_new) begin
-        req_seen   <= req_toggle_at_sched;
-        sreg_req   <= 1'b1;
-        sreg_write <= held_write;
-        sreg_addr  <= held_addr;
-        sreg_wdata <= held_wdata;
-        waiting    <= 1'b1;
+    if (sched_rst || sys_rst_at_sched) begin
+      req_seen      <= 1'b0;
+      ack_toggle    <= 1'b0;
+      waiting       <= 1'b0;
+      request_taken <= 1'b0;
+      sreg_req      <= 1'b0;
+      wait_count    <= '0;
+      answer        <= '0;
+    end else begin
+      sreg_req      <= 1'b0;
+      request_taken <= 1'b0;
+
+      if (request_new) begin
+        req_seen      <= req_toggle_at_sched;
+        request_taken <= 1'b1;
+        waiting       <= 1'b1;
+      end else if (request_taken) begin
         wait_count <= '0;
+        if (request_control || request_refused) begin
+          answer     <= request_control ? {30'd0, request_status} : NO_ANSWER;
+          ack_toggle <= !ack_toggle;
+          waiting    <= 1'b0;
+        end else begin
+          sreg_req <= 1'b1;
+        end
       end else if (waiting) begin
         wait_count <= wait_count + 1'b1;
         if (sreg_ack) begin

@@ -47,7 +47,7 @@ module tm_shell_regs (
 );
   localparam logic [31:0] SHELL_ID  = 32'h544D_0001;
   localparam logic [31:0] NO_ANSWER = 32'hDEAD_BEEF;
-  // Longer than the 59 cycles of a core read, shorter than the 24 SCK periods before the SPI
+  // Longer than the 60 cycles of a core read, shorter than the 24 SCK periods before the SPI
   // port can send its next request, so an unanswered write never holds up the next access
   localparam int          TIMEOUT   = 96;
 
