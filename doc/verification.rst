@@ -319,7 +319,9 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        written for variant A still fail. ``stale_dispatch`` failed there with 3 picks
        between its ``sys_clk`` reset and ``EV_CLEAR`` where it needs 4, because the two
        added register accesses had moved the scenario origin. The next commit keeps the
-       origin where it was, and the scenario then sees 4 picks and passes.
+       origin where it was, and the scenario then sees 4 picks and passes. At b6daebc 16 of
+       22 pass, and the six that fail are ``latency_load``, ``link_loss`` and the four
+       written for variant A, for the causes above. No run reported an ``iw`` of 0.
    * - ``stale_dispatch``, ``restart_in_window``, in the CI set
      - ``sys_clk`` resets while every group picks, and a modulator restart while a
        channel's count lies within one window of 0, the two counterexamples of the
@@ -330,7 +332,9 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        the flow configuration and channel registers, and sets ``start``. The frames that
        arrive meanwhile must all leave, and every arrival, announce and reply that reaches
        the tag engine must carry a nonzero ``iw``.
-     - run at eb9b201, pass on A and B. With ``start`` written before the configuration
+     - run at eb9b201 and again at b6daebc, pass on A and B, and the whole CI set on A
+       passes at b6daebc (22 of 22, worst arrival to eligible 455 ns, worst out of sequence
+       at the RF 511 us). With ``start`` written before the configuration
        the ``iw`` check fails on flows 257 and 260. A temporary probe in the variant B
        testbench saw ``clearing`` first low at edge 4,098 after ``sched_rst`` fell, at
        power-up and after the reset, which is ``CORE_FLOWS + 2``. Variant A was not
