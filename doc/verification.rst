@@ -71,8 +71,15 @@ Models and protocol models
    * - Murphi, ``model/murphi/descriptors.m``
      - One flow, one descriptor per chip, two words per slot, four frames, one reset each
        of ``sys_clk`` and ``sched_clk``. Checks slot ownership, write before read, the queue
-       against the core's count, and the clear acknowledge.
-     - run at 3dc24ad, no error in 1,096,012 states. Three planted faults, each caught.
+       against the core's count, and the clear acknowledge. After the ``sched_clk`` reset
+       software configures the flow and sets ``start`` in one step, the core holds its
+       acknowledge until then and takes no event but ``EV_CLEAR``, and no announce may
+       wait for ``start``.
+     - run at c96f5be, no error in 1,582,050 states (14 s with two threads). Four planted
+       faults, each caught. The fourth, a walk that starts before the acknowledge, breaks
+       the invariant that no announce waits for ``start``. Before the ``sys_clk`` reset
+       was allowed to leave the walk out, the model found that an arrival after a
+       ``sys_clk`` reset can reach a core that is not started, which the core now holds.
    * - Murphi, ``model/murphi/credit.m``
      - One channel with counters modulo 16, a window of 4, two link losses, a modulator
        restart, a scheduler reset and a clock outage. Checks that the committed bytes never
@@ -110,7 +117,9 @@ void reply or variant B function.
 The protocol models decided three rules of the specification: the clear acknowledge in the
 dispatch stream (see Dispatch in *Formats*), the restart count in the credit message (see
 Credit accounting in *Scheduler*) and the forwarding depth of the tag engine (see Tag engine
-in *Scheduler*). All three are built.
+in *Scheduler*). All three are built. The descriptor model later decided that the shell's
+walk after a core reset waits for the clear acknowledge and that a core that is not started
+takes no arrival (see Configuration after a reset in *Register port*).
 
 Unit tests
 ----------
@@ -322,6 +331,18 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        channel's count lies within one window of 0, the two counterexamples of the
        protocol models.
      - run at d51f57f, pass. Each failed on the design without its fix (commit 086d53c).
+   * - ``reset_sched`` with the start bit, in the CI set
+     - After the ``sched_clk`` reset the testbench polls ``clearing`` in ``0x0104``, writes
+       the flow configuration and channel registers, and sets ``start``. The frames that
+       arrive meanwhile must all leave, and every arrival, announce and reply that reaches
+       the tag engine must carry a nonzero ``iw``.
+     - run at eb9b201 and again at b6daebc, pass on A and B, and the whole CI set on A
+       passes at b6daebc (22 of 22, worst arrival to eligible 455 ns, worst out of sequence
+       at the RF 511 us). With ``start`` written before the configuration
+       the ``iw`` check fails on flows 257 and 260. A temporary probe in the variant B
+       testbench saw ``clearing`` first low at edge 4,098 after ``sched_rst`` fell, at
+       power-up and after the reset, which is ``CORE_FLOWS + 2``. Variant A was not
+       probed. No test writes a configuration in exactly that cycle yet.
    * - ``link_loss``, in the CI set
      - Three 1,518-byte packets of channel 0 (one, and later two in a row) and one of
        channel 1 are corrupted on the egress link at the 4,096-byte window, while bonded

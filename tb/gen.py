@@ -22,6 +22,7 @@ REG_STATUS = 0x0002
 REG_CHANNEL_ENABLE = 0x0100
 REG_RESYNC_WAIT = 0x0101
 REG_VARIANT = 0x0102
+REG_CONTROL = 0x0104
 REG_CHANNEL_BASE = 0x1000
 REG_FLOW_TABLE = 0x4000
 REG_FLOW_CONFIG = 0x8000
@@ -232,6 +233,12 @@ class Generator:
     def emit_writes(self, writes):
         for address, value in writes:
             self.commands.append(f"wr {address:04x} {value:08x}")
+
+    def emit_core_writes(self, writes):
+        # Wait for the core's tables to be cleared, configure, then set the start bit
+        self.commands.append(f"poll {REG_CONTROL:04x} 00000000 fffffffe 200000")
+        self.emit_writes(writes)
+        self.commands.append(f"wr {REG_CONTROL:04x} 00000001")
 
     def config_json(self):
         return {
@@ -445,7 +452,7 @@ class Generator:
         self.commands += self.profile_commands()
         for number, values in sorted(self.profiles.items()):
             self.profile_writes.append({"at_ns": 0, "profile": number, "values": list(values)})
-        self.emit_writes(core_writes)
+        self.emit_core_writes(core_writes)
         self.commands.append(f"anchor {origin_ns:.0f}")
 
         self.build_traffic(origin_ns)
@@ -465,7 +472,7 @@ class Generator:
                     self.emit_writes(shell_writes)
                 if domain == 3:
                     self.commands += self.profile_commands()
-                    self.emit_writes(core_writes)
+                    self.emit_core_writes(core_writes)
                 self.commands.append("mark configured")
             elif action == "link_corrupt":
                 self.commands.append(f"link_corrupt {event['channel']} {event.get('count', 1)} "

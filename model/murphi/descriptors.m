@@ -1,6 +1,9 @@
 -- Descriptor lifecycle, SDRAM slot ordering and the shell-to-core event protocol.
 -- One flow, one channel, two descriptors (one per SDRAM chip), two words per slot,
--- at most four frames, one reset of each of sys_clk and sched_clk.
+-- at most four frames, one reset of each of sys_clk and sched_clk. After a sched_clk reset
+-- the core holds its clear acknowledge until software has configured the flow and set the
+-- start bit, and the shell walks its queues only after it has taken that acknowledge. Until
+-- the start bit the core takes no event but a clear.
 
 const
   NUM_DESC   : 2;
@@ -61,6 +64,8 @@ var
   core_saved : packet_t;
   core_head : packet_t;
   core_active : boolean;
+  core_started : boolean;         -- flow configured and start bit set
+  ack_owed : boolean;             -- clear acknowledge held until the start bit
 
   -- departures and resets
   departed_any : boolean;
@@ -166,6 +171,8 @@ begin
   clear_dispatch();
   awaiting_ack := false;
   clear_core();
+  core_started := true;
+  ack_owed := false;
   departed_any := false;
   last_departed := MAX_FRAMES;
   sys_resets := 1;
@@ -324,7 +331,7 @@ begin
 end;
 
 rule "announce walk reaches the flow"
-  walk_pending & walk_cleared & event_count < EVENT_DEPTH
+  walk_pending & walk_cleared & !awaiting_ack & event_count < EVENT_DEPTH
 ==>
 begin
   if queue_length > 0 then
@@ -337,7 +344,8 @@ end;
 -- Core
 
 rule "core event"
-  event_count > 0 & (events[0].kind != CLEAR_ALL | dispatch_count < DISPATCH_DEPTH)
+  event_count > 0 & !(events[0].kind = CLEAR_ALL & ack_owed)
+  & (core_started | events[0].kind = CLEAR_ALL)
 ==>
 var
   e : event_t;
@@ -381,12 +389,27 @@ begin
     core_active := true;
   case CLEAR_ALL:
     clear_core();
-    push_dispatch(true, MAX_FRAMES);
+    ack_owed := true;
   end;
 end;
 
+rule "software configures the flow and sets the start bit"
+  !core_started
+==>
+begin
+  core_started := true;
+end;
+
+rule "core sends its clear acknowledge"
+  ack_owed & core_started & dispatch_count < DISPATCH_DEPTH
+==>
+begin
+  push_dispatch(true, MAX_FRAMES);
+  ack_owed := false;
+end;
+
 rule "core pick"
-  core_active & !core_pending & dispatch_count < DISPATCH_DEPTH
+  core_active & !core_pending & !ack_owed & dispatch_count < DISPATCH_DEPTH
 ==>
 begin
   assert core_count > 0 "active flow with no packets";
@@ -431,6 +454,8 @@ rule "sched_clk reset"
 begin
   sched_resets := sched_resets - 1;
   clear_core();
+  core_started := false;
+  ack_owed := false;
   clear_events();
   clear_dispatch();
   awaiting_ack := true;
@@ -450,6 +475,10 @@ invariant "a slot is queued at most once"
   forall i : 0..NUM_DESC-1 do forall j : 0..NUM_DESC-1 do
     (i < queue_length & j < queue_length & i != j) -> queue[i] != queue[j]
   end end;
+
+-- Only an arrival after a sys_clk reset that came before the start bit may wait for it
+invariant "no announce waits for the start bit"
+  (event_count > 0 & !core_started) -> events[0].kind != ANNOUNCE;
 
 invariant "core count matches the shell when quiet"
   (event_count = 0 & dispatch_count = 0 & !core_pending & !walk_pending) ->

@@ -1,7 +1,9 @@
 // Core register bridge. Each register access from the shell (sys_clk) is carried into
 // sched_clk by a toggle handshake, broadcast on the sreg bus, and the first unit that
 // acknowledges supplies the read data. Address, data and read data are held steady while
-// their toggle crosses, so only the toggles need synchronizers.
+// their toggle crosses, so only the toggles need synchronizers. The bridge itself answers the
+// core control register, and it refuses flow configuration and statistics accesses while
+// those tables are still being cleared after a sched_clk reset.
 module tm_core_regs (
   input  logic        sys_clk,
   input  logic        sys_rst,
@@ -19,10 +21,14 @@ module tm_core_regs (
   output logic [15:0] sreg_addr,
   output logic [31:0] sreg_wdata,
   input  logic        sreg_ack,
-  input  logic [31:0] sreg_rdata
+  input  logic [31:0] sreg_rdata,
+
+  input  logic        tables_busy,
+  output logic        started
 );
   localparam logic [31:0] NO_ANSWER = 32'hDEAD_BEEF;
   localparam int          SCHED_TIMEOUT = 32;
+  localparam logic [15:0] CONTROL_ADDR = 16'h0104;
 
   // Reset of each side as seen by the other
   logic sched_rst_at_sys, sys_rst_at_sched;
@@ -78,32 +84,79 @@ module tm_core_regs (
     end
   end
 
+  // Table clearing and start bit. Both follow sched_rst alone, so a sys_clk reset leaves a
+  // started core running.
+  logic       clearing;
+  logic       control_hit, refused, start_write;
+  logic       request_taken, request_control, request_refused;
+  logic [1:0] request_status;
+
+  assign control_hit = held_addr == CONTROL_ADDR;
+  assign refused     = clearing && (held_addr[15:8] == 8'h02 || held_addr[15:12] == 4'h8
+                                    || (held_addr[15:12] >= 4'h9 && held_addr[15:12] <= 4'hC));
+
+  // A write of the start bit while the tables are cleared has no effect, like the writes
+  // refused with them, so a start set too early cannot let the shell announce
+  assign start_write = request_taken && request_control && sreg_write && !request_status[1];
+
+  always_ff @(posedge sched_clk) begin
+    if (sched_rst) begin
+      clearing <= 1'b1;
+      started  <= 1'b0;
+    end else begin
+      if (!tables_busy) clearing <= 1'b0;
+      if (start_write) started <= sreg_wdata[0];
+    end
+  end
+
   // Broadcast side (sched_clk)
   logic       req_toggle_at_sched, req_seen;
   logic       waiting;
   logic [5:0] wait_count;
+  logic       request_new;
+
+  assign request_new = !waiting && req_toggle_at_sched != req_seen;
 
   tm_sync_bit u_req_sync (.clk(sched_clk), .rst(sched_rst | sys_rst_at_sched), .in(req_toggle), .out(req_toggle_at_sched));
 
+  // The held request and its decode are captured first and acted on a cycle later. Deciding
+  // in the first cycle let synthesis turn the decode of the held address into the sync reset
+  // of sreg_req, a crossing that only a reset synchronizer may make.
   always_ff @(posedge sched_clk) begin
-    if (sched_rst || sys_rst_at_sched) begin
-      req_seen   <= 1'b0;
-      ack_toggle <= 1'b0;
-      waiting    <= 1'b0;
-      sreg_req   <= 1'b0;
-      wait_count <= '0;
-      answer     <= '0;
-    end else begin
-      sreg_req <= 1'b0;
+    if (request_new) begin
+      sreg_write      <= held_write;
+      sreg_addr       <= held_addr;
+      sreg_wdata      <= held_wdata;
+      request_control <= control_hit;
+      request_refused <= refused;
+      request_status  <= {clearing, started};
+    end
 
-      if (!waiting && req_toggle_at_sched != req_seen) begin
-        req_seen   <= req_toggle_at_sched;
-        sreg_req   <= 1'b1;
-        sreg_write <= held_write;
-        sreg_addr  <= held_addr;
-        sreg_wdata <= held_wdata;
-        waiting    <= 1'b1;
+    if (sched_rst || sys_rst_at_sched) begin
+      req_seen      <= 1'b0;
+      ack_toggle    <= 1'b0;
+      waiting       <= 1'b0;
+      request_taken <= 1'b0;
+      sreg_req      <= 1'b0;
+      wait_count    <= '0;
+      answer        <= '0;
+    end else begin
+      sreg_req      <= 1'b0;
+      request_taken <= 1'b0;
+
+      if (request_new) begin
+        req_seen      <= req_toggle_at_sched;
+        request_taken <= 1'b1;
+        waiting       <= 1'b1;
+      end else if (request_taken) begin
         wait_count <= '0;
+        if (request_control || request_refused) begin
+          answer     <= request_control ? {30'd0, request_status} : NO_ANSWER;
+          ack_toggle <= !ack_toggle;
+          waiting    <= 1'b0;
+        end else begin
+          sreg_req <= 1'b1;
+        end
       end else if (waiting) begin
         wait_count <= wait_count + 1'b1;
         if (sreg_ack) begin
