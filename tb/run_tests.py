@@ -36,7 +36,7 @@ def variant_defines(variant):
     return ["-DTM_VARIANT_B"] if variant == "B" else []
 
 
-def build(stub, jobs, coverage=False, variant="A"):
+def build(stub, jobs, coverage=False, variant="A", extra=()):
     name = "stub" if stub else ("coverage" if coverage else "verilator")
     out = BUILD / name
     out.mkdir(parents=True, exist_ok=True)
@@ -55,6 +55,7 @@ def build(stub, jobs, coverage=False, variant="A"):
         command += ["--coverage-line"]
     command += [str(ROOT / "tb" / "tb.vlt")]
     command += [str(f) for f in design] + [str(ROOT / f) for f in TB_FILES]
+    command += [str(ROOT / f) for f in extra]
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (out / "build.log").write_text(result.stdout + result.stderr)

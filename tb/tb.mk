@@ -2,6 +2,7 @@
 TB_JOBS ?= 8
 
 .PHONY: sim sim-long sim-x sim-self sim-cov
+.PHONY: sim-rates
 
 sim:
 	python3 tb/run_tests.py --set ci --jobs $(TB_JOBS)
@@ -17,3 +18,9 @@ sim-self:
 
 sim-cov:
 	python3 tb/run_tests.py --set ci --coverage --jobs $(TB_JOBS)
+
+# Full-length rate runs of both variants, outside CI
+RATE_JOBS ?= 4
+
+sim-rates:
+	python3 tb/rates.py --jobs $(RATE_JOBS)

@@ -23,3 +23,7 @@
 `define TB_RESET_SCHED   tb_top.u_dut.u_shell.sched_rst
 `define TB_RESET_EGRESS  tb_top.u_dut.u_shell.egress_rst
 `define TB_RESET_CREDIT  tb_top.u_dut.u_shell.credit_rst
+
+// Free descriptor count of the buffer manager and its clock, for the rate runs
+`define TB_SYS_CLK       tb_top.u_dut.u_shell.sys_clk
+`define TB_DESC_FREE     tb_top.u_dut.u_shell.u_buffer.desc_free
