@@ -26,14 +26,22 @@ WIRE_EXTRA = 24
 # sends back to back at the minimum gap even with its clock 100 ppm fast
 SCHEDULE_AHEAD = 500e-6
 
+# Reset value of the bucket cap of every channel, in bytes
+BUCKET_CAP = 1646
+
+# Longest time a backlogged flow may go without a departure while the channels run: five
+# maximum-size packets at 60 Mb/s, one for each set that shares a channel with it and its own
+SERVICE_GAP_US = 1000
+
 # A port counts as at line rate from 0.999 Gb/s on the wire, since its clock may be 100 ppm slow
 LINE_GBPS = 0.999
 
 NUM_DESC = 16384
 SAMPLE_NS = 10_000
 
-# A drop at the reserve must reach the tag engine within this time of the pool being at the
-# reserve, the bound that arrivals through the same event FIFO meet
+# A frame refused at its START beat is reported at its END beat, so its drop event reaches the
+# tag engine up to the frame's wire time after the verdict, and then within the 2 us that
+# arrivals through the same event FIFO meet
 RESERVE_LAG_NS = 2000
 
 DROP_NAMES = ["no_flow", "reserve", "queue_limit", "bad_fcs", "runt", "oversize", "rx_overflow",
@@ -206,22 +214,46 @@ def window_figures(window, origin_ns, frames_in, frames_out, samples, config, va
     enabled = sorted(int(c) for c, s in config["channels"].items() if s["enable"])
     rates = {c: config["channels"][str(c)]["rate_mbps"] for c in enabled}
     per_channel = {}
-    channel_pps = {}
-    line_pps = 0.0
+    shortfall = {}
     for channel in enabled:
-        mine = [(p["t"], p["len"]) for p in leaving if p["channel"] == channel]
-        per_channel[channel], channel_pps[channel] = span_rate(mine)
-        per_channel[channel] = round(per_channel[channel], 2)
-        if len(mine) > 1:
-            mean_length = sum(size for _, size in sorted(mine)[1:]) / (len(mine) - 1)
-            line_pps += rates[channel] * 1e6 / 8 / mean_length
+        mine = sorted((p["t"], p["len"]) for p in leaving if p["channel"] == channel)
+        per_channel[channel] = round(span_rate(mine)[0], 2)
+
+        # The pacer's bucket and one packet may lie on either side of the span
+        span = (mine[-1][0] - mine[0][0]) * 1e-9 if len(mine) > 1 else 0.0
+        wanted = rates[channel] * 1e6 / 8 * span * (1 - tolerance) - (BUCKET_CAP + gen.MAX_PACKET)
+        carried = sum(size for _, size in mine[1:])
+        if len(mine) < 3 or carried < wanted:
+            shortfall[channel] = per_channel[channel]
     figures["channel_mbps"] = per_channel
     figures["channel_mbps_lowest"] = min(per_channel.values()) if per_channel else 0.0
     figures["channel_mbps_highest"] = max(per_channel.values()) if per_channel else 0.0
-    figures["channels_mbps_sum"] = round(sum(per_channel.values()), 1)
-    figures["channels_mpps_sum"] = round(sum(channel_pps.values()) / 1e6, 4)
+    mean_length = sum(p["len"] for p in leaving) / len(leaving) if leaving else 0.0
+    line_pps = sum(rates.values()) * 1e6 / 8 / mean_length if mean_length else 0.0
     figures["egress_line_mpps"] = round(line_pps / 1e6, 4)
     figures["egress_line_gbps"] = round(sum(rates.values()) / 1000.0, 4)
+
+    # Longest wait of a packet at the head of its flow, from its arrival at the pins or the
+    # departure of the packet before it, whichever is later, cut to the window
+    arrived = {f["id"]: f["t"] for f in frames_in}
+    by_flow = {}
+    for packet in frames_out:
+        if packet["ok"]:
+            by_flow.setdefault(packet["flow"], []).append(packet)
+    gap, gap_flow = 0, -1
+    for flow, packets in by_flow.items():
+        packets.sort(key=lambda p: p["t"])
+        previous = None
+        for packet in packets:
+            head = arrived.get(packet["id"], packet["t"])
+            if previous is not None:
+                head = max(head, previous)
+            previous = packet["t"]
+            wait = min(packet["t"], high) - max(head, low)
+            if wait > gap:
+                gap, gap_flow = wait, flow
+    figures["service_gap_us"] = round(gap / 1000.0, 1)
+    figures["service_gap_flow"] = gap_flow
 
     # What the window must show
     if window.get("line_rate", False):
@@ -238,14 +270,17 @@ def window_figures(window, origin_ns, frames_in, frames_out, samples, config, va
             failures.append(f"window {name}: {written} SDRAM write words for accepted frames of "
                             f"{sum(words(f['len']) for f in accepted)} words")
     if window.get("departures", False):
-        slow = {c: r for c, r in per_channel.items() if r < rates[c] * (1 - tolerance)}
-        if slow:
-            worst = min(slow, key=slow.get)
-            failures.append(f"window {name}: {len(slow)} channels below their rate, channel {worst} "
-                            f"at {slow[worst]} Mb/s of {rates[worst]}")
-        if sum(channel_pps.values()) < line_pps * (1 - tolerance):
-            failures.append(f"window {name}: {figures['channels_mpps_sum']} M departures/s against "
-                            f"{figures['egress_line_mpps']} M/s at the egress line rate")
+        if shortfall:
+            worst = min(shortfall, key=shortfall.get)
+            failures.append(f"window {name}: {len(shortfall)} channels below their rate, channel {worst} "
+                            f"at {shortfall[worst]} Mb/s of {rates[worst]}")
+        if figures["departures_gbps"] < figures["egress_line_gbps"] * (1 - tolerance):
+            failures.append(f"window {name}: {figures['departures_mpps']} M departures/s "
+                            f"({figures['departures_gbps']} Gb/s) against {figures['egress_line_mpps']} M/s "
+                            f"at the egress line rate")
+        if gap > window.get("service_gap_us", SERVICE_GAP_US) * 1000:
+            failures.append(f"window {name}: a packet of flow {gap_flow} waited {gap / 1000.0:.0f} us "
+                            f"at the head of its queue")
         if read < sum(words(p["len"]) for p in leaving) * (1 - tolerance):
             failures.append(f"window {name}: {read} SDRAM read words for departures of "
                             f"{sum(words(p['len']) for p in leaving)} words")
@@ -300,7 +335,8 @@ def rate_checks(folder, scenario, origin_ns, variant):
     for reason in (0, 3, 4, 5, 6, 7):
         if by_reason[reason]:
             failures.append(f"{by_reason[reason]} frames dropped for {DROP_NAMES[reason]}")
-    late = [d for d in drops if d["reason"] == 1 and d["since_reserve_ns"] > RESERVE_LAG_NS]
+    late = [d for d in drops if d["reason"] == 1
+            and d["since_reserve_ns"] > (d["len"] + WIRE_EXTRA) * 8 + RESERVE_LAG_NS]
     if late:
         failures.append(f"{len(late)} drops at the reserve with the pool above it, the first at {late[0]['t']} ns "
                         f"({late[0]['free']} free, at the reserve {late[0]['since_reserve_ns']} ns before)")

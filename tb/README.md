@@ -12,6 +12,7 @@ A monitor of the scheduler trace writes `ops.log`, which the tag model replays b
 |---|---|
 | `make sim` | the CI set of `tests/cases/tb/` under Verilator |
 | `make sim-long` | the long runs (out of sequence over several milliseconds) |
+| `make sim-rates` | the full-length rate runs of `tests/cases/tb/rates/`, both variants, outside CI |
 | `make sim-x` | `sim_x.toml` under Icarus, four-state, failing on any unknown control output after reset |
 | `make sim-self` | the testbench against a behavioural stand-in of `tm_top`, with planted faults that must be caught |
 | `make sim-cov` | the CI set with line coverage, reported per RTL file |
@@ -91,6 +92,55 @@ a later sequence number, its lateness is the time since the first such later dep
 
 The hierarchical references into the design, the trace port and the synchronized domain
 resets are all in `tb/tb_probes.svh`.
+
+## Rate runs
+
+`make sim-rates` runs `tb/rates.py`, which builds each variant once (in `build/tb_rates_a` and
+`build/tb_rates_b`) with `tb/rate_monitor.sv` bound into `tb_top`, and runs the scenarios of
+`tests/cases/tb/rates/` four at a time, the longest first. `--variant`, `--only` and `--jobs`
+narrow a run down, and `--checks-only` checks the logs of the last run again without
+simulating. These runs take 10 to 60 minutes each and are not part of CI.
+
+Both RGMII ports send back to back at the minimum gap, with their clocks 100 ppm fast, and every
+channel of the variant runs at 60 Mb/s with a window of 4,096 bytes. The runner lays the flows
+out itself: one bonded flow per group and one single-channel flow per channel, all with an
+inverse weight of 1,024, on alternate ports. Each port sends to its flows in turn, so every
+channel sees the same load. A scenario gives the frame sizes (`sizes`, a list or `"imix"` for
+64, 594 and 1,518-byte frames in the ratio 7:4:1), timed events such as a credit-clock loss, and
+the spans it measures. For example, this span of `a_64` must show every channel at its rate
+while both ports stay at line rate:
+
+```toml
+[[rates.window]]
+name = "draining"
+from_us = 9000
+to_us = 23000
+line_rate = true
+arrivals = true
+departures = true
+```
+
+The monitor writes `rates.log`, one line every 10 us with running counts (SDRAM write and read
+words of each chip, arrivals, replies and picks at the tag engine, drops by reason, the free
+descriptor count and its lowest value), and `drops.log`, one line per drop event with the
+flow's queue as the event stream gives it and the time since the pool was last at the reserve.
+`rates.json` holds every figure of the run.
+
+| Key of a span | The span fails when |
+|---|---|
+| `line_rate` | a port sends less than 0.999 Gb/s on the wire, from its first to its last frame in the span |
+| `arrivals` | the engine takes fewer arrival and drop events than frames end at the pins, or the SDRAM takes fewer write words than the accepted frames need |
+| `departures` | a channel carries less than its rate in `L` bytes, the channels together carry fewer packets than the egress line rate gives for the sizes they sent, the SDRAM gives fewer read words than the departures need, or a packet waits more than 1 ms at the head of its flow |
+
+The tolerance of a span is 1 % (`tolerance`), and the head-of-queue limit `service_gap_us`.
+Over the whole run, every frame that did not leave must be a drop event of its own flow, and
+only drops at the reserve and the queue limit may occur. A drop at the reserve must come within
+2 us of the pool being at the reserve, a drop at the limit must find at least the limit less one
+packet queued, no arrival may take a queue past the limit, and the pool may never fall below the
+reserve. With `fill = true` the pool must reach the reserve. The design's drop counters
+(`0x0210 + r`) and the arrival and drop counters of each flow must equal what the event stream
+carried. The usual checks of `tb/checks.py`, `check-ops` over the whole trace and
+`check-traffic` (which reads the drop counts that the runner adds to `summary.json`) run too.
 
 ## Files written per test
 
