@@ -351,7 +351,11 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
    * - long set (``make sim-long``)
      - ``lineup_long`` (every channel busy over three credit-clock losses) and
        ``order_bonded_long`` (out of sequence over several milliseconds).
-     - built, not run at 3dc24ad
+     - run with the RTL of 5dc63a2, pass without a change to either scenario.
+       ``lineup_long`` took 185 s and sent 3,804 packets, with arrival to eligible at most
+       531 ns and out of sequence at most 27 us at the link and 106 us at the RF.
+       ``order_bonded_long`` took 130 s and sent 166 packets, with 364 ns and 490 us at the
+       RF. Every trace matched the model.
    * - four-state run (``make sim-x``)
      - ``sim_x`` under Icarus. It fails on any control output that is unknown at two
        samples 0.5 ns apart after reset, and on unknown register read data.
@@ -392,6 +396,165 @@ The frames that overlap a reset may be lost as the specification allows, and the
 check accepts exactly those. Packets lost on the link are accepted only where a scenario
 asks for the loss, and their number must match. The testbench does not read the framer
 overflow flag.
+
+Full-length rate runs
+---------------------
+
+``make sim-rates`` runs the scenarios of ``tests/cases/tb/rates/`` on the whole chip in
+Verilator, outside CI (see Rate runs in ``tb/README.md``). Both RGMII ports send back to back at
+the minimum gap with their clocks 100 ppm fast, and every channel of the variant runs at
+60 Mb/s. Each group has one bonded flow and one single-channel flow per channel, all with the
+same weight. The runner measures the spans that a scenario names and fails a run on a short
+rate, on any loss other than a drop at the reserve or the queue limit that the admission
+rules allow, on a drop counter that disagrees with the events, and on a trace that the model
+does not match.
+
+We chose the lengths from the buffer. The pool holds 16,128 descriptors above the reserve of
+256. The table gives the frame rate of both ports together, the packet rate of the channels at
+the same sizes, and how long the pool takes to fill. IMIX here is 64, 594 and 1,518-byte
+frames in the ratio 7:4:1, a mean ``L`` of 357.8 bytes.
+
+.. list-table:: Rates and fill times at line rate, derived
+   :header-rows: 1
+
+   * - Frames
+     - Both ports
+     - Channels of A
+     - Channels of B
+     - Fill of A
+     - Fill of B
+     - Fill with no departure
+   * - 64 bytes
+     - 2.976 M/s
+     - 4.000 M/s
+     - 2.000 M/s
+     - never
+     - 16.5 ms
+     - 5.4 ms
+   * - 1,518 bytes
+     - 162.1 k/s
+     - 158.1 k/s
+     - 79.1 k/s
+     - 4.0 s
+     - 194 ms
+     - 99.5 ms
+   * - IMIX
+     - 654.7 k/s
+     - 670.7 k/s
+     - 335.4 k/s
+     - never
+     - 50.5 ms
+     - 24.6 ms
+
+A run costs about 25 s of wall time per millisecond of traffic on one core, so we aimed at
+runs of at most 60 ms of traffic. In variant A the channels take more 64-byte and IMIX frames
+than the ports bring, so ``a_64`` and ``a_imix`` stop the credit clock for 7 ms and 26.5 ms.
+Every channel then stops while admission goes on (see Loss and return of the credit clock in
+*Scheduler*), the pool reaches the reserve, and frames are dropped at line rate until the
+clock returns. The backlog then drains with the sources still sending. ``b_64`` and ``b_imix``
+fill the pool at the rate difference and keep the sources on for about 2 ms after it is full.
+Neither variant fills the pool with 1,518-byte frames in a run of this length. ``a_1518``
+stops the credit clock for its first 5 ms so that every flow starts backlogged, and
+``a_1518_idle`` starts from idle, so that its flows keep draining to their last packet.
+``b_1518`` has its flows backlogged from the start because its channels take half of what the
+ports bring.
+
+.. list-table:: Rate runs with the RTL of 5dc63a2 and the testbench of ab82324
+   :header-rows: 1
+   :widths: 10 11 16 18 17 14 14
+
+   * - Run
+     - Traffic, wall time
+     - Frames per port, drops at the reserve
+     - Arrival events, SDRAM writes on the wire
+     - Departures, SDRAM reads of ``L`` bytes, backlogged span
+     - Lowest channel
+     - Result
+   * - ``a_64``
+     - 27 ms, 677 s
+     - 40,199, 5,334
+     - 2.978 M/s, 2.001 Gb/s
+     - 4.000 M/s, 1.920 Gb/s (9 to 23 ms)
+     - 60.0 Mb/s
+     - pass
+   * - ``a_1518``
+     - 30 ms, 1,315 s
+     - 2,434, 0
+     - 162.2 k/s, 2.001 Gb/s
+     - 157.8 k/s, 1.917 Gb/s (5.5 to 29.5 ms)
+     - 60.0 Mb/s
+     - pass
+   * - ``a_1518_idle``
+     - 12 ms, 300 s
+     - 974, 0
+     - 162.2 k/s, 2.001 Gb/s
+     - 158.0 k/s, 1.919 Gb/s (1 to 11.9 ms)
+     - 59.7 Mb/s
+     - pass
+   * - ``a_imix``
+     - 38 ms, 1,977 s
+     - 12,473 and 12,713, 1,820
+     - 645.6 k/s, 2.001 Gb/s
+     - 676.4 k/s, 1.921 Gb/s (28.5 to 37.9 ms)
+     - 58.8 Mb/s
+     - pass
+   * - ``b_64``
+     - 20 ms, 546 s
+     - 29,777, 3,818
+     - 2.978 M/s, 2.001 Gb/s
+     - 2.000 M/s, 0.960 Gb/s (0.5 to 16 ms)
+     - 60.0 Mb/s
+     - pass
+   * - ``b_1518``
+     - 20 ms, 1,316 s
+     - 1,623, 0
+     - 162.2 k/s, 2.001 Gb/s
+     - 79.0 k/s, 0.960 Gb/s (1 to 19.9 ms)
+     - 60.0 Mb/s
+     - fail, a flow starved (below)
+   * - ``b_imix``
+     - 54 ms, 2,359 s
+     - 17,906 and 18,016, 1,370
+     - 665.5 k/s, 2.001 Gb/s
+     - 341.7 k/s, 0.960 Gb/s (1 to 49 ms)
+     - 59.9 Mb/s
+     - pass
+
+In every run each frame that did not leave was a drop at the reserve of its own flow, each of
+them reached the engine while the pool was at the reserve or within the frame's wire time and
+2 us of it, and the pool never fell below the reserve. The design's drop counters and the
+arrival and drop counters of every flow equal what the event stream carried. Every pick of
+every trace matched the model (368,516 operations in ``a_64``, 294,530 in ``b_1518``). Arrival
+to eligible was at most 607 ns, and out of sequence at most 2.5 us at the link and 194 us at
+the RF. The SDRAM words at the chip pins kept up with the accepted frames and the departures
+in every span.
+
+In ``b_1518`` the single-channel flow of slot 3 in group 0 (flow 19), and one single-channel
+flow in each other group, sent one packet in the first 20 ms while the bonded flow of its group
+took its channel. Every channel still ran at its rate. Once the sources stopped and the bonded
+flows had drained, each starved flow was alone on its channel, so the drain ran below the
+egress rate. The model picks the same, so the cause lies in the tag arithmetic and not in the
+RTL. Each single-channel flow is offered 98 Mb/s against a 60 Mb/s channel and never drains,
+while the bonded flow is served about as fast as it arrives and took its last packet 111 times
+in group 0. Each time, step 5 of the pick (and the lift at its next activation) set the
+offset of every narrow set to ``V - C``. A set that stays backlogged has its head flow's ``T``
+one increment ahead of ``C``, because ``C`` holds the start of its last pick, so after the lift
+its key lies a whole packet above ``V``. The bonded flow starts at ``V`` and wins. Replaying
+the trace, the bonded flow won 162 of the 163 picks on channels 0 to 3 where both roots were
+present, and the single-channel flows were picked only while the bonded flow had nothing
+queued. Flow 19's channel happened to find the bonded flow waiting at almost every pick. The
+requirement's fairness across sets is not met in this case, and the long model runs do not
+contain it. ``a_1518_idle`` does not show it, because there the single-channel flows drain too
+and start again at their set clock.
+
+What the rate runs leave out: the pool is not filled with 1,518-byte frames in either variant,
+no flow reaches the queue limit, no frame is errored, the oscillator has no offset, and no
+domain is reset. Variant B's low-latency class and shaper are not used. The channel rates are
+measured at the modulator model's link decoder, from the first to the last departure in a
+span, and a channel passes when it carries its rate less the bucket cap and one packet, which
+in a 2.4 ms span allows 10 Mb/s. The SDRAM figures count words at the chip pins, so the write
+rate on the wire is the accepted frames' wire rate scaled by the words the SDRAM took against
+the words those frames need.
 
 Implementation checks
 ---------------------
