@@ -12,8 +12,8 @@ image, the flow tool tests, the clocking simulation, the model tests, the CI set
 top-level tests, the synthesis of variant A with its pack for the device, the self-test of
 the shell identity check, the tests of the crossing tools, the crossing check of the joined
 variant A netlist and the planted faults. Runs at full size (place and route, seeds, the
-long scenarios, the netlist smoke test) and the protocol models (``make model``) are
-separate targets outside CI.
+long scenarios, the rate runs, the netlist smoke test) and the protocol models
+(``make model``) are separate targets outside CI.
 
 In the tables below, *built* means the check exists and is committed, and *run* gives the
 result and the commit it was run at. Where a check was run on an older commit, that commit
@@ -451,8 +451,9 @@ runs of at most 60 ms of traffic. In variant A the channels take more 64-byte an
 than the ports bring, so ``a_64`` and ``a_imix`` stop the credit clock for 7 ms and 26.5 ms.
 Every channel then stops while admission goes on (see Loss and return of the credit clock in
 *Scheduler*), the pool reaches the reserve, and frames are dropped at line rate until the
-clock returns. The backlog then drains with the sources still sending. ``b_64`` and ``b_imix``
-fill the pool at the rate difference and keep the sources on for about 2 ms after it is full.
+clock returns. The backlog then drains, first with the sources still sending. ``b_64`` and
+``b_imix`` fill the pool at the rate difference and keep the sources on for about 3.5 ms after
+it is full.
 Neither variant fills the pool with 1,518-byte frames in a run of this length. ``a_1518``
 stops the credit clock for its first 5 ms so that every flow starts backlogged, and
 ``a_1518_idle`` starts from idle, so that its flows keep draining to their last packet.
@@ -467,7 +468,7 @@ ports bring.
      - Traffic, wall time
      - Frames per port, drops at the reserve
      - Arrival events, SDRAM writes on the wire
-     - Departures, SDRAM reads of ``L`` bytes, backlogged span
+     - Departures in the backlogged span
      - Lowest channel
      - Result
    * - ``a_64``
@@ -480,7 +481,7 @@ ports bring.
    * - ``a_1518``
      - 30 ms, 1,315 s
      - 2,434, 0
-     - 162.2 k/s, 2.001 Gb/s
+     - 162.3 k/s, 2.001 Gb/s
      - 157.8 k/s, 1.917 Gb/s (5.5 to 29.5 ms)
      - 60.0 Mb/s
      - pass

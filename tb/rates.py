@@ -29,8 +29,9 @@ SCHEDULE_AHEAD = 500e-6
 # Reset value of the bucket cap of every channel, in bytes
 BUCKET_CAP = 1646
 
-# Longest time a backlogged flow may go without a departure while the channels run: five
-# maximum-size packets at 60 Mb/s, one for each set that shares a channel with it and its own
+# Longest wait of a packet at the head of its flow while the channels run. It is five
+# maximum-size packets at 60 Mb/s, well above what a single-channel flow sharing its channel
+# fairly with one bonded flow needs.
 SERVICE_GAP_US = 1000
 
 # A port counts as at line rate from 0.999 Gb/s on the wire, since its clock may be 100 ppm slow
@@ -168,7 +169,7 @@ def span_rate(ends):
     return sum(size for _, size in ends[1:]) * 8e-6 / span, (len(ends) - 1) / span
 
 
-def window_figures(window, origin_ns, frames_in, frames_out, samples, config, variant, admitted):
+def window_figures(window, origin_ns, frames_in, frames_out, samples, config, admitted):
     failures = []
     name = window["name"]
     begin = origin_ns + window["from_us"] * 1000.0
@@ -287,7 +288,7 @@ def window_figures(window, origin_ns, frames_in, frames_out, samples, config, va
     return failures, figures
 
 
-def rate_checks(folder, scenario, origin_ns, variant):
+def rate_checks(folder, scenario, origin_ns):
     failures = []
     folder = Path(folder)
     frames_in, frames_out, lost, events, config, summary = checks.load_run(folder)
@@ -394,7 +395,7 @@ def rate_checks(folder, scenario, origin_ns, variant):
     figures["windows"] = {}
     for window in spec.get("window", []):
         found, more = window_figures(window, origin_ns, frames_in, frames_out, samples, config,
-                                     variant, admitted)
+                                     admitted)
         failures += found
         figures["windows"][window["name"]] = more
     return failures, figures
@@ -453,7 +454,7 @@ def analyse(folder, scenario, stamps, variant, failures, figures):
         failures.append("summary.json is missing")
         return name, failures, figures
     try:
-        found, more = rate_checks(folder, scenario, stamps["origin_ns"], variant)
+        found, more = rate_checks(folder, scenario, stamps["origin_ns"])
         failures += found
         figures.update(more)
 

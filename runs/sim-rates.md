@@ -1,0 +1,144 @@
+# Full-length rate runs, first round
+
+We ran `make sim-rates` on the RTL of 5dc63a2 in Verilator: both RGMII ports back to back at the
+minimum gap with their clocks 100 ppm fast, every channel of the variant at 60 Mb/s, one bonded
+flow per group and one single-channel flow per channel. The runs were simulated with the
+testbench of ab82324, four at a time on one core each, and checked again with `--checks-only`
+at 58fb08b. How the lengths follow from the 16,128 descriptors above the reserve is derived
+under Full-length rate runs in *Verification plan*. A clean clone of 58fb08b ran the whole
+target once more (see the last section).
+
+## Results
+
+| Run | Traffic | Wall | Frames per port | Drops at the reserve | Pool high-water | Result |
+|---|---|---|---|---|---|---|
+| `a_64` | 27 ms, credit clock stopped 7 ms | 677 s | 40,199 | 5,334 | 16,128 | pass |
+| `a_1518` | 30 ms, credit clock stopped 5 ms | 1,315 s | 2,434 | 0 | 917 | pass |
+| `a_1518_idle` | 12 ms | 300 s | 974 | 0 | 63 | pass |
+| `a_imix` | 38 ms, credit clock stopped 26.5 ms | 1,977 s | 12,473 and 12,713 | 1,820 | 16,128 | pass |
+| `b_64` | 20 ms | 546 s | 29,777 | 3,818 | 16,128 | pass |
+| `b_1518` | 20 ms | 1,316 s | 1,623 | 0 | 1,662 | fail |
+| `b_imix` | 54 ms | 2,359 s | 17,906 and 18,016 | 1,370 | 16,128 | pass |
+
+Rates in the spans where both ports ran at line rate and every channel had packets queued,
+against the specification's figures (2.976 Mpps and 2.0 Gb/s in, 1.92 Gb/s out for variant A,
+0.96 Gb/s out for variant B). The write rate is the accepted frames on the wire, scaled by the
+SDRAM words written against the words those frames need. The read rate counts `L` bytes.
+
+| Run, span | Both ports | Arrival events | SDRAM writes | Departures | SDRAM reads | Lowest channel |
+|---|---|---|---|---|---|---|
+| `a_64`, 9 to 23 ms | 2.001 Gb/s | 2.978 M/s | 2.001 Gb/s | 4.000 M/s, 1.920 Gb/s | 1.920 Gb/s | 60.0 Mb/s |
+| `a_1518`, 5.5 to 29.5 ms | 2.001 Gb/s | 162.3 k/s | 2.001 Gb/s | 157.8 k/s, 1.917 Gb/s | 1.913 Gb/s | 60.0 Mb/s |
+| `a_1518_idle`, 1 to 11.9 ms | 2.001 Gb/s | 162.2 k/s | 2.001 Gb/s | 158.0 k/s, 1.919 Gb/s | 1.920 Gb/s | 59.7 Mb/s |
+| `a_imix`, 28.5 to 37.9 ms | 2.001 Gb/s | 645.6 k/s | 2.001 Gb/s | 676.4 k/s, 1.920 Gb/s | 1.921 Gb/s | 58.8 Mb/s |
+| `b_64`, 0.5 to 16 ms | 2.001 Gb/s | 2.978 M/s | 2.001 Gb/s | 2.000 M/s, 0.960 Gb/s | 0.960 Gb/s | 60.0 Mb/s |
+| `b_1518`, 1 to 19.9 ms | 2.001 Gb/s | 162.2 k/s | 2.001 Gb/s | 79.0 k/s, 0.960 Gb/s | 0.961 Gb/s | 60.0 Mb/s |
+| `b_imix`, 1 to 49 ms | 2.001 Gb/s | 665.5 k/s | 2.001 Gb/s | 341.7 k/s, 0.960 Gb/s | 0.960 Gb/s | 59.9 Mb/s |
+
+While the pool sat at the reserve, the engine took the drop events at line rate. In `a_64`
+from 7.2 to 8.4 ms (no departures) it took 2.978 M drop events/s, and in `b_64` from 17.5 to
+19.9 ms 2.000 M arrivals/s and 0.978 M drops/s, the channels still at 2.000 M/s.
+
+| Run | Arrival to eligible, worst | Out of sequence, link / RF | Operations matching the model |
+|---|---|---|---|
+| `a_64` | 607 ns | 0 / 0 | 368,516 |
+| `a_1518` | 457 ns | 0 / 0 | 59,697 |
+| `a_1518_idle` | 457 ns | 0 / 0 | 120,164 |
+| `a_imix` | 543 ns | 2.5 us / 193 us | 232,608 |
+| `b_64` | 514 ns | 0 / 0 | 178,018 |
+| `b_1518` | 485 ns | 0 / 0 | 294,530 |
+| `b_imix` | 488 ns | 1.9 us / 194 us | 164,869 |
+
+The limits are 2 us and 1 ms. The model checked the whole trace of every run, in 2 to 8 s each.
+
+## A single-channel flow starved in b_1518
+
+The first `b_1518` run stopped at its drain limit with 121 frames still queued, 30 or 31 on one
+single-channel flow of each group. With a longer drain it passes every loss and counter check
+and fails on two spans:
+
+```
+FAIL b_1518 (variant B, 1316 s)
+    window backlogged: a packet of flow 19 waited 18900 us at the head of its queue
+    window draining: 0.0673 M departures/s (0.8171 Gb/s) against 0.0791 M/s at the egress line rate
+```
+
+Flow 19 (slot 3 of group 0) left once at 0.2 ms and then not again until the bonded flow of
+the group had drained after the sources stopped at 20 ms. Channel 3 meanwhile carried the bonded
+flow at 60 Mb/s. `check-ops` passes, so the RTL does what the model does. Replaying the trace in
+the model, the bonded flow won 162 of the 163 picks on channels 0 to 3 in which both roots were
+present. Each single-channel flow is offered 98 Mb/s and never drains, while the bonded flow
+reached its last packet 111 times. Each time, step 5 of the pick and the lift at the next
+activation set `O[s] = V - C[s]` for every narrow set. A narrow set that stays backlogged has
+`C` at the start of its last pick and its head's `T` one increment (1,554,432) above that, so
+its key lands one packet above `V`, and the bonded flow, whose key is at `V`, wins. At the
+pick of line 2077 of the trace, flow 19 had `T` = 1,554,432 with `C[3]` = 0 and `O[3]` = 4,663,296,
+a key of 6,217,728 against the bonded flow's 4,663,296.
+
+This is a fault of the realign rule, not of the rate runs, and we did not change the scheduler.
+`b_1518` stays in the set as a failing run. `a_1518_idle`, variant A from an idle start, does not
+show it, because there the single-channel flows drain too and restart at their set clock.
+
+## Fixes to the checks during the round
+
+The first check of a drop at the reserve allowed 2 us between the pool at the reserve and the
+drop event. `a_imix` failed it:
+
+```
+9 drops at the reserve with the pool above it, the first at 28926763 ns (258 free, at the reserve 2649 ns before)
+```
+
+The buffer manager refuses a frame at its `START` beat but reports `EV_DROP` at its `END` beat
+(`tm_buffer_port` keeps the reason until then), so a refused 1,514-byte frame comes up to
+12.3 us after the verdict. The bound is now the frame's wire time plus 2 us. The latest drop in
+`a_imix` then came 10.7 us after the pool was at the reserve, for a 1,514-byte frame.
+
+The per-channel rate first passed at 99 % of the channel rate from the first to the last
+departure in a span. With IMIX, `a_imix` failed it on channel 31 at 58.81 Mb/s while the
+channels together carried 1.9201 Gb/s, because the pacer's bucket can hold up to its cap at
+either end of the span. A channel now passes when it carries its rate less the cap (1,646
+bytes) and one packet over the span, and the total is taken over the span.
+
+| Check | Before | After |
+|---|---|---|
+| `a_imix`, drops at the reserve | fail, 9 drops after 2 us | pass |
+| `a_imix`, channel rates | fail, channel 31 at 58.81 Mb/s | pass |
+| `b_1518`, drain | fail, drain limit reached | frames all out, fail on the starved flow |
+
+## Faults planted in the checks
+
+Each fault was planted in a copy of the logs of `a_64` and checked with the runner's checks. The
+clean copy passes.
+
+| Fault in the copy | First failure |
+|---|---|
+| one packet removed from `frames_out.log` | flow 1042: 135 frames never left but 134 were dropped |
+| a drop at the reserve 3 us after the pool was there | 1 drops at the reserve with the pool above it |
+| a drop reason changed to bad FCS | 1 frames dropped for bad_fcs |
+| a drop reason changed to the queue limit | 1 drops at the queue limit below it, the first of flow 785 with 403 queued |
+| an arrival above the limit in `drops.log` | 1 arrivals put a queue above the limit of 1024 |
+| the lowest free count made 255 | the free pool fell to 255, below the reserve of 256 |
+| 100 departures of channel 3 removed | window draining: 1 channels below their rate, channel 3 at 56.57 Mb/s of 60 |
+| every 50th departure removed | window draining: 3.9257 M departures/s (1.8843 Gb/s) against 4.0 M/s |
+| every 100th frame of port 0 removed | window steady: port 0 offered 0.9864 Gb/s on the wire, not line rate |
+| write words of chip A 1 % short | window steady: 41426 SDRAM write words for accepted frames of 50626 words |
+| read words of chip A 0.5 % short | window draining: 897000 SDRAM read words for departures of 952000 words |
+| 400 arrival events missing | 80398 good frames at the pins gave the engine 79998 arrival and drop events |
+
+The head-of-queue limit is the one that `b_1518` fails on its own.
+
+## Long set
+
+`lineup_long` and `order_bonded_long` ran with `tb/run_tests.py --set long` on the same RTL and
+passed as committed. `lineup_long` took 185 s, sent 3,804 packets, and had arrival to eligible
+of 531 ns and out of sequence of 27 us at the link and 106 us at the RF. `order_bonded_long`
+took 130 s, sent 166 packets, and had 364 ns and 490 us at the RF. Both traces matched the model.
+
+## Not checked
+
+The pool was not filled with 1,518-byte frames in either variant, because that takes 99.5 ms
+with no departure at all, 4.0 s at the rate difference in variant A and 194 ms in variant B.
+No flow reached the queue limit, so drops at the limit were checked only for their absence. The
+rate runs send no errored frame, reset no domain, use no oscillator offset and none of variant
+B's low-latency class or shaper. Channel rates are taken at the modulator model's link decoder,
+not at its RF queues.
