@@ -460,7 +460,7 @@ stops the credit clock for its first 5 ms so that every flow starts backlogged, 
 ``b_1518`` has its flows backlogged from the start because its channels take half of what the
 ports bring.
 
-.. list-table:: Rate runs with the RTL of 5dc63a2 and the testbench of ab82324
+.. list-table:: Rate runs with the RTL of 5dc63a2, repeated from a clean clone of 58fb08b
    :header-rows: 1
    :widths: 10 11 16 18 17 14 14
 
@@ -521,7 +521,8 @@ ports bring.
      - 59.9 Mb/s
      - pass
 
-In every run each frame that did not leave was a drop at the reserve of its own flow, each of
+The clean clone gave the same figures, and ``make sim-rates`` took 31 min 39 s there with
+four runs at a time. In every run each frame that did not leave was a drop at the reserve of its own flow, each of
 them reached the engine while the pool was at the reserve or within the frame's wire time and
 2 us of it, and the pool never fell below the reserve. The design's drop counters and the
 arrival and drop counters of every flow equal what the event stream carried. Every pick of

@@ -6,7 +6,7 @@ flow per group and one single-channel flow per channel. The runs were simulated 
 testbench of ab82324, four at a time on one core each, and checked again with `--checks-only`
 at 58fb08b. How the lengths follow from the 16,128 descriptors above the reserve is derived
 under Full-length rate runs in *Verification plan*. A clean clone of 58fb08b ran the whole
-target once more (see the last section).
+target once more and gave the same figures (see Clean clone).
 
 ## Results
 
@@ -142,3 +142,14 @@ No flow reached the queue limit, so drops at the limit were checked only for the
 rate runs send no errored frame, reset no domain, use no oscillator offset and none of variant
 B's low-latency class or shaper. Channel rates are taken at the modulator model's link decoder,
 not at its RF queues.
+
+## Clean clone
+
+`make sim-rates` in a fresh clone of 58fb08b built both variants (35 s and 29 s) and ran the
+seven scenarios four at a time in 31 min 39 s, with 6 passed and `b_1518` failing as above.
+Every figure of `rates.json` equals that of the first runs, apart from the wall times.
+
+| Run | `a_64` | `a_1518` | `a_1518_idle` | `a_imix` | `b_64` | `b_1518` | `b_imix` |
+|---|---|---|---|---|---|---|---|
+| First runs | 677 s | 1,315 s | 300 s | 1,977 s | 546 s | 1,316 s | 2,359 s |
+| Clean clone | 732 s | 944 s | 291 s | 1,607 s | 538 s | 971 s | 1,827 s |
