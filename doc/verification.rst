@@ -521,15 +521,15 @@ ports bring.
      - 59.9 Mb/s
      - pass
 
-The clean clone gave the same figures, and ``make sim-rates`` took 31 min 39 s there with
-four runs at a time. In every run each frame that did not leave was a drop at the reserve of its own flow, each of
-them reached the engine while the pool was at the reserve or within the frame's wire time and
-2 us of it, and the pool never fell below the reserve. The design's drop counters and the
-arrival and drop counters of every flow equal what the event stream carried. Every pick of
-every trace matched the model (368,516 operations in ``a_64``, 294,530 in ``b_1518``). Arrival
-to eligible was at most 607 ns, and out of sequence at most 2.5 us at the link and 194 us at
-the RF. The SDRAM words at the chip pins kept up with the accepted frames and the departures
-in every span.
+The clean clone gave the same figures, and ``make sim-rates`` took 31 min 39 s there with four
+runs at a time. In every run each frame that did not leave was a drop at the reserve of its own
+flow, each of them reached the engine while the pool was at the reserve or within the frame's
+wire time and 2 us of it, and the pool never fell below the reserve. The design's drop counters
+and the arrival and drop counters of every flow equal what the event stream carried. Every pick
+of every trace matched the model (368,516 operations in ``a_64``, 294,530 in ``b_1518``).
+Arrival to eligible was at most 607 ns, and out of sequence at most 2.5 us at the link and 194
+us at the RF. The SDRAM words at the chip pins kept up with the accepted frames and the
+departures in every span.
 
 In ``b_1518`` the single-channel flow of slot 3 in group 0 (flow 19), and one single-channel
 flow in each other group, sent one packet in the first 20 ms while the bonded flow of its group
