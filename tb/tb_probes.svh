@@ -42,3 +42,6 @@
 `define TB_READ_CHANNEL     tb_top.u_dut.rd_channel
 `define TB_READ_WORD        tb_top.u_dut.rd_word
 `endif
+
+// Free descriptor count of the buffer manager, for the rate runs
+`define TB_DESC_FREE     tb_top.u_dut.u_shell.u_buffer.desc_free
