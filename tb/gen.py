@@ -104,6 +104,9 @@ class Generator:
         self.profile_writes = []
         self.admission_rounds = []
         self.all_channels = scenario.get("channels", {}).get("enabled", "all") == "all"
+        # A scenario for one variant only may number its flows in that variant's own way
+        test = scenario.get("test", {})
+        self.one_variant = "variant" in test or len(test.get("variants", VARIANTS)) == 1
         self.flow_specs = []
 
     def wire_ns(self, length):
@@ -123,6 +126,8 @@ class Generator:
             member = spec["member"]
             if member >= per_group:
                 raise ValueError(f"member {member} of group {group} is outside the variant")
+        elif self.one_variant:
+            group, member = divmod(spec[key], per_group)
         else:
             member = spec[key]
             group = 0

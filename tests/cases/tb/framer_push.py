@@ -7,6 +7,7 @@ HEADER = '''# Written by framer_push.py. Every channel held while a backlog buil
 # as the ask condition lets them
 [test]
 sets = ["long"]
+variants = ["A"]
 traffic_us = 800
 sim_limit_us = 6000
 time_limit_s = 3600

@@ -39,6 +39,8 @@ taken only below 256, where it means the same flow of group 0 in both variants. 
 belongs to group `c / 4` in both. A scenario with `enabled = "all"` covers every group, and its
 flows of groups that the variant lacks are left out. Anywhere else a channel or group outside the
 variant, or a flow without an enabled channel in its set, stops the test as failed.
+A scenario written for one variant only (`variants = ["B"]`, or `variant` in a rate run) may
+number its flows the way that variant does.
 Traffic starts only when the configuration has been written, and a run whose script falls
 behind that point fails.
 
