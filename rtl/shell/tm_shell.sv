@@ -243,33 +243,6 @@ module tm_shell
     .bus_resp_rdata (port1_resp_rdata)
   );
 
-  // Beat slices in front of the buffer manager. Its ready depends on the beat kind and on its
-  // own state, and the ports sit across the die from it, so each port sees a ready from flops.
-  logic          slice0_valid, slice0_ready, slice1_valid, slice1_ready;
-  ingress_beat_t slice0_beat, slice1_beat;
-
-  tm_reg_slice #(.WIDTH($bits(ingress_beat_t))) u_slice0 (
-    .clk       (sys_clk),
-    .rst       (sys_rst),
-    .in_valid  (in0_valid),
-    .in_ready  (in0_ready),
-    .in_data   (in0_beat),
-    .out_valid (slice0_valid),
-    .out_ready (slice0_ready),
-    .out_data  (slice0_beat)
-  );
-
-  tm_reg_slice #(.WIDTH($bits(ingress_beat_t))) u_slice1 (
-    .clk       (sys_clk),
-    .rst       (sys_rst),
-    .in_valid  (in1_valid),
-    .in_ready  (in1_ready),
-    .in_data   (in1_beat),
-    .out_valid (slice1_valid),
-    .out_ready (slice1_ready),
-    .out_data  (slice1_beat)
-  );
-
   // Ethernet transmit, idle
   tm_rgmii_tx_idle u_tx0 (
     .sys_clk      (sys_clk),
@@ -303,12 +276,12 @@ module tm_shell
     .sys_clk           (sys_clk),
     .sys_rst           (sys_rst),
     .sdram_capture_clk (sdram_capture_clk),
-    .in0_valid         (slice0_valid),
-    .in0_ready         (slice0_ready),
-    .in0_beat          (slice0_beat),
-    .in1_valid         (slice1_valid),
-    .in1_ready         (slice1_ready),
-    .in1_beat          (slice1_beat),
+    .in0_valid         (in0_valid),
+    .in0_ready         (in0_ready),
+    .in0_beat          (in0_beat),
+    .in1_valid         (in1_valid),
+    .in1_ready         (in1_ready),
+    .in1_beat          (in1_beat),
     .cfg_reserve       (admission_reserve),
     .cfg_queue_limit   (flow_queue_limit),
     .rd_valid          (buffer_rd_valid),

@@ -169,23 +169,37 @@ module tm_buffer
   logic [1:0][31:0]      port_word;
   write_cmd_t [1:0]      port_cmd;
 
-  logic          [1:0] beat_valid, beat_ready;
-  ingress_beat_t [1:0] beat;
+  logic          [1:0] beat_valid, beat_ready, beat_push, beat_room;
+  ingress_beat_t [1:0] beat, beat_push_data;
 
   assign beat_valid = {in1_valid, in0_valid};
   assign beat       = {in1_beat, in0_beat};
-  assign in0_ready  = beat_ready[0] && !sys_rst;
-  assign in1_ready  = beat_ready[1] && !sys_rst;
+  assign in0_ready  = beat_ready[0];
+  assign in1_ready  = beat_ready[1];
 
+  // Each ingress port reaches its buffer port through a slice that sends on the port's room
+  // flag, so neither side waits on the other's logic across the die
   for (genvar port = 0; port < 2; port++) begin : g_port
+    tm_push_sender #(.WIDTH($bits(ingress_beat_t)), .DEPTH(16), .ROOM(3)) u_slice (
+      .clk       (sys_clk),
+      .rst       (sys_rst),
+      .enable    (ready),
+      .in_valid  (beat_valid[port]),
+      .in_ready  (beat_ready[port]),
+      .in_data   (beat[port]),
+      .push      (beat_push[port]),
+      .push_data (beat_push_data[port]),
+      .room      (beat_room[port])
+    );
+
     tm_buffer_port u_port (
       .clk              (sys_clk),
       .rst              (sys_rst),
       .enable           (ready),
       .now_us           (now_us),
-      .beat_valid       (beat_valid[port]),
-      .beat_ready       (beat_ready[port]),
-      .beat             (beat[port]),
+      .beat_push        (beat_push[port]),
+      .beat_push_data   (beat_push_data[port]),
+      .beat_room        (beat_room[port]),
       .start_req        (port_start_req[port]),
       .start_flow_valid (port_start_flow_valid[port]),
       .start_flow       (port_start_flow[port]),
@@ -223,17 +237,20 @@ module tm_buffer
   // Tables
   logic        queue_wr_en, queue_rd_en;
   logic [11:0] queue_wr_addr, queue_rd_addr;
-  logic [41:0] queue_wr_data, queue_rd_data;
+  logic [43:0] queue_wr_data, queue_rd_data;
   logic        next_wr_en, next_rd_en;
   logic [13:0] next_wr_addr, next_rd_addr, next_wr_data, next_rd_data;
   logic        len_wr_en, len_rd_en;
   logic [13:0] len_wr_addr, len_rd_addr;
   logic [10:0] len_wr_data, len_rd_data;
 
-  tm_buffer_ram #(.WIDTH(42), .DEPTH(SHELL_FLOWS)) u_queue_ram (
-    .clk(sys_clk), .wr_en(queue_wr_en), .wr_addr(queue_wr_addr), .wr_data(queue_wr_data),
-    .rd_en(queue_rd_en), .rd_addr(queue_rd_addr), .rd_data(queue_rd_data)
-  );
+  // The queue table is built of 4,096 x 4 slices, so its output needs no depth multiplexer
+  for (genvar slice = 0; slice < 11; slice++) begin : g_queue_ram
+    tm_buffer_ram #(.WIDTH(4), .DEPTH(SHELL_FLOWS)) u_queue_ram (
+      .clk(sys_clk), .wr_en(queue_wr_en), .wr_addr(queue_wr_addr), .wr_data(queue_wr_data[4*slice +: 4]),
+      .rd_en(queue_rd_en), .rd_addr(queue_rd_addr), .rd_data(queue_rd_data[4*slice +: 4])
+    );
+  end
 
   tm_buffer_ram #(.WIDTH(14), .DEPTH(NUM_DESC)) u_next_ram (
     .clk(sys_clk), .wr_en(next_wr_en), .wr_addr(next_wr_addr), .wr_data(next_wr_data),
@@ -246,11 +263,14 @@ module tm_buffer
   );
 
   // Table outputs are registered once more before any logic, because the block RAM
-  // clock-to-output delay alone takes half of the cycle.
-  logic [41:0] queue_q;
+  // clock-to-output delay alone takes half of the cycle. A queue entry carries two flags beside
+  // its count, set when it is written, so the next step never waits on a compare of the count.
+  // An all-zero entry is an empty queue.
+  logic [43:0] queue_q;
   logic [13:0] next_q;
   logic [10:0] len_q;
   logic [13:0] q_head, q_tail, q_count;
+  logic        q_filled, q_several;
   logic        q_empty, q_single;
 
   always_ff @(posedge sys_clk) begin
@@ -259,9 +279,9 @@ module tm_buffer
     len_q   <= len_rd_data;
   end
 
-  assign {q_head, q_tail, q_count} = queue_q;
-  assign q_empty  = q_count == '0;
-  assign q_single = q_count == 14'd1;
+  assign {q_filled, q_several, q_head, q_tail, q_count} = queue_q;
+  assign q_empty  = !q_filled;
+  assign q_single = q_filled && !q_several;
 
   // Read side queues
   logic [1:0]      chip_rd_cmd_valid, chip_rd_cmd_ready, chip_rd_cmd_push;
@@ -284,27 +304,30 @@ module tm_buffer
   // Release sources: read delivered, dropped frame written on chip 0 or chip 1
   logic        merge_release_valid, merge_release_ready;
   logic [13:0] merge_release_desc;
-  logic [1:0]  chip_release_valid, chip_release_ready;
+  logic [1:0]  chip_release_push, chip_release_return;
   logic [1:0][13:0] chip_release_desc;
 
-  // Each source hands its release to a register of its own, and is ready whenever that register
-  // is empty. No source then waits on the engine's choice, which for the controllers would be a
-  // path across the die.
-  logic [2:0]       release_offer, release_held, release_taken, release_used;
+  // Each source hands its release to a register of its own. The merger is ready whenever its
+  // register is empty. A controller pushes on a credit of one, which a return pulse from a flop
+  // gives back once its register has been used, so no controller waits on the engine's logic
+  // across the die.
+  logic [2:0]       release_held, release_taken, release_used;
   logic [2:0][13:0] release_offer_desc, release_held_desc;
+  logic             release_free;
 
-  assign release_offer      = {chip_release_valid, merge_release_valid};
   assign release_offer_desc = {chip_release_desc[1], chip_release_desc[0], merge_release_desc};
-  assign release_taken      = release_offer & ~release_held;
-  assign merge_release_ready   = !release_held[0];
-  assign chip_release_ready[0] = !release_held[1];
-  assign chip_release_ready[1] = !release_held[2];
+  assign release_taken      = {chip_release_push, merge_release_valid && release_free};
+  assign merge_release_ready = release_free;
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
-      release_held <= '0;
+      release_held        <= '0;
+      release_free        <= 1'b0;
+      chip_release_return <= '0;
     end else begin
-      release_held <= (release_held & ~release_used) | release_taken;
+      release_held        <= (release_held & ~release_used) | release_taken;
+      release_free        <= !((release_held[0] && !release_used[0]) || release_taken[0]);
+      chip_release_return <= release_used[2:1];
     end
     for (int source = 0; source < 3; source++) begin
       if (release_taken[source]) release_held_desc[source] <= release_offer_desc[source];
@@ -378,52 +401,51 @@ module tm_buffer
   assign chip_has_free[1] = fresh_left[1] || linked_any[1];
   assign alloc_chip       = chip_has_free[alloc_turn] ? alloc_turn : !alloc_turn;
 
+  // The chip and free list head of the next start are registered a cycle ahead. The free lists
+  // change only in a grant or release step, and neither comes right before an issue step.
+  logic        alloc_chip_q;
+  logic [13:0] alloc_head_q;
+
+  always_ff @(posedge sys_clk) begin
+    alloc_chip_q <= alloc_chip;
+    alloc_head_q <= free_head[alloc_chip];
+  end
+
   assign end_pick    = port_end_req[port_turn] ? port_turn : !port_turn;
   assign start_pick  = port_start_req[port_turn] ? port_turn : !port_turn;
   logic idle, clear_wanted, take_clear, take_release, take_discard;
 
-  // The release to serve next is chosen a cycle ahead from what the held registers will hold,
-  // so the engine's own choice and the free list update wait on no priority logic. Both
-  // outcomes of this cycle's choice are prepared, and the choice only selects one.
-  logic [2:0]       kept_next, used_next;
-  logic [2:0][13:0] release_next_desc;
-  logic [13:0]      kept_freed, used_freed;
+  // The release to serve next is chosen a cycle ahead from the held registers that this cycle
+  // leaves, so the engine's own choice and the free list update wait on no priority logic. A
+  // release that arrives now is chosen from the cycle after next.
+  logic [2:0] release_avail;
 
-  assign release_any = |release_held;
-
-  always_comb begin
-    kept_next = release_held | release_taken;
-    used_next = (release_held & ~release_choice) | release_taken;
-    for (int source = 0; source < 3; source++) begin
-      release_next_desc[source] = release_taken[source] ? release_offer_desc[source] : release_held_desc[source];
-    end
-    kept_freed = kept_next[0] ? release_next_desc[0] :
-                 kept_next[1] ? release_next_desc[1] : release_next_desc[2];
-    used_freed = used_next[0] ? release_next_desc[0] :
-                 used_next[1] ? release_next_desc[1] : release_next_desc[2];
-  end
+  assign release_avail = release_held & ~release_used;
 
   always_ff @(posedge sys_clk) begin
-    if (take_release) begin
-      release_choice <= used_next & ~(used_next << 1) & ~(used_next << 2);
-      freed          <= used_freed;
-    end else begin
-      release_choice <= kept_next & ~(kept_next << 1) & ~(kept_next << 2);
-      freed          <= kept_freed;
-    end
+    if (sys_rst) release_any <= 1'b0;
+    else         release_any <= |release_avail;
+    release_choice <= release_avail & ~(release_avail << 1) & ~(release_avail << 2);
+    freed          <= release_avail[0] ? release_held_desc[0] :
+                      release_avail[1] ? release_held_desc[1] : release_held_desc[2];
   end
   assign freed_chip  = freed[0];
-  // Room flags are registered to keep the choice of the next step short. They lag by one cycle,
-  // so the order and read command queues keep one spare entry.
+  // Room flags are registered to keep the choice of the next step short. The read command flags
+  // of the controllers are registered here first. Dispatches come at least six cycles apart, so
+  // at most two read commands are not yet counted when one is chosen, and the order and read
+  // command queues keep two spare entries.
   logic       room_q, ev_room_q;
+  logic [1:0] chip_cmd_room;
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
-      room_q    <= 1'b0;
-      ev_room_q <= 1'b0;
+      chip_cmd_room <= '0;
+      room_q        <= 1'b0;
+      ev_room_q     <= 1'b0;
     end else begin
-      room_q    <= !order_full && (&chip_rd_cmd_ready);
-      ev_room_q <= ev_room && ev_level <= 5'd12;
+      chip_cmd_room <= chip_rd_cmd_ready;
+      room_q        <= !order_full && (&chip_cmd_room);
+      ev_room_q     <= ev_room && ev_level <= 5'd12;
     end
   end
 
@@ -473,7 +495,7 @@ module tm_buffer
     other_open_q <= other_open;
     reserve_q    <= cfg_reserve;
     limit_q      <= cfg_queue_limit;
-    limit_less_q <= (cfg_queue_limit == '0) ? '0 : cfg_queue_limit - 1'b1;
+    limit_less_q <= (limit_q == '0) ? '0 : limit_q - 1'b1;
   end
 
   // The start step's other conditions are registered in the wait step before it. No grant or
@@ -529,7 +551,7 @@ module tm_buffer
   // and the read command room flag two.
   logic        queue_wr_en_d, next_wr_en_d, len_wr_en_d, ev_push_d;
   logic [11:0] queue_wr_addr_d;
-  logic [41:0] queue_wr_data_d;
+  logic [43:0] queue_wr_data_d;
   logic [13:0] next_wr_addr_d, next_wr_data_d, len_wr_addr_d;
   logic [10:0] len_wr_data_d;
   shell_event_t ev_word_d;
@@ -579,9 +601,6 @@ module tm_buffer
     ev_push_d = 1'b0;
     ev_word_d = make_event(EV_CLEAR, 12'd0, 11'd0, 14'd0);
 
-    grant_admitted      = 1'b0;
-    grant_desc          = fresh_left[op_chip] ? {chip_fresh, op_chip} : chip_free_head;
-    grant_reason        = DROP_NO_FLOW;
     verdict_admit       = 1'b0;
     verdict_reason      = DROP_NO_FLOW;
     disp_fifo_pop       = 1'b0;
@@ -618,7 +637,7 @@ module tm_buffer
       // The issue step reads the queue entry, and for a frame start the free list head
       E_ISSUE: begin
         next_rd_en   = 1'b1;
-        next_rd_addr = free_head[alloc_chip];
+        next_rd_addr = alloc_head_q;
         case (pick_q)
           PICK_DISPATCH: disp_fifo_pop = 1'b1;
           PICK_END: begin
@@ -643,17 +662,12 @@ module tm_buffer
         else                                                       verdict_admit  = 1'b1;
       end
 
-      E_GRANT: begin
-        grant_admitted = verdict_admit_q;
-        grant_reason   = verdict_reason_q;
-      end
-
       E_LINK: begin
         queue_wr_en_d = 1'b1;
         if (q_empty) begin
-          queue_wr_data_d = {op_desc, op_desc, 14'd1};
+          queue_wr_data_d = {2'b10, op_desc, op_desc, 14'd1};
         end else begin
-          queue_wr_data_d = {q_head, op_desc, q_count + 1'b1};
+          queue_wr_data_d = {2'b11, q_head, op_desc, q_count + 1'b1};
           next_wr_en_d    = 1'b1;
         end
         ev_push_d = !ev_discard && !ev_flow_hidden;
@@ -673,7 +687,7 @@ module tm_buffer
         len_rd_en     = 1'b1;
         len_rd_addr   = next_q;
         queue_wr_en_d   = 1'b1;
-        queue_wr_data_d = q_single ? '0 : {next_q, q_tail, q_count - 1'b1};
+        queue_wr_data_d = q_single ? '0 : {1'b1, q_count != 14'd2, next_q, q_tail, q_count - 1'b1};
         ev_push_d = !ev_discard && q_single;
         ev_word_d = make_event(EV_REPLY, op_flow, 11'd0, 14'(len_q));
         chip_rd_cmd_valid[q_head[0]] = 1'b1;
@@ -711,7 +725,7 @@ module tm_buffer
     case (state)
       E_INIT:        if (init_flow != 12'(SHELL_FLOWS - 1)) state_next = E_INIT;
       E_IDLE:        if (pick != PICK_NONE) state_next = E_ISSUE;
-      E_ISSUE:       if (pick_q != PICK_END || port_end_good[issue_port]) state_next = E_WAIT;
+      E_ISSUE:       state_next = E_WAIT;
       E_START:       state_next = E_GRANT;
       E_WAIT:        state_next = resume;
       E_UNLINK:      if (!q_empty) state_next = E_WAIT;
@@ -745,6 +759,7 @@ module tm_buffer
       op_len        <= '0;
       verdict_admit_q  <= 1'b0;
       verdict_reason_q <= '0;
+      grant_desc       <= '0;
     end else begin
       state <= state_next;
       idle  <= state_next == E_IDLE;
@@ -788,12 +803,13 @@ module tm_buffer
               op_desc   <= port_end_desc[issue_port];
               op_len    <= port_end_len[issue_port];
               port_turn <= !issue_port;
-              resume    <= E_LINK;
+              if (port_end_good[issue_port]) resume <= E_LINK;
+              else                           resume <= E_IDLE;
             end
 
             PICK_START: begin
               op_port   <= issue_port;
-              op_chip   <= alloc_chip;
+              op_chip   <= alloc_chip_q;
               port_turn <= !issue_port;
               resume    <= E_START;
             end
@@ -805,6 +821,7 @@ module tm_buffer
         E_START: begin
           verdict_admit_q  <= verdict_admit;
           verdict_reason_q <= verdict_reason;
+          grant_desc       <= fresh_left[op_chip] ? {chip_fresh, op_chip} : chip_free_head;
         end
 
         E_UNLINK: if (!q_empty) resume <= E_UNLINK_NEXT;
@@ -842,14 +859,15 @@ module tm_buffer
   end
 
   // The ports' done strobes are registered from the step before, which always leads to the
-  // step that answers the port.
+  // step that answers the port. A dropped frame is answered from its issue step, and the wait
+  // step after it lets the port take back its request before the engine is idle again.
   always_ff @(posedge sys_clk) begin
     port_start_done <= '0;
     port_end_done   <= '0;
     if (!sys_rst) begin
       if (state == E_START) port_start_done[op_port] <= 1'b1;
       if (state == E_WAIT && resume == E_LINK) port_end_done[op_port] <= 1'b1;
-      if (pick == PICK_END && !port_end_good[end_pick]) port_end_done[end_pick] <= 1'b1;
+      if (state == E_ISSUE && pick_q == PICK_END && !port_end_good[issue_port]) port_end_done[issue_port] <= 1'b1;
     end
   end
 
@@ -859,6 +877,10 @@ module tm_buffer
   logic grant_now;
 
   assign grant_now = state == E_GRANT && verdict_admit_q;
+
+  // The ports take the verdict with their done strobe, in the grant step
+  assign grant_admitted = verdict_admit_q;
+  assign grant_reason   = verdict_reason_q;
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
@@ -896,45 +918,27 @@ module tm_buffer
 
   assign desc_free = free_total;
 
-  // Read data merger
-  logic [1:0]       chip_rd_data_valid;
-  logic [1:0][31:0] chip_rd_data;
-  logic [1:0]       chip_rd_pop;
+  // Read data merger. Each controller keeps its read data FIFO by its pins and pushes the words
+  // into a small FIFO here on the room flag of that FIFO.
+  logic [1:0]       chip_rd_push, chip_rd_room;
+  logic [1:0][31:0] chip_rd_push_data;
   logic [1:0]       chip_fifo_valid;
   logic [1:0][31:0] chip_fifo_head;
   logic [1:0]       chip_reads_busy;
   logic [1:0]       chip_ready;
-
-  // Each read data FIFO sits by its chip's pins and the merger between them, so a slice takes
-  // the merger's pop off the FIFO's read address. The chip's read credit counts FIFO pops.
   logic [1:0]       chip_merge_pop;
-  logic [1:0]       chip_slice_ready;
-  logic [1:0]       chip_data_valid;
-  logic [1:0][31:0] chip_data_head;
 
   for (genvar chip = 0; chip < 2; chip++) begin : g_read_fifo
-    tm_bram_fifo #(.WIDTH(32), .DEPTH(512), .OUTPUT_REG(1'b1)) u_read_data (
+    tm_push_fifo #(.WIDTH(32), .DEPTH(16), .ROOM(5)) u_merge_fifo (
       .clk       (sys_clk),
       .rst       (sys_rst),
-      .push      (chip_rd_data_valid[chip]),
-      .push_data (chip_rd_data[chip]),
-      .space     (),
-      .pop       (chip_rd_pop[chip]),
-      .head      (chip_data_head[chip]),
-      .valid     (chip_data_valid[chip])
-    );
-
-    assign chip_rd_pop[chip] = chip_data_valid[chip] && chip_slice_ready[chip];
-
-    tm_reg_slice #(.WIDTH(32)) u_read_slice (
-      .clk       (sys_clk),
-      .rst       (sys_rst),
-      .in_valid  (chip_data_valid[chip]),
-      .in_ready  (chip_slice_ready[chip]),
-      .in_data   (chip_data_head[chip]),
-      .out_valid (chip_fifo_valid[chip]),
-      .out_ready (chip_merge_pop[chip]),
-      .out_data  (chip_fifo_head[chip])
+      .enable    (1'b1),
+      .push      (chip_rd_push[chip]),
+      .push_data (chip_rd_push_data[chip]),
+      .room      (chip_rd_room[chip]),
+      .valid     (chip_fifo_valid[chip]),
+      .pop       (chip_merge_pop[chip]),
+      .head      (chip_fifo_head[chip])
     );
   end
 
@@ -1004,10 +1008,18 @@ module tm_buffer
     end
   end
 
+  // The controllers' busy flags are registered here first. A read is also seen in the order
+  // queue or the merger until its last word has left, so the extra cycle hides nothing.
+  logic [1:0] chip_busy_q;
+
   always_ff @(posedge sys_clk) begin
-    if (sys_rst) reads_idle <= 1'b0;
-    else         reads_idle <= !disp_fifo_valid && !dispatch_busy && order_empty && !merge_busy &&
-                              !(|chip_reads_busy);
+    if (sys_rst) begin
+      chip_busy_q <= '0;
+      reads_idle  <= 1'b0;
+    end else begin
+      chip_busy_q <= chip_reads_busy;
+      reads_idle  <= !disp_fifo_valid && !dispatch_busy && order_empty && !merge_busy && !(|chip_busy_q);
+    end
   end
 
   // SDRAM controllers
@@ -1026,13 +1038,13 @@ module tm_buffer
     .rd_cmd_valid  (chip_rd_cmd_push[0]),
     .rd_cmd_ready  (chip_rd_cmd_ready[0]),
     .rd_cmd        (engine_rd_cmd_q),
-    .rd_data_valid (chip_rd_data_valid[0]),
-    .rd_data       (chip_rd_data[0]),
-    .rd_data_pop   (chip_rd_pop[0]),
+    .rd_push       (chip_rd_push[0]),
+    .rd_push_data  (chip_rd_push_data[0]),
+    .rd_room       (chip_rd_room[0]),
     .reads_busy    (chip_reads_busy[0]),
-    .release_valid (chip_release_valid[0]),
-    .release_ready (chip_release_ready[0]),
-    .release_desc  (chip_release_desc[0]),
+    .release_push   (chip_release_push[0]),
+    .release_desc   (chip_release_desc[0]),
+    .release_return (chip_release_return[0]),
     .sdram_clk     (sdram_a_clk),
     .sdram_cke     (sdram_a_cke),
     .sdram_cs_n    (sdram_a_cs_n),
@@ -1059,13 +1071,13 @@ module tm_buffer
     .rd_cmd_valid  (chip_rd_cmd_push[1]),
     .rd_cmd_ready  (chip_rd_cmd_ready[1]),
     .rd_cmd        (engine_rd_cmd_q),
-    .rd_data_valid (chip_rd_data_valid[1]),
-    .rd_data       (chip_rd_data[1]),
-    .rd_data_pop   (chip_rd_pop[1]),
+    .rd_push       (chip_rd_push[1]),
+    .rd_push_data  (chip_rd_push_data[1]),
+    .rd_room       (chip_rd_room[1]),
     .reads_busy    (chip_reads_busy[1]),
-    .release_valid (chip_release_valid[1]),
-    .release_ready (chip_release_ready[1]),
-    .release_desc  (chip_release_desc[1]),
+    .release_push   (chip_release_push[1]),
+    .release_desc   (chip_release_desc[1]),
+    .release_return (chip_release_return[1]),
     .sdram_clk     (sdram_b_clk),
     .sdram_cke     (sdram_b_cke),
     .sdram_cs_n    (sdram_b_cs_n),
@@ -1078,5 +1090,9 @@ module tm_buffer
     .sdram_dq      (sdram_b_dq)
   );
 
-  assign ready = state != E_INIT && (&chip_ready);
+  // Ready is registered, because it reaches both ports and both ingress slices
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) ready <= 1'b0;
+    else         ready <= state != E_INIT && (&chip_ready);
+  end
 endmodule

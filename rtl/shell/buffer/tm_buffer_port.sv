@@ -2,7 +2,8 @@
 // the frame words into its own write lane of the chip that owns the slot, cuts a write command
 // every 64 words, and at END queues the last chunk and the two header words before asking the
 // engine to link or drop the frame. A dropped slot is handed back through its write lane, so
-// it returns to the pool only after its last write has gone out.
+// it returns to the pool only after its last write has gone out. Beats arrive on a push link
+// from the ingress slice, and every lane write leaves from a flop.
 module tm_buffer_port
   import tm_pkg::*;
   import tm_buffer_pkg::*;
@@ -12,9 +13,9 @@ module tm_buffer_port
   input  logic             enable,
   input  logic [31:0]      now_us,
 
-  input  logic             beat_valid,
-  output logic             beat_ready,
-  input  ingress_beat_t    beat,
+  input  logic             beat_push,
+  input  ingress_beat_t    beat_push_data,
+  output logic             beat_room,
 
   output logic             start_req,
   output logic             start_flow_valid,
@@ -66,16 +67,58 @@ module tm_buffer_port
   logic        good;
   logic [10:0] len;
 
-  // Lane room flags come from the controllers across the die and are registered here again
+  // Beat queue behind the push link
+  logic          queue_valid, queue_pull, beat_valid, beat_take;
+  ingress_beat_t queue_head;
+  logic [1:0]    beat_bytes;
+  logic [31:0]   beat_data;
+
+  tm_push_fifo #(.WIDTH($bits(ingress_beat_t)), .DEPTH(16), .ROOM(5), .OUTPUT_REG(1'b0)) u_beats (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (1'b1),
+    .push      (beat_push),
+    .push_data (beat_push_data),
+    .room      (beat_room),
+    .valid     (queue_valid),
+    .pop       (queue_pull),
+    .head      (queue_head)
+  );
+
+  // Head register, with the beat kind and the length checks of an END beat decoded on the way
+  // in, so the frame logic starts from flops
+  logic is_data, is_end, is_start;
+  logic head_short, head_long;
+
+  assign queue_pull = (!beat_valid || beat_take) && queue_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst)                           beat_valid <= 1'b0;
+    else if (!beat_valid || beat_take) beat_valid <= queue_valid;
+    if (!beat_valid || beat_take) begin
+      beat_bytes <= queue_head.bytes;
+      beat_data  <= queue_head.data;
+      is_start   <= queue_head.kind == BEAT_START;
+      is_data    <= queue_head.kind == BEAT_DATA;
+      is_end     <= queue_head.kind == BEAT_END;
+      head_short <= queue_head.data[10:0] < 11'(MIN_PACKET);
+      head_long  <= queue_head.data[10:0] > 11'(MAX_PACKET);
+    end
+  end
+
+  // Lane room flags and the engine's ready come from across the die and are registered here
   logic [1:0] word_room, cmd_room;
+  logic       enable_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       word_room <= '0;
       cmd_room  <= '0;
+      enable_q  <= 1'b0;
     end else begin
       word_room <= word_ready;
       cmd_room  <= cmd_ready;
+      enable_q  <= enable;
     end
   end
 
@@ -84,25 +127,19 @@ module tm_buffer_port
   logic        chunk_done;
   logic        chip;
   logic [31:0] masked;
-  logic        is_data, is_end, is_start;
   logic        store_word;
   logic        lane_word_ready, lane_cmd_ready;
 
   assign chip            = desc[0];
-  assign chunk_done      = pending == 7'(CHUNK_WORDS - 1);
-  assign is_start        = beat.kind == BEAT_START;
-  assign is_data         = beat.kind == BEAT_DATA;
-  assign is_end          = beat.kind == BEAT_END;
-  assign store_word      = state == P_FRAME && beat_valid && is_data && admitted && !slot_full;
   assign lane_word_ready = word_room[chip];
   assign lane_cmd_ready  = cmd_room[chip];
 
   always_comb begin
-    case (beat.bytes)
-      2'd1:    masked = {24'h0, beat.data[7:0]};
-      2'd2:    masked = {16'h0, beat.data[15:0]};
-      2'd3:    masked = {8'h0, beat.data[23:0]};
-      default: masked = beat.data;
+    case (beat_bytes)
+      2'd1:    masked = {24'h0, beat_data[7:0]};
+      2'd2:    masked = {16'h0, beat_data[15:0]};
+      2'd3:    masked = {8'h0, beat_data[23:0]};
+      default: masked = beat_data;
     endcase
   end
 
@@ -112,11 +149,11 @@ module tm_buffer_port
   logic [2:0]  end_check;
   logic        end_check_bad;
 
-  assign beat_len      = beat.data[10:0];
-  assign beat_fcs_ok   = beat.data[31];
-  assign beat_runt     = beat.data[30] || beat_len < 11'(MIN_PACKET);
-  assign beat_oversize = beat.data[29] || beat_len > 11'(MAX_PACKET) || too_long;
-  assign beat_overflow = beat.data[28];
+  assign beat_len      = beat_data[10:0];
+  assign beat_fcs_ok   = beat_data[31];
+  assign beat_runt     = beat_data[30] || head_short;
+  assign beat_oversize = beat_data[29] || head_long || too_long;
+  assign beat_overflow = beat_data[28];
 
   always_comb begin
     end_check_bad = 1'b1;
@@ -130,21 +167,27 @@ module tm_buffer_port
     end
   end
 
-  // Beat acceptance. Ready goes back to the ingress stage across the die, so everything but
-  // the beat kind is settled from flops first.
+  // Beat acceptance, from flops and the beat kind. The room for a frame word is decided a cycle
+  // ahead and asks for room in both lanes of the chip, whether or not the word ends a chunk,
+  // so the chunk count stays out of it. It is low in the first cycle of a frame.
   logic data_room;
 
-  assign data_room = !admitted || slot_full || (lane_word_ready && (!chunk_done || lane_cmd_ready));
+  always_ff @(posedge clk) begin
+    if (rst) data_room <= 1'b0;
+    else     data_room <= state == P_FRAME && (!admitted || slot_full || (lane_word_ready && lane_cmd_ready));
+  end
 
   always_comb begin
     case (state)
-      P_IDLE:       beat_ready = enable && !is_start;
-      P_START:      beat_ready = start_done;
-      P_FRAME:      beat_ready = is_data && data_room;
-      P_END_ENGINE: beat_ready = end_done && is_end;
-      default:      beat_ready = 1'b0;
+      P_IDLE:       beat_take = beat_valid && enable_q && !is_start;
+      P_START:      beat_take = beat_valid && start_done;
+      P_FRAME:      beat_take = beat_valid && is_data && data_room;
+      P_END_ENGINE: beat_take = beat_valid && end_done && is_end;
+      default:      beat_take = 1'b0;
     endcase
   end
+
+  assign store_word = state == P_FRAME && beat_take && admitted && !slot_full;
 
   function automatic write_cmd_t make_cmd(input logic [8:0] first_col, input logic [6:0] count,
                                           input logic release_slot);
@@ -156,36 +199,52 @@ module tm_buffer_port
     return entry;
   endfunction
 
-  // Lane writes
+  // Lane writes, registered toward the controllers
+  logic [1:0]  word_valid_d, cmd_valid_d;
+  logic [31:0] word_d;
+  write_cmd_t  cmd_d;
+
   always_comb begin
-    word_valid = '0;
-    cmd_valid  = '0;
-    word       = masked;
-    cmd        = make_cmd(chunk_start, pending + 1'b1, 1'b0);
+    word_valid_d = '0;
+    cmd_valid_d  = '0;
+    word_d       = masked;
+    cmd_d        = make_cmd(chunk_start, pending + 1'b1, 1'b0);
 
     case (state)
       P_FRAME: begin
-        if (store_word && lane_word_ready && (!chunk_done || lane_cmd_ready)) begin
-          word_valid[chip] = 1'b1;
-          cmd_valid[chip]  = chunk_done;
+        if (store_word) begin
+          word_valid_d[chip] = 1'b1;
+          cmd_valid_d[chip]  = chunk_done;
         end
       end
       P_END_CHUNK: begin
-        cmd = make_cmd(chunk_start, pending, !good);
-        cmd_valid[chip] = lane_cmd_ready && (pending != '0 || !good);
+        cmd_d = make_cmd(chunk_start, pending, !good);
+        cmd_valid_d[chip] = lane_cmd_ready && (pending != '0 || !good);
       end
       P_END_TIME: begin
-        word             = arrival;
-        word_valid[chip] = lane_word_ready;
+        word_d             = arrival;
+        word_valid_d[chip] = lane_word_ready;
       end
       P_END_HEADER: begin
-        word             = {4'b0, flow, 5'b0, len};
-        cmd              = make_cmd(9'd0, 7'(HEAD_WORDS), 1'b0);
-        word_valid[chip] = lane_word_ready && lane_cmd_ready;
-        cmd_valid[chip]  = lane_word_ready && lane_cmd_ready;
+        word_d             = {4'b0, flow, 5'b0, len};
+        cmd_d              = make_cmd(9'd0, 7'(HEAD_WORDS), 1'b0);
+        word_valid_d[chip] = lane_word_ready && lane_cmd_ready;
+        cmd_valid_d[chip]  = lane_word_ready && lane_cmd_ready;
       end
       default: ;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid <= '0;
+      cmd_valid  <= '0;
+    end else begin
+      word_valid <= word_valid_d;
+      cmd_valid  <= cmd_valid_d;
+    end
+    word <= word_d;
+    cmd  <= cmd_d;
   end
 
   always_ff @(posedge clk) begin
@@ -200,6 +259,7 @@ module tm_buffer_port
       col         <= '0;
       chunk_start <= '0;
       pending     <= '0;
+      chunk_done  <= 1'b0;
       slot_full   <= 1'b0;
       too_long    <= 1'b0;
       good        <= 1'b0;
@@ -209,9 +269,9 @@ module tm_buffer_port
     end else begin
       case (state)
         P_IDLE: begin
-          if (enable && beat_valid && is_start) begin
-            flow_valid <= beat.data[31];
-            flow       <= beat.data[11:0];
+          if (enable_q && beat_valid && is_start) begin
+            flow_valid <= beat_data[31];
+            flow       <= beat_data[11:0];
             state      <= P_START;
             start_req  <= 1'b1;
           end
@@ -227,6 +287,7 @@ module tm_buffer_port
             col         <= 9'(HEAD_WORDS);
             chunk_start <= 9'(HEAD_WORDS);
             pending     <= '0;
+            chunk_done  <= 1'b0;
             slot_full   <= 1'b0;
             too_long    <= 1'b0;
             state       <= P_FRAME;
@@ -236,14 +297,16 @@ module tm_buffer_port
         P_FRAME: begin
           if (beat_valid && is_data && admitted && slot_full) too_long <= 1'b1;
 
-          if (beat_ready && store_word) begin
+          if (store_word) begin
             col <= col + 1'b1;
             if (col == 9'(SLOT_WORDS - 1)) slot_full <= 1'b1;
             if (chunk_done) begin
               chunk_start <= col + 1'b1;
               pending     <= '0;
+              chunk_done  <= 1'b0;
             end else begin
               pending     <= pending + 1'b1;
+              chunk_done  <= pending == 7'(CHUNK_WORDS - 2);
             end
           end
 

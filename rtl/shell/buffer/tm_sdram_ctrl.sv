@@ -4,7 +4,8 @@
 // cycles after it is handed over, which is far sooner than a read of the same slot can arrive, so
 // every write of a slot has been issued when its read goes out. Reads run in chunks of at most 64
 // beats. Each access opens one row, streams one column per cycle, and closes the row unless
-// the next command continues on the same row in the same direction.
+// the next command continues on the same row in the same direction. Read data waits in a FIFO
+// by the pins and leaves on a push link toward the merger.
 module tm_sdram_ctrl
   import tm_buffer_pkg::*;
 #(
@@ -28,14 +29,14 @@ module tm_sdram_ctrl
   input  logic              rd_cmd_valid,
   output logic              rd_cmd_ready,
   input  read_cmd_t         rd_cmd,
-  output logic              rd_data_valid,
-  output logic [31:0]       rd_data,
-  input  logic              rd_data_pop,
+  output logic              rd_push,
+  output logic [31:0]       rd_push_data,
+  input  logic              rd_room,
   output logic              reads_busy,
 
-  output logic              release_valid,
-  input  logic              release_ready,
+  output logic              release_push,
   output logic [13:0]       release_desc,
+  input  logic              release_return,
 
   output logic              sdram_clk,
   output logic              sdram_cke,
@@ -79,19 +80,21 @@ module tm_sdram_ctrl
   } state_t;
 
   // Write lanes. Words and commands from the ports pass one register before their queues, and
-  // each ready is a registered room flag that the port registers again. A flag is then two
-  // cycles old and one transfer sits in the input register, so a flag promises room for four
-  // entries. A port offers a word only on its own copy of the flag, so every offer is taken.
+  // each ready is a registered room flag that the port registers and decides on a cycle later
+  // still. A port offers a word only on its own copy of the flag, so every offer is taken. The
+  // flag promises room for six entries (see Write lanes in Budgets).
   logic [1:0][31:0]  lane_data;
   logic [1:0]        lane_data_pop;
   logic [1:0]        lane_cmd_empty;
   logic [1:0]        lane_cmd_pop;
   write_cmd_t [1:0]  lane_cmd;
 
+  // The input registers of both controllers take the same port words and commands. Their
+  // process is kept, so that synthesis does not merge them into one register across the die.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic       word_push, cmd_push, cmd_tight;
+    logic        word_push, cmd_push, cmd_tight;
     logic [31:0] word_in;
-    write_cmd_t cmd_in;
+    write_cmd_t  cmd_in;
     logic [9:0] space;
 
     always_ff @(posedge clk) begin
@@ -103,14 +106,17 @@ module tm_sdram_ctrl
       end else begin
         word_push           <= wr_word_valid[lane];
         cmd_push            <= wr_cmd_valid[lane];
-        wr_word_ready[lane] <= space >= 10'd4;
+        wr_word_ready[lane] <= space >= 10'd6;
         wr_cmd_ready[lane]  <= !cmd_tight;
       end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
       word_in <= wr_word[lane];
       cmd_in  <= wr_cmd[lane];
     end
 
-    tm_bram_fifo #(.WIDTH(32), .DEPTH(512)) u_data (
+    tm_bram_fifo #(.WIDTH(32), .DEPTH(512), .OUTPUT_REG(1'b1)) u_data (
       .clk       (clk),
       .rst       (rst),
       .push      (word_push),
@@ -121,7 +127,7 @@ module tm_sdram_ctrl
       .valid     ()
     );
 
-    tm_lut_fifo #(.WIDTH($bits(write_cmd_t)), .DEPTH(16), .ROOM(4)) u_cmd (
+    tm_lut_fifo #(.WIDTH($bits(write_cmd_t)), .DEPTH(16), .ROOM(6)) u_cmd (
       .clk         (clk),
       .rst         (rst),
       .push        (cmd_push),
@@ -150,8 +156,12 @@ module tm_sdram_ctrl
     .empty     (read_cmd_empty)
   );
 
-  // Ready keeps one entry spare, so a writer may act on a ready that is a cycle old
-  assign rd_cmd_ready = !read_cmd_almost_full;
+  // Ready is registered and keeps two entries spare. The engine registers it again, and its
+  // read commands come at least six cycles apart.
+  always_ff @(posedge clk) begin
+    if (rst) rd_cmd_ready <= 1'b0;
+    else     rd_cmd_ready <= !read_cmd_almost_full;
+  end
 
   // Controller state
   state_t      state;
@@ -167,7 +177,13 @@ module tm_sdram_ctrl
   logic [13:0] op_desc;
   logic [8:0]  op_col;
   logic [6:0]  op_left;
+  logic        op_last;
   logic        op_release;
+
+  // A release is pushed to a register of its own in the engine, one at a time. The credit is
+  // back when the engine's return pulse says that register has been used. A write that ends
+  // in a release starts only with the credit in hand.
+  logic        release_credit;
 
   logic        read_active;
   logic [13:0] read_desc;
@@ -181,6 +197,7 @@ module tm_sdram_ctrl
   logic [31:0] dq_q;
   logic        oe_q;
   logic [READ_DELAY-1:0] read_pipe;
+  logic [31:0] read_word;
 
   // Next access
   logic       writes_waiting;
@@ -246,7 +263,36 @@ module tm_sdram_ctrl
     end
   end
 
-  // Read credit toward the consumer FIFO. Pops are counted a cycle late and a read needs room
+  // Read data FIFO by the pins, emptied onto the push link whenever the merger's registered
+  // room flag allows
+  logic        read_fifo_valid, read_send, merge_room_q;
+  logic [31:0] read_fifo_head;
+
+  tm_bram_fifo #(.WIDTH(32), .DEPTH(READ_FIFO), .OUTPUT_REG(1'b1)) u_read_data (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (read_pipe[READ_DELAY-1]),
+    .push_data (read_word),
+    .space     (),
+    .pop       (read_send),
+    .head      (read_fifo_head),
+    .valid     (read_fifo_valid)
+  );
+
+  assign read_send = read_fifo_valid && merge_room_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_room_q <= 1'b0;
+      rd_push      <= 1'b0;
+    end else begin
+      merge_room_q <= rd_room;
+      rd_push      <= read_send;
+    end
+    rd_push_data <= read_fifo_head;
+  end
+
+  // Read credit toward the read data FIFO. Pops are counted a cycle late and a read needs room
   // for a whole chunk and two words, so the issue decision sees only a registered flag. The
   // two words cover the beats of the cycle the flag is old and of the last beat.
   logic read_beat, pop_seen, read_room, read_room_q;
@@ -259,7 +305,7 @@ module tm_sdram_ctrl
       pop_seen    <= 1'b0;
       read_room_q <= 1'b0;
     end else begin
-      pop_seen    <= rd_data_pop;
+      pop_seen    <= read_send;
       read_room_q <= read_room;
     end
   end
@@ -267,6 +313,11 @@ module tm_sdram_ctrl
   assign next_read_words = read_active ? read_left : read_head_q.words;
   assign next_read_col   = read_active ? read_col : 9'd0;
   assign next_chunk      = (next_read_words >= 9'(CHUNK_WORDS)) ? 7'(CHUNK_WORDS) : next_read_words[6:0];
+
+  // Words left after a chunk, without a subtractor, since a chunk is 64 words or the rest
+  function automatic logic [8:0] left_after(input logic [8:0] words);
+    return (words[8:6] != '0) ? {words[8:6] - 3'd1, words[5:0]} : 9'd0;
+  endfunction
   assign read_possible   = (read_active || read_ready_q) && read_room_q;
 
   // Beats and continuation
@@ -277,8 +328,9 @@ module tm_sdram_ctrl
 
   // A write command is queued no earlier than its last data word and takes at least three
   // cycles to reach its first beat, so the beat need not wait for write data. The beat is a
-  // flop, set a cycle ahead of the row's first column and cleared after the burst's last.
-  assign last_beat = beat && op_left == 7'd1;
+  // flop, set a cycle ahead of the row's first column and cleared after the burst's last. The
+  // last beat is flagged by a flop that follows the count.
+  assign last_beat = beat && op_last;
 
   // Whether the row stays open is decided from registered conditions, because the last beat
   // is already a long path. They are a cycle old, so no continuation follows a fresh one.
@@ -288,6 +340,28 @@ module tm_sdram_ctrl
   assign left_after_chunk = read_left;
   assign following_chunk  = (left_after_chunk >= 9'(CHUNK_WORDS)) ? 7'(CHUNK_WORDS) : left_after_chunk[6:0];
 
+  // The write data path takes copies of the beat of its own, so that the data FIFO pops, the
+  // write data register and the output enable share no logic with the rest of the controller.
+  logic       beat_next;
+  logic [1:0] lane_beat;
+  logic       write_beat;
+
+  assign beat_next = state == S_BURST && since_active >= 4'(T_RCD - 2) &&
+                     !(last_beat && !continue_write && !continue_read);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_beat  <= '0;
+      write_beat <= 1'b0;
+      oe_q       <= 1'b0;
+    end else begin
+      lane_beat  <= {beat_next && op_write && op_lane, beat_next && op_write && !op_lane};
+      write_beat <= beat_next && op_write;
+      oe_q       <= write_beat;
+    end
+    if (write_beat) dq_q <= lane_data[op_lane];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       beat               <= 1'b0;
@@ -295,8 +369,7 @@ module tm_sdram_ctrl
       read_may_continue  <= 1'b0;
       continued          <= 1'b0;
     end else begin
-      beat               <= state == S_BURST && since_active >= 4'(T_RCD - 2) &&
-                            !(last_beat && !continue_write && !continue_read);
+      beat               <= beat_next;
       write_may_continue <= op_write && lane_ready_q[op_lane] && same_lane_cmd.desc == op_desc &&
                             !lane_bare_q[op_lane] && !same_lane_cmd.release_slot && !refresh_due;
       read_may_continue  <= !op_write && read_active && left_after_chunk != '0 && !writes_waiting &&
@@ -325,30 +398,30 @@ module tm_sdram_ctrl
       op_desc         <= '0;
       op_col          <= '0;
       op_left         <= '0;
+      op_last         <= 1'b0;
       op_release      <= 1'b0;
       read_active     <= 1'b0;
       read_desc       <= '0;
       read_col        <= '0;
       read_left       <= '0;
       read_credit     <= 10'(READ_FIFO);
-      release_valid   <= 1'b0;
+      release_push    <= 1'b0;
+      release_credit  <= 1'b1;
       release_desc    <= '0;
       cmd_q           <= CMD_NOP;
       ba_q            <= '0;
       addr_q          <= '0;
-      dq_q            <= '0;
-      oe_q            <= 1'b0;
       read_pipe       <= '0;
     end else begin
       cmd_q <= CMD_NOP;
-      oe_q  <= 1'b0;
 
       if (since_active    != '1) since_active    <= since_active + 1'b1;
       if (since_precharge != '1) since_precharge <= since_precharge + 1'b1;
       if (since_refresh   != '1) since_refresh   <= since_refresh + 1'b1;
       if (since_write     != '1) since_write     <= since_write + 1'b1;
 
-      if (release_valid && release_ready) release_valid <= 1'b0;
+      release_push <= 1'b0;
+      if (release_return) release_credit <= 1'b1;
 
       // Refresh interval
       if (state != S_INIT_WAIT && state != S_INIT_PRECHARGE && state != S_INIT_REFRESH &&
@@ -407,12 +480,13 @@ module tm_sdram_ctrl
             end
           end else if (writes_waiting) begin
             if (pick_bare) begin
-              if (!release_valid) begin
-                release_valid <= 1'b1;
-                release_desc  <= pick_cmd.desc;
+              if (release_credit) begin
+                release_push   <= 1'b1;
+                release_credit <= 1'b0;
+                release_desc   <= pick_cmd.desc;
                 lane_turn     <= !pick_lane;
               end
-            end else if (can_activate && !(pick_cmd.release_slot && release_valid)) begin
+            end else if (can_activate && !(pick_cmd.release_slot && !release_credit)) begin
               cmd_q        <= CMD_ACTIVE;
               ba_q         <= pick_cmd.desc[2:1];
               addr_q       <= {1'b0, pick_cmd.desc[13:3]};
@@ -422,6 +496,7 @@ module tm_sdram_ctrl
               op_desc      <= pick_cmd.desc;
               op_col       <= pick_cmd.col;
               op_left      <= pick_cmd.count;
+              op_last      <= pick_cmd.count == 7'd1;
               op_release   <= pick_cmd.release_slot;
               lane_turn    <= !pick_lane;
               state        <= S_BURST;
@@ -435,11 +510,12 @@ module tm_sdram_ctrl
             op_desc      <= read_active ? read_desc : read_head_q.desc;
             op_col       <= next_read_col;
             op_left      <= next_chunk;
+            op_last      <= next_chunk == 7'd1;
             op_release   <= 1'b0;
             read_active  <= 1'b1;
             read_desc    <= read_active ? read_desc : read_head_q.desc;
             read_col     <= next_read_col + 9'(next_chunk);
-            read_left    <= next_read_words - 9'(next_chunk);
+            read_left    <= left_after(next_read_words);
             state        <= S_BURST;
           end
         end
@@ -449,27 +525,29 @@ module tm_sdram_ctrl
             cmd_q   <= op_write ? CMD_WRITE : CMD_READ;
             ba_q    <= op_desc[2:1];
             addr_q  <= {3'b000, op_col};
-            dq_q    <= lane_data[op_lane];
-            oe_q    <= op_write;
             op_col  <= op_col + 1'b1;
             op_left <= op_left - 1'b1;
+            op_last <= op_left == 7'd2;
             if (op_write) since_write <= '0;
 
             if (last_beat) begin
               if (op_write && op_release) begin
-                release_valid <= 1'b1;
-                release_desc  <= op_desc;
+                release_push   <= 1'b1;
+                release_credit <= 1'b0;
+                release_desc   <= op_desc;
               end
 
               if (continue_write) begin
                 op_col     <= same_lane_cmd.col;
                 op_left    <= same_lane_cmd.count;
+                op_last    <= same_lane_cmd.count == 7'd1;
                 op_release <= same_lane_cmd.release_slot;
               end else if (continue_read) begin
                 op_col    <= read_col;
                 op_left   <= following_chunk;
+                op_last   <= following_chunk == 7'd1;
                 read_col  <= read_col + 9'(following_chunk);
-                read_left <= read_left - 9'(following_chunk);
+                read_left <= left_after(read_left);
               end else begin
                 state <= S_CLOSE;
               end
@@ -497,13 +575,12 @@ module tm_sdram_ctrl
   // FIFO pops follow the decisions above
   always_comb begin
     lane_cmd_pop  = '0;
-    lane_data_pop = '0;
     read_cmd_pop  = 1'b0;
 
     if (state == S_IDLE && !refresh_due && writes_waiting) begin
       if (pick_bare) begin
-        if (!release_valid) lane_cmd_pop[pick_lane] = 1'b1;
-      end else if (can_activate && !(pick_cmd.release_slot && release_valid)) begin
+        if (release_credit) lane_cmd_pop[pick_lane] = 1'b1;
+      end else if (can_activate && !(pick_cmd.release_slot && !release_credit)) begin
         lane_cmd_pop[pick_lane] = 1'b1;
       end
     end
@@ -513,11 +590,10 @@ module tm_sdram_ctrl
       read_cmd_pop = 1'b1;
     end
 
-    if (beat && op_write) begin
-      lane_data_pop[op_lane] = 1'b1;
-      if (last_beat && continue_write) lane_cmd_pop[op_lane] = 1'b1;
-    end
+    if (beat && op_write && last_beat && continue_write) lane_cmd_pop[op_lane] = 1'b1;
   end
+
+  assign lane_data_pop = lane_beat;
 
   // Status toward the engine, registered because the engine sits across the die
   always_ff @(posedge clk) begin
@@ -531,8 +607,6 @@ module tm_sdram_ctrl
     end
   end
 
-  assign rd_data_valid = read_pipe[READ_DELAY-1];
-
   tm_sdram_io u_io (
     .clk         (clk),
     .rst         (rst),
@@ -543,7 +617,7 @@ module tm_sdram_ctrl
     .dqm         (4'b0000),
     .dq_out      (dq_q),
     .dq_oe       (oe_q),
-    .dq_in       (rd_data),
+    .dq_in       (read_word),
     .sdram_clk   (sdram_clk),
     .sdram_cke   (sdram_cke),
     .sdram_cs_n  (sdram_cs_n),

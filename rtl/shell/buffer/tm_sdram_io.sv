@@ -26,16 +26,17 @@ module tm_sdram_io (
   // Command and address flops in the IOLOGIC. The command flops power up as INHIBIT because
   // CKE is high from configuration on and the chip must see no command before its init.
   (* syn_useioff *) logic [2:0]  cmd_pin = 3'b111;
-  // Chip select is the same flop in both chips after yosys merges them, and one flop cannot
-  // sit in two IOLOGIC cells, so it leaves through the fabric. It only changes at reset.
+  // Chip select leaves through the fabric and only changes at reset. Its process is kept apart,
+  // so that each controller has a flop of its own by its pin.
   logic          select_pin = 1'b1;
   (* syn_useioff *) logic [1:0]  ba_pin;
   (* syn_useioff *) logic [11:0] addr_pin;
   (* syn_useioff *) logic [3:0]  dqm_pin;
 
+  (* keep *) always_ff @(posedge clk) select_pin <= rst ? 1'b1 : cmd[3];
+
   always_ff @(posedge clk) begin
     cmd_pin    <= rst ? 3'b111 : cmd[2:0];
-    select_pin <= rst ? 1'b1 : cmd[3];
     ba_pin   <= ba;
     addr_pin <= addr;
     dqm_pin  <= dqm;
@@ -49,16 +50,17 @@ module tm_sdram_io (
   assign sdram_cke  = 1'b1;
 
   // Write data and enables stay in the fabric because the input flop of the same pin takes
-  // the IOLOGIC clock. One enable flop per bit keeps the fanout to the pads low.
-  (* keep *) logic [31:0] dq_out_pin;
-  (* keep *) logic [31:0] dq_oe_pin;
-
-  always_ff @(posedge clk) begin
-    dq_out_pin <= dq_out;
-    dq_oe_pin  <= {32{dq_oe}};
-  end
+  // the IOLOGIC clock. One enable flop per bit keeps the fanout to the pads low. Each bit has
+  // a kept process of its own, because synthesis would merge the enable flops into one.
+  logic [31:0] dq_out_pin;
+  logic [31:0] dq_oe_pin;
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_dq
+    (* keep *) always_ff @(posedge clk) begin
+      dq_out_pin[bit_index] <= dq_out[bit_index];
+      dq_oe_pin[bit_index]  <= dq_oe;
+    end
+
     assign sdram_dq[bit_index] = dq_oe_pin[bit_index] ? dq_out_pin[bit_index] : 1'bz;
   end
 

@@ -7,7 +7,7 @@ status=0
 
 rtl="rtl/common/tm_pkg.sv rtl/common/tm_sdpram.sv rtl/common/tm_reset_sync.sv rtl/common/tm_sync_bit.sv rtl/common/tm_reg_slice.sv
 rtl/common/tm_async_fifo.sv rtl/shell/buffer/tm_buffer_pkg.sv rtl/shell/buffer/tm_buffer_ram.sv rtl/shell/buffer/tm_lut_fifo.sv
-rtl/shell/buffer/tm_bram_fifo.sv rtl/shell/buffer/tm_sdram_io.sv rtl/shell/buffer/tm_sdram_ctrl.sv
+rtl/shell/buffer/tm_bram_fifo.sv rtl/shell/buffer/tm_push_fifo.sv rtl/shell/buffer/tm_push_sender.sv rtl/shell/buffer/tm_sdram_io.sv rtl/shell/buffer/tm_sdram_ctrl.sv
 rtl/shell/buffer/tm_buffer_port.sv rtl/shell/buffer/tm_buffer.sv"
 bench="sim/ecp5/ODDRX1F.v tests/unit/buffer/sdram_model.sv tests/unit/buffer/tb_buffer.sv"
 

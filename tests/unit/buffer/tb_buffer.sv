@@ -156,7 +156,9 @@ module tb_buffer;
     end
   end
 
-  // End order as seen at the ingress handshakes
+  // End order as the buffer ports take their END beats. The beats wait in the port's queue
+  // after the ingress handshake, so the driver keeps the frames it has handed over until the
+  // engine's done strobe for the port names the next one.
   int     end_order [MAX_FRAMES];
   int     end_wr = 0, end_rd = 0;
   longint resync_until_ps = 0;
@@ -166,6 +168,7 @@ module tb_buffer;
     int     id, len, words, beat_index, reason, flow;
     bit     flow_ok, busy, directed;
     longint next_start_ps, word_due_ps;
+    int     start_ids [$], end_ids [$];
 
     initial begin
       in_valid[port] = 0;
@@ -266,15 +269,23 @@ module tb_buffer;
       if (sys_rst) begin
         in_valid[port] <= 0;
         busy            = 0;
+        start_ids.delete();
+        end_ids.delete();
       end else begin
+        if (dut.port_start_done[port] && start_ids.size() > 0) begin
+          frame_start_us[start_ids[0]] = now_us;
+          frame_started[start_ids[0]]  = 1;
+          void'(start_ids.pop_front());
+        end
+        if (dut.port_end_done[port] && end_ids.size() > 0) begin
+          end_order[end_wr % MAX_FRAMES] = end_ids.pop_front();
+          end_wr++;
+        end
+
         if (in_valid[port] && in_ready[port]) begin
-          if (beat_index == 0) begin
-            frame_start_us[id] = now_us;
-            frame_started[id]  = 1;
-          end
+          if (beat_index == 0) start_ids.push_back(id);
           if (beat_index == words + 1) begin
-            end_order[end_wr % MAX_FRAMES] = id;
-            end_wr++;
+            end_ids.push_back(id);
             busy = 0;
           end else begin
             beat_index++;

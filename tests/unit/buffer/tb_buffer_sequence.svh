@@ -9,7 +9,8 @@
   endtask
 
   function automatic bit drivers_idle();
-    return !g_driver[0].busy && !g_driver[1].busy;
+    return !g_driver[0].busy && !g_driver[1].busy &&
+           g_driver[0].end_ids.size() == 0 && g_driver[1].end_ids.size() == 0;
   endfunction
 
   function automatic bit model_empty();
@@ -49,8 +50,8 @@
     if (!model_empty()) fail("queues not empty after the drain");
     if (!reads_idle) repeat (4) begin
       @(posedge sys_clk);
-      $display("take %0d pop %b a beat %0d op_left %0d op_write %0d lane empty %b",
-        dut.merge_take, dut.chip_rd_pop, dut.u_sdram_a.beat, dut.u_sdram_a.op_left, dut.u_sdram_a.op_write, dut.u_sdram_a.lane_cmd_empty);
+      $display("take %0d push %b a beat %0d op_left %0d op_write %0d lane empty %b",
+        dut.merge_take, dut.chip_rd_push, dut.u_sdram_a.beat, dut.u_sdram_a.op_left, dut.u_sdram_a.op_write, dut.u_sdram_a.lane_cmd_empty);
       $display("debug: merge busy %0d chip %0d left %0d fifo valid %b order empty %0d | a state %0d act %0d left %0d credit %0d cmd empty %0d | b state %0d act %0d left %0d credit %0d cmd empty %0d | engine %0d",
         dut.merge_busy, dut.merge_chip, dut.merge_left, dut.chip_fifo_valid, dut.order_empty,
         dut.u_sdram_a.state, dut.u_sdram_a.read_active, dut.u_sdram_a.read_left, dut.u_sdram_a.read_credit, dut.u_sdram_a.read_cmd_empty,
