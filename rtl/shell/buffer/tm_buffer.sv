@@ -416,18 +416,29 @@ module tm_buffer
   logic idle, clear_wanted, take_clear, take_release, take_discard;
 
   // The release to serve next is chosen a cycle ahead from the held registers that this cycle
-  // leaves, so the engine's own choice and the free list update wait on no priority logic. A
+  // leaves, so the engine's own choice and the free list update wait on no priority logic. Both
+  // outcomes of this cycle's choice are prepared from flops, and the choice only selects one. A
   // release that arrives now is chosen from the cycle after next.
-  logic [2:0] release_avail;
+  logic [2:0]  kept_avail, used_avail, kept_choice, used_choice;
+  logic [13:0] kept_freed, used_freed;
 
-  assign release_avail = release_held & ~release_used;
+  always_comb begin
+    kept_avail  = release_held;
+    used_avail  = release_held & ~release_choice;
+    kept_choice = kept_avail & ~(kept_avail << 1) & ~(kept_avail << 2);
+    used_choice = used_avail & ~(used_avail << 1) & ~(used_avail << 2);
+    kept_freed  = kept_avail[0] ? release_held_desc[0] :
+                  kept_avail[1] ? release_held_desc[1] : release_held_desc[2];
+    used_freed  = used_avail[0] ? release_held_desc[0] :
+                  used_avail[1] ? release_held_desc[1] : release_held_desc[2];
+  end
 
   always_ff @(posedge sys_clk) begin
-    if (sys_rst) release_any <= 1'b0;
-    else         release_any <= |release_avail;
-    release_choice <= release_avail & ~(release_avail << 1) & ~(release_avail << 2);
-    freed          <= release_avail[0] ? release_held_desc[0] :
-                      release_avail[1] ? release_held_desc[1] : release_held_desc[2];
+    if (sys_rst)           release_any <= 1'b0;
+    else if (take_release) release_any <= |used_avail;
+    else                   release_any <= |kept_avail;
+    release_choice <= take_release ? used_choice : kept_choice;
+    freed          <= take_release ? used_freed : kept_freed;
   end
   assign freed_chip  = freed[0];
   // Room flags are registered to keep the choice of the next step short. The read command flags
@@ -634,19 +645,16 @@ module tm_buffer
         if (take_discard) disp_fifo_pop = 1'b1;
       end
 
-      // The issue step reads the queue entry, and for a frame start the free list head
+      // The issue step reads the queue entry, and for a frame start the free list head. The drop
+      // event is formed whatever the choice, so only its push waits on it.
       E_ISSUE: begin
         next_rd_en   = 1'b1;
         next_rd_addr = alloc_head_q;
+        ev_word_d    = make_event(EV_DROP, port_end_flow[issue_port], port_end_len[issue_port],
+                                  14'(port_end_reason[issue_port]));
         case (pick_q)
           PICK_DISPATCH: disp_fifo_pop = 1'b1;
-          PICK_END: begin
-            if (!port_end_good[issue_port]) begin
-              ev_push_d = !ev_discard;
-              ev_word_d = make_event(EV_DROP, port_end_flow[issue_port], port_end_len[issue_port],
-                                     14'(port_end_reason[issue_port]));
-            end
-          end
+          PICK_END:      ev_push_d = !ev_discard && !port_end_good[issue_port];
           default: ;
         endcase
       end
@@ -735,6 +743,25 @@ module tm_buffer
     endcase
   end
 
+  // The idle flag takes the choice of the next operation only while idle, and otherwise follows
+  // the step alone, so its two halves are formed side by side.
+  logic pick_any, idle_after;
+
+  assign pick_any = !clear_wanted && !release_any && !discard_ok &&
+                    (((dispatch_ok || (|port_end_req) || walk_active) && ev_can) || (|port_start_req));
+
+  always_comb begin
+    case (state)
+      E_INIT:        idle_after = init_flow == 12'(SHELL_FLOWS - 1);
+      E_WAIT:        idle_after = resume == E_IDLE;
+      E_UNLINK:      idle_after = q_empty;
+      E_UNLINK_NEXT: idle_after = q_single;
+      E_WALK:        idle_after = q_empty;
+      E_ISSUE, E_START: idle_after = 1'b0;
+      default:       idle_after = 1'b1;
+    endcase
+  end
+
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
       state         <= E_INIT;
@@ -762,7 +789,7 @@ module tm_buffer
       grant_desc       <= '0;
     end else begin
       state <= state_next;
-      idle  <= state_next == E_IDLE;
+      idle  <= idle ? !pick_any : idle_after;
 
       case (state)
         E_INIT: begin

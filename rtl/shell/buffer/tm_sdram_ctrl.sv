@@ -49,6 +49,11 @@ module tm_sdram_ctrl
   output logic [3:0]        sdram_dqm,
   inout  wire  [31:0]       sdram_dq
 );
+  // Words left after a chunk, without a subtractor, since a chunk is 64 words or the rest
+  function automatic logic [8:0] left_after(input logic [8:0] words);
+    return (words[8:6] != '0) ? {words[8:6] - 3'd1, words[5:0]} : 9'd0;
+  endfunction
+
   // Assumed device timing in 8 ns cycles
   localparam int T_RCD = 3;
   localparam int T_RP  = 3;
@@ -205,7 +210,7 @@ module tm_sdram_ctrl
   write_cmd_t pick_cmd;
   logic       can_activate;
   logic       can_refresh;
-  logic [8:0] next_read_words;
+  logic [8:0] next_read_left;
   logic [8:0] next_read_col;
   logic [6:0] next_chunk;
   logic       read_possible;
@@ -217,7 +222,9 @@ module tm_sdram_ctrl
   write_cmd_t [1:0] lane_head_q;
   logic [1:0]       lane_bare_q;
   logic             read_ready_q;
-  read_cmd_t        read_head_q;
+  logic [13:0]      head_desc;
+  logic [6:0]       head_chunk;
+  logic [8:0]       head_left;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,7 +236,9 @@ module tm_sdram_ctrl
     end
     lane_head_q <= lane_cmd;
     lane_bare_q <= {lane_cmd[1].count == '0, lane_cmd[0].count == '0};
-    read_head_q <= read_head;
+    head_desc   <= read_head.desc;
+    head_chunk  <= (read_head.words >= 9'(CHUNK_WORDS)) ? 7'(CHUNK_WORDS) : read_head.words[6:0];
+    head_left   <= left_after(read_head.words);
   end
 
   logic pick_bare;
@@ -310,20 +319,20 @@ module tm_sdram_ctrl
     end
   end
 
-  assign next_read_words = read_active ? read_left : read_head_q.words;
-  assign next_read_col   = read_active ? read_col : 9'd0;
-  assign next_chunk      = (next_read_words >= 9'(CHUNK_WORDS)) ? 7'(CHUNK_WORDS) : next_read_words[6:0];
+  // The chunk of a new read is taken from flops registered with the read queue head
+  logic [13:0] next_read_desc;
+  logic [8:0]  left_after_chunk;
+  logic [6:0]  following_chunk;
 
-  // Words left after a chunk, without a subtractor, since a chunk is 64 words or the rest
-  function automatic logic [8:0] left_after(input logic [8:0] words);
-    return (words[8:6] != '0) ? {words[8:6] - 3'd1, words[5:0]} : 9'd0;
-  endfunction
+  assign next_read_desc  = read_active ? read_desc : head_desc;
+  assign next_read_col   = read_active ? read_col : 9'd0;
+  assign next_chunk      = read_active ? following_chunk : head_chunk;
+  assign next_read_left  = read_active ? left_after(read_left) : head_left;
+
   assign read_possible   = (read_active || read_ready_q) && read_room_q;
 
   // Beats and continuation
   logic continue_write, continue_read;
-  logic [8:0] left_after_chunk;
-  logic [6:0] following_chunk;
   write_cmd_t same_lane_cmd;
 
   // A write command is queued no earlier than its last data word and takes at least three
@@ -471,7 +480,30 @@ module tm_sdram_ctrl
           end
         end
 
+        // The operands and the row of the next access are loaded in every idle cycle, so only
+        // the command waits on the decision. Nothing uses them before an ACTIVE.
         S_IDLE: begin
+          if (writes_waiting) begin
+            ba_q       <= pick_cmd.desc[2:1];
+            addr_q     <= {1'b0, pick_cmd.desc[13:3]};
+            op_write   <= 1'b1;
+            op_lane    <= pick_lane;
+            op_desc    <= pick_cmd.desc;
+            op_col     <= pick_cmd.col;
+            op_left    <= pick_cmd.count;
+            op_last    <= pick_cmd.count == 7'd1;
+            op_release <= pick_cmd.release_slot;
+          end else begin
+            ba_q       <= next_read_desc[2:1];
+            addr_q     <= {1'b0, next_read_desc[13:3]};
+            op_write   <= 1'b0;
+            op_desc    <= next_read_desc;
+            op_col     <= next_read_col;
+            op_left    <= next_chunk;
+            op_last    <= next_chunk == 7'd1;
+            op_release <= 1'b0;
+          end
+
           if (refresh_due) begin
             if (can_refresh) begin
               cmd_q         <= CMD_REFRESH;
@@ -488,43 +520,27 @@ module tm_sdram_ctrl
               end
             end else if (can_activate && !(pick_cmd.release_slot && !release_credit)) begin
               cmd_q        <= CMD_ACTIVE;
-              ba_q         <= pick_cmd.desc[2:1];
-              addr_q       <= {1'b0, pick_cmd.desc[13:3]};
               since_active <= '0;
-              op_write     <= 1'b1;
-              op_lane      <= pick_lane;
-              op_desc      <= pick_cmd.desc;
-              op_col       <= pick_cmd.col;
-              op_left      <= pick_cmd.count;
-              op_last      <= pick_cmd.count == 7'd1;
-              op_release   <= pick_cmd.release_slot;
               lane_turn    <= !pick_lane;
               state        <= S_BURST;
             end
           end else if (read_possible && can_activate) begin
             cmd_q        <= CMD_ACTIVE;
-            ba_q         <= (read_active ? read_desc[2:1] : read_head_q.desc[2:1]);
-            addr_q       <= {1'b0, (read_active ? read_desc[13:3] : read_head_q.desc[13:3])};
             since_active <= '0;
-            op_write     <= 1'b0;
-            op_desc      <= read_active ? read_desc : read_head_q.desc;
-            op_col       <= next_read_col;
-            op_left      <= next_chunk;
-            op_last      <= next_chunk == 7'd1;
-            op_release   <= 1'b0;
             read_active  <= 1'b1;
-            read_desc    <= read_active ? read_desc : read_head_q.desc;
+            read_desc    <= next_read_desc;
             read_col     <= next_read_col + 9'(next_chunk);
-            read_left    <= left_after(next_read_words);
+            read_left    <= next_read_left;
             state        <= S_BURST;
           end
         end
 
         S_BURST: begin
+          ba_q   <= op_desc[2:1];
+          addr_q <= {3'b000, op_col};
+
           if (beat) begin
             cmd_q   <= op_write ? CMD_WRITE : CMD_READ;
-            ba_q    <= op_desc[2:1];
-            addr_q  <= {3'b000, op_col};
             op_col  <= op_col + 1'b1;
             op_left <= op_left - 1'b1;
             op_last <= op_left == 7'd2;
@@ -558,10 +574,11 @@ module tm_sdram_ctrl
         end
 
         S_CLOSE: begin
+          ba_q   <= op_desc[2:1];
+          addr_q <= 12'h000;
+
           if (since_active >= 4'(T_RAS - 1) && since_write >= 4'(T_WR - 1)) begin
             cmd_q           <= CMD_PRECHARGE;
-            ba_q            <= op_desc[2:1];
-            addr_q          <= 12'h000;
             since_precharge <= '0;
             state           <= S_IDLE;
           end

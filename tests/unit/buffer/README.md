@@ -27,8 +27,11 @@ cycles where the chip uses seven.
 
 Every read packet is checked word by word against the frame it names (the frame id sits in its
 first four bytes), together with its tag, channel order, arrival stamp, slot header and zero
-padding. Events are checked in the order the ports handed over their END beats, replies against
-a model of every queue, and after every drain all 16,384 descriptors must be free.
+padding. Events are checked in the order in which the buffer ports took the END beats, replies
+against a model of every queue, and after every drain all 16,384 descriptors must be free. The
+beats wait in the ingress slice and the port's queue after the handshake, so each driver keeps
+the frames it has handed over and takes the END order and the arrival stamp from the engine's
+done strobes for its port.
 
 In the directed scenarios every frame has a fixed length and is sent without gaps, right after
 the END beat of the frame before it on its port. Its event must be exactly the one expected, an
@@ -61,3 +64,14 @@ arrival event reaches the core within 2 us of its END beat.
 | pool | pool | one packet released before the last four frames, so a fifth is admitted |
 | latency | rate64 | event intake held for 3 us |
 | rate | rate64 | line rate and dispatch rate lowered |
+
+## Out of context
+
+`ooc.sh [seed ...]` synthesizes `tm_buffer` alone, runs `interface_check.py` on the netlist and
+then places and routes it for each seed at 165 MHz. The check follows every `sys_clk` path
+from a register or memory of one unit (the two ingress slices, the two SDRAM controllers and
+the manager with its ports) to one of another unit, and to and from the module's ports. It
+fails when such a path has more than one LUT level, when a LUT on it also feeds another unit,
+or when a register serves two units, and prints the deepest path of every pair of units. A
+carry chain counts as one level. It reported 1,038 violations on the netlist of 5dc63a2 and
+three with the read command ready of the controllers made combinational again.
