@@ -228,6 +228,102 @@ and with no setup or hold time in the model the capture holds for ``d`` from 2.2
 corrupted every packet of the smoke scenario (see *Smoke test on the synthesized
 netlist, first runs*).
 
+Shell unit interfaces
+---------------------
+
+The shell's units sit at their pins, on different sides of the die, so no ``sys_clk`` path
+between two of them may carry more than one LUT level, and that level must sit at the
+receiver. Every such interface therefore leaves a flop and lands in a flop. Where the
+receiver can refuse a word, the sender sends only on a registered room flag of the receiver,
+which it registers again, and every word it sends is taken. The receiving queue must then
+hold every word that can land after the level behind the flag was sampled. We count the
+cycles from that sample to the landing of a word sent on the flag, one word per cycle at
+most, and that count is the room the flag must promise. ``tests/unit/buffer/interface_check.py``
+checks the logic depth on the synthesized buffer (see *Buffer manager, out-of-context
+timing*).
+
+.. list-table:: Interfaces of the buffer manager and their queues
+   :header-rows: 1
+   :widths: 26 22 12 12 28
+
+   * - Interface
+     - Queue at the receiver
+     - Room flag
+     - Depth
+     - Landings after the sample
+   * - ingress port to ingress slice (valid/ready)
+     - slice queue
+     - 3 entries
+     - 16
+     - ready flag, beat taken, input register, queue
+   * - ingress slice to buffer port (push)
+     - port beat queue
+     - 5 entries
+     - 16
+     - flag, slice copy, push flop, input register, queue
+   * - buffer port to write lanes (push)
+     - lane data FIFO, lane command FIFO
+     - 6 entries
+     - 512, 16
+     - flag, port copy, port room flag, lane register, input register, FIFO
+   * - controller read data to merger (push)
+     - merger FIFO per chip
+     - 5 entries
+     - 16
+     - as for the port beat queue
+   * - engine read commands to controller
+     - read command FIFO
+     - 2 entries
+     - 16
+     - see below
+   * - controller releases to engine
+     - one held register per source
+     - credit of 1
+     - 1
+     - see below
+
+Ingress port to slice. The slice registers its ready from the queue level after edge ``n``,
+so ready shows that level from ``n + 1``. A beat taken in that cycle is in the input
+register at ``n + 2`` and in the queue at ``n + 3``. Three beats can land after the sample,
+so ready promises three free entries.
+
+Slice to buffer port. The port's flag shows the level after edge ``n`` from ``n + 1``, the
+slice's copy from ``n + 2``, and a beat sent on it leaves the push flop at ``n + 3``, enters
+the port's input register at ``n + 4`` and its queue at ``n + 5``. That is five landings, so
+the flag promises five of the 16 entries. The read data link from each controller to the
+merger is built the same way. The 11 entries left above the flag cover the five-cycle round
+trip, so a link runs at one word per cycle.
+
+Buffer port to write lanes. A controller flags its lane data FIFO space and its command FIFO
+room after edge ``n`` from ``n + 1``. The port registers the flag at ``n + 2`` and decides
+from it, registered again, whether a frame word can be taken at ``n + 3``. The word leaves the
+port's lane register at ``n + 4``, enters the controller's input register at ``n + 5`` and
+its FIFO at ``n + 6``. Each flag therefore promises six entries. The port asks for room in
+both FIFOs of the chip for every frame word, so the 64-word chunk count stays out of the
+decision. The end-of-frame steps act on the port's copy directly and need five.
+
+Read commands. The controller registers its ready from the FIFO level after edge ``n`` and
+the engine registers it twice, so a dispatch chosen in the cycle after ``n + 3`` sees that
+level. Its read command leaves the unlink step at least five cycles later and lands two
+cycles after that. Dispatches are at least six cycles apart, so besides the new command only
+the previous dispatch's command can land after the sample. The read command FIFOs and the
+order queue keep two entries spare.
+
+Releases. Each controller hands a dropped slot back through a register of its own in the
+engine. It pushes one release and waits for a return pulse, a flop set in the cycle after
+the engine has used that register, before it pushes the next. A write that ends in a release
+starts only with the credit in hand, so its last beat never waits. Releases are rare, one
+per dropped frame, so the round trip of about four cycles costs no rate.
+
+The read stream toward the framers leaves the merger's output registers and passes the
+boundary registers of ``tm_shell``, so it is flop to flop without a queue. Its space is the
+core's own pick rule (see Boundary signals in *Specification*).
+
+The six link queues (two slice queues, two port beat queues and two merger FIFOs) take 52
+distributed RAM cells.
+The queue table is now built of eleven 4,096 x 4 block RAMs instead of ten 2,048 x 9 ones with
+a depth multiplexer, so the shell takes one block RAM more (42 in the buffer manager).
+
 Buffer depth
 ------------
 
@@ -295,6 +391,15 @@ The worst case leaves about 1.5 us, room for about 130 events ahead of the arriv
 event FIFO at one per ``sched_clk`` cycle. The arrival events of the buffer manager alone
 reach the core boundary at most 0.22 us after their ``END`` beat at full line rate with
 full read load (``rate64`` of the buffer unit test at commit 3dc24ad).
+
+The push links of the shell add five ``sys_clk`` cycles (40 ns) between the ingress port and
+the buffer port's frame logic: the slice's input register and queue, its push flop, and the
+port's input register, queue and head register, against the single register slice before.
+At commit a509125 the buffer unit test's ``rate64`` measures arrival events at most 0.268 us
+after their ``END`` beat, and in the CI set on variant A the worst arrival took 505 ns from the
+last byte to the trace record (``stale_dispatch``). That is 87 ns more than the figure above,
+part of it from the scenario rather than the path, and leaves 1.5 us of the limit. The CI set
+was not run at the parent commit for a direct comparison.
 
 Out of sequence
 ---------------

@@ -117,9 +117,16 @@ Unit tests
        random traffic, resets of each side, admission at the queue limit and the reserve
        frame by frame (``limits``, ``reserve``, ``pool``), rate runs at 64 and 1,518 bytes,
        fifteen planted faults.
-     - run at 0fe77ac, pass, every fault caught. 1.999 Gb/s on the wire and 1.999 Gb/s of
+     - run at a509125, pass, every fault caught. 1.999 Gb/s on the wire and 1.999 Gb/s of
        reads at ``L`` = 60, 2.023 and 2.004 Gb/s at ``L`` = 1,518, arrival events at most
-       0.22 us after their ``END`` beat.
+       0.268 us after their ``END`` beat (0.22 us at 0fe77ac, before the push links).
+   * - ``tests/unit/buffer/interface_check.py``, run by ``tests/unit/buffer/ooc.sh``
+     - LUT levels on every ``sys_clk`` path between the units of the synthesized buffer
+       manager (ingress slices, SDRAM controllers, the manager with its ports), at most one,
+       at the receiver, and no register shared by two units.
+     - run at a509125, no violation. 1,038 violations on the netlist of 5dc63a2 and three
+       with the controllers' read command ready made combinational again. Not in CI, since
+       it runs with the out-of-context build.
    * - ``tests/unit/egress/run.sh``
      - Link multiplexer with a link decoder, pacer, window, credit resynchronization,
        restart count, credit-clock loss, credit receiver and serializer, in both variants,

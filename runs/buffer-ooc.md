@@ -108,3 +108,86 @@ table's depth multiplexer after its block RAMs, and the free list head update af
 Out of context they take 6.2 to 6.5 ns against the 8 ns of the device clock. The full chip after
 the last step was not routed before this record. Hold was not checked out of context, and only
 seeds 1 to 3 were run.
+
+## Third round: flop-to-flop unit interfaces
+
+Four place-and-route rounds of the full chip moved the worst `sys_clk` path from one pair of
+shell units to another, each with 5 to 7.5 ns of routing. The last ones ran from the buffer
+port's acceptance (`pending`, chunk end, lane room) through its ready into the ingress slice,
+from a controller's state through a LUT shared with a far consumer into its output enable
+flop, and from the queue entry's count compare into the engine's idle flag. Out of context the
+same structure showed up as the engine's `ready` reaching the port's chunk registers (seed 2 at
+5dc63a2):
+
+```
+Info: clk-to-q  0.40  0.40 Source state_TRELLIS_FF_Q.Q
+Info:  routing  1.03  3.22 Net ready (68,51) -> (78,52)
+Info:    setup  0.00  6.95 Source g_port[0].u_port.chunk_start_TRELLIS_FF_Q_7.CE
+Info: 1.65 ns logic, 5.29 ns routing
+```
+
+So we stopped cutting single paths and made every interface between units flop to flop, with
+at most one LUT at the receiver. The ingress slices moved into the buffer manager and send
+beats on a push link into a queue at each buffer port, on that queue's registered room flag.
+The port decides acceptance from its head register, with the beat kind and the END length
+checks decoded on the way in, and from a room flag set a cycle ahead. Its lane writes leave
+from flops. Each controller keeps its read data FIFO by its pins and pushes the words into a
+small FIFO at the merger, controllers push releases on a credit of one, and every flag that
+crosses is registered at its receiver. The queue sizes are derived in Shell unit interfaces
+in *Budgets*. Inside the units, the queue entries carry empty and multiple flags, the queue
+table is built of 4,096 x 4 slices so its output needs no depth multiplexer, and the write data
+path of each controller has beat copies of its own.
+
+Synthesis had merged registers across units. The lane input registers of the two controllers
+take the same port words and were one register feeding both sides of the die, and the 32
+output enable flops of each controller, meant to keep the fanout to the pads low, were one
+flop. Their processes now carry a `keep` attribute (on each bit for the enables), which holds
+them apart; a `keep` on the variable alone did not.
+
+`tests/unit/buffer/interface_check.py` now runs in `ooc.sh`. It counts LUT levels on every
+`sys_clk` path between the units of the synthesized buffer (ingress slices, controllers, the
+manager with its ports, and the module's ports) and fails on more than one level, on a LUT
+that also feeds another unit, and on a register that serves two units. On the netlist of
+5dc63a2 it reports 1,038 violations, with the controllers' read command ready made
+combinational again it reports three, and on the final netlist none.
+
+| Step | seed 1 | seed 2 | seed 3 | LUT4 | FF |
+|---|---|---|---|---|---|
+| 5dc63a2 | 159.39 | 143.95 | 151.42 | 4,640 | 2,526 |
+| push links, port acceptance from flops, registered lane writes, read FIFO at the pins | 149.77 | 138.08 | 139.31 | 5,105 | 3,111 |
+| head registers, queue entry flags, sliced queue table, registered grant and allocation | 128.88 | 157.48 | 164.88 | 5,030 | 3,270 |
+| release credit, last beat flag, decoded port head, registered limit | 157.58 | 160.31 | 158.63 | 5,016 | 3,289 |
+| kept registers per unit, registered room and busy flags, drops answered from the issue step (03966dd) | 165.10 | 164.64 | 151.19 | 4,967 | 3,480 |
+| both release outcomes prepared, operands loaded in every idle cycle | 161.50 | 158.33 | 157.38 | 4,964 | 3,480 |
+| chunk of a new read from flops | 161.73 | 159.80 | 149.30 | 4,980 | 3,502 |
+| idle flag from the choice only while idle, drop word formed in every issue step (a509125) | **161.60** | **165.13** | 172.00 | 4,976 | 3,502 |
+
+Figures are `sys_clk` in MHz from `tests/unit/buffer/ooc.sh 1 2 3`; the first four steps and the
+sixth were not committed on their own. DP16KD went from 41 to 42 for the sliced queue table, and
+distributed RAM from 91 to 143 cells for the four push link queues. `sched_clk` stayed between
+167 and 194 MHz. The steps interact with the placer strongly, so one seed can lose 10 MHz while
+the others gain, and only the spread over three seeds means much.
+
+At a509125 no path crosses a unit interface with more than one LUT level, and every worst path
+lies inside one SDRAM controller, in its idle decision: the registered lane heads choose a lane,
+the activate permission and the release credit gate it, and the result pops the lane command
+FIFO or sets the credit. Seed 1:
+
+```
+Info: clk-to-q  0.40  0.40 Source u_sdram_a.lane_ready_q_TRELLIS_FF_Q_1.Q
+Info:    setup  0.00  6.19 Source u_sdram_a.g_lane[0].cmd_push_..._TRELLIS_FF_DI.DI
+Info: 1.65 ns logic, 4.53 ns routing
+```
+
+That is seven LUT levels within about six tiles. Seed 2 ends the same way on `release_credit`
+(6.06 ns) and seed 3 on a write data pop copy (5.81 ns).
+
+## Open
+
+The target of 167 MHz out of context is met on seed 3 only (172.00 MHz); seeds 1 and 2 reach
+161.60 and 165.13 MHz. The next step is the controller's idle decision, for example a lane pick
+registered a cycle ahead with its pop applied a cycle late, which needs the head masking of the
+lane queues extended by a cycle. The full chip was not placed and routed with this round, so
+whether the flop-to-flop interfaces close `sys_clk` at 125 MHz in the routed images is not known.
+Hold was not checked out of context, and the interface check covers the buffer manager alone,
+not the ingress port's side of its link or the boundary registers in `tm_shell`.
