@@ -299,6 +299,8 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        the RTL of c7ac0ac, 19 of 19 at db6037e.
        At 30cc6ba, 22 of 22 pass, and the traces of ``smoke``, ``mixed_bonded``,
        ``narrow_wide`` and ``reset_sched`` are byte for byte those of 9badac9.
+       At a509125, with the push links in the shell, 22 of 22 pass, worst arrival to
+       eligible 505 ns (``stale_dispatch``).
    * - CI set on variant B (``python3 tb/run_tests.py --variant B``)
      - The same 22 scenarios built with ``TM_VARIANT_B``, outside CI. No scenario sets a
        class or a profile.
@@ -312,6 +314,7 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        open item under Tag engine in *Scheduler*). ``latency_load``, ``link_loss`` and
        ``modulator_restart`` fail (time limit, 0 Mb/s on channel 0 after its last link
        loss, 7 frames of flow 1 never leave), and their cause has not been found.
+       At a509125 the same eight fail and the other 14 pass.
    * - ``stale_dispatch``, ``restart_in_window``, in the CI set
      - ``sys_clk`` resets while every group picks, and a modulator restart while a
        channel's count lies within one window of 0, the two counterexamples of the

@@ -87,7 +87,8 @@ module tm_sdram_ctrl
   // Write lanes. Words and commands from the ports pass one register before their queues, and
   // each ready is a registered room flag that the port registers and decides on a cycle later
   // still. A port offers a word only on its own copy of the flag, so every offer is taken. The
-  // flag promises room for six entries (see Write lanes in Budgets).
+  // flag promises room for six entries, one for each cycle from the level it shows to the
+  // landing of a word sent on it.
   logic [1:0][31:0]  lane_data;
   logic [1:0]        lane_data_pop;
   logic [1:0]        lane_cmd_empty;

@@ -182,6 +182,17 @@ Info: 1.65 ns logic, 4.53 ns routing
 That is seven LUT levels within about six tiles. Seed 2 ends the same way on `release_credit`
 (6.06 ns) and seed 3 on a write data pop copy (5.81 ns).
 
+The ingress port alone (`tests/unit/ingress/ooc.sh 165 1`, unchanged RTL) reaches 173.70 MHz on
+`sys_clk` and 198.26 MHz on `rx_clk`. Its side of the link is a flop pair whose ready only
+enables the output register, and its worst `sys_clk` path stays inside the port, from the
+receive FIFO's block RAM into the entry stage (5.76 ns, 4.26 ns of it clock to output).
+
+At a509125 the buffer, ingress and egress unit tests pass with every planted fault caught, the
+CI set passes 22 of 22 on variant A and 14 of 22 on variant B (the eight known failures), the
+planted faults of `make mutation` are all caught, `make lint` passes, `make identity` finds the
+shell netlist (13,103 cells) unchanged in A, B and the golden image, and `make cdc-a` leaves the
+crossing list as it was.
+
 ## Open
 
 The target of 167 MHz out of context is met on seed 3 only (172.00 MHz); seeds 1 and 2 reach
