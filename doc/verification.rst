@@ -141,9 +141,16 @@ Unit tests
        random traffic, resets of each side, admission at the queue limit and the reserve
        frame by frame (``limits``, ``reserve``, ``pool``), rate runs at 64 and 1,518 bytes,
        fifteen planted faults.
-     - run at 0fe77ac, pass, every fault caught. 1.999 Gb/s on the wire and 1.999 Gb/s of
+     - run at a509125, pass, every fault caught. 1.999 Gb/s on the wire and 1.999 Gb/s of
        reads at ``L`` = 60, 2.023 and 2.004 Gb/s at ``L`` = 1,518, arrival events at most
-       0.22 us after their ``END`` beat.
+       0.268 us after their ``END`` beat (0.22 us at 0fe77ac, before the push links).
+   * - ``tests/unit/buffer/interface_check.py``, run by ``tests/unit/buffer/ooc.sh``
+     - LUT levels on every ``sys_clk`` path between the units of the synthesized buffer
+       manager (ingress slices, SDRAM controllers, the manager with its ports), at most one,
+       at the receiver, and no register shared by two units.
+     - run at a509125, no violation. 1,038 violations on the netlist of 5dc63a2 and three
+       with the controllers' read command ready made combinational again. Not in CI, since
+       it runs with the out-of-context build.
    * - ``tests/unit/egress/run.sh``
      - Link multiplexer with a link decoder, pacer, window, credit resynchronization,
        restart count, credit-clock loss, credit receiver and serializer, in both variants,
@@ -317,7 +324,8 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        the RTL of c7ac0ac, 19 of 19 at db6037e.
        At 30cc6ba, 22 of 22 pass, and the traces of ``smoke``, ``mixed_bonded``,
        ``narrow_wide`` and ``reset_sched`` are byte for byte those of 9badac9.
-       At 0d22ed9, beside the variant B set in CI, 22 of 22 pass.
+       At 0d22ed9, beside the variant B set in CI, 22 of 22 pass. At a509125, with the push
+       links in the shell, 22 of 22 pass, worst arrival to eligible 505 ns (``stale_dispatch``).
    * - CI set on variant B (``make sim-b``, in CI beside ``make sim``)
      - The same 22 scenarios built with ``TM_VARIANT_B``. No scenario sets a class or a
        profile. See *Scenarios on both variants* below.
