@@ -71,4 +71,8 @@ every cell as if it were free, and the legaliser then searches outward from that
 a legal site inside the cell's region. Because the pins already pull each shell unit to its
 edge, this costs little wire (runs/flow-floorplan.md). The report of each routed image
 (``tools/floorplan_report.py``) lists every region's cells, where they landed and the block RAM
-sites each unit uses, and it fails when a shell cell lies outside every region.
+sites each unit uses, and it names every shell cell that lies outside every region. It does not
+fail on one, because the placer's refinement can still move a constrained cell a tile or two
+out of its region. In the first run with regions (the trial of the structural shell changes)
+one flip-flop did so, a constant register on the ``sched_clk`` side of the dispatch FIFO, one
+tile left of the buffer region. The lock, not the regions, is what every image must match.

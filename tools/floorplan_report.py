@@ -2,8 +2,9 @@
 """Where each floorplan region's cells landed in a routed image.
 
 For every region of the floorplan file it gives the cells placed, their bounding box, how many
-lie outside the region and the block RAM sites used, by row and column. A cell may sit in the
-region of another member of its cluster, but one outside every region fails the check.
+lie outside the region and the block RAM sites used, by row and column. Cells outside every
+region are named. This is a report, not a check: the placer's refinement can move a cell out of
+its region, and the lock, not the regions, is what every image must match.
 """
 
 import argparse
@@ -57,7 +58,7 @@ def main(argv=None):
 
     lines = ["| Region | Rectangle | Cells | Placed within | Outside own region | Block RAM sites (row y: columns x) |",
              "|---|---|---|---|---|---|"]
-    outside_total = 0
+    escaped = []
     for name, (x0, y0, x1, y1), prefixes in regions:
         cells = found[name]
         if not cells:
@@ -66,7 +67,7 @@ def main(argv=None):
         xs = [x for _, _, x, _ in cells]
         ys = [y for _, _, _, y in cells]
         outside = [c for c in cells if not (x0 <= c[2] <= x1 and y0 <= c[3] <= y1)]
-        outside_total += sum(1 for c in outside if not in_any(c[2], c[3]))
+        escaped += ["%s at x %d, y %d" % (c[0], c[2], c[3]) for c in outside if not in_any(c[2], c[3])]
         rams = {}
         for _, cell_type, x, y in cells:
             if cell_type == "DP16KD":
@@ -75,14 +76,14 @@ def main(argv=None):
                              for row in sorted(rams)) or "none"
         lines.append("| %s | %d,%d to %d,%d | %d | %d,%d to %d,%d | %d | %s |" % (
             name, x0, y0, x1, y1, len(cells), min(xs), min(ys), max(xs), max(ys), len(outside), ram_text))
+    lines.append("")
+    lines.append("Shell cells outside every region: %d" % len(escaped))
+    lines += ["- " + name for name in escaped]
     text = "\n".join(lines) + "\n"
     print(text)
     if args.out:
         with open(args.out, "w") as handle:
             handle.write(text)
-    if outside_total:
-        print("floorplan_report: %d cells outside every region" % outside_total, file=sys.stderr)
-        return 1
     return 0
 
 

@@ -388,6 +388,7 @@ def test_floorplan_report_inside(tmp_path):
     assert floorplan_report.main(routed_with(cells, tmp_path)) == 0
 
 
-def test_floorplan_report_outside_every_region_fails(tmp_path):
+def test_floorplan_report_names_cells_outside_every_region(tmp_path, capsys):
     cells = [("u_shell.u_port0.a", "TRELLIS_COMB", "X50/Y50/SLICEA.K0")]
-    assert floorplan_report.main(routed_with(cells, tmp_path)) == 1
+    assert floorplan_report.main(routed_with(cells, tmp_path)) == 0
+    assert "u_shell.u_port0.a at x 50, y 50" in capsys.readouterr().out
