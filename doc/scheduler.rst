@@ -588,10 +588,10 @@ Check of flow ``f`` with head length ``L`` at time ``t``
 Pick of a shaped flow with length ``L`` at time ``t`` (fair or low-latency)
    For each bucket, ``X = max(X, t - tau) + L x I``.
 
-Release ``EV_RELEASE`` (``f``)
+Release ``EV_RELEASE`` (``f``, with ``s = set(f)``)
    An operation that the shaper issues for a flow it holds, at or after its later ``E``.
-   The flow is checked again. It goes to its tree or order, or is held again if its time
-   has not come.
+   If ``T[f] - C[s] < 0`` (signed), ``T[f]`` takes ``C[s]``. The flow is checked again. It
+   goes to its tree or order, or is held again if its time has not come.
 
 A flow is picked only after it was covered, and tokens only grow while it waits, so at
 every pick ``E <= t`` holds for both buckets and ``X`` never runs ahead of ``t``. The number
@@ -600,19 +600,32 @@ each bucket. For example, a profile with ``Is`` 1,152 and ``taus`` 6,994,944 (10
 maximum-size packets) and ``Ip`` 209 and ``taup`` 317,262 (55 Mb/s, one packet) lets a
 greedy flow send one packet at 55 Mb/s after a pause, then settle to 10 Mb/s.
 
-Because the tag is kept, a shaped flow that is released rejoins its tree where the fair
-queuer left it. A release is not an activation, because the flow stayed counted in
-``busy`` while it was held, so it lifts no set and moves no clock, and the tree takes the
-flow with the tag it had. While it is held, its set's clock and the other flows move on,
-and a release that finds the flow's tag behind them makes it win the next picks of its
-channel until it catches up. Note that ``D`` does not bound this. ``D`` keeps a set clock
-near ``V`` but not a tag near its set clock, so a flow shaped well below its share falls
-further behind its set clock with every release, and its tag can fall more than half the
-tag range behind, where the signed comparison turns round. For example, beside a flow with
+A release is not an activation, because the flow stayed counted in ``busy`` while it was
+held, so it lifts no set and moves no clock. While the flow is held, its set clock and the
+other flows of its set move on, and the release brings a tag that was left behind up to
+the set clock. The flow then competes from where its set stands, as a flow that activates
+after a long idle time does, and it takes no credit for the time it was held.
+
+We need the rule because ``D`` keeps a set clock near ``V`` but not a tag near its set
+clock. A flow shaped well below its share would otherwise fall further behind its set clock
+with every release, until its tag lay more than half the tag range behind, where the
+signed comparison turns round and the flow looks far ahead. For example, beside a flow with
 an ``iw`` of 1,000 on a 60 Mb/s channel the set clock moves by 7.5e9 units a second, and a
-flow shaped to 1 Mb/s crosses 2^31 within about 0.3 s. This is an open item. Starting a
-released flow at its set clock when its tag lies behind it, as the start tag window of an
-activation does, would remove it.
+flow shaped to 1 Mb/s would cross 2^31 within about 0.3 s. With the rule a held flow lags
+only by what its set clock moves during one hold. A held flow is released at least once per
+turn of the calendar, 728 us plus two slots, and the releases ahead of it take at most
+4,096 times three cycles (137 us), so every hold ends within 871 us. At the largest ``iw``
+of 65,535 a narrow set clock moves by at most 4.9e11 units a second (one 60 Mb/s channel)
+and the wide set clock by 2.0e12 (four channels), which is 4.3e8 and 1.7e9 in 871 us, both
+below 2^31. The unit testbench case ``wrap`` holds a flow while the other flow of its
+channel moves the set clock by about 1.5e9 per hold, and checks that the released flow
+takes the next pick in each of three rounds.
+
+In the RTL the test ``T[f] - C[s] < 0`` of a release is made in the data stage against the
+clock patched from a pick two ahead, like the start tag window, and the execute stage
+repeats it only against a clock forwarded from the pick just ahead. The flow's own tag is
+never forwarded for it, because no operation that can precede a release of a held flow
+changes that flow's tag.
 
 The calendar is a wheel of 256 slots of 256 cycles (2.84 us), which covers 728 us. A held
 flow is put in the first slot that starts at or after its later ``E``, and at least one

@@ -132,7 +132,8 @@ class Scheduler:
     In variant B a flow may be low-latency and may have a shaping profile.
     `unfair="low-last"` serves the fair queuer ahead of the low-latency
     order and `unfair="unshaped"` inserts a flow whatever its buckets hold,
-    so that the checks on both can be seen to fail.
+    so that the checks on both can be seen to fail. A flow that the shaper
+    releases with its tag behind its set clock starts at the set clock.
 
     `lag_rule="realign"`, the default and the rule of the RTL, acts when the
     competition changes. At every activation, and at every pick that takes a
@@ -275,6 +276,11 @@ class Scheduler:
         if signed(self.now - state.due) > 0:
             self.late = max(self.late, (self.now - state.due) & TAG_MASK)
         state.parked = False
+
+        # A tag left behind its set clock while the flow was held starts at the clock
+        clock = self.groups[self.group_of_flow(number)].set_clock[state.set_index]
+        if before(state.tag, clock):
+            state.tag = clock
         self.insert(number, state)
 
     def set_profile(self, profile, sustained, sustained_depth, peak, peak_depth):

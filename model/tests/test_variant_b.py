@@ -154,7 +154,7 @@ def test_peak_bucket_limits_the_burst_after_idle():
     assert max(gaps) <= 1518 * peak + UNITS_PER_US
 
 
-def test_parked_flow_keeps_its_tag():
+def test_parked_flow_keeps_its_tag_until_its_release():
     model = tags.Scheduler("B")
     model.set_profile(2, rate_units(1), tags.MAX_PACKET * rate_units(1), 0, 0)
     model.config(0, 1000, 0, 0, profile=2)
@@ -165,14 +165,38 @@ def test_parked_flow_keeps_its_tag():
     assert serve(model, 0, 0).flow == 0
     state = model.flows[0]
     assert state.parked and state.tag == 1000 * 1000
-    tag = state.tag
     later = state.due
     picks = [serve(model, 0, later - 10).flow for _ in range(3)]
     assert picks == [1, 1, 1]
+    assert state.tag == 1000 * 1000
     model.now = later
     model.unpark(0)
-    assert state.tag == tag and state.in_tree
+    assert state.tag == model.groups[0].set_clock[0] == 2 * 1000 * 1000 and state.in_tree
     assert serve(model, 0, later).flow == 0
+
+
+def test_held_flow_does_not_fall_half_the_tag_range_behind():
+    # Flow 1 moves the set clock by 1,518 x 65,535 units per pick, so 15 picks while flow 0
+    # is held leave it 1.5e9 behind. Kept over two holds, its tag would lie more than half
+    # the tag range behind and compare as ahead of flow 1.
+    model = tags.Scheduler("B")
+    model.set_profile(2, rate_units(1), tags.MAX_PACKET * rate_units(1), 0, 0)
+    model.config(0, 1000, 0, 0, profile=2)
+    model.config(1, 0xFFFF, 0, 0)
+    model.now = 0
+    backlog(model, 0, 4, tags.MAX_PACKET)
+    backlog(model, 1, 50, tags.MAX_PACKET)
+    state = model.flows[0]
+    clock = model.groups[0].set_clock
+    assert serve(model, 0, 0).flow == 0
+    for _ in range(3):
+        due = state.due
+        assert [serve(model, 0, due - 10).flow for _ in range(15)] == [1] * 15
+        assert tags.signed(clock[0] - state.tag) > 0
+        model.now = due
+        model.unpark(0)
+        assert state.tag == clock[0]
+        assert serve(model, 0, due).flow == 0
 
 
 def test_release_before_the_due_time_parks_again():

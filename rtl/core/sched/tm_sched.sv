@@ -588,6 +588,7 @@ module tm_sched
   logic [3:0]           ex_busy_up;
   logic [3:0]           ex_busy_down;
   logic                 ex_keep;
+  logic                 ex_behind;
   logic                 ex_last;
   logic [SETS_PER_GROUP-1:0] ex_clamp;
   logic [TAG_BITS-1:0]  dt_flow_clock;
@@ -630,6 +631,9 @@ module tm_sched
 
     // Start tag window of the stored tag, for the case that no pick just ahead moves the clock
     ex_keep           <= tag_within(dt_status.tag, dt_flow_clock, dt_status.increment);
+
+    // A released flow whose tag fell behind its set clock while it was held
+    ex_behind         <= tag_before(dt_status.tag, dt_flow_clock);
 
     // Lag clamp of a pick. Every set lies within D behind V before the pick, so only a pick
     // that moves V to its key can leave a set further behind, and the pick's own set can
@@ -679,6 +683,7 @@ module tm_sched
   logic [BUSY_BITS-1:0] flow_busy;
   logic                keep_stored;
   logic                keep_forward;
+  logic                behind;
   logic [TAG_BITS-1:0] start_tag;
   logic [TAG_BITS-1:0] finish_tag;
   logic [LEN_BITS+IW_BITS-1:0] product;
@@ -707,6 +712,7 @@ module tm_sched
     keep_stored  = ex_clock_forward ? tag_within(ex_state.status.tag, wb_pick_clock, ex_state.status.increment)
                                     : ex_keep;
     keep_forward = tag_within(wb_state.status.tag, flow_clock, wb_state.status.increment);
+    behind       = ex_clock_forward ? tag_before(ex_state.status.tag, wb_pick_clock) : ex_behind;
     start_tag    = keep_stored ? ex_state.status.tag : flow_clock;
     if (ex_forward) start_tag = keep_forward ? wb_state.status.tag : flow_clock;
     finish_tag = ex_pick.start + TAG_BITS'(status.increment);
@@ -764,7 +770,13 @@ module tm_sched
           remove = 1'b1;
         end
       end
-      OP_RELEASE: insert = VARIANT_B && status.nonempty && !status.pending;
+      // A release starts the flow at its set clock when its tag lies behind it. The operation
+      // just ahead never changes the tag of a held flow, so the tag needs no forwarded test.
+      OP_RELEASE: begin
+        insert      = VARIANT_B && status.nonempty && !status.pending;
+        write_queue = insert;
+        if (insert && behind) next_status.tag = flow_clock;
+      end
       default: ;
     endcase
 

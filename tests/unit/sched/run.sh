@@ -46,5 +46,16 @@ for variant in A B; do
     status=1
   fi
   (cd "$root" && python3 -m model check-ops "$log" --variant $variant) || status=1
+
+  # Shaped-flow tag wrap, variant B only
+  [ "$variant" = B ] || continue
+  log="$build/ops_B_wrap.log"
+  if "$build/obj_B/tb_sched" +wrap +ops="$log" > "$build/run_B_wrap.txt" 2>&1; then
+    grep "tb_sched:" "$build/run_B_wrap.txt"
+  else
+    echo "FAIL wrap case of variant B"; grep "ERROR" "$build/run_B_wrap.txt" | head -5
+    status=1
+  fi
+  (cd "$root" && python3 -m model check-ops "$log" --variant B) || status=1
 done
 exit $status

@@ -543,6 +543,63 @@ module tb_sched;
     watched_flow = -1;
   endtask
 
+  // Releases of one watched flow, as the trace shows them
+  int wrap_flow = -1;
+  int wrap_releases = 0;
+
+  always @(posedge clk) begin
+    if (trace_valid && trace_data.kind == OP_RELEASE && int'(trace_data.flow) == wrap_flow)
+      wrap_releases++;
+  end
+
+  // Directed, variant B: a shaped flow is held while the other flow of its channel moves the
+  // set clock by 15 picks of 1,518 x 65,535, about 1.5e9, per hold. At each release the held
+  // flow must start at the set clock and take the next pick. Kept over two holds, its tag
+  // would lie more than half the tag range behind and compare as ahead.
+  task automatic wrap_case();
+    int group, channel, held, heavy, flow, len, seen;
+    group   = 1;
+    channel = group * 4 + 2;
+    held    = member_flow(group, 50);
+    heavy   = member_flow(group, 51);
+    // 1,518 bytes at 42 units per byte is a hold of 3,985 cycles
+    write_profile(4, 42, MAX_PACKET * 42, 0, 0);
+    configure_class(held, 1000, 0, 2, 0, 4);
+    configure(heavy, 65535, 0, 2);
+    wait_cycles(30);
+    for (int i = 0; i < 4; i++) arrive(held, MAX_PACKET);
+    for (int i = 0; i < 50; i++) arrive(heavy, MAX_PACKET);
+    wait_cycles(40);
+    wrap_flow = held;
+
+    request_pick(channel);
+    wait_pick(channel, flow, len);
+    if (flow != held) fail("wrap case: the first pick did not take the shaped flow");
+    for (int round = 0; round < 3 && errors == 0; round++) begin
+      seen = wrap_releases;
+      for (int i = 0; i < 15; i++) begin
+        wait_cycles(20);
+        request_pick(channel);
+        wait_pick(channel, flow, len);
+        if (flow != heavy) fail($sformatf("wrap case: round %0d pick %0d took flow %0d", round, i, flow));
+      end
+      if (wrap_releases != seen) fail($sformatf("wrap case: round %0d released early", round));
+      for (int waited = 0; waited < 8000 && wrap_releases == seen; waited++) wait_cycles(1);
+      if (wrap_releases == seen) fail($sformatf("wrap case: round %0d never released", round));
+      request_pick(channel);
+      wait_pick(channel, flow, len);
+      if (flow != held)
+        fail($sformatf("wrap case: round %0d, flow %0d picked after the release instead of %0d", round, flow, held));
+    end
+    wrap_flow = -1;
+
+    while (queue_count[heavy] != 0 && errors == 0) begin
+      request_pick(channel);
+      wait_pick(channel, flow, len);
+    end
+    wait_quiet();
+  endtask
+
   // Flows used by the random phase, six per group across octets and subtrees
   int active [ACTIVE_FLOWS];
 
@@ -592,6 +649,16 @@ module tb_sched;
       forwarding_cases();
       $fclose(trace_file);
       $display("tb_sched: forwarding cases, %0d operations traced, %0d errors", ops_written, errors);
+      if (errors != 0) $fatal(1, "tb_sched failed");
+      $finish;
+    end
+
+    // Shaped-flow tag wrap alone, variant B
+    if ($test$plusargs("wrap")) begin
+      wrap_case();
+      $fclose(trace_file);
+      $display("tb_sched: wrap case, %0d operations traced, %0d releases, %0d errors", ops_written,
+               releases, errors);
       if (errors != 0) $fatal(1, "tb_sched failed");
       $finish;
     end
