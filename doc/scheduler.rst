@@ -225,8 +225,10 @@ octet, the octet is reduced to its winner in three compare stages, and that winn
 climbs one level per cycle through one RAM per level until it lands in the root register
 of its tree. The RAM of a level is shared by every tree of every group. One update can
 enter every cycle, and an update that reads its sibling in the cycle in which the update
-ahead of it writes that node gets the new value through a bypass. The roots of all trees
-are registers, so a pick reads the two roots it needs at once.
+ahead of it writes that node gets the new value through a bypass. The winner of the last
+level is registered once more before it is written to the root registers of every tree,
+so the compare of that level does not drive the wide fan-out to the roots. The roots of
+all trees are registers, so a pick reads the two roots it needs at once.
 
 Tag engine
 ----------
@@ -234,9 +236,19 @@ Tag engine
 The tag engine (``tm_sched``) is one in-order pipeline shared by every group. It issues one
 operation per cycle, a register access first, then a pick, then the next event. Pick
 requests are chosen round robin over the slots of each group and then over the groups. The
-choice is registered a cycle ahead and checked again when it issues, and a group just
-chosen sits out the next choice, so picks of different groups still issue in adjacent
-cycles.
+choice is registered a cycle ahead, and a group just chosen sits out the next choice, so
+picks of different groups still issue in adjacent cycles. When it issues, the choice is
+checked only against the operation that issued in the cycle before, because nothing else
+can have changed its request, its hold or its reply owed since the cycle in which it was
+chosen (the unit testbench checks all three at every pick).
+
+A pick request from the channel pipeline is registered on entry and ``pick_req_ready`` is
+a flop, so the route between the two units runs from flop to flop. A request therefore
+reaches the choice one cycle after it is taken. The ready is the registered form of the
+engine being idle with no clear at the head of its event buffer, so a request can still be
+taken in the cycle in which a clear reaches the head. A clear therefore also waits until no
+request is being taken or registered, and that request is answered with nothing found like
+any other.
 
 A pick spends four stages on its group's roots. It reads the narrow and the wide root with
 their offsets, forms the two effective keys, compares them, and takes the winner. From
@@ -269,9 +281,10 @@ The lag clamp flags of a pick are formed from ``V``, the key and the effective c
 are current because nothing of the group is in flight. Since no set lies more than ``D``
 behind ``V`` before the pick, only a pick that moves ``V`` to its key can push another set
 past ``D``, and its own set clamps only when its key is more than ``D`` behind ``V``. The
-start tag window ``0 <= T - C <= inc`` of the stored tag is tested against the clock patched
-from a pick two ahead. The execute stage tests the window only for a tag or a clock
-forwarded from the operation just ahead. The test takes ``T - C`` and ``C + inc - T``, both
+start tag window ``0 <= T - C <= inc`` of the stored tag is tested against the stored clock
+of the flow's set, which the read stage selects from the group's row. The execute stage
+tests the window again when a pick one or two operations ahead has moved that clock, and
+for a tag forwarded from the operation just ahead. The test takes ``T - C`` and ``C + inc - T``, both
 of which must lie below 2^27, and the second sum needs one carry-save level in front of its
 carry chain instead of a second chain after the subtractor.
 
@@ -284,8 +297,10 @@ engine uses no other.
 The engine issues a pick for group ``g`` only when no operation of ``g`` has issued in the
 last ``8 + MEMBER_BITS`` cycles (16 in variant A), and when no reply is owed in ``g``. In
 variant B the shaper adds five cycles, 23 in all (see Shaper). An operation has written its
-root ``9 + MEMBER_BITS`` cycles after it issued, plus the shaper's cycles in variant B, and a
-pick reads the roots in the cycle after it issues, so the hold keeps one cycle in hand. The
+root ``10 + MEMBER_BITS`` cycles after it issued, plus the shaper's cycles in variant B, and
+a pick reads the roots two cycles after the hold runs out, so the hold has no cycle in hand.
+The directed case of the unit testbench with a pick right behind an activation fails with
+one cycle less. The
 hold counters are loaded from stage 1 with one count less, as in variant A, and a release
 loads them like any other operation of its group. That is how the pick hold above is built.
 
@@ -621,9 +636,9 @@ below 2^31. The unit testbench case ``wrap`` holds a flow while the other flow o
 channel moves the set clock by about 1.5e9 per hold, and checks that the released flow
 takes the next pick in each of three rounds.
 
-In the RTL the test ``T[f] - C[s] < 0`` of a release is made in the data stage against the
-clock patched from a pick two ahead, like the start tag window, and the execute stage
-repeats it only against a clock forwarded from the pick just ahead. The flow's own tag is
+In the RTL the test ``T[f] - C[s] < 0`` of a release is made in the data stage like the
+start tag window, and the execute stage repeats it when a pick one or two operations ahead
+has moved the clock. The flow's own tag is
 never forwarded for it, because no operation that can precede a release of a held flow
 changes that flow's tag.
 
@@ -631,9 +646,10 @@ The calendar is a wheel of 256 slots of 256 cycles (2.84 us), which covers 728 u
 flow is put in the first slot that starts at or after its later ``E``, and at least one
 slot after the next slot to be served. A flow whose time lies beyond the wheel is put in
 its last slot and is held again at its release, which costs a 64 kb/s flow about 260
-releases per maximum-size packet. The wheel is served in slot order once ``t`` has passed
-the start of each slot, one release per three cycles, and a release issues only in a cycle in
-which no register access, pick or event issues. A held flow is therefore released at most
+releases per maximum-size packet. The wheel is served in slot order, each slot from the
+cycle after ``t`` has passed its start, two cycles per slot and one release per three
+cycles, and a release issues only in a cycle in which no register access, pick or event
+issues. A held flow is therefore released at most
 two slots (5.7 us) after its time, plus the wait for the releases ahead of it. The slots
 are linked lists through a RAM of ``CORE_FLOWS`` words, with the head of each slot in two
 copies of a 256-word RAM, one for entering flows and one for the walk. A flow takes two

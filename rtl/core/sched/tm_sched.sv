@@ -44,10 +44,9 @@ module tm_sched
   output logic                    trace_valid,
   output sched_trace_t            trace_data
 );
-  // An operation issued in cycle t has written its root by the end of cycle t + 9 + MEMBER_BITS,
+  // An operation issued in cycle t has written its root by the end of cycle t + 10 + MEMBER_BITS,
   // plus the shaper's cycles in variant B. A pick issues at the earliest two cycles after its
-  // hold runs out and reads the roots one cycle later, so 7 + MEMBER_BITS would do; the count
-  // keeps one cycle in hand.
+  // hold runs out and reads the roots one cycle later, so the count has no cycle in hand.
   localparam int HOLD_CYCLES = 8 + MEMBER_BITS + SHAPER_DELAY;
   localparam int HOLD_BITS   = $clog2(HOLD_CYCLES + 1);
   localparam int BUSY_BITS   = MEMBER_BITS + 1;
@@ -91,16 +90,21 @@ module tm_sched
   logic [NUM_GROUPS-1:0]                                   hold_idle;
   logic [HOLD_BITS-1:0]                                    drain;
   op_t                                                     p1_op;
+  logic [NUM_GROUPS-1:0]                                   p1_group_hit;
+  logic [GROUP_BITS-1:0]                                   p1_read_group;
 
   node_t [NUM_GROUPS-1:0][SETS_PER_GROUP-1:0] roots;
 
-  // Clearing
+  // Clearing. issue_hold is sweep_active or settle and config_sweep is sweep_active and
+  // sweep_config, kept in flops of their own for the issue logic.
   logic                       sweep_active;
   logic                       sweep_config;
   logic [FLOW_INDEX_BITS-1:0] sweep_addr;
   logic                       settle;
+  logic                       issue_hold;
+  logic                       config_sweep;
 
-  assign busy = sweep_active || settle;
+  assign busy = issue_hold;
 
   // Event buffer
   shell_event_t event_buffer [2];
@@ -154,15 +158,20 @@ module tm_sched
       sreg_pending   <= 1'b0;
       sreg_quick_ack <= 1'b0;
     end else begin
-      sreg_quick_ack <= sreg_own && (!sreg_in_range || (sweep_active && sweep_config));
-      if (sreg_own && sreg_in_range && !(sweep_active && sweep_config)) sreg_pending <= 1'b1;
+      sreg_quick_ack <= sreg_own && (!sreg_in_range || config_sweep);
+      if (sreg_own && sreg_in_range && !config_sweep) sreg_pending <= 1'b1;
       else if (sreg_issue) sreg_pending <= 1'b0;
     end
   end
 
   // Pick requests
   logic [NUM_CHANNELS-1:0]               request;
+  logic                                  accepting;
+  logic                                  request_in_valid;
+  logic [CHANNEL_BITS-1:0]               request_in_channel;
   logic [NUM_GROUPS-1:0]                 group_ready;
+  logic [NUM_GROUPS-1:0]                 group_chosen;
+  logic [NUM_GROUPS-1:0]                 candidate_hit;
   logic [NUM_GROUPS-1:0][1:0]            group_slot;
   logic [NUM_GROUPS-1:0][1:0]            slot_rotate;
   logic [GROUP_BITS-1:0]                 group_rotate;
@@ -177,7 +186,21 @@ module tm_sched
   logic [NUM_CHANNELS-1:0]               low_offer_wide;
   logic [NUM_CHANNELS-1:0][MEMBER_BITS-1:0] low_offer_member;
 
-  assign pick_req_ready = !busy && !head_clear;
+  // Requests and ready are registered at this end, so the route from the channel pipeline
+  // runs between flops. A request taken in the cycle in which a clear reaches the head of the
+  // event buffer is still answered, because the clear waits until nothing is accepted.
+  assign pick_req_ready = accepting;
+
+  always_ff @(posedge clk) begin
+    request_in_channel <= pick_req_channel;
+    if (rst) begin
+      accepting        <= 1'b0;
+      request_in_valid <= 1'b0;
+    end else begin
+      accepting        <= !issue_hold && !head_clear;
+      request_in_valid <= pick_req_valid && accepting;
+    end
+  end
 
   // Round robin over the slots of each group, then over the groups
   always_comb begin
@@ -198,29 +221,31 @@ module tm_sched
         if (wanted[k]) lower_slot = 2'(k);
       end
       group_slot[g]  = upper_any ? upper_slot : lower_slot;
-      group_ready[g] = wanted != '0 && hold_idle[g] && !(p1_op.valid && p1_op.group == GROUP_BITS'(g))
-                       && !outstanding[g]
-                       && !(candidate_valid && candidate_group == GROUP_BITS'(g));
+      group_ready[g] = wanted != '0 && hold_idle[g] && !p1_group_hit[g] && !outstanding[g] && !candidate_hit[g];
     end
   end
 
+  // The chosen group is formed one-hot, so the slot and the group number are plain OR terms
   always_comb begin
-    logic                  upper_any;
-    logic [GROUP_BITS-1:0] upper_group;
-    logic [GROUP_BITS-1:0] lower_group;
-    upper_any   = 1'b0;
-    upper_group = '0;
-    lower_group = '0;
+    logic [NUM_GROUPS-1:0] upper_chosen;
+    logic [NUM_GROUPS-1:0] lower_chosen;
+    upper_chosen = '0;
+    lower_chosen = '0;
     for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
-      if (group_ready[g] && GROUP_BITS'(g) >= group_rotate) begin
-        upper_any   = 1'b1;
-        upper_group = GROUP_BITS'(g);
-      end
-      if (group_ready[g]) lower_group = GROUP_BITS'(g);
+      if (group_ready[g] && GROUP_BITS'(g) >= group_rotate) upper_chosen = NUM_GROUPS'(1) << g;
+      if (group_ready[g]) lower_chosen = NUM_GROUPS'(1) << g;
     end
+    group_chosen = (upper_chosen != '0) ? upper_chosen : lower_chosen;
+
     pick_any   = |group_ready;
-    pick_group = upper_any ? upper_group : lower_group;
-    pick_slot  = group_slot[pick_group];
+    pick_group = '0;
+    pick_slot  = '0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (group_chosen[g]) begin
+        pick_group = pick_group | GROUP_BITS'(g);
+        pick_slot  = pick_slot | group_slot[g];
+      end
+    end
   end
 
   // The choice is registered and checked again when it issues. A group just chosen sits out
@@ -228,8 +253,13 @@ module tm_sched
   always_ff @(posedge clk) begin
     candidate_group <= pick_group;
     candidate_slot  <= pick_slot;
-    if (rst) candidate_valid <= 1'b0;
-    else candidate_valid <= pick_any;
+    if (rst) begin
+      candidate_valid <= 1'b0;
+      candidate_hit   <= '0;
+    end else begin
+      candidate_valid <= pick_any;
+      candidate_hit   <= group_chosen;
+    end
   end
 
   assign pick_channel = CHANNEL_BITS'({candidate_group, candidate_slot});
@@ -255,22 +285,25 @@ module tm_sched
   end
 
   logic [2:0] config_gap;
+  logic       gap_closed;
 
   // The hold, drain and gap counters are loaded from the operation a cycle after its issue,
   // to keep the issue choice out of their enables. The operation in stage 1 stands in for
   // them in that cycle.
-  logic gap_open;
+  // gap_closed is the registered form of a nonzero gap counter or a configuration write in
+  // stage 1.
   logic drained;
 
-  assign gap_open    = config_gap == '0 && !(p1_op.valid && p1_op.kind == OP_CONFIG);
   assign drained     = drain == '0 && !p1_op.valid;
-  assign normal      = !sweep_active && !settle && gap_open;
-  assign sreg_issue  = sreg_pending && !(sweep_active && sweep_config) && gap_open;
-  assign pick_issue  = !sreg_issue && normal && !head_clear && candidate_valid && request[{candidate_group, candidate_slot}]
-                       && hold_idle[candidate_group] && !(p1_op.valid && p1_op.group == candidate_group)
-                       && !outstanding[candidate_group];
+  assign normal      = !issue_hold && !gap_closed;
+  assign sreg_issue  = sreg_pending && !config_sweep && !gap_closed;
+
+  // A candidate still has its request, an idle hold and no reply owed when it issues. Its
+  // group sat out the choice in which it was taken, so only a pick of that group, which is
+  // excluded, or an answer during a clear, when no pick issues, could have changed them.
+  assign pick_issue  = !sreg_issue && normal && !head_clear && candidate_valid && !p1_group_hit[candidate_group];
   assign event_take  = !sreg_issue && !pick_issue && normal && head_valid && !head_clear;
-  assign clear_ready = !sreg_issue && normal && head_clear && drained;
+  assign clear_ready = !sreg_issue && normal && head_clear && drained && !accepting && !request_in_valid;
   assign clear_start = clear_ready && request == '0;
   assign answer      = clear_ready && request != '0;
   assign event_pop   = event_take || clear_start;
@@ -324,12 +357,15 @@ module tm_sched
       hold_idle    <= '1;
       drain        <= '0;
       config_gap   <= '0;
+      gap_closed   <= 1'b0;
     end else begin
       if (p1_op.valid && p1_op.kind == OP_CONFIG) config_gap <= 3'(CONFIG_GAP - 1);
       else if (config_gap != '0) config_gap <= config_gap - 1'b1;
+      gap_closed <= (p1_op.valid && p1_op.kind == OP_CONFIG) || config_gap > 3'd1
+                    || (sreg_issue && sreg_pending_write);
 
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        if (pick_req_valid && pick_req_ready && pick_req_channel == CHANNEL_BITS'(c)) request[c] <= 1'b1;
+        if (request_in_valid && request_in_channel == CHANNEL_BITS'(c)) request[c] <= 1'b1;
         else if ((pick_issue && pick_channel == CHANNEL_BITS'(c))
                  || (answer && answer_channel == CHANNEL_BITS'(c))) request[c] <= 1'b0;
       end
@@ -339,7 +375,7 @@ module tm_sched
       end
 
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        if (p1_op.valid && p1_op.group == GROUP_BITS'(g)) begin
+        if (p1_group_hit[g]) begin
           hold[g]      <= HOLD_BITS'(HOLD_CYCLES - 1);
           hold_idle[g] <= 1'b0;
         end else begin
@@ -359,18 +395,24 @@ module tm_sched
       sweep_config <= 1'b1;
       sweep_addr   <= '0;
       settle       <= 1'b0;
+      issue_hold   <= 1'b1;
+      config_sweep <= 1'b1;
     end else if (clear_start) begin
       sweep_active <= 1'b1;
       sweep_config <= 1'b0;
       sweep_addr   <= '0;
+      issue_hold   <= 1'b1;
+      config_sweep <= 1'b0;
     end else if (sweep_active) begin
       sweep_addr <= sweep_addr + 1'b1;
       if (sweep_addr == FLOW_INDEX_BITS'(CORE_FLOWS - 1)) begin
         sweep_active <= 1'b0;
         settle       <= 1'b1;
+        config_sweep <= 1'b0;
       end
     end else if (settle && drained) begin
-      settle <= 1'b0;
+      settle     <= 1'b0;
+      issue_hold <= 1'b0;
     end
   end
 
@@ -394,8 +436,8 @@ module tm_sched
   node_t [SETS_PER_GROUP-1:0] p1_roots;
   clock_row_t                 p1_offsets;
 
-  assign p1_roots   = roots[p1_op.group];
-  assign p1_offsets = offset_rows[p1_op.group];
+  assign p1_roots   = roots[p1_read_group];
+  assign p1_offsets = offset_rows[p1_read_group];
 
   // Copy of each flow's channel set, read early so the clocks of its set can be picked out
   // before the execute stage
@@ -420,8 +462,14 @@ module tm_sched
     p2_wide          <= p1_roots[WIDE_SET];
     p2_narrow_offset <= p1_offsets[p1_op.channel[1:0]];
     p2_wide_offset   <= p1_offsets[WIDE_SET];
-    if (rst) p1_op <= '0;
-    else p1_op <= issue_op;
+    p1_read_group    <= issue_op.group;
+    if (rst) begin
+      p1_op        <= '0;
+      p1_group_hit <= '0;
+    end else begin
+      p1_op        <= issue_op;
+      p1_group_hit <= issue_op.valid ? NUM_GROUPS'(1) << issue_op.group : '0;
+    end
     if (rst) p2_op.valid <= 1'b0;
   end
 
@@ -548,8 +596,17 @@ module tm_sched
   logic [TAG_BITS-1:0]  dt_vclock;
   logic                 dt_group_patch;
   logic                 dt_busy_patch;
+  logic [TAG_BITS-1:0]  dt_set_clock;
+  logic [TAG_BITS-1:0]  dt_set_effective;
 
   always_ff @(posedge clk) begin
+    clock_row_t read_clocks;
+    clock_row_t read_effective;
+    read_clocks      = clock_rows[rd_op.group];
+    read_effective   = effective_rows[rd_op.group];
+    dt_set_clock     <= read_clocks[rd_op.set];
+    dt_set_effective <= read_effective[rd_op.set];
+
     dt_op          <= rd_op;
     dt_pick        <= rd_pick;
     dt_patch       <= rd_op.has_flow && ex_op.valid && ex_op.has_flow && rd_op.flow == ex_op.flow;
@@ -581,6 +638,7 @@ module tm_sched
   logic [TAG_BITS-1:0]  ex_floor_vclock;
   logic [SETS_PER_GROUP-1:0] ex_pick_onehot;
   logic                 ex_use_saved;
+  logic [TAG_BITS-1:0]  ex_finish;
   logic                 ex_forward;
   logic                 ex_clock_forward;
   logic                 ex_group_forward;
@@ -589,6 +647,7 @@ module tm_sched
   logic [3:0]           ex_busy_down;
   logic                 ex_keep;
   logic                 ex_behind;
+  logic                 ex_clock_patched;
   logic                 ex_last;
   logic [SETS_PER_GROUP-1:0] ex_clamp;
   logic [TAG_BITS-1:0]  dt_flow_clock;
@@ -622,18 +681,19 @@ module tm_sched
     ex_flow_clock     <= dt_flow_clock;
     ex_vclock         <= dt_group_patch ? wb_pick_vclock : dt_vclock;
     ex_flow_busy      <= dt_busy_patch ? wb_busy : dt_busy[dt_op.set];
-    ex_pick_clock     <= tag_max(dt_clocks[dt_op.set], dt_pick.start);
-    ex_pick_effective <= tag_max(dt_effective[dt_op.set], dt_pick.key);
+    ex_pick_clock     <= tag_max(dt_set_clock, dt_pick.start);
+    ex_pick_effective <= tag_max(dt_set_effective, dt_pick.key);
     ex_pick_vclock    <= tag_max(dt_vclock, dt_pick.key);
     ex_floor_vclock   <= tag_max(dt_vclock, dt_pick.key) - LAG_LIMIT;
     for (int s = 0; s < SETS_PER_GROUP; s++) ex_pick_onehot[s] <= dt_op.set == 3'(s);
     ex_last           <= dt_status.count == COUNT_BITS'(1);
 
-    // Start tag window of the stored tag, for the case that no pick just ahead moves the clock
-    ex_keep           <= tag_within(dt_status.tag, dt_flow_clock, dt_status.increment);
-
-    // A released flow whose tag fell behind its set clock while it was held
-    ex_behind         <= tag_before(dt_status.tag, dt_flow_clock);
+    // Start tag window of the stored tag against the stored clock of the flow's set, and the
+    // test of a released flow whose tag fell behind that clock while it was held. The execute
+    // stage tests both again when a pick one or two ahead has moved the clock.
+    ex_keep           <= tag_within(dt_status.tag, dt_set_clock, dt_status.increment);
+    ex_behind         <= tag_before(dt_status.tag, dt_set_clock);
+    ex_clock_patched  <= dt_group_patch;
 
     // Lag clamp of a pick. Every set lies within D behind V before the pick, so only a pick
     // that moves V to its key can leave a set further behind, and the pick's own set can
@@ -651,6 +711,10 @@ module tm_sched
       end
     end
     ex_use_saved      <= dt_op.kind == OP_REPLY && dt_op.len == '0;
+
+    // Finish tag of a pick. No operation of its group is just ahead of a pick, so its
+    // increment is never forwarded and the sum can be formed here.
+    ex_finish         <= dt_pick.start + TAG_BITS'(dt_status.increment);
     ex_forward        <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
     ex_group_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group;
     ex_clock_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group
@@ -684,6 +748,7 @@ module tm_sched
   logic                keep_stored;
   logic                keep_forward;
   logic                behind;
+  logic                retest;
   logic [TAG_BITS-1:0] start_tag;
   logic [TAG_BITS-1:0] finish_tag;
   logic [LEN_BITS+IW_BITS-1:0] product;
@@ -709,13 +774,13 @@ module tm_sched
 
     // Activation start tag. The window test of the stored tag against a clock that no pick
     // ahead has moved was made in the data stage.
-    keep_stored  = ex_clock_forward ? tag_within(ex_state.status.tag, wb_pick_clock, ex_state.status.increment)
-                                    : ex_keep;
+    retest       = ex_clock_forward || ex_clock_patched;
+    keep_stored  = retest ? tag_within(ex_state.status.tag, flow_clock, ex_state.status.increment) : ex_keep;
     keep_forward = tag_within(wb_state.status.tag, flow_clock, wb_state.status.increment);
-    behind       = ex_clock_forward ? tag_before(ex_state.status.tag, wb_pick_clock) : ex_behind;
+    behind       = retest ? tag_before(ex_state.status.tag, flow_clock) : ex_behind;
     start_tag    = keep_stored ? ex_state.status.tag : flow_clock;
     if (ex_forward) start_tag = keep_forward ? wb_state.status.tag : flow_clock;
-    finish_tag = ex_pick.start + TAG_BITS'(status.increment);
+    finish_tag = ex_finish;
     insert_len = ex_use_saved ? status.saved : ex_op.len;
     product    = (LEN_BITS+IW_BITS)'(insert_len) * (LEN_BITS+IW_BITS)'(ex_state.settings.iw);
 

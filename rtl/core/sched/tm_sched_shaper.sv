@@ -342,9 +342,12 @@ module tm_sched_shaper
     .rd_data ({next_valid, next_flow})
   );
 
-  // Walk
+  // Walk. A slot is looked at in two cycles: the scan reads its filled flag into a register
+  // and the step moves on. The time test is registered too, one cycle late, against the slot
+  // the walk will be at, so a slot is taken at most one cycle after its start.
   typedef enum logic [2:0] {
     WALK_SCAN,
+    WALK_STEP,
     WALK_TAKE,
     WALK_LOAD,
     WALK_READ,
@@ -353,15 +356,22 @@ module tm_sched_shaper
 
   walk_t walk;
   logic  slot_ready;
+  logic  slot_started;
+  logic  scan_filled;
   logic  following_valid;
   logic [FLOW_INDEX_BITS-1:0] following;
 
   assign take_slot     = WHEEL_BITS'(walk_slot);
-  assign slot_ready      = !tag_before(now, {walk_slot, 12'b0})
-                         && !(enter && enter_slot == take_slot) && !(link && link_slot == take_slot);
+  assign slot_ready    = slot_started && !(enter && enter_slot == take_slot) && !(link && link_slot == take_slot);
   assign release_valid = walk == WALK_OFFER;
   assign release_flow  = current;
 
+  always_ff @(posedge clk) begin
+    slot_started <= !tag_before(now, {(walk == WALK_STEP) ? walk_near : walk_slot, 12'b0});
+  end
+
+  // An entry that was not in flight at the scan targets a slot after this one, so the flag
+  // read at the scan still holds at the step.
   always_ff @(posedge clk) begin
     if (rst) begin
       walk        <= WALK_SCAN;
@@ -377,14 +387,18 @@ module tm_sched_shaper
 
       case (walk)
         WALK_SCAN: begin
-          if (slot_ready) begin
-            walk_slot <= walk_slot + 1'b1;
-            walk_near <= walk_near + 1'b1;
-            walk_far  <= walk_far + 1'b1;
-            if (slot_filled[take_slot]) begin
-              slot_filled[take_slot] <= 1'b0;
-              walk <= WALK_TAKE;
-            end
+          scan_filled <= slot_filled[take_slot];
+          if (slot_ready) walk <= WALK_STEP;
+        end
+        WALK_STEP: begin
+          walk_slot <= walk_slot + 1'b1;
+          walk_near <= walk_near + 1'b1;
+          walk_far  <= walk_far + 1'b1;
+          if (scan_filled) begin
+            slot_filled[take_slot] <= 1'b0;
+            walk <= WALK_TAKE;
+          end else begin
+            walk <= WALK_SCAN;
           end
         end
         WALK_TAKE: begin

@@ -203,19 +203,27 @@ module tm_sched_sorter
     end
   end
 
-  // Roots
-  node_t [SETS_PER_GROUP-1:0] root_row;
-
-  always_comb begin
-    root_row = roots[level_group[ROOT_LEVEL-1]];
-    root_row[level_set[ROOT_LEVEL-1]] = level_best[ROOT_LEVEL-1];
-  end
+  // Roots. The winner of the last level is registered before it fans out to the root
+  // registers, which costs the cycle that the engine's pick hold keeps in hand.
+  logic                  root_valid;
+  logic [GROUP_BITS-1:0] root_group;
+  logic [2:0]            root_set;
+  node_t                 root_node;
 
   always_ff @(posedge clk) begin
-    if (rst || roots_clear) begin
-      roots <= '0;
-    end else if (level_valid[ROOT_LEVEL-1] && level_set[ROOT_LEVEL-1] < 3'(SETS_PER_GROUP)) begin
-      roots[level_group[ROOT_LEVEL-1]] <= root_row;
+    root_group <= level_group[ROOT_LEVEL-1];
+    root_set   <= level_set[ROOT_LEVEL-1];
+    root_node  <= level_best[ROOT_LEVEL-1];
+    if (rst) root_valid <= 1'b0;
+    else root_valid <= level_valid[ROOT_LEVEL-1];
+  end
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : root_group_regs
+    for (genvar s = 0; s < SETS_PER_GROUP; s++) begin : root_set_regs
+      always_ff @(posedge clk) begin
+        if (rst || roots_clear) roots[g][s] <= '0;
+        else if (root_valid && root_group == GROUP_BITS'(g) && root_set == 3'(s)) roots[g][s] <= root_node;
+      end
     end
   end
 endmodule

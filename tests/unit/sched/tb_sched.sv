@@ -379,6 +379,16 @@ module tb_sched;
     end
   end
 
+  // A pick issues only for a channel that asked, in a group that is idle with no reply owed.
+  // The issue logic takes these from the candidate's choice a cycle earlier.
+  always @(posedge clk) begin
+    if (!rst && dut.pick_issue) begin
+      if (!dut.request[dut.pick_channel]) fail($sformatf("pick issued on channel %0d without a request", dut.pick_channel));
+      if (!dut.hold_idle[dut.candidate_group] || dut.outstanding[dut.candidate_group])
+        fail($sformatf("pick issued on channel %0d while its group is held", dut.pick_channel));
+    end
+  end
+
   // Ports stay closed while the tables are cleared
   always @(posedge clk) begin
     if (!rst && busy && (ev_ready || pick_req_ready)) fail("ready while busy");
@@ -710,8 +720,9 @@ module tb_sched;
       request_pick(group * 4);
       wait_pick(group * 4, flow, len);
       wait_quiet();
+      // A request is registered on entry, so it needs one cycle more than an event to issue
       request_pick(group * 4);
-      wait_cycles(gap);
+      wait_cycles(gap + 1);
       arrive(late, 100);
       wait_pick(group * 4, flow, len);
       if (flow != early) fail("set clock case: the pick did not go first");
@@ -812,6 +823,34 @@ module tb_sched;
       wait_quiet();
     end
 
+    // Directed: a request taken in the cycle in which a clear is taken, or in the cycle after,
+    // is answered before clear_done
+    for (int delay = 0; delay < 2; delay++) begin
+      int pulses;
+      int waited;
+      int channel;
+      channel = 5 + delay;
+      pulses = clear_pulses;
+      push_event(EV_CLEAR, 0, 0, 0);
+      wait_cycles(delay);
+      request_pick(channel);
+      waited = 0;
+      while (clear_pulses == pulses && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(2);
+      if (clear_pulses != pulses + 1) fail("clear_done did not pulse after a request at the clear");
+      if (requested[channel]) fail($sformatf("request taken %0d cycles after a clear not answered before clear_done", delay));
+      for (int f = 0; f < CORE_FLOWS; f++) begin
+        queue_count[f] = 0;
+        expected_seq[f] = 0;
+        reply_owed[f] = 1'b0;
+      end
+      while (busy) wait_cycles(1);
+      wait_quiet();
+    end
+
     // Directed: a bonded flow activates one and two cycles after a pick of a narrow flow that
     // raises the wide set's clock past the bonded flow's finish tag, so it must start at the
     // new clock. With the clock before the pick it would keep its finish tag.
@@ -839,7 +878,7 @@ module tb_sched;
       watched_seen = 0;
       first = trace_picks;
       request_pick(group * 4);
-      wait_cycles(gap + 1);
+      wait_cycles(gap + 2);
       arrive(wide, 1000);
       wait_pick(group * 4, flow, len);
       if (flow != narrow) fail("wide clock case: the pick did not go first");
