@@ -237,10 +237,12 @@ The tag engine (``tm_sched``) is one in-order pipeline shared by every group. It
 operation per cycle, a register access first, then a pick, then the next event. Pick
 requests are chosen round robin over the slots of each group and then over the groups. The
 choice is registered a cycle ahead, and a group just chosen sits out the next choice, so
-picks of different groups still issue in adjacent cycles. When it issues, the choice is
-checked only against the operation that issued in the cycle before, because nothing else
-can have changed its request, its hold or its reply owed since the cycle in which it was
-chosen (the unit testbench checks all three at every pick).
+picks of different groups still issue in adjacent cycles. A group also sits out a choice
+while a register access, an event or a release of that group waits to issue, so the
+operation that issues in the cycle of the choice is never of the candidate's group. The
+candidate then issues without a further check, because nothing can have changed its
+request, its hold or its reply owed in between (the unit testbench checks all four at every
+pick).
 
 A pick request from the channel pipeline is registered on entry and ``pick_req_ready`` is
 a flop, so the route between the two units runs from flop to flop. A request therefore
@@ -281,10 +283,12 @@ The lag clamp flags of a pick are formed from ``V``, the key and the effective c
 are current because nothing of the group is in flight. Since no set lies more than ``D``
 behind ``V`` before the pick, only a pick that moves ``V`` to its key can push another set
 past ``D``, and its own set clamps only when its key is more than ``D`` behind ``V``. The
-start tag window ``0 <= T - C <= inc`` of the stored tag is tested against the stored clock
-of the flow's set, which the read stage selects from the group's row. The execute stage
-tests the window again when a pick one or two operations ahead has moved that clock, and
-for a tag forwarded from the operation just ahead. The test takes ``T - C`` and ``C + inc - T``, both
+start tag window ``0 <= T - C <= inc`` of the stored tag is tested on the table output
+against the stored clock of the flow's set, which the read stage selects from the group's
+row. The execute stage tests the window again when an operation two or three ahead has
+patched the flow or a pick one or two ahead has moved the clock, and for a tag forwarded
+from the operation just ahead. The result of the test is the last select in front of the
+tag register. The test takes ``T - C`` and ``C + inc - T``, both
 of which must lie below 2^27, and the second sum needs one carry-save level in front of its
 carry chain instead of a second chain after the subtractor.
 

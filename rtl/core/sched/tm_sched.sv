@@ -172,6 +172,11 @@ module tm_sched
   logic [NUM_GROUPS-1:0]                 group_ready;
   logic [NUM_GROUPS-1:0]                 group_chosen;
   logic [NUM_GROUPS-1:0]                 candidate_hit;
+  logic [NUM_GROUPS-1:0]                 sreg_hit;
+  logic [NUM_GROUPS-1:0]                 head_hit;
+  logic [NUM_GROUPS-1:0]                 release_hit;
+  logic                                  release_valid;
+  logic [FLOW_INDEX_BITS-1:0]            release_flow;
   logic [NUM_GROUPS-1:0][1:0]            group_slot;
   logic [NUM_GROUPS-1:0][1:0]            slot_rotate;
   logic [GROUP_BITS-1:0]                 group_rotate;
@@ -202,7 +207,18 @@ module tm_sched
     end
   end
 
-  // Round robin over the slots of each group, then over the groups
+  // Groups of the other operations that could issue in this cycle
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      sreg_hit[g]    = sreg_pending_flow[FLOW_INDEX_BITS-1:MEMBER_BITS] == GROUP_BITS'(g);
+      head_hit[g]    = event_head.flow[FLOW_INDEX_BITS-1:MEMBER_BITS] == GROUP_BITS'(g);
+      release_hit[g] = release_flow[FLOW_INDEX_BITS-1:MEMBER_BITS] == GROUP_BITS'(g);
+    end
+  end
+
+  // Round robin over the slots of each group, then over the groups. A group is left out
+  // while a register access, an event or a release of that group waits, so whatever issues
+  // in the cycle of the choice is never of the candidate's group.
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       logic [3:0] wanted;
@@ -221,7 +237,9 @@ module tm_sched
         if (wanted[k]) lower_slot = 2'(k);
       end
       group_slot[g]  = upper_any ? upper_slot : lower_slot;
-      group_ready[g] = wanted != '0 && hold_idle[g] && !p1_group_hit[g] && !outstanding[g] && !candidate_hit[g];
+      group_ready[g] = wanted != '0 && hold_idle[g] && !p1_group_hit[g] && !outstanding[g] && !candidate_hit[g]
+                       && !(sreg_pending && sreg_hit[g]) && !(head_valid && head_hit[g])
+                       && !(release_valid && release_hit[g]);
     end
   end
 
@@ -269,9 +287,7 @@ module tm_sched
   logic pick_issue;
   logic event_take;
   logic event_issue;
-  logic release_valid;
   logic release_issue;
-  logic [FLOW_INDEX_BITS-1:0] release_flow;
   logic clear_ready;
   logic clear_start;
   logic answer;
@@ -298,10 +314,11 @@ module tm_sched
   assign normal      = !issue_hold && !gap_closed;
   assign sreg_issue  = sreg_pending && !config_sweep && !gap_closed;
 
-  // A candidate still has its request, an idle hold and no reply owed when it issues. Its
-  // group sat out the choice in which it was taken, so only a pick of that group, which is
-  // excluded, or an answer during a clear, when no pick issues, could have changed them.
-  assign pick_issue  = !sreg_issue && normal && !head_clear && candidate_valid && !p1_group_hit[candidate_group];
+  // A candidate still has its request, an idle hold and no reply owed when it issues, and
+  // stage 1 holds no operation of its group. Nothing of its group could issue in the cycle
+  // of its choice, and only an answer during a clear, when no pick issues, could have
+  // cleared its request since.
+  assign pick_issue  = !sreg_issue && normal && !head_clear && candidate_valid;
   assign event_take  = !sreg_issue && !pick_issue && normal && head_valid && !head_clear;
   assign clear_ready = !sreg_issue && normal && head_clear && drained && !accepting && !request_in_valid;
   assign clear_start = clear_ready && request == '0;
@@ -468,7 +485,11 @@ module tm_sched
       p1_group_hit <= '0;
     end else begin
       p1_op        <= issue_op;
-      p1_group_hit <= issue_op.valid ? NUM_GROUPS'(1) << issue_op.group : '0;
+      if (sreg_issue) p1_group_hit <= sreg_hit;
+      else if (pick_issue) p1_group_hit <= candidate_hit;
+      else if (event_issue) p1_group_hit <= head_hit;
+      else if (release_issue) p1_group_hit <= release_hit;
+      else p1_group_hit <= '0;
     end
     if (rst) p2_op.valid <= 1'b0;
   end
@@ -647,7 +668,7 @@ module tm_sched
   logic [3:0]           ex_busy_down;
   logic                 ex_keep;
   logic                 ex_behind;
-  logic                 ex_clock_patched;
+  logic                 ex_retest;
   logic                 ex_last;
   logic [SETS_PER_GROUP-1:0] ex_clamp;
   logic [TAG_BITS-1:0]  dt_flow_clock;
@@ -689,11 +710,13 @@ module tm_sched
     ex_last           <= dt_status.count == COUNT_BITS'(1);
 
     // Start tag window of the stored tag against the stored clock of the flow's set, and the
-    // test of a released flow whose tag fell behind that clock while it was held. The execute
-    // stage tests both again when a pick one or two ahead has moved the clock.
-    ex_keep           <= tag_within(dt_status.tag, dt_set_clock, dt_status.increment);
-    ex_behind         <= tag_before(dt_status.tag, dt_set_clock);
-    ex_clock_patched  <= dt_group_patch;
+    // test of a released flow whose tag fell behind that clock while it was held. Both take
+    // the table output as it is. The execute stage tests again when an operation ahead has
+    // patched the flow or a pick ahead has moved the clock.
+    ex_keep           <= tag_within(queue_read.tag, dt_set_clock, queue_read.increment);
+    ex_behind         <= tag_before(queue_read.tag, dt_set_clock);
+    ex_retest         <= dt_patch || dt_late_patch || dt_group_patch
+                         || (ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group);
 
     // Lag clamp of a pick. Every set lies within D behind V before the pick, so only a pick
     // that moves V to its key can leave a set further behind, and the pick's own set can
@@ -748,8 +771,9 @@ module tm_sched
   logic                keep_stored;
   logic                keep_forward;
   logic                behind;
-  logic                retest;
-  logic [TAG_BITS-1:0] start_tag;
+  logic                keep;
+  logic                use_clock;
+  logic [TAG_BITS-1:0] other_tag;
   logic [TAG_BITS-1:0] finish_tag;
   logic [LEN_BITS+IW_BITS-1:0] product;
   logic [LEN_BITS-1:0] insert_len;
@@ -772,15 +796,22 @@ module tm_sched
     flow_clock = ex_clock_forward ? wb_pick_clock : ex_flow_clock;
     flow_busy  = ex_busy_forward ? wb_busy : ex_flow_busy;
 
-    // Activation start tag. The window test of the stored tag against a clock that no pick
-    // ahead has moved was made in the data stage.
-    retest       = ex_clock_forward || ex_clock_patched;
-    keep_stored  = retest ? tag_within(ex_state.status.tag, flow_clock, ex_state.status.increment) : ex_keep;
+    // Activation start tag. The window test of a stored tag that nothing ahead has patched,
+    // against a clock that no pick ahead has moved, was made in the data stage. The tests
+    // against both clocks are formed side by side, so the forward flag only selects.
+    if (!ex_retest) begin
+      keep_stored = ex_keep;
+      behind      = ex_behind;
+    end else if (ex_clock_forward) begin
+      keep_stored = tag_within(ex_state.status.tag, wb_pick_clock, ex_state.status.increment);
+      behind      = tag_before(ex_state.status.tag, wb_pick_clock);
+    end else begin
+      keep_stored = tag_within(ex_state.status.tag, ex_flow_clock, ex_state.status.increment);
+      behind      = tag_before(ex_state.status.tag, ex_flow_clock);
+    end
     keep_forward = tag_within(wb_state.status.tag, flow_clock, wb_state.status.increment);
-    behind       = retest ? tag_before(ex_state.status.tag, flow_clock) : ex_behind;
-    start_tag    = keep_stored ? ex_state.status.tag : flow_clock;
-    if (ex_forward) start_tag = keep_forward ? wb_state.status.tag : flow_clock;
-    finish_tag = ex_finish;
+    keep         = ex_forward ? keep_forward : keep_stored;
+    finish_tag   = ex_finish;
     insert_len = ex_use_saved ? status.saved : ex_op.len;
     product    = (LEN_BITS+IW_BITS)'(insert_len) * (LEN_BITS+IW_BITS)'(ex_state.settings.iw);
 
@@ -795,7 +826,6 @@ module tm_sched
         if (status.pending) begin
           if (!status.nonempty) next_status.saved = ex_op.len;
         end else if (!status.nonempty) begin
-          next_status.tag  = start_tag;
           next_status.head = ex_op.len;
           activate = 1'b1;
           insert   = 1'b1;
@@ -819,7 +849,6 @@ module tm_sched
         next_status.count    = ex_op.aux;
         next_status.nonempty = ex_op.aux != '0;
         next_status.pending  = 1'b0;
-        next_status.tag      = start_tag;
         next_status.head     = ex_op.len;
         activate = 1'b1;
         insert   = 1'b1;
@@ -827,7 +856,6 @@ module tm_sched
       OP_PICK: begin
         if (ex_pick.found || ex_op.low) begin
           write_queue = 1'b1;
-          if (!ex_op.low) next_status.tag = finish_tag;
           next_status.count    = status.count - 1'b1;
           next_status.nonempty = status.count != COUNT_BITS'(1);
           next_status.pending  = 1'b1;
@@ -835,15 +863,21 @@ module tm_sched
           remove = 1'b1;
         end
       end
-      // A release starts the flow at its set clock when its tag lies behind it. The operation
-      // just ahead never changes the tag of a held flow, so the tag needs no forwarded test.
       OP_RELEASE: begin
         insert      = VARIANT_B && status.nonempty && !status.pending;
         write_queue = insert;
-        if (insert && behind) next_status.tag = flow_clock;
       end
       default: ;
     endcase
+
+    // Tag. An activation starts at the set clock unless the window keeps its tag, and a
+    // release starts at the set clock when its tag lies behind it. The operation just ahead
+    // never changes the tag of a held flow, so a release needs no forwarded test. The tests
+    // come last, as the select between the clock and every other tag.
+    if (ex_op.kind == OP_PICK && ex_pick.found && !ex_op.low) other_tag = finish_tag;
+    else other_tag = status.tag;
+    use_clock       = (activate && !keep) || (ex_op.kind == OP_RELEASE && insert && behind);
+    next_status.tag = use_clock ? flow_clock : other_tag;
 
     if (insert && !(VARIANT_B && ex_op.kind == OP_RELEASE)) next_status.increment = product;
 
@@ -1127,7 +1161,9 @@ module tm_sched
 `ifdef TM_VARIANT_B
     trace_data.engine_time <= engine_time;
 `endif
-    if (clear_start) begin
+    // The clear is traced from clear_groups, a cycle after it started, to keep the start off
+    // the resets of the trace register. The pipeline is empty then.
+    if (clear_groups) begin
       trace_data.kind <= OP_CLEAR;
     end else begin
       trace_data.kind <= wb_op.kind;
@@ -1164,7 +1200,7 @@ module tm_sched
       pick_resp_valid <= answer || (wb_op.valid && wb_op.kind == OP_PICK);
       sreg_ack        <= sreg_quick_ack || (wb_op.valid && (wb_op.kind == OP_READ || wb_op.kind == OP_CONFIG))
                          || profile_ack;
-      trace_valid     <= clear_start || (wb_op.valid && wb_op.kind != OP_READ);
+      trace_valid     <= clear_groups || (wb_op.valid && wb_op.kind != OP_READ);
       clear_done      <= clear_start;
     end
   end

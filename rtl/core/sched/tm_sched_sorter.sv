@@ -179,8 +179,15 @@ module tm_sched_sorter
       last_write_hit  <= write && write_addr == {next_group, next_set, next_index ^ INDEX_BITS'(1)};
     end
 
-    assign sibling           = last_write_hit ? last_write_data : sibling_q;
-    assign level_best[level] = node_min(level_node[level], sibling);
+    // Both compares are formed and the bypass only selects, so its flag stays off the carry
+    // chains
+    logic node_before_read;
+    logic node_before_written;
+
+    assign node_before_read    = node_first(level_node[level], sibling_q);
+    assign node_before_written = node_first(level_node[level], last_write_data);
+    assign sibling             = last_write_hit ? last_write_data : sibling_q;
+    assign level_best[level]   = (last_write_hit ? node_before_written : node_before_read) ? level_node[level] : sibling;
   end
 
   always_ff @(posedge clk) begin

@@ -384,7 +384,8 @@ module tb_sched;
   always @(posedge clk) begin
     if (!rst && dut.pick_issue) begin
       if (!dut.request[dut.pick_channel]) fail($sformatf("pick issued on channel %0d without a request", dut.pick_channel));
-      if (!dut.hold_idle[dut.candidate_group] || dut.outstanding[dut.candidate_group])
+      if (!dut.hold_idle[dut.candidate_group] || dut.outstanding[dut.candidate_group]
+          || dut.p1_group_hit[dut.candidate_group])
         fail($sformatf("pick issued on channel %0d while its group is held", dut.pick_channel));
     end
   end
