@@ -268,7 +268,10 @@ of its own set and of the wide set, so an operation on the wide set just behind 
 any set of its group takes the forwarded clock, and an operation on a narrow set only does
 so behind a pick of that set. The protocol model of the
 engine pipeline shows that forwarding from fewer than three operations is wrong (see
-Forwarding depth of the tag engine in *Protocol models, first runs*). This forwarding loop is the critical path at 90 MHz.
+Forwarding depth of the tag engine in *Protocol models, first runs*). The forwarding loop
+itself is no longer the worst path out of context at c9cbdbc. The unit's slowest paths
+there are the issue control, a sorter level compare and the window retest of the execute
+stage (see *Scheduler, out-of-context timing*).
 
 The lift of an activation is written to the group registers two cycles after write-back,
 from ``V`` and the whole row of raw clocks, both patched from a pick one or two operations
@@ -632,8 +635,9 @@ signed comparison turns round and the flow looks far ahead. For example, beside 
 an ``iw`` of 1,000 on a 60 Mb/s channel the set clock moves by 7.5e9 units a second, and a
 flow shaped to 1 Mb/s would cross 2^31 within about 0.3 s. With the rule a held flow lags
 only by what its set clock moves during one hold. A held flow is released at least once per
-turn of the calendar, 728 us plus two slots, and the releases ahead of it take at most
-4,096 times three cycles (137 us), so every hold ends within 871 us. At the largest ``iw``
+turn of the calendar, 728 us plus two slots, and the releases ahead of it take 4,096 times
+three cycles (137 us) even if every flow waits in one slot, so a hold ends within about
+871 us unless events and picks fill the engine's issue slots for long. At the largest ``iw``
 of 65,535 a narrow set clock moves by at most 4.9e11 units a second (one 60 Mb/s channel)
 and the wide set clock by 2.0e12 (four channels), which is 4.3e8 and 1.7e9 in 871 us, both
 below 2^31. The unit testbench case ``wrap`` holds a flow while the other flow of its
@@ -641,8 +645,7 @@ channel moves the set clock by about 1.5e9 per hold, and checks that the release
 takes the next pick in each of three rounds.
 
 In the RTL the test ``T[f] - C[s] < 0`` of a release is made in the data stage like the
-start tag window, and the execute stage repeats it when a pick one or two operations ahead
-has moved the clock. The flow's own tag is
+start tag window, and the execute stage repeats it in the same cases. The flow's own tag is
 never forwarded for it, because no operation that can precede a release of a held flow
 changes that flow's tag.
 

@@ -324,3 +324,131 @@ finished. The figures are for the unit alone, out
 of context, with every port unplaced, so the paths into the channel pipeline and the shell
 boundary are not timed here. The unit testbench has no case for the operation four ahead, which
 the write-through of `tm_sched_ram` returns.
+
+## Runs 20 to 24: the merged unit
+
+Run 20 is the first placement of the unit with both the realign rule and the variant B
+functions, at 5dc63a2, with the same command. Runs 21 to 24 followed the fixes below, each
+read off the critical path report of the run before. Seeds 1 to 3 of variant A were run
+every time, and variant B on seed 1, because only four cores were free. Seeds 2 and 3 of
+variant B were placed at the last run only.
+
+In run 20 no seed ended in the forwarding loop. Variant A ended twice in the round robin
+behind stage 1's group, which fans out to the root and offset muxes (2.2 ns and 2.7 ns on
+the first two nets), and once on the sorter root, where the last level's compare drove the
+write of every root register. Variant B ended in the calendar walk, on the 256-way read of
+`slot_filled` at the walk's slot and its time test.
+
+```
+Info:   clk-to-q  0.40  0.40 Source p1_op_TRELLIS_FF_Q_22.Q                   (run 20, A, seed 3)
+Info:                          Sink candidate_slot_TRELLIS_FF_Q.DI
+Info: 2.02 ns logic, 8.53 ns routing
+Info:   clk-to-q  0.40  0.40 Source variant_b.shaper.walk_slot_TRELLIS_FF_Q.Q  (run 20, B, seed 1)
+Info:                          Sink variant_b.shaper.slot_filled_TRELLIS_FF_Q_50.DI
+Info: 2.02 ns logic, 7.39 ns routing
+```
+
+Run 21 registered the sorter's last level before the roots, which takes the cycle that the
+pick hold had in hand, kept stage 1's group one-hot and in a second copy for the root read,
+chose the group one-hot, moved busy, the configuration sweep and the gap into flops of
+their own, registered the pick requests and the ready at the engine's end, and scanned a
+calendar slot in two cycles with its flag and time test registered. Every seed then ended
+on the window test of the data stage, behind the select of the set's clock, as the record
+of run 15 had foreseen. Run 22 selected that clock in the read stage and formed the pick's
+finish tag in the data stage. Its seeds ended on the patch mux of the flow state in front of
+the window test, on the issue select into stage 1's one-hot group, and on the execute
+stage's retest of the window behind the clock forward mux.
+
+Run 23 tests the window and the release on the table output alone and retests in the
+execute stage whenever anything ahead patched the flow or moved its clock, with the tests
+against both clocks formed side by side. It also keeps a group out of the choice while a
+register access, an event or a release of that group waits, so a pick issues on its
+candidate with no further check. Variant A rose to 105.82 to 112.42 MHz. Two seeds ended in
+the execute stage, from the registered clock through the retest into the tag register, and
+one on the bypass mux in front of a sorter level compare. Variant B ended on `clear_start`
+into the resets of the trace register.
+
+Run 24 (c9cbdbc) makes the test the last select of the tag register, traces the clear a
+cycle later and forms each sorter level's compare against the RAM sibling and the bypassed
+write side by side. The execute stage and the trace left the worst paths, but the sorter
+level compare stayed at 9.2 ns, so the side-by-side compare did not help there, and seed 1
+of variant A lost 18 MHz to the issue control, with 8.8 ns of routing from `clear_start`
+through `event_pop` into the enables of the event buffer.
+
+```
+Info:   clk-to-q  0.40  0.40 Source issue_hold_TRELLIS_FF_Q.Q                (run 24, A, seed 1)
+Info:                          Sink event_buffer[0]_TRELLIS_FF_Q_56.CE
+Info: 1.84 ns logic, 8.81 ns routing
+Info:   clk-to-q  0.40  0.40 Source sorter.level_node[4]_TRELLIS_FF_Q_8.Q    (run 24, A, seed 2)
+Info:                          Sink sorter.level_node[5]_TRELLIS_FF_Q_24.DI
+Info: 2.57 ns logic, 6.64 ns routing
+Info:   clk-to-q  0.40  0.40 Source ex_flow_clock_TRELLIS_FF_Q_4.Q           (run 24, B, seed 1)
+Info:                          Sink wb_state_TRELLIS_FF_Q_96.CE
+Info: 2.85 ns logic, 5.92 ns routing
+Info:   clk-to-q  0.40  0.40 Source variant_b.shaper.current_TRELLIS_FF_Q_10.Q (run 24, B, seed 2)
+Info:                          Sink candidate_slot_TRELLIS_FF_Q_1.DI
+Info: 1.84 ns logic, 7.11 ns routing
+Info:   clk-to-q  0.40  0.40 Source variant_b.order.list_TRELLIS_FF_Q_4.Q      (run 24, B, seed 3)
+Info:                          Sink variant_b.order.filled_TRELLIS_FF_Q_18.DI
+Info: 1.84 ns logic, 6.54 ns routing
+```
+
+Variant B's seeds 2 and 3 ended elsewhere. Seed 2 ended in the round robin, now from the
+shaper's release flow through the new exclusion of its group, and seed 3, at 119.45 MHz,
+in the low-latency order, from the list index through the head's member and the compare
+with the tail into the list's filled flag.
+
+| Run | Commit | A seed 1 | A seed 2 | A seed 3 | B seed 1 | B seed 2 | B seed 3 |
+|---|---|---|---|---|---|---|---|
+| 20 | 5dc63a2 | 105.46 | 105.12 | 94.80 | 106.27 | | |
+| 21 | dc0ec12 without the data stage changes | 99.55 | 96.18 | 101.39 | 116.28 | | |
+| 22 | dc0ec12 | 105.43 | 99.26 | 101.48 | 113.55 | | |
+| 23 | c9cbdbc without the last three changes | 112.42 | 107.05 | 105.82 | 106.48 | | |
+| 24 | c9cbdbc | 93.97 | 108.50 | 109.27 | 114.05 | 111.74 | 119.45 |
+
+| Run | A LUTs | A FFs | B LUTs | B FFs | Block RAMs A / B | Multipliers A / B |
+|---|---|---|---|---|---|---|
+| 20 | 17,714 | 11,997 | 21,267 | 13,660 | 39 / 93 | 1 / 3 |
+| 21 | 16,166 | 12,074 | 20,453 | 13,733 | 39 / 93 | 1 / 3 |
+| 22 | 16,200 | 12,171 | 20,590 | 13,830 | 39 / 93 | 1 / 3 |
+| 23 | 16,349 | 12,171 | 20,746 | 13,830 | 39 / 93 | 1 / 3 |
+| 24 | 16,661 | 12,171 | 21,128 | 13,830 | 39 / 93 | 1 / 3 |
+
+Run 21 has about 1,500 fewer LUTs than run 20 in variant A and 800 fewer in B. We did not
+break that down. Runs 23 and 24 added about 460 LUTs in A and 540 in B, mostly the
+side-by-side tests.
+
+The 120 MHz goal is not met in either variant. At c9cbdbc variant A reaches 93.97 to
+109.27 MHz and variant B 111.74 to 119.45 MHz, so every seed is above the 90 MHz of
+`sched_clk` out of context, but the slowest seed of A has only 4 % in hand. Over runs 22 to
+24 the slowest seed of A
+moved between 94 and 106 MHz and the fastest between 105 and 112 MHz with the same kinds of
+path, so a single run says little about a fix of a few hundred picoseconds. The causes left
+are these:
+
+* the issue control, from the idle and gap flags through `clear_start` or the pick issue
+  into the event buffer enables and stage 1, mostly routing. Registering `event_pop` and
+  the clear decision a cycle ahead, as the pick candidate already is, would take it.
+* a sorter level compare, a signed 32-bit difference, a 32-bit equality and the member
+  compare in front of the 41-bit select of the next level (9.2 ns). Folding the member into
+  one subtraction of key and member, or a second register stage per level with one more
+  cycle of hold, would take it.
+* the execute stage, from the registered clock of the flow's set through the window retest
+  into the tag register (B seed 1, 8.8 ns), which the forwarding loop proper no longer
+  leads.
+* the round robin, which now also leaves out the groups of a waiting register access,
+  event or release (B seed 2, 8.9 ns). Those three group flags could be registered with
+  their sources.
+* the low-latency order's list update (B seed 3, 8.4 ns).
+
+The unit traces of every commit matched the model in both variants (three seeds, the
+forwarding cases and the wrap case), and the CI set passed on variant A at c9cbdbc (22 of
+22, `overtake_credit_loss` with 7 overtakes, after one more cycle from a pick request to its
+issue). Planted in copies of c9cbdbc, a pick hold one cycle short fails the activation-then-
+pick case, a pick issue that ignores stage 1 fails the group clock check, a clear that does
+not wait for a request being taken fails the new clear case, and a data stage without the
+second patch fails forwarding case 3. A calendar scan without its guard against an entry in
+flight to the scanned slot passed every unit run, because no trace had an entry land in the
+slot under the scan, so that guard is not covered. The figures are for the unit alone with unplaced
+ports, so the routes to the channel pipeline and the shell are not timed here, and the
+member sorter was not placed alone again after its root register and compare changed.
