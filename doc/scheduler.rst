@@ -225,8 +225,10 @@ octet, the octet is reduced to its winner in three compare stages, and that winn
 climbs one level per cycle through one RAM per level until it lands in the root register
 of its tree. The RAM of a level is shared by every tree of every group. One update can
 enter every cycle, and an update that reads its sibling in the cycle in which the update
-ahead of it writes that node gets the new value through a bypass. The roots of all trees
-are registers, so a pick reads the two roots it needs at once.
+ahead of it writes that node gets the new value through a bypass. The winner of the last
+level is registered once more before it is written to the root registers of every tree,
+so the compare of that level does not drive the wide fan-out to the roots. The roots of
+all trees are registers, so a pick reads the two roots it needs at once.
 
 Tag engine
 ----------
@@ -234,9 +236,21 @@ Tag engine
 The tag engine (``tm_sched``) is one in-order pipeline shared by every group. It issues one
 operation per cycle, a register access first, then a pick, then the next event. Pick
 requests are chosen round robin over the slots of each group and then over the groups. The
-choice is registered a cycle ahead and checked again when it issues, and a group just
-chosen sits out the next choice, so picks of different groups still issue in adjacent
-cycles.
+choice is registered a cycle ahead, and a group just chosen sits out the next choice, so
+picks of different groups still issue in adjacent cycles. A group also sits out a choice
+while a register access, an event or a release of that group waits to issue, so the
+operation that issues in the cycle of the choice is never of the candidate's group. The
+candidate then issues without a further check, because nothing can have changed its
+request, its hold or its reply owed in between (the unit testbench checks all four at every
+pick).
+
+A pick request from the channel pipeline is registered on entry and ``pick_req_ready`` is
+a flop, so the route between the two units runs from flop to flop. A request therefore
+reaches the choice one cycle after it is taken. The ready is the registered form of the
+engine being idle with no clear at the head of its event buffer, so a request can still be
+taken in the cycle in which a clear reaches the head. A clear therefore also waits until no
+request is being taken or registered, and that request is answered with nothing found like
+any other.
 
 A pick spends four stages on its group's roots. It reads the narrow and the wide root with
 their offsets, forms the two effective keys, compares them, and takes the winner. From
@@ -254,7 +268,10 @@ of its own set and of the wide set, so an operation on the wide set just behind 
 any set of its group takes the forwarded clock, and an operation on a narrow set only does
 so behind a pick of that set. The protocol model of the
 engine pipeline shows that forwarding from fewer than three operations is wrong (see
-Forwarding depth of the tag engine in *Protocol models, first runs*). This forwarding loop is the critical path at 90 MHz.
+Forwarding depth of the tag engine in *Protocol models, first runs*). The forwarding loop
+itself is no longer the worst path out of context at c9cbdbc. The unit's slowest paths
+there are the issue control, a sorter level compare and the window retest of the execute
+stage (see *Scheduler, out-of-context timing*).
 
 The lift of an activation is written to the group registers two cycles after write-back,
 from ``V`` and the whole row of raw clocks, both patched from a pick one or two operations
@@ -269,9 +286,12 @@ The lag clamp flags of a pick are formed from ``V``, the key and the effective c
 are current because nothing of the group is in flight. Since no set lies more than ``D``
 behind ``V`` before the pick, only a pick that moves ``V`` to its key can push another set
 past ``D``, and its own set clamps only when its key is more than ``D`` behind ``V``. The
-start tag window ``0 <= T - C <= inc`` of the stored tag is tested against the clock patched
-from a pick two ahead. The execute stage tests the window only for a tag or a clock
-forwarded from the operation just ahead. The test takes ``T - C`` and ``C + inc - T``, both
+start tag window ``0 <= T - C <= inc`` of the stored tag is tested on the table output
+against the stored clock of the flow's set, which the read stage selects from the group's
+row. The execute stage tests the window again when an operation two or three ahead has
+patched the flow or a pick one or two ahead has moved the clock, and for a tag forwarded
+from the operation just ahead. The result of the test is the last select in front of the
+tag register. The test takes ``T - C`` and ``C + inc - T``, both
 of which must lie below 2^27, and the second sum needs one carry-save level in front of its
 carry chain instead of a second chain after the subtractor.
 
@@ -284,8 +304,10 @@ engine uses no other.
 The engine issues a pick for group ``g`` only when no operation of ``g`` has issued in the
 last ``8 + MEMBER_BITS`` cycles (16 in variant A), and when no reply is owed in ``g``. In
 variant B the shaper adds five cycles, 23 in all (see Shaper). An operation has written its
-root ``9 + MEMBER_BITS`` cycles after it issued, plus the shaper's cycles in variant B, and a
-pick reads the roots in the cycle after it issues, so the hold keeps one cycle in hand. The
+root ``10 + MEMBER_BITS`` cycles after it issued, plus the shaper's cycles in variant B, and
+a pick reads the roots two cycles after the hold runs out, so the hold has no cycle in hand.
+The directed case of the unit testbench with a pick right behind an activation fails with
+one cycle less. The
 hold counters are loaded from stage 1 with one count less, as in variant A, and a release
 loads them like any other operation of its group. That is how the pick hold above is built.
 
@@ -587,10 +609,10 @@ Check of flow ``f`` with head length ``L`` at time ``t``
 Pick of a shaped flow with length ``L`` at time ``t`` (fair or low-latency)
    For each bucket, ``X = max(X, t - tau) + L x I``.
 
-Release ``EV_RELEASE`` (``f``)
+Release ``EV_RELEASE`` (``f``, with ``s = set(f)``)
    An operation that the shaper issues for a flow it holds, at or after its later ``E``.
-   The flow is checked again. It goes to its tree or order, or is held again if its time
-   has not come.
+   If ``T[f] - C[s] < 0`` (signed), ``T[f]`` takes ``C[s]``. The flow is checked again. It
+   goes to its tree or order, or is held again if its time has not come.
 
 A flow is picked only after it was covered, and tokens only grow while it waits, so at
 every pick ``E <= t`` holds for both buckets and ``X`` never runs ahead of ``t``. The number
@@ -599,27 +621,41 @@ each bucket. For example, a profile with ``Is`` 1,152 and ``taus`` 6,994,944 (10
 maximum-size packets) and ``Ip`` 209 and ``taup`` 317,262 (55 Mb/s, one packet) lets a
 greedy flow send one packet at 55 Mb/s after a pause, then settle to 10 Mb/s.
 
-Because the tag is kept, a shaped flow that is released rejoins its tree where the fair
-queuer left it. A release is not an activation, because the flow stayed counted in
-``busy`` while it was held, so it lifts no set and moves no clock, and the tree takes the
-flow with the tag it had. While it is held, its set's clock and the other flows move on,
-and a release that finds the flow's tag behind them makes it win the next picks of its
-channel until it catches up. Note that ``D`` does not bound this. ``D`` keeps a set clock
-near ``V`` but not a tag near its set clock, so a flow shaped well below its share falls
-further behind its set clock with every release, and its tag can fall more than half the
-tag range behind, where the signed comparison turns round. For example, beside a flow with
+A release is not an activation, because the flow stayed counted in ``busy`` while it was
+held, so it lifts no set and moves no clock. While the flow is held, its set clock and the
+other flows of its set move on, and the release brings a tag that was left behind up to
+the set clock. The flow then competes from where its set stands, as a flow that activates
+after a long idle time does, and it takes no credit for the time it was held.
+
+We need the rule because ``D`` keeps a set clock near ``V`` but not a tag near its set
+clock. A flow shaped well below its share would otherwise fall further behind its set clock
+with every release, until its tag lay more than half the tag range behind, where the
+signed comparison turns round and the flow looks far ahead. For example, beside a flow with
 an ``iw`` of 1,000 on a 60 Mb/s channel the set clock moves by 7.5e9 units a second, and a
-flow shaped to 1 Mb/s crosses 2^31 within about 0.3 s. This is an open item. Starting a
-released flow at its set clock when its tag lies behind it, as the start tag window of an
-activation does, would remove it.
+flow shaped to 1 Mb/s would cross 2^31 within about 0.3 s. With the rule a held flow lags
+only by what its set clock moves during one hold. A held flow is released at least once per
+turn of the calendar, 728 us plus two slots, and the releases ahead of it take 4,096 times
+three cycles (137 us) even if every flow waits in one slot, so a hold ends within about
+871 us unless events and picks fill the engine's issue slots for long. At the largest ``iw``
+of 65,535 a narrow set clock moves by at most 4.9e11 units a second (one 60 Mb/s channel)
+and the wide set clock by 2.0e12 (four channels), which is 4.3e8 and 1.7e9 in 871 us, both
+below 2^31. The unit testbench case ``wrap`` holds a flow while the other flow of its
+channel moves the set clock by about 1.5e9 per hold, and checks that the released flow
+takes the next pick in each of three rounds.
+
+In the RTL the test ``T[f] - C[s] < 0`` of a release is made in the data stage like the
+start tag window, and the execute stage repeats it in the same cases. The flow's own tag is
+never forwarded for it, because no operation that can precede a release of a held flow
+changes that flow's tag.
 
 The calendar is a wheel of 256 slots of 256 cycles (2.84 us), which covers 728 us. A held
 flow is put in the first slot that starts at or after its later ``E``, and at least one
 slot after the next slot to be served. A flow whose time lies beyond the wheel is put in
 its last slot and is held again at its release, which costs a 64 kb/s flow about 260
-releases per maximum-size packet. The wheel is served in slot order once ``t`` has passed
-the start of each slot, one release per three cycles, and a release issues only in a cycle in
-which no register access, pick or event issues. A held flow is therefore released at most
+releases per maximum-size packet. The wheel is served in slot order, each slot from the
+cycle after ``t`` has passed its start, two cycles per slot and one release per three
+cycles, and a release issues only in a cycle in which no register access, pick or event
+issues. A held flow is therefore released at most
 two slots (5.7 us) after its time, plus the wait for the releases ahead of it. The slots
 are linked lists through a RAM of ``CORE_FLOWS`` words, with the head of each slot in two
 copies of a 256-word RAM, one for entering flows and one for the walk. A flow takes two

@@ -379,6 +379,17 @@ module tb_sched;
     end
   end
 
+  // A pick issues only for a channel that asked, in a group that is idle with no reply owed.
+  // The issue logic takes these from the candidate's choice a cycle earlier.
+  always @(posedge clk) begin
+    if (!rst && dut.pick_issue) begin
+      if (!dut.request[dut.pick_channel]) fail($sformatf("pick issued on channel %0d without a request", dut.pick_channel));
+      if (!dut.hold_idle[dut.candidate_group] || dut.outstanding[dut.candidate_group]
+          || dut.p1_group_hit[dut.candidate_group])
+        fail($sformatf("pick issued on channel %0d while its group is held", dut.pick_channel));
+    end
+  end
+
   // Ports stay closed while the tables are cleared
   always @(posedge clk) begin
     if (!rst && busy && (ev_ready || pick_req_ready)) fail("ready while busy");
@@ -543,6 +554,63 @@ module tb_sched;
     watched_flow = -1;
   endtask
 
+  // Releases of one watched flow, as the trace shows them
+  int wrap_flow = -1;
+  int wrap_releases = 0;
+
+  always @(posedge clk) begin
+    if (trace_valid && trace_data.kind == OP_RELEASE && int'(trace_data.flow) == wrap_flow)
+      wrap_releases++;
+  end
+
+  // Directed, variant B: a shaped flow is held while the other flow of its channel moves the
+  // set clock by 15 picks of 1,518 x 65,535, about 1.5e9, per hold. At each release the held
+  // flow must start at the set clock and take the next pick. Kept over two holds, its tag
+  // would lie more than half the tag range behind and compare as ahead.
+  task automatic wrap_case();
+    int group, channel, held, heavy, flow, len, seen;
+    group   = 1;
+    channel = group * 4 + 2;
+    held    = member_flow(group, 50);
+    heavy   = member_flow(group, 51);
+    // 1,518 bytes at 42 units per byte is a hold of 3,985 cycles
+    write_profile(4, 42, MAX_PACKET * 42, 0, 0);
+    configure_class(held, 1000, 0, 2, 0, 4);
+    configure(heavy, 65535, 0, 2);
+    wait_cycles(30);
+    for (int i = 0; i < 4; i++) arrive(held, MAX_PACKET);
+    for (int i = 0; i < 50; i++) arrive(heavy, MAX_PACKET);
+    wait_cycles(40);
+    wrap_flow = held;
+
+    request_pick(channel);
+    wait_pick(channel, flow, len);
+    if (flow != held) fail("wrap case: the first pick did not take the shaped flow");
+    for (int round = 0; round < 3 && errors == 0; round++) begin
+      seen = wrap_releases;
+      for (int i = 0; i < 15; i++) begin
+        wait_cycles(20);
+        request_pick(channel);
+        wait_pick(channel, flow, len);
+        if (flow != heavy) fail($sformatf("wrap case: round %0d pick %0d took flow %0d", round, i, flow));
+      end
+      if (wrap_releases != seen) fail($sformatf("wrap case: round %0d released early", round));
+      for (int waited = 0; waited < 8000 && wrap_releases == seen; waited++) wait_cycles(1);
+      if (wrap_releases == seen) fail($sformatf("wrap case: round %0d never released", round));
+      request_pick(channel);
+      wait_pick(channel, flow, len);
+      if (flow != held)
+        fail($sformatf("wrap case: round %0d, flow %0d picked after the release instead of %0d", round, flow, held));
+    end
+    wrap_flow = -1;
+
+    while (queue_count[heavy] != 0 && errors == 0) begin
+      request_pick(channel);
+      wait_pick(channel, flow, len);
+    end
+    wait_quiet();
+  endtask
+
   // Flows used by the random phase, six per group across octets and subtrees
   int active [ACTIVE_FLOWS];
 
@@ -596,6 +664,16 @@ module tb_sched;
       $finish;
     end
 
+    // Shaped-flow tag wrap alone, variant B
+    if ($test$plusargs("wrap")) begin
+      wrap_case();
+      $fclose(trace_file);
+      $display("tb_sched: wrap case, %0d operations traced, %0d releases, %0d errors", ops_written,
+               releases, errors);
+      if (errors != 0) $fatal(1, "tb_sched failed");
+      $finish;
+    end
+
     // Directed: activation followed by a pick of its group in the next cycle
     flow = member_flow(1, 5);
     configure(flow, 100, 0, 2);
@@ -643,8 +721,9 @@ module tb_sched;
       request_pick(group * 4);
       wait_pick(group * 4, flow, len);
       wait_quiet();
+      // A request is registered on entry, so it needs one cycle more than an event to issue
       request_pick(group * 4);
-      wait_cycles(gap);
+      wait_cycles(gap + 1);
       arrive(late, 100);
       wait_pick(group * 4, flow, len);
       if (flow != early) fail("set clock case: the pick did not go first");
@@ -745,6 +824,34 @@ module tb_sched;
       wait_quiet();
     end
 
+    // Directed: a request taken in the cycle in which a clear is taken, or in the cycle after,
+    // is answered before clear_done
+    for (int delay = 0; delay < 2; delay++) begin
+      int pulses;
+      int waited;
+      int channel;
+      channel = 5 + delay;
+      pulses = clear_pulses;
+      push_event(EV_CLEAR, 0, 0, 0);
+      wait_cycles(delay);
+      request_pick(channel);
+      waited = 0;
+      while (clear_pulses == pulses && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(2);
+      if (clear_pulses != pulses + 1) fail("clear_done did not pulse after a request at the clear");
+      if (requested[channel]) fail($sformatf("request taken %0d cycles after a clear not answered before clear_done", delay));
+      for (int f = 0; f < CORE_FLOWS; f++) begin
+        queue_count[f] = 0;
+        expected_seq[f] = 0;
+        reply_owed[f] = 1'b0;
+      end
+      while (busy) wait_cycles(1);
+      wait_quiet();
+    end
+
     // Directed: a bonded flow activates one and two cycles after a pick of a narrow flow that
     // raises the wide set's clock past the bonded flow's finish tag, so it must start at the
     // new clock. With the clock before the pick it would keep its finish tag.
@@ -772,7 +879,7 @@ module tb_sched;
       watched_seen = 0;
       first = trace_picks;
       request_pick(group * 4);
-      wait_cycles(gap + 1);
+      wait_cycles(gap + 2);
       arrive(wide, 1000);
       wait_pick(group * 4, flow, len);
       if (flow != narrow) fail("wide clock case: the pick did not go first");
