@@ -11,6 +11,10 @@ shift 3
 mkdir -p "$out"
 rm -f "$out/report.json" "$out/routed.json" "$out/tm.config" "$out/tm.bit" "$out/shell.placement"
 
+# The commit this image was built from, for the lock and the run records
+( git rev-parse --short HEAD && git diff --quiet HEAD -- rtl constraints flow ':!flow/tm_shell.lock' ||
+  echo modified ) | paste -sd- > "$out/commit"
+
 TM_SHELL_PLACEMENT="$out/shell.placement"
 export TM_SHELL_PLACEMENT
 
