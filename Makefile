@@ -161,9 +161,11 @@ $(eval $(call seeds,a,--lut-cap $(LUT_CAP)))
 $(eval $(call seeds,b,--lut-cap $(LUT_CAP)))
 $(eval $(call seeds,golden,))
 
-# Closure run of variant A, placed freely, whose shell placement becomes the lock. The lock is
-# written only when the closure run meets every target, so a shell that has not closed is never
-# locked. LOCK=$(BUILD)/a/closure/shell.placement applies its record for experiments.
+# Closure run of variant A, placed freely in the floorplan. make shell-lock writes the lock
+# from it, and only when it meets every target, so a shell that has not closed is never
+# locked. make full repeats it for its figures but leaves the committed lock alone, because the
+# core may have changed since the lock was taken and the lock holds only the shell.
+# LOCK=$(BUILD)/a/closure/shell.placement applies a record for experiments.
 CLOSURE := $(BUILD)/a/closure
 
 $(eval $(call route,route-closure,a,$(CLOSURE),$(SEED),))
@@ -195,9 +197,7 @@ placement-check: route-a route-b route-golden
 full:
 	status=0; \
 	$(MAKE) -k pins lint tools-test clocking-sim constraints identity identity-selftest cdc-a cdc-b || status=1; \
-	$(MAKE) shell-lock || status=1; \
-	git diff --quiet -- flow/tm_shell.lock || { echo "full: the closure run gave another lock than the committed one"; status=1; }; \
-	$(MAKE) -k -j12 pnr-a pnr-b pnr-golden placement-check seeds-a seeds-b seeds-golden \
+	$(MAKE) -k -j12 pnr-closure pnr-a pnr-b pnr-golden placement-check seeds-a seeds-b seeds-golden \
 	  cdc-bounds-a cdc-gray-a cdc-bounds-b cdc-gray-b || status=1; \
 	exit $$status
 
