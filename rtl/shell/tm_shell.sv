@@ -423,16 +423,26 @@ module tm_shell
     bad_sync  <= bad_meta;
   end
 
-  function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
-    logic [15:0] binary;
-    binary[15] = gray[15];
-    for (int i = 14; i >= 0; i--) binary[i] = binary[i+1] ^ gray[i];
+  // Decode each byte on its own, then fold the upper byte's parity into the lower one a cycle
+  // later. The whole word in one cycle is a 16-deep XOR chain, which was the worst sys_clk path
+  // of one routed seed.
+  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int i = 6; i >= 0; i--) binary[i] = binary[i+1] ^ gray[i];
     return binary;
   endfunction
 
+  logic [7:0] good_high, good_low, bad_high, bad_low;
+
   always_ff @(posedge sys_clk) begin
-    credit_message_count <= {16'd0, gray_to_binary(good_sync)};
-    credit_error_count   <= {16'd0, gray_to_binary(bad_sync)};
+    good_high <= gray_to_binary(good_sync[15:8]);
+    good_low  <= gray_to_binary(good_sync[7:0]);
+    bad_high  <= gray_to_binary(bad_sync[15:8]);
+    bad_low   <= gray_to_binary(bad_sync[7:0]);
+
+    credit_message_count <= {16'd0, good_high, good_low ^ {8{good_high[0]}}};
+    credit_error_count   <= {16'd0, bad_high, bad_low ^ {8{bad_high[0]}}};
   end
 
   // Status register and board outputs
