@@ -45,8 +45,9 @@ Models and protocol models
        bucket check on the unshaped rule.
      - run at a3bf6b4, pass (16 tests), and at 30cc6ba with the realign rule, pass (107
        tests of the whole model, with the cases ``low_latency_lift`` and
-       ``low_latency_lift_missing``). The long fairness runs do not include either
-       function.
+       ``low_latency_lift_missing``). At 1d84746 with the tag wrap rule, pass (108 tests,
+       among them ``test_held_flow_does_not_fall_half_the_tag_range_behind``, which fails
+       without the rule). The long fairness runs do not include either function.
    * - long model runs, ``model/tests/test_longrun.py``
      - Generated runs of both variants. Two backlogged flows of one group with the same
        channel set never differ in normalized service by more than one maximum-size packet
@@ -181,6 +182,16 @@ Unit tests
        141 releases, the latest 7,952 time units after its due time. With the lift of a
        low-latency pick of a flow's last packet taken out of the RTL, seed 1 of variant B
        fails the model comparison.
+       At 1d84746, after the timing rounds and the tag wrap fix: pass, three seeds per
+       variant, the forwarding cases, the variant B case ``wrap`` (a shaped flow held long
+       enough for its set clock to wrap, 54 picks matching the model) and a clear that
+       arrives while a request is being taken. At every pick the bench now checks that the
+       channel asked, that its group is idle with no reply owed, and that the first issue
+       stage holds nothing of that group. A pick request takes one more cycle to issue than
+       before. Planted faults caught: a pick hold one cycle short, a pick issued without the
+       first-stage check, a clear that does not wait for a request being taken, and no
+       second forwarding patch. Not caught: the calendar scan without its guard against an
+       entry landing in the slot being scanned, which no unit trace exercises.
    * - ``tests/unit/stats/run.sh``
      - ``tm_stats_delay`` and ``tm_stats`` in both variants. Packets of four channels
        interleaved word by word on the read stream, delays up to the full 32 bits and
