@@ -129,6 +129,38 @@ module models_test;
     .DOB8(), .DOB7(), .DOB6(), .DOB5(), .DOB4(), .DOB3(nibble_read[3]), .DOB2(nibble_read[2]),
     .DOB1(nibble_read[1]), .DOB0(nibble_read[0]));
 
+  // 4 bits on A beside an idle port B at 18, as synthesis leaves a single-port block
+  logic [11:0] single_address;
+  logic [3:0]  single_write_data, single_read;
+  logic        single_write;
+
+  DP16KD #(.DATA_WIDTH_A(4), .DATA_WIDTH_B(18), .RESETMODE("ASYNC"),
+           .WRITEMODE_A("READBEFOREWRITE"), .WRITEMODE_B("READBEFOREWRITE")) u_single (
+    .DIA17(1'b0), .DIA16(1'b0), .DIA15(1'b0), .DIA14(1'b0), .DIA13(1'b0), .DIA12(1'b0),
+    .DIA11(1'b0), .DIA10(1'b0), .DIA9(1'b0), .DIA8(1'b0), .DIA7(1'b0), .DIA6(1'b0), .DIA5(1'b0),
+    .DIA4(1'b0), .DIA3(single_write_data[3]), .DIA2(single_write_data[2]),
+    .DIA1(single_write_data[1]), .DIA0(single_write_data[0]),
+    .ADA13(single_address[11]), .ADA12(single_address[10]), .ADA11(single_address[9]),
+    .ADA10(single_address[8]), .ADA9(single_address[7]), .ADA8(single_address[6]),
+    .ADA7(single_address[5]), .ADA6(single_address[4]), .ADA5(single_address[3]),
+    .ADA4(single_address[2]), .ADA3(single_address[1]), .ADA2(single_address[0]),
+    .ADA1(1'b0), .ADA0(1'b0),
+    .CEA(1'b1), .OCEA(1'b1), .CLKA(clock), .WEA(single_write), .RSTA(1'b0),
+    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
+    .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(single_read[3]), .DOA2(single_read[2]),
+    .DOA1(single_read[1]), .DOA0(single_read[0]),
+    .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+    .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0),
+    .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+    .ADB13(1'b0), .ADB12(1'b0), .ADB11(1'b0), .ADB10(1'b0), .ADB9(1'b0), .ADB8(1'b0),
+    .ADB7(1'b0), .ADB6(1'b0), .ADB5(1'b0), .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0),
+    .ADB1(1'b0), .ADB0(1'b0),
+    .CEB(1'b0), .OCEB(1'b0), .CLKB(1'b0), .WEB(1'b0), .RSTB(1'b0),
+    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .DOB17(), .DOB16(), .DOB15(), .DOB14(), .DOB13(), .DOB12(), .DOB11(), .DOB10(), .DOB9(),
+    .DOB8(), .DOB7(), .DOB6(), .DOB5(), .DOB4(), .DOB3(), .DOB2(), .DOB1(), .DOB0());
+
   // Multiplier
   logic [17:0] factor_a, factor_b;
   logic        signed_a, signed_b;
@@ -167,6 +199,9 @@ module models_test;
     nibble_write = 0;
     nibble_address = '0;
     nibble_write_data = '0;
+    single_write = 0;
+    single_address = '0;
+    single_write_data = '0;
     @(negedge clock);
 
     // Two 9-bit words make one 18-bit word, the even address in the low half
@@ -211,6 +246,20 @@ module models_test;
       nibble_address = 12'(n + 100);
       @(negedge clock);
       expect_equal($sformatf("nibble %0d", n + 100), 36'(nibble_read), 36'(n + 3));
+    end
+
+    // Port A alone on a block whose port B is left at 18 bits
+    single_write = 1;
+    for (int n = 0; n < 8; n++) begin
+      single_address = 12'(4 * n + 1);
+      single_write_data = 4'(15 - n);
+      @(negedge clock);
+    end
+    single_write = 0;
+    for (int n = 0; n < 8; n++) begin
+      single_address = 12'(4 * n + 1);
+      @(negedge clock);
+      expect_equal($sformatf("single-port nibble %0d", 4 * n + 1), 36'(single_read), 36'(15 - n));
     end
 
     // Unsigned and signed products

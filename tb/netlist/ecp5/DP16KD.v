@@ -56,13 +56,26 @@ module DP16KD (
       $fatal(1, "%m: DP16KD model needs both ports at width 36 for the 36-bit mode");
     if (!(DATA_WIDTH_A inside {1, 2, 4, 9, 18, 36}) || !(DATA_WIDTH_B inside {1, 2, 4, 9, 18, 36}))
       $fatal(1, "%m: DP16KD width %0d/%0d", DATA_WIDTH_A, DATA_WIDTH_B);
-    if ((DATA_WIDTH_A < 9) != (DATA_WIDTH_B < 9) || (DATA_WIDTH_A < 9 && DATA_WIDTH_A != DATA_WIDTH_B))
+    if (DATA_WIDTH_A < 9 && DATA_WIDTH_B < 9 && DATA_WIDTH_A != DATA_WIDTH_B)
       $fatal(1, "%m: DP16KD model cannot mix width %0d with %0d", DATA_WIDTH_A, DATA_WIDTH_B);
   end
 
+  // Synthesis leaves the unused port of a single-port block at width 18 beside a narrow port,
+  // so that mix is accepted. We do not know how the device orders narrow words inside an
+  // 18-bit row, so the run stops once both ports of such a block have been enabled.
+  localparam bit MIXED = (DATA_WIDTH_A < 9) != (DATA_WIDTH_B < 9);
+  bit used_a = 0;
+  bit used_b = 0;
+
+  always @(posedge CLKA) if (MIXED && CEA === 1'b1) used_a <= 1;
+  always @(posedge CLKB) if (MIXED && CEB === 1'b1) used_b <= 1;
+  always @(used_a or used_b)
+    if (used_a && used_b)
+      $fatal(1, "%m: DP16KD model cannot use both ports at widths %0d and %0d", DATA_WIDTH_A, DATA_WIDTH_B);
+
   // Storage
   // Rows of 18 bits: a 9-bit word is one half of a row, and a 36-bit word takes two rows. The
-  // narrow widths use only the 16 data bits of a row, so they must not be mixed with 9 or 18.
+  // narrow widths use only the 16 data bits of a row.
   localparam logic [20479:0] INIT_ALL = {
       INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
       INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30,
