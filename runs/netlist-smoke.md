@@ -132,3 +132,70 @@ PASS smoke netlist (74 s) frames_lost_in_resets 0, frames_missing 0, sequence_fa
 We did not find whether the earlier stall was a synthesis fault or a race of the zero-delay
 netlist simulation, because the code behind it was replaced before the cause was found. The
 netlist run still skips the trace comparison, and only the smoke scenario of variant A was run.
+
+## Both variants at commit e2583c6
+
+`run_netlist.py` now takes the variant and `make sim-netlist` runs both, each from its own
+joined netlist (`build/flow/a/joined.json` from `make synth-a`, `build/flow/b/joined.json` from
+`make synth-b`) in its own work folder (`build/netlist/a`, `build/netlist/b`). Variant B is built
+with `TM_VARIANT_B`, so the testbench reads back the variant B geometry (`0102` reads
+`04000410`, 16 channels, 4 groups, 1,024 flows per group) and its scoreboard and modulator model
+use the variant's groups.
+
+| Cell | Variant A | Variant B | Model |
+|---|---|---|---|
+| LUT4 | 27,106 | 27,757 | yosys `cells_sim.v` |
+| TRELLIS_FF | 27,154 | 25,485 | yosys `cells_sim.v` |
+| CCU2C | 3,197 | 3,086 | yosys `cells_sim.v` |
+| TRELLIS_DPR16X4 | 304 | 270 | yosys `cells_sim.v` |
+| DP16KD | 138 | 192 | `tb/netlist/ecp5/DP16KD.v` |
+| MULT18X18D | 1 | 3 | `tb/netlist/ecp5/MULT18X18D.v` |
+| EHXPLLL, ECLKSYNCB, CLKDIVF, IDDRX1F, ODDRX1F, ODDRX2F | 2, 1, 1, 10, 4, 7 | the same | `sim/ecp5/` |
+| `$_TBUF_` | 65 | 65 | yosys `simcells.v` |
+
+Every cell type of both netlists has a model. Variant B brought one mode that our DP16KD model
+refused. The four statistics counters of variant B are 4,096 deep, and synthesis maps each to
+eight single-port blocks at 4 bits on port A, leaving port B idle (clock, enables and data tied
+low) at its default width of 18. The model stopped on any mix of a narrow width with 9 or 18,
+so it would have ended the run at time zero. `models_test` with such a block against the old
+model:
+
+```
+[0] %Fatal: DP16KD.v:60: Assertion failed in models_test.u_single: models_test.u_single: DP16KD model cannot mix width 4 with 18
+```
+
+The model now accepts the mix and stops instead when both ports of such a block are enabled,
+because we do not know how the device orders narrow words inside an 18-bit row. With port B of
+that block enabled in a copy of `models_test` it stops as it should:
+
+```
+[5000] %Fatal: DP16KD.v:74: Assertion failed in models_test.u_single: models_test.u_single: DP16KD model cannot use both ports at widths 4 and 18
+```
+
+The runner's generated probe file also lacked the two variant B trace macros that the testbench
+has needed since its variant B scenarios. Verilator stops on an undefined macro, so the netlist
+build of either variant would have failed. They are written now.
+
+Both runs were made from the working tree of e2583c6 with the changes above, with
+`python3 tb/netlist/run_netlist.py --variant A B --jobs 3` on a machine shared with other jobs:
+
+```
+PASS smoke netlist (75 s) link_lost 0, frames_lost_in_resets 0, frames_missing 0, sequence_faults 0, order_rf_worst_ns 0, delay_mark_worst_us 196, delay_tolerance_below_us 169.0, delay_marks_bounded 3, latency_worst_ns 242, order_worst_ns 0, packets_out 10
+variant A: 3 passed, 0 failed in 15.7 min
+PASS smoke netlist (92 s) link_lost 0, frames_lost_in_resets 0, frames_missing 0, sequence_faults 0, order_rf_worst_ns 0, delay_mark_worst_us 196, delay_tolerance_below_us 169.0, delay_marks_bounded 3, latency_worst_ns 242, order_worst_ns 0, packets_out 10
+variant B: 3 passed, 0 failed in 15.7 min
+```
+
+| Variant | Cell models | Model checks | Smoke on the netlist | Verilator build | Smoke run | Whole check |
+|---|---|---|---|---|---|---|
+| A | pass | pass | pass, 10 packets | 831 s | 75 s | 15.7 min |
+| B | pass | pass | pass, 10 packets | 815 s | 92 s | 15.7 min |
+
+The figures of the two runs agree because the same traffic meets the same link, but the packets
+do not take the same channels. Flow 300 lies in group 1 in variant A and leaves on channel 6,
+and in group 0 in variant B, where it leaves on channels 0 to 3.
+
+Still not checked: the operation trace against the tag model (the trace port is gone in both
+netlists), timing, the order of narrow words in a DP16KD row against the device, and every
+scenario other than smoke. The smoke scenario sets no low-latency class and no profile, so
+variant B's class and shaper logic is present in the netlist but not exercised by this run.
