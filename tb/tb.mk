@@ -9,11 +9,23 @@ sim:
 sim-long:
 	python3 tb/run_tests.py --set long --jobs $(TB_JOBS)
 
-sim-x:
-	python3 tb/run_tests.py --set x --simulator icarus
+.PHONY: sim-x-a sim-x-b release-sim
+
+sim-x: sim-x-a sim-x-b
+
+sim-x-a:
+	python3 tb/run_tests.py --set x --simulator icarus --variant A
+
+sim-x-b:
+	python3 tb/run_tests.py --set x --simulator icarus --variant B
 
 sim-self:
 	python3 tb/run_tests.py --set self --jobs $(TB_JOBS)
 
 sim-cov:
-	python3 tb/run_tests.py --set ci --coverage --jobs $(TB_JOBS)
+	python3 tb/coverage.py --jobs $(TB_JOBS)
+
+# Release simulations of both variants, outside CI. Every part runs even when another fails,
+# and the target fails if any of them fails or cannot run.
+release-sim:
+	$(MAKE) -k sim-x sim-cov sim-netlist
