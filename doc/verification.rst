@@ -353,29 +353,28 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        ``order_bonded_long`` (out of sequence over several milliseconds).
      - built, not run at 3dc24ad
    * - four-state run (``make sim-x``)
-     - ``sim_x`` under Icarus. It fails on any control output that is unknown at two
-       samples 0.5 ns apart after reset, and on unknown register read data.
-     - run at 3dc24ad, pass (656 s under Icarus). The channel state sweep after reset
-       made it pass (commit 8183d61). Before it, the channel status read unknown and no
-       packet left. Run again with the RTL of c7ac0ac and the queue-delay reads, pass.
+     - ``sim_x`` under Icarus on each variant. It fails on any control output that is
+       unknown at two samples 0.5 ns apart once the register port answers after reset, and
+       on unknown register read data.
+     - see *Release simulations*. Earlier runs on variant A only: pass at 3dc24ad (656 s
+       under Icarus) and with the RTL of c7ac0ac. The channel state sweep after reset made it
+       pass (commit 8183d61). Before it, the channel status read unknown and no packet left.
    * - testbench self-test (``make sim-self``)
      - The testbench against a behavioural stand-in of ``tm_top`` with planted faults that
        it must catch.
      - built, not run at 3dc24ad. Run with the queue-delay check, 12 of 12 as expected
        (the clean run passes, every fault is caught).
    * - line coverage (``make sim-cov``)
-     - The CI set with line coverage of the RTL, measured by Verilator. The requirement is
-       90 % of the lines.
-     - run at 3dc24ad, 93.7 % (2,549 of 2,721 lines). The statistics unit (57.0 %), the
-       MDIO master (51.6 %) and the shell registers (80.3 %) are the least covered.
+     - The CI sets of both variants with line coverage of ``rtl/`` measured by Verilator,
+       merged line by line. The requirement is 90 % of the lines of both variants together.
+     - see *Release simulations*. Earlier, variant A only: 93.7 % at 3dc24ad, 95.0 % at
+       9badac9.
    * - netlist smoke test (``make sim-netlist``)
-     - The ``smoke`` scenario on the synthesized netlist of variant A, with the yosys cell
+     - The ``smoke`` scenario on the synthesized netlist of each variant, with the yosys cell
        models and models of our own for ``DP16KD`` and ``MULT18X18D``.
-     - run at 59fd5b7 from a clean clone, pass, 10 packets, with the cell models and their
-       checks passing (see *Smoke test on the synthesized netlist, first runs*). It failed at
-       2321199 by stalling after five packets, and the cause was not found before that code
-       was replaced. The trace is not compared, because synthesis removes the trace port. It
-       was not run again after 59fd5b7.
+     - see *Release simulations*. Variant A passed at 59fd5b7 from a clean clone and failed
+       at 2321199 by stalling after five packets, a cause not found before that code was
+       replaced (see *Smoke test on the synthesized netlist, first runs*).
 
 The bounds of a queue-delay mark follow from where the delay is measured (see Queue delay
 in *Specification*). The stamp is taken after the first bytes of the frame at the pins and
@@ -572,6 +571,100 @@ against measured errors of 0 to 11 %), and the per-packet bounds carry most of t
 the wrap of the low-latency stamps and a ``sched_clk`` reset with shaped flows are not run
 at the top level. ``make ci`` runs the top-level set on variant A only, so these scenarios
 run only when ``python3 tb/run_tests.py --variant B`` is called.
+
+Release simulations
+-------------------
+
+A release needs three simulations of both variants, and ``make release-sim`` runs them
+outside CI: the four-state run (``make sim-x``), line coverage by the CI sets (``make
+sim-cov``) and the smoke test on the synthesized netlists (``make sim-netlist``, which runs
+``make synth-a synth-b`` first). Every part runs even when another fails, and the target
+fails if any part fails. A part that cannot run counts as failed, for example a missing tool
+or netlist, a build that fails, a simulator that crashes or reaches its time limit, or a
+scenario that ends without coverage data. Each part can also be run alone for one variant
+(``make sim-x-a``, ``sim-x-b``, ``sim-netlist-a``, ``sim-netlist-b``).
+
+The four-state run checks every output of ``tm_top``: both RGMII transmit ports, ``mdc``
+and ``phy_rst_n``, ``irq_n`` and the LEDs, the command and address pins of both SDRAM banks,
+the egress link clock and data, and ``spi_miso``. The bidirectional pins (``mdio`` and the
+SDRAM data) are left out, and the SDRAM model checks the write data instead. The check is
+switched on when the identification register first reads back after power-on reset. The
+ports belong to the shell, so the list is the same for both variants. Variant B's run reads
+the variant register as ``04000410`` (16 channels, 4 groups, 1,024 flows per group).
+
+``tb/coverage.py`` runs each variant's CI set with line coverage in a folder of its own
+(``build/coverage/a`` and ``b``), deletes the coverage files of any earlier run first, and
+counts a line as covered when a run of either variant reaches it. Lines that only one variant
+builds, such as ``tm_sched_low.sv`` and ``tm_sched_shaper.sv``, count once. A scenario that
+fails its checks still counts, since its lines ran, so the report gives the figure of the
+passing scenarios alone beside the combined one.
+
+All runs below are of the RTL of e2583c6 with the scripts of d20d9b4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Check
+     - Variant A
+     - Variant B
+     - Both
+   * - four-state run, ``sim_x`` under Icarus
+     - pass, no unknown output, 3 packets (379 s)
+     - pass, no unknown output, 3 packets (265 s)
+     -
+   * - line coverage by the CI set
+     - 94.4 % (2,781 of 2,946 lines), 22 of 22 scenarios pass
+     - 95.2 % (2,957 of 3,105 lines), 17 of 26 scenarios pass
+     - 95.3 % (2,958 of 3,105 lines), pass against 90 %. The passing scenarios alone give
+       the same 2,958 lines.
+   * - netlist smoke test
+     - pass, 10 packets. Build 831 s, run 75 s, 15.7 min in all
+     - pass, 10 packets. Build 815 s, run 92 s, 15.7 min in all
+     -
+
+The nine scenarios of variant B that fail are the eight of the row *CI set on variant B*
+(``latency_load``, ``link_loss``, ``mixed_bonded``, ``modulator_restart``, ``narrow_wide``,
+``order_bonded_short``, ``reset_sched``, ``sequence_order``) and ``shaper_tag_wrap``, which
+waits for the tag wrap fix. Variant A builds no line that variant B lacks, so the combined
+count has variant B's 3,105 lines. Variant A's set adds one line to variant B's, in
+``tm_link_mux.sv``. The least covered files are the same in both variants.
+
+.. list-table:: Least covered files, both CI sets together
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - File
+     - Lines
+     - What is not reached
+   * - ``rtl/shell/ingress/tm_mdio.sv``
+     - 16 of 31 (52 %)
+     - the whole MDIO frame, because no scenario starts an MDIO access
+   * - ``rtl/shell/regs/tm_shell_regs.sv``
+     - 66 of 80 (82 %)
+     - writes and reads of the scratch, reserve, queue limit and PHY hold registers, the
+       MDIO read data, and the answer to a request that gets none
+   * - ``rtl/core/stats/tm_stats.sv``
+     - 100 of 121 (83 %)
+     - reads of the per-flow packet, byte and drop counters, the statistics status and
+       drop reason registers, and the counter overflow
+   * - ``rtl/core/egress/tm_link_mux.sv``
+     - 262 of 301 (87 %)
+     - 33 lines of CRC functions that run only at elaboration, and the drop of a packet
+       whose head does not come first
+
+The netlist run of variant B needed one change to our ``DP16KD`` model, because synthesis
+maps the 4,096-deep statistics counters of variant B to blocks with a 4-bit port A beside an
+idle 18-bit port B, a mix that the model refused. It now accepts the mix and stops if both
+ports of such a block are used. The run and its cell counts are recorded in *Smoke test on
+the synthesized netlist, first runs*.
+
+Not covered by these runs: the operation trace of the netlist runs against the tag model
+(synthesis removes the trace port), any netlist scenario other than ``smoke``, which sets no
+low-latency class and no profile, timing of the netlist, and a four-state run of any scenario
+other than ``sim_x``. The four-state run was seen to fail on variant B with ``irq_n`` driven
+unknown in a scratch copy. It reported ``unknown value on irq_n or led`` at 25.2 us, right after
+the check was switched on.
 
 Implementation checks
 ---------------------
