@@ -305,6 +305,14 @@ def run_smoke(binary, time_limit, path):
                                            gen.VARIANTS[VARIANT]["flows_per_group"])
             failures += found
             figures.update(more)
+
+            # Checks of variant B's class and shaper that need only the pins. The fair pair and
+            # profile write checks read picks and profile writes from the trace, which is gone.
+            for key, check in (("low_latency", checks.low_latency_checks), ("shaped", checks.shaper_checks)):
+                if VARIANT == "B" and key in scenario.get("checks", {}):
+                    found, more = check(folder, scenario["checks"])
+                    failures += found
+                    figures.update(more)
         except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
             failures.append(f"log check could not run: {error}")
         failures += run_tests.model_check(["check-traffic", str(folder)], folder, "check-traffic")

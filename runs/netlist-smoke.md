@@ -195,7 +195,22 @@ The figures of the two runs agree because the same traffic meets the same link, 
 do not take the same channels. Flow 300 lies in group 1 in variant A and leaves on channel 6,
 and in group 0 in variant B, where it leaves on channels 0 to 3.
 
+The smoke scenario sets no low-latency class and no profile, so it leaves variant B's class and
+shaper logic idle. We therefore also ran `low_latency` and `shaper_rates` on the same variant B
+netlist (`--variant B --no-build --scenario tests/cases/tb/<name>.toml`). The runner now applies
+the low-latency and shaper checks of a variant B scenario, because both need only the pins. The
+fair pair check and the profile write check read picks and profile writes from the trace, so
+they are not run on a netlist.
+
+| Scenario on the variant B netlist | Result | Run | Figures, netlist | Figures, RTL at e2583c6 |
+|---|---|---|---|---|
+| `low_latency` | pass, 121 packets | 359 s | low-latency worst 196.4 us (bound 577.8 us), fair flows up to 2,330.9 us | the same |
+| `shaper_rates` | pass, 147 packets | 548 s | flow 40 at most 124.3 us late, 23.81 Mb/s sustained; flow 1050 at most 65.5 us late, 33.43 Mb/s peak, 15.07 Mb/s sustained | the same |
+
+Every figure of both runs equals that of the RTL run of the same scenario in the coverage run at
+e2583c6, which is what a correct synthesis of a deterministic testbench should give.
+
 Still not checked: the operation trace against the tag model (the trace port is gone in both
-netlists), timing, the order of narrow words in a DP16KD row against the device, and every
-scenario other than smoke. The smoke scenario sets no low-latency class and no profile, so
-variant B's class and shaper logic is present in the netlist but not exercised by this run.
+netlists), timing, the order of narrow words in a DP16KD row against the device, the remaining
+scenarios on either netlist, and `make sim-netlist` from a clean clone (the runs above were made
+in a working tree).
