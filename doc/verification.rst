@@ -659,10 +659,16 @@ idle 18-bit port B, a mix that the model refused. It now accepts the mix and sto
 ports of such a block are used. The run and its cell counts are recorded in *Smoke test on
 the synthesized netlist, first runs*.
 
+The ``smoke`` scenario sets no low-latency class and no profile, so we also ran
+``low_latency`` and ``shaper_rates`` on the netlist of variant B (``run_netlist.py --variant B
+--scenario``, runner of 35a6cc4). Both pass with the low-latency and shaper checks, and every figure equals that
+of the RTL run of the same commit (low-latency worst 196.4 us against 577.8 us, flow 40 at
+most 124.3 us and flow 1050 at most 65.5 us late). The fair pair and profile write checks are
+not run on a netlist, because they read the trace.
+
 Not covered by these runs: the operation trace of the netlist runs against the tag model
-(synthesis removes the trace port), any netlist scenario other than ``smoke``, which sets no
-low-latency class and no profile, timing of the netlist, and a four-state run of any scenario
-other than ``sim_x``. The four-state run was seen to fail on variant B with ``irq_n`` driven
+(synthesis removes the trace port), the other scenarios on either netlist, timing of the
+netlist, and a four-state run of any scenario other than ``sim_x``. The four-state run was seen to fail on variant B with ``irq_n`` driven
 unknown in a scratch copy. It reported ``unknown value on irq_n or led`` at 25.2 us, right after
 the check was switched on.
 
