@@ -599,7 +599,10 @@ builds, such as ``tm_sched_low.sv`` and ``tm_sched_shaper.sv``, count once. A sc
 fails its checks still counts, since its lines ran, so the report gives the figure of the
 passing scenarios alone beside the combined one.
 
-All runs below are of the RTL of e2583c6 with the scripts of d20d9b4.
+All runs below are of the RTL of e2583c6 with the scripts of d20d9b4. ``make release-sim
+TB_JOBS=3 NETLIST_JOBS=3`` on a clean clone of 1d729de, which synthesized both variants
+itself, passed every part with the same results in 56 min (3,365 s) on a machine shared with
+other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -663,8 +666,9 @@ The ``smoke`` scenario sets no low-latency class and no profile, so we also ran
 ``low_latency`` and ``shaper_rates`` on the netlist of variant B (``run_netlist.py --variant B
 --scenario``, runner of 35a6cc4). Both pass with the low-latency and shaper checks, and every figure equals that
 of the RTL run of the same commit (low-latency worst 196.4 us against 577.8 us, flow 40 at
-most 124.3 us and flow 1050 at most 65.5 us late). The fair pair and profile write checks are
-not run on a netlist, because they read the trace.
+most 124.3 us and flow 1050 at most 65.5 us late). With ``low`` cleared on both low-latency
+flows in a scratch copy, the netlist run fails (flow 30 took 991.8 us against 363.9 us). The
+fair pair and profile write checks are not run on a netlist, because they read the trace.
 
 Not covered by these runs: the operation trace of the netlist runs against the tag model
 (synthesis removes the trace port), the other scenarios on either netlist, timing of the

@@ -210,7 +210,26 @@ they are not run on a netlist.
 Every figure of both runs equals that of the RTL run of the same scenario in the coverage run at
 e2583c6, which is what a correct synthesis of a deterministic testbench should give.
 
+With `low` cleared on both low-latency flows in a scratch copy of `low_latency`, the netlist run
+fails as it should:
+
+```
+FAIL low_latency netlist (343 s) ...
+    flow 30 is checked as low-latency but is configured fair
+    low-latency flow 30: arrival to departure 991.8 us, bound 363.9 us with 0 low-latency packets ahead
+```
+
+`make release-sim TB_JOBS=3 NETLIST_JOBS=3` was then run on a clean clone of 1d729de, which
+synthesized both variants itself. Its netlist part passed again:
+
+```
+built build/netlist/a/verilator/obj/tb_top in 651 s
+variant A: 3 passed, 0 failed in 12.4 min
+built build/netlist/b/verilator/obj/tb_top in 730 s
+variant B: 3 passed, 0 failed in 14.0 min
+release-sim exit 0 after 3365 s
+```
+
 Still not checked: the operation trace against the tag model (the trace port is gone in both
-netlists), timing, the order of narrow words in a DP16KD row against the device, the remaining
-scenarios on either netlist, and `make sim-netlist` from a clean clone (the runs above were made
-in a working tree).
+netlists), timing, the order of narrow words in a DP16KD row against the device, and the
+remaining scenarios on either netlist.
