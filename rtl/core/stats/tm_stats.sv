@@ -86,6 +86,8 @@ module tm_stats
 
   // Global drop counters by reason
   logic [31:0] reason_drops [NUM_REASONS];
+  logic        reason_count;
+  logic [2:0]  reason_index;
 
   // Sequencer
   typedef enum logic [3:0] {
@@ -185,9 +187,16 @@ module tm_stats
       overflow_count <= '0;
       delays_discarded <= '0;
       for (int r = 0; r < NUM_REASONS; r++) reason_drops[r] <= '0;
+      reason_count   <= 1'b0;
     end else begin
       sreg_ack   <= 1'b0;
       sreg_rdata <= '0;
+
+      // A drop's reason is counted the cycle after the drop leaves the queue, so the queue's
+      // pointer compare does not reach the enables of all eight counters in one cycle. An
+      // access reaches ACCESS_DONE at least two cycles after a take, so the two never meet.
+      reason_count <= 1'b0;
+      if (reason_count) reason_drops[reason_index] <= reason_drops[reason_index] + 1'b1;
 
       if (ev_seen && (ev_data.kind == EV_ARRIVAL || ev_data.kind == EV_DROP) && !queue_in_ready)
         overflow_count <= overflow_count + 1'b1;
@@ -219,9 +228,9 @@ module tm_stats
           if (access_pending) begin
             state <= ACCESS_READ;
           end else if (queue_valid) begin
-            current <= queue_data;
-            if (queue_data.kind == EV_DROP)
-              reason_drops[queue_data.aux[2:0]] <= reason_drops[queue_data.aux[2:0]] + 1'b1;
+            current      <= queue_data;
+            reason_count <= queue_data.kind == EV_DROP;
+            reason_index <= queue_data.aux[2:0];
             if (flow_in_range) state <= EVENT_READ;
           end else if (delay_valid) begin
             sample_flow <= delay_flow[FLOW_INDEX_BITS-1:0];
