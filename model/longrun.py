@@ -43,6 +43,7 @@ class Scenario:
     lockstep: bool = False
     expect_saved: bool = False
     shares: tuple = ()
+    peers: tuple = ()
 
 
 def weight(value):
@@ -80,6 +81,22 @@ def scenarios():
             FlowSpec("T", 41, weight(2), False, 1, pattern="poisson", packets_per_s=3000),
             FlowSpec("U", 42, weight(1), True, lengths=FULL, pattern="onoff", on_ns=2 * MS, off_ns=3 * MS),
         ])], expect_saved=True),
+        # Bonded flows that empty and restart every few picks against single-channel flows
+        # that never drain. Every channel carries the same load, so the single-channel
+        # flows of a group must be served alike.
+        Scenario("restart", [("first", [
+            FlowSpec("R", 60, weight(10), True, lengths=FULL, pattern="periodic", packets_per_s=9000),
+            FlowSpec("M0", 61, weight(1), False, 0, lengths=FULL),
+            FlowSpec("M1", 62, weight(1), False, 1, lengths=FULL),
+            FlowSpec("M2", 63, weight(1), False, 2, lengths=FULL),
+            FlowSpec("M3", 64, weight(1), False, 3, lengths=FULL),
+        ]), ("last", [
+            FlowSpec("Q", 70, weight(1), True, lengths=FULL, pattern="periodic", packets_per_s=4200),
+            FlowSpec("L0", 71, weight(1), False, 0, lengths=FULL),
+            FlowSpec("L1", 72, weight(1), False, 1, lengths=FULL),
+            FlowSpec("L2", 73, weight(1), False, 2, lengths=FULL),
+            FlowSpec("L3", 74, weight(1), False, 3, lengths=FULL),
+        ])], peers=("M0", "M1", "M2", "M3", "L0", "L1", "L2", "L3")),
         Scenario("idle", [("first", [
             FlowSpec("W1", 50, weight(1), True, lengths=FULL, pattern="onoff", on_ns=10 * MS, off_ns=40 * MS),
             FlowSpec("N0", 51, weight(1), False, 0, lengths=FULL),
@@ -127,6 +144,9 @@ class Figures:
     cross_pair: str = ""
     cross_violations: int = 0
     same_violations: int = 0
+    peer_ratio: float = 0.0
+    peer_pair: str = ""
+    peer_violations: int = 0
 
 
 @dataclass
@@ -148,7 +168,7 @@ class Result:
     def ok(self):
         figures = self.figures
         return (not self.errors and figures.same_violations == 0 and figures.cross_violations == 0
-                and self.share_ok)
+                and figures.peer_violations == 0 and self.share_ok)
 
 
 class LongRun:
@@ -230,6 +250,8 @@ class LongRun:
                 self.at(self.rng.uniform(0, 10 * US), self.arrive, flow)
         elif spec.pattern == "onoff":
             self.at(self.rng.expovariate(1 / spec.off_ns), self.toggle, flow)
+        elif spec.pattern == "periodic":
+            self.at(self.rng.uniform(0, 1e9 / spec.packets_per_s), self.periodic, flow)
         else:
             self.at(self.rng.expovariate(spec.packets_per_s / 1e9), self.poisson, flow)
 
@@ -246,11 +268,16 @@ class LongRun:
             self.arrive(now, flow)
         self.at(now + self.rng.expovariate(flow.spec.packets_per_s / 1e9), self.poisson, flow)
 
+    def periodic(self, now, flow):
+        self.arrive(now, flow)
+        period = 1e9 / flow.spec.packets_per_s
+        self.at(now + self.rng.uniform(0.98 * period, 1.02 * period), self.periodic, flow)
+
     def refill_greedy(self, now, flow):
         if flow.spec.pattern == "chase":
             # Aim the next arrival between the dispatch and its reply
             self.at(now + self.rng.uniform(0.9 * US, 2.2 * US), self.arrive, flow)
-        elif flow.spec.pattern != "poisson" and flow.on:
+        elif flow.spec.pattern not in ("poisson", "periodic") and flow.on:
             self.at(now + self.rng.uniform(0.2 * US, 3 * US), self.arrive, flow)
 
     # Scheduler side
@@ -388,9 +415,13 @@ class LongRun:
         flow.service += length * flow.spec.iw
         flow.bytes += length
 
-        # Same-set pairs
+        # Same-set pairs, and pairs of peers in different sets
+        peers = self.scenario.peers
         for other in self.group_flows[flow.group]:
-            if other is flow or other.set_index != flow.set_index:
+            if other is flow:
+                continue
+            peer = other.set_index != flow.set_index
+            if peer and not (flow.spec.name in peers and other.spec.name in peers):
                 continue
             key = (min(flow.number, other.number), max(flow.number, other.number))
             base = pairs.get(key)
@@ -402,6 +433,13 @@ class LongRun:
             base[3] = min(base[3], difference)
             spread = base[2] - base[3]
             bound = CHANNELS_PER_GROUP * MAX_PACKET * max(flow.spec.iw, other.spec.iw)
+            if peer:
+                if spread / bound > figures.peer_ratio:
+                    figures.peer_ratio = spread / bound
+                    figures.peer_pair = f"{first.spec.name} and {second.spec.name}"
+                if spread > bound:
+                    figures.peer_violations += 1
+                continue
             if spread / bound > figures.same_ratio:
                 figures.same_ratio = spread / bound
                 figures.same_value = spread
@@ -439,6 +477,9 @@ def format_result(result):
         f"  other set: worst excess {figures.cross_ratio:.3f} packets ({figures.cross_pair or 'no pair'}), "
         f"{figures.cross_violations} over one packet in {result.cross_checks} comparisons",
     ]
+    if figures.peer_pair:
+        lines.append(f"  peers: worst spread {figures.peer_ratio:.3f} of the bound ({figures.peer_pair}), "
+                     f"{figures.peer_violations} over")
     if result.shares:
         lines.append(f"  shares {result.shares}")
     for error in result.errors[:10]:

@@ -12,7 +12,7 @@ SEQ_MASK = 0xFFFF
 CHANNELS_PER_GROUP = 4
 SETS_PER_GROUP = 5
 WIDE_SET = 4
-LAG_RULES = ("fixed", "realign")
+LAG_RULES = ("fixed", "clock", "realign")
 
 # Variant B: low-latency order and shaper
 STAMP_MASK = 0xFFFF
@@ -104,7 +104,7 @@ class FlowState:
 
 class GroupState:
     __slots__ = ("vclock", "set_clock", "offset", "members", "pending", "set_pending",
-                 "low_order", "stamp")
+                 "low_order", "stamp", "changed")
 
     def __init__(self):
         self.clear()
@@ -118,6 +118,7 @@ class GroupState:
         self.set_pending = [0] * SETS_PER_GROUP
         self.low_order = [[] for _ in range(SETS_PER_GROUP)]
         self.stamp = 0
+        self.changed = False
 
 
 class Scheduler:
@@ -135,13 +136,18 @@ class Scheduler:
     so that the checks on both can be seen to fail.
 
     `lag_rule="realign"`, the default and the rule of the RTL, acts when the
-    competition changes. At every activation, and at every pick that takes a
-    flow's last packet, each narrow set that trails V is lifted to V. Every
-    pick raises the wide set's clock to V, so a bonded flow never starts below
-    V, and an activation keeps a finish tag only within the increment of the
+    competition changes. An activation or a pick that takes a flow's last
+    packet marks the group, and the next pick of the group that finds a
+    candidate first lifts every narrow set whose lowest waiting tag trails V,
+    so that tag lands on V. Every pick
+    raises the wide set's clock to V, so a bonded flow never starts below V,
+    and an activation keeps a finish tag only within the increment of the
     flow's last packet. That increment is the product stored when the head
     was set, so a new inverse weight written while the flow was idle does not
-    count. "fixed" keeps only the lag limit D and is for studies.
+    count. Equal keys of the narrow and the wide root go to the narrow one.
+    "clock" is the earlier form, which lifted every narrow set's clock
+    to V at the change itself and so pushed a backlogged flow a whole packet
+    past V. "fixed" keeps only the lag limit D. Both are for studies.
     """
 
     def __init__(self, variant="A", unfair="", lift_idle=True, lag_limit=LAG_LIMIT, lag_rule="realign"):
@@ -311,8 +317,8 @@ class Scheduler:
         state.in_tree = False
         length = state.head
         self.charge(number, state, length)
-        if self.lag_rule == "realign" and state.count == 1 and self.unfair != "low-no-lift":
-            self.realign(group)
+        if state.count == 1 and self.unfair != "low-no-lift":
+            self.competition_changed(group)
         state.count -= 1
         state.pending = True
         state.picked_length = length
@@ -328,14 +334,16 @@ class Scheduler:
         group = self.groups[self.group_of_flow(number)]
         set_index = state.set_index
 
-        # A set that wakes up starts at the group clock
-        if self.lift_idle and not group.members[set_index] and not group.set_pending[set_index]:
+        # A set that wakes up starts at the group clock. The realign rule leaves
+        # this to the next pick, which lifts the set by its new root.
+        if (self.lift_idle and self.lag_rule != "realign" and not group.members[set_index]
+                and not group.set_pending[set_index]):
             if signed(group.set_clock[set_index] + group.offset[set_index] - group.vclock) < 0:
                 group.offset[set_index] = (group.vclock - group.set_clock[set_index]) & TAG_MASK
         clock = group.set_clock[set_index]
         window = MAX_INCREMENT
-        if self.lag_rule == "realign":
-            self.realign(group)
+        if self.lag_rule != "fixed":
+            self.competition_changed(group)
             window = state.increment
         ahead = signed(state.tag - clock)
         if not 0 <= ahead <= window:
@@ -348,11 +356,35 @@ class Scheduler:
         state.head = length
         state.increment = length * state.iw
 
+    def competition_changed(self, group):
+        if self.lag_rule == "clock":
+            self.lift_clocks(group)
+        elif self.lag_rule == "realign":
+            group.changed = True
+
     @staticmethod
-    def realign(group):
+    def lift_clocks(group):
         for index in range(WIDE_SET):
             if signed(group.set_clock[index] + group.offset[index] - group.vclock) < 0:
                 group.offset[index] = (group.vclock - group.set_clock[index]) & TAG_MASK
+
+    def realign(self, group_index):
+        """Lift every narrow set whose lowest waiting tag trails V, so that tag lands on V.
+
+        The set clock is raised to the root's tag with it, which keeps C + O at V.
+        A root behind its set clock (a shaped flow released late) is lifted only
+        as far as the clock.
+        """
+        group = self.groups[group_index]
+        group.changed = False
+        for index in range(WIDE_SET):
+            clock = group.set_clock[index]
+            root = self.root(group_index, index)
+            if root is not None:
+                clock = tag_max(clock, self.flows[root].tag)
+            if signed(clock + group.offset[index] - group.vclock) < 0:
+                group.set_clock[index] = clock
+                group.offset[index] = (group.vclock - clock) & TAG_MASK
 
     def arrival(self, number, length):
         state = self.flow(number)
@@ -455,6 +487,8 @@ class Scheduler:
             return self.serve_low(channel, group_index, low) if low is not None else None
         if low is not None:
             raise TraceError(f"low-latency flow {low[1]} waits while channel {channel} serves the fair queuer")
+        if group.changed:
+            self.realign(group_index)
         if narrow is None:
             number = wide
         elif wide is None:
@@ -468,6 +502,9 @@ class Scheduler:
                 number = narrow
             elif before(wide_key, narrow_key):
                 number = wide
+            elif self.lag_rule == "realign":
+                # A bonded flow starting at V waits behind a narrow root lifted to V
+                number = narrow
             else:
                 number = min(narrow, wide)
 
@@ -489,12 +526,12 @@ class Scheduler:
             if lag < -self.lag_limit:
                 group.offset[index] = (group.vclock - self.lag_limit - group.set_clock[index]) & TAG_MASK
 
-        if self.lag_rule == "realign":
+        if self.lag_rule != "fixed":
             wide_clock = group.set_clock[WIDE_SET] + group.offset[WIDE_SET]
             if before(wide_clock, group.vclock):
                 group.set_clock[WIDE_SET] = (group.vclock - group.offset[WIDE_SET]) & TAG_MASK
             if state.count == 1:
-                self.realign(group)
+                self.competition_changed(group)
 
         # Flow
         state.tag = (start + state.increment) & TAG_MASK

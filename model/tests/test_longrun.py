@@ -120,3 +120,13 @@ def test_cli_long_exit_code(tmp_path):
     assert main(["long", "--variant", "A", "--scenario", "nothing"]) == 1
     assert main(["long", "--variant", "A", "--seconds", "0.2", "--scenario", "mixed"]) == 0
     assert main(["long", "--variant", "A", "--seconds", "0.2", "--scenario", "mixed", "--lag-rule", "fixed"]) == 1
+
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_restarting_bonded_flows_keep_their_peers_level(variant):
+    result = run("restart", variant=variant, seconds=0.3)
+    assert result.ok, longrun.format_result(result)
+    assert result.figures.peer_pair
+    clock = run("restart", variant=variant, seconds=0.3, lag_rule="clock")
+    assert clock.figures.peer_violations > 0
+    assert not clock.ok

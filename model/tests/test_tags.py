@@ -55,6 +55,7 @@ class Unbounded:
         self.offset = [[0] * 5 for _ in range(groups)]
         self.members = [[set() for _ in range(5)] for _ in range(groups)]
         self.busy = [[0] * 5 for _ in range(groups)]
+        self.changed = [False] * groups
 
     def set_of(self, flow):
         iw, bonded, slot = self.config[flow]
@@ -65,12 +66,14 @@ class Unbounded:
 
     def activate(self, flow, length):
         group, index = self.group_of(flow), self.set_of(flow)
-        if self.busy[group][index] == 0:
+        if self.busy[group][index] == 0 and self.lag_rule != "realign":
             self.offset[group][index] = max(self.offset[group][index], self.vclock[group] - self.set_clock[group][index])
         self.busy[group][index] += 1
         window = tags.MAX_INCREMENT
-        if self.lag_rule == "realign":
-            self.realign(group)
+        if self.lag_rule == "clock":
+            self.lift_clocks(group)
+        if self.lag_rule != "fixed":
+            self.changed[group] = True
             window = self.increment.get(flow, 0)
         clock = self.set_clock[group][index]
         tag = self.tag.get(flow, 0)
@@ -81,10 +84,20 @@ class Unbounded:
         self.increment[flow] = length * self.config[flow][0]
         self.members[group][index].add(flow)
 
-    def realign(self, group):
+    def lift_clocks(self, group):
         for index in range(4):
             self.offset[group][index] = max(self.offset[group][index],
                                             self.vclock[group] - self.set_clock[group][index])
+
+    def realign(self, group):
+        self.changed[group] = False
+        for index in range(4):
+            lowest = self.set_clock[group][index]
+            if self.members[group][index]:
+                lowest = max(lowest, min(self.tag[f] for f in self.members[group][index]))
+            if lowest + self.offset[group][index] < self.vclock[group]:
+                self.set_clock[group][index] = lowest
+                self.offset[group][index] = self.vclock[group] - lowest
 
     def arrival(self, flow, length):
         count = self.count.get(flow, 0)
@@ -108,14 +121,17 @@ class Unbounded:
 
     def pick(self, channel):
         group, slot = channel // 4, channel % 4
+        if not self.members[group][slot] and not self.members[group][4]:
+            return None
+        if self.changed[group]:
+            self.realign(group)
         candidates = []
-        for index in (slot, 4):
+        for order, index in enumerate((slot, 4)):
             if self.members[group][index]:
                 flow = min(self.members[group][index], key=lambda f: (self.tag[f], f))
-                candidates.append((self.tag[flow] + self.offset[group][index], flow))
-        if not candidates:
-            return None
-        _, flow = min(candidates)
+                tie = order if self.lag_rule == "realign" else flow
+                candidates.append((self.tag[flow] + self.offset[group][index], tie, flow))
+        _, _, flow = min(candidates)
         index = self.set_of(flow)
         start, length = self.tag[flow], self.head[flow]
         self.set_clock[group][index] = max(self.set_clock[group][index], start)
@@ -124,10 +140,12 @@ class Unbounded:
         for other in range(5):
             if self.set_clock[group][other] + self.offset[group][other] - vclock < -tags.LAG_LIMIT:
                 self.offset[group][other] = vclock - tags.LAG_LIMIT - self.set_clock[group][other]
-        if self.lag_rule == "realign":
+        if self.lag_rule != "fixed":
             self.set_clock[group][4] = max(self.set_clock[group][4], vclock - self.offset[group][4])
             if self.count[flow] == 1:
-                self.realign(group)
+                self.changed[group] = True
+                if self.lag_rule == "clock":
+                    self.lift_clocks(group)
         self.tag[flow] = start + length * self.config[flow][0]
         self.count[flow] -= 1
         self.pending[flow] = True
@@ -323,3 +341,4 @@ def test_cli_exit_codes(tmp_path):
     assert run_cli("check-ops", str(CASES / "basic.ops.log")).returncode != 0
     assert run_cli("check-ops", str(CASES / "realign.ops.log"), "--variant", "A").returncode == 0
     assert run_cli("check-ops", str(CASES / "realign.ops.log"), "--variant", "A", "--lag-rule", "fixed").returncode == 1
+    assert run_cli("check-ops", str(CASES / "realign.ops.log"), "--variant", "A", "--lag-rule", "clock").returncode == 1

@@ -87,6 +87,7 @@ module tm_sched
   busy_row_t  [NUM_GROUPS-1:0]           busy_rows;
   logic [NUM_GROUPS-1:0][TAG_BITS-1:0]   vclocks;
   logic [NUM_GROUPS-1:0]                 outstanding;
+  logic [NUM_GROUPS-1:0]                 realign_pending;
   logic [NUM_GROUPS-1:0][HOLD_BITS-1:0]                    hold;
   logic [NUM_GROUPS-1:0]                                   hold_idle;
   logic [HOLD_BITS-1:0]                                    drain;
@@ -386,6 +387,11 @@ module tm_sched
   node_t      p2_wide;
   logic [TAG_BITS-1:0] p2_narrow_offset;
   logic [TAG_BITS-1:0] p2_wide_offset;
+  logic                p2_realign;
+  logic [TAG_BITS-1:0] p2_narrow_clock;
+  logic [TAG_BITS-1:0] p2_narrow_floor;
+  logic [TAG_BITS-1:0] p2_narrow_lift;
+  logic [TAG_BITS-1:0] p2_vclock;
   logic [2:0] p2_set_read;
   logic       set_write;
   logic [2:0] set_write_data;
@@ -393,9 +399,11 @@ module tm_sched
 
   node_t [SETS_PER_GROUP-1:0] p1_roots;
   clock_row_t                 p1_offsets;
+  clock_row_t                 p1_clocks;
 
   assign p1_roots   = roots[p1_op.group];
   assign p1_offsets = offset_rows[p1_op.group];
+  assign p1_clocks  = clock_rows[p1_op.group];
 
   // Copy of each flow's channel set, read early so the clocks of its set can be picked out
   // before the execute stage
@@ -420,6 +428,11 @@ module tm_sched
     p2_wide          <= p1_roots[WIDE_SET];
     p2_narrow_offset <= p1_offsets[p1_op.channel[1:0]];
     p2_wide_offset   <= p1_offsets[WIDE_SET];
+    p2_realign       <= realign_pending[p1_op.group];
+    p2_narrow_clock  <= p1_clocks[p1_op.channel[1:0]];
+    p2_narrow_floor  <= vclocks[p1_op.group] - p1_offsets[p1_op.channel[1:0]];
+    p2_narrow_lift   <= vclocks[p1_op.group] - p1_clocks[p1_op.channel[1:0]];
+    p2_vclock        <= vclocks[p1_op.group];
     if (rst) p1_op <= '0;
     else p1_op <= issue_op;
     if (rst) p2_op.valid <= 1'b0;
@@ -439,6 +452,11 @@ module tm_sched
     p3_wide         <= p2_wide;
     p3_narrow.key   <= p2_narrow.key + p2_narrow_offset;
     p3_wide.key     <= p2_wide.key + p2_wide_offset;
+    // Realign of the narrow root first, as in the data stage below
+    if (p2_realign) begin
+      if (tag_before(p2_narrow.key, p2_narrow_clock)) p3_narrow.key <= p2_narrow.key + p2_narrow_lift;
+      else if (tag_before(p2_narrow.key, p2_narrow_floor)) p3_narrow.key <= p2_vclock;
+    end
     p3_narrow_start <= p2_narrow.key;
     p3_wide_start   <= p2_wide.key;
     // A low-latency pick stands in for the root of its flow's set, so stage 4 takes it
@@ -465,7 +483,10 @@ module tm_sched
     p4_wide         <= p3_wide;
     p4_narrow_start <= p3_narrow_start;
     p4_wide_start   <= p3_wide_start;
-    p4_narrow_wins  <= node_first(p3_narrow, p3_wide);
+    // Equal keys go to the narrow root, so a bonded flow that starts at V waits behind a
+    // narrow flow that the realign put on V
+    p4_narrow_wins  <= p3_narrow.valid && (!p3_wide.valid || tag_before(p3_narrow.key, p3_wide.key)
+                                           || !tag_before(p3_wide.key, p3_narrow.key));
     if (rst) p4_op.valid <= 1'b0;
   end
 
@@ -547,6 +568,19 @@ module tm_sched
   busy_row_t            dt_busy;
   logic [TAG_BITS-1:0]  dt_vclock;
   logic                 dt_group_patch;
+
+  // What the realign of a pick needs of every narrow set
+  logic                 dt_realign;
+  node_t [WIDE_SET-1:0] dt_roots;
+  clock_row_t           dt_floors;
+  clock_row_t           dt_lifts;
+  node_t [SETS_PER_GROUP-1:0] rd_roots;
+  clock_row_t           rd_offsets;
+  clock_row_t           rd_clocks;
+
+  assign rd_roots   = roots[rd_op.group];
+  assign rd_offsets = offset_rows[rd_op.group];
+  assign rd_clocks  = clock_rows[rd_op.group];
   logic                 dt_busy_patch;
 
   always_ff @(posedge clk) begin
@@ -560,6 +594,12 @@ module tm_sched
     dt_effective   <= effective_rows[rd_op.group];
     dt_busy        <= busy_rows[rd_op.group];
     dt_vclock      <= vclocks[rd_op.group];
+    dt_realign     <= realign_pending[rd_op.group] && rd_op.kind == OP_PICK;
+    for (int s = 0; s < WIDE_SET; s++) begin
+      dt_roots[s]  <= rd_roots[s];
+      dt_floors[s] <= vclocks[rd_op.group] - rd_offsets[s];
+      dt_lifts[s]  <= vclocks[rd_op.group] - rd_clocks[s];
+    end
     dt_group_patch <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == rd_op.group;
     dt_busy_patch  <= ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == rd_op.group
                       && ex_op.set == rd_op.set;
@@ -583,13 +623,15 @@ module tm_sched
   logic                 ex_use_saved;
   logic                 ex_forward;
   logic                 ex_clock_forward;
-  logic                 ex_group_forward;
   logic                 ex_busy_forward;
   logic [3:0]           ex_busy_up;
   logic [3:0]           ex_busy_down;
   logic                 ex_keep;
   logic                 ex_last;
   logic [SETS_PER_GROUP-1:0] ex_clamp;
+  logic [WIDE_SET-1:0]  ex_realign;
+  clock_row_t           ex_realign_clocks;
+  clock_row_t           ex_realign_offsets;
   logic [TAG_BITS-1:0]  dt_flow_clock;
   // Only the tag, the increment and the count are taken from it
   /* verilator lint_off UNUSEDSIGNAL */
@@ -646,9 +688,19 @@ module tm_sched
         else ex_clamp[s] <= key_ahead && $signed(from_key) < LAG_FLOOR;
       end
     end
+
+    // Realign of a pick in a marked group. A narrow set whose root trails V is lifted so the
+    // root lands on V, and its clock rises to the root's tag. With no root, or a root behind
+    // its clock, the set is lifted by its clock, which leaves a set that does not trail as it is.
+    for (int s = 0; s < WIDE_SET; s++) begin
+      logic by_root;
+      by_root = dt_roots[s].valid && !tag_before(dt_roots[s].key, dt_clocks[s]);
+      ex_realign[s]         <= dt_realign && (!by_root || tag_before(dt_roots[s].key, dt_floors[s]));
+      ex_realign_clocks[s]  <= by_root ? dt_roots[s].key : dt_clocks[s];
+      ex_realign_offsets[s] <= by_root ? dt_vclock - dt_roots[s].key : dt_lifts[s];
+    end
     ex_use_saved      <= dt_op.kind == OP_REPLY && dt_op.len == '0;
     ex_forward        <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
-    ex_group_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group;
     ex_clock_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group
                          && (ex_op.set == dt_op.set || dt_op.set == 3'(WIDE_SET));
     ex_busy_forward   <= ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == dt_op.group
@@ -684,7 +736,6 @@ module tm_sched
   logic [LEN_BITS+IW_BITS-1:0] product;
   logic [LEN_BITS-1:0] insert_len;
   logic                activate;
-  logic                counted;
   logic [1:0]          queue_bits;
   logic                insert;
   logic                remove;
@@ -771,14 +822,14 @@ module tm_sched
     if (insert && !(VARIANT_B && ex_op.kind == OP_RELEASE)) next_status.increment = product;
 
     // A set is busy while any of its flows is in its tree or has a pick pending
-    counted    = status.pending || status.nonempty;
     queue_bits = {status.pending, status.nonempty};
     if (ex_busy_up[queue_bits]) next_busy = flow_busy + 1'b1;
     else if (ex_busy_down[queue_bits]) next_busy = flow_busy - 1'b1;
     else next_busy = flow_busy;
 
-    // Pick clocks and lag clamp. A pick of a flow's last packet lifts every narrow set to V,
-    // and the wide set always ends at V by its raw clock.
+    // Pick clocks, realign and lag clamp. A realigned set ends at the V from before the pick,
+    // which a pick can move by less than D, so it never needs the clamp. The wide set always
+    // ends at V by its raw clock.
     for (int s = 0; s < SETS_PER_GROUP; s++) begin
       logic [TAG_BITS-1:0] set_clock;
       logic [TAG_BITS-1:0] set_effective;
@@ -795,9 +846,10 @@ module tm_sched
           pick_clocks[s]  = ex_pick_vclock - ex_offsets[s];
         end
         pick_effective[s] = ex_pick_vclock;
-      end else if (ex_last) begin
-        pick_offsets[s]   = ex_pick_vclock - set_clock;
-        pick_effective[s] = ex_pick_vclock;
+      end else if (ex_realign[s]) begin
+        pick_offsets[s]   = ex_realign_offsets[s];
+        pick_effective[s] = ex_vclock;
+        if (!ex_pick_onehot[s]) pick_clocks[s] = ex_realign_clocks[s];
       end else if (ex_clamp[s]) begin
         pick_offsets[s]   = ex_floor_vclock - set_clock;
         pick_effective[s] = ex_floor_vclock;
@@ -812,11 +864,6 @@ module tm_sched
   logic                 wb_insert;
   logic                 wb_remove;
   logic                 wb_queue_write;
-  logic                 wb_activate;
-  logic                 wb_low_last;
-  logic                 wb_quiet_set;
-  clock_row_t           wb_clocks;
-  logic [TAG_BITS-1:0]  wb_flow_vclock;
 
   always_ff @(posedge clk) begin
     wb_op             <= ex_op;
@@ -834,34 +881,7 @@ module tm_sched
     // takes that clock and any other takes the pick's own
     wb_pick_clock     <= (dt_op.set == 3'(WIDE_SET)) ? pick_clocks[WIDE_SET] : ex_pick_clock;
     wb_pick_vclock    <= ex_pick_vclock;
-    wb_activate       <= activate;
-    wb_low_last       <= VARIANT_B && ex_op.kind == OP_PICK && ex_op.low && ex_last;
-    wb_quiet_set      <= flow_busy == BUSY_BITS'(counted);
-    wb_clocks         <= ex_group_forward ? wb_pick_clocks : ex_clocks;
-    wb_flow_vclock    <= ex_group_forward ? wb_pick_vclock : ex_vclock;
     if (rst) wb_op.valid <= 1'b0;
-  end
-
-  // An activation lifts every narrow set to V, and the wide set too when the activation
-  // wakes it. A low-latency pick of a flow's last packet lifts the narrow sets the same way,
-  // because its fair pick counterpart does so in the execute stage. A set that does not trail
-  // V keeps its offset, because V - C equals it, so no compare is needed. The lift is written
-  // two stages late. Nothing reads the offsets before then, because picks of the group are
-  // held and other operations read only V and C.
-  logic [SETS_PER_GROUP-1:0] lift;
-  logic [GROUP_BITS-1:0]     lift_group;
-  clock_row_t                lift_offsets;
-  logic [TAG_BITS-1:0]       lift_effective;
-
-  always_ff @(posedge clk) begin
-    lift_group     <= wb_op.group;
-    lift_effective <= wb_flow_vclock;
-    for (int s = 0; s < SETS_PER_GROUP; s++) begin
-      lift_offsets[s] <= wb_flow_vclock - wb_clocks[s];
-      if (rst) lift[s] <= 1'b0;
-      else lift[s] <= wb_op.valid && (wb_activate && (s != WIDE_SET || (wb_op.set == 3'(s) && wb_quiet_set))
-                                      || wb_low_last && s != WIDE_SET);
-    end
   end
 
   // Group registers. The clear is taken from a flop a cycle after the sweep starts, to keep
@@ -871,6 +891,18 @@ module tm_sched
   always_ff @(posedge clk) begin
     if (rst) clear_groups <= 1'b0;
     else clear_groups <= clear_start;
+  end
+
+  // An activation, or a pick of a flow's last packet, marks its group, and the next pick of
+  // the group that finds a flow realigns the narrow sets first. Picks are held until their
+  // group is quiet, so the mark is settled when a pick reads it in stage 1.
+  always_ff @(posedge clk) begin
+    if (rst || clear_groups) begin
+      realign_pending <= '0;
+    end else if (ex_op.valid) begin
+      if (pick_found) realign_pending[ex_op.group] <= ex_last;
+      else if (activate || (ex_op.kind == OP_PICK && ex_op.low && ex_last)) realign_pending[ex_op.group] <= 1'b1;
+    end
   end
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : group_state
@@ -893,9 +925,6 @@ module tm_sched
             clock     <= pick_clocks[s];
             offset    <= pick_offsets[s];
             effective <= pick_effective[s];
-          end else if (lift[s] && lift_group == GROUP_BITS'(g)) begin
-            offset    <= lift_offsets[s];
-            effective <= lift_effective;
           end
           if (ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == GROUP_BITS'(g) && ex_op.set == 3'(s)) begin
             busy_count <= next_busy;

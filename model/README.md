@@ -16,23 +16,29 @@ a failure.
 
 `tags.py` is the sequential form of the tag engine and the member sorters, written from the tag
 arithmetic in the Scheduler chapter of the specification. It keeps the group clock `V`, the clock
-`C` and offset `O` of each of the five sets of a group, and the state of every flow. A flow that
-activates a set with no other active or picked member first lifts that set to `V`, so a set that
-wakes up gets no credit for its idle time. `--old-activation` gives the rule from before that
-lift, for comparing old traces. A set is
+`C` and offset `O` of each of the five sets of a group, and the state of every flow. Under the
+`fixed` and `clock` rules a flow that activates a set with no other active or picked member first
+lifts that set to `V`, and `--old-activation` leaves that lift out, for comparing old traces. The
+`realign` rule lifts a waking set at the next pick instead. A set is
 kept as a plain set of flows whose root is found by a scan, using the same order as the trees
 (smaller tag by signed 32-bit difference, then lower flow number). Across the narrow and the wide
 root the key is the tag plus its set offset. The scan also reports a set whose live tags span
 half the tag range, because the order is not defined there and a tree could pick differently.
 
-The default lag rule, `realign`, is the arithmetic of the RTL. At every activation, and at every
-pick that takes a flow's last packet, each narrow set that trails `V` has its offset raised to
-`V`. Every pick raises the raw clock of the wide set to `V` if it trails, so a bonded flow never
-starts below `V`. An activation keeps the flow's finish tag only if it lies at most the flow's
-last increment (`head x iw` as stored when the head was set) ahead of its set clock.
-`--lag-rule fixed` (for `check-ops` and `long`) gives the earlier rule, which only keeps every
-set within `D` of `V` and lets a finish tag stand up to `MAXINC` ahead. It is kept for studies,
-and it fails the check across sets in the `mixed` long run.
+The default lag rule, `realign`, is the arithmetic of the RTL. An activation, or a pick that
+takes a flow's last packet, marks the group. The next pick of the group that finds a candidate
+first lifts every narrow set whose lowest waiting tag (its root, or its clock when its tree is
+empty) trails `V`, so that this tag lands on `V`, and raises the set's clock to it. A set whose
+root already stands at or above `V` is left alone. Equal keys of the narrow and the wide root
+go to the narrow root. Every pick raises the raw clock of the wide set to `V` if it trails, so a
+bonded flow never starts below `V`. An activation keeps the flow's finish tag only if it lies at
+most the flow's last increment (`head x iw` as stored when the head was set) ahead of its set
+clock. Two earlier rules are kept for studies with `--lag-rule` (for `check-ops` and `long`).
+`clock` lifted every narrow set's clock to `V` at the activation or last pick itself, which put
+a backlogged narrow flow a whole packet above `V` each time, and a bonded flow that kept
+emptying and restarting then took its channel. `fixed` only keeps every set within `D` of `V`
+and lets a finish tag stand up to `MAXINC` ahead. `clock` fails the `restart` long run and
+`fixed` fails the check across sets in `mixed`.
 
 In variant B a flow can be low-latency (`low`) and can have a shaping profile, as the Variant B
 functions section of the Scheduler chapter gives them. The model keeps each group's low-latency
@@ -100,7 +106,10 @@ within one maximum-size packet per channel of the group, 4 x 1,518 x the larger 
 picked on channel c while a flow of another set is eligible on c, the picked flow's normalized
 service must not exceed the other's by more than one maximum-size packet (1,518 x the larger
 `iw`). Service for this second check is counted from the last time any flow of the group started
-or stopped being backlogged, because fair shares change with the competition.
+or stopped being backlogged, because fair shares change with the competition. A scenario can
+name peers, flows of different sets that its symmetry entitles to the same normalized service.
+Each pair of peers is held to the same-set bound over their common backlogged interval, which
+catches a flow that loses a little at every change of competition, as the `clock` rule does.
 
 | Scenario | Flows |
 |---|---|
@@ -108,6 +117,7 @@ or stopped being backlogged, because fair shares change with the competition.
 | `case1` | bonded B (weight 1) with X (weight 4) and Y (weight 1) on channel 0, X and Y must share 4:1 |
 | `case5` | bonded P (weight 10) and Q (weight 1), all four channels in step, 10:1 |
 | `case6` | a flow whose next packet arrives between the dispatch and its reply |
+| `restart` | in each of two groups a bonded flow with one packet arriving at a fixed rate, so it empties and restarts every few picks, over one greedy flow per channel (peers) |
 | `idle` | a bonded on/off flow over one greedy flow per channel |
 
 `--unfair wide` and `--unfair flow-order` replace the pick rule with a broken one so that the
