@@ -31,6 +31,9 @@ number, is negative, and ``max`` and ``min`` follow the same rule.
    * - ``O[g][s]``
      - 32
      - offset of set ``s``. An effective value is the raw value plus ``O``.
+   * - ``realign[g]``
+     - 1
+     - the competition of the group changed since its last pick that found a flow
    * - ``busy[g][s]``
      - ``MEMBER_BITS`` + 1
      - flows of set ``s`` that have a packet counted or a pick pending
@@ -74,15 +77,13 @@ is 134,150,145 and below ``MAXINC``. The product takes one 18 by 18 multiplier.
 Every operation reaches the engine in one ordered stream and is processed as follows.
 
 Activation of flow ``f`` with length ``L`` (with ``s = set(f)``)
-   Every narrow set ``s'`` of the group that trails the group clock
-   (``C[s'] + O[s'] - V < 0``) is lifted to it with ``O[s'] = V - C[s']``. The wide set is
-   lifted the same way if ``f`` is the only flow counted in ``busy[4]``, which means that the
-   activation wakes it. Then, if ``0 <= T[f] - C[s] <= inc[f]`` (signed), the start tag is
-   ``T[f]``, otherwise it is ``C[s]``. At this point ``inc[f]`` is still the increment of the
-   flow's last packet. ``T[f]`` takes the start tag, ``head[f]`` takes ``L``, ``inc[f]`` takes
-   ``L x iw[f]``, and ``f`` is inserted in tree ``s`` with key ``T[f]``. A flow that went idle
-   only briefly thus keeps its place, one that was idle for long starts at its set clock, and
-   no set keeps credit from before the activation.
+   The group is marked for a realign (``realign[g]`` is set). Then, if
+   ``0 <= T[f] - C[s] <= inc[f]`` (signed), the start tag is ``T[f]``, otherwise it is
+   ``C[s]``. At this point ``inc[f]`` is still the increment of the flow's last packet.
+   ``T[f]`` takes the start tag, ``head[f]`` takes ``L``, ``inc[f]`` takes ``L x iw[f]``, and
+   ``f`` is inserted in tree ``s`` with key ``T[f]``. A flow that went idle only briefly thus
+   keeps its place, and one that was idle for long starts at its set clock. The realign at the
+   next pick then takes away any credit that its set holds against ``V``.
 
 ``EV_ARRIVAL`` (``f``, ``L``)
    If ``pending[f]`` is set and ``count[f]`` is 0, ``saved[f]`` takes ``L``. If
@@ -110,10 +111,13 @@ Configuration write (``f``, ``iw``, ``bonded``, ``slot``)
    engine below.
 
 Pick for channel ``c`` (group ``g = c / 4``, slot ``k = c % 4``)
-   The candidates are the roots of tree ``N_k`` and tree ``W`` of group ``g``, with keys
-   ``root.T + O[k]`` and ``root.T + O[4]``. An empty tree offers no candidate, and with no
-   candidate the pick returns none. Otherwise the smaller key wins and equal keys go to the
-   lower flow number. For the winner ``f`` with ``s = set(f)``, ``S = T[f]`` and
+   The candidates are the roots of tree ``N_k`` and tree ``W`` of group ``g``. An empty tree
+   offers no candidate, and with no candidate the pick returns none. Otherwise, if
+   ``realign[g]`` is set, it is cleared and every narrow set ``s'`` of the group is realigned
+   first. Let ``m`` be ``max(C[s'], root.T)`` for the root of tree ``s'``, or ``C[s']`` when
+   that tree is empty. If ``m + O[s'] - V < 0``, then ``C[s'] = m`` and ``O[s'] = V - m``.
+   The keys are then ``root.T + O[k]`` and ``root.T + O[4]``, the smaller key wins, and equal
+   keys go to the narrow root. For the winner ``f`` with ``s = set(f)``, ``S = T[f]`` and
    ``L = head[f]``, in this order:
 
    1. ``C[s] = max(C[s], S)``,
@@ -121,8 +125,8 @@ Pick for channel ``c`` (group ``g = c / 4``, slot ``k = c % 4``)
    3. for every set ``s'`` of the group, if ``C[s'] + O[s'] - V < -D`` then
       ``O[s'] = V - D - C[s']``,
    4. if ``C[4] + O[4] - V < 0`` then ``C[4] = V - O[4]``,
-   5. if ``count[f]`` is 1, so that the pick takes the flow's last packet, every narrow set
-      ``s'`` with ``C[s'] + O[s'] - V < 0`` gets ``O[s'] = V - C[s']``,
+   5. if ``count[f]`` is 1, so that the pick takes the flow's last packet, ``realign[g]`` is
+      set,
    6. ``T[f] = S + inc[f]``,
    7. ``count[f]`` is decremented, ``pending[f]`` is set, ``f`` leaves its tree, the pick
       returns ``{f, L, seq[f]}``, and ``seq[f]`` is incremented.
@@ -157,21 +161,41 @@ the weights, the credit grows as ``iw`` falls, from about six maximum-size packe
 on a channel that it shares with a bonded flow. When the other flow of its channel stops,
 its flows would take the channel for that many packets.
 
-The lift at an activation and step 5 of a pick remove that credit whenever the competition
-in the group changes, that is when a flow starts or stops being backlogged. Between such
-changes a held-back set still trails as far as ``D`` allows, so it keeps its share while the
-competition stands. Step 4 keeps the wide set at ``V`` by its raw clock, so a bonded flow
-never starts below ``V`` and cannot take a narrow flow's channel with credit that the narrow
-flow never had. The window of ``inc[f]`` keeps a stale finish tag, for example one left from
-before a wrap of the clock, from starting the flow more than one of its own packets ahead.
-Note that ``inc[f]`` is the product formed when the head was set, so a new inverse weight
-written while the flow was idle does not change the window.
+The realign removes that credit whenever the competition in the group changes, that is
+when a flow starts or stops being backlogged. The change marks the group, and the next pick
+that finds a flow lifts every narrow set whose lowest waiting tag trails ``V`` until that tag
+stands on ``V``. Nothing reads the offsets in between, so the realign may wait for that pick,
+where the trees and clocks of the group are settled. Between changes a held-back set still
+trails as far as ``D`` allows, so it keeps its share while the competition stands. Step 4
+keeps the wide set at ``V`` by its raw clock, so a bonded flow never starts below ``V`` and
+cannot take a narrow flow's channel with credit that the narrow flow never had. The window of
+``inc[f]`` keeps a stale finish tag, for example one left from before a wrap of the clock,
+from starting the flow more than one of its own packets ahead. Note that ``inc[f]`` is the
+product formed when the head was set, so a new inverse weight written while the flow was idle
+does not change the window.
 
-The model keeps the earlier rule as ``--lag-rule fixed`` for studies. There only a set that
+The realign measures a set by its root and not by its clock, because the clock is the start
+tag of the set's last pick, while a flow of the set that stays backlogged waits with its
+finish tag, one increment higher. Our first form of the rule (``--lag-rule clock`` in the
+model) set ``O = V - C`` for every narrow set at the change itself. A backlogged single-channel
+flow then went one whole packet above ``V`` at every change, even when it held no credit at
+all, while a bonded flow that restarted stood at ``V``. A bonded flow that kept emptying and
+restarting therefore won nearly every pick of that channel. In the variant B rate run with
+1,518-byte frames the single-channel flow of channel 3 got no service for 18.9 ms, and the
+bonded flow won 162 of the 163 picks on channels 0 to 3 in which both roots were present.
+
+A lifted root stands exactly on ``V``, and so does a bonded flow that restarts from its set
+clock, so the two tie often. A tie goes to the narrow root, because that flow was already
+waiting and the bonded flow can still use the other channels of its group. With ties to the
+lower flow number the narrow flow of one channel in the ``restart`` long run fell to 33.5 Mb/s
+beside 51.9 Mb/s on the other channels, where it now gets the same 48 Mb/s as they do.
+
+The model keeps two earlier rules for studies. With ``--lag-rule fixed`` only a set that
 wakes up is lifted, steps 4 and 5 are left out, and a finish tag is kept up to ``MAXINC``
 ahead. With it the check across sets of the mixed long run fails at 5.21 packets in variant A
-and 7.80 in variant B, against a tolerance of one. With the rule above it passes at exactly
-one packet in both variants (see Fairness of the tag arithmetic over long model runs).
+and 7.80 in variant B, against a tolerance of one. ``--lag-rule clock`` is the first realign
+rule above, and it fails the ``restart`` long run. The rule of this section passes both
+(see Fairness of the tag arithmetic over long model runs).
 
 Pick hold
 ~~~~~~~~~
@@ -256,13 +280,17 @@ so behind a pick of that set. The protocol model of the
 engine pipeline shows that forwarding from fewer than three operations is wrong (see
 Forwarding depth of the tag engine in *Protocol models, first runs*). This forwarding loop is the critical path at 90 MHz.
 
-The lift of an activation is written to the group registers two cycles after write-back,
-from ``V`` and the whole row of raw clocks, both patched from a pick one or two operations
-ahead like the flow's own clock. Nothing reads the offsets in between, because picks of the
-group are held and the other operations read only ``V``, the raw clocks and the busy
-counts. The lift makes no compare. Every set lies between ``V - D`` and ``V``, so a set that
-does not trail ``V`` already has ``O = V - C`` and is written with its own value. Step 5 of
-a pick takes the same shortcut.
+The realign flags (``realign_pending``) are written in the execute stage. A pick reads its
+group's flag in stage 1, where the hold guarantees that nothing of the group is in flight.
+Stage 1 also takes ``C``, ``V - O`` and ``V - C`` of the pick's narrow set, so that stage 2
+forms the realigned key of the narrow root with three independent carry chains and a select.
+In the read stage the pick takes all four narrow roots and ``V - O`` and ``V - C`` of every
+narrow set, the data stage decides for each set whether and how it is lifted, and the execute
+stage writes the lifted offsets and clocks together with the pick's own. A set lifted by its
+clock makes no compare. Every set lies between ``V - D`` and ``V``, so a set that does not
+trail ``V`` already has ``O = V - C`` and is written with its own value. A realigned set ends
+at the ``V`` from before the pick, and a pick moves ``V`` by less than ``D``, so a realigned
+set never needs the lag clamp as well.
 
 Two tests are made in the data stage and registered, so the execute stage only selects.
 The lag clamp flags of a pick are formed from ``V``, the key and the effective clocks, which
@@ -501,16 +529,15 @@ Low-latency class
 ~~~~~~~~~~~~~~~~~
 
 A flow with ``low`` set is served in the order in which it started waiting, ahead of every
-flow of the fair queuer. Its activation runs the whole activation above (the lift of every
-narrow set that trails ``V``, the lift of a wide set that wakes up, and the start tag
-window), and it counts in ``busy`` like any flow, but it is then placed at the end of its
+flow of the fair queuer. Its activation runs the whole activation above (the mark of its
+group and the start tag window), and it counts in ``busy`` like any flow, but it is then placed at the end of its
 group's low-latency order and never enters a tree.
 
 Pick for channel ``c`` (group ``g``, slot ``k``)
    If the low-latency order of ``g`` holds a flow whose set holds ``c`` (set ``N_k`` or
-   ``W``), the pick takes the oldest such flow. If ``count[f]`` is 1, every narrow set
-   ``s'`` with ``C[s'] + O[s'] - V < 0`` gets ``O[s'] = V - C[s']``, as in step 5 of a
-   fair pick. Then ``count[f]`` is decremented, ``pending[f]`` is set, ``seq[f]`` is
+   ``W``), the pick takes the oldest such flow. If ``count[f]`` is 1, ``realign[g]`` is
+   set, as in step 5 of a fair pick. The pick does not realign and leaves ``realign[g]``
+   set otherwise. Then ``count[f]`` is decremented, ``pending[f]`` is set, ``seq[f]`` is
    incremented and the flow leaves the order, as in step 7. Steps 1 to 4 and 6 are
    skipped, so the pick moves no set clock and no ``V`` and leaves ``T[f]``. The trace
    shows ``S`` and ``F`` equal to ``T[f]`` and ``V`` as it stands. Only when no such flow
@@ -519,16 +546,17 @@ Pick for channel ``c`` (group ``g``, slot ``k``)
 The low-latency class takes part in the realign rule only where the competition of the
 fair queuer changes. Its activations and its last packets change that competition, because
 while a low-latency flow is backlogged the fair flows of its channel get nothing there and
-their narrow set falls behind ``V``. Without the lift at its last packet that lag would stay
+their narrow set falls behind ``V``. Without the mark at its last packet that lag would stay
 as credit, and the narrow flows of the channel would then take it from a bonded flow for up
 to ``D`` of tag. Its other picks are outside the fair queuer and move nothing. Step 4 is
 not needed at a low-latency pick, because ``V`` does not move and the wide set already
-stands at ``V``. The hand-written case ``low_latency_lift`` shows the lift, and
-``low_latency_lift_missing`` is the same trace without it, which the model rejects.
+stands at ``V``. The hand-written case ``low_latency_lift`` shows the realign that follows
+the mark, and ``low_latency_lift_missing`` is the same trace without the mark, which the
+model rejects.
 
-In the RTL a low-latency pick takes the lift path of an activation, two cycles after
-write-back, and moves no group register in the execute stage. It does not count as a
-pick for the forwarding of a clock, so an operation behind it reads the stored clocks.
+In the RTL a low-latency pick sets the mark in the execute stage and moves no group
+register. It does not count as a pick for the forwarding of a clock, so an operation behind
+it reads the stored clocks.
 
 A reply that leaves the flow waiting puts it at the end of the order again, so two
 backlogged low-latency flows of one channel alternate packet by packet. The pick hold

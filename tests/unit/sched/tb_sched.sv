@@ -344,7 +344,7 @@ module tb_sched;
   end
 
   // Group registers: every effective set clock is C + O and lies at most D behind V. The lag
-  // clamp of a pick and the lift of an activation rely on it.
+  // clamp and the realign of a pick rely on it.
   int group_state_faults = 0;
   logic [NUM_GROUPS*5*32-1:0] group_clocks;
   logic [NUM_GROUPS*5*32-1:0] group_offsets;

@@ -262,3 +262,96 @@ The first start of variant B seed 1 exited with 1 within seconds and wrote no li
 while variant A seed 1 started from the same folder at the same moment. We did not find the
 cause. Run again alone, it passed with the figures in the table, which are those of the run at
 889dbe0. The runs still leave out everything listed under *Not checked* above.
+
+## A bonded flow that keeps restarting (commit c65295d)
+
+The full-length rate run `b_1518` found a single-channel flow that got no service for 18.9 ms
+while its group's bonded flow took the channel (see *Full-length rate runs, first round*). The
+bonded flow emptied and restarted 111 times in group 0. At every restart, and at every pick of
+its last packet, the realign rule of 889dbe0 set `O = V - C` for every narrow set. A narrow
+flow that stays backlogged waits with its finish tag, one increment above `C`, so each of these
+lifts put it a whole packet above `V`, where the restarting bonded flow stood. None of the long
+runs showed it, because the check across sets counts service only from the last change of
+competition, and here the competition changes every few picks.
+
+We reproduced it in a directed model test (`model/tests/test_realign.py`). A bonded flow gets
+one 1,518-byte packet every few picks against four backlogged single-channel flows of the same
+weight, the channels ask in turn and every pick is answered at once. On the model of 475e7f6
+seven of its twelve cases fail:
+
+```
+E           AssertionError: Counter({0: 134, 3: 67, 4: 67, 2: 66, 1: 66})
+E           AssertionError: Counter({0: 100, 3: 100, 4: 100, 2: 99, 1: 1})
+```
+
+With a packet every three picks the bonded flow (flow 0) took 134 of 400 picks against a fair
+80, and with one every four picks the flow of channel 0 got one pick in 100.
+
+The long runs now have a `restart` scenario. In each of two groups a bonded flow gets one
+maximum-size packet at a fixed rate (9,000/s at weight 10 in the first group, 4,200/s at
+weight 1 in the last), against one greedy single-channel flow per channel. The single-channel
+flows of a group are peers, because every channel carries the same load, and each pair of peers
+is held to the same-set bound over their common backlogged interval. Before the fix:
+
+```
+FAIL variant A restart: 79052 picks in 2 s, 516 group clock wraps, 0 replies overtaken by an arrival
+  peers: worst spread 1141.500 of the bound (M0 and M3), 157488 over
+FAIL variant B restart: 79053 picks in 2 s, 441 group clock wraps, 79 replies overtaken by an arrival
+  peers: worst spread 2420.750 of the bound (M3 and M2), 157610 over
+```
+
+These are `--lag-rule clock`, which keeps the rule of 889dbe0 for studies.
+
+The fix measures a narrow set by its root. An activation or a pick of a flow's last packet now
+marks the group, and the next pick that finds a flow lifts every narrow set whose root trails
+`V` just far enough that the root stands on `V`, raising the set clock to the root's tag with
+it. A set with no root is lifted by its clock as before. A root at or above `V` holds no credit
+and is left alone. The first version of this fix left ties between the narrow and the wide root
+to the lower flow number. A restarting bonded flow and a lifted root then stand on exactly the
+same key, and in the last group of `restart` (variant B, seed 1, 0.5 s) the single-channel
+flow of channel 0 got 33.5 Mb/s beside 51.9 Mb/s on the other three channels, with the bonded
+flow at 51.0 Mb/s, all it was offered. A tie now goes to the narrow root, and all five flows
+get 48.0 Mb/s.
+
+| Rule | Restarting flow | M0 to M3 (Mb/s) | Restarting flow, last group | L0 to L3 (Mb/s) |
+|---|---|---|---|---|
+| clock (889dbe0) | 109.3 | 19.6, 21.1, 42.8, 47.2 | 51.0 | 41.8, 47.6, 56.0, 43.5 |
+| root, ties to the lower flow | 109.3 | 35.0, 35.0, 25.7, 35.0 | 51.0 | 33.5, 51.9, 51.9, 51.9 |
+| root, ties to the narrow root (c65295d) | 109.3 | 32.7 each | 48.0 | 48.0 each |
+
+These came from 0.5 s of `restart` in variant B with seed 1. The first group's bonded flow is
+below its share and takes its whole 109.3 Mb/s under every rule, so its four peers should get
+32.7 Mb/s each. The last group's bonded flow is offered 51.0 Mb/s against a share of 48.0.
+
+We ran the 20 s long runs at c65295d, seeds 1 to 3 of both variants, two at a time:
+
+```
+python3 -m model long --variant A --seconds 20 --seed 1    # and --seed 2, --seed 3
+python3 -m model long --variant B --seconds 20 --seed 1    # and --seed 2, --seed 3
+```
+
+All six exit with 0 and all 36 scenario runs pass every check, in 4.9 to 5.4 minutes each.
+Each cell gives the same-set spread and the excess across sets, and for `restart` the excess
+across sets and the peers' spread.
+
+| Variant | Seed | mixed | case1 | case5 | case6 | idle | restart |
+|---|---|---|---|---|---|---|---|
+| A | 1 | 0.500 / 1.000 | 0.312 / 0.000 | 0.250 / none | 0.250 / 0.422 | none / 0.000 | 0.100 / 0.500 |
+| A | 2 | 0.500 / 1.000 | 0.312 / 0.000 | 0.250 / none | 0.250 / 0.379 | none / 0.000 | 0.100 / 0.500 |
+| A | 3 | 0.500 / 1.000 | 0.312 / 0.000 | 0.275 / none | 0.250 / 0.379 | none / 0.000 | 0.100 / 0.500 |
+| B | 1 | 0.500 / 1.000 | 0.312 / 0.000 | 0.250 / none | 0.250 / 0.401 | none / 0.000 | 0.100 / 0.500 |
+| B | 2 | 0.500 / 1.000 | 0.312 / 0.000 | 0.250 / none | 0.250 / 0.422 | none / 0.000 | 0.100 / 0.500 |
+| B | 3 | 0.500 / 1.000 | 0.312 / 0.000 | 0.250 / none | 0.250 / 0.379 | none / 0.000 | 0.100 / 0.500 |
+
+Against the three seeds at 5dc63a2, the worst same-set spread and the excess across sets in
+`mixed` did not move, and `idle` of variant A fell from 1.000 to 0.000. The check across sets
+still has no margin in `mixed`. Every trace of the `tm_sched` unit testbench (seeds 1 to 3 of
+both variants and the forwarding cases) matches the model at c65295d, and the seed 1 traces
+fail it with `--lag-rule clock`.
+
+Not checked: the peers check is scenario-specific, so a pattern with unequal channels or
+weights among the single-channel flows is still seen only by the check across sets. We also
+measured, outside the checks, how much service a flow of another set takes on a channel while
+a flow waits there in its tree, from the moment it entered its tree. In 1 s of `mixed` that
+was 12.5 packets under the clock rule and 3.0 under the new rule, against the requirement's
+bound of four. It is not a check of the long runs, so its margin over 20 s is not known.
