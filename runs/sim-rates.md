@@ -153,3 +153,41 @@ Every figure of `rates.json` equals that of the first runs, apart from the wall 
 |---|---|---|---|---|---|---|---|
 | First runs | 677 s | 1,315 s | 300 s | 1,977 s | 546 s | 1,316 s | 2,359 s |
 | Clean clone | 732 s | 944 s | 291 s | 1,607 s | 538 s | 971 s | 1,827 s |
+
+## b_1518 after the realign fix (commit c65295d)
+
+The starved flow of `b_1518` came from the realign rule, which lifted every narrow set by its
+clock at each restart of the bonded flow and so put a backlogged single-channel flow one packet
+above `V` every time (see *Fairness of the tag arithmetic over long model runs*). From c65295d
+a change of competition only marks the group, and the next pick lifts a narrow set just far
+enough that its root stands on `V`, with ties between the narrow and the wide root going to the
+narrow one. We ran the two 1,518-byte scenarios again on the RTL of c65295d, two at a time:
+
+```
+python3 tb/rates.py --only b_1518 a_1518 --jobs 2
+PASS b_1518 (variant B, 583 s)
+PASS a_1518 (variant A, 674 s)
+2 passed, 0 failed
+```
+
+| Figure | `b_1518` at 5dc63a2 | `b_1518` at c65295d | `a_1518` at c65295d |
+|---|---|---|---|
+| Result | fail | pass | pass |
+| Longest wait at the head of a queue, backlogged span | 18,900 us (flow 19) | 405.5 us (flow 1040) | 406.1 us (flow 1040) |
+| Departures, backlogged span | 0.0790 M/s, 0.960 Gb/s | 0.0791 M/s, 0.961 Gb/s | 0.1578 M/s, 1.917 Gb/s |
+| Departures, draining span | 0.0673 M/s, 0.817 Gb/s | 0.0792 M/s, 0.962 Gb/s | none |
+| Lowest and highest channel | 60.0 Mb/s | 60.0 and 60.0 Mb/s | 60.0 and 60.0 Mb/s |
+| Arrival to eligible, worst | 485 ns | 485 ns | 457 ns |
+| Out of sequence, link / RF | 0 / 0 | 0 / 0 | 0 / 0 |
+| Operations matching the model | 294,530 | 20,724 | 57,364 |
+
+The backlogged span of `b_1518` is 1 to 19.9 ms and that of `a_1518` 5.5 to 29.5 ms, as in
+the scenarios. Over the backlogged span of `b_1518`, counted from `frames_out.log`, every flow
+of every group got 47.5 to 48.8 Mb/s, which is the fair share of one bonded and four
+single-channel flows of equal weight on four 60 Mb/s channels. The bonded flow of group 0 left
+18 or 19 times on each of its channels and the flow of its channel 3 (flow 19) 74 times. The
+drain needed no longer limit, and no frame was dropped in either run. `a_1518` gives the same
+frame counts, pool high-water (917) and queue peak (24) as at 5dc63a2.
+
+Not run again: the other five scenarios of `make sim-rates`, so `a_64`, `a_1518_idle`, `a_imix`,
+`b_64` and `b_imix` have figures only from 5dc63a2.
