@@ -6,14 +6,26 @@ first table holds the faults found in the plan, the second those found when the 
 worked through, and the third those that the protocol models found before the RTL was
 written.
 
-Each row names the tests that cover it. Top-level tests are the scenarios of
-``tests/cases/tb/``, and every one of them also checks its scheduler trace against the tag
-model, the worst arrival to eligible against 2 us, and the worst out-of-sequence time at the
-modulator's link input and at its RF against 1 ms. Model cases are the trace files of
-``tests/cases/model/``, and long model runs are the tests of ``model/tests/test_longrun.py``.
-At commit 3dc24ad every top-level test of the CI set passed, and so did every model test
-(82 of 82). The Murphi models passed and caught each of their planted faults. Where a row
-says otherwise, it says so.
+Each row names the tests and runs that cover it. Top-level tests are the scenarios of
+``tests/cases/tb/``. Every one of them also checks its scheduler trace against the tag
+model, the worst arrival to eligible against 2 us, the worst out-of-sequence time at the
+modulator's link input and at its RF against 1 ms, and the framer overflow flag. It also
+checks the receive counters unless ``sys_clk`` resets, and that all 16,384 descriptors are
+free once its traffic has drained. Model cases are the trace files of
+``tests/cases/model/``, and long model runs are the tests of
+``model/tests/test_longrun.py`` and the 20 s runs of ``python3 -m model long``.
+
+Unless a row names another commit, a result comes from one run of each check at commit
+0ed8831, whose RTL, testbench and model are those of 1d84746. There the CI set of top-level
+tests passed 24 of 24 on variant A and 28 of 28 on variant B, every trace matching the
+model, and the long set passed 3 of 3 on variant A. The model tests passed 108 of 108. The
+unit tests of the buffer manager, the egress path and the statistics passed and caught each
+of their planted faults, and every trace of the ``tm_sched`` unit test matched the model in
+both variants. The runner of ``make model``, with two verifier threads, found no error in
+the three Murphi models (1,582,050, 4,620,194 and 1,032,140 states) and caught each of
+their 12 planted faults. The rate runs, the long model runs and the routed images were not
+repeated at 0ed8831, so their rows name the commit and the record under ``runs/``. Where a
+row's coverage is partial, or a run was not made, the row says so.
 
 Review of the plan
 ------------------
@@ -36,11 +48,20 @@ Review of the plan
        the group's tree.
      - top-level tests ``mixed_bonded`` and ``narrow_wide``, model case ``offset``, long
        model runs ``test_same_set_pairs_stay_within_the_bound`` and
-       ``test_wide_first_rule_breaks_the_other_set_check``. The check across sets of the
-       mixed long run passes with the RTL's rule, which realigns a lagging set when the
-       competition changes (see Lag credit in *Scheduler*), and
+       ``test_wide_first_rule_breaks_the_other_set_check``. The 20 s runs of seeds 1 to 3
+       of both variants passed at 5dc63a2 with a same-set spread of 0.500 of the bound and
+       the check across sets at exactly 1.000 packet (``runs/model-fairness.md``). That
+       check passes with the RTL's rule, which realigns a lagging set when the competition
+       changes (see Lag credit in *Scheduler*), and
        ``test_check_across_sets_passes_and_fails_with_the_fixed_rule`` shows it failing
-       with the earlier rule.
+       with the earlier rule. The one-channel flow does not always get its channel. In the
+       rate run ``b_1518`` (RTL of 5dc63a2, ``runs/sim-rates.md``) the single-channel flow
+       of slot 3 in group 0 waited 18.9 ms at the head of its queue while the bonded flow of
+       its group took the channel, and the model picks the same. The cause lies in the
+       realign rule. Each time the bonded flow takes its last packet, the offset of every
+       narrow set is set to ``V - C``, so the head of a backlogged narrow set lands one
+       packet above ``V`` and the bonded flow wins. This fault is open, ``b_1518`` stays a
+       failing run, and the long model runs do not contain the case.
    * - 2
      - After a resume, 31 channels hold the link multiplexer for 126 us while channel 31
        with 800 bytes queued picks 1,518 bytes, which needs 2,318 bytes of a 2,048-byte
@@ -48,18 +69,32 @@ Review of the plan
      - high
      - A channel asks only while its words in flight plus 383 fit in 512. The multiplexer
        uses deficit round robin by bytes.
-     - top-level test ``resume_lineup``. No check reads the framer overflow flag yet.
+     - top-level test ``resume_lineup`` and the framer check of every top-level test,
+       which reads the overflow flag in ``0x0103`` and counts the overflows of each
+       channel's framer FIFO through a probe (none in either CI set). In the long set
+       (variant A only), ``framer_push`` releases a backlog on all 32 channels at 200 Mb/s
+       with a 16 KB window so that the link is the bottleneck, and ``lineup_long`` keeps
+       every channel busy over three credit-clock losses. Both passed at 0ed8831 without
+       an overflow (``framer_push`` 128 packets). With the framer condition taken out of
+       the ask in a scratch copy of the RTL at f9a9df3, ``framer_push`` failed with 13
+       channels overflowing, while ``resume_lineup`` still passed because its pacers never
+       let a channel ask that far ahead (see Top-level tests in *Verification plan*). The
+       link multiplexer cases of the egress unit test pass.
    * - 3
      - An activation enters the engine in cycle 100 and a pick of the same group in cycle
        101. The root does not yet show the flow, so the RTL picks another flow than the
        model.
      - high
      - A pick waits until no earlier operation on its group is in the engine or the trees.
-     - top-level test ``activation_pick`` (an activation followed by a pick of its group 18
-       cycles later), model cases ``hold`` and
-       ``hold_other_group``, the activation case of the ``tm_sched`` unit test, the Murphi
-       model ``tag_pipeline.m`` with its planted early pick, and the trace comparison of
-       every top-level test
+     - the activation case of the ``tm_sched`` unit test, which requests a pick of the group
+       one cycle after the activation, in both variants. A pick hold one cycle short,
+       planted in a copy of c9cbdbc, fails that case (``runs/sched-ooc.md``). Also model
+       cases ``hold`` and ``hold_other_group``, the Murphi model ``tag_pipeline.m`` with its
+       planted early pick, and the trace comparison of every top-level test. The top-level
+       test ``activation_pick`` needs only an activation followed directly by a pick of its
+       group in the trace. At 0ed8831 the closest such pair is 131 cycles apart in variant
+       A and 25 in variant B, where this table gave 18 before, so the top level no longer
+       reaches picks that close to an activation.
    * - 4
      - A 1,518-byte packet on chip 0 is picked on channel 0 before a 64-byte packet of the
        same flow on chip 1 on channel 1. The short read ends first, so the multiplexer
@@ -68,7 +103,7 @@ Review of the plan
      - The core assigns the sequence number at the pick. It goes out with the dispatch and
        comes back as word 0 of the read stream.
      - top-level test ``sequence_order``, and the sequence check of the modulator model on
-       every test
+       every test, with no sequence fault in either CI set
    * - 5
      - A flow's last packet is picked just before the credit clock stops and the next one
        arrives. The reply is held by the frozen engine, or the arrival comes while the flow
@@ -77,9 +112,11 @@ Review of the plan
      - The core counts packets from the events, activates on a count from 0 to 1, and uses
        the reply's head length only while the count is above 0. During a loss only picks
        stop.
-     - top-level tests ``overtake_plain`` (30 overtakes) and ``overtake_credit_loss``,
-       model case ``overtake``, the overtake case of the ``tm_sched`` unit test, and the
-       Murphi model ``descriptors.m``
+     - top-level tests ``overtake_plain`` and ``overtake_credit_loss`` (29 and 9 overtakes
+       in variant A, 25 and 8 in variant B), model case ``overtake``, the overtake case of
+       the ``tm_sched`` unit test, and the Murphi model ``descriptors.m``. That model passes
+       every event through one ordered FIFO, so it never needs the pending bit or the saved
+       length.
    * - 6
      - ``sched_clk`` resets alone while the modulator's count for channel 7 is 45,000. The
        available credit wraps negative and the channel never asks again, or at 20,000 it
@@ -88,9 +125,13 @@ Review of the plan
      - The modulator reports cumulative ``A`` and queued ``Q``. After every reset on the
        credit path and on clock return the channel waits in ``RESYNC`` and reloads ``T``
        from ``A``. A jump beyond the window is rejected.
-     - top-level tests ``reset_sched``, ``reset_sys``, ``reset_egress``, ``reset_credit``
-       and ``modulator_restart``, the credit cases of the egress unit test, and the Murphi
-       model ``credit.m``
+     - top-level tests ``reset_sched``, ``reset_sys``, ``reset_egress``, ``reset_credit``,
+       ``modulator_restart`` and ``restart_in_window`` on both variants. The modulator model
+       fails a test when its queue exceeds the window, and a channel that stays stuck
+       leaves frames that never come out. ``reset_sched`` configures the core after the
+       reset and then sets the start bit of ``0x0104`` (see Configuration after a reset in
+       *Register port*). Also the credit cases of the egress unit test (reload at the first
+       message, jump, restart count, idle reload) and the Murphi model ``credit.m``.
    * - 7
      - ``sched_clk`` resets while flow 300 is at its queue limit. The core forgets the flow,
        the shell keeps 64 descriptors, and every new frame of the flow is dropped. A
@@ -100,24 +141,38 @@ Review of the plan
        drops the buffer and sends ``EV_CLEAR``. A crossing FIFO resets on both sides when
        either side resets.
      - top-level tests ``reset_sched``, ``reset_sys``, ``reset_rgmii0`` and
-       ``reset_rgmii1``, the ``sysreset`` and ``schedreset`` cases of the buffer unit test
-       (all 16,384 descriptors free after the drain), the Murphi model ``descriptors.m``
-       and model case ``clear``
+       ``reset_rgmii1`` on both variants, each a reset of one domain in mid-traffic with an
+       access in the first cycle after it ends, and each failing unless all 16,384
+       descriptors are free after the drain. Also the ``sysreset`` and ``schedreset`` cases
+       of the buffer unit test (all 16,384 descriptors free after the drain), the Murphi
+       model ``descriptors.m`` and model case ``clear``. No test has a flow at its queue
+       limit when ``sched_clk`` resets, and no test aims a reset at a crossing FIFO with
+       words in flight, so the reset of both sides is exercised only where the resets in
+       mid-traffic happen to meet it.
    * - 8
      - An 11-bit arrival stamp in 64 us units wraps at 131 ms. A packet held 200 ms during
        a loss of the credit clock reads 69 ms.
      - medium
      - Word 0 of every slot holds a 32-bit arrival time in microseconds.
-     - the buffer unit test checks the stamp of every packet it reads. A packet held
-       longer than 131 ms is not tested, and waits for the delay statistic, which is not
-       built.
+     - the buffer unit test, which checks the stamp of every packet it reads, and
+       ``stamp_wrap`` on both variants. The delay statistic is built
+       (``runs/queue-delay.md``, c7ac0ac). ``stamp_wrap`` starts the microsecond counts of
+       the buffer manager and of the queue-delay unit 400 us before their wrap and checks
+       every stamp on the read stream and every queue-delay mark across it (12 stamps
+       before the wrap, 4 after, 5 packets read across it). The ``tm_stats`` unit test
+       compares delays up to the full 32 bits and across the wrap with a reference. No
+       simulation holds a packet longer than 131 ms, so the 200 ms hold itself is not run.
    * - 9
      - The unit estimates of variant A sum to 52,940 LUTs against the cap of 52,900.
      - high
      - One time-shared channel pipeline and one update pipeline per sorter group. The
        budget per unit is in *Budgets*.
-     - the second routed round of variant A, 37,120 LUTs after routing (see Logic, block
-       RAM and multipliers in *Budgets*). That run did not meet every clock.
+     - the routed runs of variant A. The latest with a LUT count in its record, on seed 1
+       at 23cd288, has 37,645 LUTs and misses ``sys_clk`` (``runs/flow-pnr-round4.md``).
+       Seed 2 at 479265e met every clock with 35,856 LUTs (``runs/flow-pnr-round3.md``).
+       The closure run at 43f369a, from which the shell lock was written, met every clock
+       too, but no run record gives its LUT count, so the routed count of the current RTL
+       is not recorded.
    * - 10
      - A 64-byte frame's write waits 390 cycles behind a 1,518-byte read and is eligible
        after 3.4 us. After a credit-clock return 32 picks queue 50 us of reads and a
@@ -125,19 +180,27 @@ Review of the plan
      - high
      - Separate write and read queues per chip with writes first, reads in bursts of at
        most 64 words, reads in flight capped, and enqueue never waits for the SDRAM.
-     - top-level tests ``latency_load`` (worst arrival to eligible 418 ns) and
-       ``resume_lineup``, whose receive counters must show no FIFO overflow, and the
-       ``rate64`` and ``rate1518`` cases of the buffer unit test (every arrival event within
-       2 us of its ``END`` beat at full line rate with full read load)
+     - top-level tests ``latency_load`` (worst arrival to eligible 475 ns in variant A and
+       436 ns in B) and ``resume_lineup``, whose receive counters must show no FIFO
+       overflow, and the ``rate64`` and ``rate1518`` cases of the buffer unit test (every
+       arrival event at most 0.268 us after its ``END`` beat at full line rate with full
+       read load). ``lineup_long`` in the long set returns the credit clock three times with
+       every channel busy (583 ns at 0ed8831). The rate runs (RTL of 5dc63a2,
+       ``runs/sim-rates.md``) send both ports at line rate against every channel, and
+       ``a_64`` and ``a_imix`` stop the credit clock for 7 ms and 26.5 ms while the pool
+       fills. Every frame that did not leave was a drop at the reserve, and arrival to
+       eligible was at most 607 ns.
    * - 11
      - With a 16 KB modulator window at 60 Mb/s, packets of one flow leave 2.2 ms apart,
        and the pacer lost tokens while a pick was pending.
      - high
      - A window register per channel bounds the committed bytes, about 4 KB at 60 Mb/s.
        The bucket cap includes the worst pick delay.
-     - top-level test ``order_bonded_short`` (worst 452 us at the RF), the pacer and
-       window cases of the egress unit test. The long scenario ``order_bonded_long`` is
-       outside CI and was not run at commit 3dc24ad.
+     - top-level test ``order_bonded_short`` (worst 441 us at the RF in variant A and
+       438 us in B), the long scenario ``order_bonded_long`` (490 us at the RF with the RTL
+       of 5dc63a2, ``runs/sim-rates.md``, and 489 us at 0ed8831), and the pacer and window
+       cases of the egress unit test. ``lineup_long`` stayed within 75 us and the rate runs
+       within 194 us at the RF. The long set runs outside CI and on variant A only.
    * - 12
      - A single-channel flow beside a bonded flow of equal weight lags the group clock by
        about 2.5e11 tag units a second, so its signed comparison wraps within 10 ms.
@@ -145,17 +208,25 @@ Review of the plan
      - Tags are kept within ``D`` of the group clock, now by per-set offsets (second
        review, case 1).
      - top-level test ``narrow_wide``, ``test_wrapping_tags_match_unbounded_reference``,
-       model case ``offset``, and the long model runs, whose group clocks wrap hundreds of
-       times
+       model case ``offset``, and the long model runs, whose group clocks wrap hundreds to
+       thousands of times. A flow held by the shaper of variant B could still fall half the
+       tag range behind its set clock. A release now starts such a flow at its set clock
+       (see Shaper in *Scheduler*), which is checked by the ``wrap`` case of the
+       ``tm_sched`` unit test, the model test
+       ``test_held_flow_does_not_fall_half_the_tag_range_behind`` and the top-level test
+       ``shaper_tag_wrap``. That test failed at 14c44ce and passes at 0ed8831, with the
+       held flow at most 170.8 us late against a tolerance of 372.1 us.
    * - 13
      - Per-channel trees over 1,024 flows, the shell sized for 4,096 flows, the shaper and
        the statistics bring variant B to about 202 of 208 block RAMs.
      - medium
      - An exact count is kept in *Budgets*. The sorter uses five trees per group, one for
        bonded flows and one per channel for single-channel flows.
-     - the second routed round of variant B, 149 of 208 block RAMs without the low-latency
-       class and the shaper. With them, the synthesis of variant B at commit f46b81d counts
-       184 of 208. CI synthesizes variant A only.
+     - the routed run of variant B with the low-latency class and the shaper, 192 of 208
+       block RAMs on seed 1 at 23cd288 (``runs/flow-pnr-round4.md``), where ``sys_clk``
+       fails, and the synthesis of variant B at 30cc6ba, also 192. *Budgets* still gives
+       184 from the synthesis of f46b81d. CI synthesizes variant A only, so it reports no
+       block RAM count of variant B.
 
 Review of the fixes
 -------------------
@@ -176,8 +247,14 @@ Review of the fixes
      - high
      - Each set has its own clock and offset. The clamp moves the offset of the whole set
        and leaves the differences inside it.
-     - long model run ``case1`` of ``test_second_review_cases`` (4:1 kept), model case
-       ``offset``, the weights case of the ``tm_sched`` unit test
+     - long model run ``case1`` of ``test_second_review_cases`` (4:1 kept, and a ratio
+       of 4.000 in the 20 s runs of seeds 1 to 3 at 5dc63a2), model case ``offset``, the
+       weights case of the ``tm_sched`` unit test, and the top-level test ``low_latency``
+       (variant B), whose single-channel flows 20 and 21 of inverse weights 1,024 and 512
+       on channel 0 stay within the fairness bound beside the bonded flows (worst spread
+       0.385 of the bound over its three pairs). ``mixed_bonded`` has such a pair (1,024
+       and 512 on one channel of group 1) on both variants and is checked by its trace
+       alone.
    * - 2
      - Packets lost on the link were counted in ``T`` and never in ``A``, so the channel's
        window shrank for good.
@@ -186,9 +263,10 @@ Review of the fixes
        ``resync_wait`` cycles.
      - Murphi model ``credit.m`` (two link losses, and its planted fault without the idle
        reload), the idle reload case of the egress unit test, top-level test ``link_loss``
-       (three maximum-size packets of one channel and one of a bonded flow lost at the
-       4,096-byte window, passed at 664edb6, and fails with the idle reload of a ``READY``
-       channel removed)
+       on both variants (three maximum-size packets of channel 0 and one of channel 1 lost
+       at the 4,096-byte window, and 51.0 Mb/s on channel 0 after its last loss against
+       the 45 Mb/s required). ``link_loss`` failed at 664edb6 with the idle reload of a
+       ``READY`` channel removed.
    * - 3
      - After a ``sched_clk`` reset the header FIFO of a channel was empty while reads of
        earlier dispatches were still arriving, so headers were paired with the wrong
@@ -196,8 +274,8 @@ Review of the fixes
      - high
      - The sequence number goes out with the dispatch and comes back as word 0 of the read
        stream, and the flush waits for ``reads_idle`` before it clears the framer FIFOs.
-     - top-level test ``reset_sched`` and ``test_reset_allows_a_sequence_restart`` of the
-       traffic check
+     - top-level test ``reset_sched`` on both variants and
+       ``test_reset_allows_a_sequence_restart`` of the traffic check
    * - 4
      - ``T`` was reloaded from ``A`` while packets of the channel were still in flight, and
        the channel blocked.
@@ -205,14 +283,16 @@ Review of the fixes
      - ``RESYNC`` waits until the words in flight are 0 and then for a message received
        ``resync_wait`` cycles later.
      - Murphi model ``credit.m``, whose planted reload with packets in flight breaks the
-       window invariant, and top-level test ``reset_credit``
+       window invariant, the credit case of the egress unit test, and top-level test
+       ``reset_credit`` on both variants
    * - 5
      - Two channels of a group picked close together. The second pick ran while the first
        winner was out of its tree and skipped a flow that was due.
      - high
      - The group's next pick waits until the reply of its previous pick has returned.
-     - model case ``hold``, long model run ``case5``, top-level test ``activation_pick``,
-       and the Murphi model ``tag_pipeline.m`` with its planted pick while a reply is owed
+     - model case ``hold``, long model run ``case5`` (a ratio of 10.000 in the 20 s runs
+       of seeds 1 to 3 at 5dc63a2), top-level test ``activation_pick``, and the Murphi model
+       ``tag_pipeline.m`` with its planted pick while a reply is owed
    * - 6
      - An arrival overtook an empty reply of the same flow, and the packet was never
        scheduled.
@@ -220,7 +300,10 @@ Review of the fixes
      - The pending bit keeps the flow out of its tree until the reply, and the saved length
        gives the reply a head length.
      - model case ``overtake``, long model run ``case6``, top-level test
-       ``overtake_plain``
+       ``overtake_plain``. In the buffer manager as built, a reply that follows an arrival
+       of the same flow always names that arrival as its head (see Packet count and
+       pending rules in *Scheduler*), so the saved length is never used at the top level.
+       The overtake case of the ``tm_sched`` unit test uses it.
 
 Found by the protocol models
 ----------------------------
@@ -244,8 +327,11 @@ Found by the protocol models
        core's clear acknowledge, a dispatch of flow ``0xFFF`` that the core queues behind
        every earlier dispatch.
      - Murphi model ``descriptors.m`` and its planted fault without the clear
-       acknowledge, top-level test ``reset_sys``. The top-level test ``stale_dispatch``,
-       which resets ``sys_clk`` while every group picks, is not written yet.
+       acknowledge, and top-level tests ``reset_sys`` and ``stale_dispatch`` on both
+       variants. ``stale_dispatch`` resets ``sys_clk`` while every group picks, at four
+       offsets from its burst. At 0ed8831 each variant picked 10 times before the clear and
+       saw no reply without a pick. When the test was added (086d53c), it failed on the
+       design with the fix taken out.
    * - 2
      - The modulator restarts while our count ``T`` lies within one window of 0, so the
        new ``A`` of 0 passes the jump check and the channel picks with packets still in
@@ -254,9 +340,11 @@ Found by the protocol models
      - The credit message carries a 3-bit restart count, and a change of it puts the
        channel into ``RESYNC``.
      - Murphi model ``credit.m`` and its planted fault without the restart count, the
-       restart count case of the egress unit test, top-level test ``modulator_restart``.
-       The top-level test ``restart_in_window``, which places the restart inside the
-       window, is not written yet.
+       restart count case of the egress unit test, and top-level tests
+       ``modulator_restart`` and ``restart_in_window`` on both variants.
+       ``restart_in_window`` places a restart while the count of a busy channel lies
+       within one window of 0. When it was added (086d53c), it failed on the design with the
+       fix taken out.
    * - 3
      - With registered table reads, an operation presents its address one edge before its
        data and writes back two edges after that, so the three operations ahead of it can
@@ -269,4 +357,8 @@ Found by the protocol models
        ahead has the same flow.
      - Murphi model ``tag_pipeline.m`` and its planted fault with forwarding from two
        operations only, and the forwarding case of the ``tm_sched`` unit test (two
-       arrivals of one flow one, two and three operations apart)
+       arrivals of one flow one, two and three operations apart) in both variants. A data
+       stage without its second patch, planted in a copy of c9cbdbc, fails forwarding case
+       3 (``runs/sched-ooc.md``). The Murphi model has the stage count of the
+       specification and not the deeper pipeline of the RTL, and the unit test has no
+       case for an operation four ahead, which the write-through of the table RAM returns.
