@@ -184,12 +184,12 @@ Review of the plan
        436 ns in B) and ``resume_lineup``, whose receive counters must show no FIFO
        overflow, and the ``rate64`` and ``rate1518`` cases of the buffer unit test (every
        arrival event at most 0.268 us after its ``END`` beat at full line rate with full
-       read load). ``lineup_long`` in the long set returns the credit clock three times with
-       every channel busy (583 ns at 0ed8831). The rate runs (RTL of 5dc63a2,
-       ``runs/sim-rates.md``) send both ports at line rate against every channel, and
-       ``a_64`` and ``a_imix`` stop the credit clock for 7 ms and 26.5 ms while the pool
-       fills. Every frame that did not leave was a drop at the reserve, and arrival to
-       eligible was at most 607 ns.
+       read load). ``lineup_long`` in the long set returns the credit clock three times
+       with every channel busy (worst arrival to eligible 583 ns at 0ed8831). The rate runs
+       (RTL of 5dc63a2, ``runs/sim-rates.md``) send both ports at line rate against every
+       channel, and ``a_64`` and ``a_imix`` stop the credit clock for 7 ms and 26.5 ms
+       while the pool fills. Every frame that did not leave was a drop at the reserve, and
+       arrival to eligible was at most 607 ns.
    * - 11
      - With a 16 KB modulator window at 60 Mb/s, packets of one flow leave 2.2 ms apart,
        and the pacer lost tokens while a pick was pending.
@@ -224,9 +224,10 @@ Review of the plan
        bonded flows and one per channel for single-channel flows.
      - the routed run of variant B with the low-latency class and the shaper, 192 of 208
        block RAMs on seed 1 at 23cd288 (``runs/flow-pnr-round4.md``), where ``sys_clk``
-       fails, and the synthesis of variant B at 30cc6ba, also 192. *Budgets* still gives
-       184 from the synthesis of f46b81d. CI synthesizes variant A only, so it reports no
-       block RAM count of variant B.
+       fails. The synthesis of variant B counts 192 as well, at 30cc6ba and again at
+       e2583c6 for the netlist smoke test (``runs/netlist-smoke.md``). *Budgets* still
+       gives 184 from the synthesis of f46b81d. CI synthesizes variant A only, so it
+       reports no block RAM count of variant B.
 
 Review of the fixes
 -------------------
