@@ -27,7 +27,7 @@ CONSTRAINTS := constraints/tm_pins.lpf constraints/tm_timing.lpf
         route-a route-b route-golden route-closure pnr-closure lock-current \
         synth-core-a synth-core-b synth-core-golden shell-lock placement-check \
         constraints mutation unit cdc-a cdc-bounds-a cdc-gray-a cdc-b cdc-bounds-b cdc-gray-b cdc-test model ci-sim ci-build \
-        static-placer-case
+        static-placer-case io-budget-a io-budget-b
 
 all: synth-a
 
@@ -234,6 +234,17 @@ cdc-gray-b: cdc-b
 
 cdc-test:
 	$(PYTHON) -m pytest -q tests/unit/cdc
+
+# Routed I/O delays of each image, outside CI. They read the routed image and do not route it.
+define io_budget
+io-budget-$(1):
+	$$(PYTHON) tools/io_budget.py --routed $$(BUILD)/$(1)/seed$$(SEED)/routed.json \
+	  --work $$(BUILD)/$(1)/seed$$(SEED)/io $$(foreach f,$$(CONSTRAINTS),--lpf $$(f)) \
+	  --label "of variant $(2), seed $$(SEED)" --out $$(BUILD)/$(1)/seed$$(SEED)/io_budget.md \
+	  --json $$(BUILD)/$(1)/seed$$(SEED)/io_budget.json
+endef
+$(eval $(call io_budget,a,A))
+$(eval $(call io_budget,b,B))
 
 # Unit tests of each block, each with its own planted faults
 UNITS := ingress buffer egress sched stats

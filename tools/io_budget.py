@@ -1,0 +1,493 @@
+#!/usr/bin/env python3
+"""Routed clock arrival, clock to pad and pad to register of every pin, by interface."""
+
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent / "cdc"))
+from route_bounds import (DEFAULT_TIMING, BoundError, load_json, split_pin,  # noqa: E402
+                          triple, unescape, write_sdf)
+
+# Interfaces by port name. A port that matches none of them fails the run.
+INTERFACES = [
+    ("RGMII0 receive", r"rgmii0_(rxc|rxd\[\d+\]|rx_ctl)", "rgmii0_rxc"),
+    ("RGMII1 receive", r"rgmii1_(rxc|rxd\[\d+\]|rx_ctl)", "rgmii1_rxc"),
+    ("RGMII0 transmit", r"rgmii0_(txc|txd\[\d+\]|tx_ctl)", "rgmii0_txc"),
+    ("RGMII1 transmit", r"rgmii1_(txc|txd\[\d+\]|tx_ctl)", "rgmii1_txc"),
+    ("SDRAM A", r"sdram_a_\w+(\[\d+\])?", "sdram_a_clk"),
+    ("SDRAM B", r"sdram_b_\w+(\[\d+\])?", "sdram_b_clk"),
+    ("egress link", r"egress_(data\[\d+\]|clk)", "egress_clk"),
+    ("credit link", r"credit_(data\[\d+\]|clk)", "credit_clk"),
+    ("SPI", r"spi_(sck|cs_n|mosi|miso)", None),
+    ("MDIO", r"mdc|mdio|phy_rst_n", None),
+    ("board", r"clk_125|rst_n|irq_n|led\[\d+\]", None),
+]
+
+CLOCK_BUFFERS = {"DCCA": "CLKI", "TRELLIS_ECLKBUF": "ECLKI", "ECLKSYNCB": "ECLKI", "CLKDIVF": "CLKI"}
+CONSTANTS = ("$PACKER_GND", "$PACKER_VCC")
+IO_MODES = ("OREG", "ODDRX1F", "ODDRX2F", "IREG", "IDDRX1F")
+
+
+class Sdf:
+    """Interconnect, cell arcs and setup/hold checks of one routed design, in ns as (min, max)."""
+
+    def __init__(self, path):
+        try:
+            lines = Path(path).read_text().splitlines()
+        except OSError as error:
+            raise BoundError(f"cannot read SDF {path}: {error}")
+        if not lines or not lines[0].startswith("(DELAYFILE"):
+            raise BoundError(f"{path} is not an SDF file")
+        self.drivers = defaultdict(list)
+        self.sinks = defaultdict(list)
+        self.arcs = {}
+        self.cell_arcs = defaultdict(list)
+        self.checks = {}
+        self.types = {}
+        two_values = r"\s+(\([^)]*\))\s+(\([^)]*\))\)\s*$"
+        interconnect = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)" + two_values)
+        iopath = re.compile(r"^\s*\(IOPATH\s+(\S+)\s+(\S+)" + two_values)
+        setuphold = re.compile(r"^\s*\(SETUPHOLD\s+\((?:posedge|negedge)\s+(\S+)\)\s+\(posedge\s+(\S+)\)"
+                               + two_values)
+        instance = celltype = None
+        for number, line in enumerate(lines, start=1):
+            stripped = line.strip()
+            if stripped.startswith("(INTERCONNECT"):
+                match = interconnect.match(line)
+                if not match:
+                    raise BoundError(f"{path}:{number}: interconnect line not understood")
+                driver, sink = split_pin(match.group(1)), split_pin(match.group(2))
+                delay = widest(triple(match.group(3)), triple(match.group(4)))
+                self.drivers[sink].append((driver, delay))
+                self.sinks[driver].append((sink, delay))
+            elif stripped.startswith("(CELLTYPE"):
+                celltype = stripped.split('"')[1]
+            elif stripped.startswith("(INSTANCE"):
+                instance = unescape(stripped[len("(INSTANCE"):].rstrip(")").strip())
+                self.types[instance] = celltype
+            elif stripped.startswith("(IOPATH"):
+                match = iopath.match(line)
+                if not match or instance is None:
+                    raise BoundError(f"{path}:{number}: cell arc not understood")
+                source = match.group(1).strip("()").split()[-1]
+                arc = widest(triple(match.group(3)), triple(match.group(4)))
+                self.arcs[(instance, source, match.group(2))] = arc
+                self.cell_arcs[instance].append((source, match.group(2), arc))
+            elif stripped.startswith("(SETUPHOLD"):
+                match = setuphold.match(line)
+                if not match or instance is None:
+                    raise BoundError(f"{path}:{number}: setup and hold check not understood")
+                setup, hold = triple(match.group(3))[1], triple(match.group(4))[1]
+                key = (instance, match.group(1))
+                old = self.checks.get(key, (0.0, 0.0))
+                self.checks[key] = (max(old[0], setup), max(old[1], hold))
+        if not self.drivers or not self.arcs:
+            raise BoundError(f"SDF {path} holds no interconnect or no cell arcs")
+
+    def driver(self, cell, pin):
+        found = self.drivers.get((cell, pin), [])
+        return found[0] if found else (None, None)
+
+
+def widest(first, second):
+    return min(first[0], second[0]), max(first[1], second[1])
+
+
+def add(*spans):
+    return sum(s[0] for s in spans), sum(s[1] for s in spans)
+
+
+class Database:
+    """Pad buffers and I/O register modes, which nextpnr leaves out of the SDF."""
+
+    def __init__(self, path):
+        self.cells = load_json(path, "timing database")
+
+    def entries(self, key):
+        if key not in self.cells:
+            raise BoundError(f"timing database has no {key}")
+        return self.cells[key]
+
+    def arc(self, key, source, target):
+        for entry in self.entries(key):
+            if entry.get("type") == "IOPath" and entry["from_pin"] == source and entry["to_pin"] == target:
+                values = entry["rising"] + entry["falling"]
+                return min(values) / 1000.0, max(values) / 1000.0
+        raise BoundError(f"timing database has no {source} to {target} arc for {key}")
+
+    def setup_hold(self, key, pin):
+        for entry in self.entries(key):
+            if entry.get("type") == "SetupHold" and entry.get("pin") == pin:
+                return max(entry["setup"]) / 1000.0, max(entry["hold"]) / 1000.0
+        raise BoundError(f"timing database has no setup and hold for {key} pin {pin}")
+
+    def pad(self, io_type, source, target):
+        return self.arc(f"PIO:IOTYPE={io_type}", source, target)
+
+
+def read_lpf(paths):
+    sites, types = {}, {}
+    for path in paths:
+        try:
+            text = Path(path).read_text()
+        except OSError as error:
+            raise BoundError(f"cannot read constraints {path}: {error}")
+        for match in re.finditer(r'^\s*LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"', text, re.M):
+            sites[match.group(1)] = match.group(2)
+        for match in re.finditer(r'^\s*IOBUF\s+PORT\s+"([^"]+)"([^;]*);', text, re.M):
+            io_type = re.search(r"IO_TYPE=(\w+)", match.group(2))
+            if io_type:
+                types[match.group(1)] = io_type.group(1)
+    if not sites:
+        raise BoundError("the constraints locate no pin")
+    missing = sorted(set(sites) - set(types))
+    if missing:
+        raise BoundError(f"pins without an IO_TYPE: {', '.join(missing[:5])}")
+    return sites, types
+
+
+class Tracer:
+    def __init__(self, sdf, database, types):
+        self.sdf = sdf
+        self.database = database
+        self.types = types
+        self.clock_memo = {}
+
+    # Clock networks
+    def clock(self, cell, pin):
+        """(clock name, source, arrival) at a register's clock pin, traced to a PLL or a pad."""
+        key = (cell, pin)
+        if key in self.clock_memo:
+            return self.clock_memo[key]
+        name = None
+        arrival = (0.0, 0.0)
+        for _ in range(16):
+            (driver, driver_pin), wire = self.sdf.driver(cell, pin)
+            if driver is None:
+                raise BoundError(f"clock pin {cell}.{pin} has no driver in the SDF")
+            arrival = add(arrival, wire)
+            kind = self.sdf.types.get(driver)
+            if kind in CLOCK_BUFFERS:
+                if name is None:
+                    name = clock_name(driver)
+                source_pin = CLOCK_BUFFERS[kind]
+                arrival = add(arrival, self.sdf.arcs.get((driver, source_pin, driver_pin), (0.0, 0.0)))
+                cell, pin = driver, source_pin
+            elif kind == "EHXPLLL":
+                result = (name or driver_pin, f"{driver.split('.')[-1]}.{driver_pin}", arrival)
+                break
+            elif kind == "TRELLIS_IO":
+                port = driver.split("$")[0]
+                if port not in self.types:
+                    raise BoundError(f"clock pad {port} has no IO_TYPE in the constraints")
+                arrival = add(arrival, self.database.pad(self.types[port], "PAD", "PADDI"))
+                result = (name or port, f"{port} pad", arrival)
+                break
+            else:
+                raise BoundError(f"clock of {key[0]}.{key[1]} comes from {driver} ({kind}), "
+                                 "neither a PLL nor a pad")
+        else:
+            raise BoundError(f"clock of {key[0]}.{key[1]} passes more than 16 buffers")
+        self.clock_memo[key] = result
+        return result
+
+    # Launch side
+    def launch(self, cell, pin, depth=0):
+        """Flops that reach an input pin, each as (flop, clock, clock arrival, pad-ward delay)."""
+        if depth > 20:
+            raise BoundError(f"path into {cell}.{pin} passes more than 20 cells")
+        found = []
+        for (driver, driver_pin), wire in self.sdf.drivers.get((cell, pin), []):
+            kind = self.sdf.types.get(driver)
+            if driver in CONSTANTS:
+                found.append((driver, None, None, None))
+            elif kind == "TRELLIS_FF":
+                clock = self.clock(driver, "CLK")
+                arc = self.sdf.arcs.get((driver, "CLK", driver_pin))
+                if arc is None:
+                    raise BoundError(f"no clock to output arc for {driver}.{driver_pin}")
+                found.append((driver, clock, arc, wire))
+            elif kind == "TRELLIS_COMB":
+                for source, target, arc in self.sdf.cell_arcs[driver]:
+                    if target != driver_pin:
+                        continue
+                    for flop, clock, launch, path in self.launch(driver, source, depth + 1):
+                        if clock is None:
+                            continue
+                        found.append((flop, clock, launch, add(path, arc, wire)))
+            else:
+                raise BoundError(f"{cell}.{pin} is driven by {driver} ({kind}), not a flop or a LUT")
+        return found
+
+    # Capture side
+    def capture(self, cell, pin, depth=0):
+        """Registers reached from an output pin, each as (cell, pin, delay)."""
+        if depth > 20:
+            raise BoundError(f"path from {cell}.{pin} passes more than 20 cells")
+        found = []
+        for (sink, sink_pin), wire in self.sdf.sinks.get((cell, pin), []):
+            kind = self.sdf.types.get(sink)
+            if kind in ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC", "DCCA", "EHXPLLL"):
+                found.append((sink, sink_pin, wire))
+            elif kind == "TRELLIS_COMB":
+                for source, target, arc in self.sdf.cell_arcs[sink]:
+                    if source != sink_pin:
+                        continue
+                    for reached, reached_pin, path in self.capture(sink, target, depth + 1):
+                        found.append((reached, reached_pin, add(wire, arc, path)))
+            else:
+                raise BoundError(f"{cell}.{pin} drives {sink} ({kind}), not a register or a LUT")
+        return found
+
+
+def clock_name(buffer):
+    name = buffer.replace("$gbuf$", "").replace("$TRELLIS_IO_IN", "")
+    name = re.sub(r"\$eclk\w*\$buffer$", "", name)
+    return name.split(".")[-1]
+
+
+def iologic_mode(sdf, cell):
+    """The register mode of an IOLOGIC, from the pins that the router connected."""
+    inputs = {pin for pin in ("ECLK", "TXDATA1") if sdf.drivers.get((cell, pin))}
+    outputs = {pin for pin in ("IOLDO", "RXDATA0", "RXDATA1", "INFF") if sdf.sinks.get((cell, pin))}
+    if "ECLK" in inputs and "IOLDO" in outputs:
+        return "ODDRX2F"
+    if "IOLDO" in outputs:
+        return "ODDRX1F" if "TXDATA1" in inputs else "OREG"
+    if "RXDATA0" in outputs or "RXDATA1" in outputs:
+        return "IDDRX1F"
+    if "INFF" in outputs:
+        return "IREG"
+    return None
+
+
+def short(cell):
+    return cell.replace("u_shell.", "")
+
+
+def trace_pin(port, io_type, sdf, database, tracer):
+    """Rows of one pin. Each row is one path through the pad."""
+    pad = f"{port}$tr_io"
+    if sdf.types.get(pad) != "TRELLIS_IO":
+        raise BoundError(f"pin {port} of the constraints is not in the routed design")
+    iologic = f"{pad}$IOL"
+    mode = iologic_mode(sdf, iologic) if iologic in sdf.types else None
+    rows = []
+
+    # Output through the I/O register
+    if sdf.driver(pad, "IOLDO")[0] is not None:
+        if mode not in ("OREG", "ODDRX1F", "ODDRX2F"):
+            raise BoundError(f"pin {port}: output I/O register in an unknown mode")
+        clock_pin = "ECLK" if mode == "ODDRX2F" else "CLK"
+        name, source, arrival = tracer.clock(iologic, clock_pin)
+        _, wire = sdf.driver(pad, "IOLDO")
+        register = database.arc(f"IOLOGIC:MODE={mode}", clock_pin, "IOLDO")
+        rows.append({"direction": "out", "register": mode, "clock": name, "source": source,
+                     "arrival": arrival,
+                     "path": add(register, wire, database.pad(io_type, "PADDO", "PAD"))})
+
+    # Output and enable from the fabric
+    for pin, pad_arc, direction in (("I", "PADDO", "out"), ("T", "PADDT", "enable")):
+        if sdf.driver(pad, pin)[0] is None:
+            continue
+        launches = tracer.launch(pad, pin)
+        if not launches:
+            raise BoundError(f"pin {port}: no flop or constant drives its {pin} input")
+        if all(clock is None for _, clock, _, _ in launches):
+            rows.append({"direction": "constant", "register": launches[0][0].strip("$"), "clock": None,
+                         "source": None, "arrival": None, "path": None})
+            continue
+        for flop, clock, launch, wire in launches:
+            if clock is None:
+                continue
+            name, source, arrival = clock
+            rows.append({"direction": direction, "register": short(flop), "clock": name, "source": source,
+                         "arrival": arrival, "path": add(launch, wire, database.pad(io_type, pad_arc, "PAD"))})
+
+    # Input
+    reached = tracer.capture(pad, "O")
+    if sdf.sinks.get((pad, "O")) and not reached:
+        raise BoundError(f"pin {port}: its input reaches no register")
+    buffer = database.pad(io_type, "PAD", "PADDI") if reached else None
+    for cell, pin, wire in reached:
+        kind = sdf.types[cell]
+        if kind in ("DCCA", "EHXPLLL"):
+            rows.append({"direction": "clock in", "register": clock_name(cell) if kind == "DCCA" else
+                         f"{cell.split('.')[-1]}.{pin}", "clock": None, "source": None, "arrival": None,
+                         "path": add(buffer, wire)})
+            continue
+        if kind in ("IOLOGIC", "SIOLOGIC"):
+            if pin != "PADDI":
+                raise BoundError(f"pin {port} enters {cell} at {pin}")
+            if mode not in ("IREG", "IDDRX1F"):
+                raise BoundError(f"pin {port}: input I/O register in an unknown mode")
+            name, source, arrival = tracer.clock(cell, "CLK")
+            setup, hold = database.setup_hold(f"IOLOGIC:MODE={mode}", "DI")
+            register = mode
+        else:
+            name, source, arrival = tracer.clock(cell, "CLK")
+            setup, hold = sdf.checks.get((cell, pin), (0.0, 0.0))
+            register = short(cell)
+        rows.append({"direction": "in", "register": register, "clock": name, "source": source,
+                     "arrival": arrival, "path": add(buffer, wire), "setup": setup, "hold": hold})
+
+    if not rows:
+        raise BoundError(f"pin {port} has no input or output path in the routed design")
+    return rows
+
+
+def interface_of(port):
+    for name, pattern, clock_port in INTERFACES:
+        if re.fullmatch(pattern, port):
+            return name, clock_port
+    raise BoundError(f"pin {port} belongs to no interface")
+
+
+def port_key(port):
+    match = re.match(r"^(.*?)(?:\[(\d+)\])?$", port)
+    return match.group(1), int(match.group(2) or -1)
+
+
+def evaluate(sites, types, sdf, database):
+    tracer = Tracer(sdf, database, types)
+    report = {}
+    problems = []
+    for port in sorted(sites, key=port_key):
+        try:
+            name, clock_port = interface_of(port)
+            rows = trace_pin(port, types[port], sdf, database, tracer)
+        except BoundError as error:
+            problems.append(str(error))
+            continue
+        entry = report.setdefault(name, {"clock_port": clock_port, "pins": []})
+        for row in rows:
+            if port == clock_port and row["direction"] == "out":
+                row["direction"] = "clock out"
+            row.update({"pin": port, "site": sites[port], "io_type": types[port]})
+            entry["pins"].append(row)
+    for name, entry in report.items():
+        entry["summary"] = summarize(entry)
+    return report, problems
+
+
+def summarize(entry):
+    """Skew of each direction and clock, over the pins of one interface."""
+    groups = defaultdict(list)
+    for row in entry["pins"]:
+        if row["path"] is None:
+            continue
+        if row["direction"] in ("out", "enable", "clock out"):
+            total = add(row["arrival"], row["path"])
+        elif row["direction"] == "in":
+            total = (row["path"][0] - row["arrival"][1], row["path"][1] - row["arrival"][0])
+        else:
+            total = row["path"]
+        row["total"] = total
+        if row["direction"] == "clock in":
+            via = "clock buffer"
+        else:
+            via = "I/O register" if row["register"] in IO_MODES else "fabric flop"
+        groups[(row["direction"], row["clock"], via)].append((row["pin"], total))
+    forwarded = [t for (direction, _, _), items in groups.items() if direction == "clock out" for _, t in items]
+    summary = []
+    for (direction, clock, via), items in sorted(groups.items(), key=lambda g: (g[0][0], g[0][1] or "", g[0][2])):
+        earliest = min(t[0] for _, t in items)
+        latest = max(t[1] for _, t in items)
+        relative = None
+        if forwarded and direction in ("out", "enable"):
+            relative = (earliest - max(t[1] for t in forwarded), latest - min(t[0] for t in forwarded))
+        summary.append({"direction": direction, "clock": clock, "via": via, "pins": len(items),
+                        "earliest": earliest, "latest": latest, "skew": latest - earliest,
+                        "relative": relative,
+                        "first": min(items, key=lambda i: i[1][0])[0],
+                        "last": max(items, key=lambda i: i[1][1])[0]})
+    return summary
+
+
+def span(value):
+    return "" if value is None else f"{value[0]:.3f} to {value[1]:.3f}"
+
+
+def markdown(report, label):
+    lines = [f"# I/O timing {label}", "",
+             "Delays in ns as earliest to latest. Clock arrival runs from the PLL output or the clock "
+             "pad to the register. Out is clock to pad, in is pad to register, and the total of an "
+             "input is its pad to register delay less the clock arrival.", "",
+             "| Interface | Direction | Clock | Register | Pins | Total | Skew | Against the forwarded clock | "
+             "Earliest pin | Latest pin |",
+             "|---|---|---|---|---|---|---|---|---|---|"]
+    for name, entry in report.items():
+        for row in entry["summary"]:
+            lines.append(f"| {name} | {row['direction']} | {row['clock'] or ''} | {row['via']} | {row['pins']} | "
+                         f"{row['earliest']:.3f} to {row['latest']:.3f} | {row['skew']:.3f} | "
+                         f"{span(row['relative'])} | {row['first']} | {row['last']} |")
+    for name, entry in report.items():
+        lines += ["", f"## {name}", "",
+                  "| Pin | Site | Standard | Direction | Register | Clock | Clock arrival | Out or in | "
+                  "Total | Setup, hold |",
+                  "|---|---|---|---|---|---|---|---|---|---|"]
+        for row in entry["pins"]:
+            checks = f"{row['setup']:.3f}, {row['hold']:.3f}" if "setup" in row else ""
+            lines.append(f"| {row['pin']} | {row['site']} | {row['io_type']} | {row['direction']} | "
+                         f"{row['register']} | {row['clock'] or ''} | {span(row['arrival'])} | "
+                         f"{span(row['path'])} | {span(row.get('total'))} | {checks} |")
+    return "\n".join(lines) + "\n"
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sdf", help="SDF of the routed design, written by nextpnr --sdf")
+    parser.add_argument("--routed", help="routed design (nextpnr --write), reloaded to write the SDF")
+    parser.add_argument("--work", help="folder for the SDF and log of the reload")
+    parser.add_argument("--lpf", action="append", default=[], help="pin and timing constraints")
+    parser.add_argument("--timing", default=DEFAULT_TIMING, help="ECP5 timing database cells.json")
+    parser.add_argument("--label", default="", help="names the image in the report title")
+    parser.add_argument("--out", help="write the tables here (Markdown)")
+    parser.add_argument("--json", help="write every figure here")
+    args = parser.parse_args(argv)
+
+    try:
+        sites, types = read_lpf(args.lpf)
+        database = Database(args.timing)
+        sdf_path = args.sdf
+        if sdf_path is None:
+            if not args.routed or not args.work:
+                raise BoundError("give --sdf, or --routed and --work to have nextpnr write one")
+            Path(args.work).mkdir(parents=True, exist_ok=True)
+            sdf_path = str(Path(args.work) / "routed.sdf")
+            write_sdf(args.routed, args.lpf, sdf_path)
+        report, problems = evaluate(sites, types, Sdf(sdf_path), database)
+    except BoundError as error:
+        print(f"io_budget: FAIL: {error}", file=sys.stderr)
+        return 2
+    except (KeyError, IndexError, TypeError, ValueError, AttributeError) as error:
+        print(f"io_budget: FAIL: input not understood ({type(error).__name__}: {error})", file=sys.stderr)
+        return 2
+
+    table = markdown(report, args.label)
+    if args.out:
+        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.out).write_text(table)
+    else:
+        sys.stdout.write(table)
+    if args.json:
+        Path(args.json).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.json).write_text(json.dumps(report, indent=1) + "\n")
+
+    traced = sum(len({row["pin"] for row in entry["pins"]}) for entry in report.values())
+    print(f"io_budget: {traced} of {len(sites)} pins traced in {len(report)} interfaces")
+    for problem in problems:
+        print(f"io_budget: {problem}", file=sys.stderr)
+    if problems:
+        print("io_budget: FAIL", file=sys.stderr)
+        return 1
+    print("io_budget: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,109 @@
+# I/O budget on a hand-made routed design, each failure also seen
+import json
+import os
+import sys
+from pathlib import Path
+
+import pytest
+
+TOOLS = os.path.join(os.path.dirname(__file__), "..")
+sys.path.insert(0, TOOLS)
+import io_budget  # noqa: E402
+
+CASE = Path(__file__).resolve().parents[2] / "tests" / "cases" / "io_budget"
+SDF = CASE / "small.sdf"
+LPF = CASE / "small.lpf"
+CELLS = CASE / "cells.json"
+
+
+def run(tmp_path, sdf=SDF, lpf=LPF, cells=CELLS):
+    out = tmp_path / "io.json"
+    status = io_budget.main(["--sdf", str(sdf), "--lpf", str(lpf), "--timing", str(cells),
+                             "--out", str(tmp_path / "io.md"), "--json", str(out)])
+    return status, json.loads(out.read_text()) if out.exists() else None
+
+
+def rows(report, interface, pin):
+    return {row["direction"]: row for row in report[interface]["pins"] if row["pin"] == pin}
+
+
+def edited(tmp_path, source, old, new, name):
+    text = source.read_text()
+    assert old in text
+    path = tmp_path / name
+    path.write_text(text.replace(old, new))
+    return path
+
+
+def test_small_case_figures(tmp_path):
+    status, report = run(tmp_path)
+    assert status == 0
+    dq = rows(report, "SDRAM A", "sdram_a_dq[0]")
+    assert dq["out"]["total"] == pytest.approx([4.4, 5.5])
+    assert dq["enable"]["total"] == pytest.approx([4.5, 5.1])
+    assert rows(report, "SDRAM A", "sdram_a_clk")["clock out"]["total"] == pytest.approx([2.9, 3.0])
+    assert rows(report, "SDRAM A", "sdram_a_addr[0]")["out"]["register"] == "OREG"
+    rxd = rows(report, "RGMII0 receive", "rgmii0_rxd[0]")["in"]
+    assert rxd["register"] == "IDDRX1F"
+    assert rxd["arrival"] == pytest.approx([1.05, 1.15])
+    assert rxd["total"] == pytest.approx([-0.3, -0.1])
+    assert rows(report, "SPI", "spi_sck")["in"]["hold"] == pytest.approx(0.2)
+    assert rows(report, "board", "led[0]")["constant"]["clock"] is None
+    summary = {(s["direction"], s["via"]): s for s in report["SDRAM A"]["summary"]}
+    assert summary[("out", "fabric flop")]["relative"] == pytest.approx([1.4, 2.6])
+
+
+def test_pin_missing_from_design_fails(tmp_path, capsys):
+    lpf = tmp_path / "extra.lpf"
+    lpf.write_text(LPF.read_text() + 'LOCATE COMP "sdram_a_dq[1]" SITE "A4";\n'
+                   'IOBUF PORT "sdram_a_dq[1]" IO_TYPE=LVCMOS33;\n')
+    status, _ = run(tmp_path, lpf=lpf)
+    assert status == 1
+    assert "sdram_a_dq[1] of the constraints is not in the routed design" in capsys.readouterr().err
+
+
+def test_pin_outside_every_interface_fails(tmp_path, capsys):
+    lpf = edited(tmp_path, LPF, '"led[0]"', '"lamp"', "renamed.lpf")
+    status, _ = run(tmp_path, lpf=lpf)
+    assert status == 1
+    assert "lamp belongs to no interface" in capsys.readouterr().err
+
+
+def test_pin_without_standard_fails(tmp_path):
+    lpf = edited(tmp_path, LPF, 'IOBUF PORT "spi_sck" IO_TYPE=LVCMOS33;', "", "bare.lpf")
+    assert run(tmp_path, lpf=lpf)[0] == 2
+
+
+def test_standard_missing_from_database_fails(tmp_path, capsys):
+    lpf = edited(tmp_path, LPF, 'IOBUF PORT "rgmii0_rxd[0]" IO_TYPE=LVCMOS25',
+                 'IOBUF PORT "rgmii0_rxd[0]" IO_TYPE=LVCMOS18', "other.lpf")
+    status, _ = run(tmp_path, lpf=lpf)
+    assert status == 1
+    assert "PIO:IOTYPE=LVCMOS18" in capsys.readouterr().err
+
+
+def test_clock_from_fabric_fails(tmp_path, capsys):
+    sdf = edited(tmp_path, SDF, r"\$gbuf\$sys_clk/CLKO sdram_a_clk\$tr_io\$IOL/CLK",
+                 r"u_io.addr_q/Q sdram_a_clk\$tr_io\$IOL/CLK", "gated.sdf")
+    status, _ = run(tmp_path, sdf=sdf)
+    assert status == 1
+    assert "neither a PLL nor a pad" in capsys.readouterr().err
+
+
+def test_output_without_driver_fails(tmp_path, capsys):
+    sdf = edited(tmp_path, SDF, r"(INTERCONNECT \$PACKER_GND/F led\[0\]\$tr_io/I (800:900:1000) (800:900:1000))",
+                 "", "open.sdf")
+    status, _ = run(tmp_path, sdf=sdf)
+    assert status == 1
+    assert "pin led[0] has no input or output path" in capsys.readouterr().err
+
+
+def test_truncated_sdf_fails(tmp_path):
+    sdf = tmp_path / "cut.sdf"
+    sdf.write_text("\n".join(SDF.read_text().splitlines()[:14]).replace("(100:100:100) (100:100:100))",
+                                                                     "(100:100:100)"))
+    assert run(tmp_path, sdf=sdf)[0] == 2
+
+
+def test_missing_database_fails(tmp_path):
+    assert run(tmp_path, cells=tmp_path / "none.json")[0] == 2
