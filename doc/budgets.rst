@@ -151,25 +151,160 @@ The SDRAM models of that bench have no board delay and a capture clock 5 ns afte
 ``sys_clk``, with a read delay of six cycles. The rates of the whole chip at full length
 have not been run.
 
+Routed pin delays
+-----------------
+
+nextpnr does not time the pins against the board, so we take every external interface's
+FPGA delays from the routed images and add the board and the parts by hand.
+``tools/io_budget.py`` reloads a routed image into nextpnr, has it write an SDF and sums, for
+every pin of the constraints, the clock's arrival at the register that drives or captures
+the pin, the register's clock to pad delay and the pad to register delay. The SDF has the
+routing and the fabric cells. The I/O register arcs (``OREG``, ``IREG``, ``ODDRX1F``,
+``ODDRX2F``, ``IDDRX1F``) and the pad buffers of each I/O standard are missing from it, so
+the tool takes them from the speed grade 8 timing database of Project Trellis. Every figure
+is an earliest to latest range, and a skew is the latest of one set less the earliest of the
+other. ``make io-budget-a`` and ``make io-budget-b`` run it on the committed seed.
+
+Note that nextpnr's model stops at the global buffer. It charges 0.15 ns from a PLL output
+and 0.25 ns from a clock pad to the buffer, and nothing from the buffer to the registers.
+The insertion delay of the clock tree is therefore not in any figure below. Where two
+registers share one kind of tree (the forwarded SDRAM clock and the read capture, the lanes
+of one edge clock) it cancels. Where a pad clock captures pad data (RGMII receive, credit
+link) it does not, and the budget names the tree delay that it can bear.
+
+.. list-table:: Routed images used for the interface figures
+   :header-rows: 1
+
+   * - Run
+     - Image
+     - Commit
+     - Shell placement
+   * - r9 A
+     - variant A, seed 1
+     - 43f369a
+     - free in the floorplan, the run from which the shell lock was taken
+   * - r9 B
+     - variant B, seed 1
+     - 43f369a
+     - free in the floorplan
+   * - r10 A
+     - variant A, seed 1
+     - aa8a37f
+     - locked
+   * - r10 golden
+     - golden image, seed 1
+     - aa8a37f
+     - locked
+
+The release image of variant B (r10 B, shell locked) had not finished routing when these
+figures were taken, so it has no figures here. r9 A, r10 A and r10 golden share one shell
+placement. Their I/O registers give the same figures to the picosecond, and pins driven
+from fabric flops differ by up to 0.69 ns (``led[0]``) because the routes differ.
+
+Pins that no register drives (``sdram_*_cke``, ``sdram_*_dqm``, ``sdram_*_addr[11]``,
+``rgmii*_txd``, ``rgmii*_tx_ctl``, ``irq_n``) are constants in every image and have no
+budget.
+
 SDRAM interface timing
 ----------------------
 
 The SDRAM clock is ``sys_clk`` inverted. An ``ODDRX1F`` forwards it, so the chip sees a
-rising edge half a cycle after the ``sys_clk`` edge that launches a command from its
-IOLOGIC flop. Commands, addresses and write data therefore have about 4 ns of setup and
-4 ns of hold at the chip, less the skew between the clock pin and the other pins. The chip
-select and the write data leave from fabric flops, so they carry more of that skew than the
-commands. nextpnr does not time the pins, so this skew has not been measured.
+rising edge half a cycle after the ``sys_clk`` edge that launches a command. Commands and
+addresses leave from ``OREG`` flops in the IOLOGIC. Chip select, write data and the data
+enables leave from fabric flops, because the IOLOGIC of a data pin takes the capture clock.
+We measure every pad time from the launching ``sys_clk`` edge at the PLL output. The chip's
+clock edge then reaches its pad at 4.0 ns plus the forwarded clock's own pad time, and a
+pin has setup at the chip of that edge less its latest pad time, and hold of 8 ns plus its
+earliest pad time less the clock's latest edge. We charge 0.1 ns of board skew (assumed)
+against each.
+
+.. list-table:: SDRAM pad times and setup and hold at the chip, in ns
+   :header-rows: 1
+
+   * - Pins
+     - Run
+     - Pad time
+     - Setup
+     - Hold
+   * - ``sdram_*_clk`` (``ODDRX1F``), every run
+     - all
+     - 2.808 to 3.186
+     -
+     -
+   * - commands, bank and address (``OREG``), both chips
+     - all
+     - 3.087 to 3.461
+     - 3.25
+     - 3.80
+   * - ``sdram_a_cs_n``
+     - all
+     - 2.896 to 3.540
+     - 3.17
+     - 3.61
+   * - ``sdram_b_cs_n``
+     - all
+     - 3.618 to 4.482
+     - 2.23
+     - 4.33
+   * - ``sdram_a_dq`` write data
+     - r9 A
+     - 3.027 to 6.611 (``dq[24]``)
+     - **0.10**
+     - 3.74
+   * - ``sdram_a_dq`` write data
+     - r9 B
+     - 3.383 to 6.028 (``dq[3]``)
+     - **0.68**
+     - 4.10
+   * - ``sdram_a_dq`` write data
+     - r10 A
+     - 3.027 to 6.525 (``dq[24]``)
+     - **0.18**
+     - 3.74
+   * - ``sdram_a_dq`` write data
+     - r10 golden
+     - 3.027 to 6.521 (``dq[24]``)
+     - **0.19**
+     - 3.74
+   * - ``sdram_b_dq`` write data
+     - r9 A, r10 golden
+     - 2.932 to 4.763 (``dq[0]``)
+     - 1.95
+     - 3.65
+   * - ``sdram_b_dq`` write data
+     - r10 A
+     - 2.932 to 4.689 (``dq[0]``)
+     - 2.02
+     - 3.65
+   * - ``sdram_b_dq`` write data
+     - r9 B
+     - 2.890 to 4.315 (``dq[2]``)
+     - 2.39
+     - 3.60
+
+We take the part's input setup (``tIS``, ``tDS``) as 1.5 ns and its hold (``tIH``,
+``tDH``) as 0.8 ns (assumed, part). Commands, addresses and both chip selects close with at
+least 0.7 ns of setup margin and 2.8 ns of hold margin. SDRAM B's write data closes with
+0.45 ns of setup margin.
+
+**SDRAM A's write data does not close.** Its data flops have up to 3.9 ns of routing to
+their pads, so the latest bit reaches its pad 0.10 to 0.68 ns before the chip's clock edge
+against the 1.5 ns that the part needs. The enables of the same pins are as late (6.09 ns
+in r9 A), which matters less because they only turn the bus around. A fix needs the write
+data flops of SDRAM A placed beside their pads in the floorplan, or launched earlier. Until
+one is made and measured, writes to SDRAM A rely on a part with a setup time below
+0.1 ns, which no SDR SDRAM has.
 
 Read data is captured in the IOLOGIC on ``sdram_capture_clk``, 0.75 ns after ``sys_clk``,
 and retimed into ``sys_clk`` on the next edge. We take ``t`` = 0 at the ``sys_clk`` edge at
 which the ``READ`` command leaves its flop, and ``d`` as the round trip, that is, the delay
 of the forwarded clock to the chip's clock ball plus the delay of the data from the chip's
-balls to the capture flop. With CAS latency 3 the chip drives the word from ``tAC`` after
-its second clock edge after the command until ``tOH`` after its third, so the word is
-valid at the capture flop from ``4 + 16 + tAC + d`` to ``4 + 24 + tOH + d`` ns. The capture
-edge at 32.75 ns (four cycles and 0.75 ns) must lie inside that window by the flop's setup
-and hold time.
+balls to the capture flop, less the capture clock's own arrival. With CAS latency 3 the
+chip drives the word from ``tAC`` after its second clock edge after the command until
+``tOH`` after its third, so the word is valid at the capture flop from ``4 + 16 + tAC + d``
+to ``4 + 24 + tOH + d`` ns. The capture edge at 32.75 ns (four cycles and 0.75 ns) must lie
+inside that window by the flop's setup and hold time. The forwarded clock and the capture
+flops both hang on PLL A's global trees, so the tree delay that nextpnr leaves out cancels.
 
 .. list-table:: Read capture budget
    :header-rows: 1
@@ -183,36 +318,43 @@ and hold time.
    * - ``tOH``, at least
      - 2.0 ns
      - assumed, part
-   * - FPGA clock to pin of the forwarded clock
-     - 4.0 ns
-     - assumed
+   * - PLL output to the pad of the forwarded clock
+     - 2.808 to 3.186 ns
+     - routed, every run above
    * - board trace, each way
      - 0.5 ns
-     - assumed
-   * - capture flop setup and hold (``tSU``, ``tH``)
-     - 1.0 ns each
-     - assumed
+     - assumed, board
+   * - data pad to capture flop, less the capture clock's arrival
+     - 0.821 to 0.870 ns
+     - routed, every run above
+   * - capture flop setup and hold (``IREG``)
+     - 0.317 and 0.258 ns
+     - timing database
    * - round trip ``d``
-     - 5.0 ns
+     - 4.629 to 5.056 ns
      - derived from the above
    * - word valid at the capture flop
-     - 30.5 to 35.0 ns
+     - 30.556 to 34.629 ns
      - derived
    * - capture edge allowed
-     - 31.5 to 34.0 ns
+     - 30.873 to 34.371 ns
      - derived
    * - capture edge
      - 32.75 ns
      - ``CLKOS2`` phase
    * - margin
-     - 1.25 ns each side
+     - 1.88 ns before the edge, 1.62 ns after it
      - derived
    * - round trip ``d`` for which the capture holds
-     - 3.75 to 6.25 ns
+     - 3.008 to 6.933 ns
      - derived
    * - retiming into ``sys_clk``
      - 7.25 ns from the capture edge to the next ``sys_clk`` edge
      - derived
+
+The earlier version of this budget assumed 4.0 ns from the FPGA clock to the forwarded
+clock's pin and 1.0 ns of setup and hold. The routed round trip is 0.4 ns shorter than
+the 5.0 ns then assumed and sits near the middle of the window.
 
 The controller takes the word seven cycles after the cycle of its read beat
 (``READ_DELAY`` 7 in ``tm_buffer``). The capture to ``sys_clk`` hop is timed by nextpnr
@@ -227,6 +369,157 @@ and with no setup or hold time in the model the capture holds for ``d`` from 2.2
 0.75 ns after ``sys_clk`` and a read delay of six cycles sampled between read beats and
 corrupted every packet of the smoke scenario (see *Smoke test on the synthesized
 netlist, first runs*).
+
+
+RGMII timing
+------------
+
+The PHYs add the RGMII delay in both directions. On receive, ``rgmii*_rxc`` enters on a
+clock pad, passes a global buffer and clocks the ``IDDRX1F`` of each of the five data pins.
+Both paths start with the same LVCMOS25 input buffer. In every run the data reaches its
+``IDDRX1F`` 0.15 to 0.25 ns before the clock does (data 0.876 to 0.926 ns after the pad,
+clock 1.076 to 1.126 ns), with 0.1 ns of spread over the five pins, the same for both ports.
+
+.. list-table:: RGMII receive budget, per half cycle of 4 ns
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - PHY's data valid before and after the clock at its balls (``TsetupT``, ``TholdT``)
+     - 1.2 ns each
+     - assumed, part
+   * - clock to data skew of the board
+     - 0.1 ns
+     - assumed, board
+   * - data ahead of the clock at the ``IDDRX1F``
+     - 0.15 to 0.25 ns
+     - routed, every run above
+   * - ``IDDRX1F`` setup and hold
+     - 0.305 and 0.197 ns
+     - timing database
+   * - setup margin
+     - 1.2 - 0.1 + 0.15 - 0.305 = 0.945 ns
+     - derived
+   * - hold margin, with no clock tree delay
+     - 1.2 - 0.1 - 0.25 - 0.197 = 0.653 ns
+     - derived
+
+The clock tree from the global buffer to the ``IDDRX1F`` delays the clock and not the data,
+so it adds to the setup margin and takes from the hold margin. The budget closes only if
+that tree delay stays below 0.65 ns. nextpnr gives no figure for it, so **the hold side of
+the receive budget is not closed**. Should the tree prove longer, the data pins need an
+input delay (``DELAYG``) of that amount.
+
+The transmit side is idle. ``rgmii*_txc`` leaves an ``ODDRX1F`` on ``sys_clk`` and reaches
+its pad 2.725 to 2.759 ns after the PLL output in every run, and ``rgmii*_txd`` and
+``rgmii*_tx_ctl`` are constant, so there is no data to time against the clock. The PHY
+needs only a clock within its frequency tolerance, which the 125 MHz of PLL A gives.
+
+Egress link timing
+------------------
+
+All six lanes and the forwarded clock leave ``ODDRX2F`` registers on the bank 6 edge clock,
+and every one reaches its pad 2.280 to 2.286 ns after PLL A's ``CLKOP`` in every run. The
+lane to lane and lane to clock skew of the FPGA is therefore 0.006 ns, the spread of the
+timing database's arcs, because the paths are identical and nextpnr puts no delay on the
+edge clock inside the bank. The clock pair changes with the data (pattern 1, 0, 1, 0), so
+the modulator samples half a bit, 1.0 ns, after each clock edge.
+
+.. list-table:: Egress link budget, one bit of 2.0 ns at 500 Mb/s
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - bit period
+     - 2.0 ns
+     - derived
+   * - lane to clock skew at the pads
+     - 0.006 ns
+     - routed, every run above
+   * - pair to pair skew of the board
+     - 0.1 ns
+     - assumed, board
+   * - ``ODDRX2F`` output jitter and duty cycle distortion
+     - 0.3 ns
+     - assumed, part
+   * - modulator's setup and hold window
+     - 0.5 ns
+     - assumed, modulator
+   * - margin, split over both sides of the sample
+     - 2.0 - 0.006 - 0.1 - 0.3 - 0.5 = 1.09 ns
+     - derived
+
+The modulator deskews the lanes on the ALIGN word, so a lane to lane skew of whole bits
+would also be absorbed. The budget above assumes that it does not, and needs the clock
+lane sampled within 0.55 ns of the middle of the bit.
+
+Credit link timing
+------------------
+
+The modulator forwards ``credit_clk`` with the two data pairs, at single data rate and
+62.5 MHz (16 ns). ``credit_clk`` enters a clock pad and a global buffer, and the lanes go
+from their LVDS input buffers straight to the fabric flops of ``tm_credit_rx``. We assume
+the modulator changes its data on the falling edge, so each bit is centred on the rising
+edge with 8 ns either side at its balls.
+
+.. list-table:: Credit link budget, half a period of 8 ns each side
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - modulator's data to clock skew
+     - 1.0 ns
+     - assumed, modulator
+   * - board skew
+     - 0.1 ns
+     - assumed, board
+   * - data at the capture flop, less the clock's arrival from its pad
+     - 0.097 to 0.415 ns (r9 A, r10 A, r10 golden), 0.239 to 0.391 ns (r9 B)
+     - routed
+   * - capture flop setup and hold
+     - 0 and 0.231 ns
+     - SDF of each run
+   * - setup margin, with no clock tree delay
+     - 8 - 1.0 - 0.1 - 0.415 - 0 = 6.49 ns
+     - derived
+   * - hold margin, with no clock tree delay
+     - 8 - 1.0 - 0.1 + 0.097 - 0.231 = 6.77 ns
+     - derived
+
+The clock tree delay takes from the hold margin, so the link holds for any tree delay below
+6.7 ns. This budget closes with room to spare, even if the modulator launched on the rising
+edge with a clock to output delay above 0.35 ns.
+
+SPI and MDIO timing
+-------------------
+
+``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` are sampled in ``sys_clk`` through two flops each,
+so no clock is timed against them. They reach the first flop 2.05 to 2.72 ns after the
+pin, and the three paths differ by less than one ``sys_clk`` cycle, so the port sees
+``spi_mosi`` at most one cycle away from the ``spi_sck`` edge that takes it. ``spi_mosi``
+must therefore be stable for two ``sys_clk`` cycles (16 ns) each side of the rising edge of
+``spi_sck``, which half a period of 40 ns at the specification's 12.5 MHz gives with 24 ns
+to spare. The rate limit itself comes from the edge detector. Each level of ``spi_sck`` must
+last two ``sys_clk`` cycles to be seen, which allows 31 MHz, and the register port's
+answer window sets the 12.5 MHz (see *Register port*).
+
+``spi_miso`` changes two to three ``sys_clk`` cycles after the rising edge of ``spi_sck``
+that shifted the previous bit reaches the first flop, and its flop reaches the pad 3.94 to
+4.66 ns later. At the pins that is 22.0 to 31.4 ns after the edge. The master takes it on
+the next rising edge, 80 ns later at 12.5 MHz, which leaves 48 ns for the board and the
+master's setup, and 22 ns covers any master's hold time.
+
+``mdc`` is ``sys_clk`` divided by 64 (1.95 MHz, under the 2.5 MHz limit of Clause 22).
+``mdio`` and ``mdc`` change on the same ``sys_clk`` edge after the falling edge of ``mdc``,
+and their pads differ by at most 2.1 ns (3.76 to 5.86 ns after the PLL output, all runs),
+so the PHY sees ``mdio`` 254 ns ahead of the rising edge of ``mdc`` and held 254 ns after
+it, against the 10 ns each of Clause 22. On a read the master takes ``mdio`` through two
+flops one ``sys_clk`` cycle before the next rising edge of ``mdc``, about 480 ns after the
+edge that made the PHY drive it, against at most 300 ns of PHY delay. The management
+budget holds with wide margins in every run and needs no assumed board figure.
 
 Shell unit interfaces
 ---------------------
