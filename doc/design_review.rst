@@ -60,8 +60,14 @@ Review of the plan
        its group took the channel, and the model picks the same. The cause lies in the
        realign rule. Each time the bonded flow takes its last packet, the offset of every
        narrow set is set to ``V - C``, so the head of a backlogged narrow set lands one
-       packet above ``V`` and the bonded flow wins. This fault is open, ``b_1518`` stays a
-       failing run, and the long model runs do not contain the case.
+       packet above ``V`` and the bonded flow wins. The corrected rule (c65295d) only marks
+       the group at an activation or a last packet and lifts each narrow set by its root at
+       the group's next pick, so a root that trails ``V`` lands on ``V``, and equal keys go
+       to the narrow root. With it ``b_1518`` passes (longest wait at the head of a queue
+       405.5 us), the directed model test ``model/tests/test_realign.py`` fails 7 of 12
+       cases on the old rule and passes on the new one, and the long runs have a
+       ``restart`` scenario with a check of equal flows of different sets (0.500 of the
+       bound on seeds 1 to 3 of both variants, ``runs/model-fairness.md``).
    * - 2
      - After a resume, 31 channels hold the link multiplexer for 126 us while channel 31
        with 800 bytes queued picks 1,518 bytes, which needs 2,318 bytes of a 2,048-byte

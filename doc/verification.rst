@@ -97,6 +97,9 @@ Models and protocol models
        With the realign rule at 1610e93, no error in 1,032,140 states in 72 s. Five
        planted faults, each caught, two of them on the realign rule (the wide clock
        forwarded only from a pick of the wide set, narrow sets lifted at every pick).
+       The model still follows the rule of 1610e93. The corrected rule of c65295d (no lift
+       at an activation, narrow sets lifted by their roots at the group's next pick) is
+       not modelled, so the model no longer matches the RTL there.
 
 The Murphi models are run by ``model/murphi/run_models.py``, which also plants each fault in
 a copy of its model and fails unless the model then reports an error. At 1610e93, with three
@@ -580,7 +583,7 @@ bit for bit as in the unit testbench. Each scenario also has checks of its own i
        predicts. The trace matches the model, and the held flow is starved for about 1 ms
        once its tag turns round (a packet 933.9 us late against 372.1 us). The scenario
        stays in the CI set and must pass once a released flow whose tag lies behind its
-       set clock starts at that clock.
+       set clock starts at that clock. With that rule (f971dd9), pass at 1d84746.
 
 The four scenarios took 2 min 17 s of wall time together with ``--jobs 3`` at 14c44ce, and
 singly 64 s (``low_latency``), 108 s (``shaper_rates``), 93 s (``shaper_profile_write``) and
@@ -694,7 +697,7 @@ Each check was run once on a bad input made in a scratch copy, which is not comm
    * - ``shaper_profile_write`` with the write moved to 700 us, while flow 70 is waiting
      - fails, ``profile 4 written while flow 70 uses it``, and flow 70 leaves 797.4 us
        before its old buckets allow
-   * - ``shaper_tag_wrap`` on the current RTL
+   * - ``shaper_tag_wrap`` on the RTL before f971dd9
      - fails, see above
 
 Not covered
@@ -706,8 +709,7 @@ pacer rather than its peak bucket. ``J`` is a worst case for all enabled channel
 are short, so the rate tolerances are wide (17.6 to 81.5 % over the passing runs above,
 against measured errors of 0 to 11 %), and the per-packet bounds carry most of the check. A low-latency flow with a profile, two low-latency flows on one channel,
 the wrap of the low-latency stamps and a ``sched_clk`` reset with shaped flows are not run
-at the top level. ``make ci`` runs the top-level set on variant A only, so these scenarios
-run only when ``python3 tb/run_tests.py --variant B`` is called.
+at the top level. The four scenarios run in CI in variant B's set (``make sim-b``).
 
 Scenarios on both variants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -914,7 +916,7 @@ ports bring.
      - 162.2 k/s, 2.001 Gb/s
      - 79.0 k/s, 0.960 Gb/s (1 to 19.9 ms)
      - 60.0 Mb/s
-     - fail, a flow starved (below)
+     - fail, a flow starved (below). Pass with the corrected realign rule at c65295d
    * - ``b_imix``
      - 54 ms, 2,359 s
      - 17,906 and 18,016, 1,370
