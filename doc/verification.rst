@@ -340,6 +340,9 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        ``narrow_wide`` and ``reset_sched`` are byte for byte those of 9badac9.
        At 0d22ed9, beside the variant B set in CI, 22 of 22 pass. At a509125, with the push
        links in the shell, 22 of 22 pass, worst arrival to eligible 505 ns (``stale_dispatch``).
+       At 4cb332b, the RTL of release 1.0, the set has 24 scenarios (with ``stamp_wrap`` and
+       ``two_port_limit``) and all pass, worst arrival to eligible 475 ns, worst out of
+       sequence at the RF 511 us (``reset_sched``).
    * - CI set on variant B (``make sim-b``, in CI beside ``make sim``)
      - The same 22 scenarios built with ``TM_VARIANT_B``. No scenario sets a class or a
        profile. See *Scenarios on both variants* below.
@@ -348,6 +351,10 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        the reset is lost in the sweep (see below), so ``make ci`` fails until that is fixed.
        Worst arrival to eligible 478 ns, worst out of sequence at the RF 445 us among the
        passing scenarios. The first run, at 237bd43, passed 14 of 22.
+       At 4cb332b, the RTL of release 1.0, the set has 28 scenarios (with ``stamp_wrap``,
+       ``two_port_limit`` and the four of *Variant B functions at the top level*) and all
+       pass, worst arrival to eligible 503 ns, worst out of sequence at the RF 521 us
+       (``reset_sched``).
    * - ``stale_dispatch``, ``restart_in_window``, in the CI set
      - ``sys_clk`` resets while every group picks, and a modulator restart while a
        channel's count lies within one window of 0, the two counterexamples of the
