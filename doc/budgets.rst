@@ -196,8 +196,11 @@ link) it does not, and the budget names the tree delay that it can bear.
      - aa8a37f
      - locked
 
-The release image of variant B (r10 B, shell locked) had not finished routing when these
-figures were taken, so it has no figures here. r9 A, r10 A and r10 golden share one shell
+The release images of variant A and variant B (87924e4, RTL of 4cb332b, shell locked; see
+runs/flow-pnr-release.md) were measured after the table below was written. They give the
+figures of r10 A to within the routing of fabric-driven pins: the latest write data bit of
+SDRAM A reaches its pad at 6.525 ns (``dq[24]``) in both, 0.18 ns before the chip's clock edge,
+and SDRAM B's at 4.723 ns. r9 A, r10 A, r10 golden and the release images share one shell
 placement. Their I/O registers give the same figures to the picosecond, and pins driven
 from fabric flops differ by up to 0.69 ns (``led[0]``) because the routes differ.
 
