@@ -342,11 +342,8 @@ faster clock, and its register must change at most one bit per clock. The crossi
 found in the joined netlist by ``tools/cdc/cdc_check.py``, which writes the generated list
 *Clock crossings as synthesized* and fails on any crossing that is not synchronized by one
 of these rules. ``tools/cdc/route_bounds.py`` measures the routed bounds and
-``tools/cdc/gray_proof.py`` proves the gray coding on the netlist. The routed bounds have
-been measured only on an early routed image that did not meet timing (see
-*First clock-crossing check of the whole chip*), so they must be measured again on the
-closed design. The netlist check of variant A still fails on two groups of registers (see
-Implementation checks in *Verification plan*).
+``tools/cdc/gray_proof.py`` proves the gray coding on the netlist. On the release images of
+both variants every crossing is within its bound (runs/flow-release-crossings.md).
 
 The receive FIFOs are the one exception to the two-sided reset. Their write side follows a
 ``sys_clk`` reset through a synchronizer, and the read side waits until the write side has
