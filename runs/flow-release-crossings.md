@@ -30,6 +30,9 @@ bounds:
 | B | sys_clk | egress_clk | two-flop synchronizer | u_core.u_egress.u_sys_at_egress | 4.384 | 8.000 |
 | B | egress_clk | sched_clk | LUT RAM read | u_core.u_egress.u_pipe.gone_mem | 5.734 | 11.111 |
 
+The gray coding of every gray-pointer bus was proved on the joined netlists of the same commit
+(`make cdc-gray-a cdc-gray-b`): 80 of 80 buses in variant A and 48 of 48 in variant B.
+
 The LUT RAM write arcs are not in nextpnr's SDF, so the tool takes them from the Project Trellis
 timing database of speed grade 8, and says so on each such row. The golden image was not
 bounded, because its core holds no crossing and its shell is the same placement as in both
