@@ -473,6 +473,8 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
      - see *Release simulations*. Earlier runs on variant A only: pass at 3dc24ad (656 s
        under Icarus) and with the RTL of c7ac0ac. The channel state sweep after reset made it
        pass (commit 8183d61). Before it, the channel status read unknown and no packet left.
+       At 4cb332b it failed on both variants on the SDRAM address and command pins, and at
+       12fde7c, with the RAMs starting at 0, it passes on both (see *Release simulations*).
    * - testbench self-test (``make sim-self``)
      - The testbench against a behavioural stand-in of ``tm_top`` with planted faults that
        it must catch.
@@ -987,6 +989,14 @@ SDRAM data) are left out, and the SDRAM model checks the write data instead. The
 switched on when the identification register first reads back after power-on reset. The
 ports belong to the shell, so the list is the same for both variants. Variant B's run reads
 the variant register as ``04000410`` (16 channels, 4 groups, 1,024 flows per group).
+
+Every RAM of the RTL starts at 0 in simulation, as the bitstream leaves it at configuration
+(an initial block after the last line of each memory, left out of synthesis, so the netlists do
+not change). Flip-flops without a reset still start unknown. Without the RAM values the run
+failed on both variants from a509125 on, when the SDRAM controllers began to load the next
+access's operands from the heads of their queues in every idle cycle: the unwritten heads
+reached the address pins of both banks and, on variant B, the command pins, 101.66 us after
+power-on. With them it passes on both variants at 12fde7c.
 
 ``tb/coverage.py`` runs each variant's CI set with line coverage in a folder of its own
 (``build/coverage/a`` and ``b``), deletes the coverage files of any earlier run first, and
