@@ -172,6 +172,15 @@ Where requests meet
    * - frames of two ports for one flow
      - Queued in the order in which the buffer manager accepts their ``END`` beats. The
        interleaving between the ports is free.
+   * - frames of two ports for one flow at its queue limit
+     - Admission is decided at each ``START`` beat. While the other port has a frame of the
+       flow open, the limit counts one less, because that frame already holds a descriptor
+       (see Admission in *Scheduler*). Which of two frames started a few cycles apart is
+       admitted is free. The free descriptors and the flow's arrival and drop counts always
+       add up, whatever the order.
+   * - a frame refused at its ``START`` beat
+     - The frame is dropped, and its ``EV_DROP`` is sent when its ``END`` beat is taken, as
+       for a frame dropped after the fact. The drop reason tells the two apart.
    * - a register access, a pick and an event waiting in the same cycle
      - The engine issues the register access first, then the pick, then the event.
    * - an activation and a pick of the same group
