@@ -247,7 +247,7 @@ $(eval $(call io_budget,a,A))
 $(eval $(call io_budget,b,B))
 
 # Unit tests of each block, each with its own planted faults
-UNITS := ingress buffer egress sched stats
+UNITS := ingress buffer egress sched stats core
 
 unit: $(addprefix unit-,$(UNITS))
 
