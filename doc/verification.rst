@@ -208,6 +208,19 @@ Unit tests
        FIFO while an access waits.
      - run at c7ac0ac, pass in both variants, every planted fault caught, and the bench
        builds under Icarus.
+   * - ``tests/unit/core/run.sh``
+     - ``tm_core`` in both variants, idle apart from its register port. After a
+       ``sched_clk`` reset alone, each access is aimed so that the bridge takes it at edge
+       ``CORE_FLOWS + 1`` (must be refused) or ``CORE_FLOWS + 2`` (must be carried out),
+       and the bench checks the edge it was taken at. The accesses are a flow
+       configuration write read back afterwards, a read of ``0x0104``, a read of ``0x0200``,
+       a counter read and a high-water mark write, one per reset. Two planted faults, each
+       in a copy of the RTL: the flag falling one cycle late, and both sweeps ending one
+       cycle early. Built with Verilator only.
+     - run at c64b19e, pass in both variants (22 checks each, edges 2,049 and 2,050 in
+       variant A, 4,097 and 4,098 in variant B), both planted faults caught. Because
+       the statistics are 0 after the reset, a statistics write shows only its answer
+       (``0xDEADBEEF`` when refused), not whether it had an effect.
 
 Admission at the reserve and queue limit
 ----------------------------------------
