@@ -296,11 +296,13 @@ Core registers are in ``sched_clk`` and return to their reset values with it.
    * - ``0x9000 + f``
      - R, W clears
      - 0
-     - packets that arrived on flow ``f``
+     - packets that arrived on flow ``f``, counted from their ``EV_ARRIVAL`` events. Packets
+       that the shell announces instead, because they were linked while its queue walk after
+       the start bit had not yet passed their queue, are not counted (see the start bit above)
    * - ``0xA000 + f``
      - R, W clears
      - 0
-     - bytes (``L``) that arrived on flow ``f``
+     - bytes (``L``) that arrived on flow ``f``, counted the same way
    * - ``0xB000 + f``
      - R, W clears
      - 0

@@ -369,19 +369,29 @@ def rate_checks(folder, scenario, origin_ns):
             failures.append(f"drop counter {reason} reads {value}, the event stream carried {by_reason[reason]}")
     if registers.get(0x0201) != 0:
         failures.append(f"the statistics unit could not queue {registers.get(0x0201)} events")
+    # Packets linked while the shell's queue walk after the start bit had not yet passed their
+    # queue reach the engine in one announce and are not counted as arrivals (Register port)
+    announced = {}
+    for line in (folder / "ops.log").read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "N":
+            announced[int(fields[1])] = announced.get(int(fields[1]), 0) + int(fields[3])
     for flow in sorted(offered):
         arrived = registers.get(0x9000 + flow)
         refused = registers.get(0xB000 + flow)
-        if arrived != delivered.get(flow, 0):
-            failures.append(f"flow {flow}: arrival counter reads {arrived}, {delivered.get(flow, 0)} packets left")
+        counted = delivered.get(flow, 0) - announced.get(flow, 0)
+        if arrived != counted:
+            failures.append(f"flow {flow}: arrival counter reads {arrived}, {delivered.get(flow, 0)} packets "
+                            f"left and {announced.get(flow, 0)} were announced")
         if refused != dropped.get(flow, 0):
             failures.append(f"flow {flow}: drop counter reads {refused}, {dropped.get(flow, 0)} drops were sent")
 
-    # Every good frame gave the engine one arrival or one drop event
+    # Every good frame gave the engine one arrival or one drop event, or was announced
     good = sum(1 for f in frames_in if f["status"] == "good")
     events = samples[-1]["arrivals"] + sum(samples[-1][f"drop_{n}"] for n in DROP_NAMES)
-    if events != good:
-        failures.append(f"{good} good frames at the pins gave the engine {events} arrival and drop events")
+    if events + sum(announced.values()) != good:
+        failures.append(f"{good} good frames at the pins gave the engine {events} arrival and drop events "
+                        f"and {sum(announced.values())} announced packets")
 
     # Whole-run figures
     span = (samples[-1]["t"] - samples[0]["t"]) * 1e-9
