@@ -191,3 +191,30 @@ frame counts, pool high-water (917) and queue peak (24) as at 5dc63a2.
 
 Not run again: the other five scenarios of `make sim-rates`, so `a_64`, `a_1518_idle`, `a_imix`,
 `b_64` and `b_imix` have figures only from 5dc63a2.
+
+## All seven runs at the release RTL (12fde7c)
+
+`make sim-rates RATE_JOBS=4` was run again on the RTL of 12fde7c, with the shell of the lock,
+the corrected realign rule and the start bit. Five runs passed as run. `b_64` and `b_imix`
+failed on the per-flow arrival counters: 10 and 5 flows of groups 2 and 3 read 1 to 9 packets
+fewer than left. The trace shows why. The rate runs start their traffic right after the start
+bit, while the shell still walks its 4,096 queues to announce them (33 us in variant B), so
+frames that were linked before the walk passed their queue reached the engine in one announce
+(`N` lines of `ops.log`, counts 1 to 9, exactly the shortfall of each flow) and not as
+arrivals. The counters count `EV_ARRIVAL` events, so they do not see those frames. The register
+map now says so, and the rate checks add the announced packets from the trace. Checked again on
+their logs (`tb/rates.py --checks-only`), both runs pass.
+
+| Run | Wall time | Drops at the reserve | Pool high-water | Arrival to eligible, worst | Out of sequence at the RF, worst | Result |
+|---|---|---|---|---|---|---|
+| `a_64` | 633 s | 5,332 | 16,128 | 635 ns | 0 | pass |
+| `a_1518` | 753 s | 0 | 917 | 496 ns | 0 | pass |
+| `a_1518_idle` | 310 s | 0 | 60 | 494 ns | 0 | pass |
+| `a_imix` | 1,301 s | 1,813 | 16,128 | 521 ns | 188 us | pass |
+| `b_64` | 466 s | 3,856 | 16,128 | 606 ns | 0 | pass with announces counted |
+| `b_1518` | 609 s | 0 | 1,662 | 557 ns | 0 | pass |
+| `b_imix` | 1,552 s | 1,369 | 16,128 | 508 ns | 190 us | pass with announces counted |
+
+Every pick of every trace matched the model. Not run again: the long set. A frame of the walk
+window is counted by nothing but the announce, which is a weakness of the statistics (listed in
+the README).
