@@ -1089,6 +1089,13 @@ most 124.3 us and flow 1050 at most 65.5 us late). With ``low`` cleared on both 
 flows in a scratch copy, the netlist run fails (flow 30 took 991.8 us against 363.9 us). The
 fair pair and profile write checks are not run on a netlist, because they read the trace.
 
+At 12fde7c, with the check of an inverse weight of 0 at the engine (which reads the
+scheduler trace) left out of netlist runs, because the netlist has no trace port and the events
+it stands in with carry no weight: the four-state run passes on both variants, line coverage by
+both CI sets is 96.0 % (3,197 of 3,330 lines; variant A 95.2 %, variant B 95.9 %), and the
+netlist smoke test passes on both variants (16.9 and 17.1 min with the builds). The first
+netlist run at 12fde7c failed on that check, on both variants.
+
 Not covered by these runs: the operation trace of the netlist runs against the tag model
 (synthesis removes the trace port), the other scenarios on either netlist, timing of the
 netlist, and a four-state run of any scenario other than ``sim_x``. The four-state run was seen to fail on variant B with ``irq_n`` driven
