@@ -73,6 +73,72 @@ edge, this costs little wire (runs/flow-floorplan.md). The report of each routed
 (``tools/floorplan_report.py``) lists every region's cells, where they landed and the block RAM
 sites each unit uses, and it names every shell cell that lies outside every region. It does not
 fail on one, because the placer's refinement can still move a constrained cell a tile or two
-out of its region. In the first run with regions (the trial of the structural shell changes)
-one flip-flop did so, a constant register on the ``sched_clk`` side of the dispatch FIFO, one
-tile left of the buffer region. The lock, not the regions, is what every image must match.
+out of its region. In a trial build before the shell changes were merged, one flip-flop did so,
+a constant register on the ``sched_clk`` side of the dispatch FIFO, one tile left of the buffer
+region. The lock, not the regions, is what every image must match.
+
+Release images
+--------------
+
+The shell placement below is the lock's, taken from the closure run of variant A at 43f369a,
+seed 1, so it is the same in variant A, variant B and the golden image of release 1.0
+(runs/flow-pnr-release.md). No shell cell of the release images lies outside every region.
+A few cells sit in a neighbouring region with a cluster partner, which the table counts as
+outside their own region.
+
+.. list-table:: Shell units in the release images
+   :header-rows: 1
+   :widths: 12 10 16 10 52
+
+   * - Region
+     - Cells
+     - Placed within (x, y)
+     - Outside own region
+     - Block RAM sites (row y: columns x)
+   * - ``sdram_a``
+     - 1,827
+     - 40,2 to 104,27
+     - 23
+     - y 22: 58, 64, 87
+   * - ``sdram_b``
+     - 1,828
+     - 98,43 to 124,86
+     - 1
+     - y 70: 107, 111, 114
+   * - ``ingress``
+     - 4,292
+     - 102,8 to 124,46
+     - 2
+     - y 22: 107, 109, 111, 114, 118, 120; y 46: 107, 109, 111, 120
+   * - ``buffer``
+     - 4,595
+     - 64,17 to 118,47
+     - 0
+     - y 22: 71 to 105 (15 sites) and 116; y 46: 64 to 105 (17 sites), 114, 116, 118
+   * - ``registers``
+     - 1,199
+     - 87,4 to 112,21
+     - 3
+     - none
+   * - ``credit``
+     - 550
+     - 2,28 to 8,37
+     - 0
+     - none
+   * - ``egress_link``
+     - 24
+     - 2,64 to 8,87
+     - 0
+     - none
+
+The buffer's 36 block RAMs hold the descriptor, length and queue tables and the read FIFOs in
+the two rows at y 22 and 46 between x 64 and 118, next to its logic. The core's block RAMs
+(87 in variant A, 141 in variant B) fill the rest of the four rows.
+
+.. figure:: ../runs/flow-release-a-seed1.png
+
+   Variant A, seed 1, release 1.0. Shell blue, core orange.
+
+.. figure:: ../runs/flow-release-b-seed1.png
+
+   Variant B, seed 1, release 1.0.
