@@ -39,7 +39,7 @@ Regions
    * - ``buffer``
      - x 64 to 125, y 12 to 47
      - The buffer manager sits between the ports and both SDRAMs. Its descriptor, length and
-       queue tables (35 block RAMs) and the two read FIFOs take the rows at y 22 and 46 from
+       queue tables and its read FIFOs (36 block RAMs in the release images) take the rows at y 22 and 46 from
        x 64 to 120, 50 sites shared with the ingress ports, so the descriptor pool stays in
        one block next to the logic that reads it.
    * - ``registers``
