@@ -233,3 +233,12 @@ release-sim exit 0 after 3365 s
 Still not checked: the operation trace against the tag model (the trace port is gone in both
 netlists), timing, the order of narrow words in a DP16KD row against the device, and the
 remaining scenarios on either netlist.
+
+## Release RTL (12fde7c)
+
+The first run at the release RTL failed on both variants with `flow 7 reached the tag engine
+with iw 0`. That check of the top-level testbench reads the scheduler trace, which the netlist
+does not have. The netlist runner stands in for the trace with the events at the core boundary,
+and events carry no inverse weight, so the check cannot run there. The runner now leaves it out
+(9a61ba7), and both variants pass: cell models, model checks and `smoke`, 10 packets each, 16.9
+min (A) and 17.1 min (B) with their builds.
