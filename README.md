@@ -75,8 +75,8 @@ the unit tests of ingress, buffer, egress, scheduler, statistics and the core's 
 after a reset (the last four in both variants) with their planted faults, the crossing tests and
 the crossing check of the joined netlist, which must match the committed doc/clock_crossings.rst, the planted faults of tests/mutation/faults.csv,
 and the synthesis of variant A with its pack for the device and the shell identity self-test.
-A fresh clone of cb317a5 passed `bash .ci/run` in 9 min 3 s with an empty home directory, on a
-machine shared with other runs.
+A fresh clone of 4b83238 passed `bash .ci/run` in 11 min 36 s with an empty home directory, on
+a machine shared with other runs.
 
 Outside CI:
 
