@@ -27,7 +27,7 @@ CONSTRAINTS := constraints/tm_pins.lpf constraints/tm_timing.lpf
         route-a route-b route-golden route-closure pnr-closure lock-current \
         synth-core-a synth-core-b synth-core-golden shell-lock placement-check \
         constraints mutation unit cdc-a cdc-bounds-a cdc-gray-a cdc-b cdc-bounds-b cdc-gray-b cdc-test model ci-sim ci-build \
-        static-placer-case io-budget-a io-budget-b
+        static-placer-case io-budget-a io-budget-b io-budget-golden release
 
 all: synth-a
 
@@ -201,6 +201,12 @@ full:
 	  cdc-bounds-a cdc-gray-a cdc-bounds-b cdc-gray-b || status=1; \
 	exit $$status
 
+# The release run: every part that the release's figures need, side by side where they do
+# not depend on each other, each with its result and wall time in build/release/summary.md.
+# It fails if any part fails or cannot run.
+release:
+	$(PYTHON) tools/release.py --build $(BUILD) --out build/release
+
 # Clock crossings of the joined variant A netlist
 cdc-a: join-a
 	$(PYTHON) tools/cdc/cdc_check.py $(BUILD)/a/joined.json --lpf constraints/tm_timing.lpf \
@@ -237,14 +243,15 @@ cdc-test:
 
 # Routed I/O delays of each image, outside CI. They read the routed image and do not route it.
 define io_budget
-io-budget-$(1):
+io-budget-$(1): route-$(1)
 	$$(PYTHON) tools/io_budget.py --routed $$(BUILD)/$(1)/seed$$(SEED)/routed.json \
 	  --work $$(BUILD)/$(1)/seed$$(SEED)/io $$(foreach f,$$(CONSTRAINTS),--lpf $$(f)) \
-	  --label "of variant $(2), seed $$(SEED)" --out $$(BUILD)/$(1)/seed$$(SEED)/io_budget.md \
+	  --label "of $(2), seed $$(SEED)" --out $$(BUILD)/$(1)/seed$$(SEED)/io_budget.md \
 	  --json $$(BUILD)/$(1)/seed$$(SEED)/io_budget.json
 endef
-$(eval $(call io_budget,a,A))
-$(eval $(call io_budget,b,B))
+$(eval $(call io_budget,a,variant A))
+$(eval $(call io_budget,b,variant B))
+$(eval $(call io_budget,golden,the golden image))
 
 # Unit tests of each block, each with its own planted faults
 UNITS := ingress buffer egress sched stats core
