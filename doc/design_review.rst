@@ -369,3 +369,124 @@ Found by the protocol models
        3 (``runs/sched-ooc.md``). The Murphi model has the stage count of the
        specification and not the deeper pipeline of the RTL, and the unit test has no
        case for an operation four ahead, which the write-through of the table RAM returns.
+
+Review of the shell revision for release 1.1
+--------------------------------------------
+
+We reviewed the plan of the shell revision for release 1.1 against the requirements and the
+RTL at 00d7649. It puts every SDRAM pin's registers in the IOLOGIC on ``sys_clk`` and
+removes the capture clock, keeps the SDRAM controllers' idle outputs and bank and address
+registers free of queue RAM words, adds a fixed input delay to the RGMII receive pins, makes
+the write room of the shared dual-clock FIFO a flop, and takes a new shell lock. The
+packing cases were run on one-pin designs with yosys 0.69 and nextpnr-ecp5 0.11.1, and the
+rest is arithmetic on the figures of *Budgets*. Several cases showed no fault. With write
+data in ``OREG`` and the enable in ``TSREG`` (0.763 ns to the pad buffer and 2.113 to
+2.542 ns from enable to pad in the Trellis database), the first beat of a write is driven by
+3.555 ns, which leaves 3.15 ns of setup and 3.80 ns of hold at either chip. A write leaves
+at least seven cycles after the last ``READ``, so our driver turns on at 59.1 ns, about
+21 ns after the chip has released the bus (``tHZ`` taken as 5.5 ns). Capture on the
+``sys_clk`` edge at 32.00 ns keeps 1.13 ns before and 2.37 ns after the routed window and
+3.0 and 2.0 ns on the testbench's board, and ``READ_DELAY`` 7 still takes the word at 40 ns.
+Chip select and the command flops are packed with ``OUTREG.REGSET`` SET and show INHIBIT
+from configuration, with ``sdram_*_cke`` high. A ``sys_clk`` reset with a read burst on the
+bus causes no contention, because the enable is off within two edges and the controller
+then waits 12,500 cycles. A ready flop costs no throughput in any user of the FIFO, since
+its round trip of about eight cycles fits well inside 16 entries (8 on the credit link) at
+rates far below one word per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The write room flop is computed from the registered write pointer, so it leaves out
+       the write taken on the same edge. With 16 entries and the reader stopped, writes at
+       levels 14 and 15 both leave the flop set, and the next write lands at level 16 on
+       top of the oldest entry. The level then reads 17, the flop stays set and every later
+       write overwrites too. The credit, departure and queue-delay writers ignore ready and
+       rely on the same gate.
+     - high
+     - Compute the flop from the write pointer after this edge's write, or set it only
+       while two entries are free, and keep the FIFO's own write gate on the flop.
+     - A unit test of ``tm_async_fifo`` with one write per cycle into a stopped reader, at 8
+       and 16 entries and both clock ratios, which checks that every accepted word is read
+       once and in order. A ready flop that leaves out the write in flight must fail it.
+   * - 2
+     - A reset of the read side reaches the write side asynchronously through
+       ``rd_hold_at_wr`` and clears the pointers at once. A ready flop that is cleared
+       synchronously, or that takes the reset into its input, stays set for one write clock
+       cycle while the write pointer is held at 0. The writer counts that word as accepted
+       and it is lost, so the port accepts a transfer while the logic behind it is in reset.
+     - medium
+     - Clear the ready flop asynchronously with the same ``wr_side_rst`` as the pointers.
+     - Reset cases of the same unit test, with ``rd_rst`` and ``wr_rst`` each alone in
+       mid-stream, which check that no write is accepted while the write side is held, and
+       a write in the first cycle after the reset that is read back.
+   * - 3
+     - One IOLOGIC has a single LSR, SRMODE and CE for its IREG, OREG and TSREG. On a
+       one-pin test an enable flop reset by ``rst`` beside unreset data and capture flops
+       stops nextpnr with "conflicting LSR signals", and so does every other mix. All three
+       unreset, or all three on one reset, pack. Yosys merges enable flops of several pins
+       written in one process into one flop, which then fails to pack. A keep attribute on
+       the signal does not prevent this, a kept process per bit does. Both chip select
+       flops are ``rst ? 1 : 0`` and merge the same way, which is why a3d548e took chip
+       select out of the IOLOGIC.
+     - medium
+     - Give the three flops of each DQ pin the same reset (none or ``sys_rst``) and no clock
+       enable. Keep a process of its own for every enable bit and for the chip select of
+       each controller. Start the enable flops at 1, so that ``TSREG.REGSET`` is SET at
+       configuration.
+     - The synthesis and pack of variant A, variant B and the golden image, and a check of
+       the packed configuration that every ``sdram_*_dq`` IOLOGIC uses IREG, OREG and TSREG
+       with ``TSREG.REGSET`` SET and that chip select and the command pins have
+       ``OUTREG.REGSET`` SET.
+   * - 4
+     - The revision asks for a 200 us wait before the SDRAM initialisation, but
+       ``INIT_CYCLES`` is 12,500 (100 us) and *Interface* states 100 us. ``init_timer`` has
+       14 bits, and 25,000 cycles cast to 14 bits give 8,616 cycles (69 us) without a
+       warning. The testbench's SDRAM model checks the wait only from the start of the
+       simulation and stays initialized across a ``sys_clk`` reset, so a command sent from
+       stale queue words just after a reset passes unless it breaks a bank rule.
+     - medium
+     - Take one figure from the assumed part and state it once in *Interface*. Size
+       ``init_timer`` from ``INIT_CYCLES`` with an elaboration check. The model restarts its
+       power-up checks on a reset and then expects only INHIBIT or NOP for the wait, and
+       PRECHARGE ALL, the refreshes and LOAD MODE before any ACTIVE.
+     - A ``sys_clk`` reset test with stale queue RAM, resetting during a write burst and
+       during a read burst of each chip with words left in both lane command queues and the
+       read command queue, against the re-armed model. An ACTIVE planted in the first cycle
+       after the reset must fail it.
+   * - 5
+     - With a delay ``D`` on the RGMII data, setup is 0.945 + T - D and hold 0.653 - T + D,
+       so a clock tree delay range closes only if it is narrower than 1.598 ns less twice the
+       error of ``D``. nextpnr-ecp5 writes the vendor's zero-hold mode for a primary clock
+       (``DEL_MODE`` SCLK_ZEROHOLD) as 59 taps, 1.475 ns at the 25 ps a tap of the vendor's
+       simulation model. If the range is assumed as 0 to 1.0 ns and closed with 26 taps, a
+       tree delay of 1.5 ns fails hold by 0.2 ns. 59 taps close T from 0.53 to 2.13 ns, and
+       with the tap 20 % off either way only from 0.83 to 1.83 ns. Neither nextpnr nor the
+       Trellis database times a DELAYG, so ``D`` cannot be measured.
+     - high
+     - State the tree delay range with its reasoning, reaching at least 1.5 ns, and use 59
+       taps. Mark ``D`` and the tap size as assumed and give both margins at both ends of the
+       range with the tap at its low and high figure. ``tools/io_budget.py`` fails on a
+       delayed pin unless ``D`` is given.
+     - The RGMII timing budget at both ends of the range, and a top-level scenario with the
+       DELAYG model in which ``rgmii*_rxc`` is delayed by the least and the most tree delay
+       and the PHY's data sits at both edges of its window. A delay of 0 taps must fail it
+       at the longest tree delay.
+   * - 6
+     - The SDRAM models of the buffer unit bench have no board delay, and the bench captures
+       5 ns after ``sys_clk`` with ``READ_DELAY`` 6. Its chip drives a word from 25.4 to
+       30.5 ns after the ``READ`` leaves, and neither ``sys_clk`` edge (24 and 32 ns) falls
+       inside, so once capture moves to ``sys_clk`` no ``READ_DELAY`` reads it. Capture at
+       32 ns needs a round trip from 1.5 to 6.6 ns.
+     - medium
+     - Give the unit bench's models a board delay in that range, for example the top-level
+       testbench's 2.0 ns out and 1.5 ns back, and run it at ``READ_DELAY`` 7.
+     - ``rate64`` and ``rate1518`` of the buffer unit test at ``READ_DELAY`` 7 with the board
+       delay, and a run at ``READ_DELAY`` 6 that must fail.
