@@ -27,6 +27,16 @@ INTERFACES = [
     ("board", r"clk_125|rst_n|irq_n|led\[\d+\]", None),
 ]
 
+# RGMII receive window, assumed figures in ns. The tree delay runs from the global buffer to the
+# IDDRX1F and the tap is one step of the IOLOGIC input delay. Neither is in the timing database.
+# The tap is not calibrated, so the margins are also taken at 20 % either side of it.
+RECEIVE = ("RGMII0 receive", "RGMII1 receive")
+PHY_VALID = 1.2
+BOARD_SKEW = 0.1
+CLOCK_TREE = (0.5, 1.5)
+DELAY_TAP = 0.025
+TAP_RANGE = (0.020, 0.030)
+
 CLOCK_BUFFERS = {"DCCA": "CLKI", "TRELLIS_ECLKBUF": "ECLKI", "ECLKSYNCB": "ECLKI", "CLKDIVF": "CLKI"}
 CONSTANTS = ("$PACKER_GND", "$PACKER_VCC")
 IO_MODES = ("OREG", "ODDRX1F", "ODDRX2F", "IREG", "IDDRX1F")
@@ -127,6 +137,27 @@ class Database:
 
     def pad(self, io_type, source, target):
         return self.arc(f"PIO:IOTYPE={io_type}", source, target)
+
+
+def read_delays(path):
+    """DELAY.DEL_VALUE of every IOLOGIC of a routed design, by cell name."""
+    design = load_json(path, "routed design")
+    delays = {}
+    for module in design.get("modules", {}).values():
+        for name, cell in module.get("cells", {}).items():
+            if cell.get("type") not in ("IOLOGIC", "SIOLOGIC"):
+                continue
+            value = str(cell.get("parameters", {}).get("DELAY.DEL_VALUE", "0")).strip()
+            if len(value) > 3 and set(value) <= {"0", "1"}:
+                taps = int(value, 2)
+            elif value.isdigit():
+                taps = int(value)
+            else:
+                raise BoundError(f"{name}: DELAY.DEL_VALUE '{value}' not understood")
+            delays[name] = taps
+    if not delays:
+        raise BoundError(f"routed design {path} holds no IOLOGIC")
+    return delays
 
 
 def read_lpf(paths):
@@ -269,7 +300,7 @@ def short(cell):
     return cell.replace("u_shell.", "")
 
 
-def trace_pin(port, io_type, sdf, database, tracer):
+def trace_pin(port, io_type, sdf, database, tracer, delays):
     """Rows of one pin. Each row is one path through the pad."""
     pad = f"{port}$tr_io"
     if sdf.types.get(pad) != "TRELLIS_IO":
@@ -325,15 +356,23 @@ def trace_pin(port, io_type, sdf, database, tracer):
                 raise BoundError(f"pin {port} enters {cell} at {pin}")
             if mode not in ("IREG", "IDDRX1F"):
                 raise BoundError(f"pin {port}: input I/O register in an unknown mode")
+            if delays is None:
+                raise BoundError(f"pin {port}: give --routed for the input delay of its {mode}")
+            if cell not in delays:
+                raise BoundError(f"pin {port}: {cell} is not in the routed design")
             name, source, arrival = tracer.clock(cell, "CLK")
             setup, hold = database.setup_hold(f"IOLOGIC:MODE={mode}", "DI")
             register = mode
+            taps = delays[cell]
+            wire = add(wire, (taps * DELAY_TAP, taps * DELAY_TAP))
         else:
             name, source, arrival = tracer.clock(cell, "CLK")
             setup, hold = sdf.checks.get((cell, pin), (0.0, 0.0))
             register = short(cell)
         rows.append({"direction": "in", "register": register, "clock": name, "source": source,
                      "arrival": arrival, "path": add(buffer, wire), "setup": setup, "hold": hold})
+        if kind in ("IOLOGIC", "SIOLOGIC"):
+            rows[-1]["taps"] = taps
 
     if not rows:
         raise BoundError(f"pin {port} has no input or output path in the routed design")
@@ -352,14 +391,14 @@ def port_key(port):
     return match.group(1), int(match.group(2) or -1)
 
 
-def evaluate(sites, types, sdf, database):
+def evaluate(sites, types, sdf, database, delays=None):
     tracer = Tracer(sdf, database, types)
     report = {}
     problems = []
     for port in sorted(sites, key=port_key):
         try:
             name, clock_port = interface_of(port)
-            rows = trace_pin(port, types[port], sdf, database, tracer)
+            rows = trace_pin(port, types[port], sdf, database, tracer, delays)
         except BoundError as error:
             problems.append(str(error))
             continue
@@ -371,7 +410,39 @@ def evaluate(sites, types, sdf, database):
             entry["pins"].append(row)
     for name, entry in report.items():
         entry["summary"] = summarize(entry)
+    receivers = [name for name in RECEIVE if name in report]
+    if not receivers:
+        problems.append("no RGMII receive interface in the constraints")
+    for name in receivers:
+        report[name]["margins"] = receive_margins(report[name])
+        if not report[name]["margins"]:
+            problems.append(f"{name}: no IDDRX1F input traced, so its margins are unknown")
+        for margin in report[name]["margins"]:
+            if margin["setup"] < 0 or margin["hold"] < 0:
+                problems.append(f"{name}: with a clock tree delay of {margin['tree']:.2f} ns and "
+                                f"{margin['tap'] * 1000:.0f} ps a tap the setup margin is {margin['setup']:.3f} ns "
+                                f"and the hold margin {margin['hold']:.3f} ns")
     return report, problems
+
+
+def receive_margins(entry):
+    """Setup and hold margins of the IDDRX1F captures at each end of the clock tree and tap ranges.
+
+    The tree delays the clock and not the data, so it adds to the setup margin and takes from
+    the hold margin. Each row's total holds the input delay at the nominal tap."""
+    rows = [row for row in entry["pins"] if row["direction"] == "in" and row["register"] == "IDDRX1F"]
+    margins = []
+    if not rows:
+        return margins
+    for tree in CLOCK_TREE:
+        for tap in TAP_RANGE:
+            setup = min((PHY_VALID - BOARD_SKEW - (row["total"][1] + row["taps"] * (tap - DELAY_TAP) - tree)
+                         - row["setup"], row["pin"]) for row in rows)
+            hold = min((PHY_VALID - BOARD_SKEW + (row["total"][0] + row["taps"] * (tap - DELAY_TAP) - tree)
+                        - row["hold"], row["pin"]) for row in rows)
+            margins.append({"tree": tree, "tap": tap, "setup": setup[0], "setup_pin": setup[1],
+                            "hold": hold[0], "hold_pin": hold[1], "taps": sorted({row["taps"] for row in rows})})
+    return margins
 
 
 def summarize(entry):
@@ -425,6 +496,16 @@ def markdown(report, label):
             lines.append(f"| {name} | {row['direction']} | {row['clock'] or ''} | {row['via']} | {row['pins']} | "
                          f"{row['earliest']:.3f} to {row['latest']:.3f} | {row['skew']:.3f} | "
                          f"{span(row['relative'])} | {row['first']} | {row['last']} |")
+    lines += ["", "## RGMII receive margins", "",
+              f"PHY data valid {PHY_VALID} ns each side of rxc, board skew {BOARD_SKEW} ns, "
+              f"{DELAY_TAP * 1000:.0f} ps a delay tap in the totals above (all assumed).", "",
+              "| Interface | Delay taps | Tap, ps | Clock tree | Setup margin | Worst pin | Hold margin | Worst pin |",
+              "|---|---|---|---|---|---|---|---|"]
+    for name in RECEIVE:
+        for margin in report.get(name, {}).get("margins", []):
+            lines.append(f"| {name} | {', '.join(str(t) for t in margin['taps'])} | {margin['tap'] * 1000:.0f} | "
+                         f"{margin['tree']:.2f} | {margin['setup']:.3f} | {margin['setup_pin']} | "
+                         f"{margin['hold']:.3f} | {margin['hold_pin']} |")
     for name, entry in report.items():
         lines += ["", f"## {name}", "",
                   "| Pin | Site | Standard | Direction | Register | Clock | Clock arrival | Out or in | "
@@ -441,7 +522,8 @@ def markdown(report, label):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdf", help="SDF of the routed design, written by nextpnr --sdf")
-    parser.add_argument("--routed", help="routed design (nextpnr --write), reloaded to write the SDF")
+    parser.add_argument("--routed", help="routed design (nextpnr --write), reloaded to write the SDF "
+                        "unless --sdf is given, and read for the input delays")
     parser.add_argument("--work", help="folder for the SDF and log of the reload")
     parser.add_argument("--lpf", action="append", default=[], help="pin and timing constraints")
     parser.add_argument("--timing", default=DEFAULT_TIMING, help="ECP5 timing database cells.json")
@@ -460,7 +542,8 @@ def main(argv=None):
             Path(args.work).mkdir(parents=True, exist_ok=True)
             sdf_path = str(Path(args.work) / "routed.sdf")
             write_sdf(args.routed, args.lpf, sdf_path)
-        report, problems = evaluate(sites, types, Sdf(sdf_path), database)
+        delays = read_delays(args.routed) if args.routed else None
+        report, problems = evaluate(sites, types, Sdf(sdf_path), database, delays)
     except BoundError as error:
         print(f"io_budget: FAIL: {error}", file=sys.stderr)
         return 2

@@ -14,12 +14,16 @@ CASE = Path(__file__).resolve().parents[2] / "tests" / "cases" / "io_budget"
 SDF = CASE / "small.sdf"
 LPF = CASE / "small.lpf"
 CELLS = CASE / "cells.json"
+ROUTED = CASE / "small_routed.json"
 
 
-def run(tmp_path, sdf=SDF, lpf=LPF, cells=CELLS):
+def run(tmp_path, sdf=SDF, lpf=LPF, cells=CELLS, routed=ROUTED):
     out = tmp_path / "io.json"
-    status = io_budget.main(["--sdf", str(sdf), "--lpf", str(lpf), "--timing", str(cells),
-                             "--out", str(tmp_path / "io.md"), "--json", str(out)])
+    arguments = ["--sdf", str(sdf), "--lpf", str(lpf), "--timing", str(cells),
+                 "--out", str(tmp_path / "io.md"), "--json", str(out)]
+    if routed is not None:
+        arguments += ["--routed", str(routed)]
+    status = io_budget.main(arguments)
     return status, json.loads(out.read_text()) if out.exists() else None
 
 
@@ -46,7 +50,8 @@ def test_small_case_figures(tmp_path):
     rxd = rows(report, "RGMII0 receive", "rgmii0_rxd[0]")["in"]
     assert rxd["register"] == "IDDRX1F"
     assert rxd["arrival"] == pytest.approx([1.05, 1.15])
-    assert rxd["total"] == pytest.approx([-0.3, -0.1])
+    assert rxd["taps"] == 46
+    assert rxd["total"] == pytest.approx([0.85, 1.05])
     assert rows(report, "SPI", "spi_sck")["in"]["hold"] == pytest.approx(0.2)
     assert rows(report, "board", "led[0]")["constant"]["clock"] is None
     summary = {(s["direction"], s["via"]): s for s in report["SDRAM A"]["summary"]}
@@ -107,3 +112,44 @@ def test_truncated_sdf_fails(tmp_path):
 
 def test_missing_database_fails(tmp_path):
     assert run(tmp_path, cells=tmp_path / "none.json")[0] == 2
+
+
+def test_receive_margins_at_both_tree_ends(tmp_path):
+    status, report = run(tmp_path)
+    assert status == 0
+    margins = {(m["tree"], round(m["tap"] * 1000)): m for m in report["RGMII0 receive"]["margins"]}
+    assert len(margins) == 4
+    assert margins[(0.5, 20)]["setup"] == pytest.approx(0.48)
+    assert margins[(0.5, 30)]["setup"] == pytest.approx(0.02)
+    assert margins[(0.5, 30)]["hold"] == pytest.approx(1.48)
+    assert margins[(1.5, 20)]["hold"] == pytest.approx(0.02)
+    assert margins[(1.5, 30)]["hold"] == pytest.approx(0.48)
+    assert margins[(1.5, 20)]["setup"] == pytest.approx(1.48)
+    assert "| RGMII0 receive | 46 | 20 | 1.50 | 1.480 | rgmii0_rxd[0] | 0.020 |" in (tmp_path / "io.md").read_text()
+
+
+def test_receive_with_too_many_taps_fails(tmp_path, capsys):
+    routed = edited(tmp_path, ROUTED, "00000000000000000000000000101110", "00000000000000000000000000110000",
+                    "long.json")
+    status, _ = run(tmp_path, routed=routed)
+    assert status == 1
+    assert "clock tree delay of 0.50 ns and 30 ps a tap the setup margin is -0.040 ns" in capsys.readouterr().err
+
+
+def test_receive_without_delay_fails(tmp_path, capsys):
+    routed = edited(tmp_path, ROUTED, "00000000000000000000000000101110", "0000000", "nodelay.json")
+    status, report = run(tmp_path, routed=routed)
+    assert status == 1
+    assert report["RGMII0 receive"]["margins"][3]["hold"] == pytest.approx(-0.9)
+    assert "hold margin -0.900 ns" in capsys.readouterr().err
+
+
+def test_receive_without_routed_design_fails(tmp_path, capsys):
+    status, _ = run(tmp_path, routed=None)
+    assert status == 1
+    assert "give --routed for the input delay" in capsys.readouterr().err
+
+
+def test_delay_value_not_understood_fails(tmp_path):
+    routed = edited(tmp_path, ROUTED, "00000000000000000000000000101110", "DELAY0", "named.json")
+    assert run(tmp_path, routed=routed)[0] == 2

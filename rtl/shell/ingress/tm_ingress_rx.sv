@@ -29,14 +29,27 @@ module tm_ingress_rx (
   endfunction
 
   // DDR capture, rising edge carries the low nibble and RX_DV
-  logic [4:0] pin_bits, rise_bits, fall_bits;
+  // rx_clk reaches the IDDRX1F through a global buffer and its tree, which nextpnr does not
+  // time. Each pin is delayed by RX_DELAY_TAPS in its IOLOGIC so that the capture holds over
+  // the whole tree delay range of the receive budget. Change the value only with that budget.
+  localparam int RX_DELAY_TAPS = 46;
+
+  logic [4:0] pin_bits, delayed_bits, rise_bits, fall_bits;
 
   assign pin_bits = {rgmii_rx_ctl, rgmii_rxd};
 
   genvar i;
   for (i = 0; i < 5; i++) begin : g_iddr
+    DELAYG #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (RX_DELAY_TAPS)
+    ) u_delay (
+      .A (pin_bits[i]),
+      .Z (delayed_bits[i])
+    );
+
     IDDRX1F u_iddr (
-      .D    (pin_bits[i]),
+      .D    (delayed_bits[i]),
       .SCLK (rx_clk),
       .RST  (1'b0),
       .Q0   (rise_bits[i]),
