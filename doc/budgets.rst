@@ -377,11 +377,40 @@ netlist, first runs*).
 RGMII timing
 ------------
 
-The PHYs add the RGMII delay in both directions. On receive, ``rgmii*_rxc`` enters on a
-clock pad, passes a global buffer and clocks the ``IDDRX1F`` of each of the five data pins.
-Both paths start with the same LVCMOS25 input buffer. In every run the data reaches its
-``IDDRX1F`` 0.15 to 0.25 ns before the clock does (data 0.876 to 0.926 ns after the pad,
-clock 1.076 to 1.126 ns), with 0.1 ns of spread over the five pins, the same for both ports.
+The PHYs add the RGMII delay in both directions, so on receive the data is centred on
+``rgmii*_rxc`` at the FPGA balls. ``rgmii*_rxc`` enters a clock pad, passes a global buffer
+and clocks the ``IDDRX1F`` of the five data and control pins of its port. Each of those pins
+first passes a fixed input delay (``DELAYG``, ``DEL_VALUE`` 46) in its own IOLOGIC, which
+delays the data by ``D`` and leaves the clock alone.
+
+Without the delay, the data reaches its ``IDDRX1F`` 0.15 to 0.25 ns before the clock as
+nextpnr sees it (data 0.876 to 0.926 ns after the pad, clock 1.076 to 1.126 ns), with 0.1 ns
+of spread over the five pins, the same for both ports in every run above. The clock also
+crosses the global tree from the buffer to the IOLOGIC, whose delay ``T`` nextpnr charges as
+zero and the timing database does not hold. The tree delays the clock and not the data, so
+with the PHY's 1.2 ns of valid data each side of the edge the margins are
+
+* setup: 1.2 - 0.1 + 0.15 - 0.305 + ``T`` - ``D`` = 0.945 + ``T`` - ``D``
+* hold: 1.2 - 0.1 - 0.25 - 0.197 - ``T`` + ``D`` = 0.653 - ``T`` + ``D``
+
+Their sum, 1.598 ns, is what the part, the board, the routing spread and the ``IDDRX1F``
+leave of the half cycle of 4 ns. ``T`` and ``D`` only move the capture inside it. With no
+delay the hold side fails for any tree longer than 0.653 ns, and the figures below suggest
+that the tree is longer.
+
+We take ``T`` as 0.5 to 1.5 ns (assumed). The best hint we have is the vendor's presets for
+an input clocked by a pin clock on a primary clock network, which nextpnr-ecp5 writes as fixed
+tap counts for the ``DELAYG`` modes ``SCLK_CENTERED`` (39 taps) and ``SCLK_ZEROHOLD``
+(59 taps). The vendor's simulation models of the delay step 25 ps a tap, so these are 0.975
+and 1.475 ns. A delay that keeps a centred input centred must match the extra delay of the
+clock path, so the first gives ``T`` = 0.975 - 0.2 = 0.78 ns beyond the 0.2 ns that nextpnr
+does charge. The zero-hold preset also covers the register's hold time and gives
+1.475 - 0.2 - 0.197 = 1.08 ns. Our range leaves room on both sides of these.
+
+``D`` is chosen so that the setup margin at the shortest tree equals the hold margin at the
+longest one, 0.945 + 0.5 - ``D`` = 0.653 - 1.5 + ``D``, which gives ``D`` = 1.146 ns. At
+25 ps a tap (assumed) that is 45.8 taps, and we use 46, so ``D`` = 1.150 ns. The capture then
+holds for any ``T`` from ``D`` - 0.945 = 0.205 ns to ``D`` + 0.653 = 1.803 ns.
 
 .. list-table:: RGMII receive budget, per half cycle of 4 ns
    :header-rows: 1
@@ -395,24 +424,94 @@ clock 1.076 to 1.126 ns), with 0.1 ns of spread over the five pins, the same for
    * - clock to data skew of the board
      - 0.1 ns
      - assumed, board
-   * - data ahead of the clock at the ``IDDRX1F``
+   * - data ahead of the clock at the ``IDDRX1F``, without the input delay
      - 0.15 to 0.25 ns
      - routed, every run above
    * - ``IDDRX1F`` setup and hold
      - 0.305 and 0.197 ns
      - timing database
-   * - setup margin
-     - 1.2 - 0.1 + 0.15 - 0.305 = 0.945 ns
+   * - clock tree delay ``T``, global buffer to ``IDDRX1F``
+     - 0.5 to 1.5 ns
+     - assumed, FPGA
+   * - input delay tap
+     - 25 ps, checked at 20 and 30 ps
+     - assumed, FPGA
+   * - input delay ``D``, 46 taps
+     - 1.150 ns
      - derived
-   * - hold margin, with no clock tree delay
-     - 1.2 - 0.1 - 0.25 - 0.197 = 0.653 ns
+   * - setup margin, 0.945 + ``T`` - ``D``
+     - 0.295 ns at ``T`` = 0.5 ns, 1.295 ns at ``T`` = 1.5 ns
+     - derived
+   * - hold margin, 0.653 - ``T`` + ``D``
+     - 1.303 ns at ``T`` = 0.5 ns, 0.303 ns at ``T`` = 1.5 ns
      - derived
 
-The clock tree from the global buffer to the ``IDDRX1F`` delays the clock and not the data,
-so it adds to the setup margin and takes from the hold margin. The budget closes only if
-that tree delay stays below 0.65 ns. nextpnr gives no figure for it, so **the hold side of
-the receive budget is not closed**. Should the tree prove longer, the data pins need an
-input delay (``DELAYG``) of that amount.
+The tap size is the weaker of the two assumptions, because the delay line is not calibrated
+and every picosecond of error in the tap moves ``D`` by 46 ps. The capture holds over the
+whole ``T`` range for a tap of 18.4 to 31.4 ps (``D`` from 0.847 to 1.445 ns), and we check it
+at 20 % either side of 25 ps. Any fixed delay of the line at zero taps, which we take as zero,
+acts in the same way as a tap error.
+
+.. list-table:: RGMII receive margins in ns with the tap off by 20 %
+   :header-rows: 1
+
+   * - Tap
+     - ``D``
+     - Setup at ``T`` = 0.5 ns
+     - Hold at ``T`` = 1.5 ns
+     - ``T`` for which the capture holds
+   * - 20 ps
+     - 0.920
+     - 0.525
+     - 0.073
+     - 0 to 1.573
+   * - 25 ps
+     - 1.150
+     - 0.295
+     - 0.303
+     - 0.205 to 1.803
+   * - 30 ps
+     - 1.380
+     - 0.065
+     - 0.533
+     - 0.435 to 2.033
+
+The vendor's zero-hold preset of 59 taps would cover ``T`` from 0.530 to 2.128 ns at 25 ps a
+tap. It fails setup at the short end of our range, by 0.325 ns with a 30 ps tap, and spends
+its margin on trees longer than either preset suggests, so we keep 46 taps. A wrong tap size
+or ``T`` range is corrected by changing ``RX_DELAY_TAPS`` in ``tm_ingress_rx`` and this budget
+together.
+
+The route of variant A with the delay (RTL of b8c3024, seed 1, shell free in the floorplan,
+see runs/rgmii-input-delay.md) writes ``DEL_VALUE`` 46 into the IOLOGIC of all ten receive
+pins on the right edge, in the ``IDDRX1_ODDRX1`` mode. Its routing of the receive pins is that
+of the runs above to the picosecond (data 0.876 to 0.926 ns after the pad before the delay,
+clock 1.076 to 1.126 ns), so both ports have the margins derived above.
+
+.. list-table:: Routed RGMII receive margins in ns, variant A at b8c3024
+   :header-rows: 1
+
+   * - Port
+     - Setup at ``T`` = 0.5 ns, 25 ps tap
+     - Hold at ``T`` = 1.5 ns, 25 ps tap
+     - Least setup, 30 ps tap
+     - Least hold, 20 ps tap
+   * - ``rgmii0``
+     - 0.295
+     - 0.303
+     - 0.065
+     - 0.073
+   * - ``rgmii1``
+     - 0.295
+     - 0.303
+     - 0.065
+     - 0.073
+
+``tools/io_budget.py`` reads ``DELAY.DEL_VALUE`` of every IOLOGIC from the routed image, adds
+it at 25 ps a tap to each input path, and computes both ports' setup and hold margins at
+both ends of the ``T`` range with taps of 20 and 30 ps. It fails if any of them is below
+zero. The simulation model of the ``DELAYG`` (``sim/ecp5/DELAYG.v``) passes the data through
+without delay, because the budget and not the testbenches covers this timing.
 
 The transmit side is idle. ``rgmii*_txc`` leaves an ``ODDRX1F`` on ``sys_clk`` and reaches
 its pad 2.725 to 2.759 ns after the PLL output in every run, and ``rgmii*_txd`` and

@@ -8,9 +8,12 @@ seed=${2:-1}
 out=${INGRESS_OOC_DIR:-build/ingress/ooc}/seed$seed
 mkdir -p "$out"
 
+# The library cells go through read_slang, because a cell read with read_verilog -lib loses
+# its parameters and the input delays set DEL_VALUE.
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 yosys -q -l "$out/synth.log" -p "
-  read_verilog -lib +/ecp5/cells_bb.v +/ecp5/cells_io.vh
-  read_slang rtl/common/tm_pkg.sv rtl/common/tm_reset_sync.sv \
+  read_verilog -lib +/ecp5/cells_io.vh
+  read_slang -v $cells rtl/common/tm_pkg.sv rtl/common/tm_reset_sync.sv \
     rtl/common/tm_sdpram_dc.sv rtl/common/tm_reg_slice.sv rtl/shell/ingress/tm_ingress_fifo.sv \
     rtl/shell/ingress/tm_ingress_rx.sv rtl/shell/ingress/tm_ingress_port.sv \
     tests/unit/ingress/ooc_top.sv --top ooc_ingress_port
