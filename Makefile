@@ -64,7 +64,7 @@ clocking-sim:
 
 # Synthesis, one part at a time
 synth-shell:
-	@$(STAGE) $(BUILD)/shell/stamp --in $(SHELL_SRC) flow/synth.sh --out $(BUILD)/shell/tm_shell.json \
+	@$(STAGE) $(BUILD)/shell/stamp --in $(SHELL_SRC) flow/synth.sh flow/ecp5_io_bb.v --out $(BUILD)/shell/tm_shell.json \
 	  --tool yosys -- flow/synth.sh tm_shell tm_shell $(BUILD)/shell $(SHELL_SRC)
 
 

@@ -5,7 +5,6 @@ FREQUENCY PORT "clk_125" 125 MHz;
 
 # PLL A
 FREQUENCY NET "u_shell.u_clocking.sys_clk" 125 MHz;
-FREQUENCY NET "u_shell.u_clocking.sdram_capture_clk" 125 MHz;
 FREQUENCY NET "u_shell.u_clocking.edge_clk" 250 MHz;
 FREQUENCY NET "u_shell.u_clocking.egress_clk" 125 MHz;
 

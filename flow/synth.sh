@@ -8,6 +8,7 @@ out=$3
 shift 3
 
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+pads=$(dirname "$0")/ecp5_io_bb.v
 mkdir -p "$out"
 
 # The part keeps its own ports as they are, so nothing is optimized across the boundary.
@@ -18,7 +19,7 @@ if [ "$top" != "$name" ]; then
 fi
 
 yosys -q -l "$out/$name.log" -p "
-  read_slang -v $cells $* --top $top
+  read_slang -v $cells -v $pads $* --top $top
   synth_ecp5 -nowidelut -top $top
   $rename
   tee -q -o $out/$name.stat.json stat -json

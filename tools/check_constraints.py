@@ -15,7 +15,6 @@ STANDARD_VCCIO = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVDS": 2.5}
 CLOCK_TARGETS = {
     'PORT "clk_125"': 125.0,
     'NET "u_shell.u_clocking.sys_clk"': 125.0,
-    'NET "u_shell.u_clocking.sdram_capture_clk"': 125.0,
     'NET "u_shell.u_clocking.edge_clk"': 250.0,
     'NET "u_shell.u_clocking.egress_clk"': 125.0,
     'NET "u_shell.u_clocking.sched_clk"': 90.0,

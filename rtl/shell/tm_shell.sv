@@ -98,7 +98,7 @@ module tm_shell
 );
 
   // Clocks and resets
-  logic       sdram_capture_clk, edge_clk;
+  logic       edge_clk;
   logic       rgmii0_rx_rst, rgmii1_rx_rst, sys_board_rst, credit_rst;
   logic       pll_a_locked, pll_b_locked;
   logic [5:0] domain_reset;
@@ -111,7 +111,6 @@ module tm_shell
     .credit_clk        (credit_clk),
     .domain_reset      (domain_reset),
     .sys_clk           (sys_clk),
-    .sdram_capture_clk (sdram_capture_clk),
     .edge_clk          (edge_clk),
     .egress_clk        (egress_clk),
     .sched_clk         (sched_clk),
@@ -275,7 +274,6 @@ module tm_shell
   tm_buffer u_buffer (
     .sys_clk           (sys_clk),
     .sys_rst           (sys_rst),
-    .sdram_capture_clk (sdram_capture_clk),
     .in0_valid         (in0_valid),
     .in0_ready         (in0_ready),
     .in0_beat          (in0_beat),

@@ -12,7 +12,6 @@ module tm_buffer
 ) (
   input  logic          sys_clk,
   input  logic          sys_rst,
-  input  logic          sdram_capture_clk,
 
   input  logic          in0_valid,
   output logic          in0_ready,
@@ -1056,7 +1055,6 @@ module tm_buffer
   tm_sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .READ_DELAY(READ_DELAY)) u_sdram_a (
     .clk           (sys_clk),
     .rst           (sys_rst),
-    .capture_clk   (sdram_capture_clk),
     .ready         (chip_ready[0]),
     .wr_word_valid (lane_word_valid[0]),
     .wr_word_ready (lane_word_ready[0]),
@@ -1089,7 +1087,6 @@ module tm_buffer
   tm_sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .READ_DELAY(READ_DELAY)) u_sdram_b (
     .clk           (sys_clk),
     .rst           (sys_rst),
-    .capture_clk   (sdram_capture_clk),
     .ready         (chip_ready[1]),
     .wr_word_valid (lane_word_valid[1]),
     .wr_word_ready (lane_word_ready[1]),

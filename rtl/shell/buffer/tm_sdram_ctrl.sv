@@ -16,7 +16,6 @@ module tm_sdram_ctrl
 ) (
   input  logic              clk,
   input  logic              rst,
-  input  logic              capture_clk,
   output logic              ready,
 
   input  logic [1:0]        wr_word_valid,
@@ -628,7 +627,6 @@ module tm_sdram_ctrl
   tm_sdram_io u_io (
     .clk         (clk),
     .rst         (rst),
-    .capture_clk (capture_clk),
     .cmd         (cmd_q),
     .ba          (ba_q),
     .addr        (addr_q),

@@ -1,8 +1,8 @@
 // Clocks and resets of the shell and the core.
-// PLL A (lower-left corner, next to the bank 6 edge clock mux) makes the 250 MHz edge clock,
-// sys_clk and the SDRAM capture clock, and PLL B makes sched_clk. Every domain has its own
-// reset, asserted by the board reset, by loss of lock of its PLL and by its bit of the domain
-// reset register, which holds it for 16 of its own cycles.
+// PLL A (lower-left corner, next to the bank 6 edge clock mux) makes the 250 MHz edge clock
+// and sys_clk, and PLL B makes sched_clk. Every domain has its own reset, asserted by the
+// board reset, by loss of lock of its PLL and by its bit of the domain reset register, which
+// holds it for 16 of its own cycles.
 module tm_clocking (
   input  logic       clk_125,
   input  logic       rst_n,
@@ -14,7 +14,6 @@ module tm_clocking (
   input  logic [5:0] domain_reset,
 
   output logic       sys_clk,
-  output logic       sdram_capture_clk,
   output logic       edge_clk,
   output logic       egress_clk,
   output logic       sched_clk,
@@ -39,10 +38,7 @@ module tm_clocking (
 
   // PLL A
   // VCO 500 MHz from 125 MHz with CLKOP (250 MHz) as feedback, because only CLKOP and
-  // CLKOS reach the edge clock mux. CLKOS2 is the SDRAM capture clock, three fine steps
-  // (0.75 ns) after sys_clk. With the SDRAM clock forwarded inverted, the read data eye at
-  // the pins spans 15.5 to 18.0 ns after the launching sys_clk edge (assumed figures of
-  // the SDRAM interface budget), and this edge sits in its middle.
+  // CLKOS reach the edge clock mux.
   logic pll_a_clkop, pll_a_lock;
 
   (* BEL = "X2/Y94/EHXPLL_LL", ICP_CURRENT = "12", LPF_RESISTOR = "8",
@@ -66,11 +62,7 @@ module tm_clocking (
     .CLKOS_ENABLE     ("ENABLED"),
     .CLKOS_DIV        (4),
     .CLKOS_CPHASE     (3),
-    .CLKOS_FPHASE     (0),
-    .CLKOS2_ENABLE    ("ENABLED"),
-    .CLKOS2_DIV       (4),
-    .CLKOS2_CPHASE    (3),
-    .CLKOS2_FPHASE    (3)
+    .CLKOS_FPHASE     (0)
   ) u_pll_a (
     .CLKI         (clk_125),
     .CLKFB        (pll_a_clkop),
@@ -88,7 +80,7 @@ module tm_clocking (
     .ENCLKOS3     (1'b0),
     .CLKOP        (pll_a_clkop),
     .CLKOS        (sys_clk),
-    .CLKOS2       (sdram_capture_clk),
+    .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (pll_a_lock),
     .INTLOCK      (),
