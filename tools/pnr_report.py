@@ -28,14 +28,10 @@ REQUIRED_CLOCKS = ["sys_clk", "sched_clk", "egress_clk", "rgmii0_rxc", "rgmii1_r
 NO_FABRIC_PATH = {
     "clk_125": "feeds only the PLLs",
     "edge_clk": "clocks only the output serializers of the egress link",
-    "sdram_capture_clk": "clocks only the SDRAM input registers, timed on its hop into sys_clk",
 }
 
 RESOURCES = [("LUT", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("block RAM", "DP16KD"),
              ("multiplier", "MULT18X18D"), ("PLL", "EHXPLLL"), ("I/O", "TRELLIS_IO")]
-
-# The capture registers hand read data to sys_clk one capture edge later, 7.25 ns
-CAPTURE_BUDGET_NS = 7.25
 
 LOG_FAILURES = [
     r"does not exist in design, ignoring",
@@ -119,15 +115,8 @@ def analyse(report, log_text, lpf_targets, lut_cap=None):
         if achieved < constraint:
             problems.append("%s reaches %.2f MHz of %.2f MHz" % (clock, achieved, constraint))
 
-    # Capture clock, seen only on its hop into sys_clk
-    capture = [p for p in report["critical_paths"]
-               if clock_name(p["from"]) == "sdram_capture_clk" and clock_name(p["to"]) == "sys_clk"]
-    if not capture:
-        raise ReportError("no sdram_capture_clk to sys_clk path")
-    delay = max(sum(step["delay"] for step in path["path"]) for path in capture)
-    verdict = "met" if delay <= CAPTURE_BUDGET_NS else "FAILED"
-    if verdict != "met":
-        problems.append("capture to sys_clk path %.2f ns over %.2f ns" % (delay, CAPTURE_BUDGET_NS))
+    if not report["critical_paths"]:
+        raise ReportError("report has no critical paths")
 
     if not TIMING_REPORT.search(log_text):
         raise ReportError("log has no timing report")
@@ -147,7 +136,7 @@ def analyse(report, log_text, lpf_targets, lut_cap=None):
         end = path["path"][-1]["to"]["cell"] if path["path"] else ""
         worst.append((clock_name(path["from"]), clock_name(path["to"]), total, start, end))
 
-    return resources, rows, (delay, CAPTURE_BUDGET_NS, verdict, hold), worst, problems
+    return resources, rows, hold, worst, problems
 
 
 def main(argv=None):
@@ -164,7 +153,7 @@ def main(argv=None):
             report = json.load(handle)
         with open(args.log) as handle:
             log_text = handle.read()
-        resources, rows, capture, worst, problems = analyse(report, log_text, targets(args.lpf), args.lut_cap)
+        resources, rows, hold, worst, problems = analyse(report, log_text, targets(args.lpf), args.lut_cap)
     except (ReportError, OSError, ValueError, KeyError) as error:
         print("pnr_report: %s" % error, file=sys.stderr)
         return 1
@@ -176,8 +165,7 @@ def main(argv=None):
     for clock, target, achieved, verdict in rows:
         shown = "-" if achieved is None else "%.2f" % achieved
         lines.append("| %s | %.2f | %s | %s |" % (clock, target, shown, verdict))
-    lines += ["", "sdram_capture_clk to sys_clk: %.2f ns of %.2f ns, %s" % capture[:3], ""]
-    lines += ["Hold violations: %d" % capture[3], ""]
+    lines += ["", "Hold violations: %d" % hold, ""]
     lines += ["| From | To | Delay (ns) | Start | End |", "|---|---|---|---|---|"]
     for source, sink, total, start, end in sorted(worst, key=lambda w: -w[2])[:8]:
         lines.append("| %s | %s | %.2f | %s | %s |" % (source, sink, total, start[:60], end[:60]))

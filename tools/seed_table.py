@@ -69,7 +69,7 @@ def main(argv=None):
                 mark = "" if row[3] == "met" else " **missed**"
                 cells.append("%.2f%s" % (row[2], mark))
         lines.append("| %s (%g) | %s |" % (clock, target or 0, " | ".join(cells)))
-    for label, pick in (("hold violations", lambda r: str(r[2][3])),
+    for label, pick in (("hold violations", lambda r: str(r[2])),
                         ("LUT", lambda r: str(r[0]["LUT"][0])),
                         ("block RAM", lambda r: str(r[0]["block RAM"][0]))):
         cells = [("-" if isinstance(results[s], Exception) else pick(results[s])) for s in seeds]

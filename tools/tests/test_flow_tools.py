@@ -79,7 +79,7 @@ def good_report():
     return {
         "utilization": usage,
         "fmax": {name: {"achieved": target + 5, "constraint": target} for name, target in clocks.items()},
-        "critical_paths": [{"from": "posedge $glbnet$u_shell.sdram_capture_clk",
+        "critical_paths": [{"from": "posedge $glbnet$sys_clk",
                             "to": "posedge $glbnet$sys_clk", "path": [step]}],
     }
 
@@ -92,7 +92,7 @@ def analyse(report, log=""):
 
 
 def test_report_good():
-    resources, rows, capture, worst, problems = analyse(good_report())
+    resources, rows, hold, worst, problems = analyse(good_report())
     assert problems == []
     assert resources["LUT"] == (10, 100)
     assert {row[0] for row in rows} >= set(pnr_report.REQUIRED_CLOCKS)
@@ -125,10 +125,10 @@ def test_report_wrong_constraint_fails():
     assert any("timed at 50.00" in p for p in analyse(report)[4])
 
 
-def test_report_missing_capture_path_fails():
+def test_report_empty_critical_paths_fails():
     report = good_report()
     report["critical_paths"] = []
-    with pytest.raises(pnr_report.ReportError, match="capture"):
+    with pytest.raises(pnr_report.ReportError, match="critical paths"):
         analyse(report)
 
 

@@ -1,4 +1,4 @@
-// Clock frequencies, capture phase and domain reset pulses of tm_clocking
+// Clock frequencies and domain reset pulses of tm_clocking
 `timescale 1ns / 1ps
 module tm_clocking_tb;
   logic clk_125 = 1'b0;
@@ -8,7 +8,7 @@ module tm_clocking_tb;
   logic rst_n = 1'b1;
   logic [5:0] domain_reset = '0;
 
-  logic sys_clk, sdram_capture_clk, edge_clk, egress_clk, sched_clk;
+  logic sys_clk, edge_clk, egress_clk, sched_clk;
   logic rgmii0_rx_rst, rgmii1_rx_rst, sys_rst, sys_board_rst;
   logic sched_rst, egress_rst, credit_rst;
   logic pll_a_locked, pll_b_locked;
@@ -35,7 +35,6 @@ module tm_clocking_tb;
     begin
       case (which)
         0: begin @(posedge sys_clk);           start = $realtime; repeat (64) @(posedge sys_clk); end
-        1: begin @(posedge sdram_capture_clk); start = $realtime; repeat (64) @(posedge sdram_capture_clk); end
         2: begin @(posedge edge_clk);          start = $realtime; repeat (64) @(posedge edge_clk); end
         3: begin @(posedge egress_clk);        start = $realtime; repeat (64) @(posedge egress_clk); end
         default: begin @(posedge sched_clk);   start = $realtime; repeat (64) @(posedge sched_clk); end
@@ -82,8 +81,6 @@ module tm_clocking_tb;
     end
   endtask
 
-  real sys_edge, capture_edge;
-
   initial begin
     #1   rst_n = 1'b0;
     #100 rst_n = 1'b1;
@@ -103,18 +100,9 @@ module tm_clocking_tb;
     if (pll_a_locked !== 1'b1 || pll_b_locked !== 1'b1) fail("lock status");
 
     check_period("sys_clk", 0, 8.0);
-    check_period("sdram_capture_clk", 1, 8.0);
     check_period("edge_clk", 2, 4.0);
     check_period("egress_clk", 3, 8.0);
     check_period("sched_clk", 4, 1000.0 / 90.0);
-
-    // Capture phase
-    @(posedge sys_clk);
-    sys_edge = $realtime;
-    @(posedge sdram_capture_clk);
-    capture_edge = $realtime;
-    $display("capture clock %0.3f ns after sys_clk", capture_edge - sys_edge);
-    if (capture_edge - sys_edge < 0.70 || capture_edge - sys_edge > 0.80) fail("capture phase");
 
     // Divided clock rises with the edge clock
     @(posedge egress_clk);

@@ -44,7 +44,7 @@ PORT_UNITS = [
     ("desc_free", "status"),
     ("ready", "status"),
 ]
-SKIPPED_PORTS = {"sys_clk", "sys_rst", "sched_clk", "sched_rst", "sdram_capture_clk"}
+SKIPPED_PORTS = {"sys_clk", "sys_rst", "sched_clk", "sched_rst"}
 
 COMB_OUTPUTS = {"LUT4": {"Z"}, "CCU2C": {"S0", "S1", "COUT"}, "PFUMX": {"Z"}, "L6MUX21": {"Z"}}
 

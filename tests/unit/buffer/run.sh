@@ -9,9 +9,9 @@ rtl="rtl/common/tm_pkg.sv rtl/common/tm_sdpram.sv rtl/common/tm_reset_sync.sv rt
 rtl/common/tm_async_fifo.sv rtl/shell/buffer/tm_buffer_pkg.sv rtl/shell/buffer/tm_buffer_ram.sv rtl/shell/buffer/tm_lut_fifo.sv
 rtl/shell/buffer/tm_bram_fifo.sv rtl/shell/buffer/tm_push_fifo.sv rtl/shell/buffer/tm_push_sender.sv rtl/shell/buffer/tm_sdram_io.sv rtl/shell/buffer/tm_sdram_ctrl.sv
 rtl/shell/buffer/tm_buffer_port.sv rtl/shell/buffer/tm_buffer.sv"
-bench="sim/ecp5/ODDRX1F.v tests/unit/buffer/sdram_model.sv tests/unit/buffer/tb_buffer.sv"
+bench="sim/ecp5/ODDRX1F.v sim/ecp5/TRELLIS_IO.v tests/unit/buffer/sdram_model.sv tests/unit/buffer/tb_buffer.sv"
 
-if verilator --lint-only -Wall tests/unit/buffer/lint.vlt $rtl sim/ecp5/ODDRX1F.v --top-module tm_buffer > $out/lint.log 2>&1; then
+if verilator --lint-only -Wall tests/unit/buffer/lint.vlt $rtl sim/ecp5/ODDRX1F.v sim/ecp5/TRELLIS_IO.v --top-module tm_buffer > $out/lint.log 2>&1; then
   echo "lint: pass"
 else
   echo "lint: FAIL (see $out/lint.log)"; status=1

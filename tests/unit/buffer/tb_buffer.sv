@@ -19,18 +19,11 @@ module tb_buffer;
   endtask
 
   // Clocks
-  logic sys_clk = 0, capture_clk = 0, sched_clk = 0;
+  logic sys_clk = 0, sched_clk = 0;
   logic sys_rst = 1, sched_rst = 1;
 
   always #4000 sys_clk = ~sys_clk;
   always #5555 sched_clk = ~sched_clk;
-  initial begin
-    #1000;
-    forever begin
-      capture_clk = ~capture_clk;
-      #4000;
-    end
-  end
 
   // Device under test
   logic          in_valid [2];
@@ -58,10 +51,8 @@ module tb_buffer;
   wire [3:0]  b_dqm;
   wire [31:0] b_dq;
 
-  // This bench's SDRAM models have no board flight time, so a read beat is in the capture
-  // eye one cycle earlier than on the board, where the chip default applies.
-  tm_buffer #(.READ_DELAY(6)) dut (
-    .sys_clk(sys_clk), .sys_rst(sys_rst), .sdram_capture_clk(capture_clk),
+  tm_buffer dut (
+    .sys_clk(sys_clk), .sys_rst(sys_rst),
     .in0_valid(in_valid[0]), .in0_ready(in_ready[0]), .in0_beat(in_beat[0]),
     .in1_valid(in_valid[1]), .in1_ready(in_ready[1]), .in1_beat(in_beat[1]),
     .cfg_reserve(cfg_reserve + reserve_skew), .cfg_queue_limit(cfg_queue_limit + limit_skew),
@@ -78,13 +69,22 @@ module tb_buffer;
     .sdram_b_dqm(b_dqm), .sdram_b_dq(b_dq)
   );
 
+  // Board flight
+  // The models see the SDRAM clock 3.5 ns late, which stands for the clock and data flight
+  // times of the board together. Read data then sits in the eye of the same sys_clk edge as
+  // on the board, so the bench runs the default read delay.
+  wire a_clk_board, b_clk_board;
+
+  assign #3500 a_clk_board = a_clk;
+  assign #3500 b_clk_board = b_clk;
+
   sdram_model #(.CHIP(0)) chip_a (
-    .clk(a_clk), .cke(a_cke), .cs_n(a_cs_n), .ras_n(a_ras_n), .cas_n(a_cas_n), .we_n(a_we_n),
+    .clk(a_clk_board), .cke(a_cke), .cs_n(a_cs_n), .ras_n(a_ras_n), .cas_n(a_cas_n), .we_n(a_we_n),
     .ba(a_ba), .addr(a_addr), .dqm(a_dqm), .dq(a_dq)
   );
 
   sdram_model #(.CHIP(1)) chip_b (
-    .clk(b_clk), .cke(b_cke), .cs_n(b_cs_n), .ras_n(b_ras_n), .cas_n(b_cas_n), .we_n(b_we_n),
+    .clk(b_clk_board), .cke(b_cke), .cs_n(b_cs_n), .ras_n(b_ras_n), .cas_n(b_cas_n), .we_n(b_we_n),
     .ba(b_ba), .addr(b_addr), .dqm(b_dqm), .dq(b_dq)
   );
 

@@ -8,9 +8,10 @@ Icarus, builds it with Verilator and runs every scenario and every planted fault
 The SDRAM model assumes the figures of a 256 Mbit x32 part at 125 MHz with CAS latency 3
 (tRCD 3, tRP 3, tRAS 6, tRC 9, tWR 2, tMRD 2 and tRFC 9 cycles). It checks every one of them,
 the initialization sequence, a gap of at most 15.625 us between refreshes, and that every word
-read has been written since its last read. The capture clock of the bench sits 5 ns after the
-`sys_clk` edge and its models have no board flight time, so the bench sets a read delay of six
-cycles where the chip uses seven.
+read has been written since its last read. The models see the forwarded SDRAM clock 3.5 ns
+late, which stands for the clock and data flight times of the board together, so read data is
+captured on the same `sys_clk` edge as on the board and the bench runs the default read delay
+of seven cycles.
 
 ## Scenarios
 
