@@ -116,6 +116,7 @@ pack-a: join-a
 	@$(STAGE) $(BUILD)/a/pack.stamp --in $(BUILD)/a/joined.json $(CONSTRAINTS) flow/pack.sh \
 	  --tool nextpnr-ecp5 -- flow/pack.sh $(BUILD)/a/joined.json $(BUILD)/a/pack
 	! grep -E 'does not exist in design|ERROR' $(BUILD)/a/pack/pack.log
+	$(PYTHON) tools/io_registers.py $(BUILD)/a/pack/packed.json --out $(BUILD)/a/pack/io_registers.md > /dev/null
 
 # Place and route against the shell lock once it exists
 ROUTE_FLOW := flow/pnr.sh flow/floorplan.py flow/clusters.py flow/shell_lock.py constraints/tm_floorplan.txt

@@ -10,5 +10,5 @@ mkdir -p "$out"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$joined" \
   --lpf constraints/tm_pins.lpf --lpf constraints/tm_timing.lpf \
-  --pack-only \
+  --pack-only --write "$out/packed.json" \
   -l "$out/pack.log" -q

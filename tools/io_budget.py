@@ -29,7 +29,19 @@ INTERFACES = [
 
 CLOCK_BUFFERS = {"DCCA": "CLKI", "TRELLIS_ECLKBUF": "ECLKI", "ECLKSYNCB": "ECLKI", "CLKDIVF": "CLKI"}
 CONSTANTS = ("$PACKER_GND", "$PACKER_VCC")
-IO_MODES = ("OREG", "ODDRX1F", "ODDRX2F", "IREG", "IDDRX1F")
+IO_MODES = ("OREG", "TSREG", "ODDRX1F", "ODDRX2F", "IREG", "IDDRX1F")
+
+# SDRAM figures, assumed for the part and the board, in ns. Every pin must keep MARGIN beyond
+# the part's setup and hold after the board skew is charged.
+SDRAM_SETUP = 1.5
+SDRAM_HOLD = 0.8
+SDRAM_BOARD_SKEW = 0.1
+SDRAM_MARGIN = 0.5
+SDRAM_PERIOD = 8.0
+SDRAM_T_AC = 5.5
+SDRAM_T_OH = 2.0
+SDRAM_BOARD_TRACE = 0.5
+SDRAM_CAPTURE_EDGE = 32.0
 
 
 class Sdf:
@@ -250,45 +262,62 @@ def clock_name(buffer):
     return name.split(".")[-1]
 
 
-def iologic_mode(sdf, cell):
-    """The register mode of an IOLOGIC, from the pins that the router connected."""
+def iologic_modes(sdf, cell):
+    """Output, enable and input register modes of an IOLOGIC, from the pins the router connected."""
     inputs = {pin for pin in ("ECLK", "TXDATA1") if sdf.drivers.get((cell, pin))}
-    outputs = {pin for pin in ("IOLDO", "RXDATA0", "RXDATA1", "INFF") if sdf.sinks.get((cell, pin))}
-    if "ECLK" in inputs and "IOLDO" in outputs:
-        return "ODDRX2F"
+    outputs = {pin for pin in ("IOLDO", "IOLTO", "RXDATA0", "RXDATA1", "INFF") if sdf.sinks.get((cell, pin))}
+    output = enable = capture = None
     if "IOLDO" in outputs:
-        return "ODDRX1F" if "TXDATA1" in inputs else "OREG"
+        if "ECLK" in inputs:
+            output = "ODDRX2F"
+        else:
+            output = "ODDRX1F" if "TXDATA1" in inputs else "OREG"
+    if "IOLTO" in outputs:
+        enable = "TSREG"
     if "RXDATA0" in outputs or "RXDATA1" in outputs:
-        return "IDDRX1F"
-    if "INFF" in outputs:
-        return "IREG"
-    return None
+        capture = "IDDRX1F"
+    elif "INFF" in outputs:
+        capture = "IREG"
+    return output, enable, capture
 
 
 def short(cell):
     return cell.replace("u_shell.", "")
 
 
-def trace_pin(port, io_type, sdf, database, tracer):
+def trace_pin(port, io_type, sdf, database, tracer, pads=None):
     """Rows of one pin. Each row is one path through the pad."""
-    pad = f"{port}$tr_io"
+    # nextpnr names the pads it inserts after the port. A pad instantiated in the RTL keeps its
+    # own name, which only the routed netlist ties to the port.
+    pad = (pads or {}).get(port, f"{port}$tr_io")
     if sdf.types.get(pad) != "TRELLIS_IO":
         raise BoundError(f"pin {port} of the constraints is not in the routed design")
     iologic = f"{pad}$IOL"
-    mode = iologic_mode(sdf, iologic) if iologic in sdf.types else None
+    output, enable, capture = iologic_modes(sdf, iologic) if iologic in sdf.types else (None, None, None)
     rows = []
 
     # Output through the I/O register
     if sdf.driver(pad, "IOLDO")[0] is not None:
-        if mode not in ("OREG", "ODDRX1F", "ODDRX2F"):
+        if output not in ("OREG", "ODDRX1F", "ODDRX2F"):
             raise BoundError(f"pin {port}: output I/O register in an unknown mode")
-        clock_pin = "ECLK" if mode == "ODDRX2F" else "CLK"
+        clock_pin = "ECLK" if output == "ODDRX2F" else "CLK"
         name, source, arrival = tracer.clock(iologic, clock_pin)
         _, wire = sdf.driver(pad, "IOLDO")
-        register = database.arc(f"IOLOGIC:MODE={mode}", clock_pin, "IOLDO")
-        rows.append({"direction": "out", "register": mode, "clock": name, "source": source,
+        register = database.arc(f"IOLOGIC:MODE={output}", clock_pin, "IOLDO")
+        rows.append({"direction": "out", "register": output, "clock": name, "source": source,
                      "arrival": arrival,
                      "path": add(register, wire, database.pad(io_type, "PADDO", "PAD"))})
+
+    # Enable through the tristate register
+    if sdf.driver(pad, "IOLTO")[0] is not None:
+        if enable != "TSREG":
+            raise BoundError(f"pin {port}: tristate I/O register in an unknown mode")
+        name, source, arrival = tracer.clock(iologic, "CLK")
+        _, wire = sdf.driver(pad, "IOLTO")
+        register = database.arc("IOLOGIC:MODE=TSREG", "CLK", "IOLTO")
+        rows.append({"direction": "enable", "register": "TSREG", "clock": name, "source": source,
+                     "arrival": arrival,
+                     "path": add(register, wire, database.pad(io_type, "PADDT", "PAD"))})
 
     # Output and enable from the fabric
     for pin, pad_arc, direction in (("I", "PADDO", "out"), ("T", "PADDT", "enable")):
@@ -323,11 +352,11 @@ def trace_pin(port, io_type, sdf, database, tracer):
         if kind in ("IOLOGIC", "SIOLOGIC"):
             if pin != "PADDI":
                 raise BoundError(f"pin {port} enters {cell} at {pin}")
-            if mode not in ("IREG", "IDDRX1F"):
+            if capture not in ("IREG", "IDDRX1F"):
                 raise BoundError(f"pin {port}: input I/O register in an unknown mode")
             name, source, arrival = tracer.clock(cell, "CLK")
-            setup, hold = database.setup_hold(f"IOLOGIC:MODE={mode}", "DI")
-            register = mode
+            setup, hold = database.setup_hold(f"IOLOGIC:MODE={capture}", "DI")
+            register = capture
         else:
             name, source, arrival = tracer.clock(cell, "CLK")
             setup, hold = sdf.checks.get((cell, pin), (0.0, 0.0))
@@ -338,6 +367,26 @@ def trace_pin(port, io_type, sdf, database, tracer):
     if not rows:
         raise BoundError(f"pin {port} has no input or output path in the routed design")
     return rows
+
+
+def pad_names(path):
+    """Pad instance of every port bit, from a routed netlist."""
+    netlist = load_json(path, "routed design")
+    tops = [m for m in netlist.get("modules", {}).values() if m.get("attributes", {}).get("top")]
+    if len(tops) != 1:
+        raise BoundError(f"{path} has no single top module")
+    pads = {}
+    for name, cell in tops[0]["cells"].items():
+        if cell["type"] == "TRELLIS_IO":
+            for bit in cell["connections"].get("B", []):
+                pads[bit] = name
+    names = {}
+    for port, info in tops[0]["ports"].items():
+        for index, bit in enumerate(info["bits"]):
+            label = port if len(info["bits"]) == 1 else f"{port}[{index}]"
+            if bit in pads:
+                names[label] = pads[bit]
+    return names
 
 
 def interface_of(port):
@@ -352,14 +401,14 @@ def port_key(port):
     return match.group(1), int(match.group(2) or -1)
 
 
-def evaluate(sites, types, sdf, database):
+def evaluate(sites, types, sdf, database, pads=None):
     tracer = Tracer(sdf, database, types)
     report = {}
     problems = []
     for port in sorted(sites, key=port_key):
         try:
             name, clock_port = interface_of(port)
-            rows = trace_pin(port, types[port], sdf, database, tracer)
+            rows = trace_pin(port, types[port], sdf, database, tracer, pads)
         except BoundError as error:
             problems.append(str(error))
             continue
@@ -408,6 +457,43 @@ def summarize(entry):
     return summary
 
 
+def sdram_check(report, margin):
+    """Setup and hold of every SDRAM pin, writes at the chip and reads at the capture register."""
+    problems = []
+    for name, entry in report.items():
+        if not name.startswith("SDRAM"):
+            continue
+        clock = [row["total"] for row in entry["pins"] if row["direction"] == "clock out"]
+        if not clock:
+            problems.append(f"{name}: no forwarded clock")
+            continue
+        clock = (min(t[0] for t in clock), max(t[1] for t in clock))
+        entry["sdram"] = []
+        for row in entry["pins"]:
+            if row["path"] is None or row["direction"] not in ("out", "enable", "in"):
+                continue
+            total = row["total"]
+            if row["direction"] == "in":
+                trip = (clock[0] + 2 * SDRAM_BOARD_TRACE + total[0], clock[1] + 2 * SDRAM_BOARD_TRACE + total[1])
+                valid_from = 2.5 * SDRAM_PERIOD + SDRAM_T_AC + trip[1]
+                valid_to = 3.5 * SDRAM_PERIOD + SDRAM_T_OH + trip[0]
+                setup = SDRAM_CAPTURE_EDGE - valid_from - row["setup"]
+                hold = valid_to - SDRAM_CAPTURE_EDGE - row["hold"]
+                need = (margin, margin)
+            else:
+                setup = SDRAM_PERIOD / 2 + clock[0] - total[1] - SDRAM_BOARD_SKEW - SDRAM_SETUP
+                hold = SDRAM_PERIOD / 2 + total[0] - clock[1] - SDRAM_BOARD_SKEW - SDRAM_HOLD
+                need = (margin, margin)
+            verdict = "met" if setup >= need[0] and hold >= need[1] else "MISSED"
+            if verdict != "met":
+                problems.append(f"{row['pin']} {row['direction']}: setup margin {setup:.3f}, "
+                                f"hold margin {hold:.3f}, {margin:.3f} ns needed")
+            entry["sdram"].append({"pin": row["pin"], "direction": row["direction"],
+                                   "register": row["register"], "setup": setup, "hold": hold,
+                                   "verdict": verdict})
+    return problems
+
+
 def span(value):
     return "" if value is None else f"{value[0]:.3f} to {value[1]:.3f}"
 
@@ -435,6 +521,14 @@ def markdown(report, label):
             lines.append(f"| {row['pin']} | {row['site']} | {row['io_type']} | {row['direction']} | "
                          f"{row['register']} | {row['clock'] or ''} | {span(row['arrival'])} | "
                          f"{span(row['path'])} | {span(row.get('total'))} | {checks} |")
+        if "sdram" in entry:
+            lines += ["", f"Margins of {name} beyond the part's setup and hold, writes at the chip and "
+                      "reads at the capture register, in ns.", "",
+                      "| Pin | Direction | Register | Setup margin | Hold margin | Result |",
+                      "|---|---|---|---|---|---|"]
+            for row in entry["sdram"]:
+                lines.append(f"| {row['pin']} | {row['direction']} | {row['register']} | {row['setup']:.3f} | "
+                             f"{row['hold']:.3f} | {row['verdict']} |")
     return "\n".join(lines) + "\n"
 
 
@@ -445,6 +539,9 @@ def main(argv=None):
     parser.add_argument("--work", help="folder for the SDF and log of the reload")
     parser.add_argument("--lpf", action="append", default=[], help="pin and timing constraints")
     parser.add_argument("--timing", default=DEFAULT_TIMING, help="ECP5 timing database cells.json")
+    parser.add_argument("--netlist", help="routed design whose pad names are used, --routed by default")
+    parser.add_argument("--sdram-margin", type=float, default=SDRAM_MARGIN,
+                        help="margin every SDRAM pin needs beyond setup and hold, in ns")
     parser.add_argument("--label", default="", help="names the image in the report title")
     parser.add_argument("--out", help="write the tables here (Markdown)")
     parser.add_argument("--json", help="write every figure here")
@@ -460,7 +557,10 @@ def main(argv=None):
             Path(args.work).mkdir(parents=True, exist_ok=True)
             sdf_path = str(Path(args.work) / "routed.sdf")
             write_sdf(args.routed, args.lpf, sdf_path)
-        report, problems = evaluate(sites, types, Sdf(sdf_path), database)
+        netlist = args.netlist or args.routed
+        pads = pad_names(netlist) if netlist else None
+        report, problems = evaluate(sites, types, Sdf(sdf_path), database, pads)
+        problems += sdram_check(report, args.sdram_margin)
     except BoundError as error:
         print(f"io_budget: FAIL: {error}", file=sys.stderr)
         return 2

@@ -14,12 +14,13 @@ CASE = Path(__file__).resolve().parents[2] / "tests" / "cases" / "io_budget"
 SDF = CASE / "small.sdf"
 LPF = CASE / "small.lpf"
 CELLS = CASE / "cells.json"
+PADS = CASE / "pads.json"
 
 
-def run(tmp_path, sdf=SDF, lpf=LPF, cells=CELLS):
+def run(tmp_path, sdf=SDF, lpf=LPF, cells=CELLS, extra=("--netlist", str(PADS))):
     out = tmp_path / "io.json"
     status = io_budget.main(["--sdf", str(sdf), "--lpf", str(lpf), "--timing", str(cells),
-                             "--out", str(tmp_path / "io.md"), "--json", str(out)])
+                             "--out", str(tmp_path / "io.md"), "--json", str(out), *extra])
     return status, json.loads(out.read_text()) if out.exists() else None
 
 
@@ -35,9 +36,17 @@ def edited(tmp_path, source, old, new, name):
     return path
 
 
-def test_small_case_figures(tmp_path):
+def margins(report, pin):
+    return {row["direction"]: row for row in report["SDRAM A"]["sdram"] if row["pin"] == pin}
+
+
+def test_small_case_figures(tmp_path, capsys):
+    # dq[0] is driven from fabric flops with long routes, dq[2] from its own IOLOGIC
     status, report = run(tmp_path)
-    assert status == 0
+    assert status == 1
+    errors = capsys.readouterr().err
+    assert "sdram_a_dq[0] out: setup margin -0.200" in errors
+    assert "sdram_a_dq[2]" not in errors
     dq = rows(report, "SDRAM A", "sdram_a_dq[0]")
     assert dq["out"]["total"] == pytest.approx([4.4, 5.5])
     assert dq["enable"]["total"] == pytest.approx([4.5, 5.1])
@@ -51,6 +60,32 @@ def test_small_case_figures(tmp_path):
     assert rows(report, "board", "led[0]")["constant"]["clock"] is None
     summary = {(s["direction"], s["via"]): s for s in report["SDRAM A"]["summary"]}
     assert summary[("out", "fabric flop")]["relative"] == pytest.approx([1.4, 2.6])
+
+
+def test_iologic_data_pin(tmp_path):
+    _, report = run(tmp_path)
+    dq = rows(report, "SDRAM A", "sdram_a_dq[2]")
+    assert {dq[d]["register"] for d in ("out", "enable", "in")} == {"OREG", "TSREG", "IREG"}
+    assert dq["out"]["total"] == pytest.approx([3.2, 3.2])
+    assert dq["enable"]["total"] == pytest.approx([3.7, 3.7])
+    assert dq["in"]["total"] == pytest.approx([0.95, 0.95])
+    checked = margins(report, "sdram_a_dq[2]")
+    assert (checked["out"]["setup"], checked["out"]["hold"]) == pytest.approx((2.1, 3.3))
+    assert (checked["enable"]["setup"], checked["enable"]["hold"]) == pytest.approx((1.6, 3.8))
+    assert (checked["in"]["setup"], checked["in"]["hold"]) == pytest.approx((1.25, 2.65))
+    assert margins(report, "sdram_a_addr[0]")["out"]["verdict"] == "met"
+
+
+def test_raised_margin_fails_read_capture(tmp_path, capsys):
+    status, _ = run(tmp_path, extra=("--netlist", str(PADS), "--sdram-margin", "1.3"))
+    assert status == 1
+    assert "sdram_a_dq[2] in: setup margin 1.250" in capsys.readouterr().err
+
+
+def test_rtl_pad_without_netlist_fails(tmp_path, capsys):
+    status, _ = run(tmp_path, extra=())
+    assert status == 1
+    assert "sdram_a_dq[2] of the constraints is not in the routed design" in capsys.readouterr().err
 
 
 def test_pin_missing_from_design_fails(tmp_path, capsys):

@@ -1,10 +1,12 @@
-# Six pins of a hand-made routed design
+# Pins of a hand-made routed design
 LOCATE COMP "sdram_a_clk" SITE "A1";
 IOBUF PORT "sdram_a_clk" IO_TYPE=LVCMOS33;
 LOCATE COMP "sdram_a_addr[0]" SITE "A2";
 IOBUF PORT "sdram_a_addr[0]" IO_TYPE=LVCMOS33;
 LOCATE COMP "sdram_a_dq[0]" SITE "A3";
 IOBUF PORT "sdram_a_dq[0]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_a_dq[2]" SITE "A5";
+IOBUF PORT "sdram_a_dq[2]" IO_TYPE=LVCMOS33;
 LOCATE COMP "rgmii0_rxc" SITE "B1";
 IOBUF PORT "rgmii0_rxc" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii0_rxd[0]" SITE "B2";

@@ -24,6 +24,11 @@
         (INTERCONNECT u_io.dq_out_pin/Q sdram_a_dq\[0\]\$tr_io/I (2000:2500:3000) (2000:2500:3000))
         (INTERCONNECT u_io.dq_oe_pin/Q sdram_a_dq\[0\]\$tr_io\$invert_T/A (500:600:700) (500:600:700))
         (INTERCONNECT sdram_a_dq\[0\]\$tr_io\$invert_T/F sdram_a_dq\[0\]\$tr_io/T (1000:1100:1200) (1000:1100:1200))
+        (INTERCONNECT \$gbuf\$sys_clk/CLKO u_io.g_dq\[2\].u_pad\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT u_io.g_dq\[2\].u_pad\$IOL/IOLDO u_io.g_dq\[2\].u_pad/IOLDO (100:100:100) (100:100:100))
+        (INTERCONNECT u_io.g_dq\[2\].u_pad\$IOL/IOLTO u_io.g_dq\[2\].u_pad/IOLTO (100:100:100) (100:100:100))
+        (INTERCONNECT u_io.g_dq\[2\].u_pad/O u_io.g_dq\[2\].u_pad\$IOL/PADDI (50:50:50) (50:50:50))
+        (INTERCONNECT u_io.g_dq\[2\].u_pad\$IOL/INFF u_io.dq_retime/M (600:700:800) (600:700:800))
         (INTERCONNECT rgmii0_rxc\$tr_io/O \$gbuf\$rgmii0_rxc\$TRELLIS_IO_IN/CLKI (250:250:250) (250:250:250))
         (INTERCONNECT \$gbuf\$rgmii0_rxc\$TRELLIS_IO_IN/CLKO rgmii0_rxd\[0\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
         (INTERCONNECT rgmii0_rxd\[0\]\$tr_io/O rgmii0_rxd\[0\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
@@ -82,6 +87,18 @@
         (IOPATH CLK RXDATA1 (500:500:500) (500:500:500))
       )
     )
+  )
+  (CELL
+    (CELLTYPE "IOLOGIC")
+    (INSTANCE u_io.g_dq\[2\].u_pad\$IOL)
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_io.dq_retime)
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_IO")
+    (INSTANCE u_io.g_dq\[2\].u_pad)
   )
   (CELL
     (CELLTYPE "TRELLIS_COMB")
