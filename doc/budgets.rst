@@ -147,9 +147,11 @@ reads, and passes when the accepted frames reach 1.98 Gb/s on the wire and the r
      - 2.023 Gb/s
      - 2.004 Gb/s
 
-The SDRAM models of that bench have no board delay and a capture clock 5 ns after
-``sys_clk``, with a read delay of six cycles. The rates of the whole chip at full length
-have not been run.
+At 3dc24ad the SDRAM models of that bench had no board delay and a capture clock 5 ns after
+``sys_clk``, with a read delay of six cycles. Since the capture moved to ``sys_clk`` the
+models see the forwarded clock 3.5 ns late for the board and the bench runs the read delay
+of seven cycles. Both rate runs gave the same figures at 8df67cb. The rates of the whole
+chip at full length have not been run.
 
 Routed pin delays
 -----------------
@@ -159,7 +161,7 @@ FPGA delays from the routed images and add the board and the parts by hand.
 ``tools/io_budget.py`` reloads a routed image into nextpnr, has it write an SDF and sums, for
 every pin of the constraints, the clock's arrival at the register that drives or captures
 the pin, the register's clock to pad delay and the pad to register delay. The SDF has the
-routing and the fabric cells. The I/O register arcs (``OREG``, ``IREG``, ``ODDRX1F``,
+routing and the fabric cells. The I/O register arcs (``OREG``, ``TSREG``, ``IREG``, ``ODDRX1F``,
 ``ODDRX2F``, ``IDDRX1F``) and the pad buffers of each I/O standard are missing from it, so
 the tool takes them from the speed grade 8 timing database of Project Trellis. Every figure
 is an earliest to latest range, and a skew is the latest of one set less the earliest of the
@@ -212,16 +214,74 @@ SDRAM interface timing
 ----------------------
 
 The SDRAM clock is ``sys_clk`` inverted. An ``ODDRX1F`` forwards it, so the chip sees a
-rising edge half a cycle after the ``sys_clk`` edge that launches a command. Commands and
-addresses leave from ``OREG`` flops in the IOLOGIC. Chip select, write data and the data
-enables leave from fabric flops, because the IOLOGIC of a data pin takes the capture clock.
-We measure every pad time from the launching ``sys_clk`` edge at the PLL output. The chip's
-clock edge then reaches its pad at 4.0 ns plus the forwarded clock's own pad time, and a
-pin has setup at the chip of that edge less its latest pad time, and hold of 8 ns plus its
-earliest pad time less the clock's latest edge. We charge 0.1 ns of board skew (assumed)
-against each.
+rising edge half a cycle after the ``sys_clk`` edge that launches a command. Every other
+SDRAM pin has its registers in its own IOLOGIC, all on the rising ``sys_clk`` edge.
+Commands, chip select, bank and address leave from an ``OREG``. Each data pin has an
+``OREG`` for write data, a ``TSREG`` for its enable and an ``IREG`` that captures read
+data, which a fabric flop then retimes on the next ``sys_clk`` edge. The data pads are
+``TRELLIS_IO`` cells instantiated in ``tm_sdram_io``, because nextpnr packs a flop into
+the ``TSREG`` only when it drives the pad's active-low ``T`` input with no logic between.
 
-.. list-table:: SDRAM pad times and setup and hold at the chip, in ns
+Release 1.0 drove write data, the enables and chip select from fabric flops and captured
+read data on a separate capture clock, 0.75 ns after ``sys_clk``. The data flops of
+SDRAM A had up to 3.9 ns of routing to their pads, and its write data missed the chip's
+setup (table below). The fix follows from the IOLOGIC itself. Its tile in the Project
+Trellis database (``PICT0``, ``PICB0``) has a single ``CLK`` input with separate
+``CLKIMUX`` and ``CLKOMUX`` settings, each either ``CLK`` or its inverse. The ``IREG``,
+``OREG`` and ``TSREG`` of one pin therefore take one clock net, each with a polarity of its
+own. The write registers cannot move to the capture clock without a 0.75 ns hop from
+``sys_clk``, so the capture moves to ``sys_clk`` instead. The read capture budget below
+allows a capture edge from 30.873 to 34.371 ns, which holds the rising edge at 32.00 ns
+with 1.13 ns of margin before it and 2.37 ns after it. The falling edge at 36.00 ns lies
+outside the window. The capture clock (``CLKOS2`` of PLL A) is removed.
+
+Write timing
+~~~~~~~~~~~~
+
+We measure every pad time from the launching ``sys_clk`` edge at the PLL output. The
+chip's clock edge then reaches its pad at 4.0 ns plus the forwarded clock's own pad time,
+and a pin has setup at the chip of that edge less its latest pad time, and hold of 8 ns
+plus its earliest pad time less the clock's latest edge. We charge 0.1 ns of board skew
+(assumed) against each. We take the part's input setup (``tIS``, ``tDS``) as 1.5 ns and its
+hold (``tIH``, ``tDH``) as 0.8 ns (assumed, part). Every SDRAM pin must keep at least
+0.5 ns beyond these after the board skew, the enables included, because a late enable
+delays the first word of a write and an early one cuts the hold of the last.
+
+For example, the command pins of release 1.0 reach their pads 3.087 to 3.461 ns after the
+edge and the clock 2.808 to 3.186 ns. Setup is 4.0 + 2.808 - 3.461 - 0.1 = 3.25 ns and hold
+is 8.0 + 3.087 - 4.0 - 3.186 - 0.1 = 3.80 ns, which leaves margins of 1.75 ns and 3.00 ns.
+The write data and enables now leave from the same kind of register by their pads, so we
+expect them to land with the command pins, about 3.25 ns of setup and 3.8 ns of hold.
+``tools/io_budget.py`` checks every pin against this rule and fails when one misses.
+
+.. list-table:: SDRAM pad times and setup and hold at the chip with every pin in the IOLOGIC, in ns
+   :header-rows: 1
+
+   * - Pins
+     - Run
+     - Pad time
+     - Setup
+     - Hold
+   * - ``sdram_*_clk`` (``ODDRX1F``)
+     - release images
+     - to be measured
+     -
+     -
+   * - commands, chip select, bank and address (``OREG``)
+     - release images
+     - to be measured
+     - to be measured
+     - to be measured
+   * - write data (``OREG``) and enables (``TSREG``)
+     - release images
+     - to be measured
+     - to be measured
+     - to be measured
+
+The release 1.0 figures below stay as the reference. The runs are those of the table of
+routed images above.
+
+.. list-table:: SDRAM pad times and setup and hold at the chip in release 1.0, in ns
    :header-rows: 1
 
    * - Pins
@@ -285,29 +345,22 @@ against each.
      - 2.39
      - 3.60
 
-We take the part's input setup (``tIS``, ``tDS``) as 1.5 ns and its hold (``tIH``,
-``tDH``) as 0.8 ns (assumed, part). Commands, addresses and both chip selects close with at
-least 0.7 ns of setup margin and 2.8 ns of hold margin. SDRAM B's write data closes with
-0.45 ns of setup margin.
+Commands, addresses and both chip selects closed with at least 0.7 ns of setup margin and
+2.8 ns of hold margin. SDRAM A's write data did not close. Its latest bit reached its pad
+0.10 to 0.68 ns before the chip's clock edge against the 1.5 ns that the part needs.
 
-**SDRAM A's write data does not close.** Its data flops have up to 3.9 ns of routing to
-their pads, so the latest bit reaches its pad 0.10 to 0.68 ns before the chip's clock edge
-against the 1.5 ns that the part needs. The enables of the same pins are as late (6.09 ns
-in r9 A), which matters less because they only turn the bus around. A fix needs the write
-data flops of SDRAM A placed beside their pads in the floorplan, or launched earlier. Until
-one is made and measured, writes to SDRAM A rely on a part with a setup time below
-0.1 ns, which no SDR SDRAM has.
+Read capture
+~~~~~~~~~~~~
 
-Read data is captured in the IOLOGIC on ``sdram_capture_clk``, 0.75 ns after ``sys_clk``,
-and retimed into ``sys_clk`` on the next edge. We take ``t`` = 0 at the ``sys_clk`` edge at
-which the ``READ`` command leaves its flop, and ``d`` as the round trip, that is, the delay
-of the forwarded clock to the chip's clock ball plus the delay of the data from the chip's
-balls to the capture flop, less the capture clock's own arrival. With CAS latency 3 the
-chip drives the word from ``tAC`` after its second clock edge after the command until
-``tOH`` after its third, so the word is valid at the capture flop from ``4 + 16 + tAC + d``
-to ``4 + 24 + tOH + d`` ns. The capture edge at 32.75 ns (four cycles and 0.75 ns) must lie
-inside that window by the flop's setup and hold time. The forwarded clock and the capture
-flops both hang on PLL A's global trees, so the tree delay that nextpnr leaves out cancels.
+We take ``t`` = 0 at the ``sys_clk`` edge at which the ``READ`` command leaves its
+``OREG``, and ``d`` as the round trip, that is, the delay of the forwarded clock to the
+chip's clock ball plus the delay of the data from the chip's balls to the ``IREG``, less
+the arrival of ``sys_clk`` at the ``IREG``. With CAS latency 3 the chip drives the word from
+``tAC`` after its second clock edge after the command until ``tOH`` after its third, so the
+word is valid at the ``IREG`` from ``4 + 16 + tAC + d`` to ``4 + 24 + tOH + d`` ns. The
+capture edge at 32.00 ns (four cycles) must lie inside that window by the register's setup
+and hold time. The forwarded clock's ``ODDRX1F`` and the ``IREG`` hang on the same
+``sys_clk`` global tree, so the tree delay that nextpnr leaves out cancels.
 
 .. list-table:: Read capture budget
    :header-rows: 1
@@ -323,55 +376,49 @@ flops both hang on PLL A's global trees, so the tree delay that nextpnr leaves o
      - assumed, part
    * - PLL output to the pad of the forwarded clock
      - 2.808 to 3.186 ns
-     - routed, every run above
+     - routed, release 1.0
    * - board trace, each way
      - 0.5 ns
      - assumed, board
-   * - data pad to capture flop, less the capture clock's arrival
+   * - data pad to ``IREG``, less the clock's arrival
      - 0.821 to 0.870 ns
-     - routed, every run above
-   * - capture flop setup and hold (``IREG``)
+     - routed, release 1.0 (on the capture clock), to be measured on ``sys_clk``
+   * - ``IREG`` setup and hold
      - 0.317 and 0.258 ns
      - timing database
    * - round trip ``d``
      - 4.629 to 5.056 ns
      - derived from the above
-   * - word valid at the capture flop
+   * - word valid at the ``IREG``
      - 30.556 to 34.629 ns
      - derived
    * - capture edge allowed
      - 30.873 to 34.371 ns
      - derived
    * - capture edge
-     - 32.75 ns
-     - ``CLKOS2`` phase
+     - 32.00 ns
+     - ``sys_clk``, rising
    * - margin
-     - 1.88 ns before the edge, 1.62 ns after it
+     - 1.13 ns before the edge, 2.37 ns after it
      - derived
    * - round trip ``d`` for which the capture holds
-     - 3.008 to 6.933 ns
+     - 2.258 to 6.183 ns
      - derived
-   * - retiming into ``sys_clk``
-     - 7.25 ns from the capture edge to the next ``sys_clk`` edge
+   * - ``IREG`` to the retiming flop
+     - one ``sys_clk`` cycle, timed by nextpnr
      - derived
 
-The earlier version of this budget assumed 4.0 ns from the FPGA clock to the forwarded
-clock's pin and 1.0 ns of setup and hold. The routed round trip is 0.4 ns shorter than
-the 5.0 ns then assumed and sits near the middle of the window.
-
-The controller takes the word seven cycles after the cycle of its read beat
-(``READ_DELAY`` 7 in ``tm_buffer``). The capture to ``sys_clk`` hop is timed by nextpnr
-because both clocks come from PLL A at a fixed phase, and it took 1.51 ns of its 7.25 ns
-on seed 1 of the first full-size run (see *First full-size place and route of variant A*).
+In release 1.0 the same window held the capture clock's edge at 32.75 ns with margins of
+1.88 and 1.62 ns. The word is still retimed at 40 ns, so the controller takes it seven
+cycles after the cycle of its read beat as before (``READ_DELAY`` 7 in ``tm_buffer``).
+``tools/io_budget.py`` computes ``d`` for every data pin of the routed image from the same
+assumed figures and fails when either margin falls below 0.5 ns.
 
 The testbench puts its SDRAM models behind a board of its own. Clock and commands reach
 the chip 2.0 ns after the FPGA pins, read data comes back 1.5 ns after the chip drives it,
 the FPGA pins have no delay, and its part has a ``tOH`` of 2.5 ns. That is ``d`` = 3.5 ns,
-and with no setup or hold time in the model the capture holds for ``d`` from 2.25 to
-7.25 ns. The CI scenarios run at those defaults only. The earlier pair of a capture edge
-0.75 ns after ``sys_clk`` and a read delay of six cycles sampled between read beats and
-corrupted every packet of the smoke scenario (see *Smoke test on the synthesized
-netlist, first runs*).
+and with no setup or hold time in the model the capture at 32.00 ns holds for ``d`` from
+1.5 to 6.5 ns. The CI scenarios run at those defaults only.
 
 
 RGMII timing
@@ -815,8 +862,8 @@ bank 2, whose 32 pins cover the 27 it needs.
 The pin plan is generated by ``tools/pinplan.py`` from the Trellis I/O database, which
 writes both the LPF and the table of every ball that this plan summarizes. It places 158
 ports on 168 balls of 259, ten of them differential pairs. The PHYs add the RGMII delays in
-both directions, and the SDRAM read data is captured on ``sdram_capture_clk``, whose phase
-comes from the SDRAM interface timing budget.
+both directions, and the SDRAM read data is captured in the IOLOGIC of each data pin on
+``sys_clk`` (see SDRAM interface timing).
 
 Logic, block RAM and multipliers
 --------------------------------

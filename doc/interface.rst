@@ -55,7 +55,7 @@ differential port is named by its positive ball.
    * - ``sdram_{a,b}_dq[31:0]``
      - inout
      - LVCMOS33
-     - ``sys_clk``, ``sdram_capture_clk``
+     - ``sys_clk``
      - SDRAM data
    * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
      - in
@@ -113,8 +113,10 @@ latency 3, burst length 1, sequential). From then on it refreshes every 1,850 cy
 buffer manager accepts no frame before both controllers have finished this sequence and its
 queue table has been cleared. Frames that arrive in the first 100 us after a ``sys_clk``
 reset wait in the receive FIFOs, and those that do not fit are lost and counted in receive
-counter 5. ``sdram_*_clk`` is ``sys_clk`` inverted, forwarded by an output DDR register,
-and read data is captured on ``sdram_capture_clk`` 0.75 ns after ``sys_clk`` (see SDRAM
+counter 5. ``sdram_*_clk`` is ``sys_clk`` inverted, forwarded by an output DDR register.
+Every command, address and write data bit leaves from an output register in its pin's
+IOLOGIC, every data enable from a tristate register of its own, and read data is captured
+in an input register of the same IOLOGIC, all on the rising ``sys_clk`` edge (see SDRAM
 interface timing in *Budgets*). ``sdram_*_cke`` is held high, and the command pins show
 INHIBIT from configuration until the controller starts its sequence.
 

@@ -99,7 +99,7 @@ Units
      - 16,384 descriptors, per-flow queues for 4,096 flows, admission, events, dispatch
    * - SDRAM controllers (two)
      - shell
-     - ``sys_clk``, ``sdram_capture_clk``
+     - ``sys_clk``
      - write and read queues per chip, refresh
    * - LVDS egress serializer
      - shell
@@ -260,10 +260,6 @@ Clocks
      - 125 MHz
      - PLL A, ``CLKOS``
      - classifier, buffer manager, SDRAM controllers, register port, framer write side
-   * - ``sdram_capture_clk``
-     - 125 MHz
-     - PLL A, ``CLKOS2``, 0.75 ns after ``sys_clk``
-     - SDRAM read data input registers
    * - ``edge_clk``
      - 250 MHz
      - PLL A, ``CLKOP`` through ``ECLKSYNCB``
@@ -302,8 +298,7 @@ must stay between 400 and 800 MHz.
      - ``CLKOP``
      - 125 MHz
      - 500 MHz
-     - ``CLKOP_DIV`` 2 (250 MHz, ``edge_clk``), ``CLKOS_DIV`` 4 (125 MHz, ``sys_clk``),
-       ``CLKOS2_DIV`` 4 (125 MHz, ``sdram_capture_clk``)
+     - ``CLKOP_DIV`` 2 (250 MHz, ``edge_clk``), ``CLKOS_DIV`` 4 (125 MHz, ``sys_clk``)
    * - B
      - 25
      - 18
@@ -312,17 +307,16 @@ must stay between 400 and 800 MHz.
      - 630 MHz
      - ``CLKOP_DIV`` 7 (90 MHz, ``sched_clk``)
 
-The capture clock has the coarse phase of ``sys_clk`` and three fine steps of 0.25 ns more
-(``CLKOS_CPHASE`` 3, ``CLKOS2_CPHASE`` 3 and ``CLKOS2_FPHASE`` 3), so it rises 0.75 ns
-after ``sys_clk``. That places the sampling edge in the middle of the read data eye of the
-SDRAM interface timing budget (see SDRAM interface timing in *Budgets*). When PLL A locks, the edge clock is stopped for 16
+Every register of an SDRAM pin sits in the pin's IOLOGIC on ``sys_clk``, the read data
+input register included. An IOLOGIC has one clock input, so its input, output and tristate
+registers must share one clock net, and the read data is captured on the rising ``sys_clk``
+edge (see SDRAM interface timing in *Budgets*). When PLL A locks, the edge clock is stopped for 16
 ``sys_clk`` cycles around the release of the ``CLKDIVF`` reset and then restarted, so that
 ``egress_clk`` and the ``ODDRX2F`` word boundary start aligned. ``egress_clk`` stays in
 reset until that sequence has finished.
 
-Every pair of domains is asynchronous except ``sys_clk`` with ``sdram_capture_clk``, which
-come from one VCO at a fixed phase, and ``edge_clk`` with ``egress_clk``, which is divided
-from it. The egress serializer works on ``egress_clk`` and its phase at the ``ODDRX2F``
+Every pair of domains is asynchronous except ``edge_clk`` with ``egress_clk``, which is
+divided from it. The egress serializer works on ``egress_clk`` and its phase at the ``ODDRX2F``
 boundary. The SPI clock is sampled in ``sys_clk`` and is not a clock domain.
 
 Clock crossings
@@ -431,10 +425,6 @@ entry that marks it as cut short.
      - ``sys_clk``
      - levels
      - ``tm_sync_bit`` or two flops
-   * - ``sys_clk``
-     - ``sdram_capture_clk``
-     - SDRAM read data
-     - none, fixed phase, timed
    * - ``edge_clk``
      - ``egress_clk``
      - link words into the serializer
@@ -445,7 +435,7 @@ Resets
 
 Every domain has its own reset, asserted at once and released synchronously in its own
 clock. The board reset ``rst_n`` resets every domain. Loss of lock of PLL A resets
-``sys_clk``, ``sdram_capture_clk`` and ``egress_clk``, and loss of lock of PLL B resets
+``sys_clk`` and ``egress_clk``, and loss of lock of PLL B resets
 ``sched_clk``. The domain reset register of the shell resets one domain alone for 16 of
 its own cycles (see Shell registers in *Register port*). Its requests cross as toggles that only the
 board reset clears, so a write can reset ``sys_clk`` itself, and the release of a reset is

@@ -8,6 +8,10 @@ import sys
 
 CONSTANT_DRIVERS = {"$PACKER_GND", "$PACKER_VCC"}
 
+# Pins that must come out of configuration high, from the init value of their register: the
+# data pins released and the command pins at INHIBIT
+POWER_UP_HIGH = {"TSREG": ("TSREG.REGSET", r"_dq$"), "OREG": ("OUTREG.REGSET", r"_(cs_n|ras_n|cas_n|we_n)$")}
+
 
 class CheckError(Exception):
     pass
@@ -117,6 +121,11 @@ def check(module, prefix, clock):
                 problems.append("%s has %s in its IOLOGIC, %s in the fabric or missing" %
                                 (pin, "+".join(sorted(found)) or "nothing", "+".join(sorted(missing)) or "none"))
                 verdict = "FAIL"
+            for register, (setting, ports) in POWER_UP_HIGH.items():
+                value = iologic["parameters"].get(setting, "RESET").strip()
+                if register in found and re.search(ports, port) and value != "SET":
+                    problems.append("%s: %s is %s, so the pin is low after configuration" % (pin, setting, value))
+                    verdict = "FAIL"
             for mux in ("CLKIMUX", "CLKOMUX"):
                 if iologic["parameters"].get(mux, "CLK").strip() != "CLK":
                     problems.append("%s: %s is %s, not the rising edge" % (pin, mux, iologic["parameters"][mux]))

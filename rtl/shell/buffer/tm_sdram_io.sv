@@ -50,9 +50,11 @@ module tm_sdram_io (
 
   // Data pins
   // Every bit has its own OREG, TSREG and IREG in the IOLOGIC of its pad, all on clk. The
-  // TSREG holds the pad's active-low T with no logic after it, or it would not be packed,
-  // and has no reset because the enable from the controller is already low in reset. Each
-  // bit has a kept process, because synthesis would merge the 32 enable flops into one.
+  // three share the IOLOGIC's one reset and one clock enable, so none of them may have either.
+  // The TSREG holds the pad's active-low T with no logic after it, or it would not be packed.
+  // Its init value becomes TSREG.REGSET SET, which keeps the bus released from configuration,
+  // and in reset the controller's enable is already low. Each bit has a kept process, because
+  // synthesis would merge the 32 enable flops into one.
   (* syn_useioff *) logic [31:0] dq_out_pin;
   (* syn_useioff *) logic [31:0] dq_float_pin = '1;
   (* syn_useioff *) logic [31:0] dq_capture;
