@@ -1117,6 +1117,16 @@ Implementation checks
        boundary, and packed for the device.
      - run at 3dc24ad, pass. 26,023 LUT4, 2,899 carry cells, 273 LUT RAM cells, 24,532
        flip-flops, 134 block RAMs and 1 multiplier before placement.
+   * - SDRAM I/O registers (``make pack-a``, ``tools/io_registers.py``)
+     - Every SDRAM data pin of the packed variant A netlist has its ``OREG``, ``TSREG`` and
+       ``IREG``, every other SDRAM output its ``OREG`` or ``ODDRX1F`` or a constant driver,
+       all on the rising ``sys_clk`` edge, with ``TSREG.REGSET`` SET on data pins and
+       ``OUTREG.REGSET`` SET on the command pins.
+     - run at 6d859de, pass. 64 data pins with all three registers, 34 ``OREG`` pins, two
+       forwarded clocks and 12 constant pins (``cke``, ``dqm``, ``addr[11]``). It failed with
+       ``syn_useioff`` taken off the enable flops in a scratch copy (64 pins without
+       ``TSREG``) and on a packed netlist with one of each ``REGSET`` flipped. A LUT between
+       an enable flop and its pad stops nextpnr itself at packing.
    * - synthesis of variant B (``make synth-b``)
      - Variant B synthesized as shell and core and joined, with its block RAM count.
      - run at 30cc6ba, pass. 27,757 LUT4, 3,086 carry cells, 270 LUT RAM cells, 25,485

@@ -117,7 +117,9 @@ the pins.
 The SDRAM models sit behind board delays, assumed until the board is laid out: clock and
 commands reach the chip 2.0 ns after the FPGA pins, and read data comes back 1.5 ns after the
 chip drives it. The plusargs `+sdram_clock_out_ns` and `+sdram_data_back_ns` change them, so
-the read capture can be checked over a range of boards.
+the read capture can be checked over a range of boards. Read data is captured on the `sys_clk`
+edge four cycles after the READ, which samples the word for a sum of the two from 1.5 to
+6.5 ns.
 
 A packet lost on the link has been picked and sent, so it keeps its place in the order of its
 flow and its sequence number, and the number after it shows a gap at the modulator. Each
