@@ -251,7 +251,8 @@ For example, the command pins of release 1.0 reach their pads 3.087 to 3.461 ns 
 edge and the clock 2.808 to 3.186 ns. Setup is 4.0 + 2.808 - 3.461 - 0.1 = 3.25 ns and hold
 is 8.0 + 3.087 - 4.0 - 3.186 - 0.1 = 3.80 ns, which leaves margins of 1.75 ns and 3.00 ns.
 The write data and enables now leave from the same kind of register by their pads, so we
-expect them to land with the command pins, about 3.25 ns of setup and 3.8 ns of hold.
+expected them to land with the command pins, and the first route of the change (936b3e7,
+variant A, seed 1, free in the floorplan, see runs/sdram-io-route-a.md) shows exactly that.
 ``tools/io_budget.py`` checks every pin against this rule and fails when one misses.
 
 .. list-table:: SDRAM pad times and setup and hold at the chip with every pin in the IOLOGIC, in ns
@@ -263,16 +264,21 @@ expect them to land with the command pins, about 3.25 ns of setup and 3.8 ns of 
      - Setup
      - Hold
    * - ``sdram_*_clk`` (``ODDRX1F``)
-     - release images
-     - to be measured
+     - 936b3e7 A
+     - 2.808 to 3.186
      -
      -
-   * - commands, chip select, bank and address (``OREG``)
-     - release images
-     - to be measured
-     - to be measured
-     - to be measured
-   * - write data (``OREG``) and enables (``TSREG``)
+   * - commands, chip select, bank, address and write data (``OREG``), both chips
+     - 936b3e7 A
+     - 3.087 to 3.461
+     - 3.25
+     - 3.80
+   * - data enables (``TSREG``), both chips
+     - 936b3e7 A
+     - 3.076 to 3.505
+     - 3.20
+     - 3.79
+   * - every pin
      - release images
      - to be measured
      - to be measured
@@ -382,7 +388,7 @@ and hold time. The forwarded clock's ``ODDRX1F`` and the ``IREG`` hang on the sa
      - assumed, board
    * - data pad to ``IREG``, less the clock's arrival
      - 0.821 to 0.870 ns
-     - routed, release 1.0 (on the capture clock), to be measured on ``sys_clk``
+     - routed, release 1.0 on the capture clock and 936b3e7 A on ``sys_clk``
    * - ``IREG`` setup and hold
      - 0.317 and 0.258 ns
      - timing database
