@@ -11,7 +11,8 @@ the initialization sequence, a gap of at most 15.625 us between refreshes, and t
 read has been written since its last read. The models see the forwarded SDRAM clock 3.5 ns
 late, which stands for the clock and data flight times of the board together, so read data is
 captured on the same `sys_clk` edge as on the board and the bench runs the default read delay
-of seven cycles.
+of seven cycles. With a read delay of six cycles every scenario failed on corrupted read
+data (a scratch run at 6d859de), so the bench does tell the two apart.
 
 ## Scenarios
 
