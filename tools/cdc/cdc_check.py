@@ -24,6 +24,7 @@ class CheckError(Exception):
 # Cell library
 
 COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "$_TBUF_", "BB", "IB", "OB", "OBZ", "DELAYG",
+                 "TRELLIS_IO",
                  "INV", "$_NOT_"}
 IGNORED = {"$scopeinfo"}
 CLOCK_OUTPUTS = {
