@@ -1,5 +1,6 @@
 """Checks on the logs of one testbench run."""
 
+import bisect
 import json
 from pathlib import Path
 
@@ -535,6 +536,10 @@ def op_checks(folder, checks, flows_per_group=256):
     figures = {}
     if checks.get("replies_need_picks") or "picks_before_clear" in checks:
         failures, figures = reply_checks(folder, checks)
+    if "adjacent_requests" in checks or "activation_requests" in checks:
+        found, more = meeting_checks(folder, checks, flows_per_group)
+        failures += found
+        figures.update(more)
     if not (checks.get("activation_then_pick") or checks.get("overtake")):
         return failures, figures
     ops, cycles = read_ops(folder)
@@ -578,6 +583,140 @@ def op_checks(folder, checks, flows_per_group=256):
         failures.append("no arrival overtook its flow's head reply")
     return failures, figures
 
+
+
+def read_engine_in(folder):
+    """Pick requests (cycle, channel) and events (cycle, kind, flow) as the engine took them."""
+    requests = []
+    events = []
+    path = Path(folder) / "engine_in.log"
+    if not path.exists():
+        raise LogError("engine_in.log is missing")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        parts = line.split()
+        if len(parts) == 3 and parts[1] == "Q":
+            requests.append((int(parts[0]), int(parts[2])))
+        elif len(parts) == 4 and parts[1] == "E":
+            events.append((int(parts[0]), int(parts[2]), int(parts[3])))
+        else:
+            raise LogError(f"engine_in.log line {number} is not a request or an event: {line!r}")
+    return requests, events
+
+
+def meeting_checks(folder, checks, flows_per_group):
+    """Pick requests of one group taken in adjacent cycles, and activations taken next to a
+    pick request of their group, each matched to its operations in the trace."""
+    failures = []
+    figures = {}
+    ops, cycles = read_ops(folder)
+    requests, events = read_engine_in(folder)
+    config = json.loads((Path(folder) / "config.json").read_text())
+    channels, _ = VARIANT_SIZES[config["variant"]]
+    core_flows = channels // CHANNELS_PER_GROUP * flows_per_group
+
+    # Each pick in the trace answers the oldest open request of its channel. A clear answers
+    # the requests it finds without a trace record.
+    open_requests = {}
+    for index, (cycle, channel) in enumerate(requests):
+        open_requests.setdefault(channel, []).append(index)
+    answer = {}
+    for index, op in enumerate(ops):
+        if op[0] == "X":
+            for channel, waiting in open_requests.items():
+                open_requests[channel] = [r for r in waiting if requests[r][0] >= cycles[index]]
+        elif op[0] == "P":
+            channel = int(op[1])
+            waiting = open_requests.get(channel, [])
+            if not waiting or requests[waiting[0]][0] >= cycles[index]:
+                raise LogError(f"ops.log line {index + 1}: pick of channel {channel} without a request "
+                               "in engine_in.log")
+            answer[waiting.pop(0)] = index
+
+    # Arrivals as taken, paired in order per flow with their trace records, which show
+    # whether the arrival activated an idle flow
+    taken = {}
+    for cycle, kind, flow in events:
+        if kind == 0 and flow < core_flows:
+            taken.setdefault(flow, []).append(cycle)
+    count = {}
+    pending = {}
+    seen = {}
+    activations = []
+    for index, op in enumerate(ops):
+        kind = op[0]
+        if kind == "X":
+            count.clear()
+            pending.clear()
+        elif kind == "A":
+            flow = int(op[1])
+            number = seen.get(flow, 0)
+            seen[flow] = number + 1
+            if number >= len(taken.get(flow, [])):
+                raise LogError(f"ops.log line {index + 1}: arrival of flow {flow} that engine_in.log "
+                               "does not show")
+            if count.get(flow, 0) == 0 and not pending.get(flow):
+                activations.append((taken[flow][number], flow, index))
+            count[flow] = count.get(flow, 0) + 1
+        elif kind == "N":
+            count[int(op[1])] = int(op[3])
+            pending[int(op[1])] = False
+        elif kind == "P" and op[2] != "-1":
+            flow = int(op[2])
+            count[flow] = count.get(flow, 0) - 1
+            pending[flow] = True
+        elif kind == "R":
+            pending[int(op[1])] = False
+
+    # Runs of requests of one group, each a cycle after the one before
+    by_group = {}
+    for index, (cycle, channel) in enumerate(requests):
+        by_group.setdefault(channel // CHANNELS_PER_GROUP, []).append(index)
+    runs = []
+    for members in by_group.values():
+        run = [members[0]]
+        for index in members[1:]:
+            if requests[index][0] - requests[run[-1]][0] <= 1:
+                run.append(index)
+            else:
+                runs.append(run)
+                run = [index]
+        runs.append(run)
+    for wanted in checks.get("adjacent_requests", []):
+        served = [run for run in runs
+                  if len(run) == wanted and len({requests[r][1] for r in run}) == wanted
+                  and all(r in answer and ops[answer[r]][2] != "-1" for r in run)]
+        key = f"adjacent_{wanted}"
+        figures[key] = len(served)
+        if not served:
+            failures.append(f"no {wanted} pick requests of one group were taken in adjacent cycles "
+                            "and all answered with a packet")
+            continue
+        first = served[0]
+        picks = sorted(cycles[answer[r]] for r in first)
+        figures[f"{key}_channels"] = "/".join(str(requests[r][1]) for r in first)
+        figures[f"{key}_at"] = requests[first[0]][0]
+        figures[f"{key}_pick_gaps"] = "/".join(str(b - a) for a, b in zip(picks, picks[1:]))
+
+    # Activations taken within two cycles of a pick request of their group
+    meetings = {}
+    asked = [cycle for cycle, _ in requests]
+    for cycle, flow, index in activations:
+        group = flow // flows_per_group
+        for request in range(bisect.bisect_left(asked, cycle - 2), bisect.bisect_right(asked, cycle + 2)):
+            if requests[request][1] // CHANNELS_PER_GROUP == group and request in answer:
+                meetings.setdefault(cycle - asked[request], []).append(cycles[answer[request]] - cycles[index])
+    if "activation_requests" not in checks:
+        return failures, figures
+    for distance in range(-2, 3):
+        gaps = meetings.get(distance, [])
+        figures[f"activation_at_{distance}"] = len(gaps)
+        if gaps:
+            figures[f"activation_at_{distance}_pick_cycles"] = f"{min(gaps)}..{max(gaps)}"
+    for distance in checks.get("activation_requests", []):
+        if not meetings.get(distance):
+            failures.append(f"no activation of an idle flow reached the engine {distance:+d} cycles from "
+                            "a pick request of its group")
+    return failures, figures
 
 
 # Variant B: low-latency class, fair shares beside it, and the shaper

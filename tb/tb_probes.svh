@@ -41,6 +41,11 @@
 `define TB_READ_VALID       tb_top.u_dut.rd_valid
 `define TB_READ_CHANNEL     tb_top.u_dut.rd_channel
 `define TB_READ_WORD        tb_top.u_dut.rd_word
+
+// Pick requests at the tag engine input (sched_clk)
+`define TB_PICK_REQ_VALID   `TB_SCHED.pick_req_valid
+`define TB_PICK_REQ_READY   `TB_SCHED.pick_req_ready
+`define TB_PICK_REQ_CHANNEL `TB_SCHED.pick_req_channel
 `endif
 
 // Free descriptor count of the buffer manager, for the rate runs

@@ -139,6 +139,12 @@ module tb_top;
   int    frames_in_fd, frames_out_fd, ops_fd, ops_cycle_fd, events_fd, registers_fd;
   int    errors = 0;
 
+  // Pick requests and events as the engine takes them, on the cycle count of ops_cycles.log.
+  // The netlist runs have no probe for the requests and write no such file.
+`ifdef TB_PICK_REQ_VALID
+  int    engine_in_fd;
+`endif
+
   task automatic fail(input string message);
     errors++;
     if (errors <= 30) $display("ERROR: tb: %0t: %s", $realtime, message);
@@ -156,6 +162,9 @@ module tb_top;
     ops_cycle_fd  = $fopen({out_dir, "/ops_cycles.log"}, "w");
     events_fd     = $fopen({out_dir, "/events.log"}, "w");
     registers_fd  = $fopen({out_dir, "/registers.log"}, "w");
+`ifdef TB_PICK_REQ_VALID
+    engine_in_fd  = $fopen({out_dir, "/engine_in.log"}, "w");
+`endif
     if (frames_in_fd == 0 || ops_fd == 0) $fatal(1, "cannot write to %s", out_dir);
     u_rgmii0.log_fd = frames_in_fd;
     u_rgmii1.log_fd = frames_in_fd;
@@ -297,6 +306,13 @@ module tb_top;
     if (`TB_EVENT_VALID && `TB_EVENT_READY && event_word.kind == tm_pkg::EV_DROP &&
         event_word.flow != tm_pkg::NO_FLOW)
       arrival_seen(int'(event_word.flow), int'(event_word.len), 1);
+
+`ifdef TB_PICK_REQ_VALID
+    if (`TB_PICK_REQ_VALID && `TB_PICK_REQ_READY)
+      $fdisplay(engine_in_fd, "%0d Q %0d", sched_cycle, `TB_PICK_REQ_CHANNEL);
+    if (`TB_EVENT_VALID && `TB_EVENT_READY)
+      $fdisplay(engine_in_fd, "%0d E %0d %0d", sched_cycle, event_word.kind, event_word.flow);
+`endif
 
     if (`TB_TRACE_VALID) begin
       trace = `TB_TRACE_DATA;

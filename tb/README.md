@@ -107,6 +107,8 @@ the pins.
 | SDRAM model | power-up wait of 100 us, two refreshes before the first ACTIVE, mode register (CAS latency 3), tRCD, tRP, tRAS, tRC, tRRD, tWR, tMRD, tRFC, refresh debt of at most 8, bus turnaround on READ to WRITE |
 | modulator model | ALIGN every 256 words, IDLE between packets, header CRC-16, CRC-32, every frame byte, channel inside the flow's set, sequence rising per flow and channel, modulator queue within the window |
 | testbench top | register reads, reset edges seen, register access in the first cycle after a reset, unknown control outputs in the four-state run |
+| `checks.adjacent_requests` | for each listed `n`, `n` pick requests of `n` channels of one group taken by the engine in consecutive cycles, each answered by a pick that found a packet |
+| `checks.activation_requests` | for each listed distance `d`, an arrival that activated an idle flow taken by the engine exactly `d` cycles after a pick request of the flow's group |
 | `checks.low_latency` (variant B) | each listed low-latency flow's packets from the pins to the modulator within `2 us + (1 + n) x W + J` |
 | `checks.fair_pairs` (variant B) | each listed pair of fair flows of one set within one maximum-size packet per channel of normalized service while both are backlogged |
 | `checks.shaped` (variant B) | each listed shaped flow's departures against its buckets, and the rate of every run of packets held by one bucket. `phases` names the runs that must occur, and `competition = true` allows for another flow's pick on the channel. |
@@ -203,6 +205,7 @@ carried. The usual checks of `tb/checks.py`, `check-ops` over the whole trace an
 | `frames_out.log` | `t_ns channel flow seq len id crc_ok`, one line per packet decoded by the modulator |
 | `link_lost.log` | `t_ns channel flow seq len id`, one line per packet corrupted by a `link_corrupt` event and rejected |
 | `ops.log`, `ops_cycles.log` | scheduler operations and the `sched_clk` cycle of each |
+| `engine_in.log` | `cycle Q channel` for every pick request and `cycle E kind flow` for every event the tag engine takes, on the cycle count of `ops_cycles.log` (not written by the netlist runs) |
 | `events.log` | resets, credit-clock loss and return, sequence epochs |
 | `registers.log` | every register read |
 | `config.json`, `summary.json` | configuration, and the figures and error counts of the run |
