@@ -100,7 +100,12 @@ Review of the plan
        test ``activation_pick`` needs only an activation followed directly by a pick of its
        group in the trace. At 0ed8831 the closest such pair is 131 cycles apart in variant
        A and 25 in variant B, where this table gave 18 before, so the top level no longer
-       reaches picks that close to an activation.
+       reaches picks that close to an activation. The top-level test ``activation_request``
+       reaches it again on both variants (ab6340c). Arrivals that activate an idle flow
+       reach the engine one cycle before, in the cycle of and one cycle after a pick
+       request of their group, 4 times each in variant A and 9, 10 and 10 times in B, and
+       the pick of that request writes back 18 cycles after the activation in A and 25 or
+       26 in B (see Picks and activations of one group in *Verification plan*).
    * - 4
      - A 1,518-byte packet on chip 0 is picked on channel 0 before a 64-byte packet of the
        same flow on chip 1 on channel 1. The short read ends first, so the multiplexer
@@ -299,7 +304,11 @@ Review of the fixes
      - The group's next pick waits until the reply of its previous pick has returned.
      - model case ``hold``, long model run ``case5`` (a ratio of 10.000 in the 20 s runs
        of seeds 1 to 3 at 5dc63a2), top-level test ``activation_pick``, and the Murphi model
-       ``tag_pipeline.m`` with its planted pick while a reply is owed
+       ``tag_pipeline.m`` with its planted pick while a reply is owed. In the top-level test
+       ``adjacent_requests`` (ab6340c) two, three and four channels of one group ask in
+       consecutive cycles with packets waiting, on both variants. Each pick of such a run
+       waits for the reply of the one before, the picks write back 46 to 48 cycles apart
+       in variant A and 52 to 55 in B, and every one matches the model.
    * - 6
      - An arrival overtook an empty reply of the same flow, and the packet was never
        scheduled.

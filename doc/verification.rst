@@ -554,6 +554,113 @@ The frames that overlap a reset may be lost as the specification allows, and the
 check accepts exactly those. Packets lost on the link are accepted only where a scenario
 asks for the loss, and their number must match.
 
+Picks and activations of one group
+----------------------------------
+
+The hard case of the tag engine is a group whose channels ask for picks close together, or
+whose idle flow activates just as one of its channels asks. The pick hold and the issue
+order keep the engine's result equal to the model's (see Tag engine in *Scheduler*), and the
+``tm_sched`` unit test drives these cases directly. Two scenarios of the CI set reach them
+through the pins on both variants. The testbench logs every pick request and every event in
+the cycle in which the engine takes it (``engine_in.log``, on the cycle count of
+``ops_cycles.log``), and each scenario fails unless the cases it lists were reached. Every
+pick must still match the model.
+
+The channel pipeline visits the four channels of a group in four consecutive cycles, and a
+channel that wants a pick at its visit offers it on the request port, which takes one
+request per cycle. Two requests can therefore never reach the engine in the same cycle. The
+closest that channels of one group can ask is in consecutive cycles, and their requests then
+wait together in the engine until the group may pick.
+
+``adjacent_requests`` has a bonded flow and a single-channel flow in each of groups 0 and 1.
+A first burst of four packets per group lets every channel take its first packet after it
+became ready, which empties its bucket. The rounds start 240 us later, when every bucket is
+full again, because 1,518 bytes at 2.67 bytes a visit (1.33 in variant B) take 570 visits
+(1,139 in B), which is 203 us. In each round we clear the channel enable register
+(``0x0100``), send ``n + 1`` packets of each bonded flow and two of each single-channel flow,
+and 12 us later enable ``n`` channels of each group in one write (``0x33``, ``0x77`` and
+``0xFF`` for ``n`` of 2, 3 and 4). Every enabled channel is ready, holds a full bucket and
+has no request outstanding, so it asks at its next visit, and the ``n`` channels of a group
+ask in ``n`` consecutive cycles. The write takes effect in one cycle, so it can fall inside
+the visits of at most one of the two groups. No packet is longer than 200 bytes, which the
+buckets earn back well before the next round. The check wants, for each ``n``, a run of
+exactly ``n`` requests of ``n`` channels of one group in consecutive cycles, each answered
+by a pick that found a packet.
+
+``activation_request`` has one enabled channel and one flow in each of groups 0 to 3
+(single-channel flows in groups 0 and 2, bonded flows in 1 and 3). A channel whose group has
+nothing waiting gets its empty answer back before its next visit in variant A, and before
+its next visit but one in B, and then asks again, so it asks every 32 cycles (355.6 ns) in
+both. Each flow sends 40 single 60-byte frames 9,608.9 ns apart, which is 27 request periods
+plus 0.8 cycle. Every frame therefore reaches the engine 0.8 cycle later in the request
+period than the one before, and the 40 frames of a flow cover the whole period. At 50 Mb/s
+a flow stays below its channel's 60 Mb/s, its channel keeps asking, and the flow is idle
+again long before its next frame. As above, one packet per flow at 40 us empties the
+buckets, and the sweep starts at 280 us. The check wants, for each distance ``d`` of -1, 0
+and 1, an arrival that activated an idle flow taken ``d`` cycles after a pick request of
+the flow's group.
+
+The issue order decides what the engine does with such an arrival. A request taken in cycle
+``t`` is registered in ``t + 1`` and joins the choice in ``t + 2``, and the chosen pick
+issues in ``t + 3``. An event taken in cycle ``t + d`` stands at the head of the event buffer
+from ``t + d + 1``, where it keeps its group out of the choice. Up to ``d`` of 1 the
+activation therefore issues first, and the pick follows as soon as the hold allows and finds
+the flow. At ``d`` of 2 the pick was chosen a cycle before the arrival reached the head, so
+it goes first and finds nothing. The measured distances between the two records in the
+trace show this boundary on both variants. In the table below the distance of a pick is
+counted in the trace from the activation to the pick that answers the request, and it is
+negative when the pick came first.
+
+.. list-table:: Cases reached at ab6340c
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - Variant A
+     - Variant B
+   * - two channels of one group
+     - both groups in round 1. The second pick writes back 46 or 47 cycles after the first.
+     - both groups in round 1, and channels 2 and 3 of group 0 after the first burst. The
+       picks of the rounds write back 52 to 55 cycles apart.
+   * - three channels of one group
+     - both groups in round 2, picks 46 to 48 cycles apart
+     - both groups in round 2, picks 53 to 55 cycles apart
+   * - four channels of one group
+     - both groups in round 3, picks 46 or 47 cycles apart
+     - both groups in round 3, picks 52 to 55 cycles apart
+   * - activation 1 cycle before the request
+     - 4 of 160 activations, pick 18 cycles later
+     - 9 of 160, pick 25 cycles later
+   * - activation in the cycle of the request
+     - 4, pick 18 cycles later
+     - 10, pick 25 cycles later
+   * - activation 1 cycle after the request
+     - 4, pick 18 cycles later
+     - 10, pick 26 cycles later
+   * - activation 2 cycles after the request (not required)
+     - 5, pick 1 cycle before the activation
+     - 7, pick 1 cycle before the activation
+
+A run of picks of one group is spaced by the reply of each pick and the hold behind it,
+because the group's next pick waits for both. The 18 cycles of variant A match the closest
+activation and pick that ``activation_pick`` reached before the scheduler's pipeline stages
+were added (case 3 of Review of the plan in *Design review*).
+
+Each scenario was also run once from a scratch copy with its traffic detuned, at ab6340c.
+With the enables of each round written one channel at a time, 5 us apart (``0x11``, then
+``0x33`` and so on), ``adjacent_requests`` fails all three cases on variant A. On B it fails
+the cases of three and four channels, while two channels are still reached by channels 2
+and 3 after the first burst, as in the committed scenario. With the sweep of
+``activation_request`` moved 220 us earlier and cut to 20 frames a flow, so that it falls
+inside the refill of the buckets, no activation meets a request at -1, 0 or 1 on either
+variant, and the scenario fails. The scratch copies are not committed.
+
+With the two scenarios the CI set has 26 scenarios on variant A and 30 on B. At ab6340c, run
+with three jobs, all 26 pass on A and all 30 on B, every trace matching the model. Worst
+arrival to eligible is 475 ns on A (``latency_load``) and 503 ns on B (``stale_dispatch``),
+and worst out of sequence at the RF 511 us and 521 us (``reset_sched``), as at 4cb332b. The
+two scenarios take 15 to 21 s each on a loaded machine.
+
 Variant B functions at the top level
 ------------------------------------
 
