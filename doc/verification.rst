@@ -492,7 +492,10 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
      - The testbench against a behavioural stand-in of ``tm_top`` with planted faults that
        it must catch.
      - built, not run at 3dc24ad. Run with the queue-delay check, 12 of 12 as expected
-       (the clean run passes, every fault is caught). Run at 0d22ed9, 12 of 12.
+       (the clean run passes, every fault is caught). Run at 0d22ed9, 12 of 12. At
+       00d7649 ``self_clean`` failed, because the check of an inverse weight of 0 at the
+       engine read the stand-in's trace, which carries no weight. The stand-in now leaves
+       that check out as the netlist runs do, and 14 of 14 run as expected.
    * - line coverage (``make sim-cov``)
      - The CI sets of both variants with line coverage of ``rtl/`` measured by Verilator,
        merged line by line. The requirement is 90 % of the lines of both variants together.

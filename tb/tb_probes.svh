@@ -46,6 +46,9 @@
 `define TB_PICK_REQ_VALID   `TB_SCHED.pick_req_valid
 `define TB_PICK_REQ_READY   `TB_SCHED.pick_req_ready
 `define TB_PICK_REQ_CHANNEL `TB_SCHED.pick_req_channel
+`else
+// The stand-in's trace records carry no inverse weight, as in the netlist runs
+`define TB_TRACE_WITHOUT_WEIGHT
 `endif
 
 // Free descriptor count of the buffer manager, for the rate runs
