@@ -1,6 +1,7 @@
 // Dual-clock FIFO with gray-coded pointers. A reset or clear on either side resets both
 // sides, and the write side stays not-ready until both sides are out of reset, so a
-// pointer from before the reset is never replayed. Read data is first-word-fall-through.
+// pointer from before the reset is never replayed. wr_ready is registered and sees a freed
+// entry one write cycle later than wr_level does. Read data is first-word-fall-through.
 module tm_async_fifo #(
   parameter int WIDTH     = 32,
   parameter int ADDR_BITS = 4
@@ -65,12 +66,25 @@ module tm_async_fifo #(
 
   // Write side
 
+  logic wr_push;
+
   assign rd_gray_at_wr = rd_gray_sync;
   assign wr_level = wr_bin - from_gray(rd_gray_at_wr);
-  assign wr_ready = !wr_side_rst && (wr_level != DEPTH[ADDR_BITS:0]);
+  assign wr_push  = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
-    if (wr_valid && wr_ready) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+    if (wr_push) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+  end
+
+  // Room for the next cycle
+  // wr_ready is a flop so that the writer's accept logic starts at a register. We decide it
+  // from this cycle's push and the read pointer synchronized now. That pointer can only move
+  // on by the next cycle, so the room can be understated for a cycle but never overstated.
+  // The top bit of wr_level is set from DEPTH up, and all low bits set with it clear mean
+  // DEPTH - 1, so both tests stay in LUTs rather than a second carry chain.
+  always_ff @(posedge wr_clk or posedge wr_side_rst) begin
+    if (wr_side_rst) wr_ready <= 1'b0;
+    else             wr_ready <= !wr_level[ADDR_BITS] && !(wr_push && &wr_level[ADDR_BITS-1:0]);
   end
 
   always_ff @(posedge wr_clk or posedge wr_side_rst) begin
@@ -82,7 +96,7 @@ module tm_async_fifo #(
     end else begin
       rd_gray_meta <= rd_gray;
       rd_gray_sync <= rd_gray_meta;
-      if (wr_valid && wr_ready) begin
+      if (wr_push) begin
         wr_bin  <= wr_bin + 1'b1;
         wr_gray <= to_gray(wr_bin + 1'b1);
       end
