@@ -66,25 +66,23 @@ module tm_async_fifo #(
 
   // Write side
 
-  logic wr_push;
-
   assign rd_gray_at_wr = rd_gray_sync;
   assign wr_level = wr_bin - from_gray(rd_gray_at_wr);
-  assign wr_push  = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
-    if (wr_push) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+    if (wr_valid && wr_ready) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
   end
 
   // Room for the next cycle
-  // wr_ready is a flop so that the writer's accept logic starts at a register. We decide it
-  // from this cycle's push and the read pointer synchronized now. That pointer can only move
-  // on by the next cycle, so the room can be understated for a cycle but never overstated.
-  // The top bit of wr_level is set from DEPTH up, and all low bits set with it clear mean
-  // DEPTH - 1, so both tests stay in LUTs rather than a second carry chain.
+  // wr_ready is a flop, so the writer's accept logic starts at a register. It is decided from
+  // this cycle's push and the read pointer synchronized now, which can only move on by the
+  // next cycle, so the room is at worst understated for a cycle. Bit tests on wr_level (top
+  // bit for DEPTH and up, low bits all set for DEPTH - 1) keep it off a second carry chain.
+  // The push is spelled out rather than kept in a net, because Verilator then lost pushes
+  // that a bench task raised with a nonblocking write.
   always_ff @(posedge wr_clk or posedge wr_side_rst) begin
     if (wr_side_rst) wr_ready <= 1'b0;
-    else             wr_ready <= !wr_level[ADDR_BITS] && !(wr_push && &wr_level[ADDR_BITS-1:0]);
+    else             wr_ready <= !wr_level[ADDR_BITS] && !(wr_valid && wr_ready && &wr_level[ADDR_BITS-1:0]);
   end
 
   always_ff @(posedge wr_clk or posedge wr_side_rst) begin
@@ -96,7 +94,7 @@ module tm_async_fifo #(
     end else begin
       rd_gray_meta <= rd_gray;
       rd_gray_sync <= rd_gray_meta;
-      if (wr_push) begin
+      if (wr_valid && wr_ready) begin
         wr_bin  <= wr_bin + 1'b1;
         wr_gray <= to_gray(wr_bin + 1'b1);
       end
