@@ -221,6 +221,16 @@ Unit tests
        variant A, 4,097 and 4,098 in variant B), both planted faults caught. Because
        the statistics are 0 after the reset, a statistics write shows only its answer
        (``0xDEADBEEF`` when refused), not whether it had an effect.
+   * - ``tests/unit/cdc/test_async_fifo.py``, run by ``make cdc-test``
+     - ``tm_async_fifo`` under Icarus at depths 8 and 16 and four clock pairs against a count
+       of pushes and pops. The reader is stopped until the FIFO is exactly full, one entry is
+       freed and the writer pushes in the first cycle ``wr_ready`` allows. Each side is reset
+       alone in mid-traffic, with a push in the first cycle after. Streams at one word per
+       cycle must keep the rate of the slower side, and random traffic runs with resets and
+       clears of both sides. Two planted faults, each in a copy of the RTL: the room decided
+       without the push of the same cycle, and the ready flop cleared on the next edge
+       instead of with the reset.
+     - run at b020199, pass (51 cases), both planted faults caught
 
 Admission at the reserve and queue limit
 ----------------------------------------
@@ -1162,7 +1172,8 @@ Implementation checks
        Not run on a closed design.
    * - gray coding (``tools/cdc/gray_proof.py``)
      - Each gray bus changes at most one bit per clock of its source domain.
-     - run on the same early netlist, 78 of 78 buses proved
+     - run on the same early netlist, 78 of 78 buses proved. At b020199 on variant A, 80 of
+       80 proved, the two receive FIFO read pointers at a depth of three register stages
    * - planted faults (``tools/mutate.py``)
      - The committed table ``tests/mutation/faults.csv`` plants one fault per row in a copy
        of the tree and runs the row's check, which must fail. Two rows are in the RTL (caught

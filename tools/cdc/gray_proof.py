@@ -225,7 +225,7 @@ def main(argv=None):
     parser.add_argument("--bus", default="*", help="prove only the buses matching this pattern")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=120, help="seconds per attempt")
-    parser.add_argument("--depths", default="1,2", help="register stages kept behind the bus, tried in turn")
+    parser.add_argument("--depths", default="1,2,3", help="register stages kept behind the bus, tried in turn")
     args = parser.parse_args(argv)
 
     try:
