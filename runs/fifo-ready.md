@@ -36,9 +36,9 @@ write enable, the pointers and the ready flop. The buffer unit test then failed 
 
 A trace of the dispatch FIFO showed the push at 103.16 us with `wr_valid` and `wr_ready` both
 high and `wr_bin` not moving, so the next dispatch overwrote it. The bench raises `disp_valid`
-with a nonblocking write from a task that waits on `sched_clk`, and Verilator did not carry that
-into the net before the flops read it. With the expression written out in each place, as it was
-before the change, the same scenario passes. Yosys maps the harness below to the same cells and
+with a nonblocking write from a task that waits on `sched_clk`. We did not find out why Verilator
+then gave the net a different value from the expression it stands for. With the expression
+written out in each place, as it was before the change, the same scenario passes. Yosys maps the harness below to the same cells and
 LUT contents with either version, so the timing figures of 854043d hold for b020199.
 
 ## Out-of-context timing
@@ -160,6 +160,12 @@ disagree. Kept three register stages behind the bus, the cone has one cut input 
 bus is proved. `gray_proof.py` now tries depths 1, 2 and 3. On b020199 both receive FIFOs need
 depth 3 and all 80 buses are proved in 2 min 42 s with `--jobs 3` (the `cdc-gray-a` target
 runs 8 jobs). The binary counter case of `make cdc-test` is still refuted.
+
+## Not run
+
+The new place and route of both variants on four seeds, which decides whether `sys_clk` now
+closes on variant A seed 3 and variant B seed 4, was not run here. Neither were the gray proof of
+variant B, the buffer unit test's interface check, nor `make ci` as a whole.
 
 ## Results
 
