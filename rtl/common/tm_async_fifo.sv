@@ -1,6 +1,7 @@
 // Dual-clock FIFO with gray-coded pointers. A reset or clear on either side resets both
 // sides, and the write side stays not-ready until both sides are out of reset, so a
-// pointer from before the reset is never replayed. Read data is first-word-fall-through.
+// pointer from before the reset is never replayed. wr_ready is registered and sees a freed
+// entry one write cycle later than wr_level does. Read data is first-word-fall-through.
 module tm_async_fifo #(
   parameter int WIDTH     = 32,
   parameter int ADDR_BITS = 4
@@ -67,10 +68,21 @@ module tm_async_fifo #(
 
   assign rd_gray_at_wr = rd_gray_sync;
   assign wr_level = wr_bin - from_gray(rd_gray_at_wr);
-  assign wr_ready = !wr_side_rst && (wr_level != DEPTH[ADDR_BITS:0]);
 
   always_ff @(posedge wr_clk) begin
     if (wr_valid && wr_ready) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+  end
+
+  // Room for the next cycle
+  // wr_ready is a flop, so the writer's accept logic starts at a register. It is decided from
+  // this cycle's push and the read pointer synchronized now, which can only move on by the
+  // next cycle, so the room is at worst understated for a cycle. Bit tests on wr_level (top
+  // bit for DEPTH and up, low bits all set for DEPTH - 1) keep it off a second carry chain.
+  // The push is spelled out rather than kept in a net, because Verilator then lost pushes
+  // that a bench task raised with a nonblocking write.
+  always_ff @(posedge wr_clk or posedge wr_side_rst) begin
+    if (wr_side_rst) wr_ready <= 1'b0;
+    else             wr_ready <= !wr_level[ADDR_BITS] && !(wr_valid && wr_ready && &wr_level[ADDR_BITS-1:0]);
   end
 
   always_ff @(posedge wr_clk or posedge wr_side_rst) begin
