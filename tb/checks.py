@@ -798,6 +798,14 @@ def shaper_checks(folder, checks):
         # flow gets the pacer term.
         channels = flow_channels(config, flow)
         first_arrival, previous, length = packets[0]
+
+        # A low-latency packet of the channel that is waiting takes the next pick first, so
+        # each one adds the wait for a pick
+        wait = max(pick_wait_ns(config, c) for c in channels)
+        rivals = [(a, d) for other in checks.get("low_latency", [])
+                  if set(flow_channels(config, other)) & set(channels)
+                  for a, d, _ in flow_packets(frames_in, frames_out, other)]
+        most_ahead = 0
         buckets = profile_at(config, profile, first_arrival)
         finish = [previous - depth + length * inverse for inverse, depth in buckets]
         late, early = 0.0, 0.0
@@ -807,12 +815,15 @@ def shaper_checks(folder, checks):
             covered = [x + next_length * inverse for x, (inverse, _) in zip(finish, buckets)]
             paced = previous + (pacer_ns(config, channels[0], length)[0] if len(channels) == 1 else 0)
             allowed = max([arrival, paced] + covered)
-            late = max(late, departure - allowed)
+            ahead = sum(1 for a, d in rivals if a < departure and d > allowed)
+            most_ahead = max(most_ahead, ahead)
+            late = max(late, departure - allowed - ahead * wait)
             early = max(early, max(covered) - departure)
             binding = None
             if max(covered) > max(arrival, paced):
                 binding = 0 if covered[0] >= covered[1] else 1
-            held.append((binding, departure, next_length, buckets[binding or 0][0]))
+            held.append((binding, departure, next_length, buckets[binding or 0][0],
+                         tolerance + ahead * wait))
             finish = [max(x, departure - depth) + next_length * inverse
                       for x, (inverse, depth) in zip(finish, buckets)]
             previous, length = departure, next_length
@@ -820,6 +831,8 @@ def shaper_checks(folder, checks):
         figures[f"{name}_early_us"] = round(early / 1000.0, 1)
         figures[f"{name}_tolerance_us"] = round(tolerance / 1000.0, 1)
         figures[f"{name}_early_limit_us"] = round(transit / 1000.0, 1)
+        if rivals:
+            figures[f"{name}_low_latency_ahead"] = most_ahead
         if late > tolerance:
             failures.append(f"shaped flow {flow}: a packet left {late / 1000.0:.1f} us after its "
                             f"buckets allowed it, tolerance {tolerance / 1000.0:.1f} us")
@@ -843,7 +856,7 @@ def shaper_checks(folder, checks):
             span = run[-1][1] - run[0][1]
             measured = sum(entry[2] for entry in run[1:]) * 8e3 / span
             target = 8e3 / run[-1][3]
-            allowed = 2 * tolerance / span
+            allowed = (run[0][4] + run[-1][4]) / span
             key = f"{name}_{phase}{found[phase]}"
             figures[f"{key}_mbps"] = f"{measured:.2f}/{target:.2f}/{100 * allowed:.1f}%"
             if abs(measured / target - 1) > allowed:

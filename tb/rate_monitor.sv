@@ -12,7 +12,7 @@ module tb_rate_monitor;
   int    reserve = 256;
   int    queue_limit = 1024;
   real   from_ns = 0.0;
-  int    samples_fd, drops_fd;
+  int    samples_fd, drops_fd, stream_fd;
 
   initial begin
     void'($value$plusargs("dir=%s", out_dir));
@@ -22,7 +22,9 @@ module tb_rate_monitor;
     void'($value$plusargs("rate_from_ns=%f", from_ns));
     samples_fd = $fopen({out_dir, "/rates.log"}, "w");
     drops_fd   = $fopen({out_dir, "/drops.log"}, "w");
-    if (samples_fd == 0 || drops_fd == 0) $fatal(1, "rate monitor cannot write to %s", out_dir);
+    stream_fd  = $fopen({out_dir, "/stream.log"}, "w");
+    if (samples_fd == 0 || drops_fd == 0 || stream_fd == 0)
+      $fatal(1, "rate monitor cannot write to %s", out_dir);
   end
 
   // Free pool, seen in sys_clk once the buffer manager has been configured
@@ -57,6 +59,11 @@ module tb_rate_monitor;
 
     word = `TB_EVENT_DATA;
     flow = int'(word.flow);
+    // Every event in stream order, which is the order of the buffer manager's work
+    if (`TB_EVENT_VALID && `TB_EVENT_READY)
+      $fdisplay(stream_fd, "%0d %0d %0d %0d %0d", longint'($realtime), int'(word.kind), flow,
+                int'(word.len), int'(word.aux));
+
     if (`TB_EVENT_VALID && `TB_EVENT_READY)
       case (word.kind)
         EV_ARRIVAL: begin
@@ -110,6 +117,7 @@ module tb_rate_monitor;
                 free_now, free_low, free_lowest, over_limit, queued_peak);
       $fflush(samples_fd);
       $fflush(drops_fd);
+      $fflush(stream_fd);
       free_low = free_now;
     end
   end

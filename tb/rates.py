@@ -45,6 +45,10 @@ SAMPLE_NS = 10_000
 # arrivals through the same event FIFO meet
 RESERVE_LAG_NS = 2000
 
+# Event kinds and the drop reason of the queue limit
+EV_ARRIVAL, EV_REPLY, EV_ANNOUNCE, EV_CLEAR, EV_DROP = range(5)
+DROP_QUEUE_LIMIT = 2
+
 DROP_NAMES = ["no_flow", "reserve", "queue_limit", "bad_fcs", "runt", "oversize", "rx_overflow",
               "unused"]
 SAMPLE_FIELDS = ["t", "write_a", "read_a", "write_b", "read_b", "arrivals", "replies", "unlinks",
@@ -62,7 +66,11 @@ class RateGenerator(gen.Generator):
     def __init__(self, scenario, variant):
         super().__init__(scenario, variant)
         self.port_flows = {0: [], 1: []}
-        self.lay_out_flows()
+        self.port_paced = {0: [], 1: []}
+        if "held" in scenario["rates"]:
+            self.lay_out_classes()
+        else:
+            self.lay_out_flows()
 
     def lay_out_flows(self):
         spec = self.scenario["rates"]
@@ -82,7 +90,77 @@ class RateGenerator(gen.Generator):
             flow["iw"] = spec.get("iw", 1024)
             self.port_flows[flow["port"]].append(flow["id"])
         self.scenario["flow"] = flows
+        self.read_statistics(flows)
 
+    def lay_out_classes(self):
+        """The fair flows of the layout above, and in every group one flow of the low-latency
+        class per channel and one bonded, one shaped flow per channel, and in the held group
+        one more bonded flow that is the only source of its port and stays at its queue limit.
+        The fair flows of the held group are sent at a fixed rate from the held flow's port,
+        and those of the other groups fill the other port."""
+        spec = self.scenario["rates"]
+        layout = gen.VARIANTS[self.variant_name]
+        held = spec["held"]
+        low = spec["low_latency"]
+        shaped = spec["shaped"]
+        held_port = held.get("port", 0)
+        flows = []
+        for group in range(layout["groups"]):
+            base = group * layout["flows_per_group"]
+            fair = [{"id": base, "bonded": True}]
+            fair += [{"id": base + 16 + slot, "bonded": False, "slot": slot} for slot in range(4)]
+            for flow in fair:
+                if group == held["group"]:
+                    flow["port"] = held_port
+                    flow["paced"] = {"mbps": held["group_mbps"], "sizes": spec.get("sizes", [60])}
+                else:
+                    flow["port"] = 1 - held_port
+            if group == held["group"]:
+                fair.append({"id": base + 1, "bonded": True, "port": held_port,
+                             "sizes": held.get("sizes", [60])})
+                held["flow"] = base + 1
+            flows += fair
+
+        # Class and shaped flows alternate between the ports, their start times staggered
+        extra = []
+        for group in range(layout["groups"]):
+            base = group * layout["flows_per_group"]
+            extra.append({"id": base + 2, "bonded": True, "low": True})
+            extra += [{"id": base + 32 + slot, "bonded": False, "slot": slot, "low": True}
+                      for slot in range(4)]
+        for number, flow in enumerate(extra):
+            flow["paced"] = {"mbps": low["mbps"], "sizes": low["sizes"], "poisson": True,
+                             "start_us": low.get("start_us", 0.0)}
+        shaped_flows = []
+        for group in range(layout["groups"]):
+            base = group * layout["flows_per_group"]
+            shaped_flows += [{"id": base + 48 + slot, "bonded": False, "slot": slot,
+                              "profile": shaped["profile"], "iw": shaped["iw"]}
+                             for slot in range(4)]
+        for number, flow in enumerate(shaped_flows):
+            flow["paced"] = {"mbps": shaped["mbps"], "sizes": shaped["sizes"],
+                             "burst": shaped["burst"],
+                             "start_us": shaped["start_us"] + number * shaped["stagger_us"]}
+        extra += shaped_flows
+        for number, flow in enumerate(extra):
+            flow["port"] = number % 2
+        flows += extra
+
+        for number, flow in enumerate(flows):
+            flow["vlan"] = 100 + number
+            flow.setdefault("iw", spec.get("iw", 1024))
+            if "paced" in flow:
+                self.port_paced[flow["port"]].append(flow)
+            else:
+                self.port_flows[flow["port"]].append(flow["id"])
+        self.scenario["flow"] = flows
+        checks = self.scenario.setdefault("checks", {})
+        checks["low_latency"] = [flow["id"] for flow in flows if flow.get("low")]
+        checks["shaped"] = [{"flow": flow["id"], "competition": True, "phases": ["peak", "sustained"]}
+                            for flow in shaped_flows]
+        self.read_statistics(flows)
+
+    def read_statistics(self, flows):
         # Statistics read at the end: drops by reason, and arrivals and drops per flow
         reads = self.scenario.setdefault("checks", {}).setdefault("registers", [])
         reads += [{"address": 0x0201}] + [{"address": 0x0210 + r} for r in range(8)]
@@ -94,15 +172,32 @@ class RateGenerator(gen.Generator):
         sizes = spec.get("sizes", [60])
         start = origin_ns + spec.get("start_us", 0.0) * 1000.0
         stop = origin_ns + self.test["traffic_us"] * 1000.0
+        by_id = {flow["id"]: flow for flow in self.scenario["flow"]}
         for port in (0, 1):
             flows = self.port_flows[port]
+            paced = [{"flow": flow, "sent": 0,
+                      "due": origin_ns + flow["paced"].get("start_us", 0.0) * 1000.0}
+                     for flow in self.port_paced[port]]
             when = start
             count = 0
             while when < stop:
-                length = gen.frame_sizes(sizes, self.rng)
-                flow = flows[count % len(flows)]
+                # A paced flow whose time has come goes first, the port's own flows fill the rest
+                due = min(paced, key=lambda entry: entry["due"], default=None)
+                if due is not None and due["due"] <= when:
+                    settings = due["flow"]["paced"]
+                    length = gen.frame_sizes(settings["sizes"], self.rng)
+                    flow = due["flow"]["id"]
+                    due["sent"] += 1
+                    if due["sent"] >= settings.get("burst", 0):
+                        spacing = length * 8.0 / (settings["mbps"] * 1e6) * 1e9
+                        if settings.get("poisson", False):
+                            spacing = self.rng.expovariate(1.0 / spacing)
+                        due["due"] = max(due["due"], when) + spacing
+                else:
+                    flow = flows[count % len(flows)]
+                    length = gen.frame_sizes(by_id[flow].get("sizes", sizes), self.rng)
+                    count += 1
                 self.add_frame(port, when, self.flows[flow]["vlan"], length, "good", flow)
-                count += 1
                 when += self.wire_ns(length) * (1.0 - SCHEDULE_AHEAD)
         for port in (0, 1):
             self.frames[port].sort(key=lambda frame: frame[0])
@@ -147,6 +242,126 @@ def read_registers(folder):
         except ValueError:
             values[int(address, 16)] = None
     return values
+
+
+def read_stream(folder):
+    rows = []
+    for number, line in enumerate((folder / "stream.log").read_text().splitlines(), 1):
+        parts = line.split()
+        if len(parts) != 5:
+            raise checks.LogError(f"stream.log line {number} has {len(parts)} fields")
+        rows.append(tuple(int(part) for part in parts))
+    if not rows:
+        raise checks.LogError("stream.log holds no event")
+    return rows
+
+
+def held_checks(folder, held, config, registers, frames_in, frames_out, origin_ns):
+    """Admission of the flow held at its queue limit, replayed over the event stream, and its
+    drops counted from the pins, the stream, the receive counter and the drop counters."""
+    failures = []
+    figures = {}
+    flow = held["flow"]
+    limit = config["queue_limit"]
+    port_of = {number: int(key.split(":")[0]) for key, number in config["flow_table"].items()}
+    port = port_of[flow]
+    stream = read_stream(folder)
+
+    # The buffer manager decides at a frame's START beat and reports at its END beat, and a
+    # port's START comes after the END of the frame before it. An unlink reported between the
+    # two END events of a port may lie on either side of the START, so the queue the verdict
+    # saw lies between the count now and the count with those unlinks undone.
+    count = 0
+    unlinks = 0
+    admitted = dropped = either = 0
+    port_frames = 0
+    other_limit_drops = 0
+    highest = 0
+    drop_times = []
+    wrong = []
+    for t, kind, subject, length, aux in stream:
+        if kind == EV_CLEAR:
+            count = unlinks = 0
+            continue
+        if kind == EV_ANNOUNCE and port_of.get(subject) == port:
+            port_frames += aux
+            if subject == flow:
+                count = aux
+                admitted += aux
+            continue
+        if subject == flow and kind == EV_REPLY and aux:
+            count -= 1
+            unlinks += 1
+            continue
+        if kind == EV_DROP and aux == DROP_QUEUE_LIMIT and subject != flow:
+            other_limit_drops += 1
+        if kind not in (EV_ARRIVAL, EV_DROP) or port_of.get(subject) != port:
+            continue
+        port_frames += 1
+        if subject == flow:
+            if kind == EV_ARRIVAL:
+                if count >= limit:
+                    wrong.append(f"{t} ns: admitted with {count} queued")
+                elif count + unlinks >= limit:
+                    either += 1
+                count += 1
+                admitted += 1
+                highest = max(highest, count)
+            elif aux != DROP_QUEUE_LIMIT:
+                wrong.append(f"{t} ns: dropped for {DROP_NAMES[aux & 7]}")
+            else:
+                if count + unlinks < limit:
+                    wrong.append(f"{t} ns: dropped at the limit with {count + unlinks} queued at most")
+                elif count < limit:
+                    either += 1
+                dropped += 1
+                drop_times.append(t)
+        unlinks = 0
+    figures["held_flow"] = flow
+    figures["held_admitted"] = admitted
+    figures["held_dropped"] = dropped
+    figures["held_either_way"] = either
+    figures["held_highest"] = highest
+    if wrong:
+        failures.append(f"flow {flow}: {len(wrong)} verdicts against the queue limit of {limit}, "
+                        f"the first at {wrong[0]}")
+    if highest > limit:
+        failures.append(f"flow {flow}: {highest} packets queued, above the limit of {limit}")
+    if other_limit_drops:
+        failures.append(f"{other_limit_drops} drops at the queue limit of flows other than flow {flow}")
+
+    # Held over the span the scenario names
+    begin = origin_ns + held["from_us"] * 1000.0
+    end = origin_ns + held["to_us"] * 1000.0
+    if not drop_times or drop_times[0] > begin or drop_times[-1] < end:
+        span = f"{drop_times[0]} to {drop_times[-1]} ns" if drop_times else "never"
+        failures.append(f"flow {flow} was held at its limit {span}, not over "
+                        f"{held['from_us']} to {held['to_us']} us")
+    else:
+        figures["held_from_us"] = round((drop_times[0] - origin_ns) / 1000.0, 1)
+        figures["held_to_us"] = round((drop_times[-1] - origin_ns) / 1000.0, 1)
+
+    # Drops counted five ways
+    offered = sum(1 for frame in frames_in if frame["status"] == "good"
+                  and config["flow_table"].get(f"{frame['port']}:{frame['vlan']}") == flow)
+    left = sum(1 for packet in frames_out if packet["ok"] and packet["flow"] == flow)
+    counts = {"frames at the pins less departures": offered - left,
+              "frames at the pins less arrivals and announces": offered - admitted,
+              "flow drop counter": registers.get(0xB000 + flow),
+              "queue limit drop counter": registers.get(0x0210 + DROP_QUEUE_LIMIT)}
+    figures["held_offered"] = offered
+    for name, value in counts.items():
+        if value != dropped:
+            failures.append(f"flow {flow}: {dropped} drops at the limit in the event stream, "
+                            f"{name} {value}")
+
+    # Every good frame of the port in the receive counter gave one event or was announced
+    received = registers.get(0x0020 + 0x10 * port)
+    figures["held_port_frames"] = port_frames
+    if received != port_frames:
+        failures.append(f"port {port} counts {received} good frames, the event stream carried "
+                        f"{port_frames} of its flows")
+    return failures, figures
 
 
 def sample_at(samples, t_ns):
@@ -243,6 +458,9 @@ def window_figures(window, origin_ns, frames_in, frames_out, samples, config, ad
             by_flow.setdefault(packet["flow"], []).append(packet)
     gap, gap_flow = 0, -1
     for flow, packets in by_flow.items():
+        # A shaped flow waits for its buckets, which the shaper checks bound
+        if config["flows"].get(str(flow), {}).get("profile"):
+            continue
         packets.sort(key=lambda p: p["t"])
         previous = None
         for packet in packets:
@@ -393,6 +611,12 @@ def rate_checks(folder, scenario, origin_ns):
         failures.append(f"{good} good frames at the pins gave the engine {events} arrival and drop events "
                         f"and {sum(announced.values())} announced packets")
 
+    if "held" in spec:
+        found, more = held_checks(folder, spec["held"], config, registers, frames_in, frames_out,
+                                  origin_ns)
+        failures += found
+        figures.update(more)
+
     # Whole-run figures
     span = (samples[-1]["t"] - samples[0]["t"]) * 1e-9
     figures["arrival_events"] = samples[-1]["arrivals"]
@@ -479,6 +703,10 @@ def analyse(folder, scenario, stamps, variant, failures, figures):
         failures += found
         figures["order_rf_worst_ns"] = more.get("order_rf_worst_ns")
         figures["frames_missing"] = more.get("frames_missing")
+        if variant == "B":
+            found, more = checks.variant_b_checks(folder, scenario.get("checks", {}))
+            failures += found
+            figures.update(more)
     except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
         failures.append(f"rate check could not run: {error}")
     started = time.time()
@@ -498,6 +726,10 @@ def show(name, failures, figures):
                 "latency_worst_ns", "order_worst_ns", "order_rf_worst_ns", "sim_time_us"):
         if key in figures:
             print(f"    {key}: {figures[key]}")
+    classes = {k: v for k, v in figures.items()
+               if k.startswith(("held_", "low_latency_", "fair_worst", "flow"))}
+    if classes:
+        print("    " + ", ".join(f"{k} {v}" for k, v in classes.items()))
     for window, values in figures.get("windows", {}).items():
         shown = {k: v for k, v in values.items() if k != "channel_mbps"}
         print(f"    window {window}: " + ", ".join(f"{k} {v}" for k, v in shown.items()))

@@ -175,9 +175,20 @@ departures = true
 
 The monitor writes `rates.log`, one line every 10 us with running counts (SDRAM write and read
 words of each chip, arrivals, replies and picks at the tag engine, drops by reason, the free
-descriptor count and its lowest value), and `drops.log`, one line per drop event with the
-flow's queue as the event stream gives it and the time since the pool was last at the reserve.
+descriptor count and its lowest value), `drops.log`, one line per drop event with the
+flow's queue as the event stream gives it and the time since the pool was last at the reserve,
+and `stream.log`, every event at the tag engine input as `t_ns kind flow len aux`.
 `rates.json` holds every figure of the run.
+
+A variant B scenario with a `[rates.held]` table lays its flows out for the low-latency class,
+the shaper and the queue limit (`b_classes`). Each group keeps its fair flows and gets a
+bonded low-latency flow and one per channel (`[rates.low_latency]`, Poisson arrivals at `mbps`)
+and a shaped flow per channel (`[rates.shaped]`, a burst of `burst` frames from a staggered
+start and then `mbps`). The held group has one more bonded flow, which alone fills its port
+around the paced flows, and the fair flows of that group are sent at `group_mbps` from the
+same port. The class and shaped flows then get the low-latency and shaper checks of
+`tb/checks.py`, and the held flow's admission is replayed over `stream.log` (see Full-length
+rate runs in *Verification plan*).
 
 | Key of a span | The span fails when |
 |---|---|
