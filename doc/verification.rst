@@ -674,6 +674,11 @@ another flow's packet may take the channel first, ``W`` is added. This gives a t
 of 158.2 us alone and 372.1 us under competition with four channels enabled, and 175.5 us
 and 389.4 us with five.
 
+Where flows of the low-latency class share the channel, each of their packets that came in
+before the shaped packet left, and left after the time the shaped packet was allowed, may take
+a pick first. The late side of that packet then gets one more ``W`` for each of them, and the
+rate of a run allows the tolerances of its first and its last packet.
+
 The rule holds as long as every depth exceeds the need of the largest packet by ``Δ``
 (``tau >= L x I + Δ``), so that a late pick loses no tokens, and the scenarios choose their
 depths that way. It follows that over a run of packets held by one bucket the measured rate
@@ -976,13 +981,60 @@ contain it. ``a_1518_idle`` does not show it, because there the single-channel f
 and start again at their set clock.
 
 What the rate runs leave out: the pool is not filled with 1,518-byte frames in either variant,
-no flow reaches the queue limit, no frame is errored, the oscillator has no offset, and no
-domain is reset. Variant B's low-latency class and shaper are not used. The channel rates are
+no flow but flow 1 of ``b_classes`` reaches the queue limit, no frame is errored, the
+oscillator has no offset, and no domain is reset. Only ``b_classes`` uses variant B's
+low-latency class and shaper, and it has no low-latency flow with a profile. The channel rates are
 measured at the modulator model's link decoder, from the first to the last departure in a
 span, and a channel passes when it carries its rate less the bucket cap and one packet, which
 in a 2.4 ms span allows 10 Mb/s. The SDRAM figures count words at the chip pins, so the write
 rate on the wire is the accepted frames' wire rate scaled by the words the SDRAM took against
 the words those frames need.
+
+Variant B's own classes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``b_classes`` runs variant B at line rate with its low-latency class, its shaper and a flow
+at its queue limit. Every group keeps the fair flows above and gets a low-latency flow on each
+channel and a bonded one, each sent at 3 Mb/s in 64, 594 and 1,518-byte frames with Poisson
+gaps, and a shaped flow on each channel. The shaped flows share one profile (12 Mb/s sustained
+with a depth of 12 maximum-size packets, 30 Mb/s peak with a depth of two) and have an inverse
+weight of 128, so that their share of the channel lies above the peak rate. Each gets a burst
+of 16 maximum-size frames from a staggered start and is then offered 13 Mb/s, so the peak
+bucket holds it first and the sustained bucket after that. Group 0 has one more bonded flow,
+flow 1, whose 64-byte frames fill port 0 around everything else sent on that port. The fair
+flows of group 0 come from port 0 at 45 Mb/s each, and those of the other groups fill port 1
+with IMIX. The ports bring more than the channels take, and the surplus is dropped at flow 1's
+queue limit of 1,024 packets, so the pool stays far above the reserve.
+
+The class is held to the bound of Low-latency bound above. With all 16 channels at 60 Mb/s and
+a window of 4,096 bytes, ``W`` is 213.9 us and ``J`` 286.1 us, so a low-latency packet with
+none ahead must leave within 502.0 us of the end of its frame at the pins, and every packet
+ahead adds 213.9 us. The shaped flows are held to the Shaper tolerance under competition, at
+most 579.2 us late and 286.1 us early, and each must show a run held by its peak bucket and
+one held by its sustained bucket. Flows 0 and 1, the two bonded fair flows of group 0, are
+checked as a pair as in Fairness beside the class.
+
+Flow 1's admission is replayed over the whole event stream, which the monitor writes. The
+buffer manager decides at a frame's ``START`` beat and reports the frame at its ``END`` beat,
+and on one port a ``START`` follows the ``END`` of the frame before it. The queue a verdict
+saw therefore lies between flow 1's arrivals less its unlinks up to the report and the same
+count with the unlinks since the port's previous frame put back. Every arrival must have seen
+fewer than 1,024 packets and every drop 1,024 wherever that range decides, and the frames
+where it does not are counted. The drops are then counted five ways, which must agree
+exactly: the drop events, the frames at the pins less the departures, the frames at the pins
+less the arrivals and announces, the flow's drop counter (``0xB000 + f``) and the counter of
+the reason (``0x0212``). The good-frame counter of port 0 must equal the arrival and drop
+events and the announced packets of port 0's flows, and no other flow may be dropped at a
+limit.
+
+At a2bc67b (RTL of 00d7649) ``b_classes`` passed in 723 s of wall time (see b_classes in
+*Full-length rate runs, first round*). The worst low-latency packet took 306.5 us against a
+bound of 715.9 us with one packet ahead, the worst shaped packet was 329.9 us late against
+579.2 us, and the sustained rates came within 0.8 % of 12 Mb/s. Flow 1's 18,370 drops agreed
+in all five counts, and the trace left 737 of its 20,770 verdicts undecided. Every pick of the
+101,504 operations matched the model, and flows 0 and 1 stayed within 0.259 of the fairness
+bound.
+
 Release simulations
 -------------------
 

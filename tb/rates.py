@@ -158,6 +158,8 @@ class RateGenerator(gen.Generator):
         checks["low_latency"] = [flow["id"] for flow in flows if flow.get("low")]
         checks["shaped"] = [{"flow": flow["id"], "competition": True, "phases": ["peak", "sustained"]}
                             for flow in shaped_flows]
+        # The held flow and the bonded fair flow of its group share the wide set
+        checks["fair_pairs"] = [[held["flow"] - 1, held["flow"]]]
         self.read_statistics(flows)
 
     def read_statistics(self, flows):

@@ -218,3 +218,127 @@ their logs (`tb/rates.py --checks-only`), both runs pass.
 Every pick of every trace matched the model. Not run again: the long set. A frame of the walk
 window is counted by nothing but the announce, which is a weakness of the statistics (listed in
 the README).
+
+## b_classes, variant B's own traffic (a2bc67b)
+
+`b_classes` is the first rate run with variant B's low-latency class, its shaper and a flow at
+its queue limit (see Variant B's own classes in *Verification plan*). Every channel carries a
+low-latency flow and a shaped flow beside the fair flows, each group has a bonded low-latency
+flow, and flow 1 fills port 0 with 64-byte frames and stays at its limit of 1,024 packets. We
+ran it alone first and then as part of `make sim-rates RATE_JOBS=4` on a2bc67b (RTL of
+00d7649), where it passed in 723 s of wall time:
+
+```
+python3 tb/rates.py --jobs 4
+PASS b_classes (variant B, 723 s)
+    drops: {'queue_limit': 18370}
+    buffer_high_water: 4328
+    queue_peak: 1024
+    held_flow 1, held_admitted 2400, held_dropped 18370, held_either_way 737, held_highest 1024,
+    held_from_us 1562.7, held_to_us 24000.1, held_offered 20770, held_port_frames 22936,
+    low_latency_packets 284, low_latency_worst_us 306.5, low_latency_bound_us 715.9, ...
+```
+
+The first run, on the same code with the scenario not yet saying that it expects drops, failed
+only on the general loss check (`18370 good frames never left`). Those are exactly flow 1's
+drops at its limit, so the scenario now sets `expect_drops` like `b_64`, and `--checks-only`
+passes on the logs of that run. The second run gave the same figures, apart from the wall time
+(554 s alone, 723 s beside the other seven). The pair check of flows 0 and 1 was added after
+the run and checked with `--checks-only` on its logs.
+
+| Figure | Value | Limit |
+|---|---|---|
+| Both ports on the wire, 3 to 23.9 ms | 1.0005 and 1.0005 Gb/s | at least 0.999 Gb/s |
+| Departures, 3 to 23.9 ms | 0.2951 M/s, 0.960 Gb/s | 0.960 Gb/s less 1 % |
+| Lowest and highest channel, 3 to 23.9 ms | 59.47 and 60.54 Mb/s | rate less cap and one packet |
+| SDRAM writes on the wire, accepted frames | 1.4237 and 1.4239 Gb/s | |
+| Longest wait at the head of a fair flow | 1,236 us (flow 1040) | 2,000 us |
+| Pool high-water | 4,328 | 16,128 |
+| Arrival to eligible, worst | 485 ns | 2 us |
+| Out of sequence, link / RF | 1.6 us / 174 us | 1 ms |
+| Operations matching the model | 101,504 (77,837 picks, 11,355 found) | all |
+
+### Low-latency class
+
+284 low-latency packets left, 57 of bonded flows and 227 of single-channel flows. Their bound
+is `2 us + (1 + n) x W + J` with `W` 213.9 us and `J` 286.1 us, where `n` counts the
+low-latency packets of the group that were waiting when the packet came in.
+
+| Packets ahead `n` | Packets | Worst, arrival to departure | Bound |
+|---|---|---|---|
+| 0 | 213 | 216.1 us | 502.0 us |
+| 1 | 52 | 306.5 us | 715.9 us |
+| 2 | 14 | 232.8 us | 929.7 us |
+| 3 | 4 | 199.6 us | 1,143.6 us |
+| 4 | 1 | 94.2 us | 1,357.5 us |
+
+The worst packet used 43 % of its bound. The mean of the bonded flows was 20.8 us and that of
+the single-channel flows 78.8 us, while a fair packet waited up to 18.3 ms (mostly flow 1's, at
+its limit).
+
+### Shaper
+
+Every shaped flow showed a run held by its peak bucket and one held by its sustained bucket.
+In four flows (51, 1072, 1075 and 3122) one packet of the peak phase left late enough that
+the channel's pacer, not the peak bucket, held the next one. That cuts the peak run in two, and
+each part is checked.
+
+| Figure | Worst over the 16 flows | Tolerance |
+|---|---|---|
+| Late after the buckets, the arrival and the pacer allowed | 329.9 us (flow 1074) | 579.2 us, and 213.9 us per low-latency packet ahead |
+| Early before the buckets allowed | 0.2 us (flow 1073) | 286.1 us |
+| Low-latency packets ahead of one shaped packet | 4 | |
+| Sustained rate | 11.92 to 12.09 Mb/s against 12.00 | 5.4 to 6.3 % |
+| Peak rate | 25.50 to 34.84 Mb/s against 30.00 | 18.7 to 166.2 % |
+
+Without the allowance for low-latency packets ahead the worst packet is 543.8 us late, still
+within 579.2 us but close to it, so the allowance matters on this channel mix. The peak runs
+are short (3 to 16 packets, against 19 to 22 in the sustained runs), which is why their
+tolerance is wide, and the per-packet bounds carry that check.
+
+### Flow 1 at its queue limit
+
+Flow 1 was offered 20,770 frames. It reached its limit at 1.56 ms and was dropped at the limit
+until its port stopped at 24.0 ms. The replay over the event stream found no verdict against
+the rule. For 737 frames an unlink of flow 1 was reported between the end of the frame before
+it on port 0 and its own end, so the trace cannot say whether the verdict saw 1,023 or 1,024
+packets, and either outcome passes there. The drops counted five ways agree.
+
+| Count | Value |
+|---|---|
+| Drop events of flow 1 at the limit | 18,370 |
+| Frames at the pins less departures | 20,770 - 2,400 = 18,370 |
+| Frames at the pins less arrivals and announces | 18,370 |
+| Drop counter of flow 1 (`0xB001`) | 18,370 |
+| Drop counter of the queue limit (`0x0212`) | 18,370 (`0x47C2`) |
+| Good frames of port 0 (`0x0020`) against its events | 22,936 and 22,936 |
+
+No other flow was dropped, and no frame was dropped at the reserve. Flows 0 and 1, the two
+bonded fair flows of group 0, stayed within 0.259 of the fairness bound.
+
+### Faults planted in the checks
+
+Each fault was planted in a scratch copy of the logs of the first run, or in the tolerance of a
+scratch copy of the checks, and checked with the runner's checks. The clean copy passes.
+
+| Fault | First failure |
+|---|---|
+| every low-latency departure 300 us later | low-latency flow 1058: arrival to departure 507.7 us, bound 502.0 us with 0 low-latency packets ahead |
+| `J` cut to the 10 us of the read and `W` to the credit round and pick cycles | low-latency flow 2: arrival to departure 37.3 us, bound 23.5 us, and shaped flow 48: a packet left 271.1 us after its buckets allowed it, tolerance 100.7 us |
+| sustained inverse rate and depth of the profile 25 % high | shaped flow 48: a packet left 6945.2 us before its buckets allowed it, and sustained rate 12.47 Mb/s against 9.60 Mb/s, tolerance 5.2 % |
+| peak inverse rate and depth 25 % high | shaped flow 48: a packet left 1612.5 us before its buckets allowed it |
+| queue limit taken as 1,023 | flow 1: 1034 verdicts against the queue limit of 1023, the first at 2448608 ns: admitted with 1023 queued |
+| the 5,000th drop of flow 1 turned into an arrival in `stream.log` | flow 1: 839 verdicts against the queue limit, and 18369 drops in the event stream against 18370 at the pins and in both counters |
+| the 1,000th unlink of flow 1 removed from `stream.log` | flow 1: 311 verdicts against the queue limit of 1024, admitted with 1024 queued |
+| `0x0212` one higher | drop counter 2 reads 18371, the event stream carried 18370 |
+| `0x0020` one lower | port 0 counts 22935 good frames, the event stream carried 22936 of its flows |
+| inverse weight of flow 1 read as 2,048 | flows 0 and 1: normalized service apart by 10.29 of the bound |
+
+### Not checked
+
+No low-latency flow has a profile, and no flow sends from both ports, so the one-less limit
+beside an open frame of the other port is not exercised at line rate. The pool stays far above
+the reserve, so a frame that meets both the reserve and the limit is not seen. `J` is the worst
+case for 16 full windows, and the run's transit is far below it, so the low-latency bound and
+the shaper's late side are loose here (43 % and 57 % used). The class and shaper checks read
+departures at the modulator model's link decoder, not at its RF queues.
