@@ -93,11 +93,11 @@ class RateGenerator(gen.Generator):
         self.read_statistics(flows)
 
     def lay_out_classes(self):
-        """The fair flows of the layout above, and in every group one flow of the low-latency
-        class per channel and one bonded, one shaped flow per channel, and in the held group
-        one more bonded flow that is the only source of its port and stays at its queue limit.
-        The fair flows of the held group are sent at a fixed rate from the held flow's port,
-        and those of the other groups fill the other port."""
+        """Every group gets the fair flows of the layout above, a low-latency flow on each
+        channel and a bonded one, and a shaped flow on each channel. The held group gets one
+        more bonded flow, which alone fills its port around the paced flows and so stays at its
+        queue limit. The other fair flows of that group are sent at a fixed rate from the same
+        port, and those of the other groups fill the other port."""
         spec = self.scenario["rates"]
         layout = gen.VARIANTS[self.variant_name]
         held = spec["held"]
@@ -121,14 +121,14 @@ class RateGenerator(gen.Generator):
                 held["flow"] = base + 1
             flows += fair
 
-        # Class and shaped flows alternate between the ports, their start times staggered
+        # Class and shaped flows alternate between the ports
         extra = []
         for group in range(layout["groups"]):
             base = group * layout["flows_per_group"]
             extra.append({"id": base + 2, "bonded": True, "low": True})
             extra += [{"id": base + 32 + slot, "bonded": False, "slot": slot, "low": True}
                       for slot in range(4)]
-        for number, flow in enumerate(extra):
+        for flow in extra:
             flow["paced"] = {"mbps": low["mbps"], "sizes": low["sizes"], "poisson": True,
                              "start_us": low.get("start_us", 0.0)}
         shaped_flows = []
