@@ -729,7 +729,12 @@ def show(name, failures, figures):
         if key in figures:
             print(f"    {key}: {figures[key]}")
     classes = {k: v for k, v in figures.items()
-               if k.startswith(("held_", "low_latency_", "fair_worst", "flow"))}
+               if k.startswith(("held_", "low_latency_", "fair_worst", "fair_pair"))}
+    for side in ("late", "early"):
+        shaped = {k: v for k, v in figures.items() if k.startswith("flow") and k.endswith(f"_{side}_us")}
+        if shaped:
+            worst = max(shaped, key=shaped.get)
+            classes[f"shaped_{side}_worst_us"] = f"{shaped[worst]} ({worst.split('_')[0]})"
     if classes:
         print("    " + ", ".join(f"{k} {v}" for k, v in classes.items()))
     for window, values in figures.get("windows", {}).items():

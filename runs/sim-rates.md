@@ -342,3 +342,25 @@ the reserve, so a frame that meets both the reserve and the limit is not seen. `
 case for 16 full windows, and the run's transit is far below it, so the low-latency bound and
 the shaper's late side are loose here (43 % and 57 % used). The class and shaper checks read
 departures at the modulator model's link decoder, not at its RF queues.
+
+## All eight runs (a2bc67b)
+
+`make sim-rates RATE_JOBS=4` ran the seven runs above and `b_classes` on a2bc67b, whose RTL is
+that of 00d7649, four at a time on a shared machine. It took 31 min 15 s and passed all eight.
+The seven older runs generate the same stimulus as before (checked byte for byte against the
+runner of 00d7649) and gave the figures of the release round at 12fde7c, apart from the wall
+times. The variant B runs now also pass the profile write check, with no profile written in
+`b_64`, `b_1518` and `b_imix`.
+
+| Run | Wall time | Drops | Pool high-water | Arrival to eligible, worst | Out of sequence at the RF, worst | Operations matching the model | Result |
+|---|---|---|---|---|---|---|---|
+| `a_64` | 558 s | 5,332 at the reserve | 16,128 | 635 ns | 0 | 365,364 | pass |
+| `a_1518` | 792 s | 0 | 917 | 496 ns | 0 | 57,389 | pass |
+| `a_1518_idle` | 275 s | 0 | 60 | 494 ns | 0 | 64,785 | pass |
+| `a_imix` | 1,464 s | 1,813 at the reserve | 16,128 | 521 ns | 188 us | 231,165 | pass |
+| `b_64` | 453 s | 3,856 at the reserve | 16,128 | 606 ns | 0 | 176,545 | pass |
+| `b_1518` | 794 s | 0 | 1,662 | 557 ns | 0 | 20,515 | pass |
+| `b_imix` | 1,712 s | 1,369 at the reserve | 16,128 | 508 ns | 190 us | 164,556 | pass |
+| `b_classes` | 723 s | 18,370 at the queue limit | 4,328 | 485 ns | 174 us | 101,504 | pass |
+
+Not run again: the long set.

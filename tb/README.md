@@ -194,7 +194,7 @@ rate runs in *Verification plan*).
 |---|---|
 | `line_rate` | a port sends less than 0.999 Gb/s on the wire, from its first to its last frame in the span |
 | `arrivals` | the engine takes fewer arrival and drop events than frames end at the pins, or the SDRAM takes fewer write words than the accepted frames need |
-| `departures` | a channel carries less than its rate in `L` bytes, the channels together carry fewer packets than the egress line rate gives for the sizes they sent, the SDRAM gives fewer read words than the departures need, or a packet waits more than 1 ms at the head of its flow |
+| `departures` | a channel carries less than its rate in `L` bytes, the channels together carry fewer packets than the egress line rate gives for the sizes they sent, the SDRAM gives fewer read words than the departures need, or a packet of a flow without a profile waits more than 1 ms at the head of its flow |
 
 The tolerance of a span is 1 % (`tolerance`), and the head-of-queue limit `service_gap_us`.
 Over the whole run, every frame that did not leave must be a drop event of its own flow, and
