@@ -1033,7 +1033,8 @@ bound of 715.9 us with one packet ahead, the worst shaped packet was 329.9 us la
 579.2 us, and the sustained rates came within 0.8 % of 12 Mb/s. Flow 1's 18,370 drops agreed
 in all five counts, and the trace left 737 of its 20,770 verdicts undecided. Every pick of the
 101,504 operations matched the model, and flows 0 and 1 stayed within 0.259 of the fairness
-bound.
+bound. Each of these checks failed once on a fault planted in a scratch copy of the run's logs
+or of the checks' tolerances, which is not committed (listed in the run record).
 
 Release simulations
 -------------------
