@@ -792,8 +792,7 @@ module tm_sched
     // increment is never forwarded and the sum can be formed here.
     ex_finish         <= dt_pick.start + TAG_BITS'(dt_status.increment);
     ex_forward        <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
-    ex_clock_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group
-                         && (ex_op.set == dt_op.set || dt_op.set == 3'(WIDE_SET));
+    ex_clock_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group;
     ex_busy_forward   <= ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == dt_op.group
                          && ex_op.set == dt_op.set;
 
@@ -988,9 +987,9 @@ module tm_sched
     wb_queue_write    <= write_queue;
     wb_busy           <= next_busy;
     wb_pick_clocks    <= pick_clocks;
-    // Every pick moves the wide set's clock, so an operation on the wide set just behind
-    // takes that clock and any other takes the pick's own
-    wb_pick_clock     <= (dt_op.set == 3'(WIDE_SET)) ? pick_clocks[WIDE_SET] : ex_pick_clock;
+    // Every pick moves the wide set's clock and its realign can raise the clock of any
+    // narrow set, so the operation just behind takes the new clock of its own set
+    wb_pick_clock     <= pick_clocks[dt_op.set];
     wb_pick_vclock    <= ex_pick_vclock;
     if (rst) wb_op.valid <= 1'b0;
   end

@@ -47,6 +47,16 @@ for variant in A B; do
   fi
   (cd "$root" && python3 -m model check-ops "$log" --variant $variant) || status=1
 
+  # A narrow flow activating just behind a pick that realigns its set
+  log="$build/ops_${variant}_realign.log"
+  if "$build/obj_$variant/tb_sched" +realign +ops="$log" > "$build/run_${variant}_realign.txt" 2>&1; then
+    grep "tb_sched:" "$build/run_${variant}_realign.txt"
+  else
+    echo "FAIL realign clock case of variant $variant"; grep "ERROR" "$build/run_${variant}_realign.txt" | head -5
+    status=1
+  fi
+  (cd "$root" && python3 -m model check-ops "$log" --variant $variant) || status=1
+
   # Shaped-flow tag wrap, variant B only
   [ "$variant" = B ] || continue
   log="$build/ops_B_wrap.log"
@@ -57,5 +67,59 @@ for variant in A B; do
     status=1
   fi
   (cd "$root" && python3 -m model check-ops "$log" --variant B) || status=1
+
+  # An entry landing in the calendar slot being scanned, variant B only
+  log="$build/ops_B_calendar.log"
+  if "$build/obj_B/tb_sched" +calendar +ops="$log" > "$build/run_B_calendar.txt" 2>&1; then
+    grep "tb_sched:" "$build/run_B_calendar.txt"
+  else
+    echo "FAIL calendar case of variant B"; grep "ERROR" "$build/run_B_calendar.txt" | head -5
+    status=1
+  fi
+  (cd "$root" && python3 -m model check-ops "$log" --variant B) || status=1
 done
+
+# Planted faults: a copy of the sources with one line changed, built and run on its own case,
+# which must then fail with the given text (or, for "model", fail check-ops)
+plant() {
+  name=$1 variant=$2 file=$3 expression=$4 case=$5 text=$6
+  work="$build/fault_$name"
+  rm -rf "$work"
+  mkdir -p "$work"
+  copy="$work/$(basename "$file")"
+  cp "$root/$file" "$copy"
+  perl -0pi -e "$expression" "$copy"
+  if cmp -s "$root/$file" "$copy"; then
+    echo "FAIL fault $name does not apply to $file"; status=1; return
+  fi
+  define=""
+  [ "$variant" = B ] && define="-DTM_VARIANT_B"
+  faulty=$(echo $sources | tr ' ' '\n' | sed "s|^$root/$file\$|$copy|")
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $define --top-module tb_sched \
+    -Mdir "$work/obj" -o tb_sched $faulty > "$work/verilator.log" 2>&1 \
+    || { echo "FAIL fault $name: build (see $work/verilator.log)"; status=1; return; }
+  "$work/obj/tb_sched" +$case +ops="$work/ops.log" > "$work/run.txt" 2>&1
+  if [ "$text" = model ]; then
+    if (cd "$root" && python3 -m model check-ops "$work/ops.log" --variant $variant) > "$work/check.txt" 2>&1; then
+      echo "FAIL fault $name: not caught, the trace matches the model"; status=1
+    else
+      echo "pass fault $name caught: $(head -n 1 "$work/check.txt")"
+    fi
+  elif grep -q -- "$text" "$work/run.txt"; then
+    echo "pass fault $name caught: $(grep -m1 -- "$text" "$work/run.txt")"
+  else
+    echo "FAIL fault $name: not caught (see $work/run.txt)"; status=1
+  fi
+}
+
+# The walk scans a slot while an entry for it is still landing
+plant calendar_guard B rtl/core/sched/tm_sched_shaper.sv \
+  's/assign slot_ready    = slot_started && .*;/assign slot_ready    = slot_started;/' \
+  calendar "calendar case: late flow not picked"
+
+# A pick just ahead forwards only the clock of its own set and of the wide set
+plant realign_forward A rtl/core/sched/tm_sched.sv \
+  's/ex_op.group == dt_op.group;/ex_op.group == dt_op.group\n                         \&\& (ex_op.set == dt_op.set || dt_op.set == 3\x27(WIDE_SET));/; s/wb_pick_clock     <= pick_clocks\[dt_op.set\];/wb_pick_clock     <= (dt_op.set == 3\x27(WIDE_SET)) ? pick_clocks[WIDE_SET] : ex_pick_clock;/' \
+  realign model
+
 exit $status

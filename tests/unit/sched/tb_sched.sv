@@ -554,6 +554,65 @@ module tb_sched;
     watched_flow = -1;
   endtask
 
+  // Directed: a narrow flow activates one and two cycles after a pick of the bonded flow that
+  // realigns its set, which raises the set clock to the tag of the set's root. The new flow
+  // must start at that clock. With the clock from before the pick it keeps its tag of 0.
+  task automatic realign_clock_case();
+    int flow, len;
+
+    for (int gap = 1; gap <= 2; gap++) begin
+      int group, wide, root, late, first;
+      group = (gap == 1) ? 0 : 2;
+      wide  = member_flow(group, 52);
+      root  = member_flow(group, 53);
+      late  = member_flow(group, 54);
+      configure(wide, 3000, 1, 0);
+      configure(root, 1000, 0, 0);
+      configure(late, 1000, 0, 0);
+      wait_cycles(30);
+
+      // Root of the narrow set at 100,000 with the set clock at 0
+      arrive(root, 100);
+      arrive(root, 100);
+      wait_cycles(2);
+      request_pick(group * 4);
+      wait_pick(group * 4, flow, len);
+      wait_quiet();
+
+      // Two picks of the bonded flow move V to 300,000, and a new packet marks the group
+      arrive(wide, 100);
+      arrive(wide, 100);
+      wait_cycles(2);
+      for (int i = 0; i < 2; i++) begin
+        request_pick(group * 4 + 2);
+        wait_pick(group * 4 + 2, flow, len);
+        wait_quiet();
+      end
+      arrive(wide, 100);
+      wait_quiet();
+
+      watched_flow = late;
+      watched_seen = 0;
+      first = trace_picks;
+      request_pick(group * 4 + 2);
+      wait_cycles(2 * gap);
+      arrive(late, 100);
+      wait_pick(group * 4 + 2, flow, len);
+      if (flow != wide) fail("realign clock case: the bonded flow was not picked");
+      wait_cycles(20);
+      if (watched_seen != 1 || watched_cycle[0] - trace_pick_cycle[first] != gap)
+        fail($sformatf("realign clock case: activation %0d cycles after the pick, not %0d",
+                       watched_cycle[0] - trace_pick_cycle[first], gap));
+      watched_flow = -1;
+      wait_quiet();
+      while (queue_count[root] + queue_count[late] != 0 && errors == 0) begin
+        request_pick(group * 4);
+        wait_pick(group * 4, flow, len);
+        wait_quiet();
+      end
+    end
+  endtask
+
   // Releases of one watched flow, as the trace shows them
   int wrap_flow = -1;
   int wrap_releases = 0;
@@ -611,6 +670,102 @@ module tb_sched;
     wait_quiet();
   endtask
 
+`ifdef TM_VARIANT_B
+  // Scans of a started calendar slot while an entry for that slot is still landing, and the
+  // slot and pick time of one watched flow
+  int calendar_meets = 0;
+  int calendar_flow = -1;
+  int calendar_slot = -1;
+  int calendar_pick_time = 0;
+
+  always @(posedge clk) begin
+    if (!rst && int'(dut.variant_b.shaper.walk) == 0 && dut.variant_b.shaper.slot_started
+        && ((dut.variant_b.shaper.enter && dut.variant_b.shaper.enter_slot == dut.variant_b.shaper.take_slot)
+            || (dut.variant_b.shaper.link && dut.variant_b.shaper.link_slot == dut.variant_b.shaper.take_slot)))
+      calendar_meets++;
+    if (dut.variant_b.shaper.link && int'(dut.variant_b.shaper.link_flow) == calendar_flow)
+      calendar_slot = int'(dut.variant_b.shaper.link_slot);
+    if (trace_valid && trace_data.kind == OP_PICK && trace_data.found && int'(trace_data.res_flow) == calendar_flow)
+      calendar_pick_time = int'(trace_data.engine_time);
+  end
+
+  function automatic int shaper_cycles();
+    return int'(dut.variant_b.shaper.cycles);
+  endfunction
+
+  // Directed, variant B: an entry lands in the calendar slot that the walk is scanning. A
+  // pick of a maximum-size packet at time p leaves a flow's bucket at p (16 units a byte,
+  // depth of one such packet), so its next packet of L bytes is due at p + 16 L. The early
+  // flow is held into slot D, and dropped frames keep its release from issuing until slot
+  // D + 2 starts, so the walk still stands at slot D + 1. The late flow is checked at the end
+  // of slot D + 1 with a length that makes it due exactly at the start of slot D + 2, which
+  // the walk reaches in the same cycles. The timing is swept until the scan meets the entry,
+  // and in every round the late flow must be picked within 1,000 cycles.
+  task automatic calendar_case();
+    int group, early, late, flow, len, slot, late_len, flood_start, flood_end, released;
+    group = 1;
+    early = member_flow(group, 70);
+    late  = member_flow(group, 71);
+    write_profile(5, 16, MAX_PACKET * 16, 0, 0);
+    configure_class(early, 1000, 0, 2, 0, 5);
+    configure_class(late, 1000, 0, 3, 0, 5);
+    wait_cycles(30);
+
+    for (int lead = 4; lead <= 12 && calendar_meets == 0 && errors == 0; lead++) begin
+      for (int shift = -8; shift <= 0 && calendar_meets == 0 && errors == 0; shift++) begin
+        // Charge both buckets from full, and hold the early flow for its second packet
+        wait_cycles(3000);
+        while (shaper_cycles() % 256 != 100) wait_cycles(1);
+        arrive(early, MAX_PACKET);
+        arrive(early, 100);
+        arrive(late, MAX_PACKET);
+        wait_cycles(40);
+        calendar_flow = early;
+        calendar_slot = -1;
+        request_pick(group * 4 + 2);
+        wait_pick(group * 4 + 2, flow, len);
+        wait_quiet();
+        if (calendar_slot < 0) fail("calendar case: early flow not held");
+        slot = shaper_cycles() / 256;
+        while (slot % 256 != calendar_slot) slot++;
+        calendar_flow = late;
+        request_pick(group * 4 + 3);
+        wait_pick(group * 4 + 3, flow, len);
+        wait_quiet();
+        calendar_flow = -1;
+        late_len = (slot + 2) * 256 - calendar_pick_time / 16;
+        if (late_len < MIN_PACKET || late_len > MAX_PACKET)
+          fail($sformatf("calendar case: late flow would need a length of %0d", late_len));
+
+        flood_start = slot * 256 - 20;
+        flood_end   = (slot + 2) * 256 - 2 + shift;
+        if (shaper_cycles() >= flood_start) fail("calendar case: set-up ran into the flood");
+        while (shaper_cycles() < flood_start) wait_cycles(1);
+        for (int at = flood_start; at <= flood_end; at++) begin
+          if (at == flood_end - lead) arrive(late, late_len);
+          else push_event(EV_DROP, NO_FLOW, 64, 3);
+          wait_cycles(1);
+        end
+
+        request_pick(group * 4 + 2);
+        wait_pick(group * 4 + 2, flow, len);
+        released = 0;
+        for (int waited = 0; waited < 1000 && !released; waited += 20) begin
+          request_pick(group * 4 + 3);
+          wait_pick(group * 4 + 3, flow, len);
+          released = flow == late;
+          if (!released) wait_cycles(20);
+        end
+        if (!released)
+          fail($sformatf("calendar case: late flow not picked within 1000 cycles (lead %0d, shift %0d)",
+                         lead, shift));
+        wait_quiet();
+      end
+    end
+    if (calendar_meets == 0) fail("calendar case: no scan met an entry for its slot");
+  endtask
+`endif
+
   // Flows used by the random phase, six per group across octets and subtrees
   int active [ACTIVE_FLOWS];
 
@@ -663,6 +818,27 @@ module tb_sched;
       if (errors != 0) $fatal(1, "tb_sched failed");
       $finish;
     end
+
+    // Realign clock case alone
+    if ($test$plusargs("realign")) begin
+      realign_clock_case();
+      $fclose(trace_file);
+      $display("tb_sched: realign clock case, %0d operations traced, %0d errors", ops_written, errors);
+      if (errors != 0) $fatal(1, "tb_sched failed");
+      $finish;
+    end
+
+`ifdef TM_VARIANT_B
+    // Calendar scan against a landing entry alone, variant B
+    if ($test$plusargs("calendar")) begin
+      calendar_case();
+      $fclose(trace_file);
+      $display("tb_sched: calendar case, %0d operations traced, %0d releases, %0d scans met an entry, %0d errors",
+               ops_written, releases, calendar_meets, errors);
+      if (errors != 0) $fatal(1, "tb_sched failed");
+      $finish;
+    end
+`endif
 
     // Shaped-flow tag wrap alone, variant B
     if ($test$plusargs("wrap")) begin
@@ -851,6 +1027,8 @@ module tb_sched;
       while (busy) wait_cycles(1);
       wait_quiet();
     end
+
+    realign_clock_case();
 
     // Directed: a bonded flow activates one and two cycles after a pick of a narrow flow that
     // raises the wide set's clock past the bonded flow's finish tag, so it must start at the
