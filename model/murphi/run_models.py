@@ -41,12 +41,25 @@ FAULTS = [
     ("tag_pipeline", "pick enters while the group awaits a reply",
      "    request[c] & !awaiting_reply & !busy_engine()",
      "    request[c] & !busy_engine()"),
-    ("tag_pipeline", "wide clock forwarded only from a pick of the wide set",
-     "      operand.group.set_clock[WIDE] := ahead.result.group.set_clock[WIDE];\n",
+    ("tag_pipeline", "clock forwarded only from a pick of the op's own set",
+     "        operand.group.set_clock[own] := ahead.result.group.set_clock[own];\n",
+     "        if own = set_of(ahead.op.flow) then\n"
+     "          operand.group.set_clock[own] := ahead.result.group.set_clock[own];\n"
+     "        end;\n"),
+    ("tag_pipeline", "narrow clock not forwarded from a realigning pick of another set",
+     "        operand.group.set_clock[own] := ahead.result.group.set_clock[own];\n",
+     "        if own = set_of(ahead.op.flow) | own = WIDE then\n"
+     "          operand.group.set_clock[own] := ahead.result.group.set_clock[own];\n"
+     "        end;\n"),
+    ("tag_pipeline", "realigned set keeps its clock",
+     "          if t != s then st.group.set_clock[t] := op.root_tag; end;\n",
      ""),
-    ("tag_pipeline", "narrow sets lifted at every pick, not only at a flow's last packet",
-     "  last := op.kind = PICK & op.found & st.flows[op.flow].count = 1;",
-     "  last := op.kind = PICK & op.found;"),
+    ("tag_pipeline", "realign of a set whose root is at or above V",
+     "      if !by_root | before(op.root_tag, sub(old_clock, st.group.offset[t])) then",
+     "      if true then"),
+    ("tag_pipeline", "equal keys to the wide root",
+     "      if !wide_in | before(key, wide_key) | !before(wide_key, key) then",
+     "      if !wide_in | before(key, wide_key) then"),
 ]
 
 

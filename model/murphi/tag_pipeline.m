@@ -1,10 +1,11 @@
--- The tag engine pipeline, cycle by cycle, against the sequential rules with realignment.
--- One group with three flows: flows 0 and 1 may use channel 0 only (set N0), flow 2 is bonded
--- (set W) and may use channels 0 and 1. Tags wrap at 32 and are ordered by signed difference.
--- An op presents its RAM addresses on entry, gets the data one cycle later, registers its
--- result the cycle after and writes it back on the next edge, so the three ops ahead of it can
--- still change what it read. A tree update lands one cycle after the write-back, and the lift
--- of an activation reaches the offsets two cycles after it.
+-- The tag engine pipeline, cycle by cycle, against the sequential rules with the realign.
+-- One group with three flows: flow 0 is bonded (set W) over channels 0 and 1, flows 1 and 2
+-- may use channel 0 only (set N0). The bonded flow has the lowest number, so that a tie of
+-- the two roots is decided by the set and not by the flow number. Tags wrap at 32 and are
+-- ordered by signed difference. An op presents its RAM addresses on entry, gets the data one
+-- cycle later, registers its result the cycle after and writes it back on the next edge, so
+-- the three ops ahead of it can still change what it read. A tree update lands one cycle
+-- after the write-back.
 
 const
   MODULUS       : 32;
@@ -14,6 +15,8 @@ const
   NUM_FLOWS     : 3;
   NUM_SETS      : 2;
   MAX_ARRIVALS  : 3;
+  START_LAG     : 3;
+  START_LENGTH  : 2;
   QUEUE_DEPTH   : 2;
   EVENT_DEPTH   : 2;
   FORWARD_DEPTH : 3;
@@ -39,10 +42,11 @@ type
   end;
 
   group_state_t : record
-    clock  : tag_t;
-    set_clock  : array [set_t] of tag_t;
-    offset : array [set_t] of tag_t;
-    busy   : array [set_t] of 0..NUM_FLOWS;
+    clock     : tag_t;
+    set_clock : array [set_t] of tag_t;
+    offset    : array [set_t] of tag_t;
+    busy      : array [set_t] of 0..NUM_FLOWS;
+    realign   : boolean;
   end;
 
   state_t : record
@@ -50,25 +54,25 @@ type
     group : group_state_t;
   end;
 
+  -- A pick also carries what it read of the group in the stages before the flow tables:
+  -- the mark, and the root of the narrow tree with the realigned key
   op_t : record
-    kind    : kind_t;
-    flow    : flow_t;            -- arrival and reply: its flow; pick: the flow chosen
-    found   : boolean;
-    length  : length_t;
-    channel : channel_t;
-  end;
-
-  lift_t : record
-    valid  : boolean;
-    lifted : array [set_t] of boolean;
-    offset : array [set_t] of tag_t;
+    kind     : kind_t;
+    flow     : flow_t;           -- arrival and reply: its flow; pick: the flow chosen
+    found    : boolean;
+    length   : length_t;
+    channel  : channel_t;
+    realign  : boolean;
+    root_in  : boolean;
+    root_tag : tag_t;
+    key      : tag_t;
   end;
 
   stage_t : record
     op       : op_t;
     operand  : state_t;          -- what the op read
     result   : state_t;          -- what it computed (only its flow and the group are written)
-    lift     : lift_t;           -- offsets an activation writes two cycles after write-back
+    marks    : boolean;          -- an activation, which sets the mark at write-back
     expected : state_t;          -- the sequential rules after this op
   end;
 
@@ -85,7 +89,6 @@ var
   tree_stage_key   : tag_t;
   retired : stage_t;             -- the op written back in the last cycle
   retired_before : stage_t;      -- the op written back the cycle before
-  lift_wait, lift_land : lift_t; -- lift of an activation one and two cycles after write-back
 
   -- shell and channels
   queue : array [flow_t] of array [0..QUEUE_DEPTH-1] of length_t;
@@ -108,6 +111,11 @@ begin
   if d >= HALF then return d - MODULUS; else return d; end;
 end;
 
+function before(a : tag_t; b : tag_t) : boolean;
+begin
+  return signed_diff(a, b) < 0;
+end;
+
 function add(a : tag_t; b : 0..MODULUS*4) : tag_t;
 begin
   return (a + b) % MODULUS;
@@ -120,7 +128,7 @@ end;
 
 function set_of(f : flow_t) : set_t;
 begin
-  if f = 2 then return 1; else return 0; end;
+  if f = 0 then return WIDE; else return 0; end;
 end;
 
 function inverse_weight(f : flow_t) : 1..2;
@@ -130,26 +138,33 @@ end;
 
 function eligible(f : flow_t; c : channel_t) : boolean;
 begin
-  return set_of(f) = 1 | c = 0;
+  return set_of(f) = WIDE | c = 0;
+end;
+
+-- Root of a set: smaller raw tag, equal tags to the lower flow number
+procedure root_of(st : state_t; t : set_t; var found : boolean; var root : flow_t);
+begin
+  found := false;
+  for f : flow_t do
+    if st.flows[f].in_tree & set_of(f) = t then
+      if !found then
+        found := true;
+        root := f;
+      elsif before(st.flows[f].tag, st.flows[root].tag) then
+        root := f;
+      end;
+    end;
+  end;
 end;
 
 -- Sequential rules of one op on a state
-
-function trails(st : state_t; s : set_t) : boolean;
-begin
-  return signed_diff(add(st.group.set_clock[s], st.group.offset[s]), st.group.clock) < 0;
-end;
 
 procedure activate(var st : state_t; f : flow_t; length : length_t);
 var
   s : set_t;
 begin
   s := set_of(f);
-  for t : set_t do
-    if (t != WIDE | (s = WIDE & st.group.busy[WIDE] = 0)) & trails(st, t) then
-      st.group.offset[t] := sub(st.group.clock, st.group.set_clock[t]);
-    end;
-  end;
+  st.group.realign := true;
   if !(signed_diff(st.flows[f].tag, st.group.set_clock[s]) >= 0
        & signed_diff(st.flows[f].tag, st.group.set_clock[s]) <= st.flows[f].inc) then
     st.flows[f].tag := st.group.set_clock[s];
@@ -158,6 +173,59 @@ begin
   st.flows[f].inc := length * inverse_weight(f);
   st.flows[f].in_tree := true;
   st.group.busy[s] := st.group.busy[s] + 1;
+end;
+
+-- Every narrow set whose lowest waiting tag trails V is lifted so that this tag lands on V
+procedure realign_sets(var st : state_t);
+var
+  lowest : tag_t;
+  found : boolean;
+  root : flow_t;
+begin
+  st.group.realign := false;
+  for t : set_t do
+    if t != WIDE then
+      lowest := st.group.set_clock[t];
+      root_of(st, t, found, root);
+      if found & before(lowest, st.flows[root].tag) then lowest := st.flows[root].tag; end;
+      if before(add(lowest, st.group.offset[t]), st.group.clock) then
+        st.group.set_clock[t] := lowest;
+        st.group.offset[t] := sub(st.group.clock, lowest);
+      end;
+    end;
+  end;
+end;
+
+-- Choice of the sequential rules, after the realign: smaller effective key, equal keys to
+-- the narrow set, then to the lower flow number
+procedure choose(st : state_t; c : channel_t; var found : boolean; var chosen : flow_t);
+var
+  key : tag_t;
+  best_key : tag_t;
+begin
+  found := false;
+  best_key := 0;
+  for f : flow_t do
+    if st.flows[f].in_tree & eligible(f, c) then
+      key := add(st.flows[f].tag, st.group.offset[set_of(f)]);
+      if !found then
+        found := true;
+        chosen := f;
+        best_key := key;
+      elsif before(key, best_key) | (key = best_key & set_of(f) != WIDE & set_of(chosen) = WIDE) then
+        chosen := f;
+        best_key := key;
+      end;
+    end;
+  end;
+end;
+
+function has_candidate(st : state_t; c : channel_t) : boolean;
+begin
+  for f : flow_t do
+    if st.flows[f].in_tree & eligible(f, c) then return true; end;
+  end;
+  return false;
 end;
 
 procedure apply_op(var st : state_t; op : op_t);
@@ -193,6 +261,7 @@ begin
       assert !st.flows[g].pending "pick while the group awaits a reply";
     end;
     if op.found then
+      if st.group.realign then realign_sets(st); end;
       s := set_of(op.flow);
       start := st.flows[op.flow].tag;
       if signed_diff(start, st.group.set_clock[s]) > 0 then st.group.set_clock[s] := start; end;
@@ -203,16 +272,10 @@ begin
           st.group.offset[t] := sub(sub(st.group.clock, LAG_LIMIT), st.group.set_clock[t]);
         end;
       end;
-      if trails(st, WIDE) then
+      if before(add(st.group.set_clock[WIDE], st.group.offset[WIDE]), st.group.clock) then
         st.group.set_clock[WIDE] := sub(st.group.clock, st.group.offset[WIDE]);
       end;
-      if st.flows[op.flow].count = 1 then
-        for t : set_t do
-          if t != WIDE & trails(st, t) then
-            st.group.offset[t] := sub(st.group.clock, st.group.set_clock[t]);
-          end;
-        end;
-      end;
+      if st.flows[op.flow].count = 1 then st.group.realign := true; end;
       st.flows[op.flow].tag := add(start, st.flows[op.flow].inc);
       st.flows[op.flow].count := st.flows[op.flow].count - 1;
       st.flows[op.flow].pending := true;
@@ -222,64 +285,83 @@ begin
   end;
 end;
 
--- The engine's form of the rules. A lift makes no compare, because every set already lies
--- between V - D and V, and the lift of an activation is left for its own later write.
+-- The engine's form of a pick. The key of the narrow root was realigned before the compare
+-- from C, V - O and V - C. A narrow set is realigned by its root, or by its clock with no
+-- compare, because a set that does not trail V already has O = V - C. A realigned set ends
+-- at the V from before the pick and takes no clamp. The wide clock is set to V - O without
+-- a compare.
 
-procedure engine_op(var st : state_t; op : op_t; var lift : lift_t);
+-- Key of the narrow root as stage 2 forms it
+function narrow_key(st : state_t; realign : boolean; root_tag : tag_t) : tag_t;
+begin
+  if realign then
+    if before(root_tag, st.group.set_clock[0]) then
+      return add(root_tag, sub(st.group.clock, st.group.set_clock[0]));
+    elsif before(root_tag, sub(st.group.clock, st.group.offset[0])) then
+      return st.group.clock;
+    end;
+  end;
+  return add(root_tag, st.group.offset[0]);
+end;
+
+procedure engine_pick(var st : state_t; op : op_t);
 var
-  kept : array [set_t] of tag_t;
-  activation : boolean;
+  s : set_t;
+  start : tag_t;
+  old_clock : tag_t;
+  realigned : array [set_t] of boolean;
+  by_root : boolean;
   last : boolean;
 begin
-  undefine lift;
-  lift.valid := false;
-  activation := op.kind = ARRIVAL & !st.flows[op.flow].pending & st.flows[op.flow].count = 0;
-  last := op.kind = PICK & op.found & st.flows[op.flow].count = 1;
-  if activation then
-    lift.valid := true;
-    for t : set_t do
-      lift.lifted[t] := t != WIDE | (set_of(op.flow) = WIDE & st.group.busy[WIDE] = 0);
-      lift.offset[t] := sub(st.group.clock, st.group.set_clock[t]);
-    end;
-  end;
-  kept := st.group.offset;
-  apply_op(st, op);
-  if activation then
-    st.group.offset := kept;
-  end;
-  if last then
-    for t : set_t do
-      if t != WIDE then
-        st.group.offset[t] := sub(st.group.clock, st.group.set_clock[t]);
+  s := set_of(op.flow);
+  start := st.flows[op.flow].tag;
+  old_clock := st.group.clock;
+  last := st.flows[op.flow].count = 1;
+
+  -- realign
+  for t : set_t do
+    realigned[t] := false;
+    if t != WIDE & op.realign then
+      by_root := op.root_in & !before(op.root_tag, st.group.set_clock[t]);
+      if !by_root | before(op.root_tag, sub(old_clock, st.group.offset[t])) then
+        realigned[t] := true;
+        if by_root then
+          st.group.offset[t] := sub(old_clock, op.root_tag);
+          if t != s then st.group.set_clock[t] := op.root_tag; end;
+        else
+          st.group.offset[t] := sub(old_clock, st.group.set_clock[t]);
+        end;
       end;
     end;
   end;
-end;
 
--- Selection: smaller key by signed difference, equal keys to the lower flow number
+  -- clocks from the pick's key
+  if signed_diff(start, st.group.set_clock[s]) > 0 then st.group.set_clock[s] := start; end;
+  if before(old_clock, op.key) then st.group.clock := op.key; end;
 
-function first_of(a_in : boolean; a_key : tag_t; a : flow_t; b_in : boolean; b_key : tag_t; b : flow_t) : boolean;
-begin
-  if !a_in then return false; end;
-  if !b_in then return true; end;
-  return signed_diff(a_key, b_key) < 0 | (a_key = b_key & a < b);
-end;
-
-procedure choose(var found : boolean; var chosen : flow_t; c : channel_t; in_set : array [flow_t] of boolean;
-                 keys : array [flow_t] of tag_t; offsets : array [set_t] of tag_t);
-var
-  best_key : tag_t;
-begin
-  found := false;
-  best_key := 0;
-  for f : flow_t do
-    if in_set[f] & eligible(f, c) then
-      if !found | first_of(true, add(keys[f], offsets[set_of(f)]), f, true, best_key, chosen) then
-        found := true;
-        chosen := f;
-        best_key := add(keys[f], offsets[set_of(f)]);
-      end;
+  -- lag clamp and wide clock
+  for t : set_t do
+    if !realigned[t]
+       & signed_diff(add(st.group.set_clock[t], st.group.offset[t]), st.group.clock) < -LAG_LIMIT then
+      st.group.offset[t] := sub(sub(st.group.clock, LAG_LIMIT), st.group.set_clock[t]);
     end;
+  end;
+  st.group.set_clock[WIDE] := sub(st.group.clock, st.group.offset[WIDE]);
+
+  st.group.realign := last;
+  st.flows[op.flow].tag := add(start, st.flows[op.flow].inc);
+  st.flows[op.flow].count := st.flows[op.flow].count - 1;
+  st.flows[op.flow].pending := true;
+  st.flows[op.flow].in_tree := false;
+end;
+
+procedure engine_op(var st : state_t; op : op_t; var marks : boolean);
+begin
+  marks := op.kind = ARRIVAL & !st.flows[op.flow].pending & st.flows[op.flow].count = 0;
+  if op.kind = PICK then
+    if op.found then engine_pick(st, op); end;
+  else
+    apply_op(st, op);
   end;
 end;
 
@@ -291,35 +373,28 @@ begin
   st.op.kind := NONE;
 end;
 
-procedure clear_lift(var lift : lift_t);
-begin
-  undefine lift;
-  lift.valid := false;
-end;
-
 function busy_engine() : boolean;
 begin
   return read_stage.op.kind != NONE | compute_stage.op.kind != NONE
          | write_stage.op.kind != NONE | retired.op.kind != NONE
-         | retired_before.op.kind != NONE | tree_stage_valid
-         | lift_wait.valid | lift_land.valid;
+         | retired_before.op.kind != NONE | tree_stage_valid;
 end;
 
--- Patch an operand from an op ahead. Busy counts come from every op, the clocks and offsets
--- only from a pick, which moves the clock of its own set and the wide clock. The lift of an
--- activation is not forwarded, because only a pick reads the offsets and picks are held.
-procedure forward(var operand : state_t; ahead : stage_t);
-var
-  s : set_t;
+-- Patch an operand from an op ahead. Flow state and busy counts come from every op. A pick
+-- just ahead gives the clock of the op's own set, which its realign may have moved even when
+-- the pick was of another set, and a pick two or three ahead the whole row of the group.
+procedure forward(var operand : state_t; ahead : stage_t; near : boolean; own : set_t);
 begin
   if ahead.op.kind != NONE & (ahead.op.kind != PICK | ahead.op.found) then
     operand.flows[ahead.op.flow] := ahead.result.flows[ahead.op.flow];
     if ahead.op.kind = PICK then
-      s := set_of(ahead.op.flow);
-      operand.group.clock := ahead.result.group.clock;
-      operand.group.set_clock[s] := ahead.result.group.set_clock[s];
-      operand.group.set_clock[WIDE] := ahead.result.group.set_clock[WIDE];
-      operand.group.offset := ahead.result.group.offset;
+      if near then
+        operand.group.set_clock[own] := ahead.result.group.set_clock[own];
+      else
+        operand.group.clock := ahead.result.group.clock;
+        operand.group.set_clock := ahead.result.group.set_clock;
+        operand.group.offset := ahead.result.group.offset;
+      end;
     else
       operand.group.busy := ahead.result.group.busy;
     end;
@@ -329,6 +404,7 @@ end;
 procedure push_event(kind : kind_t; f : flow_t; length : length_t);
 begin
   assert event_count < EVENT_DEPTH "event FIFO overflow";
+  undefine events[event_count];
   events[event_count].kind := kind;
   events[event_count].flow := f;
   events[event_count].found := true;
@@ -337,46 +413,56 @@ begin
   event_count := event_count + 1;
 end;
 
-startstate
-begin
-  for f : flow_t do
-    tables.flows[f].tag := 0;
-    tables.flows[f].head := 0;
-    tables.flows[f].inc := 0;
-    tables.flows[f].count := 0;
-    tables.flows[f].pending := false;
-    tables.flows[f].saved := 0;
-    tables.flows[f].in_tree := false;
-    tree_in[f] := false;
-    tree_key[f] := 0;
-    for i : 0..QUEUE_DEPTH-1 do queue[f][i] := 0; end;
-    queue_length[f] := 0;
+-- The engine starts quiet, either fresh or as a few earlier picks of the bonded flow leave
+-- it: set N0 START_LAG behind V and flow 2 idle with the finish tag of a packet of
+-- START_LENGTH. The second start saves the arrivals that would build it.
+ruleset warm : boolean do
+  startstate
+  begin
+    for f : flow_t do
+      tables.flows[f].tag := 0;
+      tables.flows[f].head := 0;
+      tables.flows[f].inc := 0;
+      tables.flows[f].count := 0;
+      tables.flows[f].pending := false;
+      tables.flows[f].saved := 0;
+      tables.flows[f].in_tree := false;
+      tree_in[f] := false;
+      tree_key[f] := 0;
+      for i : 0..QUEUE_DEPTH-1 do queue[f][i] := 0; end;
+      queue_length[f] := 0;
+    end;
+    tables.group.clock := 0;
+    for s : set_t do
+      tables.group.set_clock[s] := 0;
+      tables.group.offset[s] := 0;
+      tables.group.busy[s] := 0;
+    end;
+    tables.group.realign := false;
+    if warm then
+      tables.group.offset[0] := sub(0, START_LAG);
+      tables.flows[2].tag := START_LENGTH;
+      tables.flows[2].head := START_LENGTH;
+      tables.flows[2].inc := START_LENGTH * inverse_weight(2);
+    end;
+    reference := tables;
+    clear_stage(read_stage);
+    clear_stage(compute_stage);
+    clear_stage(write_stage);
+    clear_stage(retired);
+    clear_stage(retired_before);
+    tree_stage_valid := false;
+    undefine tree_stage_flow;
+    undefine tree_stage_in;
+    undefine tree_stage_key;
+    for i : 0..EVENT_DEPTH-1 do undefine events[i]; end;
+    event_count := 0;
+    arrivals := 0;
+    undefine picked_flow;
+    picked_valid := false;
+    awaiting_reply := false;
+    for c : channel_t do request[c] := false; end;
   end;
-  tables.group.clock := 0;
-  for s : set_t do
-    tables.group.set_clock[s] := 0;
-    tables.group.offset[s] := 0;
-    tables.group.busy[s] := 0;
-  end;
-  reference := tables;
-  clear_stage(read_stage);
-  clear_stage(compute_stage);
-  clear_stage(write_stage);
-  clear_stage(retired);
-  clear_stage(retired_before);
-  clear_lift(lift_wait);
-  clear_lift(lift_land);
-  tree_stage_valid := false;
-  undefine tree_stage_flow;
-  undefine tree_stage_in;
-  undefine tree_stage_key;
-  for i : 0..EVENT_DEPTH-1 do undefine events[i]; end;
-  event_count := 0;
-  arrivals := 0;
-  undefine picked_flow;
-  picked_valid := false;
-  awaiting_reply := false;
-  for c : channel_t do request[c] := false; end;
 end;
 
 -- Shell and channels
@@ -407,6 +493,7 @@ end;
 procedure clock_engine(enter : op_t);
 var
   operand : state_t;
+  own : set_t;
   old_write, old_compute, old_read, old_retired, old_retired_before : stage_t;
 begin
   old_write := write_stage;
@@ -420,6 +507,9 @@ begin
     tree_in[tree_stage_flow] := tree_stage_in;
     tree_key[tree_stage_flow] := tree_stage_key;
     tree_stage_valid := false;
+    undefine tree_stage_flow;
+    undefine tree_stage_in;
+    undefine tree_stage_key;
   end;
 
   -- read of the entering op, before this edge's write (read-before-write RAMs)
@@ -435,39 +525,27 @@ begin
   write_stage := old_compute;
   if old_compute.op.kind != NONE then
     operand := old_compute.operand;
-    if FORWARD_DEPTH >= 3 then forward(operand, old_retired_before); end;
-    if FORWARD_DEPTH >= 2 then forward(operand, old_retired); end;
-    forward(operand, old_write);
+    own := set_of(old_compute.op.flow);
+    if FORWARD_DEPTH >= 3 then forward(operand, old_retired_before, false, own); end;
+    if FORWARD_DEPTH >= 2 then forward(operand, old_retired, false, own); end;
+    forward(operand, old_write, true, own);
     write_stage.result := operand;
-    engine_op(write_stage.result, old_compute.op, write_stage.lift);
+    engine_op(write_stage.result, old_compute.op, write_stage.marks);
     if old_compute.op.kind != PICK | old_compute.op.found then
       assert write_stage.result.flows[old_compute.op.flow] = old_compute.expected.flows[old_compute.op.flow]
         "engine flow state differs from the sequential rules";
     end;
     if old_compute.op.kind = PICK then
-      assert write_stage.result.group = old_compute.expected.group "engine group state differs from the sequential rules";
+      if old_compute.op.found then
+        assert write_stage.result.group = old_compute.expected.group "engine group state differs from the sequential rules";
+      end;
     else
       assert write_stage.result.group.busy = old_compute.expected.group.busy "engine busy counts differ from the sequential rules";
     end;
-    if write_stage.lift.valid then
-      for t : set_t do
-        if write_stage.lift.lifted[t] then
-          assert write_stage.lift.offset[t] = old_compute.expected.group.offset[t] "engine lift differs from the sequential rules";
-        end;
-      end;
-    end;
   end;
 
-  -- lift of the activation written back two cycles ago
-  if lift_land.valid then
-    for t : set_t do
-      if lift_land.lifted[t] then tables.group.offset[t] := lift_land.offset[t]; end;
-    end;
-  end;
-  lift_land := lift_wait;
-  clear_lift(lift_wait);
-
-  -- write back: a pick writes the clocks and offsets, every other op the busy counts
+  -- write back: a pick writes the clocks, offsets and mark, every other op the busy counts,
+  -- and an activation sets the mark
   retired_before := old_retired;
   retired := old_write;
   if old_write.op.kind != NONE then
@@ -476,17 +554,22 @@ begin
         tables.group.clock := old_write.result.group.clock;
         tables.group.set_clock := old_write.result.group.set_clock;
         tables.group.offset := old_write.result.group.offset;
+        tables.group.realign := old_write.result.group.realign;
       end;
     else
       tables.group.busy := old_write.result.group.busy;
-      lift_wait := old_write.lift;
+      if old_write.marks then tables.group.realign := true; end;
     end;
     if old_write.op.kind != PICK | old_write.op.found then
       tables.flows[old_write.op.flow] := old_write.result.flows[old_write.op.flow];
       tree_stage_valid := true;
       tree_stage_flow := old_write.op.flow;
       tree_stage_in := old_write.result.flows[old_write.op.flow].in_tree;
-      tree_stage_key := old_write.result.flows[old_write.op.flow].tag;
+      if tree_stage_in then
+        tree_stage_key := old_write.result.flows[old_write.op.flow].tag;
+      else
+        tree_stage_key := 0;
+      end;
     end;
   end;
 
@@ -511,38 +594,80 @@ begin
   clock_engine(enter);
 end;
 
+-- The engine reads the roots and the group registers, realigns the key of the channel's
+-- narrow root when the group is marked, and compares. The realign of the execute stage takes
+-- the root of every narrow set, whatever the channel. The sequential rules realign a copy
+-- of their state and choose from every flow.
 ruleset c : channel_t do
   rule "engine clock, pick enters"
     request[c] & !awaiting_reply & !busy_engine()
   ==>
   var
     enter : op_t;
-    found : boolean;
-    chosen : flow_t;
+    narrow_in : boolean;
+    narrow : flow_t;
+    wide_in : boolean;
+    key : tag_t;
+    wide_key : tag_t;
+    ref_state : state_t;
     ref_found : boolean;
     ref_chosen : flow_t;
-    reference_in : array [flow_t] of boolean;
-    reference_key : array [flow_t] of tag_t;
   begin
     request[c] := false;
-    choose(found, chosen, c, tree_in, tree_key, tables.group.offset);
-    for f : flow_t do
-      reference_in[f] := reference.flows[f].in_tree;
-      reference_key[f] := reference.flows[f].tag;
-    end;
-    choose(ref_found, ref_chosen, c, reference_in, reference_key, reference.group.offset);
-    assert found = ref_found & (!found | chosen = ref_chosen) "pick differs from the sequential rules";
+    undefine enter;
     enter.kind := PICK;
-    enter.found := found;
     enter.length := 0;
     enter.channel := c;
-    if found then
-      enter.flow := chosen;
-      picked_flow := chosen;
+    enter.found := false;
+    enter.realign := tables.group.realign;
+
+    narrow_in := false;
+    for f : flow_t do
+      if tree_in[f] & set_of(f) = 0 then
+        if !narrow_in then
+          narrow_in := true;
+          narrow := f;
+        elsif before(tree_key[f], tree_key[narrow]) then
+          narrow := f;
+        end;
+      end;
+    end;
+    wide_in := tree_in[0];
+    wide_key := add(tree_key[0], tables.group.offset[WIDE]);
+    enter.root_in := narrow_in;
+    if narrow_in then
+      enter.root_tag := tree_key[narrow];
+    end;
+    if narrow_in & c = 0 then
+      key := narrow_key(tables, tables.group.realign, tree_key[narrow]);
+      if !wide_in | before(key, wide_key) | !before(wide_key, key) then
+        enter.found := true;
+        enter.flow := narrow;
+        enter.key := key;
+      end;
+    end;
+    if !enter.found & wide_in then
+      enter.found := true;
+      enter.flow := 0;
+      enter.key := wide_key;
+    end;
+
+    ref_state := reference;
+    if ref_state.group.realign & has_candidate(ref_state, c) then realign_sets(ref_state); end;
+    choose(ref_state, c, ref_found, ref_chosen);
+    assert enter.found = ref_found & (!enter.found | enter.flow = ref_chosen) "pick differs from the sequential rules";
+
+    if enter.found then
+      picked_flow := enter.flow;
       picked_valid := true;
       awaiting_reply := true;
+      if !enter.root_in then undefine enter.root_tag; end;
     else
       enter.flow := 0;
+      undefine enter.realign;
+      undefine enter.root_in;
+      undefine enter.root_tag;
+      undefine enter.key;
     end;
     clock_engine(enter);
   end;

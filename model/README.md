@@ -136,22 +136,34 @@ which must then report an error.
 |---|---|---|
 | `descriptors.m` | one flow, one descriptor per chip, two words per slot, four frames, one reset each of `sys_clk` and `sched_clk` | slot ownership, write before read, the queue against the core's count, the clear acknowledge |
 | `credit.m` | one channel, counters modulo 16, a window of 4, two link losses, a modulator restart, a scheduler reset, a clock outage | committed bytes within the window, the channel can always pick again |
-| `tag_pipeline.m` | one group, flows 0 and 1 on channel 0 (set N0), flow 2 bonded over channels 0 and 1 (set W), tags modulo 32, three arrivals | the engine cycle by cycle against the sequential rules, with the realign rule |
+| `tag_pipeline.m` | one group, flow 0 bonded over channels 0 and 1 (set W), flows 1 and 2 on channel 0 (set N0), tags modulo 32, three arrivals, a fresh and a warm start | the engine cycle by cycle against the sequential rules, with the corrected realign rule |
 
-The pipeline model follows the Tag engine section of the Scheduler chapter. Flow state is
-forwarded from the three operations ahead. Busy counts are forwarded from every operation,
-and the group clock, the raw set clocks and the offsets only from a pick, which moves the clock
-of its own set and the wide clock. The lift of an activation makes no compare and reaches the
-offsets two cycles after write-back, without forwarding, and step 5 of a pick makes no compare
-either. The sequential rules keep the compares of the specification, so the model checks both
-shortcuts against them, as well as the bound `V - D <= C + O <= V` on every set.
+The pipeline model follows the Tag arithmetic and Tag engine sections of the Scheduler
+chapter. In the sequential rules an activation or a pick of a flow's last packet marks the
+group, and the next pick that finds a candidate first realigns N0 by its root, with the
+compares of the text. Equal keys of the two roots go to the narrow root, and the bonded flow
+has the lowest number so that this tie is not decided by the flow number. The engine forms
+the realigned key of the narrow root from `C`, `V - O` and `V - C` before the compare, and
+in its execute stage lifts N0 by its root or, without a compare, by its clock. A realigned
+set takes no lag clamp, and the wide clock is set to `V - O` without a compare. Flow state is
+forwarded from the three operations ahead and busy counts from every operation. A pick just
+ahead gives the clock of the operation's own set, and a pick two or three ahead the whole
+row of the group. The mark is written at write-back, by a pick as the flag of a last packet
+and by an activation as set. Every settled state must equal the sequential one, and every
+set must stay within `V - D <= C + O <= V`.
 
-It leaves out a second narrow set, so the lift of a narrow set other than the activating
-flow's own set is exercised only for N0 behind an activation of W. There is one wide flow, so
-the wide set always wakes when it activates. There is one group, so the pick hold of one group
-against the operations of another is not exercised. Inverse weights are 1 and 2 and lengths 1
-and 2, so `inc` is at most 4 and the lag limit `D` is 8, two increments where the RTL has four.
-The engine has the stage count of the specification and not the deeper pipeline of the RTL, and
-the pick hold is modelled as waiting until the engine, the tree update and the lift are empty.
-Configuration writes, clears, announces, void replies and the variant B functions are not in
-the model.
+The model starts either fresh or warm. The warm start has N0 three behind `V` and flow 2 idle
+with the finish tag of a packet of length 2, as a few earlier picks of the bonded flow
+leave it. From a fresh start the forwarding case behind a realigning pick of the bonded flow
+needs six arrivals by our count, and a fresh run with four arrivals (12,773,612 states in
+13 minutes) did not reach it. The warm start reaches it with three.
+
+It leaves out a second narrow set, so a narrow set is realigned only by a pick of its own
+set or of the bonded flow. There is one wide flow and one group, so the pick hold of one
+group against the operations of another is not exercised. Inverse weights are 1 and 2 and
+lengths 1 and 2, so `inc` is at most 4 and the lag limit `D` is 8, two increments where the
+RTL has four. The engine has the stage count of the specification and not the deeper
+pipeline of the RTL, and the pick hold is modelled as waiting until the engine and the tree
+update are empty, so the mark is always settled when a pick reads it. The roots a pick reads
+are the settled trees. Configuration writes, clears, announces, void replies, low-latency
+picks and the rest of the variant B functions are not in the model.
