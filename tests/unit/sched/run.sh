@@ -98,7 +98,7 @@ plant() {
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $define --top-module tb_sched \
     -Mdir "$work/obj" -o tb_sched $faulty > "$work/verilator.log" 2>&1 \
     || { echo "FAIL fault $name: build (see $work/verilator.log)"; status=1; return; }
-  "$work/obj/tb_sched" +$case +ops="$work/ops.log" > "$work/run.txt" 2>&1
+  "$work/obj/tb_sched" +$case +ops="$work/ops.log" > "$work/run.txt" 2>&1 || true
   if [ "$text" = model ]; then
     if (cd "$root" && python3 -m model check-ops "$work/ops.log" --variant $variant) > "$work/check.txt" 2>&1; then
       echo "FAIL fault $name: not caught, the trace matches the model"; status=1
