@@ -67,7 +67,11 @@ Review of the plan
        405.5 us), the directed model test ``model/tests/test_realign.py`` fails 7 of 12
        cases on the old rule and passes on the new one, and the long runs have a
        ``restart`` scenario with a check of equal flows of different sets (0.500 of the
-       bound on seeds 1 to 3 of both variants, ``runs/model-fairness.md``).
+       bound on seeds 1 to 3 of both variants, ``runs/model-fairness.md``). The Murphi
+       model ``tag_pipeline.m`` checks the engine's form of the corrected rule cycle by
+       cycle since 740b381, with planted faults of the new rule (a realigned set that keeps
+       its clock, a realign of a set at or above ``V``, ties to the wide root), and found
+       row 4 of *Found by the protocol models*.
    * - 2
      - After a resume, 31 channels hold the link multiplexer for 126 us while channel 31
        with 800 bytes queued picks 1,518 bytes, which needs 2,318 bytes of a 2,048-byte
@@ -369,3 +373,18 @@ Found by the protocol models
        3 (``runs/sched-ooc.md``). The Murphi model has the stage count of the
        specification and not the deeper pipeline of the RTL, and the unit test has no
        case for an operation four ahead, which the write-through of the table RAM returns.
+   * - 4
+     - The group is marked, N0 trails ``V`` by 3, and its root (flow 2) waits at tag 2 above
+       its set clock of 0. A pick of the bonded flow on channel 1 realigns N0 by that root
+       and raises its clock to 2. An arrival of flow 1, idle at tag 0, enters one cycle
+       later and takes the clock from before the pick, because a pick just ahead forwarded
+       only the clock of its own set and of the wide set. Its tag 0 lies in the window of
+       the old clock, so it starts one packet below ``V`` instead of at 2.
+     - high
+     - A pick just ahead forwards the clock of the operation's own set, whatever the set of
+       the pick (eb3c0c0).
+     - Murphi model ``tag_pipeline.m`` from its warm start and its planted fault with the
+       old forward condition, and the realign clock case of the ``tm_sched`` unit test
+       (one and two cycles behind the pick, both variants), whose planted fault with the
+       old condition fails ``check-ops``. Before the fix variant A failed that case at the
+       narrow flow's pick (start tag 0 against 100,000).

@@ -288,10 +288,13 @@ read, and the table RAM returns that write in place of the stored word. The othe
 taken from the write-back register, one when the operation reaches its data stage and one
 in its execute stage. The clocks, offsets and busy counts of the group are read in the same
 stage and patched the same way from a pick of the group ahead. A pick moves the raw clock
-of its own set and of the wide set, so an operation on the wide set just behind a pick of
-any set of its group takes the forwarded clock, and an operation on a narrow set only does
-so behind a pick of that set. The protocol model of the
-engine pipeline shows that forwarding from fewer than three operations is wrong (see
+of its own set and of the wide set, and its realign can raise the clock of any narrow set,
+so an operation just behind a pick of its group always takes the forwarded clock of its own
+set. Before eb3c0c0 only an operation on the pick's own set or on the wide set took it, and
+a narrow flow that activated one cycle behind a realigning pick of the bonded flow kept a
+stale tag (see Tag pipeline with the corrected realign rule in *Protocol models, first
+runs*). The protocol model of the engine pipeline shows that forwarding from fewer than
+three operations is wrong (see
 Forwarding depth of the tag engine in *Protocol models, first runs*). The forwarding loop
 itself is no longer the worst path out of context at c9cbdbc. The unit's slowest paths
 there are the issue control, a sorter level compare and the window retest of the execute

@@ -87,25 +87,33 @@ Models and protocol models
        exceed the window and that the channel can always pick again.
      - run at 3dc24ad, no error in 4,620,194 states. Three planted faults, each caught.
    * - Murphi, ``model/murphi/tag_pipeline.m``
-     - One group, three flows (two on one channel, one bonded over two), tags modulo 32,
-       three arrivals, the engine cycle by cycle with its read, compute and write-back
-       stages and a tree stage, its forwarding and its pick hold, against the sequential
-       arithmetic. Since 1610e93 the arithmetic is the realign rule, with the wide
-       clock forwarded from every pick, the lift of an activation written two cycles after
-       write-back, and both lifts without a compare.
+     - One group, three flows (one bonded over two channels, two on one of them), tags
+       modulo 32, three arrivals from a fresh and from a warm start, the engine cycle by
+       cycle with its read, compute and write-back stages and a tree stage, its forwarding
+       and its pick hold, against the sequential arithmetic. Since 740b381 the arithmetic
+       is the corrected realign rule of c65295d, with the realigned key of the narrow root
+       formed before the compare, the lift by the clock without a compare, ties to the
+       narrow root, and the clock of an operation's own set forwarded from a pick just
+       ahead.
      - run at 3dc24ad, no error in 1,033,868 states. Three planted faults, each caught.
        With the realign rule at 1610e93, no error in 1,032,140 states in 72 s. Five
        planted faults, each caught, two of them on the realign rule (the wide clock
        forwarded only from a pick of the wide set, narrow sets lifted at every pick).
-       The model still follows the rule of 1610e93. The corrected rule of c65295d (no lift
-       at an activation, narrow sets lifted by their roots at the group's next pick) is
-       not modelled, so the model no longer matches the RTL there.
+       At 740b381, on the corrected rule, no error in 2,100,368 states (114 s with two
+       threads). Eight planted faults, each caught, four of them on the new rule. The
+       forward condition of the RTL before eb3c0c0 fails after 427,244 states on a narrow
+       activation one cycle behind a realigning pick of the bonded flow, which was a fault
+       of the RTL, fixed in eb3c0c0 and covered by the realign clock case of the
+       ``tm_sched`` unit test (see Tag pipeline with the corrected realign rule in
+       *Protocol models, first runs*).
 
 The Murphi models are run by ``model/murphi/run_models.py``, which also plants each fault in
 a copy of its model and fails unless the model then reports an error. At 1610e93, with three
 verifier threads, the descriptor model takes 13 s, the credit model 28 s and the pipeline
 model 72 s, inside the five-minute limit, and ``make model`` takes 11 minutes with its 11
-planted faults, all caught. The models leave out several flows and
+planted faults, all caught. At 740b381, with two verifier threads, the three models take
+22 s, 29 s and 114 s and the runner about 16 minutes with its 15 planted faults, all
+caught. The models leave out several flows and
 channels, so interleaving between flows and the announce walk over many queues are covered
 only by the rule that the walk sends no arrival for a flow it has not reached. In the
 descriptor model every event passes one ordered FIFO, so the pending bit and the saved
@@ -113,17 +121,21 @@ length are never needed there. The credit model takes the resync wait as coverin
 delay and the age of a message. The pipeline model has one group, so the hold of one group
 against the operations of another is not exercised, and its engine has the stage count of
 the specification and not the deeper pipeline of the RTL. It has one narrow set and one wide
-flow, so a narrow set other than the activating flow's own is lifted only behind an
-activation of the wide flow, and the wide set always wakes when it activates. Its lag limit
-is two increments where the RTL has four, and it has no configuration write, clear, announce,
-void reply or variant B function.
+flow, so a narrow set is realigned only by a pick of its own set or of the bonded flow, and
+it starts only fresh or from one warm state (N0 three behind ``V``, one flow idle with an old
+finish tag). Its lag limit is two increments where the RTL has four, and it has no
+configuration write, clear, announce, void reply, low-latency pick or other variant B
+function.
 
 The protocol models decided three rules of the specification: the clear acknowledge in the
 dispatch stream (see Dispatch in *Formats*), the restart count in the credit message (see
 Credit accounting in *Scheduler*) and the forwarding depth of the tag engine (see Tag engine
 in *Scheduler*). All three are built. The descriptor model later decided that the shell's
 walk after a core reset waits for the clear acknowledge and that a core that is not started
-takes no arrival (see Configuration after a reset in *Register port*).
+takes no arrival (see Configuration after a reset in *Register port*). The pipeline model on
+the corrected realign rule found that a pick just ahead must forward the clock of the
+operation's own set whatever the set of the pick, which the RTL did not do before eb3c0c0
+(see Tag engine in *Scheduler*).
 
 Unit tests
 ----------
@@ -193,8 +205,25 @@ Unit tests
        stage holds nothing of that group. A pick request takes one more cycle to issue than
        before. Planted faults caught: a pick hold one cycle short, a pick issued without the
        first-stage check, a clear that does not wait for a request being taken, and no
-       second forwarding patch. Not caught: the calendar scan without its guard against an
-       entry landing in the slot being scanned, which no unit trace exercises.
+       second forwarding patch. Not caught at 1d84746: the calendar scan without its guard
+       against an entry landing in the slot being scanned, which no unit trace exercised.
+       At eb3c0c0 two cases and two planted faults of ``run.sh`` were added. The realign
+       clock case (``+realign``, both variants, also in the main run) activates a narrow
+       flow one and two cycles behind a pick of the bonded flow that realigns its set and
+       raises its clock. The calendar case (``+calendar``, variant B) keeps the release of
+       one shaped flow from issuing with dropped frames until the walk lags one slot, and
+       sweeps the check of a second shaped flow over the slot boundary until the scan of a
+       started slot meets its landing entry. The flow must then be picked within 1,000
+       cycles, and its trace must match the model. The guard removed fails that check, and
+       the forward condition of the RTL before eb3c0c0 fails ``check-ops`` on the realign
+       clock trace. Run at 11c607c (RTL and bench of eb3c0c0): pass, three seeds per
+       variant with 20,818 to 23,205 operations in variant A and 14,729 to 17,198 with 76
+       to 128 releases in variant B, every trace matching the model. The realign clock case
+       passes in both variants (12 picks), and the calendar case in variant B met the
+       entry once, at lead 10 and shift -3 of its sweep, in 1,153 operations. Both planted
+       faults are caught. The sweep stops at the first meeting, so the case covers a single
+       cycle in which the guard holds the scan, and a change of the engine's latencies can
+       move it to another point of the sweep.
    * - ``tests/unit/stats/run.sh``
      - ``tm_stats_delay`` and ``tm_stats`` in both variants. Packets of four channels
        interleaved word by word on the read stream, delays up to the full 32 bits and

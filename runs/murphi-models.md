@@ -124,3 +124,67 @@ flow the wide set always wakes when it activates. Its lag limit is two increment
 RTL has four, and configuration writes, clears, announces, void replies and the variant B
 functions are not modelled. The earlier limits (one group, the stage count of the
 specification) still hold.
+
+## Tag pipeline with the corrected realign rule (740b381)
+
+The pipeline model still had the rule of 1610e93, which the RTL and the Python model left at
+c65295d. We brought it to the corrected rule. An activation or a last packet marks the
+group, and the group's next pick that finds a candidate realigns N0 by its root. The engine
+forms the narrow key from `C`, `V - O` and `V - C` in the stage before the compare, lifts N0 in
+the execute stage by its root or by its clock without a compare, and forwards to the op just
+behind a pick only the clock of its own set or of the wide set, as the Tag engine section
+said. The bonded flow became flow 0, so that equal keys are decided by the set.
+
+A fresh start with three arrivals passed (2,100,368 states with the warm start below), and a
+fresh start with four passed too, in 12,773,612 states and 13 minutes. The case we suspected
+from the RTL needs six arrivals from a fresh start. So we added a warm start: N0 three behind
+`V` and flow 2 idle with the finish tag of a packet of length 2. With it the model failed
+after 427,244 states (11 s):
+
+```
+Assertion failed: engine flow state differs from the sequential rules
+Rule "packet arrives", f: 0, length: 1 fired.
+Rule "packet arrives", f: 2, length: 1 fired.
+Rule "engine clock, pick enters", c: 1 fired.
+Rule "engine clock, event enters" fired.        (arrival of flow 1)
+```
+
+Flow 2 activates at its old tag 2 while N0 trails `V` by 3, so the pick of the bonded flow on
+channel 1 realigns N0 by its root and raises its clock from 0 to 2. The arrival of flow 1
+enters one cycle later and gets the clock from before the pick, because the pick was of the
+wide set. Its stale tag 0 lies in the window of that clock, so it keeps it and starts below
+`V`. The sequential rules start it at 2.
+
+The fix is in the tag engine (eb3c0c0). An operation just behind a pick of its group now
+takes the new clock of its own set whatever the set of the pick (`wb_pick_clock` is
+`pick_clocks` of the next op's set). The realign clock case of the `tm_sched` unit test has the
+same trace in RTL form: bonded flow and root picked so that `V` is 300,000 and the root's tag
+100,000 with the set clock at 0, then a fresh narrow flow activating one and two cycles
+behind the realigning pick. Before the fix variant A seed 1 failed `check-ops` at that flow's
+pick:
+
+```
+FAIL build/sched/unit/ops_A_1.log: line 740: pick differs
+  trace: P 0 54 100 0 100000 600000
+  model: P 0 53 100 100000 200000 600000  (P channel flow length S F V)
+```
+
+Command: `python3 model/murphi/run_models.py --work build/murphi --threads 2` (the runner of
+`make model` with two threads instead of three), rumur 2025.02.02, at 740b381.
+
+| check | before, 0ed8831 (rule of 1610e93) | after, 740b381 |
+|---|---|---|
+| tag_pipeline.m | no error, 1,032,140 states | no error, 2,100,368 states, 114 s |
+| tag_pipeline.m, old forward condition | not modelled | error after 427,244 states, 11 s |
+| descriptors.m | no error, 1,582,050 states | no error, 1,582,050 states, 22 s |
+| credit.m | no error, 4,620,194 states | no error, 4,620,194 states, 29 s |
+| planted faults | 12 of 12 caught | 15 of 15 caught |
+
+The whole runner took about 16 minutes. The planted faults of the new rule are the old
+forward condition (9 s), a realigned set that keeps its clock (7 s), a realign of a set whose
+root is at or above `V` (34 s) and equal keys going to the wide root (4 s). The fault of the
+old rule, narrow sets lifted at every pick, has no logic left to change and was dropped.
+
+The model leaves out a second narrow set, low-latency picks, configuration writes, clears,
+announces and void replies, and its start states are only the fresh one and one warm one.
+Other histories that would need more arrivals to reach are not explored.
