@@ -294,6 +294,11 @@ def traffic_checks(folder, checks):
         found, more = stamp_checks(folder, frames_in, events)
         failures += found
         figures.update(more)
+    if "held_start" in checks:
+        found, more = held_start_checks(folder, checks["held_start"], frames_in, frames_out + lost,
+                                        events, table, registers)
+        failures += found
+        figures.update(more)
 
     # Limits
     figures["latency_worst_ns"] = summary["latency_worst_ns"]
@@ -464,6 +469,85 @@ def stamp_checks(folder, frames_in, events):
     if not (before and after and across):
         failures.append(f"the run does not cross the wrap of the count ({before} stamps before it, "
                         f"{after} after, {across} read across)")
+    return failures, figures
+
+
+def held_start_checks(folder, spec, frames_in, frames_out, events, table, registers):
+    """A sys_clk reset after a sched_clk reset and before the start bit: no arrival reaches the
+    engine until start, the shell walks no queue, and every frame after the reset that never
+    left is counted in receive counter 5 of its port."""
+    failures = []
+    figures = {}
+    ops, cycles = read_ops(folder)
+
+    # Spans in which the start bit was clear, as (first cycle, start cycle, from ns, to ns)
+    spans = []
+    clear = (0, 0)
+    for event in events:
+        if event["kind"] == "start_clear" and clear is None:
+            clear = (event["arg"], event["t"])
+        elif event["kind"] == "start_set" and clear is not None:
+            spans.append((clear[0], event["arg"], clear[1], event["t"]))
+            clear = None
+    if clear is not None:
+        spans.append((clear[0], cycles[-1] + 1 if cycles else clear[0], clear[1], float("inf")))
+
+    early = [(index, cycle) for index, (op, cycle) in enumerate(zip(ops, cycles), 1)
+             if op[0] == "A" and any(begin <= cycle < end for begin, end, _, _ in spans)]
+    figures["arrivals_before_start"] = len(early)
+    if early:
+        failures.append(f"{len(early)} arrivals reached the engine while the start bit was clear, "
+                        f"the first on ops.log line {early[0][0]} (cycle {early[0][1]})")
+
+    # The span that the sys_clk reset fell into
+    sys_ends = [e["t"] for e in events if e["kind"] == "reset_end" and e["arg"] == 2]
+    held = [(span, reset_ns) for reset_ns in sys_ends for span in spans if span[2] < reset_ns < span[3]]
+    if len(held) != 1 or len(sys_ends) != 1:
+        failures.append(f"{len(sys_ends)} sys_clk resets, {len(held)} of them while the start bit "
+                        f"was clear, one of each expected")
+        return failures, figures
+    (begin, start, _, start_ns), reset_ns = held[0]
+
+    # The arrivals that waited reach the engine right after start, and no walk follows
+    later = [cycle for op, cycle in zip(ops, cycles) if op[0] == "A" and cycle >= start]
+    figures["first_arrival_after_start_cycles"] = later[0] - start if later else None
+    if not later or later[0] - start > spec.get("release_cycles", 180):
+        failures.append(f"no arrival reached the engine within {spec.get('release_cycles', 180)} "
+                        f"cycles of the start bit")
+    clears = [cycle for op, cycle in zip(ops, cycles) if op[0] == "X" and cycle > start]
+    announces = [cycle for op, cycle in zip(ops, cycles)
+                 if op[0] == "N" and begin <= cycle < min(clears, default=float("inf"))]
+    figures["announces_after_reset"] = len(announces)
+    if announces:
+        failures.append(f"{len(announces)} announces after the sys_clk reset, where arrivals "
+                        f"alone are expected")
+
+    # Receive counters restart with the reset. Every frame whose first byte came after it
+    # lands in exactly one of them, and with only good frames of mapped flows those are
+    # the frames that left (counter 0) and those that found the FIFO full (counter 5).
+    left = {packet["id"] for packet in frames_out}
+    refused_total = 0
+    for port in (0, 1):
+        after = [f for f in frames_in if f["port"] == port and f["t"] - wire_ns(f["len"]) > reset_ns]
+        if any(f["status"] != "good" or f"{f['port']}:{f['vlan']}" not in table for f in after):
+            failures.append(f"port {port} sent frames after the sys_clk reset that are not good "
+                            f"frames of a mapped flow, which this check does not count")
+            continue
+        refused = sum(1 for f in after if f["id"] not in left)
+        refused_total += refused
+        figures[f"port{port}_refused"] = refused
+        for index, wanted in ((0, len(after) - refused), (5, refused)):
+            address = 0x0020 + 0x10 * port + index
+            value = registers.get(address)
+            if value is None:
+                failures.append(f"receive counter {address:04x} was not read or is unknown")
+            elif value != wanted:
+                failures.append(f"receive counter {address:04x} reads {value}, the testbench saw "
+                                f"{wanted} frames {'leave' if index == 0 else 'refused'} on port {port}")
+    if refused_total < spec.get("refused_min", 1):
+        failures.append(f"{refused_total} frames found the receive FIFO full while the start bit "
+                        f"was clear, at least {spec.get('refused_min', 1)} wanted")
+    figures["held_for_us"] = round((start_ns - reset_ns) / 1000.0, 1)
     return failures, figures
 
 

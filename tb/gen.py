@@ -245,6 +245,16 @@ class Generator:
         self.emit_writes(writes)
         self.commands.append(f"wr {REG_CONTROL:04x} 00000001")
 
+    def reset_before_start(self, event, shell_writes):
+        # The sources pause over the reset, so that every frame lies clearly before or after
+        # the restart of the receive counters. A frame already on the wire is still cut.
+        if event["before_start"] != "sys":
+            raise ValueError("only a sys_clk reset can come between a sched_clk reset and start")
+        self.commands.append(f"poll {REG_CONTROL:04x} 00000000 fffffffe 200000")
+        self.commands += ["hold 0 1", "hold 1 1", f"reset {RESET_DOMAINS['sys']}",
+                          "hold 0 0", "hold 1 0", "after 15000", "epoch"]
+        self.emit_writes(shell_writes)
+
     def config_json(self):
         return {
             "variant": self.variant_name,
@@ -473,6 +483,8 @@ class Generator:
                 if domain in (2, 3):
                     self.commands.append("after 15000")
                     self.commands.append("epoch")
+                if domain == 3 and "before_start" in event:
+                    self.reset_before_start(event, shell_writes)
                 if domain == 2:
                     self.emit_writes(shell_writes)
                 if domain == 3:

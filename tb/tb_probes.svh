@@ -41,6 +41,9 @@
 `define TB_READ_VALID       tb_top.u_dut.rd_valid
 `define TB_READ_CHANNEL     tb_top.u_dut.rd_channel
 `define TB_READ_WORD        tb_top.u_dut.rd_word
+
+// Start bit of the core (sched_clk)
+`define TB_CORE_STARTED     tb_top.u_dut.u_core.started
 `endif
 
 // Free descriptor count of the buffer manager, for the rate runs

@@ -346,6 +346,32 @@ module tb_top;
     end
   end
 
+  // A sys_clk reset while the start bit is clear leaves the receive FIFOs refusing frames
+  // until start. The latency match pairs frames by flow and length and cannot tell a refused
+  // frame from one still on its way, so 20 us after start, past the last frame that can be
+  // refused, it forgets every frame not yet matched, and the span reported apart runs on
+  // from start.
+  bit recovery_from_start = 0;
+  localparam real REFUSED_AFTER_START_NS = 20000.0;
+
+`ifdef TB_CORE_STARTED
+  // Start bit edges, with the trace's cycle count, so the checks can find the spans in which
+  // no arrival may reach the engine
+  always @(`TB_CORE_STARTED)
+    if (!$isunknown(`TB_CORE_STARTED) && events_fd != 0) begin
+      if (`TB_CORE_STARTED) note_event($sformatf("start_set %0d", sched_cycle));
+      else note_event($sformatf("start_clear %0d", sched_cycle));
+    end
+
+  always @(posedge `TB_CORE_STARTED)
+    if (recovery_from_start) begin
+      recovery_from_start = 0;
+      recovery_until = $realtime + RECOVERY_NS;
+      #(REFUSED_AFTER_START_NS);
+      clear_pending();
+    end
+`endif
+
   // Domain resets, timed from the edges of the synchronized reset of each domain
   real reset_rise [0:5];
   real reset_fall [0:5];
@@ -460,6 +486,9 @@ module tb_top;
       clear_pending();
       recovery_until = $realtime + RECOVERY_NS;
     end
+`ifdef TB_CORE_STARTED
+    if (domain == 2 && `TB_CORE_STARTED === 1'b0) recovery_from_start = 1;
+`endif
     #5000;
     reset_window = 0;
     if (domain == 4) u_mod.end_realign();
