@@ -22,6 +22,11 @@ FRAMER_OVERFLOW_BIT = 10
 # Latest arrival stamp after the end of a frame at the pins (receive FIFO and buffer engine)
 STAMP_LAG_NS = 20_000
 
+# The SDRAM controllers start 100 us after a sys_clk reset, and until then the receive FIFOs
+# refuse frames whatever the start bit. A frame that starts later than this, one maximum-size
+# frame time and a margin after those 100 us, is refused only if arrivals wait for start.
+SDRAM_START_NS = 115_000
+
 
 class LogError(Exception):
     pass
@@ -508,12 +513,13 @@ def held_start_checks(folder, spec, frames_in, frames_out, events, table, regist
         return failures, figures
     (begin, start, _, start_ns), reset_ns = held[0]
 
-    # The arrivals that waited reach the engine right after start, and no walk follows
-    later = [cycle for op, cycle in zip(ops, cycles) if op[0] == "A" and cycle >= start]
-    figures["first_arrival_after_start_cycles"] = later[0] - start if later else None
-    if not later or later[0] - start > spec.get("release_cycles", 180):
-        failures.append(f"no arrival reached the engine within {spec.get('release_cycles', 180)} "
-                        f"cycles of the start bit")
+    # The arrivals that waited reach the engine in the first microsecond after start, and no
+    # walk follows
+    released = sum(1 for op, cycle in zip(ops, cycles) if op[0] == "A" and start <= cycle < start + 90)
+    figures["arrivals_in_1us_after_start"] = released
+    if released < spec.get("released_min", 1):
+        failures.append(f"{released} arrivals reached the engine in the first 90 cycles after "
+                        f"start, at least {spec.get('released_min', 1)} should have waited for it")
     clears = [cycle for op, cycle in zip(ops, cycles) if op[0] == "X" and cycle > start]
     announces = [cycle for op, cycle in zip(ops, cycles)
                  if op[0] == "N" and begin <= cycle < min(clears, default=float("inf"))]
@@ -526,7 +532,7 @@ def held_start_checks(folder, spec, frames_in, frames_out, events, table, regist
     # lands in exactly one of them, and with only good frames of mapped flows those are
     # the frames that left (counter 0) and those that found the FIFO full (counter 5).
     left = {packet["id"] for packet in frames_out}
-    refused_total = 0
+    refused_held = 0
     for port in (0, 1):
         after = [f for f in frames_in if f["port"] == port and f["t"] - wire_ns(f["len"]) > reset_ns]
         if any(f["status"] != "good" or f"{f['port']}:{f['vlan']}" not in table for f in after):
@@ -534,7 +540,8 @@ def held_start_checks(folder, spec, frames_in, frames_out, events, table, regist
                             f"frames of a mapped flow, which this check does not count")
             continue
         refused = sum(1 for f in after if f["id"] not in left)
-        refused_total += refused
+        refused_held += sum(1 for f in after if f["id"] not in left
+                            and f["t"] - wire_ns(f["len"]) > reset_ns + SDRAM_START_NS)
         figures[f"port{port}_refused"] = refused
         for index, wanted in ((0, len(after) - refused), (5, refused)):
             address = 0x0020 + 0x10 * port + index
@@ -544,9 +551,10 @@ def held_start_checks(folder, spec, frames_in, frames_out, events, table, regist
             elif value != wanted:
                 failures.append(f"receive counter {address:04x} reads {value}, the testbench saw "
                                 f"{wanted} frames {'leave' if index == 0 else 'refused'} on port {port}")
-    if refused_total < spec.get("refused_min", 1):
-        failures.append(f"{refused_total} frames found the receive FIFO full while the start bit "
-                        f"was clear, at least {spec.get('refused_min', 1)} wanted")
+    figures["refused_after_sdram_start"] = refused_held
+    if refused_held < spec.get("refused_min", 1):
+        failures.append(f"{refused_held} frames found the receive FIFO full after the SDRAM "
+                        f"start-up and before start, at least {spec.get('refused_min', 1)} wanted")
     figures["held_for_us"] = round((start_ns - reset_ns) / 1000.0, 1)
     return failures, figures
 

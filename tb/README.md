@@ -94,6 +94,16 @@ ports start a frame of one flow at its queue limit, `offsets_ns` apart, while th
 counters must show the expected counts, and `tb/checks.py` then checks that exactly the
 expected number of each round's frames left, from whichever port.
 
+A `sched` reset event with `before_start = "sys"` also resets `sys_clk` once the core has
+cleared its tables, before the testbench sets the start bit. The sources pause from just
+before that reset until 5 us after it ends, so a frame on the wire is still cut but no frame
+starts near the restart of the receive counters. The shell is then configured again, and the
+core after it. A `[checks.held_start]` table checks such a run: no arrival may reach the
+engine while the start bit is clear (its edges are logged in `events.log` with the trace's
+cycle), one must come within `release_cycles` (default 180) of start, no announce may follow
+the reset, and receive counters 0 and 5 of each port must equal the frames since the reset that
+left and that never left. At least `refused_min` frames must have found a full receive FIFO.
+
 The plusargs `+time_start_us=<count>` and `+time_start_ns=<when>` deposit one value in the
 microsecond counts of the buffer manager and the queue-delay unit in the same `sys_clk` cycle,
 so a scenario can run across the wrap of the arrival stamp. The read stream monitor writes
@@ -138,7 +148,11 @@ the packets already picked. Everything else must come out.
 Arrival to eligible is the time from the last FCS nibble at the RGMII pins to the arrival
 record of the frame in the scheduler trace, matched per flow in arrival order by length. For
 200 us after a `sys_clk` or `sched_clk` reset it is reported apart (`latency_after_reset_ns`),
-because the buffer rebuilds its free lists and the shell announces its queues then.
+because the buffer rebuilds its free lists and the shell announces its queues then. After a
+`sys_clk` reset that comes while the start bit is clear, those 200 us run from the start bit,
+and 20 us after it every frame not yet matched is forgotten. Frames refused by a full receive
+FIFO never reach the engine, and the match by flow and length would otherwise pair a later
+frame with a refused one.
 
 Out of sequence is measured per flow at the modulator. When a packet leaves after a packet of
 a later sequence number, its lateness is the time since the first such later departure.
