@@ -154,7 +154,11 @@ Review of the plan
        model ``descriptors.m`` and model case ``clear``. No test has a flow at its queue
        limit when ``sched_clk`` resets, and no test aims a reset at a crossing FIFO with
        words in flight, so the reset of both sides is exercised only where the resets in
-       mid-traffic happen to meet it.
+       mid-traffic happen to meet it. ``reset_before_start`` on both variants resets
+       ``sys_clk`` after a ``sched_clk`` reset and before the start bit, and checks that the
+       arrivals wait for it with no walk, that the frames refused by the full receive FIFOs
+       are counted, and that every descriptor comes back (see A sys_clk reset before the
+       start bit in *Verification plan*).
    * - 8
      - An 11-bit arrival stamp in 64 us units wraps at 131 ms. A packet held 200 ms during
        a loss of the credit clock reads 69 ms.

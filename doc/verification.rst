@@ -385,6 +385,13 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        testbench saw ``clearing`` first low at edge 4,098 after ``sched_rst`` fell, at
        power-up and after the reset, which is ``CORE_FLOWS + 2``. Variant A was not
        probed. No test writes a configuration in exactly that cycle yet.
+   * - ``reset_before_start``, in the CI set
+     - ``sched_clk`` resets in mid-traffic, and once ``clearing`` has fallen, before the
+       testbench sets ``start``, ``sys_clk`` resets too. The shell and then the core are
+       configured again and ``start`` is set. Both ports carry minimum-size frames across
+       the hold, so the receive FIFOs fill while the arrivals wait (see *A sys_clk reset
+       before the start bit*).
+     - run at c72975b, pass on A and B, and the whole CI sets pass with it (see below).
    * - ``link_loss``, in the CI set
      - Three 1,518-byte packets of channel 0 (one, and later two in a row) and one of
        channel 1 are corrupted on the egress link at the 4,096-byte window, while bonded
@@ -553,6 +560,117 @@ is 100 us, and with all 32 channels 583 us.
 The frames that overlap a reset may be lost as the specification allows, and the traffic
 check accepts exactly those. Packets lost on the link are accepted only where a scenario
 asks for the loss, and their number must match.
+
+A sys_clk reset before the start bit
+-----------------------------------
+
+When ``sys_clk`` resets after a ``sched_clk`` reset and before ``start``, the shell sends
+``EV_CLEAR`` and from then on plain arrivals, with no walk. The core takes only ``EV_CLEAR``
+and ``EV_DROP`` until ``start``, so the first arrival stops at the core's event register and
+the crossing fills behind it (16 arrivals in the run with light traffic below). The shell's
+engine then takes no frame end, the ports stop reading their receive FIFOs, and once those
+are full every further frame is refused and counted in receive counter 5 (see Where requests
+meet in *Interface behaviour*). ``reset_before_start`` checks exactly this.
+
+The hold has to be long enough for the FIFOs to fill. A receive FIFO holds 512 words, and a
+60-byte frame takes 15 words and its ``END`` entry, so 32 such frames fill it. Each port
+carries 500 Mb/s of 60-byte frames (1.04 Mpps, 700 Mb/s on the wire) beside the 230 Mb/s of
+the flows of ``reset_sched``, so a FIFO fills in about 30 us, and the 16 arrivals in the
+crossing take 8 us more. The start bit comes 205.2 us after the ``sys_clk`` reset ends, the
+time of the testbench's own reset access, the 15 us wait, the six flow table writes, the poll
+of ``clearing``, the 31 core writes and the write of ``start`` at 4.7 us each. Note that the
+SDRAM controllers wait 100 us after any ``sys_clk`` reset, and the FIFOs refuse frames in that
+time whatever ``start`` says (see SDRAM in *Interface behaviour*). Only frames refused later
+than 115 us after the reset (100 us and one maximum-size frame time with a margin) show the
+held arrivals, so the check counts those. The minimum-size flows run until 5 us before
+``start`` on variant A and 23 us before it on variant B, whose longer table sweep delays its
+reset by 18.5 us. That leaves 85 and 67 us of them, about 180 and 150 refusals expected with
+the other flows, and the check wants at least 100.
+
+The sources pause from just before the ``sys_clk`` reset until 5 us after it ends, so no frame
+starts near the restart of the receive counters, and a frame on the wire is still cut. Every
+frame that starts after the reset then lands in counter 0 if it leaves and in counter 5 if it
+never does, and the check compares both counters of both ports with the frames at the pins.
+The latency match forgets its unmatched frames 20 us after ``start`` and reports the 200 us
+after ``start`` apart, because a refused frame would otherwise be paired with a later frame of
+the same length.
+
+.. list-table:: ``reset_before_start`` at c72975b
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - Check
+     - Rule
+     - A
+     - B
+   * - arrivals at the engine while ``start`` is clear
+     - none
+     - 0
+     - 0
+   * - arrivals in the first 90 cycles after ``start``
+     - at least 12
+     - 24
+     - 24
+   * - announces after the ``sys_clk`` reset
+     - none
+     - 0
+     - 0
+   * - receive counter 0 of port 0 and port 1
+     - frames since the reset that left
+     - 75, 83
+     - 52, 75
+   * - receive counter 5 of port 0 and port 1
+     - frames since the reset that never left
+     - 144, 191
+     - 150, 178
+   * - frames refused later than 115 us after the reset
+     - at least 100
+     - 170
+     - 172
+   * - worst out of sequence at the RF
+     - 1 ms
+     - 43 us
+     - 41 us
+   * - descriptors free after the drain, ``iw`` at the engine, trace against the model
+     - as in every scenario
+     - pass
+     - pass
+
+The first runs measured 806 us out of sequence at the RF on variant A. The check then put a
+packet in the epoch in which it reached the RF, so a packet picked before the ``sched_clk``
+reset that was still in the modulator's queue after the epoch was compared with packets of
+the new sequence. The check now takes the epoch from the time the packet left the link.
+This also brings ``reset_sched`` from 511 to 161 us and ``reset_sys`` from 411 to 102 us on
+the same logs, and leaves the scenarios without a reset unchanged. A packet of flow 257 moved
+1.2 ms later in a copy of the RF log still fails it (1,104 us against 1 ms).
+
+Each check was seen to fail once. The RTL faults were planted in scratch copies at 85df630 and
+run on variant A, and their logs were checked again with the checks of c72975b. None of them
+is committed or a row of ``tests/mutation/faults.csv``.
+
+.. list-table:: Faults against ``reset_before_start``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - First failures
+   * - the core takes every event before ``start`` (``event_allowed`` always 1 in ``tm_core``)
+     - 264 arrivals while ``start`` is clear, 2 in the first 90 cycles after it, none refused
+       after the SDRAM start-up. The ``iw`` check and the model still pass, because the flow
+       configuration reaches the engine before the SDRAM start-up lets any frame in.
+   * - the shell walks its queues after a ``sys_clk`` reset too (``walk_wanted`` set by
+       ``sys_rst`` in ``tm_buffer``)
+     - 5 announces after the reset, 1 arrival in the first 90 cycles, none refused after the
+       SDRAM start-up
+   * - only the two 30 Mb/s flows run during the hold (scratch copy of the scenario)
+     - none refused after the SDRAM start-up. The 16 arrivals in the crossing still waited.
+   * - counter 0, then counter 5, expected one higher (scratch copy of ``tb/checks.py``, on
+       the logs of both variants)
+     - each of the four counters fails
+
+In the first two faults, 154 frames were still refused within the SDRAM's 100 us, which is
+why the check counts only later refusals. Not covered: a ``sys_clk`` reset while ``clearing``
+is still set, the faults on variant B, and the four-state and netlist runs of the scenario.
 
 Variant B functions at the top level
 ------------------------------------

@@ -247,9 +247,12 @@ def traffic_checks(folder, checks):
     rf_worst, rf_flow = 0, -1
     rf_path = Path(folder) / "rf_departures.log"
     if rf_path.exists():
+        # A packet belongs to the epoch in which it left the link. It can reach the RF a
+        # window's time later, after the next epoch has begun.
+        link_time = {packet["id"]: packet["t"] for packet in frames_out}
         by_epoch = {}
         for t, channel, flow, seq, length, ident in read_lines(rf_path, 6, "rf_departures.log"):
-            epoch = sum(1 for e in epochs if e <= int(t))
+            epoch = sum(1 for e in epochs if e <= link_time.get(int(ident, 16), int(t)))
             by_epoch.setdefault((int(flow), epoch), []).append((int(seq), int(t)))
         for (flow, _), departures in by_epoch.items():
             departures.sort()

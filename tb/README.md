@@ -100,9 +100,11 @@ before that reset until 5 us after it ends, so a frame on the wire is still cut 
 starts near the restart of the receive counters. The shell is then configured again, and the
 core after it. A `[checks.held_start]` table checks such a run: no arrival may reach the
 engine while the start bit is clear (its edges are logged in `events.log` with the trace's
-cycle), one must come within `release_cycles` (default 180) of start, no announce may follow
-the reset, and receive counters 0 and 5 of each port must equal the frames since the reset that
-left and that never left. At least `refused_min` frames must have found a full receive FIFO.
+cycle), at least `released_min` must reach it in the first 90 cycles after start, no announce
+may follow the reset, and receive counters 0 and 5 of each port must equal the frames since the
+reset that left and that never left. At least `refused_min` frames must have been refused later
+than 115 us after the reset, once the SDRAM controllers have started, because until then the
+receive FIFOs refuse frames whatever the start bit.
 
 The plusargs `+time_start_us=<count>` and `+time_start_ns=<when>` deposit one value in the
 microsecond counts of the buffer manager and the queue-delay unit in the same `sys_clk` cycle,
