@@ -391,7 +391,10 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        configured again and ``start`` is set. Both ports carry minimum-size frames across
        the hold, so the receive FIFOs fill while the arrivals wait (see *A sys_clk reset
        before the start bit*).
-     - run at c72975b, pass on A and B, and the whole CI sets pass with it (see below).
+     - run at c72975b, pass on A and B (see below). At 23de4e5 the CI sets pass with it,
+       25 of 25 on A and 29 of 29 on B, worst arrival to eligible 475 ns (A) and 503 ns (B),
+       worst out of sequence at the RF 318 us (A) and 382 us (B), both in
+       ``order_bonded_short``.
    * - ``link_loss``, in the CI set
      - Three 1,518-byte packets of channel 0 (one, and later two in a row) and one of
        channel 1 are corrupted on the egress link at the 4,096-byte window, while bonded
