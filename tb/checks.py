@@ -23,6 +23,11 @@ FRAMER_OVERFLOW_BIT = 10
 # Latest arrival stamp after the end of a frame at the pins (receive FIFO and buffer engine)
 STAMP_LAG_NS = 20_000
 
+# The SDRAM controllers start 100 us after a sys_clk reset, and until then the receive FIFOs
+# refuse frames whatever the start bit. A frame that starts later than this, one maximum-size
+# frame time and a margin after those 100 us, is refused only if arrivals wait for start.
+SDRAM_START_NS = 115_000
+
 
 class LogError(Exception):
     pass
@@ -243,9 +248,12 @@ def traffic_checks(folder, checks):
     rf_worst, rf_flow = 0, -1
     rf_path = Path(folder) / "rf_departures.log"
     if rf_path.exists():
+        # A packet belongs to the epoch in which it left the link. It can reach the RF a
+        # window's time later, after the next epoch has begun.
+        link_time = {packet["id"]: packet["t"] for packet in frames_out}
         by_epoch = {}
         for t, channel, flow, seq, length, ident in read_lines(rf_path, 6, "rf_departures.log"):
-            epoch = sum(1 for e in epochs if e <= int(t))
+            epoch = sum(1 for e in epochs if e <= link_time.get(int(ident, 16), int(t)))
             by_epoch.setdefault((int(flow), epoch), []).append((int(seq), int(t)))
         for (flow, _), departures in by_epoch.items():
             departures.sort()
@@ -293,6 +301,11 @@ def traffic_checks(folder, checks):
     figures.update(more)
     if checks.get("stamps", False):
         found, more = stamp_checks(folder, frames_in, events)
+        failures += found
+        figures.update(more)
+    if "held_start" in checks:
+        found, more = held_start_checks(folder, checks["held_start"], frames_in, frames_out + lost,
+                                        events, table, registers)
         failures += found
         figures.update(more)
 
@@ -465,6 +478,88 @@ def stamp_checks(folder, frames_in, events):
     if not (before and after and across):
         failures.append(f"the run does not cross the wrap of the count ({before} stamps before it, "
                         f"{after} after, {across} read across)")
+    return failures, figures
+
+
+def held_start_checks(folder, spec, frames_in, frames_out, events, table, registers):
+    """A sys_clk reset after a sched_clk reset and before the start bit: no arrival reaches the
+    engine until start, the shell walks no queue, and every frame after the reset that never
+    left is counted in receive counter 5 of its port."""
+    failures = []
+    figures = {}
+    ops, cycles = read_ops(folder)
+
+    # Spans in which the start bit was clear, as (first cycle, start cycle, from ns, to ns)
+    spans = []
+    clear = (0, 0)
+    for event in events:
+        if event["kind"] == "start_clear" and clear is None:
+            clear = (event["arg"], event["t"])
+        elif event["kind"] == "start_set" and clear is not None:
+            spans.append((clear[0], event["arg"], clear[1], event["t"]))
+            clear = None
+    if clear is not None:
+        spans.append((clear[0], cycles[-1] + 1 if cycles else clear[0], clear[1], float("inf")))
+
+    early = [(index, cycle) for index, (op, cycle) in enumerate(zip(ops, cycles), 1)
+             if op[0] == "A" and any(begin <= cycle < end for begin, end, _, _ in spans)]
+    figures["arrivals_before_start"] = len(early)
+    if early:
+        failures.append(f"{len(early)} arrivals reached the engine while the start bit was clear, "
+                        f"the first on ops.log line {early[0][0]} (cycle {early[0][1]})")
+
+    # The span that the sys_clk reset fell into
+    sys_ends = [e["t"] for e in events if e["kind"] == "reset_end" and e["arg"] == 2]
+    held = [(span, reset_ns) for reset_ns in sys_ends for span in spans if span[2] < reset_ns < span[3]]
+    if len(held) != 1 or len(sys_ends) != 1:
+        failures.append(f"{len(sys_ends)} sys_clk resets, {len(held)} of them while the start bit "
+                        f"was clear, one of each expected")
+        return failures, figures
+    (begin, start, _, start_ns), reset_ns = held[0]
+
+    # The arrivals that waited reach the engine in the first microsecond after start, and no
+    # walk follows
+    released = sum(1 for op, cycle in zip(ops, cycles) if op[0] == "A" and start <= cycle < start + 90)
+    figures["arrivals_in_1us_after_start"] = released
+    if released < spec.get("released_min", 1):
+        failures.append(f"{released} arrivals reached the engine in the first 90 cycles after "
+                        f"start, at least {spec.get('released_min', 1)} should have waited for it")
+    clears = [cycle for op, cycle in zip(ops, cycles) if op[0] == "X" and cycle > start]
+    announces = [cycle for op, cycle in zip(ops, cycles)
+                 if op[0] == "N" and begin <= cycle < min(clears, default=float("inf"))]
+    figures["announces_after_reset"] = len(announces)
+    if announces:
+        failures.append(f"{len(announces)} announces after the sys_clk reset, where arrivals "
+                        f"alone are expected")
+
+    # Receive counters restart with the reset. Every frame whose first byte came after it
+    # lands in exactly one of them, and with only good frames of mapped flows those are
+    # the frames that left (counter 0) and those that found the FIFO full (counter 5).
+    left = {packet["id"] for packet in frames_out}
+    refused_held = 0
+    for port in (0, 1):
+        after = [f for f in frames_in if f["port"] == port and f["t"] - wire_ns(f["len"]) > reset_ns]
+        if any(f["status"] != "good" or f"{f['port']}:{f['vlan']}" not in table for f in after):
+            failures.append(f"port {port} sent frames after the sys_clk reset that are not good "
+                            f"frames of a mapped flow, which this check does not count")
+            continue
+        refused = sum(1 for f in after if f["id"] not in left)
+        refused_held += sum(1 for f in after if f["id"] not in left
+                            and f["t"] - wire_ns(f["len"]) > reset_ns + SDRAM_START_NS)
+        figures[f"port{port}_refused"] = refused
+        for index, wanted in ((0, len(after) - refused), (5, refused)):
+            address = 0x0020 + 0x10 * port + index
+            value = registers.get(address)
+            if value is None:
+                failures.append(f"receive counter {address:04x} was not read or is unknown")
+            elif value != wanted:
+                failures.append(f"receive counter {address:04x} reads {value}, the testbench saw "
+                                f"{wanted} frames {'leave' if index == 0 else 'refused'} on port {port}")
+    figures["refused_after_sdram_start"] = refused_held
+    if refused_held < spec.get("refused_min", 1):
+        failures.append(f"{refused_held} frames found the receive FIFO full after the SDRAM "
+                        f"start-up and before start, at least {spec.get('refused_min', 1)} wanted")
+    figures["held_for_us"] = round((start_ns - reset_ns) / 1000.0, 1)
     return failures, figures
 
 
