@@ -474,8 +474,9 @@ module tb_top;
   bit xcheck_on = 0;
   int xcheck_failures = 0;
 
-  localparam int OUTPUT_GROUPS = 11;
+  localparam int OUTPUT_GROUPS = 13;
 
+  // A chip ignores its bank and address pins while deselected, so they may be unknown then
   function automatic logic [OUTPUT_GROUPS-1:0] unknown_outputs();
     return {$isunknown({rgmii0_txc, rgmii0_txd, rgmii0_tx_ctl}),
             $isunknown({rgmii1_txc, rgmii1_txd, rgmii1_tx_ctl}),
@@ -483,10 +484,12 @@ module tb_top;
             $isunknown({irq_n, led}),
             $isunknown({sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n,
                         sdram_a_we_n}),
-            $isunknown({sdram_a_ba, sdram_a_addr, sdram_a_dqm}),
+            $isunknown({sdram_a_ba, sdram_a_addr}) && sdram_a_cs_n !== 1'b1,
+            $isunknown(sdram_a_dqm),
             $isunknown({sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n,
                         sdram_b_we_n}),
-            $isunknown({sdram_b_ba, sdram_b_addr, sdram_b_dqm}),
+            $isunknown({sdram_b_ba, sdram_b_addr}) && sdram_b_cs_n !== 1'b1,
+            $isunknown(sdram_b_dqm),
             $isunknown(egress_clk),
             $isunknown(egress_data),
             $isunknown(spi_miso)};
@@ -494,14 +497,16 @@ module tb_top;
 
   function automatic string output_group(input int index);
     case (index)
-      10: return "rgmii0 transmit";
-      9:  return "rgmii1 transmit";
-      8:  return "mdc or phy_rst_n";
-      7:  return "irq_n or led";
-      6:  return "sdram_a command";
-      5:  return "sdram_a address";
-      4:  return "sdram_b command";
-      3:  return "sdram_b address";
+      12: return "rgmii0 transmit";
+      11: return "rgmii1 transmit";
+      10: return "mdc or phy_rst_n";
+      9:  return "irq_n or led";
+      8:  return "sdram_a command";
+      7:  return "sdram_a address while selected";
+      6:  return "sdram_a dqm";
+      5:  return "sdram_b command";
+      4:  return "sdram_b address while selected";
+      3:  return "sdram_b dqm";
       2:  return "egress_clk";
       1:  return "egress_data";
       default: return "spi_miso";

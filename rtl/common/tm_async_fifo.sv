@@ -111,9 +111,4 @@ module tm_async_fifo #(
       end
     end
   end
-
-`ifndef SYNTHESIS
-  // The bitstream clears every RAM at configuration, and the four-state run starts from there
-  initial for (int i = 0; i < DEPTH; i++) mem[i] = '0;
-`endif
 endmodule

@@ -21,9 +21,4 @@ module tm_sdpram #(
   always_ff @(posedge clk) begin
     if (rd_en) rd_data <= mem[rd_addr];
   end
-
-`ifndef SYNTHESIS
-  // The bitstream clears every RAM at configuration, and the four-state run starts from there
-  initial for (int i = 0; i < DEPTH; i++) mem[i] = '0;
-`endif
 endmodule

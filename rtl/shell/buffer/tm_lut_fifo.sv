@@ -38,9 +38,4 @@ module tm_lut_fifo #(
       if (pop && !empty) rd_ptr <= rd_ptr + 1'b1;
     end
   end
-
-`ifndef SYNTHESIS
-  // The bitstream clears every RAM at configuration, and the four-state run starts from there
-  initial for (int i = 0; i < DEPTH; i++) mem[i] = '0;
-`endif
 endmodule

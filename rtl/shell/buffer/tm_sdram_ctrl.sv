@@ -481,12 +481,12 @@ module tm_sdram_ctrl
           end
         end
 
-        // The operands and the row of the next access are loaded in every idle cycle, so only
-        // the command waits on the decision. Nothing uses them before an ACTIVE.
+        // The operands of the next access are loaded in every idle cycle, so only the command
+        // waits on the decision. Nothing uses them before an ACTIVE. Bank and address load only
+        // with a command that uses them, so that a queue head holding no entry never reaches
+        // the pins.
         S_IDLE: begin
           if (writes_waiting) begin
-            ba_q       <= pick_cmd.desc[2:1];
-            addr_q     <= {1'b0, pick_cmd.desc[13:3]};
             op_write   <= 1'b1;
             op_lane    <= pick_lane;
             op_desc    <= pick_cmd.desc;
@@ -495,8 +495,6 @@ module tm_sdram_ctrl
             op_last    <= pick_cmd.count == 7'd1;
             op_release <= pick_cmd.release_slot;
           end else begin
-            ba_q       <= next_read_desc[2:1];
-            addr_q     <= {1'b0, next_read_desc[13:3]};
             op_write   <= 1'b0;
             op_desc    <= next_read_desc;
             op_col     <= next_read_col;
@@ -521,12 +519,16 @@ module tm_sdram_ctrl
               end
             end else if (can_activate && !(pick_cmd.release_slot && !release_credit)) begin
               cmd_q        <= CMD_ACTIVE;
+              ba_q         <= pick_cmd.desc[2:1];
+              addr_q       <= {1'b0, pick_cmd.desc[13:3]};
               since_active <= '0;
               lane_turn    <= !pick_lane;
               state        <= S_BURST;
             end
           end else if (read_possible && can_activate) begin
             cmd_q        <= CMD_ACTIVE;
+            ba_q         <= next_read_desc[2:1];
+            addr_q       <= {1'b0, next_read_desc[13:3]};
             since_active <= '0;
             read_active  <= 1'b1;
             read_desc    <= next_read_desc;
@@ -537,11 +539,10 @@ module tm_sdram_ctrl
         end
 
         S_BURST: begin
-          ba_q   <= op_desc[2:1];
-          addr_q <= {3'b000, op_col};
-
           if (beat) begin
             cmd_q   <= op_write ? CMD_WRITE : CMD_READ;
+            ba_q    <= op_desc[2:1];
+            addr_q  <= {3'b000, op_col};
             op_col  <= op_col + 1'b1;
             op_left <= op_left - 1'b1;
             op_last <= op_left == 7'd2;
@@ -575,11 +576,10 @@ module tm_sdram_ctrl
         end
 
         S_CLOSE: begin
-          ba_q   <= op_desc[2:1];
-          addr_q <= 12'h000;
-
           if (since_active >= 4'(T_RAS - 1) && since_write >= 4'(T_WR - 1)) begin
             cmd_q           <= CMD_PRECHARGE;
+            ba_q            <= op_desc[2:1];
+            addr_q          <= 12'h000;
             since_precharge <= '0;
             state           <= S_IDLE;
           end
