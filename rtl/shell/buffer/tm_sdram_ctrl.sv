@@ -62,6 +62,7 @@ module tm_sdram_ctrl
   localparam int T_WR  = 2;
   localparam int T_RFC = 9;
   localparam int INIT_REFRESHES = 8;
+  localparam int INIT_BITS = $clog2(INIT_CYCLES + 1);
 
   // Burst length 1, sequential, CAS latency 3, programmed write burst
   localparam logic [11:0] MODE_WORD = 12'h030;
@@ -171,7 +172,7 @@ module tm_sdram_ctrl
 
   // Controller state
   state_t      state;
-  logic [13:0] init_timer;
+  logic [INIT_BITS-1:0] init_timer;
   logic [3:0]  init_refreshes;
   logic [3:0]  since_active, since_precharge, since_refresh, since_write;
   logic [10:0] refresh_timer;
@@ -394,7 +395,7 @@ module tm_sdram_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       state           <= S_INIT_WAIT;
-      init_timer      <= 14'(INIT_CYCLES);
+      init_timer      <= INIT_BITS'(INIT_CYCLES);
       init_refreshes  <= '0;
       since_active    <= '1;
       since_precharge <= '1;

@@ -36,12 +36,12 @@ for test in random sysreset schedreset limits reserve pool rate64 rate1518; do
   else
     echo "$test: FAIL (see $out/$test.log)"; status=1
   fi
-  grep -E "^(RATE|POOL)" $out/$test.log
+  grep -E "^(RATE|POOL|STALE)" $out/$test.log
 done
 
 # Each check must catch its planted fault
 for pair in data:random rbw:random timing:random refresh:random order:random empty:random \
-            free:random clear:sysreset announce:schedreset limit:limits open:limits \
+            free:random clear:sysreset init:sysreset announce:schedreset limit:limits open:limits \
             reserve:reserve pool:pool latency:rate64 rate:rate64; do
   fault=${pair%%:*}
   test=${pair##*:}

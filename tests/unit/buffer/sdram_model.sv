@@ -27,6 +27,10 @@ module sdram_model #(
   longint refresh_limit_ps = 15625000;
   int cas_latency = 3;
 
+  // The controller's own initialization after every reset
+  longint init_wait_ps = 100000000;
+  int     init_refreshes = 8;
+
   // Rows with A11 low only, which is all the buffer uses
   bit [31:0] mem   [0:(1 << 22) - 1];
   bit        fresh [0:(1 << 22) - 1];
@@ -46,6 +50,8 @@ module sdram_model #(
   longint      last_ref_ps = 0;
   bit          init_pre = 0, init_done = 0;
   int          init_refs = 0;
+  int          inits = 0;
+  longint      restart_ps = 0;
 
   initial begin
     for (int b = 0; b < 4; b++) begin
@@ -68,9 +74,10 @@ module sdram_model #(
 
   // Start over after the controller has been reset
   task automatic restart();
-    init_done = 0;
-    init_pre  = 0;
-    init_refs = 0;
+    init_done  = 0;
+    init_pre   = 0;
+    init_refs  = 0;
+    restart_ps = $time;
   endtask
 
   function automatic int word_index(input int bank, input int row, input int col);
@@ -124,6 +131,7 @@ module sdram_model #(
 
         4'b0101, 4'b0100: begin
           col = addr[8:0];
+          if (!init_done)                          fail("READ or WRITE before initialization");
           if (!open_bank[bank])                    fail($sformatf("column access to closed bank %0d", bank));
           if (cycle - last_act[bank] < t_rcd)      fail($sformatf("tRCD violated on bank %0d", bank));
           if (addr[10])                            fail("auto precharge not expected");
@@ -154,6 +162,10 @@ module sdram_model #(
         end
 
         4'b0010: begin
+          if (!init_done && (!addr[10] || init_pre))
+            fail("PRECHARGE out of the initialization order");
+          if (!init_done && $time - restart_ps < init_wait_ps)
+            fail($sformatf("PRECHARGE ALL %0d ns after the reset", ($time - restart_ps) / 1000));
           for (int b = 0; b < 4; b++) begin
             if (addr[10] || b == bank) begin
               if (open_bank[b] && cycle - last_act[b] < t_ras) fail($sformatf("tRAS violated on bank %0d", b));
@@ -180,13 +192,16 @@ module sdram_model #(
 
         4'b0000: begin
           for (int b = 0; b < 4; b++) if (open_bank[b]) fail("MODE with a bank open");
-          if (init_refs < 2)                       fail("MODE before two refreshes");
+          if (init_done)                           fail("MODE after initialization");
+          if (!init_pre || init_refs != init_refreshes)
+            fail($sformatf("MODE after %0d refreshes, expected %0d", init_refs, init_refreshes));
           if (cycle - last_ref < t_rfc)            fail("tRFC violated by MODE");
           if (addr[2:0] != 3'b000)                 fail("burst length is not 1");
           if (addr[6:4] != 3'd3)                   fail("CAS latency is not 3");
           cas_latency = 3;
           last_mrs    = cycle;
           init_done   = 1;
+          inits++;
           last_ref_ps = $time;
         end
 

@@ -91,6 +91,41 @@
     sys_rst <= 0;
   endtask
 
+  // Nonzero words left in each command queue of both controllers, which a reset keeps
+  int stale_words [6];
+
+  task automatic count_stale_words();
+    for (int queue = 0; queue < 6; queue++) stale_words[queue] = 0;
+    for (int i = 0; i < 16; i++) begin
+      stale_words[0] += int'(dut.u_sdram_a.g_lane[0].u_cmd.mem[i] != '0);
+      stale_words[1] += int'(dut.u_sdram_a.g_lane[1].u_cmd.mem[i] != '0);
+      stale_words[2] += int'(dut.u_sdram_a.u_read_cmd.mem[i] != '0);
+      stale_words[3] += int'(dut.u_sdram_b.g_lane[0].u_cmd.mem[i] != '0);
+      stale_words[4] += int'(dut.u_sdram_b.g_lane[1].u_cmd.mem[i] != '0);
+      stale_words[5] += int'(dut.u_sdram_b.u_read_cmd.mem[i] != '0);
+    end
+  endtask
+
+  // Sys reset while one chip is in a write burst and the other in a read burst. The chip
+  // models are rearmed, so that each must then see the whole initialization again.
+  task automatic reset_in_bursts(input bit a_writes);
+    longint deadline;
+    deadline = $time + 64'd2_000_000_000;
+    @(posedge sys_clk);
+    while (!(dut.u_sdram_a.beat && dut.u_sdram_a.op_write == a_writes &&
+             dut.u_sdram_b.beat && dut.u_sdram_b.op_write == !a_writes) && $time < deadline)
+      @(posedge sys_clk);
+    if ($time >= deadline) fail($sformatf("no cycle with chip a %s and chip b %s in 2 ms",
+                                          a_writes ? "writing" : "reading", a_writes ? "reading" : "writing"));
+    pulse_sys_reset();
+    count_stale_words();
+    $display("STALE at %0t: chip a %0d %0d %0d, chip b %0d %0d %0d nonzero words in lanes 0, 1 and reads",
+             $time, stale_words[0], stale_words[1], stale_words[2], stale_words[3], stale_words[4],
+             stale_words[5]);
+    for (int queue = 0; queue < 6; queue++)
+      if (stale_words[queue] == 0) fail($sformatf("command queue %0d holds no stale word at the reset", queue));
+  endtask
+
   task automatic pulse_sched_reset(input bit exact);
     @(posedge sched_clk);
     sched_rst <= 1;
@@ -416,12 +451,20 @@
         dispatch_on = 1;
         dispatch_percent = 15;
         wait_us(400 + $urandom_range(100));
-        pulse_sys_reset();
-        if (fault != "clear") wait (!expect_clear);
-        wait_us(300);
+
+        // Chip a writing and chip b reading, then the other way round
+        for (int round = 0; round < 2; round++) begin
+          reset_in_bursts(round == 0);
+          if (fault == "init") chip_b.init_refreshes = 9;
+          if (fault != "clear" || round == 1) wait (!expect_clear);
+          wait_us(300);
+        end
+
         wait_us(300);
         drain_all(8000);
-        if (clears != 2) fail($sformatf("%0d EV_CLEAR seen, expected 2", clears));
+        if (clears != 3) fail($sformatf("%0d EV_CLEAR seen, expected 3", clears));
+        if (chip_a.inits != 3 || chip_b.inits != 3)
+          fail($sformatf("%0d and %0d initializations, expected 3 on each chip", chip_a.inits, chip_b.inits));
       end
 
       "schedreset": begin
