@@ -476,23 +476,27 @@ module tb_top;
 
   localparam int OUTPUT_GROUPS = 13;
 
-  // A chip ignores its bank and address pins while deselected, so they may be unknown then
+  // A chip ignores its bank and address pins while deselected, so they may be unknown then.
+  // Each group is tested in a statement of its own. With all of them in one concatenation,
+  // Icarus flagged chip b's command pins while every one of them read known.
   function automatic logic [OUTPUT_GROUPS-1:0] unknown_outputs();
-    return {$isunknown({rgmii0_txc, rgmii0_txd, rgmii0_tx_ctl}),
-            $isunknown({rgmii1_txc, rgmii1_txd, rgmii1_tx_ctl}),
-            $isunknown({mdc, phy_rst_n}),
-            $isunknown({irq_n, led}),
-            $isunknown({sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n,
-                        sdram_a_we_n}),
-            $isunknown({sdram_a_ba, sdram_a_addr}) && sdram_a_cs_n !== 1'b1,
-            $isunknown(sdram_a_dqm),
-            $isunknown({sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n,
-                        sdram_b_we_n}),
-            $isunknown({sdram_b_ba, sdram_b_addr}) && sdram_b_cs_n !== 1'b1,
-            $isunknown(sdram_b_dqm),
-            $isunknown(egress_clk),
-            $isunknown(egress_data),
-            $isunknown(spi_miso)};
+    logic [OUTPUT_GROUPS-1:0] found;
+    found[12] = $isunknown({rgmii0_txc, rgmii0_txd, rgmii0_tx_ctl});
+    found[11] = $isunknown({rgmii1_txc, rgmii1_txd, rgmii1_tx_ctl});
+    found[10] = $isunknown({mdc, phy_rst_n});
+    found[9]  = $isunknown({irq_n, led});
+    found[8]  = $isunknown({sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n,
+                            sdram_a_we_n});
+    found[7]  = $isunknown({sdram_a_ba, sdram_a_addr}) && sdram_a_cs_n !== 1'b1;
+    found[6]  = $isunknown(sdram_a_dqm);
+    found[5]  = $isunknown({sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n,
+                            sdram_b_we_n});
+    found[4]  = $isunknown({sdram_b_ba, sdram_b_addr}) && sdram_b_cs_n !== 1'b1;
+    found[3]  = $isunknown(sdram_b_dqm);
+    found[2]  = $isunknown(egress_clk);
+    found[1]  = $isunknown(egress_data);
+    found[0]  = $isunknown(spi_miso);
+    return found;
   endfunction
 
   function automatic string output_group(input int index);
