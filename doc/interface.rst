@@ -118,6 +118,14 @@ and read data is captured on ``sdram_capture_clk`` 0.75 ns after ``sys_clk`` (se
 interface timing in *Budgets*). ``sdram_*_cke`` is held high, and the command pins show
 INHIBIT from configuration until the controller starts its sequence.
 
+An idle controller sends NOP (``_cs_n`` low, ``_ras_n``, ``_cas_n`` and ``_we_n`` high) and
+leaves ``sdram_*_dq`` undriven. The bank and address pins change only with a command that
+uses them (ACTIVE, READ, WRITE, PRECHARGE and LOAD MODE) and hold their last value in
+between, 0 after a reset, so they never show the contents of an empty queue. A ``sys_clk``
+reset turns the command pins to INHIBIT and stops the data drivers within two cycles. When it
+ends, the controller runs the whole sequence above again, and its chip receives no other
+command before the mode register is loaded, whatever the queues held at the reset.
+
 Egress link
 -----------
 

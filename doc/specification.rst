@@ -470,7 +470,9 @@ discarded with the FIFO contents.
        shell sends ``EV_CLEAR`` first, so the core clears its queue state, and the core runs
        the flush. Until the core's clear acknowledge arrives the shell drops every dispatch
        (see Dispatch in *Formats*). Flow configuration and channel registers in the core
-       are kept. Shell registers return to their reset values.
+       are kept. Shell registers return to their reset values. Both SDRAM controllers
+       start their initialization again, and neither chip receives another command before
+       it (see SDRAM in *Interface*).
    * - ``sched_clk``
      - The core forgets every queue, tag, clock and flow configuration, and every core
        register in ``sched_clk`` returns to its reset value, ``start`` included. When the

@@ -144,17 +144,28 @@ Unit tests
      - Buffer manager and both SDRAM controllers against SDRAM models of the bench's own:
        random traffic, resets of each side, admission at the queue limit and the reserve
        frame by frame (``limits``, ``reserve``, ``pool``), rate runs at 64 and 1,518 bytes,
-       fifteen planted faults.
+       sixteen planted faults. In ``sysreset`` the ``sys_clk`` reset comes twice in
+       mid-traffic, once with chip a in a write burst and chip b in a read burst and once the
+       other way round, and every command queue of both controllers must hold stale words
+       when it ends. After each reset the models accept nothing but NOP or INHIBIT until
+       PRECHARGE ALL, which must come at least 100 us after the reset, then exactly eight
+       AUTO REFRESH commands and LOAD MODE. Each chip must be initialized three times.
      - run at a509125, pass, every fault caught. 1.999 Gb/s on the wire and 1.999 Gb/s of
        reads at ``L`` = 60, 2.023 and 2.004 Gb/s at ``L`` = 1,518, arrival events at most
        0.268 us after their ``END`` beat (0.22 us at 0fe77ac, before the push links).
+       At 50beb81: pass with the same rates, all 16 faults caught (``init`` expects nine
+       refreshes after the reset). Both resets found 16 nonzero words in each of the six
+       command queues. In a scratch copy of the controller that issues ACTIVE during the
+       init wait whenever the head of lane 0 holds a nonzero count, ``sysreset`` fails with
+       ``ACTIVE before initialization`` on both chips 12 ns after the first reset ends. At
+       power-up the same fault stays silent, because the bench's RAMs start at 0.
    * - ``tests/unit/buffer/interface_check.py``, run by ``tests/unit/buffer/ooc.sh``
      - LUT levels on every ``sys_clk`` path between the units of the synthesized buffer
        manager (ingress slices, SDRAM controllers, the manager with its ports), at most one,
        at the receiver, and no register shared by two units.
      - run at a509125, no violation. 1,038 violations on the netlist of 5dc63a2 and three
        with the controllers' read command ready made combinational again. Not in CI, since
-       it runs with the out-of-context build.
+       it runs with the out-of-context build. At 157cd75 no violation either.
    * - ``tests/unit/egress/run.sh``
      - Link multiplexer with a link decoder, pacer, window, credit resynchronization,
        restart count, credit-clock loss, credit receiver and serializer, in both variants,
@@ -355,7 +366,8 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        links in the shell, 22 of 22 pass, worst arrival to eligible 505 ns (``stale_dispatch``).
        At 4cb332b, the RTL of release 1.0, the set has 24 scenarios (with ``stamp_wrap`` and
        ``two_port_limit``) and all pass, worst arrival to eligible 475 ns, worst out of
-       sequence at the RF 511 us (``reset_sched``).
+       sequence at the RF 511 us (``reset_sched``). At c18a262, without the RAM initial
+       values, 24 of 24 pass with the same two figures.
    * - CI set on variant B (``make sim-b``, in CI beside ``make sim``)
      - The same 22 scenarios built with ``TM_VARIANT_B``. No scenario sets a class or a
        profile. See *Scenarios on both variants* below.
@@ -367,7 +379,8 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        At 4cb332b, the RTL of release 1.0, the set has 28 scenarios (with ``stamp_wrap``,
        ``two_port_limit`` and the four of *Variant B functions at the top level*) and all
        pass, worst arrival to eligible 503 ns, worst out of sequence at the RF 521 us
-       (``reset_sched``).
+       (``reset_sched``). At c18a262, without the RAM initial values, 28 of 28 pass with
+       the same two figures.
    * - ``stale_dispatch``, ``restart_in_window``, in the CI set
      - ``sys_clk`` resets while every group picks, and a modulator restart while a
        channel's count lies within one window of 0, the two counterexamples of the
@@ -480,9 +493,10 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        ``order_bonded_long`` took 130 s and sent 166 packets, with 364 ns and 490 us at the
        RF. Every trace matched the model.
    * - four-state run (``make sim-x``)
-     - ``sim_x`` under Icarus on each variant. It fails on any control output that is
-       unknown at two samples 0.5 ns apart once the register port answers after reset, and
-       on unknown register read data.
+     - ``sim_x`` under Icarus on each variant, with every RAM starting unknown. It fails on
+       any control output that is unknown at two samples 0.5 ns apart once the register
+       port answers after reset, and on unknown register read data. An SDRAM bank or
+       address pin may be unknown only while its chip's ``cs_n`` is high.
      - see *Release simulations*. Earlier runs on variant A only: pass at 3dc24ad (656 s
        under Icarus) and with the RTL of c7ac0ac. The channel state sweep after reset made it
        pass (commit 8183d61). Before it, the channel status read unknown and no packet left.
@@ -1003,13 +1017,36 @@ switched on when the identification register first reads back after power-on res
 ports belong to the shell, so the list is the same for both variants. Variant B's run reads
 the variant register as ``04000410`` (16 channels, 4 groups, 1,024 flows per group).
 
-Every RAM of the RTL starts at 0 in simulation, as the bitstream leaves it at configuration
-(an initial block after the last line of each memory, left out of synthesis, so the netlists do
-not change). Flip-flops without a reset still start unknown. Without the RAM values the run
-failed on both variants from a509125 on, when the SDRAM controllers began to load the next
-access's operands from the heads of their queues in every idle cycle: the unwritten heads
-reached the address pins of both banks and, on variant B, the command pins, 101.66 us after
-power-on. With them it passes on both variants at 12fde7c.
+Every RAM of the RTL starts unknown, and so does every flip-flop without a reset. A chip
+ignores its bank and address pins while it is deselected, so an unknown value there fails the
+run only while ``sdram_*_cs_n`` is not high. NOP keeps the chip selected, so the controller
+must hold these pins known from the first command after reset on. Every other output, DQM
+included, must be known once the check is on.
+
+From 12fde7c on, the run passed only because every RAM started at 0 in simulation (an
+initial block in each memory, left out of synthesis). Without those blocks it failed on both
+variants from a509125 on, because the controllers loaded the bank and row of the next access from the heads
+of their command queues in every idle cycle, and the unwritten heads reached the address
+pins of both chips at 101.66 us, when the initialization ended. The controllers now load
+bank and address only with a command that uses them, and the initial blocks are gone. The
+earlier reports of unknown command pins on chip b came from the check itself. At the
+reported times every command pin of chip b read known, and the check now tests each output
+group in a statement of its own.
+
+.. list-table:: Four-state run without RAM initial values
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - RTL
+     - Variant A
+     - Variant B
+   * - controller of 00d7649, scratch copy
+     - fails the same way (testbench of 157cd75)
+     - fails, ``unknown value on sdram_b address while selected`` and the same on chip a
+       at 101.66 us
+   * - c18a262
+     - pass, no unknown output, 3 packets (372 s)
+     - pass, no unknown output, 3 packets (263 s)
 
 ``tb/coverage.py`` runs each variant's CI set with line coverage in a folder of its own
 (``build/coverage/a`` and ``b``), deletes the coverage files of any earlier run first, and

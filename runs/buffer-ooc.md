@@ -202,3 +202,30 @@ lane queues extended by a cycle. The full chip was not placed and routed with th
 whether the flop-to-flop interfaces close `sys_clk` at 125 MHz in the routed images is not known.
 Hold was not checked out of context, and the interface check covers the buffer manager alone,
 not the ingress port's side of its link or the boundary registers in `tm_shell`.
+
+## Bank and address loaded with their command
+
+At 157cd75 the SDRAM controllers load bank and address only with the command that uses them
+(ACTIVE, READ, WRITE, PRECHARGE, LOAD MODE), no longer in every idle cycle. The enable of the
+14 bank and address flops is the ACTIVE decision itself, so we ran `ooc.sh` on seeds 1 to 3
+against 00d7649 to see what it costs. The interface check finds no violation on either
+netlist, and the cell count grows by 13 LUTs (4,975 to 4,988).
+
+| `sys_clk`, MHz at 165 | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| 00d7649 | 174.58 | 166.81 | 156.18 |
+| 157cd75 | 156.37 | 160.33 | 156.20 |
+
+None of the three worst paths of 157cd75 runs through the bank or address flops. Seed 1 ends
+on a write data pop through the beat decision (6.39 ns, 4.92 ns of it routing), and seeds 2
+and 3 on the free list head after a release, which the change does not touch:
+
+```
+Info: clk-to-q  0.40  0.40 Source ev_room_q_TRELLIS_FF_Q.Q
+Info:    setup  0.00  6.24 Source free_head_TRELLIS_FF_Q_3.DI
+Info: 1.65 ns logic, 4.58 ns routing
+```
+
+The spread of the old netlist over three seeds (18 MHz) is larger than the change, but every
+new seed lies below the old median, so the full-chip route is what decides. It was not run
+with this change.

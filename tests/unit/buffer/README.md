@@ -7,8 +7,10 @@ Icarus, builds it with Verilator and runs every scenario and every planted fault
 
 The SDRAM model assumes the figures of a 256 Mbit x32 part at 125 MHz with CAS latency 3
 (tRCD 3, tRP 3, tRAS 6, tRC 9, tWR 2, tMRD 2 and tRFC 9 cycles). It checks every one of them,
-the initialization sequence, a gap of at most 15.625 us between refreshes, and that every word
-read has been written since its last read. The capture clock of the bench sits 5 ns after the
+a gap of at most 15.625 us between refreshes, and that every word read has been written since
+its last read. It also checks the controller's own initialization, which the bench rearms at
+every sys reset: nothing but NOP or INHIBIT until PRECHARGE ALL, at least 100 us after the
+reset, then exactly eight AUTO REFRESH commands and LOAD MODE. The capture clock of the bench sits 5 ns after the
 `sys_clk` edge and its models have no board flight time, so the bench sets a read delay of six
 cycles where the chip uses seven.
 
@@ -17,7 +19,7 @@ cycles where the chip uses seven.
 | Test | What it does |
 |---|---|
 | random | an empty-flow dispatch, a phase with the pool reserve set, a phase with a flow limit of 5, then random frames (good, bad FCS, runt, oversize, overflow, unknown flow) on both ports with random dispatches on random channels, and a drain |
-| sysreset | random traffic with a sys reset in the middle, EV_CLEAR checked first, a frame offered in the first cycle after the reset, then a drain |
+| sysreset | random traffic with two sys resets, the first while chip a is in a write burst and chip b in a read burst, the second the other way round. Every command queue of both controllers must hold stale words at each reset. EV_CLEAR checked first, a frame offered in the first cycle after each reset, then a drain, and each chip must have been initialized three times |
 | schedreset | a sched reset with the traffic stopped, announces checked exactly against the model, then one in mid-traffic, each followed by a dispatch in the first cycle after the reset |
 | limits | directed frames at flow queue limits of 5, 1 and 0 with dispatches held back: from one port, with the other port holding a frame of the same flow open after its START beat, with a frame of another flow open, and with the limit lowered to 0 while a frame is open, each followed by one dispatch where the limit allows |
 | reserve | a reserve of 16,378, so six frames are admitted and the rest dropped, then single releases followed by good and bad frames |
@@ -57,6 +59,7 @@ arrival event reaches the core within 2 us of its END beat.
 | empty | random | a packet in the flow that the bench takes as empty |
 | free | random | one flow never drained |
 | clear | sysreset | the EV_CLEAR after the reset hidden from the checker |
+| init | sysreset | chip b expecting nine refreshes in its initialization after the first reset |
 | announce | schedreset | one queue count off by one in the model |
 | limit | limits | the queue limit given to the buffer one above the one checked, as a `>` in place of `>=` would act |
 | open | limits | the same while a frame is held open, as if the open frame were not counted |
