@@ -268,6 +268,16 @@ module sdram_model #(
     end
   endtask
 
+  // The controller deselects its chip only in reset, and must then run the whole power-up
+  // sequence again before any other command
+  task automatic rearm();
+    initialized        = 0;
+    first_edge_ns      = $realtime;
+    power_up_refreshes = 0;
+    last_act_any       = -100;
+    refresh_start_ns   = 0.0;
+  endtask
+
   always @(posedge clk_d) begin
     longint now;
     logic [3:0] command;
@@ -291,6 +301,7 @@ module sdram_model #(
       fail("unknown command pins");
       command = 4'b1111;
     end else if (command[3]) begin
+      rearm();
       command = 4'b1111;
     end
 
