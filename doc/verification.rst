@@ -342,6 +342,16 @@ domain reset alone in mid-traffic with an access in the first cycle after it end
 test checks its trace against the model, the worst arrival to eligible against 2 us, and the
 worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
 
+The SDRAM models check the chip's power-up rules: no command but NOP for 100 us, and two
+AUTO REFRESH commands and LOAD MODE before any ACTIVE, READ or WRITE. The controller
+deselects its chip only while it is in reset, so a model starts these rules over at every
+edge with ``cs_n`` high, and after each ``sys_clk`` reset the whole sequence must come again.
+At a977022 ``reset_sys``, ``smoke`` and ``stale_dispatch`` pass on both variants with this
+rule. With a controller that issues ACTIVE during the init wait whenever the head of lane 0
+holds a nonzero count, in a scratch copy, ``reset_sys`` fails on variant A with ``command
+0011 within the 100 us power-up wait`` and ``ACTIVE before the mode register is loaded``
+right after the reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 50 26
@@ -367,7 +377,7 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        At 4cb332b, the RTL of release 1.0, the set has 24 scenarios (with ``stamp_wrap`` and
        ``two_port_limit``) and all pass, worst arrival to eligible 475 ns, worst out of
        sequence at the RF 511 us (``reset_sched``). At c18a262, without the RAM initial
-       values, 24 of 24 pass with the same two figures.
+       values, 24 of 24 pass with the same two figures, and again at a977022.
    * - CI set on variant B (``make sim-b``, in CI beside ``make sim``)
      - The same 22 scenarios built with ``TM_VARIANT_B``. No scenario sets a class or a
        profile. See *Scenarios on both variants* below.
@@ -380,7 +390,7 @@ worst out-of-sequence time against 1 ms. ``tb/run_tests.py`` runs them.
        ``two_port_limit`` and the four of *Variant B functions at the top level*) and all
        pass, worst arrival to eligible 503 ns, worst out of sequence at the RF 521 us
        (``reset_sched``). At c18a262, without the RAM initial values, 28 of 28 pass with
-       the same two figures.
+       the same two figures, and again at a977022.
    * - ``stale_dispatch``, ``restart_in_window``, in the CI set
      - ``sys_clk`` resets while every group picks, and a modulator restart while a
        channel's count lies within one window of 0, the two counterexamples of the
@@ -1047,6 +1057,9 @@ group in a statement of its own.
    * - c18a262
      - pass, no unknown output, 3 packets (372 s)
      - pass, no unknown output, 3 packets (263 s)
+   * - a977022
+     - pass, no unknown output, 3 packets (364 s)
+     - pass, no unknown output, 3 packets (283 s)
 
 ``tb/coverage.py`` runs each variant's CI set with line coverage in a folder of its own
 (``build/coverage/a`` and ``b``), deletes the coverage files of any earlier run first, and
