@@ -61,6 +61,7 @@ module tm_sdram_ctrl
   localparam int T_WR  = 2;
   localparam int T_RFC = 9;
   localparam int INIT_REFRESHES = 8;
+  localparam int INIT_BITS = $clog2(INIT_CYCLES + 1);
 
   // Burst length 1, sequential, CAS latency 3, programmed write burst
   localparam logic [11:0] MODE_WORD = 12'h030;
@@ -170,7 +171,7 @@ module tm_sdram_ctrl
 
   // Controller state
   state_t      state;
-  logic [13:0] init_timer;
+  logic [INIT_BITS-1:0] init_timer;
   logic [3:0]  init_refreshes;
   logic [3:0]  since_active, since_precharge, since_refresh, since_write;
   logic [10:0] refresh_timer;
@@ -393,7 +394,7 @@ module tm_sdram_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       state           <= S_INIT_WAIT;
-      init_timer      <= 14'(INIT_CYCLES);
+      init_timer      <= INIT_BITS'(INIT_CYCLES);
       init_refreshes  <= '0;
       since_active    <= '1;
       since_precharge <= '1;
@@ -480,12 +481,12 @@ module tm_sdram_ctrl
           end
         end
 
-        // The operands and the row of the next access are loaded in every idle cycle, so only
-        // the command waits on the decision. Nothing uses them before an ACTIVE.
+        // The operands of the next access are loaded in every idle cycle, so only the command
+        // waits on the decision. Nothing uses them before an ACTIVE. Bank and address load only
+        // with a command that uses them, so that a queue head holding no entry never reaches
+        // the pins.
         S_IDLE: begin
           if (writes_waiting) begin
-            ba_q       <= pick_cmd.desc[2:1];
-            addr_q     <= {1'b0, pick_cmd.desc[13:3]};
             op_write   <= 1'b1;
             op_lane    <= pick_lane;
             op_desc    <= pick_cmd.desc;
@@ -494,8 +495,6 @@ module tm_sdram_ctrl
             op_last    <= pick_cmd.count == 7'd1;
             op_release <= pick_cmd.release_slot;
           end else begin
-            ba_q       <= next_read_desc[2:1];
-            addr_q     <= {1'b0, next_read_desc[13:3]};
             op_write   <= 1'b0;
             op_desc    <= next_read_desc;
             op_col     <= next_read_col;
@@ -520,12 +519,16 @@ module tm_sdram_ctrl
               end
             end else if (can_activate && !(pick_cmd.release_slot && !release_credit)) begin
               cmd_q        <= CMD_ACTIVE;
+              ba_q         <= pick_cmd.desc[2:1];
+              addr_q       <= {1'b0, pick_cmd.desc[13:3]};
               since_active <= '0;
               lane_turn    <= !pick_lane;
               state        <= S_BURST;
             end
           end else if (read_possible && can_activate) begin
             cmd_q        <= CMD_ACTIVE;
+            ba_q         <= next_read_desc[2:1];
+            addr_q       <= {1'b0, next_read_desc[13:3]};
             since_active <= '0;
             read_active  <= 1'b1;
             read_desc    <= next_read_desc;
@@ -536,11 +539,10 @@ module tm_sdram_ctrl
         end
 
         S_BURST: begin
-          ba_q   <= op_desc[2:1];
-          addr_q <= {3'b000, op_col};
-
           if (beat) begin
             cmd_q   <= op_write ? CMD_WRITE : CMD_READ;
+            ba_q    <= op_desc[2:1];
+            addr_q  <= {3'b000, op_col};
             op_col  <= op_col + 1'b1;
             op_left <= op_left - 1'b1;
             op_last <= op_left == 7'd2;
@@ -574,11 +576,10 @@ module tm_sdram_ctrl
         end
 
         S_CLOSE: begin
-          ba_q   <= op_desc[2:1];
-          addr_q <= 12'h000;
-
           if (since_active >= 4'(T_RAS - 1) && since_write >= 4'(T_WR - 1)) begin
             cmd_q           <= CMD_PRECHARGE;
+            ba_q            <= op_desc[2:1];
+            addr_q          <= 12'h000;
             since_precharge <= '0;
             state           <= S_IDLE;
           end
