@@ -187,14 +187,6 @@ class Generator:
                     raise ValueError(f"port:vlan {key} is mapped twice")
                 self.table[key] = number
 
-        for profile in scenario.get("profile", []):
-            if self.variant_name != "B":
-                raise ValueError("shaping profiles exist only in variant B")
-            self.profiles[profile["id"]] = profile_values(profile)
-
-    def profile_commands(self):
-        return [f"profile {number} " + " ".join(str(v) for v in values)
-                for number, values in sorted(self.profiles.items())]
         # A flow must have an enabled channel in its set, or nothing of it leaves
         per_group = self.variant["channels_per_group"]
         for number, flow in self.flows.items():
@@ -204,6 +196,15 @@ class Generator:
                 members = [group * per_group + flow["slot"]]
             if not any(self.channels.get(c, {}).get("enable") for c in members):
                 raise ValueError(f"flow {number} has no enabled channel in its set")
+
+        for profile in scenario.get("profile", []):
+            if self.variant_name != "B":
+                raise ValueError("shaping profiles exist only in variant B")
+            self.profiles[profile["id"]] = profile_values(profile)
+
+    def profile_commands(self):
+        return [f"profile {number} " + " ".join(str(v) for v in values)
+                for number, values in sorted(self.profiles.items())]
 
     def shell_writes(self):
         shell = self.scenario.get("shell", {})
