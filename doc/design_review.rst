@@ -443,11 +443,11 @@ rates far below one word per cycle.
        write overwrites too. The credit, departure and queue-delay writers ignore ready and
        rely on the same gate.
      - high
-     - Compute the flop from the write pointer after this edge's write, or set it only
-       while two entries are free, and keep the FIFO's own write gate on the flop.
-     - A unit test of ``tm_async_fifo`` with one write per cycle into a stopped reader, at 8
-       and 16 entries and both clock ratios, which checks that every accepted word is read
-       once and in order. A ready flop that leaves out the write in flight must fail it.
+     - The flop counts this cycle's push and uses the read pointer synchronized now, and
+       the FIFO's own write gate is the flop (854043d).
+     - The ``tm_async_fifo`` bench of ``tests/unit/cdc`` (``make cdc-test``) fills the FIFO
+       to exactly full at 8 and 16 entries over four clock pairs and checks every word in
+       order. Its planted fault, room without the push, fails with an overflow.
    * - 2
      - A reset of the read side reaches the write side asynchronously through
        ``rd_hold_at_wr`` and clears the pointers at once. A ready flop that is cleared
@@ -455,10 +455,11 @@ rates far below one word per cycle.
        cycle while the write pointer is held at 0. The writer counts that word as accepted
        and it is lost, so the port accepts a transfer while the logic behind it is in reset.
      - medium
-     - Clear the ready flop asynchronously with the same ``wr_side_rst`` as the pointers.
-     - Reset cases of the same unit test, with ``rd_rst`` and ``wr_rst`` each alone in
-       mid-stream, which check that no write is accepted while the write side is held, and
-       a write in the first cycle after the reset that is read back.
+     - The ready flop is cleared by the same asynchronous ``wr_side_rst`` as the pointers
+       (854043d).
+     - Reset cases of the same bench, each side alone in mid-traffic, with a push in the
+       first cycle that ready allows. Its planted fault, a flop cleared on the next edge,
+       fails with a push taken while the write side is in reset.
    * - 3
      - One IOLOGIC has a single LSR, SRMODE and CE for its IREG, OREG and TSREG. On a
        one-pin test an enable flop reset by ``rst`` beside unreset data and capture flops
@@ -469,14 +470,13 @@ rates far below one word per cycle.
        flops are ``rst ? 1 : 0`` and merge the same way, which is why a3d548e took chip
        select out of the IOLOGIC.
      - medium
-     - Give the three flops of each DQ pin the same reset (none or ``sys_rst``) and no clock
-       enable. Keep a process of its own for every enable bit and for the chip select of
-       each controller. Start the enable flops at 1, so that ``TSREG.REGSET`` is SET at
-       configuration.
-     - The synthesis and pack of variant A, variant B and the golden image, and a check of
-       the packed configuration that every ``sdram_*_dq`` IOLOGIC uses IREG, OREG and TSREG
-       with ``TSREG.REGSET`` SET and that chip select and the command pins have
-       ``OUTREG.REGSET`` SET.
+     - As proposed. The three flops of a data pin have no reset and no clock enable, every
+       enable bit and each chip select has a kept process of its own, and the enable flops
+       start at 1 (936b3e7).
+     - ``tools/io_registers.py``, run by ``make pack-a`` in CI, counts 64 data pins with
+       IREG, OREG and TSREG, 34 OREG pins and the two forwarded clocks, and requires
+       REGSET SET on data and command pins. Enable flops without ``syn_useioff`` and a
+       flipped REGSET each fail it. The release run routes all three images with them.
    * - 4
      - The revision asks for a 200 us wait before the SDRAM initialisation, but
        ``INIT_CYCLES`` is 12,500 (100 us) and *Interface* states 100 us. ``init_timer`` has
@@ -485,14 +485,15 @@ rates far below one word per cycle.
        simulation and stays initialized across a ``sys_clk`` reset, so a command sent from
        stale queue words just after a reset passes unless it breaks a bank rule.
      - medium
-     - Take one figure from the assumed part and state it once in *Interface*. Size
-       ``init_timer`` from ``INIT_CYCLES`` with an elaboration check. The model restarts its
-       power-up checks on a reset and then expects only INHIBIT or NOP for the wait, and
-       PRECHARGE ALL, the refreshes and LOAD MODE before any ACTIVE.
-     - A ``sys_clk`` reset test with stale queue RAM, resetting during a write burst and
-       during a read burst of each chip with words left in both lane command queues and the
-       read command queue, against the re-armed model. An ACTIVE planted in the first cycle
-       after the reset must fail it.
+     - The project's 100 us stays, stated once in *Interface*, and the plan's 200 us was an
+       error of the plan. ``init_timer`` takes its width from ``INIT_CYCLES``. Both SDRAM
+       models start their power-up checks over when the controller resets (50beb81,
+       a977022).
+     - ``sysreset`` of the buffer unit test resets ``sys_clk`` twice in mid-traffic, once in
+       a write and once in a read burst of each chip, with stale words in all six queues, and
+       requires only NOP or INHIBIT until PRECHARGE ALL after 100 us, eight refreshes and
+       LOAD MODE. Its planted fault ``init`` is caught, and an ACTIVE from the stale head
+       during the wait, planted in a scratch copy, fails it and ``reset_sys`` on variant A.
    * - 5
      - With a delay ``D`` on the RGMII data, setup is 0.945 + T - D and hold 0.653 - T + D,
        so a clock tree delay range closes only if it is narrower than 1.598 ns less twice the
@@ -503,14 +504,15 @@ rates far below one word per cycle.
        with the tap 20 % off either way only from 0.83 to 1.83 ns. Neither nextpnr nor the
        Trellis database times a DELAYG, so ``D`` cannot be measured.
      - high
-     - State the tree delay range with its reasoning, reaching at least 1.5 ns, and use 59
-       taps. Mark ``D`` and the tap size as assumed and give both margins at both ends of the
-       range with the tap at its low and high figure. ``tools/io_budget.py`` fails on a
-       delayed pin unless ``D`` is given.
-     - The RGMII timing budget at both ends of the range, and a top-level scenario with the
-       DELAYG model in which ``rgmii*_rxc`` is delayed by the least and the most tree delay
-       and the PHY's data sits at both edges of its window. A delay of 0 taps must fail it
-       at the longest tree delay.
+     - The range is assumed as 0.5 to 1.5 ns with its reasoning in *Budgets*, and the delay
+       is 46 taps, not 59, because 59 taps miss setup at 0.5 ns (by 0.03 ns at 25 ps a tap).
+       ``D`` and the tap are marked assumed, and both margins are given at both ends of the
+       range with taps of 20 and 30 ps (b8c3024, 9968439).
+     - ``tools/io_budget.py`` reads the routed ``DEL_VALUE`` and fails on any margin below 0
+       at either end of the range and either tap figure, and 0 and 48 taps each fail it. The
+       proposed top-level scenario with a delayed ``rgmii*_rxc`` was not written, because
+       the simulation model of the delay element has no delay (see the README's known
+       issues).
    * - 6
      - The SDRAM models of the buffer unit bench have no board delay, and the bench captures
        5 ns after ``sys_clk`` with ``READ_DELAY`` 6. Its chip drives a word from 25.4 to
@@ -518,7 +520,7 @@ rates far below one word per cycle.
        inside, so once capture moves to ``sys_clk`` no ``READ_DELAY`` reads it. Capture at
        32 ns needs a round trip from 1.5 to 6.6 ns.
      - medium
-     - Give the unit bench's models a board delay in that range, for example the top-level
-       testbench's 2.0 ns out and 1.5 ns back, and run it at ``READ_DELAY`` 7.
-     - ``rate64`` and ``rate1518`` of the buffer unit test at ``READ_DELAY`` 7 with the board
-       delay, and a run at ``READ_DELAY`` 6 that must fail.
+     - The bench's models see the forwarded clock 3.5 ns late, which stands for both
+       flight times, and the bench runs ``READ_DELAY`` 7 (8df67cb).
+     - The buffer unit test at ``READ_DELAY`` 7, rates unchanged, and a scratch run at
+       ``READ_DELAY`` 6 in which every scenario fails on corrupted read data (6d859de).
