@@ -130,7 +130,9 @@ def main(arguments=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/flow", help="flow build folder")
     parser.add_argument("--out", default="build/release", help="logs and summary")
-    parser.add_argument("--jobs", type=int, default=12, help="parts running at once")
+    parser.add_argument("--jobs", type=int, default=0,
+                        help="parts running at once (0: all that are ready, so that a slot never holds back "
+                             "the place-and-route chain)")
     parser.add_argument("--plan", type=Path, help="JSON list of [name, command, [parts it waits for]]")
     parser.add_argument("--python", default=sys.executable)
     options = parser.parse_args(arguments)
@@ -143,7 +145,7 @@ def main(arguments=None):
     if not options.plan:
         plan = default_plan(options.build, out, options.python, "make")
     source = commit()
-    results, wall = run_plan(plan, out, options.jobs)
+    results, wall = run_plan(plan, out, options.jobs or len(plan))
     return 0 if write_summary(plan, results, wall, out, source) else 1
 
 
