@@ -278,11 +278,29 @@ variant A, seed 1, free in the floorplan, see runs/sdram-io-route-a.md) shows ex
      - 3.076 to 3.505
      - 3.20
      - 3.79
-   * - every pin
-     - release images
-     - to be measured
-     - to be measured
-     - to be measured
+   * - ``sdram_*_clk`` (``ODDRX1F``)
+     - release 1.1, every image and seed
+     - 2.808 to 3.186
+     -
+     -
+   * - commands, chip select, bank, address and write data (``OREG``), both chips
+     - release 1.1, every image and seed
+     - 3.087 to 3.461
+     - 3.25
+     - 3.80
+   * - data enables (``TSREG``), both chips
+     - release 1.1, every image and seed
+     - 3.076 to 3.505
+     - 3.20
+     - 3.79
+
+The release run of 1.1 (eeec08a, runs/release-1.1.md) measured variant A, variant B and the
+golden image on seed 1, and the same tool then measured seeds 2 to 4 of all three from the
+same build. All twelve give the figures of the table to the picosecond, because every SDRAM
+register now sits in the IOLOGIC by its pad and no fabric route reaches a pin. Every pin of
+both chips keeps at least 1.70 ns of setup margin and 2.99 ns of hold margin beyond the part's
+figures and the board skew, and the read capture 1.127 ns before and 2.371 ns after its
+window, so every image passes the 0.5 ns rule.
 
 The release 1.0 figures below stay as the reference. The runs are those of the table of
 routed images above.
@@ -559,6 +577,10 @@ clock 1.076 to 1.126 ns), so both ports have the margins derived above.
      - 0.303
      - 0.065
      - 0.073
+
+The release run of 1.1 gives the same margins on variant A, variant B and the golden image,
+on all four seeds each (eeec08a, runs/release-1.1.md), with ``DEL_VALUE`` 46 on all ten
+receive pins of every image.
 
 ``tools/io_budget.py`` reads ``DELAY.DEL_VALUE`` of every IOLOGIC from the routed image, adds
 it at 25 ps a tap to each input path, and computes both ports' setup and hold margins at

@@ -80,13 +80,16 @@ region. The lock, not the regions, is what every image must match.
 Release images
 --------------
 
-The shell placement below is the lock's, taken from the closure run of variant A at 43f369a,
-seed 1, so it is the same in variant A, variant B and the golden image of release 1.0
-(runs/flow-pnr-release.md). No shell cell of the release images lies outside every region.
-A few cells sit in a neighbouring region with a cluster partner, which the table counts as
-outside their own region.
+The shell placement below is the lock's, taken from the closure run of variant A at ff4322d,
+seed 1, so it is the same in variant A, variant B and the golden image of release 1.1
+(runs/release-1.1.md). Since the SDRAM data pins got their own pads in the RTL, the report
+counts each data pin's pad and IOLOGIC as cells of ``sdram_a`` or ``sdram_b``. These 128
+cells sit on their pins at the die edge, outside every region, and they are the only shell
+cells of the release images that do. That is why the ``sdram_a`` extent reaches x 4 and y 0.
+A few other cells sit in a neighbouring region with a cluster partner, which the table
+counts as outside their own region.
 
-.. list-table:: Shell units in the release images
+.. list-table:: Shell units in the release images (release 1.1)
    :header-rows: 1
    :widths: 12 10 16 10 52
 
@@ -96,49 +99,54 @@ outside their own region.
      - Outside own region
      - Block RAM sites (row y: columns x)
    * - ``sdram_a``
-     - 1,827
-     - 40,2 to 104,27
-     - 23
-     - y 22: 58, 64, 87
+     - 1,843
+     - 4,0 to 103,27
+     - 70 (64 of them the data pins' pads and IOLOGIC)
+     - y 22: 75, 89, 91
    * - ``sdram_b``
-     - 1,828
-     - 98,43 to 124,86
-     - 1
-     - y 70: 107, 111, 114
+     - 1,839
+     - 99,40 to 126,86
+     - 65 (64 of them the data pins' pads and IOLOGIC)
+     - y 70: 107, 109, 118
    * - ``ingress``
-     - 4,292
+     - 4,296
      - 102,8 to 124,46
-     - 2
-     - y 22: 107, 109, 111, 114, 118, 120; y 46: 107, 109, 111, 120
+     - 4
+     - y 22: 107, 109, 111, 114, 116, 118, 120; y 46: 111, 118, 120
    * - ``buffer``
-     - 4,595
-     - 64,17 to 118,47
+     - 4,656
+     - 64,13 to 116,47
      - 0
-     - y 22: 71 to 105 (15 sites) and 116; y 46: 64 to 105 (17 sites), 114, 116, 118
+     - y 22: 64 to 105 (15 sites); y 46: 64 to 116 (21 sites)
    * - ``registers``
-     - 1,199
-     - 87,4 to 112,21
-     - 3
+     - 1,201
+     - 83,3 to 111,21
+     - 14
      - none
    * - ``credit``
-     - 550
+     - 568
      - 2,28 to 8,37
      - 0
      - none
    * - ``egress_link``
      - 24
-     - 2,64 to 8,87
+     - 2,69 to 8,85
      - 0
      - none
 
 The buffer's 36 block RAMs hold the descriptor, length and queue tables and the read FIFOs in
-the two rows at y 22 and 46 between x 64 and 118, next to its logic. The core's block RAMs
-(87 in variant A, 141 in variant B) fill the rest of the four rows.
+the two rows at y 22 and 46 between x 64 and 116, next to its logic. The core's block RAMs
+(87 in variant A, 141 in variant B) fill the rest of the four rows. Release 1.0's table, from
+the lock of 43f369a, had the same units within a few tiles (runs/flow-pnr-release.md).
 
-.. figure:: ../runs/flow-release-a-seed1.png
+.. figure:: ../runs/release-1.1-a-seed1.png
 
-   Variant A, seed 1, release 1.0. Shell blue, core orange.
+   Variant A, seed 1, release 1.1. Shell blue, core orange.
 
-.. figure:: ../runs/flow-release-b-seed1.png
+.. figure:: ../runs/release-1.1-b-seed1.png
 
-   Variant B, seed 1, release 1.0.
+   Variant B, seed 1, release 1.1.
+
+.. figure:: ../runs/release-1.1-golden-seed1.png
+
+   Golden image, seed 1, release 1.1.

@@ -38,7 +38,7 @@ which the realign subtract would have got its own stage.
 
 `make shell-lock` then ran the closure run again in the main build folder at ff4322d, whose
 RTL is that of fc992dd. It reproduced seed 1 to the hundredth of a MHz and wrote the lock
-from it: 15,987 shell cells (16,137 at release 1.0, because the data pins' flops now sit in
+from it: 16,009 shell cells (16,137 at release 1.0, because the data pins' output and enable flops now sit in
 the IOLOGIC), shell netlist digest 5fb60b01c5fd3fb8. The placement file of that run is byte
 for byte the one of the side-by-side run of fc992dd.
 
