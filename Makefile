@@ -27,7 +27,7 @@ CONSTRAINTS := constraints/tm_pins.lpf constraints/tm_timing.lpf
         route-a route-b route-golden route-closure pnr-closure lock-current \
         synth-core-a synth-core-b synth-core-golden shell-lock placement-check \
         constraints mutation unit cdc-a cdc-bounds-a cdc-gray-a cdc-b cdc-bounds-b cdc-gray-b cdc-test model ci-sim ci-build \
-        static-placer-case io-budget-a io-budget-b io-budget-golden release
+        static-placer-case io-budget-a io-budget-b io-budget-golden io-budget-seeds release
 
 all: synth-a
 
@@ -257,6 +257,17 @@ endef
 $(eval $(call io_budget,a,variant A))
 $(eval $(call io_budget,b,variant B))
 $(eval $(call io_budget,golden,the golden image))
+
+# The other seeds of each image, for the release
+define io_budget_seed
+io-budget-$(1)-seed$(2): route-$(1)-seed$(2)
+	$$(PYTHON) tools/io_budget.py --routed $$(BUILD)/$(1)/seed$(2)/routed.json \
+	  --work $$(BUILD)/$(1)/seed$(2)/io $$(foreach f,$$(CONSTRAINTS),--lpf $$(f)) \
+	  --label "of $(1), seed $(2)" --out $$(BUILD)/$(1)/seed$(2)/io_budget.md \
+	  --json $$(BUILD)/$(1)/seed$(2)/io_budget.json
+endef
+$(foreach i,a b golden,$(foreach s,$(SEEDS),$(eval $(call io_budget_seed,$(i),$(s)))))
+io-budget-seeds: $(foreach i,a b golden,$(foreach s,$(SEEDS),io-budget-$(i)-seed$(s)))
 
 # Unit tests of each block, each with its own planted faults
 UNITS := ingress buffer egress sched stats core

@@ -22,7 +22,7 @@ def default_plan(build, out, python, make):
         ("checks", f"{make} -k -j4 {flow} pins lint tools-test clocking-sim constraints identity "
                    "identity-selftest cdc-a cdc-b", []),
         ("place-and-route", f"{make} -k -j13 {flow} pnr-closure pnr-a pnr-b pnr-golden placement-check "
-                            "seeds-a seeds-b seeds-golden io-budget-a io-budget-b io-budget-golden", ["checks"]),
+                            "seeds-a seeds-b seeds-golden io-budget-a io-budget-b io-budget-golden io-budget-seeds", ["checks"]),
         ("crossing-bounds", f"{make} -k -j2 {flow} cdc-bounds-a cdc-bounds-b", ["place-and-route"]),
         ("gray-proofs", f"{make} -k {flow} cdc-gray-a cdc-gray-b", ["checks"]),
         ("four-state-a", f"{python} tb/run_tests.py --set x --simulator icarus --variant A "
