@@ -1383,6 +1383,9 @@ group in a statement of its own.
    * - a977022
      - pass, no unknown output, 3 packets (364 s)
      - pass, no unknown output, 3 packets (283 s)
+   * - eeec08a, release run of 1.1
+     - pass, no unknown output, 3 packets (684 s)
+     - pass, no unknown output, 3 packets (546 s)
 
 ``tb/coverage.py`` runs each variant's CI set with line coverage in a folder of its own
 (``build/coverage/a`` and ``b``), deletes the coverage files of any earlier run first, and
@@ -1418,7 +1421,13 @@ other jobs.
      - pass, 10 packets. Build 815 s, run 92 s, 15.7 min in all
      -
 
-The nine scenarios of variant B that fail are the eight of the row *CI set on variant B*
+The release run of 1.1 (``make release`` on a clean clone of eeec08a, runs/release-1.1.md)
+ran the same three checks with the release's RTL and scripts. Line coverage was 95.4 % of
+variant A by its 27 scenarios (3,015 of 3,162 lines), 96.0 % of variant B by its 31 (3,195 of
+3,327) and 96.2 % by both (3,200 of 3,327), every scenario passing. The netlist smoke test
+passed its three checks on both variants.
+
+The table above is older. In it, the nine scenarios of variant B that fail are the eight of the row *CI set on variant B*
 (``latency_load``, ``link_loss``, ``mixed_bonded``, ``modulator_restart``, ``narrow_wide``,
 ``order_bonded_short``, ``reset_sched``, ``sequence_order``) and ``shaper_tag_wrap``, which
 waits for the tag wrap fix. Variant A builds no line that variant B lacks, so the combined
