@@ -83,9 +83,8 @@ with the dual-clock FIFO's own bench, and
 the crossing check of the joined netlist, which must match the committed doc/clock_crossings.rst, the planted faults of tests/mutation/faults.csv,
 and the synthesis of variant A with its pack for the device, the check that every SDRAM pin's
 registers are packed into its IOLOGIC, and the shell identity self-test. A fresh clone of
-eeec08a passed `bash .ci/run` with an empty home directory in 36 min, at lower priority while
-the release run shared the machine. A fresh clone of 4b83238 took 11 min 36 s on a machine
-with lighter load.
+b653f5f passed `bash .ci/run` with an empty home directory in 13 min 31 s, and one of eeec08a
+in 36 min at lower priority while the release run shared the machine.
 
 Outside CI:
 
