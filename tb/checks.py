@@ -29,6 +29,12 @@ STAMP_LAG_NS = 20_000
 SDRAM_START_NS = 115_000
 
 
+# Receive capture timing runs. Every edge is placed on a 1 ps grid, so the least slack can
+# miss the budget's figure by up to 2 ps.
+RGMII_SLACK_TOLERANCE_NS = 0.002
+RGMII_EDGES_MIN = 10_000
+
+
 class LogError(Exception):
     pass
 
@@ -408,6 +414,32 @@ def framer_overflow_checks(registers, summary):
         for channel, count in enumerate(counts):
             if count:
                 failures.append(f"framer FIFO of channel {channel} overflowed {count} times")
+    return failures, figures
+
+
+def rgmii_timing_checks(folder, spec):
+    """The least setup or hold slack of each port's receive capture must be the margin that the
+    budget derives for the run, so that the run is known to have put the data at its edge."""
+    failures = []
+    figures = {}
+    summary = json.loads((Path(folder) / "summary.json").read_text())
+    found = summary.get("rgmii_timing")
+    if found is None:
+        return ["summary.json has no receive capture slack (build without TB_RGMII_TIMING?)"], figures
+    for key in ("setup", "hold"):
+        expected = spec.get(f"{key}_margin_ns")
+        for port in (0, 1):
+            slack = found[f"{key}_ns"][port]
+            figures[f"rgmii{port}_{key}_ns"] = f"{slack:.3f}"
+            if slack < 0:
+                failures.append(f"rgmii{port}: {key} slack {slack:.3f} ns at the capture")
+            elif expected is not None and abs(slack - expected) > RGMII_SLACK_TOLERANCE_NS:
+                failures.append(f"rgmii{port}: least {key} slack {slack:.3f} ns, the budget "
+                                f"gives {expected:.3f} ns")
+    for port in (0, 1):
+        if found["edges"][port] < RGMII_EDGES_MIN:
+            failures.append(f"rgmii{port}: only {found['edges'][port]} clock edges checked "
+                            "at some capture flop")
     return failures, figures
 
 

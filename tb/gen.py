@@ -580,4 +580,8 @@ class Generator:
                 f"+rgmii1_phase={clocks.get('rgmii1_phase', 1.7)}",
                 f"+credit_ppm={clocks.get('credit', 50.0)}",
                 f"+timeout_ns={test.get('sim_limit_us', 5000.0) * 1000.0:.0f}"]
+        timing = self.scenario.get("rgmii_timing")
+        if timing:
+            args += [f"+rgmii_corner={timing['corner']}", f"+rgmii_tree_ns={timing['tree_ns']}",
+                     f"+delayg_tap_ps={timing['tap_ps']}"]
         return args

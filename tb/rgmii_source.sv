@@ -28,6 +28,53 @@ module rgmii_source
   real wander_period_ns = 1.0e6;
   real phase_ns = 0.0;
 
+  // Receive timing runs. The data is valid for exactly the PHY's window around each edge and
+  // the pad delays are those of one corner. The clock also gets the tree delay, which moves
+  // the whole receive clock domain as the global network does.
+  localparam real WINDOW_NS = 1.2 - 0.1;
+  localparam real INVALID_STEP_NS = 0.45;
+
+  string corner = "";
+  real   tree_ns = 0.0;
+  real   data_pad_ns, clock_pad_ns;
+
+  // Pins as the PHY drives them, each group reaching its outputs through a queue. An
+  // intra-assignment delay would not do, because Verilator holds up the process for the delay
+  // and drops the changes that come meanwhile.
+  logic       ball_rxc;
+  logic [4:0] ball_data;
+  real        clock_due_ns [$];
+  logic       clock_due [$];
+  real        data_due_ns [$];
+  logic [4:0] data_due [$];
+  event       clock_pushed, data_pushed;
+
+  always @(ball_rxc) if (corner != "") begin
+    clock_due_ns.push_back($realtime + clock_pad_ns + tree_ns);
+    clock_due.push_back(ball_rxc);
+    -> clock_pushed;
+  end
+
+  always @(ball_data) if (corner != "") begin
+    data_due_ns.push_back($realtime + data_pad_ns);
+    data_due.push_back(ball_data);
+    -> data_pushed;
+  end
+
+  initial forever begin
+    if (clock_due_ns.size() == 0) @(clock_pushed);
+    #(clock_due_ns[0] - $realtime);
+    void'(clock_due_ns.pop_front());
+    rxc = clock_due.pop_front();
+  end
+
+  initial forever begin
+    if (data_due_ns.size() == 0) @(data_pushed);
+    #(data_due_ns[0] - $realtime);
+    void'(data_due_ns.pop_front());
+    {rx_ctl, rxd} = data_due.pop_front();
+  end
+
   // Controls from the testbench top
   bit hold = 0;
   bit cut_request = 0;
@@ -163,6 +210,65 @@ module rgmii_source
     if (when_ns > $realtime) #(when_ns - $realtime);
   endtask
 
+  function automatic real data_offset(input real half);
+    return (corner == "") ? half / 2.0 : half - WINDOW_NS;
+  endfunction
+
+  // Outside its window the data is not valid. We flip every pin each 0.45 ns there, less than
+  // the capture flop's setup and hold together (0.502 ns), so that a capture edge outside the
+  // window always finds a change too close to it.
+  task automatic invalid_data(input real from_ns, input real to_ns);
+    real when_ns;
+    if (corner == "") return;
+    when_ns = from_ns;
+    while (when_ns < to_ns - 0.01) begin
+      wait_until(when_ns);
+      ball_data = ~ball_data;
+      when_ns += INVALID_STEP_NS;
+    end
+  endtask
+
+  task automatic drive_clock(input logic value);
+    if (corner == "") rxc = value;
+    else ball_rxc = value;
+  endtask
+
+  task automatic drive_data(input logic [3:0] nibble, input logic control);
+    if (corner == "") begin
+      rxd = nibble;
+      rx_ctl = control;
+    end else begin
+      ball_data = {control, nibble};
+    end
+  endtask
+
+  // Routed pad delays of the receive pins, the setup corner with the slowest data and the
+  // fastest clock, the hold corner the other way round
+  task automatic timing_setup();
+    if (!$value$plusargs("rgmii_corner=%s", corner)) return;
+`ifndef TB_RGMII_TIMING
+    errors++;
+    $display("ERROR: rgmii%0d: +rgmii_corner needs a build with TB_RGMII_TIMING", PORT);
+`endif
+    if (!$value$plusargs("rgmii_tree_ns=%f", tree_ns)) begin
+      errors++;
+      $display("ERROR: rgmii%0d: +rgmii_corner needs +rgmii_tree_ns", PORT);
+    end
+    if (corner == "setup") begin
+      data_pad_ns = 0.926;
+      clock_pad_ns = 1.076;
+    end else if (corner == "hold") begin
+      data_pad_ns = 0.876;
+      clock_pad_ns = 1.126;
+    end else begin
+      errors++;
+      $display("ERROR: rgmii%0d: +rgmii_corner=%s is neither setup nor hold", PORT, corner);
+      corner = "";
+    end
+    ball_rxc = 1'b0;
+    ball_data = 5'h00;
+  endtask
+
   initial begin
     string path;
     real   edge_ns, half;
@@ -181,6 +287,7 @@ module rgmii_source
     end
     if (frames_fd == 0) exhausted = 1;
     fetch_next();
+    timing_setup();
 
     rxc = 1'b0;
     rxd = 4'h0;
@@ -191,26 +298,27 @@ module rgmii_source
     pending_last = 0;
     edge_ns = 1.0 + phase_ns;
 
-    // Data changes a quarter period away from each edge, as with the PHY's own delay
+    // Data changes a quarter period away from each edge, as with the PHY's own delay, or at
+    // the window's edges in a timing run
     forever begin
       half = half_period();
       wait_until(edge_ns);
-      rxc = 1'b1;
-      wait_until(edge_ns + half / 2.0);
-      rxd = data[7:4];
-      rx_ctl = valid ^ error;
+      drive_clock(1'b1);
+      invalid_data(edge_ns + WINDOW_NS, edge_ns + half - WINDOW_NS);
+      wait_until(edge_ns + data_offset(half));
+      drive_data(data[7:4], valid ^ error);
       pending_last = last_nibble;
       edge_ns += half;
       wait_until(edge_ns);
-      rxc = 1'b0;
+      drive_clock(1'b0);
       if (pending_last) begin
         busy = 0;
         report(frame_kind, frame_len, 0);
       end
-      wait_until(edge_ns + half / 2.0);
+      invalid_data(edge_ns + WINDOW_NS, edge_ns + half - WINDOW_NS);
+      wait_until(edge_ns + data_offset(half));
       next_symbol(data, valid, error);
-      rxd = data[3:0];
-      rx_ctl = valid;
+      drive_data(data[3:0], valid);
       edge_ns += half;
     end
   end

@@ -36,8 +36,17 @@ def variant_defines(variant):
     return ["-DTM_VARIANT_B"] if variant == "B" else []
 
 
-def build(stub, jobs, coverage=False, variant="A", extra=()):
-    name = "stub" if stub else ("coverage" if coverage else "verilator")
+def scenario_defines(scenario):
+    """Receive timing scenarios need the models' delays and checks, which no other run gets."""
+    return ("TB_RGMII_TIMING",) if "rgmii_timing" in scenario else ()
+
+
+def build_name(base, defines):
+    return "_".join([base] + [d.lower() for d in defines])
+
+
+def build(stub, jobs, coverage=False, variant="A", extra=(), defines=()):
+    name = build_name("stub" if stub else ("coverage" if coverage else "verilator"), defines)
     out = BUILD / name
     out.mkdir(parents=True, exist_ok=True)
     if stub:
@@ -51,6 +60,7 @@ def build(stub, jobs, coverage=False, variant="A", extra=()):
                "--top-module", "tb_top", "-Itb", "-Irtl/common", "--Mdir", str(out / "obj"),
                "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",
                "--x-assign", "unique", "--x-initial", "unique"] + variant_defines(variant)
+    command += [f"-D{d}" for d in defines]
     if stub:
         command += ["-DTB_STUB"]
     if coverage:
@@ -69,14 +79,15 @@ def build(stub, jobs, coverage=False, variant="A", extra=()):
     return out / "obj" / "tb_top"
 
 
-def build_icarus(jobs, variant="A"):
-    out = BUILD / "icarus"
+def build_icarus(jobs, variant="A", defines=()):
+    out = BUILD / build_name("icarus", defines)
     out.mkdir(parents=True, exist_ok=True)
     if not (ROOT / "rtl" / "top" / "tm_top.sv").exists():
         print("rtl/top/tm_top.sv does not exist")
         return None
     command = ["iverilog", "-g2012", "-DTB_SMALL_MEMORY", "-Itb", "-Irtl/common", "-s", "tb_top",
                "-o", str(out / "tb_top.vvp")] + variant_defines(variant)
+    command += [f"-D{d}" for d in defines]
     command += [str(f) for f in rtl_files()] + [str(ROOT / f) for f in TB_FILES]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (out / "build.log").write_text(result.stdout + result.stderr)
@@ -153,6 +164,10 @@ def run_one(binary, path, stub, variant):
             figures.update(more)
             if variant == "B" and not stub:
                 found, more = checks.variant_b_checks(folder, check_spec)
+                failures += found
+                figures.update(more)
+            if "rgmii_timing" in scenario:
+                found, more = checks.rgmii_timing_checks(folder, scenario["rgmii_timing"])
                 failures += found
                 figures.update(more)
         except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
@@ -253,22 +268,28 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    # One binary for each set of defines that the selected scenarios need
     icarus = options.simulator == "icarus"
-    binary = BUILD / ("stub" if stub else ("coverage" if options.coverage else "verilator")) / "obj" / "tb_top"
-    if icarus:
-        binary = BUILD / "icarus" / "tb_top.vvp"
-    if options.binary:
-        binary = Path(options.binary).resolve()
-    elif not options.no_build:
-        binary = (build_icarus(options.jobs, options.variant) if icarus
-                  else build(stub, options.jobs, options.coverage, options.variant))
-    if binary is None or not Path(binary).exists():
-        print(f"0 passed, {len(paths)} failed")
-        return 1
+    base = "stub" if stub else ("coverage" if options.coverage else "verilator")
+    binaries = {}
+    for defines in sorted({scenario_defines(gen.load(path)) for path in paths}):
+        binary = (BUILD / build_name("icarus", defines) / "tb_top.vvp" if icarus
+                  else BUILD / build_name(base, defines) / "obj" / "tb_top")
+        if options.binary:
+            binary = Path(options.binary).resolve()
+        elif not options.no_build:
+            binary = (build_icarus(options.jobs, options.variant, defines) if icarus
+                      else build(stub, options.jobs, options.coverage, options.variant,
+                                 defines=defines))
+        if binary is None or not Path(binary).exists():
+            print(f"0 passed, {len(paths)} failed")
+            return 1
+        binaries[defines] = binary
 
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        futures = [pool.submit(run_one, binary, path, stub, options.variant) for path in paths]
+        futures = [pool.submit(run_one, binaries[scenario_defines(gen.load(path))], path, stub,
+                               options.variant) for path in paths]
         for future in concurrent.futures.as_completed(futures):
             name, passed, failures, figures, wall = future.result()
             results.append((name, passed))

@@ -49,6 +49,9 @@
 
 // Start bit of the core (sched_clk)
 `define TB_CORE_STARTED     tb_top.u_dut.u_core.started
+
+// Receive capture flop of one RGMII pin, bits 0 to 3 data and 4 control
+`define TB_RX_CAPTURE(port, bit) tb_top.u_dut.u_shell.u_port``port``.u_rx.g_iddr[bit].u_iddr
 `else
 // The stand-in's trace records carry no inverse weight, as in the netlist runs
 `define TB_TRACE_WITHOUT_WEIGHT

@@ -644,6 +644,37 @@ module tb_top;
   end
 `endif
 
+`ifdef TB_RGMII_TIMING
+  // Least setup and hold slack of each port's five capture flops, and the fewest clock edges
+  // that any one of them checked
+  real rx_setup_ns [0:1];
+  real rx_hold_ns [0:1];
+  int  rx_edges [0:1];
+
+  task automatic rx_capture(input int port, input real setup_ns, input real hold_ns,
+                            input int edges);
+    if (setup_ns < rx_setup_ns[port]) rx_setup_ns[port] = setup_ns;
+    if (hold_ns < rx_hold_ns[port]) rx_hold_ns[port] = hold_ns;
+    if (edges < rx_edges[port]) rx_edges[port] = edges;
+  endtask
+
+`define TB_RX_SLACK(port, bit) \
+    rx_capture(port, `TB_RX_CAPTURE(port, bit).least_setup_ns, \
+               `TB_RX_CAPTURE(port, bit).least_hold_ns, `TB_RX_CAPTURE(port, bit).checked_edges)
+
+  task automatic write_rx_timing(input int fd);
+    for (int port = 0; port < 2; port++) begin
+      rx_setup_ns[port] = 1.0e9;
+      rx_hold_ns[port] = 1.0e9;
+      rx_edges[port] = 1 << 30;
+    end
+    `TB_RX_SLACK(0, 0); `TB_RX_SLACK(0, 1); `TB_RX_SLACK(0, 2); `TB_RX_SLACK(0, 3); `TB_RX_SLACK(0, 4);
+    `TB_RX_SLACK(1, 0); `TB_RX_SLACK(1, 1); `TB_RX_SLACK(1, 2); `TB_RX_SLACK(1, 3); `TB_RX_SLACK(1, 4);
+    $fdisplay(fd, "  \"rgmii_timing\": {\"setup_ns\": [%0.4f, %0.4f], \"hold_ns\": [%0.4f, %0.4f], \"edges\": [%0d, %0d]},",
+              rx_setup_ns[0], rx_setup_ns[1], rx_hold_ns[0], rx_hold_ns[1], rx_edges[0], rx_edges[1]);
+  endtask
+`endif
+
   // Command script
   int command_fd;
   bit finished = 0;
@@ -879,6 +910,9 @@ module tb_top;
     $fdisplay(fd, "  \"picks_before_clear\": %0d,", picks_before_clear);
     $fdisplay(fd, "  \"spi_transfers\": %0d,", u_spi.transfers);
     $fdisplay(fd, "  \"xcheck_failures\": %0d,", xcheck_failures);
+`ifdef TB_RGMII_TIMING
+    write_rx_timing(fd);
+`endif
 `ifdef TB_FRAMER_OVERFLOW
     $fwrite(fd, "  \"framer_overflows\": [");
     for (int c = 0; c < tm_pkg::NUM_CHANNELS; c++)

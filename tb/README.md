@@ -106,6 +106,26 @@ reset that left and that never left. At least `refused_min` frames must have bee
 than 115 us after the reset, once the SDRAM controllers have started, because until then the
 receive FIFOs refuse frames whatever the start bit.
 
+A `[rgmii_timing]` table makes a receive timing run, and the runner builds a second binary
+with `TB_RGMII_TIMING` for it. In that build the `DELAYG` model delays its input by
+`DEL_VALUE` taps of `tap_ps`, and the `IDDRX1F` model reports an error, which ends a
+Verilator run, on any change of its input within the setup or hold time of either clock
+edge. Both sources then hold each nibble valid for exactly the PHY's window and flip every
+pin each 0.45 ns outside it. They add the routed pad delays of `corner` (`setup` takes the
+slowest data and the fastest clock, `hold` the reverse) and delay the clock by `tree_ns`
+more, which moves the whole receive domain as the clock tree does in the part. Every figure
+comes from RGMII timing in *Budgets*. `setup_margin_ns` or `hold_margin_ns` gives the least
+slack that the five capture flops of each port must show, within 2 ps, and `summary.json`
+carries what they showed. This is the setup case:
+
+```toml
+[rgmii_timing]
+corner = "setup"
+tree_ns = 0.5
+tap_ps = 25.0
+setup_margin_ns = 0.295
+```
+
 The plusargs `+time_start_us=<count>` and `+time_start_ns=<when>` deposit one value in the
 microsecond counts of the buffer manager and the queue-delay unit in the same `sys_clk` cycle,
 so a scenario can run across the wrap of the arrival stamp. The read stream monitor writes
@@ -125,6 +145,7 @@ the pins.
 | `checks.fair_pairs` (variant B) | each listed pair of fair flows of one set within one maximum-size packet per channel of normalized service while both are backlogged |
 | `checks.shaped` (variant B) | each listed shaped flow's departures against its buckets, and the rate of every run of packets held by one bucket. `phases` names the runs that must occur, and `competition = true` allows for another flow's pick on the channel. |
 | every variant B run | no profile written while one of its flows is waiting or picked |
+| `IDDRX1F` model, timing runs only | setup and hold at both clock edges, and the least slack of each port against the scenario's margin |
 | `tb/checks.py`, every test | framer overflow flag in `0x0103` and the overflow count of every channel's framer FIFO, all zero |
 | `tb/checks.py` | every packet out was sent once as a good frame of its flow, every good frame comes out unless a reset may drop it or it was lost on the link, exactly as many link losses as were asked for, sequence follows arrival order per flow, arrival to eligible within 2 us, out of sequence within 1 ms, each flow's queue-delay mark against its packets' delays at the pins, directed properties of the trace, one configuration record of every flow as written for power-up and for each `sched_clk` reset, recovery after link losses |
 
