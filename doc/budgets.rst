@@ -585,8 +585,16 @@ receive pins of every image.
 ``tools/io_budget.py`` reads ``DELAY.DEL_VALUE`` of every IOLOGIC from the routed image, adds
 it at 25 ps a tap to each input path, and computes both ports' setup and hold margins at
 both ends of the ``T`` range with taps of 20 and 30 ps. It fails if any of them is below
-zero. The simulation model of the ``DELAYG`` (``sim/ecp5/DELAYG.v``) passes the data through
-without delay, because the budget and not the testbenches covers this timing.
+zero.
+
+The top-level scenarios ``rgmii_setup`` and ``rgmii_hold`` (see *Verification plan*) put
+these figures together in simulation. The ``DELAYG`` model then delays by its 46 taps, the
+``IDDRX1F`` model checks the setup and hold above, and the PHY's data is valid for exactly
+its window, with the pad delays of the setup or the hold corner and ``T`` on the clock.
+At ``T`` = 0.5 and 1.5 ns the least slack is 0.295 ns of setup and 0.303 ns of hold, the
+margins of the table, and 0 taps at 1.5 ns or 80 taps at 0.5 ns fail. This checks our
+arithmetic and the models, not the silicon, whose tap size and tree delay stay assumed.
+Every other simulation passes the data through the ``DELAYG`` model without delay.
 
 The transmit side is idle. ``rgmii*_txc`` leaves an ``ODDRX1F`` on ``sys_clk`` and reaches
 its pad 2.725 to 2.759 ns after the PLL output in every run, and ``rgmii*_txd`` and

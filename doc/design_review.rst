@@ -509,10 +509,11 @@ rates far below one word per cycle.
        ``D`` and the tap are marked assumed, and both margins are given at both ends of the
        range with taps of 20 and 30 ps (b8c3024, 9968439).
      - ``tools/io_budget.py`` reads the routed ``DEL_VALUE`` and fails on any margin below 0
-       at either end of the range and either tap figure, and 0 and 48 taps each fail it. The
-       proposed top-level scenario with a delayed ``rgmii*_rxc`` was not written, because
-       the simulation model of the delay element has no delay (see the README's known
-       issues).
+       at either end of the range and either tap figure, and 0 and 48 taps each fail it.
+       The top-level scenarios ``rgmii_setup`` (``T`` = 0.5 ns) and ``rgmii_hold``
+       (``T`` = 1.5 ns), with the PHY's data at both edges of its window, pass with 46 taps
+       at 25 ps and the least slack of the budget (75a6f24, 05da7af). 0 taps at 1.5 ns and 80 taps
+       at 0.5 ns each fail them.
    * - 6
      - The SDRAM models of the buffer unit bench have no board delay, and the bench captures
        5 ns after ``sys_clk`` with ``READ_DELAY`` 6. Its chip drives a word from 25.4 to

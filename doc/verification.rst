@@ -457,6 +457,13 @@ right after the reset.
        25 of 25 on A and 29 of 29 on B, worst arrival to eligible 475 ns (A) and 503 ns (B),
        worst out of sequence at the RF 318 us (A) and 382 us (B), both in
        ``order_bonded_short``.
+   * - ``rgmii_setup`` and ``rgmii_hold``, in the CI set
+     - Receive capture with the input delay at both ends of the assumed clock tree delay,
+       the PHY's data at both edges of its window (see *RGMII receive timing* below).
+     - run at 75a6f24 in the CI sets, which pass 29 of 29 on A and 33 of 33 on B, and
+       again at 05da7af. Both pass on A and B with the least slack that *Budgets* derives,
+       and 0 and 80 taps each fail. The other 27 scenarios of A write the same logs byte for
+       byte as at b653f5f.
    * - ``link_loss``, in the CI set
      - Three 1,518-byte packets of channel 0 (one, and later two in a row) and one of
        channel 1 are corrupted on the egress link at the 4,096-byte window, while bonded
@@ -848,6 +855,113 @@ In the first two faults, 154 frames were still refused within the SDRAM's 100 us
 why the check counts only later refusals. Not covered: a ``sys_clk`` reset while ``clearing``
 is still set, the faults on variant B, and the four-state and netlist runs of the scenario.
 
+RGMII receive timing
+--------------------
+
+The simulation models normally pass the RGMII receive pins through without delay and check
+no timing, so the 46-tap input delay of *Budgets* is invisible to every other test. The two
+receive timing scenarios switch both on. The testbench builds them with ``TB_RGMII_TIMING``,
+under which ``DELAYG`` delays by ``DEL_VALUE`` taps of the size the scenario gives and
+``IDDRX1F`` reports an error for any change of its input within the budget's setup or hold
+time of either clock edge. The sources hold each nibble for exactly the PHY's window less
+the board skew and flip every pin each 0.45 ns outside it. Because 0.45 ns is less than
+setup and hold together, a capture edge anywhere outside the window finds a change too close
+to it, and a capture that slips by a whole half cycle fails too, not only one that lands on
+an edge of the window. The routed pad delays of one corner and the tree delay ``T`` on the
+clock come on top (see ``tb/README.md``).
+
+``rgmii_setup`` runs at ``T`` = 0.5 ns with the slowest data pads and the fastest clock pad,
+``rgmii_hold`` at ``T`` = 1.5 ns the other way round, both at 25 ps a tap. Each sends 7 to
+14 frames per port, one of them with a receive error, so every pin changes at both edges of
+its window many times. The scenario fails unless the least slack over each port's five
+capture flops equals the budget's margin within 2 ps, so a run that misses the edge of the
+window cannot pass. Every figure is a whole picosecond and the testbench's precision is 1
+ps, so in practice the slack in ``summary.json`` matches the budget to 0.1 ps.
+
+The table gives the runs of variant A, the first two at 05da7af. The last six rows were
+scratch copies of the two scenarios at 75a6f24 (another tap size, or the tap count of every
+``DELAYG`` replaced through ``+delayg_taps``) and are not committed.
+
+.. list-table:: Receive timing runs, variant A
+   :header-rows: 1
+
+   * - Run
+     - ``T``
+     - Tap
+     - Least setup slack
+     - Least hold slack
+     - Result
+   * - ``rgmii_setup``
+     - 0.5 ns
+     - 46 of 25 ps
+     - 0.295 ns
+     - 1.403 ns
+     - pass
+   * - ``rgmii_hold``
+     - 1.5 ns
+     - 46 of 25 ps
+     - 1.395 ns
+     - 0.303 ns
+     - pass
+   * - ``rgmii_setup``
+     - 0.5 ns
+     - 46 of 30 ps
+     - 0.065 ns
+     - 1.633 ns
+     - pass
+   * - ``rgmii_hold``
+     - 1.5 ns
+     - 46 of 20 ps
+     - 1.625 ns
+     - 0.073 ns
+     - pass
+   * - ``rgmii_hold``
+     - 1.5 ns
+     - 0 taps
+     - not reported
+     - not reported
+     - fails at the first receive clock edge (3.6 ns), input changed 0.200 ns before the
+       edge
+   * - ``rgmii_setup``
+     - 0.5 ns
+     - 80 of 25 ps
+     - not reported
+     - not reported
+     - fails at the second receive clock edge (6.6 ns), input changed 0.200 ns before the
+       edge
+   * - ``rgmii_hold``
+     - 1.5 ns
+     - 46 of 15 ps
+     - not reported
+     - not reported
+     - fails at the first receive clock edge, input changed 0.040 ns after the edge (margin
+       -0.157 ns)
+   * - ``rgmii_setup``
+     - 0.5 ns
+     - 46 of 35 ps
+     - not reported
+     - not reported
+     - fails at 159.9 us in the first frame, input changed 0.140 ns before the edge (margin
+       -0.165 ns)
+
+With 0 taps at ``T`` = 1.5 ns the data window closes 0.65 ns before the clock edge reaches
+the flop, and with 80 taps at 0.5 ns it opens 0.25 ns after it. Both edges fall among the
+flipping pins, so the error names whichever change is nearest. At 35 ps a tap the error
+waits for the first frame, because an idle pin flips an even number of times outside its
+window and so does not change when the window opens. On variant B both scenarios pass with
+the same slack.
+
+These runs check our arithmetic and the way the models combine the figures, that is, that 46
+taps put the capture inside the window at both ends of the ``T`` range. They do not check
+the part. The tap size and ``T`` stay assumed, as in *Budgets*, and the timing database's
+setup and hold and the routed pad delays are taken as they are. All five pins of a port get
+the corner's extreme pad delay, which is the worst case for each of them. Clock jitter, duty
+cycle and the path from the ``IDDRX1F`` into the fabric (which nextpnr times) are not
+modelled. The scenarios were not run under Icarus, and the four-state run and the netlist
+smoke test do not build with ``TB_RGMII_TIMING``.
+
+Variant B functions at the top level
+------------------------------------
 Variant B functions at the top level
 ------------------------------------
 
