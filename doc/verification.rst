@@ -463,7 +463,9 @@ right after the reset.
      - run at 75a6f24 in the CI sets, which pass 29 of 29 on A and 33 of 33 on B, and
        again at 05da7af. Both pass on A and B with the least slack that *Budgets* derives,
        and 0 and 80 taps each fail. The other 27 scenarios of A write the same logs byte for
-       byte as at b653f5f.
+       byte as at b653f5f. At 05da7af the four-state runs of A and B, the self-test set, the
+       ingress unit test and the lint of both variants pass, none of them built with
+       ``TB_RGMII_TIMING``.
    * - ``link_loss``, in the CI set
      - Three 1,518-byte packets of channel 0 (one, and later two in a row) and one of
        channel 1 are corrupted on the egress link at the 4,096-byte window, while bonded
