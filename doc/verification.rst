@@ -465,7 +465,7 @@ right after the reset.
        and 0 and 80 taps each fail. The other 27 scenarios of A write the same logs byte for
        byte as at b653f5f. At 05da7af the four-state runs of A and B, the self-test set, the
        ingress unit test and the lint of both variants pass, none of them built with
-       ``TB_RGMII_TIMING``.
+       ``TB_RGMII_TIMING``, and at aedc7bc so does the netlist smoke test of A.
    * - ``link_loss``, in the CI set
      - Three 1,518-byte packets of channel 0 (one, and later two in a row) and one of
        channel 1 are corrupted on the egress link at the 4,096-byte window, while bonded
@@ -959,8 +959,10 @@ the part. The tap size and ``T`` stay assumed, as in *Budgets*, and the timing d
 setup and hold and the routed pad delays are taken as they are. All five pins of a port get
 the corner's extreme pad delay, which is the worst case for each of them. Clock jitter, duty
 cycle and the path from the ``IDDRX1F`` into the fabric (which nextpnr times) are not
-modelled. The scenarios were not run under Icarus, and the four-state run and the netlist
-smoke test do not build with ``TB_RGMII_TIMING``.
+modelled. Under Icarus, ``rgmii_setup`` passed with the same slack at 05da7af in a scratch
+copy with a longer time limit, because it took 695 s against the scenario's 600 s.
+``rgmii_hold`` was not run under Icarus. The four-state run and the netlist smoke test do
+not build with ``TB_RGMII_TIMING``.
 
 Variant B functions at the top level
 ------------------------------------
