@@ -76,7 +76,7 @@ make ci
 `bash .ci/run` installs what the checks need (Debian packages and pytest in a virtual
 environment) and calls it. It runs the pin plan and constraint checks, lint of both variants and
 the golden image, the flow tool tests, the clocking testbench, the model tests, the CI sets of
-the top-level testbench on variant A (27 scenarios) and variant B (31 scenarios) side by side,
+the top-level testbench on variant A (29 scenarios) and variant B (33 scenarios) side by side,
 the unit tests of ingress, buffer, egress, scheduler, statistics and the core's register bridge
 after a reset (the last four in both variants) with their planted faults, the crossing tests
 with the dual-clock FIFO's own bench, and
@@ -123,8 +123,9 @@ Met at release 1.1 (runs/release-1.1.md unless named):
   a fixed input delay (doc/budgets.rst).
 - The shell units are held near their pins by placement regions, and the core fills the rest
   (doc/floorplan.rst, runs/flow-floorplan.md).
-- The top-level testbench passes 27 scenarios on variant A and 31 on variant B in CI, every
-  pick matching the model. They now reach the hard case at the top level: two, three and four
+- The top-level testbench passes 27 scenarios on variant A and 31 on variant B in the release
+  run, every pick matching the model, and CI now runs 29 and 33 with the two RGMII receive
+  timing scenarios. They now reach the hard case at the top level: two, three and four
   channels of one group asking in consecutive cycles (`adjacent_requests`) and an activation
   one cycle before, in and after a pick request of its group (`activation_request`), each
   failing if its case is not reached. `reset_before_start` resets `sys_clk` after a `sched_clk`
@@ -155,7 +156,7 @@ Open:
 | Item | Reason |
 |---|---|
 | The scheduler out of context misses 120 MHz: A 93.97 to 109.27 MHz, B 111.74 to 119.45 MHz on seeds 1 to 3 (c9cbdbc); not timed alone since the corrected realign rule and the forwarding fix (eb3c0c0) | the remaining paths are the issue control's clear start into the event buffer enables, a sorter level compare, the execute-stage retest into the tag register, the round robin behind the exclusion of waiting groups and the low-latency order's list update, each with a fix noted in runs/sched-ooc.md; the realign rule adds a subtract in stage 1. Two timing rounds (runs 20 to 24) raised B's worst seed from 106.27 to 111.74 MHz, while A's worst seed stayed near 94 MHz. In the release images the worst `sched_clk` paths are the issue control's hold flag into stage 1, a sorter level compare and the realign subtract (runs/flow-pnr-round6.md) |
-| RGMII receive timing rests on two assumed figures | each receive pin has a 46-tap input delay (about 1.15 ns). The capture holds for a clock tree delay of 0.5 to 1.5 ns with at least 0.065 ns of setup and 0.073 ns of hold margin for any tap from 20 to 30 ps. Neither the tree delay nor the tap size is in nextpnr or the Project Trellis timing database, so both are assumed. No simulation covers the delay, because the simulation model of the delay element has none, and the top-level case with a delayed receive clock that the design review asked for was not written (doc/budgets.rst, doc/design_review.rst) |
+| RGMII receive timing rests on two assumed figures | each receive pin has a 46-tap input delay (about 1.15 ns). The capture holds for a clock tree delay of 0.5 to 1.5 ns with at least 0.065 ns of setup and 0.073 ns of hold margin for any tap from 20 to 30 ps. Neither the tree delay nor the tap size is in nextpnr or the Project Trellis timing database, so both are assumed. The scenarios `rgmii_setup` and `rgmii_hold` (added to CI after the release run) simulate the capture at both ends of that range with the PHY's data at both edges of its window, show the budget's least slack (0.295 ns of setup, 0.303 ns of hold), and fail with 0 or 80 taps. They check the arithmetic and the models, not the silicon, and run under Verilator only: Icarus took 695 s for `rgmii_setup` against its 600 s limit, and the runner's error pattern would not catch the model's error line there (doc/budgets.rst, doc/verification.rst) |
 | The four-state run allows an SDRAM bank or address pin to be unknown while its chip is deselected | the controller loads them only with a command, so they are unknown only until the first command after configuration; the check fails on one unknown while the chip is selected |
 | The dual-clock FIFO lost a write under Verilator when its push was formed through an intermediate net, while yosys maps both forms to the same cells | the push is written out in each place (b020199); the simulator-side cause was not found (runs/fifo-ready.md) |
 | The SDRAM controller change lowered the buffer's out-of-context `sys_clk` to 156 to 160 MHz (156 to 175 MHz before), below its 165 MHz unit target on every seed | bank and address now load only with a command; the full-size images meet `sys_clk` with 135 to 151 MHz (runs/buffer-ooc.md) |
