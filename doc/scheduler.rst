@@ -243,16 +243,22 @@ the flows of its set that are in their tree. A flow is in at most one tree at a 
 because it has exactly one set. A node holds the winner of its subtree as a valid bit, its
 member number and its raw tag.
 
-The sorter (``tm_sched_sorter``) keeps the leaves of every group in eight RAMs, one for
-each position of a leaf within an octet of members. A changed leaf is written into its
-octet, the octet is reduced to its winner in three compare stages, and that winner then
-climbs one level per cycle through one RAM per level until it lands in the root register
-of its tree. The RAM of a level is shared by every tree of every group. One update can
-enter every cycle, and an update that reads its sibling in the cycle in which the update
-ahead of it writes that node gets the new value through a bypass. The winner of the last
-level is registered once more before it is written to the root registers of every tree,
-so the compare of that level does not drive the wide fan-out to the roots. The roots of
-all trees are registers, so a pick reads the two roots it needs at once.
+The sorter (``tm_sched_sorter``) keeps the leaves of every group in eight RAMs, one for each
+position of a leaf within an octet of members. A changed leaf is written into its octet, the
+octet is reduced to its winner in three compare stages, and that winner then climbs one
+level per cycle through one RAM per level until it lands in the root register of its tree.
+The RAM of a level is shared by every tree of every group. One update can enter every cycle.
+A level reads the sibling two cycles before its compare, and the RAM output goes straight
+into a register, because the clock-to-output of the block RAM alone takes half the cycle.
+The two updates ahead can write that sibling in the meantime, one in the cycle of the read
+and one in the cycle after, so the level keeps the later of those writes in a register
+beside the RAM word and takes it when its address matched. The compare subtracts ``{key,
+member}`` as one number, so equal keys go to the lower member with no separate equality
+test. This differs from a signed compare of the keys alone only for keys exactly 2^31 apart,
+which the live tags of one group never are (see Tag arithmetic). The winner of the last
+level is registered once more before it is written to the root registers of every tree, so
+the compare of that level does not drive the wide fan-out to the roots. The roots of all
+trees are registers, so a pick reads the two roots it needs at once.
 
 Tag engine
 ----------
@@ -302,15 +308,17 @@ stage (see *Scheduler, out-of-context timing*).
 
 The realign flags (``realign_pending``) are written in the execute stage. A pick reads its
 group's flag in stage 1, where the hold guarantees that nothing of the group is in flight.
-Stage 1 also takes ``C``, ``V - O`` and ``V - C`` of the pick's narrow set, so that stage 2
-forms the realigned key of the narrow root with three independent carry chains and a select.
-In the read stage the pick takes all four narrow roots and ``V - O`` and ``V - C`` of every
-narrow set, the data stage decides for each set whether and how it is lifted, and the execute
-stage writes the lifted offsets and clocks together with the pick's own. A set lifted by its
-clock makes no compare. Every set lies between ``V - D`` and ``V``, so a set that does not
-trail ``V`` already has ``O = V - C`` and is written with its own value. A realigned set ends
-at the ``V`` from before the pick, and a pick moves ``V`` by less than ``D``, so a realigned
-set never needs the lag clamp as well.
+Stage 1 also takes ``C``, ``O`` and ``V`` of the pick's narrow set, and stage 2 forms the
+realigned key of the narrow root with three independent carry chains and a select. The sums
+``key + V - C`` and ``key + O - V`` each take one carry-save level in front of their chain,
+because the group select fills stage 1. In the read stage the pick takes all four narrow
+roots and ``V - O`` and ``V - C`` of every narrow set, the data stage decides for each set
+whether and how it is lifted, and the execute stage writes the lifted offsets and clocks
+together with the pick's own. A set lifted by its clock makes no compare. Every set lies
+between ``V - D`` and ``V``, so a set that does not trail ``V`` already has ``O = V - C``
+and is written with its own value. A realigned set ends at the ``V`` from before the pick,
+and a pick moves ``V`` by less than ``D``, so a realigned set never needs the lag clamp as
+well.
 
 Two tests are made in the data stage and registered, so the execute stage only selects.
 The lag clamp flags of a pick are formed from ``V``, the key and the effective clocks, which

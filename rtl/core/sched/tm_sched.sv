@@ -448,8 +448,6 @@ module tm_sched
   logic [TAG_BITS-1:0] p2_wide_offset;
   logic                p2_realign;
   logic [TAG_BITS-1:0] p2_narrow_clock;
-  logic [TAG_BITS-1:0] p2_narrow_floor;
-  logic [TAG_BITS-1:0] p2_narrow_lift;
   logic [TAG_BITS-1:0] p2_vclock;
   logic [2:0] p2_set_read;
   logic       set_write;
@@ -489,8 +487,6 @@ module tm_sched
     p2_wide_offset   <= p1_offsets[WIDE_SET];
     p2_realign       <= realign_pending[p1_read_group];
     p2_narrow_clock  <= p1_clocks[p1_op.channel[1:0]];
-    p2_narrow_floor  <= vclocks[p1_read_group] - p1_offsets[p1_op.channel[1:0]];
-    p2_narrow_lift   <= vclocks[p1_read_group] - p1_clocks[p1_op.channel[1:0]];
     p2_vclock        <= vclocks[p1_read_group];
     p1_read_group    <= issue_op.group;
     if (rst) begin
@@ -514,6 +510,14 @@ module tm_sched
   logic [TAG_BITS-1:0] p3_narrow_start;
   logic [TAG_BITS-1:0] p3_wide_start;
 
+  // Stage 1 only selects, because the group select already fills its cycle. The realign
+  // sums are formed here with one carry-save level each.
+  logic [TAG_BITS-1:0] p2_narrow_lifted;
+  logic [TAG_BITS-1:0] p2_narrow_ahead;
+
+  assign p2_narrow_lifted = tag_add_sub(p2_narrow.key, p2_vclock, p2_narrow_clock);
+  assign p2_narrow_ahead  = tag_add_sub(p2_narrow.key, p2_narrow_offset, p2_vclock);
+
   always_ff @(posedge clk) begin
     p3_op           <= p2_op;
     p3_op.set       <= p2_set_read;
@@ -523,8 +527,8 @@ module tm_sched
     p3_wide.key     <= p2_wide.key + p2_wide_offset;
     // Realign of the narrow root first, as in the data stage below
     if (p2_realign) begin
-      if (tag_before(p2_narrow.key, p2_narrow_clock)) p3_narrow.key <= p2_narrow.key + p2_narrow_lift;
-      else if (tag_before(p2_narrow.key, p2_narrow_floor)) p3_narrow.key <= p2_vclock;
+      if (tag_before(p2_narrow.key, p2_narrow_clock)) p3_narrow.key <= p2_narrow_lifted;
+      else if (p2_narrow_ahead[TAG_BITS-1]) p3_narrow.key <= p2_vclock;
     end
     p3_narrow_start <= p2_narrow.key;
     p3_wide_start   <= p2_wide.key;

@@ -119,6 +119,17 @@ package tm_sched_pkg;
     return tag_before(a, b) ? b : a;
   endfunction
 
+  // a + b - c through one carry-save level and a single carry chain
+  function automatic logic [TAG_BITS-1:0] tag_add_sub(input logic [TAG_BITS-1:0] a, input logic [TAG_BITS-1:0] b,
+                                                      input logic [TAG_BITS-1:0] c);
+    logic [TAG_BITS-1:0] sum;
+    logic [TAG_BITS-2:0] carry;
+    sum   = a ^ b ^ ~c;
+    carry = (a[TAG_BITS-2:0] & b[TAG_BITS-2:0]) | (a[TAG_BITS-2:0] & ~c[TAG_BITS-2:0])
+            | (b[TAG_BITS-2:0] & ~c[TAG_BITS-2:0]);
+    return sum + {carry, 1'b1};
+  endfunction
+
   // True when 0 <= tag - clock <= window. Both tag - clock and clock + window - tag must
   // then be below 2^27, and the second sum takes one carry-save level instead of a second
   // carry chain after the subtractor.
@@ -141,11 +152,15 @@ package tm_sched_pkg;
     return ahead[TAG_BITS-1:LEN_BITS+IW_BITS] == '0 && room[TAG_BITS-1:LEN_BITS+IW_BITS] == '0;
   endfunction
 
-  // True when a goes ahead of b: smaller key, equal keys to the lower member
+  // True when a goes ahead of b: smaller key, equal keys to the lower member. The member
+  // sits below the key in one subtraction, so no key equality follows the carry chain. That
+  // only differs from a key compare for keys exactly 2^31 apart, which live tags never are.
   function automatic logic node_first(input node_t a, input node_t b);
+    logic [TAG_BITS+MEMBER_BITS-1:0] difference;
+    difference = {a.key, a.member} - {b.key, b.member};
     if (!a.valid) return 1'b0;
     if (!b.valid) return 1'b1;
-    return tag_before(a.key, b.key) || (a.key == b.key && a.member < b.member);
+    return difference[TAG_BITS+MEMBER_BITS-1];
   endfunction
 
   function automatic node_t node_min(input node_t a, input node_t b);

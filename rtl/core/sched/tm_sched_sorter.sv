@@ -126,8 +126,10 @@ module tm_sched_sorter
     node_t                 write_data;
     node_t                 sibling_read;
     node_t                 sibling_q;
-    node_t                 last_write_data;
+    logic                  same_write_hit;
+    node_t                 same_write_data;
     logic                  last_write_hit;
+    node_t                 last_write_data;
     node_t                 sibling;
 
     // The sibling is read two stages ahead, so the RAM output can be registered
@@ -160,7 +162,7 @@ module tm_sched_sorter
                                     : {level_group[level], level_set[level], level_member[level][MEMBER_BITS-1:level]};
     assign write_data = sweep_valid ? '0 : level_node[level];
 
-    tm_sched_ram #(
+    tm_sdpram #(
       .WIDTH ($bits(node_t)),
       .DEPTH (1 << ADDR_BITS)
     ) nodes (
@@ -168,15 +170,25 @@ module tm_sched_sorter
       .wr_en   (write),
       .wr_addr (write_addr),
       .wr_data (write_data),
+      .rd_en   (1'b1),
       .rd_addr (read_addr),
       .rd_data (sibling_read)
     );
 
-    // The update one cycle ahead writes after the read, so its node is taken from the write
+    // The RAM output goes straight into sibling_q, with no write-through mux after its slow
+    // clock-to-output. The updates one and two ahead write this node in the cycle after the
+    // read and in the cycle of the read, and the later of the two is kept beside it.
     always_ff @(posedge clk) begin
       sibling_q       <= sibling_read;
-      last_write_data <= write_data;
-      last_write_hit  <= write && write_addr == {next_group, next_set, next_index ^ INDEX_BITS'(1)};
+      same_write_hit  <= write && write_addr == read_addr;
+      same_write_data <= write_data;
+      if (write && write_addr == {next_group, next_set, next_index ^ INDEX_BITS'(1)}) begin
+        last_write_hit  <= 1'b1;
+        last_write_data <= write_data;
+      end else begin
+        last_write_hit  <= same_write_hit;
+        last_write_data <= same_write_data;
+      end
     end
 
     // Both compares are formed and the bypass only selects, so its flag stays off the carry
