@@ -107,30 +107,53 @@ module tm_sched
 
   assign busy = issue_hold;
 
-  // Event buffer
+  // Event buffer, two entries with a read and a write pointer. A pop only moves the read
+  // pointer, because the issue choice is late in the cycle and must not drive the enables of
+  // the entries. Each entry carries its kind tests from the push, and head_valid is a flop of
+  // its own.
   shell_event_t event_buffer [2];
+  logic [1:0]   event_is_clear;
+  logic [1:0]   event_for_engine;
+  logic         event_read;
+  logic         event_write;
   logic [1:0]   event_count;
   logic         event_push;
   logic         event_pop;
   shell_event_t event_head;
   logic         head_valid;
   logic         head_clear;
+  logic         incoming_clear;
+  logic         incoming_for_engine;
 
   assign ev_ready   = !busy && event_count != 2'd2;
   assign event_push = ev_valid && ev_ready;
-  assign event_head = event_buffer[0];
-  assign head_valid = event_count != 2'd0;
-  assign head_clear = head_valid && event_head.kind == EV_CLEAR;
+  assign event_head = event_buffer[event_read];
+  assign head_clear = head_valid && event_is_clear[event_read];
+
+  // Events for a flow out of range and drops are taken and not issued
+  assign incoming_clear      = ev_data.kind == EV_CLEAR;
+  assign incoming_for_engine = {1'b0, ev_data.flow} < 13'(CORE_FLOWS)
+                               && (ev_data.kind == EV_ARRIVAL || ev_data.kind == EV_REPLY
+                                   || ev_data.kind == EV_ANNOUNCE);
 
   always_ff @(posedge clk) begin
-    if (event_pop) event_buffer[0] <= event_buffer[1];
     if (event_push) begin
-      if (event_count == 2'd0 || (event_count == 2'd1 && event_pop)) event_buffer[0] <= ev_data;
-      else event_buffer[1] <= ev_data;
+      event_buffer[event_write]     <= ev_data;
+      event_is_clear[event_write]   <= incoming_clear;
+      event_for_engine[event_write] <= incoming_for_engine;
     end
 
-    if (rst) event_count <= 2'd0;
-    else event_count <= event_count + 2'(event_push) - 2'(event_pop);
+    if (rst) begin
+      event_count <= 2'd0;
+      event_read  <= 1'b0;
+      event_write <= 1'b0;
+      head_valid  <= 1'b0;
+    end else begin
+      event_count <= event_count + 2'(event_push) - 2'(event_pop);
+      if (event_push) event_write <= !event_write;
+      if (event_pop) event_read <= !event_read;
+      head_valid  <= event_push || event_count == 2'd2 || (event_count == 2'd1 && !event_pop);
+    end
   end
 
   // Register requests
@@ -326,9 +349,7 @@ module tm_sched
   assign answer      = clear_ready && request != '0;
   assign event_pop   = event_take || clear_start;
   assign release_issue = !sreg_issue && !pick_issue && !event_take && normal && !head_clear && release_valid;
-  assign event_issue = event_take && {1'b0, event_head.flow} < 13'(CORE_FLOWS)
-                    && (event_head.kind == EV_ARRIVAL || event_head.kind == EV_REPLY
-                        || event_head.kind == EV_ANNOUNCE);
+  assign event_issue = event_take && event_for_engine[event_read];
 
   always_comb begin
     issue_op = '0;
