@@ -109,8 +109,8 @@ module tm_sched
 
   // Event buffer, two entries with a read and a write pointer. A pop only moves the read
   // pointer, because the issue choice is late in the cycle and must not drive the enables of
-  // the entries. Each entry carries its kind tests from the push, and head_valid is a flop of
-  // its own.
+  // the entries. Each entry carries its kind tests and its one-hot group from the push, and
+  // head_valid is a flop of its own.
   shell_event_t event_buffer [2];
   logic [1:0]   event_is_clear;
   logic [1:0]   event_for_engine;
@@ -124,6 +124,8 @@ module tm_sched
   logic         head_clear;
   logic         incoming_clear;
   logic         incoming_for_engine;
+  logic [NUM_GROUPS-1:0] incoming_group;
+  logic [NUM_GROUPS-1:0] event_group [2];
 
   assign ev_ready   = !busy && event_count != 2'd2;
   assign event_push = ev_valid && ev_ready;
@@ -135,12 +137,14 @@ module tm_sched
   assign incoming_for_engine = {1'b0, ev_data.flow} < 13'(CORE_FLOWS)
                                && (ev_data.kind == EV_ARRIVAL || ev_data.kind == EV_REPLY
                                    || ev_data.kind == EV_ANNOUNCE);
+  assign incoming_group      = NUM_GROUPS'(1) << ev_data.flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
 
   always_ff @(posedge clk) begin
     if (event_push) begin
       event_buffer[event_write]     <= ev_data;
       event_is_clear[event_write]   <= incoming_clear;
       event_for_engine[event_write] <= incoming_for_engine;
+      event_group[event_write]      <= incoming_group;
     end
 
     if (rst) begin
@@ -235,7 +239,7 @@ module tm_sched
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       sreg_hit[g]    = sreg_pending_flow[FLOW_INDEX_BITS-1:MEMBER_BITS] == GROUP_BITS'(g);
-      head_hit[g]    = event_head.flow[FLOW_INDEX_BITS-1:MEMBER_BITS] == GROUP_BITS'(g);
+      head_hit[g]    = event_group[event_read][g];
       release_hit[g] = release_flow[FLOW_INDEX_BITS-1:MEMBER_BITS] == GROUP_BITS'(g);
     end
   end
@@ -331,11 +335,17 @@ module tm_sched
   // to keep the issue choice out of their enables. The operation in stage 1 stands in for
   // them in that cycle.
   // gap_closed is the registered form of a nonzero gap counter or a configuration write in
-  // stage 1.
+  // stage 1. normal is !issue_hold && !gap_closed, formed from their next states so that
+  // the issue choice starts from a single flop.
   logic drained;
+  logic gap_next;
+  logic issue_hold_next;
+
+  assign gap_next        = (p1_op.valid && p1_op.kind == OP_CONFIG) || config_gap > 3'd1
+                           || (sreg_issue && sreg_pending_write);
+  assign issue_hold_next = clear_start || (issue_hold && !(!sweep_active && settle && drained));
 
   assign drained     = drain == '0 && !p1_op.valid;
-  assign normal      = !issue_hold && !gap_closed;
   assign sreg_issue  = sreg_pending && !config_sweep && !gap_closed;
 
   // A candidate still has its request, an idle hold and no reply owed when it issues, and
@@ -397,11 +407,12 @@ module tm_sched
       drain        <= '0;
       config_gap   <= '0;
       gap_closed   <= 1'b0;
+      normal       <= 1'b0;
     end else begin
       if (p1_op.valid && p1_op.kind == OP_CONFIG) config_gap <= 3'(CONFIG_GAP - 1);
       else if (config_gap != '0) config_gap <= config_gap - 1'b1;
-      gap_closed <= (p1_op.valid && p1_op.kind == OP_CONFIG) || config_gap > 3'd1
-                    || (sreg_issue && sreg_pending_write);
+      gap_closed <= gap_next;
+      normal     <= !gap_next && !issue_hold_next;
 
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         if (request_in_valid && request_in_channel == CHANNEL_BITS'(c)) request[c] <= 1'b1;

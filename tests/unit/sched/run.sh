@@ -122,4 +122,9 @@ plant realign_forward A rtl/core/sched/tm_sched.sv \
   's/ex_op.group == dt_op.group;/ex_op.group == dt_op.group\n                         \&\& (ex_op.set == dt_op.set || dt_op.set == 3\x27(WIDE_SET));/; s/wb_pick_clock     <= pick_clocks\[dt_op.set\];/wb_pick_clock     <= (dt_op.set == 3\x27(WIDE_SET)) ? pick_clocks[WIDE_SET] : ex_pick_clock;/' \
   realign model
 
+# The issue enable leaves out the sweep hold
+plant issue_enable A rtl/core/sched/tm_sched.sv \
+  's/normal     <= !gap_next && !issue_hold_next;/normal     <= !gap_next;/' \
+  realign "issue enable differs from hold and gap"
+
 exit $status

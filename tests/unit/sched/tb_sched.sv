@@ -390,6 +390,11 @@ module tb_sched;
     end
   end
 
+  // The issue enable is a flop formed from the next states of the hold and the gap
+  always @(posedge clk) begin
+    if (!rst && dut.normal != (!dut.issue_hold && !dut.gap_closed)) fail("issue enable differs from hold and gap");
+  end
+
   // Ports stay closed while the tables are cleared
   always @(posedge clk) begin
     if (!rst && busy && (ev_ready || pick_req_ready)) fail("ready while busy");
