@@ -252,13 +252,13 @@ A level reads the sibling two cycles before its compare, and the RAM output goes
 into a register, because the clock-to-output of the block RAM alone takes half the cycle.
 The two updates ahead can write that sibling in the meantime, one in the cycle of the read
 and one in the cycle after, so the level keeps the later of those writes in a register
-beside the RAM word and takes it when its address matched. The compare subtracts ``{key,
-member}`` as one number, so equal keys go to the lower member with no separate equality
-test. This differs from a signed compare of the keys alone only for keys exactly 2^31 apart,
-which the live tags of one group never are (see Tag arithmetic). The winner of the last
-level is registered once more before it is written to the root registers of every tree, so
-the compare of that level does not drive the wide fan-out to the roots. The roots of all
-trees are registers, so a pick reads the two roots it needs at once.
+beside the RAM word and takes it when its address matched. The compare subtracts
+``{key, member}`` as one number, so equal keys go to the lower member with no separate
+equality test. This differs from a signed compare of the keys alone only for keys exactly
+2^31 apart, which the live tags of one group never are (see Tag arithmetic). The winner of
+the last level is registered once more before it is written to the root registers of every
+tree, so the compare of that level does not drive the wide fan-out to the roots. The roots
+of all trees are registers, so a pick reads the two roots it needs at once.
 
 Tag engine
 ----------
@@ -301,10 +301,10 @@ a narrow flow that activated one cycle behind a realigning pick of the bonded fl
 stale tag (see Tag pipeline with the corrected realign rule in *Protocol models, first
 runs*). The protocol model of the engine pipeline shows that forwarding from fewer than
 three operations is wrong (see
-Forwarding depth of the tag engine in *Protocol models, first runs*). The forwarding loop
-itself is no longer the worst path out of context at c9cbdbc. The unit's slowest paths
-there are the issue control, a sorter level compare and the window retest of the execute
-stage (see *Scheduler, out-of-context timing*).
+Forwarding depth of the tag engine in *Protocol models, first runs*). At 6957eef the
+unit's slowest paths out of context are the forwarding loop and the window retest of the
+execute stage and the start of a clear sweep into the sorter levels (see Round 3 in
+*Scheduler, out-of-context timing*).
 
 The realign flags (``realign_pending``) are written in the execute stage. A pick reads its
 group's flag in stage 1, where the hold guarantees that nothing of the group is in flight.
