@@ -452,3 +452,174 @@ flight to the scanned slot passed every unit run, because no trace had an entry 
 slot under the scan, so that guard is not covered. The figures are for the unit alone with unplaced
 ports, so the routes to the channel pipeline and the shell are not timed here, and the
 member sorter was not placed alone again after its root register and compare changed.
+
+## Round 3
+
+Round 3 starts from b653f5f, the RTL of release 1.1, which has the corrected realign rule and
+the clock forward of eb3c0c0. With the same command variant A reached 112.52, 113.53 and
+110.39 MHz on seeds 1 to 3, and variant B 115.53, 112.79 and 109.84 MHz. We ran variant A
+again at b653f5f before the first change and got exactly these figures. Variant B was not
+placed again at b653f5f, so its "before" is the earlier run of that commit. Runs 25 to 27 each
+placed both variants on seeds 1 to 3 after one change, one variant at a time.
+
+### Causes
+
+The four worst paths at b653f5f had these causes.
+
+* Seeds 1 and 2 of A ended on `V - C` of the pick's narrow set in stage 1. Stage 1 selects
+  the group's clock row with `p1_read_group` and the set with the channel, and the subtractor
+  then sits behind that 8:1 and 4:1 select, six LUT levels in all.
+* Seed 3 of A and seed 1 of B ended on a sorter level compare. After the carry chain of the
+  signed key difference came the 32-bit key equality, the member compare, the choice between
+  the two side-by-side compares and the 41-bit select, nine LUT levels in all.
+* Seed 3 of B ended on the output of the level 3 node RAM into `sibling_q`. The write-through
+  mux of `tm_sched_ram` sat behind the 4.26 ns clock-to-output of the DP16KD.
+* Seed 2 of B ended on the issue control, from `event_count` through the head tests of the
+  event buffer (valid, clear, flow range and kind) and the issue choice into `p1_op`.
+
+The variant B paths are those of the earlier run of b653f5f, whose reports were not at hand,
+so their causes above are read from the RTL.
+
+```
+Info:   clk-to-q  0.40  0.40 Source p1_read_group_TRELLIS_FF_Q.Q           (b653f5f, A, seed 1)
+Info:                          Sink p2_narrow_lift_TRELLIS_FF_Q_31.DI
+Info: 2.62 ns logic, 6.27 ns routing
+Info:   clk-to-q  0.40  0.40 Source sorter.level_node[0]_TRELLIS_FF_Q_55.Q  (b653f5f, A, seed 3)
+Info:                          Sink sorter.level_node[0]_TRELLIS_FF_Q_99.DI
+Info: 2.63 ns logic, 6.43 ns routing
+```
+
+### Fixes
+
+Run 25 (96e7755) changes three things and no latency. Stage 1 of a pick now only selects
+`C`, `O` and `V`, and stage 2 forms `key + V - C` and `key + O - V` with one carry-save level
+in front of each chain. Each sorter level takes its sibling from a plain `tm_sdpram`, whose
+output goes straight into `sibling_q`. The write in the cycle of the read and the write in
+the cycle after are merged into one registered forward beside it, the later write winning.
+The node compare subtracts `{key, member}` as one 32 + `MEMBER_BITS` bit number, so equal keys
+still go to the lower member and no key equality follows the chain. This differs from the
+old compare only for keys exactly 2^31 apart, which the live tags of one group never are.
+The stage 1 and sorter paths left the worst paths on every seed, and every seed of A then
+ended in the issue control. Seed 2 fell to 85.67 MHz with 9.8 ns of routing from
+`issue_hold` across the die and back into the enables of the event buffer. In variant B,
+seeds 1 and 3 ended in the execute stage and seed 2 in the low-latency order, from a list
+index into the head registers.
+
+```
+Info:   clk-to-q  0.40  0.40 Source issue_hold_TRELLIS_FF_Q.Q              (run 25, A, seed 2)
+Info:                          Sink event_buffer[0]_TRELLIS_FF_Q_56.CE
+Info: 1.84 ns logic, 9.84 ns routing
+```
+
+Run 26 (407f06a) keeps the two event buffer entries in place, with a read and a write
+pointer, so a pop moves only the read pointer and no longer drives the enables of the
+entries. Each entry carries its clear and issue tests from the push, and `head_valid` is a
+flop. The pointer read put a LUT RAM read in front of the head's group compare, and seed 2 of
+A ended there, in the round robin into `candidate_slot` (ten LUT levels). Seed 1 of A ended in
+the execute stage, from the registered clock of the flow's set through the window retest into
+the enable of `wb_state`. Seeds 2 and 3 of B ended in the execute stage as well.
+
+Run 27 (6957eef) stores the one-hot group of each entry at the push, so the round robin reads
+it with one LUT, and makes `normal` (`!issue_hold && !gap_closed`) a flop formed from the next
+states of both, so the issue choice starts from one flop near its logic instead of the
+`busy` port's driver. The issue control then left the worst paths of A. Seeds 2 and 3 ended in
+the execute stage, on the forwarding loop and on the window retest, and seed 1 on the start of
+a clear sweep, from `sweep_active` to the write data of every sorter level.
+
+```
+Info:   clk-to-q  0.40  0.40 Source wb_pick_clock_TRELLIS_FF_Q_3.Q         (run 27, A, seed 3)
+Info:                          Sink wb_state_TRELLIS_FF_Q_105.DI
+Info: 2.83 ns logic, 6.55 ns routing
+Info:   clk-to-q  0.40  0.40 Source sweep_active_TRELLIS_FF_Q.Q            (run 27, A, seed 1)
+Info:                          Sink sorter.tree_level[3].last_write_data_TRELLIS_FF_Q_3.DI
+Info: 1.48 ns logic, 7.42 ns routing
+```
+
+### Results
+
+The maximum frequency in MHz for each seed is given below.
+
+| Run | Commit | A seed 1 | A seed 2 | A seed 3 | B seed 1 | B seed 2 | B seed 3 |
+|---|---|---|---|---|---|---|---|
+| before | b653f5f | 112.52 | 113.53 | 110.39 | 115.53 | 112.79 | 109.84 |
+| 25 | 96e7755 | 113.33 | 85.67 | 115.33 | 111.87 | 116.97 | 112.74 |
+| 26 | 407f06a | 99.22 | 109.31 | 112.98 | stopped | 111.45 | 119.90 |
+| 27 | 6957eef | 112.40 | 112.85 | 106.67 | stopped | 113.43 | 121.71 |
+
+| Run | A LUTs | B LUTs |
+|---|---|---|
+| before | 16,560 | not placed |
+| 25 | 16,376 | 21,296 |
+| 26 | 16,384 | 21,402 |
+| 27 | 16,406 | 21,319 |
+
+Seed 1 of variant B did not finish in runs 26 and 27. The static placer was still in its
+spreading loop after 20 minutes in both runs, and both were stopped, as seed 1 of runs 18
+and 19 was. The same seed finished at b653f5f and in run 25.
+
+In variant B, run 27 ends on seed 3 at 121.71 MHz in the forwarding loop, from `wb_state`
+through the forwarded tag into `wb_state`, and this is the first whole-unit seed above
+120 MHz in this record. Seed 2 ends in the round robin, from the shaper's release flow
+through the exclusion of its group into `candidate_slot`, which is the round robin cause of
+run 24.
+
+```
+Info:   clk-to-q  0.40  0.40 Source variant_b.shaper.current_TRELLIS_FF_Q_10.Q  (run 27, B, seed 2)
+Info:                          Sink candidate_slot_TRELLIS_FF_Q_1.DI
+Info: 2.02 ns logic, 6.80 ns routing
+```
+
+### What did not work, and what is left
+
+The round gains nothing measurable in variant A. Its slowest seed went from 110.39 to
+106.67 MHz and its fastest from 113.53 to 112.85 MHz, which is within the spread of one
+netlist over three seeds. Each of the four paths that we set out to fix left the worst paths
+(the stage 1 subtract, the sorter compare, the node RAM output and the event buffer head
+tests), but the next paths are within a few hundred picoseconds of them. Run 26 lost 14 MHz
+on seed 1 of A in the execute stage, which its change does not touch, so that loss is
+placement. Variant B did better, with seed 3 at 121.71 MHz and seed 2 at 113.43 MHz against
+109.84 and 112.79 MHz before, but seed 1 has not been placed since the event buffer change.
+
+The 120 MHz goal stays unmet in both variants. Every placed seed is above the 90 MHz of
+`sched_clk`, with 18.5 % in hand on the slowest (A seed 3 of run 27). These causes are left.
+
+* The execute stage, from the registered clock of the flow's set or the forwarded tag
+  through the window retest or the start tag subtractor into `wb_state` (A seeds 2 and 3,
+  B seed 3, 8.2 to 9.4 ns). This is the forwarding loop itself. Shortening it further would
+  need the retest split over two stages, and the loop has no room for that without one more
+  cycle between dependent operations.
+* The start of a clear sweep, from `sweep_active` to the write data of every sorter level
+  (A seed 1, 7.4 ns of routing). A registered copy of the sweep inside the sorter would take
+  it, at one cycle more before the sweep reaches the RAMs.
+* The round robin behind the release exclusion in variant B (B seed 2). The release flow's
+  group could be decoded one-hot in the shaper, as the event's group now is.
+
+No pipeline stage was added in this round. The latency of a pick, the pick hold of 16 cycles
+in variant A and 23 in variant B, and the issue order are those of b653f5f, so the rules of
+Pick hold and Tag engine in the scheduler chapter are unchanged.
+
+### Checks
+
+`bash tests/unit/sched/run.sh` passed at every commit of the round. Every unit trace of both
+variants (three seeds, the forwarding, realign, wrap and calendar cases) matched the model,
+and each planted fault was caught. The run now plants a third fault, an issue enable without
+the sweep hold, which fails the new check of the enable against `issue_hold` and
+`gap_closed` at cycle 6. That fault alone passed every unit trace of variant A unchanged,
+because nothing issues during a sweep in those traces, so the check is needed to cover the
+flop. Each sorter forward was also removed by hand in a copy of the sorter of 96e7755, and seed 1 of
+variant A then failed the model (`line 5894: pick differs` without the write in the cycle of
+the read, `line 189: pick differs` without the write in the cycle after). Both CI sets passed
+at 6957eef, 27 of 27 in variant A (`overtake_credit_loss` with 9 overtakes) and 31 of 31 in
+variant B.
+
+The figures are for the unit alone with unplaced ports, as in the rounds before. The member
+sorter was not placed alone, and variant B was not placed again at b653f5f.
+
+### Not taken
+
+The round's RTL (96e7755 to 6957eef) was not taken into main. It did not reach 120 MHz in
+either variant, variant A's slowest seed fell from 110.39 to 106.67 MHz, and the static
+placer no longer finished variant B seed 1 within 20 minutes, which a full-size build could
+meet too. Main keeps the scheduler of b653f5f, the RTL of release 1.1, whose figures stay the
+best of the three rounds for variant A (110.39 to 113.53 MHz) and variant B (109.84 to
+115.53 MHz). The commits stay in the history on the side of a merge that kept main's files.
