@@ -83,7 +83,7 @@ with the dual-clock FIFO's own bench, and
 the crossing check of the joined netlist, which must match the committed doc/clock_crossings.rst, the planted faults of tests/mutation/faults.csv,
 and the synthesis of variant A with its pack for the device, the check that every SDRAM pin's
 registers are packed into its IOLOGIC, and the shell identity self-test. A fresh clone of
-b653f5f passed `bash .ci/run` with an empty home directory in 13 min 31 s, and one of eeec08a
+a28766b passed `bash .ci/run` with an empty home directory in 12 min 2 s, and one of eeec08a
 in 36 min at lower priority while the release run shared the machine.
 
 Outside CI:
