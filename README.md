@@ -28,9 +28,10 @@ flow/, and run records in runs/.
 
 Release 1.1 is eeec08a. `make release` ran as one command in a fresh clone of it with an
 empty build folder and passed in 33.9 minutes (runs/release-1.1.md), and every figure below
-comes from that run unless it names another. The commits after eeec08a change documents, run
-records and the release target only (it now also measures the I/O budgets of seeds 2 to 4,
-which were run by hand on the release build).
+comes from that run unless it names another. The commits after eeec08a change no RTL. They add
+documents, run records, the I/O budgets of seeds 2 to 4 to the release target (run by hand on
+the release build), and two RGMII receive timing scenarios whose simulation models are
+switched on only for them.
 
 Release 1.1 revises the shell. Every SDRAM pin's registers sit in its IOLOGIC on `sys_clk`
 (write data in `OREG`, the enable in `TSREG`, read capture in `IREG`), and the separate SDRAM
@@ -65,7 +66,7 @@ the lock's placement line for line. Shell netlist digest 5fb60b01c5fd3fb8, 16,00
 | Smoke test on the synthesized netlist | passes on the synthesized netlists of both variants, with the checks that need only the pins | same |
 | Four-state run with no unknown control output after reset | no unknown control output after reset on either variant, with no simulation-only RAM initial values; an SDRAM bank or address pin may be unknown only while its chip is deselected | same |
 | The bitstream packs | every routed image of the release packs with ecppack | same |
-| Scheduler alone out of context at 120 MHz on three seeds (a third above 90) | **not met** after three timing rounds: at the release RTL (b653f5f) variant A 110.39 to 113.53 MHz and variant B 109.84 to 115.53 MHz on seeds 1 to 3 | runs/sched-ooc.md |
+| Scheduler alone out of context at 120 MHz on three seeds (a third above 90) | **not met** after three timing rounds: at the release RTL (measured at b653f5f) variant A 110.39 to 113.53 MHz and variant B 109.84 to 115.53 MHz on seeds 1 to 3 | runs/sched-ooc.md |
 
 ## Test command
 
@@ -155,7 +156,7 @@ Open:
 
 | Item | Reason |
 |---|---|
-| The scheduler out of context misses 120 MHz after three well-founded timing rounds: at the release RTL (b653f5f) variant A 110.39 to 113.53 MHz and variant B 109.84 to 115.53 MHz on seeds 1 to 3 | the third round removed the four worst paths of b653f5f (the realign subtract, a sorter level compare, the issue control and a sorter block RAM output) but not the target, lowered variant A's slowest seed to 106.67 MHz and left variant B seed 1 unplaced in the static placer, so its RTL was not taken. The causes left are the tag engine's execute stage (the forwarding loop and window retest, up to 9.4 ns), the clear sweep's fan-out into the sorter levels and the round robin behind the shaper release's group exclusion in variant B (runs/sched-ooc.md). Every routed image meets the 90 MHz of `sched_clk` with at least 101.69 MHz |
+| The scheduler out of context misses 120 MHz after three well-founded timing rounds: at the release RTL (measured at b653f5f) variant A 110.39 to 113.53 MHz and variant B 109.84 to 115.53 MHz on seeds 1 to 3 | the third round removed the four worst paths of b653f5f (the realign subtract, a sorter level compare, the issue control and a sorter block RAM output) but not the target, lowered variant A's slowest seed to 106.67 MHz and left variant B seed 1 unplaced in the static placer, so its RTL was not taken. The causes left are the tag engine's execute stage (the forwarding loop and window retest, up to 9.4 ns), the clear sweep's fan-out into the sorter levels and the round robin behind the shaper release's group exclusion in variant B (runs/sched-ooc.md). Every routed image meets the 90 MHz of `sched_clk` with at least 101.69 MHz |
 | RGMII receive timing rests on two assumed figures | each receive pin has a 46-tap input delay (about 1.15 ns). The capture holds for a clock tree delay of 0.5 to 1.5 ns with at least 0.065 ns of setup and 0.073 ns of hold margin for any tap from 20 to 30 ps. Neither the tree delay nor the tap size is in nextpnr or the Project Trellis timing database, so both are assumed. The scenarios `rgmii_setup` and `rgmii_hold` (added to CI after the release run) simulate the capture at both ends of that range with the PHY's data at both edges of its window, show the budget's least slack (0.295 ns of setup, 0.303 ns of hold), and fail with 0 or 80 taps. They check the arithmetic and the models, not the silicon, and run under Verilator only: Icarus took 695 s for `rgmii_setup` against its 600 s limit, and the runner's error pattern would not catch the model's error line there (doc/budgets.rst, doc/verification.rst) |
 | The four-state run allows an SDRAM bank or address pin to be unknown while its chip is deselected | the controller loads them only with a command, so they are unknown only until the first command after configuration; the check fails on one unknown while the chip is selected |
 | The dual-clock FIFO lost a write under Verilator when its push was formed through an intermediate net, while yosys maps both forms to the same cells | the push is written out in each place (b020199); the simulator-side cause was not found (runs/fifo-ready.md) |
