@@ -223,8 +223,10 @@ Where requests meet
        packet it is held, keeping its tag, and released at or after the time they will.
        Arrivals while it is held only count its packets.
    * - a profile write and a flow that uses the profile (variant B)
-     - Not allowed while the flow is waiting or picked. The RTL uses the new values from
-       the next check or pick, and the trace no longer follows the model.
+     - The write is an operation of the engine. Every check and pick after it uses the new
+       value. A flow held by the shaper keeps the slot that the old values gave and is
+       checked against the new ones at its release. A flow already covered is picked and
+       charged at the new values (see Shaper in *Scheduler*).
    * - a dispatch and a reset of ``sys_clk`` or ``sched_clk``
      - The shell drops every dispatch, without a read and without a reply, from the reset
        until it takes the core's clear acknowledge (see Dispatch in *Formats*). After a
@@ -242,12 +244,23 @@ Where requests meet
        core treats the pick as void, clears ``pending`` and sets the flow's count to 0.
        With the clear acknowledge this cannot follow from a reset, and no other case is
        known that produces it.
-   * - a flow configuration write while the flow is busy
-     - Not allowed. Software must write a flow's configuration only while it has no packet
-       queued and no pick outstanding, for example before it is entered in the flow table.
-       The RTL applies the write at once. The flow keeps its tree and tag until its next
-       pick, and its order is then no longer the model's (see Tag engine in
-       *Scheduler*).
+   * - a flow configuration write while the flow has packets queued or a pick outstanding
+     - The configuration is replaced at once. A waiting flow keeps its place and tag until a
+       pick takes it there, and the packet at its head is charged at the old ``iw``. At the
+       next point where the flow starts waiting it is placed by the new configuration, and
+       if the write changed its set or class it restarts at its set clock and marks its
+       group (see Configuration changes in service in *Scheduler*).
+   * - a flow configuration write and a pick of the same group close together
+     - Both are operations of the engine in one order. A pick that enters the engine before
+       the write sees the old configuration and one that enters after it the new one. Nothing
+       issues for six cycles after a write, and a pick of the group waits for the write to
+       reach its tree like any operation of the group.
+   * - a flow configuration write while the flow is idle
+     - The configuration is replaced and the flow restarts at its set clock at its next
+       activation, as a flow that was never used.
+   * - a flow status read and events of the same flow
+     - The read is an operation of the engine and shows the state after every operation
+       before it in engine order.
    * - a flow configuration write and the announce of that flow after a ``sched_clk`` reset
      - The write enters first. The shell announces only after it has taken the core's
        clear acknowledge, and the core holds that acknowledge until software sets
@@ -318,8 +331,9 @@ While ``sched_clk`` is in reset every core register access is answered with ``0x
 and has no effect. After the reset the tag engine and the statistics unit clear their
 tables, and ``clearing`` (``0x0104`` bit 1) reads 1 for ``CORE_FLOWS + 2`` cycles (22.8 us
 in variant A, 45.5 us in variant B, see Configuration after a reset in *Register port*). In that time every access to the flow
-configuration (``0x8000`` to ``0x8FFF``) and to the statistics (``0x0200`` to ``0x02FF``,
-``0x9000`` to ``0xCFFF``) reads ``0xDEADBEEF`` and has no effect. Queue delays of packets
+configuration (``0x8000`` to ``0x8FFF``), to the statistics (``0x0200`` to ``0x02FF``,
+``0x9000`` to ``0xCFFF``) and to the flow status (``0xD000`` to ``0xDFFF``) reads
+``0xDEADBEEF`` and has no effect. Queue delays of packets
 read in that time are dropped and counted in ``0x0202``. From then on every flow
 configuration reads 0 until it is written. Channel registers and ``0x0104`` are available
 from the first cycle after the reset. The shell registers are unavailable only during a
@@ -333,8 +347,7 @@ Nothing is scheduled and no frame is lost for it. Once ``start`` is set, the wal
 announces reach the engine with the configuration that software wrote.
 
 A flow that software never configured has ``iw`` 0. If it has a flow table entry, its
-frames are buffered and announced or reported like any other, the engine charges them
-nothing, and its finish tag stays at its start tag. The flow then wins every pick of its set
-against the flows with a later tag and keeps them waiting while it is backlogged. This is a
-software error, and the top-level testbench fails any run in which an arrival, announce or
-reply reaches the engine with ``iw`` 0.
+frames are buffered and announced or reported like any other, and the engine charges them
+as if ``iw`` were 65,535, the smallest share. The other flows of its set keep their shares.
+This is a software error, which ``0x0340`` reports with the number of the last flow that was
+charged this way (see Unconfigured flows in *Scheduler*).

@@ -68,7 +68,7 @@ itself, as the table below says.
      - ``0xDEADBEEF``
    * - ``sched_clk`` logic is in reset
      - ``0xDEADBEEF`` in the cycle after the request, the access is not carried out
-   * - access to ``0x0200`` to ``0x02FF`` or ``0x8000`` to ``0xCFFF`` while bit 1 of
+   * - access to ``0x0200`` to ``0x02FF`` or ``0x8000`` to ``0xDFFF`` while bit 1 of
        ``0x0104`` is set
      - ``0xDEADBEEF`` in the cycle after the request reaches ``sched_clk``, the access is
        not carried out
@@ -94,6 +94,9 @@ Register map
    * - ``0x0300`` to ``0x033F``
      - core tag engine, variant B
      - shaping profiles
+   * - ``0x0340``
+     - core tag engine
+     - unconfigured flow report
    * - ``0x1000`` to ``0x1FFF``
      - core channel pipeline
      - four registers per channel
@@ -106,6 +109,9 @@ Register map
    * - ``0x9000`` to ``0xCFFF``
      - core statistics
      - per-flow counters and queue-delay high-water marks
+   * - ``0xD000`` to ``0xDFFF``
+     - core tag engine
+     - flow status
 
 Shell registers
 ~~~~~~~~~~~~~~~
@@ -287,12 +293,19 @@ Core registers are in ``sched_clk`` and return to their reset values with it.
      - R/W
      - 0
      - variant B, peak depth ``taup`` of profile ``p``, bits 29 to 0
+   * - ``0x0340``
+     - R, W clears
+     - 0
+     - unconfigured flow report: bit 31 set once a head was set with ``iw`` 0, bits 27 to
+       16 the number of such heads, saturating at 4,095, bits 11 to 0 the flow of the last
+       one
    * - ``0x8000 + f``
      - R/W
      - 0
      - configuration of flow ``f``: ``profile`` bits 23 to 20 and ``low`` bit 19 (variant
        B only, 0 in variant A), ``bonded`` bit 18, ``slot`` bits 17 to 16, ``iw`` bits 15
-       to 0
+       to 0. Can be written at any time (see Configuration changes in service in
+       *Scheduler*).
    * - ``0x9000 + f``
      - R, W clears
      - 0
@@ -312,6 +325,12 @@ Core registers are in ``sched_clk`` and return to their reset values with it.
      - 0
      - high-water mark of the queue delay of flow ``f``, in microseconds, 32 bits (see
        Queue delay in *Specification*)
+   * - ``0xD000 + f``
+     - R
+     - 0
+     - status of flow ``f``: bit 17 ``restart``, bit 16 ``pending`` (a pick outstanding),
+       bits 13 to 0 ``count`` (packets queued, as the core counts them). Writes are
+       answered and ignored.
 
 Profile 0 means no shaping. Its four addresses read 0 and ignore writes, and so do the
 bits above each field. A time unit is 1/16 of a ``sched_clk`` cycle, so a rate of ``R``
@@ -323,7 +342,38 @@ The reset value of ``rate`` is 174,763 in variant A and 87,381 in variant B, whi
 one cycle, which delays the visiting order by one cycle.
 
 A write to a counter or a high-water mark clears it whatever the data. Flow addresses at or
-above ``CORE_FLOWS`` read as 0 in the statistics range.
+above ``CORE_FLOWS`` read as 0 in the statistics and flow status ranges.
+
+Flow status
+~~~~~~~~~~~
+
+A flow status read passes the tag engine in order with its events, so it shows the flow
+after every event that reached the engine before it. A flow is idle when ``count`` is 0
+and ``pending`` is clear. ``restart`` is set by a configuration write that changes the
+flow's set or class or finds it idle, and cleared when the flow next starts waiting, so a
+flow with packets queued and ``restart`` set is still waiting in its old place or has a
+pick outstanding there.
+
+Deleting and reusing a flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core cannot discard a queue, because the shell holds it, so a deleted flow drains. To
+delete flow ``f`` software:
+
+1. removes the flow's entries from the flow tables of both ports (``0x4000`` to ``0x5FFF``),
+   after which admission drops every new frame of the flow as ``no flow``,
+2. waits at least 20 us, in which a frame that was looked up before the removal ends on the
+   port (12.3 us for a maximum-size frame) and its ``EV_ARRIVAL`` reaches the engine,
+3. reads ``0xD000 + f`` until the flow is idle. Its queued packets are served meanwhile at
+   its configured share, which software can raise by writing a smaller ``iw``,
+4. reads and then clears the flow's counters and high-water mark (``0x9000 + f`` to
+   ``0xC000 + f``).
+
+The number can then be given to a new flow. Software writes its configuration, which
+restarts the idle flow, and then its flow table entries. The new flow starts from its set
+clock, with its counters at 0, as a flow number that was never used. Its sequence number
+``seq`` continues from the old flow's, which nothing outside the core reads. A flow that
+was written while idle and never started again reads ``restart`` 1, which is harmless.
 
 Configuration after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,6 +403,6 @@ Until step 3 the shell keeps admitting and buffering frames and the core schedul
 as in a loss of the credit clock. The core holds its clear acknowledge, and the shell
 announces its queues only after it has taken that acknowledge (see Dispatch in *Formats*),
 so every announce meets a written configuration. A flow that has a flow table entry and no
-written configuration has ``iw`` 0. Its packets are then served without any charge, which
-puts the flow ahead of every other flow of its set while it is backlogged (see Resets at
-the ports in *Interface behaviour*).
+written configuration has ``iw`` 0. Its packets are then charged as if ``iw`` were 65,535,
+the smallest share, and ``0x0340`` reports the flow (see Unconfigured flows in
+*Scheduler*).

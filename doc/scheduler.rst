@@ -34,9 +34,6 @@ number, is negative, and ``max`` and ``min`` follow the same rule.
    * - ``realign[g]``
      - 1
      - the competition of the group changed since its last pick that found a flow
-   * - ``busy[g][s]``
-     - ``MEMBER_BITS`` + 1
-     - flows of set ``s`` that have a packet counted or a pick pending
    * - ``T[f]``
      - 32
      - raw tag. The start tag while the flow is in its tree, the last finish tag while it is
@@ -59,6 +56,10 @@ number, is negative, and ``max`` and ``min`` follow the same rule.
    * - ``seq[f]``
      - 16
      - sequence number of the next packet picked
+   * - ``restart[f]``
+     - 1
+     - a configuration write changed the flow's place or found it idle, and the flow has not
+       started waiting since (see Configuration changes in service)
    * - ``iw[f]``
      - 16
      - inverse weight, configuration
@@ -69,7 +70,8 @@ number, is negative, and ``max`` and ``min`` follow the same rule.
 
 The inverse weight gives the tag units a flow is charged per byte, so a flow's share is
 proportional to ``1 / iw``. For example, flows with ``iw`` of 1,000 and 3,000 that share a
-set are served at a ratio of 3 to 1 in bytes. ``iw`` must not be 0. The maximum increment
+set are served at a ratio of 3 to 1 in bytes. An ``iw`` of 0 is charged as 65,535 (see
+Unconfigured flows). The maximum increment
 ``MAXINC`` is ``2^27`` and the lag limit ``D`` is ``2^29``, four maximum increments. With an
 11-bit length and a 16-bit inverse weight ``L * iw`` is at most 2,047 times 65,535, which
 is 134,150,145 and below ``MAXINC``. The product takes one 18 by 18 multiplier.
@@ -101,14 +103,21 @@ Activation of flow ``f`` with length ``L`` (with ``s = set(f)``)
    ``count[f]`` takes ``n``, ``pending[f]`` is cleared, and ``f`` is activated with ``L``.
 
 ``EV_CLEAR``
-   Every tree is emptied and ``V``, ``C``, ``O``, ``busy``, ``T``, ``head``, ``count``,
-   ``pending``, ``saved`` and ``seq`` are cleared for every group and flow. Flow
+   Every tree is emptied and ``V``, ``C``, ``O``, ``T``, ``head``, ``count``,
+   ``pending``, ``saved``, ``seq`` and ``restart`` are cleared for every group and flow. Flow
    configuration is kept.
 
 Configuration write (``f``, ``iw``, ``bonded``, ``slot``)
-   The configuration of ``f`` is replaced. It is allowed only while ``count[f]`` is 0 and
-   ``pending[f]`` is clear. What the RTL does with any other write is given under Tag
-   engine below.
+   If the write changes ``set(f)``, or finds the flow idle (``count[f]`` 0 and
+   ``pending[f]`` clear), ``restart[f]`` is set. The configuration of ``f`` is then
+   replaced, and nothing else changes. A write is allowed at any time (see Configuration
+   changes in service).
+
+Restart
+   When a flow starts waiting while ``restart[f]`` is set, that is at an activation, at a
+   reply that puts it back in its tree, or at an announce, its start tag is ``C[s]``
+   whatever ``T[f]`` holds, ``realign[g]`` is set, and ``restart[f]`` is cleared. The rest of
+   the operation is unchanged.
 
 Pick for channel ``c`` (group ``g = c / 4``, slot ``k = c % 4``)
    The candidates are the roots of tree ``N_k`` and tree ``W`` of group ``g``. An empty tree
@@ -130,10 +139,6 @@ Pick for channel ``c`` (group ``g = c / 4``, slot ``k = c % 4``)
    6. ``T[f] = S + inc[f]``,
    7. ``count[f]`` is decremented, ``pending[f]`` is set, ``f`` leaves its tree, the pick
       returns ``{f, L, seq[f]}``, and ``seq[f]`` is incremented.
-
-The busy count of a set goes up when one of its flows becomes counted (an activation) and
-down when a reply finds the flow's count at 0 or the pick was void. A pick leaves it alone,
-because the picked flow stays counted through ``pending``.
 
 Within one tree a smaller ``T`` wins and equal tags go to the lower flow number. All flows
 of a tree carry the same offset, so raw tags order them as effective tags would.
@@ -232,6 +237,86 @@ The buffer manager as built does all its table work in one engine and sends the 
 that order, so a reply that follows an arrival of the same flow always names that arrival
 as the new head, and the saved length is not used. It stays in the design against a change
 of that order.
+
+Configuration changes in service
+--------------------------------
+
+Operators add, change and delete service flows while the other flows of the card carry
+traffic, so every field of a flow's configuration can be written at any time, and in
+variant B every field of a shaping profile as well. A write never moves a flow that is
+waiting or picked. The flow keeps its place, its tag and its increment until it next starts
+waiting, and from there it is placed and charged by the new values. The place of a waiting
+flow is the tree of the set in which it started waiting (in variant B the low-latency list
+of that set instead, if ``low`` was set then, or the shaper's calendar). A pick takes the
+flow from its place and moves the clocks of that set.
+
+.. list-table:: When a written field takes effect
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Field
+     - Effect
+   * - ``iw``
+     - The increment is formed when a head is set, so the packet at the head at the time
+       of the write is charged with the old ``iw`` and every later packet with the new one.
+       The tag is kept.
+   * - ``bonded``, ``slot``
+     - The flow is picked once more in its old place, by the channels of its old set. At
+       its reply it restarts in its new set. A flow that is pending at the write restarts
+       at its reply, and an idle flow at its next activation.
+   * - ``low`` (variant B)
+     - As for the set. A low-latency flow waits in its list until a pick takes it there, and
+       a fair flow in its tree.
+   * - ``profile`` (variant B)
+     - Used from the next check and the next pick of the flow. A flow held by the shaper
+       stays in its calendar slot and is checked against the new profile at its release.
+
+A flow's tag is measured against the clock and offset of its own set, so it means nothing
+in another set. A flow that changes its set therefore restarts there at the set clock, as a
+flow does that becomes backlogged after a long idle time. It brings neither credit nor debt
+from its old set, and the realign mark lets the next pick of the group take away any credit
+that the new set holds against ``V``. The same mark covers the old set, which has lost a
+backlogged flow. A low-latency flow's tag stands still while it is served in strict
+priority, so a flow that leaves the class restarts as well, to keep it from bringing an old
+tag into the fair queuer. A change of ``iw`` alone keeps the tag, because the flow keeps its
+set and its place in it.
+
+A write also restarts a flow that is idle, so a flow number that is given to a new flow
+starts from its set clock like a number that was never used (see Deleting and reusing a
+flow in *Register port*). Without it a reused number could keep the finish tag of its old
+flow, up to one packet of that flow ahead of the clock.
+
+For example, take flow 5 of group 0, single-channel in slot 2 with two packets queued, and
+flow 6 bonded. Software writes ``bonded`` 1 to flow 5. The flow stays in tree ``N2`` with
+its tag, channel 2 picks it there (moving ``C[2]``), and its reply puts it in tree ``W``
+with the tag ``C[4]`` and marks the group. Channels 0 to 3 now share flows 5 and 6 in the
+ratio of their weights. Had flow 5 been pending at the write, its reply would have done the
+same. Had it been idle, its next arrival would have started it at ``C[4]``.
+
+A write to a waiting flow takes effect at its next pick, so a changed flow follows its new
+share from its first start of waiting after the write, one packet of its own at the old
+share later. Over every interval that begins after that point for both of two flows of a
+group, and in which neither is written, the two flows are served as two flows that were
+configured that way from the start. The requirement's bound of one maximum-size packet per
+channel of the group holds over such intervals, which the long model runs check with random
+writes (see Fairness of the tag arithmetic over long model runs in *Verification*).
+
+Holding the change until the next pick keeps the trees and the low-latency lists free of
+removals in the middle, which the sorter and the lists could only do with a second update
+per write. The cost is that a flow that waits on a channel that no longer picks, for
+example one that software has disabled, does not move until the channel picks again.
+Software that takes a channel out of service therefore moves its flows first, waits until
+the flow status shows each of them restarted or idle (see Flow status in *Register port*),
+and disables the channel after that.
+
+Unconfigured flows
+~~~~~~~~~~~~~~~~~~
+
+A flow with an ``iw`` of 0 has a flow table entry but no configuration, which is a software
+error. Its increment is formed as if ``iw`` were 65,535, the smallest share that the field
+can give, so its packets are served and the other flows of its set are not held up. Every
+head set with ``iw`` 0 is counted in ``0x0340``, which also keeps the number of the last
+flow that was charged this way. The model charges such a flow in exactly the same way.
 
 Member sorters
 --------------
@@ -360,12 +445,19 @@ A configuration access goes through the pipeline like an operation and is answer
 16 cycles. For a flow at or above ``CORE_FLOWS`` the access is answered at once with 0 and
 a write is lost, so that a late answer can never be taken for the next access. The same
 path would answer an access during the sweep after a reset, but the bridge answers those
-itself with ``0xDEADBEEF``. A configuration write is applied whatever the state of the
-flow. If the flow is busy, it stays in the tree of its old set until its next pick and
-re-enters the tree of its new set with its old tag at its reply. Its next pick still adds
-the product formed with the old inverse weight, and the new one counts from the pick after.
-Because the tag then belongs to another set clock, the order no longer follows the model,
-and the model rejects such a trace.
+itself with ``0xDEADBEEF``. The execute stage of a write sets ``restart`` from the flow's
+count and pending bit and from the stored configuration, which is current because nothing
+issues for six cycles after a write. The new set is written to the early copy at
+write-back, so every later operation of the flow reads it. A pick removes its winner from
+the tree that the pick read, and never takes the set of a removal from the configuration,
+so a flow that waits in its old place after a write leaves exactly that place. A restart
+selects the set clock in front of the tag register, where the start tag window already
+does, and sets the group's realign mark like an activation.
+
+A read of a flow's status (``0xD000 + f``) passes the pipeline like a configuration read and
+returns the count, the pending bit and the restart bit that the execute stage sees, so it is
+exact in engine order. A read that shows a count of 0 and no pick outstanding means that the
+core holds nothing of the flow at that point.
 
 The engine writes one trace record for every operation in engine order
 (``sched_trace_t``), which the testbench turns into the operation trace read by the model.
@@ -384,7 +476,7 @@ The engine writes one trace record for every operation in engine order
    * - ``X``
      - clear
    * - ``W f iw bonded slot``
-     - configuration write
+     - configuration write, with the values written
    * - ``P c f L S F V``
      - pick on channel ``c`` with its winner, length, start tag, finish tag and group clock
        after steps 2 and 3. A pick that found nothing has ``f`` of -1 and zeros elsewhere.
@@ -555,8 +647,8 @@ Low-latency class
 
 A flow with ``low`` set is served in the order in which it started waiting, ahead of every
 flow of the fair queuer. Its activation runs the whole activation above (the mark of its
-group and the start tag window), and it counts in ``busy`` like any flow, but it is then placed at the end of its
-group's low-latency order and never enters a tree.
+group and the start tag window), but the flow is then placed at the end of its group's
+low-latency order and never enters a tree.
 
 Pick for channel ``c`` (group ``g``, slot ``k``)
    If the low-latency order of ``g`` holds a flow whose set holds ``c`` (set ``N_k`` or
@@ -581,7 +673,10 @@ model rejects.
 
 In the RTL a low-latency pick sets the mark in the execute stage and moves no group
 register. It does not count as a pick for the forwarding of a clock, so an operation behind
-it reads the stored clocks.
+it reads the stored clocks. The removal that a pick sends to the shaper goes to the
+low-latency list exactly when the pick was a low-latency pick, and to the tree otherwise,
+whatever ``low`` holds by then. A flow whose class was written while it waited therefore
+leaves the place in which it waited.
 
 A reply that leaves the flow waiting puts it at the end of the order again, so two
 backlogged low-latency flows of one channel alternate packet by packet. The pick hold
@@ -642,18 +737,28 @@ Pick of a shaped flow with length ``L`` at time ``t`` (fair or low-latency)
 
 Release ``EV_RELEASE`` (``f``, with ``s = set(f)``)
    An operation that the shaper issues for a flow it holds, at or after its later ``E``.
-   If ``T[f] - C[s] < 0`` (signed), ``T[f]`` takes ``C[s]``. The flow is checked again. It
-   goes to its tree or order, or is held again if its time has not come.
+   If ``T[f] - C[s] < 0`` (signed), ``T[f]`` takes ``C[s]``. If ``restart[f]`` is set,
+   ``T[f]`` takes ``C[s]`` in any case, ``realign[g]`` is set and ``restart[f]`` is
+   cleared. The flow is checked again. It goes to its tree or order, or is held again if
+   its time has not come.
+
+Profile write (``p``, one field)
+   The field is replaced. Every check and pick after the write in engine order uses the new
+   value, and every one before it the old one. A flow held by the shaper stays in the slot
+   that the old values gave.
 
 A flow is picked only after it was covered, and tokens only grow while it waits, so at
-every pick ``E <= t`` holds for both buckets and ``X`` never runs ahead of ``t``. The number
+every pick ``E <= t`` holds for both buckets and ``X`` never runs ahead of ``t``, unless the
+flow's profile or its profile's values were written after its check. Such a pick is charged
+with the new values, which can leave ``X`` ahead of ``t``, and the flow's next check then
+holds it until its buckets cover its next packet at the new rate. The number
 of bytes a flow sends in any interval of length ``d`` is then at most ``(d + tau) / I`` for
 each bucket. For example, a profile with ``Is`` 1,152 and ``taus`` 6,994,944 (10 Mb/s, four
 maximum-size packets) and ``Ip`` 209 and ``taup`` 317,262 (55 Mb/s, one packet) lets a
 greedy flow send one packet at 55 Mb/s after a pause, then settle to 10 Mb/s.
 
-A release is not an activation, because the flow stayed counted in ``busy`` while it was
-held, so it lifts no set and moves no clock. While the flow is held, its set clock and the
+A release is not an activation, because the flow stayed backlogged while it was held, so
+it lifts no set and moves no clock. While the flow is held, its set clock and the
 other flows of its set move on, and the release brings a tag that was left behind up to
 the set clock. The flow then competes from where its set stands, as a flow that activates
 after a long idle time does, and it takes no credit for the time it was held.
@@ -758,9 +863,12 @@ well, and two kinds of line are added.
    * - ``E f``
      - release of a flow held by the shaper
    * - ``Y p Is taus Ip taup``
-     - profile write, written by the testbench when the write is answered
+     - profile write, with all four values of the profile after the write
 
-The profile registers are written directly and not through the engine, so a profile must
-be written only while no flow that uses it is waiting or picked, like a flow
-configuration. The model rejects a release of a flow it does not hold, and a pick of a
-shaped flow before its buckets cover the packet.
+A profile write passes the engine as an operation, so it has its place in engine order like
+a configuration write. The engine hands the field to the shaper at write-back, in the cycle
+in which the shaper reads the profile of the operation in write-back, so the operation just
+ahead of the write reads the old value and the one just behind it the new one. The
+engine traces the write, and the testbench writes the ``Y`` line from that record with the
+values it has seen written. The model rejects a release of a flow it does not hold, and a
+pick of a shaped flow that its last check did not find covered.

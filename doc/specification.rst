@@ -504,6 +504,26 @@ framed. A packet whose data was in the SDRAM or a framer FIFO at the time of a `
 reset is lost, and the credit resynchronization recovers the bytes that were counted for
 it.
 
+Service flows in service
+------------------------
+
+Operators add, change and delete service flows while the rest of the card carries traffic.
+Every field of a flow's configuration in the core and every field of a variant B shaping
+profile can be written at any time, and each write has one defined outcome, which the model
+reproduces and the RTL matches bit for bit. A write replaces the configuration at once and
+never moves a flow that is waiting or picked. The flow is picked once more where it waits,
+and from the next point where it starts waiting it is placed and charged by the new values.
+A flow that changes its channel set or class, or that was idle when it was written, starts
+in its place at the set clock, as a new flow would (see Configuration changes in service in
+*Scheduler*).
+
+The flow status (``0xD000 + f``) shows the packets that the core counts for a flow, a
+pick outstanding and a restart still to come. A flow is deleted by removing its flow table
+entries and letting it drain, and its number can be given to a new flow once the status
+shows it idle (see Deleting and reusing a flow in *Register port*). A flow that has a flow
+table entry and no configuration (``iw`` 0) is served at the smallest share, so it never
+holds up the other flows of its set, and ``0x0340`` names it.
+
 Queue delay
 -----------
 
