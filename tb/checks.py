@@ -360,12 +360,25 @@ def delay_mark_checks(frames_in, frames_out, events, config, registers):
         figures["delay_marks_bounded"] = 0
         return failures, figures
 
+    # A deleted flow's mark was cleared once it had drained. The mark then holds the delays
+    # of the packets read after the clear, which left after it, and at least those of the
+    # packets that came in after it.
+    cleared = {}
+    finished = [e["t"] for e in events if e["kind"] == "counters_cleared"]
+    for entry, when in zip(config.get("deletes", []), finished):
+        cleared[entry["flow"]] = when
+
     sent = {frame["id"]: frame for frame in frames_in if frame["status"] == "good"}
     seen = {f: [] for f in flows}
+    since = {f: [] for f in flows}
     for packet in frames_out:
         frame = sent.get(packet["id"])
         if packet["ok"] and frame is not None and packet["flow"] in seen:
-            seen[packet["flow"]].append((packet["t"] - frame["t"], frame["len"]))
+            clear = cleared.get(packet["flow"], -1)
+            if packet["t"] > clear:
+                seen[packet["flow"]].append((packet["t"] - frame["t"], frame["len"]))
+            if frame["t"] > clear:
+                since[packet["flow"]].append(packet["t"] - frame["t"])
 
     committed = sum(1.2 * c["window"] + MAX_LINK_PACKET for c in config["channels"].values()
                     if c["enable"])
@@ -377,7 +390,7 @@ def delay_mark_checks(frames_in, frames_out, events, config, registers):
             if marks[flow] != 0:
                 failures.append(f"flow {flow} sent no packet and its queue-delay mark reads {marks[flow]} us")
             continue
-        worst = max(delay for delay, _ in seen[flow])
+        worst = max(since[flow], default=0)
         high = max(delay + wire_ns(length) for delay, length in seen[flow])
         high += DELAY_ROUNDING_NS + high * DELAY_CLOCK_PPM * 1e-6
         low = worst - below_ns - worst * DELAY_CLOCK_PPM * 1e-6
@@ -638,7 +651,8 @@ def reply_checks(folder, checks):
 
 
 def config_checks(folder):
-    """Every flow's configuration reached the engine after power-up and after each sched_clk reset."""
+    """Every flow's configuration reached the engine as written: at power-up, after each
+    sched_clk reset, and at every write in service, in that order."""
     ops, _ = read_ops(folder)
     config = json.loads((Path(folder) / "config.json").read_text())
     _, _, _, events, _, _ = load_run(folder)
@@ -646,14 +660,21 @@ def config_checks(folder):
     written = {}
     for op in ops:
         if op[0] == "W":
-            written.setdefault(int(op[1]), []).append(tuple(int(v) for v in op[2:5]))
+            fields = trace_fields(op)
+            written.setdefault(int(fields[1]), []).append(tuple(int(v) for v in fields[2:]))
+    in_service = {}
+    for entry in config.get("flow_writes", []):
+        in_service.setdefault(entry["flow"], []).append(
+            tuple(entry[key] for key in ("iw", "bonded", "slot", "low", "profile")))
     failures = []
     for flow, settings in sorted(config["flows"].items(), key=lambda item: int(item[0])):
-        wanted = (settings["iw"], settings["bonded"], settings["slot"])
+        power_up = settings.get("power_up")
+        wanted = [tuple(power_up)] * rounds if power_up else []
+        wanted += in_service.get(int(flow), [])
         seen = written.get(int(flow), [])
-        if len(seen) != rounds or any(entry != wanted for entry in seen):
-            failures.append(f"flow {flow}: {len(seen)} of {rounds} configuration writes reached the "
-                            f"engine as written ({seen[:3]}, wanted {wanted})")
+        if len(seen) != len(wanted) or any(entry != goal[:len(entry)] for entry, goal in zip(seen, wanted)):
+            failures.append(f"flow {flow}: {len(seen)} of {len(wanted)} configuration writes reached "
+                            f"the engine as written ({seen[:3]}, wanted {wanted[:3]})")
     return failures[:4]
 
 
@@ -954,7 +975,7 @@ def fair_pair_checks(folder, checks):
         if (first // flows_per_group != second // flows_per_group or a["bonded"] != b["bonded"]
                 or (not a["bonded"] and a["slot"] != b["slot"]) or a["low"] or b["low"]):
             failures.append(f"flows {first} and {second} are not fair flows of one set")
-        iw[first], iw[second] = a["iw"], b["iw"]
+        iw[first], iw[second] = effective_iw(a["iw"]), effective_iw(b["iw"])
     ops, _ = read_ops(folder)
     count = {}
     service = {}
@@ -1137,51 +1158,417 @@ def shaper_checks(folder, checks):
     return failures, figures
 
 
-def profile_write_checks(folder):
-    """A profile may be written only while none of its flows is waiting or picked."""
-    failures = []
-    ops, _ = read_ops(folder)
-    profile_of = {}
-    count = {}
-    pending = {}
-    writes = 0
-    for number, op in enumerate(ops, 1):
-        kind = op[0]
-        if kind == "X":
-            count.clear()
-            pending.clear()
-        elif kind == "W" and len(op) >= 7:
-            profile_of[int(op[1])] = int(op[6])
-        elif kind == "A":
-            count[int(op[1])] = count.get(int(op[1]), 0) + 1
-        elif kind == "N":
-            count[int(op[1])] = int(op[3])
-            pending[int(op[1])] = False
-        elif kind == "P" and op[2] != "-1":
-            count[int(op[2])] -= 1
-            pending[int(op[2])] = True
-        elif kind == "R":
-            pending[int(op[1])] = False
-            if op[3] == "0":
-                count[int(op[1])] = 0
-        elif kind == "Y":
-            writes += 1
-            busy = [f for f, p in profile_of.items()
-                    if p == int(op[1]) and (count.get(f, 0) > 0 or pending.get(f, False))]
-            if busy:
-                failures.append(f"ops.log line {number}: profile {op[1]} written while flow "
-                                f"{busy[0]} uses it")
-    return failures, {"profile_writes": writes}
-
-
 def variant_b_checks(folder, checks):
-    """The low-latency, fair-share and shaper checks that a scenario asks for, and the profile
-    write rule on every variant B trace."""
-    failures, figures = profile_write_checks(folder)
-    for key, check in (("low_latency", low_latency_checks), ("fair_pairs", fair_pair_checks),
-                       ("shaped", shaper_checks)):
+    """The low-latency and shaper checks that a scenario asks for."""
+    failures, figures = [], {}
+    for key, check in (("low_latency", low_latency_checks), ("shaped", shaper_checks)):
         if key in checks:
             found, more = check(folder, checks)
             failures += found
             figures.update(more)
+    return failures, figures
+
+
+# Configuration in service
+
+# An inverse weight of 0 is charged as the smallest share
+UNCONFIGURED_IW = 65535
+TAG_MASK = 0xFFFFFFFF
+REG_UNCONFIGURED = 0x0340
+COUNT_SATURATION = 4095
+
+
+def effective_iw(iw):
+    return iw or UNCONFIGURED_IW
+
+
+def trace_fields(op):
+    """An operation line without the engine time that variant B appends."""
+    return [field for field in op if not field.startswith("@")]
+
+
+def read_register_log(folder):
+    """Every register read in order, as (time, address, value or None)."""
+    reads = []
+    for line in (Path(folder) / "registers.log").read_text().splitlines():
+        t, address, value = line.split()
+        try:
+            reads.append((int(t), int(address, 16), int(value, 16)))
+        except ValueError:
+            reads.append((int(t), int(address, 16), None))
+    return reads
+
+
+class FlowTracker:
+    """Flow state as the operation trace shows it: the configuration in force, the packet
+    count, the pending bit, the place where the flow waits and the inverse weight of its head.
+
+    Every pick must come from the place where its flow started waiting (the set, and in
+    variant B the class), whatever was written since, and a fair pick must add exactly the
+    increment formed at the head set."""
+
+    def __init__(self, flows_per_group):
+        self.flows_per_group = flows_per_group
+        self.settings = {}
+        self.count = {}
+        self.pending = {}
+        self.place = {}
+        self.head_iw = {}
+        self.zero_heads = 0
+        self.zero_last = None
+        self.failures = []
+        self.picks = 0
+
+    def config(self, flow):
+        return self.settings.get(flow, (0, 0, 0, 0, 0))
+
+    def set_of(self, flow):
+        iw, bonded, slot, low, _ = self.config(flow)
+        return (4 if bonded else slot), low
+
+    def state(self, flow):
+        """idle, waiting, pending (picked with more packets queued) or last (its last packet
+        picked and the reply still owed)"""
+        queued = self.count.get(flow, 0) > 0
+        if self.pending.get(flow):
+            return "pending" if queued else "last"
+        return "waiting" if queued else "idle"
+
+    def start_waiting(self, flow, head_set):
+        self.place[flow] = self.set_of(flow)
+        if head_set:
+            iw = self.config(flow)[0]
+            self.head_iw[flow] = effective_iw(iw)
+            if iw == 0:
+                self.zero_heads += 1
+                self.zero_last = flow
+
+    def fail(self, line, text):
+        if len(self.failures) < 5:
+            self.failures.append(f"ops.log line {line}: {text}")
+        elif len(self.failures) == 5:
+            self.failures.append("more trace faults follow")
+
+    def apply(self, line, op):
+        kind = op[0]
+        if kind == "X":
+            self.count.clear()
+            self.pending.clear()
+            self.place.clear()
+        elif kind == "W":
+            values = [int(v) for v in op[2:]] + [0, 0]
+            self.settings[int(op[1])] = tuple(values[:5])
+        elif kind == "A":
+            flow = int(op[1])
+            if self.count.get(flow, 0) == 0 and not self.pending.get(flow):
+                self.start_waiting(flow, True)
+            self.count[flow] = self.count.get(flow, 0) + 1
+        elif kind == "R":
+            flow = int(op[1])
+            self.pending[flow] = False
+            if op[3] == "0":
+                self.count[flow] = 0
+            elif self.count.get(flow, 0) > 0:
+                self.start_waiting(flow, True)
+        elif kind == "N":
+            flow = int(op[1])
+            self.count[flow] = int(op[3])
+            self.pending[flow] = False
+            self.start_waiting(flow, True)
+        elif kind == "E":
+            self.start_waiting(int(op[1]), False)
+        elif kind == "P" and op[2] != "-1":
+            self.pick(line, op)
+
+    def pick(self, line, op):
+        channel, flow, length, start, finish = (int(v) for v in op[1:6])
+        self.picks += 1
+        if channel // CHANNELS_PER_GROUP != flow // self.flows_per_group:
+            self.fail(line, f"flow {flow} picked on channel {channel} of another group")
+        place = self.place.get(flow)
+        if place is None or self.count.get(flow, 0) <= 0 or self.pending.get(flow):
+            self.fail(line, f"flow {flow} picked while {self.state(flow)}")
+        else:
+            set_index, low = place
+            if set_index != 4 and channel % CHANNELS_PER_GROUP != set_index:
+                self.fail(line, f"flow {flow} waits in set {set_index} and was picked on channel {channel}")
+            # A low-latency pick leaves the tag where it is, and a fair pick always adds
+            low_pick = start == finish
+            wanted = length * self.head_iw.get(flow, 0) & TAG_MASK
+            if low_pick and not low:
+                self.fail(line, f"flow {flow} waits in its tree and was charged nothing for {length} "
+                                f"bytes, its head was set with iw {self.head_iw.get(flow)} ({wanted})")
+            elif low and not low_pick:
+                self.fail(line, f"flow {flow} waits in the low-latency list and was taken by a fair pick")
+            elif not low_pick and (finish - start) & TAG_MASK != wanted:
+                self.fail(line, f"flow {flow} charged {(finish - start) & TAG_MASK} for {length} bytes, "
+                                f"its head was set with iw {self.head_iw.get(flow)} ({wanted})")
+        self.count[flow] = self.count.get(flow, 0) - 1
+        self.pending[flow] = True
+
+
+def write_cases(config, ops, cycles, writes, flows_per_group):
+    """What each in-service write of config.json reached, matched in order with the W lines
+    that follow each flow's power-up configuration."""
+    failures = []
+    figures = {}
+    by_flow = {}
+    for entry in config.get("flow_writes", []):
+        by_flow.setdefault(entry["flow"], []).append(entry)
+    found = {}
+    for position, (line, flow, _) in enumerate(writes):
+        found.setdefault(flow, []).append(position)
+    cycles_per_us = SCHED_HZ / 1e6
+    reached = 0
+    for flow, entries in sorted(by_flow.items()):
+        power_up = 1 if config["flows"][str(flow)]["configured"] else 0
+        positions = found.get(flow, [])[power_up:]
+        if len(positions) != len(entries):
+            failures.append(f"flow {flow}: {len(entries)} configuration writes in service, "
+                            f"{len(positions)} in the trace")
+            continue
+        for entry, position in zip(entries, positions):
+            case = entry.get("case", {})
+            line, _, result = writes[position]
+            name = f"write of flow {flow} at {entry['at_ns'] / 1000.0:.1f} us (ops.log line {line})"
+            wanted = case.get("state")
+            if wanted is not None:
+                wanted = [wanted] if isinstance(wanted, str) else wanted
+                if result["state"] not in wanted:
+                    failures.append(f"{name} found the flow {result['state']}, "
+                                    f"the case needs {' or '.join(wanted)}")
+            if "pick_within_us" in case:
+                limit = case["pick_within_us"] * cycles_per_us
+                if result["next_pick"] is None or result["next_pick"] > limit:
+                    failures.append(f"{name}: next pick of the flow after "
+                                    f"{result['next_pick']} cycles, limit {limit:.0f}")
+            if case.get("moved") and result["moved"] is None:
+                failures.append(f"{name}: the flow was never picked after it started waiting "
+                                f"under the new configuration")
+            if case.get("new_channel") and result["new_channel"] is None:
+                failures.append(f"{name}: no pick of the flow on a channel outside its old set")
+            if case.get("group_backlogged") and not result["group_backlogged"]:
+                failures.append(f"{name}: no other flow of the group had packets queued at the "
+                                f"write and at the flow's next start")
+            reached += 1
+    figures["writes_in_service"] = reached
+    return failures, figures
+
+
+def near_pick_checks(spec, writes, picks_of):
+    """A sweep of writes of one flow must land within a stated number of cycles after a pick
+    of the flow, and within as many before one."""
+    failures = []
+    figures = {}
+    for entry in spec:
+        flow = entry["flow"]
+        within = entry["within_cycles"]
+        before = after = 0
+        closest = None
+        for line, written, result in writes:
+            if written != flow:
+                continue
+            cycle = result["cycle"]
+            gaps = [pick - cycle for pick in picks_of.get(flow, [])]
+            ahead = [g for g in gaps if 0 < g <= within]
+            behind = [-g for g in gaps if -within <= g <= 0]
+            after += bool(ahead)
+            before += bool(behind)
+            for gap in ahead + behind:
+                closest = gap if closest is None else min(closest, gap)
+        figures[f"flow{flow}_writes_pick_after"] = after
+        figures[f"flow{flow}_writes_pick_before"] = before
+        figures[f"flow{flow}_closest_cycles"] = closest
+        if after < entry.get("after", 1) or before < entry.get("before", 1):
+            failures.append(f"flow {flow}: {after} writes with a pick of the flow within {within} "
+                            f"cycles after them and {before} with one before them, "
+                            f"{entry.get('after', 1)} and {entry.get('before', 1)} wanted")
+    return failures, figures
+
+
+def profile_rewrite_checks(config, ops, tracker_at_y):
+    """At a profile write, the flows that use the profile and wait, and whether each was held
+    by the shaper (released before its next pick) or already covered (picked first)."""
+    failures = []
+    figures = {}
+    events = [w for w in config.get("profile_writes", []) if w["at_ns"] > 0]
+    matched = 0
+    for event in events:
+        case = event.get("case", {})
+        target = [event["profile"]] + event["values"]
+        hit = next((entry for entry in tracker_at_y
+                    if entry["values"] == target and entry["index"] >= matched), None)
+        if hit is None:
+            failures.append(f"profile {event['profile']} written at {event['at_ns'] / 1000.0:.1f} us "
+                            f"has no Y line with its values in the trace")
+            continue
+        matched = hit["index"] + 1
+        held = covered = 0
+        for flow in hit["waiting"]:
+            for op in ops[hit["line"]:]:
+                if op[0] == "E" and int(op[1]) == flow:
+                    held += 1
+                    break
+                if op[0] == "P" and op[2] == str(flow):
+                    covered += 1
+                    break
+        name = f"profile{event['profile']}_{event['at_ns'] / 1000.0:.0f}us"
+        figures[f"{name}_waiting"] = len(hit["waiting"])
+        figures[f"{name}_held"] = held
+        figures[f"{name}_covered"] = covered
+        for key, value in (("waiting_min", len(hit["waiting"])), ("held_min", held),
+                           ("covered_min", covered)):
+            if value < case.get(key, 0):
+                failures.append(f"profile {event['profile']} written at {event['at_ns'] / 1000.0:.1f} us: "
+                                f"{value} flows {key[:-4]} at the write, at least {case[key]} wanted")
+    return failures, figures
+
+
+def delete_checks(folder, config, ops, cycles, reads, events):
+    """Each deleted flow drained, its counters read what its packets gave before they were
+    cleared, and read 0 after."""
+    failures = []
+    figures = {}
+    cleared = [e["t"] for e in events if e["kind"] == "counters_cleared"]
+    if len(cleared) != len(config.get("deletes", [])):
+        return [f"{len(config.get('deletes', []))} deletions, {len(cleared)} finished"], figures
+    for entry, done in zip(config.get("deletes", []), cleared):
+        flow = entry["flow"]
+        values = [(t, a, v) for t, a, v in reads if a in (0x9000 + flow, 0xA000 + flow, 0xB000 + flow,
+                                                          0xC000 + flow)
+                  and entry["at_ns"] <= t <= done]
+        if len(values) != 8:
+            failures.append(f"deletion of flow {flow}: {len(values)} counter reads, 8 expected")
+            continue
+        read_at = values[0][0]
+        limit = read_at * SCHED_HZ / 1e9
+        lengths = [int(op[2]) for op, cycle in zip(ops, cycles)
+                   if op[0] == "A" and int(op[1]) == flow and cycle < limit]
+        earlier = [d for d in cleared if d < entry["at_ns"]]
+        if earlier:
+            start = earlier[-1] * SCHED_HZ / 1e9
+            lengths = [int(op[2]) for op, cycle in zip(ops, cycles)
+                       if op[0] == "A" and int(op[1]) == flow and start < cycle < limit]
+        got = {a - flow: v for _, a, v in values[:4]}
+        figures[f"flow{flow}_deleted_packets"] = got.get(0x9000)
+        wanted = {0x9000: len(lengths), 0xA000: sum(lengths), 0xB000: 0}
+        for base, value in wanted.items():
+            if got.get(base) != value:
+                failures.append(f"deletion of flow {flow}: counter {base + flow:04x} reads "
+                                f"{got.get(base)}, the trace gives {value}")
+        if not got.get(0xC000):
+            failures.append(f"deletion of flow {flow}: queue-delay mark reads {got.get(0xC000)}")
+        if any(v != 0 for _, _, v in values[4:]):
+            failures.append(f"deletion of flow {flow}: a counter reads nonzero after its clear")
+    return failures, figures
+
+
+def service_checks(folder, checks, flows_per_group):
+    """Picks against the place where each flow waits and the increment of its head, on every
+    run without a sched_clk reset, and the cases that a scenario's writes must reach."""
+    failures = []
+    figures = {}
+    folder = Path(folder)
+    ops, cycles = read_ops(folder)
+    _, _, _, events, config, _ = load_run(folder)
+
+    # The trace shows no sched_clk reset, which clears the counts and the configuration
+    if any(e["kind"] == "reset_end" and e["arg"] == 3 for e in events):
+        figures["place_checks"] = "not run, sched_clk reset"
+        return failures, figures
+
+    tracker = FlowTracker(flows_per_group)
+    writes = []
+    picks_of = {}
+    at_y = []
+    open_writes = {}
+    for line, (raw, cycle) in enumerate(zip(ops, cycles), 1):
+        op = trace_fields(raw)
+        kind = op[0]
+        if kind == "W":
+            flow = int(op[1])
+            before = tracker.set_of(flow)
+            group = flow // flows_per_group
+            others = any(count > 0 for other, count in tracker.count.items()
+                         if other != flow and other // flows_per_group == group)
+            result = {"cycle": cycle, "state": tracker.state(flow), "next_pick": None,
+                      "moved": None, "new_channel": None, "old_set": before[0],
+                      "group_backlogged": others, "armed": False}
+            writes.append((line, flow, result))
+            open_writes[flow] = result
+        tracker.apply(line, op)
+        if kind in ("A", "R", "N", "E"):
+            flow = int(op[1])
+            result = open_writes.get(flow)
+            if result is not None and tracker.place.get(flow) is not None and not tracker.pending.get(flow) \
+                    and tracker.count.get(flow, 0) > 0 and result["moved"] is None:
+                started = kind != "A" or tracker.count[flow] == 1
+                if started:
+                    result["armed"] = True
+                    group = flow // flows_per_group
+                    if not any(count > 0 for other, count in tracker.count.items()
+                               if other != flow and other // flows_per_group == group):
+                        result["group_backlogged"] = False
+        elif kind == "P" and op[2] != "-1":
+            flow = int(op[2])
+            picks_of.setdefault(flow, []).append(cycle)
+            result = open_writes.get(flow)
+            if result is not None:
+                if result["next_pick"] is None:
+                    result["next_pick"] = cycle - result["cycle"]
+                if result["armed"] and result["moved"] is None:
+                    result["moved"] = cycle - result["cycle"]
+                if result["moved"] is not None and result["new_channel"] is None and \
+                        result["old_set"] != 4 and int(op[1]) % CHANNELS_PER_GROUP != result["old_set"]:
+                    result["new_channel"] = cycle - result["cycle"]
+        elif kind == "Y":
+            profile = int(op[1])
+            waiting = [f for f, values in tracker.settings.items()
+                       if values[4] == profile and tracker.state(f) == "waiting"]
+            at_y.append({"index": len(at_y), "line": line, "values": [int(v) for v in op[1:6]],
+                         "waiting": waiting})
+
+    failures += tracker.failures
+    figures["picks_placed"] = tracker.picks
+    found, more = write_cases(config, ops, cycles, writes, flows_per_group)
+    failures += found
+    figures.update(more)
+    if "near_picks" in checks:
+        found, more = near_pick_checks(checks["near_picks"], writes, picks_of)
+        failures += found
+        figures.update(more)
+    if any(w["at_ns"] > 0 for w in config.get("profile_writes", [])):
+        found, more = profile_rewrite_checks(config, ops, at_y)
+        failures += found
+        figures.update(more)
+    figures["profile_writes"] = len(at_y)
+
+    reads = read_register_log(folder)
+    if config.get("deletes"):
+        found, more = delete_checks(folder, config, ops, cycles, reads, events)
+        failures += found
+        figures.update(more)
+
+    # Heads set with iw 0 against the report register, read once before its clear
+    figures["unconfigured_heads"] = tracker.zero_heads
+    if "unconfigured" in checks:
+        spec = checks["unconfigured"]
+        values = [v for _, a, v in reads if a == REG_UNCONFIGURED]
+        expected = 0
+        if tracker.zero_heads:
+            expected = (1 << 31) | (min(tracker.zero_heads, COUNT_SATURATION) << 16) | (tracker.zero_last & 0xFFF)
+        if not values:
+            failures.append(f"register {REG_UNCONFIGURED:04x} was not read")
+        elif values[0] != expected:
+            failures.append(f"register {REG_UNCONFIGURED:04x} reads {values[0]}, the trace gives "
+                            f"{expected:08x} ({tracker.zero_heads} heads set with iw 0, "
+                            f"the last of flow {tracker.zero_last})")
+        if tracker.zero_last != spec["flow"] or tracker.zero_heads < spec.get("heads_min", 1):
+            failures.append(f"{tracker.zero_heads} heads set with iw 0, the last of flow "
+                            f"{tracker.zero_last}, at least {spec.get('heads_min', 1)} of flow "
+                            f"{spec['flow']} wanted")
+    if "fair_pairs" in checks:
+        found, more = fair_pair_checks(folder, checks)
+        failures += found
+        figures.update(more)
     return failures, figures

@@ -28,6 +28,9 @@ REG_FLOW_TABLE = 0x4000
 REG_FLOW_CONFIG = 0x8000
 REG_FLOW_STATS = 0x9000
 REG_FLOW_DELAY = 0xC000
+REG_FLOW_BYTES = 0xA000
+REG_FLOW_STATUS = 0xD000
+REG_UNCONFIGURED = 0x0340
 TIME_UNITS_PER_SECOND = SCHED_MHZ * 1e6 * 16
 REG_FLOW_DROPS = 0xB000
 REG_DROP_REASON = 0x0210
@@ -40,6 +43,21 @@ VARIANTS = {
 
 # Flow numbers below this lie in group 0 in every variant
 COMMON_FLOWS = min(v["flows_per_group"] for v in VARIANTS.values())
+
+# Flow status, idle when count and pending are both clear
+STATUS_IDLE_MASK = 0x00013FFF
+STATUS_RESTART = 0x00020000
+STATUS_ALL = 0x00033FFF
+
+# Fields of a flow configuration, in the order of the trace's W line
+CONFIG_FIELDS = ("iw", "bonded", "slot", "low", "profile")
+
+# Case fields that an in-service write may carry for tb/checks.py
+CASE_FIELDS = ("state", "pick_within_us", "moved", "new_channel", "group_backlogged")
+
+# A frame already looked up when its flow table entry goes can still end on its port and
+# reach the engine, so deletion waits this long before it polls the flow status
+DELETE_SETTLE_NS = 20000.0
 
 
 def rate_register(mbps, channels):
@@ -87,6 +105,15 @@ def variant_b_only(flow):
     return flow["low"] or flow["profile"]
 
 
+def config_word(flow):
+    return ((flow["profile"] << 20) | (flow["low"] << 19) | (flow["bonded"] << 18) |
+            (flow["slot"] << 16) | flow["iw"])
+
+
+def channel_set(flow):
+    return 4 if flow["bonded"] else flow["slot"]
+
+
 class Generator:
     def __init__(self, scenario, variant="A"):
         self.scenario = scenario
@@ -103,6 +130,11 @@ class Generator:
         self.profiles = {}
         self.profile_writes = []
         self.admission_rounds = []
+        self.flow_writes = []
+        self.deletes = []
+        self.reuses = []
+        self.late_table = set()
+        self.sets_used = {}
         self.all_channels = scenario.get("channels", {}).get("enabled", "all") == "all"
         # A scenario for one variant only may number its flows in that variant's own way
         test = scenario.get("test", {})
@@ -166,26 +198,45 @@ class Generator:
             number = self.flow_number(flow)
             if number is None:
                 continue
-            self.flow_specs.append((number, flow))
-            self.flows[number] = {
-                "iw": flow.get("iw", 1024),
-                "bonded": int(flow.get("bonded", True)),
-                "slot": flow.get("slot", 0),
+            configured = flow.get("configured", True)
+            settings = {
+                "iw": flow.get("iw", 1024) if configured else 0,
+                "bonded": int(flow.get("bonded", True)) if configured else 0,
+                "slot": flow.get("slot", 0) if configured else 0,
                 "port": flow.get("port", 0),
                 "vlan": flow.get("vlan", 100 + number),
-                "low": int(flow.get("low", False)),
-                "profile": flow.get("profile", 0),
+                "low": int(flow.get("low", False)) if configured else 0,
+                "profile": flow.get("profile", 0) if configured else 0,
+                "configured": configured,
             }
-            if variant_b_only(self.flows[number]) and self.variant_name != "B":
+            if variant_b_only(settings) and self.variant_name != "B":
                 raise ValueError(f"flow {number} has a class or profile, which only variant B has")
-            ports = [self.flows[number]["port"]]
+
+            # A second table of one flow number is a new flow that takes the number over
+            # once the old one has been deleted
+            late = "reuse_us" in flow
+            if late and number not in self.flows:
+                raise ValueError(f"flow {number} reuses a number that no earlier flow had")
+            if not late and number in self.flows:
+                raise ValueError(f"flow {number} is given twice")
+            if late:
+                self.reuses.append({"at_us": flow["reuse_us"], "do": "reuse", "flow": number,
+                                    "settings": settings, "keys": []})
+            else:
+                self.flows[number] = settings
+            self.flow_specs.append((number, flow, settings))
+            self.sets_used.setdefault(number, set()).add((settings["bonded"], settings["slot"]))
+            ports = [settings["port"]]
             if flow.get("pair_ports", False):
                 ports = [0, 1]
             for port in ports:
-                key = (port, self.flows[number]["vlan"])
+                key = (port, settings["vlan"])
                 if key in self.table:
                     raise ValueError(f"port:vlan {key} is mapped twice")
                 self.table[key] = number
+                if late:
+                    self.late_table.add(key)
+                    self.reuses[-1]["keys"].append(key)
 
         # A flow must have an enabled channel in its set, or nothing of it leaves
         per_group = self.variant["channels_per_group"]
@@ -214,15 +265,15 @@ class Generator:
         if "queue_limit" in shell:
             writes.append((REG_QUEUE_LIMIT, shell["queue_limit"]))
         for (port, vlan), flow in sorted(self.table.items()):
-            writes.append((REG_FLOW_TABLE + 0x1000 * port + vlan, 0x8000 | flow))
+            if (port, vlan) not in self.late_table:
+                writes.append((REG_FLOW_TABLE + 0x1000 * port + vlan, 0x8000 | flow))
         return writes
 
     def core_writes(self):
         writes = []
         for number, flow in sorted(self.flows.items()):
-            writes.append((REG_FLOW_CONFIG + number,
-                           (flow["profile"] << 20) | (flow["low"] << 19) |
-                           (flow["bonded"] << 18) | (flow["slot"] << 16) | flow["iw"]))
+            if flow["configured"]:
+                writes.append((REG_FLOW_CONFIG + number, config_word(flow)))
         for c, settings in sorted(self.channels.items()):
             base = REG_CHANNEL_BASE + 4 * c
             writes += [(base, settings["rate"]), (base + 1, settings["cap"]),
@@ -260,9 +311,16 @@ class Generator:
         return {
             "variant": self.variant_name,
             "flow_table": {f"{port}:{vlan}": flow for (port, vlan), flow in sorted(self.table.items())},
-            "flows": {str(n): {"iw": f["iw"], "bonded": f["bonded"], "slot": f["slot"],
-                               "low": f["low"], "profile": f["profile"]}
+            # The traffic model checks channels without knowing when a flow changed its set,
+            # so a flow that had more than one set is given as bonded here, the union of
+            # them. Its exact set at each pick is checked from the trace.
+            "flows": {str(n): {"iw": f["iw"], "bonded": self.union_bonded(n), "slot": f["slot"],
+                               "low": f["low"], "profile": f["profile"],
+                               "configured": f["configured"],
+                               "power_up": [f[key] for key in CONFIG_FIELDS] if f["configured"] else None}
                       for n, f in sorted(self.flows.items())},
+            "flow_writes": self.flow_writes,
+            "deletes": self.deletes,
             "profile_writes": self.profile_writes,
             "channels": {str(c): {"enable": s["enable"], "rate": s["rate"], "cap": s["cap"],
                                   "window": s["window"], "rate_mbps": s["rate_mbps"],
@@ -273,6 +331,127 @@ class Generator:
             **({"admission": self.admission_rounds, "drops_allowed": True} if self.admission_rounds else {}),
         }
 
+    @staticmethod
+    def expand_sweeps(events):
+        """A configure event with a repeat count stands for that many writes, every_us apart,
+        each taking the next value of every field given as a list."""
+        expanded = []
+        for event in events:
+            if event["do"] != "configure" or "repeat" not in event:
+                expanded.append(event)
+                continue
+            for index in range(event["repeat"]):
+                one = {key: value for key, value in event.items() if key not in ("repeat", "every_us")}
+                one["at_us"] = event["at_us"] + index * event["every_us"]
+                for key in CONFIG_FIELDS:
+                    if isinstance(event.get(key), list):
+                        one[key] = event[key][index % len(event[key])]
+                expanded.append(one)
+        return expanded
+
+    def resolve_checks(self, checks):
+        """Checks that name flows by group and member get the variant's flow numbers."""
+        def number(spec):
+            return spec if isinstance(spec, int) else self.flow_number(spec)
+        for entry in checks.get("near_picks", []):
+            entry["flow"] = number(entry.get("flow", entry))
+        if "unconfigured" in checks:
+            checks["unconfigured"]["flow"] = number(checks["unconfigured"].get("flow", checks["unconfigured"]))
+        if "fair_pairs" in checks:
+            checks["fair_pairs"] = [[number(first), number(second)]
+                                    for first, second in checks["fair_pairs"]]
+
+    def plan_sets(self):
+        """Every channel set that a flow will have, so that the modulator model is told the
+        union of them before traffic starts."""
+        current = {number: (flow["bonded"], flow["slot"]) for number, flow in self.flows.items()}
+        for event in sorted(self.expand_sweeps(self.scenario.get("event", [])), key=lambda e: e["at_us"]):
+            if event["do"] not in ("configure", "delete"):
+                continue
+            number = self.flow_number(event)
+            if number is None:
+                continue
+            if number not in current:
+                raise ValueError(f"event at {event['at_us']} us names flow {number}, which has no table")
+            bonded, slot = current[number]
+            current[number] = (int(event.get("bonded", bonded)), event.get("slot", slot))
+            self.sets_used.setdefault(number, set()).add(current[number])
+
+    def union_bonded(self, number):
+        return int(len(self.sets_used.get(number, ())) > 1 or self.flows[number]["bonded"])
+
+    # Configuration in service
+    def write_config(self, number, values, at_ns, case=None):
+        word = config_word(values)
+        self.commands.append(f"wr {REG_FLOW_CONFIG + number:04x} {word:08x}")
+        self.current[number] = dict(values)
+        self.sets_used.setdefault(number, set()).add((values["bonded"], values["slot"]))
+        self.flow_writes.append({"at_ns": at_ns, "flow": number,
+                                 **{key: values[key] for key in CONFIG_FIELDS},
+                                 "case": case or {}})
+
+    def configure(self, event, at_ns):
+        number = self.flow_number(event)
+        if number is None:
+            return
+        values = dict(self.current[number])
+        for key in CONFIG_FIELDS:
+            if key in event:
+                values[key] = int(event[key])
+        if variant_b_only(values) and self.variant_name != "B":
+            raise ValueError(f"flow {number} is given a class or profile, which only variant B has")
+        self.write_config(number, values, at_ns,
+                          {key: event[key] for key in CASE_FIELDS if key in event})
+
+    def delete(self, event, at_ns):
+        """Remove the flow's table entries, let it drain, read and clear its counters."""
+        number = self.flow_number(event)
+        if number is None:
+            return
+        keys = sorted(key for key, flow in self.table_now.items() if flow == number)
+        if not keys:
+            raise ValueError(f"flow {number} has no flow table entry to delete")
+        for port, vlan in keys:
+            self.commands.append(f"wr {REG_FLOW_TABLE + 0x1000 * port + vlan:04x} 00000000")
+            del self.table_now[(port, vlan)]
+        if "drain_iw" in event:
+            self.write_config(number, dict(self.current[number], iw=event["drain_iw"]), at_ns,
+                              {"state": ["waiting", "pending"]})
+        self.commands.append(f"after {DELETE_SETTLE_NS:.0f}")
+        limit = event.get("drain_limit_us", 3000.0) * 1000.0
+        self.commands.append(f"poll {REG_FLOW_STATUS + number:04x} 00000000 {STATUS_IDLE_MASK:08x} {limit:.0f}")
+        counters = [REG_FLOW_STATS, REG_FLOW_BYTES, REG_FLOW_DROPS, REG_FLOW_DELAY]
+        for base in counters:
+            self.commands.append(f"rd {base + number:04x} 0 0")
+        for base in counters:
+            self.commands.append(f"wr {base + number:04x} 00000000")
+        for base in counters:
+            self.commands.append(f"rd {base + number:04x} 00000000 ffffffff")
+        self.commands.append("mark counters_cleared")
+        self.deletes.append({"at_ns": at_ns, "flow": number,
+                             "keys": [f"{port}:{vlan}" for port, vlan in keys]})
+        if "readd_us" in event:
+            settings = dict(self.current[number])
+            for key in CONFIG_FIELDS:
+                if key in event:
+                    settings[key] = int(event[key])
+            self.pending_events.append({"at_us": event["readd_us"], "do": "reuse", "flow": number,
+                                        "settings": settings, "keys": keys})
+
+    def reuse(self, event, at_ns):
+        """A new flow on a drained number: its configuration, which restarts the idle flow,
+        then its flow table entries."""
+        number = event["flow"]
+        if any(self.table_now.get(key) == number for key in self.table_now):
+            raise ValueError(f"flow {number} is reused before it was deleted")
+        values = {key: event["settings"][key] for key in CONFIG_FIELDS}
+        self.write_config(number, values, at_ns, {"state": "idle", "moved": True,
+                                                  "group_backlogged": True})
+        self.commands.append(f"rd {REG_FLOW_STATUS + number:04x} {STATUS_RESTART:08x} {STATUS_ALL:08x}")
+        for port, vlan in event["keys"]:
+            self.commands.append(f"wr {REG_FLOW_TABLE + 0x1000 * port + vlan:04x} {0x8000 | number:08x}")
+            self.table_now[(port, vlan)] = number
+
     # Traffic
     def add_frame(self, port, start_ns, vlan, length, status, flow, gap=12):
         self.frames[port].append((start_ns, vlan, length, STATUS_CODES[status],
@@ -280,8 +459,7 @@ class Generator:
 
     def build_traffic(self, origin_ns):
         errors = self.scenario.get("errors", {})
-        for number, flow_spec in self.flow_specs:
-            flow = self.flows[number]
+        for number, flow_spec, flow in self.flow_specs:
             if "rate_mbps" not in flow_spec and "count" not in flow_spec:
                 continue
             sizes = flow_spec.get("sizes", [60, 1518])
@@ -322,8 +500,8 @@ class Generator:
             when = origin_ns + burst["at_us"] * 1000.0
             for _ in range(burst.get("count", 1)):
                 length = frame_sizes(burst.get("sizes", [60]), self.rng)
-                self.add_frame(burst.get("port", flow["port"]), when, flow["vlan"], length,
-                               "good", number)
+                self.add_frame(burst.get("port", flow["port"]), when, burst.get("vlan", flow["vlan"]),
+                               length, "good", number)
 
         # Errored and unmapped frames on each port
         for port in (0, 1):
@@ -444,6 +622,7 @@ class Generator:
         out_dir.mkdir(parents=True, exist_ok=True)
         self.build_config()
         checks = self.scenario.get("checks", {})
+        self.resolve_checks(checks)
 
         shell_writes = self.shell_writes()
         core_writes = self.core_writes()
@@ -459,8 +638,9 @@ class Generator:
         for c, settings in sorted(self.channels.items()):
             rf_bps = settings["rf_mbps"] * 1e6
             self.commands.append(f"channel {c} {settings['enable']} {settings['window']} {rf_bps:.1f}")
+        self.plan_sets()
         for number, flow in sorted(self.flows.items()):
-            self.commands.append(f"flow {number} {flow['bonded']} {flow['slot']}")
+            self.commands.append(f"flow {number} {self.union_bonded(number)} {flow['slot']}")
         for c, value in sorted(self.scenario.get("modulator", {}).get("accepted", {}).items()):
             self.commands.append(f"accepted {int(c)} {value}")
         self.emit_writes(shell_writes)
@@ -475,9 +655,23 @@ class Generator:
         self.origin_ns = origin_ns
         extra_events = self.build_admission()
 
-        for event in sorted(self.scenario.get("event", []) + extra_events, key=lambda e: e["at_us"]):
-            self.commands.append(f"at {origin_ns + event['at_us'] * 1000.0:.0f}")
+        events = sorted(self.expand_sweeps(self.scenario.get("event", [])) + extra_events + self.reuses,
+                        key=lambda e: e["at_us"])
+        self.current = {number: {key: flow[key] for key in CONFIG_FIELDS}
+                        for number, flow in self.flows.items()}
+        self.table_now = {key: flow for key, flow in self.table.items() if key not in self.late_table}
+        self.pending_events = []
+        in_service = [e for e in events if e["do"] in ("configure", "delete", "reuse")]
+        if in_service and any(e["do"] == "reset" and e["domain"] in ("sys", "sched") for e in events):
+            raise ValueError("configuration writes in service and sys_clk or sched_clk resets "
+                             "in one scenario are not supported")
+        while events:
+            event = events.pop(0)
+            at_ns = origin_ns + event["at_us"] * 1000.0
             action = event["do"]
+
+            # A new flow's frames are timed from the origin, so its table entry must not be late
+            self.commands.append(f"{'anchor' if action == 'reuse' else 'at'} {at_ns:.0f}")
             if action == "reset":
                 domain = RESET_DOMAINS[event["domain"]]
                 self.commands.append(f"reset {domain}")
@@ -518,15 +712,30 @@ class Generator:
                 self.profiles[event["id"]] = values
                 self.commands.append(f"profile {event['id']} " + " ".join(str(v) for v in values))
                 self.profile_writes.append({"at_ns": origin_ns + event["at_us"] * 1000.0,
-                                            "profile": event["id"], "values": list(values)})
+                                            "profile": event["id"], "values": list(values),
+                                            "case": {key: event[key] for key in
+                                                     ("waiting_min", "held_min", "covered_min")
+                                                     if key in event}})
             elif action == "read":
                 self.commands.append(f"rd {event['address']:04x} 0 0")
             elif action == "write":
                 self.commands.append(f"wr {event['address']:04x} {event['value']:08x}")
             elif action == "expect":
                 self.commands.append(f"rd {event['address']:04x} {event['value']:08x} {event['mask']:08x}")
+            elif action == "poll":
+                self.commands.append(f"poll {event['address']:04x} {event['value']:08x} "
+                                     f"{event['mask']:08x} {event['limit_us'] * 1000.0:.0f}")
+            elif action == "configure":
+                self.configure(event, at_ns)
+            elif action == "delete":
+                self.delete(event, at_ns)
+            elif action == "reuse":
+                self.reuse(event, at_ns)
             else:
                 raise ValueError(f"unknown event {action}")
+            if self.pending_events:
+                events = sorted(events + self.pending_events, key=lambda e: e["at_us"])
+                self.pending_events = []
 
         # Drain: sources done, every descriptor back, then a quiet link
         last = max([f[0] for p in (0, 1) for f in self.frames[p]] + [origin_ns])
@@ -543,6 +752,10 @@ class Generator:
             self.commands.append(f"rd {REG_CHANNEL_BASE + 4 * c + 3:04x} 0 0")
         for number in sorted(self.flows):
             self.commands.append(f"rd {REG_FLOW_DELAY + number:04x} 0 0")
+        if "unconfigured" in checks:
+            self.commands.append(f"rd {REG_UNCONFIGURED:04x} 0 0")
+            self.commands.append(f"wr {REG_UNCONFIGURED:04x} 00000000")
+            self.commands.append(f"rd {REG_UNCONFIGURED:04x} 00000000 ffffffff")
         for read in checks.get("registers", []):
             self.commands.append(f"rd {read['address']:04x} {read.get('expect', 0):08x} "
                                  f"{read.get('mask', 0):08x}")

@@ -56,6 +56,11 @@ SAMPLE_FIELDS = ["t", "write_a", "read_a", "write_b", "read_b", "arrivals", "rep
                 ["free", "free_low", "free_lowest", "over_limit", "queued_peak"]
 
 
+# A deleted flow sends nothing from this long before its flow table entry goes until this
+# long after it is added again, because a frame without an entry is dropped as unmapped
+DELETE_MARGIN_US = 30.0
+
+
 def words(length):
     return 2 + math.ceil(length / 4)
 
@@ -175,6 +180,12 @@ class RateGenerator(gen.Generator):
         start = origin_ns + spec.get("start_us", 0.0) * 1000.0
         stop = origin_ns + self.test["traffic_us"] * 1000.0
         by_id = {flow["id"]: flow for flow in self.scenario["flow"]}
+        absent = {}
+        for event in self.scenario.get("event", []):
+            if event["do"] == "delete":
+                span = (origin_ns + (event["at_us"] - DELETE_MARGIN_US) * 1000.0,
+                        origin_ns + (event.get("readd_us", 1e12) + DELETE_MARGIN_US) * 1000.0)
+                absent.setdefault(self.flow_number(event), []).append(span)
         for port in (0, 1):
             flows = self.port_flows[port]
             paced = [{"flow": flow, "sent": 0,
@@ -197,8 +208,10 @@ class RateGenerator(gen.Generator):
                         due["due"] = max(due["due"], when) + spacing
                 else:
                     flow = flows[count % len(flows)]
-                    length = gen.frame_sizes(by_id[flow].get("sizes", sizes), self.rng)
                     count += 1
+                    if any(begin <= when < end for begin, end in absent.get(flow, [])):
+                        continue
+                    length = gen.frame_sizes(by_id[flow].get("sizes", sizes), self.rng)
                 self.add_frame(port, when, self.flows[flow]["vlan"], length, "good", flow)
                 when += self.wire_ns(length) * (1.0 - SCHEDULE_AHEAD)
         for port in (0, 1):
@@ -454,6 +467,7 @@ def window_figures(window, origin_ns, frames_in, frames_out, samples, config, ad
     # Longest wait of a packet at the head of its flow, from its arrival at the pins or the
     # departure of the packet before it, whichever is later, cut to the window
     arrived = {f["id"]: f["t"] for f in frames_in}
+    shaped_later = {w["flow"] for w in config.get("flow_writes", []) if w["profile"]}
     by_flow = {}
     for packet in frames_out:
         if packet["ok"]:
@@ -461,7 +475,7 @@ def window_figures(window, origin_ns, frames_in, frames_out, samples, config, ad
     gap, gap_flow = 0, -1
     for flow, packets in by_flow.items():
         # A shaped flow waits for its buckets, which the shaper checks bound
-        if config["flows"].get(str(flow), {}).get("profile"):
+        if config["flows"].get(str(flow), {}).get("profile") or flow in shaped_later:
             continue
         packets.sort(key=lambda p: p["t"])
         previous = None
@@ -596,10 +610,18 @@ def rate_checks(folder, scenario, origin_ns):
         fields = line.split()
         if fields and fields[0] == "N":
             announced[int(fields[1])] = announced.get(int(fields[1]), 0) + int(fields[3])
+    # A deleted flow's counters were cleared once it had drained, so they count only the
+    # frames that came in after that
+    cleared = dict(zip([d["flow"] for d in config.get("deletes", [])],
+                       [e["t"] for e in events if e["kind"] == "counters_cleared"]))
+    arrival_time = {f["id"]: f["t"] for f in frames_in}
     for flow in sorted(offered):
         arrived = registers.get(0x9000 + flow)
         refused = registers.get(0xB000 + flow)
         counted = delivered.get(flow, 0) - announced.get(flow, 0)
+        if flow in cleared:
+            counted = sum(1 for p in frames_out if p["ok"] and p["flow"] == flow
+                          and arrival_time.get(p["id"], 0) > cleared[flow])
         if arrived != counted:
             failures.append(f"flow {flow}: arrival counter reads {arrived}, {delivered.get(flow, 0)} packets "
                             f"left and {announced.get(flow, 0)} were announced")
@@ -705,6 +727,10 @@ def analyse(folder, scenario, stamps, variant, failures, figures):
         failures += found
         figures["order_rf_worst_ns"] = more.get("order_rf_worst_ns")
         figures["frames_missing"] = more.get("frames_missing")
+        found, more = checks.service_checks(folder, scenario.get("checks", {}),
+                                            gen.VARIANTS[variant]["flows_per_group"])
+        failures += found
+        figures.update(more)
         if variant == "B":
             found, more = checks.variant_b_checks(folder, scenario.get("checks", {}))
             failures += found

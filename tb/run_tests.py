@@ -162,6 +162,11 @@ def run_one(binary, path, stub, variant):
                                            gen.VARIANTS[variant]["flows_per_group"])
             failures += found
             figures.update(more)
+            if not stub:
+                found, more = checks.service_checks(folder, check_spec,
+                                                    gen.VARIANTS[variant]["flows_per_group"])
+                failures += found
+                figures.update(more)
             if variant == "B" and not stub:
                 found, more = checks.variant_b_checks(folder, check_spec)
                 failures += found

@@ -52,9 +52,6 @@
 
 // Receive capture flop of one RGMII pin, bits 0 to 3 data and 4 control
 `define TB_RX_CAPTURE(port, bit) tb_top.u_dut.u_shell.u_port``port``.u_rx.g_iddr[bit].u_iddr
-`else
-// The stand-in's trace records carry no inverse weight, as in the netlist runs
-`define TB_TRACE_WITHOUT_WEIGHT
 `endif
 
 // Free descriptor count of the buffer manager, for the rate runs

@@ -318,12 +318,6 @@ module tb_top;
       trace = `TB_TRACE_DATA;
       ops_count++;
       $fdisplay(ops_cycle_fd, "%0d", sched_cycle);
-`ifndef TB_TRACE_WITHOUT_WEIGHT
-      // A flow that reaches the engine without its configuration would be served with iw 0
-      if ((trace.kind == tm_pkg::OP_ARRIVAL || trace.kind == tm_pkg::OP_ANNOUNCE ||
-           trace.kind == tm_pkg::OP_REPLY) && trace.iw == '0)
-        fail($sformatf("flow %0d reached the tag engine with iw 0", trace.flow));
-`endif
       case (trace.kind)
         tm_pkg::OP_ARRIVAL: begin
           $fdisplay(ops_fd, "A %0d %0d%s", trace.flow, trace.len, trace_time(trace));
