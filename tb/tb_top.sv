@@ -288,6 +288,16 @@ module tb_top;
 
   always @(posedge `TB_RESET_SYS) clear_owed = 1;
 
+  // Profile write record of the engine trace, variant B: profile in flow, field in aux and the
+  // value in tag_s. The Y line shows all four values, so they are kept here and return to 0
+  // with a sched_clk reset, as the profiles do.
+  localparam logic [2:0] TRACE_PROFILE = 3'd6;
+  int profile_values [16][4];
+
+  always @(posedge `TB_RESET_SCHED)
+    for (int p = 0; p < 16; p++)
+      for (int field = 0; field < 4; field++) profile_values[p][field] = 0;
+
   // Variant B lines end in the engine time of the operation, which the shaper's checks need
   function automatic string trace_time(input sched_trace_t trace);
 `ifdef TM_VARIANT_B
@@ -300,6 +310,7 @@ module tb_top;
   always @(posedge `TB_SCHED_CLK) begin
     sched_trace_t trace;
     shell_event_t event_word;
+    int           profile;
     sched_cycle++;
 
     event_word = `TB_EVENT_DATA;
@@ -350,6 +361,13 @@ module tb_top;
                       `TB_TRACE_W_BONDED(trace.aux), `TB_TRACE_W_SLOT(trace.aux));
         tm_pkg::OP_RELEASE:
           $fdisplay(ops_fd, "E %0d%s", trace.flow, trace_time(trace));
+        TRACE_PROFILE: begin
+          profile = int'(trace.flow) % 16;
+          profile_values[profile][int'(trace.aux) % 4] = int'(trace.tag_s);
+          $fdisplay(ops_fd, "Y %0d %0d %0d %0d %0d%s", profile, profile_values[profile][0],
+                    profile_values[profile][1], profile_values[profile][2], profile_values[profile][3],
+                    trace_time(trace));
+        end
         tm_pkg::OP_PICK:
           if (trace.found) begin
             $fdisplay(ops_fd, "P %0d %0d %0d %0d %0d %0d%s", trace.channel, trace.res_flow,
@@ -724,8 +742,7 @@ module tb_top;
     end
   endtask
 
-  // Shaping profile, variant B. Every field is read back, so the write has taken effect when
-  // the trace gets its Y line.
+  // Shaping profile, variant B. The engine traces each field write, which gives its Y line.
   task automatic write_profile(input int profile, input int sustained, input int sustained_depth,
                                input int peak, input int peak_depth);
     int values [4];
@@ -734,8 +751,6 @@ module tb_top;
       u_spi.write(16'h0300 + 16'(4 * profile + field), 32'(values[field]));
     for (int field = 0; field < 4; field++)
       register_read(16'h0300 + 16'(4 * profile + field), 32'(values[field]), 32'hFFFFFFFF);
-    $fdisplay(ops_fd, "Y %0d %0d %0d %0d %0d", profile, sustained, sustained_depth, peak, peak_depth);
-    $fdisplay(ops_cycle_fd, "%0d", sched_cycle);
     note_event($sformatf("profile %0d", profile));
   endtask
 

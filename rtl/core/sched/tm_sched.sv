@@ -49,10 +49,12 @@ module tm_sched
   // hold runs out and reads the roots one cycle later, so the count has no cycle in hand.
   localparam int HOLD_CYCLES = 8 + MEMBER_BITS + SHAPER_DELAY;
   localparam int HOLD_BITS   = $clog2(HOLD_CYCLES + 1);
-  localparam int BUSY_BITS   = MEMBER_BITS + 1;
   // Operations wait this long after a configuration write, so settings are never forwarded
   localparam int CONFIG_GAP  = 6;
-  localparam logic [2:0] OP_READ = 3'd6;
+  // A register read takes the code of the clear, which never enters the pipeline, because
+  // the read's own code now marks a profile write in the trace
+  localparam logic [2:0] OP_READ = OP_CLEAR;
+  localparam logic [15:0] REPORT_ADDR = 16'h0340;
 
   typedef struct packed {
     logic                       valid;
@@ -65,6 +67,7 @@ module tm_sched
     logic [LEN_BITS-1:0]        len;
     logic [COUNT_BITS-1:0]      aux;
     flow_config_t               settings;
+    logic                       flow_status;
     logic                       low;
     logic                       low_wide;
   } op_t;
@@ -76,14 +79,12 @@ module tm_sched
     logic [TAG_BITS-1:0] key;
   } pick_t;
 
-  typedef logic [SETS_PER_GROUP-1:0][TAG_BITS-1:0]  clock_row_t;
-  typedef logic [SETS_PER_GROUP-1:0][BUSY_BITS-1:0] busy_row_t;
+  typedef logic [SETS_PER_GROUP-1:0][TAG_BITS-1:0] clock_row_t;
 
-  // Group clocks, offsets, effective set clocks (clock + offset) and busy counts
+  // Group clocks, offsets and effective set clocks (clock + offset)
   clock_row_t [NUM_GROUPS-1:0]           clock_rows;
   clock_row_t [NUM_GROUPS-1:0]           offset_rows;
   clock_row_t [NUM_GROUPS-1:0]           effective_rows;
-  busy_row_t  [NUM_GROUPS-1:0]           busy_rows;
   logic [NUM_GROUPS-1:0][TAG_BITS-1:0]   vclocks;
   logic [NUM_GROUPS-1:0]                 outstanding;
   logic [NUM_GROUPS-1:0]                 realign_pending;
@@ -134,33 +135,67 @@ module tm_sched
   end
 
   // Register requests
-  logic        sreg_pending;
-  logic        sreg_pending_write;
+  logic                       sreg_pending;
+  logic [2:0]                 sreg_pending_kind;
+  logic                       sreg_pending_flow_access;
+  logic                       sreg_pending_config;
+  logic                       sreg_pending_status;
   logic [FLOW_INDEX_BITS-1:0] sreg_pending_flow;
   flow_config_t               sreg_pending_settings;
-  logic        sreg_quick_ack;
-  logic        sreg_issue;
-  logic        sreg_own;
-  logic        sreg_in_range;
+  logic [NUM_GROUPS-1:0]      sreg_hit;
+  logic                       sreg_quick_ack;
+  logic                       sreg_report_ack;
+  logic                       sreg_issue;
+  logic                       sreg_flow;
+  logic                       sreg_status;
+  logic                       sreg_queued;
+  logic                       sreg_profile;
+  logic                       sreg_in_range;
 
-  assign sreg_own      = sreg_req && sreg_addr[15:12] == 4'h8;
+  assign sreg_status   = sreg_addr[15:12] == 4'hD;
+  assign sreg_flow     = sreg_req && (sreg_addr[15:12] == 4'h8 || sreg_status);
   assign sreg_in_range = {1'b0, sreg_addr[11:0]} < 13'(CORE_FLOWS);
+  assign sreg_queued   = sreg_flow && sreg_in_range && !config_sweep && !(sreg_status && sreg_write);
+  assign sreg_profile  = VARIANT_B && sreg_req && sreg_write && sreg_addr[15:6] == 10'h00C
+                         && sreg_addr[5:2] != '0;
 
-  // While a reset sweep clears the configuration table an access is answered at once with 0
-  // and a write is lost, because a late answer would be taken for the next access.
+  // Profile write, held until its write-back. The bridge sends nothing new before the answer.
+  logic [PROFILE_BITS-1:0] profile_index;
+  logic [1:0]              profile_field;
+  logic [29:0]             profile_value;
+
   always_ff @(posedge clk) begin
-    if (sreg_own) begin
-      sreg_pending_write <= sreg_write;
+    if (sreg_profile) begin
+      profile_index <= sreg_addr[5:2];
+      profile_field <= sreg_addr[1:0];
+      profile_value <= sreg_addr[0] ? sreg_wdata[29:0] : {12'b0, sreg_wdata[17:0]};
+    end
+  end
+
+  // A flow access is answered at once with 0 when its flow is out of range, when it writes a
+  // flow status, or while a reset sweep clears the configuration table, where a late answer
+  // would be taken for the next access. A profile write touches no flow table and is taken
+  // during the sweep as well.
+  always_ff @(posedge clk) begin
+    if (sreg_flow || sreg_profile) begin
+      sreg_pending_kind     <= sreg_profile ? OP_PROFILE : sreg_write ? OP_CONFIG : OP_READ;
+      sreg_pending_flow_access <= sreg_flow;
+      sreg_pending_config   <= sreg_flow && sreg_write;
+      sreg_pending_status   <= sreg_status;
       sreg_pending_flow     <= sreg_addr[FLOW_INDEX_BITS-1:0];
       sreg_pending_settings <= config_from_word(sreg_wdata);
+      for (int g = 0; g < NUM_GROUPS; g++)
+        sreg_hit[g] <= sreg_flow && sreg_addr[FLOW_INDEX_BITS-1:MEMBER_BITS] == GROUP_BITS'(g);
     end
 
     if (rst) begin
-      sreg_pending   <= 1'b0;
-      sreg_quick_ack <= 1'b0;
+      sreg_pending    <= 1'b0;
+      sreg_quick_ack  <= 1'b0;
+      sreg_report_ack <= 1'b0;
     end else begin
-      sreg_quick_ack <= sreg_own && (!sreg_in_range || config_sweep);
-      if (sreg_own && sreg_in_range && !config_sweep) sreg_pending <= 1'b1;
+      sreg_quick_ack  <= sreg_flow && !sreg_queued;
+      sreg_report_ack <= sreg_req && sreg_addr == REPORT_ADDR;
+      if (sreg_queued || sreg_profile) sreg_pending <= 1'b1;
       else if (sreg_issue) sreg_pending <= 1'b0;
     end
   end
@@ -173,7 +208,6 @@ module tm_sched
   logic [NUM_GROUPS-1:0]                 group_ready;
   logic [NUM_GROUPS-1:0]                 group_chosen;
   logic [NUM_GROUPS-1:0]                 candidate_hit;
-  logic [NUM_GROUPS-1:0]                 sreg_hit;
   logic [NUM_GROUPS-1:0]                 head_hit;
   logic [NUM_GROUPS-1:0]                 release_hit;
   logic                                  release_valid;
@@ -211,7 +245,6 @@ module tm_sched
   // Groups of the other operations that could issue in this cycle
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      sreg_hit[g]    = sreg_pending_flow[FLOW_INDEX_BITS-1:MEMBER_BITS] == GROUP_BITS'(g);
       head_hit[g]    = event_head.flow[FLOW_INDEX_BITS-1:MEMBER_BITS] == GROUP_BITS'(g);
       release_hit[g] = release_flow[FLOW_INDEX_BITS-1:MEMBER_BITS] == GROUP_BITS'(g);
     end
@@ -313,7 +346,7 @@ module tm_sched
 
   assign drained     = drain == '0 && !p1_op.valid;
   assign normal      = !issue_hold && !gap_closed;
-  assign sreg_issue  = sreg_pending && !config_sweep && !gap_closed;
+  assign sreg_issue  = sreg_pending && !gap_closed;
 
   // A candidate still has its request, an idle hold and no reply owed when it issues, and
   // stage 1 holds no operation of its group. Nothing of its group could issue in the cycle
@@ -333,12 +366,13 @@ module tm_sched
   always_comb begin
     issue_op = '0;
     if (sreg_issue) begin
-      issue_op.valid    = 1'b1;
-      issue_op.kind     = sreg_pending_write ? OP_CONFIG : OP_READ;
-      issue_op.has_flow = 1'b1;
-      issue_op.flow     = sreg_pending_flow;
-      issue_op.group    = sreg_pending_flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
-      issue_op.settings = sreg_pending_settings;
+      issue_op.valid       = 1'b1;
+      issue_op.kind        = sreg_pending_kind;
+      issue_op.has_flow    = sreg_pending_flow_access;
+      issue_op.flow        = sreg_pending_flow;
+      issue_op.group       = sreg_pending_flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
+      issue_op.settings    = sreg_pending_settings;
+      issue_op.flow_status = sreg_pending_status;
     end else if (pick_issue) begin
       issue_op.valid    = 1'b1;
       issue_op.kind     = OP_PICK;
@@ -380,7 +414,7 @@ module tm_sched
       if (p1_op.valid && p1_op.kind == OP_CONFIG) config_gap <= 3'(CONFIG_GAP - 1);
       else if (config_gap != '0) config_gap <= config_gap - 1'b1;
       gap_closed <= (p1_op.valid && p1_op.kind == OP_CONFIG) || config_gap > 3'd1
-                    || (sreg_issue && sreg_pending_write);
+                    || (sreg_issue && sreg_pending_config);
 
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         if (request_in_valid && request_in_channel == CHANNEL_BITS'(c)) request[c] <= 1'b1;
@@ -619,7 +653,6 @@ module tm_sched
 
   // Read stage: note which operation ahead touches the same flow. The one in write-back
   // writes the tables after they were read, so its state is kept for the data stage.
-  logic [BUSY_BITS-1:0] wb_busy;
   logic [TAG_BITS-1:0]  wb_pick_clock;
   clock_row_t           wb_pick_clocks;
   logic [TAG_BITS-1:0]  wb_pick_vclock;
@@ -634,7 +667,6 @@ module tm_sched
   clock_row_t           dt_clocks;
   clock_row_t           dt_offsets;
   clock_row_t           dt_effective;
-  busy_row_t            dt_busy;
   logic [TAG_BITS-1:0]  dt_vclock;
   logic                 dt_group_patch;
 
@@ -650,7 +682,6 @@ module tm_sched
   assign rd_roots   = roots[rd_op.group];
   assign rd_offsets = offset_rows[rd_op.group];
   assign rd_clocks  = clock_rows[rd_op.group];
-  logic                 dt_busy_patch;
   logic [TAG_BITS-1:0]  dt_set_clock;
   logic [TAG_BITS-1:0]  dt_set_effective;
 
@@ -670,7 +701,6 @@ module tm_sched
     dt_clocks      <= clock_rows[rd_op.group];
     dt_offsets     <= offset_rows[rd_op.group];
     dt_effective   <= effective_rows[rd_op.group];
-    dt_busy        <= busy_rows[rd_op.group];
     dt_vclock      <= vclocks[rd_op.group];
     dt_realign     <= realign_pending[rd_op.group] && rd_op.kind == OP_PICK;
     for (int s = 0; s < WIDE_SET; s++) begin
@@ -679,8 +709,6 @@ module tm_sched
       dt_lifts[s]  <= vclocks[rd_op.group] - rd_clocks[s];
     end
     dt_group_patch <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == rd_op.group;
-    dt_busy_patch  <= ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == rd_op.group
-                      && ex_op.set == rd_op.set;
     if (rst) dt_op.valid <= 1'b0;
   end
 
@@ -692,7 +720,6 @@ module tm_sched
   clock_row_t           ex_effective;
   logic [TAG_BITS-1:0]  ex_vclock;
   logic [TAG_BITS-1:0]  ex_flow_clock;
-  logic [BUSY_BITS-1:0] ex_flow_busy;
   logic [TAG_BITS-1:0]  ex_pick_clock;
   logic [TAG_BITS-1:0]  ex_pick_effective;
   logic [TAG_BITS-1:0]  ex_pick_vclock;
@@ -702,9 +729,9 @@ module tm_sched
   logic [TAG_BITS-1:0]  ex_finish;
   logic                 ex_forward;
   logic                 ex_clock_forward;
-  logic                 ex_busy_forward;
-  logic [3:0]           ex_busy_up;
-  logic [3:0]           ex_busy_down;
+  logic [IW_BITS-1:0]   ex_inverse_weight;
+  logic                 ex_unconfigured;
+  logic                 ex_moved;
   logic                 ex_keep;
   logic                 ex_behind;
   logic                 ex_retest;
@@ -718,15 +745,16 @@ module tm_sched
   /* verilator lint_off UNUSEDSIGNAL */
   queue_state_t         dt_status;
   /* verilator lint_on UNUSEDSIGNAL */
+  flow_config_t         dt_settings;
 
   // Flow state and group clocks as the execute stage will see them, unless the operation
   // just ahead forwards its own
   clock_row_t dt_patched_clocks;
 
   always_comb begin
-    if (dt_patch) dt_status = wb_state.status;
-    else if (dt_late_patch) dt_status = dt_late_state.status;
-    else dt_status = queue_read;
+    if (dt_patch) {dt_status, dt_settings} = wb_state;
+    else if (dt_late_patch) {dt_status, dt_settings} = dt_late_state;
+    else {dt_status, dt_settings} = {queue_read, config_read};
     dt_patched_clocks = dt_group_patch ? wb_pick_clocks : dt_clocks;
     dt_flow_clock     = dt_patched_clocks[dt_op.set];
   end
@@ -735,15 +763,12 @@ module tm_sched
   always_ff @(posedge clk) begin
     ex_op             <= dt_op;
     ex_pick           <= dt_pick;
-    if (dt_patch) ex_state <= wb_state;
-    else if (dt_late_patch) ex_state <= dt_late_state;
-    else ex_state <= {queue_read, config_read};
+    ex_state          <= {dt_status, dt_settings};
     ex_clocks         <= dt_patched_clocks;
     ex_offsets        <= dt_offsets;
     ex_effective      <= dt_effective;
     ex_flow_clock     <= dt_flow_clock;
     ex_vclock         <= dt_group_patch ? wb_pick_vclock : dt_vclock;
-    ex_flow_busy      <= dt_busy_patch ? wb_busy : dt_busy[dt_op.set];
     ex_pick_clock     <= tag_max(dt_set_clock, dt_pick.start);
     ex_pick_effective <= tag_max(dt_set_effective, dt_pick.key);
     ex_pick_vclock    <= tag_max(dt_vclock, dt_pick.key);
@@ -788,29 +813,19 @@ module tm_sched
     end
     ex_use_saved      <= dt_op.kind == OP_REPLY && dt_op.len == '0;
 
+    // An unconfigured flow is charged at the smallest share
+    ex_unconfigured   <= dt_settings.iw == '0;
+    ex_inverse_weight <= (dt_settings.iw == '0) ? '1 : dt_settings.iw;
+
+    // A configuration write that moves the flow to another set or class restarts it
+    ex_moved          <= set_of(dt_settings.bonded, dt_settings.slot) != set_of(dt_op.settings.bonded, dt_op.settings.slot)
+                         || config_low(dt_settings) != config_low(dt_op.settings);
+
     // Finish tag of a pick. No operation of its group is just ahead of a pick, so its
     // increment is never forwarded and the sum can be formed here.
     ex_finish         <= dt_pick.start + TAG_BITS'(dt_status.increment);
     ex_forward        <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
     ex_clock_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group;
-    ex_busy_forward   <= ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == dt_op.group
-                         && ex_op.set == dt_op.set;
-
-    // Busy count step for each value of the pending and nonempty bits, so the execute stage
-    // only selects with the forwarded bits. Picks never write a busy count.
-    for (int bits = 0; bits < 4; bits++) begin
-      logic was_counted;
-      logic now_counted;
-      was_counted = bits != 0;
-      case (dt_op.kind)
-        OP_ARRIVAL:  now_counted = 1'b1;
-        OP_REPLY:    now_counted = dt_op.aux != '0 && bits[0];
-        OP_ANNOUNCE: now_counted = dt_op.aux != '0;
-        default:     now_counted = was_counted;
-      endcase
-      ex_busy_up[bits]   <= now_counted && !was_counted;
-      ex_busy_down[bits] <= !now_counted && was_counted;
-    end
     if (rst) ex_op.valid <= 1'b0;
   end
 
@@ -818,7 +833,6 @@ module tm_sched
   queue_state_t        status;
   queue_state_t        next_status;
   logic [TAG_BITS-1:0] flow_clock;
-  logic [BUSY_BITS-1:0] flow_busy;
   logic                keep_stored;
   logic                keep_forward;
   logic                behind;
@@ -829,12 +843,12 @@ module tm_sched
   logic [LEN_BITS+IW_BITS-1:0] product;
   logic [LEN_BITS-1:0] insert_len;
   logic                activate;
-  logic [1:0]          queue_bits;
   logic                insert;
+  logic                restarting;
+  logic                form_product;
   logic                remove;
   logic                write_queue;
   logic                pick_found;
-  logic [BUSY_BITS-1:0] next_busy;
   clock_row_t          pick_clocks;
   clock_row_t          pick_offsets;
   clock_row_t          pick_effective;
@@ -844,7 +858,6 @@ module tm_sched
   always_comb begin
     status     = ex_forward ? wb_state.status : ex_state.status;
     flow_clock = ex_clock_forward ? wb_pick_clock : ex_flow_clock;
-    flow_busy  = ex_busy_forward ? wb_busy : ex_flow_busy;
 
     // Activation start tag. The window test of a stored tag that nothing ahead has patched,
     // against a clock that no pick ahead has moved, was made in the data stage. The tests
@@ -863,7 +876,7 @@ module tm_sched
     keep         = ex_forward ? keep_forward : keep_stored;
     finish_tag   = ex_finish;
     insert_len = ex_use_saved ? status.saved : ex_op.len;
-    product    = (LEN_BITS+IW_BITS)'(insert_len) * (LEN_BITS+IW_BITS)'(ex_state.settings.iw);
+    product    = (LEN_BITS+IW_BITS)'(insert_len) * (LEN_BITS+IW_BITS)'(ex_inverse_weight);
 
     next_status = status;
     activate    = 1'b0;
@@ -917,25 +930,27 @@ module tm_sched
         insert      = VARIANT_B && status.nonempty && !status.pending;
         write_queue = insert;
       end
+      OP_CONFIG: begin
+        write_queue = 1'b1;
+        next_status.restart = status.restart || ex_moved || (!status.nonempty && !status.pending);
+      end
       default: ;
     endcase
 
-    // Tag. An activation starts at the set clock unless the window keeps its tag, and a
-    // release starts at the set clock when its tag lies behind it. The operation just ahead
-    // never changes the tag of a held flow, so a release needs no forwarded test. The tests
-    // come last, as the select between the clock and every other tag.
+    // Tag. An activation starts at the set clock unless the window keeps its tag, a release
+    // starts there when its tag lies behind it, and a flow with restart set starts there
+    // whatever its tag. The operation just ahead never changes the tag of a held flow, so a
+    // release needs no forwarded test. The tests come last, as the select between the clock
+    // and every other tag.
+    restarting = insert && status.restart;
+    if (insert) next_status.restart = 1'b0;
     if (ex_op.kind == OP_PICK && ex_pick.found && !ex_op.low) other_tag = finish_tag;
     else other_tag = status.tag;
-    use_clock       = (activate && !keep) || (ex_op.kind == OP_RELEASE && insert && behind);
+    use_clock       = (activate && !keep) || (ex_op.kind == OP_RELEASE && insert && behind) || restarting;
     next_status.tag = use_clock ? flow_clock : other_tag;
 
-    if (insert && !(VARIANT_B && ex_op.kind == OP_RELEASE)) next_status.increment = product;
-
-    // A set is busy while any of its flows is in its tree or has a pick pending
-    queue_bits = {status.pending, status.nonempty};
-    if (ex_busy_up[queue_bits]) next_busy = flow_busy + 1'b1;
-    else if (ex_busy_down[queue_bits]) next_busy = flow_busy - 1'b1;
-    else next_busy = flow_busy;
+    form_product = insert && !(VARIANT_B && ex_op.kind == OP_RELEASE);
+    if (form_product) next_status.increment = product;
 
     // Pick clocks, realign and lag clamp. A realigned set ends at the V from before the pick,
     // which a pick can move by less than D, so it never needs the clamp. The wide set always
@@ -974,6 +989,7 @@ module tm_sched
   logic                 wb_insert;
   logic                 wb_remove;
   logic                 wb_queue_write;
+  logic                 wb_unconfigured;
 
   always_ff @(posedge clk) begin
     wb_op             <= ex_op;
@@ -985,7 +1001,7 @@ module tm_sched
     wb_insert         <= insert;
     wb_remove         <= remove;
     wb_queue_write    <= write_queue;
-    wb_busy           <= next_busy;
+    wb_unconfigured   <= form_product && ex_unconfigured;
     wb_pick_clocks    <= pick_clocks;
     // Every pick moves the wide set's clock and its realign can raise the clock of any
     // narrow set, so the operation just behind takes the new clock of its own set
@@ -1003,7 +1019,7 @@ module tm_sched
     else clear_groups <= clear_start;
   end
 
-  // An activation, or a pick of a flow's last packet, marks its group, and the next pick of
+  // An activation, a restart, or a pick of a flow's last packet marks its group, and the next pick of
   // the group that finds a flow realigns the narrow sets first. Picks are held until their
   // group is quiet, so the mark is settled when a pick reads it in stage 1.
   always_ff @(posedge clk) begin
@@ -1011,7 +1027,8 @@ module tm_sched
       realign_pending <= '0;
     end else if (ex_op.valid) begin
       if (pick_found) realign_pending[ex_op.group] <= ex_last;
-      else if (activate || (ex_op.kind == OP_PICK && ex_op.low && ex_last)) realign_pending[ex_op.group] <= 1'b1;
+      else if (activate || restarting || (ex_op.kind == OP_PICK && ex_op.low && ex_last))
+        realign_pending[ex_op.group] <= 1'b1;
     end
   end
 
@@ -1019,33 +1036,25 @@ module tm_sched
     logic [TAG_BITS-1:0] vclock;
 
     for (genvar s = 0; s < SETS_PER_GROUP; s++) begin : set_state
-      logic [TAG_BITS-1:0]  clock;
-      logic [TAG_BITS-1:0]  offset;
-      logic [TAG_BITS-1:0]  effective;
-      logic [BUSY_BITS-1:0] busy_count;
+      logic [TAG_BITS-1:0] clock;
+      logic [TAG_BITS-1:0] offset;
+      logic [TAG_BITS-1:0] effective;
 
       always_ff @(posedge clk) begin
         if (rst || clear_groups) begin
-          clock      <= '0;
-          offset     <= '0;
-          effective  <= '0;
-          busy_count <= '0;
-        end else begin
-          if (ex_op.valid && pick_found && ex_op.group == GROUP_BITS'(g)) begin
-            clock     <= pick_clocks[s];
-            offset    <= pick_offsets[s];
-            effective <= pick_effective[s];
-          end
-          if (ex_op.valid && ex_op.kind != OP_PICK && ex_op.group == GROUP_BITS'(g) && ex_op.set == 3'(s)) begin
-            busy_count <= next_busy;
-          end
+          clock     <= '0;
+          offset    <= '0;
+          effective <= '0;
+        end else if (ex_op.valid && pick_found && ex_op.group == GROUP_BITS'(g)) begin
+          clock     <= pick_clocks[s];
+          offset    <= pick_offsets[s];
+          effective <= pick_effective[s];
         end
       end
 
       assign clock_rows[g][s]     = clock;
       assign offset_rows[g][s]    = offset;
       assign effective_rows[g][s] = effective;
-      assign busy_rows[g][s]      = busy_count;
     end
 
     always_ff @(posedge clk) begin
@@ -1091,6 +1100,11 @@ module tm_sched
     logic shaped_valid;
     logic shaped_insert;
     logic shaped_low;
+    logic update_low;
+
+    // A removal leaves the place that the pick took the flow from, and an insert goes where
+    // the configuration says
+    assign update_low = wb_remove ? wb_op.low : config_low(wb_state.settings);
 
     tm_sched_shaper shaper (
       .clk           (clk),
@@ -1101,7 +1115,7 @@ module tm_sched
       .in_valid      (wb_op.valid),
       .in_insert     (wb_insert),
       .in_remove     (wb_remove),
-      .in_low        (config_low(wb_state.settings)),
+      .in_low        (update_low),
       .in_profile    (config_profile(wb_state.settings)),
       .in_len        (wb_state.status.head),
       .in_flow       (wb_op.flow),
@@ -1117,10 +1131,13 @@ module tm_sched
       .release_valid (release_valid),
       .release_ready (release_issue),
       .release_flow  (release_flow),
+      .profile_write (wb_op.valid && wb_op.kind == OP_PROFILE),
+      .profile_index (profile_index),
+      .profile_field (profile_field),
+      .profile_value (profile_value),
       .sreg_req      (sreg_req),
       .sreg_write    (sreg_write),
       .sreg_addr     (sreg_addr),
-      .sreg_wdata    (sreg_wdata),
       .sreg_ack      (profile_ack),
       .sreg_rdata    (profile_rdata),
       .now           (engine_time)
@@ -1171,6 +1188,31 @@ module tm_sched
     .roots         (roots)
   );
 
+  // Unconfigured flow report. A head set in the cycle of the clearing write is counted after it.
+  logic                 report_seen;
+  logic [11:0]          report_count;
+  logic [FLOW_BITS-1:0] report_flow;
+  logic                 report_clear;
+
+  assign report_clear = sreg_req && sreg_write && sreg_addr == REPORT_ADDR;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_seen  <= 1'b0;
+      report_count <= '0;
+      report_flow  <= '0;
+    end else if (wb_op.valid && wb_unconfigured) begin
+      report_seen <= 1'b1;
+      report_flow <= FLOW_BITS'(wb_op.flow);
+      if (report_clear) report_count <= 12'd1;
+      else if (report_count != '1) report_count <= report_count + 1'b1;
+    end else if (report_clear) begin
+      report_seen  <= 1'b0;
+      report_count <= '0;
+      report_flow  <= '0;
+    end
+  end
+
   // Results, register answers and trace
   always_ff @(posedge clk) begin
     pick_resp_channel <= answer ? answer_channel : wb_op.channel;
@@ -1181,8 +1223,12 @@ module tm_sched
 
     sreg_rdata <= '0;
     if (wb_op.valid && wb_op.kind == OP_READ) begin
-      sreg_rdata <= config_to_word(wb_state.settings);
+      if (wb_op.flow_status)
+        sreg_rdata <= {14'b0, wb_state.status.restart, wb_state.status.pending, 2'b0, wb_state.status.count};
+      else
+        sreg_rdata <= config_to_word(wb_state.settings);
     end
+    if (sreg_report_ack) sreg_rdata <= {report_seen, 3'b0, report_count, 4'b0, report_flow};
     if (profile_ack) sreg_rdata <= profile_rdata;
 
     trace_data <= '0;
@@ -1199,6 +1245,11 @@ module tm_sched
       trace_data.len  <= wb_op.len;
       trace_data.aux  <= (wb_op.kind == OP_CONFIG) ? config_trace(wb_op.settings) : wb_op.aux;
       trace_data.iw   <= wb_state.settings.iw;
+      if (wb_op.kind == OP_PROFILE) begin
+        trace_data.flow  <= FLOW_BITS'(profile_index);
+        trace_data.aux   <= COUNT_BITS'(profile_field);
+        trace_data.tag_s <= TAG_BITS'(profile_value);
+      end
       if (wb_op.kind == OP_PICK) begin
         trace_data.channel <= wb_op.channel;
         trace_data.found   <= wb_pick.found || wb_op.low;
@@ -1226,8 +1277,8 @@ module tm_sched
       clear_done      <= 1'b0;
     end else begin
       pick_resp_valid <= answer || (wb_op.valid && wb_op.kind == OP_PICK);
-      sreg_ack        <= sreg_quick_ack || (wb_op.valid && (wb_op.kind == OP_READ || wb_op.kind == OP_CONFIG))
-                         || profile_ack;
+      sreg_ack        <= sreg_quick_ack || sreg_report_ack || profile_ack
+                         || (wb_op.valid && (wb_op.kind == OP_READ || wb_op.kind == OP_CONFIG || wb_op.kind == OP_PROFILE));
       trace_valid     <= clear_groups || (wb_op.valid && wb_op.kind != OP_READ);
       clear_done      <= clear_start;
     end

@@ -31,6 +31,7 @@ package tm_sched_pkg;
     logic                  nonempty;
     logic [COUNT_BITS-1:0] count;
     logic                  pending;
+    logic                  restart;
     logic [LEN_BITS-1:0]   saved;
     logic [LEN_BITS-1:0]   head;
     logic [LEN_BITS+IW_BITS-1:0] increment;
@@ -47,6 +48,10 @@ package tm_sched_pkg;
     logic               bonded;
     logic [1:0]         slot;
   } flow_config_t;
+
+  // Trace record of a profile write, variant B: profile in flow, field in aux, value as stored
+  // in tag_s. The code is free in the trace because register reads are never traced.
+  localparam logic [2:0] OP_PROFILE = 3'd6;
 
   // Register and trace fields of the configuration; variant A leaves some bits unused
   /* verilator lint_off UNUSEDSIGNAL */

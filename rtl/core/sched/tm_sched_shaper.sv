@@ -39,14 +39,16 @@ module tm_sched_shaper
   input  logic                       release_ready,
   output logic [FLOW_INDEX_BITS-1:0] release_flow,
 
-  // Profile registers
+  // Profile writes from the engine's write-back
+  input  logic                       profile_write,
+  input  logic [PROFILE_BITS-1:0]    profile_index,
+  input  logic [1:0]                 profile_field,
+  input  logic [29:0]                profile_value,
+
+  // Profile reads, and writes to profile 0, which are ignored
   input  logic                       sreg_req,
   input  logic                       sreg_write,
   input  logic [15:0]                sreg_addr,
-  // Bits above each profile field are ignored
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]                sreg_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic                       sreg_ack,
   output logic [31:0]                sreg_rdata,
 
@@ -82,18 +84,19 @@ module tm_sched_shaper
 
   assign now = {cycles, 4'b0};
 
-  // Profiles, one array per field
+  // Profiles, one array per field. A write lands at the end of the engine's write-back cycle,
+  // so the update in write-back with it still reads the old value below.
   logic [RATE_BITS-1:0]  sustained_rates  [1 << PROFILE_BITS];
   logic [DEPTH_BITS-1:0] sustained_depths [1 << PROFILE_BITS];
   logic [RATE_BITS-1:0]  peak_rates       [1 << PROFILE_BITS];
   logic [DEPTH_BITS-1:0] peak_depths      [1 << PROFILE_BITS];
-  logic     profile_own;
-  logic [PROFILE_BITS-1:0] profile_index;
-  logic [1:0]              profile_field;
+  logic                    read_own;
+  logic [PROFILE_BITS-1:0] read_index;
+  logic [1:0]              read_field;
 
-  assign profile_own   = sreg_req && sreg_addr[15:6] == 10'h00C;
-  assign profile_index = sreg_addr[5:2];
-  assign profile_field = sreg_addr[1:0];
+  assign read_own   = sreg_req && sreg_addr[15:6] == 10'h00C && !(sreg_write && read_index != '0);
+  assign read_index = sreg_addr[5:2];
+  assign read_field = sreg_addr[1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,25 +106,25 @@ module tm_sched_shaper
         peak_rates[p]       <= '0;
         peak_depths[p]      <= '0;
       end
-    end else if (profile_own && sreg_write && profile_index != '0) begin
+    end else if (profile_write) begin
       case (profile_field)
-        2'd0: sustained_rates[profile_index]  <= sreg_wdata[RATE_BITS-1:0];
-        2'd1: sustained_depths[profile_index] <= sreg_wdata[DEPTH_BITS-1:0];
-        2'd2: peak_rates[profile_index]       <= sreg_wdata[RATE_BITS-1:0];
-        default: peak_depths[profile_index]   <= sreg_wdata[DEPTH_BITS-1:0];
+        2'd0: sustained_rates[profile_index]  <= profile_value[RATE_BITS-1:0];
+        2'd1: sustained_depths[profile_index] <= profile_value[DEPTH_BITS-1:0];
+        2'd2: peak_rates[profile_index]       <= profile_value[RATE_BITS-1:0];
+        default: peak_depths[profile_index]   <= profile_value[DEPTH_BITS-1:0];
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    case (profile_field)
-      2'd0: sreg_rdata <= 32'(sustained_rates[profile_index]);
-      2'd1: sreg_rdata <= 32'(sustained_depths[profile_index]);
-      2'd2: sreg_rdata <= 32'(peak_rates[profile_index]);
-      default: sreg_rdata <= 32'(peak_depths[profile_index]);
+    case (read_field)
+      2'd0: sreg_rdata <= 32'(sustained_rates[read_index]);
+      2'd1: sreg_rdata <= 32'(sustained_depths[read_index]);
+      2'd2: sreg_rdata <= 32'(peak_rates[read_index]);
+      default: sreg_rdata <= 32'(peak_depths[read_index]);
     endcase
     if (rst) sreg_ack <= 1'b0;
-    else sreg_ack <= profile_own;
+    else sreg_ack <= read_own;
   end
 
   // Stage records

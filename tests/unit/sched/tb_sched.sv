@@ -270,6 +270,9 @@ module tb_sched;
     previous_pick[0]  = trace_valid && trace_data.kind == OP_PICK;
   end
 
+  // Profile values as the trace has written them
+  int profile_values [16][4];
+
   // Variant B lines end in the engine time of the operation
   function automatic string time_suffix();
 `ifdef TM_VARIANT_B
@@ -282,6 +285,7 @@ module tb_sched;
   always @(posedge clk) begin
     if (trace_valid) begin
       string suffix;
+      int    profile;
       suffix = time_suffix();
       ops_written++;
       case (trace_data.kind)
@@ -292,6 +296,12 @@ module tb_sched;
         OP_RELEASE: begin
           $fdisplay(trace_file, "E %0d%s", trace_data.flow, suffix);
           releases++;
+        end
+        tm_sched_pkg::OP_PROFILE: begin
+          profile = int'(trace_data.flow) % 16;
+          profile_values[profile][int'(trace_data.aux) % 4] = int'(trace_data.tag_s);
+          $fdisplay(trace_file, "Y %0d %0d %0d %0d %0d%s", profile, profile_values[profile][0],
+                    profile_values[profile][1], profile_values[profile][2], profile_values[profile][3], suffix);
         end
         OP_CONFIG: begin
           if (VARIANT_B)
@@ -459,7 +469,7 @@ module tb_sched;
       fail($sformatf("flow %0d reads back 0x%08x", flow, rdata));
   endtask
 
-  // Shaping profiles, variant B. The trace gets a Y line once the last write is answered.
+  // Shaping profiles, variant B. Each field write gets its Y line from the engine's trace.
   task automatic write_profile(input int profile, input int sustained, input int sustained_depth,
                                input int peak, input int peak_depth);
     logic [31:0] rdata;
@@ -470,7 +480,6 @@ module tb_sched;
       register_access(1'b0, 16'h0300 + 16'(4 * profile + field), '0, rdata);
       if (rdata != 32'(values[field])) fail($sformatf("profile %0d field %0d reads back %0d", profile, field, rdata));
     end
-    $fdisplay(trace_file, "Y %0d %0d %0d %0d %0d", profile, sustained, sustained_depth, peak, peak_depth);
   endtask
 
   task automatic wait_cycles(input int count);
