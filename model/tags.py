@@ -21,6 +21,11 @@ TIME_UNITS_PER_CYCLE = 16
 RATE_MASK = (1 << 18) - 1
 DEPTH_LIMIT = 1 << 30
 
+# Unconfigured flows (iw 0) and their report in 0x0340
+UNCONFIGURED_IW = 0xFFFF
+REPORT_COUNT_LIMIT = 4095
+FLOW_FIELD_MASK = 0xFFF
+
 
 @dataclass(frozen=True)
 class Variant:
@@ -70,8 +75,8 @@ class Pick:
 
 class FlowState:
     __slots__ = ("tag", "head", "increment", "count", "pending", "saved", "saved_valid",
-                 "seq", "iw", "bonded", "slot", "picked_length", "in_tree",
-                 "low", "profile", "parked", "due", "theoretical")
+                 "seq", "iw", "bonded", "slot", "picked_length", "place", "picked_from",
+                 "restart", "low", "profile", "parked", "due", "covered", "theoretical")
 
     def __init__(self):
         self.iw = 0
@@ -91,15 +96,28 @@ class FlowState:
         self.saved_valid = False
         self.seq = 0
         self.picked_length = 0
-        self.in_tree = False
+        self.restart = False
+        # Where the flow waits, as (low, set) of its tree or low-latency list, kept apart
+        # from its configuration because a write does not move a waiting flow
+        self.place = None
+        self.picked_from = 0
         self.parked = False
         self.due = 0
+        self.covered = True
         # Theoretical times of the sustained and the peak bucket. None is a full bucket.
         self.theoretical = [None, None]
 
     @property
     def set_index(self):
         return WIDE_SET if self.bonded else self.slot
+
+    @property
+    def in_tree(self):
+        return self.place is not None
+
+    @property
+    def charged_iw(self):
+        return self.iw or UNCONFIGURED_IW
 
 
 class GroupState:
@@ -149,6 +167,13 @@ class Scheduler:
     "clock" is the earlier form, which lifted every narrow set's clock
     to V at the change itself and so pushed a backlogged flow a whole packet
     past V. "fixed" keeps only the lag limit D. Both are for studies.
+
+    A configuration write may come at any time. It never moves a waiting
+    flow, which keeps its place (tree or low-latency list of the set it
+    started waiting in) until a pick takes it there, and that pick moves the
+    clocks of that set. A write that changes the set or class, or finds the
+    flow idle, sets restart, and the flow then starts at its set clock the
+    next time it starts waiting.
     """
 
     def __init__(self, variant="A", unfair="", lift_idle=True, lag_limit=LAG_LIMIT, lag_rule="realign"):
@@ -166,6 +191,7 @@ class Scheduler:
         self.profiles = [(0, 0, 0, 0)] * PROFILES
         self.now = 0
         self.late = 0
+        self.clear_unconfigured_report()
 
     # Addressing
 
@@ -211,29 +237,41 @@ class Scheduler:
         if state.in_tree or state.parked:
             raise TraceError(f"flow {number} is already in its tree")
         group = self.groups[self.group_of_flow(number)]
+        set_index = state.set_index
         if self.extended:
             due = self.due_time(state)
+            state.covered = due is None
             if due is not None and self.unfair != "unshaped":
                 state.parked = True
                 state.due = due
                 return
             if state.low:
-                group.low_order[state.set_index].append((group.stamp, number))
+                group.low_order[set_index].append((group.stamp, number))
                 group.stamp = (group.stamp + 1) & STAMP_MASK
-                state.in_tree = True
+                state.place = (1, set_index)
                 return
-        group.members[state.set_index].add(number)
-        state.in_tree = True
+        group.members[set_index].add(number)
+        state.place = (0, set_index)
 
     def remove(self, number, state):
-        self.groups[self.group_of_flow(number)].members[state.set_index].discard(number)
-        state.in_tree = False
+        _, set_index = state.place
+        self.groups[self.group_of_flow(number)].members[set_index].discard(number)
+        state.place = None
 
     def release(self, number, state):
         group = self.groups[self.group_of_flow(number)]
         group.pending -= 1
-        group.set_pending[state.set_index] -= 1
+        group.set_pending[state.picked_from] -= 1
         state.pending = False
+
+    def restart(self, number, state):
+        """Start a flow that was written at its set clock, where it starts waiting."""
+        if not state.restart:
+            return
+        group = self.groups[self.group_of_flow(number)]
+        state.tag = group.set_clock[state.set_index]
+        state.restart = False
+        self.competition_changed(group)
 
     # Shaper
 
@@ -268,12 +306,12 @@ class Scheduler:
         found = self.effective_times(state)
         if found is None:
             return
+        if not state.covered:
+            raise TraceError(f"flow {number} picked at {self.now}, but its last check did not find it covered")
         times, rates = found
         for index, (time, rate) in enumerate(zip(times, rates)):
-            ready = (time + length * rate) & TAG_MASK
-            if signed(ready - self.now) > 0:
-                raise TraceError(f"flow {number} picked at {self.now} before its profile allows ({ready})")
-            state.theoretical[index] = ready
+            # A profile written after the check can leave X ahead of t, which is allowed
+            state.theoretical[index] = (time + length * rate) & TAG_MASK
 
     def unpark(self, number):
         state = self.flow(number)
@@ -287,6 +325,7 @@ class Scheduler:
         clock = self.groups[self.group_of_flow(number)].set_clock[state.set_index]
         if before(state.tag, clock):
             state.tag = clock
+        self.restart(number, state)
         self.insert(number, state)
 
     def set_profile(self, profile, sustained, sustained_depth, peak, peak_depth):
@@ -320,7 +359,7 @@ class Scheduler:
         _, number, index = best
         group.low_order[index].pop(0)
         state = self.flows[number]
-        state.in_tree = False
+        state.place = None
         length = state.head
         self.charge(number, state, length)
         if state.count == 1 and self.unfair != "low-no-lift":
@@ -328,6 +367,7 @@ class Scheduler:
         state.count -= 1
         state.pending = True
         state.picked_length = length
+        state.picked_from = index
         group.pending += 1
         group.set_pending[index] += 1
         seq = state.seq
@@ -354,13 +394,32 @@ class Scheduler:
         ahead = signed(state.tag - clock)
         if not 0 <= ahead <= window:
             state.tag = clock
-        self.set_head(state, length)
+        self.restart(number, state)
+        self.set_head(number, state, length)
         self.insert(number, state)
 
-    @staticmethod
-    def set_head(state, length):
+    def set_head(self, number, state, length):
         state.head = length
-        state.increment = length * state.iw
+        state.increment = length * state.charged_iw
+        if state.iw == 0:
+            self.unconfigured_any = True
+            self.unconfigured_count = min(self.unconfigured_count + 1, REPORT_COUNT_LIMIT)
+            self.unconfigured_last = number
+
+    def clear_unconfigured_report(self):
+        self.unconfigured_any = False
+        self.unconfigured_count = 0
+        self.unconfigured_last = 0
+
+    def unconfigured_report(self):
+        """Register 0x0340 as the engine would read it."""
+        return (int(self.unconfigured_any) << 31 | self.unconfigured_count << 16
+                | self.unconfigured_last & FLOW_FIELD_MASK)
+
+    def status(self, number):
+        """Register 0xD000 + f: restart, pending and count."""
+        state = self.flow(number)
+        return int(state.restart) << 17 | int(state.pending) << 16 | state.count
 
     def competition_changed(self, group):
         if self.lag_rule == "clock":
@@ -432,7 +491,8 @@ class Scheduler:
             length = state.saved
         else:
             raise TraceError(f"reply for flow {number} reports an empty queue, but {state.count} packets are counted")
-        self.set_head(state, length)
+        self.restart(number, state)
+        self.set_head(number, state, length)
         self.insert(number, state)
 
     def announce(self, number, length, count):
@@ -457,9 +517,7 @@ class Scheduler:
 
     def config(self, number, iw, bonded, slot, low=0, profile=0):
         state = self.flow(number)
-        if state.count or state.pending:
-            raise TraceError(f"config of flow {number} while it is backlogged or picked")
-        if not 1 <= iw <= 0xFFFF:
+        if not 0 <= iw <= 0xFFFF:
             raise TraceError(f"inverse weight {iw} of flow {number} is out of range")
         if bonded not in (0, 1) or not 0 <= slot < CHANNELS_PER_GROUP:
             raise TraceError(f"channel set {bonded} {slot} of flow {number} is out of range")
@@ -467,6 +525,11 @@ class Scheduler:
             raise TraceError(f"variant {self.variant.name} has no low-latency class or shaper")
         if low not in (0, 1) or not 0 <= profile < PROFILES:
             raise TraceError(f"class {low} or profile {profile} of flow {number} is out of range")
+
+        # Restart when the place changes or the flow is idle
+        moved = (WIDE_SET if bonded else slot) != state.set_index or low != state.low
+        if moved or (state.count == 0 and not state.pending):
+            state.restart = True
         state.iw = iw
         state.bonded = bonded
         state.slot = slot
@@ -515,7 +578,7 @@ class Scheduler:
                 number = min(narrow, wide)
 
         state = self.flows[number]
-        set_index = state.set_index
+        _, set_index = state.place
         start = state.tag
         length = state.head
         if self.extended:
@@ -544,6 +607,7 @@ class Scheduler:
         state.count -= 1
         state.pending = True
         state.picked_length = length
+        state.picked_from = set_index
         group.pending += 1
         group.set_pending[set_index] += 1
         self.remove(number, state)
@@ -657,9 +721,10 @@ class CheckResult:
     late: int = 0
 
 
-def check_trace(lines, variant, unfair="", lift_idle=True, lag_rule="realign"):
-    """Replay a recorded trace and compare every pick with the model."""
-    scheduler = Scheduler(variant, unfair=unfair, lift_idle=lift_idle, lag_rule=lag_rule)
+def check_trace(lines, variant, unfair="", lift_idle=True, lag_rule="realign", scheduler=None):
+    """Replay a recorded trace and compare every pick with the model (or with `scheduler`)."""
+    if scheduler is None:
+        scheduler = Scheduler(variant, unfair=unfair, lift_idle=lift_idle, lag_rule=lag_rule)
     result = CheckResult(False, "", 0)
     flushed = flushed_answers(lines)
     for number, line in enumerate(lines, 1):

@@ -254,14 +254,15 @@ def test_realign_keeps_a_finish_tag_only_within_the_last_increment():
 
 
 def test_realign_window_is_the_stored_increment():
-    # A smaller inverse weight written while the flow is idle must not shrink the window,
-    # because the finish tag was formed with the old one (1,518 x 999 is below 1,518,000)
+    # A smaller inverse weight written while the pick is outstanding must not shrink the
+    # window, because the finish tag was formed with the old one (1,518 x 999 is below
+    # 1,518,000). The flow is not idle at the write, so it does not restart.
     model = tags.Scheduler("A")
     model.config(0, 1000, 0, 0)
     model.arrival(0, 1518)
     model.pick(0)
-    model.reply(0, 0, 1518)
     model.config(0, 999, 0, 0)
+    model.reply(0, 0, 1518)
     model.arrival(0, 60)
     assert model.flows[0].tag == 1_518_000
     assert model.flows[0].increment == 60 * 999

@@ -219,7 +219,7 @@ def test_shaped_rate_check_fails_on_a_bad_rule():
     model = tags.Scheduler("B", unfair="unshaped")
     model.set_profile(1, rate_units(1), tags.MAX_PACKET * rate_units(1), 0, 0)
     model.config(0, 1000, 0, 0, profile=1)
-    with pytest.raises(tags.TraceError, match="before its profile allows"):
+    with pytest.raises(tags.TraceError, match="did not find it covered"):
         greedy_run(model, 0, 0, 100, 1000)
 
 
