@@ -8,8 +8,8 @@ from collections import deque
 from dataclasses import dataclass, field
 from pathlib import Path
 
-from .tags import (CHANNELS_PER_GROUP, LAG_LIMIT, MAX_PACKET, WIDE_SET, Scheduler, TraceError,
-                   VARIANTS, format_pick)
+from .tags import (CHANNELS_PER_GROUP, LAG_LIMIT, MAX_PACKET, TAG_MASK, TIME_UNITS_PER_CYCLE,
+                   WIDE_SET, Scheduler, TraceError, VARIANTS, format_pick, signed)
 
 BYTES_PER_NS = 60e6 / 8 / 1e9
 BUCKET_CAP = MAX_PACKET + 4000 * BYTES_PER_NS
@@ -19,6 +19,17 @@ MS = 1e6
 
 MIXED_LENGTHS = (64, 128, 576, 1024, 1518, 1518)
 FULL = (MAX_PACKET,)
+
+# Shaper time in units of 1/16 of a 90 MHz sched_clk cycle
+UNITS_PER_NS = 90e6 * TIME_UNITS_PER_CYCLE / 1e9
+SLOT_NS = 256 / 90e6 * 1e9
+
+# Configuration writes in service
+WRITE_GAP_NS = 2 * MS
+DRAIN_POLL_NS = 20 * US
+REUSE_GAP_NS = 20 * US
+WRITE_WEIGHTS = (6000, 15000, 20000, 30000, 60000, 65535)
+PROFILES = ((1152, 6_994_944, 209, 317_262), (461, 2_798_316, 209, 317_262))
 
 
 @dataclass
@@ -34,6 +45,9 @@ class FlowSpec:
     off_ns: float = 0.0
     packets_per_s: float = 0.0
     depth: int = 6
+    low: int = 0
+    profile: int = 0
+    writes: str = ""
 
 
 @dataclass
@@ -44,6 +58,7 @@ class Scenario:
     expect_saved: bool = False
     shares: tuple = ()
     peers: tuple = ()
+    writes: bool = False
 
 
 def weight(value):
@@ -97,6 +112,29 @@ def scenarios():
             FlowSpec("L2", 73, weight(1), False, 2, lengths=FULL),
             FlowSpec("L3", 74, weight(1), False, 3, lengths=FULL),
         ])], peers=("M0", "M1", "M2", "M3", "L0", "L1", "L2", "L3")),
+        # Flows written while they carry traffic: weights, sets, slots, deletion and reuse,
+        # and in variant B the class and the profile of waiting flows
+        Scenario("writes", [("first", [
+            FlowSpec("G1", 80, weight(1), True, writes="weight"),
+            FlowSpec("G2", 81, weight(2), True, lengths=FULL, writes="set"),
+            FlowSpec("H0", 82, weight(1), False, 0, writes="set"),
+            FlowSpec("H0b", 83, weight(3), False, 0, lengths=FULL, writes="weight"),
+            FlowSpec("H1", 84, weight(1), False, 1, writes="slot"),
+            FlowSpec("H2", 85, weight(2), False, 2, writes="slot"),
+            FlowSpec("H3", 86, weight(1), False, 3, writes="weight"),
+            FlowSpec("K", 87, weight(2), False, 1, pattern="onoff", on_ns=3 * MS, off_ns=2 * MS, writes="delete"),
+            FlowSpec("J", 88, weight(1), True, pattern="poisson", packets_per_s=3000, writes="delete"),
+        ]), ("last", [
+            FlowSpec("L", 90, weight(1), False, 2, pattern="poisson", packets_per_s=4000, low=1, writes="class"),
+            FlowSpec("Q", 91, weight(2), False, 3, writes="class"),
+            FlowSpec("Z", 92, weight(1), False, 1, profile=1, writes="profile"),
+            FlowSpec("Zb", 93, weight(1), True, lengths=FULL, profile=1, writes="profile"),
+            FlowSpec("U0", 94, weight(1), False, 0, writes="set"),
+            FlowSpec("U1", 95, weight(2), False, 1, writes="weight"),
+            FlowSpec("U2", 96, weight(1), False, 2, writes="slot"),
+            FlowSpec("U3", 97, weight(1), False, 3, lengths=FULL, writes="delete"),
+            FlowSpec("V", 98, weight(3), True, writes="set"),
+        ])], writes=True),
         Scenario("idle", [("first", [
             FlowSpec("W1", 50, weight(1), True, lengths=FULL, pattern="onoff", on_ns=10 * MS, off_ns=40 * MS),
             FlowSpec("N0", 51, weight(1), False, 0, lengths=FULL),
@@ -108,17 +146,38 @@ def scenarios():
 
 
 class Flow:
-    def __init__(self, number, spec, group):
+    def __init__(self, number, spec, group, extended):
         self.number = number
         self.spec = spec
         self.group = group
-        self.set_index = WIDE_SET if spec.bonded else spec.slot
-        base = group * CHANNELS_PER_GROUP
-        self.channels = tuple(range(base, base + 4)) if spec.bonded else (base + spec.slot,)
+        self.iw = spec.iw
+        self.bonded = int(spec.bonded)
+        self.slot = spec.slot
+        self.low = spec.low if extended else 0
+        self.profile = spec.profile if extended else 0
         self.queue = deque()
         self.on = spec.pattern != "onoff"
         self.service = 0
         self.bytes = 0
+
+        # Writes in service: a flow is settled once it started waiting after its last write
+        self.settled = True
+        self.written = None
+        self.deleted = False
+
+    @property
+    def set_index(self):
+        return WIDE_SET if self.bonded else self.slot
+
+    @property
+    def channels(self):
+        base = self.group * CHANNELS_PER_GROUP
+        return tuple(range(base, base + 4)) if self.bonded else (base + self.slot,)
+
+    @property
+    def checked(self):
+        """Fair, unshaped and settled, so its service can be compared."""
+        return self.settled and not self.low and not self.profile
 
 
 class Channel:
@@ -144,6 +203,10 @@ class Figures:
     cross_pair: str = ""
     cross_violations: int = 0
     same_violations: int = 0
+    writes: int = 0
+    restarts: int = 0
+    reuses: int = 0
+    settle_violations: int = 0
     peer_ratio: float = 0.0
     peer_pair: str = ""
     peer_violations: int = 0
@@ -163,12 +226,14 @@ class Result:
     share_ok: bool = True
     errors: list = field(default_factory=list)
     wall: float = 0.0
+    cross_binding: bool = True
 
     @property
     def ok(self):
         figures = self.figures
-        return (not self.errors and figures.same_violations == 0 and figures.cross_violations == 0
-                and figures.peer_violations == 0 and self.share_ok)
+        cross = figures.cross_violations if self.cross_binding else 0
+        return (not self.errors and figures.same_violations == 0 and cross == 0
+                and figures.peer_violations == 0 and figures.settle_violations == 0 and self.share_ok)
 
 
 class LongRun:
@@ -183,7 +248,15 @@ class LongRun:
         self.trace = trace
         self.events = []
         self.order = 0
-        self.result = Result(scenario.name, variant, seconds)
+        # After an iw change a flow keeps the tag of its last packet at the old iw, which the
+        # one-packet tolerance across sets does not allow, so that figure is only reported
+        self.result = Result(scenario.name, variant, seconds, cross_binding=not scenario.writes)
+
+        self.extended = self.variant.name == "B"
+        self.now = 0.0
+        self.profile_choice = 0
+        if self.extended and scenario.writes:
+            self.write_profile(0.0, 1, PROFILES[0])
 
         self.flows = {}
         self.group_flows = {}
@@ -193,11 +266,10 @@ class LongRun:
             for spec in specs:
                 member = spec.member if variant == "A" else spec.member * 389 % self.variant.flows_per_group
                 number = group * self.variant.flows_per_group + member
-                flow = Flow(number, spec, group)
+                flow = Flow(number, spec, group, self.extended)
                 self.flows[number] = flow
                 members.append(flow)
-                self.scheduler.config(number, spec.iw, int(spec.bonded), spec.slot)
-                self.log(f"W {number} {spec.iw} {int(spec.bonded)} {spec.slot}")
+                self.configure(flow)
             self.group_flows[group] = members
 
         self.channels = {}
@@ -216,6 +288,8 @@ class LongRun:
 
         for flow in self.flows.values():
             self.start_source(flow)
+        if scenario.writes:
+            self.at(self.rng.uniform(0.5, 1.5) * WRITE_GAP_NS, self.write)
 
     # Event queue
 
@@ -225,7 +299,15 @@ class LongRun:
 
     def log(self, line):
         if self.trace is not None:
-            self.trace.append(line)
+            self.trace.append(f"{line} @{self.time_units(self.now)}" if self.extended else line)
+
+    @staticmethod
+    def time_units(now):
+        return int(now * UNITS_PER_NS) & TAG_MASK
+
+    def stamp(self, now):
+        self.now = now
+        self.scheduler.now = self.time_units(now)
 
     def run(self):
         started = wallclock.perf_counter()
@@ -234,6 +316,7 @@ class LongRun:
                 when, _, action, arguments = heapq.heappop(self.events)
                 if when > self.end:
                     break
+                self.stamp(when)
                 action(when, *arguments)
         except TraceError as error:
             self.result.errors.append(f"{when / 1e6:.3f} ms: {error}")
@@ -283,6 +366,8 @@ class LongRun:
     # Scheduler side
 
     def arrive(self, now, flow):
+        if flow.deleted:
+            return
         if flow.spec.pattern != "poisson" and (not flow.on or len(flow.queue) >= flow.spec.depth):
             return
         length = self.rng.choice(flow.spec.lengths)
@@ -292,6 +377,8 @@ class LongRun:
         activates = idle and not state.pending
         self.scheduler.arrival(flow.number, length)
         self.log(f"A {flow.number} {length}")
+        if activates:
+            self.started_waiting(now, flow)
         if idle:
             self.became_backlogged(flow)
         if activates:
@@ -345,10 +432,12 @@ class LongRun:
 
         flow = self.flows[pick.flow]
         self.result.picks += 1
+        if flow.written is not None:
+            flow.written[1] += 1
         if not flow.queue or flow.queue[0] != pick.length:
             self.result.errors.append(f"{now / 1e6:.3f} ms: pick of {flow.spec.name} took {pick.length} bytes, "
                                       f"the queue head is {flow.queue[0] if flow.queue else 'empty'}")
-        self.account(number, flow, pick.length)
+        self.account(number, flow, pick.length, (pick.finish - pick.start) & TAG_MASK)
         flow.queue.popleft()
         channel.tokens -= pick.length
         self.outstanding[group] = (flow, pick.length)
@@ -368,9 +457,131 @@ class LongRun:
         self.scheduler.reply(flow.number, head, length)
         self.log(f"R {flow.number} {head} {length}")
         self.outstanding[flow.group] = None
+        if state.in_tree or state.parked:
+            self.started_waiting(now, flow)
         if state.in_tree:
             self.wake(now, flow.group)
         self.schedule_grant(now, flow.group)
+
+    # Shaper releases
+
+    def hold(self, now, flow):
+        state = self.scheduler.flows[flow.number]
+        delay = signed(state.due - self.scheduler.now) / UNITS_PER_NS
+        self.at(now + max(0.0, delay) + self.rng.uniform(0, 2 * SLOT_NS), self.release, flow)
+
+    def release(self, now, flow):
+        state = self.scheduler.flows[flow.number]
+        self.scheduler.unpark(flow.number)
+        self.log(f"E {flow.number}")
+        self.started_waiting(now, flow)
+        if state.in_tree:
+            self.wake(now, flow.group)
+            self.schedule_grant(now, flow.group)
+
+    # Configuration writes
+
+    def configure(self, flow):
+        self.scheduler.config(flow.number, flow.iw, flow.bonded, flow.slot, flow.low, flow.profile)
+        if self.extended:
+            self.log(f"W {flow.number} {flow.iw} {flow.bonded} {flow.slot} {flow.low} {flow.profile}")
+        else:
+            self.log(f"W {flow.number} {flow.iw} {flow.bonded} {flow.slot}")
+
+    def write_profile(self, now, profile, values):
+        self.scheduler.set_profile(profile, *values)
+        self.log(f"Y {profile} {' '.join(str(value) for value in values)}")
+
+    def write(self, now):
+        """One write to a random flow that the scenario lets change, then the next."""
+        self.at(now + self.rng.uniform(0.5, 1.5) * WRITE_GAP_NS, self.write)
+        candidates = [flow for flow in self.flows.values() if flow.spec.writes and not flow.deleted
+                      and (flow.spec.writes != "class" or self.extended)]
+        flow = self.rng.choice(candidates)
+        kind = flow.spec.writes
+        if kind == "profile":
+            if not self.extended:
+                return
+            self.profile_choice ^= 1
+            self.write_profile(now, 1, PROFILES[self.profile_choice])
+            self.result.figures.writes += 1
+            return
+        if kind == "delete":
+            flow.deleted = True
+            self.at(now + DRAIN_POLL_NS, self.drained, flow)
+            return
+        if kind == "weight":
+            flow.iw = self.rng.choice([value for value in WRITE_WEIGHTS if value != flow.iw])
+        elif kind == "set":
+            flow.bonded ^= 1
+            flow.slot = self.rng.randrange(CHANNELS_PER_GROUP)
+        elif kind == "slot":
+            flow.slot = (flow.slot + self.rng.randrange(1, CHANNELS_PER_GROUP)) % CHANNELS_PER_GROUP
+        elif kind == "class":
+            if not self.scheduler.flows[flow.number].count:
+                return
+            flow.low ^= 1
+        self.rewrite(now, flow)
+
+    def rewrite(self, now, flow):
+        state = self.scheduler.flows[flow.number]
+        place = "idle" if state.count == 0 and not state.pending else (
+            "pending" if state.pending else ("held" if state.parked else "waiting"))
+        restarts = state.restart
+        self.configure(flow)
+        self.result.figures.writes += 1
+        if state.restart and not restarts:
+            self.result.figures.restarts += 1
+
+        # A written flow leaves every comparison until it starts waiting again
+        flow.settled = False
+        flow.written = [place, 0, now]
+        pairs = self.pairs[flow.group]
+        for key in [key for key in pairs if flow.number in key]:
+            del pairs[key]
+        self.competition_changed(flow.group)
+
+    def drained(self, now, flow):
+        status = self.scheduler.status(flow.number)
+        if status & 0x3FFFF & ~(1 << 17):
+            self.at(now + DRAIN_POLL_NS, self.drained, flow)
+            return
+        if flow.queue:
+            self.result.errors.append(f"{now / 1e6:.3f} ms: flow {flow.spec.name} reads idle with "
+                                      f"{len(flow.queue)} packets queued")
+
+        # Reuse the number for a new flow of another configuration
+        flow.iw = self.rng.choice(WRITE_WEIGHTS)
+        flow.bonded = self.rng.randrange(2)
+        flow.slot = self.rng.randrange(CHANNELS_PER_GROUP)
+        self.rewrite(now, flow)
+        self.result.figures.reuses += 1
+        self.at(now + REUSE_GAP_NS, self.reuse, flow)
+
+    def reuse(self, now, flow):
+        flow.deleted = False
+        flow.on = True
+        if flow.spec.pattern in ("greedy", "chase"):
+            for index in range(flow.spec.depth):
+                self.at(now + self.rng.uniform(0, 10 * US), self.arrive, flow)
+
+    def started_waiting(self, now, flow):
+        """Check where a written flow first starts waiting again and open its comparisons."""
+        state = self.scheduler.flows[flow.number]
+        if state.parked:
+            self.hold(now, flow)
+        if flow.written is None:
+            return
+        place, picks, written = flow.written
+        allowed = 1 if place == "waiting" else 0
+        if picks > allowed or state.restart or (state.in_tree and state.place != (flow.low, flow.set_index)):
+            self.result.figures.settle_violations += 1
+            self.result.errors.append(f"{now / 1e6:.3f} ms: flow {flow.spec.name} written while {place} "
+                                      f"at {written / 1e6:.3f} ms starts waiting after {picks} picks")
+        flow.written = None
+        flow.settled = True
+        if state.count:
+            self.became_backlogged(flow)
 
     # Fairness
 
@@ -382,28 +593,38 @@ class LongRun:
 
     def became_backlogged(self, flow):
         self.competition_changed(flow.group)
+        if not flow.checked:
+            return
         pairs = self.pairs[flow.group]
         for other in self.group_flows[flow.group]:
-            if other is flow or self.scheduler.flows[other.number].count == 0:
+            if other is flow or self.scheduler.flows[other.number].count == 0 or not other.checked:
                 continue
             first, second = sorted((flow, other), key=lambda item: item.number)
             pairs[(first.number, second.number)] = [first.service, second.service, 0, 0]
 
-    def account(self, channel, flow, length):
+    def account(self, channel, flow, length, charge):
         figures = self.result.figures
         pairs = self.pairs[flow.group]
+        if not flow.checked:
+            flow.service += charge
+            flow.bytes += length
+            if self.scheduler.flows[flow.number].count == 0:
+                self.competition_changed(flow.group)
+            return
 
         # Less-served flow denied its own channel
         for other in self.group_flows[flow.group]:
             if other is flow or other.set_index == flow.set_index or channel not in other.channels:
                 continue
-            if not self.scheduler.flows[other.number].in_tree:
+            if not other.checked or not self.scheduler.flows[other.number].in_tree:
+                continue
+            if other.number not in self.steady[flow.group] or flow.number not in self.steady[flow.group]:
                 continue
             steady = self.steady[flow.group]
             mine = flow.service - steady[flow.number]
             theirs = other.service - steady[other.number]
             self.result.cross_checks += 1
-            tolerance = MAX_PACKET * max(flow.spec.iw, other.spec.iw)
+            tolerance = MAX_PACKET * max(flow.iw, other.iw)
             excess = mine - theirs
             if excess / tolerance > figures.cross_ratio:
                 figures.cross_ratio = excess / tolerance
@@ -412,7 +633,7 @@ class LongRun:
             if excess > tolerance:
                 figures.cross_violations += 1
 
-        flow.service += length * flow.spec.iw
+        flow.service += charge
         flow.bytes += length
 
         # Same-set pairs, and pairs of peers in different sets
@@ -432,7 +653,7 @@ class LongRun:
             base[2] = max(base[2], difference)
             base[3] = min(base[3], difference)
             spread = base[2] - base[3]
-            bound = CHANNELS_PER_GROUP * MAX_PACKET * max(flow.spec.iw, other.spec.iw)
+            bound = CHANNELS_PER_GROUP * MAX_PACKET * max(flow.iw, other.iw)
             if peer:
                 if spread / bound > figures.peer_ratio:
                     figures.peer_ratio = spread / bound
@@ -477,6 +698,10 @@ def format_result(result):
         f"  other set: worst excess {figures.cross_ratio:.3f} packets ({figures.cross_pair or 'no pair'}), "
         f"{figures.cross_violations} over one packet in {result.cross_checks} comparisons",
     ]
+    if result.scenario == "writes":
+        lines.append(f"  writes: {figures.writes} ({figures.restarts} set restart, {figures.reuses} numbers reused), "
+                     f"{figures.settle_violations} flows not waiting in their new place after their next pick"
+                     + ("" if result.cross_binding else ", check across sets reported only"))
     if figures.peer_pair:
         lines.append(f"  peers: worst spread {figures.peer_ratio:.3f} of the bound ({figures.peer_pair}), "
                      f"{figures.peer_violations} over")

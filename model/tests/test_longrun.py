@@ -130,3 +130,39 @@ def test_restarting_bonded_flows_keep_their_peers_level(variant):
     clock = run("restart", variant=variant, seconds=0.3, lag_rule="clock")
     assert clock.figures.peer_violations > 0
     assert not clock.ok
+
+
+class StuckRestart(tags.Scheduler):
+    """A restart that is never carried out, so a written flow keeps its old tag."""
+
+    def restart(self, number, state):
+        pass
+
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_writes_in_service_replay_and_settle(variant):
+    trace = []
+    result = longrun.LongRun(variant, scenario("writes"), 2, 0.1, trace=trace).run()
+    assert not result.errors, longrun.format_result(result)
+    figures = result.figures
+    assert figures.writes > 20 and figures.restarts > 5 and figures.reuses > 0
+    assert figures.settle_violations == 0
+    check = tags.check_trace(trace, variant)
+    assert check.ok, check.message
+
+
+def test_settle_check_fails_on_a_stuck_restart():
+    environment = longrun.LongRun("A", scenario("writes"), 2, 0.1)
+    broken = StuckRestart("A")
+    for number, flow in environment.flows.items():
+        broken.config(number, flow.iw, flow.bonded, flow.slot)
+    environment.scheduler = broken
+    result = environment.run()
+    assert result.figures.settle_violations > 0
+    assert not result.ok
+
+
+def test_same_set_bound_fails_in_the_writes_scenario_with_flow_order():
+    result = run("writes", seconds=0.1, unfair="flow-order")
+    assert result.figures.same_violations > 0
+    assert not result.ok
