@@ -52,7 +52,8 @@ def main(argv=None):
     long.add_argument("--variant", choices=sorted(tags.VARIANTS), required=True)
     long.add_argument("--seconds", type=float, default=2.0, help="simulated time per scenario")
     long.add_argument("--seed", type=int, default=1)
-    long.add_argument("--scenario", action="append", help="run only this scenario (repeatable)")
+    long.add_argument("--scenario", action="append",
+                      help="run only this scenario (repeatable). writes runs only when named.")
     long.add_argument("--write-ops", metavar="FOLDER", help="write each scenario's trace as an ops.log")
     long.add_argument("--unfair", choices=["wide", "flow-order"], default="", help="use a broken pick rule")
     long.add_argument("--old-activation", action="store_true",

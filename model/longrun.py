@@ -59,6 +59,7 @@ class Scenario:
     shares: tuple = ()
     peers: tuple = ()
     writes: bool = False
+    default: bool = True
 
 
 def weight(value):
@@ -112,6 +113,13 @@ def scenarios():
             FlowSpec("L2", 73, weight(1), False, 2, lengths=FULL),
             FlowSpec("L3", 74, weight(1), False, 3, lengths=FULL),
         ])], peers=("M0", "M1", "M2", "M3", "L0", "L1", "L2", "L3")),
+        Scenario("idle", [("first", [
+            FlowSpec("W1", 50, weight(1), True, lengths=FULL, pattern="onoff", on_ns=10 * MS, off_ns=40 * MS),
+            FlowSpec("N0", 51, weight(1), False, 0, lengths=FULL),
+            FlowSpec("N1", 52, weight(1), False, 1, lengths=FULL),
+            FlowSpec("N2", 53, weight(1), False, 2, lengths=FULL),
+            FlowSpec("N3", 54, weight(1), False, 3, lengths=FULL),
+        ])]),
         # Flows written while they carry traffic: weights, sets, slots, deletion and reuse,
         # and in variant B the class and the profile of waiting flows
         Scenario("writes", [("first", [
@@ -134,14 +142,7 @@ def scenarios():
             FlowSpec("U2", 96, weight(1), False, 2, writes="slot"),
             FlowSpec("U3", 97, weight(1), False, 3, lengths=FULL, writes="delete"),
             FlowSpec("V", 98, weight(3), True, writes="set"),
-        ])], writes=True),
-        Scenario("idle", [("first", [
-            FlowSpec("W1", 50, weight(1), True, lengths=FULL, pattern="onoff", on_ns=10 * MS, off_ns=40 * MS),
-            FlowSpec("N0", 51, weight(1), False, 0, lengths=FULL),
-            FlowSpec("N1", 52, weight(1), False, 1, lengths=FULL),
-            FlowSpec("N2", 53, weight(1), False, 2, lengths=FULL),
-            FlowSpec("N3", 54, weight(1), False, 3, lengths=FULL),
-        ])]),
+        ])], writes=True, default=False),
     ]
 
 
@@ -714,14 +715,14 @@ def format_result(result):
 
 
 def main(arguments):
-    chosen = scenarios()
+    chosen = [scenario for scenario in scenarios() if scenario.default]
     if arguments.scenario:
-        names = {scenario.name for scenario in chosen}
+        names = {scenario.name for scenario in scenarios()}
         unknown = [name for name in arguments.scenario if name not in names]
         if unknown:
             print(f"unknown scenario {', '.join(unknown)}; choose from {', '.join(sorted(names))}")
             return 1
-        chosen = [scenario for scenario in chosen if scenario.name in arguments.scenario]
+        chosen = [scenario for scenario in scenarios() if scenario.name in arguments.scenario]
 
     passed = True
     for index, scenario in enumerate(chosen):

@@ -41,6 +41,9 @@ def default_plan(build, out, python, make):
         for seed in (1, 2, 3):
             plan.append((f"long-model-{variant.lower()}{seed}",
                          f"{python} -m model long --variant {variant} --seconds 20 --seed {seed}", []))
+            plan.append((f"long-writes-{variant.lower()}{seed}",
+                         f"{python} -m model long --variant {variant} --seconds 20 --seed {seed} "
+                         "--scenario writes", []))
     return plan
 
 

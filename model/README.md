@@ -52,12 +52,25 @@ flow before its buckets cover the packet, are both errors. `unfair="low-last"` a
 `unfair="unshaped"` (in the Python interface only) break the rules so that the tests can show
 each check failing.
 
+A configuration write is allowed at any time, as Configuration changes in service in the
+Scheduler chapter gives it. The model keeps the place of a waiting flow (the tree or low-latency
+list of the set in which it started waiting) apart from its configuration, so a write never moves
+it. The next pick takes it from that place and moves the clocks of that set. A write that changes
+the set or the class, or finds the flow idle, sets `restart`, and the next time the flow starts
+waiting (activation, a reply that puts it back, announce, release) it starts at `C[set(f)]` and
+marks its group. An increment is formed with the `iw` in force when the head is set, and an `iw`
+of 0 is charged as 65,535 and counted as register `0x0340` counts it (`unconfigured_report()`,
+cleared by `clear_unconfigured_report()`, kept across `EV_CLEAR`). `status(f)` gives register
+`0xD000 + f`. A `Y` line takes effect at its place in the trace, and a pick of a shaped flow is
+refused only when the last check of that flow did not find it covered, so a pick after a profile
+write may leave `X` ahead of `t`.
+
 `check-ops` replays the trace line by line. Every `P` line must match the model in flow, length,
 `S`, `F` and `V` (raw tags, `V` after the offsets are updated), and the first mismatch is
 reported with its line number. Operations that the engine must never see are errors too, for
 example a pick of a group that still has a pick outstanding, a reply for a flow that has no pick
-outstanding, a configuration write to a backlogged flow, or a reply whose dispatched length is
-neither 0 nor the picked length. Empty picks that come directly before a clear are not computed,
+outstanding, a configuration field out of range, or a reply whose dispatched length is neither 0
+nor the picked length. Empty picks that come directly before a clear are not computed,
 because the engine answers every request it holds with nothing before it clears.
 
 ## Traffic model
@@ -119,6 +132,21 @@ catches a flow that loses a little at every change of competition, as the `clock
 | `case6` | a flow whose next packet arrives between the dispatch and its reply |
 | `restart` | in each of two groups a bonded flow with one packet arriving at a fixed rate, so it empties and restarts every few picks, over one greedy flow per channel (peers) |
 | `idle` | a bonded on/off flow over one greedy flow per channel |
+| `writes` | two groups of nine flows written in service about every 2 ms (see below) |
+
+In `writes` one flow is written at a time: a new weight for a busy flow, single-channel to bonded
+and back, a move to another slot, or a deletion. A deleted flow gets no more arrivals, the run
+reads its status until it shows count 0 and no pick outstanding, writes a new random
+configuration and sends arrivals again 20 us later. In variant B a queued flow changes its class
+and profile 1, which two waiting shaped flows use, is rewritten between two rates, with the
+shaper's releases sent at their due times. A written flow takes part in no check until it first
+starts waiting after the write. That must happen within its next pick if it was waiting, and at
+once if it was idle, pending or held by the shaper, and the flow must then be in the place of its
+new configuration. The same-set bound is then checked over intervals that begin after both flows
+of a pair have started waiting after their last writes. Low-latency and shaped flows are left out
+of the fairness checks. The check across sets is reported for `writes` but does not decide its
+result, because after an `iw` change a flow keeps a tag formed with its old `iw`, which the
+one-packet tolerance does not allow.
 
 `--unfair wide` and `--unfair flow-order` replace the pick rule with a broken one so that the
 checks can be seen to fail. `--old-activation` drops the lift of an idle set, and `--lag-limit`
