@@ -1472,6 +1472,16 @@ def service_checks(folder, checks, flows_per_group):
     ops, cycles = read_ops(folder)
     _, _, _, events, config, _ = load_run(folder)
 
+    # No head may be set with iw 0 unless the scenario leaves a flow unconfigured. This holds
+    # across a sched_clk reset too, where a configuration written too late would show here.
+    reads = read_register_log(folder)
+    report = [v for _, a, v in reads if a == REG_UNCONFIGURED]
+    if not report:
+        failures.append(f"register {REG_UNCONFIGURED:04x} was not read")
+    elif "unconfigured" not in checks and report[0] != 0:
+        failures.append(f"register {REG_UNCONFIGURED:04x} reads {report[0]}: a head was set with "
+                        f"iw 0, the last of flow {report[0] & 0xFFF if report[0] else None}")
+
     # The trace shows no sched_clk reset, which clears the counts and the configuration
     if any(e["kind"] == "reset_end" and e["arg"] == 3 for e in events):
         figures["place_checks"] = "not run, sched_clk reset"
@@ -1543,7 +1553,6 @@ def service_checks(folder, checks, flows_per_group):
         figures.update(more)
     figures["profile_writes"] = len(at_y)
 
-    reads = read_register_log(folder)
     if config.get("deletes"):
         found, more = delete_checks(folder, config, ops, cycles, reads, events)
         failures += found
@@ -1553,14 +1562,11 @@ def service_checks(folder, checks, flows_per_group):
     figures["unconfigured_heads"] = tracker.zero_heads
     if "unconfigured" in checks:
         spec = checks["unconfigured"]
-        values = [v for _, a, v in reads if a == REG_UNCONFIGURED]
         expected = 0
         if tracker.zero_heads:
             expected = (1 << 31) | (min(tracker.zero_heads, COUNT_SATURATION) << 16) | (tracker.zero_last & 0xFFF)
-        if not values:
-            failures.append(f"register {REG_UNCONFIGURED:04x} was not read")
-        elif values[0] != expected:
-            failures.append(f"register {REG_UNCONFIGURED:04x} reads {values[0]}, the trace gives "
+        if report and report[0] != expected:
+            failures.append(f"register {REG_UNCONFIGURED:04x} reads {report[0]:08x}, the trace gives "
                             f"{expected:08x} ({tracker.zero_heads} heads set with iw 0, "
                             f"the last of flow {tracker.zero_last})")
         if tracker.zero_last != spec["flow"] or tracker.zero_heads < spec.get("heads_min", 1):

@@ -752,8 +752,8 @@ class Generator:
             self.commands.append(f"rd {REG_CHANNEL_BASE + 4 * c + 3:04x} 0 0")
         for number in sorted(self.flows):
             self.commands.append(f"rd {REG_FLOW_DELAY + number:04x} 0 0")
+        self.commands.append(f"rd {REG_UNCONFIGURED:04x} 0 0")
         if "unconfigured" in checks:
-            self.commands.append(f"rd {REG_UNCONFIGURED:04x} 0 0")
             self.commands.append(f"wr {REG_UNCONFIGURED:04x} 00000000")
             self.commands.append(f"rd {REG_UNCONFIGURED:04x} 00000000 ffffffff")
         for read in checks.get("registers", []):
