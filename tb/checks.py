@@ -1444,7 +1444,8 @@ def delete_checks(folder, config, ops, cycles, reads, events):
         limit = read_at * SCHED_HZ / 1e9
         lengths = [int(op[2]) for op, cycle in zip(ops, cycles)
                    if op[0] == "A" and int(op[1]) == flow and cycle < limit]
-        earlier = [d for d in cleared if d < entry["at_ns"]]
+        earlier = [d for other, d in zip(config["deletes"], cleared)
+                   if other["flow"] == flow and d < entry["at_ns"]]
         if earlier:
             start = earlier[-1] * SCHED_HZ / 1e9
             lengths = [int(op[2]) for op, cycle in zip(ops, cycles)
@@ -1478,9 +1479,11 @@ def service_checks(folder, checks, flows_per_group):
     report = [v for _, a, v in reads if a == REG_UNCONFIGURED]
     if not report:
         failures.append(f"register {REG_UNCONFIGURED:04x} was not read")
+    elif report[0] is None:
+        failures.append(f"register {REG_UNCONFIGURED:04x} reads an unknown value")
     elif "unconfigured" not in checks and report[0] != 0:
-        failures.append(f"register {REG_UNCONFIGURED:04x} reads {report[0]}: a head was set with "
-                        f"iw 0, the last of flow {report[0] & 0xFFF if report[0] else None}")
+        failures.append(f"register {REG_UNCONFIGURED:04x} reads {report[0]:08x}: a head was set "
+                        f"with iw 0, the last of flow {report[0] & 0xFFF}")
 
     # The trace shows no sched_clk reset, which clears the counts and the configuration
     if any(e["kind"] == "reset_end" and e["arg"] == 3 for e in events):

@@ -126,6 +126,64 @@ tap_ps = 25.0
 setup_margin_ns = 0.295
 ```
 
+### Configuration in service
+
+A `configure` event writes a flow's configuration (`0x8000 + f`) in mid-traffic. It names the
+flow as a `[[flow]]` table does and gives the fields that change (`iw`, `bonded`, `slot`, and
+in variant B `low` and `profile`), and the others keep their values. With `repeat` and
+`every_us` it stands for that many writes, and a field given as a list takes its values in
+turn. Each write can state the case it must reach, which `tb/checks.py` finds in the trace:
+
+| Field | The write fails unless |
+|---|---|
+| `state` | the flow was in this state at the write (`idle`, `waiting`, `pending` with packets queued, `last` with its last packet picked), or in one of a list |
+| `pick_within_us` | the flow's next pick came within this time of the write |
+| `moved` | the flow was picked after it started waiting under the new configuration |
+| `new_channel` | such a pick came on a channel outside the old set |
+| `group_backlogged` | another flow of the group had packets queued at the write and at that start |
+
+For example, this makes flow 5 of group 1 bonded while it waits, and needs it picked within
+200 us in its old place and later on another channel of the group:
+
+```toml
+[[event]]
+at_us = 300
+do = "configure"
+group = 1
+member = 5
+bonded = true
+state = "waiting"
+pick_within_us = 200
+moved = true
+new_channel = true
+```
+
+A `delete` event deletes a flow as *Register port* describes: it writes the flow's table
+entries invalid, waits 20 us, polls `0xD000 + f` until the flow is idle (within
+`drain_limit_us`), reads its four counters, clears them and reads 0 back. `drain_iw` first
+writes a smaller inverse weight so that the flow drains faster. The frames of the flow must
+stop before the event, because a frame without a table entry is dropped as unmapped, which
+the traffic model would count as lost. A second `[[flow]]` table with the same group and
+member and a `reuse_us` is a new flow on the drained number. At `reuse_us` the testbench
+writes its configuration, reads the flow status with `restart` set, and then writes its own
+table entries. Its frames should start some 30 us later. In a rate run, `readd_us` on the
+`delete` event adds the same entries back, and its other fields configure the flow again.
+A `[[flow]]` with `configured = false` gets a table entry and no configuration, so it runs
+with an `iw` of 0. A `poll` event reads `address` until it matches `value` under `mask`,
+within `limit_us`.
+
+Checks of a scenario can ask for more:
+
+- `near_picks` lists flows whose writes must land, at least `after` times, within
+  `within_cycles` after a pick of the flow, and at least `before` times within as many
+  cycles before one,
+- `unconfigured` names a flow with `iw` 0 that must have had at least `heads_min` heads set,
+  and register `0x0340` must show exactly the heads of the trace before the testbench clears it,
+- `fair_pairs` works on both variants and charges a flow with `iw` 0 at 65,535,
+- `waiting_min`, `held_min` and `covered_min` on a `profile` event need that many flows of the
+  profile waiting at the write, held by the shaper (released before their next pick), and
+  covered (picked first at the new values).
+
 The plusargs `+time_start_us=<count>` and `+time_start_ns=<when>` deposit one value in the
 microsecond counts of the buffer manager and the queue-delay unit in the same `sys_clk` cycle,
 so a scenario can run across the wrap of the arrival stamp. The read stream monitor writes
@@ -144,9 +202,10 @@ the pins.
 | `checks.low_latency` (variant B) | each listed low-latency flow's packets from the pins to the modulator within `2 us + (1 + n) x W + J` |
 | `checks.fair_pairs` (variant B) | each listed pair of fair flows of one set within one maximum-size packet per channel of normalized service while both are backlogged |
 | `checks.shaped` (variant B) | each listed shaped flow's departures against its buckets, and the rate of every run of packets held by one bucket. `phases` names the runs that must occur, and `competition = true` allows for another flow's pick on the channel. |
-| every variant B run | no profile written while one of its flows is waiting or picked |
 | `IDDRX1F` model, timing runs only | setup and hold at both clock edges, and the least slack of each port against the scenario's margin |
 | `tb/checks.py`, every test | framer overflow flag in `0x0103` and the overflow count of every channel's framer FIFO, all zero |
+| `tb/checks.py`, every test | `0x0340` reads 0 at the end unless the scenario has an unconfigured flow, and every configuration write reached the engine as written |
+| `tb/checks.py`, every test without a `sched_clk` reset | each pick on a channel of the set, and of the class, in which its flow started waiting, and each fair pick charged `L x iw` with the `iw` in force when its head was set (65,535 for 0) |
 | `tb/checks.py` | every packet out was sent once as a good frame of its flow, every good frame comes out unless a reset may drop it or it was lost on the link, exactly as many link losses as were asked for, sequence follows arrival order per flow, arrival to eligible within 2 us, out of sequence within 1 ms, each flow's queue-delay mark against its packets' delays at the pins, directed properties of the trace, one configuration record of every flow as written for power-up and for each `sched_clk` reset, recovery after link losses |
 
 The SDRAM models sit behind board delays, assumed until the board is laid out: clock and
