@@ -438,15 +438,18 @@ right after the reset.
    * - ``reset_sched`` with the start bit, in the CI set
      - After the ``sched_clk`` reset the testbench polls ``clearing`` in ``0x0104``, writes
        the flow configuration and channel registers, and sets ``start``. The frames that
-       arrive meanwhile must all leave, and every arrival, announce and reply that reaches
-       the tag engine must carry a nonzero ``iw``.
+       arrive meanwhile must all leave, and ``0x0340`` must read 0 at the end, so no head was
+       set with ``iw`` 0. Before a97464e every arrival, announce and reply at the engine had to
+       carry a nonzero ``iw``.
      - run at eb9b201 and again at b6daebc, pass on A and B, and the whole CI set on A
        passes at b6daebc (22 of 22, worst arrival to eligible 455 ns, worst out of sequence
        at the RF 511 us). With ``start`` written before the configuration
        the ``iw`` check fails on flows 257 and 260. A temporary probe in the variant B
        testbench saw ``clearing`` first low at edge 4,098 after ``sched_rst`` fell, at
        power-up and after the reset, which is ``CORE_FLOWS + 2``. Variant A was not
-       probed. No test writes a configuration in exactly that cycle yet.
+       probed. No test writes a configuration in exactly that cycle yet. At a97464e, with
+       ``start`` set 40 us before the configuration, ``0x0340`` reads ``0x80030104`` and the
+       run fails.
    * - ``reset_before_start``, in the CI set
      - ``sched_clk`` resets in mid-traffic, and once ``clearing`` has fallen, before the
        testbench sets ``start``, ``sys_clk`` resets too. The shell and then the core are
@@ -466,6 +469,12 @@ right after the reset.
        byte as at b653f5f. At 05da7af the four-state runs of A and B, the self-test set, the
        ingress unit test and the lint of both variants pass, none of them built with
        ``TB_RGMII_TIMING``, and at aedc7bc so does the netlist smoke test of A.
+   * - ``weight_change``, ``set_change``, ``delete_reuse``, ``unconfigured_flow``, in the CI
+       sets of both variants, and ``low_change`` and ``profile_rewrite`` in variant B's
+     - Configuration writes in service, each failing unless the trace shows the case it
+       names (see *Configuration writes in service at the top level*).
+     - run at a97464e, the CI sets pass 33 of 33 on A and 39 of 39 on B,
+       every trace matching the model.
    * - ``link_loss``, in the CI set
      - Three 1,518-byte packets of channel 0 (one, and later two in a row) and one of
        channel 1 are corrupted on the egress link at the 4,096-byte window, while bonded
@@ -1106,11 +1115,12 @@ buckets cover it.
 Profile writes
 ~~~~~~~~~~~~~~
 
-A profile may be written only while no flow that uses it is waiting or picked (see Where
-requests meet in *Interface behaviour*). Every variant B run checks this from its trace. At
-each ``Y`` line no flow configured with that profile may have a packet counted or a pick
-outstanding. ``shaper_profile_write`` writes only in that state, while another shaped flow
-of another profile is backlogged.
+A profile can be written at any time, and the engine traces each field write in its place,
+which gives the ``Y`` line (see Shaper in *Scheduler*). The rule that failed a variant B run
+on a profile written while one of its flows waited is gone. ``shaper_profile_write`` still
+writes its profile while the flow is idle, so the shaper tolerance applies to it, and
+``profile_rewrite`` writes one while its flows wait (see *Configuration writes in service at
+the top level*).
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -1135,7 +1145,8 @@ Each check was run once on a bad input made in a scratch copy, which is not comm
        12.00 Mb/s
    * - ``shaper_profile_write`` with the write moved to 700 us, while flow 70 is waiting
      - fails, ``profile 4 written while flow 70 uses it``, and flow 70 leaves 797.4 us
-       before its old buckets allow
+       before its old buckets allow. That write is allowed since a97464e, and the first
+       failure no longer exists.
    * - ``shaper_tag_wrap`` on the RTL before f971dd9
      - fails, see above
 
@@ -1239,6 +1250,161 @@ counted. In both runs the crossing tests were the longest part, and the testbenc
 before them. At 8ecb708 each set alone took 6 min 4 s (variant A) and 3 min 55 s (variant B)
 with three simulations at a time on the same loaded machine, so the two sets side by side
 should stay off the longest path on 15 cores too. We did not time CI on 15 cores.
+
+Configuration writes in service at the top level
+------------------------------------------------
+
+Every field of a flow's configuration and of a shaping profile can be written while traffic
+runs (see Configuration changes in service in *Scheduler*). Six scenarios write them through
+the SPI master while the flows concerned are backlogged, four on both variants and two on
+variant B alone. Each write in a scenario states the case it must reach, and
+``tb/checks.py`` finds the case in the operation trace, so a scenario whose timing drifts away
+from its case fails instead of passing on something easier. The traces must match the model
+pick for pick, and the 2 us arrival to eligible and 1 ms out of sequence limits hold as in
+every run. ``tb/README.md`` gives the events and fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Scenario
+     - What it writes and must reach
+     - State
+   * - ``weight_change``
+     - Group 0 with two bonded and two single-channel flows, all backlogged. Flow 1 (bonded)
+       and flow 3 (channel 1) get one write each well apart from other writes, which must find
+       the flow with packets queued and see it picked within 50 us and then picked again
+       from a head set under the new ``iw``. Then each flow's ``iw`` is rewritten 80 times,
+       10.05 us apart, so that the writes walk across the flow's picks. At least two writes of
+       each flow must fall within 90 cycles after a pick of the flow (the reply then forms
+       the next increment at the new ``iw``) and two within 90 cycles before one (the pick
+       takes the head charged at the old ``iw``).
+     - run at a97464e, pass on A and B. On A, 162 writes, flow 1 had 12 writes within 90
+       cycles after a pick and 9 before one, flow 3 had 10 and 11, the closest 3 and 2
+       cycles. The single write of flow 3 found it pending, so its reply formed the first
+       increment at the new ``iw``, 702 cycles later.
+   * - ``set_change``
+     - Flow 5 of group 1, single-channel on channel 6 and backlogged beside a bonded flow and
+       a second flow of channel 6, is made bonded and then single-channel again. Each write
+       must find it waiting, see it picked within 200 us, and see it picked again after it
+       restarted in the new set. After the first write a pick must come on a channel other
+       than 6.
+     - run at a97464e, pass on A and B. On A the first write was followed by the pick in
+       tree ``N2`` after 3,603 cycles and by one on another channel of the wide set 46 cycles
+       later. The second was followed by the pick in ``W`` after 633 cycles, and the flow
+       was next picked on channel 6 after 11,309.
+   * - ``delete_reuse``
+     - Flow 9 of group 0 is backlogged on channel 1 until its frames stop. Its table entry
+       is then removed, its ``iw`` lowered to 256, and ``0xD000 + 9`` polled until the flow is
+       idle. Its counters must read its arrivals in the trace and a nonzero mark, and 0 after
+       the clear. At 1,250 us a bonded flow on another VLAN takes the number. The status must
+       then read ``restart`` 1 with nothing queued, and the new flow must start and be picked
+       while another flow of the group has packets queued.
+     - run at a97464e, pass on A and B. On A the deleted flow had 9 arrivals, and the new
+       flow's first pick came 3,794 cycles after its configuration was written.
+   * - ``unconfigured_flow``
+     - Flow 3 of group 2 has a table entry and no configuration, so it waits in tree ``N0``
+       with ``iw`` 0, beside two flows of channel 8 with an ``iw`` of 16,384 that are
+       backlogged. Every head of flow 3 must be charged as 65,535, each pair of the three
+       flows must stay within the fairness bound with that weight, and ``0x0340`` must read
+       the number of heads set with ``iw`` 0 and flow 515 (A) or 2051 (B) before it is cleared.
+       At least 15 such heads must occur.
+     - run at a97464e, pass on A and B. On A, 29 heads, and the pairs stayed within 0.091 of
+       the bound.
+   * - ``low_change`` (variant B)
+     - Flow 20, single-channel on channel 0 and backlogged, is put in the low-latency class
+       and later taken out of it, both times with packets queued. After each write it must be
+       picked within 100 us in its old place, and later from its new place.
+     - run at a97464e, pass. Into the class, the flow was picked in its tree 7,293 cycles
+       after the write and first taken by a low-latency pick 18,989 cycles after it. Out of
+       it, the low-latency pick came after 1,141 cycles and the first fair pick after 6,965.
+   * - ``profile_rewrite`` (variant B)
+     - Flows 40 and 41 use profile 3, whose buckets are one packet deep, beside unshaped flows
+       of their channels. The profile is rewritten three times. The first and last writes
+       must find a flow of the profile held by the shaper, and the second must find one
+       covered and waiting in its tree, which is then picked at the new values.
+     - run at a97464e, pass. The three writes found 2 flows held, 1 held and 1 covered, and
+       2 held.
+
+On top of these cases, every run without a ``sched_clk`` reset follows each flow through its
+trace. A flow's place is the set, and in variant B the class, in force when it last started
+waiting (an activation, a reply that leaves it queued, an announce or a release). Each pick
+must come on a channel of that set, and a flow waiting in the low-latency list must be taken
+by a low-latency pick, which leaves its tag where it is, while a flow in a tree must be
+charged. A fair pick must add ``L x iw`` exactly, with the ``iw`` in force when the head was
+set and 65,535 for 0. Every run also reads ``0x0340`` at its end, and it must read 0 unless the
+scenario leaves a flow unconfigured. This replaces the testbench check that failed any run in
+which an arrival, announce or reply reached the engine with ``iw`` 0, because such a flow is
+now served by a rule of its own. After a ``sched_clk`` reset the report still catches a
+configuration written too late, since ``0x0340`` counts from the reset. The configuration
+check compares every ``W`` line with the power-up configuration and the writes of the
+scenario, in order.
+
+The traffic model (``python3 -m model check-traffic``) checks that each packet left on a
+channel of its flow's set, but it has no notion of time. ``config.json`` therefore gives a
+flow that has more than one set in a run as bonded, the union of its sets, and the exact set
+at each pick is checked from the trace as above. The modulator model gets the same union.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check failed once on a bad input. The logs were doctored in scratch copies of the
+folders of the passing runs at a97464e, and nothing of it is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Bad input
+     - Result
+   * - ``set_change`` with the last pick of flow 261 moved from channel 6 to channel 4
+     - ``flow 261 waits in set 2 and was picked on channel 4``
+   * - ``set_change`` with every pick of flow 261 moved to channel 6
+     - the first write fails for want of a pick outside its old set
+   * - ``low_change`` (B) with the first low-latency pick of flow 20 charged one unit
+     - ``flow 20 waits in the low-latency list and was taken by a fair pick``
+   * - ``weight_change`` with one pick of flow 3 charged 4,096 units more
+     - ``flow 3 charged 34816 for 60 bytes, its head was set with iw 512 (30720)``
+   * - ``weight_change`` with one ``W`` line of flow 1 showing 2,048
+     - the configuration check fails on flow 1
+   * - ``unconfigured_flow`` with ``0x0340`` one head short
+     - ``register 0340 reads 801c0203, the trace gives 801d0203``
+   * - ``smoke`` with ``0x0340`` reading ``0x80010003``
+     - ``a head was set with iw 0, the last of flow 3``
+   * - ``delete_reuse`` with the arrival counter of flow 9 one high
+     - ``counter 9009 reads 10, the trace gives 9``
+   * - ``delete_reuse`` without the arrivals of flows 0 and 1
+     - the reuse fails, no other flow of the group had packets queued, beside faults for
+       picks of idle flows
+   * - ``delete_reuse`` with the final mark of flow 9 at its value before the clear plus
+       600 us
+     - ``queue-delay mark 935 us, above the 51.5 us that its packets allow``
+   * - ``reset_sched`` with ``start`` set 40 us before the core's configuration (a scratch
+       change of the script)
+     - ``register 0340 reads 80030104``, three heads of flow 260 set with ``iw`` 0, and the
+       modulator model sees flow 260 on channel 4
+
+The case checks failed on the first drafts of the scenarios themselves. ``weight_change``
+with 40 writes of each flow and frames of 60 to 300 bytes found no write of flow 3 within 64
+cycles of a pick, and its single write found flow 3 pending where it asked for waiting. ``set_change`` with
+frames up to 600 bytes saw the next pick 10,123 cycles after its write, beyond 100 us.
+``profile_rewrite`` with buckets four packets deep found no flow held at its first write. On
+the RTL before this release (de46df5), ``unconfigured_flow`` failed on every pick of flow 515,
+which was charged nothing, and ``delete_reuse`` failed at the flow status, which read
+``0xDEADBEEF``.
+
+Not covered
+~~~~~~~~~~~
+
+A deleted flow sends no frame after its table entry goes, because the traffic model would count
+a frame dropped as unmapped as lost. The drop of such frames as ``no flow`` is therefore not
+checked at the top level. No scenario combines writes in service with a reset of ``sys_clk``
+or ``sched_clk``, and the generator refuses such a scenario. The place and increment checks
+do not run after a ``sched_clk`` reset, because the trace does not show the reset. A write
+of the slot alone (from one narrow set to another) and a write of a flow's profile while the
+shaper holds it are left to the unit tests and the long model runs. The shaper tolerance of
+*Variant B functions at the top level* is not applied to ``profile_rewrite``, because a
+packet checked under the old values and picked under the new ones is outside its rule.
 
 Full-length rate runs
 ---------------------
@@ -1447,6 +1613,76 @@ in all five counts, and the trace left 737 of its 20,770 verdicts undecided. Eve
 101,504 operations matched the model, and flows 0 and 1 stayed within 0.259 of the fairness
 bound. Each of these checks failed once on a fault planted in a scratch copy of the run's logs
 or of the checks' tolerances, which is not committed (listed in the run record).
+
+Writes in service at line rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``a_config`` and ``b_config`` run the layout above with 1,518-byte frames at line rate and
+write configurations in service throughout, through the SPI master as the CI scenarios do.
+In ``a_config`` the credit clock is stopped for the first 2 ms, so every flow is backlogged
+when the writes start, and the ports then bring 2.0 Gb/s against 1.92 Gb/s. In ``b_config``
+the channels take half of what the ports bring. The writes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Writes
+   * - ``a_config``
+     - ``iw`` of flow 0 (bonded, group 0) to 512 and back, of flow 273 (channel 5) to 2,048
+       and back, and of flow 1811 (channel 31) to 512, flow 786 (channel 14) bonded and
+       single-channel again, flow 1041 (channel 17) deleted at 3 ms and added again at
+       7.5 ms, and flow 1280 (bonded, group 5) deleted at 7.6 ms and added again at 10 ms
+       with an ``iw`` of 2,048. Each deletion first lowers the ``iw`` to 128.
+   * - ``b_config``
+     - flow 3089 (channel 13) deleted at 1.5 ms and added again at 4.5 ms, profile 2 given to
+       flows 17 and 1042, rewritten at 5 and 6.5 ms and taken away at 8 ms, the ``iw`` of
+       flow 3072 (bonded, group 3) to 512 and to 2,048, and flow 2067 (channel 11) in the
+       low-latency class from 4.2 to 6 ms.
+
+A deleted flow sends nothing from 30 us before its deletion until 30 us after it is added
+again, and each port sends to its other flows in turn meanwhile, so the ports stay at line
+rate. The usual rate, loss and counter checks apply, with a deleted flow's counters compared
+with the packets that came in after their clear. Every pick is checked against the model and
+against the place and increment rules of *Configuration writes in service at the top level*.
+
+At a97464e both runs pass (``make sim-rates`` with ``--only a_config b_config``, two at a time
+on a shared machine, 9 min 9 s). The checks were those of 2f7eacf, applied with
+``--checks-only``, because at a97464e the deletion check counted flow 1280's arrivals from
+the clear of flow 1041 (see ``runs/sim-rates.md``).
+
+.. list-table:: Writes in service at line rate, at a97464e
+   :header-rows: 1
+   :widths: 12 12 16 20 14 12 14
+
+   * - Run
+     - Traffic, wall time
+     - Writes, deleted flows' packets
+     - Departures in the span
+     - Lowest channel
+     - Arrival to eligible
+     - Operations matching the model
+   * - ``a_config``
+     - 12 ms, 457 s
+     - 11, 12 and 31
+     - 157.9 k/s, 1.917 Gb/s (2.5 to 11.9 ms)
+     - 59.99 Mb/s
+     - 494 ns
+     - 166,919
+   * - ``b_config``
+     - 10 ms, 402 s
+     - 10, 12
+     - 79.1 k/s, 0.961 Gb/s (1 to 9.9 ms)
+     - 60.0 Mb/s
+     - 449 ns
+     - 21,782
+
+Both ports ran at 1.0005 Gb/s on the wire in both spans, no frame was dropped and nothing was
+out of sequence. In ``b_config`` the first profile write found flows 17 and 1042 both
+waiting and covered, and the second found both held by the shaper. The rate runs ask no case of
+their writes beyond the flow's state at a deletion and at a reuse and a waiting flow at each
+profile write, because at line rate the timing of a write against a pick is not controlled.
 
 Release simulations
 -------------------

@@ -1350,6 +1350,10 @@ def write_cases(config, ops, cycles, writes, flows_per_group):
             if case.get("group_backlogged") and not result["group_backlogged"]:
                 failures.append(f"{name}: no other flow of the group had packets queued at the "
                                 f"write and at the flow's next start")
+            if "moved" in case:
+                figures[f"flow{flow}_write_at_{entry['at_ns'] / 1000.0:.0f}us"] = (
+                    f"{result['state']}, picked +{result['next_pick']}, moved +{result['moved']}"
+                    + (f", new channel +{result['new_channel']}" if case.get("new_channel") else ""))
             reached += 1
     figures["writes_in_service"] = reached
     return failures, figures

@@ -364,3 +364,48 @@ times. The variant B runs now also pass the profile write check, with no profile
 | `b_classes` | 723 s | 18,370 at the queue limit | 4,328 | 485 ns | 174 us | 101,504 | pass |
 
 Not run again: the long set.
+
+## Writes in service (a97464e)
+
+`a_config` and `b_config` add configuration writes to the rate runs: weights of backlogged
+flows changed, a flow moved between sets (A) or into the low-latency class and out (B), flows
+deleted through their table entries and added again, and in B a profile given to two flows and
+rewritten while they waited. The writes go through the SPI master in mid-traffic, and
+*Verification plan* lists them under Writes in service at line rate. We ran them on a97464e,
+which carries the RTL and model of this release, two at a time on a shared machine:
+
+```
+python3 tb/rates.py --only a_config b_config --jobs 2     9 min 9 s
+PASS b_config (variant B, 402 s)
+FAIL a_config (variant A, 457 s)
+    deletion of flow 1280: counter 9500 reads 31, the trace gives 12
+    deletion of flow 1280: counter a500 reads 47058, the trace gives 18216
+```
+
+The design was right and the check was wrong. The deletion check counts a flow's arrivals in
+the trace since the clear of its counters at an earlier deletion, and it took the clear of
+any flow. Flow 1041 had been deleted and cleared before flow 1280, so only flow 1280's
+arrivals after that clear were counted. With the clear of the same flow only (2f7eacf),
+`--checks-only` passes `a_config` on the same logs.
+
+| Run | Wall | Frames per port | Drops | Pool high-water | Writes in service | Operations matching the model | Result |
+|---|---|---|---|---|---|---|---|
+| `a_config`, checks of a97464e | 457 s | 974 | 0 | 369 | 11 | 166,919 | fail (check) |
+| `a_config`, checks of 2f7eacf | | | | | | | pass |
+| `b_config` | 402 s | 812 | 0 | 831 | 10 | 21,782 | pass |
+
+| Run, span | Both ports | Arrival events | SDRAM writes | Departures | Lowest channel | Arrival to eligible | Out of sequence |
+|---|---|---|---|---|---|---|---|
+| `a_config`, 2.5 to 11.9 ms | 2.001 Gb/s | 162.1 k/s | 2.001 Gb/s | 157.9 k/s, 1.917 Gb/s | 59.99 Mb/s | 494 ns | 0 |
+| `b_config`, 1 to 9.9 ms | 2.001 Gb/s | 162.2 k/s | 2.001 Gb/s | 79.1 k/s, 0.961 Gb/s | 60.0 Mb/s | 449 ns | 0 |
+
+Flow 1041 drained 12 packets and flow 1280 31 after their deletion in `a_config`, and flow
+3089 12 in `b_config`. Each status poll found the flow idle within its limit, each counter
+read what the trace gave and 0 after its clear, and each number read `restart` 1 once it was
+written for its new flow. The longest wait of a packet at the head of its flow was 608 us
+(flow 273 at an `iw` of 2,048) and 587 us (flow 3072 at 2,048), within the runner's 1,000 us.
+
+Not checked here: frames of a deleted flow that arrive after its table entry has gone (the
+runs stop them first, because the traffic model would count an unmapped frame as lost), and
+a write that changes a flow's slot alone. The seven older runs and `b_classes` were not run
+again with the checks of 2f7eacf at this point (see below for the runs that were).
