@@ -1650,7 +1650,8 @@ against the place and increment rules of *Configuration writes in service at the
 At a97464e both runs pass (``make sim-rates`` with ``--only a_config b_config``, two at a time
 on a shared machine, 9 min 9 s). The checks were those of 2f7eacf, applied with
 ``--checks-only``, because at a97464e the deletion check counted flow 1280's arrivals from
-the clear of flow 1041 (see ``runs/sim-rates.md``).
+the clear of flow 1041 (see ``runs/sim-rates.md``). At f294528 ``make sim-rates`` passed all
+ten runs in 29 min 26 s, four at a time, with the same figures for these two.
 
 .. list-table:: Writes in service at line rate, at a97464e
    :header-rows: 1

@@ -407,5 +407,29 @@ written for its new flow. The longest wait of a packet at the head of its flow w
 
 Not checked here: frames of a deleted flow that arrive after its table entry has gone (the
 runs stop them first, because the traffic model would count an unmapped frame as lost), and
-a write that changes a flow's slot alone. The seven older runs and `b_classes` were not run
-again with the checks of 2f7eacf at this point (see below for the runs that were).
+a write that changes a flow's slot alone.
+
+## All ten runs (f294528)
+
+`make sim-rates RATE_JOBS=4` then ran all ten runs on f294528, whose RTL and model are those of
+this release, four at a time on a shared machine. It took 29 min 26 s and passed all ten. The
+runner now also checks every pick of every run against the place where its flow waits and the
+increment of its head, and reads `0x0340`, which must read 0 in every run. Every flow of the
+eight older runs is written before traffic, so none of them has a write in service.
+
+| Run | Wall time | Drops | Pool high-water | Arrival to eligible, worst | Out of sequence at the RF, worst | Operations matching the model | Result |
+|---|---|---|---|---|---|---|---|
+| `a_64` | 557 s | 5,332 at the reserve | 16,128 | 635 ns | 0 | 365,573 | pass |
+| `a_1518` | 698 s | 0 | 917 | 496 ns | 0 | 57,597 | pass |
+| `a_1518_idle` | 262 s | 0 | 60 | 494 ns | 0 | 64,996 | pass |
+| `a_imix` | 1,129 s | 1,813 at the reserve | 16,128 | 521 ns | 188 us | 231,374 | pass |
+| `a_config` | 327 s | 0 | 369 | 494 ns | 0 | 166,919 | pass |
+| `b_64` | 374 s | 3,856 at the reserve | 16,128 | 606 ns | 0 | 176,620 | pass |
+| `b_1518` | 541 s | 0 | 1,662 | 557 ns | 0 | 20,591 | pass |
+| `b_imix` | 1,376 s | 1,369 at the reserve | 16,128 | 508 ns | 190 us | 164,631 | pass |
+| `b_classes` | 513 s | 18,370 at the queue limit | 4,328 | 485 ns | 174 us | 101,581 | pass |
+| `b_config` | 289 s | 0 | 831 | 449 ns | 0 | 21,782 | pass |
+
+`a_config` and `b_config` gave the same traces and figures as at a97464e, apart from the wall
+times. The operation counts of the older runs differ slightly from those of a2bc67b, because the
+RTL of this release changes the engine. Not run again: the long set, and a clean clone.
