@@ -430,6 +430,6 @@ eight older runs is written before traffic, so none of them has a write in servi
 | `b_classes` | 513 s | 18,370 at the queue limit | 4,328 | 485 ns | 174 us | 101,581 | pass |
 | `b_config` | 289 s | 0 | 831 | 449 ns | 0 | 21,782 | pass |
 
-`a_config` and `b_config` gave the same traces and figures as at a97464e, apart from the wall
+`a_config` and `b_config` gave the same figures and operation counts as at a97464e, apart from the wall
 times. The operation counts of the older runs differ slightly from those of a2bc67b, because the
 RTL of this release changes the engine. Not run again: the long set, and a clean clone.
