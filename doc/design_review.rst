@@ -525,3 +525,194 @@ rates far below one word per cycle.
        flight times, and the bench runs ``READ_DELAY`` 7 (8df67cb).
      - The buffer unit test at ``READ_DELAY`` 7, rates unchanged, and a scratch run at
        ``READ_DELAY`` 6 in which every scenario fails on corrupted read data (6d859de).
+
+Review of configuration changes in service
+------------------------------------------
+
+We worked the in-service configuration changes through the specification at f4634bc and
+through the tag engine RTL of that commit, which does not contain the change yet, so the
+engine paragraphs of *Scheduler* were taken as its description. Rows 1 and 3 were also run
+on the model of f4634bc with its check against writes to busy flows bypassed. Several cases
+showed no fault. A write of ``iw`` issued one cycle after the flow's own pick sees the pick's
+pending bit through the forward from write-back, sets no restart, and the reply forms the
+next increment with the new ``iw``. A write and a pick offered in the same cycle are ordered
+because the register access issues first, and the pick then waits out the six-cycle gap and
+its group's hold, and adds the increment formed at the old ``iw``. A reply that issues seven
+cycles after a write reads the set copy through its write-through and the configuration
+table three cycles after the write-back. A change of ``bonded`` or ``slot`` meets no pick of
+another channel of the group, because the pick hold keeps one pick per group outstanding.
+The flow leaves the tree that its pick read, and its reply restarts it at the new set clock
+and marks the group, so the next pick lifts the old and the new set alike. A restart during
+a lost credit clock starts the flow at the frozen clock, and the mark waits for the first
+pick after the return. A write at edge ``CORE_FLOWS + 2`` after a ``sched_clk`` reset finds
+the sweep over and the flow idle. A number reused while its old packets are still queued
+serves them first under the new configuration, which is defined. An arrival for a flow with
+``iw`` 0 forms at most 2,047 x 65,535 = 134,150,145, below ``MAXINC``. A restart lands on
+``C[s]``, within ``D`` of ``V``, so neither the realign nor the lag clamp needs a new case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Flow 5 waits in tree ``N2`` of group 0 with tag 2,500,000 beside bonded flow 6 at
+       11,000,000. ``V`` is 10,000,000, ``C[2]`` 2,000,000 and ``O[2]`` 8,000,000.
+       Software writes ``bonded`` 1 to flow 5 and channel 2 picks it. The pick of Tag
+       arithmetic takes ``s = set(f)``, which is now ``W``, so ``V`` stays at 10,000,000
+       and flow 5 is removed from tree ``W``, where it is not. Taken from ``N2``, where it
+       waited, the pick moves ``V`` to 10,500,000, as Tag engine describes the RTL. The
+       model follows the first reading and leaves flow 5 in ``N2`` to be picked a second time. The
+       low-latency pick of variant B ("a flow whose set holds ``c``") has the same gap.
+     - medium
+     - Proposed: in the pick, ``s`` is the set of the tree from which the winner is taken,
+       which is ``set(f)`` unless a write changed it while the flow waited, and the
+       low-latency pick takes the flow from the list in which it waits. *Scheduler* does
+       not say this yet.
+     - A model case and a ``tm_sched`` unit case must be written for both variants, with
+       a flow written from ``N2`` to ``W`` while it waits and ``O[2]`` unequal to ``O[4]``,
+       and in variant B a low-latency flow written from slot 1 to slot 2.
+   * - 2
+     - Variant B. Flow 7 (slot 1, a profile) waits in ``N1`` and is written to slot 2.
+       Channel 1 picks it, and at its reply the buckets do not cover its next packet, so
+       the shaper holds it. Restart names "a reply that puts it back in its tree", so one
+       reading keeps ``restart`` until the release and marks the group only then. The
+       engine sets the tag in its execute stage, ahead of the shaper's check, so the RTL can
+       only restart at the reply, with ``T`` at ``C[2]`` and the group marked there. A pick
+       of group 0 between the reply and the release then realigns in the RTL and not in
+       such a model, and its trace line differs whenever a narrow set trails ``V``.
+     - medium
+     - Proposed text for Restart: "at every point where it starts waiting, that is at an
+       activation, a reply that leaves it waiting, an announce, and in variant B a
+       release", the list at which the shaper checks a flow. A flow held at such a reply
+       has ``restart`` clear at its release.
+     - A variant B model case and unit case must be written: a shaped flow written to
+       another slot while it waits, held at its reply, and a pick on another channel of
+       its group before the release.
+   * - 3
+     - Flows 1 and 2 share ``N0`` with 1,518-byte packets, flow 1 at ``iw`` 65,535 and
+       flow 2 at 1,000. Software writes ``iw`` 1,000 to flow 1 while it waits. Its next
+       pick adds 99,482,130, the increment formed at the old ``iw``, and from its reply on
+       flow 2 takes 66 picks, 100,188,000 of normalized service, before flow 1 is picked
+       again (model, one channel). Configuration changes in service says that over every
+       interval beginning after that reply the two flows are served as flows configured
+       that way from the start, but the bound is 4 x 1,518 x 1,000 = 6,072,000. A long
+       model run that checks such intervals fails on correct arithmetic.
+     - medium
+     - The statement holds from the changed flow's first pick that is charged with the new
+       ``iw``, which is its first pick after its first start of waiting after the write.
+       Proposed: "Over every interval that begins after the first pick of the changed flow
+       that adds an increment formed with the new ``iw``, and in which neither flow is
+       written, ...". A change of set or class restarts the flow and carries no such debt.
+     - The long model runs with random writes must start each pair's interval at that
+       pick. A directed model test of this case must be written, which fails with the
+       interval started at the reply.
+   * - 4
+     - The modulator stops the credit messages of channel 6 (group 1, slot 2). Within one
+       window the channel stops asking, because ``A`` no longer moves. Software moves the
+       single-channel flows of slot 2 to slot 1, but each of them waits in ``N2`` until
+       channel 6 picks again, and its status reads ``restart`` 1 with its packets counted
+       for as long as the channel is down. The procedure of Configuration changes in
+       service only works for a channel that still picks while its flows are moved. The
+       packets of those flows and their descriptors stay held, up to each flow's queue
+       limit.
+     - medium
+     - None in this change. A flow cannot be taken out of the middle of a low-latency
+       list, which is linked one way, and a tree would need a second update per write.
+       The known issues must list the limit, with the remedy of bringing the channel's
+       credit back (or enabling it again) until the moved flows show ``restart`` 0 or
+       idle.
+     - A ``tm_sched`` unit case must show a flow written off a channel that does not pick
+       staying in its old tree with ``restart`` 1, and its restart once the channel picks.
+   * - 5
+     - After a ``sys_clk`` reset the engine takes ``EV_CLEAR`` and sweeps its tables for
+       ``CORE_FLOWS`` cycles. Register accesses still issue then, because ``sreg_issue``
+       waits for ``config_sweep`` and not for ``issue_hold``. A read of ``0xD000 + 4000``
+       100 cycles into the sweep reads the queue table before the sweep reaches flow 4000
+       and returns the count and pending bit from before the clear, although the clear came
+       first in engine order. A configuration write in the sweep sets ``restart`` from the
+       same state, and if ``restart`` is kept in the queue table, its write loses the port
+       to the sweep. A read also
+       issues ahead of an arrival that already waits in the two-entry event buffer, because
+       register accesses go first. Flow status says that the read shows every event that
+       reached the engine before it.
+     - low
+     - Proposed: in the sweep after ``EV_CLEAR`` the engine answers a status read with 0,
+       and a write there sets no restart, which changes no tag because the clear leaves
+       every tag, increment and clock at 0. Flow status should say that the read follows
+       every event that issued before it. A deleting program only polls once more, so
+       nothing else changes.
+     - A ``tm_sched`` unit case must read a flow's status and write its configuration in
+       the sweep after ``EV_CLEAR``, before and after the sweep passes the flow.
+   * - 6
+     - Variant B. Software writes ``0x0304`` (``Is`` of profile 1) 100 cycles after
+       ``sched_rst`` falls. Resets at the ports refuses only the flow configuration, the
+       statistics and the flow status while ``clearing`` is set, so the write must be
+       carried out and answered within 16 cycles. As an operation of the engine it cannot
+       issue before the sweep ends at cycle 4,096, and the bridge gives up after 32 cycles
+       with ``0xDEADBEEF``. Whether the write is then lost or applied later is not
+       specified. ``0x0340`` is in the same position if the engine answers it from the
+       pipeline.
+     - low
+     - Proposed: the bridge also refuses ``0x0300`` to ``0x0340`` while ``clearing`` is
+       set, and Resets at the ports and the table of answers in *Register port* list the
+       range. Software already waits for ``clearing`` to fall before it configures.
+     - A unit case of the bridge and engine, or a top-level scenario, must write a profile
+       and read ``0x0340`` while ``clearing`` is set and in the first cycle after it falls.
+   * - 7
+     - Software clears ``0x0340`` in the cycle in which the engine sets a head with ``iw``
+       0. No row of Where requests meet gives the outcome, so the register may read 0 or
+       bit 31 with a count of 1 afterwards, and a read in that cycle may return the value
+       before or after the count. A check cannot tell a fault from a free order.
+     - low
+     - Proposed row in *Interface behaviour*, as for the statistics counters: a count in
+       the cycle of the clearing write is applied after the clear, and a read returns the
+       value before a count of its own cycle.
+     - A ``tm_sched`` unit case with the clearing write and a head set with ``iw`` 0 in
+       one cycle.
+   * - 8
+     - Variant B. Software writes ``0x0300``, a field of profile 0, which ignores writes. A
+       profile write passes the engine and is traced, but nothing says whether a write to
+       profile 0 does. If the engine traces it, the testbench writes ``Y 0 0 0 0 0`` and
+       the model rejects the trace, because it takes profiles 1 to 15 only.
+     - low
+     - Proposed: a write to profile 0 is answered without passing the engine and has no
+       trace line.
+     - A variant B unit case with a write to profile 0 between two picks.
+   * - 9
+     - Variant B. Greedy flow 40 uses profile 1 at ``Is`` 1,152 (10 Mb/s) and waits
+       covered in its tree when software writes ``Is`` 11,520 (1 Mb/s). The engine charges
+       the pick at the new value (1,518 x 11,520 units, 12.1 ms), so the next packet, which
+       arrived before the write, leaves about 23 ms after it. Shaper tolerance in the
+       *Verification plan* runs the buckets with the profile written before each packet
+       arrived and expects it about 1.2 ms after the write, against a late tolerance of
+       158.2 us. Its section Profile writes fails the same run outright, because it still
+       forbids a ``Y`` line while a flow of the profile has a packet counted.
+     - medium
+     - The check of Profile writes must go. Shaper tolerance must charge each departure
+       with the profile in force at its pick, from the ``Y`` lines in engine order, and
+       judge the early side of a packet by the profile of its last check.
+     - A top-level scenario with a profile write while a flow of the profile waits must be
+       written and pass the revised checks. ``shaper_profile_write`` with its write moved
+       to 700 us is such a case, and the present checks fail it (see Checks seen to fail in
+       the *Verification plan*).
+   * - 10
+     - Every channel has a maximum-size packet dispatched and not yet read when the last
+       packet of deleted flow 9 is dispatched. The shell replies about 26 cycles later,
+       so the status shows flow 9 idle at once, but words 1 and 2 of the packet reach the
+       read stream only after the 31 packets ahead of it, up to 31 x 383 words at 8 ns,
+       95 us, later. Software that polls the status and then reads and clears
+       ``0xC000 + 9`` takes about three SPI frames (15 us), so the old packet's queue delay
+       lands in the new flow's high-water mark, which Deleting and reusing a flow says
+       starts at 0.
+     - low
+     - Proposed for step 3 of Deleting and reusing a flow: after the status first shows
+       the flow idle, software waits another 250 us, the spread of Out of sequence in
+       *Budgets*, which covers the read queue, before step 4.
+     - A top-level scenario must delete a flow whose last packet is dispatched behind a
+       maximum-size packet on every channel, reuse its number, and check that
+       ``0xC000 + f`` reads 0 before the new flow's first packet.
