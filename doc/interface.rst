@@ -260,7 +260,11 @@ Where requests meet
        activation, as a flow that was never used.
    * - a flow status read and events of the same flow
      - The read is an operation of the engine and shows the state after every operation
-       before it in engine order.
+       that issued before it. A register access issues ahead of the events that wait in the
+       engine's event buffer. In the sweep after an ``EV_CLEAR`` the read returns 0.
+   * - a clearing write of ``0x0340`` and a head set with ``iw`` 0 in the same cycle
+     - The count is applied after the clear, so the register reads bit 31 and a count of 1
+       afterwards. A read in that cycle returns the value before the count.
    * - a flow configuration write and the announce of that flow after a ``sched_clk`` reset
      - The write enters first. The shell announces only after it has taken the core's
        clear acknowledge, and the core holds that acknowledge until software sets
@@ -332,7 +336,8 @@ and has no effect. After the reset the tag engine and the statistics unit clear 
 tables, and ``clearing`` (``0x0104`` bit 1) reads 1 for ``CORE_FLOWS + 2`` cycles (22.8 us
 in variant A, 45.5 us in variant B, see Configuration after a reset in *Register port*). In that time every access to the flow
 configuration (``0x8000`` to ``0x8FFF``), to the statistics (``0x0200`` to ``0x02FF``,
-``0x9000`` to ``0xCFFF``) and to the flow status (``0xD000`` to ``0xDFFF``) reads
+``0x9000`` to ``0xCFFF``), to the flow status (``0xD000`` to ``0xDFFF``), to the shaping
+profiles and to the unconfigured flow report (``0x0300`` to ``0x0340``) reads
 ``0xDEADBEEF`` and has no effect. Queue delays of packets
 read in that time are dropped and counted in ``0x0202``. From then on every flow
 configuration reads 0 until it is written. Channel registers and ``0x0104`` are available

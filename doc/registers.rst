@@ -68,7 +68,8 @@ itself, as the table below says.
      - ``0xDEADBEEF``
    * - ``sched_clk`` logic is in reset
      - ``0xDEADBEEF`` in the cycle after the request, the access is not carried out
-   * - access to ``0x0200`` to ``0x02FF`` or ``0x8000`` to ``0xDFFF`` while bit 1 of
+   * - access to ``0x0200`` to ``0x02FF``, ``0x0300`` to ``0x0340`` or ``0x8000`` to
+       ``0xDFFF`` while bit 1 of
        ``0x0104`` is set
      - ``0xDEADBEEF`` in the cycle after the request reaches ``sched_clk``, the access is
        not carried out
@@ -298,7 +299,8 @@ Core registers are in ``sched_clk`` and return to their reset values with it.
      - 0
      - unconfigured flow report: bit 31 set once a head was set with ``iw`` 0, bits 27 to
        16 the number of such heads, saturating at 4,095, bits 11 to 0 the flow of the last
-       one
+       one. A head counted in the cycle of a clearing write is counted after the clear, and
+       a read returns the value before a count of its own cycle.
    * - ``0x8000 + f``
      - R/W
      - 0
@@ -333,7 +335,9 @@ Core registers are in ``sched_clk`` and return to their reset values with it.
        answered and ignored.
 
 Profile 0 means no shaping. Its four addresses read 0 and ignore writes, and so do the
-bits above each field. A time unit is 1/16 of a ``sched_clk`` cycle, so a rate of ``R``
+bits above each field. A write to profile 0 is answered at once and does not pass the tag
+engine, so it leaves no line in the trace. A write to profiles 1 to 15 passes the engine in
+order with its operations (see Shaper in *Scheduler*). A time unit is 1/16 of a ``sched_clk`` cycle, so a rate of ``R``
 bits per second has an inverse rate of ``1.152e10 / R`` (see Shaper in *Scheduler*). In
 variant A no unit owns the profile range, and it reads ``0xDEADBEEF``.
 
@@ -348,7 +352,10 @@ Flow status
 ~~~~~~~~~~~
 
 A flow status read passes the tag engine in order with its events, so it shows the flow
-after every event that reached the engine before it. A flow is idle when ``count`` is 0
+after every operation that issued before it. Register accesses issue ahead of events that
+wait in the engine's event buffer. In the sweep that follows an ``EV_CLEAR`` a status read is
+answered with 0, which is what the sweep leaves, and a configuration write there sets no
+restart, which changes nothing because the clear leaves every tag and clock at 0. A flow is idle when ``count`` is 0
 and ``pending`` is clear. ``restart`` is set by a configuration write that changes the
 flow's set or class or finds it idle, and cleared when the flow next starts waiting, so a
 flow with packets queued and ``restart`` set is still waiting in its old place or has a
@@ -366,7 +373,10 @@ delete flow ``f`` software:
    port (12.3 us for a maximum-size frame) and its ``EV_ARRIVAL`` reaches the engine,
 3. reads ``0xD000 + f`` until the flow is idle. Its queued packets are served meanwhile at
    its configured share, which software can raise by writing a smaller ``iw``,
-4. reads and then clears the flow's counters and high-water mark (``0x9000 + f`` to
+4. waits another 250 us, in which the flow's last packets are read from the buffer and
+   their queue delays reach the statistics (the spread of dispatched packets, see Out of
+   sequence in *Budgets*),
+5. reads and then clears the flow's counters and high-water mark (``0x9000 + f`` to
    ``0xC000 + f``).
 
 The number can then be given to a new flow. Software writes its configuration, which

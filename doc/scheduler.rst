@@ -115,9 +115,11 @@ Configuration write (``f``, ``iw``, ``bonded``, ``slot``)
 
 Restart
    When a flow starts waiting while ``restart[f]`` is set, that is at an activation, at a
-   reply that puts it back in its tree, or at an announce, its start tag is ``C[s]``
-   whatever ``T[f]`` holds, ``realign[g]`` is set, and ``restart[f]`` is cleared. The rest of
-   the operation is unchanged.
+   reply that leaves it waiting, at an announce, or in variant B at a release, its start
+   tag is ``C[s]`` whatever ``T[f]`` holds, ``realign[g]`` is set, and ``restart[f]`` is
+   cleared. The rest of the operation is unchanged. In variant B this is so even when the
+   shaper then holds the flow, so a flow held at such a reply has ``restart`` clear at its
+   release.
 
 Pick for channel ``c`` (group ``g = c / 4``, slot ``k = c % 4``)
    The candidates are the roots of tree ``N_k`` and tree ``W`` of group ``g``. An empty tree
@@ -126,7 +128,8 @@ Pick for channel ``c`` (group ``g = c / 4``, slot ``k = c % 4``)
    first. Let ``m`` be ``max(C[s'], root.T)`` for the root of tree ``s'``, or ``C[s']`` when
    that tree is empty. If ``m + O[s'] - V < 0``, then ``C[s'] = m`` and ``O[s'] = V - m``.
    The keys are then ``root.T + O[k]`` and ``root.T + O[4]``, the smaller key wins, and equal
-   keys go to the narrow root. For the winner ``f`` with ``s = set(f)``, ``S = T[f]`` and
+   keys go to the narrow root. For the winner ``f`` with ``s`` the set of the tree it is
+   taken from, ``S = T[f]`` and
    ``L = head[f]``, in this order:
 
    1. ``C[s] = max(C[s], S)``,
@@ -293,11 +296,17 @@ with the tag ``C[4]`` and marks the group. Channels 0 to 3 now share flows 5 and
 ratio of their weights. Had flow 5 been pending at the write, its reply would have done the
 same. Had it been idle, its next arrival would have started it at ``C[4]``.
 
-A write to a waiting flow takes effect at its next pick, so a changed flow follows its new
-share from its first start of waiting after the write, one packet of its own at the old
-share later. Over every interval that begins after that point for both of two flows of a
-group, and in which neither is written, the two flows are served as two flows that were
-configured that way from the start. The requirement's bound of one maximum-size packet per
+A write to a waiting flow takes effect at its next pick. A flow whose set or class changed
+restarts at its first start of waiting after the write and from there follows its new share.
+A flow whose ``iw`` changed keeps its tag, and its pick after the write still adds the
+increment formed with the old ``iw``, so its next start tag can lie up to one old increment
+ahead of the other flows of its set. It follows the new share from its first pick that adds
+an increment formed with the new ``iw``. For example, flows 1 and 2 share ``N0`` with
+1,518-byte packets at an ``iw`` of 65,535 and 1,000, and flow 1 is written to 1,000 while
+it waits. Its next pick adds 99,482,130, and flow 2 then takes 66 picks before flow 1 is
+picked again at its new share. Over every interval that begins after that point for both of
+two flows of a group, and in which neither is written, the two flows are served as two
+flows that were configured that way from the start. The requirement's bound of one maximum-size packet per
 channel of the group holds over such intervals, which the long model runs check with random
 writes (see Fairness of the tag arithmetic over long model runs in *Verification*).
 
@@ -457,7 +466,11 @@ does, and sets the group's realign mark like an activation.
 A read of a flow's status (``0xD000 + f``) passes the pipeline like a configuration read and
 returns the count, the pending bit and the restart bit that the execute stage sees, so it is
 exact in engine order. A read that shows a count of 0 and no pick outstanding means that the
-core holds nothing of the flow at that point.
+core holds nothing of the flow at that point. Register accesses still issue during the
+sweep after an ``EV_CLEAR``, which clears the queue table but keeps the configuration. A
+status read that issues then is answered with 0, and a configuration write that issues then
+sets no restart, because the sweep owns the queue table's write port. Both outcomes are what
+the table holds once the sweep has passed the flow.
 
 The engine writes one trace record for every operation in engine order
 (``sched_trace_t``), which the testbench turns into the operation trace read by the model.
@@ -652,7 +665,7 @@ low-latency order and never enters a tree.
 
 Pick for channel ``c`` (group ``g``, slot ``k``)
    If the low-latency order of ``g`` holds a flow whose set holds ``c`` (set ``N_k`` or
-   ``W``), the pick takes the oldest such flow. If ``count[f]`` is 1, ``realign[g]`` is
+   ``W``), the pick takes the oldest such flow from the list in which it waits. If ``count[f]`` is 1, ``realign[g]`` is
    set, as in step 5 of a fair pick. The pick does not realign and leaves ``realign[g]``
    set otherwise. Then ``count[f]`` is decremented, ``pending[f]`` is set, ``seq[f]`` is
    incremented and the flow leaves the order, as in step 7. Steps 1 to 4 and 6 are
