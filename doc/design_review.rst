@@ -530,10 +530,12 @@ Review of configuration changes in service
 ------------------------------------------
 
 We worked the in-service configuration changes through the specification at f4634bc and
-through the tag engine RTL of that commit, which does not contain the change yet, so the
+through the tag engine RTL of that commit, which did not contain the change yet, so the
 engine paragraphs of *Scheduler* were taken as its description. Rows 1 and 3 were also run
-on the model of f4634bc with its check against writes to busy flows bypassed. Several cases
-showed no fault. A write of ``iw`` issued one cycle after the flow's own pick sees the pick's
+on the model of f4634bc with its check against writes to busy flows bypassed. The
+specification was corrected for rows 1 to 3 and 5 to 8 and 10 at 7309f21. We then read the
+RTL of the change at d754451, which was written against f4634bc (row 11), and the long model
+runs with writes at fb796b3 (row 3). Several cases showed no fault. A write of ``iw`` issued one cycle after the flow's own pick sees the pick's
 pending bit through the forward from write-back, sets no restart, and the reply forms the
 next increment with the new ``iw``. A write and a pick offered in the same cycle are ordered
 because the register access issues first, and the pick then waits out the six-cycle gap and
@@ -549,6 +551,9 @@ the sweep over and the flow idle. A number reused while its old packets are stil
 serves them first under the new configuration, which is defined. An arrival for a flow with
 ``iw`` 0 forms at most 2,047 x 65,535 = 134,150,145, below ``MAXINC``. A restart lands on
 ``C[s]``, within ``D`` of ``V``, so neither the realign nor the lag clamp needs a new case.
+In the RTL of d754451 a write takes its restart from the forwarded count, pending bit and
+configuration, a removal goes to the list or the tree by the kind of its pick, and the
+product of an unconfigured flow uses 65,535, as the text requires.
 
 .. list-table::
    :header-rows: 1
@@ -569,13 +574,15 @@ serves them first under the new configuration, which is defined. An arrival for 
        model follows the first reading and leaves flow 5 in ``N2`` to be picked a second time. The
        low-latency pick of variant B ("a flow whose set holds ``c``") has the same gap.
      - medium
-     - Proposed: in the pick, ``s`` is the set of the tree from which the winner is taken,
-       which is ``set(f)`` unless a write changed it while the flow waited, and the
-       low-latency pick takes the flow from the list in which it waits. *Scheduler* does
-       not say this yet.
-     - A model case and a ``tm_sched`` unit case must be written for both variants, with
-       a flow written from ``N2`` to ``W`` while it waits and ``O[2]`` unequal to ``O[4]``,
-       and in variant B a low-latency flow written from slot 1 to slot 2.
+     - In the pick, ``s`` is the set of the tree from which the winner is taken, and the
+       low-latency pick takes the flow from the list in which it waits (7309f21). The model
+       of d3cb2e5 keeps that place apart from the configuration. The low-latency pick still
+       chooses "a flow whose set holds ``c``", which should read "a flow in list ``N_k``
+       or ``W``".
+     - Model case ``config_set`` (d3cb2e5), in which flow 8 starts at the ``C[2]`` that
+       flow 5 moved from ``N2`` after its write. All offsets are 0 there, so a case with
+       ``O[2]`` unequal to ``O[4]`` must still be written, and in variant B one with a
+       low-latency flow written from slot 1 to slot 2.
    * - 2
      - Variant B. Flow 7 (slot 1, a profile) waits in ``N1`` and is written to slot 2.
        Channel 1 picks it, and at its reply the buckets do not cover its next packet, so
@@ -586,10 +593,9 @@ serves them first under the new configuration, which is defined. An arrival for 
        of group 0 between the reply and the release then realigns in the RTL and not in
        such a model, and its trace line differs whenever a narrow set trails ``V``.
      - medium
-     - Proposed text for Restart: "at every point where it starts waiting, that is at an
-       activation, a reply that leaves it waiting, an announce, and in variant B a
-       release", the list at which the shaper checks a flow. A flow held at such a reply
-       has ``restart`` clear at its release.
+     - Restart now names every reply that leaves the flow waiting, also when the shaper
+       then holds it, so ``restart`` is clear at the release (7309f21). The model of
+       d3cb2e5 and the RTL of d754451 restart at the reply.
      - A variant B model case and unit case must be written: a shaped flow written to
        another slot while it waits, held at its reply, and a pick on another channel of
        its group before the release.
@@ -603,14 +609,16 @@ serves them first under the new configuration, which is defined. An arrival for 
        that way from the start, but the bound is 4 x 1,518 x 1,000 = 6,072,000. A long
        model run that checks such intervals fails on correct arithmetic.
      - medium
-     - The statement holds from the changed flow's first pick that is charged with the new
-       ``iw``, which is its first pick after its first start of waiting after the write.
-       Proposed: "Over every interval that begins after the first pick of the changed flow
-       that adds an increment formed with the new ``iw``, and in which neither flow is
-       written, ...". A change of set or class restarts the flow and carries no such debt.
-     - The long model runs with random writes must start each pair's interval at that
-       pick. A directed model test of this case must be written, which fails with the
-       interval started at the reply.
+     - The statement now holds from the changed flow's first pick that adds an increment
+       formed with the new ``iw`` (7309f21). A change of set or class restarts the flow
+       and carries no such debt.
+     - The long runs with writes of fb796b3 still start each pair's interval at the first
+       start of waiting after the write. They pass only because every flow that shares a
+       set with a weight writer has an ``iw`` of 20,000 or more. A scratch run of that code
+       with flows at ``iw`` 6,000 in ``N0``, one of them written among its weights, fails
+       seeds 1 to 5 at 2.50 to 2.75 of the bound, and passes them at 0.300 with the
+       interval started at the first pick after settling. The check must start there, and
+       such a pair must be in the writes scenario.
    * - 4
      - The modulator stops the credit messages of channel 6 (group 1, slot 2). Within one
        window the channel stops asking, because ``A`` no longer moves. Software moves the
@@ -641,11 +649,10 @@ serves them first under the new configuration, which is defined. An arrival for 
        register accesses go first. Flow status says that the read shows every event that
        reached the engine before it.
      - low
-     - Proposed: in the sweep after ``EV_CLEAR`` the engine answers a status read with 0,
-       and a write there sets no restart, which changes no tag because the clear leaves
-       every tag, increment and clock at 0. Flow status should say that the read follows
-       every event that issued before it. A deleting program only polls once more, so
-       nothing else changes.
+     - In the sweep after ``EV_CLEAR`` a status read is answered with 0 and a write sets no
+       restart, which changes no tag because the clear leaves every tag, increment and
+       clock at 0. The read follows every operation that issued before it (7309f21). The
+       RTL of d754451 does not answer 0 yet (row 11).
      - A ``tm_sched`` unit case must read a flow's status and write its configuration in
        the sweep after ``EV_CLEAR``, before and after the sweep passes the flow.
    * - 6
@@ -658,9 +665,8 @@ serves them first under the new configuration, which is defined. An arrival for 
        specified. ``0x0340`` is in the same position if the engine answers it from the
        pipeline.
      - low
-     - Proposed: the bridge also refuses ``0x0300`` to ``0x0340`` while ``clearing`` is
-       set, and Resets at the ports and the table of answers in *Register port* list the
-       range. Software already waits for ``clearing`` to fall before it configures.
+     - The bridge also refuses ``0x0300`` to ``0x0340`` while ``clearing`` is set, and
+       both documents list the range (7309f21). The RTL of d754451 does not yet (row 11).
      - A unit case of the bridge and engine, or a top-level scenario, must write a profile
        and read ``0x0340`` while ``clearing`` is set and in the first cycle after it falls.
    * - 7
@@ -669,9 +675,12 @@ serves them first under the new configuration, which is defined. An arrival for 
        bit 31 with a count of 1 afterwards, and a read in that cycle may return the value
        before or after the count. A check cannot tell a fault from a free order.
      - low
-     - Proposed row in *Interface behaviour*, as for the statistics counters: a count in
-       the cycle of the clearing write is applied after the clear, and a read returns the
-       value before a count of its own cycle.
+     - A count in the cycle of the clearing write is applied after the clear, and a read
+       returns the value before a count of its own cycle (7309f21). The RTL of d754451
+       applies the count after the clear, but its read samples the register one cycle after
+       the request and so includes a count made in the request's cycle. The text should
+       name the cycle that the read samples, or the read should sample in the request's
+       cycle.
      - A ``tm_sched`` unit case with the clearing write and a head set with ``iw`` 0 in
        one cycle.
    * - 8
@@ -680,8 +689,8 @@ serves them first under the new configuration, which is defined. An arrival for 
        profile 0 does. If the engine traces it, the testbench writes ``Y 0 0 0 0 0`` and
        the model rejects the trace, because it takes profiles 1 to 15 only.
      - low
-     - Proposed: a write to profile 0 is answered without passing the engine and has no
-       trace line.
+     - A write to profile 0 is answered without passing the engine and has no trace line
+       (7309f21). The RTL of d754451 answers it in the shaper.
      - A variant B unit case with a write to profile 0 between two picks.
    * - 9
      - Variant B. Greedy flow 40 uses profile 1 at ``Is`` 1,152 (10 Mb/s) and waits
@@ -710,9 +719,27 @@ serves them first under the new configuration, which is defined. An arrival for 
        lands in the new flow's high-water mark, which Deleting and reusing a flow says
        starts at 0.
      - low
-     - Proposed for step 3 of Deleting and reusing a flow: after the status first shows
-       the flow idle, software waits another 250 us, the spread of Out of sequence in
-       *Budgets*, which covers the read queue, before step 4.
+     - Deleting and reusing a flow now waits another 250 us after the status shows the
+       flow idle, the spread of Out of sequence in *Budgets*, which covers the read queue
+       (7309f21).
      - A top-level scenario must delete a flow whose last packet is dispatched behind a
        maximum-size packet on every channel, reuse its number, and check that
        ``0xC000 + f`` reads 0 before the new flow's first packet.
+   * - 11
+     - The RTL of d754451 follows f4634bc in two places that 7309f21 changed. The bridge
+       refuses ``0x9000`` to ``0xDFFF`` but not ``0x0300`` to ``0x0340`` while ``clearing``
+       is set, so a profile write 100 cycles after ``sched_rst`` falls is queued, issues
+       during the sweep (``sreg_issue`` no longer waits for ``config_sweep``) and is
+       applied, and ``0x0340`` is read and cleared as well, where *Interface behaviour*
+       now says ``0xDEADBEEF`` and no effect. A status read still issues during the sweep
+       after ``EV_CLEAR`` and returns ``wb_state.status``, so ``0xD000 + 4000`` read 100
+       cycles into the sweep shows the count and pending bit from before the clear instead
+       of 0.
+     - medium
+     - The bridge adds ``0x0300`` to ``0x0340`` to its refused range, and the engine
+       answers a flow status read with 0 while ``issue_hold`` comes from an ``EV_CLEAR``
+       sweep.
+     - The unit cases of d754451 have neither. A bridge or top-level case with a profile
+       write and a ``0x0340`` access while ``clearing`` is set, and a ``tm_sched`` case
+       with a status read in the sweep after ``EV_CLEAR`` before the sweep reaches the
+       flow, must be written.
