@@ -534,26 +534,27 @@ through the tag engine RTL of that commit, which did not contain the change yet,
 engine paragraphs of *Scheduler* were taken as its description. Rows 1 and 3 were also run
 on the model of f4634bc with its check against writes to busy flows bypassed. The
 specification was corrected for rows 1 to 3 and 5 to 8 and 10 at 7309f21. We then read the
-RTL of the change at d754451, which was written against f4634bc (row 11), and the long model
-runs with writes at fb796b3 (row 3). Several cases showed no fault. A write of ``iw`` issued one cycle after the flow's own pick sees the pick's
-pending bit through the forward from write-back, sets no restart, and the reply forms the
-next increment with the new ``iw``. A write and a pick offered in the same cycle are ordered
-because the register access issues first, and the pick then waits out the six-cycle gap and
-its group's hold, and adds the increment formed at the old ``iw``. A reply that issues seven
-cycles after a write reads the set copy through its write-through and the configuration
-table three cycles after the write-back. A change of ``bonded`` or ``slot`` meets no pick of
-another channel of the group, because the pick hold keeps one pick per group outstanding.
-The flow leaves the tree that its pick read, and its reply restarts it at the new set clock
-and marks the group, so the next pick lifts the old and the new set alike. A restart during
-a lost credit clock starts the flow at the frozen clock, and the mark waits for the first
-pick after the return. A write at edge ``CORE_FLOWS + 2`` after a ``sched_clk`` reset finds
-the sweep over and the flow idle. A number reused while its old packets are still queued
-serves them first under the new configuration, which is defined. An arrival for a flow with
-``iw`` 0 forms at most 2,047 x 65,535 = 134,150,145, below ``MAXINC``. A restart lands on
-``C[s]``, within ``D`` of ``V``, so neither the realign nor the lag clamp needs a new case.
-In the RTL of d754451 a write takes its restart from the forwarded count, pending bit and
-configuration, a removal goes to the list or the tree by the kind of its pick, and the
-product of an unconfigured flow uses 65,535, as the text requires.
+RTL of the change at d754451, which was written against f4634bc (row 11), and the long
+model runs with writes at fb796b3 (row 3). Several cases showed no fault. A write of ``iw``
+issued one cycle after the flow's own pick sees the pick's pending bit through the forward
+from write-back, sets no restart, and the reply forms the next increment with the new
+``iw``. A write and a pick offered in the same cycle are ordered because the register
+access issues first, and the pick then waits out the six-cycle gap and its group's hold,
+and adds the increment formed at the old ``iw``. A reply that issues seven cycles after a
+write reads the set copy through its write-through and the configuration table three cycles
+after the write-back. A change of ``bonded`` or ``slot`` meets no pick of another channel
+of the group, because the pick hold keeps one pick per group outstanding. The flow leaves
+the tree that its pick read, and its reply restarts it at the new set clock and marks the
+group, so the next pick lifts the old and the new set alike. A restart during a lost credit
+clock starts the flow at the frozen clock, and the mark waits for the first pick after the
+return. A write at edge ``CORE_FLOWS + 2`` after a ``sched_clk`` reset finds the sweep over
+and the flow idle. A number reused while its old packets are still queued serves them first
+under the new configuration, which is defined. An arrival for a flow with ``iw`` 0 forms at
+most 2,047 x 65,535 = 134,150,145, below ``MAXINC``. A restart lands on ``C[s]``, within
+``D`` of ``V``, so neither the realign nor the lag clamp needs a new case. In the RTL of
+d754451 a write takes its restart from the forwarded count, pending bit and configuration,
+a removal goes to the list or the tree by the kind of its pick, and the product of an
+unconfigured flow uses 65,535, as the text requires.
 
 .. list-table::
    :header-rows: 1
@@ -571,8 +572,9 @@ product of an unconfigured flow uses 65,535, as the text requires.
        arithmetic takes ``s = set(f)``, which is now ``W``, so ``V`` stays at 10,000,000
        and flow 5 is removed from tree ``W``, where it is not. Taken from ``N2``, where it
        waited, the pick moves ``V`` to 10,500,000, as Tag engine describes the RTL. The
-       model follows the first reading and leaves flow 5 in ``N2`` to be picked a second time. The
-       low-latency pick of variant B ("a flow whose set holds ``c``") has the same gap.
+       model of f4634bc follows the first reading and leaves flow 5 in ``N2`` to be picked
+       a second time. The low-latency pick of variant B ("a flow whose set holds ``c``")
+       has the same gap.
      - medium
      - In the pick, ``s`` is the set of the tree from which the winner is taken, and the
        low-latency pick takes the flow from the list in which it waits (7309f21). The model
