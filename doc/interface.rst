@@ -264,7 +264,8 @@ Where requests meet
        engine's event buffer. In the sweep after an ``EV_CLEAR`` the read returns 0.
    * - a clearing write of ``0x0340`` and a head set with ``iw`` 0 in the same cycle
      - The count is applied after the clear, so the register reads bit 31 and a count of 1
-       afterwards. A read in that cycle returns the value before the count.
+       afterwards. A read returns the register one cycle after its request, so it includes
+       a count of the request's own cycle.
    * - a flow configuration write and the announce of that flow after a ``sched_clk`` reset
      - The write enters first. The shell announces only after it has taken the core's
        clear acknowledge, and the core holds that acknowledge until software sets

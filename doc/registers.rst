@@ -299,8 +299,9 @@ Core registers are in ``sched_clk`` and return to their reset values with it.
      - 0
      - unconfigured flow report: bit 31 set once a head was set with ``iw`` 0, bits 27 to
        16 the number of such heads, saturating at 4,095, bits 11 to 0 the flow of the last
-       one. A head counted in the cycle of a clearing write is counted after the clear, and
-       a read returns the value before a count of its own cycle.
+       one. A head counted in the cycle of a clearing write is counted after the clear. A
+       read returns the register as it stands one cycle after the request, so it includes
+       a count of the request's own cycle.
    * - ``0x8000 + f``
      - R/W
      - 0

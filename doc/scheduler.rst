@@ -664,8 +664,8 @@ group and the start tag window), but the flow is then placed at the end of its g
 low-latency order and never enters a tree.
 
 Pick for channel ``c`` (group ``g``, slot ``k``)
-   If the low-latency order of ``g`` holds a flow whose set holds ``c`` (set ``N_k`` or
-   ``W``), the pick takes the oldest such flow from the list in which it waits. If ``count[f]`` is 1, ``realign[g]`` is
+   If list ``N_k`` or list ``W`` of the low-latency order of ``g`` holds a flow, the pick
+   takes the oldest such flow from the list in which it waits. If ``count[f]`` is 1, ``realign[g]`` is
    set, as in step 5 of a fair pick. The pick does not realign and leaves ``realign[g]``
    set otherwise. Then ``count[f]`` is decremented, ``pending[f]`` is set, ``seq[f]`` is
    incremented and the flow leaves the order, as in step 7. Steps 1 to 4 and 6 are
