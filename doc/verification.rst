@@ -36,6 +36,18 @@ Models and protocol models
        reference across tag wraps under both lag rules, checks the lift of an idle set, the
        realign rule and its window, and shows that a corrupted trace is caught.
      - run at 889dbe0, pass (84 tests with the long model runs)
+   * - configuration writes in service, ``model/tests/test_in_service.py``
+     - The rules of Configuration changes in service in *Scheduler*. Eight hand-written
+       traces (``config_set``, ``config_idle``, ``config_iw``, ``unconfigured``,
+       ``config_release``, ``config_class``, ``profile_order``, ``profile_pick``) pass the
+       model, and each is failed by planted models at a named line: a write that moves the
+       flow at once, a pick that takes its set from the configuration, no restart, no
+       restart of an idle flow, a release that keeps its tag, an increment formed again at
+       the write, ``iw`` 0 charged as 0, a removal sent by class, the earlier covered-at-pick
+       rule and a profile write applied one operation late. The flow status, the restart at
+       an announce and the ``0x0340`` count (saturating at 4,095, kept across ``EV_CLEAR``)
+       are checked on the state, each also against a planted model.
+     - run at fabdd18, pass (161 tests of the whole model)
    * - variant B functions, ``model/tests/test_variant_b.py``
      - The low-latency order (ahead of the trees, oldest entry first across the narrow
        and the wide list, no clock or tag moved), the shaper (sustained rate of a greedy
@@ -65,6 +77,25 @@ Models and protocol models
        per channel of the group (worst same-set spread 0.500 of it in every seed), and the
        check across sets at exactly 1.000 packet in the mixed scenario of every seed (see
        *Fairness of the tag arithmetic over long model runs*).
+       At fabdd18 the default runs of seeds 1 to 3 of both variants pass again, with the
+       same worst figures.
+   * - long model runs with writes, ``--scenario writes``
+     - Both variants, 20 s, about one write every 2 ms to flows that carry traffic (new
+       weights, single-channel to bonded and back, slot to slot, deletion with the flow
+       status read until idle and the number reused, and in variant B the class of queued
+       flows and the profile of waiting shaped flows). A written flow must start waiting in
+       its new place within its next pick, or at once if it was idle, pending or held. The
+       same-set bound is checked over intervals that begin after both flows first started
+       waiting after their last writes. A stuck restart fails the first check and the
+       flow-order rule the second in ``test_longrun.py``.
+     - run at fabdd18, **fail**. Every one of about 8,700 to 9,800 writes per run settles
+       as the specification derives, but the same-set spread reaches 1.30 to 2.88 of the
+       requirement's bound in all six runs (seeds 1 to 3 of both variants). The cause is
+       the ``iw`` change, which keeps a tag formed with the old ``iw``. Without weight
+       writes a 4 s run of variant A passes at 0.500, and a model that also restarts a
+       flow at an ``iw`` change passes seed 1 of both variants at 0.500 (not committed,
+       because the specification keeps the tag). The check across sets is reported only
+       (9.5 to 14.7 packets). See *Fairness of the tag arithmetic over long model runs*.
    * - traffic check, ``model/tests/test_traffic.py``
      - Reads a testbench folder and checks per-flow order, counted drops, sequence restarts
        after a reset, the latency and order limits, and malformed input.

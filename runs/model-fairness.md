@@ -355,3 +355,84 @@ measured, outside the checks, how much service a flow of another set takes on a 
 a flow waits there in its tree, from the moment it entered its tree. In 1 s of `mixed` that
 was 12.5 packets under the clock rule and 3.0 under the new rule, against the requirement's
 bound of four. It is not a check of the long runs, so its margin over 20 s is not known.
+
+## Configuration writes in service (commit fabdd18)
+
+From fabdd18 the model follows Configuration changes in service in the Scheduler chapter, and
+the long runs have a scenario `writes` that runs only when it is named. In each of two groups
+nine flows carry traffic while one of them is written about every 2 ms. A write gives a busy
+flow a new weight (6,000 to 65,535), moves a flow between single-channel and bonded, moves a
+single-channel flow to another slot, or deletes a flow. A deleted flow gets no more arrivals,
+and the run reads its flow status every 20 us until the status shows it idle, then writes a
+random new configuration to the number and sends arrivals again. In variant B a queued flow
+also changes its class, and profile 1, which two greedy shaped flows use, is rewritten between
+10 and 25 Mb/s while they wait. Releases are sent at their due times plus up to two calendar
+slots.
+
+A written flow takes part in no check until it first starts waiting after the write. At that
+point the run checks that it took at most its next pick to get there (none if it was idle,
+pending or held), that `restart` is clear and that the flow sits in the place its new
+configuration gives. The same-set bound, four maximum-size packets at the larger `iw` of the
+pair, is then checked over every interval in which both flows of a pair stay backlogged and
+unwritten, from the later of their first starts of waiting. Low-latency and shaped flows are
+left out of the fairness checks. We read "every two backlogged flows" of the requirement as two
+flows of one set, as the other long runs do, because flows of different sets get different
+channel capacity. The check across sets is computed but does not decide the result (see below).
+
+```
+python3 -m model long --variant A --seconds 20 --seed 1 --scenario writes   # seeds 1 to 3
+python3 -m model long --variant B --seconds 20 --seed 1 --scenario writes   # seeds 1 to 3
+python3 -m model long --variant A --seconds 20 --seed 1                     # seeds 1 to 3, both variants
+```
+
+We ran the twelve commands four at a time. Every default run exits with 0 with exactly the
+figures of c65295d in every scenario and seed, in 7.0 to 7.8 minutes. All six `writes` runs
+exit with 1, in 2.0 to 2.8 minutes each.
+
+| Variant | Seed | Writes | Numbers reused | Settle errors | Same set (of the bound) | Over | Across sets (packets) |
+|---|---|---|---|---|---|---|---|
+| A | 1 | 8,793 | 1,796 | 0 | 2.878 | 262 | 10.63 |
+| A | 2 | 8,703 | 1,727 | 0 | 2.812 | 617 | 9.66 |
+| A | 3 | 8,731 | 1,802 | 0 | 2.810 | 684 | 14.73 |
+| B | 1 | 9,777 | 1,555 | 0 | 1.894 | 182 | 10.00 |
+| B | 2 | 9,781 | 1,581 | 0 | 1.303 | 295 | 9.53 |
+| B | 3 | 9,757 | 1,576 | 0 | 2.750 | 445 | 9.50 |
+
+```
+FAIL variant A writes: 1310807 picks in 20 s, 1470 group clock wraps, 60 replies overtaken by an arrival
+  same set: worst spread 2.878 of the bound (H0b and K), 262 over
+  other set: worst excess 10.631 packets (H2 over G1 on channel 2), 11480 over one packet in 2324059 comparisons
+  writes: 8793 (6102 set restart, 1796 numbers reused), 0 flows not waiting in their new place after their next pick, check across sets reported only
+```
+
+Every written flow started waiting in its new place as the specification derives, so the
+placement rules hold. The requirement's bound does not hold after a weight change. A change of
+`iw` alone keeps the flow's tag, and that tag is the finish tag of the packet picked at the old
+`iw`. A flow whose weight was raised, for example from `iw` 65,535 to 6,000, therefore waits
+one old increment (99.5 million units, eleven packets at the new `iw`) above where a flow
+configured that way from the start would wait, and the other flows of its set are served
+meanwhile. The specification's statement that two flows are served as if configured that way
+from the start, from their first start of waiting after the write, is therefore not exact for
+`iw`. We ran `writes` of variant A with weight writes left out for 4 s, and it passed at 0.500
+of the bound.
+
+To see whether a restart would close the gap, we ran `writes` with a model changed only so that
+a write that changes `iw` also sets `restart`. That change is not committed, because the
+specification sets `restart` only for a change of set or class or an idle flow.
+
+| Variant, seed 1, 20 s | Same set, as specified | Same set, restart on `iw` | Across sets, as specified | Across sets, restart on `iw` |
+|---|---|---|---|---|
+| A | 2.878, fail | 0.500, pass | 10.63 | 1.518 |
+| B | 1.894, fail | 0.500, pass | 10.00 | 1.265 |
+
+The check across sets keeps its tolerance of one packet in the default runs, where it passes.
+In `writes` it only reports, because the old-increment debt above exceeds it by design. Even
+with weight writes left out (4 s of variant A) it reached 1.464 packets, and with the restart
+on `iw` 1.518 (A) and 1.265 (B), so a flow that restarts at its set clock after a change of set can get about
+half a packet more than the tolerance before its new competitors are served. We did not look
+further into that margin.
+
+Not checked: `iw` 0 and its count do not occur in the long runs (the hand-written case
+`unconfigured` and the unit tests cover them). No flow is written while the shaper holds it
+with a changed class, no announce or `EV_CLEAR` occurs, and a write to a channel that no longer
+picks is not run. The reply delay is drawn at random rather than taken from the RTL.
