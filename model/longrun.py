@@ -132,6 +132,8 @@ def scenarios():
             FlowSpec("H3", 86, weight(1), False, 3, writes="weight"),
             FlowSpec("K", 87, weight(2), False, 1, pattern="onoff", on_ns=3 * MS, off_ns=2 * MS, writes="delete"),
             FlowSpec("J", 88, weight(1), True, pattern="poisson", packets_per_s=3000, writes="delete"),
+            FlowSpec("P0", 99, 6000, False, 0, writes="weight"),
+            FlowSpec("P0b", 100, 6000, False, 0, lengths=FULL),
         ]), ("last", [
             FlowSpec("L", 90, weight(1), False, 2, pattern="poisson", packets_per_s=4000, low=1, writes="class"),
             FlowSpec("Q", 91, weight(2), False, 3, writes="class"),
@@ -142,6 +144,7 @@ def scenarios():
             FlowSpec("U2", 96, weight(1), False, 2, writes="slot"),
             FlowSpec("U3", 97, weight(1), False, 3, lengths=FULL, writes="delete"),
             FlowSpec("V", 98, weight(3), True, writes="set"),
+            FlowSpec("N1", 101, 6000, False, 1),
         ])], writes=True, default=False),
     ]
 
@@ -161,9 +164,11 @@ class Flow:
         self.service = 0
         self.bytes = 0
 
-        # Writes in service: a flow is settled once it started waiting after its last write
+        # Writes in service. A restarted flow is settled once it starts waiting after its
+        # last write, and a flow with only a new iw after its first pick charged with it.
         self.settled = True
         self.written = None
+        self.renewal = None
         self.deleted = False
 
     @property
@@ -442,6 +447,9 @@ class LongRun:
         flow.queue.popleft()
         channel.tokens -= pick.length
         self.outstanding[group] = (flow, pick.length)
+        if flow.renewal == "pick":
+            flow.renewal = None
+            self.settle(flow)
         self.at(now + self.rng.uniform(0.3 * US, 1.0 * US), self.dispatch, flow, pick.length)
         self.at(now + 1, self.ask, number)
         self.refill_greedy(now, flow)
@@ -475,7 +483,7 @@ class LongRun:
         state = self.scheduler.flows[flow.number]
         self.scheduler.unpark(flow.number)
         self.log(f"E {flow.number}")
-        self.started_waiting(now, flow)
+        self.started_waiting(now, flow, head_set=False)
         if state.in_tree:
             self.wake(now, flow.group)
             self.schedule_grant(now, flow.group)
@@ -534,9 +542,10 @@ class LongRun:
         if state.restart and not restarts:
             self.result.figures.restarts += 1
 
-        # A written flow leaves every comparison until it starts waiting again
+        # A written flow leaves every comparison until it settles
         flow.settled = False
         flow.written = [place, 0, now]
+        flow.renewal = self.renewal_after(state)
         pairs = self.pairs[flow.group]
         for key in [key for key in pairs if flow.number in key]:
             del pairs[key]
@@ -566,22 +575,36 @@ class LongRun:
             for index in range(flow.spec.depth):
                 self.at(now + self.rng.uniform(0, 10 * US), self.arrive, flow)
 
-    def started_waiting(self, now, flow):
+    @staticmethod
+    def renewal_after(state):
+        # A write that leaves restart clear changed only iw. The tag it keeps was formed
+        # at the old iw, so the flow is compared again only after its first pick that adds
+        # an increment formed with the new one.
+        return None if state.restart else "head"
+
+    def started_waiting(self, now, flow, head_set=True):
         """Check where a written flow first starts waiting again and open its comparisons."""
         state = self.scheduler.flows[flow.number]
         if state.parked:
             self.hold(now, flow)
-        if flow.written is None:
-            return
-        place, picks, written = flow.written
-        allowed = 1 if place == "waiting" else 0
-        if picks > allowed or state.restart or (state.in_tree and state.place != (flow.low, flow.set_index)):
-            self.result.figures.settle_violations += 1
-            self.result.errors.append(f"{now / 1e6:.3f} ms: flow {flow.spec.name} written while {place} "
-                                      f"at {written / 1e6:.3f} ms starts waiting after {picks} picks")
-        flow.written = None
+        if flow.written is not None:
+            place, picks, written = flow.written
+            allowed = 1 if place == "waiting" else 0
+            if picks > allowed or state.restart or (state.in_tree and state.place != (flow.low, flow.set_index)):
+                self.result.figures.settle_violations += 1
+                self.result.errors.append(f"{now / 1e6:.3f} ms: flow {flow.spec.name} written while {place} "
+                                          f"at {written / 1e6:.3f} ms starts waiting after {picks} picks")
+            flow.written = None
+            if flow.renewal is None:
+                self.settle(flow)
+
+        # A release brings no new head
+        if flow.renewal == "head" and head_set:
+            flow.renewal = "pick"
+
+    def settle(self, flow):
         flow.settled = True
-        if state.count:
+        if self.scheduler.flows[flow.number].count:
             self.became_backlogged(flow)
 
     # Fairness

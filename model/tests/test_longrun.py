@@ -166,3 +166,26 @@ def test_same_set_bound_fails_in_the_writes_scenario_with_flow_order():
     result = run("writes", seconds=0.1, unfair="flow-order")
     assert result.figures.same_violations > 0
     assert not result.ok
+
+
+class ComparesFromFirstWait(longrun.LongRun):
+    """Compares a flow with a new iw from its first start of waiting, where its tag still
+    carries the increment formed with the old iw."""
+
+    @staticmethod
+    def renewal_after(state):
+        return None
+
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_pair_interval_after_a_weight_write_starts_at_the_new_increment(variant):
+    seed = 1 + (1000 if variant == "B" else 0)
+    result = longrun.LongRun(variant, scenario("writes"), seed, 0.3).run()
+    assert not result.errors, longrun.format_result(result)
+    assert result.figures.same_violations == 0, longrun.format_result(result)
+
+    # The pair at iw 6,000 in N0 fails when the interval starts one old increment early
+    early = ComparesFromFirstWait(variant, scenario("writes"), seed, 0.3).run()
+    assert early.figures.same_violations > 0
+    assert "P0" in early.figures.same_pair
+    assert not early.ok
