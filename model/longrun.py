@@ -232,13 +232,11 @@ class Result:
     share_ok: bool = True
     errors: list = field(default_factory=list)
     wall: float = 0.0
-    cross_binding: bool = True
 
     @property
     def ok(self):
         figures = self.figures
-        cross = figures.cross_violations if self.cross_binding else 0
-        return (not self.errors and figures.same_violations == 0 and cross == 0
+        return (not self.errors and figures.same_violations == 0 and figures.cross_violations == 0
                 and figures.peer_violations == 0 and figures.settle_violations == 0 and self.share_ok)
 
 
@@ -254,9 +252,7 @@ class LongRun:
         self.trace = trace
         self.events = []
         self.order = 0
-        # After an iw change a flow keeps the tag of its last packet at the old iw, which the
-        # one-packet tolerance across sets does not allow, so that figure is only reported
-        self.result = Result(scenario.name, variant, seconds, cross_binding=not scenario.writes)
+        self.result = Result(scenario.name, variant, seconds)
 
         self.extended = self.variant.name == "B"
         self.now = 0.0
@@ -449,7 +445,7 @@ class LongRun:
         self.outstanding[group] = (flow, pick.length)
         if flow.renewal == "pick":
             flow.renewal = None
-            self.settle(flow)
+            self.settle(flow, restarted=False)
         self.at(now + self.rng.uniform(0.3 * US, 1.0 * US), self.dispatch, flow, pick.length)
         self.at(now + 1, self.ask, number)
         self.refill_greedy(now, flow)
@@ -542,14 +538,15 @@ class LongRun:
         if state.restart and not restarts:
             self.result.figures.restarts += 1
 
-        # A written flow leaves every comparison until it settles
+        # A written flow leaves every comparison until it settles. The write itself
+        # changes no competition, because the engine does not realign at a write.
         flow.settled = False
         flow.written = [place, 0, now]
         flow.renewal = self.renewal_after(state)
         pairs = self.pairs[flow.group]
         for key in [key for key in pairs if flow.number in key]:
             del pairs[key]
-        self.competition_changed(flow.group)
+        self.steady[flow.group].pop(flow.number, None)
 
     def drained(self, now, flow):
         status = self.scheduler.status(flow.number)
@@ -596,27 +593,31 @@ class LongRun:
                                           f"at {written / 1e6:.3f} ms starts waiting after {picks} picks")
             flow.written = None
             if flow.renewal is None:
-                self.settle(flow)
+                self.settle(flow, restarted=True)
 
         # A release brings no new head
         if flow.renewal == "head" and head_set:
             flow.renewal = "pick"
 
-    def settle(self, flow):
+    def settle(self, flow, restarted):
         flow.settled = True
         if self.scheduler.flows[flow.number].count:
-            self.became_backlogged(flow)
+            self.became_backlogged(flow, changed=restarted)
 
     # Fairness
 
     def competition_changed(self, group):
-        # Service across sets is compared only while no flow of the group
-        # starts or stops, because fair shares move when the competition does
+        # Service across sets is compared only while no flow of the group starts or
+        # stops, because fair shares move when the competition does. Each such change
+        # marks the group for a realign, which brings every set up to V. A flow that
+        # settles after an iw write joins at the next change, because it settles at a
+        # pick that does not realign.
         self.steady[group] = {other.number: other.service for other in self.group_flows[group]
-                              if self.scheduler.flows[other.number].count}
+                              if self.scheduler.flows[other.number].count and other.checked}
 
-    def became_backlogged(self, flow):
-        self.competition_changed(flow.group)
+    def became_backlogged(self, flow, changed=True):
+        if changed:
+            self.competition_changed(flow.group)
         if not flow.checked:
             return
         pairs = self.pairs[flow.group]
@@ -724,8 +725,7 @@ def format_result(result):
     ]
     if result.scenario == "writes":
         lines.append(f"  writes: {figures.writes} ({figures.restarts} set restart, {figures.reuses} numbers reused), "
-                     f"{figures.settle_violations} flows not waiting in their new place after their next pick"
-                     + ("" if result.cross_binding else ", check across sets reported only"))
+                     f"{figures.settle_violations} flows not waiting in their new place after their next pick")
     if figures.peer_pair:
         lines.append(f"  peers: worst spread {figures.peer_ratio:.3f} of the bound ({figures.peer_pair}), "
                      f"{figures.peer_violations} over")

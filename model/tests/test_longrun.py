@@ -1,3 +1,5 @@
+import functools
+
 import pytest
 
 from model import longrun, tags
@@ -168,6 +170,7 @@ def test_same_set_bound_fails_in_the_writes_scenario_with_flow_order():
     assert not result.ok
 
 
+
 class ComparesFromFirstWait(longrun.LongRun):
     """Compares a flow with a new iw from its first start of waiting, where its tag still
     carries the increment formed with the old iw."""
@@ -177,15 +180,47 @@ class ComparesFromFirstWait(longrun.LongRun):
         return None
 
 
+class ComparesFromEveryWrite(longrun.LongRun):
+    """Starts the intervals across sets at every write, where the engine does not realign."""
+
+    def rewrite(self, now, flow):
+        super().rewrite(now, flow)
+        self.competition_changed(flow.group)
+
+
+@functools.lru_cache(maxsize=None)
+def writes_run(variant, seconds=0.5):
+    seed = 1 + (1000 if variant == "B" else 0)
+    return longrun.LongRun(variant, scenario("writes"), seed, seconds).run()
+
+
 @pytest.mark.parametrize("variant", ["A", "B"])
 def test_pair_interval_after_a_weight_write_starts_at_the_new_increment(variant):
-    seed = 1 + (1000 if variant == "B" else 0)
-    result = longrun.LongRun(variant, scenario("writes"), seed, 0.3).run()
-    assert not result.errors, longrun.format_result(result)
-    assert result.figures.same_violations == 0, longrun.format_result(result)
+    result = writes_run(variant)
+    assert result.ok, longrun.format_result(result)
+    assert result.figures.same_ratio > 0.1
 
     # The pair at iw 6,000 in N0 fails when the interval starts one old increment early
-    early = ComparesFromFirstWait(variant, scenario("writes"), seed, 0.3).run()
+    early = ComparesFromFirstWait(variant, scenario("writes"), 1 + (1000 if variant == "B" else 0), 0.5).run()
     assert early.figures.same_violations > 0
     assert "P0" in early.figures.same_pair
     assert not early.ok
+
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_check_across_sets_holds_one_packet_through_writes(variant):
+    result = writes_run(variant)
+    assert result.figures.cross_violations == 0, longrun.format_result(result)
+    assert result.cross_checks > 10000
+
+    # A set may trail V between changes, and its credit counts if an interval starts there
+    early = ComparesFromEveryWrite(variant, scenario("writes"), 1 + (1000 if variant == "B" else 0), 0.5).run()
+    assert 1.0 < early.figures.cross_ratio < 2.0
+    assert early.figures.same_violations == 0
+    assert not early.ok
+
+
+def test_check_across_sets_fails_in_the_writes_scenario_with_the_wide_rule():
+    result = run("writes", seconds=0.1, unfair="wide")
+    assert result.figures.cross_violations > 0
+    assert not result.ok
