@@ -356,28 +356,33 @@ a flow waits there in its tree, from the moment it entered its tree. In 1 s of `
 was 12.5 packets under the clock rule and 3.0 under the new rule, against the requirement's
 bound of four. It is not a check of the long runs, so its margin over 20 s is not known.
 
-## Configuration writes in service (commit fabdd18)
+## Configuration writes in service (commits fabdd18 and 89bf6ad)
 
 From fabdd18 the model follows Configuration changes in service in the Scheduler chapter, and
-the long runs have a scenario `writes` that runs only when it is named. In each of two groups
-nine flows carry traffic while one of them is written about every 2 ms. A write gives a busy
-flow a new weight (6,000 to 65,535), moves a flow between single-channel and bonded, moves a
-single-channel flow to another slot, or deletes a flow. A deleted flow gets no more arrivals,
-and the run reads its flow status every 20 us until the status shows it idle, then writes a
-random new configuration to the number and sends arrivals again. In variant B a queued flow
-also changes its class, and profile 1, which two greedy shaped flows use, is rewritten between
-10 and 25 Mb/s while they wait. Releases are sent at their due times plus up to two calendar
-slots.
+the long runs have a scenario `writes` that runs only when it is named. Two groups carry traffic
+while one flow is written about every 2 ms. A write gives a busy flow a new weight (6,000 to
+65,535), moves a flow between single-channel and bonded, moves a single-channel flow to another
+slot, or deletes a flow. A deleted flow gets no more arrivals, and the run reads its flow status
+every 20 us until the status shows it idle, then writes a random new configuration to the number
+and sends arrivals again. In variant B a queued flow also changes its class, and profile 1,
+which two greedy shaped flows use, is rewritten between 10 and 25 Mb/s while they wait.
+Releases are sent at their due times plus up to two calendar slots. From 0200887 the first group
+has two more greedy flows in `N0` at `iw` 6,000, `P0` (weight writes) and `P0b` (never
+written), beside `H0b` (weight writes), and the last group has `N1` at `iw` 6,000 beside `U1`
+(weight writes). Before that, every flow that shared a set with a weight writer had an `iw` of
+20,000 or more.
 
-A written flow takes part in no check until it first starts waiting after the write. At that
-point the run checks that it took at most its next pick to get there (none if it was idle,
+A written flow takes part in no check until it settles. At its first start of waiting after the
+write the run checks that it took at most its next pick to get there (none if it was idle,
 pending or held), that `restart` is clear and that the flow sits in the place its new
-configuration gives. The same-set bound, four maximum-size packets at the larger `iw` of the
-pair, is then checked over every interval in which both flows of a pair stay backlogged and
-unwritten, from the later of their first starts of waiting. Low-latency and shaped flows are
-left out of the fairness checks. We read "every two backlogged flows" of the requirement as two
-flows of one set, as the other long runs do, because flows of different sets get different
-channel capacity. The check across sets is computed but does not decide the result (see below).
+configuration gives. A write that set `restart` (a new set or class, or an idle flow) settles
+the flow there. A write that changed only `iw` settles it after its first pick that adds an
+increment formed with the new `iw`, which is where the Scheduler chapter starts the fairness
+statement. The same-set bound, four maximum-size packets at the larger `iw` of the pair, is
+checked over every interval in which both flows stay backlogged and unwritten, from the later of
+their settling points. We read "every two backlogged flows" of the requirement as two flows of
+one set, as the other long runs do, because flows of different sets get different channel
+capacity. Low-latency and shaped flows are left out of the fairness checks.
 
 ```
 python3 -m model long --variant A --seconds 20 --seed 1 --scenario writes   # seeds 1 to 3
@@ -385,54 +390,108 @@ python3 -m model long --variant B --seconds 20 --seed 1 --scenario writes   # se
 python3 -m model long --variant A --seconds 20 --seed 1                     # seeds 1 to 3, both variants
 ```
 
-We ran the twelve commands four at a time. Every default run exits with 0 with exactly the
-figures of c65295d in every scenario and seed, in 7.0 to 7.8 minutes. All six `writes` runs
-exit with 1, in 2.0 to 2.8 minutes each.
+### The interval after a weight write
 
-| Variant | Seed | Writes | Numbers reused | Settle errors | Same set (of the bound) | Over | Across sets (packets) |
-|---|---|---|---|---|---|---|---|
-| A | 1 | 8,793 | 1,796 | 0 | 2.878 | 262 | 10.63 |
-| A | 2 | 8,703 | 1,727 | 0 | 2.812 | 617 | 9.66 |
-| A | 3 | 8,731 | 1,802 | 0 | 2.810 | 684 | 14.73 |
-| B | 1 | 9,777 | 1,555 | 0 | 1.894 | 182 | 10.00 |
-| B | 2 | 9,781 | 1,581 | 0 | 1.303 | 295 | 9.53 |
-| B | 3 | 9,757 | 1,576 | 0 | 2.750 | 445 | 9.50 |
+At fabdd18 all six `writes` runs failed the same-set bound, at 1.30 to 2.88 of it, because a
+pair's interval began at the flow's first start of waiting after the write. A change of `iw`
+keeps the tag, and at that point the tag is the finish tag of the packet charged at the old
+`iw`. For example, `H0b` written from 65,535 to 6,000 while it waits in `N0` is picked once more
+with an increment of 99,482,130, eleven packets at the new `iw`, and `P0b` is served that much
+before `H0b` is picked again. This is the intended charge for the packet that was at the head
+when the write was made. The pair then follows the new weights from `H0b`'s next pick.
+
+`test_pair_interval_after_a_weight_write_starts_at_the_new_increment` runs 0.5 s of `writes`
+(seed 1) with both starts. With the interval starting at the first start of waiting, both
+variants fail at 2.750 of the bound (`H0b` and `P0b`). With the interval after the first pick
+charged at the new `iw`, they pass at 0.500 (A) and 0.499 (B). Over 4 s of seed 1 the pairs at `iw` 6,000 reach 0.500 (`P0` and `P0b`, `U3`
+and `N1` in variant A) and 0.499 (`P0` and `P0b`, `U1` and `N1` in variant B).
+
+### The check across sets
+
+The check across sets compares a flow at its pick with every less-served flow of another set
+that waits for the same channel, counting service from the last change of competition. Its
+tolerance of one packet rests on every flow then standing between `V` and `V` plus its own last
+increment (see *The realign rule*), and that holds only after the realign at the next pick.
+Between changes a narrow set may trail `V` as far as `D` allows. In `writes` the run also started
+these intervals at every write and, from 0200887, at the pick that settles a flow after an `iw`
+write. The engine does not realign at either, so a trailing set's credit was counted as excess.
+This is a fault of the check, not of the arithmetic, and the restart at the set clock plays no
+part in it.
+
+The smallest case we found comes from 0.5 s of variant A, seed 1, with intervals started at
+every write. At 241.237 ms the run writes `iw` 15,000 to `G1` (`W 80 15000 1 0`) while it
+waits in `W`. Nothing in the engine changes, but the check starts a new interval. At that point
+`N2` trails `V` by 18,060,000 (`C[2] + O[2] - V`), `H2` waits in `N2` at 16,140,000 below `V`,
+and `G2` waits in `W` at 45,540,000 above `V`, which is one increment of a 1,518-byte packet
+at `iw` 30,000. Channel 2 then picks `H2` (`P 2 85 1518 2759237408 2804777408 3572354336` is
+the first of them) until its effective tag passes `G2`'s. At 242.573 ms `H2` is over `G2` by
+1.138 packets of 45,540,000, and the run's worst is 1.181, within the 1.354 that the two
+offsets allow. With weight writes the credit can be much larger, because a flow at `iw` 6,000
+makes a packet small against `D`. In seed 3 of variant A, at the pick that settled `G1` after
+a write to 6,000, `N2` trailed `V` by 533,961,420, close to `D`, and `G2`, alone in `N2`, took
+10.73 packets at `iw` 30,000 of service on channel 2 ahead of `G1`. This was the worst figure of
+the six runs at 0200887.
+
+From 89bf6ad an interval across sets starts only where the engine marks the group for a
+realign, at an activation, a restart or a pick of a flow's last packet, and a flow joins
+the comparison at the first such mark after it settled. The written flow leaves the comparison
+at the write. The check decides the result of `writes` with its tolerance of one packet. No
+larger bound is needed after a move. A flow that restarts in `W` starts at `C[4]`, which every
+pick raises to `V - O[4]`. One that restarts in a narrow set becomes its root at `C[s]`, and the
+realign lifts the set until that root stands on `V`. Every other flow of that set waits at most
+its own last increment above `C[s]`, so after the lift it stands at most that increment above `V`,
+which is where the tolerance needs it.
+`test_check_across_sets_holds_one_packet_through_writes` runs 0.5 s of each variant with both
+starts, and starting at every write fails at 1.181 packets (A) and 1.349 (B).
+`test_check_across_sets_fails_in_the_writes_scenario_with_the_wide_rule` shows the check failing
+on a broken pick rule.
+
+The default scenarios never write, so their intervals did not move. A 0.5 s run of seed 2 of
+both variants prints the same lines at 357ed07 and 89bf6ad, wall time aside.
+
+### Runs at 89bf6ad
+
+We ran the twelve commands above four at a time. All twelve exit with 0. The default runs give
+exactly the figures of c65295d in every scenario and seed, in 5.0 to 5.6 minutes each. The
+`writes` runs took 1.7 to 2.1 minutes each.
+
+| Variant | Seed | Writes | Numbers reused | Settle errors | Same set, fabdd18 | Same set, 89bf6ad | Across sets, fabdd18 | Across sets, 0200887 | Across sets, 89bf6ad |
+|---|---|---|---|---|---|---|---|---|---|
+| A | 1 | 8,813 | 1,615 | 0 | 2.878 | 0.500 | 10.63 | 5.17 | 1.000 |
+| A | 2 | 8,821 | 1,613 | 0 | 2.812 | 0.500 | 9.66 | 6.00 | 1.000 |
+| A | 3 | 8,749 | 1,571 | 0 | 2.810 | 0.500 | 14.73 | 10.73 | 1.000 |
+| B | 1 | 9,822 | 1,379 | 0 | 1.894 | 0.500 | 10.00 | 7.63 | 1.000 |
+| B | 2 | 9,807 | 1,388 | 0 | 1.303 | 0.500 | 9.53 | 7.71 | 1.000 |
+| B | 3 | 9,796 | 1,465 | 0 | 2.750 | 0.500 | 9.50 | 6.71 | 1.000 |
+
+The same-set figures are fractions of the requirement's bound and the figures across sets are
+packets. The write counts are those of 89bf6ad. The runs at fabdd18 had two and one fewer flows
+in the two groups, so their traffic differs. The runs at 0200887 had the traffic of 89bf6ad and
+the same same-set figures.
 
 ```
-FAIL variant A writes: 1310807 picks in 20 s, 1470 group clock wraps, 60 replies overtaken by an arrival
-  same set: worst spread 2.878 of the bound (H0b and K), 262 over
-  other set: worst excess 10.631 packets (H2 over G1 on channel 2), 11480 over one packet in 2324059 comparisons
-  writes: 8793 (6102 set restart, 1796 numbers reused), 0 flows not waiting in their new place after their next pick, check across sets reported only
+PASS variant A writes: 1303673 picks in 20 s, 1442 group clock wraps, 58 replies overtaken by an arrival
+  same set: worst spread 0.500 of the bound (L and U2), 0 over
+  other set: worst excess 1.000 packets (H1 over G1 on channel 1), 0 over one packet in 2259860 comparisons
+  writes: 8749 (5677 set restart, 1571 numbers reused), 0 flows not waiting in their new place after their next pick
+PASS variant B writes: 1306011 picks in 20 s, 1495 group clock wraps, 160 replies overtaken by an arrival
+  same set: worst spread 0.500 of the bound (U2 and U0), 0 over
+  other set: worst excess 1.000 packets (H2 over G2 on channel 2), 0 over one packet in 1504660 comparisons
+  writes: 9822 (5827 set restart, 1379 numbers reused), 0 flows not waiting in their new place after their next pick
 ```
 
-Every written flow started waiting in its new place as the specification derives, so the
-placement rules hold. The requirement's bound does not hold after a weight change. A change of
-`iw` alone keeps the flow's tag, and that tag is the finish tag of the packet picked at the old
-`iw`. A flow whose weight was raised, for example from `iw` 65,535 to 6,000, therefore waits
-one old increment (99.5 million units, eleven packets at the new `iw`) above where a flow
-configured that way from the start would wait, and the other flows of its set are served
-meanwhile. The specification's statement that two flows are served as if configured that way
-from the start, from their first start of waiting after the write, is therefore not exact for
-`iw`. We ran `writes` of variant A with weight writes left out for 4 s, and it passed at 0.500
-of the bound.
-
-To see whether a restart would close the gap, we ran `writes` with a model changed only so that
-a write that changes `iw` also sets `restart`. That change is not committed, because the
-specification sets `restart` only for a change of set or class or an idle flow.
-
-| Variant, seed 1, 20 s | Same set, as specified | Same set, restart on `iw` | Across sets, as specified | Across sets, restart on `iw` |
-|---|---|---|---|---|
-| A | 2.878, fail | 0.500, pass | 10.63 | 1.518 |
-| B | 1.894, fail | 0.500, pass | 10.00 | 1.265 |
-
-The check across sets keeps its tolerance of one packet in the default runs, where it passes.
-In `writes` it only reports, because the old-increment debt above exceeds it by design. Even
-with weight writes left out (4 s of variant A) it reached 1.464 packets, and with the restart
-on `iw` 1.518 (A) and 1.265 (B), so a flow that restarts at its set clock after a change of set can get about
-half a packet more than the tolerance before its new competitors are served. We did not look
-further into that margin.
+Against the requirement, every same-set pair stays within half of its bound in every run. Across
+sets the runs show that a flow waiting for its channel is never passed by a flow of another set
+by more than one maximum-size packet at the larger `iw`, a quarter of the requirement's bound,
+counted from the last change of competition. They do not show that any two backlogged flows of
+different sets stay within the requirement's bound over longer intervals. That is not expected,
+because flows of different sets get different channel capacity, and a narrow set may trail `V`
+by up to `D` between changes.
 
 Not checked: `iw` 0 and its count do not occur in the long runs (the hand-written case
 `unconfigured` and the unit tests cover them). No flow is written while the shaper holds it
 with a changed class, no announce or `EV_CLEAR` occurs, and a write to a channel that no longer
-picks is not run. The reply delay is drawn at random rather than taken from the RTL.
+picks is not run. A written flow is outside the check across sets from its write until the next
+change after it settles, which after an `iw` write may take many picks. The reply delay is
+drawn at random rather than taken from the RTL. The earlier figures with a restart on an `iw`
+change (1.518 packets across sets in variant A and 1.265 in B at fabdd18) were not run again.
