@@ -395,16 +395,18 @@ python3 -m model long --variant A --seconds 20 --seed 1                     # se
 At fabdd18 all six `writes` runs failed the same-set bound, at 1.30 to 2.88 of it, because a
 pair's interval began at the flow's first start of waiting after the write. A change of `iw`
 keeps the tag, and at that point the tag is the finish tag of the packet charged at the old
-`iw`. For example, `H0b` written from 65,535 to 6,000 while it waits in `N0` is picked once more
-with an increment of 99,482,130, eleven packets at the new `iw`, and `P0b` is served that much
-before `H0b` is picked again. This is the intended charge for the packet that was at the head
-when the write was made. The pair then follows the new weights from `H0b`'s next pick.
+`iw`. For example, in the present scenario `H0b` written from 65,535 to 6,000 while it waits
+in `N0` is picked once more with an increment of 99,482,130, eleven packets at the new `iw`, and
+`P0b` is served that much before `H0b` is picked again. This is the intended charge for the
+packet that was at the head when the write was made. The pick that follows adds the first
+increment formed with the new `iw`, and from there the pair follows the new weights.
 
 `test_pair_interval_after_a_weight_write_starts_at_the_new_increment` runs 0.5 s of `writes`
 (seed 1) with both starts. With the interval starting at the first start of waiting, both
 variants fail at 2.750 of the bound (`H0b` and `P0b`). With the interval after the first pick
-charged at the new `iw`, they pass at 0.500 (A) and 0.499 (B). Over 4 s of seed 1 the pairs at `iw` 6,000 reach 0.500 (`P0` and `P0b`, `U3`
-and `N1` in variant A) and 0.499 (`P0` and `P0b`, `U1` and `N1` in variant B).
+charged at the new `iw`, they pass at 0.500 (A) and 0.499 (B). Over 4 s of seed 1 the pairs
+at `iw` 6,000 reach 0.500 (`P0` and `P0b`, `U3` and `N1` in variant A) and 0.499 (`P0` and
+`P0b`, `U1` and `N1` in variant B).
 
 ### The check across sets
 
@@ -413,8 +415,9 @@ that waits for the same channel, counting service from the last change of compet
 tolerance of one packet rests on every flow then standing between `V` and `V` plus its own last
 increment (see *The realign rule*), and that holds only after the realign at the next pick.
 Between changes a narrow set may trail `V` as far as `D` allows. In `writes` the run also started
-these intervals at every write and, from 0200887, at the pick that settles a flow after an `iw`
-write. The engine does not realign at either, so a trailing set's credit was counted as excess.
+these intervals at every write and where a flow settled after an `iw` write (its first start of
+waiting at fabdd18, its first pick at the new `iw` from 0200887). The engine does not realign at
+any of these, so a trailing set's credit was counted as excess.
 This is a fault of the check, not of the arithmetic, and the restart at the set clock plays no
 part in it.
 
