@@ -14,6 +14,22 @@ sources="$root/rtl/common/tm_pkg.sv $root/rtl/common/tm_sdpram.sv
 
 mkdir -p "$build"
 status=0
+
+# One directed case alone, its trace checked by check-ops and its register reads by the model
+directed() {
+  variant=$1 case=$2 reads=$3
+  log="$build/ops_${variant}_$case.log"
+  if "$build/obj_$variant/tb_sched" +$case +ops="$log" > "$build/run_${variant}_$case.txt" 2>&1; then
+    grep "tb_sched:" "$build/run_${variant}_$case.txt"
+  else
+    echo "FAIL $case case of variant $variant"; grep "ERROR" "$build/run_${variant}_$case.txt" | head -5
+    status=1
+  fi
+  (cd "$root" && python3 -m model check-ops "$log" --variant $variant) || status=1
+  if [ "$reads" -gt 0 ]; then
+    python3 "$root/tests/unit/sched/check_registers.py" "$log" --variant $variant --reads $reads || status=1
+  fi
+}
 for variant in A B; do
   define=""
   [ "$variant" = B ] && define="-DTM_VARIANT_B"
@@ -56,6 +72,18 @@ for variant in A B; do
     status=1
   fi
   (cd "$root" && python3 -m model check-ops "$log" --variant $variant) || status=1
+
+  # Configuration changes in service, with the fewest register reads each trace must hold
+  directed $variant iw_write 1
+  directed $variant set_change 18
+  directed $variant stopped 1
+  directed $variant unconfigured 5
+  directed $variant status 30
+  if [ "$variant" = B ]; then
+    directed B low_change 4
+    directed B shaped_set 2
+    directed B profile_write 0
+  fi
 
   # Shaped-flow tag wrap, variant B only
   [ "$variant" = B ] || continue

@@ -460,17 +460,28 @@ module tb_sched;
   endtask
 
   // Shaping profiles, variant B. The trace gets a Y line once the last write is answered.
+  int profile_values [16][4];
+
   task automatic write_profile(input int profile, input int sustained, input int sustained_depth,
                                input int peak, input int peak_depth);
     logic [31:0] rdata;
     int values [4];
     values = '{sustained, sustained_depth, peak, peak_depth};
     for (int field = 0; field < 4; field++) begin
+      profile_values[profile][field] = values[field];
       register_access(1'b1, 16'h0300 + 16'(4 * profile + field), 32'(values[field]), rdata);
       register_access(1'b0, 16'h0300 + 16'(4 * profile + field), '0, rdata);
       if (rdata != 32'(values[field])) fail($sformatf("profile %0d field %0d reads back %0d", profile, field, rdata));
     end
     $fdisplay(trace_file, "Y %0d %0d %0d %0d %0d", profile, sustained, sustained_depth, peak, peak_depth);
+  endtask
+
+  task automatic write_profile_field(input int profile, input int field, input int value);
+    logic [31:0] rdata;
+    profile_values[profile][field] = value;
+    register_access(1'b1, 16'h0300 + 16'(4 * profile + field), 32'(value), rdata);
+    $fdisplay(trace_file, "Y %0d %0d %0d %0d %0d", profile, profile_values[profile][0], profile_values[profile][1],
+              profile_values[profile][2], profile_values[profile][3]);
   endtask
 
   task automatic wait_cycles(input int count);
@@ -766,6 +777,885 @@ module tb_sched;
   endtask
 `endif
 
+  // Profile writes reach the trace as operations of the engine in variant B
+  function automatic logic is_profile_record(input sched_trace_t record);
+    return 1'b0;
+  endfunction
+
+  // Engine order as the trace shows it, each record with its cycle and its group's realign
+  // mark and set clocks after it
+  localparam int LOG_SLOTS = 32768;
+  logic [2:0]   log_kind [LOG_SLOTS];
+  int           log_flow [LOG_SLOTS];
+  int           log_channel [LOG_SLOTS];
+  int           log_length [LOG_SLOTS];
+  logic [31:0]  log_start [LOG_SLOTS];
+  logic [31:0]  log_finish [LOG_SLOTS];
+  logic         log_profile [LOG_SLOTS];
+  int           log_cycle [LOG_SLOTS];
+  logic         log_realign [LOG_SLOTS];
+  logic [159:0] log_clocks [LOG_SLOTS];
+  int           log_count = 0;
+
+  function automatic int record_group(input sched_trace_t record);
+    if (record.kind == OP_PICK) return int'(record.channel) / CHANNELS_PER_GROUP;
+    return int'(record.flow) / FLOWS_PER_GROUP;
+  endfunction
+
+  function automatic int record_flow(input sched_trace_t record);
+    if (record.kind == OP_PICK) return record.found ? int'(record.res_flow) : -1;
+    if (record.kind == OP_CLEAR || is_profile_record(record)) return -1;
+    return int'(record.flow);
+  endfunction
+
+  function automatic logic [2:0] kind_at(input int index);
+    return log_kind[index % LOG_SLOTS];
+  endfunction
+
+  function automatic int flow_at(input int index);
+    return log_flow[index % LOG_SLOTS];
+  endfunction
+
+  function automatic int channel_at(input int index);
+    return log_channel[index % LOG_SLOTS];
+  endfunction
+
+  function automatic logic [31:0] start_at(input int index);
+    return log_start[index % LOG_SLOTS];
+  endfunction
+
+  function automatic logic [31:0] finish_at(input int index);
+    return log_finish[index % LOG_SLOTS];
+  endfunction
+
+  function automatic logic profile_at(input int index);
+    return log_profile[index % LOG_SLOTS];
+  endfunction
+
+  function automatic int cycle_at(input int index);
+    return log_cycle[index % LOG_SLOTS];
+  endfunction
+
+  function automatic int clock_at(input int index, input int set);
+    logic [159:0] clocks;
+    clocks = log_clocks[index % LOG_SLOTS];
+    return int'(clocks[set * 32 +: 32]);
+  endfunction
+
+  function automatic logic realign_at(input int index);
+    return log_realign[index % LOG_SLOTS];
+  endfunction
+
+  // First record at or after index from of this kind and flow, or -1
+  function automatic int find_record(input int from, input logic [2:0] kind, input int flow);
+    if (from < 0) return -1;
+    for (int i = from; i < log_count; i++) begin
+      if (kind_at(i) == kind && flow_at(i) == flow) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic int count_records(input int from, input logic [2:0] kind, input int flow);
+    int found;
+    found = 0;
+    for (int i = from; i < log_count; i++) begin
+      if (kind_at(i) == kind && flow_at(i) == flow) found++;
+    end
+    return found;
+  endfunction
+
+  function automatic int set_of_flow(input int bonded, input int slot);
+    return bonded ? 4 : slot;
+  endfunction
+
+  function automatic logic channel_in_set(input int channel, input int group, input int set);
+    return channel / CHANNELS_PER_GROUP == group && (set == 4 || channel % CHANNELS_PER_GROUP == set);
+  endfunction
+
+  // Flow status as the specification defines it, replayed from the trace in engine order. A
+  // status read is answered from the same point in that order, so its word must match.
+  int   track_count [CORE_FLOWS];
+  logic track_pending [CORE_FLOWS];
+  logic track_restart [CORE_FLOWS];
+  int   track_set [CORE_FLOWS];
+  logic track_low [CORE_FLOWS];
+  int   track_iw [CORE_FLOWS];
+  int   written_count [CORE_FLOWS];
+  logic written_pending [CORE_FLOWS];
+  int   unconfigured_heads = 0;
+  int   unconfigured_last = 0;
+  logic unconfigured_seen = 1'b0;
+
+  task automatic start_waiting(input int flow);
+    track_restart[flow] = 1'b0;
+    if (track_iw[flow] == 0) begin
+      unconfigured_seen = 1'b1;
+      unconfigured_last = flow;
+      if (unconfigured_heads < 4095) unconfigured_heads++;
+    end
+  endtask
+
+  task automatic track(input sched_trace_t record);
+    int flow;
+    flow = record_flow(record);
+    case (record.kind)
+      OP_CONFIG: begin
+        int set;
+        logic low;
+        set = set_of_flow(int'(record.aux[13]), int'(record.aux[12:11]));
+        low = VARIANT_B ? record.aux[10] : 1'b0;
+        written_count[flow]   = track_count[flow];
+        written_pending[flow] = track_pending[flow];
+        if (set != track_set[flow] || low != track_low[flow] || (track_count[flow] == 0 && !track_pending[flow]))
+          track_restart[flow] = 1'b1;
+        track_set[flow] = set;
+        track_low[flow] = low;
+        track_iw[flow]  = int'(record.iw);
+      end
+      OP_ARRIVAL: begin
+        if (!track_pending[flow] && track_count[flow] == 0) start_waiting(flow);
+        track_count[flow]++;
+      end
+      OP_REPLY: begin
+        track_pending[flow] = 1'b0;
+        if (record.aux == '0) track_count[flow] = 0;
+        else if (track_count[flow] != 0) start_waiting(flow);
+      end
+      OP_ANNOUNCE: begin
+        track_count[flow]   = int'(record.aux);
+        track_pending[flow] = 1'b0;
+        start_waiting(flow);
+      end
+      OP_PICK: begin
+        if (flow >= 0) begin
+          track_count[flow]--;
+          track_pending[flow] = 1'b1;
+        end
+      end
+      OP_RELEASE: track_restart[flow] = 1'b0;
+      OP_CLEAR: begin
+        for (int f = 0; f < CORE_FLOWS; f++) begin
+          track_count[f]   = 0;
+          track_pending[f] = 1'b0;
+          track_restart[f] = 1'b0;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  function automatic logic [31:0] status_word(input int flow);
+    return {14'b0, track_restart[flow], track_pending[flow], 2'b0, 14'(track_count[flow])};
+  endfunction
+
+  function automatic logic [31:0] unconfigured_word();
+    return {unconfigured_seen, 3'b0, 12'(unconfigured_heads), 4'b0, 12'(unconfigured_last)};
+  endfunction
+
+  int status_flow = -1;
+  int status_reads = 0;
+  int status_ack_cycle = 0;
+
+  always @(posedge clk) begin
+    if (trace_valid) begin
+      int slot;
+      slot = log_count % LOG_SLOTS;
+      log_kind[slot]    = trace_data.kind;
+      log_flow[slot]    = record_flow(trace_data);
+      log_channel[slot] = int'(trace_data.channel);
+      log_length[slot]  = int'(trace_data.res_len);
+      log_start[slot]   = trace_data.tag_s;
+      log_finish[slot]  = trace_data.tag_f;
+      log_profile[slot] = is_profile_record(trace_data);
+      log_cycle[slot]   = cycle;
+      if (trace_data.kind != OP_CLEAR && !is_profile_record(trace_data)) begin
+        log_realign[slot] = dut.realign_pending[record_group(trace_data)];
+        log_clocks[slot]  = group_clocks[record_group(trace_data) * 160 +: 160];
+      end
+      log_count++;
+      track(trace_data);
+    end
+    if (sreg_ack && status_flow >= 0) begin
+      status_reads++;
+      status_ack_cycle = cycle;
+      $fdisplay(trace_file, "# status %0d 0x%08x", status_flow, sreg_rdata);
+      if (sreg_rdata != status_word(status_flow))
+        fail($sformatf("status of flow %0d reads 0x%08x, expected 0x%08x", status_flow, sreg_rdata,
+                       status_word(status_flow)));
+      status_flow = -1;
+    end
+  end
+
+  // The flow is set after the edge, so the answer of an access that ended on it is not taken
+  // for this one
+  task automatic read_status(input int flow);
+    logic [31:0] rdata;
+    #1;
+    status_flow = flow;
+    register_access(1'b0, 16'hD000 + 16'(flow), '0, rdata);
+  endtask
+
+  task automatic check_unconfigured(input string where);
+    logic [31:0] rdata;
+    register_access(1'b0, 16'h0340, '0, rdata);
+    $fdisplay(trace_file, "# unconfigured 0x%08x", rdata);
+    if (rdata != unconfigured_word())
+      fail($sformatf("%s: 0x0340 reads 0x%08x, expected 0x%08x", where, rdata, unconfigured_word()));
+  endtask
+
+  // Issue cycle of the last configuration write, the group of the pick that it pushed out of
+  // that cycle, and the cycle in which each channel's last request was taken
+  int write_issue_cycle = 0;
+  int write_displaced = -1;
+  int request_taken_cycle [NUM_CHANNELS];
+
+  always @(posedge clk) begin
+    if (!rst && dut.sreg_issue && dut.sreg_pending_write) begin
+      write_issue_cycle = cycle;
+      write_displaced   = dut.candidate_valid ? int'(dut.candidate_group) : -1;
+    end
+    if (pick_req_valid && pick_req_ready) request_taken_cycle[int'(pick_req_channel)] = cycle;
+  end
+
+  // Picks on a channel until the flow is taken, with its reply held back. Other winners are
+  // answered at once.
+  task automatic pick_until(input int channel, input int flow, output int len);
+    int picked;
+    auto_reply = 1'b0;
+    picked = -1;
+    len = 0;
+    for (int tries = 0; tries < 200 && picked != flow && errors == 0; tries++) begin
+      request_pick(channel);
+      wait_pick(channel, picked, len);
+      if (picked >= 0 && picked != flow) begin
+        send_reply(picked, len, queue_count[picked] == 0);
+        wait_quiet();
+      end
+    end
+    if (picked != flow) fail($sformatf("flow %0d never picked on channel %0d", flow, channel));
+    auto_reply = 1'b1;
+  endtask
+
+  // Requests on all four channels of a group, in adjacent cycles, until count picks found
+  task automatic serve_group(input int group, input int count);
+    int target;
+    target = picks_found + count;
+    for (int waited = 0; picks_found < target && waited < 20000 && errors == 0; waited++) begin
+      for (int c = 0; c < CHANNELS_PER_GROUP; c++) request_pick(group * CHANNELS_PER_GROUP + c);
+      wait_cycles(1);
+    end
+    wait_quiet();
+  endtask
+
+  // Serves a group until the flow has count picks at or after record index from
+  task automatic serve_flow(input int group, input int flow, input int from, input int count);
+    for (int waited = 0; count_records(from, OP_PICK, flow) < count && waited < 20000 && errors == 0; waited++) begin
+      for (int c = 0; c < CHANNELS_PER_GROUP; c++) request_pick(group * CHANNELS_PER_GROUP + c);
+      wait_cycles(1);
+    end
+    if (count_records(from, OP_PICK, flow) < count) fail($sformatf("flow %0d not picked %0d times", flow, count));
+    wait_quiet();
+  endtask
+
+  task automatic drain_all();
+    int left;
+    int rounds;
+    rounds = 0;
+    do begin
+      left = 0;
+      for (int f = 0; f < CORE_FLOWS; f++) left += queue_count[f];
+      for (int c = 0; c < NUM_CHANNELS; c++) request_pick(c);
+      wait_cycles(1);
+      rounds++;
+    end while (left != 0 && rounds < 400000 && errors == 0);
+    if (left != 0) fail($sformatf("%0d packets never picked", left));
+    wait_quiet();
+  endtask
+
+  // Charge of a pick record against the inverse weight it should carry
+  task automatic check_charge(input string where, input int index, input int iw);
+    logic [31:0] charged;
+    int length;
+    if (index < 0) begin
+      fail($sformatf("%s: pick not found", where));
+      return;
+    end
+    length  = log_length[index % LOG_SLOTS];
+    charged = finish_at(index) - start_at(index);
+    if (charged != 32'(length) * 32'(iw))
+      fail($sformatf("%s: flow %0d charged %0d for %0d bytes, expected iw %0d", where, flow_at(index), charged,
+                     length, iw));
+  endtask
+
+  // Directed: iw written to a backlogged flow around its own pick. The write is swept against
+  // the pick request, so that the pick issues just ahead of the write, is pushed out of the
+  // write's issue cycle, or has its request taken in the cycle before, of or after that issue.
+  // The pick nearest the write charges the old increment and the next one the new.
+  task automatic iw_write_case();
+    int group, channel, flow, len;
+    int ahead, displaced;
+    int taken [3];
+    group   = 1;
+    channel = group * 4 + 1;
+    ahead     = 0;
+    displaced = 0;
+    taken     = '{0, 0, 0};
+    for (int delay = -6; delay <= 6; delay++) begin
+      int subject, old_iw, new_iw, first, write, near, next, relation, request;
+      logic pushed;
+      subject = member_flow(group, 120 + delay);
+      old_iw  = 1000 + 7 * (delay + 6);
+      new_iw  = 3000 + 11 * (delay + 6);
+      configure(subject, old_iw, 0, 1);
+      wait_cycles(30);
+      for (int i = 0; i < 3; i++) arrive(subject, 100 + 10 * i);
+      wait_quiet();
+
+      first = log_count;
+      fork
+        begin
+          if (delay > 0) wait_cycles(delay);
+          request_pick(channel);
+        end
+        begin
+          if (delay < 0) wait_cycles(-delay);
+          configure(subject, new_iw, 0, 1);
+        end
+      join
+      request = request_taken_cycle[channel] - write_issue_cycle;
+      pushed  = write_displaced == group;
+      wait_pick(channel, flow, len);
+      wait_quiet();
+      request_pick(channel);
+      wait_pick(channel, flow, len);
+      wait_quiet();
+
+      write    = find_record(first, OP_CONFIG, subject);
+      near     = find_record(first, OP_PICK, subject);
+      next     = find_record(near + 1, OP_PICK, subject);
+      relation = cycle_at(near) - cycle_at(write);
+      $display("iw write: delay %0d, request taken %0d and pick %0d cycles from the write%s", delay,
+               request, relation, pushed ? ", pick pushed out of the write's cycle" : "");
+      check_charge("iw write, nearest pick", near, old_iw);
+      check_charge("iw write, next pick", next, new_iw);
+      if (relation == -1) ahead++;
+      if (pushed) displaced++;
+      if (request >= -1 && request <= 1) taken[request + 1]++;
+      drain_all();
+    end
+    if (ahead == 0) fail("iw write: no pick issued in the cycle before the write");
+    if (displaced == 0) fail("iw write: no pick was pushed out of the write's issue cycle");
+    for (int i = 0; i < 3; i++)
+      if (taken[i] == 0) fail($sformatf("iw write: no request taken %0d cycles from the write", i - 1));
+
+    // Written while the reply of its pick is outstanding
+    begin
+      int subject, first, write, near, reply, next;
+      subject = member_flow(group, 140);
+      configure(subject, 1200, 0, 1);
+      wait_cycles(30);
+      for (int i = 0; i < 3; i++) arrive(subject, 200 + 10 * i);
+      wait_quiet();
+      first = log_count;
+      pick_until(channel, subject, len);
+      configure(subject, 5000, 0, 1);
+      read_status(subject);
+      send_reply(subject, len, queue_count[subject] == 0);
+      wait_quiet();
+      request_pick(channel);
+      wait_pick(channel, flow, len);
+      wait_quiet();
+      near  = find_record(first, OP_PICK, subject);
+      write = find_record(first, OP_CONFIG, subject);
+      reply = find_record(first, OP_REPLY, subject);
+      next  = find_record(near + 1, OP_PICK, subject);
+      if (!(near < write && write < reply)) fail("iw write: the write did not come while the reply was outstanding");
+      check_charge("iw write with the reply outstanding, pick before", near, 1200);
+      check_charge("iw write with the reply outstanding, pick after", next, 5000);
+      drain_all();
+    end
+  endtask
+
+  // Directed: bonded or slot written to a flow that waits, has a pick outstanding, or is idle,
+  // while the four channels of its group ask in adjacent cycles. A waiting flow is picked once
+  // more in its old set, and the flow then restarts in its new set at that set's clock with
+  // the group marked, at its reply or, when idle, at its next activation.
+  task automatic set_change_case();
+    int group, flow, len;
+    string change_name [3];
+    string state_name [3];
+    change_name = '{"single-channel to bonded", "bonded to single-channel", "slot to slot"};
+    state_name  = '{"waiting", "pending", "idle"};
+    group = 2;
+    for (int change = 0; change < 3; change++) begin
+      for (int state = 0; state < 3; state++) begin
+        int round, subject, old_bonded, old_slot, new_bonded, new_slot, old_set, new_set;
+        int first, write, near, restart_at, next, clock;
+        int companions [5];
+        round   = change * 3 + state;
+        subject = member_flow(group, 10 + 8 * round);
+        for (int s = 0; s < 5; s++) companions[s] = member_flow(group, 11 + 8 * round + s);
+        case (change)
+          0:       begin old_bonded = 0; old_slot = 2; new_bonded = 1; new_slot = 2; end
+          1:       begin old_bonded = 1; old_slot = 0; new_bonded = 0; new_slot = 3; end
+          default: begin old_bonded = 0; old_slot = 0; new_bonded = 0; new_slot = 3; end
+        endcase
+        old_set = set_of_flow(old_bonded, old_slot);
+        new_set = set_of_flow(new_bonded, new_slot);
+
+        // Every set of the group backlogged, and the clocks moved apart
+        configure(subject, 1000, old_bonded, old_slot);
+        for (int s = 0; s < 5; s++) configure(companions[s], 1500 + 700 * s, s == 4, s % 4);
+        wait_cycles(30);
+        for (int i = 0; i < 8; i++)
+          for (int s = 0; s < 5; s++) arrive(companions[s], 200 + 20 * s);
+        for (int i = 0; i < ((state == 2) ? 1 : 6); i++) arrive(subject, 300);
+        wait_quiet();
+        serve_group(group, 6);
+        while (state == 2 && queue_count[subject] != 0 && errors == 0) serve_group(group, 1);
+
+        first = log_count;
+        if (state == 1) pick_until(group * 4 + (old_bonded ? 1 : old_slot), subject, len);
+        fork
+          for (int c = 0; c < 4; c++) request_pick(group * 4 + c);
+          begin
+            wait_cycles(1);
+            configure(subject, 1000, new_bonded, new_slot);
+          end
+        join
+        $display("set change %s, %s flow: requests taken %0d %0d %0d %0d cycles from the write",
+                 change_name[change], state_name[state], request_taken_cycle[group * 4] - write_issue_cycle,
+                 request_taken_cycle[group * 4 + 1] - write_issue_cycle,
+                 request_taken_cycle[group * 4 + 2] - write_issue_cycle,
+                 request_taken_cycle[group * 4 + 3] - write_issue_cycle);
+        read_status(subject);
+        if (state == 1) begin
+          wait_cycles(20);
+          send_reply(subject, len, queue_count[subject] == 0);
+        end
+        if (state == 2) begin
+          serve_group(group, 3);
+          arrive(subject, 300);
+        end
+        serve_flow(group, subject, first, (state == 2) ? 1 : 2);
+        read_status(subject);
+
+        write = find_record(first, OP_CONFIG, subject);
+        near  = -1;
+        case (state)
+          0: begin
+            if (written_count[subject] == 0 || written_pending[subject])
+              fail($sformatf("set change %s: flow not waiting at the write", change_name[change]));
+            near       = find_record(write, OP_PICK, subject);
+            restart_at = find_record(near, OP_REPLY, subject);
+          end
+          1: begin
+            if (!written_pending[subject])
+              fail($sformatf("set change %s: no pick outstanding at the write", change_name[change]));
+            near       = find_record(first, OP_PICK, subject);
+            restart_at = find_record(write, OP_REPLY, subject);
+          end
+          default: begin
+            if (written_count[subject] != 0 || written_pending[subject])
+              fail($sformatf("set change %s: flow not idle at the write", change_name[change]));
+            restart_at = find_record(write, OP_ARRIVAL, subject);
+          end
+        endcase
+        next = find_record(restart_at, OP_PICK, subject);
+        if (write < 0 || restart_at < 0 || next < 0) begin
+          fail($sformatf("set change %s, %s flow: write, restart or pick missing", change_name[change],
+                         state_name[state]));
+          continue;
+        end
+        clock = clock_at(restart_at, new_set);
+        if (near >= 0) begin
+          if (!channel_in_set(int'(channel_at(near)), group, old_set))
+            fail($sformatf("set change %s, %s flow: picked on channel %0d outside its old set",
+                           change_name[change], state_name[state], channel_at(near)));
+          if (realign_at(near))
+            fail($sformatf("set change %s: group already marked before the restart", change_name[change]));
+          if (finish_at(near) == 32'(clock))
+            fail($sformatf("set change %s: finish tag equals the new set clock, the case proves nothing",
+                           change_name[change]));
+        end
+        if (!realign_at(restart_at))
+          fail($sformatf("set change %s, %s flow: group not marked at the restart", change_name[change],
+                         state_name[state]));
+        if (start_at(next) != 32'(clock))
+          fail($sformatf("set change %s, %s flow: start tag %0d, set clock %0d at the restart",
+                         change_name[change], state_name[state], start_at(next), clock));
+        if (!channel_in_set(int'(channel_at(next)), group, new_set))
+          fail($sformatf("set change %s, %s flow: picked on channel %0d outside its new set",
+                         change_name[change], state_name[state], channel_at(next)));
+        if (near >= 0)
+          $display("set change %s, %s flow: picked on channel %0d %0d cycles from the write", change_name[change],
+                   state_name[state], channel_at(near), cycle_at(near) - cycle_at(write));
+        $display("set change %s, %s flow: restarted %0d cycles after the write at clock %0d, picked on channel %0d",
+                 change_name[change], state_name[state], cycle_at(restart_at) - cycle_at(write), clock,
+                 channel_at(next));
+        drain_all();
+      end
+    end
+  endtask
+
+  // Directed: a flow moved to the bonded set and given a new iw while no channel of its group
+  // asks, then picks. The first pick takes it in its old set at the old charge.
+  task automatic stopped_case();
+    int group, subject, wide, other, first, write, near, reply, next, quiet_before, quiet_after;
+    group   = 3;
+    subject = member_flow(group, 70);
+    wide    = member_flow(group, 71);
+    other   = member_flow(group, 72);
+    configure(subject, 900, 0, 1);
+    configure(wide, 1300, 1, 0);
+    configure(other, 1100, 0, 1);
+    wait_cycles(30);
+    for (int i = 0; i < 6; i++) begin
+      arrive(subject, 250);
+      arrive(wide, 400);
+      arrive(other, 150);
+    end
+    wait_quiet();
+    serve_group(group, 4);
+
+    first = log_count;
+    wait_cycles(100);
+    configure(subject, 2100, 1, 1);
+    read_status(subject);
+    wait_cycles(100);
+    serve_flow(group, subject, first, 2);
+
+    write     = find_record(first, OP_CONFIG, subject);
+    near      = find_record(write, OP_PICK, subject);
+    reply     = find_record(near, OP_REPLY, subject);
+    next      = find_record(reply, OP_PICK, subject);
+    if (write < 0 || near < 0 || reply < 0 || next < 0) begin
+      fail("stopped case: write, picks or reply missing");
+      return;
+    end
+    quiet_before = cycle_at(write) - cycle_at(first);
+    quiet_after  = 0;
+    for (int i = first; i < log_count && quiet_after == 0; i++) begin
+      if (kind_at(i) == OP_PICK && i < write) quiet_before = 0;
+      if (kind_at(i) == OP_PICK && i > write) quiet_after = cycle_at(i) - cycle_at(write);
+    end
+    if (quiet_before < 90 || quiet_after < 90)
+      fail($sformatf("stopped case: picks %0d cycles before and %0d after the write", quiet_before, quiet_after));
+    if (!channel_in_set(int'(channel_at(near)), group, 1))
+      fail($sformatf("stopped case: first pick on channel %0d, outside the old set", channel_at(near)));
+    check_charge("stopped case, first pick", near, 900);
+    check_charge("stopped case, second pick", next, 2100);
+    if (start_at(next) != 32'(clock_at(reply, 4)))
+      fail($sformatf("stopped case: start tag %0d, wide set clock %0d at the reply", start_at(next),
+                     clock_at(reply, 4)));
+    $display("stopped case: no pick for %0d cycles before and %0d after the write, then channel %0d took the flow",
+             quiet_before, quiet_after, channel_at(near));
+    drain_all();
+  endtask
+
+  // Directed: flows with iw 0 beside two backlogged flows of their set. Each is charged
+  // 65,535 per byte, so it is picked once while the others are served, and 0x0340 counts
+  // every head set with iw 0 until a write clears it.
+  task automatic unconfigured_case();
+    int group, first, a, b, loose, written, flow, len, loose_picks, written_picks;
+    group   = 0;
+    a       = member_flow(group, 200);
+    b       = member_flow(group, 201);
+    loose   = member_flow(group, 202);
+    written = member_flow(group, 203);
+    check_unconfigured("after reset");
+    configure(a, 1000, 0, 0);
+    configure(b, 1000, 0, 0);
+    configure(written, 0, 0, 0);
+    wait_cycles(30);
+    first = log_count;
+    for (int i = 0; i < 20; i++) begin
+      arrive(a, 100);
+      arrive(b, 100);
+    end
+    for (int i = 0; i < 4; i++) arrive(loose, 100);
+    for (int i = 0; i < 2; i++) arrive(written, 100);
+    wait_quiet();
+    loose_picks   = 0;
+    written_picks = 0;
+    while (queue_count[a] + queue_count[b] != 0 && errors == 0) begin
+      request_pick(0);
+      wait_pick(0, flow, len);
+      if (flow == loose) loose_picks++;
+      if (flow == written) written_picks++;
+    end
+    $display("unconfigured case: %0d and %0d picks of the flows with iw 0 beside 40 of the others",
+             loose_picks, written_picks);
+    if (loose_picks > 1 || written_picks > 1) fail("unconfigured case: flows with iw 0 held up their set");
+    drain_all();
+    for (int i = first; i < log_count; i++) begin
+      if (kind_at(i) == OP_PICK && (flow_at(i) == loose || flow_at(i) == written))
+        check_charge("unconfigured case", i, 65535);
+    end
+    check_unconfigured("after the picks");
+    $display("unconfigured case: 0x0340 reads %0d heads, last flow %0d", unconfigured_heads, unconfigured_last);
+    begin
+      logic [31:0] rdata;
+      register_access(1'b1, 16'h0340, 32'hFFFF_FFFF, rdata);
+      $fdisplay(trace_file, "# unconfigured clear");
+    end
+    unconfigured_seen  = 1'b0;
+    unconfigured_heads = 0;
+    unconfigured_last  = 0;
+    check_unconfigured("after the clearing write");
+    arrive(written, 100);
+    wait_quiet();
+    check_unconfigured("after one more head");
+    drain_all();
+    check_unconfigured("at the end");
+  endtask
+
+  // Directed: flow status reads in engine order with arrivals, picks, replies and writes. The
+  // read is swept until it issues right behind an arrival and right behind a pick of the flow.
+  task automatic status_case();
+    int group, channel, subject, flow, len, behind_arrival, behind_pick;
+    group   = 1;
+    channel = group * 4 + 2;
+    subject = member_flow(group, 60);
+    read_status(subject);
+    configure(subject, 800, 0, 2);
+    read_status(subject);
+    wait_cycles(30);
+
+    behind_arrival = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      int arrival;
+      fork
+        arrive(subject, 100 + delay);
+        begin
+          wait_cycles(delay);
+          read_status(subject);
+        end
+      join
+      wait_cycles(20);
+      arrival = -1;
+      for (int i = 0; i < log_count; i++) if (kind_at(i) == OP_ARRIVAL && flow_at(i) == subject) arrival = i;
+      if (status_ack_cycle - cycle_at(arrival) == 1) behind_arrival++;
+    end
+
+    auto_reply     = 1'b0;
+    behind_pick    = 0;
+    for (int delay = 0; delay < 10; delay++) begin
+      int pick;
+      fork
+        request_pick(channel);
+        begin
+          wait_cycles(delay);
+          read_status(subject);
+        end
+      join
+      wait_pick(channel, flow, len);
+      wait_cycles(20);
+      pick = -1;
+      for (int i = 0; i < log_count; i++) if (kind_at(i) == OP_PICK && flow_at(i) == subject) pick = i;
+      if (pick >= 0 && status_ack_cycle - cycle_at(pick) == 1) behind_pick++;
+      read_status(subject);
+      send_reply(subject, len, queue_count[subject] == 0);
+      wait_quiet();
+      read_status(subject);
+    end
+    auto_reply = 1'b1;
+
+    // A new iw keeps the flow in place, a new slot marks a restart until its reply
+    configure(subject, 1600, 0, 2);
+    read_status(subject);
+    configure(subject, 1600, 0, 0);
+    read_status(subject);
+    request_pick(channel);
+    wait_pick(channel, flow, len);
+    read_status(subject);
+    wait_quiet();
+    read_status(subject);
+    drain_all();
+    read_status(subject);
+    $display("status case: %0d reads, %0d right behind an arrival and %0d right behind a pick",
+             status_reads, behind_arrival, behind_pick);
+    if (behind_arrival == 0) fail("status case: no read right behind an arrival");
+    if (behind_pick == 0) fail("status case: no read right behind a pick");
+  endtask
+
+`ifdef TM_VARIANT_B
+  // Directed, variant B: a profile rewritten while one of its flows is held in the calendar and
+  // another waits covered in its tree, then one field written around the check of a third flow.
+  // The check just ahead of the write in engine order uses the old value and the one just
+  // behind it the new one.
+  task automatic profile_write_case();
+    int group, held, covered, fair, first, write, flow, len, ahead, behind;
+    group   = 3;
+    held    = member_flow(group, 100);
+    covered = member_flow(group, 101);
+    fair    = member_flow(group, 102);
+    write_profile(8, 8, MAX_PACKET * 8, 0, 0);
+    configure_class(held, 1000, 0, 1, 0, 8);
+    configure_class(covered, 1000, 0, 2, 0, 8);
+    configure(fair, 500, 0, 2);
+    wait_cycles(30);
+    for (int i = 0; i < 3; i++) arrive(held, MAX_PACKET);
+    wait_quiet();
+    request_pick(group * 4 + 1);
+    wait_pick(group * 4 + 1, flow, len);
+    wait_quiet();
+    for (int i = 0; i < 2; i++) arrive(covered, 1000);
+    for (int i = 0; i < 4; i++) arrive(fair, 300);
+    wait_quiet();
+
+    first = log_count;
+    write_profile_field(8, 0, 4);
+    write_profile_field(8, 1, MAX_PACKET * 4);
+    serve_flow(group, covered, first, 1);
+    for (int waited = 0; find_record(first, OP_RELEASE, held) < 0 && waited < 4000; waited++) wait_cycles(1);
+    serve_flow(group, held, first, 1);
+    write = -1;
+    for (int i = first; i < log_count && write < 0; i++) if (profile_at(i)) write = i;
+    if (write < 0 || find_record(first, OP_RELEASE, held) < write || find_record(first, OP_PICK, covered) < write)
+      fail("profile case: the write did not come while one flow was held and the other covered");
+    drain_all();
+
+    // One field written in the cycles around the check of a flow's first packet
+    ahead  = 0;
+    behind = 0;
+    write_profile(9, 16, 2000 * 16, 0, 0);
+    for (int delay = -4; delay <= 4; delay++) begin
+      int subject, arrival, relation, released;
+      subject = member_flow(group, 110 + delay);
+      configure_class(subject, 1000, 0, 3, 0, 9);
+      wait_cycles(30);
+      first = log_count;
+      fork
+        begin
+          if (delay > 0) wait_cycles(delay);
+          arrive(subject, 1000);
+        end
+        begin
+          if (delay < 0) wait_cycles(-delay);
+          write_profile_field(9, 1, 100 * 16);
+        end
+      join
+      wait_quiet();
+      arrival = find_record(first, OP_ARRIVAL, subject);
+      write   = -1;
+      for (int i = first; i < log_count && write < 0; i++) if (profile_at(i)) write = i;
+      relation = cycle_at(arrival) - cycle_at(write);
+      for (int waited = 0; waited < 1500 && find_record(first, OP_RELEASE, subject) < 0; waited++) wait_cycles(1);
+      released = find_record(first, OP_RELEASE, subject) >= 0;
+      $display("profile case: check %0d cycles from the write, flow %s", relation, released ? "held" : "covered");
+      if (relation < 0 && released) fail("profile case: a check ahead of the write used the new depth");
+      if (relation > 0 && !released) fail("profile case: a check behind the write used the old depth");
+      if (relation == -1) ahead++;
+      if (relation == 1) behind++;
+      write_profile_field(9, 1, 2000 * 16);
+      serve_flow(group, subject, first, 1);
+      drain_all();
+    end
+    if (ahead == 0) fail("profile case: no check issued right ahead of the write");
+    if (behind == 0) fail("profile case: no check issued right behind the write");
+  endtask
+
+  // Directed, variant B: low written while the flow waits in its tree, and while it waits in
+  // the low-latency list. The next pick takes it where it waited, and it restarts in the other
+  // place at its reply, ahead of a fair flow with smaller tags once it is low-latency.
+  task automatic low_change_case();
+    int group, channel;
+    group   = 1;
+    channel = group * 4 + 2;
+    for (int way = 0; way < 2; way++) begin
+      int subject, fair, first, write, near, restart_at, next, between, clock;
+      string name;
+      name    = (way == 0) ? "fair to low-latency" : "low-latency to fair";
+      subject = member_flow(group, 80 + 4 * way);
+      fair    = member_flow(group, 81 + 4 * way);
+      configure_class(subject, 1000, 0, 2, way, 0);
+      configure_class(fair, 10, 0, 2, 0, 0);
+      wait_cycles(30);
+      for (int i = 0; i < 4; i++) arrive(subject, 300);
+      for (int i = 0; i < 40; i++) arrive(fair, 100);
+      wait_quiet();
+
+      first = log_count;
+      configure_class(subject, 1000, 0, 2, 1 - way, 0);
+      read_status(subject);
+      serve_flow(group, subject, first, 2);
+      read_status(subject);
+
+      write      = find_record(first, OP_CONFIG, subject);
+      near       = find_record(write, OP_PICK, subject);
+      restart_at = find_record(near, OP_REPLY, subject);
+      next       = find_record(restart_at, OP_PICK, subject);
+      if (write < 0 || near < 0 || restart_at < 0 || next < 0) begin
+        fail($sformatf("low change %s: write, picks or reply missing", name));
+        continue;
+      end
+      clock = clock_at(restart_at, 2);
+      between = 0;
+      for (int i = restart_at; i < next; i++) if (kind_at(i) == OP_PICK && flow_at(i) == fair) between++;
+      if ((start_at(near) == finish_at(near)) != (way == 1))
+        fail($sformatf("low change %s: the pick after the write did not take the flow where it waited", name));
+      if (!realign_at(restart_at)) fail($sformatf("low change %s: group not marked at the restart", name));
+      if (start_at(next) != 32'(clock))
+        fail($sformatf("low change %s: start tag %0d, set clock %0d at the restart", name, start_at(next), clock));
+      if (way == 0 && (finish_at(next) != start_at(next) || between != 0))
+        fail($sformatf("low change %s: not served as low-latency after the restart", name));
+      if (way == 1 && finish_at(next) == start_at(next))
+        fail($sformatf("low change %s: still served as low-latency after the restart", name));
+      $display("low change %s: picked %0d cycles after the write where it waited, restarted at clock %0d, %0d fair picks between",
+               name, cycle_at(near) - cycle_at(write), clock, between);
+      drain_all();
+    end
+  endtask
+
+  // Directed, variant B: a flow held by the shaper is moved to another set. At its release it
+  // restarts there at the set clock with the group marked.
+  task automatic shaped_set_case();
+    int group, held, other, first, write, release_at, next, clock, flow, len;
+    group = 2;
+    held  = member_flow(group, 90);
+    other = member_flow(group, 91);
+    // 1,518 bytes at 8 units a byte hold the second packet for about 760 cycles
+    write_profile(7, 8, MAX_PACKET * 8, 0, 0);
+    configure_class(held, 1000, 0, 1, 0, 7);
+    configure(other, 700, 0, 3);
+    wait_cycles(30);
+    for (int i = 0; i < 3; i++) arrive(held, MAX_PACKET);
+    for (int i = 0; i < 30; i++) arrive(other, 400);
+    wait_quiet();
+    request_pick(group * 4 + 1);
+    wait_pick(group * 4 + 1, flow, len);
+    if (flow != held) fail("shaped set case: the first pick did not take the shaped flow");
+    wait_quiet();
+    serve_group(group, 2);
+
+    first = log_count;
+    configure_class(held, 1000, 0, 3, 0, 7);
+    read_status(held);
+    for (int waited = 0; find_record(first, OP_RELEASE, held) < 0 && waited < 4000; waited++) wait_cycles(1);
+    read_status(held);
+    serve_flow(group, held, first, 1);
+
+    write      = find_record(first, OP_CONFIG, held);
+    release_at = find_record(first, OP_RELEASE, held);
+    next       = find_record(first, OP_PICK, held);
+    if (write < 0 || release_at < 0 || next < 0 || release_at < write || next < release_at) begin
+      fail("shaped set case: the write, release and pick did not come in that order");
+      return;
+    end
+    if (written_count[held] == 0 || written_pending[held]) fail("shaped set case: flow not held at the write");
+    clock = clock_at(release_at, 3);
+    if (!realign_at(release_at)) fail("shaped set case: group not marked at the release");
+    if (start_at(next) != 32'(clock))
+      fail($sformatf("shaped set case: start tag %0d, set clock %0d at the release", start_at(next), clock));
+    if (!channel_in_set(int'(channel_at(next)), group, 3))
+      fail($sformatf("shaped set case: picked on channel %0d outside its new set", channel_at(next)));
+    $display("shaped set case: written %0d cycles before the release, restarted at clock %0d",
+             cycle_at(release_at) - cycle_at(write), clock);
+    drain_all();
+  endtask
+`endif
+
   // Flows used by the random phase, six per group across octets and subtrees
   int active [ACTIVE_FLOWS];
 
@@ -797,6 +1687,12 @@ module tb_sched;
       flow_profile[f] = 0;
       channel_zero_picks[f] = 0;
       last_event_cycle[f] = -1000;
+      track_count[f] = 0;
+      track_pending[f] = 1'b0;
+      track_restart[f] = 1'b0;
+      track_set[f] = 0;
+      track_low[f] = 1'b0;
+      track_iw[f] = 0;
     end
     for (int c = 0; c < NUM_CHANNELS; c++) requested[c] = 1'b0;
     for (int i = 0; i < REPLY_SLOTS; i++) reply_used[i] = 1'b0;
@@ -848,6 +1744,29 @@ module tb_sched;
                releases, errors);
       if (errors != 0) $fatal(1, "tb_sched failed");
       $finish;
+    end
+
+    // Configuration changes in service, each case alone
+    begin
+      string name;
+      name = "";
+      if ($test$plusargs("iw_write")) begin name = "iw write"; iw_write_case(); end
+      if ($test$plusargs("set_change")) begin name = "set change"; set_change_case(); end
+      if ($test$plusargs("stopped")) begin name = "stopped"; stopped_case(); end
+      if ($test$plusargs("unconfigured")) begin name = "unconfigured"; unconfigured_case(); end
+      if ($test$plusargs("status")) begin name = "status"; status_case(); end
+`ifdef TM_VARIANT_B
+      if ($test$plusargs("low_change")) begin name = "low change"; low_change_case(); end
+      if ($test$plusargs("shaped_set")) begin name = "shaped set"; shaped_set_case(); end
+      if ($test$plusargs("profile_write")) begin name = "profile write"; profile_write_case(); end
+`endif
+      if (name != "") begin
+        $fclose(trace_file);
+        $display("tb_sched: %s case, %0d operations traced, %0d status reads, %0d errors", name, ops_written,
+                 status_reads, errors);
+        if (errors != 0) $fatal(1, "tb_sched failed");
+        $finish;
+      end
     end
 
     // Directed: activation followed by a pick of its group in the next cycle
