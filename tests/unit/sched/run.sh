@@ -77,7 +77,7 @@ for variant in A B; do
   directed $variant iw_write 1
   directed $variant set_change 18
   directed $variant stopped 1
-  directed $variant unconfigured 5
+  directed $variant unconfigured 6
   directed $variant status 30
   if [ "$variant" = B ]; then
     directed B low_change 4

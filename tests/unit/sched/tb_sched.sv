@@ -1407,7 +1407,36 @@ module tb_sched;
     wait_quiet();
     check_unconfigured("after one more head");
     drain_all();
-    check_unconfigured("at the end");
+    check_unconfigured("after the drain");
+
+    // Every flow activated three times with clears between, which saturates the count
+    for (int round = 0; round < 3; round++) begin
+      for (int f = 0; f < CORE_FLOWS; f++) begin
+        arrive(f, 64);
+        while (event_write - event_read > 64) wait_cycles(1);
+      end
+      wait_quiet();
+      clear_tables();
+    end
+    check_unconfigured("saturated");
+    if (unconfigured_heads != 4095) fail($sformatf("unconfigured case: %0d heads counted, not saturated", unconfigured_heads));
+  endtask
+
+  // EV_CLEAR with the shell model emptied to match
+  task automatic clear_tables();
+    int pulses;
+    pulses = clear_pulses;
+    push_event(EV_CLEAR, 0, 0, 0);
+    for (int waited = 0; clear_pulses == pulses && waited < 200; waited++) wait_cycles(1);
+    if (clear_pulses == pulses) fail("clear_done did not pulse");
+    for (int f = 0; f < CORE_FLOWS; f++) begin
+      queue_count[f]  = 0;
+      expected_seq[f] = 0;
+      reply_owed[f]   = 1'b0;
+    end
+    wait_cycles(2);
+    while (busy) wait_cycles(1);
+    wait_quiet();
   endtask
 
   // Directed: flow status reads in engine order with arrivals, picks, replies and writes. The
