@@ -78,7 +78,7 @@ for variant in A B; do
   directed $variant set_change 18
   directed $variant stopped 1
   directed $variant unconfigured 6
-  directed $variant status 30
+  directed $variant status 60
   if [ "$variant" = B ]; then
     directed B low_change 4
     directed B shaped_set 2

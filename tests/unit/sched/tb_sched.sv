@@ -437,6 +437,8 @@ module tb_sched;
         break;
       end
     end
+    // Leave the edge, so an event or request pushed next is not seen by the engine first
+    #1;
   endtask
 
   function automatic logic [31:0] settings_word(input int flow);
@@ -1012,7 +1014,7 @@ module tb_sched;
   int request_taken_cycle [NUM_CHANNELS];
 
   always @(posedge clk) begin
-    if (!rst && dut.sreg_issue && dut.sreg_pending_write) begin
+    if (!rst && dut.sreg_issue && dut.sreg_pending_config) begin
       write_issue_cycle = cycle;
       write_displaced   = dut.candidate_valid ? int'(dut.candidate_group) : -1;
     end
@@ -1335,10 +1337,10 @@ module tb_sched;
       fail("stopped case: write, picks or reply missing");
       return;
     end
-    quiet_before = cycle_at(write) - cycle_at(first);
+    quiet_before = 0;
     quiet_after  = 0;
-    for (int i = first; i < log_count && quiet_after == 0; i++) begin
-      if (kind_at(i) == OP_PICK && i < write) quiet_before = 0;
+    for (int i = 0; i < log_count && quiet_after == 0; i++) begin
+      if (kind_at(i) == OP_PICK && i < write) quiet_before = cycle_at(write) - cycle_at(i);
       if (kind_at(i) == OP_PICK && i > write) quiet_after = cycle_at(i) - cycle_at(write);
     end
     if (quiet_before < 90 || quiet_after < 90)
@@ -1469,9 +1471,11 @@ module tb_sched;
       if (status_ack_cycle - cycle_at(arrival) == 1) behind_arrival++;
     end
 
-    auto_reply     = 1'b0;
-    behind_pick    = 0;
-    for (int delay = 0; delay < 10; delay++) begin
+    for (int i = 0; i < 12; i++) arrive(subject, 200 + i);
+    wait_quiet();
+    auto_reply  = 1'b0;
+    behind_pick = 0;
+    for (int delay = 0; delay < 16; delay++) begin
       int pick;
       fork
         request_pick(channel);
