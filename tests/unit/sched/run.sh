@@ -123,7 +123,7 @@ plant() {
   define=""
   [ "$variant" = B ] && define="-DTM_VARIANT_B"
   faulty=$(echo $sources | tr ' ' '\n' | sed "s|^$root/$file\$|$copy|")
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $define --top-module tb_sched \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 $define --top-module tb_sched \
     -Mdir "$work/obj" -o tb_sched $faulty > "$work/verilator.log" 2>&1 \
     || { echo "FAIL fault $name: build (see $work/verilator.log)"; status=1; return; }
   "$work/obj/tb_sched" +$case +ops="$work/ops.log" > "$work/run.txt" 2>&1 || true
@@ -149,5 +149,61 @@ plant calendar_guard B rtl/core/sched/tm_sched_shaper.sv \
 plant realign_forward A rtl/core/sched/tm_sched.sv \
   's/ex_op.group == dt_op.group;/ex_op.group == dt_op.group\n                         \&\& (ex_op.set == dt_op.set || dt_op.set == 3\x27(WIDE_SET));/; s/wb_pick_clock     <= pick_clocks\[dt_op.set\];/wb_pick_clock     <= (dt_op.set == 3\x27(WIDE_SET)) ? pick_clocks[WIDE_SET] : ex_pick_clock;/' \
   realign model
+
+# A configuration write that changes the set does not restart the flow
+plant restart_on_move A rtl/core/sched/tm_sched.sv \
+  's/status.restart \|\| ex_moved \|\| /status.restart || /' \
+  set_change "start tag"
+
+# A write to an idle flow does not restart it
+plant restart_when_idle A rtl/core/sched/tm_sched.sv \
+  's/ \|\| \(!status.nonempty && !status.pending\);/;/' \
+  status "status of flow"
+
+# Restart is not cleared when the flow starts waiting
+plant restart_kept A rtl/core/sched/tm_sched.sv \
+  's/if \(insert\) next_status.restart = 1\x27b0;//' \
+  set_change "status of flow"
+
+# A restart keeps the flow's tag instead of taking the set clock
+plant restart_clock A rtl/core/sched/tm_sched.sv \
+  's/ \|\| restarting;/;/' \
+  set_change "start tag"
+
+# A pick removes its winner from the tree of the configured set
+plant removal_by_config A rtl/core/sched/tm_sched.sv \
+  's/assign tree_set         = wb_op.set;/assign tree_set         = wb_remove ? set_of(wb_state.settings.bonded, wb_state.settings.slot) : wb_op.set;/' \
+  set_change ERROR
+
+# A pick charges its length at the inverse weight configured now
+plant increment_at_pick A rtl/core/sched/tm_sched.sv \
+  's/dt_pick.start \+ TAG_BITS\x27\(dt_status.increment\)/dt_pick.start + TAG_BITS\x27(dt_status.head) * TAG_BITS\x27(dt_settings.iw)/' \
+  iw_write "iw write, nearest pick"
+
+# An iw of 0 is charged as 0
+plant unconfigured_charge A rtl/core/sched/tm_sched.sv \
+  's/ex_inverse_weight <= \(dt_settings.iw == \x270\) \? \x271 : dt_settings.iw;/ex_inverse_weight <= dt_settings.iw;/' \
+  unconfigured "held up their set"
+
+# The count of 0x0340 wraps instead of saturating
+plant report_wrap A rtl/core/sched/tm_sched.sv \
+  's/else if \(report_count != \x271\) report_count/else report_count/' \
+  unconfigured "saturated: 0x0340"
+
+# A removal goes to the low-latency list or the tree by the configured class
+plant removal_by_class B rtl/core/sched/tm_sched.sv \
+  's/assign update_low = wb_remove \? wb_op.low : /assign update_low = /' \
+  low_change model
+
+# A release of a held flow ignores its restart
+plant release_restart B rtl/core/sched/tm_sched.sv \
+  's/restarting = insert && status.restart;/restarting = insert \&\& status.restart \&\& ex_op.kind != OP_RELEASE;/' \
+  shaped_set "shaped set case: start tag"
+
+# A profile write reaches the shaper from the data stage, so the operation just ahead of it
+# reads the new value. From the execute stage it would still come after that read.
+plant profile_early B rtl/core/sched/tm_sched.sv \
+  's/\.profile_write \(wb_op.valid && wb_op.kind == OP_PROFILE\)/.profile_write (dt_op.valid \&\& dt_op.kind == OP_PROFILE)/' \
+  profile_write "a check ahead of the write used the new depth"
 
 exit $status

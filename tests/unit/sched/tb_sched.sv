@@ -1508,6 +1508,17 @@ module tb_sched;
     read_status(subject);
     drain_all();
     read_status(subject);
+
+    // A new iw alone restarts an idle flow, so its next packet starts at the set clock and not
+    // at the finish tag that the window would keep
+    configure(subject, 1700, 0, 0);
+    read_status(subject);
+    arrive(subject, 300);
+    read_status(subject);
+    request_pick(group * 4);
+    wait_pick(group * 4, flow, len);
+    wait_quiet();
+    read_status(subject);
     $display("status case: %0d reads, %0d right behind an arrival and %0d right behind a pick",
              status_reads, behind_arrival, behind_pick);
     if (behind_arrival == 0) fail("status case: no read right behind an arrival");
