@@ -371,8 +371,8 @@ Because the table reads are registered, the three operations ahead of an operati
 still change the flow it reads. The oldest of them writes back on the very edge of the
 read, and the table RAM returns that write in place of the stored word. The other two are
 taken from the write-back register, one when the operation reaches its data stage and one
-in its execute stage. The clocks, offsets and busy counts of the group are read in the same
-stage and patched the same way from a pick of the group ahead. A pick moves the raw clock
+in its execute stage. The clocks and offsets of the group are read in the same stage and
+patched the same way from a pick of the group ahead. A pick moves the raw clock
 of its own set and of the wide set, and its realign can raise the clock of any narrow set,
 so an operation just behind a pick of its group always takes the forwarded clock of its own
 set. Before eb3c0c0 only an operation on the pick's own set or on the wide set took it, and

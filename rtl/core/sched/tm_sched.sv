@@ -51,8 +51,8 @@ module tm_sched
   localparam int HOLD_BITS   = $clog2(HOLD_CYCLES + 1);
   // Operations wait this long after a configuration write, so settings are never forwarded
   localparam int CONFIG_GAP  = 6;
-  // A register read takes the code of the clear, which never enters the pipeline, because
-  // the read's own code now marks a profile write in the trace
+  // Reads borrow the code of the clear, which never enters the pipeline, because the trace
+  // gives code 6 to profile writes
   localparam logic [2:0] OP_READ = OP_CLEAR;
   localparam logic [15:0] REPORT_ADDR = 16'h0340;
 
@@ -178,12 +178,12 @@ module tm_sched
   // during the sweep as well.
   always_ff @(posedge clk) begin
     if (sreg_flow || sreg_profile) begin
-      sreg_pending_kind     <= sreg_profile ? OP_PROFILE : sreg_write ? OP_CONFIG : OP_READ;
+      sreg_pending_kind        <= sreg_profile ? OP_PROFILE : sreg_write ? OP_CONFIG : OP_READ;
       sreg_pending_flow_access <= sreg_flow;
-      sreg_pending_config   <= sreg_flow && sreg_write;
-      sreg_pending_status   <= sreg_status;
-      sreg_pending_flow     <= sreg_addr[FLOW_INDEX_BITS-1:0];
-      sreg_pending_settings <= config_from_word(sreg_wdata);
+      sreg_pending_config      <= sreg_flow && sreg_write;
+      sreg_pending_status      <= sreg_status;
+      sreg_pending_flow        <= sreg_addr[FLOW_INDEX_BITS-1:0];
+      sreg_pending_settings    <= config_from_word(sreg_wdata);
       for (int g = 0; g < NUM_GROUPS; g++)
         sreg_hit[g] <= sreg_flow && sreg_addr[FLOW_INDEX_BITS-1:MEMBER_BITS] == GROUP_BITS'(g);
     end
@@ -818,7 +818,8 @@ module tm_sched
     ex_inverse_weight <= (dt_settings.iw == '0) ? '1 : dt_settings.iw;
 
     // A configuration write that moves the flow to another set or class restarts it
-    ex_moved          <= set_of(dt_settings.bonded, dt_settings.slot) != set_of(dt_op.settings.bonded, dt_op.settings.slot)
+    ex_moved          <= set_of(dt_settings.bonded, dt_settings.slot)
+                         != set_of(dt_op.settings.bonded, dt_op.settings.slot)
                          || config_low(dt_settings) != config_low(dt_op.settings);
 
     // Finish tag of a pick. No operation of its group is just ahead of a pick, so its
@@ -1019,9 +1020,9 @@ module tm_sched
     else clear_groups <= clear_start;
   end
 
-  // An activation, a restart, or a pick of a flow's last packet marks its group, and the next pick of
-  // the group that finds a flow realigns the narrow sets first. Picks are held until their
-  // group is quiet, so the mark is settled when a pick reads it in stage 1.
+  // An activation, a restart or a pick of a flow's last packet marks its group, and the next
+  // pick of the group that finds a flow realigns the narrow sets first. Picks are held until
+  // their group is quiet, so the mark is settled when a pick reads it in stage 1.
   always_ff @(posedge clk) begin
     if (rst || clear_groups) begin
       realign_pending <= '0;
@@ -1278,7 +1279,8 @@ module tm_sched
     end else begin
       pick_resp_valid <= answer || (wb_op.valid && wb_op.kind == OP_PICK);
       sreg_ack        <= sreg_quick_ack || sreg_report_ack || profile_ack
-                         || (wb_op.valid && (wb_op.kind == OP_READ || wb_op.kind == OP_CONFIG || wb_op.kind == OP_PROFILE));
+                         || (wb_op.valid && (wb_op.kind == OP_READ || wb_op.kind == OP_CONFIG
+                                             || wb_op.kind == OP_PROFILE));
       trace_valid     <= clear_groups || (wb_op.valid && wb_op.kind != OP_READ);
       clear_done      <= clear_start;
     end
