@@ -235,6 +235,47 @@ Unit tests
        faults are caught. The sweep stops at the first meeting, so the case covers a single
        cycle in which the guard holds the scan, and a change of the engine's latencies can
        move it to another point of the sweep.
+   * - ``tests/unit/sched/run.sh``, configuration changes in service
+     - Eight directed cases, each run alone in both variants where it applies. Every trace
+       goes through ``check-ops``, and ``check_registers.py`` replays it through the model
+       and compares each flow status read and each read of ``0x0340``, which the bench
+       writes into the trace at its place in engine order. The bench also replays the flow
+       status from its own trace and checks every read in the cycle it is answered. Each
+       case fails when the cycle relation it names is not reached.
+       ``iw_write`` gives a backlogged flow a new ``iw``, with the write swept over 13
+       offsets against the flow's pick request. The pick nearest the write must charge the
+       old increment and the next pick the new one. One more round writes while the reply
+       of the flow's pick is outstanding.
+       ``set_change`` changes single-channel to bonded, bonded to single-channel and slot 0
+       to slot 3 for a waiting, a pending and an idle flow, with every set of the group
+       backlogged and the requests of all four channels taken in the cycles up to the
+       write. A waiting flow must be picked once more on a channel of its old set, with the
+       group's realign mark clear after that pick. At its reply, or at its activation when
+       idle, the mark must be set, and its next pick must be on a channel of the new set with
+       the start tag equal to the new set's clock at the restart.
+       ``stopped`` moves a flow from slot 1 to bonded with a new ``iw`` while no channel
+       asks, at least 90 cycles from any pick on either side.
+       ``unconfigured`` serves two flows with ``iw`` 0 beside two with ``iw`` 1,000 in one
+       set. Every pick of the first two must charge 65,535 per byte, each may be picked
+       only once while the others drain 40 packets, and ``0x0340`` must read the model's
+       word, 0 after a write, and a count of 4,095 after every flow was activated three
+       times.
+       ``status`` sweeps reads of ``0xD000 + f`` until one issues right behind an arrival
+       and one right behind a pick of the flow, and reads around replies, a new ``iw``, a
+       new slot and a new ``iw`` for an idle flow.
+       In variant B, ``low_change`` sets ``low`` while the flow waits in its tree and
+       clears it while the flow waits in the low-latency list, ``shaped_set`` moves a flow
+       from slot 1 to slot 3 while the shaper holds it, and ``profile_write`` rewrites a
+       profile while one of its flows is held and another waits covered, then writes the
+       sustained depth in the cycles around the check of a new flow. That flow must be
+       covered when its check issues before the write and held when it issues after.
+       Eleven planted faults, each in a copy of ``tm_sched.sv``, are listed below.
+     - run at 5b414bc, pass in both variants, every trace matching the model and every
+       register read matching ``check_registers.py``, and every planted fault caught. The
+       cycle relations reached are listed below. ``check_registers.py`` fails on a doctored
+       status read, a doctored ``0x0340`` count, an unparsed line, a missing trace and too
+       few reads. The new cases build under Icarus but were run under Verilator only. The
+       whole script, with the older cases and planted faults, takes 12 minutes.
    * - ``tests/unit/stats/run.sh``
      - ``tm_stats_delay`` and ``tm_stats`` in both variants. Packets of four channels
        interleaved word by word on the read stream, delays up to the full 32 bits and
@@ -271,6 +312,120 @@ Unit tests
        without the push of the same cycle, and the ready flop cleared on the next edge
        instead of with the reset.
      - run at b020199, pass (51 cases), both planted faults caught
+
+Configuration changes in the scheduler unit test
+------------------------------------------------
+
+The in-service cases of ``tests/unit/sched/run.sh`` measure every relation from the
+engine's trace, in which each operation appears a fixed number of cycles after it issued,
+so the difference of two trace cycles is the difference of their issue cycles. A flow status
+read is measured by the cycle of its answer in the same way. The engine issues one operation
+per cycle and a register access goes first, so a pick can never issue in the cycle of a
+write. The nearest pick after the write comes after the group's pick hold, 18 cycles in
+variant A and 25 in variant B. The table gives what the run at 5b414bc reached.
+
+.. list-table:: Cycle relations reached at 5b414bc
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Case
+     - Relation
+     - Reached
+   * - ``iw_write``
+     - the flow's pick request taken one cycle before, in and one cycle after the write's
+       issue cycle, the pick issued in the cycle before the write, and a pick pushed out of
+       the write's issue cycle
+     - all, in both variants. Picks at -5 to -1 cycles and at +18 (A) or +25 (B)
+   * - ``iw_write``
+     - write between the flow's pick and its reply
+     - yes
+   * - ``set_change``
+     - requests of the four channels of the group taken 3, 2, 1 and 0 cycles before the
+       write's issue
+     - all nine rounds in both variants
+   * - ``set_change``, waiting flow
+     - picked once more in its old set, then restarted at its reply
+     - picked on channel 10 (N2), 11 (W) and 8 (N0), 93 to 452 cycles after the write
+   * - ``set_change``, pending flow
+     - write 13 cycles after the flow's pick, restart at the reply 43 cycles after the write
+     - all three changes
+   * - ``set_change``, idle flow
+     - restart at the activation 330 to 405 cycles after the write
+     - all three changes
+   * - ``stopped``
+     - no pick of any channel for 207 cycles before and 125 after the write
+     - both variants
+   * - ``status``
+     - a read one cycle behind an arrival and one cycle behind a pick of the flow
+     - one of each in both variants, 66 reads in all
+   * - ``low_change``
+     - picked 87 (fair to low-latency) and 112 (back) cycles after the write where it
+       waited, with no fair pick between the restart and its next pick
+     - variant B
+   * - ``shaped_set``
+     - write 402 cycles before the release of the held flow
+     - variant B
+   * - ``profile_write``
+     - the check of a new flow 5 to 1 cycles ahead of the profile write and 1 to 3 behind
+     - variant B, covered ahead and held behind
+
+In the waiting bonded to single-channel round the flow was picked from the wide tree on
+channel 11, which also belongs to its new slot, so that round does not show a channel outside
+the new set taking it. The model comparison covers it, and the removal planted by the
+configured set fails the single-channel to bonded round before.
+
+.. list-table:: Planted faults of the in-service cases, each in a copy of ``tm_sched.sv``
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Fault
+     - Case
+     - Caught at 5b414bc by
+   * - a set change does not set ``restart``
+     - ``set_change``
+     - start tag 600,000 against the set clock 968,000
+   * - a write to an idle flow does not set ``restart``
+     - ``status``
+     - status 0x00000000, expected 0x00020000
+   * - ``restart`` is not cleared when the flow starts waiting
+     - ``set_change``
+     - status 0x00020000, expected 0x00000000
+   * - a restart keeps the tag instead of the set clock
+     - ``set_change``
+     - start tag 600,000 against 968,000
+   * - a pick removes its winner from the tree of the configured set
+     - ``set_change``
+     - flow 522 picked with no packet queued
+   * - a pick charges the ``iw`` configured at the pick
+     - ``iw_write``
+     - 305,500 charged for 100 bytes, expected ``iw`` 1,035
+   * - ``iw`` 0 charged as 0
+     - ``unconfigured``
+     - flows with ``iw`` 0 held up their set
+   * - the count of ``0x0340`` wraps
+     - ``unconfigured``
+     - 0x87fb07ff read, 0x8fff07ff expected
+   * - a removal goes by the configured class (variant B)
+     - ``low_change``
+     - ``check-ops``, pick differs at line 102
+   * - a release ignores ``restart`` (variant B)
+     - ``shaped_set``
+     - start tag 1,518,000 against the set clock 280,000
+   * - a profile write reaches the shaper from the data stage (variant B)
+     - ``profile_write``
+     - a check ahead of the write used the new depth
+
+Handing the profile write to the shaper from the execute stage, one cycle early, is not a
+fault. The operation just ahead of the write reads the profile in its write-back cycle, which
+is the cycle in which such a write would land, so it still reads the old value. The plant
+therefore moves the write two stages ahead.
+
+Not covered by these cases: a write in the first cycle after the reset sweep and a lost
+credit clock (neither reaches ``tm_sched`` alone), a status read or ``0x0340`` access during
+the sweep after ``EV_CLEAR``, a write to profile 0, a write that clears ``0x0340`` in the cycle
+of a head set, writes to flows at or above ``CORE_FLOWS``, and class or profile changes of a
+flow with a pick outstanding. The fairness of written flows over long intervals is left to
+the long model runs.
 
 Admission at the reserve and queue limit
 ----------------------------------------
