@@ -132,21 +132,22 @@ catches a flow that loses a little at every change of competition, as the `clock
 | `case6` | a flow whose next packet arrives between the dispatch and its reply |
 | `restart` | in each of two groups a bonded flow with one packet arriving at a fixed rate, so it empties and restarts every few picks, over one greedy flow per channel (peers) |
 | `idle` | a bonded on/off flow over one greedy flow per channel |
-| `writes` | two groups of nine flows written in service about every 2 ms (see below) |
+| `writes` | two groups of flows written in service about every 2 ms (see below) |
 
 In `writes` one flow is written at a time: a new weight for a busy flow, single-channel to bonded
 and back, a move to another slot, or a deletion. A deleted flow gets no more arrivals, the run
 reads its status until it shows count 0 and no pick outstanding, writes a new random
 configuration and sends arrivals again 20 us later. In variant B a queued flow changes its class
 and profile 1, which two waiting shaped flows use, is rewritten between two rates, with the
-shaper's releases sent at their due times. A written flow takes part in no check until it first
-starts waiting after the write. That must happen within its next pick if it was waiting, and at
-once if it was idle, pending or held by the shaper, and the flow must then be in the place of its
-new configuration. The same-set bound is then checked over intervals that begin after both flows
-of a pair have started waiting after their last writes. Low-latency and shaped flows are left out
-of the fairness checks. The check across sets is reported for `writes` but does not decide its
-result, because after an `iw` change a flow keeps a tag formed with its old `iw`, which the
-one-packet tolerance does not allow.
+shaper's releases sent at their due times. A written flow takes part in no check until it has
+settled. A write that set `restart` settles at the flow's first start of waiting after it, which
+must come within its next pick if it was waiting and at once if it was idle, pending or held by
+the shaper, with the flow then in the place of its new configuration. A write of `iw` alone
+settles after the flow's first pick that adds an increment formed with the new `iw`. The
+same-set bound is checked over intervals that begin after both flows of a pair have settled.
+The check across sets keeps its tolerance of one packet and decides the result as in the other
+scenarios, with its intervals starting only where the engine marks the group for a realign.
+Low-latency and shaped flows are left out of the fairness checks.
 
 `--unfair wide` and `--unfair flow-order` replace the pick rule with a broken one so that the
 checks can be seen to fail. `--old-activation` drops the lift of an idle set, and `--lag-limit`
