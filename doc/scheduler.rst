@@ -387,11 +387,8 @@ stage (see *Scheduler, out-of-context timing*).
 
 The realign flags (``realign_pending``) are written in the execute stage. A pick reads its
 group's flag in stage 1, where the hold guarantees that nothing of the group is in flight.
-The clock and offset of the pick's narrow set and ``V`` are taken a cycle earlier, in the
-cycle in which the candidate may issue, and stage 1 forms ``V - O`` and ``V - C`` from them,
-so that stage 2 forms the realigned key of the narrow root with three independent carry
-chains and a select. Only picks write these registers, in the execute stage, so they are
-settled long before the hold lets a pick of the group issue.
+Stage 1 also takes ``C``, ``V - O`` and ``V - C`` of the pick's narrow set, so that stage 2
+forms the realigned key of the narrow root with three independent carry chains and a select.
 In the read stage the pick takes all four narrow roots and ``V - O`` and ``V - C`` of every
 narrow set, the data stage decides for each set whether and how it is lifted, and the execute
 stage writes the lifted offsets and clocks together with the pick's own. A set lifted by its

@@ -491,27 +491,12 @@ module tm_sched
   flow_state_t wb_state;
 
   node_t [SETS_PER_GROUP-1:0] p1_roots;
-  logic [TAG_BITS-1:0]        p1_narrow_offset;
-  logic [TAG_BITS-1:0]        p1_wide_offset;
-  logic [TAG_BITS-1:0]        p1_narrow_clock;
-  logic [TAG_BITS-1:0]        p1_vclock;
+  clock_row_t                 p1_offsets;
+  clock_row_t                 p1_clocks;
 
-  assign p1_roots = roots[p1_read_group];
-
-  // Group registers of the candidate, taken in the cycle in which it may issue. They are
-  // written in the execute stage, long before the hold lets a pick of the group issue, so
-  // taking them a cycle before the roots is safe and keeps the group select away from the
-  // subtractors of stage 1.
-  always_ff @(posedge clk) begin
-    clock_row_t candidate_offsets;
-    clock_row_t candidate_clocks;
-    candidate_offsets = offset_rows[candidate_group];
-    candidate_clocks  = clock_rows[candidate_group];
-    p1_narrow_offset <= candidate_offsets[candidate_slot];
-    p1_wide_offset   <= candidate_offsets[WIDE_SET];
-    p1_narrow_clock  <= candidate_clocks[candidate_slot];
-    p1_vclock        <= vclocks[candidate_group];
-  end
+  assign p1_roots   = roots[p1_read_group];
+  assign p1_offsets = offset_rows[p1_read_group];
+  assign p1_clocks  = clock_rows[p1_read_group];
 
   // Copy of each flow's channel set, read early so the clocks of its set can be picked out
   // before the execute stage
@@ -534,13 +519,13 @@ module tm_sched
     p2_op            <= p1_op;
     p2_narrow        <= p1_roots[p1_op.channel[1:0]];
     p2_wide          <= p1_roots[WIDE_SET];
-    p2_narrow_offset <= p1_narrow_offset;
-    p2_wide_offset   <= p1_wide_offset;
+    p2_narrow_offset <= p1_offsets[p1_op.channel[1:0]];
+    p2_wide_offset   <= p1_offsets[WIDE_SET];
     p2_realign       <= realign_pending[p1_read_group];
-    p2_narrow_clock  <= p1_narrow_clock;
-    p2_narrow_floor  <= p1_vclock - p1_narrow_offset;
-    p2_narrow_lift   <= p1_vclock - p1_narrow_clock;
-    p2_vclock        <= p1_vclock;
+    p2_narrow_clock  <= p1_clocks[p1_op.channel[1:0]];
+    p2_narrow_floor  <= vclocks[p1_read_group] - p1_offsets[p1_op.channel[1:0]];
+    p2_narrow_lift   <= vclocks[p1_read_group] - p1_clocks[p1_op.channel[1:0]];
+    p2_vclock        <= vclocks[p1_read_group];
     p1_read_group    <= issue_op.group;
     if (rst) begin
       p1_op        <= '0;
