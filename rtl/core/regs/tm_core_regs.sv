@@ -2,8 +2,8 @@
 // sched_clk by a toggle handshake, broadcast on the sreg bus, and the first unit that
 // acknowledges supplies the read data. Address, data and read data are held steady while
 // their toggle crosses, so only the toggles need synchronizers. The bridge itself answers the
-// core control register, and it refuses flow configuration, statistics and flow status
-// accesses while those tables are still being cleared after a sched_clk reset.
+// core control register, and it refuses the tag engine's and the statistics' registers while
+// their tables are still being cleared after a sched_clk reset.
 module tm_core_regs (
   input  logic        sys_clk,
   input  logic        sys_rst,
@@ -93,6 +93,7 @@ module tm_core_regs (
 
   assign control_hit = held_addr == CONTROL_ADDR;
   assign refused     = clearing && (held_addr[15:8] == 8'h02 || held_addr[15:12] == 4'h8
+                                    || (held_addr[15:8] == 8'h03 && held_addr[7:0] <= 8'h40)
                                     || (held_addr[15:12] >= 4'h9 && held_addr[15:12] <= 4'hD));
 
   // A write of the start bit while the tables are cleared has no effect, like the writes

@@ -68,6 +68,7 @@ module tm_sched
     logic [COUNT_BITS-1:0]      aux;
     flow_config_t               settings;
     logic                       flow_status;
+    logic                       during_sweep;
     logic                       low;
     logic                       low_wide;
   } op_t;
@@ -366,13 +367,14 @@ module tm_sched
   always_comb begin
     issue_op = '0;
     if (sreg_issue) begin
-      issue_op.valid       = 1'b1;
-      issue_op.kind        = sreg_pending_kind;
-      issue_op.has_flow    = sreg_pending_flow_access;
-      issue_op.flow        = sreg_pending_flow;
-      issue_op.group       = sreg_pending_flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
-      issue_op.settings    = sreg_pending_settings;
-      issue_op.flow_status = sreg_pending_status;
+      issue_op.valid        = 1'b1;
+      issue_op.kind         = sreg_pending_kind;
+      issue_op.has_flow     = sreg_pending_flow_access;
+      issue_op.flow         = sreg_pending_flow;
+      issue_op.group        = sreg_pending_flow[FLOW_INDEX_BITS-1:MEMBER_BITS];
+      issue_op.settings     = sreg_pending_settings;
+      issue_op.flow_status  = sreg_pending_status;
+      issue_op.during_sweep = sweep_active;
     end else if (pick_issue) begin
       issue_op.valid    = 1'b1;
       issue_op.kind     = OP_PICK;
@@ -931,8 +933,11 @@ module tm_sched
         insert      = VARIANT_B && status.nonempty && !status.pending;
         write_queue = insert;
       end
+      // Register accesses still issue in the sweep after a clear, which owns the queue
+      // table's write port. A write there sets no restart, and a status read answers 0 at
+      // write-back, which is what the table holds once the sweep has passed the flow.
       OP_CONFIG: begin
-        write_queue = 1'b1;
+        write_queue = !ex_op.during_sweep;
         next_status.restart = status.restart || ex_moved || (!status.nonempty && !status.pending);
       end
       default: ;
@@ -1224,9 +1229,9 @@ module tm_sched
 
     sreg_rdata <= '0;
     if (wb_op.valid && wb_op.kind == OP_READ) begin
-      if (wb_op.flow_status)
+      if (wb_op.flow_status && !wb_op.during_sweep)
         sreg_rdata <= {14'b0, wb_state.status.restart, wb_state.status.pending, 2'b0, wb_state.status.count};
-      else
+      else if (!wb_op.flow_status)
         sreg_rdata <= config_to_word(wb_state.settings);
     end
     if (sreg_report_ack) sreg_rdata <= {report_seen, 3'b0, report_count, 4'b0, report_flow};
