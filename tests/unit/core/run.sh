@@ -47,12 +47,17 @@ plant early_b "-DTM_VARIANT_B" \
   rtl/core/sched/tm_sched.sv 's/sweep_addr == FLOW_INDEX_BITS\x27\(CORE_FLOWS - 1\)/sweep_addr == FLOW_INDEX_BITS\x27(CORE_FLOWS - 2)/' \
   rtl/core/stats/tm_stats.sv 's/\x27\(CORE_FLOWS - 1\)\) begin\n            state       <= IDLE;/\x27(CORE_FLOWS - 2)) begin\n            state       <= IDLE;/'
 
+# The bridge no longer refuses the profiles and the report while clearing
+plant report_open_a "" rtl/core/regs/tm_core_regs.sv \
+  's/\n *\|\| \(held_addr\[15:8\] == 8\x27h03 && held_addr\[7:0\] <= 8\x27h40\)//'
+
 # name, planted fault (0 = none), text the failing check prints
 cases=(
   "good_a|0|"
   "good_b|0|"
   "late_a|1|config read after the carried-out write: read"
   "early_b|1|config write at the last refused edge: read"
+  "report_open_a|1|0x0340 read at the last refused edge: read"
 )
 
 for entry in "${cases[@]}"; do

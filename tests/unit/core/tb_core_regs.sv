@@ -241,6 +241,18 @@ module tb_core_regs;
     access("mark read after the carried-out write", 1'b0, 16'hC000 | COUNTER_FLOW, '0, answer);
     check("mark read after the carried-out write", answer, 32'h0);
 
+    // Flow status and unconfigured flow report of the tag engine
+    sched_reset();
+    access_at("status read at the last refused edge", LAST_REFUSED, 1'b0, 16'hD000 | COUNTER_FLOW,
+              '0, answer);
+    check("status read at the last refused edge", answer, NO_ANSWER);
+    sched_reset();
+    access_at("0x0340 read at the last refused edge", LAST_REFUSED, 1'b0, 16'h0340, '0, answer);
+    check("0x0340 read at the last refused edge", answer, NO_ANSWER);
+    sched_reset();
+    access_at("0x0340 read at the first carried-out edge", FIRST_CARRIED, 1'b0, 16'h0340, '0, answer);
+    check("0x0340 read at the first carried-out edge", answer, 32'h0);
+
     if (failures == 0) $display("PASS tb_core_regs variant %s: %0d checks", VARIANT_B ? "B" : "A", checks);
     else $display("FAIL tb_core_regs variant %s: %0d of %0d checks failed", VARIANT_B ? "B" : "A",
                   failures, checks);
