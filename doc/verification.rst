@@ -667,7 +667,8 @@ right after the reset.
      - Configuration writes in service, each failing unless the trace shows the case it
        names (see *Configuration writes in service at the top level*).
      - run at a97464e, the CI sets pass 33 of 33 on A and 39 of 39 on B,
-       every trace matching the model.
+       every trace matching the model, and again on 1750f7c, which merges the RTL and the
+       design review's changes of this release.
    * - ``link_loss``, in the CI set
      - Three 1,518-byte packets of channel 0 (one, and later two in a row) and one of
        channel 1 are corrupted on the egress link at the 4,096-byte window, while bonded
@@ -1489,12 +1490,16 @@ every run. ``tb/README.md`` gives the events and fields.
    * - ``delete_reuse``
      - Flow 9 of group 0 is backlogged on channel 1 until its frames stop. Its table entry
        is then removed, its ``iw`` lowered to 256, and ``0xD000 + 9`` polled until the flow is
-       idle. Its counters must read its arrivals in the trace and a nonzero mark, and 0 after
-       the clear. At 1,250 us a bonded flow on another VLAN takes the number. The status must
-       then read ``restart`` 1 with nothing queued, and the new flow must start and be picked
-       while another flow of the group has packets queued.
+       idle. After 250 us more its counters must read its arrivals in the trace and a nonzero
+       mark, and 0 after the clear. At 1,250 us a bonded flow on another VLAN takes the
+       number. The status must then read ``restart`` 1 with nothing queued, the counters and
+       the mark 0 before the new table entry is written, and the new flow must start and be
+       picked while another flow of the group has packets queued.
      - run at a97464e, pass on A and B. On A the deleted flow had 9 arrivals, and the new
-       flow's first pick came 3,794 cycles after its configuration was written.
+       flow's first pick came 3,794 cycles after its configuration was written. With the
+       wait of 250 us and the reads before the reuse, pass on A and B on the merge of this
+       release's RTL (1750f7c), the mark of flow 9 reading 335 us before its clear and 0
+       before the new flow's first frame.
    * - ``unconfigured_flow``
      - Flow 3 of group 2 has a table entry and no configuration, so it waits in tree ``N0``
        with ``iw`` 0, beside two flows of channel 8 with an ``iw`` of 16,384 that are
@@ -1597,7 +1602,11 @@ do not run after a ``sched_clk`` reset, because the trace does not show the rese
 of the slot alone (from one narrow set to another) and a write of a flow's profile while the
 shaper holds it are left to the unit tests and the long model runs. The shaper tolerance of
 *Variant B functions at the top level* is not applied to ``profile_rewrite``, because a
-packet checked under the old values and picked under the new ones is outside its rule.
+packet checked under the old values and picked under the new ones is outside its rule. The
+design review asks for the tolerance to charge each departure with the profile in force at
+its pick, which is not done yet. It also asks for a deletion whose last packet is dispatched
+behind a maximum-size packet on every channel. ``delete_reuse`` reads the new flow's mark as 0
+before its first packet, but it does not arrange that backlog.
 
 Full-length rate runs
 ---------------------

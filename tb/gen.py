@@ -56,8 +56,11 @@ CONFIG_FIELDS = ("iw", "bonded", "slot", "low", "profile")
 CASE_FIELDS = ("state", "pick_within_us", "moved", "new_channel", "group_backlogged")
 
 # A frame already looked up when its flow table entry goes can still end on its port and
-# reach the engine, so deletion waits this long before it polls the flow status
+# reach the engine, so deletion waits this long before it polls the flow status. Once the
+# flow is idle, its last packets can still be on their way out of the buffer, and their queue
+# delays reach the statistics within the second wait.
 DELETE_SETTLE_NS = 20000.0
+DELETE_READ_NS = 250000.0
 
 
 def rate_register(mbps, channels):
@@ -420,6 +423,7 @@ class Generator:
         self.commands.append(f"after {DELETE_SETTLE_NS:.0f}")
         limit = event.get("drain_limit_us", 3000.0) * 1000.0
         self.commands.append(f"poll {REG_FLOW_STATUS + number:04x} 00000000 {STATUS_IDLE_MASK:08x} {limit:.0f}")
+        self.commands.append(f"after {DELETE_READ_NS:.0f}")
         counters = [REG_FLOW_STATS, REG_FLOW_BYTES, REG_FLOW_DROPS, REG_FLOW_DELAY]
         for base in counters:
             self.commands.append(f"rd {base + number:04x} 0 0")
@@ -448,6 +452,10 @@ class Generator:
         self.write_config(number, values, at_ns, {"state": "idle", "moved": True,
                                                   "group_backlogged": True})
         self.commands.append(f"rd {REG_FLOW_STATUS + number:04x} {STATUS_RESTART:08x} {STATUS_ALL:08x}")
+
+        # Nothing of the old flow may reach the new flow's counters or mark
+        for base in (REG_FLOW_STATS, REG_FLOW_BYTES, REG_FLOW_DROPS, REG_FLOW_DELAY):
+            self.commands.append(f"rd {base + number:04x} 00000000 ffffffff")
         for port, vlan in event["keys"]:
             self.commands.append(f"wr {REG_FLOW_TABLE + 0x1000 * port + vlan:04x} {0x8000 | number:08x}")
             self.table_now[(port, vlan)] = number

@@ -160,13 +160,13 @@ new_channel = true
 
 A `delete` event deletes a flow as *Register port* describes: it writes the flow's table
 entries invalid, waits 20 us, polls `0xD000 + f` until the flow is idle (within
-`drain_limit_us`), reads its four counters, clears them and reads 0 back. `drain_iw` first
+`drain_limit_us`), waits 250 us more, reads its four counters, clears them and reads 0 back. `drain_iw` first
 writes a smaller inverse weight so that the flow drains faster. The frames of the flow must
 stop before the event, because a frame without a table entry is dropped as unmapped, which
 the traffic model would count as lost. A second `[[flow]]` table with the same group and
 member and a `reuse_us` is a new flow on the drained number. At `reuse_us` the testbench
-writes its configuration, reads the flow status with `restart` set, and then writes its own
-table entries. Its frames should start some 30 us later. In a rate run, `readd_us` on the
+writes its configuration, reads the flow status with `restart` set and the four counters
+at 0, and then writes its own table entries. Its frames should start some 30 us later. In a rate run, `readd_us` on the
 `delete` event adds the same entries back, and its other fields configure the flow again.
 A `[[flow]]` with `configured = false` gets a table entry and no configuration, so it runs
 with an `iw` of 0. A `poll` event reads `address` until it matches `value` under `mask`,
