@@ -1853,7 +1853,9 @@ At a97464e both runs pass (``make sim-rates`` with ``--only a_config b_config``,
 on a shared machine, 9 min 9 s). The checks were those of 2f7eacf, applied with
 ``--checks-only``, because at a97464e the deletion check counted flow 1280's arrivals from
 the clear of flow 1041 (see ``runs/sim-rates.md``). At f294528 ``make sim-rates`` passed all
-ten runs in 29 min 26 s, four at a time, with the same figures for these two.
+ten runs in 29 min 26 s, four at a time, with the same figures for these two, and at c267487,
+with the RTL merged from the design review's fixes and the 250 us wait of a deletion, both
+runs pass again with the same figures (5 min 57 s, two at a time).
 
 .. list-table:: Writes in service at line rate, at a97464e
    :header-rows: 1

@@ -433,3 +433,14 @@ eight older runs is written before traffic, so none of them has a write in servi
 `a_config` and `b_config` gave the same figures and operation counts as at a97464e, apart from the wall
 times. The operation counts of the older runs differ slightly from those of a2bc67b, because the
 RTL of this release changes the engine. Not run again: the long set, and a clean clone.
+
+## a_config and b_config on c267487
+
+c267487 merges the RTL of this release as the design review left it (1750f7c) and makes a
+deletion wait 250 us after the flow status shows it idle before it reads and clears the
+counters, as Deleting and reusing a flow now says. `python3 tb/rates.py --only a_config
+b_config --jobs 2` rebuilt both variants and passed both runs in 5 min 57 s, `a_config` in
+262 s and `b_config` in 220 s. The figures are those of the table above: 166,919 and 21,782
+operations matching the model, 11 and 10 writes in service, 12 and 31 packets drained by the
+deleted flows of `a_config` and 12 by that of `b_config`, arrival to eligible at most 494 ns
+and 449 ns, and nothing out of sequence. The other eight runs were not repeated on c267487.
