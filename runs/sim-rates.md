@@ -364,3 +364,83 @@ times. The variant B runs now also pass the profile write check, with no profile
 | `b_classes` | 723 s | 18,370 at the queue limit | 4,328 | 485 ns | 174 us | 101,504 | pass |
 
 Not run again: the long set.
+
+## Writes in service (a97464e)
+
+`a_config` and `b_config` add configuration writes to the rate runs: weights of backlogged
+flows changed, a flow moved between sets (A) or into the low-latency class and out (B), flows
+deleted through their table entries and added again, and in B a profile given to two flows and
+rewritten while they waited. The writes go through the SPI master in mid-traffic, and
+*Verification plan* lists them under Writes in service at line rate. We ran them on a97464e,
+which carries the RTL and model of this release, two at a time on a shared machine:
+
+```
+python3 tb/rates.py --only a_config b_config --jobs 2     9 min 9 s
+PASS b_config (variant B, 402 s)
+FAIL a_config (variant A, 457 s)
+    deletion of flow 1280: counter 9500 reads 31, the trace gives 12
+    deletion of flow 1280: counter a500 reads 47058, the trace gives 18216
+```
+
+The design was right and the check was wrong. The deletion check counts a flow's arrivals in
+the trace since the clear of its counters at an earlier deletion, and it took the clear of
+any flow. Flow 1041 had been deleted and cleared before flow 1280, so only flow 1280's
+arrivals after that clear were counted. With the clear of the same flow only (2f7eacf),
+`--checks-only` passes `a_config` on the same logs.
+
+| Run | Wall | Frames per port | Drops | Pool high-water | Writes in service | Operations matching the model | Result |
+|---|---|---|---|---|---|---|---|
+| `a_config`, checks of a97464e | 457 s | 974 | 0 | 369 | 11 | 166,919 | fail (check) |
+| `a_config`, checks of 2f7eacf | | | | | | | pass |
+| `b_config` | 402 s | 812 | 0 | 831 | 10 | 21,782 | pass |
+
+| Run, span | Both ports | Arrival events | SDRAM writes | Departures | Lowest channel | Arrival to eligible | Out of sequence |
+|---|---|---|---|---|---|---|---|
+| `a_config`, 2.5 to 11.9 ms | 2.001 Gb/s | 162.1 k/s | 2.001 Gb/s | 157.9 k/s, 1.917 Gb/s | 59.99 Mb/s | 494 ns | 0 |
+| `b_config`, 1 to 9.9 ms | 2.001 Gb/s | 162.2 k/s | 2.001 Gb/s | 79.1 k/s, 0.961 Gb/s | 60.0 Mb/s | 449 ns | 0 |
+
+Flow 1041 drained 12 packets and flow 1280 31 after their deletion in `a_config`, and flow
+3089 12 in `b_config`. Each status poll found the flow idle within its limit, each counter
+read what the trace gave and 0 after its clear, and each number read `restart` 1 once it was
+written for its new flow. The longest wait of a packet at the head of its flow was 608 us
+(flow 273 at an `iw` of 2,048) and 587 us (flow 3072 at 2,048), within the runner's 1,000 us.
+
+Not checked here: frames of a deleted flow that arrive after its table entry has gone (the
+runs stop them first, because the traffic model would count an unmapped frame as lost), and
+a write that changes a flow's slot alone.
+
+## All ten runs (f294528)
+
+`make sim-rates RATE_JOBS=4` then ran all ten runs on f294528, whose RTL and model are those of
+this release, four at a time on a shared machine. It took 29 min 26 s and passed all ten. The
+runner now also checks every pick of every run against the place where its flow waits and the
+increment of its head, and reads `0x0340`, which must read 0 in every run. Every flow of the
+eight older runs is written before traffic, so none of them has a write in service.
+
+| Run | Wall time | Drops | Pool high-water | Arrival to eligible, worst | Out of sequence at the RF, worst | Operations matching the model | Result |
+|---|---|---|---|---|---|---|---|
+| `a_64` | 557 s | 5,332 at the reserve | 16,128 | 635 ns | 0 | 365,573 | pass |
+| `a_1518` | 698 s | 0 | 917 | 496 ns | 0 | 57,597 | pass |
+| `a_1518_idle` | 262 s | 0 | 60 | 494 ns | 0 | 64,996 | pass |
+| `a_imix` | 1,129 s | 1,813 at the reserve | 16,128 | 521 ns | 188 us | 231,374 | pass |
+| `a_config` | 327 s | 0 | 369 | 494 ns | 0 | 166,919 | pass |
+| `b_64` | 374 s | 3,856 at the reserve | 16,128 | 606 ns | 0 | 176,620 | pass |
+| `b_1518` | 541 s | 0 | 1,662 | 557 ns | 0 | 20,591 | pass |
+| `b_imix` | 1,376 s | 1,369 at the reserve | 16,128 | 508 ns | 190 us | 164,631 | pass |
+| `b_classes` | 513 s | 18,370 at the queue limit | 4,328 | 485 ns | 174 us | 101,581 | pass |
+| `b_config` | 289 s | 0 | 831 | 449 ns | 0 | 21,782 | pass |
+
+`a_config` and `b_config` gave the same figures and operation counts as at a97464e, apart from the wall
+times. The operation counts of the older runs differ slightly from those of a2bc67b, because the
+RTL of this release changes the engine. Not run again: the long set, and a clean clone.
+
+## a_config and b_config on c267487
+
+c267487 merges the RTL of this release as the design review left it (1750f7c) and makes a
+deletion wait 250 us after the flow status shows it idle before it reads and clears the
+counters, as Deleting and reusing a flow now says. `python3 tb/rates.py --only a_config
+b_config --jobs 2` rebuilt both variants and passed both runs in 5 min 57 s, `a_config` in
+262 s and `b_config` in 220 s. The figures are those of the table above: 166,919 and 21,782
+operations matching the model, 11 and 10 writes in service, 12 and 31 packets drained by the
+deleted flows of `a_config` and 12 by that of `b_config`, arrival to eligible at most 494 ns
+and 449 ns, and nothing out of sequence. The other eight runs were not repeated on c267487.
