@@ -56,7 +56,7 @@ def build(stub, jobs, coverage=False, variant="A", extra=(), defines=()):
         if not (ROOT / "rtl" / "top" / "tm_top.sv").exists():
             print("rtl/top/tm_top.sv does not exist")
             return None
-    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Werror-INITIALDLY",
                "--top-module", "tb_top", "-Itb", "-Irtl/common", "--Mdir", str(out / "obj"),
                "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",
                "--x-assign", "unique", "--x-initial", "unique"] + variant_defines(variant)

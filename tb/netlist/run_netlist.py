@@ -147,7 +147,7 @@ def check_cells(sources):
 def test_models():
     out = BUILD / "models"
     out.mkdir(parents=True, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Werror-INITIALDLY",
                "--top-module", "models_test", "--Mdir", str(out / "obj")]
     command += [str(p) for p in sorted(HERE.glob("ecp5/*.v"))] + [str(HERE / "models_test.sv")]
     result, _ = run(command, out / "build.log")
@@ -244,7 +244,7 @@ def write_probes(design):
 def build(netlist, sources, models, yosys_models, jobs):
     out = BUILD / "verilator"
     out.mkdir(parents=True, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Werror-INITIALDLY",
                "--timescale", "1ns/1ps", "--top-module", "tb_top",
                f"-I{BUILD}", "-Itb", "-Irtl/common", f"-I{yosys_models[0].parent}",
                "--Mdir", str(out / "obj"), "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",

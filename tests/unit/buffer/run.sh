@@ -23,7 +23,7 @@ else
   echo "icarus elaboration: FAIL (see $out/icarus.log)"; status=1
 fi
 
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_buffer -Mdir $out/obj \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY -j 4 --top-module tb_buffer -Mdir $out/obj \
      -Itests/unit/buffer $rtl $bench -o tb > $out/build.log 2>&1; then
   echo "verilator build: FAIL (see $out/build.log)"; exit 1
 fi

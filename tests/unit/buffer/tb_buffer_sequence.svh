@@ -1,7 +1,11 @@
 // Test scenarios of tb_buffer
 
+  // Stimulus from these tasks changes 1 ps after a clock edge. Verilator runs a nonblocking
+  // write in an initial block as a blocking one, so a write at the edge itself would race the
+  // flops that sample it there.
   task automatic wait_sys(input int cycles);
     repeat (cycles) @(posedge sys_clk);
+    #1ps;
   endtask
 
   task automatic wait_us(input int us);
@@ -71,8 +75,8 @@
 
   task automatic pulse_sys_reset();
     @(posedge sys_clk);
-    sys_rst <= 1;
-    #1;
+    #1ps;
+    sys_rst = 1;
     void_dispatches();
     shell_awaits_ack = 1;
     for (int id = 0; id < MAX_FRAMES; id++)
@@ -88,7 +92,8 @@
     chip_b.restart();
     chip_a.forget();
     chip_b.forget();
-    sys_rst <= 0;
+    #1ps;
+    sys_rst = 0;
   endtask
 
   // Nonzero words left in each command queue of both controllers, which a reset keeps
@@ -128,8 +133,8 @@
 
   task automatic pulse_sched_reset(input bit exact);
     @(posedge sched_clk);
-    sched_rst <= 1;
-    #1;
+    #1ps;
+    sched_rst = 1;
     void_dispatches();
     shell_awaits_ack = 1;
     expect_clear   = 1;
@@ -138,14 +143,16 @@
     announce_last  = -1;
     for (int f = 0; f < 4096; f++) announced[f] = 0;
     repeat (15) @(posedge sched_clk);
-    sched_rst <= 0;
+    #1ps;
+    sched_rst = 0;
 
     // Access in the first cycle after the reset
     @(posedge sched_clk);
-    disp_valid        <= 1;
-    disp_data.flow    <= 12'(EMPTY_FLOW);
-    disp_data.channel <= 5'd3;
-    disp_data.tag     <= 16'(tag_next);
+    #1ps;
+    disp_valid        = 1;
+    disp_data.flow    = 12'(EMPTY_FLOW);
+    disp_data.channel = 5'd3;
+    disp_data.tag     = 16'(tag_next);
     tag_flow[tag_next]     = EMPTY_FLOW;
     tag_channel[tag_next]  = 3;
     tag_state[tag_next]    = 0;
@@ -169,10 +176,14 @@
 
   // Continuous checks on the ports, sampled mid-cycle. A fall below the reserve is reported
   // once, so that the frame checks of the same run stay in the log.
+  // The reset is applied at the first edge that sees it, so ready may stay up until then
   bit below_reserve = 0;
+  bit sys_rst_taken = 1;
+  always @(posedge sys_clk) sys_rst_taken <= sys_rst;
+
   always @(negedge sys_clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (sys_rst && in_ready[p]) fail("ingress ready during sys reset");
+      if (sys_rst && sys_rst_taken && in_ready[p]) fail("ingress ready during sys reset");
       if (in_valid[p] && in_ready[p] && !dut_ready) fail("ingress beat taken before the buffer was ready");
     end
     if (!sys_rst && dut_ready && cfg_reserve != 0 && desc_free < 15'(cfg_reserve)) begin
@@ -324,10 +335,11 @@
     longint deadline;
     replies_seen = replies;
     @(posedge sched_clk);
-    disp_valid        <= 1;
-    disp_data.flow    <= 12'(flow);
-    disp_data.channel <= 5'(tag_next % 32);
-    disp_data.tag     <= 16'(tag_next);
+    #1ps;
+    disp_valid        = 1;
+    disp_data.flow    = 12'(flow);
+    disp_data.channel = 5'(tag_next % 32);
+    disp_data.tag     = 16'(tag_next);
     tag_flow[tag_next]     = flow;
     tag_channel[tag_next]  = tag_next % 32;
     tag_state[tag_next]    = 0;
@@ -381,9 +393,11 @@
     announce_phase = 1;
     announce_exact = 1;
     repeat (20) @(posedge sys_clk);
-    sched_rst <= 0;
+    #1ps;
+    sched_rst = 0;
     repeat (5) @(posedge sys_clk);
-    sys_rst <= 0;
+    #1ps;
+    sys_rst = 0;
     deadline = $time + 64'd200_000_000;
     wait (dut_ready || $time > deadline);
     if (!dut_ready) fail("buffer not ready 200 us after reset");
@@ -403,10 +417,11 @@
           quiesce(100);
         end
         @(posedge sched_clk);
-        disp_valid        <= 1;
-        disp_data.flow    <= 12'(EMPTY_FLOW);
-        disp_data.channel <= 5'd7;
-        disp_data.tag     <= 16'(tag_next);
+        #1ps;
+        disp_valid        = 1;
+        disp_data.flow    = 12'(EMPTY_FLOW);
+        disp_data.channel = 5'd7;
+        disp_data.tag     = 16'(tag_next);
         tag_flow[tag_next]     = EMPTY_FLOW;
         tag_channel[tag_next]  = 7;
         tag_state[tag_next]    = 0;

@@ -91,14 +91,16 @@ module tb_async_fifo;
 
   always @(posedge rd_clk) if (!ready_by_task) rd_ready <= $urandom_range(99) < ready_percent;
 
+  // Tasks change inputs 1 ps after the edge. Verilator runs a nonblocking write in an
+  // initial block at once, which at the edge would race the flops that sample it.
   task automatic wr_wait(input int count);
     repeat (count) @(posedge wr_clk);
   endtask
 
   task automatic release_resets;
     fork
-      begin wr_wait(3); wr_rst <= 1'b0; end
-      begin repeat (5) @(posedge rd_clk); rd_rst <= 1'b0; end
+      begin wr_wait(3); #1ps wr_rst = 1'b0; end
+      begin repeat (5) @(posedge rd_clk); #1ps rd_rst = 1'b0; end
     join
   endtask
 
@@ -115,11 +117,10 @@ module tb_async_fifo;
 
     pushes_before = pushed;
     @(posedge rd_clk);
-    rd_ready <= 1'b1;
+    #1ps rd_ready = 1'b1;
     @(posedge rd_clk);
-    rd_ready <= 1'b0;
+    #1ps rd_ready = 1'b0;
     freed_at = wr_cycle;
-    #1;
     if (popped != 1) fail("the one read was not taken");
 
     // The writer keeps wr_valid up, so it pushes in the first cycle wr_ready allows
@@ -164,14 +165,14 @@ module tb_async_fifo;
       ready_percent = 60;
       wr_wait(100);
       if (side == "wr") begin
-        wr_rst <= 1'b1;
+        #1ps wr_rst = 1'b1;
         wr_wait(3);
-        wr_rst <= 1'b0;
+        #1ps wr_rst = 1'b0;
       end else begin
         @(posedge rd_clk);
-        rd_rst <= 1'b1;
+        #1ps rd_rst = 1'b1;
         repeat (3) @(posedge rd_clk);
-        rd_rst <= 1'b0;
+        #1ps rd_rst = 1'b0;
       end
       if (pushed != 0 || popped != 0) fail("entries left after the reset");
       released_at = wr_cycle;
@@ -197,10 +198,10 @@ module tb_async_fifo;
       ready_percent = $urandom_range(3) == 0 ? 0 : $urandom_range(100);
       wr_wait($urandom_range(40, 400));
       case ($urandom_range(7))
-        0: begin wr_rst <= 1'b1; wr_wait($urandom_range(1, 4)); wr_rst <= 1'b0; end
-        1: begin @(posedge rd_clk); rd_rst <= 1'b1; repeat ($urandom_range(1, 4)) @(posedge rd_clk); rd_rst <= 1'b0; end
-        2: begin wr_clear <= 1'b1; wr_wait(1); wr_clear <= 1'b0; end
-        3: begin @(posedge rd_clk); rd_clear <= 1'b1; @(posedge rd_clk); rd_clear <= 1'b0; end
+        0: begin #1ps wr_rst = 1'b1; wr_wait($urandom_range(1, 4)); #1ps wr_rst = 1'b0; end
+        1: begin @(posedge rd_clk); #1ps rd_rst = 1'b1; repeat ($urandom_range(1, 4)) @(posedge rd_clk); #1ps rd_rst = 1'b0; end
+        2: begin #1ps wr_clear = 1'b1; wr_wait(1); #1ps wr_clear = 1'b0; end
+        3: begin @(posedge rd_clk); #1ps rd_clear = 1'b1; @(posedge rd_clk); #1ps rd_clear = 1'b0; end
         default: ;
       endcase
     end

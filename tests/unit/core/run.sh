@@ -11,7 +11,7 @@ modules=$(find rtl/common rtl/core -name '*.sv' ! -name '*_pkg.sv' ! -path '*/oo
 
 # build NAME DEFINE SOURCES...
 build() {
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 $2 \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY -j 2 $2 \
     --top-module tb_core_regs -Mdir "$out/$1" -o tb_core_regs "${@:3}" > "$out/$1.build.log" 2>&1 \
     || { echo "FAIL  build $1 (see $out/$1.build.log)"; failed=1; }
 }

@@ -15,14 +15,14 @@ verilator --lint-only -Wall flow/lint.vlt tests/unit/egress/lint.vlt $common rtl
 verilator --lint-only -Wall flow/lint.vlt tests/unit/egress/lint.vlt sim/ecp5/ODDRX2F.v rtl/shell/lvds/tm_lvds_tx.sv --top-module tm_lvds_tx || failed=1
 
 build() {
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY -j 4 \
     --top-module "$1" -Mdir "$out/$1" "${@:2}" > "$out/$1.build.log" 2>&1 \
     || { echo "FAIL build $1"; cat "$out/$1.build.log"; failed=1; }
 }
 
 build tb_link_mux $common rtl/core/egress/tm_framer_fifo.sv rtl/core/egress/tm_link_mux.sv $bench tests/unit/egress/tb_link_mux.sv
 build tb_egress $common rtl/common/tm_async_fifo.sv $egress $bench tests/unit/egress/tb_egress.sv
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -DTM_VARIANT_B \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY -j 4 -DTM_VARIANT_B \
   --top-module tb_egress -Mdir "$out/tb_egress_b" $common rtl/common/tm_async_fifo.sv $egress $bench \
   tests/unit/egress/tb_egress.sv > "$out/tb_egress_b.build.log" 2>&1 \
   || { echo "FAIL build tb_egress variant B"; cat "$out/tb_egress_b.build.log"; failed=1; }

@@ -69,24 +69,28 @@ module tb_egress;
   );
 
   // Register access
+  // Tasks change inputs 1 ps after the edge. Verilator runs a nonblocking write in an
+  // initial block at once, which at the edge would race the flops that sample it.
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
     @(posedge clk);
-    sreg_req   <= 1'b1;
-    sreg_write <= 1'b1;
-    sreg_addr  <= address;
-    sreg_wdata <= data;
+    #1ps;
+    sreg_req   = 1'b1;
+    sreg_write = 1'b1;
+    sreg_addr  = address;
+    sreg_wdata = data;
     @(posedge clk);
-    sreg_req <= 1'b0;
+    #1ps sreg_req = 1'b0;
     while (!sreg_ack) @(posedge clk);
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
     @(posedge clk);
-    sreg_req   <= 1'b1;
-    sreg_write <= 1'b0;
-    sreg_addr  <= address;
+    #1ps;
+    sreg_req   = 1'b1;
+    sreg_write = 1'b0;
+    sreg_addr  = address;
     @(posedge clk);
-    sreg_req <= 1'b0;
+    #1ps sreg_req = 1'b0;
     while (!sreg_ack) @(posedge clk);
     data = sreg_rdata;
   endtask
@@ -355,7 +359,7 @@ module tb_egress;
     egress_rst = 1'b0;
     #100;
     @(posedge clk);
-    rst <= 1'b0;
+    #1ps rst = 1'b0;
     wait (!flush_busy);
   endtask
 
@@ -492,9 +496,10 @@ module tb_egress;
     endcase
 
     // Clear acknowledge and the flush behind it
-    ev_clear_seen <= 1'b1;
     @(posedge clk);
-    ev_clear_seen <= 1'b0;
+    #1ps ev_clear_seen = 1'b1;
+    @(posedge clk);
+    #1ps ev_clear_seen = 1'b0;
     wait_us(2);
     if (clear_acks != 1) fail($sformatf("%0d clear acknowledges", clear_acks));
     wait (!flush_busy);

@@ -12,7 +12,7 @@ for top in tm_ingress_port tm_rgmii_tx_idle tm_spi_port tm_shell_regs; do
     { cat "$out/lint_$top.log"; echo "lint $top: FAIL"; exit 1; }
 done
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/100fs \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY --timescale 1ps/100fs \
   --top-module tb_ingress -Mdir "$out/verilator" -o tb_ingress \
   tests/unit/ingress/lint.vlt -f tests/unit/ingress/files.f > "$out/verilator.log" 2>&1 ||
   { tail -20 "$out/verilator.log"; echo "verilator build: FAIL"; exit 1; }

@@ -18,7 +18,7 @@ for variant in A B; do
   define=""
   [ "$variant" = B ] && define="-DTM_VARIANT_B"
 
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $define --top-module tb_sched \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY $define --top-module tb_sched \
     -Mdir "$build/obj_$variant" -o tb_sched $sources > "$build/verilator_$variant.log" 2>&1 \
     || { echo "FAIL verilator build of variant $variant (see $build/verilator_$variant.log)"; exit 1; }
   iverilog -g2012 $define -s tb_sched -o "$build/tb_sched_$variant.vvp" $sources \
@@ -95,7 +95,7 @@ plant() {
   define=""
   [ "$variant" = B ] && define="-DTM_VARIANT_B"
   faulty=$(echo $sources | tr ' ' '\n' | sed "s|^$root/$file\$|$copy|")
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $define --top-module tb_sched \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY $define --top-module tb_sched \
     -Mdir "$work/obj" -o tb_sched $faulty > "$work/verilator.log" 2>&1 \
     || { echo "FAIL fault $name: build (see $work/verilator.log)"; status=1; return; }
   "$work/obj/tb_sched" +$case +ops="$work/ops.log" > "$work/run.txt" 2>&1 || true

@@ -16,7 +16,7 @@ done
 
 # build NAME DEFINE SOURCES...
 build() {
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 $2 \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY -j 2 $2 \
     --top-module tb_stats -Mdir "$out/$1" -o tb_stats "${@:3}" > "$out/$1.build.log" 2>&1 \
     || { echo "FAIL  build $1 (see $out/$1.build.log)"; failed=1; }
 }

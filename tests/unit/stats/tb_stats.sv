@@ -80,15 +80,18 @@ module tb_stats;
   endtask
 
   // Register access
+  // Tasks change inputs 1 ps after the edge. Verilator runs a nonblocking write in an
+  // initial block at once, which at the edge would race the flops that sample it.
   task automatic access(input bit write, input logic [15:0] address, output logic [31:0] data);
     int waited;
     @(posedge sched_clk);
-    sreg_req   <= 1'b1;
-    sreg_write <= write;
-    sreg_addr  <= address;
-    sreg_wdata <= 32'h1234_5678;
+    #1ps;
+    sreg_req   = 1'b1;
+    sreg_write = write;
+    sreg_addr  = address;
+    sreg_wdata = 32'h1234_5678;
     @(posedge sched_clk);
-    sreg_req <= 1'b0;
+    #1ps sreg_req = 1'b0;
     waited = 0;
     while (!sreg_ack) begin
       @(posedge sched_clk);
@@ -270,9 +273,9 @@ module tb_stats;
 
     // Reset and the clearing sweep
     repeat (4) @(posedge sys_clk);
-    sys_rst <= 1'b0;
+    #1ps sys_rst = 1'b0;
     repeat (4) @(posedge sched_clk);
-    sched_rst <= 1'b0;
+    #1ps sched_rst = 1'b0;
     wait_sched(CORE_FLOWS + 20);
     reg_read(16'hC000, value);
     if (value !== 32'd0) fail($sformatf("mark of flow 0 reads %08x after reset", value));
@@ -333,15 +336,17 @@ module tb_stats;
       rd_valid = 1'b0;
       delay = now_us - arrival;
       @(posedge sched_clk);
+      #1ps;
       for (int e = 0; e < 16; e++) begin
-        ev_seen      <= 1'b1;
-        ev_data      <= '0;
-        ev_data.kind <= EV_ARRIVAL;
-        ev_data.flow <= 12'd100;
-        ev_data.len  <= 11'd60;
+        ev_seen      = 1'b1;
+        ev_data      = '0;
+        ev_data.kind = EV_ARRIVAL;
+        ev_data.flow = 12'd100;
+        ev_data.len  = 11'd60;
         @(posedge sched_clk);
+        #1ps;
       end
-      ev_seen <= 1'b0;
+      ev_seen = 1'b0;
       drive_word(1'b1, 1'b0, 1'b0, {4'b0, 12'(flow), 5'b0, 11'd60});
       for (int w = 0; w < 15; w++) drive_word(1'b1, 1'b0, w == 14, $urandom());
       drive_word(1'b0, 1'b0, 1'b0, 32'd0);
@@ -375,17 +380,19 @@ module tb_stats;
       rd_valid = 1'b0;
       delay = now_us - arrival;
       @(posedge sched_clk);
+      #1ps;
       fork
         begin
           for (int e = 0; e < 8; e++) begin
-            ev_seen      <= 1'b1;
-            ev_data      <= '0;
-            ev_data.kind <= EV_ARRIVAL;
-            ev_data.flow <= 12'd100;
-            ev_data.len  <= 11'd60;
+            ev_seen      = 1'b1;
+            ev_data      = '0;
+            ev_data.kind = EV_ARRIVAL;
+            ev_data.flow = 12'd100;
+            ev_data.len  = 11'd60;
             @(posedge sched_clk);
+            #1ps;
           end
-          ev_seen <= 1'b0;
+          ev_seen = 1'b0;
           repeat (8 + offset) @(posedge sched_clk);
           reg_read(16'hC000 + 16'(flow), seen);
         end
@@ -421,9 +428,9 @@ module tb_stats;
     // A sched_clk reset clears every mark, and delays that come during the sweep are
     // dropped and counted
     @(posedge sched_clk);
-    sched_rst <= 1'b1;
+    #1ps sched_rst = 1'b1;
     repeat (16) @(posedge sched_clk);
-    sched_rst <= 1'b0;
+    #1ps sched_rst = 1'b0;
     clear_reference();
     repeat (10) @(posedge sched_clk);
     pending = sent_packets;
