@@ -669,14 +669,7 @@ def run_rate(binary, path, build_dir, simulate=True):
         failures.append(f"time limit of {test.get('time_limit_s', 3600)} s reached")
     wall = time.time() - started
     (folder / "sim.log").write_text(output)
-    design_errors = [line for line in output.splitlines()
-                     if "%Error" in line or "Assertion failed" in line
-                     or (line.startswith("ERROR: ") and ".sv:" in line)]
-    if design_errors:
-        failures.append(f"{len(design_errors)} assertion messages: {design_errors[0].strip()}")
-    if "TB PASS" not in output:
-        errors = [line for line in output.splitlines() if line.startswith("ERROR")][:5]
-        failures.append("testbench did not pass" + (": " + " / ".join(errors) if errors else ""))
+    failures += run_tests.log_failures(output)[0]
 
     return analyse(folder, scenario, stamps, variant, failures,
                    {"variant": variant, "wall_s": round(wall)})

@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -30,6 +31,32 @@ def rtl_files():
     packages.sort(key=lambda p: p.name != "tm_pkg.sv")
     modules = [p for p in sources if p not in packages and p.name != "tm_core_golden.sv"]
     return packages + modules + sorted((ROOT / "sim" / "ecp5").glob("*.v"))
+
+
+# Lines that fail a run whatever the testbench concludes: the testbench's and its models' own
+# error lines, $error and $fatal as Icarus and Verilator print them, and Verilator's assertions
+ERROR_LINE = re.compile(r"^\s*(?:\[\d+\]\s*)?(?:ERROR|FATAL|%Error|%Fatal)\b|Assertion failed")
+SUMMARY_LINE = re.compile(r"^TB (?:PASS|FAIL with \d+ errors)$")
+
+
+def log_failures(output):
+    """Check a simulation log for error lines and for the closing summary.
+
+    Returns the failures and whether the summary is missing. A run without its summary stopped
+    before the testbench finished, and it fails even where a failure is expected.
+    """
+    lines = output.splitlines()
+    failures = []
+    errors = [line.strip() for line in lines if ERROR_LINE.search(line)]
+    if errors:
+        failures.append(f"{len(errors)} error lines, the first: {errors[0]}")
+    summaries = [line.strip() for line in lines if SUMMARY_LINE.match(line.strip())]
+    if len(summaries) != 1:
+        failures.append(f"{len(summaries)} closing summaries (TB PASS or TB FAIL) in the log, expected 1")
+        return failures, True
+    if summaries[0] != "TB PASS":
+        failures.append(f"testbench: {summaries[0]}")
+    return failures, False
 
 
 def variant_defines(variant):
@@ -132,6 +159,7 @@ def run_one(binary, path, stub, variant):
         command.append(f"+verilator+coverage+file+{folder / 'coverage.dat'}")
     started = time.time()
     failures = []
+    stopped = False
     try:
         result = subprocess.run(command, cwd=folder, capture_output=True, text=True,
                                 timeout=test.get("time_limit_s", 300))
@@ -141,16 +169,12 @@ def run_one(binary, path, stub, variant):
     except subprocess.TimeoutExpired as expired:
         output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or "")
         failures.append(f"time limit of {test.get('time_limit_s', 300)} s reached")
+        stopped = True
     wall = time.time() - started
     (folder / "sim.log").write_text(output)
-    design_errors = [line for line in output.splitlines()
-                     if "%Error" in line or "Assertion failed" in line
-                     or (line.startswith("ERROR: ") and ".sv:" in line)]
-    if design_errors:
-        failures.append(f"{len(design_errors)} assertion messages: {design_errors[0].strip()}")
-    if "TB PASS" not in output:
-        errors = [line for line in output.splitlines() if line.startswith("ERROR")][:5]
-        failures.append("testbench did not pass" + (": " + " / ".join(errors) if errors else ""))
+    found, missing = log_failures(output)
+    failures += found
+    stopped = stopped or missing
 
     figures = {}
     check_spec = scenario.get("checks", {})
@@ -183,8 +207,9 @@ def run_one(binary, path, stub, variant):
     else:
         failures.append("summary.json is missing")
 
+    # A run that did not finish never counts as a failure that was expected
     expected_fail = test.get("expect_fail", False)
-    passed = (not failures) != expected_fail
+    passed = (not failures) != expected_fail and not stopped
     if expected_fail and passed and test.get("expect_error"):
         text = output + "\n".join(failures)
         if test["expect_error"] not in text:
