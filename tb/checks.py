@@ -549,6 +549,14 @@ def held_start_checks(folder, spec, frames_in, frames_out, events, table, regist
         return failures, figures
     (begin, start, _, start_ns), reset_ns = held[0]
 
+    # The core's clearing flag as the sys_clk reset began
+    if spec.get("while_clearing"):
+        flags = [e["arg"] for e in events if e["kind"] == "sys_reset_clearing" and e["t"] <= reset_ns]
+        figures["sys_reset_while_clearing"] = bool(flags and flags[-1] == 1)
+        if not figures["sys_reset_while_clearing"]:
+            failures.append("the sys_clk reset began after the core had cleared its tables" if flags
+                            else "events.log holds no clearing flag for the sys_clk reset")
+
     # The arrivals that waited reach the engine in the first microsecond after start, and no
     # walk follows
     released = sum(1 for op, cycle in zip(ops, cycles) if op[0] == "A" and start <= cycle < start + 90)

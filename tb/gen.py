@@ -251,7 +251,13 @@ class Generator:
         # the restart of the receive counters. A frame already on the wire is still cut.
         if event["before_start"] != "sys":
             raise ValueError("only a sys_clk reset can come between a sched_clk reset and start")
-        self.commands.append(f"poll {REG_CONTROL:04x} 00000000 fffffffe 200000")
+
+        # With while_clearing the reset follows a read that shows clearing still set, about
+        # 20 us after the sched_clk reset, ahead of the 22.8 us that variant A clears for
+        if event.get("while_clearing"):
+            self.commands.append(f"rd {REG_CONTROL:04x} 00000002 00000002")
+        else:
+            self.commands.append(f"poll {REG_CONTROL:04x} 00000000 fffffffe 200000")
         self.commands += ["hold 0 1", "hold 1 1", f"reset {RESET_DOMAINS['sys']}",
                           "hold 0 0", "hold 1 0", "after 15000", "epoch"]
         self.emit_writes(shell_writes)
@@ -482,7 +488,8 @@ class Generator:
                 domain = RESET_DOMAINS[event["domain"]]
                 self.commands.append(f"reset {domain}")
                 if domain in (2, 3):
-                    self.commands.append("after 15000")
+                    if not event.get("while_clearing"):
+                        self.commands.append("after 15000")
                     self.commands.append("epoch")
                 if domain == 3 and "before_start" in event:
                     self.reset_before_start(event, shell_writes)

@@ -47,8 +47,9 @@
 `define TB_PICK_REQ_READY   `TB_SCHED.pick_req_ready
 `define TB_PICK_REQ_CHANNEL `TB_SCHED.pick_req_channel
 
-// Start bit of the core (sched_clk)
+// Start bit of the core, and the flag that its tables are still being cleared (sched_clk)
 `define TB_CORE_STARTED     tb_top.u_dut.u_core.started
+`define TB_CORE_CLEARING    tb_top.u_dut.u_core.u_regs.clearing
 
 // Receive capture flop of one RGMII pin, bits 0 to 3 data and 4 control
 `define TB_RX_CAPTURE(port, bit) tb_top.u_dut.u_shell.u_port``port``.u_rx.g_iddr[bit].u_iddr

@@ -379,6 +379,12 @@ module tb_top;
       else note_event($sformatf("start_clear %0d", sched_cycle));
     end
 
+`ifdef TB_CORE_CLEARING
+  // Whether the core was still clearing its tables when a sys_clk reset began
+  always @(posedge `TB_RESET_SYS)
+    if (events_fd != 0) note_event($sformatf("sys_reset_clearing %0d", `TB_CORE_CLEARING === 1'b1));
+`endif
+
   always @(posedge `TB_CORE_STARTED)
     if (recovery_from_start) begin
       recovery_from_start = 0;
