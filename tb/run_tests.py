@@ -157,18 +157,22 @@ def run_one(binary, path, stub, variant):
         command = ["vvp", "-n"] + command
     else:
         command.append(f"+verilator+coverage+file+{folder / 'coverage.dat'}")
+    # Icarus runs several times slower, and a scenario may give it a limit of its own
+    limit = test.get("time_limit_s", 300)
+    if str(binary).endswith(".vvp"):
+        limit = test.get("icarus_time_limit_s", limit)
     started = time.time()
     failures = []
     stopped = False
     try:
         result = subprocess.run(command, cwd=folder, capture_output=True, text=True,
-                                timeout=test.get("time_limit_s", 300))
+                                timeout=limit)
         output = result.stdout + result.stderr
         if result.returncode != 0:
             failures.append(f"simulator exit code {result.returncode}")
     except subprocess.TimeoutExpired as expired:
         output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or "")
-        failures.append(f"time limit of {test.get('time_limit_s', 300)} s reached")
+        failures.append(f"time limit of {limit} s reached")
         stopped = True
     wall = time.time() - started
     (folder / "sim.log").write_text(output)
