@@ -25,7 +25,7 @@ CONSTRAINTS := constraints/tm_pins.lpf constraints/tm_timing.lpf
         synth-shell synth-a synth-b synth-golden join-a join-b join-golden \
         identity identity-selftest pack-a golden pnr-a pnr-b pnr-golden seeds-a seeds-b seeds-golden full ci clean \
         route-a route-b route-golden route-closure pnr-closure lock-current \
-        synth-core-a synth-core-b synth-core-golden shell-lock placement-check \
+        synth-core-a synth-core-b synth-core-golden shell-lock placement-check placement-check-seeds \
         constraints mutation unit cdc-a cdc-bounds-a cdc-gray-a cdc-b cdc-bounds-b cdc-gray-b cdc-test model ci-sim ci-build \
         static-placer-case io-budget-a io-budget-b io-budget-golden io-budget-seeds release
 
@@ -196,6 +196,13 @@ lock-current: synth-shell
 placement-check: route-a route-b route-golden
 	$(PYTHON) tools/check_shell_placement.py $(LOCK) $(BUILD)/a/seed$(SEED)/shell.placement \
 	  $(BUILD)/b/seed$(SEED)/shell.placement $(BUILD)/golden/seed$(SEED)/shell.placement
+
+# The same check on every seed of every image, for the release
+SEED_ROUTES := $(foreach i,a b golden,route-$(i) $(foreach s,$(SEEDS),route-$(i)-seed$(s)))
+
+placement-check-seeds: $(SEED_ROUTES)
+	$(PYTHON) tools/check_shell_placement.py $(LOCK) \
+	  $(foreach i,a b golden,$(foreach s,$(SEED) $(SEEDS),$(BUILD)/$(i)/seed$(s)/shell.placement))
 
 # Everything from committed files. Every target is run even when an earlier one fails, so that
 # the run reports every missed target at once.

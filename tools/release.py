@@ -21,7 +21,7 @@ def default_plan(build, out, python, make):
     plan = [
         ("checks", f"{make} -k -j4 {flow} pins lint tools-test clocking-sim constraints identity "
                    "identity-selftest cdc-a cdc-b", []),
-        ("place-and-route", f"{make} -k -j13 {flow} pnr-closure pnr-a pnr-b pnr-golden placement-check "
+        ("place-and-route", f"{make} -k -j13 {flow} pnr-closure pnr-a pnr-b pnr-golden placement-check-seeds "
                             "seeds-a seeds-b seeds-golden io-budget-a io-budget-b io-budget-golden io-budget-seeds", ["checks"]),
         ("crossing-bounds", f"{make} -k -j2 {flow} cdc-bounds-a cdc-bounds-b", ["place-and-route"]),
         ("gray-proofs", f"{make} -k {flow} cdc-gray-a cdc-gray-b", ["checks"]),
@@ -30,8 +30,10 @@ def default_plan(build, out, python, make):
         ("four-state-b", f"{python} tb/run_tests.py --set x --simulator icarus --variant B "
                          f"--build-dir {tb}/tb_x_b", []),
         ("coverage", f"{python} tb/coverage.py --jobs 4 --build-dir {tb}/coverage", []),
-        ("netlist-smoke", f"{python} tb/netlist/run_netlist.py --variant A B --flow-dir {build} "
-                          f"--build-dir {tb}/netlist --jobs 4", ["checks"]),
+        ("netlist-a", f"{python} tb/netlist/run_netlist.py --variant A --flow-dir {build} "
+                      f"--build-dir {tb}/netlist --jobs 4", ["checks"]),
+        ("netlist-b", f"{python} tb/netlist/run_netlist.py --variant B --flow-dir {build} "
+                      f"--build-dir {tb}/netlist --jobs 4", ["checks"]),
         ("rates", f"{python} tb/rates.py --jobs 4", []),
         ("long-set-a", f"{python} tb/run_tests.py --set long --jobs 2 --variant A --build-dir {tb}/tb_long_a", []),
         ("long-set-b", f"{python} tb/run_tests.py --set long --jobs 2 --variant B --build-dir {tb}/tb_long_b", []),

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Run the top-level smoke scenario on the synthesized netlist of each variant."""
+"""Run top-level scenarios on the synthesized netlist of each variant."""
 
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -19,7 +20,14 @@ import gen  # noqa: E402
 import run_tests  # noqa: E402
 
 HERE = ROOT / "tb" / "netlist"
-SCENARIO = ROOT / "tests" / "cases" / "tb" / "smoke.toml"
+CASES = ROOT / "tests" / "cases" / "tb"
+
+# Smoke, a credit clock lost three times in traffic and a sys_clk reset in traffic
+SCENARIOS = [CASES / "smoke.toml", CASES / "overtake_credit_loss.toml", CASES / "reset_sys.toml"]
+
+# Checks that read picks or the engine's input from the scheduler trace, which synthesis removes
+TRACE_CHECKS = ("replies_need_picks", "picks_before_clear", "adjacent_requests", "activation_requests",
+                "activation_then_pick", "overtake")
 
 # Set for each variant in turn by main()
 BUILD = ROOT / "build" / "netlist" / "a"
@@ -57,11 +65,11 @@ def run(command, log, **options):
     return result, time.time() - started
 
 
-def require_tools():
+def require_tools(scenarios):
     missing = [tool for tool in ("yosys", "yosys-config", "verilator") if shutil.which(tool) is None]
     if missing:
         raise Failure(f"missing tool: {' '.join(missing)}")
-    for path in (JOINED, SCENARIO):
+    for path in [JOINED] + list(scenarios):
         if not path.exists():
             raise Failure(f"missing file: {shown(path)} (make synth-{VARIANT.lower()} writes the netlist)")
     datdir = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
@@ -267,9 +275,10 @@ def build(netlist, sources, models, yosys_models, jobs):
     return out / "obj" / "tb_top", seconds
 
 
-def run_smoke(binary, time_limit, path):
+def run_scenario(binary, time_limit, path):
     scenario = gen.load(path)
     test = scenario["test"]
+    spec = {key: value for key, value in scenario.get("checks", {}).items() if key not in TRACE_CHECKS}
     folder = BUILD / test["name"]
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.glob("*.log"):
@@ -291,28 +300,22 @@ def run_smoke(binary, time_limit, path):
     wall = time.time() - started
     (folder / "sim.log").write_text(output)
 
-    design_errors = [line for line in output.splitlines() if "%Error" in line or "Assertion failed" in line]
-    if design_errors:
-        failures.append(f"{len(design_errors)} assertion messages: {design_errors[0].strip()}")
-    if "TB PASS" not in output:
-        errors = [line for line in output.splitlines() if line.startswith("ERROR")][:5]
-        failures.append("testbench did not pass" + (": " + " / ".join(errors) if errors else ""))
+    failures += run_tests.log_failures(output)[0]
 
     figures = {}
     if (folder / "summary.json").exists():
         try:
-            found, figures = checks.traffic_checks(folder, scenario.get("checks", {}))
+            found, figures = checks.traffic_checks(folder, spec)
             failures += found
-            found, more = checks.op_checks(folder, scenario.get("checks", {}),
-                                           gen.VARIANTS[VARIANT]["flows_per_group"])
+            found, more = checks.op_checks(folder, spec, gen.VARIANTS[VARIANT]["flows_per_group"])
             failures += found
             figures.update(more)
 
             # Checks of variant B's class and shaper that need only the pins. The fair pair and
             # profile write checks read picks and profile writes from the trace, which is gone.
             for key, check in (("low_latency", checks.low_latency_checks), ("shaped", checks.shaper_checks)):
-                if VARIANT == "B" and key in scenario.get("checks", {}):
-                    found, more = check(folder, scenario["checks"])
+                if VARIANT == "B" and key in spec:
+                    found, more = check(folder, spec)
                     failures += found
                     figures.update(more)
         except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
@@ -324,15 +327,15 @@ def run_smoke(binary, time_limit, path):
 
 
 def check_variant(options):
-    """Cell models, model checks and the smoke run of the current variant, one flag each."""
+    """Cell models, model checks and each scenario run of the current variant, one flag each."""
     results = []
     try:
-        yosys_models = require_tools()
+        yosys_models = require_tools(options.scenario)
         sources = model_sources(yosys_models, set(options.leave_out))
         models, missing = check_cells(sources)
     except Failure as error:
         print(f"FAIL cell models: {error}")
-        return [False, False, False]
+        return [False] * (2 + len(options.scenario))
     if missing:
         print(f"FAIL cell models: no simulation model for {' '.join(missing)}")
     else:
@@ -360,16 +363,25 @@ def check_variant(options):
         print("note: the scheduler trace port is not in the netlist, so the operation trace is not "
               "compared with the tag model (check-ops skipped)")
         print("note: arrival to eligible is measured to the event handshake at the core boundary")
-        name, failures, figures, wall, folder = run_smoke(binary, options.time_limit, options.scenario)
-        shown_figures = ", ".join(f"{k} {v}" for k, v in figures.items() if v is not None)
-        print(f"{'PASS' if not failures else 'FAIL'} {name} netlist ({wall:.0f} s) {shown_figures}")
-        for failure in failures[:8]:
-            print(f"    {failure}")
-        print(f"    logs in {shown(folder)}")
-        results.append(not failures)
+        for path in options.scenario:
+            left_out = sorted(set(gen.load(path).get("checks", {})) & set(TRACE_CHECKS))
+            if left_out:
+                print(f"note: {path.stem} leaves out {', '.join(left_out)}, which read the trace")
+
+        # The scenarios run side by side, each a simulator process of its own
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(options.scenario)) as pool:
+            runs = [pool.submit(run_scenario, binary, options.time_limit, path) for path in options.scenario]
+            for run in concurrent.futures.as_completed(runs):
+                name, failures, figures, wall, folder = run.result()
+                shown_figures = ", ".join(f"{k} {v}" for k, v in figures.items() if v is not None)
+                print(f"{'PASS' if not failures else 'FAIL'} {name} netlist ({wall:.0f} s) {shown_figures}")
+                for failure in failures[:8]:
+                    print(f"    {failure}")
+                print(f"    logs in {shown(folder)}")
+                results.append(not failures)
     except Failure as error:
-        print(f"FAIL smoke netlist: {error}")
-        results.append(False)
+        print(f"FAIL scenarios on the netlist: {error}")
+        results += [False] * (2 + len(options.scenario) - len(results))
     return results
 
 
@@ -385,7 +397,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
     parser.add_argument("--time-limit", type=int, default=3600, help="wall-clock limit of the run, s")
     parser.add_argument("--cells-only", action="store_true", help="check the cell models and stop")
-    parser.add_argument("--scenario", type=Path, default=SCENARIO, help="scenario file, smoke by default")
+    parser.add_argument("--scenario", type=Path, nargs="+", default=SCENARIOS,
+                        help="scenario files, by default smoke, overtake_credit_loss and reset_sys")
     parser.add_argument("--no-build", action="store_true", help="run the simulator built last time")
     parser.add_argument("--leave-out", nargs="*", default=[], metavar="MODEL",
                         help="drop these project models from the search, to see the cell check fail")

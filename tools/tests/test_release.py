@@ -40,6 +40,21 @@ def test_default_plan_waits_only_for_known_parts():
     plan = release.default_plan("build/flow", "build/release", "python3", "make")
     names = {name for name, _, _ in plan}
     assert {"checks", "place-and-route", "crossing-bounds", "gray-proofs", "coverage", "rates",
-            "protocol-models", "netlist-smoke", "four-state-a", "four-state-b"} <= names
+            "protocol-models", "netlist-a", "netlist-b", "four-state-a", "four-state-b"} <= names
     for _, _, after in plan:
         assert set(after) <= names
+
+
+def test_default_plan_checks_the_placement_of_every_seed():
+    plan = dict((name, command) for name, command, _ in release.default_plan("build/flow", "build/release",
+                                                                            "python3", "make"))
+    assert "placement-check-seeds" in plan["place-and-route"].split()
+    assert "placement-check" not in plan["place-and-route"].split()
+
+
+def test_default_plan_runs_the_netlist_variants_side_by_side():
+    plan = {name: (command, after) for name, command, after in
+            release.default_plan("build/flow", "build/release", "python3", "make")}
+    for variant in ("a", "b"):
+        command, after = plan[f"netlist-{variant}"]
+        assert f"--variant {variant.upper()}" in command and after == ["checks"]
