@@ -257,7 +257,7 @@ def build(netlist, sources, models, yosys_models, jobs):
                f"-I{BUILD}", "-Itb", "-Irtl/common", f"-I{yosys_models[0].parent}",
                "--Mdir", str(out / "obj"), "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",
                "--x-assign", "unique", "--x-initial", "unique"] + run_tests.variant_defines(VARIANT)
-    command += [str(p) for p in sources] + [str(netlist)]
+    command += [str(HERE / "netlist.vlt")] + [str(p) for p in sources] + [str(netlist)]
     command += [str(ROOT / "rtl" / "common" / "tm_pkg.sv"), str(HERE / "tb_netlist_pkg.sv")]
     command += [str(ROOT / f) for f in run_tests.TB_FILES]
     result, seconds = run(command, out / "build.log")
