@@ -22,8 +22,8 @@ module stub_egress (
     void'($value$plusargs("stub_fault=%d", fault));
     if (fault == 13) begin
       #200000;
-      @(posedge sys_clk) overflow[5] <= 1'b1;
-      @(posedge sys_clk) overflow[5] <= 1'b0;
+      @(posedge sys_clk) #1ps overflow[5] = 1'b1;
+      @(posedge sys_clk) #1ps overflow[5] = 1'b0;
     end
   end
 endmodule
