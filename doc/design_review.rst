@@ -167,7 +167,9 @@ Review of the plan
        ``sys_clk`` after a ``sched_clk`` reset and before the start bit, and checks that the
        arrivals wait for it with no walk, that the frames refused by the full receive FIFOs
        are counted, and that every descriptor comes back (see A sys_clk reset before the
-       start bit in *Verification plan*).
+       start bit in *Verification plan*). ``reset_while_clearing`` on both variants does the
+       same with the ``sys_clk`` reset while ``clearing`` is still set, and fails unless the
+       core's flag was set when the reset began (bbb2918).
    * - 8
      - An 11-bit arrival stamp in 64 us units wraps at 131 ms. A packet held 200 ms during
        a loss of the credit clock reads 69 ms.
@@ -447,7 +449,9 @@ rates far below one word per cycle.
        the FIFO's own write gate is the flop (854043d).
      - The ``tm_async_fifo`` bench of ``tests/unit/cdc`` (``make cdc-test``) fills the FIFO
        to exactly full at 8 and 16 entries over four clock pairs and checks every word in
-       order. Its planted fault, room without the push, fails with an overflow.
+       order. Its planted fault, room without the push, fails with an overflow. Since
+       404f171 its full, reset and random cases also run under Verilator
+       (``test_edge_drive.py``), with the bench's inputs written 1 ps after the edge.
    * - 2
      - A reset of the read side reaches the write side asynchronously through
        ``rd_hold_at_wr`` and clears the pointers at once. A ready flop that is cleared

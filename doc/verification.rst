@@ -269,8 +269,42 @@ Unit tests
        cycle must keep the rate of the slower side, and random traffic runs with resets and
        clears of both sides. Two planted faults, each in a copy of the RTL: the room decided
        without the push of the same cycle, and the ready flop cleared on the next edge
-       instead of with the reset.
-     - run at b020199, pass (51 cases), both planted faults caught
+       instead of with the reset. ``test_edge_drive.py`` runs the full, reset and random
+       cases under Verilator too, and the full case must print the same lines in both
+       simulators.
+     - run at b020199, pass (51 cases), both planted faults caught. At 31d930e all 100 cases
+       of ``make cdc-test`` pass, among them both depths under Verilator.
+   * - ``tests/unit/cdc/test_edge_drive.py``, run by ``make cdc-test``
+     - A task pushes into ``tm_async_fifo`` once with its writes at the clock edge and once
+       1 ps after it. Written after the edge, both simulators take each push at the next
+       edge. Written at the edge, Verilator takes it at that same edge and Icarus one edge
+       later, and a build with ``-Werror-INITIALDLY``, as every bench build now is, refuses
+       that form (see *Testbench drive timing*).
+     - run at 31d930e, pass (Verilator 5.046, Icarus 13.0)
+
+Testbench drive timing
+----------------------
+
+Verilator 5.046 runs a nonblocking write in an initial block, or in a task called from one,
+as a blocking write (its ``INITIALDLY`` warning, which ``-Wno-lint`` hides). A task that wakes
+on a clock edge and writes a DUT input there therefore races the flops that sample that edge.
+Icarus keeps the write until the edge's flops have run, so the same bench took a push one
+cycle later there. The buffer bench lost a dispatch this way when the push of
+``tm_async_fifo`` was a net (the lost push in *Dual-clock FIFO with a registered write
+room*). Its own always block saw the dispatch taken at the edge of the write, while the net
+that fed the FIFO's flops still held its old value there.
+
+Every task of the unit benches now writes DUT inputs 1 ps after the edge, which both
+simulators order the same way, and every Verilator build of a bench passes
+``-Werror-INITIALDLY``, so the old form no longer builds. The top-level testbench had no such
+write. Its models drive the RGMII, credit and SPI pins away from the clock edges of their
+own, and the SDRAM model's read data comes back behind the board delays.
+
+With the benches changed, the buffer bench passes all eight scenarios with the push in a net
+again (scratch copy of the FIFO) and catches its 16 planted faults. The net form is still not
+taken back, because yosys then maps the shell differently. The shell netlist digest becomes
+a4b0817e3a386432 against the lock's 5fb60b01c5fd3fb8, with other LUT inputs and cell names,
+so the lock would no longer apply (see runs/tb-drive-timing.md).
 
 Admission at the reserve and queue limit
 ----------------------------------------
@@ -457,6 +491,14 @@ right after the reset.
        25 of 25 on A and 29 of 29 on B, worst arrival to eligible 475 ns (A) and 503 ns (B),
        worst out of sequence at the RF 318 us (A) and 382 us (B), both in
        ``order_bonded_short``.
+   * - ``reset_while_clearing``, in the CI set
+     - As ``reset_before_start``, but ``sys_clk`` resets while ``clearing`` is still set.
+       The testbench reads ``0x0104`` with ``clearing`` set and writes the reset at once,
+       about 20 us after the ``sched_clk`` reset (variant A clears for 22.8 us), and the
+       check fails unless the core's ``clearing`` flag was set when the reset began.
+     - run at bbb2918, pass on A and B (170 and 164 packets out, no arrival before start).
+       With the reset after the poll, as in ``reset_before_start``, the check fails: "the
+       sys_clk reset began after the core had cleared its tables".
    * - ``rgmii_setup`` and ``rgmii_hold``, in the CI set
      - Receive capture with the input delay at both ends of the assumed clock tree delay,
        the PHY's data at both edges of its window (see *RGMII receive timing* below).
@@ -583,10 +625,17 @@ right after the reset.
        merged line by line. The requirement is 90 % of the lines of both variants together.
      - see *Release simulations*. Earlier, variant A only: 93.7 % at 3dc24ad, 95.0 % at
        9badac9.
-   * - netlist smoke test (``make sim-netlist``)
-     - The ``smoke`` scenario on the synthesized netlist of each variant, with the yosys cell
-       models and models of our own for ``DP16KD`` and ``MULT18X18D``.
-     - see *Release simulations*. Variant A passed at 59fd5b7 from a clean clone and failed
+   * - netlist scenarios (``make sim-netlist``)
+     - ``smoke``, ``overtake_credit_loss`` (the credit clock lost three times in traffic) and
+       ``reset_sys`` (a ``sys_clk`` reset in traffic) on the synthesized netlist of each
+       variant, with the yosys cell models and models of our own for ``DP16KD`` and
+       ``MULT18X18D``, and with the checks that need only the pins. The ``overtake`` check
+       reads the trace and is left out. Both variants run side by side, and each runs its
+       three scenarios at once after one build.
+     - the two new scenarios have not run on a netlist yet. At 31d930e both netlists
+       passed the cell and model checks and Verilator took them with the new
+       ``-Werror-INITIALDLY``, but the C++ builds were stopped unfinished after 25 minutes
+       on the shared machine. Smoke: see *Release simulations*. Variant A passed at 59fd5b7 from a clean clone and failed
        at 2321199 by stalling after five packets, a cause not found before that code was
        replaced (see *Smoke test on the synthesized netlist, first runs*).
 
@@ -854,8 +903,9 @@ is committed or a row of ``tests/mutation/faults.csv``.
      - each of the four counters fails
 
 In the first two faults, 154 frames were still refused within the SDRAM's 100 us, which is
-why the check counts only later refusals. Not covered: a ``sys_clk`` reset while ``clearing``
-is still set, the faults on variant B, and the four-state and netlist runs of the scenario.
+why the check counts only later refusals. A ``sys_clk`` reset while ``clearing`` is still set
+is covered by ``reset_while_clearing``. Not covered: the faults on variant B, and the
+four-state and netlist runs of either scenario.
 
 RGMII receive timing
 --------------------
@@ -959,9 +1009,11 @@ the part. The tap size and ``T`` stay assumed, as in *Budgets*, and the timing d
 setup and hold and the routed pad delays are taken as they are. All five pins of a port get
 the corner's extreme pad delay, which is the worst case for each of them. Clock jitter, duty
 cycle and the path from the ``IDDRX1F`` into the fabric (which nextpnr times) are not
-modelled. Under Icarus, ``rgmii_setup`` passed with the same slack at 05da7af in a scratch
-copy with a longer time limit, because it took 695 s against the scenario's 600 s.
-``rgmii_hold`` was not run under Icarus. The four-state run and the netlist smoke test do
+modelled. Under Icarus both scenarios pass on variant A at 28dba6c with the same slack as
+under Verilator, ``rgmii_setup`` in 634 s and ``rgmii_hold`` in 531 s. Both now give Icarus
+a limit of 1,500 s (``icarus_time_limit_s``), and the runner fails an Icarus run on the
+model's ``$error`` line, which Icarus prints without stopping. Variant B was not run under
+Icarus. The four-state run and the netlist smoke test do
 not build with ``TB_RGMII_TIMING``.
 
 Variant B functions at the top level
@@ -1453,7 +1505,7 @@ Release simulations
 
 A release needs three simulations of both variants, and ``make release-sim`` runs them
 outside CI: the four-state run (``make sim-x``), line coverage by the CI sets (``make
-sim-cov``) and the smoke test on the synthesized netlists (``make sim-netlist``, which runs
+sim-cov``) and the scenarios on the synthesized netlists (``make sim-netlist``, which runs
 ``make synth-a synth-b`` first). Every part runs even when another fails, and the target
 fails if any part fails. A part that cannot run counts as failed, for example a missing tool
 or netlist, a build that fails, a simulator that crashes or reaches its time limit, or a
@@ -1643,12 +1695,16 @@ Implementation checks
    * - shell identity (``make identity``)
      - Every image holds the standalone shell netlist unchanged.
      - run in the second routed round, pass for A, B and the golden image
-   * - shell placement (``make placement-check``)
-     - Every shell cell on the same BEL in A, B and the golden image.
+   * - shell placement (``make placement-check``, ``make placement-check-seeds``)
+     - Every shell cell on the same BEL in A, B and the golden image. The second target
+       checks seeds 1 to 4 of every image against the lock, and the release run uses it.
      - run at f8a0fe4 against the record of a variant A closure run at 8867e0f, pass with
        the static placer on seed 1, and for A and B also on seed 2. A, B and the golden image
        held all 14,264 shell cells on the BELs of that run (see *Shell placement lock*). The closure run misses
        ``sys_clk``, so no lock is committed and ``make full`` still places the shell freely.
+       ``make placement-check-seeds`` was run at 31d930e only on copies of the lock standing
+       for the twelve placements, where it passes, and fails with one cell moved in golden
+       seed 3. It has not yet run on routed images.
    * - place and route (``make pnr-a``, ``pnr-b``, ``golden``, ``seeds-a``)
      - Every clock met on the committed seed and on at least one of three others, with the
        LUT cap checked for variant A.

@@ -20,9 +20,21 @@ A monitor of the scheduler trace writes `ops.log`, which the tag model replays b
 
 `tb/run_tests.py` builds once, runs every selected scenario with its own time limit and prints
 one line per test and `N passed, N failed` at the end. `--only NAME...` picks tests and
-`--jobs N` runs them in parallel. A test fails when the simulation reports an error, when it
-runs out of time, when a log check fails, or when `python3 -m model check-ops` or
-`check-traffic` fails or is missing. Each test leaves its files in `build/tb/<test>/`.
+`--jobs N` runs them in parallel. A test fails when a line of its log starts with `ERROR`,
+`FATAL`, `%Error` or `%Fatal` (after an optional time in brackets) or holds `Assertion failed`,
+when the log does not hold exactly one closing summary (`TB PASS` or `TB FAIL with N errors`),
+when it runs out of time, when a log check fails, or when `python3 -m model check-ops` or
+`check-traffic` fails or is missing. The first rule covers every model of the testbench under
+both simulators, including `$error` from `sim/ecp5/IDDRX1F.v`, which Icarus reports without
+stopping. A test written to fail (`expect_fail`) still counts as failed when it runs out of
+time or ends without its summary. Under Icarus, `icarus_time_limit_s` replaces `time_limit_s`
+where a scenario gives it. Each test leaves its files in `build/tb/<test>/`.
+
+Every Verilator build of the testbenches passes `-Werror-INITIALDLY`. Verilator runs a
+nonblocking write in an initial block, or in a task called from one, as a blocking write, so a
+task that writes a DUT input at the clock edge races the flops that sample it there. Tasks
+write such inputs 1 ps after the edge instead (`tests/unit/cdc/tb_edge_drive.sv` shows the
+difference).
 
 ## Scenarios
 
@@ -102,7 +114,10 @@ core after it. A `[checks.held_start]` table checks such a run: no arrival may r
 engine while the start bit is clear (its edges are logged in `events.log` with the trace's
 cycle), at least `released_min` must reach it in the first 90 cycles after start, no announce
 may follow the reset, and receive counters 0 and 5 of each port must equal the frames since the
-reset that left and that never left. At least `refused_min` frames must have been refused later
+reset that left and that never left. With `while_clearing = true` in the event, the testbench reads
+`0x0104` with `clearing` set and resets `sys_clk` at once, and the same key in the check table
+fails the run unless the core's `clearing` flag was set when that reset began (logged in
+`events.log` as `sys_reset_clearing`). At least `refused_min` frames must have been refused later
 than 115 us after the reset, once the SDRAM controllers have started, because until then the
 receive FIFOs refuse frames whatever the start bit.
 
