@@ -176,3 +176,4 @@ So the wall time of the release's netlist parts is not measured either.
 | netlist scenarios | not run (builds stopped) |
 | `placement-check-seeds` on routed images | not run |
 | self-test set (`make sim-self`) with the new runner | 14 of 14 after the stand-in fix |
+| four-state run `sim_x` under Icarus, variant A, with the new runner | pass (277 s). Variant B not run |
