@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -32,6 +33,32 @@ def rtl_files():
     return packages + modules + sorted((ROOT / "sim" / "ecp5").glob("*.v"))
 
 
+# Lines that fail a run whatever the testbench concludes: the testbench's and its models' own
+# error lines, $error and $fatal as Icarus and Verilator print them, and Verilator's assertions
+ERROR_LINE = re.compile(r"^\s*(?:\[\d+\]\s*)?(?:ERROR|FATAL|%Error|%Fatal)\b|Assertion failed")
+SUMMARY_LINE = re.compile(r"^TB (?:PASS|FAIL with \d+ errors)$")
+
+
+def log_failures(output):
+    """Check a simulation log for error lines and for the closing summary.
+
+    Returns the failures and whether the summary is missing. A run without its summary stopped
+    before the testbench finished, and it fails even where a failure is expected.
+    """
+    lines = output.splitlines()
+    failures = []
+    errors = [line.strip() for line in lines if ERROR_LINE.search(line)]
+    if errors:
+        failures.append(f"{len(errors)} error lines, the first: {errors[0]}")
+    summaries = [line.strip() for line in lines if SUMMARY_LINE.match(line.strip())]
+    if len(summaries) != 1:
+        failures.append(f"{len(summaries)} closing summaries (TB PASS or TB FAIL) in the log, expected 1")
+        return failures, True
+    if summaries[0] != "TB PASS":
+        failures.append(f"testbench: {summaries[0]}")
+    return failures, False
+
+
 def variant_defines(variant):
     return ["-DTM_VARIANT_B"] if variant == "B" else []
 
@@ -56,7 +83,7 @@ def build(stub, jobs, coverage=False, variant="A", extra=(), defines=()):
         if not (ROOT / "rtl" / "top" / "tm_top.sv").exists():
             print("rtl/top/tm_top.sv does not exist")
             return None
-    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Werror-INITIALDLY",
                "--top-module", "tb_top", "-Itb", "-Irtl/common", "--Mdir", str(out / "obj"),
                "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",
                "--x-assign", "unique", "--x-initial", "unique"] + variant_defines(variant)
@@ -130,27 +157,28 @@ def run_one(binary, path, stub, variant):
         command = ["vvp", "-n"] + command
     else:
         command.append(f"+verilator+coverage+file+{folder / 'coverage.dat'}")
+    # Icarus runs several times slower, and a scenario may give it a limit of its own
+    limit = test.get("time_limit_s", 300)
+    if str(binary).endswith(".vvp"):
+        limit = test.get("icarus_time_limit_s", limit)
     started = time.time()
     failures = []
+    stopped = False
     try:
         result = subprocess.run(command, cwd=folder, capture_output=True, text=True,
-                                timeout=test.get("time_limit_s", 300))
+                                timeout=limit)
         output = result.stdout + result.stderr
         if result.returncode != 0:
             failures.append(f"simulator exit code {result.returncode}")
     except subprocess.TimeoutExpired as expired:
         output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or "")
-        failures.append(f"time limit of {test.get('time_limit_s', 300)} s reached")
+        failures.append(f"time limit of {limit} s reached")
+        stopped = True
     wall = time.time() - started
     (folder / "sim.log").write_text(output)
-    design_errors = [line for line in output.splitlines()
-                     if "%Error" in line or "Assertion failed" in line
-                     or (line.startswith("ERROR: ") and ".sv:" in line)]
-    if design_errors:
-        failures.append(f"{len(design_errors)} assertion messages: {design_errors[0].strip()}")
-    if "TB PASS" not in output:
-        errors = [line for line in output.splitlines() if line.startswith("ERROR")][:5]
-        failures.append("testbench did not pass" + (": " + " / ".join(errors) if errors else ""))
+    found, missing = log_failures(output)
+    failures += found
+    stopped = stopped or missing
 
     figures = {}
     check_spec = scenario.get("checks", {})
@@ -188,8 +216,9 @@ def run_one(binary, path, stub, variant):
     else:
         failures.append("summary.json is missing")
 
+    # A run that did not finish never counts as a failure that was expected
     expected_fail = test.get("expect_fail", False)
-    passed = (not failures) != expected_fail
+    passed = (not failures) != expected_fail and not stopped
     if expected_fail and passed and test.get("expect_error"):
         text = output + "\n".join(failures)
         if test["expect_error"] not in text:
