@@ -232,8 +232,6 @@ def write_probes(design):
         "`define TB_EVENT_DATA    tb_top.u_dut.ev_data",
         "`define TB_TRACE_VALID   tb_netlist_pkg::traced(tb_top.u_dut.ev_valid, tb_top.u_dut.ev_ready, tb_top.u_dut.ev_data)",
         "`define TB_TRACE_DATA    tb_netlist_pkg::trace_of(tb_top.u_dut.ev_data)",
-        "// Events carry no inverse weight, so the check of iw 0 at the engine cannot run here",
-        "`define TB_TRACE_WITHOUT_WEIGHT",
         "`define TB_TRACE_W_BONDED(aux) aux[13]",
         "`define TB_TRACE_W_SLOT(aux)   aux[12:11]",
         "`define TB_TRACE_W_LOW(aux)     aux[10]",
