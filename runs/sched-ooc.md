@@ -623,3 +623,70 @@ placer no longer finished variant B seed 1 within 20 minutes, which a full-size 
 meet too. Main keeps the scheduler of b653f5f, the RTL of release 1.1, whose figures stay the
 best of the three rounds for variant A (110.39 to 113.53 MHz) and variant B (109.84 to
 115.53 MHz). The commits stay in the history on the side of a merge that kept main's files.
+
+## Runs 28 to 31: configuration changes in service
+
+The tag engine of 096aef4 keeps a restart bit in the flow table, writes the queue table at a
+configuration write, selects the set clock at a restart, forms the substituted inverse weight
+in the data stage, counts unconfigured heads for `0x0340`, reads the flow status through the
+pipeline and, in variant B, passes profile writes through the engine. The busy counts are
+gone. f6311e4 adds the rules for register accesses in the sweep after a clear. We placed each
+on seeds 1 and 2 of both variants with the command above, and placed the release RTL
+(f4634bc, run 28) again beside them, so that all figures come from the same machine and tool
+versions.
+
+In run 29 variant B did not move, and in variant A seed 2 stayed level while seed 1 fell from
+112.52 to 95.79 MHz. Its worst path is the one that limits both seeds of the release RTL, from
+the group number of stage 1 through the group and set select into the `V - O` subtractor,
+which the change did not touch. The first net of that path was routed across the die.
+
+```
+Info:   clk-to-q  0.40  0.40 Source p1_read_group_TRELLIS_FF_Q.Q        (run 28, A, seed 1)
+Info: 2.62 ns logic, 6.27 ns routing
+Info:   clk-to-q  0.40  0.40 Source p1_read_group_TRELLIS_FF_Q.Q        (run 29, A, seed 1)
+Info:    routing  3.64  4.04 Net p1_offsets_LUT4_Z_10_D_LUT4_Z_D[0] (87,19) -> (37,50)
+Info: 2.73 ns logic, 7.71 ns routing
+```
+
+Run 30 (03797db) took the clock and offset of the candidate's narrow set and its group's `V`
+in the cycle in which the candidate may issue. Only picks write these registers, and the
+hold keeps a pick of the group from issuing until they are settled, so stage 1 kept only the
+subtractors. That path left the report, but variant A ended lower on both seeds, seed 1 on
+the issue hold into the event buffer and seed 2 on the forwarding loop into `wb_state`. We
+reverted it in 7dfe2e1.
+
+```
+Info:   clk-to-q  0.40  0.40 Source issue_hold_TRELLIS_FF_Q.Q           (run 30, A, seed 1)
+Info:                          Sink event_buffer[0]_TRELLIS_FF_Q_51.CE
+Info: 1.84 ns logic, 9.00 ns routing
+```
+
+Run 31 is the RTL that is handed on. Its worst paths are the issue control into the stage 1
+register (A seed 1 and B seed 1, 7.5 to 7.8 ns of routing), a compare of a sorter level (A
+seed 2) and the low-latency lists (B seed 2), each of a family that limited earlier runs.
+The change left the sorter and the lists alone. The issue path ends at the operation record
+of stage 1, whose register access fields the change widened, and it is mostly routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source event_count_TRELLIS_FF_Q.Q          (run 31, A, seed 1)
+Info:      setup  0.00  9.42 Source p1_op_TRELLIS_FF_Q_26.M
+Info: 1.65 ns logic, 7.76 ns routing
+```
+
+The maximum frequency in MHz is given for each seed, with the unit's size after placement.
+Block RAMs and multipliers did not change (39 and 1 in variant A, 93 and 3 in variant B).
+
+| Run | Commit | A seed 1 | A seed 2 | B seed 1 | B seed 2 | A LUTs / FFs | B LUTs / FFs |
+|---|---|---|---|---|---|---|---|
+| 28 | f4634bc | 112.52 | 113.53 | 115.53 | 112.79 | 16,560 / 11,852 | 21,499 / 13,760 |
+| 29 | 096aef4 | 95.79 | 111.78 | 114.77 | 117.25 | 16,682 / 11,931 | 21,697 / 13,866 |
+| 30 | 03797db | 92.33 | 106.62 | stopped | 115.92 | 16,663 / 12,059 | 21,657 / 13,994 |
+| 31 | f6311e4 | 106.16 | 105.01 | 111.53 | 111.63 | 16,670 / 11,939 | 21,752 / 13,874 |
+
+Every figure is above the 90 MHz of `sched_clk`, and none reaches the 120 MHz target, as
+before. At f6311e4 all four seeds are below those of the release RTL, by 6.4 and 8.5 MHz in
+variant A and by 4.0 and 1.2 MHz in variant B, and this was not recovered. Seeds of one RTL
+spread as widely in runs 25 to 27 (85.67 to 115.33 MHz in variant A), so two seeds do not
+show how much of the loss the change causes. The static placer had not finished seed 1 of
+variant B at 03797db after 32 minutes and was stopped, as it was for runs 26 and 27. Seed 3
+was not placed in any of these runs.
