@@ -36,19 +36,19 @@ FAULTS = [
      "  FORWARD_DEPTH : 3;",
      "  FORWARD_DEPTH : 2;"),
     ("tag_pipeline", "pick enters while earlier ops are in the engine",
-     "    request[c] & !awaiting_reply & !busy_engine()",
-     "    request[c] & !awaiting_reply & read_stage.op.kind = NONE"),
+     "    !awaiting_reply & !busy_engine() & !write_request",
+     "    !awaiting_reply & read_stage.op.kind = NONE & !write_request"),
     ("tag_pipeline", "pick enters while the group awaits a reply",
-     "    request[c] & !awaiting_reply & !busy_engine()",
-     "    request[c] & !busy_engine()"),
+     "    !awaiting_reply & !busy_engine() & !write_request",
+     "    !busy_engine() & !write_request"),
     ("tag_pipeline", "clock forwarded only from a pick of the op's own set",
      "        operand.group.set_clock[own] := ahead.result.group.set_clock[own];\n",
-     "        if own = set_of(ahead.op.flow) then\n"
+     "        if own = ahead.op.set then\n"
      "          operand.group.set_clock[own] := ahead.result.group.set_clock[own];\n"
      "        end;\n"),
     ("tag_pipeline", "narrow clock not forwarded from a realigning pick of another set",
      "        operand.group.set_clock[own] := ahead.result.group.set_clock[own];\n",
-     "        if own = set_of(ahead.op.flow) | own = WIDE then\n"
+     "        if own = ahead.op.set | own = WIDE then\n"
      "          operand.group.set_clock[own] := ahead.result.group.set_clock[own];\n"
      "        end;\n"),
     ("tag_pipeline", "realigned set keeps its clock",
@@ -60,6 +60,18 @@ FAULTS = [
     ("tag_pipeline", "equal keys to the wide root",
      "      if !wide_in | before(key, wide_key) | !before(wide_key, key) then",
      "      if !wide_in | before(key, wide_key) then"),
+    ("tag_pipeline", "five cycles after a configuration write",
+     "  CONFIG_GAP    : 6;",
+     "  CONFIG_GAP    : 5;"),
+    ("tag_pipeline", "no restart on a change of set",
+     "  if op.setting.set != st.config[op.flow].set\n     | (st.flows[op.flow].count = 0",
+     "  if (st.flows[op.flow].count = 0"),
+    ("tag_pipeline", "tree update takes its set from the configuration",
+     "      tree_stage_set := old_write.op.set;",
+     "      tree_stage_set := old_write.result.config[f].set;"),
+    ("tag_pipeline", "restart without the realign mark",
+     "    marks := inserts & (op.kind = ARRIVAL | old.restart);",
+     "    marks := inserts & op.kind = ARRIVAL;"),
 ]
 
 
