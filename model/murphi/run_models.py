@@ -72,6 +72,15 @@ FAULTS = [
     ("tag_pipeline", "restart without the realign mark",
      "    marks := inserts & (op.kind = ARRIVAL | old.restart);",
      "    marks := inserts & op.kind = ARRIVAL;"),
+    ("tag_pipeline", "restart keeps the stored tag in both halves",
+     "  if st.flows[f].restart then\n    st.flows[f].tag := st.group.set_clock[s];\n",
+     "  if st.flows[f].restart then\n"),
+    ("tag_pipeline", "pick leaves its flow in the tree",
+     "    if old_write.op.kind = PICK | old_write.inserts then",
+     "    if old_write.inserts then"),
+    ("tag_pipeline", "configuration gap never runs out",
+     "    gap := gap - 1;",
+     "    gap := gap;"),
 ]
 
 
