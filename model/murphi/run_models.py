@@ -8,6 +8,8 @@ import time
 
 HERE = pathlib.Path(__file__).resolve().parent
 LIMIT_SECONDS = 300
+# A liveness fault is reported only after the whole search and the proof that follows it
+FAULT_LIMIT_SECONDS = 600
 
 # Each planted fault must make its model fail; (model, name, original text, faulty text)
 FAULTS = [
@@ -85,7 +87,7 @@ FAULTS = [
 
 
 def run_model(source: pathlib.Path, work: pathlib.Path, name: str,
-              threads: int) -> tuple[str, str, float]:
+              threads: int, limit: int = LIMIT_SECONDS) -> tuple[str, str, float]:
     work.mkdir(parents=True, exist_ok=True)
     c_file = work / f"{name}.c"
     binary = work / name
@@ -96,9 +98,9 @@ def run_model(source: pathlib.Path, work: pathlib.Path, name: str,
                    check=True, capture_output=True, text=True)
     start = time.monotonic()
     try:
-        result = subprocess.run([str(binary)], capture_output=True, text=True, timeout=LIMIT_SECONDS)
+        result = subprocess.run([str(binary)], capture_output=True, text=True, timeout=limit)
     except subprocess.TimeoutExpired:
-        return "timeout", "", LIMIT_SECONDS
+        return "timeout", "", limit
     elapsed = time.monotonic() - start
     output = result.stdout + result.stderr
     (work / f"{name}.out").write_text(output)
@@ -129,7 +131,8 @@ def main() -> int:
             continue
         faulty_source = work / f"{model}_fault.m"
         faulty_source.write_text(text.replace(original, faulty, 1))
-        verdict, _, elapsed = run_model(faulty_source, work, f"{model}_fault", args.threads)
+        verdict, _, elapsed = run_model(faulty_source, work, f"{model}_fault", args.threads,
+                                        FAULT_LIMIT_SECONDS)
         caught = verdict == "fail"
         print(f"{model} fault '{name}': {'caught' if caught else 'NOT caught'} ({elapsed:.0f} s)")
         problems += not caught
