@@ -94,7 +94,13 @@ Models and protocol models
        is the corrected realign rule of c65295d, with the realigned key of the narrow root
        formed before the compare, the lift by the clock without a compare, ties to the
        narrow root, and the clock of an operation's own set forwarded from a pick just
-       ahead.
+       ahead. Since d6e8285 one configuration write in service from the fresh start (flow 0
+       or 1 moved to the other set, or the weight of flow 2 changed), with the gap of six
+       cycles behind it, ``restart`` set in the execute stage, the early set copy written at
+       write-back, a tree per set with each pick removing its flow from the tree it read,
+       and the restart at the new set's clock. It checks that a flow waits in one tree at
+       most, that no pick takes a flow from a tree it does not wait in, and that a
+       restarted flow starts at the clock of its new set.
      - run at 3dc24ad, no error in 1,033,868 states. Three planted faults, each caught.
        With the realign rule at 1610e93, no error in 1,032,140 states in 72 s. Five
        planted faults, each caught, two of them on the realign rule (the wide clock
@@ -105,7 +111,11 @@ Models and protocol models
        activation one cycle behind a realigning pick of the bonded flow, which was a fault
        of the RTL, fixed in eb3c0c0 and covered by the realign clock case of the
        ``tm_sched`` unit test (see Tag pipeline with the corrected realign rule in
-       *Protocol models, first runs*).
+       *Protocol models, first runs*). At d6e8285, with configuration writes, no error in
+       1,681,650 states (169 s with three threads). Fifteen planted faults, each caught,
+       seven of them on configuration writes. No counterexample against the rule of the
+       Scheduler chapter came up (see Tag pipeline with configuration writes in *Protocol
+       models, first runs*).
 
 The Murphi models are run by ``model/murphi/run_models.py``, which also plants each fault in
 a copy of its model and fails unless the model then reports an error. At 1610e93, with three
@@ -113,8 +123,10 @@ verifier threads, the descriptor model takes 13 s, the credit model 28 s and the
 model 72 s, inside the five-minute limit, and ``make model`` takes 11 minutes with its 11
 planted faults, all caught. At 740b381, with two verifier threads, the three models take
 22 s, 29 s and 114 s and the runner about 16 minutes with its 15 planted faults, all
-caught. The models leave out several flows and
-channels, so interleaving between flows and the announce walk over many queues are covered
+caught. At d6e8285, with three threads, they take 22 s, 27 s and 169 s and ``make model``
+takes 32 minutes with its 22 planted faults, all caught. A planted fault may run for ten
+minutes, because a liveness fault is reported only after the whole search. The models leave
+out several flows and channels, so interleaving between flows and the announce walk over many queues are covered
 only by the rule that the walk sends no arrival for a flow it has not reached. In the
 descriptor model every event passes one ordered FIFO, so the pending bit and the saved
 length are never needed there. The credit model takes the resync wait as covering the wire
@@ -123,9 +135,12 @@ against the operations of another is not exercised, and its engine has the stage
 the specification and not the deeper pipeline of the RTL. It has one narrow set and one wide
 flow, so a narrow set is realigned only by a pick of its own set or of the bonded flow, and
 it starts only fresh or from one warm state (N0 three behind ``V``, one flow idle with an old
-finish tag). Its lag limit is two increments where the RTL has four, and it has no
-configuration write, clear, announce, void reply, low-latency pick or other variant B
-function.
+finish tag). Its lag limit is two increments where the RTL has four. It makes one
+configuration write, from the fresh start only, which moves flow 0 or flow 1 or changes the
+weight of flow 2, so a second write, a write of flow 2's set, an ``iw`` of 0 and its count in
+``0x0340``, and reads of the flow status are not covered. It keeps no busy counts, which no
+rule reads. It has no clear, announce, void reply, low-latency pick, profile write or other
+variant B function.
 
 The protocol models decided three rules of the specification: the clear acknowledge in the
 dispatch stream (see Dispatch in *Formats*), the restart count in the credit message (see
@@ -135,7 +150,10 @@ walk after a core reset waits for the clear acknowledge and that a core that is 
 takes no arrival (see Configuration after a reset in *Register port*). The pipeline model on
 the corrected realign rule found that a pick just ahead must forward the clock of the
 operation's own set whatever the set of the pick, which the RTL did not do before eb3c0c0
-(see Tag engine in *Scheduler*).
+(see Tag engine in *Scheduler*). With configuration writes it shows that the gap of six
+cycles behind a write is exactly long enough when the set copy is read in stage 1. With a
+gap of five, an arrival that issues six cycles after a write that moves its idle flow takes
+the old set.
 
 Unit tests
 ----------

@@ -521,7 +521,7 @@ ruleset warm : boolean do
       queue_length[f] := 0;
     end;
 
-    -- flow 0 bonded, flows 1 and 2 on channel 0 with weights 1 to 2
+    -- flow 0 bonded, flows 1 and 2 on channel 0
     tables.config[0].set := WIDE;
     tables.config[0].iw := 1;
     tables.config[1].set := 0;
@@ -607,8 +607,8 @@ ruleset f : flow_t; s : set_t; w : weight_t do
   end;
 end;
 
--- One clock of the engine; the op that enters comes from the register port, the event FIFO
--- or a channel
+-- One clock of the engine. The op that enters comes from the register port, the event slot
+-- or a channel.
 
 procedure clock_engine(enter : op_t);
 var
@@ -763,8 +763,8 @@ begin
 end;
 
 -- A channel may ask at any time, so a pick enters whenever its hold allows and the request
--- is not kept. The engine reads the roots and the group registers, realigns the key of the channel's
--- narrow root when the group is marked, and compares. The realign of the execute stage takes
+-- is not kept. The engine reads the roots and the group registers, realigns the key of the
+-- channel's narrow root when the group is marked, and compares. The realign of the execute stage takes
 -- the root of every narrow set, whatever the channel. The sequential rules realign a copy
 -- of their state and choose from every flow.
 ruleset c : channel_t do

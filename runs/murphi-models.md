@@ -188,3 +188,137 @@ old rule, narrow sets lifted at every pick, has no logic left to change and was 
 The model leaves out a second narrow set, low-latency picks, configuration writes, clears,
 announces and void replies, and its start states are only the fresh one and one warm one.
 Other histories that would need more arrivals to reach are not explored.
+
+## Tag pipeline with configuration writes (d6e8285)
+
+The pipeline model had no configuration writes. We added them as the Tag engine section of
+the Scheduler chapter builds them, with no stall or bypass beyond the ones it states. Software
+makes one write, which moves flow 0 or flow 1 to the other set or changes the weight of
+flow 2 from 1 to 2. The write waits in the register port, enters the engine ahead of any
+pick or event, and nothing enters for six cycles behind it. Its execute stage sets `restart`
+from the count and pending bit forwarded from the three ops ahead and from the stored set.
+The configuration is written back with it and never forwarded.
+
+The early set copy takes the new set at write-back. In the RTL it is read in stage 1, seven
+cycles before the op's own write-back, so the gap of six is exactly long enough. Our engine
+reads its tables three cycles before write-back, so the model holds each write of the copy
+back four cycles, and every op sees the copy that its stage 1 would have read. An arrival or
+a reply takes its set clock and its tree from that copy.
+
+The trees are now kept per set. A pick removes its flow from the tree it read and an op that
+starts a flow waiting inserts it into the tree of its set copy. A flow that starts waiting
+with `restart` set takes the clock of that set as its start tag and sets the realign mark.
+The sequential rules follow the operation list of Tag arithmetic, with the place of a
+waiting flow kept apart from its configured set.
+
+New checks:
+
+| check | kind |
+|---|---|
+| configuration and `restart` of the engine against the sequential rules | assertion in the execute stage |
+| a restarted flow starts in the tree of its new set at that set's clock, taken from the sequential rules' clock and not their tag | assertion in the execute stage |
+| a tree update never inserts a flow that is in a tree, nor removes one from a tree it is not in | assertions where the update lands |
+| a flow waits in one tree at most | invariant |
+| a pick takes its flow from the tree in which the sequential rules have it waiting | assertion at the pick |
+| a waiting flow whose `restart` is clear is in the tree of its configured set | invariant on the sequential rules |
+| the set copy and the trees settle to the tables | invariants while the engine is idle |
+
+Together they check that a flow written while it waits moves at its next pick. The pick
+takes it from the tree it read, which leaves it in no tree, and its reply puts it into the
+tree of its new set at that set's clock.
+
+The model no longer keeps the busy count of each set. No rule of the tag arithmetic reads it,
+and in `tm_sched` at f4634bc the count is read only to form its own next value. It would also
+go wrong after a set change. A flow that is pending in N0 when software moves it to W, and
+whose reply finds no packet, is counted down in W.
+
+### Run time
+
+The first version allowed one write of either field of any flow from both starts. It had
+passed 38 million states after 15 minutes and was stopped. We then removed state that the
+engine cannot see, none of which changes what reaches it:
+
+- A channel may ask at any time, so a pick now enters whenever its hold allows, and the
+  request flag of each channel is gone.
+- The event FIFO holds one event. The shell and the channels can refill it between any two
+  clocks, so every order and spacing of events still reaches the engine.
+- A stage keeps only the row of its own flow, and a stage past execute keeps only what
+  write-back and forwarding use (the idle fields are undefined).
+
+Then we cut the writes down to the three of the first paragraph, and left the warm start
+without writes. Most of the time goes into the proof of the liveness property, which rumur
+makes on one thread after the search.
+
+| version | states | time |
+|---|---|---|
+| any write from both starts, two event slots, request flags | over 38,140,000, stopped | over 900 s, 3 threads |
+| moves of any flow from the fresh start, one event slot | 3,168,613, no error | 258 s, 2 threads |
+| the same with stage records of one flow | 1,661,464, no error | 154 s, 2 threads |
+| any write from the fresh start | 3,120,632, no error | 282 s, 3 threads |
+| moves of any flow and the weight of flow 2 | 2,147,806, no error | 215 s, 3 threads |
+| moves of flows 0 and 1 and the weight of flow 2 (kept) | 1,681,650, no error | 152 s, 3 threads |
+
+The runs of 2 threads shared the machine with a second verifier, and every run shared it with
+other jobs.
+
+### Planted faults
+
+The runner plants each fault below in a copy of the model. The states are those of a run
+with one verifier thread.
+
+| fault | caught by |
+|---|---|
+| five cycles after a configuration write instead of six | assertion (flow state), after 89,451 states |
+| no restart on a change of set | assertion (flow state), after 2,869 states |
+| tree update takes its set from the configuration | assertion (removal from a tree the flow is not in), after 290,556 states |
+| restart without the realign mark | invariant (tables settle to the sequential rules), after 849,891 states |
+| restart keeps the stored tag, in the engine and the sequential rules alike | assertion (restart clock), after 571,138 states |
+| pick leaves its flow in the tree | invariant (tree view settles), after 113,333 states |
+| configuration gap never runs out | liveness (the engine drains), after the search of 1,122,013 states |
+
+The trace of the first fault is short. From the fresh start a packet of flow 0 arrives and
+waits in the event slot, software moves flow 0 from W to N0, and the write enters. The
+arrival enters six cycles after the write, reads W from the set copy, which takes N0 one
+cycle later, and activates flow 0 in W. The sequential rules activate it in N0.
+
+Some checks only back up others, so they never fire first on the faults above. We planted a
+fault for each of them once, with the checks that would fire first turned off, and did not
+keep these copies.
+
+| check | fault, checks turned off | result |
+|---|---|---|
+| no insertion of a flow that is in a tree | pick leaves its flow in the tree, tree view check off | assertion, after 272,097 states |
+| one tree at most | pick of a written flow leaves it in its old tree, insertion and tree view checks off | invariant, after 773,647 states |
+| pick from the tree the flow waits in | every insertion goes to W, tree view check and pick compare off | assertion, after 24,312 states |
+| configuration against the sequential rules | execute stage of a write keeps the old configuration | assertion, after 747 states |
+| set copy settles | the delayed copy is never written | invariant, after 63,348 states |
+| waiting flow without a restart is in its set's tree | sequential rules set no restart on a change of set | invariant, after 342 states |
+
+### Result
+
+Command: `make model` at d6e8285 (rumur 2025.02.02, `cc -O2 -mcx16`, three verifier threads,
+deadlock detection off, liveness on). The commit after it changed only comments of the model.
+
+| check | before, 740b381 | after, d6e8285 |
+|---|---|---|
+| tag_pipeline.m | no error, 2,100,368 states, 114 s (two threads) | no error, 1,681,650 states, 169 s |
+| descriptors.m | no error, 1,582,050 states, 22 s | no error, 1,582,050 states, 22 s |
+| credit.m | no error, 4,620,194 states, 29 s | no error, 4,620,194 states, 27 s |
+| planted faults | 15 of 15 caught | 22 of 22 caught |
+
+The whole target took 32 minutes, most of it compiling the sixteen verifiers of the pipeline
+model. The pipeline model needed 169 s here against 152 s when it ran alone, and the fault of
+the gap that never runs out took 212 s, within the ten minutes that the runner gives a planted
+fault. The state counts of 740b381 and d6e8285 cannot be compared, because the older model
+kept the channel requests and two event slots.
+
+No counterexample against the rule of the Scheduler chapter came up, so the model adds no
+unit case. The case of the first planted fault is a useful directed case for the `tm_sched`
+unit test all the same. An arrival of an idle flow that issues seven cycles after a write
+moving that flow to another set, the first cycle that the gap allows, must start in the new
+set at its clock.
+
+The model leaves out a second write, writes from the warm start, a change of flow 2's set
+and of the weights of flows 0 and 1, an `iw` of 0 with its count in `0x0340`, and reads of
+the flow status. It keeps no busy counts, and it still has one group, one narrow set and no
+clear, announce, void reply or variant B function.
