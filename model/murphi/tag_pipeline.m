@@ -764,9 +764,9 @@ end;
 
 -- A channel may ask at any time, so a pick enters whenever its hold allows and the request
 -- is not kept. The engine reads the roots and the group registers, realigns the key of the
--- channel's narrow root when the group is marked, and compares. The realign of the execute stage takes
--- the root of every narrow set, whatever the channel. The sequential rules realign a copy
--- of their state and choose from every flow.
+-- channel's narrow root when the group is marked, and compares. The realign of the execute
+-- stage takes the root of every narrow set, whatever the channel. The sequential rules
+-- realign a copy of their state and choose from every flow.
 ruleset c : channel_t do
   rule "engine clock, pick enters"
     !awaiting_reply & !busy_engine() & !write_request
