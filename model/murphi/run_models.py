@@ -8,6 +8,8 @@ import time
 
 HERE = pathlib.Path(__file__).resolve().parent
 LIMIT_SECONDS = 300
+# A liveness fault is reported only after the whole search and the proof that follows it
+FAULT_LIMIT_SECONDS = 600
 
 # Each planted fault must make its model fail; (model, name, original text, faulty text)
 FAULTS = [
@@ -36,19 +38,19 @@ FAULTS = [
      "  FORWARD_DEPTH : 3;",
      "  FORWARD_DEPTH : 2;"),
     ("tag_pipeline", "pick enters while earlier ops are in the engine",
-     "    request[c] & !awaiting_reply & !busy_engine()",
-     "    request[c] & !awaiting_reply & read_stage.op.kind = NONE"),
+     "    !awaiting_reply & !busy_engine() & !write_request",
+     "    !awaiting_reply & read_stage.op.kind = NONE & !write_request"),
     ("tag_pipeline", "pick enters while the group awaits a reply",
-     "    request[c] & !awaiting_reply & !busy_engine()",
-     "    request[c] & !busy_engine()"),
+     "    !awaiting_reply & !busy_engine() & !write_request",
+     "    !busy_engine() & !write_request"),
     ("tag_pipeline", "clock forwarded only from a pick of the op's own set",
      "        operand.group.set_clock[own] := ahead.result.group.set_clock[own];\n",
-     "        if own = set_of(ahead.op.flow) then\n"
+     "        if own = ahead.op.set then\n"
      "          operand.group.set_clock[own] := ahead.result.group.set_clock[own];\n"
      "        end;\n"),
     ("tag_pipeline", "narrow clock not forwarded from a realigning pick of another set",
      "        operand.group.set_clock[own] := ahead.result.group.set_clock[own];\n",
-     "        if own = set_of(ahead.op.flow) | own = WIDE then\n"
+     "        if own = ahead.op.set | own = WIDE then\n"
      "          operand.group.set_clock[own] := ahead.result.group.set_clock[own];\n"
      "        end;\n"),
     ("tag_pipeline", "realigned set keeps its clock",
@@ -60,11 +62,32 @@ FAULTS = [
     ("tag_pipeline", "equal keys to the wide root",
      "      if !wide_in | before(key, wide_key) | !before(wide_key, key) then",
      "      if !wide_in | before(key, wide_key) then"),
+    ("tag_pipeline", "five cycles after a configuration write",
+     "  CONFIG_GAP    : 6;",
+     "  CONFIG_GAP    : 5;"),
+    ("tag_pipeline", "no restart on a change of set",
+     "  if op.setting.set != st.config[op.flow].set\n     | (st.flows[op.flow].count = 0",
+     "  if (st.flows[op.flow].count = 0"),
+    ("tag_pipeline", "tree update takes its set from the configuration",
+     "      tree_stage_set := old_write.op.set;",
+     "      tree_stage_set := old_write.result.config[f].set;"),
+    ("tag_pipeline", "restart without the realign mark",
+     "    marks := inserts & (op.kind = ARRIVAL | old.restart);",
+     "    marks := inserts & op.kind = ARRIVAL;"),
+    ("tag_pipeline", "restart keeps the stored tag in both halves",
+     "  if st.flows[f].restart then\n    st.flows[f].tag := st.group.set_clock[s];\n",
+     "  if st.flows[f].restart then\n"),
+    ("tag_pipeline", "pick leaves its flow in the tree",
+     "    if old_write.op.kind = PICK | old_write.inserts then",
+     "    if old_write.inserts then"),
+    ("tag_pipeline", "configuration gap never runs out",
+     "    gap := gap - 1;",
+     "    gap := gap;"),
 ]
 
 
 def run_model(source: pathlib.Path, work: pathlib.Path, name: str,
-              threads: int) -> tuple[str, str, float]:
+              threads: int, limit: int = LIMIT_SECONDS) -> tuple[str, str, float]:
     work.mkdir(parents=True, exist_ok=True)
     c_file = work / f"{name}.c"
     binary = work / name
@@ -75,9 +98,9 @@ def run_model(source: pathlib.Path, work: pathlib.Path, name: str,
                    check=True, capture_output=True, text=True)
     start = time.monotonic()
     try:
-        result = subprocess.run([str(binary)], capture_output=True, text=True, timeout=LIMIT_SECONDS)
+        result = subprocess.run([str(binary)], capture_output=True, text=True, timeout=limit)
     except subprocess.TimeoutExpired:
-        return "timeout", "", LIMIT_SECONDS
+        return "timeout", "", limit
     elapsed = time.monotonic() - start
     output = result.stdout + result.stderr
     (work / f"{name}.out").write_text(output)
@@ -108,7 +131,8 @@ def main() -> int:
             continue
         faulty_source = work / f"{model}_fault.m"
         faulty_source.write_text(text.replace(original, faulty, 1))
-        verdict, _, elapsed = run_model(faulty_source, work, f"{model}_fault", args.threads)
+        verdict, _, elapsed = run_model(faulty_source, work, f"{model}_fault", args.threads,
+                                        FAULT_LIMIT_SECONDS)
         caught = verdict == "fail"
         print(f"{model} fault '{name}': {'caught' if caught else 'NOT caught'} ({elapsed:.0f} s)")
         problems += not caught
