@@ -581,14 +581,16 @@ unconfigured flow uses 65,535, as the text requires.
        has the same gap.
      - medium
      - In the pick, ``s`` is the set of the tree from which the winner is taken, and the
-       low-latency pick takes the flow from the list in which it waits (7309f21). The model
-       of d3cb2e5 keeps that place apart from the configuration. The low-latency pick still
-       chooses "a flow whose set holds ``c``", which should read "a flow in list ``N_k``
-       or ``W``".
+       low-latency pick takes the flow from the list in which it waits (7309f21), from list
+       ``N_k`` or ``W`` (de7accc). The model of d3cb2e5 keeps that place apart from the
+       configuration, and the RTL removes a picked flow from the tree or list the pick read
+       (d754451).
      - Model case ``config_set`` (d3cb2e5), in which flow 8 starts at the ``C[2]`` that
-       flow 5 moved from ``N2`` after its write. All offsets are 0 there, so a case with
-       ``O[2]`` unequal to ``O[4]`` must still be written, and in variant B one with a
-       low-latency flow written from slot 1 to slot 2.
+       flow 5 moved from ``N2`` after its write, and the ``tm_sched`` unit case
+       ``set_change``, whose waiting flows are picked once more in their old tree with
+       every trace matching the model. ``config_set`` has every offset at 0, and whether
+       ``O[2]`` differs from ``O[4]`` at the picks of ``set_change`` was not checked. No case
+       writes a low-latency flow from one slot to another (known issues).
    * - 2
      - Variant B. Flow 7 (slot 1, a profile) waits in ``N1`` and is written to slot 2.
        Channel 1 picks it, and at its reply the buckets do not cover its next packet, so
@@ -618,13 +620,12 @@ unconfigured flow uses 65,535, as the text requires.
      - The statement now holds from the changed flow's first pick that adds an increment
        formed with the new ``iw`` (7309f21). A change of set or class restarts the flow
        and carries no such debt.
-     - The long runs with writes of fb796b3 still start each pair's interval at the first
-       start of waiting after the write. They pass only because every flow that shares a
-       set with a weight writer has an ``iw`` of 20,000 or more. A scratch run of that code
-       with flows at ``iw`` 6,000 in ``N0``, one of them written among its weights, fails
-       seeds 1 to 5 at 2.50 to 2.75 of the bound, and passes them at 0.300 with the
-       interval started at the first pick after settling. The check must start there, and
-       such a pair must be in the writes scenario.
+     - The long runs with writes start a pair's interval after a weight write at the
+       written flow's first pick that adds an increment formed with the new ``iw``
+       (0200887), and the writes scenario has the pair ``P0`` and ``P0b`` at ``iw`` 6,000
+       in ``N0``. A planted start at the first start of waiting fails at 2.750 of the bound
+       in ``test_longrun.py``. All six 20 s runs with writes pass at 0.500 of the bound
+       (runs/model-fairness.md).
    * - 4
      - The modulator stops the credit messages of channel 6 (group 1, slot 2). Within one
        window the channel stops asking, because ``A`` no longer moves. Software moves the
@@ -672,9 +673,11 @@ unconfigured flow uses 65,535, as the text requires.
        pipeline.
      - low
      - The bridge also refuses ``0x0300`` to ``0x0340`` while ``clearing`` is set, and
-       both documents list the range (7309f21). The RTL of d754451 does not yet (row 11).
-     - A unit case of the bridge and engine, or a top-level scenario, must write a profile
-       and read ``0x0340`` while ``clearing`` is set and in the first cycle after it falls.
+       both documents list the range (7309f21). The RTL does so from f6311e4 (row 11).
+     - The core register unit test reads ``0x0340`` at the last refused and the first
+       carried-out edge after a ``sched_clk`` reset, with the planted fault
+       ``report_open_a`` caught (1709d2a). A profile write at those edges is not
+       tested.
    * - 7
      - Software clears ``0x0340`` in the cycle in which the engine sets a head with ``iw``
        0. No row of Where requests meet gives the outcome, so the register may read 0 or
