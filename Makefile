@@ -231,9 +231,14 @@ cdc-bounds-a: cdc-a route-a
 	  --lpf constraints/tm_pins.lpf --lpf constraints/tm_timing.lpf \
 	  --report $(BUILD)/a/seed$(SEED)/report.json --out $(BUILD)/a/seed$(SEED)/crossing_bounds.md
 
+# Each proof attempt gets 600 s. The release runs the proofs beside place and route, and in
+# the first release 1.2 run the port 1 receive FIFO's read pointer, proved within 120 s in the
+# release 1.1 run, ran out of that time on an unchanged shell netlist.
+GRAY_TIMEOUT := 600
+
 cdc-gray-a: cdc-a
 	$(PYTHON) tools/cdc/gray_proof.py $(BUILD)/a/joined.json $(BUILD)/a/crossings.json \
-	  --work $(BUILD)/a/gray --jobs 8
+	  --work $(BUILD)/a/gray --jobs 8 --timeout $(GRAY_TIMEOUT)
 
 # Variant B, checked against the same rules; its list is written only to the build folder
 cdc-b: join-b
@@ -248,7 +253,7 @@ cdc-bounds-b: cdc-b route-b
 
 cdc-gray-b: cdc-b
 	$(PYTHON) tools/cdc/gray_proof.py $(BUILD)/b/joined.json $(BUILD)/b/crossings.json \
-	  --work $(BUILD)/b/gray --jobs 8
+	  --work $(BUILD)/b/gray --jobs 8 --timeout $(GRAY_TIMEOUT)
 
 cdc-test:
 	$(PYTHON) -m pytest -q tests/unit/cdc
