@@ -915,16 +915,19 @@ def flow_channels(config, flow):
     return [first + settings["slot"]]
 
 
-def flow_packets(frames_in, frames_out, flow):
+def flow_packets(frames_in, frames_out, flow, by_sequence=False):
     """(arrival at the pins, departure at the modulator, length) of every packet of a flow,
-    in departure order."""
+    in departure order, or in the order of their sequence numbers, which is pick order."""
     sent = {frame["id"]: frame for frame in frames_in if frame["status"] == "good"}
     packets = []
     for packet in frames_out:
         frame = sent.get(packet["id"])
         if packet["flow"] == flow and packet["ok"] and frame is not None:
-            packets.append((frame["t"], packet["t"], packet["len"]))
-    return packets
+            packets.append((frame["t"], packet["t"], packet["len"], packet["seq"]))
+    if by_sequence and packets:
+        first = packets[0][3]
+        packets.sort(key=lambda p: (p[3] - first + 0x8000) & 0xFFFF)
+    return [p[:3] for p in packets]
 
 
 def low_latency_checks(folder, checks):
@@ -1056,34 +1059,103 @@ def shaper_slack_ns(config, flow, competition):
     return slack
 
 
-def profile_at(config, profile, when):
-    values = None
-    for write in config["profile_writes"]:
-        if write["profile"] == profile and write["at_ns"] <= when:
-            values = write["values"]
-    if values is None:
-        raise LogError(f"profile {profile} was never written")
+def bucket_pairs(values):
+    """(inverse, depth) of the sustained and peak bucket in ns, from a profile's four values."""
     sustained, sustained_depth, peak, peak_depth = values
     return [(sustained * TIME_UNIT_NS, sustained_depth * TIME_UNIT_NS),
             (peak * TIME_UNIT_NS, peak_depth * TIME_UNIT_NS)]
 
 
+def shaped_picks(folder, flows):
+    """Profile values in force at each pick of the given flows, in engine order, and at every
+    check of the packet's head since the flow's previous pick."""
+    ops, _ = read_ops(folder)
+    values = {}
+    profile_of = {}
+    count = {}
+    pending = {}
+    checks = {flow: [] for flow in flows}
+    picks = {flow: [] for flow in flows}
+
+    def check(flow):
+        if flow in checks:
+            checks[flow].append(tuple(values.get(profile_of.get(flow, 0), (0, 0, 0, 0))))
+
+    for number, raw in enumerate(ops, 1):
+        op = trace_fields(raw)
+        kind = op[0]
+        if kind == "X":
+            count.clear()
+            pending.clear()
+        elif kind == "Y":
+            values[int(op[1])] = tuple(int(v) for v in op[2:6])
+        elif kind == "W":
+            if len(op) < 7:
+                raise LogError(f"ops.log line {number}: configuration line without a profile")
+            profile_of[int(op[1])] = int(op[6])
+        elif kind == "A":
+            flow = int(op[1])
+            if count.get(flow, 0) == 0 and not pending.get(flow):
+                check(flow)
+            count[flow] = count.get(flow, 0) + 1
+        elif kind == "R":
+            flow = int(op[1])
+            pending[flow] = False
+            if op[2] != "0":
+                check(flow)
+        elif kind == "N":
+            flow = int(op[1])
+            count[flow] = int(op[3])
+            pending[flow] = False
+            if count[flow] > 0:
+                check(flow)
+        elif kind == "E":
+            check(int(op[1]))
+        elif kind == "P" and op[2] != "-1":
+            flow = int(op[2])
+            count[flow] = count.get(flow, 0) - 1
+            pending[flow] = True
+            if flow in picks:
+                at_pick = tuple(values.get(profile_of.get(flow, 0), (0, 0, 0, 0)))
+                picks[flow].append({"line": number, "length": int(op[3]), "pick": at_pick,
+                                    "checks": checks[flow]})
+                checks[flow] = []
+    return picks
+
+
 def shaper_checks(folder, checks):
-    """Departures of each shaped flow against an ideal pair of buckets run over its arrivals."""
+    """Departures of each shaped flow against an ideal pair of buckets run over its arrivals,
+    with the profile values that the trace shows in force at each check and pick."""
     failures = []
     figures = {}
     frames_in, frames_out, _, _, config, _ = load_run(folder)
     transit = transit_ns(config)
+    picks_of = shaped_picks(folder, [spec["flow"] for spec in checks["shaped"]])
     for spec in checks["shaped"]:
         flow = spec["flow"]
         name = f"flow{flow}"
         profile = config["flows"][str(flow)]["profile"]
-        packets = flow_packets(frames_in, frames_out, flow)
+        packets = flow_packets(frames_in, frames_out, flow, by_sequence=True)
+        picks = picks_of[flow]
         if not profile:
             failures.append(f"flow {flow} is checked as shaped but has no profile")
             continue
         if len(packets) < 2:
             failures.append(f"shaped flow {flow} sent {len(packets)} packets")
+            continue
+        if len(picks) != len(packets):
+            failures.append(f"shaped flow {flow}: {len(picks)} picks in the trace, "
+                            f"{len(packets)} packets at the modulator")
+            continue
+        mismatch = next((pick for pick, packet in zip(picks, packets) if pick["length"] != packet[2]), None)
+        if mismatch is not None:
+            failures.append(f"shaped flow {flow}: the pick of ops.log line {mismatch['line']} "
+                            f"does not match its packet's length")
+            continue
+        unchecked = next((pick for pick in picks[1:] if not pick["checks"]), None)
+        if unchecked is not None:
+            failures.append(f"shaped flow {flow}: the pick of ops.log line {unchecked['line']} "
+                            f"follows no check of its packet")
             continue
         slack = shaper_slack_ns(config, flow, spec.get("competition", False))
         tolerance = slack + transit + ELIGIBLE_NS
@@ -1092,7 +1164,7 @@ def shaper_checks(folder, checks):
         # A bonded flow is paced by whichever channel takes it, so only a single-channel
         # flow gets the pacer term.
         channels = flow_channels(config, flow)
-        first_arrival, previous, length = packets[0]
+        _, previous, length = packets[0]
 
         # A low-latency packet of the channel that is waiting takes the next pick first, so
         # each one adds the wait for a pick
@@ -1101,15 +1173,21 @@ def shaper_checks(folder, checks):
                   if set(flow_channels(config, other)) & set(channels)
                   for a, d, _ in flow_packets(frames_in, frames_out, other)]
         most_ahead = 0
-        buckets = profile_at(config, profile, first_arrival)
-        finish = [previous - depth + length * inverse for inverse, depth in buckets]
+        charged = bucket_pairs(picks[0]["pick"])
+        finish = [previous - depth + length * inverse for inverse, depth in charged]
         late, early = 0.0, 0.0
+        rewritten = across = 0
         held = []
-        for arrival, departure, next_length in packets[1:]:
-            buckets = profile_at(config, profile, arrival)
+        for (arrival, departure, next_length), pick in zip(packets[1:], picks[1:]):
+            # The early side follows the last check, which let the packet into its tree. A
+            # hold under older values still ends no earlier than those values allow.
+            tested = [bucket_pairs(values) for values in pick["checks"]]
+            buckets = tested[-1]
             covered = [x + next_length * inverse for x, (inverse, _) in zip(finish, buckets)]
+            released = max(x + next_length * inverse for pairs in tested
+                           for x, (inverse, _) in zip(finish, pairs))
             paced = previous + (pacer_ns(config, channels[0], length)[0] if len(channels) == 1 else 0)
-            allowed = max([arrival, paced] + covered)
+            allowed = max(arrival, paced, released)
             ahead = sum(1 for a, d in rivals if a < departure and d > allowed)
             most_ahead = max(most_ahead, ahead)
             late = max(late, departure - allowed - ahead * wait)
@@ -1117,15 +1195,25 @@ def shaper_checks(folder, checks):
             binding = None
             if max(covered) > max(arrival, paced):
                 binding = 0 if covered[0] >= covered[1] else 1
-            held.append((binding, departure, next_length, buckets[binding or 0][0],
-                         tolerance + ahead * wait))
+            index = binding or 0
+            held.append((binding, departure, next_length, buckets[index][0],
+                         tolerance + ahead * wait, charged[index][0]))
+
+            # Charge at the values of the pick, which a profile write after the check changes
+            if pick["pick"] != pick["checks"][-1]:
+                rewritten += 1
+            if any(values != pick["checks"][-1] for values in pick["checks"][:-1]):
+                across += 1
+            charged = bucket_pairs(pick["pick"])
             finish = [max(x, departure - depth) + next_length * inverse
-                      for x, (inverse, depth) in zip(finish, buckets)]
+                      for x, (inverse, depth) in zip(finish, charged)]
             previous, length = departure, next_length
         figures[f"{name}_late_us"] = round(late / 1000.0, 1)
         figures[f"{name}_early_us"] = round(early / 1000.0, 1)
         figures[f"{name}_tolerance_us"] = round(tolerance / 1000.0, 1)
         figures[f"{name}_early_limit_us"] = round(transit / 1000.0, 1)
+        figures[f"{name}_picks_after_rewrite"] = rewritten
+        figures[f"{name}_holds_across_rewrite"] = across
         if rivals:
             figures[f"{name}_low_latency_ahead"] = most_ahead
         if late > tolerance:
@@ -1134,11 +1222,19 @@ def shaper_checks(folder, checks):
         if early > transit:
             failures.append(f"shaped flow {flow}: a packet left {early / 1000.0:.1f} us before its "
                             f"buckets allowed it, tolerance {transit / 1000.0:.1f} us")
+        if rewritten < spec.get("rewritten_min", 0):
+            failures.append(f"shaped flow {flow}: {rewritten} picks charged at values written after "
+                            f"their check, at least {spec['rewritten_min']} wanted")
+        if across < spec.get("held_across_min", 0):
+            failures.append(f"shaped flow {flow}: {across} packets held under values that were "
+                            f"rewritten before their release, at least {spec['held_across_min']} wanted")
 
-        # Rate over every run of three or more packets held by one bucket
+        # Rate over every run of three or more packets held by one bucket. A packet whose
+        # previous pick was charged at other values than its own check starts a new run.
         runs = []
         for entry in held:
-            if runs and entry[0] is not None and runs[-1][0][0] == entry[0] and runs[-1][0][3] == entry[3]:
+            if (runs and entry[0] is not None and runs[-1][0][0] == entry[0]
+                    and runs[-1][0][3] == entry[3] and entry[5] == entry[3]):
                 runs[-1].append(entry)
             else:
                 runs.append([entry])
