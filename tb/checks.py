@@ -1281,6 +1281,13 @@ TAG_MASK = 0xFFFFFFFF
 REG_UNCONFIGURED = 0x0340
 COUNT_SATURATION = 4095
 
+# Count and pending bit of the flow status
+STATUS_IDLE_MASK = 0x00013FFF
+
+# One word of the read stream per sys_clk cycle
+READ_WORD_NS = 8
+READ_MARGIN_NS = 200
+
 
 def effective_iw(iw):
     return iw or UNCONFIGURED_IW
@@ -1569,6 +1576,94 @@ def delete_checks(folder, config, ops, cycles, reads, events):
             failures.append(f"deletion of flow {flow}: queue-delay mark reads {got.get(0xC000)}")
         if any(v != 0 for _, _, v in values[4:]):
             failures.append(f"deletion of flow {flow}: a counter reads nonzero after its clear")
+        if entry.get("case", {}).get("behind_every_channel"):
+            found, more = backlog_checks(folder, config, ops, cycles, reads, flow, entry["at_ns"], read_at)
+            failures += found
+            figures.update(more)
+    return failures, figures
+
+
+def picked_packets(folder, ops, cycles):
+    """(cycle, channel, packet id) of every pick in the trace. A flow's picks take its packets
+    in the order of their sequence numbers."""
+    _, frames_out, lost, _, _, _ = load_run(folder)
+    by_flow = {}
+    for packet in frames_out + lost:
+        by_flow.setdefault(packet["flow"], []).append(packet)
+    for packets in by_flow.values():
+        first = packets[0]["seq"]
+        packets.sort(key=lambda p: (p["seq"] - first + 0x8000) & 0xFFFF)
+    taken = {}
+    picks = []
+    for line, (op, cycle) in enumerate(zip(ops, cycles), 1):
+        op = trace_fields(op)
+        if op[0] == "X" and picks:
+            raise LogError(f"ops.log line {line}: a clear, after which picks and packets no longer pair")
+        if op[0] != "P" or op[2] == "-1":
+            continue
+        channel, flow, length = int(op[1]), int(op[2]), int(op[3])
+        index = taken.get(flow, 0)
+        taken[flow] = index + 1
+        packets = by_flow.get(flow, [])
+        if index >= len(packets) or packets[index]["channel"] != channel or packets[index]["len"] != length:
+            raise LogError(f"ops.log line {line}: pick {index + 1} of flow {flow} does not match "
+                           f"its packet at the modulator")
+        picks.append((cycle, channel, packets[index]["id"]))
+    return picks
+
+
+def backlog_checks(folder, config, ops, cycles, reads, flow, deleted_ns, counters_ns):
+    """When the deleted flow's last packet was picked, every other enabled channel must have
+    had a maximum-size packet picked and not yet read, and the flow status must have shown the
+    flow idle before that packet was read."""
+    failures = []
+    figures = {}
+    ns_per_cycle = 1e9 / SCHED_HZ
+    picks = picked_packets(folder, ops, cycles)
+    rows = read_lines(Path(folder) / "stamps.log", 4, "stamps.log")
+    read_ns = {int(ident, 16): int(t) for t, _, _, ident in rows}
+    frames_in, _, _, _, _, _ = load_run(folder)
+    lengths = {frame["id"]: frame["len"] for frame in frames_in}
+    last = [(cycle, channel, ident) for cycle, channel, ident in picks
+            if ident >> 20 == flow and cycle * ns_per_cycle < counters_ns]
+    if not last:
+        return [f"deletion of flow {flow}: no pick of the flow before its counters were read"], figures
+    last_cycle, last_channel, last_id = last[-1]
+
+    # A channel with a maximum-size packet in flight cannot ask again, so the flow's own
+    # channel is left out. stamps.log gives the time of word 8 of a packet, and its read goes
+    # on to the last word. The cycle count starts within a cycle of time 0, so the margin
+    # covers the conversion.
+    picked_ns = last_cycle * ns_per_cycle
+    waiting = set()
+    for cycle, channel, ident in picks:
+        if cycle > last_cycle or lengths.get(ident) != MAX_PACKET or ident not in read_ns:
+            continue
+        read_end = read_ns[ident] + (2 + (MAX_PACKET + 3) // 4 - 8) * READ_WORD_NS
+        if read_end > picked_ns + READ_MARGIN_NS:
+            waiting.add(channel)
+    others = sorted(int(c) for c, settings in config["channels"].items()
+                    if settings["enable"] and int(c) != last_channel)
+    missing = [c for c in others if c not in waiting]
+    figures[f"flow{flow}_channels_ahead"] = len(others) - len(missing)
+    if missing:
+        failures.append(f"deletion of flow {flow}: at its last pick, channels "
+                        f"{' '.join(str(c) for c in missing)} had no maximum-size packet picked "
+                        f"and not yet read")
+    if last_id not in read_ns:
+        return failures + [f"deletion of flow {flow}: its last packet {last_id:08x} is not in stamps.log"], figures
+
+    # The hazard is live only if the status shows the flow idle while its last packet waits
+    idle = [t for t, address, value in reads if address == 0xD000 + flow and value is not None
+            and deleted_ns <= t <= counters_ns and value & STATUS_IDLE_MASK == 0]
+    if not idle:
+        return failures + [f"deletion of flow {flow}: the flow status never read idle"], figures
+    figures[f"flow{flow}_read_after_pick_us"] = round((read_ns[last_id] - picked_ns) / 1000.0, 1)
+    figures[f"flow{flow}_read_after_idle_us"] = round((read_ns[last_id] - idle[0]) / 1000.0, 1)
+    if read_ns[last_id] <= idle[0]:
+        failures.append(f"deletion of flow {flow}: its last packet was read "
+                        f"{(idle[0] - read_ns[last_id]) / 1000.0:.1f} us before the status showed "
+                        f"the flow idle")
     return failures, figures
 
 

@@ -55,6 +55,9 @@ CONFIG_FIELDS = ("iw", "bonded", "slot", "low", "profile")
 # Case fields that an in-service write may carry for tb/checks.py
 CASE_FIELDS = ("state", "pick_within_us", "moved", "new_channel", "group_backlogged")
 
+# Case fields of a deletion for tb/checks.py
+DELETE_CASE_FIELDS = ("behind_every_channel",)
+
 # A frame already looked up when its flow table entry goes can still end on its port and
 # reach the engine, so deletion waits this long before it polls the flow status. Once the
 # flow is idle, its last packets can still be on their way out of the buffer, and their queue
@@ -283,12 +286,17 @@ class Generator:
                        (base + 2, settings["window"])]
         if "resync_wait" in self.scenario.get("channels", {}):
             writes.append((REG_RESYNC_WAIT, self.scenario["channels"]["resync_wait"]))
-        mask = 0
-        for c, settings in self.channels.items():
-            if settings["enable"]:
-                mask |= 1 << c
-        writes.append((REG_CHANNEL_ENABLE, mask))
+        writes.append((REG_CHANNEL_ENABLE, self.enable_mask()))
         return writes
+
+    def enable_mask(self, only="all"):
+        mask = sum(1 << c for c, settings in self.channels.items() if settings["enable"])
+        if only == "all":
+            return mask
+        chosen = sum(1 << c for c in only)
+        if chosen & ~mask:
+            raise ValueError(f"channels {only} are not all enabled in the scenario")
+        return chosen
 
     def emit_writes(self, writes):
         for address, value in writes:
@@ -439,7 +447,8 @@ class Generator:
             self.commands.append(f"rd {base + number:04x} 00000000 ffffffff")
         self.commands.append("mark counters_cleared")
         self.deletes.append({"at_ns": at_ns, "flow": number,
-                             "keys": [f"{port}:{vlan}" for port, vlan in keys]})
+                             "keys": [f"{port}:{vlan}" for port, vlan in keys],
+                             "case": {key: event[key] for key in DELETE_CASE_FIELDS if key in event}})
         if "readd_us" in event:
             settings = dict(self.current[number])
             for key in CONFIG_FIELDS:
@@ -735,6 +744,8 @@ class Generator:
                 self.commands.append(f"rd {event['address']:04x} 0 0")
             elif action == "write":
                 self.commands.append(f"wr {event['address']:04x} {event['value']:08x}")
+            elif action == "channels":
+                self.commands.append(f"wr {REG_CHANNEL_ENABLE:04x} {self.enable_mask(event['enabled']):08x}")
             elif action == "expect":
                 self.commands.append(f"rd {event['address']:04x} {event['value']:08x} {event['mask']:08x}")
             elif action == "poll":
