@@ -711,10 +711,12 @@ unconfigured flow uses 65,535, as the text requires.
      - The check of Profile writes must go. Shaper tolerance must charge each departure
        with the profile in force at its pick, from the ``Y`` lines in engine order, and
        judge the early side of a packet by the profile of its last check.
-     - A top-level scenario with a profile write while a flow of the profile waits must be
-       written and pass the revised checks. ``shaper_profile_write`` with its write moved
-       to 700 us is such a case, and the present checks fail it (see Checks seen to fail in
-       the *Verification plan*).
+     - Shaper tolerance in the *Verification plan* now takes the values at each check and
+       pick from the ``Y`` lines (72da588). ``shaper_profile_wait``, which is
+       ``shaper_profile_write`` with its write at 700 us, and ``profile_rewrite``, whose
+       second write finds flow 41 covered in its tree, pass it at 72da588. The check fails
+       on their logs with the ``Y`` lines of one write removed (see Checks seen to fail
+       there).
    * - 10
      - Every channel has a maximum-size packet dispatched and not yet read when the last
        packet of deleted flow 9 is dispatched. The shell replies about 26 cycles later,
@@ -728,9 +730,12 @@ unconfigured flow uses 65,535, as the text requires.
      - Deleting and reusing a flow now waits another 250 us after the status shows the
        flow idle, the spread of Out of sequence in *Budgets*, which covers the read queue
        (7309f21).
-     - A top-level scenario must delete a flow whose last packet is dispatched behind a
-       maximum-size packet on every channel, reuse its number, and check that
-       ``0xC000 + f`` reads 0 before the new flow's first packet.
+     - ``delete_behind_backlog`` (72da588) picks the last packet of flow 9 behind a
+       maximum-size packet on every other channel, which is the most the pacers and
+       framers allow, and reads ``0xC000 + 9`` as 0 before the new flow's first packet on
+       A and B. On A the packet is read 66.1 us after the idle status, and without the
+       250 us wait the reuse reads a mark of 95 us. On B it is read 16.8 us after it,
+       before the counter reads, so B passes without the wait too.
    * - 11
      - The RTL of d754451 follows f4634bc in two places that 7309f21 changed. The bridge
        refuses ``0x9000`` to ``0xDFFF`` but not ``0x0300`` to ``0x0340`` while ``clearing``

@@ -729,6 +729,16 @@ right after the reset.
      - run at a97464e, the CI sets pass 33 of 33 on A and 39 of 39 on B,
        every trace matching the model, and again on 1750f7c, which merges the RTL and the
        design review's changes of this release.
+   * - ``delete_behind_backlog``, in the CI sets of both variants, and
+       ``shaper_profile_wait`` in variant B's
+     - A deletion whose last packet is read behind a maximum-size packet on every other
+       channel, and a profile write while its flow is held. ``profile_rewrite`` is now
+       checked by the shaper tolerance too.
+     - run at 72da588 with ``--jobs 2``, the CI sets pass 35 of 35 on A in 12 min 18 s and
+       42 of 42 on B in 12 min 9 s, builds included, on a machine shared with other runs.
+       The new scenarios add 55 s of simulation to A's set (1,258 s in all) and 84 s to
+       B's (1,367 s), about half of that in wall time with two at a time. The sets were
+       not timed at the parent commit on the same machine.
    * - ``link_loss``, in the CI set
      - Three 1,518-byte packets of channel 0 (one, and later two in a row) and one of
        channel 1 are corrupted on the egress link at the 4,096-byte window, while bonded
@@ -1242,7 +1252,7 @@ Variant B functions at the top level
 Variant B functions at the top level
 ------------------------------------
 
-Four scenarios drive the low-latency class and the shaper through the pins of variant B.
+Five scenarios drive the low-latency class and the shaper through the pins of variant B.
 They set ``variants = ["B"]``, so ``tb/run_tests.py`` runs them only with ``--variant B``
 and names them as not run in a variant A run, because variant A has no class and no
 profile. The testbench writes the profiles through the register port, reads every field
@@ -1277,9 +1287,19 @@ bit for bit as in the unit testbench. Each scenario also has checks of its own i
    * - ``shaper_profile_write``
      - Profile 4 is rewritten from 16 to 32 Mb/s sustained while its flow 70 is idle and
        flow 72 (profile 5) still has packets queued and flow 71 sends on channel 2. The
-       profile write rule and the shaper rule are checked for both shaped flows.
+       shaper rule is checked for both shaped flows.
      - run at 14c44ce, pass. Flow 70 carries 15.97 Mb/s before the write and 32.05 Mb/s
-       after it, at most 67.4 us late (tolerance 158.2 us).
+       after it, at most 67.4 us late (tolerance 158.2 us). With the profile values taken
+       from the trace, pass at 72da588, at most 67.2 us late, 15.98 and 31.98 Mb/s.
+   * - ``shaper_profile_wait``
+     - ``shaper_profile_write`` with the write at 700 us, while flow 70 waits with five
+       packets of its first burst queued. The packet at its head was held under the old
+       values and is released at the time they give, and the later packets are held by the
+       new peak bucket. The check fails unless the write finds a flow of profile 4 waiting
+       and at least one packet of flow 70 was held across it.
+     - run at 72da588, pass. The write found flow 70 held, and the packet at its head left
+       2.3 us after the old values allowed it. Flow 70 was at most 67.2 us late (tolerance
+       158.2 us), never early, and 47.92 Mb/s while its new peak bucket held it.
    * - ``shaper_tag_wrap``
      - A bonded flow with an inverse weight of 1, shaped to 10 Mb/s, beside a backlogged
        bonded flow with an inverse weight of 65,535. Each pick of the second flow adds
@@ -1342,13 +1362,26 @@ Shaper tolerance
 
 A shaped flow is checked at the modulator model by one rule. We run the flow's two buckets
 over its own departures, full before the first packet, in the form of the specification
-(``X = max(X, d - tau) + L x I`` at departure ``d``, using the profile written before the
-packet arrived). Then every packet ``k`` after the first leaves
+(``X = max(X, d - tau) + L x I`` at departure ``d``). The profile values come from the ``Y``
+lines of the trace in engine order. A departure is charged with the values in force at its
+pick, and a packet is judged by the values of the checks that the engine made while it was
+at the head of its flow. Then every packet ``k`` after the first leaves
 
-* no earlier than ``J`` before both buckets cover it (``max(X + L x I)``), and
+* no earlier than ``J`` before both buckets cover it (``max(X + L x I)``) at the values of
+  its last check, and
 * no later than ``Δ + J + 2 us`` after the latest of three times: the time both buckets
-  cover it, its arrival at the pins, and, for a single-channel flow, the departure of the
-  flow's previous packet plus the pacer's shortest gap ``max(0, L + MAX_PACKET - cap) x 8 / R``.
+  cover it at the values of every check of its head, its arrival at the pins, and, for a
+  single-channel flow, the departure of the flow's previous packet plus the pacer's shortest
+  gap ``max(0, L + MAX_PACKET - cap) x 8 / R``.
+
+The early side follows the model, which rejects a pick that the last check did not find
+covered. A write after that check changes the charge of the pick and not the check. The late
+side takes every check because a flow held by the shaper stays in the slot that the old
+values gave, so a write to a faster rate during the hold does not bring the release forward.
+With the late side taken from the last check alone, the log of ``shaper_profile_wait`` fails,
+flow 70 leaving 202.3 us after the new values allow against 158.2 us. A pick is paired
+with its packet by the flow's sequence numbers, and a pick whose length differs from its
+packet's fails the test.
 
 ``J`` is the transit above. ``Δ`` is how late a pick may come after all three allow it:
 two calendar slots (5.7 us) because a held flow is released at most two slots after its
@@ -1367,9 +1400,16 @@ rate of a run allows the tolerances of its first and its last packet.
 The rule holds as long as every depth exceeds the need of the largest packet by ``Δ``
 (``tau >= L x I + Δ``), so that a late pick loses no tokens, and the scenarios choose their
 depths that way. It follows that over a run of packets held by one bucket the measured rate
-lies within ``2 x (Δ + J + 2 us) / span`` of the bucket's rate, which is checked too. The
-first pick after a channel becomes ready empties its pacer, so the scenarios start each
-shaped flow's channel with a packet of another flow first.
+lies within ``2 x (Δ + J + 2 us) / span`` of the bucket's rate, which is checked too. A run
+ends at a packet whose previous pick was charged at other values than its own check, because
+its spacing then mixes two rates. The first pick after a channel becomes ready empties its
+pacer, so the scenarios start each shaped flow's channel with a packet of another flow first.
+
+``profile_rewrite`` does not meet the depth rule for its peak bucket at 48 Mb/s, which is one
+maximum-size packet deep and so exceeds the need of its largest packet (1,000 bytes) by only
+86 us. A late pick then loses tokens in the replay as well as in the shaper, and the replay
+clamps at the departure, later than the pick, so the per-packet bounds still hold. The
+scenario asks for no run held by one bucket, although any such run it has is still checked.
 
 The early side bounds the shaper itself. The model already rejects a pick before the
 buckets cover it, and this side carries that property to the pins. The late side is what
@@ -1380,11 +1420,31 @@ Profile writes
 ~~~~~~~~~~~~~~
 
 A profile can be written at any time, and the engine traces each field write in its place,
-which gives the ``Y`` line (see Shaper in *Scheduler*). The rule that failed a variant B run
-on a profile written while one of its flows waited is gone. ``shaper_profile_write`` still
-writes its profile while the flow is idle, so the shaper tolerance applies to it, and
-``profile_rewrite`` writes one while its flows wait (see *Configuration writes in service at
-the top level*).
+which gives the ``Y`` line (see Shaper in *Scheduler*). Each field write is a line of its
+own, so a pick between two of them is charged with the values that the lines before it
+give. ``shaper_profile_write`` writes its profile while the flow is idle,
+``shaper_profile_wait`` writes it while a packet is held, and ``profile_rewrite`` writes one
+three times while its flows wait, one of them covered in its tree (see *Configuration writes
+in service at the top level*). The shaper tolerance is applied to all three. In
+``profile_rewrite`` the unshaped flows start 20 us ahead of the shaped ones, so that the
+first pick of each channel, which empties its pacer, is theirs.
+
+.. list-table:: Shaper tolerance on the logs of 72da588
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Scenario
+     - Check of 5d159b2 (profile at the arrival)
+     - Check of 72da588 (profile at the check and the pick)
+   * - ``shaper_profile_write``
+     - pass, flow 70 at most 67.2 us late
+     - pass, flow 70 at most 67.2 us late
+   * - ``shaper_profile_wait``
+     - fails, flow 70 leaves 796.9 us early
+     - pass, at most 67.2 us late, never early
+   * - ``profile_rewrite``
+     - fails, flows 40 and 41 leave 3,183.6 and 2,371.2 us early
+     - pass, at most 75.3 and 141.1 us late, never early
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -1410,7 +1470,17 @@ Each check was run once on a bad input made in a scratch copy, which is not comm
    * - ``shaper_profile_write`` with the write moved to 700 us, while flow 70 is waiting
      - fails, ``profile 4 written while flow 70 uses it``, and flow 70 leaves 797.4 us
        before its old buckets allow. That write is allowed since a97464e, and the first
-       failure no longer exists.
+       failure no longer exists. The same write is now the scenario
+       ``shaper_profile_wait``, which passes the revised check and fails the check of
+       5d159b2 with flow 70 leaving 796.9 us early.
+   * - the log of ``shaper_profile_wait`` without the four ``Y`` lines of the write at
+       700 us
+     - fails, flow 70 leaves 2,066.0 us before the old values allow, no packet is held
+       across a write, and the rate of 13 packets reads 28.10 against 16.00 Mb/s
+   * - the log of ``profile_rewrite`` without the four ``Y`` lines of the second write
+       (back to 6 Mb/s)
+     - fails, a packet of flow 41 leaves 595.7 us after the faster values allow (tolerance
+       372.1 us), and no pick of flow 41 is charged at values written after its check
    * - ``shaper_tag_wrap`` on the RTL before f971dd9
      - fails, see above
 
@@ -1423,7 +1493,7 @@ pacer rather than its peak bucket. ``J`` is a worst case for all enabled channel
 are short, so the rate tolerances are wide (17.6 to 81.5 % over the passing runs above,
 against measured errors of 0 to 11 %), and the per-packet bounds carry most of the check. A low-latency flow with a profile, two low-latency flows on one channel,
 the wrap of the low-latency stamps and a ``sched_clk`` reset with shaped flows are not run
-at the top level. The four scenarios run in CI in variant B's set (``make sim-b``).
+at the top level. The five scenarios run in CI in variant B's set (``make sim-b``).
 
 Scenarios on both variants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1519,10 +1589,11 @@ Configuration writes in service at the top level
 ------------------------------------------------
 
 Every field of a flow's configuration and of a shaping profile can be written while traffic
-runs (see Configuration changes in service in *Scheduler*). Six scenarios write them through
-the SPI master while the flows concerned are backlogged, four on both variants and two on
-variant B alone. Each write in a scenario states the case it must reach, and
-``tb/checks.py`` finds the case in the operation trace, so a scenario whose timing drifts away
+runs (see Configuration changes in service in *Scheduler*). Seven scenarios write them
+through the SPI master while the flows concerned are backlogged, five on both variants and
+two on variant B alone, and ``shaper_profile_wait`` of *Variant B functions at the top
+level* writes a profile while its flow waits. Each write in a scenario states the case it
+must reach, and ``tb/checks.py`` finds the case in the operation trace, so a scenario whose timing drifts away
 from its case fails instead of passing on something easier. The traces must match the model
 pick for pick, and the 2 us arrival to eligible and 1 ms out of sequence limits hold as in
 every run. ``tb/README.md`` gives the events and fields.
@@ -1570,6 +1641,20 @@ every run. ``tb/README.md`` gives the events and fields.
        wait of 250 us and the reads before the reuse, pass on A and B on the merge of this
        release's RTL (1750f7c), the mark of flow 9 reading 335 us before its clear and 0
        before the new flow's first frame.
+   * - ``delete_behind_backlog``
+     - Every channel except channel 1 is stopped while each gets one 1,518-byte packet
+       queued (a ``channels`` event writes ``0x0100`` with the channels it lists). All are
+       started at once, and flow 9 of group 0 sends its last packet on channel 1 so that
+       it is picked just after the first pick of every other channel. The read stream
+       reads those packets one after another in 3.1 us each, and then flow 9's. Flow 9 is
+       deleted at once, and its number is reused as in ``delete_reuse``. With
+       ``behind_every_channel`` on the ``delete`` event, the check pairs each pick with its
+       packet and fails unless every other channel had a maximum-size packet picked before
+       the last pick of flow 9 and read after it, and unless the status read flow 9 idle
+       before its last packet was read.
+     - run at 72da588, pass on A and B. On A all 31 other channels had such a packet, and
+       flow 9's last packet was read 93.5 us after its pick and 66.1 us after the idle
+       status. On B, 15 channels, 44.1 us and 16.8 us.
    * - ``unconfigured_flow``
      - Flow 3 of group 2 has a table entry and no configuration, so it waits in tree ``N0``
        with ``iw`` 0, beside two flows of channel 8 with an ``iw`` of 16,384 that are
@@ -1590,9 +1675,14 @@ every run. ``tb/README.md`` gives the events and fields.
      - Flows 40 and 41 use profile 3, whose buckets are one packet deep, beside unshaped flows
        of their channels. The profile is rewritten three times. The first and last writes
        must find a flow of the profile held by the shaper, and the second must find one
-       covered and waiting in its tree, which is then picked at the new values.
+       covered and waiting in its tree, which is then picked at the new values. The shaper
+       tolerance holds for both flows under competition, and at least one pick of flow 41
+       must be charged at values written after its check.
      - run at a97464e, pass. The three writes found 2 flows held, 1 held and 1 covered, and
-       2 held.
+       2 held. At 72da588, with the shaper tolerance, flows 40 and 41 were at most 75.3
+       and 141.1 us late (tolerance 372.1 us) and never early. One pick of flow 41 was
+       charged at values written after its check, and one packet of flow 40 and two of
+       flow 41 were held across a write.
 
 On top of these cases, every run without a ``sched_clk`` reset follows each flow through its
 trace. A flow's place is the set, and in variant B the class, in force when it last started
@@ -1647,6 +1737,10 @@ folders of the passing runs at a97464e, and nothing of it is committed.
    * - ``delete_reuse`` with the final mark of flow 9 at its value before the clear plus
        600 us
      - ``queue-delay mark 935 us, above the 51.5 us that its packets allow``
+   * - ``delete_behind_backlog`` (A) without the wait of 250 us after the idle status (a
+       scratch change of the generator at 72da588)
+     - ``register c009 reads 0000005f, expected 00000000``, because flow 9's last packet
+       was read 66 us after the status showed it idle and after the counters were cleared
    * - ``reset_sched`` with ``start`` set 40 us before the core's configuration (a scratch
        change of the script)
      - ``register 0340 reads 80030104``, three heads of flow 260 set with ``iw`` 0, and the
@@ -1656,7 +1750,11 @@ The case checks failed on the first drafts of the scenarios themselves. ``weight
 with 40 writes of each flow and frames of 60 to 300 bytes found no write of flow 3 within 64
 cycles of a pick, and its single write found flow 3 pending where it asked for waiting. ``set_change`` with
 frames up to 600 bytes saw the next pick 10,123 cycles after its write, beyond 100 us.
-``profile_rewrite`` with buckets four packets deep found no flow held at its first write. On
+``profile_rewrite`` with buckets four packets deep found no flow held at its first write.
+In the first draft of ``delete_behind_backlog`` flow 9 sent a maximum-size packet ahead of its
+last one on channel 1. The channel could not ask again while that packet's 383 words were in
+flight, so the last packet was picked 134 us later, and the check failed on all 32 channels of
+A and 16 of B and on a last packet read 3.8 us (A) and 6.6 us (B) before the idle status. On
 the RTL before this release (de46df5), ``unconfigured_flow`` failed on every pick of flow 515,
 which was charged nothing, and ``delete_reuse`` failed at the flow status, which read
 ``0xDEADBEEF``.
@@ -1670,13 +1768,15 @@ checked at the top level. No scenario combines writes in service with a reset of
 or ``sched_clk``, and the generator refuses such a scenario. The place and increment checks
 do not run after a ``sched_clk`` reset, because the trace does not show the reset. A write
 of the slot alone (from one narrow set to another) and a write of a flow's profile while the
-shaper holds it are left to the unit tests and the long model runs. The shaper tolerance of
-*Variant B functions at the top level* is not applied to ``profile_rewrite``, because a
-packet checked under the old values and picked under the new ones is outside its rule. The
-design review asks for the tolerance to charge each departure with the profile in force at
-its pick, which is not done yet. It also asks for a deletion whose last packet is dispatched
-behind a maximum-size packet on every channel. ``delete_reuse`` reads the new flow's mark as 0
-before its first packet, but it does not arrange that backlog.
+shaper holds it are left to the unit tests and the long model runs.
+
+A channel with a maximum-size packet in flight does not ask for a pick (383 words of the 512
+of its framer), so flow 9's own channel can never hold such a packet ahead of its last one.
+``delete_behind_backlog`` therefore puts one ahead on every other channel, 31 in A and 15 in
+B, which is the case of the design review. In B the last packet is read 16.8 us after the
+idle status, before the deletion's four counter reads reach ``0xC000 + 9``, so on B the
+scenario passes even without the 250 us wait. Only the run on A shows that the wait is
+needed.
 
 Full-length rate runs
 ---------------------
