@@ -1381,7 +1381,8 @@ values gave, so a write to a faster rate during the hold does not bring the rele
 With the late side taken from the last check alone, the log of ``shaper_profile_wait`` fails,
 flow 70 leaving 202.3 us after the new values allow against 158.2 us. A pick is paired
 with its packet by the flow's sequence numbers, and a pick whose length differs from its
-packet's fails the test.
+packet's fails the test. A netlist run has no trace, so there every check and pick takes the
+values written at power-up, and a scenario that writes a profile in service fails.
 
 ``J`` is the transit above. ``Δ`` is how late a pick may come after all three allow it:
 two calendar slots (5.7 us) because a held flow is released at most two slots after its

@@ -1123,6 +1123,18 @@ def shaped_picks(folder, flows):
     return picks
 
 
+def power_up_picks(config, flows, frames_in, frames_out):
+    """Without a trace (netlist runs), every check and pick of a flow uses the profile values
+    written at power-up, which is exact while no profile is written in service."""
+    written = {write["profile"]: tuple(write["values"]) for write in config["profile_writes"]}
+    picks = {}
+    for flow in flows:
+        values = written.get(config["flows"][str(flow)]["profile"], (0, 0, 0, 0))
+        picks[flow] = [{"line": None, "length": length, "pick": values, "checks": [values]}
+                       for _, _, length in flow_packets(frames_in, frames_out, flow, by_sequence=True)]
+    return picks
+
+
 def shaper_checks(folder, checks):
     """Departures of each shaped flow against an ideal pair of buckets run over its arrivals,
     with the profile values that the trace shows in force at each check and pick."""
@@ -1130,7 +1142,13 @@ def shaper_checks(folder, checks):
     figures = {}
     frames_in, frames_out, _, _, config, _ = load_run(folder)
     transit = transit_ns(config)
-    picks_of = shaped_picks(folder, [spec["flow"] for spec in checks["shaped"]])
+    flows = [spec["flow"] for spec in checks["shaped"]]
+    if (Path(folder) / "ops.log").exists():
+        picks_of = shaped_picks(folder, flows)
+    elif any(write["at_ns"] > 0 for write in config["profile_writes"]):
+        raise LogError("the shaper check needs the trace to follow profile writes in service")
+    else:
+        picks_of = power_up_picks(config, flows, frames_in, frames_out)
     for spec in checks["shaped"]:
         flow = spec["flow"]
         name = f"flow{flow}"
