@@ -915,16 +915,19 @@ def flow_channels(config, flow):
     return [first + settings["slot"]]
 
 
-def flow_packets(frames_in, frames_out, flow):
+def flow_packets(frames_in, frames_out, flow, by_sequence=False):
     """(arrival at the pins, departure at the modulator, length) of every packet of a flow,
-    in departure order."""
+    in departure order, or in the order of their sequence numbers, which is pick order."""
     sent = {frame["id"]: frame for frame in frames_in if frame["status"] == "good"}
     packets = []
     for packet in frames_out:
         frame = sent.get(packet["id"])
         if packet["flow"] == flow and packet["ok"] and frame is not None:
-            packets.append((frame["t"], packet["t"], packet["len"]))
-    return packets
+            packets.append((frame["t"], packet["t"], packet["len"], packet["seq"]))
+    if by_sequence and packets:
+        first = packets[0][3]
+        packets.sort(key=lambda p: (p[3] - first + 0x8000) & 0xFFFF)
+    return [p[:3] for p in packets]
 
 
 def low_latency_checks(folder, checks):
@@ -1056,34 +1059,121 @@ def shaper_slack_ns(config, flow, competition):
     return slack
 
 
-def profile_at(config, profile, when):
-    values = None
-    for write in config["profile_writes"]:
-        if write["profile"] == profile and write["at_ns"] <= when:
-            values = write["values"]
-    if values is None:
-        raise LogError(f"profile {profile} was never written")
+def bucket_pairs(values):
+    """(inverse, depth) of the sustained and peak bucket in ns, from a profile's four values."""
     sustained, sustained_depth, peak, peak_depth = values
     return [(sustained * TIME_UNIT_NS, sustained_depth * TIME_UNIT_NS),
             (peak * TIME_UNIT_NS, peak_depth * TIME_UNIT_NS)]
 
 
+def shaped_picks(folder, flows):
+    """Profile values in force at each pick of the given flows, in engine order, and at every
+    check of the packet's head since the flow's previous pick."""
+    ops, _ = read_ops(folder)
+    values = {}
+    profile_of = {}
+    count = {}
+    pending = {}
+    checks = {flow: [] for flow in flows}
+    picks = {flow: [] for flow in flows}
+
+    def check(flow):
+        if flow in checks:
+            checks[flow].append(tuple(values.get(profile_of.get(flow, 0), (0, 0, 0, 0))))
+
+    for number, raw in enumerate(ops, 1):
+        op = trace_fields(raw)
+        kind = op[0]
+        if kind == "X":
+            count.clear()
+            pending.clear()
+        elif kind == "Y":
+            values[int(op[1])] = tuple(int(v) for v in op[2:6])
+        elif kind == "W":
+            if len(op) < 7:
+                raise LogError(f"ops.log line {number}: configuration line without a profile")
+            profile_of[int(op[1])] = int(op[6])
+        elif kind == "A":
+            flow = int(op[1])
+            if count.get(flow, 0) == 0 and not pending.get(flow):
+                check(flow)
+            count[flow] = count.get(flow, 0) + 1
+        elif kind == "R":
+            flow = int(op[1])
+            pending[flow] = False
+            if op[2] != "0":
+                check(flow)
+        elif kind == "N":
+            flow = int(op[1])
+            count[flow] = int(op[3])
+            pending[flow] = False
+            if count[flow] > 0:
+                check(flow)
+        elif kind == "E":
+            check(int(op[1]))
+        elif kind == "P" and op[2] != "-1":
+            flow = int(op[2])
+            count[flow] = count.get(flow, 0) - 1
+            pending[flow] = True
+            if flow in picks:
+                at_pick = tuple(values.get(profile_of.get(flow, 0), (0, 0, 0, 0)))
+                picks[flow].append({"line": number, "length": int(op[3]), "pick": at_pick,
+                                    "checks": checks[flow]})
+                checks[flow] = []
+    return picks
+
+
+def power_up_picks(config, flows, frames_in, frames_out):
+    """Without a trace (netlist runs), every check and pick of a flow uses the profile values
+    written at power-up, which is exact while no profile is written in service."""
+    written = {write["profile"]: tuple(write["values"]) for write in config["profile_writes"]}
+    picks = {}
+    for flow in flows:
+        values = written.get(config["flows"][str(flow)]["profile"], (0, 0, 0, 0))
+        picks[flow] = [{"line": None, "length": length, "pick": values, "checks": [values]}
+                       for _, _, length in flow_packets(frames_in, frames_out, flow, by_sequence=True)]
+    return picks
+
+
 def shaper_checks(folder, checks):
-    """Departures of each shaped flow against an ideal pair of buckets run over its arrivals."""
+    """Departures of each shaped flow against an ideal pair of buckets run over its arrivals,
+    with the profile values that the trace shows in force at each check and pick."""
     failures = []
     figures = {}
     frames_in, frames_out, _, _, config, _ = load_run(folder)
     transit = transit_ns(config)
+    flows = [spec["flow"] for spec in checks["shaped"]]
+    if (Path(folder) / "ops.log").exists():
+        picks_of = shaped_picks(folder, flows)
+    elif any(write["at_ns"] > 0 for write in config["profile_writes"]):
+        raise LogError("the shaper check needs the trace to follow profile writes in service")
+    else:
+        picks_of = power_up_picks(config, flows, frames_in, frames_out)
     for spec in checks["shaped"]:
         flow = spec["flow"]
         name = f"flow{flow}"
         profile = config["flows"][str(flow)]["profile"]
-        packets = flow_packets(frames_in, frames_out, flow)
+        packets = flow_packets(frames_in, frames_out, flow, by_sequence=True)
+        picks = picks_of[flow]
         if not profile:
             failures.append(f"flow {flow} is checked as shaped but has no profile")
             continue
         if len(packets) < 2:
             failures.append(f"shaped flow {flow} sent {len(packets)} packets")
+            continue
+        if len(picks) != len(packets):
+            failures.append(f"shaped flow {flow}: {len(picks)} picks in the trace, "
+                            f"{len(packets)} packets at the modulator")
+            continue
+        mismatch = next((pick for pick, packet in zip(picks, packets) if pick["length"] != packet[2]), None)
+        if mismatch is not None:
+            failures.append(f"shaped flow {flow}: the pick of ops.log line {mismatch['line']} "
+                            f"does not match its packet's length")
+            continue
+        unchecked = next((pick for pick in picks[1:] if not pick["checks"]), None)
+        if unchecked is not None:
+            failures.append(f"shaped flow {flow}: the pick of ops.log line {unchecked['line']} "
+                            f"follows no check of its packet")
             continue
         slack = shaper_slack_ns(config, flow, spec.get("competition", False))
         tolerance = slack + transit + ELIGIBLE_NS
@@ -1092,7 +1182,7 @@ def shaper_checks(folder, checks):
         # A bonded flow is paced by whichever channel takes it, so only a single-channel
         # flow gets the pacer term.
         channels = flow_channels(config, flow)
-        first_arrival, previous, length = packets[0]
+        _, previous, length = packets[0]
 
         # A low-latency packet of the channel that is waiting takes the next pick first, so
         # each one adds the wait for a pick
@@ -1101,15 +1191,21 @@ def shaper_checks(folder, checks):
                   if set(flow_channels(config, other)) & set(channels)
                   for a, d, _ in flow_packets(frames_in, frames_out, other)]
         most_ahead = 0
-        buckets = profile_at(config, profile, first_arrival)
-        finish = [previous - depth + length * inverse for inverse, depth in buckets]
+        charged = bucket_pairs(picks[0]["pick"])
+        finish = [previous - depth + length * inverse for inverse, depth in charged]
         late, early = 0.0, 0.0
+        rewritten = across = 0
         held = []
-        for arrival, departure, next_length in packets[1:]:
-            buckets = profile_at(config, profile, arrival)
+        for (arrival, departure, next_length), pick in zip(packets[1:], picks[1:]):
+            # The early side follows the last check, which let the packet into its tree. A
+            # hold under older values still ends no earlier than those values allow.
+            tested = [bucket_pairs(values) for values in pick["checks"]]
+            buckets = tested[-1]
             covered = [x + next_length * inverse for x, (inverse, _) in zip(finish, buckets)]
+            released = max(x + next_length * inverse for pairs in tested
+                           for x, (inverse, _) in zip(finish, pairs))
             paced = previous + (pacer_ns(config, channels[0], length)[0] if len(channels) == 1 else 0)
-            allowed = max([arrival, paced] + covered)
+            allowed = max(arrival, paced, released)
             ahead = sum(1 for a, d in rivals if a < departure and d > allowed)
             most_ahead = max(most_ahead, ahead)
             late = max(late, departure - allowed - ahead * wait)
@@ -1117,15 +1213,25 @@ def shaper_checks(folder, checks):
             binding = None
             if max(covered) > max(arrival, paced):
                 binding = 0 if covered[0] >= covered[1] else 1
-            held.append((binding, departure, next_length, buckets[binding or 0][0],
-                         tolerance + ahead * wait))
+            index = binding or 0
+            held.append((binding, departure, next_length, buckets[index][0],
+                         tolerance + ahead * wait, charged[index][0]))
+
+            # Charge at the values of the pick, which a profile write after the check changes
+            if pick["pick"] != pick["checks"][-1]:
+                rewritten += 1
+            if any(values != pick["checks"][-1] for values in pick["checks"][:-1]):
+                across += 1
+            charged = bucket_pairs(pick["pick"])
             finish = [max(x, departure - depth) + next_length * inverse
-                      for x, (inverse, depth) in zip(finish, buckets)]
+                      for x, (inverse, depth) in zip(finish, charged)]
             previous, length = departure, next_length
         figures[f"{name}_late_us"] = round(late / 1000.0, 1)
         figures[f"{name}_early_us"] = round(early / 1000.0, 1)
         figures[f"{name}_tolerance_us"] = round(tolerance / 1000.0, 1)
         figures[f"{name}_early_limit_us"] = round(transit / 1000.0, 1)
+        figures[f"{name}_picks_after_rewrite"] = rewritten
+        figures[f"{name}_holds_across_rewrite"] = across
         if rivals:
             figures[f"{name}_low_latency_ahead"] = most_ahead
         if late > tolerance:
@@ -1134,11 +1240,19 @@ def shaper_checks(folder, checks):
         if early > transit:
             failures.append(f"shaped flow {flow}: a packet left {early / 1000.0:.1f} us before its "
                             f"buckets allowed it, tolerance {transit / 1000.0:.1f} us")
+        if rewritten < spec.get("rewritten_min", 0):
+            failures.append(f"shaped flow {flow}: {rewritten} picks charged at values written after "
+                            f"their check, at least {spec['rewritten_min']} wanted")
+        if across < spec.get("held_across_min", 0):
+            failures.append(f"shaped flow {flow}: {across} packets held under values that were "
+                            f"rewritten before their release, at least {spec['held_across_min']} wanted")
 
-        # Rate over every run of three or more packets held by one bucket
+        # Rate over every run of three or more packets held by one bucket. A packet whose
+        # previous pick was charged at other values than its own check starts a new run.
         runs = []
         for entry in held:
-            if runs and entry[0] is not None and runs[-1][0][0] == entry[0] and runs[-1][0][3] == entry[3]:
+            if (runs and entry[0] is not None and runs[-1][0][0] == entry[0]
+                    and runs[-1][0][3] == entry[3] and entry[5] == entry[3]):
                 runs[-1].append(entry)
             else:
                 runs.append([entry])
@@ -1184,6 +1298,13 @@ UNCONFIGURED_IW = 65535
 TAG_MASK = 0xFFFFFFFF
 REG_UNCONFIGURED = 0x0340
 COUNT_SATURATION = 4095
+
+# Count and pending bit of the flow status
+STATUS_IDLE_MASK = 0x00013FFF
+
+# One word of the read stream per sys_clk cycle
+READ_WORD_NS = 8
+READ_MARGIN_NS = 200
 
 
 def effective_iw(iw):
@@ -1473,6 +1594,94 @@ def delete_checks(folder, config, ops, cycles, reads, events):
             failures.append(f"deletion of flow {flow}: queue-delay mark reads {got.get(0xC000)}")
         if any(v != 0 for _, _, v in values[4:]):
             failures.append(f"deletion of flow {flow}: a counter reads nonzero after its clear")
+        if entry.get("case", {}).get("behind_every_channel"):
+            found, more = backlog_checks(folder, config, ops, cycles, reads, flow, entry["at_ns"], read_at)
+            failures += found
+            figures.update(more)
+    return failures, figures
+
+
+def picked_packets(folder, ops, cycles):
+    """(cycle, channel, packet id) of every pick in the trace. A flow's picks take its packets
+    in the order of their sequence numbers."""
+    _, frames_out, lost, _, _, _ = load_run(folder)
+    by_flow = {}
+    for packet in frames_out + lost:
+        by_flow.setdefault(packet["flow"], []).append(packet)
+    for packets in by_flow.values():
+        first = packets[0]["seq"]
+        packets.sort(key=lambda p: (p["seq"] - first + 0x8000) & 0xFFFF)
+    taken = {}
+    picks = []
+    for line, (op, cycle) in enumerate(zip(ops, cycles), 1):
+        op = trace_fields(op)
+        if op[0] == "X" and picks:
+            raise LogError(f"ops.log line {line}: a clear, after which picks and packets no longer pair")
+        if op[0] != "P" or op[2] == "-1":
+            continue
+        channel, flow, length = int(op[1]), int(op[2]), int(op[3])
+        index = taken.get(flow, 0)
+        taken[flow] = index + 1
+        packets = by_flow.get(flow, [])
+        if index >= len(packets) or packets[index]["channel"] != channel or packets[index]["len"] != length:
+            raise LogError(f"ops.log line {line}: pick {index + 1} of flow {flow} does not match "
+                           f"its packet at the modulator")
+        picks.append((cycle, channel, packets[index]["id"]))
+    return picks
+
+
+def backlog_checks(folder, config, ops, cycles, reads, flow, deleted_ns, counters_ns):
+    """When the deleted flow's last packet was picked, every other enabled channel must have
+    had a maximum-size packet picked and not yet read, and the flow status must have shown the
+    flow idle before that packet was read."""
+    failures = []
+    figures = {}
+    ns_per_cycle = 1e9 / SCHED_HZ
+    picks = picked_packets(folder, ops, cycles)
+    rows = read_lines(Path(folder) / "stamps.log", 4, "stamps.log")
+    read_ns = {int(ident, 16): int(t) for t, _, _, ident in rows}
+    frames_in, _, _, _, _, _ = load_run(folder)
+    lengths = {frame["id"]: frame["len"] for frame in frames_in}
+    last = [(cycle, channel, ident) for cycle, channel, ident in picks
+            if ident >> 20 == flow and cycle * ns_per_cycle < counters_ns]
+    if not last:
+        return [f"deletion of flow {flow}: no pick of the flow before its counters were read"], figures
+    last_cycle, last_channel, last_id = last[-1]
+
+    # A channel with a maximum-size packet in flight cannot ask again, so the flow's own
+    # channel is left out. stamps.log gives the time of word 8 of a packet, and its read goes
+    # on to the last word. The cycle count starts within a cycle of time 0, so the margin
+    # covers the conversion.
+    picked_ns = last_cycle * ns_per_cycle
+    waiting = set()
+    for cycle, channel, ident in picks:
+        if cycle > last_cycle or lengths.get(ident) != MAX_PACKET or ident not in read_ns:
+            continue
+        read_end = read_ns[ident] + (2 + (MAX_PACKET + 3) // 4 - 8) * READ_WORD_NS
+        if read_end > picked_ns + READ_MARGIN_NS:
+            waiting.add(channel)
+    others = sorted(int(c) for c, settings in config["channels"].items()
+                    if settings["enable"] and int(c) != last_channel)
+    missing = [c for c in others if c not in waiting]
+    figures[f"flow{flow}_channels_ahead"] = len(others) - len(missing)
+    if missing:
+        failures.append(f"deletion of flow {flow}: at its last pick, channels "
+                        f"{' '.join(str(c) for c in missing)} had no maximum-size packet picked "
+                        f"and not yet read")
+    if last_id not in read_ns:
+        return failures + [f"deletion of flow {flow}: its last packet {last_id:08x} is not in stamps.log"], figures
+
+    # The hazard is live only if the status shows the flow idle while its last packet waits
+    idle = [t for t, address, value in reads if address == 0xD000 + flow and value is not None
+            and deleted_ns <= t <= counters_ns and value & STATUS_IDLE_MASK == 0]
+    if not idle:
+        return failures + [f"deletion of flow {flow}: the flow status never read idle"], figures
+    figures[f"flow{flow}_read_after_pick_us"] = round((read_ns[last_id] - picked_ns) / 1000.0, 1)
+    figures[f"flow{flow}_read_after_idle_us"] = round((read_ns[last_id] - idle[0]) / 1000.0, 1)
+    if read_ns[last_id] <= idle[0]:
+        failures.append(f"deletion of flow {flow}: its last packet was read "
+                        f"{(idle[0] - read_ns[last_id]) / 1000.0:.1f} us before the status showed "
+                        f"the flow idle")
     return failures, figures
 
 
