@@ -185,7 +185,10 @@ at 0, and then writes its own table entries. Its frames should start some 30 us 
 `delete` event adds the same entries back, and its other fields configure the flow again.
 A `[[flow]]` with `configured = false` gets a table entry and no configuration, so it runs
 with an `iw` of 0. A `poll` event reads `address` until it matches `value` under `mask`,
-within `limit_us`.
+within `limit_us`. A `channels` event writes `0x0100` with the channels it lists
+(`enabled = [..]` or `"all"`). `behind_every_channel = true` on a `delete` event needs every
+other channel to have had a maximum-size packet picked and not yet read at the flow's last
+pick, and the status to have read idle before that packet was read.
 
 Checks of a scenario can ask for more:
 
@@ -197,7 +200,9 @@ Checks of a scenario can ask for more:
 - `fair_pairs` works on both variants and charges a flow with `iw` 0 at 65,535,
 - `waiting_min`, `held_min` and `covered_min` on a `profile` event need that many flows of the
   profile waiting at the write, held by the shaper (released before their next pick), and
-  covered (picked first at the new values).
+  covered (picked first at the new values), and `rewritten_min` and `held_across_min` on a
+  shaped flow's check need that many of its picks charged at values written after its check,
+  and that many packets held across a profile write.
 
 The plusargs `+time_start_us=<count>` and `+time_start_ns=<when>` deposit one value in the
 microsecond counts of the buffer manager and the queue-delay unit in the same `sys_clk` cycle,
