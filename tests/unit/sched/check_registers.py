@@ -38,9 +38,18 @@ def check(lines, variant):
         if op is None:
             continue
         kind, fields, scheduler.now = op
+        swept = line.partition("#")[2].split() == ["swept"]
+        if swept and kind != "W":
+            return f"line {number}: only a configuration write can be marked swept", reads
         try:
             if kind == "P":
                 scheduler.pick(fields[0])
+            elif swept:
+                # The sweep after EV_CLEAR owns the queue table, so the write keeps restart
+                state = scheduler.flow(fields[0])
+                restart = state.restart
+                tags.apply_op(scheduler, kind, fields)
+                state.restart = restart
             else:
                 tags.apply_op(scheduler, kind, fields)
         except tags.TraceError as error:

@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/sched/unit}
 seeds=${SEEDS:-"1 2 3"}
 cycles=${CYCLES:-20000}
+jobs=${JOBS:-4}
 sources="$root/rtl/common/tm_pkg.sv $root/rtl/common/tm_sdpram.sv
   $root/rtl/core/sched/tm_sched_pkg.sv $root/rtl/core/sched/tm_sched_ram.sv
   $root/rtl/core/sched/tm_sched_sorter.sv $root/rtl/core/sched/tm_sched_low.sv $root/rtl/core/sched/tm_sched_shaper.sv
@@ -34,7 +35,7 @@ for variant in A B; do
   define=""
   [ "$variant" = B ] && define="-DTM_VARIANT_B"
 
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY $define --top-module tb_sched \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY -j $jobs $define --top-module tb_sched \
     -Mdir "$build/obj_$variant" -o tb_sched $sources > "$build/verilator_$variant.log" 2>&1 \
     || { echo "FAIL verilator build of variant $variant (see $build/verilator_$variant.log)"; exit 1; }
   iverilog -g2012 $define -s tb_sched -o "$build/tb_sched_$variant.vvp" $sources \
@@ -79,10 +80,15 @@ for variant in A B; do
   directed $variant stopped 1
   directed $variant unconfigured 6
   directed $variant status 60
+  directed $variant sweep_access 10
+  directed $variant idle_channel 22
+  directed $variant report_clear 33
+  directed $variant config_gap 2
   if [ "$variant" = B ]; then
     directed B low_change 4
     directed B shaped_set 2
     directed B profile_write 0
+    directed B profile_zero 0
   fi
 
   # Shaped-flow tag wrap, variant B only
@@ -123,7 +129,7 @@ plant() {
   define=""
   [ "$variant" = B ] && define="-DTM_VARIANT_B"
   faulty=$(echo $sources | tr ' ' '\n' | sed "s|^$root/$file\$|$copy|")
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY -j 4 $define --top-module tb_sched \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY -j $jobs $define --top-module tb_sched \
     -Mdir "$work/obj" -o tb_sched $faulty > "$work/verilator.log" 2>&1 \
     || { echo "FAIL fault $name: build (see $work/verilator.log)"; status=1; return; }
   "$work/obj/tb_sched" +$case +ops="$work/ops.log" > "$work/run.txt" 2>&1 || true
@@ -205,5 +211,40 @@ plant release_restart B rtl/core/sched/tm_sched.sv \
 plant profile_early B rtl/core/sched/tm_sched.sv \
   's/\.profile_write \(wb_op.valid && wb_op.kind == OP_PROFILE\)/.profile_write (dt_op.valid \&\& dt_op.kind == OP_PROFILE)/' \
   profile_write "a check ahead of the write used the new depth"
+
+# A status read in the sweep after EV_CLEAR returns the queue table as it stands
+plant status_in_sweep A rtl/core/sched/tm_sched.sv \
+  's/if \(wb_op.flow_status && !wb_op.during_sweep\)/if (wb_op.flow_status)/' \
+  sweep_access "status of flow"
+
+# A write issued in the sweep writes its restart back once the sweep has ended
+plant restart_in_sweep A rtl/core/sched/tm_sched.sv \
+  's/write_queue = !ex_op.during_sweep;/write_queue = 1\x27b1;/' \
+  sweep_access "status of flow"
+
+# The same removal by the configured set, with the flow left on a channel that stops asking
+plant removal_off_channel A rtl/core/sched/tm_sched.sv \
+  's/assign tree_set         = wb_op.set;/assign tree_set         = wb_remove ? set_of(wb_state.settings.bonded, wb_state.settings.slot) : wb_op.set;/' \
+  idle_channel "picked with no packet queued"
+
+# A configuration write clears restart
+plant restart_cleared A rtl/core/sched/tm_sched.sv \
+  's/next_status.restart = status.restart \|\| ex_moved \|\| \(!status.nonempty && !status.pending\);/next_status.restart = 1\x27b0;/' \
+  idle_channel "status of flow"
+
+# A clearing write of 0x0340 wins over a head set of its own cycle
+plant report_clear_last A rtl/core/sched/tm_sched.sv \
+  's/end else if \(wb_op.valid && wb_unconfigured\) begin/end else if (wb_op.valid \&\& wb_unconfigured \&\& !report_clear) begin/' \
+  report_clear "after a clear in the cycle of the head set"
+
+# Five cycles after a write, so the arrival behind it reads the old set from the early copy
+plant config_gap_five A rtl/core/sched/tm_sched.sv \
+  's/CONFIG_GAP  = 6;/CONFIG_GAP  = 5;/' \
+  config_gap "gap case: channel 1 picked flow"
+
+# A write to profile 0 passes the engine like the other profiles
+plant profile_zero_engine B rtl/core/sched/tm_sched.sv \
+  's/\n\s*&& sreg_addr\[5:2\] != \x270;/;/' \
+  profile_zero "Y lines for the writes to profile 0"
 
 exit $status

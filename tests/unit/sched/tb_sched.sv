@@ -282,7 +282,22 @@ module tb_sched;
 `endif
   endfunction
 
+  // Register accesses that the trace places in engine order. The record seen at an edge left
+  // write-back in the cycle before, so trace_swept is delayed by one edge to match it.
+  logic        trace_swept = 1'b0;
+  logic        report_reading = 1'b0;
+  string       report_where = "";
+  logic [31:0] report_value = '0;
+
+  always @(posedge clk) trace_swept <= !rst && dut.wb_op.valid && dut.wb_op.during_sweep;
+
+  // A read of 0x0340 samples the register one cycle after its request, so its answer holds
+  // every head set up to the record traced at the answer's edge, and not that record
   always @(posedge clk) begin
+    if (sreg_ack && report_reading) begin
+      report_value = sreg_rdata;
+      $fdisplay(trace_file, "# unconfigured 0x%08x", sreg_rdata);
+    end
     if (trace_valid) begin
       string suffix;
       int    profile;
@@ -304,13 +319,16 @@ module tb_sched;
                     profile_values[profile][1], profile_values[profile][2], profile_values[profile][3], suffix);
         end
         OP_CONFIG: begin
+          // A write that issued in the sweep after EV_CLEAR sets no restart, which the model
+          // does not know, so check_registers.py takes the mark from here
+          if (trace_swept) suffix = {suffix, "  # swept"};
           if (VARIANT_B)
             $fdisplay(trace_file, "W %0d %0d %0d %0d %0d %0d%s", trace_data.flow, trace_data.iw,
                       trace_data.aux[13], trace_data.aux[12:11], trace_data.aux[10], trace_data.aux[9:6],
                       suffix);
           else
-            $fdisplay(trace_file, "W %0d %0d %0d %0d", trace_data.flow, trace_data.iw,
-                      trace_data.aux[13], trace_data.aux[12:11]);
+            $fdisplay(trace_file, "W %0d %0d %0d %0d%s", trace_data.flow, trace_data.iw,
+                      trace_data.aux[13], trace_data.aux[12:11], suffix);
         end
         OP_PICK: begin
           if (trace_data.found)
@@ -327,6 +345,8 @@ module tb_sched;
         default: fail($sformatf("trace record of unknown kind %0d", trace_data.kind));
       endcase
     end
+    // A head set in the cycle of the clearing write is counted after the clear
+    if (!rst && dut.report_clear) $fdisplay(trace_file, "# unconfigured clear");
   end
 
   // Cycles of the arrivals of one watched flow, as the trace shows them
@@ -910,7 +930,8 @@ module tb_sched;
         low = VARIANT_B ? record.aux[10] : 1'b0;
         written_count[flow]   = track_count[flow];
         written_pending[flow] = track_pending[flow];
-        if (set != track_set[flow] || low != track_low[flow] || (track_count[flow] == 0 && !track_pending[flow]))
+        if (!trace_swept && (set != track_set[flow] || low != track_low[flow]
+                             || (track_count[flow] == 0 && !track_pending[flow])))
           track_restart[flow] = 1'b1;
         track_set[flow] = set;
         track_low[flow] = low;
@@ -959,8 +980,11 @@ module tb_sched;
   int status_flow = -1;
   int status_reads = 0;
   int status_ack_cycle = 0;
+  logic [31:0] status_value = '0;
 
   always @(posedge clk) begin
+    if (sreg_ack && report_reading && sreg_rdata != unconfigured_word())
+      fail($sformatf("%s: 0x0340 reads 0x%08x, expected 0x%08x", report_where, sreg_rdata, unconfigured_word()));
     if (trace_valid) begin
       int slot;
       slot = log_count % LOG_SLOTS;
@@ -979,9 +1003,15 @@ module tb_sched;
       log_count++;
       track(trace_data);
     end
+    if (!rst && dut.report_clear) begin
+      unconfigured_seen  = 1'b0;
+      unconfigured_heads = 0;
+      unconfigured_last  = 0;
+    end
     if (sreg_ack && status_flow >= 0) begin
       status_reads++;
       status_ack_cycle = cycle;
+      status_value     = sreg_rdata;
       $fdisplay(trace_file, "# status %0d 0x%08x", status_flow, sreg_rdata);
       if (sreg_rdata != status_word(status_flow))
         fail($sformatf("status of flow %0d reads 0x%08x, expected 0x%08x", status_flow, sreg_rdata,
@@ -999,12 +1029,14 @@ module tb_sched;
     register_access(1'b0, 16'hD000 + 16'(flow), '0, rdata);
   endtask
 
+  // The answer is checked and traced at its edge, where the replayed report stands at the
+  // point in engine order that the read sampled
   task automatic check_unconfigured(input string where);
     logic [31:0] rdata;
+    report_where   = where;
+    report_reading = 1'b1;
     register_access(1'b0, 16'h0340, '0, rdata);
-    $fdisplay(trace_file, "# unconfigured 0x%08x", rdata);
-    if (rdata != unconfigured_word())
-      fail($sformatf("%s: 0x0340 reads 0x%08x, expected 0x%08x", where, rdata, unconfigured_word()));
+    report_reading = 1'b0;
   endtask
 
   // Issue cycle of the last configuration write, the group of the pick that it pushed out of
@@ -1401,11 +1433,7 @@ module tb_sched;
     begin
       logic [31:0] rdata;
       register_access(1'b1, 16'h0340, 32'hFFFF_FFFF, rdata);
-      $fdisplay(trace_file, "# unconfigured clear");
     end
-    unconfigured_seen  = 1'b0;
-    unconfigured_heads = 0;
-    unconfigured_last  = 0;
     check_unconfigured("after the clearing write");
     arrive(written, 100);
     wait_quiet();
@@ -1523,6 +1551,328 @@ module tb_sched;
              status_reads, behind_arrival, behind_pick);
     if (behind_arrival == 0) fail("status case: no read right behind an arrival");
     if (behind_pick == 0) fail("status case: no read right behind a pick");
+  endtask
+
+
+  // Issue of each register access, where the sweep stood then, the cycle the gap after a
+  // write opened again, and the answer time of each access
+  int   access_issue_cycle = 0;
+  logic access_in_sweep = 1'b0;
+  int   access_sweep_addr = 0;
+  int   gap_open_cycle = 0;
+  logic gap_watch = 1'b0;
+  int   request_cycle = 0;
+  int   answer_latency = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.sreg_issue) begin
+      access_issue_cycle = cycle;
+      access_in_sweep    = dut.sweep_active;
+      access_sweep_addr  = int'(dut.sweep_addr);
+      gap_watch          = dut.sreg_pending_config;
+    end else if (gap_watch && !dut.gap_closed) begin
+      gap_open_cycle = cycle;
+      gap_watch      = 1'b0;
+    end
+    if (sreg_req) request_cycle = cycle;
+    if (sreg_ack) answer_latency = cycle - request_cycle;
+  end
+
+  logic write_back_after_sweep = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.wb_op.valid && dut.wb_op.kind == OP_CONFIG) write_back_after_sweep = !dut.sweep_active;
+  end
+
+  // Directed: a status read and a configuration write issued in the sweep after EV_CLEAR for a
+  // flow the sweep has still to reach, then for one it has passed. Both flows had packets
+  // counted and a pick outstanding before the clear. A third write issues so late that it
+  // leaves the pipeline after the sweep. The reads must answer 0, and the status after the
+  // sweep must show none of the writes as a restart.
+  task automatic sweep_access_case();
+    int late, early, last, len, pulses;
+    logic [31:0] before_clear [2];
+    late  = CORE_FLOWS - 3;
+    early = member_flow(0, 20);
+    last  = member_flow(1, 40);
+    configure(late, 900, 0, 1);
+    configure(early, 1100, 0, 2);
+    wait_cycles(30);
+    for (int i = 0; i < 4; i++) begin
+      arrive(late, 400);
+      arrive(early, 500);
+    end
+    wait_quiet();
+    pick_until((late / FLOWS_PER_GROUP) * 4 + 1, late, len);
+    pick_until(2, early, len);
+    wait_cycles(40);
+    read_status(late);
+    before_clear[0] = status_value;
+    read_status(early);
+    before_clear[1] = status_value;
+    if (before_clear[0] != 32'h0001_0003 || before_clear[1] != 32'h0001_0003)
+      fail($sformatf("sweep case: status 0x%08x and 0x%08x before the clear, expected 0x00010003",
+                     before_clear[0], before_clear[1]));
+
+    pulses = clear_pulses;
+    push_event(EV_CLEAR, 0, 0, 0);
+    for (int waited = 0; clear_pulses == pulses && waited < 200; waited++) wait_cycles(1);
+    if (clear_pulses == pulses) fail("sweep case: clear_done did not pulse");
+    for (int f = 0; f < CORE_FLOWS; f++) begin
+      queue_count[f]  = 0;
+      expected_seq[f] = 0;
+      reply_owed[f]   = 1'b0;
+    end
+
+    // Ahead of the sweep
+    read_status(late);
+    if (!access_in_sweep || late - access_sweep_addr < 16)
+      fail($sformatf("sweep case: read of flow %0d issued at sweep address %0d%s", late, access_sweep_addr,
+                     access_in_sweep ? "" : " after the sweep"));
+    $display("sweep case: read of flow %0d at sweep address %0d", late, access_sweep_addr);
+    configure(late, 900, 1, 0);
+    if (!access_in_sweep || late - access_sweep_addr < 16)
+      fail($sformatf("sweep case: write of flow %0d issued at sweep address %0d", late, access_sweep_addr));
+    $display("sweep case: write of flow %0d at sweep address %0d", late, access_sweep_addr);
+
+    // Behind it
+    while (int'(dut.sweep_addr) < early + 8 && dut.sweep_active) wait_cycles(1);
+    read_status(early);
+    if (!access_in_sweep || access_sweep_addr <= early)
+      fail($sformatf("sweep case: read of flow %0d issued at sweep address %0d", early, access_sweep_addr));
+    $display("sweep case: read of flow %0d at sweep address %0d", early, access_sweep_addr);
+    configure(early, 1100, 0, 3);
+    if (!access_in_sweep || access_sweep_addr <= early)
+      fail($sformatf("sweep case: write of flow %0d issued at sweep address %0d", early, access_sweep_addr));
+    $display("sweep case: write of flow %0d at sweep address %0d", early, access_sweep_addr);
+
+    // In the last cycles, so the write leaves the pipeline after the sweep has ended
+    while (int'(dut.sweep_addr) < CORE_FLOWS - 8 && dut.sweep_active) wait_cycles(1);
+    configure(last, 700, 0, 0);
+    if (!access_in_sweep || !write_back_after_sweep)
+      fail($sformatf("sweep case: write of flow %0d issued at sweep address %0d, %s", last, access_sweep_addr,
+                     write_back_after_sweep ? "written back after the sweep" : "written back in it"));
+    $display("sweep case: write of flow %0d at sweep address %0d, written back after the sweep", last,
+             access_sweep_addr);
+
+    while (busy) wait_cycles(1);
+    read_status(late);
+    read_status(early);
+    read_status(last);
+    check_settings(late);
+    check_settings(early);
+    check_settings(last);
+    arrive(late, 300);
+    arrive(early, 300);
+    arrive(last, 300);
+    drain_all();
+    read_status(late);
+    read_status(early);
+    read_status(last);
+  endtask
+
+  // Directed: a waiting flow is written from slot 2 to slot 1 while channel 2 stops asking and
+  // channels 0, 1 and 3 keep picking. It must stay in N2 with restart set and its packets
+  // counted, and once channel 2 picks it, restart at its reply in N1 at that set's clock.
+  task automatic idle_channel_case();
+    int group, subject, neighbour, first, write, near, restart_at, next, clock, flow, len, picks;
+    group     = 2;
+    subject   = member_flow(group, 30);
+    neighbour = member_flow(group, 31);
+    configure(subject, 1000, 0, 2);
+    configure(neighbour, 600, 0, 1);
+    wait_cycles(30);
+    for (int i = 0; i < 5; i++) arrive(subject, 300);
+    for (int i = 0; i < 40; i++) arrive(neighbour, 200);
+    wait_quiet();
+    request_pick(group * 4 + 2);
+    wait_pick(group * 4 + 2, flow, len);
+    wait_quiet();
+    for (int i = 0; i < 3; i++) begin
+      request_pick(group * 4 + 1);
+      wait_pick(group * 4 + 1, flow, len);
+      wait_quiet();
+    end
+
+    first = log_count;
+    configure(subject, 1000, 0, 1);
+    picks = 0;
+    for (int round = 0; round < 20 && errors == 0; round++) begin
+      for (int c = 0; c < 4; c++) if (c != 2) request_pick(group * 4 + c);
+      wait_pick(group * 4 + 1, flow, len);
+      if (flow == subject) fail($sformatf("idle channel case: channel %0d took the flow before channel 2 asked", group * 4 + 1));
+      if (flow == neighbour) picks++;
+      wait_quiet();
+      read_status(subject);
+      if (status_value[17] != 1'b1 || status_value[13:0] != 14'(4))
+        fail($sformatf("idle channel case: status 0x%08x after %0d picks, expected restart and 4 packets",
+                       status_value, picks));
+    end
+    $display("idle channel case: %0d picks of channel %0d and %0d cycles with the flow in N2 after the write",
+             picks, group * 4 + 1, cycle - cycle_at(find_record(first, OP_CONFIG, subject)));
+
+    request_pick(group * 4 + 2);
+    wait_pick(group * 4 + 2, flow, len);
+    if (flow != subject) fail($sformatf("idle channel case: channel 2 picked flow %0d", flow));
+    wait_quiet();
+    read_status(subject);
+    serve_flow(group, subject, first, 2);
+    read_status(subject);
+
+    write      = find_record(first, OP_CONFIG, subject);
+    near       = find_record(write, OP_PICK, subject);
+    restart_at = find_record(near, OP_REPLY, subject);
+    next       = find_record(restart_at, OP_PICK, subject);
+    if (write < 0 || near < 0 || restart_at < 0 || next < 0) begin
+      fail("idle channel case: write, picks or reply missing");
+      return;
+    end
+    clock = clock_at(restart_at, 1);
+    if (channel_at(near) != group * 4 + 2)
+      fail($sformatf("idle channel case: first pick on channel %0d, not channel 2", channel_at(near)));
+    if (finish_at(near) == 32'(clock)) fail("idle channel case: finish tag equals the new set clock");
+    if (!realign_at(restart_at)) fail("idle channel case: group not marked at the restart");
+    if (start_at(next) != 32'(clock))
+      fail($sformatf("idle channel case: start tag %0d, set clock %0d at the restart", start_at(next), clock));
+    if (!channel_in_set(int'(channel_at(next)), group, 1))
+      fail($sformatf("idle channel case: picked on channel %0d outside its new set", channel_at(next)));
+    $display("idle channel case: picked on channel %0d %0d cycles after the write, restarted at clock %0d",
+             channel_at(near), cycle_at(near) - cycle_at(write), clock);
+    drain_all();
+  endtask
+
+  // Clearing writes and reads of 0x0340 that meet a head set with iw 0 in one cycle
+  int report_clear_meets = 0;
+  int report_read_meets = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.wb_op.valid && dut.wb_unconfigured && sreg_req && sreg_addr == 16'h0340) begin
+      if (sreg_write) report_clear_meets++;
+      else report_read_meets++;
+    end
+  end
+
+  // Directed: an unconfigured flow activates while a clearing write, and then a read, of 0x0340
+  // is swept over the cycles around its head set. Cleared in that cycle, the register holds
+  // bit 31 and a count of 1, and a read requested in that cycle includes the head.
+  task automatic report_clear_case();
+    int group, flow, meets, heads;
+    logic [31:0] rdata, expected;
+    group = 1;
+    for (int delay = 0; delay < 16 && errors == 0; delay++) begin
+      flow  = member_flow(group, 100 + delay);
+      meets = report_clear_meets;
+      fork
+        arrive(flow, 100);
+        begin
+          wait_cycles(delay);
+          register_access(1'b1, 16'h0340, '0, rdata);
+        end
+      join
+      wait_quiet();
+      check_unconfigured($sformatf("clearing write %0d cycles after the arrival", delay));
+      if (report_clear_meets != meets) begin
+        expected = 32'h8001_0000 | 32'(flow);
+        $display("report case: clearing write %0d cycles after the arrival met the head set, 0x0340 reads 0x%08x",
+                 delay, report_value);
+        if (report_value != expected)
+          fail($sformatf("report case: 0x%08x after a clear in the cycle of the head set, expected 0x%08x",
+                         report_value, expected));
+      end
+    end
+    if (report_clear_meets == 0) fail("report case: no clearing write met a head set");
+
+    for (int delay = 0; delay < 16 && errors == 0; delay++) begin
+      flow  = member_flow(group, 120 + delay);
+      meets = report_read_meets;
+      heads = unconfigured_heads;
+      fork
+        arrive(flow, 100);
+        begin
+          wait_cycles(delay);
+          check_unconfigured($sformatf("read %0d cycles after the arrival", delay));
+        end
+      join
+      if (report_read_meets != meets) begin
+        expected = {1'b1, 3'b0, 12'(heads + 1), 4'b0, 12'(flow)};
+        $display("report case: read %0d cycles after the arrival met the head set, 0x0340 reads 0x%08x",
+                 delay, report_value);
+        if (report_value != expected)
+          fail($sformatf("report case: read in the cycle of the head set gave 0x%08x, expected 0x%08x",
+                         report_value, expected));
+      end
+      wait_quiet();
+    end
+    if (report_read_meets == 0) fail("report case: no read met a head set");
+    drain_all();
+    check_unconfigured("after the drain");
+  endtask
+
+  // Directed: software writes flow 0 from bonded to slot 0 while an arrival of the idle flow
+  // waits in the event buffer. The arrival issues in the first cycle after the write's gap and
+  // must start in N0 at that set's clock, so channels 1 to 3 find nothing and channel 0 takes it.
+  task automatic config_gap_case();
+    int subject, narrow, wide, first, arrival, next, flow, len, write_cycle;
+    logic waiting;
+    subject = member_flow(0, 0);
+    narrow  = member_flow(0, 1);
+    wide    = member_flow(0, 2);
+    configure(subject, 1000, 1, 0);
+    configure(narrow, 3000, 0, 0);
+    configure(wide, 400, 1, 0);
+    wait_cycles(30);
+    for (int i = 0; i < 3; i++) arrive(subject, 700);
+    for (int i = 0; i < 6; i++) begin
+      arrive(narrow, 300);
+      arrive(wide, 900);
+    end
+    wait_quiet();
+    drain_all();
+
+    first = log_count;
+    waiting = 1'b0;
+    fork
+      configure(subject, 1000, 0, 0);
+      begin
+        @(posedge clk);
+        #1;
+        arrive(subject, 200);
+        @(posedge clk);
+        @(posedge clk);
+        waiting = dut.head_valid && dut.event_head.kind == EV_ARRIVAL && int'(dut.event_head.flow) == subject;
+      end
+    join
+    write_cycle = access_issue_cycle;
+    wait_quiet();
+    read_status(subject);
+    arrival = find_record(first, OP_ARRIVAL, subject);
+    if (arrival < 0) begin
+      fail("gap case: arrival missing");
+      return;
+    end
+    $display("gap case: arrival %0d cycles after the write, gap open from %0d cycles, N0 clock %0d, W clock %0d",
+             cycle_at(arrival) - cycle_at(find_record(first, OP_CONFIG, subject)), gap_open_cycle - write_cycle,
+             clock_at(arrival, 0), clock_at(arrival, 4));
+    if (!waiting) fail("gap case: the arrival did not wait in the event buffer at the write");
+    if (cycle_at(arrival) - cycle_at(find_record(first, OP_CONFIG, subject)) != gap_open_cycle - write_cycle)
+      fail("gap case: the arrival did not issue in the first cycle after the gap");
+    if (clock_at(arrival, 0) == clock_at(arrival, 4)) fail("gap case: N0 and W clocks equal, the case proves nothing");
+
+    for (int c = 1; c < 4; c++) begin
+      request_pick(c);
+      wait_pick(c, flow, len);
+      if (flow >= 0) fail($sformatf("gap case: channel %0d picked flow %0d", c, flow));
+      wait_quiet();
+    end
+    request_pick(0);
+    wait_pick(0, flow, len);
+    wait_quiet();
+    next = find_record(arrival, OP_PICK, subject);
+    if (flow != subject || next < 0) fail($sformatf("gap case: channel 0 picked flow %0d", flow));
+    else if (start_at(next) != 32'(clock_at(arrival, 0)))
+      fail($sformatf("gap case: start tag %0d, N0 clock %0d at the arrival", start_at(next), clock_at(arrival, 0)));
+    read_status(subject);
+    drain_all();
   endtask
 
 `ifdef TM_VARIANT_B
@@ -1700,6 +2050,64 @@ module tb_sched;
              cycle_at(release_at) - cycle_at(write), clock);
     drain_all();
   endtask
+
+  // Directed, variant B: the four fields of profile 0 written between two picks of a shaped
+  // and a plain flow. Each write is answered as fast as a profile read, leaves no Y line and
+  // reads back 0.
+  task automatic profile_zero_case();
+    int group, channel, shaped, plain, first, flow, len, read_latency, write_request, profiles, last;
+    int picks, ahead, behind;
+    logic [31:0] rdata;
+    group   = 3;
+    channel = group * 4 + 1;
+    shaped  = member_flow(group, 120);
+    plain   = member_flow(group, 121);
+    write_profile(6, 16, MAX_PACKET * 16, 8, MAX_PACKET * 8);
+    configure_class(shaped, 1000, 0, 1, 0, 6);
+    configure(plain, 1000, 0, 1);
+    wait_cycles(30);
+    for (int i = 0; i < 3; i++) arrive(shaped, 500);
+    for (int i = 0; i < 4; i++) arrive(plain, 300);
+    wait_quiet();
+
+    first = log_count;
+    request_pick(channel);
+    wait_pick(channel, flow, len);
+    wait_quiet();
+    register_access(1'b0, 16'h0300 + 16'(4 * 6), '0, rdata);
+    read_latency = answer_latency;
+    write_request = -1;
+    for (int field = 0; field < 4; field++) begin
+      register_access(1'b1, 16'h0300 + 16'(field), 32'h1000 + 32'(field), rdata);
+      if (write_request < 0) write_request = request_cycle;
+      if (answer_latency != read_latency)
+        fail($sformatf("profile zero case: write of field %0d answered after %0d cycles, a read after %0d",
+                       field, answer_latency, read_latency));
+      register_access(1'b0, 16'h0300 + 16'(field), '0, rdata);
+      if (rdata != 0) fail($sformatf("profile zero case: field %0d reads back %0d", field, rdata));
+    end
+    last = request_cycle;
+    request_pick(channel);
+    wait_pick(channel, flow, len);
+    wait_quiet();
+
+    profiles = 0;
+    picks    = 0;
+    for (int i = first; i < log_count; i++) begin
+      if (profile_at(i)) profiles++;
+      if (kind_at(i) == OP_PICK) begin
+        if (picks == 0) ahead = i;
+        else behind = i;
+        picks++;
+      end
+    end
+    if (profiles != 0) fail($sformatf("profile zero case: %0d Y lines for the writes to profile 0", profiles));
+    if (picks != 2 || write_request <= cycle_at(ahead) || last >= cycle_at(behind))
+      fail("profile zero case: the writes did not come between two picks");
+    $display("profile zero case: writes answered after %0d cycles like a read, %0d and %0d cycles from the picks",
+             read_latency, write_request - cycle_at(ahead), cycle_at(behind) - last);
+    drain_all();
+  endtask
 `endif
 
   // Flows used by the random phase, six per group across octets and subtrees
@@ -1801,10 +2209,15 @@ module tb_sched;
       if ($test$plusargs("stopped")) begin name = "stopped"; stopped_case(); end
       if ($test$plusargs("unconfigured")) begin name = "unconfigured"; unconfigured_case(); end
       if ($test$plusargs("status")) begin name = "status"; status_case(); end
+      if ($test$plusargs("sweep_access")) begin name = "sweep access"; sweep_access_case(); end
+      if ($test$plusargs("idle_channel")) begin name = "idle channel"; idle_channel_case(); end
+      if ($test$plusargs("report_clear")) begin name = "report clear"; report_clear_case(); end
+      if ($test$plusargs("config_gap")) begin name = "config gap"; config_gap_case(); end
 `ifdef TM_VARIANT_B
       if ($test$plusargs("low_change")) begin name = "low change"; low_change_case(); end
       if ($test$plusargs("shaped_set")) begin name = "shaped set"; shaped_set_case(); end
       if ($test$plusargs("profile_write")) begin name = "profile write"; profile_write_case(); end
+      if ($test$plusargs("profile_zero")) begin name = "profile zero"; profile_zero_case(); end
 `endif
       if (name != "") begin
         $fclose(trace_file);
