@@ -527,22 +527,26 @@ module tb_sched;
     len  = last_pick_len;
   endtask
 
+  // The flag lives outside the loop because Icarus 13 resumes a loop left by break when the
+  // loop body declares a variable, which kept this task from ever returning there
   task automatic wait_quiet();
     int waited;
+    logic any;
     waited = 0;
-    forever begin
-      logic any;
+    any    = 1'b1;
+    while (any) begin
       any = replies_waiting != 0 || event_read != event_write || request_read != request_write
             || picks_outstanding || busy;
       for (int c = 0; c < NUM_CHANNELS; c++) any = any || requested[c];
-      if (!any) break;
-      if (waited > 20000) begin
+      if (any && waited > 20000) begin
         fail("testbench does not drain");
-        break;
+        any = 1'b0;
       end
-      @(posedge clk);
-      #3;
-      waited++;
+      if (any) begin
+        @(posedge clk);
+        #3;
+        waited++;
+      end
     end
     wait_cycles(40);
   endtask
