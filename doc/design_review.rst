@@ -640,8 +640,10 @@ unconfigured flow uses 65,535, as the text requires.
        The known issues must list the limit, with the remedy of bringing the channel's
        credit back (or enabling it again) until the moved flows show ``restart`` 0 or
        idle.
-     - A ``tm_sched`` unit case must show a flow written off a channel that does not pick
-       staying in its old tree with ``restart`` 1, and its restart once the channel picks.
+     - Unit case ``idle_channel`` (c4e6a18). A flow waiting in ``N2`` is written to slot 1
+       and reads ``restart`` 1 with its four packets through 20 picks of channel 1, about
+       2,700 cycles in variant A and 3,100 in variant B. Once channel 2 asks, it takes the
+       flow, which restarts at its reply in ``N1`` at that set's clock.
    * - 5
      - After a ``sys_clk`` reset the engine takes ``EV_CLEAR`` and sweeps its tables for
        ``CORE_FLOWS`` cycles. Register accesses still issue then, because ``sreg_issue``
@@ -659,8 +661,11 @@ unconfigured flow uses 65,535, as the text requires.
        restart, which changes no tag because the clear leaves every tag, increment and
        clock at 0. The read follows every operation that issued before it (7309f21). The
        RTL of d754451 does not answer 0 yet (row 11).
-     - A ``tm_sched`` unit case must read a flow's status and write its configuration in
-       the sweep after ``EV_CLEAR``, before and after the sweep passes the flow.
+     - Unit case ``sweep_access`` (c4e6a18). A flow with three packets and a pick
+       outstanding is read and written at sweep addresses 3 and 15, before the sweep
+       reaches it, and another at 30 and 42, after the sweep passed it. Both reads answer
+       0 and neither write shows as a restart after the sweep, nor does a write issued at
+       address ``CORE_FLOWS - 6`` that leaves the pipeline after the sweep has ended.
    * - 6
      - Variant B. Software writes ``0x0304`` (``Is`` of profile 1) 100 cycles after
        ``sched_rst`` falls. Resets at the ports refuses only the flow configuration, the
@@ -687,8 +692,9 @@ unconfigured flow uses 65,535, as the text requires.
        the request and so includes a count made in the request's cycle. The text should
        name the cycle that the read samples, or the read should sample in the request's
        cycle.
-     - A ``tm_sched`` unit case with the clearing write and a head set with ``iw`` 0 in
-       one cycle.
+     - Unit case ``report_clear`` (c4e6a18). The clearing write in the cycle of a head set
+       with ``iw`` 0 leaves bit 31 and a count of 1, and a read requested in that cycle
+       includes the head.
    * - 8
      - Variant B. Software writes ``0x0300``, a field of profile 0, which ignores writes. A
        profile write passes the engine and is traced, but nothing says whether a write to
@@ -697,7 +703,9 @@ unconfigured flow uses 65,535, as the text requires.
      - low
      - A write to profile 0 is answered without passing the engine and has no trace line
        (7309f21). The RTL of d754451 answers it in the shaper.
-     - A variant B unit case with a write to profile 0 between two picks.
+     - Variant B unit case ``profile_zero`` (c4e6a18). Four writes to profile 0 between two
+       picks are each answered after 2 cycles like a profile read, leave no ``Y`` line and
+       read back 0.
    * - 9
      - Variant B. Greedy flow 40 uses profile 1 at ``Is`` 1,152 (10 Mb/s) and waits
        covered in its tree when software writes ``Is`` 11,520 (1 Mb/s). The engine charges
@@ -746,6 +754,6 @@ unconfigured flow uses 65,535, as the text requires.
        answers a flow status read with 0 while ``issue_hold`` comes from an ``EV_CLEAR``
        sweep.
      - The unit cases of d754451 have neither. A bridge or top-level case with a profile
-       write and a ``0x0340`` access while ``clearing`` is set, and a ``tm_sched`` case
-       with a status read in the sweep after ``EV_CLEAR`` before the sweep reaches the
-       flow, must be written.
+       write and a ``0x0340`` access while ``clearing`` is set must be written. The status
+       read in the sweep after ``EV_CLEAR`` before the sweep reaches the flow is unit case
+       ``sweep_access`` (c4e6a18), which fails with the read of d754451.

@@ -292,7 +292,7 @@ Unit tests
        cycle in which the guard holds the scan, and a change of the engine's latencies can
        move it to another point of the sweep.
    * - ``tests/unit/sched/run.sh``, configuration changes in service
-     - Eight directed cases, each run alone in both variants where it applies. Every trace
+     - Thirteen directed cases, each run alone in both variants where it applies. Every trace
        goes through ``check-ops``, and ``check_registers.py`` replays it through the model
        and compares each flow status read and each read of ``0x0340``, which the bench
        writes into the trace at its place in engine order. The bench also replays the flow
@@ -325,13 +325,26 @@ Unit tests
        profile while one of its flows is held and another waits covered, then writes the
        sustained depth in the cycles around the check of a new flow. That flow must be
        covered when its check issues before the write and held when it issues after.
-       Eleven planted faults, each in a copy of ``tm_sched.sv``, are listed below.
+       ``sweep_access`` reads and writes flows in the sweep after ``EV_CLEAR``, one that
+       the sweep has still to reach and one it has passed, and writes a third so late that
+       the write leaves the pipeline after the sweep. ``idle_channel`` writes a waiting
+       flow off a slot whose channel stops asking. ``report_clear`` sweeps a clearing
+       write and then a read of ``0x0340`` over the cycles around a head set with ``iw``
+       0. ``config_gap`` moves idle flow 0 from bonded to slot 0 while its arrival waits in
+       the event buffer. In variant B, ``profile_zero`` writes profile 0 between two picks.
+       Eighteen planted faults, each in a copy of ``tm_sched.sv``, are listed below.
      - run at 5b414bc, pass in both variants, every trace matching the model and every
        register read matching ``check_registers.py``, and every planted fault caught. The
        cycle relations reached are listed below. ``check_registers.py`` fails on a doctored
        status read, a doctored ``0x0340`` count, an unparsed line, a missing trace and too
-       few reads. The new cases build under Icarus but were run under Verilator only. The
-       whole script, with the older cases and planted faults, takes 12 minutes.
+       few reads. The whole script, with the older cases and planted faults, takes 12
+       minutes. At c4e6a18, with five more cases and seven more faults: pass in both
+       variants, all 20 planted faults of the script caught, in 23 minutes with
+       ``JOBS=2`` (build jobs) on the shared machine. Each new fault adds a build of about
+       80 seconds there. At d4ad3f6 every run of the script except the planted faults gives
+       the same traces byte for byte. Under Icarus 10 of the 13 cases of variant B and all
+       9 of variant A pass, and the three with profile writes fail (see Configuration
+       changes in the scheduler unit test).
    * - ``tests/unit/stats/run.sh``
      - ``tm_stats_delay`` and ``tm_stats`` in both variants. Packets of four channels
        interleaved word by word on the read stream, delays up to the full 32 bits and
@@ -510,12 +523,109 @@ fault. The operation just ahead of the write reads the profile in its write-back
 is the cycle in which such a write would land, so it still reads the old value. The plant
 therefore moves the write two stages ahead.
 
+Five more cases were added at c4e6a18, one for each unit case that the review of
+configuration changes in service asked for (see *Design review*, rows 4, 5, 7, 8 and 11). Each
+fails when the relation it names is not reached, and each has a planted fault of its own.
+
+.. list-table:: Later in-service cases, run at c4e6a18
+   :header-rows: 1
+   :widths: 14 38 22 26
+
+   * - Case
+     - Relation reached
+     - Planted fault
+     - Caught by
+   * - ``sweep_access``
+     - Flow ``CORE_FLOWS - 3``, with three packets and a pick outstanding, read and written
+       at sweep addresses 3 and 15, and flow 20 at 30 and 42. A third flow written at
+       address ``CORE_FLOWS - 6``, written back after the sweep ended. Both variants.
+     - a status read in the sweep returns the queue table (the read of d754451)
+     - status of flow 2045 reads 0x00010003, expected 0x00000000
+   * - ``sweep_access``
+     - as above
+     - a write issued in the sweep writes its ``restart`` back
+     - status of flow 296 reads 0x00020000 after the sweep
+   * - ``idle_channel``
+     - 20 picks of channel 1 of the group while the flow waits in ``N2`` with ``restart``
+       1, for 2,718 cycles (A) and 3,138 (B). Then picked on channel 2 and restarted at the
+       ``N1`` clock of 2,640,000.
+     - a pick removes its winner from the tree of the configured set
+     - flow 542 picked with no packet queued
+   * - ``idle_channel``
+     - as above
+     - a configuration write clears ``restart``
+     - status 0x00000004, expected 0x00020004
+   * - ``report_clear``
+     - the clearing write and the read each meet the head set when requested 8 cycles
+       after the arrival, reading 0x8001016c and 0x80090180 in variant A
+     - the clear applied after the count
+     - 0x0340 reads 0x00000000 after a clear in the cycle of the head set
+   * - ``config_gap``
+     - the arrival issues 7 cycles after the write, the first cycle the gap allows, with
+       the ``N0`` clock at 4,500,000 and the ``W`` clock at 5,000,000. Both variants.
+     - ``CONFIG_GAP`` of 5
+     - channel 1 picks flow 0 at start tag 5,000,000
+   * - ``profile_zero``
+     - four writes 61 cycles after one pick and 15 before the next, each answered 2 cycles
+       after its request, as a profile read is. Variant B.
+     - a write to profile 0 passes the engine
+     - 4 ``Y`` lines, and ``check-ops`` rejects profile 0
+
+The tag model has no sweep. Its configuration write sets ``restart`` for an idle flow, and
+after ``EV_CLEAR`` every flow is idle, so it would expect a write in the sweep to set
+``restart``. The bench therefore ends the ``W`` line of a write that issued in the sweep with
+the comment ``# swept``, which ``check-ops`` ignores, and ``check_registers.py`` keeps the
+flow's ``restart`` across that write. The tag comes out the same either way, because the clear
+leaves every tag and clock at 0, so only the status reads depend on the mark. With the marks
+taken out of the ``sweep_access`` trace the script fails (status of flow 2045 reads
+0x00000000, model 0x00020000), and it fails on a mark on any line other than a write. The
+model should learn the rule.
+
+Reads and clears of ``0x0340`` are written into the trace at the edge where the engine takes
+them, so that a head set of the same cycle lands on the right side. A clear goes behind the
+record traced at the edge of its request. A read samples the register one cycle after its
+request, so its answer goes in front of the record traced at the edge of the answer, and the
+bench compares it with its own replay at that point.
+
+With ``CONFIG_GAP`` at 5 the arrival issues in the sixth cycle after the write. The early
+copy of the set is then read one edge before the write reaches it at write-back, so the flow
+takes the wide set and its clock and waits in ``W``, where channel 1 picks it. At 6 the read
+and the write fall on the same edge, and the RAM returns the write. The gap therefore has no
+cycle in hand for the set copy.
+
+Under Icarus the in-service cases were run once by hand at d4ad3f6, from the images
+``tb_sched_A.vvp`` and ``tb_sched_B.vvp`` that ``run.sh`` builds, and each trace went
+through ``check-ops`` and ``check_registers.py``. Before d4ad3f6 no ``tb_sched`` run got
+past its first ``wait_quiet`` under Icarus, because Icarus 13.0 resumes a ``forever`` loop
+left by ``break`` when the loop body declares a variable, and such a task never returns (a
+scratch module of thirty lines showed it). The loop now ends on a flag declared outside it.
+
+.. list-table:: In-service cases under Icarus 13.0 at d4ad3f6
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Variant
+     - Result
+   * - A
+     - all nine cases pass, each trace byte for byte that of Verilator, 3 minutes in all
+   * - B
+     - ten of thirteen pass with the Verilator traces. ``shaped_set``, ``profile_write``
+       and ``profile_zero`` fail (``profile 6 field 0 reads back 0``), 8 minutes in all
+
+Under Icarus no profile write reaches the shaper, although the engine traces its ``Y`` line
+and answers it. The shaper's ``profile_write`` input is connected to the expression
+``wb_op.valid && wb_op.kind == OP_PROFILE`` in the port list, and Icarus never drives it
+high. In a scratch copy of ``tm_sched.sv`` that assigns the expression to a net and connects
+the net, all three cases pass under Icarus with the Verilator traces. The RTL is not changed
+here, so the three cases stay failing under Icarus. Of the older directed cases only
+``realign`` was run under Icarus, and it passes with the Verilator trace. The random seeds,
+the other older cases and the planted faults were not run under Icarus.
+
 Not covered by these cases: a write in the first cycle after the reset sweep and a lost
-credit clock (neither reaches ``tm_sched`` alone), a status read or ``0x0340`` access during
-the sweep after ``EV_CLEAR``, a write to profile 0, a write that clears ``0x0340`` in the cycle
-of a head set, writes to flows at or above ``CORE_FLOWS``, and class or profile changes of a
-flow with a pick outstanding. The fairness of written flows over long intervals is left to
-the long model runs.
+credit clock (neither reaches ``tm_sched`` alone), a ``0x0340`` access during the sweep
+after ``EV_CLEAR``, writes to flows at or above ``CORE_FLOWS``, and class or profile changes
+of a flow with a pick outstanding. The fairness of written flows over long intervals is left
+to the long model runs.
 
 Admission at the reserve and queue limit
 ----------------------------------------
