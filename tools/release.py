@@ -37,7 +37,9 @@ def default_plan(build, out, python, make):
         ("rates", f"{python} tb/rates.py --jobs 4", []),
         ("long-set-a", f"{python} tb/run_tests.py --set long --jobs 2 --variant A --build-dir {tb}/tb_long_a", []),
         ("long-set-b", f"{python} tb/run_tests.py --set long --jobs 2 --variant B --build-dir {tb}/tb_long_b", []),
-        ("protocol-models", f"{make} {flow} model", []),
+        # The Murphi models must finish within five minutes each, so they wait until the
+        # routing and the rate runs have left the machine
+        ("protocol-models", f"{make} {flow} model", ["place-and-route", "rates"]),
     ]
     for variant in ("A", "B"):
         for seed in (1, 2, 3):
