@@ -216,8 +216,13 @@ full:
 # The release run: every part that the release's figures need, side by side where they do
 # not depend on each other, each with its result and wall time in build/release/summary.md.
 # It fails if any part fails or cannot run.
+# A bare machine gets its missing Debian packages (rumur among them) and a Python environment
+# with pytest first, from tools/setup.sh.
+RELEASE_VENV := $(CURDIR)/build/release-venv
+
 release:
-	$(PYTHON) tools/release.py --build $(BUILD) --out build/release
+	sh tools/setup.sh $(RELEASE_VENV) --models
+	$(RELEASE_VENV)/bin/python3 tools/release.py --build $(BUILD) --out build/release
 
 # Clock crossings of the joined variant A netlist
 cdc-a: join-a
