@@ -177,3 +177,10 @@ So the wall time of the release's netlist parts is not measured either.
 | `placement-check-seeds` on routed images | not run |
 | self-test set (`make sim-self`) with the new runner | 14 of 14 after the stand-in fix |
 | four-state run `sim_x` under Icarus, variant A, with the new runner | pass (277 s). Variant B not run |
+
+## In the release 1.2 run
+
+The release run of c8f61aa (runs/release-1.2.md) ran the placement check on all twelve routed
+images, each with its 16,009 shell cells on the lock's BELs, and `smoke`,
+`overtake_credit_loss` and `reset_sys` on the synthesized netlists of both variants, 5 of 5
+checks passing on each.
