@@ -42,7 +42,8 @@ unchanged shell lock (Configuration changes in service in doc/specification.rst)
 - The flow status (0xD000 + f) shows whether a flow has packets queued or a pick outstanding,
   so software can delete a flow, wait until it reads idle, and give its number to a new flow.
 - A flow with a flow table entry and `iw` 0 is charged as `iw` 65,535 and no longer holds up
-  its set; register 0x0340 reports the flow that was hit and how often.
+  its set; register 0x0340 reports the last such flow and how many of its
+  heads were set with `iw` 0.
 - The design review of the change found eleven faults (doc/design_review.rst), each fixed in
   the specification, model and RTL, or listed below with its reason.
 - The testbench drives every input 1 ps after the clock edge, every error line of the
