@@ -62,7 +62,7 @@ clocking-sim:
 	  rtl/shell/regs/tm_shell_regs.sv tools/tests/tm_clocking_tb.sv
 	vvp -n $(BUILD)/clocking/tb.vvp | tee $(BUILD)/clocking/icarus.log
 	grep -q '^PASS tm_clocking' $(BUILD)/clocking/icarus.log
-	for fault in 1 2 3; do \
+	for fault in 1 2 3 4; do \
 	  vvp -n $(BUILD)/clocking/tb.vvp +fault=$$fault > $(BUILD)/clocking/fault_$$fault.log; \
 	  if grep -q '^FAIL tm_clocking' $(BUILD)/clocking/fault_$$fault.log; then \
 	    echo "fault $$fault: caught ($$(grep -m1 '^FAIL:' $(BUILD)/clocking/fault_$$fault.log))"; \

@@ -140,9 +140,9 @@ module tm_clocking_tb;
     end
   endtask
 
-  // Lock drops of PLL A and PLL B, each from its start time for its length (0 for none).
-  // The PLL model stops its outputs while LOCK is low, so sys_clk stops with a drop of PLL A
-  // lock, and a drop of PLL B lock must outlast it to be sampled.
+  // Lock drops of PLL A and PLL B, each from its start time for its length (0 for none),
+  // starting 2 ns after a sys_clk edge. The PLL model stops its outputs while LOCK is forced
+  // low, so sys_clk stops with a drop of PLL A lock.
   task automatic lock_drop(input string name, input real a_start, input real a_length,
                            input real b_start, input real b_length);
     logic [31:0] value, want;
@@ -179,18 +179,24 @@ module tm_clocking_tb;
   endtask
 
   // Planted faults: 1 takes bit 2 from the sampled lock, 2 keeps bit 3 off during the
-  // register file's reset, 3 puts the receive board reset of port 0 on the domain reset
-  logic lock_a_last;
+  // register file's reset, 3 puts the receive board reset of port 0 on the domain reset, 4
+  // takes bit 3 from the sampled lock
+  logic lock_a_last, lock_b_last;
   wire  sampled_a_lost = lock_a_last && !pll_a_locked;
-  wire  held_b_lost = dut.lock_b_last && !pll_b_locked && !sys_board_rst;
+  wire  sampled_b_lost = lock_b_last && !pll_b_locked;
+  wire  held_b_lost = dut.pll_b_reset_seen && !dut.pll_b_reset_last && !sys_board_rst;
 
-  always @(posedge sys_clk) lock_a_last <= pll_a_locked;
+  always @(posedge sys_clk) begin
+    lock_a_last <= pll_a_locked;
+    lock_b_last <= pll_b_locked;
+  end
 
   initial begin
     if (!$value$plusargs("fault=%d", fault)) fault = 0;
     if (fault == 1) force dut.pll_a_lost = sampled_a_lost;
     if (fault == 2) force dut.pll_b_lost = held_b_lost;
     if (fault == 3) force dut.rgmii0_rx_board_rst = rgmii0_rx_rst;
+    if (fault == 4) force dut.pll_b_lost = sampled_b_lost;
   end
 
   initial begin
@@ -232,6 +238,7 @@ module tm_clocking_tb;
     lock_drop("PLL A 5 ns", 0.0, 5.0, 0.0, 0.0);
     lock_drop("PLL A 2 us", 0.0, 2000.0, 0.0, 0.0);
     lock_drop("PLL B 2 us", 0.0, 0.0, 0.0, 2000.0);
+    lock_drop("PLL B 5 ns", 0.0, 0.0, 0.0, 5.0);
     lock_drop("both in one cycle", 0.0, 2000.0, 0.0, 4000.0);
     lock_drop("A, then B 3 cycles later", 0.0, 2000.0, 24.0, 4000.0);
     lock_drop("B, then A 3 cycles later", 24.0, 2000.0, 0.0, 4000.0);

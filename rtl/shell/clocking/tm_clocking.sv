@@ -243,25 +243,32 @@ module tm_clocking (
   tm_sync_bit u_lock_b_sync (.clk(sys_clk), .rst(sys_board_sync), .in(pll_b_lock), .out(pll_b_locked));
 
   // Lock loss events, sys_clk
-  // PLL A's event is taken from the register file's reset, which lasts three cycles after
-  // any drop of the lock, however short, and which can rise at any time, so it is
-  // synchronized again. Both events run on the board reset alone, so a loss of PLL B lock is
-  // still seen while a loss of PLL A lock holds the register file.
-  logic pll_a_reset_seen, pll_a_reset_last, lock_b_last;
+  // Each event is taken from a reset synchronizer of its PLL's loss of lock, which is set at
+  // once by any drop of the lock, however short, and held for three cycles after it. PLL A's
+  // is the register file's reset. Their outputs can rise at any time, so they are synchronized
+  // again. Both events run on the board reset alone, so a loss of PLL B lock is still seen
+  // while a loss of PLL A lock holds the register file.
+  logic sys_pll_b_sync;
+  logic pll_a_reset_seen, pll_a_reset_last, pll_b_reset_seen, pll_b_reset_last;
+
+  tm_reset_sync #(.STAGES(3)) u_pll_b_sync (.clk(sys_clk), .rst_in(pll_b_rst), .rst_out(sys_pll_b_sync));
 
   tm_sync_bit #(.RESET_VALUE(1'b1)) u_pll_a_reset_sync (
     .clk(sys_clk), .rst(sys_board_sync), .in(sys_pll_sync), .out(pll_a_reset_seen));
 
+  tm_sync_bit #(.RESET_VALUE(1'b1)) u_pll_b_reset_sync (
+    .clk(sys_clk), .rst(sys_board_sync), .in(sys_pll_b_sync), .out(pll_b_reset_seen));
+
   always_ff @(posedge sys_clk or posedge sys_board_sync) begin
     if (sys_board_sync) begin
       pll_a_reset_last <= 1'b1;
-      lock_b_last      <= 1'b0;
+      pll_b_reset_last <= 1'b1;
     end else begin
       pll_a_reset_last <= pll_a_reset_seen;
-      lock_b_last      <= pll_b_locked;
+      pll_b_reset_last <= pll_b_reset_seen;
     end
   end
 
   assign pll_a_lost = pll_a_reset_seen && !pll_a_reset_last;
-  assign pll_b_lost = lock_b_last && !pll_b_locked;
+  assign pll_b_lost = pll_b_reset_seen && !pll_b_reset_last;
 endmodule
