@@ -53,7 +53,7 @@ module tm_ingress_port
   logic        entry_valid, entry_ready;
   logic [35:0] entry;
 
-  logic       delay_request, delay_acknowledge;
+  logic       delay_request, delay_acknowledge, delay_reload, clock_beat;
   logic [6:0] delay_value, delay_taps_gray;
 
   tm_ingress_rx u_rx (
@@ -64,8 +64,10 @@ module tm_ingress_port
     .rgmii_rx_ctl      (rgmii_rx_ctl),
     .delay_request     (delay_request),
     .delay_value       (delay_value),
+    .delay_reload      (delay_reload),
     .delay_acknowledge (delay_acknowledge),
     .delay_taps_gray   (delay_taps_gray),
+    .clock_beat        (clock_beat),
     .fifo_reset        (fifo_reset),
     .fifo_wr_en        (fifo_wr_en),
     .fifo_wr_data      (fifo_wr_data),
@@ -98,20 +100,53 @@ module tm_ingress_port
 
   assign delay_busy = delay_request != acknowledge_sync;
 
+  // Receive clock watch
+  // The beat changes every four receive cycles. 32 sys_clk cycles without a change mark the
+  // clock as lost, and the first change after that asks the receive side for a reload,
+  // because a clock that glitched on its way out or back can leave the cells and the count
+  // apart.
+  localparam logic [5:0] LOSS_CYCLES = 6'd32;
+
+  logic       beat_sync, beat_last, clock_lost, clock_back, reload_pending;
+  logic [5:0] beat_quiet;
+
+  tm_sync_bit u_beat_sync (.clk(sys_clk), .rst(config_rst), .in(clock_beat), .out(beat_sync));
+
+  assign clock_back = clock_lost && beat_sync != beat_last;
+
+  always_ff @(posedge sys_clk) begin
+    beat_last <= beat_sync;
+    if (config_rst || beat_sync != beat_last) begin
+      beat_quiet <= '0;
+      clock_lost <= 1'b0;
+    end else if (beat_quiet != LOSS_CYCLES) begin
+      beat_quiet <= beat_quiet + 1'b1;
+    end else begin
+      clock_lost <= 1'b1;
+    end
+  end
+
+  // Transfer
   always_ff @(posedge sys_clk) begin
     if (config_rst) begin
-      delay_request <= 1'b0;
-      delay_value   <= DELAY_RESET;
-      delay_pending <= 1'b1;
-      delay_moving  <= 1'b1;
+      delay_request  <= 1'b0;
+      delay_value    <= DELAY_RESET;
+      delay_reload   <= 1'b0;
+      delay_pending  <= 1'b1;
+      reload_pending <= 1'b0;
+      delay_moving   <= 1'b1;
     end else begin
-      if (!delay_busy && (delay_pending || delay_taps != delay_setting)) begin
-        delay_request <= !delay_request;
-        delay_value   <= delay_setting;
-        delay_pending <= 1'b0;
+      if (!delay_busy && (delay_pending || reload_pending || delay_taps != delay_setting)) begin
+        delay_request  <= !delay_request;
+        delay_value    <= delay_setting;
+        delay_reload   <= reload_pending;
+        delay_pending  <= 1'b0;
+        reload_pending <= 1'b0;
       end
       if (delay_write) delay_pending <= 1'b1;
-      delay_moving <= delay_busy || delay_pending || delay_taps != delay_setting;
+      if (clock_back) reload_pending <= 1'b1;
+      delay_moving <= delay_busy || delay_pending || reload_pending || clock_lost ||
+                      delay_taps != delay_setting;
     end
   end
 

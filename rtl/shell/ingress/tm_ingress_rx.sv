@@ -4,7 +4,9 @@
 // its length and status, and frames that find no room at all are tallied in LOST entries.
 // The input delay of the pins steps toward the setting from sys_clk one tap at a time, and
 // only while rx_ctl is low, so a frame never sees the delay change. The delay control runs on
-// the board reset alone, so a reset of the domain leaves the taps where they are.
+// the board reset alone, so a reset of the domain leaves the taps where they are. A reload
+// from sys_clk, sent when the receive clock returns after a loss, loads the cells and the
+// count with the reset taps again, and the steps then bring them back to the setting.
 module tm_ingress_rx (
   input  logic        rx_clk,
   input  logic        rx_rst,
@@ -14,8 +16,10 @@ module tm_ingress_rx (
 
   input  logic        delay_request,
   input  logic [6:0]  delay_value,
+  input  logic        delay_reload,
   output logic        delay_acknowledge,
   output logic [6:0]  delay_taps_gray,
+  output logic        clock_beat,
 
   input  logic        fifo_reset,
   output logic        fifo_wr_en,
@@ -79,25 +83,39 @@ module tm_ingress_rx (
   // The value is held steady in sys_clk until the acknowledge toggle comes back. During a
   // board reset the acknowledge follows the request without loading, so a value that sys_clk
   // may be changing is never taken.
-  logic       request_sync;
+  logic       request_sync, reload_taken;
   logic [6:0] delay_target;
 
   tm_sync_bit u_request_sync (.clk(rx_clk), .rst(delay_rst), .in(delay_request), .out(request_sync));
 
   always_ff @(posedge rx_clk) begin
+    reload_taken <= 1'b0;
     if (delay_rst) begin
       delay_acknowledge <= request_sync;
       delay_target      <= 7'(RX_DELAY_TAPS);
     end else if (request_sync != delay_acknowledge) begin
       delay_acknowledge <= request_sync;
       delay_target      <= delay_value;
+      reload_taken      <= delay_reload;
     end
   end
+
+  // Clock beat for the loss watch in sys_clk
+  logic [2:0] beat_count;
+
+  always_ff @(posedge rx_clk) begin
+    if (delay_rst) beat_count <= '0;
+    else           beat_count <= beat_count + 1'b1;
+  end
+
+  assign clock_beat = beat_count[2];
 
   // Delay steps
   // DIRECTION is set a cycle before MOVE rises and kept for two cycles after it falls, so
   // the cells step the same way whichever MOVE edge they act on. The count is kept in gray
   // code, because sys_clk reads it through plain two-flop synchronizers.
+  // A reload starts in a gap like a step. LOADN then stays low while the count walks to the
+  // reset taps one per cycle, so the count that sys_clk reads never changes by more than one.
   typedef enum logic [1:0] {DELAY_IDLE, DELAY_AIM, DELAY_PULSE, DELAY_SETTLE} delay_state_t;
 
   function automatic logic [6:0] gray_to_binary(input logic [6:0] gray);
@@ -108,13 +126,14 @@ module tm_ingress_rx (
   endfunction
 
   delay_state_t delay_state;
-  logic [6:0]   delay_taps, delay_next;
+  logic [6:0]   delay_taps, delay_next, reload_next;
   logic [1:0]   quiet_cycles;
-  logic         line_quiet;
+  logic         line_quiet, reload_wanted, reloading;
 
-  assign line_quiet = !rise_bits[4] && !fall_bits[4];
-  assign delay_taps = gray_to_binary(delay_taps_gray);
-  assign delay_next = delay_direction ? delay_taps - 1'b1 : delay_taps + 1'b1;
+  assign line_quiet  = !rise_bits[4] && !fall_bits[4];
+  assign delay_taps  = gray_to_binary(delay_taps_gray);
+  assign delay_next  = delay_direction ? delay_taps - 1'b1 : delay_taps + 1'b1;
+  assign reload_next = delay_taps > 7'(RX_DELAY_TAPS) ? delay_taps - 1'b1 : delay_taps + 1'b1;
 
   always_ff @(posedge rx_clk) begin
     if (delay_rst || !line_quiet)  quiet_cycles <= '0;
@@ -126,11 +145,23 @@ module tm_ingress_rx (
       delay_move      <= 1'b0;
       delay_direction <= 1'b0;
       delay_taps_gray <= 7'(RX_DELAY_TAPS) ^ (7'(RX_DELAY_TAPS) >> 1);
+      reload_wanted   <= 1'b0;
+      reloading       <= 1'b0;
+    end else if (reloading) begin
+      delay_loadn <= 1'b0;
+      if (delay_taps == 7'(RX_DELAY_TAPS)) reloading <= 1'b0;
+      else                                 delay_taps_gray <= reload_next ^ (reload_next >> 1);
     end else begin
       delay_loadn <= 1'b1;
+      if (reload_taken) reload_wanted <= 1'b1;
+
       case (delay_state)
         DELAY_IDLE: begin
-          if (delay_loadn && delay_taps != delay_target && quiet_cycles >= 2'd2) begin
+          if (reload_wanted && quiet_cycles >= 2'd2) begin
+            delay_loadn   <= 1'b0;
+            reload_wanted <= 1'b0;
+            reloading     <= 1'b1;
+          end else if (delay_loadn && delay_taps != delay_target && quiet_cycles >= 2'd2) begin
             delay_direction <= delay_target < delay_taps;
             delay_state     <= DELAY_AIM;
           end

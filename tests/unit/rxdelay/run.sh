@@ -41,11 +41,15 @@ plant rx_reset rtl/shell/ingress/tm_ingress_port.sv 's/\.delay_rst         \(rx_
 plant no_gap rtl/shell/ingress/tm_ingress_rx.sv \
   's/delay_taps != delay_target && quiet_cycles >= 2\x27d2/delay_taps != delay_target/; s/if \(line_quiet\) begin\n(\s*)delay_move  <= 1\x27b1;/if (1\x27b1) begin\n$1delay_move  <= 1\x27b1;/'
 
+# The return of the receive clock asks for no reload, so the cells stay a tap off the count
+plant no_reload rtl/shell/ingress/tm_ingress_port.sv 's/\n\s*if \(clock_back\) reload_pending <= 1\x27b1;//'
+
 # name, planted fault (0 = none), text the failing check prints
 cases=(
   "good|0|"
   "rx_reset|1|the receive reset reloaded 46 taps"
   "no_gap|1|MOVE rose"
+  "no_reload|1|glitch in a step and loss of the receive clock: cell"
 )
 
 for entry in "${cases[@]}"; do

@@ -109,6 +109,10 @@ module tb_rx_delay;
 
   always @(posedge rx_clk) high_edges = rx_ctl ? high_edges + 1 : 0;
 
+  int reloads = 0;
+
+  always @(posedge u_port.u_rx.reloading) reloads++;
+
   always @(posedge u_port.u_rx.delay_move) begin
     moves++;
     if (high_edges > 2) begin
@@ -260,6 +264,28 @@ module tb_rx_delay;
     expect_cells(20, "without a receive clock");
     rx_running = 1;
     settle(70, 5000.0, "receive clock back");
+    if (reloads != 1) fail($sformatf("%0d reloads after the first loss of the receive clock", reloads));
+
+    // Receive clock glitch in the middle of a step, then a loss of the clock. RTL simulation
+    // gives a runt edge to every flop alike, so we put its effect on the cells by hand: MOVE
+    // falls and rises again inside the runt, and the cells take one step more than the count.
+    // When the clock is back the port must reload 46 taps and step to the setting again.
+    write_delay(30);
+    @(posedge u_port.u_rx.delay_move);
+    #1.0;
+    rx_running = 0;
+    force u_port.u_rx.delay_move = 1'b0;
+    #0.3;
+    force u_port.u_rx.delay_move = 1'b1;
+    #0.1;
+    release u_port.u_rx.delay_move;
+    if (cell_taps(0) != 69) fail($sformatf("the runt left the cells at %0d taps, 69 expected", cell_taps(0)));
+    #3000;
+    read_delay(value);
+    if (!value[31]) fail($sformatf("moving clear while the receive clock is lost, reads %08h", value));
+    rx_running = 1;
+    settle(30, 6000.0, "glitch in a step and loss of the receive clock");
+    if (reloads != 2) fail($sformatf("%0d reloads after the second loss of the receive clock", reloads));
 
     // Receive domain reset in mid-move, twice and one write apart, so that the request toggle
     // is high at one reset and low at the other
@@ -282,7 +308,8 @@ module tb_rx_delay;
     rx_board_rst = 1'b0;
     settle(46, 5000.0, "after the board reset");
 
-    if (moves_in_frame == 0 && errors == 0) $display("PASS rx delay: %0d steps", moves);
+    if (reloads != 2) fail($sformatf("%0d reloads in all, one for each of the two clock losses", reloads));
+    if (moves_in_frame == 0 && errors == 0) $display("PASS rx delay: %0d steps, %0d reloads", moves, reloads);
     else $display("FAIL rx delay: %0d errors", errors);
     $finish;
   end
