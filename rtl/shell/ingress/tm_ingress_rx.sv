@@ -83,20 +83,21 @@ module tm_ingress_rx (
   // The value is held steady in sys_clk until the acknowledge toggle comes back. During a
   // board reset the acknowledge follows the request without loading, so a value that sys_clk
   // may be changing is never taken.
-  logic       request_sync, reload_taken;
+  logic       request_sync, transfer_taken, reload_target;
   logic [6:0] delay_target;
 
   tm_sync_bit u_request_sync (.clk(rx_clk), .rst(delay_rst), .in(delay_request), .out(request_sync));
 
   always_ff @(posedge rx_clk) begin
-    reload_taken <= 1'b0;
+    transfer_taken <= !delay_rst && request_sync != delay_acknowledge;
     if (delay_rst) begin
       delay_acknowledge <= request_sync;
       delay_target      <= 7'(RX_DELAY_TAPS);
+      reload_target     <= 1'b0;
     end else if (request_sync != delay_acknowledge) begin
       delay_acknowledge <= request_sync;
       delay_target      <= delay_value;
-      reload_taken      <= delay_reload;
+      reload_target     <= delay_reload;
     end
   end
 
@@ -153,7 +154,7 @@ module tm_ingress_rx (
       else                                 delay_taps_gray <= reload_next ^ (reload_next >> 1);
     end else begin
       delay_loadn <= 1'b1;
-      if (reload_taken) reload_wanted <= 1'b1;
+      if (transfer_taken && reload_target) reload_wanted <= 1'b1;
 
       case (delay_state)
         DELAY_IDLE: begin
