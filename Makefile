@@ -257,10 +257,11 @@ release:
 	sh tools/setup.sh $(RELEASE_VENV) --models
 	$(RELEASE_VENV)/bin/python3 tools/release.py --build $(BUILD) --out build/release
 
-# Clock crossings of the joined variant A netlist
+# Clock crossings of the joined variant A netlist. The check fails when they differ from the
+# committed list, and writes the list again for the commit.
 cdc-a: join-a
 	$(PYTHON) tools/cdc/cdc_check.py $(BUILD)/a/joined.json --lpf constraints/tm_timing.lpf \
-	  --json $(BUILD)/a/crossings.json --rst doc/clock_crossings.rst \
+	  --json $(BUILD)/a/crossings.json --compare doc/clock_crossings.rst --rst doc/clock_crossings.rst \
 	  --label "of variant A after the join (\`\`make synth-a\`\`)"
 
 cdc-bounds-a: cdc-a route-a
@@ -278,10 +279,11 @@ cdc-gray-a: cdc-a
 	$(PYTHON) tools/cdc/gray_proof.py $(BUILD)/a/joined.json $(BUILD)/a/crossings.json \
 	  --work $(BUILD)/a/gray --jobs 8 --timeout $(GRAY_TIMEOUT)
 
-# Variant B, checked against the same rules; its list is written only to the build folder
+# Variant B, checked against the same rules; its list is written only to the build folder,
+# and its shell crossings must be those that the committed list of variant A gives
 cdc-b: join-b
 	$(PYTHON) tools/cdc/cdc_check.py $(BUILD)/b/joined.json --lpf constraints/tm_timing.lpf \
-	  --json $(BUILD)/b/crossings.json
+	  --json $(BUILD)/b/crossings.json --compare doc/clock_crossings.rst --scope u_shell.
 
 cdc-bounds-b: cdc-b route-b
 	$(PYTHON) tools/cdc/route_bounds.py $(BUILD)/b/crossings.json \

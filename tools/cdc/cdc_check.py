@@ -434,7 +434,7 @@ class Checker:
         origin = self.origins[index]
         if origin["kind"] == "pin":
             return f"{origin['cell']}[{origin['pin']}]"
-        if origin["kind"] == "seq" and self.net.cells[origin["cell"]]["type"] == "TRELLIS_FF":
+        if origin["kind"] in ("seq", "reset") and self.net.cells[origin["cell"]]["type"] == "TRELLIS_FF":
             return self.register_name(origin["cell"])
         return origin["cell"]
 
@@ -482,6 +482,7 @@ class Checker:
                         continue
                     self.crossings.append({"origin": index, "cell": cell_name, "pin": label,
                                            "source": source, "destination": destination})
+        self.collect_reset_levels(sequential)
 
         for cell_name, cell in self.net.cells.items():
             if cell["type"] != "DP16KD":
@@ -497,6 +498,46 @@ class Checker:
                 self.crossings.append({"origin": index, "cell": cell_name, "pin": f"port {reader}",
                                        "source": domains[writer], "destination": domains[reader],
                                        "read_port": reader})
+
+    def reset_assertion(self, cell_name):
+        """Domains, other than its own clock's, that assert a flop's asynchronous reset."""
+        cell = self.net.cells[cell_name]
+        if cell["type"] != "TRELLIS_FF" or str(cell["parameters"].get("SRMODE", "")).strip() != "ASYNC":
+            return set()
+        own = self.domain(cell_name, "CLK")
+        return {self.origins[index]["domain"] for index in self.pin_support(cell_name, ("LSR",))
+                if not self.related(self.origins[index]["domain"], own)}
+
+    def collect_reset_levels(self, sequential):
+        """A reset synchronizer asserts its output whenever the other domain asserts its input,
+        so a synchronizer of its own clock that samples that output as data takes an
+        asynchronous level. Other flops that sample it are taken for synchronous resets, which
+        see the level held for at least one more cycle, and are not crossings."""
+        for cell_name, clock_pin, data_pins in sequential:
+            if not self.is_async_reg(cell_name):
+                continue
+            destination = self.domain(cell_name, clock_pin)
+            reset = self.net.cells[cell_name]["connections"].get("LSR", ["0"])[0]
+            for label, bit in self.net.pins(cell_name):
+                if label == "LSR" or not pin_matches(label, data_pins):
+                    continue
+                for index in self.support(bit):
+                    origin = self.origins[index]
+                    if origin["kind"] != "seq" or origin["cell"] == cell_name:
+                        continue
+                    stage = self.net.cells[origin["cell"]]
+                    if stage["type"] != "TRELLIS_FF" or \
+                            not self.related(self.domain(origin["cell"], "CLK"), destination):
+                        continue
+                    if reset in (stage["connections"].get("LSR", ["0"])[0], stage["connections"]["Q"][0]):
+                        continue
+                    for source in sorted(self.reset_assertion(origin["cell"])):
+                        if self.related(source, destination):
+                            continue
+                        level = self.origin("reset", origin["cell"], "Q", source)
+                        self.crossings.append({"origin": level, "cell": cell_name, "pin": label,
+                                               "source": source, "destination": destination,
+                                               "reset_level": True})
 
     def chain_next(self, cell_name):
         """The second stage of a synchronizer, or None if the first stage does not feed one alone."""
@@ -554,6 +595,12 @@ class Checker:
         # Synchronizer stages first, so held data can name its qualifier
         pending = []
         for (cell_name, pin), crossings in sorted(by_destination.items()):
+            levels = [c for c in crossings if c.get("reset_level")]
+            if levels:
+                self.classify_reset_level(cell_name, pin, levels)
+                crossings = [c for c in crossings if not c.get("reset_level")]
+                if not crossings:
+                    continue
             if self.is_async_reg(cell_name) or (pin == "LSR" and self.later_stage(cell_name)):
                 self.classify_synchronizer(cell_name, pin, crossings)
             else:
@@ -561,6 +608,19 @@ class Checker:
         self.check_buses()
         for cell_name, pin, crossings in pending:
             self.classify_held(cell_name, pin, crossings)
+
+    def classify_reset_level(self, cell_name, pin, crossings):
+        register = self.register_name(cell_name)
+        names = ", ".join(sorted({self.origin_name(c["origin"]) for c in crossings}))
+        if pin != "DI" or len(self.support(self.net.cells[cell_name]["connections"]["DI"][0])) != 1:
+            self.fail(crossings, f"logic ahead of synchronizer {register} of reset synchronizer "
+                                 f"output {names}")
+            return
+        if self.chain_next(cell_name) is None:
+            self.fail(crossings, f"synchronizer {register} of reset synchronizer output {names} "
+                                 f"has no second stage of its own")
+            return
+        self.accept(crossings, "reset level synchronizer", register)
 
     def classify_synchronizer(self, cell_name, pin, crossings):
         register = self.register_name(cell_name)
@@ -762,7 +822,7 @@ def inventory(checker):
     rows = defaultdict(lambda: {"registers": set(), "bits": 0, "qualifiers": set(), "reasons": set()})
     for crossing in checker.crossings:
         name = crossing.get("bus") or crossing["synchronizer"]
-        if crossing["kind"] in ("two-flop synchronizer", "reset synchronizer"):
+        if crossing["kind"] in ("two-flop synchronizer", "reset synchronizer", "reset level synchronizer"):
             name = strip_index(name)
         key = (crossing["source"], crossing["destination"], crossing["kind"], collapse(name))
         row = rows[key]
@@ -824,6 +884,9 @@ def write_rst(path, checker, table, netlist_label):
         "  one bit per clock.",
         "* A reset synchronizer is a chain of at least two stages whose asynchronous reset",
         "  comes from the other domain.",
+        "* A reset level synchronizer is a two-flop synchronizer that samples the output of a",
+        "  reset synchronizer as data. That output is asserted whenever the other domain asserts",
+        "  the reset, so it is an asynchronous input of its own clock.",
         "* Held data, LUT RAM read and block RAM read registers take multi-bit data that the",
         "  other domain holds steady. They load it only under a condition derived from a",
         "  synchronizer of the same crossing, named in the last column, which the check finds",
@@ -869,11 +932,66 @@ def write_rst(path, checker, table, netlist_label):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def rst_rows(table):
+    return [(f"``{row['source']}``", f"``{row['destination']}``", row["kind"], f"``{row['instance']}``",
+             str(row["bits"]), rst_cell(row["note"])) for row in table]
+
+
+def committed_rows(path):
+    """Rows of the asynchronous crossing table of a committed generated list."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    try:
+        start = lines.index(".. list-table:: Asynchronous crossings")
+    except ValueError:
+        raise CheckError(f"{path} has no table of asynchronous crossings")
+    rows = []
+    cells = []
+    for number, line in enumerate(lines[start + 1:], start=start + 2):
+        if line.startswith("   * - "):
+            if cells:
+                rows.append(cells)
+            cells = [line[7:].rstrip()]
+        elif line.startswith("     - ") or line == "     -":
+            if not cells:
+                raise CheckError(f"{path}:{number}: table cell outside a row")
+            cells.append(line[7:].rstrip())
+        elif line.strip() == "" and cells and len(cells) == 6:
+            rows.append(cells)
+            break
+        elif line.strip() and not line.startswith("   :"):
+            raise CheckError(f"{path}:{number}: line not understood in the crossing table")
+    if any(len(row) != 6 for row in rows):
+        raise CheckError(f"{path}: a crossing table row does not have six cells")
+    if not rows or rows[0][0] != "From":
+        raise CheckError(f"{path}: the crossing table has no header row")
+    return [tuple(row) for row in rows[1:]]
+
+
+def compare_rows(path, table, scope):
+    """Differences between the found crossings and the committed list, within a scope."""
+    def inside(row):
+        return row[3].strip("`").startswith(scope)
+    found = {row for row in rst_rows(table) if inside(row)}
+    committed = {tuple(cell.rstrip() for cell in row) for row in committed_rows(path) if inside(row)}
+    found = {tuple(cell.rstrip() for cell in row) for row in found}
+    differences = []
+    for row in sorted(committed - found):
+        differences.append(f"{path} lists {row[2]} {row[3]} ({row[0]} to {row[1]}, {row[4]} "
+                           f"registers), which the netlist does not have")
+    for row in sorted(found - committed):
+        differences.append(f"the netlist has {row[2]} {row[3]} ({row[0]} to {row[1]}, {row[4]} "
+                           f"registers), which {path} does not list")
+    return differences
+
+
 def write_json(path, checker):
     records = []
     for crossing in checker.crossings:
         origin = checker.origins[crossing["origin"]]
-        source_cell = origin["cell"] if origin["kind"] in ("seq", "lutram", "bram", "lock") else None
+        source_cell = origin["cell"] if origin["kind"] in ("seq", "reset", "lutram", "bram", "lock") else None
         records.append({
             "source": crossing["source"], "destination": crossing["destination"],
             "kind": crossing["kind"], "from_cell": source_cell, "from_pin": origin["pin"],
@@ -899,6 +1017,10 @@ def main(argv=None):
     parser.add_argument("--rst", help="write the generated crossing table here")
     parser.add_argument("--json", help="write every crossing, bit by bit, for route_bounds.py")
     parser.add_argument("--label", help="netlist description printed in the generated table")
+    parser.add_argument("--compare", help="fail unless the asynchronous crossings found are those "
+                        "of this committed list (read before --rst writes)")
+    parser.add_argument("--scope", default="", help="compare only destination registers whose "
+                        "name starts with this")
     args = parser.parse_args(argv)
 
     try:
@@ -928,6 +1050,13 @@ def main(argv=None):
 
     table = inventory(checker)
     print_inventory(checker, table, sys.stdout)
+    differences = []
+    if args.compare:
+        try:
+            differences = compare_rows(args.compare, table, args.scope)
+        except CheckError as error:
+            print(f"cdc_check: FAIL: {error}", file=sys.stderr)
+            return 2
     if args.rst:
         write_rst(args.rst, checker, table, args.label or f"``{Path(args.netlist).name}``")
     if args.json:
@@ -940,10 +1069,11 @@ def main(argv=None):
           + f", synchronous paths {sum(checker.synchronous.values())}")
     for warning in checker.warnings:
         print(f"cdc_check: warning: {warning}")
-    if checker.errors:
-        for message in sorted(set(checker.errors)):
+    problems = sorted(set(checker.errors)) + differences
+    if problems:
+        for message in problems:
             print(f"cdc_check: FAIL: {message}")
-        print(f"cdc_check: FAIL: {len(set(checker.errors))} problems")
+        print(f"cdc_check: FAIL: {len(problems)} problems")
         return 1
     print("cdc_check: PASS")
     return 0

@@ -15,17 +15,19 @@ def netlists(tmp_path_factory):
     folder = tmp_path_factory.mktemp("cdc_netlists")
     made = {}
 
-    def synthesize(top, *sources):
-        if top in made:
-            return made[top]
+    def synthesize(top, *sources, defines=()):
+        key = (top, *defines)
+        if key in made:
+            return made[key]
         assert shutil.which("yosys"), "yosys is not installed"
-        out = folder / f"{top}.json"
+        out = folder / f"{'_'.join(key)}.json"
         files = " ".join(str(path) for path in [*LIBRARY, *[CASES / s for s in sources]])
-        script = f"read_slang {files} --top {top}; synth_ecp5 -nowidelut -top {top}; write_json {out}"
+        options = "".join(f" -D {name}" for name in defines)
+        script = f"read_slang{options} {files} --top {top}; synth_ecp5 -nowidelut -top {top}; write_json {out}"
         result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
                                 timeout=300)
         assert result.returncode == 0, result.stdout + result.stderr
-        made[top] = out
+        made[key] = out
         return out
 
     return synthesize

@@ -123,6 +123,69 @@ def test_reset_from_other_domain_behind_synchronizer_fails(netlists):
     assert "unsynchronized crossing into level_b (LSR)" in text
 
 
+def test_reset_level_synchronizers_are_found(netlists):
+    code, text = run(design(netlists, "reset_level"))
+    assert code == 0, text
+    rows = [line.split() for line in text.splitlines()
+            if "reset level synchronizer" in line and not line.startswith("cdc_check")]
+    found = {(row[0], row[1], row[-1]) for row in rows}
+    assert found == {("async", "a", "u_pin_seen.chain"), ("b", "a", "u_domain_seen.chain")}, text
+
+
+def test_reset_level_rows_match_the_committed_list(netlists, tmp_path):
+    table = tmp_path / "clock_crossings.rst"
+    code, text = run(design(netlists, "reset_level"), "--rst", str(table))
+    assert code == 0, text
+    code, text = run(design(netlists, "reset_level"), "--compare", str(table))
+    assert code == 0, text
+
+
+def drop_row(table, instance):
+    lines = table.read_text().splitlines()
+    at = lines.index(f"     - ``{instance}``")
+    del lines[at - 3:at + 3]
+    table.write_text("\n".join(lines) + "\n")
+
+
+def test_reset_level_row_missing_from_the_list_fails(netlists, tmp_path):
+    table = tmp_path / "clock_crossings.rst"
+    code, text = run(design(netlists, "reset_level"), "--rst", str(table))
+    assert code == 0, text
+    drop_row(table, "u_pin_seen.chain")
+    code, text = run(design(netlists, "reset_level"), "--compare", str(table))
+    assert code == 1, text
+    assert "the netlist has reset level synchronizer ``u_pin_seen.chain``" in text
+    assert "does not list" in text
+
+
+def test_reset_level_synchronizer_missing_from_the_rtl_fails(netlists, tmp_path):
+    table = tmp_path / "clock_crossings.rst"
+    code, text = run(design(netlists, "reset_level"), "--rst", str(table))
+    assert code == 0, text
+    netlist = netlists("reset_level", "reset_level.sv", defines=("NO_PIN_LEVEL_SYNC",))
+    code, text = run(netlist, "--compare", str(table))
+    assert code == 1, text
+    assert "lists reset level synchronizer ``u_pin_seen.chain``" in text
+    assert "which the netlist does not have" in text
+
+
+def test_compare_scope_leaves_other_rows_out(netlists, tmp_path):
+    table = tmp_path / "clock_crossings.rst"
+    code, text = run(design(netlists, "reset_level"), "--rst", str(table))
+    assert code == 0, text
+    drop_row(table, "u_pin_seen.chain")
+    code, text = run(design(netlists, "reset_level"), "--compare", str(table), "--scope", "u_domain")
+    assert code == 0, text
+
+
+def test_compare_with_a_list_without_its_table_fails(netlists, tmp_path):
+    table = tmp_path / "clock_crossings.rst"
+    table.write_text("Clock crossings\n===============\n")
+    code, text = run(design(netlists, "reset_level"), "--compare", str(table))
+    assert code == 2, text
+    assert "no table of asynchronous crossings" in text
+
+
 def test_asynchronous_pin_needs_synchronizer(netlists, tmp_path):
     pins = tmp_path / "pins.csv"
     pins.write_text((CASES / "pins.csv").read_text().replace("data,a,", "data,async,"))
