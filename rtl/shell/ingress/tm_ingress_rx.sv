@@ -82,22 +82,24 @@ module tm_ingress_rx (
   // Delay setting from sys_clk
   // The value is held steady in sys_clk until the acknowledge toggle comes back. During a
   // board reset the acknowledge follows the request without loading, so a value that sys_clk
-  // may be changing is never taken.
-  logic       request_sync, transfer_taken, reload_target;
+  // may be changing is never taken. A transfer is acknowledged in its second cycle, once the
+  // reload flag has been loaded, and one that carries a reload only when the reload has
+  // started, so that sys_clk keeps moving set until then.
+  logic       request_sync, transfer_seen, reload_target, reloading;
   logic [6:0] delay_target;
 
   tm_sync_bit u_request_sync (.clk(rx_clk), .rst(delay_rst), .in(delay_request), .out(request_sync));
 
   always_ff @(posedge rx_clk) begin
-    transfer_taken <= !delay_rst && request_sync != delay_acknowledge;
+    transfer_seen <= !delay_rst && request_sync != delay_acknowledge;
     if (delay_rst) begin
       delay_acknowledge <= request_sync;
       delay_target      <= 7'(RX_DELAY_TAPS);
       reload_target     <= 1'b0;
     end else if (request_sync != delay_acknowledge) begin
-      delay_acknowledge <= request_sync;
-      delay_target      <= delay_value;
-      reload_target     <= delay_reload;
+      delay_target  <= delay_value;
+      reload_target <= delay_reload;
+      if (transfer_seen && (!reload_target || reloading)) delay_acknowledge <= request_sync;
     end
   end
 
@@ -129,7 +131,7 @@ module tm_ingress_rx (
   delay_state_t delay_state;
   logic [6:0]   delay_taps, delay_next, reload_next;
   logic [1:0]   quiet_cycles;
-  logic         line_quiet, reload_wanted, reloading;
+  logic         line_quiet, reload_wanted;
 
   assign line_quiet  = !rise_bits[4] && !fall_bits[4];
   assign delay_taps  = gray_to_binary(delay_taps_gray);
@@ -154,7 +156,7 @@ module tm_ingress_rx (
       else                                 delay_taps_gray <= reload_next ^ (reload_next >> 1);
     end else begin
       delay_loadn <= 1'b1;
-      if (transfer_taken && reload_target) reload_wanted <= 1'b1;
+      if (transfer_seen && reload_target && request_sync != delay_acknowledge) reload_wanted <= 1'b1;
 
       case (delay_state)
         DELAY_IDLE: begin
