@@ -85,6 +85,7 @@ def loss_windows(events):
     written = {}
     reset_started = {}
     configured_after = []
+    clock_lost = {}
     for event in events:
         if event["kind"] == "reset_write":
             written[event["arg"]] = event["t"]
@@ -104,6 +105,10 @@ def loss_windows(events):
                 windows.append((None, 0, start))
         elif event["kind"] == "rx_trimmed":
             windows.append((event["arg"], 0, event["t"]))
+        elif event["kind"] == "rx_clock_lost":
+            clock_lost[event["arg"]] = event["t"]
+        elif event["kind"] == "rx_recovered":
+            windows.append((event["arg"], clock_lost.pop(event["arg"], 0), event["t"]))
         elif event["kind"] == "configured" and configured_after:
             index = configured_after.pop(0)
             port, begin, _ = windows[index]
@@ -504,6 +509,86 @@ def widest_run(flags):
                 best = (first, step - 1)
             first = None
     return best
+
+
+def rx_recovery_checks(folder, timing, checks):
+    """A port trimmed outside the reach of 46 taps loses its receive clock with the cells
+    moved away from the count. Once the register reads it back at its setting, the cells must
+    hold the setting and every frame from then on must count good, with no capture violation."""
+    failures = []
+    figures = {}
+    folder = Path(folder)
+    summary = json.loads((folder / "summary.json").read_text())
+    if not timing or "violations" not in timing:
+        return ["a receive clock loss needs a timing run with violations = \"corrupt\""], figures
+    if not (folder / "recovery.log").exists():
+        return ["recovery.log is missing"], figures
+    registers = {}
+    for line in (folder / "registers.log").read_text().splitlines():
+        _, address, value = line.split()
+        registers[int(address, 16)] = int(value, 16)
+    rows = [line.split() for line in (folder / "recovery.log").read_text().splitlines() if line.strip()]
+    good_min = checks.get("recovery_good_min", 64)
+    tap_ps = timing["tap_ps"]
+    for port in sorted({int(row[2]) for row in rows}):
+        tree_ns = timing.get("port_tree_ns", [timing["tree_ns"]] * 2)[port]
+        kinds = {row[1]: [int(v) for v in row[3:]] for row in rows if int(row[2]) == port}
+        if sorted(kinds) != ["lost", "recovered", "trimmed"]:
+            failures.append(f"port {port}: recovery.log holds {sorted(kinds)}, a trim, a loss and a "
+                            "recovery expected")
+            continue
+        setting = kinds["trimmed"][0]
+        if min(capture_slack(timing["corner"], tree_ns, 46, tap_ps)) > -RGMII_EDGE_NS:
+            failures.append(f"port {port}: 46 taps capture a tree delay of {tree_ns} ns, so the "
+                            "scenario tests no trimmed setting")
+        if min(capture_slack(timing["corner"], tree_ns, setting, tap_ps)) < RGMII_EDGE_NS:
+            failures.append(f"port {port}: the setting {setting} does not capture a tree delay of "
+                            f"{tree_ns} ns")
+        for kind in ("trimmed", "lost", "recovered"):
+            value, taps, cells = kinds[kind][:3]
+            figures[f"rgmii{port}_{kind}"] = f"setting {value}, count {taps}, cells {cells}"
+            if value != setting or taps != setting or cells != setting:
+                failures.append(f"port {port}: {kind} with setting {value}, count {taps} and cells "
+                                f"{cells}, {setting} expected")
+
+        # Every frame between the trim and the loss, and after the recovery, counts good
+        trimmed, lost, recovered = kinds["trimmed"][3:], kinds["lost"][3:], kinds["recovered"][3:]
+        base = 0x0020 + 0x10 * port
+        if any(base + i not in registers for i in (0, 2, 6)):
+            failures.append(f"port {port}: receive counters not read at the end")
+            continue
+        final = [registers[base], registers[base + 2], registers[base + 6],
+                 summary[f"port{port}_counters"][0]]
+        for name, start, end in (("before the loss", trimmed, lost), ("after the recovery", recovered, final)):
+            good, bad, rxerr = ((end[i] - start[i]) % (1 << 32) for i in range(3))
+            sent = end[3] - start[3]
+            figures[f"rgmii{port}_{name.replace(' ', '_')}"] = f"{good}/{sent}"
+            if good != sent or bad or rxerr:
+                failures.append(f"port {port}: {name} {good} of {sent} frames counted good, {bad} "
+                                f"bad FCS, {rxerr} receive errors")
+            if sent < good_min:
+                failures.append(f"port {port}: only {sent} frames sent {name}, {good_min} needed")
+        violations = summary.get("rx_violations", [None, None])[port]
+        at_recovery = summary.get("rx_violations_at_recovery", [None, None])[port]
+        figures[f"rgmii{port}_violations"] = f"{at_recovery}/{violations}"
+        if violations is None or at_recovery is None or at_recovery < 0 or violations != at_recovery:
+            failures.append(f"port {port}: {violations} capture violations in all, {at_recovery} of "
+                            "them before the recovery, where all of them must be")
+    if not rows:
+        failures.append("recovery.log is empty")
+
+    # The other port captures cleanly throughout and counts what was sent
+    for port in sorted({0, 1} - {int(row[2]) for row in rows}):
+        violations = summary.get("rx_violations", [None, None])[port]
+        if violations != 0:
+            failures.append(f"port {port}: {violations} capture violations on the port that kept its clock")
+        expected = summary[f"port{port}_counters"]
+        for index in (0, 2, 6):
+            address = 0x0020 + 0x10 * port + index
+            if registers.get(address) != expected[index]:
+                failures.append(f"port {port}: receive counter {index} reads {registers.get(address)}, "
+                                f"the testbench sent {expected[index]}")
+    return failures, figures
 
 
 def rx_sweep_checks(folder, timing, checks):

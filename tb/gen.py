@@ -149,6 +149,7 @@ class Generator:
         self.one_variant = "variant" in test or len(test.get("variants", VARIANTS)) == 1
         self.flow_specs = []
         self.rx_sweeps = []
+        self.rx_losses = []
 
     def wire_ns(self, length):
         return (length + 4 + 8 + 12) * 8.0
@@ -375,6 +376,9 @@ class Generator:
             # Frames of a port whose delay is swept fail until it is set, and tb/checks.py
             # demands every frame after that
             **({"rx_sweeps": self.rx_sweeps, "drops_allowed": True} if self.rx_sweeps else {}),
+            # The same for a port trimmed directly, and between the loss of its clock and its
+            # return to the setting
+            **({"rx_losses": self.rx_losses, "drops_allowed": True} if self.rx_losses else {}),
         }
 
     @staticmethod
@@ -801,6 +805,14 @@ class Generator:
                 self.rx_sweeps.append(event["port"])
                 self.commands.append(f"rx_sweep {event['port']} {event.get('dwell_us', 1000.0) * 1000.0:.0f} "
                                      f"{event.get('good_min', 64)}")
+            elif action == "rx_trim":
+                self.rx_losses.append(event["port"])
+                self.commands.append(f"rx_trim {event['port']} {event['setting']} "
+                                     f"{event.get('limit_us', 2000.0) * 1000.0:.0f}")
+            elif action == "rx_clock_loss":
+                self.rx_losses.append(event["port"])
+                self.commands.append(f"rx_clock_loss {event['port']} {event['stop_us'] * 1000.0:.0f} "
+                                     f"{event.get('runt_taps', 0)} {event.get('limit_us', 2000.0) * 1000.0:.0f}")
             elif action == "irq":
                 bits = event["bits"] if isinstance(event["bits"], list) else [event["bits"]]
                 mask = sum(1 << bit for bit in bits)

@@ -77,6 +77,7 @@ module rgmii_source
 
   // Controls from the testbench top
   bit hold = 0;
+  bit clock_stopped = 0;
   bit cut_request = 0;
   bit start_request = 0;
   bit cut_wait = 0;
@@ -311,6 +312,10 @@ module rgmii_source
     // the window's edges in a timing run
     forever begin
       half = half_period();
+      if (clock_stopped) begin
+        wait (!clock_stopped);
+        edge_ns = $realtime + half;
+      end
       wait_until(edge_ns);
       drive_clock(1'b1);
       invalid_data(edge_ns + WINDOW_NS, edge_ns + half - WINDOW_NS);

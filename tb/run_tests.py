@@ -212,6 +212,10 @@ def run_one(binary, path, stub, variant, seed=None, folder=None):
                 found, more = checks.rx_sweep_checks(folder, scenario.get("rgmii_timing"), check_spec)
                 failures += found
                 figures.update(more)
+            if any(event.get("do") == "rx_clock_loss" for event in scenario.get("event", [])):
+                found, more = checks.rx_recovery_checks(folder, scenario.get("rgmii_timing"), check_spec)
+                failures += found
+                figures.update(more)
             found, more = checks.irq_checks(folder, scenario)
             failures += found
             figures.update(more)

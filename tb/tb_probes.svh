@@ -74,6 +74,10 @@
 
 // Receive capture flop of one RGMII pin, bits 0 to 3 data and 4 control
 `define TB_RX_CAPTURE(port, bit) tb_top.u_dut.u_shell.u_port``port``.u_rx.g_iddr[bit].u_iddr
+
+// Receive delay control of one port, and the DELAYF cell of one of its pins
+`define TB_RX_DELAY(port)        tb_top.u_dut.u_shell.u_port``port``.u_rx
+`define TB_RX_CELL(port, bit)    tb_top.u_dut.u_shell.u_port``port``.u_rx.g_iddr[bit].u_delay
 `endif
 
 // Free descriptor count of the buffer manager, for the rate runs

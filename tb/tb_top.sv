@@ -981,6 +981,139 @@ module tb_top;
     else u_rgmii1.hold = 0;
   endtask
 
+  // Receive clock loss of a trimmed port. recovery.log keeps the counts at the trim, at the
+  // loss and once the port is back at its setting.
+  int recovery_fd = 0;
+  int rx_violations_at_recovery [0:1] = '{-1, -1};
+
+  task automatic source_pause(input int port);
+    if (port == 0) u_rgmii0.hold = 1;
+    else u_rgmii1.hold = 1;
+    while (port == 0 ? u_rgmii0.busy : u_rgmii1.busy) #100;
+    #2000;
+  endtask
+
+  task automatic source_resume(input int port);
+    if (port == 0) u_rgmii0.hold = 0;
+    else u_rgmii1.hold = 0;
+  endtask
+
+  task automatic log_recovery(input int port, input string what, input logic [31:0] value);
+    logic [31:0] good, bad, rxerr;
+    if (recovery_fd == 0) recovery_fd = $fopen({out_dir, "/recovery.log"}, "w");
+    read_rx_counters(port, good, bad, rxerr);
+    $fdisplay(recovery_fd, "%0d %s %0d %0d %0d %0d %0d %0d %0d %0d", longint'($realtime), what, port,
+              int'(value[6:0]), int'(value[22:16]), rx_cell_taps(port), good, bad, rxerr,
+              port_frames[port][0]);
+  endtask
+
+`ifdef TB_RGMII_TIMING
+  function automatic int rx_cell_taps(input int port);
+    int least, most, taps [0:4];
+    if (port == 0) taps = '{`TB_RX_CELL(0, 0).taps, `TB_RX_CELL(0, 1).taps, `TB_RX_CELL(0, 2).taps,
+                           `TB_RX_CELL(0, 3).taps, `TB_RX_CELL(0, 4).taps};
+    else taps = '{`TB_RX_CELL(1, 0).taps, `TB_RX_CELL(1, 1).taps, `TB_RX_CELL(1, 2).taps,
+                  `TB_RX_CELL(1, 3).taps, `TB_RX_CELL(1, 4).taps};
+    least = taps[0];
+    most = taps[0];
+    for (int pin = 1; pin < 5; pin++) begin
+      if (taps[pin] < least) least = taps[pin];
+      if (taps[pin] > most) most = taps[pin];
+    end
+    return least == most ? least : -1;
+  endfunction
+
+  // A burst of runt edges as the clock leaves. RTL simulation gives a runt edge to every flop
+  // alike, so we put its effect on the cells by hand: MOVE pulses that the count never sees,
+  // with DIRECTION as the runt leaves it.
+  task automatic runt_moves(input int port, input int taps);
+    logic direction;
+    direction = port == 0 ? `TB_RX_DELAY(0).delay_direction : `TB_RX_DELAY(1).delay_direction;
+    for (int k = 0; k < (taps < 0 ? -taps : taps); k++) begin
+      if (port == 0) begin
+        force `TB_RX_DELAY(0).delay_direction = taps < 0;
+        force `TB_RX_DELAY(0).delay_move = 1'b1;
+        #0.4;
+        force `TB_RX_DELAY(0).delay_move = 1'b0;
+      end else begin
+        force `TB_RX_DELAY(1).delay_direction = taps < 0;
+        force `TB_RX_DELAY(1).delay_move = 1'b1;
+        #0.4;
+        force `TB_RX_DELAY(1).delay_move = 1'b0;
+      end
+      #0.4;
+    end
+    if (port == 0) begin
+      force `TB_RX_DELAY(0).delay_direction = direction;
+      release `TB_RX_DELAY(0).delay_move;
+      release `TB_RX_DELAY(0).delay_direction;
+    end else begin
+      force `TB_RX_DELAY(1).delay_direction = direction;
+      release `TB_RX_DELAY(1).delay_move;
+      release `TB_RX_DELAY(1).delay_direction;
+    end
+  endtask
+`else
+  function automatic int rx_cell_taps(input int port);
+    return -1;
+  endfunction
+
+  task automatic runt_moves(input int port, input int taps);
+    fail("a receive clock loss needs a build with TB_RGMII_TIMING");
+  endtask
+`endif
+
+  // Set the port's delay without a sweep. Frames before this point may be lost.
+  task automatic rx_trim(input int port, input int setting, input real limit_ns);
+    logic [31:0] value;
+    note_event($sformatf("rx_trim_start %0d", port));
+    latency_off[port] = 1;
+    clear_pending();
+    u_spi.write(16'h0040 + 16'(port), 32'(setting));
+    await_delay_set(port, limit_ns, value);
+    source_pause(port);
+    read_logged(16'h0040 + 16'(port), value);
+    log_recovery(port, "trimmed", value);
+    note_event($sformatf("rx_trimmed %0d", port));
+    rx_violations_at_trim[port] = count_rx_violations(port);
+    restart_rx_slack(port);
+    clear_pending();
+    latency_off[port] = 0;
+    source_resume(port);
+  endtask
+
+  // The clock stops between frames with a burst of runt moves, returns after stop_ns, and the
+  // port must be back at its setting within limit_ns while its traffic goes on
+  task automatic rx_clock_loss(input int port, input real stop_ns, input int runt_taps,
+                               input real limit_ns);
+    logic [31:0] value;
+    source_pause(port);
+    read_logged(16'h0040 + 16'(port), value);
+    log_recovery(port, "lost", value);
+    note_event($sformatf("rx_clock_lost %0d", port));
+    latency_off[port] = 1;
+    clear_pending();
+    if (port == 0) u_rgmii0.clock_stopped = 1;
+    else u_rgmii1.clock_stopped = 1;
+    #20;
+    runt_moves(port, runt_taps);
+    #(stop_ns);
+    if (port == 0) u_rgmii0.clock_stopped = 0;
+    else u_rgmii1.clock_stopped = 0;
+    source_resume(port);
+    #1000;
+    await_delay_set(port, limit_ns, value);
+    source_pause(port);
+    read_logged(16'h0040 + 16'(port), value);
+    log_recovery(port, "recovered", value);
+    note_event($sformatf("rx_recovered %0d", port));
+    rx_violations_at_recovery[port] = count_rx_violations(port);
+    restart_rx_slack(port);
+    clear_pending();
+    latency_off[port] = 0;
+    source_resume(port);
+  endtask
+
   // Interrupts
   real irq_fall_ns = -1.0;
   bit  irq_at_reset_end;
@@ -1238,6 +1371,12 @@ module tb_top;
       end else if (op == "rx_sweep") begin
         count = $fscanf(command_fd, "%d %f %d", i, x, j) - 3;
         rx_sweep(i, x, j);
+      end else if (op == "rx_trim") begin
+        count = $fscanf(command_fd, "%d %d %f", i, j, x) - 3;
+        rx_trim(i, j, x);
+      end else if (op == "rx_clock_loss") begin
+        count = $fscanf(command_fd, "%d %f %d %f", i, x, j, y) - 4;
+        rx_clock_loss(i, x, j, y);
       end else if (op == "irq") begin
         count = $fscanf(command_fd, "%h %f", a, x) - 2;
         irq_service(a[8:0], x);
@@ -1332,6 +1471,8 @@ module tb_top;
     $fdisplay(fd, "  \"rx_violations\": [%0d, %0d],", rx_violations[0], rx_violations[1]);
     $fdisplay(fd, "  \"rx_violations_at_trim\": [%0d, %0d],", rx_violations_at_trim[0],
               rx_violations_at_trim[1]);
+    $fdisplay(fd, "  \"rx_violations_at_recovery\": [%0d, %0d],", rx_violations_at_recovery[0],
+              rx_violations_at_recovery[1]);
 `endif
 `ifdef TB_FRAMER_OVERFLOW
     $fwrite(fd, "  \"framer_overflows\": [");
