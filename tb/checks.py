@@ -568,6 +568,13 @@ def rx_recovery_checks(folder, timing, checks):
                                 f"bad FCS, {rxerr} receive errors")
             if sent < good_min:
                 failures.append(f"port {port}: only {sent} frames sent {name}, {good_min} needed")
+        setup_ns, hold_ns = capture_slack(timing["corner"], tree_ns, setting, tap_ps)
+        found = summary.get("rgmii_timing", {})
+        for key, value in (("setup", setup_ns), ("hold", hold_ns)):
+            slack = found.get(f"{key}_ns", [None, None])[port]
+            if slack is None or abs(slack - value) > RGMII_SLACK_TOLERANCE_NS:
+                failures.append(f"port {port}: least {key} slack {slack} ns after the recovery, the "
+                                f"model gives {value:.3f} ns at {setting} taps")
         violations = summary.get("rx_violations", [None, None])[port]
         at_recovery = summary.get("rx_violations_at_recovery", [None, None])[port]
         figures[f"rgmii{port}_violations"] = f"{at_recovery}/{violations}"
