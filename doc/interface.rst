@@ -339,6 +339,10 @@ Where requests meet
    * - a write of ``0x0040 + p`` while the setting is still moving
      - The write waits for the transfer in flight, and the taps then move to the last value
        written. Settings written in between may never reach the pins.
+   * - a write of ``0x0040 + p`` and the return of the port's receive clock after a loss
+     - The reload goes with the next transfer, which carries the setting as it is then, so
+       the taps reach the last value written after the reload (see Loss of the receive
+       clock in *Specification*).
    * - a receive delay step and the start of a frame
      - The step is taken only if the captured ``rx_ctl`` is still low when ``MOVE`` would
        rise, and otherwise waits for the next gap. A frame that starts at the pins in the

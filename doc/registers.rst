@@ -188,8 +188,9 @@ loss of lock of PLL A survives it.
        receive pins (``_rx_ctl`` and ``_rxd[3:0]``) in taps, bits 6 to 0, 0 to 127, and
        ignores the other bits. A read returns the setting in bits 6 to 0, the taps now at the
        pins as the receive domain last reported them in bits 22 to 16, and ``moving`` in bit
-       31, which is set while the pins differ from the setting or a transfer of the setting
-       to the receive domain is in flight (see Receive delay in *Specification*).
+       31, which is set while the pins differ from the setting, a transfer of the setting
+       to the receive domain is in flight, or the receive clock is lost or its reload not yet
+       started (see Receive delay in *Specification*).
    * - ``0x0048``
      - R, W1C
      - 0

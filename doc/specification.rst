@@ -342,9 +342,15 @@ delays. For a gray-pointer bus the skew between its bits must stay below one per
 faster clock, and its register must change at most one bit per clock. The crossings are
 found in the joined netlist by ``tools/cdc/cdc_check.py``, which writes the generated list
 *Clock crossings as synthesized* and fails on any crossing that is not synchronized by one
-of these rules. ``tools/cdc/route_bounds.py`` measures the routed bounds and
-``tools/cdc/gray_proof.py`` proves the gray coding on the netlist. On the release images of
-both variants every crossing is within its bound (runs/flow-release-crossings.md).
+of these rules, and on any crossing that the committed list does not give or any row of it
+that the netlist does not have. Variant B is held to the shell's rows of that list. The
+output of a reset synchronizer is asserted whenever its source is, so a synchronizer
+(``async_reg``) that samples it as data is a crossing from that source, listed as a reset
+level synchronizer. Other flops that sample such an output are taken for synchronous
+resets, which see it held for at least another cycle, and are not listed.
+``tools/cdc/route_bounds.py`` measures the routed bounds and ``tools/cdc/gray_proof.py``
+proves the gray coding on the netlist. On the release images of both variants every
+crossing is within its bound (runs/flow-release-crossings.md).
 
 The receive FIFOs are the one exception to the two-sided reset. Their write side follows a
 ``sys_clk`` reset through a synchronizer, and the read side waits until the write side has
@@ -422,8 +428,12 @@ entry that marks it as cut short.
      - ``tm_sync_bit``
    * - ``sys_clk``
      - ``rgmii*_rx_clk``
-     - receive delay setting, 7 bits
+     - receive delay setting, 7 bits, and its reload flag
      - toggle handshake, ``tm_sync_bit`` on each toggle, data held steady
+   * - ``rgmii*_rx_clk``
+     - ``sys_clk``
+     - receive clock beat for the loss watch
+     - ``tm_sync_bit``
    * - ``rgmii*_rx_clk``
      - ``sys_clk``
      - acknowledge of the receive delay setting
@@ -457,9 +467,10 @@ entry that marks it as cut short.
      - ``sys_clk``
      - levels
      - ``tm_sync_bit`` or two flops
-   * - loss of PLL A lock
+   * - loss of PLL A or PLL B lock
      - ``sys_clk``
-     - the register file's reset, asserted at any time, for interrupt bit 2
+     - the output of a reset synchronizer of each loss in ``sys_clk`` (for PLL A the
+       register file's reset), asserted at any time, for interrupt bits 2 and 3
      - ``tm_sync_bit`` on the board reset
    * - ``edge_clk``
      - ``egress_clk``
@@ -472,7 +483,9 @@ Resets
 Every domain has its own reset, asserted at once and released synchronously in its own
 clock. The board reset ``rst_n`` resets every domain. Loss of lock of PLL A resets
 ``sys_clk`` and ``egress_clk``, and loss of lock of PLL B resets
-``sched_clk``. The domain reset register of the shell resets one domain alone for 16 of
+``sched_clk``. Each loss of lock also sets a reset synchronizer of its own in ``sys_clk``,
+from which its interrupt bit is taken (see Interrupts). The domain reset register of the
+shell resets one domain alone for 16 of
 its own cycles (see Shell registers in *Register port*). Its requests cross as toggles that only the
 board reset clears, so a write can reset ``sys_clk`` itself, and the release of a reset is
 never taken for a new request. While the logic behind
@@ -579,8 +592,9 @@ crosses first, by the synchronizer named in the table.
        lock, so a drop too short to be sampled still fires.
    * - 3
      - PLL B lost lock
-     - ``pll_b_locked``, through ``tm_sync_bit``
-     - ``pll_b_locked`` falls
+     - a reset synchronizer of the loss of PLL B lock in ``sys_clk``, through ``tm_sync_bit``
+     - the reset rises. It lasts at least three ``sys_clk`` cycles after any drop of the
+       lock, as for bit 2.
    * - 4
      - descriptor pool low
      - ``desc_free`` of the buffer manager, a ``sys_clk`` count
@@ -624,10 +638,11 @@ rest of the register file but not the interrupt registers, so bit 2 is there whe
 returns. The synchronizers and edge detection of bits 2 and 3 (in ``tm_clocking``) also run
 on the board reset alone, so both fire while the rest of the register file is in reset. A
 glitch of ``clk_125`` that unlocks both PLLs therefore sets bits 2 and 3, in either order.
-Bit 2 needs only that ``sys_clk`` runs for a few cycles after the lock returns. Bit 3 is
-taken from the sampled lock of PLL B, so it needs ``sys_clk`` to run for two cycles while
-that lock is low, which holds when PLL A keeps its outputs running while it is unlocked
-(assumed, FPGA) or stays locked. While the rest of the register file is in reset, the other
+Both bits need only that ``sys_clk`` runs for a few cycles after the drop. A drop of either
+lock sets its reset synchronizer at once, however short it is, and the synchronizer holds
+it until ``sys_clk`` has run three cycles with the lock back, so a drop of PLL B lock
+shorter than a ``sys_clk`` period, or one while PLL A has stopped ``sys_clk``, still sets
+bit 3. While the rest of the register file is in reset, the other
 sources set nothing, because the same reset holds their edge detection.
 After that reset, and after every board reset, the credit clock presence starts low, so
 bit 1 is set once the credit clock is seen present.
@@ -736,8 +751,9 @@ The count comes back to ``sys_clk`` in gray code. It changes by one per step, so
 synchronized by two flops and the decoded count is at most one step behind. A board reset
 moves the count to 46 at once, and for a cycle the decoded count can then be any value,
 which at worst starts one more transfer. ``moving`` (bit 31) is the OR of a
-transfer in flight, a written setting not yet sent, and a decoded count that differs from
-the setting. From a write to the pins the delay takes about eight ``sys_clk`` cycles for the
+transfer in flight, a written setting not yet sent, a receive clock that is lost or a reload
+not yet sent (see Loss of the receive clock), and a decoded count that differs from the
+setting. From a write to the pins the delay takes about eight ``sys_clk`` cycles for the
 transfer and then four receive cycles per tap, and ``moving`` clears about four ``sys_clk``
 cycles after the last step.
 
@@ -758,6 +774,45 @@ cycles after the last step.
      - none
    * - no receive clock
      - nothing moves, ``moving`` stays set
+   * - receive clock back after at least 32 ``sys_clk`` cycles without it
+     - the cells and the count reload 46 in the next gap and step to the setting again,
+       ``moving`` stays set until they are there
+
+Loss of the receive clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A PHY stops ``rx_clk`` when it is reset or its link drops, and the clock can glitch on its
+way out or back. A runt edge can reach the ``MOVE`` flop or the cells and not the count, and
+then the cells and the count stay apart, so every later step starts from the wrong count.
+We cannot read the cells back, so the port reloads them whenever its receive clock returns
+after a loss.
+
+The receive side runs a 3-bit counter on the board reset alone, and its top bit (the beat)
+changes every four receive cycles. ``sys_clk`` takes the beat through ``tm_sync_bit`` and
+marks the clock lost when the beat has not changed for 32 of its cycles (256 ns, eight times
+the 32 ns between changes). The first change after that marks the clock back, and the next
+transfer carries the setting with a reload flag. The receive side takes it as usual, and in
+the next gap, under the same condition as a step (``rx_ctl`` low at both edges for two
+cycles, and no step in progress), drives ``LOADN`` low, which loads 46 taps into the five
+cells. ``LOADN`` stays low while the count walks to 46 one value per cycle, so the gray count
+that ``sys_clk`` reads still changes by one at a time, and then steps take the cells to the
+target as after a write. The receive side acknowledges a transfer that carries a reload only
+once the reload has started, so ``moving`` stays set from about 300 ns after the clock stops
+until the cells are back at the setting. When ``moving`` clears, bits 22 to 16 equal the
+setting and so do the cells. No register records that a reload took place.
+
+As an example, take port 1 trimmed to 99 taps under a tree delay of 2.41 ns (window 71 to
+127 taps). The clock stops for 5 us and a burst of runt edges leaves the cells at 59 while
+the count reads 99. When the clock returns, the reload takes the cells to 46 and the steps
+take them back to 99. On an idle line the walk takes 53 receive cycles and the 53 steps
+1.7 us, and under traffic the steps go one or more per gap.
+
+The frame in flight when the clock stops is cut and counted as the MAC finds it. No frame
+sees the reload start in its data, because it starts in a gap, but a frame that arrives
+while the taps step back from 46 is captured at those taps and is counted as bad FCS or
+lost when they lie outside the port's window. A clock that stops for less than 256 ns, or a
+glitch that does not stop it, is not seen, and cells that it moved stay apart from the count
+until the next loss or a board reset. A loss without any glitch reloads all the same.
 
 Bring-up procedure
 ~~~~~~~~~~~~~~~~~~
