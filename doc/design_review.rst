@@ -863,7 +863,10 @@ the configuration flash.
      - Top-level scenario ``rx_delay_no_clock``: a write with the receive clock stopped
        reads ``moving`` set and bits 22 to 16 unchanged for 1 ms, two more writes follow,
        and when the clock returns the taps reach the last write. The bring-up script of the
-       testbench must report the port failed in that scenario.
+       testbench must report the port failed in that scenario. Since the reload after a
+       loss of the receive clock (Loss of the receive clock in *Specification*), the taps
+       reach the last write by way of 46, and the unit test of the receive delay checks a
+       write without a receive clock with that reload.
    * - 4
      - A port whose tree delay is 2.5 ns is set to 100 taps, outside the fixed setting's
        range. A reset of its receive domain through ``0x0008`` loads 46, where the capture
@@ -913,9 +916,12 @@ the configuration flash.
        cycles apart, each requiring bits 2 and 3 set, and a drop of PLL B alone requiring
        bit 3 and the register file kept. Planted fault 2, which holds the bit 3 edge off
        during the register file's reset, fails. The PLL model stops ``sys_clk`` while PLL A
-       is unlocked, so each PLL B drop outlasts the PLL A drop by 2 us. A drop of PLL B
-       shorter than two ``sys_clk`` cycles is still not seen (bit 3 comes from the sampled
-       lock).
+       is unlocked, so each PLL B drop outlasts the PLL A drop by 2 us. Bit 3 now comes
+       from a reset synchronizer of PLL B's loss of lock in ``sys_clk``, as bit 2 does for
+       PLL A, and a drop of PLL B lock for 5 ns between two ``sys_clk`` edges must set it.
+       Planted fault 4, which takes bit 3 from ``pll_b_locked``, fails that case. The
+       crossing check lists the synchronizers of both losses as reset level synchronizers
+       and fails when the committed list lacks one (``make cdc-test``).
    * - 7
      - ``reset_sched`` resets ``sched_clk`` with the credit clock running. The watchdog in
        ``sched_clk`` starts the presence low, so ``credit_ok_sys`` falls and rises again

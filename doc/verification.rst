@@ -218,17 +218,20 @@ Unit tests
        is captured, and a clear that wins over a source event. Pass with 18 faults once the delay control
        runs on the board reset alone, the new one the delay control on the rx reset
    * - ``tests/unit/rxdelay/run.sh``
-     - Receive delay register path, the shell registers and one receive port, with two
-       planted faults (see *Receive delay bring-up*).
-     - run at 42bf6df with the RTL of 8574358, pass, both faults caught; after the delay control moved to the board reset the receive reset case and one fault were rewritten (pass, both caught)
+     - Receive delay register path, the shell registers and one receive port, with three
+       planted faults (see *Receive delay bring-up* and *Loss of the receive clock*).
+     - run at 42bf6df with the RTL of 8574358, pass, both faults caught; after the delay control moved to the board reset the receive reset case and one fault were rewritten (pass, both caught). With the reload after a loss of the receive clock, pass with three faults caught (see *Loss of the receive clock*)
    * - ``make clocking-sim`` (``tools/tests/tm_clocking_tb.sv``, Icarus)
      - Clock periods, the 16-cycle pulse of every domain reset request and no other reset
        with it, the receive board resets in the board reset and in no request, and lock
-       drops of PLL A (5 ns and 2 us), PLL B, and both in one cycle and three cycles apart,
-       with ``tm_shell_regs`` beside the clocking to read interrupt bits 2 and 3 and the
-       reset of the register file. Three planted faults (bit 2 from the sampled lock, bit 3
-       held off in the register file's reset, the port 0 board reset on the domain reset).
-     - pass, every planted fault caught
+       drops of PLL A (5 ns and 2 us), PLL B (2 us, and 5 ns between two ``sys_clk``
+       edges), and both in one cycle and three cycles apart, with ``tm_shell_regs`` beside
+       the clocking to read interrupt bits 2 and 3 and the reset of the register file. Four
+       planted faults (bit 2 from the sampled lock, bit 3 held off in the register file's
+       reset, the port 0 board reset on the domain reset, bit 3 from the sampled lock).
+     - pass, every planted fault caught. The 5 ns drop of PLL B lock is set in bit 3 since
+       bit 3 comes from a reset synchronizer, and fault 4, which is the design before that,
+       misses it
    * - ``tests/unit/buffer/run.sh``
      - Buffer manager and both SDRAM controllers against SDRAM models of the bench's own:
        random traffic, resets of each side, admission at the queue limit and the reserve
@@ -1003,6 +1006,12 @@ right after the reset.
        531 ns and out of sequence at most 27 us at the link and 106 us at the RF.
        ``order_bonded_long`` took 130 s and sent 166 packets, with 364 ns and 490 us at the
        RF. Every trace matched the model.
+   * - ``rx_clock_loss``, in the CI set
+     - A port trimmed to 99 taps loses its receive clock with its cells moved away from the
+       count and must be back at its setting with every later frame good (see *Loss of the
+       receive clock*).
+     - run with the RTL of 54e5d8b, pass on A (62 s) and B (52 s), fails with the reload
+       left out
    * - ``rx_delay_early``, ``rx_delay_late``, in the long set
      - The receive delay bring-up procedure on a port whose clock tree 46 taps cannot
        capture (see *Receive delay bring-up*).
@@ -1569,6 +1578,80 @@ The first version of this test planted the ``sys_clk`` side sending only written
 a receive reset then exposed. Since the delay control keeps its taps across a receive reset,
 no case of the specification needs the repeated transfer, so that fault cannot be seen from
 the ports and was replaced.
+
+Loss of the receive clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port reloads its cells and its count when the receive clock returns after a loss (Loss
+of the receive clock in *Specification*). RTL simulation gives a runt clock edge to every
+flop alike, so neither bench can make the cells and the count drift apart by a clock glitch
+alone. Both put the effect of the runt on the cells by hand instead, with pulses of ``MOVE``
+forced on the cells' net that the count never sees.
+
+In the unit test, the clock stops 1 ns after ``MOVE`` rose for a step from 70 toward 30, a
+forced runt on ``MOVE`` steps the cells once more, and the clock stays away for 3 us. The
+cells must read 69 after the runt, ``moving`` must read set during the loss, and once
+``moving`` clears the register must read 30 in both fields and every cell must hold 30. The
+bench counts reloads and requires exactly one for each of the two losses of the test (this
+one and the earlier write without a receive clock) and none elsewhere. The third planted
+fault, the clock's return asking for no reload, leaves the cells at 29 against a count of 30
+and is caught.
+
+The top-level scenario ``rx_clock_loss`` runs the RGMII timing model in the hold corner with
+a tree delay of 2.41 ns on port 1, as ``rx_delay_late`` does, whose passing window is 71 to
+127 taps. It writes 99 to ``0x0041`` without a sweep and pauses port 1's source to split the
+counts. At 250 us the source pauses between frames, the clock stops, 40 forced ``MOVE``
+pulses with ``DIRECTION`` forced to 1 take the cells to 59 while the count stays at 99, and
+after 5 us the clock and the traffic resume. The testbench reads ``0x0041`` until ``moving``
+is clear and pauses the source again. ``recovery.log`` keeps the setting, the count, the
+cells and receive counters 0, 2 and 6 at the trim, at the loss and at the recovery. The
+scenario fails unless all of the following hold.
+
+- 46 taps fail the port's tree delay in the model and 99 taps pass it.
+- At each of the three points the setting, the count read back and every cell are 99.
+- Every frame between the trim and the loss, and every frame after the recovery, counts
+  good, with no bad FCS or receive error, and at least 64 were sent in each span.
+- No capture violation occurs after the recovery, and the least setup and hold slack after
+  it equal the model's figures at 99 taps within 2 ps.
+- Port 0 has no capture violation and counts exactly what was sent.
+
+Frames of port 1 before the trim and between the loss and the recovery may be lost
+(``rx_trimmed``, ``rx_clock_lost`` and ``rx_recovered`` in ``events.log``), so the traffic
+model runs with ``drops_allowed`` and ``tb/checks.py`` excuses only those frames.
+
+.. list-table:: ``rx_clock_loss`` at 14303cf, the slack check of the next commit applied to the same logs
+   :header-rows: 1
+
+   * - Run
+     - Before the loss
+     - Recovery
+     - After the recovery
+     - Slack after (setup, hold)
+     - Time
+   * - variant A
+     - 144 of 144 good
+     - ``moving`` clear 32.4 us after the clock returned (read every 5.2 us), 52 frames
+       excused in all
+     - 283 of 283 good, no violation
+     - 0.980 ns, 0.718 ns
+     - 62 s, pass
+   * - variant B
+     - 144 of 144 good
+     - the same
+     - 283 of 283 good, no violation
+     - 0.980 ns, 0.718 ns
+     - 52 s, pass
+   * - variant A, no reload (a scratch copy without the line that asks for it)
+     - 144 of 144 good
+     - ``moving`` clear with the cells at 59
+     - 0 of 316 good, 28 receive errors, 315 good frames never left
+     - -0.220 ns, 0.168 ns
+     - 67 s, fail as required
+
+The scenario takes about a minute, so it is in the CI set. The runs show the recovery only
+for the loss that the bench injects, 40 taps of drift from a burst of forced moves. A glitch
+that does not stop the clock for 256 ns is not detected by the design, and no bench case
+covers it.
 
 Interrupts
 ----------
@@ -2824,8 +2907,19 @@ Implementation checks
        build bitstream.
    * - clock crossings (``tools/cdc/cdc_check.py``)
      - Every crossing of the joined netlist listed and synchronized, written to *Clock
-       crossings as synthesized*.
-     - run at 3dc24ad on variant A, fail with 66 problems. The buffer manager loads the
+       crossings as synthesized*. ``make cdc-a`` fails when the crossings differ from the
+       committed list and ``make cdc-b`` when the shell's differ from it. A synchronizer that
+       samples the output of a reset synchronizer asserted from another domain or a pin is
+       a reset level synchronizer (the losses of PLL A and PLL B lock into ``sys_clk``).
+       ``tests/unit/cdc/test_cdc_check.py`` requires both kinds of source found in a small
+       design, and the check to fail with one row taken out of a generated list and with the
+       synchronizer taken out of the RTL.
+     - At 76e76a5 both variants pass against the committed list, each with 2 reset level
+       synchronizers, and the tests pass (``make cdc-test``). The first run of the
+       comparison on the new RTL failed on the new rows until the list was written again,
+       and found the receive delay's reload flag unqualified, because yosys had mapped its
+       qualifier onto a synchronous reset (fixed in e559195). Earlier: run at 3dc24ad on
+       variant A, fail with 66 problems. The buffer manager loads the
        head of the dispatch FIFO (``disp_head_q`` and ``disp_ack_q``, 34 flops) on every
        edge, whether or not the FIFO has a word, so the capture is not qualified. Each of
        the 32 framer FIFOs passes a 6-bit count of whole packets (``wr_packets_meta``)
