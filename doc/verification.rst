@@ -220,7 +220,7 @@ Unit tests
    * - ``tests/unit/rxdelay/run.sh``
      - Receive delay register path, the shell registers and one receive port, with three
        planted faults (see *Receive delay bring-up* and *Loss of the receive clock*).
-     - run at 42bf6df with the RTL of 8574358, pass, both faults caught; after the delay control moved to the board reset the receive reset case and one fault were rewritten (pass, both caught). With the reload after a loss of the receive clock, pass with three faults caught (see *Loss of the receive clock*)
+     - run at 42bf6df with the RTL of 8574358, pass, both faults caught; after the delay control moved to the board reset the receive reset case and one fault were rewritten (pass, both caught). At 8cb48cb, with the reload after a loss of the receive clock, pass with three faults caught (see *Loss of the receive clock*)
    * - ``make clocking-sim`` (``tools/tests/tm_clocking_tb.sv``, Icarus)
      - Clock periods, the 16-cycle pulse of every domain reset request and no other reset
        with it, the receive board resets in the board reset and in no request, and lock
@@ -229,7 +229,7 @@ Unit tests
        the clocking to read interrupt bits 2 and 3 and the reset of the register file. Four
        planted faults (bit 2 from the sampled lock, bit 3 held off in the register file's
        reset, the port 0 board reset on the domain reset, bit 3 from the sampled lock).
-     - pass, every planted fault caught. The 5 ns drop of PLL B lock is set in bit 3 since
+     - run at 8cb48cb, pass, every planted fault caught. The 5 ns drop of PLL B lock is set in bit 3 since
        bit 3 comes from a reset synchronizer, and fault 4, which is the design before that,
        misses it
    * - ``tests/unit/buffer/run.sh``
@@ -1010,8 +1010,8 @@ right after the reset.
      - A port trimmed to 99 taps loses its receive clock with its cells moved away from the
        count and must be back at its setting with every later frame good (see *Loss of the
        receive clock*).
-     - run with the RTL of 54e5d8b, pass on A (62 s) and B (52 s), fails with the reload
-       left out
+     - run at 4135076 in the CI sets with ``--jobs 3``, which pass 40 of 40 on A and 48 of
+       48 on B. Pass on A (73 s) and B (52 s), fails with the reload left out (at 14303cf)
    * - ``rx_delay_early``, ``rx_delay_late``, in the long set
      - The receive delay bring-up procedure on a port whose clock tree 46 taps cannot
        capture (see *Receive delay bring-up*).
@@ -1619,7 +1619,7 @@ Frames of port 1 before the trim and between the loss and the recovery may be lo
 (``rx_trimmed``, ``rx_clock_lost`` and ``rx_recovered`` in ``events.log``), so the traffic
 model runs with ``drops_allowed`` and ``tb/checks.py`` excuses only those frames.
 
-.. list-table:: ``rx_clock_loss`` at 14303cf, the slack check of the next commit applied to the same logs
+.. list-table:: ``rx_clock_loss`` in ``make sim`` and ``make sim-b`` at 4135076 (three jobs), and the run without the reload at 14303cf
    :header-rows: 1
 
    * - Run
@@ -1634,7 +1634,7 @@ model runs with ``drops_allowed`` and ``tb/checks.py`` excuses only those frames
        excused in all
      - 283 of 283 good, no violation
      - 0.980 ns, 0.718 ns
-     - 62 s, pass
+     - 73 s, pass
    * - variant B
      - 144 of 144 good
      - the same
@@ -2914,8 +2914,9 @@ Implementation checks
        ``tests/unit/cdc/test_cdc_check.py`` requires both kinds of source found in a small
        design, and the check to fail with one row taken out of a generated list and with the
        synchronizer taken out of the RTL.
-     - At 76e76a5 both variants pass against the committed list, each with 2 reset level
-       synchronizers, and the tests pass (``make cdc-test``). The first run of the
+     - At 8cb48cb both variants pass against the committed list, each with 2 reset level
+       synchronizers, and the 106 tests of ``make cdc-test`` pass. ``tools/cdc/gray_proof.py``
+       proves both tap counts, which the reload now walks one value per cycle. The first run of the
        comparison on the new RTL failed on the new rows until the list was written again,
        and found the receive delay's reload flag unqualified, because yosys had mapped its
        qualifier onto a synchronous reset (fixed in e559195). Earlier: run at 3dc24ad on
