@@ -188,6 +188,19 @@ dwell_us = 40
 good_min = 64
 ```
 
+An `rx_trim` event writes `setting` to the port's delay without a sweep, waits up to
+`limit_us` for `moving` to clear and splits the counts with the source paused, as at the end
+of a sweep. An `rx_clock_loss` event then pauses the source between frames, stops the port's
+receive clock, forces `runt_taps` pulses of `MOVE` on the cells (negative steps down) that the
+count never sees, and restarts the clock and the traffic after `stop_us`. It reads the delay
+until `moving` clears, within `limit_us`, and splits the counts again. `recovery.log` holds
+the setting, the count, the cells and the counters at the trim (`trimmed`), at the loss
+(`lost`) and once the port is back (`recovered`). Frames of the port before the trim and
+between `rx_clock_lost` and `rx_recovered` may be lost. The scenario fails unless the setting,
+the count and every cell read the setting at all three points, every frame between the trim
+and the loss and after the recovery counted good with no capture violation, and the least
+slack after the recovery equals the prediction (`rx_clock_loss`).
+
 ### Interrupts
 
 An `irq` event waits up to `limit_us` for `irq_n` to fall, reads `0x0048` until the `bits` it
@@ -445,6 +458,7 @@ carried. The usual checks of `tb/checks.py`, `check-ops` over the whole trace an
 | `events.log` | resets, credit-clock loss and return, sequence epochs, `irq_n` edges, PLL unlocks, receive delay sweeps, the edges of `credit_clock_ok` in the core (`credit_clock_low` and `credit_clock_high` with the cycle of `ops_cycles.log`), and the first edge after each `sched_clk` reset at which the bridge saw its clearing flag low (`clearing_done`) |
 | `bridge.log` | `cycle reset edge write address data refused`, one line per request the core register bridge takes, with the `sched_clk` reset it follows (0 for power-up) and its edge since that reset ended (not written by the netlist runs) |
 | `sweep.log` | receive delay sweeps, one line per dwell and the result (timing runs with `rx_sweep`) |
+| `recovery.log` | `t_ns kind port setting count cells good badfcs rxerr sent` at the trim, the loss of the receive clock and the recovery (timing runs with `rx_clock_loss`) |
 | `irq.log` | `t_low t_done status high`, one line per interrupt serviced |
 | `registers.log` | every register read |
 | `config.json`, `summary.json` | configuration, and the figures and error counts of the run |
