@@ -4,9 +4,7 @@
 // its length and status, and frames that find no room at all are tallied in LOST entries.
 // The input delay of the pins steps toward the setting from sys_clk one tap at a time, and
 // only while rx_ctl is low, so a frame never sees the delay change. The delay control runs on
-// the board reset alone, so a reset of the domain leaves the taps where they are. A reload
-// from sys_clk, sent when the receive clock returns after a loss, loads the cells and the
-// count with the reset taps again, and the steps then bring them back to the setting.
+// the board reset alone, so a reset of the domain leaves the taps where they are.
 module tm_ingress_rx (
   input  logic        rx_clk,
   input  logic        rx_rst,
@@ -117,8 +115,9 @@ module tm_ingress_rx (
   // DIRECTION is set a cycle before MOVE rises and kept for two cycles after it falls, so
   // the cells step the same way whichever MOVE edge they act on. The count is kept in gray
   // code, because sys_clk reads it through plain two-flop synchronizers.
-  // A reload starts in a gap like a step. LOADN then stays low while the count walks to the
-  // reset taps one per cycle, so the count that sys_clk reads never changes by more than one.
+  // A reload, which sys_clk sends when the receive clock returns after a loss, starts in a
+  // gap like a step. LOADN then stays low while the count walks to the reset taps one per
+  // cycle, so the count that sys_clk reads never changes by more than one bit.
   typedef enum logic [1:0] {DELAY_IDLE, DELAY_AIM, DELAY_PULSE, DELAY_SETTLE} delay_state_t;
 
   function automatic logic [6:0] gray_to_binary(input logic [6:0] gray);
