@@ -994,3 +994,139 @@ the configuration flash.
        margins outside it (0d91555).
      - ``rx_delay_sweep`` at ``T`` = 0.5 and 1.0 ns with 25 ps taps must choose 28 and 45
        taps, whose margins the ``IDDRX1F`` model reports (0.745 and 0.778 ns least).
+
+Receive delay reload and lock interrupts
+----------------------------------------
+
+We worked the reload after a loss of the receive clock, interrupt bit 3 from the reset
+synchronizer of PLL B's loss of lock and the reset level synchronizers of the crossing check
+through the specification and the RTL at 583dc2d. The receive delay cases were run in a
+scratch Verilator testbench of ``tm_ingress_port`` with the ``DELAYF`` model, on an idle
+line with ``rx_clk`` and ``sys_clk`` at 125 MHz and six phases between them. Runts were
+modelled as in the unit test of the receive delay, by forcing ``MOVE``. That testbench is not
+in the repository, and the other cases were worked by hand.
+
+Several cases showed no fault. A clock that stops with ``MOVE`` high moves the cells and
+the count at the same first edge after it returns. One that stops during the walk leaves
+``LOADN`` low and the cells at 46, and the walk goes on, followed by a second reload. A
+transfer in flight waits with its value held, and the reload transfer follows it. A clock
+that returns at another phase or at 25 MHz (a beat change every 160 ns) is not taken for a
+loss. Every fall of ``clock_lost`` on a beat change raises ``clock_back`` in the same cycle, so
+a stop at the 256 ns limit is either reloaded or not seen, never half taken. A loss of PLL A
+lock while a reload transfer waits for a gap makes the receive side load 46 without the flag,
+because it keeps loading the held value until the request toggle has come back, and the
+reload that was already wanted still runs. A receive domain reset during the reload leaves
+the delay control alone. A board reset without a receive clock is applied at the first
+edges after the clock returns, because the synchronizer stays asserted. Frames during the
+walk are captured at a steady 46 taps. Bit 3 is set by a 5 ns drop of PLL B lock, by a drop
+while PLL A has stopped ``sys_clk`` (once ``sys_clk`` runs), and together with bit 2 when both
+drop. A drop that lasts across a clearing write sets the bit once, and ``0x0002`` gives the
+level. Nothing is set during a board reset, and a PLL B that locks late after power-up sets
+nothing. A reset of ``sched_clk`` through ``0x0008`` cannot set bit 3, and it sets bits 0 and 1
+through the watchdog reset, as a loss of PLL B lock does once ``sched_clk`` runs again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Port 0 is at 99 taps and its clock stops for 3 us on an idle line. The receive side
+       acknowledges the reload transfer at the edge where the count leaves 99. The
+       acknowledge reaches ``delay_busy`` through two ``sys_clk`` flops and the count reaches
+       ``delay_taps`` through three, so for one cycle ``moving`` is formed from a finished
+       transfer and the old count equal to the setting. Bit 31 reads 0 with bits 22 to 16 at
+       98 while the cells are held at 46. A write of 62 during the walk gives the same when
+       the walk passes 62 between two repeated transfers. "When moving clears, bits 22 to
+       16 equal the setting and so do the cells" does not hold, and ``0x0040 + p`` in
+       *Registers* keeps ``moving`` only until the reload has started.
+     - medium
+     - Fix pending. The receive side acknowledges a reload transfer when the walk ends, so a
+       write during the walk waits and the steps from 46 go one way. The ``delay_busy`` term
+       of ``moving`` is delayed by one cycle to match the count's path. The register text
+       then matches the specification.
+     - Scratch testbench at 583dc2d. The first case failed for one cycle at all six phases,
+       and writes of 56, 62, 68 and 74 during the walk failed for one more cycle each. Not
+       yet covered in the repository. The unit test of the receive delay needs a monitor
+       that fails in any cycle in which ``delay_moving`` is 0 while a cell or the count
+       differs from the setting.
+   * - 2
+     - Port 0 is at 99 taps. Its clock stops, runts move the cells to 127, and PLL A loses
+       lock. The receive clock returns while ``sys_board_rst`` still holds the ``sys_clk``
+       side of the port. That reset clears ``clock_lost``, ``reload_pending`` and the beat
+       synchronizer, and when it ends the beat is changing again, so no reload is sent. The
+       same happens when the lock drops between ``clock_back`` and the receive side taking
+       the reload transfer. The taps follow the count through the setting's return to 46
+       and the write of 99 after it, and the cells stay 28 taps apart with ``moving``
+       clear.
+     - low
+     - Fix pending. ``reload_pending`` resets to 1, so every reset of the ``sys_clk`` side
+       of a port ends with one reload. With the count at 46 the walk takes no cycle.
+       Otherwise the table of Receive delay domains and resets states the limit.
+     - Scratch testbench at 583dc2d: no reload, cells at 127, count at 99, ``moving``
+       clear. Not yet covered. A unit case with runts during a stop and the PLL A reset
+       spanning the return is needed.
+   * - 3
+     - The PHY negotiates 10 Mb/s and ``rx_clk`` runs at 2.5 MHz. The beat changes every
+       1.6 us (200 ``sys_clk`` cycles), so every change is a loss and a return and sends a
+       reload. The taps stay at 46 or 47 and ``moving`` stays set. Any receive clock below
+       about 15.5 MHz, whose four periods exceed 256 ns, does this. The specification does
+       not say what a slow clock does.
+     - low
+     - Fix pending, text only. The MAC receives only at 1000 Mb/s, so the port carries
+       nothing at that rate, the bring-up procedure reports it failed, and the taps return
+       to the setting once a 125 MHz clock is back. Loss of the receive clock says so.
+     - Scratch testbench at 583dc2d: 55 reloads in 200 us, cells and count at 46 or 47
+       against a setting of 99, ``moving`` set throughout.
+   * - 4
+     - "No frame sees the reload start in its data, because it starts in a gap." The gap
+       is judged on the captured ``rx_ctl``, which trails the pins by about two cycles, as
+       for a step. A frame whose ``RX_DV`` reaches the pins in the two cycles before
+       ``LOADN`` falls takes its first preamble nibbles across the load. The delay then
+       jumps by the distance from the cells to 46 (up to 81 taps) instead of one tap. A
+       check written from the text expects such a frame to be received or counted, while
+       the MAC skips it without counting it when its first byte is neither ``0x55`` nor
+       ``0xD5``.
+     - low
+     - Fix pending, text only. Loss of the receive clock and Ethernet receive in *Interface
+       behaviour* say which frames can see the load and what the MAC does with them.
+     - Worked by hand. ``rx_clock_loss`` should place a frame at the pins in each of the
+       two cycles before ``LOADN`` falls and accept it good or not counted.
+   * - 5
+     - The clock returns through a burst of runt edges that lasts 1 us. The first beat
+       change, one to four edges into the burst, marks the clock back, and the reload
+       starts about ten receive edges later, so the walk and the first steps back run
+       during the burst. A runt that reaches ``MOVE`` but not the count during a step
+       leaves the cells apart, and no second loss follows. Loss of the receive clock says
+       that the reload covers glitches on the way back.
+     - low
+     - Fix pending. The clock counts as back only after the beat has changed regularly
+       for a settle time (64 changes, about 2 us), so a burst shorter than that ends before
+       the reload. The specification gives the settle time and says that later runts are
+       not seen.
+     - Worked by hand. After the fix, the unit test needs runts at several points of the
+       return, before and after the settle time.
+   * - 6
+     - ``sched_clk`` resets (``0x0008`` bit 3 or a loss of PLL B lock) while a dispatch
+       waits at the buffer manager. ``u_core_down`` in ``tm_buffer`` asserts ``core_down``
+       at any time relative to ``sys_clk``, and ``core_down`` is data in ``dispatch_ok``,
+       ``discard_ok`` and ``clear_wanted``. ``pick_q``, the engine state and the pop of the
+       dispatch FIFO all follow from these in the same cycle, so near an edge they can
+       resolve to different choices, for example ``pick_q`` a mix of the dispatch and the
+       next choice, or a discard pop without its update. The crossing check takes every
+       flop without ``async_reg`` that samples a reset synchronizer's output for a
+       synchronous reset. It lists ``u_core_down`` only as a reset synchronizer, so this use
+       is not listed or synchronized. ``sched_rst_at_sys`` in ``tm_core_regs`` is used the
+       same way, but there the reset branch of the next cycle makes it harmless.
+     - medium
+     - Fix pending. The choices take ``core_down`` from a reset level synchronizer
+       (``tm_sync_bit`` in ``sys_clk``), and the asynchronous output is kept for its set
+       and reset uses. The crossing check fails when another domain's reset synchronizer
+       output reaches a flop's data or enable other than as a term that forces it to a
+       constant.
+     - Worked by hand. The crossing check's unit tests need a planted case of a reset
+       synchronizer output that gates a choice, which must fail.
