@@ -211,14 +211,17 @@ placement-check-seeds: $(SEED_ROUTES)
 	$(PYTHON) tools/check_shell_placement.py $(LOCK) \
 	  $(foreach i,a b golden,$(foreach s,$(SEED) $(SEEDS),$(BUILD)/$(i)/seed$(s)/shell.placement))
 
-# Configuration flash of the committed seed's images. The size, the configuration clock and
-# the addresses are the specification's (see Configuration flash in *Specification*).
+# Configuration flash of the committed seed's images, and the per-slot images for the field
+# update. The size, the configuration clock and the addresses are the specification's (see
+# Configuration flash in *Specification*).
 # FLASH_SEED_A, FLASH_SEED_B and FLASH_SEED_GOLDEN take the routed image of another seed.
 FLASH_MBIT   := 128
 FLASH_FREQ   := 38.8
 FLASH_GOLDEN := 0x400000
 FLASH_B      := 0x800000
 FLASH        := $(BUILD)/flash
+FLASH_B_HEX      := $(patsubst 0x%,%,$(FLASH_B))
+FLASH_GOLDEN_HEX := $(patsubst 0x%,%,$(FLASH_GOLDEN))
 FLASH_SEED_A      ?= $(SEED)
 FLASH_SEED_B      ?= $(SEED)
 FLASH_SEED_GOLDEN ?= $(SEED)
@@ -235,6 +238,11 @@ flash: $(call route_of,a,$(FLASH_SEED_A)) $(call route_of,b,$(FLASH_SEED_B)) \
 	  --image a:0x000000:$(FLASH_B):$(BUILD)/a/seed$(FLASH_SEED_A)/tm.bit \
 	  --image golden:$(FLASH_GOLDEN):0x000000:$(BUILD)/golden/seed$(FLASH_SEED_GOLDEN)/tm.bit \
 	  --image b:$(FLASH_B):0x000000:$(BUILD)/b/seed$(FLASH_SEED_B)/tm.bit \
+	  --slot slot_000000_a:$(FLASH_B):$(BUILD)/a/seed$(FLASH_SEED_A)/tm.bit:$(FLASH)/slot_000000_a.bin \
+	  --slot slot_000000_b:$(FLASH_B):$(BUILD)/b/seed$(FLASH_SEED_B)/tm.bit:$(FLASH)/slot_000000_b.bin \
+	  --slot slot_$(FLASH_B_HEX)_a:0x000000:$(BUILD)/a/seed$(FLASH_SEED_A)/tm.bit:$(FLASH)/slot_$(FLASH_B_HEX)_a.bin \
+	  --slot slot_$(FLASH_B_HEX)_b:0x000000:$(BUILD)/b/seed$(FLASH_SEED_B)/tm.bit:$(FLASH)/slot_$(FLASH_B_HEX)_b.bin \
+	  --slot slot_$(FLASH_GOLDEN_HEX)_golden:0x000000:$(BUILD)/golden/seed$(FLASH_SEED_GOLDEN)/tm.bit:$(FLASH)/slot_$(FLASH_GOLDEN_HEX)_golden.bin \
 	  --jump $(FLASH_GOLDEN) --work $(FLASH)/check --jobs 2 --out $(FLASH)/flash.md
 
 # Everything from committed files. Every target is run even when an earlier one fails, so that

@@ -1052,7 +1052,8 @@ the card to the factory behaviour.
 Each file holds the bytes of the flash from the slot's address to the last byte of the
 image that is not ``0xFF``, so it starts with the 256 bytes of ``0xFF`` that ``ecpmulti``
 puts ahead of every image. The files for the factory layout are byte for byte the
-corresponding ranges of ``tm_flash.bin``.
+corresponding ranges of ``tm_flash.bin``. ``tools/check_flash.py`` checks every file against
+its routed build and its boot address, as it checks the images of the flash file.
 
 Golden image
 ~~~~~~~~~~~~

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Configuration flash image of variant A, the golden image and variant B
+# Configuration flash image of variant A, the golden image and variant B, and the per-slot
+# images that the field update writes
 # usage: flash.sh OUT_DIR FLASH_MBIT FREQ_MHZ GOLDEN_ADDRESS B_ADDRESS A_CONFIG B_CONFIG GOLDEN_CONFIG
 set -eu
 out=$1
@@ -35,6 +36,7 @@ multi variants --input "$out/a.bit" --input "$out/b.bit" --address "$b_address"
 multi golden --input "$out/a.bit" --input "$out/golden.bit" --address "$golden_address"
 multi jump --input "$out/a.bit" --golden "$out/golden.bit" --goldenaddr "$golden_address" \
   --input "$out/b.bit" --address "$b_address"
+multi swapped --input "$out/b.bit" --input "$out/a.bit" --address "$b_address"
 
 # Variant A and B from the first run, the golden image from the second, the jump command from
 # the third
@@ -44,3 +46,18 @@ dd if="$out/variants.bin" of="$out/tm_flash.partial" bs=$block conv=notrunc stat
 dd if="$out/golden.bin" of="$out/tm_flash.partial" bs=$block conv=notrunc status=none \
   skip=$((golden_address / block)) seek=$((golden_address / block)) count=$(((b_address - golden_address) / block))
 mv "$out/tm_flash.partial" "$out/tm_flash.bin"
+
+# Per-slot images: the bytes from the slot's address up to the last byte of its image that is
+# not 0xFF, each cut from the run that gives the image its boot address
+flash_bytes=$((flash_mbit * 131072))
+slot() {
+  python3 -c 'import sys; data = open(sys.argv[1], "rb").read()[int(sys.argv[2]):int(sys.argv[3])]
+open(sys.argv[4], "wb").write(data.rstrip(b"\xff"))' \
+    "$out/$1.bin" $(($2)) $(($3)) "$out/slot_$(printf %06x $(($2)))_$4.bin"
+}
+slot variants 0 "$b_address" a
+slot variants "$b_address" "$flash_bytes" b
+slot swapped 0 "$b_address" b
+slot swapped "$b_address" "$flash_bytes" a
+slot golden "$golden_address" "$b_address" golden
+ls "$out"/slot_*.bin

@@ -189,6 +189,29 @@ def parse_image(text):
     return {"name": parts[0], "address": addresses[0], "boot": addresses[1], "reference": Path(parts[3])}
 
 
+def parse_slot(text):
+    parts = text.split(":", 3)
+    if len(parts) != 4:
+        raise argparse.ArgumentTypeError(f"expected NAME:BOOT_ADDRESS:BITSTREAM:SLOT_FILE, got {text}")
+    try:
+        boot = int(parts[1], 0)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"bad address {parts[1]}")
+    if boot % 0x10000:
+        raise argparse.ArgumentTypeError(f"address {parts[1]} is not on a 64 KB boundary")
+    return {"name": parts[0], "address": 0, "boot": boot, "reference": Path(parts[2]), "file": Path(parts[3])}
+
+
+def check_slot(slot, control0_bits, work):
+    """A per-slot image file, checked as a flash that holds only that image at address 0."""
+    try:
+        data = slot["file"].read_bytes()
+    except OSError as error:
+        return {"name": slot["name"], "address": 0, "next": slot["boot"], "bytes": 0, "tiles": 0, "brams": 0,
+                "frames": 0, "result": "fail", "problems": [f"{slot['name']}: {error}"]}
+    return check_image(data, slot, len(data), control0_bits, work)
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flash", type=Path)
@@ -196,6 +219,8 @@ def main(arguments=None):
     parser.add_argument("--freq", required=True, choices=sorted(FREQUENCIES))
     parser.add_argument("--image", type=parse_image, action="append", required=True,
                         help="NAME:ADDRESS:BOOT_ADDRESS:BITSTREAM, the image at address 0 first")
+    parser.add_argument("--slot", type=parse_slot, action="append", default=[],
+                        help="NAME:BOOT_ADDRESS:BITSTREAM:SLOT_FILE, a per-slot image file to check")
     parser.add_argument("--jump", type=lambda text: int(text, 0), required=True,
                         help="address that the jump command must name")
     parser.add_argument("--work", type=Path, required=True)
@@ -229,6 +254,7 @@ def main(arguments=None):
         with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
             jobs = [pool.submit(check_image, flash, image, end, control0_bits, options.work)
                     for image, end in zip(images, ends)]
+            jobs += [pool.submit(check_slot, slot, control0_bits, options.work) for slot in options.slot]
             rows = [job.result() for job in jobs]
         jump_problems = check_jump(flash, jump_address, options.jump)
         problems += jump_problems
@@ -238,11 +264,17 @@ def main(arguments=None):
     lines = [f"Configuration flash {options.flash}, {options.flash_mbit} Mbit, {options.freq} MHz.", "",
              "| Image | Address | Boot address | Bytes | Frames | Tiles set | Block RAMs | Result |",
              "|---|---|---|---|---|---|---|---|"]
-    for row in rows:
+    for row in rows[:len(images)]:
         lines.append(f"| {row['name']} | 0x{row['address']:06x} | 0x{row['next']:06x} | {row['bytes']:,} | "
                      f"{row['frames']:,} | {row['tiles']:,} | {row['brams']} | {row['result']} |")
     lines.append(f"| jump command | 0x{jump_address:06x} | 0x{options.jump:06x} | | | | | "
                  f"{'fail' if jump_problems or not rows else 'pass'} |")
+    if options.slot:
+        lines += ["", "| Slot image | File | Boot address | Bytes | Frames | Tiles set | Block RAMs | Result |",
+                  "|---|---|---|---|---|---|---|---|"]
+        for slot, row in zip(options.slot, rows[len(images):]):
+            lines.append(f"| {row['name']} | {slot['file'].name} | 0x{row['next']:06x} | {row['bytes']:,} | "
+                         f"{row['frames']:,} | {row['tiles']:,} | {row['brams']} | {row['result']} |")
     lines += [""] + [f"- {problem}" for problem in problems]
     lines.append("" if problems else "Every image matches its build, frame for frame.")
     text = "\n".join(lines).rstrip() + "\n"

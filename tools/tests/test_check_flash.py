@@ -143,3 +143,46 @@ def test_flash_script_stops_on_a_missing_config(tmp_path):
                              str(CASES / "golden.config")], capture_output=True)
     assert result.returncode != 0
     assert not (tmp_path / "tm_flash.bin").exists()
+
+
+def slots(built):
+    out = built / "flash"
+    files = {"slot_000000_a": "000000_a", "slot_000000_b": "000000_b", "slot_200000_a": "200000_a",
+                      "slot_200000_b": "200000_b", "slot_100000_golden": "100000_golden"}
+    boot = {"000000": VARIANT_B, "200000": 0, "100000": 0}
+    arguments = []
+    for name, file in files.items():
+        address, image = file.split("_")
+        arguments += ["--slot", f"{name}:{boot[address]:#x}:{built / (image + '.build.bit')}:{out / ('slot_' + file + '.bin')}"]
+    return arguments
+
+
+def test_every_slot_image_matches_its_build(built, tmp_path):
+    status, report = check(built, built / "flash" / "tm_flash.bin", tmp_path, slots(built))
+    assert status == 0, report
+    assert "| slot_000000_b | slot_000000_b.bin | 0x200000 |" in report
+    assert "| slot_200000_a | slot_200000_a.bin | 0x000000 |" in report
+    assert "| slot_100000_golden | slot_100000_golden.bin | 0x000000 |" in report
+
+
+def test_factory_slot_images_are_ranges_of_the_flash(built):
+    flash = (built / "flash" / "tm_flash.bin").read_bytes()
+    for file, address in (("slot_000000_a.bin", 0), ("slot_100000_golden.bin", GOLDEN), ("slot_200000_b.bin", VARIANT_B)):
+        data = (built / "flash" / file).read_bytes()
+        assert flash[address:address + len(data)] == data
+        assert set(flash[address + len(data):address + 0x10000 * ((len(data) >> 16) + 1)]) <= {0xFF}
+
+
+def test_slot_image_with_the_wrong_boot_address_fails(built, tmp_path):
+    # Variant B's image for slot 0x200000 given as the one for slot 0
+    wrong = f"slot_000000_b:{VARIANT_B:#x}:{built / 'b.build.bit'}:{built / 'flash' / 'slot_200000_b.bin'}"
+    status, report = check(built, built / "flash" / "tm_flash.bin", tmp_path, ["--slot", wrong])
+    assert status == 1
+    assert "- slot_000000_b: boot address 0x000000, expected 0x200000" in report
+
+
+def test_slot_image_of_the_other_variant_fails(built, tmp_path):
+    wrong = f"slot_000000_a:{VARIANT_B:#x}:{built / 'a.build.bit'}:{built / 'flash' / 'slot_000000_b.bin'}"
+    status, report = check(built, built / "flash" / "tm_flash.bin", tmp_path, ["--slot", wrong])
+    assert status == 1
+    assert "- slot_000000_a: configuration differs" in report
