@@ -207,8 +207,8 @@ placement. Their I/O registers give the same figures to the picosecond, and pins
 from fabric flops differ by up to 0.69 ns (``led[0]``) because the routes differ.
 
 Pins that no register drives (``sdram_*_cke``, ``sdram_*_dqm``, ``sdram_*_addr[11]``,
-``rgmii*_txd``, ``rgmii*_tx_ctl``, ``irq_n``) are constants in every image and have no
-budget.
+``rgmii*_txd``, ``rgmii*_tx_ctl``, ``irq_n``, ``flash_wp_n``, ``flash_hold_n``) are constants
+in every image and have no budget.
 
 SDRAM interface timing
 ----------------------
@@ -754,6 +754,71 @@ flops one ``sys_clk`` cycle before the next rising edge of ``mdc``, about 480 ns
 edge that made the PHY drive it, against at most 300 ns of PHY delay. The management
 budget holds with wide margins in every run and needs no assumed board figure.
 
+Configuration flash timing
+--------------------------
+
+The flash controller runs the flash at ``sys_clk / 4``, 31.25 MHz, so every bit lasts
+32 ns. We count time from the ``sys_clk`` edge that launches a falling flash clock edge.
+Chip select and MOSI leave their output registers on that edge, the rising edge follows
+16 ns later, chip select rises 24 ns after the last rising edge, and MISO is captured in its
+input register 24 ns after the edge, three ``sys_clk`` cycles (see SPI transactions in
+*Specification*). The flash clock leaves a fabric flop, crosses to ``USRMCLK`` in the lower
+left corner and reaches the dedicated clock pin there. The delay of ``USRMCLK`` to the pin is
+in neither nextpnr nor the Trellis timing database, so we assume 0.5 to 4.0 ns for it.
+
+.. list-table:: Flash timing figures (assumed)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - ``USRMCLK`` input to the clock pin
+     - 0.5 to 4.0 ns
+     - assumed, device
+   * - board trace, each way
+     - 0.5 ns
+     - assumed, board
+   * - skew between the clock and the other lines at the part
+     - 0.1 ns
+     - assumed, board
+   * - output valid after the falling edge (tV), at most
+     - 8 ns
+     - assumed, part
+   * - output hold after the falling edge (tHO), at least
+     - 0 ns
+     - assumed, part
+   * - MOSI setup and hold at the rising edge (tSU, tH)
+     - 3 ns each
+     - assumed, part
+   * - chip select setup to the first rising edge and hold after the last
+     - 5 ns each
+     - assumed, part
+
+With the flash clock at its pin ``c`` after the launching edge, MOSI at ``m`` and chip select
+at ``s`` (each an earliest to latest range), the margins beyond the part's figures are:
+
+* MOSI setup ``16 + c_min - m_max - 0.1 - tSU`` and hold ``16 + m_min - c_max - 0.1 - tH``,
+* chip select setup ``16 + c_min - s_max - 0.1 - 5`` and hold ``24 + s_min - c_max - 0.1 - 5``,
+* MISO setup ``24 - (c_max + 1.0 + tV) - d_max - t_setup`` and hold
+  ``32 + c_min + 1.0 + tHO + d_min - 24 - t_hold``, where ``d`` is the pad to input register
+  delay less the clock's arrival there and ``t_setup``, ``t_hold`` are the register's own.
+
+For example, with the flash clock at its pin 3.0 to 8.0 ns after the edge and MOSI 3.1 to
+3.5 ns, MOSI keeps 16 + 3.0 - 3.5 - 0.1 - 3 = 12.4 ns of setup and 16 + 3.1 - 8.0 - 0.1 - 3 =
+8.0 ns of hold. MISO, with ``d`` of 0.8 to 0.9 ns and the register's 0.317 and 0.258 ns, keeps
+24 - 17.0 - 0.9 - 0.317 = 5.78 ns of setup and 32 + 3.0 + 1.0 + 0.8 - 24 - 0.258 = 12.54 ns of
+hold. The capture at 24 ns sits where the data of one bit is valid at the pin for any
+flash clock delay the budget allows. A capture at 16 ns would fail setup for a flash clock
+later than 5.8 ns. One at 32 ns would trade 8 ns of hold for 8 ns of setup, and its hold
+would then rest on the earliest delay of ``USRMCLK``, which is only assumed. Each pin must
+keep at least 0.5 ns beyond these figures, and ``tools/io_budget.py`` checks every routed
+image against this rule with the same assumed figures. The routed figures are in Routed
+flash timing below.
+
+The rate itself is set by the register port, not by the flash. 31.25 MHz is below the
+50 MHz of the read command, and a bit of four ``sys_clk`` cycles is the shortest that leaves
+MISO a whole cycle of its own for the capture.
+
 Shell unit interfaces
 ---------------------
 
@@ -973,7 +1038,9 @@ Pins and banks
 On the CABGA554 package the top side has banks 0 and 1 (32 and 40 user pins), the right
 side banks 2 and 3 (32 and 48), the left side banks 7 and 6 (32 and 48), and the bottom
 side only bank 4 (14 user pins) beside bank 8 (13 configuration pins, wired to the shared
-flash). The board puts the SDRAM at 3.3 V on the top and bottom, Ethernet at 2.5 V on the
+flash). After configuration, five of the bank 8 pins carry the flash controller's chip
+select, data and the held write protect and hold lines, and its clock leaves on the
+dedicated configuration clock pin. We assume bank 8 at 3.3 V, the flash part's supply. The board puts the SDRAM at 3.3 V on the top and bottom, Ethernet at 2.5 V on the
 right and LVDS at 2.5 V on the left. True LVDS outputs exist only on the left and right
 sides, which suits the board's choice.
 
@@ -1038,13 +1105,14 @@ bank 2, whose 32 pins cover the 27 it needs.
    * - 8
      - bottom
      - 13
-     - flash
-     - configuration only
-     - 0
+     - 3.3 V (assumed)
+     - configuration flash: ``flash_cs_n`` on CSSPIN (AA2), ``flash_mosi`` on MOSI (AE2),
+       ``flash_miso`` on MISO (AD2), ``flash_wp_n`` on D2 (AF2), ``flash_hold_n`` on D3 (AE1)
+     - 5
 
 The pin plan is generated by ``tools/pinplan.py`` from the Trellis I/O database, which
-writes both the LPF and the table of every ball that this plan summarizes. It places 158
-ports on 168 balls of 259, ten of them differential pairs. The PHYs add the RGMII delays in
+writes both the LPF and the table of every ball that this plan summarizes. It places 163
+ports on 173 balls of 259, ten of them differential pairs. The PHYs add the RGMII delays in
 both directions, and the SDRAM read data is captured in the IOLOGIC of each data pin on
 ``sys_clk`` (see SDRAM interface timing).
 

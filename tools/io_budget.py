@@ -23,6 +23,7 @@ INTERFACES = [
     ("egress link", r"egress_(data\[\d+\]|clk)", "egress_clk"),
     ("credit link", r"credit_(data\[\d+\]|clk)", "credit_clk"),
     ("SPI", r"spi_(sck|cs_n|mosi|miso)", None),
+    ("configuration flash", r"flash_(cs_n|mosi|miso|wp_n|hold_n)", None),
     ("MDIO", r"mdc|mdio|phy_rst_n", None),
     ("board", r"clk_125|rst_n|irq_n|led\[\d+\]", None),
 ]
@@ -53,6 +54,28 @@ SDRAM_T_AC = 5.5
 SDRAM_T_OH = 2.0
 SDRAM_BOARD_TRACE = 0.5
 SDRAM_CAPTURE_EDGE = 32.0
+
+# Configuration flash, in ns. The clock is sys_clk / 4 and leaves through USRMCLK, whose delay
+# from its input to the clock pin is in no database, so it is assumed with the part and the
+# board. Times count from the sys_clk edge that launches a falling flash clock edge: MOSI and
+# chip select change at that edge, the rising edge follows two cycles later, chip select rises
+# three cycles after the last rising edge, and MISO is captured three cycles after the edge.
+FLASH = "configuration flash"
+FLASH_CLOCK_CELL = "USRMCLK"
+FLASH_USRMCLK = (0.5, 4.0)
+FLASH_TRACE = 0.5
+FLASH_SKEW = 0.1
+FLASH_T_V = 8.0
+FLASH_T_HO = 0.0
+FLASH_T_SU = 3.0
+FLASH_T_H = 3.0
+FLASH_T_CSS = 5.0
+FLASH_T_CSH = 5.0
+FLASH_RISE = 16.0
+FLASH_SELECT_HOLD = 24.0
+FLASH_CAPTURE = 24.0
+FLASH_PERIOD = 32.0
+FLASH_MARGIN = 0.5
 
 
 class Sdf:
@@ -460,6 +483,11 @@ def evaluate(sites, types, sdf, database, delays=None, pads=None):
             entry["pins"].append(row)
     for name, entry in report.items():
         entry["summary"] = summarize(entry)
+    if FLASH in report:
+        try:
+            report[FLASH]["clock"] = flash_clock(sdf, tracer)
+        except BoundError as error:
+            problems.append(f"{FLASH}: {error}")
     receivers = [name for name in RECEIVE if name in report]
     if not receivers:
         problems.append("no RGMII receive interface in the constraints")
@@ -566,6 +594,63 @@ def summarize(entry):
     return summary
 
 
+def flash_clock(sdf, tracer):
+    """The flash clock at its pin, from the flop that drives USRMCLK, with the assumed USRMCLK delay."""
+    cells = [name for name, kind in sdf.types.items() if kind == FLASH_CLOCK_CELL]
+    if len(cells) != 1:
+        raise BoundError(f"expected one {FLASH_CLOCK_CELL} in the routed design, found {len(cells)}")
+    launches = [launch for launch in tracer.launch(cells[0], "PADDO") if launch[1] is not None]
+    if not launches:
+        raise BoundError(f"no flop drives {cells[0]}.PADDO")
+    earliest = latest = None
+    for flop, (name, source, arrival), arc, wire in launches:
+        total = add(arrival, arc, wire, FLASH_USRMCLK)
+        earliest = total[0] if earliest is None else min(earliest, total[0])
+        latest = total[1] if latest is None else max(latest, total[1])
+    flop, (name, source, arrival), arc, wire = launches[0]
+    return {"cell": cells[0], "register": short(flop), "clock": name, "source": source, "arrival": arrival,
+            "route": add(arc, wire), "usrmclk": FLASH_USRMCLK, "total": (earliest, latest)}
+
+
+def flash_check(report, margin):
+    """Setup and hold of MOSI and chip select at the part, and of MISO at its capture register."""
+    if FLASH not in report:
+        return []
+    entry = report[FLASH]
+    if "clock" not in entry:
+        return [f"{FLASH}: the flash clock was not traced, so no margin is known"]
+    clock = entry["clock"]["total"]
+    problems = []
+    entry["flash"] = []
+    seen = set()
+    for row in entry["pins"]:
+        if row["path"] is None:
+            continue
+        total = row["total"]
+        if row["pin"] == "flash_mosi" and row["direction"] == "out":
+            setup = FLASH_RISE + clock[0] - total[1] - FLASH_SKEW - FLASH_T_SU
+            hold = FLASH_RISE + total[0] - clock[1] - FLASH_SKEW - FLASH_T_H
+        elif row["pin"] == "flash_cs_n" and row["direction"] == "out":
+            setup = FLASH_RISE + clock[0] - total[1] - FLASH_SKEW - FLASH_T_CSS
+            hold = FLASH_SELECT_HOLD + total[0] - clock[1] - FLASH_SKEW - FLASH_T_CSH
+        elif row["pin"] == "flash_miso" and row["direction"] == "in":
+            setup = FLASH_CAPTURE - (clock[1] + 2 * FLASH_TRACE + FLASH_T_V) - total[1] - row["setup"]
+            hold = FLASH_PERIOD + clock[0] + 2 * FLASH_TRACE + FLASH_T_HO + total[0] - FLASH_CAPTURE - row["hold"]
+        else:
+            continue
+        seen.add(row["pin"])
+        verdict = "met" if setup >= margin and hold >= margin else "MISSED"
+        if verdict != "met":
+            problems.append(f"{row['pin']} {row['direction']}: setup margin {setup:.3f}, "
+                            f"hold margin {hold:.3f}, {margin:.3f} ns needed")
+        entry["flash"].append({"pin": row["pin"], "direction": row["direction"], "register": row["register"],
+                               "setup": setup, "hold": hold, "verdict": verdict})
+    for pin in ("flash_cs_n", "flash_mosi", "flash_miso"):
+        if pin not in seen:
+            problems.append(f"{FLASH}: {pin} has no timed path, so its margin is unknown")
+    return problems
+
+
 def sdram_check(report, margin):
     """Setup and hold of every SDRAM pin, writes at the chip and reads at the capture register."""
     problems = []
@@ -653,6 +738,22 @@ def markdown(report, label):
             lines.append(f"| {row['pin']} | {row['site']} | {row['io_type']} | {row['direction']} | "
                          f"{row['register']} | {row['clock'] or ''} | {span(row['arrival'])} | "
                          f"{span(row['path'])} | {span(row.get('total'))} | {checks} |")
+        if "clock" in entry:
+            clock = entry["clock"]
+            lines += ["", f"Flash clock through {clock['cell']} from {clock['register']} ({clock['clock']}): "
+                      f"clock arrival {span(clock['arrival'])}, clock to {FLASH_CLOCK_CELL} input "
+                      f"{span(clock['route'])}, {FLASH_CLOCK_CELL} to the pin {span(clock['usrmclk'])} (assumed), "
+                      f"at the pin {span(clock['total'])} ns."]
+        if "flash" in entry:
+            lines += ["", f"Margins of {name} beyond the part's figures (assumed: tV {FLASH_T_V}, tHO {FLASH_T_HO}, "
+                      f"tSU {FLASH_T_SU}, tH {FLASH_T_H}, chip select setup {FLASH_T_CSS} and hold {FLASH_T_CSH}, "
+                      f"board trace {FLASH_TRACE} each way and skew {FLASH_SKEW}), MOSI and chip select at the part "
+                      f"and MISO at its capture register {FLASH_CAPTURE:.0f} ns after the falling edge leaves, in ns.",
+                      "", "| Pin | Direction | Register | Setup margin | Hold margin | Result |",
+                      "|---|---|---|---|---|---|"]
+            for row in entry["flash"]:
+                lines.append(f"| {row['pin']} | {row['direction']} | {row['register']} | {row['setup']:.3f} | "
+                             f"{row['hold']:.3f} | {row['verdict']} |")
         if "sdram" in entry:
             lines += ["", f"Margins of {name} beyond the part's setup and hold, writes at the chip and "
                       "reads at the capture register, in ns.", "",
@@ -675,6 +776,8 @@ def main(argv=None):
     parser.add_argument("--netlist", help="routed design whose pad names are used, --routed by default")
     parser.add_argument("--sdram-margin", type=float, default=SDRAM_MARGIN,
                         help="margin every SDRAM pin needs beyond setup and hold, in ns")
+    parser.add_argument("--flash-margin", type=float, default=FLASH_MARGIN,
+                        help="margin every flash pin needs beyond the part's figures, in ns")
     parser.add_argument("--label", default="", help="names the image in the report title")
     parser.add_argument("--out", help="write the tables here (Markdown)")
     parser.add_argument("--json", help="write every figure here")
@@ -695,6 +798,7 @@ def main(argv=None):
         pads = pad_names(netlist) if netlist else None
         report, problems = evaluate(sites, types, Sdf(sdf_path), database, delays, pads)
         problems += sdram_check(report, args.sdram_margin)
+        problems += flash_check(report, args.flash_margin)
     except BoundError as error:
         print(f"io_budget: FAIL: {error}", file=sys.stderr)
         return 2

@@ -217,3 +217,69 @@ def test_trimmed_range_short_of_the_tree_fails(tmp_path, capsys, monkeypatch):
     status, _ = run(tmp_path)
     assert status == 1
     assert "the trimmed delay covers a clock tree delay of 0.000 to" in capsys.readouterr().err
+
+
+FLASH_SDF = CASE / "flash.sdf"
+FLASH_LPF = CASE / "flash.lpf"
+FLASH_ROUTED = CASE / "flash_routed.json"
+
+
+def flash_run(tmp_path, sdf=FLASH_SDF, extra=()):
+    # The flash case has no RGMII receive pins, so every run fails on that alone
+    return run(tmp_path, sdf=sdf, lpf=FLASH_LPF, routed=FLASH_ROUTED, extra=("--netlist", str(PADS), *extra))
+
+
+def flash_margins(report):
+    return {row["pin"]: (row["setup"], row["hold"]) for row in report["configuration flash"]["flash"]}
+
+
+def test_flash_figures(tmp_path, capsys):
+    status, report = flash_run(tmp_path)
+    errors = capsys.readouterr().err
+    assert status == 1 and "no RGMII receive interface" in errors
+    assert "flash_" not in errors
+    clock = report["configuration flash"]["clock"]
+    assert clock["register"] == "u_flash.clock_pin"
+    assert clock["total"] == pytest.approx([1.9, 6.5])
+    assert rows(report, "configuration flash", "flash_mosi")["out"]["total"] == pytest.approx([3.2, 3.2])
+    assert rows(report, "configuration flash", "flash_miso")["in"]["total"] == pytest.approx([0.95, 0.95])
+    margins = flash_margins(report)
+    assert margins["flash_mosi"] == pytest.approx((11.6, 9.6))
+    assert margins["flash_cs_n"] == pytest.approx((9.6, 15.6))
+    assert margins["flash_miso"] == pytest.approx((7.25, 11.65))
+
+
+def test_late_flash_clock_fails_miso_setup(tmp_path, capsys):
+    sdf = edited(tmp_path, FLASH_SDF, "u_flash.clock_pin/Q u_flash_clock/PADDO (1000:1500:2000) (1000:1500:2000)",
+                 "u_flash.clock_pin/Q u_flash_clock/PADDO (9000:9500:10000) (9000:9500:10000)", "late.sdf")
+    status, _ = flash_run(tmp_path, sdf=sdf)
+    errors = capsys.readouterr().err
+    assert status == 1
+    assert "flash_miso in: setup margin -0.750" in errors
+    assert "flash_mosi" not in errors
+
+
+def test_raised_flash_margin_fails(tmp_path, capsys):
+    status, _ = flash_run(tmp_path, extra=("--flash-margin", "10"))
+    errors = capsys.readouterr().err
+    assert status == 1
+    assert "flash_mosi out: setup margin 11.600, hold margin 9.600" in errors
+    assert "flash_cs_n out: setup margin 9.600" in errors
+
+
+def test_flash_without_usrmclk_fails(tmp_path, capsys):
+    sdf = edited(tmp_path, FLASH_SDF, '(CELLTYPE "USRMCLK")', '(CELLTYPE "TRELLIS_COMB")', "no_clock.sdf")
+    status, _ = flash_run(tmp_path, sdf=sdf)
+    errors = capsys.readouterr().err
+    assert status == 1
+    assert "expected one USRMCLK in the routed design, found 0" in errors
+    assert "the flash clock was not traced" in errors
+
+
+def test_flash_input_without_register_fails(tmp_path, capsys):
+    sdf = edited(tmp_path, FLASH_SDF, "        (INTERCONNECT flash_miso\\$tr_io/O flash_miso\\$tr_io\\$IOL/PADDI "
+                 "(50:50:50) (50:50:50))\n", "", "no_capture.sdf")
+    status, _ = flash_run(tmp_path, sdf=sdf)
+    errors = capsys.readouterr().err
+    assert status == 1
+    assert "flash_miso has no timed path" in errors
