@@ -2815,13 +2815,17 @@ Implementation checks
        and block RAM by block RAM, with the routed build's own bitstream (``tm.bit``), apart
        from the boot address word, which must name the image of Configuration flash in
        *Specification*. The check also reads each image's device ID, configuration clock
-       and multiboot flag, and the address in the jump command.
+       and multiboot flag, and the address in the jump command. Each per-slot image of the
+       field update is checked the same way as a flash that holds only that image.
      - run at e9fe580 on variant A seed 3, variant B seed 4 and the golden image seed 1,
        pass. It failed on the same file with variants A and B swapped and with one bit
        flipped in the golden image (CRC error). ``tools/tests/test_check_flash.py`` plants
        these and four more faults (boot addresses, jump command, clock, a cut file) in a
        flash file of three small LFE5U-25 images, and fails without ``ecpunpack`` or a
-       build bitstream.
+       build bitstream. Its slot image cases (c0de1b3) pass for the five slot files of that
+       flash and fail on a slot 0 file with the boot address of slot ``0x200000`` and on
+       variant B's file given as variant A's. ``make flash`` itself has not been run with the
+       slot images on the full-size images.
    * - clock crossings (``tools/cdc/cdc_check.py``)
      - Every crossing of the joined netlist listed and synchronized, written to *Clock
        crossings as synthesized*.

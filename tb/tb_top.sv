@@ -560,13 +560,14 @@ module tb_top;
   bit xcheck_on = 0;
   int xcheck_failures = 0;
 
-  localparam int OUTPUT_GROUPS = 13;
+  localparam int OUTPUT_GROUPS = 14;
 
   // A chip ignores its bank and address pins while deselected, so they may be unknown then.
   // Each group is tested in a statement of its own. With all of them in one concatenation,
   // Icarus flagged chip b's command pins while every one of them read known.
   function automatic logic [OUTPUT_GROUPS-1:0] unknown_outputs();
     logic [OUTPUT_GROUPS-1:0] found;
+    found[13] = $isunknown({flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n});
     found[12] = $isunknown({rgmii0_txc, rgmii0_txd, rgmii0_tx_ctl});
     found[11] = $isunknown({rgmii1_txc, rgmii1_txd, rgmii1_tx_ctl});
     found[10] = $isunknown({mdc, phy_rst_n});
@@ -587,6 +588,7 @@ module tb_top;
 
   function automatic string output_group(input int index);
     case (index)
+      13: return "flash pins";
       12: return "rgmii0 transmit";
       11: return "rgmii1 transmit";
       10: return "mdc or phy_rst_n";
