@@ -243,7 +243,7 @@ loss of lock of PLL A survives it.
      -
      - flash page buffer word ``i`` (0 to 63): byte ``4i`` in bits 31 to 24, byte ``4i + 1``
        in bits 23 to 16, byte ``4i + 2`` in bits 15 to 8, byte ``4i + 3`` in bits 7 to 0.
-       Not cleared by a reset.
+       Undefined until written, and not cleared by a reset.
    * - ``0x4000 + 0x1000 p + v``
      - R/W
      - 
@@ -309,8 +309,8 @@ time (see Poll limits in *Specification*). A READ_ID updates ``0x0064`` and a CR
 ``0x0065`` only when they finish. A CRC that times out in its first poll leaves ``0x0065``
 as it was.
 
-Bits 4 to 1 of ``0x0063`` stay set until the host writes 1 to them. An event in the cycle of
-the clearing write wins and leaves its bit set. The flash status byte (bits 15 to 8) is
+Bits 4 to 1 of ``0x0063`` stay set until the host writes 1 to them, and the other bits of a
+write are ignored. An event in the cycle of the clearing write wins and leaves its bit set. The flash status byte (bits 15 to 8) is
 rewritten by every status read of the controller, polls included, so after a command it
 shows the last poll. ``armed`` (bit 16) reads the same as ``0x0066``.
 

@@ -1116,7 +1116,12 @@ status is clear. Each poll stores the byte in bits 15 to 8 of ``0x0063``. The po
 a command wait for an erase or program that is still running in the part, for example one
 that a reset of the controller cut off from its own poll. A poll ends the command with
 ``timeout`` when it still finds WIP set after the limit has passed, so the limit is exceeded
-by at most one poll (0.7 us).
+by at most one poll (0.7 us). READ_ID and STATUS send their command at once, without a poll,
+so a READ_ID while the part is still erasing reads whatever the part drives then.
+
+Every command ends on its own. The longest is a CRC of 16 MB behind a first poll that runs
+to its limit, 4.29 s and 4.29 s, about 8.6 s, so a host that sees ``busy`` for more than 10 s
+has lost the card, not the command.
 
 .. list-table:: Poll limits
    :header-rows: 1
@@ -1247,8 +1252,8 @@ the golden slot only when asked to.
 
 The update procedure is:
 
-1. READ_ID. The host stops if ``0x0064`` reads ``0x000000`` or ``0xFFFFFF``, because no part
-   answered.
+1. READ_ID, and poll ``0x0063`` until ``busy`` is clear. The host stops if ``0x0064`` reads
+   ``0x000000`` or ``0xFFFFFF``, because no part answered.
 2. For each 64 KB block of the slot that holds a byte of the image, from the lowest:
 
    a. ERASE at the block's address, then poll ``0x0063`` until ``busy`` is clear.

@@ -2,7 +2,8 @@
 // the register file, and the sequencer turns the command into SPI transactions: status polls
 // until the part is idle, a write enable, then the read, program or erase itself, and for a
 // program or erase a last poll until the part has finished. The SPI master runs in mode 0 at a
-// quarter of clk, one bit every four cycles, and every pin has its register in the I/O cell.
+// quarter of clk, one bit every four cycles, with chip select, MOSI and MISO registered in their
+// I/O cells.
 module tm_flash_ctrl (
   input  logic        clk,
   input  logic        rst,
