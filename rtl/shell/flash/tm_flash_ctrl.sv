@@ -44,6 +44,16 @@ module tm_flash_ctrl (
   // Chip select stays high this long between two transactions
   localparam int GAP_CYCLES = 16;
 
+  // Local reset
+  // The shell's reset comes from across the die, so the logic takes a registered copy. The pins
+  // take the shell's reset itself, which acts at once.
+  logic reset;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reset <= 1'b1;
+    else     reset <= 1'b0;
+  end
+
   // Register access stage
   logic        access_valid, access_write;
   logic [7:0]  access_addr;
@@ -51,7 +61,7 @@ module tm_flash_ctrl (
   logic        page_hit;
 
   always_ff @(posedge clk) begin
-    if (rst) access_valid <= 1'b0;
+    if (reset) access_valid <= 1'b0;
     else     access_valid <= req_valid;
     access_write <= req_write;
     access_addr  <= req_addr;
@@ -105,7 +115,7 @@ module tm_flash_ctrl (
   always_ff @(posedge clk) begin
     transfer_done <= 1'b0;
 
-    if (rst) begin
+    if (reset) begin
       active       <= 1'b0;
       tail         <= 1'b0;
       selected     <= 1'b0;
@@ -173,7 +183,7 @@ module tm_flash_ctrl (
     byte_ready <= 1'b0;
     word_ready <= 1'b0;
 
-    if (rst) begin
+    if (reset) begin
       receive_count <= '0;
     end else if (transfer_start) begin
       receive_count <= '0;
@@ -268,7 +278,7 @@ module tm_flash_ctrl (
   always_ff @(posedge clk) begin
     transfer_start <= 1'b0;
 
-    if (rst) begin
+    if (reset) begin
       state          <= IDLE;
       op             <= '0;
       op_written     <= '0;
@@ -462,7 +472,7 @@ module tm_flash_ctrl (
   assign page_read_index  = (access_valid && !access_write && page_hit) ? access_addr[5:0] : word_index;
 
   always_ff @(posedge clk) begin
-    if (rst || transfer_start) word_index_fill <= '0;
+    if (reset || transfer_start) word_index_fill <= '0;
     else if (word_ready)       word_index_fill <= word_index_fill + 1'b1;
   end
 
@@ -472,7 +482,7 @@ module tm_flash_ctrl (
 
   // Answers
   always_ff @(posedge clk) begin
-    if (rst) resp_valid <= 1'b0;
+    if (reset) resp_valid <= 1'b0;
     else     resp_valid <= access_valid;
 
     resp_rdata <= '0;
