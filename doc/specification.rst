@@ -1119,9 +1119,10 @@ that a reset of the controller cut off from its own poll. A poll ends the comman
 by at most one poll (0.7 us). READ_ID and STATUS send their command at once, without a poll,
 so a READ_ID while the part is still erasing reads whatever the part drives then.
 
-Every command ends on its own. The longest is a CRC of 16 MB behind a first poll that runs
-to its limit, 4.29 s and 4.29 s, about 8.6 s, so a host that sees ``busy`` for more than 10 s
-has lost the card, not the command.
+Every command ends on its own. The longest is a CRC of the largest length that the register
+holds (``0x1FFFFFF`` bytes, 8.6 s, reading the flash twice over) behind a first poll that
+runs to its limit (4.3 s), about 12.9 s, so a host that sees ``busy`` for more than 15 s has
+lost the card, not the command.
 
 .. list-table:: Poll limits
    :header-rows: 1
@@ -1198,7 +1199,8 @@ Page buffer and registers
 The page buffer is 64 words of 32 bits in distributed RAM, one write port and one read port.
 We chose distributed RAM over a block RAM because variant B already uses 200 of the 208 block
 RAMs, and one more in the locked shell would leave it seven. The buffer takes 32 of the
-16x4 RAM cells and a word read multiplexer, about 200 LUTs. Byte ``4i`` of the page is in
+16x4 distributed RAM cells, and the whole controller with its register stages took variant A
+from release 1.3's 37,567 LUTs to 38,676 (closure run at d2b0694). Byte ``4i`` of the page is in
 bits 31 to 24 of word ``i``, so a word is sent and received most significant bit first and
 the flash sees the page in byte order. A READ fills the buffer a word at a time as its bytes
 arrive.
