@@ -815,6 +815,46 @@ keep at least 0.5 ns beyond these figures, and ``tools/io_budget.py`` checks eve
 image against this rule with the same assumed figures. The routed figures are in Routed
 flash timing below.
 
+Routed flash timing
+~~~~~~~~~~~~~~~~~~~
+
+The closure run of variant A at 36cc972 (seed 1, shell free in the floorplan, see
+runs/flash-closure.md) gives these figures. Chip select and MOSI leave their ``OREG`` at the
+same pad time as the SDRAM command pins, because the cells and the standard are the same.
+
+.. list-table:: Flash pins of the closure run at 36cc972, in ns
+   :header-rows: 1
+
+   * - Pin
+     - Register
+     - Pad time
+     - Setup margin
+     - Hold margin
+   * - flash clock
+     - fabric flop into ``USRMCLK``
+     - 1.746 to 5.418, of which 0.5 to 4.0 assumed
+     -
+     -
+   * - ``flash_cs_n``
+     - ``OREG``
+     - 3.087 to 3.461
+     - 9.19
+     - 16.57
+   * - ``flash_mosi``
+     - ``OREG``
+     - 3.087 to 3.461
+     - 11.19
+     - 10.57
+   * - ``flash_miso``
+     - ``IREG``
+     - 0.821 to 0.870 from the pad
+     - 8.40
+     - 11.31
+
+Every pin keeps far more than the 0.5 ns it needs. The ``USRMCLK`` delay could grow to
+11.9 ns before MISO setup reached that limit, so the assumed range is not what the budget
+rests on. Variant B and the golden image have not been routed with the controller.
+
 The rate itself is set by the register port, not by the flash. 31.25 MHz is below the
 50 MHz of the read command, and a bit of four ``sys_clk`` cycles is the shortest that leaves
 MISO a whole cycle of its own for the capture.

@@ -61,6 +61,11 @@ Regions
        the corner at x 0, y 95. The flash controller fills the corner beside the egress link,
        below the block RAM row at y 82, which it does not use.
 
+In the closure run of variant A at 36cc972 (runs/flash-closure.md) the controller's 1,646 cells
+landed within x 12 to 30 and y 84 to 93, none outside the region, and the register stages
+spread from x 28 to 91 and y 19 to 89. That run was not used for a lock, so the release
+table below still shows release 1.1.
+
 The clocking unit, the shell's boundary registers toward the core, the three register stages
 each way between the register block and the flash controller, and a few hundred loose cells
 are not held in a region. The flash stages are left free on purpose. The register block and
