@@ -2824,8 +2824,11 @@ Implementation checks
        flash file of three small LFE5U-25 images, and fails without ``ecpunpack`` or a
        build bitstream. Its slot image cases (c0de1b3) pass for the five slot files of that
        flash and fail on a slot 0 file with the boot address of slot ``0x200000`` and on
-       variant B's file given as variant A's. ``make flash`` itself has not been run with the
-       slot images on the full-size images.
+       variant B's file given as variant A's. At 34deaaf ``flow/flash.sh`` and the check ran
+       on full-size images, with the routed image of the variant A closure run at 36cc972
+       standing in for all three, and every image and slot file passed (2,266,405 bytes
+       each). ``make flash`` has not run on routed images of all three against a lock,
+       because no lock matches the new shell.
    * - clock crossings (``tools/cdc/cdc_check.py``)
      - Every crossing of the joined netlist listed and synchronized, written to *Clock
        crossings as synthesized*.
