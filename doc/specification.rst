@@ -1343,8 +1343,9 @@ and its 256 bytes of ``0xFF``, 37 blocks, 9,415 pages) the update takes:
      - 107 s
 
 A page takes 770 us, of which 296 us are register writes and 400 us the part's program time,
-while an erase is almost all the part's. A slot with fewer initialized block RAMs takes proportionally less. With the
-golden slot's unlock writes each page and block takes one more write, 4.5 us.
+while an erase is almost all the part's. An image with fewer initialized block RAMs is 2,318
+bytes shorter for each and takes correspondingly less. With the golden slot's unlock writes
+each page and block takes one more write, 4.5 us.
 
 Traffic is not affected. The controller runs in ``sys_clk`` but shares no resource with the
 buffer manager, the SDRAM controllers or the core, and it is not reset by a ``sys_clk``
@@ -1383,10 +1384,15 @@ without the unlock.
    * - before the first erase finished
      - the first block holds a partly erased preamble, the rest old
      - unchanged
+   * - after the CRC of the last block, in the final CRC
+     - the whole new image
+     - unchanged
 
-In every row slot 0 no longer holds a whole image, so its bitstream fails its own CRC (or has
-no preamble), and at the next power-up the device loads the golden image through the jump
-command (see Golden image). The golden image has the same flash controller and registers, so
+In every row but the last, slot 0 no longer holds a whole image, so its bitstream fails its
+own CRC (or has no preamble), and at the next power-up the device loads the golden image
+through the jump command, as far as the rules of Golden image hold (they are not confirmed
+against the sysCONFIG guide). In the last row the new image loads, and the host finds it
+when it runs the final CRC again. The golden image has the same flash controller and registers, so
 the host, which finds 0 in ``0x0102``, runs the whole update of slot 0 again and then pulses
 ``PROGRAMN``. The golden image's boot address is 0, so the pulse loads the new slot 0. An
 update of slot ``0x800000`` that stops leaves variant A at 0 untouched, and the card keeps
