@@ -290,8 +290,8 @@ write to ``0x0060`` is taken in exactly one of four ways, checked in this order:
      - Effect
    * - ``busy`` is set, the op is 0 or 7, or a PROGRAM address is not a multiple of 256 or
        an ERASE address not a multiple of ``0x10000``
-     - ``rejected`` is set. Nothing else changes, the unlock stays armed and the running
-       command goes on.
+     - ``rejected`` is set. The unlock stays armed, the running command goes on, and only the
+       op that ``0x0060`` reads back changes.
    * - a PROGRAM or ERASE whose address lies in ``0x400000`` to ``0x7FFFFF`` or
        ``0xFF0000`` to ``0xFFFFFF`` while the unlock is not armed
      - ``refused`` and ``done`` are set and nothing is sent to the flash. ``busy`` stays 0.
