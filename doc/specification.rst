@@ -1117,7 +1117,9 @@ a command wait for an erase or program that is still running in the part, for ex
 that a reset of the controller cut off from its own poll. A poll ends the command with
 ``timeout`` when it still finds WIP set after the limit has passed, so the limit is exceeded
 by at most one poll (0.7 us). READ_ID and STATUS send their command at once, without a poll,
-so a READ_ID while the part is still erasing reads whatever the part drives then.
+so a READ_ID while the part is still erasing reads whatever the part drives then. The
+controller does not read WEL back after the write enable. A program or erase that the part
+ignores therefore ends with ``done`` and no error, and only the CRC of the block finds it.
 
 Every command ends on its own. The longest is a CRC of the largest length that the register
 holds (``0x1FFFFFF`` bytes, 8.6 s, reading the flash twice over) behind a first poll that
