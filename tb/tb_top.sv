@@ -31,6 +31,7 @@ module tb_top;
   wire        spi_sck, spi_cs_n, spi_mosi, spi_miso;
   wire        irq_n;
   wire  [1:0] led;
+  wire        flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n;
   wire  [5:0] egress_data;
   wire        egress_clk;
   wire        credit_clk;
@@ -80,6 +81,11 @@ module tb_top;
     .spi_miso      (spi_miso),
     .irq_n         (irq_n),
     .led           (led),
+    .flash_cs_n    (flash_cs_n),
+    .flash_mosi    (flash_mosi),
+    .flash_miso    (1'b1),
+    .flash_wp_n    (flash_wp_n),
+    .flash_hold_n  (flash_hold_n),
     .egress_data   (egress_data),
     .egress_clk    (egress_clk),
     .credit_clk    (credit_clk),
@@ -554,13 +560,14 @@ module tb_top;
   bit xcheck_on = 0;
   int xcheck_failures = 0;
 
-  localparam int OUTPUT_GROUPS = 13;
+  localparam int OUTPUT_GROUPS = 14;
 
   // A chip ignores its bank and address pins while deselected, so they may be unknown then.
   // Each group is tested in a statement of its own. With all of them in one concatenation,
   // Icarus flagged chip b's command pins while every one of them read known.
   function automatic logic [OUTPUT_GROUPS-1:0] unknown_outputs();
     logic [OUTPUT_GROUPS-1:0] found;
+    found[13] = $isunknown({flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n});
     found[12] = $isunknown({rgmii0_txc, rgmii0_txd, rgmii0_tx_ctl});
     found[11] = $isunknown({rgmii1_txc, rgmii1_txd, rgmii1_tx_ctl});
     found[10] = $isunknown({mdc, phy_rst_n});
@@ -581,6 +588,7 @@ module tb_top;
 
   function automatic string output_group(input int index);
     case (index)
+      13: return "flash pins";
       12: return "rgmii0 transmit";
       11: return "rgmii1 transmit";
       10: return "mdc or phy_rst_n";
