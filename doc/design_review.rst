@@ -988,3 +988,172 @@ the configuration flash.
        margins outside it (0d91555).
      - ``rx_delay_sweep`` at ``T`` = 0.5 and 1.0 ns with 25 ps taps must choose 28 and 45
        taps, whose margins the ``IDDRX1F`` model reports (0.745 and 0.778 ns least).
+
+Review of the configuration flash update for release 1.4
+--------------------------------------------------------
+
+We worked the flash controller of release 1.4 through its specification and RTL at d2b0694:
+``tm_flash_ctrl``, the flash decode of ``tm_shell_regs``, the register stages in
+``tm_shell``, Configuration flash in *Specification*, Flash registers in *Register port* and
+the flash rows of *Interface behaviour*, with Configuration flash timing in *Budgets* as of
+f20003e and the per-slot images of c0de1b3. The host tool and the flash testbench were not
+part of the revision and were not read. Transactions were counted cycle by cycle from the
+RTL. A short Icarus bench of the controller alone with a minimal part model, which is not
+kept, confirmed the chip select gap, the CRC of lengths 0 and 1 and the unlock after a
+rejected PROGRAM. ``make lock-current`` was run at d2b0694 for row 1.
+
+Several cases showed no fault. A PROGRAM needs an address on a 256-byte page and an ERASE
+one on a 64 KB block, and both protected ranges are made of whole 64 KB blocks, so a command
+lies wholly inside or outside them. A PROGRAM at ``0x3FFF00`` or ``0xFEFF00`` and an ERASE
+at ``0x3F0000`` start, while a PROGRAM at ``0x400000``, ``0x7FFF00`` or ``0xFFFF00`` and an
+ERASE at ``0xFF0000`` are refused without the unlock. No page program can wrap past
+``0xFFFFFF``, and a misaligned address such as ``0x400080`` is rejected before the
+protection is looked at. The unlock is consumed only by a PROGRAM or ERASE that starts. A
+READ, CRC, READ_ID or STATUS leaves it armed, a refused command finds it disarmed already,
+the controller's reset clears it and a ``sys_clk`` reset through ``0x0008`` does not, as
+Flash registers says. A page buffer write while ``busy`` is set never reaches the RAM port,
+and a command written then sets ``rejected`` and leaves the running command alone. A
+PROGRAM started while the part still erases waits in its first poll, whose limit of 2^29
+cycles (4.29 s) covers the part's 2 s erase. The limits are 2.8 times the part's 3 ms page
+program (2^20 cycles, 8.39 ms) and 2.1 times its erase.
+
+The controller, its register stages and the shell register block all run on
+``sys_board_rst``, so a reset through ``0x0008`` reaches none of them and a command in
+flight finishes. A loss of lock of PLL A raises chip select and lowers the flash clock
+through the asynchronous assertion of the reset synchronizer, and no rising edge can follow,
+so the part has taken whole bits only. A page program then keeps its bytes only if the bits
+after the address make whole bytes, and an erase cut after its 32nd bit runs on, as the
+table in Resets says. A flash access is answered 12 cycles after the SPI port's request
+whatever the controller is doing, so it never reaches the 96-cycle time-out, and a core
+answer that arrives after its own time-out cannot be taken for a flash answer, because the
+answer is chosen by ``to_flash``. A core access waits at most for one flash access ahead of
+it, and the share of the register port that the update takes (4.48 us a write, 5.12 us a
+read) is set by the host, as Update time says. The controller shares nothing with the
+traffic path.
+
+A CRC of length 0 reads nothing and gives 0, and one of length 1 gives ``zlib.crc32`` of the
+byte (``0x74BEB8EA`` for ``0xA5`` in the bench). A blank region gives the CRC of its
+``0xFF`` bytes, and a CRC past ``0xFFFFFF`` continues at 0 as the part's read does. On the
+pins, MOSI changes with the falling edge 16 ns before the rising edge and holds 16 ns after
+it. Chip select falls 16 ns before the first rising edge, rises 24 ns after the last one and
+then stays high for 18 cycles (144 ns) against the part's 50 ns. MISO is captured 24 ns
+after the falling edge that launched it, so the margins of Configuration flash timing in
+*Budgets* hold for any ``USRMCLK`` delay in the assumed 0.5 to 4.0 ns. A bitstream for
+another device fails at ``VERIFY_ID`` and cannot load. An image larger than slot 0 reaches
+``0x400000``, where its PROGRAM is refused and the update stops, and one larger than slot
+``0x800000`` runs into the blank ``0xC00000`` to ``0xFEFFFF`` and is refused at
+``0xFF0000``. No LFE5U-85 image exceeds 2,409,865 bytes, so a correct image never meets
+either limit, and both cases leave slot 0 without a whole image, which is the case of row 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The revision adds the flash controller, three register stages each way and
+       ``USRMCLK`` to the shell, so its netlist no longer matches the release 1.3 lock.
+       ``make lock-current`` at d2b0694 stops with "flow/tm_shell.lock is for shell netlist
+       ce46a7b4948f4a99, this one is 0122422a7f131a7b". Every image placed against that
+       lock fails the identity and placement checks, and the new cells have no locked
+       place. Only ``make synth-a`` and ``make pack-a`` were run with the controller.
+     - high
+     - Fix pending. The shell moves once for this revision. A new lock is taken from a
+       closure run with the ``flash`` region, and variant A, variant B and the golden image
+       are placed against it. The register stages, left out of every region, must meet
+       ``sys_clk`` across the die.
+     - Fix pending. The release run's identity and placement checks on all twelve images,
+       the seed tables of the three images and ``tools/io_budget.py`` on the flash pins of
+       every routed image.
+   * - 2
+     - The tool checks only the device ID and the size. Release 1.3's variant A image for
+       slot 0 (the first range of its ``tm_flash.bin``) has the right ID, fits, and loads
+       without error, but its shell has no flash controller, so ``0x0060`` to ``0x00BF``
+       read 0. The golden image never loads, because slot 0 does not fail. If slot
+       ``0x800000`` holds a release 1.3 image too, or the board gives the host no
+       ``PROGRAMN``, no image that the card can reach writes the flash, and the card needs
+       JTAG. ``slot_800000_b.bin`` written into slot 0 also passes both checks, and then
+       ``PROGRAMN`` reloads slot 0 for ever.
+     - high
+     - Fix pending. The tool takes only a per-slot image of ``make flash`` for the slot that
+       it writes. It decodes the boot address and multiboot flag as
+       ``tools/check_flash.py`` does and requires the value of the per-slot table, refuses
+       a compressed image, and refuses an image without a marker of a shell that has the
+       flash controller. ``make flash`` writes that marker into every image (for example
+       a USERCODE with ``ecppack --usercode``) and the flash check reads it back.
+     - Fix pending. ``tools/tests/test_flash_update.py`` must refuse, before the first
+       ERASE, ``slot_800000_b.bin`` given for slot 0, an image without the marker and a
+       compressed ``tm.bit``. ``tools/tests/test_check_flash.py`` must fail on a per-slot
+       image without the marker.
+   * - 3
+     - A card whose flash holds release 1.3's flash file has a golden image without the
+       flash controller. It is given a 1.4 image over JTAG, and the tool writes slot 0 and
+       leaves the golden slot alone, as it must without ``--unlock-golden``. A later update
+       of slot 0 that stops part way makes the card load the 1.3 golden image, where
+       READ_ID reads 0, so the host cannot run the update again. Interrupted update assumes
+       that the golden image has the same flash controller.
+     - medium
+     - Fix pending. Interrupted update says that the recovery needs a golden image of
+       release 1.4 or later at ``0x400000``. Before it writes slot 0 the tool reads the
+       golden image's first pages with READ and stops unless they carry the marker of row
+       2. A card whose flash is older gets the whole 1.4 flash file over JTAG.
+     - Fix pending. ``tools/tests/test_flash_update.py`` with a golden slot that holds an
+       image without the marker must stop before the first ERASE of slot 0.
+   * - 4
+     - Power fails while block 5 of slot 0 is programmed. Block 0 already holds the new
+       header and preamble, so at power-up the device starts to load the new image and
+       meets an erased or old page in block 5. The fallback then rests on a CRC error in
+       the middle of a load, after the new image's boot address has been read, and Golden
+       image lists both among the rules that could not be confirmed. An update of variant
+       B's slot 0 image is exposed this way in 36 of its 37 blocks.
+     - medium
+     - Fix pending. The update erases block 0 first as now, but programs the page at
+       ``0x000100``, which holds the preamble, last, once step 3 has checked every other
+       byte. Then it checks block 0 and the whole slot again. Until that last page slot 0
+       has no preamble, the plainest failure to load.
+     - Fix pending. ``tools/tests/test_flash_update.py`` stops an update of slot 0 after
+       every block and inside a page program and requires bytes ``0x100`` to ``0x1FF`` of
+       the slot to read ``0xFF`` until the last page program. A top-level scenario of an
+       interrupted update must run the update again from the flash that it left.
+   * - 5
+     - A board reset, or a loss of PLL A lock, comes 50 ms into the ERASE of a block of slot
+       0, after its last address bit. The part erases on for up to 2 s. The host starts the
+       update again at step 1, and READ_ID, which goes to the part without a first poll,
+       is ignored by the busy part. ``0x0064`` reads ``0x000000`` or
+       ``0xFFFFFF``, depending on where MISO floats, and the update stops as if no part
+       were fitted.
+     - low
+     - Fix pending. Step 1 first issues STATUS until bit 8 of ``0x0063`` (WIP) reads 0, for
+       at most 4.29 s, and only then READ_ID. A first poll for READ_ID in the controller
+       would do the same, but changes the controller's command table.
+     - Fix pending. A test of ``tools/tests/test_flash_update.py`` whose part model holds
+       WIP for 1 s after an ERASE cut by a reset must finish the update. The part model must
+       ignore every command but ``0x05`` while WIP is set.
+   * - 6
+     - An update of the golden slot writes the key, and its next ERASE is rejected because
+       the host wrote it before ``busy`` of the last PROGRAM cleared. The procedure stops at
+       once, and the unlock stays armed (bit 16 of ``0x0063``), as Flash registers
+       specifies. It then applies to whatever PROGRAM or ERASE any host program writes
+       next, including one aimed at the golden slot by mistake.
+     - low
+     - Fix pending. The procedure writes 0 to ``0x0066`` whenever the update stops or ends,
+       and the tool does so on every way out, errors included.
+     - Fix pending. ``tools/tests/test_flash_update.py`` with a rejected ERASE during an
+       update of the golden slot must leave bit 16 of ``0x0063`` clear.
+   * - 7
+     - The host pulses ``PROGRAMN`` to reach variant B, as Choosing the variant says, while
+       an ERASE still runs in the part. The device reads the flash at once, but the busy
+       part ignores the read command for up to 2 s, so neither slot 0 nor the jump command
+       can be read and the device does not configure until another pulse. A pulse during
+       the data of a PROGRAM takes chip select away at any bit and can leave a partly
+       written page that no CRC has checked.
+     - low
+     - Fix pending. Choosing the variant and Interrupted update say that the host pulses
+       ``PROGRAMN`` only when ``busy`` in ``0x0063`` is clear and a STATUS has found WIP
+       clear, never while an update runs.
+     - Fix pending. The text only, because no bench models the device's own configuration
+       read.
