@@ -145,10 +145,22 @@ which they were picked, and per flow their sequence numbers rise by one with eve
 wrapping at 16 bits. A flow bonded over several channels can appear out of order across
 channels by at most the specification's 1 ms at the RF. The link multiplexer visits the
 channels in deficit round robin, so the order of packets of different channels is free.
-From a reset of ``egress_clk`` or ``sys_clk`` until the flush that follows it has cleared
-the framer FIFOs, the link carries IDLE bytes and ALIGN words only. After a ``sched_clk``
-reset or an ``EV_CLEAR``, packets already in the framer FIFOs keep leaving until the flush
-clears them.
+A reset of ``sys_clk`` alone does not cut the packet on the link. The link multiplexer runs
+in ``egress_clk`` and learns of the reset through a two-flop synchronizer and one register, so
+it is held from the third ``egress_clk`` edge after ``sys_rst`` rises. It finishes the packet
+it is sending, whole and with its CRC-32, because the packet's words are already in the
+framer FIFO, whose block RAM the reset does not clear, and the FIFO's read side is fenced
+only once the multiplexer is idle. A packet whose channel it had chosen before that edge but
+had not yet begun (the head word is checked for about eight cycles first) is sent whole if
+its FIFO still shows a whole packet at the check, and is otherwise left to the flush. The
+multiplexer then starts no other packet, and the link carries IDLE bytes and ALIGN words
+only until the flush that follows the reset has cleared the framer FIFOs.
+
+A reset of ``egress_clk`` fences the multiplexer at once and cuts the packet it is sending.
+The link carries IDLE bytes and ALIGN words only until the flush has cleared the framer FIFOs.
+A loss of PLL A lock resets both domains, and the packet is cut as in an ``egress_clk`` reset.
+After a ``sched_clk`` reset or an ``EV_CLEAR``, packets already in the framer FIFOs keep
+leaving until the flush clears them.
 
 A packet whose data was lost to a reset never appears, and the sequence numbers of its flow
 then show a gap. After ``EV_CLEAR`` every flow starts again at sequence number 0.
@@ -235,7 +247,8 @@ Where requests meet
      - The write is an operation of the engine. Every check and pick after it uses the new
        value. A flow held by the shaper keeps the slot that the old values gave and is
        checked against the new ones at its release. A flow already covered is picked and
-       charged at the new values (see Shaper in *Scheduler*).
+       charged at the new values. A check between two field writes of one profile sees the
+       profile half written (see Shaper in *Scheduler*).
    * - a dispatch and a reset of ``sys_clk`` or ``sched_clk``
      - The shell drops every dispatch, without a read and without a reply, from the reset
        until it takes the core's clear acknowledge (see Dispatch in *Formats*). After a

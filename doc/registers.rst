@@ -368,7 +368,8 @@ Core registers are in ``sched_clk`` and return to their reset values with it.
 Profile 0 means no shaping. Its four addresses read 0 and ignore writes, and so do the
 bits above each field. A write to profile 0 is answered at once and does not pass the tag
 engine, so it leaves no line in the trace. A write to profiles 1 to 15 passes the engine in
-order with its operations (see Shaper in *Scheduler*). A time unit is 1/16 of a ``sched_clk`` cycle, so a rate of ``R``
+order with its operations, and software rewrites a profile that flows use in the order that
+Shaper in *Scheduler* gives, so that no check sees a bucket shallower than a packet. A time unit is 1/16 of a ``sched_clk`` cycle, so a rate of ``R``
 bits per second has an inverse rate of ``1.152e10 / R`` (see Shaper in *Scheduler*). In
 variant A no unit owns the profile range, and it reads ``0xDEADBEEF``.
 

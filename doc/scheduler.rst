@@ -760,6 +760,24 @@ Profile write (``p``, one field)
    value, and every one before it the old one. A flow held by the shaper stays in the slot
    that the old values gave.
 
+Software rewrites a profile one field at a time, and each field write is an operation of its
+own. A check, release or pick that comes between two writes of one profile therefore uses
+the profile as it stands, with the fields already written at their new values and the others
+at their old ones. Such a half-written bucket can be shallower than the packet it checks. If
+``tau < L x I``, then ``E = max(X, t - tau) + L x I`` lies after ``t`` whatever ``X`` is, so
+the flow is held even where the old and the new values both cover its packet, and it is
+checked again only at its release. For example, profile 3 going from 30 and 48 Mb/s back to
+6 and 12 Mb/s in register order had ``Ip`` 960 and ``taup`` 364,320 (379 bytes) between its
+third and fourth writes. A release of a flow with a 779-byte head came in that gap, and the
+flow was held again for 267 us.
+
+To avoid this, software writes the two fields of each bucket of a profile in use in the order
+that keeps ``tau`` at least ``MAX_PACKET x I`` after every write. Where the inverse rate grows
+(the rate falls, or the bucket starts from the reset value of 0) the depth goes first, and
+where it falls the inverse rate goes first. The two buckets are independent, so either can
+be written first. A profile that no flow uses, as at configuration, can be written in any
+order.
+
 A flow is picked only after it was covered, and tokens only grow while it waits, so at
 every pick ``E <= t`` holds for both buckets and ``X`` never runs ahead of ``t``, unless the
 flow's profile or its profile's values were written after its check. Such a pick is charged

@@ -540,7 +540,8 @@ they must agree for 64 cycles. As a second guard the write side of a framer FIFO
 after a clear up to the next first word of a packet, so a packet that was cut short is never
 framed. A packet whose data was in the SDRAM or a framer FIFO at the time of a ``sys_clk``
 reset is lost, and the credit resynchronization recovers the bytes that were counted for
-it.
+it. The one exception is the packet that the link multiplexer is sending, which it finishes
+(see Egress link in *Interface behaviour*).
 
 Interrupts
 ----------

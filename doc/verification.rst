@@ -1817,9 +1817,9 @@ Profile writes
 A profile can be written at any time, and the engine traces each field write in its place,
 which gives the ``Y`` line (see Shaper in *Scheduler*). Each field write is a line of its own,
 so a pick between two of them is charged with the values that the lines before it give. The
-testbench writes a bucket's depth before its inverse rate where the inverse rate grows, and
-the inverse rate first otherwise, so no profile between two writes is shallower than a
-maximum-size packet. ``shaper_profile_write`` writes its profile while the flow is idle,
+testbench writes the fields in the order of Shaper in *Scheduler*, the depth first where a
+bucket's inverse rate grows (also from 0) and the inverse rate first otherwise, so no profile
+between two writes is shallower than a maximum-size packet. ``shaper_profile_write`` writes its profile while the flow is idle,
 ``shaper_profile_wait`` writes it while a packet is held, and ``profile_rewrite`` writes one
 three times while its flows wait, one of them covered in its tree (see *Configuration writes
 in service at the top level*). The shaper tolerance is applied to all three. In

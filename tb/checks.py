@@ -294,6 +294,9 @@ def traffic_checks(folder, checks):
     if checks.get("receive_counters", True) and not sys_reset:
         names = ["good frames", "good bytes", "bad FCS", "runts", "oversize", "FIFO overflow",
                  "receive errors", "cut by reset"]
+        # A port whose delay was set by hand counts from the setting, because the failing
+        # capture before it made frames of the line noise
+        baseline = rx_set_baseline(folder)
         for port in (0, 1):
             expected = summary[f"port{port}_counters"]
             for index, name in enumerate(names):
@@ -302,8 +305,9 @@ def traffic_checks(folder, checks):
                     failures.append(f"receive counter {address:04x} was not read")
                 elif registers[address] is None:
                     failures.append(f"receive counter {address:04x} reads an unknown value")
-                elif registers[address] != expected[index]:
-                    failures.append(f"port {port} counts {registers[address]} {name}, "
+                elif registers[address] - baseline.get(port, [0] * 8)[index] != expected[index]:
+                    failures.append(f"port {port} counts {registers[address]} {name}"
+                                    f"{' since its delay was set' if port in baseline else ''}, "
                                     f"the testbench sent {expected[index]}")
 
     # A packet lost on the link was read and sent, so its delay is in the mark too
@@ -506,6 +510,165 @@ def widest_run(flags):
     return best
 
 
+def read_cases(folder):
+    """Records of cases.log, split into words; a missing file has none."""
+    path = Path(folder) / "cases.log"
+    if not path.exists():
+        return []
+    return [line.split() for line in path.read_text().splitlines() if line.strip()]
+
+
+def rx_set_baseline(folder):
+    """Receive counters of each port whose delay was set by hand, read at the setting."""
+    path = Path(folder) / "rx_set.log"
+    if not path.exists():
+        return {}
+    return {int(row[1]): [int(v) for v in row[3:11]] for row in read_lines(path, 11, "rx_set.log")}
+
+
+def rx_set_checks(folder, timing):
+    """A port set by hand to taps that its tree needs: the power-up taps fail in the model, the
+    setting holds through every receive reset of the port, each reset cuts exactly one frame
+    and the next frame starts in the first cycle after it, and from the setting on the capture
+    sees no violation and the least slack that the model gives."""
+    failures = []
+    figures = {}
+    folder = Path(folder)
+    summary = json.loads((folder / "summary.json").read_text())
+    rows = {int(row[1]): row for row in read_lines(folder / "rx_set.log", 11, "rx_set.log")} \
+        if (folder / "rx_set.log").exists() else {}
+    events = [line.split() for line in (folder / "events.log").read_text().splitlines() if line.strip()]
+    cases = read_cases(folder)
+    reads = [line.split() for line in (folder / "registers.log").read_text().splitlines() if line.strip()]
+    tap_ps = timing["tap_ps"]
+    found = summary.get("rgmii_timing") or {}
+    for port, taps in enumerate(timing.get("port_taps", [])):
+        if taps == 46:
+            continue
+        tree_ns = timing.get("port_tree_ns", [timing["tree_ns"]] * 2)[port]
+        if port not in rows:
+            failures.append(f"port {port}: rx_set.log has no setting of {taps} taps")
+            continue
+        if int(rows[port][2]) != taps:
+            failures.append(f"port {port}: the taps read {rows[port][2]} at the setting, {taps} written")
+        if min(capture_slack(timing["corner"], tree_ns, 46, tap_ps)) > -RGMII_EDGE_NS:
+            failures.append(f"port {port}: the model captures at 46 taps with a tree delay of "
+                            f"{tree_ns} ns, so the setting is not needed")
+        setup, hold = capture_slack(timing["corner"], tree_ns, taps, tap_ps)
+        for key, value in (("setup", setup), ("hold", hold)):
+            slack = found.get(f"{key}_ns", [None, None])[port]
+            if slack is None or abs(slack - value) > RGMII_SLACK_TOLERANCE_NS:
+                failures.append(f"port {port}: least {key} slack {slack} ns after the setting, "
+                                f"the model gives {value:.3f} ns at {taps} taps")
+        violations = summary.get("rx_violations", [None, None])[port]
+        at_set = summary.get("rx_violations_at_trim", [None, None])[port]
+        figures[f"rgmii{port}_violations_after_setting"] = None if violations is None or at_set is None \
+            else violations - at_set
+        if violations is None or at_set is None or at_set < 0 or violations != at_set:
+            failures.append(f"port {port}: {violations} capture violations in all and {at_set} at "
+                            "the setting, none wanted after it")
+
+        # Every reset of the port in mid-traffic, with the delay still at the setting after it
+        ends = [int(e[0]) for e in events if e[1] == "reset_end" and int(e[2]) == port]
+        restarts = [(int(e[0]), int(e[3])) for e in cases if e[1] == "rx_restart" and int(e[2]) == port]
+        figures[f"rgmii{port}_resets"] = len(ends)
+        if not ends:
+            failures.append(f"port {port}: no receive reset of the port")
+        cut = summary[f"port{port}_counters"][7]
+        if cut != len(ends):
+            failures.append(f"port {port}: the resets cut {cut} frames, one for each of the "
+                            f"{len(ends)} resets wanted")
+        for end in ends:
+            first = [delay for t, delay in restarts if 0 <= t - end <= 100]
+            if not first:
+                failures.append(f"port {port}: no frame started right after the reset ending at {end} ns")
+            else:
+                figures[f"rgmii{port}_restart_ps"] = first[0]
+                if first[0] > 8000:
+                    failures.append(f"port {port}: the first frame after the reset ending at {end} ns "
+                                    f"started {first[0]} ps after it, beyond the first cycle")
+            after = [int(value, 16) for t, address, value in reads
+                     if int(address, 16) == 0x0040 + port and int(t) > end]
+            if not after:
+                failures.append(f"port {port}: the receive delay was not read after the reset at {end} ns")
+            elif after[0] & 0x807F007F != (taps << 16) | taps:
+                failures.append(f"port {port}: the receive delay read {after[0]:08x} after the reset, "
+                                f"{taps} taps and moving clear wanted")
+    return failures, figures
+
+
+def pll_case_checks(folder, spec):
+    """The loss of PLL lock that a scenario aims at an operation came while it was in progress."""
+    failures = []
+    figures = {}
+    events = read_cases(folder)
+    if "delay_move" in spec:
+        rows = [e for e in events if e[1] == "pll_a_drop_delay"]
+        if not rows:
+            failures.append("PLL A lock was never dropped during a receive delay write")
+        for row in rows:
+            port, start, count, target, moving = (int(v) for v in row[2:7])
+            figures[f"pll_a_drop_taps{port}"] = f"{start}->{count}->{target}"
+            if count == start or count == target or not moving:
+                failures.append(f"PLL A lock dropped with port {port} at {count} taps between {start} "
+                                f"and the target {target}, moving {moving}: no step was in progress")
+        cells = [e for e in events if e[1] == "rx_cells"]
+        if not cells:
+            failures.append("the DELAYF cells were not read after the loss of PLL A lock")
+    if "config_write" in spec:
+        rows = [e for e in events if e[1] == "pll_b_drop_write"]
+        if not rows:
+            failures.append("PLL B lock was never dropped during a register write")
+        for row in rows:
+            in_reset, busy, address = int(row[2]), int(row[3]), int(row[4], 16)
+            figures["pll_b_drop_write"] = f"{address:04x} busy {busy}"
+            if not in_reset or not busy or address != spec["config_write"]:
+                failures.append(f"PLL B lock dropped with sched_clk reset {in_reset} and the bridge "
+                                f"busy {busy} with {address:04x}, a write of "
+                                f"{spec['config_write']:04x} in progress wanted")
+        if not any(e[1] == "pll_b_reset_end" for e in events):
+            failures.append("the sched_clk reset of the loss of PLL B lock never ended")
+    return failures, figures
+
+
+def report_clear_checks(folder, spec):
+    """Clears of 0x0340 against the heads set with iw 0, as the report register takes them: at
+    least the wanted number of clears in the cycle of a head, and bit 8 serviced after each."""
+    failures = []
+    figures = {}
+    folder = Path(folder)
+    rows = [line.split() for line in (folder / "report.log").read_text().splitlines() if line.strip()] \
+        if (folder / "report.log").exists() else []
+    clears = {int(row[0]) for row in rows if row[1] == "clear"}
+    heads = {int(row[0]) for row in rows if row[1] == "head"}
+    hits = sorted(clears & heads)
+    figures["report_clears"] = len(clears)
+    figures["report_clears_at_head"] = len(hits)
+    if len(hits) < spec.get("hits_min", 1):
+        failures.append(f"{len(hits)} clears of 0x0340 in the cycle of a head set with iw 0, "
+                        f"at least {spec.get('hits_min', 1)} wanted")
+    attempts = [e for e in read_cases(folder) if e[1] == "report_attempt"]
+    if sum(1 for e in attempts if e[3] == "1") != len(hits):
+        failures.append(f"{sum(1 for e in attempts if e[3] == '1')} attempts saw a clear at a head, "
+                        f"the report log shows {len(hits)}")
+    return failures, figures
+
+
+def report_heads_since_clear(folder):
+    """Heads set with iw 0 after the last clear of 0x0340 before the closing read, a head in the
+    cycle of a clear counted after it, and the heads in all."""
+    path = Path(folder) / "report.log"
+    if not path.exists():
+        return None, None
+    rows = [line.split() for line in path.read_text().splitlines() if line.strip()]
+    clears = [int(row[0]) for row in rows if row[1] == "clear"]
+    heads = [(int(row[0]), int(row[2])) for row in rows if row[1] == "head"]
+    # The closing clear comes after the closing read, so it is left out
+    last = clears[-2] if len(clears) >= 2 else None
+    since = [flow for cycle, flow in heads if last is None or cycle >= last]
+    return since, len(heads)
+
+
 def rx_sweep_checks(folder, timing, checks):
     """The bring-up sweep of each swept port: frames failing at the power-up delay, every step
     judged as the model's arithmetic predicts, the middle of the widest passing run set, and
@@ -645,6 +808,7 @@ def irq_checks(folder, scenario):
     failures = []
     figures = {}
     wanted = sum(1 for event in scenario.get("event", []) if event.get("do") == "irq")
+    wanted += sum(event["attempts"] for event in scenario.get("event", []) if event.get("do") == "report_clears")
     if not wanted:
         return failures, figures
     path = Path(folder) / "irq.log"
@@ -2258,16 +2422,22 @@ def service_checks(folder, checks, flows_per_group):
         failures += found
         figures.update(more)
 
-    # Heads set with iw 0 against the report register, read once before its clear
+    # Heads set with iw 0 against the report register, read once before its closing clear.
+    # Clears in mid-traffic leave only the heads after the last of them in the register.
     figures["unconfigured_heads"] = tracker.zero_heads
     if "unconfigured" in checks:
         spec = checks["unconfigured"]
+        since, logged = report_heads_since_clear(folder) if "report_clears" in checks else (None, None)
+        heads = tracker.zero_heads if since is None else len(since)
+        if logged is not None and logged != tracker.zero_heads:
+            failures.append(f"the report saw {logged} heads set with iw 0, the trace {tracker.zero_heads}")
         expected = 0
-        if tracker.zero_heads:
-            expected = (1 << 31) | (min(tracker.zero_heads, COUNT_SATURATION) << 16) | (tracker.zero_last & 0xFFF)
-        if report and report[0] != expected:
-            failures.append(f"register {REG_UNCONFIGURED:04x} reads {report[0]:08x}, the trace gives "
-                            f"{expected:08x} ({tracker.zero_heads} heads set with iw 0, "
+        if heads:
+            expected = (1 << 31) | (min(heads, COUNT_SATURATION) << 16) | (tracker.zero_last & 0xFFF)
+        closing = report[-2] if since is not None and len(report) >= 2 else (report[0] if report else None)
+        if report and closing != expected:
+            failures.append(f"register {REG_UNCONFIGURED:04x} reads {closing:08x}, the trace gives "
+                            f"{expected:08x} ({heads} heads set with iw 0 since the last clear, "
                             f"the last of flow {tracker.zero_last})")
         if tracker.zero_last != spec["flow"] or tracker.zero_heads < spec.get("heads_min", 1):
             failures.append(f"{tracker.zero_heads} heads set with iw 0, the last of flow "

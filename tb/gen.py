@@ -10,6 +10,12 @@ SCHED_MHZ = 90.0
 MAX_PACKET = 1518
 SPI_WRITE_NS = 4700.0
 SPI_READ_NS = 5400.0
+RX_DELAY_RESET = 46
+# A hand setting of the receive delay: the write, the moves and nine reads
+RX_SET_NS = 60000.0
+# A receive reset aimed inside a frame waits for this much of one still to come: the write's
+# 4.7 us on the wire and the reset's 16 cycles
+IN_FRAME_BYTES = 700
 STATUS_CODES = {"good": 0, "badfcs": 1, "runt": 2, "oversize": 3, "rxerr": 4}
 RESET_DOMAINS = {"rgmii0": 0, "rgmii1": 1, "sys": 2, "sched": 3, "egress": 4, "credit": 5}
 
@@ -682,6 +688,8 @@ class Generator:
         core_writes = self.core_writes()
         setup_ns = 20000.0 + (len(shell_writes) + len(core_writes)) * SPI_WRITE_NS
         setup_ns += len(self.profiles) * 4 * (SPI_WRITE_NS + SPI_READ_NS)
+        set_taps = self.set_taps()
+        setup_ns += len(set_taps) * RX_SET_NS
         origin_ns = max(self.test.get("start_us", 150.0) * 1000.0, setup_ns + 60000.0)
 
         self.emit_aims(0)
@@ -699,6 +707,8 @@ class Generator:
         for c, value in sorted(self.scenario.get("modulator", {}).get("accepted", {}).items()):
             self.commands.append(f"accepted {int(c)} {value}")
         self.emit_writes(shell_writes)
+        for port, taps in set_taps:
+            self.commands.append(f"rx_set {port} {taps}")
         self.commands.append(f"after_reset {RESET_DOMAINS['sched']} {self.sweep_ns():.0f}")
         self.commands += self.profile_commands()
         for number, values in sorted(self.profiles.items()):
@@ -740,7 +750,12 @@ class Generator:
                 self.commands.append(f"{'anchor' if action == 'reuse' else 'at'} {at_ns:.0f}")
             if action == "reset":
                 domain = RESET_DOMAINS[event["domain"]]
-                self.commands.append(f"reset {domain}")
+                if event.get("in_frame") and domain > 1:
+                    raise ValueError("only a receive reset can be aimed inside a frame")
+                if event.get("in_frame"):
+                    self.commands.append(f"reset_in_frame {domain} {IN_FRAME_BYTES}")
+                else:
+                    self.commands.append(f"reset {domain}")
                 if domain == 3:
                     sched_resets += 1
                     self.emit_aims(sched_resets)
@@ -811,6 +826,17 @@ class Generator:
                 self.commands.append("irq_reset_high")
             elif action == "pll_unlock":
                 self.commands.append(f"pll_unlock {'ab'.index(event['pll'])} {event.get('edges', 64)}")
+            elif action == "pll_unlock_moving":
+                self.commands.append(f"pll_moving {event['port']} {event['taps']} {event.get('edges', 64)}")
+            elif action == "pll_unlock_write":
+                self.commands.append(f"pll_write {event.get('edges', 64)} {event['address']:04x} "
+                                     f"{event['value']:08x}")
+            elif action == "rx_cells":
+                self.commands.append(f"rx_cells {event['port']} {event['taps']}")
+            elif action == "report_clears":
+                number = self.flow_number(event)
+                self.commands.append(f"report_clears {number} {event['attempts']} {event.get('lead', 8)} "
+                                     f"{event.get('hits_min', 1)} {event.get('limit_us', 500.0) * 1000.0:.0f}")
             elif action == "configure":
                 self.configure(event, at_ns)
             elif action == "delete":
@@ -862,6 +888,12 @@ class Generator:
         (out_dir / "config.json").write_text(json.dumps(self.config_json(), indent=2) + "\n")
         last = max([f[0] for p in (0, 1) for f in self.frames[p]] + [origin_ns])
         return {"origin_ns": origin_ns, "last_frame_ns": last}
+
+    def set_taps(self):
+        """Ports whose receive delay a timing run sets by hand before traffic, with the taps."""
+        timing = self.scenario.get("rgmii_timing", {})
+        return [(port, taps) for port, taps in enumerate(timing.get("port_taps", []))
+                if taps != RX_DELAY_RESET]
 
     def sweep_ns(self):
         # The engine loses a configuration write while its reset sweep clears the flow table,

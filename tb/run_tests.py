@@ -215,6 +215,18 @@ def run_one(binary, path, stub, variant, seed=None, folder=None):
             found, more = checks.irq_checks(folder, scenario)
             failures += found
             figures.update(more)
+            if any(taps != 46 for taps in scenario.get("rgmii_timing", {}).get("port_taps", [])):
+                found, more = checks.rx_set_checks(folder, scenario["rgmii_timing"])
+                failures += found
+                figures.update(more)
+            if "pll_cases" in check_spec:
+                found, more = checks.pll_case_checks(folder, check_spec["pll_cases"])
+                failures += found
+                figures.update(more)
+            if "report_clears" in check_spec:
+                found, more = checks.report_clear_checks(folder, check_spec["report_clears"])
+                failures += found
+                figures.update(more)
         except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
             failures.append(f"log check could not run: {error}")
         if not stub:

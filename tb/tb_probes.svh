@@ -74,6 +74,18 @@
 
 // Receive capture flop of one RGMII pin, bits 0 to 3 data and 4 control
 `define TB_RX_CAPTURE(port, bit) tb_top.u_dut.u_shell.u_port``port``.u_rx.g_iddr[bit].u_iddr
+
+// Receive delay control of one port: the count and target in the receive clock, the moving
+// flag in sys_clk and the tap count of one DELAYF cell model
+`define TB_RX_DELAY(port)           tb_top.u_dut.u_shell.u_port``port``.u_rx
+`define TB_RX_MOVING(port)          tb_top.u_dut.u_shell.u_port``port``.delay_moving
+`define TB_RX_CELL_TAPS(port, bit)  tb_top.u_dut.u_shell.u_port``port``.u_rx.g_iddr[bit].u_delay.taps
+
+// Unconfigured flow report: its clearing write and a head set with iw 0, both in the cycle
+// in which the report register takes them (sched_clk)
+`define TB_REPORT_CLEAR      `TB_SCHED.report_clear
+`define TB_REPORT_HEAD       (`TB_SCHED.wb_op.valid && `TB_SCHED.wb_unconfigured)
+`define TB_REPORT_HEAD_FLOW  `TB_SCHED.wb_op.flow
 `endif
 
 // Free descriptor count of the buffer manager, for the rate runs

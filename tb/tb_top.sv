@@ -981,6 +981,231 @@ module tb_top;
     else u_rgmii1.hold = 0;
   endtask
 
+  // Records of the cases that scenarios aim at, with fields that events.log has no room for
+  int cases_fd = 0;
+
+  task automatic note_case(input string text);
+    if (cases_fd == 0) cases_fd = $fopen({out_dir, "/cases.log"}, "w");
+    $fdisplay(cases_fd, "%0d %s", longint'($realtime), text);
+  endtask
+
+  // Receive delay set by hand, for a port whose tree the power-up taps cannot capture. The
+  // source may not send yet, so the counters read here hold only what the line noise made of
+  // the failing capture, and rx_set.log keeps them for the checks to subtract.
+  int rx_set_fd = 0;
+
+  task automatic rx_set(input int port, input int taps);
+    logic [31:0] value;
+    logic [31:0] counters [8];
+    if (rx_set_fd == 0) rx_set_fd = $fopen({out_dir, "/rx_set.log"}, "w");
+    u_spi.write(16'h0040 + 16'(port), 32'(taps));
+    await_delay_set(port, 2.0e6, value);
+    if (value[6:0] != 7'(taps) || value[22:16] != 7'(taps))
+      fail($sformatf("receive delay of port %0d reads %08x after moving cleared, setting %0d",
+                     port, value, taps));
+    for (int i = 0; i < 8; i++) read_logged(16'h0020 + 16'(16 * port + i), counters[i]);
+    $fdisplay(rx_set_fd, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", longint'($realtime),
+              port, int'(value[22:16]), counters[0], counters[1], counters[2], counters[3],
+              counters[4], counters[5], counters[6], counters[7]);
+    note_event($sformatf("rx_trimmed %0d", port));
+    rx_violations_at_trim[port] = count_rx_violations(port);
+    restart_rx_slack(port);
+  endtask
+
+  // Receive reset that lands inside a frame. The write takes some 4.7 us, so it starts once the
+  // source has at least the given bytes of a frame still to send.
+  task automatic reset_in_frame(input int port, input int bytes_left);
+    real start;
+    start = $realtime;
+    forever begin
+      if (port == 0 ? u_rgmii0.sending && u_rgmii0.position > 8 &&
+                      u_rgmii0.wire_len - u_rgmii0.position >= bytes_left
+                    : u_rgmii1.sending && u_rgmii1.position > 8 &&
+                      u_rgmii1.wire_len - u_rgmii1.position >= bytes_left) break;
+      if ($realtime - start > 1.0e6) begin
+        fail($sformatf("no frame of %0d bytes on port %0d to reset in", bytes_left, port));
+        return;
+      end
+      #8;
+    end
+    domain_reset(port);
+  endtask
+
+  // First frame of a port after its receive reset, which the source starts at the reset's end
+  always @(negedge `TB_RESET_RGMII0) begin
+    fork begin
+      real fall;
+      fall = $realtime;
+      while (!u_rgmii0.busy && $realtime - fall < 100.0) #0.1;
+      if (u_rgmii0.busy) note_case($sformatf("rx_restart 0 %0d", longint'(1000.0 * ($realtime - fall))));
+    end join_none
+  end
+
+  always @(negedge `TB_RESET_RGMII1) begin
+    fork begin
+      real fall;
+      fall = $realtime;
+      while (!u_rgmii1.busy && $realtime - fall < 100.0) #0.1;
+      if (u_rgmii1.busy) note_case($sformatf("rx_restart 1 %0d", longint'(1000.0 * ($realtime - fall))));
+    end join_none
+  end
+
+`ifdef TB_RX_DELAY
+  // Tap count of all five DELAYF cells of a port
+  task automatic rx_cells(input int port, input int taps);
+    int found [5];
+    if (port == 0) found = '{`TB_RX_CELL_TAPS(0, 0), `TB_RX_CELL_TAPS(0, 1), `TB_RX_CELL_TAPS(0, 2),
+                             `TB_RX_CELL_TAPS(0, 3), `TB_RX_CELL_TAPS(0, 4)};
+    else found = '{`TB_RX_CELL_TAPS(1, 0), `TB_RX_CELL_TAPS(1, 1), `TB_RX_CELL_TAPS(1, 2),
+                   `TB_RX_CELL_TAPS(1, 3), `TB_RX_CELL_TAPS(1, 4)};
+    note_case($sformatf("rx_cells %0d %0d", port, found[0]));
+    for (int bit_index = 0; bit_index < 5; bit_index++)
+      if (found[bit_index] != taps)
+        fail($sformatf("DELAYF cell %0d of port %0d is at %0d taps, %0d expected", bit_index, port,
+                       found[bit_index], taps));
+  endtask
+
+  // Loss of PLL A lock while a receive delay write is being carried out. The drop waits for the
+  // first step of the cells, so that the receive side is between its old count and the target.
+  task automatic pll_a_while_moving(input int port, input int taps, input int edges);
+    int start, count, target;
+    bit moving;
+    start = port == 0 ? int'(`TB_RX_DELAY(0).delay_taps) : int'(`TB_RX_DELAY(1).delay_taps);
+    u_spi.write(16'h0040 + 16'(port), 32'(taps));
+    for (int wait_ns = 0; wait_ns < 20000; wait_ns++) begin
+      count = port == 0 ? int'(`TB_RX_DELAY(0).delay_taps) : int'(`TB_RX_DELAY(1).delay_taps);
+      if (count != start) break;
+      #1;
+    end
+    count = port == 0 ? int'(`TB_RX_DELAY(0).delay_taps) : int'(`TB_RX_DELAY(1).delay_taps);
+    target = port == 0 ? int'(`TB_RX_DELAY(0).delay_target) : int'(`TB_RX_DELAY(1).delay_target);
+    moving = port == 0 ? `TB_RX_MOVING(0) === 1'b1 : `TB_RX_MOVING(1) === 1'b1;
+    note_event("pll_unlock 0");
+    note_case($sformatf("pll_a_drop_delay %0d %0d %0d %0d %0d", port, start, count, target, moving));
+    u_mod.expect_realign();
+    `TB_PLL_A.drop_lock(edges);
+    #20000;
+    u_mod.end_realign();
+  endtask
+`endif
+
+`ifdef TB_BRIDGE_TAKEN
+  // Loss of PLL B lock while the core bridge holds a register write. The drop follows the
+  // bridge's busy flag in sys_clk, because the write is in the bridge for only some ten
+  // cycles. The first access after the reset ends goes out at once.
+  task automatic pll_b_during_write(input int edges, input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    bit caught;
+    caught = 0;
+    fork
+      begin
+        while (!(`TB_BRIDGE.busy === 1'b1 && `TB_BRIDGE_WRITE === 1'b1 && `TB_BRIDGE_ADDR === address)) #0.5;
+        #1;
+        note_event("pll_unlock 1");
+        `TB_PLL_B.drop_lock(edges);
+        #0.01;
+        note_case($sformatf("pll_b_drop_write %0d %0d %04x", `TB_RESET_SCHED === 1'b1,
+                             `TB_BRIDGE.busy === 1'b1, `TB_BRIDGE_ADDR));
+        caught = 1;
+      end
+    join_none
+    u_spi.write(address, data);
+    for (int wait_ns = 0; wait_ns < 1000 && !caught; wait_ns++) #1;
+    if (!caught) begin
+      fail("the bridge never held the write to drop PLL B lock in");
+      return;
+    end
+    while (`TB_RESET_SCHED !== 1'b0) #0.1;
+    note_case("pll_b_reset_end");
+    u_spi.read(16'h0102, value);
+    $fdisplay(registers_fd, "%0d 0102 %08x", longint'($realtime), value);
+    if (value != variant_word())
+      fail($sformatf("variant read right after the PLL B reset gave %08x", value));
+  endtask
+
+  // Clears of the unconfigured flow report aimed at the cycle of a head set with iw 0. A reply
+  // that leaves packets sets the head a fixed count of cycles after it enters the engine while
+  // nothing else issues, so each attempt aims at that count after the next such reply, and a
+  // miss moves the count by what the report saw. After each clear the head that follows must
+  // set status bit 8 again.
+  int  report_fd = 0;
+  longint report_cycle = 0;
+  longint report_clear_at = -1;
+  longint report_head_at = -1;
+  int  report_hits = 0;
+  int  report_watch = -1;
+  int  report_pushes = 0;
+
+  initial begin
+    #1;
+    report_fd = $fopen({out_dir, "/report.log"}, "w");
+  end
+
+  always @(posedge `TB_SCHED_CLK) begin
+    shell_event_t pushed;
+    report_cycle++;
+    pushed = `TB_EVENT_DATA;
+    if (`TB_REPORT_CLEAR === 1'b1) begin
+      report_clear_at = report_cycle;
+      if (report_fd != 0) $fdisplay(report_fd, "%0d clear", report_cycle);
+    end
+    if (`TB_REPORT_HEAD === 1'b1) begin
+      report_head_at = report_cycle;
+      if (report_fd != 0) $fdisplay(report_fd, "%0d head %0d", report_cycle, `TB_REPORT_HEAD_FLOW);
+    end
+    if (`TB_REPORT_CLEAR === 1'b1 && `TB_REPORT_HEAD === 1'b1) report_hits++;
+    if (`TB_EVENT_VALID === 1'b1 && `TB_EVENT_READY === 1'b1 && int'(pushed.flow) == report_watch &&
+        (pushed.kind == tm_pkg::EV_REPLY || pushed.kind == tm_pkg::EV_ANNOUNCE) && pushed.aux != 0)
+      report_pushes++;
+  end
+
+  task automatic report_clears(input int flow, input int attempts, input int lead, input int hits_min,
+                               input real limit_ns);
+    logic [31:0] value;
+    int hits_before, pushes, target, hits;
+    longint pushed_at;
+    real waited;
+    hits = 0;
+    report_watch = flow;
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      pushes = report_pushes;
+      waited = $realtime;
+      while (report_pushes == pushes && $realtime - waited < limit_ns) @(posedge `TB_SCHED_CLK);
+      if (report_pushes == pushes) begin
+        fail($sformatf("no event of flow %0d reached the engine within %0d ns", flow, longint'(limit_ns)));
+        break;
+      end
+      #0.01;
+      pushed_at = report_cycle;
+      target = sched_edge + lead;
+      hits_before = report_hits;
+      aim_request(sched_resets_seen - 1, target, 16'h0340, 32'h0);
+
+      // The aim waits 2 us after its request, long enough for the head of that event
+      if (report_hits != hits_before) begin
+        hits++;
+        note_case($sformatf("report_attempt %0d 1 %0d", attempt, lead));
+        read_logged(16'h0340, value);
+        if (!value[31] || value[27:16] == 0 || int'(value[11:0]) != flow)
+          fail($sformatf("0x0340 reads %08x after a clear in the cycle of a head of flow %0d",
+                         value, flow));
+      end else begin
+        note_case($sformatf("report_attempt %0d 0 %0d", attempt, lead));
+        if (report_head_at > pushed_at && report_head_at - report_clear_at > -20 &&
+            report_head_at - report_clear_at < 20)
+          lead += int'(report_head_at - report_clear_at);
+        if (lead < 5) lead = 5;
+      end
+      irq_service(9'h100, limit_ns);
+    end
+    report_watch = -1;
+    note_case($sformatf("report_hits %0d", hits));
+    if (hits < hits_min)
+      fail($sformatf("%0d of %0d clears of 0x0340 met a head set with iw 0, at least %0d wanted",
+                     hits, attempts, hits_min));
+  endtask
+`endif
+
   // Interrupts
   real irq_fall_ns = -1.0;
   bit  irq_at_reset_end;
@@ -1095,9 +1320,9 @@ module tb_top;
   endtask
 
   // Shaping profile, variant B. The engine traces each field write, which gives its Y line.
-  // A check between the writes sees the profile half written. A bucket whose rate falls
-  // therefore gets its depth first, so its depth never lies below MAX_PACKET times its
-  // inverse rate. From the reset values the fields go in register order.
+  // A check between the writes sees the profile half written. A bucket whose rate falls,
+  // or that starts from 0, therefore gets its depth first, so its depth never lies below
+  // MAX_PACKET times its inverse rate.
   task automatic write_profile(input int profile, input int sustained, input int sustained_depth,
                                input int peak, input int peak_depth);
     int values [4];
@@ -1106,7 +1331,7 @@ module tb_top;
     for (int bucket = 0; bucket < 2; bucket++) begin
       int rate_field;
       rate_field = 2 * bucket;
-      if (profile_values[profile][rate_field] != 0 && values[rate_field] > profile_values[profile][rate_field]) begin
+      if (values[rate_field] > profile_values[profile][rate_field]) begin
         order[rate_field] = rate_field + 1;
         order[rate_field + 1] = rate_field;
       end else begin
@@ -1261,6 +1486,40 @@ module tb_top;
         end
 `else
         fail("this build has no PLL model to unlock");
+`endif
+      end else if (op == "reset_in_frame") begin
+        count = $fscanf(command_fd, "%d %d", i, j) - 2;
+        reset_in_frame(i, j);
+      end else if (op == "rx_set") begin
+        count = $fscanf(command_fd, "%d %d", i, j) - 2;
+        rx_set(i, j);
+      end else if (op == "rx_cells") begin
+        count = $fscanf(command_fd, "%d %d", i, j) - 2;
+`ifdef TB_RX_DELAY
+        rx_cells(i, j);
+`else
+        fail("this build cannot see the DELAYF cells");
+`endif
+      end else if (op == "pll_moving") begin
+        count = $fscanf(command_fd, "%d %d %d", i, j, k) - 3;
+`ifdef TB_RX_DELAY
+        pll_a_while_moving(i, j, k);
+`else
+        fail("this build cannot see the receive delay control");
+`endif
+      end else if (op == "pll_write") begin
+        count = $fscanf(command_fd, "%d %h %h", i, a, b) - 3;
+`ifdef TB_BRIDGE_TAKEN
+        pll_b_during_write(i, a[15:0], b);
+`else
+        fail("this build cannot see the core register bridge");
+`endif
+      end else if (op == "report_clears") begin
+        count = $fscanf(command_fd, "%d %d %d %d %f", i, j, k, a, x) - 5;
+`ifdef TB_BRIDGE_TAKEN
+        report_clears(i, j, k, int'(a), x);
+`else
+        fail("this build cannot aim a register request");
 `endif
       end else if (op == "mark") begin
         count = $fscanf(command_fd, "%s", op) - 1;

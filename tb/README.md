@@ -90,9 +90,10 @@ Variant B scenarios can give a flow `low = true` (the low-latency class) and `pr
 define the profiles as `[[profile]]` tables with `id`, `sustained_mbps`, `sustained_bytes`,
 `peak_mbps` and `peak_bytes`, the depths in bytes. The testbench writes each profile before the
 flow configuration, reads it back and adds its `Y` line to `ops.log`. An event with
-`do = "profile"` and the same fields rewrites a profile in mid-traffic. A check can come
-between two field writes, so a bucket whose inverse rate grows gets its depth first, and no
-half-written profile is shallower than a maximum-size packet. A scenario with
+`do = "profile"` and the same fields rewrites a profile in mid-traffic. The fields go in the
+order that Shaper in *Scheduler* gives, so a bucket whose inverse rate grows, also from 0,
+gets its depth first, and no half-written profile is shallower than a maximum-size packet.
+A scenario with
 `variants = ["B"]` in its `[test]` table runs only in a variant B run, and a variant A run names
 it as not run. The bounds of its checks are derived under *Variant B functions at the top level*
 in the verification plan. For example, this shapes flow 40 to 24 Mb/s with a peak of 48 Mb/s:
