@@ -881,9 +881,14 @@ the configuration flash.
        and planted fault 18 (the delay control on the domain reset) caught. The clocking
        testbench requires ``rgmii*_rx_board_rst`` asserted in the board reset and never by a
        domain reset request (planted fault 3). The top-level scenarios ``reset_rgmii0`` and
-       ``reset_rgmii1`` under ``TB_RGMII_TIMING`` with ``T`` = 2.5 ns and the setting at
-       100 taps, requiring exactly one frame in counter 7 and none in counters 2 and 6, are
-       not written yet.
+       ``reset_rgmii1`` run under ``TB_RGMII_TIMING`` with ``T`` = 2.5 ns on the reset port
+       and its setting at 100 taps, and reset the port inside a frame. Counted from the
+       setting, the port must show exactly one frame in counter 7, none in counters 2 and 6
+       and every other frame good, with 100 taps read back after the reset, no capture
+       violation and the model's least slack. Both pass on A and B at 36fad53, and with the
+       delay control on the domain reset, in a scratch copy of the RTL, ``reset_rgmii0``
+       loses a frame and counts 7 runts (see Resets and clears inside an operation in the
+       *Verification plan*).
    * - 5
      - The lock of PLL A drops for 5 ns between two ``sys_clk`` edges. ``pll_a_rst`` resets
        the register file at once, and the reset synchronizer holds it for three cycles, so
@@ -898,7 +903,11 @@ the configuration flash.
        ``tm_clocking``: a lock drop of 5 ns and of 2 us, each requiring bit 2 set and the
        admission reserve back at its reset value. Planted fault 1, which takes bit 2 from
        ``pll_a_locked``, fails the 5 ns case (and, because the PLL model stops its outputs
-       while unlocked, the 2 us case too).
+       while unlocked, the 2 us case too). At the top level ``irq_pll`` drops the lock once
+       traffic has drained, and ``pll_a_delay_move`` drops it while port 0 moves from 46 to
+       100 taps, after the first step, and requires the register and all five ``DELAYF``
+       cells of both ports back at 46 taps (36fad53, A and B). Neither drops it in
+       mid-traffic.
    * - 6
      - A glitch of ``clk_125`` unlocks both PLLs together. ``pll_b_locked`` falls two cycles
        after the register file went into reset, and "while the rest of the register file
@@ -915,7 +924,10 @@ the configuration flash.
        during the register file's reset, fails. The PLL model stops ``sys_clk`` while PLL A
        is unlocked, so each PLL B drop outlasts the PLL A drop by 2 us. A drop of PLL B
        shorter than two ``sys_clk`` cycles is still not seen (bit 3 comes from the sampled
-       lock).
+       lock). At the top level ``pll_b_config_write`` drops PLL B lock while the core bridge
+       holds a flow configuration write, reads the variant register in the first cycle after
+       the reset, and requires the flow to read 0 once the tables are cleared and the value
+       after it is written again (36fad53, A and B). It does not check bit 3.
    * - 7
      - ``reset_sched`` resets ``sched_clk`` with the credit clock running. The watchdog in
        ``sched_clk`` starts the presence low, so ``credit_ok_sys`` falls and rises again
@@ -955,9 +967,11 @@ the configuration flash.
      - Scheduler unit case ``report_clear`` requires ``unconfigured_seen`` low for two
        cycles after every clear, a rise after a clear that met a head set, and the level
        equal to bit 31 once quiet. The planted copy ``report_seen_follows``, whose output
-       follows bit 31, fails it. The top-level scenario ``unconfigured_flow`` is not yet
-       extended to require bit 8 after a clear of ``0x0340`` while an unconfigured flow
-       keeps setting heads, on both variants.
+       follows bit 31, fails it. The top-level scenario ``unconfigured_flow`` aims eight
+       clears of ``0x0340`` at the cycles of heads of its unconfigured flow and requires at
+       least four of them to meet a head, and bit 8 after every clear. At 36fad53 it passes
+       on A and B with 8 of 8 clears at a head on B, and with ``unconfigured_seen`` following
+       bit 31 in a scratch copy of the RTL it fails at the first clear, which met a head.
    * - 10
      - Software writes ``0x004A`` with 5,000 while 4,000 descriptors are free. The text only
        says that the source fires when the free descriptors fall below the threshold, so

@@ -1012,6 +1012,14 @@ right after the reset.
      - Every interrupt source raised, serviced through ``0x0048`` and cleared, one of them
        masked, and the interrupt registers across a loss of PLL A lock (see *Interrupts*).
      - run at 42bf6df with the RTL of 8574358 in the CI sets of both variants, pass
+   * - ``reset_rgmii0`` and ``reset_rgmii1`` as timing runs, ``pll_a_delay_move``,
+       ``pll_b_config_write`` and ``unconfigured_flow`` with aimed clears, in the CI set
+     - A receive reset inside a frame with the port at 100 taps, losses of PLL lock during a
+       receive delay move and during a configuration write, and clears of ``0x0340`` in the
+       cycle of a head (see *Resets and clears inside an operation*).
+     - run at 36fad53 on both variants, pass, and each fails with its case taken out. The CI
+       sets pass there with ``--jobs 2``, 41 of 41 on A and 49 of 49 on B, every trace
+       matching the model, the B set with the new order of the profile field writes.
    * - four-state run (``make sim-x``)
      - ``sim_x`` under Icarus on each variant, with every RAM starting unknown. It fails on
        any control output that is unknown at two samples 0.5 ns apart once the register
@@ -1634,9 +1642,138 @@ the source table of Interrupts in *Specification*, which takes bit 0 from ``cred
 but the paragraph on resets there does not list it. The scenarios accept the extra bits and
 do not require them.
 
-The interrupt latency in ``sys_clk`` cycles, a clear in the cycle of an event, a second pool
-event while the free count stays below the threshold, a loss of PLL A lock while
+The interrupt latency in ``sys_clk`` cycles, a clear of the status in the cycle of an event, a
+second pool event while the free count stays below the threshold, a loss of PLL A lock while
 ``sys_clk`` stops, and bit 7 from a ``credit_clk`` reset are not checked at the top level.
+A clear of ``0x0340`` in the cycle of a head is (see *Resets and clears inside an operation*).
+
+Resets and clears inside an operation
+-------------------------------------
+
+Four scenarios put a reset, a loss of PLL lock or a clear inside an operation, and each fails
+unless the testbench saw that operation in progress when it came. What the testbench saw is
+written to ``cases.log``.
+
+Receive resets at a trimmed delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reset_rgmii0`` and ``reset_rgmii1`` are timing runs (hold corner, 25 ps taps,
+``violations = "corrupt"``). The reset port has a clock tree of 2.5 ns, which the model fails
+at 46 taps by 0.7 ns of hold, and the other port keeps 1.0 ns. Before traffic the testbench
+writes 100 taps to ``0x0040 + p`` (``port_taps``), waits for ``moving`` to clear and reads the
+port's eight receive counters. They already hold a few runts and receive errors, which the
+failing capture made of the line noise, so the port is compared from that read on. The reset
+is written once the source has at least 700 bytes of a frame still to send, so the 4.7 us SPI
+write ends inside that frame. The scenario fails unless:
+
+- the model fails the port at 46 taps,
+- every receive counter of the port, less its value at the setting, equals what the source
+  sent, with exactly one frame cut (counter 7) and none with a bad FCS or a receive error,
+- the next frame starts at the pins within 8 ns of the reset's end,
+- ``0x0040 + p`` reads 100 taps with ``moving`` clear after the reset, and all five ``DELAYF``
+  cells of the port are at 100 taps at the end,
+- the capture shows no violation after the setting, and its least slack is the model's at
+  100 taps within 2 ps (1.045 ns of setup and 0.653 ns of hold).
+
+The checks of the scenarios before the change are all kept. The other port is still compared
+from power-up.
+
+Losses of PLL lock
+~~~~~~~~~~~~~~~~~~
+
+``pll_a_delay_move`` writes 100 taps to port 0 and drops PLL A lock for 64 reference cycles as
+soon as the port's count has taken its first step, so the receive side is between 46 and its
+target and ``moving`` is set in ``sys_clk``. The register file returns to 46, and the scenario
+then requires ``0x0040`` and ``0x0041`` to read 46 taps with ``moving`` clear within 100 us
+and every ``DELAYF`` cell of both ports at 46 taps. ``pll_b_config_write`` writes the
+configuration of flow 200, which has no table entry, and drops PLL B lock while the core
+bridge holds that write in ``sys_clk``, which it does for about ten cycles. The variant
+register is read in the first cycle after the ``sched_clk`` reset ends, and the write must not
+outlive the reset. Once ``clearing`` falls, ``0x80C8`` must read 0, and after a second write
+the value written. Both cases come after the closing reads, as in ``irq_pll``, because a loss
+of PLL A lock clears the shell's flow table and a loss of PLL B lock the core's
+configuration. Neither loss is run in mid-traffic.
+
+Clears of the unconfigured flow report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``unconfigured_flow`` also aims clears of ``0x0340`` at the cycle in which the engine sets a
+head of its unconfigured flow. A reply of the flow that leaves packets sets the head at
+write-back a fixed number of cycles after the reply enters the engine, unless another
+operation issues first. On each such reply the testbench aims a clear with the bridge input of
+*Writes aimed at one edge*, six ``sched_clk`` edges after the reply (``lead``), and after a
+miss it moves that count by what the report saw. ``report.log`` holds every clear and every
+head with its cycle, taken at the report register's inputs. Only bit 8 of ``0x0048`` is
+unmasked, and the scenario fails unless:
+
+- after every clear the next head sets bit 8 within 500 us,
+- after a clear in the cycle of a head, ``0x0340`` reads bit 31, a count and the flow,
+- at least four of the eight clears meet a head,
+- the closing read of ``0x0340`` shows the heads since the last clear, a head in the cycle of
+  a clear counted after it, and the report saw as many heads as the trace.
+
+Packet on the link at a sys_clk reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link multiplexer finishes the packet it is sending when ``sys_clk`` resets (see Egress
+link in *Interface behaviour*). The modulator model fails a packet cut on the link unless the
+testbench expects a realign, which it does only for an ``egress_clk`` reset and a loss of PLL
+A lock, so every scenario that resets ``sys_clk`` checks the rule where it meets a packet on
+the link. No scenario aims at that case. In the CI runs at 36fad53, ``stale_dispatch`` met it
+twice on each variant. A 64-byte and a 72-byte packet were on the link when ``sys_rst`` rose
+and reached the modulator whole, 59 and 195 ns later on A and 27 and 123 ns later on B.
+``reset_sys``, ``reset_before_start``, ``reset_while_clearing`` and ``irq_sources`` met no
+packet on the link.
+
+Runs and checks seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Runs at 36fad53, own seeds
+   :header-rows: 1
+
+   * - Scenario
+     - Variant A
+     - Variant B
+   * - ``reset_rgmii0``
+     - pass in 52 s, one frame cut, next frame 3.3 ns after the reset, slack 1.045 and 0.653 ns
+     - pass in 40 s, the same figures
+   * - ``reset_rgmii1``
+     - pass in 55 s, the same figures
+     - pass in 45 s, the same figures
+   * - ``pll_a_delay_move``
+     - pass in 7 s, lock dropped at 47 taps on the way from 46 to 100
+     - pass in 5 s, the same
+   * - ``pll_b_config_write``
+     - pass in 9 s, lock dropped with the bridge holding ``0x80C8``
+     - pass in 6 s, the same
+   * - ``unconfigured_flow``
+     - pass in 42 s, 8 of 8 clears at a head
+     - pass in 30 s, 8 of 8
+
+Each case was seen to fail with the case taken out, on variant A with the testbench of 36fad53.
+The scenario copies and the RTL faults were scratch edits, run once and not committed.
+
+.. list-table:: Checks seen to fail
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - First failure
+   * - ``reset_rgmii0`` with the reset written at 300 us without waiting for a frame
+     - ``port 0: the resets cut 0 frames, one for each of the 1 resets wanted``
+   * - ``pll_a_delay_move`` writing 46 taps, so that nothing moves
+     - ``PLL A lock dropped with port 0 at 46 taps between 46 and the target 46, moving 0: no
+       step was in progress``
+   * - ``pll_b_config_write`` with a plain loss of PLL B lock before the write
+     - ``PLL B lock was never dropped during a register write``
+   * - ``unconfigured_flow`` with a lead of 30 edges, which the correction does not reach
+     - ``0 of 8 clears of 0x0340 met a head set with iw 0, at least 4 wanted``
+   * - RTL: the receive delay control reset by the domain reset as well (``tm_ingress_port``)
+     - ``reset_rgmii0``: 26 of 27 good frames and 7 runts since the setting, least setup slack
+       -0.305 ns, 20,790 capture violations after the setting
+   * - RTL: ``unconfigured_seen`` following bit 31 of ``0x0340`` (``tm_sched``)
+     - ``unconfigured_flow``: ``irq_n stayed high for 500000 ns waiting for status bits 100``
+       after the first clear, which met a head
 
 Variant B functions at the top level
 ------------------------------------

@@ -189,6 +189,20 @@ dwell_us = 40
 good_min = 64
 ```
 
+`port_taps = [a, b]` in `[rgmii_timing]` sets a port that is not at 46 to its taps before the
+core is configured, as software would after a bring-up. The testbench waits for `moving` to
+clear, reads the port's eight receive counters into `rx_set.log`, logs `rx_trimmed` and starts
+the port's least slack again. The failing capture before the setting turns line noise into a
+few runts and receive errors, so the receive counter check of that port subtracts what
+`rx_set.log` holds. The scenario then fails unless the model fails the port at 46 taps, no
+capture violation follows the setting, and the least slack equals the model's at the setting
+within 2 ps. Every receive reset of such a port must cut exactly one frame, start the next in
+the first cycle after it (`rx_restart` in `cases.log`), and leave `0x0040 + p` at the taps,
+read by a `poll` event after the reset. A `reset` event of a receive domain with
+`in_frame = true` waits until the port's source has at least 700 bytes of a frame still to
+send, so that the write lands inside a frame. An `rx_cells` event fails unless all five
+`DELAYF` cell models of `port` are at `taps`.
+
 ### Interrupts
 
 An `irq` event waits up to `limit_us` for `irq_n` to fall, reads `0x0048` until the `bits` it
@@ -199,8 +213,13 @@ is high again within 1 us. Each service is a line of `irq.log` (`t_low t_done st
 PLL `a` or `b` out of lock for `edges` reference cycles while its outputs keep running, as the
 part is assumed to do. A loss of PLL A lock resets the receive counters, so such an event is
 marked `final = true`. Final events run after the closing register reads, each `after_us`
-after the one before. For example, this services a bad credit CRC while the other sources
-are quiet:
+after the one before. `pll_unlock_moving` writes `taps` to the receive delay of `port` and
+drops PLL A lock as soon as the port's count has taken one step, and `pll_unlock_write` drops
+PLL B lock while the core bridge holds the write of `value` to `address` and reads `0x0102`
+as soon as the `sched_clk` reset ends. Both log what they found in `cases.log`, and
+`pll_cases = { delay_move = true }` or `pll_cases = { config_write = address }` in `[checks]`
+fails a run in which the drop missed its operation. For example, this services a bad credit
+CRC while the other sources are quiet:
 
 ```toml
 [[event]]
@@ -271,6 +290,13 @@ Checks of a scenario can ask for more:
   cycles before one,
 - `unconfigured` names a flow with `iw` 0 that must have had at least `heads_min` heads set,
   and register `0x0340` must show exactly the heads of the trace before the testbench clears it,
+- `report_clears` with `hits_min` goes with a `report_clears` event, which names the
+  unconfigured flow, the `attempts`, a `lead` in `sched_clk` edges and a `limit_us`. On each
+  reply of the flow that leaves packets the testbench aims a clear of `0x0340` at the edge
+  `lead` after the reply, moves `lead` after a miss by what the report saw, and services bit 8
+  of `0x0048` once the next head sets it. `report.log` holds every clear and every head set
+  with `iw` 0 by cycle, at least `hits_min` clears must fall in the cycle of a head, and the
+  closing read of `0x0340` then shows the heads since the last clear,
 - `fair_pairs` works on both variants and charges a flow with `iw` 0 at 65,535,
 - `waiting_min`, `held_min` and `covered_min` on a `profile` event need that many flows of the
   profile waiting at the write, held by the shaper (released before their next pick), and
@@ -447,5 +473,8 @@ carried. The usual checks of `tb/checks.py`, `check-ops` over the whole trace an
 | `bridge.log` | `cycle reset edge write address data refused`, one line per request the core register bridge takes, with the `sched_clk` reset it follows (0 for power-up) and its edge since that reset ended (not written by the netlist runs) |
 | `sweep.log` | receive delay sweeps, one line per dwell and the result (timing runs with `rx_sweep`) |
 | `irq.log` | `t_low t_done status high`, one line per interrupt serviced |
+| `cases.log` | what the testbench saw at the cases a scenario aims at: `rx_restart`, `rx_cells`, `pll_a_drop_delay`, `pll_b_drop_write`, `pll_b_reset_end`, `report_attempt` and `report_hits` |
+| `rx_set.log` | `t_ns port taps` and the eight receive counters of a port set by hand (`port_taps`) |
+| `report.log` | `cycle clear` and `cycle head flow` for every clear of `0x0340` and every head set with `iw` 0 (not written by the netlist runs) |
 | `registers.log` | every register read |
 | `config.json`, `summary.json` | configuration, and the figures and error counts of the run |
