@@ -1750,6 +1750,9 @@ Runs and checks seen to fail
      - pass in 42 s, 8 of 8 clears at a head
      - pass in 30 s, 8 of 8
 
+On seeds 301 to 304 of ``tests/cases/tb/seeds.txt`` the five scenarios pass on both variants,
+40 of 40 runs at 1e6aa5d (``runs/review-1.3-cases.md``). The full 30 seeds were not run.
+
 Each case was seen to fail with the case taken out, on variant A with the testbench of 36fad53.
 The scenario copies and the RTL faults were scratch edits, run once and not committed.
 
