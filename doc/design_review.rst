@@ -697,7 +697,10 @@ unconfigured flow uses 65,535, as the text requires.
        cycle.
      - Unit case ``report_clear`` (c4e6a18). The clearing write in the cycle of a head set
        with ``iw`` 0 leaves bit 31 and a count of 1, and a read requested in that cycle
-       includes the head.
+       includes the head. At the top level ``unconfigured_flow`` clears ``0x0340`` in the
+       cycle of a head at least four times and requires bit 31 with a count after each such
+       clear, and its closing read to count a head of a clear's own cycle after the clear
+       (36fad53, A and B).
    * - 8
      - Variant B. Software writes ``0x0300``, a field of profile 0, which ignores writes. A
        profile write passes the engine and is traced, but nothing says whether a write to
