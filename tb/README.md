@@ -196,9 +196,9 @@ the port's least slack again. The failing capture before the setting turns line 
 few runts and receive errors, so the receive counter check of that port subtracts what
 `rx_set.log` holds. The scenario then fails unless the model fails the port at 46 taps, no
 capture violation follows the setting, and the least slack equals the model's at the setting
-within 2 ps. Every receive reset of such a port must cut exactly one frame, start the next in
-the first cycle after it (`rx_restart` in `cases.log`), and leave `0x0040 + p` at the taps,
-read by a `poll` event after the reset. A `reset` event of a receive domain with
+within 2 ps. Such a port must also be reset at least once, and each of its receive resets
+must cut exactly one frame, start the next in the first cycle after it (`rx_restart` in
+`cases.log`), and leave `0x0040 + p` at the taps, read by a `poll` event after the reset. A `reset` event of a receive domain with
 `in_frame = true` waits until the port's source has at least 700 bytes of a frame still to
 send, so that the write lands inside a frame. An `rx_cells` event fails unless all five
 `DELAYF` cell models of `port` are at `taps`.
