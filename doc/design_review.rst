@@ -927,10 +927,11 @@ the configuration flash.
        during the register file's reset, fails. The PLL model stops ``sys_clk`` while PLL A
        is unlocked, so each PLL B drop outlasts the PLL A drop by 2 us. A drop of PLL B
        shorter than two ``sys_clk`` cycles is still not seen (bit 3 comes from the sampled
-       lock). At the top level ``pll_b_config_write`` drops PLL B lock while the core bridge
-       holds a flow configuration write, reads the variant register in the first cycle after
-       the reset, and requires the flow to read 0 once the tables are cleared and the value
-       after it is written again (36fad53, A and B). It does not check bit 3.
+       lock). At the top level ``pll_b_config_write`` drops PLL B lock in mid-traffic while
+       the core bridge holds a flow configuration write, reads the variant register in the
+       first cycle after the reset, configures and starts the core again with the checks of
+       ``reset_sched``, and requires the flow to read 0 after the restart and the value
+       after it is written again. It does not check bit 3.
    * - 7
      - ``reset_sched`` resets ``sched_clk`` with the credit clock running. The watchdog in
        ``sched_clk`` starts the presence low, so ``credit_ok_sys`` falls and rises again

@@ -1685,14 +1685,17 @@ Losses of PLL lock
 soon as the port's count has taken its first step, so the receive side is between 46 and its
 target and ``moving`` is set in ``sys_clk``. The register file returns to 46, and the scenario
 then requires ``0x0040`` and ``0x0041`` to read 46 taps with ``moving`` clear within 100 us
-and every ``DELAYF`` cell of both ports at 46 taps. ``pll_b_config_write`` writes the
-configuration of flow 200, which has no table entry, and drops PLL B lock while the core
-bridge holds that write in ``sys_clk``, which it does for about ten cycles. The variant
-register is read in the first cycle after the ``sched_clk`` reset ends, and the write must not
-outlive the reset. Once ``clearing`` falls, ``0x80C8`` must read 0, and after a second write
-the value written. Both cases come after the closing reads, as in ``irq_pll``, because a loss
-of PLL A lock clears the shell's flow table and a loss of PLL B lock the core's
-configuration. Neither loss is run in mid-traffic.
+and every ``DELAYF`` cell of both ports at 46 taps. That case comes after the closing reads,
+as in ``irq_pll``, because a loss of PLL A lock clears the shell's flow table and the
+receive counters, so it is not run in mid-traffic.
+
+``pll_b_config_write`` is ``reset_sched`` with its ``sched_clk`` reset made by a loss of PLL B
+lock in mid-traffic. The testbench writes the configuration of flow 200, which has no table
+entry, and drops the lock for 64 reference cycles while the core bridge holds that write in
+``sys_clk``, which it does for about ten cycles. The variant register is read in the first
+cycle after the reset ends, the core is configured again and started, and every check of
+``reset_sched`` applies. The write must not outlive the reset, so ``0x80C8`` must read 0 after
+the restart and the value written after a second write.
 
 Clears of the unconfigured flow report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1744,8 +1747,9 @@ Runs and checks seen to fail
      - pass in 7 s, lock dropped at 47 taps on the way from 46 to 100
      - pass in 5 s, the same
    * - ``pll_b_config_write``
-     - pass in 9 s, lock dropped with the bridge holding ``0x80C8``
-     - pass in 6 s, the same
+     - pass in 9 s after the closing reads, and in mid-traffic at the final commit in 23 s,
+       lock dropped with the bridge holding ``0x80C8``, reset over 551 ns later
+     - pass in 6 s after the closing reads, and in mid-traffic in 13 s
    * - ``unconfigured_flow``
      - pass in 42 s, 8 of 8 clears at a head
      - pass in 30 s, 8 of 8
@@ -1767,7 +1771,8 @@ The scenario copies and the RTL faults were scratch edits, run once and not comm
    * - ``pll_a_delay_move`` writing 46 taps, so that nothing moves
      - ``PLL A lock dropped with port 0 at 46 taps between 46 and the target 46, moving 0: no
        step was in progress``
-   * - ``pll_b_config_write`` with a plain loss of PLL B lock before the write
+   * - ``pll_b_config_write`` with a plain loss of PLL B lock before the write, and in
+       mid-traffic with the reset made by the domain reset register
      - ``PLL B lock was never dropped during a register write``
    * - ``unconfigured_flow`` with a lead of 30 edges, which the correction does not reach
      - ``0 of 8 clears of 0x0340 met a head set with iw 0, at least 4 wanted``

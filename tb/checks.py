@@ -626,8 +626,6 @@ def pll_case_checks(folder, spec):
                 failures.append(f"PLL B lock dropped with sched_clk reset {in_reset} and the bridge "
                                 f"busy {busy} with {address:04x}, a write of "
                                 f"{spec['config_write']:04x} in progress wanted")
-        if not any(e[1] == "pll_b_reset_end" for e in events):
-            failures.append("the sched_clk reset of the loss of PLL B lock never ended")
     return failures, figures
 
 

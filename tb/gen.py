@@ -752,6 +752,12 @@ class Generator:
                 domain = RESET_DOMAINS[event["domain"]]
                 if event.get("in_frame") and domain > 1:
                     raise ValueError("only a receive reset can be aimed inside a frame")
+                if "pll_write" in event:
+                    if domain != RESET_DOMAINS["sched"]:
+                        raise ValueError("only a sched_clk reset can come from a loss of PLL B lock")
+                    write = event["pll_write"]
+                    self.commands.append(f"pll_write {write.get('edges', 64)} {write['address']:04x} "
+                                         f"{write['value']:08x}")
                 if event.get("in_frame"):
                     self.commands.append(f"reset_in_frame {domain} {IN_FRAME_BYTES}")
                 else:
@@ -828,9 +834,6 @@ class Generator:
                 self.commands.append(f"pll_unlock {'ab'.index(event['pll'])} {event.get('edges', 64)}")
             elif action == "pll_unlock_moving":
                 self.commands.append(f"pll_moving {event['port']} {event['taps']} {event.get('edges', 64)}")
-            elif action == "pll_unlock_write":
-                self.commands.append(f"pll_write {event.get('edges', 64)} {event['address']:04x} "
-                                     f"{event['value']:08x}")
             elif action == "rx_cells":
                 self.commands.append(f"rx_cells {event['port']} {event['taps']}")
             elif action == "report_clears":

@@ -494,6 +494,13 @@ module tb_top;
     end
   endtask
 
+  // A sched_clk reset that a loss of PLL B lock makes inside a register write, in place of
+  // the domain reset register
+  bit          pll_b_write_armed = 0;
+  int          pll_b_write_edges;
+  logic [15:0] pll_b_write_address;
+  logic [31:0] pll_b_write_data;
+
   // Reset one domain through its register bit, then use its port in the first cycle after
   task automatic domain_reset(input int domain);
     bit seen;
@@ -508,6 +515,12 @@ module tb_top;
       start_armed[domain] = 1;
     end
     if (domain == 5) credit_restart_armed = 1;
+`ifdef TB_BRIDGE_TAKEN
+    if (domain == 3 && pll_b_write_armed) begin
+      pll_b_write_armed = 0;
+      pll_b_drop_in_write(pll_b_write_edges, pll_b_write_address, pll_b_write_data);
+    end else
+`endif
     u_spi.write(16'h0008, 32'(1) << domain);
     wait_reset(domain, since, 20000.0, seen);
     if (!seen) begin
@@ -1092,9 +1105,9 @@ module tb_top;
 `ifdef TB_BRIDGE_TAKEN
   // Loss of PLL B lock while the core bridge holds a register write. The drop follows the
   // bridge's busy flag in sys_clk, because the write is in the bridge for only some ten
-  // cycles. The first access after the reset ends goes out at once.
-  task automatic pll_b_during_write(input int edges, input logic [15:0] address, input logic [31:0] data);
-    logic [31:0] value;
+  // cycles.
+  task automatic pll_b_drop_in_write(input int edges, input logic [15:0] address,
+                                     input logic [31:0] data);
     bit caught;
     caught = 0;
     fork
@@ -1105,22 +1118,13 @@ module tb_top;
         `TB_PLL_B.drop_lock(edges);
         #0.01;
         note_case($sformatf("pll_b_drop_write %0d %0d %04x", `TB_RESET_SCHED === 1'b1,
-                             `TB_BRIDGE.busy === 1'b1, `TB_BRIDGE_ADDR));
+                            `TB_BRIDGE.busy === 1'b1, `TB_BRIDGE_ADDR));
         caught = 1;
       end
     join_none
     u_spi.write(address, data);
     for (int wait_ns = 0; wait_ns < 1000 && !caught; wait_ns++) #1;
-    if (!caught) begin
-      fail("the bridge never held the write to drop PLL B lock in");
-      return;
-    end
-    while (`TB_RESET_SCHED !== 1'b0) #0.1;
-    note_case("pll_b_reset_end");
-    u_spi.read(16'h0102, value);
-    $fdisplay(registers_fd, "%0d 0102 %08x", longint'($realtime), value);
-    if (value != variant_word())
-      fail($sformatf("variant read right after the PLL B reset gave %08x", value));
+    if (!caught) fail("the bridge never held the write to drop PLL B lock in");
   endtask
 
   // Clears of the unconfigured flow report aimed at the cycle of a head set with iw 0. A reply
@@ -1509,11 +1513,10 @@ module tb_top;
 `endif
       end else if (op == "pll_write") begin
         count = $fscanf(command_fd, "%d %h %h", i, a, b) - 3;
-`ifdef TB_BRIDGE_TAKEN
-        pll_b_during_write(i, a[15:0], b);
-`else
-        fail("this build cannot see the core register bridge");
-`endif
+        pll_b_write_armed = 1;
+        pll_b_write_edges = i;
+        pll_b_write_address = a[15:0];
+        pll_b_write_data = b;
       end else if (op == "report_clears") begin
         count = $fscanf(command_fd, "%d %d %d %d %f", i, j, k, a, x) - 5;
 `ifdef TB_BRIDGE_TAKEN

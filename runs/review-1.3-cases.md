@@ -25,6 +25,12 @@ The first aimed clears of `0x0340` met a head once in eight. They fired on every
 the unconfigured flow, and that flow is backlogged, so most arrivals set no head. Firing on
 replies that leave packets, with a lead of six edges, gave 8 of 8 on both variants.
 
+After these runs `pll_b_config_write` was moved into mid-traffic. It is now `reset_sched`
+with the reset made by the loss of PLL B lock inside the write, and it passes on A in 23 s and
+on B in 13 s. With the reset made by the domain reset register it fails with `PLL B lock was
+never dropped during a register write`. The runs below were repeated on the final commit where
+the table says so.
+
 ## Runs
 
 | Run | Result |
@@ -48,7 +54,7 @@ replies that leave packets, with a lead of six edges, gave 8 of 8 on both varian
 
 ## Not run or not checked
 
-- The losses of PLL lock come after the closing reads, not in mid-traffic, and
+- The loss of PLL A lock comes after the closing reads, not in mid-traffic, and
   `pll_b_config_write` does not check interrupt bit 3.
 - The long set, the four-state runs, the coverage run and the netlist runs were not run. The
   Icarus build of variant A compiles with the new testbench, and no scenario was run under it.

@@ -214,12 +214,13 @@ PLL `a` or `b` out of lock for `edges` reference cycles while its outputs keep r
 part is assumed to do. A loss of PLL A lock resets the receive counters, so such an event is
 marked `final = true`. Final events run after the closing register reads, each `after_us`
 after the one before. `pll_unlock_moving` writes `taps` to the receive delay of `port` and
-drops PLL A lock as soon as the port's count has taken one step, and `pll_unlock_write` drops
-PLL B lock while the core bridge holds the write of `value` to `address` and reads `0x0102`
-as soon as the `sched_clk` reset ends. Both log what they found in `cases.log`, and
-`pll_cases = { delay_move = true }` or `pll_cases = { config_write = address }` in `[checks]`
-fails a run in which the drop missed its operation. For example, this services a bad credit
-CRC while the other sources are quiet:
+drops PLL A lock as soon as the port's count has taken one step. A `sched` reset event with
+`pll_write = { address = a, value = v }` makes its reset by a loss of PLL B lock instead of the
+domain reset register, dropped while the core bridge holds the write of `v` to `a`, and the
+rest follows as for any `sched_clk` reset. Both log what they found in `cases.log`, and
+`pll_cases = { delay_move = true }` or `pll_cases = { config_write = a }` in `[checks]` fails a
+run in which the drop missed its operation. For example, this services a bad credit CRC while
+the other sources are quiet:
 
 ```toml
 [[event]]
@@ -473,7 +474,7 @@ carried. The usual checks of `tb/checks.py`, `check-ops` over the whole trace an
 | `bridge.log` | `cycle reset edge write address data refused`, one line per request the core register bridge takes, with the `sched_clk` reset it follows (0 for power-up) and its edge since that reset ended (not written by the netlist runs) |
 | `sweep.log` | receive delay sweeps, one line per dwell and the result (timing runs with `rx_sweep`) |
 | `irq.log` | `t_low t_done status high`, one line per interrupt serviced |
-| `cases.log` | what the testbench saw at the cases a scenario aims at: `rx_restart`, `rx_cells`, `pll_a_drop_delay`, `pll_b_drop_write`, `pll_b_reset_end`, `report_attempt` and `report_hits` |
+| `cases.log` | what the testbench saw at the cases a scenario aims at: `rx_restart`, `rx_cells`, `pll_a_drop_delay`, `pll_b_drop_write`, `report_attempt` and `report_hits` |
 | `rx_set.log` | `t_ns port taps` and the eight receive counters of a port set by hand (`port_taps`) |
 | `report.log` | `cycle clear` and `cycle head flow` for every clear of `0x0340` and every head set with `iw` 0 (not written by the netlist runs) |
 | `registers.log` | every register read |
