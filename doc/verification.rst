@@ -1019,7 +1019,9 @@ right after the reset.
        cycle of a head (see *Resets and clears inside an operation*).
      - run at 36fad53 on both variants, pass, and each fails with its case taken out. The CI
        sets pass there with ``--jobs 2``, 41 of 41 on A and 49 of 49 on B, every trace
-       matching the model, the B set with the new order of the profile field writes.
+       matching the model, the B set with the new order of the profile field writes, and
+       again at 2e025ac with ``pll_b_config_write`` in mid-traffic. The long set passes 5 of
+       5 on A and the four-state runs pass on both variants with the testbench of 36fad53.
    * - four-state run (``make sim-x``)
      - ``sim_x`` under Icarus on each variant, with every RAM starting unknown. It fails on
        any control output that is unknown at two samples 0.5 ns apart once the register
@@ -1755,7 +1757,8 @@ Runs and checks seen to fail
      - pass in 30 s, 8 of 8
 
 On seeds 301 to 304 of ``tests/cases/tb/seeds.txt`` the five scenarios pass on both variants,
-40 of 40 runs at 1e6aa5d (``runs/review-1.3-cases.md``). The full 30 seeds were not run.
+40 of 40 runs at 1e6aa5d, and ``pll_b_config_write`` in mid-traffic passes 8 of 8 at 2e025ac
+(``runs/review-1.3-cases.md``). The full 30 seeds were not run.
 
 Each case was seen to fail with the case taken out, on variant A with the testbench of 36fad53.
 The scenario copies and the RTL faults were scratch edits, run once and not committed.

@@ -35,10 +35,13 @@ the table says so.
 
 | Run | Result |
 |---|---|
-| `make sim`, `--jobs 2` | 41 of 41 pass |
-| `make sim-b`, `--jobs 2` | 49 of 49 pass, profile scenarios with the new write order |
-| the five scenarios, seeds 301 to 304, both variants (`tb/seed_regression.py`) | 40 of 40 pass, 12.1 min on 2 jobs |
-| `make sim-self` | 14 of 14 as expected |
+| `make sim`, `--jobs 2` | 41 of 41 pass at 36fad53 and at 2e025ac |
+| `make sim-b`, `--jobs 2` | 49 of 49 pass at 36fad53 and at 2e025ac, profile scenarios with the new write order |
+| the five scenarios, seeds 301 to 304, both variants (`tb/seed_regression.py`) | 40 of 40 pass at 1e6aa5d, 12.1 min on 2 jobs |
+| `pll_b_config_write` in mid-traffic, seeds 301 to 304, both variants | 8 of 8 pass at 2e025ac |
+| `make sim-long`, testbench of 36fad53 | 5 of 5 pass, `rx_delay_early` 683 s and `rx_delay_late` 705 s |
+| `make sim-x`, testbench of 36fad53 | pass on A (124 s) and B (152 s) |
+| `make sim-self`, testbench of 36fad53 | 14 of 14 as expected |
 | `tools/tests` | 111 pass |
 
 ## Seen to fail
@@ -56,7 +59,7 @@ the table says so.
 
 - The loss of PLL A lock comes after the closing reads, not in mid-traffic, and
   `pll_b_config_write` does not check interrupt bit 3.
-- The long set, the four-state runs, the coverage run and the netlist runs were not run. The
-  Icarus build of variant A compiles with the new testbench, and no scenario was run under it.
+- The coverage run and the netlist runs were not run. Under Icarus only `sim_x` ran, and
+  the testbench of 2e025ac was compiled for variant A but not run.
 - The seed runs kept only the summaries of passing runs, so the number of clears at a head on
   each seed is not recorded beyond the check that it was at least four.
