@@ -90,9 +90,10 @@ Variant B scenarios can give a flow `low = true` (the low-latency class) and `pr
 define the profiles as `[[profile]]` tables with `id`, `sustained_mbps`, `sustained_bytes`,
 `peak_mbps` and `peak_bytes`, the depths in bytes. The testbench writes each profile before the
 flow configuration, reads it back and adds its `Y` line to `ops.log`. An event with
-`do = "profile"` and the same fields rewrites a profile in mid-traffic. A check can come
-between two field writes, so a bucket whose inverse rate grows gets its depth first, and no
-half-written profile is shallower than a maximum-size packet. A scenario with
+`do = "profile"` and the same fields rewrites a profile in mid-traffic. The fields go in the
+order that Shaper in *Scheduler* gives, so a bucket whose inverse rate grows, also from 0,
+gets its depth first, and no half-written profile is shallower than a maximum-size packet.
+A scenario with
 `variants = ["B"]` in its `[test]` table runs only in a variant B run, and a variant A run names
 it as not run. The bounds of its checks are derived under *Variant B functions at the top level*
 in the verification plan. For example, this shapes flow 40 to 24 Mb/s with a peak of 48 Mb/s:
@@ -188,6 +189,20 @@ dwell_us = 40
 good_min = 64
 ```
 
+`port_taps = [a, b]` in `[rgmii_timing]` sets a port that is not at 46 to its taps before the
+core is configured, as software would after a bring-up. The testbench waits for `moving` to
+clear, reads the port's eight receive counters into `rx_set.log`, logs `rx_trimmed` and starts
+the port's least slack again. The failing capture before the setting turns line noise into a
+few runts and receive errors, so the receive counter check of that port subtracts what
+`rx_set.log` holds. The scenario then fails unless the model fails the port at 46 taps, no
+capture violation follows the setting, and the least slack equals the model's at the setting
+within 2 ps. Such a port must also be reset at least once, and each of its receive resets
+must cut exactly one frame, start the next in the first cycle after it (`rx_restart` in
+`cases.log`), and leave `0x0040 + p` at the taps, read by a `poll` event after the reset. A `reset` event of a receive domain with
+`in_frame = true` waits until the port's source has at least 700 bytes of a frame still to
+send, so that the write lands inside a frame. An `rx_cells` event fails unless all five
+`DELAYF` cell models of `port` are at `taps`.
+
 An `rx_trim` event writes `setting` to the port's delay without a sweep, waits up to
 `limit_us` for `moving` to clear and splits the counts with the source paused, as at the end
 of a sweep. An `rx_clock_loss` event then pauses the source between frames, stops the port's
@@ -211,8 +226,14 @@ is high again within 1 us. Each service is a line of `irq.log` (`t_low t_done st
 PLL `a` or `b` out of lock for `edges` reference cycles while its outputs keep running, as the
 part is assumed to do. A loss of PLL A lock resets the receive counters, so such an event is
 marked `final = true`. Final events run after the closing register reads, each `after_us`
-after the one before. For example, this services a bad credit CRC while the other sources
-are quiet:
+after the one before. `pll_unlock_moving` writes `taps` to the receive delay of `port` and
+drops PLL A lock as soon as the port's count has taken one step. A `sched` reset event with
+`pll_write = { address = a, value = v }` makes its reset by a loss of PLL B lock instead of the
+domain reset register, dropped while the core bridge holds the write of `v` to `a`, and the
+rest follows as for any `sched_clk` reset. Both log what they found in `cases.log`, and
+`pll_cases = { delay_move = true }` or `pll_cases = { config_write = a }` in `[checks]` fails a
+run in which the drop missed its operation. For example, this services a bad credit CRC while
+the other sources are quiet:
 
 ```toml
 [[event]]
@@ -283,6 +304,13 @@ Checks of a scenario can ask for more:
   cycles before one,
 - `unconfigured` names a flow with `iw` 0 that must have had at least `heads_min` heads set,
   and register `0x0340` must show exactly the heads of the trace before the testbench clears it,
+- `report_clears` with `hits_min` goes with a `report_clears` event, which names the
+  unconfigured flow, the `attempts`, a `lead` in `sched_clk` edges and a `limit_us`. On each
+  reply of the flow that leaves packets the testbench aims a clear of `0x0340` at the edge
+  `lead` after the reply, moves `lead` after a miss by what the report saw, and services bit 8
+  of `0x0048` once the next head sets it. `report.log` holds every clear and every head set
+  with `iw` 0 by cycle, at least `hits_min` clears must fall in the cycle of a head, and the
+  closing read of `0x0340` then shows the heads since the last clear,
 - `fair_pairs` works on both variants and charges a flow with `iw` 0 at 65,535,
 - `waiting_min`, `held_min` and `covered_min` on a `profile` event need that many flows of the
   profile waiting at the write, held by the shaper (released before their next pick), and
@@ -460,5 +488,8 @@ carried. The usual checks of `tb/checks.py`, `check-ops` over the whole trace an
 | `sweep.log` | receive delay sweeps, one line per dwell and the result (timing runs with `rx_sweep`) |
 | `recovery.log` | `t_ns kind port setting count cells good badfcs rxerr sent` at the trim, the loss of the receive clock and the recovery (timing runs with `rx_clock_loss`) |
 | `irq.log` | `t_low t_done status high`, one line per interrupt serviced |
+| `cases.log` | what the testbench saw at the cases a scenario aims at: `rx_restart`, `rx_cells`, `pll_a_drop_delay`, `pll_b_drop_write`, `report_attempt` and `report_hits` |
+| `rx_set.log` | `t_ns port taps` and the eight receive counters of a port set by hand (`port_taps`) |
+| `report.log` | `cycle clear` and `cycle head flow` for every clear of `0x0340` and every head set with `iw` 0 (not written by the netlist runs) |
 | `registers.log` | every register read |
 | `config.json`, `summary.json` | configuration, and the figures and error counts of the run |
