@@ -129,12 +129,17 @@ pack-a: join-a
 ROUTE_FLOW := flow/pnr.sh flow/floorplan.py flow/clusters.py flow/shell_lock.py constraints/tm_floorplan.txt
 LOCK ?= $(wildcard flow/tm_shell.lock)
 
+# Release and image in the USERCODE of every bitstream (see Image marker in *Specification*)
+RELEASE    := 14
+image_code = $(if $(filter a,$(1)),A,$(if $(filter b,$(1)),B,F))
+
 # route: TARGET, IMAGE, OUT_DIR, SEED, LOCK_FILE
 define route
 $(1): join-$(2) $(if $(5),lock-current)
 	@$$(STAGE) $(3)/route.stamp --in $$(BUILD)/$(2)/joined.json $$(CONSTRAINTS) $$(ROUTE_FLOW) $(5) \
 	  --out $(3)/tm.bit $(3)/shell.placement --tool nextpnr-ecp5 ecppack -- \
-	  env $(if $(5),TM_SHELL_LOCK=$(5),-u TM_SHELL_LOCK) TM_FLOORPLAN=constraints/tm_floorplan.txt flow/pnr.sh $$(BUILD)/$(2)/joined.json $(3) $(4)
+	  env $(if $(5),TM_SHELL_LOCK=$(5),-u TM_SHELL_LOCK) TM_FLOORPLAN=constraints/tm_floorplan.txt \
+	  TM_USERCODE=0x544D$(RELEASE)$(call image_code,$(2))F flow/pnr.sh $$(BUILD)/$(2)/joined.json $(3) $(4)
 endef
 
 # report: TARGET, ROUTE_TARGET, OUT_DIR, report options
@@ -231,18 +236,19 @@ route_of = $(if $(filter $(SEED),$(2)),route-$(1),route-$(1)-seed$(2))
 
 flash: $(call route_of,a,$(FLASH_SEED_A)) $(call route_of,b,$(FLASH_SEED_B)) \
        $(call route_of,golden,$(FLASH_SEED_GOLDEN))
-	flow/flash.sh $(FLASH) $(FLASH_MBIT) $(FLASH_FREQ) $(FLASH_GOLDEN) $(FLASH_B) \
+	flow/flash.sh $(FLASH) $(FLASH_MBIT) $(FLASH_FREQ) $(FLASH_GOLDEN) $(FLASH_B) $(RELEASE) \
 	  $(BUILD)/a/seed$(FLASH_SEED_A)/tm.config $(BUILD)/b/seed$(FLASH_SEED_B)/tm.config \
 	  $(BUILD)/golden/seed$(FLASH_SEED_GOLDEN)/tm.config
 	$(PYTHON) tools/check_flash.py $(FLASH)/tm_flash.bin --flash-mbit $(FLASH_MBIT) --freq $(FLASH_FREQ) \
+	  --release $(RELEASE) \
 	  --image a:0x000000:$(FLASH_B):$(BUILD)/a/seed$(FLASH_SEED_A)/tm.bit \
 	  --image golden:$(FLASH_GOLDEN):0x000000:$(BUILD)/golden/seed$(FLASH_SEED_GOLDEN)/tm.bit \
 	  --image b:$(FLASH_B):0x000000:$(BUILD)/b/seed$(FLASH_SEED_B)/tm.bit \
-	  --slot slot_000000_a:$(FLASH_B):$(BUILD)/a/seed$(FLASH_SEED_A)/tm.bit:$(FLASH)/slot_000000_a.bin \
-	  --slot slot_000000_b:$(FLASH_B):$(BUILD)/b/seed$(FLASH_SEED_B)/tm.bit:$(FLASH)/slot_000000_b.bin \
-	  --slot slot_$(FLASH_B_HEX)_a:0x000000:$(BUILD)/a/seed$(FLASH_SEED_A)/tm.bit:$(FLASH)/slot_$(FLASH_B_HEX)_a.bin \
-	  --slot slot_$(FLASH_B_HEX)_b:0x000000:$(BUILD)/b/seed$(FLASH_SEED_B)/tm.bit:$(FLASH)/slot_$(FLASH_B_HEX)_b.bin \
-	  --slot slot_$(FLASH_GOLDEN_HEX)_golden:0x000000:$(BUILD)/golden/seed$(FLASH_SEED_GOLDEN)/tm.bit:$(FLASH)/slot_$(FLASH_GOLDEN_HEX)_golden.bin \
+	  --slot slot_000000_a:0x000000:$(FLASH_B):$(BUILD)/a/seed$(FLASH_SEED_A)/tm.bit:$(FLASH)/slot_000000_a.bin \
+	  --slot slot_000000_b:0x000000:$(FLASH_B):$(BUILD)/b/seed$(FLASH_SEED_B)/tm.bit:$(FLASH)/slot_000000_b.bin \
+	  --slot slot_$(FLASH_B_HEX)_a:$(FLASH_B):0x000000:$(BUILD)/a/seed$(FLASH_SEED_A)/tm.bit:$(FLASH)/slot_$(FLASH_B_HEX)_a.bin \
+	  --slot slot_$(FLASH_B_HEX)_b:$(FLASH_B):0x000000:$(BUILD)/b/seed$(FLASH_SEED_B)/tm.bit:$(FLASH)/slot_$(FLASH_B_HEX)_b.bin \
+	  --slot slot_$(FLASH_GOLDEN_HEX)_golden:$(FLASH_GOLDEN):0x000000:$(BUILD)/golden/seed$(FLASH_SEED_GOLDEN)/tm.bit:$(FLASH)/slot_$(FLASH_GOLDEN_HEX)_golden.bin \
 	  --jump $(FLASH_GOLDEN) --work $(FLASH)/check --jobs 2 --out $(FLASH)/flash.md
 
 # Everything from committed files. Every target is run even when an earlier one fails, so that

@@ -1,26 +1,42 @@
 #!/bin/sh
 # Configuration flash image of variant A, the golden image and variant B, and the per-slot
 # images that the field update writes
-# usage: flash.sh OUT_DIR FLASH_MBIT FREQ_MHZ GOLDEN_ADDRESS B_ADDRESS A_CONFIG B_CONFIG GOLDEN_CONFIG
+# usage: flash.sh OUT_DIR FLASH_MBIT FREQ_MHZ GOLDEN_ADDRESS B_ADDRESS RELEASE A_CONFIG B_CONFIG GOLDEN_CONFIG
 set -eu
 out=$1
 flash_mbit=$2
 freq=$3
 golden_address=$4
 b_address=$5
-a_config=$6
-b_config=$7
-golden_config=$8
+release=$6
+a_config=$7
+b_config=$8
+golden_config=$9
+
+case $release in
+  [0-9][0-9]) ;;
+  *) echo "flash.sh: release $release is not two digits (14 for 1.4)" >&2; exit 1 ;;
+esac
 
 mkdir -p "$out"
 rm -f "$out"/*.bit "$out"/*.bin "$out"/*.log
 
-# Only the configuration clock is set here. ecpmulti writes every image again, uncompressed and
-# without an SPI mode command, with its own boot address and the multiboot flag, and keeps the
-# clock from control register 0.
-ecppack --freq "$freq" "$a_config" "$out/a.bit"
-ecppack --freq "$freq" "$b_config" "$out/b.bit"
-ecppack --freq "$freq" "$golden_config" "$out/golden.bit"
+# One image per slot, because the USERCODE names the slot. The same value goes into a header
+# comment, which sits in the slot's second page where a READ of the slot finds it, while the
+# USERCODE command comes last in the image. ecpmulti keeps both, and the configuration clock
+# in control register 0. It writes every image again, uncompressed and without an SPI mode
+# command, with its own boot address and the multiboot flag.
+image() {
+  code=0x544D$release$3$(printf %X $(($4 >> 20)))
+  { echo ".comment USERCODE $code"; cat "$2"; } > "$out/$1.config"
+  ecppack --freq "$freq" --usercode $((code)) "$out/$1.config" "$out/$1.bit"
+  rm "$out/$1.config"
+}
+image a_0 "$a_config" A 0
+image a_b "$a_config" A "$b_address"
+image b_0 "$b_config" B 0
+image b_b "$b_config" B "$b_address"
+image golden "$golden_config" F "$golden_address"
 
 # ecpmulti gives every image the address of the next one and the last one 0, and it always puts
 # the golden image second. We want A and B to boot each other and the golden image to boot
@@ -32,11 +48,11 @@ multi() {
     { echo "flash.sh: ecpmulti failed, see $out/$name.log" >&2; exit 1; }
   grep '^Processing' "$out/$name.log"
 }
-multi variants --input "$out/a.bit" --input "$out/b.bit" --address "$b_address"
-multi golden --input "$out/a.bit" --input "$out/golden.bit" --address "$golden_address"
-multi jump --input "$out/a.bit" --golden "$out/golden.bit" --goldenaddr "$golden_address" \
-  --input "$out/b.bit" --address "$b_address"
-multi swapped --input "$out/b.bit" --input "$out/a.bit" --address "$b_address"
+multi variants --input "$out/a_0.bit" --input "$out/b_b.bit" --address "$b_address"
+multi golden --input "$out/a_0.bit" --input "$out/golden.bit" --address "$golden_address"
+multi jump --input "$out/a_0.bit" --golden "$out/golden.bit" --goldenaddr "$golden_address" \
+  --input "$out/b_b.bit" --address "$b_address"
+multi swapped --input "$out/b_0.bit" --input "$out/a_b.bit" --address "$b_address"
 
 # Variant A and B from the first run, the golden image from the second, the jump command from
 # the third

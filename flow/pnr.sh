@@ -43,4 +43,6 @@ if [ ! -s "$out/routed.json" ] || [ ! -s "$out/shell.placement" ] ||
   exit 1
 fi
 
-ecppack --compress "$out/tm.config" "$out/tm.bit"
+# The USERCODE names the image and the release, with slot F because this image is for JTAG
+: "${TM_USERCODE:?pnr.sh: TM_USERCODE is not set}"
+ecppack --compress --usercode $((TM_USERCODE)) "$out/tm.config" "$out/tm.bit"

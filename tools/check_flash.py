@@ -24,6 +24,16 @@ FRAMES = 0x82
 FRAMES_COMPRESSED = 0xB8
 JUMP = 0x7E
 
+# Image marker in the USERCODE and in a header comment
+USERCODE = 0xC2
+TAG = 0x544D
+KINDS = {0xA: "variant A", 0xB: "variant B", 0xF: "golden"}
+GOLDEN = 0xF
+JTAG_SLOT = 0xF
+
+# Bytes of one uncompressed frame with its CRC and dummy byte, by device ID
+FRAME_RECORD = {0x41111043: 77, 0x41113043: 145}
+
 
 class FlashError(Exception):
     pass
@@ -52,6 +62,8 @@ def header(data, name):
             position += 12 + (2 if data[position + 1] & 0x80 else 0)
         elif command in (FRAMES, FRAMES_COMPRESSED):
             fields["frames"] = int.from_bytes(data[position + 2:position + 4], "big")
+            fields["compressed"] = command == FRAMES_COMPRESSED
+            fields["frames_at"] = position
             break
         else:
             raise FlashError(f"{name}: unexpected command 0x{command:02x} at 0x{position:x} ahead of the frames")
@@ -61,7 +73,75 @@ def header(data, name):
     return fields
 
 
-def unpack(bitstream, text):
+def usercode(data, fields, name):
+    """USERCODE from the command that follows the frames of an uncompressed image."""
+    if fields["compressed"]:
+        raise FlashError(f"{name}: the frames are compressed, so the USERCODE cannot be found")
+    if fields["idcode"] not in FRAME_RECORD:
+        raise FlashError(f"{name}: no frame length known for device ID 0x{fields['idcode']:08x}")
+    position = fields["frames_at"] + 4 + fields["frames"] * FRAME_RECORD[fields["idcode"]]
+    while data[position:position + 1] == b"\xff":
+        position += 1
+    if data[position:position + 4] != bytes([USERCODE, 0x80, 0, 0]):
+        raise FlashError(f"{name}: no USERCODE command after the frames, at 0x{position:x}")
+    return int.from_bytes(data[position + 4:position + 8], "big")
+
+
+def reported_usercode(log, name):
+    values = [line.split()[-1] for line in log if line.startswith("bitstream: set USERCODE to ")]
+    if len(values) != 1:
+        raise FlashError(f"{name}: ecpunpack reported {len(values)} USERCODE commands")
+    return int(values[0], 16)
+
+
+def comment_usercode(data, name):
+    """USERCODE named by the header comment ahead of the preamble, or None."""
+    start = data.find(PREAMBLE)
+    if data[:2] != b"\xff\x00" or start < 0:
+        raise FlashError(f"{name}: no header comment ahead of the preamble")
+    values = []
+    for text in data[2:start].rstrip(b"\xff").split(b"\x00"):
+        words = text.decode("ascii", "replace").split()
+        if len(words) == 2 and words[0] == "USERCODE":
+            try:
+                values.append(int(words[1], 16))
+            except ValueError:
+                raise FlashError(f"{name}: header comment '{text[:40]!r}' names no USERCODE")
+    if len(values) > 1:
+        raise FlashError(f"{name}: {len(values)} USERCODE comments")
+    return values[0] if values else None
+
+
+def describe_usercode(code):
+    if code is None:
+        return "none"
+    if code >> 16 != TAG:
+        return f"0x{code:08x} (not marked)"
+    kind = KINDS.get(code >> 4 & 0xF, f"image {code >> 4 & 0xF:x}")
+    slot = "JTAG" if code & 0xF == JTAG_SLOT else f"slot 0x{(code & 0xF) << 20:06x}"
+    return f"0x{code:08x} ({kind}, release {code >> 12 & 0xF}.{code >> 8 & 0xF}, {slot})"
+
+
+def marker_problems(code, comment, build_code, slot, release, golden_slot):
+    """Problems of an image's marker, which must repeat its build's with the slot filled in."""
+    problems = []
+    if (build_code >> 4 & 0xF == GOLDEN) != (slot == golden_slot):
+        problems.append(f"the build is {KINDS.get(build_code >> 4 & 0xF, 'not marked')} for slot 0x{slot:06x}, "
+                        f"and the golden slot is 0x{golden_slot:06x}")
+    if build_code >> 16 != TAG or build_code >> 8 & 0xFF != release or build_code & 0xF != JTAG_SLOT or \
+            build_code >> 4 & 0xF not in KINDS:
+        problems.append(f"the build's USERCODE is {describe_usercode(build_code)}, expected release "
+                        f"{release >> 4}.{release & 0xF}, variant A, B or the golden image, for JTAG")
+    expected = build_code & ~0xF | slot >> 20
+    if code != expected:
+        problems.append(f"USERCODE {describe_usercode(code)}, expected {describe_usercode(expected)}")
+    if comment != code:
+        problems.append(f"the header comment names USERCODE {describe_usercode(comment)}, the USERCODE "
+                        f"command 0x{code:08x}")
+    return problems
+
+
+def unpack(bitstream, text, log=None):
     """Text configuration of a bitstream, every frame and block RAM decoded by ecpunpack."""
     try:
         result = subprocess.run(["ecpunpack", str(bitstream), str(text)], capture_output=True, text=True,
@@ -71,7 +151,13 @@ def unpack(bitstream, text):
     if result.returncode != 0 or not text.exists():
         last = (result.stderr.strip().splitlines() or ["no message"])[-1]
         raise FlashError(f"ecpunpack {bitstream} failed ({result.returncode}): {last}")
+    if log is not None:
+        log.extend((result.stdout + result.stderr).splitlines())
     return text.read_text().splitlines()
+
+
+def without_marker_comment(lines):
+    return [line for line in lines if not line.startswith(".comment USERCODE ")]
 
 
 def boot_address_line(address):
@@ -107,10 +193,10 @@ def first_difference(ours, theirs):
     return ""
 
 
-def check_image(flash, image, end, control0_bits, work):
+def check_image(flash, image, end, control0_bits, release, golden_slot, work):
     name, address, expected_next, reference = image["name"], image["address"], image["boot"], image["reference"]
     row = {"name": name, "address": address, "next": expected_next, "bytes": 0, "tiles": 0, "brams": 0,
-           "frames": 0, "result": "fail", "problems": []}
+           "frames": 0, "usercode": None, "result": "fail", "problems": []}
     try:
         if not reference.is_file():
             raise FlashError(f"{name}: no build bitstream {reference}")
@@ -123,8 +209,15 @@ def check_image(flash, image, end, control0_bits, work):
         row["bytes"] = len(body)
 
         ours = header(body, f"{name} in the flash")
-        theirs = header(reference.read_bytes(), f"{name} build")
+        build = reference.read_bytes()
+        theirs = header(build, f"{name} build")
         row["frames"] = ours["frames"]
+        if ours["compressed"]:
+            row["problems"].append("the image is compressed")
+        try:
+            row["usercode"] = usercode(body, ours, f"{name} in the flash")
+        except FlashError as error:
+            row["problems"].append(str(error))
         if ours["idcode"] != theirs["idcode"]:
             row["problems"].append(f"device ID 0x{ours['idcode']:08x}, build has 0x{theirs['idcode']:08x}")
         expected = theirs["control0"] | control0_bits
@@ -133,8 +226,16 @@ def check_image(flash, image, end, control0_bits, work):
 
         extracted = work / f"{name}.bit"
         extracted.write_bytes(slot[PAD:])
-        flash_lines = unpack(extracted, work / f"{name}.flash.config")
-        build_lines = unpack(reference, work / f"{name}.build.config")
+        flash_log, build_log = [], []
+        flash_lines = without_marker_comment(unpack(extracted, work / f"{name}.flash.config", flash_log))
+        build_lines = without_marker_comment(unpack(reference, work / f"{name}.build.config", build_log))
+        if row["usercode"] is not None:
+            unpacked = reported_usercode(flash_log, f"{name} in the flash")
+            if unpacked != row["usercode"]:
+                row["problems"].append(f"ecpunpack reports USERCODE 0x{unpacked:08x}")
+            row["problems"] += marker_problems(row["usercode"], comment_usercode(body, f"{name} in the flash"),
+                                               reported_usercode(build_log, f"{name} build"), image["slot"],
+                                               release, golden_slot)
 
         flash_lines, boot = without_boot_address(flash_lines, f"{name} in the flash")
         build_lines, build_boot = without_boot_address(build_lines, f"{name} build")
@@ -186,30 +287,42 @@ def parse_image(text):
         if address % 0x10000:
             raise argparse.ArgumentTypeError(f"address {field} is not on a 64 KB boundary")
         addresses.append(address)
-    return {"name": parts[0], "address": addresses[0], "boot": addresses[1], "reference": Path(parts[3])}
+    return {"name": parts[0], "address": addresses[0], "slot": addresses[0], "boot": addresses[1],
+            "reference": Path(parts[3])}
 
 
 def parse_slot(text):
-    parts = text.split(":", 3)
-    if len(parts) != 4:
-        raise argparse.ArgumentTypeError(f"expected NAME:BOOT_ADDRESS:BITSTREAM:SLOT_FILE, got {text}")
-    try:
-        boot = int(parts[1], 0)
-    except ValueError:
-        raise argparse.ArgumentTypeError(f"bad address {parts[1]}")
-    if boot % 0x10000:
-        raise argparse.ArgumentTypeError(f"address {parts[1]} is not on a 64 KB boundary")
-    return {"name": parts[0], "address": 0, "boot": boot, "reference": Path(parts[2]), "file": Path(parts[3])}
+    parts = text.split(":", 4)
+    if len(parts) != 5:
+        raise argparse.ArgumentTypeError(f"expected NAME:SLOT:BOOT_ADDRESS:BITSTREAM:SLOT_FILE, got {text}")
+    addresses = []
+    for field in parts[1:3]:
+        try:
+            address = int(field, 0)
+        except ValueError:
+            raise argparse.ArgumentTypeError(f"bad address {field}")
+        if address % 0x10000:
+            raise argparse.ArgumentTypeError(f"address {field} is not on a 64 KB boundary")
+        addresses.append(address)
+    return {"name": parts[0], "address": 0, "slot": addresses[0], "boot": addresses[1], "reference": Path(parts[3]),
+            "file": Path(parts[4])}
 
 
-def check_slot(slot, control0_bits, work):
+def parse_release(text):
+    major, _, minor = text.partition(".")
+    if not (major.isdigit() and minor.isdigit() and len(major) == 1 and len(minor) == 1):
+        raise argparse.ArgumentTypeError(f"expected a release such as 1.4, got {text}")
+    return int(major) << 4 | int(minor)
+
+
+def check_slot(slot, control0_bits, release, golden_slot, work):
     """A per-slot image file, checked as a flash that holds only that image at address 0."""
     try:
         data = slot["file"].read_bytes()
     except OSError as error:
         return {"name": slot["name"], "address": 0, "next": slot["boot"], "bytes": 0, "tiles": 0, "brams": 0,
-                "frames": 0, "result": "fail", "problems": [f"{slot['name']}: {error}"]}
-    return check_image(data, slot, len(data), control0_bits, work)
+                "frames": 0, "usercode": None, "result": "fail", "problems": [f"{slot['name']}: {error}"]}
+    return check_image(data, slot, len(data), control0_bits, release, golden_slot, work)
 
 
 def main(arguments=None):
@@ -220,7 +333,9 @@ def main(arguments=None):
     parser.add_argument("--image", type=parse_image, action="append", required=True,
                         help="NAME:ADDRESS:BOOT_ADDRESS:BITSTREAM, the image at address 0 first")
     parser.add_argument("--slot", type=parse_slot, action="append", default=[],
-                        help="NAME:BOOT_ADDRESS:BITSTREAM:SLOT_FILE, a per-slot image file to check")
+                        help="NAME:SLOT:BOOT_ADDRESS:BITSTREAM:SLOT_FILE, a per-slot image file to check")
+    parser.add_argument("--release", type=parse_release, required=True,
+                        help="release that every USERCODE must name, such as 1.4")
     parser.add_argument("--jump", type=lambda text: int(text, 0), required=True,
                         help="address that the jump command must name")
     parser.add_argument("--work", type=Path, required=True)
@@ -252,31 +367,34 @@ def main(arguments=None):
         control0_bits = MULTIBOOT | FREQUENCIES[options.freq]
         ends = addresses[1:] + [jump_address]
         with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
-            jobs = [pool.submit(check_image, flash, image, end, control0_bits, options.work)
-                    for image, end in zip(images, ends)]
-            jobs += [pool.submit(check_slot, slot, control0_bits, options.work) for slot in options.slot]
+            common = (control0_bits, options.release, options.jump, options.work)
+            jobs = [pool.submit(check_image, flash, image, end, *common) for image, end in zip(images, ends)]
+            jobs += [pool.submit(check_slot, slot, *common) for slot in options.slot]
             rows = [job.result() for job in jobs]
+
         jump_problems = check_jump(flash, jump_address, options.jump)
         problems += jump_problems
         for row in rows:
             problems += [f"{row['name']}: {problem}" for problem in row["problems"]]
 
     lines = [f"Configuration flash {options.flash}, {options.flash_mbit} Mbit, {options.freq} MHz.", "",
-             "| Image | Address | Boot address | Bytes | Frames | Tiles set | Block RAMs | Result |",
-             "|---|---|---|---|---|---|---|---|"]
+             "| Image | Address | Boot address | USERCODE | Bytes | Frames | Tiles set | Block RAMs | Result |",
+             "|---|---|---|---|---|---|---|---|---|"]
     for row in rows[:len(images)]:
-        lines.append(f"| {row['name']} | 0x{row['address']:06x} | 0x{row['next']:06x} | {row['bytes']:,} | "
+        lines.append(f"| {row['name']} | 0x{row['address']:06x} | 0x{row['next']:06x} | "
+                     f"{describe_usercode(row['usercode'])} | {row['bytes']:,} | "
                      f"{row['frames']:,} | {row['tiles']:,} | {row['brams']} | {row['result']} |")
-    lines.append(f"| jump command | 0x{jump_address:06x} | 0x{options.jump:06x} | | | | | "
+    lines.append(f"| jump command | 0x{jump_address:06x} | 0x{options.jump:06x} | | | | | | "
                  f"{'fail' if jump_problems or not rows else 'pass'} |")
     if options.slot:
-        lines += ["", "| Slot image | File | Boot address | Bytes | Frames | Tiles set | Block RAMs | Result |",
-                  "|---|---|---|---|---|---|---|---|"]
+        lines += ["", "| Slot image | File | Boot address | USERCODE | Bytes | Frames | Tiles set | Block RAMs | Result |",
+                  "|---|---|---|---|---|---|---|---|---|"]
         for slot, row in zip(options.slot, rows[len(images):]):
-            lines.append(f"| {row['name']} | {slot['file'].name} | 0x{row['next']:06x} | {row['bytes']:,} | "
+            lines.append(f"| {row['name']} | {slot['file'].name} | 0x{row['next']:06x} | "
+                         f"{describe_usercode(row['usercode'])} | {row['bytes']:,} | "
                          f"{row['frames']:,} | {row['tiles']:,} | {row['brams']} | {row['result']} |")
     lines += [""] + [f"- {problem}" for problem in problems]
-    lines.append("" if problems else "Every image matches its build, frame for frame.")
+    lines.append("" if problems else "Every image matches its build, frame for frame, and carries its USERCODE.")
     text = "\n".join(lines).rstrip() + "\n"
     print(text, end="")
     if options.out:
