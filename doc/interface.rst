@@ -403,8 +403,14 @@ profiles and to the unconfigured flow report (``0x0300`` to ``0x0340``) reads
 ``0xDEADBEEF`` and has no effect. Queue delays of packets
 read in that time are dropped and counted in ``0x0202``. From then on every flow
 configuration reads 0 until it is written. Channel registers and ``0x0104`` are available
-from the first cycle after the reset. The shell registers are unavailable only during a
-``sys_clk`` reset, when the SPI port ignores frames.
+from the first cycle after the reset.
+
+The SPI port and the shell register file reset only with the board reset and a loss of lock
+of PLL A, and the port ignores frames only then. A ``sys_clk`` reset through ``0x0008``
+leaves both working. During it the register file's own registers and the flash registers
+answer as usual, but an access to an ingress port (``0x0020`` to ``0x003F``, ``0x4000`` to
+``0x5FFF``) or to the core is not forwarded. A read of one returns ``0xDEADBEEF`` after the
+96-cycle time-out, and a write to one is lost.
 
 The flash controller resets only with the register file (the board reset and a loss of lock
 of PLL A), and then drives ``flash_cs_n`` high and the flash clock low at once. A ``sys_clk``

@@ -219,7 +219,9 @@ loss of lock of PLL A survives it.
    * - ``0x0062``
      - R/W
      - 0
-     - CRC length in bytes, bits 24 to 0
+     - CRC length in bytes, bits 24 to 0, so 0 to ``0x1FFFFFF`` (32 MB - 1). A CRC that
+       runs past ``0xFFFFFF`` continues at 0, as the part's read does, so a length above
+       16 MB reads part of the flash twice.
    * - ``0x0063``
      - R, W1C bits 4 to 1
      - 0
@@ -319,6 +321,13 @@ A write to the page buffer while ``busy`` is set is ignored and sets ``rejected`
 the page buffer is always answered, with the word as it stands. During a READ the words not
 yet filled still hold their old contents. Writes to ``0x0061``, ``0x0062`` and ``0x0066``
 are taken at any time, and addresses ``0x0067`` to ``0x007F`` hold no register.
+
+Software writes 0 to ``0x0066`` whenever it stops using the flash, errors included. An
+unlock written for a PROGRAM or ERASE that was then rejected stays armed, and would
+otherwise apply to the next PROGRAM or ERASE of any program. When software has cleared bits 4
+to 1 before a command, a read of ``0x0063`` that then finds ``busy``, ``done``, ``refused``
+and ``rejected`` all clear means that the controller was reset in the command (board reset
+or loss of PLL A lock), and the address and length must be written again.
 
 Core registers
 ~~~~~~~~~~~~~~

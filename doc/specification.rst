@@ -999,7 +999,9 @@ Sizes
 ``ecpmulti`` writes every image uncompressed, so an image's size depends only on the
 number of block RAMs it initializes. The 13,294 configuration frames of the LFE5U-85 take
 1,927,721 bytes with the commands around them, and every initialized block RAM adds 2,318
-bytes, so an image with all 208 block RAMs takes 2,409,865 bytes. Three such
+bytes, so an image with all 208 block RAMs takes 2,409,865 bytes. The header comment of the
+image marker adds 20 bytes (2,409,885), which the table below, from before the marker, does
+not include. Three such
 images on 64 KB boundaries need three slots of ``0x250000`` bytes below the jump command,
 which fits 64 Mbit, so 64 Mbit is the minimum. We choose 128 Mbit (assumed, the board does
 not name the part). Its 4 MB slots leave each image room to grow and keep the images in
@@ -1053,6 +1055,9 @@ plus the tolerance of the configuration clock, which we could not confirm.
      - not set, single-bit
    * - compression
      - none, because ``ecpmulti`` rewrites every image uncompressed
+   * - USERCODE and its header comment
+     - ``ecppack --usercode`` in ``flow/pnr.sh`` and, for each slot, in ``flow/flash.sh``
+       (see Image marker)
 
 The images that ``flow/pnr.sh`` packs for each build (``tm.bit``) stay compressed. They are
 for loading over JTAG and are the reference that the flash check compares with.
@@ -1067,6 +1072,12 @@ returns to variant A. The host confirms the result in register ``0x0102``, which
 ``0x01000820`` in variant A, ``0x04000410`` in variant B and 0 in the golden image. The board
 must give the host a way to drive ``PROGRAMN``, which it does not yet state (assumed). A
 ``REFRESH`` over JTAG has the same effect.
+
+The host pulses ``PROGRAMN`` only when no update runs, ``busy`` in ``0x0063`` is clear and a
+STATUS has just found WIP clear. The device starts its own read of the flash at once, and a
+part that is still erasing ignores it for up to 2 s, so the device would not configure. A
+pulse in the middle of a page program takes the chip select away at any bit and can leave a
+page that no CRC has checked.
 
 To make a card load variant B at power-up, the host writes variant B's image for slot 0 into
 slot 0 with the update procedure below. That image is the same variant B build with the
@@ -1109,6 +1120,65 @@ image that is not ``0xFF``, so it starts with the 256 bytes of ``0xFF`` that ``e
 puts ahead of every image. The files for the factory layout are byte for byte the
 corresponding ranges of ``tm_flash.bin``. ``tools/check_flash.py`` checks every file against
 its routed build and its boot address, as it checks the images of the flash file.
+
+Image marker
+~~~~~~~~~~~~
+
+An image that loads but has no flash controller leaves a card whose flash the host cannot
+write any more. Release 1.3's images are like that, and so would be a per-slot image written
+into the wrong slot, which makes ``PROGRAMN`` reload the same slot. Every bitstream that we
+build from release 1.4 on therefore carries a USERCODE that marks a shell with the flash
+controller and names the image, the slot it was built for and the release. Older images
+carry 0, the value that ``ecppack`` writes by default.
+
+.. list-table:: USERCODE
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Value
+   * - 31 to 16
+     - tag
+     - ``0x544D`` (``TM``, as in the shell identification at ``0x0000``). Only an image
+       whose shell has the flash controller carries it.
+   * - 15 to 8
+     - release
+     - major number in bits 15 to 12 and minor in 11 to 8, ``0x14`` for 1.4
+   * - 7 to 4
+     - image
+     - ``0xA`` variant A, ``0xB`` variant B, ``0xF`` golden image
+   * - 3 to 0
+     - slot
+     - bits 23 to 20 of the slot address (``0x0``, ``0x4`` or ``0x8``), or ``0xF`` for an
+       image that is loaded over JTAG and sits in no slot
+
+For example, ``slot_000000_b.bin`` carries ``0x544D14B0``, ``slot_400000_golden.bin``
+``0x544D14F4``, and the ``tm.bit`` of variant A ``0x544D14AF``. ``flow/pnr.sh`` sets the
+USERCODE of ``tm.bit`` with ``ecppack --usercode``, from the release and image that the
+Makefile gives it (``RELEASE``). ``flow/flash.sh`` packs every image once for each slot it
+goes into, with that slot's USERCODE, and ``ecpmulti`` keeps the value.
+
+The USERCODE command follows the configuration frames, ahead of the block RAM data, about
+1.9 MB into the image. Its bytes are ``0xC2 0x80 0x00 0x00``, then the value most
+significant byte first and two CRC bytes. In an uncompressed image it is found by skipping
+the frames, which start 4 bytes after the frame command (``0x82``, frame count in its last
+two bytes) and take 145 bytes each in the LFE5U-85F (142 bytes of frame, a CRC of two bytes
+and one ``0xFF``), and then the ``0xFF`` bytes that follow them. Pattern search does not
+work, because the same four bytes occur in frame data. A READ of a slot's first pages cannot
+reach the command, so we also put the value into the comment that a bitstream carries
+between its opening ``0xFF 0x00`` and the preamble, as the ASCII text ``USERCODE
+0x544D14B0`` ended by a zero byte, next to the ``Part:`` comment that nextpnr writes. The
+device skips the comment while it looks for the preamble. The comment ends within the first
+50 bytes of the image, so inside the page at ``0x000100`` of a slot, and it adds 20 bytes
+to every image. Both copies must name the same value.
+
+``tools/check_flash.py --release 1.4`` reads both copies from every image of the flash file
+and every slot file and fails unless they are equal and equal to the USERCODE of the
+image's own build with the slot filled in, the build carries the tag, the release and slot
+``0xF``, the golden image is the one in the slot that the jump command names, and
+``ecpunpack`` reports the same value. The comment lines are left out of the comparison with
+the build, so every frame and block RAM is still compared.
 
 Golden image
 ~~~~~~~~~~~~
@@ -1172,7 +1242,8 @@ a command wait for an erase or program that is still running in the part, for ex
 that a reset of the controller cut off from its own poll. A poll ends the command with
 ``timeout`` when it still finds WIP set after the limit has passed, so the limit is exceeded
 by at most one poll (0.7 us). READ_ID and STATUS send their command at once, without a poll,
-so a READ_ID while the part is still erasing reads whatever the part drives then. The
+so a READ_ID while the part is still erasing reads whatever the part drives then, and the
+update therefore issues STATUS first. The
 controller does not read WEL back after the write enable. A program or erase that the part
 ignores therefore ends with ``done`` and no error, and only the CRC of the block finds it.
 
@@ -1240,7 +1311,7 @@ in *Budgets*.
 
 A transaction lowers the chip select two cycles before the first rising edge and raises it
 three cycles after the last one, one cycle after the last falling edge. The chip select
-then stays high for at least 17 cycles (136 ns) before the next transaction. A poll takes
+then stays high for at least 18 cycles (144 ns) before the next transaction. A poll takes
 84 cycles, a write enable 52, a page program 8,340 and a READ of 256 bytes the same. A CRC
 over ``n`` bytes takes ``32 n + 148`` cycles plus its poll.
 
@@ -1294,49 +1365,125 @@ may stop the clock. A command cut off this way leaves the part in one of these s
      - finishes the erase or program on its own
 
 After the reset every register of the controller is at its reset value (``busy`` 0,
-``done`` 0), and the host cannot tell which command was cut off, so it repeats the update
-from the erase of the block it was in (see Interrupted update). A PROGRAM, ERASE, READ or
+``done`` 0). A host that survives the reset finds ``done`` clear when ``busy`` clears and
+repeats the block from its erase (see Field update). A PROGRAM, ERASE, READ or
 CRC issued next waits in its first poll until the part is idle.
 
 Field update
 ~~~~~~~~~~~~
 
 The host rewrites one slot with ``tools/flash_update.py``, which reaches the registers
-through the register port. The slot is 4 MB, and the image file (one of the per-slot images
-of ``make flash``) must fit in it and must carry the ID code of the LFE5U-85F
-(``0x41113043``) in its ``VERIFY_ID`` command. Slot ``0x400000``, and the 64 KB block from
-``0xFF0000`` that holds the jump command, are protected. A PROGRAM or ERASE of a protected
-address needs the unlock key written to ``0x0066`` just before it, and the tool writes
-the golden slot only when asked to.
+through the register port. It writes only a per-slot image of ``make flash`` that was built
+for the slot it writes. Slot ``0x400000``, and the 64 KB block from ``0xFF0000`` that holds
+the jump command, are protected. A PROGRAM or ERASE of a protected address needs the unlock
+key written to ``0x0066`` just before it, and the tool writes the golden slot only when
+asked to (``--unlock-golden``).
+
+Before it sends a single command, the tool checks the file and refuses it unless every row
+of the table holds. The rows decode the file as ``tools/check_flash.py`` does, and the tool
+uses that script's functions for them. The boot address is a word of the configuration
+(``BOOTADDR`` in tile ``EFB1_PICB1``), which the check reads from the output of
+``ecpunpack``, so the host needs ``ecpunpack`` too, and without it the tool stops.
+
+.. list-table:: Checks of the image file
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Required
+   * - size
+     - at most 4 MB
+   * - start
+     - 256 bytes of ``0xFF``, then the image with its header comment from ``0x100``
+   * - device ID
+     - ``0x41113043`` (LFE5U-85F) in ``VERIFY_ID``
+   * - compression
+     - none, so the frames follow command ``0x82`` and not ``0xB8``
+   * - multiboot flag
+     - bit 20 of control register 0 set
+   * - boot address
+     - ``0x800000`` for slot 0, and 0 for slots ``0x400000`` and ``0x800000``
+   * - USERCODE
+     - tag ``0x544D``, release 1.4 or later, slot field equal to bits 23 to 20 of the slot
+       written, image A or B for slots 0 and ``0x800000`` and golden for ``0x400000``
+   * - header comment
+     - names the same USERCODE as the USERCODE command
+
+Every command of the procedure is run the same way. The host writes ``0x1E`` to ``0x0063``
+to clear bits 4 to 1, writes the command to ``0x0060`` and reads ``0x0063`` until ``busy``
+is clear. A host that sees ``busy`` for more than 15 s has lost the card and stops. It then
+checks the bits in this order:
+
+.. list-table:: Result of one command
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits of ``0x0063``
+     - Host action
+   * - ``rejected``
+     - stop, because the host wrote while ``busy`` or with a bad op or address
+   * - ``refused``
+     - stop, because the address is protected and the unlock was not armed
+   * - ``done`` clear
+     - the controller was reset in the command (board reset or loss of PLL A lock), and
+       every flash register is back at its reset value. Count it as a failure of the block.
+   * - ``timeout``
+     - count it as a failure of the block
+   * - only ``done``
+     - the command finished
+
+A failure of a block is repeated as step 3 says. In steps 1, 2 and 5 any result other than
+``done`` alone stops the update.
 
 The update procedure is:
 
-1. READ_ID, and poll ``0x0063`` until ``busy`` is clear. The host stops if ``0x0064`` reads
+1. Issue STATUS until bit 8 of ``0x0063`` (WIP) reads 0, for at most 4.29 s, and stop if
+   WIP is still set then. A part that still erases after a reset ignores READ_ID, which
+   the controller sends without a poll. Then issue READ_ID, and stop if ``0x0064`` reads
    ``0x000000`` or ``0xFFFFFF``, because no part answered.
-2. For each 64 KB block of the slot that holds a byte of the image, from the lowest:
+2. For slot 0 only, READ at ``0x400100`` and check the page buffer. It must hold the header
+   comment with the USERCODE of a golden image of release 1.4 or later for slot
+   ``0x400000``, followed by the preamble ``0xFF 0xFF 0xBD 0xB3``. Otherwise the tool
+   stops, because an update of slot 0 that stops part way leaves the golden image as the
+   only one that loads, and the host can finish the update only through its flash
+   controller. A card with an older golden image gets the whole flash file of release 1.4
+   over JTAG.
+3. For each 64 KB block of the slot that holds a byte of the file, from the lowest:
 
-   a. ERASE at the block's address, then poll ``0x0063`` until ``busy`` is clear.
-   b. For each 256-byte page of the block that holds a byte of the image: write the 64
-      words of the page buffer (bytes past the end of the image as ``0xFF``), write the
-      page's address to ``0x0061``, PROGRAM, and poll until ``busy`` is clear. A page whose
-      bytes are all ``0xFF`` may be skipped, because the erase left it so.
-   c. CRC over the block's bytes of the image, compared with ``zlib.crc32`` of the same
-      bytes of the file.
+   a. ERASE at the block's address.
+   b. PROGRAM each page of the block that holds a byte of the file other than ``0xFF``,
+      after writing its 64 page buffer words (bytes past the end of the file as ``0xFF``)
+      and its address to ``0x0061``. In block 0 the header page at ``0x000100`` of the slot
+      is left erased.
+   c. CRC over the block's bytes of the file, compared with ``zlib.crc32`` of the same bytes
+      of the file, with bytes ``0x100`` to ``0x1FF`` taken as ``0xFF`` in block 0.
 
-   The host writes 1 to each of bits 4 to 1 of ``0x0063`` before every command and checks
-   them when ``busy`` clears. ``timeout`` or a CRC mismatch repeats the block from its erase,
-   up to three times, and a fourth failure stops the update. ``refused`` or ``rejected``
-   stops it at once, because it means a wrong address or a host error.
-3. CRC over the slot from its address for the length of the image file, compared with
+   A failure of the block, or a CRC mismatch, repeats the block from its erase, up to three
+   times, and a fourth failure stops the update.
+4. PROGRAM the header page at ``0x000100`` of the slot, then CRC over block 0's bytes of the
+   file. A failure repeats block 0 from its erase (steps 3a to 3c) and this step, within the
+   same limit of three.
+5. CRC over the slot from its address for the length of the file, compared with
    ``zlib.crc32`` of the file. A mismatch fails the update.
+6. Write 0 to ``0x0066``.
 
-For the golden slot the host writes ``0x474F4C44`` to ``0x0066`` before every ERASE and
-PROGRAM. A READ, CRC, READ_ID or STATUS neither needs nor consumes the unlock.
+The tool writes 0 to ``0x0066`` on every way out, errors and interruptions included, so
+that an unlock written for an ERASE that was then rejected never stays armed for a later
+command of another program. For the golden slot the host writes ``0x474F4C44`` to ``0x0066``
+just before every ERASE and PROGRAM. A READ, CRC, READ_ID or STATUS neither needs nor
+consumes the unlock.
 
-For example, variant B's slot 0 image of 2,375,351 bytes (the 2,375,095 bytes of the image
-after its 256 bytes of ``0xFF``) covers 37 blocks and 9,279 pages. The last block holds
-16,055 bytes of the image, so its CRC reads 16,055 bytes, and the final CRC reads all
-2,375,351.
+The header page goes last because it holds the preamble. Until step 4, slot 0 reads ``0xFF``
+from ``0x100`` to ``0x1FF`` and has no preamble, and the device rejects such a slot before
+it reads a boot address or a frame. A power loss in any block after block 0's erase
+therefore leaves the plainest failure to load, instead of an image that starts to load and
+meets old or erased data part way. The exposure that is left is the erase of block 0 and
+the page program of step 4, at most 2 s and 3 ms of the update.
+
+For example, variant B's slot 0 image of e9fe580 (2,375,351 bytes, which the 20 bytes of
+the header comment make 2,375,371) covers 37 blocks and 9,279 pages. The first page is all
+``0xFF`` and is skipped, and the header page waits for step 4. The last block holds 16,075
+bytes of the file, so its CRC reads 16,075 bytes, and the final CRC reads all 2,375,371.
 
 Update time
 ~~~~~~~~~~~
@@ -1377,8 +1524,8 @@ transaction lengths above at 8 ns a cycle.
      - 16.8 ms
      - 16.8 ms
 
-For the largest image that the device can have (every block RAM initialized, 2,409,865 bytes
-and its 256 bytes of ``0xFF``, 37 blocks, 9,415 pages) the update takes:
+For the largest image that the device can have (every block RAM initialized, 2,409,885 bytes
+with the marker and its 256 bytes of ``0xFF``, 37 blocks, 9,415 pages) the update takes:
 
 .. list-table:: Update of one slot
    :header-rows: 1
@@ -1392,7 +1539,7 @@ and its 256 bytes of ``0xFF``, 37 blocks, 9,415 pages) the update takes:
    * - 9,415 page programs
      - 7.24 s
      - 31.7 s
-   * - 37 block CRCs and the final CRC of 2,410,121 bytes
+   * - 37 block CRCs and the final CRC of 2,410,141 bytes
      - 1.24 s
      - 1.24 s
    * - total
@@ -1422,39 +1569,43 @@ without the unlock.
 
 .. list-table:: Flash after an update of slot 0 stops
    :header-rows: 1
-   :widths: 25 40 35
+   :widths: 25 45 30
 
    * - Stopped
      - Slot 0
      - Golden range and jump command
-   * - in an erase
-     - earlier blocks new, the current block partly erased (bits between old and ``0xFF``),
-       later blocks old
+   * - in the erase of block 0
+     - block 0 partly erased (bits between old and ``0xFF``), the preamble possibly still
+       old, later blocks old
      - unchanged
-   * - in a page program
-     - earlier blocks new, the current block new up to the page before, the current page
-       partly programmed or as erased, the rest of the block erased, later blocks old
+   * - after block 0's erase, in an erase, a page program or a CRC of any block, or between
+       two blocks
+     - no preamble (``0x100`` to ``0x1FF`` read ``0xFF``), blocks up to the current one new
+       or erased, the current page partly programmed or as erased, later blocks old
      - unchanged
-   * - between two blocks
-     - blocks up to the last one finished new, later blocks old
+   * - in the page program of the header page (step 4)
+     - every other byte new, the header page partly programmed or as erased
      - unchanged
-   * - before the first erase finished
-     - the first block holds a partly erased preamble, the rest old
-     - unchanged
-   * - after the CRC of the last block, in the final CRC
+   * - after the header page, in the CRC of block 0 or the final CRC
      - the whole new image
      - unchanged
 
-In every row but the last, slot 0 no longer holds a whole image, so its bitstream fails its
-own CRC (or has no preamble), and at the next power-up the device loads the golden image
-through the jump command, as far as the rules of Golden image hold (they are not confirmed
-against the sysCONFIG guide). In the last row the new image loads, and the host finds it
-when it runs the final CRC again. The golden image has the same flash controller and registers, so
-the host, which finds 0 in ``0x0102``, runs the whole update of slot 0 again and then pulses
-``PROGRAMN``. The golden image's boot address is 0, so the pulse loads the new slot 0. An
-update of slot ``0x800000`` that stops leaves variant A at 0 untouched, and the card keeps
-loading it at power-up. Only a later ``PROGRAMN`` would try the broken slot, and whether the
-device then falls back to the golden image is among the unconfirmed rules of Golden image.
+In the second row, which covers almost all of an update, slot 0 has no preamble, and at the
+next power-up the device loads the golden image through the jump command. In the first and
+third rows the preamble may be there, and the fallback then rests on a CRC error part way
+through the load. Both are among the rules of Golden image that are not confirmed against
+the sysCONFIG guide. In the last row the new image loads, and the host finds it when it
+runs the final CRC again.
+
+The recovery needs a golden image of release 1.4 or later at ``0x400000``, because only a
+shell with the flash controller lets the host write the flash. Step 2 of the update checks
+its marker before the first erase of slot 0. The host, which then finds 0 in ``0x0102``,
+runs the whole update of slot 0 again, checks ``busy`` and WIP as Choosing the variant
+says, and pulses ``PROGRAMN``. The golden image's boot address is 0, so the pulse loads the
+new slot 0. An update of slot ``0x800000`` that stops leaves variant A at 0 untouched, and
+the card keeps loading it at power-up. Only a later ``PROGRAMN`` would try the broken slot,
+and whether the device then falls back to the golden image is among the unconfirmed rules of
+Golden image.
 
 An update of the golden slot itself is the one case that can leave the card without a
 fallback. The host should run it only when slot 0 has just passed its final CRC, and never
