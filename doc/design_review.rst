@@ -1221,16 +1221,24 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        JTAG. ``slot_800000_b.bin`` written into slot 0 also passes both checks, and then
        ``PROGRAMN`` reloads slot 0 for ever.
      - high
-     - Fix pending. The tool takes only a per-slot image of ``make flash`` for the slot that
-       it writes. It decodes the boot address and multiboot flag as
-       ``tools/check_flash.py`` does and requires the value of the per-slot table, refuses
-       a compressed image, and refuses an image without a marker of a shell that has the
-       flash controller. ``make flash`` writes that marker into every image (for example
-       a USERCODE with ``ecppack --usercode``) and the flash check reads it back.
-     - Fix pending. ``tools/tests/test_flash_update.py`` must refuse, before the first
-       ERASE, ``slot_800000_b.bin`` given for slot 0, an image without the marker and a
-       compressed ``tm.bit``. ``tools/tests/test_check_flash.py`` must fail on a per-slot
-       image without the marker.
+     - Fixed in the specification and the flow, tool change pending. Every bitstream
+       carries a USERCODE with the tag ``0x544D``, the release, the image and the slot it
+       was built for, and the same value in a header comment (Image marker in
+       *Specification*). ``flow/pnr.sh`` and ``flow/flash.sh`` set it and ``ecpmulti``
+       keeps it. The update checks the file as Checks of the image file in *Specification*
+       lists: per-slot image for the slot written, boot address and multiboot flag as
+       ``tools/check_flash.py`` decodes them, uncompressed, USERCODE and comment, device ID.
+     - ``tools/tests/test_check_flash.py`` at ce8a85a fails on a slot 0 image packed
+       without the marker, on a header comment that differs from the USERCODE, on
+       ``slot_200000_b`` given for slot 0 (boot address and USERCODE), on a golden image
+       outside the golden slot, on a compressed image and on another release.
+       ``flow/flash.sh`` and the check at ce8a85a on the full-size closure image of
+       36cc972 in all three roles: every image and slot file passes with its USERCODE.
+       The release 1.3 variant A image of e9fe580, cut as a slot 0 file, fails on the
+       marker.
+       Pending: ``tools/tests/test_flash_update.py`` must refuse, before the first ERASE,
+       ``slot_800000_b.bin`` given for slot 0, an image without the marker and a
+       compressed ``tm.bit``.
    * - 3
      - A card whose flash holds release 1.3's flash file has a golden image without the
        flash controller. It is given a 1.4 image over JTAG, and the tool writes slot 0 and
@@ -1239,12 +1247,14 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        READ_ID reads 0, so the host cannot run the update again. Interrupted update assumes
        that the golden image has the same flash controller.
      - medium
-     - Fix pending. Interrupted update says that the recovery needs a golden image of
-       release 1.4 or later at ``0x400000``. Before it writes slot 0 the tool reads the
-       golden image's first pages with READ and stops unless they carry the marker of row
-       2. A card whose flash is older gets the whole 1.4 flash file over JTAG.
-     - Fix pending. ``tools/tests/test_flash_update.py`` with a golden slot that holds an
-       image without the marker must stop before the first ERASE of slot 0.
+     - Fixed in the specification, tool change pending. Interrupted update says that the
+       recovery needs a golden image of release 1.4 or later at ``0x400000``. Step 2 of
+       the update reads ``0x400100`` with READ and stops unless the header comment there
+       names a golden image of 1.4 or later for slot ``0x400000``. The USERCODE command
+       itself lies about 1.9 MB into the image, out of reach of a READ of the first
+       pages. A card whose flash is older gets the whole 1.4 flash file over JTAG.
+     - Pending: ``tools/tests/test_flash_update.py`` with a golden slot that holds an image
+       without the marker must stop before the first ERASE of slot 0.
    * - 4
      - Power fails while block 5 of slot 0 is programmed. Block 0 already holds the new
        header and preamble, so at power-up the device starts to load the new image and
@@ -1253,11 +1263,12 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        image lists both among the rules that could not be confirmed. An update of variant
        B's slot 0 image is exposed this way in 36 of its 37 blocks.
      - medium
-     - Fix pending. The update erases block 0 first as now, but programs the page at
-       ``0x000100``, which holds the preamble, last, once step 3 has checked every other
-       byte. Then it checks block 0 and the whole slot again. Until that last page slot 0
-       has no preamble, the plainest failure to load.
-     - Fix pending. ``tools/tests/test_flash_update.py`` stops an update of slot 0 after
+     - Fixed in the specification, tool change pending. The update erases block 0 first
+       as before, leaves the header page at ``0x000100`` erased, checks block 0 with that
+       page taken as ``0xFF``, and programs the header page in step 4, after every other
+       block's CRC has passed. Then it checks block 0 and the whole slot again. Until then
+       slot 0 has no preamble, which the device rejects before it reads a boot address.
+     - Pending: ``tools/tests/test_flash_update.py`` stops an update of slot 0 after
        every block and inside a page program and requires bytes ``0x100`` to ``0x1FF`` of
        the slot to read ``0xFF`` until the last page program. A top-level scenario of an
        interrupted update must run the update again from the flash that it left.
@@ -1269,10 +1280,11 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        ``0xFFFFFF``, depending on where MISO floats, and the update stops as if no part
        were fitted.
      - low
-     - Fix pending. Step 1 first issues STATUS until bit 8 of ``0x0063`` (WIP) reads 0, for
-       at most 4.29 s, and only then READ_ID. A first poll for READ_ID in the controller
-       would do the same, but changes the controller's command table.
-     - Fix pending. A test of ``tools/tests/test_flash_update.py`` whose part model holds
+     - Fixed in the specification, tool change pending. Step 1 issues STATUS until bit 8
+       of ``0x0063`` (WIP) reads 0, for at most 4.29 s, and only then READ_ID. A first poll
+       for READ_ID in the controller would do the same, but changes the controller's
+       command table and the RTL.
+     - Pending: a test of ``tools/tests/test_flash_update.py`` whose part model holds
        WIP for 1 s after an ERASE cut by a reset must finish the update. The part model must
        ignore every command but ``0x05`` while WIP is set.
    * - 6
@@ -1282,9 +1294,10 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        specifies. It then applies to whatever PROGRAM or ERASE any host program writes
        next, including one aimed at the golden slot by mistake.
      - low
-     - Fix pending. The procedure writes 0 to ``0x0066`` whenever the update stops or ends,
-       and the tool does so on every way out, errors included.
-     - Fix pending. ``tools/tests/test_flash_update.py`` with a rejected ERASE during an
+     - Fixed in the specification and Flash registers, tool change pending. The procedure
+       ends with a write of 0 to ``0x0066``, and the tool writes it on every way out,
+       errors and interruptions included.
+     - Pending: ``tools/tests/test_flash_update.py`` with a rejected ERASE during an
        update of the golden slot must leave bit 16 of ``0x0063`` clear.
    * - 7
      - The host pulses ``PROGRAMN`` to reach variant B, as Choosing the variant says, while
@@ -1294,8 +1307,17 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        the data of a PROGRAM takes chip select away at any bit and can leave a partly
        written page that no CRC has checked.
      - low
-     - Fix pending. Choosing the variant and Interrupted update say that the host pulses
-       ``PROGRAMN`` only when ``busy`` in ``0x0063`` is clear and a STATUS has found WIP
-       clear, never while an update runs.
-     - Fix pending. The text only, because no bench models the device's own configuration
-       read.
+     - Fixed in the specification. Choosing the variant and Interrupted update say that
+       the host pulses ``PROGRAMN`` only when no update runs, ``busy`` in ``0x0063`` is
+       clear and a STATUS has just found WIP clear.
+     - The text only, because no bench models the device's own configuration read and the
+       tool does not drive ``PROGRAMN``.
+
+Besides the rows, the specification was corrected at the same time. The chip select stays
+high for 18 cycles (144 ns) between transactions, not 17. The CRC length register takes 0 to
+``0x1FFFFFF``, and a CRC past ``0xFFFFFF`` continues at 0 (Flash registers in *Register
+port*). The update checks ``done`` after every command, because ``busy`` and ``done`` both
+clear show a controller reset in the command. *Interface behaviour* said that the SPI port
+ignores frames during a ``sys_clk`` reset, but ``tm_shell`` runs the port and the register
+file on the board reset and the loss of PLL A lock only, and the text now says so, with the
+ingress port and core accesses that time out during a ``sys_clk`` reset.

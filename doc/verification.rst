@@ -2899,7 +2899,10 @@ Implementation checks
        from the boot address word, which must name the image of Configuration flash in
        *Specification*. The check also reads each image's device ID, configuration clock
        and multiboot flag, and the address in the jump command. Each per-slot image of the
-       field update is checked the same way as a flash that holds only that image.
+       field update is checked the same way as a flash that holds only that image. Every
+       image and slot file must carry the USERCODE of Image marker in *Specification*,
+       found after its frames and in its header comment, equal to its build's with the
+       slot filled in, for the release given (``--release``).
      - run at e9fe580 on variant A seed 3, variant B seed 4 and the golden image seed 1,
        pass. It failed on the same file with variants A and B swapped and with one bit
        flipped in the golden image (CRC error). ``tools/tests/test_check_flash.py`` plants
@@ -2910,8 +2913,13 @@ Implementation checks
        variant B's file given as variant A's. At 34deaaf ``flow/flash.sh`` and the check ran
        on full-size images, with the routed image of the variant A closure run at 36cc972
        standing in for all three, and every image and slot file passed (2,266,405 bytes
-       each). ``make flash`` has not run on routed images of all three against a lock,
-       because no lock matches the new shell.
+       each). At ce8a85a the same run with the image marker passed, every image and slot
+       file with its USERCODE (``0x544D14A0`` to ``0x544D14F4``, 2,266,169 bytes each, 20
+       more for the comment). The unit cases at ce8a85a plant six faults of the marker (a
+       slot image packed without it, a comment that differs, a slot ``0x200000`` image for
+       slot 0, the golden image in slot 0, a compressed image, another release) and a cut
+       USERCODE command, and each fails. ``make flash`` has not run on routed images of all
+       three against a lock, because no lock matches the new shell.
    * - clock crossings (``tools/cdc/cdc_check.py``)
      - Every crossing of the joined netlist listed and synchronized, written to *Clock
        crossings as synthesized*. ``make cdc-a`` fails when the crossings differ from the
