@@ -1499,9 +1499,9 @@ transaction lengths above at 8 ns a cycle.
    * - Step
      - Typical
      - At most (part's maximum)
-   * - page: 64 buffer writes, address and command (66 writes)
-     - 295.7 us
-     - 295.7 us
+   * - page: status clear, 64 buffer writes, address and command (67 writes)
+     - 300.2 us
+     - 300.2 us
    * - page: poll, write enable, page program and first final poll in the controller
      - 68.5 us
      - 68.5 us
@@ -1514,13 +1514,13 @@ transaction lengths above at 8 ns a cycle.
    * - one page
      - 0.77 ms
      - 3.37 ms
-   * - block: address and command writes, controller and last status read
-     - 17.0 us
-     - 17.0 us
+   * - block: status clear, address and command writes, controller and last status read
+     - 21.5 us
+     - 21.5 us
    * - block: erase in the part
      - 150 ms
      - 2 s
-   * - block: CRC of 64 KB (2,097,300 cycles) with its three writes and last read
+   * - block: CRC of 64 KB (2,097,300 cycles) with its four writes and last read
      - 16.8 ms
      - 16.8 ms
 
@@ -1537,16 +1537,16 @@ with the marker and its 256 bytes of ``0xFF``, 37 blocks, 9,415 pages) the updat
      - 5.55 s
      - 74.0 s
    * - 9,415 page programs
-     - 7.24 s
-     - 31.7 s
+     - 7.28 s
+     - 31.8 s
    * - 37 block CRCs and the final CRC of 2,410,141 bytes
      - 1.24 s
      - 1.24 s
    * - total
-     - 14.0 s
+     - 14.1 s
      - 107 s
 
-A page takes 770 us, of which 296 us are register writes and 400 us the part's program time,
+A page takes 774 us, of which 300 us are register writes and 400 us the part's program time,
 while an erase is almost all the part's. An image with fewer initialized block RAMs is 2,318
 bytes shorter for each and takes correspondingly less. With the golden slot's unlock writes
 each page and block takes one more write, 4.5 us.
