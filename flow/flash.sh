@@ -22,10 +22,10 @@ mkdir -p "$out"
 rm -f "$out"/*.bit "$out"/*.bin "$out"/*.log
 
 # One image per slot, because the USERCODE names the slot. The same value goes into a header
-# comment, which sits in the slot's second page where a READ of the slot finds it, while the
-# USERCODE command comes last in the image. ecpmulti keeps both, and the configuration clock
-# in control register 0. It writes every image again, uncompressed and without an SPI mode
-# command, with its own boot address and the multiboot flag.
+# comment, which sits in the slot's second page where a READ of the slot finds it, whereas the
+# USERCODE command follows the frames, about 1.9 MB in. ecpmulti keeps both, and the
+# configuration clock in control register 0. It writes every image again, uncompressed and
+# without an SPI mode command, with its own boot address and the multiboot flag.
 image() {
   code=0x544D$release$3$(printf %X $(($4 >> 20)))
   { echo ".comment USERCODE $code"; cat "$2"; } > "$out/$1.config"
