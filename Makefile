@@ -130,7 +130,8 @@ ROUTE_FLOW := flow/pnr.sh flow/floorplan.py flow/clusters.py flow/shell_lock.py 
 LOCK ?= $(wildcard flow/tm_shell.lock)
 
 # Release and image in the USERCODE of every bitstream (see Image marker in *Specification*)
-RELEASE    := 14
+RELEASE      := 1.4
+RELEASE_CODE := $(subst .,,$(RELEASE))
 image_code = $(if $(filter a,$(1)),A,$(if $(filter b,$(1)),B,F))
 
 # route: TARGET, IMAGE, OUT_DIR, SEED, LOCK_FILE
@@ -139,7 +140,7 @@ $(1): join-$(2) $(if $(5),lock-current)
 	@$$(STAGE) $(3)/route.stamp --in $$(BUILD)/$(2)/joined.json $$(CONSTRAINTS) $$(ROUTE_FLOW) $(5) \
 	  --out $(3)/tm.bit $(3)/shell.placement --tool nextpnr-ecp5 ecppack -- \
 	  env $(if $(5),TM_SHELL_LOCK=$(5),-u TM_SHELL_LOCK) TM_FLOORPLAN=constraints/tm_floorplan.txt \
-	  TM_USERCODE=0x544D$(RELEASE)$(call image_code,$(2))F flow/pnr.sh $$(BUILD)/$(2)/joined.json $(3) $(4)
+	  TM_USERCODE=0x544D$(RELEASE_CODE)$(call image_code,$(2))F flow/pnr.sh $$(BUILD)/$(2)/joined.json $(3) $(4)
 endef
 
 # report: TARGET, ROUTE_TARGET, OUT_DIR, report options
@@ -236,7 +237,7 @@ route_of = $(if $(filter $(SEED),$(2)),route-$(1),route-$(1)-seed$(2))
 
 flash: $(call route_of,a,$(FLASH_SEED_A)) $(call route_of,b,$(FLASH_SEED_B)) \
        $(call route_of,golden,$(FLASH_SEED_GOLDEN))
-	flow/flash.sh $(FLASH) $(FLASH_MBIT) $(FLASH_FREQ) $(FLASH_GOLDEN) $(FLASH_B) $(RELEASE) \
+	flow/flash.sh $(FLASH) $(FLASH_MBIT) $(FLASH_FREQ) $(FLASH_GOLDEN) $(FLASH_B) $(RELEASE_CODE) \
 	  $(BUILD)/a/seed$(FLASH_SEED_A)/tm.config $(BUILD)/b/seed$(FLASH_SEED_B)/tm.config \
 	  $(BUILD)/golden/seed$(FLASH_SEED_GOLDEN)/tm.config
 	$(PYTHON) tools/check_flash.py $(FLASH)/tm_flash.bin --flash-mbit $(FLASH_MBIT) --freq $(FLASH_FREQ) \
