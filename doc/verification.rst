@@ -2915,7 +2915,8 @@ Implementation checks
        standing in for all three, and every image and slot file passed (2,266,405 bytes
        each). At ce8a85a the same run with the image marker passed, every image and slot
        file with its USERCODE (``0x544D14A0`` to ``0x544D14F4``, 2,266,169 bytes each, 20
-       more for the comment). The unit cases at ce8a85a plant six faults of the marker (a
+       more for the comment), and so did the commands of the ``make flash`` recipe at
+       128497a on the same stand-ins. The unit cases at ce8a85a plant six faults of the marker (a
        slot image packed without it, a comment that differs, a slot ``0x200000`` image for
        slot 0, the golden image in slot 0, a compressed image, another release) and a cut
        USERCODE command, and each fails. ``make flash`` has not run on routed images of all
