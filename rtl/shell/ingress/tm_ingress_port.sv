@@ -87,7 +87,7 @@ module tm_ingress_port
     return binary;
   endfunction
 
-  logic acknowledge_sync, delay_busy, delay_pending;
+  logic acknowledge_sync, delay_busy, busy_last, delay_pending;
   (* async_reg = "true" *) logic [6:0] taps_gray_meta, taps_gray_sync;
 
   tm_sync_bit u_acknowledge_sync (.clk(sys_clk), .rst(config_rst), .in(delay_acknowledge), .out(acknowledge_sync));
@@ -100,40 +100,61 @@ module tm_ingress_port
 
   assign delay_busy = delay_request != acknowledge_sync;
 
-  // Receive clock watch
-  // The beat changes every four receive cycles. 32 sys_clk cycles without a change mark the
-  // clock as lost, and the first change after that asks the receive side for a reload,
-  // because a clock that glitched on its way out or back can leave the cells and the count
-  // apart.
-  localparam logic [5:0] LOSS_CYCLES = 6'd32;
+  // The acknowledge crosses in two flops and the count in three. busy_last holds the busy
+  // term of moving for the extra cycle, or moving could clear on the old count.
+  always_ff @(posedge sys_clk) busy_last <= delay_busy;
 
-  logic       beat_sync, beat_last, clock_lost, clock_back, reload_pending;
+  // Receive clock watch
+  // The beat changes every four receive cycles, so every four sys_clk cycles at 125 MHz. 32
+  // cycles without a change mark the clock as lost. It counts as back only after 64 changes in
+  // a row that came three to five cycles apart, about 2 us, and then a reload is sent, because
+  // a clock that glitched on its way out or back can leave the cells and the count apart.
+  localparam logic [5:0] LOSS_CYCLES    = 6'd32;
+  localparam logic [5:0] BEAT_QUIET_MIN = 6'd2;
+  localparam logic [5:0] BEAT_QUIET_MAX = 6'd4;
+  localparam logic [6:0] SETTLE_BEATS   = 7'd64;
+
+  logic       beat_sync, beat_last, beat_change, beat_regular;
+  logic       clock_lost, clock_back, reload_pending;
   logic [5:0] beat_quiet;
+  logic [6:0] settle_count;
 
   tm_sync_bit u_beat_sync (.clk(sys_clk), .rst(config_rst), .in(clock_beat), .out(beat_sync));
 
-  assign clock_back = clock_lost && beat_sync != beat_last;
+  assign beat_change  = beat_sync != beat_last;
+  assign beat_regular = beat_quiet >= BEAT_QUIET_MIN && beat_quiet <= BEAT_QUIET_MAX;
+  assign clock_back   = clock_lost && beat_change && beat_regular && settle_count == SETTLE_BEATS - 1'b1;
 
   always_ff @(posedge sys_clk) begin
     beat_last <= beat_sync;
-    if (config_rst || beat_sync != beat_last) begin
-      beat_quiet <= '0;
-      clock_lost <= 1'b0;
-    end else if (beat_quiet != LOSS_CYCLES) begin
-      beat_quiet <= beat_quiet + 1'b1;
+    if (config_rst) begin
+      beat_quiet   <= '0;
+      settle_count <= '0;
+      clock_lost   <= 1'b0;
     end else begin
-      clock_lost <= 1'b1;
+      if (beat_change)                    beat_quiet <= '0;
+      else if (beat_quiet != LOSS_CYCLES) beat_quiet <= beat_quiet + 1'b1;
+
+      if (!clock_lost) begin
+        settle_count <= '0;
+        if (beat_quiet == LOSS_CYCLES) clock_lost <= 1'b1;
+      end else if (beat_change) begin
+        settle_count <= beat_regular ? settle_count + 1'b1 : 7'd0;
+        if (clock_back) clock_lost <= 1'b0;
+      end
     end
   end
 
   // Transfer
+  // Every reset of this side ends with a reload, because the clock may have come back while
+  // the reset held the watch, and the watch would not have seen it.
   always_ff @(posedge sys_clk) begin
     if (config_rst) begin
       delay_request  <= 1'b0;
       delay_value    <= DELAY_RESET;
       delay_reload   <= 1'b0;
       delay_pending  <= 1'b1;
-      reload_pending <= 1'b0;
+      reload_pending <= 1'b1;
       delay_moving   <= 1'b1;
     end else begin
       if (!delay_busy && (delay_pending || reload_pending || delay_taps != delay_setting)) begin
@@ -145,7 +166,7 @@ module tm_ingress_port
       end
       if (delay_write) delay_pending <= 1'b1;
       if (clock_back) reload_pending <= 1'b1;
-      delay_moving <= delay_busy || delay_pending || reload_pending || clock_lost ||
+      delay_moving <= delay_busy || busy_last || delay_pending || reload_pending || clock_lost ||
                       delay_taps != delay_setting;
     end
   end

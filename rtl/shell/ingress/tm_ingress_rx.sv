@@ -3,8 +3,8 @@
 // packs the rest into little-endian words. Each frame closes with one END entry carrying
 // its length and status, and frames that find no room at all are tallied in LOST entries.
 // The input delay of the pins steps toward the setting from sys_clk one tap at a time, and
-// only while rx_ctl is low, so a frame never sees the delay change. The delay control runs on
-// the board reset alone, so a reset of the domain leaves the taps where they are.
+// only in a gap of the captured rx_ctl. The delay control runs on the board reset alone, so a
+// reset of the domain leaves the taps where they are.
 module tm_ingress_rx (
   input  logic        rx_clk,
   input  logic        rx_rst,
@@ -81,9 +81,10 @@ module tm_ingress_rx (
   // The value is held steady in sys_clk until the acknowledge toggle comes back. During a
   // board reset the acknowledge follows the request without loading, so a value that sys_clk
   // may be changing is never taken. A transfer is acknowledged in its second cycle, once the
-  // reload flag has been loaded, and one that carries a reload only when the reload has
-  // started, so that sys_clk keeps moving set until then.
-  logic       request_sync, transfer_seen, reload_target, reloading;
+  // reload flag has been loaded. One that carries a reload is acknowledged only after the walk
+  // back to the reset taps has ended, so that sys_clk keeps moving set until then and a new
+  // setting waits for the walk.
+  logic       request_sync, transfer_seen, reload_target, reloading, reload_taken;
   logic [6:0] delay_target;
 
   tm_sync_bit u_request_sync (.clk(rx_clk), .rst(delay_rst), .in(delay_request), .out(request_sync));
@@ -97,7 +98,8 @@ module tm_ingress_rx (
     end else if (request_sync != delay_acknowledge) begin
       delay_target  <= delay_value;
       reload_target <= delay_reload;
-      if (transfer_seen && (!reload_target || reloading)) delay_acknowledge <= request_sync;
+      if (transfer_seen && (!reload_target || (reload_taken && !reloading)))
+        delay_acknowledge <= request_sync;
     end
   end
 
@@ -149,19 +151,22 @@ module tm_ingress_rx (
       delay_taps_gray <= 7'(RX_DELAY_TAPS) ^ (7'(RX_DELAY_TAPS) >> 1);
       reload_wanted   <= 1'b0;
       reloading       <= 1'b0;
+      reload_taken    <= 1'b0;
     end else if (reloading) begin
       delay_loadn <= 1'b0;
       if (delay_taps == 7'(RX_DELAY_TAPS)) reloading <= 1'b0;
       else                                 delay_taps_gray <= reload_next ^ (reload_next >> 1);
     end else begin
       delay_loadn <= 1'b1;
-      if (transfer_seen && reload_target && request_sync != delay_acknowledge) reload_wanted <= 1'b1;
+      if (request_sync == delay_acknowledge) reload_taken <= 1'b0;
+      else if (transfer_seen && reload_target && !reload_taken) reload_wanted <= 1'b1;
 
       case (delay_state)
         DELAY_IDLE: begin
           if (reload_wanted && quiet_cycles >= 2'd2) begin
             delay_loadn   <= 1'b0;
             reload_wanted <= 1'b0;
+            reload_taken  <= 1'b1;
             reloading     <= 1'b1;
           end else if (delay_loadn && delay_taps != delay_target && quiet_cycles >= 2'd2) begin
             delay_direction <= delay_target < delay_taps;

@@ -18,22 +18,25 @@ build() {
     > "$out/$1.build.log" 2>&1 || { echo "FAIL  build $1 (see $out/$1.build.log)"; failed=1; }
 }
 
-# plant NAME FILE PERL-EXPRESSION: a copy of the sources with one file changed
+# plant NAME FILE PERL-EXPRESSION [FILE PERL-EXPRESSION]: a copy of the sources with files changed
 plant() {
-  rm -rf "$out/$1/src"
-  mkdir -p "$out/$1/src"
-  cp --parents $sources "$out/$1/src/"
-  perl -0pi -e "$3" "$out/$1/src/$2"
-  if cmp -s "$2" "$out/$1/src/$2"; then
-    echo "FAIL  fault $1 does not apply to $2"; failed=1
-  fi
-  build "$1" $(for f in $sources; do echo "$out/$1/src/$f"; done)
+  local name=$1
+  rm -rf "$out/$name/src"
+  mkdir -p "$out/$name/src"
+  cp --parents $sources "$out/$name/src/"
+  shift
+  while [ $# -ge 2 ]; do
+    perl -0pi -e "$2" "$out/$name/src/$1"
+    if cmp -s "$1" "$out/$name/src/$1"; then
+      echo "FAIL  fault $name does not apply to $1"; failed=1
+    fi
+    shift 2
+  done
+  build "$name" $(for f in $sources; do echo "$out/$name/src/$f"; done)
 }
 
 build good $sources
 
-# The sys_clk side sends the setting only when it was written, so nothing brings the taps
-# back after a reset of the receive domain
 # The delay control on the receive domain reset, so that a receive reset reloads 46 taps
 plant rx_reset rtl/shell/ingress/tm_ingress_port.sv 's/\.delay_rst         \(rx_config_rst\)/.delay_rst         (rx_rst)/'
 
@@ -44,12 +47,27 @@ plant no_gap rtl/shell/ingress/tm_ingress_rx.sv \
 # The return of the receive clock asks for no reload, so the cells stay a tap off the count
 plant no_reload rtl/shell/ingress/tm_ingress_port.sv 's/\n\s*if \(clock_back\) reload_pending <= 1\x27b1;//'
 
+# moving as it was before its fix: the reload transfer is acknowledged when the reload starts,
+# and the busy term is not held for the count's extra flop. Either half alone keeps moving set
+# in these cases, so both are taken out.
+plant ack_at_start rtl/shell/ingress/tm_ingress_rx.sv 's/\(reload_taken && !reloading\)/reloading/' \
+  rtl/shell/ingress/tm_ingress_port.sv 's/delay_busy \|\| busy_last \|\|/delay_busy ||/'
+
+# A reset of the sys_clk side ends without a reload
+plant no_reset_reload rtl/shell/ingress/tm_ingress_port.sv 's/reload_pending <= 1\x27b1;\n(\s*)delay_moving   <= 1\x27b1;/reload_pending <= 1\x27b0;\n$1delay_moving   <= 1\x27b1;/'
+
+# The first beat change marks the clock back, with no settle time
+plant no_settle rtl/shell/ingress/tm_ingress_port.sv 's/ && beat_regular && settle_count == SETTLE_BEATS - 1\x27b1;/;/'
+
 # name, planted fault (0 = none), text the failing check prints
 cases=(
   "good|0|"
   "rx_reset|1|the receive reset reloaded 46 taps"
   "no_gap|1|MOVE rose"
   "no_reload|1|glitch in a step and loss of the receive clock: cell"
+  "ack_at_start|1|moving clear with"
+  "no_reset_reload|1|PLL A reset over the return: cell"
+  "no_settle|1|after the runt burst"
 )
 
 for entry in "${cases[@]}"; do

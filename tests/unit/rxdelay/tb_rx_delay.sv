@@ -113,6 +113,62 @@ module tb_rx_delay;
 
   always @(posedge u_port.u_rx.reloading) reloads++;
 
+  // moving must stay set whenever a cell or the count differs from the setting. The check
+  // runs at every falling edge of sys_clk and skips the cycle of a write, which moving
+  // follows one cycle later.
+  int         gaps = 0;
+  logic [6:0] setting_last = 7'd46;
+
+  always @(negedge sys_clk) begin
+    bit apart;
+    apart = u_port.u_rx.delay_taps != delay_setting0;
+    for (int pin = 0; pin < 5; pin++) apart |= cell_taps(pin) != int'(delay_setting0);
+    if (!board_rst && delay_moving0 === 1'b0 && delay_setting0 == setting_last && apart) begin
+      gaps++;
+      if (gaps <= 3)
+        fail($sformatf("moving clear with cell 0 at %0d taps and the count at %0d, setting %0d",
+                       cell_taps(0), u_port.u_rx.delay_taps, delay_setting0));
+    end
+    setting_last = delay_setting0;
+  end
+
+  // A runt on MOVE: it leaves its level and comes back, and the cells take one step more
+  // than the count
+  task automatic runt_move();
+    logic level;
+    level = u_port.u_rx.delay_move;
+    force u_port.u_rx.delay_move = !level;
+    #0.3;
+    force u_port.u_rx.delay_move = level;
+    #0.1;
+    release u_port.u_rx.delay_move;
+  endtask
+
+  // Runts on the way back: short bursts of fast edges between pauses of 50 to 150 ns, and a
+  // runt on every MOVE that rises meanwhile
+  bit in_burst = 0;
+
+  task automatic runt_burst(input real length_ns);
+    real start;
+    start = $realtime;
+    in_burst = 1;
+    while ($realtime - start < length_ns) begin
+      repeat (2 + $urandom_range(0, 18)) begin
+        #(1.0 + $urandom_range(0, 20) / 10.0);
+        rx_clk = ~rx_clk;
+      end
+      #(50.0 + $urandom_range(0, 100));
+    end
+    in_burst = 0;
+  endtask
+
+  always @(posedge u_port.u_rx.delay_move) begin
+    if (in_burst) begin
+      #0.2;
+      runt_move();
+    end
+  end
+
   always @(posedge u_port.u_rx.delay_move) begin
     moves++;
     if (high_edges > 2) begin
@@ -197,10 +253,17 @@ module tb_rx_delay;
     end
   end
 
+  // Stop the receive clock on an idle line for the given time
+  task automatic stop_clock(input real length_ns);
+    rx_running = 0;
+    #(length_ns);
+    rx_running = 1;
+  endtask
+
   initial begin
     logic [31:0] value, last;
-    int          steps_before, counts_seen;
-    real         start;
+    int          steps_before, counts_seen, reloads_before, runts;
+    real         start, burst_end, reload_start;
 
     #100;
     board_rst = 1'b0;
@@ -213,6 +276,7 @@ module tb_rx_delay;
     if (value[6:0] !== 7'd46) fail($sformatf("setting after reset reads %0d", value[6:0]));
     settle(46, 2000.0, "after reset");
     expect_cells(46, "after reset");
+    if (reloads != 1) fail($sformatf("%0d reloads after the board reset, 1 expected", reloads));
 
     // A write moves the taps one at a time on an idle line. moving reads set at once, and
     // the count read back passes every value on the way.
@@ -263,8 +327,8 @@ module tb_rx_delay;
       fail($sformatf("without a receive clock the register reads %08h", value));
     expect_cells(20, "without a receive clock");
     rx_running = 1;
-    settle(70, 5000.0, "receive clock back");
-    if (reloads != 1) fail($sformatf("%0d reloads after the first loss of the receive clock", reloads));
+    settle(70, 8000.0, "receive clock back");
+    if (reloads != 2) fail($sformatf("%0d reloads after the first loss of the receive clock", reloads));
 
     // Receive clock glitch in the middle of a step, then a loss of the clock. RTL simulation
     // gives a runt edge to every flop alike, so we put its effect on the cells by hand: MOVE
@@ -274,18 +338,14 @@ module tb_rx_delay;
     @(posedge u_port.u_rx.delay_move);
     #1.0;
     rx_running = 0;
-    force u_port.u_rx.delay_move = 1'b0;
-    #0.3;
-    force u_port.u_rx.delay_move = 1'b1;
-    #0.1;
-    release u_port.u_rx.delay_move;
+    runt_move();
     if (cell_taps(0) != 69) fail($sformatf("the runt left the cells at %0d taps, 69 expected", cell_taps(0)));
     #3000;
     read_delay(value);
     if (!value[31]) fail($sformatf("moving clear while the receive clock is lost, reads %08h", value));
     rx_running = 1;
-    settle(30, 6000.0, "glitch in a step and loss of the receive clock");
-    if (reloads != 2) fail($sformatf("%0d reloads after the second loss of the receive clock", reloads));
+    settle(30, 9000.0, "glitch in a step and loss of the receive clock");
+    if (reloads != 3) fail($sformatf("%0d reloads after the second loss of the receive clock", reloads));
 
     // Receive domain reset in mid-move, twice and one write apart, so that the request toggle
     // is high at one reset and low at the other
@@ -307,8 +367,85 @@ module tb_rx_delay;
     rx_rst = 1'b0;
     rx_board_rst = 1'b0;
     settle(46, 5000.0, "after the board reset");
+    if (reloads != 4) fail($sformatf("%0d reloads after the second board reset, 4 expected", reloads));
 
-    if (reloads != 2) fail($sformatf("%0d reloads in all, one for each of the two clock losses", reloads));
+    // Loss at the setting on an idle line. The count stays at 99 until the reload walks it
+    // down, and moving must not clear on it while the cells are held at 46.
+    write_delay(99);
+    settle(99, 5000.0, "move to 99");
+    reloads_before = reloads;
+    stop_clock(3000.0);
+    settle(99, 8000.0, "loss at the setting");
+
+    // The same with a write during the walk
+    stop_clock(3000.0);
+    @(posedge u_port.u_rx.reloading);
+    write_delay(62);
+    if (!u_port.u_rx.reloading) fail("the write of 62 came after the walk");
+    settle(62, 8000.0, "write during the walk");
+    if (reloads - reloads_before != 2) fail($sformatf("%0d reloads for two losses at the setting", reloads - reloads_before));
+
+    // PLL A reset over the clock's return. Runts move the cells to 127 while the clock is
+    // stopped, and the sys_clk side is held in reset until after the clock is back, so its
+    // watch never sees the return. The end of that reset must bring a reload.
+    write_delay(99);
+    settle(99, 5000.0, "move to 99 again");
+    reloads_before = reloads;
+    rx_running = 0;
+    #1000;
+    repeat (28) begin
+      runt_move();
+      #1.0;
+    end
+    expect_cells(127, "runts while the clock is stopped");
+    board_rst = 1'b1;
+    #500;
+    rx_running = 1;
+    #1000;
+    board_rst = 1'b0;
+    settle(46, 8000.0, "PLL A reset over the return");
+    write_delay(99);
+    settle(99, 5000.0, "PLL A reset over the return, then 99");
+    if (reloads - reloads_before != 1) fail($sformatf("%0d reloads after the PLL A reset over the return", reloads - reloads_before));
+
+    // Runt burst on the return. The clock is stopped at 30 and 50 is written meanwhile, so the
+    // taps step during the burst and every step there gets a runt. The burst ends before the
+    // settle time, so the reload comes after it and brings the cells back.
+    write_delay(30);
+    settle(30, 5000.0, "move to 30");
+    reloads_before = reloads;
+    steps_before = moves;
+    rx_running = 0;
+    #1000;
+    write_delay(50);
+    runt_burst(1500.0);
+    burst_end = $realtime;
+    runts = moves - steps_before;
+    rx_running = 1;
+    @(posedge u_port.u_rx.reloading);
+    reload_start = $realtime;
+    settle(50, 10000.0, "runt burst on the return");
+    if (runts == 0) fail("no step during the runt burst");
+    if (reload_start < burst_end + 1500.0)
+      fail($sformatf("the reload started %0d ns after the runt burst", longint'(reload_start - burst_end)));
+    if (reloads - reloads_before != 1) fail($sformatf("%0d reloads after the runt burst", reloads - reloads_before));
+
+    // A 2.5 MHz receive clock, as at 10 Mb/s: it stays lost, with moving set and no reload,
+    // until a 125 MHz clock is back and has settled
+    reloads_before = reloads;
+    rx_running = 0;
+    start = $realtime;
+    while ($realtime - start < 20000.0) begin
+      #200.0;
+      rx_clk = ~rx_clk;
+    end
+    read_delay(value);
+    if (!value[31]) fail($sformatf("moving clear under a 2.5 MHz receive clock, reads %08h", value));
+    if (reloads != reloads_before) fail($sformatf("%0d reloads under a 2.5 MHz receive clock", reloads - reloads_before));
+    rx_running = 1;
+    settle(50, 8000.0, "125 MHz after 2.5 MHz");
+    if (reloads - reloads_before != 1) fail($sformatf("%0d reloads once 125 MHz is back", reloads - reloads_before));
+    if (gaps != 0) fail($sformatf("moving clear in %0d cycles with the taps apart from the setting", gaps));
     if (moves_in_frame == 0 && errors == 0) $display("PASS rx delay: %0d steps, %0d reloads", moves, reloads);
     else $display("FAIL rx delay: %0d errors", errors);
     $finish;
