@@ -46,7 +46,14 @@ module tm_core_regs (
   logic        ack_toggle_at_sys;
   logic        ack_seen;
 
-  tm_sync_bit u_ack_sync (.clk(sys_clk), .rst(sys_rst | sched_rst_at_sys), .in(ack_toggle), .out(ack_toggle_at_sys));
+  // sched_rst_at_sys rises at any time against sys_clk, and the request side answers from it,
+  // so that side takes it through one more synchronizer, without a reset so that it is right
+  // when a sys_clk reset ends. The acknowledge gets three stages so that the reset of
+  // ack_toggle never reaches ack_seen ahead of sched_down.
+  logic sched_down;
+
+  tm_sync_bit u_sched_down (.clk(sys_clk), .rst(1'b0), .in(sched_rst_at_sys), .out(sched_down));
+  tm_sync_bit #(.STAGES(3)) u_ack_sync (.clk(sys_clk), .rst(sys_rst | sched_down), .in(ack_toggle), .out(ack_toggle_at_sys));
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
@@ -58,7 +65,7 @@ module tm_core_regs (
     end else begin
       reg_resp_valid <= 1'b0;
 
-      if (sched_rst_at_sys) begin
+      if (sched_down) begin
         // the scheduler side is in reset, so every access is refused at once
         req_toggle <= 1'b0;
         ack_seen   <= 1'b0;

@@ -80,9 +80,14 @@ module tm_buffer
   end
 
   // Core reset seen in sys_clk
-  logic core_down;
+  // core_down rises at any time against sys_clk, and the choice of the next operation reads
+  // it in several flops at once, so it is synchronized again before any of them sees it.
+  // The reset synchronizer stays in front to stretch a short sched_rst. The second
+  // synchronizer has no reset, so it holds the core's state when a sys_clk reset ends.
+  logic core_down, core_down_sync;
 
   tm_reset_sync #(.STAGES(3)) u_core_down (.clk(sys_clk), .rst_in(sched_rst), .rst_out(core_down));
+  tm_sync_bit u_core_down_sync (.clk(sys_clk), .rst(1'b0), .in(core_down), .out(core_down_sync));
 
   // Dispatch crossing
   logic      disp_fifo_valid, disp_fifo_pop;
@@ -480,17 +485,24 @@ module tm_buffer
     end
   end
 
-  // The dispatch crossing is also seen through a register. A pop always leads into a step of
-  // several cycles, so the stale copy is never acted on, and a core reset blocks it at once.
-  // The head is registered with it, since it cannot change until the pop. It is loaded only
-  // while the crossing FIFO shows an entry, so an empty FIFO's slot is never sampled.
-  logic      disp_ready_q, disp_ack_q;
+  // The dispatch crossing is also seen through registers. The head is loaded once, in the
+  // first cycle that the crossing FIFO shows it, so an empty FIFO's slot is never sampled, and
+  // it is offered one cycle later. A core reset empties the FIFO and moves its read address at
+  // any time against sys_clk, and core_down_sync blocks the choice only two cycles later. A
+  // head offered then was loaded before the reset and is whole, so the choice can only take a
+  // dispatch that the core made before its reset, as if the reset had come later.
+  logic      disp_held, disp_ready_q, disp_ack_q;
   dispatch_t disp_head_q;
 
   always_ff @(posedge sys_clk) begin
-    if (sys_rst) disp_ready_q <= 1'b0;
-    else         disp_ready_q <= disp_fifo_valid && !disp_fifo_pop;
-    if (disp_fifo_valid) begin
+    if (sys_rst) begin
+      disp_held    <= 1'b0;
+      disp_ready_q <= 1'b0;
+    end else begin
+      disp_held    <= disp_fifo_valid && !disp_fifo_pop;
+      disp_ready_q <= disp_fifo_valid && !disp_fifo_pop && disp_held;
+    end
+    if (disp_fifo_valid && !disp_held) begin
       disp_head_q <= disp_fifo_data;
       disp_ack_q  <= disp_fifo_data.flow == NO_FLOW;
     end
@@ -501,8 +513,8 @@ module tm_buffer
   logic awaiting_ack, discard_ok, is_clear_ack;
 
   assign is_clear_ack = disp_ack_q;
-  assign discard_ok   = disp_ready_q && !core_down && (awaiting_ack || is_clear_ack);
-  assign dispatch_ok  = disp_ready_q && room_q && !clear_pending && !core_down && !awaiting_ack && !is_clear_ack;
+  assign discard_ok   = disp_ready_q && !core_down_sync && (awaiting_ack || is_clear_ack);
+  assign dispatch_ok  = disp_ready_q && room_q && !clear_pending && !core_down_sync && !awaiting_ack && !is_clear_ack;
 
   function automatic shell_event_t make_event(input event_kind_t kind, input logic [11:0] flow,
                                               input logic [10:0] len, input logic [13:0] aux);
@@ -563,7 +575,7 @@ module tm_buffer
   // Choice of the next operation, in order of priority: clear, release, discard, dispatch, end
   // of frame, start of frame, walk. The first three are single cycles and decoded apart, so that
   // their updates do not wait on the rest.
-  assign clear_wanted = clear_pending && !core_down && ev_room_q;
+  assign clear_wanted = clear_pending && !core_down_sync && ev_room_q;
   assign take_clear   = idle && clear_wanted;
   assign take_release = idle && !clear_wanted && release_any;
   assign take_discard = idle && !clear_wanted && !release_any && discard_ok;
@@ -904,7 +916,7 @@ module tm_buffer
       endcase
 
       // A core reset wipes its queue state, so it gets EV_CLEAR and a fresh walk
-      if (core_down) begin
+      if (core_down_sync) begin
         clear_pending <= 1'b1;
         awaiting_ack  <= 1'b1;
         walk_wanted   <= 1'b1;
