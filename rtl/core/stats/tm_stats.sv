@@ -126,8 +126,30 @@ module tm_stats
   assign queue_ready = (state == IDLE) && !access_pending && !clear_index[FLOW_INDEX_BITS];
 
   // Delays that come while the RAMs are cleared after a reset are dropped and counted
+  logic                 delay_held, delay_offered;
+  logic [FLOW_BITS-1:0] delay_flow_held;
+  logic [31:0]          delay_us_held;
+
   assign clearing    = state == CLEAR;
-  assign delay_ready = (state == CLEAR) || (state == IDLE && !access_pending && !queue_valid);
+  assign delay_ready = delay_offered && ((state == CLEAR) || (state == IDLE && !access_pending && !queue_valid));
+
+  // Delay samples
+  // A sys_clk reset empties the delay FIFO and moves its read address at any time against
+  // clk. Each sample is therefore copied in the first cycle that the FIFO shows it and
+  // offered from the copy a cycle later, so a sample that is taken is always whole.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delay_held    <= 1'b0;
+      delay_offered <= 1'b0;
+    end else begin
+      delay_held    <= delay_valid && !delay_ready;
+      delay_offered <= delay_valid && !delay_ready && delay_held;
+    end
+    if (delay_valid && !delay_held) begin
+      delay_flow_held <= delay_flow;
+      delay_us_held   <= delay_us;
+    end
+  end
 
   always_comb begin
     packets_we = 1'b0;
@@ -190,7 +212,7 @@ module tm_stats
 
   logic flow_in_range, delay_in_range;
   assign flow_in_range  = queue_data.flow != NO_FLOW && 32'(queue_data.flow) < CORE_FLOWS;
-  assign delay_in_range = 32'(delay_flow) < CORE_FLOWS;
+  assign delay_in_range = 32'(delay_flow_held) < CORE_FLOWS;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -231,7 +253,7 @@ module tm_stats
 
       case (state)
         CLEAR: begin
-          if (delay_valid) delays_discarded <= delays_discarded + 1'b1;
+          if (delay_offered) delays_discarded <= delays_discarded + 1'b1;
           clear_index <= clear_index + 1'b1;
           if (clear_index == (FLOW_INDEX_BITS+1)'(CORE_FLOWS - 1)) begin
             state       <= IDLE;
@@ -249,9 +271,9 @@ module tm_stats
             reason_count <= queue_data.kind == EV_DROP;
             reason_index <= queue_data.aux[2:0];
             if (flow_in_range) state <= EVENT_READ;
-          end else if (delay_valid) begin
-            sample_flow <= delay_flow[FLOW_INDEX_BITS-1:0];
-            sample_us   <= delay_us;
+          end else if (delay_offered) begin
+            sample_flow <= delay_flow_held[FLOW_INDEX_BITS-1:0];
+            sample_us   <= delay_us_held;
             if (delay_in_range) state <= DELAY_READ;
           end
         end
