@@ -5,6 +5,7 @@ import argparse
 import csv
 import fnmatch
 import json
+import random
 import re
 import sys
 import textwrap
@@ -14,6 +15,8 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 
 QUALIFIER_DEPTH = 3
+EXHAUSTIVE_INPUTS = 16
+RANDOM_SAMPLES = 1 << 16
 GENERATED = re.compile(r"_(LUT4|TRELLIS_FF|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|DP16KD|MULT18X18D)(_|$)")
 
 
@@ -148,8 +151,9 @@ def read_lpf_frequencies(path):
 def read_waivers(path):
     waivers = []
     for row in read_csv(path, ("kind", "source", "destination", "instance", "reason")):
-        if row["kind"] not in ("held", "gray", "independent"):
-            raise CheckError(f"{path}: kind must be held, gray or independent, not '{row['kind']}'")
+        if row["kind"] not in ("held", "gray", "independent", "reset"):
+            raise CheckError(f"{path}: kind must be held, gray, independent or reset, "
+                             f"not '{row['kind']}'")
         waivers.append({key: value.strip() for key, value in row.items()} | {"used": 0})
     return waivers
 
@@ -264,6 +268,7 @@ class Checker:
         self.clock_control = []
         self.chain_members = defaultdict(dict)
         self.pin_support_memo = {}
+        self.reset_data = []
 
         self.clock_nets = {}
         for domain, info in clocks.items():
@@ -483,6 +488,7 @@ class Checker:
                     self.crossings.append({"origin": index, "cell": cell_name, "pin": label,
                                            "source": source, "destination": destination})
         self.collect_reset_levels(sequential)
+        self.check_reset_data(sequential)
 
         for cell_name, cell in self.net.cells.items():
             if cell["type"] != "DP16KD":
@@ -538,6 +544,177 @@ class Checker:
                         self.crossings.append({"origin": level, "cell": cell_name, "pin": label,
                                                "source": source, "destination": destination,
                                                "reset_level": True})
+
+    # Reset synchronizer outputs used as data
+
+    def reset_outputs(self):
+        """Flops asserted asynchronously from another clock domain, with their asserted value.
+        Resets from pins and PLL locks are left out, because they are the hard resets of the
+        domain that they assert and reach every flop of it."""
+        outputs = {}
+        for cell_name, cell in self.net.cells.items():
+            foreign = {domain for domain in self.reset_assertion(cell_name) if domain in self.clocks}
+            if foreign:
+                value = 1 if str(cell["parameters"].get("REGSET", "RESET")).strip() == "SET" else 0
+                outputs[cell["connections"]["Q"][0]] = (cell_name, sorted(foreign), value)
+        return outputs
+
+    def cone(self, bits):
+        """LUT logic ahead of some nets: the cells in order from the leaves, and the leaf nets."""
+        order, leaves, seen = [], set(), set()
+        stack = [(bit, False) for bit in bits if isinstance(bit, int)]
+        while stack:
+            bit, expanded = stack.pop()
+            if expanded:
+                order.append(bit)
+                continue
+            if bit in seen:
+                continue
+            seen.add(bit)
+            driver = self.net.driver.get(bit)
+            kind = self.net.cells[driver[0]]["type"] if driver else None
+            if kind not in ("LUT4", "PFUMX", "L6MUX21", "INV", "$_NOT_") or bit in self.net.port_bits:
+                leaves.add(bit)
+                continue
+            stack.append((bit, True))
+            for _, source in self.net.pins(driver[0], "input"):
+                if isinstance(source, int) and source not in seen:
+                    stack.append((source, False))
+        return order, leaves
+
+    def evaluate(self, order, values, full):
+        """Bit-parallel values of the cone's nets, given the values of its leaves."""
+        def value(bit):
+            if isinstance(bit, int):
+                return values[bit]
+            return full if bit == "1" else 0
+
+        for bit in order:
+            cell_name, _ = self.net.driver[bit]
+            cell = self.net.cells[cell_name]
+            pins = {label: b for label, b in self.net.pins(cell_name, "input")}
+            kind = cell["type"]
+            if kind == "LUT4":
+                init = str(cell["parameters"]["INIT"]).strip()
+                if len(init) != 16 or set(init) - {"0", "1"}:
+                    raise CheckError(f"{cell_name}: LUT4 INIT '{init}' not understood")
+                inputs = [value(pins.get(name, "0")) for name in "ABCD"]
+                result = 0
+                for index in range(16):
+                    if init[15 - index] != "1":
+                        continue
+                    term = full
+                    for position, signal in enumerate(inputs):
+                        term &= signal if index >> position & 1 else full ^ signal
+                    result |= term
+            elif kind == "PFUMX":
+                select = value(pins["C0"])
+                result = (select & value(pins["ALUT"])) | ((full ^ select) & value(pins["BLUT"]))
+            elif kind == "L6MUX21":
+                select = value(pins["SD"])
+                result = (select & value(pins["D1"])) | ((full ^ select) & value(pins["D0"]))
+            else:
+                result = full ^ value(next(iter(pins.values())))
+            values[bit] = result
+        return values
+
+    def forced(self, cell_name, resets):
+        """Whether a flop's next value is one constant while the given reset outputs are
+        asserted, whatever its other inputs and its own value are, or its own value when it
+        has no reset at all. The inputs are tried exhaustively up to EXHAUSTIVE_INPUTS of them
+        and on RANDOM_SAMPLES random values above."""
+        cell = self.net.cells[cell_name]
+        parameters = cell["parameters"]
+        connections = cell["connections"]
+        lsr = connections.get("LSR", ["0"])[0]
+        has_reset = isinstance(lsr, int) or lsr == "1"
+        pins = ["DI"] + (["CE"] if str(parameters.get("CEMUX", "1")).strip() in ("CE", "INV") else []) \
+            + (["LSR"] if has_reset else [])
+        bits = [connections.get(pin, ["0"])[0] for pin in pins]
+        order, leaves = self.cone(bits)
+        q = connections["Q"][0]
+        free = sorted((leaves | {q}) - set(resets))
+
+        # A reset output behind logic that is not evaluated (a carry chain, say) counts as data
+        reset_cells = {info[0] for info in resets.values()}
+        for leaf in free:
+            if leaf != q and reset_cells & {self.origins[i]["cell"] for i in self.support(leaf)}:
+                return False
+
+        if len(free) <= EXHAUSTIVE_INPUTS:
+            width = 1 << len(free)
+            values = {}
+            for position, leaf in enumerate(free):
+                span = 1 << position
+                pattern, length = ((1 << span) - 1) << span, 2 * span
+                while length < width:
+                    pattern |= pattern << length
+                    length *= 2
+                values[leaf] = pattern
+        else:
+            width = RANDOM_SAMPLES
+            generator = random.Random(len(free))
+            values = {leaf: generator.getrandbits(width) for leaf in free}
+        full = (1 << width) - 1
+        for bit, (_, _, asserted) in resets.items():
+            values[bit] = full if asserted else 0
+        values = self.evaluate(order, values, full)
+
+        def signal(pin, invert=False):
+            bit = connections.get(pin, ["0"])[0]
+            result = values[bit] if isinstance(bit, int) else (full if bit == "1" else 0)
+            return full ^ result if invert else result
+
+        data = signal("DI")
+        if "CE" in pins:
+            enable = signal("CE", str(parameters.get("CEMUX")).strip() == "INV")
+            data = (enable & data) | ((full ^ enable) & values[q])
+        if "LSR" in pins:
+            clear = signal("LSR", str(parameters.get("LSRMUX", "LSR")).strip() == "INV")
+            level = full if str(parameters.get("REGSET", "RESET")).strip() == "SET" else 0
+            data = (clear & level) | ((full ^ clear) & data)
+        return data in (0, full) or (not has_reset and data == values[q])
+
+    def check_reset_data(self, sequential):
+        """A reset synchronizer output of another domain may reach a flop of its own clock only
+        as its asynchronous reset, through a synchronizer of its own, or as a term that forces
+        the flop to one constant. Any other use reads a level that can change at any time
+        against the clock, so flops that read it in one cycle can disagree."""
+        outputs = self.reset_outputs()
+        if not outputs:
+            return
+        by_cell = {info[0]: bit for bit, info in outputs.items()}
+        for cell_name, clock_pin, _ in sequential:
+            cell = self.net.cells[cell_name]
+            if cell["type"] != "TRELLIS_FF" or cell_name in by_cell or self.is_async_reg(cell_name):
+                continue
+            pins = ("DI", "CE", "M")
+            if str(cell["parameters"].get("SRMODE", "LSR_OVER_CE")).strip() != "ASYNC":
+                pins += ("LSR",)
+            destination = self.domain(cell_name, clock_pin)
+            resets = {}
+            for index in self.pin_support(cell_name, pins):
+                origin = self.origins[index]
+                if origin["kind"] != "seq" or origin["cell"] not in by_cell:
+                    continue
+                if not self.related(origin["domain"], destination):
+                    continue
+                bit = by_cell[origin["cell"]]
+                resets[bit] = outputs[bit]
+            if not resets or self.forced(cell_name, resets):
+                continue
+            register = self.register_name(cell_name)
+            sources = sorted({source for info in resets.values() for source in info[1]})
+            rows = [self.waiver("reset", source, destination, {register, cell_name}) for source in sources]
+            if all(rows):
+                for source, row in zip(sources, rows):
+                    self.reset_data.append({"source": source, "destination": destination,
+                                            "register": register, "reason": row["reason"]})
+                continue
+            names = ", ".join(sorted(f"{self.register_name(info[0])} (from {', '.join(info[1])})"
+                                     for info in resets.values()))
+            self.errors.append(f"reset synchronizer output {names} reaches {register} "
+                               f"as data without a synchronizer of its own")
 
     def chain_next(self, cell_name):
         """The second stage of a synchronizer, or None if the first stage does not feed one alone."""
@@ -842,6 +1019,13 @@ def inventory(checker):
     return table
 
 
+def reset_data_rows(checker):
+    rows = defaultdict(int)
+    for use in checker.reset_data:
+        rows[(use["source"], use["destination"], collapse(strip_index(use["register"])), use["reason"])] += 1
+    return sorted(rows.items())
+
+
 def print_inventory(checker, table, stream):
     print(f"{'source':18} {'destination':18} {'kind':24} {'regs':>5}  instance", file=stream)
     for row in table:
@@ -854,6 +1038,9 @@ def print_inventory(checker, table, stream):
     for index, cell, pin in sorted(set(checker.clock_control), key=lambda item: (item[1], item[2])):
         print(f"{checker.origins[index]['domain']:18} {'clock control':18} {'clock control':24} "
               f"{'':>5}  {cell}.{pin} from {checker.origin_name(index)}", file=stream)
+    for (source, destination, register, reason), count in reset_data_rows(checker):
+        print(f"{source:18} {destination:18} {'reset read as data':24} {count:>5}  {register} "
+              f"[listed: {reason}]", file=stream)
 
 
 def rst_cell(text):
@@ -887,6 +1074,14 @@ def write_rst(path, checker, table, netlist_label):
         "* A reset level synchronizer is a two-flop synchronizer that samples the output of a",
         "  reset synchronizer as data. That output is asserted whenever the other domain asserts",
         "  the reset, so it is an asynchronous input of its own clock.",
+        "* A reset synchronizer output of another clock domain may reach other flops of its",
+        "  own clock only as their asynchronous reset, through a reset level synchronizer, or as",
+        "  a term that forces them to one constant. The check evaluates the LUTs ahead of each",
+        "  such flop with the output asserted, exhaustively up to 16 inputs and on 65,536 random",
+        "  input values above. A flop without any reset may also hold its value. Any other use",
+        "  fails unless it is listed, with its reason, in the table of reset outputs read as",
+        "  data at the end. Outputs of flops that the level resets are not followed, and neither",
+        "  are resets from pins or PLL locks, nor RAM ports.",
         "* Held data, LUT RAM read and block RAM read registers take multi-bit data that the",
         "  other domain holds steady. They load it only under a condition derived from a",
         "  synchronizer of the same crossing, named in the last column, which the check finds",
@@ -928,6 +1123,16 @@ def write_rst(path, checker, table, netlist_label):
                   "   * - Primitive input", "     - Driven from", "     - Domain"]
         for cell, pin, domain, name in controls:
             lines += [f"   * - ``{cell}.{pin}``", f"     - ``{name}``", f"     - ``{domain}``"]
+    listed = reset_data_rows(checker)
+    if listed:
+        lines += ["", "Reset synchronizer outputs that reach other flops as data are listed here with",
+                  "their reasons, from the committed table of the check.", "",
+                  ".. list-table:: Reset outputs read as data", "   :header-rows: 1",
+                  "   :widths: 14 14 32 6 34", "",
+                  "   * - From", "     - To", "     - Register", "     - Registers", "     - Reason"]
+        for (source, destination, register, reason), count in listed:
+            lines += [f"   * - ``{source}``", f"     - ``{destination}``", f"     - ``{register}``",
+                      f"     - {count}", f"     - {rst_cell(reason)}"]
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
 

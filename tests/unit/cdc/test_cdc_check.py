@@ -267,3 +267,26 @@ def test_gray_fifo_without_async_reg_fails(netlists, tmp_path):
     code, text = run(stripped)
     assert code == 1, text
     assert "unsynchronized crossing into u_fifo.wr_gray_meta" in text
+
+
+def test_reset_output_forcing_a_constant_passes(netlists):
+    code, text = run(design(netlists, "reset_data"))
+    assert code == 0, text
+    assert "reset level synchronizer" in text and "u_down_sync.chain" in text
+
+
+def test_reset_output_used_as_data_fails(netlists):
+    netlist = netlists("reset_data", "reset_data.sv", defines=("DOWN_AS_DATA",))
+    code, text = run(netlist)
+    assert code == 1, text
+    assert "reset synchronizer output" in text
+    assert "(from b) reaches choice" in text and "as data without a synchronizer of its own" in text
+
+
+def test_listed_reset_output_use_passes_with_its_reason(netlists, tmp_path):
+    netlist = netlists("reset_data", "reset_data.sv", defines=("DOWN_AS_DATA",))
+    table = tmp_path / "crossings.rst"
+    code, text = run(netlist, "--rst", str(table), held=CASES / "reset_data_listed.csv")
+    assert code == 0, text
+    assert "reset read as data" in text and "test of a listed use" in text
+    assert "Reset outputs read as data" in table.read_text()
