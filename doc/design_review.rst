@@ -1045,15 +1045,15 @@ through the watchdog reset, as a loss of PLL B lock does once ``sched_clk`` runs
        16 equal the setting and so do the cells" does not hold, and ``0x0040 + p`` in
        *Registers* keeps ``moving`` only until the reload has started.
      - medium
-     - Fix pending. The receive side acknowledges a reload transfer when the walk ends, so a
-       write during the walk waits and the steps from 46 go one way. The ``delay_busy`` term
-       of ``moving`` is delayed by one cycle to match the count's path. The register text
-       then matches the specification.
-     - Scratch testbench at 583dc2d. The first case failed for one cycle at all six phases,
-       and writes of 56, 62, 68 and 74 during the walk failed for one more cycle each. Not
-       yet covered in the repository. The unit test of the receive delay needs a monitor
-       that fails in any cycle in which ``delay_moving`` is 0 while a cell or the count
-       differs from the setting.
+     - Fixed. The receive side acknowledges a reload transfer only when the walk has ended,
+       so a write during the walk waits for it, and the busy term of ``moving`` is held for
+       one more cycle to match the count's extra flop (0cae55d). ``0x0040 + p`` in
+       *Registers* now keeps ``moving`` until the reload has finished.
+     - Unit test of the receive delay: a monitor fails any ``sys_clk`` cycle in which
+       ``moving`` is clear while a cell or the count differs from the setting, outside the
+       cycle of a write. Cases of a loss at 99 and of a write of 62 during the walk. The
+       planted fault with both halves of the fix taken out is caught (``moving`` clear with
+       the cells at 46 and the count at 66, setting 70).
    * - 2
      - Port 0 is at 99 taps. Its clock stops, runts move the cells to 127, and PLL A loses
        lock. The receive clock returns while ``sys_board_rst`` still holds the ``sys_clk``
@@ -1064,12 +1064,14 @@ through the watchdog reset, as a loss of PLL B lock does once ``sched_clk`` runs
        and the write of 99 after it, and the cells stay 28 taps apart with ``moving``
        clear.
      - low
-     - Fix pending. ``reload_pending`` resets to 1, so every reset of the ``sys_clk`` side
-       of a port ends with one reload. With the count at 46 the walk takes no cycle.
-       Otherwise the table of Receive delay domains and resets states the limit.
-     - Scratch testbench at 583dc2d: no reload, cells at 127, count at 99, ``moving``
-       clear. Not yet covered. A unit case with runts during a stop and the PLL A reset
-       spanning the return is needed.
+     - Fixed. ``reload_pending`` resets to 1, so every reset of the ``sys_clk`` side of a
+       port ends with one reload (0cae55d). After a board reset the count is at 46 and the
+       walk takes no cycle.
+     - Unit test of the receive delay: 28 runts take the cells to 127 during a stop, and the
+       ``sys_clk`` side is held in reset from before the clock returns until 1 us after.
+       The cells, the count and the register must read 46, then 99 after a write, with one
+       reload. The planted fault of a reset value of 0 is caught (cells at 74, 46
+       expected).
    * - 3
      - The PHY negotiates 10 Mb/s and ``rx_clk`` runs at 2.5 MHz. The beat changes every
        1.6 us (200 ``sys_clk`` cycles), so every change is a loss and a return and sends a
@@ -1077,11 +1079,14 @@ through the watchdog reset, as a loss of PLL B lock does once ``sched_clk`` runs
        about 15.5 MHz, whose four periods exceed 256 ns, does this. The specification does
        not say what a slow clock does.
      - low
-     - Fix pending, text only. The MAC receives only at 1000 Mb/s, so the port carries
-       nothing at that rate, the bring-up procedure reports it failed, and the taps return
-       to the setting once a 125 MHz clock is back. Loss of the receive clock says so.
-     - Scratch testbench at 583dc2d: 55 reloads in 200 us, cells and count at 46 or 47
-       against a setting of 99, ``moving`` set throughout.
+     - Fixed. With the settle time of row 5, a 25 MHz or 2.5 MHz clock is never regular,
+       so after a loss it stays lost, with ``moving`` set and no reload, until a 125 MHz
+       clock has settled (0cae55d). Loss of the receive clock in *Specification* and
+       Ethernet receive in *Interface behaviour* state that the port receives only at
+       1000 Mb/s and what the control does with a slower clock.
+     - Unit test of the receive delay: 20 us of a 2.5 MHz clock after a setting of 50 must
+       leave ``moving`` set with no reload, and the return of 125 MHz must bring one reload
+       and 50 at the pins.
    * - 4
      - "No frame sees the reload start in its data, because it starts in a gap." The gap
        is judged on the captured ``rx_ctl``, which trails the pins by about two cycles, as
@@ -1092,10 +1097,12 @@ through the watchdog reset, as a loss of PLL B lock does once ``sched_clk`` runs
        the MAC skips it without counting it when its first byte is neither ``0x55`` nor
        ``0xD5``.
      - low
-     - Fix pending, text only. Loss of the receive clock and Ethernet receive in *Interface
-       behaviour* say which frames can see the load and what the MAC does with them.
-     - Worked by hand. ``rx_clock_loss`` should place a frame at the pins in each of the
-       two cycles before ``LOADN`` falls and accept it good or not counted.
+     - Fixed in the text. Loss of the receive clock in *Specification* and Ethernet receive
+       in *Interface behaviour* say that a frame at the pins in the two cycles before
+       ``LOADN`` falls is captured across the load, and that the MAC skips it uncounted or
+       counts it like any other frame.
+     - Worked by hand. Not covered: ``rx_clock_loss`` does not place a frame in those two
+       cycles.
    * - 5
      - The clock returns through a burst of runt edges that lasts 1 us. The first beat
        change, one to four edges into the burst, marks the clock back, and the reload
@@ -1104,12 +1111,16 @@ through the watchdog reset, as a loss of PLL B lock does once ``sched_clk`` runs
        leaves the cells apart, and no second loss follows. Loss of the receive clock says
        that the reload covers glitches on the way back.
      - low
-     - Fix pending. The clock counts as back only after the beat has changed regularly
-       for a settle time (64 changes, about 2 us), so a burst shorter than that ends before
-       the reload. The specification gives the settle time and says that later runts are
+     - Fixed. The clock counts as back at the 64th beat change in a row that comes three to
+       five ``sys_clk`` cycles after the one before, about 2 us (0cae55d). Loss of the
+       receive clock in *Specification* gives the settle time and says which glitches are
        not seen.
-     - Worked by hand. After the fix, the unit test needs runts at several points of the
-       return, before and after the settle time.
+     - Unit test of the receive delay: after a stop at 30 and a write of 50, the clock
+       returns through 1.5 us of short runs of fast edges between pauses of 50 to 150 ns,
+       with a runt on every ``MOVE`` that rises meanwhile. The reload must start at least
+       1.5 us after the burst, and the cells and the count must end at 50. The planted
+       fault without the settle time is caught. Runts after the settle time are not
+       tested, because they are not covered.
    * - 6
      - ``sched_clk`` resets (``0x0008`` bit 3 or a loss of PLL B lock) while a dispatch
        waits at the buffer manager. ``u_core_down`` in ``tm_buffer`` asserts ``core_down``
@@ -1123,10 +1134,19 @@ through the watchdog reset, as a loss of PLL B lock does once ``sched_clk`` runs
        is not listed or synchronized. ``sched_rst_at_sys`` in ``tm_core_regs`` is used the
        same way, but there the reset branch of the next cycle makes it harmless.
      - medium
-     - Fix pending. The choices take ``core_down`` from a reset level synchronizer
-       (``tm_sync_bit`` in ``sys_clk``), and the asynchronous output is kept for its set
-       and reset uses. The crossing check fails when another domain's reset synchronizer
-       output reaches a flop's data or enable other than as a term that forces it to a
-       constant.
-     - Worked by hand. The crossing check's unit tests need a planted case of a reset
-       synchronizer output that gates a choice, which must fail.
+     - Fixed. Every use of ``core_down`` goes through ``u_core_down_sync``, and the dispatch
+       head is loaded once and offered a cycle later, so the two cycles of the synchronizer
+       cannot pair a ready flag with a torn head (7bf722a). ``sched_rst_at_sys`` was not
+       harmless, because a request in the cycle it rises could be dropped without an
+       answer. It now reaches the request side through ``u_sched_down``, and the
+       acknowledge takes three stages. The new rule of the crossing check also found
+       ``tm_stats`` reading the delay FIFO's valid, which a ``sys_clk`` reset clears at any
+       time, into its state and counters, fixed like the dispatch head (d0e3676). The rule
+       fails on a reset synchronizer output of another clock domain that reaches a flop
+       other than as its asynchronous reset, through a synchronizer, or as a term that forces
+       it to one constant, and seven listed uses carry their reasons (see *Clock crossings
+       as synthesized*).
+     - ``make cdc-test``: a reset synchronizer output that gates a choice fails, the same
+       behind ``tm_sync_bit`` and a use that forces a constant pass, and a listed use
+       passes with its reason. ``make cdc-a`` and ``make cdc-b`` pass with the rule.
+       Unit tests of the buffer manager, core registers and statistics pass.

@@ -101,8 +101,17 @@ a reset. A new setting reaches the pins one tap at a time, and a step starts onl
 captured ``rx_ctl`` is low. Because the capture trails the pins by about two cycles, a frame
 whose ``RX_DV`` rises at the pins in the two cycles before a step has its first preamble
 nibbles captured with the old delay and the rest with the new one. Every later byte of a
-frame is captured with one delay. Software finds the setting with the bring-up procedure of
-Receive delay in *Specification*.
+frame is captured with one delay.
+
+When the port's receive clock returns after a loss, and after every board reset or loss of
+lock of PLL A, the cells reload 46 taps in a gap and then step back to the setting. The
+reload is judged on the captured ``rx_ctl`` like a step, so a frame whose ``RX_DV`` reaches
+the pins in the two cycles before the load has its first preamble nibbles captured at the
+old taps and the rest at 46. The MAC skips such a frame without counting it when a preamble
+byte it captures is neither ``0x55`` nor ``0xD5``, and otherwise receives and counts it like
+any other, so a check must accept it as received, counted as bad, or missing. Software finds
+the setting with the bring-up procedure of Receive delay in *Specification*. The port
+receives only at 1000 Mb/s.
 
 Frames of one port enter their flow queue in the order they were received. Frames of the
 two ports that belong to one flow enter the queue in the order in which the buffer manager
@@ -340,9 +349,10 @@ Where requests meet
      - The write waits for the transfer in flight, and the taps then move to the last value
        written. Settings written in between may never reach the pins.
    * - a write of ``0x0040 + p`` and the return of the port's receive clock after a loss
-     - The reload goes with the next transfer, which carries the setting as it is then, so
-       the taps reach the last value written after the reload (see Loss of the receive
-       clock in *Specification*).
+     - The reload goes with the next transfer, which carries the setting as it is then. A
+       write during the reload waits until the cells and the count are back at 46, so the
+       taps reach the last value written after the reload (see Loss of the receive clock in
+       *Specification*).
    * - a receive delay step and the start of a frame
      - The step is taken only if the captured ``rx_ctl`` is still low when ``MOVE`` would
        rise, and otherwise waits for the next gap. A frame that starts at the pins in the

@@ -190,7 +190,8 @@ loss of lock of PLL A survives it.
        pins as the receive domain last reported them in bits 22 to 16, and ``moving`` in bit
        31, which is set while the pins differ from the setting, a transfer of the setting
        to the receive domain is in flight, or the receive clock is lost or its reload not yet
-       started (see Receive delay in *Specification*).
+       finished (see Receive delay in *Specification*). When it clears, bits 22 to 16 and the
+       pins equal the setting.
    * - ``0x0048``
      - R, W1C
      - 0

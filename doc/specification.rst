@@ -346,8 +346,13 @@ of these rules, and on any crossing that the committed list does not give or any
 that the netlist does not have. Variant B is held to the shell's rows of that list. The
 output of a reset synchronizer is asserted whenever its source is, so a synchronizer
 (``async_reg``) that samples it as data is a crossing from that source, listed as a reset
-level synchronizer. Other flops that sample such an output are taken for synchronous
-resets, which see it held for at least another cycle, and are not listed.
+level synchronizer. Other flops of its clock may take such an output only as their
+asynchronous reset or as a term that forces them to one constant, which is safe because the
+output stays asserted for at least another cycle. A flop that chooses between operations on
+it, or loads or holds by it, must take it through a reset level synchronizer instead,
+because flops that read a level changing at any time against their clock can disagree in
+that cycle. The check evaluates the logic ahead of each flop to tell these apart and fails
+on any other use that its committed table does not give with a reason.
 ``tools/cdc/route_bounds.py`` measures the routed bounds and ``tools/cdc/gray_proof.py``
 proves the gray coding on the netlist. On the release images of both variants every
 crossing is within its bound (runs/flow-release-crossings.md).
@@ -426,6 +431,10 @@ entry that marks it as cut short.
      - ``sys_clk``
      - credit clock present, as the watchdog in ``sched_clk`` judges it
      - ``tm_sync_bit``
+   * - ``sched_clk``
+     - ``sys_clk``
+     - ``sched_rst`` for the buffer manager's choices and the core register requests
+     - ``tm_reset_sync``, then ``tm_sync_bit``
    * - ``sys_clk``
      - ``rgmii*_rx_clk``
      - receive delay setting, 7 bits, and its reload flag
@@ -753,7 +762,9 @@ moves the count to 46 at once, and for a cycle the decoded count can then be any
 which at worst starts one more transfer. ``moving`` (bit 31) is the OR of a
 transfer in flight, a written setting not yet sent, a receive clock that is lost or a reload
 not yet sent (see Loss of the receive clock), and a decoded count that differs from the
-setting. From a write to the pins the delay takes about eight ``sys_clk`` cycles for the
+setting. The acknowledge crosses in two flops and the count in three (two and the decoder),
+so the transfer term is held for one more cycle after the acknowledge returns. Otherwise
+``moving`` could clear for a cycle on a count that the receive side had already left. From a write to the pins the delay takes about eight ``sys_clk`` cycles for the
 transfer and then four receive cycles per tap, and ``moving`` clears about four ``sys_clk``
 cycles after the last step.
 
@@ -764,10 +775,11 @@ cycles after the last step.
    * - Event
      - Effect on the delay
    * - board reset
-     - the setting returns to 46, the cells load 46, one transfer of 46 follows
+     - the setting returns to 46, the cells load 46, one transfer of 46 with a reload
+       follows, whose walk takes no cycle
    * - loss of lock of PLL A
-     - the setting returns to 46 with the register file, the taps move to 46 if they were
-       elsewhere
+     - the setting returns to 46 with the register file, and the transfer that follows
+       carries a reload, so the cells and the count reload 46 in the next gap
    * - reset of ``rgmii*_rx_clk`` through ``0x0008``
      - none, the taps stay at the setting
    * - reset of ``sys_clk`` through ``0x0008``
@@ -775,8 +787,9 @@ cycles after the last step.
    * - no receive clock
      - nothing moves, ``moving`` stays set
    * - receive clock back after at least 32 ``sys_clk`` cycles without it
-     - the cells and the count reload 46 in the next gap and step to the setting again,
-       ``moving`` stays set until they are there
+     - once the clock has run regularly for about 2 us, the cells and the count reload 46
+       in the next gap and step to the setting again, and ``moving`` stays set until they
+       are there
 
 Loss of the receive clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -790,29 +803,60 @@ after a loss.
 The receive side runs a 3-bit counter on the board reset alone, and its top bit (the beat)
 changes every four receive cycles. ``sys_clk`` takes the beat through ``tm_sync_bit`` and
 marks the clock lost when the beat has not changed for 32 of its cycles (256 ns, eight times
-the 32 ns between changes). The first change after that marks the clock back, and the next
-transfer carries the setting with a reload flag. The receive side takes it as usual, and in
-the next gap, under the same condition as a step (``rx_ctl`` low at both edges for two
-cycles, and no step in progress), drives ``LOADN`` low, which loads 46 taps into the five
-cells. ``LOADN`` stays low while the count walks to 46 one value per cycle, so the gray count
-that ``sys_clk`` reads still changes by one at a time, and then steps take the cells to the
-target as after a write. The receive side acknowledges a transfer that carries a reload only
-once the reload has started, so ``moving`` stays set from about 300 ns after the clock stops
-until the cells are back at the setting. When ``moving`` clears, bits 22 to 16 equal the
-setting and so do the cells. No register records that a reload took place.
+the 32 ns between changes). A change counts as regular when it comes three to five
+``sys_clk`` cycles after the one before, as every change of a 125 MHz clock does. The clock
+counts as back at the 64th regular change in a row (about 2 us after it returns), and any
+other change starts the count again. The next transfer then carries the setting with a
+reload flag. The receive side takes it as usual, and in the next gap, under the same
+condition as a step (captured ``rx_ctl`` low at both edges for two cycles, and no step in
+progress), drives ``LOADN`` low, which loads 46 taps into the five cells. ``LOADN`` stays low
+while the count walks to 46 one value per cycle, so the gray count that ``sys_clk`` reads
+still changes by one at a time, and then steps take the cells to the target as after a
+write. The receive side acknowledges a transfer that carries a reload only when the walk has
+ended, so a setting written during the walk waits for it, and ``moving`` stays set from
+about 300 ns after the clock stops until the cells are back at the setting. When ``moving``
+clears, bits 22 to 16 equal the setting and so do the cells. No register records that a
+reload took place.
+
+Every reset of the ``sys_clk`` side of the port (a board reset or a loss of lock of PLL A)
+also ends with a reload, because the clock can come back while that reset holds the watch,
+which then never sees it lost. After a board reset the count is already at 46 and the walk
+takes no cycle.
 
 As an example, take port 1 trimmed to 99 taps under a tree delay of 2.41 ns (window 71 to
 127 taps). The clock stops for 5 us and a burst of runt edges leaves the cells at 59 while
-the count reads 99. When the clock returns, the reload takes the cells to 46 and the steps
-take them back to 99. On an idle line the walk takes 53 receive cycles and the 53 steps
-1.7 us, and under traffic the steps go one or more per gap.
+the count reads 99. When the clock returns, it runs for about 2 us before the reload takes the
+cells to 46, and the steps take them back to 99. On an idle line the walk takes 53 receive
+cycles and the 53 steps 1.7 us, and under traffic the steps go one or more per gap.
 
-The frame in flight when the clock stops is cut and counted as the MAC finds it. No frame
-sees the reload start in its data, because it starts in a gap, but a frame that arrives
-while the taps step back from 46 is captured at those taps and is counted as bad FCS or
-lost when they lie outside the port's window. A clock that stops for less than 256 ns, or a
-glitch that does not stop it, is not seen, and cells that it moved stay apart from the count
-until the next loss or a board reset. A loss without any glitch reloads all the same.
+The frame in flight when the clock stops is cut and counted as the MAC finds it. Frames that
+arrive during the 2 us before the reload are captured at the taps the cells hold, which are
+wrong if a runt moved them. The reload starts in a gap of the captured ``rx_ctl``, which
+trails the pins by about two cycles, as for a step. A frame whose ``RX_DV`` reaches the pins in
+the two cycles before ``LOADN`` falls therefore has its first preamble nibbles captured at the
+old taps and the rest at 46, a jump of up to 81 taps. When a preamble byte it captures is
+neither ``0x55`` nor ``0xD5``, the MAC skips the frame and no counter counts it. Otherwise the
+frame is received and counted as good, bad FCS or receive error like any other. A frame that
+arrives while the taps step back from 46 is captured at those taps and is counted as bad FCS
+or lost when they lie outside the port's window.
+
+Glitches on the way back are covered while they break the regular beat. A burst of runts
+that ends within the settle time delays the reload until the clock has run cleanly for about
+2 us, so the reload comes after the burst. A runt later than that, a burst whose beat
+changes happen to come three to five cycles apart 64 times in a row, a clock that stops for
+less than 256 ns and a glitch that does not stop the clock are not seen. Cells that they
+move stay apart from the count until the next loss or reset. A loss without any glitch
+reloads all the same.
+
+The port receives only at 1000 Mb/s, because the MAC takes one byte per receive cycle at
+125 MHz. A PHY that negotiates 100 or 10 Mb/s sends a 25 MHz or 2.5 MHz clock, whose beat
+changes every 160 ns or 1.6 us. Neither is ever regular, so after a loss such a clock never
+counts as back. ``moving`` stays set, no reload is sent, and the taps stay where the slow
+clock takes them. A clock slower than about 15.5 MHz (four periods longer than 256 ns), such
+as the 2.5 MHz one, also marks itself lost after a board reset. Either way the port receives
+no frame, and the bring-up procedure reports the port failed, because step 2a times out or no
+setting passes. Once a 125 MHz clock runs for about 2 us after a loss, the port reloads and
+steps to the setting.
 
 Bring-up procedure
 ~~~~~~~~~~~~~~~~~~

@@ -218,9 +218,9 @@ Unit tests
        is captured, and a clear that wins over a source event. Pass with 18 faults once the delay control
        runs on the board reset alone, the new one the delay control on the rx reset
    * - ``tests/unit/rxdelay/run.sh``
-     - Receive delay register path, the shell registers and one receive port, with three
+     - Receive delay register path, the shell registers and one receive port, with six
        planted faults (see *Receive delay bring-up* and *Loss of the receive clock*).
-     - run at 42bf6df with the RTL of 8574358, pass, both faults caught; after the delay control moved to the board reset the receive reset case and one fault were rewritten (pass, both caught). At 8cb48cb, with the reload after a loss of the receive clock, pass with three faults caught (see *Loss of the receive clock*)
+     - run at 42bf6df with the RTL of 8574358, pass, both faults caught; after the delay control moved to the board reset the receive reset case and one fault were rewritten (pass, both caught). At 8cb48cb, with the reload after a loss of the receive clock, pass with three faults caught (see *Loss of the receive clock*). At 0cae55d, with the ``moving`` monitor and the cases of the settle time, the PLL A reset and the slow clock, pass with six faults caught
    * - ``make clocking-sim`` (``tools/tests/tm_clocking_tb.sv``, Icarus)
      - Clock periods, the 16-cycle pulse of every domain reset request and no other reset
        with it, the receive board resets in the board reset and in no request, and lock
@@ -1597,6 +1597,41 @@ one and the earlier write without a receive clock) and none elsewhere. The third
 fault, the clock's return asking for no reload, leaves the cells at 29 against a count of 30
 and is caught.
 
+A monitor checks ``moving`` at every falling edge of ``sys_clk``. It fails whenever ``moving``
+is clear while a cell or the count differs from the setting, except in the cycle in which the
+setting is written, which ``moving`` follows one cycle later. Every reset of the ``sys_clk``
+side now ends with a reload, so the bench counts one more at each board reset. Four more
+cases follow the receive reset cases.
+
+.. list-table:: Receive delay unit test, cases of the reload
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - What must hold
+     - Planted fault it catches
+   * - loss at 99 on an idle line for 3 us, then a second loss with a write of 62 during
+       the walk
+     - no gap of ``moving``, the register and every cell read 99 and then 62, one reload
+       per loss
+     - ``ack_at_start``: the reload acknowledged when it starts and the busy term not held
+   * - 28 runts take the cells to 127 while the clock is stopped, and the ``sys_clk`` side
+       is held in reset from 500 ns before the clock returns to 1 us after
+     - the register and the cells read 46, then 99 after a write, one reload
+     - ``no_reset_reload``: ``reload_pending`` resets to 0
+   * - stop at 30, write 50, and the clock returns through 1.5 us of runs of 1 to 10 fast
+       edges between pauses of 50 to 150 ns, with a runt on every ``MOVE`` that rises
+     - at least one step during the burst, the reload at least 1.5 us after it, cells and
+       count at 50, one reload
+     - ``no_settle``: the first beat change marks the clock back
+   * - 20 us of a 2.5 MHz clock, then 125 MHz
+     - ``moving`` set and no reload at 2.5 MHz, one reload and 50 at the pins after
+     - none
+
+The burst is random with a fixed seed. A burst whose beat happens to change three to five
+``sys_clk`` cycles apart 64 times in a row would pass for a settled clock, and runts after
+the settle time are not covered by the design, so neither is tested.
+
 The top-level scenario ``rx_clock_loss`` runs the RGMII timing model in the hold corner with
 a tree delay of 2.41 ns on port 1, as ``rx_delay_late`` does, whose passing window is 71 to
 127 taps. It writes 99 to ``0x0041`` without a sweep and pauses port 1's source to split the
@@ -1647,6 +1682,13 @@ model runs with ``drops_allowed`` and ``tb/checks.py`` excuses only those frames
      - 0 of 316 good, 28 receive errors, 315 good frames never left
      - -0.220 ns, 0.168 ns
      - 67 s, fail as required
+
+At d0e3676, with the settle time and the reload at every ``sys_clk`` reset, both variants
+pass again with the same figures (144 and 283 good, slack 0.980 and 0.718 ns, ``moving``
+clear at the read 32.3 us after the return), except that 57 frames are excused instead of
+52, since frames now also arrive during the 2 us of settling. They took 62 s and 49 s at two
+jobs. The scenario places no frame in the two cycles before ``LOADN`` falls, so a frame
+captured across the load is not covered.
 
 The scenario takes about a minute, so it is in the CI set. The runs show the recovery only
 for the loss that the bench injects, 40 taps of drift from a burst of forced moves. A glitch
@@ -2914,7 +2956,25 @@ Implementation checks
        ``tests/unit/cdc/test_cdc_check.py`` requires both kinds of source found in a small
        design, and the check to fail with one row taken out of a generated list and with the
        synchronizer taken out of the RTL.
-     - At 8cb48cb both variants pass against the committed list, each with 2 reset level
+       A reset synchronizer output of another clock domain that reaches a flop other than
+       as its asynchronous reset, through a synchronizer, or as a term that forces the flop
+       to one constant (judged by evaluating its LUTs) fails unless the committed table
+       lists it with a reason. The tests require a choice gated by such an output to fail,
+       the same behind ``tm_sync_bit`` and a forcing use to pass, and a listed use to pass
+       with its reason. The check does not follow the outputs of flops that the level
+       resets, resets from pins or PLL locks, or RAM ports.
+     - At d5a352b (RTL of d0e3676) both variants pass against the committed list with 4
+       reset level synchronizers and 7 listed reset data uses (6 groups of receive MAC
+       frame data and ``buffer_reads_idle``), and the 109 tests of ``make cdc-test`` pass.
+       The same check on the variant A netlist of the RTL at afbd23d fails with 197
+       problems: ``core_down`` reaches ``pick_q``, ``state``, ``idle``, ``walk_wanted`` and
+       the free list registers of the buffer manager, ``sched_rst_at_sys`` reaches
+       ``response_valid`` and ``response_rdata`` of the core register port, and
+       ``tm_stats`` reads the delay FIFO's valid into ``state`` and ``delays_discarded``.
+       A first version of the rule also failed on flops that the level resets
+       asynchronously and on data registers without a reset that hold, which it now
+       accepts.
+       At 8cb48cb both variants pass against the committed list, each with 2 reset level
        synchronizers, and the 106 tests of ``make cdc-test`` pass. ``tools/cdc/gray_proof.py``
        proves both tap counts, which the reload now walks one value per cycle. The first run of the
        comparison on the new RTL failed on the new rows until the list was written again,
