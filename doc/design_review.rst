@@ -1137,8 +1137,8 @@ through the watchdog reset, as a loss of PLL B lock does once ``sched_clk`` runs
      - Fixed. Every use of ``core_down`` goes through ``u_core_down_sync``, and the dispatch
        head is loaded once and offered a cycle later, so the two cycles of the synchronizer
        cannot pair a ready flag with a torn head (7bf722a). ``sched_rst_at_sys`` was not
-       harmless, because a request in the cycle it rises could be dropped without an
-       answer. It now reaches the request side through ``u_sched_down``, and the
+       harmless, because a request in the cycle it rises could be dropped by the core port
+       and answered only by the shell's time-out. It now reaches the request side through ``u_sched_down``, and the
        acknowledge takes three stages. The new rule of the crossing check also found
        ``tm_stats`` reading the delay FIFO's valid, which a ``sys_clk`` reset clears at any
        time, into its state and counters, fixed like the dispatch head (d0e3676). The rule

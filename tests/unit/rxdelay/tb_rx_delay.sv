@@ -262,7 +262,7 @@ module tb_rx_delay;
 
   initial begin
     logic [31:0] value, last;
-    int          steps_before, counts_seen, reloads_before, runts;
+    int          steps_before, counts_seen, reloads_before, burst_steps;
     real         start, burst_end, reload_start;
 
     #100;
@@ -420,12 +420,12 @@ module tb_rx_delay;
     write_delay(50);
     runt_burst(1500.0);
     burst_end = $realtime;
-    runts = moves - steps_before;
+    burst_steps = moves - steps_before;
     rx_running = 1;
     @(posedge u_port.u_rx.reloading);
     reload_start = $realtime;
     settle(50, 10000.0, "runt burst on the return");
-    if (runts == 0) fail("no step during the runt burst");
+    if (burst_steps == 0) fail("no step during the runt burst");
     if (reload_start < burst_end + 1500.0)
       fail($sformatf("the reload started %0d ns after the runt burst", longint'(reload_start - burst_end)));
     if (reloads - reloads_before != 1) fail($sformatf("%0d reloads after the runt burst", reloads - reloads_before));
