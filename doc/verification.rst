@@ -822,6 +822,8 @@ right after the reset.
        values, 24 of 24 pass with the same two figures, and again at a977022.
        At 42bf6df, with the RTL of the 1.3 shell revision (8574358) and the set at 37
        scenarios (with ``irq_sources`` and ``irq_pll``), 37 of 37 pass.
+       At 58f262d (RTL of d0e3676), 40 of 40 pass at three jobs, worst arrival to eligible
+       469 ns.
    * - CI set on variant B (``make sim-b``, in CI beside ``make sim``)
      - The same 22 scenarios built with ``TM_VARIANT_B``. No scenario sets a class or a
        profile. See *Scenarios on both variants* below.
@@ -836,6 +838,8 @@ right after the reset.
        (``reset_sched``). At c18a262, without the RAM initial values, 28 of 28 pass with
        the same two figures, and again at a977022. At 42bf6df, with the RTL of 8574358,
        44 of 44 pass.
+       At 58f262d (RTL of d0e3676), 48 of 48 pass at three jobs, worst arrival to eligible
+       490 ns.
    * - ``stale_dispatch``, ``restart_in_window``, in the CI set
      - ``sys_clk`` resets while every group picks, and a modulator restart while a
        channel's count lies within one window of 0, the two counterexamples of the
