@@ -2,7 +2,8 @@
 """Draw the placement of a routed nextpnr netlist as a small PNG.
 
 Each tile is a square, coloured by whether the shell, the core or both own cells in
-it, and darker the more cells it holds.
+it, and darker the more cells it holds. With --highlight, tiles that hold a cell whose
+name starts with the given prefix are drawn in green instead.
 """
 
 import argparse
@@ -19,6 +20,7 @@ SHELL = (40, 90, 200)
 CORE = (220, 110, 20)
 BOTH = (120, 40, 140)
 OTHER = (90, 90, 90)
+HIGHLIGHT = (30, 150, 60)
 
 
 def write_png(path, width, height, pixels):
@@ -47,7 +49,7 @@ def owner(name):
     return "other"
 
 
-def tiles(routed):
+def tiles(routed, highlight=None):
     top = None
     for name, module in routed["modules"].items():
         if module.get("attributes", {}).get("top"):
@@ -63,8 +65,10 @@ def tiles(routed):
         if not match:
             continue
         key = (int(match.group(1)), int(match.group(2)))
-        entry = counts.setdefault(key, {"shell": 0, "core": 0, "other": 0})
+        entry = counts.setdefault(key, {"shell": 0, "core": 0, "other": 0, "marked": 0})
         entry[owner(name)] += 1
+        if highlight and name.startswith(highlight):
+            entry["marked"] += 1
     if not counts:
         raise ValueError("no placed cells found")
     return counts
@@ -77,9 +81,11 @@ def shade(colour, amount):
 def render(counts, scale):
     width, height = COLUMNS * scale, ROWS * scale
     pixels = [[BACKGROUND] * width for _ in range(height)]
-    peak = max(sum(entry.values()) for entry in counts.values())
+    peak = max(entry["shell"] + entry["core"] + entry["other"] for entry in counts.values())
     for (x, y), entry in counts.items():
-        if entry["shell"] and entry["core"]:
+        if entry["marked"]:
+            colour = HIGHLIGHT
+        elif entry["shell"] and entry["core"]:
             colour = BOTH
         elif entry["shell"]:
             colour = SHELL
@@ -87,7 +93,7 @@ def render(counts, scale):
             colour = CORE
         else:
             colour = OTHER
-        amount = 0.35 + 0.65 * sum(entry.values()) / peak
+        amount = 0.35 + 0.65 * (entry["shell"] + entry["core"] + entry["other"]) / peak
         pixel = shade(colour, amount)
         for row in range(y * scale, min(height, (y + 1) * scale)):
             for column in range(x * scale, min(width, (x + 1) * scale)):
@@ -100,10 +106,11 @@ def main(argv=None):
     parser.add_argument("routed")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=3)
+    parser.add_argument("--highlight", help="cell name prefix to draw in green")
     args = parser.parse_args(argv)
     try:
         with open(args.routed) as handle:
-            counts = tiles(json.load(handle))
+            counts = tiles(json.load(handle), args.highlight)
     except (OSError, ValueError, KeyError) as error:
         print("placement_png: %s" % error, file=sys.stderr)
         return 1
@@ -112,6 +119,12 @@ def main(argv=None):
     shell = sum(1 for entry in counts.values() if entry["shell"])
     core = sum(1 for entry in counts.values() if entry["core"])
     print("placement_png: %d tiles with shell cells, %d with core cells, %s" % (shell, core, args.png))
+    if args.highlight:
+        marked = sum(1 for entry in counts.values() if entry["marked"])
+        if not marked:
+            print("placement_png: no placed cell starts with %s" % args.highlight, file=sys.stderr)
+            return 1
+        print("placement_png: %d tiles hold %s" % (marked, args.highlight))
     return 0
 
 

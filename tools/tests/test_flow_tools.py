@@ -13,6 +13,7 @@ sys.path.insert(0, TOOLS)
 import check_shell_identity  # noqa: E402
 import check_shell_placement  # noqa: E402
 import placement_png  # noqa: E402
+import router_churn  # noqa: E402
 import pnr_report  # noqa: E402
 import stage  # noqa: E402
 
@@ -184,10 +185,67 @@ def test_placement_png(tmp_path):
     assert tuple(pixel) != placement_png.BACKGROUND
 
 
+def test_placement_png_highlight(tmp_path):
+    routed = {"modules": {"tm_top": {"attributes": {"top": "1"}, "cells": {
+        "u_core.u_sched.a": {"attributes": {"NEXTPNR_BEL": "X3/Y4/SLICEA"}},
+        "u_core.u_egress.b": {"attributes": {"NEXTPNR_BEL": "X10/Y20/SLICEB"}},
+    }}}}
+    source = tmp_path / "routed.json"
+    source.write_text(json.dumps(routed))
+    counts = placement_png.tiles(routed, "u_core.u_sched.")
+    width, height, pixels = placement_png.render(counts, 1)
+    assert pixels[4][3][1] > pixels[4][3][0]
+    assert pixels[20][10][0] > pixels[20][10][1]
+    assert placement_png.main([str(source), str(tmp_path / "p.png"), "--highlight", "u_core.u_sched."]) == 0
+    assert placement_png.main([str(source), str(tmp_path / "q.png"), "--highlight", "u_core.u_stats."]) == 1
+
+
 def test_placement_png_unplaced_fails(tmp_path):
     source = tmp_path / "routed.json"
     source.write_text(json.dumps({"modules": {"tm_top": {"attributes": {"top": "1"}, "cells": {}}}}))
     assert placement_png.main([str(source), str(tmp_path / "p.png")]) == 1
+
+
+# Router churn
+ROUTER_LOG = """Info: Routing 3000 arcs.
+Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+Info:       1000 |      100        900 |  100   900 |      2000|       1.00       1.00|
+-- 1001 --
+Routing arc 3 on net reset (40 arcs total):
+  source ... X97/Y11/Q0_SLICE
+  sink ..... X33/Y25/LSR3_SLICE
+  total number of visited nodes: 5333
+    ripup wire X35/Y22/V06S0003
+      unbind wire X35/Y22/V06S0003
+-- 1002 --
+Routing arc 7 on net data (3 arcs total):
+  source ... X40/Y40/F0_SLICE
+  sink ..... X41/Y40/A0_SLICE
+-- 1003 --
+Routing arc 4 on net reset (40 arcs total):
+  source ... X97/Y11/Q0_SLICE
+  sink ..... X34/Y26/LSR2_SLICE
+Info:       2000 |      600       1400 |  500   500 |      1900|      30.00      31.00|
+Info:       3000 |      650       2350 |   50   950 |         0|       1.00      32.00|
+"""
+
+
+def test_router_churn(tmp_path, capsys):
+    log = tmp_path / "pnr.log"
+    log.write_text(ROUTER_LOG)
+    assert router_churn.main([str(log)]) == 0
+    out = capsys.readouterr().out
+    assert "Slowest stretch: iterations 1000 to 2000, 30 s of 32 s" in out
+    assert "| reset | 2 | 1 | x 32 to 39, y 24 to 31 |" in out
+    assert "| x 32 to 39, y 16 to 23 | 1 |" in out
+
+
+def test_router_churn_needs_router_table(tmp_path):
+    log = tmp_path / "pnr.log"
+    log.write_text("Info: Running router2...\n")
+    assert router_churn.main([str(log)]) == 1
+    log.write_text(ROUTER_LOG.replace("-- 100", "== 100"))
+    assert router_churn.main([str(log), "--window", "1000", "2000"]) == 1
 
 
 # Shell identity
