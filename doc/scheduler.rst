@@ -738,6 +738,14 @@ then holds ``tau / I`` bytes. Profile 0 is no shaping at all, and a profile left
 reset value of zeros lets every packet through. Both depths must be at least
 ``MAX_PACKET x I``, or a maximum-size packet never fits.
 
+The profile table (16 entries of four fields, 1,536 bits) is held in LUT RAM with no reset,
+next to one written flag per field. A ``sched_clk`` reset clears only the 64 flags, and a
+field whose flag is clear reads as 0 both at the register port and in the check, which is
+the same as clearing the field. With a reset on every bit, the table put 1,536 more
+flip-flops on ``sched_rst``, whose one driver in the shell then had to reach about 1,300
+slices of variant B's core, and the router spent most of its time on that net (Cause in
+*Variant B route time*).
+
 Check of flow ``f`` with head length ``L`` at time ``t``
    For each bucket, ``E = max(X, t - tau) + L x I``. The flow is covered when both ``E``
    are at or before ``t``. A covered flow goes on to its tree or its low-latency order. A

@@ -606,6 +606,14 @@ fails when the relation it names is not reached, and each has a planted fault of
      - a write to profile 0 passes the engine
      - 4 ``Y`` lines, and ``check-ops`` rejects profile 0
 
+``profile_reset`` was added with the written flags of the profile table (*Variant B route
+time*). It writes all four fields of profile 7, resets ``sched_clk`` in service, reads the four
+fields back as 0 after the sweep, then writes one field and reads only that one back. Its
+planted fault ``profile_reset_kept`` leaves the flags set across the reset and fails with
+``profile reset case: field 0 reads 16 after the reset``. It passes under Verilator and under
+Icarus, and its trace is accepted by ``check-ops``. The bench's copy of the profile, from
+which the ``Y`` lines are printed, is cleared with the reset in this case only.
+
 Since ``unconfigured_seen`` leaves a flop that is low for two cycles after every clearing
 write of ``0x0340``, ``report_clear`` also requires it low in those two cycles, equal to bit 31
 once the engine is quiet, and rising after a clear that met a head set (three cycles after

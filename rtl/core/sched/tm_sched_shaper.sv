@@ -91,6 +91,7 @@ module tm_sched_shaper
   logic [DEPTH_BITS-1:0] sustained_depths [1 << PROFILE_BITS];
   logic [RATE_BITS-1:0]  peak_rates       [1 << PROFILE_BITS];
   logic [DEPTH_BITS-1:0] peak_depths      [1 << PROFILE_BITS];
+  logic [3:0]            field_written    [1 << PROFILE_BITS];
   logic                    read_own;
   logic [PROFILE_BITS-1:0] read_index;
   logic [1:0]              read_field;
@@ -99,15 +100,11 @@ module tm_sched_shaper
   assign read_index = sreg_addr[5:2];
   assign read_field = sreg_addr[1:0];
 
+  // A reset clears one written flag per field instead of the 1,536 field bits, and a field
+  // reads as zero until it is written again. Resetting the bits put them all on sched_rst,
+  // whose single driver in the shell then had to reach every slice of the table.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int p = 0; p < (1 << PROFILE_BITS); p++) begin
-        sustained_rates[p]  <= '0;
-        sustained_depths[p] <= '0;
-        peak_rates[p]       <= '0;
-        peak_depths[p]      <= '0;
-      end
-    end else if (profile_write) begin
+    if (profile_write) begin
       case (profile_field)
         2'd0: sustained_rates[profile_index]  <= profile_value[RATE_BITS-1:0];
         2'd1: sustained_depths[profile_index] <= profile_value[DEPTH_BITS-1:0];
@@ -118,11 +115,19 @@ module tm_sched_shaper
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int p = 0; p < (1 << PROFILE_BITS); p++) field_written[p] <= '0;
+    end else if (profile_write) begin
+      field_written[profile_index][profile_field] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     case (read_field)
-      2'd0: sreg_rdata <= 32'(sustained_rates[read_index]);
-      2'd1: sreg_rdata <= 32'(sustained_depths[read_index]);
-      2'd2: sreg_rdata <= 32'(peak_rates[read_index]);
-      default: sreg_rdata <= 32'(peak_depths[read_index]);
+      2'd0: sreg_rdata <= field_written[read_index][0] ? 32'(sustained_rates[read_index]) : '0;
+      2'd1: sreg_rdata <= field_written[read_index][1] ? 32'(sustained_depths[read_index]) : '0;
+      2'd2: sreg_rdata <= field_written[read_index][2] ? 32'(peak_rates[read_index]) : '0;
+      default: sreg_rdata <= field_written[read_index][3] ? 32'(peak_depths[read_index]) : '0;
     endcase
     if (rst) sreg_ack <= 1'b0;
     else sreg_ack <= read_own;
@@ -196,8 +201,10 @@ module tm_sched_shaper
     s1.set     <= in_set;
     s1.tag     <= in_tag;
     s1.time_of <= now;
-    s1_profile <= {sustained_rates[in_profile], sustained_depths[in_profile], peak_rates[in_profile],
-                   peak_depths[in_profile]};
+    s1_profile <= {field_written[in_profile][0] ? sustained_rates[in_profile] : '0,
+                   field_written[in_profile][1] ? sustained_depths[in_profile] : '0,
+                   field_written[in_profile][2] ? peak_rates[in_profile] : '0,
+                   field_written[in_profile][3] ? peak_depths[in_profile] : '0};
     s1_len     <= in_len;
     if (rst || clear) s1.valid <= 1'b0;
   end

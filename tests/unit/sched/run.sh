@@ -89,6 +89,7 @@ for variant in A B; do
     directed B shaped_set 2
     directed B profile_write 0
     directed B profile_zero 0
+    directed B profile_reset 0
   fi
 
   # Shaped-flow tag wrap, variant B only
@@ -251,5 +252,10 @@ plant config_gap_five A rtl/core/sched/tm_sched.sv \
 plant profile_zero_engine B rtl/core/sched/tm_sched.sv \
   's/\n\s*&& sreg_addr\[5:2\] != \x270;/;/' \
   profile_zero "Y lines for the writes to profile 0"
+
+# A sched_clk reset leaves the profile fields as they were
+plant profile_reset_kept B rtl/core/sched/tm_sched_shaper.sv \
+  's/for \(int p = 0; p < \(1 << PROFILE_BITS\); p\+\+\) field_written\[p\] <= \x270;/;/' \
+  profile_reset "profile reset case: field 0 reads"
 
 exit $status

@@ -1983,6 +1983,32 @@ module tb_sched;
     if (behind == 0) fail("profile case: no check issued right behind the write");
   endtask
 
+  // Directed, variant B: a sched_clk reset in service brings every field of a written profile
+  // back to 0, and a field written after the reset reads back alone
+  task automatic profile_reset_case();
+    logic [31:0] rdata;
+    write_profile(7, 16, MAX_PACKET * 16, 8, MAX_PACKET * 8);
+    wait_quiet();
+    rst = 1'b1;
+    wait_cycles(5);
+    rst = 1'b0;
+    // The Y lines of the trace print the testbench's copy of the profile, which follows the reset
+    for (int field = 0; field < 4; field++) profile_values[7][field] = 0;
+    wait_cycles(3);
+    while (busy) wait_cycles(1);
+    for (int field = 0; field < 4; field++) begin
+      register_access(1'b0, 16'h0300 + 16'(4 * 7 + field), '0, rdata);
+      if (rdata != 0) fail($sformatf("profile reset case: field %0d reads %0d after the reset", field, rdata));
+    end
+    write_profile_field(7, 2, 8);
+    for (int field = 0; field < 4; field++) begin
+      register_access(1'b0, 16'h0300 + 16'(4 * 7 + field), '0, rdata);
+      if (rdata != ((field == 2) ? 8 : 0))
+        fail($sformatf("profile reset case: field %0d reads %0d after one field was written", field, rdata));
+    end
+    $display("profile reset case: profile 7 read 0 after the reset and only its written field after the write");
+  endtask
+
   // Directed, variant B: low written while the flow waits in its tree, and while it waits in
   // the low-latency list. The next pick takes it where it waited, and it restarts in the other
   // place at its reply, ahead of a fair flow with smaller tags once it is low-latency.
@@ -2249,6 +2275,7 @@ module tb_sched;
       if ($test$plusargs("shaped_set")) begin name = "shaped set"; shaped_set_case(); end
       if ($test$plusargs("profile_write")) begin name = "profile write"; profile_write_case(); end
       if ($test$plusargs("profile_zero")) begin name = "profile zero"; profile_zero_case(); end
+      if ($test$plusargs("profile_reset")) begin name = "profile reset"; profile_reset_case(); end
 `endif
       if (name != "") begin
         $fclose(trace_file);
