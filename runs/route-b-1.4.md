@@ -116,7 +116,7 @@ The images after the fix were routed from the working tree that was then committ
 a7ca565, and `make join-b` at a7ca565 gives the same joined netlist byte for byte. They ran
 against the current lock (`flow/tm_shell.lock`, shell digest ce46a7b4948f4a99), and the
 placement check found every one of the 16,738 shell cells on its locked BEL in each of the
-eight routes. The floorplan was not changed. Variant A's netlist did not change, so its two images
+nine routes. The floorplan was not changed. Variant A's netlist did not change, so its two images
 repeat the release run's to the last router iteration and clock. Route times depend on the
 load of the shared machine, whose one-minute load average was 17 to 25 on 15 cores during these
 runs. The router's own counts do not.
@@ -127,7 +127,7 @@ runs. The router's own counts do not.
 | B seed 1, 8c97c41 | 1,040 | 283,606 | 55,848 | 583 s at iterations 240,000 to 258,000 |
 | B seed 1, a7ca565 | 642 and 533 | 227,861 | 36,450 | none |
 | B seed 2, release 1.3 | 2,690 | 288,636 | 61,190 | 2,115 s at iterations 201,000 to 230,000 |
-| B seed 2, 8c97c41 | stopped at 1,400 s with `--debug-router`, at iteration 217,000 | | | the same stretch |
+| B seed 2, 8c97c41 | 2,982 | 288,636 | 61,190 | 2,447 s at iterations 200,000 to 230,000 |
 | B seed 2, a7ca565 | 657 and 584 | 232,828 | 39,935 | none |
 | B seed 3, release 1.3 | 501 | 260,644 | 46,378 | 78 s at iterations 228,000 to 234,000 |
 | B seed 3, a7ca565 | 356 | 218,862 | 32,121 | none |
@@ -138,9 +138,11 @@ runs. The router's own counts do not.
 | A seed 2, release 1.3 | 477 | 273,116 | 48,805 | none |
 | A seed 2, a7ca565 | 271 | 273,116 | 48,805 | none |
 
-B seeds 1 and 2 of a7ca565 were routed twice, and both runs of each seed took the same
-iterations and reached the same clocks. The run of B seed 2 at 8c97c41 with `--debug-router`
-was stopped at iteration 217,000 after 1,400 s, once it had logged the slow stretch. "Slowest stretch" is the
+B seeds 1 and 2 of a7ca565 were routed twice, the second time side by side with B seed 2 of
+8c97c41, so 584 s against 2,982 s is a comparison on the same load. Both runs of each seed
+took the same iterations and reached the same clocks, and B seed 2 of 8c97c41 repeated the
+release run's figures and clocks. The first run of that image, with `--debug-router`, was
+stopped at iteration 217,000 after 1,400 s, once it had logged the slow stretch. "Slowest stretch" is the
 longest run of batches that each took over four times the median batch, as
 `tools/router_churn.py` prints it. After the fix no batch of B took more than 12 s, and the
 slowest batches fall at different iterations in the two runs of one seed, so they were load.
@@ -189,7 +191,7 @@ is below release 1.1's worst seed (101.69 MHz). The other three seeds of B stay 
 
 - The full release run (crossing bounds, gray proofs, I/O budgets, flash, coverage, rate runs,
   long sets, the Murphi models) was not run with the new B netlist. The placement check ran
-  on the eight router1 images above, and the golden image, whose netlist did not change, was
+  on the nine router1 images above, and the golden image, whose netlist did not change, was
   not routed again.
 - B seeds 3 and 4 were routed once after the fix, and no seed other than 1 to 4 was tried.
 - The shell that adds the flash controller, and its new lock, could not be tried. The core's
