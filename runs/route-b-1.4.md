@@ -116,10 +116,10 @@ The images after the fix were routed from the working tree that was then committ
 a7ca565, and `make join-b` at a7ca565 gives the same joined netlist byte for byte. They ran
 against the current lock (`flow/tm_shell.lock`, shell digest ce46a7b4948f4a99), and the
 placement check found every one of the 16,738 shell cells on its locked BEL in each of the
-nine routes. The floorplan was not changed. Variant A's netlist did not change, so its two images
-repeat the release run's to the last router iteration and clock. Route times depend on the
-load of the shared machine, whose one-minute load average was 17 to 25 on 15 cores during these
-runs. The router's own counts do not.
+nine routes. The floorplan was not changed. Variant A's netlist did not change, so its two
+images repeat the release run's to the last router iteration and clock. Route times depend on
+the load of the shared machine, whose one-minute load average was 12 to 25 on 15 cores during
+these runs. The router's own counts do not.
 
 | Image | Router time, s | Iterations | Arcs routed with a rip-up | Slowest stretch |
 |---|---|---|---|---|
@@ -142,9 +142,10 @@ B seeds 1 and 2 of a7ca565 were routed twice, the second time side by side with 
 8c97c41, so 584 s against 2,982 s is a comparison on the same load. Both runs of each seed
 took the same iterations and reached the same clocks, and B seed 2 of 8c97c41 repeated the
 release run's figures and clocks. The first run of that image, with `--debug-router`, was
-stopped at iteration 217,000 after 1,400 s, once it had logged the slow stretch. "Slowest stretch" is the
-longest run of batches that each took over four times the median batch, as
-`tools/router_churn.py` prints it. After the fix no batch of B took more than 12 s, and the
+stopped at iteration 217,000 after 1,400 s, once it had logged the slow stretch.
+
+"Slowest stretch" is the longest run of batches that each took over four times the median
+batch, as `tools/router_churn.py` prints it. After the fix no batch of B took more than 12 s, and the
 slowest batches fall at different iterations in the two runs of one seed, so they were load.
 
 Router2 with its heatmaps gives a measure of overuse that does not depend on router1's order
