@@ -1045,8 +1045,10 @@ def op_checks(folder, checks, flows_per_group=256):
     figures["activation_then_pick"] = adjacent
     figures["activation_pick_cycles"] = closest
     figures["overtakes"] = overtakes
-    if checks.get("activation_then_pick") and adjacent == 0:
-        failures.append("no activation was followed directly by a pick of its group")
+    wanted = int(checks.get("activation_then_pick", 0))
+    if adjacent < wanted:
+        failures.append(f"{adjacent} activations were followed directly by a pick of their group, "
+                        f"at least {wanted} wanted")
     if checks.get("overtake") and overtakes == 0:
         failures.append("no arrival overtook its flow's head reply")
     return failures, figures

@@ -56,6 +56,13 @@ CONFIG_FIELDS = ("iw", "bonded", "slot", "low", "profile")
 # Case fields that an in-service write may carry for tb/checks.py
 CASE_FIELDS = ("state", "pick_within_us", "moved", "new_channel", "group_backlogged", "clock_lost")
 
+# Trace operations that a script step can wait for, by their letter in the command script
+TRACE_OPS = {"arrival": "A", "activation": "V", "pick": "P", "reply": "R", "reply_queued": "Q",
+             "release": "E"}
+
+# Count bits of the flow status
+STATUS_COUNT_MASK = 0x00003FFF
+
 # Case fields of a deletion for tb/checks.py
 DELETE_CASE_FIELDS = ("behind_every_channel",)
 
@@ -428,6 +435,41 @@ class Generator:
     def union_bonded(self, number):
         return int(len(self.sets_used.get(number, ())) > 1 or self.flows[number]["bonded"])
 
+    # Steps timed from the trace
+    def trigger(self, spec):
+        """Letter, flow (-1 for any) and limit in ns of an await or armed table."""
+        if spec.get("op") not in TRACE_OPS:
+            raise ValueError(f"unknown trace operation {spec.get('op')}")
+        number = -1
+        if "id" in spec or "member" in spec:
+            number = self.flow_number(spec)
+            if number is None:
+                raise ValueError("a trace trigger names a flow that the variant lacks")
+        return f"{TRACE_OPS[spec['op']]} {number} {spec.get('limit_us', 1000.0) * 1000.0:.0f}"
+
+    def arm_last_write(self, spec):
+        """The write just emitted waits before its last SPI edge for an operation in the trace."""
+        op, address, value = self.commands[-1].split()
+        if op != "wr":
+            raise ValueError("only a register write can be armed")
+        self.commands[-1] = f"wr_on {self.trigger(spec)} {address} {value}"
+
+    def until(self, event):
+        if "address" in event:
+            address = event["address"]
+            mask = event.get("mask", 0xFFFFFFFF)
+        else:
+            number = self.flow_number(event)
+            if number is None:
+                raise ValueError("an until event names a flow that the variant lacks")
+            address = REG_FLOW_STATUS + number
+            mask = event.get("mask", STATUS_COUNT_MASK)
+        relation, value = event.get("relation", "ge"), event.get("value", 0)
+        if "count_min" in event:
+            relation, value = "ge", event["count_min"]
+        self.commands.append(f"until {address:04x} {mask:08x} {relation} {value:08x} "
+                             f"{event.get('limit_us', 1000.0) * 1000.0:.0f}")
+
     # Configuration in service
     def write_config(self, number, values, at_ns, case=None):
         word = config_word(values)
@@ -552,8 +594,12 @@ class Generator:
                 continue
             flow = self.flows[number]
             when = origin_ns + burst["at_us"] * 1000.0
-            for _ in range(burst.get("count", 1)):
-                length = frame_sizes(burst.get("sizes", [60]), self.rng)
+            for index in range(burst.get("count", 1)):
+                sizes = burst.get("sizes", [60])
+                if burst.get("sizes_cycle", False):
+                    length = sizes[index % len(sizes)]
+                else:
+                    length = frame_sizes(sizes, self.rng)
                 self.add_frame(burst.get("port", flow["port"]), when, burst.get("vlan", flow["vlan"]),
                                length, "good", number)
 
@@ -738,6 +784,8 @@ class Generator:
             else:
                 # A new flow's frames are timed from the origin, so its table entry must not be late
                 self.commands.append(f"{'anchor' if action == 'reuse' else 'at'} {at_ns:.0f}")
+                if "await" in event:
+                    self.commands.append(f"await {self.trigger(event['await'])}")
             if action == "reset":
                 domain = RESET_DOMAINS[event["domain"]]
                 self.commands.append(f"reset {domain}")
@@ -780,7 +828,11 @@ class Generator:
                     raise ValueError("shaping profiles exist only in variant B")
                 values = profile_values(event)
                 self.profiles[event["id"]] = values
-                self.commands.append(f"profile {event['id']} " + " ".join(str(v) for v in values))
+                if "armed" in event:
+                    self.commands.append(f"profile_on {self.trigger(event['armed'])} {event['id']} "
+                                         + " ".join(str(v) for v in values))
+                else:
+                    self.commands.append(f"profile {event['id']} " + " ".join(str(v) for v in values))
                 self.profile_writes.append({"at_ns": origin_ns + event["at_us"] * 1000.0,
                                             "profile": event["id"], "values": list(values),
                                             "case": {key: event[key] for key in
@@ -792,6 +844,8 @@ class Generator:
                 self.commands.append(f"wr {event['address']:04x} {event['value']:08x}")
             elif action == "channels":
                 self.commands.append(f"wr {REG_CHANNEL_ENABLE:04x} {self.enable_mask(event['enabled']):08x}")
+            elif action == "until":
+                self.until(event)
             elif action == "expect":
                 self.commands.append(f"rd {event['address']:04x} {event['value']:08x} {event['mask']:08x}")
             elif action == "poll":
@@ -819,6 +873,10 @@ class Generator:
                 self.reuse(event, at_ns)
             else:
                 raise ValueError(f"unknown event {action}")
+            if "armed" in event and action != "profile":
+                if action not in ("write", "channels", "configure"):
+                    raise ValueError(f"a {action} event cannot be armed")
+                self.arm_last_write(event["armed"])
             if final:
                 self.commands = kept
             if self.pending_events:

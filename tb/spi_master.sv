@@ -55,6 +55,24 @@ module spi_master #(
     release_bus();
   endtask
 
+  // A write split before its last rising SCK edge, which the port samples in sys_clk and
+  // acts on at once, so the testbench can land a write within a few cycles of an event. SPI
+  // is static, so the pause between the two halves is legal.
+  task automatic write_begin(input logic [15:0] address, input logic [31:0] data);
+    logic [63:0] ignored;
+    select();
+    shift(55, {9'h000, 8'h02, address, data[31:1]}, ignored);
+    mosi = data[0];
+    #(HALF_PERIOD_NS);
+  endtask
+
+  task automatic write_end();
+    sck = 1'b1;
+    #(HALF_PERIOD_NS);
+    sck = 1'b0;
+    release_bus();
+  endtask
+
   task automatic read(input logic [15:0] address, output logic [31:0] data);
     logic [63:0] bits;
     select();

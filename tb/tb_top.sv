@@ -378,6 +378,104 @@ module tb_top;
     end
   end
 
+  // Trace watch, so that the script can time a step from an operation of one flow (or of any
+  // flow) in the trace. The count and pending bit of every flow follow the trace as the tag
+  // engine keeps them, which tells an activation and a reply that leaves its flow waiting.
+  localparam int WATCH_KINDS = 6;
+  localparam int WATCH_ANY = 4096;
+  int watch_seen [0:WATCH_KINDS-1][0:WATCH_ANY];
+  int watch_count [0:4095];
+  bit watch_pending [0:4095];
+  int watch_fd = 0;
+
+  initial begin
+    for (int kind = 0; kind < WATCH_KINDS; kind++)
+      for (int f = 0; f <= WATCH_ANY; f++) watch_seen[kind][f] = 0;
+    for (int f = 0; f < 4096; f++) begin
+      watch_count[f] = 0;
+      watch_pending[f] = 0;
+    end
+  end
+
+  // Arrival, activation, pick, reply, reply with packets still queued, release
+  function automatic int watch_kind(input string name);
+    string letters;
+    letters = "AVPRQE";
+    for (int kind = 0; kind < WATCH_KINDS; kind++)
+      if (name.len() == 1 && name[0] == letters[kind]) return kind;
+    return -1;
+  endfunction
+
+  function automatic void watch_hit(input int kind, input int flow);
+    watch_seen[kind][flow]++;
+    watch_seen[kind][WATCH_ANY]++;
+  endfunction
+
+  always @(posedge `TB_SCHED_CLK)
+    if (`TB_TRACE_VALID) begin
+      sched_trace_t trace;
+      int flow;
+      trace = `TB_TRACE_DATA;
+      flow = int'(trace.flow);
+      case (trace.kind)
+        tm_pkg::OP_ARRIVAL: begin
+          if (watch_count[flow] == 0 && !watch_pending[flow]) watch_hit(1, flow);
+          watch_count[flow]++;
+          watch_hit(0, flow);
+        end
+        tm_pkg::OP_PICK:
+          if (trace.found) begin
+            flow = int'(trace.res_flow);
+            watch_count[flow]--;
+            watch_pending[flow] = 1;
+            watch_hit(2, flow);
+          end
+        tm_pkg::OP_REPLY: begin
+          watch_pending[flow] = 0;
+          if (trace.aux == 0) watch_count[flow] = 0;
+          watch_hit(3, flow);
+          if (watch_count[flow] > 0) watch_hit(4, flow);
+        end
+        tm_pkg::OP_ANNOUNCE: begin
+          watch_count[flow] = int'(trace.aux);
+          watch_pending[flow] = 0;
+        end
+        tm_pkg::OP_CLEAR:
+          for (int f = 0; f < 4096; f++) begin
+            watch_count[f] = 0;
+            watch_pending[f] = 0;
+          end
+        tm_pkg::OP_RELEASE: watch_hit(5, flow);
+        default: ;
+      endcase
+    end
+
+  // Wait for the next operation of a kind and flow (-1 for any flow) after the call
+  task automatic watch_wait(input string name, input int flow, input real limit_ns, output bit seen);
+    int kind, index, earlier;
+    real start;
+    kind = watch_kind(name);
+    index = flow < 0 ? WATCH_ANY : flow;
+    seen = 0;
+    if (kind < 0 || index > WATCH_ANY) begin
+      fail($sformatf("cannot watch the trace for %s of flow %0d", name, flow));
+      return;
+    end
+    earlier = watch_seen[kind][index];
+    start = $realtime;
+    while (watch_seen[kind][index] == earlier) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("no %s of flow %0d in the trace within %0d ns", name, flow, longint'(limit_ns)));
+        return;
+      end
+      @(posedge `TB_SCHED_CLK);
+      #0.01;
+    end
+    seen = 1;
+    if (watch_fd == 0) watch_fd = $fopen({out_dir, "/watch.log"}, "w");
+    $fdisplay(watch_fd, "%0d %0d %s %0d", longint'($realtime), sched_cycle, name, flow);
+  endtask
+
   // A sys_clk reset while the start bit is clear leaves the receive FIFOs refusing frames
   // until start. The latency match pairs frames by flow and length and cannot tell a refused
   // frame from one still on its way, so 20 us after start, past the last frame that can be
@@ -1080,6 +1178,38 @@ module tb_top;
     end
   endtask
 
+  // Poll a register until its masked value compares with the given one (eq, ne, lt, le, gt
+  // or ge, unsigned)
+  task automatic register_until(input logic [15:0] address, input logic [31:0] mask, input string relation,
+                                input logic [31:0] expected, input real limit_ns);
+    logic [31:0] value;
+    bit holds;
+    real start;
+    start = $realtime;
+    forever begin
+      u_spi.read(address, value);
+      value &= mask;
+      if (relation == "eq") holds = value == expected;
+      else if (relation == "ne") holds = value != expected;
+      else if (relation == "lt") holds = value < expected;
+      else if (relation == "le") holds = value <= expected;
+      else if (relation == "gt") holds = value > expected;
+      else if (relation == "ge") holds = value >= expected;
+      else begin
+        fail({"unknown relation ", relation});
+        return;
+      end
+      if (holds || $realtime - start > limit_ns) begin
+        $fdisplay(registers_fd, "%0d %04x %08x", longint'($realtime), address, value);
+        if (!holds)
+          fail($sformatf("register %04x stays at %08x under mask %08x, %s %08x expected", address,
+                         value, mask, relation, expected));
+        return;
+      end
+      #1000;
+    end
+  endtask
+
   task automatic drain(input real quiet_ns, input real limit_ns);
     real start;
     start = $realtime;
@@ -1099,9 +1229,11 @@ module tb_top;
   // therefore gets its depth first, so its depth never lies below MAX_PACKET times its
   // inverse rate. From the reset values the fields go in register order.
   task automatic write_profile(input int profile, input int sustained, input int sustained_depth,
-                               input int peak, input int peak_depth);
+                               input int peak, input int peak_depth, input string trigger = "",
+                               input int trigger_flow = -1, input real trigger_limit_ns = 0.0);
     int values [4];
     int order [4];
+    bit seen;
     values = '{sustained, sustained_depth, peak, peak_depth};
     for (int bucket = 0; bucket < 2; bucket++) begin
       int rate_field;
@@ -1114,8 +1246,17 @@ module tb_top;
         order[rate_field + 1] = rate_field + 1;
       end
     end
-    for (int step = 0; step < 4; step++)
+    for (int step = 0; step < 3; step++)
       u_spi.write(16'h0300 + 16'(4 * profile + order[step]), 32'(values[order[step]]));
+
+    // With a trigger, the last field write waits in the SPI master for its operation
+    if (trigger == "") begin
+      u_spi.write(16'h0300 + 16'(4 * profile + order[3]), 32'(values[order[3]]));
+    end else begin
+      u_spi.write_begin(16'h0300 + 16'(4 * profile + order[3]), 32'(values[order[3]]));
+      watch_wait(trigger, trigger_flow, trigger_limit_ns, seen);
+      u_spi.write_end();
+    end
     for (int field = 0; field < 4; field++)
       register_read(16'h0300 + 16'(4 * profile + field), 32'(values[field]), 32'hFFFFFFFF);
     note_event($sformatf("profile %0d", profile));
@@ -1143,6 +1284,7 @@ module tb_top;
     logic [31:0] a, b, c;
     real   x, y;
     int    i, j, k;
+    bit    seen;
 
     if (!$value$plusargs("commands=%s", path)) begin
       fail("no +commands file");
@@ -1177,6 +1319,20 @@ module tb_top;
       end else if (op == "poll") begin
         count = $fscanf(command_fd, "%h %h %h %f", a, b, c, x) - 4;
         register_poll(a[15:0], b, c, x);
+      end else if (op == "until") begin
+        count = $fscanf(command_fd, "%h %h %s %h %f", a, b, op, c, x) - 5;
+        register_until(a[15:0], b, op, c, x);
+      end else if (op == "await") begin
+        count = $fscanf(command_fd, "%s %d %f", op, i, x) - 3;
+        watch_wait(op, i, x, seen);
+      end else if (op == "wr_on") begin
+        count = $fscanf(command_fd, "%s %d %f %h %h", op, i, x, a, b) - 5;
+        u_spi.write_begin(a[15:0], b);
+        watch_wait(op, i, x, seen);
+        u_spi.write_end();
+      end else if (op == "profile_on") begin
+        count = $fscanf(command_fd, "%s %d %f %d %d %d %d %d", op, i, x, j, a, b, c, k) - 8;
+        write_profile(j, int'(a), int'(b), int'(c), k, op, i, x);
       end else if (op == "channel") begin
         count = $fscanf(command_fd, "%d %d %d %f", i, j, k, x) - 4;
         u_mod.set_channel(i, j[0], k, x);

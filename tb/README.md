@@ -301,6 +301,55 @@ so a scenario can run across the wrap of the arrival stamp. The read stream moni
 `stamps.log` (`t_ns channel stamp id`), which `checks.stamps = true` compares with the frames at
 the pins.
 
+### Steps timed from what the testbench sees
+
+A case that depends on where a flow stands (waiting, held by the shaper, with a pick
+outstanding) is reached on every seed only if the script waits for it, so a step can be timed
+from the trace or from a register instead of from the clock.
+
+An `until` event reads a register every microsecond until its value under `mask` compares
+with `value` (`relation` is `eq`, `ne`, `lt`, `le`, `gt` or `ge`), within `limit_us`, and
+fails the test when it never does. Named by a flow instead of an `address`, it reads the
+flow's status, and `count_min = n` waits for at least `n` packets queued. Events at the same
+time keep their order in the file, so an `until` holds back the events after it.
+
+Any event can carry `await`, a trace operation that the script waits for before the event
+runs. A write (`write`, `channels`, `configure`) or a `profile` event can carry `armed`
+instead. Its SPI transfer is shifted out up to the last rising SCK edge, and that edge follows
+the operation at once, so the write reaches the engine about 20 `sched_clk` cycles after the
+operation's line in the trace. A full transfer takes 4.7 us, which is too long for most of
+these cases. In a `profile` event only the last of the four field writes is armed. Both tables
+name the operation `op` and optionally a flow (`id`, or `group` and `member`, or any flow when
+none is given), with a `limit_us` after which the test fails and the step goes on. The
+operations are these:
+
+| `op` | The trace shows |
+|---|---|
+| `arrival` | an arrival of the flow |
+| `activation` | an arrival that finds the flow idle (no packet queued, no pick outstanding) |
+| `pick` | a pick that found the flow |
+| `reply` | a reply of the flow |
+| `reply_queued` | a reply after which the flow still has packets queued, so it waits (or is held) |
+| `release` | a release of the flow by the shaper (variant B) |
+
+The testbench keeps each flow's count and pending bit from the trace as the engine does, which
+tells an activation and a reply that leaves packets queued. Each wait that ends is a line of
+`watch.log` (`t_ns cycle op flow`, with the cycle of `ops_cycles.log`). For example, this
+makes flow 20 low-latency within the group's hold after a reply that leaves it waiting:
+
+```toml
+[[event]]
+at_us = 300
+do = "configure"
+id = 20
+low = 1
+state = "waiting"
+armed = { op = "reply_queued", id = 20, limit_us = 300 }
+```
+
+A `[[burst]]` with `sizes_cycle = true` takes its sizes in the order given instead of drawing
+them.
+
 ## Checks
 
 | Where | Check |
@@ -441,6 +490,7 @@ carried. The usual checks of `tb/checks.py`, `check-ops` over the whole trace an
 | `frames_out.log` | `t_ns channel flow seq len id crc_ok`, one line per packet decoded by the modulator |
 | `link_lost.log` | `t_ns channel flow seq len id`, one line per packet corrupted by a `link_corrupt` event and rejected |
 | `ops.log`, `ops_cycles.log` | scheduler operations and the `sched_clk` cycle of each |
+| `watch.log` | `t_ns cycle op flow`, one line per trace operation that a timed step waited for |
 | `engine_in.log` | `cycle Q channel` for every pick request and `cycle E kind flow` for every event the tag engine takes, on the cycle count of `ops_cycles.log` (not written by the netlist runs) |
 | `events.log` | resets, credit-clock loss and return, sequence epochs, `irq_n` edges, PLL unlocks, receive delay sweeps, the edges of `credit_clock_ok` in the core (`credit_clock_low` and `credit_clock_high` with the cycle of `ops_cycles.log`), and the first edge after each `sched_clk` reset at which the bridge saw its clearing flag low (`clearing_done`) |
 | `bridge.log` | `cycle reset edge write address data refused`, one line per request the core register bridge takes, with the `sched_clk` reset it follows (0 for power-up) and its edge since that reset ended (not written by the netlist runs) |
