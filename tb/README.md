@@ -271,6 +271,8 @@ Checks of a scenario can ask for more:
 - `unconfigured` names a flow with `iw` 0 that must have had at least `heads_min` heads set,
   and register `0x0340` must show exactly the heads of the trace before the testbench clears it,
 - `fair_pairs` works on both variants and charges a flow with `iw` 0 at 65,535,
+- `activation_then_pick = n` needs at least `n` arrivals that activate an idle flow, each
+  followed directly in the trace by a pick of the flow's group (`true` stands for 1),
 - `waiting_min`, `held_min` and `covered_min` on a `profile` event need that many flows of the
   profile waiting at the write, held by the shaper (released before their next pick), and
   covered (picked first at the new values), and `rewritten_min` and `held_across_min` on a
