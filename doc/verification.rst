@@ -916,7 +916,9 @@ right after the reset.
        model rejects them by CRC-32 and leaves them out of ``A``. The checks accept exactly
        those packets as lost. Each channel must send its next packet within 300 us of a
        loss and carry its flows afterwards, and channel 0 must keep at least 45 Mb/s of
-       its 60 Mb/s from its last loss until the sources stop.
+       its 60 Mb/s from its last loss until the sources stop. Each loss is asked for once
+       the flow status shows packets of the channel's flow queued (see *Scenarios on many
+       seeds*).
      - run at 664edb6, pass (59 s in a CI set run of 20 of 20 passing). The next packet
        came at most 196 us after a loss on channel 0 and 199 us on channel 1, which is the
        pacer's refill of a maximum-size packet at 60 Mb/s. Channel 0 carried 55.5 Mb/s and
@@ -1660,7 +1662,8 @@ bit for bit as in the unit testbench. Each scenario also has checks of its own i
      - State
    * - ``low_latency``
      - Groups 0 and 1 with backlogs of two bonded fair flows each, and in group 0 two
-       single-channel fair flows on channel 0. A low-latency flow on channel 0 and a bonded
+       single-channel fair flows on channel 0 (12 and 24 packets, half as many again as the
+       20 picks that the pair check needs). A low-latency flow on channel 0 and a bonded
        low-latency flow in group 1 send packets of 60 to 1,518 bytes every 170 and 90 us.
        Every low-latency packet must leave within its bound, and each same-set pair of fair
        flows must stay within the fairness bound while both are backlogged.
@@ -1669,8 +1672,10 @@ bit for bit as in the unit testbench. Each scenario also has checks of its own i
        Worst same-set spread 0.385 of the bound.
    * - ``shaper_rates``
      - Flow 40 shaped to 24 and 48 Mb/s beside a backlogged single-channel flow and a
-       bonded flow on channel 0, and flow 1050 shaped to 15 and 30 Mb/s alone on channel 4.
-       Both start with a backlog. Every departure is checked against the shaper rule, and
+       bonded flow on channel 0, and flow 1050 shaped to 15 and 30 Mb/s alone on channel 4,
+       with a peak bucket of one packet. Both start with a backlog, and that of flow 1050
+       has 20 packets of 400, 400 and 1,000 bytes in turn. Every departure is checked
+       against the shaper rule, and
        the rate of every run of three or more packets held by one bucket against its rate.
      - run at 14c44ce, pass. Flow 40 at most 124.3 us late (tolerance 389.4 us) and
        23.81 Mb/s sustained. Flow 1050 at most 65.5 us late (tolerance 175.5 us), 33.43
@@ -1800,9 +1805,10 @@ because its spacing then mixes two rates. The first pick after a channel becomes
 its pacer, so the scenarios start each shaped flow's channel with a packet of another flow
 first.
 
-``profile_rewrite`` does not meet the depth rule for its peak bucket at 48 Mb/s, which is one
-maximum-size packet deep and so exceeds the need of its largest packet (1,000 bytes) by only
-86 us. A late pick then loses tokens in the replay as well as in the shaper, and the replay
+``profile_rewrite`` does not meet the depth rule for its peak buckets at 30 and 48 Mb/s, which
+are one maximum-size packet deep and so exceed the need of its largest packet (500 bytes) by
+only 271 and 170 us, against a ``Δ`` of 291 us under competition. A late pick then loses
+tokens in the replay as well as in the shaper, and the replay
 clamps at the departure, later than the pick, so the per-packet bounds still hold. The
 scenario asks for no run held by one bucket, although any such run it has is still checked.
 
@@ -2026,7 +2032,9 @@ every run. ``tb/README.md`` gives the events and fields.
      - Flow 5 of group 1, single-channel on channel 6 and backlogged beside a bonded flow and
        a second flow of channel 6, is made bonded and then single-channel again. Each write
        must find it waiting, see it picked within 200 us, and see it picked again after it
-       restarted in the new set. After the first write a pick must come on a channel other
+       restarted in the new set. Each write waits for a reply that leaves the flow with
+       packets queued and lands within the group's hold after it. After the first write a
+       pick must come on a channel other
        than 6.
      - run at a97464e, pass on A and B. On A the first write was followed by the pick in
        tree ``N2`` after 3,603 cycles and by one on another channel of the wide set 46 cycles
@@ -2072,7 +2080,10 @@ every run. ``tb/README.md`` gives the events and fields.
    * - ``low_change`` (variant B)
      - Flow 20, single-channel on channel 0 and backlogged, is put in the low-latency class
        and later taken out of it, both times with packets queued. After each write it must be
-       picked within 100 us in its old place, and later from its new place.
+       picked within 100 us in its old place, and later from its new place. Each write waits
+       for a reply that leaves the flow waiting, and flow 20 outweighs the other flows of its
+       channel (``iw`` 256 against 16,384 and 4,096) with packets of at most 600 bytes, so
+       that it is the next flow that channel 0 picks.
      - run at a97464e, pass. Into the class, the flow was picked in its tree 7,293 cycles
        after the write and first taken by a low-latency pick 18,989 cycles after it. Out of
        it, the low-latency pick came after 1,141 cycles and the first fair pick after 6,965.
@@ -2082,7 +2093,11 @@ every run. ``tb/README.md`` gives the events and fields.
        must find a flow of the profile held by the shaper, and the second must find one
        covered and waiting in its tree, which is then picked at the new values. The shaper
        tolerance holds for both flows under competition, and at least one pick of flow 41
-       must be charged at values written after its check.
+       must be charged at values written after its check. The profile goes from 6 and
+       12 Mb/s to 12 and 24, to 15 and 30, and to 24 and 48 Mb/s, and the unshaped flows
+       send packets of at most 300 bytes, so the shaped flows are served faster than their
+       rates until the last write. The first and last writes start at a reply that leaves flow 40 or 41 waiting, which the shaper then
+       holds. The last field write of the second waits for a release of flow 41.
      - run at a97464e, pass. The three writes found 2 flows held, 1 held and 1 covered, and
        2 held. At 72da588, with the shaper tolerance, flows 40 and 41 were at most 75.3
        and 141.1 us late (tolerance 372.1 us) and never early. One pick of flow 41 was
@@ -2109,10 +2124,14 @@ every run. ``tb/README.md`` gives the events and fields.
        channel 9,531 cycles after it.
    * - ``class_profile_outstanding`` (variant B)
      - Flow 20, bonded with 64-byte frames so that all four channels of group 0 pick it, is
-       written 150 times 5.03 us apart, each write changing either ``low`` or ``profile``
-       (profile 3 or 0). At least two writes of each kind must be taken between a pick of
+       written 16 times, each write changing either ``low`` or ``profile`` (profile 3 or 0).
+       Each write holds its last SPI edge until the trace shows a pick of the flow, so it
+       reaches the engine about 21 cycles after the pick, and the reply follows the pick
+       after 26 to 28. At least six writes of each kind must be taken between a pick of
        the flow and its reply, that is with its ``pending`` bit set, which the check finds in
-       the trace. Every pick must come from the place where the flow started waiting, and
+       the trace. (Until the seed regression the flow was written 150 times 5.03 us apart
+       and two of each kind were asked for.) Every pick must come from the place where the
+       flow started waiting, and
        the model checks every shaper decision.
      - run at 9f616e6 in the CI set, pass. Seven writes changed ``low`` and four changed
        ``profile`` with a pick outstanding, each 1 to 27 cycles after the pick, all with
@@ -2263,8 +2282,9 @@ service. A write aimed at one edge exists only in this testbench, and only after
 (a ``sys_clk`` reset) is left to the unit test's ``sweep_access``. Under a lost credit clock
 only the set, ``iw`` and slot writes of ``config_credit_loss`` ran, on flows of one group, and
 no class or profile write. A class or profile write with the flow's last packet picked
-(``last``) was not reached, all eleven hits of ``class_profile_outstanding`` finding more
-packets queued. The place and increment checks
+(``last``) was not reached, all sixteen writes of ``class_profile_outstanding`` on its own
+seed finding more packets queued (20 or 21 cycles after the pick). The place and increment
+checks
 do not run after a ``sched_clk`` reset, because the trace does not show the reset. A write
 of the slot alone (from one narrow set to another) and a write of a flow's profile while the
 shaper holds it are left to the unit tests and the long model runs.
@@ -2596,9 +2616,85 @@ The first run, at 51e143b, found these faults of the testbench and its checks:
   267 us longer than the shaper check allows for. The field writes now keep both depths at
   least a maximum-size packet, and the check fails a packet checked under a shallower bucket.
 
-Some scenarios ask for a case that their own seed reaches but many others do not, such as
-an activation followed directly by a pick in ``activation_pick``. Those runs fail on that
-check alone and are listed in the run record.
+Cases aimed at from what the testbench sees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run also found seven scenarios whose case only their own seed reached. They
+wrote, lost or rewrote at a fixed time, and on other seeds the Poisson arrivals and frame
+sizes had moved the flow away from the state the check asks for, so about 125 runs failed
+on that check alone. Five of them now wait for their case, and so does
+``class_profile_outstanding``, which reached its case by writing 150 times. An ``until``
+step reads the flow status until it shows packets queued, and an armed write is shifted out up to its last SCK
+edge and finished as soon as the trace shows a chosen operation of the flow, so it reaches
+the engine about 20 ``sched_clk`` cycles later (see Steps timed from what the testbench
+sees in *Top-level testbench*). A full SPI write takes 4.7 us, far longer than the 26 to 28
+cycles of a pick outstanding or the group's hold after a reply (18 cycles in variant A).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Scenario
+     - What the stimulus waits for
+   * - ``activation_pick``
+     - Flows 7 and 3 keep group 0 backlogged from bursts alone, so no other arrival reaches
+       the engine later on. Before each of five frames of flow 5 the group's channels are
+       stopped, and the write that starts them again is armed on the flow's activation.
+       All five activations must be followed directly by a pick of the group.
+   * - ``set_change``, ``low_change``
+     - Each configuration write is armed on a reply that leaves the flow with packets
+       queued. It lands inside the group's hold, so the flow is waiting.
+   * - ``class_profile_outstanding``
+     - Each of 16 writes is armed on a pick of flow 20 and lands 20 or 21 cycles after it,
+       before the reply. Six writes of each kind must land with the pick outstanding.
+   * - ``profile_rewrite``
+     - The first and last profile writes wait for a reply that leaves flow 40 or 41
+       waiting, which the shaper then holds. The first three field writes of the second
+       raise the rates, so the next release of flow 41 covers it, and the last field write
+       is armed on that release and lands while the flow waits in its tree. Waiting for the
+       release and then writing all four fields failed on seed 303, where flow 41 was
+       picked 12.4 us after its release, before the last field. The shaped flows send
+       packets of at most 500 bytes, which 6 Mb/s holds for less than the 728 us of the
+       shaper's calendar, so the calendar releases a held flow once, at its time.
+   * - ``link_loss``
+     - Each loss is asked for once the status of the channel's flow shows packets queued
+       (two of flow 1 for channel 0, four of flow 2 for channel 1).
+
+Two cases depend on frame sizes and not on timing, so they are made certain by the stimulus
+alone. In ``low_latency`` the bursts of flows 20 and 21 hold 12 and 24 packets, half as many
+again as the 20 shared picks that the pair check needs. In ``shaper_rates`` the pacer of
+channel 4 sent flow 1050's burst at 60 Mb/s, which empties a peak bucket of 3,036 bytes at
+30 Mb/s and a sustained bucket of 4,554 bytes at 15 Mb/s after the same 6,072 bytes, so
+whether the peak bucket ever held three packets in a row depended on the order of the sizes.
+With a peak bucket of one packet it empties after about 3 KB, and the burst of 20 packets
+of 400, 400 and 1,000 bytes in turn leaves some 4.5 KB under the peak bucket and the rest
+under the sustained one. ``link_loss`` also needed more than the wait. Its flows 1 and 2
+were Poisson at close to the capacity of their channels, so on seeds 301, 311, 319 and 329
+the status showed no backlog for hundreds of microseconds. They now send at an even rate
+(flow 2 at 260 Mb/s instead of 200), flow 1 starts with three packets queued, and the
+double loss is asked for at 900 us with 2.6 ms of traffic, so the rate after the last loss
+is measured over more than a millisecond and no longer within the reach of the stall that a
+loss causes.
+
+On seeds 301 to 307, 311, 313, 319 and 329 each of the eight scenarios now passes on every
+variant it runs on, where 3 to 11 of the 11 passed at 51e143b (``class_profile_outstanding``
+was not in that run). With the waiting taken out, in a scratch copy of the scenarios, each
+failed its case check on at least one of seeds 302, 306 and 319, except ``link_loss`` on both
+variants and ``activation_pick`` on variant B. In ``link_loss`` the even traffic does the
+work, and the ``until`` steps are a guard that fails the test when the backlog is missing,
+as they did with the Poisson traffic on four seeds. In ``activation_pick`` on B an
+activation that does not land between a pick and its reply is followed by a pick anyway,
+because no other flow arrives. The table is under Cases aimed at from the trace in the run
+record *Every top-level scenario on 30 seeds*.
+
+The CI sets pass at baad19d, 39 of 39 on A and 47 of 47 on B, which runs each of these
+scenarios on its own seed. There ``activation_pick`` picked after all five activations, the
+closest 29 cycles after one, on both variants. ``class_profile_outstanding`` landed eight
+writes of each kind with the pick outstanding. In ``low_change`` flow 20 was picked 4,176 and
+2,770 cycles after its two writes. The three writes of ``profile_rewrite`` found two flows
+held, one held and one covered, and one held and one covered. Flow 1050 of ``shaper_rates``
+carried 30.00 Mb/s while its peak bucket held it and 15.00 Mb/s after, and channel 0 of
+``link_loss`` carried 55.4 Mb/s after its last loss.
 
 Release simulations
 -------------------

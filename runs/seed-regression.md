@@ -32,15 +32,15 @@ hours measured per run are inflated by the load.
 
 | Scenario | Variant | Failed | First failure | Cause | State |
 |---|---|---|---|---|---|
-| `activation_pick` | A | 19 of 30 | seed 302: no activation was followed directly by a pick of its group | case of the scenario not reached on the seed | stimulus, not fixed |
-| `activation_pick` | B | 18 of 30 | seed 302: no activation was followed directly by a pick of its group | case of the scenario not reached on the seed | stimulus, not fixed |
+| `activation_pick` | A | 19 of 30 | seed 302: no activation was followed directly by a pick of its group | case of the scenario not reached on the seed | stimulus, fixed later |
+| `activation_pick` | B | 18 of 30 | seed 302: no activation was followed directly by a pick of its group | case of the scenario not reached on the seed | stimulus, fixed later |
 | `delete_reuse` | A | 28 of 30 | seed 301: 2 error lines, the first: ERROR: tb: 1359660000: register d009 stays at 00000004, expected 00000000 under m... | poll limit of 700 us below the seed's backlog | testbench, fixed |
 | `delete_reuse` | B | 16 of 30 | seed 301: 2 error lines, the first: ERROR: tb: 1359660000: register d009 stays at 00000004, expected 00000000 under m... | poll limit of 700 us below the seed's backlog | testbench, fixed |
-| `link_loss` | A | 14 of 30 | seed 302: channel 0 carried 39.2 Mb/s after its last link loss, at least 45 Mb/s expected | rate and packets after the last loss over a short span, resume with nothing queued, drain past the final poll (329); on 305 the mark check left out lost packets | stimulus, not fixed; 305 checks, fixed |
-| `link_loss` | B | 14 of 30 | seed 302: channel 0 carried 39.2 Mb/s after its last link loss, at least 45 Mb/s expected | rate and packets after the last loss over a short span, resume with nothing queued, drain past the final poll (329); on 305 the mark check left out lost packets | stimulus, not fixed; 305 checks, fixed |
-| `low_change` | B | 12 of 30 | seed 303: write of flow 20 at 469.3 us (ops.log line 45): next pick of the flow after None cycles, limit 9000 | case of the scenario not reached on the seed | stimulus, not fixed |
-| `low_latency` | B | 3 of 30 | seed 306: flows 20 and 21 were backlogged together for only 19 picks | case of the scenario not reached on the seed | stimulus, not fixed |
-| `profile_rewrite` | B | 21 of 30 | seed 301: profile 3 written at 1019.1 us: 0 flows covered at the write, at least 1 wanted | case of the scenario not reached on the seed; on 303 also a shaped packet 17 us past its tolerance, held by a half-written profile | stimulus, not fixed; 303 testbench, fixed |
+| `link_loss` | A | 14 of 30 | seed 302: channel 0 carried 39.2 Mb/s after its last link loss, at least 45 Mb/s expected | rate and packets after the last loss over a short span, resume with nothing queued, drain past the final poll (329); on 305 the mark check left out lost packets | stimulus, fixed later; 305 checks, fixed |
+| `link_loss` | B | 14 of 30 | seed 302: channel 0 carried 39.2 Mb/s after its last link loss, at least 45 Mb/s expected | rate and packets after the last loss over a short span, resume with nothing queued, drain past the final poll (329); on 305 the mark check left out lost packets | stimulus, fixed later; 305 checks, fixed |
+| `low_change` | B | 12 of 30 | seed 303: write of flow 20 at 469.3 us (ops.log line 45): next pick of the flow after None cycles, limit 9000 | case of the scenario not reached on the seed | stimulus, fixed later |
+| `low_latency` | B | 3 of 30 | seed 306: flows 20 and 21 were backlogged together for only 19 picks | case of the scenario not reached on the seed | stimulus, fixed later |
+| `profile_rewrite` | B | 21 of 30 | seed 301: profile 3 written at 1019.1 us: 0 flows covered at the write, at least 1 wanted | case of the scenario not reached on the seed; on 303 also a shaped packet 17 us past its tolerance, held by a half-written profile | stimulus, fixed later; 303 testbench, fixed |
 | `reset_before_start_78` | A | 6 of 30 | seed 301: 0 frames began in a full receive FIFO before start and ended after it, at least 1 wanted | minimum of one frame across start tied to seed 78 | testbench, scenario replaced |
 | `reset_before_start_78` | B | 9 of 30 | seed 301: 0 frames began in a full receive FIFO before start and ended after it, at least 1 wanted | minimum of one frame across start tied to seed 78 | testbench, scenario replaced |
 | `reset_rgmii0` | A | 1 of 30 | seed 330: 1 good frames never left, for example 00100010@558237 | RGMII source sent two frames without a gap after a cut | testbench, fixed |
@@ -49,8 +49,8 @@ hours measured per run are inflated by the load.
 | `reset_rgmii1` | B | 2 of 30 | seed 302: 1 good frames never left, for example 4010000a@552478 | RGMII source sent two frames without a gap after a cut | testbench, fixed |
 | `reset_sys` | A | 26 of 30 | seed 302: 10 good frames never left, for example 1010000b@598987 00100008@608896 1040001e@610876 1040001f@612532 0010... | loss window ignored the SDRAM start-up after a sys_clk reset | checks, fixed |
 | `reset_sys` | B | 26 of 30 | seed 302: 10 good frames never left, for example 4010000b@598987 00100008@608896 4040001e@610876 4040001f@612532 0010... | loss window ignored the SDRAM start-up after a sys_clk reset | checks, fixed |
-| `set_change` | A | 1 of 30 | seed 319: write of flow 261 at 769.3 us (ops.log line 807) found the flow pending, the case needs waiting | case of the scenario not reached on the seed | stimulus, not fixed |
-| `shaper_rates` | B | 18 of 30 | seed 301: shaped flow 1050: 0 runs of packets held by its peak bucket, 1 wanted | the burst's random sizes leave fewer than three packets held by the peak bucket | stimulus, not fixed |
+| `set_change` | A | 1 of 30 | seed 319: write of flow 261 at 769.3 us (ops.log line 807) found the flow pending, the case needs waiting | case of the scenario not reached on the seed | stimulus, fixed later |
+| `shaper_rates` | B | 18 of 30 | seed 301: shaped flow 1050: 0 runs of packets held by its peak bucket, 1 wanted | the burst's random sizes leave fewer than three packets held by the peak bucket | stimulus, fixed later |
 | `stale_dispatch` | A | 3 of 30 | seed 307: out of sequence at the link 1963277 ns, limit 1000000 ns (flow 5) | modulator model timed seq 0 of a new epoch from time 0 | testbench, fixed |
 | `stale_dispatch` | B | 3 of 30 | seed 310: out of sequence at the link 1564957 ns, limit 1000000 ns (flow 1029) | modulator model timed seq 0 of a new epoch from time 0 | testbench, fixed |
 
@@ -135,8 +135,8 @@ over the 200 to 500 us left before the sources stop, where the 4,096-byte window
 the rate by more than the check allows, on seed 311 a resume time of 505 us on a channel
 whose only flow had no packet queued for 425 us, and on seed 329 a backlog of channel 0 that
 had not drained when the final poll of the free descriptors ended, two packets short) and
-`set_change` (a write that found the flow pending where the case needs it waiting). These are faults of the stimulus, and they
-are not fixed here. Each scenario would need its case made independent of the arrival times.
+`set_change` (a write that found the flow pending where the case needs it waiting). These are faults of the stimulus. They were
+fixed after this run, as *Cases aimed at from the trace* below describes.
 
 ### The queue-delay mark of a flow with link losses (`link_loss`, seed 305)
 
@@ -268,6 +268,72 @@ The self-test set (`make sim-self`) passes 14 of 14 with the changed RGMII sourc
 testbench top, the model's unit tests 168, and `tools/tests` 96. The whole target was not run
 again after the fixes, and none of these runs is part of the table.
 
+## Cases aimed at from the trace
+
+The eight scenarios listed under *Cases that a seed does not reach* wrote, lost or rewrote at
+a fixed time. They now wait for their case, with the script steps of Steps timed from what
+the testbench sees in *Top-level testbench*: `until` reads a flow's status until it shows a
+backlog, `await` waits for an operation of a flow in the trace, and an armed write is
+shifted out up to its last SCK edge and finished when that operation shows, so it reaches
+the engine 20 or 21 `sched_clk` cycles later. On `class_profile_outstanding` the trace of
+its own seed shows every write there:
+
+```
+37879  P 3 20 60 245760 307200 245760 @604704
+37900  W 20 1024 1 0 0 3 @605040
+37907  R 20 60 60 @605152
+```
+
+Not every case could be reached by timing alone. `low_change` needs the flow picked within
+100 us of the write, and channel 0 waited for its pacer after a 1,000-byte packet of flow 20
+or a 1,518-byte one of another flow (seed 301: flow 21 was picked first, 131 us after the
+write, and flow 20 after 28,895 cycles). Flow 20 now has `iw` 256 and packets of at most
+600 bytes against `iw` 16,384 and 4,096. `profile_rewrite` found flows covered where it
+asked for held, because a flow that its channel serves more slowly than its profile allows is
+never held, and a release under a half-written slower profile held the flow again; its
+rates, sizes and the order of its writes were chosen again (see the scenario's comments). In
+`link_loss` the Poisson flows 1 and 2 ran at close to the capacity of their channels, so on
+seeds 301, 311, 319 and 329 the status showed no backlog for hundreds of microseconds
+(`register d002 stays at 00000000 under mask 00003fff, ge 00000004 expected`). They now
+send at an even rate, flow 2 at 260 Mb/s. `activation_pick` first stopped and started its
+channels around frames of flow 5 at 120 us, before the pacers had refilled after the first
+picks, and no pick came within 60 us; its attempts now start at 300 us. `low_latency` and
+`shaper_rates` depend on frame sizes, not timing. In `shaper_rates` the 60 Mb/s pacer of
+channel 4 empties the 3,036-byte peak bucket (30 Mb/s) and the 4,554-byte sustained bucket
+(15 Mb/s) of flow 1050 after the same 6,072 bytes, so a run of three packets held by the
+peak bucket came only from a lucky order of sizes. Even a fixed order of 400, 400 and
+1,000 bytes failed on 8 of 11 seeds with that profile. The peak bucket is now one packet
+deep.
+
+Each change was run with the aiming taken out (a scratch copy of the scenarios in
+`build/`, not committed): `armed` and `await` removed, the `until` steps removed from
+`link_loss`, and for `low_latency` and `shaper_rates` the scenario as it was at 8c97c41.
+Every scenario failed on at least one seed that way except `link_loss`, whose fix is the
+even traffic and the longer span: its `until` steps are a guard that fails the test when the
+backlog is missing, as they did on four seeds with the Poisson traffic. `activation_pick`
+failed on variant A only, because with the backlog from bursts alone an activation that
+does not land between a pick and its reply is followed by a pick anyway.
+
+| Scenario | Variant | Seeds 301 to 307, 311, 313, 319, 329, before (51e143b) | After | Aiming taken out, seeds 302, 306, 319 |
+|---|---|---|---|---|
+| `activation_pick` | A | 5 pass | 11 pass | fail on all three, 3 of the 5 activations followed by a pick |
+| `activation_pick` | B | 5 pass | 11 pass | pass on all three |
+| `set_change` | A | 10 pass (319 found the flow pending) | 11 pass | fail on 319, the same write found flow 261 pending |
+| `set_change` | B | 11 pass | 11 pass | pass on all three |
+| `low_change` | B | 5 pass | 11 pass | fail on 306, next pick 11,149 cycles after the write against 9,000 |
+| `class_profile_outstanding` | B | not in that run | 11 pass | fail on all three, no write changing `low` with a pick outstanding, 6 wanted |
+| `profile_rewrite` | B | 4 pass | 11 pass | fail on 302 and 319, no flow covered at the second write |
+| `link_loss` | A | 4 pass | 11 pass | pass on all three |
+| `link_loss` | B | 4 pass | 11 pass | pass on all three |
+| `low_latency` | B | 9 pass | 11 pass | fail on 306, 19 picks shared |
+| `shaper_rates` | B | 3 pass | 11 pass | fail on all three, no run held by the peak bucket |
+
+The runs after the change used the scenario files as committed and the testbench of
+3e948ca. The binaries of the first of these runs were built just before that commit's last
+edit, which only rewrote two `case` statements on strings as `if` chains for Icarus. No
+scenario failed on another check on these seeds, so no fault of the RTL or the checks was
+found.
+
 ## Not run or not checked
 
 - The fixes were checked on the seeds named above only. The full target was run once, before
@@ -284,3 +350,14 @@ again after the fixes, and none of these runs is part of the table.
   writes moves the timing of every variant B scenario that rewrites a profile in service,
   and of these `shaper_profile_write` was not run again on the 30 seeds (`profile_rewrite`
   and `shaper_profile_wait` were). `make ci` was not run.
+- At baad19d the CI sets pass, 39 of 39 on A and 47 of 47 on B (`run_tests.py --jobs 3`,
+  824 s and 753 s of simulation, 5.7 and 5.0 min of wall time with the builds), each
+  reworked scenario on its own seed among them, and `make sim-self` passes 14 of 14.
+  `make ci`, the four-state runs and the netlist runs were not run.
+- The reworked scenarios ran on 11 of the 30 seeds (301 to 307, 311, 313, 319 and 329) and
+  with the aiming taken out on three. The full target was not run again, and the other
+  scenarios were not run on any seed but their own after this change, which touched the
+  testbench top, the SPI master and the generator only by adding to them.
+- The armed writes of `class_profile_outstanding` land 20 or 21 cycles after the pick and the
+  reply comes 26 to 28 cycles after it, so a change of six cycles in either path would move
+  them past the reply. The check would then fail rather than pass.
