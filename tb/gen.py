@@ -876,7 +876,8 @@ class Generator:
             if "armed" in event and action != "profile":
                 if action not in ("write", "channels", "configure"):
                     raise ValueError(f"a {action} event cannot be armed")
-                self.arm_last_write(event["armed"])
+                if action != "configure" or self.flow_number(event) is not None:
+                    self.arm_last_write(event["armed"])
             if final:
                 self.commands = kept
             if self.pending_events:
