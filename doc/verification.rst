@@ -2678,8 +2678,8 @@ loss causes.
 
 On seeds 301 to 307, 311, 313, 319 and 329 each of the eight scenarios now passes on every
 variant it runs on, where 3 to 11 of the 11 passed at 51e143b (``class_profile_outstanding``
-was not in that run). On ten more seeds (308 to 310, 312, 314 to 318 and 320) all 110 runs
-pass too, so every scenario and variant passes on 21 of the 30 seeds. With the waiting taken out, in a scratch copy of the scenarios, each
+was not in that run). On the other 19 seeds of the list all 209 runs pass too, so every
+scenario and variant passes on all 30 seeds. With the waiting taken out, in a scratch copy of the scenarios, each
 failed its case check on at least one of seeds 302, 306 and 319, except ``link_loss`` on both
 variants and ``activation_pick`` on variant B. In ``link_loss`` the even traffic does the
 work, and the ``until`` steps are a guard that fails the test when the backlog is missing,

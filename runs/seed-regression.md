@@ -314,7 +314,7 @@ backlog is missing, as they did on four seeds with the Poisson traffic. `activat
 failed on variant A only, because with the backlog from bursts alone an activation that
 does not land between a pick and its reply is followed by a pick anyway.
 
-| Scenario | Variant | Seeds 301 to 307, 311, 313, 319, 329, before (51e143b) | After | Aiming taken out, seeds 302, 306, 319 |
+| Scenario | Variant | Seeds 301 to 307, 311, 313, 319, 329, before (51e143b) | Same seeds, after | Aiming taken out, seeds 302, 306, 319 |
 |---|---|---|---|---|
 | `activation_pick` | A | 5 pass | 11 pass | fail on all three, 3 of the 5 activations followed by a pick |
 | `activation_pick` | B | 5 pass | 11 pass | pass on all three |
@@ -328,8 +328,9 @@ does not land between a pick and its reply is followed by a pick anyway.
 | `low_latency` | B | 9 pass | 11 pass | fail on 306, 19 picks shared |
 | `shaper_rates` | B | 3 pass | 11 pass | fail on all three, no run held by the peak bucket |
 
-On ten more seeds (308 to 310, 312, 314 to 318 and 320) the eleven scenario and variant
-pairs passed all 110 runs at 8079499, so each pair passes on 21 of the 30 seeds.
+On the other 19 seeds the eleven scenario and variant pairs passed all 209 runs (308 to 310,
+312, 314 to 318 and 320 at 8079499, 321 to 328 and 330 at ad72d16), so each pair passes on
+all 30 seeds.
 
 The runs after the change used the scenario files as committed and the testbench of
 3e948ca. The binaries of the first of these runs were built just before that commit's last
@@ -357,9 +358,8 @@ found.
   824 s and 753 s of simulation, 5.7 and 5.0 min of wall time with the builds), each
   reworked scenario on its own seed among them, and `make sim-self` passes 14 of 14.
   `make ci`, the four-state runs and the netlist runs were not run.
-- The reworked scenarios ran on 21 of the 30 seeds (301 to 320 and 329) and with the aiming
-  taken out on three. Seeds 321 to 328 and 330 were not run. The full target was not run
-  again, and the other
+- The reworked scenarios ran on the 30 seeds and with the aiming taken out on three. The full
+  target was not run again, and the other
   scenarios were not run on any seed but their own after this change, which touched the
   testbench top, the SPI master and the generator only by adding to them.
 - The armed writes of `class_profile_outstanding` land 20 or 21 cycles after the pick and the
