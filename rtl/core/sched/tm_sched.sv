@@ -95,7 +95,6 @@ module tm_sched
   logic [HOLD_BITS-1:0]                                    drain;
   op_t                                                     p1_op;
   logic [NUM_GROUPS-1:0]                                   p1_group_hit;
-  logic [GROUP_BITS-1:0]                                   p1_read_group;
 
   node_t [NUM_GROUPS-1:0][SETS_PER_GROUP-1:0] roots;
 
@@ -493,13 +492,56 @@ module tm_sched
   logic [2:0] set_write_data;
   flow_state_t wb_state;
 
-  node_t [SETS_PER_GROUP-1:0] p1_roots;
-  clock_row_t                 p1_offsets;
-  clock_row_t                 p1_clocks;
+  // Stage 1 selects by the candidate's group and slot. Each field that it reads has its own
+  // copy of the two, each in a kept process so that synthesis does not merge them, because a
+  // single flop for every group row was routed across the die. Only picks use what stage 1
+  // reads, and a pick always carries the candidate's group and slot, so the copies are loaded
+  // whatever issues.
+  localparam int READ_NARROW_ROOT   = 0;
+  localparam int READ_WIDE_ROOT     = 1;
+  localparam int READ_NARROW_OFFSET = 2;
+  localparam int READ_WIDE_OFFSET   = 3;
+  localparam int READ_NARROW_CLOCK  = 4;
+  localparam int READ_VCLOCK        = 5;
+  localparam int READ_COPIES        = 6;
 
-  assign p1_roots   = roots[p1_read_group];
-  assign p1_offsets = offset_rows[p1_read_group];
-  assign p1_clocks  = clock_rows[p1_read_group];
+  logic [READ_COPIES-1:0][GROUP_BITS-1:0] p1_read_group;
+  logic [READ_COPIES-1:0][1:0]            p1_read_slot;
+
+  for (genvar copy = 0; copy < READ_COPIES; copy++) begin : read_copy
+    (* keep *) always_ff @(posedge clk) begin
+      p1_read_group[copy] <= candidate_group;
+      p1_read_slot[copy]  <= candidate_slot;
+    end
+  end
+
+  node_t               p1_narrow_root;
+  node_t               p1_wide_root;
+  logic [TAG_BITS-1:0] p1_narrow_offset;
+  logic [TAG_BITS-1:0] p1_wide_offset;
+  logic [TAG_BITS-1:0] p1_narrow_clock;
+  logic [TAG_BITS-1:0] p1_vclock;
+  logic                p1_realign;
+
+  always_comb begin
+    node_t [SETS_PER_GROUP-1:0] narrow_roots;
+    node_t [SETS_PER_GROUP-1:0] wide_roots;
+    clock_row_t                 narrow_offsets;
+    clock_row_t                 wide_offsets;
+    clock_row_t                 narrow_clocks;
+    narrow_roots     = roots[p1_read_group[READ_NARROW_ROOT]];
+    wide_roots       = roots[p1_read_group[READ_WIDE_ROOT]];
+    narrow_offsets   = offset_rows[p1_read_group[READ_NARROW_OFFSET]];
+    wide_offsets     = offset_rows[p1_read_group[READ_WIDE_OFFSET]];
+    narrow_clocks    = clock_rows[p1_read_group[READ_NARROW_CLOCK]];
+    p1_narrow_root   = narrow_roots[p1_read_slot[READ_NARROW_ROOT]];
+    p1_wide_root     = wide_roots[WIDE_SET];
+    p1_narrow_offset = narrow_offsets[p1_read_slot[READ_NARROW_OFFSET]];
+    p1_wide_offset   = wide_offsets[WIDE_SET];
+    p1_narrow_clock  = narrow_clocks[p1_read_slot[READ_NARROW_CLOCK]];
+    p1_vclock        = vclocks[p1_read_group[READ_VCLOCK]];
+    p1_realign       = realign_pending[p1_read_group[READ_VCLOCK]];
+  end
 
   // Copy of each flow's channel set, read early so the clocks of its set can be picked out
   // before the execute stage
@@ -520,18 +562,15 @@ module tm_sched
 
   always_ff @(posedge clk) begin
     p2_op            <= p1_op;
-    p2_narrow        <= p1_roots[p1_op.channel[1:0]];
-    p2_wide          <= p1_roots[WIDE_SET];
-    p2_narrow_offset <= p1_offsets[p1_op.channel[1:0]];
-    p2_wide_offset   <= p1_offsets[WIDE_SET];
-    p2_realign       <= realign_pending[p1_read_group];
-    p2_narrow_clock  <= p1_clocks[p1_op.channel[1:0]];
-    p2_narrow_floor  <= vclocks[p1_read_group] - p1_offsets[p1_op.channel[1:0]];
-    p2_narrow_lift   <= vclocks[p1_read_group] - p1_clocks[p1_op.channel[1:0]];
-    p2_vclock        <= vclocks[p1_read_group];
-    // Only picks use what stage 1 reads with this group, so it is the candidate's whatever
-    // issues, which keeps the issue choice off the roots and group register selects
-    p1_read_group    <= candidate_group;
+    p2_narrow        <= p1_narrow_root;
+    p2_wide          <= p1_wide_root;
+    p2_narrow_offset <= p1_narrow_offset;
+    p2_wide_offset   <= p1_wide_offset;
+    p2_realign       <= p1_realign;
+    p2_narrow_clock  <= p1_narrow_clock;
+    p2_narrow_floor  <= p1_vclock - p1_narrow_offset;
+    p2_narrow_lift   <= p1_vclock - p1_narrow_clock;
+    p2_vclock        <= p1_vclock;
     if (rst) begin
       p1_op        <= '0;
       p1_group_hit <= '0;
@@ -771,7 +810,7 @@ module tm_sched
   logic                 ex_reply_empty;
   step_t [7:0]          ex_steps;
   logic [TAG_BITS-1:0]  ex_finish;
-  logic                 ex_forward;
+  logic [2:0]           ex_forward;
   logic                 ex_clock_forward;
   logic [IW_BITS-1:0]   ex_inverse_weight;
   logic                 ex_unconfigured;
@@ -876,9 +915,22 @@ module tm_sched
     // Finish tag of a pick. No operation of its group is just ahead of a pick, so its
     // increment is never forwarded and the sum can be formed here.
     ex_finish         <= dt_pick.start + TAG_BITS'(dt_status.increment);
-    ex_forward        <= dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
     ex_clock_forward  <= ex_op.valid && ex_op.kind == OP_PICK && ex_pick.found && ex_op.group == dt_op.group;
     if (rst) ex_op.valid <= 1'b0;
+  end
+
+  // The forward flag selects every bit of the flow state, so each part of the state has its
+  // own copy, again one kept process each.
+  localparam int FORWARD_BITS = 0;
+  localparam int FORWARD_TAG  = 1;
+  localparam int FORWARD_REST = 2;
+
+  logic dt_forward;
+
+  assign dt_forward = dt_op.has_flow && ex_op.valid && ex_op.has_flow && dt_op.flow == ex_op.flow;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : forward_copy
+    (* keep *) always_ff @(posedge clk) ex_forward[copy] <= dt_forward;
   end
 
   // Execute stage
@@ -909,7 +961,22 @@ module tm_sched
   assign pick_found = ex_op.kind == OP_PICK && ex_pick.found;
 
   always_comb begin
-    status     = ex_forward ? wb_state.status : ex_state.status;
+    status = ex_state.status;
+    if (ex_forward[FORWARD_BITS]) begin
+      status.nonempty = wb_state.status.nonempty;
+      status.count    = wb_state.status.count;
+      status.pending  = wb_state.status.pending;
+      status.restart  = wb_state.status.restart;
+    end
+    if (ex_forward[FORWARD_TAG]) begin
+      status.increment = wb_state.status.increment;
+      status.tag       = wb_state.status.tag;
+    end
+    if (ex_forward[FORWARD_REST]) begin
+      status.saved = wb_state.status.saved;
+      status.head  = wb_state.status.head;
+      status.seq   = wb_state.status.seq;
+    end
     flow_clock = ex_clock_forward ? wb_pick_clock : ex_flow_clock;
 
     // Activation start tag. The window test of a stored tag that nothing ahead has patched,
@@ -926,7 +993,7 @@ module tm_sched
       behind      = tag_before(ex_state.status.tag, ex_flow_clock);
     end
     keep_forward = tag_within(wb_state.status.tag, flow_clock, wb_state.status.increment);
-    keep         = ex_forward ? keep_forward : keep_stored;
+    keep         = ex_forward[FORWARD_TAG] ? keep_forward : keep_stored;
     finish_tag   = ex_finish;
     insert_len = ex_use_saved ? status.saved : ex_op.len;
     product    = (LEN_BITS+IW_BITS)'(insert_len) * (LEN_BITS+IW_BITS)'(ex_inverse_weight);
