@@ -1,5 +1,6 @@
 # Placement regions from constraints/tm_floorplan.txt, run inside nextpnr-ecp5 as --pre-place
 import os
+import re
 import sys
 
 sys.path.insert(0, "flow")
@@ -16,6 +17,26 @@ for line in open(FLOORPLAN):
         raise SystemExit("floorplan: short line: " + line.strip())
     x0, y0, x1, y1 = (int(value) for value in fields[1:5])
     regions.append((fields[0], (x0, y0, x1, y1), tuple(fields[5:])))
+
+# A region of the core must hold no BEL of the shell lock. The region is sized for the core's
+# cells, and a shell cell bound there would also pull its core neighbours into the region.
+lock = os.environ.get("TM_SHELL_LOCK")
+if lock:
+    locked = []
+    for line in open(lock):
+        if line.strip() and not line.startswith("#"):
+            key, bel = line.rstrip("\n").rsplit(" ", 1)
+            match = re.match(r"X(\d+)/Y(\d+)/", bel)
+            if match is None:
+                raise SystemExit("floorplan: unparsed line of %s: %s" % (lock, line.strip()))
+            locked.append((int(match.group(1)), int(match.group(2)), key))
+    for name, (x0, y0, x1, y1), prefixes in regions:
+        if not all(prefix.startswith("u_core.") for prefix in prefixes):
+            continue
+        inside = [cell for x, y, cell in locked if x0 <= x <= x1 and y0 <= y <= y1]
+        if inside:
+            raise SystemExit("floorplan: core region %s holds %d BELs of %s, among them %s"
+                             % (name, len(inside), lock, inside[0]))
 
 for name, rect, prefixes in regions:
     ctx.createRectangularRegion(name, *rect)
