@@ -77,7 +77,7 @@ def main(argv=None):
         lines.append("| %s | %d,%d to %d,%d | %d | %d,%d to %d,%d | %d | %s |" % (
             name, x0, y0, x1, y1, len(cells), min(xs), min(ys), max(xs), max(ys), len(outside), ram_text))
     lines.append("")
-    lines.append("Shell cells outside every region: %d" % len(escaped))
+    lines.append("Region cells outside every region: %d" % len(escaped))
     lines += ["- " + name for name in escaped]
     text = "\n".join(lines) + "\n"
     print(text)

@@ -2,7 +2,8 @@
 """Draw the placement of a routed nextpnr netlist as a small PNG.
 
 Each tile is a square, coloured by whether the shell, the core or both own cells in
-it, and darker the more cells it holds.
+it, and darker the more cells it holds. Core cells named by --mark are drawn in a colour
+of their own.
 """
 
 import argparse
@@ -19,6 +20,7 @@ SHELL = (40, 90, 200)
 CORE = (220, 110, 20)
 BOTH = (120, 40, 140)
 OTHER = (90, 90, 90)
+MARKED = (200, 20, 40)
 
 
 def write_png(path, width, height, pixels):
@@ -39,15 +41,17 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-def owner(name):
+def owner(name, marked=()):
     if name.startswith("u_shell."):
         return "shell"
+    if marked and name.startswith(marked):
+        return "marked"
     if name.startswith("u_core."):
         return "core"
     return "other"
 
 
-def tiles(routed):
+def tiles(routed, marked=()):
     top = None
     for name, module in routed["modules"].items():
         if module.get("attributes", {}).get("top"):
@@ -63,8 +67,8 @@ def tiles(routed):
         if not match:
             continue
         key = (int(match.group(1)), int(match.group(2)))
-        entry = counts.setdefault(key, {"shell": 0, "core": 0, "other": 0})
-        entry[owner(name)] += 1
+        entry = counts.setdefault(key, {"shell": 0, "core": 0, "marked": 0, "other": 0})
+        entry[owner(name, marked)] += 1
     if not counts:
         raise ValueError("no placed cells found")
     return counts
@@ -79,10 +83,12 @@ def render(counts, scale):
     pixels = [[BACKGROUND] * width for _ in range(height)]
     peak = max(sum(entry.values()) for entry in counts.values())
     for (x, y), entry in counts.items():
-        if entry["shell"] and entry["core"]:
+        if entry["shell"] and (entry["core"] or entry["marked"]):
             colour = BOTH
         elif entry["shell"]:
             colour = SHELL
+        elif entry["marked"] >= entry["core"]:
+            colour = MARKED
         elif entry["core"]:
             colour = CORE
         else:
@@ -100,17 +106,19 @@ def main(argv=None):
     parser.add_argument("routed")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=3)
+    parser.add_argument("--mark", action="append", default=[], metavar="PREFIX",
+                        help="draw core cells whose names start with PREFIX in their own colour")
     args = parser.parse_args(argv)
     try:
         with open(args.routed) as handle:
-            counts = tiles(json.load(handle))
+            counts = tiles(json.load(handle), tuple(args.mark))
     except (OSError, ValueError, KeyError) as error:
         print("placement_png: %s" % error, file=sys.stderr)
         return 1
     width, height, pixels = render(counts, args.scale)
     write_png(args.png, width, height, pixels)
     shell = sum(1 for entry in counts.values() if entry["shell"])
-    core = sum(1 for entry in counts.values() if entry["core"])
+    core = sum(1 for entry in counts.values() if entry["core"] or entry["marked"])
     print("placement_png: %d tiles with shell cells, %d with core cells, %s" % (shell, core, args.png))
     return 0
 

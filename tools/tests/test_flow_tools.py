@@ -190,6 +190,18 @@ def test_placement_png_unplaced_fails(tmp_path):
     assert placement_png.main([str(source), str(tmp_path / "p.png")]) == 1
 
 
+def test_placement_png_marks_named_core_cells():
+    routed = {"modules": {"tm_top": {"attributes": {"top": "1"}, "cells": {
+        "u_core.u_sched.ex_state": {"attributes": {"NEXTPNR_BEL": "X10/Y20/SLICEB"}},
+        "u_core.u_egress.word": {"attributes": {"NEXTPNR_BEL": "X11/Y20/SLICEA"}},
+    }}}}
+    counts = placement_png.tiles(routed, ("u_core.u_sched.",))
+    assert counts[(10, 20)]["marked"] == 1 and counts[(11, 20)]["core"] == 1
+    pixels = placement_png.render(counts, 1)[2]
+    assert pixels[20][10] != pixels[20][11]
+    assert pixels[20][10][0] > pixels[20][10][1]
+
+
 # Shell identity
 def tiny_joined(init="8000", core_cell="LUT4"):
     return {"modules": {"tm_top": {"attributes": {"top": "1"}, "netnames": {
