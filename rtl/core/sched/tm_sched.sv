@@ -1127,10 +1127,11 @@ module tm_sched
   end
 
   // Group registers. The clear is taken from a flop a cycle after the sweep starts, to keep
-  // the issue logic off the reset of every group register; nothing is in flight then.
+  // the issue logic off the reset of every group register; nothing is in flight then. The flop
+  // is kept, because synthesis folds an unkept flop into a kept copy of it (variant B's shaper).
   logic clear_groups;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) clear_groups <= 1'b0;
     else clear_groups <= clear_start;
   end
@@ -1217,6 +1218,14 @@ module tm_sched
     logic shaped_low;
     logic update_low;
     logic profile_write;
+    logic shaper_clear;
+
+    // The shaper takes the clear from a kept flop of its own. Shared with the group registers,
+    // the reset LUT sat in the engine region and its route back to the shaper limited sched_clk.
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) shaper_clear <= 1'b0;
+      else shaper_clear <= clear_start;
+    end
 
     // A removal leaves the place that the pick took the flow from, and an insert goes where
     // the configuration says
@@ -1228,7 +1237,7 @@ module tm_sched
     tm_sched_shaper shaper (
       .clk           (clk),
       .rst           (rst),
-      .clear         (clear_groups),
+      .clear         (shaper_clear),
       .sweep_valid   (sweep_active),
       .sweep_addr    (sweep_addr),
       .in_valid      (wb_op.valid),
