@@ -1128,7 +1128,8 @@ module tm_sched
 
   // Group registers. The clear is taken from a flop a cycle after the sweep starts, to keep
   // the issue logic off the reset of every group register; nothing is in flight then. The flop
-  // is kept, because synthesis folds an unkept flop into a kept copy of it (variant B's shaper).
+  // is kept, because synthesis folds an unkept flop into a kept copy of it (variant B's shaper
+  // and order have copies).
   logic clear_groups;
 
   (* keep *) always_ff @(posedge clk) begin
@@ -1219,12 +1220,19 @@ module tm_sched
     logic update_low;
     logic profile_write;
     logic shaper_clear;
+    logic order_clear;
 
-    // The shaper takes the clear from a kept flop of its own. Shared with the group registers,
-    // the reset LUT sat in the engine region and its route back to the shaper limited sched_clk.
+    // The shaper and the low-latency order take the clear from kept flops of their own. Shared
+    // with the group registers, the reset LUT sat in the engine region and its route back to
+    // the shaper and the order limited sched_clk.
     (* keep *) always_ff @(posedge clk) begin
       if (rst) shaper_clear <= 1'b0;
       else shaper_clear <= clear_start;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) order_clear <= 1'b0;
+      else order_clear <= clear_start;
     end
 
     // A removal leaves the place that the pick took the flow from, and an insert goes where
@@ -1277,7 +1285,7 @@ module tm_sched
     tm_sched_low order (
       .clk          (clk),
       .rst          (rst),
-      .clear        (clear_groups),
+      .clear        (order_clear),
       .push         (shaped_valid && shaped_low && shaped_insert),
       .pop          (shaped_valid && shaped_low && !shaped_insert),
       .group        (tree_group),
