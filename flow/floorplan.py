@@ -18,14 +18,15 @@ for line in open(FLOORPLAN):
     x0, y0, x1, y1 = (int(value) for value in fields[1:5])
     regions.append((fields[0], (x0, y0, x1, y1), tuple(fields[5:])))
 
-# A region of the core must hold no BEL of the shell lock. The region is sized for the core's
-# cells, and a shell cell bound there would also pull its core neighbours into the region.
+# A region of the core must hold no BEL of the shell lock, because its size is worked out for
+# the core's cells alone. A new lock can break this, since the closure run places the clocking
+# unit and the boundary registers freely.
 lock = os.environ.get("TM_SHELL_LOCK")
 if lock:
     locked = []
     for line in open(lock):
         if line.strip() and not line.startswith("#"):
-            key, bel = line.rstrip("\n").rsplit(" ", 1)
+            key, _, bel = line.rstrip("\n").rpartition(" ")
             match = re.match(r"X(\d+)/Y(\d+)/", bel)
             if match is None:
                 raise SystemExit("floorplan: unparsed line of %s: %s" % (lock, line.strip()))
