@@ -4,13 +4,15 @@ Floorplan
 The shell sits at the edges of the die, next to its pins, and the core fills the middle. Each
 shell unit is held in a rectangular placement region while the closure run places it, and the
 lock taken from that run then fixes every shell cell, so variant A, variant B and the golden
-image all see the same shell at the same sites and the core gets the rest of the die.
+image all see the same shell at the same sites and the core gets the rest of the die. Of the
+core, only the pipeline of the scheduler's tag engine is held in a region of its own, in the
+lower left of the die.
 
 The regions are in ``constraints/tm_floorplan.txt`` and are applied by ``flow/floorplan.py``
 before placement. Coordinates are device tiles of the LFE5U-85F, x from 0 at the left edge to
 126 at the right and y from 0 at the top to 95 at the bottom, both corners included. Block
 RAMs lie in four rows, at y 22, 46, 70 and 82, each with 52 sites in columns between x 4 and
-x 120.
+x 120, and multipliers in three rows, at y 10, 34 and 58.
 
 Regions
 -------
@@ -55,15 +57,88 @@ Regions
      - x 1 to 8, y 64 to 94
      - The six egress pairs and their clock are on the left edge from y 71 to 89 (bank 6).
        The serializers are in the I/O cells. Only the last register stage is in the fabric.
+   * - ``sched_engine``
+     - x 16 to 63, y 42 to 93
+     - The tag engine from stage 1 to write-back, its flow tables, its multiplier and the
+       sorter roots (see Tag engine region below). Core cells only.
 
 The clocking unit, the shell's boundary registers toward the core and a few hundred loose
-cells are not held in a region. The core is not held either. A core region was tried with
-both placers and gave far longer wires (see runs/flow-floorplan.md), so the core simply fills
-whatever the shell leaves, which the lock keeps the same for every image.
+cells are not held in a region. The rest of the core is not held either. A region for the
+whole core was tried with both placers and gave far longer wires (see runs/flow-floorplan.md),
+so the core simply fills whatever the shell leaves, which the lock keeps the same for every
+image.
 
 A cluster that the packer builds across two units, such as a shell LUT paired with the core
 flip-flop it feeds at the boundary, is placed as one, so it takes the region of its first
 constrained member.
+
+Tag engine region
+-----------------
+
+Left free, the placer spreads the tag engine over most of the core's area. In the release 1.3
+images of variant A its stage registers spanned about 45 by 40 tiles. On seeds 1 and 3 part of
+the execute stage and the flow tables sat near the issue control at the top, while the group
+registers and the sorter roots sat at the bottom. The paths that limited ``sched_clk`` there
+(the stage 1 select of the candidate's group and the execute stage's forwarding into the
+multiplier) had a route of 3.4 to 3.7 ns across the die. The ``sched_engine`` region keeps the
+pipeline together in the lower left, where the placer already put most of it.
+
+The region holds the cells whose names start with the stage prefixes of ``tm_sched``
+(``p1_`` to ``p4_``, ``rd_``, ``dt_``, ``ex_``, ``wb_`` and a few more) together with the flow
+tables, the multiplier and the root registers of the sorter. The group registers are not
+named, because everything that reads or writes them is held. On seeds 1 to 4 of variant A, 94
+to 97 % of their cells landed inside the region and the rest within three tiles of its edge.
+The rest of the sorter and the issue control stay free and settle just beside it.
+
+The size follows from the cells that variant A holds, which are the most:
+
+.. list-table:: Capacity of the tag engine region (held cells counted in the seed 1 images at 2607c20)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Resource
+     - Sites
+     - Held, variant A
+     - Held, variant B
+   * - Logic tiles
+     - 2,304
+     -
+     -
+   * - LUTs
+     - 18,432
+     - 11,990
+     - 8,864
+   * - Flip-flops
+     - 18,432
+     - 5,812
+     - 5,086
+   * - Block RAMs (rows y 46, 70, 82)
+     - 63
+     - 17
+     - 33
+   * - Multipliers (row y 58)
+     - 22
+     - 1
+     - 1
+
+Four of the region's 52 rows are block RAM or multiplier rows, so it has 48 rows of 48 logic
+tiles with 8 LUTs and 8 flip-flops each. The held LUTs fill 65 % of it in variant A, which
+leaves room for the group registers and for the packer's pairs. The static placer legalises the
+held cells into the region after its analytic placement, and because the solver had put most of
+them there already, this raised the wirelength after legalisation by about 5 %, of which
+refinement took back nearly all (runs/sched-placement-1.4.md). The region for the whole core
+tried earlier held 50,000 cells that the solver had spread over the die, and its wirelength
+doubled.
+
+The region overlaps no shell region (the buffer's starts at x 64, SDRAM A's ends at y 23 and
+the two link regions end at x 8), and it holds no BEL of the shell lock. ``flow/floorplan.py``
+checks the second point for every region whose prefixes all name core cells, and stops before
+placement if the lock named by ``TM_SHELL_LOCK`` has a BEL inside one.
+
+Note that the closure run, which has no lock yet, places the clocking unit and the shell's
+boundary registers freely, so a new lock can put one of them inside the region. Every image
+against that lock then stops at this check, and the region must be moved clear of the new
+lock's BELs before the images are built.
 
 Placement and checks
 --------------------
@@ -73,9 +148,9 @@ every cell as if it were free, and the legaliser then searches outward from that
 a legal site inside the cell's region. Because the pins already pull each shell unit to its
 edge, this costs little wire (runs/flow-floorplan.md). The report of each routed image
 (``tools/floorplan_report.py``) lists every region's cells, where they landed and the block RAM
-sites each unit uses, and it names every shell cell that lies outside every region. It does not
-fail on one, because the placer's refinement can still move a constrained cell a tile or two
-out of its region. In a trial build before the shell changes were merged, one flip-flop did so,
+sites each unit uses, and it names every cell of a region that lies outside every region. It
+does not fail on one, because the placer's refinement can still move a constrained cell a tile
+or two out of its region (35 to 50 cells of ``sched_engine`` on seeds 1 to 4 of variant A). In a trial build before the shell changes were merged, one flip-flop did so,
 a constant register on the ``sched_clk`` side of the dispatch FIFO, one tile left of the buffer
 region. The lock, not the regions, is what every image must match.
 

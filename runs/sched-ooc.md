@@ -869,3 +869,37 @@ with a first route of 3.69 ns across the die). These are the two paths named abo
 the aim of release 1.1's worst seed is met on variant B and not on variant A. The Murphi
 models ran in the same release run with the state counts of release 1.2, every planted fault
 caught, and every pick of both CI sets matched the model there.
+
+## Run 35: the tag engine region and the copies of the select flops
+
+The round after release 1.3 worked on the routed images again (runs/sched-placement-1.4.md). It
+holds the tag engine's pipeline in a placement region (`sched_engine` in
+constraints/tm_floorplan.txt), gives stage 1 six copies of the candidate's group and slot and the
+execute stage three copies of its forward flag, and gives variant B's shaper and low-latency
+order clear flops of their own. No cycle changes, and the unit traces are byte for byte those of
+release 1.3. In the routed images `sched_clk` of variant A rose to 103.62 to 109.51 MHz on the
+four seeds, from 92.17 to 105.43 MHz.
+
+Out of context the region does not apply, because the script places the unit alone. With the
+command above on seed 1, the unit reaches 106.81 MHz in variant A at 2607c20 (af46eca changes
+only variant B) and 115.89 MHz in variant B at af46eca, against 99.24 and 109.28 MHz at
+de784ca. The 120 MHz goal (a third above 90 MHz) stays missed. Both end in the execute stage.
+In variant A the path runs from a copy of the forward flag through the length select of a reply
+and the multiplier into `wb_state`, and the multiplier alone takes 3.07 ns. In variant B it runs
+from the set clock through the activation's window test into the enable of `wb_state`.
+
+```
+Info:   clk-to-q  0.40  0.40 Source ex_forward_TRELLIS_FF_Q_2.Q              (2607c20, A, seed 1)
+Info:    routing  1.93  4.99 Net insert_len[1] (68,73) -> (82,58)
+Info: 4.00 ns logic, 5.36 ns routing
+Info:   clk-to-q  0.40  0.40 Source ex_flow_clock_TRELLIS_FF_Q_14.Q           (af46eca, B, seed 1)
+Info:      setup  0.00  8.63 Source wb_state_TRELLIS_FF_Q_13.CE
+Info: 2.52 ns logic, 6.11 ns routing
+```
+
+| Run | Commit | A seed 1 | B seed 1 | A LUTs / FFs | B LUTs / FFs |
+|---|---|---|---|---|---|
+| 34 | de784ca | 99.24 | 109.28 | not recorded | not recorded |
+| 35 | 2607c20 (A), af46eca (B) | 106.81 | 115.89 | 16,721 / 11,970 | 21,763 / 13,930 |
+
+Seeds 2 and 3 were not placed out of context in this round.
