@@ -2,8 +2,9 @@
 """Draw the placement of a routed nextpnr netlist as a small PNG.
 
 Each tile is a square, coloured by whether the shell, the core or both own cells in
-it, and darker the more cells it holds. With --highlight, tiles that hold a cell whose
-name starts with the given prefix are drawn in green instead.
+it, and darker the more cells it holds. Core cells named by --mark are drawn in a colour
+of their own, and with --highlight, tiles that hold a cell whose name starts with the given
+prefix are drawn in green.
 """
 
 import argparse
@@ -20,6 +21,7 @@ SHELL = (40, 90, 200)
 CORE = (220, 110, 20)
 BOTH = (120, 40, 140)
 OTHER = (90, 90, 90)
+MARKED = (200, 20, 40)
 HIGHLIGHT = (30, 150, 60)
 
 
@@ -41,15 +43,17 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-def owner(name):
+def owner(name, marked=()):
     if name.startswith("u_shell."):
         return "shell"
+    if marked and name.startswith(marked):
+        return "marked"
     if name.startswith("u_core."):
         return "core"
     return "other"
 
 
-def tiles(routed, highlight=None):
+def tiles(routed, marked=(), highlight=None):
     top = None
     for name, module in routed["modules"].items():
         if module.get("attributes", {}).get("top"):
@@ -65,10 +69,10 @@ def tiles(routed, highlight=None):
         if not match:
             continue
         key = (int(match.group(1)), int(match.group(2)))
-        entry = counts.setdefault(key, {"shell": 0, "core": 0, "other": 0, "marked": 0})
-        entry[owner(name)] += 1
+        entry = counts.setdefault(key, {"shell": 0, "core": 0, "marked": 0, "other": 0, "highlight": 0})
+        entry[owner(name, marked)] += 1
         if highlight and name.startswith(highlight):
-            entry["marked"] += 1
+            entry["highlight"] += 1
     if not counts:
         raise ValueError("no placed cells found")
     return counts
@@ -83,12 +87,14 @@ def render(counts, scale):
     pixels = [[BACKGROUND] * width for _ in range(height)]
     peak = max(entry["shell"] + entry["core"] + entry["other"] for entry in counts.values())
     for (x, y), entry in counts.items():
-        if entry["marked"]:
+        if entry["highlight"]:
             colour = HIGHLIGHT
-        elif entry["shell"] and entry["core"]:
+        elif entry["shell"] and (entry["core"] or entry["marked"]):
             colour = BOTH
         elif entry["shell"]:
             colour = SHELL
+        elif entry["marked"] >= entry["core"]:
+            colour = MARKED
         elif entry["core"]:
             colour = CORE
         else:
@@ -106,18 +112,20 @@ def main(argv=None):
     parser.add_argument("routed")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=3)
+    parser.add_argument("--mark", action="append", default=[], metavar="PREFIX",
+                        help="draw core cells whose names start with PREFIX in their own colour")
     parser.add_argument("--highlight", help="cell name prefix to draw in green")
     args = parser.parse_args(argv)
     try:
         with open(args.routed) as handle:
-            counts = tiles(json.load(handle), args.highlight)
+            counts = tiles(json.load(handle), tuple(args.mark), args.highlight)
     except (OSError, ValueError, KeyError) as error:
         print("placement_png: %s" % error, file=sys.stderr)
         return 1
     width, height, pixels = render(counts, args.scale)
     write_png(args.png, width, height, pixels)
     shell = sum(1 for entry in counts.values() if entry["shell"])
-    core = sum(1 for entry in counts.values() if entry["core"])
+    core = sum(1 for entry in counts.values() if entry["core"] or entry["marked"])
     print("placement_png: %d tiles with shell cells, %d with core cells, %s" % (shell, core, args.png))
     if args.highlight:
         marked = sum(1 for entry in counts.values() if entry["marked"])

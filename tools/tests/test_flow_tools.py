@@ -192,7 +192,7 @@ def test_placement_png_highlight(tmp_path):
     }}}}
     source = tmp_path / "routed.json"
     source.write_text(json.dumps(routed))
-    counts = placement_png.tiles(routed, "u_core.u_sched.")
+    counts = placement_png.tiles(routed, highlight="u_core.u_sched.")
     width, height, pixels = placement_png.render(counts, 1)
     assert pixels[4][3][1] > pixels[4][3][0]
     assert pixels[20][10][0] > pixels[20][10][1]
@@ -246,6 +246,18 @@ def test_router_churn_needs_router_table(tmp_path):
     assert router_churn.main([str(log)]) == 1
     log.write_text(ROUTER_LOG.replace("-- 100", "== 100"))
     assert router_churn.main([str(log), "--window", "1000", "2000"]) == 1
+
+
+def test_placement_png_marks_named_core_cells():
+    routed = {"modules": {"tm_top": {"attributes": {"top": "1"}, "cells": {
+        "u_core.u_sched.ex_state": {"attributes": {"NEXTPNR_BEL": "X10/Y20/SLICEB"}},
+        "u_core.u_egress.word": {"attributes": {"NEXTPNR_BEL": "X11/Y20/SLICEA"}},
+    }}}}
+    counts = placement_png.tiles(routed, ("u_core.u_sched.",))
+    assert counts[(10, 20)]["marked"] == 1 and counts[(11, 20)]["core"] == 1
+    pixels = placement_png.render(counts, 1)[2]
+    assert pixels[20][10] != pixels[20][11]
+    assert pixels[20][10][0] > pixels[20][10][1]
 
 
 # Shell identity
