@@ -173,6 +173,20 @@ def check_jump(flash, jump_address, target):
     return []
 
 
+def outside_changes(flash, earlier, size, spans):
+    """Every byte outside the spans of the checked images must equal the earlier flash file."""
+    flash = flash.ljust(size, b"\xff")
+    earlier = earlier.ljust(size, b"\xff")
+    problems, start = [], 0
+    for low, high in sorted(spans) + [(size, size)]:
+        if flash[start:low] != earlier[start:low]:
+            first = next(index for index in range(start, low) if flash[index] != earlier[index])
+            problems.append(f"0x{first:06x} changed outside the checked images "
+                            f"(0x{earlier[first]:02x} before, 0x{flash[first]:02x} now)")
+        start = high
+    return problems
+
+
 def parse_image(text):
     parts = text.split(":", 3)
     if len(parts) != 4:
@@ -201,6 +215,10 @@ def main(arguments=None):
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=1, help="images checked at once")
     parser.add_argument("--out", type=Path)
+    parser.add_argument("--slot-bytes", type=lambda text: int(text, 0),
+                        help="size of a slot, which ends an image ahead of the next one")
+    parser.add_argument("--unchanged", type=Path, metavar="FLASH",
+                        help="earlier flash file that every byte outside the given images must equal")
     options = parser.parse_args(arguments)
 
     problems = []
@@ -214,8 +232,10 @@ def main(arguments=None):
     if not options.flash.is_file():
         problems.append(f"no flash file {options.flash}")
     addresses = [image["address"] for image in images]
-    if addresses[0] != 0:
+    if addresses[0] != 0 and not options.unchanged:
         problems.append("no image at address 0, which loads at power-up")
+    if options.unchanged and not options.unchanged.is_file():
+        problems.append(f"no earlier flash file {options.unchanged}")
     if len(set(addresses)) != len(addresses) or addresses[-1] >= jump_address:
         problems.append("image addresses must differ and stay below the jump command")
 
@@ -226,12 +246,16 @@ def main(arguments=None):
         options.work.mkdir(parents=True, exist_ok=True)
         control0_bits = MULTIBOOT | FREQUENCIES[options.freq]
         ends = addresses[1:] + [jump_address]
+        if options.slot_bytes:
+            ends = [min(end, address + options.slot_bytes) for address, end in zip(addresses, ends)]
         with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
             jobs = [pool.submit(check_image, flash, image, end, control0_bits, options.work)
                     for image, end in zip(images, ends)]
             rows = [job.result() for job in jobs]
         jump_problems = check_jump(flash, jump_address, options.jump)
         problems += jump_problems
+        if options.unchanged:
+            problems += outside_changes(flash, options.unchanged.read_bytes(), size, zip(addresses, ends))
         for row in rows:
             problems += [f"{row['name']}: {problem}" for problem in row["problems"]]
 

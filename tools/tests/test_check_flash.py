@@ -143,3 +143,45 @@ def test_flash_script_stops_on_a_missing_config(tmp_path):
                              str(CASES / "golden.config")], capture_output=True)
     assert result.returncode != 0
     assert not (tmp_path / "tm_flash.bin").exists()
+
+
+def one_slot(built, flash, tmp_path, reference):
+    arguments = [str(flash), "--flash-mbit", str(FLASH_MBIT), "--freq", FREQ, "--jump", hex(GOLDEN),
+                 "--work", str(tmp_path / "check"), "--out", str(tmp_path / "flash.md"),
+                 "--slot-bytes", hex(GOLDEN), "--unchanged", str(built / "flash" / "tm_flash.bin"),
+                 "--image", f"a:0:{VARIANT_B:#x}:{built / reference}"]
+    return check_flash.main(arguments), (tmp_path / "flash.md").read_text()
+
+
+def rewritten_slot(built, tmp_path, change=None):
+    """The first flash with slot A taken from the flash that has the variants swapped."""
+    swapped = flash(tmp_path / "swapped", "b", "a").read_bytes()
+    data = bytearray((built / "flash" / "tm_flash.bin").read_bytes())
+    data[:GOLDEN] = swapped[:GOLDEN]
+    if change:
+        change(data)
+    path = tmp_path / "updated.bin"
+    path.write_bytes(bytes(data))
+    return path
+
+
+def test_one_rewritten_slot_matches_and_the_rest_is_unchanged(built, tmp_path):
+    status, report = one_slot(built, rewritten_slot(built, tmp_path), tmp_path, "b.build.bit")
+    assert status == 0, report
+    status, report = one_slot(built, rewritten_slot(built, tmp_path), tmp_path, "a.build.bit")
+    assert status == 1 and "- a: configuration differs" in report
+
+
+def test_a_change_outside_the_slot_fails(built, tmp_path):
+    def touch_golden(data):
+        data[GOLDEN + 0x20000] ^= 0x01
+
+    status, report = one_slot(built, rewritten_slot(built, tmp_path, touch_golden), tmp_path, "b.build.bit")
+    assert status == 1
+    assert f"0x{GOLDEN + 0x20000:06x} changed outside the checked images" in report
+
+    def touch_jump(data):
+        data[-8] ^= 0x80
+
+    status, report = one_slot(built, rewritten_slot(built, tmp_path, touch_jump), tmp_path, "b.build.bit")
+    assert status == 1 and "changed outside the checked images" in report
