@@ -656,6 +656,68 @@ def irq_checks(folder, scenario):
     return failures, figures
 
 
+def flash_checks(folder, updates):
+    """Each flash update ended as its event asks, met its fault in the operation it names, and
+    the flash holds exactly the initial image with the updates written."""
+    import flash_expect
+
+    folder = Path(folder)
+    failures = []
+    writes = []
+    faults = {}
+    done = set()
+    for line in (folder / "events.log").read_text().splitlines():
+        parts = line.split()
+        if len(parts) == 6 and parts[1] == "flash_fault":
+            faults[int(parts[2])] = (parts[3], parts[4], int(parts[5], 16))
+        elif len(parts) == 4 and parts[1] == "flash_done" and parts[3] == "1":
+            done.add(int(parts[2]))
+    image = (folder / "flash_images" / "new_a.img").read_bytes()
+    slots = {"a": 0x000000, "golden": 0x400000, "b": 0x800000}
+    retries_seen = 0
+    for update in updates:
+        index = update["index"]
+        path = folder / f"flash{index}.json"
+        if not path.exists():
+            failures.append(f"flash update {index}: the tool left no report")
+            continue
+        report = json.loads(path.read_text())
+        if report.get("result") != "pass":
+            failures.append(f"flash update {index}: {report.get('error', 'failed')}")
+        if index not in done:
+            failures.append(f"flash update {index}: the testbench did not see the tool end")
+        retries = report.get("retries", [])
+        retries_seen += len(retries)
+        if len(retries) < update["retries_min"]:
+            failures.append(f"flash update {index}: {len(retries)} blocks erased again, at least "
+                            f"{update['retries_min']} expected")
+        if update["retries_max"] is not None and len(retries) > update["retries_max"]:
+            failures.append(f"flash update {index}: {len(retries)} blocks erased again, at most "
+                            f"{update['retries_max']} allowed: {retries[0]['reason']}")
+        if update["retry_reason"] and not any(update["retry_reason"] in retry["reason"] for retry in retries):
+            failures.append(f"flash update {index}: no block erased again for '{update['retry_reason']}'")
+        fault = update["fault"]
+        if fault:
+            met = faults.get(index)
+            if met is None:
+                failures.append(f"flash update {index}: its fault was never reached")
+            elif met[1] != fault["on"]:
+                failures.append(f"flash update {index}: the fault met {met[1]} at 0x{met[2]:06x}, "
+                                f"not a {fault['on']} in flight")
+        ranges = flash_expect.parse_ranges(update["ranges"], len(image))
+        writes.append((image, slots[update["slot"]], ranges))
+    dump = folder / "flash_after.bin"
+    if not dump.exists():
+        failures.append("the testbench wrote no flash dump")
+    else:
+        before = (folder / "flash_images" / "initial.bin").read_bytes()
+        problem = flash_expect.compare(dump.read_bytes(), flash_expect.expected_flash(before, writes))
+        if problem:
+            failures.append(f"flash after the updates: {problem}")
+    return failures, {"flash_updates": f"{len(updates) - sum(1 for f in failures if 'flash update' in f)}"
+                                       f"/{len(updates)}", "flash_retries": retries_seen}
+
+
 def admission_checks(config, frames_out):
     """Each round of frames at the queue limit admits exactly its count, from either port."""
     failures = []

@@ -149,6 +149,7 @@ class Generator:
         self.one_variant = "variant" in test or len(test.get("variants", VARIANTS)) == 1
         self.flow_specs = []
         self.rx_sweeps = []
+        self.flash_updates = []
 
     def wire_ns(self, length):
         return (length + 4 + 8 + 12) * 8.0
@@ -679,6 +680,7 @@ class Generator:
         self.resolve_checks(checks)
 
         shell_writes = self.shell_writes()
+        self.shell_writes_list = shell_writes
         core_writes = self.core_writes()
         setup_ns = 20000.0 + (len(shell_writes) + len(core_writes)) * SPI_WRITE_NS
         setup_ns += len(self.profiles) * 4 * (SPI_WRITE_NS + SPI_READ_NS)
@@ -811,6 +813,8 @@ class Generator:
                 self.commands.append("irq_reset_high")
             elif action == "pll_unlock":
                 self.commands.append(f"pll_unlock {'ab'.index(event['pll'])} {event.get('edges', 64)}")
+            elif action == "flash":
+                self.flash_event(event)
             elif action == "configure":
                 self.configure(event, at_ns)
             elif action == "delete":
@@ -860,8 +864,37 @@ class Generator:
                      for start, vlan, length, status, ident, gap in self.frames[port]]
             (out_dir / f"port{port}.txt").write_text("\n".join(lines) + ("\n" if lines else ""))
         (out_dir / "config.json").write_text(json.dumps(self.config_json(), indent=2) + "\n")
+        if self.flash_updates:
+            (out_dir / "flash.json").write_text(json.dumps(self.flash_updates, indent=1) + "\n")
         last = max([f[0] for p in (0, 1) for f in self.frames[p]] + [origin_ns])
         return {"origin_ns": origin_ns, "last_frame_ns": last}
+
+    def flash_event(self, event):
+        """An update of the configuration flash by tools/flash_update.py, which the runner
+        starts on the pipes of its index. The script goes on while the tool runs, so a fault
+        can meet the operation that the flash has in flight."""
+        index = len(self.flash_updates)
+        fault = event.get("fault")
+        self.flash_updates.append({
+            "index": index, "slot": event.get("slot", "a"), "ranges": event.get("ranges", []),
+            "unlock_golden": event.get("unlock_golden", False), "fault": fault,
+            "retries_min": event.get("retries_min", 0), "retries_max": event.get("retries_max"),
+            "retry_reason": event.get("retry_reason")})
+        self.commands.append(f"flash_start {index}")
+        if fault:
+            if fault["on"] not in ("program", "erase") or fault["then"] not in ("sys", "pll_a", "corrupt"):
+                raise ValueError(f"flash fault {fault} is not a sys, pll_a or corrupt on a program or erase")
+            self.commands.append(f"flash_await {fault['on']} {fault.get('count', 1)} "
+                                 f"{fault.get('into_ns', 1000.0):.0f}")
+            if fault["then"] == "sys":
+                self.commands += ["reset 2", "after 15000", "epoch"]
+                self.emit_writes(self.shell_writes_list)
+                self.commands.append("mark configured")
+            elif fault["then"] == "pll_a":
+                self.commands.append(f"pll_unlock 0 {fault.get('edges', 64)}")
+            else:
+                self.commands.append("flash_corrupt")
+        self.commands.append(f"flash_wait {index} {event.get('limit_us', 20000.0) * 1000.0:.0f}")
 
     def sweep_ns(self):
         # The engine loses a configuration write while its reset sweep clears the flow table,
@@ -886,6 +919,8 @@ class Generator:
                 f"+rgmii1_phase={clocks.get('rgmii1_phase', 1.7)}",
                 f"+credit_ppm={clocks.get('credit', 50.0)}",
                 f"+timeout_ns={test.get('sim_limit_us', 5000.0) * 1000.0:.0f}"]
+        if self.flash_updates:
+            args += [f"+flash_image={out_dir}/flash_images/initial.bin", f"+flash_dump={out_dir}/flash_after.bin"]
         timing = self.scenario.get("rgmii_timing")
         if timing:
             args += [f"+rgmii_corner={timing['corner']}", f"+rgmii_tree_ns={timing['tree_ns']}",

@@ -9,6 +9,7 @@ import re
 import subprocess
 import sys
 import time
+import threading
 import tomllib
 from pathlib import Path
 
@@ -20,7 +21,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "tb"
 BUILD = ROOT / "build" / "tb"
 TB_FILES = ["tb/tb_pkg.sv", "tb/rgmii_source.sv", "tb/sdram_model.sv", "tb/modulator_model.sv",
-            "tb/spi_master.sv", "tb/tb_top.sv"]
+            "tb/spi_master.sv", "tb/spi_flash_model.sv", "tb/tb_top.sv"]
 
 
 def rtl_files():
@@ -138,6 +139,73 @@ def model_check(arguments, folder, name):
     return []
 
 
+class FlashTools:
+    """tools/flash_update.py for each flash event of a scenario, one after another, each on the
+    named pipes that the testbench serves at that event."""
+
+    def __init__(self, folder, updates):
+        self.folder = folder
+        self.updates = updates
+        self.done = threading.Event()
+        self.failures = []
+        self.thread = None
+
+    def start(self):
+        images = self.folder / "flash_images"
+        result = subprocess.run(["sh", "tests/unit/flash/make_images.sh", str(images)], cwd=ROOT,
+                                capture_output=True, text=True, timeout=600)
+        if result.returncode != 0:
+            return [f"flash images could not be made: {(result.stdout + result.stderr).strip()[-300:]}"]
+        for update in self.updates:
+            for end in ("req", "ack"):
+                pipe = self.folder / f"flash{update['index']}.{end}"
+                if pipe.exists():
+                    pipe.unlink()
+                os.mkfifo(pipe)
+            report = self.folder / f"flash{update['index']}.json"
+            if report.exists():
+                report.unlink()
+        self.thread = threading.Thread(target=self.run, daemon=True)
+        self.thread.start()
+        return []
+
+    def run(self):
+        for update in self.updates:
+            base = self.folder / f"flash{update['index']}"
+            command = [sys.executable, str(ROOT / "tools" / "flash_update.py"),
+                       str(self.folder / "flash_images" / "new_a.img"), "--slot", update["slot"],
+                       "--pipe", str(base), "--report", f"{base}.json"]
+            command += [argument for text in update["ranges"] for argument in ("--range", text)]
+            if update["unlock_golden"]:
+                command.append("--unlock-golden")
+            with open(f"{base}.log", "w") as log:
+                tool = subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+                while tool.poll() is None:
+                    if self.done.wait(0.2):
+                        tool.kill()
+                        tool.wait()
+                        return
+            # A tool that stopped before it opened its pipes leaves the testbench waiting, so the
+            # request pipe gets an end of its own
+            while not self.done.is_set():
+                try:
+                    handle = os.open(f"{base}.req", os.O_WRONLY | os.O_NONBLOCK)
+                except OSError:
+                    self.done.wait(0.2)
+                    continue
+                try:
+                    os.write(handle, b"end\n")
+                except OSError:
+                    pass
+                os.close(handle)
+                break
+
+    def stop(self):
+        self.done.set()
+        if self.thread:
+            self.thread.join(timeout=30)
+
+
 def run_one(binary, path, stub, variant, seed=None, folder=None):
     scenario = gen.load(path)
     test = scenario["test"]
@@ -153,6 +221,12 @@ def run_one(binary, path, stub, variant, seed=None, folder=None):
         generator.build(folder)
     except (KeyError, ValueError) as error:
         return name, False, [f"scenario does not fit variant {variant}: {error}"], {}, 0.0
+    flash_tools = None
+    if generator.flash_updates:
+        flash_tools = FlashTools(folder, generator.flash_updates)
+        problems = flash_tools.start()
+        if problems:
+            return name, False, problems, {}, 0.0
     extra = [f"+{arg}" for arg in test.get("plusargs", [])]
     command = [str(binary)] + generator.plusargs(folder) + extra
     if str(binary).endswith(".vvp"):
@@ -176,6 +250,9 @@ def run_one(binary, path, stub, variant, seed=None, folder=None):
         output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or "")
         failures.append(f"time limit of {limit} s reached")
         stopped = True
+    finally:
+        if flash_tools:
+            flash_tools.stop()
     wall = time.time() - started
     (folder / "sim.log").write_text(output)
     found, missing = log_failures(output)
@@ -215,6 +292,10 @@ def run_one(binary, path, stub, variant, seed=None, folder=None):
             found, more = checks.irq_checks(folder, scenario)
             failures += found
             figures.update(more)
+            if generator.flash_updates:
+                found, more = checks.flash_checks(folder, generator.flash_updates)
+                failures += found
+                figures.update(more)
         except (checks.LogError, KeyError, ValueError, json.JSONDecodeError) as error:
             failures.append(f"log check could not run: {error}")
         if not stub:

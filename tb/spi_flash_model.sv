@@ -8,6 +8,7 @@
 
 module spi_flash_model #(
   parameter string       NAME         = "flash",
+  parameter int          ADDRESS_BITS = 24,
   parameter logic [23:0] JEDEC_ID     = 24'hEF4018,
   parameter real         PROGRAM_NS   = 5000.0,
   parameter real         ERASE_NS     = 40000.0,
@@ -29,7 +30,7 @@ module spi_flash_model #(
   input  logic hold_n
 );
 
-  localparam int BYTES = 1 << 24;
+  localparam int BYTES = 1 << ADDRESS_BITS;
   localparam int PAGE = 256;
   localparam int BLOCK = 65536;
 
@@ -39,7 +40,7 @@ module spi_flash_model #(
 
   task automatic fail(input string message);
     errors++;
-    $error("%s: %0t ns: %s", NAME, $realtime, message);
+    $error("%s: %.0f ns: %s", NAME, $realtime, message);
   endtask
 
   // Status register 1
@@ -85,6 +86,10 @@ module spi_flash_model #(
       end
     end
   end
+
+  function automatic string operation_name();
+    return operation == PROGRAMMING ? "program" : operation == ERASING ? "erase" : "idle";
+  endfunction
 
   // Contents to a binary file, for the flash check
   task automatic dump(input string path);
@@ -154,7 +159,7 @@ module spi_flash_model #(
               end
             corrupted_address = operation_address + i;
             corrupt = 0;
-            $display("%s: %0t ns: page 0x%06x left one bit unprogrammed at 0x%06x", NAME, $realtime,
+            $display("%s: %.0f ns: page 0x%06x left one bit unprogrammed at 0x%06x", NAME, $realtime,
                      operation_address, corrupted_address);
           end
           memory[operation_address + i] &= data;
@@ -188,7 +193,7 @@ module spi_flash_model #(
         for (int i = 0; i < done && i < BLOCK; i++) memory[operation_address + i] = 8'hFF;
         lost_erases++;
       end
-      $display("%s: %0t ns: power lost %0d of %0d bytes into the %s at 0x%06x", NAME, $realtime, done,
+      $display("%s: %.0f ns: power lost %0d of %0d bytes into the %s at 0x%06x", NAME, $realtime, done,
                operation == PROGRAMMING ? PAGE : BLOCK, operation == PROGRAMMING ? "program" : "erase",
                operation_address);
     end
@@ -339,7 +344,7 @@ module spi_flash_model #(
     if (bit_count % 8 != 0) begin
       cut_frames++;
       if (opcode == 8'h02 || opcode == 8'hD8 || opcode == 8'h06 || opcode == 8'h04)
-        $display("%s: %0t ns: command 0x%02x cut after %0d bits, not carried out", NAME, $realtime,
+        $display("%s: %.0f ns: command 0x%02x cut after %0d bits, not carried out", NAME, $realtime,
                  opcode, bit_count);
       return;
     end
@@ -350,7 +355,7 @@ module spi_flash_model #(
         if (!wel) begin
           fail($sformatf("page program at 0x%06x without write enable", address));
         end else begin
-          if (page_bytes > PAGE) $display("%s: %0t ns: %0d bytes sent to page 0x%06x, the last 256 kept",
+          if (page_bytes > PAGE) $display("%s: %.0f ns: %0d bytes sent to page 0x%06x, the last 256 kept",
                                           NAME, $realtime, page_bytes, address & ~24'hFF);
           program_data = frame_data;
           program_written = frame_written;

@@ -29,6 +29,8 @@ module tb_top;
   wire  [3:0] sdram_b_dqm;
   wire [31:0] sdram_b_dq;
   wire        spi_sck, spi_cs_n, spi_mosi, spi_miso;
+  wire        flash_sck, flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n;
+  tri1        flash_miso;
   wire        irq_n;
   wire  [1:0] led;
   wire  [5:0] egress_data;
@@ -111,6 +113,15 @@ module tb_top;
     .credit_clk(credit_clk), .credit_data(credit_data));
 
   spi_master u_spi (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+
+`ifdef TB_SMALL_MEMORY
+  localparam int FLASH_ADDRESS_BITS = 16;
+`else
+  localparam int FLASH_ADDRESS_BITS = 24;
+`endif
+
+  spi_flash_model #(.ADDRESS_BITS(FLASH_ADDRESS_BITS)) u_flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso),
+                           .wp_n(flash_wp_n), .hold_n(flash_hold_n));
 
   // Board oscillator and reset
   real osc_ppm = 0.0;
@@ -1045,6 +1056,63 @@ module tb_top;
     end
   endtask
 
+  // Flash updates by tools/flash_update.py over the register port. The tool runs beside the
+  // script, so a script command can meet the operation that the flash has in flight.
+  task automatic host_write(input logic [15:0] address, input logic [31:0] data);
+    u_spi.write(address, data);
+  endtask
+
+  task automatic host_read(input logic [15:0] address, output logic [31:0] data);
+    u_spi.read(address, data);
+  endtask
+
+  `include "flash_pipe.svh"
+
+  bit flash_running [8];
+  int flash_current = 0;
+  int flash_programs_base = 0, flash_erases_base = 0;
+
+  task automatic flash_start(input int index);
+    flash_current = index;
+    flash_programs_base = u_flash.programs_started;
+    flash_erases_base = u_flash.erases_started;
+    flash_running[index] = 1;
+    fork
+      begin
+        bit ended;
+        int serving;
+        serving = index;
+        serve_flash_pipe($sformatf("%s/flash%0d", out_dir, serving), ended);
+        flash_running[serving] = 0;
+        note_event($sformatf("flash_done %0d %0d", serving, ended));
+      end
+    join_none
+  endtask
+
+  task automatic flash_await(input string operation, input int count, input real into_ns);
+    while (flash_running[flash_current] &&
+           (operation == "program" ? u_flash.programs_started - flash_programs_base
+                                   : u_flash.erases_started - flash_erases_base) < count)
+      #100;
+    if (!flash_running[flash_current]) return;
+    #(into_ns);
+    note_event($sformatf("flash_fault %0d %s %s %06x", flash_current, operation,
+                         u_flash.operation_name(),
+                         u_flash.operation_address));
+  endtask
+
+  task automatic flash_wait(input int index, input real limit_ns);
+    real start;
+    start = $realtime;
+    while (flash_running[index]) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("flash update %0d did not end within %0d us", index, longint'(limit_ns / 1000.0)));
+        return;
+      end
+      #1000;
+    end
+  endtask
+
   // Command script
   int command_fd;
   bit finished = 0;
@@ -1262,6 +1330,17 @@ module tb_top;
 `else
         fail("this build has no PLL model to unlock");
 `endif
+      end else if (op == "flash_start") begin
+        count = $fscanf(command_fd, "%d", i) - 1;
+        flash_start(i);
+      end else if (op == "flash_await") begin
+        count = $fscanf(command_fd, "%s %d %f", op, i, x) - 3;
+        flash_await(op, i, x);
+      end else if (op == "flash_corrupt") begin
+        u_flash.corrupt_page(0);
+      end else if (op == "flash_wait") begin
+        count = $fscanf(command_fd, "%d %f", i, x) - 2;
+        flash_wait(i, x);
       end else if (op == "mark") begin
         count = $fscanf(command_fd, "%s", op) - 1;
         note_event(op);
@@ -1282,7 +1361,7 @@ module tb_top;
   // Summary
   function automatic int total_errors();
     return errors + u_rgmii0.errors + u_rgmii1.errors + u_sdram_a.errors + u_sdram_b.errors +
-           u_mod.errors + u_spi.errors;
+           u_mod.errors + u_spi.errors + u_flash.errors;
   endfunction
 
   task automatic write_sdram_summary(input int fd, input string name, input int errors_seen,
@@ -1356,8 +1435,10 @@ module tb_top;
   endtask
 
   task automatic finish_test();
+    string flash_dump;
     if (finished) return;
     finished = 1;
+    if ($value$plusargs("flash_dump=%s", flash_dump)) u_flash.dump(flash_dump);
     write_summary();
     $fflush();
     $display("worst arrival to eligible %0d ns, worst out of sequence %0d ns",

@@ -1,0 +1,31 @@
+#!/bin/sh
+# Flash images for the flash controller harness, from small LFE5U-85F designs
+# usage: make_images.sh OUT_DIR [NEW_A_CONFIG]
+# NEW_A_CONFIG is the design written into slot A, by default tests/cases/flash/small85.config;
+# a routed build's tm.config (make pnr-a) can take its place.
+set -eu
+out=$1
+new_a=${2:-tests/cases/flash/small85.config}
+mkdir -p "$out"
+
+# The three images of the card before the update: the flash check's LFE5U-25F cases moved to
+# the LFE5U-85F
+for image in a b golden; do
+  sed 's/^\.device LFE5U-25F$/.device LFE5U-85F/' "tests/cases/flash/$image.config" > "$out/$image.config"
+  grep -q '^\.device LFE5U-85F$' "$out/$image.config"
+done
+flow/flash.sh "$out/before" 128 38.8 0x400000 0x800000 "$out/a.config" "$out/b.config" "$out/golden.config" > /dev/null
+cp "$out/before/tm_flash.bin" "$out/initial.bin"
+
+# Slot A of a flash built with the new design, as make flash writes it, and its build bitstream
+flow/flash.sh "$out/after" 128 38.8 0x400000 0x800000 "$new_a" "$out/b.config" "$out/golden.config" > /dev/null
+python3 - "$out/after/tm_flash.bin" "$out/new_a.img" <<'PY'
+import sys
+data = open(sys.argv[1], "rb").read()[:0x400000].rstrip(b"\xff")
+open(sys.argv[2], "wb").write(data)
+PY
+ecppack --compress "$new_a" "$out/new_a.bit"
+for image in b golden; do
+  ecppack --compress "$out/$image.config" "$out/$image.bit"
+done
+echo "images in $out: new slot A image $(wc -c < "$out/new_a.img") bytes"
