@@ -55,9 +55,18 @@ Regions
      - x 1 to 8, y 64 to 94
      - The six egress pairs and their clock are on the left edge from y 71 to 89 (bank 6).
        The serializers are in the I/O cells. Only the last register stage is in the fabric.
+   * - ``flash``
+     - x 9 to 30, y 84 to 94
+     - The flash pins are on the bottom edge from x 9 to 15 (bank 8) and ``USRMCLK`` sits in
+       the corner at x 0, y 95. The flash controller fills the corner beside the egress link,
+       below the block RAM row at y 82, which it does not use.
 
-The clocking unit, the shell's boundary registers toward the core and a few hundred loose
-cells are not held in a region. The core is not held either. A core region was tried with
+The clocking unit, the shell's boundary registers toward the core, the three register stages
+each way between the register block and the flash controller, and a few hundred loose cells
+are not held in a region. The flash stages are left free on purpose. The register block and
+the flash controller sit in opposite corners, about 170 tiles apart, and the placer spreads
+the stages along the way so that no hop between two of them is longer than a ``sys_clk``
+cycle allows. The core is not held either. A core region was tried with
 both placers and gave far longer wires (see runs/flow-floorplan.md), so the core simply fills
 whatever the shell leaves, which the lock keeps the same for every image.
 

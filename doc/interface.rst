@@ -10,7 +10,10 @@ Top-level ports
 ---------------
 
 The balls of every port are in the pin and bank plan (see Pins and banks in *Budgets*). A
-differential port is named by its positive ball.
+differential port is named by its positive ball. The flash clock has no port. It leaves on
+the dedicated configuration clock pin through ``USRMCLK``. In simulation ``tm_top`` has an
+output ``flash_clk`` with the same clock when ``TM_SIM_FLASH_CLK`` is defined, and the
+testbench's flash model takes its clock from there.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +78,22 @@ differential port is named by its positive ball.
        ``0x0049``), from a flop, and high during the board reset. ``led[0]`` is lit when
        both PLLs are locked and the buffer manager is ready, ``led[1]`` while the credit
        clock is present.
+   * - ``flash_cs_n``, ``flash_mosi``
+     - out
+     - LVCMOS33
+     - ``sys_clk``
+     - configuration flash chip select and data, from output registers in the I/O cells,
+       ``flash_cs_n`` high whenever no transaction runs and from the controller's reset on
+   * - ``flash_miso``
+     - in
+     - LVCMOS33
+     - ``sys_clk``
+     - configuration flash data, captured in the I/O cell's input register
+   * - ``flash_wp_n``, ``flash_hold_n``
+     - out
+     - LVCMOS33
+     - none
+     - held high
    * - ``egress_data[5:0]``, ``egress_clk``
      - out
      - LVDS
@@ -344,6 +363,17 @@ Where requests meet
        rise, and otherwise waits for the next gap. A frame that starts at the pins in the
        two cycles before is captured across the step (see Receive delay in
        *Specification*).
+   * - a flash command written while another runs
+     - Rejected (``0x0063`` bit 3), and the running command goes on. The unlock stays armed.
+   * - a page buffer write while a flash command runs
+     - Ignored and rejected. A page buffer read is answered with the word as it stands,
+       which during a READ may be old or new.
+   * - a write of 1 to a bit of ``0x0063`` in the cycle in which the controller sets it
+     - The bit stays set.
+   * - the unlock and a PROGRAM or ERASE that is rejected
+     - The unlock stays armed for the next PROGRAM or ERASE that starts.
+   * - a PROGRAM, ERASE, READ or CRC while the part is still busy from an earlier command
+     - The command waits in its first poll, for at most 2^29 ``sys_clk`` cycles.
    * - reads of different channels
      - They may interleave word by word on the read stream. Each channel receives its own
        packets whole and in dispatch order. As built they come one whole packet at a time
@@ -371,6 +401,10 @@ read in that time are dropped and counted in ``0x0202``. From then on every flow
 configuration reads 0 until it is written. Channel registers and ``0x0104`` are available
 from the first cycle after the reset. The shell registers are unavailable only during a
 ``sys_clk`` reset, when the SPI port ignores frames.
+
+The flash controller resets only with the register file (the board reset and a loss of lock
+of PLL A), and then drives ``flash_cs_n`` high and the flash clock low at once. A ``sys_clk``
+reset through ``0x0008`` neither stops a flash command nor changes a flash register.
 
 Until software sets ``start`` after the reset, the core takes ``EV_CLEAR`` and ``EV_DROP``
 from the shell and holds its dispatches, and with them its clear acknowledge. The shell

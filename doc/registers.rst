@@ -85,7 +85,7 @@ Register map
      - Contents
    * - ``0x0000`` to ``0x00FF``
      - shell
-     - identification, domain resets, admission, shell counters
+     - identification, domain resets, admission, shell counters, configuration flash
    * - ``0x0100`` to ``0x01FF``
      - core channel pipeline
      - channel enables, resync wait. ``0x0104`` is the core register bridge's.
@@ -204,6 +204,46 @@ loss of lock of PLL A survives it.
      - 0
      - descriptor pool threshold, bits 14 to 0. Interrupt bit 4 is set when the free
        descriptors fall below it. 0 turns the source off.
+   * - ``0x0060``
+     - R/W
+     - 0
+     - flash command. A write with an op in bits 2 to 0 starts it: 1 READ_ID, 2 READ, 3
+       PROGRAM, 4 ERASE, 5 CRC, 6 STATUS (see Flash registers below). A read returns the op
+       of the last write in bits 2 to 0.
+   * - ``0x0061``
+     - R/W
+     - 0
+     - flash byte address, bits 23 to 0. PROGRAM needs a multiple of 256 and ERASE a multiple
+       of ``0x10000``.
+   * - ``0x0062``
+     - R/W
+     - 0
+     - CRC length in bytes, bits 24 to 0
+   * - ``0x0063``
+     - R, W1C bits 4 to 1
+     - 0
+     - flash status: bit 0 ``busy``, bit 1 ``done``, bit 2 ``refused``, bit 3 ``rejected``,
+       bit 4 ``timeout``, bits 15 to 8 the flash's status register as last read, bit 16
+       ``armed``
+   * - ``0x0064``
+     - R
+     - 0
+     - JEDEC ID of the last READ_ID, bits 23 to 0, the manufacturer in bits 23 to 16
+   * - ``0x0065``
+     - R
+     - 0
+     - CRC-32 of the last CRC, equal to ``zlib.crc32`` of the bytes read
+   * - ``0x0066``
+     - R/W
+     - 0
+     - unlock. Writing ``0x474F4C44`` arms it for the next PROGRAM or ERASE, any other value
+       disarms it. A read returns ``armed`` in bit 0.
+   * - ``0x0080 + i``
+     - R/W
+     -
+     - flash page buffer word ``i`` (0 to 63): byte ``4i`` in bits 31 to 24, byte ``4i + 1``
+       in bits 23 to 16, byte ``4i + 2`` in bits 15 to 8, byte ``4i + 3`` in bits 7 to 0.
+       Not cleared by a reset.
    * - ``0x4000 + 0x1000 p + v``
      - R/W
      - 
@@ -234,6 +274,50 @@ Every frame seen by a port is counted in exactly one of its receive counters.
      - frames with a receive error signalled by the PHY
    * - 7
      - frames cut short by a reset of the receive domain
+
+Flash registers
+~~~~~~~~~~~~~~~
+
+The flash registers belong to the flash controller, which resets with the rest of the
+register file, not with a ``sys_clk`` reset (see Flash controller in *Specification*). A
+write to ``0x0060`` is taken in exactly one of four ways, checked in this order:
+
+.. list-table:: A write to ``0x0060``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Effect
+   * - ``busy`` is set, the op is 0 or 7, or a PROGRAM address is not a multiple of 256 or
+       an ERASE address not a multiple of ``0x10000``
+     - ``rejected`` is set. Nothing else changes, the unlock stays armed and the running
+       command goes on.
+   * - a PROGRAM or ERASE whose address lies in ``0x400000`` to ``0x7FFFFF`` or
+       ``0xFF0000`` to ``0xFFFFFF`` while the unlock is not armed
+     - ``refused`` and ``done`` are set and nothing is sent to the flash. ``busy`` stays 0.
+   * - a PROGRAM or ERASE otherwise
+     - the command starts: ``busy`` is set, ``done`` cleared, the unlock disarmed, whether or
+       not the address is protected
+   * - any other op
+     - the command starts. The unlock stays armed.
+
+Because a PROGRAM covers one aligned page and an ERASE one aligned block, a command touches a
+protected range exactly when its address lies in it. A started command copies the address
+and length registers, so they can be written for the next command while it runs. It ends
+with ``busy`` cleared and ``done`` set, and with ``timeout`` also set when a poll ran out of
+time (see Poll limits in *Specification*). A READ_ID updates ``0x0064`` and a CRC updates
+``0x0065`` only when they finish. A CRC that times out in its first poll leaves ``0x0065``
+as it was.
+
+Bits 4 to 1 of ``0x0063`` stay set until the host writes 1 to them. An event in the cycle of
+the clearing write wins and leaves its bit set. The flash status byte (bits 15 to 8) is
+rewritten by every status read of the controller, polls included, so after a command it
+shows the last poll. ``armed`` (bit 16) reads the same as ``0x0066``.
+
+A write to the page buffer while ``busy`` is set is ignored and sets ``rejected``. A read of
+the page buffer is always answered, with the word as it stands. During a READ the words not
+yet filled still hold their old contents. Writes to ``0x0061``, ``0x0062`` and ``0x0066``
+are taken at any time, and addresses ``0x0067`` to ``0x007F`` hold no register.
 
 Core registers
 ~~~~~~~~~~~~~~

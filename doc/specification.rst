@@ -346,6 +346,12 @@ of these rules. ``tools/cdc/route_bounds.py`` measures the routed bounds and
 ``tools/cdc/gray_proof.py`` proves the gray coding on the netlist. On the release images of
 both variants every crossing is within its bound (runs/flow-release-crossings.md).
 
+The flash controller adds no crossing. It runs in ``sys_clk`` only, with the register block
+that it answers, and makes the flash clock itself as ``sys_clk / 4``. MISO comes back in
+step with that clock and is captured at a fixed ``sys_clk`` edge of each bit, so
+``tools/cdc/pins.csv`` gives ``flash_miso`` the domain ``sys_clk``, and *Clock crossings as
+synthesized* is unchanged by it (``make cdc-a``).
+
 The receive FIFOs are the one exception to the two-sided reset. Their write side follows a
 ``sys_clk`` reset through a synchronizer, and the read side waits until the write side has
 seen it, but a reset of the receive domain alone leaves the pointers alone. The frames
@@ -901,6 +907,8 @@ One SPI flash holds variant A, variant B and the golden image, and the FPGA load
 master SPI mode over the configuration pins of bank 8. ``make flash`` builds the flash file
 (``build/flow/flash/tm_flash.bin``) from the routed images of the committed seed, and
 ``tools/check_flash.py`` checks it (see Implementation checks in *Verification plan*).
+Once the card runs, the same pins belong to the flash controller in the shell, and the host
+rewrites a slot through the register port (see Flash controller and Field update below).
 
 .. list-table:: Flash layout (128 Mbit)
    :header-rows: 1
@@ -997,13 +1005,54 @@ for loading over JTAG and are the reference that the flash check compares with.
 Choosing the variant
 ~~~~~~~~~~~~~~~~~~~~
 
-Every card carries the same flash file and loads variant A at power-up. To run variant B,
+A card that comes with the factory flash file loads variant A at power-up. To run variant B,
 the card's host pulses ``PROGRAMN`` low once after every power-up, and the device then
 loads the image at the boot address of the running image, which is variant B. Another pulse
 returns to variant A. The host confirms the result in register ``0x0102``, which reads
 ``0x01000820`` in variant A, ``0x04000410`` in variant B and 0 in the golden image. The board
 must give the host a way to drive ``PROGRAMN``, which it does not yet state (assumed). A
 ``REFRESH`` over JTAG has the same effect.
+
+To make a card load variant B at power-up, the host writes variant B's image for slot 0 into
+slot 0 with the update procedure below. That image is the same variant B build with the
+boot address ``0x800000`` (``make flash`` writes it as ``slot_000000_b.bin``), so a
+``PROGRAMN`` pulse then loads whatever ``0x800000`` holds. Slot ``0x800000`` may keep variant
+B or take variant A's image for that slot (``slot_800000_a.bin``, boot address 0), in which
+case the pulse toggles between the two as before. Writing ``slot_000000_a.bin`` back returns
+the card to the factory behaviour.
+
+.. list-table:: Per-slot images written by ``make flash``
+   :header-rows: 1
+
+   * - File
+     - Image
+     - Slot
+     - Boot address
+   * - ``slot_000000_a.bin``
+     - variant A
+     - ``0x000000``
+     - ``0x800000``
+   * - ``slot_000000_b.bin``
+     - variant B
+     - ``0x000000``
+     - ``0x800000``
+   * - ``slot_800000_a.bin``
+     - variant A
+     - ``0x800000``
+     - ``0x000000``
+   * - ``slot_800000_b.bin``
+     - variant B
+     - ``0x800000``
+     - ``0x000000``
+   * - ``slot_400000_golden.bin``
+     - golden image
+     - ``0x400000``
+     - ``0x000000``
+
+Each file holds the bytes of the flash from the slot's address to the last byte of the
+image that is not ``0xFF``, so it starts with the 256 bytes of ``0xFF`` that ``ecpmulti``
+puts ahead of every image. The files for the factory layout are byte for byte the
+corresponding ranges of ``tm_flash.bin``.
 
 Golden image
 ~~~~~~~~~~~~
@@ -1021,6 +1070,325 @@ revision, so the following are unconfirmed against it: the conditions under whic
 golden image loads, whether a failed load after ``PROGRAMN`` also falls back to the golden
 image, whether a ``REFRESH`` over JTAG follows the boot address, the read command and clock
 used before control register 0 is loaded, and the tolerance of the configuration clock.
+
+Flash controller
+~~~~~~~~~~~~~~~~
+
+The flash controller (``tm_flash_ctrl``) lets the host read, erase and program the
+configuration flash while the card runs. It is part of the shell, so every image has it,
+the golden image included, and it runs in ``sys_clk`` only. The host writes a 256-byte page
+into the controller's page buffer and a command into its registers (``0x0060`` to
+``0x0066`` and ``0x0080`` to ``0x00BF``, see Flash registers in *Register port*). A
+sequencer turns the command into SPI transactions and reports the result in its status
+register.
+
+.. list-table:: Commands
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Op
+     - Name
+     - Transactions on the flash
+   * - 1
+     - READ_ID
+     - ``0x9F`` and three bytes in, which go to ``0x0064``
+   * - 2
+     - READ
+     - polls until idle, then ``0x03``, the address and 256 bytes in, into the page buffer
+   * - 3
+     - PROGRAM
+     - polls until idle, ``0x06``, ``0x02`` with the address and the 256 bytes of the page
+       buffer, then polls until idle again
+   * - 4
+     - ERASE
+     - polls until idle, ``0x06``, ``0xD8`` with the address, then polls until idle again
+   * - 5
+     - CRC
+     - polls until idle, then ``0x03``, the address and ``length`` bytes in, through CRC-32
+       into ``0x0065``
+   * - 6
+     - STATUS
+     - ``0x05`` and one byte in, into bits 15 to 8 of ``0x0063``
+
+A poll is a ``0x05`` transaction with one byte in, repeated until bit 0 (WIP) of the flash
+status is clear. Each poll stores the byte in bits 15 to 8 of ``0x0063``. The polls ahead of
+a command wait for an erase or program that is still running in the part, for example one
+that a reset of the controller cut off from its own poll. A poll ends the command with
+``timeout`` when it still finds WIP set after the limit has passed, so the limit is exceeded
+by at most one poll (0.7 us).
+
+.. list-table:: Poll limits
+   :header-rows: 1
+
+   * - Poll
+     - Limit in ``sys_clk`` cycles
+     - Time at 125 MHz
+   * - after the page program of a PROGRAM
+     - 2^20
+     - 8.39 ms
+   * - after the block erase of an ERASE, and every poll ahead of a command
+     - 2^29
+     - 4.29 s
+
+The CRC is the IEEE 802.3 CRC-32, reflected, with initial value and final XOR ``0xFFFFFFFF``,
+so it equals ``zlib.crc32`` of the same bytes. The controller updates it once per byte. A
+CRC of length 0 reads nothing and gives 0. A CRC that runs past ``0xFFFFFF`` continues at 0,
+as the part's read does.
+
+We assume a 128 Mbit SPI NOR flash with the JEDEC command set. The board names no part, so
+every figure in the table is assumed.
+
+.. list-table:: Flash part (assumed)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - commands used
+     - ``0x9F`` read ID, ``0x03`` read, ``0x06`` write enable, ``0x02`` page program,
+       ``0xD8`` 64 KB block erase, ``0x05`` read status register 1 (bit 0 WIP, bit 1 WEL)
+   * - page, erase block
+     - 256 bytes, 64 KB
+   * - read clock, at most
+     - 50 MHz for ``0x03``
+   * - page program, typical and at most
+     - 0.4 ms, 3 ms
+   * - 64 KB block erase, typical and at most
+     - 150 ms, 2 s
+   * - output valid after the falling clock edge (tV), at most
+     - 8 ns
+   * - output hold after the falling clock edge (tHO), at least
+     - 0 ns
+   * - data setup and hold at the rising clock edge (tSU, tH), at least
+     - 3 ns, 3 ns
+   * - chip select setup and hold at the clock, high time between commands
+     - 5 ns, 5 ns, 50 ns
+
+SPI transactions
+^^^^^^^^^^^^^^^^
+
+The controller is an SPI mode 0 master at ``sys_clk / 4`` (31.25 MHz), single bit. Every
+bit takes four ``sys_clk`` cycles, with the clock low in the first two and high in the last
+two. MOSI changes together with the falling edge, two cycles ahead of the rising edge at
+which the part takes it. The part shifts MISO on the falling edge, and the controller
+captures it three cycles after the falling edge left its register, one cycle before the
+next falling edge. The margins of both directions are derived in Configuration flash timing
+in *Budgets*.
+
+A transaction lowers the chip select two cycles before the first rising edge and raises it
+three cycles after the last one, one cycle after the last falling edge. The chip select
+then stays high for at least 17 cycles (136 ns) before the next transaction. A poll takes
+84 cycles, a write enable 52, a page program 8,340 and a READ of 256 bytes the same. A CRC
+over ``n`` bytes takes ``32 n + 148`` cycles plus its poll.
+
+The flash clock leaves on the dedicated configuration clock pin through the ``USRMCLK``
+primitive. Its input is driven from a fabric flop, and ``USRMCLKTS`` is tied low, so the pin
+is driven from the end of configuration on and sits low between transactions. Chip select
+and MOSI leave from their pins' output registers and MISO is captured in its pin's input
+register. ``flash_wp_n`` and ``flash_hold_n`` are held high.
+
+Page buffer and registers
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The page buffer is 64 words of 32 bits in distributed RAM, one write port and one read port.
+We chose distributed RAM over a block RAM because variant B already uses 200 of the 208 block
+RAMs, and one more in the locked shell would leave it seven. The buffer takes 32 of the
+16x4 RAM cells and a word read multiplexer, about 200 LUTs. Byte ``4i`` of the page is in
+bits 31 to 24 of word ``i``, so a word is sent and received most significant bit first and
+the flash sees the page in byte order. A READ fills the buffer a word at a time as its bytes
+arrive.
+
+The register block of the shell forwards every access of ``0x0060`` to ``0x0066`` and
+``0x0080`` to ``0x00BF`` to the controller, as it does with the ingress ports. The
+controller sits by bank 8 in the lower left corner, across the die from the register block,
+so requests and answers each pass three register stages of their own (see Floorplan). A
+flash register read takes 12 ``sys_clk`` cycles from the SPI port's request to its answer,
+well within the register port's read window.
+
+Resets
+^^^^^^
+
+The controller resets with the shell register file, that is, with the board reset and with
+a loss of lock of PLL A. A reset of ``sys_clk`` through ``0x0008`` leaves it alone, so a
+command in flight finishes through such a reset. The reset drives ``flash_cs_n`` high and
+the flash clock low at once, without waiting for a ``sys_clk`` edge, because a loss of lock
+may stop the clock. A command cut off this way leaves the part in one of these states:
+
+.. list-table:: Part after a controller reset in a command
+   :header-rows: 1
+
+   * - Reset during
+     - Part
+   * - a poll, a READ, a CRC, READ_ID or STATUS
+     - unchanged
+   * - the write enable, or a program or erase before the last bit of its address
+     - unchanged, because the part ignores a command cut short. WEL may be set.
+   * - the data of a page program
+     - programs the bytes clocked in when the chip select rises on a byte boundary, and
+       ignores the page otherwise
+   * - an erase after its last address bit, or the final poll of a program or erase
+     - finishes the erase or program on its own
+
+After the reset every register of the controller is at its reset value (``busy`` 0,
+``done`` 0), and the host cannot tell which command was cut off, so it repeats the update
+from the erase of the block it was in (see Interrupted update). A PROGRAM, ERASE, READ or
+CRC issued next waits in its first poll until the part is idle.
+
+Field update
+~~~~~~~~~~~~
+
+The host rewrites one slot with ``tools/flash_update.py``, which reaches the registers
+through the register port. The slot is 4 MB, and the image file (one of the per-slot images
+of ``make flash``) must fit in it and must carry the ID code of the LFE5U-85F
+(``0x41113043``) in its ``VERIFY_ID`` command. Slot ``0x400000``, and the 64 KB block from
+``0xFF0000`` that holds the jump command, are protected. A PROGRAM or ERASE of a protected
+address needs the unlock key written to ``0x0066`` just before it, and the tool writes
+the golden slot only when asked to.
+
+The update procedure is:
+
+1. READ_ID. The host stops if ``0x0064`` reads ``0x000000`` or ``0xFFFFFF``, because no part
+   answered.
+2. For each 64 KB block of the slot that holds a byte of the image, from the lowest:
+
+   a. ERASE at the block's address, then poll ``0x0063`` until ``busy`` is clear.
+   b. For each 256-byte page of the block that holds a byte of the image: write the 64
+      words of the page buffer (bytes past the end of the image as ``0xFF``), write the
+      page's address to ``0x0061``, PROGRAM, and poll until ``busy`` is clear. A page whose
+      bytes are all ``0xFF`` may be skipped, because the erase left it so.
+   c. CRC over the block's bytes of the image, compared with ``zlib.crc32`` of the same
+      bytes of the file.
+
+   The host writes 1 to each of bits 4 to 1 of ``0x0063`` before every command and checks
+   them when ``busy`` clears. ``timeout`` or a CRC mismatch repeats the block from its erase,
+   up to three times, and a fourth failure stops the update. ``refused`` or ``rejected``
+   stops it at once, because it means a wrong address or a host error.
+3. CRC over the slot from its address for the length of the image file, compared with
+   ``zlib.crc32`` of the file. A mismatch fails the update.
+
+For the golden slot the host writes ``0x474F4C44`` to ``0x0066`` before every ERASE and
+PROGRAM. A READ, CRC, READ_ID or STATUS neither needs nor consumes the unlock.
+
+For example, variant B's slot 0 image of 2,375,351 bytes (the 2,375,095 bytes of the image
+after its 256 bytes of ``0xFF``) covers 37 blocks and 9,279 pages. The last block holds
+16,055 bytes of the image, so its CRC reads 16,055 bytes, and the final CRC reads all
+2,375,351.
+
+Update time
+~~~~~~~~~~~
+
+A register write is a 56-bit SPI frame, 4.48 us at the register port's 12.5 MHz, and a read is
+64 bits, 5.12 us. We assume frames back to back. The controller's own times follow from the
+transaction lengths above at 8 ns a cycle.
+
+.. list-table:: Time of one step
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Typical
+     - At most (part's maximum)
+   * - page: 64 buffer writes, address and command (66 writes)
+     - 295.7 us
+     - 295.7 us
+   * - page: poll, write enable, page program and first final poll in the controller
+     - 68.5 us
+     - 68.5 us
+   * - page: program in the part
+     - 0.4 ms
+     - 3 ms
+   * - page: the host's last status read
+     - 5.1 us
+     - 5.1 us
+   * - one page
+     - 0.77 ms
+     - 3.37 ms
+   * - block: address and command writes, controller and last status read
+     - 17.0 us
+     - 17.0 us
+   * - block: erase in the part
+     - 150 ms
+     - 2 s
+   * - block: CRC of 64 KB (2,097,300 cycles) with its three writes and last read
+     - 16.8 ms
+     - 16.8 ms
+
+For the largest image that the device can have (every block RAM initialized, 2,409,865 bytes
+and its 256 bytes of ``0xFF``, 37 blocks, 9,415 pages) the update takes:
+
+.. list-table:: Update of one slot
+   :header-rows: 1
+
+   * - Part
+     - Typical
+     - At most
+   * - 37 erases
+     - 5.55 s
+     - 74.0 s
+   * - 9,415 page programs
+     - 7.24 s
+     - 31.7 s
+   * - 37 block CRCs and the final CRC of 2,410,121 bytes
+     - 1.24 s
+     - 1.24 s
+   * - total
+     - 14.0 s
+     - 107 s
+
+A page takes 770 us, of which 296 us are register writes and 400 us the part's program time,
+while an erase is almost all the part's. A slot with fewer initialized block RAMs takes proportionally less. With the
+golden slot's unlock writes each page and block takes one more write, 4.5 us.
+
+Traffic is not affected. The controller runs in ``sys_clk`` but shares no resource with the
+buffer manager, the SDRAM controllers or the core, and it is not reset by a ``sys_clk``
+reset. The update uses only the register port, which it shares with every other register
+access of the host, so statistics reads slow the update and the update slows them, access by
+access.
+
+Interrupted update
+~~~~~~~~~~~~~~~~~~
+
+An update that stops part way, by a power loss, a board reset, a loss of lock of PLL A or a
+host that gives up, leaves the slot being written with a mixture of the new image in the
+blocks before the current one, an erased or partly written current block, and the old image
+in the blocks after it. The golden range and the jump command block are never touched by an
+update of slot 0 or ``0x800000``, because the controller refuses a PROGRAM or ERASE there
+without the unlock.
+
+.. list-table:: Flash after an update of slot 0 stops
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Stopped
+     - Slot 0
+     - Golden range and jump command
+   * - in an erase
+     - earlier blocks new, the current block partly erased (bits between old and ``0xFF``),
+       later blocks old
+     - unchanged
+   * - in a page program
+     - earlier blocks new, the current block new up to the page before, the current page
+       partly programmed or as erased, the rest of the block erased, later blocks old
+     - unchanged
+   * - between two blocks
+     - blocks up to the last one finished new, later blocks old
+     - unchanged
+   * - before the first erase finished
+     - the first block holds a partly erased preamble, the rest old
+     - unchanged
+
+In every row slot 0 no longer holds a whole image, so its bitstream fails its own CRC (or has
+no preamble), and at the next power-up the device loads the golden image through the jump
+command (see Golden image). The golden image has the same flash controller and registers, so
+the host, which finds 0 in ``0x0102``, runs the whole update of slot 0 again and then pulses
+``PROGRAMN``. The golden image's boot address is 0, so the pulse loads the new slot 0. An
+update of slot ``0x800000`` that stops leaves variant A at 0 untouched, and the card keeps
+loading it at power-up. Only a later ``PROGRAMN`` would try the broken slot, and whether the
+device then falls back to the golden image is among the unconfirmed rules of Golden image.
+
+An update of the golden slot itself is the one case that can leave the card without a
+fallback. The host should run it only when slot 0 has just passed its final CRC, and never
+at the same time as an update of slot 0. The jump command block is written only by the
+factory flash file.
 
 Announced frames in the counters
 --------------------------------

@@ -31,6 +31,7 @@ module tb_top;
   wire        spi_sck, spi_cs_n, spi_mosi, spi_miso;
   wire        irq_n;
   wire  [1:0] led;
+  wire        flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n;
   wire  [5:0] egress_data;
   wire        egress_clk;
   wire        credit_clk;
@@ -80,6 +81,11 @@ module tb_top;
     .spi_miso      (spi_miso),
     .irq_n         (irq_n),
     .led           (led),
+    .flash_cs_n    (flash_cs_n),
+    .flash_mosi    (flash_mosi),
+    .flash_miso    (1'b1),
+    .flash_wp_n    (flash_wp_n),
+    .flash_hold_n  (flash_hold_n),
     .egress_data   (egress_data),
     .egress_clk    (egress_clk),
     .credit_clk    (credit_clk),

@@ -7,8 +7,8 @@ from pathlib import Path
 
 IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
 
-# Bank voltages of the board, and the supply each I/O standard needs
-BANK_VCCIO = {0: 3.3, 1: 3.3, 2: 2.5, 3: 3.3, 4: 3.3, 6: 2.5, 7: 2.5}
+# Bank voltages of the board, and the supply each I/O standard needs (bank 8 assumed)
+BANK_VCCIO = {0: 3.3, 1: 3.3, 2: 2.5, 3: 3.3, 4: 3.3, 6: 2.5, 7: 2.5, 8: 3.3}
 STANDARD_VCCIO = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVDS": 2.5}
 
 # Clock targets of the specification, by LPF object name
@@ -25,9 +25,12 @@ CLOCK_TARGETS = {
 
 
 def top_ports(top_file: Path) -> list[str]:
-    """Expand the port list of tm_top into bit names as the LPF writes them."""
+    """Expand the port list of tm_top into bit names as the LPF writes them.
+
+    Ports under `ifdef exist in simulation only and have no pin."""
     text = top_file.read_text()
     header = text[text.index("module tm_top"):text.index(");", text.index("module tm_top"))]
+    header = re.sub(r"`ifdef\b.*?`endif", "", header, flags=re.S)
     ports = []
     for match in re.finditer(r"(input|output|inout)\s+(?:wire|logic)?\s*(\[(\d+):(\d+)\])?\s*([A-Za-z0-9_, \t]+)", header):
         names = [name.strip() for name in match.group(5).split(",") if name.strip()]

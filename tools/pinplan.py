@@ -18,11 +18,21 @@ DEFAULT_IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 PACKAGE = "CABGA554"
 GENERATOR = "tools/pinplan.py"
 
-# Board supplies
-BANK_VCCIO = {0: "3.3", 1: "3.3", 2: "2.5", 3: "3.3", 4: "3.3", 6: "2.5", 7: "2.5"}
+# Board supplies. Bank 8 at 3.3 V is assumed, because the board names no flash part.
+BANK_VCCIO = {0: "3.3", 1: "3.3", 2: "2.5", 3: "3.3", 4: "3.3", 6: "2.5", 7: "2.5", 8: "3.3"}
 STANDARD_VCCIO = {"LVCMOS33": "3.3", "LVCMOS25": "2.5", "LVDS": "2.5"}
 SIDE_BANKS = {2, 3, 6, 7}
 CONFIG_BANK = 8
+
+# Configuration flash pins of bank 8 by their configuration function. The chip select is the
+# master SPI select (CSSPIN), not the slave select of the same bank.
+FLASH_PINS = [
+    ("flash_cs_n", "HOLDN/DI/BUSY/CSSPIN/CEN"),
+    ("flash_mosi", "D0/MOSI/IO0"),
+    ("flash_miso", "D1/MISO/IO1"),
+    ("flash_wp_n", "D2/IO2"),
+    ("flash_hold_n", "D3/IO3"),
+]
 
 
 class PlanError(Exception):
@@ -218,6 +228,13 @@ def build(pins):
     for index, pin in enumerate(rows[:2]):
         plan.place("credit_data[%d]" % index, pin, "LVDS", "credit link")
 
+    # Configuration flash on its own pins in bank 8
+    for port, function in FLASH_PINS:
+        pin = find_function(pins, function)
+        if pin["bank"] != CONFIG_BANK:
+            raise PlanError("%s (%s) is in bank %d, not %d" % (port, function, pin["bank"], CONFIG_BANK))
+        plan.place(port, pin, "LVCMOS33", "configuration flash")
+
     return plan
 
 
@@ -232,6 +249,7 @@ def expected_ports():
         ports += data + control + address
     ports += ["spi_sck", "spi_cs_n", "spi_mosi", "spi_miso", "irq_n"] + bus("led", 2)
     ports += bus("egress_data", 6) + ["egress_clk", "credit_clk"] + bus("credit_data", 2)
+    ports += [port for port, function in FLASH_PINS]
     return ports
 
 
@@ -252,8 +270,9 @@ def check(plan):
         available = sum(1 for p in pins.values() if p["bank"] == bank)
         if count > available:
             raise PlanError("bank %d uses %d of %d balls" % (bank, count, available))
-    if used.get(CONFIG_BANK):
-        raise PlanError("bank 8 is kept for the configuration flash")
+    for entry in plan.ports.values():
+        if entry["pin"]["bank"] == CONFIG_BANK and entry["interface"] != "configuration flash":
+            raise PlanError("%s is in bank 8, which is kept for the configuration flash" % entry["port"])
     for entry in plan.ports.values():
         bank = entry["pin"]["bank"]
         if bank not in BANK_VCCIO:
@@ -286,6 +305,7 @@ def check(plan):
         "SDRAM A": {0, 1}, "SDRAM B": {3, 4}, "RGMII0": {2}, "RGMII1": {2},
         "PHY management": {2}, "egress link": {6}, "credit link": {7},
         "register port and status": {0, 1}, "board clock": {0, 1},
+        "configuration flash": {CONFIG_BANK},
     }
     for entry in plan.ports.values():
         if entry["pin"]["bank"] not in allowed[entry["interface"]]:

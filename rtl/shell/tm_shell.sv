@@ -1,5 +1,6 @@
 // Interface shell: clocking, both Ethernet receive ports, the buffer manager with its two
-// SDRAM controllers, the LVDS links and the SPI register port. It is synthesized on its own
+// SDRAM controllers, the LVDS links, the SPI register port and the configuration flash
+// controller. It is synthesized on its own
 // and joined to a core netlist, so its netlist is the same for every image. Every signal
 // toward the core leaves a flop and every signal from the core lands in one.
 module tm_shell
@@ -55,6 +56,15 @@ module tm_shell
   output logic        spi_miso,
   output logic        irq_n,
   output logic [1:0]  led,
+
+  // Configuration flash. The clock leaves through USRMCLK, and flash_clk carries the same
+  // clock out for simulation only.
+  output logic        flash_cs_n,
+  output logic        flash_mosi,
+  input  logic        flash_miso,
+  output logic        flash_wp_n,
+  output logic        flash_hold_n,
+  output logic        flash_clk,
 
   // Links
   output logic [5:0]  egress_data,
@@ -166,6 +176,9 @@ module tm_shell
   logic [31:0] core_req_wdata;
   logic        core_resp_valid;
   logic [31:0] core_resp_rdata;
+  logic        flash_req_valid, flash_req_write, flash_resp_valid;
+  logic [7:0]  flash_req_addr;
+  logic [31:0] flash_req_wdata, flash_resp_rdata;
   logic [13:0] admission_reserve, flow_queue_limit;
   logic [31:0] status;
   logic [31:0] credit_message_count, credit_error_count;
@@ -198,6 +211,12 @@ module tm_shell
     .reg_req_wdata        (core_req_wdata),
     .reg_resp_valid       (core_resp_valid),
     .reg_resp_rdata       (core_resp_rdata),
+    .flash_req_valid      (flash_req_valid),
+    .flash_req_write      (flash_req_write),
+    .flash_req_addr       (flash_req_addr),
+    .flash_req_wdata      (flash_req_wdata),
+    .flash_resp_valid     (flash_resp_valid),
+    .flash_resp_rdata     (flash_resp_rdata),
     .domain_reset_request (domain_reset),
     .admission_reserve    (admission_reserve),
     .flow_queue_limit     (flow_queue_limit),
@@ -222,6 +241,59 @@ module tm_shell
   );
 
   assign mdio = mdio_oe ? mdio_o : 1'bz;
+
+  // Configuration flash
+  // The controller sits by the configuration pins in the lower left corner, across the die
+  // from the register block, so each way has three register stages of its own that the
+  // placer spreads along the route. Like the register file, it runs on the board reset only.
+  localparam int FLASH_STAGES = 3;
+
+  logic [FLASH_STAGES-1:0]       flash_req_valid_stage, flash_req_write_stage, flash_resp_valid_stage;
+  logic [FLASH_STAGES-1:0][7:0]  flash_req_addr_stage;
+  logic [FLASH_STAGES-1:0][31:0] flash_req_wdata_stage, flash_resp_rdata_stage;
+  logic                          flash_ctrl_resp_valid;
+  logic [31:0]                   flash_ctrl_resp_rdata;
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_board_rst) begin
+      flash_req_valid_stage  <= '0;
+      flash_resp_valid_stage <= '0;
+    end else begin
+      flash_req_valid_stage  <= {flash_req_valid_stage[FLASH_STAGES-2:0], flash_req_valid};
+      flash_resp_valid_stage <= {flash_resp_valid_stage[FLASH_STAGES-2:0], flash_ctrl_resp_valid};
+    end
+    flash_req_write_stage  <= {flash_req_write_stage[FLASH_STAGES-2:0], flash_req_write};
+    flash_req_addr_stage   <= {flash_req_addr_stage[FLASH_STAGES-2:0], flash_req_addr};
+    flash_req_wdata_stage  <= {flash_req_wdata_stage[FLASH_STAGES-2:0], flash_req_wdata};
+    flash_resp_rdata_stage <= {flash_resp_rdata_stage[FLASH_STAGES-2:0], flash_ctrl_resp_rdata};
+  end
+
+  assign flash_resp_valid = flash_resp_valid_stage[FLASH_STAGES-1];
+  assign flash_resp_rdata = flash_resp_rdata_stage[FLASH_STAGES-1];
+
+  tm_flash_ctrl u_flash (
+    .clk        (sys_clk),
+    .rst        (sys_board_rst),
+    .req_valid  (flash_req_valid_stage[FLASH_STAGES-1]),
+    .req_write  (flash_req_write_stage[FLASH_STAGES-1]),
+    .req_addr   (flash_req_addr_stage[FLASH_STAGES-1]),
+    .req_wdata  (flash_req_wdata_stage[FLASH_STAGES-1]),
+    .resp_valid (flash_ctrl_resp_valid),
+    .resp_rdata (flash_ctrl_resp_rdata),
+    .flash_clk  (flash_clk),
+    .flash_cs_n (flash_cs_n),
+    .flash_mosi (flash_mosi),
+    .flash_miso (flash_miso)
+  );
+
+  // The clock pin is driven from configuration on, so the part never sees it float
+  USRMCLK u_flash_clock (
+    .USRMCLKI  (flash_clk),
+    .USRMCLKTS (1'b0)
+  );
+
+  assign flash_wp_n   = 1'b1;
+  assign flash_hold_n = 1'b1;
 
   // Ethernet receive
   logic          in0_valid, in0_ready, in1_valid, in1_ready;

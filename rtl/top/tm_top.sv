@@ -49,10 +49,22 @@ module tm_top
   output logic        irq_n,
   output logic [1:0]  led,
 
+  output logic        flash_cs_n,
+  output logic        flash_mosi,
+  input  logic        flash_miso,
+  output logic        flash_wp_n,
+  output logic        flash_hold_n,
+
   output logic [5:0]  egress_data,
   output logic        egress_clk,
   input  logic        credit_clk,
   input  logic [1:0]  credit_data
+`ifdef TM_SIM_FLASH_CLK
+  ,
+  // The flash clock leaves on the dedicated configuration clock pin, which is no port of the
+  // design, so simulation gets the clock that USRMCLK drives there through this output
+  output logic        flash_clk
+`endif
 );
 
   // Boundary
@@ -118,6 +130,16 @@ module tm_top
     .spi_miso        (spi_miso),
     .irq_n           (irq_n),
     .led             (led),
+    .flash_cs_n      (flash_cs_n),
+    .flash_mosi      (flash_mosi),
+    .flash_miso      (flash_miso),
+    .flash_wp_n      (flash_wp_n),
+    .flash_hold_n    (flash_hold_n),
+`ifdef TM_SIM_FLASH_CLK
+    .flash_clk       (flash_clk),
+`else
+    .flash_clk       (),
+`endif
     .egress_data     (egress_data),
     .egress_clk_out  (egress_clk),
     .credit_clk      (credit_clk),

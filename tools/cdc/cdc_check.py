@@ -23,8 +23,10 @@ class CheckError(Exception):
 
 # Cell library
 
+# USRMCLK drives the configuration clock pin and, like an output pad, has no output in the
+# netlist
 COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "$_TBUF_", "BB", "IB", "OB", "OBZ", "DELAYF",
-                 "TRELLIS_IO",
+                 "TRELLIS_IO", "USRMCLK",
                  "INV", "$_NOT_"}
 IGNORED = {"$scopeinfo"}
 CLOCK_OUTPUTS = {

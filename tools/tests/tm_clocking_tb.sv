@@ -42,6 +42,8 @@ module tm_clocking_tb;
     .port0_resp_valid (1'b0), .port0_resp_rdata ('0), .port1_resp_valid (1'b0), .port1_resp_rdata ('0),
     .reg_req_valid (), .reg_req_write (), .reg_req_addr (), .reg_req_wdata (),
     .reg_resp_valid (1'b0), .reg_resp_rdata ('0),
+    .flash_req_valid (), .flash_req_write (), .flash_req_addr (), .flash_req_wdata (),
+    .flash_resp_valid (1'b0), .flash_resp_rdata ('0),
     .domain_reset_request (domain_reset_request),
     .admission_reserve (admission_reserve), .flow_queue_limit (flow_queue_limit),
     .status_in ('0), .credit_message_count ('0), .credit_error_count ('0),

@@ -1,5 +1,6 @@
 // Shell register block. It answers the shell's own registers, passes flow table and
-// counter accesses to the ingress ports, and forwards every other address to the core.
+// counter accesses to the ingress ports and flash accesses to the flash controller, and
+// forwards every other address to the core.
 // One access is in progress at a time, and an access that gets no answer in 96 cycles
 // reads 0xDEADBEEF, so the SPI master never waits on a core that is in reset. Requests are
 // registered and decoded on the way in, because the SPI port and the MDIO master sit far apart,
@@ -31,6 +32,13 @@ module tm_shell_regs (
   output logic [31:0] reg_req_wdata,
   input  logic        reg_resp_valid,
   input  logic [31:0] reg_resp_rdata,
+
+  output logic        flash_req_valid,
+  output logic        flash_req_write,
+  output logic [7:0]  flash_req_addr,
+  output logic [31:0] flash_req_wdata,
+  input  logic        flash_resp_valid,
+  input  logic [31:0] flash_resp_rdata,
 
   output logic [5:0]  domain_reset_request,
   output logic [13:0] admission_reserve,
@@ -76,31 +84,39 @@ module tm_shell_regs (
   logic [15:0] mdio_rdata_q;
 
   // Answers of the units, registered
-  logic        port0_valid_q, port1_valid_q, core_valid_q;
-  logic [31:0] port0_rdata_q, port1_rdata_q, core_rdata_q;
+  logic        port0_valid_q, port1_valid_q, core_valid_q, flash_valid_q;
+  logic [31:0] port0_rdata_q, port1_rdata_q, core_rdata_q, flash_rdata_q;
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
       port0_valid_q <= 1'b0;
       port1_valid_q <= 1'b0;
       core_valid_q  <= 1'b0;
+      flash_valid_q <= 1'b0;
     end else begin
       port0_valid_q <= port0_resp_valid;
       port1_valid_q <= port1_resp_valid;
       core_valid_q  <= reg_resp_valid;
+      flash_valid_q <= flash_resp_valid;
     end
     port0_rdata_q <= port0_resp_rdata;
     port1_rdata_q <= port1_resp_rdata;
     core_rdata_q  <= reg_resp_rdata;
+    flash_rdata_q <= flash_resp_rdata;
     mdio_busy_q   <= mdio_busy;
     mdio_rdata_q  <= mdio_rdata;
   end
+
+  // Flash registers 0x0060 to 0x0066 and the page buffer 0x0080 to 0x00BF
+  function automatic logic flash_range(input logic [15:0] addr);
+    return addr[15:8] == 8'h00 && ((addr[7:3] == 5'b01100 && addr[2:0] != 3'd7) || addr[7:6] == 2'b10);
+  endfunction
 
   // Request stage
   logic        request_valid, request_write;
   logic [15:0] request_addr;
   logic [31:0] request_wdata;
-  logic        local_hit, port_hit, mdio_command;
+  logic        local_hit, port_hit, flash_hit, mdio_command;
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) request_valid <= 1'b0;
@@ -108,9 +124,10 @@ module tm_shell_regs (
     request_write <= req_write;
     request_addr  <= req_addr;
     request_wdata <= req_wdata;
-    local_hit     <= req_addr[15:8] == 8'h00 && !(req_addr[7:5] == 3'b001);
+    local_hit     <= req_addr[15:8] == 8'h00 && !(req_addr[7:5] == 3'b001) && !flash_range(req_addr);
     port_hit      <= (req_addr[15:8] == 8'h00 && req_addr[7:5] == 3'b001) ||
                      req_addr[15:13] == 3'b010;
+    flash_hit     <= flash_range(req_addr);
     mdio_command  <= req_write && req_addr[7:0] == 8'h18 && req_wdata[31];
   end
 
@@ -133,7 +150,7 @@ module tm_shell_regs (
   always_ff @(posedge sys_clk) phy_rst_n <= !(sys_rst || phy_hold);
 
   // Access sequencing
-  logic        busy, to_core;
+  logic        busy, to_core, to_flash;
   logic [6:0]  wait_count;
   logic [31:0] scratch;
   logic [8:0]  irq_status, irq_mask;
@@ -179,12 +196,14 @@ module tm_shell_regs (
     resp_valid           <= 1'b0;
     bus_req_valid        <= 1'b0;
     reg_req_valid        <= 1'b0;
+    flash_req_valid      <= 1'b0;
     domain_reset_request <= '0;
     delay_write          <= '0;
 
     if (sys_rst) begin
       busy              <= 1'b0;
       to_core           <= 1'b0;
+      to_flash          <= 1'b0;
       wait_count        <= '0;
       resp_rdata        <= '0;
       scratch           <= '0;
@@ -199,6 +218,9 @@ module tm_shell_regs (
       reg_req_write     <= 1'b0;
       reg_req_addr      <= '0;
       reg_req_wdata     <= '0;
+      flash_req_write   <= 1'b0;
+      flash_req_addr    <= '0;
+      flash_req_wdata   <= '0;
     end else if (!busy) begin
       if (request_valid && local_hit) begin
         resp_valid <= 1'b1;
@@ -239,9 +261,19 @@ module tm_shell_regs (
             default: ;
           endcase
         end
+      end else if (request_valid && flash_hit) begin
+        busy            <= 1'b1;
+        to_core         <= 1'b0;
+        to_flash        <= 1'b1;
+        wait_count      <= '0;
+        flash_req_valid <= 1'b1;
+        flash_req_write <= request_write;
+        flash_req_addr  <= request_addr[7:0];
+        flash_req_wdata <= request_wdata;
       end else if (request_valid && port_hit) begin
         busy          <= 1'b1;
         to_core       <= 1'b0;
+        to_flash      <= 1'b0;
         wait_count    <= '0;
         bus_req_valid <= 1'b1;
         bus_req_write <= request_write;
@@ -250,6 +282,7 @@ module tm_shell_regs (
       end else if (request_valid) begin
         busy          <= 1'b1;
         to_core       <= 1'b1;
+        to_flash      <= 1'b0;
         wait_count    <= '0;
         reg_req_valid <= 1'b1;
         reg_req_write <= request_write;
@@ -258,10 +291,11 @@ module tm_shell_regs (
       end
     end else begin
       wait_count <= wait_count + 1'b1;
-      if (to_core ? core_valid_q : (port0_valid_q || port1_valid_q)) begin
+      if (to_flash ? flash_valid_q : to_core ? core_valid_q : (port0_valid_q || port1_valid_q)) begin
         busy       <= 1'b0;
         resp_valid <= 1'b1;
-        resp_rdata <= to_core ? core_rdata_q : (port0_valid_q ? port0_rdata_q : port1_rdata_q);
+        resp_rdata <= to_flash ? flash_rdata_q : to_core ? core_rdata_q :
+                      (port0_valid_q ? port0_rdata_q : port1_rdata_q);
       end else if (wait_count == 7'(TIMEOUT - 1)) begin
         busy       <= 1'b0;
         resp_valid <= 1'b1;
