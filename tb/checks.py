@@ -657,21 +657,25 @@ def irq_checks(folder, scenario):
 
 
 def flash_checks(folder, updates):
-    """Each flash update ended as its event asks, met its fault in the operation it names, and
-    the flash holds exactly the initial image with the updates written."""
+    """Each flash update ended as its event asks, met its fault in the operation it names before
+    that operation ended, and the flash holds exactly the initial image with the updates written."""
     import flash_expect
 
     folder = Path(folder)
     failures = []
     writes = []
-    faults = {}
-    done = set()
+    faults, started, done, resets = {}, {}, {}, []
     for line in (folder / "events.log").read_text().splitlines():
         parts = line.split()
-        if len(parts) == 6 and parts[1] == "flash_fault":
-            faults[int(parts[2])] = (parts[3], parts[4], int(parts[5], 16))
+        if len(parts) == 7 and parts[1] == "flash_fault":
+            faults[int(parts[2])] = (int(parts[0]), parts[3], parts[4], int(parts[5], 16), int(parts[6]))
+        elif len(parts) == 3 and parts[1] == "flash_start":
+            started[int(parts[2])] = int(parts[0])
         elif len(parts) == 4 and parts[1] == "flash_done" and parts[3] == "1":
-            done.add(int(parts[2]))
+            done[int(parts[2])] = int(parts[0])
+        elif (len(parts) == 3 and parts[1] == "reset_start" and parts[2] == "2") or \
+                (len(parts) == 3 and parts[1] == "pll_unlock" and parts[2] == "0"):
+            resets.append(int(parts[0]))
     image = (folder / "flash_images" / "new_a.img").read_bytes()
     slots = {"a": 0x000000, "golden": 0x400000, "b": 0x800000}
     retries_seen = 0
@@ -687,23 +691,34 @@ def flash_checks(folder, updates):
         if index not in done:
             failures.append(f"flash update {index}: the testbench did not see the tool end")
         retries = report.get("retries", [])
+        reasons = [retry["reason"] for retry in retries]
         retries_seen += len(retries)
         if len(retries) < update["retries_min"]:
             failures.append(f"flash update {index}: {len(retries)} blocks erased again, at least "
                             f"{update['retries_min']} expected")
         if update["retries_max"] is not None and len(retries) > update["retries_max"]:
             failures.append(f"flash update {index}: {len(retries)} blocks erased again, at most "
-                            f"{update['retries_max']} allowed: {retries[0]['reason']}")
-        if update["retry_reason"] and not any(update["retry_reason"] in retry["reason"] for retry in retries):
+                            f"{update['retries_max']} allowed: {reasons[0]}")
+        if update["retry_reason"] and not any(update["retry_reason"] in reason for reason in reasons):
             failures.append(f"flash update {index}: no block erased again for '{update['retry_reason']}'")
+        if update["forbid_reason"] and any(update["forbid_reason"] in reason for reason in reasons):
+            failures.append(f"flash update {index}: a block was erased again for "
+                            f"'{update['forbid_reason']}': {reasons[0]}")
         fault = update["fault"]
         if fault:
             met = faults.get(index)
             if met is None:
                 failures.append(f"flash update {index}: its fault was never reached")
-            elif met[1] != fault["on"]:
-                failures.append(f"flash update {index}: the fault met {met[1]} at 0x{met[2]:06x}, "
+            elif met[2] != fault["on"]:
+                failures.append(f"flash update {index}: the fault met {met[2]} at 0x{met[3]:06x}, "
                                 f"not a {fault['on']} in flight")
+            elif fault["then"] in ("sys", "pll_a"):
+                hit = [t for t in resets if met[0] <= t <= met[4]]
+                if not hit:
+                    failures.append(f"flash update {index}: no {fault['then']} reset between the fault at "
+                                    f"{met[0]} ns and the end of the {met[2]} at {met[4]} ns")
+        if update["during_traffic"] and index in started and index in done:
+            failures += traffic_during(folder, index, started[index], done[index])
         ranges = flash_expect.parse_ranges(update["ranges"], len(image))
         writes.append((image, slots[update["slot"]], ranges))
     dump = folder / "flash_after.bin"
@@ -714,8 +729,24 @@ def flash_checks(folder, updates):
         problem = flash_expect.compare(dump.read_bytes(), flash_expect.expected_flash(before, writes))
         if problem:
             failures.append(f"flash after the updates: {problem}")
-    return failures, {"flash_updates": f"{len(updates) - sum(1 for f in failures if 'flash update' in f)}"
-                                       f"/{len(updates)}", "flash_retries": retries_seen}
+    passed = len(updates) - len({f.split(":")[0] for f in failures if f.startswith("flash update")})
+    return failures, {"flash_updates": f"{passed}/{len(updates)}", "flash_retries": retries_seen}
+
+
+def traffic_during(folder, index, start_ns, end_ns):
+    """Both ports received and every enabled channel sent while the update ran."""
+    config = json.loads((folder / "config.json").read_text())
+    ports = {int(line.split()[1]) for line in (folder / "frames_in.log").read_text().splitlines()
+             if line.strip() and start_ns <= float(line.split()[0]) <= end_ns}
+    channels = {int(line.split()[1]) for line in (folder / "frames_out.log").read_text().splitlines()
+                if line.strip() and start_ns <= float(line.split()[0]) <= end_ns}
+    enabled = {int(c) for c, settings in config["channels"].items() if settings.get("enable", 1)}
+    problems = []
+    if ports != {0, 1}:
+        problems.append(f"flash update {index}: frames arrived on ports {sorted(ports)} only while it ran")
+    if enabled - channels:
+        problems.append(f"flash update {index}: channels {sorted(enabled - channels)} sent nothing while it ran")
+    return problems
 
 
 def admission_checks(config, frames_out):

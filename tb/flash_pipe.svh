@@ -3,10 +3,9 @@
 int flash_pipe_requests = 0;
 
 task automatic serve_flash_pipe(input string base, output bit ended);
-  int    requests, answers, fields;
+  int    requests, answers, pause_ns;
   string line, op;
   logic [31:0] address, data;
-  real   wait_ns;
 
   ended = 0;
   requests = $fopen({base, ".req"}, "r");
@@ -14,19 +13,19 @@ task automatic serve_flash_pipe(input string base, output bit ended);
     $display("ERROR: flash pipe: cannot open %s.req", base);
     return;
   end
-  answers = $fopen({base, ".ack"}, "w");
+  // Read and write, so that the open does not wait for a reader that may never come
+  answers = $fopen({base, ".ack"}, "w+");
   while ($fgets(line, requests) > 0) begin
     flash_pipe_requests++;
-    fields = $sscanf(line, "%s %h %h", op, address, data);
-    if (op == "w" && fields == 3) begin
+    void'($sscanf(line, "%s", op));
+    if (op == "w" && $sscanf(line, "w %h %h", address, data) == 2) begin
       host_write(address[15:0], data);
-    end else if (op == "r" && fields == 2) begin
+    end else if (op == "r" && $sscanf(line, "r %h", address) == 1) begin
       host_read(address[15:0], data);
       $fwrite(answers, "%08x\n", data);
       $fflush(answers);
-    end else if (op == "p" && fields == 2) begin
-      wait_ns = real'(address);
-      #(wait_ns);
+    end else if (op == "p" && $sscanf(line, "p %d", pause_ns) == 1) begin
+      #(real'(pause_ns));
     end else if (op == "end") begin
       ended = 1;
       break;

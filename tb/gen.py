@@ -879,7 +879,8 @@ class Generator:
             "index": index, "slot": event.get("slot", "a"), "ranges": event.get("ranges", []),
             "unlock_golden": event.get("unlock_golden", False), "fault": fault,
             "retries_min": event.get("retries_min", 0), "retries_max": event.get("retries_max"),
-            "retry_reason": event.get("retry_reason")})
+            "retry_reason": event.get("retry_reason"), "forbid_reason": event.get("forbid_reason"),
+            "during_traffic": event.get("during_traffic", False)})
         self.commands.append(f"flash_start {index}")
         if fault:
             if fault["on"] not in ("program", "erase") or fault["then"] not in ("sys", "pll_a", "corrupt"):

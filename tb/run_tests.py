@@ -87,7 +87,7 @@ def build(stub, jobs, coverage=False, variant="A", extra=(), defines=(), base=No
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Werror-INITIALDLY",
                "--top-module", "tb_top", "-Itb", "-Irtl/common", "--Mdir", str(out / "obj"),
                "-o", "tb_top", "-j", str(jobs), "-CFLAGS", "-O1",
-               "--x-assign", "unique", "--x-initial", "unique"] + variant_defines(variant)
+               "--x-assign", "unique", "--x-initial", "unique", "-DTM_SIM_FLASH_CLK"] + variant_defines(variant)
     command += [f"-D{d}" for d in defines]
     if stub:
         command += ["-DTB_STUB"]
@@ -113,7 +113,7 @@ def build_icarus(jobs, variant="A", defines=()):
     if not (ROOT / "rtl" / "top" / "tm_top.sv").exists():
         print("rtl/top/tm_top.sv does not exist")
         return None
-    command = ["iverilog", "-g2012", "-DTB_SMALL_MEMORY", "-Itb", "-Irtl/common", "-s", "tb_top",
+    command = ["iverilog", "-g2012", "-DTB_SMALL_MEMORY", "-DTM_SIM_FLASH_CLK", "-Itb", "-Irtl/common", "-s", "tb_top",
                "-o", str(out / "tb_top.vvp")] + variant_defines(variant)
     command += [f"-D{d}" for d in defines]
     command += [str(f) for f in rtl_files()] + [str(ROOT / f) for f in TB_FILES]

@@ -132,16 +132,6 @@ module spi_flash_model #(
     else if (operation == IDLE) wip = 0;
   endtask
 
-  // Program and erase
-  always @(operation_serial) begin
-    int serial;
-    serial = operation_serial;
-    if (operation != IDLE) begin
-      #(operation_ns);
-      if (serial == operation_serial && operation != IDLE) finish_operation();
-    end
-  end
-
   task automatic finish_operation();
     if (operation == PROGRAMMING) begin
       bit corrupt;
@@ -194,8 +184,7 @@ module spi_flash_model #(
         lost_erases++;
       end
       $display("%s: %.0f ns: power lost %0d of %0d bytes into the %s at 0x%06x", NAME, $realtime, done,
-               operation == PROGRAMMING ? PAGE : BLOCK, operation == PROGRAMMING ? "program" : "erase",
-               operation_address);
+               operation == PROGRAMMING ? PAGE : BLOCK, operation_name(), operation_address);
     end
     operation = IDLE;
     operation_serial++;
@@ -375,6 +364,7 @@ module spi_flash_model #(
     endcase
   endtask
 
+  // An operation ends after its time unless a power loss abandoned it in between
   task automatic start_operation(input operation_t kind, input int at, input real duration);
     operation = kind;
     operation_address = at;
@@ -382,6 +372,14 @@ module spi_flash_model #(
     operation_ns = duration;
     wip = 1;
     operation_serial++;
+    fork
+      begin
+        int serial;
+        serial = operation_serial;
+        #(duration);
+        if (serial == operation_serial && operation != IDLE) finish_operation();
+      end
+    join_none
   endtask
 
 endmodule

@@ -33,7 +33,6 @@ module tb_top;
   tri1        flash_miso;
   wire        irq_n;
   wire  [1:0] led;
-  wire        flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n;
   wire  [5:0] egress_data;
   wire        egress_clk;
   wire        credit_clk;
@@ -85,13 +84,17 @@ module tb_top;
     .led           (led),
     .flash_cs_n    (flash_cs_n),
     .flash_mosi    (flash_mosi),
-    .flash_miso    (1'b1),
+    .flash_miso    (flash_miso),
     .flash_wp_n    (flash_wp_n),
     .flash_hold_n  (flash_hold_n),
     .egress_data   (egress_data),
     .egress_clk    (egress_clk),
     .credit_clk    (credit_clk),
     .credit_data   (credit_data)
+`ifdef TM_SIM_FLASH_CLK
+    ,
+    .flash_clk     (flash_sck)
+`endif
   );
 
   // Models around the chip
@@ -126,8 +129,9 @@ module tb_top;
   localparam int FLASH_ADDRESS_BITS = 24;
 `endif
 
-  spi_flash_model #(.ADDRESS_BITS(FLASH_ADDRESS_BITS)) u_flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso),
-                           .wp_n(flash_wp_n), .hold_n(flash_hold_n));
+  spi_flash_model #(.ADDRESS_BITS(FLASH_ADDRESS_BITS)) u_flash (
+    .sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso), .wp_n(flash_wp_n),
+    .hold_n(flash_hold_n));
 
   // Board oscillator and reset
   real osc_ppm = 0.0;
@@ -1083,6 +1087,7 @@ module tb_top;
     flash_programs_base = u_flash.programs_started;
     flash_erases_base = u_flash.erases_started;
     flash_running[index] = 1;
+    note_event($sformatf("flash_start %0d", index));
     fork
       begin
         bit ended;
@@ -1102,9 +1107,9 @@ module tb_top;
       #100;
     if (!flash_running[flash_current]) return;
     #(into_ns);
-    note_event($sformatf("flash_fault %0d %s %s %06x", flash_current, operation,
-                         u_flash.operation_name(),
-                         u_flash.operation_address));
+    note_event($sformatf("flash_fault %0d %s %s %06x %0d", flash_current, operation,
+                         u_flash.operation_name(), u_flash.operation_address,
+                         longint'(u_flash.operation_start + u_flash.operation_ns)));
   endtask
 
   task automatic flash_wait(input int index, input real limit_ns);

@@ -87,10 +87,9 @@ class PipeTransport:
     def close(self):
         try:
             self.requests.write("end\n")
-            self.requests.flush()
-        except BrokenPipeError:
+            self.requests.close()
+        except OSError:
             pass
-        self.requests.close()
         self.answers.close()
 
 
@@ -284,6 +283,14 @@ class Updater:
             self.log(f"block 0x{block:06x}: {pages} pages programmed, {bytes_checked} bytes checked by CRC")
             self.report["blocks"].append({"block": block, "pages": pages, "checked": bytes_checked,
                                           "crc": [f"0x{crc:08x}" for _, _, crc in checked]})
+        for low, high in ranges:
+            self.command(OP_CRC, self.slot + low, high - low)
+            found = self.bus.read(CRC)
+            expected = zlib.crc32(data[low:high])
+            if found != expected:
+                raise FlashError(f"final CRC of 0x{self.slot + low:06x} to 0x{self.slot + high - 1:06x} is "
+                                 f"0x{found:08x}, the image gives 0x{expected:08x}")
+            self.log(f"final CRC of {high - low} bytes from 0x{self.slot + low:06x}: 0x{found:08x}")
         self.report["result"] = "pass"
         self.report["bytes"] = sum(high - low for low, high in ranges)
         self.report["image_crc"] = f"0x{zlib.crc32(data):08x}"

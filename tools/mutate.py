@@ -42,12 +42,14 @@ POOLS = {
     "pins": (["constraints/tm_pins.lpf"], "python3 tools/check_constraints.py"),
     "irq": (["rtl/shell/tm_shell.sv", "rtl/shell/regs/tm_shell_regs.sv"],
             "python3 tb/run_tests.py --only irq_sources irq_pll --jobs 2"),
+    "flash": (["rtl/shell/flash"], "bash tests/unit/flash/run.sh quick"),
+    "flash_top": (["rtl/shell/flash"], "python3 tb/run_tests.py --only flash_slot flash_crc flash_pll --jobs 2"),
 }
 
 # A pool drawn from part of its files takes only the lines that match, and the operators of
 # another kind
 LINE_FILTERS = {"irq": r"irq_|pool_low|credit_ok_last|lock_[ab]_last|unconfigured_last"}
-OPERATOR_KINDS = {"irq": "rtl"}
+OPERATOR_KINDS = {"irq": "rtl", "flash": "rtl", "flash_top": "rtl"}
 
 
 def apply_operator(operator: str, line: str) -> str | None:

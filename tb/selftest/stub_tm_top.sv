@@ -541,11 +541,26 @@ module tm_top (
   output wire         spi_miso,
   output logic        irq_n,
   output logic [1:0]  led,
+  output logic        flash_cs_n,
+  output logic        flash_mosi,
+  input  logic        flash_miso,
+  output logic        flash_wp_n,
+  output logic        flash_hold_n,
   output logic [5:0]  egress_data,
   output logic        egress_clk,
   input  logic        credit_clk,
   input  logic [1:0]  credit_data
+`ifdef TM_SIM_FLASH_CLK
+  ,
+  output logic        flash_clk
+`endif
 );
+
+  // No flash controller in the stand-in
+  assign {flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n} = 4'b1011;
+`ifdef TM_SIM_FLASH_CLK
+  assign flash_clk = 1'b0;
+`endif
 
   logic trace_valid;
   tm_pkg::sched_trace_t trace_data;

@@ -151,6 +151,21 @@ def test_image_is_written_and_checked(image):
     blocks = (len(image) + 0xFFFF) // 0x10000
     assert [op for op, _ in card.commands].count(4) == blocks
     assert sum(block["checked"] for block in report["blocks"]) == len(image)
+    assert card.commands[-1] == (5, 0) and card.registers[tool.LENGTH] == len(image)
+
+
+def test_final_crc_mismatch_fails(image):
+    card = Card()
+    original = card.carry_out
+
+    def late_change(op):
+        original(op)
+        if op == 5 and card.registers[tool.LENGTH] == len(image):
+            card.registers[tool.CRC] ^= 1
+
+    card.carry_out = late_change
+    with pytest.raises(tool.FlashError, match="final CRC of 0x000000"):
+        update(card, image)
 
 
 def test_variant_b_slot(image):

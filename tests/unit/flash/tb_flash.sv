@@ -196,13 +196,13 @@ module tb_flash;
     jump_sum = block_sum(24'hFFFF00, 256);
     started = u_flash.programs_started + u_flash.erases_started;
     fill_buffer(8'h00);
-    run(OP_PROGRAM, 24'h400000, 4'b0010, "PROGRAM at the golden slot's start");
-    run(OP_PROGRAM, 24'h7FFF00, 4'b0010, "PROGRAM at the golden slot's last page");
-    run(OP_ERASE, 24'h400000, 4'b0010, "ERASE of the golden slot's first block");
-    run(OP_ERASE, 24'h7F0000, 4'b0010, "ERASE of the golden slot's last block");
-    run(OP_PROGRAM, 24'hFFFF00, 4'b0010, "PROGRAM of the jump command");
-    run(OP_PROGRAM, 24'hFF0000, 4'b0010, "PROGRAM in the jump command's block");
-    run(OP_ERASE, 24'hFF0000, 4'b0010, "ERASE of the jump command's block");
+    run(OP_PROGRAM, 24'h400000, 4'b0011, "PROGRAM at the golden slot's start");
+    run(OP_PROGRAM, 24'h7FFF00, 4'b0011, "PROGRAM at the golden slot's last page");
+    run(OP_ERASE, 24'h400000, 4'b0011, "ERASE of the golden slot's first block");
+    run(OP_ERASE, 24'h7F0000, 4'b0011, "ERASE of the golden slot's last block");
+    run(OP_PROGRAM, 24'hFFFF00, 4'b0011, "PROGRAM of the jump command");
+    run(OP_PROGRAM, 24'hFF0000, 4'b0011, "PROGRAM in the jump command's block");
+    run(OP_ERASE, 24'hFF0000, 4'b0011, "ERASE of the jump command's block");
     if (u_flash.programs_started + u_flash.erases_started != started)
       fail("a refused command reached the flash");
 
@@ -225,22 +225,22 @@ module tb_flash;
     if (u_flash.memory[24'h400100] !== 8'hFF) fail("the unlocked ERASE did not erase");
     host_read(UNLOCK, value);
     if (value[0] !== 1'b0) fail("the unlock stays armed after its ERASE");
-    run(OP_PROGRAM, 24'h400000, 4'b0010, "a second PROGRAM after one unlock");
+    run(OP_PROGRAM, 24'h400000, 4'b0011, "a second PROGRAM after one unlock");
 
     // A PROGRAM outside the ranges uses it up as well
     host_write(UNLOCK, KEY);
     run(OP_PROGRAM, 24'h000000, 4'b0001, "PROGRAM at 0 with the unlock armed");
-    run(OP_PROGRAM, 24'h400000, 4'b0010, "PROGRAM of the golden slot after the unlock went to another");
+    run(OP_PROGRAM, 24'h400000, 4'b0011, "PROGRAM of the golden slot after the unlock went to another");
 
     // Any other write disarms it, and so does a reset
     host_write(UNLOCK, KEY);
     host_write(UNLOCK, KEY ^ 32'h1);
-    run(OP_ERASE, 24'hFF0000, 4'b0010, "ERASE of the jump command's block after a wrong key");
+    run(OP_ERASE, 24'hFF0000, 4'b0011, "ERASE of the jump command's block after a wrong key");
     host_write(UNLOCK, KEY);
     board_reset();
     host_read(UNLOCK, value);
     if (value[0] !== 1'b0) fail("a reset leaves the unlock armed");
-    run(OP_ERASE, 24'hFF0000, 4'b0010, "ERASE of the jump command's block after a reset");
+    run(OP_ERASE, 24'hFF0000, 4'b0011, "ERASE of the jump command's block after a reset");
     if (block_sum(24'hFFFF00, 256) !== jump_sum) fail("the jump command changed without the unlock");
 
     // With the unlock the jump command's block can be written
@@ -307,8 +307,8 @@ module tb_flash;
       finish(status);
       if (status[4:1] !== 4'b0001) fail($sformatf("op %0d after the cut ERASE ends with %08x", op_order[k], status));
       if (u_flash.erases != k + 1) fail($sformatf("op %0d finished before the erase", op_order[k]));
+      if (k == 0 && u_flash.memory[24'h070000] !== 8'h60) fail("the PROGRAM after the cut ERASE did not program");
     end
-    if (u_flash.memory[24'h070000] !== 8'h60) fail("the PROGRAM after the cut ERASE did not program");
   endtask
 
   // WIP held: the PROGRAM gives up after 2^20 cycles
