@@ -667,15 +667,16 @@ def flash_checks(folder, updates):
     faults, started, done, resets = {}, {}, {}, []
     for line in (folder / "events.log").read_text().splitlines():
         parts = line.split()
-        if len(parts) == 7 and parts[1] == "flash_fault":
-            faults[int(parts[2])] = (int(parts[0]), parts[3], parts[4], int(parts[5], 16), int(parts[6]))
-        elif len(parts) == 3 and parts[1] == "flash_start":
+        if len(parts) == 3 and parts[1] == "flash_start":
             started[int(parts[2])] = int(parts[0])
-        elif len(parts) == 4 and parts[1] == "flash_done" and parts[3] == "1":
+        elif len(parts) == 3 and parts[1] == "flash_done":
             done[int(parts[2])] = int(parts[0])
         elif (len(parts) == 3 and parts[1] == "reset_start" and parts[2] == "2") or \
                 (len(parts) == 3 and parts[1] == "pll_unlock" and parts[2] == "0"):
             resets.append(int(parts[0]))
+    path = folder / "flash_faults.log"
+    for t, index, on, state, address, end in (read_lines(path, 6, path.name) if path.exists() else []):
+        faults[int(index)] = (int(t), on, state, int(address, 16), int(end))
     image = (folder / "flash_images" / "new_a.img").read_bytes()
     slots = {"a": 0x000000, "golden": 0x400000, "b": 0x800000}
     retries_seen = 0

@@ -186,19 +186,22 @@ class FlashTools:
                         tool.wait()
                         return
             # A tool that stopped before it opened its pipes leaves the testbench waiting, so the
-            # request pipe gets an end of its own
-            while not self.done.is_set():
-                try:
-                    handle = os.open(f"{base}.req", os.O_WRONLY | os.O_NONBLOCK)
-                except OSError:
-                    self.done.wait(0.2)
-                    continue
-                try:
-                    os.write(handle, b"end\n")
-                except OSError:
-                    pass
-                os.close(handle)
-                break
+            # request pipe gets an end of its own once the testbench opens it
+            threading.Thread(target=self.end_requests, args=(f"{base}.req",), daemon=True).start()
+
+    def end_requests(self, path):
+        while not self.done.is_set():
+            try:
+                handle = os.open(path, os.O_WRONLY | os.O_NONBLOCK)
+            except OSError:
+                self.done.wait(0.2)
+                continue
+            try:
+                os.write(handle, b"end\n")
+            except OSError:
+                pass
+            os.close(handle)
+            return
 
     def stop(self):
         self.done.set()

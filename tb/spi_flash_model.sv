@@ -207,6 +207,22 @@ module spi_flash_model #(
 
   assign miso = driving ? out_bit : 1'bz;
 
+  // A reset of the controller raises the chip select and drops the clock at once, so it can
+  // break the hold time of the last edge. While the testbench allows such a cut, the frame is
+  // not carried out and the violation is only noted, because the part's response to it is
+  // undefined.
+  bit cut_allowed = 0;
+
+  task automatic cut_or_fail(input string message);
+    if (cut_allowed) begin
+      $display("%s: %.0f ns: frame cut by a reset: %s", NAME, $realtime, message);
+      ignoring = 1;
+      cut_frames++;
+    end else begin
+      fail(message);
+    end
+  endtask
+
   // SPI timing: mode 0, clock low at both chip select edges, deselect time, clock
   // period, high and low times, data setup and hold around the rising edge
   real cs_rise = -1.0e9, cs_fall = -1.0e9;
@@ -230,7 +246,7 @@ module spi_flash_model #(
     driving = 0;
     if (sck !== 1'b0) fail("chip select rose with the clock high (mode 0)");
     if ($realtime - sck_rise < CS_HOLD_NS)
-      fail($sformatf("chip select rose %.1f ns after the last clock edge", $realtime - sck_rise));
+      cut_or_fail($sformatf("chip select rose %.1f ns after the last clock edge", $realtime - sck_rise));
     if (!ignoring && bit_count > 0) end_frame();
   end
 
@@ -258,7 +274,7 @@ module spi_flash_model #(
 
   always @(negedge sck) if (cs_n === 1'b0) begin
     if ($realtime - sck_rise < SCK_HIGH_NS)
-      fail($sformatf("clock high for %.1f ns", $realtime - sck_rise));
+      cut_or_fail($sformatf("clock high for %.1f ns", $realtime - sck_rise));
     sck_fall = $realtime;
     if (driving) begin
       logic next;

@@ -1081,6 +1081,7 @@ module tb_top;
   bit flash_running [8];
   int flash_current = 0;
   int flash_programs_base = 0, flash_erases_base = 0;
+  int flash_faults_fd = 0;
 
   task automatic flash_start(input int index);
     flash_current = index;
@@ -1095,7 +1096,7 @@ module tb_top;
         serving = index;
         serve_flash_pipe($sformatf("%s/flash%0d", out_dir, serving), ended);
         flash_running[serving] = 0;
-        note_event($sformatf("flash_done %0d %0d", serving, ended));
+        note_event($sformatf("%s %0d", ended ? "flash_done" : "flash_cut", serving));
       end
     join_none
   endtask
@@ -1107,9 +1108,12 @@ module tb_top;
       #100;
     if (!flash_running[flash_current]) return;
     #(into_ns);
-    note_event($sformatf("flash_fault %0d %s %s %06x %0d", flash_current, operation,
-                         u_flash.operation_name(), u_flash.operation_address,
-                         longint'(u_flash.operation_start + u_flash.operation_ns)));
+    note_event($sformatf("flash_fault %0d", flash_current));
+    if (flash_faults_fd == 0) flash_faults_fd = $fopen({out_dir, "/flash_faults.log"}, "w");
+    $fdisplay(flash_faults_fd, "%0d %0d %s %s %06x %0d", longint'($realtime), flash_current, operation,
+              u_flash.operation_name(), u_flash.operation_address,
+              longint'(u_flash.operation_start + u_flash.operation_ns));
+    $fflush(flash_faults_fd);
   endtask
 
   task automatic flash_wait(input int index, input real limit_ns);
@@ -1332,8 +1336,10 @@ module tb_top;
         // A loss of PLL A lock resets the egress domain, which realigns the link
         if (i == 0) begin
           u_mod.expect_realign();
+          u_flash.cut_allowed = 1;
           `TB_PLL_A.drop_lock(j);
           #20000;
+          u_flash.cut_allowed = 0;
           u_mod.end_realign();
         end else begin
           `TB_PLL_B.drop_lock(j);

@@ -100,7 +100,7 @@ verdict() {
     else
       echo "FAIL  $name (see $log)"; grep "^FAIL\|%Error\|flash_update\|check_flash\|flash_expect" "$log" | head -5; failed=1
     fi
-  elif grep -q "^PASS" "$log" || ! grep -q -- "$text" "$log"; then
+  elif ! grep -q "^FAIL\|%Error" "$log" || ! grep -q -- "$text" "$log"; then
     echo "FAIL  $name: the planted fault was not caught (see $log)"; failed=1
   else
     echo "pass  $name (fault caught: $(grep -m1 -- "$text" "$log" | cut -c1-140))"
@@ -205,7 +205,7 @@ if [ "$quick" != quick ]; then
   run_case no_poll no_poll "while busy" +case=poll
   run_case golden_half golden_half "PROGRAM at the golden slot's last page" +case=protect
   run_case unlock_kept unlock_kept "a second PROGRAM after one unlock" +case=protect
-  run_case crc_carry crc_carry "CRC of 0 bytes reads" +case=ops
+  run_case crc_carry crc_carry "CRC of no bytes reads" +case=ops
   run_case program_limit program_limit "still busy" +case=timeout_program +limit_ns=30.0e6
   update update_byte_order byte_order "failed 4 times" "$img" --slot a "${part[@]}" --
 fi

@@ -119,10 +119,12 @@ module tb_flash;
   task automatic board_reset();
     @(posedge sys_clk);
     #1;
+    u_flash.cut_allowed = 1;
     board_rst = 1'b1;
     repeat (4) @(posedge sys_clk);
     #1;
     board_rst = 1'b0;
+    u_flash.cut_allowed = 0;
   endtask
 
   // Read-only operations: JEDEC ID, READ into the page buffer and its byte order, STATUS, CRC
