@@ -221,6 +221,12 @@ Unit tests
      - Receive delay register path, the shell registers and one receive port, with two
        planted faults (see *Receive delay bring-up*).
      - run at 42bf6df with the RTL of 8574358, pass, both faults caught; after the delay control moved to the board reset the receive reset case and one fault were rewritten (pass, both caught)
+   * - ``tests/unit/flash/run.sh``
+     - The flash model's own checks, and the flash controller with the shell register block
+       and the flash model: register cases, slot updates by ``tools/flash_update.py`` with
+       resets, a power loss and a corrupted page, a whole slot A checked by
+       ``tools/check_flash.py``, six planted faults (see *Configuration flash*).
+     - RESULT_FLASH_UNIT
    * - ``make clocking-sim`` (``tools/tests/tm_clocking_tb.sv``, Icarus)
      - Clock periods, the 16-cycle pulse of every domain reset request and no other reset
        with it, the receive board resets in the board reset and in no request, and lock
@@ -1637,6 +1643,242 @@ do not require them.
 The interrupt latency in ``sys_clk`` cycles, a clear in the cycle of an event, a second pool
 event while the free count stays below the threshold, a loss of PLL A lock while
 ``sys_clk`` stops, and bit 7 from a ``credit_clk`` reset are not checked at the top level.
+
+Configuration flash
+-------------------
+
+We verify the flash controller, the update procedure and ``tools/flash_update.py`` together.
+The tool writes a real bitstream into the flash model through the controller's registers,
+with the same code that a host runs on a card, and only its transport differs. A flash model
+stands for the part, a harness runs the controller alone at full speed, and the top-level
+scenarios run the tool against the whole chip while traffic flows.
+
+Flash model
+~~~~~~~~~~~
+
+``tb/spi_flash_model.sv`` answers the commands of the assumed part (Flash part in
+*Specification*) over 16 MB of memory: ``0x9F``, ``0x03`` wrapping at the top of the array,
+``0x06``, ``0x04``, ``0x02`` and ``0xD8``, and ``0x05`` at any time. A page program takes
+only ones to zeros, wraps its address inside the page, keeps the last 256 bytes sent and
+starts only when the chip select rises on a byte boundary after at least one data byte. A
+program or erase needs the write enable latch and clears it. While WIP is set any command but
+``0x05`` is an error, because a controller that polls never sends one. Its JEDEC ID is
+``0xEF4018`` (assumed, a common 128 Mbit part). A program lasts 5 us and an erase 40 us in
+simulation, against 3 ms and 2 s at most in the part, and ``+flash_program_ns`` and
+``+flash_erase_ns`` change them. ``+flash_image`` loads a file at address 0, and the
+testbench dumps the whole array to a file at the end.
+
+The model reports each of these with ``$error``, which ends a Verilator run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+   * - clock low at both chip select edges (mode 0)
+     - always
+   * - chip select high between commands
+     - 50 ns
+   * - clock period, high and low time
+     - 20 ns, 8 ns, 8 ns
+   * - chip select setup and hold at the clock
+     - 5 ns, 5 ns
+   * - MOSI setup and hold at the rising edge
+     - 2 ns, 3 ns
+   * - ``WP#`` and ``HOLD#`` high at chip select
+     - always
+   * - a command while WIP is set, a program or erase without WEL, an unknown command
+     - never
+
+The part drives MISO 7 ns after the falling edge and floats it between commands. A reset of
+the controller raises the chip select and drops the clock at once, which can break the hold
+time of the last rising edge. While the testbench allows such a cut (around a board reset or
+a loss of PLL A lock) the model notes it and ignores the frame instead of failing, because
+the part's answer to it is undefined.
+
+Three tasks plant faults. ``power_loss`` abandons the operation in flight and clears WIP and
+WEL. A page program leaves the bytes of the page that its elapsed share of the program time
+reached programmed and the rest as they were, and an erase leaves the same share of the block
+from its start erased, so the abandoned range is in neither its old nor its new state.
+``corrupt_page`` makes one page program leave the lowest zero bit of its first changing byte
+at one, as a weak cell would, and still report success. ``hold_busy`` keeps WIP set for the
+controller's time-outs.
+
+``tests/unit/flash/tb_flash_model.sv`` runs the model alone with an SPI driver of its own:
+every command, the page wrap, a program cut inside a byte, a read across the top, a power
+loss half way through a page and a corrupted page. Six more runs each break one rule (chip
+select high 30 ns, a command while busy, a program without WEL, mode 3, a 16 ns clock and
+MOSI changing at the clock edge), and each must end in the model's own error.
+
+Host tool
+~~~~~~~~~
+
+``tools/tests/test_flash_update.py`` runs the tool against a register-level stand-in of the
+controller and the flash, written from *Register port* (Flash registers) and kept apart from
+the RTL, on a compressed bitstream of a small LFE5U-85F design that ``ecppack`` packs from
+``tests/cases/flash/small85.config``. Each refusal and each recovery is met by an input that
+must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Input and expected result
+   * - whole image, slot B
+     - written and read back exactly, one ERASE per block, the final CRC over the image
+   * - device ID
+     - ``VERIFY_ID`` patched to ``0x01111043`` refused, a file without a preamble refused
+   * - size
+     - one byte over 4 MB refused, exactly 4 MB accepted
+   * - golden slot
+     - refused without ``--unlock-golden``; with it every ERASE and PROGRAM follows an unlock
+   * - not a slot
+     - ``0xFF0000`` refused
+   * - controller refuses or rejects
+     - the update stops at once, nothing written
+   * - corrupted page, time-out, lost command
+     - the block is erased and written again and the image ends up exact; a corruption that
+       persists fails after four attempts, and a wrong final CRC fails the update
+   * - no flash
+     - a JEDEC ID of 0 stops the update
+   * - pipe transport
+     - a full run through named pipes against a server thread
+   * - register port frames
+     - the bytes of a write and a read frame; a clock above 12.5 MHz refused
+
+The spidev transport itself needs a card and is not tested here.
+
+Controller harness
+~~~~~~~~~~~~~~~~~~
+
+``tests/unit/flash/run.sh`` (``make unit-flash``) builds ``tm_shell_regs`` and
+``tm_flash_ctrl`` as the shell joins them, less the three register stages each way, with a
+task in place of the SPI register port that takes one access at a time, and the flash model
+on the controller's pins. The tool reaches the harness through the same named pipes as the
+testbench. ``tests/unit/flash/make_images.sh`` builds the card's flash before the update
+with ``flow/flash.sh`` from three small LFE5U-85F designs (the flash check's LFE5U-25F cases
+moved to the larger device), and a slot A image of a fourth design as ``make flash`` writes
+it. ``FLASH_NEW_A_CONFIG`` takes a routed build's ``tm.config`` in place of the fourth design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What must hold
+   * - ``ops``
+     - READ_ID reads ``0xEF4018``. Address and length keep 24 and 25 bits. READ fills the
+       buffer in the byte order of the register map. STATUS shows WEL in bits 15 to 8. CRC
+       of ``123456789`` is ``0xCBF43926``, of 0 bytes 0, and of four bytes across the top of
+       the array ``zlib.crc32`` of them. PROGRAM writes exactly its page
+   * - ``protect``
+     - PROGRAM and ERASE at both ends of the golden slot and in the jump command's block are
+       refused with ``done`` and never reach the part, the pages and blocks just outside are
+       written. One unlock lets exactly the next PROGRAM or ERASE through, wherever it goes,
+       and a CRC in between does not use it. A wrong key and a reset disarm it
+   * - ``busy``
+     - a command and a page buffer write during an ERASE are rejected, the buffer keeps its
+       word and the ERASE finishes. Ops 0 and 7 and PROGRAM or ERASE at an unaligned address
+       are rejected without a frame on the bus. Writing 1 clears bits 4 to 1
+   * - ``poll``
+     - a board reset cuts an ERASE off from its poll, and a PROGRAM, a READ and a CRC each
+       wait in their first poll for the part to finish (the model fails any command sent
+       while busy)
+   * - ``timeout_program``
+     - WIP held after the page program: ``timeout`` and ``done`` 2^20 cycles after it, within
+       2,000 cycles
+   * - ``update_reset_program``, ``update_reset_erase``
+     - a board reset 1 us into the third page program, and into the second erase, of a
+       two-block update. The tool finds the command lost, erases the block again and finishes,
+       and the flash holds exactly the new bytes with every other byte as before
+   * - ``update_power_erase``
+     - a power loss half way through the second erase, with the controller reset: the same
+   * - ``update_corrupt``
+     - the twelfth page program leaves a bit unprogrammed. The block's CRC finds it and the
+       block is written again
+   * - ``update_golden``, ``update_b``
+     - the same update of the golden slot with the unlock, and of slot B
+   * - ``update_full``
+     - the whole slot A image (1,927,951 bytes, 30 blocks, 7,531 pages). ``tools/check_flash.py``
+       then finds slot A frame for frame equal to its build, the jump command naming the
+       golden image, and every byte outside slot A, the golden image and variant B included,
+       equal to the flash before (``--slot-bytes`` and ``--unchanged``)
+
+The golden image cannot run in the top-level testbench, which needs the core that the
+golden image replaces with a tie-off, so the golden slot is written in the harness. The
+shell netlist, and with it the controller, is the same in every image.
+
+Six planted faults are built from copies of the controller and each must be caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - the first poll takes a busy part for idle
+     - ``poll``, the model's error on a write enable while busy
+   * - the golden range ends at ``0x5FFFFF``
+     - ``protect``, a PROGRAM of ``0x7FFF00`` not refused
+   * - a PROGRAM or ERASE leaves the unlock armed
+     - ``protect``, a second PROGRAM after one unlock not refused
+   * - the CRC does not start again at ``0xFFFFFFFF``
+     - ``ops``, the CRC of 0 bytes
+   * - the page program poll gets the erase limit
+     - ``timeout_program``, still busy after 20 ms
+   * - two bytes of each page word swapped on the way out
+     - ``update_byte_order``, the block fails its CRC four times
+
+``run.sh quick`` leaves out the whole slot and the planted faults. It is the check of rows 8
+to 10 of ``tests/mutation/faults.csv``, drawn by ``tools/mutate.py draw flash`` from
+``rtl/shell/flash``.
+
+Top-level scenarios
+~~~~~~~~~~~~~~~~~~~
+
+A ``flash`` event starts the tool on the pipes of its index, and the runner starts the tool
+for each such event of the scenario in turn. The testbench serves the pipes through the SPI
+master, so the tool's accesses share the register port with the script's. The script goes on
+while the tool runs, so a ``fault`` table can wait for the part's ``count``-th program or
+erase of the update, 1 us into it, and then reset ``sys_clk`` through ``0x0008``, take PLL A
+out of lock or corrupt the page. Each update must end with the tool's report passing, with
+the retries that its event allows and requires, and with its fault met while the named
+operation was still running in the part, the reset coming before the operation's end. At the
+end of the run the flash must hold exactly the flash before with every update's bytes
+written and every block they touch erased, so a refused command that reached the part
+fails. The image is ``make_images.sh``'s slot A image, and ``ranges`` picks the bytes that
+an update writes, because a whole 64 KB block takes some 80 ms of simulated time through the
+register port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Scenario
+     - What it does
+     - What must hold
+   * - ``flash_slot``
+     - writes parts of three blocks of slot 0, one range across a block boundary, then an
+       ERASE of ``0x400000`` and a PROGRAM of ``0xFFFF00`` through the script
+     - no block written twice, both commands refused with ``done``, the golden image and the
+       jump command unchanged in the dump
+   * - ``flash_traffic``
+     - two blocks of slot B while both ports receive and every channel of the variant sends
+     - frames on both ports and a packet on every enabled channel while the tool runs, every
+       pick matching the model and every counter exact, no block written twice
+   * - ``flash_reset_sys``
+     - a ``sys_clk`` reset in the second page program of one update and the second erase of
+       another (program 60 us, erase 200 us)
+     - no command found lost, because the controller runs through the reset
+   * - ``flash_pll``
+     - a loss of PLL A lock in the second page program and in the second erase, after the
+       closing reads
+     - each update finds a command lost and writes its block again
+   * - ``flash_crc``
+     - the second page program is left with a bit unprogrammed
+     - exactly one block written again for its CRC
+
+Rows 11 and 12 of ``tests/mutation/faults.csv``, drawn by ``tools/mutate.py draw flash_top``,
+are checked by ``flash_slot``, ``flash_crc`` and ``flash_pll``.
 
 Variant B functions at the top level
 ------------------------------------
