@@ -26,7 +26,7 @@ CONSTRAINTS := constraints/tm_pins.lpf constraints/tm_timing.lpf
         identity identity-selftest pack-a golden pnr-a pnr-b pnr-golden seeds-a seeds-b seeds-golden full ci clean \
         route-a route-b route-golden route-closure pnr-closure lock-current \
         synth-core-a synth-core-b synth-core-golden shell-lock placement-check placement-check-seeds \
-        constraints mutation unit cdc-a cdc-bounds-a cdc-gray-a cdc-b cdc-bounds-b cdc-gray-b cdc-test model ci-sim ci-build \
+        constraints mutation unit unit-flash-quick cdc-a cdc-bounds-a cdc-gray-a cdc-b cdc-bounds-b cdc-gray-b cdc-test model ci-sim ci-build \
         static-placer-case io-budget-a io-budget-b io-budget-golden io-budget-seeds release flash
 
 all: synth-a
@@ -327,6 +327,11 @@ unit: $(addprefix unit-,$(UNITS))
 unit-%:
 	bash tests/unit/$*/run.sh
 
+# The flash harness without the whole-slot update and its planted faults, for CI. make
+# unit-flash runs all of it (about ten minutes).
+unit-flash-quick:
+	bash tests/unit/flash/run.sh quick
+
 # Static placer with cells bound beforehand, outside CI
 static-placer-case:
 	STATIC_LOCK_DIR=$(BUILD)/static_lock sh tests/cases/static_lock/run.sh
@@ -349,7 +354,7 @@ CI_SIM := $(if $(wildcard tb/tb.mk),sim sim-b,)
 # The slow parts run side by side, each with its output kept together
 ci: pins constraints lint tools-test clocking-sim
 	$(PYTHON) -m pytest -q model
-	$(MAKE) -j4 -O ci-sim ci-build cdc-test mutation unit
+	$(MAKE) -j4 -O ci-sim ci-build cdc-test mutation unit unit-flash-quick
 
 # Both variants' sets side by side, sharing the testbench's eight jobs
 ci-sim:
