@@ -1052,7 +1052,8 @@ the card to the factory behaviour.
 Each file holds the bytes of the flash from the slot's address to the last byte of the
 image that is not ``0xFF``, so it starts with the 256 bytes of ``0xFF`` that ``ecpmulti``
 puts ahead of every image. The files for the factory layout are byte for byte the
-corresponding ranges of ``tm_flash.bin``.
+corresponding ranges of ``tm_flash.bin``. ``tools/check_flash.py`` checks every file against
+its routed build and its boot address, as it checks the images of the flash file.
 
 Golden image
 ~~~~~~~~~~~~
@@ -1115,7 +1116,15 @@ status is clear. Each poll stores the byte in bits 15 to 8 of ``0x0063``. The po
 a command wait for an erase or program that is still running in the part, for example one
 that a reset of the controller cut off from its own poll. A poll ends the command with
 ``timeout`` when it still finds WIP set after the limit has passed, so the limit is exceeded
-by at most one poll (0.7 us).
+by at most one poll (0.7 us). READ_ID and STATUS send their command at once, without a poll,
+so a READ_ID while the part is still erasing reads whatever the part drives then. The
+controller does not read WEL back after the write enable. A program or erase that the part
+ignores therefore ends with ``done`` and no error, and only the CRC of the block finds it.
+
+Every command ends on its own. The longest is a CRC of the largest length that the register
+holds (``0x1FFFFFF`` bytes, 8.6 s, reading the flash twice over) behind a first poll that
+runs to its limit (4.3 s), about 12.9 s, so a host that sees ``busy`` for more than 15 s has
+lost the card, not the command.
 
 .. list-table:: Poll limits
    :header-rows: 1
@@ -1192,7 +1201,8 @@ Page buffer and registers
 The page buffer is 64 words of 32 bits in distributed RAM, one write port and one read port.
 We chose distributed RAM over a block RAM because variant B already uses 200 of the 208 block
 RAMs, and one more in the locked shell would leave it seven. The buffer takes 32 of the
-16x4 RAM cells and a word read multiplexer, about 200 LUTs. Byte ``4i`` of the page is in
+16x4 distributed RAM cells, and the whole controller with its register stages took variant A
+from release 1.3's 37,567 LUTs to 38,676 (closure run at d2b0694). Byte ``4i`` of the page is in
 bits 31 to 24 of word ``i``, so a word is sent and received most significant bit first and
 the flash sees the page in byte order. A READ fills the buffer a word at a time as its bytes
 arrive.
@@ -1246,8 +1256,8 @@ the golden slot only when asked to.
 
 The update procedure is:
 
-1. READ_ID. The host stops if ``0x0064`` reads ``0x000000`` or ``0xFFFFFF``, because no part
-   answered.
+1. READ_ID, and poll ``0x0063`` until ``busy`` is clear. The host stops if ``0x0064`` reads
+   ``0x000000`` or ``0xFFFFFF``, because no part answered.
 2. For each 64 KB block of the slot that holds a byte of the image, from the lowest:
 
    a. ERASE at the block's address, then poll ``0x0063`` until ``busy`` is clear.
@@ -1335,8 +1345,9 @@ and its 256 bytes of ``0xFF``, 37 blocks, 9,415 pages) the update takes:
      - 107 s
 
 A page takes 770 us, of which 296 us are register writes and 400 us the part's program time,
-while an erase is almost all the part's. A slot with fewer initialized block RAMs takes proportionally less. With the
-golden slot's unlock writes each page and block takes one more write, 4.5 us.
+while an erase is almost all the part's. An image with fewer initialized block RAMs is 2,318
+bytes shorter for each and takes correspondingly less. With the golden slot's unlock writes
+each page and block takes one more write, 4.5 us.
 
 Traffic is not affected. The controller runs in ``sys_clk`` but shares no resource with the
 buffer manager, the SDRAM controllers or the core, and it is not reset by a ``sys_clk``
@@ -1375,10 +1386,15 @@ without the unlock.
    * - before the first erase finished
      - the first block holds a partly erased preamble, the rest old
      - unchanged
+   * - after the CRC of the last block, in the final CRC
+     - the whole new image
+     - unchanged
 
-In every row slot 0 no longer holds a whole image, so its bitstream fails its own CRC (or has
-no preamble), and at the next power-up the device loads the golden image through the jump
-command (see Golden image). The golden image has the same flash controller and registers, so
+In every row but the last, slot 0 no longer holds a whole image, so its bitstream fails its
+own CRC (or has no preamble), and at the next power-up the device loads the golden image
+through the jump command, as far as the rules of Golden image hold (they are not confirmed
+against the sysCONFIG guide). In the last row the new image loads, and the host finds it
+when it runs the final CRC again. The golden image has the same flash controller and registers, so
 the host, which finds 0 in ``0x0102``, runs the whole update of slot 0 again and then pulses
 ``PROGRAMN``. The golden image's boot address is 0, so the pulse loads the new slot 0. An
 update of slot ``0x800000`` that stops leaves variant A at 0 untouched, and the card keeps
