@@ -17,13 +17,9 @@ done
 flow/flash.sh "$out/before" 128 38.8 0x400000 0x800000 "$out/a.config" "$out/b.config" "$out/golden.config" > /dev/null
 cp "$out/before/tm_flash.bin" "$out/initial.bin"
 
-# Slot A of a flash built with the new design, as make flash writes it, and its build bitstream
+# The slot A image of the new design that make flash writes, and its build bitstream
 flow/flash.sh "$out/after" 128 38.8 0x400000 0x800000 "$new_a" "$out/b.config" "$out/golden.config" > /dev/null
-python3 - "$out/after/tm_flash.bin" "$out/new_a.img" <<'PY'
-import sys
-data = open(sys.argv[1], "rb").read()[:0x400000].rstrip(b"\xff")
-open(sys.argv[2], "wb").write(data)
-PY
+cp "$out/after/slot_000000_a.bin" "$out/new_a.img"
 ecppack --compress "$new_a" "$out/new_a.bit"
 for image in b golden; do
   ecppack --compress "$out/$image.config" "$out/$image.bit"
