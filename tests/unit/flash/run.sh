@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Flash controller harness: the flash model's own checks, register cases, slot updates by the
 # host tool, and planted faults
-# usage: run.sh [quick]
-# quick leaves out the whole-slot update and the planted faults, for tests/mutation/faults.csv
+# usage: run.sh [quick | slot]
+# quick leaves out the whole-slot update and the planted faults, for tests/mutation/faults.csv;
+# slot runs only the whole-slot update, for example of a routed build through FLASH_NEW_A_CONFIG
 set -u
 cd "$(dirname "$0")/../../.."
 out=build/flash/unit
@@ -62,7 +63,7 @@ images=$out/images
 
 build good $sources
 
-if [ "$quick" != quick ]; then
+if [ -z "$quick" ]; then
   # The initial poll takes a busy part for idle
   plant no_poll rtl/shell/flash/tm_flash_ctrl.sv 's/if \(flash_status\[0\]\) begin/if (flash_status[0] && final_poll) begin/'
 
@@ -178,6 +179,11 @@ check_dump() {
 img=$images/new_a.img
 part=(--range 0:0x800 --range 0x10000:0x800)
 
+if [ "$quick" = slot ]; then
+  update update_full good "" "$img" --slot a -- +limit_ns=2.0e9
+  exit $failed
+fi
+
 run_case ops good ""  +case=ops
 run_case protect good "" +case=protect
 run_case busy good "" +case=busy
@@ -199,7 +205,7 @@ expect update_corrupt "left one bit unprogrammed"
 expect update_corrupt "block 0x010000: CRC of"
 update update_golden good "" "$img" --slot golden --unlock-golden "${part[@]}" --
 update update_b good "" "$img" --slot b "${part[@]}" --
-if [ "$quick" != quick ]; then
+if [ -z "$quick" ]; then
   update update_full good "" "$img" --slot a -- +limit_ns=2.0e9
 
   run_case no_poll no_poll "while busy" +case=poll
