@@ -226,7 +226,8 @@ Unit tests
        and the flash model: register cases, slot updates by ``tools/flash_update.py`` with
        resets, a power loss and a corrupted page, a whole slot A checked by
        ``tools/check_flash.py``, six planted faults (see *Configuration flash*).
-     - RESULT_FLASH_UNIT
+     - run at ff3e35d, pass, all six planted faults caught; the whole slot of the variant A
+       image of e9fe580 (seed 3) passes the flash check too
    * - ``make clocking-sim`` (``tools/tests/tm_clocking_tb.sv``, Icarus)
      - Clock periods, the 16-cycle pulse of every domain reset request and no other reset
        with it, the receive board resets in the board reset and in no request, and lock
@@ -1787,6 +1788,10 @@ it. ``FLASH_NEW_A_CONFIG`` takes a routed build's ``tm.config`` in place of the 
    * - ``timeout_program``
      - WIP held after the page program: ``timeout`` and ``done`` 2^20 cycles after it, within
        2,000 cycles
+   * - ``timeout_first_poll``
+     - WIP held before a PROGRAM: its first poll ends it with ``timeout`` and ``done``
+       2^29 cycles after the command, within 2,000 cycles, without a write enable (about six
+       minutes, so only in the full run)
    * - ``update_reset_program``, ``update_reset_erase``
      - a board reset 1 us into the third page program, and into the second erase, of a
        two-block update. The tool finds the command lost, erases the block again and finishes,
@@ -1808,6 +1813,11 @@ The golden image cannot run in the top-level testbench, which needs the core tha
 golden image replaces with a tie-off, so the golden slot is written in the harness. The
 shell netlist, and with it the controller, is the same in every image.
 
+Not covered here: the time-out of the poll after an erase, which has the same limit as the
+first poll but a path of its own, because the controller has no parameter to shorten its
+limits and each run of 2^29 cycles takes six minutes, a read of the page buffer during a
+READ, and the three register stages between the register block and the controller.
+
 Six planted faults are built from copies of the controller and each must be caught:
 
 .. list-table::
@@ -1828,9 +1838,19 @@ Six planted faults are built from copies of the controller and each must be caug
    * - two bytes of each page word swapped on the way out
      - ``update_byte_order``, the block fails its CRC four times
 
-``run.sh quick`` leaves out the whole slot and the planted faults. It is the check of rows 8
-to 10 of ``tests/mutation/faults.csv``, drawn by ``tools/mutate.py draw flash`` from
-``rtl/shell/flash``.
+At ff3e35d every case passes and every planted fault is caught. The whole slot takes 149 s
+for 2 s of simulated time and 2.3 million register accesses. With ``FLASH_NEW_A_CONFIG`` set
+to the routed variant A image of e9fe580 (seed 3) and ``run.sh slot``, the tool writes its
+2,250,179 bytes (139 block RAMs, 35 blocks, 8,789 pages) in 170 s, and the flash check finds
+every frame and block RAM of the slot equal to the build, with every other byte unchanged.
+
+``run.sh quick`` leaves out the whole slot and the planted faults and takes 41 s once built,
+about 1.5 minutes from a clean build folder, and ``make ci`` runs it (``unit-flash-quick``).
+It is also the check of rows 8 to 10 of ``tests/mutation/faults.csv``, drawn by
+``tools/mutate.py draw flash`` from ``rtl/shell/flash``. All three were caught at 48781f2:
+the SPI engine stepping in the wrong phase and every op taken for invalid fail every case,
+and a poll timer that skips the poll's first cycle stretches the program time-out to
+1,061,480 cycles, outside the window of ``timeout_program``.
 
 Top-level scenarios
 ~~~~~~~~~~~~~~~~~~~
@@ -1877,8 +1897,30 @@ register port.
      - the second page program is left with a bit unprogrammed
      - exactly one block written again for its CRC
 
-Rows 11 and 12 of ``tests/mutation/faults.csv``, drawn by ``tools/mutate.py draw flash_top``,
-are checked by ``flash_slot``, ``flash_crc`` and ``flash_pll``.
+At 5c73f1a, with the controller of the registered reset, all five pass on both variants,
+each in 28 to 56 s, and ``smoke`` still passes on both.
+
+.. list-table:: Planted faults of the top-level scenarios
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Fault
+     - Run
+     - Caught by
+   * - row 11: PROGRAM no longer protected, every other op protected
+     - 48781f2
+     - ``flash_slot``: the PROGRAM of the jump command is carried out
+   * - row 12: every command with a length register of 0 ends after its first poll
+     - 48781f2
+     - ``flash_slot``, ``flash_crc``, ``flash_pll``: a block fails four times, and
+       ``flash_traffic`` (run by hand): a block written again
+   * - the controller reset by the ``sys_clk`` reset of ``0x0008`` (scratch copy)
+     - 48781f2
+     - ``flash_reset_sys``: both updates find their command lost
+
+Rows 11 and 12 were drawn by ``tools/mutate.py draw flash_top``, and ``make mutation`` runs
+them with ``flash_slot``, ``flash_crc`` and ``flash_pll``. The ``sys_clk`` reset fault is no
+operator of the drawing script, so it was planted by hand once and is not repeated by CI.
 
 Variant B functions at the top level
 ------------------------------------

@@ -362,8 +362,10 @@ module spi_flash_model #(
         end else begin
           if (page_bytes > PAGE) $display("%s: %.0f ns: %0d bytes sent to page 0x%06x, the last 256 kept",
                                           NAME, $realtime, page_bytes, address & ~24'hFF);
-          program_data = frame_data;
-          program_written = frame_written;
+          for (int i = 0; i < PAGE; i++) begin
+            program_data[i] = frame_data[i];
+            program_written[i] = frame_written[i];
+          end
           start_operation(PROGRAMMING, int'(address) & ~(PAGE - 1), program_ns);
           programs_started++;
         end

@@ -89,7 +89,7 @@ run_case() {
   local log="$out/$name.log"
   shift 3
   if [ ! -x "$binary" ]; then echo "FAIL  $name: not built"; failed=1; return; fi
-  timeout 600 "$binary" "$@" > "$log" 2>&1
+  timeout 1200 "$binary" "$@" > "$log" 2>&1
   verdict "$name" "$text" "$log"
 }
 
@@ -207,6 +207,7 @@ update update_golden good "" "$img" --slot golden --unlock-golden "${part[@]}" -
 update update_b good "" "$img" --slot b "${part[@]}" --
 if [ -z "$quick" ]; then
   update update_full good "" "$img" --slot a -- +limit_ns=2.0e9
+  run_case timeout_first_poll good "" +case=timeout_first_poll +limit_ns=6.0e9
 
   run_case no_poll no_poll "while busy" +case=poll
   run_case golden_half golden_half "PROGRAM at the golden slot's last page" +case=protect

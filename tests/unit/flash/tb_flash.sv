@@ -83,11 +83,11 @@ module tb_flash;
     host_write(COMMAND, 32'(op));
   endtask
 
-  task automatic finish(output logic [31:0] status, input real limit_ns = 5.0e6);
+  task automatic finish(output logic [31:0] status, input real limit_ns = 5.0e6, input real every_ns = 500.0);
     real begun;
     begun = $realtime;
     do begin
-      #500;
+      #(every_ns);
       host_read(STATUS, status);
     end while (status[BUSY] && $realtime - begun < limit_ns);
     if (status[BUSY]) fail($sformatf("still busy %.0f us after the command", limit_ns / 1000.0));
@@ -333,6 +333,24 @@ module tb_flash;
     $display("PROGRAM timed out %0d cycles after the page program", cycle - began);
   endtask
 
+  // WIP held from before a PROGRAM: its first poll gives up after 2^29 cycles, the erase
+  // limit, and never sends the write enable
+  task automatic case_timeout_first_poll();
+    logic [31:0] status;
+    longint began;
+
+    u_flash.hold_busy(1);
+    start(OP_PROGRAM, 24'h090000);
+    began = cycle;
+    finish(status, 5.0e9, 1000.0);
+    if (status[4:1] !== 4'b1001) fail($sformatf("PROGRAM behind a busy part ends with %08x", status));
+    if (cycle - began < (1 << 29) || cycle - began > (1 << 29) + 2000)
+      fail($sformatf("the first poll timed out %0d cycles after the command, 2^29 expected", cycle - began));
+    if (u_flash.programs_started != 0) fail("the PROGRAM went ahead of a busy part");
+    u_flash.hold_busy(0);
+    $display("first poll timed out %0d cycles after the command", cycle - began);
+  endtask
+
   // An update by the tool, with a fault planted in the operation it names
   string fault = "";
   string fault_on = "program";
@@ -390,6 +408,7 @@ module tb_flash;
       "busy": case_busy();
       "poll": case_poll();
       "timeout_program": case_timeout_program();
+      "timeout_first_poll": case_timeout_first_poll();
       "update": case_update();
       default: fail({"unknown case ", case_name});
     endcase
