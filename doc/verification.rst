@@ -1685,13 +1685,14 @@ The model reports each of these with ``$error``, which ends a Verilator run:
    * - chip select setup and hold at the clock
      - 5 ns, 5 ns
    * - MOSI setup and hold at the rising edge
-     - 2 ns, 3 ns
+     - 3 ns, 3 ns
    * - ``WP#`` and ``HOLD#`` high at chip select
      - always
    * - a command while WIP is set, a program or erase without WEL, an unknown command
      - never
 
-The part drives MISO 7 ns after the falling edge and floats it between commands. A reset of
+The part drives MISO 8 ns after the falling edge, unknown until then, and floats it between
+commands. A reset of
 the controller raises the chip select and drops the clock at once, which can break the hold
 time of the last rising edge. While the testbench allows such a cut (around a board reset or
 a loss of PLL A lock) the model notes it and ignores the frame instead of failing, because
@@ -1839,7 +1840,9 @@ Six planted faults are built from copies of the controller and each must be caug
      - ``update_byte_order``, the block fails its CRC four times
 
 At ff3e35d every case passes and every planted fault is caught. The whole slot takes 149 s
-for 2 s of simulated time and 2.3 million register accesses. With ``FLASH_NEW_A_CONFIG`` set
+for 2 s of simulated time and 2.3 million register accesses. ``timeout_first_poll``, added
+at 34ef63e, passes there with the time-out 536,871,060 cycles after the command (148 cycles
+past 2^29) in 293 s. With ``FLASH_NEW_A_CONFIG`` set
 to the routed variant A image of e9fe580 (seed 3) and ``run.sh slot``, the tool writes its
 2,250,179 bytes (139 block RAMs, 35 blocks, 8,789 pages) in 170 s, and the flash check finds
 every frame and block RAM of the slot equal to the build, with every other byte unchanged.
@@ -1898,7 +1901,8 @@ register port.
      - exactly one block written again for its CRC
 
 At 5c73f1a, with the controller of the registered reset, all five pass on both variants,
-each in 28 to 56 s, and ``smoke`` still passes on both.
+each in 28 to 56 s. Every top-level run now carries the flash model, and the whole CI set
+of variant A, 44 scenarios with the five flash scenarios, passes at ff3e35d.
 
 .. list-table:: Planted faults of the top-level scenarios
    :header-rows: 1

@@ -1,9 +1,9 @@
 // 128 Mbit SPI NOR configuration flash, JEDEC command subset, with SPI timing checks
 //
-// The part is assumed, because the board names none. Its figures follow a common 128 Mbit
-// serial NOR part: page program at most 3 ms, 64 KB block erase at most 2 s, the standard
-// read (0x03) up to 50 MHz, 50 ns chip select high time, 7 ns clock to output. Program and
-// erase last PROGRAM_NS and ERASE_NS here, which a simulation keeps short.
+// The part is assumed, because the board names none, with the figures of Flash part in the
+// specification: page program at most 3 ms, 64 KB block erase at most 2 s, the standard read
+// (0x03) up to 50 MHz, 50 ns chip select high time, output valid 8 ns after the falling edge.
+// Program and erase last PROGRAM_NS and ERASE_NS here, which a simulation keeps short.
 `timescale 1ns/1ps
 
 module spi_flash_model #(
@@ -18,9 +18,9 @@ module spi_flash_model #(
   parameter real         CS_HIGH_NS   = 50.0,
   parameter real         CS_SETUP_NS  = 5.0,
   parameter real         CS_HOLD_NS   = 5.0,
-  parameter real         DATA_SETUP_NS = 2.0,
+  parameter real         DATA_SETUP_NS = 3.0,
   parameter real         DATA_HOLD_NS = 3.0,
-  parameter real         OUTPUT_NS    = 7.0
+  parameter real         OUTPUT_NS    = 8.0
 ) (
   input  logic sck,
   input  logic cs_n,
