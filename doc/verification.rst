@@ -227,7 +227,8 @@ Unit tests
        resets, a power loss and a corrupted page, a whole slot A checked by
        ``tools/check_flash.py``, six planted faults (see *Configuration flash*).
      - run at ff3e35d, pass, all six planted faults caught; the whole slot of the variant A
-       image of e9fe580 (seed 3) passes the flash check too
+       image of e9fe580 (seed 3) passes the flash check too. ``run.sh quick`` passes at
+       4893ffd
    * - ``make clocking-sim`` (``tools/tests/tm_clocking_tb.sv``, Icarus)
      - Clock periods, the 16-cycle pulse of every domain reset request and no other reset
        with it, the receive board resets in the board reset and in no request, and lock
@@ -1850,7 +1851,8 @@ every frame and block RAM of the slot equal to the build, with every other byte 
 ``run.sh quick`` leaves out the whole slot and the planted faults and takes 41 s once built,
 about 1.5 minutes from a clean build folder, and ``make ci`` runs it (``unit-flash-quick``).
 It is also the check of rows 8 to 10 of ``tests/mutation/faults.csv``, drawn by
-``tools/mutate.py draw flash`` from ``rtl/shell/flash``. All three were caught at 48781f2:
+``tools/mutate.py draw flash`` from ``rtl/shell/flash``. All three were caught at 48781f2,
+and again with the registered reset of the controller at 34ef63e:
 the SPI engine stepping in the wrong phase and every op taken for invalid fail every case,
 and a poll timer that skips the poll's first cycle stretches the program time-out to
 1,061,480 cycles, outside the window of ``timeout_program``.
@@ -1901,8 +1903,10 @@ register port.
      - exactly one block written again for its CRC
 
 At 5c73f1a, with the controller of the registered reset, all five pass on both variants,
-each in 28 to 56 s. Every top-level run now carries the flash model, and the whole CI set
-of variant A, 44 scenarios with the five flash scenarios, passes at ff3e35d.
+each in 28 to 56 s, and again at 4893ffd, where the model takes the part's figures of the
+specification. Every top-level run now carries the flash model. The whole CI set passes on
+variant A at ff3e35d (44 scenarios) and on variant B at 34ef63e (52), and the four-state run
+of variant A under Icarus passes at 4893ffd.
 
 .. list-table:: Planted faults of the top-level scenarios
    :header-rows: 1
@@ -1923,7 +1927,8 @@ of variant A, 44 scenarios with the five flash scenarios, passes at ff3e35d.
      - ``flash_reset_sys``: both updates find their command lost
 
 Rows 11 and 12 were drawn by ``tools/mutate.py draw flash_top``, and ``make mutation`` runs
-them with ``flash_slot``, ``flash_crc`` and ``flash_pll``. The ``sys_clk`` reset fault is no
+them with ``flash_slot``, ``flash_crc`` and ``flash_pll``. Both were caught again at
+4893ffd. The ``sys_clk`` reset fault is no
 operator of the drawing script, so it was planted by hand once and is not repeated by CI.
 
 Variant B functions at the top level
