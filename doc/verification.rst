@@ -1852,7 +1852,7 @@ every frame and block RAM of the slot equal to the build, with every other byte 
 about 1.5 minutes from a clean build folder, and ``make ci`` runs it (``unit-flash-quick``).
 It is also the check of rows 8 to 10 of ``tests/mutation/faults.csv``, drawn by
 ``tools/mutate.py draw flash`` from ``rtl/shell/flash``. All three were caught at 48781f2,
-and again with the registered reset of the controller at 34ef63e:
+and again on the controller with the registered reset (one run from 34ef63e to 4893ffd):
 the SPI engine stepping in the wrong phase and every op taken for invalid fail every case,
 and a poll timer that skips the poll's first cycle stretches the program time-out to
 1,061,480 cycles, outside the window of ``timeout_program``.
