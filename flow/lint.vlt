@@ -20,6 +20,3 @@ lint_off -rule PROCASSINIT -file "*rtl/shell/buffer/tm_sdram_io.sv"
 
 // The framer read-side fence is an egress_clk flop that also resets the FIFO's read pointers
 lint_off -rule SYNCASYNCNET -file "*rtl/core/egress/tm_egress.sv"
-
-// The flash pins take the controller's reset asynchronously, its other flops synchronously
-lint_off -rule SYNCASYNCNET -file "*rtl/shell/flash/tm_flash_ctrl.sv"
