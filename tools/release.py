@@ -13,6 +13,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 
+def committed_seed():
+    return Path("flow/seed").read_text().strip()
+
+
 def default_plan(build, out, python, make):
     """Parts as (name, command, parts it waits for). Build folders are kept apart, so that
     parts running side by side never share one."""
@@ -25,6 +29,10 @@ def default_plan(build, out, python, make):
                             "seeds-a seeds-b seeds-golden io-budget-a io-budget-b io-budget-golden io-budget-seeds", ["checks"]),
         ("crossing-bounds", f"{make} -k -j2 {flow} cdc-bounds-a cdc-bounds-b", ["place-and-route"]),
         ("flash", f"{make} {flow} flash", ["place-and-route"]),
+        # The host tool writes the whole slot A image of the committed seed's variant A build
+        # into the flash model, and the flash check compares the slot with that build
+        ("flash-slot", f"FLASH_NEW_A_CONFIG={build}/a/seed{committed_seed()}/tm.config PYTHON={python} "
+                       "bash tests/unit/flash/run.sh slot", ["place-and-route"]),
         ("gray-proofs", f"{make} -k {flow} cdc-gray-a cdc-gray-b", ["checks"]),
         ("four-state-a", f"{python} tb/run_tests.py --set x --simulator icarus --variant A "
                          f"--build-dir {tb}/tb_x_a", []),
