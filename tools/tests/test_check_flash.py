@@ -149,7 +149,7 @@ def test_flash_script_stops_on_a_missing_config(tmp_path):
 
 
 def one_slot(built, flash, tmp_path, reference):
-    arguments = [str(flash), "--flash-mbit", str(FLASH_MBIT), "--freq", FREQ, "--jump", hex(GOLDEN),
+    arguments = [str(flash), "--flash-mbit", str(FLASH_MBIT), "--freq", FREQ, "--jump", hex(GOLDEN), "--release", "1.4",
                  "--work", str(tmp_path / "check"), "--out", str(tmp_path / "flash.md"),
                  "--slot-bytes", hex(GOLDEN), "--unchanged", str(built / "flash" / "tm_flash.bin"),
                  "--image", f"a:0:{VARIANT_B:#x}:{built / reference}"]
@@ -157,10 +157,10 @@ def one_slot(built, flash, tmp_path, reference):
 
 
 def rewritten_slot(built, tmp_path, change=None):
-    """The first flash with slot A taken from the flash that has the variants swapped."""
-    swapped = flash(tmp_path / "swapped", "b", "a").read_bytes()
+    """The first flash with variant B's slot 0 image written into slot 0, as the field update does."""
+    slot_image = (built / "flash" / "slot_000000_b.bin").read_bytes()
     data = bytearray((built / "flash" / "tm_flash.bin").read_bytes())
-    data[:GOLDEN] = swapped[:GOLDEN]
+    data[:GOLDEN] = slot_image.ljust(GOLDEN, b"\xff")
     if change:
         change(data)
     path = tmp_path / "updated.bin"
