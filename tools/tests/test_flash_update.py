@@ -1,4 +1,5 @@
 # Host flash update tool against a register-level stand-in of the flash controller and flash
+import functools
 import os
 import subprocess
 import threading
@@ -22,11 +23,15 @@ class Card:
 
     Commands take `steps` pauses to finish. Faults: `corrupt` flips a bit of the next page
     programs in the list, `hang` times out the next commands of an op, `lose` drops the next
-    commands of an op as a controller reset would.
+    commands of an op as a controller reset would, and `wip_until` keeps the part erasing
+    until that time, so that it answers only the status read.
     """
 
-    def __init__(self, steps=2):
-        self.flash = bytearray(b"\xff" * (1 << 24))
+    def __init__(self, steps=2, flash=None):
+        self.flash = bytearray(flash or b"\xff" * (1 << 24))
+        self.time_ns = 0
+        self.wip_until = 0
+        self.events = []
         self.buffer = [0xFFFFFFFF] * 64
         self.registers = {tool.COMMAND: 0, tool.ADDRESS: 0, tool.LENGTH: 0, tool.JEDEC: 0, tool.CRC: 0}
         self.status = 0
@@ -39,7 +44,11 @@ class Card:
         self.writes = []
         self.commands = []
 
+    def now(self):
+        return self.time_ns * 1e-9
+
     def write(self, address, value):
+        self.time_ns += 4480
         self.writes.append((address, value))
         if address == tool.STATUS:
             self.status &= ~(value & 0x1E)
@@ -56,6 +65,9 @@ class Card:
             self.registers[address] = value
 
     def read(self, address):
+        self.time_ns += 5120
+        if tool.PAGE_BUFFER <= address < tool.PAGE_BUFFER + 64:
+            return self.buffer[address - tool.PAGE_BUFFER]
         if address == tool.STATUS:
             return self.status | (int(self.armed) << 16)
         if address == tool.UNLOCK:
@@ -65,6 +77,7 @@ class Card:
         return self.registers.get(address, 0)
 
     def pause(self, nanoseconds):
+        self.time_ns += nanoseconds
         if self.pending:
             self.pending[1] -= 1
             if self.pending[1] <= 0:
@@ -75,7 +88,7 @@ class Card:
                     self.carry_out(op)
                     self.status |= tool.DONE
                 elif outcome == "timeout":
-                    self.status |= tool.TIMEOUT
+                    self.status |= tool.TIMEOUT | tool.DONE
 
     def close(self):
         pass
@@ -94,7 +107,7 @@ class Card:
         if op in (3, 4):
             size = 256 if op == 3 else 0x10000
             if self.protected(address, address + size) and not armed:
-                self.status |= tool.REFUSED
+                self.status |= tool.REFUSED | tool.DONE
                 return
         self.commands.append((op, address))
         outcome = "done"
@@ -111,13 +124,25 @@ class Card:
 
     def carry_out(self, op):
         address = self.registers[tool.ADDRESS] & 0xFFFFFF
+        erasing = self.time_ns < self.wip_until
+        self.events.append((op, address, bytes(self.flash[0x100:0x200])))
+        if op == 6:
+            self.status = self.status & ~0xFF00 | (int(erasing) << 8)
+            return
         if op == 1:
-            self.registers[tool.JEDEC] = 0xEF4018
+            self.registers[tool.JEDEC] = 0xFFFFFF if erasing else 0xEF4018
+            return
+        # Every other command waits for the part in its first poll
+        self.time_ns = max(self.time_ns, self.wip_until)
+        if op == 2:
+            self.buffer = [int.from_bytes(self.flash[address + 4 * word:address + 4 * word + 4], "big")
+                           for word in range(64)]
         elif op == 3:
             page = b"".join(word.to_bytes(4, "big") for word in self.buffer)
             if self.corrupt and self.corrupt[0] == address:
                 self.corrupt.pop(0)
-                page = bytes([page[0] | 0x01]) + page[1:]
+                first = next(index for index, byte in enumerate(page) if byte != 0xFF)
+                page = page[:first] + bytes([page[first] | 0x01]) + page[first + 1:]
             for index, byte in enumerate(page):
                 self.flash[address + index] &= byte
         elif op == 4:
@@ -128,12 +153,39 @@ class Card:
 
 
 @pytest.fixture(scope="module")
-def image(tmp_path_factory):
-    """A compressed bitstream of a small LFE5U-85F design."""
-    work = tmp_path_factory.mktemp("image")
-    subprocess.run(["ecppack", "--compress", str(CASES / "small85.config"), str(work / "small85.bit")],
-                   check=True, capture_output=True)
-    return (work / "small85.bit").read_bytes()
+def images(tmp_path_factory):
+    """The flash file and per-slot images that make flash writes, from small LFE5U-85F designs."""
+    work = tmp_path_factory.mktemp("images")
+    subprocess.run(["sh", "tests/unit/flash/make_images.sh", str(work)], cwd=ROOT, check=True, capture_output=True)
+    found = {name: (work / "after" / f"slot_{name}.bin").read_bytes()
+             for name in ("000000_a", "000000_b", "800000_a", "800000_b", "400000_golden")}
+    found["flash"] = (work / "initial.bin").read_bytes()
+    found["jtag"] = (work / "new_a.bit").read_bytes()
+    found["work"] = work
+    return found
+
+
+@pytest.fixture(autouse=True)
+def unpack_once(monkeypatch):
+    """ecpunpack takes seconds for each image, so its answer is kept for the same bytes."""
+    monkeypatch.setattr(tool, "boot_address", cached_boot_address)
+
+
+@functools.lru_cache(maxsize=16)
+def cached_boot_address(body, work=None):
+    return ORIGINAL_BOOT_ADDRESS(body, work)
+
+
+ORIGINAL_BOOT_ADDRESS = tool.boot_address
+
+
+@pytest.fixture
+def image(images):
+    return images["000000_a"]
+
+
+def card_with(images, **options):
+    return Card(flash=images["flash"], **options)
 
 
 def update(card, data, slot=0, unlock=False, ranges=None, retries=3):
@@ -142,20 +194,21 @@ def update(card, data, slot=0, unlock=False, ranges=None, retries=3):
     return updater.run(data, ranges or [(0, len(data))])
 
 
-def test_image_is_written_and_checked(image):
-    card = Card()
+def test_image_is_written_and_checked(images, image):
+    card = card_with(images)
     report = update(card, image)
     assert card.flash[:len(image)] == image
     assert card.flash[len(image):0x400000] == b"\xff" * (0x400000 - len(image))
+    assert card.flash[0x400000:] == images["flash"][0x400000:]
     assert report["result"] == "pass" and not report["retries"]
     blocks = (len(image) + 0xFFFF) // 0x10000
     assert [op for op, _ in card.commands].count(4) == blocks
-    assert sum(block["checked"] for block in report["blocks"]) == len(image)
     assert card.commands[-1] == (5, 0) and card.registers[tool.LENGTH] == len(image)
+    assert card.writes[-1] == (tool.UNLOCK, 0)
 
 
-def test_final_crc_mismatch_fails(image):
-    card = Card()
+def test_final_crc_mismatch_fails(images, image):
+    card = card_with(images)
     original = card.carry_out
 
     def late_change(op):
@@ -168,40 +221,120 @@ def test_final_crc_mismatch_fails(image):
         update(card, image)
 
 
-def test_variant_b_slot(image):
-    card = Card()
-    update(card, image, slot=0x800000)
-    assert card.flash[0x800000:0x800000 + len(image)] == image
-    assert card.flash[:0x800000] == b"\xff" * 0x800000
+def test_slot_images_for_every_slot(images):
+    for name, slot in (("800000_b", 0x800000), ("800000_a", 0x800000), ("000000_b", 0)):
+        card = card_with(images)
+        update(card, images[name], slot=slot)
+        assert card.flash[slot:slot + len(images[name])] == images[name]
+        assert card.flash[:slot] == images["flash"][:slot]
+
+
+# Checks of the image file (review rows 2 and the size and device rows)
+def refused(data, slot=0, unlock=False):
+    with pytest.raises(tool.FlashError) as error:
+        tool.check_image(data, slot, unlock)
+    return str(error.value)
+
+
+def test_slot_image_for_another_slot_is_refused(images):
+    text = refused(images["800000_b"], 0)
+    assert "is not for slot 0x000000" in text
+    text = refused(images["000000_a"], 0x800000)
+    assert "is not for slot 0x800000" in text
+    text = refused(images["400000_golden"], 0)
+    assert "does not belong in slot 0x000000" in text
+    text = refused(images["000000_b"], tool.GOLDEN, unlock=True)
+    assert "is not for slot 0x400000" in text
+
+
+def test_boot_address_is_checked(images, tmp_path):
+    # Variant B packed for slot 0 but placed last by ecpmulti, which gives it boot address 0
+    after = images["work"] / "after"
+    flash = tmp_path / "flash.bin"
+    subprocess.run(["ecpmulti", "--flashsize", "128", "--input", str(after / "a_0.bit"), "--input",
+                    str(after / "b_0.bit"), "--address", "0x800000", "--output", str(flash)],
+                   check=True, capture_output=True)
+    text = refused(flash.read_bytes()[0x800000:].rstrip(b"\xff"), 0)
+    assert "boot address 0x000000, slot 0x000000 needs 0x800000" in text
+
+
+def test_compressed_image_is_refused(images):
+    text = refused(b"\xff" * 256 + images["jtag"], 0)
+    assert "compressed" in text
+
+
+def test_image_without_the_marker_is_refused(images, tmp_path):
+    unmarked = tmp_path / "unmarked"
+    config = tmp_path / "a.config"
+    config.write_text((CASES / "a.config").read_text().replace(".device LFE5U-25F", ".device LFE5U-85F"))
+    subprocess.run(["ecppack", "--freq", "38.8", str(config), str(tmp_path / "a.bit")], check=True,
+                   capture_output=True)
+    subprocess.run(["ecpmulti", "--flashsize", "128", "--input", str(tmp_path / "a.bit"), "--input",
+                    str(tmp_path / "a.bit"), "--address", "0x800000", "--output", str(unmarked)],
+                   check=True, capture_output=True)
+    data = unmarked.read_bytes()[:0x800000].rstrip(b"\xff")
+    text = refused(data, 0)
+    assert "no header comment" in text or "not marked" in text
+
+
+def test_header_comment_must_equal_the_usercode(images):
+    data = bytearray(images["000000_a"])
+    position = data.index(b"USERCODE 0x544D14A0")
+    data[position:position + 19] = b"USERCODE 0x544D14B0"
+    assert "the header comment names USERCODE 0x544d14b0" in refused(bytes(data))
+
+
+def test_older_release_is_refused(images):
+    data = bytearray(images["000000_a"])
+    position = data.index(b"USERCODE 0x544D14A0")
+    data[position:position + 19] = b"USERCODE 0x544D13A0"
+    command = data.index(bytes([0xC2, 0x80, 0, 0]) + (0x544D14A0).to_bytes(4, "big"))
+    data[command + 4:command + 8] = (0x544D13A0).to_bytes(4, "big")
+    assert "older than release 1.4" in refused(bytes(data))
 
 
 def test_wrong_device_id_is_refused(image):
     data = bytearray(image)
     position = data.index(bytes([tool.check_flash.VERIFY_ID, 0, 0, 0]))
-    data[position + 4:position + 8] = (0x01111043).to_bytes(4, "big")
-    with pytest.raises(tool.FlashError, match="device ID 0x01111043"):
-        tool.check_image(bytes(data), 0, False)
+    data[position + 4:position + 8] = (0x41111043).to_bytes(4, "big")
+    assert "device ID 0x41111043" in refused(bytes(data))
+
+
+def test_image_without_multiboot_is_refused(image):
+    data = bytearray(image)
+    position = data.index(bytes([tool.check_flash.CONTROL0, 0, 0, 0]))
+    data[position + 5] &= ~0x10
+    assert "without the multiboot flag" in refused(bytes(data))
 
 
 def test_image_without_bitstream_is_refused():
-    with pytest.raises(tool.FlashError, match="no bitstream preamble"):
-        tool.check_image(b"\xff" * 1024, 0, False)
+    assert "no bitstream" in refused(b"\xff" * 1024)
+    assert "256 bytes of 0xFF" in refused(b"\x00" * 1024)
 
 
 def test_image_larger_than_its_slot_is_refused(image):
-    with pytest.raises(tool.FlashError, match="more than the 4,194,304 of a slot"):
-        tool.check_image(image + bytes(0x400001 - len(image)), 0, False)
-    tool.check_image(image + bytes(0x400000 - len(image)), 0, False)
+    assert "more than the 4,194,304 of a slot" in refused(image + bytes(0x400001 - len(image)))
+    tool.check_image(image + b"\xff" * (0x400000 - len(image)), 0, False)
 
 
-def test_golden_slot_needs_the_unlock(image):
+def test_missing_unpacker_stops(image, monkeypatch):
+    monkeypatch.setattr(tool.shutil, "which", lambda name: None)
+    with pytest.raises(tool.FlashError, match="ecpunpack is not installed"):
+        ORIGINAL_BOOT_ADDRESS(image[256:], None)
+
+
+def test_golden_slot_needs_the_unlock(images):
+    golden = images["400000_golden"]
     with pytest.raises(tool.FlashError, match="only with --unlock-golden"):
-        tool.check_image(image, tool.GOLDEN, False)
-    card = Card()
-    update(card, image, slot=tool.GOLDEN, unlock=True)
-    assert card.flash[tool.GOLDEN:tool.GOLDEN + len(image)] == image
-    unlocks = [index for index, (address, value) in enumerate(card.writes) if address == tool.UNLOCK]
+        tool.check_image(golden, tool.GOLDEN, False)
+    card = card_with(images)
+    card.flash[tool.GOLDEN:tool.GOLDEN + 0x400000] = b"\xff" * 0x400000
+    update(card, golden, slot=tool.GOLDEN, unlock=True)
+    assert card.flash[tool.GOLDEN:tool.GOLDEN + len(golden)] == golden
+    unlocks = [index for index, (address, value) in enumerate(card.writes)
+               if address == tool.UNLOCK and value == tool.UNLOCK_KEY]
     assert len(unlocks) == len([op for op, _ in card.commands if op in (3, 4)])
+    assert all(card.writes[index + 1][0] == tool.COMMAND for index in unlocks)
 
 
 def test_address_that_is_no_slot_is_refused(image):
@@ -209,17 +342,165 @@ def test_address_that_is_no_slot_is_refused(image):
         tool.check_image(image, 0xFF0000, True)
 
 
-def test_refused_command_stops_the_update(image):
+# Step 2 (review row 3)
+def test_slot_0_needs_a_marked_golden_image(images, image):
+    card = card_with(images)
+    card.flash[0x400100:0x400200] = b"\xff\x00Part: LFE5U-85F-8CABGA554\x00\xff\xff\xbd\xb3".ljust(256, b"\xff")
+    with pytest.raises(tool.FlashError, match="golden image must be of release 1.4"):
+        update(card, image)
+    assert not [op for op, _ in card.commands if op in (3, 4)]
+    assert card.flash[:0x400000] == images["flash"][:0x400000]
+    assert (2, 0x400100) in card.commands
+
+
+def test_slot_0_refuses_a_variant_in_the_golden_slot(images, image):
+    card = card_with(images)
+    card.flash[0x400100:0x400200] = image[0x100:0x200]
+    with pytest.raises(tool.FlashError, match="golden image must be"):
+        update(card, image)
+    assert not [op for op, _ in card.commands if op in (3, 4)]
+
+
+def test_other_slots_do_not_read_the_golden_slot(images):
+    card = card_with(images)
+    card.flash[0x400100:0x400200] = b"\xff" * 256
+    update(card, images["800000_b"], slot=0x800000)
+    assert not [op for op, _ in card.commands if op == 2]
+
+
+# Header page last (review row 4)
+def test_header_page_is_written_last(images, image):
+    card = card_with(images)
+    report = update(card, image)
+    programs = [(address, header) for op, address, header in card.events if op == 3]
+    assert programs[-1][0] == 0x100
+    assert all(header == b"\xff" * 256 for _, header in programs)
+    last = len(card.events) - 1 - [op for op, _, _ in card.events][::-1].index(3)
+    crcs_before = [address for op, address, _ in card.events[:last] if op == 5]
+    assert len(crcs_before) == (len(image) + 0xFFFF) // 0x10000
+    assert [(op, address) for op, address, _ in card.events[last + 1:]] == [(5, 0), (5, 0)]
+    assert report["result"] == "pass"
+
+
+def test_interrupted_update_leaves_no_preamble(images, image):
+    blocks = (len(image) + 0xFFFF) // 0x10000
+    for stop_after in range(1, blocks + 1):
+        card = card_with(images)
+        original = card.carry_out
+
+        def interrupt(op):
+            original(op)
+            if op == 5 and sum(event[0] == 5 for event in card.events) == stop_after:
+                raise KeyboardInterrupt
+
+        card.carry_out = interrupt
+        with pytest.raises(KeyboardInterrupt):
+            update(card, image)
+        assert card.flash[0x100:0x200] == b"\xff" * 256, stop_after
+        assert card.writes[-1] == (tool.UNLOCK, 0)
+
+
+def test_failing_header_page_repeats_block_0(images, image):
+    card = card_with(images)
+    card.corrupt = [0x100]
+    report = update(card, image)
+    assert card.flash[:len(image)] == image
+    assert [retry["block"] for retry in report["retries"]] == [0]
+    assert "header page" in report["retries"][0]["reason"]
+    erases = [address for op, address in card.commands if op == 4]
+    assert erases.count(0) == 2 and erases[-1] == 0
+
+
+def test_header_page_failures_share_the_block_count(images, image):
+    card = card_with(images)
+    card.corrupt = [0x100] * 4
+    with pytest.raises(tool.FlashError, match="block 0x000000 failed 4 times"):
+        update(card, image)
+    assert card.flash[0x100:0x200] != image[0x100:0x200]
+
+
+# Step 1 (review row 5)
+def test_status_waits_for_the_part_before_read_id(images, image):
+    card = card_with(images)
+    card.wip_until = 1_000_000_000
+    report = update(card, image)
+    assert report["result"] == "pass"
+    ops = [op for op, _ in card.commands]
+    assert ops.index(1) > 0 and set(ops[:ops.index(1)]) == {6}
+    assert card.flash[:len(image)] == image
+
+
+def test_part_that_stays_busy_stops(images, image):
+    card = card_with(images)
+    card.wip_until = 5_000_000_000
+    with pytest.raises(tool.FlashError, match="still busy"):
+        update(card, image)
+    assert 1 not in [op for op, _ in card.commands]
+
+
+def test_no_flash_is_reported(images, image):
+    card = card_with(images)
+    original = card.carry_out
+
+    def no_part(op):
+        original(op)
+        if op == 1:
+            card.registers[tool.JEDEC] = 0
+    card.carry_out = no_part
+    with pytest.raises(tool.FlashError, match="no flash on the bus"):
+        update(card, image)
+
+
+# Unlock on every way out (review row 6)
+def test_rejected_erase_leaves_the_unlock_clear(images):
+    golden = images["400000_golden"]
+    card = card_with(images)
+    original = card.start
+    erases = []
+
+    def misaligned(op):
+        if op == 4:
+            erases.append(op)
+            if len(erases) == 2:
+                card.registers[tool.ADDRESS] += 0x100
+        original(op)
+
+    card.start = misaligned
+    with pytest.raises(tool.FlashError, match="ERASE at 0x410000 rejected"):
+        update(card, golden, slot=tool.GOLDEN, unlock=True)
+    assert not card.read(tool.STATUS) & 1 << 16
+    assert card.writes[-1] == (tool.UNLOCK, 0)
+
+
+def test_interrupt_leaves_the_unlock_clear(images):
+    golden = images["400000_golden"]
+    card = card_with(images)
+    original = card.write
+
+    def interrupted(address, value):
+        original(address, value)
+        if address == tool.UNLOCK and value == tool.UNLOCK_KEY:
+            raise KeyboardInterrupt
+
+    card.write = interrupted
+    with pytest.raises(KeyboardInterrupt):
+        update(card, golden, slot=tool.GOLDEN, unlock=True)
+    assert not card.armed and card.writes[-1] == (tool.UNLOCK, 0)
+
+
+def test_refused_command_stops_the_update(images):
     # The tool's own check bypassed: the controller must still refuse, and the tool must stop
-    card = Card()
+    golden = images["400000_golden"]
+    card = card_with(images)
     updater = tool.Updater(card, tool.GOLDEN, False, log=lambda text: None)
     with pytest.raises(tool.FlashError, match="refused"):
-        updater.run(image, [(0, len(image))])
-    assert card.flash[tool.GOLDEN:tool.GOLDEN + 0x10000] == b"\xff" * 0x10000
+        updater.run(golden, [(0, len(golden))])
+    assert card.flash == bytearray(images["flash"])
 
 
-def test_corrupted_page_is_erased_again(image):
-    card = Card()
+# Block failures
+def test_corrupted_page_is_erased_again(images, image):
+    card = card_with(images)
     card.corrupt = [0x10100]
     report = update(card, image)
     assert card.flash[:len(image)] == image
@@ -227,31 +508,38 @@ def test_corrupted_page_is_erased_again(image):
     assert "CRC of 0x010000" in report["retries"][0]["reason"]
 
 
-def test_corruption_that_persists_fails(image):
-    card = Card()
+def test_corruption_that_persists_fails(images, image):
+    card = card_with(images)
     card.corrupt = [0x20000] * 3
     with pytest.raises(tool.FlashError, match="block 0x020000 failed 3 times"):
         update(card, image, retries=2)
 
 
-def test_time_out_is_erased_again(image):
-    card = Card()
+def test_time_out_is_erased_again(images, image):
+    card = card_with(images)
     card.hang = {4: 1, 3: 1}
     report = update(card, image)
     assert card.flash[:len(image)] == image
     assert len(report["retries"]) == 2 and all("timed out" in r["reason"] for r in report["retries"])
 
 
-def test_lost_command_is_erased_again(image):
-    card = Card()
+def test_lost_command_is_erased_again(images, image):
+    card = card_with(images)
     card.lose = {3: 1}
     report = update(card, image)
     assert card.flash[:len(image)] == image
     assert "lost" in report["retries"][0]["reason"]
 
 
-def test_rejected_command_stops_the_update(image):
-    card = Card()
+def test_lost_status_stops_the_update(images, image):
+    card = card_with(images)
+    card.lose = {6: 1}
+    with pytest.raises(tool.FlashError, match="STATUS at 0x000000 lost"):
+        update(card, image)
+
+
+def test_rejected_command_stops_the_update(images, image):
+    card = card_with(images)
     original = card.start
 
     def misaligned(op):
@@ -264,30 +552,32 @@ def test_rejected_command_stops_the_update(image):
         update(card, image)
 
 
-def test_no_flash_is_reported(image):
-    card = Card()
-    card.carry_out = lambda op: None
-    with pytest.raises(tool.FlashError, match="no flash on the bus"):
+def test_controller_that_stays_busy_stops(images, image):
+    card = card_with(images)
+    card.steps = 10 ** 9
+    with pytest.raises(tool.FlashError, match="stays busy for more than 15 s"):
         update(card, image)
+    assert card.now() < 16
 
 
-def test_ranges_write_only_their_pages(image):
-    card = Card()
+def test_ranges_write_only_their_pages(images, image):
+    card = card_with(images)
     ranges = [(0xFF00, 0x200), (0x20000, 0x100)]
     report = update(card, image, ranges=[(low, low + length) for low, length in ranges])
     for low, length in ranges:
         assert card.flash[low:low + length] == image[low:low + length]
     assert card.flash[0x10100:0x20000] == b"\xff" * 0xFF00
+    assert card.flash[0:0xFF00] == b"\xff" * 0xFF00
     assert [block["block"] for block in report["blocks"]] == [0, 0x10000, 0x20000]
     with pytest.raises(tool.FlashError, match="not page-aligned"):
         tool.parse_ranges(["0x80:0x100"], len(image))
 
 
-def test_pipe_transport_talks_to_a_server(tmp_path, image):
+def test_pipe_transport_talks_to_a_server(tmp_path, images, image):
     base = tmp_path / "flash"
     os.mkfifo(f"{base}.req")
     os.mkfifo(f"{base}.ack")
-    card = Card()
+    card = card_with(images)
     lines = []
 
     def serve():
@@ -308,7 +598,7 @@ def test_pipe_transport_talks_to_a_server(tmp_path, image):
     server = threading.Thread(target=serve)
     server.start()
     path = tmp_path / "image.bit"
-    path.write_bytes(image[:0x1000])
+    path.write_bytes(image)
     status = tool.main([str(path), "--slot", "a", "--pipe", str(base), "--report", str(tmp_path / "report.json"),
                         "--range", "0:0x1000"])
     server.join(timeout=30)

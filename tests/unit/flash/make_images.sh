@@ -14,11 +14,11 @@ for image in a b golden; do
   sed 's/^\.device LFE5U-25F$/.device LFE5U-85F/' "tests/cases/flash/$image.config" > "$out/$image.config"
   grep -q '^\.device LFE5U-85F$' "$out/$image.config"
 done
-flow/flash.sh "$out/before" 128 38.8 0x400000 0x800000 "$out/a.config" "$out/b.config" "$out/golden.config" > /dev/null
+flow/flash.sh "$out/before" 128 38.8 0x400000 0x800000 14 "$out/a.config" "$out/b.config" "$out/golden.config" > /dev/null
 cp "$out/before/tm_flash.bin" "$out/initial.bin"
 
 # The slot A image of the new design that make flash writes, and its build bitstream
-flow/flash.sh "$out/after" 128 38.8 0x400000 0x800000 "$new_a" "$out/b.config" "$out/golden.config" > /dev/null
+flow/flash.sh "$out/after" 128 38.8 0x400000 0x800000 14 "$new_a" "$out/b.config" "$out/golden.config" > /dev/null
 cp "$out/after/slot_000000_a.bin" "$out/new_a.img"
 ecppack --compress "$new_a" "$out/new_a.bit"
 for image in b golden; do
