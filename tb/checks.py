@@ -931,7 +931,6 @@ def flash_checks(folder, updates):
     path = folder / "flash_faults.log"
     for t, index, on, state, address, end in (read_lines(path, 6, path.name) if path.exists() else []):
         faults[int(index)] = (int(t), on, state, int(address, 16), int(end))
-    image = (folder / "flash_images" / "new_a.img").read_bytes()
     slots = {"a": 0x000000, "golden": 0x400000, "b": 0x800000}
     retries_seen = 0
     for update in updates:
@@ -974,6 +973,7 @@ def flash_checks(folder, updates):
                                     f"{met[0]} ns and the end of the {met[2]} at {met[4]} ns")
         if update["during_traffic"] and index in started and index in done:
             failures += traffic_during(folder, index, started[index], done[index])
+        image = (folder / "flash_images" / f"new_{update['slot']}.img").read_bytes()
         ranges = flash_expect.parse_ranges(update["ranges"], len(image))
         writes.append((image, slots[update["slot"]], ranges))
     dump = folder / "flash_after.bin"

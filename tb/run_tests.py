@@ -173,7 +173,7 @@ class FlashTools:
         for update in self.updates:
             base = self.folder / f"flash{update['index']}"
             command = [sys.executable, str(ROOT / "tools" / "flash_update.py"),
-                       str(self.folder / "flash_images" / "new_a.img"), "--slot", update["slot"],
+                       str(self.folder / "flash_images" / f"new_{update['slot']}.img"), "--slot", update["slot"],
                        "--pipe", str(base), "--report", f"{base}.json"]
             command += [argument for text in update["ranges"] for argument in ("--range", text)]
             if update["unlock_golden"]:

@@ -17,11 +17,11 @@ done
 flow/flash.sh "$out/before" 128 38.8 0x400000 0x800000 14 "$out/a.config" "$out/b.config" "$out/golden.config" > /dev/null
 cp "$out/before/tm_flash.bin" "$out/initial.bin"
 
-# The slot A image of the new design that make flash writes, and its build bitstream
+# The per-slot images of the new design that make flash writes, one for each slot, and the
+# build bitstream of slot A's, marked for JTAG as flow/pnr.sh does
 flow/flash.sh "$out/after" 128 38.8 0x400000 0x800000 14 "$new_a" "$out/b.config" "$out/golden.config" > /dev/null
 cp "$out/after/slot_000000_a.bin" "$out/new_a.img"
-ecppack --compress "$new_a" "$out/new_a.bit"
-for image in b golden; do
-  ecppack --compress "$out/$image.config" "$out/$image.bit"
-done
+cp "$out/after/slot_800000_b.bin" "$out/new_b.img"
+cp "$out/after/slot_400000_golden.bin" "$out/new_golden.img"
+ecppack --compress --usercode $((0x544D14AF)) "$new_a" "$out/new_a.bit"
 echo "images in $out: new slot A image $(wc -c < "$out/new_a.img") bytes"

@@ -171,7 +171,7 @@ check_dump() {
     "${ranges[@]}" || return 1
   if [ ${#ranges[@]} -eq 0 ] && [ $slot = 0x000000 ]; then
     $python tools/check_flash.py "$out/$name.dump" --flash-mbit 128 --freq 38.8 --jump 0x400000 \
-      --image "a:0x000000:0x800000:$images/new_a.bit" --slot-bytes 0x400000 --unchanged "$images/initial.bin" \
+      --release 1.4 --image "a:0x000000:0x800000:$images/new_a.bit" --slot-bytes 0x400000 --unchanged "$images/initial.bin" \
       --work "$out/$name.check" --out "$out/$name.flash.md" || return 1
   fi
 }
@@ -203,8 +203,8 @@ expect update_power_erase "power lost"
 update update_corrupt good "" "$img" --slot a "${part[@]}" -- +fault=corrupt +fault_on=program +fault_count=12
 expect update_corrupt "left one bit unprogrammed"
 expect update_corrupt "block 0x010000: CRC of"
-update update_golden good "" "$img" --slot golden --unlock-golden "${part[@]}" --
-update update_b good "" "$img" --slot b "${part[@]}" --
+update update_golden good "" "$images/new_golden.img" --slot golden --unlock-golden "${part[@]}" --
+update update_b good "" "$images/new_b.img" --slot b "${part[@]}" --
 if [ -z "$quick" ]; then
   update update_full good "" "$img" --slot a -- +limit_ns=2.0e9
   run_case timeout_first_poll good "" +case=timeout_first_poll +limit_ns=6.0e9
