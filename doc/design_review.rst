@@ -1260,7 +1260,7 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        JTAG. ``slot_800000_b.bin`` written into slot 0 also passes both checks, and then
        ``PROGRAMN`` reloads slot 0 for ever.
      - high
-     - Fixed in the specification and the flow, tool change pending. Every bitstream
+     - Fixed in the specification, the flow and the tool. Every bitstream
        carries a USERCODE with the tag ``0x544D``, the release, the image and the slot it
        was built for, and the same value in a header comment (Image marker in
        *Specification*). ``flow/pnr.sh`` and ``flow/flash.sh`` set it and ``ecpmulti``
@@ -1275,9 +1275,10 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        36cc972 in all three roles: every image and slot file passes with its USERCODE.
        The release 1.3 variant A image of e9fe580, cut as a slot 0 file, fails on the
        marker.
-       Pending: ``tools/tests/test_flash_update.py`` must refuse, before the first ERASE,
-       ``slot_800000_b.bin`` given for slot 0, an image without the marker and a
-       compressed ``tm.bit``.
+       ``tools/tests/test_flash_update.py`` refuses, before any command, ``slot_800000_b``
+       for slot 0 and the other images for the wrong slot, a boot address that does not
+       match the slot, an image without the marker, a compressed ``tm.bit``, an older
+       release, a header comment that differs, another device and a file over 4 MB.
    * - 3
      - A card whose flash holds release 1.3's flash file has a golden image without the
        flash controller. It is given a 1.4 image over JTAG, and the tool writes slot 0 and
@@ -1286,14 +1287,16 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        READ_ID reads 0, so the host cannot run the update again. Interrupted update assumes
        that the golden image has the same flash controller.
      - medium
-     - Fixed in the specification, tool change pending. Interrupted update says that the
+     - Fixed in the specification and the tool. Interrupted update says that the
        recovery needs a golden image of release 1.4 or later at ``0x400000``. Step 2 of
        the update reads ``0x400100`` with READ and stops unless the header comment there
        names a golden image of 1.4 or later for slot ``0x400000``. The USERCODE command
        itself lies about 1.9 MB into the image, out of reach of a READ of the first
        pages. A card whose flash is older gets the whole 1.4 flash file over JTAG.
-     - Pending: ``tools/tests/test_flash_update.py`` with a golden slot that holds an image
-       without the marker must stop before the first ERASE of slot 0.
+     - ``tools/tests/test_flash_update.py`` with a golden slot that holds only a ``Part:``
+       comment, or a variant's header, stops after the READ of ``0x400100`` and before
+       the first ERASE of slot 0. The harness and the scenarios start from a flash whose
+       golden image carries the marker.
    * - 4
      - Power fails while block 5 of slot 0 is programmed. Block 0 already holds the new
        header and preamble, so at power-up the device starts to load the new image and
@@ -1302,15 +1305,16 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        image lists both among the rules that could not be confirmed. An update of variant
        B's slot 0 image is exposed this way in 36 of its 37 blocks.
      - medium
-     - Fixed in the specification, tool change pending. The update erases block 0 first
+     - Fixed in the specification and the tool. The update erases block 0 first
        as before, leaves the header page at ``0x000100`` erased, checks block 0 with that
        page taken as ``0xFF``, and programs the header page in step 4, after every other
        block's CRC has passed. Then it checks block 0 and the whole slot again. Until then
        slot 0 has no preamble, which the device rejects before it reads a boot address.
-     - Pending: ``tools/tests/test_flash_update.py`` stops an update of slot 0 after
-       every block and inside a page program and requires bytes ``0x100`` to ``0x1FF`` of
-       the slot to read ``0xFF`` until the last page program. A top-level scenario of an
-       interrupted update must run the update again from the flash that it left.
+     - ``tools/tests/test_flash_update.py`` requires ``0x100`` to ``0x1FF`` of slot 0 to
+       read ``0xFF`` at every page program but the last, which is the header page, and
+       after an update stopped at the CRC of each block. A failing header page repeats
+       block 0 within its count. Pending: a stop inside a page program, and a top-level
+       scenario that runs the update again from the flash that an interrupted one left.
    * - 5
      - A board reset, or a loss of PLL A lock, comes 50 ms into the ERASE of a block of slot
        0, after its last address bit. The part erases on for up to 2 s. The host starts the
@@ -1319,13 +1323,14 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        ``0xFFFFFF``, depending on where MISO floats, and the update stops as if no part
        were fitted.
      - low
-     - Fixed in the specification, tool change pending. Step 1 issues STATUS until bit 8
+     - Fixed in the specification and the tool. Step 1 issues STATUS until bit 8
        of ``0x0063`` (WIP) reads 0, for at most 4.29 s, and only then READ_ID. A first poll
        for READ_ID in the controller would do the same, but changes the controller's
        command table and the RTL.
-     - Pending: a test of ``tools/tests/test_flash_update.py`` whose part model holds
-       WIP for 1 s after an ERASE cut by a reset must finish the update. The part model must
-       ignore every command but ``0x05`` while WIP is set.
+     - ``tools/tests/test_flash_update.py`` holds WIP for 1 s, with READ_ID reading
+       ``0xFFFFFF`` meanwhile, and the update finishes after its STATUS commands. WIP held
+       for 5 s stops it before READ_ID. The flash model of the harness fails any command but
+       ``0x05`` while WIP is set.
    * - 6
      - An update of the golden slot writes the key, and its next ERASE is rejected because
        the host wrote it before ``busy`` of the last PROGRAM cleared. The procedure stops at
@@ -1333,11 +1338,12 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        specifies. It then applies to whatever PROGRAM or ERASE any host program writes
        next, including one aimed at the golden slot by mistake.
      - low
-     - Fixed in the specification and Flash registers, tool change pending. The procedure
+     - Fixed in the specification, Flash registers and the tool. The procedure
        ends with a write of 0 to ``0x0066``, and the tool writes it on every way out,
        errors and interruptions included.
-     - Pending: ``tools/tests/test_flash_update.py`` with a rejected ERASE during an
-       update of the golden slot must leave bit 16 of ``0x0063`` clear.
+     - ``tools/tests/test_flash_update.py`` with a rejected ERASE during an update of the
+       golden slot, and with an interrupt just after an unlock write, leaves bit 16 of
+       ``0x0063`` clear.
    * - 7
      - The host pulses ``PROGRAMN`` to reach variant B, as Choosing the variant says, while
        an ERASE still runs in the part. The device reads the flash at once, but the busy

@@ -2005,36 +2005,65 @@ Host tool
 
 ``tools/tests/test_flash_update.py`` runs the tool against a register-level stand-in of the
 controller and the flash, written from *Register port* (Flash registers) and kept apart from
-the RTL, on a compressed bitstream of a small LFE5U-85F design that ``ecppack`` packs from
-``tests/cases/flash/small85.config``. Each refusal and each recovery is met by an input that
-must fail:
+the RTL. Its images are the per-slot images and the flash file that ``flow/flash.sh`` writes
+at release 1.4 from the harness's small LFE5U-85F designs (``make_images.sh`` below), so the
+stand-in's flash holds a marked golden image at ``0x400000``. The stand-in keeps its own
+clock of 4.48 us a write and 5.12 us a read, and it can hold the part's WIP for a set time,
+during which READ_ID reads ``0xFFFFFF``. Each refusal and each recovery is met by an input
+that must fail:
 
 .. list-table::
    :header-rows: 1
 
    * - Test
      - Input and expected result
-   * - whole image, slot B
-     - written and read back exactly, one ERASE per block, the final CRC over the image
-   * - device ID
-     - ``VERIFY_ID`` patched to ``0x01111043`` refused, a file without a preamble refused
-   * - size
-     - one byte over 4 MB refused, exactly 4 MB accepted
+   * - whole image
+     - slot 0, and ``slot_800000_a``, ``slot_800000_b`` and ``slot_000000_b`` in their slots,
+       written and read back exactly, one ERASE per block, the final CRC over the file and
+       0 written to ``0x0066`` last
+   * - image for another slot (row 2)
+     - ``slot_800000_b`` for slot 0, ``slot_000000_a`` for ``0x800000``, the golden image
+       for slot 0 and ``slot_000000_b`` for the golden slot refused on the USERCODE. A
+       variant B image with slot 0's USERCODE and boot address 0 refused on the boot address
+   * - compressed image, no marker (row 2)
+     - a JTAG ``tm.bit`` behind 256 bytes of ``0xFF`` refused as compressed, an image packed
+       by ``ecpmulti`` without the marker refused, a header comment that names another
+       USERCODE and a release 1.3 USERCODE refused
+   * - device ID, multiboot, start, size
+     - ``VERIFY_ID`` patched to the LFE5U-45F, control register 0 without bit 20, a file
+       without 256 bytes of ``0xFF`` or without a preamble, one byte over 4 MB, all refused.
+       Exactly 4 MB is accepted
+   * - no ``ecpunpack``
+     - the boot address check stops
    * - golden slot
-     - refused without ``--unlock-golden``; with it every ERASE and PROGRAM follows an unlock
-   * - not a slot
-     - ``0xFF0000`` refused
+     - refused without ``--unlock-golden``. With it every ERASE and PROGRAM follows an
+       unlock written just ahead of its command
+   * - golden image before a slot 0 update (row 3)
+     - a page at ``0x400100`` with only a ``Part:`` comment, or a variant's header, stops the
+       update after its READ and before any ERASE. Other slots never READ
+   * - header page last (row 4)
+     - every PROGRAM but the last finds ``0x100`` to ``0x1FF`` of slot 0 erased, the last is
+       the header page, followed by the CRC of block 0 and the final CRC. An update stopped
+       after each block's CRC leaves the header page erased. A corrupted header page repeats
+       block 0 once, and four failures of block 0 stop the update
+   * - STATUS before READ_ID (row 5)
+     - WIP held for 1 s: STATUS repeats until it clears, then READ_ID and the whole update.
+       WIP held for 5 s stops the update before READ_ID
+   * - unlock on every way out (row 6)
+     - a rejected ERASE of the golden slot and an interrupt right after an unlock write both
+       leave ``armed`` clear and 0 as the last write to ``0x0066``
    * - controller refuses or rejects
      - the update stops at once, nothing written
    * - corrupted page, time-out, lost command
-     - the block is erased and written again and the image ends up exact; a corruption that
-       persists fails after four attempts, and a wrong final CRC fails the update
-   * - no flash
-     - a JEDEC ID of 0 stops the update
+     - the block is erased and written again and the image ends up exact. A corruption that
+       persists fails after its fourth attempt, and a wrong final CRC fails the update
+   * - lost STATUS, busy forever, no flash
+     - a STATUS of step 1 that finds ``done`` clear stops, ``busy`` for over 15 s stops, a
+       JEDEC ID of 0 stops
    * - pipe transport
-     - a full run through named pipes against a server thread
+     - a run of two ranges through named pipes against a server thread
    * - register port frames
-     - the bytes of a write and a read frame; a clock above 12.5 MHz refused
+     - the bytes of a write and a read frame, a clock above 12.5 MHz refused
 
 The spidev transport itself needs a card and is not tested here.
 
@@ -2046,9 +2075,12 @@ Controller harness
 task in place of the SPI register port that takes one access at a time, and the flash model
 on the controller's pins. The tool reaches the harness through the same named pipes as the
 testbench. ``tests/unit/flash/make_images.sh`` builds the card's flash before the update
-with ``flow/flash.sh`` from three small LFE5U-85F designs (the flash check's LFE5U-25F cases
-moved to the larger device), and a slot A image of a fourth design as ``make flash`` writes
-it. ``FLASH_NEW_A_CONFIG`` takes a routed build's ``tm.config`` in place of the fourth design.
+with ``flow/flash.sh`` at release 1.4 from three small LFE5U-85F designs (the flash check's
+LFE5U-25F cases moved to the larger device), so every image, the golden one included, carries
+the marker. A second run with a fourth design in place of variant A gives the images that
+the updates write, one for each slot (``slot_000000_a``, ``slot_800000_b`` and
+``slot_400000_golden``), and ``new_a.bit`` is the fourth design packed for JTAG with
+USERCODE ``0x544D14AF``, as ``flow/pnr.sh`` packs ``tm.bit``. ``FLASH_NEW_A_CONFIG`` takes a routed build's ``tm.config`` in place of the fourth design.
 
 .. list-table::
    :header-rows: 1
@@ -2157,8 +2189,9 @@ the retries that its event allows and requires, and with its fault met while the
 operation was still running in the part, the reset coming before the operation's end. At the
 end of the run the flash must hold exactly the flash before with every update's bytes
 written and every block they touch erased, so a refused command that reached the part
-fails. The image is ``make_images.sh``'s slot A image, and ``ranges`` picks the bytes that
-an update writes, because a whole 64 KB block takes some 80 ms of simulated time through the
+fails. The image is ``make_images.sh``'s image for the slot written, and ``ranges`` picks the
+bytes that an update writes. A range that holds ``0x100`` of slot 0 has its header page
+programmed after the other blocks, as step 4 of the update says, because a whole 64 KB block takes some 80 ms of simulated time through the
 register port.
 
 .. list-table::
