@@ -2065,6 +2065,10 @@ that must fail:
    * - register port frames
      - the bytes of a write and a read frame, a clock above 12.5 MHz refused
 
+Against the tool of 1619ded, which checked only the device ID and the size, 21 of these
+tests fail, among them every test of rows 2 to 6. The rejected ERASE of row 6 fails there on
+its message, ahead of its check of ``armed``, and the interrupt test covers that check.
+
 The spidev transport itself needs a card and is not tested here.
 
 Controller harness
