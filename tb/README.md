@@ -216,6 +216,20 @@ the count and every cell read the setting at all three points, every frame betwe
 and the loss and after the recovery counted good with no capture violation, and the least
 slack after the recovery equals the prediction (`rx_clock_loss`).
 
+### Flash updates
+
+A `flash` event starts `tools/flash_update.py` on named pipes that the testbench serves
+through the SPI master, so the tool shares the register port with the script. Its `slot`
+(`a`, `b` or `golden`, the last with `unlock_golden = true`) picks the image as well, because
+the tool refuses an image built for another slot: `tests/unit/flash/make_images.sh` writes
+`new_a.img`, `new_b.img` and `new_golden.img`, the per-slot images of `flow/flash.sh` at
+release 1.4, and the flash model starts from its `initial.bin`, whose golden image carries
+the marker that an update of slot 0 reads first. `ranges` picks the bytes written, and a
+range over `0x100` of slot 0 gets its header page programmed after every other block. A
+`fault` table, `retries_min`, `retries_max`, `retry_reason` and `forbid_reason` say what the
+update must meet and how it must end, and the flash dump at the end must hold exactly the
+updates' bytes.
+
 ### Interrupts
 
 An `irq` event waits up to `limit_us` for `irq_n` to fall, reads `0x0048` until the `bits` it
