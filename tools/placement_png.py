@@ -85,7 +85,7 @@ def shade(colour, amount):
 def render(counts, scale):
     width, height = COLUMNS * scale, ROWS * scale
     pixels = [[BACKGROUND] * width for _ in range(height)]
-    peak = max(entry["shell"] + entry["core"] + entry["other"] for entry in counts.values())
+    peak = max(entry["shell"] + entry["core"] + entry["marked"] + entry["other"] for entry in counts.values())
     for (x, y), entry in counts.items():
         if entry["highlight"]:
             colour = HIGHLIGHT
@@ -99,7 +99,7 @@ def render(counts, scale):
             colour = CORE
         else:
             colour = OTHER
-        amount = 0.35 + 0.65 * (entry["shell"] + entry["core"] + entry["other"]) / peak
+        amount = 0.35 + 0.65 * (entry["shell"] + entry["core"] + entry["marked"] + entry["other"]) / peak
         pixel = shade(colour, amount)
         for row in range(y * scale, min(height, (y + 1) * scale)):
             for column in range(x * scale, min(width, (x + 1) * scale)):
@@ -128,11 +128,11 @@ def main(argv=None):
     core = sum(1 for entry in counts.values() if entry["core"] or entry["marked"])
     print("placement_png: %d tiles with shell cells, %d with core cells, %s" % (shell, core, args.png))
     if args.highlight:
-        marked = sum(1 for entry in counts.values() if entry["marked"])
-        if not marked:
+        lit = sum(1 for entry in counts.values() if entry["highlight"])
+        if not lit:
             print("placement_png: no placed cell starts with %s" % args.highlight, file=sys.stderr)
             return 1
-        print("placement_png: %d tiles hold %s" % (marked, args.highlight))
+        print("placement_png: %d tiles hold %s" % (lit, args.highlight))
     return 0
 
 
