@@ -338,6 +338,31 @@ edit, which only rewrote two `case` statements on strings as `if` chains for Ica
 scenario failed on another check on these seeds, so no fault of the RTL or the checks was
 found.
 
+## Full run at 584e0e4, stopped
+
+The target was started in full at 584e0e4, the merge that carries every RTL change of this
+round (the PLL B loss synchronizer, the receive delay reload and its review fixes, the
+synchronizers of `core_down` and `sched_rst_at_sys`, the shaper profile table without a reset
+and the tag engine's register copies), the reworked scenarios and the review cases, with 10
+jobs beside the place and route of the release. It runs the long set first. After 62 minutes
+it had finished 185 runs, all passing, and it was stopped to leave the machine to the release
+run, because the receive delay sweeps alone (`rx_delay_early` and `rx_delay_late`, 10 to 11
+minutes each on both variants) needed about 90 more minutes at that load before the CI
+scenarios began.
+
+| Scenario | Variant | Seeds run | Passed |
+|---|---|---|---|
+| `lineup_long` | A, B | 30 each | 60 |
+| `order_bonded_long` | A, B | 30 each | 60 |
+| `framer_push` | A | 30 | 30 |
+| `rx_delay_early` | A | 30 | 30 |
+| `rx_delay_early` | B | 5 | 5 |
+
+The table comes from `tb/seed_regression.py --from-log` on the printed lines. The CI scenarios,
+`rx_delay_late` and the rest of `rx_delay_early` did not run on the 30 seeds at this commit, so
+the target of no failure is not shown. Its cost has grown with the new long and CI scenarios to
+about 15 CPU hours, which does not fit beside a release run on 15 cores.
+
 ## Not run or not checked
 
 - The fixes were checked on the seeds named above only. The full target was run once, before
