@@ -31,7 +31,7 @@ def default_plan(build, out, python, make):
         ("flash", f"{make} {flow} flash", ["place-and-route"]),
         # The host tool writes the whole slot A image of the committed seed's variant A build
         # into the flash model, and the flash check compares the slot with that build
-        ("flash-slot", f"FLASH_NEW_A_CONFIG={build}/a/seed{committed_seed()}/tm.config PYTHON={python} "
+        ("flash-slot", f"env FLASH_NEW_A_CONFIG={build}/a/seed{committed_seed()}/tm.config PYTHON={python} "
                        "bash tests/unit/flash/run.sh slot", ["place-and-route"]),
         ("gray-proofs", f"{make} -k {flow} cdc-gray-a cdc-gray-b", ["checks"]),
         ("four-state-a", f"{python} tb/run_tests.py --set x --simulator icarus --variant A "
