@@ -1243,13 +1243,19 @@ either limit, and both cases leave slot 0 without a whole image, which is the ca
        lock fails the identity and placement checks, and the new cells have no locked
        place. Only ``make synth-a`` and ``make pack-a`` were run with the controller.
      - high
-     - Fix pending. The shell moves once for this revision. A new lock is taken from a
-       closure run with the ``flash`` region, and variant A, variant B and the golden image
-       are placed against it. The register stages, left out of every region, must meet
-       ``sys_clk`` across the die.
-     - Fix pending. The release run's identity and placement checks on all twelve images,
-       the seed tables of the three images and ``tools/io_budget.py`` on the flash pins of
-       every routed image.
+     - Fixed. The shell moved once for this revision, for the flash controller, the PLL B
+       loss synchronizer, the receive delay reload and the synchronizers of ``core_down``
+       and ``sched_rst_at_sys``. The lock was taken from the closure run of variant A at
+       7972ac7, seed 1 (every clock met, ``sys_clk`` 137.42 MHz, no hold violation, shell
+       netlist e3aa1d649bd77a1c, 18,966 cells). The register stages, left out of every
+       region, spread across the die and meet ``sys_clk`` in every image. They put 103
+       flip-flops inside the tag engine's region, so the floorplan check now allows up to
+       2 % of a core region's sites to be held by the lock and fails on a core region over
+       a shell region.
+     - The release run at the release commit: the identity and placement checks on all
+       twelve images, the seed tables of the three images (every clock met on every seed)
+       and ``tools/io_budget.py`` on the flash pins of every routed image
+       (the run records of the release 1.4 shell lock and release run).
    * - 2
      - The tool checks only the device ID and the size. Release 1.3's variant A image for
        slot 0 (the first range of its ``tm_flash.bin``) has the right ID, fits, and loads

@@ -11,11 +11,11 @@ Both variants are built from one SystemVerilog source and share a shell (clockin
 ports, SDRAM controllers, buffer manager, LVDS links and SPI register port) whose netlist is
 the same file for every image and whose placement is locked.
 
-| Variant | Channels | Groups | Flows per group | State at release 1.3 |
+| Variant | Channels | Groups | Flows per group | State at release 1.4 |
 |---|---|---|---|---|
-| A | 32 | 8 of 4 channels | 256 | closed: every clock met with no hold violation on all four seeds, against the new lock; 37,567 LUTs of the 52,900 cap, 146 block RAMs |
-| B | 16 | 4 of 4 channels | 1,024 | closed: every clock met with no hold violation on all four seeds, against the new lock; 38,630 LUTs, 200 of 208 block RAMs; low-latency class, shaper and queue-delay statistic |
-| golden | - | - | - | the shell alone with a tie-off core; every clock met on all four seeds against the new lock |
+| A | 32 | 8 of 4 channels | 256 | closed: every clock met with no hold violation on all four seeds, against the release 1.4 lock; 38,854 LUTs of the 52,900 cap, 146 block RAMs |
+| B | 16 | 4 of 4 channels | 1,024 | closed: every clock met with no hold violation on all four seeds, against the release 1.4 lock; 37,789 LUTs, 200 of 208 block RAMs; low-latency class, shaper and queue-delay statistic |
+| golden | - | - | - | the shell alone with a tie-off core; every clock met on all four seeds against the release 1.4 lock, and its flash controller can rewrite either variant's slot |
 
 The design is described in doc/ (start with doc/specification.rst). The hand-off documents are
 the pin and bank plan (doc/pinplan.csv, Pins and banks in doc/budgets.rst), the clock and reset
@@ -24,74 +24,108 @@ behaviour at the ports and registers (doc/interface.rst, doc/registers.rst). The
 model/, the testbench in tb/, unit tests in tests/unit/, the build flow in the Makefile and
 flow/, and run records in runs/.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is 851f358. `make release` ran as one command in a fresh clone of it with an
-empty build folder and passed in 75.3 minutes (runs/release-1.3.md), and every figure below comes
-from that run unless it names another. The commits after 851f358 change no RTL, constraint or
-flow file. Besides the run records and this README they carry testbench fixes from
-root-causing two seed-regression failures (the modulator model's first packet after a reset
-and a profile write order), which CI runs.
+Release 1.4 is 83d03b5. `make release` ran as one command in a fresh clone of it with an
+empty build folder and passed in 50.2 minutes (runs/release-1.4.md), and every figure below
+comes from that run unless it names another. The commits after 83d03b5 change no RTL,
+constraint, flow or test file; they carry this README and the run records.
 
-Release 1.3 is a shell revision for board bring-up, on a new shell lock:
+Release 1.4 lets the card's host rewrite the configuration flash in service, on a new shell
+lock:
 
-- The receive delay of each RGMII port is set by software (`0x0040` + port, 0 to 127 taps of
-  the ECP5 `DELAYF` on all five receive pins), starting at release 1.2's 46 taps. Taps move only
-  between frames, in the receive clock's domain, and a bring-up procedure steps the setting
-  across its range with traffic from the PHY and sets the middle of the passing window
-  (Receive delay in doc/specification.rst). The trimmed delay covers a clock tree delay of 0
-  to 3.8 ns at an assumed 25 ps a tap, against 0.2 to 1.8 ns for the fixed 46 taps
-  (doc/budgets.rst).
-- `irq_n` is driven from an interrupt status register with a mask and write-1-to-clear
-  (`0x0048` to `0x004A`) for nine sources: credit clock lost and returned, loss of lock of
-  either PLL, the descriptor pool below a threshold, a receive FIFO overflow on either port, a
-  credit message with a bad CRC and a head set with `iw` 0 (Interrupts in
-  doc/specification.rst). The mask resets to all ones, so an untouched card keeps `irq_n` high.
-- `make flash` builds one 128 Mbit configuration flash image holding variant A at 0, the golden
-  image at 0x400000 and variant B at 0x800000, and `tools/check_flash.py` shows that every
-  image in it has the configuration frames and block RAM contents of its release build
-  (Configuration flash in doc/specification.rst).
-- The per-flow arrival and byte counters now count the frames that the shell's walk announces
-  after the start bit (a byte total per queue in the shell and a new `EV_BYTES` event), the
-  dual-clock FIFO's push is a net again, and variant B's shaper profile write passes a net, so
-  its unit cases pass under Icarus too.
-- The design review of the revision found twelve faults (doc/design_review.rst), each fixed in
-  the specification and RTL with the test or run that covers it named in its row. Some of the
-  top-level scenarios that the rows name are not written yet (Known issues).
-- The scheduler's issue and execute stages were retimed without changing a cycle of its
-  behaviour (runs/sched-ooc.md), `make sim-seeds` runs every scenario of the CI and long sets
-  on 30 further seeds (runs/seed-regression.md), and new top-level scenarios reach a
-  configuration write in the first cycle after the reset sweep, writes while the credit clock
-  is lost and class or profile changes of a flow with a pick outstanding.
+- Every image, the golden one too, has a flash controller in its shell behind the register
+  port (`0x0060` to `0x0066` and a 256-byte page buffer at `0x0080` to `0x00BF`). It reads the
+  flash's JEDEC ID, reads, programs and erases, polls the part's status with time-outs, and
+  computes a CRC-32 over a flash range, so a written slot is verified on the card. A program
+  or erase that touches the golden slot (`0x400000` to `0x7FFFFF`) or the block of the jump
+  command (`0xFF0000` to `0xFFFFFF`) is refused unless an unlock is written just before it.
+  The controller drives the bank 8 configuration pins (LVCMOS33, bank 8 at 3.3 V assumed)
+  and the flash clock through `USRMCLK`, at `sys_clk`/4 (Configuration flash in
+  doc/specification.rst, doc/registers.rst).
+- `tools/flash_update.py` writes one slot through the register port and follows the
+  specification's update procedure (Updating a card's flash below). Every image carries a
+  marker (a USERCODE and the same value as a header comment) naming its kind, release and
+  slot, which the tool and `tools/check_flash.py` check, so a wrong-slot, foreign or
+  compressed image is refused before any command. `make flash` writes per-slot images beside
+  the full flash file, among them variant B built for slot 0 to boot it at power-up.
+- A design review of the flash update worked seven concrete cases through it (power loss in
+  an erase and a program, protected ranges, a program while the part is busy, resets in a
+  program, an update under full traffic, wrong and oversized images) and found seven faults,
+  each fixed with the test that covers it (doc/design_review.rst). A second review of the
+  receive delay reload and the lock interrupts found six, all fixed.
+- Interrupt bit 3 now comes from a reset synchronizer of PLL B's loss of lock, so a drop
+  shorter than two `sys_clk` cycles sets it, and the crossing check finds the reset level
+  synchronizers of both PLL losses itself and fails on another domain's reset level used as
+  data, which found three such uses in the buffer manager, the core register bridge and the
+  statistics unit (now synchronized).
+- When a port's receive clock returns after a loss, the delay control reloads its cells and
+  count with 46 taps and steps back to the setting, with `moving` set until it is there, so
+  a glitching clock no longer leaves the count and the cells apart (`rx_clock_loss`).
+- Variant B's shaper profiles lost their reset (a written flag per field in LUT RAM), which
+  took 1,532 sinks off `sched_rst` and cut B's route time from up to 2,950 s to 373 to 540 s
+  (runs/route-b-1.4.md). The tag engine is held in a placement region
+  with copies of its widest selects, and variant A's `sched_clk` rose from 92.17 to 105.43 to
+  107.53 to 111.47 MHz (runs/sched-placement-1.4.md).
+- Eight scenarios now aim at their case from what the testbench sees and pass on all 30
+  seeds, and the review scenarios of release 1.3 are written (runs/seed-regression.md,
+  runs/review-1.3-cases.md).
 
-The shell lock (flow/tm_shell.lock) was taken again for this release, from the closure run of
-variant A at b6db733, seed 1 (`sys_clk` 140.21, `sched_clk` 105.86 MHz, every clock met, no
-hold violation). Shell netlist digest ce46a7b4948f4a99, 16,738 shell cells. The shell moved
-for the receive delay control, the interrupt registers, the queue byte totals and the FIFO
-push, and the buffer's placement region now reaches the block RAM row at y 70 for the seven
-block RAMs of the byte totals (doc/floorplan.rst).
+The shell lock (flow/tm_shell.lock) was taken from the closure run of variant A at 7972ac7,
+seed 1 (`sys_clk` 137.42, `sched_clk` 103.84 MHz, every clock met, no hold violation). Shell
+netlist digest e3aa1d649bd77a1c, 18,966 shell cells (runs/flow-shell-lock-1.4.md).
 
 | Target | Figure | Run |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and one of three others, all four reported, no allow-fail option | every clock of variant A, variant B and the golden image met on all four seeds. `sys_clk` A 132.19 to 139.12, B 132.45 to 141.72 MHz; `sched_clk` A 92.17 to 105.43, B 103.76 to 108.72 MHz. No hold violation in any of the twelve images | runs/release-1.3.md |
-| Up to 52,900 LUTs | A 37,567, B 38,630 | same |
-| Shared shell placed identically | every one of the 16,738 shell cells of A, B and the golden image on the lock's BEL on all four seeds, and the shell netlist digest of each equal to the lock's | same |
-| The RTL matches the bit-exact tag model on short traces of both variants | every pick of every top-level scenario (39 on A, 47 on B) and of the scheduler unit traces matches the model | same (coverage run), CI |
-| Two backlogged flows of one group within one maximum-size packet per channel of normalized service | long model runs, 20 s on three seeds of both variants, with and without configuration writes in service, pass: same-set spread 0.500 of the bound, the check across sets at exactly 1.000 packet | same |
-| Eligible within 2 us of the last byte at the pin | worst 475 ns (A) and 490 ns (B) in the CI sets at 6cfa6f7 | runs/release-1.3.md |
-| At most 1 ms out of sequence for a bonded flow | worst 382 us at the RF in the CI sets at 6cfa6f7, and the check now spans `sys_clk` resets | same |
-| `sched_clk` absorbs 3.0 Mpps of arrivals and as many departures | all ten rate runs pass, with the per-flow counters now compared with the trace; the figures of runs/sim-rates.md (2.978 M arrival events per second with 4.0 M departures per second) come from release 1.2's runs | runs/release-1.3.md, runs/sim-rates.md |
+| Every clock met, hold too, on the committed seed and one of three others, all four reported, no allow-fail option | every clock of variant A, variant B and the golden image met on all four seeds. `sys_clk` A 136.33 to 140.65, B 136.33 to 143.74 MHz; `sched_clk` A 107.53 to 111.47, B 99.65 to 105.90 MHz. No hold violation in any of the twelve images | runs/release-1.4.md |
+| Up to 52,900 LUTs | A 38,854, B 37,789 | same |
+| Shared shell placed identically | every one of the 18,966 shell cells of A, B and the golden image on the lock's BEL on all four seeds, and the shell netlist digest of each equal to the lock's | same |
+| The RTL matches the bit-exact tag model on short traces of both variants | every pick of every top-level scenario (47 on A, 55 on B) and of the scheduler unit traces matches the model | same (coverage run), CI |
+| Two backlogged flows of one group within one maximum-size packet per channel of normalized service | long model runs, 20 s on three seeds of both variants, with and without configuration writes in service, pass; the check across sets at exactly 1.000 packet | same |
+| Eligible within 2 us of the last byte at the pin | worst 469 ns (A) and 490 ns (B) in the CI sets | same (coverage run) |
+| At most 1 ms out of sequence for a bonded flow | worst 382 us at the RF in the CI sets (`order_bonded_short`), and the check spans `sys_clk` resets | CI at 57c15d8 |
+| `sched_clk` absorbs 3.0 Mpps of arrivals and as many departures | all ten rate runs pass, with the per-flow counters compared with the trace; the figures of runs/sim-rates.md (2.978 M arrival events per second with 4.0 M departures per second) come from release 1.2's runs | runs/release-1.4.md, runs/sim-rates.md |
 | SDRAM 2.0 Gb/s of writes and 1.92 Gb/s of reads | 2.001 Gb/s written and 1.920 Gb/s read at full egress (release 1.2's rate runs; the rate runs pass again in this release) | runs/sim-rates.md |
-| Lost credit clock: tags freeze, buffering and admission go on, no burst on return | `overtake_credit_loss`, `reset_credit`, `resume_lineup`, `slow_oscillator` and `config_credit_loss` pass on both variants, and `overtake_credit_loss` on both netlists | runs/release-1.3.md, CI |
-| Every port has its pin and I/O standard | 158 pins, checked by `make pins` and `make constraints` | same |
-| Every clock crossing listed, synchronized and bounded in the routed delays | listed and checked in CI (doc/clock_crossings.rst); every crossing within its bound (variant A 169 groups, variant B 138), the gray coding proved on all 82 and 50 gray buses | runs/release-1.3.md |
-| Each external interface has a timing budget, assumed figures marked | budgets with routed pin delays, on all twelve images. Every SDRAM pin keeps at least 1.70 ns of setup and 2.99 ns of hold margin beyond the part's assumed figures and 0.1 ns of board skew, and the read capture 1.13 ns and 2.37 ns. RGMII receive closes at its reset value for an assumed clock tree delay of 0.5 to 1.5 ns with at least 0.065 ns of margin, and the trimmed delay covers 0 to 3.8 ns | same, doc/budgets.rst |
-| Golden image and both variants in one configuration flash | one 128 Mbit image, every image's frames and block RAMs equal to its routed build | same |
-| 90 % line coverage by the CI set | 96.4 % of the RTL (3,389 of 3,514 lines) by the CI sets of both variants, 95.5 % of variant A by its own set and 96.3 % of variant B | same |
+| Lost credit clock: tags freeze, buffering and admission go on, no burst on return | `overtake_credit_loss`, `reset_credit`, `resume_lineup`, `slow_oscillator` and `config_credit_loss` pass on both variants, and `overtake_credit_loss` on both netlists | runs/release-1.4.md, CI |
+| Every port has its pin and I/O standard | 163 ports, checked by `make pins` and `make constraints` | same |
+| Every clock crossing listed, synchronized and bounded in the routed delays | listed and checked in CI (doc/clock_crossings.rst), the reset level synchronizers now among them; every crossing within its bound (variant A 176 groups, variant B 146), the gray coding proved on all 82 and 50 gray buses | runs/release-1.4.md |
+| Each external interface has a timing budget, assumed figures marked | budgets with routed pin delays, on all twelve images. Every SDRAM pin keeps at least 1.70 ns of setup and 2.99 ns of hold margin beyond the part's assumed figures and 0.1 ns of board skew, and the read capture 1.13 ns and 2.37 ns. RGMII receive closes at its reset value for an assumed clock tree delay of 0.5 to 1.5 ns with at least 0.065 ns of margin, and the trimmed delay covers 0 to 3.8 ns. The flash pins keep at least 8.34 ns of setup and 10.52 ns of hold margin beyond the part's assumed figures with a `USRMCLK` delay of 0.5 to 4.0 ns (assumed) | same, doc/budgets.rst |
+| Golden image and both variants in one configuration flash | one 128 Mbit image and five per-slot images, every image's frames and block RAMs equal to its routed build and its marker right; the host tool writes variant A's whole slot into the flash model, after which the slot equals its build and the rest of the flash is unchanged | same |
+| 90 % line coverage by the CI set | 96.9 % of the RTL (3,789 of 3,909 lines) by the CI sets of both variants, 96.1 % of variant A by its own set and 96.8 % of variant B | same |
 | Smoke test on the synthesized netlist | `smoke`, `overtake_credit_loss` and `reset_sys` pass on the synthesized netlists of both variants, with the checks that need only the pins | same |
-| Four-state run with no unknown control output after reset | no unknown control output after reset on either variant, with no simulation-only RAM initial values; an SDRAM bank or address pin may be unknown only while its chip is deselected | same |
+| Four-state run with no unknown control output after reset | no unknown control output after reset on either variant, the flash pins included; an SDRAM bank or address pin may be unknown only while its chip is deselected | same |
 | The bitstream packs | every routed image of the release packs with ecppack | same |
-| Scheduler alone out of context at 120 MHz on three seeds (a third above 90) | **not met**: variant A 99.24 and variant B 109.28 MHz on seed 1 at de784ca | runs/sched-ooc.md |
+| Scheduler alone out of context at 120 MHz on three seeds (a third above 90) | **not met**: variant A 106.81 and variant B 115.89 MHz on seed 1 at 2607c20 and af46eca | runs/sched-ooc.md |
+
+## Updating a card's flash
+
+`make flash` writes the per-slot images into build/flow/flash (`slot_000000_a.bin`,
+`slot_000000_b.bin`, `slot_400000_golden.bin`, `slot_800000_a.bin`, `slot_800000_b.bin`).
+The host writes one with `tools/flash_update.py` through the register port, for example:
+
+```
+python3 tools/flash_update.py build/flow/flash/slot_000000_a.bin --slot a --spidev /dev/spidev0.0 --report update.json
+```
+
+Before any command the tool checks that the file is a per-slot image for that slot, for the
+LFE5U-85F, uncompressed, not larger than its 4 MB slot and marked as release 1.4 or later. It
+waits until the part is idle, reads the JEDEC ID, and before a slot 0 update reads the golden
+image's header and requires its marker, because the golden image must be able to repeat the
+update. It then erases, programs and checks each 64 KB block with the controller's CRC,
+programs the header page of the slot last, checks the whole image once more and clears the
+unlock on every exit. A block whose CRC differs, whose command times out or whose command was
+lost to a controller reset is erased and written again, up to three more times. The update of
+the largest image takes about 14 s, at most 107 s with the part's maximum times (Update time
+in doc/specification.rst), and traffic is not affected. To boot variant B at power-up, write
+`slot_000000_b.bin` into slot `a`. The golden slot is written only with `--unlock-golden`. Do
+not pulse `PROGRAMN` while an update runs. The spidev transport has not been run on a card.
+
+When slot 0 no longer holds a whole image (an update stopped by a power loss, a board reset or
+a loss of PLL A lock), the device loads the golden image at the next configuration, which the
+host sees as 0 in `0x0102`. The golden image has the same flash controller and registers, so
+the host runs the update of slot `a` again and then pulses `PROGRAMN`, which loads the new
+slot 0. That fallback follows the Trellis tools' multiboot layout and is not confirmed against
+Lattice's sysCONFIG guide (Known issues).
 
 ## Test command
 
@@ -101,23 +135,26 @@ make ci
 
 `bash .ci/run` installs what the checks need (Debian packages and pytest in a virtual
 environment) and calls it. It runs the pin plan and constraint checks, lint of both variants and
-the golden image, the flow tool tests (among them the flash check's tests with its planted
-swaps and corruptions), the clocking testbench with its three planted faults of the interrupt
-sources, the model tests, the CI sets of the top-level testbench on variant A (39 scenarios)
-and variant B (47 scenarios) side by side, the unit tests of ingress, receive delay, buffer,
-egress, scheduler, statistics and the core's register bridge after a reset (the last four in
-both variants) with their planted faults, the crossing tests with the dual-clock FIFO's own
-bench, the crossing check of the joined netlist, which must match the committed
-doc/clock_crossings.rst, the planted faults of tests/mutation/faults.csv, and the synthesis of
-variant A with its pack for the device, the check that every SDRAM pin's registers are packed
-into its IOLOGIC, and the shell identity self-test. A fresh clone of dff7120 passed `bash .ci/run`
-with an empty home directory in 15 min 35 s (935 s).
+the golden image, the flow tool tests (among them the flash check's and the host tool's tests
+with their planted bad images), the clocking testbench with its four planted faults of the
+interrupt sources, the model tests, the CI sets of the top-level testbench on variant A (47
+scenarios) and variant B (55 scenarios) side by side, the unit tests of ingress, receive
+delay, buffer, egress, scheduler, statistics and the core's register bridge after a reset (the
+last four in both variants) with their planted faults, the flash controller harness without
+its whole-slot update, the crossing tests with the dual-clock FIFO's own bench, the crossing
+check of the joined netlist, which must match the committed doc/clock_crossings.rst, the
+twelve planted faults of tests/mutation/faults.csv, and the synthesis of variant A with its
+pack for the device, the check that every SDRAM and flash pin's registers are packed into its
+IOLOGIC, and the shell identity self-test. A fresh clone of 57c15d8 passed `bash .ci/run`
+with an empty home directory in 55 min 19 s (3,319 s), sharing the 15 cores with a release run
+in another clone, so its time alone is not measured at this release (15 min 35 s at dff7120
+before the flash tests were added).
 
 Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make release` | every part that the release's figures need, from committed files, side by side where independent: the checks of `make full`, the closure run, the three images on four seeds with the placement check, crossing bounds and gray proofs, the I/O budgets of every image and seed, the four-state runs, line coverage, the netlist smoke tests, the rate runs, the long sets, the Murphi models and the long model runs. It writes each part's result and wall time to build/release/summary.md and fails if any part fails or cannot run (about 40 to 75 minutes on 15 cores). It first installs the Debian packages it lacks (`rumur`) and a Python environment with pytest (`tools/setup.sh`) |
+| `make release` | every part that the release's figures need, from committed files, side by side where independent: the checks of `make full`, the closure run, the three images on four seeds with the placement check, crossing bounds and gray proofs, the I/O budgets of every image and seed, the flash file and the whole-slot update, the four-state runs, line coverage, the netlist smoke tests, the rate runs, the long sets, the Murphi models and the long model runs. It writes each part's result and wall time to build/release/summary.md and fails if any part fails or cannot run (about 40 to 75 minutes on 15 cores). It first installs the Debian packages it lacks (`rumur`) and a Python environment with pytest (`tools/setup.sh`) |
 | `make full` | lint, shell identity and crossing checks, the closure run, place and route of variant A, variant B and the golden image against the lock on four seeds each with one table per image, the placement check, and the routed crossing bounds of both variants |
 | `make shell-lock` | the closure run of variant A and, when it meets every target, a new flow/tm_shell.lock naming its commit and seed |
 | `make pnr-a`, `make pnr-b`, `make pnr-golden` | one image on the committed seed, with reports, hold count, floorplan report and a placement picture |
@@ -129,68 +166,74 @@ Outside CI:
 | `make model` | the three Murphi protocol models and their planted faults (needs Debian's `rumur`) |
 | `python3 -m model long --variant A --seconds 20 --seed 1` | long fairness runs of the tag model |
 | `make static-placer-case` | the small design that shows which bound cells the static placer accepts |
-| `make flash` | the configuration flash image of variant A, the golden image and variant B from the routed images of the committed seed, and its check (`FLASH_SEED_A`, `FLASH_SEED_B` and `FLASH_SEED_GOLDEN` take another seed's image) |
-| `make sim-seeds` | every scenario of the CI and long sets of both variants on the 30 seeds of tests/cases/tb/seeds.txt, 15 jobs by default, one table in build/seeds/seeds.md; about 13 CPU hours, an hour on 15 free cores (runs/seed-regression.md) |
+| `make flash` | the configuration flash image of variant A, the golden image and variant B and the five per-slot images from the routed images of the committed seed, and their check (`FLASH_SEED_A`, `FLASH_SEED_B` and `FLASH_SEED_GOLDEN` take another seed's image) |
+| `make unit-flash` | the whole flash controller harness: the flash model's checks, the register cases, slot updates by the host tool with resets, power loss and corruption, a whole slot A checked by the flash check, the first poll's time-out and the harness's planted faults (about ten minutes; `FLASH_NEW_A_CONFIG=build/flow/a/seed1/tm.config bash tests/unit/flash/run.sh slot` writes a routed build's slot) |
+| `make sim-seeds` | every scenario of the CI and long sets of both variants on the 30 seeds of tests/cases/tb/seeds.txt, 15 jobs by default, one table in build/seeds/seeds.md; about 15 CPU hours, over an hour on 15 free cores (runs/seed-regression.md) |
 
 `make release` ran as one command from a clean checkout of the release commit
-(runs/release-1.3.md), and its table now has a `flash` part. `make full` is a part of it and
-was not run alone.
+(runs/release-1.4.md), and its table now has a `flash-slot` part, the whole-slot update of the
+committed seed's variant A build. `make full` is a part of it and was not run alone.
 
 ## Status
 
 Figures name the run or commit that made them.
 
-Met at release 1.3 (runs/release-1.3.md unless named):
+Met at release 1.4 (runs/release-1.4.md unless named):
 
 - Every clock of variant A, variant B and the golden image is met with no hold violation on all
   four seeds, against the new shell lock, with every shell cell on the same BEL in all twelve
   images. The report of each image lists every clock, including `edge_clk` and `clk_125`,
-  which have no fabric path, and fails if one appears.
-- Every SDRAM pin of both chips closes against the part's assumed figures with at least 0.5 ns
-  of margin on every side in all twelve images, as in release 1.2.
-- The receive delay of both ports is set through the register port. `rx_delay_early` and
-  `rx_delay_late` run the RGMII timing model with a clock tree delay that 46 taps do not
-  capture (0.065 ns and 2.41 ns), show frames failing at the power-up setting, run the
-  bring-up procedure through SPI and find the window that the budget's arithmetic predicts
-  (0 to 40 taps, set to 20, and 71 to 127, set to 99), after which every frame passes. The
-  unit test of the delay control's register path catches its two planted faults
-  (doc/verification.rst).
-- `irq_n` falls for each of the nine interrupt sources, is cleared through SPI and stays high
-  for a masked source (`irq_sources`, `irq_pll`), and three planted faults in the interrupt
-  logic are caught. Short and double PLL lock drops are covered by the clocking testbench
-  with planted faults.
-- `make flash` builds the configuration flash, and its check compares every image's frames
-  and block RAMs with its routed build and fails on a swapped or corrupted image.
-- The per-flow arrival and byte counters count announced frames; every top-level run checks
-  them exactly against the trace, and the rate runs compare them with the trace.
-- Configuration changes in service (release 1.2), now also reached at the top level in the
-  first cycle after the reset sweep (`config_after_sweep`), while the credit clock is lost
-  (`config_credit_loss`) and with a pick outstanding (`class_profile_outstanding`, variant B).
-- The top-level testbench passes 39 scenarios on variant A and 47 on variant B in CI, every
-  pick matching the model. `make sim-seeds` ran every CI and long scenario of both variants
-  on 30 further seeds at 51e143b; every failure it found was root-caused, none in the RTL: the bench's loss windows,
-  RGMII source, drain limits, queue-delay bound, the modulator model's first packet after a
-  reset and a profile write order were fixed, and runs of scenarios whose required case only
-  their own seed reaches are listed below (runs/seed-regression.md).
-- The ten full-length rate runs, the long sets (with the receive delay sweeps), the unit tests
-  of seven blocks with every planted fault caught, the three Murphi models with every planted
-  fault caught, line coverage of 96.4 %, the four-state run on both variants and the netlist
-  runs on both variants pass.
+  which have no fabric path, and fails if one appears. Every image routed within 10 minutes
+  (539 to 577 s for A, 373 to 540 s for B, 88 to 103 s for the golden image).
+- Variant A's `sched_clk` is 107.53 to 111.47 MHz on the four seeds, above the 99 MHz aim of
+  this round (runs/sched-placement-1.4.md).
+- The flash controller is in every image's shell. The flash model of the assumed part checks
+  the SPI rules and timing it can see; the harness runs the register cases, refusals,
+  rejections, resets and power loss in a program and an erase, a corrupted page caught by the
+  CRC, the program and first-poll time-outs and updates of every slot by the host tool, with
+  six planted faults of its own, and five planted faults in tests/mutation/faults.csv are
+  caught by the harness and the top-level scenarios. `flash_slot`, `flash_traffic` (an update
+  while both ports receive and every channel sends, every pick matching the model and every
+  counter exact), `flash_reset_sys`, `flash_pll` and `flash_crc` pass on both variants. The
+  host tool writes variant A's whole routed slot into the flash model, and the flash check
+  then finds the slot equal to its build and the rest of the flash unchanged (`flash-slot`).
+- Interrupt bit 3 is set by a PLL B lock drop of 5 ns, the crossing check lists the reset
+  level synchronizers of both PLL losses and fails when one is missing, and it fails on
+  another domain's reset level used as data (`make cdc-test`).
+- `rx_clock_loss` trims port 1 to 99 taps under the RGMII timing model with the late tree
+  delay, stops its clock with the cells moved 40 taps away from the count, and after the
+  reload every frame passes with the least slack the model predicts; it fails with the reload
+  taken out.
+- The review cases of release 1.3 run at the top level: `reset_rgmii0` and `reset_rgmii1` at
+  100 taps under the timing model, `pll_a_delay_move`, `pll_b_config_write` and clears of
+  `0x0340` in the cycle of a head in `unconfigured_flow` (runs/review-1.3-cases.md).
+- The top-level testbench passes 47 scenarios on variant A and 55 on variant B in CI, every
+  pick matching the model. The eight scenarios that reached their case on their own seed
+  alone now aim at it and passed on all 30 seeds (aim branch record in
+  runs/seed-regression.md).
+- Every SDRAM pin of both chips closes against the part's assumed figures as in release 1.3,
+  the flash pins with at least 8.3 ns, the ten full-length rate runs, the long sets, the unit
+  tests of seven blocks with every planted fault caught, the three Murphi models with every
+  planted fault caught, line coverage of 96.9 %, the four-state run on both variants and the
+  netlist runs on both variants pass.
 
 Open:
 
-- The scheduler alone does not reach 120 MHz out of context (a third above its 90 MHz):
-  variant A 99.24 and variant B 109.28 MHz on seed 1 at de784ca (runs/sched-ooc.md). In the
-  routed images of this release `sched_clk` runs at 92.17 to 105.43 MHz on variant A and 103.76 to 108.72 MHz on variant B; variant A seeds 1 and 3 (96.52 and 92.17 MHz) stay below release 1.1's worst seed (101.69 MHz), on the execute stage's forwarding and the stage 1 select (runs/release-1.3.md).
-- `make sim-seeds` fails on about 125 runs of scenarios whose required case only their own
-  seed reaches (below). Every other failure it found was root-caused and fixed in the
-  testbench; none was an RTL fault.
+- The full seed regression was not run at one commit this round. Its run at 584e0e4 was
+  stopped after the 185 runs of the long set that it had finished, all passing, to leave the
+  machine to the release run (runs/seed-regression.md), so the target of no failure on all 30
+  seeds is not shown.
+- Variant B's `sched_clk` is 99.65 to 105.90 MHz, met on every seed but below its release 1.3
+  figures on seeds 1 to 3 (107.12, 103.76, 108.72 MHz); its worst path is now the egress
+  unit's departure FIFO valid across the die, not the tag engine.
+- The scheduler alone does not reach 120 MHz out of context: variant A 106.81 and variant B
+  115.89 MHz on seed 1 (runs/sched-ooc.md).
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| The scheduler out of context misses 120 MHz after four timing rounds. At this release's scheduler (de784ca) variant A reaches 99.24 and variant B 109.28 MHz on seed 1; release 1.1's RTL (b653f5f) reached 110.39 to 113.53 and 109.84 to 115.53 MHz on seeds 1 to 3 (runs/sched-ooc.md) | the fourth round took the in-service decode out of the execute stage, the calendar walk's 256-way select and the shaper release's group decode out of their critical paths, which lifted the routed images, but the stage 1 select of the candidate's group and set into the roots and group registers now limits both variants out of context. Moving that read a cycle earlier lowered variant A (run 30), and a register stage would add a cycle to the pick hold, which the model and the Murphi tag pipeline model define. The execute stage's forwarding loop and the clear sweep's fan-out remain behind it |
+| The scheduler out of context misses 120 MHz after five timing rounds. Variant A reaches 106.81 and variant B 115.89 MHz on seed 1 (2607c20 and af46eca); release 1.1's RTL (b653f5f) reached 110.39 to 113.53 and 109.84 to 115.53 MHz on seeds 1 to 3 (runs/sched-ooc.md) | the copies of the stage 1 group and slot and of the execute stage's forward flag lifted both variants, but the stage 1 select of the candidate's group into the roots and group registers and the execute stage's path through the multiplier (3.07 ns in the DSP alone) still limit them. A register stage in stage 1 would add a cycle to the pick hold, which the model and the Murphi tag pipeline model define, and was not tried |
 | RGMII receive timing rests on assumed figures | neither the clock tree delay nor the tap size is in nextpnr or the Project Trellis timing database. The trimmed delay covers a tree delay of 0 to 3.8 ns at an assumed 25 ps a tap (3.19 ns at 20 ps, 4.46 ns at 30 ps), and the bring-up procedure centres the capture in taps, so a wrong tap size costs range, not margin. The `DELAYF` control behaviour (load, move, the sampling edge of `DIRECTION`) is taken from Lattice's ECP5 high-speed I/O interface guide without its text at hand, and the edge at which a move steps is assumed; the control holds `DIRECTION` either side of `MOVE`, so either edge works. The scenarios check the arithmetic and the models, not the silicon |
 | The four-state run allows an SDRAM bank or address pin to be unknown while its chip is deselected | the controller loads them only with a command, so they are unknown only until the first command after configuration; the check fails on one unknown while the chip is selected |
 | The SDRAM controller change lowered the buffer's out-of-context `sys_clk` to 156 to 160 MHz (156 to 175 MHz before), below its 165 MHz unit target on every seed | bank and address now load only with a command; the full-size images meet `sys_clk` with 135 to 151 MHz (runs/buffer-ooc.md) |
@@ -204,17 +247,26 @@ Open:
 | A `sys_clk` reset after a `sched_clk` reset and before the start bit loses the frames that arrive until start once the receive FIFOs are full, and counts them in receive counter 5 | by design, arrivals wait for start with no walk. `reset_before_start` cuts a maximum-size frame across the start bit on most seeds and counts it; the frame that seed 78 lost in release 1.2 was such a frame, counted as the specification says, and the check compared its end instead of its start (runs/seed-regression.md). Not in the four-state or netlist runs |
 | A flow moved off a channel that no longer picks (its credit lost or the channel disabled) waits there, its status reading `restart` 1 with its packets held, until the channel picks again | a flow cannot be taken out of the middle of a low-latency list, which is linked one way, and a tree would need a second update per write; software brings the channel's credit back or enables it until the moved flows read `restart` 0 or idle (design review row 4, unit case `idle_channel`) |
 | The tag model has no sweep after a clear, so a write in the sweep is marked in the unit trace and the checker keeps the flow's `restart` across it | the tag comes out the same either way, because the clear leaves every tag and clock at 0; only status reads depend on it (doc/verification.rst) |
-| In-service cases still not reached: a `0x0340` access during the reset sweep, writes to flows at or above the variant's flow count, class or profile writes while the credit clock is lost, and a class or profile change while the flow's last packet is picked | `config_after_sweep`, `config_credit_loss` and `class_profile_outstanding` now reach the first write after the sweep, writes while the credit clock is lost and class or profile changes with a pick outstanding at the top level. `class_profile_outstanding` hits its case by spreading 150 writes in time (about 7 % land on an outstanding pick), not by aiming, so a change of timing can lower its hits and fail it |
+| In-service cases still not reached: a `0x0340` access during the reset sweep, writes to flows at or above the variant's flow count, class or profile writes while the credit clock is lost, and a class or profile change while the flow's last packet is picked | `config_after_sweep`, `config_credit_loss` and `class_profile_outstanding` now reach the first write after the sweep, writes while the credit clock is lost and class or profile changes with a pick outstanding at the top level. `class_profile_outstanding` now arms its 16 writes on a pick of flow 20, and the case of a change while the flow's last packet is picked is still not reached |
 | Hold is checked only by nextpnr's own analysis | no separate fast-corner analysis exists in this flow |
 | SDRAM, PHY, board, clock tree and modulator figures are assumed | no board data; each is marked in doc/budgets.rst |
 | Release 1.0 could give a narrow flow that activates one cycle behind a realigning pick of the bonded flow a stale start tag | found by the Murphi model and fixed in 1.1 (eb3c0c0); images built from release 1.0 keep it |
-| `make sim-seeds`: about 125 runs of `activation_pick`, `low_change`, `low_latency`, `profile_rewrite`, `shaper_rates`, `set_change` and `link_loss` fail only because the case that each scenario requires is reached on its own seed and not on others | every other check of those runs passes; the scenarios need stimulus that aims at their case on any seed. The target therefore fails until they are reworked, and it was not run again in full after the bench fixes it led to (those fixes were checked on the seeds that had failed) |
-| Interrupt bit 3 (PLL B lost lock) is taken from the sampled lock, so a drop shorter than two `sys_clk` cycles is missed, and the synchronizer of PLL A's reset into `sys_clk`, from which bit 2 now comes, has an input that the crossing check takes for a `sys_clk` flop | bit 2 was moved to the register file's reset after the design review; the same for bit 3 needs a reset synchronizer of PLL B's lock in `sys_clk`. The crossing is listed in the specification by hand, not by `make cdc-a` |
 | A `sched_clk` reset, and so a loss of PLL B lock, sets interrupt bits 0 and 1, the pool source has no hysteresis, and the overflow bits are set when the overflowing frame's entry leaves the receive FIFO | the credit clock watchdog runs in `sched_clk` and restarts low; the specification states all three |
-| Top-level scenarios that the design review of the revision names are not all written: `reset_rgmii0` and `reset_rgmii1` with a port trimmed to 100 taps under the RGMII timing model, further PLL lock drops at the top level beyond `irq_pll`, and `unconfigured_flow` with a clear of `0x0340` in the cycle of a head | the fixes are covered by the ingress, clocking and scheduler unit cases with planted faults (doc/design_review.rst) |
 | The receive delay scenarios `rx_delay_early` and `rx_delay_late` take 8 to 12 minutes each and run in the long set, not in CI | a sweep of 128 settings with a dwell of traffic at each |
-| The tap count of the delay control can drift from the cells after a glitching receive clock, and `CFLAG` is not used | nothing brings the count back in step except a board reset |
-| Configuration flash: the golden image's load conditions, whether a failed load after `PROGRAMN` falls back to it, and the configuration clock's tolerance are not confirmed | Lattice's ECP5 sysCONFIG usage guide could not be read; the layout follows `ecpmulti` and is marked assumed where the board does not fix it. Variant B loads only after a `PROGRAMN` pulse from the host after every power-up, and `ecpmulti` writes every image uncompressed for single-bit SPI |
 | A per-flow counter read between an `EV_ANNOUNCE` and its `EV_BYTES` shows the packets without their bytes, and while an `EV_BYTES` waits for room in the statistics unit the events behind it wait too | both happen only during the shell's walk after the start bit; the counter check does not run on the netlists |
 | Planted faults 5 to 7 of tests/mutation/faults.csv (the interrupt logic) were run once before their rows were committed | the rows were drawn by `tools/mutate.py` and are unchanged since; they were run again after the commit |
-| The specification does not say that a check or release of the shaper between two field writes of a profile sees it half written, nor which field software writes first; and Egress link in *Interface behaviour* says that the link carries only IDLE and ALIGN from a `sys_clk` reset, while the multiplexer finishes the packet in progress | found while root-causing two seed-regression failures; the testbench now writes the depth first when a rate falls, and the out-of-sequence check spans resets. The documents were not changed in this release |
+| The full seed regression was not run at one commit this round | the run at 584e0e4 finished the 185 runs of the long set, all passing, and was stopped to leave the machine to the release run; the CI scenarios, `rx_delay_late` and most of `rx_delay_early` did not run on the 30 seeds (runs/seed-regression.md) |
+| Variant B's `sched_clk` fell below its release 1.3 figures on seeds 1 to 3 (100.60, 99.65 and 105.60 against 107.12, 103.76 and 108.72 MHz), while every clock is met | against the release 1.4 lock its worst path runs from the egress unit's departure FIFO valid (x 90, y 66) across the die to the flush and the pipe state memory (x 55, y 27), 7.91 ns of its 10.03 ns in routing (runs/flow-shell-lock-1.4.md); no fix was tried in this release |
+| Configuration flash: the golden image's load conditions, whether a failed load after `PROGRAMN` falls back to it, and the configuration clock's tolerance are not confirmed | Lattice's ECP5 sysCONFIG usage guide could not be read; the layout follows `ecpmulti` and is marked assumed where the board does not fix it. Variant A loads at power-up unless variant B's slot 0 image is written there, and `ecpmulti` writes every image uncompressed for single-bit SPI |
+| The configuration flash controller, its pins and the update rest on assumed figures | the flash part (128 Mbit, its commands, 3 ms page program and 2 s block erase at most, 50 MHz read), bank 8 at 3.3 V, the `USRMCLK` path delay (0.5 to 4.0 ns) and the device's fallback to the golden image are assumed, because the board names no part and Lattice's sysCONFIG guide could not be read. The spidev transport of `tools/flash_update.py` has never run on a card |
+| A reset of the flash controller (board reset or a loss of PLL A lock) raises chip select and stops the clock together, so chip select can rise within the part's hold time after a rising clock edge | the flash model notes such a cut instead of failing; a page program cut at a byte boundary may or may not start in the part, and the update procedure's block CRC finds either outcome and erases the block again |
+| The controller's status time-outs are fixed (2^20 and 2^29 `sys_clk` cycles), so the erase's final-poll time-out is not tested | the harness runs the program time-out and the first poll's 2^29-cycle time-out (293 s of simulation, in the full harness only) |
+| The golden image runs no top-level scenario | `tm_top` needs a core; the golden slot update runs in the flash harness, whose shell and controller are those of every image. The top-level flash scenarios write parts of blocks, because a 64 KB block takes about 80 ms of simulated time through the register port |
+| The image marker shows that an image came from this flow at release 1.4 or later, not that its shell holds the controller, and the golden check reads only its header page | a golden image damaged beyond its first page still passes the check before a slot 0 update. An update can still leave slot 0 loadable and half written during the erase of block 0 (up to 2 s) and the program of its header page (up to 3 ms) |
+| Review row 4 of the flash update revision is covered only in part | no case stops inside a page program of the header page, and no top-level scenario runs an interrupted update again from its start |
+| The flash register stages between the register block and the controller are placed freely and spread across the die (222 flip-flops from x 29 to 88 in the release 1.4 lock), and 103 of them sit inside the tag engine's region | the floorplan check allows up to 2 % of a core region's sites to be held by the lock; the stages are left out of the flash harness, which drives the controller directly |
+| The receive delay reload misses a glitch that does not stop the receive clock for 256 ns, a burst of runts that looks regular for 64 beats, and a frame whose `rx_ctl` reaches the pins in the two cycles before `LOADN` falls; `CFLAG` is not used | the reload runs only when the clock returns after a loss, and the benches inject the drift by forcing `MOVE`. A clock slower than about 15.5 MHz stays lost with `moving` set, because the ports receive only at 1000 Mb/s. Every PLL A loss now reloads the cells, which can cost frames at that moment |
+| The crossing check does not follow outputs of flops that another domain's reset level clears asynchronously (for example a dual-clock FIFO's read side reset from the other side), does not check RAM ports or pin and PLL lock resets, and samples 65,536 values of a LUT cone with more than 16 inputs instead of proving it | the dispatch and delay sample consumers were reviewed by hand and fixed; the credit, event and departure consumers were not |
+| A loss of PLL A lock runs at the top level only after traffic has drained (`irq_pll`, `pll_a_delay_move`), and `pll_b_config_write` does not check interrupt bit 3 | a loss of PLL A lock clears the shell's flow table and receive counters, which the traffic checks do not follow yet. Bit 3 is checked by the clocking testbench |
+| Several aimed cases keep only a few cycles of margin: the clears of `0x0340` in `unconfigured_flow` land 6 edges after a reply (the aim needs 5), and the armed writes of `class_profile_outstanding` land 20 or 21 cycles after the pick with the reply at 26 to 28 | a change of the engine's timing makes the case fail rather than pass. `link_loss` (both variants) and `activation_pick` (variant B) passed on three seeds with their aiming taken out, so for them the aiming guards the case rather than making it |
+| Stage 1 of the tag engine loads six copies of the candidate's slot, of which three are read | synthesis removes the three unread ones; the copies of the candidate's group are all read |

@@ -903,3 +903,24 @@ Info: 2.52 ns logic, 6.11 ns routing
 | 35 | 2607c20 (A), af46eca (B) | 106.81 | 115.89 | 16,721 / 11,970 | 21,763 / 13,930 |
 
 Seeds 2 and 3 were not placed out of context in this round.
+
+## Release 1.4 images
+
+In the release run of 1.4, against the new shell lock and with the tag engine region moved to
+y 36 to 83 to clear the flash controller's region, `sched_clk` reached these figures
+(runs/release-1.4.md):
+
+| Image | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| variant A | 111.47 | 111.04 | 108.41 | 107.53 |
+| variant B | 100.60 | 99.65 | 105.60 | 105.90 |
+| variant B at release 1.3 | 107.12 | 103.76 | 108.72 | 105.67 |
+
+Variant A is above the 99 MHz aim on every seed, limited by the stage 1 select of
+`p1_read_group` into `p2_narrow_lift` on seed 1 (8.97 ns). Variant B meets 90 MHz on every seed
+but is below its release 1.3 figure on seeds 1 to 3. On seeds 1 and 2 its worst path is not in
+the tag engine: it runs from the egress unit's departure FIFO valid (x 90, y 66) through
+`depart_valid` across the die into the flush and the pipe state memory (x 55, y 27), with 7.91
+of 10.03 ns in routing on seed 2. The departure FIFO's read side is placed near the buffer
+region, far from the pipe it feeds, and no region or register stage was tried for it in this
+release.
