@@ -86,9 +86,9 @@ module tm_egress
 
   assign flush_busy = stop;
 
-  logic                    depart_valid;
-  logic [CHANNEL_BITS-1:0] depart_channel;
-  logic [9:0]              depart_words;
+  logic                    depart_valid, fifo_depart_valid;
+  logic [CHANNEL_BITS-1:0] depart_channel, fifo_depart_channel;
+  logic [9:0]              depart_words, fifo_depart_words;
 
   tm_channel_pipe u_pipe (
     .clk               (clk),
@@ -252,9 +252,22 @@ module tm_egress
     .rd_clk   (clk),
     .rd_rst   (rst),
     .rd_clear (clear_req),
-    .rd_valid (depart_valid),
+    .rd_valid (fifo_depart_valid),
     .rd_ready (1'b1),
-    .rd_data  ({depart_channel, depart_words}),
+    .rd_data  ({fifo_depart_channel, fifo_depart_words}),
     .rd_level ()
   );
+
+  // Departure register
+  // The read side of the FIFO is placed by the link multiplexer, across the die from the
+  // pipe, so the departures reach the pipe's write ports through a flop. A departure counted
+  // a cycle later can only hold back its channel's next request by that cycle.
+  always_ff @(posedge clk) begin
+    if (rst) depart_valid <= 1'b0;
+    else     depart_valid <= fifo_depart_valid;
+    if (fifo_depart_valid) begin
+      depart_channel <= fifo_depart_channel;
+      depart_words   <= fifo_depart_words;
+    end
+  end
 endmodule

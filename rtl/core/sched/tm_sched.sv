@@ -493,10 +493,10 @@ module tm_sched
   flow_state_t wb_state;
 
   // Stage 1 selects by the candidate's group and slot. Each field that it reads has its own
-  // copy of the two, each in a kept process so that synthesis does not merge them, because a
-  // single flop for every group row was routed across the die. Only picks use what stage 1
-  // reads, and a pick always carries the candidate's group and slot, so the copies are loaded
-  // whatever issues.
+  // copy of the group, and each narrow field its own copy of the slot, each in a kept process
+  // so that synthesis does not merge them, because a single flop for every group row was
+  // routed across the die. Only picks use what stage 1 reads, and a pick always carries the
+  // candidate's group and slot, so the copies are loaded whatever issues.
   localparam int READ_NARROW_ROOT   = 0;
   localparam int READ_WIDE_ROOT     = 1;
   localparam int READ_NARROW_OFFSET = 2;
@@ -505,14 +505,20 @@ module tm_sched
   localparam int READ_VCLOCK        = 5;
   localparam int READ_COPIES        = 6;
 
+  localparam int SLOT_NARROW_ROOT   = 0;
+  localparam int SLOT_NARROW_OFFSET = 1;
+  localparam int SLOT_NARROW_CLOCK  = 2;
+  localparam int SLOT_COPIES        = 3;
+
   logic [READ_COPIES-1:0][GROUP_BITS-1:0] p1_read_group;
-  logic [READ_COPIES-1:0][1:0]            p1_read_slot;
+  logic [SLOT_COPIES-1:0][1:0]            p1_read_slot;
 
   for (genvar copy = 0; copy < READ_COPIES; copy++) begin : read_copy
-    (* keep *) always_ff @(posedge clk) begin
-      p1_read_group[copy] <= candidate_group;
-      p1_read_slot[copy]  <= candidate_slot;
-    end
+    (* keep *) always_ff @(posedge clk) p1_read_group[copy] <= candidate_group;
+  end
+
+  for (genvar copy = 0; copy < SLOT_COPIES; copy++) begin : slot_copy
+    (* keep *) always_ff @(posedge clk) p1_read_slot[copy] <= candidate_slot;
   end
 
   node_t               p1_narrow_root;
@@ -534,11 +540,11 @@ module tm_sched
     narrow_offsets   = offset_rows[p1_read_group[READ_NARROW_OFFSET]];
     wide_offsets     = offset_rows[p1_read_group[READ_WIDE_OFFSET]];
     narrow_clocks    = clock_rows[p1_read_group[READ_NARROW_CLOCK]];
-    p1_narrow_root   = narrow_roots[p1_read_slot[READ_NARROW_ROOT]];
+    p1_narrow_root   = narrow_roots[p1_read_slot[SLOT_NARROW_ROOT]];
     p1_wide_root     = wide_roots[WIDE_SET];
-    p1_narrow_offset = narrow_offsets[p1_read_slot[READ_NARROW_OFFSET]];
+    p1_narrow_offset = narrow_offsets[p1_read_slot[SLOT_NARROW_OFFSET]];
     p1_wide_offset   = wide_offsets[WIDE_SET];
-    p1_narrow_clock  = narrow_clocks[p1_read_slot[READ_NARROW_CLOCK]];
+    p1_narrow_clock  = narrow_clocks[p1_read_slot[SLOT_NARROW_CLOCK]];
     p1_vclock        = vclocks[p1_read_group[READ_VCLOCK]];
     p1_realign       = realign_pending[p1_read_group[READ_VCLOCK]];
   end
