@@ -924,3 +924,22 @@ the tag engine: it runs from the egress unit's departure FIFO valid (x 90, y 66)
 of 10.03 ns in routing on seed 2. The departure FIFO's read side is placed near the buffer
 region, far from the pipe it feeds, and no region or register stage was tried for it in this
 release.
+
+## Release 1.5 images
+
+The departures FIFO now reaches the channel pipe through a register (runs/release-1.5.md), and
+stage 1 loads only the three slot copies that it reads. `sched_clk` of the release 1.5 images:
+
+| Image | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| variant A | 109.79 | 100.65 | 109.05 | 104.77 |
+| variant B | 112.71 | 110.01 | 109.48 | 105.88 |
+| variant B at release 1.3 | 107.12 | 103.76 | 108.72 | 105.67 |
+
+Variant B is at or above release 1.3 on every seed, and its worst paths are in the tag engine
+(forwarding into the write-back state on seed 1, the sorter's level 0 into its root on seeds 2
+and 4) and in the statistics unit (seed 3). Variant A stays above 99 MHz. Its seed 2 fell to
+100.65 MHz, limited by the sorter's level 0 into its root with 7.92 ns of routing, and seeds 1
+and 3 are limited by the stage 1 select of `p1_read_group` into `p2_narrow_lift`. The scheduler
+was not run out of context again at this RTL, so the figures above (106.81 and 115.89 MHz at
+2607c20 and af46eca) still stand against the 120 MHz rule.
