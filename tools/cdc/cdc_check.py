@@ -153,8 +153,8 @@ def read_lpf_frequencies(path):
 def read_waivers(path):
     waivers = []
     for row in read_csv(path, ("kind", "source", "destination", "instance", "reason")):
-        if row["kind"] not in ("held", "gray", "independent", "reset"):
-            raise CheckError(f"{path}: kind must be held, gray, independent or reset, "
+        if row["kind"] not in ("held", "gray", "independent", "reset", "cleared"):
+            raise CheckError(f"{path}: kind must be held, gray, independent, reset or cleared, "
                              f"not '{row['kind']}'")
         waivers.append({key: value.strip() for key, value in row.items()} | {"used": 0})
     return waivers
@@ -271,6 +271,8 @@ class Checker:
         self.chain_members = defaultdict(dict)
         self.pin_support_memo = {}
         self.reset_data = []
+        self.cleared = {}
+        self.cleared_data = []
 
         self.clock_nets = {}
         for domain, info in clocks.items():
@@ -491,6 +493,7 @@ class Checker:
                                            "source": source, "destination": destination})
         self.collect_reset_levels(sequential)
         self.check_reset_data(sequential)
+        self.check_cleared_data(sequential)
 
         for cell_name, cell in self.net.cells.items():
             if cell["type"] != "DP16KD":
@@ -620,29 +623,9 @@ class Checker:
             values[bit] = result
         return values
 
-    def forced(self, cell_name, resets):
-        """Whether a flop's next value is one constant while the given reset outputs are
-        asserted, whatever its other inputs and its own value are, or its own value when it
-        has no reset at all. The inputs are tried exhaustively up to EXHAUSTIVE_INPUTS of them
-        and on RANDOM_SAMPLES random values above."""
-        cell = self.net.cells[cell_name]
-        parameters = cell["parameters"]
-        connections = cell["connections"]
-        lsr = connections.get("LSR", ["0"])[0]
-        has_reset = isinstance(lsr, int) or lsr == "1"
-        pins = ["DI"] + (["CE"] if str(parameters.get("CEMUX", "1")).strip() in ("CE", "INV") else []) \
-            + (["LSR"] if has_reset else [])
-        bits = [connections.get(pin, ["0"])[0] for pin in pins]
-        order, leaves = self.cone(bits)
-        q = connections["Q"][0]
-        free = sorted((leaves | {q}) - set(resets))
-
-        # A reset output behind logic that is not evaluated (a carry chain, say) counts as data
-        reset_cells = {info[0] for info in resets.values()}
-        for leaf in free:
-            if leaf != q and reset_cells & {self.origins[i]["cell"] for i in self.support(leaf)}:
-                return False
-
+    def leaf_values(self, free):
+        """Bit-parallel values of free nets: every combination up to EXHAUSTIVE_INPUTS of
+        them, RANDOM_SAMPLES random ones above."""
         if len(free) <= EXHAUSTIVE_INPUTS:
             width = 1 << len(free)
             values = {}
@@ -657,7 +640,33 @@ class Checker:
             width = RANDOM_SAMPLES
             generator = random.Random(len(free))
             values = {leaf: generator.getrandbits(width) for leaf in free}
-        full = (1 << width) - 1
+        return values, (1 << width) - 1
+
+    def forced(self, cell_name, resets, opaque=False):
+        """Whether a flop's next value is one constant while the given reset outputs are
+        asserted, whatever its other inputs and its own value are, or its own value when it
+        has no reset at all. The inputs are tried exhaustively up to EXHAUSTIVE_INPUTS of them
+        and on RANDOM_SAMPLES random values above. With opaque set, a leaf that depends on a
+        reset output is taken as free like any other."""
+        cell = self.net.cells[cell_name]
+        parameters = cell["parameters"]
+        connections = cell["connections"]
+        lsr = connections.get("LSR", ["0"])[0]
+        has_reset = isinstance(lsr, int) or lsr == "1"
+        pins = ["DI"] + (["CE"] if str(parameters.get("CEMUX", "1")).strip() in ("CE", "INV") else []) \
+            + (["LSR"] if has_reset else [])
+        bits = [connections.get(pin, ["0"])[0] for pin in pins]
+        order, leaves = self.cone(bits)
+        q = connections["Q"][0]
+        free = sorted((leaves | {q}) - set(resets))
+
+        # A reset output behind logic that is not evaluated (a carry chain, say) counts as data
+        reset_cells = {info[0] for info in resets.values()}
+        for leaf in free if not opaque else ():
+            if leaf != q and reset_cells & {self.origins[i]["cell"] for i in self.support(leaf)}:
+                return False
+
+        values, full = self.leaf_values(free)
         for bit, (_, _, asserted) in resets.items():
             values[bit] = full if asserted else 0
         values = self.evaluate(order, values, full)
@@ -717,6 +726,191 @@ class Checker:
                                      for info in resets.values()))
             self.errors.append(f"reset synchronizer output {names} reaches {register} "
                                f"as data without a synchronizer of its own")
+
+    # Flops cleared from another domain
+
+    def net_constant(self, bit, assigned, invert=False):
+        """The value of a net while some of its cone's leaves hold given values, or None when
+        it still depends on the others."""
+        if not isinstance(bit, int):
+            value = 1 if bit == "1" else 0
+            return value ^ invert
+        if bit in assigned:
+            return assigned[bit] ^ invert
+        order, leaves = self.cone([bit])
+        free = sorted(leaves - set(assigned))
+        values, full = self.leaf_values(free)
+        for leaf, value in assigned.items():
+            values[leaf] = full if value else 0
+        values = self.evaluate(order, values, full)
+        result = values[bit] ^ (full if invert else 0)
+        if result == 0:
+            return 0
+        if result == full:
+            return 1
+        return None
+
+    def cleared_levels(self):
+        """Flops of a clock that a reset synchronizer output of its own clock clears or presets
+        asynchronously. A reset of the other domain alone makes each of them take its reset
+        value at any time against the clock and hold it until the release, which is
+        synchronous. The outputs are grouped by their clock and reset net, because stages on
+        one reset net assert together. For each group every flop is given the value it holds
+        while the group is asserted, or None when its reset input then still depends on other
+        logic."""
+        outputs = self.reset_outputs()
+        groups = defaultdict(dict)
+        for bit, (root_cell, _, asserted) in outputs.items():
+            key = (self.net.cells[root_cell]["connections"]["LSR"][0], self.domain(root_cell, "CLK"))
+            groups[key][bit] = asserted
+        roots = {}
+        for members in groups.values():
+            first = min(members)
+            cells = sorted(outputs[bit][0] for bit in members)
+            sources = sorted({source for bit in members for source in outputs[bit][1]})
+            roots[first] = {"members": members, "cells": cells, "sources": sources,
+                            "name": self.register_name(outputs[first][0])}
+        root_cells = set(info[0] for info in outputs.values())
+
+        candidates = []
+        for cell_name, cell in self.net.cells.items():
+            if cell["type"] != "TRELLIS_FF" or cell_name in root_cells:
+                continue
+            if str(cell["parameters"].get("SRMODE", "")).strip() != "ASYNC":
+                continue
+            if isinstance(cell["connections"].get("LSR", ["0"])[0], int):
+                reached = {self.origins[index]["cell"] for index in self.pin_support(cell_name, ("LSR",))
+                           if self.origins[index]["kind"] == "seq"
+                           and self.related(self.origins[index]["domain"], self.domain(cell_name, "CLK"))}
+                candidates.append((cell_name, reached))
+
+        levels = {}
+        for first, root in sorted(roots.items()):
+            held = dict(root["members"])
+            cells = set(root["cells"])
+            changed = True
+            while changed:
+                changed = False
+                for cell_name, reached in candidates:
+                    if not reached & cells:
+                        continue
+                    cell = self.net.cells[cell_name]
+                    q = cell["connections"]["Q"][0]
+                    known = {bit: value for bit, value in held.items() if value is not None}
+                    invert = str(cell["parameters"].get("LSRMUX", "LSR")).strip() == "INV"
+                    clear = self.net_constant(cell["connections"]["LSR"][0], known, invert)
+                    value = None
+                    if clear == 1:
+                        value = 1 if str(cell["parameters"].get("REGSET", "RESET")).strip() == "SET" else 0
+                    if q not in held or held[q] != value:
+                        held[q] = value
+                        cells.add(cell_name)
+                        changed = True
+            root["held"] = held
+            for bit, value in held.items():
+                if bit in root["members"]:
+                    continue
+                entry = levels.setdefault(bit, {"cell": self.net.driver[bit][0], "roots": {}})
+                entry["roots"][first] = value
+        return roots, levels, root_cells
+
+    def cleared_loads(self, cell_name, data_pins):
+        """Pins of a flop or a RAM port that can read a cleared level."""
+        cell = self.net.cells[cell_name]
+        if cell["type"] == "TRELLIS_FF":
+            pins = ("DI", "CE", "M")
+            if str(cell["parameters"].get("SRMODE", "LSR_OVER_CE")).strip() != "ASYNC":
+                pins += ("LSR",)
+            return pins
+        return tuple(pin for pin in data_pins)
+
+    def ram_frozen(self, cell_name, data_pins, assigned):
+        """Whether a RAM port neither writes nor reads while the assigned nets hold."""
+        cell = self.net.cells[cell_name]
+        connections = cell["connections"]
+        if cell["type"] == "TRELLIS_DPR16X4":
+            mode = str(cell["parameters"].get("WREMUX", "WRE")).strip()
+            if mode in ("0", "1"):
+                return mode == "0"
+            return self.net_constant(connections["WRE"][0], assigned, mode == "INV") == 0
+        # A block RAM port is frozen when its clock enable is off, or when it writes nothing
+        # and its read data goes nowhere
+        for pin in data_pins:
+            if pin in ("CEA", "CEB") and self.net_constant(connections.get(pin, ["0"])[0], assigned) == 0:
+                return True
+        outputs = [output for group in sequential_groups(cell) if group[1] == data_pins for output in group[2]]
+        if any(self.net.sinks.get(bit) for label, bit in self.net.pins(cell_name, "output")
+               if pin_matches(label, outputs)):
+            return False
+        writes = [connections.get(pin, ["0"])[0] for pin in data_pins if pin in ("WEA", "WEB")]
+        if not writes:
+            return False
+        if all(self.net_constant(bit, assigned) == 0 for bit in writes):
+            return True
+        # In x36 mode the low four bits of the write address are the byte enables
+        if "DIA" in data_pins and "DIB" in data_pins:
+            return all(self.net_constant(connections.get(f"ADA{index}", ["0"])[0], assigned) == 0
+                       for index in range(4))
+        return False
+
+    def check_cleared_data(self, sequential):
+        """A flop that another domain's reset clears through a reset synchronizer changes at
+        any time against its own clock when that reset asserts. Every load of it in that clock
+        must be cleared with it, forced to one constant by the values held in the reset (or,
+        without a reset, hold its value), be a synchronizer of its own, or, for a RAM port,
+        neither write nor read. Any other load is a crossing that fails unless listed."""
+        roots, levels, root_cells = self.cleared_levels()
+        self.cleared = levels
+        level_cells = {entry["cell"]: bit for bit, entry in levels.items()}
+        for cell_name, clock_pin, data_pins in sequential:
+            cell = self.net.cells[cell_name]
+            if cell_name in root_cells or cell["type"] not in ("TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD"):
+                continue
+            destination = self.domain(cell_name, clock_pin)
+            read = {}
+            for index in self.pin_support(cell_name, self.cleared_loads(cell_name, data_pins)):
+                origin = self.origins[index]
+                if origin["kind"] != "seq" or origin["cell"] not in level_cells or origin["cell"] == cell_name:
+                    continue
+                if self.related(origin["domain"], destination):
+                    bit = level_cells[origin["cell"]]
+                    read[bit] = levels[bit]
+            if not read:
+                continue
+            own = cell["connections"].get("Q", [None])[0]
+            register = self.register_name(cell_name)
+            for first in sorted({first for entry in read.values() for first in entry["roots"]}):
+                root = roots[first]
+                if own in levels and levels[own]["roots"].get(first) is not None:
+                    outcome = "cleared with it"
+                elif self.is_async_reg(cell_name):
+                    outcome = "synchronizer"
+                else:
+                    assigned = {bit: value for bit, value in root["held"].items() if value is not None}
+                    if cell["type"] == "TRELLIS_FF":
+                        resets = {bit: (self.net.driver[bit][0], root["sources"], value)
+                                  for bit, value in assigned.items()}
+                        outcome = "forced" if self.forced(cell_name, resets, opaque=True) else None
+                    else:
+                        outcome = "frozen" if self.ram_frozen(cell_name, data_pins, assigned) else None
+                names = sorted({self.register_name(entry["cell"]) for entry in read.values()
+                                if first in entry["roots"]})
+                use = {"sources": root["sources"], "destination": destination, "register": register,
+                       "cleared": names, "root": root["name"], "outcome": outcome}
+                self.cleared_data.append(use)
+                if outcome:
+                    continue
+                rows = [self.waiver("cleared", source, destination, {register, cell_name})
+                        for source in root["sources"]]
+                if all(rows):
+                    use["outcome"] = "listed"
+                    use["reason"] = rows[0]["reason"]
+                    continue
+                use["outcome"] = "unsynchronized"
+                self.errors.append(f"{', '.join(collapse(name) for name in names[:3])} (cleared from "
+                                   f"{', '.join(root['sources'])} through {root['name']}) reaches "
+                                   f"{register} as data, which is neither cleared with it, forced to "
+                                   f"one constant nor synchronized")
 
     def chain_next(self, cell_name):
         """The second stage of a synchronizer, or None if the first stage does not feed one alone."""
@@ -1028,6 +1222,23 @@ def reset_data_rows(checker):
     return sorted(rows.items())
 
 
+OUTCOMES = {"forced": "forced to one constant", "frozen": "RAM port frozen",
+            "synchronizer": "synchronizer", "unsynchronized": "fails"}
+
+
+def cleared_rows(checker):
+    """Loads of flops cleared from another domain, other than those cleared with them."""
+    rows = defaultdict(lambda: {"registers": set(), "reads": set()})
+    for use in checker.cleared_data:
+        if use["outcome"] == "cleared with it":
+            continue
+        outcome = OUTCOMES.get(use["outcome"]) or f"listed: {use['reason']}"
+        key = (", ".join(use["sources"]), use["destination"], collapse(strip_index(use["register"])), outcome)
+        rows[key]["registers"].add(use["register"])
+        rows[key]["reads"] |= {collapse(strip_index(name)) for name in use["cleared"]}
+    return [(*key, len(row["registers"]), sorted(row["reads"])) for key, row in sorted(rows.items())]
+
+
 def print_inventory(checker, table, stream):
     print(f"{'source':18} {'destination':18} {'kind':24} {'regs':>5}  instance", file=stream)
     for row in table:
@@ -1043,6 +1254,9 @@ def print_inventory(checker, table, stream):
     for (source, destination, register, reason), count in reset_data_rows(checker):
         print(f"{source:18} {destination:18} {'reset read as data':24} {count:>5}  {register} "
               f"[listed: {reason}]", file=stream)
+    for source, destination, register, outcome, count, _ in cleared_rows(checker):
+        print(f"{source:18} {destination:18} {'cleared read as data':24} {count:>5}  {register} "
+              f"[{outcome}]", file=stream)
 
 
 def rst_cell(text):
@@ -1082,8 +1296,23 @@ def write_rst(path, checker, table, netlist_label):
         "  such flop with the output asserted, exhaustively up to 16 inputs and on 65,536 random",
         "  input values above. A flop without any reset may also hold its value. Any other use",
         "  fails unless it is listed, with its reason, in the table of reset outputs read as",
-        "  data at the end. Outputs of flops that the level resets are not followed, and neither",
-        "  are resets from pins or PLL locks, nor RAM ports.",
+        "  data at the end.",
+        "* A flop that such an output clears or presets asynchronously (the read side of a",
+        "  dual-clock FIFO reset from its write side, for example) changes at any time against",
+        "  its own clock when the other domain's reset asserts, and then holds its reset value",
+        "  until the release, which is synchronous. The check follows these flops through their",
+        "  resets and gives each the value that it holds. Outputs of one clock on one reset net",
+        "  assert together and are taken as one group. Every load of the cleared flops in their",
+        "  own clock must be cleared with them, be forced to one constant by the held values as",
+        "  above (a flop without a reset may hold), be the first stage of a synchronizer, or, for",
+        "  a RAM port, neither write nor read. A carry chain counts as a free input here. Any",
+        "  other load fails unless it is listed with its reason, and the table of cleared flops",
+        "  read as data at the end shows every load that is not cleared with them.",
+        "* The check takes the flops of one group to change at one instant, so it does not see",
+        "  the order in which a FIFO's valid and its read data change within a cycle, and it",
+        "  checks two groups that assert from one reset apart. Resets from pins or PLL locks are",
+        "  not followed, nor RAM ports that a reset synchronizer output reaches without a flop",
+        "  between.",
         "* Held data, LUT RAM read and block RAM read registers take multi-bit data that the",
         "  other domain holds steady. They load it only under a condition derived from a",
         "  synchronizer of the same crossing, named in the last column, which the check finds",
@@ -1135,6 +1364,20 @@ def write_rst(path, checker, table, netlist_label):
         for (source, destination, register, reason), count in listed:
             lines += [f"   * - ``{source}``", f"     - ``{destination}``", f"     - ``{register}``",
                       f"     - {count}", f"     - {rst_cell(reason)}"]
+    cleared = cleared_rows(checker)
+    if cleared:
+        lines += ["", "Flops that another domain's reset clears through a reset synchronizer are read by",
+                  "the registers below, besides those cleared with them. The outcome says why the",
+                  "asynchronous change is safe, with the reason from the committed table of the check",
+                  "where it is listed.", "",
+                  ".. list-table:: Cleared flops read as data", "   :header-rows: 1",
+                  "   :widths: 12 12 26 6 22 22", "",
+                  "   * - From", "     - To", "     - Register", "     - Registers", "     - Reads",
+                  "     - Outcome"]
+        for source, destination, register, outcome, count, reads in cleared:
+            shown = ", ".join(f"``{name}``" for name in reads[:3]) + (", and more" if len(reads) > 3 else "")
+            lines += [f"   * - ``{source}``", f"     - ``{destination}``", f"     - ``{register}``",
+                      f"     - {count}", f"     - {rst_cell(shown)}", f"     - {rst_cell(outcome)}"]
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
 
