@@ -290,3 +290,28 @@ def test_listed_reset_output_use_passes_with_its_reason(netlists, tmp_path):
     assert code == 0, text
     assert "reset read as data" in text and "test of a listed use" in text
     assert "Reset outputs read as data" in table.read_text()
+
+
+def test_loads_of_a_cleared_flop_that_are_safe_pass(netlists, tmp_path):
+    table = tmp_path / "crossings.rst"
+    code, text = run(design(netlists, "cleared_load"), "--rst", str(table))
+    assert code == 0, text
+    rows = {(line.split()[0], line.split()[1], line.split("  ")[-1].split(" [")[0].strip())
+            for line in text.splitlines() if "cleared read as data" in line and "forced" in line}
+    assert rows == {("b", "a", "taken"), ("b", "a", "copy")}, text
+    assert "Cleared flops read as data" in table.read_text()
+
+
+def test_cleared_flop_read_as_data_fails(netlists):
+    netlist = netlists("cleared_load", "cleared_load.sv", defines=("CLEARED_AS_DATA",))
+    code, text = run(netlist)
+    assert code == 1, text
+    assert "(cleared from b through u_b_down.chain" in text and "reaches copy as data" in text
+    assert "mirror" not in text.split("cdc_check: FAIL", 1)[1]
+
+
+def test_listed_load_of_a_cleared_flop_passes_with_its_reason(netlists):
+    netlist = netlists("cleared_load", "cleared_load.sv", defines=("CLEARED_AS_DATA",))
+    code, text = run(netlist, held=CASES / "cleared_listed.csv")
+    assert code == 0, text
+    assert "copy [listed: test of a listed load]" in text
