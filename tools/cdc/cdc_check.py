@@ -271,7 +271,6 @@ class Checker:
         self.chain_members = defaultdict(dict)
         self.pin_support_memo = {}
         self.reset_data = []
-        self.cleared = {}
         self.cleared_data = []
 
         self.clock_nets = {}
@@ -860,7 +859,6 @@ class Checker:
         without a reset, hold its value), be a synchronizer of its own, or, for a RAM port,
         neither write nor read. Any other load is a crossing that fails unless listed."""
         roots, levels, root_cells = self.cleared_levels()
-        self.cleared = levels
         level_cells = {entry["cell"]: bit for bit, entry in levels.items()}
         for cell_name, clock_pin, data_pins in sequential:
             cell = self.net.cells[cell_name]
