@@ -297,23 +297,7 @@ def traffic_checks(folder, checks):
                 registers[int(address, 16)] = None
     sys_reset = any(e["kind"] == "reset_write" and e["arg"] == 2 for e in events)
     if checks.get("receive_counters", True) and not sys_reset:
-        names = ["good frames", "good bytes", "bad FCS", "runts", "oversize", "FIFO overflow",
-                 "receive errors", "cut by reset"]
-        # A port whose delay was set by hand counts from the setting, because the failing
-        # capture before it made frames of the line noise
-        baseline = rx_set_baseline(folder)
-        for port in (0, 1):
-            expected = summary[f"port{port}_counters"]
-            for index, name in enumerate(names):
-                address = 0x0020 + 0x10 * port + index
-                if address not in registers:
-                    failures.append(f"receive counter {address:04x} was not read")
-                elif registers[address] is None:
-                    failures.append(f"receive counter {address:04x} reads an unknown value")
-                elif registers[address] - baseline.get(port, [0] * 8)[index] != expected[index]:
-                    failures.append(f"port {port} counts {registers[address]} {name}"
-                                    f"{' since its delay was set' if port in baseline else ''}, "
-                                    f"the testbench sent {expected[index]}")
+        failures += receive_counter_checks(folder, summary, registers)
 
     # A packet lost on the link was read and sent, so its delay is in the mark too
     found, more = delay_mark_checks(frames_in, frames_out + lost, events, config, registers)
@@ -452,6 +436,31 @@ def framer_overflow_checks(registers, summary):
             if count:
                 failures.append(f"framer FIFO of channel {channel} overflowed {count} times")
     return failures, figures
+
+
+def receive_counter_checks(folder, summary, registers=None):
+    """Each port's eight receive counters at the end equal what the testbench sent."""
+    failures = []
+    if registers is None:
+        registers = {address: value for _, address, value in read_register_log(folder)}
+    names = ["good frames", "good bytes", "bad FCS", "runts", "oversize", "FIFO overflow",
+             "receive errors", "cut by reset"]
+    # A port whose delay was set by hand counts from the setting, because the failing
+    # capture before it made frames of the line noise
+    baseline = rx_set_baseline(folder)
+    for port in (0, 1):
+        expected = summary[f"port{port}_counters"]
+        for index, name in enumerate(names):
+            address = 0x0020 + 0x10 * port + index
+            if address not in registers:
+                failures.append(f"receive counter {address:04x} was not read")
+            elif registers[address] is None:
+                failures.append(f"receive counter {address:04x} reads an unknown value")
+            elif registers[address] - baseline.get(port, [0] * 8)[index] != expected[index]:
+                failures.append(f"port {port} counts {registers[address]} {name}"
+                                f"{' since its delay was set' if port in baseline else ''}, "
+                                f"the testbench sent {expected[index]}")
+    return failures
 
 
 def rgmii_timing_checks(folder, spec):
@@ -2633,4 +2642,99 @@ def service_checks(folder, checks, flows_per_group):
         found, more = fair_pair_checks(folder, checks)
         failures += found
         figures.update(more)
+    return failures, figures
+
+
+GOLDEN_KINDS = {0: "EV_ARRIVAL", 1: "EV_REPLY", 2: "EV_ANNOUNCE", 3: "EV_CLEAR", 4: "EV_DROP", 5: "EV_BYTES"}
+
+
+def golden_admission(frames_in, table, reserve, limit):
+    """Replay the shell's admission for a core that never dispatches and never acknowledges
+    the clear: every frame with a flow entry takes a descriptor at its start unless the pool
+    is at the reserve or the flow holds its limit, and only a good frame keeps it."""
+    free = 16384
+    held = {}
+    drops = {}
+    returns = []
+    # frames_in.log times the end of each frame, and admission is decided at its start
+    for frame in sorted(frames_in, key=lambda f: f["t"] - wire_ns(f["len"])):
+        start = frame["t"] - wire_ns(frame["len"])
+
+        # A frame dropped after the fact holds its descriptor until its end
+        free += sum(1 for t in returns if t <= start)
+        returns = [t for t in returns if t > start]
+        flow = table.get(f"{frame['port']}:{frame['vlan']}")
+        if flow is None:
+            reason = 0
+        elif free <= reserve:
+            reason = 1
+        elif held.get(flow, 0) >= limit:
+            reason = 2
+        elif frame["status"] == "badfcs":
+            reason = 3
+            free -= 1
+            returns.append(frame["t"])
+        elif frame["status"] != "good":
+            raise LogError(f"golden check: frame status {frame['status']} is not replayed")
+        else:
+            held[flow] = held.get(flow, 0) + 1
+            free -= 1
+            continue
+        drops[reason] = drops.get(reason, 0) + 1
+    return held, drops, free
+
+
+def golden_checks(folder, scenario):
+    """The golden image takes and drops every event, dispatches nothing, keeps the link idle
+    with ALIGN every 256 words, answers every core register with 0 and runs the shell."""
+    folder = Path(folder)
+    failures = []
+    frames_in, frames_out, lost, events, config, summary = load_run(folder)
+    if frames_out or lost:
+        failures.append(f"{len(frames_out) + len(lost)} packets on the egress link, expected none")
+    for key in ("golden_dispatches", "golden_event_stalls", "golden_reports", "golden_read_words"):
+        if summary.get(key) != 0:
+            failures.append(f"{key} is {summary.get(key)}, expected 0")
+    words = summary["link_words"]
+    if summary["link_realigns"] != 1 or words < 1000:
+        failures.append(f"link locked {summary['link_realigns']} times over {words} words")
+    if summary["link_idle_bytes"] != 3 * (words - words // 256):
+        failures.append(f"{summary['link_idle_bytes']} IDLE bytes in {words} words, expected "
+                        f"{3 * (words - words // 256)} with an ALIGN every 256 words")
+
+    # Events at the core boundary against the replay
+    shell = scenario.get("shell", {})
+    held, drops, free = golden_admission(frames_in, config["flow_table"], shell.get("reserve", 256),
+                                         shell.get("queue_limit", 1024))
+    kinds = summary["golden_events"]
+    seen_drops = {}
+    for t, kind, flow, length, aux in read_lines(folder / "golden_events.log", 5, "golden_events.log"):
+        if int(kind) == 4:
+            seen_drops[int(aux)] = seen_drops.get(int(aux), 0) + 1
+    if kinds[3] != 1:
+        failures.append(f"{kinds[3]} EV_CLEAR taken, expected 1")
+    for kind in (0, 1, 2, 5):
+        if kinds[kind]:
+            failures.append(f"{kinds[kind]} {GOLDEN_KINDS[kind]} taken, expected none")
+    if seen_drops != drops:
+        failures.append(f"EV_DROP by reason {dict(sorted(seen_drops.items()))}, the shell's rules give "
+                        f"{dict(sorted(drops.items()))}")
+    missing = [reason for reason in scenario.get("checks", {}).get("drop_reasons", []) if not drops.get(reason)]
+    if missing:
+        failures.append(f"no drop of reason {missing} in the scenario: {dict(sorted(drops.items()))}")
+
+    # Registers
+    reads = read_register_log(folder)
+    status = [value for _, address, value in reads if address == 0x0002]
+    if not status or status[-1] is None or (status[-1] >> 16) & 0x7FFF != free:
+        shown = None if not status or status[-1] is None else (status[-1] >> 16) & 0x7FFF
+        failures.append(f"free descriptors read {shown} at the end, the shell's rules give {free}")
+    core = [(address, value) for _, address, value in reads
+            if not (address <= 0x00FF or 0x4000 <= address <= 0x5FFF)]
+    wrong = [(address, value) for address, value in core if value != 0]
+    if len(core) < 10 or wrong:
+        failures.append(f"{len(wrong)} of {len(core)} core register reads not 0"
+                        + (f", the first {wrong[0][0]:04x} = {wrong[0][1]}" if wrong else ""))
+    failures += receive_counter_checks(folder, summary)
+    figures = {"held": sum(held.values()), "drops": dict(sorted(seen_drops.items())), "core_reads": len(core)}
     return failures, figures

@@ -46,6 +46,9 @@ DROP_QUEUE_LIMIT = 2
 VARIANTS = {
     "A": {"channels": 32, "groups": 8, "flows_per_group": 256, "channels_per_group": 4},
     "B": {"channels": 16, "groups": 4, "flows_per_group": 1024, "channels_per_group": 4},
+    # The golden image is built from the package without TM_VARIANT_B, so it numbers flows and
+    # channels as variant A does, while its core reads 0 at 0x0102
+    "G": {"channels": 32, "groups": 8, "flows_per_group": 256, "channels_per_group": 4, "golden": True},
 }
 
 # Flow numbers below this lie in group 0 in every variant
@@ -1011,6 +1014,8 @@ class Generator:
 
     def variant_word(self):
         v = self.variant
+        if v.get("golden"):
+            return 0
         return v["channels"] | (v["groups"] << 8) | (v["flows_per_group"] << 16)
 
     def plusargs(self, out_dir):

@@ -678,9 +678,70 @@ module tb_top;
   endtask
 
   function automatic logic [31:0] variant_word();
+`ifdef TB_GOLDEN
+    return 32'h0;
+`else
     return 32'(tm_pkg::NUM_CHANNELS) | (32'(tm_pkg::NUM_GROUPS) << 8) |
            (32'(tm_pkg::FLOWS_PER_GROUP) << 16);
+`endif
   endfunction
+
+`ifdef TB_GOLDEN_DISPATCH
+  // Golden core boundary
+  // Every event must be taken from the second cycle after sched_rst falls, because the core's
+  // ready is one register behind its reset.
+  int golden_events_fd;
+  int golden_dispatches = 0, golden_event_stalls = 0, golden_reports = 0, golden_read_words = 0;
+  int golden_events [0:15];
+  int golden_ready_cycles = 0;
+
+  initial begin
+    #1;
+    golden_events_fd = $fopen({out_dir, "/golden_events.log"}, "w");
+    for (int k = 0; k < 16; k++) golden_events[k] = 0;
+  end
+
+  always @(posedge `TB_SCHED_CLK) begin
+    shell_event_t event_word;
+    event_word = `TB_EVENT_DATA;
+    if (`TB_GOLDEN_SCHED_RST !== 1'b0) golden_ready_cycles = 0;
+    else if (golden_ready_cycles < 2) golden_ready_cycles++;
+
+    if (`TB_EVENT_VALID === 1'b1 && `TB_EVENT_READY === 1'b1) begin
+      golden_events[int'(event_word.kind)]++;
+      $fdisplay(golden_events_fd, "%0d %0d %0d %0d %0d", longint'($realtime), event_word.kind,
+                event_word.flow, event_word.len, event_word.aux);
+    end
+    if (`TB_EVENT_VALID === 1'b1 && `TB_EVENT_READY !== 1'b1 && golden_ready_cycles >= 2) begin
+      golden_event_stalls++;
+      if (golden_event_stalls == 1) fail("golden core left an event waiting");
+    end
+    if (rst_n === 1'b1 && `TB_GOLDEN_DISPATCH !== 1'b0) begin
+      golden_dispatches++;
+      if (golden_dispatches == 1) fail("golden core dispatched");
+    end
+    if (rst_n === 1'b1 && `TB_GOLDEN_REPORT !== 1'b0) begin
+      golden_reports++;
+      if (golden_reports == 1) fail("golden core raised unconfigured_seen");
+    end
+  end
+
+  always @(posedge `TB_SYS_CLK)
+    if (rst_n === 1'b1 && tb_top.u_dut.rd_valid !== 1'b0) begin
+      golden_read_words++;
+      if (golden_read_words == 1) fail("read stream valid in the golden image");
+    end
+
+  task automatic write_golden_summary(input int fd);
+    $fdisplay(fd, "  \"golden_dispatches\": %0d,", golden_dispatches);
+    $fdisplay(fd, "  \"golden_event_stalls\": %0d,", golden_event_stalls);
+    $fdisplay(fd, "  \"golden_reports\": %0d,", golden_reports);
+    $fdisplay(fd, "  \"golden_read_words\": %0d,", golden_read_words);
+    $fwrite(fd, "  \"golden_events\": [");
+    for (int k = 0; k < 16; k++) $fwrite(fd, "%0d%s", golden_events[k], k == 15 ? "" : ", ");
+    $fdisplay(fd, "],");
+  endtask
+`endif
 
   // Unknown values on control outputs
   bit xcheck_on = 0;
@@ -1981,6 +2042,10 @@ module tb_top;
     $fdisplay(fd, "  \"picks_before_clear\": %0d,", picks_before_clear);
     $fdisplay(fd, "  \"spi_transfers\": %0d,", u_spi.transfers);
     $fdisplay(fd, "  \"xcheck_failures\": %0d,", xcheck_failures);
+    $fdisplay(fd, "  \"link_idle_bytes\": %0d,", u_mod.idle_bytes);
+`ifdef TB_GOLDEN_DISPATCH
+    write_golden_summary(fd);
+`endif
 `ifdef TB_RGMII_TIMING
     write_rx_timing(fd);
     for (int port = 0; port < 2; port++) rx_violations[port] = count_rx_violations(port);
