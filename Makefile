@@ -366,7 +366,7 @@ model:
 -include tb/tb.mk
 -include tb/netlist/netlist.mk
 
-CI_SIM := $(if $(wildcard tb/tb.mk),sim sim-b,)
+CI_SIM := $(if $(wildcard tb/tb.mk),sim sim-b sim-g,)
 
 # The slow parts run side by side, each with its output kept together
 ci: pins constraints lint tools-test clocking-sim

@@ -193,6 +193,56 @@ cycles behind a write is exactly long enough when the set copy is read in stage 
 gap of five, an arrival that issues six cycles after a write that moves its idle flow takes
 the old set.
 
+Golden image at the top level
+-----------------------------
+
+The golden image runs in the top-level testbench as variant G. The testbench builds the shell
+with the golden core renamed to ``tm_core``, as the flow does before the join, and checks what
+the specification asks of a core that takes and drops every event and never dispatches. With
+no clear acknowledge the shell never walks its queues and sends no arrival, so every good frame
+with a flow entry is held in its queue until the flow reaches the queue limit or the pool reaches
+the reserve, and the refused frames leave as ``EV_DROP``. For example, ``golden_traffic`` lowers
+the reserve to 16,300 and the queue limit to 30, so 84 frames are held and the rest are refused
+(reasons 0 to 3: 9, 54, 20 and 8 drops on its seed), and the free descriptor count ends at
+16,300. The drop counters and every other core register read 0, so the testbench counts the
+drops at the core boundary and compares them with a replay of the admission rules.
+``golden_flash_slot`` runs the slot A update of ``flash_slot`` from the golden image.
+
+.. list-table:: Golden image set at 65d0000
+   :header-rows: 1
+
+   * - Scenario
+     - Result
+     - Simulation
+   * - ``golden_traffic``
+     - pass
+     - 4 s
+   * - ``golden_flash_slot``
+     - pass
+     - 20 s
+
+The set takes about 24 s of simulation and a 16 s build, so it runs in CI (``make sim-g``).
+Each check was run once against a planted fault in a scratch copy of the golden core, built
+with ``--golden-core``:
+
+.. list-table:: Planted faults of the golden core
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - a dispatch for every drop event
+     - caught: the boundary check saw 91 dispatches
+   * - every register answered with 1
+     - caught: all 33 core reads not 0, ``0x0102`` among them
+   * - a second ALIGN word at word 100 of every 256
+     - caught: the modulator model's framing check and the IDLE count
+   * - ``ev_ready`` dropped after the first drop at the reserve
+     - **not caught**. The event stall check was not seen to fail, and its cause was not found
+
+Not run on the golden image: a ``sys_clk`` or ``sched_clk`` reset (after a ``sys_clk``
+reset the shell sends arrivals, which the core must also take), a loss of the credit clock,
+the four-state run and the netlist.
+
 Unit tests
 ----------
 

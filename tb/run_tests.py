@@ -37,10 +37,13 @@ def rtl_files(variant="A", out=None):
     return packages + modules + sorted((ROOT / "sim" / "ecp5").glob("*.v"))
 
 
+GOLDEN_SOURCE = ROOT / "rtl" / "top" / "tm_core_golden.sv"
+
+
 def golden_core(out):
     """The golden core renamed to tm_core, as flow/synth.sh renames it for the join, so tm_top
     takes it unchanged in place of the scheduler core."""
-    source = (ROOT / "rtl" / "top" / "tm_core_golden.sv").read_text()
+    source = GOLDEN_SOURCE.read_text()
     renamed, count = re.subn(r"^module\s+tm_core_golden\b", "module tm_core", source, flags=re.M)
     if count != 1:
         raise SystemExit("rtl/top/tm_core_golden.sv does not declare module tm_core_golden once")
@@ -417,11 +420,15 @@ def main():
     parser.add_argument("--coverage", action="store_true", help="measure line coverage")
     parser.add_argument("--build-dir", help="build and run here instead of build/tb")
     parser.add_argument("--seed", type=int, help="run with this seed instead of the scenario's")
+    parser.add_argument("--golden-core", help="variant G: build this copy of tm_core_golden.sv, "
+                        "for a planted fault")
     options = parser.parse_args()
 
     # Variant B builds and runs in a folder of its own, so neither variant's binary or logs
     # can be taken for the other's
-    global BUILD
+    global BUILD, GOLDEN_SOURCE
+    if options.golden_core:
+        GOLDEN_SOURCE = Path(options.golden_core).resolve()
     if options.build_dir:
         BUILD = Path(options.build_dir).resolve()
     elif options.variant in ("B", "G"):

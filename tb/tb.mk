@@ -7,10 +7,13 @@ TB_JOBS ?= 8
 sim:
 	python3 tb/run_tests.py --set ci --jobs $(TB_JOBS)
 
-.PHONY: sim-b
+.PHONY: sim-b sim-g
 
 sim-b:
 	python3 tb/run_tests.py --variant B --set ci --jobs $(TB_JOBS)
+
+sim-g:
+	python3 tb/run_tests.py --variant G --set ci --jobs $(TB_JOBS)
 
 sim-long:
 	python3 tb/run_tests.py --set long --jobs $(TB_JOBS)

@@ -12,6 +12,7 @@ A monitor of the scheduler trace writes `ops.log`, which the tag model replays b
 |---|---|
 | `make sim` | the CI set of `tests/cases/tb/` under Verilator |
 | `make sim-b` | the same set on variant B, in `build/tb_b/` |
+| `make sim-g` | the golden image's set (`golden_traffic`, `golden_flash_slot`), in `build/tb_g/` |
 | `make sim-long` | the long runs (out of sequence over several milliseconds, the receive delay bring-up) |
 | `make sim-rates` | the full-length rate runs of `tests/cases/tb/rates/`, both variants, outside CI |
 | `make sim-x` | `sim_x.toml` under Icarus, four-state, failing on any unknown control output after reset |
@@ -559,3 +560,25 @@ carried. The usual checks of `tb/checks.py`, `check-ops` over the whole trace an
 | `report.log` | `cycle clear` and `cycle head flow` for every clear of `0x0340` and every head set with `iw` 0 (not written by the netlist runs) |
 | `registers.log` | every register read |
 | `config.json`, `summary.json` | configuration, and the figures and error counts of the run |
+
+## Golden image
+
+`--variant G` builds the shell with `rtl/top/tm_core_golden.sv` renamed to `tm_core`, as the
+flow renames it before the join, so `tm_top` takes it unchanged. The build uses
+`tb/golden/tb_probes.svh`, which probes only the core boundary and the shell, and numbers flows
+and channels as variant A does. Only scenarios with `"G"` in `variants` run on it. The golden
+core has no trace, picks, statistics or framer, so the traffic, pick, service, counter and
+configuration checks and both model replays are left out, and `tb/checks.py` runs its golden
+checks instead:
+
+| Check | Fails when |
+|---|---|
+| core boundary | a dispatch, a read stream word or `unconfigured_seen` is seen after the board reset, or an event waits from the second cycle after `sched_rst` falls |
+| egress link | a packet is decoded, the link locks other than once, or the IDLE bytes are not exactly three per word outside one ALIGN word in 256 |
+| events | an `EV_ARRIVAL`, `EV_REPLY`, `EV_ANNOUNCE` or `EV_BYTES` is taken, `EV_CLEAR` is not taken exactly once, or the `EV_DROP` count of a reason differs from a replay of the shell's admission over `frames_in.log` |
+| registers | a core register read is not 0 (every address outside `0x0000` to `0x00FF` and `0x4000` to `0x5FFF`), the last free descriptor count differs from the replay, or a receive counter differs from what was sent |
+
+The replay orders the frames by their start, refuses a frame without a flow entry, then at the
+reserve, then at the queue limit, and lets a frame with a bad FCS hold a descriptor until its
+end. `drop_reasons` in `[checks]` lists the reasons that a scenario must reach.
+`--golden-core PATH` builds another copy of the golden core, for planted faults.
