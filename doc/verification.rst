@@ -208,7 +208,7 @@ the reserve to 16,300 and the queue limit to 30, so 84 frames are held and the r
 drops at the core boundary and compares them with a replay of the admission rules.
 ``golden_flash_slot`` runs the slot A update of ``flash_slot`` from the golden image.
 
-.. list-table:: Golden image set at 65d0000
+.. list-table:: Golden image set at b89cdad
    :header-rows: 1
 
    * - Scenario
