@@ -236,8 +236,10 @@ with ``--golden-core``:
      - caught: all 33 core reads not 0, ``0x0102`` among them
    * - a second ALIGN word at word 100 of every 256
      - caught: the modulator model's framing check and the IDLE count
-   * - ``ev_ready`` dropped after the first drop at the reserve
-     - **not caught**. The event stall check was not seen to fail, and its cause was not found
+   * - ``ev_ready`` dropped after a drop whose ``aux`` field is 1, until the event valid falls
+     - not caught, and whether any drop of the run carried that ``aux`` value was not checked
+   * - ``ev_ready`` held low after the first drop, with an event left waiting
+     - caught: the event stall check (``golden core left an event waiting``)
 
 Not run on the golden image: a ``sys_clk`` or ``sched_clk`` reset (after a ``sys_clk``
 reset the shell sends arrivals, which the core must also take), a loss of the credit clock,
