@@ -11,10 +11,10 @@ Both variants are built from one SystemVerilog source and share a shell (clockin
 ports, SDRAM controllers, buffer manager, LVDS links and SPI register port) whose netlist is
 the same file for every image and whose placement is locked.
 
-| Variant | Channels | Groups | Flows per group | State at release 1.4 |
+| Variant | Channels | Groups | Flows per group | State at release 1.5 |
 |---|---|---|---|---|
-| A | 32 | 8 of 4 channels | 256 | closed: every clock met with no hold violation on all four seeds, against the release 1.4 lock; 38,854 LUTs of the 52,900 cap, 146 block RAMs |
-| B | 16 | 4 of 4 channels | 1,024 | closed: every clock met with no hold violation on all four seeds, against the release 1.4 lock; 37,789 LUTs, 200 of 208 block RAMs; low-latency class, shaper and queue-delay statistic |
+| A | 32 | 8 of 4 channels | 256 | closed: every clock met with no hold violation on all four seeds, against the release 1.4 lock; 38,886 LUTs of the 52,900 cap, 146 block RAMs |
+| B | 16 | 4 of 4 channels | 1,024 | closed: every clock met with no hold violation on all four seeds, against the release 1.4 lock; 37,800 LUTs, 200 of 208 block RAMs; low-latency class, shaper and queue-delay statistic |
 | golden | - | - | - | the shell alone with a tie-off core; every clock met on all four seeds against the release 1.4 lock, and its flash controller can rewrite either variant's slot |
 
 The design is described in doc/ (start with doc/specification.rst). The hand-off documents are
@@ -24,14 +24,29 @@ behaviour at the ports and registers (doc/interface.rst, doc/registers.rst). The
 model/, the testbench in tb/, unit tests in tests/unit/, the build flow in the Makefile and
 flow/, and run records in runs/.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is 83d03b5. `make release` ran as one command in a fresh clone of it with an
-empty build folder and passed in 50.2 minutes (runs/release-1.4.md), and every figure below
-comes from that run unless it names another. The commits after 83d03b5 change no RTL,
-constraint, flow or test file; they carry this README and the run records.
+Release 1.5 is b8ddf6b, whose RTL is that of 6b026dc. `make release` ran as one command in a
+fresh clone of it with an empty build folder and passed in 50.5 minutes (runs/release-1.5.md),
+and every figure below comes from that run unless it names another.
+The seed regression ran in full at 6b026dc (runs/seed-regression.md). Later commits change
+three scenario files, the crossing check, the golden image's testbench and documents.
 
-Release 1.4 lets the card's host rewrite the configuration flash in service, on a new shell
+Release 1.5 changes the core only, so it runs on release 1.4's shell lock:
+
+- The departures FIFO of the egress unit now reaches the channel pipe through a register.
+  Its valid had been variant B's worst `sched_clk` path across the die, and B's `sched_clk`
+  rose from 99.65 to 105.90 MHz to 105.88 to 112.71 MHz, at or above release 1.3's figure on
+  every seed (runs/release-1.5.md). Variant A stays above the 99 MHz aim, at 100.65 to
+  109.79 MHz.
+- Stage 1 of the tag engine no longer loads the three copies of the candidate's slot that
+  nothing read.
+- `make sim-seeds` ran in full at 6b026dc, 3,330 runs of both variants on the 30 seeds:
+  3,284 passed and 46 failed, every failure a testbench fault (a time limit, writes timed for
+  one seed, a Poisson gap). The three scenarios were fixed and then passed all 180 of their
+  runs on the 30 seeds (runs/seed-regression.md).
+
+Release 1.4 let the card's host rewrite the configuration flash in service, on a new shell
 lock:
 
 - Every image, the golden one too, has a flash controller in its shell behind the register
@@ -77,21 +92,21 @@ netlist digest e3aa1d649bd77a1c, 18,966 shell cells (runs/flow-shell-lock-1.4.md
 
 | Target | Figure | Run |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and one of three others, all four reported, no allow-fail option | every clock of variant A, variant B and the golden image met on all four seeds. `sys_clk` A 136.33 to 140.65, B 136.33 to 143.74 MHz; `sched_clk` A 107.53 to 111.47, B 99.65 to 105.90 MHz. No hold violation in any of the twelve images | runs/release-1.4.md |
-| Up to 52,900 LUTs | A 38,854, B 37,789 | same |
+| Every clock met, hold too, on the committed seed and one of three others, all four reported, no allow-fail option | every clock of variant A, variant B and the golden image met on all four seeds. `sys_clk` A 139.33 to 142.01, B 133.03 to 140.61 MHz; `sched_clk` A 100.65 to 109.79, B 105.88 to 112.71 MHz. No hold violation in any of the twelve images | runs/release-1.5.md |
+| Up to 52,900 LUTs | A 38,886, B 37,800 | same |
 | Shared shell placed identically | every one of the 18,966 shell cells of A, B and the golden image on the lock's BEL on all four seeds, and the shell netlist digest of each equal to the lock's | same |
 | The RTL matches the bit-exact tag model on short traces of both variants | every pick of every top-level scenario (47 on A, 55 on B) and of the scheduler unit traces matches the model | same (coverage run), CI |
 | Two backlogged flows of one group within one maximum-size packet per channel of normalized service | long model runs, 20 s on three seeds of both variants, with and without configuration writes in service, pass; the check across sets at exactly 1.000 packet | same |
 | Eligible within 2 us of the last byte at the pin | worst 469 ns (A) and 490 ns (B) in the CI sets | same (coverage run) |
 | At most 1 ms out of sequence for a bonded flow | worst 382 us at the RF in the CI sets (`order_bonded_short`), and the check spans `sys_clk` resets | CI at 57c15d8 |
-| `sched_clk` absorbs 3.0 Mpps of arrivals and as many departures | all ten rate runs pass, with the per-flow counters compared with the trace; the figures of runs/sim-rates.md (2.978 M arrival events per second with 4.0 M departures per second) come from release 1.2's runs | runs/release-1.4.md, runs/sim-rates.md |
+| `sched_clk` absorbs 3.0 Mpps of arrivals and as many departures | all ten rate runs pass, with the per-flow counters compared with the trace; the figures of runs/sim-rates.md (2.978 M arrival events per second with 4.0 M departures per second) come from release 1.2's runs | runs/release-1.5.md, runs/sim-rates.md |
 | SDRAM 2.0 Gb/s of writes and 1.92 Gb/s of reads | 2.001 Gb/s written and 1.920 Gb/s read at full egress (release 1.2's rate runs; the rate runs pass again in this release) | runs/sim-rates.md |
-| Lost credit clock: tags freeze, buffering and admission go on, no burst on return | `overtake_credit_loss`, `reset_credit`, `resume_lineup`, `slow_oscillator` and `config_credit_loss` pass on both variants, and `overtake_credit_loss` on both netlists | runs/release-1.4.md, CI |
+| Lost credit clock: tags freeze, buffering and admission go on, no burst on return | `overtake_credit_loss`, `reset_credit`, `resume_lineup`, `slow_oscillator` and `config_credit_loss` pass on both variants, and `overtake_credit_loss` on both netlists | runs/release-1.5.md, CI |
 | Every port has its pin and I/O standard | 163 ports, checked by `make pins` and `make constraints` | same |
-| Every clock crossing listed, synchronized and bounded in the routed delays | listed and checked in CI (doc/clock_crossings.rst), the reset level synchronizers now among them; every crossing within its bound (variant A 176 groups, variant B 146), the gray coding proved on all 82 and 50 gray buses | runs/release-1.4.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | listed and checked in CI (doc/clock_crossings.rst), the reset level synchronizers now among them; every crossing within its bound (variant A 177 groups, variant B 147), the gray coding proved on all 82 and 50 gray buses | runs/release-1.5.md |
 | Each external interface has a timing budget, assumed figures marked | budgets with routed pin delays, on all twelve images. Every SDRAM pin keeps at least 1.70 ns of setup and 2.99 ns of hold margin beyond the part's assumed figures and 0.1 ns of board skew, and the read capture 1.13 ns and 2.37 ns. RGMII receive closes at its reset value for an assumed clock tree delay of 0.5 to 1.5 ns with at least 0.065 ns of margin, and the trimmed delay covers 0 to 3.8 ns. The flash pins keep at least 8.34 ns of setup and 10.52 ns of hold margin beyond the part's assumed figures with a `USRMCLK` delay of 0.5 to 4.0 ns (assumed) | same, doc/budgets.rst |
 | Golden image and both variants in one configuration flash | one 128 Mbit image and five per-slot images, every image's frames and block RAMs equal to its routed build and its marker right; the host tool writes variant A's whole slot into the flash model, after which the slot equals its build and the rest of the flash is unchanged | same |
-| 90 % line coverage by the CI set | 96.9 % of the RTL (3,789 of 3,909 lines) by the CI sets of both variants, 96.1 % of variant A by its own set and 96.8 % of variant B | same |
+| 90 % line coverage by the CI set | 96.9 % of the RTL (3,795 of 3,915 lines) by the CI sets of both variants, 96.1 % of variant A by its own set and 96.8 % of variant B | same |
 | Smoke test on the synthesized netlist | `smoke`, `overtake_credit_loss` and `reset_sys` pass on the synthesized netlists of both variants, with the checks that need only the pins | same |
 | Four-state run with no unknown control output after reset | no unknown control output after reset on either variant, the flash pins included; an SDRAM bank or address pin may be unknown only while its chip is deselected | same |
 | The bitstream packs | every routed image of the release packs with ecppack | same |
@@ -138,7 +153,7 @@ environment) and calls it. It runs the pin plan and constraint checks, lint of b
 the golden image, the flow tool tests (among them the flash check's and the host tool's tests
 with their planted bad images), the clocking testbench with its four planted faults of the
 interrupt sources, the model tests, the CI sets of the top-level testbench on variant A (47
-scenarios) and variant B (55 scenarios) side by side, the unit tests of ingress, receive
+scenarios), variant B (55 scenarios) and the golden image (2 scenarios) side by side, the unit tests of ingress, receive
 delay, buffer, egress, scheduler, statistics and the core's register bridge after a reset (the
 last four in both variants) with their planted faults, the flash controller harness without
 its whole-slot update, the crossing tests with the dual-clock FIFO's own bench, the crossing
@@ -171,22 +186,24 @@ Outside CI:
 | `make sim-seeds` | every scenario of the CI and long sets of both variants on the 30 seeds of tests/cases/tb/seeds.txt, 15 jobs by default, one table in build/seeds/seeds.md; about 15 CPU hours, over an hour on 15 free cores (runs/seed-regression.md) |
 
 `make release` ran as one command from a clean checkout of the release commit
-(runs/release-1.4.md), and its table now has a `flash-slot` part, the whole-slot update of the
+(runs/release-1.5.md), and its table now has a `flash-slot` part, the whole-slot update of the
 committed seed's variant A build. `make full` is a part of it and was not run alone.
 
 ## Status
 
 Figures name the run or commit that made them.
 
-Met at release 1.4 (runs/release-1.4.md unless named):
+Met at release 1.5 (runs/release-1.5.md unless named):
 
 - Every clock of variant A, variant B and the golden image is met with no hold violation on all
-  four seeds, against the new shell lock, with every shell cell on the same BEL in all twelve
-  images. The report of each image lists every clock, including `edge_clk` and `clk_125`,
-  which have no fabric path, and fails if one appears. Every image routed within 10 minutes
-  (539 to 577 s for A, 373 to 540 s for B, 88 to 103 s for the golden image).
-- Variant A's `sched_clk` is 107.53 to 111.47 MHz on the four seeds, above the 99 MHz aim of
-  this round (runs/sched-placement-1.4.md).
+  four seeds, against the release 1.4 shell lock, with every shell cell on the same BEL in all
+  twelve images. The report of each image lists every clock, including `edge_clk` and
+  `clk_125`, which have no fabric path, and fails if one appears. Every image routed within 14
+  minutes on a machine shared with the seed regression (640 to 839 s for A, 483 to 530 s for
+  B, 86 to 92 s for the golden image).
+- Variant A's `sched_clk` is 100.65 to 109.79 MHz on the four seeds, above the 99 MHz aim of
+  this round, and variant B's 105.88 to 112.71 MHz, at or above its release 1.3 figure on every
+  seed (107.12, 103.76, 108.72, 105.67).
 - The flash controller is in every image's shell. The flash model of the assumed part checks
   the SPI rules and timing it can see; the harness runs the register cases, refusals,
   rejections, resets and power loss in a program and an erase, a corrupted page caught by the
@@ -219,13 +236,8 @@ Met at release 1.4 (runs/release-1.4.md unless named):
 
 Open:
 
-- The full seed regression was not run at one commit this round. Its run at 584e0e4 was
-  stopped after the 185 runs of the long set that it had finished, all passing, to leave the
-  machine to the release run (runs/seed-regression.md), so the target of no failure on all 30
-  seeds is not shown.
-- Variant B's `sched_clk` is 99.65 to 105.90 MHz, met on every seed but below its release 1.3
-  figures on seeds 1 to 3 (107.12, 103.76, 108.72 MHz); its worst path is now the egress
-  unit's departure FIFO valid across the die, not the tag engine.
+- The seed regression at 6b026dc had 46 failures, all of the testbench, and it was not run in
+  full again after their fixes (runs/seed-regression.md).
 - The scheduler alone does not reach 120 MHz out of context: variant A 106.81 and variant B
   115.89 MHz on seed 1 (runs/sched-ooc.md).
 
@@ -255,18 +267,17 @@ Open:
 | The receive delay scenarios `rx_delay_early` and `rx_delay_late` take 8 to 12 minutes each and run in the long set, not in CI | a sweep of 128 settings with a dwell of traffic at each |
 | A per-flow counter read between an `EV_ANNOUNCE` and its `EV_BYTES` shows the packets without their bytes, and while an `EV_BYTES` waits for room in the statistics unit the events behind it wait too | both happen only during the shell's walk after the start bit; the counter check does not run on the netlists |
 | Planted faults 5 to 7 of tests/mutation/faults.csv (the interrupt logic) were run once before their rows were committed | the rows were drawn by `tools/mutate.py` and are unchanged since; they were run again after the commit |
-| The full seed regression was not run at one commit this round | the run at 584e0e4 finished the 185 runs of the long set, all passing, and was stopped to leave the machine to the release run; the CI scenarios, `rx_delay_late` and most of `rx_delay_early` did not run on the 30 seeds (runs/seed-regression.md) |
-| Variant B's `sched_clk` fell below its release 1.3 figures on seeds 1 to 3 (100.60, 99.65 and 105.60 against 107.12, 103.76 and 108.72 MHz), while every clock is met | against the release 1.4 lock its worst path runs from the egress unit's departure FIFO valid (x 90, y 66) across the die to the flush and the pipe state memory (x 55, y 27), 7.91 ns of its 10.03 ns in routing (runs/flow-shell-lock-1.4.md); no fix was tried in this release |
+| The full seed regression was not run again after its three testbench fixes | the run at 6b026dc failed 46 of 3,330 runs, all in `rx_clock_loss`, `config_credit_loss` and `reset_rgmii1`; each fixed scenario then passed on the 30 seeds of both variants, and the other scenarios did not change (runs/seed-regression.md) |
 | Configuration flash: the golden image's load conditions, whether a failed load after `PROGRAMN` falls back to it, and the configuration clock's tolerance are not confirmed | Lattice's ECP5 sysCONFIG usage guide could not be read; the layout follows `ecpmulti` and is marked assumed where the board does not fix it. Variant A loads at power-up unless variant B's slot 0 image is written there, and `ecpmulti` writes every image uncompressed for single-bit SPI |
 | The configuration flash controller, its pins and the update rest on assumed figures | the flash part (128 Mbit, its commands, 3 ms page program and 2 s block erase at most, 50 MHz read), bank 8 at 3.3 V, the `USRMCLK` path delay (0.5 to 4.0 ns) and the device's fallback to the golden image are assumed, because the board names no part and Lattice's sysCONFIG guide could not be read. The spidev transport of `tools/flash_update.py` has never run on a card |
 | A reset of the flash controller (board reset or a loss of PLL A lock) raises chip select and stops the clock together, so chip select can rise within the part's hold time after a rising clock edge | the flash model notes such a cut instead of failing; a page program cut at a byte boundary may or may not start in the part, and the update procedure's block CRC finds either outcome and erases the block again |
 | The controller's status time-outs are fixed (2^20 and 2^29 `sys_clk` cycles), so the erase's final-poll time-out is not tested | the harness runs the program time-out and the first poll's 2^29-cycle time-out (293 s of simulation, in the full harness only) |
-| The golden image runs no top-level scenario | `tm_top` needs a core; the golden slot update runs in the flash harness, whose shell and controller are those of every image. The top-level flash scenarios write parts of blocks, because a 64 KB block takes about 80 ms of simulated time through the register port |
+| The golden image runs two top-level scenarios only (`golden_traffic`, `golden_flash_slot`), and its admission replay covers good, bad-FCS and unknown-flow frames of one port per flow | its resets, credit clock loss, four-state and netlist runs are not written; after a `sys_clk` reset alone the shell sends `EV_ARRIVAL`, which the golden checks would flag. The top-level flash scenarios write parts of blocks, because a 64 KB block takes about 80 ms of simulated time through the register port |
 | The image marker shows that an image came from this flow at release 1.4 or later, not that its shell holds the controller, and the golden check reads only its header page | a golden image damaged beyond its first page still passes the check before a slot 0 update. An update can still leave slot 0 loadable and half written during the erase of block 0 (up to 2 s) and the program of its header page (up to 3 ms) |
 | Review row 4 of the flash update revision is covered only in part | no case stops inside a page program of the header page, and no top-level scenario runs an interrupted update again from its start |
 | The flash register stages between the register block and the controller are placed freely and spread across the die (222 flip-flops from x 29 to 88 in the release 1.4 lock), and 103 of them sit inside the tag engine's region | the floorplan check allows up to 2 % of a core region's sites to be held by the lock; the stages are left out of the flash harness, which drives the controller directly |
 | The receive delay reload misses a glitch that does not stop the receive clock for 256 ns, a burst of runts that looks regular for 64 beats, and a frame whose `rx_ctl` reaches the pins in the two cycles before `LOADN` falls; `CFLAG` is not used | the reload runs only when the clock returns after a loss, and the benches inject the drift by forcing `MOVE`. A clock slower than about 15.5 MHz stays lost with `moving` set, because the ports receive only at 1000 Mb/s. Every PLL A loss now reloads the cells, which can cost frames at that moment |
-| The crossing check does not follow outputs of flops that another domain's reset level clears asynchronously (for example a dual-clock FIFO's read side reset from the other side), does not check RAM ports or pin and PLL lock resets, and samples 65,536 values of a LUT cone with more than 16 inputs instead of proving it | the dispatch and delay sample consumers were reviewed by hand and fixed; the credit, event and departure consumers were not |
+| The crossing check takes every flop cleared by one reset synchronizer group to change at one instant, and checks two synchronizers of one reset apart. It does not follow block RAM outputs as cleared levels, RAM ports reached directly by a reset synchronizer output, or pin and PLL lock resets. It treats carry chains as free inputs, and it samples 65,536 values of a LUT cone with more than 16 inputs instead of proving it | the check now follows flops that another domain's reset clears asynchronously. It found 27 register groups in variant A and the shaper's address copies in variant B, each judged safe from the RTL, not in simulation, and listed with its reason (doc/clock_crossings.rst). The departure and credit consumers pass as forced to one constant, and the event consumer is listed. The order in which a FIFO's valid and read data change within the cycle of the reset is not checked, so the departure and event registers could take one mixed word before the flush or `EV_CLEAR` |
+| A clear acknowledge that sits in the shell's dispatch slice when `sys_clk` is reset may be pushed after the reset and taken as the acknowledge of the new `EV_CLEAR` | seen while the crossing check's findings were reasoned through, and not checked in simulation; the `sys_clk` reset scenarios pass on 30 seeds, which does not show that the case was reached |
 | A loss of PLL A lock runs at the top level only after traffic has drained (`irq_pll`, `pll_a_delay_move`), and `pll_b_config_write` does not check interrupt bit 3 | a loss of PLL A lock clears the shell's flow table and receive counters, which the traffic checks do not follow yet. Bit 3 is checked by the clocking testbench |
 | Several aimed cases keep only a few cycles of margin: the clears of `0x0340` in `unconfigured_flow` land 6 edges after a reply (the aim needs 5), and the armed writes of `class_profile_outstanding` land 20 or 21 cycles after the pick with the reply at 26 to 28 | a change of the engine's timing makes the case fail rather than pass. `link_loss` (both variants) and `activation_pick` (variant B) passed on three seeds with their aiming taken out, so for them the aiming guards the case rather than making it |
-| Stage 1 of the tag engine loads six copies of the candidate's slot, of which three are read | synthesis removes the three unread ones; the copies of the candidate's group are all read |

@@ -390,3 +390,35 @@ about 15 CPU hours, which does not fit beside a release run on 15 cores.
 - The armed writes of `class_profile_outstanding` land 20 or 21 cycles after the pick and the
   reply comes 26 to 28 cycles after it, so a change of six cycles in either path would move
   them past the reply. The check would then fail rather than pass.
+
+## Full run at 6b026dc
+
+`make sim-seeds SEED_JOBS=11` ran in full in a fresh clone of 6b026dc, the commit that carries
+every RTL change of this round and the departures register of release 1.5: 3,330 runs, every
+CI and long scenario of both variants on the 30 seeds. 3,284 passed and 46 failed, none timed
+out. It took 43.53 CPU hours and 252 minutes of wall time, beside the release run of 1.5 and
+a CI run, so the CPU figure is inflated by the load. The table is
+`seed-regression-table.md`, as the target wrote it.
+
+| Scenario | Variant | Failed | First failure | Cause | State |
+|---|---|---|---|---|---|
+| `rx_clock_loss` | A, B | 12 and 11 of 30 | seed 301: simulation time limit reached at 1,500 us | the backlog of the 60-byte flows drained until up to 1.38 ms, and the closing register reads did not finish by the limit | testbench, fixed at 95fc47a (limit 3 ms) |
+| `config_credit_loss` | A, B | 10 and 11 of 30 | seed 301: write of flow 256 found the flow idle; seed 311: next pick 42,669 cycles after the write, limit 22,500 | the writes were timed for seed 162, and the pick bound did not allow for the packets ahead on the channel after the clock returns | testbench, fixed after 95fc47a |
+| `reset_rgmii1` | A, B | 1 and 1 of 30 | seed 326: no frame of 700 bytes on port 1 to reset in | a Poisson gap of port 1's maximum-size flow over the reset time | testbench, fixed at 95fc47a |
+
+No failure came from the RTL or from a check's rule. On `rx_clock_loss` seed 301 the port
+reloaded and came back at 99 taps as on its own seed (`recovery.log` shows trimmed, lost and
+recovered at 99), and the run stopped in its closing counter reads. On `config_credit_loss`
+seed 311 flow 261 was picked on its old channel behind two packets of member 6 (82 and 1,373
+bytes), each of which had to wait for the pacer, because the first pick after the return
+empties the bucket and each later pick waits until it holds `MAX_PACKET` again. The scenario
+now waits with `until` for a queued packet before each write that needs the flow waiting, its
+bonded flow sends evenly, and the pick bound is 1 ms, which guards against a flow lost by the
+write (the arithmetic is in the scenario). `reset_rgmii1` sends its maximum-size frames
+evenly.
+
+After the fixes each of the three scenarios ran again on the 30 seeds of both variants, with
+the committed scenario files and the testbench of 6b026dc: `rx_clock_loss` 60 of 60,
+`config_credit_loss` 60 of 60 and `reset_rgmii1` 60 of 60 passed. The first failing runs of
+each are the cases that the fixes were seen to fail on. `config_credit_loss` also passes on
+its own seed 162 on both variants. The whole target was not run again after the fixes.
