@@ -160,10 +160,10 @@ its whole-slot update, the crossing tests with the dual-clock FIFO's own bench, 
 check of the joined netlist, which must match the committed doc/clock_crossings.rst, the
 twelve planted faults of tests/mutation/faults.csv, and the synthesis of variant A with its
 pack for the device, the check that every SDRAM and flash pin's registers are packed into its
-IOLOGIC, and the shell identity self-test. A fresh clone of 57c15d8 passed `bash .ci/run`
-with an empty home directory in 55 min 19 s (3,319 s), sharing the 15 cores with a release run
-in another clone, so its time alone is not measured at this release (15 min 35 s at dff7120
-before the flash tests were added).
+IOLOGIC, and the shell identity self-test. A fresh clone of 95fc47a passed `bash .ci/run`
+with an empty home directory in 27 min 36 s, sharing the 15 cores with the seed regression, so
+its time alone is not measured at this release. The later commits change one CI scenario,
+`config_credit_loss`, which passes on its own seed on both variants, and documents.
 
 Outside CI:
 
